@@ -1,0 +1,1102 @@
+.. ============================================================================
+.. specification.rst : sirsasana-rnic send adapter specification
+.. ============================================================================
+
+==============================================
+sirsasana-rnic Four-Port RDMA Send Adapter
+==============================================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+The adapter is the send engine of a four-port gigabit RDMA NIC in an
+LFE5U-85F-8BG381. Host software builds chained descriptor tables in host
+memory and writes a per-queue START register. Each port walks the tables of
+its sixteen send queues, reads the gather segments from host memory over the
+bridge link, puts the returned bytes back in order, packs them into jumbo
+Ethernet frames that carry the transport header, and sends them through an
+RGMII PHY. The remote peer acknowledges frames, and a go-back-N sender
+retransmits what was lost.
+
+Data moves through the units in this order:
+
+1. A register write to START arrives over the bridge link and wakes a queue.
+2. The descriptor unit fetches the queue's descriptors, checks them and walks
+   the chain.
+3. The splitter cuts each gather segment into read requests and gives each one
+   a tag of the port's 64-tag pool.
+4. The bridge link carries the read requests out and the completions back, in
+   any order and in pieces.
+5. The reorder buffer (ROB) stores each piece in its tag slot and retires
+   slots in allocation order.
+6. The packer shifts and merges the retired bytes into frame order and cuts
+   frames.
+7. The transport unit adds the Ethernet and transport headers, holds each
+   frame in its frame FIFO until it is whole, and the MAC sends it.
+8. Acknowledgements retire frames. The status write-back and any interrupt
+   follow the last acknowledged frame of a work request.
+
+1.2 Units
+---------
+
+The table below lists the units. The LUT and EBR figures are the
+requirements' estimates and are neither padded nor cut to match.
+
+============  ==========  =====  ======  ====  ==========================================================
+Unit          Module      Count  LUTs    EBR   Contents
+============  ==========  =====  ======  ====  ==========================================================
+Host link     ``hlink``   1      5,000   8     lane delay, word lock, deskew, framing, CRC-32, credits,
+                                               RX and TX clock-crossing FIFOs, completion router
+Register bus  ``regbus``  1      2,500   6     register decode, queue windows and contexts, global
+                                               registers, flash and MDIO access
+Descriptor    ``desc``    4      1,800   4     scheduler, descriptor fetch and cache, checks, chain
+                                               walker, status write-back, interrupts
+Splitter      ``split``   4      2,200   2     boundary splitting, tag ring, frame information
+Reorder       ``rob``     4      1,500   16    64 slots of 512 B with byte parity, piece accounting,
+                                               in-order retirement
+Packer        ``pack``    4      2,600   2     byte-shift realigner, payload packer, frame cutting
+Transport     ``xport``   4      2,600   7     headers, frame FIFO, go-back-N, MAC, RGMII, ACK receiver
+Monitor       ``mon``     1      1,500   4     counters, link monitor, clock-loss watchdogs
+============  ==========  =====  ======  ====  ==========================================================
+
+Every port has its own ``desc``, ``split``, ``rob``, ``pack`` and ``xport``.
+The host link, register bus and monitor are shared. The per-port units are
+grouped in ``port_engine`` and the top level is ``rnic_top``.
+
+2 Clocks
+========
+
+Every clock follows from a rate. The fabric domains are listed below.
+
+=================  ==========  =====================================  ===================================
+Clock              Rate        Source                                 Used by
+=================  ==========  =====================================  ===================================
+``clk_ref``        25 MHz      board oscillator, GPLL input, bank 1   reset sequencing, watchdogs, MDIO,
+                                                                      flash
+``link_rx_eclk``   300 MHz     bridge forwarded clock on PCLKT6_0,    IDDRX2F cells only
+                               ECLKSYNCB
+``link_rx_clk``    150 MHz     CLKDIVF divide by 2 of link_rx_eclk    training, deskew, deframing, CRC,
+                                                                      RX FIFO write
+``link_tx_eclk``   300 MHz     PLL A, ECLKSYNCB                       ODDRX2F cells only
+``link_tx_clk``    150 MHz     CLKDIVF divide by 2 of link_tx_eclk    TX framing, CRC, TX FIFO read
+``core_clk``       93.75 MHz   PLL B output 1                         registers and all port units
+``eth_tx_clk``     125 MHz     PLL B output 2                         four MAC transmitters, ODDRX1F
+``eth_rx_clk[p]``  125 MHz     PHY p RXC on its PCLK pin              MAC receiver p, IDDRX1F
+=================  ==========  =====================================  ===================================
+
+PLL A multiplies the 25 MHz reference by 24 to a 600 MHz VCO and divides by
+2 for ``link_tx_eclk``. PLL B runs its VCO at 750 MHz (25 MHz times 30) and
+divides by 8 for ``core_clk`` and by 6 for ``eth_tx_clk``. The forwarded link
+clock and the four PHY receive clocks are asynchronous to ``clk_ref`` and to
+each other, and every crossing between any two domains goes through a
+synchronizer or a clock-crossing FIFO listed in Section 10.7. MDC is a
+registered output of the ``clk_ref`` domain and is never used as a clock. No
+fabric logic runs on an ECLK.
+
+3 Resets
+========
+
+3.1 Reset sources
+-----------------
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously through a two-stage synchronizer in that domain. The table
+below lists what asserts each reset.
+
+===================  ==========================================================================
+Reset                Asserted by
+===================  ==========================================================================
+``clk_ref``          board ``reset_n``
+``core_clk``         board reset, PLL B unlock
+``eth_tx_clk``       board reset, PLL B unlock
+``link_tx_clk``      board reset, PLL A unlock, link retrain
+``link_rx_clk``      board reset, forwarded clock loss, link retrain
+``eth_rx_clk[p]``    board reset, receive clock loss on port p, PORT_CONTROL[p].soft_reset
+===================  ==========================================================================
+
+3.2 Reset of one domain alone
+-----------------------------
+
+The outcome of a reset of each domain alone is fixed below. In every case no
+interface accepts a transfer while the logic behind it is in reset: its
+ready output is low and its valid output is low from the cycle the reset is
+asserted until the cycle after it is released.
+
+===================  ==========================================================================
+Domain in reset      Outcome
+===================  ==========================================================================
+``core_clk``         Every queue, context and counter returns to its reset value. The link goes
+                     down (Section 8) and training waits until the core is out of reset. The
+                     eth_tx domain is reset with it because both come from PLL B.
+``link_tx_clk``      The TX FIFO is reset on both sides. The link goes down.
+``link_rx_clk``      The RX FIFO is reset on both sides. The link goes down.
+``eth_tx_clk``       Only with core reset (same PLL). Frame FIFOs are reset on both sides.
+``eth_rx_clk[p]``    MAC receiver p and both sides of ACK FIFO p are reset. Port p goes on
+                     sending, its unacknowledged frames time out (Section 7.6), and the other
+                     ports never wait on it.
+``clk_ref``          Board reset only, which resets every domain.
+===================  ==========================================================================
+
+3.3 Clock-crossing FIFO reset
+-----------------------------
+
+Each clock-crossing FIFO has one reset for both halves. A reset of either
+side's domain raises a reset request that is synchronized into the other
+side. Both halves hold their pointers at zero, with the write side's ready
+and the read side's valid low, until each side has seen the other side's
+request and then the other side's release. The sequence is a four-phase
+handshake (request, acknowledge, release, acknowledge of release), so no side
+can leave reset with a stale pointer. A FIFO whose other side has no clock
+(a lost RXC or forwarded clock) stays in reset until that clock returns and
+the handshake completes.
+
+3.4 Clock-loss watchdogs
+------------------------
+
+The forwarded link clock and each PHY receive clock drive a divide-by-16
+toggle in their own domain. The ``clk_ref`` domain samples each toggle
+through a two-stage synchronizer and declares the clock lost when it has not
+changed for 64 ``clk_ref`` cycles (2.56 µs). A lost forwarded clock takes the
+link down. A lost receive clock holds that port's MAC receiver in reset. A
+clock is declared present again after 1,024 ``clk_ref`` cycles of toggles.
+
+4 Bridge Link
+=============
+
+4.1 Lanes and words
+-------------------
+
+The link is source synchronous. The receive direction (bridge to adapter) has
+12 data lanes, a frame lane and a clock lane. The transmit direction has 4
+data lanes, a frame lane and a clock lane. Every lane runs at 600 Mb/s with
+the 300 MHz clock sampled on both edges, and each gearing domain takes 4 UI
+per lane per 150 MHz cycle. The resulting words are given below.
+
+=========  ======  =====  =============  ==================
+Direction  Lanes   Word   Word rate      Raw bandwidth
+=========  ======  =====  =============  ==================
+RX         12      48 b   150 Mword/s    900 MB/s
+TX         4       16 b   150 Mword/s    300 MB/s
+=========  ======  =====  =============  ==================
+
+Lane *i* carries word bits [4i+3:4i], with bit 4i+3 sent first. Byte *b* of a
+word is word bits [8b+7:8b], so byte 0 is lanes 0 and 1. The bridge forwards
+its clock centred in the data eye. The adapter forwards its clock edge
+aligned, and the bridge centres it (assumed bridge capability, Section 11.6).
+
+The frame lane carries one of three 4-UI codes per word, first UI first. The
+only 0-to-1 transition of the frame lane is at a word boundary, which is what
+word lock finds.
+
+=======  ======  ===========================
+Code     Value   Meaning
+=======  ======  ===========================
+IDLE     1000    no packet word
+DATA     1100    word of a packet, not first
+START    1110    first word of a packet
+=======  ======  ===========================
+
+A packet is a START word followed by DATA words and ends at the word before
+the next START or IDLE word. Any other frame code after word lock is a link
+error.
+
+4.2 Training
+------------
+
+Training aligns each receiver and then exchanges readiness. A training
+sequence (TS) is a packet whose first four words carry the nibble sequence
+F, 0, C, A on every data lane (the 16-UI pattern 1111 0000 1100 1010, whose
+16 rotations are all different). The 2-byte TS status and the CRC-32 follow
+(Section 4.3).
+
+The receiver aligns in four steps:
+
+1. Word lock: the frame lane's 4-UI phase (0 to 3 UI) is chosen as the one at
+   which 64 consecutive words carry valid frame codes.
+2. Lane delay: each data lane's DELAYF is stepped over taps 0 to 124 in steps
+   of 4. At each step the lane passes if 4 consecutive TS show the pattern at
+   one fixed offset. The lane delay is set to the centre of the longest run of
+   passing taps. A lane with no passing tap fails training.
+3. Deskew: each data lane is delayed by 0 to 15 UI so that its pattern lines
+   up with the frame lane's TS words. The frame lane is delayed by a fixed 8
+   UI, so a data lane may lead it by up to 7 UI or lag it by up to 8 UI.
+4. Lock: the receiver is locked after 16 consecutive TS that pass the CRC
+   check with the chosen delays and offsets.
+
+The TS status carries two flags.
+
+=====  ========  =========================================================
+Bit    Name      Meaning
+=====  ========  =========================================================
+0      LOCKED    the sender's own receiver is locked
+1      READY     the sender is locked and has seen 8 TS with LOCKED set
+15:2   reserved  zero
+=====  ========  =========================================================
+
+A side sends TS with its current flags until it is ready, sends 16 more TS
+with READY set and then enters the active state, in which it sends IDLE words
+and packets. A receiver that has seen READY leaves training at the first
+packet that is not a TS. Training starts after ``link_reset_n`` is released,
+which the adapter does once PLL A is locked, the core is out of reset and the
+core has finished the fence of Section 8.1. The adapter drives
+``link_reset_n`` low during every retrain for at least 64 ``clk_ref``
+cycles. A link that has not locked 1 ms after training starts restarts
+training and counts the attempt in LINK_STATUS.
+
+4.3 Packets
+-----------
+
+Every packet is a whole number of words. Its bytes are the header, any data,
+zero padding and a 4-byte CRC-32, in that order, so the CRC always fills the
+last four bytes of the last word. Multi-byte fields are little-endian. The
+CRC-32 is the Ethernet polynomial in reflected form, starting from
+0xFFFFFFFF and inverted at the end (the zlib ``crc32`` of the bytes before
+it), stored least significant byte first.
+
+The packet types are listed below. Byte 0 of every packet is its type. A
+packet whose type is not valid for its direction, or whose length in words
+differs from the length its header implies, is a link error.
+
+======  =======  ========  ===================================  ===============
+Type    Name     Dir.      Purpose                              Words
+======  =======  ========  ===================================  ===============
+0x01    MRD      TX        memory read request                  9
+0x02    MWR      TX        posted memory write, one dword       10
+0x03    CPL      RX        read completion, one piece           ceil((10+n)/6)
+0x04    RWR      RX        register write                       2
+0x05    RRD      RX        register read                        2
+0x06    RCPL     TX        register read completion             6
+0x07    CRD      both      credit update                        RX 2, TX 5
+0xFF    TS       both      training sequence                    RX 5, TX 7
+======  =======  ========  ===================================  ===============
+
+The header fields by byte offset are fixed below. Reserved bits are sent as
+zero and ignored on receipt.
+
+=====  ========  ===============================================================
+Type   Bytes     Fields
+=====  ========  ===============================================================
+MRD    1         reserved
+       2..3      [11:0] tag, [15:12] reserved
+       4..5      [9:0] length in bytes (1 to 512), [15:10] reserved
+       6..13     host address [63:0]
+MWR    1..3      reserved
+       4..11     host address [63:0], dword aligned
+       12..15    data
+CPL    1..2      [11:0] tag, [13:12] status, [14] last, [15] reserved
+       3..5      [8:0] address low, [18:9] length (0 to 512), [23:19] reserved
+       6..       data, length bytes
+RWR    1         reserved
+       2..3      register address, dword aligned
+       4..7      data
+RRD    1         read tag
+       2..3      register address, dword aligned
+RCPL   1         read tag
+       2         status (0 OK, 1 error)
+       3         reserved
+       4..7      data
+CRD    2..3      RX: request credits granted, cumulative, modulo 2^16
+                 TX: completion credits granted, cumulative, modulo 2^16
+       4..5      RX: reserved. TX: register credits granted, cumulative
+TS     0..23     RX: pattern words. TX bytes 0..7
+       next 2    TS status
+=====  ========  ===============================================================
+
+A read request covers host addresses [address, address + length) and never
+crosses a 512-byte host address boundary. Its completion arrives as one or
+more CPL pieces. The address low field of a piece is bits [8:0] of the host
+address of its first byte, so the piece's offset within the request is that
+field minus bits [8:0] of the request address. Pieces of one tag never
+overlap and together cover the request exactly. The last flag is set on the
+piece that holds the request's final byte. A completion with a status other
+than OK has length 0 and ends the tag, and no further piece of that tag
+follows it.
+
+========  ======  ================================================
+Status    Name    Meaning
+========  ======  ================================================
+0         OK      data follows
+1         UR      address not mapped by the bridge
+2         CA      completer abort
+3         EP      poisoned data
+========  ======  ================================================
+
+4.4 Tags
+--------
+
+Every read request carries a 12-bit tag, which the bridge returns unchanged.
+
+======  ======  =====================================================
+Bits    Field   Meaning
+======  ======  =====================================================
+11:9    epoch   link epoch when the request was issued
+8:7     port    port 0 to 3
+6       pool    0 data (ROB slot), 1 descriptor fetch
+5:0     slot    ROB slot for data, descriptor fetch slot 0 to 7
+======  ======  =====================================================
+
+The link epoch increments at every link down. A completion whose epoch
+differs from the current one is discarded and counted (LINK_STALE_CPL)
+without any other effect. A completion of the current epoch for a slot that
+has no outstanding request, a piece that lies outside its request, or a piece
+that would take the byte count of its slot above the request length is a
+link error.
+
+4.5 Credits
+-----------
+
+Three credit types keep every buffer from overflowing. Each is a cumulative
+16-bit count of grants, sent in CRD packets. The sender keeps a count of what
+it has consumed and may send only while consumed is behind granted (the
+difference taken modulo 2^16).
+
+============  =============  =================================  ===================================
+Credit        Granted by     One credit is                      Initial grant after training
+============  =============  =================================  ===================================
+Request       bridge         one MRD or MWR packet              bridge's choice (32 assumed)
+Completion    adapter        one RX FIFO entry (two RX words)   504 entries
+Register      adapter        one RWR or RRD packet              8 packets
+============  =============  =================================  ===================================
+
+A CPL packet of *n* words costs ceil(*n*/2) completion credits because every
+packet starts a new RX FIFO entry. The adapter returns a completion credit
+when the core reads the entry and a register credit when the register access
+has completed. It sends a CRD packet when 16 or more credits are unreported,
+when any are unreported and the TX has nothing else to send, and at least
+every 256 ``link_tx_clk`` cycles while the link is up. The credit loop and
+FIFO sizes are derived in Section 11.4. A CPL or register packet that arrives
+without a credit is a link error (credit overflow).
+
+4.6 RX path
+-----------
+
+The receiver writes each packet into the RX FIFO in ``link_rx_clk`` as
+entries of two words, starting every packet at a new entry. The entry's
+second word is marked invalid when the packet has an odd number of words.
+The write pointer seen by the core side advances only when the packet's CRC
+has passed, so no byte of a packet reaches the core before its CRC is
+checked. A packet that fails its CRC is removed by moving the write pointer
+back to the packet's start, and the link goes down. TS and CRD packets are
+handled in ``link_rx_clk`` and never enter the FIFO.
+
+The core side reads one entry per cycle. The completion router takes a CPL
+header and its first data word from one entry, moves the data to its host
+alignment, and writes 16-byte words with byte enables and byte parity into
+the ROB of the tag's port or into the descriptor cache. A piece needs one
+ROB write for every 16-byte host-aligned word that it touches, and the router
+stalls the FIFO read when a piece touches more words than it has entries.
+Register packets go to the register bus in arrival order.
+
+4.7 TX path
+-----------
+
+The core side arbitrates round-robin between the four ports' host request
+streams and the register read completions, and writes one packet per entry
+into the TX FIFO. An MRD or MWR is written only while a request credit is
+available. The ``link_tx_clk`` side serializes each entry into words, adds
+the CRC, and places CRD packets between packets. It sends TS while training
+and IDLE words when it has nothing to send.
+
+5 Host Memory Structures
+========================
+
+5.1 Descriptor table
+--------------------
+
+Software posts send work as chained descriptor tables in the layout of the
+multichannel chained DMA controller paper (Section 2.1, Tables 1 and 2). A
+table at base address *B* (4-byte aligned) holds a status table of 128
+4-byte entries at *B* and up to 128 descriptors of 32 bytes at *B* + 0x200.
+Descriptor *i* is at *B* + 0x200 + 32 *i* and its status entry at *B* + 4 *i*.
+
+Each descriptor is eight dwords, as given below.
+
+======  ==============  ===============================================================
+Offset  Name            Contents
+======  ==============  ===============================================================
+0x00    SRC_LO          gather: host address [31:0]. Header: remote key
+0x04    SRC_HI          gather: host address [63:32]. Header: reserved
+0x08    DEST_LO         header: remote address [31:0]. Gather: ignored
+0x0C    DEST_HI         header: remote address [63:32]. Gather: ignored
+0x10    LENGTH          [31] next table valid, [30] next table no-interrupt, [29] next table
+                        done-all, [28] header flag, [27:0] length in bytes (1 to 2^28-1)
+0x14    DESC_ID         [31:16] magic 0xAD4B, [15:8] next table LAST_PTR, [7] reserved,
+                        [6:0] descriptor ID
+0x18    NEXT_LO         next table base [31:0]
+0x1C    NEXT_HI         next table base [63:32]
+======  ==============  ===============================================================
+
+5.2 Work requests
+-----------------
+
+A work request is a header descriptor (LENGTH[28] set) followed by one or
+more gather descriptors (LENGTH[28] clear). The header's length is the
+message length, its DEST fields the remote address and its SRC_LO the remote
+key. The gather descriptors' lengths must add up to the message length. A
+work request may continue across a table link. The descriptor ID field is
+reported in the status entry and is not checked.
+
+5.3 Walking the chain
+---------------------
+
+START latches the queue window: table base, FIRST_PTR, LAST_PTR and CONTROL.
+The queue processes descriptors FIRST_PTR to LAST_PTR of that table. If the
+descriptor at LAST_PTR has LENGTH[31] set, the walk continues at NEXT with
+FIRST_PTR 0, LAST_PTR from DESC_ID[15:8] and CONTROL from LENGTH[30:29].
+Otherwise the queue stops after that descriptor and becomes idle. The walk
+treats the last descriptor's own transfer like any other descriptor's. A
+LAST_PTR below FIRST_PTR is a bad-pointer error.
+
+The chain walker detects loops over table base addresses with Brent's method.
+At START it sets the checkpoint to the first table, the power and the hop
+count to 1. At every table link it compares the new base with the
+checkpoint, and equality is a chain-loop error. Otherwise, when the hop count
+equals the power, the checkpoint moves to the new base, the power doubles and
+the hop count returns to 0. The hop count then increments. A table may be
+linked only to a table not visited since the last START. With *m* tables
+before the loop and a loop of *l* tables, the error is raised at or before hop
+2 max(*m*, *l*) + *l*, counted from the last START, and never when all tables
+since the last START are different.
+
+5.4 Status write-back
+---------------------
+
+A descriptor is complete when the work request that holds it is complete
+(Section 7.6). The adapter then writes its status entry with a posted write
+when CONTROL[0] (done-all) of its table is set, and otherwise only for the
+descriptor at LAST_PTR. An error is written to the status entry of the
+descriptor at which it was found, whatever done-all says. The entry is laid
+out as below.
+
+=======  ========  ===============================================================
+Bits     Name      Meaning
+=======  ========  ===============================================================
+0        DONE      descriptor completed
+1        ERROR     the queue stopped at this descriptor
+15:8     CODE      error code (Section 8.3), zero when ERROR is clear
+22:16    ID        DESC_ID[6:0] of the descriptor
+31:23    reserved  zero
+=======  ========  ===============================================================
+
+When a table ends (its LAST_PTR descriptor is complete) and its no-interrupt
+bit is clear, the queue sends its interrupt, a posted write of INTR_DATA to
+INTR_ADDR (Section 9), subject to the moderation of Section 9.4.
+
+6 Send Engine
+=============
+
+6.1 Scheduler
+-------------
+
+Each port serves its sixteen queues round-robin at frame granularity. A queue
+is ready when it is running and the descriptors for its next frame's first
+segment are in the descriptor cache. The scheduler skips queues that are not
+ready, so a slow queue never blocks the port. Once a queue is granted, the
+port finishes that frame before the grant moves on. The scheduler is a
+module of its own (``desc_sched``) so that weighted round-robin can replace it.
+
+6.2 Descriptor cache
+--------------------
+
+The cache holds 16 descriptors for each of the 16 queues of a port. A queue
+fetches whenever 8 or more of its entries are free and its table has
+descriptors left that are not yet fetched. A fetch reads up to 8 consecutive
+descriptors (256 bytes) and never crosses a 512-byte host boundary or
+LAST_PTR. Descriptor fetches use the descriptor pool tags (eight per port)
+and land in the cache, never in the ROB.
+
+6.3 Splitting
+-------------
+
+The splitter cuts every gather segment into read requests at each host
+address that is a multiple of 512 (which includes every 4 KB page boundary)
+and at each message offset that is a multiple of 4,096 (the MTU payload
+boundary). Requests are issued in ascending address order, each with the
+next tag of the port's ring. A request is therefore never longer than 512
+bytes, and a frame carries message bytes [4,096 *k*, min(4,096 (*k* + 1),
+*L*)) of a message of length *L*.
+
+6.4 Tag ring
+------------
+
+The 64 data tags of a port are allocated from a ring in request order and
+freed in the same order when their slots retire, so the allocator is a pair
+of 7-bit counters. A request is issued only when fewer than 64 slots are in
+use. At link down the ring and every slot return to empty.
+
+6.5 Reorder buffer
+------------------
+
+The ROB holds 64 slots of 32 words of 16 bytes, with one even-parity bit per
+byte, in 2,048 words of 144 bits (16 PDPW16KD in 512 x 36 mode). A request
+at host address *A* of length *n* occupies bytes *A*[8:0] to *A*[8:0] + *n* -
+1 of its slot, which always fit because requests do not cross a 512-byte
+boundary. The splitter writes the slot's start, length and frame flags when
+it issues the request. Each piece adds its length to the slot's byte count,
+and the slot is complete when the count equals the length or an error
+completion arrives.
+
+Slots retire strictly in allocation order. The head slot retires when it is
+complete, one 16-byte word per cycle, from word *A*[8:4] to the word that
+holds its last byte, and the next slot follows in the next cycle with no
+bubble. A slot that completed with an error status retires in order with its
+error flag set, so the queues behind it go on. A parity error in a valid
+byte at retirement sets the slot's parity flag.
+
+6.6 Packer
+----------
+
+The packer shifts and merges the retired bytes of each frame into a
+contiguous payload stream of 16-byte beats. It keeps up to 15 residual bytes
+and merges them with the next word, at one word in and at most one beat out
+per cycle, whatever the offsets of the two segments that meet in a word. At
+the last slot of a frame it flushes the residue as a short last beat. If any
+slot of the frame carries an error or parity flag, the frame's last beat
+carries abort, and the transport unit drops the frame and stops the queue.
+
+7 Transport
+===========
+
+7.1 Ethernet frame
+------------------
+
+Each data frame is an Ethernet II frame laid out as below, sent after a
+7-byte preamble and the SFD with at least 12 bytes of IFG.
+
+==========  =======  ===============================================
+Offset      Bytes    Field
+==========  =======  ===============================================
+0           6        destination MAC, from the queue context
+6           6        source MAC, PORT_MAC of the port
+12          2        EtherType 0x88B5
+14          32       transport header
+46          *n*      payload, 1 to 4,096 bytes
+46 + *n*    *p*      zero padding up to 60 bytes before the FCS
+60 or more  4        FCS
+==========  =======  ===============================================
+
+A 4,096-byte payload gives a 4,146-byte frame.
+
+7.2 Transport header
+--------------------
+
+The transport header is 32 bytes in network byte order.
+
+=======  =====  ====================================================================
+Offset   Bytes  Field
+=======  =====  ====================================================================
+0        1      opcode: 0x00 FIRST, 0x01 MIDDLE, 0x02 LAST, 0x03 ONLY, 0x11 ACK,
+                0x12 NAK
+1        1      generation
+2        2      destination queue pair (QUEUE_PARAM[15:0])
+4        1      source queue, port x 16 + queue
+5        3      PSN
+8        8      remote address of the frame's first payload byte
+16       4      remote key
+20       4      message length
+24       2      payload length
+26       2      reserved, zero
+28       4      message offset of the frame's first payload byte
+=======  =====  ====================================================================
+
+7.3 Acknowledgement frame
+-------------------------
+
+The peer acknowledges with a 64-byte frame from its MAC to PORT_MAC with
+EtherType 0x88B5. Its transport header has opcode ACK or NAK, the generation
+and source queue of the frames it acknowledges, and the PSN. ACK *p*
+acknowledges every PSN up to and including *p*. NAK *p* acknowledges every
+PSN before *p* and asks for *p* again. The other fields are zero. A frame
+with a bad FCS, another EtherType, another destination or another opcode is
+dropped and counted.
+
+7.4 Go-back-N
+-------------
+
+PSNs are 24 bits per queue and start at 0 in every generation. A queue has
+at most WINDOW (default 8) unacknowledged frames. A timer per queue runs
+while the queue has unacknowledged frames and restarts whenever the oldest
+unacknowledged frame is sent or an ACK advances. When it expires, or a NAK
+arrives, the queue replays from its oldest unacknowledged frame. Every
+replay counts against RETRY_LIMIT (default 7), and an ACK that advances
+clears the count. Reaching the limit stops the queue with RETRY_LIMIT.
+
+7.5 Replay
+----------
+
+The descriptor unit stores a replay point for every frame it starts: the
+table base and descriptor index of the work-request header and of the
+current gather descriptor, the offset within that segment, the message
+offset, the PSN, and the chain walker's checkpoint, power and hop count. A
+replay restores the queue to the replay point of its oldest unacknowledged
+frame and resumes there. It never restarts at the work-request header unless
+that frame is the first of its message. The walker state restored with the
+replay point keeps a replay across a table link from being seen as a loop.
+
+Each queue has a 4-bit replay epoch that increments at every replay. Frames
+carry it through the pipeline, and the transport unit drops a frame of an
+older replay epoch before the frame FIFO, so only the replayed copy reaches
+the wire.
+
+An ACK that covers frames of a replay in progress cancels the rest of it for
+those frames. A work request is complete when its last frame is acknowledged
+and every descriptor and data read already issued for it has returned, so no
+status is posted, and no host buffer released, while a read of it is still
+outstanding.
+
+7.6 Generations
+---------------
+
+Each queue has an 8-bit generation, carried in every data frame and ACK. The
+first START after a fence, a queue error or a reset increments it, and its
+first frame starts at PSN 0. The peer treats a frame of a new generation as
+the start of a new connection and restarts its expected PSN there. The
+adapter ignores ACK and NAK frames of any other generation. Generations
+repeat after 256 such restarts, which is far longer than any frame can stay
+in flight.
+
+A frame leaves the MAC only when it is whole in the frame FIFO (8 KB). If
+the port's receive clock is lost, the go-back-N timer of each queue expires
+and the queue replays until its retry limit, so the other ports never wait.
+
+8 Errors, Fences and Retrain
+============================
+
+8.1 Link down
+-------------
+
+A lost forwarded clock, a CRC or framing error, a lost lane, a credit
+overflow, an unexpected completion (Section 4.4), a completion timeout, a
+training timeout or a core reset takes the link down. The adapter then:
+
+1. fences every queue of every port, which stops scheduling and posts
+   LINK_DOWN in each running or pending queue's QUEUE_STATUS;
+2. increments the link epoch, so late completions for dropped tags are
+   discarded;
+3. empties every ROB slot, tag ring, descriptor fetch and frame information
+   FIFO, and drops any frame not yet whole;
+4. rolls every frame FIFO back to its last whole frame, so frames already
+   whole are still sent and no partial frame reaches the wire;
+5. resets both link domains and both link FIFOs, and retrains.
+
+The link trains again without reconfiguration. A fenced queue restarts only
+when software writes START, which opens a new generation. Status entries are
+not written while the link is down.
+
+8.2 Queue errors
+----------------
+
+A per-queue error stops only its queue. The queue finishes no further frame,
+its frames already in the pipeline are dropped by the replay epoch, its
+error code is posted in QUEUE_STATUS and, where the descriptor is known, in
+its status entry.
+
+8.3 Error codes
+---------------
+
+The error codes are listed below.
+
+======  ==================  =============================================================
+Code    Name                Cause
+======  ==================  =============================================================
+0x00    NONE
+0x01    BAD_MAGIC           DESC_ID[31:16] is not 0xAD4B
+0x02    ZERO_LENGTH         LENGTH[27:0] is zero
+0x03    LENGTH_MISMATCH     gather lengths do not add up to the header's message length
+0x04    MISSING_HEADER      a gather descriptor where a header is expected
+0x05    CHAIN_LOOP          the walker found a loop (Section 5.3)
+0x06    BAD_POINTER         LAST_PTR below FIRST_PTR
+0x07    READ_ERROR          a data completion with error status
+0x08    DESC_READ_ERROR     a descriptor completion with error status
+0x09    PARITY              a ROB parity error at retirement
+0x0A    RETRY_LIMIT         go-back-N reached RETRY_LIMIT
+0x0B    LINK_DOWN           the queue was fenced by a link down
+0x0C    RESET               the queue was stopped by a core reset
+======  ==================  =============================================================
+
+8.4 START and the pending doorbell
+----------------------------------
+
+A write to START latches the whole queue window. On an idle queue it starts
+the queue at once. On a running queue with no pending doorbell it captures
+the window as the pending doorbell and sets QUEUE_STATUS.PENDING, and the
+queue takes it as its next START when the current chain ends. A START while
+PENDING is set is rejected: the captured window is kept, START_REJECTED is
+set and the rejection is counted. START_REJECTED clears at the next accepted
+START. A START on a queue stopped by an error restarts it and clears the
+error. Writes to the other window registers never affect a running queue.
+
+9 Registers
+===========
+
+9.1 Map
+-------
+
+Registers are 32 bits wide at dword-aligned byte addresses. The regions are
+listed below, and doc/interface.rst gives every register.
+
+===================  =======================================================
+Range                Contents
+===================  =======================================================
+0x0000 to 0x07FF     queue windows, (port x 16 + queue) x 0x20
+0x0800 to 0x0FFF     queue contexts, same indexing
+0x1000 to 0x10FF     global registers
+0x1100 to 0x11FF     link registers
+0x1200 to 0x12FF     port registers, 0x40 per port
+0x1300 to 0x133F     MDIO
+0x1340 to 0x137F     flash access
+0x2000 to 0x3FFF     counters
+===================  =======================================================
+
+9.2 Queue window
+----------------
+
+The queue window follows Table 1 of the multichannel chained DMA controller
+paper, with the queue status and parameters added at 0x08 and 0x0C.
+
+======  ============  ======  ===============================================================
+Offset  Name          Access  Contents
+======  ============  ======  ===============================================================
+0x00    TABLE_LO      RW      table base [31:0]
+0x04    TABLE_HI      RW      table base [63:32]
+0x08    QUEUE_STATUS  RO      [0] RUNNING, [1] PENDING, [2] STOPPED, [3] START_REJECTED,
+                              [15:8] error code, [23:16] generation
+0x0C    QUEUE_PARAM   RW      [15:0] destination queue pair, [23:16] weight
+0x10    LAST_PTR      RW      [6:0]
+0x14    FIRST_PTR     RW      [6:0]
+0x18    CONTROL       RW      [1] no-interrupt, [0] done-all
+0x1C    START         WO      any value starts the queue (Section 8.4)
+======  ============  ======  ===============================================================
+
+9.3 Access rules
+----------------
+
+A read of a write-only or unmapped address returns zero with RCPL status 1. A
+write to a read-only or unmapped address is dropped and counted. A register
+access to a port whose ``eth_rx_clk`` domain is in reset completes normally
+for core registers; an access to that port's receive counters returns RCPL
+status 1. Register packets are executed in arrival order, so a read returns
+the value of every write before it.
+
+9.4 Interrupt moderation
+------------------------
+
+Each queue's INTR_MODERATION holds a count threshold and a timer. An
+interrupt is held until the count of held interrupts reaches the threshold
+or the timer, started at the first held interrupt, expires. A threshold of 0
+or 1 sends every interrupt at once.
+
+10 Internal Interfaces
+======================
+
+10.1 Conventions
+----------------
+
+Every internal stream is in ``core_clk`` with valid and ready. A transfer
+takes place in a cycle where both are high. Valid never depends on ready, and
+data stays stable while valid is high and ready is low. Events are one-cycle
+pulses with no ready. All resets are active high inside the design and named
+``reset``. Widths are in bits.
+
+10.2 Host link to ports
+-----------------------
+
+The completion router drives one write port and one event port per port and
+pool. Data and descriptor writes share the signals and are told apart by
+``pool``.
+
+====================  ====  =====  ==============================================================
+Signal                Dir   Width  Meaning
+====================  ====  =====  ==============================================================
+cpl_write_valid       out   1      one 16-byte word to write (event, no ready)
+cpl_write_pool        out   1      0 ROB, 1 descriptor cache
+cpl_write_slot        out   6      slot (descriptor fetch slot 0 to 7 when pool is 1)
+cpl_write_word        out   5      host address [8:4] of the word
+cpl_write_data        out   128    data at host alignment, byte 0 in bits [7:0]
+cpl_write_enable      out   16     byte enables
+cpl_write_parity      out   16     even parity of each byte
+cpl_piece_valid       out   1      a piece has ended (event), never before its last write
+cpl_piece_pool        out   1      as above
+cpl_piece_slot        out   6      as above
+cpl_piece_bytes       out   10     piece length, 0 for an error completion
+cpl_piece_status      out   2      completion status
+====================  ====  =====  ==============================================================
+
+The ROB and descriptor cache accept a write and an event every cycle. A
+protocol fault found by the receiver of these events (Section 4.4) is
+reported on ``protocol_error``, which takes the link down.
+
+The ports reach the host through one host request stream each.
+
+====================  ====  =====  ==============================================================
+Signal                Dir   Width  Meaning
+====================  ====  =====  ==============================================================
+host_request_valid    in    1      from the port
+host_request_ready    out   1
+host_request_write    in    1      0 MRD, 1 MWR
+host_request_tag      in    12     MRD tag
+host_request_address  in    64
+host_request_length   in    10     MRD length, 1 to 512
+host_request_data     in    32     MWR data
+====================  ====  =====  ==============================================================
+
+The link state is broadcast to every port: ``link_up``, ``link_epoch[2:0]``
+and ``link_down`` (a one-cycle event at the start of every link down).
+Each port answers with ``fence_done``, high once it has emptied every
+structure of Section 8.1, and training waits for all four.
+
+10.3 Register bus to descriptor units
+-------------------------------------
+
+START reaches the port's descriptor unit as one event with the latched
+window and context.
+
+====================  ====  =====  ==============================================================
+Signal                Dir   Width  Meaning
+====================  ====  =====  ==============================================================
+start_valid           out   1      event
+start_queue           out   4
+start_table           out   64     TABLE_HI, TABLE_LO
+start_first           out   7      FIRST_PTR
+start_last            out   7      LAST_PTR
+start_control         out   2      CONTROL[1:0]
+start_dest_mac        out   48     DEST_MAC
+start_queue_pair      out   16     QUEUE_PARAM[15:0]
+start_interrupt_addr  out   64     INTR_ADDR
+start_interrupt_data  out   32     INTR_DATA
+status_queue          out   4      queue whose status is read
+status_word           in    32     QUEUE_STATUS of status_queue, combinational
+====================  ====  =====  ==============================================================
+
+10.4 Descriptor unit to splitter
+--------------------------------
+
+The descriptor unit hands the splitter one gather segment, or the remaining
+part of one, at a time. The splitter issues requests until the segment ends
+or the frame ends, whichever is first, and answers with one response per
+command.
+
+=======================  ====  =====  ==========================================================
+Signal                   Dir   Width  Meaning
+=======================  ====  =====  ==========================================================
+segment_valid            out   1
+segment_ready            in    1
+segment_queue            out   4
+segment_address          out   64     host address of the first byte
+segment_length           out   28     bytes left in the segment
+segment_message_offset   out   28     message offset of the first byte
+segment_message_length   out   28
+segment_remote_address   out   64     header remote address (of message offset 0)
+segment_remote_key       out   32
+segment_dest_mac         out   48
+segment_queue_pair       out   16
+segment_generation       out   8
+segment_replay_epoch     out   4
+segment_request_id       out   8      work request number in the queue, for completion tracking
+response_valid           in    1      event
+response_consumed        in    13     bytes taken, 1 to 4,096
+response_frame_end       in    1      the frame ended with these bytes
+=======================  ====  =====  ==========================================================
+
+The descriptor unit holds ``segment_valid`` low from the transfer until the
+response. It then advances the queue by ``response_consumed`` bytes and
+returns to the scheduler when ``response_frame_end`` is set.
+
+10.5 Splitter to ROB, ROB to packer, packer to transport
+--------------------------------------------------------
+
+The splitter allocates a slot with every request.
+
+====================  ====  =====  ==============================================================
+Signal                Dir   Width  Meaning
+====================  ====  =====  ==============================================================
+alloc_valid           out   1      event, in the cycle the request is issued
+alloc_slot            out   6
+alloc_start           out   9      host address [8:0]
+alloc_length          out   10     1 to 512
+alloc_frame_last      out   1      last request of its frame
+alloc_queue           out   4
+retire_free           in    1      event, one per retired slot, in order
+====================  ====  =====  ==============================================================
+
+The ROB retires one word per cycle to the packer.
+
+====================  ====  =====  ==============================================================
+Signal                Dir   Width  Meaning
+====================  ====  =====  ==============================================================
+retire_valid          out   1
+retire_ready          in    1
+retire_data           out   128
+retire_first_byte     out   4      first valid byte lane
+retire_last_byte      out   4      last valid byte lane, valid lanes are contiguous
+retire_slot_last      out   1      last word of the slot
+retire_frame_last     out   1      last word of the frame
+retire_error          out   1      slot completed with error status
+retire_parity_error   out   1      parity error in this word
+retire_queue          out   4
+====================  ====  =====  ==============================================================
+
+The packer sends payload beats to the transport unit.
+
+====================  ====  =====  ==============================================================
+Signal                Dir   Width  Meaning
+====================  ====  =====  ==============================================================
+payload_valid         out   1
+payload_ready         in    1
+payload_data          out   128    bytes from lane 0
+payload_count         out   5      valid bytes, 1 to 16
+payload_last          out   1      last beat of the frame
+payload_abort         out   1      with payload_last, drop the frame
+payload_error_code    out   8      with payload_abort, READ_ERROR or PARITY
+====================  ====  =====  ==============================================================
+
+10.6 Frame information and completion events
+--------------------------------------------
+
+The splitter pushes one frame information entry per frame at its first
+request. The transport unit pops it when it writes that frame's headers, so
+the entries and frames stay in the same order. The FIFO holds 64 entries,
+one for every slot.
+
+=======================  ====  =====  ==========================================================
+Signal                   Dir   Width  Meaning
+=======================  ====  =====  ==========================================================
+frame_valid              out   1
+frame_ready              in    1
+frame_queue              out   4
+frame_remote_address     out   64     remote address of the first payload byte
+frame_remote_key         out   32
+frame_message_length     out   28
+frame_message_offset     out   28
+frame_payload_length     out   13     1 to 4,096
+frame_dest_mac           out   48
+frame_queue_pair         out   16
+frame_generation         out   8
+frame_replay_epoch       out   4
+frame_request_id         out   8
+=======================  ====  =====  ==========================================================
+
+The transport unit reports every frame that it retires (acknowledged, or sent
+where go-back-N is not yet built) or drops.
+
+=======================  ====  =====  ==========================================================
+Signal                   Dir   Width  Meaning
+=======================  ====  =====  ==========================================================
+frame_done_valid         out   1      event
+frame_done_queue         out   4
+frame_done_request_id    out   8
+frame_done_message_last  out   1      the frame ends its message
+frame_done_error         out   8      0, or the error code that stopped the queue
+=======================  ====  =====  ==========================================================
+
+10.7 Clock crossings
+--------------------
+
+Every crossing is listed below. Multi-bit values cross only through a FIFO
+with Gray-coded pointers or a handshake, and every synchronizer is two
+flip-flops in the destination domain.
+
+=============================  ==================  ==================  =======================
+Crossing                       From                To                  Method
+=============================  ==================  ==================  =======================
+RX FIFO                        link_rx_clk         core_clk            async FIFO, 512 entries
+TX FIFO                        core_clk            link_tx_clk         async FIFO, 32 entries
+Request credits granted        link_rx_clk         core_clk            handshake, 16 b
+Completion credits returned    core_clk            link_tx_clk         Gray counter, 16 b
+Register credits returned      core_clk            link_tx_clk         Gray counter, 16 b
+Peer TS flags, lock state      link_rx_clk         link_tx_clk         two-flop, static levels
+Link down cause                link_rx_clk         core_clk            pulse handshake
+Link control (retrain, reset)  core_clk            link_rx/tx_clk      reset synchronizer
+Frame FIFO p                   core_clk            eth_tx_clk          async FIFO, 512 beats
+ACK FIFO p                     eth_rx_clk[p]       core_clk            async FIFO, 16 entries
+Watchdog toggles               link_rx_clk, RXC    clk_ref             two-flop
+Clock status                   clk_ref             core_clk            two-flop, static levels
+MDIO and flash                 clk_ref             core_clk            handshake
+=============================  ==================  ==================  =======================
+
+11 Sizes and Margins
+====================
+
+11.1 Line rate
+--------------
+
+A 4,096-byte message is one 4,146-byte frame and takes 4,166 bytes of wire
+time with preamble, SFD and IFG, which is 33.33 µs at 125 MB/s. The payload
+rate at line rate is 125 x 4,096 / 4,166 = 122.9 MB/s per port, or 491.6 MB/s
+for four ports.
+
+11.2 Link receive load
+----------------------
+
+Rate runs assume completions cut at 64-byte host address boundaries. A
+64-byte piece is a CPL of ceil(74 / 6) = 13 words (78 bytes), a factor of
+1.22. Payload gives 491.6 x 1.22 = 600 MB/s. Descriptors add 17 of 32 bytes
+per 4,096-byte message for 256-byte segments, 16.3 MB/s per port and 80 MB/s
+with overhead for four ports. Misaligned segments add partial pieces. The
+load is 680 to 720 MB/s against 900 MB/s.
+
+11.3 Core beats
+---------------
+
+The core reads one RX FIFO entry per cycle, 93.75 M entries/s, and the
+router makes at most one ROB write per cycle. An entry holds at most 12 data
+bytes, so it completes at most one 16-byte word, except that the last entry
+of a piece can also leave a partial word to flush, which costs one stall
+cycle. A 64-byte piece is a 13-word CPL in 7 entries and takes at most 8
+cycles. Four ports at line rate need 7.7 M pieces/s x 8 = 62 M cycles/s for
+data and 8 M for descriptors, 75 % of the core. A piece of 1 or 2 bytes is
+one entry but can need two writes, and completion credits then slow the
+bridge to the router's pace (Section 11.4).
+
+11.4 RX FIFO and completion credits
+-----------------------------------
+
+The credit loop is the time from the core reading an entry to the bridge
+sending into the freed space: 0.15 µs to synchronize and send a CRD packet,
+0.5 µs of bridge turnaround (assumed), 0.1 µs of flight, deserialization and
+deskew, 0.58 µs to store one 87-word packet before its CRC is checked, and
+0.05 µs to cross into the core, 1.4 µs in all. At 75 M entries/s (900 MB/s)
+the loop needs 105 entries. The RX FIFO has 512 entries of two words (3 EBR
+of 512 x 36). Eight are held back for register packets
+and 504 are granted as completion credits, 4.8 times the loop. A packet
+being stored before its CRC check already holds credits, so it needs no
+reserve of its own.
+
+11.5 Reorder buffer and tags
+----------------------------
+
+Bytes in flight at a 10 µs host round trip are 122.9 MB/s x 10 µs = 1.23 KB
+per port. Requests for segments of 256 bytes or more average at least 128
+bytes, so about 10 tags are in flight against 64, and the ROB's 32 KB holds
+26 times the bytes in flight.
+
+11.6 Descriptor cache refill
+----------------------------
+
+One active queue needs 17 descriptors per 33.33 µs frame for 256-byte
+segments, 0.51 per µs. A fetch is issued when 8 entries are free, so 8
+descriptors remain, which last 15.7 µs, longer than the 10 µs round trip and
+the 0.3 µs transfer of a 256-byte completion. One queue alone therefore holds
+line rate.
+
+11.7 Frame FIFO
+---------------
+
+A 4,146-byte frame takes 259 beats of the frame FIFO (three header beats of
+16, 16 and 14 bytes and 256 payload beats). The frame FIFO has 512 beats of
+144 bits (4 EBR). While the MAC sends frame *k* for 33.3 µs, frame *k* + 1
+can be written as soon as 6 beats of frame *k* have been read, and it is
+whole after at most 259 core cycles of writing, so the MAC starts it with
+the minimum IFG.
+
+11.8 Link transmit load
+-----------------------
+
+A port at line rate sends 30,000 frames/s. With 256-byte segments each frame
+needs 16 to 32 MRD packets of 18 bytes and, with done-all set, 17 MWR status
+writes of 20 bytes. Four ports therefore send at most 4 x 30,000 x (32 x 18 +
+17 x 20) = 110 MB/s, plus descriptor fetches and CRD packets of under 5 MB/s,
+against 300 MB/s.
