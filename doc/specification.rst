@@ -848,6 +848,44 @@ and ``link_down`` (a one-cycle event at the start of every link down).
 Each port answers with ``fence_done``, high once it has emptied every
 structure of Section 8.1, and training waits for all four.
 
+10.2.1 RX FIFO read side
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link's core side hands every RX FIFO entry of a CPL packet to the
+completion router, and every RWR or RRD packet to the register bus, in
+arrival order.
+
+====================  ====  =====  ==============================================================
+Signal                Dir   Width  Meaning
+====================  ====  =====  ==============================================================
+rx_entry_valid        out   1
+rx_entry_ready        in    1
+rx_entry_data         out   96     word 0 in [47:0], word 1 in [95:48]
+rx_entry_second       out   1      word 1 is part of the packet
+rx_entry_first        out   1      first entry of a packet (word 0 is the header)
+rx_entry_last         out   1      last entry of a packet (holds the CRC)
+====================  ====  =====  ==============================================================
+
+10.2.2 Register requests
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================  ====  =====  ==============================================================
+Signal                Dir   Width  Meaning
+====================  ====  =====  ==============================================================
+reg_request_valid     out   1      from the link
+reg_request_ready     in    1
+reg_request_write     out   1      1 RWR, 0 RRD
+reg_request_address   out   16     byte address, dword aligned
+reg_request_data      out   32     RWR data
+reg_request_tag       out   8      RRD read tag
+reg_response_valid    in    1      read data back to the link, one per RRD, in order
+reg_response_ready    out   1
+reg_response_tag      in    8
+reg_response_data     in    32
+reg_response_error    in    1      RCPL status 1
+reg_done              in    1      event, one per completed RWR or RRD (returns a register credit)
+====================  ====  =====  ==============================================================
+
 10.3 Register bus to descriptor units
 -------------------------------------
 
