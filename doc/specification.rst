@@ -532,7 +532,7 @@ use. At link down the ring and every slot return to empty.
 
 The ROB holds 64 slots of 32 words of 16 bytes, with one even-parity bit per
 byte, in 2,048 words of 144 bits (16 PDPW16KD in 512 x 36 mode). A request
-at host address *A* of length *n* occupies bytes *A*[8:0] to *A*[8:0] + *n* -
+at host address A of length n occupies bytes A[8:0] to A[8:0] + n -
 1 of its slot, which always fit because requests do not cross a 512-byte
 boundary. The splitter writes the slot's start, length and frame flags when
 it issues the request. Each piece adds its length to the slot's byte count,
@@ -540,7 +540,7 @@ and the slot is complete when the count equals the length or an error
 completion arrives.
 
 Slots retire strictly in allocation order. The head slot retires when it is
-complete, one 16-byte word per cycle, from word *A*[8:4] to the word that
+complete, one 16-byte word per cycle, from word A[8:4] to the word that
 holds its last byte, and the next slot follows in the next cycle with no
 bubble. A slot that completed with an error status retires in order with its
 error flag set, so the queues behind it go on. A parity error in a valid
