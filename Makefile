@@ -1,0 +1,118 @@
+# ============================================================================
+# Makefile : build, test and implementation flow
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+PYTHON       ?= python3
+BUILD        ?= build
+TOP          := rnic_top
+SEEDS        := 1 2 3 4
+SEED         ?= 1
+DEVICE_FLAGS := --85k --package CABGA381 --speed 8
+export TMPDIR ?= /tmp
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+FILE_LISTS := rtl/common/files.f rtl/hlink/files.f rtl/hlink/cpl_router.f \
+              rtl/regbus/files.f rtl/desc/files.f rtl/port/files.f \
+              rtl/xport/files.f rtl/top/files.f
+RTL        := $(shell cat $(wildcard $(FILE_LISTS)) 2>/dev/null | sed -e 's/\#.*//' | grep -v '^\s*$$')
+SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
+LPF        := constraints/$(TOP).lpf
+SDC        := constraints/$(TOP).sdc
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, never on dates alone.
+# Each stamp is rewritten only when the hash of its inputs differs.
+define stamp
+	@mkdir -p $(dir $@)
+	@cat $^ | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/stamps/rtl.sha: $(RTL) $(FILE_LISTS) FORCE
+	$(stamp)
+
+$(BUILD)/stamps/synth.sha: $(BUILD)/stamps/rtl.sha scripts/synth.ys FORCE
+	$(stamp)
+
+$(BUILD)/stamps/pnr.sha: $(BUILD)/synth/$(TOP).json $(LPF) $(SDC) FORCE
+	$(stamp)
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Checks run by CI
+# ----------------------------------------------------------------------------
+
+.PHONY: test lint unit pins rtl-smoke tb-short synth pack ci
+
+test: lint unit pins rtl-smoke tb-short synth pack
+
+lint:
+	$(PYTHON) scripts/lint.py --top $(TOP) $(RTL)
+
+unit:
+	$(PYTHON) -m pytest -q tests/unit
+
+pins: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) scripts/check_pins.py --netlist $< $(LPF)
+
+rtl-smoke:
+	$(MAKE) -C tests/rtl all
+
+tb-short:
+	$(MAKE) -C tests/tb short
+
+# ----------------------------------------------------------------------------
+# Synthesis and implementation
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD)/synth/$(TOP).json
+
+$(BUILD)/synth/$(TOP).json: $(BUILD)/stamps/synth.sha
+	@mkdir -p $(@D)
+	RTL="$(RTL)" TOP=$(TOP) OUT=$(@D) yosys -q -l $(@D)/yosys.log -c scripts/synth.tcl
+	$(PYTHON) scripts/check_utilization.py $(@D)/stat.json
+
+pack: $(BUILD)/synth/$(TOP).json
+	@mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --sdc $(SDC) --pack-only \
+	    --log $(BUILD)/pack/nextpnr.log
+
+pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+
+$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/stamps/pnr.sha
+	@mkdir -p $(@D)
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --sdc $(SDC) \
+	    --placer static --seed $* --textcfg $@.tmp --report $(@D)/report.json \
+	    --placed-svg $(@D)/placed.svg --log $(@D)/nextpnr.log
+	mv $@.tmp $@
+	$(PYTHON) scripts/check_timing.py $(@D)/report.json $(@D)/nextpnr.log
+
+seeds:
+	$(MAKE) -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/$(TOP).config)
+
+bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
+
+# ----------------------------------------------------------------------------
+# Full-size runs outside CI
+# ----------------------------------------------------------------------------
+
+.PHONY: model rates release
+
+include formal/model.mk
+
+rates:
+	$(MAKE) -C tests/tb rates
+
+release: test model rates seeds bitstream
+
+ci: test

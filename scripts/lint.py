@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+# ============================================================================
+# lint.py : lint the RTL with Verilator, Icarus and Yosys read_slang
+# ============================================================================
+import argparse
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+
+def run(name, command):
+    print(f"lint: {name}: {' '.join(command[:4])} ...", flush=True)
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    output = (result.stdout + result.stderr).strip()
+    if result.returncode != 0:
+        print(output)
+        print(f"lint: {name}: FAILED (exit {result.returncode})")
+        return False
+    warnings = [line for line in output.splitlines() if "%Warning" in line or "warning:" in line.lower()]
+    if warnings:
+        print("\n".join(warnings))
+        print(f"lint: {name}: FAILED ({len(warnings)} warnings)")
+        return False
+    print(f"lint: {name}: clean")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("sources", nargs="+")
+    args = parser.parse_args()
+
+    # tools present
+    for tool in ("verilator", "iverilog", "yosys"):
+        if shutil.which(tool) is None:
+            print(f"lint: {tool} not found")
+            return 1
+
+    models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "sim" / "ecp5").glob("*.sv"))
+    sources = args.sources
+    missing = [source for source in sources if not (ROOT / source).is_file()]
+    if missing:
+        print("lint: missing sources: " + " ".join(missing))
+        return 1
+
+    build = ROOT / "build" / "lint"
+    build.mkdir(parents=True, exist_ok=True)
+    checks = [
+        run("verilator", ["verilator", "--lint-only", "-Wall", "-Wno-DECLFILENAME", "--timing",
+                          "--top-module", args.top, "-Isim/ecp5", *sources, *models]),
+        run("icarus", ["iverilog", "-g2012", "-s", args.top, "-o", str(build / "lint.vvp"),
+                       *sources, *models]),
+        run("slang", ["yosys", "-q", "-p",
+                      f"read_slang --top {args.top} {' '.join(sources)}; hierarchy -check -top {args.top}"]),
+    ]
+    return 0 if all(checks) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
