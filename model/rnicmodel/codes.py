@@ -1,0 +1,25 @@
+# ============================================================================
+# codes.py : queue error codes
+# ============================================================================
+
+NONE = 0x00
+BAD_MAGIC = 0x01
+ZERO_LENGTH = 0x02
+LENGTH_MISMATCH = 0x03
+MISSING_HEADER = 0x04
+CHAIN_LOOP = 0x05
+BAD_POINTER = 0x06
+READ_ERROR = 0x07
+DESC_READ_ERROR = 0x08
+PARITY = 0x09
+RETRY_LIMIT = 0x0A
+LINK_DOWN = 0x0B
+RESET = 0x0C
+
+NAMES = {
+    NONE: "NONE", BAD_MAGIC: "BAD_MAGIC", ZERO_LENGTH: "ZERO_LENGTH",
+    LENGTH_MISMATCH: "LENGTH_MISMATCH", MISSING_HEADER: "MISSING_HEADER",
+    CHAIN_LOOP: "CHAIN_LOOP", BAD_POINTER: "BAD_POINTER", READ_ERROR: "READ_ERROR",
+    DESC_READ_ERROR: "DESC_READ_ERROR", PARITY: "PARITY", RETRY_LIMIT: "RETRY_LIMIT",
+    LINK_DOWN: "LINK_DOWN", RESET: "RESET",
+}
