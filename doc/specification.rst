@@ -128,9 +128,11 @@ asserted until the cycle after it is released.
 ===================  ==========================================================================
 Domain in reset      Outcome
 ===================  ==========================================================================
-``core_clk``         Every queue, context and counter returns to its reset value. The link goes
-                     down (Section 8) and training waits until the core is out of reset. The
-                     eth_tx domain is reset with it because both come from PLL B.
+``core_clk``         Every queue, context and counter returns to its reset value, except the
+                     queue generations (Section 7.6). A queue that was running or pending reads
+                     STOPPED with code RESET. The link goes down (Section 8) and training waits
+                     until the core is out of reset. The eth_tx domain is reset with it because
+                     both come from PLL B.
 ``link_tx_clk``      The TX FIFO is reset on both sides. The link goes down.
 ``link_rx_clk``      The RX FIFO is reset on both sides. The link goes down.
 ``eth_tx_clk``       Only with core reset (same PLL). Frame FIFOs are reset on both sides.
@@ -342,8 +344,10 @@ The link epoch increments at every link down. A completion whose epoch
 differs from the current one is discarded and counted (LINK_STALE_CPL)
 without any other effect. A completion of the current epoch for a slot that
 has no outstanding request, a piece that lies outside its request, or a piece
-that would take the byte count of its slot above the request length is a
-link error.
+that would take the byte count of its slot above the request length, or a piece
+for a slot already complete, is a link error. An OK piece of length 0 has no
+effect. An error completion carries the request's address low with the last
+flag set, and both fields are ignored.
 
 4.5 Credits
 -----------
@@ -505,7 +509,8 @@ The cache holds 16 descriptors for each of the 16 queues of a port. A queue
 fetches whenever 8 or more of its entries are free and its table has
 descriptors left that are not yet fetched. A fetch reads up to 8 consecutive
 descriptors (256 bytes) and never crosses a 512-byte host boundary or
-LAST_PTR. Descriptor fetches use the descriptor pool tags (eight per port)
+LAST_PTR, so the fetch groups do not depend on timing. A failed fetch marks
+every descriptor of the group unreadable. Descriptor fetches use the descriptor pool tags (eight per port)
 and land in the cache, never in the ROB.
 
 6.3 Splitting
@@ -556,6 +561,9 @@ per cycle, whatever the offsets of the two segments that meet in a word. At
 the last slot of a frame it flushes the residue as a short last beat. If any
 slot of the frame carries an error or parity flag, the frame's last beat
 carries abort, and the transport unit drops the frame and stops the queue.
+The first flagged word of the frame chooses the code, READ_ERROR before
+PARITY. An error slot retires its whole word range without a parity check,
+and the data lanes outside the valid bytes of a word are undefined.
 
 7 Transport
 ===========
@@ -622,7 +630,11 @@ while the queue has unacknowledged frames and restarts whenever the oldest
 unacknowledged frame is sent or an ACK advances. When it expires, or a NAK
 arrives, the queue replays from its oldest unacknowledged frame. Every
 replay counts against RETRY_LIMIT (default 7), and an ACK that advances
-clears the count. Reaching the limit stops the queue with RETRY_LIMIT.
+clears the count. A frame is therefore sent at most eight times, and the
+next expiry or NAK stops the queue with RETRY_LIMIT. A NAK below the oldest
+unacknowledged PSN or above the highest PSN sent is ignored, and so is an
+ACK above the highest PSN sent. The peer sends one NAK per gap and repeats
+its ACK of the last PSN in order when it receives a duplicate.
 
 7.5 Replay
 ----------
@@ -650,13 +662,22 @@ outstanding.
 7.6 Generations
 ---------------
 
-Each queue has an 8-bit generation, carried in every data frame and ACK. The
-first START after a fence, a queue error or a reset increments it, and its
-first frame starts at PSN 0. The peer treats a frame of a new generation as
-the start of a new connection and restarts its expected PSN there. The
-adapter ignores ACK and NAK frames of any other generation. Generations
-repeat after 256 such restarts, which is far longer than any frame can stay
-in flight.
+Each queue has an 8-bit generation, carried in every data frame and ACK. Its
+value after configuration is 0, so the first START opens generation 1. The
+first START after a fence, a queue error or a core reset increments it, and
+its first frame starts at PSN 0. Any other START, and a pending doorbell
+being taken, keeps the generation and continues the PSN. The peer treats a
+frame of a new generation as the start of a new connection and restarts its
+expected PSN there. The adapter ignores ACK and NAK frames of any other
+generation. Generations repeat after 256 such restarts, which is far longer
+than any frame can stay in flight.
+
+The generations are kept through a core reset, because a generation that
+returned to 0 would reopen the one the peer saw last, and the peer would
+take the new PSN 0 as a duplicate and acknowledge data it never received.
+A board reset clears them, and it also holds every PHY in reset, so each
+peer sees its Ethernet link drop. The peer must then forget every queue of
+that port (assumed peer behaviour).
 
 A frame leaves the MAC only when it is whole in the frame FIFO (8 KB). If
 the port's receive clock is lost, the go-back-N timer of each queue expires
@@ -672,8 +693,9 @@ A lost forwarded clock, a CRC or framing error, a lost lane, a credit
 overflow, an unexpected completion (Section 4.4), a completion timeout, a
 training timeout or a core reset takes the link down. The adapter then:
 
-1. fences every queue of every port, which stops scheduling and posts
-   LINK_DOWN in each running or pending queue's QUEUE_STATUS;
+1. fences every queue of every port, which stops scheduling, drops every
+   pending doorbell and posts LINK_DOWN in each running or pending queue's
+   QUEUE_STATUS;
 2. increments the link epoch, so late completions for dropped tags are
    discarded;
 3. empties every ROB slot, tag ring, descriptor fetch and frame information
@@ -689,10 +711,33 @@ not written while the link is down.
 8.2 Queue errors
 ----------------
 
-A per-queue error stops only its queue. The queue finishes no further frame,
-its frames already in the pipeline are dropped by the replay epoch, its
-error code is posted in QUEUE_STATUS and, where the descriptor is known, in
-its status entry.
+A per-queue error stops only its queue, and it takes effect in queue order,
+not at the time it is detected, so the frames sent never depend on timing.
+Every frame wholly before the fault is sent. A frame in progress at the
+fault is closed and aborted. The queue then waits until its earlier frames
+are acknowledged, posts their status entries, posts the error entry and
+stops with the error code in QUEUE_STATUS. An earlier fault found later
+replaces a pending one, and RETRY_LIMIT stops the queue at once. A queue
+error discards the pending doorbell.
+
+Descriptors are checked in this order: DESC_READ_ERROR, BAD_MAGIC,
+ZERO_LENGTH, then the header and gather roles (MISSING_HEADER,
+LENGTH_MISMATCH). At a table link CHAIN_LOOP is checked before
+BAD_POINTER, and both are reported at the linking descriptor, after that
+descriptor's own transfer. A next-table LAST_PTR above 127 is BAD_POINTER.
+LENGTH_MISMATCH is reported at the gather that would exceed the message
+length, before any of its bytes, at a header that arrives while the message
+is still short, or at the last descriptor of a chain that ends short. Every
+chain starts with a header, and a work request never continues into the
+chain of the next START.
+
+An error entry has DONE clear, unless the descriptor had already completed,
+in which case DONE and ERROR are both set in a second write. BAD_POINTER at
+START, LINK_DOWN and RESET write no status entry. DESC_READ_ERROR is written
+at the first descriptor of the failed fetch. RETRY_LIMIT is written at the
+header of the oldest unacknowledged work request. Status writes of one work
+request go in descriptor order, and a table's interrupt follows its LAST_PTR
+entry.
 
 8.3 Error codes
 ---------------
@@ -728,6 +773,11 @@ PENDING is set is rejected: the captured window is kept, START_REJECTED is
 set and the rejection is counted. START_REJECTED clears at the next accepted
 START. A START on a queue stopped by an error restarts it and clears the
 error. Writes to the other window registers never affect a running queue.
+A queue is running while a walk is in progress, while it has frames in the
+pipeline or unacknowledged, while write-backs are pending, and while an
+error drains. A pending doorbell is taken when the walk ends, without
+waiting for acknowledgements. A START captured as pending is accepted and
+clears START_REJECTED. The queue context is latched at the START write.
 
 9 Registers
 ===========
