@@ -131,6 +131,7 @@ class QueueState:
     def __init__(self, queue):
         self.queue = queue
         self.context = QueueContext()
+        self.context_registers = QueueContext()
         self.window = None
         self.pending = None
         self.walk = None
@@ -246,13 +247,13 @@ class PortEngine:
 
     def set_queue_context(self, queue, dest_mac, queue_pair, interrupt_address=0,
                           interrupt_data=0):
-        self.queues[queue].context = QueueContext(dest_mac, queue_pair, interrupt_address,
-                                                  interrupt_data)
+        self.queues[queue].context_registers = QueueContext(dest_mac, queue_pair,
+                                                            interrupt_address, interrupt_data)
 
     def start(self, queue, table, first_ptr, last_ptr, control):
         state = self.queues[queue]
         window = Window(table, first_ptr & 0x7F, last_ptr & 0x7F, control & 3,
-                        replace(state.context))
+                        replace(state.context_registers))
         if self._running(state):
             if state.pending is None:
                 state.pending = window
