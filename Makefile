@@ -18,7 +18,7 @@ export TMPDIR ?= /tmp
 
 FILE_LISTS := rtl/common/files.f rtl/hlink/files.f rtl/hlink/cpl_router.f \
               rtl/regbus/files.f rtl/desc/files.f rtl/port/files.f \
-              rtl/xport/files.f rtl/top/files.f
+              rtl/xport/files.f rtl/mgmt/files.f rtl/mon/files.f rtl/top/files.f
 RTL        := $(shell cat $(wildcard $(FILE_LISTS)) 2>/dev/null | sed -e 's/\#.*//' | grep -v '^\s*$$')
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
 LPF        := constraints/$(TOP).lpf
@@ -59,7 +59,7 @@ lint:
 	$(PYTHON) scripts/lint.py --top $(TOP) $(RTL)
 
 unit:
-	$(PYTHON) -m pytest -q tests/unit
+	$(PYTHON) -m pytest -q tests/unit model/selftest
 
 pins: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/check_pins.py --netlist $< $(LPF)

@@ -187,7 +187,7 @@ TX         4       16 b   150 Mword/s    300 MB/s
 Lane *i* carries word bits [4i+3:4i], with bit 4i+3 sent first. Byte *b* of a
 word is word bits [8b+7:8b], so byte 0 is lanes 0 and 1. The bridge forwards
 its clock centred in the data eye. The adapter forwards its clock edge
-aligned, and the bridge centres it (assumed bridge capability, Section 11.6).
+aligned, and the bridge centres it (assumed bridge capability, Section 12.1).
 
 The frame lane carries one of three 4-UI codes per word, first UI first. The
 only 0-to-1 transition of the frame lane is at a word boundary, which is what
@@ -415,6 +415,8 @@ multichannel chained DMA controller paper (Section 2.1, Tables 1 and 2). A
 table at base address *B* (4-byte aligned) holds a status table of 128
 4-byte entries at *B* and up to 128 descriptors of 32 bytes at *B* + 0x200.
 Descriptor *i* is at *B* + 0x200 + 32 *i* and its status entry at *B* + 4 *i*.
+Every dword of a descriptor and every status entry is little-endian in host
+memory.
 
 Each descriptor is eight dwords, as given below.
 
@@ -625,7 +627,8 @@ dropped and counted.
 -------------
 
 PSNs are 24 bits per queue and start at 0 in every generation. A queue has
-at most WINDOW (default 8) unacknowledged frames. A timer per queue runs
+at most WINDOW (default 8) unacknowledged frames. A timer per queue of
+GBN_TIMEOUT (default 1 ms) runs
 while the queue has unacknowledged frames and restarts whenever the oldest
 unacknowledged frame is sent or an ACK advances. When it expires, or a NAK
 arrives, the queue replays from its oldest unacknowledged frame. Every
@@ -734,7 +737,8 @@ chain of the next START.
 An error entry has DONE clear, unless the descriptor had already completed,
 in which case DONE and ERROR are both set in a second write. BAD_POINTER at
 START, LINK_DOWN and RESET write no status entry. DESC_READ_ERROR is written
-at the first descriptor of the failed fetch. RETRY_LIMIT is written at the
+at the first descriptor of the failed fetch, with ID 0 because the descriptor
+was never read. RETRY_LIMIT is written at the
 header of the oldest unacknowledged work request. Status writes of one work
 request go in descriptor order, and a table's interrupt follows its LAST_PTR
 entry.
@@ -753,7 +757,7 @@ Code    Name                Cause
 0x03    LENGTH_MISMATCH     gather lengths do not add up to the header's message length
 0x04    MISSING_HEADER      a gather descriptor where a header is expected
 0x05    CHAIN_LOOP          the walker found a loop (Section 5.3)
-0x06    BAD_POINTER         LAST_PTR below FIRST_PTR
+0x06    BAD_POINTER         LAST_PTR below FIRST_PTR, or a next-table LAST_PTR above 127
 0x07    READ_ERROR          a data completion with error status
 0x08    DESC_READ_ERROR     a descriptor completion with error status
 0x09    PARITY              a ROB parity error at retirement
@@ -837,7 +841,7 @@ the value of every write before it.
 Each queue's INTR_MODERATION holds a count threshold and a timer. An
 interrupt is held until the count of held interrupts reaches the threshold
 or the timer, started at the first held interrupt, expires. A threshold of 0
-or 1 sends every interrupt at once.
+or 1 sends every interrupt at once, and 0 is the reset value.
 
 10 Internal Interfaces
 ======================
@@ -1188,3 +1192,67 @@ needs 16 to 32 MRD packets of 18 bytes and, with done-all set, 17 MWR status
 writes of 20 bytes. Four ports therefore send at most 4 x 30,000 x (32 x 18 +
 17 x 20) = 110 MB/s, plus descriptor fetches and CRD packets of under 5 MB/s,
 against 300 MB/s.
+
+12 External Interface Timing
+============================
+
+12.1 Bridge link
+----------------
+
+Each lane's unit interval is 1.667 ns at 600 Mb/s. The receiver needs no
+fixed setup and hold budget because the DELAYF scan of Section 4.2 measures
+each lane's eye and centres the sampling point in it. The budget below states
+what the scan must find. Figures marked assumed are the bridge's and the
+board's, not the adapter's.
+
+=============================================  ===========  ===================
+Item                                           Figure       Source
+=============================================  ===========  ===================
+Unit interval                                  1,667 ps     600 Mb/s
+Bridge output skew, lane to lane               ±200 ps      assumed
+Board trace skew, lane to lane                 ±100 ps      assumed
+Forwarded clock jitter, peak to peak           150 ps       assumed
+DELAYF step                                    25 ps        device
+Scan step (4 taps)                             100 ps
+Minimum eye at the pins                        700 ps       assumed
+Scan resolution lost at both edges             200 ps
+Eye left after centring                        ±250 ps
+=============================================  ===========  ===================
+
+Skew beyond one UI is removed by the deskew of Section 4.2 (up to 7 UI lead
+and 8 UI lag). In the transmit direction the adapter forwards its clock edge
+aligned from the same ODDRX2F timing as its data, with an output skew of at
+most ±150 ps (assumed from the ECLK tree), and the bridge centres the clock
+in its receiver (assumed bridge capability).
+
+12.2 RGMII
+----------
+
+The PHYs use their internal RGMII delays in both directions (assumed PHY
+configuration, set through MDIO). TXC leaves edge aligned from an ODDRX1F
+like its data, so the PHY's 2 ns internal delay gives it setup and hold. RXC
+arrives centred, about 2 ns after the data edge, and a DELAYG on every RX
+data and control input absorbs the clock insertion delay from the PCLK pin
+to the IDDRX1F.
+
+=============================================  ===========  ===================
+Item                                           Figure       Source
+=============================================  ===========  ===================
+Half period at 125 MHz                         4,000 ps
+PHY RX clock delay after data                  1,200 to     assumed, RGMII
+                                               2,000 ps     with internal delay
+Board skew, RXC to RXD                         ±100 ps      assumed
+PHY TX setup and hold needed at the pins       1,000 ps     assumed, RGMII
+                                               each
+Adapter TX skew, TXC to TXD                    ±200 ps      assumed from the
+                                                            IOLOGIC placement
+=============================================  ===========  ===================
+
+12.3 Management and flash
+-------------------------
+
+MDC runs at 2.5 MHz or less from ``clk_ref`` with MDIO changed half a period
+after the MDC rising edge, far inside the 10 ns setup and hold of clause 22.
+The flash clock comes from USRMCLK at 12.5 MHz or less, against the 50 MHz
+or more that serial NOR flash parts accept (assumed part class).
+
