@@ -40,7 +40,13 @@ def main():
             print(f"lint: {tool} not found")
             return 1
 
-    models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "sim" / "ecp5").glob("*.sv"))
+    models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "sim" / "ecp5").glob("*.v"))
+    if not models:
+        print("lint: no primitive models in sim/ecp5")
+        return 1
+    cells = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
+    cells = f"{cells}/ecp5/cells_bb.v"
+    boxes = " ".join(f"--blackboxed-module {pathlib.Path(model).stem}" for model in models)
     sources = args.sources
     missing = [source for source in sources if not (ROOT / source).is_file()]
     if missing:
@@ -51,11 +57,12 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     checks = [
         run("verilator", ["verilator", "--lint-only", "-Wall", "-Wno-DECLFILENAME", "--timing",
-                          "--top-module", args.top, "-Isim/ecp5", *sources, *models]),
+                          "--timescale", "1ps/1fs", "--top-module", args.top, *sources, *models]),
         run("icarus", ["iverilog", "-g2012", "-s", args.top, "-o", str(build / "lint.vvp"),
                        *sources, *models]),
         run("slang", ["yosys", "-q", "-p",
-                      f"read_slang --top {args.top} {' '.join(sources)}; hierarchy -check -top {args.top}"]),
+                      f"read_slang --top {args.top} {boxes} {' '.join(sources)} {cells}; "
+                      f"hierarchy -check -top {args.top}"]),
     ]
     return 0 if all(checks) else 1
 

@@ -9,7 +9,14 @@ set rtl  [split [string trim $::env(RTL)]]
 # ----------------------------------------------------------------------------
 # Read and elaborate
 # ----------------------------------------------------------------------------
-yosys read_slang --top $top {*}$rtl
+# Device primitives are elaborated as black boxes from Yosys's own cell
+# declarations, because slang sees no parameters on a Yosys -lib black box.
+set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+set boxes {}
+foreach model [lsort [glob sim/ecp5/*.v]] {
+    lappend boxes --blackboxed-module [file rootname [file tail $model]]
+}
+yosys read_slang --top $top {*}$boxes {*}$rtl $cells
 yosys hierarchy -check -top $top
 
 # ----------------------------------------------------------------------------

@@ -6,24 +6,11 @@ module clock_watchdog #(
     parameter int LOST_CYCLES    = 64,
     parameter int PRESENT_CYCLES = 1024
 ) (
-    input  logic monitored_clk,
+    input  logic toggle,
     input  logic clk_ref,
     input  logic reset,
     output logic clock_lost
 );
-
-    // ------------------------------------------------------------------------
-    // Divide by 16 in the monitored domain
-    // ------------------------------------------------------------------------
-    // The divider has no reset because its domain may have none while its
-    // clock is missing. Its power-up value only keeps 4-state simulation out
-    // of X, since only its toggling is observed.
-    /* verilator lint_off PROCASSINIT */
-    logic [3:0] divider = 4'd0;
-    /* verilator lint_on PROCASSINIT */
-
-    always_ff @(posedge monitored_clk)
-        divider <= divider + 4'd1;
 
     // ------------------------------------------------------------------------
     // Edge detection in clk_ref
@@ -35,7 +22,7 @@ module clock_watchdog #(
     sync_bit toggle_sync (
         .clk   (clk_ref),
         .reset (reset),
-        .d     (divider[3]),
+        .d     (toggle),
         .q     (toggle_synced)
     );
 
