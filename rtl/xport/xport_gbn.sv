@@ -1,0 +1,494 @@
+// ============================================================================
+// xport_gbn.sv : go-back-N sender state of sixteen queues
+// ============================================================================
+
+// One engine serves every queue, one event at a time: a PSN for the framer,
+// a sent frame, an acknowledgement, or a timer that has run out. PSNs are
+// kept as the oldest unacknowledged PSN of the queue and small offsets from
+// it, which hold because a queue never has more than eight frames out. Every
+// write to the queue state is made from the engine's own queue register, one
+// cycle after the event is taken.
+module xport_gbn #(
+    parameter int TICK_CYCLES = 96
+) (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        link_down,
+
+    input  logic [3:0]  retry_limit,
+    input  logic [14:0] ack_timeout,
+    input  logic [63:0] replay_epoch,
+    output logic [15:0] replay_drop,
+    output logic [63:0] replay_drop_epoch,
+
+    // PSN for the frame the framer starts
+    input  logic        start_request,
+    input  logic [3:0]  start_queue,
+    input  logic [7:0]  start_generation,
+    output logic        start_grant,
+    output logic        start_drop,
+    output logic [23:0] start_psn,
+
+    // committed and aborted frames
+    input  logic        record_valid,
+    input  logic [3:0]  record_queue,
+    input  logic [2:0]  record_slot,
+    input  logic [8:0]  record_data,
+    input  logic        abort_valid,
+    input  logic [3:0]  abort_queue,
+    input  logic [16:0] abort_report,
+
+    // frames the MAC has sent
+    input  logic        sent_valid,
+    output logic        sent_ready,
+    input  logic [11:0] sent_entry,
+
+    // acknowledgements
+    input  logic        ack_valid,
+    output logic        ack_ready,
+    input  logic [36:0] ack_entry,
+
+    output logic        replay_valid,
+    output logic [3:0]  replay_queue,
+    output logic [23:0] replay_psn,
+
+    output logic        frame_done_valid,
+    output logic [3:0]  frame_done_queue,
+    output logic [7:0]  frame_done_request_id,
+    output logic        frame_done_message_last,
+    output logic [7:0]  frame_done_error
+);
+
+    localparam logic [7:0] RETRY_LIMIT_ERROR = 8'h0A;
+
+    typedef enum logic [3:0] {
+        E_IDLE,
+        E_START,
+        E_SENT,
+        E_ACK,
+        E_CHECK,
+        E_RETIRE,
+        E_EXPIRE,
+        E_REPLAY,
+        E_LIMIT
+    } engine_t;
+
+    engine_t state;
+
+    // ------------------------------------------------------------------------
+    // Queue state
+    // ------------------------------------------------------------------------
+    logic [15:0] known;
+    logic [15:0] stopped;
+    logic [15:0] armed;
+    logic [15:0] drop_armed;
+    logic [23:0] oldest      [0:15];
+    logic [7:0]  generation  [0:15];
+    logic [3:0]  next_offset [0:15];
+    logic [3:0]  high_offset [0:15];
+    logic [3:0]  skip        [0:15];
+    logic [3:0]  retries     [0:15];
+    logic [15:0] deadline    [0:15];
+    logic [3:0]  drop_epoch  [0:15];
+
+    // ------------------------------------------------------------------------
+    // Timer base
+    // ------------------------------------------------------------------------
+    logic [6:0]  prescale;
+    logic [15:0] now;
+    logic [15:0] renewed;
+
+    assign renewed = now + {1'b0, ack_timeout};
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            prescale <= 7'd0;
+            now      <= 16'd0;
+        end else if (prescale == 7'(TICK_CYCLES - 1)) begin
+            prescale <= 7'd0;
+            now      <= now + 16'd1;
+        end else begin
+            prescale <= prescale + 7'd1;
+        end
+    end
+
+    // one queue per cycle is checked for a timer that has run out
+    logic [3:0]  scan;
+    logic [15:0] scan_age;
+    logic        scan_expired;
+
+    assign scan_age     = now - deadline[scan];
+    assign scan_expired = armed[scan] && !stopped[scan] && scan_age < 16'h8000;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) scan <= 4'd0;
+        else       scan <= scan + 4'd1;
+    end
+
+    // ------------------------------------------------------------------------
+    // PSN allocation
+    // ------------------------------------------------------------------------
+    // The framer's queue is looked up every cycle and the answer registered.
+    // The framer holds its request for at least a cycle, and a grant needs
+    // the engine to have been idle in the cycle before, so the answer is
+    // never older than the queue state. An abort stops its queue a cycle
+    // later, so no frame starts in that cycle or the next.
+    logic        lookup_new_generation;
+    logic        lookup_drop;
+    logic        lookup_full;
+    logic [3:0]  lookup_offset;
+    logic [23:0] lookup_psn;
+    logic        idle_before;
+    logic        abort_before;
+    logic        start_taken;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            lookup_new_generation <= 1'b1;
+            lookup_drop           <= 1'b0;
+            lookup_full           <= 1'b0;
+            lookup_offset         <= 4'd0;
+            lookup_psn            <= 24'd0;
+            idle_before           <= 1'b0;
+            abort_before          <= 1'b0;
+        end else begin
+            lookup_new_generation <= !known[start_queue] || generation[start_queue] != start_generation;
+            lookup_drop           <= known[start_queue] && generation[start_queue] == start_generation
+                                  && (stopped[start_queue] || skip[start_queue] != 4'd0);
+            lookup_full           <= known[start_queue] && generation[start_queue] == start_generation
+                                  && !stopped[start_queue] && skip[start_queue] == 4'd0
+                                  && next_offset[start_queue][3];
+            lookup_offset         <= next_offset[start_queue];
+            lookup_psn            <= oldest[start_queue] + 24'(next_offset[start_queue]);
+            idle_before           <= state == E_IDLE;
+            abort_before          <= abort_valid;
+        end
+    end
+
+    assign start_grant = state == E_IDLE && idle_before && !abort_valid && !abort_before
+                      && !lookup_full;
+    assign start_drop  = lookup_drop;
+    assign start_psn   = lookup_new_generation ? 24'd0 : lookup_psn;
+    assign start_taken = start_request && start_grant;
+
+    // ------------------------------------------------------------------------
+    // Event selection
+    // ------------------------------------------------------------------------
+    logic take_sent;
+    logic take_ack;
+    logic take_expiry;
+
+    assign take_sent   = state == E_IDLE && !start_taken && sent_valid;
+    assign take_ack    = state == E_IDLE && !start_taken && !sent_valid && ack_valid;
+    assign take_expiry = state == E_IDLE && !start_taken && !sent_valid && !ack_valid
+                      && scan_expired;
+    assign sent_ready  = take_sent;
+    assign ack_ready   = take_ack;
+
+    // ------------------------------------------------------------------------
+    // Event in progress
+    // ------------------------------------------------------------------------
+    logic [3:0]  queue;
+    logic        event_new_generation;
+    logic        event_drop;
+    logic [3:0]  event_offset;
+    logic [7:0]  event_generation;
+    logic        event_nak;
+    logic [23:0] event_psn;
+    logic [23:0] distance;
+    logic [3:0]  ack_distance;
+    logic        ack_near;
+    logic        ack_matches;
+    logic [3:0]  ack_high;
+    logic        ack_accepted;
+    logic [3:0]  ack_count;
+    logic [3:0]  retire_left;
+    logic [2:0]  retire_slot;
+    logic        read_pending;
+    logic        stall;
+    logic        retired_all;
+    logic        finish;
+    logic        replaying;
+    logic        limit_reached;
+    logic        limit_hit;
+    logic        sent_oldest;
+
+    // The acknowledgement is checked over two cycles: the distance from the
+    // oldest PSN first, then the window.
+    assign distance      = event_psn - oldest[queue];
+    assign ack_accepted  = ack_matches && ack_near && ack_distance < ack_high;
+    assign stall         = abort_valid;
+    assign retired_all   = retire_left == 4'd0 && !read_pending;
+    assign finish        = state == E_RETIRE && !stall && retired_all;
+    assign replaying     = state == E_REPLAY && !limit_hit;
+    assign limit_reached = state == E_LIMIT && !stall;
+    assign sent_oldest   = state == E_SENT && known[queue] && high_offset[queue] != 4'd0
+                        && event_psn[7:0] == oldest[queue][7:0];
+
+    // ------------------------------------------------------------------------
+    // Records of frames out, by queue and PSN
+    // ------------------------------------------------------------------------
+    logic        record_read;
+    logic        limit_read;
+    logic [8:0]  record_address;
+    // Only the low nine bits of the RAM word are used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] record_out;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign limit_read     = state == E_REPLAY && limit_hit;
+    assign record_read    = limit_read || (state == E_RETIRE && !stall && retire_left != 4'd0);
+    assign record_address = {2'b00, queue, limit_read ? oldest[queue][2:0] : retire_slot};
+
+    xport_ram #(.LANES(1)) records (
+        .write_clk     (clk),
+        .write_enable  (record_valid),
+        .write_address ({2'b00, record_queue, record_slot}),
+        .write_data    ({27'd0, record_data}),
+        .read_clk      (clk),
+        .read_enable   (record_read),
+        .read_address  (record_address),
+        .read_data     (record_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Engine
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            state                <= E_IDLE;
+            queue                <= 4'd0;
+            event_new_generation <= 1'b0;
+            event_drop           <= 1'b0;
+            event_offset         <= 4'd0;
+            event_generation     <= 8'd0;
+            event_nak            <= 1'b0;
+            event_psn            <= 24'd0;
+            ack_distance         <= 4'd0;
+            ack_near             <= 1'b0;
+            ack_matches          <= 1'b0;
+            ack_high             <= 4'd0;
+            ack_count            <= 4'd0;
+            limit_hit            <= 1'b0;
+            retire_left          <= 4'd0;
+            retire_slot          <= 3'd0;
+            read_pending         <= 1'b0;
+            replay_valid         <= 1'b0;
+            replay_queue         <= 4'd0;
+            replay_psn           <= 24'd0;
+        end else begin
+            replay_valid <= 1'b0;
+            case (state)
+                E_IDLE: begin
+                    if (start_taken) begin
+                        queue                <= start_queue;
+                        event_new_generation <= lookup_new_generation;
+                        event_drop           <= lookup_drop;
+                        event_offset         <= lookup_offset;
+                        event_generation     <= start_generation;
+                        state                <= E_START;
+                    end else if (take_sent) begin
+                        queue     <= sent_entry[11:8];
+                        event_psn <= {16'd0, sent_entry[7:0]};
+                        state     <= E_SENT;
+                    end else if (take_ack) begin
+                        {event_nak, event_generation, queue, event_psn} <= ack_entry;
+                        state <= E_ACK;
+                    end else if (take_expiry) begin
+                        queue <= scan;
+                        state <= E_EXPIRE;
+                    end
+                end
+
+                E_START, E_SENT: state <= E_IDLE;
+
+                E_ACK: begin
+                    ack_distance <= distance[3:0];
+                    ack_near     <= distance[23:4] == 20'd0;
+                    ack_matches  <= known[queue] && event_generation == generation[queue];
+                    ack_high     <= high_offset[queue];
+                    retire_slot  <= oldest[queue][2:0];
+                    state        <= E_CHECK;
+                end
+
+                E_CHECK: begin
+                    ack_count   <= event_nak ? ack_distance : ack_distance + 4'd1;
+                    retire_left <= event_nak ? ack_distance : ack_distance + 4'd1;
+                    if (!ack_accepted)
+                        state <= E_IDLE;
+                    else if (event_nak && ack_distance == 4'd0)
+                        state <= E_EXPIRE;
+                    else
+                        state <= E_RETIRE;
+                end
+
+                E_RETIRE: begin
+                    if (!stall) begin
+                        read_pending <= retire_left != 4'd0;
+                        if (retire_left != 4'd0) begin
+                            retire_left <= retire_left - 4'd1;
+                            retire_slot <= retire_slot + 3'd1;
+                        end
+                        if (retired_all && event_nak)
+                            state <= E_EXPIRE;
+                        else if (retired_all)
+                            state <= E_IDLE;
+                    end
+                end
+
+                E_EXPIRE: begin
+                    limit_hit <= retries[queue] >= retry_limit;
+                    state     <= E_REPLAY;
+                end
+
+                E_REPLAY: begin
+                    if (limit_hit) begin
+                        state <= E_LIMIT;
+                    end else begin
+                        replay_valid <= 1'b1;
+                        replay_queue <= queue;
+                        replay_psn   <= oldest[queue];
+                        state        <= E_IDLE;
+                    end
+                end
+
+                E_LIMIT: begin
+                    if (!stall)
+                        state <= E_IDLE;
+                end
+
+                default: state <= E_IDLE;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Queue flags
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            known      <= 16'd0;
+            stopped    <= 16'd0;
+            armed      <= 16'd0;
+            drop_armed <= 16'd0;
+        end else begin
+            for (int q = 0; q < 16; q++)
+                if (drop_armed[q] && replay_epoch[4*q +: 4] != drop_epoch[q])
+                    drop_armed[q] <= 1'b0;
+
+            if (state == E_START && event_new_generation) begin
+                known[queue]      <= 1'b1;
+                stopped[queue]    <= 1'b0;
+                armed[queue]      <= 1'b0;
+                drop_armed[queue] <= 1'b0;
+            end
+
+            if (sent_oldest)
+                armed[queue] <= 1'b1;
+
+            if (finish)
+                armed[queue] <= high_offset[queue] != ack_count;
+
+            if (replaying) begin
+                armed[queue]      <= 1'b1;
+                drop_armed[queue] <= 1'b1;
+            end
+
+            if (limit_reached) begin
+                armed[queue]      <= 1'b0;
+                stopped[queue]    <= 1'b1;
+                drop_armed[queue] <= 1'b0;
+            end
+
+            if (abort_valid)
+                stopped[abort_queue] <= 1'b1;
+
+            // A link down fences every queue, so none of them replays.
+            // Acknowledgements of frames already sent still retire them.
+            if (link_down) begin
+                stopped    <= 16'hFFFF;
+                armed      <= 16'd0;
+                drop_armed <= 16'd0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Queue counters and PSNs
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (state == E_START) begin
+            if (event_new_generation) begin
+                oldest[queue]      <= 24'd0;
+                generation[queue]  <= event_generation;
+                next_offset[queue] <= 4'd1;
+                high_offset[queue] <= 4'd1;
+                skip[queue]        <= 4'd0;
+                retries[queue]     <= 4'd0;
+            end else if (event_drop && skip[queue] != 4'd0 && !stopped[queue]) begin
+                skip[queue] <= skip[queue] - 4'd1;
+            end else if (!event_drop) begin
+                next_offset[queue] <= event_offset + 4'd1;
+                if (event_offset + 4'd1 > high_offset[queue])
+                    high_offset[queue] <= event_offset + 4'd1;
+            end
+        end
+
+        if (sent_oldest)
+            deadline[queue] <= renewed;
+
+        if (finish) begin
+            oldest[queue]      <= oldest[queue] + 24'(ack_count);
+            high_offset[queue] <= high_offset[queue] - ack_count;
+            retries[queue]     <= 4'd0;
+            deadline[queue]    <= renewed;
+            if (next_offset[queue] >= ack_count) begin
+                next_offset[queue] <= next_offset[queue] - ack_count;
+            end else begin
+                next_offset[queue] <= 4'd0;
+                skip[queue]        <= skip[queue] + ack_count - next_offset[queue];
+            end
+        end
+
+        if (replaying) begin
+            retries[queue]     <= retries[queue] + 4'd1;
+            next_offset[queue] <= 4'd0;
+            skip[queue]        <= 4'd0;
+            deadline[queue]    <= renewed;
+            drop_epoch[queue]  <= replay_epoch[4*queue +: 4];
+        end
+    end
+
+    assign replay_drop = drop_armed;
+
+    for (genvar q = 0; q < 16; q++) begin : gen_drop_epoch
+        assign replay_drop_epoch[4*q +: 4] = drop_epoch[q];
+    end
+
+    // ------------------------------------------------------------------------
+    // Completion events
+    // ------------------------------------------------------------------------
+    // An aborted frame is reported at once. The engine holds its own report
+    // for that cycle, and the record RAM keeps its output meanwhile.
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            frame_done_valid        <= 1'b0;
+            frame_done_queue        <= 4'd0;
+            frame_done_request_id   <= 8'd0;
+            frame_done_message_last <= 1'b0;
+            frame_done_error        <= 8'd0;
+        end else begin
+            frame_done_valid <= abort_valid || (state == E_RETIRE && read_pending) || state == E_LIMIT;
+            if (abort_valid) begin
+                frame_done_queue <= abort_queue;
+                {frame_done_error, frame_done_message_last, frame_done_request_id} <= abort_report;
+            end else begin
+                frame_done_queue        <= queue;
+                frame_done_request_id   <= record_out[8:1];
+                frame_done_message_last <= record_out[0];
+                frame_done_error        <= state == E_LIMIT ? RETRY_LIMIT_ERROR : 8'd0;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,52 @@
+// ============================================================================
+// xport_sent_log.sv : committed frames in wire order, released when sent
+// ============================================================================
+
+module xport_sent_log (
+    input  logic        clk,
+    input  logic        reset,
+
+    input  logic        push,
+    input  logic [11:0] push_entry,
+    output logic        full,
+
+    input  logic [7:0]  sent_count,
+    output logic        sent_valid,
+    input  logic        sent_ready,
+    output logic [11:0] sent_entry
+);
+
+    localparam int ENTRIES = 32;
+
+    logic [11:0] entries [0:ENTRIES-1];
+    logic [5:0]  write_pointer;
+    logic [5:0]  read_pointer;
+    logic [7:0]  released;
+
+    // Pushes arrive a cycle after the framer checks full, and full itself is
+    // registered, so two entries are kept in hand.
+    assign sent_valid = sent_count != released && write_pointer != read_pointer;
+    assign sent_entry = entries[read_pointer[4:0]];
+
+    always_ff @(posedge clk)
+        if (push)
+            entries[write_pointer[4:0]] <= push_entry;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            write_pointer <= 6'd0;
+            read_pointer  <= 6'd0;
+            released      <= 8'd0;
+            full          <= 1'b0;
+        end else begin
+            full <= (write_pointer - read_pointer) >= 6'(ENTRIES - 2);
+            if (push)
+                write_pointer <= write_pointer + 6'd1;
+            if (sent_valid && sent_ready) begin
+                read_pointer <= read_pointer + 6'd1;
+                released     <= released + 8'd1;
+            end
+        end
+    end
+
+endmodule

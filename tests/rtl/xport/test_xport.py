@@ -1,0 +1,912 @@
+# ============================================================================
+# test_xport.py : transport unit smoke tests through the RGMII PHY model
+# ============================================================================
+
+import random
+import struct
+import zlib
+from dataclasses import dataclass, field
+
+import cocotb
+from cocotb.triggers import ClockCycles, ReadOnly, RisingEdge, Timer
+
+PORT = 1
+PORT_MAC = 0x02_5A_00_00_10_01
+PEER_MAC = 0x02_00_00_00_00_AA
+ETHERTYPE = 0x88B5
+MIN_GAP = 12
+RETRY_LIMIT = 3
+ACK_TIMEOUT = 120
+TICK_NS = 96 * 32 / 3
+
+OPCODE_FIRST = 0x00
+OPCODE_MIDDLE = 0x01
+OPCODE_LAST = 0x02
+OPCODE_ONLY = 0x03
+OPCODE_ACK = 0x11
+OPCODE_NAK = 0x12
+
+READ_ERROR = 0x07
+PARITY = 0x09
+RETRY_LIMIT_ERROR = 0x0A
+
+
+# ----------------------------------------------------------------------------
+# Reference frames
+# ----------------------------------------------------------------------------
+def opcode_for(message_offset, payload_length, message_length):
+    first = message_offset == 0
+    last = message_offset + payload_length == message_length
+    if first and last:
+        return OPCODE_ONLY
+    if first:
+        return OPCODE_FIRST
+    if last:
+        return OPCODE_LAST
+    return OPCODE_MIDDLE
+
+
+def transport_header(opcode, generation, queue_pair, source_queue, psn, remote_address,
+                     remote_key, message_length, payload_length, message_offset):
+    return (struct.pack(">BBHB", opcode, generation, queue_pair, source_queue)
+            + psn.to_bytes(3, "big")
+            + struct.pack(">QIIHHI", remote_address, remote_key, message_length,
+                          payload_length, 0, message_offset))
+
+
+def ethernet_frame(dest_mac, source_mac, header, payload):
+    body = (dest_mac.to_bytes(6, "big") + source_mac.to_bytes(6, "big")
+            + ETHERTYPE.to_bytes(2, "big") + header + payload)
+    body += bytes(max(0, 60 - len(body)))
+    return body + zlib.crc32(body).to_bytes(4, "little")
+
+
+def ack_frame(opcode, generation, source_queue, psn, dest_mac=PORT_MAC, ethertype=ETHERTYPE,
+              bad_fcs=False):
+    header = (struct.pack(">BBHB", opcode, generation, 0, source_queue) + psn.to_bytes(3, "big")
+              + bytes(24))
+    body = (dest_mac.to_bytes(6, "big") + PEER_MAC.to_bytes(6, "big")
+            + ethertype.to_bytes(2, "big") + header)
+    body += bytes(60 - len(body))
+    fcs = zlib.crc32(body) ^ (0xFFFF if bad_fcs else 0)
+    return body + fcs.to_bytes(4, "little")
+
+
+def parse_data_frame(data):
+    header = data[14:46]
+    return {"opcode": header[0], "generation": header[1], "source_queue": header[4],
+            "psn": int.from_bytes(header[5:8], "big")}
+
+
+@dataclass
+class Frame:
+    queue: int
+    payload: bytes
+    message_offset: int = 0
+    message_length: int = 0
+    remote_address: int = 0
+    remote_key: int = 0
+    dest_mac: int = PEER_MAC
+    queue_pair: int = 0
+    generation: int = 1
+    replay_epoch: int = 0
+    request_id: int = 0
+    abort_code: int = 0
+    stall: float = 0.0
+    psn: int = field(default=-1)
+
+    def __post_init__(self):
+        if self.message_length == 0:
+            self.message_length = self.message_offset + len(self.payload)
+
+    @property
+    def message_last(self):
+        return self.message_offset + len(self.payload) == self.message_length
+
+    def wire_bytes(self):
+        header = transport_header(
+            opcode_for(self.message_offset, len(self.payload), self.message_length),
+            self.generation, self.queue_pair, PORT * 16 + self.queue, self.psn,
+            self.remote_address, self.remote_key, self.message_length, len(self.payload),
+            self.message_offset)
+        return ethernet_frame(self.dest_mac, PORT_MAC, header, self.payload)
+
+
+class PsnModel:
+    """PSN per queue, restarted at 0 by a new generation."""
+
+    def __init__(self):
+        self.state = {}
+
+    def assign(self, frame):
+        generation, psn = self.state.get(frame.queue, (None, 0))
+        if generation != frame.generation:
+            psn = 0
+        frame.psn = psn
+        self.state[frame.queue] = (frame.generation, (psn + 1) % (1 << 24))
+
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+class Bench:
+    def __init__(self, dut):
+        self.dut = dut
+        self.received = []
+        self.gaps = []
+        self.bad = []
+        self.done = []
+        self.replays = []
+        self.rx_events = {"accepted": 0, "fcs": 0, "destination": 0, "ethertype": 0, "opcode": 0}
+        self.epochs = [0] * 16
+        self.psn = PsnModel()
+        self.auto_ack = True
+        self.ack_queue = []
+
+    async def reset(self):
+        dut = self.dut
+        dut.board_reset.value = 1
+        dut.rx_domain_reset.value = 0
+        dut.phy_reset_n.value = 0
+        dut.port_mac.value = PORT_MAC
+        dut.link_down.value = 0
+        dut.replay_epoch.value = 0
+        dut.frame_valid.value = 0
+        dut.payload_valid.value = 0
+        dut.payload_abort.value = 0
+        dut.payload_error_code.value = 0
+        dut.retry_limit.value = RETRY_LIMIT
+        dut.ack_timeout.value = ACK_TIMEOUT
+        dut.rx_clock_enable.value = 1
+        dut.send_valid.value = 0
+        dut.send_last.value = 0
+        await Timer(100, "ns")
+        dut.board_reset.value = 0
+        dut.phy_reset_n.value = 1
+        for _ in range(40):
+            await RisingEdge(dut.core_clk)
+
+    def start_monitors(self):
+        cocotb.start_soon(self.wire_monitor())
+        cocotb.start_soon(self.done_monitor())
+        cocotb.start_soon(self.peer_sender())
+        cocotb.start_soon(self.rx_monitor())
+
+    async def wire_monitor(self):
+        dut = self.dut
+        current = bytearray()
+        while True:
+            await RisingEdge(dut.tx_sample_clk)
+            if int(dut.frame_start.value):
+                current = bytearray()
+                self.gaps.append(int(dut.frame_gap_bytes.value))
+            if int(dut.frame_byte_valid.value):
+                current.append(int(dut.frame_byte.value))
+            if int(dut.frame_end.value):
+                good = int(dut.frame_fcs_ok.value) and int(dut.frame_preamble_ok.value)
+                if not good:
+                    self.bad.append(bytes(current))
+                self.received.append(bytes(current))
+                if good and self.auto_ack and len(current) >= 46:
+                    fields = parse_data_frame(current)
+                    self.ack_queue.append(ack_frame(OPCODE_ACK, fields["generation"],
+                                                    fields["source_queue"], fields["psn"]))
+
+    async def peer_sender(self):
+        """Pushes queued frames into the PHY on its receive clock."""
+        dut = self.dut
+        while True:
+            await RisingEdge(dut.rxc)
+            if not self.ack_queue:
+                continue
+            frame = self.ack_queue.pop(0)
+            for index, value in enumerate(frame):
+                dut.send_byte.value = value
+                dut.send_last.value = int(index == len(frame) - 1)
+                dut.send_valid.value = 1
+                while True:
+                    await ReadOnly()
+                    taken = int(dut.send_ready.value)
+                    await RisingEdge(dut.rxc)
+                    if taken:
+                        break
+            dut.send_valid.value = 0
+            dut.send_last.value = 0
+
+    def send_peer(self, frame):
+        self.ack_queue.append(frame)
+
+    async def rx_monitor(self):
+        dut = self.dut
+        signals = {"accepted": dut.rx_ack_accepted, "fcs": dut.rx_drop_fcs,
+                   "destination": dut.rx_drop_destination, "ethertype": dut.rx_drop_ethertype,
+                   "opcode": dut.rx_drop_opcode}
+        while True:
+            await RisingEdge(dut.rxc)
+            await ReadOnly()
+            for name, signal in signals.items():
+                if int(signal.value):
+                    self.rx_events[name] += 1
+
+    async def done_monitor(self):
+        dut = self.dut
+        while True:
+            await RisingEdge(dut.core_clk)
+            await ReadOnly()
+            if int(dut.frame_done_valid.value):
+                self.done.append((int(dut.frame_done_queue.value),
+                                  int(dut.frame_done_request_id.value),
+                                  int(dut.frame_done_message_last.value),
+                                  int(dut.frame_done_error.value)))
+            if int(dut.replay_valid.value):
+                self.replays.append((int(dut.replay_queue.value), int(dut.replay_psn.value)))
+
+    def set_epoch(self, queue, epoch):
+        self.epochs[queue] = epoch
+        value = 0
+        for q, e in enumerate(self.epochs):
+            value |= (e & 0xF) << (4 * q)
+        self.dut.replay_epoch.value = value
+
+    async def push_info(self, frame):
+        dut = self.dut
+        dut.frame_queue.value = frame.queue
+        dut.frame_remote_address.value = frame.remote_address
+        dut.frame_remote_key.value = frame.remote_key
+        dut.frame_message_length.value = frame.message_length
+        dut.frame_message_offset.value = frame.message_offset
+        dut.frame_payload_length.value = len(frame.payload)
+        dut.frame_dest_mac.value = frame.dest_mac
+        dut.frame_queue_pair.value = frame.queue_pair
+        dut.frame_generation.value = frame.generation
+        dut.frame_replay_epoch.value = frame.replay_epoch
+        dut.frame_request_id.value = frame.request_id
+        dut.frame_valid.value = 1
+        while True:
+            await ReadOnly()
+            taken = int(dut.frame_ready.value)
+            await RisingEdge(dut.core_clk)
+            if taken:
+                break
+        dut.frame_valid.value = 0
+
+    async def push_payload(self, frame, stop_after=None, on_stop=None):
+        """Send the payload beats; with stop_after, halt after that many beats."""
+        dut = self.dut
+        payload = frame.payload
+        beats = [payload[i:i + 16] for i in range(0, len(payload), 16)]
+        for index, beat in enumerate(beats):
+            if stop_after is not None and index == stop_after:
+                if on_stop is not None:
+                    await on_stop()
+                return
+            while frame.stall and random.random() < frame.stall:
+                dut.payload_valid.value = 0
+                await RisingEdge(dut.core_clk)
+            last = index == len(beats) - 1
+            dut.payload_data.value = int.from_bytes(beat.ljust(16, b"\0"), "little")
+            dut.payload_count.value = len(beat)
+            dut.payload_last.value = int(last)
+            dut.payload_abort.value = int(last and frame.abort_code != 0)
+            dut.payload_error_code.value = frame.abort_code if last else 0
+            dut.payload_valid.value = 1
+            while True:
+                await ReadOnly()
+                taken = int(dut.payload_ready.value)
+                await RisingEdge(dut.core_clk)
+                if taken:
+                    break
+            dut.payload_valid.value = 0
+            dut.payload_abort.value = 0
+
+    async def send(self, frames):
+        """Push information ahead of payload, as the splitter and packer do."""
+        async def infos():
+            for frame in frames:
+                await self.push_info(frame)
+        info_task = cocotb.start_soon(infos())
+        for frame in frames:
+            await self.push_payload(frame)
+        await info_task
+
+    async def wait_wire(self, count, limit_us=400):
+        for _ in range(limit_us):
+            if len(self.received) >= count:
+                return
+            await Timer(1, "us")
+        raise AssertionError(f"{len(self.received)} frames on the wire, {count} expected")
+
+    async def settle(self, microseconds=10):
+        await Timer(microseconds, "us")
+
+    def expect(self, frames):
+        """Frames that reach the wire, with their PSNs, in order."""
+        expected = []
+        for frame in frames:
+            self.psn.assign(frame)
+            if frame.abort_code == 0:
+                expected.append(frame)
+        return expected
+
+    def check_wire(self, expected, start=0):
+        got = self.received[start:]
+        assert not self.bad, f"{len(self.bad)} frames with a bad FCS or preamble"
+        assert len(got) == len(expected), (
+            f"{len(got)} frames received, {len(expected)} expected: "
+            f"{[parse_data_frame(d) for d in got if len(d) >= 46]}")
+        for index, (frame, data) in enumerate(zip(expected, got)):
+            want = frame.wire_bytes()
+            if data != want:
+                if len(data) >= 46:
+                    frame_fields = parse_data_frame(data)
+                    cocotb.log.info("frame %d on the wire: %s", index, frame_fields)
+                first = next((i for i in range(min(len(data), len(want))) if data[i] != want[i]),
+                             min(len(data), len(want)))
+                raise AssertionError(
+                    f"frame {index} (queue {frame.queue}, {len(frame.payload)} B): byte {first} "
+                    f"differs, got {data[first:first + 8].hex()} want {want[first:first + 8].hex()}, "
+                    f"lengths {len(data)} and {len(want)}")
+
+    def check_done(self, expected, start=0):
+        got = self.done[start:]
+        assert got == expected, f"frame_done events {got}, expected {expected}"
+        assert not self.replays, f"unexpected replays {self.replays}"
+
+
+def payload_of(length, seed):
+    generator = random.Random(seed)
+    return bytes(generator.randrange(256) for _ in range(length))
+
+
+def done_of(frame):
+    return (frame.queue, frame.request_id, int(frame.message_last), frame.abort_code)
+
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+@cocotb.test()
+async def frames_of_every_short_length(dut):
+    """Payloads of 1 to 40 bytes and beat boundaries, padding and opcodes."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+
+    frames = []
+    for length in list(range(1, 20)) + [29, 30, 31, 32, 33, 47, 48, 49, 64, 100]:
+        queue = length % 16
+        frames.append(Frame(queue=queue, payload=payload_of(length, length),
+                            message_offset=(length % 3) * 4096,
+                            message_length=(length % 3) * 4096 + length + (length % 2) * 4096,
+                            remote_address=0x1122_3344_5566_7700 + length,
+                            remote_key=0xA5A5_0000 + length, queue_pair=0x0100 + queue,
+                            request_id=length, stall=0.3 if length % 4 == 0 else 0.0))
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(len(expected))
+    await bench.settle(2)
+    bench.check_wire(expected)
+    bench.check_done([done_of(f) for f in expected])
+    assert all(gap >= MIN_GAP for gap in bench.gaps[1:]), f"gaps {bench.gaps}"
+    assert int(dut.fence_done.value) == 1
+
+
+@cocotb.test()
+async def back_to_back_minimum_gap(dut):
+    """Whole frames waiting in the FIFO leave with exactly the minimum gap."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+
+    frames = [Frame(queue=i % 4, payload=payload_of(18 + i, 100 + i), request_id=i) for i in range(12)]
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(len(expected))
+    await bench.settle(2)
+    bench.check_wire(expected)
+    assert bench.gaps[1:] == [MIN_GAP] * (len(expected) - 1), f"gaps {bench.gaps}"
+    assert [f[3] for f in bench.done] == [0] * len(expected)
+
+
+@cocotb.test()
+async def jumbo_frames_at_line_rate(dut):
+    """4,096-byte payloads: FIFO back-pressure, PSN sequence, minimum gap."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+
+    message_length = 3 * 4096 + 700
+    frames = []
+    for index, offset in enumerate(range(0, message_length, 4096)):
+        length = min(4096, message_length - offset)
+        frames.append(Frame(queue=7, payload=payload_of(length, 7 + index), message_offset=offset,
+                            message_length=message_length, remote_address=0x8000_0000 + offset,
+                            remote_key=0xCAFE_F00D, queue_pair=0x0707, generation=5,
+                            request_id=0x42))
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(len(expected))
+    await bench.settle(2)
+    bench.check_wire(expected)
+    assert bench.gaps[1:] == [MIN_GAP] * (len(expected) - 1), f"gaps {bench.gaps}"
+    assert [f.psn for f in expected] == [0, 1, 2, 3]
+    bench.check_done([(7, 0x42, 0, 0)] * 3 + [(7, 0x42, 1, 0)])
+
+
+@cocotb.test()
+async def generation_restarts_psn(dut):
+    """PSN runs per queue and restarts at 0 in a new generation."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+
+    frames = []
+    for index in range(9):
+        queue = [2, 5, 2, 2, 5, 2, 5, 2, 2][index]
+        generation = 1 if index < 6 else 2
+        frames.append(Frame(queue=queue, payload=payload_of(30, index), generation=generation,
+                            request_id=index))
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(len(expected))
+    bench.check_wire(expected)
+    assert [f.psn for f in expected] == [0, 0, 1, 2, 1, 3, 0, 0, 1]
+
+
+@cocotb.test()
+async def abort_rolls_back(dut):
+    """An aborted frame never reaches the wire and is reported with its code."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+
+    frames = [
+        Frame(queue=1, payload=payload_of(200, 1), request_id=1),
+        Frame(queue=1, payload=payload_of(300, 2), request_id=2, abort_code=READ_ERROR),
+        Frame(queue=4, payload=payload_of(17, 3), request_id=3),
+        Frame(queue=4, payload=payload_of(16, 4), request_id=4, abort_code=PARITY),
+        Frame(queue=9, payload=payload_of(4096, 5), request_id=5, stall=0.2),
+    ]
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(len(expected))
+    await bench.settle(2)
+    bench.check_wire(expected)
+    got = sorted(bench.done)
+    want = sorted(done_of(f) for f in frames)
+    assert got == want, f"frame_done {bench.done}, expected {want}"
+    aborts = [d for d in bench.done if d[3] != 0]
+    assert aborts == [done_of(frames[1]), done_of(frames[3])]
+
+
+@cocotb.test()
+async def stale_replay_epoch_dropped(dut):
+    """Frames of an older replay epoch never reach the FIFO or the wire."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.set_epoch(6, 3)
+
+    stale = Frame(queue=6, payload=payload_of(100, 1), replay_epoch=2, request_id=1)
+    fresh = Frame(queue=6, payload=payload_of(100, 2), replay_epoch=3, request_id=2)
+    other = Frame(queue=8, payload=payload_of(50, 3), request_id=3)
+    expected = bench.expect([fresh, other])
+    await bench.send([stale, fresh, other])
+    await bench.wait_wire(len(expected))
+    await bench.settle(2)
+    bench.check_wire(expected)
+    bench.check_done([done_of(fresh), done_of(other)])
+
+    # The epoch moves on while the frame is being written. Outside a replay
+    # that only happens when the queue stops, so the next frame opens a new
+    # generation.
+    late = Frame(queue=6, payload=payload_of(1000, 4), replay_epoch=3, request_id=4)
+    after = Frame(queue=6, payload=payload_of(64, 5), replay_epoch=4, generation=2, request_id=5)
+    bench.psn.assign(late)
+    expected_after = bench.expect([after])
+    info_task = cocotb.start_soon(bench.push_info(late))
+
+    async def replay():
+        bench.set_epoch(6, 4)
+        await RisingEdge(dut.core_clk)
+    await bench.push_payload(late, stop_after=30, on_stop=replay)
+    rest = Frame(queue=6, payload=late.payload[30 * 16:], replay_epoch=3)
+    await bench.push_payload(rest)
+    await info_task
+    start = len(bench.received)
+    done_start = len(bench.done)
+    await bench.send([after])
+    await bench.wait_wire(start + 1)
+    await bench.settle(2)
+    bench.check_wire(expected_after, start)
+    bench.check_done([done_of(after)], done_start)
+
+
+@cocotb.test()
+async def link_down_rolls_back(dut):
+    """Link down drops the partial frame and queued information only."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+
+    whole = Frame(queue=0, payload=payload_of(4096, 1), request_id=1)
+    partial = Frame(queue=0, payload=payload_of(2000, 2), request_id=2)
+    queued = Frame(queue=3, payload=payload_of(60, 3), request_id=3)
+    expected = bench.expect([whole])
+    bench.psn.assign(partial)
+
+    for frame in (whole, partial, queued):
+        await bench.push_info(frame)
+    await bench.push_payload(whole)
+    await Timer(2, "us")
+
+    async def drop_link():
+        for _ in range(3):
+            await RisingEdge(dut.core_clk)
+        dut.link_down.value = 1
+        await RisingEdge(dut.core_clk)
+        dut.link_down.value = 0
+        await RisingEdge(dut.core_clk)
+    await bench.push_payload(partial, stop_after=40, on_stop=drop_link)
+    await ClockCycles(dut.core_clk, 4)
+    assert int(dut.fence_done.value) == 1, "fence_done low after link down"
+
+    # The whole frame is still sent and acknowledged. The partial one had a
+    # PSN but never left, and its queue must not replay it after the link
+    # down, even once the timer would have run out.
+    await bench.wait_wire(1, 100)
+    await Timer(int(1.5 * ACK_TIMEOUT * TICK_NS), "ns")
+    assert bench.done == [done_of(whole)], f"frame_done {bench.done}"
+    assert bench.replays == [], f"replays after link down {bench.replays}"
+
+    # a new generation after the retrain
+    again = [Frame(queue=0, payload=payload_of(90, 4), generation=2, request_id=4),
+             Frame(queue=3, payload=payload_of(33, 5), generation=2, request_id=5)]
+    expected += bench.expect(again)
+    await bench.send(again)
+    await bench.wait_wire(len(expected))
+    await bench.settle(5)
+    bench.check_wire(expected)
+    bench.check_done([done_of(f) for f in expected])
+
+
+@cocotb.test()
+async def reset_in_mid_traffic(dut):
+    """A reset in mid-frame, then a frame offered in the first cycle after it.
+
+    The frame on the wire when the reset arrives is cut short, because the
+    reset clears the MAC and the frame FIFO together. The PHY must see exactly
+    one such frame, a prefix of the one in flight, and nothing else wrong. Its
+    last byte is left out of the comparison, because the reset can clear the
+    data half a cycle before the DDR cell drops TX_EN.
+    """
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+
+    frames = [Frame(queue=2, payload=payload_of(4096, 1), request_id=1),
+              Frame(queue=2, payload=payload_of(4096, 2), request_id=2)]
+    expected_before = bench.expect(frames)
+    sender = cocotb.start_soon(bench.send(frames))
+    await Timer(20, "us")
+    sender.cancel()
+    dut.board_reset.value = 1
+    dut.frame_valid.value = 0
+    dut.payload_valid.value = 0
+    await Timer(200, "ns")
+    assert int(dut.frame_ready.value) == 0, "frame_ready high in reset"
+    assert int(dut.payload_ready.value) == 0, "payload_ready high in reset"
+    dut.board_reset.value = 0
+
+    # frame information is valid in the first cycle after the reset ends
+    while int(dut.core_reset.value):
+        await RisingEdge(dut.core_clk)
+    start = len(bench.received)
+    done_start = len(bench.done)
+    assert len(bench.bad) == 1, f"{len(bench.bad)} bad frames around the reset"
+    cut = bench.bad[0]
+    assert expected_before[0].wire_bytes().startswith(cut[:-1]), "cut frame is not a prefix"
+    bench.bad.clear()
+
+    bench.psn = PsnModel()
+    after = [Frame(queue=2, payload=payload_of(77, 3), generation=3, request_id=3)]
+    expected = bench.expect(after)
+    await bench.send(after)
+    await bench.wait_wire(start + len(expected))
+    await bench.settle(2)
+    bench.check_wire(expected, start)
+    bench.check_done([done_of(f) for f in expected], done_start)
+
+
+@cocotb.test()
+async def acknowledgements_retire_frames(dut):
+    """Frames retire only on an acknowledgement that covers them."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+
+    frames = [Frame(queue=5, payload=payload_of(40 + i, i), generation=9, request_id=10 + i,
+                    message_offset=i * 4096, message_length=3 * 4096)
+              for i in range(3)]
+    frames[-1].payload = payload_of(500, 3)
+    frames[-1].message_length = 2 * 4096 + 500
+    for frame in frames[:-1]:
+        frame.message_length = frames[-1].message_length
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(len(expected))
+    await bench.settle(5)
+    bench.check_wire(expected)
+    assert bench.done == [], f"frames retired without acknowledgement: {bench.done}"
+
+    source_queue = PORT * 16 + 5
+    bench.send_peer(ack_frame(OPCODE_ACK, 9, source_queue, 1))
+    await bench.settle(3)
+    bench.check_done([done_of(frames[0]), done_of(frames[1])])
+
+    # an old, a foreign-generation and a too-new acknowledgement change nothing
+    bench.send_peer(ack_frame(OPCODE_ACK, 9, source_queue, 0))
+    bench.send_peer(ack_frame(OPCODE_ACK, 8, source_queue, 2))
+    bench.send_peer(ack_frame(OPCODE_ACK, 9, source_queue, 3))
+    await bench.settle(5)
+    assert bench.rx_events["accepted"] == 4
+    bench.check_done([done_of(frames[0]), done_of(frames[1])])
+
+    bench.send_peer(ack_frame(OPCODE_ACK, 9, source_queue, 2))
+    await bench.settle(3)
+    bench.check_done([done_of(f) for f in frames])
+
+
+@cocotb.test()
+async def nak_replays_from_its_psn(dut):
+    """NAK p retires the frames before p and asks for a replay from p."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+
+    frames = [Frame(queue=9, payload=payload_of(100 + i, 20 + i), request_id=i) for i in range(5)]
+    expected = bench.expect(frames[:4])
+    await bench.send(frames[:4])
+    await bench.wait_wire(4)
+    await bench.settle(2)
+    bench.check_wire(expected)
+
+    bench.send_peer(ack_frame(OPCODE_NAK, 1, PORT * 16 + 9, 2))
+    for _ in range(100):
+        if bench.replays:
+            break
+        await Timer(200, "ns")
+    assert bench.replays == [(9, 2)], f"replays {bench.replays}"
+    assert bench.done == [done_of(frames[0]), done_of(frames[1])], f"frame_done {bench.done}"
+
+    # a frame of the old epoch still in the pipeline never reaches the wire
+    await bench.send([frames[4]])
+    await bench.settle(5)
+    assert len(bench.received) == 4, "old-epoch frame sent after the replay request"
+
+    # the descriptor unit replays from PSN 2 in a new epoch
+    bench.set_epoch(9, 1)
+    replayed = [Frame(queue=9, payload=f.payload, request_id=f.request_id, replay_epoch=1)
+                for f in frames[2:]]
+    for frame, psn in zip(replayed, (2, 3, 4)):
+        frame.psn = psn
+    bench.auto_ack = True
+    await bench.send(replayed)
+    await bench.wait_wire(7)
+    await bench.settle(3)
+    bench.check_wire(expected + replayed)
+    bench.replays.clear()
+    bench.check_done([done_of(f) for f in frames])
+
+
+@cocotb.test()
+async def timeout_replays_up_to_the_limit(dut):
+    """Without acknowledgements the timer replays RETRY_LIMIT times, then stops."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+
+    frame = Frame(queue=11, payload=payload_of(300, 1), request_id=7, generation=4)
+    expected = bench.expect([frame])
+    await bench.send([frame])
+    await bench.wait_wire(1)
+    bench.check_wire(expected)
+
+    limit_ns = (RETRY_LIMIT + 2) * (ACK_TIMEOUT + 2) * TICK_NS
+    waited = 0
+    while not bench.done and waited < limit_ns:
+        await Timer(1, "us")
+        waited += 1000
+    assert bench.replays == [(11, 0)] * RETRY_LIMIT, f"replays {bench.replays}"
+    assert bench.done == [(11, 7, 1, RETRY_LIMIT_ERROR)], f"frame_done {bench.done}"
+
+    # the stopped queue sends nothing more in this generation, then restarts
+    stray = Frame(queue=11, payload=payload_of(30, 2), request_id=8, generation=4)
+    restart = Frame(queue=11, payload=payload_of(30, 3), request_id=9, generation=5)
+    bench.replays.clear()
+    bench.done.clear()
+    bench.auto_ack = True
+    expected_after = bench.expect([restart])
+    await bench.send([stray, restart])
+    await bench.wait_wire(2)
+    await bench.settle(3)
+    bench.check_wire(expected + expected_after)
+    bench.check_done([done_of(restart)])
+
+
+@cocotb.test()
+async def acknowledgement_cancels_replay(dut):
+    """An ACK that covers frames of a replay in progress drops their copies."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+
+    frames = [Frame(queue=12, payload=payload_of(64, 40 + i), request_id=i) for i in range(5)]
+    expected = bench.expect(frames[:4])
+    await bench.send(frames[:4])
+    await bench.wait_wire(4)
+    for _ in range(int(2 * ACK_TIMEOUT * TICK_NS / 1000)):
+        if bench.replays:
+            break
+        await Timer(1, "us")
+    assert bench.replays == [(12, 0)], f"replays {bench.replays}"
+
+    bench.set_epoch(12, 1)
+    copies = [Frame(queue=12, payload=f.payload, request_id=f.request_id, replay_epoch=1)
+              for f in frames]
+    copies[0].psn = 0
+    await bench.send(copies[:1])
+    await bench.wait_wire(5)
+
+    # the originals did arrive after all
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, PORT * 16 + 12, 3))
+    await bench.settle(3)
+    assert bench.done == [done_of(f) for f in frames[:4]], f"frame_done {bench.done}"
+
+    copies[4].psn = 4
+    bench.auto_ack = True
+    await bench.send(copies[1:])
+    await bench.wait_wire(6)
+    await bench.settle(3)
+    bench.check_wire(expected + [copies[0], copies[4]])
+    bench.replays.clear()
+    bench.check_done([done_of(f) for f in frames])
+
+
+@cocotb.test()
+async def receive_filters(dut):
+    """Damaged or foreign frames are dropped and counted, on a drifting RXC."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+
+    source_queue = PORT * 16 + 1
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, source_queue, 0, bad_fcs=True))
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, source_queue, 0, ethertype=0x0800))
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, source_queue, 0, dest_mac=PORT_MAC ^ 1))
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, 2 * 16 + 1, 0))
+    bench.send_peer(ack_frame(0x05, 1, source_queue, 0))
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, source_queue, 0))
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, source_queue, 0)[:40])
+    await bench.settle(10)
+    assert bench.rx_events == {"accepted": 1, "fcs": 2, "destination": 2, "ethertype": 1,
+                               "opcode": 1}, f"receive events {bench.rx_events}"
+    assert bench.done == [] and bench.replays == []
+
+    # traffic still flows
+    frames = [Frame(queue=1, payload=payload_of(90, 1), request_id=1)]
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(1)
+    await bench.settle(3)
+    bench.check_wire(expected)
+    bench.check_done([done_of(frames[0])])
+
+
+@cocotb.test()
+async def receive_clock_lost(dut):
+    """A lost RXC holds only the receive side in reset, and the port goes on."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+
+    first = Frame(queue=13, payload=payload_of(70, 1), request_id=1)
+    expected = bench.expect([first])
+    await bench.send([first])
+    await bench.wait_wire(1)
+    await bench.settle(3)
+    bench.check_done([done_of(first)])
+
+    # the clock stops and the watchdog holds the eth_rx domain in reset
+    bench.auto_ack = False
+    dut.rx_clock_enable.value = 0
+    dut.rx_domain_reset.value = 1
+    second = Frame(queue=13, payload=payload_of(70, 2), request_id=2)
+    expected += bench.expect([second])
+    await bench.send([second])
+    await bench.wait_wire(2)
+    limit_ns = (RETRY_LIMIT + 2) * (ACK_TIMEOUT + 2) * TICK_NS
+    waited = 0
+    while len(bench.done) < 2 and waited < limit_ns:
+        await Timer(1, "us")
+        waited += 1000
+    assert bench.replays == [(13, 1)] * RETRY_LIMIT, f"replays {bench.replays}"
+    assert bench.done[1:] == [(13, 2, 1, RETRY_LIMIT_ERROR)], f"frame_done {bench.done}"
+
+    # the clock returns and acknowledgements flow again
+    dut.rx_clock_enable.value = 1
+    await Timer(1, "us")
+    dut.rx_domain_reset.value = 0
+    await Timer(1, "us")
+    bench.auto_ack = True
+    bench.replays.clear()
+    bench.done.clear()
+    third = Frame(queue=13, payload=payload_of(70, 3), generation=2, request_id=3)
+    expected += bench.expect([third])
+    await bench.send([third])
+    await bench.wait_wire(3)
+    await bench.settle(3)
+    bench.check_wire(expected)
+    bench.check_done([done_of(third)])
+
+
+@cocotb.test()
+async def window_of_eight(dut):
+    """A queue never has more than eight frames unacknowledged."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+
+    frames = [Frame(queue=14, payload=payload_of(50, i), request_id=i) for i in range(10)]
+    expected = bench.expect(frames)
+    sender = cocotb.start_soon(bench.send(frames))
+    await bench.wait_wire(8)
+    await bench.settle(10)
+    assert len(bench.received) == 8, f"{len(bench.received)} frames out with no acknowledgement"
+
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, PORT * 16 + 14, 1))
+    await bench.wait_wire(10)
+    await sender
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, PORT * 16 + 14, 9))
+    await bench.settle(5)
+    bench.check_wire(expected)
+    bench.check_done([done_of(f) for f in frames])
+
+
+@cocotb.test()
+async def abort_during_retirement(dut):
+    """An abort reported while an acknowledgement retires frames loses neither."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+
+    frames = [Frame(queue=2, payload=payload_of(60, i), request_id=i) for i in range(6)]
+    failing = Frame(queue=3, payload=payload_of(48, 9), request_id=9, abort_code=READ_ERROR)
+    expected = bench.expect(frames + [failing])
+    await bench.send(frames)
+    await bench.wait_wire(6)
+    await bench.push_info(failing)
+    await bench.push_payload(failing, stop_after=2)
+
+    # The last beat is held until the engine is retiring, which this
+    # developer test reads from inside the unit.
+    engine_retiring = 5
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, PORT * 16 + 2, 5))
+    for _ in range(20000):
+        await RisingEdge(dut.core_clk)
+        if int(dut.dut.gbn.state.value) == engine_retiring:
+            break
+    else:
+        raise AssertionError("acknowledgement never retired")
+    last = Frame(queue=3, payload=failing.payload[32:], abort_code=READ_ERROR)
+    await bench.push_payload(last)
+    await bench.settle(3)
+    bench.check_wire(expected)
+    assert sorted(bench.done) == sorted([done_of(f) for f in frames] + [done_of(failing)]), (
+        f"frame_done {bench.done}")
