@@ -1,0 +1,226 @@
+// ============================================================================
+// hlink_core.sv : receive dispatch, credit counts and link control
+// ============================================================================
+
+module hlink_core #(
+    parameter int RESET_HOLD_CYCLES    = 256,
+    parameter int TRAIN_TIMEOUT_CYCLES = 93750
+) (
+    input  logic        core_clk,
+    input  logic        core_reset,
+
+    input  logic        fifo_valid,
+    output logic        fifo_ready,
+    input  logic [98:0] fifo_entry,
+
+    output logic        rx_entry_valid,
+    input  logic        rx_entry_ready,
+    output logic [95:0] rx_entry_data,
+    output logic        rx_entry_second,
+    output logic        rx_entry_first,
+    output logic        rx_entry_last,
+
+    output logic        reg_request_valid,
+    input  logic        reg_request_ready,
+    output logic        reg_request_write,
+    output logic [15:0] reg_request_address,
+    output logic [31:0] reg_request_data,
+    output logic [7:0]  reg_request_tag,
+    input  logic        reg_done,
+
+    output logic [15:0] completion_returned,
+    output logic [15:0] register_returned,
+
+    input  logic        rx_active_async,
+    input  logic        tx_active_async,
+    input  logic        rx_error_event,
+    input  logic [3:0]  rx_error_cause,
+    input  logic        link_clock_lost_async,
+    input  logic        link_tx_pll_locked_async,
+    input  logic        link_alert_n_async,
+    input  logic        protocol_error,
+    input  logic        completion_timeout,
+    input  logic [3:0]  fence_done,
+
+    output logic        link_up,
+    output logic [2:0]  link_epoch,
+    output logic        link_down,
+    output logic        link_hold,
+    output logic        link_reset_n,
+    output logic [3:0]  link_down_cause,
+    output logic [7:0]  link_train_attempts
+);
+
+    localparam logic [7:0] TYPE_CPL = 8'h03;
+    localparam logic [7:0] TYPE_RWR = 8'h04;
+
+    localparam logic [3:0] CAUSE_CLOCK_LOST    = 4'h1;
+    localparam logic [3:0] CAUSE_PROTOCOL      = 4'h8;
+    localparam logic [3:0] CAUSE_TIMEOUT       = 4'h9;
+    localparam logic [3:0] CAUSE_TRAINING      = 4'hA;
+    localparam logic [3:0] CAUSE_CORE_RESET    = 4'hB;
+    localparam logic [3:0] CAUSE_ALERT         = 4'hC;
+    localparam logic [3:0] CAUSE_PLL_UNLOCK    = 4'hD;
+    localparam logic [3:0] CAUSE_STATE_LOST    = 4'hE;
+
+    // ------------------------------------------------------------------------
+    // Receive dispatch
+    // ------------------------------------------------------------------------
+
+    logic entry_first;
+    logic entry_cpl;
+    logic packet_cpl;
+
+    assign entry_first = fifo_entry[97];
+    assign entry_cpl   = entry_first ? (fifo_entry[7:0] == TYPE_CPL) : packet_cpl;
+
+    always_ff @(posedge core_clk or posedge core_reset) begin
+        if (core_reset)                              packet_cpl <= 1'b0;
+        else if (fifo_valid && fifo_ready && entry_first) packet_cpl <= entry_cpl;
+    end
+
+    assign rx_entry_valid  = fifo_valid && entry_cpl;
+    assign rx_entry_data   = fifo_entry[95:0];
+    assign rx_entry_second = fifo_entry[96];
+    assign rx_entry_first  = fifo_entry[97];
+    assign rx_entry_last   = fifo_entry[98];
+
+    // RWR and RRD are one entry each
+    assign reg_request_valid   = fifo_valid && !entry_cpl;
+    assign reg_request_write   = (fifo_entry[7:0] == TYPE_RWR);
+    assign reg_request_tag     = fifo_entry[15:8];
+    assign reg_request_address = fifo_entry[31:16];
+    assign reg_request_data    = fifo_entry[63:32];
+
+    assign fifo_ready = entry_cpl ? rx_entry_ready : reg_request_ready;
+
+    // ------------------------------------------------------------------------
+    // Link state inputs
+    // ------------------------------------------------------------------------
+
+    logic rx_active;
+    logic tx_active;
+    logic clock_lost;
+    logic pll_locked;
+    logic alert;
+
+    sync_bit #(
+        .WIDTH (5)
+    ) state_sync (
+        .clk   (core_clk),
+        .reset (core_reset),
+        .d     ({rx_active_async, tx_active_async, link_clock_lost_async,
+                 link_tx_pll_locked_async, !link_alert_n_async}),
+        .q     ({rx_active, tx_active, clock_lost, pll_locked, alert})
+    );
+
+    // ------------------------------------------------------------------------
+    // Link control
+    // ------------------------------------------------------------------------
+
+    typedef enum logic [1:0] {
+        HOLD,
+        TRAIN,
+        UP
+    } link_state_t;
+
+    link_state_t state;
+    logic [8:0]  hold_count;
+    logic [16:0] train_count;
+    logic        down_now;
+    logic [3:0]  down_cause_now;
+    logic        retrain_now;
+
+    always_comb begin
+        down_now       = 1'b1;
+        down_cause_now = '0;
+        if (clock_lost)                      down_cause_now = CAUSE_CLOCK_LOST;
+        else if (rx_error_event)             down_cause_now = rx_error_cause;
+        else if (protocol_error)             down_cause_now = CAUSE_PROTOCOL;
+        else if (completion_timeout)         down_cause_now = CAUSE_TIMEOUT;
+        else if (alert)                      down_cause_now = CAUSE_ALERT;
+        else if (!pll_locked)                down_cause_now = CAUSE_PLL_UNLOCK;
+        else if (!rx_active || !tx_active)   down_cause_now = CAUSE_STATE_LOST;
+        else                                 down_now       = 1'b0;
+    end
+
+    assign retrain_now = (train_count == 17'(TRAIN_TIMEOUT_CYCLES)) || rx_error_event
+                      || clock_lost || alert || !pll_locked;
+
+    always_ff @(posedge core_clk or posedge core_reset) begin
+        if (core_reset) begin
+            state               <= HOLD;
+            hold_count          <= '0;
+            train_count         <= '0;
+            link_up             <= 1'b0;
+            link_epoch          <= '0;
+            link_down           <= 1'b0;
+            link_hold           <= 1'b1;
+            link_reset_n        <= 1'b0;
+            link_down_cause     <= CAUSE_CORE_RESET;
+            link_train_attempts <= '0;
+        end else begin
+            link_down <= 1'b0;
+
+            case (state)
+                // link domains and the bridge held in reset
+                HOLD: begin
+                    if (hold_count != 9'(RESET_HOLD_CYCLES)) hold_count <= hold_count + 9'd1;
+                    if (hold_count == 9'(RESET_HOLD_CYCLES) && fence_done == 4'hF && pll_locked
+                        && !clock_lost && !alert) begin
+                        state        <= TRAIN;
+                        train_count  <= '0;
+                        link_hold    <= 1'b0;
+                        link_reset_n <= 1'b1;
+                    end
+                end
+
+                TRAIN: begin
+                    train_count <= train_count + 17'd1;
+                    if (rx_active && tx_active) begin
+                        state   <= UP;
+                        link_up <= 1'b1;
+                    end else if (retrain_now) begin
+                        state               <= HOLD;
+                        hold_count          <= '0;
+                        link_hold           <= 1'b1;
+                        link_reset_n        <= 1'b0;
+                        link_train_attempts <= link_train_attempts + 8'd1;
+                        link_down_cause     <= down_now ? down_cause_now : CAUSE_TRAINING;
+                    end
+                end
+
+                default: begin
+                    if (down_now) begin
+                        state           <= HOLD;
+                        hold_count      <= '0;
+                        link_up         <= 1'b0;
+                        link_down       <= 1'b1;
+                        link_epoch      <= link_epoch + 3'd1;
+                        link_hold       <= 1'b1;
+                        link_reset_n    <= 1'b0;
+                        link_down_cause <= down_cause_now;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Credit returns
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge core_clk or posedge core_reset) begin
+        if (core_reset) begin
+            completion_returned <= '0;
+            register_returned   <= '0;
+        end else if (state == HOLD) begin
+            completion_returned <= '0;
+            register_returned   <= '0;
+        end else begin
+            if (rx_entry_valid && rx_entry_ready) completion_returned <= completion_returned + 16'd1;
+            if (reg_done)                         register_returned   <= register_returned + 16'd1;
+        end
+    end
+
+endmodule

@@ -1,0 +1,135 @@
+// ============================================================================
+// hlink_rx_fifo.sv : store-and-forward receive FIFO into core_clk
+// ============================================================================
+
+module hlink_rx_fifo (
+    input  logic        write_clk,
+    input  logic        write_reset_in,
+    input  logic        entry_write,
+    input  logic [98:0] entry_data,
+    input  logic        packet_commit,
+    input  logic        packet_rewind,
+    output logic        fifo_full,
+
+    input  logic        read_clk,
+    input  logic        read_reset_in,
+    output logic        entry_valid,
+    input  logic        entry_ready,
+    output logic [98:0] entry_out
+);
+
+    localparam int DEPTH_BITS = 9;
+
+    logic write_reset;
+    logic read_reset;
+
+    fifo_reset_handshake reset_handshake (
+        .write_clk        (write_clk),
+        .write_reset_in   (write_reset_in),
+        .write_fifo_reset (write_reset),
+        .read_clk         (read_clk),
+        .read_reset_in    (read_reset_in),
+        .read_fifo_reset  (read_reset)
+    );
+
+    // ------------------------------------------------------------------------
+    // Write side
+    // ------------------------------------------------------------------------
+
+    // Entries are written at write_pointer and become visible only when the
+    // packet commits. The visible pointer walks up to the commit point one
+    // step per cycle, so its Gray code never changes by more than one bit.
+    logic [DEPTH_BITS:0] write_pointer;
+    logic [DEPTH_BITS:0] commit_pointer;
+    logic [DEPTH_BITS:0] visible_pointer;
+    logic [DEPTH_BITS:0] read_pointer_synced;
+
+    assign fifo_full = (write_pointer[DEPTH_BITS] != read_pointer_synced[DEPTH_BITS])
+                    && (write_pointer[DEPTH_BITS-1:0] == read_pointer_synced[DEPTH_BITS-1:0]);
+
+    always_ff @(posedge write_clk or posedge write_reset) begin
+        if (write_reset) begin
+            write_pointer   <= '0;
+            commit_pointer  <= '0;
+            visible_pointer <= '0;
+        end else begin
+            if (packet_rewind)
+                write_pointer <= commit_pointer;
+            else if (entry_write)
+                write_pointer <= write_pointer + 1'b1;
+
+            // a commit comes at least one cycle after the packet's last
+            // write, so a write in the same cycle belongs to the next packet
+            if (packet_commit)
+                commit_pointer <= write_pointer;
+
+            if (visible_pointer != commit_pointer)
+                visible_pointer <= visible_pointer + 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Storage
+    // ------------------------------------------------------------------------
+
+    logic [98:0] storage [2**DEPTH_BITS];
+    logic        read_enable;
+    logic [DEPTH_BITS:0] read_pointer;
+
+    always_ff @(posedge write_clk) begin
+        if (entry_write) storage[write_pointer[DEPTH_BITS-1:0]] <= entry_data;
+    end
+
+    always_ff @(posedge read_clk) begin
+        if (read_enable) entry_out <= storage[read_pointer[DEPTH_BITS-1:0]];
+    end
+
+    // ------------------------------------------------------------------------
+    // Pointer crossings
+    // ------------------------------------------------------------------------
+
+    logic [DEPTH_BITS:0] visible_pointer_synced;
+
+    gray_counter_sync #(
+        .WIDTH (DEPTH_BITS + 1)
+    ) write_pointer_crossing (
+        .source_clk   (write_clk),
+        .source_reset (write_reset),
+        .count_in     (visible_pointer),
+        .dest_clk     (read_clk),
+        .dest_reset   (read_reset),
+        .count_out    (visible_pointer_synced)
+    );
+
+    gray_counter_sync #(
+        .WIDTH (DEPTH_BITS + 1)
+    ) read_pointer_crossing (
+        .source_clk   (read_clk),
+        .source_reset (read_reset),
+        .count_in     (read_pointer),
+        .dest_clk     (write_clk),
+        .dest_reset   (write_reset),
+        .count_out    (read_pointer_synced)
+    );
+
+    // ------------------------------------------------------------------------
+    // Read side
+    // ------------------------------------------------------------------------
+
+    // The block RAM output register is the stream register, so one entry is
+    // read per cycle without a bubble.
+    assign read_enable = (read_pointer != visible_pointer_synced) && (!entry_valid || entry_ready);
+
+    always_ff @(posedge read_clk or posedge read_reset) begin
+        if (read_reset) begin
+            read_pointer <= '0;
+            entry_valid  <= 1'b0;
+        end else if (read_enable) begin
+            read_pointer <= read_pointer + 1'b1;
+            entry_valid  <= 1'b1;
+        end else if (entry_ready) begin
+            entry_valid  <= 1'b0;
+        end
+    end
+
+endmodule

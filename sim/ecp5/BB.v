@@ -1,0 +1,17 @@
+// ============================================================================
+// BB.v : bidirectional pad buffer simulation model
+// ============================================================================
+
+`timescale 1ps / 1fs
+
+module BB (
+    input  I,
+    input  T,
+    output O,
+    inout  B
+);
+
+    assign B = T ? 1'bz : I;
+    assign O = B;
+
+endmodule

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# ============================================================================
+# mutate.sh : runs the host link smoke test on planted bugs
+# ============================================================================
+# usage: tests/rtl/hlink/mutate.sh [verilator|icarus] [mutant]
+# Each mutant is a copy of the sources with one sed edit. The smoke test must
+# fail on every mutant; the script exits non-zero if any mutant passes or if
+# an edit does not apply.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+work=$root/build/hlink/mutants
+simulator=${1:-verilator}
+only=${2:-}
+
+mutants=(
+    "last_flag|rtl/hlink/hlink_core.sv|s/assign rx_entry_last   = fifo_entry\[98\];/assign rx_entry_last   = fifo_entry[97];/"
+    "commit_bad_crc|rtl/hlink/hlink_rx_deframe.sv|s/packet_commit <= end_valid \&\& end_fifo \&\& end_good;/packet_commit <= end_valid \&\& end_fifo;/"
+    "credit_grant|rtl/hlink/hlink_tx_frame.sv|s/COMPLETION_CREDITS = 16'd504;/COMPLETION_CREDITS = 16'd503;/"
+    "epoch|rtl/hlink/hlink_core.sv|s/link_epoch      <= link_epoch + 3'd1;/link_epoch      <= link_epoch;/"
+)
+
+status=0
+for mutant in "${mutants[@]}"; do
+    IFS='|' read -r name file edit <<< "$mutant"
+    if [ -n "$only" ] && [ "$only" != "$name" ]; then continue; fi
+    copy=$work/$name
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    cp -r "$root/rtl" "$root/sim" "$root/tests" "$copy/"
+    sed -i "$edit" "$copy/$file"
+    if cmp -s "$root/$file" "$copy/$file"; then
+        echo "mutant $name: edit did not apply"
+        status=1
+        continue
+    fi
+    if "$copy/tests/rtl/hlink/run.sh" "$simulator" > "$copy/run.out" 2>&1; then
+        echo "mutant $name: smoke test passed, bug not caught"
+        status=1
+    else
+        echo "mutant $name: caught ($(grep -m1 'FAIL' "$copy/run.out" | sed 's/^[0-9]* ps //'))"
+    fi
+done
+exit $status
