@@ -1,0 +1,1 @@
+rtl/hlink/cpl_router.sv

@@ -1,0 +1,622 @@
+// ============================================================================
+// rob_tb.sv : reorder buffer smoke test
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module rob_tb;
+
+    // ------------------------------------------------------------------------
+    // Clock, reset and unit under test
+    // ------------------------------------------------------------------------
+    logic clk = 1'b0;
+    logic reset = 1'b1;
+    always #5 clk = ~clk;
+
+    logic         link_down = 1'b0;
+    logic         fence_done;
+    logic         alloc_valid = 1'b0;
+    logic [5:0]   alloc_slot = '0;
+    logic [8:0]   alloc_start = '0;
+    logic [9:0]   alloc_length = '0;
+    logic         alloc_frame_last = 1'b0;
+    logic [3:0]   alloc_queue = '0;
+    logic         retire_free;
+    logic         cpl_write_valid = 1'b0;
+    logic         cpl_write_pool = 1'b0;
+    logic [5:0]   cpl_write_slot = '0;
+    logic [4:0]   cpl_write_word = '0;
+    logic [127:0] cpl_write_data = '0;
+    logic [15:0]  cpl_write_enable = '0;
+    logic [15:0]  cpl_write_parity = '0;
+    logic         cpl_piece_valid = 1'b0;
+    logic         cpl_piece_pool = 1'b0;
+    logic [5:0]   cpl_piece_slot = '0;
+    logic [9:0]   cpl_piece_bytes = '0;
+    logic [1:0]   cpl_piece_status = '0;
+    logic         retire_valid;
+    logic         retire_ready = 1'b0;
+    logic [127:0] retire_data;
+    logic [3:0]   retire_first_byte;
+    logic [3:0]   retire_last_byte;
+    logic         retire_slot_last;
+    logic         retire_frame_last;
+    logic         retire_error;
+    logic         retire_parity_error;
+    logic [3:0]   retire_queue;
+    logic [23:0]  timeout_cycles = 24'd20000;
+    logic         protocol_error;
+    logic         completion_timeout;
+
+    rob dut (.*);
+
+    // ------------------------------------------------------------------------
+    // Reference state
+    // ------------------------------------------------------------------------
+    localparam int MAX_PIECES = 64 * 40;
+
+    int unsigned seed;
+    int unsigned random_state;
+    int          errors;
+
+    // ring as the splitter keeps it
+    int ring_tail;
+    int ring_head;
+    int in_use;
+
+    // Requests are kept by allocation number, because a slot can be allocated
+    // again while the last words of its previous request are still in flight.
+    localparam int HISTORY = 256;
+
+    int          request_start   [HISTORY];
+    int          request_length  [HISTORY];
+    int          request_frame   [HISTORY];
+    int          request_queue   [HISTORY];
+    int          request_error   [HISTORY];
+    int          request_left    [HISTORY];   // pieces not yet sent
+    logic [7:0]  request_bytes   [HISTORY*512];
+    logic        request_corrupt [HISTORY*512];
+
+    // expected retirement order
+    int order_head;
+    int order_tail;
+    int expected_word;
+
+    // pieces waiting to be sent, by allocation number
+    int pool_slot   [MAX_PIECES];
+    int pool_offset [MAX_PIECES];
+    int pool_bytes  [MAX_PIECES];
+    int pool_status [MAX_PIECES];
+    int pool_count;
+
+    // piece being written
+    int active;
+    int active_slot;
+    int active_request;
+    int active_offset;
+    int active_bytes;
+    int active_status;
+    int active_position;
+    int corrupt_rate;
+
+    int retired_words;
+    int retired_slots;
+    int parity_words;
+    int error_words;
+    int flushes;
+    int protocol_errors;
+    int timeouts;
+    int ready_percent;
+
+    function automatic int random_range(int low, int high);
+        random_range = low + int'($urandom % (high - low + 1));
+    endfunction
+
+    function automatic logic parity8(logic [7:0] value);
+        parity8 = ^value;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stimulus helpers
+    // ------------------------------------------------------------------------
+    task automatic allocate(input int start, input int length, input int frame_last,
+                            input int queue, input int failing);
+        int request;
+        int cuts;
+        int offset;
+        int bytes;
+        request = order_tail % HISTORY;
+        alloc_valid      = 1'b1;
+        alloc_slot       = 6'(ring_tail % 64);
+        alloc_start      = 9'(start);
+        alloc_length     = 10'(length);
+        alloc_frame_last = frame_last[0];
+        alloc_queue      = 4'(queue);
+        request_start[request]  = start;
+        request_length[request] = length;
+        request_frame[request]  = frame_last;
+        request_queue[request]  = queue;
+        request_error[request]  = failing;
+        for (int i = start; i < start + length; i++) begin
+            request_bytes[request*512 + i]   = 8'($urandom);
+            request_corrupt[request*512 + i] = 1'b0;
+        end
+        ring_tail = (ring_tail + 1) % 128;
+        in_use++;
+        order_tail++;
+
+        // random cuts; a failing request never sends its last piece, and sends
+        // the error after the pieces it does send
+        cuts = 0;
+        offset = 0;
+        while (offset < length) begin
+            bytes = random_range(1, length - offset);
+            if ($urandom % 3 == 0) bytes = random_range(1, (length - offset) < 20 ? length - offset : 20);
+            if (!failing || ($urandom % 2 == 0 && offset + bytes < length)) begin
+                pool_slot[pool_count]   = request;
+                pool_offset[pool_count] = offset;
+                pool_bytes[pool_count]  = bytes;
+                pool_status[pool_count] = 0;
+                pool_count++;
+                cuts++;
+            end
+            offset += bytes;
+        end
+        request_left[request] = cuts;
+        if (failing && cuts == 0) begin
+            pool_slot[pool_count]   = request;
+            pool_offset[pool_count] = 0;
+            pool_bytes[pool_count]  = 0;
+            pool_status[pool_count] = random_range(1, 3);
+            pool_count++;
+        end
+    endtask
+
+    task automatic pick_piece();
+        int index;
+        int tries;
+        active = 0;
+        if (pool_count == 0) return;
+        for (tries = 0; tries < 8 && !active; tries++) begin
+            index = random_range(0, pool_count - 1);
+            active         = 1;
+            active_request = pool_slot[index];
+            active_slot    = active_request % 64;
+            active_offset = pool_offset[index];
+            active_bytes  = pool_bytes[index];
+            active_status = pool_status[index];
+            pool_count--;
+            pool_slot[index]   = pool_slot[pool_count];
+            pool_offset[index] = pool_offset[pool_count];
+            pool_bytes[index]  = pool_bytes[pool_count];
+            pool_status[index] = pool_status[pool_count];
+        end
+        active_position = request_start[active_request] + active_offset;
+    endtask
+
+    // One cycle of completion traffic: one write, and the piece event with the
+    // last write of the piece.
+    task automatic drive_completion();
+        int word;
+        int lane;
+        int stop;
+        int bit_index;
+        cpl_write_valid = 1'b0;
+        cpl_piece_valid = 1'b0;
+        cpl_write_pool  = 1'b0;
+        cpl_piece_pool  = 1'b0;
+        if (!active) begin
+            if ($urandom % 4 == 0) return;
+            pick_piece();
+            if (!active) return;
+        end
+        if (active_status != 0) begin
+            cpl_piece_valid  = 1'b1;
+            cpl_piece_slot   = 6'(active_slot);
+            cpl_piece_bytes  = 10'd0;
+            cpl_piece_status = 2'(active_status);
+            active = 0;
+            return;
+        end
+        word = active_position / 16;
+        stop = request_start[active_request] + active_offset + active_bytes;
+        cpl_write_valid  = 1'b1;
+        cpl_write_slot   = 6'(active_slot);
+        cpl_write_word   = 5'(word);
+        cpl_write_enable = '0;
+        cpl_write_data   = 128'($urandom) << 64 | 128'($urandom);
+        cpl_write_parity = 16'($urandom);
+        for (lane = 0; lane < 16; lane++) begin
+            if (word * 16 + lane >= active_position && word * 16 + lane < stop) begin
+                cpl_write_enable[lane]         = 1'b1;
+                cpl_write_data[8*lane +: 8]    = request_bytes[active_request*512 + word*16 + lane];
+                cpl_write_parity[lane]         = parity8(request_bytes[active_request*512 + word*16 + lane]);
+                if (corrupt_rate != 0 && $urandom % corrupt_rate == 0 && !request_error[active_request]) begin
+                    bit_index = random_range(0, 7);
+                    cpl_write_data[8*lane + bit_index] = ~cpl_write_data[8*lane + bit_index];
+                    request_corrupt[active_request*512 + word*16 + lane] = 1'b1;
+                end
+            end
+        end
+        active_position = (word + 1) * 16;
+        if (active_position >= stop) begin
+            cpl_piece_valid  = 1'b1;
+            cpl_piece_slot   = 6'(active_slot);
+            cpl_piece_bytes  = 10'(active_bytes);
+            cpl_piece_status = 2'd0;
+            request_left[active_request]--;
+            if (request_left[active_request] == 0 && request_error[active_request]) begin
+                pool_slot[pool_count]   = active_request;
+                pool_offset[pool_count] = 0;
+                pool_bytes[pool_count]  = 0;
+                pool_status[pool_count] = random_range(1, 3);
+                pool_count++;
+            end
+            active = 0;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Retirement checker
+    // ------------------------------------------------------------------------
+    always @(posedge clk) begin
+        if (!reset && retire_free) begin
+            ring_head = (ring_head + 1) % 128;
+            in_use--;
+        end
+        if (!reset && protocol_error) protocol_errors++;
+        if (!reset && completion_timeout) timeouts++;
+        if (!reset && retire_valid && retire_ready) begin
+            int slot;
+            int first_word;
+            int last_word;
+            int end_position;
+            logic expect_parity;
+            if (order_head == order_tail) begin
+                $display("ERROR %0t: word retired with no slot expected", $time);
+                errors++;
+            end else begin
+                slot = order_head % HISTORY;
+                end_position = request_start[slot] + request_length[slot] - 1;
+                first_word = request_start[slot] / 16;
+                last_word  = end_position / 16;
+                if (expected_word < first_word) expected_word = first_word;
+                expect_parity = 1'b0;
+                for (int lane = 0; lane < 16; lane++) begin
+                    int position;
+                    position = expected_word * 16 + lane;
+                    if (position >= request_start[slot] && position <= end_position) begin
+                        if (!request_error[slot] && request_corrupt[slot*512 + position])
+                            expect_parity = 1'b1;
+                        if (!request_error[slot] && !request_corrupt[slot*512 + position] &&
+                            retire_data[8*lane +: 8] !== request_bytes[slot*512 + position]) begin
+                            $display("ERROR %0t: request %0d word %0d lane %0d data %h expected %h",
+                                     $time, slot, expected_word, lane, retire_data[8*lane +: 8],
+                                     request_bytes[slot*512 + position]);
+                            errors++;
+                        end
+                    end
+                end
+                if (retire_first_byte !== 4'(expected_word == first_word ? request_start[slot] % 16 : 0) ||
+                    retire_last_byte !== 4'(expected_word == last_word ? end_position % 16 : 15) ||
+                    retire_slot_last !== (expected_word == last_word) ||
+                    retire_frame_last !== (expected_word == last_word && request_frame[slot] != 0) ||
+                    retire_error !== 1'(request_error[slot]) ||
+                    retire_parity_error !== expect_parity ||
+                    retire_queue !== 4'(request_queue[slot])) begin
+                    $display("ERROR %0t: request %0d word %0d flags first %0d last %0d slot_last %b frame_last %b error %b parity %b queue %0d",
+                             $time, slot, expected_word, retire_first_byte, retire_last_byte,
+                             retire_slot_last, retire_frame_last, retire_error,
+                             retire_parity_error, retire_queue);
+                    errors++;
+                end
+                retired_words++;
+                if (retire_parity_error) parity_words++;
+                if (retire_error) error_words++;
+                if (expected_word == last_word) begin
+                    order_head++;
+                    expected_word = 0;
+                    retired_slots++;
+                end else begin
+                    expected_word++;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Phases
+    // ------------------------------------------------------------------------
+    task automatic clear_model();
+        ring_tail = 0;
+        ring_head = 0;
+        in_use = 0;
+        order_head = 0;
+        order_tail = 0;
+        expected_word = 0;
+        pool_count = 0;
+        active = 0;
+    endtask
+
+    task automatic step();
+        @(posedge clk);
+        #1;
+        alloc_valid = 1'b0;
+        link_down   = 1'b0;
+    endtask
+
+    task automatic random_start(output int start, output int length);
+        case ($urandom % 4)
+            0: begin start = random_range(0, 511); length = random_range(1, 512 - start); end
+            1: begin start = 0; length = 512; end
+            2: begin start = random_range(0, 511); length = random_range(1, (512 - start) < 16 ? 512 - start : 16); end
+            default: begin start = 16 * random_range(0, 31) + random_range(0, 15);
+                           length = random_range(1, (512 - start) < 100 ? 512 - start : 100); end
+        endcase
+    endtask
+
+    task automatic traffic(input int slots, input int flush_after);
+        int allocated;
+        int start;
+        int length;
+        int cycles;
+        allocated = 0;
+        cycles = 0;
+        while ((allocated < slots || order_head != order_tail) && cycles < 400000) begin
+            // pieces of a request follow its allocation by at least a cycle
+            retire_ready = ($urandom % 100) < ready_percent;
+            drive_completion();
+            if (allocated < slots && in_use < 64 && $urandom % 3 != 0) begin
+                random_start(start, length);
+                allocate(start, length, $urandom % 3 == 0, random_range(0, 15), $urandom % 12 == 0);
+                allocated++;
+            end
+            if (flush_after != 0 && allocated == flush_after && order_head != order_tail) begin
+                link_down = 1'b1;
+                cpl_write_valid = 1'b0;
+                cpl_piece_valid = 1'b0;
+                alloc_valid = 1'b0;
+                step();
+                cpl_write_valid = 1'b0;
+                cpl_piece_valid = 1'b0;
+                clear_model();
+                @(posedge clk);
+                if (retire_valid) begin
+                    $display("ERROR %0t: retire stream not dropped at link down", $time);
+                    errors++;
+                end
+                #1;
+                repeat (2) @(posedge clk);
+                #1;
+                if (!fence_done) begin
+                    $display("ERROR %0t: fence_done low three cycles after link down", $time);
+                    errors++;
+                end
+                flush_after = 0;
+                flushes++;
+                allocated = 0;
+                slots = slots / 2;
+            end
+            step();
+            cycles++;
+        end
+        cpl_write_valid = 1'b0;
+        cpl_piece_valid = 1'b0;
+        if (order_head != order_tail) begin
+            $display("ERROR %0t: traffic did not drain, %0d slots left", $time, order_tail - order_head);
+            errors++;
+        end
+    endtask
+
+    // Single-word slots all complete before the head: one word per cycle.
+    task automatic no_bubble(input int slots, input int words);
+        int gaps;
+        int run;
+        int seen;
+        retire_ready = 1'b1;
+        corrupt_rate = 0;
+        for (int n = 0; n < slots; n++) begin
+            allocate(16 * random_range(0, 31 - words + 1) + (words == 1 ? random_range(0, 15) : 0),
+                     words == 1 ? 1 : 16 * words, n % 5 == 4, n % 16, 0);
+            step();
+        end
+        // complete every slot but the first, in random order
+        pool_count = 0;
+        for (int n = slots - 1; n >= 1; n--) begin
+            int request;
+            request = (order_tail - slots + n) % HISTORY;
+            pool_slot[pool_count]   = request;
+            pool_offset[pool_count] = 0;
+            pool_bytes[pool_count]  = request_length[request];
+            pool_status[pool_count] = 0;
+            pool_count++;
+        end
+        while (pool_count != 0 || active) begin
+            drive_completion();
+            step();
+        end
+        cpl_write_valid = 1'b0;
+        cpl_piece_valid = 1'b0;
+        repeat (10) step();
+        if (retire_valid) begin
+            $display("ERROR %0t: retired before the head slot completed", $time);
+            errors++;
+        end
+        pool_slot[0]   = (order_tail - slots) % HISTORY;
+        pool_offset[0] = 0;
+        pool_bytes[0]  = request_length[pool_slot[0]];
+        pool_status[0] = 0;
+        pool_count = 1;
+        while (pool_count != 0 || active) begin
+            drive_completion();
+            step();
+        end
+        cpl_write_valid = 1'b0;
+        cpl_piece_valid = 1'b0;
+        gaps = 0;
+        run = 0;
+        seen = 0;
+        for (int cycle = 0; cycle < 40 + slots * words * 2 && seen < slots * words; cycle++) begin
+            @(posedge clk);
+            if (retire_valid) begin
+                seen++;
+                run++;
+            end else if (seen != 0) begin
+                gaps++;
+            end
+            #1;
+        end
+        if (gaps != 0 || seen != slots * words) begin
+            $display("ERROR %0t: %0d words of %0d-word slots retired with %0d bubbles",
+                     $time, seen, words, gaps);
+            errors++;
+        end else begin
+            $display("no bubble: %0d slots of %0d word(s) retired in %0d consecutive cycles",
+                     slots, words, run);
+        end
+        repeat (5) step();
+    endtask
+
+    task automatic expect_protocol_error(input logic [8*48-1:0] what);
+        int count_before;
+        count_before = protocol_errors;
+        repeat (6) step();
+        if (protocol_errors == count_before) begin
+            $display("ERROR %0t: no protocol_error for %0s", $time, what);
+            errors++;
+        end
+        link_down = 1'b1;
+        step();
+        clear_model();
+        repeat (3) step();
+        protocol_errors = 0;
+    endtask
+
+    // A hung handshake fails the test instead of running forever.
+    initial begin
+        #5ms;
+        $fatal(1, "FAIL rob_tb: time limit reached");
+    end
+
+    initial begin
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        random_state = seed;
+        void'($urandom(random_state));
+        errors = 0;
+        retired_words = 0;
+        retired_slots = 0;
+        parity_words = 0;
+        error_words = 0;
+        flushes = 0;
+        protocol_errors = 0;
+        timeouts = 0;
+        corrupt_rate = 0;
+        ready_percent = 100;
+        clear_model();
+
+        repeat (4) @(posedge clk);
+        #1 reset = 1'b0;
+        repeat (4) step();
+        if (!fence_done) begin
+            $display("ERROR: fence_done low after reset");
+            errors++;
+        end
+
+        // random traffic, full rate, then with backpressure, parity faults and a flush
+        traffic(600, 0);
+        ready_percent = 60;
+        corrupt_rate = 400;
+        traffic(1200, 500);
+        corrupt_rate = 0;
+        ready_percent = 100;
+        if (protocol_errors != 0 || timeouts != 0) begin
+            $display("ERROR: %0d protocol errors and %0d timeouts in clean traffic",
+                     protocol_errors, timeouts);
+            errors++;
+        end
+        $display("traffic: %0d slots, %0d words retired, %0d error words, %0d parity words, %0d flushes",
+                 retired_slots, retired_words, error_words, parity_words, flushes);
+        if (error_words == 0 || parity_words == 0 || flushes != 1) begin
+            $display("ERROR: traffic did not cover error slots, parity faults and a flush");
+            errors++;
+        end
+
+        // back-to-back slots
+        no_bubble(40, 1);
+        no_bubble(20, 2);
+
+        // protocol faults, from an empty ring
+        link_down = 1'b1;
+        step();
+        clear_model();
+        repeat (3) step();
+        allocate(32, 40, 1, 0, 0);
+        step();
+        step();
+        cpl_piece_valid = 1'b1; cpl_piece_slot = 6'd5; cpl_piece_bytes = 10'd4; cpl_piece_status = 2'd0;
+        step();
+        cpl_piece_valid = 1'b0;
+        expect_protocol_error("a piece for a slot with no request");
+
+        allocate(32, 40, 1, 0, 0);
+        step();
+        step();
+        cpl_piece_valid = 1'b1; cpl_piece_slot = 6'd0; cpl_piece_bytes = 10'd30; cpl_piece_status = 2'd0;
+        step();
+        cpl_piece_slot = 6'd0; cpl_piece_bytes = 10'd11;
+        step();
+        cpl_piece_valid = 1'b0;
+        expect_protocol_error("a byte count above the request length");
+
+        allocate(32, 40, 1, 0, 0);
+        step();
+        step();
+        cpl_write_valid = 1'b1; cpl_write_slot = 6'd0; cpl_write_word = 5'd1; cpl_write_enable = 16'h8000;
+        step();
+        cpl_write_valid = 1'b0;
+        expect_protocol_error("a write outside its request");
+
+        allocate(32, 40, 1, 0, 1);
+        step();
+        step();
+        cpl_piece_valid = 1'b1; cpl_piece_slot = 6'd0; cpl_piece_bytes = 10'd0; cpl_piece_status = 2'd2;
+        step();
+        cpl_piece_valid = 1'b0;
+        repeat (3) step();
+        cpl_write_valid = 1'b1; cpl_write_slot = 6'd0; cpl_write_word = 5'd2; cpl_write_enable = 16'h0001;
+        step();
+        cpl_write_valid = 1'b0;
+        expect_protocol_error("a write after the error completion");
+
+        // completion timeout, counted from the head becoming oldest
+        timeout_cycles = 24'd50;
+        timeouts = 0;
+        retire_ready = 1'b1;
+        allocate(0, 16, 1, 3, 0);
+        step();
+        repeat (45) step();
+        if (timeouts != 0) begin
+            $display("ERROR: completion timeout before 50 cycles");
+            errors++;
+        end
+        repeat (20) step();
+        if (timeouts != 1) begin
+            $display("ERROR: %0d completion timeouts after 65 cycles, expected 1", timeouts);
+            errors++;
+        end
+        link_down = 1'b1;
+        step();
+        clear_model();
+        timeout_cycles = 24'd20000;
+        repeat (4) step();
+
+        // traffic again after the faults
+        traffic(300, 0);
+
+        if (errors != 0)
+            $fatal(1, "FAIL rob_tb seed %0d: %0d errors", seed, errors);
+        $display("PASS rob_tb seed %0d: %0d slots, %0d words", seed, retired_slots, retired_words);
+        $finish;
+    end
+
+endmodule
