@@ -1,0 +1,296 @@
+.. ============================================================================
+.. protocol_models.rst : Murphi models of the link protocol and ROB
+.. ============================================================================
+
+==========================================
+sirsasana-rnic Protocol Models
+==========================================
+
+1 Design
+========
+
+1.1 Models
+----------
+
+Two Murphi models check the ordering and replay rules of the specification.
+Both are explicit-state models checked by rumur at the smallest size at which
+requests collide.
+
+* ``formal/link_protocol.m`` holds the messages of one port: the tag ring and
+  ROB slots, the bridge, the RX FIFO with completion credits, the link epoch,
+  fence and retrain, the per-queue go-back-N sender with its replay points,
+  replay epoch and generation, and the remote peer. Any message that a state
+  does not expect is an assertion failure.
+* ``formal/rob_slots.m`` holds the ROB slot table, the splitter's tag ring and
+  the completion router's write and event ports cycle by cycle. One rule
+  firing is one ``core_clk`` cycle, and its parameters are the inputs of that
+  cycle.
+
+``make model`` generates each checker with rumur, compiles it with
+``cc -std=c11 -O2 -mcx16`` and runs it for at most five minutes, with two
+threads for a model that must pass and one thread for a broken variant, so
+that its counterexample is the shortest and repeats from run to run. The
+target runs both models, a two-queue configuration of the link model and
+every broken variant of Section 4. It fails if a model that must pass reports
+an error or leaves a coverage point unreached, if a broken variant does not
+report its named error, if a run times out, or if rumur is missing. Outputs
+go to ``build/formal``, and the target is not part of CI.
+
+1.2 Link protocol model
+-----------------------
+
+The actors and what each may do are listed below.
+
+===============  ===================================================================
+Actor            Behaviour
+===============  ===================================================================
+Software         writes START to a queue that is idle or stopped, within a budget
+Descriptor unit  issues one read per frame from the next tag of the ring, keeps a
+                 replay point per frame, replays on timer expiry or NAK, posts the
+                 done status
+Bridge           holds every request by tag and epoch, returns it whole or in two
+                 pieces in any order, may return an error completion, sends only
+                 with a completion credit, may corrupt a packet
+Host link        CRC check in front of the RX FIFO, link down at any time, retrain
+Router and ROB   discards completions of another epoch, counts bytes per slot,
+                 retires slots in ring order
+Transport        drops frames of a stopped queue, of another generation or replay
+                 epoch, or with an acknowledged PSN, stops the queue on an error
+                 completion, sends the rest
+Wire and peer    loses any frame or ACK, accepts frames in PSN order, answers with a
+                 cumulative ACK or a NAK, restarts at a new generation
+===============  ===================================================================
+
+The checked properties are listed below.
+
+==============  ==================================================================
+Property        Check
+==============  ==================================================================
+Ownership       a slot is issued only when free and its tag is not outstanding at
+                the bridge, and a completion of the current epoch only reaches a
+                waiting slot whose request it answers
+Data            every frame the peer accepts carries the bytes of the request it
+                claims and no corrupted byte, and a corrupted completion never
+                reaches a frame
+Order           slots retire in allocation order, and the peer accepts the frames
+                of a queue in message order with no gap
+Done status     posted only when every frame is acknowledged, no read of the work
+                request is outstanding, and the peer has delivered the message in
+                the queue's current generation
+ACK             an ACK of the current generation never acknowledges a frame that
+                was not sent, and every frame reaching the peer is inside the window
+Credits         the bridge never writes a completion into a full RX FIFO
+Progress        no reachable state other than a drained one has no enabled rule
+                (rumur deadlock check, mode stuck)
+==============  ==================================================================
+
+1.3 ROB slot model
+------------------
+
+Each cycle the splitter may allocate the next slot of the ring, the router may
+write one word of its current piece or hold it, a piece event comes in the
+cycle of the piece's last write or one cycle later, the packer may be ready,
+and the link may go down or retrain. Between cycles the router may take the
+next RX FIFO entry, which is a whole request, one of two pieces cut after its
+first byte, an error completion, or a late piece of the previous epoch.
+
+A slot completes when its byte count reaches its length or an error
+completion arrives. The head slot retires one word per cycle from its first
+to its last word, and the next slot starts in the following cycle. The cycle
+that retires a slot's last word frees it to the splitter (``retire_free``). A
+link down flushes every slot, resets both copies of the ring and the router,
+and increments the epoch.
+
+The checked properties are listed below.
+
+==============  ==================================================================
+Property        Check
+==============  ==================================================================
+Ownership       allocation only into a free slot whose tag is not outstanding, and
+                every write and event reaches a waiting slot of its own request
+Data            every retired byte was written for that slot since its allocation
+Order           slots retire in ring order and the splitter's ring matches the ROB's
+Flush           while the link is down every slot is empty and the ring is reset
+Progress        no reachable state in which no input can change anything (rumur
+                deadlock check, mode stuttering)
+==============  ==================================================================
+
+2 Sizes
+=======
+
+The model sizes are compared with the specification's below. Smaller values
+keep every run within five minutes, and each is still large enough for the
+collision it stands for.
+
+==========================  ===============  ===============  ===============
+Item                        Specification    link_protocol    rob_slots
+==========================  ===============  ===============  ===============
+Tags and slots per port     64               2                4
+Slot size                   32 words         2 bytes          2 words of 2 B
+Reads per frame             up to 9          1                not modelled
+Frames per work request     any              2                not modelled
+Pieces per request          any              1 or 2           1 or 2
+Link epoch                  3 bits           modulo 2         modulo 2
+Link downs                  any              2                2
+Generation                  8 bits           modulo 3         not modelled
+Replay epoch                4 bits           modulo 2         not modelled
+PSN                         24 bits          modulo 4         not modelled
+Window                      8                2                not modelled
+RETRY_LIMIT                 7                1                not modelled
+Completion credits          504              2                not modelled
+Queues per port             16               1 (2 in B)       not modelled
+START writes per queue      any              2 (1 in B)       not modelled
+==========================  ===============  ===============  ===============
+
+Configuration B (``link_two_queues``) sets two queues, one START per queue,
+one link down, one completion credit and one ACK slot, so that two queues
+share the tag ring with a window of two frames each.
+
+3 Results
+=========
+
+The results of the last ``make model`` on the project machine are listed
+below. Every coverage point of the passing runs was reached. Times depend on
+the load of the shared machine, and rob_slots took from 86 s to 111 s in four
+runs. The whole target took 5 min 15 s.
+
+=================  ======  ===========  ============  =========
+Run                Result  States       Rules fired   Time
+=================  ======  ===========  ============  =========
+link_protocol      pass    5,988,298    26,103,753    52 s
+link_two_queues    pass    3,414,904    13,572,034    39 s
+rob_slots          pass    4,942,874    26,898,192    95 s
+=================  ======  ===========  ============  =========
+
+4 Broken Variants and Tests
+===========================
+
+Each broken variant sets one constant of its model and must fail with the
+named error. Each counterexample is a test that the RTL testbench must carry,
+named below. The counterexample traces are kept in the run record of the
+model checks.
+
+===========================  ==============================  ==================================  =================================================
+Variant                      Fault                           Reported error                      Testbench test
+===========================  ==============================  ==================================  =================================================
+link_status_before_reads     done status on the last ACK     done status posted while a read of  ``test_status_waits_for_replay_reads``
+                             with a replay read outstanding  the work request is outstanding
+link_no_new_generation       START after a fence keeps the   ACK for a frame that was never      ``test_fence_then_start_new_generation``
+                             generation                      sent
+link_crc_cut_through         CRC stage passes a corrupt      corrupted completion reached a      ``test_crc_error_completion_never_reaches_frame``
+                             packet                          frame
+link_replay_from_header      replay restarts at the          peer accepted frames out of         ``test_replay_resumes_mid_message``
+                             work-request header             message order
+link_no_epoch_bump           link down keeps the epoch       tag issued twice in one epoch       ``test_late_completion_after_retrain``
+link_credit_on_write         credit returned when the RX     completion credits overflowed the   ``test_completion_credit_on_fifo_read``
+                             FIFO is written                 RX FIFO
+link_stale_credit_leak       discarded stale completion      deadlock                            ``test_stale_completion_returns_credit``
+                             keeps its credit
+link_router_ignores_epoch    router takes completions of     completion for a slot with no       ``test_stale_completion_discarded``
+                             any epoch                       outstanding request
+rob_complete_on_last_piece   slot completes on the piece     retired byte was not written for    ``test_rob_last_piece_first``
+                             holding its last byte           this slot in this epoch
+rob_event_before_last_write  piece event with the first      write into a slot that is not       ``test_rob_event_after_last_write``
+                             write of a two-word piece       waiting for data
+rob_error_not_completing     error completion leaves the     deadlock                            ``test_rob_error_completion_retires``
+                             slot waiting
+rob_flush_keeps_epoch        flush without an epoch          tag issued twice in one epoch       ``test_rob_late_piece_after_flush``
+                             increment
+rob_router_not_flushed       router keeps its piece at link  write into a slot that is not       ``test_rob_link_down_mid_piece``
+                             down                            waiting for data
+rob_free_after_flush         retire_free in the link-down    splitter and ROB agree on the ring  ``test_rob_link_down_on_last_retire_word``
+                             cycle advances the reset ring
+rob_router_ignores_epoch     router takes pieces of any      write into a slot that is not       ``test_rob_late_piece_discarded``
+                             epoch                           waiting for data
+===========================  ==============================  ==================================  =================================================
+
+5 Not Covered
+=============
+
+The link model leaves out descriptors, descriptor fetch tags and the chain
+walker, the pending doorbell and work requests of more than one per START,
+frames of more than one read (so no partial frame exists at a link down),
+request and register credits, the TX path (a read request reaches the bridge
+when issued), the Ethernet wire delay (a frame reaches the peer or is lost
+when it leaves the ROB), interrupts, parity, and the posting of error status.
+It holds one work request in flight per queue. The timer may expire at any
+time after the oldest unacknowledged frame has left the ROB, with no minimum.
+
+The ROB model leaves out queue numbers, frame flags, parity, the packer and
+the descriptor pool. Request shapes are fixed by ring position (a whole slot,
+a request across the word boundary, one byte in word 1), pieces are cut only
+after the first byte, and a link down leaves the bridge owing at most the
+request of slot 0. The ROB RAM is read in the cycle of retirement, so its
+read latency is not modelled.
+
+rumur's liveness check was tried on the link model and could not finish, so
+progress rests on the deadlock check, with finite budgets of START writes and
+link downs that let a blocked system reach a state with no enabled rule.
+
+6 Decisions
+===========
+
+The models needed the decisions below, which the specification does not state
+and should take over.
+
+1. Slots are never dropped inside an epoch. Replays and queue errors leave
+   their slots to complete and retire in order, and the transport unit drops
+   their frames. A completion of the current epoch therefore always finds its
+   slot waiting, and the link error of Section 4.4 can only come from a
+   faulty bridge.
+2. The transport unit drops, before the frame FIFO, a frame whose queue is not
+   running, whose generation or replay epoch is not the queue's current one,
+   or whose PSN has already been acknowledged. The last case carries out the
+   cancellation of Section 7.5 for frames already in the pipeline, and the
+   descriptor unit moves its replay cursor to the new oldest unacknowledged
+   frame when an ACK passes it.
+3. A read has returned when its slot is complete (byte count reached or error
+   completion), not when it retires. The done status waits for the queue's
+   count of outstanding data reads to reach zero, so reads of a work request
+   abandoned by a queue error also hold back the next done status of that
+   queue.
+4. A link down fences idle queues too, so every queue opens a new generation
+   at its first START after a link down. ACK and NAK frames for a fenced
+   queue are ignored.
+5. The peer takes any data frame whose generation differs from its current one
+   as the start of a new generation and expects PSN 0. This relies on in-order
+   delivery on the port's Ethernet link. It sends NAK for a frame ahead of its
+   expected PSN and ACK of the last in-order frame for a duplicate.
+6. An ACK or NAK of the current generation that acknowledges a frame never
+   sent cannot occur. The RTL drops and counts it. A NAK with nothing
+   unacknowledged is ignored, and every other NAK starts a replay.
+7. A queue is running until the done status of its work request is posted,
+   and the model holds one work request per queue in flight. The
+   specification should say whether the pending doorbell is taken when the
+   walk ends or when the last work request completes.
+8. The bridge never returns a completion after the 3-bit link epoch has come
+   round again, that is after seven further link downs. The model allows a
+   link down only when the bridge owes nothing in the epoch about to be
+   reused. The same holds for the 4-bit replay epoch (at most fifteen
+   replays while a frame of the queue is in the pipeline) and the 8-bit
+   generation (no frame or ACK of a generation is in flight when START
+   reuses it).
+9. Every RX FIFO entry that the router reads returns its completion credit,
+   including stale and error completions. At retrain both sides restart from
+   the initial grant.
+10. The CRC check removes a failed packet and raises the link down before any
+    of its bytes is visible to the core (Section 4.6, confirmed).
+11. The completion router discards its piece in progress and any piece event
+    it still holds at ``link_down``, and the ROB takes no write or event in
+    that cycle. Otherwise a write of the old epoch lands in a flushed slot and
+    raises ``protocol_error`` during the retrain.
+12. ``link_down`` has priority over every other update of its cycle. A
+    ``retire_free`` in the same cycle must not advance the splitter's reset
+    ring. This holds whether ``retire_free`` is registered or not.
+13. A slot completes on its byte count or an error completion only, never on
+    the last flag of a piece.
+14. An error-completed slot retires the same words as a good one, from word
+    A[8:4] to its last word, with its error flag set and its bytes undefined.
+15. The ROB needs no stall or bypass beyond the specification's. A slot
+    completed by an event retires from the next cycle, a freed slot is
+    allocated from the next cycle, and a write and an event in one cycle are
+    both taken. Retirement with no bubble needs the complete flag and first
+    word of the next slot in the cycle that the head slot's last word
+    retires, so the RTL must read that entry ahead of time. With the RAM's
+    read latency, no bubble can be promised only for a next slot that was
+    complete that many cycles earlier.

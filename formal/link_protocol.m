@@ -1,0 +1,756 @@
+-- ============================================================================
+-- link_protocol.m : tags, completions, fences and go-back-N
+-- ============================================================================
+
+-- ----------------------------------------------------------------------------
+-- Sizes
+-- ----------------------------------------------------------------------------
+
+const
+  QUEUES         : 1;
+  TAGS           : 2;
+  FRAMES         : 2;     -- frames per work request, one read each
+  REQUEST_BYTES  : 2;
+  WINDOW         : 2;
+  PSN_MOD        : 4;
+  EPOCHS         : 2;
+  GENERATIONS    : 3;
+  REPLAY_EPOCHS  : 2;
+  RETRY_LIMIT    : 1;
+  RX_ENTRIES     : 2;     -- all granted as completion credits
+  ACK_SLOTS      : 2;
+  STARTS         : 2;     -- START writes per queue
+  LINK_DOWNS     : 2;
+  SERIALS        : 2;
+
+  -- broken variants, one at a time
+  BUG_STATUS_BEFORE_READS : false;
+  BUG_NO_NEW_GENERATION   : false;
+  BUG_CRC_CUT_THROUGH     : false;
+  BUG_REPLAY_FROM_HEADER  : false;
+  BUG_NO_EPOCH_BUMP       : false;
+  BUG_CREDIT_ON_WRITE     : false;
+  BUG_STALE_CREDIT_LEAK   : false;
+  BUG_ROUTER_IGNORES_EPOCH : false;
+
+-- ----------------------------------------------------------------------------
+-- Types
+-- ----------------------------------------------------------------------------
+
+type
+  queue_t   : scalarset(QUEUES);
+  slot_t    : 0..TAGS-1;
+  ring_t    : 0..2*TAGS-1;
+  frame_t   : 0..FRAMES-1;
+  frames_t  : 0..FRAMES;
+  psn_t     : 0..PSN_MOD-1;
+  window_t  : 0..WINDOW;
+  epoch_t   : 0..EPOCHS-1;
+  gen_t     : 0..GENERATIONS-1;
+  replay_t  : 0..REPLAY_EPOCHS-1;
+  retry_t   : 0..RETRY_LIMIT;
+  serial_t  : 0..SERIALS-1;
+  bytes_t   : 0..REQUEST_BYTES;
+  credit_t  : 0..RX_ENTRIES;
+  piece_t   : enum { LOW, HIGH, BOTH, FAIL };
+  mode_t    : enum { STOPPED, RUNNING, IDLE };
+  state_t   : enum { FREE, WAITING, COMPLETE };
+
+  -- host bytes that one read request covers
+  data_t : record
+    queue  : queue_t;
+    serial : serial_t;
+    frame  : frame_t;
+  end;
+
+  slot_r : record
+    state   : state_t;
+    count   : bytes_t;
+    failed  : boolean;
+    queue   : queue_t;
+    gen     : gen_t;
+    replay  : replay_t;
+    psn     : psn_t;
+    serial  : serial_t;
+    frame   : frame_t;
+    data    : data_t;
+    corrupt : boolean;
+    ring    : ring_t;
+  end;
+
+  request_r : record
+    low  : boolean;
+    high : boolean;
+    data : data_t;
+  end;
+
+  packet_r : record
+    epoch   : epoch_t;
+    slot    : slot_t;
+    count   : bytes_t;
+    failed  : boolean;
+    data    : data_t;
+    corrupt : boolean;
+  end;
+
+  frame_r : record
+    queue   : queue_t;
+    gen     : gen_t;
+    psn     : psn_t;
+    serial  : serial_t;
+    frame   : frame_t;
+    data    : data_t;
+    corrupt : boolean;
+  end;
+
+  ack_r : record
+    queue : queue_t;
+    gen   : gen_t;
+    psn   : psn_t;
+    nak   : boolean;
+  end;
+
+  queue_r : record
+    mode    : mode_t;
+    starts  : 0..STARTS;
+    gen     : gen_t;
+    serial  : serial_t;
+    replay  : replay_t;
+    retries : retry_t;
+    base    : psn_t;
+    issued  : window_t;
+    next    : window_t;
+    fresh   : frames_t;
+    points  : array [0..WINDOW-1] of frame_t;
+    reads   : 0..TAGS;
+  end;
+
+  peer_r : record
+    gen      : gen_t;
+    expected : psn_t;
+    serial   : serial_t;
+    frame    : frame_t;
+  end;
+
+-- ----------------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------------
+
+var
+  link_up        : boolean;
+  epoch          : epoch_t;
+  downs          : 0..LINK_DOWNS;
+  crc_pending    : boolean;
+  bridge_credits : credit_t;
+  credit_return  : credit_t;
+  bridge         : array [epoch_t] of array [slot_t] of request_r;
+  rx             : array [0..RX_ENTRIES-1] of packet_r;
+  rx_count       : 0..RX_ENTRIES;
+  head           : ring_t;
+  tail           : ring_t;
+  slots          : array [slot_t] of slot_r;
+  queues         : array [queue_t] of queue_r;
+  acks           : array [0..ACK_SLOTS-1] of ack_r;
+  ack_count      : 0..ACK_SLOTS;
+  peer           : array [queue_t] of peer_r;
+  aliased        : boolean;
+
+-- ----------------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------------
+
+function ring_count() : 0..TAGS;
+begin
+  return (tail + 2*TAGS - head) % (2*TAGS);
+end;
+
+function epoch_idle(e : epoch_t) : boolean;
+begin
+  return forall s : slot_t do isundefined(bridge[e][s].low) endforall;
+end;
+
+function generation_idle(q : queue_t; g : gen_t) : boolean;
+begin
+  return (forall s : slot_t do
+            slots[s].state = FREE | slots[s].queue != q | slots[s].gen != g
+          endforall)
+       & (forall i : 0..ACK_SLOTS-1 do
+            i >= ack_count | acks[i].queue != q | acks[i].gen != g
+          endforall);
+end;
+
+function in_window(q : queue_t; psn : psn_t) : boolean;
+begin
+  return (psn + PSN_MOD - queues[q].base) % PSN_MOD < queues[q].issued;
+end;
+
+function reads_outstanding(q : queue_t; serial : serial_t) : boolean;
+begin
+  return exists s : slot_t do
+           slots[s].state = WAITING & slots[s].queue = q & slots[s].serial = serial
+         endexists;
+end;
+
+function in_rob(q : queue_t) : 0..TAGS;
+var n : 0..TAGS;
+begin
+  n := 0;
+  for s : slot_t do
+    if slots[s].state != FREE & slots[s].queue = q then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function oldest_in_rob(q : queue_t) : boolean;
+begin
+  return exists s : slot_t do
+           slots[s].state != FREE & slots[s].queue = q & slots[s].gen = queues[q].gen
+           & slots[s].replay = queues[q].replay & slots[s].psn = queues[q].base
+         endexists;
+end;
+
+function waiting(q : queue_t) : 0..TAGS;
+var n : 0..TAGS;
+begin
+  n := 0;
+  for s : slot_t do
+    if slots[s].state = WAITING & slots[s].queue = q then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function quiescent() : boolean;
+begin
+  return link_up & ring_count() = 0 & rx_count = 0 & ack_count = 0
+       & (forall e : epoch_t do epoch_idle(e) endforall)
+       & (forall q : queue_t do queues[q].mode != RUNNING endforall);
+end;
+
+procedure clear_window(q : queue_t);
+begin
+  undefine queues[q].retries;
+  undefine queues[q].issued;
+  undefine queues[q].next;
+  undefine queues[q].fresh;
+  undefine queues[q].points;
+end;
+
+procedure stop_queue(q : queue_t);
+begin
+  queues[q].mode := STOPPED;
+  queues[q].replay := (queues[q].replay + 1) % REPLAY_EPOCHS;
+  undefine queues[q].base;
+  clear_window(q);
+end;
+
+-- link down: fence, new epoch, flush, retrain
+procedure link_down();
+begin
+  downs := downs + 1;
+  if !BUG_NO_EPOCH_BUMP then
+    epoch := (epoch + 1) % EPOCHS;
+  endif;
+  link_up := false;
+  crc_pending := false;
+  bridge_credits := 0;
+  credit_return := 0;
+  rx_count := 0;
+  undefine rx;
+  head := 0;
+  tail := 0;
+  for s : slot_t do
+    undefine slots[s];
+    slots[s].state := FREE;
+  endfor;
+  for q : queue_t do
+    queues[q].mode := STOPPED;
+    queues[q].reads := 0;
+    undefine queues[q].base;
+    clear_window(q);
+  endfor;
+end;
+
+-- replay from the oldest unacknowledged frame
+procedure replay(q : queue_t);
+begin
+  alias Q : queues[q] do
+    if Q.retries = RETRY_LIMIT then
+      stop_queue(q);
+    else
+      cover "replay while an older copy is in the ROB"
+        in_rob(q) > 0;
+      Q.retries := Q.retries + 1;
+      Q.replay := (Q.replay + 1) % REPLAY_EPOCHS;
+      Q.next := 0;
+      for s : slot_t do
+        if slots[s].state != FREE & slots[s].queue = q & slots[s].gen = Q.gen
+           & slots[s].replay = Q.replay then
+          aliased := true;
+        endif;
+      endfor;
+    endif;
+  endalias;
+end;
+
+procedure send_ack(q : queue_t; g : gen_t; psn : psn_t; nak : boolean);
+begin
+  if ack_count < ACK_SLOTS then
+    acks[ack_count].queue := q;
+    acks[ack_count].gen := g;
+    acks[ack_count].psn := psn;
+    acks[ack_count].nak := nak;
+    ack_count := ack_count + 1;
+  endif;
+end;
+
+procedure pop_ack();
+begin
+  for i := 0 to ACK_SLOTS-1 do
+    if i + 1 < ACK_SLOTS then
+      acks[i] := acks[i+1];
+    endif;
+  endfor;
+  undefine acks[ACK_SLOTS-1];
+  ack_count := ack_count - 1;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Peer
+-- ----------------------------------------------------------------------------
+
+procedure peer_receive(f : frame_r);
+begin
+  alias P : peer[f.queue] do
+    if isundefined(P.gen) | P.gen != f.gen then
+      cover "peer restarts its expected PSN at a new generation"
+        STARTS = 1 | !isundefined(P.gen);
+      P.gen := f.gen;
+      P.expected := 0;
+      undefine P.serial;
+      undefine P.frame;
+    endif;
+
+    if f.psn = P.expected then
+      assert !f.corrupt & f.data.queue = f.queue & f.data.serial = f.serial
+             & f.data.frame = f.frame
+        "peer accepted a frame whose bytes are not the ones it claims";
+      if isundefined(P.frame) then
+        assert f.frame = 0 "generation does not start at a message";
+      else
+        assert (f.serial = P.serial & f.frame = P.frame + 1)
+             | (f.serial = (P.serial + 1) % SERIALS & f.frame = 0 & P.frame = FRAMES-1)
+          "peer accepted frames out of message order";
+      endif;
+      P.expected := (P.expected + 1) % PSN_MOD;
+      P.serial := f.serial;
+      P.frame := f.frame;
+      send_ack(f.queue, f.gen, P.expected, false);
+    elsif (f.psn + PSN_MOD - P.expected) % PSN_MOD < WINDOW then
+      send_ack(f.queue, f.gen, P.expected, true);
+    else
+      assert (f.psn + PSN_MOD - P.expected) % PSN_MOD >= PSN_MOD - WINDOW
+        "frame outside the go-back-N window";
+      send_ack(f.queue, f.gen, P.expected, false);
+    endif;
+  endalias;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Software and descriptor unit
+-- ----------------------------------------------------------------------------
+
+ruleset q : queue_t do
+
+  rule "START"
+    link_up & queues[q].mode != RUNNING & queues[q].starts < STARTS
+    & (queues[q].mode = IDLE
+       | generation_idle(q, (queues[q].gen + 1) % GENERATIONS))
+  ==>
+  begin
+    alias Q : queues[q] do
+      Q.starts := Q.starts + 1;
+      Q.serial := (Q.serial + 1) % SERIALS;
+      cover "START on an idle queue keeps the generation and PSN"
+        STARTS = 1 | Q.mode = IDLE;
+      if Q.mode = STOPPED then
+        if !BUG_NO_NEW_GENERATION then
+          Q.gen := (Q.gen + 1) % GENERATIONS;
+        endif;
+        Q.base := 0;
+      endif;
+      Q.mode := RUNNING;
+      Q.retries := 0;
+      Q.issued := 0;
+      Q.next := 0;
+      Q.fresh := 0;
+    endalias;
+  end;
+
+  -- splitter: one read per frame, next tag of the ring
+  rule "issue read"
+    link_up & queues[q].mode = RUNNING & ring_count() < TAGS
+    & (queues[q].next < queues[q].issued
+       | (queues[q].issued < WINDOW & queues[q].fresh < FRAMES))
+  ==>
+  var psn : psn_t; frame : frame_t; s : slot_t;
+  begin
+    alias Q : queues[q] do
+      psn := (Q.base + Q.next) % PSN_MOD;
+      if Q.next < Q.issued then
+        if BUG_REPLAY_FROM_HEADER then
+          frame := Q.next;
+        else
+          frame := Q.points[psn % WINDOW];
+        endif;
+        cover "replay resumes after the first frame of its message"
+          FRAMES = 1 | frame > Q.next;
+      else
+        frame := Q.fresh;
+        Q.points[psn % WINDOW] := frame;
+        Q.fresh := Q.fresh + 1;
+        Q.issued := Q.issued + 1;
+      endif;
+      Q.next := Q.next + 1;
+      Q.reads := Q.reads + 1;
+
+      s := tail % TAGS;
+      assert slots[s].state = FREE "tag ring handed out an owned slot";
+      assert isundefined(bridge[epoch][s].low) "tag issued twice in one epoch";
+      slots[s].state := WAITING;
+      slots[s].count := 0;
+      slots[s].failed := false;
+      slots[s].corrupt := false;
+      slots[s].queue := q;
+      slots[s].gen := Q.gen;
+      slots[s].replay := Q.replay;
+      slots[s].psn := psn;
+      slots[s].serial := Q.serial;
+      slots[s].frame := frame;
+      slots[s].ring := tail;
+      tail := (tail + 1) % (2*TAGS);
+
+      bridge[epoch][s].low := true;
+      bridge[epoch][s].high := true;
+      bridge[epoch][s].data.queue := q;
+      bridge[epoch][s].data.serial := Q.serial;
+      bridge[epoch][s].data.frame := frame;
+    endalias;
+  end;
+
+  -- the timer restarts when the oldest unacknowledged frame is sent, so it
+  -- can expire only once that frame has left the ROB
+  rule "go-back-N timer expires"
+    queues[q].mode = RUNNING & queues[q].issued > 0 & queues[q].next > 0
+    & !oldest_in_rob(q)
+  ==>
+  begin
+    replay(q);
+  end;
+
+  -- done status: last frame acknowledged and every read returned
+  rule "post done status"
+    queues[q].mode = RUNNING & queues[q].fresh = FRAMES & queues[q].issued = 0
+    & (queues[q].reads = 0 | BUG_STATUS_BEFORE_READS)
+  ==>
+  begin
+    alias Q : queues[q] do
+      assert !reads_outstanding(q, Q.serial)
+        "done status posted while a read of the work request is outstanding";
+      assert !isundefined(peer[q].gen) & peer[q].gen = Q.gen
+             & !isundefined(peer[q].frame) & peer[q].serial = Q.serial
+             & peer[q].frame = FRAMES-1
+        "done status for a message the peer did not deliver";
+      cover "done status in a generation opened after a stop"
+        STARTS = 1 | Q.gen = 2;
+      Q.mode := IDLE;
+      clear_window(q);
+    endalias;
+  end;
+
+endruleset;
+
+-- ----------------------------------------------------------------------------
+-- Bridge
+-- ----------------------------------------------------------------------------
+
+ruleset e : epoch_t; s : slot_t; piece : piece_t; corrupt : boolean do
+  rule "bridge sends a completion"
+    link_up & bridge_credits > 0 & !isundefined(bridge[e][s].low)
+    & (piece != LOW | bridge[e][s].low)
+    & (piece != HIGH | bridge[e][s].high)
+    & (piece != BOTH | (bridge[e][s].low & bridge[e][s].high))
+    & (e = epoch | (!corrupt & piece != FAIL
+                    & (piece = BOTH | !bridge[e][s].low | !bridge[e][s].high)))
+    & (!corrupt | (piece != FAIL & downs < LINK_DOWNS
+                   & epoch_idle((epoch + 1) % EPOCHS)))
+  ==>
+  var packet : packet_r;
+  begin
+    packet.epoch := e;
+    packet.slot := s;
+    packet.failed := piece = FAIL;
+    packet.corrupt := corrupt;
+    packet.data := bridge[e][s].data;
+    switch piece
+      case LOW:  packet.count := 1; bridge[e][s].low := false;
+      case HIGH: packet.count := 1; bridge[e][s].high := false;
+      case BOTH: packet.count := 2; bridge[e][s].low := false; bridge[e][s].high := false;
+      case FAIL: packet.count := 0; bridge[e][s].low := false; bridge[e][s].high := false;
+    endswitch;
+    if !bridge[e][s].low & !bridge[e][s].high then
+      undefine bridge[e][s];
+    endif;
+    bridge_credits := bridge_credits - 1;
+
+    -- CRC stage
+    if corrupt & !BUG_CRC_CUT_THROUGH then
+      cover "corrupted completion removed at the CRC check" true;
+      link_down();
+    else
+      assert rx_count < RX_ENTRIES "completion credits overflowed the RX FIFO";
+      rx[rx_count] := packet;
+      rx_count := rx_count + 1;
+      if BUG_CREDIT_ON_WRITE then
+        credit_return := credit_return + 1;
+      endif;
+      if corrupt then
+        crc_pending := true;
+      endif;
+    endif;
+  end;
+endruleset;
+
+rule "credit update"
+  link_up & credit_return > 0
+==>
+begin
+  cover "bridge held back by completion credits"
+    bridge_credits = 0 & exists e : epoch_t do !epoch_idle(e) endexists;
+  bridge_credits := bridge_credits + credit_return;
+  credit_return := 0;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Link
+-- ----------------------------------------------------------------------------
+
+rule "link goes down"
+  link_up & downs < LINK_DOWNS & epoch_idle((epoch + 1) % EPOCHS)
+==>
+begin
+  link_down();
+end;
+
+-- cut-through variant only: the CRC error is seen after the packet went on
+rule "late CRC error takes the link down"
+  link_up & crc_pending
+==>
+begin
+  link_down();
+end;
+
+rule "link retrains"
+  !link_up
+==>
+begin
+  link_up := true;
+  bridge_credits := RX_ENTRIES;
+  credit_return := 0;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Completion router and ROB
+-- ----------------------------------------------------------------------------
+
+rule "router takes a completion"
+  link_up & rx_count > 0
+==>
+var packet : packet_r;
+begin
+  packet := rx[0];
+  for i := 0 to RX_ENTRIES-1 do
+    if i + 1 < RX_ENTRIES then
+      rx[i] := rx[i+1];
+    endif;
+  endfor;
+  undefine rx[RX_ENTRIES-1];
+  rx_count := rx_count - 1;
+  if !BUG_CREDIT_ON_WRITE & !(BUG_STALE_CREDIT_LEAK & packet.epoch != epoch) then
+    credit_return := credit_return + 1;
+  endif;
+
+  cover "late completion of an older epoch discarded"
+    packet.epoch != epoch;
+  if packet.epoch = epoch | BUG_ROUTER_IGNORES_EPOCH then
+    alias S : slots[packet.slot] do
+      assert S.state = WAITING "completion for a slot with no outstanding request";
+      assert packet.data.queue = S.queue & packet.data.serial = S.serial
+             & packet.data.frame = S.frame
+        "completion accepted into a slot it does not belong to";
+      if packet.failed then
+        cover "error completion after a first piece" S.count > 0;
+        S.failed := true;
+        S.state := COMPLETE;
+        queues[S.queue].reads := queues[S.queue].reads - 1;
+      else
+        assert S.count + packet.count <= REQUEST_BYTES "piece beyond its request";
+        S.count := S.count + packet.count;
+        S.data := packet.data;
+        if packet.corrupt then
+          S.corrupt := true;
+        endif;
+        if S.count = REQUEST_BYTES then
+          S.state := COMPLETE;
+          queues[S.queue].reads := queues[S.queue].reads - 1;
+        endif;
+      endif;
+    endalias;
+  endif;
+end;
+
+-- retirement in ring order; the transport unit keeps or drops the frame
+ruleset lost : boolean do
+  rule "retire head slot"
+    link_up & ring_count() > 0 & slots[head % TAGS].state = COMPLETE
+  ==>
+  var s : slot_t; q : queue_t; f : frame_r;
+  begin
+    s := head % TAGS;
+    alias S : slots[s] do
+      assert S.ring = head "slot retired out of allocation order";
+      q := S.queue;
+      cover "replayed frame dropped because an ACK already covered it"
+        queues[q].mode = RUNNING & S.gen = queues[q].gen & S.replay = queues[q].replay
+        & !in_window(q, S.psn);
+      cover "frame of an older replay epoch dropped"
+        queues[q].mode = RUNNING & S.gen = queues[q].gen & S.replay != queues[q].replay;
+      cover "frame of a stopped queue retires ahead of a running queue"
+        QUEUES = 1 | (queues[q].mode != RUNNING
+                      & exists r : queue_t do queues[r].mode = RUNNING & in_rob(r) > 0 endexists);
+      if queues[q].mode = RUNNING & S.gen = queues[q].gen & S.replay = queues[q].replay
+         & in_window(q, S.psn) then
+        if S.failed then
+          cover "error completion stops its queue" true;
+          stop_queue(q);
+        else
+          assert !S.corrupt "corrupted completion reached a frame";
+          f.queue := q;
+          f.gen := S.gen;
+          f.psn := S.psn;
+          f.serial := S.serial;
+          f.frame := S.frame;
+          f.data := S.data;
+          f.corrupt := S.corrupt;
+          if !lost then
+            peer_receive(f);
+          endif;
+        endif;
+      endif;
+    endalias;
+    undefine slots[s];
+    slots[s].state := FREE;
+    head := (head + 1) % (2*TAGS);
+  end;
+endruleset;
+
+rule "ACK lost"
+  ack_count > 0
+==>
+begin
+  pop_ack();
+end;
+
+-- ----------------------------------------------------------------------------
+-- ACK receiver
+-- ----------------------------------------------------------------------------
+
+rule "adapter takes an ACK"
+  ack_count > 0
+==>
+var a : ack_r; d : 0..PSN_MOD-1;
+begin
+  a := acks[0];
+  pop_ack();
+  alias Q : queues[a.queue] do
+    cover "ACK of an older generation ignored"
+      STARTS = 1 | (Q.mode = RUNNING & a.gen != Q.gen);
+    if Q.mode = RUNNING & a.gen = Q.gen then
+      d := (a.psn + PSN_MOD - Q.base) % PSN_MOD;
+      assert d <= Q.issued "ACK for a frame that was never sent";
+      if d > 0 then
+        for i := 0 to WINDOW-1 do
+          if i < d then
+            undefine Q.points[(Q.base + i) % WINDOW];
+          endif;
+        endfor;
+        Q.base := (Q.base + d) % PSN_MOD;
+        Q.issued := Q.issued - d;
+        if Q.next > d then
+          Q.next := Q.next - d;
+        else
+          Q.next := 0;
+        endif;
+        Q.retries := 0;
+        cover "last frame acknowledged while a replay read is outstanding"
+          Q.fresh = FRAMES & Q.issued = 0 & Q.reads > 0;
+      endif;
+      if a.nak & Q.issued > 0 then
+        cover "NAK starts a replay" true;
+        replay(a.queue);
+      endif;
+    elsif Q.mode = IDLE & a.gen = Q.gen then
+      assert a.psn = Q.base "ACK beyond the last frame of an idle queue";
+    endif;
+  endalias;
+end;
+
+-- ----------------------------------------------------------------------------
+-- End state and properties
+-- ----------------------------------------------------------------------------
+
+rule "quiescent"
+  quiescent()
+==>
+begin
+end;
+
+startstate
+begin
+  link_up := true;
+  epoch := 0;
+  downs := 0;
+  crc_pending := false;
+  bridge_credits := RX_ENTRIES;
+  credit_return := 0;
+  undefine bridge;
+  undefine rx;
+  rx_count := 0;
+  head := 0;
+  tail := 0;
+  for s : slot_t do
+    undefine slots[s];
+    slots[s].state := FREE;
+  endfor;
+  for q : queue_t do
+    undefine queues[q];
+    queues[q].mode := STOPPED;
+    queues[q].starts := 0;
+    queues[q].gen := 0;
+    queues[q].serial := SERIALS - 1;
+    queues[q].replay := 0;
+    queues[q].reads := 0;
+  endfor;
+  undefine acks;
+  ack_count := 0;
+  undefine peer;
+  aliased := false;
+end;
+
+assume "replay epochs never wrap onto a frame in the pipeline" !aliased;
+
+invariant "read count matches the waiting slots"
+  forall q : queue_t do queues[q].reads = waiting(q) endforall;

@@ -1,0 +1,132 @@
+# ============================================================================
+# model.mk : protocol model checks with rumur
+# ============================================================================
+# Included by the top Makefile. Every run is repeated on each call, because a
+# result kept from an earlier call would pass without rumur being present.
+
+FORMAL_RUN   := sh formal/run_model.sh
+FORMAL_OUT   := build/formal
+LINK_MODEL   := formal/link_protocol.m
+ROB_MODEL    := formal/rob_slots.m
+
+FORMAL_GOOD := link_protocol link_two_queues rob_slots
+
+FORMAL_LINK_BROKEN := \
+    link_status_before_reads \
+    link_no_new_generation \
+    link_crc_cut_through \
+    link_replay_from_header \
+    link_no_epoch_bump \
+    link_credit_on_write \
+    link_stale_credit_leak \
+    link_router_ignores_epoch
+
+FORMAL_ROB_BROKEN := \
+    rob_complete_on_last_piece \
+    rob_event_before_last_write \
+    rob_error_not_completing \
+    rob_flush_keeps_epoch \
+    rob_router_not_flushed \
+    rob_free_after_flush \
+    rob_router_ignores_epoch
+
+FORMAL_RUNS := $(FORMAL_GOOD) $(FORMAL_LINK_BROKEN) $(FORMAL_ROB_BROKEN)
+
+.PHONY: model $(addprefix model-,$(FORMAL_RUNS))
+
+model: $(addprefix model-,$(FORMAL_RUNS))
+	@echo "run                                result  time   explored  reported"
+	@cat $(addprefix $(FORMAL_OUT)/,$(addsuffix .result,$(FORMAL_RUNS)))
+
+# ----------------------------------------------------------------------------
+# Models that must pass
+# ----------------------------------------------------------------------------
+
+model-link_protocol:
+	$(FORMAL_RUN) link_protocol $(LINK_MODEL) stuck pass
+
+model-link_two_queues:
+	$(FORMAL_RUN) link_two_queues $(LINK_MODEL) stuck pass \
+	    QUEUES=2 STARTS=1 LINK_DOWNS=1 RX_ENTRIES=1 ACK_SLOTS=1
+
+model-rob_slots:
+	$(FORMAL_RUN) rob_slots $(ROB_MODEL) stuttering pass
+
+# ----------------------------------------------------------------------------
+# Broken variants that must fail with the named error
+# ----------------------------------------------------------------------------
+
+model-link_status_before_reads:
+	$(FORMAL_RUN) link_status_before_reads $(LINK_MODEL) stuck \
+	    "done status posted while a read of the work request is outstanding" \
+	    BUG_STATUS_BEFORE_READS=true
+
+model-link_no_new_generation:
+	$(FORMAL_RUN) link_no_new_generation $(LINK_MODEL) stuck \
+	    "ACK for a frame that was never sent" \
+	    BUG_NO_NEW_GENERATION=true
+
+model-link_crc_cut_through:
+	$(FORMAL_RUN) link_crc_cut_through $(LINK_MODEL) stuck \
+	    "corrupted completion reached a frame" \
+	    BUG_CRC_CUT_THROUGH=true
+
+model-link_replay_from_header:
+	$(FORMAL_RUN) link_replay_from_header $(LINK_MODEL) stuck \
+	    "peer accepted frames out of message order" \
+	    BUG_REPLAY_FROM_HEADER=true
+
+model-link_no_epoch_bump:
+	$(FORMAL_RUN) link_no_epoch_bump $(LINK_MODEL) stuck \
+	    "tag issued twice in one epoch" \
+	    BUG_NO_EPOCH_BUMP=true
+
+model-link_credit_on_write:
+	$(FORMAL_RUN) link_credit_on_write $(LINK_MODEL) stuck \
+	    "completion credits overflowed the RX FIFO" \
+	    BUG_CREDIT_ON_WRITE=true
+
+model-link_stale_credit_leak:
+	$(FORMAL_RUN) link_stale_credit_leak $(LINK_MODEL) stuck \
+	    "deadlock" \
+	    BUG_STALE_CREDIT_LEAK=true
+
+model-link_router_ignores_epoch:
+	$(FORMAL_RUN) link_router_ignores_epoch $(LINK_MODEL) stuck \
+	    "completion for a slot with no outstanding request" \
+	    BUG_ROUTER_IGNORES_EPOCH=true
+
+model-rob_complete_on_last_piece:
+	$(FORMAL_RUN) rob_complete_on_last_piece $(ROB_MODEL) stuttering \
+	    "retired byte was not written for this slot in this epoch" \
+	    BUG_COMPLETE_ON_LAST_PIECE=true
+
+model-rob_event_before_last_write:
+	$(FORMAL_RUN) rob_event_before_last_write $(ROB_MODEL) stuttering \
+	    "write into a slot that is not waiting for data" \
+	    BUG_EVENT_BEFORE_LAST_WRITE=true
+
+model-rob_error_not_completing:
+	$(FORMAL_RUN) rob_error_not_completing $(ROB_MODEL) stuttering \
+	    "deadlock" \
+	    BUG_ERROR_NOT_COMPLETING=true
+
+model-rob_flush_keeps_epoch:
+	$(FORMAL_RUN) rob_flush_keeps_epoch $(ROB_MODEL) stuttering \
+	    "tag issued twice in one epoch" \
+	    BUG_FLUSH_KEEPS_EPOCH=true
+
+model-rob_router_not_flushed:
+	$(FORMAL_RUN) rob_router_not_flushed $(ROB_MODEL) stuttering \
+	    "write into a slot that is not waiting for data" \
+	    BUG_ROUTER_NOT_FLUSHED=true
+
+model-rob_free_after_flush:
+	$(FORMAL_RUN) rob_free_after_flush $(ROB_MODEL) stuttering \
+	    "splitter and ROB agree on the ring" \
+	    BUG_FREE_AFTER_FLUSH=true
+
+model-rob_router_ignores_epoch:
+	$(FORMAL_RUN) rob_router_ignores_epoch $(ROB_MODEL) stuttering \
+	    "write into a slot that is not waiting for data" \
+	    BUG_ROUTER_IGNORES_EPOCH=true

@@ -1,0 +1,254 @@
+# Protocol model checks
+
+## 1 Run
+
+`make model` checks the two Murphi models with rumur v2025.02.02 (Debian
+package rumur) and every broken variant. Each run is one call of
+`formal/run_model.sh`, which sets the run's constants in a copy of the model
+and then runs the commands below, with two threads for a model that must pass
+and one for a broken variant.
+
+```
+rumur --quiet --threads <1|2> --deadlock-detection <stuck|stuttering> \
+      --output build/formal/<run>.c build/formal/<run>.m
+cc -std=c11 -O2 -mcx16 -o build/formal/<run> build/formal/<run>.c -lpthread
+timeout 300 build/formal/<run> > build/formal/<run>.log
+```
+
+The link model uses deadlock mode `stuck` with a no-op rule that is enabled
+only in a drained state, and the ROB model uses mode `stuttering`, because an
+idle clock cycle is a self-loop. A coverage point that is never reached is an
+error in rumur, so every passing run also shows that each listed scenario
+occurred. The model contents, sizes and decisions are in the protocol models
+datasheet.
+
+## 2 Results
+
+The last full run of `make model`, from the repository root, took 5 min 15 s
+on the shared machine and ended with exit code 0.
+
+| Run             | Result | States    | Rules fired | Time |
+|-----------------|--------|-----------|-------------|------|
+| link_protocol   | pass   | 5,988,298 | 26,103,753  | 52 s |
+| link_two_queues | pass   | 3,414,904 | 13,572,034  | 39 s |
+| rob_slots       | pass   | 4,942,874 | 26,898,192  | 95 s |
+
+Four full runs gave the same state counts, with rob_slots taking 86 s to
+111 s as the load of the machine changed.
+
+```
+link_protocol                      pass        52 s  5988298 states, 26103753 rules fired
+link_two_queues                    pass        39 s  3414904 states, 13572034 rules fired
+rob_slots                          pass        95 s  4942874 states, 26898192 rules fired
+```
+
+## 3 Cutting the models down
+
+The first forms of both models ran past five minutes and were cut down. The
+table gives the runs that decided the cuts, with both threads' counts added.
+
+| Model           | Form                                                               | Result                                          |
+|-----------------|--------------------------------------------------------------------|-------------------------------------------------|
+| link_protocol   | first: 2 queues, wire FIFO of 2 frames, timer at any time, replay epoch modulo 3, RETRY_LIMIT 2 | killed at 300 s, 74 M states explored, 16 M queued |
+| link_protocol   | first, 1 queue                                                     | killed at 120 s, 30 M states explored            |
+| link_protocol   | 1 queue, channels of 1, with a liveness property                   | 7.1 M constraints to prove, 1,000 to 1,800 a second |
+| link_protocol   | final, 1 queue                                                     | 6.0 M states, 52 s                              |
+| link_two_queues | final, 2 queues, 1 START, 1 link down                              | 3.4 M states, 39 s                              |
+| rob_slots       | first, 2 slots, 10 request shapes, any cut, every old request kept at link down, 1 link down | killed at 60 s, 9 M states explored |
+| rob_slots       | final, 4 slots, 2 link downs                                       | 4.9 M states, 95 s                              |
+
+The link model lost the Ethernet wire as a channel (a frame reaches the peer or
+is lost when it retires), late completions of an old epoch come whole, the
+go-back-N timer expires only after the oldest unacknowledged frame has left
+the ROB, the replay epoch is modulo 2 and RETRY_LIMIT is 1. The ROB model took
+RX FIFO entries straight into the router, fixed the request shape by ring
+position, cut pieces only after the first byte, and keeps at most the slot 0
+request at the bridge across a link down. rumur's liveness pass had proved
+under 1 % of its constraints after a minute, so progress rests on the deadlock
+check with finite budgets of START writes and link downs.
+
+## 4 Broken variants
+
+Every broken variant failed with its named error. The traces below are the
+rules fired, from the single-thread runs, which repeat exactly.
+
+| Variant                     | Error reported                                               | States |
+|-----------------------------|--------------------------------------------------------------|--------|
+| link_status_before_reads    | done status posted while a read of the work request is outstanding | 23,556 |
+| link_no_new_generation      | ACK for a frame that was never sent                          | 1,628  |
+| link_crc_cut_through        | corrupted completion reached a frame                         | 199    |
+| link_replay_from_header     | peer accepted frames out of message order                    | 58,892 |
+| link_no_epoch_bump          | tag issued twice in one epoch                                | 234    |
+| link_credit_on_write        | completion credits overflowed the RX FIFO                    | 344    |
+| link_stale_credit_leak      | deadlock                                                     | 50,713 |
+| link_router_ignores_epoch   | completion for a slot with no outstanding request            | 200    |
+| rob_complete_on_last_piece  | retired byte was not written for this slot in this epoch     | 214    |
+| rob_event_before_last_write | write into a slot that is not waiting for data               | 43     |
+| rob_error_not_completing    | deadlock                                                     | 122,545 |
+| rob_flush_keeps_epoch       | tag issued twice in one epoch                                | 98     |
+| rob_router_not_flushed      | write into a slot that is not waiting for data               | 59     |
+| rob_free_after_flush        | invariant "splitter and ROB agree on the ring"               | 250    |
+| rob_router_ignores_epoch    | write into a slot that is not waiting for data               | 310    |
+
+**link_status_before_reads.** Both frames are read, sent and accepted. The
+timer expires and the replay reads frame 0 again. The ACK for frame 0 is lost,
+the ACK for frame 1 covers both, and the done status goes out with the replay
+read still outstanding.
+
+```
+START / issue read / issue read / bridge ... s: 0, piece: BOTH / bridge ... s: 1, piece: BOTH
+router / router / retire head slot / retire head slot / go-back-N timer expires
+issue read / ACK lost / adapter takes an ACK / post done status
+```
+
+**link_no_new_generation.** Frame 0 reaches the peer, which sends ACK 1. The
+link goes down, and START reopens the queue at PSN 0 in the same generation.
+The old ACK then acknowledges a frame of the new connection that was never
+sent. In a copy of the model that drops such an ACK instead of asserting, the
+peer next accepts frames out of order, and with that check also removed the
+queue posts done for a message the peer never received (three further
+assertions, not part of `make model`).
+
+```
+START / issue read / bridge ... s: 0, piece: BOTH / router / retire head slot
+link goes down / link retrains / START / adapter takes an ACK
+```
+
+**link_crc_cut_through.** A corrupted completion enters the RX FIFO ahead of
+its CRC check, completes slot 0 and retires into a frame before the late CRC
+error takes the link down.
+
+```
+START / issue read / bridge ... s: 0, piece: BOTH, corrupt: true / router / retire head slot
+```
+
+**link_replay_from_header.** Frame 0 is sent and accepted. The timer expires,
+the old copy of frame 1 is dropped by its replay epoch, and ACK 1 moves the
+oldest unacknowledged frame to PSN 1. The replay restarts at the header and
+sends frame 0's bytes as PSN 1, which the peer accepts after frame 0.
+
+```
+... retire head slot / go-back-N timer expires / retire head slot / adapter takes an ACK
+issue read / bridge ... s: 0, piece: BOTH / router / retire head slot
+```
+
+**link_no_epoch_bump.** A corrupted first piece of slot 0 takes the link down
+without a new epoch. After START the ring hands out slot 0 again while the
+bridge still owes the second byte of the old request under the same tag.
+
+```
+START / issue read / bridge ... s: 0, piece: LOW, corrupt: true / link retrains / START / issue read
+```
+
+**link_credit_on_write.** Credits go back as entries are written. After a
+credit update the bridge still holds credits with both RX FIFO entries full,
+and its next piece overflows the FIFO.
+
+```
+START / issue read / issue read / bridge ... s: 0, piece: LOW / bridge ... s: 0, piece: HIGH
+credit update / bridge ... s: 1, piece: LOW
+```
+
+**link_stale_credit_leak.** The second link down (a CRC error) leaves two
+pieces of epoch 1 at the bridge. After retrain they fill both RX FIFO entries
+and are discarded without returning their credits. With both budgets spent,
+no rule is enabled and the two new reads never return.
+
+```
+link goes down / link retrains / START / issue read / issue read
+bridge ... e: 1, s: 0, piece: LOW, corrupt: true / link retrains / START / issue read / issue read
+bridge ... e: 1, s: 0, piece: HIGH / bridge ... e: 1, s: 1, piece: BOTH / router / router
+```
+
+**link_router_ignores_epoch.** A corrupted first piece of slot 0 takes the
+link down. After retrain the bridge sends the late second piece, and a router
+that does not compare epochs hands it to the flushed slot 0.
+
+```
+START / issue read / bridge ... s: 0, piece: LOW, corrupt: true / link retrains
+bridge ... e: 0, s: 0, piece: HIGH / router takes a completion
+```
+
+**rob_complete_on_last_piece.** Slot 0 holds bytes 0 to 3. The piece with
+bytes 1 to 3 arrives first, and its event completes the slot because it holds
+the last byte. The first retired word lacks byte 0.
+
+```
+clock issue / router takes piece s: 0, part: TAIL / clock / clock / clock ready
+```
+
+**rob_event_before_last_write.** The router signals a whole two-word piece
+with its first write. The slot completes, and the second write lands in a
+complete slot.
+
+**rob_error_not_completing.** With both link downs spent, four slots are
+allocated and three get error completions. Slot 0 never completes, the ring is
+full, and no input can change the state.
+
+**rob_flush_keeps_epoch.** Slot 0 is allocated and the link goes down leaving
+the bridge owing it, without a new epoch. After retrain slot 0 is issued again
+under the same tag.
+
+```
+clock issue / clock link: 2 / clock link: 1 (retrain) / clock issue
+```
+
+**rob_router_not_flushed.** The link goes down while the router writes the
+first word of a two-word piece. The router goes on and writes the second word
+into the flushed slot.
+
+```
+clock issue / router takes piece s: 0, part: WHOLE / clock link: 1 / clock
+```
+
+**rob_free_after_flush.** An error-completed slot 0 retires its first word,
+and its last word retires in the link-down cycle. The `retire_free` of that
+cycle advances the splitter's reset ring to 1 while the ROB's head is 0.
+
+```
+clock issue / router takes an error completion s: 0 / clock / clock ready / clock ready, link: 1
+```
+
+**rob_router_ignores_epoch.** The link goes down while the bridge owes slot
+0. After retrain the router takes the late piece as current and writes it
+into the empty slot 0.
+
+```
+clock issue / clock link: 2 / clock link: 1 (retrain) / router takes piece e: 0, s: 0, part: WHOLE / clock
+```
+
+## 5 Checks of the check
+
+`formal/run_model.sh` was run on bad inputs and failed each time: with rumur
+removed from `PATH` ("rumur is not installed"), with a five-minute limit cut
+to 3 s on rob_slots ("did not finish within 3 s"), with a broken variant run
+as a model that must pass ("exit 1, Assertion failed ..."), with a broken
+variant that reports another error than the expected one, and with a constant
+that the model does not have ("constant BUG_NOT_THERE not set").
+
+## 6 Not checked
+
+Nothing here is run by CI. rumur's liveness check was not run on the final
+models. The models say nothing about the RTL itself. A partial reading
+of the existing `cpl_router`, `rob` and `split` shows that they clear their
+pipelines and ring at `link_down`, with `link_down` ahead of `retire_free`, as
+decisions 11 and 12 of the datasheet require. Nothing further of the RTL was
+compared with the models. The error
+status of a stopped queue, and whether it waits for outstanding reads, is not
+modelled.
+
+Several checks have not yet been seen to fail on a broken variant, because
+each variant stops at its first error and an earlier check catches the fault.
+In the link model they are "tag ring handed out an owned slot", "completion
+accepted into a slot it does not belong to", "piece beyond its request",
+"slot retired out of allocation order", "peer accepted a frame whose bytes
+are not the ones it claims", "generation does not start at a message", "frame
+outside the go-back-N window", "ACK beyond the last frame of an idle queue",
+"done status for a message the peer did not deliver" (seen only in the
+modified copy of Section 4) and the invariant "read count matches the waiting
+slots". In the ROB model they are "allocation into a slot that is still
+owned", "write into a slot it does not belong to", both "completion event for
+a slot ..." checks, "piece beyond its request", "slot retired out of
+allocation order or from an older epoch" and the invariants "slots in use
+match the ring" and "link down leaves every slot empty and the ring reset".
+They stay listed here until a variant shows each one failing.
