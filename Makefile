@@ -53,7 +53,7 @@ FORCE:
 
 .PHONY: test lint unit pins rtl-smoke tb-short synth pack ci
 
-test: lint unit pins rtl-smoke tb-short synth pack
+test: lint unit pins rtl-smoke tb-short synth pack planted
 
 lint:
 	$(PYTHON) scripts/lint.py --top $(TOP) $(RTL)
@@ -109,6 +109,8 @@ bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 .PHONY: model rates release
 
 include formal/model.mk
+include rtl/mgmt/flash.mk
+include tests/planted/planted.mk
 
 rates:
 	$(MAKE) -C tests/tb rates
