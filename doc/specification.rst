@@ -135,7 +135,9 @@ Domain in reset      Outcome
                      both come from PLL B.
 ``link_tx_clk``      The TX FIFO is reset on both sides. The link goes down.
 ``link_rx_clk``      The RX FIFO is reset on both sides. The link goes down.
-``eth_tx_clk``       Only with core reset (same PLL). Frame FIFOs are reset on both sides.
+``eth_tx_clk``       Only with core reset (same PLL). Frame FIFOs are reset on both sides. A
+                     frame that is being sent is cut short on the wire with a bad FCS, and the
+                     peer drops it.
 ``eth_rx_clk[p]``    MAC receiver p and both sides of ACK FIFO p are reset. Port p goes on
                      sending, its unacknowledged frames time out (Section 7.6), and the other
                      ports never wait on it.
@@ -217,11 +219,15 @@ F, 0, C, A on every data lane (the 16-UI pattern 1111 0000 1100 1010, whose
 The receiver aligns in four steps:
 
 1. Word lock: the frame lane's 4-UI phase (0 to 3 UI) is chosen as the one at
-   which 64 consecutive words carry valid frame codes.
-2. Lane delay: each data lane's DELAYF is stepped over taps 0 to 124 in steps
-   of 4. At each step the lane passes if 4 consecutive TS show the pattern at
-   one fixed offset. The lane delay is set to the centre of the longest run of
-   passing taps. A lane with no passing tap fails training.
+   which 64 consecutive words carry valid frame codes. Bit and word alignment
+   are done in fabric, and the ALIGNWD input of the IDDRX2F is unused.
+2. Lane delay: the data lanes are scanned one at a time, in about 12 µs per
+   lane. Each data lane's DELAYF (128 taps) is stepped over taps 0 to 124 in
+   steps of 4. At each step the lane passes if 4 consecutive TS show the
+   pattern at one fixed offset. The lane delay is set to the centre of the
+   longest run of passing taps. A lane with no passing tap fails training.
+   The frame lane's DELAYF is not scanned and stays at a fixed tap (parameter
+   FRAME_DELAY_TAPS, 0).
 3. Deskew: each data lane is delayed by 0 to 15 UI so that its pattern lines
    up with the frame lane's TS words. The frame lane is delayed by a fixed 8
    UI, so a data lane may lead it by up to 7 UI or lag it by up to 8 UI.
@@ -241,12 +247,17 @@ Bit    Name      Meaning
 A side sends TS with its current flags until it is ready, sends 16 more TS
 with READY set and then enters the active state, in which it sends IDLE words
 and packets. A receiver that has seen READY leaves training at the first
-packet that is not a TS. Training starts after ``link_reset_n`` is released,
-which the adapter does once PLL A is locked, the core is out of reset and the
-core has finished the fence of Section 8.1. The adapter drives
-``link_reset_n`` low during every retrain for at least 64 ``clk_ref``
-cycles. A link that has not locked 1 ms after training starts restarts
-training and counts the attempt in LINK_STATUS.
+packet that is not a TS. A packet other than a TS that arrives after lock but
+before the peer's READY is a type error, and so is a TS that arrives after the
+receiver has gone active.
+
+Training starts after ``link_reset_n`` is released, which the adapter does
+once PLL A is locked, the core is out of reset and the core has finished the
+fence of Section 8.1. Before every training attempt the adapter holds
+``link_reset_n`` low for 256 ``core_clk`` cycles (2.73 µs, more than 64
+``clk_ref`` cycles). A link that is not up 93,750 ``core_clk`` cycles (1 ms)
+after training starts restarts training and counts the attempt in
+LINK_STATUS. In simulation the link comes up about 146 µs after reset.
 
 4.3 Packets
 -----------
@@ -340,14 +351,21 @@ Bits    Field   Meaning
 5:0     slot    ROB slot for data, descriptor fetch slot 0 to 7
 ======  ======  =====================================================
 
-The link epoch increments at every link down. A completion whose epoch
-differs from the current one is discarded and counted (LINK_STALE_CPL)
-without any other effect. A completion of the current epoch for a slot that
-has no outstanding request, a piece that lies outside its request, or a piece
-that would take the byte count of its slot above the request length, or a piece
-for a slot already complete, is a link error. An OK piece of length 0 has no
-effect. An error completion carries the request's address low with the last
-flag set, and both fields are ignored.
+The link epoch increments at every link down. The bridge is assumed never to
+return a completion after seven further link downs, because the 3-bit epoch
+would then repeat. A completion whose epoch differs from the current one is
+discarded and counted (LINK_STALE_CPL) and has no effect on any slot. A
+header or framing fault in it still takes the link down, because a malformed
+packet is a link fault whatever its epoch.
+
+Within the current epoch, a write or piece for a slot that has no
+outstanding request or is already complete, a write outside the bytes of its
+request, and a piece that would take the byte count of its slot above the
+request length are protocol errors (Section 8.1). Overlapping pieces whose
+lengths still add up to the request length are not detected, and this is a
+limit of the design. An OK piece of length 0 has no effect. An error
+completion carries the request's address low with the last flag set, and
+both fields are ignored.
 
 4.5 Credits
 -----------
@@ -367,12 +385,17 @@ Register      adapter        one RWR or RRD packet              8 packets
 
 A CPL packet of *n* words costs ceil(*n*/2) completion credits because every
 packet starts a new RX FIFO entry. The adapter returns a completion credit
-when the core reads the entry and a register credit when the register access
-has completed. It sends a CRD packet when 16 or more credits are unreported,
+for every RX FIFO entry that the core reads, including the entries of stale
+and error completions, and a register credit when the register access has
+completed. It sends a CRD packet when 16 or more credits are unreported,
 when any are unreported and the TX has nothing else to send, and at least
-every 256 ``link_tx_clk`` cycles while the link is up. The credit loop and
-FIFO sizes are derived in Section 11.4. A CPL or register packet that arrives
-without a credit is a link error (credit overflow).
+every 256 ``link_tx_clk`` cycles while the link is up (its timer fires after
+224 cycles). The credit loop and FIFO sizes are derived in Section 11.4. A
+CPL or register packet that arrives without a credit is a link error (credit
+overflow).
+
+Both sides restart their credit counts at zero after every training and then
+send the initial grants. The bridge is assumed to do the same.
 
 4.6 RX path
 -----------
@@ -392,7 +415,9 @@ alignment, and writes 16-byte words with byte enables and byte parity into
 the ROB of the tag's port or into the descriptor cache. A piece needs one
 ROB write for every 16-byte host-aligned word that it touches, and the router
 stalls the FIFO read when a piece touches more words than it has entries.
-Register packets go to the register bus in arrival order.
+The router, not the link receiver, checks the CPL header, so a length field
+above 512 is a link error raised by the router. Register packets go to the
+register bus in arrival order.
 
 4.7 TX path
 -----------
@@ -534,6 +559,10 @@ freed in the same order when their slots retire, so the allocator is a pair
 of 7-bit counters. A request is issued only when fewer than 64 slots are in
 use. At link down the ring and every slot return to empty.
 
+Slots are never dropped inside an epoch. Replays and queue errors leave their
+slots to complete and retire in order, and the transport unit drops their
+frames, so a completion of the current epoch always finds its slot waiting.
+
 6.5 Reorder buffer
 ------------------
 
@@ -542,16 +571,26 @@ byte, in 2,048 words of 144 bits (16 PDPW16KD in 512 x 36 mode). A request
 at host address A of length n occupies bytes A[8:0] to A[8:0] + n -
 1 of its slot, which always fit because requests do not cross a 512-byte
 boundary. The splitter writes the slot's start, length and frame flags when
-it issues the request. Each piece adds its length to the slot's byte count,
+it issues the request, and the ROB accepts writes and pieces for the slot
+from the next cycle. Each piece adds its length to the slot's byte count,
 and the slot is complete when the count equals the length or an error
-completion arrives.
+completion arrives. The last flag of a piece is not used.
 
 Slots retire strictly in allocation order. The head slot retires when it is
 complete, one 16-byte word per cycle, from word A[8:4] to the word that
-holds its last byte, and the next slot follows in the next cycle with no
-bubble. A slot that completed with an error status retires in order with its
-error flag set, so the queues behind it go on. A parity error in a valid
-byte at retirement sets the slot's parity flag.
+holds its last byte. The ROB reads the next slot's entry ahead of time, so
+that slot follows in the next cycle with no bubble when its last write came
+at least 5 cycles before its first word is read. A slot that completes later
+follows after a gap. A slot that completed with an error status retires in
+order with its error flag set, so the queues behind it go on. A parity error
+in a valid byte at retirement sets the slot's parity flag.
+
+A completion timer watches the oldest slot not yet taken for retirement. It
+counts from the later of that slot's allocation and the cycle it became the
+oldest, and when it reaches ``timeout_cycles`` the ROB raises
+``completion_timeout`` for one cycle, which takes the link down. A
+LINK_TIMEOUT value *v* gives ``timeout_cycles`` = 128 *v* ``core_clk``
+cycles, and 0 disables the timer.
 
 6.6 Packer
 ----------
@@ -559,8 +598,9 @@ byte at retirement sets the slot's parity flag.
 The packer shifts and merges the retired bytes of each frame into a
 contiguous payload stream of 16-byte beats. It keeps up to 15 residual bytes
 and merges them with the next word, at one word in and at most one beat out
-per cycle, whatever the offsets of the two segments that meet in a word. At
-the last slot of a frame it flushes the residue as a short last beat. If any
+per cycle, whatever the offsets of the two segments that meet in a word.
+Every beat but the last of a frame carries 16 bytes. At the last slot of a
+frame the packer flushes the residue as a short last beat. If any
 slot of the frame carries an error or parity flag, the frame's last beat
 carries abort, and the transport unit drops the frame and stops the queue.
 The first flagged word of the frame chooses the code, READ_ERROR before
@@ -621,23 +661,38 @@ and source queue of the frames it acknowledges, and the PSN. ACK *p*
 acknowledges every PSN up to and including *p*. NAK *p* acknowledges every
 PSN before *p* and asks for *p* again. The other fields are zero. A frame
 with a bad FCS, another EtherType, another destination or another opcode is
-dropped and counted.
+dropped and counted. A frame shorter than 64 bytes counts as an FCS drop,
+and one whose source queue byte carries another port's number counts as
+another destination. An ACK that finds the ACK FIFO full is dropped and
+counted, which is safe because ACKs are cumulative.
 
 7.4 Go-back-N
 -------------
 
-PSNs are 24 bits per queue and start at 0 in every generation. A queue has
-at most WINDOW (default 8) unacknowledged frames. A timer per queue of
-GBN_TIMEOUT (default 1 ms) runs
-while the queue has unacknowledged frames and restarts whenever the oldest
-unacknowledged frame is sent or an ACK advances. When it expires, or a NAK
-arrives, the queue replays from its oldest unacknowledged frame. Every
-replay counts against RETRY_LIMIT (default 7), and an ACK that advances
-clears the count. A frame is therefore sent at most eight times, and the
-next expiry or NAK stops the queue with RETRY_LIMIT. A NAK below the oldest
-unacknowledged PSN or above the highest PSN sent is ignored, and so is an
-ACK above the highest PSN sent. The peer sends one NAK per gap and repeats
-its ACK of the last PSN in order when it receives a duplicate.
+PSNs are 24 bits per queue and start at 0 in every generation. The transport
+unit assigns them, and the frame information carries none. A queue has at
+most WINDOW (default 8) unacknowledged frames. The transport unit holds at
+most 8 frames per queue, so a WINDOW below 8 is enforced by the descriptor
+unit, which tracks the queue's frames by their ``frame_done`` events.
+
+Each queue has a timer of GBN_TIMEOUT ticks of 96 ``core_clk`` cycles
+(1.024 µs), 1 ms by default, which runs while the queue has unacknowledged
+frames. It restarts when the oldest unacknowledged frame is sent, when an
+ACK advances and at each replay. When it expires, or a NAK arrives, the
+queue replays from its oldest unacknowledged frame (Section 7.5). A queue makes at most
+RETRY_LIMIT (default 7) replays, and an ACK that advances clears the count. A
+frame is therefore sent at most eight times, and the next expiry or NAK stops
+the queue with RETRY_LIMIT. A NAK below the oldest unacknowledged PSN or
+above the highest PSN sent is ignored, so a NAK with nothing unacknowledged
+has no effect. An ACK above the highest PSN sent is ignored too. The peer
+sends one NAK per gap: a NAK for the PSN it expects when the first frame
+ahead of it arrives, and no further NAK until that PSN has arrived, so one
+lost frame costs one replay and not one per frame in the window. It sends an
+ACK of the last PSN in order when it receives a duplicate.
+
+After an abort, a retry-limit stop or a link down, the transport unit drops
+every further frame of the queue's generation. ACKs still retire the frames
+sent before the stop. A link down disarms every timer.
 
 7.5 Replay
 ----------
@@ -646,21 +701,36 @@ The descriptor unit stores a replay point for every frame it starts: the
 table base and descriptor index of the work-request header and of the
 current gather descriptor, the offset within that segment, the message
 offset, the PSN, and the chain walker's checkpoint, power and hop count. A
-replay restores the queue to the replay point of its oldest unacknowledged
-frame and resumes there. It never restarts at the work-request header unless
-that frame is the first of its message. The walker state restored with the
-replay point keeps a replay across a table link from being seen as a loop.
+replay request from the transport unit names the queue and the PSN of its
+oldest unacknowledged frame (``replay_psn``). The descriptor unit restores
+the queue to the replay point of that frame and resumes there, so its replay
+points must number frames exactly as the transport unit does, or take the
+PSN from the request. A replay never restarts at the work-request header
+unless that frame is the first of its message. The walker state restored
+with the replay point keeps a replay across a table link from being seen as
+a loop.
 
-Each queue has a 4-bit replay epoch that increments at every replay. Frames
-carry it through the pipeline, and the transport unit drops a frame of an
-older replay epoch before the frame FIFO, so only the replayed copy reaches
-the wire.
+Each queue has a 4-bit replay epoch, which frames carry through the
+pipeline. The descriptor unit changes it only after a replay request from the
+transport unit or when the queue stops. The transport unit drops, before the
+frame FIFO, a frame whose replay epoch is not the queue's current one. From
+its own replay request until the queue's epoch changes, it also drops the
+queue's frames that still carry the old epoch, so only the replayed copy
+reaches the wire. A queue is assumed to make at most 15 replays while one of
+its frames is in the pipeline, so that the epoch does not come round again.
 
-An ACK that covers frames of a replay in progress cancels the rest of it for
-those frames. A work request is complete when its last frame is acknowledged
-and every descriptor and data read already issued for it has returned, so no
-status is posted, and no host buffer released, while a read of it is still
-outstanding.
+An ACK that covers frames of a replay in progress cancels the replay for
+those frames. The transport unit drops a replayed frame whose PSN was
+acknowledged in the meantime, and the descriptor unit moves its replay cursor
+to the new oldest unacknowledged frame.
+
+A work request is complete when its last frame is acknowledged and every
+descriptor and data read already issued for it has returned, so no status is
+posted, and no host buffer released, while a read of it is still
+outstanding. A read has returned when its slot is complete, not when it
+retires. The descriptor unit counts outstanding data reads per queue, so the
+reads of a work request abandoned by a queue error also hold back the
+queue's next done status.
 
 7.6 Generations
 ---------------
@@ -669,11 +739,12 @@ Each queue has an 8-bit generation, carried in every data frame and ACK. Its
 value after configuration is 0, so the first START opens generation 1. The
 first START after a fence, a queue error or a core reset increments it, and
 its first frame starts at PSN 0. Any other START, and a pending doorbell
-being taken, keeps the generation and continues the PSN. The peer treats a
-frame of a new generation as the start of a new connection and restarts its
-expected PSN there. The adapter ignores ACK and NAK frames of any other
-generation. Generations repeat after 256 such restarts, which is far longer
-than any frame can stay in flight.
+being taken, keeps the generation and continues the PSN. The peer treats any
+change of generation as the start of a new connection and expects PSN 0,
+which relies on in-order delivery on the port's Ethernet link. The adapter
+ignores ACK and NAK frames of any other generation. A generation value comes
+round again after 256 such restarts, and no frame or ACK of that generation
+may then still be in flight (assumed).
 
 The generations are kept through a core reset, because a generation that
 returned to 0 would reopen the one the peer saw last, and the peer would
@@ -692,13 +763,33 @@ and the queue replays until its retry limit, so the other ports never wait.
 8.1 Link down
 -------------
 
-A lost forwarded clock, a CRC or framing error, a lost lane, a credit
-overflow, an unexpected completion (Section 4.4), a completion timeout, a
-training timeout or a core reset takes the link down. The adapter then:
+Each cause below takes the link down, or restarts training if the link is
+not yet up. LINK_STATUS reports the code of the last cause.
 
-1. fences every queue of every port, which stops scheduling, drops every
-   pending doorbell and posts LINK_DOWN in each running or pending queue's
-   QUEUE_STATUS;
+====  ==========================================================================
+Code  Cause
+====  ==========================================================================
+0x1   forwarded clock lost (Section 3.4)
+0x2   CRC error
+0x3   framing error
+0x4   packet type error (Sections 4.2 and 4.3)
+0x5   packet length error
+0x6   credit overflow
+0x7   a lane failed training
+0x8   protocol error from the completion router or a ROB (Section 4.4)
+0x9   completion timeout (Section 6.5)
+0xA   training timeout
+0xB   core reset
+0xC   bridge alert (``link_alert_n`` asserted)
+0xD   PLL A unlock
+0xE   link state lost (the receiver or transmitter left the active state)
+====  ==========================================================================
+
+At a link down the adapter:
+
+1. fences every queue of every port, idle queues included, which stops
+   scheduling, drops every pending doorbell and posts LINK_DOWN in each
+   running or pending queue's QUEUE_STATUS;
 2. increments the link epoch, so late completions for dropped tags are
    discarded;
 3. empties every ROB slot, tag ring, descriptor fetch and frame information
@@ -707,9 +798,9 @@ training timeout or a core reset takes the link down. The adapter then:
    whole are still sent and no partial frame reaches the wire;
 5. resets both link domains and both link FIFOs, and retrains.
 
-The link trains again without reconfiguration. A fenced queue restarts only
-when software writes START, which opens a new generation. Status entries are
-not written while the link is down.
+The link trains again without reconfiguration. A fenced queue, idle or not,
+restarts only when software writes START, which opens a new generation.
+Status entries are not written while the link is down.
 
 8.2 Queue errors
 ----------------
@@ -775,13 +866,13 @@ the window as the pending doorbell and sets QUEUE_STATUS.PENDING, and the
 queue takes it as its next START when the current chain ends. A START while
 PENDING is set is rejected: the captured window is kept, START_REJECTED is
 set and the rejection is counted. START_REJECTED clears at the next accepted
-START. A START on a queue stopped by an error restarts it and clears the
+START, and a START captured as pending counts as accepted. A START on a queue stopped by an error restarts it and clears the
 error. Writes to the other window registers never affect a running queue.
-A queue is running while a walk is in progress, while it has frames in the
-pipeline or unacknowledged, while write-backs are pending, and while an
-error drains. A pending doorbell is taken when the walk ends, without
-waiting for acknowledgements. A START captured as pending is accepted and
-clears START_REJECTED. The queue context is latched at the START write.
+A queue is running from START until its done status is posted, so it is
+still running while it has frames in the pipeline or unacknowledged, while
+write-backs are pending, and while an error drains. A pending doorbell is
+taken when the walk ends, without waiting for acknowledgements. The queue
+context is latched at the START write.
 
 9 Registers
 ===========
@@ -858,30 +949,34 @@ pulses with no ready. All resets are active high inside the design and named
 10.2 Host link to ports
 -----------------------
 
-The completion router drives one write port and one event port per port and
-pool. Data and descriptor writes share the signals and are told apart by
-``pool``.
+The completion router drives one write bus and one piece event bus, which the
+four ports share, with one valid bit per port. Data and descriptor writes
+share the signals and are told apart by ``pool``, and the ROB ignores pool 1.
 
 ====================  ====  =====  ==============================================================
 Signal                Dir   Width  Meaning
 ====================  ====  =====  ==============================================================
-cpl_write_valid       out   1      one 16-byte word to write (event, no ready)
+cpl_write_valid       out   4      one 16-byte word to write for port p on bit p (event, no ready)
 cpl_write_pool        out   1      0 ROB, 1 descriptor cache
 cpl_write_slot        out   6      slot (descriptor fetch slot 0 to 7 when pool is 1)
 cpl_write_word        out   5      host address [8:4] of the word
 cpl_write_data        out   128    data at host alignment, byte 0 in bits [7:0]
 cpl_write_enable      out   16     byte enables
 cpl_write_parity      out   16     even parity of each byte
-cpl_piece_valid       out   1      a piece has ended (event), never before its last write
+cpl_piece_valid       out   4      a piece of port p has ended (event on bit p), never before its
+                                   last write
 cpl_piece_pool        out   1      as above
 cpl_piece_slot        out   6      as above
 cpl_piece_bytes       out   10     piece length, 0 for an error completion
 cpl_piece_status      out   2      completion status
 ====================  ====  =====  ==============================================================
 
-The ROB and descriptor cache accept a write and an event every cycle. A
-protocol fault found by the receiver of these events (Section 4.4) is
-reported on ``protocol_error``, which takes the link down.
+The router raises a piece event in the cycle of the piece's last write. The
+ROB and descriptor cache accept a write and an event every cycle. Writes and
+events may pass through extra register stages on the way, provided both are
+delayed by the same number of cycles. A protocol fault found by the receiver
+of these events (Section 4.4) is reported on ``protocol_error``, and a
+completion timeout (Section 6.5) on ``completion_timeout``.
 
 The ports reach the host through one host request stream each.
 
@@ -897,10 +992,18 @@ host_request_length   in    10     MRD length, 1 to 512
 host_request_data     in    32     MWR data
 ====================  ====  =====  ==============================================================
 
+``host_request_ready`` stays low while the link is down, and a port
+withdraws its pending request when it fences. This is an exception to the
+stream rule of Section 10.1.
+
 The link state is broadcast to every port: ``link_up``, ``link_epoch[2:0]``
 and ``link_down`` (a one-cycle event at the start of every link down).
-Each port answers with ``fence_done``, high once it has emptied every
-structure of Section 8.1, and training waits for all four.
+``link_down`` has priority over every other update of its cycle. The router
+drops its piece in progress and any piece event it still holds, the ROB
+takes no write or event in that cycle, and a ``retire_free`` in that cycle
+does not advance the splitter's reset ring. Each port answers with
+``fence_done``, high once it has emptied every structure of Section 8.1, and
+training waits for all four.
 
 10.2.1 RX FIFO read side
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -939,6 +1042,9 @@ reg_response_data     in    32
 reg_response_error    in    1      RCPL status 1
 reg_done              in    1      event, one per completed RWR or RRD (returns a register credit)
 ====================  ====  =====  ==============================================================
+
+While the link is down, the link accepts every register read response and
+drops it.
 
 10.3 Register bus to descriptor units
 -------------------------------------
@@ -989,13 +1095,16 @@ segment_generation       out   8
 segment_replay_epoch     out   4
 segment_request_id       out   8      work request number in the queue, for completion tracking
 response_valid           in    1      event
-response_consumed        in    13     bytes taken, 1 to 4,096
+response_consumed        in    13     bytes taken, 0 to 4,096
 response_frame_end       in    1      the frame ended with these bytes
 =======================  ====  =====  ==========================================================
 
 The descriptor unit holds ``segment_valid`` low from the transfer until the
 response. It then advances the queue by ``response_consumed`` bytes and
-returns to the scheduler when ``response_frame_end`` is set.
+returns to the scheduler when ``response_frame_end`` is set. The splitter
+takes commands only while ``link_up`` is high, answers a zero-length segment
+with 0 bytes consumed, and at link down drops the command in progress
+without a response.
 
 10.5 Splitter to ROB, ROB to packer, packer to transport
 --------------------------------------------------------
@@ -1006,12 +1115,13 @@ The splitter allocates a slot with every request.
 Signal                Dir   Width  Meaning
 ====================  ====  =====  ==============================================================
 alloc_valid           out   1      event, in the cycle the request is issued
-alloc_slot            out   6
+alloc_slot            out   6      next slot in ring order
 alloc_start           out   9      host address [8:0]
 alloc_length          out   10     1 to 512
 alloc_frame_last      out   1      last request of its frame
 alloc_queue           out   4
-retire_free           in    1      event, one per retired slot, in order
+retire_free           in    1      event, one per retired slot, in order, when the slot's last
+                                   word is read from the RAM
 ====================  ====  =====  ==============================================================
 
 The ROB retires one word per cycle to the packer.
@@ -1071,8 +1181,11 @@ frame_replay_epoch       out   4
 frame_request_id         out   8
 =======================  ====  =====  ==========================================================
 
-The transport unit reports every frame that it retires (acknowledged, or sent
-where go-back-N is not yet built) or drops.
+The transport unit reports a frame when the ACK that covers it retires it. It
+reports an aborted frame with its ``payload_error_code``, and a retry-limit
+stop once, with error 0x0A, on the oldest unacknowledged frame. Frames
+dropped for a stale replay epoch or by a link down are not reported, nor are
+frames of an old generation that were never acknowledged.
 
 =======================  ====  =====  ==========================================================
 Signal                   Dir   Width  Meaning
@@ -1084,6 +1197,30 @@ frame_done_message_last  out   1      the frame ends its message
 frame_done_error         out   8      0, or the error code that stopped the queue
 =======================  ====  =====  ==========================================================
 
+The transport unit also exchanges the signals below with the descriptor
+unit, the register bus and the monitor. The receive events are one-cycle
+pulses in ``eth_rx_clk[p]`` for the counters, and the others are in
+``core_clk``.
+
+=======================  ====  =====  ==========================================================
+Signal                   Dir   Width  Meaning
+=======================  ====  =====  ==========================================================
+replay_epoch             in    64     current replay epoch of queue q in [4q+3:4q]
+replay_valid             out   1      replay request to the descriptor unit (event)
+replay_queue             out   4
+replay_psn               out   24     PSN of the queue's oldest unacknowledged frame
+retry_limit              in    4      RETRY_LIMIT
+ack_timeout              in    15     GBN_TIMEOUT in ticks (Section 7.4)
+rx_ack_accepted          out   1      ACK or NAK written to the ACK FIFO
+rx_drop_fcs              out   1      frame dropped for its FCS or length
+rx_drop_destination      out   1      frame dropped for another destination
+rx_drop_ethertype        out   1      frame dropped for another EtherType
+rx_drop_opcode           out   1      frame dropped for another opcode
+rx_ack_overflow          out   1      ACK dropped because the ACK FIFO was full
+eth_rx_reset             in    1      reset of the port's ``eth_rx_clk`` domain, including
+                                      PORT_CONTROL[p].soft_reset
+=======================  ====  =====  ==========================================================
+
 10.7 Clock crossings
 --------------------
 
@@ -1091,23 +1228,34 @@ Every crossing is listed below. Multi-bit values cross only through a FIFO
 with Gray-coded pointers or a handshake, and every synchronizer is two
 flip-flops in the destination domain.
 
-=============================  ==================  ==================  =======================
-Crossing                       From                To                  Method
-=============================  ==================  ==================  =======================
-RX FIFO                        link_rx_clk         core_clk            async FIFO, 512 entries
-TX FIFO                        core_clk            link_tx_clk         async FIFO, 32 entries
-Request credits granted        link_rx_clk         core_clk            handshake, 16 b
-Completion credits returned    core_clk            link_tx_clk         Gray counter, 16 b
-Register credits returned      core_clk            link_tx_clk         Gray counter, 16 b
-Peer TS flags, lock state      link_rx_clk         link_tx_clk         two-flop, static levels
-Link down cause                link_rx_clk         core_clk            pulse handshake
-Link control (retrain, reset)  core_clk            link_rx/tx_clk      reset synchronizer
-Frame FIFO p                   core_clk            eth_tx_clk          async FIFO, 512 beats
-ACK FIFO p                     eth_rx_clk[p]       core_clk            async FIFO, 16 entries
-Watchdog toggles               link_rx_clk, RXC    clk_ref             two-flop
-Clock status                   clk_ref             core_clk            two-flop, static levels
-MDIO and flash                 clk_ref             core_clk            handshake
-=============================  ==================  ==================  =======================
+================================  ==========================  ===============  ==================================
+Crossing                          From                        To               Method
+================================  ==========================  ===============  ==================================
+RX FIFO                           link_rx_clk                 core_clk         async FIFO, 512 entries
+TX FIFO                           core_clk                    link_tx_clk      async FIFO, 32 entries
+Request credits granted           link_rx_clk                 core_clk         latest-value handshake, 16 b
+                                                                               (``data_handshake``)
+Completion credits returned       core_clk                    link_tx_clk      Gray counter, 16 b
+Register credits returned         core_clk                    link_tx_clk      Gray counter, 16 b
+Completion credits returned       core_clk                    link_rx_clk      Gray counter, 16 b, for the
+                                                                               credit overflow check
+Register credits returned         core_clk                    link_rx_clk      Gray counter, 16 b, for the
+                                                                               credit overflow check
+Peer TS flags, lock state         link_rx_clk                 link_tx_clk      two-flop, static levels
+Receiver and transmitter active   link_rx_clk, link_tx_clk    core_clk         two-flop
+Link down cause                   link_rx_clk                 core_clk         pulse handshake
+Link control (retrain, reset)     core_clk                    link_rx/tx_clk   reset synchronizer
+Frame FIFO p, whole frames        core_clk                    eth_tx_clk       async FIFO, 512 beats, Gray count
+                                                                               of whole frames
+Frame FIFO p, read and sent       eth_tx_clk                  core_clk         two Gray counters (read pointer,
+                                                                               sent count)
+ACK FIFO p                        eth_rx_clk[p]               core_clk         async FIFO, 16 entries, two Gray
+                                                                               pointers
+PORT_MAC p                        core_clk                    eth_rx_clk[p]    two-flop, static levels
+Watchdog toggles                  link_rx_clk, RXC            clk_ref          two-flop
+Clock status                      clk_ref                     core_clk         two-flop, static levels
+MDIO and flash                    clk_ref                     core_clk         handshake
+================================  ==========================  ===============  ==================================
 
 11 Sizes and Margins
 ====================
@@ -1152,7 +1300,8 @@ sending into the freed space: 0.15 µs to synchronize and send a CRD packet,
 deskew, 0.58 µs to store one 87-word packet before its CRC is checked, and
 0.05 µs to cross into the core, 1.4 µs in all. At 75 M entries/s (900 MB/s)
 the loop needs 105 entries. The RX FIFO has 512 entries of two words (3 EBR
-of 512 x 36). Eight are held back for register packets
+of 512 x 36, which Yosys reports as DP16KD in 36-bit mode, its form of
+PDPW16KD). Eight are held back for register packets
 and 504 are granted as completion credits, 4.8 times the loop. A packet
 being stored before its CRC check already holds credits, so it needs no
 reserve of its own.
@@ -1179,10 +1328,12 @@ line rate.
 
 A 4,146-byte frame takes 259 beats of the frame FIFO (three header beats of
 16, 16 and 14 bytes and 256 payload beats). The frame FIFO has 512 beats of
-144 bits (4 EBR). While the MAC sends frame *k* for 33.3 µs, frame *k* + 1
-can be written as soon as 6 beats of frame *k* have been read, and it is
-whole after at most 259 core cycles of writing, so the MAC starts it with
-the minimum IFG.
+144 bits (4 EBR). The writer's ready is registered and keeps a 2-beat
+margin. While the MAC sends frame *k* for 33.3 µs, frame *k* + 1 can be
+written in full once about 7 beats of frame *k* have been read and the read
+pointer has crossed back to ``core_clk``. Frame *k* + 1 is then whole after
+at most 259 core cycles of writing, so the MAC starts it with the minimum IFG
+and the line rate is not affected.
 
 11.8 Link transmit load
 -----------------------

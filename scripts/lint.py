@@ -53,15 +53,19 @@ def main():
         print("lint: missing sources: " + " ".join(missing))
         return 1
 
+    includes = sorted({str(path.parent.relative_to(ROOT)) for path in (ROOT / "rtl").rglob("*.svh")})
     build = ROOT / "build" / "lint"
     build.mkdir(parents=True, exist_ok=True)
     checks = [
         run("verilator", ["verilator", "--lint-only", "-Wall", "-Wno-DECLFILENAME", "--timing",
-                          "--timescale", "1ps/1fs", "--top-module", args.top, *sources, *models]),
+                          "--timescale", "1ps/1fs", "--top-module", args.top,
+                          *[f"-I{path}" for path in includes], *sources, *models]),
         run("icarus", ["iverilog", "-g2012", "-s", args.top, "-o", str(build / "lint.vvp"),
+                       *[f"-I{path}" for path in includes],
                        *sources, *models]),
         run("slang", ["yosys", "-q", "-p",
-                      f"read_slang --top {args.top} {boxes} {' '.join(sources)} {cells}; "
+                      f"read_slang --top {args.top} {boxes} "
+                      f"{' '.join('-I ' + path for path in includes)} {' '.join(sources)} {cells}; "
                       f"hierarchy -check -top {args.top}"]),
     ]
     return 0 if all(checks) else 1

@@ -16,7 +16,11 @@ set boxes {}
 foreach model [lsort [glob sim/ecp5/*.v]] {
     lappend boxes --blackboxed-module [file rootname [file tail $model]]
 }
-yosys read_slang --top $top {*}$boxes {*}$rtl $cells
+set includes {}
+foreach folder [lsort -unique [lmap header [glob -nocomplain rtl/*/*.svh] {file dirname $header}]] {
+    lappend includes -I $folder
+}
+yosys read_slang --top $top {*}$boxes {*}$includes {*}$rtl $cells
 yosys hierarchy -check -top $top
 
 # ----------------------------------------------------------------------------

@@ -37,11 +37,7 @@ module clocks (
         .STDBY        (1'b0),
         .CLKI         (clk_ref),
         .CLKOP        (link_tx_eclk),
-        .CLKOS        (),
-        .CLKOS2       (),
-        .CLKOS3       (),
         .CLKFB        (link_tx_eclk),
-        .CLKINTFB     (),
         .PHASESEL0    (1'b0),
         .PHASESEL1    (1'b0),
         .PHASEDIR     (1'b1),
@@ -53,7 +49,6 @@ module clocks (
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .LOCK         (link_tx_pll_locked),
-        .INTLOCK      (),
         .REFCLK       ()
     );
 
@@ -89,10 +84,7 @@ module clocks (
         .CLKI         (clk_ref),
         .CLKOP        (core_clk),
         .CLKOS        (eth_tx_clk),
-        .CLKOS2       (),
-        .CLKOS3       (),
         .CLKFB        (core_clk),
-        .CLKINTFB     (),
         .PHASESEL0    (1'b0),
         .PHASESEL1    (1'b0),
         .PHASEDIR     (1'b1),
@@ -104,7 +96,6 @@ module clocks (
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .LOCK         (core_pll_locked),
-        .INTLOCK      (),
         .REFCLK       ()
     );
 
