@@ -10,6 +10,7 @@ TOP          := rnic_top
 SEEDS        := 1 2 3 4
 SEED         ?= 1
 DEVICE_FLAGS := --85k --package CABGA381 --speed 8
+PNR_FLAGS    := --placer static
 export TMPDIR ?= /tmp
 
 # ----------------------------------------------------------------------------
@@ -90,11 +91,15 @@ pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
 $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/stamps/pnr.sha
 	@mkdir -p $(@D)
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --sdc $(SDC) \
-	    --placer static --seed $* --textcfg $@.tmp --report $(@D)/report.json \
-	    --placed-svg $(@D)/placed.svg --log $(@D)/nextpnr.log
+	echo nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* > $(@D)/command.txt
+	nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* \
+	    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --sdc $(SDC) \
+	    --textcfg $@.tmp --report $(@D)/report.json --write $(@D)/routed.json \
+	    --log $(@D)/nextpnr.log > /dev/null
 	mv $@.tmp $@
-	$(PYTHON) scripts/check_timing.py $(@D)/report.json $(@D)/nextpnr.log
+	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png
+	$(PYTHON) scripts/check_timing.py $(@D)/report.json $(@D)/nextpnr.log $(@D)/command.txt \
+	    | tee $(@D)/timing.txt
 
 seeds:
 	$(MAKE) -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/$(TOP).config)
