@@ -21,7 +21,8 @@ FILE_LISTS := rtl/common/files.f rtl/hlink/files.f rtl/hlink/cpl_router.f \
               rtl/regbus/files.f rtl/desc/files.f rtl/port/files.f \
               rtl/xport/files.f rtl/mgmt/files.f rtl/mon/files.f rtl/top/files.f
 RTL        := $(shell cat $(wildcard $(FILE_LISTS)) 2>/dev/null | sed -e 's/\#.*//' | grep -v '^\s*$$')
-SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
+PORT_RTL   := $(shell sed -e 's/\#.*//' rtl/port/files.f)
+SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 LPF        := constraints/$(TOP).lpf
 SDC        := constraints/$(TOP).sdc
 
@@ -80,7 +81,8 @@ synth: $(BUILD)/synth/$(TOP).json
 $(BUILD)/synth/$(TOP).json: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(@D)
 	RTL="$(RTL)" TOP=$(TOP) OUT=$(@D) yosys -q -l $(@D)/yosys.log -c scripts/synth.tcl
-	$(PYTHON) scripts/check_utilization.py $(@D)/stat.json
+	yosys -q -l $(@D)/rob.log -p "read_slang --top rob $(PORT_RTL); synth_ecp5 -top rob -nowidelut; stat"
+	$(PYTHON) scripts/check_utilization.py $(@D)/stat.json --rob-log $(@D)/rob.log | tee $(@D)/utilization.txt
 
 pack: $(BUILD)/synth/$(TOP).json
 	@mkdir -p $(BUILD)/pack

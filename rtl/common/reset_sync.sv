@@ -5,7 +5,11 @@
 module reset_sync (
     input  logic clk,
     input  logic reset_in,
+    // Some domains' reset levels are also synchronized as data into another
+    // domain to gate accesses, so the output can feed both kinds of input.
+    /* verilator lint_off SYNCASYNCNET */
     output logic reset
+    /* verilator lint_on SYNCASYNCNET */
 );
 
     (* async_reg = "true" *) logic [1:0] stage;

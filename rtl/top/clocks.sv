@@ -2,6 +2,7 @@
 // clocks.sv : PLLs for the link transmit, core and Ethernet clocks
 // ============================================================================
 
+/* verilator lint_off PINCONNECTEMPTY */
 module clocks (
     input  logic clk_ref,
     output logic link_tx_eclk,
@@ -10,6 +11,8 @@ module clocks (
     output logic eth_tx_clk,
     output logic core_pll_locked
 );
+
+    // Unused PLL outputs are left open on purpose.
 
     // ------------------------------------------------------------------------
     // PLL A: 25 MHz x 24 = 600 MHz VCO, 300 MHz out
@@ -37,6 +40,9 @@ module clocks (
         .STDBY        (1'b0),
         .CLKI         (clk_ref),
         .CLKOP        (link_tx_eclk),
+        .CLKOS        (),
+        .CLKOS2       (),
+        .CLKOS3       (),
         .CLKFB        (link_tx_eclk),
         .PHASESEL0    (1'b0),
         .PHASESEL1    (1'b0),
@@ -49,6 +55,8 @@ module clocks (
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .LOCK         (link_tx_pll_locked),
+        .INTLOCK      (),
+        .CLKINTFB     (),
         .REFCLK       ()
     );
 
@@ -84,6 +92,8 @@ module clocks (
         .CLKI         (clk_ref),
         .CLKOP        (core_clk),
         .CLKOS        (eth_tx_clk),
+        .CLKOS2       (),
+        .CLKOS3       (),
         .CLKFB        (core_clk),
         .PHASESEL0    (1'b0),
         .PHASESEL1    (1'b0),
@@ -96,7 +106,10 @@ module clocks (
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .LOCK         (core_pll_locked),
+        .INTLOCK      (),
+        .CLKINTFB     (),
         .REFCLK       ()
     );
 
 endmodule
+/* verilator lint_on PINCONNECTEMPTY */

@@ -50,6 +50,9 @@ module xport #(
     input  logic [7:0]   payload_error_code,
 
     // completion events
+    output logic         frame_sent_valid,
+    output logic [3:0]   frame_sent_queue,
+    output logic [12:0]  frame_sent_bytes,
     output logic         frame_done_valid,
     output logic [3:0]   frame_done_queue,
     output logic [7:0]   frame_done_request_id,
@@ -114,6 +117,7 @@ module xport #(
     logic [3:0]   record_queue;
     logic [7:0]   record_psn;
     logic [8:0]   record_data;
+    logic [12:0]  record_bytes;
     logic         abort_valid;
     logic [3:0]   abort_queue;
     logic [16:0]  abort_report;
@@ -161,6 +165,7 @@ module xport #(
         .record_queue        (record_queue),
         .record_psn          (record_psn),
         .record_data         (record_data),
+        .record_bytes        (record_bytes),
         .abort_valid         (abort_valid),
         .abort_queue         (abort_queue),
         .abort_report        (abort_report),
@@ -174,7 +179,11 @@ module xport #(
     // ------------------------------------------------------------------------
     logic         write_fifo_reset;
     logic [7:0]   sent_count;
+    // The ODDRX1F cells also take this reset on their RST pins, which their
+    // simulation model samples on the clock.
+    /* verilator lint_off SYNCASYNCNET */
     logic         read_fifo_reset;
+    /* verilator lint_on SYNCASYNCNET */
     logic         frame_available;
     logic         frame_take;
     logic         read_start;
@@ -208,7 +217,7 @@ module xport #(
     // ------------------------------------------------------------------------
     logic        sent_valid;
     logic        sent_ready;
-    logic [11:0] sent_entry;
+    logic [24:0] sent_entry;
     logic        ack_valid;
     logic        ack_ready;
     logic [36:0] ack_entry;
@@ -217,13 +226,18 @@ module xport #(
         .clk        (core_clk),
         .reset      (write_fifo_reset),
         .push       (record_valid),
-        .push_entry ({record_queue, record_psn}),
+        .push_entry ({record_bytes, record_queue, record_psn}),
         .full       (records_full),
         .sent_count (sent_count),
         .sent_valid (sent_valid),
         .sent_ready (sent_ready),
         .sent_entry (sent_entry)
     );
+
+    // frames that have left the MAC, for the counters
+    assign frame_sent_valid = sent_valid && sent_ready;
+    assign frame_sent_queue = sent_entry[11:8];
+    assign frame_sent_bytes = sent_entry[24:12];
 
     xport_gbn gbn (
         .clk                     (core_clk),
@@ -249,7 +263,7 @@ module xport #(
         .abort_report            (abort_report),
         .sent_valid              (sent_valid),
         .sent_ready              (sent_ready),
-        .sent_entry              (sent_entry),
+        .sent_entry              (sent_entry[11:0]),
         .ack_valid               (ack_valid),
         .ack_ready               (ack_ready),
         .ack_entry               (ack_entry),

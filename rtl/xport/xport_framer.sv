@@ -56,6 +56,7 @@ module xport_framer #(
     output logic [3:0]   record_queue,
     output logic [7:0]   record_psn,
     output logic [8:0]   record_data,
+    output logic [12:0]  record_bytes,
     output logic         abort_valid,
     output logic [3:0]   abort_queue,
     output logic [16:0]  abort_report,
@@ -175,6 +176,7 @@ module xport_framer #(
     logic       active_message_last;
     logic [3:0] active_epoch;
     logic [7:0] active_psn;
+    logic [12:0] active_bytes;
     logic       active_stale;
 
     always_ff @(posedge clk)
@@ -184,6 +186,7 @@ module xport_framer #(
             active_message_last <= message_last;
             active_epoch        <= info_replay_epoch;
             active_psn          <= start_psn[7:0];
+            active_bytes        <= info_payload_length;
         end
 
     // Registered, so an epoch change reaches the last beat a cycle late. The
@@ -298,6 +301,7 @@ module xport_framer #(
         record_queue <= active_queue;
         record_psn   <= active_psn;
         record_data  <= {active_request_id, active_message_last};
+        record_bytes <= active_bytes;
         abort_queue  <= active_queue;
         abort_report <= {payload_error_code, active_message_last, active_request_id};
     end

@@ -7,18 +7,18 @@ module xport_sent_log (
     input  logic        reset,
 
     input  logic        push,
-    input  logic [11:0] push_entry,
+    input  logic [24:0] push_entry,
     output logic        full,
 
     input  logic [7:0]  sent_count,
     output logic        sent_valid,
     input  logic        sent_ready,
-    output logic [11:0] sent_entry
+    output logic [24:0] sent_entry
 );
 
     localparam int ENTRIES = 32;
 
-    logic [11:0] entries [0:ENTRIES-1];
+    logic [24:0] entries [0:ENTRIES-1];
     logic [5:0]  write_pointer;
     logic [5:0]  read_pointer;
     logic [7:0]  released;
