@@ -34,14 +34,14 @@ SDC        := constraints/$(TOP).sdc
 # Each stamp is rewritten only when the hash of its inputs differs.
 define stamp
 	@mkdir -p $(dir $@)
-	@cat $^ | sha256sum > $@.new
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 $(BUILD)/stamps/rtl.sha: $(RTL) $(FILE_LISTS) FORCE
 	$(stamp)
 
-$(BUILD)/stamps/synth.sha: $(BUILD)/stamps/rtl.sha scripts/synth.ys FORCE
+$(BUILD)/stamps/synth.sha: $(BUILD)/stamps/rtl.sha scripts/synth.tcl FORCE
 	$(stamp)
 
 $(BUILD)/stamps/pnr.sha: $(BUILD)/synth/$(TOP).json $(LPF) $(SDC) FORCE
