@@ -1,0 +1,31 @@
+# ============================================================================
+# Makefile : unit smoke tests of the RTL
+# ============================================================================
+# Each area's runner builds its own testbench and exits non-zero on a
+# failing check. Verilator is used where the area supports it, because it is
+# the faster of the two simulators here.
+
+PYTHON ?= python3
+ROOT   := $(abspath ../..)
+
+.PHONY: all hlink port xport desc mgmt mon
+
+all: hlink port xport desc mgmt mon
+
+hlink:
+	cd $(ROOT) && tests/rtl/hlink/run.sh verilator
+
+port:
+	cd $(ROOT) && tests/rtl/port/run.sh verilator 1 2
+
+xport:
+	cd $(ROOT) && $(PYTHON) tests/rtl/xport/run.py verilator
+
+desc:
+	cd $(ROOT) && $(PYTHON) tests/rtl/desc/run.py
+
+mgmt:
+	cd $(ROOT) && tests/rtl/mgmt/run.sh verilator
+
+mon:
+	cd $(ROOT) && tests/rtl/mon/run.sh verilator
