@@ -1295,14 +1295,15 @@ bridge to the router's pace (Section 11.4).
 -----------------------------------
 
 The credit loop is the time from the core reading an entry to the bridge
-sending into the freed space: 0.15 µs to synchronize and send a CRD packet,
-0.5 µs of bridge turnaround (assumed), 0.1 µs of flight, deserialization and
-deskew, 0.58 µs to store one 87-word packet before its CRC is checked, and
-0.05 µs to cross into the core, 1.4 µs in all. At 75 M entries/s (900 MB/s)
-the loop needs 105 entries. The RX FIFO has 512 entries of two words (3 EBR
+sending into the freed space: 0.19 µs to register the read, synchronize and
+send a CRD packet, 0.5 µs of bridge turnaround (assumed), 0.1 µs of flight,
+deserialization and deskew, 0.58 µs to store one 87-word packet before its
+CRC is checked, and 0.06 µs to cross into the core and leave the RAM's
+output register, 1.45 µs in all. At 75 M entries/s (900 MB/s) the loop
+needs 109 entries. The RX FIFO has 512 entries of two words (3 EBR
 of 512 x 36, which Yosys reports as DP16KD in 36-bit mode, its form of
 PDPW16KD). Eight are held back for register packets
-and 504 are granted as completion credits, 4.8 times the loop. A packet
+and 504 are granted as completion credits, 4.6 times the loop. A packet
 being stored before its CRC check already holds credits, so it needs no
 reserve of its own.
 

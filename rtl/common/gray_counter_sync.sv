@@ -2,10 +2,16 @@
 // gray_counter_sync.sv : counter crossing through Gray code
 // ============================================================================
 
-// The source count may step by at most one per source cycle, so exactly one
+// The source count may step by at most one per source clock, so exactly one
 // Gray bit changes at a time.
+//
+// With PIPELINED set, the Gray to binary step is split at 4-bit groups with a
+// register between the halves, which costs one destination cycle. Use it in
+// fast domains, because in a large netlist the area recovery of the mapper
+// turns the plain conversion into a chain of one LUT per bit.
 module gray_counter_sync #(
-    parameter int WIDTH = 16
+    parameter int WIDTH     = 16,
+    parameter bit PIPELINED = 1'b0
 ) (
     input  logic             source_clk,
     input  logic             source_reset,
@@ -38,8 +44,39 @@ module gray_counter_sync #(
     end
 
     // Gray to binary
-    for (genvar i = 0; i < WIDTH; i++) begin : gray_to_binary
-        assign dest_binary[i] = ^dest_gray[WIDTH-1:i];
+    if (PIPELINED) begin : split_conversion
+        // bit i of group_suffix is the XOR of Gray bits i up to the top of
+        // its group, so bit 4g holds the parity of group g
+        logic [WIDTH-1:0] group_suffix;
+
+        function automatic logic [WIDTH-1:0] suffix_in_groups(input logic [WIDTH-1:0] gray);
+            logic [WIDTH-1:0] suffix;
+            for (int i = WIDTH - 1; i >= 0; i--) begin
+                if (i % 4 == 3 || i == WIDTH - 1) suffix[i] = gray[i];
+                else                              suffix[i] = gray[i] ^ suffix[(i + 1) % WIDTH];
+            end
+            return suffix;
+        endfunction
+
+        function automatic logic [WIDTH-1:0] add_higher_groups(input logic [WIDTH-1:0] suffix);
+            logic [WIDTH-1:0] binary;
+            for (int i = 0; i < WIDTH; i++) begin
+                binary[i] = suffix[i];
+                for (int g = i / 4 + 1; 4 * g < WIDTH; g++) binary[i] = binary[i] ^ suffix[4 * g];
+            end
+            return binary;
+        endfunction
+
+        always_ff @(posedge dest_clk or posedge dest_reset) begin
+            if (dest_reset) group_suffix <= '0;
+            else            group_suffix <= suffix_in_groups(dest_gray);
+        end
+
+        assign dest_binary = add_higher_groups(group_suffix);
+    end else begin : direct_conversion
+        for (genvar i = 0; i < WIDTH; i++) begin : gray_to_binary
+            assign dest_binary[i] = ^dest_gray[WIDTH-1:i];
+        end
     end
 
     always_ff @(posedge dest_clk or posedge dest_reset) begin

@@ -1,5 +1,6 @@
 rtl/hlink/hlink_rx_phy.sv
 rtl/hlink/hlink_rx_train.sv
+rtl/hlink/hlink_rx_crc.sv
 rtl/hlink/hlink_rx_deframe.sv
 rtl/hlink/hlink_rx_fifo.sv
 rtl/hlink/hlink_rx_link.sv

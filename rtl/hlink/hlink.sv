@@ -131,6 +131,8 @@ module hlink #(
     logic [15:0] register_returned;
     logic [15:0] completion_returned_rx;
     logic [15:0] register_returned_rx;
+    logic [15:0] completion_returned_rx_relay;
+    logic [15:0] register_returned_rx_relay;
     logic [15:0] request_granted_rx;
     logic        rx_locked;
     logic        rx_ready;
@@ -139,7 +141,7 @@ module hlink #(
     logic [3:0]  rx_error_cause;
     logic        fifo_valid;
     logic        fifo_ready;
-    logic [98:0] fifo_entry;
+    logic [99:0] fifo_entry;
 
     hlink_rx_link rx_link (
         .link_rx_clk         (link_rx_clk),
@@ -148,8 +150,8 @@ module hlink #(
         .delay_loadn         (delay_loadn),
         .delay_move          (delay_move),
         .delay_direction     (delay_direction),
-        .completion_returned (completion_returned_rx),
-        .register_returned   (register_returned_rx),
+        .completion_returned (completion_returned_rx_relay),
+        .register_returned   (register_returned_rx_relay),
         .request_granted     (request_granted_rx),
         .rx_locked           (rx_locked),
         .rx_ready            (rx_ready),
@@ -232,9 +234,22 @@ module hlink #(
     // Credit crossings
     // ------------------------------------------------------------------------
 
+    // The receive logic sits at the bank 6 pins on the left of the die and the
+    // transmit logic at the bank 2 pins on the right. Every value that goes
+    // from one side to the other is registered at both ends with no logic
+    // between, so the long route is a bare register hop. The credit counts
+    // tolerate the added cycles. The receive copy of each returned count
+    // passes fewer stages than the transmit copy, so it is never older than
+    // the count behind any grant the bridge has used, and the credit overflow
+    // check cannot fire on a packet sent against a valid grant.
     logic [15:0] request_granted;
+    logic [15:0] request_granted_relay;
+    logic [15:0] completion_returned_relay;
+    logic [15:0] register_returned_relay;
     logic [15:0] completion_returned_tx;
     logic [15:0] register_returned_tx;
+    logic [15:0] completion_returned_tx_relay;
+    logic [15:0] register_returned_tx_relay;
 
     data_handshake #(
         .WIDTH (16)
@@ -251,30 +266,57 @@ module hlink #(
         /* verilator lint_on PINCONNECTEMPTY */
     );
 
+    always_ff @(posedge core_clk or posedge core_reset) begin
+        if (core_reset) begin
+            request_granted_relay     <= '0;
+            completion_returned_relay <= '0;
+            register_returned_relay   <= '0;
+        end else begin
+            request_granted_relay     <= request_granted;
+            completion_returned_relay <= completion_returned;
+            register_returned_relay   <= register_returned;
+        end
+    end
+
+    // returned counts into link_tx_clk for the CRD packets
     gray_counter_sync #(
-        .WIDTH (16)
+        .WIDTH     (16),
+        .PIPELINED (1'b1)
     ) completion_credit_to_tx (
         .source_clk   (core_clk),
         .source_reset (core_reset),
-        .count_in     (completion_returned),
+        .count_in     (completion_returned_relay),
         .dest_clk     (link_tx_clk),
         .dest_reset   (link_tx_reset),
         .count_out    (completion_returned_tx)
     );
 
     gray_counter_sync #(
-        .WIDTH (16)
+        .WIDTH     (16),
+        .PIPELINED (1'b1)
     ) register_credit_to_tx (
         .source_clk   (core_clk),
         .source_reset (core_reset),
-        .count_in     (register_returned),
+        .count_in     (register_returned_relay),
         .dest_clk     (link_tx_clk),
         .dest_reset   (link_tx_reset),
         .count_out    (register_returned_tx)
     );
 
+    always_ff @(posedge link_tx_clk or posedge link_tx_reset) begin
+        if (link_tx_reset) begin
+            completion_returned_tx_relay <= '0;
+            register_returned_tx_relay   <= '0;
+        end else begin
+            completion_returned_tx_relay <= completion_returned_tx;
+            register_returned_tx_relay   <= register_returned_tx;
+        end
+    end
+
+    // returned counts into link_rx_clk for the credit overflow check
     gray_counter_sync #(
-        .WIDTH (16)
+        .WIDTH     (16),
+        .PIPELINED (1'b1)
     ) completion_credit_to_rx (
         .source_clk   (core_clk),
         .source_reset (core_reset),
@@ -285,7 +327,8 @@ module hlink #(
     );
 
     gray_counter_sync #(
-        .WIDTH (16)
+        .WIDTH     (16),
+        .PIPELINED (1'b1)
     ) register_credit_to_rx (
         .source_clk   (core_clk),
         .source_reset (core_reset),
@@ -295,12 +338,24 @@ module hlink #(
         .count_out    (register_returned_rx)
     );
 
+    always_ff @(posedge link_rx_clk or posedge link_rx_reset) begin
+        if (link_rx_reset) begin
+            completion_returned_rx_relay <= '0;
+            register_returned_rx_relay   <= '0;
+        end else begin
+            completion_returned_rx_relay <= completion_returned_rx;
+            register_returned_rx_relay   <= register_returned_rx;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Transmit side and link_tx_clk root
     // ------------------------------------------------------------------------
 
     logic        rx_locked_tx;
     logic        rx_ready_tx;
+    logic        rx_locked_tx_relay;
+    logic        rx_ready_tx_relay;
     logic [15:0] tx_word;
     logic [3:0]  tx_code;
 
@@ -319,6 +374,16 @@ module hlink #(
         .q     ({rx_locked_tx, rx_ready_tx})
     );
 
+    always_ff @(posedge link_tx_clk or posedge link_tx_reset) begin
+        if (link_tx_reset) begin
+            rx_locked_tx_relay <= 1'b0;
+            rx_ready_tx_relay  <= 1'b0;
+        end else begin
+            rx_locked_tx_relay <= rx_locked_tx;
+            rx_ready_tx_relay  <= rx_ready_tx;
+        end
+    end
+
     hlink_tx_link tx_link (
         .core_clk             (core_clk),
         .core_reset           (core_reset),
@@ -335,13 +400,13 @@ module hlink #(
         .reg_response_tag     (reg_response_tag),
         .reg_response_data    (reg_response_data),
         .reg_response_error   (reg_response_error),
-        .request_granted      (request_granted),
+        .request_granted      (request_granted_relay),
         .link_tx_clk          (link_tx_clk),
         .link_tx_reset        (link_tx_reset),
-        .rx_locked            (rx_locked_tx),
-        .rx_ready             (rx_ready_tx),
-        .completion_returned  (completion_returned_tx),
-        .register_returned    (register_returned_tx),
+        .rx_locked            (rx_locked_tx_relay),
+        .rx_ready             (rx_ready_tx_relay),
+        .completion_returned  (completion_returned_tx_relay),
+        .register_returned    (register_returned_tx_relay),
         .tx_active            (tx_active),
         .tx_word              (tx_word),
         .tx_code              (tx_code)

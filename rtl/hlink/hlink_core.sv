@@ -11,7 +11,7 @@ module hlink_core #(
 
     input  logic        fifo_valid,
     output logic        fifo_ready,
-    input  logic [98:0] fifo_entry,
+    input  logic [99:0] fifo_entry,
 
     output logic        rx_entry_valid,
     input  logic        rx_entry_ready,
@@ -51,7 +51,6 @@ module hlink_core #(
     output logic [7:0]  link_train_attempts
 );
 
-    localparam logic [7:0] TYPE_CPL = 8'h03;
     localparam logic [7:0] TYPE_RWR = 8'h04;
 
     localparam logic [3:0] CAUSE_CLOCK_LOST    = 4'h1;
@@ -67,17 +66,9 @@ module hlink_core #(
     // Receive dispatch
     // ------------------------------------------------------------------------
 
-    logic entry_first;
     logic entry_cpl;
-    logic packet_cpl;
 
-    assign entry_first = fifo_entry[97];
-    assign entry_cpl   = entry_first ? (fifo_entry[7:0] == TYPE_CPL) : packet_cpl;
-
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset)                              packet_cpl <= 1'b0;
-        else if (fifo_valid && fifo_ready && entry_first) packet_cpl <= entry_cpl;
-    end
+    assign entry_cpl = fifo_entry[99];
 
     assign rx_entry_valid  = fifo_valid && entry_cpl;
     assign rx_entry_data   = fifo_entry[95:0];
@@ -210,6 +201,22 @@ module hlink_core #(
     // Credit returns
     // ------------------------------------------------------------------------
 
+    // The return events are registered where they arise, so the counters and
+    // their crossings never sit at the end of the router's or the register
+    // bus's handshake logic.
+    logic completion_read;
+    logic register_completed;
+
+    always_ff @(posedge core_clk or posedge core_reset) begin
+        if (core_reset) begin
+            completion_read    <= 1'b0;
+            register_completed <= 1'b0;
+        end else begin
+            completion_read    <= rx_entry_valid && rx_entry_ready;
+            register_completed <= reg_done;
+        end
+    end
+
     always_ff @(posedge core_clk or posedge core_reset) begin
         if (core_reset) begin
             completion_returned <= '0;
@@ -218,8 +225,8 @@ module hlink_core #(
             completion_returned <= '0;
             register_returned   <= '0;
         end else begin
-            if (rx_entry_valid && rx_entry_ready) completion_returned <= completion_returned + 16'd1;
-            if (reg_done)                         register_returned   <= register_returned + 16'd1;
+            if (completion_read)    completion_returned <= completion_returned + 16'd1;
+            if (register_completed) register_returned   <= register_returned + 16'd1;
         end
     end
 

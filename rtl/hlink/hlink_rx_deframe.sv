@@ -21,7 +21,7 @@ module hlink_rx_deframe (
     output logic [15:0] request_granted,
 
     output logic        entry_write,
-    output logic [98:0] entry_data,
+    output logic [99:0] entry_data,
     output logic        packet_commit,
     output logic        packet_rewind,
     input  logic        fifo_full,
@@ -29,8 +29,6 @@ module hlink_rx_deframe (
     output logic        link_error,
     output logic [3:0]  link_error_cause
 );
-
-    `include "hlink_crc32.svh"
 
     localparam logic [3:0]  CODE_IDLE  = 4'b1000;
     localparam logic [3:0]  CODE_DATA  = 4'b1100;
@@ -41,8 +39,6 @@ module hlink_rx_deframe (
     localparam logic [7:0]  TYPE_RRD = 8'h05;
     localparam logic [7:0]  TYPE_CRD = 8'h07;
     localparam logic [7:0]  TYPE_TS  = 8'hFF;
-
-    localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
 
     localparam logic [15:0] COMPLETION_CREDITS = 16'd504;
     localparam logic [15:0] REGISTER_CREDITS   = 16'd8;
@@ -57,27 +53,30 @@ module hlink_rx_deframe (
     // Frame codes
     // ------------------------------------------------------------------------
 
-    // The input word is held one cycle while the data part of its CRC step
-    // is computed, so the state feedback is the only logic left in the loop.
-    // The data part is kept as three partial terms, one per 16 bits of the
-    // word, to keep each XOR tree shallow. The step is linear, so the three
-    // XOR to the whole term.
+    // The input word is held one cycle while the CRC unit computes its data
+    // term, and the CRC start and advance flags are decoded a cycle early, so
+    // the CRC state loop sees only registers.
     logic [47:0] word_q;
     logic [3:0]  code_q;
     logic        locked_q;
-    logic [31:0] crc_data_part [3];
+    logic        crc_start;
+    logic        crc_advance;
 
     always_ff @(posedge clk) begin
-        word_q           <= word;
-        code_q           <= frame_code;
-        crc_data_part[0] <= crc32_data48({32'b0, word[15:0]});
-        crc_data_part[1] <= crc32_data48({16'b0, word[31:16], 16'b0});
-        crc_data_part[2] <= crc32_data48({word[47:32], 32'b0});
+        word_q <= word;
+        code_q <= frame_code;
     end
 
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) locked_q <= 1'b0;
-        else       locked_q <= word_locked;
+        if (reset) begin
+            locked_q    <= 1'b0;
+            crc_start   <= 1'b0;
+            crc_advance <= 1'b0;
+        end else begin
+            locked_q    <= word_locked;
+            crc_start   <= word_locked && frame_code == CODE_START;
+            crc_advance <= word_locked && frame_code == CODE_DATA;
+        end
     end
 
     logic is_start;
@@ -103,7 +102,7 @@ module hlink_rx_deframe (
     logic        packet_two_words;
     logic [2:0]  word_count;
     logic signed [11:0] cpl_bytes_left;
-    logic [31:0] crc_state;
+    logic        crc_residue_ok;
     logic [1:0]  ts_status;
     logic [15:0] crd_value;
     logic        peer_ready_seen;
@@ -128,16 +127,13 @@ module hlink_rx_deframe (
     assign may_activate        = rx_active || (rx_locked && peer_ready_seen);
 
     // running CRC over whole words, checked against the residue at the end
-    localparam logic [31:0] CRC_START_TERM = crc32_state48(32'hFFFFFFFF);
-
-    logic [31:0] crc_data_term;
-
-    assign crc_data_term = crc_data_part[0] ^ crc_data_part[1] ^ crc_data_part[2];
-
-    always_ff @(posedge clk) begin
-        if (is_start)     crc_state <= CRC_START_TERM ^ crc_data_term;
-        else if (is_data) crc_state <= crc32_state48(crc_state) ^ crc_data_term;
-    end
+    hlink_rx_crc crc (
+        .clk        (clk),
+        .word       (word),
+        .start      (crc_start),
+        .advance    (crc_advance),
+        .residue_ok (crc_residue_ok)
+    );
 
     // The length check is kept as a flag for the words seen so far, so the
     // end of a packet needs no arithmetic. cpl_bytes_left counts the bytes a
@@ -197,7 +193,7 @@ module hlink_rx_deframe (
     logic        end_good;
 
     always_ff @(posedge clk) begin
-        end_crc_ok    <= (crc_state == CRC_RESIDUE);
+        end_crc_ok    <= crc_residue_ok;
         end_length_ok <= length_ok;
         end_ts        <= packet_ts;
         end_crd       <= packet_crd;
@@ -255,7 +251,8 @@ module hlink_rx_deframe (
     // ------------------------------------------------------------------------
 
     // An entry is written once it is known whether more words follow, so the
-    // last flag is exact. Every packet starts a new entry.
+    // last flag is exact. Every packet starts a new entry. Bit 99 marks the
+    // entries of a CPL, so the core side needs no type decode.
     logic [47:0] pending_word0;
     logic [47:0] pending_word1;
     logic        pending_second;
@@ -292,7 +289,8 @@ module hlink_rx_deframe (
     end
 
     always_ff @(posedge clk) begin
-        entry_data <= {write_last, pending_first, pending_second, pending_word1, pending_word0};
+        entry_data <= {pending_cpl, write_last, pending_first, pending_second, pending_word1,
+                       pending_word0};
     end
 
     logic entry_cpl;

@@ -6,7 +6,7 @@ module hlink_rx_fifo (
     input  logic        write_clk,
     input  logic        write_reset_in,
     input  logic        entry_write,
-    input  logic [98:0] entry_data,
+    input  logic [99:0] entry_data,
     input  logic        packet_commit,
     input  logic        packet_rewind,
     output logic        fifo_full,
@@ -15,7 +15,7 @@ module hlink_rx_fifo (
     input  logic        read_reset_in,
     output logic        entry_valid,
     input  logic        entry_ready,
-    output logic [98:0] entry_out
+    output logic [99:0] entry_out
 );
 
     localparam int DEPTH_BITS = 9;
@@ -72,16 +72,17 @@ module hlink_rx_fifo (
     // Storage
     // ------------------------------------------------------------------------
 
-    logic [98:0] storage [2**DEPTH_BITS];
+    logic [99:0] storage [2**DEPTH_BITS];
     logic        read_enable;
     logic [DEPTH_BITS:0] read_pointer;
+    logic [99:0] ram_data;
 
     always_ff @(posedge write_clk) begin
         if (entry_write) storage[write_pointer[DEPTH_BITS-1:0]] <= entry_data;
     end
 
     always_ff @(posedge read_clk) begin
-        if (read_enable) entry_out <= storage[read_pointer[DEPTH_BITS-1:0]];
+        if (read_enable) ram_data <= storage[read_pointer[DEPTH_BITS-1:0]];
     end
 
     // ------------------------------------------------------------------------
@@ -102,7 +103,8 @@ module hlink_rx_fifo (
     );
 
     gray_counter_sync #(
-        .WIDTH (DEPTH_BITS + 1)
+        .WIDTH     (DEPTH_BITS + 1),
+        .PIPELINED (1'b1)
     ) read_pointer_crossing (
         .source_clk   (read_clk),
         .source_reset (read_reset),
@@ -116,20 +118,34 @@ module hlink_rx_fifo (
     // Read side
     // ------------------------------------------------------------------------
 
-    // The block RAM output register is the stream register, so one entry is
-    // read per cycle without a bubble.
-    assign read_enable = (read_pointer != visible_pointer_synced) && (!entry_valid || entry_ready);
+    // The block RAM output is taken into a fabric register before any logic
+    // sees it, because the RAM's clock-to-output time without its own output
+    // register is about 4 ns. The RAM latch and the output register form a
+    // two-entry pipeline, so one entry is read per cycle without a bubble.
+    logic ram_valid;
+    logic load_output;
+
+    assign load_output = ram_valid && (!entry_valid || entry_ready);
+    assign read_enable = (read_pointer != visible_pointer_synced) && (!ram_valid || load_output);
 
     always_ff @(posedge read_clk or posedge read_reset) begin
         if (read_reset) begin
             read_pointer <= '0;
+            ram_valid    <= 1'b0;
             entry_valid  <= 1'b0;
-        end else if (read_enable) begin
-            read_pointer <= read_pointer + 1'b1;
-            entry_valid  <= 1'b1;
-        end else if (entry_ready) begin
-            entry_valid  <= 1'b0;
+        end else begin
+            if (read_enable) read_pointer <= read_pointer + 1'b1;
+
+            if (read_enable)      ram_valid <= 1'b1;
+            else if (load_output) ram_valid <= 1'b0;
+
+            if (load_output)      entry_valid <= 1'b1;
+            else if (entry_ready) entry_valid <= 1'b0;
         end
+    end
+
+    always_ff @(posedge read_clk) begin
+        if (load_output) entry_out <= ram_data;
     end
 
 endmodule

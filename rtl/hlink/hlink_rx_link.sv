@@ -25,7 +25,7 @@ module hlink_rx_link (
     input  logic        core_reset,
     output logic        fifo_valid,
     input  logic        fifo_ready,
-    output logic [98:0] fifo_entry
+    output logic [99:0] fifo_entry
 );
 
     localparam logic [3:0] CAUSE_LANE = 4'h7;
@@ -37,7 +37,7 @@ module hlink_rx_link (
     logic        ts_good;
     logic        crc_bad;
     logic        entry_write;
-    logic [98:0] entry_data;
+    logic [99:0] entry_data;
     logic        packet_commit;
     logic        packet_rewind;
     logic        fifo_full;

@@ -198,7 +198,8 @@ module hlink_tx_fifo (
     logic [DEPTH_BITS:0] write_pointer_synced;
 
     gray_counter_sync #(
-        .WIDTH (DEPTH_BITS + 1)
+        .WIDTH     (DEPTH_BITS + 1),
+        .PIPELINED (1'b1)
     ) write_pointer_crossing (
         .source_clk   (core_clk),
         .source_reset (write_reset),
