@@ -13,7 +13,8 @@ DESCRIPTOR_BYTES = 32
 TABLE_ENTRIES = 128
 STATUS_ENTRY_BYTES = 4
 MAX_LENGTH = (1 << 28) - 1
-TABLE_MASK = ((1 << 64) - 1) & ~3
+TABLE_MASK = ((1 << 64) - 1) & ~0x1F
+TABLE_ALIGN = 0x1F
 
 CONTROL_DONE_ALL = 0x1
 CONTROL_NO_INTERRUPT = 0x2
@@ -254,10 +255,10 @@ class ChainWalk:
         if entry is None or not entry.descriptor.next_valid:
             return None
         descriptor = entry.descriptor
-        base = descriptor.next_table & TABLE_MASK
+        base = descriptor.next_table
         if self.brent.link(base):
             return WalkError(codes.CHAIN_LOOP, entry.record)
-        if descriptor.next_last_ptr >= TABLE_ENTRIES:
+        if descriptor.next_last_ptr >= TABLE_ENTRIES or base & TABLE_ALIGN:
             return WalkError(codes.BAD_POINTER, entry.record)
         self.table, self.index, self.last = base, 0, descriptor.next_last_ptr
         self.done_all = descriptor.next_done_all

@@ -291,3 +291,26 @@ def test_table_ring_restarted_by_start_streams(time_limit):
     generation = engine.queue_status(0)["generation"]
     assert engine.frames == expected_queue_frames(sent, port=0, queue=0, queue_pair=0x0042,
                                                   generation=generation)
+
+
+def test_misaligned_next_table_is_bad_pointer():
+    # Table bases are 32-byte aligned (Section 5.1); a link to a base whose low
+    # five bits are not zero ends the walk with BAD_POINTER at the linking descriptor.
+    first = Descriptor(src=0x10000, length=64, header=False, desc_id=0)
+    linking = descriptors.link_descriptor(first, next_table=0x40008, next_last_ptr=0)
+    tables = {0x20000: [linking]}
+
+    def fetch(table, index, last_ptr):
+        return tables.get(table, [Descriptor(src=0x30000, length=64)])[index]
+
+    walk = descriptors.ChainWalk(0x20000, 0, 0, 0, fetch)
+    results = []
+    while True:
+        item = walk.next()
+        if item is None:
+            break
+        results.append(item)
+        if isinstance(item, descriptors.WalkError):
+            break
+    assert isinstance(results[-1], descriptors.WalkError)
+    assert results[-1].code == 0x06

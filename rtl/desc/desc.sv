@@ -1,0 +1,300 @@
+// ============================================================================
+// desc.sv : descriptor unit of one port
+// ============================================================================
+
+module desc #(
+    parameter int PORT = 0
+) (
+    input  logic         clk,
+    input  logic         reset,
+
+    // link state
+    input  logic         link_up,
+    input  logic [2:0]   link_epoch,
+    input  logic         link_down,
+    output logic         fence_done,
+    input  logic [3:0]   window,
+    output logic         protocol_error,
+
+    // register bus
+    input  logic         start_valid,
+    output logic         start_ready,
+    output logic         start_busy,
+    input  logic [3:0]   start_queue,
+    input  logic [63:0]  start_table,
+    input  logic [6:0]   start_first,
+    input  logic [6:0]   start_last,
+    input  logic [1:0]   start_control,
+    input  logic [47:0]  start_dest_mac,
+    input  logic [15:0]  start_queue_pair,
+    input  logic [63:0]  start_interrupt_addr,
+    input  logic [31:0]  start_interrupt_data,
+    input  logic [3:0]   status_queue,
+    output logic [31:0]  status_word,
+    output logic         start_rejected,
+    output logic         queue_running_any,
+    output logic         queue_error_any,
+
+    // completion router
+    input  logic         cpl_write_valid,
+    input  logic         cpl_write_pool,
+    input  logic [5:0]   cpl_write_slot,
+    input  logic [4:0]   cpl_write_word,
+    input  logic [127:0] cpl_write_data,
+    input  logic [15:0]  cpl_write_enable,
+    // parity is produced for the ROB, descriptors are checked by magic
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [15:0]  cpl_write_parity,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic         cpl_piece_valid,
+    input  logic         cpl_piece_pool,
+    input  logic [5:0]   cpl_piece_slot,
+    input  logic [9:0]   cpl_piece_bytes,
+    input  logic [1:0]   cpl_piece_status,
+
+    // host requests
+    output logic         host_request_valid,
+    input  logic         host_request_ready,
+    output logic         host_request_write,
+    output logic [11:0]  host_request_tag,
+    output logic [63:0]  host_request_address,
+    output logic [9:0]   host_request_length,
+    output logic [31:0]  host_request_data,
+
+    // splitter
+    output logic         segment_valid,
+    input  logic         segment_ready,
+    output logic [3:0]   segment_queue,
+    output logic [63:0]  segment_address,
+    output logic [27:0]  segment_length,
+    output logic [27:0]  segment_message_offset,
+    output logic [27:0]  segment_message_length,
+    output logic [63:0]  segment_remote_address,
+    output logic [31:0]  segment_remote_key,
+    output logic [47:0]  segment_dest_mac,
+    output logic [15:0]  segment_queue_pair,
+    output logic [7:0]   segment_generation,
+    output logic [3:0]   segment_replay_epoch,
+    output logic [7:0]   segment_request_id,
+    input  logic         response_valid,
+    input  logic [12:0]  response_consumed,
+    input  logic         response_frame_end,
+
+    // transport
+    input  logic         frame_done_valid,
+    input  logic [3:0]   frame_done_queue,
+    input  logic [7:0]   frame_done_request_id,
+    input  logic         frame_done_message_last,
+    input  logic [7:0]   frame_done_error,
+    output logic [63:0]  queue_replay_epoch
+);
+
+    // ------------------------------------------------------------------------
+    // Engine connections
+    // ------------------------------------------------------------------------
+    logic [15:0]  queue_ready;
+    logic         grant_valid, grant_taken;
+    logic [3:0]   grant_queue;
+
+    logic         fetch_open, fetch_link, fetch_after, free_any;
+    logic [3:0]   fetch_queue, fetch_entry, fetch_count;
+    logic [4:0]   fetch_word;
+    logic [2:0]   fetch_before, free_slot;
+    logic         retire_any, retire_link, retire_failed, retire_take, slots_empty;
+    logic [2:0]   retire_slot, retire_take_slot;
+    logic [3:0]   retire_queue, retire_entry, retire_count;
+    logic         reread_open, reread_done, reread_failed;
+    logic [4:0]   reread_word, reread_count;
+    logic         capture_valid;
+    logic [3:0]   capture_position;
+
+    logic         cache_write_valid;
+    logic [8:0]   cache_write_address, cache_read_address;
+    logic [127:0] cache_write_data, cache_read_data;
+    logic [15:0]  cache_write_enable;
+
+    logic         ram_write;
+    logic [9:0]   ram_write_address, ram_read_address;
+    logic [35:0]  ram_write_data, ram_read_data;
+
+    // ------------------------------------------------------------------------
+    // Memories
+    // ------------------------------------------------------------------------
+    desc_cache cache (
+        .clk           (clk),
+        .write_valid   (cache_write_valid),
+        .write_address (cache_write_address),
+        .write_data    (cache_write_data),
+        .write_enable  (cache_write_enable),
+        .read_address  (cache_read_address),
+        .read_data     (cache_read_data)
+    );
+
+    desc_ram queue_state (
+        .clk           (clk),
+        .write_valid   (ram_write),
+        .write_address (ram_write_address),
+        .write_data    (ram_write_data),
+        .read_address  (ram_read_address),
+        .read_data     (ram_read_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Units
+    // ------------------------------------------------------------------------
+    desc_sched scheduler (
+        .clk         (clk),
+        .reset       (reset),
+        .ready       (queue_ready),
+        .grant_taken (grant_taken),
+        .grant_valid (grant_valid),
+        .grant_queue (grant_queue)
+    );
+
+    desc_slots slots (
+        .clk                 (clk),
+        .reset               (reset),
+        .fence               (link_down),
+        .cpl_write_valid     (cpl_write_valid),
+        .cpl_write_pool      (cpl_write_pool),
+        .cpl_write_slot      (cpl_write_slot),
+        .cpl_write_word      (cpl_write_word),
+        .cpl_write_data      (cpl_write_data),
+        .cpl_write_enable    (cpl_write_enable),
+        .cpl_piece_valid     (cpl_piece_valid),
+        .cpl_piece_pool      (cpl_piece_pool),
+        .cpl_piece_slot      (cpl_piece_slot),
+        .cpl_piece_bytes     (cpl_piece_bytes),
+        .cpl_piece_status    (cpl_piece_status),
+        .protocol_error      (protocol_error),
+        .fetch_open          (fetch_open),
+        .fetch_queue         (fetch_queue),
+        .fetch_entry         (fetch_entry),
+        .fetch_count         (fetch_count),
+        .fetch_word          (fetch_word),
+        .fetch_link          (fetch_link),
+        .fetch_after         (fetch_after),
+        .fetch_before        (fetch_before),
+        .free_any            (free_any),
+        .free_slot           (free_slot),
+        .retire_any          (retire_any),
+        .retire_slot         (retire_slot),
+        .retire_queue        (retire_queue),
+        .retire_entry        (retire_entry),
+        .retire_count        (retire_count),
+        .retire_link         (retire_link),
+        .retire_failed       (retire_failed),
+        .retire_take         (retire_take),
+        .retire_take_slot    (retire_take_slot),
+        .empty               (slots_empty),
+        .reread_open         (reread_open),
+        .reread_word         (reread_word),
+        .reread_count        (reread_count),
+        .reread_done         (reread_done),
+        .reread_failed       (reread_failed),
+        .cache_write_valid   (cache_write_valid),
+        .cache_write_address (cache_write_address),
+        .cache_write_data    (cache_write_data),
+        .cache_write_enable  (cache_write_enable),
+        .capture_valid       (capture_valid),
+        .capture_position    (capture_position)
+    );
+
+    desc_engine #(.PORT(PORT)) engine (
+        .clk                     (clk),
+        .reset                   (reset),
+        .link_up                 (link_up),
+        .link_epoch              (link_epoch),
+        .link_down               (link_down),
+        .fence_done              (fence_done),
+        .window                  (window),
+        .start_valid             (start_valid),
+        .start_ready             (start_ready),
+        .start_busy              (start_busy),
+        .start_queue             (start_queue),
+        .start_table             (start_table),
+        .start_first             (start_first),
+        .start_last              (start_last),
+        .start_control           (start_control),
+        .start_dest_mac          (start_dest_mac),
+        .start_queue_pair        (start_queue_pair),
+        .start_interrupt_addr    (start_interrupt_addr),
+        .start_interrupt_data    (start_interrupt_data),
+        .status_queue            (status_queue),
+        .status_word             (status_word),
+        .start_rejected          (start_rejected),
+        .queue_running_any       (queue_running_any),
+        .queue_error_any         (queue_error_any),
+        .queue_ready             (queue_ready),
+        .grant_valid             (grant_valid),
+        .grant_queue             (grant_queue),
+        .grant_taken             (grant_taken),
+        .fetch_open              (fetch_open),
+        .fetch_queue             (fetch_queue),
+        .fetch_entry             (fetch_entry),
+        .fetch_count             (fetch_count),
+        .fetch_word              (fetch_word),
+        .fetch_link              (fetch_link),
+        .fetch_after             (fetch_after),
+        .fetch_before            (fetch_before),
+        .free_any                (free_any),
+        .free_slot               (free_slot),
+        .retire_any              (retire_any),
+        .retire_slot             (retire_slot),
+        .retire_queue            (retire_queue),
+        .retire_entry            (retire_entry),
+        .retire_count            (retire_count),
+        .retire_link             (retire_link),
+        .retire_failed           (retire_failed),
+        .retire_take             (retire_take),
+        .retire_take_slot        (retire_take_slot),
+        .slots_empty             (slots_empty),
+        .reread_open             (reread_open),
+        .reread_word             (reread_word),
+        .reread_count            (reread_count),
+        .reread_done             (reread_done),
+        .reread_failed           (reread_failed),
+        .capture_valid           (capture_valid),
+        .capture_position        (capture_position),
+        .capture_data            (cache_write_data),
+        .capture_enable          (cache_write_enable),
+        .cache_read_address      (cache_read_address),
+        .cache_read_data         (cache_read_data),
+        .ram_write               (ram_write),
+        .ram_write_address       (ram_write_address),
+        .ram_write_data          (ram_write_data),
+        .ram_read_address        (ram_read_address),
+        .ram_read_data           (ram_read_data),
+        .host_request_valid      (host_request_valid),
+        .host_request_ready      (host_request_ready),
+        .host_request_write      (host_request_write),
+        .host_request_tag        (host_request_tag),
+        .host_request_address    (host_request_address),
+        .host_request_length     (host_request_length),
+        .host_request_data       (host_request_data),
+        .segment_valid           (segment_valid),
+        .segment_ready           (segment_ready),
+        .segment_queue           (segment_queue),
+        .segment_address         (segment_address),
+        .segment_length          (segment_length),
+        .segment_message_offset  (segment_message_offset),
+        .segment_message_length  (segment_message_length),
+        .segment_remote_address  (segment_remote_address),
+        .segment_remote_key      (segment_remote_key),
+        .segment_dest_mac        (segment_dest_mac),
+        .segment_queue_pair      (segment_queue_pair),
+        .segment_generation      (segment_generation),
+        .segment_replay_epoch    (segment_replay_epoch),
+        .segment_request_id      (segment_request_id),
+        .response_valid          (response_valid),
+        .response_consumed       (response_consumed),
+        .response_frame_end      (response_frame_end),
+        .frame_done_valid        (frame_done_valid),
+        .frame_done_queue        (frame_done_queue),
+        .frame_done_request_id   (frame_done_request_id),
+        .frame_done_message_last (frame_done_message_last),
+        .frame_done_error        (frame_done_error),
+        .queue_replay_epoch      (queue_replay_epoch)
+    );
+
+endmodule

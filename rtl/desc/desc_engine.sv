@@ -1,0 +1,2398 @@
+// ============================================================================
+// desc_engine.sv : queue sequencer of the descriptor unit
+// ============================================================================
+
+module desc_engine
+    import desc_pkg::*;
+#(
+    parameter int PORT = 0
+) (
+    input  logic         clk,
+    input  logic         reset,
+
+    // link state
+    input  logic         link_up,
+    input  logic [2:0]   link_epoch,
+    input  logic         link_down,
+    output logic         fence_done,
+    input  logic [3:0]   window,
+
+    // START and status
+    input  logic         start_valid,
+    output logic         start_ready,
+    output logic         start_busy,
+    input  logic [3:0]   start_queue,
+    input  logic [63:0]  start_table,
+    input  logic [6:0]   start_first,
+    input  logic [6:0]   start_last,
+    input  logic [1:0]   start_control,
+    input  logic [47:0]  start_dest_mac,
+    input  logic [15:0]  start_queue_pair,
+    input  logic [63:0]  start_interrupt_addr,
+    input  logic [31:0]  start_interrupt_data,
+    input  logic [3:0]   status_queue,
+    output logic [31:0]  status_word,
+    output logic         start_rejected,
+    output logic         queue_running_any,
+    output logic         queue_error_any,
+
+    // scheduler
+    output logic [15:0]  queue_ready,
+    input  logic         grant_valid,
+    input  logic [3:0]   grant_queue,
+    output logic         grant_taken,
+
+    // descriptor pool slots
+    output logic         fetch_open,
+    output logic [3:0]   fetch_queue,
+    output logic [3:0]   fetch_entry,
+    output logic [3:0]   fetch_count,
+    output logic [4:0]   fetch_word,
+    output logic         fetch_link,
+    output logic         fetch_after,
+    output logic [2:0]   fetch_before,
+    input  logic         free_any,
+    input  logic [2:0]   free_slot,
+    input  logic         retire_any,
+    input  logic [2:0]   retire_slot,
+    input  logic [3:0]   retire_queue,
+    input  logic [3:0]   retire_entry,
+    input  logic [3:0]   retire_count,
+    input  logic         retire_link,
+    input  logic         retire_failed,
+    output logic         retire_take,
+    output logic [2:0]   retire_take_slot,
+    input  logic         slots_empty,
+    output logic         reread_open,
+    output logic [4:0]   reread_word,
+    output logic [4:0]   reread_count,
+    input  logic         reread_done,
+    input  logic         reread_failed,
+    input  logic         capture_valid,
+    input  logic [3:0]   capture_position,
+    input  logic [127:0] capture_data,
+    input  logic [15:0]  capture_enable,
+
+    // descriptor cache read port
+    output logic [8:0]   cache_read_address,
+    input  logic [127:0] cache_read_data,
+
+    // queue state RAM
+    output logic         ram_write,
+    output logic [9:0]   ram_write_address,
+    output logic [35:0]  ram_write_data,
+    output logic [9:0]   ram_read_address,
+    input  logic [35:0]  ram_read_data,
+
+    // host requests
+    output logic         host_request_valid,
+    input  logic         host_request_ready,
+    output logic         host_request_write,
+    output logic [11:0]  host_request_tag,
+    output logic [63:0]  host_request_address,
+    output logic [9:0]   host_request_length,
+    output logic [31:0]  host_request_data,
+
+    // splitter
+    output logic         segment_valid,
+    input  logic         segment_ready,
+    output logic [3:0]   segment_queue,
+    output logic [63:0]  segment_address,
+    output logic [27:0]  segment_length,
+    output logic [27:0]  segment_message_offset,
+    output logic [27:0]  segment_message_length,
+    output logic [63:0]  segment_remote_address,
+    output logic [31:0]  segment_remote_key,
+    output logic [47:0]  segment_dest_mac,
+    output logic [15:0]  segment_queue_pair,
+    output logic [7:0]   segment_generation,
+    output logic [3:0]   segment_replay_epoch,
+    output logic [7:0]   segment_request_id,
+    input  logic         response_valid,
+    input  logic [12:0]  response_consumed,
+    input  logic         response_frame_end,
+
+    // transport
+    input  logic         frame_done_valid,
+    input  logic [3:0]   frame_done_queue,
+    input  logic [7:0]   frame_done_request_id,
+    input  logic         frame_done_message_last,
+    // codes above 0x0F are not defined, so four bits are kept
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [7:0]   frame_done_error,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [63:0]  queue_replay_epoch
+);
+
+    // ------------------------------------------------------------------------
+    // States
+    // ------------------------------------------------------------------------
+    localparam logic [5:0] S_SWEEP            = 6'd0;
+    localparam logic [5:0] S_IDLE             = 6'd1;
+    localparam logic [5:0] S_DONE             = 6'd2;
+    localparam logic [5:0] S_DOOR             = 6'd3;
+    localparam logic [5:0] S_TAKE             = 6'd4;
+    localparam logic [5:0] S_START_BAD        = 6'd6;
+    localparam logic [5:0] S_FETCH_READ       = 6'd8;
+    localparam logic [5:0] S_FETCH_WAIT       = 6'd9;
+    localparam logic [5:0] S_FETCH_PLAN       = 6'd10;
+    localparam logic [5:0] S_FETCH_ISSUE      = 6'd11;
+    localparam logic [5:0] S_RETIRE           = 6'd12;
+    localparam logic [5:0] S_LINK_CACHE       = 6'd13;
+    localparam logic [5:0] S_LINK_CHECK       = 6'd14;
+    localparam logic [5:0] S_LINK_READ        = 6'd15;
+    localparam logic [5:0] S_LINK_WAIT        = 6'd16;
+    localparam logic [5:0] S_LINK_WALK        = 6'd17;
+    localparam logic [5:0] S_LINK_WRITE       = 6'd18;
+    localparam logic [5:0] S_RETIRE_DONE      = 6'd19;
+    localparam logic [5:0] S_FRAME_LOAD       = 6'd20;
+    localparam logic [5:0] S_FRAME_LOAD_WAIT  = 6'd21;
+    localparam logic [5:0] S_FRAME_NEXT       = 6'd22;
+    localparam logic [5:0] S_FRAME_CACHE      = 6'd23;
+    localparam logic [5:0] S_FRAME_CACHE_WAIT = 6'd24;
+    localparam logic [5:0] S_FRAME_CHECK      = 6'd25;
+    localparam logic [5:0] S_FRAME_RESPONSE   = 6'd26;
+    localparam logic [5:0] S_FRAME_ADVANCE    = 6'd27;
+    localparam logic [5:0] S_FRAME_LINK       = 6'd28;
+    localparam logic [5:0] S_FRAME_RECORD     = 6'd29;
+    localparam logic [5:0] S_FRAME_END        = 6'd30;
+    localparam logic [5:0] S_FRAME_STORE      = 6'd31;
+    localparam logic [5:0] S_FRAME_RELEASE    = 6'd32;
+    localparam logic [5:0] S_FRAME_FILLER     = 6'd33;
+    localparam logic [5:0] S_BACK_START       = 6'd34;
+    localparam logic [5:0] S_BACK_HEAD        = 6'd35;
+    localparam logic [5:0] S_BACK_CHAIN       = 6'd36;
+    localparam logic [5:0] S_BACK_LOAD        = 6'd40;
+    localparam logic [5:0] S_BACK_LOAD_WAIT   = 6'd41;
+    localparam logic [5:0] S_BACK_PLAN        = 6'd42;
+    localparam logic [5:0] S_BACK_REREAD      = 6'd43;
+    localparam logic [5:0] S_BACK_RESUME      = 6'd44;
+    localparam logic [5:0] S_BACK_ENTRY       = 6'd45;
+    localparam logic [5:0] S_BACK_INTERRUPT   = 6'd46;
+    localparam logic [5:0] S_BACK_ADVANCE     = 6'd47;
+    localparam logic [5:0] S_BACK_STORE       = 6'd48;
+    localparam logic [5:0] S_BACK_ERROR       = 6'd49;
+    localparam logic [5:0] S_BACK_FINISH      = 6'd50;
+    localparam logic [5:0] S_LINK_DECIDE      = 6'd51;
+    localparam logic [5:0] S_BACK_HEAD_WAIT   = 6'd52;
+    localparam logic [5:0] S_BACK_DECIDE      = 6'd53;
+    localparam logic [5:0] S_FRAME_JUDGE      = 6'd54;
+    localparam logic [5:0] S_BACK_BOUND       = 6'd55;
+    localparam logic [5:0] S_FETCH_BOUND      = 6'd56;
+    localparam logic [5:0] S_STOP             = 6'd57;
+    localparam logic [5:0] S_DISPATCH         = 6'd58;
+    localparam logic [5:0] S_DONE_CHECK       = 6'd59;
+    localparam logic [5:0] S_RETIRE_CHECK     = 6'd60;
+    localparam logic [5:0] S_FRAME_SUM        = 6'd61;
+
+    localparam logic [1:0] WAIT_NONE     = 2'd0;
+    localparam logic [1:0] WAIT_FILL     = 2'd1;
+    localparam logic [1:0] WAIT_RESPONSE = 2'd2;
+
+    localparam logic [1:0] WALK_NONE    = 2'd0;
+    localparam logic [1:0] WALK_LOOP    = 2'd1;
+    localparam logic [1:0] WALK_POINTER = 2'd2;
+
+    (* fsm_encoding = "one-hot" *) logic [5:0] state;
+    logic [3:0]  queue;
+    logic [4:0]  step;
+    logic        read_back;
+    logic [3:0]  read_back_step;
+    logic        read_valid;
+    logic [3:0]  read_valid_step;
+    logic [35:0] ram_read_q;
+    logic        sweep_reset;
+    logic        sweep_first;
+    logic        sweep_active;
+    logic [15:0] fenced;
+    logic [3:0]  job;
+    logic [3:0]  job_queue;
+
+    // ------------------------------------------------------------------------
+    // Per-queue control rows, LUT RAM addressed by the current queue
+    // ------------------------------------------------------------------------
+    logic [3:0] r_head         [0:15];
+    logic [4:0] r_filled       [0:15];
+    logic [4:0] r_reserved     [0:15];
+    logic [2:0] r_last_slot    [0:15];
+    logic [3:0] r_fetch        [0:15];  // [0] more, [1] error, [3:2] walk
+    logic [3:0] r_ring_head    [0:15];
+    logic [3:0] r_ring_tail    [0:15];
+    logic [4:0] r_ring_count   [0:15];
+    logic [6:0] r_frames       [0:15];
+    logic [4:0] r_wr_done      [0:15];
+    logic [7:0] r_next_request [0:15];
+    logic [7:0] r_first_live   [0:15];
+    logic [7:0] r_done_next    [0:15];  // oldest work request not yet reported done
+    logic [7:0] r_generation   [0:15];
+    logic [3:0] r_epoch        [0:15];
+    logic [3:0] r_code         [0:15];
+    logic [8:0] r_flags        [0:15];  // see F_* below
+
+    // second copies read by the register bus at status_queue
+    logic [7:0] s_generation   [0:15];
+    logic [3:0] s_code         [0:15];
+
+    // The rows have no reset. A core reset sweeps them and keeps the generations
+    // (Section 7.6), and a row whose queue was active makes that queue read STOPPED with
+    // code RESET. Their power-up contents are those after configuration.
+    initial begin
+        for (int q = 0; q < 16; q++) begin
+            r_head[q]         = 4'd0;
+            r_filled[q]       = 5'd0;
+            r_reserved[q]     = 5'd0;
+            r_last_slot[q]    = 3'd0;
+            r_fetch[q]        = 4'd0;
+            r_ring_head[q]    = 4'd0;
+            r_ring_tail[q]    = 4'd0;
+            r_ring_count[q]   = 5'd0;
+            r_frames[q]       = 7'd0;
+            r_wr_done[q]      = 5'd0;
+            r_next_request[q] = 8'd0;
+            r_first_live[q]   = 8'd0;
+            r_done_next[q]    = 8'd0;
+            r_generation[q]   = 8'd0;
+            r_epoch[q]        = 4'd0;
+            r_code[q]         = 4'd0;
+            r_flags[q]        = 9'd0;
+            s_generation[q]   = 8'd0;
+            s_code[q]         = 4'd0;
+        end
+    end
+
+    localparam int F_IN_WR       = 0;
+    localparam int F_GEN_DUE     = 1;
+    localparam int F_CLEANUP     = 2;
+    localparam int F_ERROR_WRITE = 3;
+    localparam int F_LOST        = 4;
+    localparam int F_BACK_BUSY   = 5;
+    localparam int F_BLOCKED     = 6;
+    localparam int F_RUNNING     = 7;   // started and not yet ended or stopped
+    // stopped by a frame_done error: frames counts the work requests before the failed
+    // one still to be reported, and the error entry goes to that one's header
+    localparam int F_FRAME_ERROR = 8;
+
+    logic [3:0] c_head, n_head;
+    logic [4:0] c_filled, n_filled;
+    logic [4:0] c_reserved, n_reserved;
+    logic [2:0] c_last_slot, n_last_slot;
+    logic [3:0] c_fetch, n_fetch;
+    logic [3:0] c_ring_head, n_ring_head;
+    logic [3:0] c_ring_tail, n_ring_tail;
+    logic [4:0] c_ring_count, n_ring_count;
+    logic [6:0] c_frames, n_frames;
+    logic [4:0] c_wr_done, n_wr_done;
+    logic [7:0] c_next_request, n_next_request;
+    logic [7:0] c_first_live, n_first_live;
+    logic [7:0] c_done_next, n_done_next;
+    logic [7:0] c_generation, n_generation;
+    logic [3:0] c_epoch, n_epoch;
+    logic [3:0] c_code, n_code;
+    logic [8:0] c_flags, n_flags;
+    logic       row_write;
+
+    // a row is written one cycle after it is formed, from its registered copy, and the
+    // cycle in between reads that copy
+    logic       flag_write;
+    logic [3:0] flag_queue;
+    logic [3:0] f_head;
+    logic [4:0] f_filled;
+    logic [4:0] f_reserved;
+    logic [2:0] f_last_slot;
+    logic [3:0] f_fetch;
+    logic [3:0] f_ring_head;
+    logic [3:0] f_ring_tail;
+    logic [4:0] f_ring_count;
+    logic [6:0] f_frames;
+    logic [4:0] f_wr_done;
+    logic [7:0] f_next_request;
+    logic [7:0] f_first_live;
+    logic [7:0] f_done_next;
+    logic [7:0] f_generation;
+    logic [3:0] f_epoch;
+    logic [3:0] f_code;
+    logic [8:0] f_flags;
+
+    // The row of the current queue is held in registers and loaded from the next queue's
+    // row one cycle ahead, taking the registered copy when that row was written last cycle.
+    // A state that writes no row leaves every next value equal to the current one.
+    // the current row belongs to a queue that reads RUNNING or PENDING
+    assign sweep_active = c_flags[F_RUNNING] || c_ring_count != 5'd0 || c_frames != 7'd0 ||
+                          c_flags[F_CLEANUP] || c_flags[F_BACK_BUSY];
+
+    logic [3:0] queue_next;
+    logic       load_bypass;
+    logic       queue_switch;
+
+    assign queue_switch = link_down || state == S_SWEEP || state == S_DISPATCH;
+
+    assign load_bypass = flag_write && flag_queue == queue_next;
+
+    always_comb begin
+        queue_next = queue;
+        if (link_down)                queue_next = 4'd0;
+        else if (state == S_SWEEP)    queue_next = queue + 4'd1;
+        else if (state == S_DISPATCH) queue_next = job_queue;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!queue_switch) begin
+            c_head          <= n_head;
+            c_filled        <= n_filled;
+            c_reserved      <= n_reserved;
+            c_last_slot     <= n_last_slot;
+            c_fetch         <= n_fetch;
+            c_ring_head     <= n_ring_head;
+            c_ring_tail     <= n_ring_tail;
+            c_ring_count    <= n_ring_count;
+            c_frames        <= n_frames;
+            c_wr_done       <= n_wr_done;
+            c_next_request  <= n_next_request;
+            c_first_live    <= n_first_live;
+            c_done_next     <= n_done_next;
+            c_generation    <= n_generation;
+            c_epoch         <= n_epoch;
+            c_code          <= n_code;
+            c_flags         <= n_flags;
+        end else begin
+            c_head          <= load_bypass ? f_head : r_head[queue_next];
+            c_filled        <= load_bypass ? f_filled : r_filled[queue_next];
+            c_reserved      <= load_bypass ? f_reserved : r_reserved[queue_next];
+            c_last_slot     <= load_bypass ? f_last_slot : r_last_slot[queue_next];
+            c_fetch         <= load_bypass ? f_fetch : r_fetch[queue_next];
+            c_ring_head     <= load_bypass ? f_ring_head : r_ring_head[queue_next];
+            c_ring_tail     <= load_bypass ? f_ring_tail : r_ring_tail[queue_next];
+            c_ring_count    <= load_bypass ? f_ring_count : r_ring_count[queue_next];
+            c_frames        <= load_bypass ? f_frames : r_frames[queue_next];
+            c_wr_done       <= load_bypass ? f_wr_done : r_wr_done[queue_next];
+            c_next_request  <= load_bypass ? f_next_request : r_next_request[queue_next];
+            c_first_live    <= load_bypass ? f_first_live : r_first_live[queue_next];
+            c_done_next     <= load_bypass ? f_done_next : r_done_next[queue_next];
+            c_generation    <= load_bypass ? f_generation : r_generation[queue_next];
+            c_epoch         <= load_bypass ? f_epoch : r_epoch[queue_next];
+            c_code          <= load_bypass ? f_code : r_code[queue_next];
+            c_flags         <= load_bypass ? f_flags : r_flags[queue_next];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (flag_write) begin
+            r_head[flag_queue]          <= f_head;
+            r_filled[flag_queue]        <= f_filled;
+            r_reserved[flag_queue]      <= f_reserved;
+            r_last_slot[flag_queue]     <= f_last_slot;
+            r_fetch[flag_queue]         <= f_fetch;
+            r_ring_head[flag_queue]     <= f_ring_head;
+            r_ring_tail[flag_queue]     <= f_ring_tail;
+            r_ring_count[flag_queue]    <= f_ring_count;
+            r_frames[flag_queue]        <= f_frames;
+            r_wr_done[flag_queue]       <= f_wr_done;
+            r_next_request[flag_queue]  <= f_next_request;
+            r_first_live[flag_queue]    <= f_first_live;
+            r_done_next[flag_queue]     <= f_done_next;
+            r_generation[flag_queue]    <= f_generation;
+            r_epoch[flag_queue]         <= f_epoch;
+            r_code[flag_queue]          <= f_code;
+            r_flags[flag_queue]         <= f_flags;
+            s_generation[flag_queue]    <= f_generation;
+            s_code[flag_queue]          <= f_code;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Per-queue flags kept in registers
+    // ------------------------------------------------------------------------
+    logic [15:0] running, pending, stopped, rejected;
+    logic [15:0] ready_row, need_row, back_row, clean_row, idle_row, busy_row;
+    logic [3:0]  epoch      [0:15];
+
+    logic [15:0] start_ok, take_ready, need, back_wanted;
+    always_comb begin
+        for (int q = 0; q < 16; q++) begin
+            start_ok[q]   = !running[q] && !pending[q] && idle_row[q] && (!stopped[q] || clean_row[q]);
+            take_ready[q] = pending[q] && !running[q] && idle_row[q] && (!stopped[q] || clean_row[q]);
+            queue_replay_epoch[4*q +: 4] = epoch[q];
+        end
+    end
+
+    assign queue_ready       = ready_row & running & {16{link_up}};
+    assign need              = need_row & running & {16{link_up}};
+    assign back_wanted       = back_row;
+    // a queue shows RUNNING until its done status is written, and STOPPED after its error drained
+    logic [15:0] shown_running, shown_stopped;
+    assign shown_running     = running | busy_row;
+    assign shown_stopped     = stopped & ~busy_row;
+    assign queue_running_any = |shown_running;
+    assign queue_error_any   = |shown_stopped;
+    // a running queue shows no error code while its old one is being cleared
+    assign status_word       = {8'h0, s_generation[status_queue], 4'h0,
+                                shown_running[status_queue] ? 4'h0 : s_code[status_queue], 4'h0,
+                                rejected[status_queue], shown_stopped[status_queue],
+                                pending[status_queue], shown_running[status_queue]};
+
+    // ------------------------------------------------------------------------
+    // Frame, write-back and START contexts
+    // ------------------------------------------------------------------------
+    // frame job
+    logic        frame_active;
+    logic [3:0]  frame_queue;
+    logic [1:0]  frame_wait;
+    logic        frame_poke;
+    logic        frame_started;
+    logic        frame_filler;
+    logic        chain_ended;
+    logic        error_pending;
+    logic        error_done;     // the error descriptor's work request completed at it
+    logic        walk_error;     // the link at the current descriptor failed the walk
+    logic        back_error_done;
+    logic [3:0]  error_code;
+    logic        end_of_frame;
+    logic        record_pending;
+    logic        response_held;
+    logic [12:0] response_bytes;
+    logic        response_segment_end, response_message_end;
+    logic        response_end;
+    logic [6:0]  use_index;
+    logic [6:0]  use_last;
+    logic [1:0]  use_control;
+    logic [6:0]  error_id;
+    logic [27:0] message_offset;
+    logic [27:0] segment_offset;
+    logic [28:0] count;
+    logic [63:0] source;
+    logic [63:0] destination;
+    logic [31:0] length_word;
+    logic [15:0] descriptor_magic;
+    logic [6:0]  descriptor_id;
+    logic [6:0]  next_last;
+    logic [63:0] next_table;
+
+    // write-back job
+    logic        back_waiting;
+    logic [3:0]  back_queue;
+    logic        error_job;
+    logic        error_frame;    // the error entry goes to the back position, ID re-read
+    logic        reread_held;
+    logic        reread_held_failed;
+    logic [63:0] back_table;
+    logic [6:0]  back_index;
+    logic [6:0]  back_last;
+    logic [1:0]  back_control;
+    logic [6:0]  back_error_id;
+    logic [28:0] remaining;
+    logic [63:0] interrupt_addr;
+    logic [31:0] interrupt_data;
+    logic [4:0]  plan_take;
+    logic [4:0]  reread_total;
+    logic        plan_includes_last;
+    logic [6:0]  reread_first;
+    logic [4:0]  entry;
+    logic [6:0]  captured_id    [0:15];
+    logic [2:0]  captured_flags;
+    logic [6:0]  captured_last;
+    logic [63:0] captured_next;
+    logic        capture_link;
+
+    // fetch and chain walk
+    logic [63:0] fetch_table;
+    logic [6:0]  fetch_index;
+    logic [6:0]  fetch_last;
+    logic [3:0]  plan_count;
+    logic        plan_last;
+    logic [3:0]  fetch_limit;
+    logic        fetch_limit_last;
+    logic [2:0]  retire_held_slot;
+    logic [3:0]  retire_held_entry;
+    logic [3:0]  retire_held_count;
+    logic        retire_held_link;
+    logic        retire_discard;
+    logic        retire_held_failed;
+    logic        link_ok;
+    logic [1:0]  link_walk;
+    logic [15:0] link_magic;
+    logic        link_next_valid;
+    logic [7:0]  link_last;
+    logic [63:0] link_next;
+    logic [15:0] hops;
+    logic [15:0] power;
+    logic        link_moved;
+    logic        link_bad;
+    logic        link_same_lo, link_same_hi, link_loop;
+
+    // START staging
+    logic [63:0] stage_table;
+    logic [6:0]  stage_first;
+    logic [6:0]  stage_last;
+    logic [1:0]  stage_control;
+    logic [47:0] stage_mac;
+    logic [15:0] stage_queue_pair;
+    logic [63:0] stage_interrupt_addr;
+    logic [31:0] stage_interrupt_data;
+    logic [3:0]  stage_tail;
+    logic        take_after_door;
+    logic        start_active;
+
+    // ------------------------------------------------------------------------
+    // Frame completion FIFO, one entry per frame in flight
+    // ------------------------------------------------------------------------
+    logic [16:0] done_fifo [0:63];
+    logic [6:0]  done_write, done_read;
+    logic [16:0] done_head;
+    logic        done_any;
+    logic        done_any_c;
+    logic        done_pop;
+
+    always_ff @(posedge clk) begin
+        if (frame_done_valid)
+            done_fifo[done_write[5:0]] <= {frame_done_error[3:0], frame_done_message_last,
+                                           frame_done_request_id, frame_done_queue};
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            done_write <= 7'd0;
+            done_read  <= 7'd0;
+        end else begin
+            if (frame_done_valid) done_write <= done_write + 7'd1;
+            if (done_pop)         done_read  <= done_read + 7'd1;
+        end
+    end
+
+    logic [16:4] done_entry;
+    logic        done_ok_last;   // the frame ends its message without error
+    logic [6:0]  done_before;    // work requests of the queue before the frame's, unreported
+    logic        done_replace;   // the frame's error stops the queue or replaces its error
+
+    logic [7:0]  done_gap;
+
+    assign done_ok_last = done_entry[12] && done_entry[16:13] == 4'd0;
+    assign done_gap     = done_entry[11:4] - c_done_next;
+    logic        done_live;
+    always_ff @(posedge clk) done_head <= done_fifo[done_read[5:0]];
+    assign done_any_c = done_write != done_read;
+    assign done_pop  = state == S_DONE;
+
+    // ------------------------------------------------------------------------
+    // Selection among queues
+    // ------------------------------------------------------------------------
+    logic [3:0]  fetch_pointer, back_pointer;
+    logic        take_any, fetch_any, back_any;
+    logic [3:0]  take_pick, fetch_pick, back_pick;
+    logic        take_any_c, fetch_any_c, back_any_c;
+    logic [3:0]  take_pick_c, fetch_pick_c, back_pick_c;
+
+    // choices are registered, so the sequencer waits two cycles after a row write
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            take_any   <= 1'b0;
+            fetch_any  <= 1'b0;
+            back_any   <= 1'b0;
+            done_any   <= 1'b0;
+            take_pick  <= 4'd0;
+            fetch_pick <= 4'd0;
+            back_pick  <= 4'd0;
+        end else begin
+            take_any   <= take_any_c;
+            fetch_any  <= fetch_any_c;
+            back_any   <= back_any_c;
+            done_any   <= done_any_c && !done_pop;
+            take_pick  <= take_pick_c;
+            fetch_pick <= fetch_pick_c;
+            back_pick  <= back_pick_c;
+        end
+    end
+
+    always_comb begin
+        take_any_c  = 1'b0;
+        take_pick_c = 4'd0;
+        for (int q = 15; q >= 0; q--) begin
+            if (take_ready[q]) begin
+                take_any_c  = 1'b1;
+                take_pick_c = q[3:0];
+            end
+        end
+    end
+
+    // round robin: first candidate at or above the pointer, else the first one
+    always_comb begin
+        logic [15:0] upper;
+        logic        upper_any;
+        logic [3:0]  upper_pick;
+        upper      = 16'h0;
+        upper_any  = 1'b0;
+        upper_pick = 4'd0;
+        fetch_any_c  = 1'b0;
+        fetch_pick_c = 4'd0;
+        for (int q = 0; q < 16; q++) upper[q] = need[q] && q[3:0] >= fetch_pointer;
+        for (int q = 15; q >= 0; q--) begin
+            if (upper[q]) begin
+                upper_any  = 1'b1;
+                upper_pick = q[3:0];
+            end
+            if (need[q]) begin
+                fetch_any_c  = 1'b1;
+                fetch_pick_c = q[3:0];
+            end
+        end
+        if (upper_any) fetch_pick_c = upper_pick;
+    end
+
+    always_comb begin
+        logic [15:0] upper;
+        logic        upper_any;
+        logic [3:0]  upper_pick;
+        upper      = 16'h0;
+        upper_any  = 1'b0;
+        upper_pick = 4'd0;
+        back_any_c   = 1'b0;
+        back_pick_c  = 4'd0;
+        for (int q = 0; q < 16; q++) upper[q] = back_wanted[q] && q[3:0] >= back_pointer;
+        for (int q = 15; q >= 0; q--) begin
+            if (upper[q]) begin
+                upper_any  = 1'b1;
+                upper_pick = q[3:0];
+            end
+            if (back_wanted[q]) begin
+                back_any_c  = 1'b1;
+                back_pick_c = q[3:0];
+            end
+        end
+        if (upper_any) back_pick_c = upper_pick;
+    end
+
+    // ------------------------------------------------------------------------
+    // Queue take: the doorbell is copied into the fetch, consume and ring words
+    // ------------------------------------------------------------------------
+    // step k reads copy_source(k), step k + 2 writes copy_target(k)
+    function automatic logic [2:0] copy_source(input logic [4:0] k);
+        case (k)
+            5'd0, 5'd8, 5'd14: copy_source = 3'd2;
+            5'd1, 5'd3, 5'd6, 5'd12: copy_source = 3'd0;
+            5'd2, 5'd4, 5'd7, 5'd13: copy_source = 3'd1;
+            5'd9:  copy_source = 3'd3;
+            5'd10: copy_source = 3'd4;
+            5'd15: copy_source = 3'd5;
+            5'd16: copy_source = 3'd6;
+            default: copy_source = 3'd7;
+        endcase
+    endfunction
+
+    // the take copies at step k the word read two steps before, so target k - 2
+    function automatic logic [5:0] copy_target(input logic [4:0] k, input logic [3:0] tail);
+        case (k)
+            5'd2:  copy_target = W_FETCH_POINTERS;
+            5'd3:  copy_target = W_FETCH_TABLE_LO;
+            5'd4:  copy_target = W_FETCH_TABLE_HI;
+            5'd5:  copy_target = W_FETCH_CHECK_LO;
+            5'd6:  copy_target = W_FETCH_CHECK_HI;
+            5'd7:  copy_target = W_FETCH_HOPS;
+            5'd8:  copy_target = W_USE_TABLE_LO;
+            5'd9:  copy_target = W_USE_TABLE_HI;
+            5'd10: copy_target = W_USE_POINTERS;
+            5'd11: copy_target = W_USE_MAC_LO;
+            5'd12: copy_target = W_USE_MAC_QP;
+            5'd13: copy_target = W_USE_COUNT;
+            default: copy_target = {W_RING, tail + k[3:0] + 4'd2};
+        endcase
+    endfunction
+
+    logic       take_bad;
+    logic       row_step;
+
+    // the step at which S_TAKE, S_BACK_CHAIN and S_BACK_STORE write the row, decoded one
+    // cycle early: those states count their steps without pause
+    always_ff @(posedge clk)
+        row_step <= (state == S_TAKE && step == 5'd2) || (state == S_BACK_CHAIN && step == 5'd7) ||
+                    (state == S_BACK_STORE && step == 5'd2);
+    always_ff @(posedge clk) take_bad <= ram_read_q[13:7] < ram_read_q[6:0];
+
+    // ------------------------------------------------------------------------
+    // Descriptor checks
+    // ------------------------------------------------------------------------
+    logic        is_header;
+    logic [27:0] length;
+    logic        at_last;
+    logic        next_valid;
+    logic [28:0] assigned_end;
+    logic [28:0] message_length_wide;
+    logic [3:0]  check_code;
+    logic [3:0]  judged_code;
+    logic        fetch_finished;
+
+    assign is_header           = length_word[28];
+    assign length              = length_word[27:0];
+    assign at_last             = use_index == use_last;
+    assign next_valid          = length_word[31];
+    assign message_length_wide = {1'b0, segment_message_length};
+    // registered in S_FRAME_SUM
+    always_ff @(posedge clk) assigned_end <= {1'b0, message_offset} + {1'b0, length};
+    assign fetch_finished      = !c_fetch[0] && c_reserved == 5'd0;
+
+    // CHAIN_LOOP and BAD_POINTER are reported at the linking descriptor after its own
+    // transfer; the walk result belongs to it when it is the last descriptor fetched
+    // registered at S_FRAME_CHECK, which precedes every S_FRAME_ADVANCE of the descriptor
+    logic walk_error_now;
+    assign walk_error_now = at_last && next_valid && c_fetch[3:2] != WALK_NONE && c_filled == 5'd1;
+    always_ff @(posedge clk) if (state == S_FRAME_CHECK) walk_error <= walk_error_now;
+
+    always_comb begin
+        check_code = ERROR_NONE[3:0];
+        if (descriptor_magic != DESCRIPTOR_MAGIC)
+            check_code = ERROR_BAD_MAGIC[3:0];
+        else if (length == 28'h0)
+            check_code = ERROR_ZERO_LENGTH[3:0];
+        else if (is_header && count != 29'h0)
+            check_code = ERROR_LENGTH_MISMATCH[3:0];
+        else if (!is_header && count == 29'h0)
+            check_code = ERROR_MISSING_HEADER[3:0];
+        else if (!is_header && assigned_end > message_length_wide)
+            check_code = ERROR_LENGTH_MISMATCH[3:0];
+        else if (at_last && !next_valid && (is_header || assigned_end != message_length_wide))
+            check_code = ERROR_LENGTH_MISMATCH[3:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Fetch and write-back plans
+    // ------------------------------------------------------------------------
+    logic [3:0]  fetch_window;
+    logic [7:0]  fetch_to_last;
+    logic [4:0]  fetch_to_window;
+
+    // descriptor i of a 32-byte aligned table sits in 512-byte window position table[8:5] + i
+    assign fetch_window    = fetch_table[8:5] + fetch_index[3:0];
+    assign fetch_to_last   = {1'b0, fetch_last} - {1'b0, fetch_index} + 8'd1;
+    assign fetch_to_window = 5'd16 - {1'b0, fetch_window};
+
+    logic [4:0] fetch_bound_window;
+    logic [7:0] fetch_bound_last;
+
+    always_comb begin
+        logic window_first, last_first;
+        window_first     = fetch_bound_window <= 5'd8 && {3'h0, fetch_bound_window} <= fetch_bound_last;
+        last_first       = fetch_bound_last <= 8'd8 && fetch_bound_last <= {3'h0, fetch_bound_window};
+        fetch_limit_last = last_first;
+        if (last_first)        fetch_limit = fetch_bound_last[3:0];
+        else if (window_first) fetch_limit = fetch_bound_window[3:0];
+        else                   fetch_limit = 4'd8;
+    end
+
+    logic [7:0]  back_to_last;
+    logic [4:0]  back_to_window;
+    logic [4:0]  back_take;
+    logic        back_last_in;
+    logic [6:0]  entry_index;
+    logic        entry_wanted;
+
+    assign back_to_last   = {1'b0, back_last} - {1'b0, back_index} + 8'd1;
+    assign back_to_window = 5'd16 - {1'b0, back_table[8:5] + back_index[3:0]};
+
+    // A step is bounded by the 512-byte window, the table end and the descriptors left.
+    // The count left is capped to eight bits because a table holds at most 128.
+    logic [4:0] bound_window;
+    logic [7:0] bound_last;
+    logic [7:0] bound_left;
+
+    always_comb begin
+        logic window_first, last_first;
+        window_first = {3'h0, bound_window} <= bound_last && {3'h0, bound_window} <= bound_left;
+        last_first   = bound_last <= {3'h0, bound_window} && bound_last <= bound_left;
+        back_last_in = last_first;
+        if (window_first)    back_take = bound_window;
+        else if (last_first) back_take = bound_last[4:0];
+        else                 back_take = bound_left[4:0];
+    end
+
+    logic [6:0]  back_entry;
+    logic [63:0] address_base;
+    logic [12:0] address_offset;
+    logic [63:0] request_address;
+
+    assign back_entry = state == S_BACK_ERROR ? back_index : entry_index;
+
+    // one adder forms every descriptor, status entry and error entry address
+    always_comb begin
+        address_base   = back_table;
+        address_offset = {4'h0, back_entry, 2'b00};
+        if (state == S_FETCH_ISSUE) begin
+            address_base   = fetch_table;
+            address_offset = 13'h200 + {1'b0, fetch_index, 5'h0};
+        end else if (state == S_BACK_REREAD) begin
+            address_offset = 13'h200 + {1'b0, reread_first, 5'h0};
+        end
+    end
+
+    assign request_address = address_base + {51'h0, address_offset};
+    // status entry k of a re-read is descriptor reread_first + k, kept as a count
+    logic [4:0] entries_left;
+    logic       entry_final;
+
+    // whether entry k gets a status write is known one cycle ahead
+    logic [6:0] entry_index_next;
+    assign entry_index_next = entry_index + 7'd1;
+    assign entry_final  = entries_left == 5'd1;
+
+    // ------------------------------------------------------------------------
+    // Row-derived flags of the current queue after a row write
+    // ------------------------------------------------------------------------
+    logic frame_here;
+    logic cleanup_ready_now;
+
+    assign frame_here = frame_active && frame_queue == queue && state != S_FRAME_RELEASE;
+
+    // cleanup can start once nothing of the queue is left in flight
+    assign cleanup_ready_now  = c_flags[F_CLEANUP] && c_frames == 7'd0 && c_reserved == 5'd0 &&
+                                !frame_here && c_wr_done == 5'd0;
+
+    // ------------------------------------------------------------------------
+    // Host request channel
+    // ------------------------------------------------------------------------
+    // the sequencer fills a one-entry request register, which waits there for the host
+    // request handshake, so no sequencer decision depends on host_request_ready
+    logic        host_open;
+    logic        request_valid;
+    logic        request_write;
+    logic [11:0] request_tag;
+    logic [63:0] request_address_q;
+    logic [9:0]  request_length;
+    logic [31:0] request_data;
+
+    assign host_open = !request_valid;
+
+    logic [11:0] pool_tag;
+    assign pool_tag = {link_epoch, PORT[1:0], 1'b1, 6'h0};
+
+    // ------------------------------------------------------------------------
+    // Row updates
+    // ------------------------------------------------------------------------
+    // a stop is requested by one state and applied by S_STOP in the next cycle
+    logic       stop_now;
+    logic       stop_force;
+    logic [3:0] stop_code;
+    logic       stop_consumer;
+    logic       stop_epoch;
+    logic       stop_held_epoch;
+    logic       stop_held_force;
+    logic [3:0] stop_held_code;
+    logic       stop_held_consumer;
+    logic       stop_held_allowed;
+    logic       stop_apply;
+
+    assign stop_apply = state == S_STOP && stop_held_allowed;
+
+    always_comb begin
+        n_head         = c_head;
+        n_filled       = c_filled;
+        n_reserved     = c_reserved;
+        n_last_slot    = c_last_slot;
+        n_fetch        = c_fetch;
+        n_ring_head    = c_ring_head;
+        n_ring_tail    = c_ring_tail;
+        n_ring_count   = c_ring_count;
+        n_frames       = c_frames;
+        n_wr_done      = c_wr_done;
+        n_next_request = c_next_request;
+        n_first_live   = c_first_live;
+        n_done_next    = c_done_next;
+        n_generation   = c_generation;
+        n_epoch        = c_epoch;
+        n_code         = c_code;
+        n_flags        = c_flags;
+        row_write      = 1'b0;
+        stop_now       = 1'b0;
+        stop_force     = 1'b0;
+        stop_code      = ERROR_NONE[3:0];
+        stop_consumer  = 1'b0;
+        stop_epoch     = 1'b0;
+
+        case (state)
+            // every row is rebuilt after reset and at a fence
+            S_SWEEP: begin
+                row_write      = !sweep_first;
+                n_head         = 4'd0;
+                n_filled       = 5'd0;
+                n_reserved     = 5'd0;
+                n_last_slot    = 3'd0;
+                n_fetch        = 4'd0;
+                n_ring_head    = 4'd0;
+                n_ring_tail    = 4'd0;
+                n_ring_count   = 5'd0;
+                n_frames       = 7'd0;
+                n_wr_done      = 5'd0;
+                n_flags        = 9'h0;
+                n_flags[F_GEN_DUE] = 1'b1;
+                if (sweep_reset) begin
+                    // the generation is kept, and a queue that was running or pending
+                    // reads STOPPED with code RESET
+                    n_next_request = 8'd0;
+                    n_first_live   = 8'd0;
+                    n_done_next    = 8'd0;
+                    n_epoch        = 4'd0;
+                    n_code         = sweep_active ? ERROR_RESET[3:0] : ERROR_NONE[3:0];
+                end else begin
+                    n_first_live = c_next_request;
+                    n_done_next  = c_next_request;
+                    if (fenced[queue]) n_code = ERROR_LINK_DOWN[3:0];
+                end
+            end
+
+            // Frames behind an aborted or retry-limited one are never reported, the frames
+            // before it still are. The queue then waits for the work requests before the
+            // failed one, and an earlier failure reported later replaces the error.
+            S_DONE: begin
+                row_write = 1'b1;
+                if (done_live) begin
+                    if (done_ok_last) begin
+                        n_done_next = c_done_next + 8'd1;
+                        if (!c_flags[F_LOST]) n_wr_done = c_wr_done + 5'd1;
+                    end
+                    if (c_frames != 7'd0 && (!c_flags[F_FRAME_ERROR] || done_ok_last))
+                        n_frames = c_frames - 7'd1;
+                    if (done_replace) begin
+                        n_frames               = done_before;
+                        n_code                 = done_entry[16:13];
+                        n_flags[F_FRAME_ERROR] = 1'b1;
+                        n_flags[F_ERROR_WRITE] = 1'b1;
+                        stop_now               = !stopped[queue];
+                        stop_code              = done_entry[16:13];
+                        stop_consumer          = 1'b1;
+                    end
+                end
+            end
+
+            S_START_BAD: begin
+                row_write  = 1'b1;
+                stop_now   = 1'b1;
+                stop_force = 1'b1;
+                stop_code  = ERROR_BAD_POINTER[3:0];
+            end
+
+            S_TAKE: begin
+                if (row_step && !take_bad) begin
+                    row_write    = 1'b1;
+                    n_head       = 4'd0;
+                    n_filled     = 5'd0;
+                    n_reserved   = 5'd0;
+                    n_fetch      = 4'b0001;
+                    n_ring_tail  = c_ring_tail + 4'd6;
+                    n_ring_count = c_ring_count + 5'd6;
+                    n_code       = ERROR_NONE[3:0];
+                    n_flags[F_IN_WR]   = 1'b0;
+                    n_flags[F_RUNNING] = 1'b1;
+                    if (c_flags[F_GEN_DUE]) begin
+                        n_generation       = c_generation + 8'd1;
+                        n_flags[F_GEN_DUE] = 1'b0;
+                    end
+                end
+            end
+
+            S_FETCH_ISSUE: begin
+                if (host_open) begin
+                    row_write   = 1'b1;
+                    n_reserved  = c_reserved + {1'b0, plan_count};
+                    n_last_slot = free_slot;
+                    if (plan_last) n_fetch[0] = 1'b0;
+                end
+            end
+
+            S_RETIRE: begin
+                row_write = retire_discard || retire_held_failed || !retire_held_link;
+                if (row_write) n_reserved = c_reserved - {1'b0, retire_held_count};
+                if (!retire_discard) begin
+                    if (retire_held_failed) begin
+                        n_fetch[1:0] = 2'b10;
+                    end else if (!retire_held_link) begin
+                        n_filled = c_filled + {1'b0, retire_held_count};
+                    end
+                end
+            end
+
+            S_RETIRE_DONE: begin
+                row_write    = 1'b1;
+                n_reserved   = c_reserved - {1'b0, retire_held_count};
+                n_filled     = c_filled + {1'b0, retire_held_count};
+                n_fetch[0]   = link_ok;
+                n_fetch[3:2] = link_walk;
+            end
+
+            // refresh the flags once the frame job holds the queue
+            S_FRAME_LOAD: row_write = step == 5'd0;
+
+            S_FRAME_CHECK: begin
+                if (judged_code == ERROR_NONE[3:0] && is_header) begin
+                    row_write        = 1'b1;
+                    n_flags[F_IN_WR] = 1'b1;
+                    n_next_request   = c_next_request + 8'd1;
+                end
+                // a frame is counted at its first command, which always precedes its frame_done
+                if (judged_code == ERROR_NONE[3:0] && !is_header && !frame_started) begin
+                    row_write = 1'b1;
+                    n_frames  = c_frames + 7'd1;
+                end
+            end
+
+            S_FRAME_ADVANCE: begin
+                row_write = 1'b1;
+                n_head    = c_head + 4'd1;
+                n_filled  = c_filled - 5'd1;
+            end
+
+            S_FRAME_RECORD: begin
+                row_write        = 1'b1;
+                n_ring_tail      = c_ring_tail + 4'd1;
+                n_ring_count     = c_ring_count + 5'd1;
+                n_flags[F_IN_WR] = 1'b0;
+            end
+
+            S_FRAME_RELEASE: begin
+                row_write     = 1'b1;
+                if (chain_ended && !error_pending) n_flags[F_RUNNING] = 1'b0;
+                stop_now      = error_pending;
+                stop_code     = error_code;
+                stop_consumer = 1'b1;
+                stop_epoch    = frame_filler;
+            end
+
+            S_BACK_HEAD: begin
+                if (!ram_read_q[RECORD_CHAIN]) begin
+                    if (c_wr_done != 5'd0) begin
+                        row_write            = 1'b1;
+                        n_ring_head          = c_ring_head + 4'd1;
+                        n_ring_count         = c_ring_count - 5'd1;
+                        n_wr_done            = c_wr_done - 5'd1;
+                        n_flags[F_BACK_BUSY] = 1'b1;
+                        n_flags[F_BLOCKED]   = 1'b0;
+                    end else if (cleanup_ready_now) begin
+                        row_write    = 1'b1;
+                        n_ring_head  = c_ring_tail;
+                        n_ring_count = 5'd0;
+                    end else if (c_wr_done == 5'd0) begin
+                        row_write            = 1'b1;
+                        n_flags[F_BLOCKED]   = 1'b1;
+                    end
+                end
+            end
+
+            S_BACK_CHAIN: begin
+                if (row_step) begin
+                    row_write    = 1'b1;
+                    n_ring_head  = c_ring_head + 4'd6;
+                    n_ring_count = c_ring_count - 5'd6;
+                end
+            end
+
+            S_BACK_RESUME: begin
+                if (reread_held_failed && !error_job) begin
+                    row_write            = 1'b1;
+                    n_wr_done            = 5'd0;
+                    n_flags[F_LOST]      = 1'b1;
+                    n_flags[F_CLEANUP]   = 1'b1;
+                    n_flags[F_BACK_BUSY] = 1'b0;
+                    stop_now             = 1'b1;
+                    stop_code            = ERROR_DESC_READ[3:0];
+                end
+            end
+
+            S_BACK_STORE: begin
+                if (row_step) begin
+                    row_write            = 1'b1;
+                    n_flags[F_BACK_BUSY] = remaining != 29'h0;
+                end
+            end
+
+            // reports still to come for the stopped chain are ignored from here
+            S_BACK_FINISH: begin
+                row_write              = 1'b1;
+                n_flags[F_CLEANUP]     = 1'b0;
+                n_flags[F_ERROR_WRITE] = 1'b0;
+                n_flags[F_FRAME_ERROR] = 1'b0;
+                n_flags[F_LOST]        = 1'b0;
+                n_frames               = 7'd0;
+                n_wr_done              = 5'd0;
+                n_first_live           = c_next_request;
+                n_done_next            = c_next_request;
+            end
+
+            default: ;
+        endcase
+
+        // a queue stops at its first error, a bad START pointer always stops it
+        // A queue error leaves the frames before it to be acknowledged. Only an error
+        // inside a frame moves the replay epoch, which drops the closed frame and every
+        // frame of the queue not yet past the transport unit, none of them reported.
+        if (stop_apply) begin
+            row_write          = 1'b1;
+            n_code             = stop_held_code;
+            n_flags[F_RUNNING] = 1'b0;
+            n_flags[F_GEN_DUE] = 1'b1;
+            if (!stop_held_force) begin
+                n_flags[F_CLEANUP]     = 1'b1;
+                n_flags[F_ERROR_WRITE] = stop_held_consumer;
+            end
+            if (stop_held_epoch) begin
+                n_epoch  = c_epoch + 4'd1;
+                n_frames = 7'd0;
+            end
+        end
+    end
+
+    // the flags of a written row are derived from the same registered copy
+    logic flag_settle;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            flag_write  <= 1'b0;
+            flag_settle <= 1'b0;
+        end else begin
+            flag_write  <= row_write && !link_down;
+            flag_settle <= flag_write;
+        end
+    end
+
+    logic       f_frame_here;
+    logic       f_drained, f_wr_done_zero;
+
+    always_ff @(posedge clk) begin
+        flag_queue     <= queue;
+        f_head          <= n_head;
+        f_filled        <= n_filled;
+        f_reserved      <= n_reserved;
+        f_last_slot     <= n_last_slot;
+        f_fetch         <= n_fetch;
+        f_ring_head     <= n_ring_head;
+        f_ring_tail     <= n_ring_tail;
+        f_ring_count    <= n_ring_count;
+        f_frames        <= n_frames;
+        f_wr_done       <= n_wr_done;
+        f_next_request  <= n_next_request;
+        f_first_live    <= n_first_live;
+        f_done_next     <= n_done_next;
+        f_generation    <= n_generation;
+        f_epoch         <= n_epoch;
+        f_code          <= n_code;
+        f_flags         <= n_flags;
+        f_frame_here   <= frame_here;
+    end
+
+    assign f_drained      = f_frames == 7'd0 && f_reserved == 5'd0 && !f_frame_here;
+    assign f_wr_done_zero = f_wr_done == 5'd0;
+
+    logic ready_next, need_next, back_next, clean_next, idle_next, finished_next, busy_next;
+
+    // WINDOW limits the unacknowledged frames of a queue, 0 acts as 1 and the transport
+    // unit holds no more than 8
+    logic [3:0] window_limit;
+    always_ff @(posedge clk)
+        window_limit <= window == 4'd0 ? 4'd1 : window > 4'd8 ? 4'd8 : window;
+
+    assign finished_next = !f_fetch[0] && f_reserved == 5'd0;
+    assign busy_next     = f_ring_count != 5'd0 || f_frames != 7'd0 || f_flags[F_CLEANUP] ||
+                           f_flags[F_BACK_BUSY];
+    assign ready_next    = f_frames < {3'b000, window_limit} &&
+                           (f_flags[F_IN_WR] || f_ring_count != 5'd16) &&
+                           (f_filled >= 5'd2 ||
+                            (f_filled == 5'd1 && (f_flags[F_IN_WR] || finished_next)) ||
+                            (f_filled == 5'd0 && finished_next));
+    assign need_next     = f_fetch[0] && !f_fetch[1] && f_fetch[3:2] == WALK_NONE &&
+                           f_filled + f_reserved <= 5'd8;
+    assign back_next     = f_flags[F_BACK_BUSY] ||
+                           (f_flags[F_CLEANUP] && f_drained && f_wr_done_zero) ||
+                           (f_ring_count != 5'd0 && (!f_flags[F_BLOCKED] || !f_wr_done_zero));
+    assign clean_next    = f_drained && !f_flags[F_CLEANUP];
+    assign idle_next     = f_ring_count <= 5'd10 && f_reserved == 5'd0 && !f_frame_here;
+
+    // ------------------------------------------------------------------------
+    // RAM and cache addresses
+    // ------------------------------------------------------------------------
+    logic [5:0]  frame_word;
+    logic [5:0]  back_word;
+
+    // the store skips the MAC and queue pair words, which only a take writes
+    assign frame_word = state == S_FRAME_STORE && step == 5'd7 ? W_USE_COUNT :
+                        W_USE_POINTERS + {1'b0, step};
+
+    // write-back loads, error entries take the consume side
+    always_comb begin
+        case (step[2:0])
+            3'd0:    back_word = error_job && !error_frame ? W_USE_TABLE_LO : W_BACK_TABLE_LO;
+            3'd1:    back_word = error_job && !error_frame ? W_USE_TABLE_HI : W_BACK_TABLE_HI;
+            3'd2:    back_word = error_job && !error_frame ? W_USE_POINTERS : W_BACK_POINTERS;
+            3'd3:    back_word = W_BACK_REMAINING;
+            3'd4:    back_word = W_BACK_INTR_LO;
+            3'd5:    back_word = W_BACK_INTR_HI;
+            default: back_word = W_BACK_INTR_DATA;
+        endcase
+    end
+
+    always_comb begin
+        ram_read_address = {queue, 3'b000, copy_source(step)};
+        case (state)
+            S_FETCH_READ:      ram_read_address = {queue, W_FETCH_TABLE_LO + {1'b0, step}};
+            S_LINK_READ:       ram_read_address = {queue, W_FETCH_CHECK_LO + {1'b0, step}};
+            S_FRAME_LOAD:      ram_read_address = {queue, frame_word};
+            S_BACK_START:      ram_read_address = {queue, W_RING, c_ring_head};
+            S_BACK_CHAIN:      ram_read_address = {queue, W_RING, c_ring_head + step[3:0]};
+            S_BACK_LOAD:       ram_read_address = {queue, back_word};
+            default: ;
+        endcase
+    end
+
+    // the write port is registered, every word is read back three or more cycles later
+    logic        write_next;
+    logic [9:0]  write_address_next;
+    logic [35:0] write_data_next;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) ram_write <= 1'b0;
+        else       ram_write <= write_next;
+    end
+
+    always_ff @(posedge clk) begin
+        ram_write_address <= write_address_next;
+        ram_write_data    <= write_data_next;
+    end
+
+    always_comb begin
+        write_next         = 1'b0;
+        write_address_next = {queue, W_DOOR_TABLE_LO + {1'b0, step}};
+        write_data_next    = 36'h0;
+        case (state)
+            S_DOOR: begin
+                write_next = 1'b1;
+                case (step[2:0])
+                    3'd0:    write_data_next = {4'h0, stage_table[31:0]};
+                    3'd1:    write_data_next = {4'h0, stage_table[63:32]};
+                    3'd2:    write_data_next = {4'h0, stage_queue_pair, stage_control, stage_last,
+                                               stage_first};
+                    3'd3:    write_data_next = {4'h0, stage_mac[31:0]};
+                    3'd4:    write_data_next = {4'h0, stage_queue_pair, stage_mac[47:32]};
+                    3'd5:    write_data_next = {4'h0, stage_interrupt_addr[31:0]};
+                    3'd6:    write_data_next = {4'h0, stage_interrupt_addr[63:32]};
+                    default: write_data_next = {4'h0, stage_interrupt_data};
+                endcase
+            end
+
+            S_TAKE: begin
+                write_next         = step[4:1] != 4'b0000;
+                write_address_next = {queue, copy_target(step, stage_tail)};
+                if (step == 5'd7)
+                    write_data_next = {20'h0001, 16'h0001};    // power 1, hop count 1
+                else if (step == 5'd13)
+                    write_data_next = 36'h0;
+                else
+                    write_data_next = {step[4] || step[3:1] == 3'b111, ram_read_q[34:0]};
+            end
+
+            S_FETCH_ISSUE: begin
+                write_next         = host_open;
+                write_address_next = {queue, W_FETCH_POINTERS};
+                write_data_next    = {22'h0, fetch_last, fetch_index + {3'b0, plan_count}};
+            end
+
+            S_LINK_WRITE: begin
+                write_next = 1'b1;
+                case (step[2:0])
+                    3'd0: begin
+                        write_address_next = {queue, W_FETCH_TABLE_LO};
+                        write_data_next    = {4'h0, link_next[31:0]};
+                    end
+                    3'd1: begin
+                        write_address_next = {queue, W_FETCH_TABLE_HI};
+                        write_data_next    = {4'h0, link_next[63:32]};
+                    end
+                    3'd2: begin
+                        write_address_next = {queue, W_FETCH_POINTERS};
+                        write_data_next    = {22'h0, link_last[6:0], 7'd0};
+                    end
+                    3'd3: begin
+                        write_address_next = {queue, W_FETCH_HOPS};
+                        write_data_next    = {4'h0, power, hops};
+                    end
+                    3'd4: begin
+                        write_next         = link_moved;
+                        write_address_next = {queue, W_FETCH_CHECK_LO};
+                        write_data_next    = {4'h0, link_next[31:0]};
+                    end
+                    default: begin
+                        write_next         = link_moved;
+                        write_address_next = {queue, W_FETCH_CHECK_HI};
+                        write_data_next    = {4'h0, link_next[63:32]};
+                    end
+                endcase
+            end
+
+            S_FRAME_LINK: begin
+                write_next         = 1'b1;
+                write_address_next = {queue, step[0] ? W_USE_TABLE_HI : W_USE_TABLE_LO};
+                write_data_next    = {4'h0, step[0] ? next_table[63:32] : next_table[31:0]};
+            end
+
+            S_FRAME_RECORD: begin
+                write_next         = 1'b1;
+                write_address_next = {queue, W_RING, c_ring_tail};
+                write_data_next    = {7'h0, count};
+            end
+
+            S_FRAME_STORE: begin
+                write_next         = 1'b1;
+                write_address_next = {queue, frame_word};
+                case (step[3:0])
+                    4'd0:    write_data_next = {12'h0, error_done, error_id, use_control, use_last,
+                                                use_index};
+                    4'd1:    write_data_next = {4'h0, segment_remote_address[31:0]};
+                    4'd2:    write_data_next = {4'h0, segment_remote_address[63:32]};
+                    4'd3:    write_data_next = {4'h0, segment_remote_key};
+                    4'd4:    write_data_next = {8'h0, segment_message_length};
+                    4'd5:    write_data_next = {8'h0, message_offset};
+                    4'd6:    write_data_next = {8'h0, segment_offset};
+                    default: write_data_next = {7'h0, count};
+                endcase
+            end
+
+            // a chain record holds the doorbell words 0, 1, 2, 5, 6 and 7
+            S_BACK_CHAIN: begin
+                write_next      = step[4:1] != 4'b0000;
+                write_data_next = step == 5'd8 ? 36'h0 : ram_read_q;
+                case (step[3:0])
+                    4'd2:    write_address_next = {queue, W_BACK_TABLE_LO};
+                    4'd3:    write_address_next = {queue, W_BACK_TABLE_HI};
+                    4'd4:    write_address_next = {queue, W_BACK_POINTERS};
+                    4'd5:    write_address_next = {queue, W_BACK_INTR_LO};
+                    4'd6:    write_address_next = {queue, W_BACK_INTR_HI};
+                    4'd7:    write_address_next = {queue, W_BACK_INTR_DATA};
+                    default: write_address_next = {queue, W_BACK_REMAINING};
+                endcase
+            end
+
+            S_BACK_HEAD: begin
+                write_next         = !ram_read_q[RECORD_CHAIN] && c_wr_done != 5'd0;
+                write_address_next = {queue, W_BACK_REMAINING};
+                write_data_next    = {7'h0, ram_read_q[28:0]};
+            end
+
+            S_BACK_STORE: begin
+                write_next = 1'b1;
+                case (step[1:0])
+                    2'd0: begin
+                        write_address_next = {queue, W_BACK_TABLE_LO};
+                        write_data_next    = {4'h0, back_table[31:0]};
+                    end
+                    2'd1: begin
+                        write_address_next = {queue, W_BACK_TABLE_HI};
+                        write_data_next    = {4'h0, back_table[63:32]};
+                    end
+                    2'd2: begin
+                        write_address_next = {queue, W_BACK_POINTERS};
+                        write_data_next    = {20'h0, back_control, back_last, back_index};
+                    end
+                    default: begin
+                        write_address_next = {queue, W_BACK_REMAINING};
+                        write_data_next    = {7'h0, remaining};
+                    end
+                endcase
+            end
+
+            default: ;
+        endcase
+    end
+
+    always_comb begin
+        if (state == S_FRAME_CACHE)
+            cache_read_address = {queue, c_head, step[0]};
+        else
+            cache_read_address = {queue, retire_held_entry + retire_held_count - 4'd1, 1'b1};
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot and scheduler outputs
+    // ------------------------------------------------------------------------
+    logic response_ready_job, reread_job, fetch_job, frame_resume, frame_start;
+
+    localparam logic [3:0] JOB_NONE     = 4'd0;
+    localparam logic [3:0] JOB_DONE     = 4'd1;
+    localparam logic [3:0] JOB_START    = 4'd2;
+    localparam logic [3:0] JOB_RESPONSE = 4'd3;
+    localparam logic [3:0] JOB_RETIRE   = 4'd4;
+    localparam logic [3:0] JOB_REREAD   = 4'd5;
+    localparam logic [3:0] JOB_TAKE     = 4'd6;
+    localparam logic [3:0] JOB_FETCH    = 4'd7;
+    localparam logic [3:0] JOB_RESUME   = 4'd8;
+    localparam logic [3:0] JOB_FRAME    = 4'd9;
+    localparam logic [3:0] JOB_BACK     = 4'd10;
+
+    logic [3:0] job_next;
+    logic [3:0] job_next_queue;
+
+    // job priority: completions first, then START, then work that frees resources
+    always_comb begin
+        job_next       = JOB_NONE;
+        job_next_queue = 4'd0;
+        if (done_any) begin
+            job_next       = JOB_DONE;
+            job_next_queue = done_head[3:0];
+        end else if (start_valid) begin
+            job_next       = JOB_START;
+            job_next_queue = start_queue;
+        end else if (response_ready_job) begin
+            job_next       = JOB_RESPONSE;
+            job_next_queue = frame_queue;
+        end else if (retire_any) begin
+            job_next       = JOB_RETIRE;
+            job_next_queue = retire_queue;
+        end else if (reread_job) begin
+            job_next       = JOB_REREAD;
+            job_next_queue = back_queue;
+        end else if (take_any) begin
+            job_next       = JOB_TAKE;
+            job_next_queue = take_pick;
+        end else if (fetch_job) begin
+            job_next       = JOB_FETCH;
+            job_next_queue = fetch_pick;
+        end else if (frame_resume) begin
+            job_next       = JOB_RESUME;
+            job_next_queue = frame_queue;
+        end else if (frame_start) begin
+            job_next       = JOB_FRAME;
+            job_next_queue = grant_queue;
+        end else if (!back_waiting && back_any) begin
+            job_next       = JOB_BACK;
+            job_next_queue = back_pick;
+        end
+    end
+
+    assign start_ready = state == S_DISPATCH && job == JOB_START;
+    assign start_busy  = start_active;
+    assign grant_taken = state == S_DISPATCH && job == JOB_FRAME && grant_valid &&
+                         grant_queue == job_queue && queue_ready[job_queue];
+
+    assign response_ready_job = frame_wait == WAIT_RESPONSE && response_held;
+    assign reread_job         = back_waiting && reread_held;
+    assign fetch_job          = fetch_any && free_any;
+    assign frame_resume       = frame_wait == WAIT_FILL && frame_poke;
+    assign frame_start        = !frame_active && grant_valid && queue_ready[grant_queue];
+
+    assign fetch_open   = state == S_FETCH_ISSUE && host_open;
+    assign fetch_queue  = queue;
+    assign fetch_entry  = c_head + c_filled[3:0] + c_reserved[3:0];
+    assign fetch_count  = plan_count;
+    assign fetch_word   = {fetch_window, 1'b0};
+    assign fetch_link   = plan_last;
+    assign fetch_after  = c_reserved != 5'd0;
+    assign fetch_before = c_last_slot;
+
+    assign retire_take      = (state == S_RETIRE &&
+                               (retire_discard || retire_held_failed || !retire_held_link)) ||
+                              state == S_RETIRE_DONE;
+    assign retire_take_slot = retire_held_slot;
+
+    assign reread_open  = state == S_BACK_REREAD && host_open;
+    assign reread_word  = {back_table[8:5] + reread_first[3:0], 1'b0};
+    assign reread_count = reread_total;
+
+    // ------------------------------------------------------------------------
+    // Sequencer
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            state              <= S_SWEEP;
+            queue              <= 4'd15;
+            sweep_first        <= 1'b1;
+            step               <= 5'd0;
+            read_back          <= 1'b0;
+            read_back_step     <= 4'd0;
+            read_valid         <= 1'b0;
+            read_valid_step    <= 4'd0;
+            sweep_reset        <= 1'b1;
+            fenced             <= 16'h0;
+            running            <= 16'h0;
+            pending            <= 16'h0;
+            stopped            <= 16'h0;
+            rejected           <= 16'h0;
+            ready_row          <= 16'h0;
+            need_row           <= 16'h0;
+            back_row           <= 16'h0;
+            clean_row          <= 16'h0;
+            idle_row           <= 16'h0;
+            busy_row           <= 16'h0;
+            start_rejected     <= 1'b0;
+            frame_active       <= 1'b0;
+            frame_queue        <= 4'd0;
+            frame_wait         <= WAIT_NONE;
+            frame_poke         <= 1'b0;
+            frame_started      <= 1'b0;
+            frame_filler       <= 1'b0;
+            chain_ended        <= 1'b0;
+            error_pending      <= 1'b0;
+            error_done         <= 1'b0;
+            error_code         <= ERROR_NONE[3:0];
+            end_of_frame       <= 1'b0;
+            record_pending     <= 1'b0;
+            response_held      <= 1'b0;
+            response_bytes     <= 13'd0;
+            response_end       <= 1'b0;
+            segment_valid      <= 1'b0;
+            back_waiting       <= 1'b0;
+            back_queue         <= 4'd0;
+            error_job          <= 1'b0;
+            error_frame        <= 1'b0;
+            reread_held        <= 1'b0;
+            reread_held_failed <= 1'b0;
+            entry              <= 5'd0;
+            fetch_pointer      <= 4'd0;
+            job                <= JOB_NONE;
+            job_queue          <= 4'd0;
+            back_pointer       <= 4'd0;
+            stage_tail         <= 4'd0;
+            take_after_door    <= 1'b0;
+            start_active       <= 1'b0;
+            retire_discard     <= 1'b0;
+            stop_held_force    <= 1'b0;
+            stop_held_code     <= ERROR_NONE[3:0];
+            stop_held_consumer <= 1'b0;
+            stop_held_allowed  <= 1'b0;
+            stop_held_epoch    <= 1'b0;
+            host_request_valid <= 1'b0;
+            request_valid      <= 1'b0;
+            fence_done         <= 1'b0;
+            for (int q = 0; q < 16; q++) epoch[q] <= 4'h0;
+        end else begin
+            start_rejected <= 1'b0;
+            read_back       <= 1'b0;
+            read_back_step  <= step[3:0];
+            read_valid      <= read_back;
+            read_valid_step <= read_back_step;
+            queue           <= queue_next;
+            fence_done     <= !link_up && state == S_IDLE && slots_empty && !host_request_valid &&
+                              !request_valid &&
+                              !segment_valid && !frame_active && !back_waiting;
+
+            // handshakes that complete outside the sequencer
+            if (host_request_valid && host_request_ready) host_request_valid <= 1'b0;
+            if (request_valid && (!host_request_valid || host_request_ready)) begin
+                host_request_valid   <= 1'b1;
+                request_valid        <= 1'b0;
+            end
+            if (segment_valid && segment_ready) segment_valid <= 1'b0;
+            if (response_valid) begin
+                response_held  <= 1'b1;
+                response_bytes <= response_consumed;
+                response_end   <= response_frame_end;
+            end
+            if (reread_done) begin
+                reread_held        <= 1'b1;
+                reread_held_failed <= reread_failed;
+            end
+
+            // flags of the current queue follow every row write
+            if (flag_write) begin
+                ready_row[flag_queue] <= ready_next;
+                need_row[flag_queue]  <= need_next;
+                back_row[flag_queue]  <= back_next;
+                clean_row[flag_queue] <= clean_next;
+                idle_row[flag_queue]  <= idle_next;
+                busy_row[flag_queue]  <= busy_next;
+            end
+            if (stop_now) begin
+                stop_held_allowed  <= stop_force || !stopped[queue];
+                stop_held_epoch    <= stop_epoch;
+                stop_held_force    <= stop_force;
+                stop_held_code     <= stop_code;
+                stop_held_consumer <= stop_consumer;
+            end
+            // a queue error drops the held doorbell
+            if (stop_apply) begin
+                running[queue] <= 1'b0;
+                stopped[queue] <= 1'b1;
+                pending[queue] <= 1'b0;
+                if (stop_held_epoch) epoch[queue] <= epoch[queue] + 4'd1;
+                if (frame_active && frame_queue == queue) frame_poke <= 1'b1;
+            end
+
+            if (link_down) begin
+                // fence: stop every queue and rebuild every row
+                for (int q = 0; q < 16; q++)
+                    if (running[q] || pending[q]) stopped[q] <= 1'b1;
+                fenced             <= running | pending;
+                running            <= 16'h0;
+                pending            <= 16'h0;
+                frame_active       <= 1'b0;
+                frame_wait         <= WAIT_NONE;
+                response_held      <= 1'b0;
+                segment_valid      <= 1'b0;
+                back_waiting       <= 1'b0;
+                reread_held        <= 1'b0;
+                host_request_valid <= 1'b0;
+                request_valid      <= 1'b0;
+                // a fence during the reset sweep restarts it and keeps its codes
+                if (state != S_SWEEP) sweep_reset <= 1'b0;
+                sweep_first        <= 1'b0;
+                state              <= S_SWEEP;
+            end else begin
+                case (state)
+                    // after reset the first cycle only loads row 0
+                    S_SWEEP: begin
+                        sweep_first <= 1'b0;
+                        if (sweep_reset && sweep_active && !sweep_first)
+                            stopped[queue] <= 1'b1;
+                        if (queue == 4'd15 && !sweep_first) begin
+                            sweep_reset <= 1'b0;
+                            state       <= S_IDLE;
+                        end
+                    end
+
+                    // the job is chosen here and started in S_DISPATCH, and the cycle after a
+                    // row write waits for its flags
+                    S_IDLE: begin
+                        step         <= 5'd0;
+                        entry        <= 5'd0;
+                        start_active <= 1'b0;
+                        job          <= job_next;
+                        if (!flag_write && !flag_settle && job_next != JOB_NONE) begin
+                            job_queue <= job_next_queue;
+                            state     <= S_DISPATCH;
+                        end
+                    end
+
+                    S_DISPATCH: begin
+                        state <= S_IDLE;
+                        case (job)
+                            JOB_DONE: state <= S_DONE_CHECK;
+                            JOB_START: begin
+                                if (pending[job_queue]) begin
+                                    rejected[job_queue] <= 1'b1;
+                                    start_rejected      <= 1'b1;
+                                end else if (start_ok[job_queue]) begin
+                                    rejected[job_queue] <= 1'b0;
+                                    start_active        <= 1'b1;
+                                    if (start_last < start_first) begin
+                                        state <= S_START_BAD;
+                                    end else begin
+                                        running[job_queue] <= 1'b1;
+                                        stopped[job_queue] <= 1'b0;
+                                        take_after_door    <= 1'b1;
+                                        state              <= S_DOOR;
+                                    end
+                                end else begin
+                                    pending[job_queue]  <= 1'b1;
+                                    rejected[job_queue] <= 1'b0;
+                                    start_active        <= 1'b1;
+                                    take_after_door     <= 1'b0;
+                                    state               <= S_DOOR;
+                                end
+                            end
+                            JOB_RESPONSE: state <= S_FRAME_RESPONSE;
+                            JOB_RETIRE:   state <= S_RETIRE_CHECK;
+                            JOB_REREAD:   state <= S_BACK_RESUME;
+                            JOB_TAKE:     state <= S_TAKE;
+                            JOB_FETCH: begin
+                                fetch_pointer <= job_queue + 4'd1;
+                                state         <= S_FETCH_READ;
+                            end
+                            JOB_RESUME:   state <= S_FRAME_NEXT;
+                            JOB_FRAME: begin
+                                // the scheduler holds its grant, so this is the chosen queue
+                                if (grant_valid && grant_queue == job_queue && queue_ready[job_queue]) begin
+                                    frame_active  <= 1'b1;
+                                    frame_queue   <= job_queue;
+                                    frame_started <= 1'b0;
+                                    chain_ended   <= 1'b0;
+                                    error_pending <= 1'b0;
+                                    error_done    <= 1'b0;
+                                    frame_filler  <= 1'b0;
+                                    state         <= S_FRAME_LOAD;
+                                end
+                            end
+                            JOB_BACK: begin
+                                back_pointer <= job_queue + 4'd1;
+                                error_job    <= 1'b0;
+                                state        <= S_BACK_START;
+                            end
+                            default: state <= S_IDLE;
+                        endcase
+                    end
+
+                    // ids from before the last fence are older than first_live
+                    S_DONE_CHECK: state <= S_DONE;
+
+                    S_DONE: state <= S_IDLE;
+
+                    // ----------------------------------------------------------------
+                    // START and take
+                    // ----------------------------------------------------------------
+                    S_DOOR: begin
+                        step <= step + 5'd1;
+                        if (step == 5'd7) begin
+                            step  <= 5'd0;
+                            state <= take_after_door ? S_TAKE : S_IDLE;
+                        end
+                    end
+
+                    // the doorbell pointers arrive at step 2 and decide the take at step 3
+                    S_TAKE: begin
+                        step <= step + 5'd1;
+                        if (row_step) begin
+                            stage_tail     <= c_ring_tail;
+                            pending[queue] <= 1'b0;
+                            if (take_bad) begin
+                                state <= S_START_BAD;
+                            end else begin
+                                running[queue] <= 1'b1;
+                                stopped[queue] <= 1'b0;
+                            end
+                        end
+                        if (step == 5'd19) state <= S_IDLE;
+                    end
+
+                    S_START_BAD: state <= S_IDLE;
+
+                    // ----------------------------------------------------------------
+                    // Descriptor fetch
+                    // ----------------------------------------------------------------
+                    S_FETCH_READ: begin
+                        read_back <= 1'b1;
+                        step      <= step + 5'd1;
+                        if (step == 5'd2) state <= S_FETCH_WAIT;
+                    end
+
+                    S_FETCH_WAIT: if (!read_back && !read_valid) state <= S_FETCH_BOUND;
+
+                    S_FETCH_BOUND: state <= S_FETCH_PLAN;
+
+                    S_FETCH_PLAN: state <= S_FETCH_ISSUE;
+
+                    S_FETCH_ISSUE: begin
+                        if (host_open) begin
+                            request_valid        <= 1'b1;
+                            state                <= S_IDLE;
+                        end
+                    end
+
+                    // ----------------------------------------------------------------
+                    // Fetch retirement and chain walk
+                    // ----------------------------------------------------------------
+                    // a queue that stopped or already failed a fetch drops what arrives
+                    S_RETIRE_CHECK: begin
+                        retire_discard <= !running[queue] || c_fetch[1];
+                        state          <= S_RETIRE;
+                    end
+
+                    S_RETIRE: begin
+                        step <= 5'd0;
+                        if (row_write) begin
+                            if (frame_active && frame_queue == queue) frame_poke <= 1'b1;
+                            state <= S_IDLE;
+                        end else begin
+                            state <= S_LINK_CACHE;
+                        end
+                    end
+
+                    S_LINK_CACHE: state <= S_LINK_CHECK;
+
+                    S_LINK_CHECK: state <= S_LINK_DECIDE;
+
+                    // a bad link descriptor is left for the frame job to report
+                    // a loop is checked before a bad pointer, which then ends the walk
+                    S_LINK_DECIDE: begin
+                        if (link_magic != DESCRIPTOR_MAGIC || !link_next_valid) begin
+                            state <= S_RETIRE_DONE;
+                        end else begin
+                            state <= S_LINK_READ;
+                        end
+                    end
+
+                    S_LINK_READ: begin
+                        read_back <= 1'b1;
+                        step      <= step + 5'd1;
+                        if (step == 5'd2) state <= S_LINK_WAIT;
+                    end
+
+                    S_LINK_WAIT: begin
+                        step <= 5'd0;
+                        if (!read_back && !read_valid) state <= S_LINK_WALK;
+                    end
+
+                    S_LINK_WALK: state <= link_loop || link_bad ? S_RETIRE_DONE :
+                                                                                S_LINK_WRITE;
+
+                    S_LINK_WRITE: begin
+                        step <= step + 5'd1;
+                        if (step == 5'd5) state <= S_RETIRE_DONE;
+                    end
+
+                    S_RETIRE_DONE: begin
+                        if (frame_active && frame_queue == queue) frame_poke <= 1'b1;
+                        state <= S_IDLE;
+                    end
+
+                    // ----------------------------------------------------------------
+                    // Frame job
+                    // ----------------------------------------------------------------
+                    S_FRAME_LOAD: begin
+                        read_back <= 1'b1;
+                        step      <= step + 5'd1;
+                        if (step == 5'd9) state <= S_FRAME_LOAD_WAIT;
+                    end
+
+                    S_FRAME_LOAD_WAIT: if (!read_back && !read_valid) state <= S_FRAME_NEXT;
+
+                    S_FRAME_NEXT: begin
+                        step       <= 5'd0;
+                        frame_poke <= 1'b0;
+                        frame_wait <= WAIT_NONE;
+                        if (!running[queue]) begin
+                            state <= frame_started ? S_FRAME_FILLER : S_FRAME_RELEASE;
+                        end else if (c_filled == 5'd0) begin
+                            if (fetch_finished) begin
+                                if (c_fetch[1]) begin
+                                    error_pending <= 1'b1;
+                                    error_code    <= ERROR_DESC_READ[3:0];
+                                    state         <= frame_started ? S_FRAME_FILLER : S_FRAME_STORE;
+                                end else begin
+                                    chain_ended <= 1'b1;
+                                    state       <= S_FRAME_STORE;
+                                end
+                            end else if (!frame_started) begin
+                                state <= S_FRAME_STORE;
+                            end else begin
+                                frame_wait <= WAIT_FILL;
+                                state      <= S_IDLE;
+                            end
+                        end else begin
+                            state <= S_FRAME_CACHE;
+                        end
+                    end
+
+                    S_FRAME_CACHE: begin
+                        step <= step + 5'd1;
+                        if (step == 5'd1) state <= S_FRAME_CACHE_WAIT;
+                    end
+
+                    S_FRAME_CACHE_WAIT: state <= S_FRAME_SUM;
+
+                    S_FRAME_SUM: state <= S_FRAME_JUDGE;
+
+                    S_FRAME_JUDGE: state <= S_FRAME_CHECK;
+
+                    S_FRAME_CHECK: begin
+                        step           <= 5'd0;
+                        end_of_frame   <= 1'b0;
+                        record_pending <= 1'b0;
+                        if (judged_code != ERROR_NONE[3:0]) begin
+                            error_pending <= 1'b1;
+                            error_code    <= judged_code;
+                            state         <= frame_started ? S_FRAME_FILLER : S_FRAME_STORE;
+                        end else if (is_header) begin
+                            state <= S_FRAME_ADVANCE;
+                        end else begin
+                            segment_valid <= 1'b1;
+                            frame_wait    <= WAIT_RESPONSE;
+                            state         <= S_IDLE;
+                        end
+                    end
+
+                    S_FRAME_RESPONSE: begin
+                        response_held <= 1'b0;
+                        frame_wait    <= WAIT_NONE;
+                        frame_started <= 1'b1;
+                        end_of_frame  <= response_end;
+                        if (frame_filler) begin
+                            state <= S_FRAME_END;
+                        end else if (response_segment_end) begin
+                            record_pending <= response_message_end;
+                            state          <= S_FRAME_ADVANCE;
+                        end else begin
+                            state <= response_end ? S_FRAME_END : S_FRAME_NEXT;
+                        end
+                    end
+
+                    S_FRAME_ADVANCE: begin
+                        step <= 5'd0;
+                        if (walk_error) begin
+                            // a completed work request is recorded first, an open frame closed
+                            error_pending <= 1'b1;
+                            error_code    <= c_fetch[3:2] == WALK_LOOP ? ERROR_CHAIN_LOOP[3:0] :
+                                                                         ERROR_BAD_POINTER[3:0];
+                            error_done    <= record_pending;
+                            state         <= record_pending ? S_FRAME_RECORD :
+                                             end_of_frame   ? S_FRAME_END :
+                                             frame_started  ? S_FRAME_FILLER : S_FRAME_STORE;
+                        end else if (at_last && next_valid) begin
+                            state <= S_FRAME_LINK;
+                        end else begin
+                            if (at_last) chain_ended <= 1'b1;
+                            state <= record_pending ? S_FRAME_RECORD :
+                                     end_of_frame ? S_FRAME_END : S_FRAME_NEXT;
+                        end
+                    end
+
+                    S_FRAME_LINK: begin
+                        step <= step + 5'd1;
+                        if (step == 5'd1)
+                            state <= record_pending ? S_FRAME_RECORD :
+                                     end_of_frame ? S_FRAME_END : S_FRAME_NEXT;
+                    end
+
+                    S_FRAME_RECORD: begin
+                        record_pending <= 1'b0;
+                        state          <= end_of_frame || error_pending ? S_FRAME_END : S_FRAME_NEXT;
+                    end
+
+                    S_FRAME_END: begin
+                        step  <= 5'd0;
+                        state <= S_FRAME_STORE;
+                    end
+
+                    S_FRAME_STORE: begin
+                        step <= step + 5'd1;
+                        if (step == 5'd7) state <= S_FRAME_RELEASE;
+                    end
+
+                    S_FRAME_RELEASE: begin
+                        frame_active <= 1'b0;
+                        frame_wait   <= WAIT_NONE;
+                        if (chain_ended && !error_pending) running[queue] <= 1'b0;
+                        state <= S_IDLE;
+                    end
+
+                    // an error inside a frame first closes it with a one-byte request
+                    S_FRAME_FILLER: begin
+                        frame_filler  <= 1'b1;
+                        segment_valid <= 1'b1;
+                        frame_wait    <= WAIT_RESPONSE;
+                        state         <= S_IDLE;
+                    end
+
+                    // ----------------------------------------------------------------
+                    // Status write-back
+                    // ----------------------------------------------------------------
+                    S_BACK_START: begin
+                        step <= 5'd0;
+                        if (c_flags[F_BACK_BUSY]) begin
+                            state <= S_BACK_LOAD;
+                        end else if (c_ring_count != 5'd0) begin
+                            read_back <= 1'b1;
+                            state     <= S_BACK_HEAD_WAIT;
+                        end else if (cleanup_ready_now && c_flags[F_ERROR_WRITE]) begin
+                            error_job   <= 1'b1;
+                            error_frame <= c_flags[F_FRAME_ERROR];
+                            state       <= S_BACK_LOAD;
+                        end else if (cleanup_ready_now) begin
+                            state <= S_BACK_FINISH;
+                        end else begin
+                            state <= S_IDLE;
+                        end
+                    end
+
+                    S_BACK_HEAD_WAIT: state <= S_BACK_HEAD;
+
+                    S_BACK_HEAD: begin
+                        step <= 5'd0;
+                        if (ram_read_q[RECORD_CHAIN]) begin
+                            state <= S_BACK_CHAIN;
+                        end else if (c_wr_done != 5'd0) begin
+                            state <= S_IDLE;
+                        end else if (cleanup_ready_now) begin
+                            // records of work requests that never completed are dropped
+                            error_job   <= c_flags[F_ERROR_WRITE];
+                            error_frame <= c_flags[F_FRAME_ERROR];
+                            state       <= c_flags[F_ERROR_WRITE] ? S_BACK_LOAD : S_BACK_FINISH;
+                        end else begin
+                            state <= S_IDLE;
+                        end
+                    end
+
+                    S_BACK_CHAIN: begin
+                        step <= step + 5'd1;
+                        if (row_step) state <= S_IDLE;
+                    end
+
+                    S_BACK_LOAD: begin
+                        read_back <= 1'b1;
+                        step      <= step + 5'd1;
+                        if (step == 5'd6) state <= S_BACK_LOAD_WAIT;
+                    end
+
+                    S_BACK_LOAD_WAIT: begin
+                        step <= 5'd0;
+                        if (!read_back && !read_valid)
+                            state <= !error_job ? S_BACK_BOUND :
+                                     error_frame ? S_BACK_REREAD : S_BACK_ERROR;
+                    end
+
+                    S_BACK_BOUND: state <= S_BACK_PLAN;
+
+                    S_BACK_PLAN: begin
+                        entry <= 5'd0;
+                        state <= S_BACK_DECIDE;
+                    end
+
+                    S_BACK_DECIDE: begin
+                        entry <= 5'd0;
+                        state <= back_control[0] || plan_includes_last ? S_BACK_REREAD : S_BACK_ADVANCE;
+                    end
+
+                    S_BACK_REREAD: begin
+                        if (host_open) begin
+                            request_valid        <= 1'b1;
+                            back_waiting         <= 1'b1;
+                            back_queue           <= queue;
+                            reread_held          <= 1'b0;
+                            state                <= S_IDLE;
+                        end
+                    end
+
+                    S_BACK_RESUME: begin
+                        back_waiting <= 1'b0;
+                        reread_held  <= 1'b0;
+                        // a failed re-read of an error entry's header drops that entry
+                        state        <= error_job ? (reread_held_failed ? S_BACK_FINISH : S_BACK_ERROR) :
+                                        reread_held_failed ? S_IDLE : S_BACK_ENTRY;
+                    end
+
+                    S_BACK_ENTRY: begin
+                        if (!entry_wanted || host_open) begin
+                            if (entry_wanted) begin
+                                request_valid        <= 1'b1;
+                            end
+                            entry <= entry + 5'd1;
+                            if (entry_final)
+                                state <= plan_includes_last && !back_control[1] ? S_BACK_INTERRUPT :
+                                                                                  S_BACK_ADVANCE;
+                        end
+                    end
+
+                    S_BACK_INTERRUPT: begin
+                        if (host_open) begin
+                            request_valid        <= 1'b1;
+                            state                <= error_job ? S_BACK_FINISH : S_BACK_ADVANCE;
+                        end
+                    end
+
+                    S_BACK_ADVANCE: begin
+                        step  <= 5'd0;
+                        state <= S_BACK_STORE;
+                    end
+
+                    S_BACK_STORE: begin
+                        step <= step + 5'd1;
+                        if (row_step) state <= S_IDLE;
+                    end
+
+                    S_BACK_ERROR: begin
+                        if (host_open) begin
+                            request_valid        <= 1'b1;
+                            state                <= back_control[1] ? S_BACK_FINISH : S_BACK_INTERRUPT;
+                        end
+                    end
+
+                    S_BACK_FINISH: state <= S_IDLE;
+
+                    S_STOP: state <= S_IDLE;
+
+                    default: state <= S_IDLE;
+                endcase
+                if (stop_now) state <= S_STOP;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Datapath registers
+    // ------------------------------------------------------------------------
+    // Whether a response ends the segment and the message, compared one cycle ahead: the
+    // response waits at least two cycles for its job, and the offsets and lengths change
+    // only in frame states.
+    always_ff @(posedge clk) begin
+        response_segment_end <= segment_offset + {15'h0, response_bytes} == length;
+        response_message_end <= message_offset + {15'h0, response_bytes} == segment_message_length;
+    end
+
+    // the next table is compared with the checkpoint in halves as the checkpoint is read
+    assign link_loop = link_same_lo && link_same_hi;
+
+    assign capture_link = {1'b0, capture_position} == reread_total - 5'd1;
+
+    // the state RAM output is registered once more because the EBR has no output register here
+    always_ff @(posedge clk) ram_read_q <= ram_read_data;
+
+    always_ff @(posedge clk) begin
+        if (capture_valid && capture_enable[4]) captured_id[capture_position] <= capture_data[38:32];
+    end
+
+    always_ff @(posedge clk) begin
+        if (state == S_IDLE && job_next == JOB_DONE) done_entry <= done_head[16:4];
+        if (state == S_DONE_CHECK) done_live <= done_entry[11:4] - c_first_live < 8'd128;
+        if (state == S_DONE_CHECK) begin
+            done_before  <= done_gap[6:0];
+            done_replace <= done_entry[16:13] != 4'd0 &&
+                            (!stopped[queue] || (c_flags[F_FRAME_ERROR] && done_gap <= {1'b0, c_frames}));
+        end
+
+        // host requests
+        if (state == S_FETCH_ISSUE && host_open) begin
+            request_write     <= 1'b0;
+            request_tag       <= pool_tag | {9'h0, free_slot};
+            request_address_q <= request_address;
+            request_length    <= {1'b0, plan_count, 5'h0};
+        end
+        if (state == S_BACK_REREAD && host_open) begin
+            request_write     <= 1'b0;
+            request_tag       <= pool_tag | 12'd7;
+            request_address_q <= request_address;
+            request_length    <= {reread_total, 5'h0};
+        end
+        if (state == S_BACK_ENTRY && entry_wanted && host_open) begin
+            request_write     <= 1'b1;
+            request_address_q <= request_address;
+            request_data      <= {9'h0, captured_id[entry[3:0]], 14'h0, 2'b01};
+        end
+        if (state == S_BACK_INTERRUPT && host_open) begin
+            request_write     <= 1'b1;
+            request_address_q <= interrupt_addr;
+            request_data      <= interrupt_data;
+        end
+        if (state == S_BACK_ERROR && host_open) begin
+            request_write     <= 1'b1;
+            request_address_q <= request_address;
+            request_data      <= error_frame ? {9'h0, captured_id[0], 4'h0, c_code, 6'h0, 2'b10} :
+                                 {9'h0, back_error_id, 4'h0, c_code, 6'h0, 1'b1, back_error_done};
+        end
+        if (request_valid && (!host_request_valid || host_request_ready)) begin
+            host_request_write   <= request_write;
+            host_request_tag     <= request_tag;
+            host_request_address <= request_address_q;
+            host_request_length  <= request_length;
+            host_request_data    <= request_data;
+        end
+
+        // START staging
+        if (start_valid && start_ready) begin
+            stage_table          <= start_table;
+            stage_first          <= start_first;
+            stage_last           <= start_last;
+            stage_control        <= start_control;
+            stage_mac            <= start_dest_mac;
+            stage_queue_pair     <= start_queue_pair;
+            stage_interrupt_addr <= start_interrupt_addr;
+            stage_interrupt_data <= start_interrupt_data;
+        end
+
+        // fetch plan
+        if (state == S_FETCH_BOUND) begin
+            fetch_bound_window <= fetch_to_window;
+            fetch_bound_last   <= fetch_to_last;
+        end
+        if (state == S_FETCH_PLAN) begin
+            plan_count <= fetch_limit;
+            plan_last  <= fetch_limit_last;
+        end
+        if (read_valid && (state == S_FETCH_READ || state == S_FETCH_WAIT)) begin
+            case (read_valid_step[1:0])
+                2'd0:    fetch_table[31:0]  <= ram_read_q[31:0];
+                2'd1:    fetch_table[63:32] <= ram_read_q[31:0];
+                default: begin
+                    fetch_index <= ram_read_q[6:0];
+                    fetch_last  <= ram_read_q[13:7];
+                end
+            endcase
+        end
+
+        // retirement and the walk
+        if (state == S_IDLE && job_next == JOB_RETIRE) begin
+            retire_held_slot  <= retire_slot;
+            retire_held_entry <= retire_entry;
+            retire_held_count <= retire_count;
+            retire_held_link  <= retire_link;
+            retire_held_failed <= retire_failed;
+            link_ok           <= 1'b0;
+            link_walk         <= WALK_NONE;
+        end
+        if (state == S_LINK_CHECK) begin
+            link_next_valid <= cache_read_data[31];
+            link_last       <= cache_read_data[47:40];
+            link_magic      <= cache_read_data[63:48];
+        end
+        if (state == S_LINK_CHECK) link_next <= cache_read_data[127:64];
+        if (state == S_FRAME_CACHE_WAIT) next_table <= cache_read_data[127:64];
+        if (state == S_LINK_DECIDE) link_bad <= link_next[4:0] != 5'h0 || link_last[7];
+        if (read_valid && (state == S_LINK_READ || state == S_LINK_WAIT)) begin
+            case (read_valid_step[1:0])
+                2'd0: begin
+                    link_same_lo      <= ram_read_q[31:0] == link_next[31:0];
+                end
+                2'd1: begin
+                    link_same_hi      <= ram_read_q[31:0] == link_next[63:32];
+                end
+                default: begin
+                    hops  <= ram_read_q[15:0];
+                    power <= ram_read_q[31:16];
+                end
+            endcase
+        end
+        if (state == S_LINK_WALK) begin
+            link_moved <= hops == power;
+            if (link_loop) begin
+                link_walk <= WALK_LOOP;
+            end else if (link_bad) begin
+                link_walk <= WALK_POINTER;
+            end else begin
+                link_ok <= 1'b1;
+                if (hops == power) begin
+                    power <= {power[14:0], 1'b0};
+                    hops  <= 16'd1;
+                end else begin
+                    hops <= hops + 16'd1;
+                end
+            end
+        end
+
+        // frame job
+        if (read_valid && (state == S_FRAME_LOAD || state == S_FRAME_LOAD_WAIT)) begin
+            case (read_valid_step[3:0])
+                4'd0: begin
+                    use_index   <= ram_read_q[6:0];
+                    use_last    <= ram_read_q[13:7];
+                    use_control <= ram_read_q[15:14];
+                    error_id    <= ram_read_q[22:16];
+                end
+                4'd1: segment_remote_address[31:0]  <= ram_read_q[31:0];
+                4'd2: segment_remote_address[63:32] <= ram_read_q[31:0];
+                4'd3: segment_remote_key            <= ram_read_q[31:0];
+                4'd4: segment_message_length        <= ram_read_q[27:0];
+                4'd5: message_offset                <= ram_read_q[27:0];
+                4'd6: segment_offset                <= ram_read_q[27:0];
+                4'd7: segment_dest_mac[31:0]        <= ram_read_q[31:0];
+                4'd8: begin
+                    segment_dest_mac[47:32] <= ram_read_q[15:0];
+                    segment_queue_pair      <= ram_read_q[31:16];
+                end
+                default: count <= ram_read_q[28:0];
+            endcase
+        end
+        if (state == S_FRAME_LOAD && step == 5'd0) begin
+            segment_request_id   <= c_next_request - 8'd1;
+            segment_generation   <= c_generation;
+            segment_replay_epoch <= c_epoch;
+        end
+        if (state == S_FRAME_CACHE && step == 5'd1) begin
+            source      <= cache_read_data[63:0];
+            destination <= cache_read_data[127:64];
+        end
+        if (state == S_FRAME_CACHE_WAIT) begin
+            length_word      <= cache_read_data[31:0];
+            descriptor_id    <= cache_read_data[38:32];
+            next_last        <= cache_read_data[46:40];
+            descriptor_magic <= cache_read_data[63:48];
+        end
+        // error_id matters only once an error ends the frame job, which passes no S_FRAME_NEXT
+        // after it, so it is cleared at every S_FRAME_NEXT for DESC_READ_ERROR
+        if (state == S_FRAME_NEXT) error_id <= 7'd0;
+        if (state == S_FRAME_JUDGE) judged_code <= segment_offset == 28'h0 ? check_code : ERROR_NONE[3:0];
+        if (state == S_FRAME_CHECK) begin
+            if (judged_code != ERROR_NONE[3:0]) begin
+                error_id <= descriptor_id;
+            end else if (is_header) begin
+                segment_remote_address <= destination;
+                segment_remote_key     <= source[31:0];
+                segment_message_length <= length;
+                message_offset         <= 28'h0;
+                segment_offset         <= 28'h0;
+                count                  <= 29'h0;
+                segment_request_id     <= c_next_request;
+            end else begin
+                segment_address <= source + {36'h0, segment_offset};
+                segment_length  <= length - segment_offset;
+            end
+        end
+        if (state == S_FRAME_RESPONSE && !frame_filler) begin
+            segment_offset <= segment_offset + {15'h0, response_bytes};
+            message_offset <= message_offset + {15'h0, response_bytes};
+        end
+        if (state == S_FRAME_ADVANCE && walk_error) error_id <= descriptor_id;
+        if (state == S_FRAME_ADVANCE) begin
+            count <= count + 29'd1;
+            if (!is_header) segment_offset <= 28'h0;
+            if (walk_error) begin
+                // the error entry is written at this descriptor
+            end else if (at_last && next_valid) begin
+                use_index   <= 7'd0;
+                use_last    <= next_last;
+                use_control <= {length_word[30], length_word[29]};
+            end else if (!at_last) begin
+                use_index <= use_index + 7'd1;
+            end
+        end
+        if (state == S_FRAME_RECORD) count <= 29'h0;
+        if (state == S_FRAME_FILLER) begin
+            // the filler rereads the first byte of the last segment, already read once
+            segment_length         <= 28'd1;
+            segment_message_length <= message_offset + 28'd1;
+        end
+
+        // write-back job
+        if (read_valid && (state == S_BACK_LOAD || state == S_BACK_LOAD_WAIT)) begin
+            case (read_valid_step[2:0])
+                3'd0: back_table[31:0]  <= ram_read_q[31:0];
+                3'd1: back_table[63:32] <= ram_read_q[31:0];
+                3'd2: begin
+                    back_index    <= ram_read_q[6:0];
+                    back_last     <= ram_read_q[13:7];
+                    back_control  <= ram_read_q[15:14];
+                    back_error_id   <= ram_read_q[22:16];
+                    back_error_done <= ram_read_q[23];
+                end
+                3'd3: remaining             <= ram_read_q[28:0];
+                3'd4: interrupt_addr[31:0]  <= ram_read_q[31:0];
+                3'd5: interrupt_addr[63:32] <= ram_read_q[31:0];
+                default: interrupt_data     <= ram_read_q[31:0];
+            endcase
+        end
+        if (state == S_BACK_BOUND) begin
+            bound_window <= back_to_window;
+            bound_last   <= back_to_last;
+            bound_left   <= remaining[28:8] != 21'h0 ? 8'hFF : remaining[7:0];
+        end
+        if (state == S_BACK_RESUME) begin
+            entry_index  <= reread_first;
+            entries_left <= reread_total;
+            entry_wanted <= back_control[0] || reread_first == back_last;
+        end
+        if (state == S_BACK_ENTRY && (!entry_wanted || host_open)) begin
+            entry_index  <= entry_index_next;
+            entries_left <= entries_left - 5'd1;
+            entry_wanted <= back_control[0] || entry_index_next == back_last;
+        end
+        // the error entry of a frame error re-reads the header at the back position
+        if (state == S_BACK_LOAD_WAIT && error_job && error_frame) begin
+            reread_first <= back_index;
+            reread_total <= 5'd1;
+        end
+        if (state == S_BACK_PLAN) begin
+            plan_take          <= back_take;
+            reread_total       <= back_control[0] ? back_take : 5'd1;
+            reread_first       <= back_control[0] ? back_index : back_last;
+            plan_includes_last <= back_last_in;
+        end
+        if (state == S_BACK_DECIDE) remaining <= remaining - {24'h0, plan_take};
+        if (state == S_BACK_ADVANCE) begin
+            if (plan_includes_last && captured_flags[2]) begin
+                back_table   <= captured_next;
+                back_index   <= 7'd0;
+                back_last    <= captured_last;
+                back_control <= captured_flags[1:0];
+            end else begin
+                back_index <= back_index + {2'b00, plan_take};
+            end
+        end
+        // only the last descriptor of a re-read can hold a table link
+        if (capture_valid && capture_link) begin
+            if (capture_enable[3]) captured_flags <= capture_data[31:29];
+            if (capture_enable[5]) captured_last  <= capture_data[46:40];
+            for (int b = 8; b < 16; b++)
+                if (capture_enable[b]) captured_next[8*(b-8) +: 8] <= capture_data[8*b +: 8];
+        end
+    end
+
+    assign segment_queue          = frame_queue;
+    assign segment_message_offset = message_offset;
+
+endmodule

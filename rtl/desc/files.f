@@ -1,0 +1,7 @@
+rtl/desc/desc_pkg.sv
+rtl/desc/desc_ram.sv
+rtl/desc/desc_cache.sv
+rtl/desc/desc_sched.sv
+rtl/desc/desc_slots.sv
+rtl/desc/desc_engine.sv
+rtl/desc/desc.sv

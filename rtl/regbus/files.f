@@ -1,0 +1,1 @@
+rtl/regbus/regbus.sv

@@ -1,0 +1,628 @@
+# ============================================================================
+# desc_models.py : host, router, splitter and transport models for desc tests
+# ============================================================================
+
+import random
+import struct
+
+import cocotb
+from cocotb.clock import Clock
+from cocotb.triggers import FallingEdge, RisingEdge
+
+MAGIC = 0xAD4B
+FRAME = 4096
+
+ERROR_NONE = 0x00
+BAD_MAGIC = 0x01
+ZERO_LENGTH = 0x02
+LENGTH_MISMATCH = 0x03
+MISSING_HEADER = 0x04
+CHAIN_LOOP = 0x05
+BAD_POINTER = 0x06
+READ_ERROR = 0x07
+PARITY = 0x09
+RETRY_LIMIT = 0x0A
+DESC_READ_ERROR = 0x08
+LINK_DOWN = 0x0B
+RESET_CODE = 0x0C
+
+
+# ----------------------------------------------------------------------------
+# Host memory and descriptor layout
+# ----------------------------------------------------------------------------
+class Memory:
+    def __init__(self):
+        self.bytes = {}
+
+    def write(self, address, data):
+        for i, b in enumerate(data):
+            self.bytes[address + i] = b
+
+    def read(self, address, length):
+        return bytes(self.bytes.get(address + i, 0) for i in range(length))
+
+
+def descriptor(src=0, dest=0, length=0, header=False, next_valid=False,
+               next_no_interrupt=False, next_done_all=False, next_last=0,
+               desc_id=0, next_table=0, magic=MAGIC):
+    length_word = ((length & 0x0FFFFFFF) | (int(header) << 28) | (int(next_done_all) << 29)
+                   | (int(next_no_interrupt) << 30) | (int(next_valid) << 31))
+    id_word = (magic << 16) | ((next_last & 0xFF) << 8) | (desc_id & 0x7F)
+    return struct.pack("<QQIIQ", src, dest, length_word, id_word, next_table)
+
+
+def unpack(data):
+    src, dest, length_word, id_word, next_table = struct.unpack("<QQIIQ", data)
+    return {
+        "src": src, "dest": dest, "length": length_word & 0x0FFFFFFF,
+        "header": bool(length_word >> 28 & 1), "next_done_all": bool(length_word >> 29 & 1),
+        "next_no_interrupt": bool(length_word >> 30 & 1), "next_valid": bool(length_word >> 31),
+        "magic": id_word >> 16, "next_last": id_word >> 8 & 0xFF, "id": id_word & 0x7F,
+        "next_table": next_table,
+    }
+
+
+def write_table(memory, base, descriptors):
+    for i, d in enumerate(descriptors):
+        memory.write(base + 0x200 + 32 * i, d)
+
+
+def fetch_chunk_start(base, first, index):
+    # fetch boundaries follow from FIRST_PTR alone: 8 descriptors, 512-byte windows
+    start = first
+    while True:
+        address = base + 0x200 + 32 * start
+        length = min(8, 16 - (address >> 5 & 15))
+        if start <= index < start + length:
+            return start, length
+        start += length
+
+
+# ----------------------------------------------------------------------------
+# Reference walk of one START
+# ----------------------------------------------------------------------------
+def reference_walk(memory, table, first, last, control, error_ranges=()):
+    """Commands, work requests and the error a START must produce."""
+    def read_fails(base, tfirst, index):
+        start, length = fetch_chunk_start(base, tfirst, index)
+        lo = base + 0x200 + 32 * start
+        hi = lo + 32 * length
+        return any(lo < e_hi and e_lo < hi for e_lo, e_hi in error_ranges)
+
+    t_base, t_first, t_last, t_ctl = table, first, last, control
+    index = first
+    checkpoint, power, hops = table, 1, 1
+    commands, work_requests = [], []
+    headers = 0
+    current = None
+    message_length = message_offset = 0
+    last_byte = None  # the filler rereads the first byte of the last command
+    error = None
+
+    def close_frame():
+        if current is not None and message_offset % FRAME != 0 and last_byte is not None:
+            commands.append((last_byte, 1, message_offset, message_offset + 1))
+
+    while True:
+        if read_fails(t_base, t_first, index):
+            close_frame()
+            error = (DESC_READ_ERROR, t_base, index, 0, t_ctl, False)
+            break
+        d = unpack(memory.read(t_base + 0x200 + 32 * index, 32))
+        at_last = index == t_last
+        in_wr = current is not None
+        code = ERROR_NONE
+        walk_code = ERROR_NONE
+        if at_last and d["next_valid"] and d["magic"] == MAGIC:
+            n = d["next_table"]
+            if n == checkpoint:
+                walk_code = CHAIN_LOOP
+            elif n & 31 or d["next_last"] > 127:
+                walk_code = BAD_POINTER
+            else:
+                if hops == power:
+                    checkpoint, power, hops = n, power * 2, 1
+                else:
+                    hops += 1
+        if d["magic"] != MAGIC:
+            code = BAD_MAGIC
+        elif d["length"] == 0:
+            code = ZERO_LENGTH
+        elif d["header"] and in_wr:
+            code = LENGTH_MISMATCH
+        elif not d["header"] and not in_wr:
+            code = MISSING_HEADER
+        elif not d["header"] and message_offset + d["length"] > message_length:
+            code = LENGTH_MISMATCH
+        elif at_last and not d["next_valid"] and (
+                d["header"] or message_offset + d["length"] != message_length):
+            code = LENGTH_MISMATCH
+        if code != ERROR_NONE:
+            close_frame()
+            error = (code, t_base, index, d["id"], t_ctl, False)
+            break
+
+        entry = (t_base, index, d["id"], t_ctl, t_last)
+        if d["header"]:
+            headers += 1
+            current = {"descs": [entry], "length": d["length"], "remote": d["dest"],
+                       "key": d["src"] & 0xFFFFFFFF}
+            message_length, message_offset = d["length"], 0
+        else:
+            current["descs"].append(entry)
+            offset = 0
+            while offset < d["length"]:
+                frame_end = min((message_offset // FRAME + 1) * FRAME, message_length)
+                take = min(d["length"] - offset, frame_end - message_offset)
+                commands.append((d["src"] + offset, d["length"] - offset, message_offset,
+                                 message_length))
+                last_byte = d["src"] + offset
+                offset += take
+                message_offset += take
+            if message_offset == message_length:
+                work_requests.append(current)
+                current = None
+        # a walk error is reported at the linking descriptor after its own transfer, with
+        # DONE set too when its work request completed there
+        if walk_code != ERROR_NONE:
+            close_frame()
+            error = (walk_code, t_base, index, d["id"], t_ctl, current is None)
+            break
+        if at_last:
+            if d["next_valid"]:
+                t_base, t_first, t_last = d["next_table"], 0, d["next_last"]
+                t_ctl = (int(d["next_no_interrupt"]) << 1) | int(d["next_done_all"])
+                index = 0
+            else:
+                break
+        else:
+            index += 1
+    return {"commands": commands, "work_requests": work_requests, "error": error,
+            "headers": headers}
+
+
+def expected_writes(work_requests, completed, error, interrupt_addr, interrupt_data):
+    """Posted writes of one queue, in order, for the completed work requests."""
+    writes = []
+    for n, wr in enumerate(work_requests):
+        if n not in completed:
+            continue
+        for base, index, desc_id, ctl, last in wr["descs"]:
+            if ctl & 1 or index == last:
+                writes.append((base + 4 * index, desc_id << 16 | 1))
+            if index == last and not ctl & 2:
+                writes.append((interrupt_addr, interrupt_data))
+    if error is not None:
+        code, base, index, desc_id, ctl, done = error
+        writes.append((base + 4 * index, desc_id << 16 | code << 8 | 2 | int(done)))
+        if not ctl & 2:
+            writes.append((interrupt_addr, interrupt_data))
+    return writes
+
+
+# ----------------------------------------------------------------------------
+# Environment
+# ----------------------------------------------------------------------------
+def value(signal):
+    return int(signal.value)
+
+
+class Environment:
+    def __init__(self, dut, seed=1, cut="random", host_delay=(20, 120), frame_delay=(20, 80),
+                 ready_rate=0.8):
+        self.dut = dut
+        self.random = random.Random(seed)
+        self.memory = Memory()
+        self.cut = cut
+        self.host_delay = host_delay
+        self.frame_delay = frame_delay
+        self.ready_rate = ready_rate
+        self.cycle = 0
+        self.reads = []
+        self.writes = []
+        self.commands = {q: [] for q in range(16)}
+        self.frames = []
+        self.frame_done = []
+        self.pending_pieces = []
+        self.router_items = []
+        self.error_ranges = []
+        self.protocol_errors = 0
+        self.responses = []
+        self.open_frames = {}
+        self.reg_dones = 0
+        self.tables = []
+        self.unacknowledged = {}
+        self.mgmt_accesses = []
+        self.counter_accesses = []
+        self.dropped = []
+        self.window = 8
+        # frame errors: queue -> {frame number: code}; READ_ERROR and PARITY abort the frame
+        # and are reported at once, RETRY_LIMIT is reported when the frame is the oldest
+        self.frame_errors = {}
+        self.frame_numbers = {}
+        self.transport_stops = {}
+
+    async def begin(self):
+        dut = self.dut
+        cocotb.start_soon(Clock(dut.clk, 10, unit="ns").start())
+        for name in ("reg_request_valid", "reg_request_write", "reg_request_address",
+                     "reg_request_data", "reg_request_tag", "link_down", "cpl_write_valid",
+                     "cpl_write_pool", "cpl_write_slot", "cpl_write_word", "cpl_write_data",
+                     "cpl_write_enable", "cpl_piece_valid", "cpl_piece_pool", "cpl_piece_slot",
+                     "cpl_piece_bytes", "cpl_piece_status", "host_request_ready",
+                     "segment_ready", "response_valid", "response_consumed",
+                     "response_frame_end", "frame_done_valid", "frame_done_queue",
+                     "frame_done_request_id", "frame_done_message_last", "frame_done_error",
+                     "port_rx_reset", "link_epoch", "link_down_cause", "mgmt_request_ready",
+                     "mgmt_response_valid", "mgmt_response_data", "mgmt_response_error",
+                     "counter_request_ready", "counter_response_valid", "counter_response_data",
+                     "counter_response_error"):
+            getattr(dut, name).value = 0
+        dut.reg_response_ready.value = 1
+        dut.link_up.value = 1
+        dut.reset.value = 1
+        for _ in range(5):
+            await RisingEdge(dut.clk)
+        self.board_reset()
+        await FallingEdge(dut.clk)
+        dut.reset.value = 0
+        for task in (self.clock_count, self.host, self.router, self.splitter, self.transport,
+                     self.monitor, self.management, self.counters):
+            cocotb.start_soon(task())
+        # the register RAM is cleared for 1,024 cycles after reset
+        await self.cycles(1100)
+
+    def board_reset(self):
+        """Configuration clears the rows that a core reset keeps (Section 7.6)."""
+        engine = self.dut.port0.engine
+        for name in ("r_generation", "s_generation", "r_flags", "r_ring_count", "r_frames"):
+            array = getattr(engine, name)
+            for q in range(16):
+                array[q].value = 0
+
+    async def cycles(self, n):
+        for _ in range(n):
+            await FallingEdge(self.dut.clk)
+
+    async def clock_count(self):
+        while True:
+            await FallingEdge(self.dut.clk)
+            self.cycle += 1
+
+    async def monitor(self):
+        dut = self.dut
+        while True:
+            await FallingEdge(dut.clk)
+            if value(dut.protocol_error):
+                self.protocol_errors += 1
+            if value(dut.reg_done):
+                self.reg_dones += 1
+
+    # ------------------------------------------------------------------------
+    # Host requests and completions
+    # ------------------------------------------------------------------------
+    async def host(self):
+        dut = self.dut
+        while True:
+            await FallingEdge(dut.clk)
+            # ready driven now is sampled with valid at the next rising edge
+            ready = int(self.random.random() < self.ready_rate)
+            dut.host_request_ready.value = ready
+            if value(dut.host_request_valid) and ready:
+                tag = value(dut.host_request_tag)
+                address = value(dut.host_request_address)
+                if value(dut.host_request_write):
+                    self.writes.append((address, value(dut.host_request_data), self.cycle))
+                else:
+                    length = value(dut.host_request_length)
+                    self.reads.append((tag, address, length, self.cycle))
+                    self.schedule_completion(tag, address, length)
+
+    def schedule_completion(self, tag, address, length):
+        due = self.cycle + self.random.randint(*self.host_delay)
+        failed = any(address < hi and lo < address + length for lo, hi in self.error_ranges)
+        if failed:
+            self.pending_pieces.append((due, tag, address, 0, 1, b""))
+            return
+        cuts = [0, length]
+        if self.cut == "random":
+            for _ in range(self.random.randint(0, 4)):
+                cuts.append(self.random.randint(1, length - 1) if length > 1 else 0)
+        elif self.cut == "64":
+            cuts += [a - address for a in range((address // 64 + 1) * 64, address + length, 64)]
+        cuts = sorted(set(cuts))
+        for lo, hi in zip(cuts, cuts[1:]):
+            data = self.memory.read(address + lo, hi - lo)
+            self.pending_pieces.append((due + self.random.randint(0, 30), tag, address + lo,
+                                        hi - lo, 0, data))
+
+    async def router(self):
+        dut = self.dut
+        while True:
+            await FallingEdge(dut.clk)
+            dut.cpl_write_valid.value = 0
+            dut.cpl_piece_valid.value = 0
+            if not self.router_items:
+                ready = [p for p in self.pending_pieces if p[0] <= self.cycle]
+                if ready:
+                    piece = self.random.choice(ready)
+                    self.pending_pieces.remove(piece)
+                    self.router_items = self.piece_items(piece)
+            if self.router_items:
+                item = self.router_items.pop(0)
+                # the router drops completions of an older link epoch
+                if item[1] >> 9 != value(dut.link_epoch):
+                    continue
+                if item[0] == "write":
+                    _, tag, word, data, enable = item
+                    dut.cpl_write_valid.value = 1
+                    dut.cpl_write_pool.value = tag >> 6 & 1
+                    dut.cpl_write_slot.value = tag & 63
+                    dut.cpl_write_word.value = word
+                    dut.cpl_write_data.value = data
+                    dut.cpl_write_enable.value = enable
+                else:
+                    _, tag, length, status = item
+                    dut.cpl_piece_valid.value = 1
+                    dut.cpl_piece_pool.value = tag >> 6 & 1
+                    dut.cpl_piece_slot.value = tag & 63
+                    dut.cpl_piece_bytes.value = length
+                    dut.cpl_piece_status.value = status
+
+    @staticmethod
+    def piece_items(piece):
+        _, tag, address, length, status, data = piece
+        items = []
+        a = address
+        while a < address + length:
+            word = a >> 4
+            end = min((word + 1) * 16, address + length)
+            value_bytes = bytearray(16)
+            enable = 0
+            for b in range(a, end):
+                value_bytes[b & 15] = data[b - address]
+                enable |= 1 << (b & 15)
+            items.append(("write", tag, word & 31, int.from_bytes(value_bytes, "little"), enable))
+            a = end
+        items.append(("piece", tag, length, status))
+        return items
+
+    # ------------------------------------------------------------------------
+    # Splitter and transport
+    # ------------------------------------------------------------------------
+    async def splitter(self):
+        dut = self.dut
+        respond_at = None
+        response = None
+        while True:
+            await FallingEdge(dut.clk)
+            dut.response_valid.value = 0
+            if respond_at is not None and self.cycle >= respond_at:
+                dut.response_valid.value = 1
+                dut.response_consumed.value = response[0]
+                dut.response_frame_end.value = response[1]
+                respond_at = None
+            ready = int(respond_at is None and self.random.random() < self.ready_rate)
+            dut.segment_ready.value = ready
+            if value(dut.segment_valid) and ready:
+                q = value(dut.segment_queue)
+                address = value(dut.segment_address)
+                length = value(dut.segment_length)
+                offset = value(dut.segment_message_offset)
+                total = value(dut.segment_message_length)
+                request_id = value(dut.segment_request_id)
+                epoch = value(dut.segment_replay_epoch)
+                generation = value(dut.segment_generation)
+                self.commands[q].append((address, length, offset, total))
+                frame_end = min((offset // FRAME + 1) * FRAME, total)
+                take = min(length, frame_end - offset)
+                ends = offset + take == frame_end
+                if q not in self.open_frames:
+                    self.open_frames[q] = epoch
+                    self.unacknowledged[q] = self.unacknowledged.get(q, 0) + 1
+                    assert self.unacknowledged[q] <= self.window, \
+                        f"queue {q} has more than WINDOW frames unacknowledged"
+                if ends:
+                    number = self.frame_numbers.get(q, 0)
+                    self.frame_numbers[q] = number + 1
+                    code = self.frame_errors.get(q, {}).get(number, 0)
+                    frame = {"queue": q, "request_id": request_id, "number": number,
+                             "last": offset + take == total,
+                             "epoch": self.open_frames.pop(q),
+                             "generation": generation, "error": code,
+                             "due": self.cycle + self.random.randint(*self.frame_delay)}
+                    if code in (READ_ERROR, PARITY):
+                        frame["due"] = self.cycle + 2
+                        self.frames.insert(0, frame)
+                    else:
+                        self.frames.append(frame)
+                response = (take, int(ends))
+                respond_at = self.cycle + self.random.randint(1, 6)
+
+    async def transport(self):
+        # a frame of a stale replay epoch is dropped and never reported
+        dut = self.dut
+        while True:
+            await FallingEdge(dut.clk)
+            dut.frame_done_valid.value = 0
+            if self.frames and self.frames[0]["due"] <= self.cycle:
+                frame = self.frames.pop(0)
+                q = frame["queue"]
+                self.unacknowledged[q] -= 1
+                epoch_now = value(dut.queue_replay_epoch) >> (4 * q) & 15
+                error = frame.get("error", 0)
+                if epoch_now != frame["epoch"]:
+                    self.dropped.append(frame)
+                    continue
+                # after an abort or a retry-limit stop at frame n, the frames after n are
+                # dropped and the ones before n are still reported
+                stop = self.transport_stops.get((q, frame["generation"]))
+                if stop is not None and frame["number"] > stop:
+                    self.dropped.append(frame)
+                    continue
+                if error:
+                    self.transport_stops[(q, frame["generation"])] = \
+                        frame["number"] if stop is None else min(stop, frame["number"])
+                dut.frame_done_valid.value = 1
+                dut.frame_done_queue.value = q
+                dut.frame_done_request_id.value = frame["request_id"]
+                dut.frame_done_message_last.value = int(frame["last"])
+                dut.frame_done_error.value = error
+                self.frame_done.append((q, frame["request_id"], frame["last"], error))
+
+    async def management(self):
+        # MDIO and flash registers: reads return the address, offset 0x7C refuses access
+        await self.sub_bus("mgmt", 40, 0xA5000000, 0x7C, self.mgmt_accesses)
+
+    async def counters(self):
+        # counter registers: reads return the address, offset 0x1FFC refuses access
+        await self.sub_bus("counter", 6, 0xC0000000, 0x1FFC, self.counter_accesses)
+
+    async def sub_bus(self, prefix, delay, pattern, refused, log):
+        dut = self.dut
+        request_valid = getattr(dut, prefix + "_request_valid")
+        request_ready = getattr(dut, prefix + "_request_ready")
+        request_write = getattr(dut, prefix + "_request_write")
+        request_address = getattr(dut, prefix + "_request_address")
+        request_data = getattr(dut, prefix + "_request_data")
+        response_valid = getattr(dut, prefix + "_response_valid")
+        response_data = getattr(dut, prefix + "_response_data")
+        response_error = getattr(dut, prefix + "_response_error")
+        pending = None
+        while True:
+            await FallingEdge(dut.clk)
+            response_valid.value = 0
+            if pending is not None and self.cycle >= pending[0]:
+                _, write, address, data = pending
+                response_valid.value = 1
+                response_data.value = 0 if write or address == refused else pattern | address
+                response_error.value = int(address == refused)
+                log.append((write, address, data))
+                pending = None
+            ready = int(pending is None)
+            request_ready.value = ready
+            if ready and value(request_valid):
+                pending = (self.cycle + delay, value(request_write), value(request_address),
+                           value(request_data))
+
+    async def register(self, write, address, data=0):
+        dut = self.dut
+        await FallingEdge(dut.clk)
+        dut.reg_request_valid.value = 1
+        dut.reg_request_write.value = int(write)
+        dut.reg_request_address.value = address
+        dut.reg_request_data.value = data
+        dut.reg_request_tag.value = address & 0xFF
+        for _ in range(5000):
+            accepted = value(dut.reg_request_ready)
+            await FallingEdge(dut.clk)
+            if accepted:
+                break
+        else:
+            raise AssertionError(f"register request {address:#06x} not accepted")
+        dut.reg_request_valid.value = 0
+        if write:
+            return None
+        for _ in range(200):
+            if value(dut.reg_response_valid):
+                result = (value(dut.reg_response_data), value(dut.reg_response_error))
+                assert value(dut.reg_response_tag) == address & 0xFF
+                await FallingEdge(dut.clk)
+                return result
+            await FallingEdge(dut.clk)
+        raise AssertionError(f"no register response for {address:#06x}")
+
+    async def write_register(self, address, data):
+        await self.register(True, address, data)
+
+    async def read_register(self, address):
+        return await self.register(False, address)
+
+    async def queue_status(self, q):
+        data, error = await self.read_register(q * 0x20 + 0x08)
+        assert error == 0
+        return {"running": data & 1, "pending": data >> 1 & 1, "stopped": data >> 2 & 1,
+                "rejected": data >> 3 & 1, "code": data >> 8 & 0xFF,
+                "generation": data >> 16 & 0xFF}
+
+    async def setup_queue(self, q, table, first, last, control, interrupt_addr,
+                          interrupt_data, dest_mac=0x0200_0000_0000, queue_pair=0):
+        window = q * 0x20
+        context = 0x800 + q * 0x20
+        await self.write_register(window + 0x00, table & 0xFFFFFFFF)
+        await self.write_register(window + 0x04, table >> 32)
+        await self.write_register(window + 0x0C, queue_pair)
+        await self.write_register(window + 0x10, last)
+        await self.write_register(window + 0x14, first)
+        await self.write_register(window + 0x18, control)
+        await self.write_register(context + 0x00, (dest_mac + q) & 0xFFFFFFFF)
+        await self.write_register(context + 0x04, (dest_mac + q) >> 32)
+        await self.write_register(context + 0x08, interrupt_addr & 0xFFFFFFFF)
+        await self.write_register(context + 0x0C, interrupt_addr >> 32)
+        await self.write_register(context + 0x10, interrupt_data)
+
+    async def start(self, q):
+        await self.write_register(q * 0x20 + 0x1C, 1)
+
+    # ------------------------------------------------------------------------
+    # Waiting
+    # ------------------------------------------------------------------------
+    def quiet(self):
+        engine = self.dut.port0.engine
+        return (value(engine.state) == 1 and value(engine.running) == 0 and
+                value(engine.pending) == 0 and value(engine.back_row) == 0 and
+                value(engine.frame_active) == 0 and value(engine.back_waiting) == 0 and
+                value(engine.done_write) == value(engine.done_read) and
+                value(self.dut.port0.slots.empty) == 1 and not self.frames and
+                not self.pending_pieces and not self.router_items and
+                value(self.dut.host_request_valid) == 0)
+
+    async def wait_quiet(self, limit=60000):
+        stable = 0
+        for _ in range(limit):
+            await FallingEdge(self.dut.clk)
+            stable = stable + 1 if self.quiet() else 0
+            if stable >= 50:
+                return
+        engine = self.dut.port0.engine
+        names = ("state", "running", "pending", "stopped", "back_row", "need_row", "ready_row",
+                 "clean_row", "idle_row", "frame_active", "frame_queue", "frame_wait",
+                 "back_waiting", "done_write", "done_read")
+        state = {n: hex(value(getattr(engine, n))) for n in names}
+        state["slots_busy"] = hex(value(self.dut.port0.slots.busy))
+        state["frames"] = len(self.frames)
+        state["pieces"] = len(self.pending_pieces)
+        state["reads"] = [(hex(t), hex(a), n) for t, a, n, _ in self.reads[-6:]]
+        state["writes"] = len(self.writes)
+        raise AssertionError(f"unit did not go idle: {state}")
+
+    # ------------------------------------------------------------------------
+    # Checks
+    # ------------------------------------------------------------------------
+    def check_reads(self, tables):
+        """Every descriptor read stays inside one 512-byte window and one table."""
+        for tag, address, length, _ in self.reads:
+            assert tag >> 6 & 1, f"descriptor read on the data pool: {tag:#x}"
+            slot = tag & 63
+            assert slot < 8
+            limit = 256 if slot < 7 else 512
+            assert 0 < length <= limit, f"read length {length}"
+            assert length % 32 == 0
+            assert address // 512 == (address + length - 1) // 512, \
+                f"read {address:#x}+{length} crosses 512 bytes"
+            inside = any(base + 0x200 + 32 * first <= address and
+                         address + length <= base + 0x200 + 32 * (last + 1)
+                         for base, first, last in tables)
+            assert inside, f"read {address:#x}+{length} outside every table's pointers"
+
+    def completed(self, q, first_id, count):
+        done = set()
+        for queue, request_id, last, error in self.frame_done:
+            if queue == q and last and error == 0:
+                n = (request_id - first_id) % 256
+                if n < count:
+                    done.add(n)
+        return done
+
+    def writes_in(self, lo, hi, extra=()):
+        return [(a, d) for a, d, _ in self.writes if lo <= a < hi or a in extra]

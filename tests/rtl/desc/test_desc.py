@@ -1,0 +1,753 @@
+# ============================================================================
+# test_desc.py : smoke tests of the register bus and one descriptor unit
+# ============================================================================
+
+import cocotb
+
+from desc_models import (BAD_MAGIC, BAD_POINTER, CHAIN_LOOP, DESC_READ_ERROR, LENGTH_MISMATCH,
+                         LINK_DOWN, MISSING_HEADER, PARITY, READ_ERROR, RESET_CODE, RETRY_LIMIT,
+                         ZERO_LENGTH, Environment,
+                         descriptor, expected_writes, reference_walk, value, write_table)
+
+TABLE_REGION = 0x1_0000_0000
+INTERRUPT_REGION = 0x7000_0000
+
+
+def table_address(q, n):
+    return TABLE_REGION + q * 0x100_0000 + n * 0x2000
+
+
+def interrupt_address(q):
+    return INTERRUPT_REGION + q * 0x100
+
+
+def gathers(env, total, sizes=None, align=None):
+    """Gather descriptors adding up to total bytes at random host addresses."""
+    result = []
+    left = total
+    while left:
+        size = min(left, sizes.pop(0) if sizes else env.random.randint(1, 3000))
+        address = 0x2000_0000 + env.random.randrange(0, 1 << 24) * 16 + \
+            (env.random.randrange(16) if align is None else align)
+        result.append((address, size))
+        left -= size
+    return result
+
+
+def work_request(env, total, first_id, sizes=None):
+    descs = [descriptor(src=0xC0DE0000 + first_id, dest=0xABCD_0000_0000 + total,
+                        length=total, header=True, desc_id=first_id)]
+    for n, (address, size) in enumerate(gathers(env, total, sizes)):
+        descs.append(descriptor(src=address, length=size, desc_id=(first_id + n + 1) & 0x7F))
+    return descs
+
+
+def link(d_bytes, next_table, next_last, done_all=False, no_interrupt=False):
+    """Turn a packed descriptor into the link descriptor of its table."""
+    import struct
+    src, dest, length_word, id_word, _ = struct.unpack("<QQIIQ", d_bytes)
+    length_word |= 1 << 31 | int(no_interrupt) << 30 | int(done_all) << 29
+    id_word = (id_word & 0xFFFF00FF) | (next_last & 0xFF) << 8
+    return struct.pack("<QQIIQ", src, dest, length_word, id_word, next_table)
+
+
+async def run_queue_checks(env, plans):
+    """Compare commands and posted writes of every planned queue with the reference."""
+    await env.wait_quiet()
+    assert env.protocol_errors == 0
+    env.check_reads([t for plan in plans for t in plan["tables"]])
+    for plan in plans:
+        q = plan["queue"]
+        expect_commands = []
+        expect_writes = []
+        first_id = plan.get("first_id", 0)
+        for walk in plan["walks"]:
+            expect_commands += walk["commands"]
+            count = len(walk["work_requests"])
+            done = env.completed(q, first_id, count)
+            expect_writes += expected_writes(walk["work_requests"], done, walk["error"],
+                                             interrupt_address(q), 0x1000 + q)
+            first_id += walk["headers"]
+        got = env.commands[q]
+        assert got == expect_commands, f"queue {q} commands\n got {got}\n exp {expect_commands}"
+        lo = TABLE_REGION + q * 0x100_0000
+        got_writes = env.writes_in(lo, lo + 0x100_0000, extra=(interrupt_address(q),))
+        assert got_writes == expect_writes, \
+            f"queue {q} writes\n got {[(hex(a), hex(d)) for a, d in got_writes]}\n" \
+            f" exp {[(hex(a), hex(d)) for a, d in expect_writes]}"
+        status = await env.queue_status(q)
+        error = plan["walks"][-1]["error"]
+        if error is None:
+            assert status["stopped"] == 0 and status["code"] == 0, status
+        else:
+            assert status["stopped"] == 1 and status["code"] == error[0], status
+        assert status["running"] == 0 and status["pending"] == 0
+
+
+async def start_plan(env, q, tables, first, last, control):
+    await env.setup_queue(q, tables[0][0], first, last, control, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+
+
+# ----------------------------------------------------------------------------
+# Register bus
+# ----------------------------------------------------------------------------
+@cocotb.test()
+async def register_access_rules(dut):
+    env = Environment(dut, seed=11)
+    await env.begin()
+    assert await env.read_register(0x1000) == (0x524E4943, 0)
+    assert await env.read_register(0x1004) == (0x00010000, 0)
+    await env.write_register(0x1010, 0xDEADBEEF)
+    assert await env.read_register(0x1010) == (0xDEADBEEF, 0)
+
+    # window bits that are not defined read back as zero
+    await env.write_register(0x0020, 0xFFFFFFFF)
+    assert await env.read_register(0x0020) == (0xFFFFFFE0, 0)
+    await env.write_register(0x0030, 0xFFFFFFFF)
+    assert await env.read_register(0x0030) == (0x7F, 0)
+    await env.write_register(0x0838, 0x1234)
+    assert await env.read_register(0x0838) == (0, 1)
+
+    # START is write-only, QUEUE_STATUS read-only, holes are unmapped
+    assert await env.read_register(0x003C) == (0, 1)
+    dropped = (await env.read_register(0x1014))[0]
+    await env.write_register(0x0028, 5)
+    await env.write_register(0x1000, 5)
+    await env.write_register(0x5000, 5)
+    await env.write_register(0x3FFC, 5)
+    assert (await env.read_register(0x1014))[0] == dropped + 4
+    assert await env.read_register(0x5000) == (0, 1)
+    assert await env.read_register(0x10F0) == (0, 1)
+
+    # defaults of the port registers
+    assert await env.read_register(0x1200) == (0x0, 0)
+    assert await env.read_register(0x1204) == (0x0200, 0)
+    assert await env.read_register(0x1244) == (0x0200, 0)
+    assert await env.read_register(0x1240) == (0x1, 0)
+    assert await env.read_register(0x1214) == (7, 0)
+    assert await env.read_register(0x1218) == (8, 0)
+    assert await env.read_register(0x1210) == (977, 0)
+    assert await env.read_register(0x1118) == (732, 0)
+    assert await env.read_register(0x1108) == (3, 0)
+    dut.link_down_cause.value = 0x9
+    await env.cycles(2)
+    assert await env.read_register(0x1100) == (0x901, 0)
+
+    # MDIO and flash registers go to the management unit, one access at a time
+    dropped = (await env.read_register(0x1014))[0]
+    assert await env.read_register(0x1308) == (0xA5000008, 0)
+    await env.write_register(0x1344, 0x1234)
+    assert await env.read_register(0x137C) == (0, 1)
+    await env.write_register(0x137C, 1)
+    assert (await env.read_register(0x1014))[0] == dropped + 1
+    assert env.mgmt_accesses == [(0, 0x08, 0), (1, 0x44, 0x1234), (0, 0x7C, 0), (1, 0x7C, 1)]
+
+    # soft reset bits are one register seen at two addresses
+    await env.write_register(0x1008, 0x5)
+    assert await env.read_register(0x1208) == (1, 0)
+    assert await env.read_register(0x1248) == (0, 0)
+    await env.write_register(0x1248, 1)
+    assert await env.read_register(0x1008) == (0x7, 0)
+
+    # receive counters of a port in reset complete with an error, core registers do not
+    dut.port_rx_reset.value = 0x2
+    await env.cycles(3)
+    count = len(env.counter_accesses)
+    assert await env.read_register(0x3180) == (0, 1)
+    assert len(env.counter_accesses) == count
+    assert await env.read_register(0x3080) == (0xC0001080, 0)
+    await env.write_register(0x2010, 7)
+    await env.cycles(20)
+    assert env.counter_accesses[-2:] == [(0, 0x1080, 0), (1, 0x0010, 7)]
+    assert await env.read_register(0x124C) == (0x2, 0)
+    dut.port_rx_reset.value = 0
+
+    # a read right behind a write to the same address returns the new value
+    await env.write_register(0x0044, 0x12345678)
+    assert await env.read_register(0x0044) == (0x12345678, 0)
+
+    # reset state of a queue
+    status = await env.queue_status(5)
+    assert status == {"running": 0, "pending": 0, "stopped": 0, "rejected": 0,
+                      "code": 0, "generation": 0}
+    assert env.reg_dones > 30
+
+
+# ----------------------------------------------------------------------------
+# Normal operation
+# ----------------------------------------------------------------------------
+@cocotb.test()
+async def single_queue_chain(dut):
+    env = Environment(dut, seed=21)
+    await env.begin()
+    q = 0
+    a, b = table_address(q, 0), table_address(q, 1)
+    first = work_request(env, 5000, 1, sizes=[1000, 3000, 1000])
+    second = work_request(env, 100, 5)
+    third = work_request(env, 300, 7, sizes=[200, 100])
+    table_a = first + second + [link(third[0], b, 3)]
+    table_b = third[1:] + work_request(env, 64, 9, sizes=[64])
+    write_table(env.memory, a, table_a)
+    write_table(env.memory, b, table_b)
+    walk = reference_walk(env.memory, a, 0, len(table_a) - 1, 0b01)
+    await start_plan(env, q, [(a, 0, len(table_a) - 1)], 0, len(table_a) - 1, 0b01)
+    await run_queue_checks(env, [{"queue": q, "walks": [walk],
+                                  "tables": [(a, 0, len(table_a) - 1), (b, 0, 3)]}])
+    status = await env.queue_status(q)
+    assert status["generation"] == 1
+
+
+@cocotb.test()
+async def many_queues_random(dut):
+    env = Environment(dut, seed=31, cut="random")
+    await env.begin()
+    plans = []
+    for q in (0, 3, 7, 15):
+        tables = []
+        descs = []
+        desc_id = 0
+        for n in range(env.random.randint(2, 5)):
+            descs += work_request(env, env.random.randint(1, 9000), desc_id)
+            desc_id = len(descs)
+        # split into linked tables of random size
+        cut_points = sorted(env.random.sample(range(1, len(descs)), min(2, len(descs) - 1)))
+        pieces = [descs[i:j] for i, j in zip([0] + cut_points, cut_points + [len(descs)])]
+        bases = [table_address(q, n) + 32 * env.random.randrange(16) for n in range(len(pieces))]
+        controls = [env.random.randrange(4) for _ in pieces]
+        for n, piece in enumerate(pieces):
+            piece = list(piece)
+            if n + 1 < len(pieces):
+                piece[-1] = link(piece[-1], bases[n + 1], len(pieces[n + 1]) - 1,
+                                 done_all=controls[n + 1] & 1,
+                                 no_interrupt=bool(controls[n + 1] & 2))
+            write_table(env.memory, bases[n], piece)
+            tables.append((bases[n], 0, len(piece) - 1))
+        walk = reference_walk(env.memory, bases[0], 0, len(pieces[0]) - 1, controls[0])
+        assert walk["error"] is None
+        await env.setup_queue(q, bases[0], 0, len(pieces[0]) - 1, controls[0],
+                              interrupt_address(q), 0x1000 + q)
+        plans.append({"queue": q, "walks": [walk], "tables": tables})
+    for plan in plans:
+        await env.start(plan["queue"])
+    await run_queue_checks(env, plans)
+
+
+# ----------------------------------------------------------------------------
+# Descriptor errors
+# ----------------------------------------------------------------------------
+@cocotb.test()
+async def descriptor_errors(dut):
+    env = Environment(dut, seed=41)
+    await env.begin()
+    plans = []
+
+    def good(n):
+        return work_request(env, 700, n, sizes=[300, 400])
+
+    cases = {
+        1: good(0) + [descriptor(src=0x100, length=64, header=True, desc_id=9, magic=0xBEEF)],
+        2: good(0) + [descriptor(length=64, header=True, desc_id=9), descriptor(src=0x4000,
+                                                                               length=0, desc_id=10)],
+        3: good(0) + [descriptor(length=64, header=True, desc_id=9),
+                      descriptor(src=0x4000, length=65, desc_id=10)],
+        4: good(0) + [descriptor(src=0x4000, length=65, desc_id=11)],
+        5: good(0) + [descriptor(length=64, header=True, desc_id=9),
+                      descriptor(length=64, header=True, desc_id=10)],
+        6: good(0) + [descriptor(length=64, header=True, desc_id=9),
+                      descriptor(src=0x5000, length=32, desc_id=10)],
+    }
+    expect_codes = {1: BAD_MAGIC, 2: ZERO_LENGTH, 3: LENGTH_MISMATCH, 4: MISSING_HEADER,
+                    5: LENGTH_MISMATCH, 6: LENGTH_MISMATCH}
+    for q, descs in cases.items():
+        base = table_address(q, 0)
+        write_table(env.memory, base, descs)
+        walk = reference_walk(env.memory, base, 0, len(descs) - 1, 0b01)
+        assert walk["error"] and walk["error"][0] == expect_codes[q], (q, walk["error"])
+        await env.setup_queue(q, base, 0, len(descs) - 1, 0b01, interrupt_address(q), 0x1000 + q)
+        plans.append({"queue": q, "walks": [walk], "tables": [(base, 0, len(descs) - 1)]})
+
+    # a descriptor read that completes with an error status
+    q = 8
+    base, broken = table_address(q, 0), table_address(q, 1)
+    descs = good(0)
+    descs[-1] = link(descs[-1], broken, 4)
+    write_table(env.memory, base, descs)
+    write_table(env.memory, broken, good(3))
+    env.error_ranges.append((broken + 0x200, broken + 0x200 + 32 * 5))
+    walk = reference_walk(env.memory, base, 0, 2, 0b00, env.error_ranges)
+    assert walk["error"][0] == DESC_READ_ERROR
+    await env.setup_queue(q, base, 0, 2, 0b00, interrupt_address(q), 0x1000 + q)
+    plans.append({"queue": q, "walks": [walk], "tables": [(base, 0, 2), (broken, 0, 4)]})
+
+    # a link to a table that is not 32-byte aligned
+    q = 9
+    base = table_address(q, 0)
+    descs = good(0)
+    descs[-1] = link(descs[-1], table_address(q, 1) + 4, 2)
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, 2, 0b01)
+    assert walk["error"][0] == BAD_POINTER
+    await env.setup_queue(q, base, 0, 2, 0b01, interrupt_address(q), 0x1000 + q)
+    plans.append({"queue": q, "walks": [walk], "tables": [(base, 0, 2)]})
+
+    for plan in plans:
+        await env.start(plan["queue"])
+    await run_queue_checks(env, plans)
+
+    # LAST_PTR below FIRST_PTR stops the queue at START with no status entry
+    q = 10
+    await env.setup_queue(q, table_address(q, 0), 5, 2, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+    await env.cycles(20)
+    status = await env.queue_status(q)
+    assert status["stopped"] == 1 and status["code"] == BAD_POINTER, status
+
+
+@cocotb.test()
+async def error_inside_frame(dut):
+    env = Environment(dut, seed=51)
+    await env.begin()
+    q = 2
+    base = table_address(q, 0)
+    descs = [descriptor(dest=0x9000, length=6000, header=True, desc_id=0),
+             descriptor(src=0x2000_0003, length=1500, desc_id=1),
+             descriptor(src=0x2100_0000, length=1000, desc_id=2),
+             descriptor(src=0x2200_0000, length=0, desc_id=3)]
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, 3, 0b01)
+    assert walk["error"][0] == ZERO_LENGTH
+    assert walk["commands"][-1] == (0x2100_0000, 1, 2500, 2501)
+    await env.setup_queue(q, base, 0, 3, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+    await run_queue_checks(env, [{"queue": q, "walks": [walk], "tables": [(base, 0, 3)]}])
+    assert value(dut.queue_replay_epoch) >> (4 * q) & 15 == 1
+
+
+# ----------------------------------------------------------------------------
+# Chain walk
+# ----------------------------------------------------------------------------
+@cocotb.test()
+async def chain_loops(dut):
+    env = Environment(dut, seed=61)
+    await env.begin()
+    plans = []
+
+    def chain(q, order, loop_to):
+        """Tables visited in order, the last one linking to loop_to (or ending)."""
+        bases = [table_address(q, n) for n in range(max(order) + 1)]
+        tables = []
+        for position, n in enumerate(order):
+            descs = work_request(env, 200, 2 * n, sizes=[200])
+            if position + 1 < len(order):
+                descs[-1] = link(descs[-1], bases[order[position + 1]], 1, done_all=True)
+            elif loop_to is not None:
+                descs[-1] = link(descs[-1], bases[loop_to], 1, done_all=True)
+            write_table(env.memory, bases[n], descs)
+            tables.append((bases[n], 0, 1))
+        return bases, tables
+
+    # self loop, loop to the first table, loop to a later table, and a long distinct chain
+    layouts = {0: ([0], 0), 1: ([0, 1, 2], 0), 4: ([0, 1, 2, 3, 4], 2),
+               5: (list(range(12)), None)}
+    for q, (order, loop_to) in layouts.items():
+        bases, tables = chain(q, order, loop_to)
+        walk = reference_walk(env.memory, bases[0], 0, 1, 0b01)
+        if loop_to is None:
+            assert walk["error"] is None
+        else:
+            assert walk["error"][0] == CHAIN_LOOP
+            m = loop_to
+            loop = len(order) - loop_to
+            hops = len(walk["work_requests"]) + 1
+            assert hops <= 2 * max(m, loop) + loop, (q, hops)
+        await env.setup_queue(q, bases[0], 0, 1, 0b01, interrupt_address(q), 0x1000 + q)
+        plans.append({"queue": q, "walks": [walk], "tables": tables})
+    for plan in plans:
+        await env.start(plan["queue"])
+    await run_queue_checks(env, plans)
+
+    # two tables reused as a ring, each pass restarted by START, never a loop
+    env.reads.clear()
+    q = 6
+    a, b = table_address(q, 0), table_address(q, 1)
+    walks = []
+    next_id = 0
+    for rounds in range(4):
+        first = work_request(env, 300, next_id, sizes=[300])
+        first[-1] = link(first[-1], b, 1, done_all=True)
+        write_table(env.memory, a, first)
+        write_table(env.memory, b, work_request(env, 200, next_id + 2, sizes=[200]))
+        walk = reference_walk(env.memory, a, 0, 1, 0b01)
+        assert walk["error"] is None
+        walks.append(walk)
+        await env.setup_queue(q, a, 0, 1, 0b01, interrupt_address(q), 0x1000 + q)
+        await env.start(q)
+        await env.wait_quiet()
+        next_id += 4
+    await run_queue_checks(env, [{"queue": q, "walks": walks, "tables": [(a, 0, 1), (b, 0, 1)]}])
+
+
+@cocotb.test()
+async def walk_errors_after_transfer(dut):
+    """CHAIN_LOOP and BAD_POINTER follow the linking descriptor's own transfer (8.2)."""
+    env = Environment(dut, seed=65)
+    await env.begin()
+    plans = []
+
+    # q1: a gather inside a frame links back to its own table: the transfer is made, the
+    # open frame is closed by the filler and the entry has DONE clear
+    q = 1
+    base = table_address(q, 0)
+    descs = [descriptor(dest=0x9000, length=6000, header=True, desc_id=0),
+             descriptor(src=0x2000_0000, length=3000, desc_id=1, next_valid=True,
+                        next_table=base, next_last=1)]
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, 1, 0b00)
+    assert walk["error"][:1] == (CHAIN_LOOP,) and walk["error"][5] is False
+    assert walk["commands"] == [(0x2000_0000, 3000, 0, 6000), (0x2000_0000, 1, 3000, 3001)]
+    await env.setup_queue(q, base, 0, 1, 0b00, interrupt_address(q), 0x1000 + q)
+    plans.append({"queue": q, "walks": [walk], "tables": [(base, 0, 1)]})
+
+    # q2: a header links to a misaligned table after one whole work request
+    q = 2
+    base = table_address(q, 0)
+    descs = work_request(env, 700, 0, sizes=[700])
+    descs.append(descriptor(dest=0x9000, length=500, header=True, desc_id=2, next_valid=True,
+                            next_table=base + 0x2008, next_last=0))
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, 2, 0b01)
+    assert walk["error"] == (BAD_POINTER, base, 2, 2, 0b01, False)
+    await env.setup_queue(q, base, 0, 2, 0b01, interrupt_address(q), 0x1000 + q)
+    plans.append({"queue": q, "walks": [walk], "tables": [(base, 0, 2)]})
+
+    # q3: a gather that ends a frame but not its message links past LAST_PTR 127
+    q = 3
+    base = table_address(q, 0)
+    descs = [descriptor(dest=0x9000, length=8192, header=True, desc_id=0),
+             descriptor(src=0x2300_0000, length=4096, desc_id=1, next_valid=True,
+                        next_table=table_address(q, 1), next_last=200)]
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, 1, 0b01)
+    assert walk["error"] == (BAD_POINTER, base, 1, 1, 0b01, False)
+    assert len(walk["commands"]) == 1
+    await env.setup_queue(q, base, 0, 1, 0b01, interrupt_address(q), 0x1000 + q)
+    plans.append({"queue": q, "walks": [walk], "tables": [(base, 0, 1)]})
+
+    # q4: the link ends its work request: DONE entry, then DONE and ERROR in a second write
+    q = 4
+    base = table_address(q, 0)
+    descs = work_request(env, 5000, 0, sizes=[2000, 3000])
+    descs[-1] = link(descs[-1], base + 0x10, 1)
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, 2, 0b00)
+    assert walk["error"] == (BAD_POINTER, base, 2, 2, 0b00, True)
+    await env.setup_queue(q, base, 0, 2, 0b00, interrupt_address(q), 0x1000 + q)
+    plans.append({"queue": q, "walks": [walk], "tables": [(base, 0, 2)]})
+
+    for plan in plans:
+        await env.start(plan["queue"])
+    await run_queue_checks(env, plans)
+    assert value(dut.queue_replay_epoch) >> 4 & 15 == 1
+    assert value(dut.queue_replay_epoch) >> 12 & 15 == 0
+
+
+@cocotb.test()
+async def frame_errors(dut):
+    """frame_done errors: earlier work requests complete, the error entry goes to the header
+    of the failed one, and an earlier failure reported later replaces the error (8.2)."""
+    env = Environment(dut, seed=67, frame_delay=(1500, 2000))
+    await env.begin()
+    # queue: (frame errors by frame number, index of the failed work request, code)
+    cases = {1: ({3: READ_ERROR}, 1, READ_ERROR),
+             2: ({2: RETRY_LIMIT}, 1, RETRY_LIMIT),
+             3: ({5: PARITY, 1: RETRY_LIMIT}, 0, RETRY_LIMIT),
+             4: ({0: READ_ERROR}, 0, READ_ERROR)}
+    walks = {}
+    for q, (errors, failed, code) in cases.items():
+        base = table_address(q, 0)
+        descs = []
+        for n in range(4):
+            descs += work_request(env, 5000, len(descs), sizes=[2500, 2500])
+        write_table(env.memory, base, descs)
+        control = 0b01 if q != 2 else 0b11
+        walks[q] = reference_walk(env.memory, base, 0, len(descs) - 1, control)
+        env.frame_errors[q] = errors
+        await env.setup_queue(q, base, 0, len(descs) - 1, control, interrupt_address(q),
+                              0x1000 + q)
+    for q in cases:
+        await env.start(q)
+    await env.wait_quiet()
+    assert env.protocol_errors == 0
+    for q, (errors, failed, code) in cases.items():
+        walk = walks[q]
+        header = walk["work_requests"][failed]["descs"][0]
+        base, index, desc_id, ctl, _ = header
+        done = env.completed(q, 0, len(walk["work_requests"]))
+        assert done == set(range(failed)), (q, done)
+        expect = expected_writes(walk["work_requests"], done, (code, base, index, desc_id, ctl,
+                                 False), interrupt_address(q), 0x1000 + q)
+        lo = TABLE_REGION + q * 0x100_0000
+        got = env.writes_in(lo, lo + 0x100_0000, extra=(interrupt_address(q),))
+        assert got == expect, f"queue {q}\n got {[(hex(a), hex(d)) for a, d in got]}\n" \
+                              f" exp {[(hex(a), hex(d)) for a, d in expect]}"
+        status = await env.queue_status(q)
+        assert status["stopped"] == 1 and status["code"] == code, (q, status)
+        assert env.commands[q] == walk["commands"][:len(env.commands[q])]
+
+    # a stopped queue restarts with a new generation
+    q = 1
+    base = table_address(q, 1)
+    write_table(env.memory, base, work_request(env, 3000, 40, sizes=[3000]))
+    env.writes.clear()
+    env.frame_errors[q] = {}
+    await env.setup_queue(q, base, 0, 1, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+    await env.wait_quiet()
+    status = await env.queue_status(q)
+    assert status["stopped"] == 0 and status["code"] == 0 and status["generation"] == 2, status
+    assert len(env.writes_in(base, base + 0x200)) == 2
+
+
+# ----------------------------------------------------------------------------
+# START, pending doorbell and rejection
+# ----------------------------------------------------------------------------
+@cocotb.test()
+async def start_pending_reject(dut):
+    env = Environment(dut, seed=71, frame_delay=(200, 400))
+    await env.begin()
+    q = 4
+    a, b, c = table_address(q, 0), table_address(q, 1), table_address(q, 2)
+    write_table(env.memory, a, work_request(env, 20000, 0, sizes=[4000] * 5))
+    write_table(env.memory, b, work_request(env, 3000, 10, sizes=[1000] * 3))
+    write_table(env.memory, c, work_request(env, 100, 20, sizes=[100]))
+    walks = [reference_walk(env.memory, t, 0, last, 0b01) for t, last in ((a, 5), (b, 3))]
+    await env.setup_queue(q, a, 0, 5, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+    status = await env.queue_status(q)
+    assert status["running"] == 1 and status["pending"] == 0
+
+    # the second START is held, the third is rejected and leaves the held window alone
+    await env.setup_queue(q, b, 0, 3, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+    status = await env.queue_status(q)
+    assert status["running"] == 1 and status["pending"] == 1 and status["rejected"] == 0
+    await env.setup_queue(q, c, 0, 1, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+    status = await env.queue_status(q)
+    assert status["pending"] == 1 and status["rejected"] == 1
+    assert (await env.read_register(0x121C))[0] == 1
+
+    # a window write while running changes nothing until the next START
+    await env.write_register(q * 0x20 + 0x10, 0)
+    await run_queue_checks(env, [{"queue": q, "walks": walks,
+                                  "tables": [(a, 0, 5), (b, 0, 3)]}])
+    status = await env.queue_status(q)
+    assert status["rejected"] == 1 and status["generation"] == 1
+
+    # an accepted START clears START_REJECTED
+    await env.setup_queue(q, c, 0, 1, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+    await env.wait_quiet()
+    status = await env.queue_status(q)
+    assert status["rejected"] == 0 and status["generation"] == 1
+
+
+# ----------------------------------------------------------------------------
+# Link down
+# ----------------------------------------------------------------------------
+@cocotb.test()
+async def fence_and_restart(dut):
+    env = Environment(dut, seed=81, host_delay=(200, 400), frame_delay=(100, 300))
+    await env.begin()
+    queues = (1, 2, 3)
+    for q in queues:
+        base = table_address(q, 0)
+        descs = []
+        for n in range(4):
+            descs += work_request(env, 9000, len(descs), sizes=[3000] * 3)
+        write_table(env.memory, base, descs)
+        await env.setup_queue(q, base, 0, len(descs) - 1, 0b01, interrupt_address(q), 0x1000 + q)
+    for q in queues:
+        await env.start(q)
+    await env.cycles(1500)
+    assert value(dut.port0.engine.running) != 0
+
+    # link down in mid-traffic
+    await env.cycles(1)
+    dut.link_up.value = 0
+    dut.link_down.value = 1
+    await env.cycles(1)
+    dut.link_down.value = 0
+    dut.link_epoch.value = 1
+    writes_before = len(env.writes)
+    reads_before = len(env.reads)
+    for _ in range(50):
+        await env.cycles(1)
+        if value(dut.fence_done):
+            break
+    assert value(dut.fence_done) == 1
+    await env.cycles(3000)
+    assert len(env.writes) == writes_before and len(env.reads) == reads_before
+    assert value(dut.host_request_valid) == 0
+
+    dut.link_up.value = 1
+    await env.cycles(10)
+    for q in queues:
+        status = await env.queue_status(q)
+        assert status["stopped"] == 1 and status["code"] == LINK_DOWN, status
+        assert status["generation"] == 1
+
+    # restart one queue on a fresh table: a new generation, no stale completion counted
+    q = 2
+    base = table_address(q, 3)
+    write_table(env.memory, base, work_request(env, 5000, 50, sizes=[2500, 2500]))
+    env.writes.clear()
+    env.commands[q].clear()
+    await env.setup_queue(q, base, 0, 2, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+    await env.wait_quiet()
+    assert env.protocol_errors == 0
+    status = await env.queue_status(q)
+    assert status["stopped"] == 0 and status["generation"] == 2, status
+    walk = reference_walk(env.memory, base, 0, 2, 0b01)
+    assert env.commands[q] == walk["commands"]
+    writes = env.writes_in(base, base + 0x200, extra=(interrupt_address(q),))
+    assert writes == expected_writes(walk["work_requests"], {0}, None, interrupt_address(q),
+                                     0x1000 + q)
+
+
+# ----------------------------------------------------------------------------
+# Ordering
+# ----------------------------------------------------------------------------
+@cocotb.test()
+async def fast_completion(dut):
+    """frame_done may arrive before the engine has handled the frame's last response."""
+    env = Environment(dut, seed=91, cut="64", host_delay=(5, 20), frame_delay=(0, 3),
+                      ready_rate=1.0)
+    await env.begin()
+    plans = []
+    for q in (1, 2, 9):
+        base = table_address(q, 0)
+        descs = []
+        for n in range(3):
+            descs += work_request(env, env.random.randint(100, 9000), len(descs))
+        write_table(env.memory, base, descs)
+        walk = reference_walk(env.memory, base, 0, len(descs) - 1, 0b01)
+        await env.setup_queue(q, base, 0, len(descs) - 1, 0b01, interrupt_address(q), 0x1000 + q)
+        plans.append({"queue": q, "walks": [walk], "tables": [(base, 0, len(descs) - 1)]})
+    for plan in plans:
+        await env.start(plan["queue"])
+    await run_queue_checks(env, plans)
+
+
+@cocotb.test()
+async def restart_while_draining(dut):
+    """A START on a queue whose failed chain still has frames in flight is held as pending."""
+    env = Environment(dut, seed=101, frame_delay=(1500, 2000))
+    await env.begin()
+    q = 3
+    a, b = table_address(q, 0), table_address(q, 1)
+    first = work_request(env, 6000, 0, sizes=[3000, 3000])
+    first += [descriptor(length=64, header=True, desc_id=9, magic=0x1234)]
+    write_table(env.memory, a, first)
+    second = work_request(env, 500, 20, sizes=[500])
+    write_table(env.memory, b, second)
+    walks = [reference_walk(env.memory, a, 0, 3, 0b01), reference_walk(env.memory, b, 0, 1, 0b01)]
+    assert walks[0]["error"][0] == BAD_MAGIC
+    await env.setup_queue(q, a, 0, 3, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+
+    # wait for the error while the frames of the first chain are still in flight
+    for _ in range(20000):
+        await env.cycles(1)
+        if value(dut.port0.engine.stopped) >> q & 1:
+            break
+    assert env.frames, "frames of the failed chain should still be in flight"
+    await env.setup_queue(q, b, 0, 1, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+    # the queue shows RUNNING until its earlier frames are acknowledged and its error written
+    status = await env.queue_status(q)
+    assert status["running"] == 1 and status["pending"] == 1 and status["stopped"] == 0, status
+    await run_queue_checks(env, [{"queue": q, "walks": walks, "tables": [(a, 0, 3), (b, 0, 1)]}])
+    status = await env.queue_status(q)
+    assert status["generation"] == 2, status
+
+
+@cocotb.test()
+async def window_limit(dut):
+    """No queue has more than WINDOW frames unacknowledged."""
+    env = Environment(dut, seed=111, frame_delay=(400, 600))
+    await env.begin()
+    await env.write_register(0x1218, 2)
+    env.window = 2
+    plans = []
+    for q in (0, 5):
+        base = table_address(q, 0)
+        descs = []
+        for n in range(3):
+            descs += work_request(env, 9000, len(descs), sizes=[3000] * 3)
+        write_table(env.memory, base, descs)
+        walk = reference_walk(env.memory, base, 0, len(descs) - 1, 0b01)
+        await env.setup_queue(q, base, 0, len(descs) - 1, 0b01, interrupt_address(q), 0x1000 + q)
+        plans.append({"queue": q, "walks": [walk], "tables": [(base, 0, len(descs) - 1)]})
+    for plan in plans:
+        await env.start(plan["queue"])
+    await run_queue_checks(env, plans)
+
+
+# ----------------------------------------------------------------------------
+# Core reset
+# ----------------------------------------------------------------------------
+@cocotb.test()
+async def core_reset(dut):
+    """A core reset keeps the generations and stops the queues that were active (3.2, 7.6)."""
+    env = Environment(dut, seed=121)
+    await env.begin()
+    done_q, active_q, idle_q = 2, 6, 9
+    base = table_address(done_q, 0)
+    write_table(env.memory, base, work_request(env, 3000, 0, sizes=[1000, 2000]))
+    await start_plan(env, done_q, [(base, 0, 2)], 0, 2, 0b01)
+    await env.wait_quiet()
+    assert (await env.queue_status(done_q))["generation"] == 1
+
+    # with the link up but no fetch possible the queue stays running, and a second START
+    # leaves it pending
+    dut.link_up.value = 0
+    base = table_address(active_q, 0)
+    write_table(env.memory, base, work_request(env, 3000, 0, sizes=[1000, 2000]))
+    await start_plan(env, active_q, [(base, 0, 2)], 0, 2, 0b01)
+    await env.start(active_q)
+    status = await env.queue_status(active_q)
+    assert status["running"] == 1 and status["pending"] == 1, status
+
+    await env.cycles(1)
+    dut.reset.value = 1
+    await env.cycles(5)
+    dut.reset.value = 0
+    await env.cycles(1100)
+    dut.link_up.value = 1
+    assert await env.queue_status(done_q) == {"running": 0, "pending": 0, "stopped": 0,
+                                              "rejected": 0, "code": 0, "generation": 1}
+    assert await env.queue_status(active_q) == {"running": 0, "pending": 0, "stopped": 1,
+                                                "rejected": 0, "code": RESET_CODE,
+                                                "generation": 1}
+    assert await env.queue_status(idle_q) == {"running": 0, "pending": 0, "stopped": 0,
+                                              "rejected": 0, "code": 0, "generation": 0}
+
+    # the first START after the reset opens the next generation, request IDs start again at 0
+    env.writes.clear()
+    env.frame_done.clear()
+    plans = []
+    for q in (done_q, active_q, idle_q):
+        base = table_address(q, 1)
+        descs = work_request(env, 4000, 10, sizes=[2000, 2000])
+        write_table(env.memory, base, descs)
+        env.commands[q].clear()
+        walk = reference_walk(env.memory, base, 0, 2, 0b01)
+        await start_plan(env, q, [(base, 0, 2)], 0, 2, 0b01)
+        plans.append({"queue": q, "walks": [walk], "tables": [(base, 0, 2)]})
+    env.reads.clear()
+    await run_queue_checks(env, plans)
+    for q, generation in ((done_q, 2), (active_q, 2), (idle_q, 1)):
+        assert (await env.queue_status(q))["generation"] == generation
