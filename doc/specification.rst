@@ -437,7 +437,7 @@ and IDLE words when it has nothing to send.
 
 Software posts send work as chained descriptor tables in the layout of the
 multichannel chained DMA controller paper (Section 2.1, Tables 1 and 2). A
-table at base address *B* (4-byte aligned) holds a status table of 128
+table at base address *B* (32-byte aligned) holds a status table of 128
 4-byte entries at *B* and up to 128 descriptors of 32 bytes at *B* + 0x200.
 Descriptor *i* is at *B* + 0x200 + 32 *i* and its status entry at *B* + 4 *i*.
 Every dword of a descriptor and every status entry is little-endian in host
@@ -490,7 +490,10 @@ the hop count returns to 0. The hop count then increments. A table may be
 linked only to a table not visited since the last START. With *m* tables
 before the loop and a loop of *l* tables, the error is raised at or before hop
 2 max(*m*, *l*) + *l*, counted from the last START, and never when all tables
-since the last START are different.
+since the last START are different. The hop count is 16 bits wide, so the
+bound holds for a loop entered within 32,767 links of START. TABLE_LO[4:0]
+read as zero, and a link to a base whose bits [4:0] are not zero is a
+BAD_POINTER error at the linking descriptor.
 
 5.4 Status write-back
 ---------------------
@@ -499,8 +502,13 @@ A descriptor is complete when the work request that holds it is complete
 (Section 7.6). The adapter then writes its status entry with a posted write
 when CONTROL[0] (done-all) of its table is set, and otherwise only for the
 descriptor at LAST_PTR. An error is written to the status entry of the
-descriptor at which it was found, whatever done-all says. The entry is laid
-out as below.
+descriptor at which it was found, whatever done-all says. READ_ERROR and
+PARITY are written to the header of the work request whose frame failed.
+The adapter takes a descriptor's ID for its status entry by reading the
+descriptor again, so software must leave a descriptor unchanged until its
+status entry is written. Each queue keeps a ring of 16 completion records,
+and a START is held as pending while more than 10 of them are in use. The
+entry is laid out as below.
 
 =======  ========  ===============================================================
 Bits     Name      Meaning
@@ -1049,13 +1057,17 @@ drops it.
 10.3 Register bus to descriptor units
 -------------------------------------
 
-START reaches the port's descriptor unit as one event with the latched
-window and context.
+START reaches the port's descriptor unit with the latched window and
+context through a valid and ready handshake. The register access completes
+only after the port has taken the START and ``start_busy`` has fallen, so a
+QUEUE_STATUS read that follows it already shows the START.
 
 ====================  ====  =====  ==============================================================
 Signal                Dir   Width  Meaning
 ====================  ====  =====  ==============================================================
-start_valid           out   1      event
+start_valid           out   1      held until start_ready
+start_ready           in    1
+start_busy            in    1      high while the port updates the queue's state
 start_queue           out   4
 start_table           out   64     TABLE_HI, TABLE_LO
 start_first           out   7      FIRST_PTR
