@@ -424,11 +424,13 @@ module desc_engine
     assign shown_stopped     = stopped & ~busy_row;
     assign queue_running_any = |shown_running;
     assign queue_error_any   = |shown_stopped;
-    // a running queue shows no error code while its old one is being cleared
-    assign status_word       = {8'h0, s_generation[status_queue], 4'h0,
-                                shown_running[status_queue] ? 4'h0 : s_code[status_queue], 4'h0,
-                                rejected[status_queue], shown_stopped[status_queue],
-                                pending[status_queue], shown_running[status_queue]};
+    // A running queue shows no error code while its old one is being cleared.
+    // The word is registered because the register bus sits across the die.
+    always_ff @(posedge clk)
+        status_word <= {8'h0, s_generation[status_queue], 4'h0,
+                        shown_running[status_queue] ? 4'h0 : s_code[status_queue], 4'h0,
+                        rejected[status_queue], shown_stopped[status_queue],
+                        pending[status_queue], shown_running[status_queue]};
 
     // ------------------------------------------------------------------------
     // Frame, write-back and START contexts

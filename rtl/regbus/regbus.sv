@@ -177,6 +177,8 @@ module regbus #(
     localparam logic [3:0] S_START_WAIT = 4'd8;
     localparam logic [3:0] S_MGMT_SEND  = 4'd9;
     localparam logic [3:0] S_MGMT_WAIT  = 4'd10;
+    localparam logic [3:0] S_STATUS_WAIT = 4'd11;
+    localparam logic [3:0] S_STATUS_TAKE = 4'd12;
 
     logic [3:0]  state;
     logic [10:0] clear_index;
@@ -192,6 +194,7 @@ module regbus #(
     // decode of the latched request
     logic        in_window, in_context, in_global, in_link, in_port, in_mdio, in_flash, in_counter;
     logic        ram_stored, is_queue_status, is_start;
+    logic [31:0] status_capture;
     logic [1:0]  request_port;
     logic [3:0]  port_register;
     logic        port_register_valid;
@@ -255,7 +258,7 @@ module regbus #(
         write_accepted = 1'b0;
 
         if (is_queue_status) begin
-            read_value = status_word[32*request_address[10:9] +: 32];
+            read_value = 32'h0;
         end else if (is_start) begin
             read_error     = !request_write;
             write_accepted = request_write;
@@ -401,12 +404,28 @@ module regbus #(
                         end
                     end else if (ram_stored) begin
                         state <= S_RAM_READ;
+                    end else if (is_queue_status) begin
+                        state <= S_STATUS_WAIT;
                     end else begin
                         reg_response_data  <= read_error ? 32'h0 : read_value;
                         reg_response_error <= read_error;
                         reg_response_valid <= 1'b1;
                         state              <= S_RESPOND;
                     end
+                end
+
+                // QUEUE_STATUS comes registered from the port, then is registered
+                // here, because both hops cross the die.
+                S_STATUS_WAIT: begin
+                    status_capture <= status_word[32*request_address[10:9] +: 32];
+                    state          <= S_STATUS_TAKE;
+                end
+
+                S_STATUS_TAKE: begin
+                    reg_response_data  <= status_capture;
+                    reg_response_error <= 1'b0;
+                    reg_response_valid <= 1'b1;
+                    state              <= S_RESPOND;
                 end
 
                 S_RAM_READ: begin
