@@ -196,6 +196,7 @@ module desc_engine
     (* fsm_encoding = "one-hot" *) logic [5:0] state;
     logic [3:0]  queue;
     logic [4:0]  step;
+    logic [19:0] step_hot;    // one-hot copy of step
     logic        read_back;
     logic [3:0]  read_back_step;
     logic        read_valid;
@@ -326,7 +327,9 @@ module desc_engine
 
     assign queue_switch = link_down || state == S_SWEEP || state == S_DISPATCH;
 
-    assign load_bypass = flag_write && flag_queue == queue_next;
+    // Only a fence can load the row being written. S_DISPATCH follows an idle cycle that
+    // writes no row, and the sweep never loads the row it wrote the cycle before.
+    assign load_bypass = link_down && flag_write && flag_queue == 4'd0;
 
     always_comb begin
         queue_next = queue;
@@ -414,6 +417,25 @@ module desc_engine
             queue_replay_epoch[4*q +: 4] = epoch[q];
         end
     end
+
+    // The START and frame dispatch decisions are taken from values registered in S_IDLE.
+    // Nothing they read changes between S_IDLE and S_DISPATCH, and the START inputs are
+    // held while start_valid waits for start_ready.
+    logic [15:0] queue_hot, start_hot;
+    logic        start_held_pending, start_held_open, start_held_bad;
+    logic        grant_held_ready;
+
+    always_ff @(posedge clk) begin
+        start_hot          <= 16'h1 << start_queue;
+        start_held_pending <= pending[start_queue];
+        start_held_open    <= start_ok[start_queue];
+        start_held_bad     <= start_last < start_first;
+        grant_held_ready   <= ready_row[grant_queue] && running[grant_queue];
+    end
+
+    logic queue_running, queue_stopped;
+    assign queue_running = |(running & queue_hot);
+    assign queue_stopped = |(stopped & queue_hot);
 
     assign queue_ready       = ready_row & running & {16{link_up}};
     assign need              = need_row & running & {16{link_up}};
@@ -841,9 +863,14 @@ module desc_engine
 
     assign frame_here = frame_active && frame_queue == queue && state != S_FRAME_RELEASE;
 
-    // cleanup can start once nothing of the queue is left in flight
+    // Cleanup can start once nothing of the queue is left in flight. It is decided only in
+    // write-back states, where neither the queue nor the frame job changed in the cycle
+    // before, so the frame comparison is registered from the next queue.
+    logic back_frame_here;
+    always_ff @(posedge clk) back_frame_here <= frame_active && frame_queue == queue_next;
+
     assign cleanup_ready_now  = c_flags[F_CLEANUP] && c_frames == 7'd0 && c_reserved == 5'd0 &&
-                                !frame_here && c_wr_done == 5'd0;
+                                !back_frame_here && c_wr_done == 5'd0;
 
     // ------------------------------------------------------------------------
     // Host request channel
@@ -933,7 +960,7 @@ module desc_engine
                 end else begin
                     n_first_live = c_next_request;
                     n_done_next  = c_next_request;
-                    if (fenced[queue]) n_code = ERROR_LINK_DOWN[3:0];
+                    if (|(fenced & queue_hot)) n_code = ERROR_LINK_DOWN[3:0];
                 end
             end
 
@@ -954,7 +981,7 @@ module desc_engine
                         n_code                 = done_entry[16:13];
                         n_flags[F_FRAME_ERROR] = 1'b1;
                         n_flags[F_ERROR_WRITE] = 1'b1;
-                        stop_now               = !stopped[queue];
+                        stop_now               = !queue_stopped;
                         stop_code              = done_entry[16:13];
                         stop_consumer          = 1'b1;
                     end
@@ -1256,104 +1283,49 @@ module desc_engine
     always_comb begin
         write_next         = 1'b0;
         write_address_next = {queue, W_DOOR_TABLE_LO + {1'b0, step}};
-        write_data_next    = 36'h0;
         case (state)
-            S_DOOR: begin
-                write_next = 1'b1;
-                case (step[2:0])
-                    3'd0:    write_data_next = {4'h0, stage_table[31:0]};
-                    3'd1:    write_data_next = {4'h0, stage_table[63:32]};
-                    3'd2:    write_data_next = {4'h0, stage_queue_pair, stage_control, stage_last,
-                                               stage_first};
-                    3'd3:    write_data_next = {4'h0, stage_mac[31:0]};
-                    3'd4:    write_data_next = {4'h0, stage_queue_pair, stage_mac[47:32]};
-                    3'd5:    write_data_next = {4'h0, stage_interrupt_addr[31:0]};
-                    3'd6:    write_data_next = {4'h0, stage_interrupt_addr[63:32]};
-                    default: write_data_next = {4'h0, stage_interrupt_data};
-                endcase
-            end
+            S_DOOR: write_next = 1'b1;
 
             S_TAKE: begin
                 write_next         = step[4:1] != 4'b0000;
                 write_address_next = {queue, copy_target(step, stage_tail)};
-                if (step == 5'd7)
-                    write_data_next = {20'h0001, 16'h0001};    // power 1, hop count 1
-                else if (step == 5'd13)
-                    write_data_next = 36'h0;
-                else
-                    write_data_next = {step[4] || step[3:1] == 3'b111, ram_read_q[34:0]};
             end
 
             S_FETCH_ISSUE: begin
                 write_next         = host_open;
                 write_address_next = {queue, W_FETCH_POINTERS};
-                write_data_next    = {22'h0, fetch_last, fetch_index + {3'b0, plan_count}};
             end
 
             S_LINK_WRITE: begin
-                write_next = 1'b1;
+                write_next = step[2:0] < 3'd4 || link_moved;
                 case (step[2:0])
-                    3'd0: begin
-                        write_address_next = {queue, W_FETCH_TABLE_LO};
-                        write_data_next    = {4'h0, link_next[31:0]};
-                    end
-                    3'd1: begin
-                        write_address_next = {queue, W_FETCH_TABLE_HI};
-                        write_data_next    = {4'h0, link_next[63:32]};
-                    end
-                    3'd2: begin
-                        write_address_next = {queue, W_FETCH_POINTERS};
-                        write_data_next    = {22'h0, link_last[6:0], 7'd0};
-                    end
-                    3'd3: begin
-                        write_address_next = {queue, W_FETCH_HOPS};
-                        write_data_next    = {4'h0, power, hops};
-                    end
-                    3'd4: begin
-                        write_next         = link_moved;
-                        write_address_next = {queue, W_FETCH_CHECK_LO};
-                        write_data_next    = {4'h0, link_next[31:0]};
-                    end
-                    default: begin
-                        write_next         = link_moved;
-                        write_address_next = {queue, W_FETCH_CHECK_HI};
-                        write_data_next    = {4'h0, link_next[63:32]};
-                    end
+                    3'd0:    write_address_next = {queue, W_FETCH_TABLE_LO};
+                    3'd1:    write_address_next = {queue, W_FETCH_TABLE_HI};
+                    3'd2:    write_address_next = {queue, W_FETCH_POINTERS};
+                    3'd3:    write_address_next = {queue, W_FETCH_HOPS};
+                    3'd4:    write_address_next = {queue, W_FETCH_CHECK_LO};
+                    default: write_address_next = {queue, W_FETCH_CHECK_HI};
                 endcase
             end
 
             S_FRAME_LINK: begin
                 write_next         = 1'b1;
                 write_address_next = {queue, step[0] ? W_USE_TABLE_HI : W_USE_TABLE_LO};
-                write_data_next    = {4'h0, step[0] ? next_table[63:32] : next_table[31:0]};
             end
 
             S_FRAME_RECORD: begin
                 write_next         = 1'b1;
                 write_address_next = {queue, W_RING, c_ring_tail};
-                write_data_next    = {7'h0, count};
             end
 
             S_FRAME_STORE: begin
                 write_next         = 1'b1;
                 write_address_next = {queue, frame_word};
-                case (step[3:0])
-                    4'd0:    write_data_next = {12'h0, error_done, error_id, use_control, use_last,
-                                                use_index};
-                    4'd1:    write_data_next = {4'h0, segment_remote_address[31:0]};
-                    4'd2:    write_data_next = {4'h0, segment_remote_address[63:32]};
-                    4'd3:    write_data_next = {4'h0, segment_remote_key};
-                    4'd4:    write_data_next = {8'h0, segment_message_length};
-                    4'd5:    write_data_next = {8'h0, message_offset};
-                    4'd6:    write_data_next = {8'h0, segment_offset};
-                    default: write_data_next = {7'h0, count};
-                endcase
             end
 
             // a chain record holds the doorbell words 0, 1, 2, 5, 6 and 7
             S_BACK_CHAIN: begin
-                write_next      = step[4:1] != 4'b0000;
-                write_data_next = step == 5'd8 ? 36'h0 : ram_read_q;
+                write_next = step[4:1] != 4'b0000;
                 case (step[3:0])
                     4'd2:    write_address_next = {queue, W_BACK_TABLE_LO};
                     4'd3:    write_address_next = {queue, W_BACK_TABLE_HI};
@@ -1368,34 +1340,83 @@ module desc_engine
             S_BACK_HEAD: begin
                 write_next         = !ram_read_q[RECORD_CHAIN] && c_wr_done != 5'd0;
                 write_address_next = {queue, W_BACK_REMAINING};
-                write_data_next    = {7'h0, ram_read_q[28:0]};
             end
 
             S_BACK_STORE: begin
                 write_next = 1'b1;
                 case (step[1:0])
-                    2'd0: begin
-                        write_address_next = {queue, W_BACK_TABLE_LO};
-                        write_data_next    = {4'h0, back_table[31:0]};
-                    end
-                    2'd1: begin
-                        write_address_next = {queue, W_BACK_TABLE_HI};
-                        write_data_next    = {4'h0, back_table[63:32]};
-                    end
-                    2'd2: begin
-                        write_address_next = {queue, W_BACK_POINTERS};
-                        write_data_next    = {20'h0, back_control, back_last, back_index};
-                    end
-                    default: begin
-                        write_address_next = {queue, W_BACK_REMAINING};
-                        write_data_next    = {7'h0, remaining};
-                    end
+                    2'd0:    write_address_next = {queue, W_BACK_TABLE_LO};
+                    2'd1:    write_address_next = {queue, W_BACK_TABLE_HI};
+                    2'd2:    write_address_next = {queue, W_BACK_POINTERS};
+                    default: write_address_next = {queue, W_BACK_REMAINING};
                 endcase
             end
 
             default: ;
         endcase
     end
+
+    // Write data is an AND-OR of one-hot state and step terms. A binary step decoded
+    // inside a priority multiplexer of about thirty sources gave nine LUT levels.
+    logic [35:0] take_word, chain_word;
+    logic        take_chain;
+
+    assign take_chain = |step_hot[19:14];
+    assign take_word  = step_hot[7]  ? {20'h0001, 16'h0001} :    // power 1, hop count 1
+                        step_hot[13] ? 36'h0 : {take_chain, ram_read_q[34:0]};
+    assign chain_word = step_hot[8] ? 36'h0 : ram_read_q;
+
+    function automatic logic [35:0] gate(input logic select, input logic [35:0] data);
+        gate = {36{select}} & data;
+    endfunction
+
+    logic door, link, store, back;
+    assign door  = state == S_DOOR;
+    assign link  = state == S_LINK_WRITE;
+    assign store = state == S_FRAME_STORE;
+    assign back  = state == S_BACK_STORE;
+
+    assign write_data_next =
+        // doorbell
+        gate(door && step_hot[0], {4'h0, stage_table[31:0]}) |
+        gate(door && step_hot[1], {4'h0, stage_table[63:32]}) |
+        gate(door && step_hot[2], {4'h0, stage_queue_pair, stage_control, stage_last,
+                                   stage_first}) |
+        gate(door && step_hot[3], {4'h0, stage_mac[31:0]}) |
+        gate(door && step_hot[4], {4'h0, stage_queue_pair, stage_mac[47:32]}) |
+        gate(door && step_hot[5], {4'h0, stage_interrupt_addr[31:0]}) |
+        gate(door && step_hot[6], {4'h0, stage_interrupt_addr[63:32]}) |
+        gate(door && step_hot[7], {4'h0, stage_interrupt_data}) |
+        // take and chain record copies
+        gate(state == S_TAKE, take_word) |
+        gate(state == S_BACK_CHAIN, chain_word) |
+        gate(state == S_BACK_HEAD, {7'h0, ram_read_q[28:0]}) |
+        // fetch and walk
+        gate(state == S_FETCH_ISSUE, {22'h0, fetch_last, fetch_index + {3'b0, plan_count}}) |
+        gate(link && step_hot[0], {4'h0, link_next[31:0]}) |
+        gate(link && step_hot[1], {4'h0, link_next[63:32]}) |
+        gate(link && step_hot[2], {22'h0, link_last[6:0], 7'd0}) |
+        gate(link && step_hot[3], {4'h0, power, hops}) |
+        gate(link && step_hot[4], {4'h0, link_next[31:0]}) |
+        gate(link && step_hot[5], {4'h0, link_next[63:32]}) |
+        // frame job
+        gate(state == S_FRAME_LINK && step_hot[0], {4'h0, next_table[31:0]}) |
+        gate(state == S_FRAME_LINK && step_hot[1], {4'h0, next_table[63:32]}) |
+        gate(state == S_FRAME_RECORD, {7'h0, count}) |
+        gate(store && step_hot[0], {12'h0, error_done, error_id, use_control, use_last,
+                                    use_index}) |
+        gate(store && step_hot[1], {4'h0, segment_remote_address[31:0]}) |
+        gate(store && step_hot[2], {4'h0, segment_remote_address[63:32]}) |
+        gate(store && step_hot[3], {4'h0, segment_remote_key}) |
+        gate(store && step_hot[4], {8'h0, segment_message_length}) |
+        gate(store && step_hot[5], {8'h0, message_offset}) |
+        gate(store && step_hot[6], {8'h0, segment_offset}) |
+        gate(store && step_hot[7], {7'h0, count}) |
+        // write-back position
+        gate(back && step_hot[0], {4'h0, back_table[31:0]}) |
+        gate(back && step_hot[1], {4'h0, back_table[63:32]}) |
+        gate(back && step_hot[2], {20'h0, back_control, back_last, back_index}) |
+        gate(back && step_hot[3], {7'h0, remaining});
 
     always_comb begin
         if (state == S_FRAME_CACHE)
@@ -1464,13 +1485,17 @@ module desc_engine
     assign start_ready = state == S_DISPATCH && job == JOB_START;
     assign start_busy  = start_active;
     assign grant_taken = state == S_DISPATCH && job == JOB_FRAME && grant_valid &&
-                         grant_queue == job_queue && queue_ready[job_queue];
+                         grant_queue == job_queue && grant_held_ready && link_up;
 
     assign response_ready_job = frame_wait == WAIT_RESPONSE && response_held;
     assign reread_job         = back_waiting && reread_held;
     assign fetch_job          = fetch_any && free_any;
     assign frame_resume       = frame_wait == WAIT_FILL && frame_poke;
-    assign frame_start        = !frame_active && grant_valid && queue_ready[grant_queue];
+    // The grant is checked again in S_DISPATCH, so a grant held from the cycle before is
+    // enough to choose the frame job.
+    logic grant_ready_held;
+    always_ff @(posedge clk) grant_ready_held <= grant_valid && queue_ready[grant_queue];
+    assign frame_start        = !frame_active && grant_ready_held;
 
     assign fetch_open   = state == S_FETCH_ISSUE && host_open;
     assign fetch_queue  = queue;
@@ -1497,8 +1522,10 @@ module desc_engine
         if (reset) begin
             state              <= S_SWEEP;
             queue              <= 4'd15;
+            queue_hot          <= 16'h8000;
             sweep_first        <= 1'b1;
             step               <= 5'd0;
+            step_hot           <= 20'h1;
             read_back          <= 1'b0;
             read_back_step     <= 4'd0;
             read_valid         <= 1'b0;
@@ -1563,6 +1590,7 @@ module desc_engine
             read_valid      <= read_back;
             read_valid_step <= read_back_step;
             queue           <= queue_next;
+            queue_hot       <= 16'h1 << queue_next;
             fence_done     <= !link_up && state == S_IDLE && slots_empty && !host_request_valid &&
                               !request_valid &&
                               !segment_valid && !frame_active && !back_waiting;
@@ -1594,7 +1622,7 @@ module desc_engine
                 busy_row[flag_queue]  <= busy_next;
             end
             if (stop_now) begin
-                stop_held_allowed  <= stop_force || !stopped[queue];
+                stop_held_allowed  <= stop_force || !queue_stopped;
                 stop_held_epoch    <= stop_epoch;
                 stop_held_force    <= stop_force;
                 stop_held_code     <= stop_code;
@@ -1602,10 +1630,14 @@ module desc_engine
             end
             // a queue error drops the held doorbell
             if (stop_apply) begin
-                running[queue] <= 1'b0;
-                stopped[queue] <= 1'b1;
-                pending[queue] <= 1'b0;
-                if (stop_held_epoch) epoch[queue] <= epoch[queue] + 4'd1;
+                for (int q = 0; q < 16; q++) begin
+                    if (queue_hot[q]) begin
+                        running[q] <= 1'b0;
+                        stopped[q] <= 1'b1;
+                        pending[q] <= 1'b0;
+                        if (stop_held_epoch) epoch[q] <= epoch[q] + 4'd1;
+                    end
+                end
                 if (frame_active && frame_queue == queue) frame_poke <= 1'b1;
             end
 
@@ -1634,7 +1666,7 @@ module desc_engine
                     S_SWEEP: begin
                         sweep_first <= 1'b0;
                         if (sweep_reset && sweep_active && !sweep_first)
-                            stopped[queue] <= 1'b1;
+                            stopped <= stopped | queue_hot;
                         if (queue == 4'd15 && !sweep_first) begin
                             sweep_reset <= 1'b0;
                             state       <= S_IDLE;
@@ -1645,6 +1677,7 @@ module desc_engine
                     // row write waits for its flags
                     S_IDLE: begin
                         step         <= 5'd0;
+                        step_hot     <= 20'h1;
                         entry        <= 5'd0;
                         start_active <= 1'b0;
                         job          <= job_next;
@@ -1659,23 +1692,23 @@ module desc_engine
                         case (job)
                             JOB_DONE: state <= S_DONE_CHECK;
                             JOB_START: begin
-                                if (pending[job_queue]) begin
-                                    rejected[job_queue] <= 1'b1;
-                                    start_rejected      <= 1'b1;
-                                end else if (start_ok[job_queue]) begin
-                                    rejected[job_queue] <= 1'b0;
-                                    start_active        <= 1'b1;
-                                    if (start_last < start_first) begin
+                                if (start_held_pending) begin
+                                    rejected        <= rejected | start_hot;
+                                    start_rejected  <= 1'b1;
+                                end else if (start_held_open) begin
+                                    rejected        <= rejected & ~start_hot;
+                                    start_active    <= 1'b1;
+                                    if (start_held_bad) begin
                                         state <= S_START_BAD;
                                     end else begin
-                                        running[job_queue] <= 1'b1;
-                                        stopped[job_queue] <= 1'b0;
-                                        take_after_door    <= 1'b1;
-                                        state              <= S_DOOR;
+                                        running         <= running | start_hot;
+                                        stopped         <= stopped & ~start_hot;
+                                        take_after_door <= 1'b1;
+                                        state           <= S_DOOR;
                                     end
                                 end else begin
-                                    pending[job_queue]  <= 1'b1;
-                                    rejected[job_queue] <= 1'b0;
+                                    pending             <= pending | start_hot;
+                                    rejected            <= rejected & ~start_hot;
                                     start_active        <= 1'b1;
                                     take_after_door     <= 1'b0;
                                     state               <= S_DOOR;
@@ -1692,7 +1725,7 @@ module desc_engine
                             JOB_RESUME:   state <= S_FRAME_NEXT;
                             JOB_FRAME: begin
                                 // the scheduler holds its grant, so this is the chosen queue
-                                if (grant_valid && grant_queue == job_queue && queue_ready[job_queue]) begin
+                                if (grant_taken) begin
                                     frame_active  <= 1'b1;
                                     frame_queue   <= job_queue;
                                     frame_started <= 1'b0;
@@ -1722,8 +1755,10 @@ module desc_engine
                     // ----------------------------------------------------------------
                     S_DOOR: begin
                         step <= step + 5'd1;
+                        step_hot <= {step_hot[18:0], 1'b0};
                         if (step == 5'd7) begin
                             step  <= 5'd0;
+                            step_hot <= 20'h1;
                             state <= take_after_door ? S_TAKE : S_IDLE;
                         end
                     end
@@ -1731,14 +1766,15 @@ module desc_engine
                     // the doorbell pointers arrive at step 2 and decide the take at step 3
                     S_TAKE: begin
                         step <= step + 5'd1;
+                        step_hot <= {step_hot[18:0], 1'b0};
                         if (row_step) begin
                             stage_tail     <= c_ring_tail;
-                            pending[queue] <= 1'b0;
+                            pending <= pending & ~queue_hot;
                             if (take_bad) begin
                                 state <= S_START_BAD;
                             end else begin
-                                running[queue] <= 1'b1;
-                                stopped[queue] <= 1'b0;
+                                running <= running | queue_hot;
+                                stopped <= stopped & ~queue_hot;
                             end
                         end
                         if (step == 5'd19) state <= S_IDLE;
@@ -1752,6 +1788,7 @@ module desc_engine
                     S_FETCH_READ: begin
                         read_back <= 1'b1;
                         step      <= step + 5'd1;
+                        step_hot  <= {step_hot[18:0], 1'b0};
                         if (step == 5'd2) state <= S_FETCH_WAIT;
                     end
 
@@ -1773,12 +1810,13 @@ module desc_engine
                     // ----------------------------------------------------------------
                     // a queue that stopped or already failed a fetch drops what arrives
                     S_RETIRE_CHECK: begin
-                        retire_discard <= !running[queue] || c_fetch[1];
+                        retire_discard <= !queue_running || c_fetch[1];
                         state          <= S_RETIRE;
                     end
 
                     S_RETIRE: begin
                         step <= 5'd0;
+                        step_hot <= 20'h1;
                         if (row_write) begin
                             if (frame_active && frame_queue == queue) frame_poke <= 1'b1;
                             state <= S_IDLE;
@@ -1804,11 +1842,13 @@ module desc_engine
                     S_LINK_READ: begin
                         read_back <= 1'b1;
                         step      <= step + 5'd1;
+                        step_hot  <= {step_hot[18:0], 1'b0};
                         if (step == 5'd2) state <= S_LINK_WAIT;
                     end
 
                     S_LINK_WAIT: begin
                         step <= 5'd0;
+                        step_hot <= 20'h1;
                         if (!read_back && !read_valid) state <= S_LINK_WALK;
                     end
 
@@ -1817,6 +1857,7 @@ module desc_engine
 
                     S_LINK_WRITE: begin
                         step <= step + 5'd1;
+                        step_hot <= {step_hot[18:0], 1'b0};
                         if (step == 5'd5) state <= S_RETIRE_DONE;
                     end
 
@@ -1831,6 +1872,7 @@ module desc_engine
                     S_FRAME_LOAD: begin
                         read_back <= 1'b1;
                         step      <= step + 5'd1;
+                        step_hot  <= {step_hot[18:0], 1'b0};
                         if (step == 5'd9) state <= S_FRAME_LOAD_WAIT;
                     end
 
@@ -1838,9 +1880,10 @@ module desc_engine
 
                     S_FRAME_NEXT: begin
                         step       <= 5'd0;
+                        step_hot   <= 20'h1;
                         frame_poke <= 1'b0;
                         frame_wait <= WAIT_NONE;
-                        if (!running[queue]) begin
+                        if (!queue_running) begin
                             state <= frame_started ? S_FRAME_FILLER : S_FRAME_RELEASE;
                         end else if (c_filled == 5'd0) begin
                             if (fetch_finished) begin
@@ -1865,6 +1908,7 @@ module desc_engine
 
                     S_FRAME_CACHE: begin
                         step <= step + 5'd1;
+                        step_hot <= {step_hot[18:0], 1'b0};
                         if (step == 5'd1) state <= S_FRAME_CACHE_WAIT;
                     end
 
@@ -1876,6 +1920,7 @@ module desc_engine
 
                     S_FRAME_CHECK: begin
                         step           <= 5'd0;
+                        step_hot       <= 20'h1;
                         end_of_frame   <= 1'b0;
                         record_pending <= 1'b0;
                         if (judged_code != ERROR_NONE[3:0]) begin
@@ -1908,6 +1953,7 @@ module desc_engine
 
                     S_FRAME_ADVANCE: begin
                         step <= 5'd0;
+                        step_hot <= 20'h1;
                         if (walk_error) begin
                             // a completed work request is recorded first, an open frame closed
                             error_pending <= 1'b1;
@@ -1928,6 +1974,7 @@ module desc_engine
 
                     S_FRAME_LINK: begin
                         step <= step + 5'd1;
+                        step_hot <= {step_hot[18:0], 1'b0};
                         if (step == 5'd1)
                             state <= record_pending ? S_FRAME_RECORD :
                                      end_of_frame ? S_FRAME_END : S_FRAME_NEXT;
@@ -1940,18 +1987,20 @@ module desc_engine
 
                     S_FRAME_END: begin
                         step  <= 5'd0;
+                        step_hot <= 20'h1;
                         state <= S_FRAME_STORE;
                     end
 
                     S_FRAME_STORE: begin
                         step <= step + 5'd1;
+                        step_hot <= {step_hot[18:0], 1'b0};
                         if (step == 5'd7) state <= S_FRAME_RELEASE;
                     end
 
                     S_FRAME_RELEASE: begin
                         frame_active <= 1'b0;
                         frame_wait   <= WAIT_NONE;
-                        if (chain_ended && !error_pending) running[queue] <= 1'b0;
+                        if (chain_ended && !error_pending) running <= running & ~queue_hot;
                         state <= S_IDLE;
                     end
 
@@ -1968,6 +2017,7 @@ module desc_engine
                     // ----------------------------------------------------------------
                     S_BACK_START: begin
                         step <= 5'd0;
+                        step_hot <= 20'h1;
                         if (c_flags[F_BACK_BUSY]) begin
                             state <= S_BACK_LOAD;
                         end else if (c_ring_count != 5'd0) begin
@@ -1988,6 +2038,7 @@ module desc_engine
 
                     S_BACK_HEAD: begin
                         step <= 5'd0;
+                        step_hot <= 20'h1;
                         if (ram_read_q[RECORD_CHAIN]) begin
                             state <= S_BACK_CHAIN;
                         end else if (c_wr_done != 5'd0) begin
@@ -2004,17 +2055,20 @@ module desc_engine
 
                     S_BACK_CHAIN: begin
                         step <= step + 5'd1;
+                        step_hot <= {step_hot[18:0], 1'b0};
                         if (row_step) state <= S_IDLE;
                     end
 
                     S_BACK_LOAD: begin
                         read_back <= 1'b1;
                         step      <= step + 5'd1;
+                        step_hot  <= {step_hot[18:0], 1'b0};
                         if (step == 5'd6) state <= S_BACK_LOAD_WAIT;
                     end
 
                     S_BACK_LOAD_WAIT: begin
                         step <= 5'd0;
+                        step_hot <= 20'h1;
                         if (!read_back && !read_valid)
                             state <= !error_job ? S_BACK_BOUND :
                                      error_frame ? S_BACK_REREAD : S_BACK_ERROR;
@@ -2071,11 +2125,13 @@ module desc_engine
 
                     S_BACK_ADVANCE: begin
                         step  <= 5'd0;
+                        step_hot <= 20'h1;
                         state <= S_BACK_STORE;
                     end
 
                     S_BACK_STORE: begin
                         step <= step + 5'd1;
+                        step_hot <= {step_hot[18:0], 1'b0};
                         if (row_step) state <= S_IDLE;
                     end
 
@@ -2121,12 +2177,13 @@ module desc_engine
     end
 
     always_ff @(posedge clk) begin
-        if (state == S_IDLE && job_next == JOB_DONE) done_entry <= done_head[16:4];
+        // loaded in every idle cycle, so the last one before S_DISPATCH holds the job's entry
+        if (state == S_IDLE) done_entry <= done_head[16:4];
         if (state == S_DONE_CHECK) done_live <= done_entry[11:4] - c_first_live < 8'd128;
         if (state == S_DONE_CHECK) begin
             done_before  <= done_gap[6:0];
             done_replace <= done_entry[16:13] != 4'd0 &&
-                            (!stopped[queue] || (c_flags[F_FRAME_ERROR] && done_gap <= {1'b0, c_frames}));
+                            (!queue_stopped || (c_flags[F_FRAME_ERROR] && done_gap <= {1'b0, c_frames}));
         end
 
         // host requests
@@ -2199,7 +2256,7 @@ module desc_engine
         end
 
         // retirement and the walk
-        if (state == S_IDLE && job_next == JOB_RETIRE) begin
+        if (state == S_IDLE) begin
             retire_held_slot  <= retire_slot;
             retire_held_entry <= retire_entry;
             retire_held_count <= retire_count;

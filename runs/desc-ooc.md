@@ -76,8 +76,81 @@ which selects among about thirty sources by state and step, and from the job
 choice into the per-queue running, pending and stopped flags. Both would need
 a registered source select to gain a further level.
 
-## 4 Not checked
+## 4 Sequencer pipelining
+
+The registered QUEUE_STATUS word was added to the engine after the runs
+above, and the same commands on that tree gave 130.80, 127.08, 117.91,
+131.98 and 133.37 MHz on seeds 1 to 5. The critical paths of all five seeds
+were read (reports in `build/desc/closure/`). Seeds 1 and 2 ran from `step`
+into `ram_write_data`, where the binary step was decoded inside a priority
+multiplexer of about thirty sources. Seeds 3 to 5 ran from `queue`, `step`
+and the START logic into the per-queue flags and the registered job choices.
+There the START dispatch indexed `pending` and the START condition by the
+job queue and compared the START pointers, the stop of a queue indexed
+`stopped` by the binary queue, and the frame job indexed `queue_ready` by
+the grant. Each path had eight or nine logic levels, with routing between 70
+and 78 % of the delay.
+
+```
+seed 3 before: 8 logic levels, 1.84 ns logic, 6.65 ns routing,
+               engine.queue -> per-queue flag register
+seed 2 before: engine.step -> engine.ram_write_data, 1.84 ns logic, 6.03 ns routing
+```
+
+The engine was changed in the following ways:
+
+1. A one-hot copy of `step` (`step_hot`) is advanced and cleared with `step`,
+   and the state RAM write data is an AND-OR of one-hot state and step terms.
+2. The current queue is kept one-hot as well (`queue_hot`), and `running`,
+   `pending`, `stopped` and `fenced` are read and written through it.
+3. The START decision (pending and START condition of the START queue, the
+   pointer compare and the one-hot START queue) and the readiness of the
+   granted queue are registered in every cycle and used in `S_DISPATCH`.
+   Nothing they read changes between `S_IDLE` and `S_DISPATCH`, and the START
+   inputs are held while `start_valid` waits.
+4. The frame job is chosen from the grant and queue readiness of the cycle
+   before. The grant is checked again in `S_DISPATCH`, so a stale choice costs
+   two idle cycles and never starts a frame. This is the only change of
+   cycle timing.
+5. The frame comparison of the write-back cleanup is registered from the next
+   queue, and the fetch retirement and the frame completion entry are loaded
+   in every idle cycle instead of only when their job is chosen.
+6. The row bypass is limited to a fence, because `S_DISPATCH` follows an idle
+   cycle that writes no row and the sweep never loads the row it has just
+   written.
+
+The table gives the last post-route Fmax line of each seed.
+
+| Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|------|--------|--------|--------|--------|--------|
+| before, registered status word | 130.80 MHz | 127.08 MHz | 117.91 MHz | 131.98 MHz | 133.37 MHz |
+| changes 1 to 5 | 131.30 MHz | 141.40 MHz | 136.72 MHz | 134.05 MHz | 141.52 MHz |
+| changes 1 to 6 | 143.25 MHz | 144.38 MHz | 142.86 MHz | 137.46 MHz | 145.37 MHz |
+
+In the middle row seed 1 still ran from `job_queue` through the next-queue
+multiplexer, the row bypass compare and the LUT RAM read into `c_code`. With
+the bypass limited to a fence, the worst path of seed 1 runs from `count`
+into `judged_code` (143.25 MHz), and that of seeds 2 to 5 from
+`slots.write_word` into `protocol_error` of `desc_slots` (137.46 to
+145.37 MHz), which the engine changes did not touch. The descriptor unit
+now synthesizes to 4,587 LUT4 and 3,227 FF, against 4,649 and 3,169 before.
+
+The smoke tests (`python3 tests/rtl/desc/run.py`) pass 14 of 14. A
+simulation copy of the engine with checks added compared `step_hot`,
+`queue_hot`, the registered START decision, the grant check, the cleanup
+frame comparison and the row bypass with the expressions they replace in
+every cycle of the 14 tests, and none differed. The copy was seen to fail
+when its step copy was cleared to step 1 instead of step 0, and
+single_queue_chain then failed as well. Verilator `-Wall`, Icarus `-g2012`
+and Yosys `read_slang` report nothing new.
+
+## 5 Not checked
 
 Hold was not checked: these logs contain no hold analysis. The units were not
 placed with the rest of the design, so the routes to the link, splitter and
 transport are not in these figures.
+
+The changed engine was placed only out of context with the five seeds above.
+The changes were not checked by a formal equivalence tool, and the checks of
+the simulation copy cover only the cases the smoke tests reach. The
+`desc_slots` path now limiting seeds 2 to 5 was not worked on.
