@@ -138,9 +138,11 @@ Domain in reset      Outcome
 ``eth_tx_clk``       Only with core reset (same PLL). Frame FIFOs are reset on both sides. A
                      frame that is being sent is cut short on the wire with a bad FCS, and the
                      peer drops it.
-``eth_rx_clk[p]``    MAC receiver p and both sides of ACK FIFO p are reset. Port p goes on
-                     sending, its unacknowledged frames time out (Section 7.6), and the other
-                     ports never wait on it.
+``eth_rx_clk[p]``    MAC receiver p and both sides of ACK FIFO p are reset, and port p's six
+                     receive counters are cleared. Register accesses to those counters are
+                     refused while the core sees the reset, which must last at least 8
+                     ``core_clk`` cycles. Port p goes on sending, its unacknowledged frames
+                     time out (Section 7.6), and the other ports never wait on it.
 ``clk_ref``          Board reset only, which resets every domain.
 ===================  ==========================================================================
 
@@ -1264,6 +1266,9 @@ Frame FIFO p, read and sent       eth_tx_clk                  core_clk         t
 ACK FIFO p                        eth_rx_clk[p]               core_clk         async FIFO, 16 entries, two Gray
                                                                                pointers
 PORT_MAC p                        core_clk                    eth_rx_clk[p]    two-flop, static levels
+Receive event counts p            eth_rx_clk[p]               core_clk         2-bit Gray count per event type
+Receive reset level p             eth_rx_clk[p]               core_clk         two-flop
+Core reset into receive domain p  core_clk                    eth_rx_clk[p]    reset synchronizer
 Watchdog toggles                  link_rx_clk, RXC            clk_ref          two-flop
 Clock status                      clk_ref                     core_clk         two-flop, static levels
 MDIO and flash                    clk_ref                     core_clk         handshake
