@@ -12,7 +12,9 @@ module clocks (
     output logic core_pll_locked
 );
 
-    // Unused PLL outputs are left open on purpose.
+    // Unused PLL outputs are left open on purpose. The output enables of the
+    // used outputs are tied high so that the outputs run whatever the
+    // dynamic-enable setting, and the simulation models gate on them.
 
     // ------------------------------------------------------------------------
     // PLL A: 25 MHz x 24 = 600 MHz VCO, 300 MHz out
@@ -50,8 +52,8 @@ module clocks (
         .PHASESTEP    (1'b1),
         .PHASELOADREG (1'b1),
         .PLLWAKESYNC  (1'b0),
-        .ENCLKOP      (1'b0),
-        .ENCLKOS      (1'b0),
+        .ENCLKOP      (1'b1),
+        .ENCLKOS      (1'b1),
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .LOCK         (link_tx_pll_locked),
@@ -101,8 +103,8 @@ module clocks (
         .PHASESTEP    (1'b1),
         .PHASELOADREG (1'b1),
         .PLLWAKESYNC  (1'b0),
-        .ENCLKOP      (1'b0),
-        .ENCLKOS      (1'b0),
+        .ENCLKOP      (1'b1),
+        .ENCLKOS      (1'b1),
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .LOCK         (core_pll_locked),
