@@ -287,6 +287,14 @@ module port_engine #(
     // ------------------------------------------------------------------------
     // Host request merge
     // ------------------------------------------------------------------------
+    logic         merged_valid;
+    logic         merged_ready;
+    logic         merged_write;
+    logic [11:0]  merged_tag;
+    logic [63:0]  merged_address;
+    logic [9:0]   merged_length;
+    logic [31:0]  merged_data;
+
     host_request_arbiter request_arbiter (
         .clk                  (core_clk),
         .reset                (core_reset),
@@ -304,13 +312,33 @@ module port_engine #(
         .split_address        (split_request_address),
         .split_length         (split_request_length),
         .split_data           (split_request_data),
-        .host_request_valid   (host_request_valid),
-        .host_request_ready   (host_request_ready),
-        .host_request_write   (host_request_write),
-        .host_request_tag     (host_request_tag),
-        .host_request_address (host_request_address),
-        .host_request_length  (host_request_length),
-        .host_request_data    (host_request_data)
+        .host_request_valid   (merged_valid),
+        .host_request_ready   (merged_ready),
+        .host_request_write   (merged_write),
+        .host_request_tag     (merged_tag),
+        .host_request_address (merged_address),
+        .host_request_length  (merged_length),
+        .host_request_data    (merged_data)
+    );
+
+    host_request_slice request_slice (
+        .clk         (core_clk),
+        .reset       (core_reset),
+        .flush       (link_down || !link_up),
+        .in_valid    (merged_valid),
+        .in_ready    (merged_ready),
+        .in_write    (merged_write),
+        .in_tag      (merged_tag),
+        .in_address  (merged_address),
+        .in_length   (merged_length),
+        .in_data     (merged_data),
+        .out_valid   (host_request_valid),
+        .out_ready   (host_request_ready),
+        .out_write   (host_request_write),
+        .out_tag     (host_request_tag),
+        .out_address (host_request_address),
+        .out_length  (host_request_length),
+        .out_data    (host_request_data)
     );
 
     // ------------------------------------------------------------------------
