@@ -1,0 +1,204 @@
+# ============================================================================
+# Makefile : top-level testbench of rnic_top
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TB          := $(ROOT)/tests/tb
+BUILD       := $(ROOT)/build/tb
+PYTHON      ?= python3
+YOSYS_SHARE ?= /usr/local/share/yosys
+YOSYS_ECP5  ?= $(YOSYS_SHARE)/ecp5
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+FILE_LISTS := $(sort $(wildcard $(ROOT)/rtl/*/files.f)) $(wildcard $(ROOT)/rtl/hlink/cpl_router.f)
+RTL        := $(shell cd $(ROOT) && cat $(FILE_LISTS) /dev/null | sed -e 's/\#.*//' \
+                | awk 'NF && !seen[$$1]++ { print "$(ROOT)/" $$1 }')
+# The top level has no file list of its own yet; its folder is taken whole.
+ifeq ($(wildcard $(ROOT)/rtl/top/files.f),)
+RTL        += $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
+$(info tb: rtl/top/files.f missing, using rtl/top/*.sv)
+endif
+RTL_DIRS   := $(sort $(dir $(RTL)))
+SIM_MODELS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.sv $(ROOT)/sim/ecp5/*.v))
+HARNESS    := $(TB)/tb_clock.sv $(TB)/tb_packet_source.sv $(TB)/tb_packet_sink.sv \
+              $(TB)/models/bridge_phy.sv $(TB)/models/rgmii_phy.sv $(TB)/models/spi_flash.sv \
+              $(TB)/tb_top.sv
+NETLIST    := $(ROOT)/build/synth/rnic_top_netlist.v
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+SHORT_TESTS := test_single_frame_smoke test_short_frames
+ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_every_offset \
+               test_error_completion_one_queue test_completion_timeout_retrains \
+               test_chain_loops test_table_ring_restart test_third_start_rejected \
+               test_corrupt_completion_never_sent test_reset_domain_mid_traffic_core \
+               test_reset_domain_mid_traffic_link_rx test_reset_domain_mid_traffic_link_tx \
+               test_reset_domain_mid_traffic_eth_rx test_fence_then_start_new_generation \
+               test_bad_magic test_zero_length test_length_mismatch \
+               test_status_writeback_done_all test_link_drop_mid_message \
+               test_board_reset_clears_generation test_flash_golden_protected \
+               test_mdio_frames test_counters_match_traffic
+RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_segments_128 \
+               test_rate_segments_64
+
+empty       :=
+space       := $(empty) $(empty)
+test_filter  = (^|\.)($(subst $(space),|,$(strip $(1))))\Z
+
+VERILATOR_ARGS := --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+                  -Wno-INITIALDLY -Wno-STMTDLY -Wno-ZERODLY $(addprefix +incdir+,$(RTL_DIRS))
+TB_JOBS        ?= 2
+BUILD_OPT      := OPT_FAST=-O1 OPT_SLOW=-O0 -j$(TB_JOBS)
+PYTHONPATH_TB  := $(TB):$(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
+
+# ----------------------------------------------------------------------------
+# Verilator build and cocotb run
+# ----------------------------------------------------------------------------
+
+# The simulator is built here rather than by cocotb's makefiles, because they
+# make every signal of the design public, which triples the C++ and its
+# compile time. harness.vlt makes public only what the tests reach.
+COCOTB_LIB   = $(shell cocotb-config --lib-dir)
+COCOTB_SHARE = $(shell cocotb-config --share)
+
+# verilate BUILD-NAME, sources, extra arguments, C++ optimization (default BUILD_OPT)
+define verilate
+	@mkdir -p $(BUILD)/$(1)
+	verilator -cc --exe -Mdir $(BUILD)/$(1)/obj --top-module tb_top --vpi --prefix Vtop -o Vtop \
+	    --timescale 1ps/1fs -j $(TB_JOBS) $(VERILATOR_ARGS) $(3) $(TB)/harness.vlt \
+	    -LDFLAGS "-Wl,-rpath,$(COCOTB_LIB) -L$(COCOTB_LIB) -lcocotbvpi_verilator" \
+	    $(2) $(COCOTB_SHARE)/lib/verilator/verilator.cpp > $(BUILD)/$(1)/verilate.log 2>&1 \
+	    || { grep -E '%Error' $(BUILD)/$(1)/verilate.log | head -40 >&2; exit 1; }
+	$(MAKE) -s -C $(BUILD)/$(1)/obj -f Vtop.mk $(or $(4),$(BUILD_OPT)) > $(BUILD)/$(1)/compile.log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/compile.log >&2; exit 1; }
+endef
+
+# run RUN-NAME, BUILD-NAME, tests, test module, wall-clock limit per test in seconds
+#
+# Every test runs in a simulator process of its own, so that no state left in
+# the models by one test reaches the next.
+define cocotb_run
+	rm -rf $(BUILD)/$(1)/results
+	@for test in $(3); do \
+	    mkdir -p $(BUILD)/$(1)/results/$$test; \
+	    echo "tb: $(1): $$test"; \
+	    ( cd $(BUILD)/$(1)/results/$$test && \
+	      GPI_USERS="$$(cocotb-config --libpython);$$(cocotb-config --pygpi-entry-point)" \
+	      PYGPI_PYTHON_BIN="$$(cocotb-config --python-bin)" PYTHONPATH=$(PYTHONPATH_TB) \
+	      COCOTB_TEST_MODULES=$(4) COCOTB_TOPLEVEL=tb_top TOPLEVEL_LANG=verilog \
+	      COCOTB_TEST_FILTER="(^|\.)$$test\Z" COCOTB_RESULTS_FILE=$$PWD/results.xml \
+	      TB_BUILD=$(BUILD) timeout --foreground $(5) $(BUILD)/$(2)/obj/Vtop $(TB_PLUSARGS) \
+	      > run.log 2>&1 ) \
+	      || echo "tb: $$test: simulator ended with status $$?" \
+	      | tee -a $(BUILD)/$(1)/results/$$test/run.log; \
+	done
+	$(PYTHON) $(TB)/scripts/check_results.py $(BUILD)/$(1)/results $(3)
+endef
+
+SIM_SOURCES     = $(SIM_MODELS) $(RTL) $(HARNESS)
+STANDIN_SOURCES = $(TB)/standin/rnic_standin.sv $(HARNESS)
+
+$(BUILD)/verilator/obj/Vtop: $(SIM_SOURCES) $(TB)/harness.vlt | rtl-present
+	$(call verilate,verilator,$(SIM_SOURCES))
+
+$(BUILD)/standin/obj/Vtop: $(STANDIN_SOURCES) $(TB)/harness.vlt
+	$(call verilate,standin,$(STANDIN_SOURCES),-DTB_NO_FLASH)
+
+$(BUILD)/coverage/obj/Vtop: $(SIM_SOURCES) $(TB)/harness.vlt | rtl-present
+	$(call verilate,coverage,$(SIM_SOURCES),--coverage-line)
+
+.PHONY: short all rates netlist netlist-run coverage fourstate standin units rtl-present clean
+
+short: units $(BUILD)/verilator/obj/Vtop
+	$(call cocotb_run,short,verilator,$(SHORT_TESTS),test_top,600)
+
+all: $(BUILD)/verilator/obj/Vtop
+	$(call cocotb_run,all,verilator,$(ALL_TESTS),test_top,2400)
+
+rates: $(BUILD)/verilator/obj/Vtop
+	rm -f $(BUILD)/rates.json
+	$(call cocotb_run,rates,verilator,$(RATE_TESTS),test_top,14400)
+	$(PYTHON) $(TB)/scripts/check_rates.py $(BUILD)/rates.json
+
+rtl-present:
+	@test -f $(ROOT)/rtl/top/rnic_top.sv || { echo "tb: rtl/top/rnic_top.sv does not exist" >&2; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Harness checks without the RTL
+# ----------------------------------------------------------------------------
+
+units:
+	cd $(TB) && $(PYTHON) -m pytest -q -p no:cacheprovider test_harness_units.py
+
+standin: $(BUILD)/standin/obj/Vtop
+	$(call cocotb_run,standin,standin,test_standin_register_access test_standin_frame_loopback test_standin_retrain,test_standin,600)
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# Failing tests do not stop the figure, which counts whatever ran.
+coverage: $(BUILD)/coverage/obj/Vtop
+	-$(call cocotb_run,coverage,coverage,$(ALL_TESTS),test_top,3600)
+	ls $(BUILD)/coverage/results/*/coverage.dat > /dev/null \
+	    || { echo "tb: no test wrote coverage.dat" >&2; exit 1; }
+	cd $(BUILD)/coverage && rm -rf annotated && \
+	    verilator_coverage --write merged.dat results/*/coverage.dat && \
+	    verilator_coverage --annotate annotated --annotate-min 1 --write-info coverage.info merged.dat
+	$(PYTHON) $(TB)/scripts/coverage_figure.py $(BUILD)/coverage/coverage.info $(ROOT)/rtl \
+	    --target 90 --out $(BUILD)/coverage/summary.txt
+
+# ----------------------------------------------------------------------------
+# Netlist smoke test
+# ----------------------------------------------------------------------------
+
+# Cells that Yosys's ECP5 simulation library defines are taken from it, and
+# the project's models fill in the I/O and clock primitives it leaves out.
+# simcells.v covers the generic tristate buffers that synthesis leaves on the
+# bidirectional pins.
+NETLIST_MODELS = $(foreach model,$(SIM_MODELS),$(if $(shell grep -qE \
+    "^\s*module\s+$(basename $(notdir $(model)))\b" $(YOSYS_ECP5)/cells_sim.v \
+    $(YOSYS_ECP5)/*.vh && echo defined),,$(model)))
+
+$(NETLIST): $(ROOT)/build/synth/rnic_top.json
+	yosys -q -p "read_json $<; write_verilog -noattr $@"
+
+# The flattened netlist gives about 200 MB of C++, which is compiled without
+# optimization because the compile, not the short run, dominates.
+NETLIST_OPT     = OPT_FAST=-O0 OPT_SLOW=-O0 -j$(TB_JOBS)
+NETLIST_SOURCES = $(YOSYS_ECP5)/cells_sim.v $(YOSYS_SHARE)/simcells.v $(NETLIST_MODELS) $(NETLIST) \
+                  $(HARNESS)
+
+$(BUILD)/netlist/obj/Vtop: $(NETLIST) $(HARNESS) $(TB)/harness.vlt
+	$(call verilate,netlist,$(NETLIST_SOURCES),+incdir+$(YOSYS_ECP5) -DTB_NO_FLASH,$(NETLIST_OPT))
+
+# The root synthesis keeps its own content stamps, so it reruns only on a change.
+netlist: rtl-present
+	$(MAKE) -C $(ROOT) synth
+	$(MAKE) -f $(TB)/Makefile netlist-run
+
+netlist-run: $(BUILD)/netlist/obj/Vtop
+	$(call cocotb_run,netlist,netlist,test_single_frame_smoke,test_top,3600)
+
+# ----------------------------------------------------------------------------
+# Four-state run
+# ----------------------------------------------------------------------------
+
+fourstate: rtl-present
+	@mkdir -p $(BUILD)/fourstate
+	iverilog -g2012 -o $(BUILD)/fourstate/tb.vvp -s tb_fourstate $(addprefix -I,$(RTL_DIRS)) \
+	    $(SIM_MODELS) $(RTL) $(TB)/tb_clock.sv $(TB)/tb_fourstate.sv \
+	    2>&1 | tee $(BUILD)/fourstate/compile.log
+	timeout --foreground 3600 vvp -n $(BUILD)/fourstate/tb.vvp $(if $(filter fourstate-x,$(TB_PLANT)),+plant_x) \
+	    | tee $(BUILD)/fourstate/run.log
+	grep -q '^fourstate: pass' $(BUILD)/fourstate/run.log
+
+clean:
+	rm -rf $(BUILD)

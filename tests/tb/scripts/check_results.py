@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_results.py : every named cocotb test ran and passed
+# ============================================================================
+
+import sys
+import xml.etree.ElementTree as ElementTree
+from pathlib import Path
+
+
+def outcome_of(path, name):
+    """passed, failed, skipped or the reason the test did not run."""
+    if not path.is_file():
+        return "not run (no results file)"
+    try:
+        root = ElementTree.parse(path).getroot()
+    except ElementTree.ParseError as error:
+        return f"not run (results file does not parse: {error})"
+    for case in root.iter("testcase"):
+        if case.get("name", "") != name:
+            continue
+        if case.find("failure") is not None or case.find("error") is not None:
+            return "failed"
+        if case.find("skipped") is not None:
+            return "skipped"
+        return "passed"
+    return "not run (absent from the results file)"
+
+
+def main(argv):
+    if len(argv) < 3:
+        print("usage: check_results.py RESULTS_DIR TEST...", file=sys.stderr)
+        return 2
+    folder, wanted = Path(argv[1]), argv[2:]
+    passed = failed = 0
+    for name in wanted:
+        state = outcome_of(folder / name / "results.xml", name)
+        print(f"  {name:45s} {state}")
+        if state == "passed":
+            passed += 1
+        else:
+            failed += 1
+            log = folder / name / "run.log"
+            if log.is_file():
+                lines = [line for line in log.read_text(errors="replace").splitlines()
+                         if "Error" in line or "ERROR" in line]
+                for line in lines[:6]:
+                    print(f"      {line.strip()[:200]}")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

@@ -1,0 +1,305 @@
+// ============================================================================
+// tb_top.sv : top-level harness of rnic_top
+// ============================================================================
+
+`timescale 1ps / 1fs
+
+module tb_top #(
+    // clock offsets, each clock with its own
+    parameter real REF_PPM          = 100.0,
+    parameter real REF_WANDER_PPM   = 60.0,
+    parameter real REF_WANDER_US    = 37.0,
+    parameter int  LINK_PPM         = -120,
+    parameter real LINK_WANDER_PPM  = 80.0,
+    parameter real LINK_WANDER_US   = 23.0,
+    parameter real RXC0_PPM         = 150.0,
+    parameter real RXC1_PPM         = -150.0,
+    parameter real RXC2_PPM         = 100.0,
+    parameter real RXC3_PPM         = -60.0,
+
+    // data lane skew against the frame lane, lane i in [16i+15:16i]; lanes 4,
+    // 7 and 10 are more than a UI off
+    parameter logic [12*16-1:0] LANE_SKEW_PS = {
+        16'sd150,  16'sd5100, 16'sd60,   16'sd180,  -16'sd3400, 16'sd60,
+        -16'sd120, 16'sd2200, -16'sd40,  16'sd90,   -16'sd200,  16'sd150
+    }
+) (
+    // driven by the testbench, zero is normal operation
+    input  logic               reset_n,
+    input  logic               link_alert,
+    input  logic               link_clock_stop,
+    input  logic               link_manual_credits,
+    input  logic signed [31:0] link_ppm_offset,
+    input  logic [3:0]         rxc_stop
+);
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+    logic clk_ref;
+    logic tb_clk;
+
+    tb_clock #(
+        .FREQUENCY_MHZ (25.0),
+        .OFFSET_PPM    (REF_PPM),
+        .WANDER_PPM    (REF_WANDER_PPM),
+        .WANDER_US     (REF_WANDER_US)
+    ) ref_clock (
+        .enable (1'b1),
+        .clk    (clk_ref)
+    );
+
+    // Packets pass between Python and the bridge model one byte per tb_clk,
+    // so it runs above the 900 MB/s of the receive link.
+    tb_clock #(
+        .FREQUENCY_MHZ (1000.0)
+    ) packet_clock (
+        .enable (1'b1),
+        .clk    (tb_clk)
+    );
+
+    // The forwarded link clock wanders around its offset.
+    logic signed [31:0] link_ppm;
+    real                link_phase;
+
+    initial begin
+        link_ppm   = 0;
+        link_phase = 0.0;
+        forever begin
+            #(100ns);
+            link_phase = link_phase + 0.1 / LINK_WANDER_US;
+            if (link_phase >= 1.0) link_phase = link_phase - 1.0;
+            link_ppm = link_ppm_offset + 32'(int'(LINK_WANDER_PPM * ((link_phase < 0.5)
+                                                  ? (4.0 * link_phase - 1.0)
+                                                  : (3.0 - 4.0 * link_phase))));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Adapter
+    // ------------------------------------------------------------------------
+    logic [3:0]  led_n;
+    logic        link_rx_clk_p;
+    logic        link_rx_frame_p;
+    logic [11:0] link_rx_data_p;
+    logic        link_tx_clk_p;
+    logic        link_tx_frame_p;
+    logic [3:0]  link_tx_data_p;
+    logic        link_reset_n;
+    logic        link_alert_n;
+    logic [3:0]  eth_txc;
+    logic [3:0]  eth_tx_ctl;
+    logic [15:0] eth_txd;
+    logic [3:0]  eth_rxc;
+    logic [3:0]  eth_rx_ctl;
+    logic [15:0] eth_rxd;
+    logic [1:0]  eth_mdc;
+    wire  [1:0]  eth_mdio;
+    logic [3:0]  eth_reset_n;
+    logic [3:0]  eth_int_n;
+    logic        flash_cs_n;
+    wire  [3:0]  flash_dq;
+
+    assign eth_int_n = 4'hF;
+
+    // board pull-ups on the open-drain and idle-high lines; no PHY answers on MDIO
+    pullup (eth_mdio[0]);
+    pullup (eth_mdio[1]);
+    pullup (flash_dq[0]);
+    pullup (flash_dq[1]);
+    pullup (flash_dq[2]);
+    pullup (flash_dq[3]);
+
+    rnic_top dut (
+        .clk_ref         (clk_ref),
+        .reset_n         (reset_n),
+        .led_n           (led_n),
+        .link_rx_clk_p   (link_rx_clk_p),
+        .link_rx_frame_p (link_rx_frame_p),
+        .link_rx_data_p  (link_rx_data_p),
+        .link_tx_clk_p   (link_tx_clk_p),
+        .link_tx_frame_p (link_tx_frame_p),
+        .link_tx_data_p  (link_tx_data_p),
+        .link_reset_n    (link_reset_n),
+        .link_alert_n    (link_alert_n),
+        .eth_txc         (eth_txc),
+        .eth_tx_ctl      (eth_tx_ctl),
+        .eth_txd         (eth_txd),
+        .eth_rxc         (eth_rxc),
+        .eth_rx_ctl      (eth_rx_ctl),
+        .eth_rxd         (eth_rxd),
+        .eth_mdc         (eth_mdc),
+        .eth_mdio        (eth_mdio),
+        .eth_reset_n     (eth_reset_n),
+        .eth_int_n       (eth_int_n),
+        .flash_cs_n      (flash_cs_n),
+        .flash_dq        (flash_dq)
+    );
+
+    // The flash clock leaves through USRMCLK, which has no fabric output, so it
+    // is taken from inside the cell. Builds without that hierarchy (the netlist,
+    // the stand-in) define TB_NO_FLASH and leave the flash pins to the pull-ups.
+`ifndef TB_NO_FLASH
+    spi_flash flash (
+        .sck  (dut.management.flash_clock_pad.mclk),
+        .cs_n (flash_cs_n),
+        .dq   (flash_dq)
+    );
+`endif
+
+    // ------------------------------------------------------------------------
+    // Bridge
+    // ------------------------------------------------------------------------
+    logic       bridge_send_valid;
+    logic       bridge_send_ready;
+    logic [7:0] bridge_send_data;
+    logic       bridge_send_last;
+    logic       bridge_recv_valid;
+    logic [7:0] bridge_recv_data;
+    logic       bridge_recv_last;
+    logic       bridge_recv_crc_ok;
+
+    bridge_phy #(
+        .LANE_SKEW_PS (LANE_SKEW_PS),
+        .CLOCK_PPM    (LINK_PPM)
+    ) bridge (
+        .tb_clk                     (tb_clk),
+        .link_rx_clk_p              (link_rx_clk_p),
+        .link_rx_frame_p            (link_rx_frame_p),
+        .link_rx_data_p             (link_rx_data_p),
+        .link_tx_clk_p              (link_tx_clk_p),
+        .link_tx_frame_p            (link_tx_frame_p),
+        .link_tx_data_p             (link_tx_data_p),
+        .link_reset_n               (link_reset_n),
+        .link_alert_n               (link_alert_n),
+        .send_valid                 (bridge_send_valid),
+        .send_ready                 (bridge_send_ready),
+        .send_data                  (bridge_send_data),
+        .send_last                  (bridge_send_last),
+        .recv_valid                 (bridge_recv_valid),
+        .recv_ready                 (1'b1),
+        .recv_data                  (bridge_recv_data),
+        .recv_last                  (bridge_recv_last),
+        .recv_crc_ok                (bridge_recv_crc_ok),
+        .alert                      (link_alert),
+        .clock_stop                 (link_clock_stop),
+        .ppm_adjust                 (link_ppm),
+        .auto_request_credits       (!link_manual_credits),
+        .rx_locked                  (),
+        .tx_active                  (),
+        .rx_active                  (),
+        .link_active                (),
+        .adapter_flags              (),
+        .completion_credits_granted (),
+        .register_credits_granted   (),
+        .request_credits_granted    (),
+        .crc_errors                 (),
+        .framing_errors             (),
+        .dropped_packets            ()
+    );
+
+    tb_packet_source #(
+        .LINES   (4096),
+        .RECORDS (2048)
+    ) link_source (
+        .clk    (tb_clk),
+        .enable (bridge_send_ready),
+        .valid  (bridge_send_valid),
+        .ready  (bridge_send_ready),
+        .data   (bridge_send_data),
+        .last   (bridge_send_last)
+    );
+
+    tb_packet_sink #(
+        .LINES   (2048),
+        .RECORDS (1024)
+    ) link_sink (
+        .clk        (tb_clk),
+        .clear      (!link_reset_n),
+        .byte_valid (bridge_recv_valid),
+        .byte_data  (bridge_recv_data),
+        .record_end (bridge_recv_valid && bridge_recv_last),
+        .flags      ({31'd0, bridge_recv_crc_ok})
+    );
+
+    // ------------------------------------------------------------------------
+    // Ethernet PHYs
+    // ------------------------------------------------------------------------
+    localparam real RXC_PPM [4] = '{RXC0_PPM, RXC1_PPM, RXC2_PPM, RXC3_PPM};
+
+    for (genvar p = 0; p < 4; p++) begin : phy
+        logic        sample_clk;
+        logic        frame_byte_valid;
+        logic [7:0]  frame_byte;
+        logic        frame_start;
+        logic        frame_end;
+        logic [15:0] frame_gap_bytes;
+        logic        frame_fcs_ok;
+        logic        frame_preamble_ok;
+        logic        frame_tx_error;
+        logic        send_valid;
+        logic        send_ready;
+        logic [7:0]  send_byte;
+        logic        send_last;
+
+        rgmii_phy #(
+            .RX_PPM (RXC_PPM[p])
+        ) model (
+            .reset_n             (eth_reset_n[p]),
+            .txc                 (eth_txc[p]),
+            .tx_ctl              (eth_tx_ctl[p]),
+            .txd                 (eth_txd[4*p +: 4]),
+            .rxc                 (eth_rxc[p]),
+            .rx_ctl              (eth_rx_ctl[p]),
+            .rxd                 (eth_rxd[4*p +: 4]),
+            .tx_sample_clk       (sample_clk),
+            .frame_byte_valid    (frame_byte_valid),
+            .frame_byte          (frame_byte),
+            .frame_start         (frame_start),
+            .frame_end           (frame_end),
+            .frame_length        (),
+            .frame_fcs_ok        (frame_fcs_ok),
+            .frame_preamble_ok   (frame_preamble_ok),
+            .frame_tx_error      (frame_tx_error),
+            .frame_gap_bytes     (frame_gap_bytes),
+            .frames_received     (),
+            .bad_fcs_frames      (),
+            .bad_preamble_frames (),
+            .short_gap_frames    (),
+            .short_frames        (),
+            .error_frames        (),
+            .rx_clock_enable     (!rxc_stop[p]),
+            .send_valid          (send_valid),
+            .send_byte           (send_byte),
+            .send_last           (send_last),
+            .send_ready          (send_ready),
+            .frames_sent         ()
+        );
+
+        tb_packet_sink #(
+            .LINES   (1024),
+            .RECORDS (256)
+        ) frames (
+            .clk        (sample_clk),
+            .clear      (frame_start),
+            .byte_valid (frame_byte_valid),
+            .byte_data  (frame_byte),
+            .record_end (frame_end),
+            .flags      ({13'd0, frame_tx_error, frame_preamble_ok, frame_fcs_ok,
+                          frame_gap_bytes})
+        );
+
+        tb_packet_source #(
+            .LINES   (256),
+            .RECORDS (128)
+        ) acks (
+            .clk    (eth_rxc[p]),
+            .enable (1'b1),
+            .valid  (send_valid),
+            .ready  (send_ready),
+            .data   (send_byte),
+            .last   (send_last)
+        );
+    end
+
+endmodule

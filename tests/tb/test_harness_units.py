@@ -1,0 +1,242 @@
+# ============================================================================
+# test_harness_units.py : link driver and scoreboard against the model
+# ============================================================================
+
+import random
+
+import pytest
+
+from rnicmodel import link as linkmodel
+from rnicmodel import transport
+from rnicmodel.host import HostModel
+from rnicmodel.memory import HostMemory
+from rnicmodel.packer import Packer
+from rnicmodel.rob import Rob
+from rnicmodel.splitter import split_message
+
+from link import CompletionServer, HostOptions, LinkFault, ReadRequest, check_read_request, cpl_cost
+from scoreboard import Scoreboard
+
+SEED = 5
+
+
+# ----------------------------------------------------------------------------
+# Completion server against the ROB and packer of the model
+# ----------------------------------------------------------------------------
+
+def random_segments(memory, rng, count, shortest=1, longest=3000):
+    segments, address = [], 0x10_0000
+    for _ in range(count):
+        length = rng.randint(shortest, longest)
+        address += rng.randrange(4096)
+        memory.fill_pattern(address, length, SEED)
+        segments.append((address, length))
+        address += length
+    return segments
+
+
+def loop_through_rob(segments, memory, host, options, epoch=0, port=1):
+    """Requests of a message through the server, every CPL decoded into the model ROB."""
+    server = CompletionServer(host, options)
+    rob, packer = Rob(), Packer()
+    requests = split_message(segments)
+    payload, errors, packets, now = bytearray(), [], 0, 0
+    position = 0
+    while position < len(requests) or not server.idle or rob.in_use:
+        # issue while slots are free
+        while position < len(requests) and not rob.full:
+            request = requests[position]
+            slot = rob.allocate(request.address, request.length, request.frame_last, 0)
+            tag = linkmodel.tag_encode(epoch, port, linkmodel.POOL_DATA, slot)
+            server.request(now, ReadRequest(now, tag, request.address, request.length))
+            position += 1
+        now += 100
+        server.serve(now)
+        while server.packets:
+            packet, piece = server.packets.popleft()
+            packets += 1
+            assert len(packet) % linkmodel.RX_WORD_BYTES == 0
+            assert cpl_cost(packet) == linkmodel.cpl_credits(len(piece[2]))
+            fields = linkmodel.decode_packet(packet, "rx")
+            tag_epoch, tag_port, pool, slot = linkmodel.tag_decode(fields["tag"])
+            assert (tag_epoch, tag_port, pool) == (epoch, port, linkmodel.POOL_DATA)
+            if fields["status"] != linkmodel.STATUS_OK:
+                errors.append(slot)
+                rob.error(slot, fields["status"])
+            else:
+                rob.write_piece(slot, fields["address_low"], fields["data"])
+        for word in rob.retire():
+            for beat in packer.push(word):
+                payload += beat.data
+        if now > 10_000_000:
+            raise AssertionError("server never became idle")
+    return bytes(payload), errors, packets
+
+
+@pytest.mark.parametrize("cut", ["random", "64", "none"])
+@pytest.mark.parametrize("reorder", [True, False])
+def test_pieces_rebuild_every_byte(cut, reorder):
+    rng = random.Random(SEED)
+    memory = HostMemory()
+    segments = random_segments(memory, rng, 12)
+    host = HostModel(memory, SEED, cut=cut, reorder=reorder, stall_probability=0.2)
+    payload, errors, packets = loop_through_rob(segments, memory, host,
+                                                HostOptions(round_trip_ns=1000, seed=SEED))
+    assert not errors
+    assert payload == b"".join(memory.read(a, n) for a, n in segments)
+
+
+def test_tiny_pieces_at_every_offset():
+    rng = random.Random(SEED)
+    memory = HostMemory()
+    segments = random_segments(memory, rng, 6, longest=900)
+    host = HostModel(memory, SEED, cut="64")
+    options = HostOptions(piece_sizes=(1, 8), seed=SEED)
+    payload, errors, packets = loop_through_rob(segments, memory, host, options)
+    assert payload == b"".join(memory.read(a, n) for a, n in segments)
+    total = sum(n for a, n in segments)
+    assert packets >= total // 8
+
+
+def test_error_completion_ends_its_tag():
+    rng = random.Random(SEED)
+    memory = HostMemory()
+    segments = random_segments(memory, rng, 4, shortest=600, longest=1200)
+    bad = segments[2][0] + 10
+    host = HostModel(memory, SEED, error_addresses={bad: linkmodel.STATUS_CA})
+    payload, errors, packets = loop_through_rob(segments, memory, host, HostOptions(seed=SEED))
+    assert len(errors) == 1
+
+
+def test_corrupt_packet_fails_its_crc():
+    memory = HostMemory()
+    memory.fill_pattern(0x2000, 256, SEED)
+    host = HostModel(memory, SEED, cut="none", reorder=False)
+    server = CompletionServer(host, HostOptions(corrupt_packets=(0,)))
+    server.request(0, ReadRequest(0, linkmodel.tag_encode(0, 0, 0, 3), 0x2000, 256))
+    server.serve(0)
+    packet, piece = server.packets.popleft()
+    with pytest.raises(linkmodel.LinkError):
+        linkmodel.decode_packet(packet, "rx")
+
+
+def test_dropped_request_is_never_answered():
+    memory = HostMemory()
+    host = HostModel(memory, SEED, cut="none", reorder=False)
+    server = CompletionServer(host, HostOptions(drop_requests=(1,)))
+    for slot in range(3):
+        server.request(0, ReadRequest(0, linkmodel.tag_encode(0, 0, 0, slot), 0x4000 + 512 * slot,
+                                      512))
+    server.serve(0)
+    tags = {linkmodel.decode_packet(p, "rx")["tag"] for p, _ in server.packets}
+    assert linkmodel.tag_encode(0, 0, 0, 1) not in tags and len(tags) == 2
+
+
+def test_round_trip_holds_requests():
+    memory = HostMemory()
+    host = HostModel(memory, SEED, cut="none", reorder=False)
+    server = CompletionServer(host, HostOptions(round_trip_ns=10_000))
+    server.request(0, ReadRequest(0, 0, 0x4000, 16))
+    assert server.serve(9_999) == 0
+    assert server.serve(10_000) == 1
+
+
+def test_read_request_rules():
+    check_read_request(ReadRequest(0, 0, 0x11F0, 16))
+    with pytest.raises(LinkFault):
+        check_read_request(ReadRequest(0, 0, 0x11F8, 16))
+    with pytest.raises(LinkFault):
+        check_read_request(ReadRequest(0, 0, 0x1000, 0))
+
+
+# ----------------------------------------------------------------------------
+# Scoreboard
+# ----------------------------------------------------------------------------
+
+def frames_for(queue, count, port=0, seed=SEED):
+    rng = random.Random(seed * 100 + queue)
+    out = []
+    for psn in range(count):
+        payload = bytes(rng.randrange(256) for _ in range(rng.randint(1, 300)))
+        out.append(transport.data_frame(0x025A00000A01, 0x025A00000010 + port, transport.ONLY, 1,
+                                        0x100 + queue, port * 16 + queue, psn, 0x1000, 7,
+                                        len(payload), 0, payload))
+    return out
+
+
+def test_scoreboard_accepts_interleaved_queues():
+    board = Scoreboard()
+    first, second = frames_for(1, 3), frames_for(2, 3)
+    board.expect(0, first + second)
+    for a, b in zip(first, second):
+        assert board.observe(0, b)
+        assert board.observe(0, a)
+    board.check()
+
+
+def test_scoreboard_fails_on_one_byte():
+    board = Scoreboard()
+    frames = frames_for(1, 2)
+    board.expect(0, frames)
+    bad = bytearray(frames[1])
+    bad[50] ^= 0x40
+    board.observe(0, frames[0])
+    assert not board.observe(0, bytes(bad))
+    with pytest.raises(AssertionError, match="payload byte 4"):
+        board.check()
+
+
+def test_scoreboard_fails_on_missing_extra_and_order():
+    frames = frames_for(3, 3)
+    board = Scoreboard()
+    board.expect(0, frames)
+    board.observe(0, frames[0])
+    with pytest.raises(AssertionError, match="missing frame"):
+        board.check()
+
+    board = Scoreboard(allow_retransmission=False)
+    board.expect(0, frames[:1])
+    board.observe(0, frames[0])
+    board.observe(0, frames[0])
+    with pytest.raises(AssertionError, match="repeated frame"):
+        board.check()
+
+    board = Scoreboard()
+    board.expect(0, frames)
+    board.observe(0, frames[1])
+    with pytest.raises(AssertionError, match="differs"):
+        board.check()
+
+    board = Scoreboard()
+    board.expect(0, frames)
+    board.observe(1, frames[0])
+    with pytest.raises(AssertionError, match="extra frame"):
+        board.check()
+
+
+def test_scoreboard_counts_retransmission():
+    frames = frames_for(4, 3)
+    board = Scoreboard()
+    board.expect(0, frames)
+    for frame in frames[:2] + frames[:2] + frames[2:]:
+        assert board.observe(0, frame)
+    board.check()
+    assert board.queues[(0, 4)].retransmissions == 2
+
+
+def test_scoreboard_optional_frames():
+    cut, kept = frames_for(5, 4), frames_for(5, 2, seed=SEED + 1)
+    board = Scoreboard()
+    board.expect(0, cut, optional=True)
+    board.expect(0, kept)
+    for frame in cut[:2] + kept:
+        assert board.observe(0, frame)
+    board.check()
+
+    board = Scoreboard()
+    board.expect(0, cut, optional=True)
+    board.expect(0, kept)
+    for frame in [cut[1], cut[0]] + kept:
+        board.observe(0, frame)
+    with pytest.raises(AssertionError, match="differs"):
+        board.check()
