@@ -29,7 +29,8 @@ The synthesis figures compare with the requirements' estimates as follows.
 ## Clocks
 
 The routed maximum frequencies of seeds 1 to 3 are given below in MHz. Seed 4
-had not finished routing when this record was written.
+was still in router1 after more than an hour, with about 165,000 arcs left,
+and was stopped, so this run has three routed seeds.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|
