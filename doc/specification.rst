@@ -891,7 +891,7 @@ context is latched at the START write.
 -------
 
 Registers are 32 bits wide at dword-aligned byte addresses. The regions are
-listed below, and doc/interface.rst gives every register.
+listed below, and the interface document gives every register.
 
 ===================  =======================================================
 Range                Contents
