@@ -18,11 +18,6 @@ YOSYS_ECP5  ?= $(YOSYS_SHARE)/ecp5
 FILE_LISTS := $(sort $(wildcard $(ROOT)/rtl/*/files.f)) $(wildcard $(ROOT)/rtl/hlink/cpl_router.f)
 RTL        := $(shell cd $(ROOT) && cat $(FILE_LISTS) /dev/null | sed -e 's/\#.*//' \
                 | awk 'NF && !seen[$$1]++ { print "$(ROOT)/" $$1 }')
-# The top level has no file list of its own yet; its folder is taken whole.
-ifeq ($(wildcard $(ROOT)/rtl/top/files.f),)
-RTL        += $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
-$(info tb: rtl/top/files.f missing, using rtl/top/*.sv)
-endif
 RTL_DIRS   := $(sort $(dir $(RTL)))
 SIM_MODELS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.sv $(ROOT)/sim/ecp5/*.v))
 HARNESS    := $(TB)/tb_clock.sv $(TB)/tb_packet_source.sv $(TB)/tb_packet_sink.sv \
@@ -48,10 +43,6 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
 RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_segments_128 \
                test_rate_segments_64
 
-empty       :=
-space       := $(empty) $(empty)
-test_filter  = (^|\.)($(subst $(space),|,$(strip $(1))))\Z
-
 VERILATOR_ARGS := --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
                   -Wno-INITIALDLY -Wno-STMTDLY -Wno-ZERODLY $(addprefix +incdir+,$(RTL_DIRS))
 TB_JOBS        ?= 2
@@ -65,8 +56,16 @@ PYTHONPATH_TB  := $(TB):$(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 # The simulator is built here rather than by cocotb's makefiles, because they
 # make every signal of the design public, which triples the C++ and its
 # compile time. harness.vlt makes public only what the tests reach.
-COCOTB_LIB   = $(shell cocotb-config --lib-dir)
-COCOTB_SHARE = $(shell cocotb-config --share)
+COCOTB_LIB   := $(shell cocotb-config --lib-dir)
+COCOTB_SHARE := $(shell cocotb-config --share)
+
+# A simulator links the cocotb it was built with, so another cocotb on PATH
+# (a CI virtual environment) gives a stamp of its own and a rebuild.
+COCOTB_STAMP := $(BUILD)/cocotb-$(shell echo '$(COCOTB_LIB)' | sha256sum | cut -c1-12).stamp
+
+$(COCOTB_STAMP):
+	@mkdir -p $(@D)
+	touch $@
 
 # verilate BUILD-NAME, sources, extra arguments, C++ optimization (default BUILD_OPT)
 define verilate
@@ -105,13 +104,13 @@ endef
 SIM_SOURCES     = $(SIM_MODELS) $(RTL) $(HARNESS)
 STANDIN_SOURCES = $(TB)/standin/rnic_standin.sv $(HARNESS)
 
-$(BUILD)/verilator/obj/Vtop: $(SIM_SOURCES) $(TB)/harness.vlt | rtl-present
+$(BUILD)/verilator/obj/Vtop: $(SIM_SOURCES) $(TB)/harness.vlt $(COCOTB_STAMP) | rtl-present
 	$(call verilate,verilator,$(SIM_SOURCES))
 
-$(BUILD)/standin/obj/Vtop: $(STANDIN_SOURCES) $(TB)/harness.vlt
+$(BUILD)/standin/obj/Vtop: $(STANDIN_SOURCES) $(TB)/harness.vlt $(COCOTB_STAMP)
 	$(call verilate,standin,$(STANDIN_SOURCES),-DTB_NO_FLASH)
 
-$(BUILD)/coverage/obj/Vtop: $(SIM_SOURCES) $(TB)/harness.vlt | rtl-present
+$(BUILD)/coverage/obj/Vtop: $(SIM_SOURCES) $(TB)/harness.vlt $(COCOTB_STAMP) | rtl-present
 	$(call verilate,coverage,$(SIM_SOURCES),--coverage-line)
 
 .PHONY: short all rates netlist netlist-run coverage fourstate standin units rtl-present clean
@@ -176,7 +175,7 @@ NETLIST_OPT     = OPT_FAST=-O0 OPT_SLOW=-O0 -j$(TB_JOBS)
 NETLIST_SOURCES = $(YOSYS_ECP5)/cells_sim.v $(YOSYS_SHARE)/simcells.v $(NETLIST_MODELS) $(NETLIST) \
                   $(HARNESS)
 
-$(BUILD)/netlist/obj/Vtop: $(NETLIST) $(HARNESS) $(TB)/harness.vlt
+$(BUILD)/netlist/obj/Vtop: $(NETLIST) $(HARNESS) $(TB)/harness.vlt $(COCOTB_STAMP)
 	$(call verilate,netlist,$(NETLIST_SOURCES),+incdir+$(YOSYS_ECP5) -DTB_NO_FLASH,$(NETLIST_OPT))
 
 # The root synthesis keeps its own content stamps, so it reruns only on a change.

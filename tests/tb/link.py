@@ -5,7 +5,7 @@
 import os
 import random
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 from rnicmodel import link as linkmodel
 

@@ -8,7 +8,7 @@ import random
 from pathlib import Path
 
 import cocotb
-from cocotb.triggers import FallingEdge, First, RisingEdge, Timer
+from cocotb.triggers import RisingEdge, Timer
 
 from rnicmodel import codes, host as hostmodel
 from rnicmodel.descriptors import CONTROL_DONE_ALL, CONTROL_NO_INTERRUPT, WorkRequest

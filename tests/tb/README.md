@@ -37,7 +37,7 @@ counts as failed: `scripts/check_results.py` reads every results file and prints
 
 The simulator is built by the Makefile rather than by cocotb's makefiles, because those
 make every signal of the design public, which multiplies the C++ and its compile time
-(a compile of over 28 minutes against about 45 seconds). `harness.vlt` makes public only
+(a compile unfinished after 28 minutes, against about 45 seconds). `harness.vlt` makes public only
 the harness and the few design signals that the reset tests reach.
 
 The RTL file list is the concatenation of `rtl/*/files.f` and `rtl/hlink/cpl_router.f`,
@@ -140,15 +140,9 @@ Each check below was made to fail once on a bad input.
 
 ## 5 Known misses
 
-With the repository's own ECP5 models no test passes: `sim/ecp5/EHXPLLL.v` passes CLKOP and
-CLKOS only while ENCLKOP and ENCLKOS are not 0, and `rtl/top/clocks.sv` ties both to 0, so
-`core_clk`, `eth_tx_clk` and `link_tx_eclk` never toggle, the core stays in reset and the
-link never trains (`link not up after 3000000 ns: link_reset_n=0, led_n=1111`). The four-state
-run fails for the same reason (`led_n` and `link_reset_n` unknown).
-
-With only that gating removed from a private copy of the PLL model, the tests below fail
-against the RTL, each for the reason given. The first four are departures from the
-specification, and the last two are disagreements between the interface document and the
+`make short`, `make fourstate` and the coverage figure pass. The tests below fail against
+the RTL, each for the reason given. The first five rows are departures from the
+specification, and the next two are disagreements between the interface document and the
 reference model that a decision must settle.
 
 | Test | Reason |
@@ -160,4 +154,5 @@ reference model that a decision must settle.
 | `test_zero_length`, `test_length_mismatch` | the queue stops before frames that lie wholly before the fault, which the model sends |
 | `test_bad_magic`, `test_chain_loops` | the RTL writes the table's interrupt after the error entry (interface document, Section 3.2), the model does not (specification Section 5.4) |
 | `test_error_completion_one_queue` | the RTL writes a READ_ERROR entry at the header with ID 0 and an interrupt; the model writes it at the gather descriptor that failed; the interface document says none is written |
-| `test_rate_all_queues` | port 0 measured 122.35 MB/s, the other ports 122.91 MB/s |
+| `test_rate_all_queues`, `test_rate_one_queue_per_port` | one port in each run falls short (122.10 and 122.14 MB/s) through a single frame interval of 40.2 or 38.1 µs near the start; every other interval of every port is 33.32 µs, line rate |
+| netlist `test_single_frame_smoke` | the netlist trains the link, then answers every register write with an RCPL of tag 0 and data 0 and issues no read request, so no frame is sent |
