@@ -127,8 +127,8 @@ Offset  Name             Access  Reset       Fields
                                              core_clk cycles
 ======  ===============  ======  ==========  ===========================================================
 
-Offsets 0x18 and 0x1C are unmapped. INTR_MODERATION is stored but
-moderation is not built, so every interrupt is sent at once.
+Offsets 0x18 and 0x1C are unmapped. INTR_MODERATION acts as Section 9.4 of
+the specification defines.
 
 2.4 Global registers
 --------------------

@@ -524,7 +524,10 @@ Bits     Name      Meaning
 
 When a table ends (its LAST_PTR descriptor is complete) and its no-interrupt
 bit is clear, the queue sends its interrupt, a posted write of INTR_DATA to
-INTR_ADDR (Section 9), subject to the moderation of Section 9.4.
+INTR_ADDR (Section 9), subject to the moderation of Section 9.4. An error
+entry is followed by an interrupt in the same way, unless the table of the
+descriptor that holds the entry has its no-interrupt bit set, and that
+interrupt is never held.
 
 6 Send Engine
 =============
@@ -939,10 +942,34 @@ the value of every write before it.
 9.4 Interrupt moderation
 ------------------------
 
-Each queue's INTR_MODERATION holds a count threshold and a timer. An
-interrupt is held until the count of held interrupts reaches the threshold
-or the timer, started at the first held interrupt, expires. A threshold of 0
-or 1 sends every interrupt at once, and 0 is the reset value.
+Each queue's INTR_MODERATION holds a count threshold and a timer, latched
+with the rest of the queue context at START. An interrupt is held until the
+count of held interrupts reaches the threshold or the timer, started at the
+first held interrupt, expires. A threshold of 0 or 1 sends every interrupt
+at once, and 0 is the reset value. The timer counts in ticks of 1,024
+``core_clk`` cycles (10.92 us), and a timer of 0 holds interrupts until the
+count is reached. The rules below complete the definition.
+
+=====================================  ===========================================================
+Event                                  Outcome
+=====================================  ===========================================================
+table end, threshold 0 or 1            the interrupt is written at once
+table end, held count + 1 below the    the interrupt is held, the count moves up, and the timer
+threshold                              starts if the count was zero
+table end, held count + 1 reaches the  one interrupt is written and the count and timer clear
+threshold
+timer expires with a held interrupt    one interrupt is written and the count and timer clear
+error entry written                    one interrupt is written at once after the error entry,
+                                       unless the table has its no-interrupt bit set, and the
+                                       count and timer clear whatever that bit says
+START with a held interrupt            the count and the running timer are kept, and the new
+                                       threshold and timer apply from the next table end
+fence or core reset                    held interrupts are dropped and the count and timer clear
+=====================================  ===========================================================
+
+A held interrupt is written with the INTR_ADDR and INTR_DATA latched by the
+latest START, after every status entry that was written before it. The
+count is eight bits wide, so a threshold of 255 is the largest.
 
 10 Internal Interfaces
 ======================
