@@ -44,6 +44,15 @@ class QueueContext:
     queue_pair: int = 0
     interrupt_address: int = 0
     interrupt_data: int = 0
+    moderation: int = 0
+
+    @property
+    def threshold(self):
+        return self.moderation & 0xFF
+
+    @property
+    def timer_ticks(self):
+        return self.moderation >> 16 & 0xFFFF
 
 
 @dataclass
@@ -98,7 +107,6 @@ class PipelineFrame:
     partial: bool = False
     position: int = 0
     marker_issued: bool = False
-    fault_record: object = None
     payload: bytearray = field(default_factory=bytearray)
 
     @property
@@ -112,6 +120,7 @@ class PendingError:
     record: object
     at: int
     forced: bool = False
+    context: QueueContext = None
 
 
 @dataclass
@@ -158,6 +167,10 @@ class QueueState:
         self.completing = deque()
         self.done_keys = set()
         self.request_id = 0
+
+        # interrupt moderation, from the latest accepted START
+        self.moderation = QueueContext()
+        self.held_interrupts = 0
 
 
 # ----------------------------------------------------------------------------
@@ -246,9 +259,10 @@ class PortEngine:
     # ------------------------------------------------------------------------
 
     def set_queue_context(self, queue, dest_mac, queue_pair, interrupt_address=0,
-                          interrupt_data=0):
+                          interrupt_data=0, moderation=0):
         self.queues[queue].context_registers = QueueContext(dest_mac, queue_pair,
-                                                            interrupt_address, interrupt_data)
+                                                            interrupt_address, interrupt_data,
+                                                            moderation & 0xFFFF00FF)
 
     def start(self, queue, table, first_ptr, last_ptr, control):
         state = self.queues[queue]
@@ -258,12 +272,14 @@ class PortEngine:
             if state.pending is None:
                 state.pending = window
                 state.start_rejected = False
+                state.moderation = window.context
                 return "pending"
             state.start_rejected = True
             state.rejected += 1
             self.counters["starts_rejected"] += 1
             return "rejected"
         state.start_rejected = False
+        state.moderation = window.context
         self._begin(state, window, fresh=True)
         return "started"
 
@@ -273,7 +289,7 @@ class PortEngine:
                 "stopped": state.stopped, "start_rejected": state.start_rejected,
                 "error_code": state.error_code, "generation": state.generation,
                 "next_psn": state.next_new & PSN_MASK, "replays": state.replays,
-                "rejected": state.rejected}
+                "rejected": state.rejected, "held_interrupts": state.held_interrupts}
 
     def status_word(self, queue):
         status = self.queue_status(queue)
@@ -331,6 +347,7 @@ class PortEngine:
             state.completing.clear()
             state.in_pipeline = 0
             state.replay_epoch += 1
+            state.held_interrupts = 0
         self.rob.flush()
         self.packer.flush()
         self.frame_fifo.clear()
@@ -618,11 +635,9 @@ class PortEngine:
     def _retire(self):
         words = self.rob.retire()
         for word in words:
-            item, record, request = self.slot_owner[word.slot]
+            item = self.slot_owner[word.slot][0]
             if word.slot_last:
                 del self.slot_owner[word.slot]
-            if (word.error or word.parity_error) and item.fault_record is None:
-                item.fault_record = record
             for beat in self.packer.push(word):
                 item.payload += beat.data
                 if beat.last:
@@ -641,7 +656,8 @@ class PortEngine:
             return
         if beat.abort:
             self.counters["frames_aborted"] += 1
-            self._set_error(state, beat.error_code, item.fault_record, item.plan.position)
+            self._set_error(state, beat.error_code, item.work.header, item.plan.position,
+                            context=item.work.context)
             return
         self._send(state, item)
 
@@ -724,8 +740,9 @@ class PortEngine:
         if state.stopped or state.acked >= state.next_new:
             return False
         if state.retry_count >= self.retry_limit:
-            header = state.frames[state.acked].work.header
-            self._set_error(state, codes.RETRY_LIMIT, header, state.acked, forced=True)
+            work = state.frames[state.acked].work
+            self._set_error(state, codes.RETRY_LIMIT, work.header, state.acked, forced=True,
+                            context=work.context)
             return True
         state.retry_count += 1
         state.replays += 1
@@ -747,11 +764,13 @@ class PortEngine:
     # Errors, completion and write-back
     # ------------------------------------------------------------------------
 
-    def _set_error(self, state, code, record, at, forced=False, drop_pipeline=True):
+    def _set_error(self, state, code, record, at, forced=False, drop_pipeline=True,
+                   context=None):
         current = state.error
         if current is not None and (current.forced or (current.at <= at and not forced)):
             return
-        state.error = PendingError(code, record, at, forced)
+        state.error = PendingError(code, record, at, forced,
+                                   context if context is not None else state.context)
         del state.frames[at:]
         state.next_new = min(state.next_new, at)
         state.replay_next = min(state.replay_next, at)
@@ -774,6 +793,32 @@ class PortEngine:
         self.host_writes.append((kind, address, value, state.queue))
         (self.status_writes if kind == "status" else self.interrupts).append((address, value))
 
+    def _interrupt(self, state, context):
+        self._post_write(state, context.interrupt_address, context.interrupt_data, "interrupt")
+
+    def _table_end_interrupt(self, state, context):
+        threshold = state.moderation.threshold
+        if threshold <= 1:
+            state.held_interrupts = 0
+            self._interrupt(state, context)
+        elif state.held_interrupts + 1 < threshold:
+            state.held_interrupts += 1
+        else:
+            state.held_interrupts = 0
+            self._interrupt(state, state.moderation)
+
+    def expire_interrupt_timers(self):
+        """Every running moderation timer expires: each queue with held interrupts and a
+        timer other than 0 writes one interrupt. The model keeps no time, so a scenario
+        calls this where the adapter's timer has certainly run out."""
+        written = False
+        for state in self.queues:
+            if state.held_interrupts and state.moderation.timer_ticks:
+                state.held_interrupts = 0
+                self._interrupt(state, state.moderation)
+                written = True
+        return written
+
     def _complete_work(self, state, work):
         for record in work.records:
             if record.done_all or record.last:
@@ -781,8 +826,7 @@ class PortEngine:
                                  status_entry(True, False, 0, record.desc_id), "status")
                 state.done_keys.add(record.key)
             if record.last and not record.no_interrupt:
-                self._post_write(state, work.context.interrupt_address,
-                                 work.context.interrupt_data, "interrupt")
+                self._table_end_interrupt(state, work.context)
 
     def _post_error(self, state):
         error, state.error = state.error, None
@@ -796,6 +840,12 @@ class PortEngine:
             done = error.record.key in state.done_keys
             self._post_write(state, error.record.status_address,
                              status_entry(done, True, error.code, error.record.desc_id), "status")
+
+            # The error interrupt is never held, and it ends any moderation in progress
+            # even when the entry's table suppresses it.
+            state.held_interrupts = 0
+            if not error.record.no_interrupt:
+                self._interrupt(state, error.context)
 
     def _finish(self):
         progress = False
@@ -919,3 +969,6 @@ class Adapter:
         self.link.epoch = (self.link.epoch + 1) & 7
         for engine in self.ports.values():
             engine.reset(epoch=False)
+
+    def expire_interrupt_timers(self):
+        return any([engine.expire_interrupt_timers() for engine in self.ports.values()])

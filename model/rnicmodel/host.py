@@ -192,13 +192,16 @@ class Scenario:
     note: str = ""
 
     def context(self, queue, port=0, dest_mac=DEST_MAC, queue_pair=None,
-                interrupt_address=None, interrupt_data=None):
-        self.steps.append({"op": "context", "port": port, "queue": queue, "dest_mac": dest_mac,
-                           "queue_pair": 0x100 + 16 * port + queue if queue_pair is None else queue_pair,
-                           "interrupt_address": (INTERRUPT_BASE + 0x40 * (16 * port + queue)
-                                                 if interrupt_address is None else interrupt_address),
-                           "interrupt_data": (0x1000 + 16 * port + queue
-                                              if interrupt_data is None else interrupt_data)})
+                interrupt_address=None, interrupt_data=None, moderation=None):
+        step = {"op": "context", "port": port, "queue": queue, "dest_mac": dest_mac,
+                "queue_pair": 0x100 + 16 * port + queue if queue_pair is None else queue_pair,
+                "interrupt_address": (INTERRUPT_BASE + 0x40 * (16 * port + queue)
+                                      if interrupt_address is None else interrupt_address),
+                "interrupt_data": (0x1000 + 16 * port + queue
+                                   if interrupt_data is None else interrupt_data)}
+        if moderation is not None:
+            step["moderation"] = moderation
+        self.steps.append(step)
 
     def start(self, queue, window, port=0):
         table, first, last, control = window
@@ -207,6 +210,10 @@ class Scenario:
 
     def run(self):
         self.steps.append({"op": "run"})
+
+    def interrupt_timers(self):
+        """Every moderation timer runs out before the next step."""
+        self.steps.append({"op": "interrupt_timers"})
 
     def write(self, address, data):
         self.steps.append({"op": "write", "address": address, "data": bytes(data).hex()})
@@ -563,8 +570,11 @@ SCENARIOS = {
 # Running a scenario
 # ----------------------------------------------------------------------------
 
-def run_scenario(scenario, host_seed=1, **host_options):
-    """Run on a copy of the scenario memory; returns (adapter, start results)."""
+def run_scenario(scenario, host_seed=1, after_run=None, **host_options):
+    """Run on a copy of the scenario memory; returns (adapter, start results).
+
+    after_run(adapter), if given, is called at the end of every run step.
+    """
     from .engine import Adapter
     from .peer import PeerModel
 
@@ -583,7 +593,7 @@ def run_scenario(scenario, host_seed=1, **host_options):
         if op == "context":
             adapter.ports[step["port"]].set_queue_context(
                 step["queue"], step["dest_mac"], step["queue_pair"], step["interrupt_address"],
-                step["interrupt_data"])
+                step["interrupt_data"], step.get("moderation", 0))
         elif op == "start":
             results.append(adapter.ports[step["port"]].start(
                 step["queue"], step["table"], step["first"], step["last"], step["control"]))
@@ -591,6 +601,12 @@ def run_scenario(scenario, host_seed=1, **host_options):
             memory.write(step["address"], bytes.fromhex(step["data"]))
         elif op == "run":
             adapter.run(host)
+            if after_run is not None:
+                after_run(adapter)
+        elif op == "interrupt_timers":
+            adapter.expire_interrupt_timers()
+        elif op == "fence":
+            adapter.link.down("fence in the scenario")
         else:
             raise ValueError(f"unknown step {op!r}")
     return adapter, results

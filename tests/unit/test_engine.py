@@ -508,9 +508,10 @@ def test_data_read_error(time_limit):
                         error_addresses=(bad_segment[0] + 4500,))
     check_stopped(engine, READ_ERROR)
 
-    # the failed byte lies in the fourth frame, so the three before it go out
+    # the failed byte lies in the fourth frame, so the three before it go out, and the
+    # entry goes to the header of the failed work request
     assert engine.frames == queue_frames(engine, [good, bad])[:3]
-    assert error_writes(engine) == [(TABLE + 4 * 3, error_entry(READ_ERROR, 3))]
+    assert error_writes(engine) == [(TABLE + 4 * 2, error_entry(READ_ERROR, 2))]
 
 
 def test_descriptor_read_error(time_limit):
@@ -656,7 +657,7 @@ def test_parity_error_aborts_the_frame(time_limit):
 
     check_stopped(engine, PARITY)
     assert engine.frames == queue_frames(engine, [request])[:1]
-    assert engine.status_writes == [(TABLE + 8, error_entry(PARITY, 2))]
+    assert engine.status_writes == [(TABLE, error_entry(PARITY, 0))]
 
 
 def test_core_reset_stops_running_queues(time_limit):

@@ -1,0 +1,143 @@
+# ============================================================================
+# wire_checks.py : replay, delivery and write-order checks of a run
+# ============================================================================
+
+from collections import Counter, defaultdict
+
+from scoreboard import frame_key
+
+CORE_CLOCK_NS = 1000.0 / 93.75
+MODERATION_TICK_NS = 1024 * CORE_CLOCK_NS
+
+
+# ----------------------------------------------------------------------------
+# Replays seen on the wire
+# ----------------------------------------------------------------------------
+
+def queue_sequences(frames_by_port):
+    """PSNs of every (port, source queue), in wire order, from {port: [frame bytes]}."""
+    out = defaultdict(list)
+    for port, frames in frames_by_port.items():
+        for frame in frames:
+            key = frame_key(frame)
+            if key is not None:
+                out[(port, key[0])].append(key[2])
+    return dict(out)
+
+
+def replay_starts(psns):
+    """PSNs at which the sequence goes back to a PSN already sent."""
+    starts, high, previous = [], -1, None
+    for psn in psns:
+        if psn <= high and psn != (previous + 1 if previous is not None else None):
+            starts.append(psn)
+        high = max(high, psn)
+        previous = psn
+    return starts
+
+
+def replay_problems(psns, starts=None, copies=None, once=()):
+    """Differences from the replays a test expects.
+
+    starts is the list of replay start PSNs, copies maps a PSN to the exact number of
+    times it must be sent, and every PSN in once must be sent exactly once.
+    """
+    problems = []
+    seen_starts = replay_starts(psns)
+    counted = Counter(psns)
+    if starts is not None and seen_starts != list(starts):
+        problems.append(f"replays start at PSNs {seen_starts}, expected {list(starts)}")
+    for psn, count in (copies or {}).items():
+        if counted[psn] != count:
+            problems.append(f"PSN {psn} sent {counted[psn]} times, expected {count}")
+    for psn in once:
+        if counted[psn] != 1:
+            problems.append(f"PSN {psn} sent {counted[psn]} times, expected once")
+    for psn in sorted(counted):
+        if psn > 0 and psn - 1 not in counted:
+            problems.append(f"PSN {psn} sent without PSN {psn - 1} before it")
+    return problems
+
+
+def replay_delay_problems(copies_ns, timeout_ns, late_ns):
+    """A timer replay must come no earlier than the timeout after the first copy of its
+    frame ended, and at most late_ns after that. copies_ns holds the end times of every
+    copy of the frame."""
+    if len(copies_ns) != 2:
+        return [f"{len(copies_ns)} copies of the replayed frame, expected 2"]
+    delay = copies_ns[1] - copies_ns[0]
+    if not 0.95 * timeout_ns <= delay <= timeout_ns + late_ns:
+        return [f"replayed {delay:.0f} ns after its first copy, expected {0.95 * timeout_ns:.0f} "
+                f"to {timeout_ns + late_ns:.0f} ns"]
+    return []
+
+
+# ----------------------------------------------------------------------------
+# Delivery and posted writes
+# ----------------------------------------------------------------------------
+
+def delivered_problems(seen, want, name):
+    """In-order stream accepted by the peer against the model's, (generation, psn, frame)."""
+    if seen == want:
+        return []
+    for index, (got, expected) in enumerate(zip(seen, want)):
+        if got != expected:
+            return [f"{name}: delivered frame {index} is generation {got[0]} PSN {got[1]}, "
+                    f"expected generation {expected[0]} PSN {expected[1]}"
+                    + ("" if got[:2] != expected[:2] else " with other bytes")]
+    return [f"{name}: {len(seen)} frames delivered in order, expected {len(want)}"]
+
+
+def write_order_problems(model_writes, seen_writes):
+    """Order of each queue's posted writes against the model.
+
+    model_writes holds (kind, address, value, queue) in the model's order and
+    seen_writes (address, value) in arrival order. Only the addresses that the
+    model writes for a queue are compared, so writes of other queues interleave
+    freely.
+    """
+    by_queue = defaultdict(list)
+    for kind, address, value, queue in model_writes:
+        by_queue[queue].append((kind, address, value))
+    problems = []
+    for queue, want in sorted(by_queue.items()):
+        addresses = {address for kind, address, value in want}
+        seen = [(address, value) for address, value in seen_writes if address in addresses]
+        expected = [(address, value) for kind, address, value in want]
+        if seen != expected:
+            first = next((k for k, (a, b) in enumerate(zip(seen, expected)) if a != b),
+                         min(len(seen), len(expected)))
+            kinds = [kind for kind, address, value in want]
+            problems.append(
+                f"queue {queue}: write {first} of {len(expected)} differs: expected "
+                + (f"{kinds[first]} {expected[first][1]:#x} at {expected[first][0]:#x}"
+                   if first < len(expected) else "nothing")
+                + ", seen "
+                + (f"{seen[first][1]:#x} at {seen[first][0]:#x}" if first < len(seen) else "nothing"))
+    return problems
+
+
+def interrupt_delay(writes, entry_address, interrupt_address):
+    """Time from the last entry at entry_address to the first interrupt after it, or None."""
+    entries = [time for time, address, value in writes if address == entry_address]
+    after = [time for time, address, value in writes
+             if entries and address == interrupt_address and time >= entries[-1]]
+    return after[0] - entries[-1] if after else None
+
+
+def interrupt_delay_problems(writes, entry_address, interrupt_address, ticks, slack_ns=3000.0):
+    """The first interrupt after the entry at entry_address must come between ticks - 1
+    and ticks moderation ticks after it, with slack_ns for the write path.
+
+    writes holds (time_ns, address, value) in arrival order.
+    """
+    delay = interrupt_delay(writes, entry_address, interrupt_address)
+    if delay is None:
+        return [f"no status entry at {entry_address:#x} with an interrupt at "
+                f"{interrupt_address:#x} after it"]
+    low = (ticks - 1) * MODERATION_TICK_NS - slack_ns
+    high = ticks * MODERATION_TICK_NS + slack_ns
+    if not low <= delay <= high:
+        return [f"interrupt {delay:.0f} ns after the entry at {entry_address:#x}, expected "
+                f"{low:.0f} to {high:.0f} ns ({ticks} ticks)"]
+    return []

@@ -1,0 +1,136 @@
+# ============================================================================
+# test_wire_checks.py : testbench replay and write-order checks on bad input
+# ============================================================================
+
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "tb"))
+
+from wire_checks import (MODERATION_TICK_NS, delivered_problems,  # noqa: E402
+                         interrupt_delay_problems, queue_sequences, replay_delay_problems,
+                         replay_problems, replay_starts, write_order_problems)
+
+from rnicmodel import host as hostmodel, transport  # noqa: E402
+from rnicmodel.descriptors import WorkRequest  # noqa: E402
+from rnicmodel.memory import HostMemory  # noqa: E402
+
+
+def data_frame(source_queue, psn, generation=1):
+    return transport.data_frame(0x02_00_00_00_00_01, 0x02_00_00_00_00_02, transport.ONLY,
+                                generation, 0x100, source_queue, psn, 0, 0, 16, 0, bytes(16))
+
+
+# ----------------------------------------------------------------------------
+# Replays
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("psns,starts", [
+    ([0, 1, 2, 3], []),
+    ([0, 1, 2, 3, 1, 2, 3, 4], [1]),
+    ([0, 1, 2, 1, 2, 1, 2, 1], [1, 1, 1]),
+    ([0, 1, 1, 1], [1, 1]),
+    ([0, 1, 2, 3, 4, 2, 5, 6], [2]),
+])
+def test_replay_starts(psns, starts):
+    assert replay_starts(psns) == starts
+
+
+def test_replay_problems_pass_on_the_expected_run():
+    assert replay_problems([0, 1, 2, 3, 1, 2, 3, 4], starts=[1], copies={1: 2},
+                           once=[0, 4]) == []
+
+
+@pytest.mark.parametrize("psns", [
+    [0, 1, 2, 3, 0, 1, 2, 3],           # replay from the message start
+    [0, 1, 2, 3, 1, 2, 3, 1, 2, 3],     # two replays for one loss
+    [0, 1, 2, 3, 4],                    # no replay
+    [0, 2, 3, 1, 2, 3],                 # a PSN skipped
+])
+def test_replay_problems_fail_on_a_bad_run(psns):
+    assert replay_problems(psns, starts=[1], copies={1: 2}, once=[0])
+
+
+@pytest.mark.parametrize("copies,ok", [([1000.0, 104000.0], True), ([1000.0, 200000.0], True),
+                                        ([1000.0, 90000.0], False), ([1000.0, 230000.0], False),
+                                        ([1000.0], False), ([1.0, 2.0, 3.0], False)])
+def test_replay_delay(copies, ok):
+    assert (replay_delay_problems(copies, 102400.0, 110000.0) == []) == ok
+
+
+def test_queue_sequences_split_by_port_and_queue():
+    frames = {0: [data_frame(3, 0), data_frame(5, 0), data_frame(3, 1)],
+              1: [data_frame(17, 0), b"\x00" * 64]}
+    assert queue_sequences(frames) == {(0, 3): [0, 1], (0, 5): [0], (1, 17): [0]}
+
+
+# ----------------------------------------------------------------------------
+# Delivery and write order
+# ----------------------------------------------------------------------------
+
+def test_delivered_problems():
+    stream = [(1, 0, b"a"), (1, 1, b"b")]
+    assert delivered_problems(stream, list(stream), "q") == []
+    assert delivered_problems(stream[:1], stream, "q")
+    assert delivered_problems([(1, 0, b"a"), (1, 1, b"c")], stream, "q")
+    assert delivered_problems(list(reversed(stream)), stream, "q")
+
+
+MODEL_WRITES = [("status", 0x100, 1, 0), ("interrupt", 0x900, 7, 0),
+                ("status", 0x200, 1, 1), ("status", 0x104, 1, 0)]
+
+
+def test_write_order_passes_with_other_queues_interleaved():
+    seen = [(0x200, 1), (0x100, 1), (0x900, 7), (0x104, 1)]
+    assert write_order_problems(MODEL_WRITES, seen) == []
+
+
+@pytest.mark.parametrize("seen", [
+    [(0x200, 1), (0x900, 7), (0x100, 1), (0x104, 1)],   # interrupt before its entry
+    [(0x200, 1), (0x100, 1), (0x104, 1), (0x900, 7)],   # interrupt late
+    [(0x200, 1), (0x100, 1), (0x104, 1)],               # interrupt missing
+    [(0x200, 1), (0x100, 1), (0x900, 7), (0x900, 7), (0x104, 1)],
+])
+def test_write_order_fails_on_a_bad_order(seen):
+    assert write_order_problems(MODEL_WRITES, seen)
+
+
+@pytest.mark.parametrize("delay_ticks,ok", [(4.5, True), (4.1, True), (5.0, True), (3.5, False),
+                                            (2.5, False), (5.6, False)])
+def test_interrupt_delay_window(delay_ticks, ok):
+    writes = [(1000.0, 0x100, 1), (1000.0 + delay_ticks * MODERATION_TICK_NS, 0x900, 7)]
+    assert (interrupt_delay_problems(writes, 0x100, 0x900, 5) == []) == ok
+
+
+def test_interrupt_delay_needs_both_writes():
+    assert interrupt_delay_problems([(0.0, 0x100, 1)], 0x100, 0x900, 5)
+    assert interrupt_delay_problems([(0.0, 0x900, 1)], 0x100, 0x900, 5)
+
+
+# ----------------------------------------------------------------------------
+# Scenario steps for moderation
+# ----------------------------------------------------------------------------
+
+def test_scenario_timer_and_fence_steps():
+    memory = HostMemory()
+    scenario = hostmodel.Scenario("moderated", memory)
+    tables, data = hostmodel.Arena(hostmodel.TABLE_BASE), hostmodel.Arena(hostmodel.DATA_BASE)
+    address = data.take(100)
+    memory.fill_pattern(address, 100, 1)
+    requests = [WorkRequest(0x100, 1, [(address, 100)])] * 2
+    scenario.context(0, moderation=3 | 9 << 16)
+    scenario.start(0, hostmodel.chain_of(memory, tables, requests, per_table=2))
+    scenario.run()
+    scenario.interrupt_timers()
+    counts = []
+    adapter, results = hostmodel.run_scenario(scenario, 1, after_run=lambda a: counts.append(
+        len(a.ports[0].frames)))
+    assert results == ["started"] and counts == [2]
+    assert [kind for kind, *rest in adapter.ports[0].host_writes] == ["status", "status",
+                                                                     "interrupt"]
+
+    scenario.steps[-1] = {"op": "fence"}
+    adapter, results = hostmodel.run_scenario(scenario, 1)
+    assert [kind for kind, *rest in adapter.ports[0].host_writes] == ["status", "status"]
