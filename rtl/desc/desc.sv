@@ -7,6 +7,7 @@ module desc #(
 ) (
     input  logic         clk,
     input  logic         reset,
+    input  logic         board_reset,
 
     // link state
     input  logic         link_up,
@@ -29,6 +30,7 @@ module desc #(
     input  logic [15:0]  start_queue_pair,
     input  logic [63:0]  start_interrupt_addr,
     input  logic [31:0]  start_interrupt_data,
+    input  logic [23:0]  start_moderation,
     input  logic [3:0]   status_queue,
     output logic [31:0]  status_word,
     output logic         start_rejected,
@@ -86,7 +88,19 @@ module desc #(
     input  logic [7:0]   frame_done_request_id,
     input  logic         frame_done_message_last,
     input  logic [7:0]   frame_done_error,
-    output logic [63:0]  queue_replay_epoch
+    output logic [63:0]  queue_replay_epoch,
+    input  logic         replay_valid,
+    input  logic [3:0]   replay_queue,
+    // the queue holds at most eight frames unacknowledged, so the low bits name one
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [23:0]  replay_psn,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // data reads issued by the splitter and returned by the ROB
+    input  logic         read_issued_valid,
+    input  logic [3:0]   read_issued_queue,
+    input  logic         read_returned_valid,
+    input  logic [3:0]   read_returned_queue
 );
 
     // ------------------------------------------------------------------------
@@ -116,6 +130,16 @@ module desc #(
     logic         ram_write;
     logic [9:0]   ram_write_address, ram_read_address;
     logic [35:0]  ram_write_data, ram_read_data;
+
+    logic         interrupt_valid, interrupt_ready, interrupt_hold;
+    logic [3:0]   interrupt_queue;
+    logic         interrupt_error, interrupt_masked;
+
+    logic         engine_request_valid, engine_request_ready, engine_request_write;
+    logic [11:0]  engine_request_tag;
+    logic [63:0]  engine_request_address;
+    logic [9:0]   engine_request_length;
+    logic [31:0]  engine_request_data;
 
     // ------------------------------------------------------------------------
     // Memories
@@ -203,6 +227,7 @@ module desc #(
     desc_engine #(.PORT(PORT)) engine (
         .clk                     (clk),
         .reset                   (reset),
+        .board_reset             (board_reset),
         .link_up                 (link_up),
         .link_epoch              (link_epoch),
         .link_down               (link_down),
@@ -265,13 +290,19 @@ module desc #(
         .ram_write_data          (ram_write_data),
         .ram_read_address        (ram_read_address),
         .ram_read_data           (ram_read_data),
-        .host_request_valid      (host_request_valid),
-        .host_request_ready      (host_request_ready),
-        .host_request_write      (host_request_write),
-        .host_request_tag        (host_request_tag),
-        .host_request_address    (host_request_address),
-        .host_request_length     (host_request_length),
-        .host_request_data       (host_request_data),
+        .host_request_valid      (engine_request_valid),
+        .host_request_ready      (engine_request_ready),
+        .host_request_write      (engine_request_write),
+        .host_request_tag        (engine_request_tag),
+        .host_request_address    (engine_request_address),
+        .host_request_length     (engine_request_length),
+        .host_request_data       (engine_request_data),
+        .interrupt_valid         (interrupt_valid),
+        .interrupt_ready         (interrupt_ready),
+        .interrupt_queue         (interrupt_queue),
+        .interrupt_error         (interrupt_error),
+        .interrupt_masked        (interrupt_masked),
+        .interrupt_hold          (interrupt_hold),
         .segment_valid           (segment_valid),
         .segment_ready           (segment_ready),
         .segment_queue           (segment_queue),
@@ -294,7 +325,47 @@ module desc #(
         .frame_done_request_id   (frame_done_request_id),
         .frame_done_message_last (frame_done_message_last),
         .frame_done_error        (frame_done_error),
-        .queue_replay_epoch      (queue_replay_epoch)
+        .queue_replay_epoch      (queue_replay_epoch),
+        .replay_valid            (replay_valid),
+        .replay_queue            (replay_queue),
+        .replay_psn              (replay_psn[7:0]),
+        .read_issued_valid       (read_issued_valid),
+        .read_issued_queue       (read_issued_queue),
+        .read_returned_valid     (read_returned_valid),
+        .read_returned_queue     (read_returned_queue)
+    );
+
+    desc_moderation moderator (
+        .clk                        (clk),
+        .reset                      (reset),
+        .link_down                  (link_down),
+        .start_valid                (start_valid),
+        .start_ready                (start_ready),
+        .start_rejected             (start_rejected),
+        .start_queue                (start_queue),
+        .start_interrupt_addr       (start_interrupt_addr),
+        .start_interrupt_data       (start_interrupt_data),
+        .start_moderation           (start_moderation),
+        .interrupt_valid            (interrupt_valid),
+        .interrupt_ready            (interrupt_ready),
+        .interrupt_queue            (interrupt_queue),
+        .interrupt_error            (interrupt_error),
+        .interrupt_masked           (interrupt_masked),
+        .interrupt_hold             (interrupt_hold),
+        .engine_request_valid       (engine_request_valid),
+        .engine_request_ready       (engine_request_ready),
+        .engine_request_write       (engine_request_write),
+        .engine_request_tag         (engine_request_tag),
+        .engine_request_address     (engine_request_address),
+        .engine_request_length      (engine_request_length),
+        .engine_request_data        (engine_request_data),
+        .host_request_valid         (host_request_valid),
+        .host_request_ready         (host_request_ready),
+        .host_request_write         (host_request_write),
+        .host_request_tag           (host_request_tag),
+        .host_request_address       (host_request_address),
+        .host_request_length        (host_request_length),
+        .host_request_data          (host_request_data)
     );
 
 endmodule

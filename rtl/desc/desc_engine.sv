@@ -9,6 +9,7 @@ module desc_engine
 ) (
     input  logic         clk,
     input  logic         reset,
+    input  logic         board_reset,
 
     // link state
     input  logic         link_up,
@@ -93,6 +94,14 @@ module desc_engine
     output logic [9:0]   host_request_length,
     output logic [31:0]  host_request_data,
 
+    // interrupt moderation
+    output logic         interrupt_valid,
+    input  logic         interrupt_ready,
+    output logic [3:0]   interrupt_queue,
+    output logic         interrupt_error,
+    output logic         interrupt_masked,
+    input  logic         interrupt_hold,
+
     // splitter
     output logic         segment_valid,
     input  logic         segment_ready,
@@ -121,7 +130,16 @@ module desc_engine
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [7:0]   frame_done_error,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [63:0]  queue_replay_epoch
+    output logic [63:0]  queue_replay_epoch,
+    input  logic         replay_valid,
+    input  logic [3:0]   replay_queue,
+    input  logic [7:0]   replay_psn,
+
+    // data reads issued by the splitter and returned by the ROB
+    input  logic         read_issued_valid,
+    input  logic [3:0]   read_issued_queue,
+    input  logic         read_returned_valid,
+    input  logic [3:0]   read_returned_queue
 );
 
     // ------------------------------------------------------------------------
@@ -184,10 +202,15 @@ module desc_engine
     localparam logic [5:0] S_DONE_CHECK       = 6'd59;
     localparam logic [5:0] S_RETIRE_CHECK     = 6'd60;
     localparam logic [5:0] S_FRAME_SUM        = 6'd61;
+    localparam logic [5:0] S_REPLAY_CHECK     = 6'd5;
+    localparam logic [5:0] S_REPLAY_JUDGE     = 6'd7;
+    localparam logic [5:0] S_REPLAY_COPY      = 6'd37;
+    localparam logic [5:0] S_REPLAY_SET       = 6'd38;
 
     localparam logic [1:0] WAIT_NONE     = 2'd0;
     localparam logic [1:0] WAIT_FILL     = 2'd1;
     localparam logic [1:0] WAIT_RESPONSE = 2'd2;
+    localparam logic [1:0] WAIT_ACK      = 2'd3;
 
     localparam logic [1:0] WALK_NONE    = 2'd0;
     localparam logic [1:0] WALK_LOOP    = 2'd1;
@@ -196,7 +219,7 @@ module desc_engine
     (* fsm_encoding = "one-hot" *) logic [5:0] state;
     logic [3:0]  queue;
     logic [4:0]  step;
-    logic [19:0] step_hot;    // one-hot copy of step
+    logic [22:0] step_hot;    // one-hot copy of step
     logic        read_back;
     logic [3:0]  read_back_step;
     logic        read_valid;
@@ -229,6 +252,8 @@ module desc_engine
     logic [3:0] r_epoch        [0:15];
     logic [3:0] r_code         [0:15];
     logic [8:0] r_flags        [0:15];  // see F_* below
+    logic [7:0] r_psn          [0:15];  // low PSN bits of the next frame commanded
+    logic [3:0] r_behind       [0:15];  // frames to command again before a new one
 
     // second copies read by the register bus at status_queue
     logic [7:0] s_generation   [0:15];
@@ -256,6 +281,8 @@ module desc_engine
             r_epoch[q]        = 4'd0;
             r_code[q]         = 4'd0;
             r_flags[q]        = 9'd0;
+            r_psn[q]          = 8'd0;
+            r_behind[q]       = 4'd0;
             s_generation[q]   = 8'd0;
             s_code[q]         = 4'd0;
         end
@@ -290,6 +317,8 @@ module desc_engine
     logic [3:0] c_epoch, n_epoch;
     logic [3:0] c_code, n_code;
     logic [8:0] c_flags, n_flags;
+    logic [7:0] c_psn, n_psn;
+    logic [3:0] c_behind, n_behind;
     logic       row_write;
 
     // a row is written one cycle after it is formed, from its registered copy, and the
@@ -313,6 +342,8 @@ module desc_engine
     logic [3:0] f_epoch;
     logic [3:0] f_code;
     logic [8:0] f_flags;
+    logic [7:0] f_psn;
+    logic [3:0] f_behind;
 
     // The row of the current queue is held in registers and loaded from the next queue's
     // row one cycle ahead, taking the registered copy when that row was written last cycle.
@@ -357,6 +388,8 @@ module desc_engine
             c_epoch         <= n_epoch;
             c_code          <= n_code;
             c_flags         <= n_flags;
+            c_psn           <= n_psn;
+            c_behind        <= n_behind;
         end else begin
             c_head          <= load_bypass ? f_head : r_head[queue_next];
             c_filled        <= load_bypass ? f_filled : r_filled[queue_next];
@@ -375,6 +408,8 @@ module desc_engine
             c_epoch         <= load_bypass ? f_epoch : r_epoch[queue_next];
             c_code          <= load_bypass ? f_code : r_code[queue_next];
             c_flags         <= load_bypass ? f_flags : r_flags[queue_next];
+            c_psn           <= load_bypass ? f_psn : r_psn[queue_next];
+            c_behind        <= load_bypass ? f_behind : r_behind[queue_next];
         end
     end
 
@@ -397,16 +432,40 @@ module desc_engine
             r_epoch[flag_queue]         <= f_epoch;
             r_code[flag_queue]          <= f_code;
             r_flags[flag_queue]         <= f_flags;
+            r_psn[flag_queue]           <= f_psn;
+            r_behind[flag_queue]        <= f_behind;
             s_generation[flag_queue]    <= f_generation;
             s_code[flag_queue]          <= f_code;
         end
     end
 
     // ------------------------------------------------------------------------
+    // Board reset
+    // ------------------------------------------------------------------------
+    // A board reset clears the generations as configuration does, a core reset alone
+    // keeps them. The flag is set while the board reset lasts and holds until the
+    // reset sweep has rebuilt every row.
+    logic board_reset_core;
+    logic board_sweep;
+
+    reset_sync board_reset_sync (
+        .clk      (clk),
+        .reset_in (board_reset),
+        .reset    (board_reset_core)
+    );
+
+    always_ff @(posedge clk or posedge board_reset_core) begin
+        if (board_reset_core)                                           board_sweep <= 1'b1;
+        else if (state == S_SWEEP && queue == 4'd15 && !sweep_first &&
+                 !link_down)                                            board_sweep <= 1'b0;
+    end
+
+    // ------------------------------------------------------------------------
     // Per-queue flags kept in registers
     // ------------------------------------------------------------------------
     logic [15:0] running, pending, stopped, rejected;
-    logic [15:0] ready_row, need_row, back_row, clean_row, idle_row, busy_row;
+    logic [15:0] replay_wanted;
+    logic [15:0] ready_row, need_row, back_row, clean_row, idle_row, busy_row, settled_row;
     logic [3:0]  epoch      [0:15];
 
     logic [15:0] start_ok, take_ready, need, back_wanted;
@@ -437,9 +496,27 @@ module desc_engine
     assign queue_running = |(running & queue_hot);
     assign queue_stopped = |(stopped & queue_hot);
 
-    assign queue_ready       = ready_row & running & {16{link_up}};
+    assign queue_ready       = ready_row & running & ~replay_wanted & {16{link_up}};
     assign need              = need_row & running & {16{link_up}};
-    assign back_wanted       = back_row;
+    // A queue writes status only once every read issued before its last frame report,
+    // stop or replayed frame has returned, so no buffer is released while it is read.
+    logic [15:0] reads_settled;
+    logic        reads_mark;
+
+    desc_reads reads (
+        .clk            (clk),
+        .reset          (reset),
+        .fence          (link_down),
+        .issued_valid   (read_issued_valid),
+        .issued_queue   (read_issued_queue),
+        .returned_valid (read_returned_valid),
+        .returned_queue (read_returned_queue),
+        .mark_valid     (reads_mark),
+        .mark_queue     (queue),
+        .settled        (reads_settled)
+    );
+
+    assign back_wanted       = back_row & reads_settled;
     // a queue shows RUNNING until its done status is written, and STOPPED after its error drained
     logic [15:0] shown_running, shown_stopped;
     assign shown_running     = running | busy_row;
@@ -490,6 +567,18 @@ module desc_engine
     logic [6:0]  descriptor_id;
     logic [6:0]  next_last;
     logic [63:0] next_table;
+    logic [63:0] use_table;
+    logic [63:0] use_check;
+    logic [15:0] use_power;
+    logic [15:0] use_hops;
+    logic        frame_replayed;
+
+    // replay requests and the restore of a replay point
+    logic [7:0]  replay_target [0:15];
+    logic        restore_ok;
+    logic [7:0]  restore_psn;
+    logic [3:0]  restore_behind;
+    logic [7:0]  restore_request;
 
     // write-back job
     logic        back_waiting;
@@ -697,6 +786,8 @@ module desc_engine
             5'd10: copy_source = 3'd4;
             5'd15: copy_source = 3'd5;
             5'd16: copy_source = 3'd6;
+            5'd18: copy_source = 3'd0;
+            5'd19: copy_source = 3'd1;
             default: copy_source = 3'd7;
         endcase
     endfunction
@@ -716,6 +807,9 @@ module desc_engine
             5'd11: copy_target = W_USE_MAC_LO;
             5'd12: copy_target = W_USE_MAC_QP;
             5'd13: copy_target = W_USE_COUNT;
+            5'd20: copy_target = W_USE_CHECK_LO;
+            5'd21: copy_target = W_USE_CHECK_HI;
+            5'd22: copy_target = W_USE_HOPS;
             default: copy_target = {W_RING, tail + k[3:0] + 4'd2};
         endcase
     endfunction
@@ -860,6 +954,19 @@ module desc_engine
     // ------------------------------------------------------------------------
     logic frame_here;
     logic cleanup_ready_now;
+    logic filler_hold, filler_drop, filler_yield;
+
+    // A descriptor error inside a frame holds the frame open until the queue's earlier
+    // frames are acknowledged, because moving the epoch before then would drop the ones
+    // not yet past the transport unit. A queue stopped by the transport unit needs no
+    // epoch, since that unit drops the rest of the generation itself. A replay request
+    // for the queue ends the hold without the error, which the replayed walk finds again.
+    assign filler_yield = state == S_FRAME_FILLER && error_pending && !queue_stopped &&
+                          c_frames > 7'd1 && |(replay_wanted & queue_hot);
+    assign filler_hold = state == S_FRAME_FILLER && error_pending && !queue_stopped &&
+                         c_frames > 7'd1 && !filler_yield;
+    assign filler_drop = state == S_FRAME_FILLER && error_pending && !queue_stopped &&
+                         c_frames <= 7'd1;
 
     assign frame_here = frame_active && frame_queue == queue && state != S_FRAME_RELEASE;
 
@@ -871,6 +978,175 @@ module desc_engine
 
     assign cleanup_ready_now  = c_flags[F_CLEANUP] && c_frames == 7'd0 && c_reserved == 5'd0 &&
                                 !back_frame_here && c_wr_done == 5'd0;
+
+    // ------------------------------------------------------------------------
+    // Replay points, one per frame in flight at PSN modulo 8
+    // ------------------------------------------------------------------------
+    // A frame's point is written while its first segment command is with the splitter.
+    // Its response waits for the last word, and nothing the point holds changes before.
+    logic        point_start;
+    logic        point_active;
+    logic        point_write;
+    logic [3:0]  point_step;
+    logic [3:0]  point_queue;
+    logic [2:0]  point_psn;
+    logic [7:0]  point_request;
+    logic [10:0] point_write_address;
+    logic [35:0] point_write_data;
+    logic [10:0] point_read_address;
+    logic [35:0] point_read_data;
+    logic [35:0] point_read_q;
+
+    assign point_start = state == S_FRAME_CHECK && judged_code == ERROR_NONE[3:0] && !is_header &&
+                         !frame_started;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            point_active <= 1'b0;
+            point_write  <= 1'b0;
+            point_step   <= 4'd0;
+        end else begin
+            point_write <= point_active && !link_down;
+            if (link_down) begin
+                point_active <= 1'b0;
+            end else if (point_start) begin
+                point_active <= 1'b1;
+                point_step   <= 4'd0;
+            end else if (point_active) begin
+                point_step <= point_step + 4'd1;
+                if (point_step == 4'd12) point_active <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (point_start) begin
+            point_queue   <= queue;
+            point_psn     <= c_psn[2:0];
+            point_request <= c_next_request;
+        end
+        point_write_address <= {point_queue, point_psn, point_step};
+        case (point_step)
+            4'd0:    point_write_data <= {4'h0, use_table[31:0]};
+            4'd1:    point_write_data <= {4'h0, use_table[63:32]};
+            4'd2:    point_write_data <= {12'h0, point_request, use_control, use_last, use_index};
+            4'd3:    point_write_data <= {4'h0, segment_remote_address[31:0]};
+            4'd4:    point_write_data <= {4'h0, segment_remote_address[63:32]};
+            4'd5:    point_write_data <= {4'h0, segment_remote_key};
+            4'd6:    point_write_data <= {8'h0, segment_message_length};
+            4'd7:    point_write_data <= {8'h0, message_offset};
+            4'd8:    point_write_data <= {8'h0, segment_offset};
+            4'd9:    point_write_data <= {7'h0, count};
+            4'd10:   point_write_data <= {4'h0, use_check[31:0]};
+            4'd11:   point_write_data <= {4'h0, use_check[63:32]};
+            default: point_write_data <= {4'h0, use_power, use_hops};
+        endcase
+    end
+
+    desc_ram #(.ADDRESS_WIDTH(11)) points (
+        .clk           (clk),
+        .write_valid   (point_write),
+        .write_address (point_write_address),
+        .write_data    (point_write_data),
+        .read_address  (point_read_address),
+        .read_data     (point_read_data)
+    );
+
+    always_ff @(posedge clk) point_read_q <= point_read_data;
+
+    // A restore reads point word restore_source(k) at step k and writes it to the fetch
+    // and consume words at step k + 2.
+    function automatic logic [3:0] restore_source(input logic [4:0] k);
+        case (k)
+            5'd0, 5'd6:  restore_source = 4'd0;
+            5'd1, 5'd7:  restore_source = 4'd1;
+            5'd2, 5'd8:  restore_source = 4'd2;
+            5'd3, 5'd16: restore_source = 4'd10;
+            5'd4, 5'd17: restore_source = 4'd11;
+            5'd5, 5'd18: restore_source = 4'd12;
+            5'd9:        restore_source = 4'd3;
+            5'd10:       restore_source = 4'd4;
+            5'd11:       restore_source = 4'd5;
+            5'd12:       restore_source = 4'd6;
+            5'd13:       restore_source = 4'd7;
+            5'd14:       restore_source = 4'd8;
+            default:     restore_source = 4'd9;
+        endcase
+    endfunction
+
+    function automatic logic [5:0] restore_target(input logic [4:0] k);
+        case (k)
+            5'd2:  restore_target = W_FETCH_TABLE_LO;
+            5'd3:  restore_target = W_FETCH_TABLE_HI;
+            5'd4:  restore_target = W_FETCH_POINTERS;
+            5'd5:  restore_target = W_FETCH_CHECK_LO;
+            5'd6:  restore_target = W_FETCH_CHECK_HI;
+            5'd7:  restore_target = W_FETCH_HOPS;
+            5'd8:  restore_target = W_USE_TABLE_LO;
+            5'd9:  restore_target = W_USE_TABLE_HI;
+            5'd10: restore_target = W_USE_POINTERS;
+            5'd11: restore_target = W_USE_REMOTE_LO;
+            5'd12: restore_target = W_USE_REMOTE_HI;
+            5'd13: restore_target = W_USE_KEY;
+            5'd14: restore_target = W_USE_MSG_LENGTH;
+            5'd15: restore_target = W_USE_MSG_OFFSET;
+            5'd16: restore_target = W_USE_SEG_OFFSET;
+            5'd17: restore_target = W_USE_COUNT;
+            5'd18: restore_target = W_USE_CHECK_LO;
+            5'd19: restore_target = W_USE_CHECK_HI;
+            default: restore_target = W_USE_HOPS;
+        endcase
+    endfunction
+
+    assign point_read_address = {queue, restore_psn[2:0], restore_source(step)};
+
+    // frames from the replayed PSN to the highest commanded are sent again
+    logic [7:0] restore_span;
+    logic       restore_fits;
+
+    assign restore_span = c_psn + {4'h0, c_behind} - restore_psn;
+    assign restore_fits = !queue_stopped && restore_span != 8'd0 && restore_span <= 8'd8 &&
+                          restore_span <= {1'b0, c_frames};
+
+    always_ff @(posedge clk) begin
+        if (replay_valid) replay_target[replay_queue] <= replay_psn;
+        if (state == S_REPLAY_CHECK) restore_psn <= replay_target[queue];
+        if (state == S_REPLAY_JUDGE) begin
+            restore_ok     <= restore_fits;
+            restore_behind <= restore_span[3:0];
+        end
+        if (state == S_REPLAY_COPY && step_hot[4]) restore_request <= point_read_q[23:16];
+        if (point_start) frame_replayed <= c_behind != 4'd0;
+    end
+
+    logic [35:0] restore_word;
+    assign restore_word = step_hot[4]  ? {22'h0, point_read_q[13:0]} :
+                          step_hot[10] ? {20'h0, point_read_q[15:0]} : point_read_q;
+
+    // a queue is restored once no frame job holds it and no fetch of it is in flight
+    logic       replay_any, replay_any_c;
+    logic [3:0] replay_pick, replay_pick_c;
+
+    always_comb begin
+        replay_any_c  = 1'b0;
+        replay_pick_c = 4'd0;
+        for (int q = 15; q >= 0; q--) begin
+            if (replay_wanted[q] && settled_row[q] && !(frame_active && frame_queue == q[3:0])) begin
+                replay_any_c  = 1'b1;
+                replay_pick_c = q[3:0];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            replay_any  <= 1'b0;
+            replay_pick <= 4'd0;
+        end else begin
+            replay_any  <= replay_any_c;
+            replay_pick <= replay_pick_c;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Host request channel
@@ -898,8 +1174,6 @@ module desc_engine
     logic       stop_force;
     logic [3:0] stop_code;
     logic       stop_consumer;
-    logic       stop_epoch;
-    logic       stop_held_epoch;
     logic       stop_held_force;
     logic [3:0] stop_held_code;
     logic       stop_held_consumer;
@@ -907,6 +1181,7 @@ module desc_engine
     logic       stop_apply;
 
     assign stop_apply = state == S_STOP && stop_held_allowed;
+    assign reads_mark = state == S_DONE || stop_apply || (state == S_FRAME_RELEASE && frame_replayed);
 
     always_comb begin
         n_head         = c_head;
@@ -926,12 +1201,13 @@ module desc_engine
         n_epoch        = c_epoch;
         n_code         = c_code;
         n_flags        = c_flags;
+        n_psn          = c_psn;
+        n_behind       = c_behind;
         row_write      = 1'b0;
         stop_now       = 1'b0;
         stop_force     = 1'b0;
         stop_code      = ERROR_NONE[3:0];
         stop_consumer  = 1'b0;
-        stop_epoch     = 1'b0;
 
         case (state)
             // every row is rebuilt after reset and at a fence
@@ -949,14 +1225,18 @@ module desc_engine
                 n_wr_done      = 5'd0;
                 n_flags        = 9'h0;
                 n_flags[F_GEN_DUE] = 1'b1;
+                n_psn          = 8'd0;
+                n_behind       = 4'd0;
                 if (sweep_reset) begin
                     // the generation is kept, and a queue that was running or pending
-                    // reads STOPPED with code RESET
+                    // reads STOPPED with code RESET, except after a board reset
                     n_next_request = 8'd0;
                     n_first_live   = 8'd0;
                     n_done_next    = 8'd0;
                     n_epoch        = 4'd0;
-                    n_code         = sweep_active ? ERROR_RESET[3:0] : ERROR_NONE[3:0];
+                    n_code         = sweep_active && !board_sweep ? ERROR_RESET[3:0] :
+                                                                    ERROR_NONE[3:0];
+                    if (board_sweep) n_generation = 8'd0;
                 end else begin
                     n_first_live = c_next_request;
                     n_done_next  = c_next_request;
@@ -1010,6 +1290,8 @@ module desc_engine
                     if (c_flags[F_GEN_DUE]) begin
                         n_generation       = c_generation + 8'd1;
                         n_flags[F_GEN_DUE] = 1'b0;
+                        n_psn              = 8'd0;
+                        n_behind           = 4'd0;
                     end
                 end
             end
@@ -1052,10 +1334,13 @@ module desc_engine
                     n_flags[F_IN_WR] = 1'b1;
                     n_next_request   = c_next_request + 8'd1;
                 end
-                // a frame is counted at its first command, which always precedes its frame_done
+                // A frame is counted at its first command, which always precedes its
+                // frame_done. A frame commanded again after a replay is counted already.
                 if (judged_code == ERROR_NONE[3:0] && !is_header && !frame_started) begin
                     row_write = 1'b1;
-                    n_frames  = c_frames + 7'd1;
+                    n_psn     = c_psn + 8'd1;
+                    if (c_behind != 4'd0) n_behind = c_behind - 4'd1;
+                    else                  n_frames = c_frames + 7'd1;
                 end
             end
 
@@ -1065,11 +1350,31 @@ module desc_engine
                 n_filled  = c_filled - 5'd1;
             end
 
+            // the record of a work request that ends in a replayed frame exists already
             S_FRAME_RECORD: begin
                 row_write        = 1'b1;
-                n_ring_tail      = c_ring_tail + 4'd1;
-                n_ring_count     = c_ring_count + 5'd1;
                 n_flags[F_IN_WR] = 1'b0;
+                if (!frame_replayed) begin
+                    n_ring_tail  = c_ring_tail + 4'd1;
+                    n_ring_count = c_ring_count + 5'd1;
+                end
+            end
+
+            // a replay resumes at the replay point, or only moves the epoch when the queue
+            // has nothing to send again
+            S_REPLAY_SET: begin
+                row_write = 1'b1;
+                n_epoch   = c_epoch + 4'd1;
+                if (restore_ok) begin
+                    n_head             = 4'd0;
+                    n_filled           = 5'd0;
+                    n_fetch            = 4'b0001;
+                    n_next_request     = restore_request;
+                    n_psn              = restore_psn;
+                    n_behind           = restore_behind;
+                    n_flags[F_IN_WR]   = 1'b1;
+                    n_flags[F_RUNNING] = 1'b1;
+                end
             end
 
             S_FRAME_RELEASE: begin
@@ -1078,7 +1383,16 @@ module desc_engine
                 stop_now      = error_pending;
                 stop_code     = error_code;
                 stop_consumer = 1'b1;
-                stop_epoch    = frame_filler;
+            end
+
+            // the frames before the fault have been acknowledged, so the epoch now drops
+            // only the frame in progress, which is never reported
+            S_FRAME_FILLER: begin
+                if (filler_drop) begin
+                    row_write = 1'b1;
+                    n_epoch   = c_epoch + 4'd1;
+                    n_frames  = c_frames - 7'd1;
+                end
             end
 
             S_BACK_HEAD: begin
@@ -1144,22 +1458,17 @@ module desc_engine
             default: ;
         endcase
 
-        // a queue stops at its first error, a bad START pointer always stops it
-        // A queue error leaves the frames before it to be acknowledged. Only an error
-        // inside a frame moves the replay epoch, which drops the closed frame and every
-        // frame of the queue not yet past the transport unit, none of them reported.
+        // a queue stops at its first error, a bad START pointer always stops it, and the
+        // frames before the error are left to be acknowledged
         if (stop_apply) begin
             row_write          = 1'b1;
             n_code             = stop_held_code;
             n_flags[F_RUNNING] = 1'b0;
             n_flags[F_GEN_DUE] = 1'b1;
+            n_behind           = 4'd0;
             if (!stop_held_force) begin
                 n_flags[F_CLEANUP]     = 1'b1;
                 n_flags[F_ERROR_WRITE] = stop_held_consumer;
-            end
-            if (stop_held_epoch) begin
-                n_epoch  = c_epoch + 4'd1;
-                n_frames = 7'd0;
             end
         end
     end
@@ -1199,6 +1508,8 @@ module desc_engine
         f_epoch         <= n_epoch;
         f_code          <= n_code;
         f_flags         <= n_flags;
+        f_psn           <= n_psn;
+        f_behind        <= n_behind;
         f_frame_here   <= frame_here;
     end
 
@@ -1216,18 +1527,23 @@ module desc_engine
     assign finished_next = !f_fetch[0] && f_reserved == 5'd0;
     assign busy_next     = f_ring_count != 5'd0 || f_frames != 7'd0 || f_flags[F_CLEANUP] ||
                            f_flags[F_BACK_BUSY];
-    assign ready_next    = f_frames < {3'b000, window_limit} &&
+    assign ready_next    = (f_frames < {3'b000, window_limit} || f_behind != 4'd0) &&
                            (f_flags[F_IN_WR] || f_ring_count != 5'd16) &&
                            (f_filled >= 5'd2 ||
                             (f_filled == 5'd1 && (f_flags[F_IN_WR] || finished_next)) ||
                             (f_filled == 5'd0 && finished_next));
     assign need_next     = f_fetch[0] && !f_fetch[1] && f_fetch[3:2] == WALK_NONE &&
                            f_filled + f_reserved <= 5'd8;
-    assign back_next     = f_flags[F_BACK_BUSY] ||
-                           (f_flags[F_CLEANUP] && f_drained && f_wr_done_zero) ||
-                           (f_ring_count != 5'd0 && (!f_flags[F_BLOCKED] || !f_wr_done_zero));
+    // no status is written while frames already reported may still be commanded again
+    assign back_next     = f_behind == 4'd0 &&
+                           (f_flags[F_BACK_BUSY] ||
+                            (f_flags[F_CLEANUP] && f_drained && f_wr_done_zero) ||
+                            (f_ring_count != 5'd0 && (!f_flags[F_BLOCKED] || !f_wr_done_zero)));
     assign clean_next    = f_drained && !f_flags[F_CLEANUP];
-    assign idle_next     = f_ring_count <= 5'd10 && f_reserved == 5'd0 && !f_frame_here;
+    // A doorbell is taken only once every frame of the chain before it is acknowledged,
+    // so a replay never reaches back across a take.
+    assign idle_next     = f_ring_count <= 5'd10 && f_reserved == 5'd0 && !f_frame_here &&
+                           f_frames == 7'd0;
 
     // ------------------------------------------------------------------------
     // RAM and cache addresses
@@ -1235,9 +1551,16 @@ module desc_engine
     logic [5:0]  frame_word;
     logic [5:0]  back_word;
 
-    // the store skips the MAC and queue pair words, which only a take writes
-    assign frame_word = state == S_FRAME_STORE && step == 5'd7 ? W_USE_COUNT :
-                        W_USE_POINTERS + {1'b0, step};
+    // The load reads words 18 to 30 and then the table words. The store skips the MAC
+    // and queue pair words, which only a take writes, and the table words, which a link
+    // writes. The two are kept apart so that the read address carries no store terms.
+    logic [5:0] frame_store_word;
+
+    assign frame_word       = step_hot[13] ? W_USE_TABLE_LO : step_hot[14] ? W_USE_TABLE_HI :
+                              W_USE_POINTERS + {1'b0, step};
+    assign frame_store_word = step_hot[7]  ? W_USE_COUNT    : step_hot[8]  ? W_USE_CHECK_LO :
+                              step_hot[9]  ? W_USE_CHECK_HI : step_hot[10] ? W_USE_HOPS :
+                              W_USE_POINTERS + {1'b0, step};
 
     // write-back loads, error entries take the consume side
     always_comb begin
@@ -1320,7 +1643,7 @@ module desc_engine
 
             S_FRAME_STORE: begin
                 write_next         = 1'b1;
-                write_address_next = {queue, frame_word};
+                write_address_next = {queue, frame_store_word};
             end
 
             // a chain record holds the doorbell words 0, 1, 2, 5, 6 and 7
@@ -1340,6 +1663,11 @@ module desc_engine
             S_BACK_HEAD: begin
                 write_next         = !ram_read_q[RECORD_CHAIN] && c_wr_done != 5'd0;
                 write_address_next = {queue, W_BACK_REMAINING};
+            end
+
+            S_REPLAY_COPY: begin
+                write_next         = step >= 5'd2;
+                write_address_next = {queue, restore_target(step)};
             end
 
             S_BACK_STORE: begin
@@ -1362,7 +1690,7 @@ module desc_engine
     logic        take_chain;
 
     assign take_chain = |step_hot[19:14];
-    assign take_word  = step_hot[7]  ? {20'h0001, 16'h0001} :    // power 1, hop count 1
+    assign take_word  = step_hot[7] || step_hot[22] ? {20'h0001, 16'h0001} :  // power 1, hops 1
                         step_hot[13] ? 36'h0 : {take_chain, ram_read_q[34:0]};
     assign chain_word = step_hot[8] ? 36'h0 : ram_read_q;
 
@@ -1412,6 +1740,11 @@ module desc_engine
         gate(store && step_hot[5], {8'h0, message_offset}) |
         gate(store && step_hot[6], {8'h0, segment_offset}) |
         gate(store && step_hot[7], {7'h0, count}) |
+        gate(store && step_hot[8], {4'h0, use_check[31:0]}) |
+        gate(store && step_hot[9], {4'h0, use_check[63:32]}) |
+        gate(store && step_hot[10], {4'h0, use_power, use_hops}) |
+        // restore of a replay point
+        gate(state == S_REPLAY_COPY, restore_word) |
         // write-back position
         gate(back && step_hot[0], {4'h0, back_table[31:0]}) |
         gate(back && step_hot[1], {4'h0, back_table[63:32]}) |
@@ -1441,6 +1774,7 @@ module desc_engine
     localparam logic [3:0] JOB_RESUME   = 4'd8;
     localparam logic [3:0] JOB_FRAME    = 4'd9;
     localparam logic [3:0] JOB_BACK     = 4'd10;
+    localparam logic [3:0] JOB_REPLAY   = 4'd11;
 
     logic [3:0] job_next;
     logic [3:0] job_next_queue;
@@ -1464,6 +1798,9 @@ module desc_engine
         end else if (reread_job) begin
             job_next       = JOB_REREAD;
             job_next_queue = back_queue;
+        end else if (replay_any) begin
+            job_next       = JOB_REPLAY;
+            job_next_queue = replay_pick;
         end else if (take_any) begin
             job_next       = JOB_TAKE;
             job_next_queue = take_pick;
@@ -1487,10 +1824,10 @@ module desc_engine
     assign grant_taken = state == S_DISPATCH && job == JOB_FRAME && grant_valid &&
                          grant_queue == job_queue && grant_held_ready && link_up;
 
-    assign response_ready_job = frame_wait == WAIT_RESPONSE && response_held;
+    assign response_ready_job = frame_wait == WAIT_RESPONSE && response_held && !point_active;
     assign reread_job         = back_waiting && reread_held;
     assign fetch_job          = fetch_any && free_any;
-    assign frame_resume       = frame_wait == WAIT_FILL && frame_poke;
+    assign frame_resume       = (frame_wait == WAIT_FILL || frame_wait == WAIT_ACK) && frame_poke;
     // The grant is checked again in S_DISPATCH, so a grant held from the cycle before is
     // enough to choose the frame job.
     logic grant_ready_held;
@@ -1515,6 +1852,13 @@ module desc_engine
     assign reread_word  = {back_table[8:5] + reread_first[3:0], 1'b0};
     assign reread_count = reread_total;
 
+    // every table-end and error interrupt is offered to the moderation unit, which
+    // answers whether the engine writes it now
+    assign interrupt_valid  = state == S_BACK_INTERRUPT && host_open;
+    assign interrupt_queue  = queue;
+    assign interrupt_error  = error_job;
+    assign interrupt_masked = back_control[1];
+
     // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
@@ -1525,7 +1869,7 @@ module desc_engine
             queue_hot          <= 16'h8000;
             sweep_first        <= 1'b1;
             step               <= 5'd0;
-            step_hot           <= 20'h1;
+            step_hot           <= 23'h1;
             read_back          <= 1'b0;
             read_back_step     <= 4'd0;
             read_valid         <= 1'b0;
@@ -1542,6 +1886,8 @@ module desc_engine
             clean_row          <= 16'h0;
             idle_row           <= 16'h0;
             busy_row           <= 16'h0;
+            settled_row        <= 16'h0;
+            replay_wanted      <= 16'h0;
             start_rejected     <= 1'b0;
             frame_active       <= 1'b0;
             frame_queue        <= 4'd0;
@@ -1578,7 +1924,6 @@ module desc_engine
             stop_held_code     <= ERROR_NONE[3:0];
             stop_held_consumer <= 1'b0;
             stop_held_allowed  <= 1'b0;
-            stop_held_epoch    <= 1'b0;
             host_request_valid <= 1'b0;
             request_valid      <= 1'b0;
             fence_done         <= 1'b0;
@@ -1620,10 +1965,10 @@ module desc_engine
                 clean_row[flag_queue] <= clean_next;
                 idle_row[flag_queue]  <= idle_next;
                 busy_row[flag_queue]  <= busy_next;
+                settled_row[flag_queue] <= f_reserved == 5'd0;
             end
             if (stop_now) begin
                 stop_held_allowed  <= stop_force || !queue_stopped;
-                stop_held_epoch    <= stop_epoch;
                 stop_held_force    <= stop_force;
                 stop_held_code     <= stop_code;
                 stop_held_consumer <= stop_consumer;
@@ -1635,17 +1980,18 @@ module desc_engine
                         running[q] <= 1'b0;
                         stopped[q] <= 1'b1;
                         pending[q] <= 1'b0;
-                        if (stop_held_epoch) epoch[q] <= epoch[q] + 4'd1;
                     end
                 end
                 if (frame_active && frame_queue == queue) frame_poke <= 1'b1;
             end
 
             if (link_down) begin
-                // fence: stop every queue and rebuild every row
+                // fence: stop every queue and rebuild every row. A queue whose walk has
+                // ended still shows RUNNING until its done status is written, so it is
+                // fenced as well.
                 for (int q = 0; q < 16; q++)
-                    if (running[q] || pending[q]) stopped[q] <= 1'b1;
-                fenced             <= running | pending;
+                    if (shown_running[q] || pending[q]) stopped[q] <= 1'b1;
+                fenced             <= shown_running | pending;
                 running            <= 16'h0;
                 pending            <= 16'h0;
                 frame_active       <= 1'b0;
@@ -1665,7 +2011,7 @@ module desc_engine
                     // after reset the first cycle only loads row 0
                     S_SWEEP: begin
                         sweep_first <= 1'b0;
-                        if (sweep_reset && sweep_active && !sweep_first)
+                        if (sweep_reset && sweep_active && !sweep_first && !board_sweep)
                             stopped <= stopped | queue_hot;
                         if (queue == 4'd15 && !sweep_first) begin
                             sweep_reset <= 1'b0;
@@ -1677,7 +2023,7 @@ module desc_engine
                     // row write waits for its flags
                     S_IDLE: begin
                         step         <= 5'd0;
-                        step_hot     <= 20'h1;
+                        step_hot     <= 23'h1;
                         entry        <= 5'd0;
                         start_active <= 1'b0;
                         job          <= job_next;
@@ -1717,6 +2063,7 @@ module desc_engine
                             JOB_RESPONSE: state <= S_FRAME_RESPONSE;
                             JOB_RETIRE:   state <= S_RETIRE_CHECK;
                             JOB_REREAD:   state <= S_BACK_RESUME;
+                            JOB_REPLAY:   state <= S_REPLAY_CHECK;
                             JOB_TAKE:     state <= S_TAKE;
                             JOB_FETCH: begin
                                 fetch_pointer <= job_queue + 4'd1;
@@ -1748,17 +2095,20 @@ module desc_engine
                     // ids from before the last fence are older than first_live
                     S_DONE_CHECK: state <= S_DONE;
 
-                    S_DONE: state <= S_IDLE;
+                    S_DONE: begin
+                        if (frame_active && frame_queue == queue) frame_poke <= 1'b1;
+                        state <= S_IDLE;
+                    end
 
                     // ----------------------------------------------------------------
                     // START and take
                     // ----------------------------------------------------------------
                     S_DOOR: begin
                         step <= step + 5'd1;
-                        step_hot <= {step_hot[18:0], 1'b0};
+                        step_hot <= {step_hot[21:0], 1'b0};
                         if (step == 5'd7) begin
                             step  <= 5'd0;
-                            step_hot <= 20'h1;
+                            step_hot <= 23'h1;
                             state <= take_after_door ? S_TAKE : S_IDLE;
                         end
                     end
@@ -1766,7 +2116,7 @@ module desc_engine
                     // the doorbell pointers arrive at step 2 and decide the take at step 3
                     S_TAKE: begin
                         step <= step + 5'd1;
-                        step_hot <= {step_hot[18:0], 1'b0};
+                        step_hot <= {step_hot[21:0], 1'b0};
                         if (row_step) begin
                             stage_tail     <= c_ring_tail;
                             pending <= pending & ~queue_hot;
@@ -1777,10 +2127,45 @@ module desc_engine
                                 stopped <= stopped & ~queue_hot;
                             end
                         end
-                        if (step == 5'd19) state <= S_IDLE;
+                        if (step == 5'd22) state <= S_IDLE;
                     end
 
                     S_START_BAD: state <= S_IDLE;
+
+                    // ----------------------------------------------------------------
+                    // Replay
+                    // ----------------------------------------------------------------
+                    S_REPLAY_CHECK: begin
+                        if (!(frame_active && frame_queue == queue) && c_reserved == 5'd0) begin
+                            for (int q = 0; q < 16; q++)
+                                if (queue_hot[q]) replay_wanted[q] <= 1'b0;
+                            state <= S_REPLAY_JUDGE;
+                        end else begin
+                            state <= S_IDLE;
+                        end
+                    end
+
+                    S_REPLAY_JUDGE: begin
+                        step     <= 5'd0;
+                        step_hot <= 23'h1;
+                        state    <= restore_fits ? S_REPLAY_COPY : S_REPLAY_SET;
+                    end
+
+                    S_REPLAY_COPY: begin
+                        step     <= step + 5'd1;
+                        step_hot <= {step_hot[21:0], 1'b0};
+                        if (step == 5'd20) state <= S_REPLAY_SET;
+                    end
+
+                    S_REPLAY_SET: begin
+                        for (int q = 0; q < 16; q++) begin
+                            if (queue_hot[q]) begin
+                                epoch[q] <= epoch[q] + 4'd1;
+                                if (restore_ok) running[q] <= 1'b1;
+                            end
+                        end
+                        state <= S_IDLE;
+                    end
 
                     // ----------------------------------------------------------------
                     // Descriptor fetch
@@ -1788,7 +2173,7 @@ module desc_engine
                     S_FETCH_READ: begin
                         read_back <= 1'b1;
                         step      <= step + 5'd1;
-                        step_hot  <= {step_hot[18:0], 1'b0};
+                        step_hot  <= {step_hot[21:0], 1'b0};
                         if (step == 5'd2) state <= S_FETCH_WAIT;
                     end
 
@@ -1816,7 +2201,7 @@ module desc_engine
 
                     S_RETIRE: begin
                         step <= 5'd0;
-                        step_hot <= 20'h1;
+                        step_hot <= 23'h1;
                         if (row_write) begin
                             if (frame_active && frame_queue == queue) frame_poke <= 1'b1;
                             state <= S_IDLE;
@@ -1842,13 +2227,13 @@ module desc_engine
                     S_LINK_READ: begin
                         read_back <= 1'b1;
                         step      <= step + 5'd1;
-                        step_hot  <= {step_hot[18:0], 1'b0};
+                        step_hot  <= {step_hot[21:0], 1'b0};
                         if (step == 5'd2) state <= S_LINK_WAIT;
                     end
 
                     S_LINK_WAIT: begin
                         step <= 5'd0;
-                        step_hot <= 20'h1;
+                        step_hot <= 23'h1;
                         if (!read_back && !read_valid) state <= S_LINK_WALK;
                     end
 
@@ -1857,7 +2242,7 @@ module desc_engine
 
                     S_LINK_WRITE: begin
                         step <= step + 5'd1;
-                        step_hot <= {step_hot[18:0], 1'b0};
+                        step_hot <= {step_hot[21:0], 1'b0};
                         if (step == 5'd5) state <= S_RETIRE_DONE;
                     end
 
@@ -1872,19 +2257,21 @@ module desc_engine
                     S_FRAME_LOAD: begin
                         read_back <= 1'b1;
                         step      <= step + 5'd1;
-                        step_hot  <= {step_hot[18:0], 1'b0};
-                        if (step == 5'd9) state <= S_FRAME_LOAD_WAIT;
+                        step_hot  <= {step_hot[21:0], 1'b0};
+                        if (step == 5'd14) state <= S_FRAME_LOAD_WAIT;
                     end
 
                     S_FRAME_LOAD_WAIT: if (!read_back && !read_valid) state <= S_FRAME_NEXT;
 
                     S_FRAME_NEXT: begin
                         step       <= 5'd0;
-                        step_hot   <= 20'h1;
+                        step_hot   <= 23'h1;
                         frame_poke <= 1'b0;
                         frame_wait <= WAIT_NONE;
                         if (!queue_running) begin
                             state <= frame_started ? S_FRAME_FILLER : S_FRAME_RELEASE;
+                        end else if (error_pending) begin
+                            state <= S_FRAME_FILLER;
                         end else if (c_filled == 5'd0) begin
                             if (fetch_finished) begin
                                 if (c_fetch[1]) begin
@@ -1908,7 +2295,7 @@ module desc_engine
 
                     S_FRAME_CACHE: begin
                         step <= step + 5'd1;
-                        step_hot <= {step_hot[18:0], 1'b0};
+                        step_hot <= {step_hot[21:0], 1'b0};
                         if (step == 5'd1) state <= S_FRAME_CACHE_WAIT;
                     end
 
@@ -1920,7 +2307,7 @@ module desc_engine
 
                     S_FRAME_CHECK: begin
                         step           <= 5'd0;
-                        step_hot       <= 20'h1;
+                        step_hot       <= 23'h1;
                         end_of_frame   <= 1'b0;
                         record_pending <= 1'b0;
                         if (judged_code != ERROR_NONE[3:0]) begin
@@ -1953,7 +2340,7 @@ module desc_engine
 
                     S_FRAME_ADVANCE: begin
                         step <= 5'd0;
-                        step_hot <= 20'h1;
+                        step_hot <= 23'h1;
                         if (walk_error) begin
                             // a completed work request is recorded first, an open frame closed
                             error_pending <= 1'b1;
@@ -1974,7 +2361,7 @@ module desc_engine
 
                     S_FRAME_LINK: begin
                         step <= step + 5'd1;
-                        step_hot <= {step_hot[18:0], 1'b0};
+                        step_hot <= {step_hot[21:0], 1'b0};
                         if (step == 5'd1)
                             state <= record_pending ? S_FRAME_RECORD :
                                      end_of_frame ? S_FRAME_END : S_FRAME_NEXT;
@@ -1987,14 +2374,14 @@ module desc_engine
 
                     S_FRAME_END: begin
                         step  <= 5'd0;
-                        step_hot <= 20'h1;
+                        step_hot <= 23'h1;
                         state <= S_FRAME_STORE;
                     end
 
                     S_FRAME_STORE: begin
                         step <= step + 5'd1;
-                        step_hot <= {step_hot[18:0], 1'b0};
-                        if (step == 5'd7) state <= S_FRAME_RELEASE;
+                        step_hot <= {step_hot[21:0], 1'b0};
+                        if (step == 5'd10) state <= S_FRAME_RELEASE;
                     end
 
                     S_FRAME_RELEASE: begin
@@ -2006,10 +2393,17 @@ module desc_engine
 
                     // an error inside a frame first closes it with a one-byte request
                     S_FRAME_FILLER: begin
-                        frame_filler  <= 1'b1;
-                        segment_valid <= 1'b1;
-                        frame_wait    <= WAIT_RESPONSE;
-                        state         <= S_IDLE;
+                        if (filler_yield) error_pending <= 1'b0;
+                        if (filler_hold) begin
+                            frame_wait <= WAIT_ACK;
+                        end else begin
+                            frame_filler  <= 1'b1;
+                            segment_valid <= 1'b1;
+                            frame_wait    <= WAIT_RESPONSE;
+                        end
+                        for (int q = 0; q < 16; q++)
+                            if (filler_drop && queue_hot[q]) epoch[q] <= epoch[q] + 4'd1;
+                        state <= S_IDLE;
                     end
 
                     // ----------------------------------------------------------------
@@ -2017,7 +2411,7 @@ module desc_engine
                     // ----------------------------------------------------------------
                     S_BACK_START: begin
                         step <= 5'd0;
-                        step_hot <= 20'h1;
+                        step_hot <= 23'h1;
                         if (c_flags[F_BACK_BUSY]) begin
                             state <= S_BACK_LOAD;
                         end else if (c_ring_count != 5'd0) begin
@@ -2038,7 +2432,7 @@ module desc_engine
 
                     S_BACK_HEAD: begin
                         step <= 5'd0;
-                        step_hot <= 20'h1;
+                        step_hot <= 23'h1;
                         if (ram_read_q[RECORD_CHAIN]) begin
                             state <= S_BACK_CHAIN;
                         end else if (c_wr_done != 5'd0) begin
@@ -2055,20 +2449,20 @@ module desc_engine
 
                     S_BACK_CHAIN: begin
                         step <= step + 5'd1;
-                        step_hot <= {step_hot[18:0], 1'b0};
+                        step_hot <= {step_hot[21:0], 1'b0};
                         if (row_step) state <= S_IDLE;
                     end
 
                     S_BACK_LOAD: begin
                         read_back <= 1'b1;
                         step      <= step + 5'd1;
-                        step_hot  <= {step_hot[18:0], 1'b0};
+                        step_hot  <= {step_hot[21:0], 1'b0};
                         if (step == 5'd6) state <= S_BACK_LOAD_WAIT;
                     end
 
                     S_BACK_LOAD_WAIT: begin
                         step <= 5'd0;
-                        step_hot <= 20'h1;
+                        step_hot <= 23'h1;
                         if (!read_back && !read_valid)
                             state <= !error_job ? S_BACK_BOUND :
                                      error_frame ? S_BACK_REREAD : S_BACK_ERROR;
@@ -2117,28 +2511,29 @@ module desc_engine
                     end
 
                     S_BACK_INTERRUPT: begin
-                        if (host_open) begin
-                            request_valid        <= 1'b1;
+                        if (host_open && interrupt_ready) begin
+                            request_valid        <= !interrupt_hold;
                             state                <= error_job ? S_BACK_FINISH : S_BACK_ADVANCE;
                         end
                     end
 
                     S_BACK_ADVANCE: begin
                         step  <= 5'd0;
-                        step_hot <= 20'h1;
+                        step_hot <= 23'h1;
                         state <= S_BACK_STORE;
                     end
 
                     S_BACK_STORE: begin
                         step <= step + 5'd1;
-                        step_hot <= {step_hot[18:0], 1'b0};
+                        step_hot <= {step_hot[21:0], 1'b0};
                         if (row_step) state <= S_IDLE;
                     end
 
                     S_BACK_ERROR: begin
                         if (host_open) begin
+                            // a suppressed error interrupt still clears the held ones
                             request_valid        <= 1'b1;
-                            state                <= back_control[1] ? S_BACK_FINISH : S_BACK_INTERRUPT;
+                            state                <= S_BACK_INTERRUPT;
                         end
                     end
 
@@ -2150,6 +2545,13 @@ module desc_engine
                 endcase
                 if (stop_now) state <= S_STOP;
             end
+
+            // a request that arrives while its queue is restored asks for another restore,
+            // and one for a held frame's queue wakes the frame job
+            if (link_down)         replay_wanted <= 16'h0;
+            else if (replay_valid) replay_wanted[replay_queue] <= 1'b1;
+            if (replay_valid && frame_active && frame_queue == replay_queue && !link_down)
+                frame_poke <= 1'b1;
         end
     end
 
@@ -2324,7 +2726,15 @@ module desc_engine
                     segment_dest_mac[47:32] <= ram_read_q[15:0];
                     segment_queue_pair      <= ram_read_q[31:16];
                 end
-                default: count <= ram_read_q[28:0];
+                4'd9:  count            <= ram_read_q[28:0];
+                4'd10: use_check[31:0]  <= ram_read_q[31:0];
+                4'd11: use_check[63:32] <= ram_read_q[31:0];
+                4'd12: begin
+                    use_hops  <= ram_read_q[15:0];
+                    use_power <= ram_read_q[31:16];
+                end
+                4'd13: use_table[31:0]  <= ram_read_q[31:0];
+                default: use_table[63:32] <= ram_read_q[31:0];
             endcase
         end
         if (state == S_FRAME_LOAD && step == 5'd0) begin
@@ -2342,9 +2752,9 @@ module desc_engine
             next_last        <= cache_read_data[46:40];
             descriptor_magic <= cache_read_data[63:48];
         end
-        // error_id matters only once an error ends the frame job, which passes no S_FRAME_NEXT
-        // after it, so it is cleared at every S_FRAME_NEXT for DESC_READ_ERROR
-        if (state == S_FRAME_NEXT) error_id <= 7'd0;
+        // error_id matters only once an error ends the frame job, which passes S_FRAME_NEXT
+        // after it only while the filler is held, so it is cleared there for DESC_READ_ERROR
+        if (state == S_FRAME_NEXT && !error_pending) error_id <= 7'd0;
         if (state == S_FRAME_JUDGE) judged_code <= segment_offset == 28'h0 ? check_code : ERROR_NONE[3:0];
         if (state == S_FRAME_CHECK) begin
             if (judged_code != ERROR_NONE[3:0]) begin
@@ -2376,6 +2786,15 @@ module desc_engine
                 use_index   <= 7'd0;
                 use_last    <= next_last;
                 use_control <= {length_word[30], length_word[29]};
+                use_table   <= next_table;
+                // the same Brent step that the fetch side took at this link
+                if (use_hops == use_power) begin
+                    use_check <= next_table;
+                    use_power <= {use_power[14:0], 1'b0};
+                    use_hops  <= 16'd1;
+                end else begin
+                    use_hops <= use_hops + 16'd1;
+                end
             end else if (!at_last) begin
                 use_index <= use_index + 7'd1;
             end

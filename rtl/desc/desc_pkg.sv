@@ -47,23 +47,25 @@ package desc_pkg;
     localparam logic [5:0] W_FETCH_POINTERS = 6'd10;  // [6:0] next index, [13:7] last
     localparam logic [5:0] W_FETCH_CHECK_LO = 6'd11;
     localparam logic [5:0] W_FETCH_CHECK_HI = 6'd12;
-    localparam logic [5:0] W_FETCH_HOPS     = 6'd13;  // [23:0] hop count, [28:24] power exponent
+    localparam logic [5:0] W_FETCH_HOPS     = 6'd13;  // [15:0] hop count, [31:16] power
 
-    // consume side, words 18 to 27 are loaded and stored in address order
+    // consume side, words 16 to 30 are loaded by a frame job
     localparam logic [5:0] W_USE_TABLE_LO   = 6'd16;
     localparam logic [5:0] W_USE_TABLE_HI   = 6'd17;
     localparam logic [5:0] W_USE_POINTERS   = 6'd18;  // [6:0] index, [13:7] last, [15:14] control, [22:16] error ID
-    /* verilator lint_off UNUSEDPARAM */
     localparam logic [5:0] W_USE_REMOTE_LO  = 6'd19;
     localparam logic [5:0] W_USE_REMOTE_HI  = 6'd20;
     localparam logic [5:0] W_USE_KEY        = 6'd21;
     localparam logic [5:0] W_USE_MSG_LENGTH = 6'd22;
     localparam logic [5:0] W_USE_MSG_OFFSET = 6'd23;
     localparam logic [5:0] W_USE_SEG_OFFSET = 6'd24;
-    /* verilator lint_on UNUSEDPARAM */
     localparam logic [5:0] W_USE_MAC_LO     = 6'd25;
     localparam logic [5:0] W_USE_MAC_QP     = 6'd26;  // [15:0] MAC [47:32], [31:16] queue pair
     localparam logic [5:0] W_USE_COUNT      = 6'd27;  // [28:0] descriptors of the open work request
+    // walker state of the consumed table, the fetch side's state when it entered that table
+    localparam logic [5:0] W_USE_CHECK_LO   = 6'd28;
+    localparam logic [5:0] W_USE_CHECK_HI   = 6'd29;
+    localparam logic [5:0] W_USE_HOPS       = 6'd30;  // [15:0] hop count, [31:16] power
 
     // status write-back side
     localparam logic [5:0] W_BACK_TABLE_LO  = 6'd32;

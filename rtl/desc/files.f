@@ -3,5 +3,7 @@ rtl/desc/desc_ram.sv
 rtl/desc/desc_cache.sv
 rtl/desc/desc_sched.sv
 rtl/desc/desc_slots.sv
+rtl/desc/desc_reads.sv
 rtl/desc/desc_engine.sv
+rtl/desc/desc_moderation.sv
 rtl/desc/desc.sv

@@ -29,6 +29,7 @@ module hlink #(
     // link state
     output logic            link_up,
     output logic [2:0]      link_epoch,
+    output logic [31:0]     link_down_count,
     output logic            link_down,
     input  logic [3:0]      fence_done,
     input  logic            protocol_error,
@@ -74,6 +75,8 @@ module hlink #(
     logic        link_tx_reset;
     logic        toggle_reset;
     logic        link_hold;
+    logic        core_board_reset;
+    logic        rx_fifo_read_reset;
 
     // ------------------------------------------------------------------------
     // Receive PHY and link_rx_clk root
@@ -143,6 +146,13 @@ module hlink #(
     logic        fifo_ready;
     logic [99:0] fifo_entry;
 
+    // The core half of the RX FIFO is reset by the link hold itself, so it
+    // offers no entry from the cycle of the link down. Through the FIFO's
+    // handshake the reset lands a few cycles later, and the router, already
+    // cleared by the link down, would take part of a packet and then see the
+    // first packet after the retrain as a framing fault.
+    assign rx_fifo_read_reset = core_reset || link_hold;
+
     hlink_rx_link rx_link (
         .link_rx_clk         (link_rx_clk),
         .link_rx_reset       (link_rx_reset),
@@ -159,7 +169,7 @@ module hlink #(
         .rx_error            (rx_error),
         .rx_error_cause      (rx_error_cause),
         .core_clk            (core_clk),
-        .core_reset          (core_reset),
+        .fifo_read_reset     (rx_fifo_read_reset),
         .fifo_valid          (fifo_valid),
         .fifo_ready          (fifo_ready),
         .fifo_entry          (fifo_entry)
@@ -172,6 +182,12 @@ module hlink #(
     logic tx_active;
     logic rx_error_event;
     logic rx_error_previous;
+
+    reset_sync core_board_root (
+        .clk      (core_clk),
+        .reset_in (board_reset),
+        .reset    (core_board_reset)
+    );
 
     always_ff @(posedge link_rx_clk or posedge link_rx_reset) begin
         if (link_rx_reset) rx_error_previous <= 1'b0;
@@ -193,6 +209,7 @@ module hlink #(
     ) core (
         .core_clk                 (core_clk),
         .core_reset               (core_reset),
+        .board_reset              (core_board_reset),
         .fifo_valid               (fifo_valid),
         .fifo_ready               (fifo_ready),
         .fifo_entry               (fifo_entry),
@@ -223,6 +240,7 @@ module hlink #(
         .fence_done               (fence_done),
         .link_up                  (link_up),
         .link_epoch               (link_epoch),
+        .link_down_count          (link_down_count),
         .link_down                (link_down),
         .link_hold                (link_hold),
         .link_reset_n             (link_reset_n),

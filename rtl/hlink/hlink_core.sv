@@ -8,6 +8,7 @@ module hlink_core #(
 ) (
     input  logic        core_clk,
     input  logic        core_reset,
+    input  logic        board_reset,
 
     input  logic        fifo_valid,
     output logic        fifo_ready,
@@ -44,6 +45,7 @@ module hlink_core #(
 
     output logic        link_up,
     output logic [2:0]  link_epoch,
+    output logic [31:0] link_down_count,
     output logic        link_down,
     output logic        link_hold,
     output logic        link_reset_n,
@@ -144,7 +146,6 @@ module hlink_core #(
             hold_count          <= '0;
             train_count         <= '0;
             link_up             <= 1'b0;
-            link_epoch          <= '0;
             link_down           <= 1'b0;
             link_hold           <= 1'b1;
             link_reset_n        <= 1'b0;
@@ -187,7 +188,6 @@ module hlink_core #(
                         hold_count      <= '0;
                         link_up         <= 1'b0;
                         link_down       <= 1'b1;
-                        link_epoch      <= link_epoch + 3'd1;
                         link_hold       <= 1'b1;
                         link_reset_n    <= 1'b0;
                         link_down_cause <= down_cause_now;
@@ -196,6 +196,44 @@ module hlink_core #(
             endcase
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Link epoch and link-down count
+    // ------------------------------------------------------------------------
+
+    // Only the board reset clears the count. A core reset that cuts an open
+    // link session steps it like any other link down, so late completions of
+    // that session stay stale. The core reset arrives through a synchronizer
+    // and the link-down event through a register, because the core reset
+    // clears the sources of both asynchronously.
+    logic core_reset_seen;
+    logic down_seen;
+    logic session_open;
+
+    sync_bit core_reset_crossing (
+        .clk   (core_clk),
+        .reset (board_reset),
+        .d     (core_reset),
+        .q     (core_reset_seen)
+    );
+
+    always_ff @(posedge core_clk or posedge board_reset) begin
+        if (board_reset) begin
+            down_seen       <= 1'b0;
+            session_open    <= 1'b0;
+            link_down_count <= '0;
+        end else begin
+            down_seen <= link_down;
+            if (down_seen || (core_reset_seen && session_open)) begin
+                session_open    <= 1'b0;
+                link_down_count <= link_down_count + 32'd1;
+            end else if (link_up) begin
+                session_open <= 1'b1;
+            end
+        end
+    end
+
+    assign link_epoch = link_down_count[2:0];
 
     // ------------------------------------------------------------------------
     // Credit returns

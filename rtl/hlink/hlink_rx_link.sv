@@ -22,7 +22,7 @@ module hlink_rx_link (
     output logic [3:0]  rx_error_cause,
 
     input  logic        core_clk,
-    input  logic        core_reset,
+    input  logic        fifo_read_reset,
     output logic        fifo_valid,
     input  logic        fifo_ready,
     output logic [99:0] fifo_entry
@@ -92,7 +92,7 @@ module hlink_rx_link (
         .packet_rewind  (packet_rewind),
         .fifo_full      (fifo_full),
         .read_clk       (core_clk),
-        .read_reset_in  (core_reset),
+        .read_reset_in  (fifo_read_reset),
         .entry_valid    (fifo_valid),
         .entry_ready    (fifo_ready),
         .entry_out      (fifo_entry)

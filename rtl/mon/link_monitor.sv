@@ -9,7 +9,6 @@ module link_monitor (
     input  logic [3:0]  link_down_cause,
     input  logic        stale_completion,
     input  logic [7:0]  link_train_attempts,
-    output logic [31:0] link_down_count,
     output logic [31:0] link_crc_error_count,
     output logic [31:0] link_stale_cpl_count,
     output logic [31:0] link_training_count
@@ -23,12 +22,9 @@ module link_monitor (
     // ------------------------------------------------------------------------
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            link_down_count      <= '0;
             link_crc_error_count <= '0;
             link_stale_cpl_count <= '0;
         end else begin
-            if (link_down)
-                link_down_count <= link_down_count + 1'b1;
             if (link_down && link_down_cause == CAUSE_CRC)
                 link_crc_error_count <= link_crc_error_count + 1'b1;
             if (stale_completion)

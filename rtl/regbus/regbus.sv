@@ -39,6 +39,7 @@ module regbus #(
     output logic [15:0]  start_queue_pair,
     output logic [63:0]  start_interrupt_addr,
     output logic [31:0]  start_interrupt_data,
+    output logic [23:0]  start_moderation,
     output logic [3:0]   status_queue,
     input  logic [127:0] status_word,
     input  logic [3:0]   start_rejected,
@@ -166,19 +167,20 @@ module regbus #(
     // ------------------------------------------------------------------------
     // Request sequencer
     // ------------------------------------------------------------------------
-    localparam logic [3:0] S_CLEAR      = 4'd0;
-    localparam logic [3:0] S_IDLE       = 4'd1;
-    localparam logic [3:0] S_DECODE     = 4'd2;
-    localparam logic [3:0] S_RAM_READ   = 4'd3;
-    localparam logic [3:0] S_START_READ = 4'd4;
-    localparam logic [3:0] S_START_FIRE = 4'd5;
-    localparam logic [3:0] S_RESPOND    = 4'd6;
-    localparam logic [3:0] S_DONE       = 4'd7;
-    localparam logic [3:0] S_START_WAIT = 4'd8;
-    localparam logic [3:0] S_MGMT_SEND  = 4'd9;
-    localparam logic [3:0] S_MGMT_WAIT  = 4'd10;
-    localparam logic [3:0] S_STATUS_WAIT = 4'd11;
-    localparam logic [3:0] S_STATUS_TAKE = 4'd12;
+    localparam logic [3:0] S_CLEAR        = 4'd0;
+    localparam logic [3:0] S_IDLE         = 4'd1;
+    localparam logic [3:0] S_DECODE       = 4'd2;
+    localparam logic [3:0] S_RAM_READ     = 4'd3;
+    localparam logic [3:0] S_START_READ   = 4'd4;
+    localparam logic [3:0] S_START_FIRE   = 4'd5;
+    localparam logic [3:0] S_RESPOND      = 4'd6;
+    localparam logic [3:0] S_DONE         = 4'd7;
+    localparam logic [3:0] S_START_WAIT   = 4'd8;
+    localparam logic [3:0] S_MGMT_SEND    = 4'd9;
+    localparam logic [3:0] S_MGMT_WAIT    = 4'd10;
+    localparam logic [3:0] S_STATUS_WAIT  = 4'd11;
+    localparam logic [3:0] S_STATUS_TAKE  = 4'd12;
+    localparam logic [3:0] S_STATUS_CARRY = 4'd13;
 
     logic [3:0]  state;
     logic [10:0] clear_index;
@@ -257,9 +259,7 @@ module regbus #(
         read_error     = 1'b0;
         write_accepted = 1'b0;
 
-        if (is_queue_status) begin
-            read_value = 32'h0;
-        end else if (is_start) begin
+        if (is_start) begin
             read_error     = !request_write;
             write_accepted = request_write;
         end else if (in_window || in_context) begin
@@ -405,7 +405,7 @@ module regbus #(
                     end else if (ram_stored) begin
                         state <= S_RAM_READ;
                     end else if (is_queue_status) begin
-                        state <= S_STATUS_WAIT;
+                        state <= S_STATUS_CARRY;
                     end else begin
                         reg_response_data  <= read_error ? 32'h0 : read_value;
                         reg_response_error <= read_error;
@@ -414,8 +414,11 @@ module regbus #(
                     end
                 end
 
-                // QUEUE_STATUS comes registered from the port, then is registered
-                // here, because both hops cross the die.
+                // The queue index is registered at each port and QUEUE_STATUS
+                // comes back registered, then is registered here, because each
+                // hop crosses the die.
+                S_STATUS_CARRY: state <= S_STATUS_WAIT;
+
                 S_STATUS_WAIT: begin
                     status_capture <= status_word[32*request_address[10:9] +: 32];
                     state          <= S_STATUS_TAKE;
@@ -435,12 +438,12 @@ module regbus #(
                     state              <= S_RESPOND;
                 end
 
-                // twelve reads: window words 0 to 6, context words 0 to 4
+                // thirteen reads: window words 0 to 6, context words 0 to 5
                 S_START_READ: begin
                     start_capture      <= 1'b1;
                     start_capture_step <= start_step;
                     start_step         <= start_step + 4'd1;
-                    if (start_step == 4'd11) state <= S_START_FIRE;
+                    if (start_step == 4'd12) state <= S_START_FIRE;
                 end
 
                 S_START_FIRE: begin
@@ -543,6 +546,7 @@ module regbus #(
                 4'd9:  start_interrupt_addr[31:0]  <= ram_read_data;
                 4'd10: start_interrupt_addr[63:32] <= ram_read_data;
                 4'd11: start_interrupt_data        <= ram_read_data;
+                4'd12: start_moderation            <= {ram_read_data[31:16], ram_read_data[7:0]};
                 default: ;
             endcase
         end

@@ -7,6 +7,7 @@ module port_engine #(
 ) (
     input  logic         core_clk,
     input  logic         core_reset,
+    input  logic         board_reset,
     input  logic         eth_tx_clk,
     input  logic         eth_tx_reset,
     input  logic         eth_rx_clk,
@@ -40,6 +41,7 @@ module port_engine #(
     input  logic [15:0]  start_queue_pair,
     input  logic [63:0]  start_interrupt_addr,
     input  logic [31:0]  start_interrupt_data,
+    input  logic [23:0]  start_moderation,
     input  logic [3:0]   status_queue,
     output logic [31:0]  status_word,
     output logic         start_rejected,
@@ -100,6 +102,9 @@ module port_engine #(
     logic         desc_fence_done;
     logic         desc_protocol_error;
     logic [63:0]  queue_replay_epoch;
+    logic [23:0]  replay_psn;
+    logic         read_issued_valid, read_returned_valid;
+    logic [3:0]   read_issued_queue, read_returned_queue;
 
     logic         desc_request_valid;
     logic         desc_request_ready;
@@ -132,6 +137,7 @@ module port_engine #(
     desc #(.PORT(PORT)) desc_unit (
         .clk                     (core_clk),
         .reset                   (core_reset),
+        .board_reset             (board_reset),
         .link_up                 (link_up),
         .link_epoch              (link_epoch),
         .link_down               (link_down),
@@ -150,6 +156,7 @@ module port_engine #(
         .start_queue_pair        (start_queue_pair),
         .start_interrupt_addr    (start_interrupt_addr),
         .start_interrupt_data    (start_interrupt_data),
+        .start_moderation        (start_moderation),
         .status_queue            (status_queue),
         .status_word             (status_word),
         .start_rejected          (start_rejected),
@@ -196,7 +203,14 @@ module port_engine #(
         .frame_done_request_id   (frame_done_request_id),
         .frame_done_message_last (frame_done_message_last),
         .frame_done_error        (frame_done_error),
-        .queue_replay_epoch      (queue_replay_epoch)
+        .queue_replay_epoch      (queue_replay_epoch),
+        .replay_valid            (replay_valid),
+        .replay_queue            (replay_queue),
+        .replay_psn              (replay_psn),
+        .read_issued_valid       (read_issued_valid),
+        .read_issued_queue       (read_issued_queue),
+        .read_returned_valid     (read_returned_valid),
+        .read_returned_queue     (read_returned_queue)
     );
 
     // ------------------------------------------------------------------------
@@ -435,11 +449,6 @@ module port_engine #(
     // Transport
     // ------------------------------------------------------------------------
     logic         xport_fence_done;
-    // The descriptor unit resumes at its own replay point, so the PSN of the
-    // replay request is not used yet.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [23:0]  replay_psn;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     xport #(.PORT(PORT)) xport_unit (
         .core_clk                (core_clk),
@@ -502,6 +511,12 @@ module port_engine #(
     // Port status
     // ------------------------------------------------------------------------
     assign fence_done     = desc_fence_done && rob_fence_done && xport_fence_done;
+
+    // data reads for the descriptor unit's status gating
+    assign read_issued_valid   = alloc_valid;
+    assign read_issued_queue   = alloc_queue;
+    assign read_returned_valid = retire_valid && retire_ready && retire_slot_last;
+    assign read_returned_queue = retire_queue;
     assign protocol_error = desc_protocol_error || rob_protocol_error;
 
 endmodule

@@ -54,7 +54,9 @@ module rnic_top (
     // ========================================================================
     logic       board_reset;
     logic       ref_reset;
+    logic       core_reset_root;
     logic       core_reset;
+    logic [3:0] core_reset_port;
     logic       eth_tx_reset;
     logic [3:0] eth_rx_reset;
     logic [3:0] rx_clock_lost;
@@ -71,8 +73,23 @@ module rnic_top (
     reset_sync core_reset_sync (
         .clk      (core_clk),
         .reset_in (board_reset || !core_pll_locked),
-        .reset    (core_reset)
+        .reset    (core_reset_root)
     );
+
+    // Core reset tree: one register per port and one for the shared units,
+    // so no reset net spans the die. Every copy releases in the same cycle.
+    // keep stops synthesis from merging the copies back into one.
+    (* keep *) always_ff @(posedge core_clk or posedge core_reset_root) begin
+        if (core_reset_root) core_reset <= 1'b1;
+        else                 core_reset <= 1'b0;
+    end
+
+    for (genvar port = 0; port < 4; port++) begin : port_resets
+        (* keep *) always_ff @(posedge core_clk or posedge core_reset_root) begin
+            if (core_reset_root) core_reset_port[port] <= 1'b1;
+            else                 core_reset_port[port] <= 1'b0;
+        end
+    end
 
     reset_sync eth_tx_reset_sync (
         .clk      (eth_tx_clk),
@@ -136,6 +153,7 @@ module rnic_top (
     // ========================================================================
     logic         link_up;
     logic [2:0]   link_epoch;
+    logic [31:0]  link_down_count;
     logic         link_down;
     logic [3:0]   fence_done;
     logic [3:0]   link_down_cause;
@@ -190,6 +208,7 @@ module rnic_top (
         .link_alert_n         (link_alert_n),
         .link_up              (link_up),
         .link_epoch           (link_epoch),
+        .link_down_count      (link_down_count),
         .link_down            (link_down),
         .fence_done           (fence_done),
         .protocol_error       (router_link_error || |port_protocol_error),
@@ -270,7 +289,6 @@ module rnic_top (
     // ========================================================================
     // Link counters
     // ========================================================================
-    logic [31:0] link_down_count;
     logic [31:0] link_crc_error_count;
     logic [31:0] link_stale_cpl_count;
     logic [31:0] link_training_count;
@@ -282,7 +300,6 @@ module rnic_top (
         .link_down_cause      (link_down_cause),
         .stale_completion     (stale_completion),
         .link_train_attempts  (link_train_attempts),
-        .link_down_count      (link_down_count),
         .link_crc_error_count (link_crc_error_count),
         .link_stale_cpl_count (link_stale_cpl_count),
         .link_training_count  (link_training_count)
@@ -303,6 +320,7 @@ module rnic_top (
     logic [15:0]  start_queue_pair;
     logic [63:0]  start_interrupt_addr;
     logic [31:0]  start_interrupt_data;
+    logic [23:0]  start_moderation;
     logic [3:0]   status_queue;
     logic [127:0] status_word;
     logic [3:0]   start_rejected;
@@ -362,6 +380,7 @@ module rnic_top (
         .start_queue_pair      (start_queue_pair),
         .start_interrupt_addr  (start_interrupt_addr),
         .start_interrupt_data  (start_interrupt_data),
+        .start_moderation      (start_moderation),
         .status_queue          (status_queue),
         .status_word           (status_word),
         .start_rejected        (start_rejected),
@@ -426,16 +445,40 @@ module rnic_top (
     logic [3:0]  rx_ack_overflow;
 
     for (genvar port = 0; port < 4; port++) begin : ports
+        // Link state registered once per port, because its fan-out spans the
+        // die. Every port then sees link_up, link_down and the epoch one cycle
+        // later, together, and the link drops its requests from that cycle on.
+        logic       port_link_up;
+        logic       port_link_down;
+        logic [2:0] port_link_epoch;
+        logic [3:0] port_status_queue;
+
+        (* keep *) always_ff @(posedge core_clk or posedge core_reset_port[port]) begin
+            if (core_reset_port[port]) begin
+                port_link_up    <= 1'b0;
+                port_link_down  <= 1'b0;
+                port_link_epoch <= '0;
+            end else begin
+                port_link_up    <= link_up;
+                port_link_down  <= link_down;
+                port_link_epoch <= link_epoch;
+            end
+        end
+
+        // The register bus allows for this stage when it reads QUEUE_STATUS.
+        (* keep *) always_ff @(posedge core_clk) port_status_queue <= status_queue;
+
         port_engine #(.PORT(port)) engine (
             .core_clk             (core_clk),
-            .core_reset           (core_reset),
+            .core_reset           (core_reset_port[port]),
+            .board_reset          (board_reset),
             .eth_tx_clk           (eth_tx_clk),
             .eth_tx_reset         (eth_tx_reset),
             .eth_rx_clk           (eth_rxc[port]),
             .eth_rx_reset         (eth_rx_reset[port]),
-            .link_up              (link_up),
-            .link_epoch           (link_epoch),
-            .link_down            (link_down),
+            .link_up              (port_link_up),
+            .link_epoch           (port_link_epoch),
+            .link_down            (port_link_down),
             .fence_done           (fence_done[port]),
             .protocol_error       (port_protocol_error[port]),
             .completion_timeout   (port_completion_timeout[port]),
@@ -456,7 +499,8 @@ module rnic_top (
             .start_queue_pair     (start_queue_pair),
             .start_interrupt_addr (start_interrupt_addr),
             .start_interrupt_data (start_interrupt_data),
-            .status_queue         (status_queue),
+            .start_moderation     (start_moderation),
+            .status_queue         (port_status_queue),
             .status_word          (status_word[32*port +: 32]),
             .start_rejected       (start_rejected[port]),
             .queue_running_any    (queue_running_any[port]),

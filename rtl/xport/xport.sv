@@ -120,6 +120,7 @@ module xport #(
     logic [12:0]  record_bytes;
     logic         abort_valid;
     logic [3:0]   abort_queue;
+    logic [7:0]   abort_psn;
     logic [16:0]  abort_report;
     logic         framer_idle;
 
@@ -168,6 +169,7 @@ module xport #(
         .record_bytes        (record_bytes),
         .abort_valid         (abort_valid),
         .abort_queue         (abort_queue),
+        .abort_psn           (abort_psn),
         .abort_report        (abort_report),
         .idle                (framer_idle)
     );
@@ -256,10 +258,11 @@ module xport #(
         .start_psn               (start_psn),
         .record_valid            (record_valid),
         .record_queue            (record_queue),
-        .record_slot             (record_psn[2:0]),
+        .record_psn              (record_psn),
         .record_data             (record_data),
         .abort_valid             (abort_valid),
         .abort_queue             (abort_queue),
+        .abort_psn               (abort_psn),
         .abort_report            (abort_report),
         .sent_valid              (sent_valid),
         .sent_ready              (sent_ready),

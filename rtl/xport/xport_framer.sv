@@ -59,6 +59,7 @@ module xport_framer #(
     output logic [12:0]  record_bytes,
     output logic         abort_valid,
     output logic [3:0]   abort_queue,
+    output logic [7:0]   abort_psn,
     output logic [16:0]  abort_report,
 
     output logic         idle
@@ -303,6 +304,7 @@ module xport_framer #(
         record_data  <= {active_request_id, active_message_last};
         record_bytes <= active_bytes;
         abort_queue  <= active_queue;
+        abort_psn    <= active_psn;
         abort_report <= {payload_error_code, active_message_last, active_request_id};
     end
 

@@ -3,11 +3,11 @@
 // ============================================================================
 
 // One engine serves every queue, one event at a time: a PSN for the framer,
-// a sent frame, an acknowledgement, or a timer that has run out. PSNs are
-// kept as the oldest unacknowledged PSN of the queue and small offsets from
-// it, which hold because a queue never has more than eight frames out. Every
-// write to the queue state is made from the engine's own queue register, one
-// cycle after the event is taken.
+// a committed or aborted frame, a sent frame, an acknowledgement, or a timer
+// that has run out. PSNs are kept as the oldest unacknowledged PSN of the
+// queue and small offsets from it, which hold because a queue never has more
+// than eight frames out. Every write to the queue state is made from the
+// engine's own queue register, one cycle after the event is taken.
 module xport_gbn #(
     parameter int TICK_CYCLES = 96
 ) (
@@ -32,10 +32,11 @@ module xport_gbn #(
     // committed and aborted frames
     input  logic        record_valid,
     input  logic [3:0]  record_queue,
-    input  logic [2:0]  record_slot,
+    input  logic [7:0]  record_psn,
     input  logic [8:0]  record_data,
     input  logic        abort_valid,
     input  logic [3:0]  abort_queue,
+    input  logic [7:0]  abort_psn,
     input  logic [16:0] abort_report,
 
     // frames the MAC has sent
@@ -70,7 +71,11 @@ module xport_gbn #(
         E_RETIRE,
         E_EXPIRE,
         E_REPLAY,
-        E_LIMIT
+        E_LIMIT,
+        E_COMMIT,
+        E_RAISE,
+        E_ABORT,
+        E_CLOSE
     } engine_t;
 
     engine_t state;
@@ -78,8 +83,12 @@ module xport_gbn #(
     // ------------------------------------------------------------------------
     // Queue state
     // ------------------------------------------------------------------------
+    // A queue whose frame was aborted is closed at that frame's PSN. High
+    // offsets count only frames committed to the frame FIFO, so a frame
+    // dropped after its start never keeps the timer running.
     logic [15:0] known;
     logic [15:0] stopped;
+    logic [15:0] closed;
     logic [15:0] armed;
     logic [15:0] drop_armed;
     logic [23:0] oldest      [0:15];
@@ -131,16 +140,22 @@ module xport_gbn #(
     // The framer's queue is looked up every cycle and the answer registered.
     // The framer holds its request for at least a cycle, and a grant needs
     // the engine to have been idle in the cycle before, so the answer is
-    // never older than the queue state. An abort stops its queue a cycle
-    // later, so no frame starts in that cycle or the next.
+    // never older than the queue state. A committed or aborted frame waits
+    // as an event until the engine takes it, and no frame starts meanwhile.
+    logic        lookup_same;
+    logic        lookup_refused;
     logic        lookup_new_generation;
     logic        lookup_drop;
     logic        lookup_full;
     logic [3:0]  lookup_offset;
     logic [23:0] lookup_psn;
     logic        idle_before;
-    logic        abort_before;
+    logic        frame_event;
     logic        start_taken;
+
+    assign lookup_same    = known[start_queue] && generation[start_queue] == start_generation;
+    assign lookup_refused = stopped[start_queue] || skip[start_queue] != 4'd0
+                         || (closed[start_queue] && next_offset[start_queue] >= high_offset[start_queue]);
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -150,38 +165,74 @@ module xport_gbn #(
             lookup_offset         <= 4'd0;
             lookup_psn            <= 24'd0;
             idle_before           <= 1'b0;
-            abort_before          <= 1'b0;
         end else begin
-            lookup_new_generation <= !known[start_queue] || generation[start_queue] != start_generation;
-            lookup_drop           <= known[start_queue] && generation[start_queue] == start_generation
-                                  && (stopped[start_queue] || skip[start_queue] != 4'd0);
-            lookup_full           <= known[start_queue] && generation[start_queue] == start_generation
-                                  && !stopped[start_queue] && skip[start_queue] == 4'd0
-                                  && next_offset[start_queue][3];
+            lookup_new_generation <= !lookup_same;
+            lookup_drop           <= lookup_same && lookup_refused;
+            lookup_full           <= lookup_same && !lookup_refused && next_offset[start_queue][3];
             lookup_offset         <= next_offset[start_queue];
             lookup_psn            <= oldest[start_queue] + 24'(next_offset[start_queue]);
             idle_before           <= state == E_IDLE;
-            abort_before          <= abort_valid;
         end
     end
 
-    assign start_grant = state == E_IDLE && idle_before && !abort_valid && !abort_before
-                      && !lookup_full;
+    assign start_grant = state == E_IDLE && idle_before && !frame_event && !lookup_full;
     assign start_drop  = lookup_drop;
     assign start_psn   = lookup_new_generation ? 24'd0 : lookup_psn;
     assign start_taken = start_request && start_grant;
 
     // ------------------------------------------------------------------------
+    // Committed and aborted frames
+    // ------------------------------------------------------------------------
+    // The framer needs a PSN for its next frame after either, so the two
+    // never wait at once.
+    logic       commit_pending;
+    logic [3:0] commit_queue;
+    logic [7:0] commit_psn;
+    logic       close_pending;
+    logic [3:0] close_queue;
+    logic [7:0] close_psn;
+    logic       take_close;
+    logic       take_commit;
+
+    assign frame_event = abort_valid || close_pending || record_valid || commit_pending;
+    assign take_close  = state == E_IDLE && close_pending;
+    assign take_commit = state == E_IDLE && !close_pending && commit_pending;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            commit_pending <= 1'b0;
+            close_pending  <= 1'b0;
+        end else begin
+            if (record_valid)     commit_pending <= 1'b1;
+            else if (take_commit) commit_pending <= 1'b0;
+            if (abort_valid)      close_pending  <= 1'b1;
+            else if (take_close)  close_pending  <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (record_valid) begin
+            commit_queue <= record_queue;
+            commit_psn   <= record_psn;
+        end
+        if (abort_valid) begin
+            close_queue <= abort_queue;
+            close_psn   <= abort_psn;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Event selection
     // ------------------------------------------------------------------------
+    logic take_other;
     logic take_sent;
     logic take_ack;
     logic take_expiry;
 
-    assign take_sent   = state == E_IDLE && !start_taken && sent_valid;
-    assign take_ack    = state == E_IDLE && !start_taken && !sent_valid && ack_valid;
-    assign take_expiry = state == E_IDLE && !start_taken && !sent_valid && !ack_valid
-                      && scan_expired;
+    assign take_other  = state == E_IDLE && !close_pending && !commit_pending && !start_taken;
+    assign take_sent   = take_other && sent_valid;
+    assign take_ack    = take_other && !sent_valid && ack_valid;
+    assign take_expiry = take_other && !sent_valid && !ack_valid && scan_expired;
     assign sent_ready  = take_sent;
     assign ack_ready   = take_ack;
 
@@ -212,6 +263,9 @@ module xport_gbn #(
     logic        limit_reached;
     logic        limit_hit;
     logic        sent_oldest;
+    logic [7:0]  psn_offset;
+    logic [3:0]  close_offset;
+    logic [3:0]  close_high;
 
     // The acknowledgement is checked over two cycles: the distance from the
     // oldest PSN first, then the window.
@@ -224,6 +278,11 @@ module xport_gbn #(
     assign limit_reached = state == E_LIMIT && !stall;
     assign sent_oldest   = state == E_SENT && known[queue] && high_offset[queue] != 4'd0
                         && event_psn[7:0] == oldest[queue][7:0];
+
+    // A frame committed behind the oldest PSN was acknowledged while it was
+    // written, and an abort behind it closes the queue at the oldest PSN.
+    assign close_offset  = psn_offset[7] ? 4'd0 : psn_offset[6:3] != 4'd0 ? 4'd8 : {1'b0, psn_offset[2:0]};
+    assign close_high    = close_offset < high_offset[queue] ? close_offset : high_offset[queue];
 
     // ------------------------------------------------------------------------
     // Records of frames out, by queue and PSN
@@ -243,7 +302,7 @@ module xport_gbn #(
     xport_ram #(.LANES(1)) records (
         .write_clk     (clk),
         .write_enable  (record_valid),
-        .write_address ({2'b00, record_queue, record_slot}),
+        .write_address ({2'b00, record_queue, record_psn[2:0]}),
         .write_data    ({27'd0, record_data}),
         .read_clk      (clk),
         .read_enable   (record_read),
@@ -273,6 +332,7 @@ module xport_gbn #(
             retire_left          <= 4'd0;
             retire_slot          <= 3'd0;
             read_pending         <= 1'b0;
+            psn_offset           <= 8'd0;
             replay_valid         <= 1'b0;
             replay_queue         <= 4'd0;
             replay_psn           <= 24'd0;
@@ -280,7 +340,15 @@ module xport_gbn #(
             replay_valid <= 1'b0;
             case (state)
                 E_IDLE: begin
-                    if (start_taken) begin
+                    if (take_close) begin
+                        queue     <= close_queue;
+                        event_psn <= {16'd0, close_psn};
+                        state     <= E_ABORT;
+                    end else if (take_commit) begin
+                        queue     <= commit_queue;
+                        event_psn <= {16'd0, commit_psn};
+                        state     <= E_COMMIT;
+                    end else if (start_taken) begin
                         queue                <= start_queue;
                         event_new_generation <= lookup_new_generation;
                         event_drop           <= lookup_drop;
@@ -300,7 +368,17 @@ module xport_gbn #(
                     end
                 end
 
-                E_START, E_SENT: state <= E_IDLE;
+                E_START, E_SENT, E_RAISE, E_CLOSE: state <= E_IDLE;
+
+                E_COMMIT: begin
+                    psn_offset <= event_psn[7:0] - oldest[queue][7:0];
+                    state      <= E_RAISE;
+                end
+
+                E_ABORT: begin
+                    psn_offset <= event_psn[7:0] - oldest[queue][7:0];
+                    state      <= E_CLOSE;
+                end
 
                 E_ACK: begin
                     ack_distance <= distance[3:0];
@@ -369,6 +447,7 @@ module xport_gbn #(
         if (reset) begin
             known      <= 16'd0;
             stopped    <= 16'd0;
+            closed     <= 16'd0;
             armed      <= 16'd0;
             drop_armed <= 16'd0;
         end else begin
@@ -379,6 +458,7 @@ module xport_gbn #(
             if (state == E_START && event_new_generation) begin
                 known[queue]      <= 1'b1;
                 stopped[queue]    <= 1'b0;
+                closed[queue]     <= 1'b0;
                 armed[queue]      <= 1'b0;
                 drop_armed[queue] <= 1'b0;
             end
@@ -400,8 +480,13 @@ module xport_gbn #(
                 drop_armed[queue] <= 1'b0;
             end
 
-            if (abort_valid)
-                stopped[abort_queue] <= 1'b1;
+            // Frames before the aborted one keep their timer, so a lost one
+            // is still replayed or stops the queue at the retry limit.
+            if (state == E_CLOSE) begin
+                closed[queue] <= 1'b1;
+                if (close_high == 4'd0)
+                    armed[queue] <= 1'b0;
+            end
 
             // A link down fences every queue, so none of them replays.
             // Acknowledgements of frames already sent still retire them.
@@ -422,17 +507,21 @@ module xport_gbn #(
                 oldest[queue]      <= 24'd0;
                 generation[queue]  <= event_generation;
                 next_offset[queue] <= 4'd1;
-                high_offset[queue] <= 4'd1;
+                high_offset[queue] <= 4'd0;
                 skip[queue]        <= 4'd0;
                 retries[queue]     <= 4'd0;
             end else if (event_drop && skip[queue] != 4'd0 && !stopped[queue]) begin
                 skip[queue] <= skip[queue] - 4'd1;
             end else if (!event_drop) begin
                 next_offset[queue] <= event_offset + 4'd1;
-                if (event_offset + 4'd1 > high_offset[queue])
-                    high_offset[queue] <= event_offset + 4'd1;
             end
         end
+
+        if (state == E_RAISE && psn_offset[7:3] == 5'd0 && {1'b0, psn_offset[2:0]} >= high_offset[queue])
+            high_offset[queue] <= {1'b0, psn_offset[2:0]} + 4'd1;
+
+        if (state == E_CLOSE)
+            high_offset[queue] <= close_high;
 
         if (sent_oldest)
             deadline[queue] <= renewed;

@@ -23,6 +23,10 @@ xport:
 
 desc:
 	cd $(ROOT) && $(PYTHON) tests/rtl/desc/run.py
+	cd $(ROOT) && $(PYTHON) tests/rtl/desc/run_moderation.py
+	cd $(ROOT) && mkdir -p build/desc && iverilog -g2012 -o build/desc/tb_moderation.vvp \
+	    rtl/desc/desc_moderation.sv tests/rtl/desc/tb_moderation.sv && \
+	    vvp -N build/desc/tb_moderation.vvp
 
 mgmt:
 	cd $(ROOT) && tests/rtl/mgmt/run.sh verilator

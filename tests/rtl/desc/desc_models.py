@@ -241,6 +241,21 @@ class Environment:
         self.frame_errors = {}
         self.frame_numbers = {}
         self.transport_stops = {}
+        # go-back-N transport (gbn=True): PSNs, a peer that loses the PSNs in lose once
+        # and NAKs a gap, ACKs after ack_delay, ACKs lost from ack_hold[(q, psn)] until one
+        # late cumulative ACK, a timer, and replay requests to the unit
+        self.gbn = False
+        self.lose = set()
+        self.ack_hold = {}
+        self.ack_delay = 40
+        self.timer = 4000
+        self.open_commands = {}
+        self.delivered = {}
+        self.replays = []
+        self.gbn_pending = False
+        # one data read per segment command, returned in issue order after data_delay
+        self.data_reads = []
+        self.data_delay = host_delay[1]
 
     async def begin(self):
         dut = self.dut
@@ -256,29 +271,29 @@ class Environment:
                      "port_rx_reset", "link_epoch", "link_down_cause", "mgmt_request_ready",
                      "mgmt_response_valid", "mgmt_response_data", "mgmt_response_error",
                      "counter_request_ready", "counter_response_valid", "counter_response_data",
-                     "counter_response_error"):
+                     "counter_response_error", "replay_valid", "replay_queue", "replay_psn",
+                     "read_issued_valid", "read_issued_queue", "read_returned_valid",
+                     "read_returned_queue"):
             getattr(dut, name).value = 0
         dut.reg_response_ready.value = 1
         dut.link_up.value = 1
-        dut.reset.value = 1
-        for _ in range(5):
-            await RisingEdge(dut.clk)
-        self.board_reset()
-        await FallingEdge(dut.clk)
-        dut.reset.value = 0
+        await self.board_reset()
         for task in (self.clock_count, self.host, self.router, self.splitter, self.transport,
-                     self.monitor, self.management, self.counters):
+                     self.monitor, self.management, self.counters, self.data_returns):
             cocotb.start_soon(task())
         # the register RAM is cleared for 1,024 cycles after reset
         await self.cycles(1100)
 
-    def board_reset(self):
-        """Configuration clears the rows that a core reset keeps (Section 7.6)."""
-        engine = self.dut.port0.engine
-        for name in ("r_generation", "s_generation", "r_flags", "r_ring_count", "r_frames"):
-            array = getattr(engine, name)
-            for q in range(16):
-                array[q].value = 0
+    async def board_reset(self):
+        """A board reset asserts the core reset and the board reset level together."""
+        dut = self.dut
+        dut.reset.value = 1
+        dut.board_reset.value = 1
+        for _ in range(5):
+            await RisingEdge(dut.clk)
+        await FallingEdge(dut.clk)
+        dut.board_reset.value = 0
+        dut.reset.value = 0
 
     async def cycles(self, n):
         for _ in range(n):
@@ -397,6 +412,7 @@ class Environment:
         while True:
             await FallingEdge(dut.clk)
             dut.response_valid.value = 0
+            dut.read_issued_valid.value = 0
             if respond_at is not None and self.cycle >= respond_at:
                 dut.response_valid.value = 1
                 dut.response_consumed.value = response[0]
@@ -414,14 +430,22 @@ class Environment:
                 epoch = value(dut.segment_replay_epoch)
                 generation = value(dut.segment_generation)
                 self.commands[q].append((address, length, offset, total))
+                dut.read_issued_valid.value = 1
+                dut.read_issued_queue.value = q
+                self.data_reads.append({"queue": q, "request_id": request_id,
+                                        "issued": self.cycle, "returned": None})
                 frame_end = min((offset // FRAME + 1) * FRAME, total)
                 take = min(length, frame_end - offset)
                 ends = offset + take == frame_end
                 if q not in self.open_frames:
                     self.open_frames[q] = epoch
+                    self.open_commands[q] = []
                     self.unacknowledged[q] = self.unacknowledged.get(q, 0) + 1
-                    assert self.unacknowledged[q] <= self.window, \
+                    # a replayed frame is counted again here, so the bound is checked only
+                    # without replays
+                    assert self.gbn or self.unacknowledged[q] <= self.window, \
                         f"queue {q} has more than WINDOW frames unacknowledged"
+                self.open_commands[q].append((address, length, offset, total))
                 if ends:
                     number = self.frame_numbers.get(q, 0)
                     self.frame_numbers[q] = number + 1
@@ -430,6 +454,7 @@ class Environment:
                              "last": offset + take == total,
                              "epoch": self.open_frames.pop(q),
                              "generation": generation, "error": code,
+                             "commands": self.open_commands.pop(q),
                              "due": self.cycle + self.random.randint(*self.frame_delay)}
                     if code in (READ_ERROR, PARITY):
                         frame["due"] = self.cycle + 2
@@ -439,8 +464,24 @@ class Environment:
                 response = (take, int(ends))
                 respond_at = self.cycle + self.random.randint(1, 6)
 
+    async def data_returns(self):
+        dut = self.dut
+        position = 0
+        while True:
+            await FallingEdge(dut.clk)
+            dut.read_returned_valid.value = 0
+            if position < len(self.data_reads):
+                read = self.data_reads[position]
+                if self.cycle >= read["issued"] + self.data_delay:
+                    read["returned"] = self.cycle
+                    dut.read_returned_valid.value = 1
+                    dut.read_returned_queue.value = read["queue"]
+                    position += 1
+
     async def transport(self):
         # a frame of a stale replay epoch is dropped and never reported
+        if self.gbn:
+            await self.transport_gbn()
         dut = self.dut
         while True:
             await FallingEdge(dut.clk)
@@ -469,6 +510,123 @@ class Environment:
                 dut.frame_done_message_last.value = int(frame["last"])
                 dut.frame_done_error.value = error
                 self.frame_done.append((q, frame["request_id"], frame["last"], error))
+
+    async def transport_gbn(self):
+        """Go-back-N sender and peer, after the transport unit's rules (Sections 7.4, 7.5)."""
+        dut = self.dut
+        state = {}
+        events = []
+        reports = []
+
+        def queue_state(q):
+            return state.setdefault(q, {"oldest": 0, "next": 0, "high": 0, "skip": 0,
+                                        "records": {}, "drop": None, "deadline": None,
+                                        "expected": 0, "nak_sent": False})
+
+        def acknowledge(q, count):
+            s = queue_state(q)
+            if count <= 0 or count > s["high"]:
+                return False
+            for k in range(count):
+                frame = s["records"].pop(s["oldest"] + k)
+                reports.append(frame)
+            s["oldest"] += count
+            s["high"] -= count
+            if s["next"] >= count:
+                s["next"] -= count
+            else:
+                s["skip"] += count - s["next"]
+                s["next"] = 0
+            s["deadline"] = self.cycle + self.timer if s["high"] else None
+            return True
+
+        def replay(q):
+            s = queue_state(q)
+            epoch = value(dut.queue_replay_epoch) >> (4 * q) & 15
+            s["next"], s["skip"], s["drop"] = 0, 0, epoch
+            s["deadline"] = self.cycle + self.timer
+            self.replays.append((self.cycle, q, s["oldest"]))
+            events.append((self.cycle, "replay", q, s["oldest"]))
+
+        while True:
+            await FallingEdge(dut.clk)
+            dut.frame_done_valid.value = 0
+            dut.replay_valid.value = 0
+            for q, s in state.items():
+                if s["drop"] is not None and value(dut.queue_replay_epoch) >> (4 * q) & 15 != s["drop"]:
+                    s["drop"] = None
+
+            # framer: stale and skipped frames are dropped without a PSN
+            if self.frames and self.frames[0]["due"] <= self.cycle:
+                frame = self.frames.pop(0)
+                q = frame["queue"]
+                s = queue_state(q)
+                self.unacknowledged[q] -= 1
+                epoch_now = value(dut.queue_replay_epoch) >> (4 * q) & 15
+                if epoch_now != frame["epoch"] or s["drop"] == frame["epoch"]:
+                    self.dropped.append(frame)
+                elif s["skip"]:
+                    s["skip"] -= 1
+                    self.dropped.append(frame)
+                else:
+                    psn = s["oldest"] + s["next"]
+                    s["next"] += 1
+                    s["high"] = max(s["high"], s["next"])
+                    s["records"][psn] = frame
+                    if s["deadline"] is None:
+                        s["deadline"] = self.cycle + self.timer
+                    if (q, psn) in self.lose:
+                        self.lose.discard((q, psn))
+                    else:
+                        events.append((self.cycle + self.ack_delay // 2, "deliver", q, psn))
+
+            # peer and ACKs
+            for event in [e for e in events if e[0] <= self.cycle]:
+                events.remove(event)
+                _, kind, q, psn = event
+                s = queue_state(q)
+                if kind == "deliver":
+                    if psn == s["expected"]:
+                        self.delivered.setdefault(q, []).append(s["records"].get(psn))
+                        s["expected"] += 1
+                        s["nak_sent"] = False
+                        if (q, psn) in self.ack_hold:
+                            # ACKs from here on are lost until one late cumulative ACK
+                            s["hold_until"] = self.cycle + self.ack_hold.pop((q, psn))
+                            events.append((s["hold_until"], "release", q, 0))
+                        if self.cycle >= s.get("hold_until", 0):
+                            events.append((self.cycle + self.ack_delay // 2, "ack", q, psn))
+                    elif psn > s["expected"] and not s["nak_sent"]:
+                        s["nak_sent"] = True
+                        events.append((self.cycle + self.ack_delay // 2, "nak", q, s["expected"]))
+                    elif psn < s["expected"]:
+                        events.append((self.cycle + self.ack_delay // 2, "ack", q, s["expected"] - 1))
+                elif kind == "ack":
+                    acknowledge(q, psn - s["oldest"] + 1)
+                elif kind == "release":
+                    events.append((self.cycle, "ack", q, s["expected"] - 1))
+                elif kind == "nak":
+                    if s["oldest"] <= psn < s["oldest"] + s["high"]:
+                        acknowledge(q, psn - s["oldest"])
+                        replay(q)
+                elif kind == "replay":
+                    dut.replay_valid.value = 1
+                    dut.replay_queue.value = q
+                    dut.replay_psn.value = psn & 0xFFFFFF
+                    break
+            for q, s in state.items():
+                if s["deadline"] is not None and self.cycle >= s["deadline"] and s["high"]:
+                    replay(q)
+
+            self.gbn_pending = bool(events or reports or any(s["high"] for s in state.values()))
+            if reports:
+                frame = reports.pop(0)
+                dut.frame_done_valid.value = 1
+                dut.frame_done_queue.value = frame["queue"]
+                dut.frame_done_request_id.value = frame["request_id"]
+                dut.frame_done_message_last.value = int(frame["last"])
+                dut.frame_done_error.value = 0
+                self.frame_done.append((frame["queue"], frame["request_id"], frame["last"], 0))
 
     async def management(self):
         # MDIO and flash registers: reads return the address, offset 0x7C refuses access
@@ -574,7 +732,8 @@ class Environment:
                 value(engine.frame_active) == 0 and value(engine.back_waiting) == 0 and
                 value(engine.done_write) == value(engine.done_read) and
                 value(self.dut.port0.slots.empty) == 1 and not self.frames and
-                not self.pending_pieces and not self.router_items and
+                not self.pending_pieces and not self.router_items and not self.gbn_pending and
+                all(read["returned"] is not None for read in self.data_reads) and
                 value(self.dut.host_request_valid) == 0)
 
     async def wait_quiet(self, limit=60000):

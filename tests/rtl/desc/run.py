@@ -17,15 +17,17 @@ def sources():
     # DESC_RTL_ROOT points at a copy of the tree, used to check that planted faults are caught
     rtl_root = Path(os.environ.get("DESC_RTL_ROOT", root))
     files = []
-    for area in ("desc", "regbus"):
+    for area in ("common", "desc", "regbus"):
         for line in (rtl_root / "rtl" / area / "files.f").read_text().split():
             files.append(rtl_root / line)
-    return files + [here / "tb_desc.sv"]
+    return files + [Path(os.environ.get("DESC_TB", here / "tb_desc.sv"))]
 
 
 def main():
     simulator = os.environ.get("SIM", "icarus")
     build = root / "build" / "desc" / os.environ.get("DESC_BUILD", f"tb_{simulator}")
+    if "DESC_BUILD_DIR" in os.environ:
+        build = Path(os.environ["DESC_BUILD_DIR"])
     runner = get_runner(simulator)
     runner.build(sources=sources(), hdl_toplevel="tb_desc", build_dir=build, always=True,
                  timescale=("1ns", "1ps"), build_args=["-g2012"] if simulator == "icarus" else [])

@@ -5,6 +5,7 @@
 module tb_desc (
     input  logic         clk,
     input  logic         reset,
+    input  logic         board_reset,
 
     input  logic         reg_request_valid,
     output logic         reg_request_ready,
@@ -87,7 +88,14 @@ module tb_desc (
     input  logic [7:0]   frame_done_request_id,
     input  logic         frame_done_message_last,
     input  logic [7:0]   frame_done_error,
-    output logic [63:0]  queue_replay_epoch
+    output logic [63:0]  queue_replay_epoch,
+    input  logic         replay_valid,
+    input  logic [3:0]   replay_queue,
+    input  logic [23:0]  replay_psn,
+    input  logic         read_issued_valid,
+    input  logic [3:0]   read_issued_queue,
+    input  logic         read_returned_valid,
+    input  logic [3:0]   read_returned_queue
 );
 
     logic [3:0]   start_valid, start_ready, start_busy, start_rejected, running_any, error_any;
@@ -98,6 +106,7 @@ module tb_desc (
     logic [47:0]  start_dest_mac;
     logic [15:0]  start_queue_pair;
     logic [31:0]  start_interrupt_data;
+    logic [23:0]  start_moderation;
     logic [31:0]  port0_status;
     logic [191:0] port_mac;
     logic [3:0]   port_soft_reset;
@@ -132,6 +141,7 @@ module tb_desc (
         .start_queue_pair      (start_queue_pair),
         .start_interrupt_addr  (start_interrupt_addr),
         .start_interrupt_data  (start_interrupt_data),
+        .start_moderation      (start_moderation),
         .status_queue          (status_queue),
         .status_word           ({96'h0, port0_status}),
         .start_rejected        (start_rejected),
@@ -183,6 +193,7 @@ module tb_desc (
     desc #(.PORT(0)) port0 (
         .clk                     (clk),
         .reset                   (reset),
+        .board_reset             (board_reset),
         .link_up                 (link_up),
         .link_epoch              (link_epoch),
         .link_down               (link_down),
@@ -201,6 +212,7 @@ module tb_desc (
         .start_queue_pair        (start_queue_pair),
         .start_interrupt_addr    (start_interrupt_addr),
         .start_interrupt_data    (start_interrupt_data),
+        .start_moderation        (start_moderation),
         .status_queue            (status_queue),
         .status_word             (port0_status),
         .start_rejected          (start_rejected[0]),
@@ -247,7 +259,14 @@ module tb_desc (
         .frame_done_request_id   (frame_done_request_id),
         .frame_done_message_last (frame_done_message_last),
         .frame_done_error        (frame_done_error),
-        .queue_replay_epoch      (queue_replay_epoch)
+        .queue_replay_epoch      (queue_replay_epoch),
+        .replay_valid            (replay_valid),
+        .replay_queue            (replay_queue),
+        .replay_psn              (replay_psn),
+        .read_issued_valid       (read_issued_valid),
+        .read_issued_queue       (read_issued_queue),
+        .read_returned_valid     (read_returned_valid),
+        .read_returned_queue     (read_returned_queue)
     );
 
 endmodule

@@ -306,21 +306,32 @@ async def descriptor_errors(dut):
 
 @cocotb.test()
 async def error_inside_frame(dut):
-    env = Environment(dut, seed=51)
+    """The frame in progress is dropped, and the frames wholly before the fault are sent."""
+    env = Environment(dut, seed=51, frame_delay=(1500, 2500))
     await env.begin()
     q = 2
     base = table_address(q, 0)
-    descs = [descriptor(dest=0x9000, length=6000, header=True, desc_id=0),
-             descriptor(src=0x2000_0003, length=1500, desc_id=1),
-             descriptor(src=0x2100_0000, length=1000, desc_id=2),
-             descriptor(src=0x2200_0000, length=0, desc_id=3)]
+    descs = work_request(env, 9000, 0, sizes=[3000] * 3)
+    descs += [descriptor(dest=0x9000, length=6000, header=True, desc_id=4),
+              descriptor(src=0x2000_0003, length=1500, desc_id=5),
+              descriptor(src=0x2100_0000, length=1000, desc_id=6),
+              descriptor(src=0x2200_0000, length=0, desc_id=7)]
     write_table(env.memory, base, descs)
-    walk = reference_walk(env.memory, base, 0, 3, 0b01)
+    walk = reference_walk(env.memory, base, 0, 7, 0b01)
     assert walk["error"][0] == ZERO_LENGTH
     assert walk["commands"][-1] == (0x2100_0000, 1, 2500, 2501)
-    await env.setup_queue(q, base, 0, 3, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.setup_queue(q, base, 0, 7, 0b01, interrupt_address(q), 0x1000 + q)
     await env.start(q)
-    await run_queue_checks(env, [{"queue": q, "walks": [walk], "tables": [(base, 0, 3)]}])
+
+    # the fault is found while the frames of the first work request are unacknowledged
+    for _ in range(20000):
+        await env.cycles(1)
+        if value(dut.port0.engine.error_pending):
+            break
+    assert sum(f["queue"] == q for f in env.frames) >= 2, "earlier frames already acknowledged"
+    await run_queue_checks(env, [{"queue": q, "walks": [walk], "tables": [(base, 0, 7)]}])
+    assert env.completed(q, 0, 2) == {0}
+    assert [f["number"] for f in env.dropped] == [3], env.dropped
     assert value(dut.queue_replay_epoch) >> (4 * q) & 15 == 1
 
 
@@ -573,6 +584,21 @@ async def fence_and_restart(dut):
     await env.cycles(1500)
     assert value(dut.port0.engine.running) != 0
 
+    # a queue whose walk has ended still shows RUNNING while its frame is unacknowledged,
+    # and the fence stops it as well
+    ended = 4
+    base = table_address(ended, 0)
+    write_table(env.memory, base, work_request(env, 300, 0, sizes=[300]))
+    await env.setup_queue(ended, base, 0, 1, 0b01, interrupt_address(ended), 0x1000 + ended)
+    await env.start(ended)
+    for _ in range(5000):
+        await env.cycles(1)
+        if env.commands[ended] and not value(dut.port0.engine.running) >> ended & 1:
+            break
+    assert any(f["queue"] == ended for f in env.frames), "frame of the ended walk not in flight"
+    assert (await env.queue_status(ended))["running"] == 1
+    queues = queues + (ended,)
+
     # link down in mid-traffic
     await env.cycles(1)
     dut.link_up.value = 0
@@ -751,3 +777,203 @@ async def core_reset(dut):
     await run_queue_checks(env, plans)
     for q, generation in ((done_q, 2), (active_q, 2), (idle_q, 1)):
         assert (await env.queue_status(q))["generation"] == generation
+
+    # a board reset clears the generations as configuration does, even of an active queue
+    base = table_address(active_q, 2)
+    write_table(env.memory, base, work_request(env, 3000, 0, sizes=[1000, 2000]))
+    dut.link_up.value = 0
+    await start_plan(env, active_q, [(base, 0, 2)], 0, 2, 0b01)
+    assert (await env.queue_status(active_q))["running"] == 1
+    await env.board_reset()
+    await env.cycles(1100)
+    dut.link_up.value = 1
+    for q in (done_q, active_q, idle_q):
+        assert await env.queue_status(q) == {"running": 0, "pending": 0, "stopped": 0,
+                                             "rejected": 0, "code": 0, "generation": 0}, q
+    env.commands[done_q].clear()
+    env.writes.clear()
+    env.reads.clear()
+    env.frame_done.clear()
+    base = table_address(done_q, 3)
+    write_table(env.memory, base, work_request(env, 2000, 0, sizes=[2000]))
+    walk = reference_walk(env.memory, base, 0, 1, 0b01)
+    await start_plan(env, done_q, [(base, 0, 1)], 0, 1, 0b01)
+    await run_queue_checks(env, [{"queue": done_q, "walks": [walk], "tables": [(base, 0, 1)]}])
+    assert (await env.queue_status(done_q))["generation"] == 1
+
+
+# ----------------------------------------------------------------------------
+# Replay
+# ----------------------------------------------------------------------------
+def frame_starts(commands):
+    """Index of the first segment command of every frame of a command list."""
+    return [i for i, command in enumerate(commands) if command[2] % 4096 == 0]
+
+
+async def run_replay_checks(env, q, walk, tables, replayed):
+    """Every frame reaches the peer once and in order, the commands resume at the replay
+    point, and every work request completes."""
+    await env.wait_quiet()
+    assert env.protocol_errors == 0
+    env.check_reads(tables)
+    assert [psn for _, queue, psn in env.replays if queue == q] == replayed, env.replays
+    reference = walk["commands"]
+    delivered = [c for frame in env.delivered.get(q, []) for c in frame["commands"]]
+    assert delivered == reference, f"delivered\n {delivered}\n exp {reference}"
+    # the commands are the reference up to some point, then again from the replayed frame
+    got = env.commands[q]
+    start = frame_starts(reference)[replayed[0]]
+    resent = len(reference) - start
+    assert got[len(got) - resent:] == reference[start:] and \
+        got[:len(got) - resent] == reference[:len(got) - resent], f"commands\n {got}"
+    count = len(walk["work_requests"])
+    done = env.completed(q, 0, count)
+    assert done == set(range(count)), done
+    lo = TABLE_REGION + q * 0x100_0000
+    got_writes = env.writes_in(lo, lo + 0x100_0000, extra=(interrupt_address(q),))
+    assert got_writes == expected_writes(walk["work_requests"], done, None, interrupt_address(q),
+                                         0x1000 + q)
+    status = await env.queue_status(q)
+    assert status["running"] == 0 and status["stopped"] == 0 and status["code"] == 0, status
+    check_status_after_reads(env, q, walk)
+
+
+def check_status_after_reads(env, q, walk):
+    """No status entry of a work request is written while a read issued for it is out (S2)."""
+    owner = {}
+    for k, wr in enumerate(walk["work_requests"]):
+        for base, index, desc_id, ctl, last in wr["descs"]:
+            owner[base + 4 * index] = k
+    for address, data, cycle in env.writes:
+        k = owner.get(address)
+        if k is None:
+            continue
+        late = [r for r in env.data_reads if r["queue"] == q and r["request_id"] == k and
+                r["issued"] < cycle and r["returned"] > cycle]
+        assert not late, f"status {address:#x} written at {cycle} while reads {late} were out"
+
+
+def replay_environment(dut, seed, **options):
+    env = Environment(dut, seed=seed, frame_delay=(20, 60), **options)
+    env.gbn = True
+    return env
+
+
+@cocotb.test()
+async def replay_mid_message(dut):
+    """A frame lost inside a message is sent again from its own replay point (7.5)."""
+    env = replay_environment(dut, 131)
+    await env.begin()
+    q = 3
+    base = table_address(q, 0)
+    descs = []
+    for n in range(3):
+        descs += work_request(env, 9000, len(descs), sizes=[3000] * 3)
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, len(descs) - 1, 0b01)
+    env.lose = {(q, 4)}
+    await start_plan(env, q, [(base, 0, len(descs) - 1)], 0, len(descs) - 1, 0b01)
+    await run_replay_checks(env, q, walk, [(base, 0, len(descs) - 1)], [4])
+    # the replay resumed inside the second message, not at its header
+    assert walk["commands"][frame_starts(walk["commands"])[4]][2] == 4096
+
+
+@cocotb.test()
+async def replay_across_table_link(dut):
+    """A replay that follows table links again restores the walker and finds no loop."""
+    env = replay_environment(dut, 141)
+    await env.begin()
+    q = 5
+    flat = []
+    for n in range(4):
+        flat += work_request(env, 6000, len(flat), sizes=[3000, 3000])
+    bases = [table_address(q, t) for t in range(len(flat) // 2)]
+    tables = []
+    for t, base in enumerate(bases):
+        pair = flat[2 * t:2 * t + 2]
+        if t + 1 < len(bases):
+            pair[1] = link(pair[1], bases[t + 1], 1, done_all=True)
+        write_table(env.memory, base, pair)
+        tables.append((base, 0, 1))
+    walk = reference_walk(env.memory, bases[0], 0, 1, 0b01)
+    assert walk["error"] is None and len(walk["work_requests"]) == 4
+    env.lose = {(q, 3)}
+    await start_plan(env, q, [tables[0]], 0, 1, 0b01)
+    await run_replay_checks(env, q, walk, tables, [3])
+
+
+@cocotb.test()
+async def replay_ack_during_replay(dut):
+    """An ACK that arrives during a replay retires the frames it covers."""
+    env = replay_environment(dut, 151)
+    await env.begin()
+    q = 7
+    base = table_address(q, 0)
+    descs = []
+    for n in range(2):
+        descs += work_request(env, 9000, len(descs), sizes=[4500, 4500])
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, len(descs) - 1, 0b01)
+    env.ack_hold = {(q, 1): env.timer + 150}
+    env.data_delay = 800
+    await start_plan(env, q, [(base, 0, len(descs) - 1)], 0, len(descs) - 1, 0b01)
+    await run_replay_checks(env, q, walk, [(base, 0, len(descs) - 1)], [1])
+    # the late ACK covered frames that the replay had commanded again
+    assert any(f["queue"] == q for f in env.dropped), "no replayed frame was dropped"
+
+
+@cocotb.test()
+async def replay_first_frame(dut):
+    """A lost first frame of a message resumes at its first gather, never re-reading the header."""
+    env = replay_environment(dut, 161)
+    await env.begin()
+    q = 9
+    base = table_address(q, 0)
+    descs = []
+    for n in range(3):
+        descs += work_request(env, 5000, len(descs), sizes=[2500, 2500])
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, len(descs) - 1, 0b01)
+    env.lose = {(q, 2)}
+    await start_plan(env, q, [(base, 0, len(descs) - 1)], 0, len(descs) - 1, 0b01)
+    await run_replay_checks(env, q, walk, [(base, 0, len(descs) - 1)], [2])
+    assert walk["commands"][frame_starts(walk["commands"])[2]][2] == 0
+    # descriptor fetches after the replay start at the first gather of the second message;
+    # slot 7 re-reads descriptors for their status entries
+    replay_cycle = env.replays[0][0]
+    later = [address for tag, address, length, cycle in env.reads
+             if cycle > replay_cycle and tag & 63 != 7]
+    assert later and later[0] == base + 0x200 + 32 * 4, [hex(a) for a in later]
+
+
+@cocotb.test()
+async def replay_during_error_hold(dut):
+    """A frame before a descriptor error is lost while the error holds the next frame open;
+    the replay sends it again, and the queue then stops at the error."""
+    env = replay_environment(dut, 171)
+    await env.begin()
+    q = 2
+    base = table_address(q, 0)
+    descs = work_request(env, 9000, 0, sizes=[3000] * 3)
+    descs += [descriptor(dest=0x9000, length=6000, header=True, desc_id=4),
+              descriptor(src=0x2000_0003, length=1500, desc_id=5),
+              descriptor(src=0x2100_0000, length=1000, desc_id=6),
+              descriptor(src=0x2200_0000, length=0, desc_id=7)]
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, 7, 0b01)
+    assert walk["error"][0] == ZERO_LENGTH
+    env.lose = {(q, 2)}
+    await start_plan(env, q, [(base, 0, 7)], 0, 7, 0b01)
+    await env.wait_quiet()
+    assert env.protocol_errors == 0
+    assert [psn for _, queue, psn in env.replays if queue == q] == [2], env.replays
+    first = walk["work_requests"][0]
+    delivered = [c for frame in env.delivered.get(q, []) for c in frame["commands"]]
+    assert delivered == walk["commands"][:len(walk["commands"]) - 3], delivered
+    assert env.completed(q, 0, 2) == {0}
+    lo = TABLE_REGION + q * 0x100_0000
+    got_writes = env.writes_in(lo, lo + 0x100_0000, extra=(interrupt_address(q),))
+    assert got_writes == expected_writes([first], {0}, walk["error"], interrupt_address(q),
+                                         0x1000 + q), [(hex(a), hex(d)) for a, d in got_writes]
+    status = await env.queue_status(q)
+    assert status["stopped"] == 1 and status["code"] == ZERO_LENGTH, status

@@ -55,6 +55,7 @@ module hlink_tb;
 
     logic        link_up, link_down;
     logic [2:0]  link_epoch;
+    logic [31:0] link_down_count;
     logic [3:0]  link_down_cause;
     logic [7:0]  link_train_attempts;
     logic        link_rx_clock_toggle;
@@ -95,6 +96,7 @@ module hlink_tb;
         .link_alert_n         (link_alert_n),
         .link_up              (link_up),
         .link_epoch           (link_epoch),
+        .link_down_count      (link_down_count),
         .link_down            (link_down),
         .fence_done           (4'hF),
         .protocol_error       (1'b0),
@@ -126,6 +128,20 @@ module hlink_tb;
         .host_request_address (host_request_address),
         .host_request_length  (host_request_length),
         .host_request_data    (host_request_data)
+    );
+
+    logic [31:0] crc_error_count, stale_count, training_count;
+
+    link_monitor monitor (
+        .clk                  (core_clk),
+        .reset                (core_reset),
+        .link_down            (link_down),
+        .link_down_cause      (link_down_cause),
+        .stale_completion     (1'b0),
+        .link_train_attempts  (link_train_attempts),
+        .link_crc_error_count (crc_error_count),
+        .link_stale_cpl_count (stale_count),
+        .link_training_count  (training_count)
     );
 
     logic        send_valid = 1'b0, send_ready, send_last = 1'b0;
@@ -257,18 +273,28 @@ module hlink_tb;
     // ------------------------------------------------------------------------
 
     // RX entries are rebuilt into packet bytes and compared with what the
-    // bridge sent. Every third cycle the sink stalls.
+    // bridge sent. Every third cycle the sink stalls, and it takes nothing
+    // while paused. Like the router, it drops an open packet at a link down
+    // and expects every packet after it to start with a first entry.
     logic [7:0] expected_entries [$];
     logic [7:0] entry_bytes [$];
     int         entries_read = 0;
     int         cpl_packets_seen = 0;
     int         stall_count = 0;
+    logic       sink_paused = 1'b0;
+    logic       sink_in_packet = 1'b0;
 
-    assign rx_entry_ready = (stall_count % 3) != 2;
+    assign rx_entry_ready = (stall_count % 3) != 2 && !sink_paused;
 
     always @(posedge core_clk) begin
         stall_count <= stall_count + 1;
-        if (rx_entry_valid && rx_entry_ready) begin
+        if (link_down) begin
+            sink_in_packet = 1'b0;
+            entry_bytes.delete();
+        end else if (rx_entry_valid && rx_entry_ready) begin
+            if (rx_entry_first && sink_in_packet) fail("RX packet starts inside another packet");
+            if (!rx_entry_first && !sink_in_packet) fail("RX entry outside a packet");
+            sink_in_packet = !rx_entry_last;
             entries_read = entries_read + 1;
             if (rx_entry_first) entry_bytes.delete();
             for (int b = 0; b < 6; b++) entry_bytes.push_back(rx_entry_data[8*b +: 8]);
@@ -404,6 +430,7 @@ module hlink_tb;
 
     int         entries_expected;
     int         entries_before_error;
+    int         registers_before;
     realtime    reset_low_start = 0.0;
     realtime    reset_low_shortest = 1.0e12;
 
@@ -414,6 +441,22 @@ module hlink_tb;
             reset_low_shortest = $realtime - reset_low_start;
     end
     int         down_events = 0;
+
+    // Packets committed to and removed from the RX FIFO. A packet whose CRC
+    // fails must be removed, whatever the link down that follows does.
+    int         fifo_commits = 0;
+    int         fifo_rewinds = 0;
+
+    always @(posedge dut.link_rx_clk) begin
+        if (dut.rx_link.fifo.packet_commit) fifo_commits = fifo_commits + 1;
+        if (dut.rx_link.fifo.packet_rewind) fifo_rewinds = fifo_rewinds + 1;
+    end
+
+    // nothing is offered to the core while the link is held
+    always @(posedge core_clk) begin
+        if (dut.link_hold && !core_reset && (rx_entry_valid || reg_request_valid))
+            fail("RX FIFO offers an entry while the link is held");
+    end
 
     always @(posedge core_clk) begin
         if (link_down) begin
@@ -500,17 +543,23 @@ module hlink_tb;
         $display("%0t 4 MRD and 1 MWR received by the bridge, request credits %0d",
                  $realtime, request_credits);
 
-        // a bad CRC takes the link down and it retrains, and no entry of the
-        // packet reaches the router
+        // a bad CRC takes the link down and it retrains, the packet is never
+        // committed to the RX FIFO and no entry of it reaches the router
+        if (fifo_commits != 8 || fifo_rewinds != 0)
+            fail($sformatf("%0d packets committed and %0d removed before the bad CRC, not 8 and 0",
+                           fifo_commits, fifo_rewinds));
         entries_before_error = entries_read;
         make_cpl(12'h040, 9'h0, 20, 1'b1, 9);
         packet[10] = packet[10] ^ 8'h10;
         bridge_send();
         wait (down_events == 1);
         repeat (100) @(posedge core_clk);
+        if (fifo_commits != 8) fail("packet with a bad CRC was committed to the RX FIFO");
+        if (fifo_rewinds != 1) fail($sformatf("%0d packets removed from the RX FIFO, not 1", fifo_rewinds));
         if (entries_read != entries_before_error)
             fail($sformatf("%0d entries of the bad packet reached the router",
                            entries_read - entries_before_error));
+        if (crc_error_count != 1) fail($sformatf("CRC error count %0d, not 1", crc_error_count));
         $display("%0t link down, cause %0h, epoch %0d", $realtime, link_down_cause, link_epoch);
         if (link_down_cause != 4'h2) fail($sformatf("link down cause %0h, not CRC", link_down_cause));
         if (cpl_packets_seen != 6) fail("packet with a bad CRC reached the router");
@@ -529,10 +578,78 @@ module hlink_tb;
         next_adapter_packet();
         if (!reply_ok || reply[0] != 8'h01) fail("MRD after the retrain wrong");
 
+        // a link down while a packet waits in the RX FIFO drops it, and the
+        // first packet after the retrain starts clean
+        sink_paused = 1'b1;
+        make_cpl(12'h242, 9'h0, 512, 1'b1, 6);
+        bridge_send();
+        make_register(1'b1, 8'h00, 16'h1010, 32'h0BAD_0BAD);
+        bridge_send();
+        wait (rx_entry_valid);
+        repeat (200) @(posedge core_clk);
+        registers_before = register_requests;
+        bridge_alert = 1'b1;
+        wait (down_events == 2);
+        sink_paused = 1'b0;
+        repeat (300) @(posedge core_clk);
+        bridge_alert = 1'b0;
+        expected_entries.delete();
+        if (link_down_cause != 4'hC) fail($sformatf("link down cause %0h, not alert", link_down_cause));
+        if (cpl_packets_seen != 7) fail("CPL cut by the link down reached the router");
+        if (register_requests != registers_before) fail("register packet taken after the link down");
+        wait (!bridge_active);
+        wait_link_up("retrain after alert");
+        if (link_epoch != 3'd2 || link_down_count != 32'd2)
+            fail($sformatf("epoch %0d and count %0d after the second link down", link_epoch, link_down_count));
+        make_cpl(12'h443, 9'h20, 40, 1'b1, 7);
+        for (int i = 0; i < packet.size(); i++) expected_entries.push_back(packet[i]);
+        bridge_send();
+        repeat (1000) @(posedge core_clk);
+        if (cpl_packets_seen != 8) fail("CPL after the alert retrain did not arrive");
+
+        // a core reset in an open link session steps the epoch, a second one
+        // before the link is up again does not
+        @(negedge core_clk);
+        core_reset = 1'b1;
+        repeat (20) @(posedge core_clk);
+        if (crc_error_count != 0) fail("CRC error count kept through a core reset");
+        @(negedge core_clk);
+        core_reset = 1'b0;
+        repeat (5) @(posedge core_clk);
+        if (link_epoch != 3'd3 || link_down_count != 32'd3)
+            fail($sformatf("epoch %0d and count %0d after a core reset, not 3 and 3",
+                           link_epoch, link_down_count));
+        if (link_down_cause != 4'hB) fail($sformatf("link down cause %0h, not core reset", link_down_cause));
+        repeat (100) @(posedge core_clk);
+        @(negedge core_clk);
+        core_reset = 1'b1;
+        repeat (20) @(posedge core_clk);
+        @(negedge core_clk);
+        core_reset = 1'b0;
+        wait_link_up("retrain after core reset");
+        if (link_epoch != 3'd3 || link_down_count != 32'd3)
+            fail($sformatf("epoch %0d and count %0d after a core reset in training, not 3 and 3",
+                           link_epoch, link_down_count));
+        make_cpl(12'h644, 9'h1F0, 16, 1'b1, 8);
+        for (int i = 0; i < packet.size(); i++) expected_entries.push_back(packet[i]);
+        bridge_send();
+        repeat (1000) @(posedge core_clk);
+        if (cpl_packets_seen != 9) fail("CPL after the core reset did not arrive");
+        if (fifo_commits != 13 || fifo_rewinds != 1)
+            fail($sformatf("%0d packets committed and %0d removed in all, not 13 and 1",
+                           fifo_commits, fifo_rewinds));
+
+        // only the board reset clears the count, and it resets the core too
+        board_reset = 1'b1;
+        core_reset  = 1'b1;
+        repeat (5) @(posedge core_clk);
+        if (link_epoch != 3'd0 || link_down_count != 32'd0)
+            fail($sformatf("epoch %0d and count %0d after a board reset", link_epoch, link_down_count));
+
         if (reset_low_shortest < 2.56e6)
             fail($sformatf("link_reset_n low for only %0.0f ps", reset_low_shortest));
         if (bridge_crc_errors != 0) fail($sformatf("bridge saw %0d CRC errors", bridge_crc_errors));
-        if (down_events != 1) fail($sformatf("%0d link down events, expected 1", down_events));
+        if (down_events != 2) fail($sformatf("%0d link down events, expected 2", down_events));
 
         if (errors != 0) begin
             $display("hlink smoke test: 0 passed, 1 failed (%0d errors)", errors);

@@ -17,7 +17,9 @@ mutants=(
     "last_flag|rtl/hlink/hlink_core.sv|s/assign rx_entry_last   = fifo_entry\[98\];/assign rx_entry_last   = fifo_entry[97];/"
     "commit_bad_crc|rtl/hlink/hlink_rx_deframe.sv|s/packet_commit <= end_valid \&\& end_fifo \&\& end_good;/packet_commit <= end_valid \&\& end_fifo;/"
     "credit_grant|rtl/hlink/hlink_tx_frame.sv|s/COMPLETION_CREDITS = 16'd504;/COMPLETION_CREDITS = 16'd503;/"
-    "epoch|rtl/hlink/hlink_core.sv|s/link_epoch      <= link_epoch + 3'd1;/link_epoch      <= link_epoch;/"
+    "epoch|rtl/hlink/hlink_core.sv|s/link_down_count <= link_down_count + 32'd1;/link_down_count <= link_down_count;/"
+    "core_reset_epoch|rtl/hlink/hlink_core.sv|s/if (down_seen || (core_reset_seen \&\& session_open)) begin/if (down_seen) begin/"
+    "fifo_read_reset|rtl/hlink/hlink.sv|s/assign rx_fifo_read_reset = core_reset || link_hold;/assign rx_fifo_read_reset = core_reset;/"
 )
 
 status=0

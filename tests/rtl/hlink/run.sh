@@ -11,7 +11,7 @@ out=$root/build/hlink/smoke-$simulator
 mkdir -p "$out"
 cd "$root"
 
-sources="$(cat rtl/common/files.f rtl/hlink/files.f sim/ecp5/files.f) tests/tb/models/bridge_phy.sv tests/rtl/hlink/hlink_tb.sv"
+sources="$(cat rtl/common/files.f rtl/hlink/files.f sim/ecp5/files.f) rtl/mon/link_monitor.sv tests/tb/models/bridge_phy.sv tests/rtl/hlink/hlink_tb.sv"
 
 case $simulator in
     icarus)

@@ -3,6 +3,7 @@
 # run.py : build and run the transport unit smoke tests
 # ============================================================================
 
+import os
 import sys
 from pathlib import Path
 
@@ -28,7 +29,7 @@ def sources():
 
 def main():
     simulator = sys.argv[1] if len(sys.argv) > 1 else "icarus"
-    build_dir = ROOT / "build" / "xport" / f"sim_{simulator}"
+    build_dir = Path(os.environ.get("XPORT_BUILD", ROOT / "build" / "xport")) / f"sim_{simulator}"
     runner = get_runner(simulator)
     build_args = ["--timing"] if simulator == "verilator" else []
     runner.build(sources=sources(), hdl_toplevel="xport_tb", build_dir=build_dir,

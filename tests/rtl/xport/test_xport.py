@@ -910,3 +910,216 @@ async def abort_during_retirement(dut):
     bench.check_wire(expected)
     assert sorted(bench.done) == sorted([done_of(f) for f in frames] + [done_of(failing)]), (
         f"frame_done {bench.done}")
+
+
+# ----------------------------------------------------------------------------
+# Aborts and the go-back-N timer
+# ----------------------------------------------------------------------------
+TIMEOUT_NS = ACK_TIMEOUT * TICK_NS
+
+
+async def wait_replays(bench, count, limit_ns):
+    waited = 0
+    while len(bench.replays) < count and waited < limit_ns:
+        await Timer(1, "us")
+        waited += 1000
+
+
+@cocotb.test()
+async def abort_keeps_timer_for_earlier_frames(dut):
+    """A lost frame before an aborted one is still replayed, and nothing after it."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+    source_queue = PORT * 16 + 10
+
+    frames = [Frame(queue=10, payload=payload_of(80 + i, 60 + i), request_id=i, generation=3)
+              for i in range(3)]
+    frames[2].abort_code = READ_ERROR
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(2)
+    await bench.settle(2)
+    bench.check_wire(expected)
+    assert bench.done == [done_of(frames[2])], f"frame_done {bench.done}"
+
+    # Frame 1 is lost. The peer acknowledges frame 0 and, with nothing behind
+    # frame 1, never sends a NAK.
+    bench.send_peer(ack_frame(OPCODE_ACK, 3, source_queue, 0))
+    await wait_replays(bench, 1, 2 * TIMEOUT_NS)
+    assert bench.done == [done_of(frames[2]), done_of(frames[0])], f"frame_done {bench.done}"
+    assert bench.replays == [(10, 1)], f"replays {bench.replays}"
+
+    # The replay sends frame 1 again, and the copy of the aborted frame that
+    # follows it is dropped, although its data is good this time.
+    bench.set_epoch(10, 1)
+    copies = [Frame(queue=10, payload=f.payload, request_id=f.request_id, generation=3,
+                    replay_epoch=1) for f in frames[1:]]
+    copies[0].psn = 1
+    bench.auto_ack = True
+    await bench.send(copies)
+    await bench.wait_wire(3)
+    stray = Frame(queue=10, payload=payload_of(40, 70), request_id=3, generation=3, replay_epoch=1)
+    await bench.send([stray])
+    await Timer(int(2.5 * TIMEOUT_NS), "ns")
+    bench.check_wire(expected + [copies[0]])
+    assert bench.replays == [(10, 1)], f"replays {bench.replays}"
+    assert bench.done == [done_of(frames[2]), done_of(frames[0]), done_of(frames[1])], (
+        f"frame_done {bench.done}")
+
+    # a new generation starts again at PSN 0
+    restart = Frame(queue=10, payload=payload_of(50, 71), request_id=4, generation=4, replay_epoch=1)
+    after = bench.expect([restart])
+    await bench.send([restart])
+    await bench.wait_wire(4)
+    await bench.settle(3)
+    bench.check_wire(expected + [copies[0]] + after)
+    assert after[0].psn == 0
+    assert bench.done[3:] == [done_of(restart)], f"frame_done {bench.done}"
+
+
+@cocotb.test()
+async def abort_with_lost_frame_reaches_retry_limit(dut):
+    """A lost frame before an abort that is never sent again ends with RETRY_LIMIT."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+
+    frames = [Frame(queue=8, payload=payload_of(90 + i, 80 + i), request_id=20 + i, generation=5)
+              for i in range(3)]
+    frames[2].abort_code = READ_ERROR
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(2)
+    await bench.settle(2)
+    bench.send_peer(ack_frame(OPCODE_ACK, 5, PORT * 16 + 8, 0))
+
+    limit_ns = (RETRY_LIMIT + 2) * (ACK_TIMEOUT + 2) * TICK_NS
+    waited = 0
+    while len(bench.done) < 3 and waited < limit_ns:
+        await Timer(1, "us")
+        waited += 1000
+    await Timer(int(1.5 * TIMEOUT_NS), "ns")
+    bench.check_wire(expected)
+    assert bench.replays == [(8, 1)] * RETRY_LIMIT, f"replays {bench.replays}"
+    assert bench.done == [done_of(frames[2]), done_of(frames[0]),
+                          (8, frames[1].request_id, 1, RETRY_LIMIT_ERROR)], f"frame_done {bench.done}"
+
+
+@cocotb.test()
+async def abort_then_acknowledgement(dut):
+    """Once the frames before an abort are acknowledged the queue is quiet."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+    source_queue = PORT * 16 + 6
+
+    frames = [Frame(queue=6, payload=payload_of(33 + i, 90 + i), request_id=30 + i, generation=2)
+              for i in range(3)]
+    frames[2].abort_code = PARITY
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(2)
+    await bench.settle(2)
+    bench.send_peer(ack_frame(OPCODE_ACK, 2, source_queue, 1))
+    await Timer(int(2.5 * TIMEOUT_NS), "ns")
+    assert bench.done == [done_of(frames[2]), done_of(frames[0]), done_of(frames[1])], (
+        f"frame_done {bench.done}")
+    assert bench.replays == [], f"replays {bench.replays}"
+
+    # The aborted PSN was never sent, so a NAK or an ACK of it is ignored,
+    # and a later frame of the generation never reaches the wire.
+    bench.send_peer(ack_frame(OPCODE_NAK, 2, source_queue, 2))
+    bench.send_peer(ack_frame(OPCODE_ACK, 2, source_queue, 2))
+    stray = Frame(queue=6, payload=payload_of(20, 93), request_id=33, generation=2)
+    await bench.send([stray])
+    await Timer(int(1.5 * TIMEOUT_NS), "ns")
+    bench.check_wire(expected)
+    assert len(bench.done) == 3, f"frame_done {bench.done}"
+    assert bench.replays == [], f"replays {bench.replays}"
+
+    bench.auto_ack = True
+    restart = Frame(queue=6, payload=payload_of(20, 94), request_id=34, generation=3)
+    after = bench.expect([restart])
+    await bench.send([restart])
+    await bench.wait_wire(3)
+    await bench.settle(3)
+    bench.check_wire(expected + after)
+    assert bench.done[3:] == [done_of(restart)], f"frame_done {bench.done}"
+
+
+@cocotb.test()
+async def dropped_frame_leaves_no_psn_out(dut):
+    """A frame dropped after it started is never waited for or replayed."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+    source_queue = PORT * 16 + 4
+
+    frames = [Frame(queue=4, payload=payload_of(70 + i, 100 + i), request_id=40 + i)
+              for i in range(2)]
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(2)
+
+    # The descriptor unit moves the epoch while the next frame is being
+    # written, as it does to close a frame that a descriptor error ends.
+    held = Frame(queue=4, payload=payload_of(600, 102), request_id=42)
+    bench.psn.assign(held)
+    info_task = cocotb.start_soon(bench.push_info(held))
+
+    async def move_epoch():
+        bench.set_epoch(4, 1)
+        await RisingEdge(dut.core_clk)
+    await bench.push_payload(held, stop_after=10, on_stop=move_epoch)
+    await bench.push_payload(Frame(queue=4, payload=held.payload[160:]))
+    await info_task
+
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, source_queue, 1))
+    await Timer(int(2.5 * TIMEOUT_NS), "ns")
+    bench.send_peer(ack_frame(OPCODE_NAK, 1, source_queue, 2))
+    await bench.settle(5)
+    bench.check_wire(expected)
+    bench.check_done([done_of(f) for f in frames])
+
+
+@cocotb.test()
+async def abort_of_replayed_copy(dut):
+    """An abort during a replay forgets the frames sent before at and after its PSN."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+    source_queue = PORT * 16 + 3
+
+    frames = [Frame(queue=3, payload=payload_of(50 + i, 110 + i), request_id=50 + i)
+              for i in range(4)]
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(4)
+    bench.send_peer(ack_frame(OPCODE_NAK, 1, source_queue, 1))
+    await wait_replays(bench, 1, 20000)
+    assert bench.replays == [(3, 1)], f"replays {bench.replays}"
+
+    # The copy of frame 2 fails its read, so the copy of frame 3 is dropped
+    # and an ACK of frame 3, which the peer cannot send after its NAK, is
+    # ignored.
+    bench.set_epoch(3, 1)
+    copies = [Frame(queue=3, payload=f.payload, request_id=f.request_id, replay_epoch=1)
+              for f in frames[1:]]
+    copies[0].psn = 1
+    copies[1].abort_code = READ_ERROR
+    await bench.send(copies)
+    await bench.wait_wire(5)
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, source_queue, 3))
+    await bench.settle(5)
+    bench.send_peer(ack_frame(OPCODE_ACK, 1, source_queue, 1))
+    await Timer(int(2.5 * TIMEOUT_NS), "ns")
+    bench.check_wire(expected + [copies[0]])
+    assert bench.replays == [(3, 1)], f"replays {bench.replays}"
+    assert bench.done == [done_of(frames[0]), done_of(copies[1]), done_of(frames[1])], (
+        f"frame_done {bench.done}")

@@ -154,3 +154,99 @@ The changed engine was placed only out of context with the five seeds above.
 The changes were not checked by a formal equivalence tool, and the checks of
 the simulation copy cover only the cases the smoke tests reach. The
 `desc_slots` path now limiting seeds 2 to 5 was not worked on.
+
+## 6 Interrupt moderation
+
+The moderation unit (`desc_moderation`) was added to the descriptor unit and
+the same flow was run with `--placer static` on seeds 1 and 2. Three trees
+were synthesized: the committed descriptor unit, that unit with the
+moderation unit alone added, and the working tree with the moderation unit
+and the replay and board-reset changes of the engine that were in progress
+at the same time. The working tree reads `rtl/common/files.f` as well,
+because the engine now instantiates `reset_sync`. Reports are in
+`build/moderation-s2/`.
+
+The first version decided in one cycle. It read the held count and the
+threshold by queue, compared them and loaded the held write from the
+result, and it missed 125 MHz by a wide margin on both seeds:
+
+```
+seed 1: 3.08 ns logic, 7.55 ns routing,
+        moderator.decide_queue -> count and threshold -> compare -> moderator.flush_address (CE)
+Max frequency for clock 'clk': 94.09 MHz (FAIL at 125.00 MHz)
+```
+
+The decision was split into three registered steps (read, judge, act),
+which adds two cycles to every interrupt offer, and the queue chosen for a
+held write is now registered a cycle ahead and its due bit checked again
+when the write starts. The table gives the last post-route Fmax line of
+each run.
+
+| Tree | LUT4 | FF | DPR16X4 | Seed 1 | Seed 2 |
+|------|------|----|---------|--------|--------|
+| committed unit | 4,587 | 3,227 | 55 | 142.27 MHz | 137.53 MHz |
+| committed unit with moderation | 5,034 | 3,527 | 94 | 143.62 MHz | 143.23 MHz |
+| working tree, first moderation version | 4,993 | 3,488 | 94 | 94.09 MHz | 94.63 MHz |
+| working tree, moderation split in three steps | 6,528 | 4,117 | 99 | 137.36 MHz | 133.40 MHz |
+
+The two working-tree rows were taken some forty minutes apart, and the
+engine grew between them. The moderation unit alone synthesizes to 423 LUT4, 396 FF, 39 DPR16X4 and
+46 CCU2C, of which about 120 LUT4 are the request merge. After the split,
+the worst paths of all four runs lie outside it, in `desc_slots` and the
+engine (`slots.write_word`, `engine.free_slot`, `engine.step`).
+
+Hold was not checked, and the unit was not placed with the rest of the
+design. The working-tree figures include engine changes that were not
+finished when they were taken.
+
+## 7 Replay points
+
+The descriptor unit now stores a replay point for every frame it starts and restores a
+queue to it on a replay request. The same round fenced queues that still show RUNNING
+through unacknowledged frames, cleared the generations at a board reset, held a frame
+closed by a descriptor error until the queue's earlier frames are acknowledged, and made
+status writes wait for the data reads issued before them. The unit was synthesized and
+placed alone as in Section 1, with `--placer static`, from a copy of the working tree that
+also holds the interrupt moderation unit (`desc_moderation`) of the same round. Reports
+are in `build/desc-s2/ooc/`.
+
+```
+yosys -p "read_slang $(cat rtl/common/files.f rtl/desc/files.f); hierarchy -top desc;
+          synth_ecp5 -nowidelut -top desc -json desc.json; stat"
+nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq 125 \
+             --json desc.json --placer static --seed <n>
+```
+
+The replay points take 2,048 words of 36 bits (four DP16KD), indexed by queue, PSN
+modulo 8 and word. Each holds 13 words: the consumed table, its pointers and the work
+request number, the work request context, the message and segment offsets, the descriptor
+count, and the walker state of the consumed table, which the frame job now follows link by
+link as the fetch side did. The table gives the figures from synthesis.
+
+| Tree | LUT4 | CCU2C | DPR16X4 | FF | EBR |
+|------|------|-------|---------|----|-----|
+| Section 4, before this round | 4,587 | | | 3,227 | 6 |
+| fixes and moderation, no replay | 5,021 | 488 | 94 | 3,488 | 6 |
+| replay points and read gating | 6,532 | 639 | 99 | 4,117 | 10 |
+
+The first placement of the replay tree gave 117.05 MHz on seed 1. Its path ran from `step`
+through two carry chains into the state RAM read address, because the frame load and
+store shared one word select in which the store added a further offset. The load and
+store selects were split, and the restore's word tables written as cases instead of
+sums.
+
+| Tree | Seed 1 | Seed 2 |
+|------|--------|--------|
+| fixes and moderation, no replay | 91.28 MHz | not run |
+| replay points, first | 117.05 MHz | not run |
+| replay points, selects split | 135.74 MHz | 131.13 MHz |
+
+```
+seed 1: 1.48 ns logic, 5.89 ns routing, moderator.scan -> moderator.decide_release
+seed 2: 2.72 ns logic, 4.91 ns routing, slots.write_word -> cache write register
+```
+
+Neither final path runs through the replay logic. The 91.28 MHz of the first row came
+from the first version of the moderation unit (Section 6).
+
+Not checked: seeds 3 to 5, hold, and the routes to the other units of the port.

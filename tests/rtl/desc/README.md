@@ -23,11 +23,15 @@ The runner prints `N passed, N failed` and exits non-zero when a test fails. The
 | completion router | serves every MRD after a random delay, cut into pieces at random points or at 64-byte boundaries, pieces of all tags in random order, 16-byte writes at host alignment, drops pieces of an old link epoch, error status for configured address ranges |
 | splitter | takes each segment command, consumes up to the frame end, answers after 1 to 6 cycles |
 | transport | reports every frame after a delay, drops it unreported when the queue's replay epoch moved on, and checks that no queue has more than WINDOW frames outstanding; planted frame errors report READ_ERROR or PARITY at once and RETRY_LIMIT when the frame is the oldest, and drop the queue's later frames |
+| go-back-N transport (replay tests) | gives PSNs as the transport unit does (oldest unacknowledged plus an offset, a skip count for frames acknowledged during a replay, stale epochs dropped), a peer that loses chosen PSNs once, NAKs a gap once and ACKs in order, ACKs lost until one late cumulative ACK, a timer, and replay requests with the oldest unacknowledged PSN |
+| data reads | one read per segment command, returned in issue order after a fixed delay, on the unit's read inputs |
 | management and counter units | answer forwarded register accesses after 40 and 6 cycles, reads return a pattern with the offset, one offset is refused |
 | reference walk | replays the chain walk of one START in Python, Brent's method included, and gives the segment commands, work requests and error |
 
 Each test compares the segment commands of every queue and the posted writes (status entries
-and interrupts) with the reference exactly, checks that every descriptor read stays within one
+and interrupts) with the reference exactly (the replay tests compare the frames that the peer
+accepted in order, and the commands as the reference followed by its tail from the replayed
+frame), checks that every descriptor read stays within one
 512-byte window and within the pointers of a table, and reads QUEUE_STATUS back.
 
 ## Tests
@@ -38,19 +42,27 @@ and interrupts) with the reference exactly, checks that every descriptor read st
 | single_queue_chain | two linked tables, work requests across frames and across the link, done-all and LAST_PTR entries, interrupts |
 | many_queues_random | four queues with random work requests, table splits, alignment and control bits |
 | descriptor_errors | BAD_MAGIC, ZERO_LENGTH, LENGTH_MISMATCH (three ways), MISSING_HEADER, DESC_READ_ERROR, misaligned link, LAST_PTR below FIRST_PTR |
-| error_inside_frame | an error in the middle of a frame closes it with the one-byte request |
+| error_inside_frame | an error in the middle of a frame is held until the queue's earlier frames are acknowledged, then closes the frame with the one-byte request; only that frame is dropped, the earlier work request completes |
 | chain_loops | self loop, loop to the first table, loop to a later table, twelve distinct tables, two tables reused with START |
 | walk_errors_after_transfer | CHAIN_LOOP and BAD_POINTER after the linking descriptor's transfer: inside a frame (filler), at a header, at a frame end, and at the end of a work request (DONE entry, then DONE and ERROR) |
 | frame_errors | READ_ERROR, PARITY and RETRY_LIMIT from frame_done: earlier work requests complete, the error entry goes to the failed work request's header, an earlier failure reported later replaces the error, restart |
 | start_pending_reject | START while running, third START rejected, window write while running, pending START taken |
-| fence_and_restart | link down in mid-traffic, fence_done, no host request while down, restart with a new generation |
+| fence_and_restart | link down in mid-traffic, fence_done, no host request while down, a queue whose walk ended but whose frame is unacknowledged also reads LINK_DOWN, restart with a new generation |
 | fast_completion | frame completions reported right behind the segment commands |
 | restart_while_draining | START on a stopped queue whose frames are still in flight |
 | window_limit | WINDOW 2 limits the unacknowledged frames of two queues |
-| core_reset | a core reset keeps the generations, a running and pending queue reads STOPPED with RESET, an idle one reads zero, the next START opens the next generation |
+| core_reset | a core reset keeps the generations, a running and pending queue reads STOPPED with RESET, an idle one reads zero, the next START opens the next generation; a board reset then clears every generation and status, and the next START opens generation 1 |
+| replay_mid_message | the fifth of nine frames is lost and NAKed; the replay resumes inside the second message, the peer receives every frame once and in order |
+| replay_across_table_link | a chain of six two-descriptor tables; a frame in the third table is lost and the replay follows the links again without a CHAIN_LOOP |
+| replay_ack_during_replay | the ACKs of a queue are lost until a cumulative ACK that arrives while the timer's replay is commanding frames again; the covered copies are dropped, and no status entry is written while a read issued for its work request is out |
+| replay_first_frame | the first frame of the second message is lost; the replay fetches from its first gather, never the header |
+| replay_during_error_hold | the last frame of a message is lost while a descriptor error holds the next frame open; the replay ends the hold, sends the lost frame again, and the queue then stops at the error |
 
-Each test begins with a board reset: the rows that a core reset keeps are cleared through the
-simulator, as configuration would clear them.
+Each test begins with a board reset, which asserts the core reset and the unit's
+`board_reset` input together, so the rows that a core reset keeps are cleared by the unit itself.
+
+The runner takes `DESC_BUILD_DIR` (a build folder), `DESC_RTL_ROOT` (a copy of the tree) and
+`DESC_TB` (another testbench file) from the environment.
 
 ## Planted faults
 
@@ -73,6 +85,58 @@ below was planted in a copy and caught.
 | walk error entry without DONE after a completed work request | walk_errors_after_transfer, chain_loops |
 | earlier frame error does not replace a later one | frame_errors |
 | frame error does not wait for the earlier work requests | frame_errors |
+| fence marks only queues still walking, not those with frames unacknowledged | fence_and_restart |
+| board reset keeps the generations | core_reset |
+| error inside a frame moves the epoch at once, without waiting for the earlier frames | error_inside_frame (the earlier frames are dropped and the queue never drains) |
+| restore leaves the fetch side's walker state as it was | replay_across_table_link (CHAIN_LOOP) |
+| a work request ending in a replayed frame pushes its record again | replay_mid_message (queue never goes idle) |
+| status written without waiting for the reads issued before the last report | replay_ack_during_replay |
+| a replay request does not end a held error frame | replay_during_error_hold (queue never goes idle) |
 
 A first version of the Brent fault changed only the state transition after the comparison;
 the loop was still reported, so it was not a fault and was replaced by the one above.
+
+## Interrupt moderation
+
+Two further benches cover the moderation unit, and the `desc` target of `tests/rtl/Makefile`
+runs both after the tests above.
+
+```
+python3 tests/rtl/desc/run_moderation.py
+iverilog -g2012 -o build/desc/tb_moderation.vvp rtl/desc/desc_moderation.sv \
+    tests/rtl/desc/tb_moderation.sv && vvp -N build/desc/tb_moderation.vvp
+```
+
+`run_moderation.py` runs `test_moderation.py` on the same `tb_desc`, so INTR_MODERATION goes
+through the register bus and every offer comes from the sequencer. `tb_moderation.sv` drives
+`desc_moderation` alone, with the host stalled where a case needs it, and checks every host
+write, its order and the delay of each timer write against its timer.
+
+| Test | Covers |
+|---|---|
+| threshold_and_start | threshold 3 over two STARTs, the count kept by START, the held interrupt written to the latest START's target |
+| timer_expiry | threshold 10 with a timer of 2 ticks, one interrupt 2,048 cycles after the first held one |
+| error_interrupts | an error entry clears the held interrupts, its interrupt written at once or suppressed by the no-interrupt bit |
+| tb_moderation | thresholds 0, 1 and 3, timer 0, timer expiry and its timing, errors with and without the no-interrupt bit, START keeping the count and the running timer, a rejected START, fence and core reset dropping held interrupts, a waiting held write withdrawn, request order against the sequencer's stream, a release decided while the expiry scan holds its queue |
+
+Each fault below was planted in a copy and caught, by `tb_moderation` for the unit faults and by
+`run_moderation.py` (with `DESC_RTL_ROOT`) for the others.
+
+| Fault | Caught by |
+|---|---|
+| threshold reached one table end late | tb_moderation |
+| unmasked error keeps the held count | tb_moderation |
+| masked error writes an interrupt | tb_moderation |
+| fence keeps the held count | tb_moderation |
+| timer restarted by every held interrupt | tb_moderation |
+| rejected START latched | tb_moderation |
+| held write placed ahead of a sequencer request | tb_moderation |
+| request choice not kept while waiting for ready | tb_moderation |
+| release left to the sequencer's own target | tb_moderation |
+| timer one tick short | tb_moderation |
+| scan result kept across a decision, in either stage | tb_moderation |
+| queue chosen for a held write not checked again when the write starts | tb_moderation |
+| sequencer ignores the hold answer | all three moderation tests |
+| masked error interrupt bypasses the unit | error_interrupts |
+| INTR_MODERATION not latched at START | threshold_and_start, timer_expiry |
+| timer field taken one bit low | timer_expiry |
