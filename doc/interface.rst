@@ -164,8 +164,9 @@ Address  Name                    Access  Reset       Fields
 0x1100   LINK_STATUS             RO      input       [0] UP, [1] TRAINING, [11:8] code of the
                                                      last link-down cause (specification
                                                      Section 8.1), 0 before the first
-0x1104   LINK_EPOCH              RO      input       [2:0] current link epoch
-0x1108   LINK_DOWNS              RO      input       [31:0] link downs
+0x1104   LINK_EPOCH              RO      input       [2:0] current link epoch, LINK_DOWNS[2:0]
+0x1108   LINK_DOWNS              RO      input       [31:0] link downs, kept through a core reset,
+                                                     which counts as one while the link is up
 0x110C   LINK_CRC_ERRORS         RO      input       [31:0] packets that failed their CRC
 0x1110   LINK_STALE_CPL          RO      input       [31:0] completions of an old epoch discarded
 0x1114   LINK_TRAINING_ATTEMPTS  RO      input       [31:0] training attempts that timed out
@@ -281,7 +282,8 @@ queue are made in the order below.
    descriptor of a done-all table and of every descriptor at LAST_PTR, with
    DONE set.
 2. After the entry of a LAST_PTR descriptor, the interrupt of its table
-   unless that table has its no-interrupt bit set.
+   unless that table has its no-interrupt bit set, or held by the queue's
+   INTR_MODERATION and written later (specification Section 9.4).
 3. After a queue error, once the work requests before it have written their
    entries, the error entry (ERROR set, CODE, ID) and then the interrupt of
    its table unless that table has its no-interrupt bit set. The error
@@ -316,11 +318,11 @@ Error                                         Outcome
 ============================================  ============================================================
 found at a descriptor before any byte of      the frames before it are completed and reported, then the
 the current frame was commanded               error entry and interrupt are written and the queue stops
-found at a descriptor inside a frame          the frame is closed with a one-byte segment command for the
-                                              first byte of its last segment, the replay epoch of the
-                                              queue moves, and that frame and every frame of the queue
-                                              not yet past the transport unit are dropped and never
-                                              reported; then as above
+found at a descriptor inside a frame          the frame is held open until every earlier frame of the
+                                              queue is acknowledged, then closed with a one-byte segment
+                                              command for the first byte of its last segment while the
+                                              replay epoch moves, so only that frame is dropped and
+                                              never reported; then as above
 CHAIN_LOOP or BAD_POINTER at a table link     reported after the linking descriptor's own transfer: a
                                               work request that ends there completes, one that goes on
                                               stops inside its frame or at a frame end as above
@@ -408,10 +410,10 @@ queue                                          entry of the old chain is written
                                                interrupt address and data latched by its own START
 START reaching a port after a link down        processed as any START, the queue fetches nothing until
                                                the link is up again
-queue error inside a frame                     the frame is closed with a one-byte request for the first
-                                               byte of its last segment and is dropped by the replay
-                                               epoch, frames already in the pipeline are dropped too
-                                               (Section 3.3)
+queue error inside a frame                     the frame is held until the earlier frames are
+                                               acknowledged, then closed with a one-byte request for the
+                                               first byte of its last segment and dropped by the replay
+                                               epoch; earlier frames are sent (Section 3.3)
 register packet during or just after a core    not taken while the core is in reset, nor for the 1,024
 reset                                          cycles after it in which the register RAM is cleared
 =============================================  ===========================================================

@@ -129,7 +129,8 @@ asserted until the cycle after it is released.
 Domain in reset      Outcome
 ===================  ==========================================================================
 ``core_clk``         Every queue, context and counter returns to its reset value, except the
-                     queue generations (Section 7.6). A queue that was running or pending reads
+                     queue generations (Section 7.6) and the link-down count that gives
+                     LINK_DOWNS and the link epoch (Section 4.4). A queue that was running or pending reads
                      STOPPED with code RESET. The link goes down (Section 8) and training waits
                      until the core is out of reset. The eth_tx domain is reset with it because
                      both come from PLL B.
@@ -353,7 +354,12 @@ Bits    Field   Meaning
 5:0     slot    ROB slot for data, descriptor fetch slot 0 to 7
 ======  ======  =====================================================
 
-The link epoch increments at every link down. The bridge is assumed never to
+The link epoch is the low three bits of the link-down count (LINK_DOWNS),
+which only a board reset clears. A core reset while the link is up counts
+as a link down, so the epoch moves on across it and completions of the cut
+session stay stale. A core reset during training only restarts training.
+The epoch changes two cycles after the ``link_down`` event, while no port
+issues a request. The bridge is assumed never to
 return a completion after seven further link downs, because the 3-bit epoch
 would then repeat. A completion whose epoch differs from the current one is
 discarded and counted (LINK_STALE_CPL) and has no effect on any slot. A
@@ -734,16 +740,21 @@ its frames is in the pipeline, so that the epoch does not come round again.
 
 An ACK that covers frames of a replay in progress cancels the replay for
 those frames. The transport unit drops a replayed frame whose PSN was
-acknowledged in the meantime, and the descriptor unit moves its replay cursor
-to the new oldest unacknowledged frame.
+acknowledged in the meantime. The descriptor unit keeps its replay cursor
+and regenerates those frames, because moving the cursor as well would
+disagree with the transport unit's count of frames to skip, and it posts
+status only after every replayed frame has passed the transport unit.
 
 A work request is complete when its last frame is acknowledged and every
 descriptor and data read already issued for it has returned, so no status is
 posted, and no host buffer released, while a read of it is still
-outstanding. A read has returned when its slot is complete, not when it
-retires. The descriptor unit counts outstanding data reads per queue, so the
-reads of a work request abandoned by a queue error also hold back the
-queue's next done status.
+outstanding. The descriptor unit counts outstanding data reads per queue
+and takes a read as returned when its ROB slot retires, which is later than
+the slot becoming complete and so errs on the safe side. The reads of a
+work request abandoned by a queue error therefore also hold back the
+queue's next done status. A replay request for a queue already stopped by a
+descriptor error only moves the replay epoch, so an earlier lost frame then
+ends the queue with RETRY_LIMIT in place of the descriptor error.
 
 7.6 Generations
 ---------------
@@ -821,9 +832,13 @@ Status entries are not written while the link is down.
 A per-queue error stops only its queue, and it takes effect in queue order,
 not at the time it is detected, so the frames sent never depend on timing.
 Every frame wholly before the fault is sent. A frame in progress at the
-fault is closed and aborted. The queue then waits until its earlier frames
-are acknowledged, posts their status entries, posts the error entry and
-stops with the error code in QUEUE_STATUS. An earlier fault found later
+fault is held open until every earlier frame of the queue has been
+acknowledged. Only then does the replay epoch move and the frame is closed
+with a one-byte filler and aborted, so no earlier frame is dropped with it.
+A replay request that arrives during the hold ends the hold, and the
+replayed walk finds the fault again. The queue then posts the status
+entries of its earlier frames, posts the error entry and stops with the
+error code in QUEUE_STATUS. An earlier fault found later
 replaces a pending one, and RETRY_LIMIT stops the queue at once. A queue
 error discards the pending doorbell.
 
@@ -884,8 +899,9 @@ error. Writes to the other window registers never affect a running queue.
 A queue is running from START until its done status is posted, so it is
 still running while it has frames in the pipeline or unacknowledged, while
 write-backs are pending, and while an error drains. A pending doorbell is
-taken when the walk ends, without waiting for acknowledgements. The queue
-context is latched at the START write.
+taken when the walk ends and every frame of the queue has been
+acknowledged, so that a replay never reaches back across a change of
+chain. The queue context is latched at the START write.
 
 9 Registers
 ===========
@@ -1034,7 +1050,9 @@ withdraws its pending request when it fences. This is an exception to the
 stream rule of Section 10.1.
 
 The link state is broadcast to every port: ``link_up``, ``link_epoch[2:0]``
-and ``link_down`` (a one-cycle event at the start of every link down).
+and ``link_down`` (a one-cycle event at the start of every link down). Each
+port takes the three through a register of its own, because their fan-out
+spans the die, so a port sees them one cycle after the router does.
 ``link_down`` has priority over every other update of its cycle. The router
 drops its piece in progress and any piece event it still holds, the ROB
 takes no write or event in that cycle, and a ``retire_free`` in that cycle
@@ -1106,6 +1124,7 @@ start_dest_mac        out   48     DEST_MAC
 start_queue_pair      out   16     QUEUE_PARAM[15:0]
 start_interrupt_addr  out   64     INTR_ADDR
 start_interrupt_data  out   32     INTR_DATA
+start_moderation      out   24     INTR_MODERATION, timer in [23:8] and threshold in [7:0]
 status_queue          out   4      queue whose status is read
 status_word           in    32     QUEUE_STATUS of status_queue, combinational
 ====================  ====  =====  ==============================================================
@@ -1300,6 +1319,59 @@ Watchdog toggles                  link_rx_clk, RXC            clk_ref          t
 Clock status                      clk_ref                     core_clk         two-flop, static levels
 MDIO and flash                    clk_ref                     core_clk         handshake
 ================================  ==========================  ===============  ==================================
+
+10.8 Interrupt moderation
+-------------------------
+
+Each descriptor unit has a moderation unit (``desc_moderation``) that keeps
+the held count and the timer of its sixteen queues, together with the
+INTR_ADDR, INTR_DATA and INTR_MODERATION of the latest START. It copies them
+from the START payload one cycle after the handshake, unless
+``start_rejected`` is high in that cycle. The sequencer offers every
+table-end interrupt and every error entry it has written to the unit, once
+the entry has left its request register, through the handshake below.
+
+====================  ====  =====  ==============================================================
+Signal                Dir   Width  Meaning
+====================  ====  =====  ==============================================================
+interrupt_valid       in    1      from the sequencer
+interrupt_ready       out   1      registered, four or more cycles after valid
+interrupt_queue       in    4
+interrupt_error       in    1      the offer follows an error entry
+interrupt_masked      in    1      the table of the error entry has its no-interrupt bit set
+interrupt_hold        out   1      with ready, the sequencer writes no interrupt
+====================  ====  =====  ==============================================================
+
+The answer and the write that follows each offer are listed below, with
+the rules of Section 9.4.
+
+===================================  ======  ==================================================
+Offer                                Answer  Interrupt written
+===================================  ======  ==================================================
+error entry, no-interrupt clear      write   by the sequencer, to its own INTR_ADDR
+error entry, no-interrupt set        hold    none
+table end, threshold 0 or 1          write   by the sequencer, to its own INTR_ADDR
+table end, count + 1 reaches the     hold    by the unit, with the INTR_ADDR and INTR_DATA of
+threshold                                    the latest START, taken by the host before the
+                                             answer
+table end, count + 1 below the       hold    none, the count moves up
+threshold
+===================================  ======  ==================================================
+
+The sequencer's own INTR_ADDR and INTR_DATA are those latched by the START of
+the chain that holds the table. The unit sits on the port's host request
+stream between the sequencer and the splitter arbiter. Its own write is
+offered only in a cycle without a sequencer request, and a request that
+waits for ready keeps its place, so a held interrupt follows every status
+entry offered before it.
+
+A timer started by a held interrupt runs out exactly T x 1,024 cycles after
+the decision, for a timer field of T. A scan visits one queue a cycle, and
+the write is offered between 4 and 19 cycles after the timer runs out. It
+comes later only while the unit answers an offer, while its previous write
+waits for the host, or while sequencer requests go first. A link down or a
+core reset clears every count and timer and withdraws a write that has not
+been taken.
 
 11 Sizes and Margins
 ====================
