@@ -23,7 +23,8 @@ SIM_MODELS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.sv $(ROOT)/sim/ecp5/*.v))
 HARNESS    := $(TB)/tb_clock.sv $(TB)/tb_packet_source.sv $(TB)/tb_packet_sink.sv \
               $(TB)/models/bridge_phy.sv $(TB)/models/rgmii_phy.sv $(TB)/models/spi_flash.sv \
               $(TB)/tb_top.sv
-NETLIST    := $(ROOT)/build/synth/rnic_top_netlist.v
+SYNTH_BUILD ?= $(ROOT)/build
+NETLIST    := $(SYNTH_BUILD)/synth/rnic_top_netlist.v
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -39,9 +40,14 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
                test_bad_magic test_zero_length test_length_mismatch \
                test_status_writeback_done_all test_link_drop_mid_message \
                test_board_reset_clears_generation test_flash_golden_protected \
-               test_mdio_frames test_counters_match_traffic
-RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_segments_128 \
-               test_rate_segments_64
+               test_mdio_frames test_counters_match_traffic \
+               test_moderation_threshold_0_and_1 test_moderation_threshold_3 \
+               test_moderation_timer_alone test_moderation_error_flushes_held \
+               test_moderation_start_keeps_count test_moderation_fence_drops_held \
+               test_replay_nak_mid_message test_replay_timeout test_replay_across_table_link \
+               test_replay_ack_during_replay test_replay_lost_first_frame test_replay_retry_limit
+RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_one_queue_256 \
+               test_rate_segments_128 test_rate_segments_64
 
 VERILATOR_ARGS := --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
                   -Wno-INITIALDLY -Wno-STMTDLY -Wno-ZERODLY $(addprefix +incdir+,$(RTL_DIRS))
@@ -121,10 +127,12 @@ short: units $(BUILD)/verilator/obj/Vtop
 all: $(BUILD)/verilator/obj/Vtop
 	$(call cocotb_run,all,verilator,$(ALL_TESTS),test_top,2400)
 
+# The table is printed even when a run fails, and the results are checked after it.
 rates: $(BUILD)/verilator/obj/Vtop
 	rm -f $(BUILD)/rates.json
-	$(call cocotb_run,rates,verilator,$(RATE_TESTS),test_top,14400)
+	-$(call cocotb_run,rates,verilator,$(RATE_TESTS),test_top,14400)
 	$(PYTHON) $(TB)/scripts/check_rates.py $(BUILD)/rates.json
+	$(PYTHON) $(TB)/scripts/check_results.py $(BUILD)/rates/results $(RATE_TESTS)
 
 rtl-present:
 	@test -f $(ROOT)/rtl/top/rnic_top.sv || { echo "tb: rtl/top/rnic_top.sv does not exist" >&2; exit 1; }
@@ -158,29 +166,38 @@ coverage: $(BUILD)/coverage/obj/Vtop
 # Netlist smoke test
 # ----------------------------------------------------------------------------
 
-# Cells that Yosys's ECP5 simulation library defines are taken from it, and
-# the project's models fill in the I/O and clock primitives it leaves out.
-# simcells.v covers the generic tristate buffers that synthesis leaves on the
-# bidirectional pins.
-NETLIST_MODELS = $(foreach model,$(SIM_MODELS),$(if $(shell grep -qE \
-    "^\s*module\s+$(basename $(notdir $(model)))\b" $(YOSYS_ECP5)/cells_sim.v \
-    $(YOSYS_ECP5)/*.vh && echo defined),,$(model)))
-
-$(NETLIST): $(ROOT)/build/synth/rnic_top.json
+$(NETLIST): $(SYNTH_BUILD)/synth/rnic_top.json
 	yosys -q -p "read_json $<; write_verilog -noattr $@"
+
+# Cells that Yosys's ECP5 simulation library models are taken from it, and
+# the project's models fill in the rest. simcells.v covers the generic
+# tristate buffers that synthesis leaves on the bidirectional pins.
+#
+# The library declares DP16KD only as a black box, which Verilator builds as
+# an empty module whose outputs read zero. Black boxes are therefore removed
+# from a copy of the library, and the script fails on any netlist cell that
+# is left without a model.
+NETLIST_CELLS = $(BUILD)/netlist/cells.f
+
+$(NETLIST_CELLS): $(NETLIST) $(SIM_MODELS) $(YOSYS_ECP5)/cells_sim.v $(TB)/scripts/netlist_cells.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(TB)/scripts/netlist_cells.py --library $(YOSYS_ECP5)/cells_sim.v \
+	    --generic $(YOSYS_SHARE)/simcells.v --models $(SIM_MODELS) --netlist $(NETLIST) \
+	    --out-library $(@D)/cells_sim.v --out-list $@ | tee $(@D)/cells.txt
 
 # The flattened netlist gives about 200 MB of C++, which is compiled without
 # optimization because the compile, not the short run, dominates.
 NETLIST_OPT     = OPT_FAST=-O0 OPT_SLOW=-O0 -j$(TB_JOBS)
-NETLIST_SOURCES = $(YOSYS_ECP5)/cells_sim.v $(YOSYS_SHARE)/simcells.v $(NETLIST_MODELS) $(NETLIST) \
-                  $(HARNESS)
+NETLIST_SOURCES = -f $(NETLIST_CELLS) $(NETLIST) $(HARNESS)
 
-$(BUILD)/netlist/obj/Vtop: $(NETLIST) $(HARNESS) $(TB)/harness.vlt $(COCOTB_STAMP)
+$(BUILD)/netlist/obj/Vtop: $(NETLIST_CELLS) $(NETLIST) $(HARNESS) $(TB)/harness.vlt $(COCOTB_STAMP)
 	$(call verilate,netlist,$(NETLIST_SOURCES),+incdir+$(YOSYS_ECP5) -DTB_NO_FLASH,$(NETLIST_OPT))
 
-# The root synthesis keeps its own content stamps, so it reruns only on a change.
+# The root synthesis keeps its own content stamps, so it reruns only on a
+# change. SYNTH_BUILD is its build folder, passed as BUILD so that a BUILD
+# given to this Makefile does not reach it.
 netlist: rtl-present
-	$(MAKE) -C $(ROOT) synth
+	$(MAKE) -C $(ROOT) BUILD=$(SYNTH_BUILD) synth
 	$(MAKE) -f $(TB)/Makefile netlist-run
 
 netlist-run: $(BUILD)/netlist/obj/Vtop

@@ -5,21 +5,31 @@
 import json
 import os
 import random
+from collections import defaultdict
+from dataclasses import replace
 from pathlib import Path
 
 import cocotb
 from cocotb.triggers import RisingEdge, Timer
 
 from rnicmodel import codes, host as hostmodel
-from rnicmodel.descriptors import CONTROL_DONE_ALL, CONTROL_NO_INTERRUPT, WorkRequest
+from rnicmodel.descriptors import (CONTROL_DONE_ALL, CONTROL_NO_INTERRUPT, Descriptor,
+                                   WorkRequest, build_table, link_descriptor)
+from rnicmodel.peer import PeerModel
 
 import regmap
-from env import (PORTS, Harness, expect_scenario, message, new_scenario, now_ns)
+from env import (MIN_GAP_BYTES, PLANT, PORTS, Expectation, Harness, expect_scenario, message,
+                 new_scenario, now_ns)
 from link import HostOptions
+from scoreboard import frame_key
+from wire_checks import (MODERATION_TICK_NS, delivered_problems, interrupt_delay,
+                         interrupt_delay_problems, queue_sequences, replay_delay_problems,
+                         replay_problems, write_order_problems)
 
 BUILD = Path(os.environ.get("TB_BUILD", Path(__file__).resolve().parents[2] / "build" / "tb"))
 LINE_RATE_MB_S = 125.0 * 4096 / 4166
 RATE_TOLERANCE = 200e-6
+WIRE_NS_PER_BYTE = 8.0
 
 
 # ----------------------------------------------------------------------------
@@ -607,6 +617,496 @@ async def test_status_writeback_done_all(dut):
 
 
 # ----------------------------------------------------------------------------
+# Interrupt moderation
+# ----------------------------------------------------------------------------
+
+def moderation_value(threshold, ticks=0):
+    return ticks << 16 | threshold
+
+
+def table_chain(scenario, tables, data, rng, seed, count, quiet=(), control=0,
+                lengths=(64, 600)):
+    """count linked tables of one single-segment work request each.
+
+    Tables whose index is in quiet have their no-interrupt bit set. Returns the START
+    window and the table bases.
+    """
+    bases = [tables.take(0x240, align=0x1000) for _ in range(count)]
+    for k, base in enumerate(bases):
+        request = message(scenario.memory, data, rng, rng.randint(*lengths), 1, seed)
+        entries = request.descriptors(first_id=2 * k)
+        if k + 1 < count:
+            entries[-1] = link_descriptor(entries[-1], bases[k + 1], 1,
+                                          no_interrupt=k + 1 in quiet,
+                                          done_all=bool(control & CONTROL_DONE_ALL))
+        build_table(scenario.memory, base, entries)
+    first_control = control | (CONTROL_NO_INTERRUPT if 0 in quiet else 0)
+    return (bases[0], 0, 1, first_control), bases
+
+
+def spoil_magic(scenario, table, index=0):
+    scenario.memory.write(table + 0x200 + 32 * index + 0x16, b"\x4c\xad")
+
+
+def expect_steps(scenario, seed, **host_options):
+    """Model run that also takes the moderation, interrupt-timer and fence steps."""
+    counts = []
+
+    def count_frames(adapter):
+        frames = defaultdict(int)
+        for port, engine in adapter.ports.items():
+            for queue, generation, psn, frame in engine.frame_records():
+                frames[(port, port * 16 + queue)] += 1
+        counts.append(dict(frames))
+
+    if PLANT == "moderation-off":
+        scenario = replace(scenario, steps=[{key: value for key, value in step.items()
+                                             if key != "moderation"}
+                                            for step in scenario.steps])
+    adapter, results = hostmodel.run_scenario(scenario, seed, after_run=count_frames,
+                                              **host_options)
+    return Expectation(adapter, results, counts, [])
+
+
+async def carry_out(harness, scenario, expectation, timeout_ns=2_000_000):
+    """The scenario's steps on the adapter, with INTR_MODERATION, waits for the
+    moderation timers and link fences."""
+    runs, longest_timer = 0, 0
+    for step in scenario.steps:
+        op = step["op"]
+        if op == "context":
+            await harness.set_context(step)
+            if "moderation" in step:
+                await harness.driver.write(
+                    regmap.context(step["port"], step["queue"], regmap.INTR_MODERATION),
+                    step["moderation"])
+                longest_timer = max(longest_timer, step["moderation"] >> 16)
+        elif op == "start":
+            await harness.start_queue(step)
+        elif op == "write":
+            harness.memory.write(step["address"], bytes.fromhex(step["data"]))
+        elif op == "run":
+            await harness.wait_frames(expectation.run_counts[runs], timeout_ns)
+            await harness.wait_idle(timeout_ns)
+            runs += 1
+        elif op == "interrupt_timers":
+            await Timer(round((longest_timer + 1) * MODERATION_TICK_NS + 5000), "ns")
+        elif op == "fence":
+            downs = harness.driver.link_downs
+            await harness.driver.alert(3000)
+            deadline = now_ns() + 3_000_000
+            while harness.driver.link_downs == downs:
+                assert now_ns() < deadline, "the link did not go down"
+                await Timer(1000, "ns")
+            await harness.driver.wait_up()
+        else:
+            raise ValueError(f"unknown step {op!r}")
+
+
+def check_write_order(harness, expectation):
+    seen = [(write.address, write.value) for write in harness.driver.writes]
+    for port, engine in expectation.adapter.ports.items():
+        for problem in write_order_problems(engine.host_writes, seen):
+            harness.error(f"port {port} {problem}")
+
+
+def timed_writes(harness):
+    return [(write.time_ns, write.address, write.value) for write in harness.driver.writes]
+
+
+def check_interrupt_delay(harness, entry_address, port, queue, ticks):
+    writes = timed_writes(harness)
+    address = interrupt_address(port, queue)
+    delay = interrupt_delay(writes, entry_address, address)
+    if delay is not None:
+        harness.log.info("port %d queue %d: interrupt %.0f ns (%.2f ticks) after the entry at "
+                         "%#x", port, queue, delay, delay / MODERATION_TICK_NS, entry_address)
+    for problem in interrupt_delay_problems(writes, entry_address, address, ticks):
+        harness.error(f"port {port} queue {queue}: {problem}")
+
+
+def interrupt_address(port, queue):
+    return hostmodel.INTERRUPT_BASE + 0x40 * (16 * port + queue)
+
+
+async def moderation_test(dut, scenario, seed, timeout_ns=2_000_000):
+    expectation = expect_steps(scenario, seed)
+    harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=500, seed=seed))
+    harness.expect_frames(expectation)
+    await carry_out(harness, scenario, expectation, timeout_ns)
+    harness.check_writes(expectation)
+    check_write_order(harness, expectation)
+    await harness.check_queue_status(expectation)
+    interrupts = defaultdict(int)
+    for port, engine in expectation.adapter.ports.items():
+        for kind, address, value, queue in engine.host_writes:
+            interrupts[(port, queue)] += kind == "interrupt"
+    dut._log.info("model interrupts per port and queue: %s", dict(interrupts))
+    return harness, expectation
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_moderation_threshold_0_and_1(dut):
+    """Thresholds 0 and 1 send the interrupt of every table end at once."""
+    seed = 60
+    scenario, rng, tables, data = new_scenario("moderation_0_1", seed)
+    for queue, threshold in enumerate((0, 1, 0)):
+        window, bases = table_chain(scenario, tables, data, rng, seed, 4,
+                                    control=CONTROL_DONE_ALL if queue == 2 else 0)
+        scenario.context(queue, moderation=moderation_value(threshold, 40 if queue < 2 else 0))
+        scenario.start(queue, window)
+    scenario.run()
+    harness, expectation = await moderation_test(dut, scenario, seed)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_moderation_threshold_3(dut):
+    """Threshold 3: one interrupt per three table ends, the rest by the timer, or held for
+    good with a timer of 0."""
+    seed = 61
+    ticks = 30
+    scenario, rng, tables, data = new_scenario("moderation_3", seed)
+    window, timed_bases = table_chain(scenario, tables, data, rng, seed, 7)
+    scenario.context(0, moderation=moderation_value(3, ticks))
+    scenario.start(0, window)
+    window, untimed_bases = table_chain(scenario, tables, data, rng, seed, 4)
+    scenario.context(1, moderation=moderation_value(3, 0))
+    scenario.start(1, window)
+    scenario.run()
+    scenario.interrupt_timers()
+    harness, expectation = await moderation_test(dut, scenario, seed)
+    check_interrupt_delay(harness, timed_bases[-1] + 4, 0, 0, ticks)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_moderation_timer_alone(dut):
+    """One table end under a threshold of 4 is written by the timer alone."""
+    seed = 62
+    ticks = 4
+    scenario, rng, tables, data = new_scenario("moderation_timer", seed)
+    window, bases = table_chain(scenario, tables, data, rng, seed, 1)
+    scenario.context(0, moderation=moderation_value(4, ticks))
+    scenario.start(0, window)
+    scenario.run()
+    scenario.interrupt_timers()
+    harness, expectation = await moderation_test(dut, scenario, seed)
+    check_interrupt_delay(harness, bases[0] + 4, 0, 0, ticks)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_moderation_error_flushes_held(dut):
+    """An error entry writes one interrupt at once and clears the count, or only clears it
+    when the table holding the entry has its no-interrupt bit set."""
+    seed = 63
+    scenario, rng, tables, data = new_scenario("moderation_error", seed)
+    for queue, quiet in enumerate(((), (2,))):
+        window, bases = table_chain(scenario, tables, data, rng, seed, 3, quiet=quiet)
+        spoil_magic(scenario, bases[2])
+        scenario.context(queue, moderation=moderation_value(5))
+        scenario.start(queue, window)
+    scenario.run()
+
+    # a count that survived the error would reach 2 at the first table end
+    for queue in range(2):
+        window, bases = table_chain(scenario, tables, data, rng, seed, 1)
+        scenario.context(queue, moderation=moderation_value(2))
+        scenario.start(queue, window)
+    scenario.run()
+    harness, expectation = await moderation_test(dut, scenario, seed)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_moderation_start_keeps_count(dut):
+    """START keeps the held count, and a new threshold applies from the next table end."""
+    seed = 64
+    scenario, rng, tables, data = new_scenario("moderation_start", seed)
+    for queue, threshold in enumerate((3, 4)):
+        window, bases = table_chain(scenario, tables, data, rng, seed, 2)
+        scenario.context(queue, moderation=moderation_value(threshold))
+        scenario.start(queue, window)
+    scenario.run()
+    for queue in range(2):
+        window, bases = table_chain(scenario, tables, data, rng, seed, 2)
+        scenario.context(queue, moderation=moderation_value(3))
+        scenario.start(queue, window)
+    scenario.run()
+    harness, expectation = await moderation_test(dut, scenario, seed)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_moderation_fence_drops_held(dut):
+    """A link down drops held interrupts, so the next chain counts from zero."""
+    seed = 65
+    ticks = 20
+    scenario, rng, tables, data = new_scenario("moderation_fence", seed)
+    window, bases = table_chain(scenario, tables, data, rng, seed, 2)
+    scenario.context(0, moderation=moderation_value(3, ticks))
+    scenario.start(0, window)
+    scenario.run()
+    scenario.steps.append({"op": "fence"})
+    window, later = table_chain(scenario, tables, data, rng, seed, 2)
+    scenario.start(0, window)
+    scenario.run()
+    scenario.interrupt_timers()
+    harness, expectation = await moderation_test(dut, scenario, seed)
+    check_interrupt_delay(harness, later[0] + 4, 0, 0, ticks)
+    harness.finish()
+
+
+# ----------------------------------------------------------------------------
+# Go-back-N and replay
+# ----------------------------------------------------------------------------
+
+# The model decides every distinct frame and every posted write, but it keeps no time,
+# so it cannot say how many frames were already on the wire when a NAK or a timeout
+# came. Repeated frames are therefore checked as exact copies and by where each replay
+# starts, and the stream that the peer accepted in order is compared with the model's.
+
+def wire_sequences(harness):
+    return queue_sequences({monitor.port: [frame.data for frame in monitor.frames]
+                            for monitor in harness.monitors})
+
+
+def check_delivered(harness, expectation):
+    for port, queue in sorted(harness.started_queues):
+        source_queue = port * 16 + queue
+        seen = harness.monitors[port].peer.received(source_queue)
+        want = expectation.adapter.ports[port].peer.received(source_queue)
+        for problem in delivered_problems(seen, want, f"port {port} queue {queue}"):
+            harness.error(problem)
+
+
+def check_replays(harness, port, queue, **expected):
+    psns = wire_sequences(harness).get((port, port * 16 + queue), [])
+    if PLANT == "replay-expectation" and expected.get("starts"):
+        expected["starts"] = [psn + 1 for psn in expected["starts"]]
+    problems = replay_problems(psns, **expected)
+    harness.log.info("port %d queue %d PSNs on the wire: %s", port, queue, psns)
+    for problem in problems:
+        harness.error(f"port {port} queue {queue}: {problem}")
+    return psns
+
+
+async def replay_test(dut, scenario, seed, gbn_ticks=None, host_options=None,
+                      timeout_ns=3_000_000, prepare=None):
+    """Frames, writes, status and the peer's in-order stream against the model.
+
+    prepare(harness), if given, runs after bring-up and before the first START.
+    """
+    expectation = expect_scenario(scenario, seed)
+    harness = await bring_up(dut, scenario, seed,
+                             host_options or HostOptions(round_trip_ns=800, seed=seed))
+    if gbn_ticks is not None:
+        for port in scenario.port_macs:
+            await harness.driver.write(regmap.port_register(port, regmap.PORT_GBN_TIMEOUT),
+                                       gbn_ticks)
+    if prepare is not None:
+        await prepare(harness)
+    harness.expect_frames(expectation)
+    try:
+        await harness.run_scenario(scenario, expectation, timeout_ns)
+    finally:
+        for (port, source_queue), psns in sorted(wire_sequences(harness).items()):
+            delivered = [psn for generation, psn, frame in
+                         harness.monitors[port].peer.received(source_queue)]
+            harness.log.info("port %d source queue %d: PSNs on the wire %s, delivered %s",
+                             port, source_queue, psns, delivered)
+    harness.check_writes(expectation)
+    check_write_order(harness, expectation)
+    await harness.check_queue_status(expectation)
+    check_delivered(harness, expectation)
+    return harness, expectation
+
+
+def replay_scenario(name, seed, lengths, segments=2, port=0, queue=0, good_queue=5):
+    """One queue whose messages have the given lengths, beside a good queue of two short
+    messages on the same port."""
+    scenario, rng, tables, data = new_scenario(name, seed)
+    requests = [message(scenario.memory, data, rng, length, segments if length > 1000 else 1,
+                        seed) for length in lengths]
+    scenario.context(queue, port=port)
+    scenario.start(queue, hostmodel.chain_of(scenario.memory, tables, requests,
+                                             control=CONTROL_DONE_ALL), port=port)
+    good = [message(scenario.memory, data, rng, rng.randint(200, 1500), 2, seed)
+            for _ in range(2)]
+    scenario.context(good_queue, port=port)
+    scenario.start(good_queue, hostmodel.chain_of(scenario.memory, tables, good), port=port)
+    scenario.run()
+    return scenario
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_replay_nak_mid_message(dut):
+    """A frame lost inside a message is asked for again by one NAK and replayed once."""
+    seed = 70
+    scenario = replay_scenario("replay_nak", seed, [18000, 900])
+    scenario.peer = {"drop_psns": {(0, 2): 1}}
+    harness, expectation = await replay_test(dut, scenario, seed)
+    check_replays(harness, 0, 0, starts=[2], copies={2: 2}, once=[0, 1])
+    check_replays(harness, 0, 5, starts=[])
+    harness.finish()
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_replay_timeout(dut):
+    """The last frames of a message are lost with nothing after them, so no NAK comes and
+    the go-back-N timer replays them."""
+    seed = 71
+    ticks = 100
+    scenario = replay_scenario("replay_timeout", seed, [14000])
+    scenario.peer = {"drop_psns": {(0, 2): 1, (0, 3): 1}}
+    harness, expectation = await replay_test(dut, scenario, seed, gbn_ticks=ticks)
+    check_replays(harness, 0, 0, starts=[2], copies={2: 2, 3: 2}, once=[0, 1])
+
+    # The replay waits for the timer, counted from the send of the oldest lost frame, and
+    # may be late by up to three frames on the wire.
+    ends = [frame.time_ns for frame in harness.monitors[0].frames
+            if frame_key(frame.data) and frame_key(frame.data)[0] == 0
+            and frame_key(frame.data)[2] == 2]
+    timeout_ns = ticks * 96 * 1000 / 93.75 * (2 if PLANT == "replay-expectation" else 1)
+    for problem in replay_delay_problems(ends, timeout_ns, 110_000):
+        harness.error(f"port 0 queue 0 PSN 2: {problem}")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_replay_across_table_link(dut):
+    """A replay that restarts inside one table and follows its links is no chain loop."""
+    seed = 72
+    scenario, rng, tables, data = new_scenario("replay_tables", seed)
+    request = message(scenario.memory, data, rng, 18000, 6, seed)
+    entries = request.descriptors()
+    layout = [entries[0:2]] + [[entry] for entry in entries[2:]]
+    bases = [tables.take(0x220, align=0x1000) for _ in layout]
+    for k, table_entries in enumerate(layout):
+        if k + 1 < len(layout):
+            table_entries[-1] = link_descriptor(table_entries[-1], bases[k + 1],
+                                                len(layout[k + 1]) - 1, done_all=True)
+        build_table(scenario.memory, bases[k], table_entries)
+    scenario.context(0)
+    scenario.start(0, (bases[0], 0, 1, CONTROL_DONE_ALL))
+    scenario.run()
+    scenario.peer = {"drop_psns": {(0, 1): 1}}
+    harness, expectation = await replay_test(dut, scenario, seed)
+    check_replays(harness, 0, 0, starts=[1], copies={1: 2}, once=[0])
+    harness.finish()
+
+
+class HeldAcks(PeerModel):
+    """Peer whose ACKs for one source queue are kept back until release()."""
+
+    def __init__(self, source_queue):
+        super().__init__()
+        self.source_queue = source_queue
+        self.holding = True
+        self.held = []
+
+    def receive(self, frame):
+        answers = super().receive(frame)
+        if self.holding and frame_key(frame) and frame_key(frame)[0] == self.source_queue:
+            self.held += answers
+            return []
+        return answers
+
+    def release(self):
+        self.holding = False
+        held, self.held = self.held, []
+        return held
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_replay_ack_during_replay(dut):
+    """The ACKs of a six-frame message are held back until the timer has started a replay
+    and its reads are in flight; the cumulative ACK then cancels the replay, and no status
+    is posted before the replay's reads have returned (S2)."""
+    seed = 73
+    frames = 6
+    round_trip_ns = 3000
+    scenario = replay_scenario("replay_ack", seed, [4096 * frames], good_queue=6)
+    start = next(step for step in scenario.steps if step["op"] == "start")
+    gathers = [Descriptor.unpack(scenario.memory.read(start["table"] + 0x200 + 32 * k, 32))
+               for k in range(1, start["last"] + 1)]
+    released = []
+
+    async def hold_acks(harness):
+        monitor = harness.monitors[0]
+        monitor.peer = HeldAcks(0)
+
+        async def release_in_replay():
+            # The replay's first read is the second request for the first gather address.
+            while sum(1 for r in harness.driver.data_requests(0)
+                      if r.address == gathers[0].src) < 2:
+                await Timer(100, "ns")
+            held = monitor.peer.release()
+            if held:
+                monitor.send(held[-1])
+            released.append((now_ns(), len(held)))
+
+        cocotb.start_soon(release_in_replay())
+
+    harness, expectation = await replay_test(dut, scenario, seed, gbn_ticks=300,
+                                             host_options=HostOptions(round_trip_ns=round_trip_ns,
+                                                                      seed=seed),
+                                             prepare=hold_acks)
+    if not released:
+        harness.error("the go-back-N timer never started a replay, so no ACK was released")
+    else:
+        dut._log.info("cumulative ACK released at %.0f ns, %d ACKs were held", *released[0])
+    psns = check_replays(harness, 0, 0, once=list(range(2, frames)))
+    dut._log.info("the replay sent %d frames again", len(psns) - frames)
+
+    # A completion cannot reach the adapter before its request plus the round trip, so a
+    # status entry earlier than that for a read of its own message was posted too soon.
+    reads = [r.time_ns for r in harness.driver.data_requests(0)
+             if any(g.src <= r.address < g.src + g.length for g in gathers)]
+    if PLANT == "replay-expectation":
+        round_trip_ns *= 1000
+    entries = {address for kind, address, value, queue in
+               expectation.adapter.ports[0].host_writes if queue == 0 and kind == "status"}
+    for write in harness.driver.writes:
+        if write.address in entries:
+            earlier = [t for t in reads if t <= write.time_ns]
+            if earlier and write.time_ns < max(earlier) + round_trip_ns:
+                harness.error(f"status entry at {write.address:#x} written at "
+                              f"{write.time_ns:.0f} ns, while a read issued at "
+                              f"{max(earlier):.0f} ns could not yet have returned")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_replay_lost_first_frame(dut):
+    """The lost frame is the first of a message, so the replay restarts at its header."""
+    seed = 74
+    scenario = replay_scenario("replay_first", seed, [700, 9000, 500])
+    scenario.peer = {"drop_psns": {(0, 1): 1}}
+    harness, expectation = await replay_test(dut, scenario, seed)
+    check_replays(harness, 0, 0, starts=[1], copies={1: 2}, once=[0])
+    harness.finish()
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_replay_retry_limit(dut):
+    """A frame that never gets through is sent eight times, then the queue stops with
+    RETRY_LIMIT at the header of its work request, and the good queue finishes."""
+    seed = 75
+    scenario = replay_scenario("replay_limit", seed, [600, 600, 600])
+    scenario.peer = {"drop_psns": {(0, 1): -1}}
+    expectation = expect_scenario(scenario, seed)
+    assert expectation.adapter.ports[0].queue_status(0)["error_code"] == codes.RETRY_LIMIT
+    harness, expectation = await replay_test(dut, scenario, seed, gbn_ticks=50)
+    check_replays(harness, 0, 0, starts=[1] * 7, copies={1: 8}, once=[0])
+    status = await harness.queue_status(0, 0)
+    if not status["stopped"] or status["error_code"] != codes.RETRY_LIMIT:
+        harness.error(f"queue 0 should stop with RETRY_LIMIT, reads {status}")
+    harness.finish()
+
+
+# ----------------------------------------------------------------------------
 # Management, flash and counters
 # ----------------------------------------------------------------------------
 
@@ -779,69 +1279,126 @@ def record_rate(name, figures):
     data = json.loads(path.read_text()) if path.exists() else {}
     data[name] = figures
     data["line_rate_mb_s"] = round(LINE_RATE_MB_S, 3)
+    data["tolerance"] = RATE_TOLERANCE
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text(json.dumps(data, indent=2, sort_keys=True) + "\n")
 
 
+def wire_ns(frame):
+    """Wire time of a frame with its preamble, SFD and the minimum IFG."""
+    return (len(frame.data) + 8 + MIN_GAP_BYTES) * WIRE_NS_PER_BYTE
+
+
 def port_rates(harness):
-    """Payload rate of each port between the end of its first and its last frame, and the
-    longest time between two frame ends with the time it ended."""
-    rates, gaps = {}, {}
+    """Payload rate of each port between the end of its first and its last frame, the
+    longest time between two frame ends, and every such time that exceeds the wire time
+    of the frame that ends it."""
+    figures = {}
     for monitor in harness.monitors:
         frames = monitor.frames
         if len(frames) < 2:
-            rates[monitor.port] = None
+            figures[monitor.port] = None
             continue
         span = frames[-1].time_ns - frames[0].time_ns
         payload = sum(int.from_bytes(f.data[38:40], "big") for f in frames[1:])
-        rates[monitor.port] = payload * 1000.0 / span
-        gap, at = max((b.time_ns - a.time_ns, b.time_ns) for a, b in zip(frames, frames[1:]))
-        gaps[monitor.port] = {"ns": round(gap, 1), "ended_at_ns": round(at, 1)}
-    return rates, gaps
+        intervals = [(b.time_ns - a.time_ns, b.time_ns, wire_ns(b))
+                     for a, b in zip(frames, frames[1:])]
+        gap, at, _ = max(intervals)
+        late = [(round(gap_ns, 1), round(end_ns, 1)) for gap_ns, end_ns, wire in intervals
+                if gap_ns > wire * (1 + RATE_TOLERANCE)]
+        figures[monitor.port] = {
+            "mb_s": payload * 1000.0 / span,
+            "first_end_ns": round(frames[0].time_ns, 1),
+            "last_end_ns": round(frames[-1].time_ns, 1),
+            "longest": {"ns": round(gap, 1), "ended_at_ns": round(at, 1)},
+            "late_intervals": len(late),
+            "late_first": late[:8],
+        }
+    return figures
 
 
-async def rate_test(dut, name, seed, queues, messages, shortest, promised):
-    scenario = hostmodel.scenario_rate(seed, ports=PORTS, queues=queues, messages=messages,
-                                       shortest=shortest)
+def uniform_rate_scenario(seed, queues, messages, segment):
+    """Rate load whose gather segments all have one length, so a message carries the most
+    descriptors that segments of that length allow."""
+    scenario, rng, tables, data = new_scenario("rate_uniform", seed)
+    scenario.host = {"cut": "64"}
+    for port in range(PORTS):
+        for queue in range(queues):
+            requests = []
+            for _ in range(messages):
+                segments = []
+                for _ in range(4096 // segment):
+                    address = data.take(segment + 16, align=16, offset=rng.randrange(16))
+                    scenario.memory.fill_pattern(address, segment, seed)
+                    segments.append((address, segment))
+                requests.append(WorkRequest(rng.getrandbits(48), rng.getrandbits(32), segments))
+            scenario.context(queue, port=port)
+            scenario.start(queue, hostmodel.chain_of(scenario.memory, tables, requests), port=port)
+    scenario.run()
+    return scenario
+
+
+async def rate_test(dut, name, seed, queues, messages, shortest, promised, scenario=None):
+    if scenario is None:
+        scenario = hostmodel.scenario_rate(seed, ports=PORTS, queues=queues, messages=messages,
+                                           shortest=shortest)
     options = HostOptions(round_trip_ns=10_000, seed=seed)
     started = now_ns()
     harness, expectation = await run_and_check(dut, scenario, seed, options, {"cut": "64"},
                                                timeout_ns=20_000_000)
-    rates, gaps = port_rates(harness)
+    ports = port_rates(harness)
     figures = {"queues_per_port": queues, "messages_per_queue": messages,
-               "longest_frame_to_frame": {str(p): g for p, g in gaps.items()},
                "shortest_segment": shortest, "round_trip_ns": 10_000,
-               "ports_mb_s": {str(p): (round(r, 3) if r else None) for p, r in rates.items()},
+               "ports_mb_s": {str(p): (round(f["mb_s"], 3) if f else None)
+                              for p, f in ports.items()},
+               "longest_frame_to_frame": {str(p): f["longest"] for p, f in ports.items() if f},
+               "late_intervals": {str(p): f["late_intervals"] for p, f in ports.items() if f},
+               "late_first": {str(p): f["late_first"] for p, f in ports.items() if f},
+               "measured_from_ns": {str(p): f["first_end_ns"] for p, f in ports.items() if f},
+               "measured_to_ns": {str(p): f["last_end_ns"] for p, f in ports.items() if f},
                "frames_per_port": {str(m.port): len(m.frames) for m in harness.monitors},
                "simulated_ns": now_ns() - started, "promised": promised}
     record_rate(name, figures)
     dut._log.info("%s: %s", name, figures)
     if promised:
         floor = LINE_RATE_MB_S * (1 - RATE_TOLERANCE)
-        slow = {p: r for p, r in rates.items() if r is None or r < floor}
-        assert not slow, f"ports below {floor:.3f} MB/s: {slow}"
+        slow = {p: (round(f["mb_s"], 3) if f else None) for p, f in ports.items()
+                if f is None or f["mb_s"] < floor}
+        late = {p: f["late_first"] for p, f in ports.items() if f and f["late_intervals"]}
+        assert not slow and not late, \
+            f"ports below {floor:.3f} MB/s: {slow}, frame intervals above the wire time: {late}"
 
 
+# Every rate run sends 128 frames on each port, about 4.3 ms at line rate after the
+# pipelines have filled, and counts every frame after the first.
 @cocotb.test(timeout_time=60, timeout_unit="ms")
 async def test_rate_all_queues(dut):
     """All four ports at line rate, 16 queues each, 4,096-byte messages of 256 B+ segments (R8)."""
-    await rate_test(dut, "all_queues", 31, queues=16, messages=2, shortest=256, promised=True)
+    await rate_test(dut, "all_queues", 31, queues=16, messages=8, shortest=256, promised=True)
 
 
 @cocotb.test(timeout_time=60, timeout_unit="ms")
 async def test_rate_one_queue_per_port(dut):
     """One active queue per port holds line rate with continuous descriptor refill (R8)."""
-    await rate_test(dut, "one_queue_per_port", 32, queues=1, messages=24, shortest=256,
+    await rate_test(dut, "one_queue_per_port", 32, queues=1, messages=128, shortest=256,
                     promised=True)
+
+
+@cocotb.test(timeout_time=60, timeout_unit="ms")
+async def test_rate_one_queue_256(dut):
+    """One queue per port with every segment 256 bytes, 17 descriptors per message (R8)."""
+    seed = 35
+    await rate_test(dut, "one_queue_256", seed, queues=1, messages=128, shortest=256,
+                    promised=True, scenario=uniform_rate_scenario(seed, 1, 128, 256))
 
 
 @cocotb.test(timeout_time=60, timeout_unit="ms")
 async def test_rate_segments_128(dut):
     """Segments of 128 bytes and more, measured and listed, not promised."""
-    await rate_test(dut, "segments_128", 33, queues=4, messages=4, shortest=128, promised=False)
+    await rate_test(dut, "segments_128", 33, queues=4, messages=32, shortest=128, promised=False)
 
 
 @cocotb.test(timeout_time=60, timeout_unit="ms")
 async def test_rate_segments_64(dut):
     """Segments of 64 bytes and more, measured and listed, not promised."""
-    await rate_test(dut, "segments_64", 34, queues=4, messages=4, shortest=64, promised=False)
+    await rate_test(dut, "segments_64", 34, queues=4, messages=32, shortest=64, promised=False)

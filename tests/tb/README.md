@@ -22,8 +22,8 @@ The targets below are run in this folder, or from the repository root with
 |---|---|---|
 | `make short` | `make units`, then `test_single_frame_smoke` and `test_short_frames` (the CI tests) | 10 min per test |
 | `make all` | every functional test of section 3 | 40 min per test |
-| `make rates` | the rate runs, then the table of `build/tb/rates.json` | 4 h per test |
-| `make netlist` | `make synth` at the root, `yosys write_verilog` to `build/synth/rnic_top_netlist.v`, then `test_single_frame_smoke` on it | 1 h |
+| `make rates` | the rate runs, the table of `build/tb/rates.json` whatever their results, then the results check | 4 h per test |
+| `make netlist` | `make synth` at the root into `SYNTH_BUILD` (default the root `build/`), `yosys write_verilog` to `synth/rnic_top_netlist.v` there, the cell model check, then `test_single_frame_smoke` on the netlist | 1 h |
 | `make coverage` | every functional test with `--coverage-line`, an annotated tree and the figure | 1 h per test |
 | `make fourstate` | Icarus run of rnic_top from reset, no X or Z on any output | 1 h |
 | `make units` | pytest checks of the link driver and scoreboard against the model | |
@@ -42,11 +42,14 @@ the harness and the few design signals that the reset tests reach.
 
 The RTL file list is the concatenation of `rtl/*/files.f` and `rtl/hlink/cpl_router.f`,
 with `sim/ecp5/*.v` for simulation (the models are `.v` files). The netlist run uses Yosys's
-ECP5 cell library and `simcells.v` in place, taking from `sim/ecp5` only the cells that
-library does not define. The coverage target merges the per-test data, writes an annotated
-source tree to `build/tb/coverage/annotated` and the per-file table to
-`build/tb/coverage/summary.txt`, and fails if the figure cannot be computed or is below the
-requirements' 90 %.
+ECP5 cell library and `simcells.v`, and takes from `sim/ecp5` the cells that library does
+not model. The library declares DP16KD only as a black box, which Verilator builds with its
+outputs at zero, so `scripts/netlist_cells.py` writes a copy of the library without black
+boxes and fails if any cell of the netlist is left without a model.
+
+The coverage target merges the per-test data, writes an annotated source tree to
+`build/tb/coverage/annotated` and the per-file table to `build/tb/coverage/summary.txt`, and
+fails if the figure cannot be computed or is below the requirements' 90 %.
 
 ## 2 Harness
 
@@ -104,18 +107,51 @@ started.
 | `test_table_ring_restart` | two tables reused over six STARTs, every second one pending, stream without error (R6) |
 | `test_third_start_rejected` | START, pending START, rejected START: RUNNING, PENDING, START_REJECTED and START_REJECTS (S6) |
 | `test_status_writeback_done_all` | status entries with and without done-all, interrupts with and without no-interrupt |
-| `test_rate_all_queues` | all ports, 16 queues each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s (R8) |
-| `test_rate_one_queue_per_port` | the same with one queue per port (R8) |
-| `test_rate_segments_128`, `test_rate_segments_64` | segments of 128 and 64 bytes or more, measured and listed only |
+| `test_moderation_threshold_0_and_1` | INTR_MODERATION thresholds 0 and 1 with a timer set: the interrupt of every table end follows its LAST_PTR entry at once |
+| `test_moderation_threshold_3` | threshold 3 over seven tables: interrupts after the third and sixth table ends, the seventh from the timer 29 to 30 ticks after its entry, and with a timer of 0 the fourth table's interrupt is never written |
+| `test_moderation_timer_alone` | threshold 4 and one table end: the interrupt comes from the timer alone, 3 to 4 ticks after the entry |
+| `test_moderation_error_flushes_held` | two held interrupts, then BAD_MAGIC: one interrupt after the error entry, or none when the entry's table has its no-interrupt bit set, and in both cases the next chain counts from zero |
+| `test_moderation_start_keeps_count` | held interrupts survive a START on the idle queue, and a changed threshold applies from the next table end |
+| `test_moderation_fence_drops_held` | a link down drops two held interrupts, so the next chain's two table ends give one interrupt, from the timer |
+| `test_replay_nak_mid_message` | PSN 2 of a five-frame message lost once: one NAK, one replay, starting at PSN 2 (S3) |
+| `test_replay_timeout` | the last two frames of a message lost, so no NAK comes: the go-back-N timer (GBN_TIMEOUT 100) replays from the first of them, about 102 µs after its first copy (S3) |
+| `test_replay_across_table_link` | a message over six linked tables with PSN 1 lost: the replay restarts inside the second table and follows the links without CHAIN_LOOP (S4) |
+| `test_replay_ack_during_replay` | the peer holds back every ACK of a six-frame message until the timer has started a replay, then returns the cumulative ACK: PSNs 2 to 5 are never sent again, and no status entry comes before a read of the message could have returned (S2) |
+| `test_replay_lost_first_frame` | the first frame of the second message lost: the replay restarts at that message's header (S3) |
+| `test_replay_retry_limit` | a frame that never arrives is sent eight times, then the queue stops with RETRY_LIMIT, its entry at the header of the work request and the interrupt after it, while the other queue finishes |
+| `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
+| `test_rate_one_queue_per_port` | the same with one queue of 128 messages per port, over nine linked tables (R8) |
+| `test_rate_one_queue_256` | one queue of 128 messages per port with every segment 256 bytes long, 17 descriptors per message, over seventeen linked tables (R8) |
+| `test_rate_segments_128`, `test_rate_segments_64` | 4 queues of 32 messages per port, segments of 128 and 64 bytes or more, measured and listed only |
 
-The rate of a port is the payload of its frames after the first, over the time from the end
-of its first frame to the end of its last. `rates.json` also gives the longest time between
-two frame ends of each port and when it ended.
+Every rate run sends 128 frames on each port, about 4.3 ms of line rate, and judges the
+whole run. The rate of a port is the payload of its frames after the first, over the time
+from the end of its first frame to the end of its last. Only the time before the first frame
+ends is left out, because it is the latency of the first START (two round trips and the
+first frame's wire time), not a rate, and it would fail any run of finite length. The pipeline
+fill that follows is counted in full. A promised run also fails if any time between two frame
+ends exceeds the wire time of the second frame (4,166 bytes at 8 ns) by more than 200 ppm,
+because a long run would otherwise average a single stall away. `rates.json` gives for each
+port the rate, the span it was measured over, the longest time between two frame ends and
+when it ended, and the count and first few of the intervals above the wire time.
 
-Not covered yet: go-back-N with frames dropped, NAKed or with ACKs lost by the peer (the
-peer model supports it, no test uses it), replay across a table link (S2 to S4), parity
-errors, interrupt moderation, the flash and MDIO paths (the flash pins are only pulled up)
-and PORT_CONTROL soft reset.
+The moderation and replay tests also compare the order of each queue's posted writes with
+the model's. The model keeps no time, so a moderation scenario marks with an
+`interrupt_timers` step the point by which every running timer must have run out, and the
+harness carries it out by waiting for the longest timer of the test plus one tick. Each
+moderation test keeps one INTR_ADDR and INTR_DATA per queue, so it does not depend on which
+START's address a held interrupt takes. The model cannot say how many frames were already
+on the wire when a NAK or a timeout came, so the replay tests do not compare the repeated
+frames with a list from the model. Every copy must equal a frame that the model sends,
+each replay must start at the PSN the test names, the PSNs the test names must be sent the
+stated number of times, and the stream that the peer accepted in order must equal the model
+peer's. The check of `test_replay_ack_during_replay` on early status entries is one-sided,
+because the harness sees when a read was requested but not when the adapter took its last
+completion.
+
+Not covered yet: ACKs lost by the peer outside the held-back ACKs of the replay test,
+parity errors, a pending START that changes INTR_MODERATION while its queue is running, the
+flash and MDIO paths (the flash pins are only pulled up) and PORT_CONTROL soft reset.
 
 ## 4 Checks seen to fail
 
@@ -136,14 +172,23 @@ Each check below was made to fail once on a bad input.
 | results check | a test filter that matched no test | `0 passed, 3 failed`, exit 1 |
 | four-state check | `TB_PLANT=fourstate-x make fourstate` marks one output bit unknown | `62000 with an unknown output`, `fourstate: FAIL` |
 | coverage figure | a missing info file, an unrecognised record, no RTL file, 50 % coverage | exit 1, 1, 1 and 2 |
-| rate table | a missing `rates.json`, one port at 120 MB/s | exit 1 with `below 122.90 MB/s` |
+| rate table | a missing `rates.json`, one port at 120 MB/s, one interval of 40.18 µs at line rate, a run without interval figures, a promised run missing | exit 1 with `was not written`, `below 122.90 MB/s`, `with intervals above the wire time`, `without figures` and `not run` |
+| rate intervals, in simulation | the RTL of commit 4751552 in `test_rate_all_queues` | `frame intervals above the wire time: {0: [(40476.1, 299188.2)]}`, test failed |
+| reference model, error interrupts and moderation | ten changes made by hand to a scratch copy of `engine.py`: no interrupt after an error entry, the no-interrupt bit ignored for it, the count kept after an error, a frame error entered at the failing gather, a threshold one too high, held interrupts kept through a fence, START clearing the count, a pending START ignored, a timer of 0 expiring, a count-ending interrupt sent to its own chain's address | each fails a test of `tests/unit/test_interrupts.py` |
+| replay, delivery, write-order and timing checks (`wire_checks.py`) | a replay from the message start, two replays for one loss, no replay, a skipped PSN, an interrupt before its entry, late, missing or doubled, a timer interrupt half a tick early or late, a timer replay too early or too late, a delivered stream short, changed or reordered (`tests/unit/test_wire_checks.py`) | each reports a problem |
+| replay starts, copy counts, delivered stream, write order, in simulation | an earlier RTL that replayed nothing | `replays start at PSNs [], expected [2]`, `PSN 1 sent 1 times, expected 8`, `2 frames delivered in order, expected 4`, `write 0 of 4 differs: expected status 0x1 at 0x1000000, seen 0xa02` |
+| replay expectations, in simulation | `TB_PLANT=replay-expectation` shifts the expected replay starts by one PSN and doubles the expected timeout in `test_replay_timeout`, and multiplies the round trip of the early-status check by 1,000 in `test_replay_ack_during_replay` | `replays start at PSNs [2], expected [3]`, `replayed 147201 ns after its first copy, expected 194560 to 314800 ns`, `status entry at 0x1000000 written at 595820 ns, while a read issued at 559655 ns could not yet have returned`, both tests failed |
+| moderation expectation, in simulation | `TB_PLANT=moderation-off` leaves INTR_MODERATION out of the model run of `test_moderation_start_keeps_count` | `0xf00000: expected ['0x1000', '0x1000', '0x1000', '0x1000'], seen ['0x1000']` and `write 1 of 8 differs`, test failed |
+| netlist cell models | `SIM_MODELS` without `DP16KD.v`, so only the library's black box of DP16KD is left | `98 instances of DP16KD, only a black box in .../ecp5/cells_sim.v`, exit 1 |
 
 ## 5 Known misses
 
-`make short`, `make fourstate` and the coverage figure pass. The tests below fail against
-the RTL, each for the reason given. The first five rows are departures from the
-specification, and the next two are disagreements between the interface document and the
-reference model that a decision must settle.
+`make short`, `make fourstate`, `make netlist` and the coverage figure pass. The tests below fail against
+the RTL, each for the reason given, and every row is a departure from the specification.
+`test_bad_magic`, `test_chain_loops`, `test_error_completion_one_queue`, `test_zero_length`,
+`test_length_mismatch`, the six moderation tests and the six replay tests passed in their
+latest runs. An earlier working tree sent nothing again after a NAK or a timer expiry, and
+its replay tests failed as Section 4 quotes.
 
 | Test | Reason |
 |---|---|
@@ -151,8 +196,4 @@ reference model that a decision must settle.
 | `test_reset_domain_mid_traffic_core` | a core reset returns the link epoch (and LINK_DOWNS) to 0 instead of stepping it, so late completions of epoch 0 would be taken as current |
 | `test_fence_then_start_new_generation`, `test_completion_timeout_retrains`, `test_reset_domain_mid_traffic_link_rx`, `test_reset_domain_mid_traffic_link_tx` | after a link down the queues that were running read QUEUE_STATUS 0 instead of STOPPED with LINK_DOWN |
 | `test_link_drop_mid_message`, `test_corrupt_completion_never_sent` | completions of the old epoch sent just after the retrain take the link down again instead of being discarded and counted |
-| `test_zero_length`, `test_length_mismatch` | the queue stops before frames that lie wholly before the fault, which the model sends |
-| `test_bad_magic`, `test_chain_loops` | the RTL writes the table's interrupt after the error entry (interface document, Section 3.2), the model does not (specification Section 5.4) |
-| `test_error_completion_one_queue` | the RTL writes a READ_ERROR entry at the header with ID 0 and an interrupt; the model writes it at the gather descriptor that failed; the interface document says none is written |
-| `test_rate_all_queues`, `test_rate_one_queue_per_port` | one port in each run falls short (122.10 and 122.14 MB/s) through a single frame interval of 40.2 or 38.1 µs near the start; every other interval of every port is 33.32 µs, line rate |
-| netlist `test_single_frame_smoke` | the netlist trains the link, then answers every register write with an RCPL of tag 0 and data 0 and issues no read request, so no frame is sent |
+| `test_rate_all_queues`, `test_rate_one_queue_per_port` | while the four ports fill their ROBs after the STARTs, the link carries their completions at its limit and a read or descriptor fetch takes up to 46 µs against the 10 µs round trip, so one frame interval in the first 0.33 ms runs 35 to 40 µs: port 0 at 122.70 MB/s with all queues, ports 1 and 3 at 122.86 and 122.87 MB/s with one queue; every later interval is 33.32 µs. A read window of 4,096 bytes per port removes it (`runs/rates-1.md`) |
