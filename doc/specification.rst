@@ -709,9 +709,22 @@ ahead of it arrives, and no further NAK until that PSN has arrived, so one
 lost frame costs one replay and not one per frame in the window. It sends an
 ACK of the last PSN in order when it receives a duplicate.
 
-After an abort, a retry-limit stop or a link down, the transport unit drops
-every further frame of the queue's generation. ACKs still retire the frames
-sent before the stop. A link down disarms every timer.
+A frame counts as sent only once it is committed whole to the frame FIFO. A
+frame that received a PSN and was then dropped in the framer (an abort, a
+stale replay epoch or a link down) keeps no timer running, and an ACK or NAK
+of its PSN is ignored as above the highest PSN sent.
+
+An abort of the frame with PSN *a* closes the queue at *a*. For the rest of
+the generation every frame of the queue at *a* or above, new or replayed, is
+dropped before the frame FIFO, and the highest PSN sent becomes *a* - 1 (or
+the oldest unacknowledged PSN less one, if *a* was already acknowledged).
+Frames below *a* keep their timer and are replayed as usual, and the retry
+limit still applies to them. Once they are all acknowledged the timer stops
+and the queue sends and reports nothing more in that generation. A
+retry-limit stop or a link down disarms the queue's timer and drops every
+further frame of the generation, replays included. ACKs still retire the
+frames sent before any stop, and the first START of a new generation clears
+a closed or stopped queue.
 
 7.5 Replay
 ----------

@@ -107,3 +107,36 @@ acknowledgement FIFO LUT RAM are read in the other clock only after a Gray
 count has passed two destination flip-flops, at least one destination cycle
 after the write. Only three seeds were run, and placement at the top level
 will differ.
+
+## 5 Rerun with the abort rule of go-back-N
+
+An abort now closes its queue at the aborted PSN instead of stopping it, so
+the timer keeps running for the frames sent before it, and the highest PSN
+sent counts only frames committed to the frame FIFO. Committed and aborted
+frames therefore became go-back-N engine events of two cycles each, with the
+PSN offset registered between them. The unit was run again with the commands
+of Section 1 and `--placer static`, on seeds 1 and 2, both for the tree before
+the change and for the changed one. Every clock met its target in all four
+runs, as the table below shows.
+
+| Seed | RTL    | `core_clk` | `eth_tx_clk` | `eth_rx_clk` |
+|------|--------|------------|--------------|--------------|
+| 1    | before | 143.51 MHz | 207.00 MHz   | 216.83 MHz   |
+| 1    | after  | 135.83 MHz | 202.92 MHz   | 220.36 MHz   |
+| 2    | before | 138.58 MHz | 193.27 MHz   | 229.20 MHz   |
+| 2    | after  | 139.59 MHz | 204.08 MHz   | 217.11 MHz   |
+
+The seed 1 critical path after the change is the acknowledgement distance
+that was already there, from the engine's queue register through the
+oldest-PSN LUT RAM and the subtraction, with most of its delay in routing.
+
+```
+Info: Max frequency for clock   'core_clk': 135.83 MHz (PASS at 125.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source gbn.queue_TRELLIS_FF_Q_3.Q
+Info:                          Sink gbn.oldest.1.0$DPRAM_COMB0.A
+Info: 1.84 ns logic, 5.53 ns routing
+```
+
+The change costs 24 LUT4 and 53 flip-flops on seed 1 (2,785 to 2,809 LUT4 and
+1,964 to 2,017 flip-flops), and the block RAM count stays at 6. Hold time, the
+RGMII pins and seeds other than 1 and 2 were not checked in this rerun.
