@@ -576,7 +576,9 @@ bytes, and a frame carries message bytes [4,096 *k*, min(4,096 (*k* + 1),
 The 64 data tags of a port are allocated from a ring in request order and
 freed in the same order when their slots retire, so the allocator is a pair
 of 7-bit counters. A request is issued only when fewer than 64 slots are in
-use. At link down the ring and every slot return to empty.
+use and fewer than 4,096 bytes of the port's issued requests are not yet
+complete (the read window, Section 11.5). At link down the ring, the window
+count and every slot return to empty.
 
 Slots are never dropped inside an epoch. Replays and queue errors leave their
 slots to complete and retire in order, and the transport unit drops their
@@ -1195,6 +1197,9 @@ alloc_frame_last      out   1      last request of its frame
 alloc_queue           out   4
 retire_free           in    1      event, one per retired slot, in order, when the slot's last
                                    word is read from the RAM
+slot_complete         in    1      event, one per slot, when its last piece has arrived, with or
+                                   without error status
+slot_complete_length  in    10     the slot's request length, with slot_complete
 ====================  ====  =====  ==============================================================
 
 The ROB retires one word per cycle to the packer.
@@ -1443,6 +1448,17 @@ Bytes in flight at a 10 µs host round trip are 122.9 MB/s x 10 µs = 1.23 KB
 per port. Requests for segments of 256 bytes or more average at least 128
 bytes, so about 10 tags are in flight against 64, and the ROB's 32 KB holds
 26 times the bytes in flight.
+
+The 64 slots alone would let every port issue up to 32 KB at once after a
+START. Four ports then ask for 1.5 to 1.8 GB/s against the 0.71 GB/s of
+payload that the link returns in 64-byte pieces, completions queue in the
+bridge for up to 46 µs, and descriptor fetches wait behind them, which cost
+one 40 µs frame interval in the first full-length rate runs. Each port
+therefore holds its requests while 4,096 bytes or more are incomplete. One
+window covers line rate up to a round trip of 4,096 B / 122.9 MB/s = 33 µs,
+and four full windows are about 16 KB on the link, 23 µs at its payload
+rate. A window of 2,048 bytes was measured to fall to 102 to 107 MB/s at a
+20 µs round trip.
 
 11.6 Descriptor cache refill
 ----------------------------

@@ -18,6 +18,8 @@ module rob (
     input  logic         alloc_frame_last,
     input  logic [3:0]   alloc_queue,
     output logic         retire_free,
+    output logic         slot_complete,
+    output logic [9:0]   slot_complete_length,
 
     // completion writes and piece events
     input  logic         cpl_write_valid,
@@ -240,6 +242,17 @@ module rob (
             state_received[piece_q_slot] <= piece_sum[9:0];
             state_flags[piece_q_slot]    <= {piece_q_generation, piece_q_failed, piece_complete};
         end
+
+    // completed request back to the splitter's read window
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            slot_complete <= 1'b0;
+        else
+            slot_complete <= piece_done && !link_down;
+    end
+
+    always_ff @(posedge clk)
+        slot_complete_length <= piece_q_length;
 
     function automatic logic slot_done(input logic [5:0] slot);
         slot_done = state_flags[slot][FLAG_DONE] &&

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module split #(
-    parameter int PORT = 0
+    parameter int PORT        = 0,
+    parameter int READ_WINDOW = 4096
 ) (
     input  logic         clk,
     input  logic         reset,
@@ -49,6 +50,8 @@ module split #(
     output logic         alloc_frame_last,
     output logic [3:0]   alloc_queue,
     input  logic         retire_free,
+    input  logic         slot_complete,
+    input  logic [9:0]   slot_complete_length,
 
     // frame information to the transport unit
     output logic         frame_valid,
@@ -192,16 +195,39 @@ module split #(
     end
 
     // ------------------------------------------------------------------------
+    // Read window
+    // ------------------------------------------------------------------------
+    // Requests stop while READ_WINDOW bytes or more are still outstanding. The
+    // four ports would otherwise fill their slots at once after a START and
+    // queue tens of microseconds of completions on the link, which delays the
+    // descriptor fetches of the frames behind them.
+    logic [15:0] outstanding;
+    logic        window_full;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            outstanding <= '0;
+        else if (link_down)
+            outstanding <= '0;
+        else
+            outstanding <= outstanding + (issued ? {6'd0, request_length} : 16'd0)
+                                       - (slot_complete ? {6'd0, slot_complete_length} : 16'd0);
+    end
+
+    assign window_full = outstanding >= 16'(READ_WINDOW);
+
+    // ------------------------------------------------------------------------
     // Control
     // ------------------------------------------------------------------------
     // The request and the frame information of a frame's first request are
     // two streams, each held until its own transfer, and the step ends when
-    // both are done. A request waits while all 64 slots are in use.
+    // both are done. A request waits while all 64 slots are in use or the
+    // read window is full.
     logic request_pending;
     logic frame_pending;
     logic step_done;
 
-    assign host_request_valid = state == ISSUE && request_pending && !ring_used[6];
+    assign host_request_valid = state == ISSUE && request_pending && !ring_used[6] && !window_full;
     assign frame_valid        = state == ISSUE && frame_pending;
     assign issued             = host_request_valid && host_request_ready;
     assign step_done          = state == ISSUE && (!request_pending || issued) &&

@@ -231,6 +231,8 @@ module port_engine #(
     logic         alloc_frame_last;
     logic [3:0]   alloc_queue;
     logic         retire_free;
+    logic         slot_complete;
+    logic [9:0]   slot_complete_length;
 
     logic         frame_valid;
     logic         frame_ready;
@@ -283,6 +285,8 @@ module port_engine #(
         .alloc_frame_last       (alloc_frame_last),
         .alloc_queue            (alloc_queue),
         .retire_free            (retire_free),
+        .slot_complete          (slot_complete),
+        .slot_complete_length   (slot_complete_length),
         .frame_valid            (frame_valid),
         .frame_ready            (frame_ready),
         .frame_queue            (frame_queue),
@@ -384,6 +388,8 @@ module port_engine #(
         .alloc_frame_last    (alloc_frame_last),
         .alloc_queue         (alloc_queue),
         .retire_free         (retire_free),
+        .slot_complete       (slot_complete),
+        .slot_complete_length (slot_complete_length),
         .cpl_write_valid     (cpl_write_valid),
         .cpl_write_pool      (cpl_write_pool),
         .cpl_write_slot      (cpl_write_slot),

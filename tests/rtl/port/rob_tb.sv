@@ -22,6 +22,8 @@ module rob_tb;
     logic         alloc_frame_last = 1'b0;
     logic [3:0]   alloc_queue = '0;
     logic         retire_free;
+    logic         slot_complete;
+    logic [9:0]   slot_complete_length;
     logic         cpl_write_valid = 1'b0;
     logic         cpl_write_pool = 1'b0;
     logic [5:0]   cpl_write_slot = '0;
@@ -99,6 +101,11 @@ module rob_tb;
     int active_position;
     int corrupt_rate;
 
+    // bytes of allocated requests not yet reported complete
+    int window_bytes;
+    int completes;
+    int retired_since_clear;
+
     int retired_words;
     int retired_slots;
     int parity_words;
@@ -137,6 +144,7 @@ module rob_tb;
         request_frame[request]  = frame_last;
         request_queue[request]  = queue;
         request_error[request]  = failing;
+        window_bytes += length;
         for (int i = start; i < start + length; i++) begin
             request_bytes[request*512 + i]   = 8'($urandom);
             request_corrupt[request*512 + i] = 1'b0;
@@ -265,6 +273,10 @@ module rob_tb;
             in_use--;
         end
         if (!reset && protocol_error) protocol_errors++;
+        if (!reset && slot_complete && !link_down) begin
+            window_bytes -= slot_complete_length;
+            completes++;
+        end
         if (!reset && completion_timeout) timeouts++;
         if (!reset && retire_valid && retire_ready) begin
             int slot;
@@ -317,6 +329,11 @@ module rob_tb;
                     order_head++;
                     expected_word = 0;
                     retired_slots++;
+                    retired_since_clear++;
+                    if (completes < retired_since_clear) begin
+                        $display("ERROR %0t: request %0d retired before slot_complete", $time, slot);
+                        errors++;
+                    end
                 end else begin
                     expected_word++;
                 end
@@ -336,6 +353,9 @@ module rob_tb;
         expected_word = 0;
         pool_count = 0;
         active = 0;
+        window_bytes = 0;
+        completes = 0;
+        retired_since_clear = 0;
     endtask
 
     task automatic step();
@@ -404,6 +424,12 @@ module rob_tb;
         cpl_piece_valid = 1'b0;
         if (order_head != order_tail) begin
             $display("ERROR %0t: traffic did not drain, %0d slots left", $time, order_tail - order_head);
+            errors++;
+        end
+        repeat (4) step();
+        if (window_bytes != 0) begin
+            $display("ERROR %0t: slot_complete lengths leave %0d bytes outstanding after the drain",
+                     $time, window_bytes);
             errors++;
         end
     endtask

@@ -6,7 +6,8 @@
 
 module split_tb;
 
-    localparam int PORT = 2;
+    localparam int PORT   = 2;
+    localparam int WINDOW = 4096;
 
     // ------------------------------------------------------------------------
     // Clock, reset and unit under test
@@ -49,6 +50,8 @@ module split_tb;
     logic         alloc_frame_last;
     logic [3:0]   alloc_queue;
     logic         retire_free = 1'b0;
+    logic         slot_complete = 1'b0;
+    logic [9:0]   slot_complete_length = '0;
     logic         frame_valid;
     logic         frame_ready = 1'b0;
     logic [3:0]   frame_queue;
@@ -63,7 +66,7 @@ module split_tb;
     logic [3:0]   frame_replay_epoch;
     logic [7:0]   frame_request_id;
 
-    split #(.PORT(PORT)) dut (.*);
+    split #(.PORT(PORT), .READ_WINDOW(WINDOW)) dut (.*);
 
     // ------------------------------------------------------------------------
     // Reference cuts
@@ -95,6 +98,15 @@ module split_tb;
     int          outstanding;
     int          max_outstanding;
     int          free_percent;
+    int          complete_percent;
+
+    // read window as seen by the test, requests complete in issue order and are
+    // kept by issue number, because the ring restarts at a link down
+    int          slot_length [64];
+    int          issued_total;
+    int          completed_total;
+    int          window_bytes;
+    int          max_window;
     int          ready_percent;
     int          frame_percent;
 
@@ -131,6 +143,14 @@ module split_tb;
             $display("ERROR %0t: request offered with 64 slots in use", $time);
             errors++;
         end
+        if (!reset && host_request_valid && window_bytes >= WINDOW) begin
+            $display("ERROR %0t: request offered with %0d bytes outstanding", $time, window_bytes);
+            errors++;
+        end
+        if (!reset && slot_complete && !link_down) begin
+            window_bytes -= slot_complete_length;
+            completed_total++;
+        end
         if (!reset && alloc_valid !== (host_request_valid && host_request_ready)) begin
             $display("ERROR %0t: alloc_valid %b does not match the request transfer", $time, alloc_valid);
             errors++;
@@ -153,6 +173,13 @@ module split_tb;
                          host_request_tag, alloc_frame_last, expect_address[request_seen],
                          expect_length[request_seen], expect_last[request_seen]);
                 errors++;
+            end
+            // a request taken in the cycle of a link down is dropped with the window
+            if (!link_down) begin
+                slot_length[issued_total % 64] = expect_length[request_seen];
+                window_bytes += expect_length[request_seen];
+                if (window_bytes > max_window) max_window = window_bytes;
+                issued_total++;
             end
             request_seen++;
             ring_tail = (ring_tail + 1) % 64;
@@ -177,10 +204,13 @@ module split_tb;
         end
     end
 
-    // free slots in order, at random
+    // complete and free slots in order, at random, never freeing one not yet complete
     always @(posedge clk) begin
         #1;
-        retire_free = outstanding > 0 && ($urandom % 100) < free_percent && !retire_free;
+        slot_complete = completed_total < issued_total && ($urandom % 100) < complete_percent;
+        slot_complete_length = 10'(slot_length[completed_total % 64]);
+        retire_free = outstanding > 0 && issued_total - outstanding < completed_total &&
+                      ($urandom % 100) < free_percent && !retire_free;
         host_request_ready = ($urandom % 100) < ready_percent;
         frame_ready = ($urandom % 100) < frame_percent;
     end
@@ -286,6 +316,11 @@ module split_tb;
         free_percent = 30;
         ready_percent = 70;
         frame_percent = 60;
+        complete_percent = 20;
+        issued_total = 0;
+        completed_total = 0;
+        window_bytes = 0;
+        max_window = 0;
 
         repeat (4) @(posedge clk);
         #1 reset = 1'b0;
@@ -297,6 +332,7 @@ module split_tb;
         // slots freed slowly, so the ring fills to 64
         free_percent = 2;
         ready_percent = 100;
+        complete_percent = 100;
         for (int message = 0; message < 20; message++)
             send_message(random_range(1, 3), 0);
         free_percent = 40;
@@ -322,10 +358,13 @@ module split_tb;
         #1 segment_valid = 1'b0;
         repeat (3) @(posedge clk);
         #1 free_percent = 0;
+        complete_percent = 0;
         repeat (2) @(posedge clk);
         #1 link_down = 1'b1;
         link_up = 1'b0;
         outstanding = 0;
+        completed_total = issued_total;
+        window_bytes = 0;
         @(posedge clk);
         #1 link_down = 1'b0;
         repeat (2) @(posedge clk);
@@ -344,6 +383,7 @@ module split_tb;
         link_up = 1'b1;
         link_epoch = 3'd6;
         free_percent = 30;
+        complete_percent = 30;
         request_seen = expect_count;
         ring_tail = 0;
         outstanding = 0;
@@ -355,10 +395,14 @@ module split_tb;
             $display("ERROR: %0d of %0d requests seen", request_seen, expect_count);
             errors++;
         end
-        $display("requests %0d, frames %0d, most slots in use %0d", request_seen, frames_expected,
-                 max_outstanding);
+        $display("requests %0d, frames %0d, most slots in use %0d, most bytes outstanding %0d",
+                 request_seen, frames_expected, max_outstanding, max_window);
         if (max_outstanding != 64) begin
             $display("ERROR: the ring never filled");
+            errors++;
+        end
+        if (max_window < WINDOW) begin
+            $display("ERROR: the read window never filled");
             errors++;
         end
         if (errors != 0)
