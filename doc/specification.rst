@@ -767,9 +767,10 @@ outstanding. The descriptor unit counts outstanding data reads per queue
 and takes a read as returned when its ROB slot retires, which is later than
 the slot becoming complete and so errs on the safe side. The reads of a
 work request abandoned by a queue error therefore also hold back the
-queue's next done status. A replay request for a queue already stopped by a
-descriptor error only moves the replay epoch, so an earlier lost frame then
-ends the queue with RETRY_LIMIT in place of the descriptor error.
+queue's next done status. A queue posts its error entry only once its
+earlier frames are acknowledged (Section 8.2), so no replay request should
+reach a queue already stopped by an error. One that does only moves the
+replay epoch, and the transport unit's retry limit then ends the queue.
 
 7.6 Generations
 ---------------

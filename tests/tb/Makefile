@@ -45,7 +45,8 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
                test_moderation_timer_alone test_moderation_error_flushes_held \
                test_moderation_start_keeps_count test_moderation_fence_drops_held \
                test_replay_nak_mid_message test_replay_timeout test_replay_across_table_link \
-               test_replay_ack_during_replay test_replay_lost_first_frame test_replay_retry_limit
+               test_replay_ack_during_replay test_replay_lost_first_frame test_replay_retry_limit \
+               test_replay_timer_after_abort
 RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_one_queue_256 \
                test_rate_segments_128 test_rate_segments_64
 

@@ -20,6 +20,7 @@ from rnicmodel.peer import PeerModel
 import regmap
 from link import HostOptions, LinkDriver
 from scoreboard import Scoreboard, describe, fcs_good
+from wire_checks import fenced_write_problems
 
 PORTS = 4
 MIN_GAP_BYTES = 12
@@ -406,11 +407,12 @@ class Harness:
             self.scoreboard.expect(port, frames if optional else planted(frames, self.log),
                                    optional=optional)
 
-    def check_writes(self, expectation, cut_off=None):
+    def check_writes(self, expectation, cut_off=None, fenced_ns=None):
         """Posted writes per address, in order, against the model.
 
-        Addresses that only the cut-off expectation writes (work cut short by a fence)
-        may hold any prefix of that expectation's values.
+        With a cut-off expectation (work cut short by a link down at fenced_ns), each
+        address holds a prefix of that expectation's values before the link down and
+        exactly the main expectation's values after it.
         """
         def by_address(engines):
             out = defaultdict(list)
@@ -420,18 +422,20 @@ class Harness:
             return out
 
         want = by_address(expectation.adapter.ports.values())
-        partial = by_address(cut_off.adapter.ports.values()) if cut_off else {}
+        if cut_off is not None:
+            seen = [(write.time_ns, write.address, write.value) for write in self.driver.writes]
+            problems = fenced_write_problems(seen, want, by_address(cut_off.adapter.ports.values()),
+                                             fenced_ns)
+            if problems:
+                self.error(f"{len(problems)} posted-write addresses differ from the model:\n"
+                           + "\n".join(problems[:20]))
+            return
         seen = defaultdict(list)
         for write in self.driver.writes:
             seen[write.address].append(write.value)
         problems = []
-        for address in sorted(set(want) | set(seen) | set(partial)):
-            if address in partial and address not in want:
-                if seen[address] != partial[address][:len(seen[address])]:
-                    problems.append(f"  {address:#x}: expected a prefix of "
-                                    f"{[hex(v) for v in partial[address]]}, seen "
-                                    f"{[hex(v) for v in seen[address]]}")
-            elif want[address] != seen[address]:
+        for address in sorted(set(want) | set(seen)):
+            if want[address] != seen[address]:
                 problems.append(f"  {address:#x}: expected {[hex(v) for v in want[address]]}, "
                                 f"seen {[hex(v) for v in seen[address]]}")
         if problems:

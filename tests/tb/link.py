@@ -224,6 +224,7 @@ class LinkDriver:
         self.cpl_packets_sent = 0
         self.cpl_bytes_sent = 0
         self.link_downs = 0
+        self.down_times = []
         self.session_epoch = None
         self.known_epoch = None
         self.downs_since_known = 0
@@ -292,6 +293,7 @@ class LinkDriver:
         self.register = linkmodel.CreditCounter()
         self.up = False
         self.link_downs += 1
+        self.down_times.append(self.now())
         self.session_epoch = None
         self.downs_since_known += 1
         self.server.flush()

@@ -12,7 +12,7 @@ from pathlib import Path
 import cocotb
 from cocotb.triggers import RisingEdge, Timer
 
-from rnicmodel import codes, host as hostmodel
+from rnicmodel import codes, host as hostmodel, link as linkmodel
 from rnicmodel.descriptors import (CONTROL_DONE_ALL, CONTROL_NO_INTERRUPT, Descriptor,
                                    WorkRequest, build_table, link_descriptor)
 from rnicmodel.peer import PeerModel
@@ -22,9 +22,10 @@ from env import (MIN_GAP_BYTES, PLANT, PORTS, Expectation, Harness, expect_scena
                  new_scenario, now_ns)
 from link import HostOptions
 from scoreboard import frame_key
-from wire_checks import (MODERATION_TICK_NS, delivered_problems, interrupt_delay,
-                         interrupt_delay_problems, queue_sequences, replay_delay_problems,
-                         replay_problems, write_order_problems)
+from wire_checks import (MODERATION_TICK_NS, chain_ended, delivered_problems,
+                         early_write_problems, interrupt_delay, interrupt_delay_problems,
+                         queue_sequences, replay_delay_problems, replay_problems,
+                         write_order_problems)
 
 BUILD = Path(os.environ.get("TB_BUILD", Path(__file__).resolve().parents[2] / "build" / "tb"))
 LINE_RATE_MB_S = 125.0 * 4096 / 4166
@@ -267,6 +268,38 @@ def fence_scenarios(name, seed, fence_op="fence", ports=range(PORTS), queues=2):
     return whole, cut_off, first, second + [{"op": "run"}]
 
 
+async def check_fence_status(harness, partial, down_ns, status_code):
+    """A queue still running at the link down reads STOPPED with the fence code. One whose
+    chain had ended, its last status entry already written, reads idle."""
+    seen = [(write.time_ns, write.address, write.value) for write in harness.driver.writes]
+    running = 0
+    for port, queue in sorted(harness.started_queues):
+        engine = partial.adapter.ports[port]
+        ended = chain_ended(engine.host_writes, seen, queue, down_ns)
+        if PLANT == "fence-status":
+            ended = not ended
+        generation = engine.queue_status(queue)["generation"]
+        want = {"running": False, "pending": False, "stopped": not ended,
+                "error_code": 0 if ended else status_code, "generation": generation}
+        running += not ended
+        status = await harness.queue_status(port, queue)
+        if any(int(status[name]) != int(value) for name, value in want.items()):
+            harness.error(f"port {port} queue {queue} after the fence reads {status}, expected "
+                          + ("idle, its chain having ended before the link down" if ended else
+                             f"STOPPED with code {status_code:#04x}"))
+        elif ended:
+            addresses = {address for kind, address, value, owner in engine.host_writes
+                         if owner == queue}
+            harness.log.info("port %d queue %d ended its chain before the link down at %.0f ns "
+                             "and reads idle, its writes: %s", port, queue, down_ns,
+                             ", ".join(f"{value:#x} at {address:#x} at {time_ns:.0f} ns"
+                                       for time_ns, address, value in seen
+                                       if address in addresses and time_ns < down_ns))
+    if not running:
+        harness.error("every queue had ended its chain before the link down, so the fence "
+                      "code was never read")
+
+
 async def fence_test(dut, name, seed, trigger, fence_op="fence", host_options=None,
                      wait_first_frames=True, status_code=codes.LINK_DOWN, host_model_options=None):
     """First windows, a fence by trigger() in mid-traffic, then new windows checked exactly.
@@ -298,20 +331,24 @@ async def fence_test(dut, name, seed, trigger, fence_op="fence", host_options=No
     while harness.driver.link_downs == downs:
         assert now_ns() < deadline, "the link did not go down"
         await Timer(1000, "ns")
+    down_ns = harness.driver.down_times[downs]
     await harness.driver.wait_up()
     fenced_at = now_ns()
 
-    # every queue of the first part reads stopped with the fence code
-    for port, queue in sorted(harness.started_queues):
-        status = await harness.queue_status(port, queue)
-        if not status["stopped"] or status["error_code"] != status_code:
-            harness.error(f"port {port} queue {queue} after the fence reads {status}, expected "
-                          f"STOPPED with code {status_code:#04x}")
+    # fence status of the first part
+    await check_fence_status(harness, partial, down_ns, status_code)
 
     # new windows, a new generation from PSN 0
     await harness.configure_ports(whole.port_macs)
     await harness.run_scenario(whole, expectation, steps=second)
-    harness.check_writes(expectation, cut_off=partial)
+    harness.check_writes(expectation, cut_off=partial, fenced_ns=down_ns)
+    sides = defaultdict(list)
+    for write in harness.driver.writes:
+        sides[write.address].append(write.time_ns)
+    for address, times in sorted(sides.items()):
+        if min(times) < down_ns < max(times):
+            dut._log.info("%#x written on both sides of the link down at %.0f ns, at %s", address,
+                          down_ns, ", ".join(f"{time_ns:.0f}" for time_ns in times))
     await harness.check_queue_status(expectation)
     dut._log.info("fence: link down %d times, restarted at %.0f ns", harness.driver.link_downs,
                   fenced_at)
@@ -414,9 +451,15 @@ async def reset_domain_test(dut, domain, seed):
         await RisingEdge(dut.bridge.link_active)
         return await harness.driver.read(regmap.GLOBAL_SCRATCH)
 
+    # A posted register write can wait in the bridge behind completions, and a link down
+    # there drops it, so the value is read back before the reset.
     async def traced_trigger(harness):
-        await harness.driver.write(regmap.GLOBAL_SCRATCH, 0x5CA7_C4ED)
-        await Timer(2000, "ns")
+        if PLANT != "scratch-unwritten":
+            await harness.driver.write(regmap.GLOBAL_SCRATCH, 0x5CA7_C4ED)
+        value = await harness.driver.read(regmap.GLOBAL_SCRATCH)
+        if value != 0x5CA7_C4ED:
+            harness.error(f"SCRATCH reads {value:#x} before the {domain} reset, expected "
+                          f"0x5ca7c4ed")
         harness.early = cocotb.start_soon(early_read(harness))
         await trigger(harness)
 
@@ -1106,6 +1149,79 @@ async def test_replay_retry_limit(dut):
     harness.finish()
 
 
+def abort_scenario(seed):
+    """Port 0: a one-frame message, then one whose second gather overruns its header inside
+    the next frame. Port 1: a two-frame message with a read error in its second frame. The
+    first frame of each port is lost once, and nothing follows the aborted frame."""
+    scenario, rng, tables, data = new_scenario("abort_timer", seed, ports=2)
+
+    def segment(length):
+        address = data.take(length + 16, align=512, offset=rng.randrange(512))
+        scenario.memory.fill_pattern(address, length, seed)
+        return address, length
+
+    first = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), [segment(1500)])
+    overrun = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
+                          [segment(1000), segment(2500)])
+    entries = first.descriptors(0) + overrun.descriptors(2)
+    entries[2] = replace(entries[2], length=3000)
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    build_table(scenario.memory, table, entries)
+    scenario.context(0, port=0)
+    scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL), port=0)
+
+    parts = [segment(4500), segment(1500)]
+    request = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), parts)
+    scenario.host = {"error_addresses": {parts[1][0] + 700: linkmodel.STATUS_CA}}
+    scenario.context(0, port=1)
+    scenario.start(0, hostmodel.chain_of(scenario.memory, tables, [request],
+                                         control=CONTROL_DONE_ALL), port=1)
+    scenario.run()
+    scenario.peer = {"drop_psns": {(0, 0): 1, (16, 0): 1}}
+    return scenario
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_replay_timer_after_abort(dut):
+    """An error inside a frame while the frame before it is lost and none follows: the timer
+    replays the lost frame, then its status, the error entry and the interrupt are written."""
+    seed = 76
+    ticks = 100
+    scenario = abort_scenario(seed)
+    expectation = expect_scenario(scenario, seed)
+    codes_wanted = {0: codes.LENGTH_MISMATCH, 1: codes.READ_ERROR}
+    for port, code in codes_wanted.items():
+        status = expectation.adapter.ports[port].queue_status(0)
+        assert status["error_code"] == code and status["replays"] == 1, \
+            f"the model run of port {port} is not the intended one: {status}"
+    harness, expectation = await replay_test(dut, scenario, seed, gbn_ticks=ticks)
+
+    timeout_ns = ticks * 96 * 1000 / 93.75 * (2 if PLANT == "replay-expectation" else 1)
+    for port, code in codes_wanted.items():
+        check_replays(harness, port, 0, starts=[0], copies={0: 2})
+
+        # No NAK can come, so only the timer replays PSN 0, and nothing of the queue is
+        # written before the replayed copy has reached the peer.
+        ends = [frame.time_ns for frame in harness.monitors[port].frames
+                if frame_key(frame.data) and frame_key(frame.data)[0] == 16 * port
+                and frame_key(frame.data)[2] == 0]
+        dut._log.info("port %d PSN 0 copies end at %s ns", port, ends)
+        for problem in replay_delay_problems(ends, timeout_ns, 40_000):
+            harness.error(f"port {port} queue 0 PSN 0: {problem}")
+        addresses = {address for kind, address, value, queue in
+                     expectation.adapter.ports[port].host_writes}
+        replayed_ns = ends[min(1, len(ends) - 1)] if ends else float("inf")
+        for problem in early_write_problems(timed_writes(harness), addresses, replayed_ns,
+                                            f"port {port}"):
+            harness.error(problem)
+
+        status = await harness.queue_status(port, 0)
+        if not status["stopped"] or status["error_code"] != code:
+            harness.error(f"port {port} queue 0 should stop with {codes.NAMES[code]}, reads "
+                          f"{status}")
+    harness.finish()
+
+
 # ----------------------------------------------------------------------------
 # Management, flash and counters
 # ----------------------------------------------------------------------------
@@ -1369,8 +1485,8 @@ async def rate_test(dut, name, seed, queues, messages, shortest, promised, scena
             f"ports below {floor:.3f} MB/s: {slow}, frame intervals above the wire time: {late}"
 
 
-# Every rate run sends 128 frames on each port, about 4.3 ms at line rate after the
-# pipelines have filled, and counts every frame after the first.
+# Every rate run sends 128 frames on each port, about 4.3 ms at line rate, and counts
+# every frame after the first.
 @cocotb.test(timeout_time=60, timeout_unit="ms")
 async def test_rate_all_queues(dut):
     """All four ports at line rate, 16 queues each, 4,096-byte messages of 256 B+ segments (R8)."""

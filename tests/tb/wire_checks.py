@@ -141,3 +141,53 @@ def interrupt_delay_problems(writes, entry_address, interrupt_address, ticks, sl
         return [f"interrupt {delay:.0f} ns after the entry at {entry_address:#x}, expected "
                 f"{low:.0f} to {high:.0f} ns ({ticks} ticks)"]
     return []
+
+
+# ----------------------------------------------------------------------------
+# Writes around a link down
+# ----------------------------------------------------------------------------
+
+def fenced_write_problems(seen_writes, want, cut_off, fenced_ns):
+    """Posted writes per address around one link down at fenced_ns.
+
+    seen_writes holds (time_ns, address, value) in arrival order, want maps an address
+    to the values of the work started after the link down, and cut_off to those of the
+    work it cut short, run to its end. Before the link down an address holds a prefix
+    of its cut-off values, and after it exactly the values of want, because nothing of
+    the cut work is written once the link is down.
+    """
+    before, after = defaultdict(list), defaultdict(list)
+    for time_ns, address, value in seen_writes:
+        (before if time_ns < fenced_ns else after)[address].append(value)
+    problems = []
+    for address in sorted(set(want) | set(cut_off) | set(before) | set(after)):
+        early, late = before.get(address, []), after.get(address, [])
+        partial, wanted = cut_off.get(address, []), want.get(address, [])
+        if early != partial[:len(early)]:
+            problems.append(f"  {address:#x} before the link down: expected a prefix of "
+                            f"{[hex(v) for v in partial]}, seen {[hex(v) for v in early]}")
+        if late != wanted:
+            problems.append(f"  {address:#x} after the link down: expected "
+                            f"{[hex(v) for v in wanted]}, seen {[hex(v) for v in late]}")
+    return problems
+
+
+def chain_ended(model_writes, seen_writes, queue, before_ns):
+    """True when every status entry that the model writes for the queue arrived before
+    before_ns. RUNNING clears with the last entry of a chain, so the queue was idle then.
+
+    model_writes holds (kind, address, value, queue) and seen_writes (time_ns, address,
+    value).
+    """
+    wanted = Counter((address, value) for kind, address, value, owner in model_writes
+                     if owner == queue and kind == "status")
+    seen = Counter((address, value) for time_ns, address, value in seen_writes
+                   if time_ns < before_ns and (address, value) in wanted)
+    return bool(wanted) and all(seen[key] >= count for key, count in wanted.items())
+
+
+def early_write_problems(seen_writes, addresses, not_before_ns, name):
+    """Writes to the given addresses that arrived before not_before_ns."""
+    return [f"{name}: {value:#x} written at {address:#x} at {time_ns:.0f} ns, before "
+            f"{not_before_ns:.0f} ns" for time_ns, address, value in seen_writes
+            if address in addresses and time_ns < not_before_ns]

@@ -9,9 +9,10 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "tb"))
 
-from wire_checks import (MODERATION_TICK_NS, delivered_problems,  # noqa: E402
-                         interrupt_delay_problems, queue_sequences, replay_delay_problems,
-                         replay_problems, replay_starts, write_order_problems)
+from wire_checks import (MODERATION_TICK_NS, chain_ended, delivered_problems,  # noqa: E402
+                         early_write_problems, fenced_write_problems, interrupt_delay_problems,
+                         queue_sequences, replay_delay_problems, replay_problems, replay_starts,
+                         write_order_problems)
 
 from rnicmodel import host as hostmodel, transport  # noqa: E402
 from rnicmodel.descriptors import WorkRequest  # noqa: E402
@@ -107,6 +108,54 @@ def test_interrupt_delay_window(delay_ticks, ok):
 def test_interrupt_delay_needs_both_writes():
     assert interrupt_delay_problems([(0.0, 0x100, 1)], 0x100, 0x900, 5)
     assert interrupt_delay_problems([(0.0, 0x900, 1)], 0x100, 0x900, 5)
+
+
+# ----------------------------------------------------------------------------
+# Writes around a link down
+# ----------------------------------------------------------------------------
+
+# Queue 0 ended its chain before the link down at 5000 ns and starts again after it with
+# the same interrupt address. Queue 1 was cut after its first entry.
+CUT_OFF = {0x100: [1], 0x900: [7], 0x200: [1], 0x204: [1], 0x940: [8]}
+AFTER = {0x300: [1], 0x900: [7], 0x400: [1], 0x940: [8]}
+FENCED = [(1000.0, 0x100, 1), (1100.0, 0x900, 7), (2000.0, 0x200, 1),
+          (9000.0, 0x300, 1), (9100.0, 0x900, 7), (9500.0, 0x400, 1), (9600.0, 0x940, 8)]
+
+
+def test_fenced_writes_pass_on_the_expected_run():
+    assert fenced_write_problems(FENCED, AFTER, CUT_OFF, 5000.0) == []
+
+
+@pytest.mark.parametrize("seen", [
+    FENCED[:1] + FENCED[2:4] + [(9050.0, 0x900, 7)] + FENCED[4:],  # interrupt twice after
+    FENCED + [(9700.0, 0x204, 1)],                                  # cut work written after
+    [(900.0, 0x200, 5)] + FENCED,                                   # not a prefix before
+    FENCED[:-1],                                                    # interrupt missing after
+    [(1000.0, 0x300, 1)] + FENCED[:3] + FENCED[4:],                 # new work before the down
+])
+def test_fenced_writes_fail_on_a_bad_run(seen):
+    assert fenced_write_problems(seen, AFTER, CUT_OFF, 5000.0)
+
+
+MODEL_ENTRIES = [("status", 0x100, 1, 0), ("status", 0x104, 1, 0), ("interrupt", 0x900, 7, 0),
+                 ("status", 0x200, 1, 1)]
+
+
+def test_chain_ended():
+    seen = [(100.0, 0x100, 1), (200.0, 0x104, 1), (300.0, 0x200, 1)]
+    assert chain_ended(MODEL_ENTRIES, seen, 0, 250.0)
+    assert not chain_ended(MODEL_ENTRIES, seen, 0, 150.0)         # last entry after the down
+    assert not chain_ended(MODEL_ENTRIES, seen[:1], 0, 250.0)     # last entry never written
+    assert not chain_ended(MODEL_ENTRIES, seen, 1, 250.0)         # other queue after the down
+    assert not chain_ended(MODEL_ENTRIES, seen, 2, 1000.0)        # no entry in the model
+    assert chain_ended(MODEL_ENTRIES, seen, 1, 1000.0)
+
+
+def test_early_writes():
+    seen = [(100.0, 0x100, 1), (300.0, 0x200, 1)]
+    assert early_write_problems(seen, {0x100, 0x200}, 50.0, "q") == []
+    assert len(early_write_problems(seen, {0x100, 0x200}, 200.0, "q")) == 1
+    assert early_write_problems(seen, {0x200}, 200.0, "q") == []
 
 
 # ----------------------------------------------------------------------------

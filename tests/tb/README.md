@@ -94,12 +94,12 @@ started.
 | `test_512_segments_every_offset` | segments of 512 bytes and more at offsets 0 to 15 across a page boundary, and every data read request against the model's (R5) |
 | `test_tiny_pieces_every_offset` | completions recut into 1 to 8-byte pieces at every word offset; throughput written to `build/tb/tiny_pieces.json` (R4) |
 | `test_error_completion_one_queue` | a completion with status CA stops one queue with READ_ERROR while the others and the other ports go on (R3) |
-| `test_completion_timeout_retrains` | a read that is never answered takes the link down; the queues read LINK_DOWN and restart in a new generation (R3) |
+| `test_completion_timeout_retrains` | a read that is never answered takes the link down; the queues still running then read LINK_DOWN, those that had ended their chains read idle, and all restart in a new generation (R3) |
 | `test_corrupt_completion_never_sent` | a CPL with a flipped bit and a bad CRC takes the link down and no frame carries it (S5) |
 | `test_link_drop_mid_message` | the host drops the link inside a message; stale completions after the retrain are discarded and counted |
 | `test_fence_then_start_new_generation` | a retrain request fences every queue; the next START opens a new generation at PSN 0 (S1) |
-| `test_reset_domain_mid_traffic_core` | PLL B unlock in mid-traffic: queues read RESET, the epoch steps, the first register read after the release (R2) |
-| `test_reset_domain_mid_traffic_link_tx` | PLL A unlock in mid-traffic, the same checks with LINK_DOWN (R2) |
+| `test_reset_domain_mid_traffic_core` | PLL B unlock in mid-traffic: queues read RESET, the epoch steps, and SCRATCH, read back before the reset, reads 0 in the first register read after the release (R2) |
+| `test_reset_domain_mid_traffic_link_tx` | PLL A unlock in mid-traffic, the same checks with LINK_DOWN, and SCRATCH keeps its value (R2) |
 | `test_reset_domain_mid_traffic_link_rx` | forwarded clock stopped for 6 µs in mid-traffic, the same checks (R2) |
 | `test_reset_domain_mid_traffic_eth_rx` | RXC of port 1 stopped in mid-traffic, ACKs back to back across the receiver's release, every port finishes (R2) |
 | `test_bad_magic`, `test_zero_length`, `test_length_mismatch` | the queue stops with its code at the descriptor the model names, and a good queue beside it finishes |
@@ -119,6 +119,7 @@ started.
 | `test_replay_ack_during_replay` | the peer holds back every ACK of a six-frame message until the timer has started a replay, then returns the cumulative ACK: PSNs 2 to 5 are never sent again, and no status entry comes before a read of the message could have returned (S2) |
 | `test_replay_lost_first_frame` | the first frame of the second message lost: the replay restarts at that message's header (S3) |
 | `test_replay_retry_limit` | a frame that never arrives is sent eight times, then the queue stops with RETRY_LIMIT, its entry at the header of the work request and the interrupt after it, while the other queue finishes |
+| `test_replay_timer_after_abort` | an error inside a frame while the frame before it is lost and none follows: LENGTH_MISMATCH after a one-frame message on port 0, READ_ERROR in the second frame of a message on port 1. The go-back-N timer (GBN_TIMEOUT 100) replays PSN 0 once, between 0.95 of the timeout and the timeout plus 40 µs after its first copy. Nothing of the queue is written before the replayed copy has ended, and then come the status of the replayed message on port 0, the error entry and the interrupt (S3) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_one_queue_per_port` | the same with one queue of 128 messages per port, over nine linked tables (R8) |
 | `test_rate_one_queue_256` | one queue of 128 messages per port with every segment 256 bytes long, 17 descriptors per message, over seventeen linked tables (R8) |
@@ -148,6 +149,15 @@ stated number of times, and the stream that the peer accepted in order must equa
 peer's. The check of `test_replay_ack_during_replay` on early status entries is one-sided,
 because the harness sees when a read was requested but not when the adapter took its last
 completion.
+
+The fence and reset tests split the posted writes at the link down. Before it, each address
+must hold a prefix of what the cut work would write if it ran to its end, and after it exactly
+what the model writes for the new windows, because nothing of the cut work is written once
+the link is down. A queue whose last status entry of its chain arrived before the link down
+had ended its chain, so it must read idle with its generation. Every other started queue
+must read STOPPED with the fence code, and a test in which no queue was still running at the
+link down fails. The reset tests read SCRATCH back before the reset, because a posted
+register write can wait in the bridge behind completions and is lost when the link goes down.
 
 Not covered yet: ACKs lost by the peer outside the held-back ACKs of the replay test,
 parity errors, a pending START that changes INTR_MODERATION while its queue is running, the
@@ -179,21 +189,27 @@ Each check below was made to fail once on a bad input.
 | replay starts, copy counts, delivered stream, write order, in simulation | an earlier RTL that replayed nothing | `replays start at PSNs [], expected [2]`, `PSN 1 sent 1 times, expected 8`, `2 frames delivered in order, expected 4`, `write 0 of 4 differs: expected status 0x1 at 0x1000000, seen 0xa02` |
 | replay expectations, in simulation | `TB_PLANT=replay-expectation` shifts the expected replay starts by one PSN and doubles the expected timeout in `test_replay_timeout`, and multiplies the round trip of the early-status check by 1,000 in `test_replay_ack_during_replay` | `replays start at PSNs [2], expected [3]`, `replayed 147201 ns after its first copy, expected 194560 to 314800 ns`, `status entry at 0x1000000 written at 595820 ns, while a read issued at 559655 ns could not yet have returned`, both tests failed |
 | moderation expectation, in simulation | `TB_PLANT=moderation-off` leaves INTR_MODERATION out of the model run of `test_moderation_start_keeps_count` | `0xf00000: expected ['0x1000', '0x1000', '0x1000', '0x1000'], seen ['0x1000']` and `write 1 of 8 differs`, test failed |
+| writes around a link down, chain end, early writes (`wire_checks.py`) | an interrupt written twice after the link down, cut work written after it, a value before it that is no prefix of the cut work's, a write missing after it, new work written before it, a chain whose last entry came after the link down or never, an entry of another queue, a write before the replayed copy (`tests/unit/test_wire_checks.py`) | each reports a problem |
+| fence status, in simulation | `TB_PLANT=fence-status` swaps idle and running for every queue of `test_completion_timeout_retrains` | `port 0 queue 5 after the fence reads {... 'stopped': True, ... 'error_code': 11 ...}, expected idle, its chain having ended before the link down` and six `expected STOPPED with code 0x0b`, test failed |
+| SCRATCH read-back, in simulation | `TB_PLANT=scratch-unwritten` leaves out the SCRATCH write of `test_reset_domain_mid_traffic_link_tx` | `SCRATCH reads 0x0 before the link_tx reset, expected 0x5ca7c4ed`, test failed |
+| timer replay after an abort, in simulation | the RTL on port 1 of `test_replay_timer_after_abort` (Section 5), and `TB_PLANT=replay-expectation`, which shifts the expected replay start by one PSN and doubles the expected timeout | `PSN 0 sent 1 times, expected 2`, `0x702 written at 0x1001000 at 213078 ns, before 242586 ns`, `0 frames delivered in order, expected 1`; with the plant also `replays start at PSNs [0], expected [1]` and `replayed 121428 ns after its first copy, expected 194560 to 244800 ns` on port 0, test failed |
 | netlist cell models | `SIM_MODELS` without `DP16KD.v`, so only the library's black box of DP16KD is left | `98 instances of DP16KD, only a black box in .../ecp5/cells_sim.v`, exit 1 |
 
 ## 5 Known misses
 
 `make short`, `make fourstate`, `make netlist` and the coverage figure pass. The tests below fail against
 the RTL, each for the reason given, and every row is a departure from the specification.
-`test_bad_magic`, `test_chain_loops`, `test_error_completion_one_queue`, `test_zero_length`,
-`test_length_mismatch`, the six moderation tests and the six replay tests passed in their
-latest runs. An earlier working tree sent nothing again after a NAK or a timer expiry, and
-its replay tests failed as Section 4 quotes.
+In the latest full directed run 32 of the 36 tests passed. Of the four that failed, three
+failed on the testbench and pass since it was corrected: the reset tests of the link domains
+wrote SCRATCH without waiting for the write to reach the adapter, and
+`test_completion_timeout_retrains` expected STOPPED with LINK_DOWN of six queues that had
+ended their chains 0.6 to 0.8 ms before the link down. Those three, the other four fence and
+reset tests and `test_replay_timer_after_abort` were run again after the change, and all but
+the first two rows below passed. `test_single_frame_smoke` and `test_short_frames` pass with
+it. The other directed tests and the rate tests were not run again.
 
 | Test | Reason |
 |---|---|
-| `test_board_reset_clears_generation` | the generation survives a board reset, so the second run's frames carry generation 2 (specification Section 7.6) |
-| `test_reset_domain_mid_traffic_core` | a core reset returns the link epoch (and LINK_DOWNS) to 0 instead of stepping it, so late completions of epoch 0 would be taken as current |
-| `test_fence_then_start_new_generation`, `test_completion_timeout_retrains`, `test_reset_domain_mid_traffic_link_rx`, `test_reset_domain_mid_traffic_link_tx` | after a link down the queues that were running read QUEUE_STATUS 0 instead of STOPPED with LINK_DOWN |
-| `test_link_drop_mid_message`, `test_corrupt_completion_never_sent` | completions of the old epoch sent just after the retrain take the link down again instead of being discarded and counted |
+| `test_link_drop_mid_message` | after the host drops the link and the link retrains, port 0 takes the new STARTs of its queues 1 and 6 but sends no frame of them in 2 ms (`port 0 queue 1: 0/2, port 0 queue 6: 0/2`), while ports 1 to 3 finish. Note that in this test the link drops before any frame of the first windows reaches the wire, so a drop between two frames of one message is not covered |
+| `test_replay_timer_after_abort` | on port 1 the READ_ERROR entry and its interrupt are written (212,391 and 212,458 ns) while the lost first frame of the message is still on the wire (it ends at 241,682 ns), and that frame is never replayed, so the peer never receives it. Section 8.2 of the specification posts the error entry only after every earlier frame has been acknowledged, and Section 7.4 replays frames below an aborted one as usual. Port 0, with LENGTH_MISMATCH, passes |
 | `test_rate_all_queues`, `test_rate_one_queue_per_port` | while the four ports fill their ROBs after the STARTs, the link carries their completions at its limit and a read or descriptor fetch takes up to 46 µs against the 10 µs round trip, so one frame interval in the first 0.33 ms runs 35 to 40 µs: port 0 at 122.70 MB/s with all queues, ports 1 and 3 at 122.86 and 122.87 MB/s with one queue; every later interval is 33.32 µs. A read window of 4,096 bytes per port removes it (`runs/rates-1.md`) |
