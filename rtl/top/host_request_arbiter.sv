@@ -59,6 +59,10 @@ module host_request_arbiter (
             end else if (host_request_valid && !held) begin
                 held       <= 1'b1;
                 held_split <= grant_split;
+            end else if (!host_request_valid) begin
+                // Both sides withdraw a waiting request at a link down, so a grant held
+                // for a side that went idle is released.
+                held <= 1'b0;
             end
         end
     end

@@ -18,10 +18,11 @@ declare -A sources=(
     [pack]="rtl/port/pack.sv"
     [split]="rtl/port/split.sv"
     [cpl_router]="rtl/hlink/cpl_router.sv"
+    [host_request_arbiter]="rtl/top/host_request_arbiter.sv"
 )
 
 status=0
-for unit in rob pack split cpl_router; do
+for unit in rob pack split cpl_router host_request_arbiter; do
     bench=tests/rtl/port/${unit}_tb.sv
     case $simulator in
         icarus)
