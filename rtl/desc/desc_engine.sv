@@ -1019,6 +1019,12 @@ module desc_engine
         end
     end
 
+    // The frame store writes words 3 to 12 of the same list from this register, one
+    // step after it selects them. The store never runs while a point is written, and
+    // nothing it reads changes during the store.
+    logic [3:0] context_select;
+    assign context_select = point_active ? point_step : step[3:0] + 4'd3;
+
     always_ff @(posedge clk) begin
         if (point_start) begin
             point_queue   <= queue;
@@ -1026,7 +1032,7 @@ module desc_engine
             point_request <= c_next_request;
         end
         point_write_address <= {point_queue, point_psn, point_step};
-        case (point_step)
+        case (context_select)
             4'd0:    point_write_data <= {4'h0, use_table[31:0]};
             4'd1:    point_write_data <= {4'h0, use_table[63:32]};
             4'd2:    point_write_data <= {12'h0, point_request, use_control, use_last, use_index};
@@ -1733,16 +1739,7 @@ module desc_engine
         gate(state == S_FRAME_RECORD, {7'h0, count}) |
         gate(store && step_hot[0], {12'h0, error_done, error_id, use_control, use_last,
                                     use_index}) |
-        gate(store && step_hot[1], {4'h0, segment_remote_address[31:0]}) |
-        gate(store && step_hot[2], {4'h0, segment_remote_address[63:32]}) |
-        gate(store && step_hot[3], {4'h0, segment_remote_key}) |
-        gate(store && step_hot[4], {8'h0, segment_message_length}) |
-        gate(store && step_hot[5], {8'h0, message_offset}) |
-        gate(store && step_hot[6], {8'h0, segment_offset}) |
-        gate(store && step_hot[7], {7'h0, count}) |
-        gate(store && step_hot[8], {4'h0, use_check[31:0]}) |
-        gate(store && step_hot[9], {4'h0, use_check[63:32]}) |
-        gate(store && step_hot[10], {4'h0, use_power, use_hops}) |
+        gate(store && !step_hot[0], point_write_data) |
         // restore of a replay point
         gate(state == S_REPLAY_COPY, restore_word) |
         // write-back position
@@ -2683,10 +2680,7 @@ module desc_engine
                 2'd1: begin
                     link_same_hi      <= ram_read_q[31:0] == link_next[63:32];
                 end
-                default: begin
-                    hops  <= ram_read_q[15:0];
-                    power <= ram_read_q[31:16];
-                end
+                default: ;
             endcase
         end
         if (state == S_LINK_WALK) begin
@@ -2697,12 +2691,6 @@ module desc_engine
                 link_walk <= WALK_POINTER;
             end else begin
                 link_ok <= 1'b1;
-                if (hops == power) begin
-                    power <= {power[14:0], 1'b0};
-                    hops  <= 16'd1;
-                end else begin
-                    hops <= hops + 16'd1;
-                end
             end
         end
 
@@ -2715,26 +2703,12 @@ module desc_engine
                     use_control <= ram_read_q[15:14];
                     error_id    <= ram_read_q[22:16];
                 end
-                4'd1: segment_remote_address[31:0]  <= ram_read_q[31:0];
-                4'd2: segment_remote_address[63:32] <= ram_read_q[31:0];
-                4'd3: segment_remote_key            <= ram_read_q[31:0];
-                4'd4: segment_message_length        <= ram_read_q[27:0];
-                4'd5: message_offset                <= ram_read_q[27:0];
-                4'd6: segment_offset                <= ram_read_q[27:0];
                 4'd7: segment_dest_mac[31:0]        <= ram_read_q[31:0];
                 4'd8: begin
                     segment_dest_mac[47:32] <= ram_read_q[15:0];
                     segment_queue_pair      <= ram_read_q[31:16];
                 end
-                4'd9:  count            <= ram_read_q[28:0];
-                4'd10: use_check[31:0]  <= ram_read_q[31:0];
-                4'd11: use_check[63:32] <= ram_read_q[31:0];
-                4'd12: begin
-                    use_hops  <= ram_read_q[15:0];
-                    use_power <= ram_read_q[31:16];
-                end
-                4'd13: use_table[31:0]  <= ram_read_q[31:0];
-                default: use_table[63:32] <= ram_read_q[31:0];
+                default: ;
             endcase
         end
         if (state == S_FRAME_LOAD && step == 5'd0) begin
@@ -2760,57 +2734,30 @@ module desc_engine
             if (judged_code != ERROR_NONE[3:0]) begin
                 error_id <= descriptor_id;
             end else if (is_header) begin
-                segment_remote_address <= destination;
-                segment_remote_key     <= source[31:0];
-                segment_message_length <= length;
-                message_offset         <= 28'h0;
-                segment_offset         <= 28'h0;
-                count                  <= 29'h0;
                 segment_request_id     <= c_next_request;
             end else begin
                 segment_address <= source + {36'h0, segment_offset};
                 segment_length  <= length - segment_offset;
             end
         end
-        if (state == S_FRAME_RESPONSE && !frame_filler) begin
-            segment_offset <= segment_offset + {15'h0, response_bytes};
-            message_offset <= message_offset + {15'h0, response_bytes};
-        end
         if (state == S_FRAME_ADVANCE && walk_error) error_id <= descriptor_id;
         if (state == S_FRAME_ADVANCE) begin
-            count <= count + 29'd1;
-            if (!is_header) segment_offset <= 28'h0;
             if (walk_error) begin
                 // the error entry is written at this descriptor
             end else if (at_last && next_valid) begin
                 use_index   <= 7'd0;
                 use_last    <= next_last;
                 use_control <= {length_word[30], length_word[29]};
-                use_table   <= next_table;
-                // the same Brent step that the fetch side took at this link
-                if (use_hops == use_power) begin
-                    use_check <= next_table;
-                    use_power <= {use_power[14:0], 1'b0};
-                    use_hops  <= 16'd1;
-                end else begin
-                    use_hops <= use_hops + 16'd1;
-                end
             end else if (!at_last) begin
                 use_index <= use_index + 7'd1;
             end
         end
-        if (state == S_FRAME_RECORD) count <= 29'h0;
-        if (state == S_FRAME_FILLER) begin
-            // the filler rereads the first byte of the last segment, already read once
-            segment_length         <= 28'd1;
-            segment_message_length <= message_offset + 28'd1;
-        end
+        // the filler rereads the first byte of the last segment, already read once
+        if (state == S_FRAME_FILLER) segment_length <= 28'd1;
 
         // write-back job
         if (read_valid && (state == S_BACK_LOAD || state == S_BACK_LOAD_WAIT)) begin
             case (read_valid_step[2:0])
-                3'd0: back_table[31:0]  <= ram_read_q[31:0];
-                3'd1: back_table[63:32] <= ram_read_q[31:0];
                 3'd2: begin
                     back_index    <= ram_read_q[6:0];
                     back_last     <= ram_read_q[13:7];
@@ -2818,7 +2765,6 @@ module desc_engine
                     back_error_id   <= ram_read_q[22:16];
                     back_error_done <= ram_read_q[23];
                 end
-                3'd3: remaining             <= ram_read_q[28:0];
                 3'd4: interrupt_addr[31:0]  <= ram_read_q[31:0];
                 3'd5: interrupt_addr[63:32] <= ram_read_q[31:0];
                 default: interrupt_data     <= ram_read_q[31:0];
@@ -2850,10 +2796,8 @@ module desc_engine
             reread_first       <= back_control[0] ? back_index : back_last;
             plan_includes_last <= back_last_in;
         end
-        if (state == S_BACK_DECIDE) remaining <= remaining - {24'h0, plan_take};
         if (state == S_BACK_ADVANCE) begin
             if (plan_includes_last && captured_flags[2]) begin
-                back_table   <= captured_next;
                 back_index   <= 7'd0;
                 back_last    <= captured_last;
                 back_control <= captured_flags[1:0];
@@ -2868,6 +2812,87 @@ module desc_engine
             for (int b = 8; b < 16; b++)
                 if (capture_enable[b]) captured_next[8*(b-8) +: 8] <= capture_data[8*b +: 8];
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Context registers with explicit load enables
+    // ------------------------------------------------------------------------
+    // Each register below is loaded under one enable from a small multiplexer. Written
+    // among the other loads of the datapath block they were mapped without a clock
+    // enable, at two LUTs a bit.
+    logic frame_loading, link_loading, back_loading;
+    logic header_taken, response_taken, table_advance, check_advance, walk_advance;
+    logic back_advance;
+
+    assign frame_loading  = read_valid && (state == S_FRAME_LOAD || state == S_FRAME_LOAD_WAIT);
+    assign link_loading   = read_valid && (state == S_LINK_READ || state == S_LINK_WAIT);
+    assign back_loading   = read_valid && (state == S_BACK_LOAD || state == S_BACK_LOAD_WAIT);
+    assign header_taken   = state == S_FRAME_CHECK && judged_code == ERROR_NONE[3:0] && is_header;
+    assign response_taken = state == S_FRAME_RESPONSE && !frame_filler;
+    assign table_advance  = state == S_FRAME_ADVANCE && !walk_error && at_last && next_valid;
+    assign check_advance  = table_advance && use_hops == use_power;
+    assign walk_advance   = state == S_LINK_WALK && !link_loop && !link_bad;
+    assign back_advance   = state == S_BACK_ADVANCE && plan_includes_last && captured_flags[2];
+
+    // frame context
+    always_ff @(posedge clk) begin
+        if (header_taken || frame_loading && read_valid_step[3:0] == 4'd1)
+            segment_remote_address[31:0] <= header_taken ? destination[31:0] : ram_read_q[31:0];
+        if (header_taken || frame_loading && read_valid_step[3:0] == 4'd2)
+            segment_remote_address[63:32] <= header_taken ? destination[63:32] : ram_read_q[31:0];
+        if (header_taken || frame_loading && read_valid_step[3:0] == 4'd3)
+            segment_remote_key <= header_taken ? source[31:0] : ram_read_q[31:0];
+
+        if (header_taken || state == S_FRAME_FILLER || frame_loading && read_valid_step[3:0] == 4'd4)
+            segment_message_length <= header_taken              ? length :
+                                      state == S_FRAME_FILLER   ? message_offset + 28'd1 :
+                                                                  ram_read_q[27:0];
+        if (header_taken || response_taken || frame_loading && read_valid_step[3:0] == 4'd5)
+            message_offset <= header_taken   ? 28'h0 :
+                              response_taken ? message_offset + {15'h0, response_bytes} :
+                                               ram_read_q[27:0];
+        if (header_taken || response_taken || state == S_FRAME_ADVANCE && !is_header ||
+            frame_loading && read_valid_step[3:0] == 4'd6)
+            segment_offset <= response_taken ? segment_offset + {15'h0, response_bytes} :
+                              frame_loading  ? ram_read_q[27:0] : 28'h0;
+        if (header_taken || state == S_FRAME_ADVANCE || state == S_FRAME_RECORD ||
+            frame_loading && read_valid_step[3:0] == 4'd9)
+            count <= state == S_FRAME_ADVANCE ? count + 29'd1 :
+                     frame_loading            ? ram_read_q[28:0] : 29'h0;
+    end
+
+    // consumed table and its walker state, the same Brent step that the fetch side took
+    always_ff @(posedge clk) begin
+        if (table_advance || frame_loading && read_valid_step[3:0] == 4'd13)
+            use_table[31:0] <= table_advance ? next_table[31:0] : ram_read_q[31:0];
+        if (table_advance || frame_loading && read_valid_step[3:1] == 3'b111)
+            use_table[63:32] <= table_advance ? next_table[63:32] : ram_read_q[31:0];
+        if (check_advance || frame_loading && read_valid_step[3:0] == 4'd10)
+            use_check[31:0] <= check_advance ? next_table[31:0] : ram_read_q[31:0];
+        if (check_advance || frame_loading && read_valid_step[3:0] == 4'd11)
+            use_check[63:32] <= check_advance ? next_table[63:32] : ram_read_q[31:0];
+        if (table_advance || frame_loading && read_valid_step[3:0] == 4'd12)
+            use_hops <= frame_loading ? ram_read_q[15:0] : check_advance ? 16'd1 : use_hops + 16'd1;
+        if (check_advance || frame_loading && read_valid_step[3:0] == 4'd12)
+            use_power <= frame_loading ? ram_read_q[31:16] : {use_power[14:0], 1'b0};
+    end
+
+    // fetch side walker state
+    always_ff @(posedge clk) begin
+        if (walk_advance || link_loading && read_valid_step[1] == 1'b1)
+            hops <= link_loading ? ram_read_q[15:0] : hops == power ? 16'd1 : hops + 16'd1;
+        if (walk_advance && hops == power || link_loading && read_valid_step[1] == 1'b1)
+            power <= link_loading ? ram_read_q[31:16] : {power[14:0], 1'b0};
+    end
+
+    // write-back position
+    always_ff @(posedge clk) begin
+        if (back_advance || back_loading && read_valid_step[2:0] == 3'd0)
+            back_table[31:0] <= back_advance ? captured_next[31:0] : ram_read_q[31:0];
+        if (back_advance || back_loading && read_valid_step[2:0] == 3'd1)
+            back_table[63:32] <= back_advance ? captured_next[63:32] : ram_read_q[31:0];
+        if (state == S_BACK_DECIDE || back_loading && read_valid_step[2:0] == 3'd3)
+            remaining <= back_loading ? ram_read_q[28:0] : remaining - {24'h0, plan_take};
     end
 
     assign segment_queue          = frame_queue;

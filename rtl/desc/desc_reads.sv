@@ -19,37 +19,125 @@ module desc_reads (
 );
 
     // Reads return here when their slot retires, which is in issue order, so the reads
-    // before a mark are the first ones to return after it.
-    logic [6:0] outstanding [0:15];
-    logic [6:0] earlier     [0:15];
+    // before a mark are the first ones to return after it. Each queue counts its issued
+    // and returned reads modulo 128 in LUT RAM, and a mark keeps the issue count that
+    // the return count must reach. At most 64 reads are out, so the counts never alias.
+    logic [6:0]  issued_count   [0:15];
+    logic [6:0]  returned_count [0:15];
+    logic [6:0]  mark_last      [0:15];   // return count just before the mark is reached
+
+    // a count is zero until its queue is written after reset or a fence
+    logic [15:0] issued_live, returned_live;
+    logic [15:0] waiting;
+
+    // ------------------------------------------------------------------------
+    // Counts before this cycle's events
+    // ------------------------------------------------------------------------
+    logic [6:0] issued_now, returned_now;
+    logic [6:0] mark_issued, mark_returned;
+
+    assign issued_now    = issued_live[issued_queue] ? issued_count[issued_queue] : 7'd0;
+    assign returned_now  = returned_live[returned_queue] ? returned_count[returned_queue] : 7'd0;
+    assign mark_issued   = issued_live[mark_queue] ? issued_count[mark_queue] : 7'd0;
+    assign mark_returned = returned_live[mark_queue] ? returned_count[mark_queue] : 7'd0;
+
+    // ------------------------------------------------------------------------
+    // Mark
+    // ------------------------------------------------------------------------
+    // The queue of a mark is held for at least the cycle before it, so its counts are
+    // read a cycle ahead and registered with the events of that cycle. The mark then
+    // compares the registered difference with the events of its own cycle, which keeps
+    // the RAM read and the carry off the waiting flags.
+    logic [6:0] early_issued, early_difference;
+    logic       early_issue, early_return;
+    logic       early_zero, early_plus_one, early_plus_two, early_minus_one, early_minus_two;
+
+    // a fence empties every count, as a reset does
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            early_issued     <= 7'd0;
+            early_difference <= 7'd0;
+            early_issue      <= 1'b0;
+            early_return     <= 1'b0;
+        end else if (fence) begin
+            early_issued     <= 7'd0;
+            early_difference <= 7'd0;
+            early_issue      <= 1'b0;
+            early_return     <= 1'b0;
+        end else begin
+            early_issued     <= mark_issued;
+            early_difference <= mark_issued - mark_returned;
+            early_issue      <= issued_valid && issued_queue == mark_queue;
+            early_return     <= returned_valid && returned_queue == mark_queue;
+        end
+    end
+
+    assign early_zero      = early_difference == 7'd0;
+    assign early_plus_one  = early_difference == 7'd1;
+    assign early_plus_two  = early_difference == 7'd2;
+    assign early_minus_one = early_difference == 7'h7F;
+    assign early_minus_two = early_difference == 7'h7E;
+
+    // reads out after this cycle: the difference plus the issues and less the returns
+    // of the marked queue in the cycle before and in this one
+    logic       mark_issue, mark_return, mark_waits;
+    logic [6:0] mark_last_next;
+
+    assign mark_issue  = issued_valid && issued_queue == mark_queue;
+    assign mark_return = returned_valid && returned_queue == mark_queue;
+
+    always_comb begin
+        case (2'(early_issue) + 2'(mark_issue) - 2'(early_return) - 2'(mark_return))
+            2'd2:    mark_waits = early_issue && mark_issue ? !early_minus_two : !early_plus_two;
+            2'd1:    mark_waits = !early_minus_one;
+            2'd3:    mark_waits = !early_plus_one;
+            default: mark_waits = !early_zero;
+        endcase
+    end
+
+    always_comb begin
+        case ({early_issue, mark_issue})
+            2'b00:   mark_last_next = early_issued - 7'd1;
+            2'b11:   mark_last_next = early_issued + 7'd1;
+            default: mark_last_next = early_issued;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Count RAMs
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (issued_valid)   issued_count[issued_queue]     <= issued_now + 7'd1;
+        if (returned_valid) returned_count[returned_queue] <= returned_now + 7'd1;
+        if (mark_valid)     mark_last[mark_queue]          <= mark_last_next;
+    end
+
+    // ------------------------------------------------------------------------
+    // Waiting flags
+    // ------------------------------------------------------------------------
+    // a queue waits from a mark with reads out until its return count reaches the mark
+    logic reached;
+    assign reached = returned_now == mark_last[returned_queue];
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            for (int q = 0; q < 16; q++) begin
-                outstanding[q] <= 7'd0;
-                earlier[q]      <= 7'd0;
-            end
-            settled <= 16'hFFFF;
+            issued_live   <= 16'h0;
+            returned_live <= 16'h0;
+            waiting       <= 16'h0;
+            settled       <= 16'hFFFF;
         end else if (fence) begin
-            for (int q = 0; q < 16; q++) begin
-                outstanding[q] <= 7'd0;
-                earlier[q]      <= 7'd0;
-            end
-            settled <= 16'hFFFF;
+            issued_live   <= 16'h0;
+            returned_live <= 16'h0;
+            waiting       <= 16'h0;
+            settled       <= 16'hFFFF;
         end else begin
-            for (int q = 0; q < 16; q++) begin
-                logic       up, down;
-                logic [6:0] count;
-                up    = issued_valid && issued_queue == q[3:0];
-                down  = returned_valid && returned_queue == q[3:0];
-                count = outstanding[q] + {6'd0, up} - {6'd0, down};
-                outstanding[q] <= count;
-                if (mark_valid && mark_queue == q[3:0])
-                    earlier[q] <= count;
-                else if (down && earlier[q] != 7'd0)
-                    earlier[q] <= earlier[q] - 7'd1;
-                settled[q] <= earlier[q] == 7'd0;
-            end
+            if (issued_valid)   issued_live[issued_queue]     <= 1'b1;
+            if (returned_valid) returned_live[returned_queue] <= 1'b1;
+
+            if (returned_valid && reached) waiting[returned_queue] <= 1'b0;
+            if (mark_valid)                waiting[mark_queue]     <= mark_waits;
+
+            settled <= ~waiting;
         end
     end
 
