@@ -30,17 +30,17 @@ in the README.
      - serious
      - With the golden image at address 0 the device always boots it, so a correct field update never runs and a bad one has no fallback.
      - Dual-boot layout: field image at 0, golden image high, jump table in the top sector, golden and jump-table sectors write-protected in logic and in the flash.
-     - ``make flash-image`` and ``make flash-image-bad`` (layout check, five bad images rejected), ``tests/rtl/mgmt`` golden_protected and field_update (pass). Top-level ``test_flash_golden_protected``: not yet run.
+     - ``make flash-image`` and ``make flash-image-bad`` (layout check, five bad images rejected), ``tests/rtl/mgmt`` golden_protected and field_update, top-level ``test_flash_golden_protected`` (pass).
    * - R2
      - serious
      - A CRC error resets only ``link_rx_clk``. The RX FIFO write pointer returns to 0 while the core read pointer stays, so the core reads stale entries, a stale START and stale credits among them.
      - One reset for both halves of every crossing FIFO with a handshake (Spec. 3.3). Core reset is a link-down cause, and training waits for the core.
-     - Top-level ``test_reset_domain_mid_traffic_eth_rx`` passes; the ``_core``, ``_link_rx`` and ``_link_tx`` variants fail (listed in the README). ``tests/rtl/xport`` reset_in_mid_traffic and ``tests/rtl/mon`` reset cases pass.
+     - Top-level ``test_reset_domain_mid_traffic_eth_rx``, ``_core``, ``_link_rx`` and ``_link_tx``, ``tests/rtl/xport`` reset_in_mid_traffic, ``tests/rtl/mon`` reset cases and the hlink smoke test's core-reset epoch step (pass).
    * - R3
      - serious
      - A failed host read returns nothing, so its tag never retires and the port stops, or returns filler data that is sent.
      - CPL status field. An error completion retires in order and stops only its queue. A completion timeout is a link error (Spec. 4.3, 6.5, 8.1).
-     - ``tests/rtl/port`` rob_tb error slots and ``tests/rtl/desc`` frame_errors pass. Top-level ``test_error_completion_one_queue`` and ``test_completion_timeout_retrains`` fail (listed).
+     - ``tests/rtl/port`` rob_tb error slots, ``tests/rtl/desc`` frame_errors, top-level ``test_error_completion_one_queue`` and ``test_completion_timeout_retrains`` (pass). Top-level ``test_replay_timer_after_abort`` fails where a READ_ERROR is posted before an earlier lost frame is acknowledged (listed).
    * - R4
      - serious
      - Completions in 2-byte pieces that cross a 16-byte word need two ROB writes per piece. Without flow control the RX FIFO overflows in 18 µs.
@@ -55,7 +55,7 @@ in the README.
      - minor
      - A driver that reuses tables A and B in a ring is reported as a chain loop after about 22 messages.
      - START latches the window, one pending doorbell, and the loop detector restarts at every START (Spec. 5.3, 8.4).
-     - Top-level ``test_table_ring_restart`` and ``tests/rtl/desc`` chain_loops pass; top-level ``test_chain_loops`` fails (listed).
+     - Top-level ``test_table_ring_restart`` and ``test_chain_loops``, and ``tests/rtl/desc`` chain_loops (pass).
    * - R7
      - minor
      - The ROB was planned as DP16KD in 512 x 36 mode, which DP16KD does not have.
@@ -65,34 +65,72 @@ in the README.
      - minor
      - One active queue needs 17 descriptors per frame. A cache refilled only when empty stalls about 10 µs per frame.
      - The cache refills whenever 8 entries are free (Spec. 6.2, 11.6).
-     - ``make rates`` test_rate_one_queue_per_port: not yet run.
+     - ``make rates``: ``test_rate_one_queue_per_port`` and ``test_rate_one_queue_256`` (17 descriptors per message over 17 linked tables) hold 122.91 MB/s on every port with every frame interval at line rate, once the 4 KB read window was added (rate run record).
    * - S1
      - serious
      - After a fence, a new message that starts at the old PSN is discarded by the peer as a duplicate and reported done, and one that continues the PSN waits for a frame that can no longer be replayed.
      - Generation in every data frame and ACK, opened at the first START after a fence, queue error or reset, with the PSN restarting at 0 (Spec. 7.6).
-     - ``tests/rtl/desc`` fence_and_restart, ``tests/rtl/xport`` generation_restarts_psn and the link protocol model pass; top-level ``test_fence_then_start_new_generation`` fails (listed).
+     - ``tests/rtl/desc`` fence_and_restart, ``tests/rtl/xport`` generation_restarts_psn, the link protocol model, top-level ``test_fence_then_start_new_generation`` and ``test_board_reset_clears_generation`` (pass).
    * - S2
      - serious
      - A repeated cumulative ACK during a replay posts done while replay reads are still outstanding, and software may already have reused the buffers.
      - An ACK cancels the replay of the frames it covers, and done waits for every read already issued (Spec. 7.5).
-     - Link protocol model and its broken variant, reference-model test test_late_ack_during_replay_waits_for_its_reads. Not built in the RTL (listed).
+     - Link protocol model and its broken variant, reference-model test test_late_ack_during_replay_waits_for_its_reads, ``tests/rtl/desc`` replay tests, top-level ``test_replay_ack_during_replay`` (pass). Reads count as returned when their slot retires, later than the rule needs (Spec. 7.5). The top-level check of early status is weak: in the passing run the entries came 36 µs after the last read.
    * - S3
      - serious
      - Replay from the work-request header never reaches a frame lost late in a 100 MB message before the timer expires again.
      - A replay point per frame, and a replay resumes at the oldest unacknowledged frame (Spec. 7.5).
-     - Reference-model go-back-N tests and the protocol model's broken variant. Not built in the RTL (listed).
+     - Reference-model go-back-N tests, the protocol model's broken variant, ``tests/rtl/desc`` replay tests, top-level ``test_replay_nak_mid_message``, ``test_replay_timeout``, ``test_replay_lost_first_frame`` and ``test_replay_retry_limit`` (pass).
    * - S4
      - minor
      - A replay that follows a table link again meets the walker's checkpoint and is reported as a chain loop.
      - The walker's checkpoint, power and hop count are saved with each replay point and restored (Spec. 5.3, 7.5).
-     - Not built in the RTL (listed); the reference model replays stored frame plans, so its test passes trivially.
+     - ``tests/rtl/desc`` replay across a table link and top-level ``test_replay_across_table_link`` (pass, no CHAIN_LOOP). The reference model replays stored frame plans, so its own test passes trivially.
    * - S5
      - serious
      - A corrupted completion header names a complete slot, and its data is retired and sent with a good FCS before the packet's CRC fails.
      - The RX FIFO releases a packet only after its CRC has passed (Spec. 4.6).
-     - ``tests/rtl/hlink`` smoke test (a bad-CRC packet never reaches the router) and the protocol model's CRC variant pass; the hlink planted fault commit_bad_crc is no longer caught, and top-level ``test_corrupt_completion_never_sent`` fails (both listed).
+     - ``tests/rtl/hlink`` smoke test, which counts commits and rewinds at the RX FIFO write side and catches the mutant commit_bad_crc, the protocol model's CRC variant, and top-level ``test_corrupt_completion_never_sent`` (pass).
    * - S6
      - minor
      - A third START while one is pending either replaces the pending window or is ignored, and posted work is lost without an error.
      - The pending doorbell captures the whole window. A further START is rejected and reported (Spec. 8.4).
      - Top-level ``test_third_start_rejected`` and ``tests/rtl/desc`` start_pending_reject pass.
+
+2 Cases found by tests and runs
+===============================
+
+The cases below were not found by a review. Tests and full runs showed them
+after the design was built, and each changed the design. The read window and
+the register tree for the link state change the architecture and have not
+yet had a review of their own.
+
+.. list-table:: Cases found after the review
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - T1
+     - serious
+     - After their STARTs the four ports request up to 1.8 GB/s against the link's 0.71 GB/s of payload, completions queue for up to 46 µs, and descriptor fetches wait behind them, so one frame interval stretches to 40 µs and line rate is missed.
+     - A 4 KB read window per port (Spec. 6.4, 11.5).
+     - ``make rates``: every promised test holds line rate with every interval at 33.32 µs (rate run record); ``tests/rtl/port`` split_tb checks the window.
+   * - T2
+     - serious
+     - A link down while the splitter holds the port's request grant leaves the grant held after the retrain, so the descriptor fetch never leaves and the port sends nothing more.
+     - The arbiter releases a grant whose side withdrew its request (Spec. 10.1).
+     - ``tests/rtl/port`` host_request_arbiter_tb (fails without the fix), top-level ``test_link_drop_mid_message`` (pass).
+   * - T3
+     - serious
+     - An abort stops the go-back-N timer, so an earlier lost frame with no later frame to reveal it is never replayed and the queue never drains.
+     - The timer keeps running for frames below the aborted PSN (Spec. 7.4).
+     - ``tests/rtl/xport`` abort_keeps_timer_for_earlier_frames and four further abort tests (pass); top-level ``test_replay_timer_after_abort`` (listed in the README while it fails).
+   * - T4
+     - serious
+     - ``link_down`` (2,032 loads) and the core reset (6,705 flip-flops) span the die and head the router's congestion, and no seed routes.
+     - A register per port for the link state and a core reset tree (Spec. 10.2).
+     - Full place and route records 3 and 4.

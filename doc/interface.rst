@@ -326,10 +326,11 @@ found at a descriptor inside a frame          the frame is held open until every
 CHAIN_LOOP or BAD_POINTER at a table link     reported after the linking descriptor's own transfer: a
                                               work request that ends there completes, one that goes on
                                               stops inside its frame or at a frame end as above
-``frame_done`` with an error code             the queue stops with that code; the work requests before
-(READ_ERROR, PARITY, RETRY_LIMIT)             the failed one still complete as their frames are
-                                              reported, the frames after it are never reported, and the
-                                              error entry goes to the failed work request's header
+``frame_done`` with an error code             the queue keeps serving replays of its earlier frames
+(READ_ERROR, PARITY, RETRY_LIMIT)             until they are acknowledged, then stops with that code;
+                                              the work requests before the failed one complete, the
+                                              frames after it are never reported, and the error entry
+                                              goes to the failed work request's header
 a ``frame_done`` error for an earlier work    replaces the code and the error entry position of an
 request, or an earlier frame of the same      earlier ``frame_done`` error
 one, reported later

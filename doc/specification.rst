@@ -1169,7 +1169,7 @@ segment_dest_mac         out   48
 segment_queue_pair       out   16
 segment_generation       out   8
 segment_replay_epoch     out   4
-segment_request_id       out   8      work request number in the queue, for completion tracking
+segment_request_id       out   8      frame label in the queue, given at the frame's first command
 response_valid           in    1      event
 response_consumed        in    13     bytes taken, 0 to 4,096
 response_frame_end       in    1      the frame ended with these bytes
@@ -1271,7 +1271,7 @@ Signal                   Dir   Width  Meaning
 =======================  ====  =====  ==========================================================
 frame_done_valid         out   1      event
 frame_done_queue         out   4
-frame_done_request_id    out   8
+frame_done_request_id    out   8      the frame's label, echoed
 frame_done_message_last  out   1      the frame ends its message
 frame_done_error         out   8      0, or the error code that stopped the queue
 =======================  ====  =====  ==========================================================

@@ -246,8 +246,7 @@ module desc_engine
     logic [6:0] r_frames       [0:15];
     logic [4:0] r_wr_done      [0:15];
     logic [7:0] r_next_request [0:15];
-    logic [7:0] r_first_live   [0:15];
-    logic [7:0] r_done_next    [0:15];  // oldest work request not yet reported done
+    logic [7:0] r_done_next    [0:15];  // label of the oldest frame not yet reported
     logic [7:0] r_generation   [0:15];
     logic [3:0] r_epoch        [0:15];
     logic [3:0] r_code         [0:15];
@@ -275,7 +274,6 @@ module desc_engine
             r_frames[q]       = 7'd0;
             r_wr_done[q]      = 5'd0;
             r_next_request[q] = 8'd0;
-            r_first_live[q]   = 8'd0;
             r_done_next[q]    = 8'd0;
             r_generation[q]   = 8'd0;
             r_epoch[q]        = 4'd0;
@@ -296,8 +294,9 @@ module desc_engine
     localparam int F_BACK_BUSY   = 5;
     localparam int F_BLOCKED     = 6;
     localparam int F_RUNNING     = 7;   // started and not yet ended or stopped
-    // stopped by a frame_done error: frames counts the work requests before the failed
-    // one still to be reported, and the error entry goes to that one's header
+    // A frame_done error is pending: frames counts the frames before the failed one still
+    // unacknowledged, the queue commands only frames of a replay, and it stops once the
+    // count reaches zero. The error entry goes to the failed work request's header.
     localparam int F_FRAME_ERROR = 8;
 
     logic [3:0] c_head, n_head;
@@ -311,7 +310,6 @@ module desc_engine
     logic [6:0] c_frames, n_frames;
     logic [4:0] c_wr_done, n_wr_done;
     logic [7:0] c_next_request, n_next_request;
-    logic [7:0] c_first_live, n_first_live;
     logic [7:0] c_done_next, n_done_next;
     logic [7:0] c_generation, n_generation;
     logic [3:0] c_epoch, n_epoch;
@@ -336,7 +334,6 @@ module desc_engine
     logic [6:0] f_frames;
     logic [4:0] f_wr_done;
     logic [7:0] f_next_request;
-    logic [7:0] f_first_live;
     logic [7:0] f_done_next;
     logic [7:0] f_generation;
     logic [3:0] f_epoch;
@@ -382,7 +379,6 @@ module desc_engine
             c_frames        <= n_frames;
             c_wr_done       <= n_wr_done;
             c_next_request  <= n_next_request;
-            c_first_live    <= n_first_live;
             c_done_next     <= n_done_next;
             c_generation    <= n_generation;
             c_epoch         <= n_epoch;
@@ -402,7 +398,6 @@ module desc_engine
             c_frames        <= load_bypass ? f_frames : r_frames[queue_next];
             c_wr_done       <= load_bypass ? f_wr_done : r_wr_done[queue_next];
             c_next_request  <= load_bypass ? f_next_request : r_next_request[queue_next];
-            c_first_live    <= load_bypass ? f_first_live : r_first_live[queue_next];
             c_done_next     <= load_bypass ? f_done_next : r_done_next[queue_next];
             c_generation    <= load_bypass ? f_generation : r_generation[queue_next];
             c_epoch         <= load_bypass ? f_epoch : r_epoch[queue_next];
@@ -426,7 +421,6 @@ module desc_engine
             r_frames[flag_queue]        <= f_frames;
             r_wr_done[flag_queue]       <= f_wr_done;
             r_next_request[flag_queue]  <= f_next_request;
-            r_first_live[flag_queue]    <= f_first_live;
             r_done_next[flag_queue]     <= f_done_next;
             r_generation[flag_queue]    <= f_generation;
             r_epoch[flag_queue]         <= f_epoch;
@@ -673,8 +667,9 @@ module desc_engine
 
     logic [16:4] done_entry;
     logic        done_ok_last;   // the frame ends its message without error
-    logic [6:0]  done_before;    // work requests of the queue before the frame's, unreported
-    logic        done_replace;   // the frame's error stops the queue or replaces its error
+    logic [6:0]  done_before;    // frames of the queue before this one, unreported
+    logic        done_replace;   // the frame's error becomes the queue's pending error
+    logic        done_last_wait; // the report is the last one a pending frame error waits for
 
     logic [7:0]  done_gap;
 
@@ -961,11 +956,15 @@ module desc_engine
     // not yet past the transport unit. A queue stopped by the transport unit needs no
     // epoch, since that unit drops the rest of the generation itself. A replay request
     // for the queue ends the hold without the error, which the replayed walk finds again.
-    assign filler_yield = state == S_FRAME_FILLER && error_pending && !queue_stopped &&
+    // A pending frame error lies before the frame in progress, so a descriptor error found
+    // in it is dropped and the frame only closed.
+    logic descriptor_error;
+    assign descriptor_error = error_pending && !queue_stopped && !c_flags[F_FRAME_ERROR];
+    assign filler_yield = state == S_FRAME_FILLER && descriptor_error &&
                           c_frames > 7'd1 && |(replay_wanted & queue_hot);
-    assign filler_hold = state == S_FRAME_FILLER && error_pending && !queue_stopped &&
+    assign filler_hold = state == S_FRAME_FILLER && descriptor_error &&
                          c_frames > 7'd1 && !filler_yield;
-    assign filler_drop = state == S_FRAME_FILLER && error_pending && !queue_stopped &&
+    assign filler_drop = state == S_FRAME_FILLER && descriptor_error &&
                          c_frames <= 7'd1;
 
     assign frame_here = frame_active && frame_queue == queue && state != S_FRAME_RELEASE;
@@ -1110,7 +1109,10 @@ module desc_engine
     logic [7:0] restore_span;
     logic       restore_fits;
 
-    assign restore_span = c_psn + {4'h0, c_behind} - restore_psn;
+    // Frames from the aborted one on are dropped by the transport unit, so a pending frame
+    // error commands again only the frames before it.
+    assign restore_span = c_flags[F_FRAME_ERROR] ? {1'b0, c_frames} :
+                                                   c_psn + {4'h0, c_behind} - restore_psn;
     assign restore_fits = !queue_stopped && restore_span != 8'd0 && restore_span <= 8'd8 &&
                           restore_span <= {1'b0, c_frames};
 
@@ -1201,7 +1203,6 @@ module desc_engine
         n_frames       = c_frames;
         n_wr_done      = c_wr_done;
         n_next_request = c_next_request;
-        n_first_live   = c_first_live;
         n_done_next    = c_done_next;
         n_generation   = c_generation;
         n_epoch        = c_epoch;
@@ -1237,39 +1238,38 @@ module desc_engine
                     // the generation is kept, and a queue that was running or pending
                     // reads STOPPED with code RESET, except after a board reset
                     n_next_request = 8'd0;
-                    n_first_live   = 8'd0;
                     n_done_next    = 8'd0;
                     n_epoch        = 4'd0;
                     n_code         = sweep_active && !board_sweep ? ERROR_RESET[3:0] :
                                                                     ERROR_NONE[3:0];
                     if (board_sweep) n_generation = 8'd0;
                 end else begin
-                    n_first_live = c_next_request;
                     n_done_next  = c_next_request;
                     if (|(fenced & queue_hot)) n_code = ERROR_LINK_DOWN[3:0];
                 end
             end
 
             // Frames behind an aborted or retry-limited one are never reported, the frames
-            // before it still are. The queue then waits for the work requests before the
-            // failed one, and an earlier failure reported later replaces the error.
+            // before it still are. The queue keeps serving replays until those are reported,
+            // and an earlier failure reported later replaces the error.
             S_DONE: begin
                 row_write = 1'b1;
                 if (done_live) begin
-                    if (done_ok_last) begin
-                        n_done_next = c_done_next + 8'd1;
-                        if (!c_flags[F_LOST]) n_wr_done = c_wr_done + 5'd1;
-                    end
-                    if (c_frames != 7'd0 && (!c_flags[F_FRAME_ERROR] || done_ok_last))
-                        n_frames = c_frames - 7'd1;
+                    if (done_entry[16:13] == 4'd0) n_done_next = c_done_next + 8'd1;
+                    if (done_ok_last && !c_flags[F_LOST]) n_wr_done = c_wr_done + 5'd1;
+                    // the transport unit reports nothing after an error, so only the frames
+                    // before it are still to come
+                    if (c_frames != 7'd0) n_frames = c_frames - 7'd1;
+                    if (done_entry[16:13] != 4'd0) n_frames = done_before;
+                    stop_code     = c_code;
+                    stop_consumer = 1'b1;
+                    stop_now      = done_last_wait && !queue_stopped;
                     if (done_replace) begin
-                        n_frames               = done_before;
                         n_code                 = done_entry[16:13];
                         n_flags[F_FRAME_ERROR] = 1'b1;
                         n_flags[F_ERROR_WRITE] = 1'b1;
-                        stop_now               = !queue_stopped;
+                        stop_now               = done_before == 7'd0 && !queue_stopped;
                         stop_code              = done_entry[16:13];
-                        stop_consumer          = 1'b1;
                     end
                 end
             end
@@ -1338,13 +1338,13 @@ module desc_engine
                 if (judged_code == ERROR_NONE[3:0] && is_header) begin
                     row_write        = 1'b1;
                     n_flags[F_IN_WR] = 1'b1;
-                    n_next_request   = c_next_request + 8'd1;
                 end
                 // A frame is counted at its first command, which always precedes its
                 // frame_done. A frame commanded again after a replay is counted already.
                 if (judged_code == ERROR_NONE[3:0] && !is_header && !frame_started) begin
-                    row_write = 1'b1;
-                    n_psn     = c_psn + 8'd1;
+                    row_write      = 1'b1;
+                    n_psn          = c_psn + 8'd1;
+                    n_next_request = c_next_request + 8'd1;
                     if (c_behind != 4'd0) n_behind = c_behind - 4'd1;
                     else                  n_frames = c_frames + 7'd1;
                 end
@@ -1386,7 +1386,7 @@ module desc_engine
             S_FRAME_RELEASE: begin
                 row_write     = 1'b1;
                 if (chain_ended && !error_pending) n_flags[F_RUNNING] = 1'b0;
-                stop_now      = error_pending;
+                stop_now      = error_pending && !c_flags[F_FRAME_ERROR];
                 stop_code     = error_code;
                 stop_consumer = 1'b1;
             end
@@ -1457,7 +1457,6 @@ module desc_engine
                 n_flags[F_LOST]        = 1'b0;
                 n_frames               = 7'd0;
                 n_wr_done              = 5'd0;
-                n_first_live           = c_next_request;
                 n_done_next            = c_next_request;
             end
 
@@ -1508,7 +1507,6 @@ module desc_engine
         f_frames        <= n_frames;
         f_wr_done       <= n_wr_done;
         f_next_request  <= n_next_request;
-        f_first_live    <= n_first_live;
         f_done_next     <= n_done_next;
         f_generation    <= n_generation;
         f_epoch         <= n_epoch;
@@ -1534,6 +1532,7 @@ module desc_engine
     assign busy_next     = f_ring_count != 5'd0 || f_frames != 7'd0 || f_flags[F_CLEANUP] ||
                            f_flags[F_BACK_BUSY];
     assign ready_next    = (f_frames < {3'b000, window_limit} || f_behind != 4'd0) &&
+                           (!f_flags[F_FRAME_ERROR] || f_behind != 4'd0) &&
                            (f_flags[F_IN_WR] || f_ring_count != 5'd16) &&
                            (f_filled >= 5'd2 ||
                             (f_filled == 5'd1 && (f_flags[F_IN_WR] || finished_next)) ||
@@ -2089,7 +2088,6 @@ module desc_engine
                         endcase
                     end
 
-                    // ids from before the last fence are older than first_live
                     S_DONE_CHECK: state <= S_DONE;
 
                     S_DONE: begin
@@ -2578,9 +2576,12 @@ module desc_engine
     always_ff @(posedge clk) begin
         // loaded in every idle cycle, so the last one before S_DISPATCH holds the job's entry
         if (state == S_IDLE) done_entry <= done_head[16:4];
-        if (state == S_DONE_CHECK) done_live <= done_entry[11:4] - c_first_live < 8'd128;
+        // Labels below the oldest unreported frame belong to frames from before the last
+        // fence or error, which are ignored.
         if (state == S_DONE_CHECK) begin
-            done_before  <= done_gap[6:0];
+            done_live      <= !done_gap[7];
+            done_last_wait <= c_flags[F_FRAME_ERROR] && c_frames == 7'd1;
+            done_before    <= done_gap[6:0];
             done_replace <= done_entry[16:13] != 4'd0 &&
                             (!queue_stopped || (c_flags[F_FRAME_ERROR] && done_gap <= {1'b0, c_frames}));
         end
@@ -2712,7 +2713,6 @@ module desc_engine
             endcase
         end
         if (state == S_FRAME_LOAD && step == 5'd0) begin
-            segment_request_id   <= c_next_request - 8'd1;
             segment_generation   <= c_generation;
             segment_replay_epoch <= c_epoch;
         end
@@ -2733,9 +2733,8 @@ module desc_engine
         if (state == S_FRAME_CHECK) begin
             if (judged_code != ERROR_NONE[3:0]) begin
                 error_id <= descriptor_id;
-            end else if (is_header) begin
-                segment_request_id     <= c_next_request;
-            end else begin
+            end else if (!is_header) begin
+                if (!frame_started) segment_request_id <= c_next_request;
                 segment_address <= source + {36'h0, segment_offset};
                 segment_length  <= length - segment_offset;
             end

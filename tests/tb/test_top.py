@@ -1202,11 +1202,16 @@ async def test_replay_timer_after_abort(dut):
 
         # No NAK can come, so only the timer replays PSN 0, and nothing of the queue is
         # written before the replayed copy has reached the peer.
-        ends = [frame.time_ns for frame in harness.monitors[port].frames
-                if frame_key(frame.data) and frame_key(frame.data)[0] == 16 * port
-                and frame_key(frame.data)[2] == 0]
+        copies = [frame for frame in harness.monitors[port].frames
+                  if frame_key(frame.data) and frame_key(frame.data)[0] == 16 * port
+                  and frame_key(frame.data)[2] == 0]
+        ends = [frame.time_ns for frame in copies]
         dut._log.info("port %d PSN 0 copies end at %s ns", port, ends)
-        for problem in replay_delay_problems(ends, timeout_ns, 40_000):
+
+        # The timer starts when the first copy has been sent, and the replayed copy is
+        # read again and sent whole, so its own wire time adds to the 40 us of reads.
+        late_ns = 40_000 + (wire_ns(copies[0]) if copies else 0)
+        for problem in replay_delay_problems(ends, timeout_ns, late_ns):
             harness.error(f"port {port} queue 0 PSN 0: {problem}")
         addresses = {address for kind, address, value, queue in
                      expectation.adapter.ports[port].host_writes}

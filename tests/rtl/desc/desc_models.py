@@ -250,6 +250,12 @@ class Environment:
         self.ack_delay = 40
         self.timer = 4000
         self.open_commands = {}
+        # work request of each frame label, counted from the unit's accepted headers
+        self.work_next = {}
+        self.work_of_label = {}
+        self.label_high = {}
+        self.report_cycles = []
+        self.aborted = []
         self.delivered = {}
         self.replays = []
         self.gbn_pending = False
@@ -409,10 +415,17 @@ class Environment:
         dut = self.dut
         respond_at = None
         response = None
+        engine = dut.port0.engine
         while True:
             await FallingEdge(dut.clk)
             dut.response_valid.value = 0
             dut.read_issued_valid.value = 0
+            if value(dut.reset):
+                self.work_next.clear()
+                self.work_of_label.clear()
+            elif value(engine.header_taken):
+                h = value(engine.frame_queue)
+                self.work_next[h] = self.work_next.get(h, 0) + 1
             if respond_at is not None and self.cycle >= respond_at:
                 dut.response_valid.value = 1
                 dut.response_consumed.value = response[0]
@@ -426,10 +439,21 @@ class Environment:
                 length = value(dut.segment_length)
                 offset = value(dut.segment_message_offset)
                 total = value(dut.segment_message_length)
-                request_id = value(dut.segment_request_id)
+                label = value(dut.segment_request_id)
                 epoch = value(dut.segment_replay_epoch)
                 generation = value(dut.segment_generation)
                 self.commands[q].append((address, length, offset, total))
+                # A frame commanded again after a replay keeps its label and work request,
+                # and the unit resumes numbering after it.
+                labels = self.work_of_label.setdefault(q, {})
+                if q not in self.open_frames:
+                    high = self.label_high.get(q)
+                    if label in labels and high is not None and (high - label) % 256 < 16:
+                        self.work_next[q] = labels[label] + 1
+                    else:
+                        labels[label] = self.work_next.get(q, 0) - 1
+                        self.label_high[q] = label
+                request_id = labels[label]
                 dut.read_issued_valid.value = 1
                 dut.read_issued_queue.value = q
                 self.data_reads.append({"queue": q, "request_id": request_id,
@@ -450,13 +474,14 @@ class Environment:
                     number = self.frame_numbers.get(q, 0)
                     self.frame_numbers[q] = number + 1
                     code = self.frame_errors.get(q, {}).get(number, 0)
-                    frame = {"queue": q, "request_id": request_id, "number": number,
+                    frame = {"queue": q, "request_id": request_id, "label": label,
+                             "number": number,
                              "last": offset + take == total,
                              "epoch": self.open_frames.pop(q),
                              "generation": generation, "error": code,
                              "commands": self.open_commands.pop(q),
                              "due": self.cycle + self.random.randint(*self.frame_delay)}
-                    if code in (READ_ERROR, PARITY):
+                    if code in (READ_ERROR, PARITY) and not self.gbn:
                         frame["due"] = self.cycle + 2
                         self.frames.insert(0, frame)
                     else:
@@ -506,7 +531,7 @@ class Environment:
                         frame["number"] if stop is None else min(stop, frame["number"])
                 dut.frame_done_valid.value = 1
                 dut.frame_done_queue.value = q
-                dut.frame_done_request_id.value = frame["request_id"]
+                dut.frame_done_request_id.value = frame["label"]
                 dut.frame_done_message_last.value = int(frame["last"])
                 dut.frame_done_error.value = error
                 self.frame_done.append((q, frame["request_id"], frame["last"], error))
@@ -568,6 +593,19 @@ class Environment:
                 elif s["skip"]:
                     s["skip"] -= 1
                     self.dropped.append(frame)
+                elif s.get("closed") is not None and s["oldest"] + s["next"] >= s["closed"]:
+                    self.dropped.append(frame)
+                elif frame["error"] in (READ_ERROR, PARITY):
+                    # an abort closes the queue at its PSN and is reported at once, and
+                    # the frames below it keep their timer
+                    psn = s["oldest"] + s["next"]
+                    s["next"] += 1
+                    s["closed"] = psn
+                    s["high"] = min(s["high"], psn - s["oldest"])
+                    if not s["high"]:
+                        s["deadline"] = None
+                    self.aborted.append((self.cycle, q, psn))
+                    reports.insert(0, dict(frame, report_error=frame["error"]))
                 else:
                     psn = s["oldest"] + s["next"]
                     s["next"] += 1
@@ -623,10 +661,12 @@ class Environment:
                 frame = reports.pop(0)
                 dut.frame_done_valid.value = 1
                 dut.frame_done_queue.value = frame["queue"]
-                dut.frame_done_request_id.value = frame["request_id"]
+                error = frame.get("report_error", 0)
+                dut.frame_done_request_id.value = frame["label"]
                 dut.frame_done_message_last.value = int(frame["last"])
-                dut.frame_done_error.value = 0
-                self.frame_done.append((frame["queue"], frame["request_id"], frame["last"], 0))
+                dut.frame_done_error.value = error
+                self.frame_done.append((frame["queue"], frame["request_id"], frame["last"], error))
+                self.report_cycles.append((self.cycle, frame["queue"], frame["number"], error))
 
     async def management(self):
         # MDIO and flash registers: reads return the address, offset 0x7C refuses access

@@ -977,3 +977,52 @@ async def replay_during_error_hold(dut):
                                          0x1000 + q), [(hex(a), hex(d)) for a, d in got_writes]
     status = await env.queue_status(q)
     assert status["stopped"] == 1 and status["code"] == ZERO_LENGTH, status
+
+
+@cocotb.test()
+async def frame_error_after_lost_frame(dut):
+    """A READ_ERROR in the second frame of a message while its first frame is lost and no
+    frame follows: the timer's replay is served, the lost frame is sent again, and only
+    then are the error entry and interrupt written."""
+    env = replay_environment(dut, 181)
+    await env.begin()
+    q = 6
+    base = table_address(q, 0)
+    descs = work_request(env, 1000, 0, sizes=[1000])
+    descs += work_request(env, 6000, len(descs), sizes=[3000, 3000])
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, len(descs) - 1, 0b01)
+    assert walk["error"] is None and len(walk["work_requests"]) == 2
+    # frames: 0 completes the first work request, 1 is lost once, 2 aborts
+    env.lose = {(q, 1)}
+    env.frame_errors[q] = {2: READ_ERROR}
+    await start_plan(env, q, [(base, 0, len(descs) - 1)], 0, len(descs) - 1, 0b01)
+    await env.wait_quiet()
+    assert env.protocol_errors == 0
+    assert [psn for _, queue, psn in env.aborted if queue == q] == [2], env.aborted
+    assert [psn for _, queue, psn in env.replays if queue == q] == [1], env.replays
+
+    # the peer gets the first message and the first frame of the second, each once
+    delivered = [(f["request_id"], f["commands"][0][2]) for f in env.delivered.get(q, [])]
+    assert delivered == [(0, 0), (1, 0)], delivered
+    assert env.commands[q][:len(walk["commands"])] == walk["commands"]
+
+    failed = walk["work_requests"][1]
+    header = failed["descs"][0]
+    base_h, index, desc_id, ctl, _ = header
+    assert env.completed(q, 0, 2) == {0}
+    lo = TABLE_REGION + q * 0x100_0000
+    got = env.writes_in(lo, lo + 0x100_0000, extra=(interrupt_address(q),))
+    expect = expected_writes(walk["work_requests"], {0}, (READ_ERROR, base_h, index, desc_id,
+                             ctl, False), interrupt_address(q), 0x1000 + q)
+    assert got == expect, [(hex(a), hex(d)) for a, d in got]
+
+    # nothing of the failed work request is written before the replayed copy is reported
+    replayed = [cycle for cycle, queue, number, error in env.report_cycles
+                if queue == q and number == 3 and error == 0]
+    assert replayed, f"the replayed frame was never reported: {env.report_cycles}"
+    late = [(hex(a), cycle) for a, d, cycle in env.writes
+            if (a == base_h + 4 * index or a == interrupt_address(q)) and cycle < replayed[0]]
+    assert not late, f"written before the replayed frame at {replayed[0]}: {late}"
+    status = await env.queue_status(q)
+    assert status["stopped"] == 1 and status["code"] == READ_ERROR, status

@@ -250,3 +250,32 @@ Neither final path runs through the replay logic. The 91.28 MHz of the first row
 from the first version of the moderation unit (Section 6).
 
 Not checked: seeds 3 to 5, hold, and the routes to the other units of the port.
+
+## 8 Frame errors in queue order
+
+A READ_ERROR or PARITY report from the transport unit used to stop its queue at once. The
+queue then refused the replay of an earlier frame that was still unacknowledged, and it
+wrote the error entry while that frame was lost. The engine now labels every frame at its
+first command instead of every work request at its header, so an error report names its
+frame, and the frames before it still to be acknowledged are counted exactly. The queue
+keeps running while that count is above zero, commands only frames of a replay, and stops
+when the last of them is reported. The liveness check of a report now compares its label
+with the oldest unreported frame, so the separate row of the first live label was removed.
+The unit was synthesized and placed as in Section 7, from copies of the trees before and
+after the change, with `--placer static`. Reports are in `build/readerr-s2/`.
+
+The table gives the figures from synthesis and the last post-route Fmax line of each seed.
+
+| Tree | LUT4 | CCU2C | DPR16X4 | FF | Seed 1 | Seed 2 |
+|------|------|-------|---------|----|--------|--------|
+| before | 5,694 | 530 | 109 | 3,957 | 127.76 MHz | 129.65 MHz |
+| after | 5,694 | 523 | 107 | 3,942 | 131.22 MHz | 130.79 MHz |
+
+```
+after, seed 1: 2.68 ns logic, 4.94 ns routing, engine.c_psn -> engine.restore_ok
+after, seed 2: 1.84 ns logic, 5.81 ns routing, queue_running_any -> engine.entry_wanted
+```
+
+The worst path of seed 1 now runs through the replay span, which chooses the count of
+frames before a pending error. Seeds 3 to 5, hold and the routes to the other units of the
+port were not checked.

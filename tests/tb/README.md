@@ -119,7 +119,7 @@ started.
 | `test_replay_ack_during_replay` | the peer holds back every ACK of a six-frame message until the timer has started a replay, then returns the cumulative ACK: PSNs 2 to 5 are never sent again, and no status entry comes before a read of the message could have returned (S2) |
 | `test_replay_lost_first_frame` | the first frame of the second message lost: the replay restarts at that message's header (S3) |
 | `test_replay_retry_limit` | a frame that never arrives is sent eight times, then the queue stops with RETRY_LIMIT, its entry at the header of the work request and the interrupt after it, while the other queue finishes |
-| `test_replay_timer_after_abort` | an error inside a frame while the frame before it is lost and none follows: LENGTH_MISMATCH after a one-frame message on port 0, READ_ERROR in the second frame of a message on port 1. The go-back-N timer (GBN_TIMEOUT 100) replays PSN 0 once, between 0.95 of the timeout and the timeout plus 40 µs after its first copy. Nothing of the queue is written before the replayed copy has ended, and then come the status of the replayed message on port 0, the error entry and the interrupt (S3) |
+| `test_replay_timer_after_abort` | an error inside a frame while the frame before it is lost and none follows: LENGTH_MISMATCH after a one-frame message on port 0, READ_ERROR in the second frame of a message on port 1. The go-back-N timer (GBN_TIMEOUT 100) replays PSN 0 once, between 0.95 of the timeout and the timeout plus 40 µs and the frame's own wire time after its first copy. Nothing of the queue is written before the replayed copy has ended, and then come the status of the replayed message on port 0, the error entry and the interrupt (S3) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_one_queue_per_port` | the same with one queue of 128 messages per port, over nine linked tables (R8) |
 | `test_rate_one_queue_256` | one queue of 128 messages per port with every segment 256 bytes long, 17 descriptors per message, over seventeen linked tables (R8) |

@@ -21,9 +21,9 @@ The runner prints `N passed, N failed` and exits non-zero when a test fails. The
 |---|---|
 | host memory | sparse bytes, descriptor tables written by the tests |
 | completion router | serves every MRD after a random delay, cut into pieces at random points or at 64-byte boundaries, pieces of all tags in random order, 16-byte writes at host alignment, drops pieces of an old link epoch, error status for configured address ranges |
-| splitter | takes each segment command, consumes up to the frame end, answers after 1 to 6 cycles |
+| splitter | takes each segment command, consumes up to the frame end, answers after 1 to 6 cycles; it numbers work requests by the headers the unit accepts and maps each frame label to one, so that the checks are made per work request |
 | transport | reports every frame after a delay, drops it unreported when the queue's replay epoch moved on, and checks that no queue has more than WINDOW frames outstanding; planted frame errors report READ_ERROR or PARITY at once and RETRY_LIMIT when the frame is the oldest, and drop the queue's later frames |
-| go-back-N transport (replay tests) | gives PSNs as the transport unit does (oldest unacknowledged plus an offset, a skip count for frames acknowledged during a replay, stale epochs dropped), a peer that loses chosen PSNs once, NAKs a gap once and ACKs in order, ACKs lost until one late cumulative ACK, a timer, and replay requests with the oldest unacknowledged PSN |
+| go-back-N transport (replay tests) | gives PSNs as the transport unit does (oldest unacknowledged plus an offset, a skip count for frames acknowledged during a replay, stale epochs dropped), a peer that loses chosen PSNs once, NAKs a gap once and ACKs in order, ACKs lost until one late cumulative ACK, a timer, and replay requests with the oldest unacknowledged PSN; a READ_ERROR or PARITY frame is reported at once and closes the queue at its PSN, later frames are dropped and earlier ones keep their timer |
 | data reads | one read per segment command, returned in issue order after a fixed delay, on the unit's read inputs |
 | management and counter units | answer forwarded register accesses after 40 and 6 cycles, reads return a pattern with the offset, one offset is refused |
 | reference walk | replays the chain walk of one START in Python, Brent's method included, and gives the segment commands, work requests and error |
@@ -57,6 +57,7 @@ frame), checks that every descriptor read stays within one
 | replay_ack_during_replay | the ACKs of a queue are lost until a cumulative ACK that arrives while the timer's replay is commanding frames again; the covered copies are dropped, and no status entry is written while a read issued for its work request is out |
 | replay_first_frame | the first frame of the second message is lost; the replay fetches from its first gather, never the header |
 | replay_during_error_hold | the last frame of a message is lost while a descriptor error holds the next frame open; the replay ends the hold, sends the lost frame again, and the queue then stops at the error |
+| frame_error_after_lost_frame | READ_ERROR in the second frame of a message while its first frame is lost and nothing follows; the timer's replay sends the lost frame again, and the error entry and interrupt are written only after it is reported |
 
 Each test begins with a board reset, which asserts the core reset and the unit's
 `board_reset` input together, so the rows that a core reset keeps are cleared by the unit itself.
@@ -92,6 +93,8 @@ below was planted in a copy and caught.
 | a work request ending in a replayed frame pushes its record again | replay_mid_message (queue never goes idle) |
 | status written without waiting for the reads issued before the last report | replay_ack_during_replay |
 | a replay request does not end a held error frame | replay_during_error_hold (queue never goes idle) |
+| frame error stops the queue at once, before the earlier frames of its own message are acknowledged (the unit before frame labels) | frame_error_after_lost_frame (the replay is refused, queue never goes idle) |
+| replay during a pending frame error restores the whole span up to the highest frame commanded | frame_error_after_lost_frame |
 
 A first version of the Brent fault changed only the state transition after the comparison;
 the loop was still reported, so it was not a fault and was replaced by the one above.
