@@ -34,41 +34,26 @@ module host_request_arbiter (
     // ------------------------------------------------------------------------
     // Grant
     // ------------------------------------------------------------------------
-    // The grant moves only after a transfer or while the granted side is idle,
-    // so the output never changes under a stalled valid.
-    logic grant_split;
-    logic last_was_split;
+    // The grant is a flop, so neither side's ready depends on the other side's
+    // valid, and the splitter and the descriptor unit, which are placed apart,
+    // share no combinational path through here. It moves only after a transfer
+    // or while the granted side is idle, so the output never changes under a
+    // stalled valid, and a side that withdraws its request at a link down
+    // leaves nothing behind. A side that turns valid while the other holds an
+    // idle grant waits one cycle.
+    logic select_split;
+    logic own_valid;
+    logic other_valid;
 
-    always_comb begin
-        if (desc_valid && split_valid) grant_split = !last_was_split;
-        else                           grant_split = split_valid;
-    end
-
-    logic held;
-    logic held_split;
+    assign own_valid   = select_split ? split_valid : desc_valid;
+    assign other_valid = select_split ? desc_valid  : split_valid;
 
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            held           <= 1'b0;
-            held_split     <= 1'b0;
-            last_was_split <= 1'b0;
-        end else begin
-            if (host_request_valid && host_request_ready) begin
-                held           <= 1'b0;
-                last_was_split <= held ? held_split : grant_split;
-            end else if (host_request_valid && !held) begin
-                held       <= 1'b1;
-                held_split <= grant_split;
-            end else if (!host_request_valid) begin
-                // Both sides withdraw a waiting request at a link down, so a grant held
-                // for a side that went idle is released.
-                held <= 1'b0;
-            end
-        end
+        if (reset)
+            select_split <= 1'b0;
+        else if ((own_valid && host_request_ready || !own_valid) && other_valid)
+            select_split <= !select_split;
     end
-
-    logic select_split;
-    assign select_split = held ? held_split : grant_split;
 
     // ------------------------------------------------------------------------
     // Output multiplexer

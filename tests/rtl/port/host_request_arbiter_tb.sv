@@ -58,7 +58,7 @@ module host_request_arbiter_tb;
     int          cycle;
     int          errors;
     int          fences;
-    int          withdrawn_held;
+    int          withdrawn_waiting;
     int          taken      [0:1];
     int          wait_count [0:1];
     logic [10:0] sequence_number [0:1];
@@ -79,7 +79,7 @@ module host_request_arbiter_tb;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         errors         = 0;
         fences         = 0;
-        withdrawn_held = 0;
+        withdrawn_waiting = 0;
         for (int s = 0; s < 2; s++) begin
             taken[s]           = 0;
             wait_count[s]      = 0;
@@ -103,7 +103,7 @@ module host_request_arbiter_tb;
             fence = $urandom % 300 == 0;
             if (fence) begin
                 fences++;
-                if (dut.held && source_valid[dut.held_split]) withdrawn_held++;
+                if (was_stalled) withdrawn_waiting++;
                 for (int s = 0; s < 2; s++) begin
                     if (source_valid[s]) sequence_number[s] = sequence_number[s] + 11'd1;
                     source_valid[s] = 1'b0;
@@ -173,10 +173,10 @@ module host_request_arbiter_tb;
             end
         end
 
-        $display("host_request_arbiter_tb: %0d descriptor and %0d splitter requests, %0d fences, %0d with a held request withdrawn",
-                 taken[0], taken[1], fences, withdrawn_held);
-        if (withdrawn_held == 0) begin
-            $display("FAIL no fence withdrew a held request");
+        $display("host_request_arbiter_tb: %0d descriptor and %0d splitter requests, %0d fences, %0d with a waiting request withdrawn",
+                 taken[0], taken[1], fences, withdrawn_waiting);
+        if (withdrawn_waiting == 0) begin
+            $display("FAIL no fence withdrew a waiting request");
             errors++;
         end
         if (errors == 0) begin
