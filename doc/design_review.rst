@@ -122,8 +122,8 @@ yet had a review of their own.
    * - T2
      - serious
      - A link down while the splitter holds the port's request grant leaves the grant held after the retrain, so the descriptor fetch never leaves and the port sends nothing more.
-     - The arbiter releases a grant whose side withdrew its request (Spec. 10.1).
-     - ``tests/rtl/port`` host_request_arbiter_tb (fails without the fix), top-level ``test_link_drop_mid_message`` (pass).
+     - The arbiter keeps no held grant: its grant is a flop that moves after a transfer or while the granted side is idle (Spec. 10.1), which also takes the arbiter off the worst core_clk path of the fourth full run.
+     - ``tests/rtl/port`` host_request_arbiter_tb (failed on the first arbiter, and fails on a grant that moves under a stalled request or never alternates), top-level ``test_link_drop_mid_message`` (pass).
    * - T3
      - serious
      - An abort stops the go-back-N timer, so an earlier lost frame with no later frame to reveal it is never replayed and the queue never drains.
@@ -133,4 +133,4 @@ yet had a review of their own.
      - serious
      - ``link_down`` (2,032 loads) and the core reset (6,705 flip-flops) span the die and head the router's congestion, and no seed routes.
      - A register per port for the link state and a core reset tree (Spec. 10.2).
-     - Full place and route records 3 and 4.
+     - Full place and route records 3 and 4: no seed routed before, every seed routed after.

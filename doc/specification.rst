@@ -1065,6 +1065,13 @@ host_request_data     in    32     MWR data
 withdraws its pending request when it fences. This is an exception to the
 stream rule of Section 10.1.
 
+Inside a port the descriptor unit's and the splitter's requests meet in an
+arbiter whose grant is a flop. The grant moves after a transfer, or while
+the granted side is idle, to the other side if it is waiting, so the two
+alternate under load and neither side's ready depends on the other side's
+valid. A two-entry register slice, emptied while the link is down, then
+registers both valid and ready at the port's boundary.
+
 The link state is broadcast to every port: ``link_up``, ``link_epoch[2:0]``
 and ``link_down`` (a one-cycle event at the start of every link down). Each
 port takes the three through a register of its own, because their fan-out
