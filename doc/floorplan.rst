@@ -1,0 +1,81 @@
+.. ============================================================================
+.. floorplan.rst : floorplan of the adapter on the LFE5U-85F
+.. ============================================================================
+
+=========
+Floorplan
+=========
+
+1 Placement
+===========
+
+The design is placed by nextpnr-ecp5's static placer without region
+constraints. The pin plan fixes where each interface meets the fabric, and
+the placer arranges the units around those edges. The device is 126 tiles
+wide (x, left to right) and 95 tiles high (y, top to bottom), with block RAM
+rows at y = 22, 46, 70 and 82.
+
+The interfaces are fixed at the edges as given in the following table
+(pin and bank plan, Section 1).
+
+==========================  ==========  ======================
+Interface                   Side, bank  Tiles
+==========================  ==========  ======================
+Link receive                left, 6     x = 0, y = 47 to 92
+Link transmit and sideband  right, 2    x = 126, y = 17 to 44
+RGMII ports 0 and 1         left, 7     x = 0, y = 11 to 47
+RGMII ports 2 and 3         right, 3    x = 126, y = 47 to 92
+Reference clock and LEDs    top, 1      y = 0
+Configuration flash         bottom, 8   y = 95
+==========================  ==========  ======================
+
+The following table gives where each unit was placed in seed 3 of the
+fourth full run (commit 931b91d), as the range that holds the middle 80 %
+of its cells in each direction and the median.
+
+=====================  =======  ===================  ===================
+Unit                   Cells    x, median            y, median
+=====================  =======  ===================  ===================
+Port 0                 21,447   20 to 79, 47         8 to 43, 27
+Port 1                 21,908   5 to 113, 75         4 to 45, 20
+Port 2                 22,384   56 to 120, 104       41 to 88, 57
+Port 3                 23,012   31 to 98, 69         57 to 90, 77
+Link receive side      3,445    2 to 14, 6           60 to 89, 72
+Link transmit side     2,480    78 to 123, 118       28 to 44, 37
+Completion router      1,982    11 to 22, 17         63 to 77, 71
+Register bus           981      26 to 88, 50         42 to 71, 49
+Counters               3,784    26 to 40, 33         32 to 74, 63
+Management and flash   1,306    12 to 24, 17         79 to 92, 87
+=====================  =======  ===================  ===================
+
+The link's receive side and the completion router sit at the left edge next
+to the receive pins, and the transmit side at the right edge next to its
+pins. Ports 0 and 1 share the upper half of the die and ports 2 and 3 the
+lower half, and port 1 spreads across its whole width. The completion
+router's write bus therefore reaches ports 2 and 3 across the lower half
+and ports 0 and 1 across the middle of the die.
+
+2 Paths across the die
+======================
+
+Every signal that a unit sends to units in other parts of the die leaves a
+flop and arrives at a flop, with at most a gate or two on the way, as listed
+in the following table.
+
+===============================  ==========================================================
+Path                             Stage
+===============================  ==========================================================
+Host requests, port to link      two-entry register slice at each port (Section 10.2)
+Request arbiter, inside a port   grant held in a flop, so neither ready depends on a valid
+Link state to the ports          one register per port (Section 10.2)
+Core reset                       one register per port and one for the shared units
+QUEUE_STATUS index               one register per port, with a wait state in the register
+                                 bus
+QUEUE_STATUS word                registered at the port and again in the register bus
+===============================  ==========================================================
+
+No region constraint is used yet. The fourth full run's worst paths on seeds
+1 and 3 crossed between a port's splitter and its descriptor unit, and the
+worst path on seed 2 lay inside one descriptor engine spread over 40 tiles,
+so a region per port is the next step if the registered arbiter grant does
+not close core_clk.
