@@ -14,6 +14,7 @@ them through its RGMII PHY from a 93.75 MHz core.
 | `doc/interface.rst` | top-level ports, registers, and the outcome where requests meet |
 | `doc/mgmt_registers.rst`, `doc/counter_registers.rst` | management and counter register regions |
 | `doc/pinout.rst`, `doc/pinout_table.rst` | pin and bank plan |
+| `doc/floorplan.rst` | where the units are placed and the register stages on paths across the die |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/protocol_models.rst` | Murphi models of the link and ROB protocols |
 | `runs/` | records of the runs that decided something |
@@ -57,10 +58,12 @@ changes.
 
 ## Status
 
-The timing and utilization figures below come from the full runs recorded
-in `runs/full-pnr-1` (commit 2adb27a) and `runs/full-pnr-2` (commit
-8e54275), and the unit figures from the out-of-context records named in
-the table. Test results are those of the commit that carries this README.
+Test results are those of commit 478d2ac unless a row names another.
+Commit be0dec1 after it changes only the request arbiter, and on it the
+arbiter testbench, `make -C tests/tb short` and the 37 directed tests were
+run again and passed. The full-chip figures come from the runs recorded in
+`runs/full-pnr-1` to `runs/full-pnr-4`, each of which names its commit, and
+the unit figures from the out-of-context records named in the table.
 
 ### Met
 
@@ -68,24 +71,29 @@ the table. Test results are those of the commit that carries this README.
 |---|---|
 | Specification of every interface, format, rule and margin | `doc/specification.rst` |
 | Pin and bank plan, 113 pins, checked against the Trellis database | `make pins`, `doc/pinout.rst` |
-| Every unit of the requirements built at full size: host link, register bus, four descriptor units, splitters, ROBs, packers and transport units with go-back-N, MAC and RGMII, counters, management and flash | `rtl/` |
+| Every unit of the requirements built at full size: host link, register bus, four descriptor units with replay points and interrupt moderation, splitters with a 4 KB read window, ROBs, packers, transport units with go-back-N, MAC and RGMII, counters, management and flash | `rtl/` |
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
-| Reference model bit-exact for splitter, ROB and packer, with host and peer models, 2,330 unit tests | `make unit` (CI) |
-| Both protocol models finish within five minutes with no error, and each of 15 broken variants fails | `make model`, `runs/model-checking.md` |
-| Four planted faults (two RTL, one LPF, one SDC) caught | `make planted` (CI) |
-| ROB in 16 PDPW16KD per port (review R7); design fits the device: 54,760 LUT4, 122 EBR | `make synth` (CI), `runs/full-pnr-2` |
-| Link clocks, Ethernet clocks and clk_ref meet their targets in the full chip on every routed seed; every clock crossing routes within the faster period | `runs/full-pnr-1`, `runs/full-pnr-2` |
-| Unit timing out of context a third above the clock: rob 149.5, pack 212, split 173, router 162.6, desc 137.5, regbus 144, xport core 143, counters 136 MHz against 125; link domains 202 to 212 MHz against 200 | `runs/*-ooc.md` |
+| Every directed top-level test passes: 37 of 37, covering errors, fences, resets of each clock domain in mid-traffic, replay, moderation, flash, MDIO and counters | `make -C tests/tb all`, run as four groups of tests |
+| Full-length rate runs: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs), with all 16 queues, with one queue per port, and with 256-byte segments over 17 linked tables, under a 10 µs round trip; 128 and 64-byte segments measured at 122.64 to 122.91 MB/s | `make rates`, `runs/rates-1.md` |
+| Line coverage of the RTL by the directed tests: 94.2 % against 90 % | `make -C tests/tb coverage`, run as four groups and merged |
+| Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
 | Four-state run from reset shows no unknown output | `make -C tests/tb fourstate` |
+| Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,395 unit tests | `make unit` (CI) |
+| Both protocol models finish within five minutes with no error, and each of 15 broken variants fails | `make model`, `runs/model-checking.md` (an earlier commit) |
+| Four planted faults (two RTL, one LPF, one SDC) caught | `make planted` (CI) |
+| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 62,081 LUT4 (74 %), 39,374 flip-flops, 138 EBR (66 %) | `make synth` (CI) |
+| Unit timing out of context a third above the clock: rob 165.2, pack 212, split 188.4, router 162.6, desc 131.2 and 130.8 (seeds 1 and 2), regbus 144, xport core 135.8 and 139.6, counters 136 MHz against 125; link domains 202 to 212 MHz against 200 | `runs/*-ooc.md` |
 | Dual-boot flash layout with protected golden image, checked and seen to fail on five bad images | `make flash-image`, `runs/flash-image.md` |
+| Link clocks, Ethernet clocks and clk_ref meet their targets in the full chip on every routed seed; every clock crossing routes within the faster period, and nextpnr reports no hold violation | `runs/full-pnr-4` (commit 931b91d, seeds 1 to 3) |
+| The full chip routes: every seed of the fourth run, against none of the third | `runs/full-pnr-3`, `runs/full-pnr-4` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| core_clk in the full chip | best routed 86.52 MHz against 93.75 (first run, seed 3); see known issues |
-| Release runs | no seed meets every clock, so no bitstream is signed off |
-| Rate runs, coverage, netlist smoke test | make targets exist; not run to completion on this commit |
+| core_clk in the full chip | best routed 93.40 MHz against 93.75 (commit 931b91d, seed 3; 92.07 and 84.57 MHz on seeds 2 and 1); the arbiter fix after it is not yet measured in the full chip |
+| Release runs | no seed meets every clock without `--timing-allow-fail`, so no bitstream is signed off |
+| Weighted round-robin | not built: the queue weight is stored and the scheduler is a module of its own |
 
 ## Known issues
 
@@ -94,22 +102,21 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| core_clk fails in the full chip: 81.95 to 86.52 MHz on the three routed seeds of the first run, 83.84 MHz on the one routed seed of the second | Long routes across the die between units. The descriptor unit's decode was the limit in the first run and was restructured; the second run's worst path crosses the die from a port's ROB and splitter into the link's transmit arbiter, for which a register slice was added after the run and is not yet measured. No floorplan constraints are used yet. |
-| Full runs used `--timing-allow-fail` | Needed for figures while core_clk fails. `check_timing.py` fails on the flag, so nothing is signed off. |
-| Four of eight seeds did not finish routing | router1 congestion with the static placer at 71 % of the slices; those seeds were stopped after more than 40 minutes |
+| core_clk misses 93.75 MHz in the full chip by 0.04 ns on the best seed | the worst paths of the fourth run cross between a port's splitter and its descriptor unit through the request arbiter's combinational grant (seeds 1 and 3), which commit be0dec1 registers, and lie inside a descriptor engine spread over 40 tiles (seed 2); no region constraints are used |
+| Full runs used `--timing-allow-fail` | needed for figures while core_clk fails; `check_timing.py` fails every seed on the flag, so nothing is signed off |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing of the link and RGMII pins is not analysed by a tool | the budgets of the specification (Section 12) rest on assumed bridge, PHY and board figures |
-| Replay points, resume at the oldest unacknowledged frame, walker state restored with them, and done waiting for outstanding replay reads (review S2, S3, S4) | not built in the descriptor unit; a replay request from the transport unit stops the queue with RETRY_LIMIT. The reference model and the protocol model carry the rules. |
-| Interrupt moderation | INTR_MODERATION is stored; every interrupt is sent at once |
-| Weighted round-robin | later work; the queue weight is stored and the scheduler is a module of its own |
-| Error inside a frame | the descriptor unit closes the frame with a one-byte filler and moves the replay epoch, which can also drop earlier frames not yet past the transport unit, against Section 8.2 |
+| Descriptor unit 5,694 LUT4 and 10 EBR per port | more than three times the requirements' estimate of 1,800 LUTs, and the densest logic of the chip; four further reductions of about 400 LUT4 per port are estimated in `runs/desc-area.md` and not made |
+| Read window and register tree for the link state | architecture changes found by runs (review record, Section 2); not yet reviewed independently |
+| Descriptor error at a frame boundary while an earlier frame is lost | found by reading the RTL, no test: the queue stops at once, so the lost frame is never sent again and the queue ends at the retry limit instead of the descriptor error |
+| Late acknowledgements after a fence | found by reading the RTL, no test: if a replay had moved the queue's frame label back, an acknowledgement of an older frame arriving after a fence could be taken as current |
+| Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds done status longer; the top-level check of early status is weak (in the passing run the entries came 36 µs after the last read) |
+| Pending doorbell | taken only once every frame of the queue is acknowledged (Section 8.4), which costs throughput at chain boundaries when STARTs are queued; not measured |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
-| hlink planted fault `commit_bad_crc` | since the RX FIFO output register was added the smoke test no longer catches it, because the link-down reset always wins the race; the test must check the FIFO commit itself |
-| Descriptor unit 4,587 LUT4 and 6 EBR per port, ROB 1,840 cells | above the requirements' estimates of 1,800 and 1,500 LUTs; the estimates are not targets |
-| Top-level directed tests (`make -C tests/tb all`) | run once on this RTL: 7 pass (`test_single_frame_smoke`, `test_short_frames`, `test_512_segments_every_offset`, `test_tiny_pieces_every_offset`, `test_table_ring_restart`, `test_third_start_rejected`, `test_reset_domain_mid_traffic_eth_rx`); 10 fail and stay in as misses: `test_bad_magic`, `test_zero_length`, `test_chain_loops`, `test_error_completion_one_queue`, `test_completion_timeout_retrains`, `test_corrupt_completion_never_sent`, `test_fence_then_start_new_generation` and `test_reset_domain_mid_traffic_core`, `_link_rx` and `_link_tx`. The fence and reset failures show queue status after a link down differing from the reference model, and after a core reset a read request leaving with link epoch 0 where the specification (Section 8.3) requires the epoch to have moved on; the others are not yet diagnosed. The remaining tests of the target had not finished when this commit was made. |
-| Rate runs, coverage and netlist smoke test | targets exist in `tests/tb/Makefile`; not run on this commit, so the 90 % line coverage and the line-rate figures are not shown |
+| `test_link_drop_mid_message` | the link drops before any frame reaches the wire, so a drop between two frames of one message is not covered |
+| Rate runs | one seed, completions cut at 64 bytes, no host stalls; round trips other than 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run record) |
 | Receive counters | an ACK dropped by a full ACK FIFO counts in both RX_ACKS and RX_ACK_OVERFLOW; queue errors that produce no frame are not counted as frame errors |
 | Frame-lane DELAYF | not scanned; fixed at tap 0 |
 | Flash image | built and checked from a stand-in design, not from a signed-off bitstream; ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run |
-| Protocol models | liveness not checked (too slow in rumur); about 18 assertions were never seen to fail because an earlier check fires first |
-| Reference model | has no clock, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN |
+| Protocol models | liveness not checked (too slow in rumur); about 18 assertions were never seen to fail because an earlier check fires first; not rerun on this commit |
+| Reference model | has no clock, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN, and replays by start PSN, copy count and the peer's in-order stream |

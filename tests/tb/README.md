@@ -197,19 +197,17 @@ Each check below was made to fail once on a bad input.
 
 ## 5 Known misses
 
-`make short`, `make fourstate`, `make netlist` and the coverage figure pass. The tests below fail against
-the RTL, each for the reason given, and every row is a departure from the specification.
-In the latest full directed run 32 of the 36 tests passed. Of the four that failed, three
-failed on the testbench and pass since it was corrected: the reset tests of the link domains
-wrote SCRATCH without waiting for the write to reach the adapter, and
-`test_completion_timeout_retrains` expected STOPPED with LINK_DOWN of six queues that had
-ended their chains 0.6 to 0.8 ms before the link down. Those three, the other four fence and
-reset tests and `test_replay_timer_after_abort` were run again after the change, and all but
-the first two rows below passed. `test_single_frame_smoke` and `test_short_frames` pass with
-it. The other directed tests and the rate tests were not run again.
+On commit 478d2ac every directed test passed (37 of 37, `make all` run as four groups of
+tests with their own build folders), and so did the rate runs (`make rates`, five of five,
+every promised run at line rate), `make fourstate`, `make netlist` and `make coverage`
+(94.2 % of the RTL's lines, the four groups merged). No test is a known miss at that commit.
 
-| Test | Reason |
+The weaknesses below are known and not yet covered.
+
+| Test | Weakness |
 |---|---|
-| `test_link_drop_mid_message` | after the host drops the link and the link retrains, port 0 takes the new STARTs of its queues 1 and 6 but sends no frame of them in 2 ms (`port 0 queue 1: 0/2, port 0 queue 6: 0/2`), while ports 1 to 3 finish. Note that in this test the link drops before any frame of the first windows reaches the wire, so a drop between two frames of one message is not covered |
-| `test_replay_timer_after_abort` | on port 1 the READ_ERROR entry and its interrupt are written (212,391 and 212,458 ns) while the lost first frame of the message is still on the wire (it ends at 241,682 ns), and that frame is never replayed, so the peer never receives it. Section 8.2 of the specification posts the error entry only after every earlier frame has been acknowledged, and Section 7.4 replays frames below an aborted one as usual. Port 0, with LENGTH_MISMATCH, passes |
-| `test_rate_all_queues`, `test_rate_one_queue_per_port` | while the four ports fill their ROBs after the STARTs, the link carries their completions at its limit and a read or descriptor fetch takes up to 46 µs against the 10 µs round trip, so one frame interval in the first 0.33 ms runs 35 to 40 µs: port 0 at 122.70 MB/s with all queues, ports 1 and 3 at 122.86 and 122.87 MB/s with one queue; every later interval is 33.32 µs. A read window of 4,096 bytes per port removes it (`runs/rates-1.md`) |
+| `test_link_drop_mid_message` | the link drops at 207 µs, before any frame of the first windows reaches the wire, so a drop between two frames of one message is not covered |
+| `test_replay_ack_during_replay` | the early-status check only catches a status entry posted before a read could have returned; in the passing run the entries came 36 µs after the last read, so it has little chance to catch the fault of review finding S2 |
+| `test_replay_timeout` | the upper bound of the replay delay is loose (timeout plus 110 µs) |
+| moderation | a pending START that changes INTR_MODERATION, a change of INTR_ADDR between STARTs, a change of the timer while it runs, and ACKs lost by the peer are not tested |
+| rate runs | one seed, completions cut at 64 bytes, no host stalls |
