@@ -14,8 +14,8 @@ the request register slice described below, which this run does not contain.
 ## Results
 
 Synthesis gave 54,760 LUT4 (counting carry and LUT-RAM cells as their LUTs),
-34,977 flip-flops and 122 EBR. Only seed 3 finished routing within the
-session. Seeds 1, 2 and 4 were still in router1 after more than 40 minutes,
+34,977 flip-flops and 122 EBR. Only seed 3 finished routing before the
+runs were stopped. Seeds 1, 2 and 4 were still in router1 after more than 40 minutes,
 with 135,000 to 185,000 arcs left to route and falling by about a thousand a
 minute, and were stopped. The seed 4 run of the first full run stalled in
 the same way. The routed figures of seed 3 follow, in MHz.

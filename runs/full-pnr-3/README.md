@@ -31,7 +31,7 @@ nothing is signed off.
 With router2 the overuse of the static placement fell from 75,800 wires at
 the first iteration to 2,430 at the 21st and then rose again (3,345 at the
 31st). The static placer gives a fifth less wire than the heap placer, but
-neither placement can be routed in the time of a session.
+neither placement routed within the hour or more that each run was given.
 
 ## Cause
 
