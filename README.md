@@ -62,7 +62,7 @@ Test results are those of commit 478d2ac unless a row names another.
 Commit be0dec1 after it changes only the request arbiter, and on it the
 arbiter testbench, `make -C tests/tb short` and the 37 directed tests were
 run again and passed. The full-chip figures come from the runs recorded in
-`runs/full-pnr-1` to `runs/full-pnr-4`, each of which names its commit, and
+`runs/full-pnr-1` to `runs/full-pnr-5`, each of which names its commit, and
 the unit figures from the out-of-context records named in the table.
 
 ### Met
@@ -91,7 +91,7 @@ the unit figures from the out-of-context records named in the table.
 
 | Item | State |
 |---|---|
-| core_clk in the full chip | best routed 93.40 MHz against 93.75 (commit 931b91d, seed 3; 92.07 and 84.57 MHz on seeds 2 and 1); the arbiter fix after it is not yet measured in the full chip |
+| core_clk in the full chip | best routed 93.40 MHz against 93.75 (commit 931b91d, seed 3; 92.07 and 84.57 MHz on seeds 2 and 1); 78.96 MHz on seed 1 of commit 478d2ac with the same arbiter loop as the worst path; the registered arbiter grant of commit be0dec1 had not finished routing when this README was written |
 | Release runs | no seed meets every clock without `--timing-allow-fail`, so no bitstream is signed off |
 | Weighted round-robin | not built: the queue weight is stored and the scheduler is a module of its own |
 
