@@ -91,7 +91,7 @@ the unit figures from the out-of-context records named in the table.
 
 | Item | State |
 |---|---|
-| core_clk in the full chip | best routed 93.40 MHz against 93.75 (commit 931b91d, seed 3; 92.07 and 84.57 MHz on seeds 2 and 1); 78.96 MHz on seed 1 of commit 478d2ac with the same arbiter loop as the worst path; the registered arbiter grant of commit be0dec1 had not finished routing when this README was written |
+| core_clk in the full chip | best routed 93.40 MHz against 93.75 (commit 931b91d, seed 3; 92.07 and 84.57 MHz on seeds 2 and 1); 78.96 and 74.29 MHz on seeds 1 and 2 of commit 478d2ac with the same arbiter loop as the worst path; the registered arbiter grant of commit be0dec1 had not finished routing when this README was written |
 | Release runs | no seed meets every clock without `--timing-allow-fail`, so no bitstream is signed off |
 | Weighted round-robin | not built: the queue weight is stored and the scheduler is a module of its own |
 

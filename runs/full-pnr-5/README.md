@@ -16,31 +16,30 @@ runs the allow-fail flag was given for figures, so nothing is signed off.
 
 ## Results
 
-Seed 1 of commit 478d2ac routed after 600 s of placement and 3,884 s of
-routing. Its figures in MHz follow.
+Both seeds of commit 478d2ac routed, after 3,884 s (seed 1) and 5,603 s
+(seed 2) of routing. Their figures in MHz follow.
 
-| Clock | Target | 478d2ac seed 1 |
-|---|---|---|
-| core_clk | 93.75 | 78.96 |
-| link_rx_clk | 150.0 | 165.34 |
-| link_tx_clk | 150.0 | 180.28 |
-| eth_tx_clk | 125.0 | 164.42 |
-| eth_rx_clk0 to 3 | 125.0 | 203.87, 204.96, 170.47, 160.82 |
-| clk_ref | 25.0 | 124.89 |
+| Clock | Target | 478d2ac seed 1 | 478d2ac seed 2 |
+|---|---|---|---|
+| core_clk | 93.75 | 78.96 | 74.29 |
+| link_rx_clk | 150.0 | 165.34 | 161.08 |
+| link_tx_clk | 150.0 | 180.28 | 201.53 |
+| eth_tx_clk | 125.0 | 164.42 | 177.09 |
+| eth_rx_clk0 to 3 | 125.0 | 203.87, 204.96, 170.47, 160.82 | 210.44, 227.58, 200.96, 133.92 |
+| clk_ref | 25.0 | 124.89 | 125.33 |
 
-Its worst core_clk path (12.66 ns) is again the loop from port 2's splitter
-state through the request arbiter's combinational grant, into the
-descriptor unit's read counter input and back into the splitter, with
-seven routing hops of 0.7 to 1.9 ns between tiles up to 30 columns apart.
-It confirms the cause found in the fourth run on a second netlist and
-placement. Every clock crossing routed within the faster period, and
-nextpnr reported no hold violation.
+On both seeds the worst core_clk path (12.66 and 13.46 ns) is again the
+loop from a port's splitter through the request arbiter's combinational
+grant, into the descriptor unit's read counter input and back into the
+splitter, with routing hops of up to 2.5 ns between tiles up to 50 columns
+apart. This confirms the cause found in the fourth run on a second netlist
+and two more placements. Every clock crossing routed within the faster
+period, and nextpnr reported no hold violation.
 
-When this record was written, seed 2 of commit 478d2ac and all three seeds
-of commit be0dec1 were still routing: after 2,400 to 2,650 s of routing,
-the be0dec1 seeds had 59,000 to 85,000 arcs left, more than the fourth run
-had at the same point, so the effect of the registered grant on core_clk is
-not yet measured.
+When this record was written, the three seeds of commit be0dec1 were still
+routing: after about 3,700 s of routing they had 15,000 to 65,000 arcs
+left, so the effect of the registered grant on core_clk is not yet
+measured.
 
 ![placement](placement.png)
 
