@@ -91,7 +91,7 @@ the unit figures from the out-of-context records named in the table.
 
 | Item | State |
 |---|---|
-| core_clk in the full chip | best routed 93.40 MHz against 93.75 (commit 931b91d, seed 3; 92.07 and 84.57 MHz on seeds 2 and 1); 78.96 and 74.29 MHz on seeds 1 and 2 of commit 478d2ac with the same arbiter loop as the worst path; the registered arbiter grant of commit be0dec1 had not finished routing when this README was written |
+| core_clk in the full chip | best routed 93.40 MHz against 93.75 (commit 931b91d, seed 3; 92.07 and 84.57 MHz on seeds 2 and 1); 78.96 and 74.29 MHz on seeds 1 and 2 of commit 478d2ac with the same arbiter loop as the worst path; with the registered arbiter grant of commit be0dec1, 93.54 and 86.11 MHz on seeds 1 and 2 (seed 3 unfinished), the worst paths now inside a descriptor unit spread across the die |
 | Release runs | no seed meets every clock without `--timing-allow-fail`, so no bitstream is signed off |
 | Weighted round-robin | not built: the queue weight is stored and the scheduler is a module of its own |
 
@@ -102,7 +102,7 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| core_clk misses 93.75 MHz in the full chip by 0.04 ns on the best seed | the worst paths of the fourth run cross between a port's splitter and its descriptor unit through the request arbiter's combinational grant (seeds 1 and 3), which commit be0dec1 registers, and lie inside a descriptor engine spread over 40 tiles (seed 2); no region constraints are used |
+| core_clk misses 93.75 MHz in the full chip by 0.02 ns on the best seed (93.54 MHz, commit be0dec1 seed 1) | the request arbiter's combinational grant was the worst path of the fourth run and of commit 478d2ac, and commit be0dec1 registers it; the worst paths left lie inside a port's descriptor unit, between its engine and the packer and inside the moderation unit, with hops of 3.7 to 4.0 ns across the die; no region constraints are used |
 | Full runs used `--timing-allow-fail` | needed for figures while core_clk fails; `check_timing.py` fails every seed on the flag, so nothing is signed off |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing of the link and RGMII pins is not analysed by a tool | the budgets of the specification (Section 12) rest on assumed bridge, PHY and board figures |

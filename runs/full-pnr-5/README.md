@@ -36,11 +36,34 @@ apart. This confirms the cause found in the fourth run on a second netlist
 and two more placements. Every clock crossing routed within the faster
 period, and nextpnr reported no hold violation.
 
-When this record was written, the three seeds of commit be0dec1 were still
-routing: after about 3,700 s of routing they had 15,000 to 65,000 arcs
-left, so the effect of the registered grant on core_clk is not yet
-measured.
+Seeds 1 and 2 of commit be0dec1 routed after 4,587 and 4,418 s of
+routing. Seed 3 was still routing, with 50,053 arcs left after 4,643 s,
+when this record was written.
+
+| Clock | Target | be0dec1 seed 1 | be0dec1 seed 2 |
+|---|---|---|---|
+| core_clk | 93.75 | 93.54 | 86.11 |
+| link_rx_clk | 150.0 | 155.88 | 166.06 |
+| link_tx_clk | 150.0 | 213.72 | 168.44 |
+| eth_tx_clk | 125.0 | 164.34 | 151.93 |
+| eth_rx_clk0 to 3 | 125.0 | 204.83, 199.76, 197.39, 150.72 | 208.33, 199.12, 208.94, 161.06 |
+| clk_ref | 25.0 | 120.50 | 125.22 |
+
+The registered grant removes the arbiter loop from the worst paths, and
+seed 1 misses 93.75 MHz by 0.02 ns. What remains lies inside port 0's
+descriptor unit, placed apart from its own logic and from the packer:
+
+    be0dec1 seed 1, 10.69 ns: desc engine queue choice and next_valid (70,4)
+      -> done_last_wait (89,9) -> (89,2) -> 3.72 ns -> packer payload_last (6,4)
+    be0dec1 seed 2, 11.61 ns: moderation unit decide_write (69,19)
+      -> decide_release (69,20) -> 3.98 ns -> (8,47) -> 3.73 ns -> (83,36)
+      -> (53,38)
+
+Both cross most of the die width in one or two hops, so the next step is a
+register on the descriptor unit's outputs towards the packer and in the
+moderation unit's release decision, or a region per port so that a unit is
+not spread across the die.
 
 ![placement](placement.png)
 
-The picture is seed 1 of commit 478d2ac, coloured as in the earlier records.
+The picture is seed 1 of commit be0dec1, coloured as in the earlier records.
