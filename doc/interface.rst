@@ -101,7 +101,9 @@ error entry. The error code is that of Section 8.3 of the specification. It
 reads as zero while RUNNING is set and keeps its value while the queue is
 idle or stopped. The generation counts the starts that followed a core
 reset, a fence or a queue error, modulo 256. The weight field of
-QUEUE_PARAM is stored for weighted round-robin, which is not built.
+QUEUE_PARAM sets the queue's share of its port in weighted round-robin
+(specification, Section 6.1). It takes effect at the next START that the
+port accepts, a START held as pending included.
 
 The reset value in the table is that after configuration. A core reset
 keeps every generation (Section 4.4): a queue that was running or pending

@@ -541,12 +541,26 @@ interrupt is never held.
 6.1 Scheduler
 -------------
 
-Each port serves its sixteen queues round-robin at frame granularity. A queue
-is ready when it is running and the descriptors for its next frame's first
-segment are in the descriptor cache. The scheduler skips queues that are not
-ready, so a slow queue never blocks the port. Once a queue is granted, the
-port finishes that frame before the grant moves on. The scheduler is a
-module of its own (``desc_sched``) so that weighted round-robin can replace it.
+Each port serves its sixteen queues by weighted round-robin at frame
+granularity. A queue is ready when it is running and the descriptors for its
+next frame's first segment are in the descriptor cache. The scheduler skips
+queues that are not ready, so a slow queue never blocks the port. Once a
+queue is granted, the port finishes that frame before the grant moves on.
+
+The weight of a queue is QUEUE_PARAM[23:16]. The descriptor unit takes it at
+every START it accepts, a START held as pending included, and a rejected
+START leaves the weight unchanged. The weight of every queue is 1 after
+configuration and after a core reset, and a weight of 0 counts as 1.
+
+A queue's turn gives it up to its weight in frames, granted one after
+another. The turn ends when the queue has been granted its weight of frames,
+or when it is not ready at the moment the scheduler chooses the next grant.
+The next turn goes to the first ready queue after it in ascending order,
+wrapping from 15 to 0, and a queue that starts a turn is owed its full
+weight again. With every weight at 1 the order is plain round-robin. While
+*n* queues stay ready, a queue of weight *w* receives *w* of every *W*
+frames the port sends, where *W* is the sum of the *n* weights. The
+scheduler is a module of its own (``desc_sched``).
 
 6.2 Descriptor cache
 --------------------
@@ -1145,6 +1159,7 @@ start_last            out   7      LAST_PTR
 start_control         out   2      CONTROL[1:0]
 start_dest_mac        out   48     DEST_MAC
 start_queue_pair      out   16     QUEUE_PARAM[15:0]
+start_weight          out   8      QUEUE_PARAM[23:16]
 start_interrupt_addr  out   64     INTR_ADDR
 start_interrupt_data  out   32     INTR_DATA
 start_moderation      out   24     INTR_MODERATION, timer in [23:8] and threshold in [7:0]
