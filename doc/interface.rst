@@ -310,8 +310,9 @@ a frame error drops only that error entry.
 A queue starts a frame only while fewer than WINDOW of its frames are
 without a ``frame_done`` event. A frame is counted when its first segment
 command is taken, and uncounted by its ``frame_done`` event. The queue
-scheduler serves the ready queues of a port in round-robin order, one frame
-per turn.
+scheduler serves the ready queues of a port by weighted round-robin, each
+turn giving a queue up to its QUEUE_PARAM weight in frames (specification,
+Section 6.1).
 
 A queue error takes effect in queue order, as listed below.
 

@@ -542,8 +542,9 @@ interrupt is never held.
 -------------
 
 Each port serves its sixteen queues by weighted round-robin at frame
-granularity. A queue is ready when it is running and the descriptors for its
-next frame's first segment are in the descriptor cache. The scheduler skips
+granularity. A queue is ready when it is running, fewer than WINDOW of its
+frames are without a ``frame_done`` event (Section 7.4), and the descriptors
+for its next frame's first segment are in the descriptor cache. The scheduler skips
 queues that are not ready, so a slow queue never blocks the port. Once a
 queue is granted, the port finishes that frame before the grant moves on.
 
@@ -557,7 +558,8 @@ another. The turn ends when the queue has been granted its weight of frames,
 or when it is not ready at the moment the scheduler chooses the next grant.
 The next turn goes to the first ready queue after it in ascending order,
 wrapping from 15 to 0, and a queue that starts a turn is owed its full
-weight again. With every weight at 1 the order is plain round-robin. While
+weight again. A weight taken during a turn applies from the queue's next
+turn. With every weight at 1 the order is plain round-robin. While
 *n* queues stay ready, a queue of weight *w* receives *w* of every *W*
 frames the port sends, where *W* is the sum of the *n* weights. The
 scheduler is a module of its own (``desc_sched``).

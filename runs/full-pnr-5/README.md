@@ -37,8 +37,8 @@ and two more placements. Every clock crossing routed within the faster
 period, and nextpnr reported no hold violation.
 
 Seeds 1 and 2 of commit be0dec1 routed after 4,587 and 4,418 s of
-routing. Seed 3 was still routing, with 50,053 arcs left after 4,643 s,
-when this record was written.
+routing. Seed 3 was stopped after 4,707 s of routing with 50,033 arcs
+left, when every process on the machine was ended, and gave no figures.
 
 | Clock | Target | be0dec1 seed 1 | be0dec1 seed 2 |
 |---|---|---|---|
