@@ -324,7 +324,8 @@ class Harness:
                     step["interrupt_address"] & 0xFFFFFFFF)
         await write(regmap.context(port, queue, regmap.INTR_ADDR_HI), step["interrupt_address"] >> 32)
         await write(regmap.context(port, queue, regmap.INTR_DATA), step["interrupt_data"])
-        await write(regmap.window(port, queue, regmap.QUEUE_PARAM), step["queue_pair"] & 0xFFFF)
+        await write(regmap.window(port, queue, regmap.QUEUE_PARAM),
+                    regmap.queue_param(step["queue_pair"], step.get("weight", 0)))
 
     async def start_queue(self, step):
         port, queue = step["port"], step["queue"]

@@ -20,6 +20,8 @@ FIRST_PTR    = 0x14
 CONTROL      = 0x18
 START        = 0x1C
 
+QUEUE_PARAM_WEIGHT_SHIFT = 16
+
 # ----------------------------------------------------------------------------
 # Queue context, 0x0800 + (port x 16 + queue) x 0x20
 # ----------------------------------------------------------------------------
@@ -114,6 +116,10 @@ RX_ACK_OVERFLOW   = 0x94
 
 def window(port, queue, offset):
     return (port * 16 + queue) * 0x20 + offset
+
+
+def queue_param(queue_pair, weight=0):
+    return (weight & 0xFF) << QUEUE_PARAM_WEIGHT_SHIFT | queue_pair & 0xFFFF
 
 
 def context(port, queue, offset):

@@ -5,27 +5,27 @@
 import json
 import os
 import random
-from collections import defaultdict
+from collections import Counter, defaultdict
 from dataclasses import replace
 from pathlib import Path
 
 import cocotb
 from cocotb.triggers import RisingEdge, Timer
 
-from rnicmodel import codes, host as hostmodel, link as linkmodel
+from rnicmodel import codes, host as hostmodel, link as linkmodel, transport
 from rnicmodel.descriptors import (CONTROL_DONE_ALL, CONTROL_NO_INTERRUPT, Descriptor,
                                    WorkRequest, build_table, link_descriptor)
-from rnicmodel.peer import PeerModel
+from rnicmodel.peer import PEER_MAC, PeerModel
 
 import regmap
 from env import (MIN_GAP_BYTES, PLANT, PORTS, Expectation, Harness, expect_scenario, message,
                  new_scenario, now_ns)
 from link import HostOptions
 from scoreboard import frame_key
-from wire_checks import (MODERATION_TICK_NS, chain_ended, delivered_problems,
+from wire_checks import (MODERATION_TICK_NS, chain_ended, common_window, delivered_problems,
                          early_write_problems, interrupt_delay, interrupt_delay_problems,
                          queue_sequences, replay_delay_problems, replay_problems,
-                         write_order_problems)
+                         write_order_problems, wrr_problems)
 
 BUILD = Path(os.environ.get("TB_BUILD", Path(__file__).resolve().parents[2] / "build" / "tb"))
 LINE_RATE_MB_S = 125.0 * 4096 / 4166
@@ -234,7 +234,8 @@ async def test_error_completion_one_queue(dut):
 # Fences: link down in mid-traffic, then a new START
 # ----------------------------------------------------------------------------
 
-def fence_scenarios(name, seed, fence_op="fence", ports=range(PORTS), queues=2):
+def fence_scenarios(name, seed, fence_op="fence", ports=range(PORTS), queues=2,
+                    lengths=(3000, 9000)):
     """Long first windows cut by a fence, then fresh windows after it.
 
     Returns the scenario of the whole sequence (for the model, with a fence step),
@@ -246,7 +247,7 @@ def fence_scenarios(name, seed, fence_op="fence", ports=range(PORTS), queues=2):
     chosen = {port: sorted(rng.sample(range(16), queues)) for port in ports}
     for port in ports:
         for queue in chosen[port]:
-            requests = [message(scenario.memory, data, rng, rng.randint(3000, 9000),
+            requests = [message(scenario.memory, data, rng, rng.randint(*lengths),
                                 rng.randint(1, 4), seed) for _ in range(3)]
             scenario.context(queue, port=port)
             scenario.start(queue, hostmodel.chain_of(scenario.memory, tables, requests),
@@ -301,13 +302,15 @@ async def check_fence_status(harness, partial, down_ns, status_code):
 
 
 async def fence_test(dut, name, seed, trigger, fence_op="fence", host_options=None,
-                     wait_first_frames=True, status_code=codes.LINK_DOWN, host_model_options=None):
+                     wait_first_frames=True, status_code=codes.LINK_DOWN, host_model_options=None,
+                     reconfigure=True, lengths=(3000, 9000)):
     """First windows, a fence by trigger() in mid-traffic, then new windows checked exactly.
 
     host_model_options go to the host model that serves the adapter only, because the
-    model run takes its fence from the scenario.
+    model run takes its fence from the scenario. Without reconfigure, no register but
+    the queue windows is written after the link down.
     """
-    whole, cut_off, first, second = fence_scenarios(name, seed, fence_op)
+    whole, cut_off, first, second = fence_scenarios(name, seed, fence_op, lengths=lengths)
     expectation = expect_scenario(whole, seed)
     partial = expect_scenario(cut_off, seed)
     harness = await bring_up(dut, whole, seed, host_options, host_model_options)
@@ -339,8 +342,12 @@ async def fence_test(dut, name, seed, trigger, fence_op="fence", host_options=No
     await check_fence_status(harness, partial, down_ns, status_code)
 
     # new windows, a new generation from PSN 0
-    await harness.configure_ports(whole.port_macs)
-    await harness.run_scenario(whole, expectation, steps=second)
+    if reconfigure:
+        await harness.configure_ports(whole.port_macs)
+        steps = second
+    else:
+        steps = [step for step in second if step["op"] != "context"]
+    await harness.run_scenario(whole, expectation, steps=steps)
     harness.check_writes(expectation, cut_off=partial, fenced_ns=down_ns)
     sides = defaultdict(list)
     for write in harness.driver.writes:
@@ -352,6 +359,7 @@ async def fence_test(dut, name, seed, trigger, fence_op="fence", host_options=No
     await harness.check_queue_status(expectation)
     dut._log.info("fence: link down %d times, restarted at %.0f ns", harness.driver.link_downs,
                   fenced_at)
+    harness.down_ns = down_ns
     return harness, expectation
 
 
@@ -407,6 +415,70 @@ async def test_link_drop_mid_message(dut):
         dut, "link_drop", seed, trigger, wait_first_frames=False,
         host_options=HostOptions(seed=seed),
         host_model_options={"drop_link_after_bytes": 20_000, "stale_after_drop": True})
+    stale = await harness.driver.read(regmap.LINK_STALE_CPL)
+    dut._log.info("LINK_STALE_CPL reads %d, host model sent %d stale pieces", stale,
+                  harness.host.counters["stale_pieces"])
+    if harness.host.counters["stale_pieces"] and stale < 1:
+        harness.error("stale completions were sent after the retrain but LINK_STALE_CPL reads 0")
+    harness.finish()
+
+
+def messages_cut(harness, down_ns):
+    """Messages with a frame on the wire before down_ns and their last frame not, as
+    (port, source queue, generation, message offset of the last frame seen)."""
+    cut = []
+    for monitor in harness.monitors:
+        last = {}
+        for frame in monitor.frames:
+            key = frame_key(frame.data)
+            if key is None or frame.time_ns >= down_ns:
+                continue
+            opcode = frame.data[14]
+            offset = int.from_bytes(frame.data[42:46], "big")
+            if opcode in (transport.FIRST, transport.MIDDLE):
+                last[key[:2]] = offset
+            else:
+                last.pop(key[:2], None)
+        cut += [(monitor.port, queue, generation, offset)
+                for (queue, generation), offset in sorted(last.items())]
+    return cut
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_link_drop_between_frames(dut):
+    """The host drops the link after a frame of a multi-frame message has left and before the
+    message ends: no partial frame, LINK_DOWN in every running queue, a retrain without any
+    register written, and a new START opens a new generation."""
+    seed = 22
+
+    # The drop comes with the next piece that the host serves after the first frame of a
+    # multi-frame message has reached the wire.
+    async def trigger(harness):
+        deadline = now_ns() + 2_000_000
+        while not any(frame.data[14] in (transport.FIRST, transport.MIDDLE)
+                      for monitor in harness.monitors for frame in monitor.frames
+                      if frame_key(frame.data)):
+            assert now_ns() < deadline, "no frame of a multi-frame message reached the wire"
+            await Timer(200, "ns")
+        harness.host.drop_after = harness.host.served_bytes
+
+    harness, expectation = await fence_test(
+        dut, "link_drop_between", seed, trigger, wait_first_frames=False,
+        host_options=HostOptions(seed=seed), host_model_options={"stale_after_drop": True},
+        reconfigure=False, lengths=(9000, 16000))
+
+    cut = messages_cut(harness, harness.down_ns)
+    dut._log.info("messages cut between frames by the link down at %.0f ns: %s",
+                  harness.down_ns, cut)
+    if not cut:
+        harness.error(f"no message had a frame on the wire and its last frame not at the link "
+                      f"down at {harness.down_ns:.0f} ns, so the case was not reached")
+    for port, queue in sorted(harness.started_queues):
+        status = await harness.queue_status(port, queue)
+        want = expectation.adapter.ports[port].queue_status(queue)["generation"]
+        if status["generation"] != want or want < 2:
+            harness.error(f"port {port} queue {queue} generation {status['generation']}, "
+                          f"expected {want}")
     stale = await harness.driver.read(regmap.LINK_STALE_CPL)
     dut._log.info("LINK_STALE_CPL reads %d, host model sent %d stale pieces", stale,
                   harness.host.counters["stale_pieces"])
@@ -657,6 +729,181 @@ async def test_status_writeback_done_all(dut):
     statuses = sum(len(e.status_writes) for e in expectation.adapter.ports.values())
     dut._log.info("status writes %d, interrupts %d, all matched", statuses, interrupts)
     assert interrupts and statuses, "the scenario wrote no status entry or interrupt"
+
+
+# ----------------------------------------------------------------------------
+# Weighted round-robin
+# ----------------------------------------------------------------------------
+
+# The host round trip is longer than the wire time of the 4,096-byte read window, so the
+# reads set the pace. A port then holds few frames between grant and acknowledgement, and
+# no queue meets its WINDOW while the others wait.
+WRR_ROUND_TRIP_NS = 40_000
+
+
+def weighted_context(scenario, queue, weight, port=0):
+    scenario.context(queue, port=port)
+    scenario.steps[-1]["weight"] = weight
+
+
+def backlog(scenario, tables, data, rng, seed, messages):
+    """Messages of two or three frames from two segments each, and their START window."""
+    requests = [message(scenario.memory, data, rng,
+                        4096 * rng.choice((1, 1, 2)) + rng.randint(64, 1500), 2, seed)
+                for _ in range(messages)]
+    return requests, hostmodel.chain_of(scenario.memory, tables, requests)
+
+
+def frame_addresses(requests):
+    """Host address of the first byte of every frame of the requests, in PSN order."""
+    out = []
+    for request in requests:
+        for offset in range(0, request.message_length, 4096):
+            position = offset
+            for address, length in request.segments:
+                if position < length:
+                    out.append(address + position)
+                    break
+                position -= length
+    return out
+
+
+def port_grants(harness, port):
+    """(queue, PSN) of the port's data frames in wire order, which is the grant order
+    while no frame is replayed. A replay fails the test, because the order then says
+    nothing about the grants."""
+    frames = [frame_key(frame.data) for frame in harness.monitors[port].frames]
+    frames = [(key[0] - 16 * port, key[2]) for key in frames if key]
+    repeated = [frame for frame, count in Counter(frames).items() if count > 1]
+    if repeated:
+        harness.error(f"port {port}: frames {repeated[:8]} were sent more than once")
+    return frames
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_wrr_weights_share(dut):
+    """Three queues of weights 3, 1 and 2 with long backlogs, started together: turns of up
+    to the weight in frames, in ascending queue order, and shares of 3:1:2."""
+    seed = 80
+    weights = {1: 3, 6: 1, 11: 2}
+    messages = {1: 10, 6: 6, 11: 8}
+    scenario, rng, tables, data = new_scenario("wrr_share", seed, ports=1)
+    for queue, weight in weights.items():
+        requests, window = backlog(scenario, tables, data, rng, seed, messages[queue])
+        weighted_context(scenario, queue, weight)
+        scenario.start(queue, window)
+    scenario.run()
+    expectation = expect_scenario(scenario, seed)
+    harness = await bring_up(dut, scenario, seed,
+                             HostOptions(round_trip_ns=WRR_ROUND_TRIP_NS, seed=seed))
+    harness.expect_frames(expectation)
+
+    # every START is taken before any descriptor returns
+    harness.driver.hold()
+    await harness.run_scenario(scenario, expectation, steps=scenario.steps[:-1])
+    harness.driver.release()
+    await harness.run_scenario(scenario, expectation, timeout_ns=6_000_000,
+                               steps=scenario.steps[-1:])
+
+    grants = [queue for queue, psn in port_grants(harness, 0)]
+    start, end = common_window(grants, list(weights))
+    dut._log.info("port 0 grants %s, all three queues ready from grant %d to %d", grants,
+                  start, end)
+    if end - start < 24:
+        harness.error(f"only {end - start} grants while all three queues had frames, "
+                      f"fewer than four rounds")
+    for problem in wrr_problems(grants[start:end], weights, "port 0"):
+        harness.error(problem)
+    harness.check_writes(expectation)
+    await harness.check_queue_status(expectation)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_wrr_weight_zero_and_restart(dut):
+    """Weights 0 and 1 alternate. A START held as pending with weight 2 changes the share to
+    2:1 at once, and a rejected START with weight 4 changes nothing."""
+    seed = 81
+    first, second = 3, 8
+    scenario, rng, tables, data = new_scenario("wrr_restart", seed, ports=1)
+    old_chain, window = backlog(scenario, tables, data, rng, seed, 9)
+    weighted_context(scenario, first, 0)
+    scenario.start(first, window)
+    other_chain, window = backlog(scenario, tables, data, rng, seed, 18)
+    weighted_context(scenario, second, 1)
+    scenario.start(second, window)
+    head = len(scenario.steps)
+    new_chain, window = backlog(scenario, tables, data, rng, seed, 3)
+    weighted_context(scenario, first, 2)
+    scenario.start(first, window)
+    rejected_chain, window = backlog(scenario, tables, data, rng, seed, 2)
+    weighted_context(scenario, first, 4)
+    scenario.start(first, window)
+    scenario.run()
+    expectation = expect_scenario(scenario, seed)
+    assert expectation.results == ["started", "started", "pending", "rejected"], \
+        expectation.results
+
+    harness = await bring_up(dut, scenario, seed,
+                             HostOptions(round_trip_ns=WRR_ROUND_TRIP_NS, seed=seed))
+    harness.expect_frames(expectation)
+    harness.driver.hold()
+    await harness.run_scenario(scenario, expectation, steps=scenario.steps[:head])
+    harness.driver.release()
+    deadline = now_ns() + 2_000_000
+    while len(harness.monitors[0].frames) < 10:
+        assert now_ns() < deadline, "fewer than 10 frames before the second START"
+        await Timer(1000, "ns")
+
+    # pending START with weight 2, then a rejected one with weight 4
+    changed_ns = now_ns()
+    await harness.run_scenario(scenario, expectation, steps=scenario.steps[head:head + 2])
+    status = await harness.queue_status(0, first)
+    taken_ns = now_ns()
+    if not (status["running"] and status["pending"]) or status["start_rejected"]:
+        harness.error(f"after the second START queue {first} reads {status}, expected RUNNING "
+                      f"and PENDING")
+    await harness.run_scenario(scenario, expectation, steps=scenario.steps[head + 2:head + 4])
+    status = await harness.queue_status(0, first)
+    if not (status["running"] and status["pending"] and status["start_rejected"]):
+        harness.error(f"after the third START queue {first} reads {status}, expected RUNNING, "
+                      f"PENDING and START_REJECTED")
+    rejects = await harness.driver.read(regmap.port_register(0, regmap.PORT_REJECTS))
+    if rejects != 1:
+        harness.error(f"PORT_REJECTS reads {rejects} after one rejected START")
+    await harness.run_scenario(scenario, expectation, timeout_ns=6_000_000,
+                               steps=scenario.steps[-1:])
+
+    # A frame's first read request is issued after its grant, and at most one grant made
+    # before the START can still be issuing then.
+    addresses = {first: frame_addresses(old_chain + new_chain),
+                 second: frame_addresses(other_chain)}
+    requested = {}
+    for request in harness.driver.data_requests(0):
+        requested.setdefault(request.address, request.time_ns)
+    frames = port_grants(harness, 0)
+    grants = [queue for queue, psn in frames]
+    times = [requested.get(addresses[queue][psn], float("inf")) for queue, psn in frames]
+    old_frames = len(frame_addresses(old_chain))
+    old_end = next((k + 1 for k, (queue, psn) in enumerate(frames)
+                    if queue == first and psn == old_frames - 1), 0)
+    start, end = common_window(grants[:old_end], [first, second])
+    before = [grants[k] for k in range(start, end) if times[k] < changed_ns]
+    after_start = next((k for k in range(start, end) if times[k] > taken_ns), end) + 1
+    after_start = next((k + 1 for k in range(after_start, end) if grants[k] == second), end)
+    after = grants[after_start:old_end]
+    dut._log.info("port 0 grants %s; weights 0 and 1 up to grant %d, weight 2 from grant %d to "
+                  "%d", grants, start + len(before), after_start, old_end)
+    for name, window, weights, opening in (
+            ("before the second START", before, {first: 0, second: 1}, None),
+            ("after the second START", after, {first: 2, second: 1}, first)):
+        if len(window) < 6:
+            harness.error(f"port 0 {name}: only {len(window)} grants with both queues ready")
+        for problem in wrr_problems(window, weights, f"port 0 {name}", first=opening):
+            harness.error(problem)
+    harness.check_writes(expectation)
+    await harness.check_queue_status(expectation)
+    harness.finish()
 
 
 # ----------------------------------------------------------------------------
@@ -1224,6 +1471,210 @@ async def test_replay_timer_after_abort(dut):
         if not status["stopped"] or status["error_code"] != code:
             harness.error(f"port {port} queue 0 should stop with {codes.NAMES[code]}, reads "
                           f"{status}")
+    harness.finish()
+
+
+def lost_frame_error_scenario(seed):
+    """Port 0, queue 0: a three-frame message with PSN 1 lost, so a NAK replays it, then a
+    header with a bad magic right after the message's last frame. Queue 1: a one-frame
+    message, then a message whose first gather ends at the frame boundary, a zero-length
+    gather after it, and the frame before the boundary lost with nothing after it, so only
+    the timer replays it."""
+    scenario, rng, tables, data = new_scenario("error_after_loss", seed, ports=1)
+
+    def segment(length):
+        address = data.take(length + 16, align=512, offset=rng.randrange(512))
+        scenario.memory.fill_pattern(address, length, seed)
+        return address, length
+
+    def request(*lengths):
+        return WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
+                           [segment(length) for length in lengths])
+
+    error_entries = {}
+    entries = request(5000, 4000).descriptors(0) + request(700).descriptors(3)
+    entries[3] = replace(entries[3], magic=0xAD4C)
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    build_table(scenario.memory, table, entries)
+    error_entries[0] = table + 4 * 3
+    scenario.context(0)
+    scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+
+    entries = request(600).descriptors(0) + request(4096, 1200).descriptors(2)
+    entries.insert(4, Descriptor(src=data.take(16), length=0, desc_id=0x40))
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    build_table(scenario.memory, table, entries)
+    error_entries[1] = table + 4 * 4
+    scenario.context(1)
+    scenario.start(1, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+    scenario.run()
+    scenario.peer = {"drop_psns": {(0, 1): 1, (1, 1): 1}}
+    return scenario, error_entries
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_desc_error_after_lost_frame(dut):
+    """A frame is lost before a bad descriptor that follows a frame boundary: the lost frame
+    is replayed and acknowledged, then the descriptor's own error entry is written, and the
+    queue stops with its code, not with RETRY_LIMIT."""
+    seed = 82
+    ticks = 200
+    scenario, error_entries = lost_frame_error_scenario(seed)
+    expectation = expect_scenario(scenario, seed)
+    codes_wanted = {0: codes.BAD_MAGIC, 1: codes.ZERO_LENGTH}
+    for queue, code in codes_wanted.items():
+        status = expectation.adapter.ports[0].queue_status(queue)
+        assert status["error_code"] == code and status["replays"] == 1, \
+            f"the model run of queue {queue} is not the intended one: {status}"
+    harness, expectation = await replay_test(dut, scenario, seed, gbn_ticks=ticks)
+
+    check_replays(harness, 0, 0, starts=[1], copies={1: 2, 2: 2}, once=[0])
+    check_replays(harness, 0, 1, starts=[1], copies={1: 2}, once=[0])
+    for queue, code in codes_wanted.items():
+        copies = [frame.time_ns for frame in harness.monitors[0].frames
+                  if frame_key(frame.data) and frame_key(frame.data)[0] == queue
+                  and frame_key(frame.data)[2] == 1]
+        replayed_ns = copies[1] if len(copies) > 1 else float("inf")
+        addresses = {error_entries[queue], interrupt_address(0, queue)}
+        for problem in early_write_problems(timed_writes(harness), addresses, replayed_ns,
+                                            f"queue {queue}"):
+            harness.error(problem)
+        status = await harness.queue_status(0, queue)
+        if not status["stopped"] or status["error_code"] != code:
+            harness.error(f"queue {queue} should stop with {codes.NAMES[code]} after its replay, "
+                          f"reads {status}")
+    harness.finish()
+
+
+class LateAckPeer(PeerModel):
+    """Peer that keeps back every answer of one generation once it has sent a NAK in it.
+    The test sends the kept answers itself, late."""
+
+    def __init__(self, generation, **options):
+        super().__init__(**options)
+        self.generation = generation
+        self.holding = False
+        self.held = []
+
+    def receive(self, frame):
+        answers = super().receive(frame)
+        key = frame_key(frame)
+        if key is None or key[1] != self.generation:
+            return answers
+        if self.holding:
+            self.held += answers
+            return []
+        self.holding = any(answer[14] == transport.NAK for answer in answers)
+        return answers
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_late_ack_after_fence(dut):
+    """A NAK replays generation 1, the link goes down with frames unacknowledged, and the
+    ACKs of generation 1 arrive after the retrain, before and during generation 2. They are
+    ignored: the lost last frame of generation 2 is replayed by the timer, and no status is
+    written before its copy has reached the peer."""
+    seed = 83
+    ticks = 150
+    queue = 0
+    scenario, rng, tables, data = new_scenario("late_ack", seed, ports=1)
+    scenario.context(queue)
+    old = [message(scenario.memory, data, rng, 4096 * 4 + 900, 3, seed)]
+    scenario.start(queue, hostmodel.chain_of(scenario.memory, tables, old,
+                                             control=CONTROL_DONE_ALL))
+    first = list(scenario.steps)
+    new = [message(scenario.memory, data, rng, 4096 * 2 + 800, 2, seed)]
+    scenario.start(queue, hostmodel.chain_of(scenario.memory, tables, new,
+                                             control=CONTROL_DONE_ALL))
+    second = scenario.steps[len(first):]
+    peer = {"drop_psns": {(queue, 1, 1): 1, (queue, 2, 2): 1}}
+    whole = hostmodel.Scenario("late_ack", scenario.memory, scenario.port_macs,
+                               steps=first + [{"op": "fence"}] + second + [{"op": "run"}],
+                               peer=peer)
+    cut_off = hostmodel.Scenario("late_ack_cut", scenario.memory, scenario.port_macs,
+                                 steps=first + [{"op": "run"}], peer=peer)
+    expectation = expect_scenario(whole, seed)
+    partial = expect_scenario(cut_off, seed)
+    assert expectation.adapter.ports[0].queue_status(queue)["generation"] == 2
+
+    harness = await bring_up(dut, whole, seed, HostOptions(round_trip_ns=800, seed=seed))
+    await harness.driver.write(regmap.port_register(0, regmap.PORT_GBN_TIMEOUT), ticks)
+    monitor = harness.monitors[0]
+    monitor.peer = LateAckPeer(1, **peer)
+    harness.expect_frames(partial, optional=True)
+    harness.expect_frames(expectation)
+
+    def copies(generation, psn):
+        return [frame.time_ns for frame in monitor.frames
+                if frame_key(frame.data) == (queue, generation, psn)]
+
+    async def wait_copies(generation, psn, count, timeout_ns=1_500_000):
+        deadline = now_ns() + timeout_ns
+        while len(copies(generation, psn)) < count:
+            assert now_ns() < deadline, \
+                f"generation {generation} PSN {psn} not sent {count} times in {timeout_ns} ns"
+            await Timer(500, "ns")
+
+    def late(opcode, psn):
+        return transport.ack_frame(whole.port_macs[0], PEER_MAC, opcode, 1, queue, psn)
+
+    # generation 1 replays after the NAK, and the link goes down with its ACKs held
+    await harness.run_scenario(whole, expectation, steps=first)
+    await wait_copies(1, 1, 2)
+    downs = harness.driver.link_downs
+    await harness.driver.alert(3000)
+    deadline = now_ns() + 3_000_000
+    while harness.driver.link_downs == downs:
+        assert now_ns() < deadline, "the link did not go down"
+        await Timer(1000, "ns")
+    down_ns = harness.driver.down_times[downs]
+    await harness.driver.wait_up()
+    dut._log.info("link down at %.0f ns, generation 1 PSNs on the wire %s, %d answers held",
+                  down_ns, [frame_key(frame.data)[2] for frame in monitor.frames
+                            if frame_key(frame.data)], len(monitor.peer.held))
+
+    # late answers while the queue is fenced
+    held = list(monitor.peer.held)
+    for frame in held:
+        monitor.send(frame)
+    status = await harness.queue_status(0, queue)
+    if not status["stopped"] or status["error_code"] != codes.LINK_DOWN \
+            or status["generation"] != 1:
+        harness.error(f"queue {queue} after the fence reads {status}, expected STOPPED with "
+                      f"LINK_DOWN in generation 1")
+
+    # Generation 2 loses its last frame, and an ACK and a NAK of that PSN in generation 1
+    # arrive before the timer runs out.
+    await harness.run_scenario(whole, expectation, steps=second)
+    await wait_copies(2, 2, 1)
+    for frame in [late(transport.ACK, 2), late(transport.NAK, 2)] + held:
+        monitor.send(frame)
+    injected_ns = now_ns()
+    await harness.run_scenario(whole, expectation, steps=[{"op": "run"}])
+
+    psns = [frame_key(frame.data)[2] for frame in monitor.frames
+            if frame_key(frame.data) and frame_key(frame.data)[1] == 2]
+    dut._log.info("generation 2 PSNs on the wire %s, late answers sent at %.0f ns", psns,
+                  injected_ns)
+    for problem in replay_problems(psns, starts=[2], copies={2: 2}, once=[0, 1]):
+        harness.error(f"generation 2: {problem}")
+    ends = copies(2, 2)
+    timeout_ns = ticks * 96 * 1000 / 93.75
+    for problem in replay_delay_problems(ends, timeout_ns, 40_000 + 4096 * WIRE_NS_PER_BYTE):
+        harness.error(f"generation 2 PSN 2: {problem}")
+    replayed_ns = ends[1] if len(ends) > 1 else float("inf")
+    addresses = {address for kind, address, value, owner in
+                 expectation.adapter.ports[0].host_writes}
+    for problem in early_write_problems(timed_writes(harness), addresses, replayed_ns,
+                                        "generation 2"):
+        harness.error(problem)
+    seen = [entry for entry in monitor.peer.received(queue) if entry[0] == 2]
+    want = expectation.adapter.ports[0].peer.received(queue)
+    for problem in delivered_problems(seen, want, "generation 2"):
+        harness.error(problem)
+    harness.check_writes(expectation, cut_off=partial, fenced_ns=down_ns)
+    check_write_order(harness, expectation)
+    await harness.check_queue_status(expectation)
     harness.finish()
 
 

@@ -191,3 +191,58 @@ def early_write_problems(seen_writes, addresses, not_before_ns, name):
     return [f"{name}: {value:#x} written at {address:#x} at {time_ns:.0f} ns, before "
             f"{not_before_ns:.0f} ns" for time_ns, address, value in seen_writes
             if address in addresses and time_ns < not_before_ns]
+
+
+# ----------------------------------------------------------------------------
+# Weighted round-robin
+# ----------------------------------------------------------------------------
+
+def common_window(grants, queues):
+    """Range (start, end) of grants made while every queue had frames left: from the
+    first grant of the queue seen last to the last grant of the queue that ends first.
+    The grant at start is that queue's first, so it opens a turn."""
+    firsts = [grants.index(queue) for queue in queues if queue in grants]
+    lasts = [len(grants) - 1 - grants[::-1].index(queue) for queue in queues if queue in grants]
+    if len(firsts) < len(queues):
+        return 0, 0
+    return max(firsts), min(lasts) + 1
+
+
+def wrr_order(first, weights, count):
+    """Grants of weighted round-robin over the queues of weights, all ready, from a turn
+    of first. A weight of 0 counts as 1."""
+    order = sorted(weights)
+    out, queue, used = [], first, 0
+    while len(out) < count:
+        if used >= max(1, weights[queue]):
+            queue = order[(order.index(queue) + 1) % len(order)]
+            used = 0
+        out.append(queue)
+        used += 1
+    return out
+
+
+def wrr_problems(grants, weights, name, first=None):
+    """Grant order and shares against weighted round-robin, for grants made while every
+    queue of weights stayed ready, the first of them opening a turn of first (by default
+    the queue it went to)."""
+    if not grants:
+        return [f"{name}: no grant to check"]
+    want = wrr_order(grants[0] if first is None else first, weights, len(grants))
+    problems = []
+    first = next((k for k, (seen, expected) in enumerate(zip(grants, want)) if seen != expected),
+                 None)
+    if first is not None:
+        low = max(0, first - 6)
+        problems.append(f"{name}: grant {first} of {len(grants)} went to queue {grants[first]}, "
+                        f"expected queue {want[first]} (grants {low} on: seen "
+                        f"{grants[low:first + 6]}, expected {want[low:first + 6]})")
+    total = sum(max(1, weight) for weight in weights.values())
+    counts = Counter(grants)
+    for queue, weight in sorted(weights.items()):
+        share = len(grants) * max(1, weight) / total
+        if abs(counts[queue] - share) > max(1, weight):
+            problems.append(f"{name}: queue {queue} was granted {counts[queue]} of "
+                            f"{len(grants)} frames, expected {share:.1f} for weight {weight} "
+                            f"of {total}")
+    return problems

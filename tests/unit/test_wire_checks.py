@@ -9,10 +9,11 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "tb"))
 
-from wire_checks import (MODERATION_TICK_NS, chain_ended, delivered_problems,  # noqa: E402
-                         early_write_problems, fenced_write_problems, interrupt_delay_problems,
-                         queue_sequences, replay_delay_problems, replay_problems, replay_starts,
-                         write_order_problems)
+from wire_checks import (MODERATION_TICK_NS, chain_ended, common_window,  # noqa: E402
+                         delivered_problems, early_write_problems, fenced_write_problems,
+                         interrupt_delay_problems, queue_sequences, replay_delay_problems,
+                         replay_problems, replay_starts, write_order_problems, wrr_order,
+                         wrr_problems)
 
 from rnicmodel import host as hostmodel, transport  # noqa: E402
 from rnicmodel.descriptors import WorkRequest  # noqa: E402
@@ -183,3 +184,41 @@ def test_scenario_timer_and_fence_steps():
     scenario.steps[-1] = {"op": "fence"}
     adapter, results = hostmodel.run_scenario(scenario, 1)
     assert [kind for kind, *rest in adapter.ports[0].host_writes] == ["status", "status"]
+
+
+# ----------------------------------------------------------------------------
+# Weighted round-robin
+# ----------------------------------------------------------------------------
+
+WEIGHTS = {1: 3, 6: 1, 11: 2}
+
+
+def test_wrr_order_turns_wrap_in_queue_order():
+    assert wrr_order(6, WEIGHTS, 9) == [6, 11, 11, 1, 1, 1, 6, 11, 11]
+    assert wrr_order(2, {2: 0, 5: 1}, 4) == [2, 5, 2, 5]
+
+
+def test_common_window_runs_from_the_last_newcomer_to_the_first_to_end():
+    grants = [1, 1, 6, 1, 11, 11, 1, 1, 1, 6, 11, 11, 6, 11]
+    assert common_window(grants, [1, 6, 11]) == (4, 9)
+    assert common_window([1, 1, 6], [1, 6, 11]) == (0, 0)
+
+
+def test_wrr_problems_pass_on_the_expected_order():
+    assert wrr_problems(wrr_order(11, WEIGHTS, 30), WEIGHTS, "port 0") == []
+    assert wrr_problems([2, 2, 5, 2, 2, 5], {2: 2, 5: 1}, "port 0", first=2) == []
+
+
+@pytest.mark.parametrize("grants,first", [
+    ([1, 6, 11] * 8, None),                        # plain round-robin
+    ([1, 1, 1, 11, 11, 6] * 4, None),              # turns out of queue order
+    ([1, 1, 1, 1, 6, 11, 11] * 4, None),           # a turn one frame too long
+    ([1, 1, 6, 11, 11, 1] * 4, None),              # a turn one frame too short
+    ([6, 11, 11, 1, 1, 1] * 4, 1),                 # a window opened by the wrong queue
+])
+def test_wrr_problems_fail_on_a_bad_order(grants, first):
+    assert wrr_problems(grants, WEIGHTS, "port 0", first=first)
+
+
+def test_wrr_problems_fail_on_an_empty_window():
+    assert wrr_problems([], WEIGHTS, "port 0")

@@ -97,6 +97,7 @@ started.
 | `test_completion_timeout_retrains` | a read that is never answered takes the link down; the queues still running then read LINK_DOWN, those that had ended their chains read idle, and all restart in a new generation (R3) |
 | `test_corrupt_completion_never_sent` | a CPL with a flipped bit and a bad CRC takes the link down and no frame carries it (S5) |
 | `test_link_drop_mid_message` | the host drops the link inside a message; stale completions after the retrain are discarded and counted |
+| `test_link_drop_between_frames` | the host drops the link after a frame of a multi-frame message has reached the wire and before its last frame: no partial frame, LINK_DOWN in every queue still running, stale completions discarded and counted, a retrain with no register written but the queue windows, and new generations from PSN 0 |
 | `test_fence_then_start_new_generation` | a retrain request fences every queue; the next START opens a new generation at PSN 0 (S1) |
 | `test_reset_domain_mid_traffic_core` | PLL B unlock in mid-traffic: queues read RESET, the epoch steps, and SCRATCH, read back before the reset, reads 0 in the first register read after the release (R2) |
 | `test_reset_domain_mid_traffic_link_tx` | PLL A unlock in mid-traffic, the same checks with LINK_DOWN, and SCRATCH keeps its value (R2) |
@@ -120,6 +121,10 @@ started.
 | `test_replay_lost_first_frame` | the first frame of the second message lost: the replay restarts at that message's header (S3) |
 | `test_replay_retry_limit` | a frame that never arrives is sent eight times, then the queue stops with RETRY_LIMIT, its entry at the header of the work request and the interrupt after it, while the other queue finishes |
 | `test_replay_timer_after_abort` | an error inside a frame while the frame before it is lost and none follows: LENGTH_MISMATCH after a one-frame message on port 0, READ_ERROR in the second frame of a message on port 1. The go-back-N timer (GBN_TIMEOUT 100) replays PSN 0 once, between 0.95 of the timeout and the timeout plus 40 µs and the frame's own wire time after its first copy. Nothing of the queue is written before the replayed copy has ended, and then come the status of the replayed message on port 0, the error entry and the interrupt (S3) |
+| `test_desc_error_after_lost_frame` | a lost frame before a descriptor error that follows a frame boundary: on queue 0 PSN 1 of a three-frame message is lost and the next header has a bad magic, on queue 1 the frame that ends at a gather boundary is lost and the next gather has zero length. A NAK (queue 0) or the timer (queue 1, GBN_TIMEOUT 200) replays the frame once, it is acknowledged, and only then come the earlier status entries, the descriptor's own error entry and the interrupt, with the queue stopped by BAD_MAGIC or ZERO_LENGTH |
+| `test_late_ack_after_fence` | a NAK replay in generation 1 with its ACKs held back, then a link down. The held ACKs arrive after the retrain while the queue is fenced, and again, with an ACK and a NAK of generation 1 for PSN 2, after the last frame (PSN 2) of generation 2 was lost. Generation 2 must ignore them: PSN 2 is replayed by the timer (GBN_TIMEOUT 150) at the usual delay, PSNs 0 and 1 once each, and nothing is written before the replayed copy has ended |
+| `test_wrr_weights_share` | one port, queues 1, 6 and 11 with weights 3, 1 and 2 and backlogs of two- and three-frame messages, started together: while all three have frames the wire order is turns of up to the weight in ascending queue order, wrapping, so the shares are 3:1:2 |
+| `test_wrr_weight_zero_and_restart` | queues 3 and 8 with weights 0 and 1 alternate frame by frame. A START held as pending with QUEUE_PARAM weight 2 gives queue 3 two of every three frames from the next turn, and a rejected third START with weight 4 changes nothing |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_one_queue_per_port` | the same with one queue of 128 messages per port, over nine linked tables (R8) |
 | `test_rate_one_queue_256` | one queue of 128 messages per port with every segment 256 bytes long, 17 descriptors per message, over seventeen linked tables (R8) |
@@ -158,6 +163,21 @@ had ended its chain, so it must read idle with its generation. Every other start
 must read STOPPED with the fence code, and a test in which no queue was still running at the
 link down fails. The reset tests read SCRATCH back before the reset, because a posted
 register write can wait in the bridge behind completions and is lost when the link goes down.
+
+The weighted round-robin tests take the wire order of a port as its grant order, which
+holds while no frame is replayed, and a replay fails them. They judge only the grants made
+while every queue had frames left, from the first grant of the queue that started last,
+which opens a turn, to the last grant of the queue that ended first. A host round trip of
+40 µs makes the reads set the pace, so few frames lie between grant and acknowledgement and
+no queue meets its WINDOW while the others wait. `test_wrr_weight_zero_and_restart` places
+the second START in the grant order by the time of each frame's first read request, skips
+the one frame that may have been granted before the START, and checks the new share from
+the first turn of queue 3 after a grant of queue 8 to the last frame of its first chain.
+
+`test_link_drop_between_frames` drops the link with the next piece that the host serves
+after the first FIRST or MIDDLE frame has reached the wire, and fails if no message then had
+a frame on the wire and its last frame not. After the retrain it writes only the queue
+windows, so PORT_MAC and the queue contexts must have survived the link down.
 
 Not covered yet: ACKs lost by the peer outside the held-back ACKs of the replay test,
 parity errors, a pending START that changes INTR_MODERATION while its queue is running, the
