@@ -738,6 +738,7 @@ async def test_status_writeback_done_all(dut):
 # The host round trip is longer than the wire time of the 4,096-byte read window, so the
 # reads set the pace. A port then holds few frames between grant and acknowledgement, and
 # no queue meets its WINDOW while the others wait.
+# Open in the specification: whether a queue at its WINDOW counts as ready, so it is avoided.
 WRR_ROUND_TRIP_NS = 40_000
 
 
@@ -876,6 +877,7 @@ async def test_wrr_weight_zero_and_restart(dut):
 
     # A frame's first read request is issued after its grant, and at most one grant made
     # before the START can still be issuing then.
+    # Open in the specification: whether a weight taken inside a turn applies to that turn.
     addresses = {first: frame_addresses(old_chain + new_chain),
                  second: frame_addresses(other_chain)}
     requested = {}
@@ -1543,6 +1545,9 @@ async def test_desc_error_after_lost_frame(dut):
         if not status["stopped"] or status["error_code"] != code:
             harness.error(f"queue {queue} should stop with {codes.NAMES[code]} after its replay, "
                           f"reads {status}")
+        replays = await harness.driver.read(regmap.queue_counter(0, queue, regmap.QUEUE_REPLAYS))
+        if replays != 1:
+            harness.error(f"queue {queue}: QUEUE_REPLAYS reads {replays}, expected 1")
     harness.finish()
 
 

@@ -121,7 +121,7 @@ started.
 | `test_replay_lost_first_frame` | the first frame of the second message lost: the replay restarts at that message's header (S3) |
 | `test_replay_retry_limit` | a frame that never arrives is sent eight times, then the queue stops with RETRY_LIMIT, its entry at the header of the work request and the interrupt after it, while the other queue finishes |
 | `test_replay_timer_after_abort` | an error inside a frame while the frame before it is lost and none follows: LENGTH_MISMATCH after a one-frame message on port 0, READ_ERROR in the second frame of a message on port 1. The go-back-N timer (GBN_TIMEOUT 100) replays PSN 0 once, between 0.95 of the timeout and the timeout plus 40 µs and the frame's own wire time after its first copy. Nothing of the queue is written before the replayed copy has ended, and then come the status of the replayed message on port 0, the error entry and the interrupt (S3) |
-| `test_desc_error_after_lost_frame` | a lost frame before a descriptor error that follows a frame boundary: on queue 0 PSN 1 of a three-frame message is lost and the next header has a bad magic, on queue 1 the frame that ends at a gather boundary is lost and the next gather has zero length. A NAK (queue 0) or the timer (queue 1, GBN_TIMEOUT 200) replays the frame once, it is acknowledged, and only then come the earlier status entries, the descriptor's own error entry and the interrupt, with the queue stopped by BAD_MAGIC or ZERO_LENGTH |
+| `test_desc_error_after_lost_frame` | a lost frame before a descriptor error that follows a frame boundary: on queue 0 PSN 1 of a three-frame message is lost and the next header has a bad magic, on queue 1 the frame that ends at a gather boundary is lost and the next gather has zero length. A NAK (queue 0) or the timer (queue 1, GBN_TIMEOUT 200) replays the frame once, it is acknowledged, and only then come the earlier status entries, the descriptor's own error entry and the interrupt, with the queue stopped by BAD_MAGIC or ZERO_LENGTH and QUEUE_REPLAYS at 1 |
 | `test_late_ack_after_fence` | a NAK replay in generation 1 with its ACKs held back, then a link down. The held ACKs arrive after the retrain while the queue is fenced, and again, with an ACK and a NAK of generation 1 for PSN 2, after the last frame (PSN 2) of generation 2 was lost. Generation 2 must ignore them: PSN 2 is replayed by the timer (GBN_TIMEOUT 150) at the usual delay, PSNs 0 and 1 once each, and nothing is written before the replayed copy has ended |
 | `test_wrr_weights_share` | one port, queues 1, 6 and 11 with weights 3, 1 and 2 and backlogs of two- and three-frame messages, started together: while all three have frames the wire order is turns of up to the weight in ascending queue order, wrapping, so the shares are 3:1:2 |
 | `test_wrr_weight_zero_and_restart` | queues 3 and 8 with weights 0 and 1 alternate frame by frame. A START held as pending with QUEUE_PARAM weight 2 gives queue 3 two of every three frames from the next turn, and a rejected third START with weight 4 changes nothing |
@@ -214,6 +214,12 @@ Each check below was made to fail once on a bad input.
 | SCRATCH read-back, in simulation | `TB_PLANT=scratch-unwritten` leaves out the SCRATCH write of `test_reset_domain_mid_traffic_link_tx` | `SCRATCH reads 0x0 before the link_tx reset, expected 0x5ca7c4ed`, test failed |
 | timer replay after an abort, in simulation | the RTL on port 1 of `test_replay_timer_after_abort` (Section 5), and `TB_PLANT=replay-expectation`, which shifts the expected replay start by one PSN and doubles the expected timeout | `PSN 0 sent 1 times, expected 2`, `0x702 written at 0x1001000 at 213078 ns, before 242586 ns`, `0 frames delivered in order, expected 1`; with the plant also `replays start at PSNs [0], expected [1]` and `replayed 121428 ns after its first copy, expected 194560 to 244800 ns` on port 0, test failed |
 | netlist cell models | `SIM_MODELS` without `DP16KD.v`, so only the library's black box of DP16KD is left | `98 instances of DP16KD, only a black box in .../ecp5/cells_sim.v`, exit 1 |
+| weighted round-robin order (`wire_checks.py`) | plain round-robin, turns out of queue order, a turn one frame too long or too short, a window opened by the wrong queue, an empty window (`tests/unit/test_wire_checks.py`) | each reports a problem |
+| weighted round-robin, in simulation | the RTL of commit c6ead81, whose scheduler is still plain round-robin | `port 0: grant 1 of 36 went to queue 1, expected queue 11` and `port 0 after the second START: grant 1 of 21 went to queue 8, expected queue 3`, both tests failed, while the alternation of weights 0 and 1 before the second START passed |
+| frame FIFO rollback, in simulation | a scratch copy of the RTL under `build/` whose framer no longer rolls the frame FIFO back at a link down, in `test_link_drop_between_frames` | `frame differs from the expected frame 0 of source queue 25`, `seen: 1197 bytes`, test failed |
+| generation after a fence, in simulation | a scratch copy in which START never steps the generation, in `test_link_drop_between_frames` | `frame differs from the expected frame 0 of source queue 3` and `'generation': 0}, expected STOPPED with code 0x0b`, test failed |
+| ACK generation check, in simulation | a scratch copy whose go-back-N unit takes ACK and NAK frames of any generation, in `test_late_ack_after_fence` | `generation 2: PSN 2 sent 1 times, expected 2`, `0x1 written at 0x1002000 at 617604 ns, before inf ns`, `2 frames delivered in order, expected 3`, test failed |
+| replay before a descriptor error, in simulation | the RTL (Section 5) in `test_desc_error_after_lost_frame` | `PSN 1 sent 1 times, expected 2` on both queues, `QUEUE_REPLAYS reads 7, expected 1`, `0x1000000: expected ['0x1'], seen []`, test failed |
 
 ## 5 Known misses
 
@@ -222,11 +228,30 @@ tests with their own build folders), and so did the rate runs (`make rates`, fiv
 every promised run at line rate), `make fourstate`, `make netlist` and `make coverage`
 (94.2 % of the RTL's lines, the four groups merged). No test is a known miss at that commit.
 
+On commit c6ead81 the five tests written for the weighted round-robin scheduler, link drops
+between frames, descriptor errors after a lost frame and late acknowledgements were run,
+each alone, and `make short` passed. `test_link_drop_between_frames` and
+`test_late_ack_after_fence` pass. The three tests below fail.
+
+| Test | Cause |
+|---|---|
+| `test_wrr_weights_share` | the scheduler (`desc_sched`) is still plain round-robin and takes no weight, so the three queues alternate one frame each (`grant 1 of 36 went to queue 1, expected queue 11`) |
+| `test_wrr_weight_zero_and_restart` | the same scheduler. The alternation of weights 0 and 1 is right, but after the pending START with weight 2 the queues still alternate (`grant 1 of 21 went to queue 8, expected queue 3`) |
+| `test_desc_error_after_lost_frame` | a descriptor error found at a frame boundary stops the queue in the descriptor unit (`desc_engine`) as soon as the frame before it is released, before the earlier frames are acknowledged. The replay requests for the lost frame then find a stopped queue, which is never restored and only moves its replay epoch, so the lost frame is never sent again (`QUEUE_REPLAYS reads 7`). About eight go-back-N timeouts later the transport unit stops the queue with RETRY_LIMIT, that error is ignored because the descriptor error stands, and the queue writes the descriptor's error entry without the status entries of the message before it, whose frames never reached the peer. Sections 7.5 and 8.2 of the specification require the replay to be served and the earlier work request to complete first |
+
+Both weighted round-robin tests passed on a scratch copy of the RTL whose scheduler followed
+Section 6.1 of the specification, with the weight carried from QUEUE_PARAM at each accepted
+START. That run showed that their readiness assumptions hold. The copy is not part of the
+repository.
+
 The weaknesses below are known and not yet covered.
 
 | Test | Weakness |
 |---|---|
-| `test_link_drop_mid_message` | the link drops at 207 µs, before any frame of the first windows reaches the wire, so a drop between two frames of one message is not covered |
+| `test_link_drop_mid_message` | the link drops at 207 µs, before any frame of the first windows reaches the wire; `test_link_drop_between_frames` covers a drop between two frames of one message |
+| `test_link_drop_between_frames` | in the recorded run one message (port 0, queue 3) was between frames at the link down, cut after its first frame, and the host sent one stale piece |
+| weighted round-robin tests | the order is judged only while every queue has frames left. A turn cut short because its queue stops being ready, a weight change inside a turn, weights above 3 and more than three queues are not checked |
+| `test_late_ack_after_fence` | a stale NAK that the adapter took would replay PSN 2 early, which only the replay delay check sees |
 | `test_replay_ack_during_replay` | the early-status check only catches a status entry posted before a read could have returned; in the passing run the entries came 36 µs after the last read, so it has little chance to catch the fault of review finding S2 |
 | `test_replay_timeout` | the upper bound of the replay delay is loose (timeout plus 110 µs) |
 | moderation | a pending START that changes INTR_MODERATION, a change of INTR_ADDR between STARTs, a change of the timer while it runs, and ACKs lost by the peer are not tested |
