@@ -1680,6 +1680,14 @@ async def test_late_ack_after_fence(dut):
     harness.check_writes(expectation, cut_off=partial, fenced_ns=down_ns)
     check_write_order(harness, expectation)
     await harness.check_queue_status(expectation)
+
+    # the late answers must have reached the go-back-N unit, not been dropped on receipt
+    drops = [await harness.driver.read(regmap.port_counter(0, offset)) for offset in
+             (regmap.RX_DROP_FCS, regmap.RX_DROP_DESTINATION, regmap.RX_DROP_ETHERTYPE,
+              regmap.RX_DROP_OPCODE, regmap.RX_ACK_OVERFLOW)]
+    if any(drops):
+        harness.error(f"port 0 receive drops {drops}, so some late answers never reached the "
+                      f"go-back-N unit")
     harness.finish()
 
 

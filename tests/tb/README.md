@@ -122,7 +122,7 @@ started.
 | `test_replay_retry_limit` | a frame that never arrives is sent eight times, then the queue stops with RETRY_LIMIT, its entry at the header of the work request and the interrupt after it, while the other queue finishes |
 | `test_replay_timer_after_abort` | an error inside a frame while the frame before it is lost and none follows: LENGTH_MISMATCH after a one-frame message on port 0, READ_ERROR in the second frame of a message on port 1. The go-back-N timer (GBN_TIMEOUT 100) replays PSN 0 once, between 0.95 of the timeout and the timeout plus 40 µs and the frame's own wire time after its first copy. Nothing of the queue is written before the replayed copy has ended, and then come the status of the replayed message on port 0, the error entry and the interrupt (S3) |
 | `test_desc_error_after_lost_frame` | a lost frame before a descriptor error that follows a frame boundary: on queue 0 PSN 1 of a three-frame message is lost and the next header has a bad magic, on queue 1 the frame that ends at a gather boundary is lost and the next gather has zero length. A NAK (queue 0) or the timer (queue 1, GBN_TIMEOUT 200) replays the frame once, it is acknowledged, and only then come the earlier status entries, the descriptor's own error entry and the interrupt, with the queue stopped by BAD_MAGIC or ZERO_LENGTH and QUEUE_REPLAYS at 1 |
-| `test_late_ack_after_fence` | a NAK replay in generation 1 with its ACKs held back, then a link down. The held ACKs arrive after the retrain while the queue is fenced, and again, with an ACK and a NAK of generation 1 for PSN 2, after the last frame (PSN 2) of generation 2 was lost. Generation 2 must ignore them: PSN 2 is replayed by the timer (GBN_TIMEOUT 150) at the usual delay, PSNs 0 and 1 once each, and nothing is written before the replayed copy has ended |
+| `test_late_ack_after_fence` | a NAK replay in generation 1 with its ACKs held back, then a link down. The held ACKs arrive after the retrain while the queue is fenced, and again, with an ACK and a NAK of generation 1 for PSN 2, after the last frame (PSN 2) of generation 2 was lost. Generation 2 must ignore them: PSN 2 is replayed by the timer (GBN_TIMEOUT 150) at the usual delay, PSNs 0 and 1 once each, nothing is written before the replayed copy has ended, and no answer is dropped on receipt |
 | `test_wrr_weights_share` | one port, queues 1, 6 and 11 with weights 3, 1 and 2 and backlogs of two- and three-frame messages, started together: while all three have frames the wire order is turns of up to the weight in ascending queue order, wrapping, so the shares are 3:1:2 |
 | `test_wrr_weight_zero_and_restart` | queues 3 and 8 with weights 0 and 1 alternate frame by frame. A START held as pending with QUEUE_PARAM weight 2 gives queue 3 two of every three frames from the next turn, and a rejected third START with weight 4 changes nothing |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
