@@ -790,7 +790,7 @@ async def test_wrr_weights_share(dut):
     messages = {1: 10, 6: 6, 11: 8}
     scenario, rng, tables, data = new_scenario("wrr_share", seed, ports=1)
     for queue, weight in weights.items():
-        requests, window = backlog(scenario, tables, data, rng, seed, messages[queue])
+        window = backlog(scenario, tables, data, rng, seed, messages[queue])[1]
         weighted_context(scenario, queue, weight)
         scenario.start(queue, window)
     scenario.run()
@@ -837,7 +837,7 @@ async def test_wrr_weight_zero_and_restart(dut):
     new_chain, window = backlog(scenario, tables, data, rng, seed, 3)
     weighted_context(scenario, first, 2)
     scenario.start(first, window)
-    rejected_chain, window = backlog(scenario, tables, data, rng, seed, 2)
+    window = backlog(scenario, tables, data, rng, seed, 2)[1]
     weighted_context(scenario, first, 4)
     scenario.start(first, window)
     scenario.run()

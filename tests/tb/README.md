@@ -228,9 +228,10 @@ tests with their own build folders), and so did the rate runs (`make rates`, fiv
 every promised run at line rate), `make fourstate`, `make netlist` and `make coverage`
 (94.2 % of the RTL's lines, the four groups merged). No test is a known miss at that commit.
 
-On commit c6ead81 the five tests written for the weighted round-robin scheduler, link drops
-between frames, descriptor errors after a lost frame and late acknowledgements were run,
-each alone, and `make short` passed. `test_link_drop_between_frames` and
+On commit c6ead81, with the five tests written for the weighted round-robin scheduler, link
+drops between frames, descriptor errors after a lost frame and late acknowledgements added,
+`make short` passed and `make all` was run as three groups with their own build folders:
+39 of 42 passed. The 37 earlier tests and `test_link_drop_between_frames` and
 `test_late_ack_after_fence` pass. The three tests below fail.
 
 | Test | Cause |
