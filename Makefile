@@ -10,7 +10,7 @@ TOP          := rnic_top
 SEEDS        := 1 2 3 4
 SEED         ?= 1
 DEVICE_FLAGS := --85k --package CABGA381 --speed 8
-PNR_FLAGS    := --placer static
+PNR_FLAGS    := --placer static --pre-place scripts/floorplan.py
 export TMPDIR ?= /tmp
 
 # ----------------------------------------------------------------------------
@@ -44,7 +44,7 @@ $(BUILD)/stamps/rtl.sha: $(RTL) $(FILE_LISTS) FORCE
 $(BUILD)/stamps/synth.sha: $(BUILD)/stamps/rtl.sha scripts/synth.tcl FORCE
 	$(stamp)
 
-$(BUILD)/stamps/pnr.sha: $(BUILD)/synth/$(TOP).json $(LPF) $(SDC) FORCE
+$(BUILD)/stamps/pnr.sha: $(BUILD)/synth/$(TOP).json $(LPF) $(SDC) scripts/floorplan.py FORCE
 	$(stamp)
 
 FORCE:
