@@ -206,6 +206,7 @@ module desc_engine
     localparam logic [5:0] S_REPLAY_JUDGE     = 6'd7;
     localparam logic [5:0] S_REPLAY_COPY      = 6'd37;
     localparam logic [5:0] S_REPLAY_SET       = 6'd38;
+    localparam logic [5:0] S_REPLAY_SPAN      = 6'd39;
 
     localparam logic [1:0] WAIT_NONE     = 2'd0;
     localparam logic [1:0] WAIT_FILL     = 2'd1;
@@ -461,6 +462,8 @@ module desc_engine
     logic [15:0] replay_wanted;
     logic [15:0] ready_row, need_row, back_row, clean_row, idle_row, busy_row, settled_row;
     logic [3:0]  epoch      [0:15];
+    logic        epoch_step;
+    logic [15:0] epoch_hot;
 
     logic [15:0] start_ok, take_ready, need, back_wanted;
     always_comb begin
@@ -566,6 +569,7 @@ module desc_engine
     logic [15:0] use_power;
     logic [15:0] use_hops;
     logic        frame_replayed;
+    logic [15:0] frame_hot;       // one-hot frame_queue while frame_active
 
     // replay requests and the restore of a replay point
     logic [7:0]  replay_target [0:15];
@@ -669,12 +673,15 @@ module desc_engine
     logic        done_ok_last;   // the frame ends its message without error
     logic [6:0]  done_before;    // frames of the queue before this one, unreported
     logic        done_replace;   // the frame's error becomes the queue's pending error
-    logic        done_last_wait; // the report is the last one a pending frame error waits for
+    logic        done_stop;      // S_DONE stops the queue
 
     logic [7:0]  done_gap;
+    logic        done_replace_c;
 
     assign done_ok_last = done_entry[12] && done_entry[16:13] == 4'd0;
     assign done_gap     = done_entry[11:4] - c_done_next;
+    assign done_replace_c = done_entry[16:13] != 4'd0 &&
+                            (!queue_stopped || (c_flags[F_FRAME_ERROR] && done_gap <= {1'b0, c_frames}));
     logic        done_live;
     always_ff @(posedge clk) done_head <= done_fifo[done_read[5:0]];
     assign done_any_c = done_write != done_read;
@@ -830,6 +837,7 @@ module desc_engine
     logic [28:0] message_length_wide;
     logic [3:0]  check_code;
     logic [3:0]  judged_code;
+    logic        judged_error, judged_header, judged_first;
     logic        fetch_finished;
 
     assign is_header           = length_word[28];
@@ -996,8 +1004,7 @@ module desc_engine
     logic [35:0] point_read_data;
     logic [35:0] point_read_q;
 
-    assign point_start = state == S_FRAME_CHECK && judged_code == ERROR_NONE[3:0] && !is_header &&
-                         !frame_started;
+    assign point_start = state == S_FRAME_CHECK && judged_first;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -1020,11 +1027,14 @@ module desc_engine
 
     // The frame store writes words 3 to 12 of the same list from this register, one
     // step after it selects them. The store never runs while a point is written, and
-    // nothing it reads changes during the store.
+    // nothing it reads changes during the store. Its select counts step + 3 in a register
+    // of its own, because every entry to S_FRAME_STORE starts at step 0.
     logic [3:0] context_select;
-    assign context_select = point_active ? point_step : step[3:0] + 4'd3;
+    logic [3:0] store_select;
+    assign context_select = point_active ? point_step : store_select;
 
     always_ff @(posedge clk) begin
+        store_select <= state == S_FRAME_STORE ? store_select + 4'd1 : 4'd3;
         if (point_start) begin
             point_queue   <= queue;
             point_psn     <= c_psn[2:0];
@@ -1107,21 +1117,24 @@ module desc_engine
 
     // frames from the replayed PSN to the highest commanded are sent again
     logic [7:0] restore_span;
+    logic [7:0] restore_span_q;
     logic       restore_fits;
 
     // Frames from the aborted one on are dropped by the transport unit, so a pending frame
     // error commands again only the frames before it.
     assign restore_span = c_flags[F_FRAME_ERROR] ? {1'b0, c_frames} :
                                                    c_psn + {4'h0, c_behind} - restore_psn;
-    assign restore_fits = !queue_stopped && restore_span != 8'd0 && restore_span <= 8'd8 &&
-                          restore_span <= {1'b0, c_frames};
+    // the span is registered in S_REPLAY_SPAN, so that its adders and compares take two cycles
+    assign restore_fits = !queue_stopped && restore_span_q != 8'd0 && restore_span_q <= 8'd8 &&
+                          restore_span_q <= {1'b0, c_frames};
 
     always_ff @(posedge clk) begin
         if (replay_valid) replay_target[replay_queue] <= replay_psn;
         if (state == S_REPLAY_CHECK) restore_psn <= replay_target[queue];
+        if (state == S_REPLAY_SPAN) restore_span_q <= restore_span;
         if (state == S_REPLAY_JUDGE) begin
             restore_ok     <= restore_fits;
-            restore_behind <= restore_span[3:0];
+            restore_behind <= restore_span_q[3:0];
         end
         if (state == S_REPLAY_COPY && step_hot[4]) restore_request <= point_read_q[23:16];
         if (point_start) frame_replayed <= c_behind != 4'd0;
@@ -1139,7 +1152,7 @@ module desc_engine
         replay_any_c  = 1'b0;
         replay_pick_c = 4'd0;
         for (int q = 15; q >= 0; q--) begin
-            if (replay_wanted[q] && settled_row[q] && !(frame_active && frame_queue == q[3:0])) begin
+            if (replay_wanted[q] && settled_row[q] && !frame_hot[q]) begin
                 replay_any_c  = 1'b1;
                 replay_pick_c = q[3:0];
             end
@@ -1263,12 +1276,11 @@ module desc_engine
                     if (done_entry[16:13] != 4'd0) n_frames = done_before;
                     stop_code     = c_code;
                     stop_consumer = 1'b1;
-                    stop_now      = done_last_wait && !queue_stopped;
+                    stop_now      = done_stop;
                     if (done_replace) begin
                         n_code                 = done_entry[16:13];
                         n_flags[F_FRAME_ERROR] = 1'b1;
                         n_flags[F_ERROR_WRITE] = 1'b1;
-                        stop_now               = done_before == 7'd0 && !queue_stopped;
                         stop_code              = done_entry[16:13];
                     end
                 end
@@ -1335,13 +1347,13 @@ module desc_engine
             S_FRAME_LOAD: row_write = step == 5'd0;
 
             S_FRAME_CHECK: begin
-                if (judged_code == ERROR_NONE[3:0] && is_header) begin
+                if (judged_header) begin
                     row_write        = 1'b1;
                     n_flags[F_IN_WR] = 1'b1;
                 end
                 // A frame is counted at its first command, which always precedes its
                 // frame_done. A frame commanded again after a replay is counted already.
-                if (judged_code == ERROR_NONE[3:0] && !is_header && !frame_started) begin
+                if (judged_first) begin
                     row_write      = 1'b1;
                     n_psn          = c_psn + 8'd1;
                     n_next_request = c_next_request + 8'd1;
@@ -1887,6 +1899,7 @@ module desc_engine
             start_rejected     <= 1'b0;
             frame_active       <= 1'b0;
             frame_queue        <= 4'd0;
+            frame_hot          <= 16'h0;
             frame_wait         <= WAIT_NONE;
             frame_poke         <= 1'b0;
             frame_started      <= 1'b0;
@@ -1924,7 +1937,17 @@ module desc_engine
             request_valid      <= 1'b0;
             fence_done         <= 1'b0;
             for (int q = 0; q < 16; q++) epoch[q] <= 4'h0;
+            epoch_step         <= 1'b0;
+            epoch_hot          <= 16'h0;
         end else begin
+            // The replay epoch moves one cycle after S_REPLAY_SET or a dropped filler, from
+            // registered copies, because the queue decode sits far from the epoch registers.
+            // No frame of the queue reaches the transport unit in that cycle.
+            epoch_step <= !link_down && (state == S_REPLAY_SET || filler_drop);
+            epoch_hot  <= queue_hot;
+            for (int q = 0; q < 16; q++)
+                if (epoch_step && epoch_hot[q]) epoch[q] <= epoch[q] + 4'd1;
+
             start_rejected <= 1'b0;
             read_back       <= 1'b0;
             read_back_step  <= step[3:0];
@@ -1991,6 +2014,7 @@ module desc_engine
                 running            <= 16'h0;
                 pending            <= 16'h0;
                 frame_active       <= 1'b0;
+                frame_hot          <= 16'h0;
                 frame_wait         <= WAIT_NONE;
                 response_held      <= 1'b0;
                 segment_valid      <= 1'b0;
@@ -2071,6 +2095,7 @@ module desc_engine
                                 if (grant_taken) begin
                                     frame_active  <= 1'b1;
                                     frame_queue   <= job_queue;
+                                    frame_hot     <= 16'h1 << job_queue;
                                     frame_started <= 1'b0;
                                     chain_ended   <= 1'b0;
                                     error_pending <= 1'b0;
@@ -2134,11 +2159,13 @@ module desc_engine
                         if (!(frame_active && frame_queue == queue) && c_reserved == 5'd0) begin
                             for (int q = 0; q < 16; q++)
                                 if (queue_hot[q]) replay_wanted[q] <= 1'b0;
-                            state <= S_REPLAY_JUDGE;
+                            state <= S_REPLAY_SPAN;
                         end else begin
                             state <= S_IDLE;
                         end
                     end
+
+                    S_REPLAY_SPAN: state <= S_REPLAY_JUDGE;
 
                     S_REPLAY_JUDGE: begin
                         step     <= 5'd0;
@@ -2153,12 +2180,8 @@ module desc_engine
                     end
 
                     S_REPLAY_SET: begin
-                        for (int q = 0; q < 16; q++) begin
-                            if (queue_hot[q]) begin
-                                epoch[q] <= epoch[q] + 4'd1;
-                                if (restore_ok) running[q] <= 1'b1;
-                            end
-                        end
+                        for (int q = 0; q < 16; q++)
+                            if (queue_hot[q] && restore_ok) running[q] <= 1'b1;
                         state <= S_IDLE;
                     end
 
@@ -2305,7 +2328,7 @@ module desc_engine
                         step_hot       <= 23'h1;
                         end_of_frame   <= 1'b0;
                         record_pending <= 1'b0;
-                        if (judged_code != ERROR_NONE[3:0]) begin
+                        if (judged_error) begin
                             error_pending <= 1'b1;
                             error_code    <= judged_code;
                             state         <= frame_started ? S_FRAME_FILLER : S_FRAME_STORE;
@@ -2381,6 +2404,7 @@ module desc_engine
 
                     S_FRAME_RELEASE: begin
                         frame_active <= 1'b0;
+                        frame_hot    <= 16'h0;
                         frame_wait   <= WAIT_NONE;
                         if (chain_ended && !error_pending) running <= running & ~queue_hot;
                         state <= S_IDLE;
@@ -2396,8 +2420,6 @@ module desc_engine
                             segment_valid <= 1'b1;
                             frame_wait    <= WAIT_RESPONSE;
                         end
-                        for (int q = 0; q < 16; q++)
-                            if (filler_drop && queue_hot[q]) epoch[q] <= epoch[q] + 4'd1;
                         state <= S_IDLE;
                     end
 
@@ -2578,12 +2600,15 @@ module desc_engine
         if (state == S_IDLE) done_entry <= done_head[16:4];
         // Labels below the oldest unreported frame belong to frames from before the last
         // fence or error, which are ignored.
+        // The stop of S_DONE is decided here as well. Neither the row nor the stopped flags
+        // change between S_DONE_CHECK and S_DONE.
         if (state == S_DONE_CHECK) begin
             done_live      <= !done_gap[7];
-            done_last_wait <= c_flags[F_FRAME_ERROR] && c_frames == 7'd1;
             done_before    <= done_gap[6:0];
-            done_replace <= done_entry[16:13] != 4'd0 &&
-                            (!queue_stopped || (c_flags[F_FRAME_ERROR] && done_gap <= {1'b0, c_frames}));
+            done_replace   <= done_replace_c;
+            done_stop      <= !done_gap[7] && !queue_stopped &&
+                              (done_replace_c ? done_gap[6:0] == 7'd0 :
+                                                c_flags[F_FRAME_ERROR] && c_frames == 7'd1);
         end
 
         // host requests
@@ -2729,9 +2754,17 @@ module desc_engine
         // error_id matters only once an error ends the frame job, which passes S_FRAME_NEXT
         // after it only while the filler is held, so it is cleared there for DESC_READ_ERROR
         if (state == S_FRAME_NEXT && !error_pending) error_id <= 7'd0;
-        if (state == S_FRAME_JUDGE) judged_code <= segment_offset == 28'h0 ? check_code : ERROR_NONE[3:0];
+        // The outcome of S_FRAME_CHECK is decoded here as well, so that its row write and
+        // next state come from single flops. is_header and frame_started hold until then.
+        if (state == S_FRAME_JUDGE) begin
+            judged_code   <= segment_offset == 28'h0 ? check_code : ERROR_NONE[3:0];
+            judged_error  <= segment_offset == 28'h0 && check_code != ERROR_NONE[3:0];
+            judged_header <= !(segment_offset == 28'h0 && check_code != ERROR_NONE[3:0]) && is_header;
+            judged_first  <= !(segment_offset == 28'h0 && check_code != ERROR_NONE[3:0]) && !is_header &&
+                             !frame_started;
+        end
         if (state == S_FRAME_CHECK) begin
-            if (judged_code != ERROR_NONE[3:0]) begin
+            if (judged_error) begin
                 error_id <= descriptor_id;
             end else if (!is_header) begin
                 if (!frame_started) segment_request_id <= c_next_request;
@@ -2826,7 +2859,7 @@ module desc_engine
     assign frame_loading  = read_valid && (state == S_FRAME_LOAD || state == S_FRAME_LOAD_WAIT);
     assign link_loading   = read_valid && (state == S_LINK_READ || state == S_LINK_WAIT);
     assign back_loading   = read_valid && (state == S_BACK_LOAD || state == S_BACK_LOAD_WAIT);
-    assign header_taken   = state == S_FRAME_CHECK && judged_code == ERROR_NONE[3:0] && is_header;
+    assign header_taken   = state == S_FRAME_CHECK && judged_header;
     assign response_taken = state == S_FRAME_RESPONSE && !frame_filler;
     assign table_advance  = state == S_FRAME_ADVANCE && !walk_error && at_last && next_valid;
     assign check_advance  = table_advance && use_hops == use_power;
