@@ -31,15 +31,51 @@ module desc_reads (
     logic [15:0] waiting;
 
     // ------------------------------------------------------------------------
+    // Input register
+    // ------------------------------------------------------------------------
+    // Every event and the mark are registered here and handled a cycle late, all
+    // together, so the splitter, the ROB and the engine queue reach only these flops.
+    // An event in a fence cycle is dropped as the fence would drop it, and settled is
+    // taken straight from waiting, so the flags still change in the same cycle.
+    // The ROB registers the same allocations, and synthesis merges identical flops
+    // across units, so the event queues load only with their events and the match
+    // with the marked queue is registered here as well.
+    logic       issued_valid_q, returned_valid_q, mark_valid_q;
+    logic [3:0] issued_queue_q, returned_queue_q, mark_queue_q;
+    logic       mark_issue, mark_return;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            issued_valid_q   <= 1'b0;
+            returned_valid_q <= 1'b0;
+            mark_valid_q     <= 1'b0;
+            mark_issue       <= 1'b0;
+            mark_return      <= 1'b0;
+        end else begin
+            issued_valid_q   <= issued_valid && !fence;
+            returned_valid_q <= returned_valid && !fence;
+            mark_valid_q     <= mark_valid && !fence;
+            mark_issue       <= issued_valid && !fence && issued_queue == mark_queue;
+            mark_return      <= returned_valid && !fence && returned_queue == mark_queue;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issued_valid)   issued_queue_q   <= issued_queue;
+        if (returned_valid) returned_queue_q <= returned_queue;
+        mark_queue_q <= mark_queue;
+    end
+
+    // ------------------------------------------------------------------------
     // Counts before this cycle's events
     // ------------------------------------------------------------------------
     logic [6:0] issued_now, returned_now;
     logic [6:0] mark_issued, mark_returned;
 
-    assign issued_now    = issued_live[issued_queue] ? issued_count[issued_queue] : 7'd0;
-    assign returned_now  = returned_live[returned_queue] ? returned_count[returned_queue] : 7'd0;
-    assign mark_issued   = issued_live[mark_queue] ? issued_count[mark_queue] : 7'd0;
-    assign mark_returned = returned_live[mark_queue] ? returned_count[mark_queue] : 7'd0;
+    assign issued_now    = issued_live[issued_queue_q] ? issued_count[issued_queue_q] : 7'd0;
+    assign returned_now  = returned_live[returned_queue_q] ? returned_count[returned_queue_q] : 7'd0;
+    assign mark_issued   = issued_live[mark_queue_q] ? issued_count[mark_queue_q] : 7'd0;
+    assign mark_returned = returned_live[mark_queue_q] ? returned_count[mark_queue_q] : 7'd0;
 
     // ------------------------------------------------------------------------
     // Mark
@@ -67,8 +103,8 @@ module desc_reads (
         end else begin
             early_issued     <= mark_issued;
             early_difference <= mark_issued - mark_returned;
-            early_issue      <= issued_valid && issued_queue == mark_queue;
-            early_return     <= returned_valid && returned_queue == mark_queue;
+            early_issue      <= mark_issue;
+            early_return     <= mark_return;
         end
     end
 
@@ -80,11 +116,8 @@ module desc_reads (
 
     // reads out after this cycle: the difference plus the issues and less the returns
     // of the marked queue in the cycle before and in this one
-    logic       mark_issue, mark_return, mark_waits;
+    logic       mark_waits;
     logic [6:0] mark_last_next;
-
-    assign mark_issue  = issued_valid && issued_queue == mark_queue;
-    assign mark_return = returned_valid && returned_queue == mark_queue;
 
     always_comb begin
         case (2'(early_issue) + 2'(mark_issue) - 2'(early_return) - 2'(mark_return))
@@ -107,9 +140,9 @@ module desc_reads (
     // Count RAMs
     // ------------------------------------------------------------------------
     always_ff @(posedge clk) begin
-        if (issued_valid)   issued_count[issued_queue]     <= issued_now + 7'd1;
-        if (returned_valid) returned_count[returned_queue] <= returned_now + 7'd1;
-        if (mark_valid)     mark_last[mark_queue]          <= mark_last_next;
+        if (issued_valid_q)   issued_count[issued_queue_q]     <= issued_now + 7'd1;
+        if (returned_valid_q) returned_count[returned_queue_q] <= returned_now + 7'd1;
+        if (mark_valid_q)     mark_last[mark_queue_q]          <= mark_last_next;
     end
 
     // ------------------------------------------------------------------------
@@ -117,28 +150,26 @@ module desc_reads (
     // ------------------------------------------------------------------------
     // a queue waits from a mark with reads out until its return count reaches the mark
     logic reached;
-    assign reached = returned_now == mark_last[returned_queue];
+    assign reached = returned_now == mark_last[returned_queue_q];
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             issued_live   <= 16'h0;
             returned_live <= 16'h0;
             waiting       <= 16'h0;
-            settled       <= 16'hFFFF;
         end else if (fence) begin
             issued_live   <= 16'h0;
             returned_live <= 16'h0;
             waiting       <= 16'h0;
-            settled       <= 16'hFFFF;
         end else begin
-            if (issued_valid)   issued_live[issued_queue]     <= 1'b1;
-            if (returned_valid) returned_live[returned_queue] <= 1'b1;
+            if (issued_valid_q)   issued_live[issued_queue_q]     <= 1'b1;
+            if (returned_valid_q) returned_live[returned_queue_q] <= 1'b1;
 
-            if (returned_valid && reached) waiting[returned_queue] <= 1'b0;
-            if (mark_valid)                waiting[mark_queue]     <= mark_waits;
-
-            settled <= ~waiting;
+            if (returned_valid_q && reached) waiting[returned_queue_q] <= 1'b0;
+            if (mark_valid_q)                waiting[mark_queue_q]     <= mark_waits;
         end
     end
+
+    assign settled = ~waiting;
 
 endmodule
