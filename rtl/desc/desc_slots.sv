@@ -101,14 +101,21 @@ module desc_slots (
     logic [127:0] write_data;
     logic [15:0]  write_enable;
 
+    // These registers load only for the descriptor pool. The ROB registers the same
+    // inputs, and without the enables synthesis merges the two copies into one, which
+    // ties this unit to wherever the ROB is placed.
     always_ff @(posedge clk) begin
-        write_slot         <= cpl_write_slot;
-        write_word         <= cpl_write_word;
-        write_data         <= cpl_write_data;
-        write_enable       <= cpl_write_enable;
-        piece_slot         <= cpl_piece_slot;
-        piece_bytes        <= cpl_piece_bytes;
-        piece_status       <= cpl_piece_status;
+        if (cpl_write_valid && cpl_write_pool) begin
+            write_slot   <= cpl_write_slot;
+            write_word   <= cpl_write_word;
+            write_data   <= cpl_write_data;
+            write_enable <= cpl_write_enable;
+        end
+        if (cpl_piece_valid && cpl_piece_pool) begin
+            piece_slot   <= cpl_piece_slot;
+            piece_bytes  <= cpl_piece_bytes;
+            piece_status <= cpl_piece_status;
+        end
     end
 
     // word position in the request gives descriptor k and its half; every slot compares
@@ -182,6 +189,7 @@ module desc_slots (
     // the slot comparisons are registered, the faults formed from them one cycle later
     // and combined in a third
     logic       write_check, write_inside_any;
+    logic [7:0] write_hit_q;
     logic       piece_unknown;
     logic [7:0] piece_over_q;
     logic       write_fault, piece_fault;
@@ -189,7 +197,7 @@ module desc_slots (
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             write_check      <= 1'b0;
-            write_inside_any <= 1'b0;
+            write_hit_q      <= 8'h0;
             piece_unknown    <= 1'b0;
             piece_over_q     <= 8'h0;
             write_fault      <= 1'b0;
@@ -197,7 +205,7 @@ module desc_slots (
             protocol_error   <= 1'b0;
         end else begin
             write_check      <= !fence && write_valid;
-            write_inside_any <= write_slot[5:3] == 3'd0 && write_hit != 8'h0;
+            write_hit_q      <= write_slot[5:3] == 3'd0 ? write_hit : 8'h0;
             piece_unknown    <= !fence && piece_valid && !piece_known;
             piece_over_q     <= fence ? 8'h0 : piece_over;
             write_fault      <= !fence && write_check && !write_inside_any;
@@ -205,6 +213,8 @@ module desc_slots (
             protocol_error   <= !fence && (write_fault || piece_fault);
         end
     end
+
+    assign write_inside_any = write_hit_q != 8'h0;
 
     // ------------------------------------------------------------------------
     // Slot selection
