@@ -114,8 +114,9 @@ module desc_moderation (
     localparam logic [2:0] M_SEND   = 3'd4;
     localparam logic [2:0] M_ANSWER = 3'd5;
 
-    logic [2:0] state;
-    logic [3:0] decide_queue;
+    logic [2:0]  state;
+    logic [3:0]  decide_queue;
+    logic [15:0] decide_hot;
     logic       decide_error;
     logic       decide_masked;
 
@@ -128,6 +129,7 @@ module desc_moderation (
     logic        decide_release;   // the held interrupts are written here
     logic        decide_hold;
     logic        decide_arm;
+    logic        decide_clear;     // an error or own write clears the held state
 
     always_ff @(posedge clk) begin
         if (state == M_LOAD) begin
@@ -139,6 +141,7 @@ module desc_moderation (
             decide_release <= 1'b0;
             decide_hold    <= 1'b0;
             decide_arm     <= 1'b0;
+            decide_clear   <= decide_error || (!decide_masked && decide_threshold <= 8'd1);
             if (decide_error) begin
                 decide_write <= !decide_masked;
             end else if (!decide_masked) begin
@@ -162,6 +165,7 @@ module desc_moderation (
     logic        flush_start;
     logic        release_start;
     logic [3:0]  flush_queue;
+    logic [15:0] flush_hot;
     logic [3:0]  target_queue;
 
     // The queue to flush is chosen a cycle ahead, and its due bit is checked again
@@ -169,13 +173,17 @@ module desc_moderation (
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             flush_queue <= 4'd0;
+            flush_hot   <= 16'h1;
         end else begin
             for (int q = 15; q >= 0; q--)
-                if (due[q]) flush_queue <= 4'(q);
+                if (due[q]) begin
+                    flush_queue <= 4'(q);
+                    flush_hot   <= 16'h1 << q;
+                end
         end
     end
 
-    assign flush_start   = state == M_IDLE && !interrupt_valid && due[flush_queue] && !flush_valid;
+    assign flush_start   = state == M_IDLE && !interrupt_valid && |(due & flush_hot) && !flush_valid;
     assign release_start = state == M_DECIDE && decide_release && !flush_valid;
     assign target_queue  = state == M_DECIDE ? decide_queue : flush_queue;
 
@@ -232,6 +240,7 @@ module desc_moderation (
         if (reset) begin
             state           <= M_IDLE;
             decide_queue    <= 4'd0;
+            decide_hot      <= 16'h1;
             decide_error    <= 1'b0;
             decide_masked   <= 1'b0;
             interrupt_ready <= 1'b0;
@@ -257,14 +266,18 @@ module desc_moderation (
                 M_IDLE: begin
                     if (interrupt_valid) begin
                         decide_queue  <= interrupt_queue;
+                        decide_hot    <= 16'h1 << interrupt_queue;
                         decide_error  <= interrupt_error;
                         decide_masked <= interrupt_masked;
                         state         <= M_LOAD;
                     end else if (flush_start) begin
-                        flush_valid        <= 1'b1;
-                        live[flush_queue]  <= 1'b0;
-                        armed[flush_queue] <= 1'b0;
-                        due[flush_queue]   <= 1'b0;
+                        flush_valid <= 1'b1;
+                        for (int q = 0; q < 16; q++)
+                            if (flush_hot[q]) begin
+                                live[q]  <= 1'b0;
+                                armed[q] <= 1'b0;
+                                due[q]   <= 1'b0;
+                            end
                     end
                 end
 
@@ -273,13 +286,15 @@ module desc_moderation (
                 M_JUDGE: state <= M_DECIDE;
 
                 M_DECIDE: begin
-                    if (decide_hold) begin
-                        live[decide_queue] <= 1'b1;
-                        if (decide_arm) armed[decide_queue] <= 1'b1;
-                    end else if (decide_error || decide_write || release_start) begin
-                        live[decide_queue]  <= 1'b0;
-                        armed[decide_queue] <= 1'b0;
-                        due[decide_queue]   <= 1'b0;
+                    for (int q = 0; q < 16; q++) begin
+                        if (decide_hot[q] && decide_hold) begin
+                            live[q] <= 1'b1;
+                            if (decide_arm) armed[q] <= 1'b1;
+                        end else if (decide_hot[q] && (decide_clear || release_start)) begin
+                            live[q]  <= 1'b0;
+                            armed[q] <= 1'b0;
+                            due[q]   <= 1'b0;
+                        end
                     end
                     if (release_start) begin
                         flush_valid <= 1'b1;
