@@ -357,6 +357,13 @@ module rob (
     assign current_take       = !current_valid || current_last;
     assign sequence_advance   = sequence_ready && (!next_valid || (stage_enable && current_take));
 
+    // Both lookups are taken and then combined by AND-OR, not by a multiplexer, because
+    // resource sharing would otherwise fold them into one LUT RAM read whose address
+    // waits for sequence_advance.
+    logic ready_at_next, ready_at_current;
+    assign ready_at_next    = slot_done(sequence_slot_next) && sequence_count_next != alloc_count;
+    assign ready_at_current = slot_done(sequence_slot) && sequence_count != alloc_count;
+
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             sequence_count      <= '0;
@@ -374,12 +381,9 @@ module rob (
             if (sequence_advance) begin
                 sequence_count      <= sequence_count_next;
                 sequence_count_next <= sequence_count_next + 7'd1;
-                sequence_ready      <= slot_done(sequence_slot_next) &&
-                                       sequence_count_next != alloc_count;
-            end else begin
-                sequence_ready      <= slot_done(sequence_slot) &&
-                                       sequence_count != alloc_count;
             end
+            sequence_ready <= (sequence_advance && ready_at_next) ||
+                              (!sequence_advance && ready_at_current);
 
             if (sequence_advance)
                 next_valid <= 1'b1;
@@ -435,7 +439,22 @@ module rob (
     logic        wait_expired_q;
 
     assign head_waiting = alloc_count != sequence_count && !sequence_ready;
-    assign wait_expired = head_waiting && timeout_cycles != 24'd0 && wait_cycles == timeout_cycles;
+    // The limit comes from a register bank across the die, so it is registered here
+    // and a new LINK_TIMEOUT applies one cycle after it is written.
+    logic [23:0] timeout_limit;
+    logic        timeout_on;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            timeout_limit <= '0;
+            timeout_on    <= 1'b0;
+        end else begin
+            timeout_limit <= timeout_cycles;
+            timeout_on    <= timeout_cycles != 24'd0;
+        end
+    end
+
+    assign wait_expired = head_waiting && timeout_on && wait_cycles == timeout_limit;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -467,7 +486,7 @@ module rob (
 
             if (!head_waiting || sequence_advance)
                 wait_cycles <= '0;
-            else if (wait_cycles != timeout_cycles)
+            else if (wait_cycles != timeout_limit)
                 wait_cycles <= wait_cycles + 24'd1;
             wait_expired_q     <= wait_expired;
             completion_timeout <= wait_expired && !wait_expired_q;
