@@ -263,6 +263,7 @@ module xport_gbn #(
     logic        limit_reached;
     logic        limit_hit;
     logic        sent_oldest;
+    logic        sent_match;
     logic [7:0]  psn_offset;
     logic [3:0]  close_offset;
     logic [3:0]  close_high;
@@ -276,8 +277,12 @@ module xport_gbn #(
     assign finish        = state == E_RETIRE && !stall && retired_all;
     assign replaying     = state == E_REPLAY && !limit_hit;
     assign limit_reached = state == E_LIMIT && !stall;
-    assign sent_oldest   = state == E_SENT && known[queue] && high_offset[queue] != 4'd0
-                        && event_psn[7:0] == oldest[queue][7:0];
+    assign sent_oldest   = state == E_SENT && known[queue] && high_offset[queue] != 4'd0 && sent_match;
+
+    // The PSN of a sent report is compared with the oldest one in the cycle it is
+    // taken, which keeps the compare off the carry of the ACK distance. Nothing
+    // writes the oldest PSNs in E_IDLE.
+    always_ff @(posedge clk) sent_match <= sent_entry[7:0] == oldest[sent_entry[11:8]][7:0];
 
     // A frame committed behind the oldest PSN was acknowledged while it was
     // written, and an abort behind it closes the queue at the oldest PSN.
