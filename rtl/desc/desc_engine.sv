@@ -568,6 +568,7 @@ module desc_engine
     logic [63:0] use_check;
     logic [15:0] use_power;
     logic [15:0] use_hops;
+    logic        hops_at_power;
     logic        frame_replayed;
     logic [15:0] frame_hot;       // one-hot frame_queue while frame_active
 
@@ -833,8 +834,8 @@ module desc_engine
     logic [27:0] length;
     logic        at_last;
     logic        next_valid;
-    logic [28:0] assigned_end;
-    logic [28:0] message_length_wide;
+    logic [28:0] message_left;
+    logic        end_over, end_differs;
     logic [3:0]  check_code;
     logic [3:0]  judged_code;
     logic        judged_error, judged_header, judged_first;
@@ -842,11 +843,20 @@ module desc_engine
 
     assign is_header           = length_word[28];
     assign length              = length_word[27:0];
-    assign at_last             = use_index == use_last;
+    // at_last is read only in S_FRAME_JUDGE, S_FRAME_CHECK and S_FRAME_ADVANCE, and the
+    // state before each of them leaves use_index and use_last alone, so the compare is
+    // registered a cycle ahead.
+    always_ff @(posedge clk) at_last <= use_index == use_last;
     assign next_valid          = length_word[31];
-    assign message_length_wide = {1'b0, segment_message_length};
-    // registered in S_FRAME_SUM
-    always_ff @(posedge clk) assigned_end <= {1'b0, message_offset} + {1'b0, length};
+    // The end of the descriptor is compared with the message length in S_FRAME_SUM,
+    // against the length left in the message. That is registered a cycle earlier,
+    // from the offset and message length, which hold from S_FRAME_CACHE on. A left
+    // length below zero means the offset is already past the message end.
+    always_ff @(posedge clk) begin
+        message_left <= {1'b0, segment_message_length} - {1'b0, message_offset};
+        end_over     <= message_left[28] || {1'b0, length} > message_left;
+        end_differs  <= message_left[28] || {1'b0, length} != message_left;
+    end
     assign fetch_finished      = !c_fetch[0] && c_reserved == 5'd0;
 
     // CHAIN_LOOP and BAD_POINTER are reported at the linking descriptor after its own
@@ -866,9 +876,9 @@ module desc_engine
             check_code = ERROR_LENGTH_MISMATCH[3:0];
         else if (!is_header && count == 29'h0)
             check_code = ERROR_MISSING_HEADER[3:0];
-        else if (!is_header && assigned_end > message_length_wide)
+        else if (!is_header && end_over)
             check_code = ERROR_LENGTH_MISMATCH[3:0];
-        else if (at_last && !next_valid && (is_header || assigned_end != message_length_wide))
+        else if (at_last && !next_valid && (is_header || end_differs))
             check_code = ERROR_LENGTH_MISMATCH[3:0];
     end
 
@@ -2862,7 +2872,7 @@ module desc_engine
     assign header_taken   = state == S_FRAME_CHECK && judged_header;
     assign response_taken = state == S_FRAME_RESPONSE && !frame_filler;
     assign table_advance  = state == S_FRAME_ADVANCE && !walk_error && at_last && next_valid;
-    assign check_advance  = table_advance && use_hops == use_power;
+    assign check_advance  = table_advance && hops_at_power;
     assign walk_advance   = state == S_LINK_WALK && !link_loop && !link_bad;
     assign back_advance   = state == S_BACK_ADVANCE && plan_includes_last && captured_flags[2];
 
@@ -2894,6 +2904,10 @@ module desc_engine
     end
 
     // consumed table and its walker state, the same Brent step that the fetch side took
+    // registered a cycle ahead as at_last is, since no state that moves the walker
+    // leads to S_FRAME_ADVANCE
+    always_ff @(posedge clk) hops_at_power <= use_hops == use_power;
+
     always_ff @(posedge clk) begin
         if (table_advance || frame_loading && read_valid_step[3:0] == 4'd13)
             use_table[31:0] <= table_advance ? next_table[31:0] : ram_read_q[31:0];
