@@ -263,7 +263,7 @@ module xport_gbn #(
     logic        limit_reached;
     logic        limit_hit;
     logic        sent_oldest;
-    logic        sent_match;
+    logic        sent_at_oldest;
     logic [7:0]  psn_offset;
     logic [3:0]  close_offset;
     logic [3:0]  close_high;
@@ -277,12 +277,17 @@ module xport_gbn #(
     assign finish        = state == E_RETIRE && !stall && retired_all;
     assign replaying     = state == E_REPLAY && !limit_hit;
     assign limit_reached = state == E_LIMIT && !stall;
-    assign sent_oldest   = state == E_SENT && known[queue] && high_offset[queue] != 4'd0 && sent_match;
+    assign sent_oldest   = state == E_SENT && sent_at_oldest;
 
-    // The PSN of a sent report is compared with the oldest one in the cycle it is
-    // taken, which keeps the compare off the carry of the ACK distance. Nothing
-    // writes the oldest PSNs in E_IDLE.
-    always_ff @(posedge clk) sent_match <= sent_entry[7:0] == oldest[sent_entry[11:8]][7:0];
+    // A sent report is checked against its queue in the cycle it is taken, which keeps
+    // the PSN compare off the carry of the ACK distance and the queue lookups off the
+    // flag update. Nothing writes known, the offsets or the oldest PSNs in E_IDLE.
+    logic [3:0] sent_queue;
+    assign sent_queue = sent_entry[11:8];
+
+    always_ff @(posedge clk)
+        sent_at_oldest <= known[sent_queue] && high_offset[sent_queue] != 4'd0 &&
+                          sent_entry[7:0] == oldest[sent_queue][7:0];
 
     // A frame committed behind the oldest PSN was acknowledged while it was
     // written, and an abort behind it closes the queue at the oldest PSN.
