@@ -1,0 +1,192 @@
+# Port out-of-context timing
+
+## 1 Run
+
+One whole port (`port_engine` with the descriptor unit, splitter, request
+arbiter and slice, ROB, packer and transport unit) was synthesized with Yosys
+and placed and routed alone with nextpnr-ecp5 for the LFE5U-85F in CABGA381 at
+speed 8, with the static placer, on seeds 1 to 3 side by side.
+`tests/rtl/port/port_ooc.sh 1 2 3` runs the flow, writes to
+`build/port/ooc/port_engine/` and fails unless every clock of every seed passes
+after routing. The clocks are checked a third above their rates.
+
+| Clock        | Rate      | Target  |
+|--------------|-----------|---------|
+| `core_clk`   | 93.75 MHz | 125 MHz |
+| `eth_tx_clk` | 125 MHz   | 167 MHz |
+| `eth_rx_clk` | 125 MHz   | 167 MHz |
+
+The RGMII DDR and delay cells need a pin, so they are deleted after synthesis
+and their fabric side becomes ports, as in the transport unit record. The port
+synthesizes to 10,244 LUT4, 974 CCU2C, 277 DPR16X4, 8,582 flip-flops and 32
+block RAMs, against 10,191 LUT4, 270 DPR16X4 and 8,293 flip-flops before.
+
+## 2 Results
+
+The table gives the last post-route `core_clk` line of each seed before and
+after the changes of Section 3. The two Ethernet clocks passed on every run,
+at 186 MHz and above.
+
+| Tree                         | Seed 1     | Seed 2     | Seed 3     |
+|------------------------------|------------|------------|------------|
+| before (commit c6ead81)      | 112.52 MHz | 94.11 MHz  | 121.09 MHz |
+| after (commit d932420)       | 126.01 MHz | 129.13 MHz | 136.13 MHz |
+
+The intermediate trees below, in MHz, show how far the figure moves with
+placement alone. A change that removes the worst path of one seed often costs
+another seed 5 to 10 MHz on an unrelated path, so only the final three-seed
+result counts. The slowest seed after the changes passes by 0.06 ns. The trees
+of rows 4 to 6 also decoded the read-count events one-hot before the input
+register, which was dropped again because it put a level in front of it.
+
+| Tree, cumulative                                         | Seed 1 | Seed 2 | Seed 3 |
+|----------------------------------------------------------|--------|--------|--------|
+| descriptor engine stop, check and replay span registered | 125.53 | 134.03 | 127.40 |
+| read counts registered at the unit input                 | 114.69 | 128.98 | 129.50 |
+| slot registers under enables, moderation one-hot         | 122.26 | 123.08 | 115.62 |
+| ROB done lookups apart                                   | 129.95 | 123.47 | 115.73 |
+| go-back-N sent compare at take                           | 122.80 | 120.99 | 127.03 |
+| message end compare a cycle earlier                      | 135.04 | 126.89 | 123.15 |
+| last descriptor and Brent compares a cycle earlier       | 132.42 | 128.80 | 126.92 |
+| read-count queue matches registered                      | 119.82 | 122.94 | 132.77 |
+| slot hits registered, ROB timeout limit registered       | 132.10 | 125.52 | 130.29 |
+| go-back-N sent check complete at take                    | 126.01 | 129.13 | 136.13 |
+
+## 3 Critical paths and fixes
+
+Routing is 70 to 80 % of every worst path, before and after. Before the
+changes the worst paths ran from the engine's queue register through the read
+counters, from the row counters into the epoch row, and from the step counter
+through a carry into the replay point data.
+
+```
+seed 1: 1.84 ns logic, 7.05 ns routing, engine.queue -> reads waiting flags
+seed 2: 2.27 ns logic, 8.36 ns routing, engine.c_frames -> n_frames -> c_epoch
+seed 3: 2.36 ns logic, 5.90 ns routing, engine.step -> point_write_data
+```
+
+The seed 1 path of the full chip (`done_last_wait` to a clock enable named
+after the packer's `payload_last`) is not a path across units. The endpoint
+flip-flop carries `rtl/desc/desc_engine.sv` as its source in the routed netlist
+of the fifth full run. Yosys names cells after nets several hops away, so the
+names in nextpnr reports do not show the unit, and every path here was read
+from the source attributes. No valid in the port depends on a ready: the
+ROB's `retire_valid` and the packer's `retire_ready` come from flip-flops, and
+the packer's skid register takes `payload_ready`.
+
+The study patch of the descriptor engine was applied first. It decides the
+stop of `S_DONE` in `S_DONE_CHECK`, decodes the outcome of `S_FRAME_CHECK` in
+`S_FRAME_JUDGE`, registers the replay span in a new state `S_REPLAY_SPAN`,
+moves the replay epoch a cycle after `S_REPLAY_SET` from registered copies, and
+keeps the frame queue and the store select in registers of their own.
+
+Three paths across units were found, and each was cut at its unit boundary.
+
+1. The read counters of the descriptor unit took the splitter's allocation,
+   the ROB's retirement and the packer's ready combinationally into their
+   waiting flags. Every event and the mark are now registered at the input and
+   handled a cycle late together, and `settled` is taken from the waiting
+   flags instead of a register, so the outputs stay the same cycle for cycle.
+2. Yosys merged the completion registers of the descriptor slots with the
+   ROB's registers of the same inputs (`write_p_word`, `write_p_data` and the
+   piece fields), which tied the slot lookup to the ROB's placement
+   (`rob.write_p_word -> desc_slots`, 7.97 ns). The slot registers now load
+   only for the descriptor pool. The read counters' input registers were
+   merged with the ROB's `alloc_q_*` in the same way, so their queues load
+   only with an event and the match with the marked queue is registered too.
+3. The ROB's two done lookups were folded by resource sharing into one LUT RAM
+   read whose address waited for `sequence_advance` (9 levels). They are now
+   combined by AND-OR, which sharing does not fold.
+
+The remaining changes shorten paths inside units. The moderation unit updates
+its held-state flags through one-hot decided and flushed queues and a
+registered clear decision. The engine compares the descriptor end with the
+message length against the length left, registered from `S_FRAME_CACHE` on,
+and registers `at_last` and the Brent step compare a cycle ahead, because no
+state that moves the walker leads to the states that read them. The transport
+unit compares a sent PSN with the oldest one when the report is taken, off the
+ACK distance carry, and it looks up the queue's `known` flag and highest
+offset there too. The slot hits are registered before they are combined, and
+the ROB registers its timeout limit.
+
+After the changes every worst path lies inside one unit:
+
+```
+seed 1: 1.62 ns logic, 5.92 ns routing (9 levels), xport sent_log.read_pointer -> gbn.sent_at_oldest
+seed 2: 1.62 ns logic, 5.73 ns routing (9 levels), xport sent_log.read_pointer -> gbn.sent_at_oldest
+seed 3: 1.62 ns logic, 5.33 ns routing (9 levels), xport sent_log.read_pointer -> gbn.sent_at_oldest
+```
+
+The path reads the sent log's LUT RAM and then the go-back-N tables with the
+queue it holds. A register on the sent log output would cut it at the cost of
+one cycle per sent report. On the tree before the last change the ROB's
+`completion_timeout` limited seed 3 (7.67 ns, its logic placed 40 columns from
+the ROB), and it can be formed from `wait_expired_q`, which would raise it one
+cycle later.
+
+## 4 Cycle timing
+
+Two changes alter cycle timing. In the study patch, `S_REPLAY_SPAN` adds one
+cycle to the handling of every replay request, and a queue's replay epoch
+changes one cycle after `S_REPLAY_SET` or the filler drop, when no frame of
+the queue can reach the transport unit. The rules of the specification on
+replays and epochs (Sections 7.5 and 8.2) count no cycles, so they hold as
+written. In the ROB, a new LINK_TIMEOUT value applies one cycle after it is
+written, which no rule counts either. All other changes keep every output the
+same in every cycle.
+
+## 5 Checks
+
+The table below lists the checks run on the RTL.
+
+| Check                                                | Result                       |
+|------------------------------------------------------|------------------------------|
+| `make lint`                                          | clean                        |
+| `make -C tests/rtl all`                              | every unit smoke test passes |
+| `make -C tests/tb short`                             | 2 passed, 0 failed           |
+| `make -C tests/tb all` in three groups, 33 tests     | 33 passed (Section 5.1)      |
+
+The changed read counters and moderation unit were run in lockstep against
+their previous versions under random stimulus in Icarus, and every output
+compared in every cycle: 400,000 cycles with 62,960 marks for the read
+counters, and 300,000 cycles with 1,015 held writes taken for the moderation
+unit, with no difference. The lockstep was seen to fail on a read counter
+without the fence gate on returns, on a registered `settled`, and on a
+moderation clear decision without the threshold term. The engine's new
+compares were checked against the expressions they replace in every cycle
+that reads them, through the 20 descriptor smoke tests (529 message end
+checks, 1,484 `at_last` and 426 Brent step checks), and the check was seen to
+fail on a `>=` in place of `>` and on a wrong Brent compare. The go-back-N
+check of a sent report was compared in the same way in every `E_SENT` cycle
+of the 21 transport smoke tests (118 reports) and was seen to fail on a
+compare with the wrong PSN. Dropping its highest-offset term was not detected,
+because those tests never send at the oldest PSN with no frame out.
+`port_ooc.sh` was seen to fail on the tree before the changes (seed 2,
+94.11 MHz, exit status 1).
+
+### 5.1 Directed tests
+
+Every functional test of the top-level testbench except the flash and MDIO
+tests was run in three groups side by side, on the tree before the last
+change, and all passed. After the last change (commit d932420) the transport
+smoke tests (21 of 21), the short tests (2 of 2) and eight directed tests
+(the six replay tests, the replay timer after an abort and the error
+completion) were run again and passed, and the port smoke tests were rerun
+after the ROB change. The table lists the groups.
+
+| Group | Tests                                                                      | Result  |
+|-------|----------------------------------------------------------------------------|---------|
+| 1     | 512-byte segments, error completion, chain loops, third START, core and Ethernet receive resets, bad magic, status write-back, moderation thresholds 0 and 1, moderation error flush, replay after NAK | 11 of 11 |
+| 2     | tiny pieces, completion timeout, table ring restart, corrupt completion, link receive reset, fence and new generation, zero length, link drop, moderation threshold 3, moderation START, replay timeout, ACK during replay | 12 of 12 |
+| 3     | link transmit reset, length mismatch, board reset generation, counters, moderation timer alone, moderation fence, replay across a table link, lost first frame, retry limit, replay timer after abort | 10 of 10 |
+
+## 6 Not checked
+
+Hold was not checked, and the port was not placed with the rest of the chip,
+so the gain in the full chip is not known. Only seeds 1 to 3 were run. The
+study patch was taken over unchanged and was checked by the smoke tests and
+the directed tests above, not in lockstep. No formal equivalence check was
+made, and the lockstep and compare checks cover only the stimulus and tests
+named above. They ran from copies of the tree and are not part of the
+repository, because they compare with RTL that the changes replace. The flash
+and MDIO tests were not rerun.
