@@ -867,6 +867,9 @@ Every frame wholly before the fault is sent. A frame in progress at the
 fault is held open until every earlier frame of the queue has been
 acknowledged. Only then does the replay epoch move and the frame is closed
 with a one-byte filler and aborted, so no earlier frame is dropped with it.
+A fault found between two frames is held in the same way without a frame:
+the queue starts no further frame until every earlier frame has been
+acknowledged, and it still serves their replays.
 A replay request that arrives during the hold ends the hold, and the
 replayed walk finds the fault again. The queue then posts the status
 entries of its earlier frames, posts the error entry and stops with the

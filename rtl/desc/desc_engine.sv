@@ -250,7 +250,7 @@ module desc_engine
     logic [7:0] r_generation   [0:15];
     logic [3:0] r_epoch        [0:15];
     logic [3:0] r_code         [0:15];
-    logic [8:0] r_flags        [0:15];  // see F_* below
+    logic [9:0] r_flags        [0:15];  // see F_* below
     logic [7:0] r_psn          [0:15];  // low PSN bits of the next frame commanded
     logic [3:0] r_behind       [0:15];  // frames to command again before a new one
 
@@ -278,7 +278,7 @@ module desc_engine
             r_generation[q]   = 8'd0;
             r_epoch[q]        = 4'd0;
             r_code[q]         = 4'd0;
-            r_flags[q]        = 9'd0;
+            r_flags[q]        = 10'd0;
             r_psn[q]          = 8'd0;
             r_behind[q]       = 4'd0;
             s_generation[q]   = 8'd0;
@@ -298,6 +298,10 @@ module desc_engine
     // unacknowledged, the queue commands only frames of a replay, and it stops once the
     // count reaches zero. The error entry goes to the failed work request's header.
     localparam int F_FRAME_ERROR = 8;
+    // A descriptor error found at a frame boundary waits for the frames before it in the
+    // same way, with its code in the row. A replay clears it and the replayed walk finds
+    // the error again.
+    localparam int F_DESCRIPTOR_ERROR = 9;
 
     logic [3:0] c_head, n_head;
     logic [4:0] c_filled, n_filled;
@@ -314,7 +318,7 @@ module desc_engine
     logic [7:0] c_generation, n_generation;
     logic [3:0] c_epoch, n_epoch;
     logic [3:0] c_code, n_code;
-    logic [8:0] c_flags, n_flags;
+    logic [9:0] c_flags, n_flags;
     logic [7:0] c_psn, n_psn;
     logic [3:0] c_behind, n_behind;
     logic       row_write;
@@ -338,7 +342,7 @@ module desc_engine
     logic [7:0] f_generation;
     logic [3:0] f_epoch;
     logic [3:0] f_code;
-    logic [8:0] f_flags;
+    logic [9:0] f_flags;
     logic [7:0] f_psn;
     logic [3:0] f_behind;
 
@@ -1188,6 +1192,11 @@ module desc_engine
     logic       stop_held_allowed;
     logic       stop_apply;
 
+    // the state before S_FRAME_RELEASE writes no row, so the frame count compared a
+    // cycle earlier still holds there
+    logic       frames_clear;
+    always_ff @(posedge clk) frames_clear <= c_frames == 7'd0;
+
     assign stop_apply = state == S_STOP && stop_held_allowed;
     assign reads_mark = state == S_DONE || stop_apply || (state == S_FRAME_RELEASE && frame_replayed);
 
@@ -1230,7 +1239,7 @@ module desc_engine
                 n_ring_count   = 5'd0;
                 n_frames       = 7'd0;
                 n_wr_done      = 5'd0;
-                n_flags        = 9'h0;
+                n_flags        = 10'h0;
                 n_flags[F_GEN_DUE] = 1'b1;
                 n_psn          = 8'd0;
                 n_behind       = 4'd0;
@@ -1380,15 +1389,22 @@ module desc_engine
                     n_behind           = restore_behind;
                     n_flags[F_IN_WR]   = 1'b1;
                     n_flags[F_RUNNING] = 1'b1;
+                    n_flags[F_DESCRIPTOR_ERROR] = 1'b0;
                 end
             end
 
             S_FRAME_RELEASE: begin
                 row_write     = 1'b1;
                 if (chain_ended && !error_pending) n_flags[F_RUNNING] = 1'b0;
-                stop_now      = error_pending && !c_flags[F_FRAME_ERROR];
+                stop_now      = error_pending && !c_flags[F_FRAME_ERROR] && frames_clear;
                 stop_code     = error_code;
                 stop_consumer = 1'b1;
+                // frames before the error are still unacknowledged, so the queue stays
+                // open for their replays and stops at the last of their reports
+                if (error_pending && !c_flags[F_FRAME_ERROR] && !frames_clear && !queue_stopped) begin
+                    n_code                      = error_code;
+                    n_flags[F_DESCRIPTOR_ERROR] = 1'b1;
+                end
             end
 
             // the frames before the fault have been acknowledged, so the epoch now drops
@@ -1470,6 +1486,7 @@ module desc_engine
             n_code             = stop_held_code;
             n_flags[F_RUNNING] = 1'b0;
             n_flags[F_GEN_DUE] = 1'b1;
+            n_flags[F_DESCRIPTOR_ERROR] = 1'b0;
             n_behind           = 4'd0;
             if (!stop_held_force) begin
                 n_flags[F_CLEANUP]     = 1'b1;
@@ -1533,6 +1550,7 @@ module desc_engine
                            f_flags[F_BACK_BUSY];
     assign ready_next    = (f_frames < {3'b000, window_limit} || f_behind != 4'd0) &&
                            (!f_flags[F_FRAME_ERROR] || f_behind != 4'd0) &&
+                           !f_flags[F_DESCRIPTOR_ERROR] &&
                            (f_flags[F_IN_WR] || f_ring_count != 5'd16) &&
                            (f_filled >= 5'd2 ||
                             (f_filled == 5'd1 && (f_flags[F_IN_WR] || finished_next)) ||
@@ -2580,7 +2598,7 @@ module desc_engine
         // fence or error, which are ignored.
         if (state == S_DONE_CHECK) begin
             done_live      <= !done_gap[7];
-            done_last_wait <= c_flags[F_FRAME_ERROR] && c_frames == 7'd1;
+            done_last_wait <= (c_flags[F_FRAME_ERROR] || c_flags[F_DESCRIPTOR_ERROR]) && c_frames == 7'd1;
             done_before    <= done_gap[6:0];
             done_replace <= done_entry[16:13] != 4'd0 &&
                             (!queue_stopped || (c_flags[F_FRAME_ERROR] && done_gap <= {1'b0, c_frames}));
