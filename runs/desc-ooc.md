@@ -279,3 +279,63 @@ after, seed 2: 1.84 ns logic, 5.81 ns routing, queue_running_any -> engine.entry
 The worst path of seed 1 now runs through the replay span, which chooses the count of
 frames before a pending error. Seeds 3 to 5, hold and the routes to the other units of the
 port were not checked.
+
+## 9 Descriptor errors between frames
+
+A descriptor error found before any byte of a frame was commanded stopped its queue as
+soon as the frame job released it, while frames before the error could still be
+unacknowledged. This covers BAD_MAGIC, ZERO_LENGTH, LENGTH_MISMATCH and MISSING_HEADER at
+the first descriptor of a frame, DESC_READ_ERROR there, and a walk error after a frame
+end. A replay request for one of the earlier frames then found a stopped queue, which only
+moved its replay epoch, so the lost frame was never sent again. About eight go-back-N
+timeouts later the transport unit stopped the queue with RETRY_LIMIT, that code was
+ignored because the descriptor error stood, and the queue wrote its error entry without
+the status entries of the message before it. `test_desc_error_after_lost_frame` failed
+this way on commit 29a1965:
+
+```
+port 0 queue 0: write 0 of 5 differs: expected status 0x1 at 0x1000000, seen 0x30102 at 0x100000c
+port 0 queue 0: PSN 1 sent 1 times, expected 2
+queue 0: QUEUE_REPLAYS reads 7, expected 1
+```
+
+The release now stops the queue only when none of its frames is outstanding. Otherwise
+it keeps the error code in the row and sets a new row flag (`F_DESCRIPTOR_ERROR`). A
+queue with the flag set is not ready for the scheduler, so it starts no frame, but it
+stays running and takes replay requests. A restore clears the flag, and the replayed walk
+finds the error again after the replayed frames. The report that brings the count of
+earlier frames to zero stops the queue with the stored code, in the same way as for a
+pending frame error, and the error entry is written at the descriptor as before. The
+frame count is compared one cycle before the release, because the stop request feeds the
+next-state logic of every state. A first version compared it in the release itself.
+
+The unit was synthesized and placed as in Section 7, with `--placer static`, from copies
+of the trees before and after the change. Reports are in `build/descfix/ooc/`. The table
+gives the figures from synthesis and the last post-route Fmax line of each seed, in MHz.
+
+| Tree | LUT4 | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|------|------|----|--------|--------|--------|--------|--------|
+| before, 29a1965 | 5,694 | 3,942 | 131.22 | 130.79 | 135.96 | 136.48 | 127.50 |
+| count compared in the release | 5,691 | 3,944 | 124.41 | 131.67 | not run | not run | not run |
+| count compared a cycle earlier | 5,710 | 3,945 | 125.31 | 126.71 | 121.52 | 127.37 | 127.67 |
+
+CCU2C (523), DPR16X4 (107) and DP16KD (10) did not change. The worst paths after the
+change are the ones that limited the unit before, with more routing:
+
+```
+seed 1: 2.36 ns logic, 5.62 ns routing, engine.step -> engine.point_write_data
+seed 2: 2.72 ns logic, 5.18 ns routing, engine.c_behind -> restore span -> engine.write_next
+seed 3: 1.65 ns logic, 6.57 ns routing, engine.queue_next -> queue_replay_epoch (CE)
+```
+
+None of them passes through the logic that was added. Seeds 1 and 2 still meet 125 MHz,
+but the mean of the five seeds fell from 132.4 to 125.7 MHz, and seed 3 misses by 0.23 ns.
+
+`make lint`, `make -C tests/rtl all`, `make -C tests/tb short` and the directed top-level
+set were run on the changed tree. 40 of the 42 directed tests pass. The two weighted
+round-robin tests fail as before, because this tree still has the plain round-robin
+scheduler. Of the desc smoke tests, `restart_while_draining` now fails (19 of 20). It waits
+for a queue stopped by BAD_MAGIC between frames while frames of its chain are still in
+flight, and that state no longer occurs.
+
+Not checked: hold, and the routes to the other units of the port.
