@@ -486,11 +486,19 @@ module desc_engine
     logic        grant_held_ready;
 
     always_ff @(posedge clk) begin
-        start_hot          <= 16'h1 << start_queue;
         start_held_pending <= pending[start_queue];
         start_held_open    <= start_ok[start_queue];
-        start_held_bad     <= start_last < start_first;
         grant_held_ready   <= ready_row[grant_queue] && running[grant_queue];
+    end
+
+    // The START fields are shared by the four ports, so these copies load only while
+    // this port's START waits. Loaded in every cycle, Yosys merges the four ports'
+    // copies into one register that feeds every port across the die.
+    always_ff @(posedge clk) begin
+        if (start_valid) begin
+            start_hot      <= 16'h1 << start_queue;
+            start_held_bad <= start_last < start_first;
+        end
     end
 
     logic queue_running, queue_stopped;

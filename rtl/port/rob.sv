@@ -199,10 +199,15 @@ module rob (
         end
     end
 
+    // The completion bus is shared by the four ports, so the input registers load only
+    // for this port. Loaded in every cycle, Yosys merges the four ports' copies into one
+    // register whose fan-out crosses the die.
     always_ff @(posedge clk) begin
-        piece_p_slot   <= cpl_piece_slot;
-        piece_p_bytes  <= cpl_piece_bytes;
-        piece_p_status <= cpl_piece_status;
+        if (cpl_piece_valid) begin
+            piece_p_slot   <= cpl_piece_slot;
+            piece_p_bytes  <= cpl_piece_bytes;
+            piece_p_status <= cpl_piece_status;
+        end
     end
 
     assign piece_p_flags      = state_flags[piece_p_slot];
@@ -286,12 +291,15 @@ module rob (
         end
     end
 
+    // loaded only for this port, as the piece registers above
     always_ff @(posedge clk) begin
-        write_p_slot   <= cpl_write_slot;
-        write_p_word   <= cpl_write_word;
-        write_p_enable <= cpl_write_enable;
-        for (int lane = 0; lane < 16; lane++)
-            write_p_data[9*lane +: 9] <= {cpl_write_parity[lane], cpl_write_data[8*lane +: 8]};
+        if (cpl_write_valid) begin
+            write_p_slot   <= cpl_write_slot;
+            write_p_word   <= cpl_write_word;
+            write_p_enable <= cpl_write_enable;
+            for (int lane = 0; lane < 16; lane++)
+                write_p_data[9*lane +: 9] <= {cpl_write_parity[lane], cpl_write_data[8*lane +: 8]};
+        end
     end
 
     always_ff @(posedge clk) begin
