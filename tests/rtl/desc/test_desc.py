@@ -669,7 +669,9 @@ async def fast_completion(dut):
 
 @cocotb.test()
 async def restart_while_draining(dut):
-    """A START on a queue whose failed chain still has frames in flight is held as pending."""
+    """A START written while a descriptor error between frames holds the queue for its
+    earlier frames is held as pending and discarded when the queue stops at the error
+    (8.2, 8.4). A later START runs the held chain in a new generation."""
     env = Environment(dut, seed=101, frame_delay=(1500, 2000))
     await env.begin()
     q = 3
@@ -680,24 +682,53 @@ async def restart_while_draining(dut):
     second = work_request(env, 500, 20, sizes=[500])
     write_table(env.memory, b, second)
     walks = [reference_walk(env.memory, a, 0, 3, 0b01), reference_walk(env.memory, b, 0, 1, 0b01)]
-    assert walks[0]["error"][0] == BAD_MAGIC
+    assert walks[0]["error"] == (BAD_MAGIC, a, 3, 9, 0b01, False)
+    assert len(frame_starts(walks[0]["commands"])) == 2
     await env.setup_queue(q, a, 0, 3, 0b01, interrupt_address(q), 0x1000 + q)
     await env.start(q)
 
-    # wait for the error while the frames of the first chain are still in flight
+    # A fault between frames commands nothing, so the walk reaching it is seen only on
+    # error_pending. Both frames before it must still be unreported at that point.
     for _ in range(20000):
         await env.cycles(1)
-        if value(dut.port0.engine.stopped) >> q & 1:
+        if value(dut.port0.engine.error_pending):
             break
-    assert env.frames, "frames of the failed chain should still be in flight"
+    assert value(dut.port0.engine.error_pending), "the walk never reached the bad descriptor"
+    assert env.commands[q] == walks[0]["commands"], env.commands[q]
+    in_flight = [f["number"] for f in env.frames if f["queue"] == q]
+    assert in_flight == [0, 1] and not env.frame_done, \
+        f"earlier frames not in flight at the fault: {in_flight}, reported {env.frame_done}"
+
+    # held: the queue runs on, and the new START becomes the pending doorbell
     await env.setup_queue(q, b, 0, 1, 0b01, interrupt_address(q), 0x1000 + q)
     await env.start(q)
-    # the queue shows RUNNING until its earlier frames are acknowledged and its error written
     status = await env.queue_status(q)
-    assert status["running"] == 1 and status["pending"] == 1 and status["stopped"] == 0, status
-    await run_queue_checks(env, [{"queue": q, "walks": walks, "tables": [(a, 0, 3), (b, 0, 1)]}])
+    assert status == {"running": 1, "pending": 1, "stopped": 0, "rejected": 0, "code": 0,
+                      "generation": 1}, status
+    assert not env.frame_done, "the hold ended before the START was checked"
+    assert not env.writes, [(hex(address), hex(data)) for address, data, _ in env.writes]
+
+    # once both frames are reported the queue writes the entries of the first work request,
+    # the BAD_MAGIC entry and its interrupt, then stops and drops the doorbell
+    await env.wait_quiet()
+    taken = [hex(address) for _, address, _, _ in env.reads if b <= address < b + 0x400]
+    assert not taken and env.commands[q] == walks[0]["commands"], \
+        f"the discarded doorbell was taken: reads {taken}, " \
+        f"commands {env.commands[q][len(walks[0]['commands']):]}"
+    await run_queue_checks(env, [{"queue": q, "walks": walks[:1], "tables": [(a, 0, 3)]}])
+    assert env.completed(q, 0, 1) == {0}
+    assert not env.dropped, env.dropped
     status = await env.queue_status(q)
-    assert status["generation"] == 2, status
+    assert status == {"running": 0, "pending": 0, "stopped": 1, "rejected": 0,
+                      "code": BAD_MAGIC, "generation": 1}, status
+
+    # the window registers still hold the second chain, and a new START runs it
+    await env.start(q)
+    await run_queue_checks(env, [{"queue": q, "walks": walks,
+                                  "tables": [(a, 0, 3), (b, 0, 1)]}])
+    status = await env.queue_status(q)
+    assert status == {"running": 0, "pending": 0, "stopped": 0, "rejected": 0, "code": 0,
+                      "generation": 2}, status
 
 
 @cocotb.test()

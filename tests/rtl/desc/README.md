@@ -49,7 +49,7 @@ frame), checks that every descriptor read stays within one
 | start_pending_reject | START while running, third START rejected, window write while running, pending START taken |
 | fence_and_restart | link down in mid-traffic, fence_done, no host request while down, a queue whose walk ended but whose frame is unacknowledged also reads LINK_DOWN, restart with a new generation |
 | fast_completion | frame completions reported right behind the segment commands |
-| restart_while_draining | START on a stopped queue whose frames are still in flight |
+| restart_while_draining | START while a BAD_MAGIC between frames holds the queue for its two unacknowledged frames, read as RUNNING and PENDING, then the earlier entries, the error entry and STOPPED with the doorbell discarded, and a later START running the held chain in generation 2 |
 | window_limit | WINDOW 2 limits the unacknowledged frames of two queues |
 | core_reset | a core reset keeps the generations, a running and pending queue reads STOPPED with RESET, an idle one reads zero, the next START opens the next generation; a board reset then clears every generation and status, and the next START opens generation 1 |
 | replay_mid_message | the fifth of nine frames is lost and NAKed; the replay resumes inside the second message, the peer receives every frame once and in order |
@@ -95,9 +95,22 @@ below was planted in a copy and caught.
 | a replay request does not end a held error frame | replay_during_error_hold (queue never goes idle) |
 | frame error stops the queue at once, before the earlier frames of its own message are acknowledged (the unit before frame labels) | frame_error_after_lost_frame (the replay is refused, queue never goes idle) |
 | replay during a pending frame error restores the whole span up to the highest frame commanded | frame_error_after_lost_frame |
+| descriptor error between frames stops the queue at once, before its earlier frames are acknowledged | restart_while_draining (the discarded doorbell is taken) |
+| queue error keeps the pending doorbell | restart_while_draining (the discarded doorbell is taken) |
 
 A first version of the Brent fault changed only the state transition after the comparison;
 the loop was still reported, so it was not a fault and was replaced by the one above.
+
+`restart_while_draining` was rewritten when a descriptor error between frames began to hold
+its queue until the earlier frames are acknowledged, because the state it used to wait for,
+a queue already stopped while its frames are in flight, no longer occurs. A fault between
+frames makes no transfer at the unit's ports, so the test sees the walk reach it on the
+engine's `error_pending`. With the early stop restored in a copy of the engine (the frame
+count left out of the stop in `S_FRAME_RELEASE`), it fails as below.
+
+```
+AssertionError: the discarded doorbell was taken: reads ['0x103002200', '0x103002200'], commands [(642940345, 500, 0, 500)]
+```
 
 ## Interrupt moderation
 
