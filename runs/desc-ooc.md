@@ -334,8 +334,10 @@ but the mean of the five seeds fell from 132.4 to 125.7 MHz, and seed 3 misses b
 `make lint`, `make -C tests/rtl all`, `make -C tests/tb short` and the directed top-level
 set were run on the changed tree. 40 of the 42 directed tests pass. The two weighted
 round-robin tests fail as before, because this tree still has the plain round-robin
-scheduler. Of the desc smoke tests, `restart_while_draining` now fails (19 of 20). It waits
-for a queue stopped by BAD_MAGIC between frames while frames of its chain are still in
-flight, and that state no longer occurs.
+scheduler. Of the desc smoke tests, `restart_while_draining` failed on this tree (19 of 20).
+It waited for a queue stopped by BAD_MAGIC between frames while frames of its chain were
+still in flight, and that state no longer occurs. The test was then rewritten to the rule of
+Section 8.2 (a START during the hold is pending and is discarded at the stop), and the desc
+smoke set passes 20 of 20 (descriptor test README).
 
 Not checked: hold, and the routes to the other units of the port.
