@@ -28,6 +28,7 @@ module desc #(
     input  logic [1:0]   start_control,
     input  logic [47:0]  start_dest_mac,
     input  logic [15:0]  start_queue_pair,
+    input  logic [7:0]   start_weight,
     input  logic [63:0]  start_interrupt_addr,
     input  logic [31:0]  start_interrupt_data,
     input  logic [23:0]  start_moderation,
@@ -164,12 +165,44 @@ module desc #(
     );
 
     // ------------------------------------------------------------------------
+    // Queue weights
+    // ------------------------------------------------------------------------
+    // A rejected START is known only a cycle after its handshake, so the
+    // weight waits here for that cycle, as the moderation fields do.
+    logic         weight_taken;
+    logic [3:0]   weight_queue;
+    logic [7:0]   weight_value;
+    logic [127:0] weight;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) weight_taken <= 1'b0;
+        else       weight_taken <= start_valid && start_ready;
+    end
+
+    always_ff @(posedge clk) begin
+        if (start_valid && start_ready) begin
+            weight_queue <= start_queue;
+            weight_value <= start_weight;
+        end
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            weight <= {16{8'd1}};
+        end else if (weight_taken && !start_rejected) begin
+            for (int q = 0; q < 16; q++)
+                if (weight_queue == q[3:0]) weight[8*q +: 8] <= weight_value;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Units
     // ------------------------------------------------------------------------
     desc_sched scheduler (
         .clk         (clk),
         .reset       (reset),
         .ready       (queue_ready),
+        .weight      (weight),
         .grant_taken (grant_taken),
         .grant_valid (grant_valid),
         .grant_queue (grant_queue)

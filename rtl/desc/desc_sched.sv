@@ -1,16 +1,20 @@
 // ============================================================================
-// desc_sched.sv : round-robin queue scheduler, frame granularity
+// desc_sched.sv : weighted round-robin queue scheduler, frame granularity
 // ============================================================================
 
 module desc_sched (
-    input  logic        clk,
-    input  logic        reset,
-    input  logic [15:0] ready,
-    input  logic        grant_taken,
-    output logic        grant_valid,
-    output logic [3:0]  grant_queue
+    input  logic         clk,
+    input  logic         reset,
+    input  logic [15:0]  ready,
+    input  logic [127:0] weight,
+    input  logic         grant_taken,
+    output logic         grant_valid,
+    output logic [3:0]   grant_queue
 );
 
+    // ------------------------------------------------------------------------
+    // Next turn
+    // ------------------------------------------------------------------------
     // queues after the last granted one come first
     logic [15:0] after_last;
     logic [15:0] ready_after;
@@ -36,19 +40,49 @@ module desc_sched (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Current turn
+    // ------------------------------------------------------------------------
+    // The frames a turn still owes are counted down from the weight at the
+    // turn's first grant. Both values for the next count are formed from
+    // registers here, so a late grant_taken only picks one of them.
+    logic [3:0] last;
+    logic [7:0] left;
+    logic       fresh;
+    logic       turn_goes_on;
+    logic [7:0] granted_weight;
+    logic [7:0] left_fresh, left_next;
+
+    assign granted_weight = weight[8*grant_queue +: 8];
+    assign left_fresh     = granted_weight == 8'd0 ? 8'd0 : granted_weight - 8'd1;
+    assign left_next      = fresh ? left_fresh : left - 8'd1;
+    assign turn_goes_on   = left != 8'd0 && ready[last];
+
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             after_last  <= 16'hFFFF;
+            last        <= 4'd0;
+            left        <= 8'd0;
+            fresh       <= 1'b1;
             grant_valid <= 1'b0;
             grant_queue <= 4'd0;
         end else begin
             // a grant is held until taken or until its queue stops being ready
             if (grant_taken) begin
                 after_last  <= 16'hFFFE << grant_queue;
+                last        <= grant_queue;
+                left        <= left_next;
                 grant_valid <= 1'b0;
             end else if (!grant_valid || !ready[grant_queue]) begin
                 grant_valid <= any;
-                grant_queue <= any_after ? first_after : first;
+                if (turn_goes_on) begin
+                    grant_queue <= last;
+                    fresh       <= 1'b0;
+                end else begin
+                    grant_queue <= any_after ? first_after : first;
+                    fresh       <= 1'b1;
+                    left        <= 8'd0;
+                end
             end
         end
     end

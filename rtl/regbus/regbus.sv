@@ -37,6 +37,7 @@ module regbus #(
     output logic [1:0]   start_control,
     output logic [47:0]  start_dest_mac,
     output logic [15:0]  start_queue_pair,
+    output logic [7:0]   start_weight,
     output logic [63:0]  start_interrupt_addr,
     output logic [31:0]  start_interrupt_data,
     output logic [23:0]  start_moderation,
@@ -537,7 +538,10 @@ module regbus #(
             case (start_capture_step)
                 4'd0:  start_table[31:0]           <= ram_read_data;
                 4'd1:  start_table[63:32]          <= ram_read_data;
-                4'd3:  start_queue_pair            <= ram_read_data[15:0];
+                4'd3:  begin
+                    start_queue_pair <= ram_read_data[15:0];
+                    start_weight     <= ram_read_data[23:16];
+                end
                 4'd4:  start_last                  <= ram_read_data[6:0];
                 4'd5:  start_first                 <= ram_read_data[6:0];
                 4'd6:  start_control               <= ram_read_data[1:0];

@@ -318,6 +318,7 @@ module rnic_top (
     logic [1:0]   start_control;
     logic [47:0]  start_dest_mac;
     logic [15:0]  start_queue_pair;
+    logic [7:0]   start_weight;
     logic [63:0]  start_interrupt_addr;
     logic [31:0]  start_interrupt_data;
     logic [23:0]  start_moderation;
@@ -378,6 +379,7 @@ module rnic_top (
         .start_control         (start_control),
         .start_dest_mac        (start_dest_mac),
         .start_queue_pair      (start_queue_pair),
+        .start_weight          (start_weight),
         .start_interrupt_addr  (start_interrupt_addr),
         .start_interrupt_data  (start_interrupt_data),
         .start_moderation      (start_moderation),
@@ -497,6 +499,7 @@ module rnic_top (
             .start_control        (start_control),
             .start_dest_mac       (start_dest_mac),
             .start_queue_pair     (start_queue_pair),
+            .start_weight         (start_weight),
             .start_interrupt_addr (start_interrupt_addr),
             .start_interrupt_data (start_interrupt_data),
             .start_moderation     (start_moderation),

@@ -105,6 +105,7 @@ module tb_desc (
     logic [1:0]   start_control;
     logic [47:0]  start_dest_mac;
     logic [15:0]  start_queue_pair;
+    logic [7:0]   start_weight;
     logic [31:0]  start_interrupt_data;
     logic [23:0]  start_moderation;
     logic [31:0]  port0_status;
@@ -139,6 +140,7 @@ module tb_desc (
         .start_control         (start_control),
         .start_dest_mac        (start_dest_mac),
         .start_queue_pair      (start_queue_pair),
+        .start_weight          (start_weight),
         .start_interrupt_addr  (start_interrupt_addr),
         .start_interrupt_data  (start_interrupt_data),
         .start_moderation      (start_moderation),
@@ -210,6 +212,7 @@ module tb_desc (
         .start_control           (start_control),
         .start_dest_mac          (start_dest_mac),
         .start_queue_pair        (start_queue_pair),
+        .start_weight            (start_weight),
         .start_interrupt_addr    (start_interrupt_addr),
         .start_interrupt_data    (start_interrupt_data),
         .start_moderation        (start_moderation),
