@@ -27,6 +27,9 @@ desc:
 	cd $(ROOT) && mkdir -p build/desc && iverilog -g2012 -o build/desc/tb_moderation.vvp \
 	    rtl/desc/desc_moderation.sv tests/rtl/desc/tb_moderation.sv && \
 	    vvp -N build/desc/tb_moderation.vvp
+	cd $(ROOT) && iverilog -g2012 -o build/desc/tb_sched.vvp \
+	    rtl/desc/desc_sched.sv tests/rtl/desc/tb_sched.sv && \
+	    vvp -N build/desc/tb_sched.vvp
 
 mgmt:
 	cd $(ROOT) && tests/rtl/mgmt/run.sh verilator

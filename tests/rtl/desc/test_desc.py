@@ -1026,3 +1026,92 @@ async def frame_error_after_lost_frame(dut):
     assert not late, f"written before the replayed frame at {replayed[0]}: {late}"
     status = await env.queue_status(q)
     assert status["stopped"] == 1 and status["code"] == READ_ERROR, status
+
+
+# ----------------------------------------------------------------------------
+# Weighted round-robin
+# ----------------------------------------------------------------------------
+def weights_of(dut):
+    word = value(dut.port0.weight)
+    return [word >> (8 * q) & 0xFF for q in range(16)]
+
+
+async def record_grants(env, order):
+    from cocotb.triggers import RisingEdge
+    dut = env.dut
+    while True:
+        await RisingEdge(dut.clk)
+        if value(dut.port0.grant_taken):
+            order.append(value(dut.port0.grant_queue))
+
+
+@cocotb.test()
+async def queue_weights(dut):
+    """Weights taken at accepted STARTs only, reset by a core reset, and the share of grants."""
+    env = Environment(dut, seed=131, frame_delay=(20, 40))
+    await env.begin()
+    assert weights_of(dut) == [1] * 16
+
+    # with the link down the queue stays running, so the second START is held as pending
+    # and the third is rejected
+    q = 5
+    dut.link_up.value = 0
+    base = table_address(q, 0)
+    write_table(env.memory, base, work_request(env, 3000, 0, sizes=[1000, 2000]))
+    for weight, running, pending, rejected in ((4, 1, 0, 0), (7, 1, 1, 0), (9, 1, 1, 1)):
+        await env.setup_queue(q, base, 0, 2, 0b01, interrupt_address(q), 0x1000 + q,
+                              queue_pair=weight << 16 | 0x0123)
+        await env.start(q)
+        status = await env.queue_status(q)
+        assert (status["running"], status["pending"], status["rejected"]) == \
+            (running, pending, rejected), status
+        expected = [1] * 16
+        expected[q] = 7 if rejected else weight
+        assert weights_of(dut) == expected, (weight, weights_of(dut))
+
+    # a weight of 0 is stored as written
+    base = table_address(9, 0)
+    write_table(env.memory, base, work_request(env, 1000, 0, sizes=[1000]))
+    await env.setup_queue(9, base, 0, 1, 0b01, interrupt_address(9), 0x1000 + 9, queue_pair=0)
+    await env.start(9)
+    assert (await env.queue_status(9))["running"] == 1
+    assert weights_of(dut)[9] == 0
+
+    # a core reset returns every weight to 1
+    await env.cycles(1)
+    dut.reset.value = 1
+    await env.cycles(5)
+    dut.reset.value = 0
+    assert weights_of(dut) == [1] * 16
+    await env.cycles(1100)
+    dut.link_up.value = 1
+    await env.board_reset()
+    await env.cycles(1100)
+
+    # two long queues of weights 3 and 1, and one of weight 0
+    env.commands = {k: [] for k in range(16)}
+    env.writes.clear()
+    env.reads.clear()
+    env.frame_done.clear()
+    order = []
+    recorder = cocotb.start_soon(record_grants(env, order))
+    plans = []
+    for q, weight in ((2, 3), (7, 1), (11, 0)):
+        base = table_address(q, 4)
+        descs = []
+        for n in range(6):
+            descs += work_request(env, 4 * 4096, len(descs), sizes=[4096] * 4)
+        write_table(env.memory, base, descs)
+        walk = reference_walk(env.memory, base, 0, len(descs) - 1, 0b01)
+        await env.setup_queue(q, base, 0, len(descs) - 1, 0b01, interrupt_address(q),
+                              0x1000 + q, queue_pair=weight << 16)
+        plans.append({"queue": q, "walks": [walk], "tables": [(base, 0, len(descs) - 1)]})
+    for plan in plans:
+        await env.start(plan["queue"])
+    await run_queue_checks(env, plans)
+    recorder.cancel()
+
+    # every queue stays ready here, so while all three have frames left the order is exact
+    order = "".join(f"{q:x}" for q in order)
+    assert order.count("2") == order.count("7") == order.count("b") == 24, order
+    assert order[:40] == "2227b" * 8, order

@@ -58,6 +58,7 @@ frame), checks that every descriptor read stays within one
 | replay_first_frame | the first frame of the second message is lost; the replay fetches from its first gather, never the header |
 | replay_during_error_hold | the last frame of a message is lost while a descriptor error holds the next frame open; the replay ends the hold, sends the lost frame again, and the queue then stops at the error |
 | frame_error_after_lost_frame | READ_ERROR in the second frame of a message while its first frame is lost and nothing follows; the timer's replay sends the lost frame again, and the error entry and interrupt are written only after it is reported |
+| queue_weights | the weight of QUEUE_PARAM taken at an accepted START and at a START held as pending, kept at a rejected START, stored as 0 when written as 0, set back to 1 by a core reset; three queues of weights 3, 1 and 0 with 24 frames each are granted in the order 2, 2, 2, 7, 11 while all three have frames |
 
 Each test begins with a board reset, which asserts the core reset and the unit's
 `board_reset` input together, so the rows that a core reset keeps are cleared by the unit itself.
@@ -143,3 +144,41 @@ Each fault below was planted in a copy and caught, by `tb_moderation` for the un
 | masked error interrupt bypasses the unit | error_interrupts |
 | INTR_MODERATION not latched at START | threshold_and_start, timer_expiry |
 | timer field taken one bit low | timer_expiry |
+
+## Scheduler
+
+`tb_sched.sv` drives `desc_sched` alone, and the `desc` target of `tests/rtl/Makefile` runs it
+last. It prints `tb_sched: passed` or stops with `$fatal`, so `vvp` exits non-zero on a failure.
+
+```
+iverilog -g2012 -o build/desc/tb_sched.vvp rtl/desc/desc_sched.sv tests/rtl/desc/tb_sched.sv && \
+    vvp -N build/desc/tb_sched.vvp
+```
+
+A consumer takes each grant after a random number of cycles, 0 meaning in the first cycle it
+is offered, and only while the queue is ready, as the engine does. A reference model written
+from the turn rule of the specification runs alongside, and the offer (valid and queue) is
+compared with it in every cycle of every case.
+
+| Case | Covers |
+|---|---|
+| round-robin | every weight 1, queues 0, 3, 4 and 15, granted in plain order, with and without consumer delay |
+| weights 3:1:2 | queues 1, 6 and 11 in the order 1, 1, 1, 6, 11, 11 and shares of 300, 100 and 200 in 600 grants, at three consumer delays |
+| weight 0 | weights 0, 2 and 0 give the order 2, 4, 4, 7 |
+| weight 255 | one queue alone keeps being granted, and with a second queue of weight 1 it is granted 255 frames between two of the other's |
+| leave at the choice | a queue of weight 4 is not ready in the cycle after its second grant, so its turn ends and the next one gets its full weight |
+| leave while held | the same queue leaves while its third grant is held, and the grant moves on |
+| next turn withdrawn | the queue chosen for the next turn leaves before its grant is taken while the queue of the ended turn is ready again; the grant goes to the queue after, never back to the ended turn |
+| random | eight rounds of random readiness, weights from 0 to 5 (one round with 200), weight changes, consumer delays and pauses, against the model only |
+| reset in mid-turn | a reset after two frames of a weight-3 turn starts again at queue 0 with a full turn |
+
+Each fault below was planted in a copy of `desc_sched.sv` and caught. The exit code was 1 in
+every case.
+
+| Fault | Caught by |
+|---|---|
+| turn never ends (the count of frames left ignored) | model, round-robin, leave at the choice, next turn withdrawn, reset in mid-turn |
+| weight 0 taken as 256 | model, weight 0 |
+| frames left not cleared when a new turn is chosen | model, next turn withdrawn |
+| turn goes on while its queue is not ready | model, leave at the choice, leave while held, next turn withdrawn |
+| turn one frame longer than its weight | model, round-robin, leave at the choice, reset in mid-turn |
