@@ -557,10 +557,14 @@ another. The turn ends when the queue has been granted its weight of frames,
 or when it is not ready at the moment the scheduler chooses the next grant.
 The next turn goes to the first ready queue after it in ascending order,
 wrapping from 15 to 0, and a queue that starts a turn is owed its full
-weight again. With every weight at 1 the order is plain round-robin. While
-*n* queues stay ready, a queue of weight *w* receives *w* of every *W*
-frames the port sends, where *W* is the sum of the *n* weights. The
-scheduler is a module of its own (``desc_sched``).
+weight again. A grant waits until the port takes it and is chosen again
+whenever its queue stops being ready before then, so a queue that leaves
+while its next grant waits also ends its turn. A turn counts against the
+weight the queue had at its first frame, and a weight taken during a turn
+applies from the next one. With every weight at 1 the order is plain
+round-robin. While *n* queues stay ready, a queue of weight *w* receives *w*
+of every *W* frames the port sends, where *W* is the sum of the *n* weights.
+The scheduler is a module of its own (``desc_sched``).
 
 6.2 Descriptor cache
 --------------------
