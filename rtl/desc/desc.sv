@@ -169,10 +169,9 @@ module desc #(
     // ------------------------------------------------------------------------
     // A rejected START is known only a cycle after its handshake, so the
     // weight waits here for that cycle, as the moderation fields do.
-    logic         weight_taken;
-    logic [3:0]   weight_queue;
-    logic [7:0]   weight_value;
-    logic [127:0] weight;
+    logic        weight_taken;
+    logic [3:0]  weight_queue;
+    logic [7:0]  weight_value;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) weight_taken <= 1'b0;
@@ -186,26 +185,34 @@ module desc #(
         end
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            weight <= {16{8'd1}};
-        end else if (weight_taken && !start_rejected) begin
-            for (int q = 0; q < 16; q++)
-                if (weight_queue == q[3:0]) weight[8*q +: 8] <= weight_value;
-        end
+    // The weights sit in LUT RAM, which has no reset, so a queue not written
+    // since the core reset reads as weight 1.
+    logic [7:0]  weight_ram [0:15];
+    logic [15:0] weight_written;
+    logic [7:0]  grant_weight;
+
+    always_ff @(posedge clk) begin
+        if (weight_taken && !start_rejected) weight_ram[weight_queue] <= weight_value;
     end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)                                weight_written <= 16'h0;
+        else if (weight_taken && !start_rejected) weight_written[weight_queue] <= 1'b1;
+    end
+
+    assign grant_weight = weight_written[grant_queue] ? weight_ram[grant_queue] : 8'd1;
 
     // ------------------------------------------------------------------------
     // Units
     // ------------------------------------------------------------------------
     desc_sched scheduler (
-        .clk         (clk),
-        .reset       (reset),
-        .ready       (queue_ready),
-        .weight      (weight),
-        .grant_taken (grant_taken),
-        .grant_valid (grant_valid),
-        .grant_queue (grant_queue)
+        .clk          (clk),
+        .reset        (reset),
+        .ready        (queue_ready),
+        .grant_taken  (grant_taken),
+        .grant_valid  (grant_valid),
+        .grant_queue  (grant_queue),
+        .grant_weight (grant_weight)
     );
 
     desc_slots slots (

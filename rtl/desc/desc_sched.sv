@@ -6,10 +6,10 @@ module desc_sched (
     input  logic         clk,
     input  logic         reset,
     input  logic [15:0]  ready,
-    input  logic [127:0] weight,
     input  logic         grant_taken,
     output logic         grant_valid,
-    output logic [3:0]   grant_queue
+    output logic [3:0]   grant_queue,
+    input  logic [7:0]   grant_weight
 );
 
     // ------------------------------------------------------------------------
@@ -43,18 +43,16 @@ module desc_sched (
     // ------------------------------------------------------------------------
     // Current turn
     // ------------------------------------------------------------------------
-    // The frames a turn still owes are counted down from the weight at the
-    // turn's first grant. Both values for the next count are formed from
-    // registers here, so a late grant_taken only picks one of them.
+    // The frames a turn still owes are counted down from the weight of the
+    // granted queue at the turn's first grant. Both values for the next count
+    // are formed from registers, so a late grant_taken only picks one of them.
     logic [3:0] last;
     logic [7:0] left;
     logic       fresh;
     logic       turn_goes_on;
-    logic [7:0] granted_weight;
     logic [7:0] left_fresh, left_next;
 
-    assign granted_weight = weight[8*grant_queue +: 8];
-    assign left_fresh     = granted_weight == 8'd0 ? 8'd0 : granted_weight - 8'd1;
+    assign left_fresh     = grant_weight == 8'd0 ? 8'd0 : grant_weight - 8'd1;
     assign left_next      = fresh ? left_fresh : left - 8'd1;
     assign turn_goes_on   = left != 8'd0 && ready[last];
 

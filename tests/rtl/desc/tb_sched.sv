@@ -13,8 +13,12 @@ module tb_sched;
     logic         grant_taken;
     logic         grant_valid;
     logic [3:0]   grant_queue;
+    logic [7:0]   grant_weight;
 
     always #5 clk = !clk;
+
+    // the descriptor unit reads the weight of the offered queue from its LUT RAM
+    assign grant_weight = weight[8*grant_queue +: 8];
 
     desc_sched dut (.*);
 

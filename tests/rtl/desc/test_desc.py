@@ -1032,8 +1032,8 @@ async def frame_error_after_lost_frame(dut):
 # Weighted round-robin
 # ----------------------------------------------------------------------------
 def weights_of(dut):
-    word = value(dut.port0.weight)
-    return [word >> (8 * q) & 0xFF for q in range(16)]
+    written = value(dut.port0.weight_written)
+    return [value(dut.port0.weight_ram[q]) if written >> q & 1 else 1 for q in range(16)]
 
 
 async def record_grants(env, order):

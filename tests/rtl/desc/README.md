@@ -96,6 +96,9 @@ below was planted in a copy and caught.
 | a replay request does not end a held error frame | replay_during_error_hold (queue never goes idle) |
 | frame error stops the queue at once, before the earlier frames of its own message are acknowledged (the unit before frame labels) | frame_error_after_lost_frame (the replay is refused, queue never goes idle) |
 | replay during a pending frame error restores the whole span up to the highest frame commanded | frame_error_after_lost_frame |
+| weight taken at a rejected START | queue_weights |
+| weight read from QUEUE_PARAM[31:24] | queue_weights |
+| scheduler turn always ends after one frame (plain round-robin) | queue_weights |
 
 A first version of the Brent fault changed only the state transition after the comparison;
 the loop was still reported, so it was not a fault and was replaced by the one above.
@@ -156,7 +159,9 @@ iverilog -g2012 -o build/desc/tb_sched.vvp rtl/desc/desc_sched.sv tests/rtl/desc
 ```
 
 A consumer takes each grant after a random number of cycles, 0 meaning in the first cycle it
-is offered, and only while the queue is ready, as the engine does. A reference model written
+is offered, and only while the queue is ready, as the engine does. The bench drives
+`grant_weight` from its own weight table by the offered queue, as the descriptor unit does from
+its LUT RAM. A reference model written
 from the turn rule of the specification runs alongside, and the offer (valid and queue) is
 compared with it in every cycle of every case.
 
@@ -177,8 +182,8 @@ every case.
 
 | Fault | Caught by |
 |---|---|
-| turn never ends (the count of frames left ignored) | model, round-robin, leave at the choice, next turn withdrawn, reset in mid-turn |
+| turn never ends (the count of frames left ignored) | model, round-robin, weights 3:1:2, weight 0, weight 255, leave at the choice, next turn withdrawn, reset in mid-turn |
 | weight 0 taken as 256 | model, weight 0 |
 | frames left not cleared when a new turn is chosen | model, next turn withdrawn |
 | turn goes on while its queue is not ready | model, leave at the choice, leave while held, next turn withdrawn |
-| turn one frame longer than its weight | model, round-robin, leave at the choice, reset in mid-turn |
+| turn one frame longer than its weight | model, round-robin, weights 3:1:2, weight 0, weight 255, leave at the choice, reset in mid-turn |
