@@ -161,9 +161,8 @@ iverilog -g2012 -o build/desc/tb_sched.vvp rtl/desc/desc_sched.sv tests/rtl/desc
 A consumer takes each grant after a random number of cycles, 0 meaning in the first cycle it
 is offered, and only while the queue is ready, as the engine does. The bench drives
 `grant_weight` from its own weight table by the offered queue, as the descriptor unit does from
-its LUT RAM. A reference model written
-from the turn rule of the specification runs alongside, and the offer (valid and queue) is
-compared with it in every cycle of every case.
+its LUT RAM. A reference model written from the turn rule of the specification runs alongside,
+and the offer (valid and queue) is compared with it in every cycle of every case.
 
 | Case | Covers |
 |---|---|
