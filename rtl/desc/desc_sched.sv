@@ -15,13 +15,23 @@ module desc_sched (
     // ------------------------------------------------------------------------
     // Next turn
     // ------------------------------------------------------------------------
+    // Readiness is taken a cycle late, so that no path runs from the engine's
+    // queue flags through the choice. A grant to a queue that has just left is
+    // refused by the engine's own check and chosen again a cycle later.
+    logic [15:0] ready_seen;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) ready_seen <= 16'h0;
+        else       ready_seen <= ready;
+    end
+
     // queues after the last granted one come first
     logic [15:0] after_last;
     logic [15:0] ready_after;
     logic        any, any_after;
     logic [3:0]  first, first_after;
 
-    assign ready_after = ready & after_last;
+    assign ready_after = ready_seen & after_last;
 
     always_comb begin
         any         = 1'b0;
@@ -29,7 +39,7 @@ module desc_sched (
         first       = 4'd0;
         first_after = 4'd0;
         for (int q = 15; q >= 0; q--) begin
-            if (ready[q]) begin
+            if (ready_seen[q]) begin
                 any   = 1'b1;
                 first = q[3:0];
             end
@@ -54,7 +64,7 @@ module desc_sched (
 
     assign left_fresh     = grant_weight == 8'd0 ? 8'd0 : grant_weight - 8'd1;
     assign left_next      = fresh ? left_fresh : left - 8'd1;
-    assign turn_goes_on   = left != 8'd0 && ready[last];
+    assign turn_goes_on   = left != 8'd0 && ready_seen[last];
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -71,7 +81,7 @@ module desc_sched (
                 last        <= grant_queue;
                 left        <= left_next;
                 grant_valid <= 1'b0;
-            end else if (!grant_valid || !ready[grant_queue]) begin
+            end else if (!grant_valid || !ready_seen[grant_queue]) begin
                 grant_valid <= any;
                 if (turn_goes_on) begin
                     grant_queue <= last;

@@ -119,8 +119,13 @@ module tb_sched;
     // ------------------------------------------------------------------------
     // Written from the turn rule: a turn is the run of frames given to one
     // queue, it is owed the queue's weight, and it ends early when the queue
-    // is not ready at a choice. The offer of the cycle after a choice is
-    // compared with the scheduler in every cycle.
+    // is not ready at a choice. The scheduler sees readiness a cycle late, and
+    // so does the model. The offer of the cycle after a choice is compared
+    // with the scheduler in every cycle.
+    logic [15:0] model_ready = 16'h0;
+
+    always @(posedge clk) model_ready <= reset ? 16'h0 : ready;
+
     logic       model_valid = 1'b0;
     logic [3:0] model_queue = 4'd0;
     int         model_last = -1;
@@ -157,15 +162,15 @@ module tb_sched;
             model_in_turn     = 1'b1;
             model_last        = grant_queue;
             model_valid      <= 1'b0;
-        end else if (!model_valid || !ready[model_queue]) begin
+        end else if (!model_valid || !model_ready[model_queue]) begin
             if (model_in_turn && model_turn_frames < model_turn_weight &&
-                ready[model_last]) begin
+                model_ready[model_last]) begin
                 model_valid     <= 1'b1;
                 model_queue     <= model_last[3:0];
                 model_continues <= 1'b1;
             end else begin
                 model_in_turn = 1'b0;
-                pick = model_pick(ready, model_last);
+                pick = model_pick(model_ready, model_last);
                 model_valid     <= pick >= 0;
                 model_queue     <= pick >= 0 ? pick[3:0] : 4'd0;
                 model_continues <= 1'b0;

@@ -162,7 +162,8 @@ A consumer takes each grant after a random number of cycles, 0 meaning in the fi
 is offered, and only while the queue is ready, as the engine does. The bench drives
 `grant_weight` from its own weight table by the offered queue, as the descriptor unit does from
 its LUT RAM. A reference model written from the turn rule of the specification runs alongside,
-and the offer (valid and queue) is compared with it in every cycle of every case.
+and the offer (valid and queue) is compared with it in every cycle of every case. The scheduler
+registers `ready` before using it, and the model takes readiness a cycle late in the same way.
 
 | Case | Covers |
 |---|---|
@@ -170,7 +171,7 @@ and the offer (valid and queue) is compared with it in every cycle of every case
 | weights 3:1:2 | queues 1, 6 and 11 in the order 1, 1, 1, 6, 11, 11 and shares of 300, 100 and 200 in 600 grants, at three consumer delays |
 | weight 0 | weights 0, 2 and 0 give the order 2, 4, 4, 7 |
 | weight 255 | one queue alone keeps being granted, and with a second queue of weight 1 it is granted 255 frames between two of the other's |
-| leave at the choice | a queue of weight 4 is not ready in the cycle after its second grant, so its turn ends and the next one gets its full weight |
+| leave at the choice | a queue of weight 4 is not ready for two cycles after its second grant; the scheduler, which sees this a cycle late, offers it a third frame, chooses again, and the turn ends; the next turn of the queue gets its full weight |
 | leave while held | the same queue leaves while its third grant is held, and the grant moves on |
 | next turn withdrawn | the queue chosen for the next turn leaves before its grant is taken while the queue of the ended turn is ready again; the grant goes to the queue after, never back to the ended turn |
 | random | eight rounds of random readiness, weights from 0 to 5 (one round with 200), weight changes, consumer delays and pauses, against the model only |
@@ -186,3 +187,4 @@ every case.
 | frames left not cleared when a new turn is chosen | model, next turn withdrawn |
 | turn goes on while its queue is not ready | model, leave at the choice, leave while held, next turn withdrawn |
 | turn one frame longer than its weight | model, round-robin, weights 3:1:2, weight 0, weight 255, leave at the choice, reset in mid-turn |
+| registered readiness never clears a queue | model, leave at the choice, leave while held, next turn withdrawn |
