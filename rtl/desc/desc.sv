@@ -28,6 +28,7 @@ module desc #(
     input  logic [1:0]   start_control,
     input  logic [47:0]  start_dest_mac,
     input  logic [15:0]  start_queue_pair,
+    input  logic [7:0]   start_weight,
     input  logic [63:0]  start_interrupt_addr,
     input  logic [31:0]  start_interrupt_data,
     input  logic [23:0]  start_moderation,
@@ -164,15 +165,54 @@ module desc #(
     );
 
     // ------------------------------------------------------------------------
+    // Queue weights
+    // ------------------------------------------------------------------------
+    // A rejected START is known only a cycle after its handshake, so the
+    // weight waits here for that cycle, as the moderation fields do.
+    logic        weight_taken;
+    logic [3:0]  weight_queue;
+    logic [7:0]  weight_value;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) weight_taken <= 1'b0;
+        else       weight_taken <= start_valid && start_ready;
+    end
+
+    always_ff @(posedge clk) begin
+        if (start_valid && start_ready) begin
+            weight_queue <= start_queue;
+            weight_value <= start_weight;
+        end
+    end
+
+    // The weights sit in LUT RAM, which has no reset, so a queue not written
+    // since the core reset reads as weight 1.
+    logic [7:0]  weight_ram [0:15];
+    logic [15:0] weight_written;
+    logic [7:0]  grant_weight;
+
+    always_ff @(posedge clk) begin
+        if (weight_taken && !start_rejected) weight_ram[weight_queue] <= weight_value;
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)                                weight_written <= 16'h0;
+        else if (weight_taken && !start_rejected) weight_written[weight_queue] <= 1'b1;
+    end
+
+    assign grant_weight = weight_written[grant_queue] ? weight_ram[grant_queue] : 8'd1;
+
+    // ------------------------------------------------------------------------
     // Units
     // ------------------------------------------------------------------------
     desc_sched scheduler (
-        .clk         (clk),
-        .reset       (reset),
-        .ready       (queue_ready),
-        .grant_taken (grant_taken),
-        .grant_valid (grant_valid),
-        .grant_queue (grant_queue)
+        .clk          (clk),
+        .reset        (reset),
+        .ready        (queue_ready),
+        .grant_taken  (grant_taken),
+        .grant_valid  (grant_valid),
+        .grant_queue  (grant_queue),
+        .grant_weight (grant_weight)
     );
 
     desc_slots slots (
