@@ -9,9 +9,11 @@ Floorplan
 1 Placement
 ===========
 
-The design is placed by nextpnr-ecp5's static placer without region
-constraints. The pin plan fixes where each interface meets the fabric, and
-the placer arranges the units around those edges. The device is 126 tiles
+The design is placed by nextpnr-ecp5's static placer with one placement
+region per port and one for the link's receive side, set by the pre-place
+script ``scripts/floorplan.py``. The pin plan fixes where each interface
+meets the fabric, and the regions keep each port's units together near its
+block RAM rows. The device is 126 tiles
 wide (x, left to right) and 95 tiles high (y, top to bottom), with block RAM
 rows at y = 22, 46, 70 and 82.
 
@@ -29,8 +31,40 @@ Reference clock and LEDs    top, 1      y = 0
 Configuration flash         bottom, 8   y = 95
 ==========================  ==========  ======================
 
+The regions are given in the following table, in tiles, with both corners
+included. Neighbouring port regions overlap by 14 columns and 11 rows, so
+that the shared units and the placer keep some freedom at the seams. On
+the netlist of commit be0dec1 the script put 21,158 to 23,319 packed logic
+and flip-flop cells into each port region and 3,845 into link_rx. Each port
+region spans two block RAM rows.
+
+=========  ==========  ========  ===================================================
+Region     x           y         Cells
+=========  ==========  ========  ===================================================
+port0      1 to 69     1 to 52   ``ports[0].engine``
+port1      18 to 69    42 to 93  ``ports[1].engine``
+port2      56 to 125   1 to 52   ``ports[2].engine``
+port3      56 to 125   42 to 93  ``ports[3].engine``
+link_rx    1 to 24     44 to 93  ``host_link.rx_link``, ``host_link.rx_phy``
+=========  ==========  ========  ===================================================
+
+The MAC and RGMII side of each transport unit (``mac_tx``, ``mac_rx``,
+``rgmii_tx``, ``rgmii_rx`` and ``port_mac_sync``) runs on the Ethernet clocks
+and is left free, so that it can sit by its pins, which lie on the left
+edge for ports 0 and 1 and on the right edge for ports 2 and 3. The packer
+renames carry cells, so the script finds each carry chain through its carry
+nets and places it in the region of the cells that it connects to. The
+script fails when a region ends up empty, which is what a change of the
+hierarchy names would cause.
+
+Port 1 lies at the bottom left rather than next to its pins at the top left,
+because ports 0 and 1 both have their pins on the upper left edge and only
+the Ethernet side of a port needs to be near them. Port 1's region leaves
+the left 17 columns to the link's receive side, whose 150 MHz paths missed
+their clock when port 1 covered that corner (sixth full run).
+
 The following table gives where each unit was placed in seed 3 of the
-fourth full run (commit 931b91d), as the range that holds the middle 80 %
+fourth full run (commit 931b91d), before the regions,, as the range that holds the middle 80 %
 of its cells in each direction and the median.
 
 =====================  =======  ===================  ===================
@@ -74,8 +108,11 @@ QUEUE_STATUS index               one register per port, with a wait state in the
 QUEUE_STATUS word                registered at the port and again in the register bus
 ===============================  ==========================================================
 
-No region constraint is used yet. The fourth full run's worst paths on seeds
-1 and 3 crossed between a port's splitter and its descriptor unit, and the
-worst path on seed 2 lay inside one descriptor engine spread over 40 tiles,
-so a region per port is the next step if the registered arbiter grant does
-not close core_clk.
+A register whose input is a bus shared by the four ports, such as the
+completion bus or the START fields, loads only when the bus carries a
+transfer for its own port. A register that loads a shared bus in every
+cycle has the same inputs in every port, so Yosys merges the four copies
+into one, and that one register then feeds every port across the die. The
+ROB's input stage, the descriptor slots and the descriptor engine's START
+copies follow this rule, and the per-port link state and reset copies keep
+their ``keep`` attribute, which stops the merge.
