@@ -97,7 +97,7 @@ $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/stamps/pnr.sha
 	nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* \
 	    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --sdc $(SDC) \
 	    --textcfg $@.tmp --report $(@D)/report.json --write $(@D)/routed.json \
-	    --log $(@D)/nextpnr.log > /dev/null
+	    --log $(@D)/nextpnr.log > $(@D)/stdout.txt
 	mv $@.tmp $@
 	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png
 	$(PYTHON) scripts/check_timing.py $(@D)/report.json $(@D)/nextpnr.log $(@D)/command.txt \

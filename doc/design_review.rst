@@ -103,7 +103,9 @@ in the README.
 The cases below were not found by a review. Tests and full runs showed them
 after the design was built, and each changed the design. The read window and
 the register tree for the link state change the architecture and have not
-yet had a review of their own.
+yet had a review of their own. The port regions and the weighted
+round-robin scheduler were reviewed against the requirements and the plan
+alone (Section 3).
 
 .. list-table:: Cases found after the review
    :header-rows: 1
@@ -134,3 +136,74 @@ yet had a review of their own.
      - ``link_down`` (2,032 loads) and the core reset (6,705 flip-flops) span the die and head the router's congestion, and no seed routes.
      - A register per port for the link state and a core reset tree (Spec. 10.2).
      - Full place and route records 3 and 4: no seed routed before, every seed routed after.
+   * - T5
+     - serious
+     - A queue whose frame 1 is lost finds a bad magic at the header after its message. The error stopped the queue as soon as the frame before it was released, so the NAK's replay found a stopped queue, the lost frame was never sent again, the queue ended at the retry limit, and the error entry was written without the message's status entries.
+     - A fault found between frames is held like a fault inside a frame, without the filler: the queue starts no frame, serves replays, and stops once every earlier frame is reported (Spec. 8.2).
+     - Top-level ``test_desc_error_after_lost_frame`` (failed before the fix, passes after), ``tests/rtl/desc`` restart_while_draining (rewritten to the rule, fails with the early stop restored).
+   * - T6
+     - moderate
+     - The ROB's input registers load the shared completion bus in every cycle, so Yosys merges the four ports' copies into one. With a region per port, that register in port 3 feeds port 1's piece adder across the die, the worst core_clk path of two seeds (10.64 ns).
+     - Registers that load a shared bus load only for their own port (floorplan, Section 2).
+     - Sixth full run (cause), seventh full run (result); a netlist search for registers of one port that feed another.
+   * - T7
+     - moderate
+     - With port 1's region over the link's receive pins, the 150 MHz deframer is pushed 40 tiles towards the middle and link_rx_clk reaches 144.74 MHz.
+     - A region of its own for the link's receive side by its pins (floorplan, Section 1).
+     - Sixth full run (cause), seventh full run (result).
+
+3 Review of the scheduler and the floorplan
+===========================================
+
+The weighted round-robin scheduler (Spec. 6.1) and the port regions of the
+floorplan were reviewed against the requirements and the plan alone,
+without the RTL or the tests. The cases that held include plain
+round-robin with every weight at 1, the share while every queue stays
+ready, the weight taken at accepted, pending and rejected STARTs and after
+a core reset, the logic and block RAM of every region, and the own-port
+loading rule for the ROB input stage and the START copies.
+
+.. list-table:: Scheduler and floorplan findings
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - W1
+     - serious
+     - As written, a queue is ready only with fewer than WINDOW frames unreported. With WINDOW 1 and its one frame lost, or with WINDOW 8 and a NAK while eight frames are counted, the replayed frames could never be granted, and the queue would end at RETRY_LIMIT.
+     - The text now follows the RTL: a queue with frames to send again after a replay is ready whatever its count, a frame counts once whichever copy is reported, and a fence clears the count (Spec. 6.1).
+     - Top-level replay tests at WINDOW 8 (pass); no test loses a frame while the window is full, listed in the README.
+   * - W2
+     - serious
+     - Queue 0 of weight 1 loses a frame while queue 1 of weight 255 streams. Queue 0 waits 8.5 ms for its turn, its timer expires eight times at the defaults, and the queue ends at RETRY_LIMIT.
+     - A configuration rule: GBN_TIMEOUT times RETRY_LIMIT + 1 must exceed the other queues' weights in frames, so the weights of the other queues of a port sum to less than 230 at the defaults (Spec. 6.1). The adapter does not check it.
+     - None; listed in the README.
+   * - W3
+     - moderate
+     - A queue at its WINDOW limit is not ready, so with 4,096-byte messages and WINDOW 8 a queue of weight 255 cannot keep its turn, and the 6.1 share formula does not describe the outcome.
+     - Stated as a limit of the weights (Spec. 6.1).
+     - ``test_wrr_weights_share`` keeps every queue below its window with a 40 µs round trip and checks the formula there; window-bound shares are not tested.
+   * - W4
+     - minor
+     - A fault inside a frame holds that frame open until the queue's earlier frames are acknowledged, and the port finishes a frame before the grant moves on, so with a lost earlier frame the port's other queues wait up to a go-back-N timeout.
+     - None; stated as a limit (Spec. 8.2).
+     - ``test_replay_timer_after_abort`` (pass) shows the hold; the wait of other queues is not measured.
+   * - W5
+     - minor
+     - With three register stages on the completion bus, a write sent the cycle before ``link_down`` reaches the ROB after the fence has emptied its slot, a protocol error that takes the link down a second time.
+     - None needed for the built design, which has one stage at the ROB input and one on ``link_down``; the floorplan states the rule for any added stage (floorplan, Section 2).
+     - Top-level link-drop tests (pass).
+   * - W6
+     - minor
+     - Spec. 10.3 gave ``status_word`` as combinational, while the port registers it.
+     - Spec. 10.3 corrected.
+     - Top-level QUEUE_STATUS checks (pass).
+   * - W7
+     - minor
+     - The floorplan said every port region spans two block RAM rows, while ports 1 and 3 span three, and gave no site counts.
+     - The floorplan now lists the sites and block RAMs of each region, as printed by the pre-place script.
+     - Seventh full run.

@@ -33,20 +33,25 @@ Configuration flash         bottom, 8   y = 95
 
 The regions are given in the following table, in tiles, with both corners
 included. Neighbouring port regions overlap by 14 columns and 11 rows, so
-that the shared units and the placer keep some freedom at the seams. On
-the netlist of commit be0dec1 the script put 21,158 to 23,319 packed logic
-and flip-flop cells into each port region and 3,845 into link_rx. Each port
-region spans two block RAM rows.
+that the shared units and the placer keep some freedom at the seams. The
+script prints the cells it constrains and the sites of each region, and the
+table gives the figures for the netlist of commit f42908b. Sites in an
+overlap are counted in every region that holds them, and the cells are the
+packed logic and flip-flop cells.
 
-=========  ==========  ========  ===================================================
-Region     x           y         Cells
-=========  ==========  ========  ===================================================
-port0      1 to 69     1 to 52   ``ports[0].engine``
-port1      18 to 69    42 to 93  ``ports[1].engine``
-port2      56 to 125   1 to 52   ``ports[2].engine``
-port3      56 to 125   42 to 93  ``ports[3].engine``
-link_rx    1 to 24     44 to 93  ``host_link.rx_link``, ``host_link.rx_phy``
-=========  ==========  ========  ===================================================
+=========  ==========  ========  ==========  =========  =====  ==============================================
+Region     x           y         Cells       LUT sites  EBR    Units
+=========  ==========  ========  ==========  =========  =====  ==============================================
+port0      1 to 69     1 to 52   22,684      25,568     58     ``ports[0].engine``
+port1      18 to 69    42 to 93  22,682      19,968     66     ``ports[1].engine``
+port2      56 to 125   1 to 52   22,867      25,944     56     ``ports[2].engine``
+port3      56 to 125   42 to 93  24,155      26,496     84     ``ports[3].engine``
+link_rx    1 to 24     44 to 93  3,818       8,464      30     ``host_link.rx_link``, ``host_link.rx_phy``
+=========  ==========  ========  ==========  =========  =====  ==============================================
+
+A port uses 32 block RAMs and the link's receive side 3 in that netlist.
+Port 1 has the fewest logic sites, and much of its region is shared with
+port 0, port 3 and link_rx.
 
 The MAC and RGMII side of each transport unit (``mac_tx``, ``mac_rx``,
 ``rgmii_tx``, ``rgmii_rx`` and ``port_mac_sync``) runs on the Ethernet clocks
@@ -116,3 +121,9 @@ into one, and that one register then feeds every port across the die. The
 ROB's input stage, the descriptor slots and the descriptor engine's START
 copies follow this rule, and the per-port link state and reset copies keep
 their ``keep`` attribute, which stops the merge.
+
+The completion bus has one register stage at the ROB input, and each
+port's ``link_down`` has one register. A write sent in the cycle before the
+link goes down therefore reaches the ROB before the fence empties its
+slots. Any further stage added to the completion bus needs the same stage
+on ``link_down``.

@@ -542,9 +542,12 @@ interrupt is never held.
 -------------
 
 Each port serves its sixteen queues by weighted round-robin at frame
-granularity. A queue is ready when it is running, fewer than WINDOW of its
-frames are without a ``frame_done`` event (Section 7.4), and the descriptors
-for its next frame's first segment are in the descriptor cache. The scheduler skips
+granularity. A queue is ready when it is running, the descriptors for its
+next frame's first segment are in the descriptor cache, and either fewer
+than WINDOW of its frames are without a ``frame_done`` event (Section 7.4)
+or it has frames to send again after a replay (Section 7.5). A frame counts
+once against the window whichever of its copies is reported, and a fence
+clears the count. The scheduler skips
 queues that are not ready, so a slow queue never blocks the port. Once a
 queue is granted, the port finishes that frame before the grant moves on.
 
@@ -565,7 +568,18 @@ weight the queue had at its first frame, and a weight taken during a turn
 applies from the next one. With every weight at 1 the order is plain
 round-robin. While *n* queues stay ready, a queue of weight *w* receives *w*
 of every *W* frames the port sends, where *W* is the sum of the *n* weights.
-The scheduler is a module of its own (``desc_sched``).
+A queue at its WINDOW limit is not ready, so its turn can end before its
+weight is used, and the weights set the shares only while every queue has
+window to spare. The scheduler is a module of its own (``desc_sched``).
+
+A queue waits for its next turn while the other queues take theirs, at most
+the sum of their weights in frames, each 33.4 µs at line rate with a
+4,096-byte payload. A replay waits for a turn like any frame while the
+go-back-N timer runs (Section 7.4), so GBN_TIMEOUT times RETRY_LIMIT + 1
+must exceed that wait, or a single lost frame can end the queue with
+RETRY_LIMIT. With the defaults (1 ms and 7) the weights of the other queues
+of a port must sum to less than 230, which leaves about 0.3 ms for the
+pipeline. The adapter does not check the weights against this rule.
 
 6.2 Descriptor cache
 --------------------
@@ -878,7 +892,10 @@ replayed walk finds the fault again. The queue then posts the status
 entries of its earlier frames, posts the error entry and stops with the
 error code in QUEUE_STATUS. An earlier fault found later
 replaces a pending one, and RETRY_LIMIT stops the queue at once. A queue
-error discards the pending doorbell.
+error discards the pending doorbell. While a frame is held open, the port's
+other queues wait, because the port finishes a frame before its grant moves
+on. With a lost earlier frame and no later frame to reveal it, that wait
+lasts until the go-back-N timer replays the lost frame.
 
 Descriptors are checked in this order: DESC_READ_ERROR, BAD_MAGIC,
 ZERO_LENGTH, then the header and gather roles (MISSING_HEADER,
@@ -1172,7 +1189,7 @@ start_interrupt_addr  out   64     INTR_ADDR
 start_interrupt_data  out   32     INTR_DATA
 start_moderation      out   24     INTR_MODERATION, timer in [23:8] and threshold in [7:0]
 status_queue          out   4      queue whose status is read
-status_word           in    32     QUEUE_STATUS of status_queue, combinational
+status_word           in    32     QUEUE_STATUS of status_queue, registered one cycle after it
 ====================  ====  =====  ==============================================================
 
 10.4 Descriptor unit to splitter

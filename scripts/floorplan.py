@@ -126,7 +126,20 @@ for name, cell in ctx.cells:
     ctx.constrainCellToRegion(name, region)
     counts[region] += 1
 
+# logic and block RAM sites of each region, shared ones counted in each
+sites = {region: {"TRELLIS_COMB": 0, "DP16KD": 0} for region in REGIONS}
+for bel in ctx.getBels():
+    bel_type = str(ctx.getBelType(bel))
+    if bel_type not in ("TRELLIS_COMB", "DP16KD"):
+        continue
+    location = ctx.getBelLocation(bel)
+    for region, (x0, y0, x1, y1) in REGIONS.items():
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+            sites[region][bel_type] += 1
+
 for region, count in counts.items():
-    print("floorplan: region %s %s holds %d cells" % (region, REGIONS[region], count))
+    print("floorplan: region %s %s holds %d cells, has %d LUT sites and %d block RAMs"
+          % (region, REGIONS[region], count, sites[region]["TRELLIS_COMB"],
+             sites[region]["DP16KD"]))
 if min(counts.values()) == 0:
     raise SystemExit("floorplan: a region is empty, cell names have changed")

@@ -55,6 +55,9 @@ class Context:
     def createRectangularRegion(self, name, x0, y0, x1, y1):
         self.regions[name] = (x0, y0, x1, y1)
 
+    def getBels(self):
+        return []
+
     def constrainCellToRegion(self, cell, region):
         assert region in self.regions
         assert cell not in self.placed
