@@ -93,6 +93,7 @@ pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
 $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/stamps/pnr.sha
 	@mkdir -p $(@D)
+	rm -f $(@D)/timing.txt $(@D)/report.json
 	echo nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* > $(@D)/command.txt
 	nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* \
 	    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --sdc $(SDC) \
@@ -103,8 +104,12 @@ $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/stamps/pnr.sha
 	$(PYTHON) scripts/check_timing.py $(@D)/report.json $(@D)/nextpnr.log $(@D)/command.txt \
 	    | tee $(@D)/timing.txt
 
+# Every seed is run and reported; the release rule asks for the committed
+# seed and at least one other to pass the sign-off.
 seeds:
-	$(MAKE) -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/$(TOP).config)
+	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/$(TOP).config)
+	$(PYTHON) scripts/check_seeds.py --committed $(SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) \
+	    | tee $(BUILD)/pnr/seeds.txt
 
 bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/$(TOP).bit

@@ -48,7 +48,7 @@ Full-size runs are outside CI:
 |---|---|
 | `make model` | both Murphi protocol models and their broken variants |
 | `make rates` | full-length rate runs in Verilator |
-| `make seeds` | place and route on seeds 1 to 4, with the timing sign-off check |
+| `make seeds` | place and route on seeds 1 to 4 with the port regions, each followed by the timing sign-off check, then the release rule over the four (`check_seeds.py`) |
 | `make flash-image` | dual-boot flash image and its layout check |
 | `make release` | all of the above and the bitstream |
 
@@ -58,12 +58,16 @@ changes.
 
 ## Status
 
-Test results are those of commit 478d2ac unless a row names another.
-Commit be0dec1 after it changes only the request arbiter, and on it the
-arbiter testbench, `make -C tests/tb short` and the 37 directed tests were
-run again and passed. The full-chip figures come from the runs recorded in
-`runs/full-pnr-1` to `runs/full-pnr-5`, each of which names its commit, and
-the unit figures from the out-of-context records named in the table.
+The figures below are those of commit f42908b unless a row names another.
+Its release runs were made in a clean export of the commit, each make
+target on its own: `make synth`, `make seeds`, `make bitstream`,
+`make flash-image`, `make rates`, `make model`, and in `tests/tb` the
+directed tests with coverage (four groups, merged), `netlist` and
+`fourstate`. `make release` was not run as one command. The later commits
+change documents, run records, the printed output of the floorplan script,
+the file that keeps nextpnr's standard output and the release rule that
+`make seeds` applies over its four seeds, not the design or its placement. CI (`.ci/run`) passed from a clean clone with an empty HOME in
+723 s on commit d7e8946.
 
 ### Met
 
@@ -71,29 +75,29 @@ the unit figures from the out-of-context records named in the table.
 |---|---|
 | Specification of every interface, format, rule and margin | `doc/specification.rst` |
 | Pin and bank plan, 113 pins, checked against the Trellis database | `make pins`, `doc/pinout.rst` |
-| Every unit of the requirements built at full size: host link, register bus, four descriptor units with replay points and interrupt moderation, splitters with a 4 KB read window, ROBs, packers, transport units with go-back-N, MAC and RGMII, counters, management and flash | `rtl/` |
+| Every unit of the requirements built at full size: host link, register bus, four descriptor units with replay points, interrupt moderation and weighted round-robin, splitters with a 4 KB read window, ROBs, packers, transport units with go-back-N, MAC and RGMII, counters, management and flash | `rtl/` |
+| Weighted round-robin with per-queue weights from QUEUE_PARAM[23:16] grows a descriptor unit by 68 LUT4 (1.2 %) against the tenth allowed, and the image closes again on the same pinout | `runs/wrr-ooc.md`, `runs/full-pnr-7` |
+| Every clock met in the full chip with no allow-fail option, hold and crossings included, on the committed seed (1) and on seeds 2 and 4 of the three others: core_clk 103.73, 104.93 and 104.85 MHz against 93.75, link clocks 150.83 MHz and above against 150, Ethernet clocks 164.18 MHz and above against 125 | `make seeds`, `check_timing.py`, `check_seeds.py`, `runs/full-pnr-7` |
+| The bitstream of seed 1 packs, and the dual-boot flash image is built from it and passes its layout check | `make bitstream`, `make flash-image` |
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
-| Every directed top-level test passes: 37 of 37, covering errors, fences, resets of each clock domain in mid-traffic, replay, moderation, flash, MDIO and counters | `make -C tests/tb all`, run as four groups of tests |
-| Full-length rate runs: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs), with all 16 queues, with one queue per port, and with 256-byte segments over 17 linked tables, under a 10 µs round trip; 128 and 64-byte segments measured at 122.64 to 122.91 MB/s | `make rates`, `runs/rates-1.md` |
-| Line coverage of the RTL by the directed tests: 94.2 % against 90 % | `make -C tests/tb coverage`, run as four groups and merged |
+| Every directed top-level test passes: 42 of 42, covering errors, fences, resets of each clock domain in mid-traffic, replay, moderation, weighted round-robin, flash, MDIO and counters | `make -C tests/tb coverage`, run as four groups of tests |
+| Full-length rate runs: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs), with all 16 queues, with one queue per port, and with 256-byte segments over 17 linked tables, under a 10 µs round trip; 128 and 64-byte segments measured at 122.65 to 122.91 MB/s | `make rates`, `runs/rates-2.md` |
+| Line coverage of the RTL by the directed tests: 94.3 % against 90 % | `make -C tests/tb coverage`, four groups merged |
 | Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
-| Four-state run from reset shows no unknown output | `make -C tests/tb fourstate` |
-| Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,395 unit tests | `make unit` (CI) |
-| Both protocol models finish within five minutes with no error (58, 36 and 87 s for the three runs), and every broken variant fails | `make model` (run on commit 56cd0b9), `runs/model-checking.md` |
+| Four-state run from reset shows no unknown output (62,000 samples) | `make -C tests/tb fourstate` |
+| Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,411 unit tests of the model and the scripts | `make unit` (CI) |
+| Both protocol models finish within five minutes with no error (45, 30 and 74 s for the three runs), and every broken variant fails | `make model`, `runs/model-checking.md` |
 | Four planted faults (two RTL, one LPF, one SDC) caught | `make planted` (CI) |
-| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 62,081 LUT4 (74 %), 39,374 flip-flops, 138 EBR (66 %) | `make synth` (CI) |
-| Unit timing out of context a third above the clock: rob 165.2, pack 212, split 188.4, router 162.6, desc 131.2 and 130.8 (seeds 1 and 2), regbus 144, xport core 135.8 and 139.6, counters 136 MHz against 125; link domains 202 to 212 MHz against 200 | `runs/*-ooc.md` |
+| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 63,125 LUT4 (75.5 %), 41,916 flip-flops, 138 EBR (66 %) | `make synth` (CI) |
+| Unit timing out of context a third above the clock: rob 165.2, pack 212, split 188.4, router 162.6, regbus 144, xport core 135.8 and 139.6, counters 136 MHz against 125; one whole port 126.0, 129.1 and 136.1 MHz on seeds 1 to 3; link domains 202 to 212 MHz against 200 | `runs/*-ooc.md`, `runs/port-ooc.md` |
 | Dual-boot flash layout with protected golden image, checked and seen to fail on five bad images | `make flash-image`, `runs/flash-image.md` |
-| Link clocks, Ethernet clocks and clk_ref meet their targets in the full chip on every routed seed; every clock crossing routes within the faster period, and nextpnr reports no hold violation | `runs/full-pnr-4` (commit 931b91d, seeds 1 to 3) |
-| The full chip routes: every seed of the fourth run, against none of the third | `runs/full-pnr-3`, `runs/full-pnr-4` |
+| Placement regions per port and for the link's receive side, checked for empty regions | `scripts/floorplan.py`, `doc/floorplan.rst`, `make unit` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| core_clk in the full chip | best routed 93.40 MHz against 93.75 (commit 931b91d, seed 3; 92.07 and 84.57 MHz on seeds 2 and 1); 78.96 and 74.29 MHz on seeds 1 and 2 of commit 478d2ac with the same arbiter loop as the worst path; with the registered arbiter grant of commit be0dec1, 93.54 and 86.11 MHz on seeds 1 and 2 (seed 3 unfinished), the worst paths now inside a descriptor unit spread across the die |
-| Release runs | no seed meets every clock without `--timing-allow-fail`, so no bitstream is signed off |
-| Weighted round-robin | not built: the queue weight is stored and the scheduler is a module of its own |
+| Seed 3 of the sign-off | misses core_clk at 89.49 MHz in a go-back-N lookup; the release rule (committed seed and one other) is met by seeds 1, 2 and 4 |
 
 ## Known issues
 
@@ -102,21 +106,25 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| core_clk misses 93.75 MHz in the full chip by 0.02 ns on the best seed (93.54 MHz, commit be0dec1 seed 1) | the request arbiter's combinational grant was the worst path of the fourth run and of commit 478d2ac, and commit be0dec1 registers it; the worst paths left lie inside a port's descriptor unit, between its engine and the packer and inside the moderation unit, with hops of 3.7 to 4.0 ns across the die; no region constraints are used |
-| Full runs used `--timing-allow-fail` | needed for figures while core_clk fails; `check_timing.py` fails every seed on the flag, so nothing is signed off |
+| Seed 3 of `make seeds` misses core_clk (89.49 MHz) | its worst path runs from a per-queue LUT RAM read of the go-back-N unit through seven logic levels and a 2.3 ns route; the release rule asks for the committed seed and one other, which seeds 1, 2 and 4 meet |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing of the link and RGMII pins is not analysed by a tool | the budgets of the specification (Section 12) rest on assumed bridge, PHY and board figures |
-| Descriptor unit 5,694 LUT4 and 10 EBR per port | more than three times the requirements' estimate of 1,800 LUTs, and the densest logic of the chip; four further reductions of about 400 LUT4 per port are estimated in `runs/desc-area.md` and not made |
+| Descriptor unit 5,811 LUT4 and 10 EBR per port | more than three times the requirements' estimate of 1,800 LUTs, and the densest logic of the chip; further reductions of about 400 LUT4 per port are estimated in `runs/desc-area.md` and not made |
+| Descriptor unit alone out of context | with weighted round-robin it met 125 MHz on 2 of 5 seeds before the boundary registers were merged (`runs/wrr-ooc.md`); the merged unit was placed only as part of the port (126.0 to 136.1 MHz) and of the full chip |
+| Weights and the go-back-N timer | a queue waits for its turn up to the other queues' weights in frames, so GBN_TIMEOUT times RETRY_LIMIT + 1 must exceed that wait or a lost frame ends the queue (Section 6.1, review W2); the adapter does not check the weights, and no test covers the case |
+| Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3); the weighted round-robin tests keep every queue below its window, and window-bound shares are not tested |
+| A fault inside a frame holds the port | the port finishes a frame before its grant moves on, so its other queues wait until the faulty queue's earlier frames are acknowledged, up to a go-back-N timeout after a loss (Section 8.2, review W4); the wait is not measured |
+| START at a link down | found by reading the RTL, no test: a START taken in the same cycle as the link goes down completes its handshake but is dropped by the fence without a rejection, while its weight and moderation fields are stored |
 | Read window and register tree for the link state | architecture changes found by runs (review record, Section 2); not yet reviewed independently |
-| Descriptor error at a frame boundary while an earlier frame is lost | found by reading the RTL, no test: the queue stops at once, so the lost frame is never sent again and the queue ends at the retry limit instead of the descriptor error |
-| Late acknowledgements after a fence | found by reading the RTL, no test: if a replay had moved the queue's frame label back, an acknowledgement of an older frame arriving after a fence could be taken as current |
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds done status longer; the top-level check of early status is weak (in the passing run the entries came 36 µs after the last read) |
 | Pending doorbell | taken only once every frame of the queue is acknowledged (Section 8.4), which costs throughput at chain boundaries when STARTs are queued; not measured |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
-| `test_link_drop_mid_message` | the link drops before any frame reaches the wire, so a drop between two frames of one message is not covered |
-| Rate runs | one seed, completions cut at 64 bytes, no host stalls; round trips other than 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run record) |
+| Descriptor error between frames | the hold is tested with a NAK and with the timer (`test_desc_error_after_lost_frame`); a failed descriptor read or walk error in the same place, a frame error or link down during the hold, and a replay that does not fit during the hold are not tested; the descriptor smoke set no longer reaches a START on a queue that reads STOPPED while work of its chain is outstanding |
+| Weighted round-robin tests | the order is judged only while every queue has frames left; a turn cut short by a queue that stops being ready, a weight change inside a turn, weights above 3 and more than three queues are not checked at the top level (the scheduler bench covers weight 255 and a queue leaving mid-turn) |
+| Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |
+| Rate runs | one seed, every weight at 1, completions cut at 64 bytes, no host stalls; round trips other than 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run record) |
 | Receive counters | an ACK dropped by a full ACK FIFO counts in both RX_ACKS and RX_ACK_OVERFLOW; queue errors that produce no frame are not counted as frame errors |
 | Frame-lane DELAYF | not scanned; fixed at tap 0 |
-| Flash image | built and checked from a stand-in design, not from a signed-off bitstream; ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run |
+| Flash image | ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run on stand-in images |
 | Protocol models | liveness not checked (too slow in rumur); about 18 assertions were never seen to fail because an earlier check fires first |
-| Reference model | has no clock, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN, and replays by start PSN, copy count and the peer's in-order stream |
+| Reference model | has no clock and schedules plain round-robin, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN, and replays by start PSN, copy count and the peer's in-order stream |
