@@ -89,7 +89,7 @@ the file that keeps nextpnr's standard output and the release rule that
 | Both protocol models finish within five minutes with no error (45, 30 and 74 s for the three runs), and every broken variant fails | `make model`, `runs/model-checking.md` |
 | Four planted faults (two RTL, one LPF, one SDC) caught | `make planted` (CI) |
 | ROB in 16 PDPW16KD per port (review R7); the design fits the device: 63,125 LUT4 (75.5 %), 41,916 flip-flops, 138 EBR (66 %) | `make synth` (CI) |
-| Unit timing out of context a third above the clock: rob 165.2, pack 212, split 188.4, router 162.6, regbus 144, xport core 135.8 and 139.6, counters 136 MHz against 125; one whole port 126.0, 129.1 and 136.1 MHz on seeds 1 to 3; link domains 202 to 212 MHz against 200 | `runs/*-ooc.md`, `runs/port-ooc.md` |
+| Unit timing out of context a third above the clock: rob 165.2, pack 212, split 188.4, router 162.6, regbus 144, xport core 135.8 and 139.6, counters 136 MHz against 125; link domains 202 to 212 MHz against 200 | `runs/*-ooc.md`, `runs/port-ooc.md` |
 | Dual-boot flash layout with protected golden image, checked and seen to fail on five bad images | `make flash-image`, `runs/flash-image.md` |
 | Placement regions per port and for the link's receive side, checked for empty regions | `scripts/floorplan.py`, `doc/floorplan.rst`, `make unit` |
 
@@ -110,7 +110,7 @@ not yet built, with its reason.
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing of the link and RGMII pins is not analysed by a tool | the budgets of the specification (Section 12) rest on assumed bridge, PHY and board figures |
 | Descriptor unit 5,811 LUT4 and 10 EBR per port | more than three times the requirements' estimate of 1,800 LUTs, and the densest logic of the chip; further reductions of about 400 LUT4 per port are estimated in `runs/desc-area.md` and not made |
-| Descriptor unit alone out of context | with weighted round-robin it met 125 MHz on 2 of 5 seeds before the boundary registers were merged (`runs/wrr-ooc.md`); the merged unit was placed only as part of the port (126.0 to 136.1 MHz) and of the full chip |
+| One port out of context at commit f42908b | 121.86, 129.62 and 131.79 MHz on seeds 1 to 3 against 125, so seed 1 keeps less than the third of margin over core_clk, with its worst path in the descriptor engine (port out-of-context record, Section 7); the descriptor unit alone with weighted round-robin met 125 MHz on 2 of 5 seeds before the boundary registers were merged (`runs/wrr-ooc.md`) |
 | Weights and the go-back-N timer | a queue waits for its turn up to the other queues' weights in frames, so GBN_TIMEOUT times RETRY_LIMIT + 1 must exceed that wait or a lost frame ends the queue (Section 6.1, review W2); the adapter does not check the weights, and no test covers the case |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3); the weighted round-robin tests keep every queue below its window, and window-bound shares are not tested |
 | A fault inside a frame holds the port | the port finishes a frame before its grant moves on, so its other queues wait until the faulty queue's earlier frames are acknowledged, up to a go-back-N timeout after a loss (Section 8.2, review W4); the wait is not measured |

@@ -190,3 +190,21 @@ made, and the lockstep and compare checks cover only the stimulus and tests
 named above. They ran from copies of the tree and are not part of the
 repository, because they compare with RTL that the changes replace. The flash
 and MDIO tests were not rerun.
+
+## 7 Re-run on commit f42908b
+
+The same flow (`tests/rtl/port/port_ooc.sh 1 2 3`) was run again on commit
+f42908b, which adds weighted round-robin, the descriptor-error hold and the
+own-port loading of the shared-bus registers to the tree above.
+
+| Tree | Seed 1 | Seed 2 | Seed 3 |
+|------|--------|--------|--------|
+| d932420 (above) | 126.01 MHz | 129.13 MHz | 136.13 MHz |
+| f42908b | 121.86 MHz | 129.62 MHz | 131.79 MHz |
+
+Seed 1 now misses the 125 MHz target of one port placed alone, with its
+worst path in the descriptor engine. The full chip of the same commit meets
+core_clk on seeds 1, 2 and 4 at 103.73 to 104.93 MHz, with the port regions
+(seventh full run), so the port keeps less than the third of margin that
+the out-of-context rule asks for on one seed in three.
+
