@@ -50,10 +50,12 @@ applies the release rule over the four, and on these results it passes:
     2            104.93  pass
     3             89.49  ERROR: Max frequency for clock '$glbnet$core_clk': 89.49 MHz (FAIL at 93.76 MHz)
     4            104.85  pass
-    check_seeds: pass (committed seed 1 and seeds 2, 4 of 2, 3, 4) The
-bitstream of seed 1 packed with `ecppack --compress`, and `make
+    check_seeds: pass (committed seed 1 and seeds 2, 4 of 2, 3, 4)
+
+The bitstream of seed 1 packed with `ecppack --compress`, and `make
 flash-image` built the dual-boot image from it as both field and golden
-image, and its layout check passed.
+image, and its layout check passed. The figures of seed 3 are those that
+nextpnr printed before it stopped on the miss.
 
 The two comparison runs without regions (seeds 1 and 2, allow-fail) were
 still routing after 4,300 s, with 22,319 and 45,452 arcs left, when this
