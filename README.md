@@ -66,8 +66,10 @@ directed tests with coverage (four groups, merged), `netlist` and
 `fourstate`. `make release` was not run as one command. The later commits
 change documents, run records, the printed output of the floorplan script,
 the file that keeps nextpnr's standard output and the release rule that
-`make seeds` applies over its four seeds, not the design or its placement. CI (`.ci/run`) passed from a clean clone with an empty HOME in
-723 s on commit d7e8946.
+`make seeds` applies over its four seeds, not the design or its placement.
+CI (`.ci/run`) passed from a clean clone with an empty HOME in 812 s on
+commit f64907e, and the commits after it change only documents and run
+records.
 
 ### Met
 
@@ -85,7 +87,7 @@ the file that keeps nextpnr's standard output and the release rule that
 | Line coverage of the RTL by the directed tests: 94.3 % against 90 % | `make -C tests/tb coverage`, four groups merged |
 | Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
 | Four-state run from reset shows no unknown output (62,000 samples) | `make -C tests/tb fourstate` |
-| Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,411 unit tests of the model and the scripts | `make unit` (CI) |
+| Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,417 unit tests of the model and the scripts | `make unit` (CI) |
 | Both protocol models finish within five minutes with no error (45, 30 and 74 s for the three runs), and every broken variant fails | `make model`, `runs/model-checking.md` |
 | Four planted faults (two RTL, one LPF, one SDC) caught | `make planted` (CI) |
 | ROB in 16 PDPW16KD per port (review R7); the design fits the device: 63,125 LUT4 (75.5 %), 41,916 flip-flops, 138 EBR (66 %) | `make synth` (CI) |
