@@ -48,7 +48,8 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
                test_replay_ack_during_replay test_replay_lost_first_frame test_replay_retry_limit \
                test_replay_timer_after_abort test_wrr_weights_share \
                test_wrr_weight_zero_and_restart test_link_drop_between_frames \
-               test_desc_error_after_lost_frame test_late_ack_after_fence
+               test_desc_error_after_lost_frame test_late_ack_after_fence \
+               test_replay_window_full test_start_at_link_down
 RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_one_queue_256 \
                test_rate_segments_128 test_rate_segments_64
 

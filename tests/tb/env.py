@@ -180,16 +180,19 @@ class Expectation:
     fence_status: list
 
 
-def expect_scenario(scenario, host_seed=1, **host_options):
+def expect_scenario(scenario, host_seed=1, window=None, **host_options):
     """Model run of a scenario, with the frame count of each queue after each run step.
 
     Besides the model's own steps, "fence" takes the link down and "reset" resets the
-    core, each recording every queue's status just after.
+    core, each recording every queue's status just after. A window, if given, maps each
+    port to its WINDOW.
     """
     memory = scenario.memory.copy()
     adapter = Adapter(memory, scenario.port_macs)
-    for engine in adapter.ports.values():
+    for port, engine in adapter.ports.items():
         engine.peer = PeerModel(**scenario.peer)
+        if window is not None and port in window:
+            engine.window = window[port]
         engine.parity_addresses.update(scenario.parity_addresses)
     options = dict(scenario.host)
     options.update(host_options)

@@ -1185,18 +1185,21 @@ def check_replays(harness, port, queue, **expected):
 
 
 async def replay_test(dut, scenario, seed, gbn_ticks=None, host_options=None,
-                      timeout_ns=3_000_000, prepare=None):
+                      timeout_ns=3_000_000, prepare=None, window=None):
     """Frames, writes, status and the peer's in-order stream against the model.
 
     prepare(harness), if given, runs after bring-up and before the first START.
     """
-    expectation = expect_scenario(scenario, seed)
+    expectation = expect_scenario(scenario, seed, window=window)
     harness = await bring_up(dut, scenario, seed,
                              host_options or HostOptions(round_trip_ns=800, seed=seed))
-    if gbn_ticks is not None:
-        for port in scenario.port_macs:
+    for port in scenario.port_macs:
+        if gbn_ticks is not None:
             await harness.driver.write(regmap.port_register(port, regmap.PORT_GBN_TIMEOUT),
                                        gbn_ticks)
+        if window is not None and port in window:
+            await harness.driver.write(regmap.port_register(port, regmap.PORT_WINDOW),
+                                       window[port])
     if prepare is not None:
         await prepare(harness)
     harness.expect_frames(expectation)
@@ -1688,6 +1691,310 @@ async def test_late_ack_after_fence(dut):
     if any(drops):
         harness.error(f"port 0 receive drops {drops}, so some late answers never reached the "
                       f"go-back-N unit")
+    harness.finish()
+
+
+class NakAtFullWindow(PeerModel):
+    """Peer that keeps back the answers of one source queue from its lost PSN on, and
+    sends them when the frame that fills the window has arrived."""
+
+    def __init__(self, source_queue, lost, window, **options):
+        super().__init__(**options)
+        self.source_queue = source_queue
+        self.last = lost + window - 1
+        self.lost = lost
+        self.holding = True
+        self.held = []
+        self.released_ns = None
+
+    def receive(self, frame):
+        answers = super().receive(frame)
+        key = frame_key(frame)
+        if not self.holding or key is None or key[0] != self.source_queue or key[2] < self.lost:
+            return answers
+        self.held += answers
+        if key[2] != self.last:
+            return []
+        self.holding = False
+        self.released_ns = now_ns()
+        held, self.held = self.held, []
+        return held
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_replay_window_full(dut):
+    """A lost frame while the queue's window is full. Port 0 at WINDOW 1 loses PSN 1 of a
+    three-frame message, and only the timer can replay it. Port 1 at WINDOW 8 loses PSN 3
+    of fourteen 4,096-byte messages, and the NAK comes back only once PSNs 3 to 10 are on
+    the wire. Each queue replays once and completes without RETRY_LIMIT."""
+    seed = 84
+    ticks = 100
+    lost, window, count = 3, 8, 14
+    scenario, rng, tables, data = new_scenario("replay_window", seed, ports=2)
+    scenario.context(0, port=0)
+    scenario.start(0, hostmodel.chain_of(scenario.memory, tables,
+                                         [message(scenario.memory, data, rng, 10000, 3, seed)],
+                                         control=CONTROL_DONE_ALL), port=0)
+    requests = [message(scenario.memory, data, rng, 4096, rng.randint(1, 4), seed)
+                for _ in range(count)]
+    scenario.context(2, port=1)
+    scenario.start(2, hostmodel.chain_of(scenario.memory, tables, requests,
+                                         control=CONTROL_DONE_ALL), port=1)
+    scenario.run()
+    scenario.peer = {"drop_psns": {(0, 1): 1, (18, lost): 1}}
+    windows = {0: 1, 1: window}
+    expectation = expect_scenario(scenario, seed, window=windows)
+    for port, queue in ((0, 0), (1, 2)):
+        status = expectation.adapter.ports[port].queue_status(queue)
+        assert status["error_code"] == 0 and status["replays"] == 1, \
+            f"the model run of port {port} is not the intended one: {status}"
+
+    async def prepare(harness):
+        await harness.driver.write(regmap.port_register(0, regmap.PORT_GBN_TIMEOUT), ticks)
+        harness.monitors[1].peer = NakAtFullWindow(18, lost, window, **scenario.peer)
+
+    harness, expectation = await replay_test(dut, scenario, seed, prepare=prepare,
+                                             window=windows)
+
+    # WINDOW 1: nothing reveals the loss, so the timer replays PSN 1 before PSN 2 is sent
+    psns = check_replays(harness, 0, 0, starts=[1], copies={1: 2}, once=[0, 2])
+    if psns != [0, 1, 1, 2]:
+        harness.error(f"port 0 queue 0 sent PSNs {psns}, expected [0, 1, 1, 2] at WINDOW 1")
+    copies = [frame for frame in harness.monitors[0].frames
+              if frame_key(frame.data) and frame_key(frame.data)[0] == 0
+              and frame_key(frame.data)[2] == 1]
+    timeout_ns = ticks * 96 * 1000 / 93.75 * (2 if PLANT == "replay-expectation" else 1)
+    late_ns = 40_000 + (wire_ns(copies[0]) if copies else 0)
+    for problem in replay_delay_problems([frame.time_ns for frame in copies], timeout_ns,
+                                         late_ns):
+        harness.error(f"port 0 queue 0 PSN 1: {problem}")
+
+    # WINDOW 8: the NAK arrives with eight frames counted, and PSN 11 waits for the replay
+    peer = harness.monitors[1].peer
+    if peer.released_ns is None:
+        harness.error(f"port 1 queue 2 never filled its window of {window} after PSN {lost}")
+    filled = list(range(lost + window))
+    check_replays(harness, 1, 2, starts=[lost], copies={psn: 2 for psn in filled[lost:]},
+                  once=filled[:lost] + list(range(lost + window, count)))
+    psns = wire_sequences(harness).get((1, 18), [])
+    want = filled + list(range(lost, count))
+    if psns != want:
+        harness.error(f"port 1 queue 2 sent PSNs {psns}, expected {want} at WINDOW {window}")
+
+    for port, queue in ((0, 0), (1, 2)):
+        status = await harness.queue_status(port, queue)
+        if status["stopped"] or status["error_code"] or status["running"]:
+            harness.error(f"port {port} queue {queue} reads {status}, expected idle without "
+                          f"an error")
+        replays = await harness.driver.read(regmap.queue_counter(port, queue,
+                                                                 regmap.QUEUE_REPLAYS))
+        if replays != 1:
+            harness.error(f"port {port} queue {queue}: QUEUE_REPLAYS reads {replays}, "
+                          f"expected 1")
+    harness.finish()
+
+
+# ----------------------------------------------------------------------------
+# START racing a link down
+# ----------------------------------------------------------------------------
+
+# Outcome of each racing START, by the QUEUE_STATUS that the queue reads after the retrain
+# while no completion has been served. A START taken before the fence leaves the queue
+# STOPPED with LINK_DOWN in the generation of its earlier chain. One processed after the
+# fence opens the next generation and runs. One still in the link at the link down is
+# lost with the link FIFOs and leaves the queue idle. Which of the three a START racing the
+# fence gets is not fixed by the specification, so only the arrival order is checked.
+START_OUTCOMES = ("before", "after", "lost")
+
+
+def start_race_scenarios(seed, queues=4):
+    """A finished chain on every queue, then racing windows and new windows.
+
+    Returns the scenario of the finished chains alone, one scenario per outcome, the
+    racing START steps in the order they are written, and the new START steps.
+    """
+    scenario, rng, tables, data = new_scenario("start_race", seed)
+    chosen = {port: sorted(rng.sample(range(16), queues)) for port in range(PORTS)}
+
+    def chain(lengths):
+        requests = [message(scenario.memory, data, rng, length, rng.randint(1, 3), seed)
+                    for length in lengths]
+        return hostmodel.chain_of(scenario.memory, tables, requests,
+                                  control=rng.choice([0, CONTROL_DONE_ALL]))
+
+    for port in range(PORTS):
+        for queue in chosen[port]:
+            scenario.context(queue, port=port)
+            scenario.start(queue, chain([rng.randint(64, 900)]), port=port)
+    scenario.run()
+    prefix = list(scenario.steps)
+    racing, fresh = [], []
+    for k in range(queues):
+        for port in range(PORTS):
+            table, first, last, control = chain([rng.randint(600, 5000) for _ in range(2)])
+            racing.append({"op": "start", "port": port, "queue": chosen[port][k],
+                           "table": table, "first": first, "last": last, "control": control})
+            table, first, last, control = chain([rng.randint(64, 3000)])
+            fresh.append({"op": "start", "port": port, "queue": chosen[port][k],
+                          "table": table, "first": first, "last": last, "control": control})
+
+    def make(name, steps):
+        return hostmodel.Scenario(f"start_race_{name}", scenario.memory, scenario.port_macs,
+                                  steps=prefix + steps + [{"op": "run"}])
+
+    fence, run = [{"op": "fence"}], [{"op": "run"}]
+    outcomes = {"before": make("before", racing + fence + fresh),
+                "after": make("after", fence + racing + run + fresh),
+                "lost": make("lost", fence + fresh)}
+    return make("finished", []), outcomes, racing, fresh
+
+
+def start_outcome(status, generation):
+    """The racing START's outcome from QUEUE_STATUS, or None for a state the rules give
+    no START."""
+    state = (status["running"], status["pending"], status["stopped"], status["start_rejected"],
+             status["error_code"], status["generation"])
+    if state == (False, False, True, False, codes.LINK_DOWN, generation):
+        return "before"
+    if state == (True, False, False, False, 0, (generation + 1) & 0xFF):
+        return "after"
+    if state == (False, False, False, False, 0, generation):
+        return "lost"
+    return None
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_start_at_link_down(dut):
+    """STARTs written back to back while link_alert_n takes the link down. Each queue must
+    read the state of a START taken before the fence, after it, or lost with the link, and
+    the STARTs taken before the fence must precede the others. After the retrain a START
+    processed late runs its chain, and a new START on every queue works."""
+    seed = 85
+    spacing_ns = 100
+    alert_at = 8
+    finished, scenarios, racing, fresh = start_race_scenarios(seed)
+    expectations = {name: expect_scenario(scenario, seed) for name, scenario in scenarios.items()}
+    done = expect_scenario(finished, seed)
+    harness = await bring_up(dut, finished, seed, HostOptions(round_trip_ns=800, seed=seed))
+    driver = harness.driver
+
+    # finished chains, generation 1 on every queue
+    harness.expect_frames(done)
+    await harness.run_scenario(finished, done)
+    generations = {}
+    for port, queue in sorted(harness.started_queues):
+        generations[(port, queue)] = (await harness.queue_status(port, queue))["generation"]
+
+    # racing windows, every register but START
+    for step in racing:
+        port, queue = step["port"], step["queue"]
+        await driver.write(regmap.window(port, queue, regmap.TABLE_LO), step["table"] & 0xFFFFFFFF)
+        await driver.write(regmap.window(port, queue, regmap.TABLE_HI), step["table"] >> 32)
+        await driver.write(regmap.window(port, queue, regmap.FIRST_PTR), step["first"])
+        await driver.write(regmap.window(port, queue, regmap.LAST_PTR), step["last"])
+        await driver.write(regmap.window(port, queue, regmap.CONTROL), step["control"])
+    rejects = [await driver.read(regmap.port_register(port, regmap.PORT_REJECTS))
+               for port in range(PORTS)]
+    dropped = await driver.read(regmap.GLOBAL_DROPPED)
+
+    # STARTs straddling the alert, with no completion served so that no chain can end
+    driver.hold()
+    downs = driver.link_downs
+    written = []
+    for k, step in enumerate(racing):
+        if k == alert_at:
+            cocotb.start_soon(driver.alert(3000))
+        await driver.write(regmap.window(step["port"], step["queue"], regmap.START), 1)
+        written.append(now_ns())
+        await Timer(spacing_ns, "ns")
+    deadline = now_ns() + 3_000_000
+    while driver.link_downs == downs:
+        assert now_ns() < deadline, "the link did not go down"
+        await Timer(1000, "ns")
+    down_ns = driver.down_times[downs]
+    await driver.wait_up()
+    up_ns = now_ns()
+
+    # outcome of each START, in the order written
+    outcomes = []
+    for step, written_ns in zip(racing, written):
+        port, queue = step["port"], step["queue"]
+        status = await harness.queue_status(port, queue)
+        outcome = start_outcome(status, generations[(port, queue)])
+        dut._log.info("START of port %d queue %d written at %.0f ns (link down at %.0f ns, up "
+                      "at %.0f ns): %s, %s", port, queue, written_ns, down_ns, up_ns, outcome,
+                      status)
+        if outcome is None:
+            harness.error(f"port {port} queue {queue} reads {status} after a START written at "
+                          f"{written_ns:.0f} ns and a link down at {down_ns:.0f} ns, a state "
+                          f"no START outcome gives")
+        elif outcomes and outcome == "before" and outcomes[-1] != "before":
+            harness.error(f"port {port} queue {queue}: its START was taken before the fence, "
+                          f"after a START written earlier that was not")
+        elif written_ns > up_ns and outcome != "after":
+            harness.error(f"port {port} queue {queue}: START written after the retrain reads "
+                          f"{status}")
+        outcomes.append(outcome)
+    counts = Counter(outcomes)
+    dut._log.info("racing STARTs: %s", dict(counts))
+    if not counts["before"] or counts["before"] == len(outcomes):
+        harness.error(f"the STARTs did not straddle the fence: {dict(counts)}")
+    for port in range(PORTS):
+        seen = await driver.read(regmap.port_register(port, regmap.PORT_REJECTS))
+        if seen != rejects[port]:
+            harness.error(f"port {port} START_REJECTS moved from {rejects[port]} to {seen}, "
+                          f"while no queue held a pending START")
+    seen = await driver.read(regmap.GLOBAL_DROPPED)
+    if seen != dropped:
+        harness.error(f"DROPPED_WRITES moved from {dropped} to {seen}")
+
+    # expectations of each queue from the model run of its outcome
+    chosen = {}
+    for step, outcome in zip(racing, outcomes):
+        key = (step["port"], step["queue"])
+        chosen[key] = expectations[outcome or "lost"]
+        engine = chosen[key].adapter.ports[key[0]]
+        already = sum(1 for record in done.adapter.ports[key[0]].frame_records()
+                      if record[0] == key[1])
+        frames = [record[3] for record in engine.frame_records() if record[0] == key[1]]
+        harness.scoreboard.expect(key[0], frames[already:])
+    driver.release()
+
+    # chains of late STARTs, then a new START on every queue
+    late = [key for key, outcome in zip(((s["port"], s["queue"]) for s in racing), outcomes)
+            if outcome == "after"]
+    await harness.wait_idle(2_000_000, queues=late)
+    for step in fresh:
+        await harness.start_queue(step)
+    counts = {(port, port * 16 + queue): sum(1 for record in
+                                            chosen[(port, queue)].adapter.ports[port]
+                                            .frame_records() if record[0] == queue)
+              for port, queue in chosen}
+    await harness.wait_frames(counts, 2_000_000)
+    await harness.wait_idle(2_000_000)
+
+    # writes, status and delivered stream of each queue against its own model run
+    want, owner = defaultdict(list), {}
+    for (port, queue), expectation in chosen.items():
+        for kind, address, value, source in expectation.adapter.ports[port].host_writes:
+            if source == queue:
+                want[address].append(value)
+                owner[address] = (port, queue)
+    seen = defaultdict(list)
+    for write in driver.writes:
+        seen[write.address].append(write.value)
+    for address in sorted(set(want) | set(seen)):
+        if want[address] != seen[address]:
+            harness.error(f"{address:#x} ({owner.get(address)}): expected "
+                          f"{[hex(v) for v in want[address]]}, seen "
+                          f"{[hex(v) for v in seen[address]]}")
+    for (port, queue), expectation in sorted(chosen.items()):
+        await harness.check_queue_status(expectation, queues=[(port, queue)])
+        source_queue = port * 16 + queue
+        for problem in delivered_problems(harness.monitors[port].peer.received(source_queue),
+                                          expectation.adapter.ports[port].peer.received(
+                                              source_queue), f"port {port} queue {queue}"):
+            harness.error(problem)
     harness.finish()
 
 

@@ -123,6 +123,8 @@ started.
 | `test_replay_timer_after_abort` | an error inside a frame while the frame before it is lost and none follows: LENGTH_MISMATCH after a one-frame message on port 0, READ_ERROR in the second frame of a message on port 1. The go-back-N timer (GBN_TIMEOUT 100) replays PSN 0 once, between 0.95 of the timeout and the timeout plus 40 µs and the frame's own wire time after its first copy. Nothing of the queue is written before the replayed copy has ended, and then come the status of the replayed message on port 0, the error entry and the interrupt (S3) |
 | `test_desc_error_after_lost_frame` | a lost frame before a descriptor error that follows a frame boundary: on queue 0 PSN 1 of a three-frame message is lost and the next header has a bad magic, on queue 1 the frame that ends at a gather boundary is lost and the next gather has zero length. A NAK (queue 0) or the timer (queue 1, GBN_TIMEOUT 200) replays the frame once, it is acknowledged, and only then come the earlier status entries, the descriptor's own error entry and the interrupt, with the queue stopped by BAD_MAGIC or ZERO_LENGTH and QUEUE_REPLAYS at 1 |
 | `test_late_ack_after_fence` | a NAK replay in generation 1 with its ACKs held back, then a link down. The held ACKs arrive after the retrain while the queue is fenced, and again, with an ACK and a NAK of generation 1 for PSN 2, after the last frame (PSN 2) of generation 2 was lost. Generation 2 must ignore them: PSN 2 is replayed by the timer (GBN_TIMEOUT 150) at the usual delay, PSNs 0 and 1 once each, nothing is written before the replayed copy has ended, and no answer is dropped on receipt |
+| `test_replay_window_full` | a frame lost while its queue's window is full. Port 0 at WINDOW 1 loses PSN 1 of a three-frame message: the timer (GBN_TIMEOUT 100) replays it once, and the wire carries PSNs 0, 1, 1, 2. Port 1 at WINDOW 8 loses PSN 3 of fourteen 4,096-byte messages, and the peer holds its NAK until PSN 10 has arrived, so eight frames are counted: PSNs 3 to 10 are sent twice, PSN 11 only after the replayed PSN 10, QUEUE_REPLAYS reads 1 and neither queue stops with RETRY_LIMIT |
+| `test_start_at_link_down` | sixteen STARTs on four ports, 100 ns apart, with link_alert_n asserted at the ninth and no completion served. After the retrain each queue must read STOPPED with LINK_DOWN in its old generation (taken before the fence), RUNNING in the next generation (processed after it) or idle as before (lost with the link), the STARTs taken before the fence must be the first ones written, and START_REJECTS and DROPPED_WRITES do not move. Each queue is then checked against the model run of its own outcome, and a new START on every queue must work |
 | `test_wrr_weights_share` | one port, queues 1, 6 and 11 with weights 3, 1 and 2 and backlogs of two- and three-frame messages, started together: while all three have frames the wire order is turns of up to the weight in ascending queue order, wrapping, so the shares are 3:1:2 |
 | `test_wrr_weight_zero_and_restart` | queues 3 and 8 with weights 0 and 1 alternate frame by frame. A START held as pending with QUEUE_PARAM weight 2 gives queue 3 two of every three frames from the next turn, and a rejected third START with weight 4 changes nothing |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
@@ -179,6 +181,8 @@ after the first FIRST or MIDDLE frame has reached the wire, and fails if no mess
 a frame on the wire and its last frame not. After the retrain it writes only the queue
 windows, so PORT_MAC and the queue contexts must have survived the link down.
 
+`test_start_at_link_down` cannot choose the cycle at which a START meets the fence, because a register write reaches the adapter only over the link. The STARTs are written 100 ns apart and link_alert_n is asserted with the ninth, while every completion is held back, so no racing chain can end before its queue is read. The test fails unless at least one START was taken before the fence and one was not. The specification does not say which outcome a START racing the fence gets, nor in so many words that a register packet still in the link at a link down is lost. The test takes the reset of the link FIFOs at a link down as that rule, and checks only that the STARTs taken before the fence are the first ones written, since register packets are executed in arrival order.
+
 Not covered yet: ACKs lost by the peer outside the held-back ACKs of the replay test,
 parity errors, a pending START that changes INTR_MODERATION while its queue is running, the
 flash and MDIO paths (the flash pins are only pulled up) and PORT_CONTROL soft reset.
@@ -220,6 +224,8 @@ Each check below was made to fail once on a bad input.
 | generation after a fence, in simulation | a scratch copy in which START never steps the generation, in `test_link_drop_between_frames` | `frame differs from the expected frame 0 of source queue 3` and `'generation': 0}, expected STOPPED with code 0x0b`, test failed |
 | ACK generation check, in simulation | a scratch copy whose go-back-N unit takes ACK and NAK frames of any generation, in `test_late_ack_after_fence` | `generation 2: PSN 2 sent 1 times, expected 2`, `0x1 written at 0x1002000 at 617604 ns, before inf ns`, `2 frames delivered in order, expected 3`, test failed |
 | replay before a descriptor error, in simulation | the RTL (Section 5) in `test_desc_error_after_lost_frame` | `PSN 1 sent 1 times, expected 2` on both queues, `QUEUE_REPLAYS reads 7, expected 1`, `0x1000000: expected ['0x1'], seen []`, test failed |
+| window-full replay, in simulation | a scratch copy of the RTL under `build/` whose descriptor unit counts a queue with frames to send again as ready only below its WINDOW (review finding W1), in `test_replay_window_full` | `frames missing after 3000000 ns: port 0 queue 0: 2/3, port 1 queue 18: 11/14`, with PSNs `[0, 1]` and `[0, 1, ..., 10]` on the wire and no replay, test failed |
+| START outcome at a link down, in simulation | a scratch copy whose fence leaves the generation of every queue as it was, so the first START after it continues the old one, in `test_start_at_link_down` | `port 1 queue 3 reads {'running': True, ... 'generation': 1} after a START written at 265458 ns and a link down at 266187 ns, a state no START outcome gives`, nine times, test failed |
 
 ## 5 Known misses
 
@@ -245,6 +251,8 @@ Section 6.1 of the specification, with the weight carried from QUEUE_PARAM at ea
 START. That run showed that their readiness assumptions hold. The copy is not part of the
 repository.
 
+On commit 54c43d9 `test_replay_window_full` and `test_start_at_link_down` were run alone, each with its own build folder, and both passed (40 s and 35 s of wall time).
+
 The weaknesses below are known and not yet covered.
 
 | Test | Weakness |
@@ -253,6 +261,8 @@ The weaknesses below are known and not yet covered.
 | `test_link_drop_between_frames` | in the recorded run one message (port 0, queue 3) was between frames at the link down, cut after its first frame, and the host sent one stale piece |
 | weighted round-robin tests | the order is judged only while every queue has frames left. A turn cut short because its queue stops being ready, a weight change inside a turn, weights above 3 and more than three queues are not checked |
 | `test_late_ack_after_fence` | a stale NAK that the adapter took would replay PSN 2 early, which only the replay delay check sees |
+| `test_replay_window_full` | only WINDOW 1 with a timer replay and WINDOW 8 with a NAK. WINDOW 2 to 7, a timer expiry with eight frames counted, and a second loss while the replayed frames are still counted are not tested |
+| `test_start_at_link_down` | the outcomes depend on the latency of the bridge model. In the recorded run one START was taken before the fence, one was processed after it, six were lost and eight were written after the retrain. A change of that latency can move every START to one side, which fails the test rather than passing it |
 | `test_replay_ack_during_replay` | the early-status check only catches a status entry posted before a read could have returned; in the passing run the entries came 36 µs after the last read, so it has little chance to catch the fault of review finding S2 |
 | `test_replay_timeout` | the upper bound of the replay delay is loose (timeout plus 110 µs) |
 | moderation | a pending START that changes INTR_MODERATION, a change of INTR_ADDR between STARTs, a change of the timer while it runs, and ACKs lost by the peer are not tested |
