@@ -176,7 +176,7 @@ loading rule for the ROB input stage and the START copies.
      - serious
      - As written, a queue is ready only with fewer than WINDOW frames unreported. With WINDOW 1 and its one frame lost, or with WINDOW 8 and a NAK while eight frames are counted, the replayed frames could never be granted, and the queue would end at RETRY_LIMIT.
      - The text now follows the RTL: a queue with frames to send again after a replay is ready whatever its count, a frame counts once whichever copy is reported, and a fence clears the count (Spec. 6.1).
-     - Top-level replay tests at WINDOW 8 (pass); no test loses a frame while the window is full, listed in the README.
+     - Top-level ``test_replay_window_full`` (WINDOW 1 with a timer replay, and a NAK with eight frames counted; pass, and fails with the rule as first written planted in the RTL).
    * - W2
      - serious
      - Queue 0 of weight 1 loses a frame while queue 1 of weight 255 streams. Queue 0 waits 8.5 ms for its turn, its timer expires eight times at the defaults, and the queue ends at RETRY_LIMIT.

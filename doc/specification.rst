@@ -873,7 +873,11 @@ At a link down the adapter:
 
 The link trains again without reconfiguration. A fenced queue, idle or not,
 restarts only when software writes START, which opens a new generation.
-Status entries are not written while the link is down.
+Status entries are not written while the link is down. Register packets
+still in the link FIFOs when they reset are lost with them, so a START that
+races a link down is either executed before the fence (and fenced with its
+queue), executed after the retrain, or lost, and software must read
+QUEUE_STATUS after the retrain to know which.
 
 8.2 Queue errors
 ----------------
