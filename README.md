@@ -68,7 +68,8 @@ change documents, run records, two added top-level tests, the printed
 output of the floorplan script, the file that keeps nextpnr's standard
 output and the release rule that `make seeds` applies over its four seeds,
 not the design or its placement. CI (`.ci/run`) passed from a clean clone
-with an empty HOME in @CI@ s on commit @CICOMMIT@.
+with an empty HOME in 761 s on commit a872579, and the commits after it
+change only documents and run records.
 
 ### Met
 

@@ -57,9 +57,14 @@ flash-image` built the dual-boot image from it as both field and golden
 image, and its layout check passed. The figures of seed 3 are those that
 nextpnr printed before it stopped on the miss.
 
-The two comparison runs without regions (seeds 1 and 2, allow-fail) were
-still routing after 4,300 s, with 22,319 and 45,452 arcs left, when this
-record was written.
+Of the two comparison runs without regions, seed 1 routed after 6,558 s
+and missed two clocks, core_clk at 93.69 MHz and link_rx_clk at 148.41 MHz,
+with its worst core_clk path crossing most of the die width in three hops
+(2.64, 1.61 and 3.43 ns) inside port 2's go-back-N unit. Seed 2 was still
+routing after 6,667 s, with 28,973 arcs left, when this record was written.
+On the same netlist and seed, the regions therefore raise core_clk from
+93.69 to 103.73 MHz and link_rx_clk from 148.41 to 163.75 MHz, and cut the
+routing time from 6,558 to 3,011 s.
 
 ## Cause and fix
 
