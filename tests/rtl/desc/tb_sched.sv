@@ -59,6 +59,7 @@ module tb_sched;
     int          wait_left = 0;
     logic        take_enable = 1'b0;
     int          taken_queue [0:4095];
+    int          taken_cycle [0:4095];
     int          taken_count = 0;
 
     assign grant_taken = grant_valid && take_enable && wait_left == 0 && ready[grant_queue];
@@ -95,7 +96,10 @@ module tb_sched;
         end
 
         if (grant_taken) begin
-            if (taken_count < 4096) taken_queue[taken_count] = grant_queue;
+            if (taken_count < 4096) begin
+                taken_queue[taken_count] = grant_queue;
+                taken_cycle[taken_count] = cycle;
+            end
             for (int i = 0; i < 2; i++) begin
                 if (taken_count == leave_take[i]) begin
                     pending_queue[i] = leave_queue[i] >= 0 ? leave_queue[i] : int'(grant_queue);
@@ -267,10 +271,48 @@ module tb_sched;
         end
     endtask
 
+    // Turns of queue 2 against a weight change from old to new at change_cycle, with
+    // queue 9 at weight 1 beside it. A turn whose first grant is taken at or after the
+    // change counts against the new weight, every other against the old one. The last
+    // turn can be cut short by the end of the takes and is not judged. The grants of
+    // the last turn of queue 2 before the change are returned in position, 0 when a
+    // grant to queue 9 came after them, or -1 when the change came before any grant.
+    task automatic check_turns(input int old_weight, input int new_weight,
+                               input int change_at, input int offset, input int delay,
+                               output int position);
+        int first, length, want;
+        position = -1;
+        first = 0;
+        for (int i = 1; i <= taken_count; i++) begin
+            if (i == taken_count || taken_queue[i] != taken_queue[first]) begin
+                length = i - first;
+                want = taken_queue[first] != 2 ? 1 :
+                       taken_cycle[first] >= change_at ? new_weight : old_weight;
+                if (taken_cycle[first] < change_at)
+                    position = 0;
+                for (int k = first; k < i; k++)
+                    if (taken_queue[k] == 2 && taken_cycle[k] < change_at)
+                        position = k - first + 1;
+                if (i < taken_count && length != want) begin
+                    $display("tb_sched: weight %0d to %0d at cycle %0d (offset %0d, delay %0d): %s",
+                             old_weight, new_weight, change_at, offset, delay,
+                             $sformatf("queue %0d had %0d grants from cycle %0d, expected %0d",
+                                       taken_queue[first], length, taken_cycle[first], want));
+                    errors = errors + 1;
+                end
+                first = i;
+            end
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Cases
     // ------------------------------------------------------------------------
     logic [15:0] set;
+    int          new_weight;
+    int          change_cycle;
+    int          position;
+    int          placed [0:5];
 
     initial begin
         weight = {16{8'd1}};
@@ -355,6 +397,36 @@ module tb_sched;
         leave_cycles[1] = 20;
         wait_takes(12, "next turn withdrawn");
         expect_order("02", 2, "next turn withdrawn");
+
+        // A weight written inside a turn applies from the next turn. The write lands at
+        // every cycle of two rounds, so it falls before, at and after each grant of a
+        // turn of queue 2. A take in the cycle after the write sees the new weight.
+        for (int direction = 0; direction < 2; direction++) begin
+            new_weight = direction == 0 ? 2 : 6;
+            for (int delay = 0; delay <= 2; delay += 2) begin
+                for (int position = 0; position <= 5; position++) placed[position] = 0;
+                for (int offset = 3; offset <= 40; offset++) begin
+                    set_weights(2, 4, 9, 1, -1, 0);
+                    restart(16'b0000_0010_0000_0100, delay, delay);
+                    change_cycle = cycle + offset;
+                    while (cycle < change_cycle) @(posedge clk);
+                    @(negedge clk);
+                    weight[8*2 +: 8] = 8'(new_weight);
+                    change_cycle = cycle;
+                    wait_takes(40, "weight change");
+                    check_turns(4, new_weight, change_cycle, offset, delay, position);
+                    if (position >= 0) placed[position] = placed[position] + 1;
+                end
+                for (int position = 0; position <= 4; position++)
+                    if (placed[position] == 0) begin
+                        $display("tb_sched: weight change, delay %0d: no write after %0d of 4 grants of a turn",
+                                 delay, position);
+                        errors = errors + 1;
+                    end
+                $display("tb_sched: weight 4 to %0d, delay %0d: writes after 0 to 4 grants of a turn: %0d %0d %0d %0d %0d",
+                         new_weight, delay, placed[0], placed[1], placed[2], placed[3], placed[4]);
+            end
+        end
 
         // random readiness, weights and consumer delay against the model
         for (int round = 0; round < 8; round++) begin
