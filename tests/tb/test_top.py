@@ -908,6 +908,131 @@ async def test_wrr_weight_zero_and_restart(dut):
     harness.finish()
 
 
+# Each port writes its START after the first read of a different frame of a turn, from
+# the first to the fourth, once four turns of its heavy queue have been read.
+CHANGE_POSITIONS = (1, 2, 3, 4)
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_wrr_weight_change_in_turn(dut):
+    """A START held as pending changes the weight of a running queue from 4 to 2 inside one
+    of its turns, on each port after a different frame of the turn. The turn under way
+    keeps its 4 frames and the later turns take 2 (Spec. 6.1)."""
+    seed = 82
+    heavy, light = 2, 9
+    scenario, rng, tables, data = new_scenario("wrr_change", seed)
+    chains = {}
+    for port in range(PORTS):
+        old_chain, window = backlog(scenario, tables, data, rng, seed, 14)
+        weighted_context(scenario, heavy, 4, port=port)
+        scenario.start(heavy, window, port=port)
+        other_chain, window = backlog(scenario, tables, data, rng, seed, 12)
+        weighted_context(scenario, light, 1, port=port)
+        scenario.start(light, window, port=port)
+        chains[port] = (old_chain, other_chain)
+    head = len(scenario.steps)
+    for port in range(PORTS):
+        new_chain, window = backlog(scenario, tables, data, rng, seed, 1)
+        weighted_context(scenario, heavy, 2, port=port)
+        scenario.start(heavy, window, port=port)
+        chains[port] += (new_chain,)
+    scenario.run()
+    expectation = expect_scenario(scenario, seed)
+    assert expectation.results == ["started", "started"] * PORTS + ["pending"] * PORTS, \
+        expectation.results
+
+    harness = await bring_up(dut, scenario, seed,
+                             HostOptions(round_trip_ns=WRR_ROUND_TRIP_NS, seed=seed))
+    harness.expect_frames(expectation)
+    harness.driver.hold()
+    await harness.run_scenario(scenario, expectation, steps=scenario.steps[:head])
+    harness.driver.release()
+
+    # the first read of each frame, in the order of the grants
+    addresses = {}
+    for port, (old_chain, other_chain, new_chain) in chains.items():
+        for queue, chain in ((heavy, old_chain + new_chain), (light, other_chain)):
+            for psn, address in enumerate(frame_addresses(chain)):
+                addresses[port, address] = (queue, psn)
+
+    def frame_reads(port):
+        reads, seen = [], set()
+        for request in harness.driver.data_requests(port):
+            frame = addresses.get((port, request.address))
+            if frame and frame not in seen:
+                seen.add(frame)
+                reads.append((request.time_ns, frame))
+        return reads
+
+    # pending START once the turn under way has had its position of frames read
+    written, confirmed = {}, {}
+    deadline = now_ns() + 6_000_000
+    while len(written) < PORTS:
+        assert now_ns() < deadline, f"STARTs written only on ports {sorted(written)}"
+        await Timer(500, "ns")
+        for port in range(PORTS):
+            if port in written:
+                continue
+            queues = [frame[0] for time_ns, frame in frame_reads(port)]
+            runs = turn_runs(queues)
+            if queues.count(heavy) >= 16 and runs[-1] == (heavy, CHANGE_POSITIONS[port]):
+                written[port] = now_ns()
+                steps = scenario.steps[head + 2 * port:head + 2 * port + 2]
+                await harness.run_scenario(scenario, expectation, steps=steps)
+                status = await harness.queue_status(port, heavy)
+                confirmed[port] = now_ns()
+                if not (status["running"] and status["pending"]) or status["start_rejected"]:
+                    harness.error(f"port {port}: after the second START queue {heavy} reads "
+                                  f"{status}, expected RUNNING and PENDING")
+    await harness.run_scenario(scenario, expectation, timeout_ns=8_000_000,
+                               steps=scenario.steps[-1:])
+
+    # A turn whose first frame was read before the write began under the old weight. One
+    # grant made before the START can still be waiting for its first read at the status
+    # read, so the new weight is judged from the turn after the first frame read later.
+    for port in range(PORTS):
+        old_chain, other_chain, new_chain = chains[port]
+        read_at = {frame: time_ns for time_ns, frame in frame_reads(port)}
+        frames = port_grants(harness, port)
+        old_frames = len(frame_addresses(old_chain))
+        old_end = next((k for k, frame in enumerate(frames) if frame == (heavy, old_frames - 1)),
+                       len(frames) - 1) + 1
+        start, end = common_window([queue for queue, psn in frames[:old_end]], [heavy, light])
+        later = next((k for k in range(start, end) if read_at.get(frames[k], 0) >
+                      confirmed[port]), end) + 1
+        position = turn_start = 0
+        before, after, unjudged = [], [], 0
+        for k, (queue, frames_in_turn) in enumerate(turn_runs([q for q, psn in
+                                                                frames[start:end]])):
+            first_read = read_at.get(frames[start + turn_start], float("inf"))
+            if queue == heavy and first_read < written[port]:
+                position = sum(1 for n in range(frames_in_turn)
+                               if read_at.get(frames[start + turn_start + n],
+                                              float("inf")) < written[port])
+                before.append(frames_in_turn)
+            elif queue == heavy and start + turn_start >= later:
+                after.append(frames_in_turn)
+            elif queue == heavy:
+                unjudged += 1
+            turn_start += frames_in_turn
+        dut._log.info("port %d grants %s; START written at %d ns after %d frames of a turn, "
+                      "confirmed at %d ns; heavy turns before %s, after %s, %d not judged",
+                      port, [queue for queue, psn in frames], written[port], position,
+                      confirmed[port], before, after, unjudged)
+        if position != CHANGE_POSITIONS[port]:
+            harness.error(f"port {port}: the START was written after {position} frames of "
+                          f"the turn, not {CHANGE_POSITIONS[port]}")
+        if before[-3:] != [4, 4, 4]:
+            harness.error(f"port {port}: heavy turns up to the weight change {before}, "
+                          f"expected whole turns of 4 and the one under way among them")
+        if len(after) < 2 or any(frames_in_turn != 2 for frames_in_turn in after[:-1]):
+            harness.error(f"port {port}: heavy turns after the weight change {after}, "
+                          f"expected turns of 2")
+    harness.check_writes(expectation)
+    await harness.check_queue_status(expectation)
+    harness.finish()
+
+
 # ----------------------------------------------------------------------------
 # Interrupt moderation
 # ----------------------------------------------------------------------------
@@ -3054,6 +3179,127 @@ async def test_rate_host_stalls(dut):
     problem = line_rate_problem(ports)
     if problem:
         harness.error(problem)
+    harness.finish()
+
+
+# Weights other than 1, 2, 4 and 8
+# ----------------------------------------------------------------------------
+
+# At line rate about eight frames of a port lie between a grant and the frame_done of
+# that frame, so a queue granted more than this in one turn meets a WINDOW of 8 even with
+# ACKs at once. Weights up to this bound take their whole turn.
+SPARE_WEIGHT = 7
+
+
+def turn_runs(grants):
+    """The grants as turns, (queue, frames), in order."""
+    runs = []
+    for queue in grants:
+        if runs and runs[-1][0] == queue:
+            runs[-1][1] += 1
+        else:
+            runs.append([queue, 1])
+    return [tuple(run) for run in runs]
+
+
+def heavy_turn_problems(turns, weights, name):
+    """Turns in ascending queue order with every queue taking a turn in every round, and
+    the queues of weight SPARE_WEIGHT or less granted their exact weight. The last turn
+    can be cut by the end of the window and is not judged on its length."""
+    order = sorted(weights)
+    problems = []
+    for k, (queue, frames) in enumerate(turns):
+        if k and queue != order[(order.index(turns[k - 1][0]) + 1) % len(order)]:
+            problems.append(f"{name}: turn {k} of {len(turns)} went to queue {queue} after "
+                            f"queue {turns[k - 1][0]}")
+            break
+        light = max(1, weights[queue]) <= SPARE_WEIGHT
+        if light and frames != max(1, weights[queue]) and k < len(turns) - 1:
+            problems.append(f"{name}: turn {k} of {len(turns)} gave queue {queue} of weight "
+                            f"{weights[queue]} {frames} frames")
+            break
+    return problems
+
+
+def heavy_settled_from(grants, weights):
+    """Index of the first grant that opens a whole round of heavy_turn_problems order."""
+    turns = turn_runs(grants)
+    start = 0
+    for k in range(len(turns) - len(weights)):
+        if not heavy_turn_problems(turns[k:k + len(weights) + 1], weights, ""):
+            return start
+        start += turns[k][1]
+    return len(grants)
+
+
+@cocotb.test(timeout_time=60, timeout_unit="ms")
+async def test_rate_weights_odd(dut):
+    """Four queues of weights 1, 3, 5 and 7 per port, each below its WINDOW: line rate on
+    every port, and the weighted round-robin order and shares of Spec. 6.1 (R8)."""
+    seed = 39
+    plan = rate_plan(seed, (1, 3, 5, 7), lambda weight: 8 * weight + 8)
+    harness, ports, figures, windows = await weighted_rate_test(
+        dut, "weights_odd", seed, plan, HostOptions(round_trip_ns=HOST_ROUND_TRIP_NS, seed=seed),
+        settle=True)
+    order = {}
+    for port, queues in sorted(plan.items()):
+        weights = {queue: weight for queue, (weight, messages) in queues.items()}
+        total = sum(weights.values())
+        figures_port = figures["shares"][str(port)]
+        order[str(port)] = wrr_problems(windows[port], weights, f"port {port}")
+        if figures_port["first_grant"] - figures_port["common_from"] > 3 * total:
+            order[str(port)].append(f"port {port}: the first whole round came at grant "
+                                    f"{figures_port['first_grant']}, more than three rounds "
+                                    f"after grant {figures_port['common_from']}")
+        if len(windows[port]) < 4 * total:
+            order[str(port)].append(f"port {port}: only {len(windows[port])} grants in order "
+                                    f"while every queue had frames, fewer than four rounds")
+    figures.update({"order_problems": order, "promised": True})
+    record_rate("weights_odd", figures)
+    dut._log.info("weights_odd: %s", figures)
+    for problem in [line_rate_problem(ports)] + sum(order.values(), []):
+        if problem:
+            harness.error(problem)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=80, timeout_unit="ms")
+async def test_rate_weights_heavy(dut):
+    """Four queues of weights 1, 3, 17 and 255 per port with ACKs at once: line rate on
+    every port, turns in ascending order with the weight-1 and weight-3 queues granted
+    their weight, and the turns of the two heavy queues, which meet WINDOW, measured
+    (Spec. 6.1, R8)."""
+    seed = 40
+    backlog = {1: 10, 3: 30, 17: 90, 255: 90}
+    plan = rate_plan(seed, (1, 3, 17, 255), lambda weight: backlog[weight])
+    harness, ports, figures, windows = await weighted_rate_test(
+        dut, "weights_heavy", seed, plan,
+        HostOptions(round_trip_ns=HOST_ROUND_TRIP_NS, seed=seed))
+    order, turns_seen = {}, {}
+    for port, queues in sorted(plan.items()):
+        weights = {queue: weight for queue, (weight, messages) in queues.items()}
+        grants = windows[port]
+        settled = heavy_settled_from(grants, weights)
+        turns = turn_runs(grants[settled:])
+        order[str(port)] = heavy_turn_problems(turns, weights, f"port {port}") \
+            if turns else [f"port {port}: no grant to check"]
+        rounds = sum(1 for queue, frames in turns if queue == min(weights, key=weights.get))
+        if settled > 3 * (1 + 3 + 2 * 8):
+            order[str(port)].append(f"port {port}: the first whole round came {settled} grants "
+                                    f"after every queue had frames")
+        if rounds < 4:
+            order[str(port)].append(f"port {port}: only {rounds} rounds in order while every "
+                                    f"queue had frames, fewer than four")
+        turns_seen[str(port)] = {str(queue): sorted(frames for q, frames in turns[:-1]
+                                                    if q == queue) for queue in weights}
+        figures["shares"][str(port)]["settled_after"] = settled
+    figures.update({"order_problems": order, "turns": turns_seen, "promised": True,
+                    "spare_weight": SPARE_WEIGHT})
+    record_rate("weights_heavy", figures)
+    dut._log.info("weights_heavy: %s", figures)
+    for problem in [line_rate_problem(ports)] + sum(order.values(), []):
+        if problem:
+            harness.error(problem)
     harness.finish()
 
 

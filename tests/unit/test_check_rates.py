@@ -34,11 +34,27 @@ def shares(weights, grants_per_round, rounds):
             for port in range(4)}
 
 
+def heavy_shares(rounds=8, heavy_turn=9):
+    """Weights 1, 3, 17 and 255 with the two heavy queues ending every turn at WINDOW."""
+    weights = {0: 1, 4: 3, 9: 17, 11: 255}
+    granted = {queue: rounds * (weight if weight < 8 else heavy_turn)
+               for queue, weight in weights.items()}
+    return {str(port): {"grants": sum(granted.values()), "first_grant": 20, "mb_s": 122.91,
+                        "queues": {str(queue): {"weight": weight, "granted": granted[queue],
+                                                "longest_turn": min(weight, heavy_turn)}
+                                   for queue, weight in weights.items()}}
+            for port in range(4)}
+
+
 def good_data():
     data = {name: rate_run() for name in ("all_queues", "one_queue_per_port", "one_queue_256")}
     data.update({name: rate_run(False, 122.7) for name in ("segments_128", "segments_64")})
     data["weights"] = dict(rate_run(), shares=shares({2: 1, 5: 2, 9: 4, 14: 8}, 1, 7),
                            order_problems={str(port): [] for port in range(4)})
+    data["weights_odd"] = dict(rate_run(), shares=shares({3: 1, 6: 3, 8: 5, 13: 7}, 1, 6),
+                               order_problems={str(port): [] for port in range(4)})
+    data["weights_heavy"] = dict(rate_run(), shares=heavy_shares(), spare_weight=7,
+                                 order_problems={str(port): [] for port in range(4)})
     data["window_bound"] = dict(rate_run(False, 120.5),
                                 shares=shares({1: 255, 4: 1, 7: 1, 12: 1}, 0, 1))
     data["host_stalls"] = dict(rate_run(), round_trip_ns=6000, round_trip_bound_ns=10000,
@@ -62,7 +78,7 @@ def run(tmp_path, *datas):
 def test_good_results_pass(tmp_path):
     code, out = run(tmp_path, good_data())
     assert code == 0, out
-    assert out.count("meets line rate") == 5
+    assert out.count("meets line rate") == 7
     assert "within one turn" in out and "outside" not in out
     assert "listed" in out and "310 stalls" in out
 
@@ -179,3 +195,66 @@ def test_same_run_in_two_files_fails(tmp_path):
     code, out = run(tmp_path, data, {"weights": other["weights"]})
     assert code == 1
     assert "weights appears in more than one file" in out
+
+
+def test_weights_odd_short_share_fails(tmp_path):
+    data = good_data()
+    queues = data["weights_odd"]["shares"]["0"]["queues"]
+    queues["13"]["granted"] -= 8
+    queues["3"]["granted"] += 8
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "weights_odd: port 0 queue 13 granted 34 of 97, the formula gives 42.4 +/- 7" in out
+
+
+def test_weights_odd_not_run_fails(tmp_path):
+    data = good_data()
+    del data["weights_odd"]
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "weights_odd          not run" in out
+
+
+def test_weights_heavy_queues_listed_and_light_judged(tmp_path):
+    code, out = run(tmp_path, good_data())
+    assert code == 0, out
+    rows = [line for line in out.splitlines() if line.startswith("weights_heavy ") and "%" in line]
+    assert len(rows) == 16
+    assert sum(row.endswith("within one turn") for row in rows) == 8
+    assert sum(row.endswith("listed") for row in rows) == 8
+
+
+def test_weights_heavy_light_share_fails(tmp_path):
+    data = good_data()
+    queues = data["weights_heavy"]["shares"]["3"]["queues"]
+    queues["0"]["granted"] += 4
+    queues["11"]["granted"] -= 4
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "weights_heavy: port 3 queue 0 granted 12 of 36, the formula gives 9.0 +/- 1" in out
+
+
+def test_weights_heavy_too_few_rounds_fails(tmp_path):
+    data = good_data()
+    data["weights_heavy"]["shares"] = heavy_shares(rounds=3)
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "weights_heavy: port 0 has only 12 grants with every queue ready, fewer than 4 " \
+        "rounds of 4" in out
+
+
+def test_weights_heavy_without_spare_weight_fails(tmp_path):
+    data = good_data()
+    del data["weights_heavy"]["spare_weight"]
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "weights_heavy: no spare weight" in out
+
+
+def test_weights_heavy_order_problem_fails(tmp_path):
+    data = good_data()
+    data["weights_heavy"]["order_problems"]["2"] = ["port 2: turn 9 of 40 gave queue 4 of "
+                                                    "weight 3 2 frames"]
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "rates: weights_heavy: port 2: turn 9 of 40 gave queue 4 of weight 3 2 frames" in out

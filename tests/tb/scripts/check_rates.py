@@ -7,12 +7,15 @@ import json
 import sys
 from pathlib import Path
 
-PROMISED = ("all_queues", "one_queue_per_port", "one_queue_256", "weights", "host_stalls")
+PROMISED = ("all_queues", "one_queue_per_port", "one_queue_256", "weights", "host_stalls",
+            "weights_odd", "weights_heavy")
 MEASURED = ("segments_128", "segments_64", "window_bound")
 TOLERANCE = 200e-6
 
-# Shares are judged in the weights run and only listed in the window-bound run.
-SHARE_RUNS = {"weights": True, "window_bound": False}
+# Shares are judged in full, only among the queues that never meet their WINDOW
+# ("spare"), or only listed.
+SHARE_RUNS = {"weights": "all", "weights_odd": "all", "weights_heavy": "spare",
+              "window_bound": None}
 MINIMUM_ROUNDS = 4
 
 
@@ -51,7 +54,9 @@ def share_rows(name, run, judged):
 
     The window of grants opens a turn and ends at any grant, so it holds whole rounds and
     one partial round. A queue of weight w has between 0 and w grants in that round, and
-    its count may differ from the formula by up to w.
+    its count may differ from the formula by up to w. With judged "spare" only the queues
+    of weight spare_weight or less are judged, against their own sum of weights and
+    grants, because the heavier ones end their turns at WINDOW (Spec. 6.1).
     """
     rows, problems = [], []
     shares = run.get("shares")
@@ -62,32 +67,42 @@ def share_rows(name, run, judged):
         grants = figures.get("grants", 0)
         queues = figures.get("queues", {})
         weights = {queue: max(1, entry.get("weight", 0)) for queue, entry in queues.items()}
-        total = sum(weights.values())
+        spare = run.get("spare_weight") if judged == "spare" else None
+        if judged == "spare" and not isinstance(spare, int):
+            problems.append(f"{name}: no spare weight")
+            continue
+        judged_queues = [queue for queue, weight in weights.items()
+                         if judged == "all" or (spare is not None and weight <= spare)]
+        total = sum(weights[queue] for queue in judged_queues)
         rate = figures.get("mb_s")
         if not grants or not queues or rate is None \
                 or sum(q.get("granted", 0) for q in queues.values()) != grants:
             problems.append(f"{name}: port {port} shares cannot be computed ({grants} grants, "
                             f"{len(queues)} queues, rate {rate})")
             continue
-        if judged and grants < MINIMUM_ROUNDS * total:
-            problems.append(f"{name}: port {port} has only {grants} grants with every queue "
+        if judged and len(judged_queues) < 2:
+            problems.append(f"{name}: port {port} has {len(judged_queues)} queues to judge")
+            continue
+        counted = sum(queues[queue]["granted"] for queue in judged_queues) if judged else grants
+        if judged and counted < MINIMUM_ROUNDS * total:
+            problems.append(f"{name}: port {port} has only {counted} grants with every queue "
                             f"ready, fewer than {MINIMUM_ROUNDS} rounds of {total}")
         for queue, entry in sorted(queues.items(), key=lambda item: int(item[0])):
             weight = weights[queue]
-            expected = grants * weight / total
+            expected = counted * weight / (total or 1)
             verdict = "listed"
-            if judged:
+            if queue in judged_queues:
                 verdict = "within one turn"
                 if abs(entry["granted"] - expected) > weight:
                     verdict = "outside one turn"
                     problems.append(f"{name}: port {port} queue {queue} granted "
-                                    f"{entry['granted']} of {grants}, the formula gives "
+                                    f"{entry['granted']} of {counted}, the formula gives "
                                     f"{expected:.1f} +/- {weight}")
             rows.append(f"{name:14s} {port:4d} {figures.get('first_grant', 0):5d} {grants:6d} "
                         f"{rate:7.2f} {int(queue):5d} "
                         f"{entry.get('weight', 0):6d} {entry['granted']:7d} "
                         f"{100.0 * entry['granted'] / grants:6.1f} % "
-                        f"{100.0 * weight / total:6.1f} % "
+                        f"{100.0 * weight / sum(weights.values()):6.1f} % "
                         f"{entry.get('longest_turn', 0):7d}  {verdict}")
     if judged:
         order = run.get("order_problems")
