@@ -246,3 +246,50 @@ def wrr_problems(grants, weights, name, first=None):
                             f"{len(grants)} frames, expected {share:.1f} for weight {weight} "
                             f"of {total}")
     return problems
+
+
+# At line rate about eight frames of a port lie between a grant and the frame_done of
+# that frame, so a queue granted more than this in one turn meets a WINDOW of 8 even with
+# ACKs at once. Weights up to this bound take their whole turn.
+SPARE_WEIGHT = 7
+
+
+def turn_runs(grants):
+    """The grants as turns, (queue, frames), in order."""
+    runs = []
+    for queue in grants:
+        if runs and runs[-1][0] == queue:
+            runs[-1][1] += 1
+        else:
+            runs.append([queue, 1])
+    return [tuple(run) for run in runs]
+
+
+def heavy_turn_problems(turns, weights, name):
+    """Turns in ascending queue order with every queue taking a turn in every round, and
+    the queues of weight SPARE_WEIGHT or less granted their exact weight. The last turn
+    can be cut by the end of the window and is not judged on its length."""
+    order = sorted(weights)
+    problems = []
+    for k, (queue, frames) in enumerate(turns):
+        if k and queue != order[(order.index(turns[k - 1][0]) + 1) % len(order)]:
+            problems.append(f"{name}: turn {k} of {len(turns)} went to queue {queue} after "
+                            f"queue {turns[k - 1][0]}")
+            break
+        light = max(1, weights[queue]) <= SPARE_WEIGHT
+        if light and frames != max(1, weights[queue]) and k < len(turns) - 1:
+            problems.append(f"{name}: turn {k} of {len(turns)} gave queue {queue} of weight "
+                            f"{weights[queue]} {frames} frames")
+            break
+    return problems
+
+
+def heavy_settled_from(grants, weights):
+    """Index of the first grant that opens a whole round of heavy_turn_problems order."""
+    turns = turn_runs(grants)
+    start = 0
+    for k in range(len(turns) - len(weights)):
+        if not heavy_turn_problems(turns[k:k + len(weights) + 1], weights, ""):
+            return start
+        start += turns[k][1]
+    return len(grants)

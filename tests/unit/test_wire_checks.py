@@ -13,7 +13,8 @@ from wire_checks import (MODERATION_TICK_NS, chain_ended, common_window,  # noqa
                          delivered_problems, early_write_problems, fenced_write_problems,
                          interrupt_delay_problems, queue_sequences, replay_delay_problems,
                          replay_problems, replay_starts, write_order_problems, wrr_order,
-                         wrr_problems)
+                         wrr_problems, heavy_settled_from, heavy_turn_problems,
+                         turn_runs)
 
 from rnicmodel import host as hostmodel, transport  # noqa: E402
 from rnicmodel.descriptors import WorkRequest  # noqa: E402
@@ -222,3 +223,33 @@ def test_wrr_problems_fail_on_a_bad_order(grants, first):
 
 def test_wrr_problems_fail_on_an_empty_window():
     assert wrr_problems([], WEIGHTS, "port 0")
+
+
+HEAVY = {0: 17, 8: 1, 9: 255, 14: 3}
+
+
+def test_turn_runs_group_grants():
+    assert turn_runs([0, 0, 8, 9, 9, 9, 0]) == [(0, 2), (8, 1), (9, 3), (0, 1)]
+    assert turn_runs([]) == []
+
+
+def test_heavy_turns_pass_with_light_queues_exact():
+    grants = ([0] * 8 + [8] + [9] * 9 + [14] * 3) * 4 + [0] * 5
+    assert heavy_turn_problems(turn_runs(grants), HEAVY, "port 0") == []
+
+
+@pytest.mark.parametrize("grants", [
+    [0] * 8 + [8] + [9] * 8 + [14] * 2 + [0] * 8,
+    [0] * 8 + [8, 8] + [9] * 8 + [14] * 3 + [0] * 8,
+    [0] * 8 + [9] * 8 + [8] + [14] * 3 + [0] * 8,
+    [0] * 8 + [8] + [9] * 8 + [0] * 8,
+])
+def test_heavy_turns_fail_on_a_short_light_turn_or_a_skipped_queue(grants):
+    assert heavy_turn_problems(turn_runs(grants), HEAVY, "port 0")
+
+
+def test_heavy_settled_from_skips_the_short_first_rounds():
+    start = [0, 0, 8, 9, 9, 14, 14]
+    grants = start * 2 + ([0] * 8 + [8] + [9] * 8 + [14] * 3) * 3
+    assert heavy_settled_from(grants, HEAVY) == 14
+    assert heavy_settled_from(start * 3, HEAVY) == 21
