@@ -196,7 +196,7 @@ loading rule for the ROB input stage and the START copies.
      - moderate
      - A queue at its WINDOW limit is not ready, so with 4,096-byte messages and WINDOW 8 a queue of weight 255 cannot keep its turn, and the 6.1 share formula does not describe the outcome.
      - Stated as a limit of the weights (Spec. 6.1).
-     - ``test_wrr_weights_share`` keeps every queue below its window with a 40 µs round trip and checks the formula there; window-bound shares are not tested.
+     - ``test_wrr_weights_share`` keeps every queue below its window with a 40 µs round trip and checks the formula there. Window-bound shares are measured, not judged, by ``test_rate_window_bound`` (ACKs 300 µs late) and ``test_rate_weights_heavy`` (ACKs at once, W9).
    * - W4
      - minor
      - A fault inside a frame holds that frame open until the queue's earlier frames are acknowledged, and the port finishes a frame before the grant moves on, so with a lost earlier frame the port's other queues wait up to a go-back-N timeout.
@@ -217,6 +217,16 @@ loading rule for the ROB input stage and the START copies.
      - The floorplan said every port region spans two block RAM rows, while ports 1 and 3 span three, and gave no site counts.
      - The floorplan now lists the sites and block RAMs of each region, as printed by the pre-place script.
      - Seventh full run.
+   * - W8
+     - minor
+     - In the weights rate run the turns of the first two or three rounds after the STARTs end short, for example a weight-8 queue with 2 frames. Each such queue has an empty cache at the choice of its next grant, with the fetch of its next 8 descriptors under way, and the fetch lands 0.3 to 1.6 µs after the cache ran empty. That fetch was issued after the first frame of the turn and took 15 to 25 µs against the 10 µs host round trip, while the four ports read faster than the wire sends.
+     - None in the RTL, because waiting for a fetch would let a slow queue hold the port. Stated as a rule in Spec. 6.1, with the order judged from the first whole round, which must come within three rounds.
+     - ``test_rate_weights``, ``test_rate_weights_odd`` and ``test_rate_weights_heavy`` (pass, first whole round within three rounds on every port, rate run record 4).
+   * - W9
+     - moderate
+     - At line rate about eight frames of a port lie between a grant and its ``frame_done``, so a queue of weight above 7 meets a WINDOW of 8 within its turn even with ACKs at once. With weights 1, 3, 17 and 255 the two heavy queues get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each, against 6.2 and 92.4 % by the formula (rate run record 4).
+     - Stated in Spec. 6.1 (weights up to 7 are granted in full at line rate). Longer turns would need more than 8 frames per queue in the transport unit.
+     - ``test_rate_weights_heavy`` (pass: line rate, light queues exact, heavy turns recorded) and ``test_rate_weights_odd`` (weights 1, 3, 5 and 7 exact, pass).
 
 4 Release review
 ================

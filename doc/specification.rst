@@ -622,7 +622,24 @@ round-robin. While *n* queues stay ready, a queue of weight *w* receives *w*
 of every *W* frames the port sends, where *W* is the sum of the *n* weights.
 A queue at its WINDOW limit is not ready, so its turn can end before its
 weight is used, and the weights set the shares only while every queue has
-window to spare. The scheduler is a module of its own (``desc_sched``).
+window to spare. At line rate about eight frames of a port lie between the
+grant of a frame and its ``frame_done``, because the port grants frames
+ahead of the wire. A queue therefore meets a WINDOW of 8 near the eighth
+frame of a turn even when every ACK returns at once. Weights up to 7 are
+granted in full at line rate, and a larger weight gives turns of about 8
+frames. The scheduler is a module of its own (``desc_sched``).
+
+A queue whose cache holds no descriptor of its next frame is not ready, also
+while the fetch of that descriptor is under way, so the scheduler never
+waits for a fetch. The 16 cache entries of a queue hold about two 4,096-byte
+messages of segments from 256 to 1,024 bytes, and the next 8 are fetched
+only once 8 entries are free (Section 6.2). In the first rounds after the
+STARTs, the port grants frames faster than the wire sends them, and a
+descriptor fetch can land just after the next grant is chosen, so a turn can
+end after two frames. Once the frame buffers of the port are full, grants
+follow the wire and the fetches land in time. The order of the turns is
+judged from the first whole round, which must come within three rounds of
+the STARTs.
 
 A queue waits for its next turn while the other queues take theirs, at most
 the sum of their weights in frames, each 33.4 µs at line rate with a

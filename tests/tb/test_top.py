@@ -878,7 +878,6 @@ async def test_wrr_weight_zero_and_restart(dut):
 
     # A frame's first read request is issued after its grant, and at most one grant made
     # before the START can still be issuing then.
-    # Open in the specification: whether a weight taken inside a turn applies to that turn.
     addresses = {first: frame_addresses(old_chain + new_chain),
                  second: frame_addresses(other_chain)}
     requested = {}

@@ -130,7 +130,7 @@ not yet built, with its reason.
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
 | Descriptor unit 7,594 LUT4 and 10 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2); the replay restore count added about 300 LUT4; further reductions of about 400 LUT4 per port are estimated in `runs/desc-area.md` and not made |
-| Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record); other settings are not measured |
+| Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
 | A fault inside a frame holds the port | the port finishes a frame before its grant moves on, so its other queues wait until the faulty queue's earlier frames are acknowledged, up to a go-back-N timeout after a loss (Section 8.2, review W4); the wait is not measured |
 | Replay restore after a late ACK | fixed and tested for an ACK between the request and the restore (review A6); the same race while a frame error is pending, a replay request left over from an earlier state of the queue, and reports of an earlier ACK still waiting in the FIFO are not tested |
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2); only a 30 µs delay is tested |
@@ -140,7 +140,7 @@ not yet built, with its reason.
 | Pending doorbell | taken only once every frame of the queue is acknowledged (Section 8.4), which costs throughput at chain boundaries when STARTs are queued; not measured |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
 | Descriptor error between frames | the hold is tested with a NAK and with the timer (`test_desc_error_after_lost_frame`); a failed descriptor read or walk error in the same place, a frame error or link down during the hold, and a replay that does not fit during the hold are not tested |
-| Weighted round-robin | in the weights rate run the first one or two rounds after the STARTs end short; the order is judged from the first whole round, and the cause was not traced; weights other than 1, 2, 4 and 8 at rate, and a weight change inside a turn, are not tested |
+| Weighted round-robin | the turns of the first two or three rounds after the STARTs of the weights runs end short, because a queue whose descriptor fetch is under way is not ready (Section 6.1, review W8), so the order is judged from the first whole round; why such a fetch takes 15 to 25 µs against the 10 µs round trip was not traced beyond the descriptor unit. A weight change inside a turn is tested in the scheduler bench at every cycle and at the top level at four positions of one turn, one seed each; weights at rate other than 1, 2, 4, 8, the odd set 1, 3, 5, 7 and the heavy set 1, 3, 17, 255 are not run |
 | Descriptor bench | it gives the register bus and the port the same `link_down`, where the top level gives the port its own a cycle later |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |
 | Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |

@@ -128,6 +128,7 @@ started.
 | `test_replay_waits_heavy_weight` | on port 0, queue 0 of weight 1 loses its one frame while queue 1 of weight 255 sends a backlog of sixty 4,096-byte messages at a 40 µs host round trip. With GBN_TIMEOUT 300 and RETRY_LIMIT 1 the retries last 614.4 µs, and the replay waits about four times as long for the end of queue 1's turn. Queue 0 must recover without RETRY_LIMIT, PSN 0 must be sent twice, and every frame and write of both queues must match the model. The test also fails if the replay left less than three times 614.4 µs after the first copy, because the case was then not made |
 | `test_wrr_weights_share` | one port, queues 1, 6 and 11 with weights 3, 1 and 2 and backlogs of two- and three-frame messages, started together: while all three have frames the wire order is turns of up to the weight in ascending queue order, wrapping, so the shares are 3:1:2 |
 | `test_wrr_weight_zero_and_restart` | queues 3 and 8 with weights 0 and 1 alternate frame by frame. A START held as pending with QUEUE_PARAM weight 2 gives queue 3 two of every three frames from the next turn, and a rejected third START with weight 4 changes nothing |
+| `test_wrr_weight_change_in_turn` | on every port queues 2 and 9 of weights 4 and 1 at a 40 µs round trip. Once four turns of queue 2 have been read, a START held as pending with weight 2 is written right after the first read of the first, second, third or fourth frame of a turn (ports 0 to 3). The last three turns of queue 2 begun before the write, the one under way among them, must have 4 frames, and the turns begun after the first frame read after the pending status was read back must have 2, up to the end of the old chain |
 | `test_eye_frame_lane_skew_0_3_ui`, `test_eye_frame_lane_skew_0_5_ui`, `test_eye_frame_lane_skew_0_7_ui` | the frame lane 0.3, 0.5 or 0.7 UI late against the centred forwarded clock, with the receive eye closed 200 ps either side of every transition: the link trains within 1 ms, one message of 1,500 to 4,096 bytes on every port arrives exact, and no link down follows |
 | `test_eye_clock_edge_aligned` | the forwarded clock half a UI late and every data lane skewed by a whole number of UI, so every transition meets a clock edge, with the same eye and checks |
 | `test_fence_window_recovers` | eight link downs by link_alert_n, each at another phase, in traffic of short requests and 64-byte pieces on every port with a round trip of 8,000 ns; after each retrain every port must read and send again, and a last short message on every queue is compared frame by frame (V1) |
@@ -144,6 +145,8 @@ started.
 | `test_rate_weights` | four queues per port of weights 1, 2, 4 and 8 (16, 24, 40 and 72 messages), at other queue numbers and in another order on each port, 10 µs round trip: every port at 122.9 MB/s with no frame interval above the wire time, and the weighted round-robin order of Spec. 6.1 from the first whole round to the end of the common window (R8) |
 | `test_rate_window_bound` | one queue of weight 255 (96 messages) beside three of weight 1 (24 messages each) on every port, WINDOW 8, every ACK 300 µs after its frame: per-queue shares and port rates measured and listed (Spec. 6.1 limit of the weights) |
 | `test_rate_host_stalls` | the load of `test_rate_all_queues` with host stalls: a 7 µs round trip, and one request in four held 0.5 to 3 µs longer together with every request behind it, no request answered later than 10 µs after it arrived: every port at 122.9 MB/s with no frame interval above the wire time (R8) |
+| `test_rate_weights_odd` | the load of `test_rate_weights` with weights 1, 3, 5 and 7 (16, 32, 48 and 64 messages), every queue below its WINDOW: line rate and the weighted round-robin order and shares of Spec. 6.1 from the first whole round, which must come within three rounds (R8) |
+| `test_rate_weights_heavy` | weights 1, 3, 17 and 255 (10, 30, 90 and 90 messages) with ACKs at once: line rate, turns in ascending queue order from the first whole round with the queues of weight 7 or less granted their weight, and the turns and shares of the two heavy queues, which meet WINDOW within their turns, recorded (Spec. 6.1, review W9) |
 
 Every rate run sends 128 frames on each port, about 4.3 ms of line rate, and judges the
 whole run. The rate of a port is the payload of its frames after the first, over the time
@@ -269,6 +272,9 @@ Each check below was made to fail once on a bad input.
 | rate intervals, in simulation | the RTL of commit 4751552 in `test_rate_all_queues` | `frame intervals above the wire time: {0: [(40476.1, 299188.2)]}`, test failed |
 | rate shares, order and round trip (`tests/unit/test_check_rates.py`) | a weight-8 share nine frames short, an order problem, fewer than four rounds, a weights port at 121.5 MB/s, the window-bound run missing, without shares or without its rate over the common window, a stall run with a wait of 10,400 ns, without stalls or without round-trip figures, one run in two files with different figures; and a scratch copy of `check_rates.py` with twice the share tolerance | exit 1 with `outside one turn`, `went to queue 5`, `fewer than 4 rounds`, `below 122.90 MB/s`, `not run`, `cannot be computed`, `beyond the 10000 ns round trip`, `never stalled`, `no round-trip figures` and `appears in more than one file`; the scratch copy fails `test_short_share_fails` |
 | weighted order at rate, in simulation | a scratch copy of the RTL under `build/` whose scheduler gives every turn one frame more than its weight, in `test_rate_weights` | line rate held on every port, `port 0: no grant to check`, `port 0 without a whole round: grant 2 of 146 went to queue 0, expected queue 14` and `only 0 grants in order`, on all four ports, test failed |
+| shares of the odd and heavy weights runs (`tests/unit/test_check_rates.py`) | a weight-7 share eight frames short, the odd-weights run missing, a weight-1 share of the heavy run four frames long, fewer than four rounds of the light queues, no spare weight, an order problem; the previous `check_rates.py`, and a scratch copy that judges every queue of the heavy run | exit 1 with `outside one turn`, `not run`, `fewer than 4 rounds of 4`, `no spare weight` and `gave queue 4 of weight 3 2 frames`; the previous script fails 8 tests and the scratch copy 6 |
+| turns of the heavy weights run (`wire_checks.py`) | a light turn one frame short or long, turns out of queue order, a skipped queue (`tests/unit/test_wire_checks.py`) | each reports a problem |
+| weight change inside a turn, in simulation | a scratch copy of the RTL under `build/` whose scheduler counts a turn against the weight of the offered queue at each grant, in `test_wrr_weight_change_in_turn` | `port 0: heavy turns up to the weight change [4, 4, 4, 2]` and `port 1: ... [4, 4, 4, 3]`, test failed; ports 2 and 3, whose writes came after the third and fourth frame, passed |
 | round-trip bound of the stall run, in simulation | `TB_PLANT=stall-unbounded` drops the 10 µs cap on stalled requests in `test_rate_host_stalls` | `a request waited 10180 ns for its answer, beyond the 10000 ns round trip`, test failed, and `check_rates.py` exit 1 |
 | reference model, error interrupts and moderation | ten changes made by hand to a scratch copy of `engine.py`: no interrupt after an error entry, the no-interrupt bit ignored for it, the count kept after an error, a frame error entered at the failing gather, a threshold one too high, held interrupts kept through a fence, START clearing the count, a pending START ignored, a timer of 0 expiring, a count-ending interrupt sent to its own chain's address | each fails a test of `tests/unit/test_interrupts.py` |
 | replay, delivery, write-order and timing checks (`wire_checks.py`) | a replay from the message start, two replays for one loss, no replay, a skipped PSN, an interrupt before its entry, late, missing or doubled, a timer interrupt half a tick early or late, a timer replay too early or too late, a delivered stream short, changed or reordered (`tests/unit/test_wire_checks.py`) | each reports a problem |

@@ -338,6 +338,7 @@ registers `ready` before using it, and the model takes readiness a cycle late in
 | leave at the choice | a queue of weight 4 is not ready for two cycles after its second grant; the scheduler, which sees this a cycle late, offers it a third frame, chooses again, and the turn ends; the next turn of the queue gets its full weight |
 | leave while held | the same queue leaves while its third grant is held, and the grant moves on |
 | next turn withdrawn | the queue chosen for the next turn leaves before its grant is taken while the queue of the ended turn is ready again; the grant goes to the queue after, never back to the ended turn |
+| weight change | queues 2 and 9 of weights 4 and 1, and the weight of queue 2 changed to 2 or to 6 at each cycle from the 3rd to the 40th after the reset, with consumer delays 0 and 2; every turn whose first grant was taken before the change has 4 frames and every later one the new weight. The writes fall after 0 to 4 grants of a turn, each position at least 4 times per setting |
 | random | eight rounds of random readiness, weights from 0 to 5 (one round with 200), weight changes, consumer delays and pauses, against the model only |
 | reset in mid-turn | a reset after two frames of a weight-3 turn starts again at queue 0 with a full turn |
 
@@ -352,3 +353,4 @@ every case.
 | turn goes on while its queue is not ready | model, leave at the choice, leave while held, next turn withdrawn |
 | turn one frame longer than its weight | model, round-robin, weights 3:1:2, weight 0, weight 255, leave at the choice, reset in mid-turn |
 | registered readiness never clears a queue | model, leave at the choice, leave while held, next turn withdrawn |
+| turn counted against the weight of the offered queue at each grant, not the weight at its first grant | model, next turn withdrawn, weight change (92 turns) |
