@@ -2,6 +2,8 @@
 # test_desc.py : smoke tests of the register bus and one descriptor unit
 # ============================================================================
 
+from collections import Counter
+
 import cocotb
 from cocotb.triggers import FallingEdge
 from cocotb.utils import get_sim_time
@@ -1219,6 +1221,104 @@ async def queue_weights(dut):
     order = "".join(f"{q:x}" for q in order)
     assert order.count("2") == order.count("7") == order.count("b") == 24, order
     assert order[:40] == "2227b" * 8, order
+
+
+@cocotb.test()
+async def weight_change_in_turn(dut):
+    """Queue 2 of weight 4 sends 20 frames beside queue 7 of weight 1. A START held as
+    pending gives queue 2 weight 2, its register write swept over 38 offsets from the first
+    grant of the third turn of queue 2, finer where the turn ends. Every turn of the old
+    chain whose first grant came before the START was taken has 4 frames, and every later
+    one 2. The last turn of the old chain can end short with the chain and is not judged,
+    and neither are the grants of queue 7 before the first turn of queue 2."""
+    env = Environment(dut, seed=133, frame_delay=(20, 40))
+    await env.begin()
+    heavy, light = 2, 7
+    grants, handshakes = [], []
+
+    async def watch():
+        while True:
+            await FallingEdge(dut.clk)
+            if value(dut.port0.grant_taken):
+                grants.append((env.cycle, value(dut.port0.grant_queue)))
+            if value(dut.start_valid) & value(dut.start_ready) & 1:
+                handshakes.append(env.cycle)
+    cocotb.start_soon(watch())
+
+    problems, placed = [], Counter()
+    for offset in list(range(0, 200, 15)) + list(range(200, 320, 5)):
+        grants.clear()
+        old, new, other = table_address(heavy, 0), table_address(heavy, 1), table_address(light, 0)
+        for base, count in ((old, 5), (new, 1), (other, 3)):
+            descs = []
+            for n in range(count):
+                descs += work_request(env, 4 * 4096, len(descs), sizes=[4096] * 4)
+            write_table(env.memory, base, descs)
+        await env.setup_queue(heavy, old, 0, 24, 0b01, interrupt_address(heavy),
+                              0x1000 + heavy, queue_pair=4 << 16)
+        await env.start(heavy)
+        await env.setup_queue(light, other, 0, 14, 0b01, interrupt_address(light),
+                              0x1000 + light, queue_pair=1 << 16)
+        await env.start(light)
+        await env.setup_queue(heavy, new, 0, 4, 0b01, interrupt_address(heavy),
+                              0x1000 + heavy, queue_pair=2 << 16)
+
+        # START against the third turn of queue 2
+        while True:
+            await env.cycles(1)
+            queues = [queue for cycle, queue in grants]
+            turns = [queue for k, queue in enumerate(queues) if k == 0 or queues[k - 1] != queue]
+            if turns.count(heavy) == 3 and queues[-1] == heavy and queues[-2] != heavy:
+                break
+        await env.cycles(offset)
+        handshakes.clear()
+        await env.start(heavy)
+        status = await env.queue_status(heavy)
+        if not (status["running"] and status["pending"]) or status["rejected"] or \
+                len(handshakes) != 1:
+            problems.append(f"offset {offset}: {status}, handshakes {handshakes}")
+            await env.wait_quiet()
+            continue
+        taken = handshakes[0]
+        await env.wait_quiet()
+
+        # turns of the old chain of queue 2
+        heavy_seen, runs = 0, []
+        for cycle, queue in grants:
+            if queue == heavy:
+                heavy_seen += 1
+                if heavy_seen > 20:
+                    break
+            if runs and runs[-1][0] == queue:
+                runs[-1][2].append(cycle)
+            else:
+                runs.append((queue, cycle, [cycle]))
+        opening = next(k for k, run in enumerate(runs) if run[0] == heavy)
+        for k, (queue, first, cycles) in enumerate(runs[:-1]):
+            if k < opening:
+                continue
+            if queue == light:
+                if len(cycles) != 1:
+                    problems.append(f"offset {offset}: queue {light} had {len(cycles)} grants "
+                                    f"from cycle {first}")
+                continue
+            want = 4 if first < taken else 2
+            if len(cycles) != want and k < len(runs) - 2:
+                problems.append(f"offset {offset}: START taken at cycle {taken}, queue {heavy} "
+                                f"had {len(cycles)} grants from cycle {first}, expected {want}")
+        before = [queue for cycle, queue in grants if cycle < taken]
+        position = 0
+        while position < len(before) and before[-1 - position] == heavy:
+            position += 1
+        placed[position] += 1
+        dut._log.info("offset %d: START taken at cycle %d after %d grants of a turn, turns %s",
+                      offset, taken, position, [(q, len(c)) for q, first, c in runs])
+    for position in range(5):
+        if not placed[position]:
+            problems.append(f"no START taken after {position} grants of a turn")
+    dut._log.info("STARTs taken after 0 to 4 grants of a turn: %s",
+                  [placed[position] for position in range(5)])
+    assert not problems, "\n".join(problems)
 
 
 # ----------------------------------------------------------------------------

@@ -140,7 +140,7 @@ not yet built, with its reason.
 | Pending doorbell | taken only once every frame of the queue is acknowledged (Section 8.4), which costs throughput at chain boundaries when STARTs are queued; not measured |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
 | Descriptor error between frames | the hold is tested with a NAK and with the timer (`test_desc_error_after_lost_frame`); a failed descriptor read or walk error in the same place, a frame error or link down during the hold, and a replay that does not fit during the hold are not tested |
-| Weighted round-robin | the turns of the first two or three rounds after the STARTs of the weights runs end short, because a queue whose descriptor fetch is under way is not ready (Section 6.1, review W8), so the order is judged from the first whole round; why such a fetch takes 15 to 25 µs against the 10 µs round trip was not traced beyond the descriptor unit. A weight change inside a turn is tested in the scheduler bench at every cycle and at the top level at four positions of one turn, one seed each; weights at rate other than 1, 2, 4, 8, the odd set 1, 3, 5, 7 and the heavy set 1, 3, 17, 255 are not run |
+| Weighted round-robin | the turns of the first two or three rounds after the STARTs of the weights runs end short, because a queue whose descriptor fetch is under way is not ready (Section 6.1, review W8), so the order is judged from the first whole round; why such a fetch takes 15 to 25 µs against the 10 µs round trip was not traced beyond the descriptor unit. A weight change inside a turn is tested in the scheduler bench at every cycle, in the descriptor bench at 38 offsets and at the top level at four positions of one turn, one seed each; weights at rate other than 1, 2, 4, 8, the odd set 1, 3, 5, 7 and the heavy set 1, 3, 17, 255 are not run |
 | Descriptor bench | it gives the register bus and the port the same `link_down`, where the top level gives the port its own a cycle later |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |
 | Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |

@@ -127,7 +127,7 @@ first whole round, which must come within three rounds.
 | Short turns after the STARTs | seen, cause not traced        | traced to fetches in flight, rule in 6.1    |
 | Weights at line rate         | 1, 2, 4 and 8                 | also 1, 3, 5, 7 (judged) and 1, 3, 17, 255  |
 | Heavy weights, ACKs at once  | not measured                  | turns of 8 to 11, rule in 6.1               |
-| Weight change inside a turn  | not tested                    | scheduler bench and top-level test, pass    |
+| Weight change inside a turn  | not tested                    | scheduler, descriptor and top-level, pass   |
 
 ## 4 Weight change inside a turn
 
@@ -146,6 +146,11 @@ way kept 4 frames on every port, and every later turn had 2.
 `test_wrr_weights_share` and `test_wrr_weight_zero_and_restart` passed on
 the same build.
 
+In the descriptor bench (Icarus), `weight_change_in_turn` writes the pending
+START at 38 offsets from the first grant of a turn. The handshake fell after
+0, 1, 2, 3 and 4 grants of the turn 12, 4, 6, 4 and 12 times, and every turn
+begun before it had 4 frames and every later one 2. The test takes 45 s.
+
 ## 5 Checks seen to fail
 
 | Check | Bad input | Seen |
@@ -153,6 +158,7 @@ the same build.
 | shares of the new runs | the fabricated files of `tests/unit/test_check_rates.py`, the previous `check_rates.py`, and a scratch copy that judges every queue of the heavy run | exit 1 on each bad file; the previous script fails 8 tests and the scratch copy 6 |
 | turn order of the heavy run | short, long, reordered and missing turns in `tests/unit/test_wire_checks.py` | each reports a problem |
 | weight change in the scheduler bench | a scratch `desc_sched.sv` that counts a turn against the weight of the offered queue at each grant | 92 turns of the sweep wrong, exit 1 |
+| weight change in the descriptor bench | the same scheduler in a copy of the tree given by `DESC_RTL_ROOT` | 12 of 38 offsets wrong, for example `queue 2 had 2 grants from cycle 1997, expected 4`, test failed |
 | weight change at the top level | the same scheduler in a scratch build | `port 0: heavy turns up to the weight change [4, 4, 4, 2]` and `port 1: ... [4, 4, 4, 3]`, test failed |
 
 On the scratch build the top-level test passed on ports 2 and 3, because a

@@ -61,6 +61,7 @@ frame), checks that every descriptor read stays within one
 | frame_error_after_lost_frame | READ_ERROR in the second frame of a message while its first frame is lost and nothing follows; the timer's replay sends the lost frame again, and the error entry and interrupt are written only after it is reported |
 | pending_start_at_fence | a second START on a running queue against a link down from 2 cycles before its register request to 35 after: a START the port took in or before the link_down cycle leaves the queue STOPPED with LINK_DOWN in its generation, one taken later runs in the next generation, no doorbell survives the fence and a further START is taken |
 | queue_weights | the weight of QUEUE_PARAM taken at an accepted START and at a START held as pending, kept at a rejected START, stored as 0 when written as 0, set back to 1 by a core reset; three queues of weights 3, 1 and 0 with 24 frames each are granted in the order 2, 2, 2, 7, 11 while all three have frames |
+| weight_change_in_turn | queue 2 of weight 4 beside queue 7 of weight 1; a START held as pending with weight 2 is written at 38 offsets from the first grant of the third turn of queue 2, so the handshake falls after 0 to 4 grants of a turn (12, 4, 6, 4 and 12 times). Every turn of the old chain begun before the handshake has 4 frames and every later one 2 |
 | start_two_before_link_down, start_one_before_link_down, start_at_link_down, start_one_after_link_down, start_two_after_link_down | START of an idle queue meeting a link down, in `test_start_link_down.py` (see below) |
 | idle_ack_at_0 to idle_ack_at_3, busy_ack_at_0 to busy_ack_at_59, window_covered | an ACK of frames to be replayed between a replay request and the restore, in `test_replay_restore.py` (see below) |
 
@@ -107,6 +108,7 @@ below was planted in a copy and caught.
 | weight taken at a rejected START | queue_weights |
 | weight read from QUEUE_PARAM[31:24] | queue_weights |
 | scheduler turn always ends after one frame (plain round-robin) | queue_weights |
+| scheduler counts a turn against the weight of the offered queue at each grant, in a copy of the tree given by `DESC_RTL_ROOT` | weight_change_in_turn (12 of 38 offsets: `queue 2 had 2 grants from cycle 1997, expected 4`) |
 | fence posts no LINK_DOWN code | start_two_before_link_down, start_one_before_link_down |
 | START taken while the link is down does nothing | start_one_after_link_down, start_two_after_link_down |
 | START on a stopped queue does nothing | start_two_before_link_down (second START) |
