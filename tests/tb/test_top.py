@@ -3237,6 +3237,7 @@ async def test_rate_weights_heavy(dut):
         order[str(port)] = heavy_turn_problems(turns, weights, f"port {port}") \
             if turns else [f"port {port}: no grant to check"]
         rounds = sum(1 for queue, frames in turns if queue == min(weights, key=weights.get))
+        # three rounds, the heavy turns ending at about 8 frames
         if settled > 3 * (1 + 3 + 2 * 8):
             order[str(port)].append(f"port {port}: the first whole round came {settled} grants "
                                     f"after every queue had frames")
