@@ -226,7 +226,7 @@ loading rule for the ROB input stage and the START copies.
      - moderate
      - At line rate about eight frames of a port lie between a grant and its ``frame_done``, so a queue of weight above 7 meets a WINDOW of 8 within its turn even with ACKs at once. With weights 1, 3, 17 and 255 the two heavy queues get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each, against 6.2 and 92.4 % by the formula (rate run record 4).
      - Stated in Spec. 6.1 (weights up to 7 are granted in full at line rate). Longer turns would need more than 8 frames per queue in the transport unit.
-     - ``test_rate_weights_heavy`` (pass: line rate, light queues exact, heavy turns recorded) and ``test_rate_weights_odd`` (weights 1, 3, 5 and 7 exact, pass).
+     - ``test_rate_weights_heavy`` (pass, with line rate, exact light turns and the heavy turns recorded) and ``test_rate_weights_odd`` (weights 1, 3, 5 and 7 exact, pass).
 
 4 Release review
 ================

@@ -149,7 +149,7 @@ the same build.
 In the descriptor bench (Icarus), `weight_change_in_turn` writes the pending
 START at 38 offsets from the first grant of a turn. The handshake fell after
 0, 1, 2, 3 and 4 grants of the turn 12, 4, 6, 4 and 12 times, and every turn
-begun before it had 4 frames and every later one 2. The test takes 45 s.
+begun before it had 4 frames and every later one 2. The test takes 41 to 45 s.
 
 ## 5 Checks seen to fail
 
