@@ -14,7 +14,7 @@ Verilator 5.046 and cocotb 2.1.0:
 make -C tests/tb rates TB_PARALLEL=2 RATE_TESTS="test_rate_weights_heavy test_rate_weights_odd test_rate_weights" RATE_EXTRA_TESTS=
 ```
 
-The `make` ended with exit 1, because `check_rates.py` lists the eight other
+The `make` ended with exit 1, because `check_rates.py` lists the seven other
 rate runs as not run. Its table of the three runs is quoted below. The
 helpers that split the grants into turns were later moved unchanged from
 `test_top.py` to `wire_checks.py` (commit ab5d05f).
@@ -169,6 +169,6 @@ grant of the turn's last frame.
 
 Each test used one seed. The heavy run returned every ACK at once, so its
 turns show the bound that the port's own depth sets, not a late peer. The
-other eight rate runs were not repeated, because no RTL changed. The
+other seven rate runs were not repeated, because no RTL changed. The
 weight change was tested only through a START held as pending, since a
 running queue takes a weight no other way.
