@@ -22,6 +22,11 @@ const
   STARTS         : 2;     -- START writes per queue
   LINK_DOWNS     : 2;
   SERIALS        : 2;
+  PROGRESS_BOUND : 39;    -- rule firings from a loss to its recovery
+
+  -- the firing count is kept only in the progress run, so the other runs
+  -- do not carry it in their states
+  CHECK_PROGRESS : false;
 
   -- broken variants, one at a time
   BUG_STATUS_BEFORE_READS : false;
@@ -32,6 +37,10 @@ const
   BUG_CREDIT_ON_WRITE     : false;
   BUG_STALE_CREDIT_LEAK   : false;
   BUG_ROUTER_IGNORES_EPOCH : false;
+  BUG_NAK_WHILE_UNSENT    : false;
+  BUG_TIMER_HELD_AFTER_COPY : false;
+  BUG_UNSENT_ENDS_AT_COPY_ONLY : false;
+  BUG_NAK_CLEARS_COUNT    : false;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -52,6 +61,7 @@ type
   serial_t  : 0..SERIALS-1;
   bytes_t   : 0..REQUEST_BYTES;
   credit_t  : 0..RX_ENTRIES;
+  wait_t    : 0..PROGRESS_BOUND;
   piece_t   : enum { LOW, HIGH, BOTH, FAIL };
   mode_t    : enum { STOPPED, RUNNING, IDLE };
   state_t   : enum { FREE, WAITING, COMPLETE };
@@ -76,6 +86,7 @@ type
     data    : data_t;
     corrupt : boolean;
     ring    : ring_t;
+    copy    : boolean;
   end;
 
   request_r : record
@@ -117,6 +128,7 @@ type
     serial  : serial_t;
     replay  : replay_t;
     retries : retry_t;
+    unsent  : boolean;
     base    : psn_t;
     issued  : window_t;
     next    : window_t;
@@ -154,6 +166,8 @@ var
   ack_count      : 0..ACK_SLOTS;
   peer           : array [queue_t] of peer_r;
   aliased        : boolean;
+  lost_wait      : array [queue_t] of wait_t;
+  lost_psn       : array [queue_t] of psn_t;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -223,11 +237,44 @@ begin
   return n;
 end;
 
+function timer_runs(q : queue_t) : boolean;
+begin
+  return queues[q].mode = RUNNING & queues[q].issued > 0 & queues[q].next > 0
+       & !oldest_in_rob(q) & !queues[q].unsent;
+end;
+
+-- the oldest frame's read is not yet issued in this replay epoch, or its
+-- copy is still in the ROB
+function oldest_on_its_way(q : queue_t) : boolean;
+begin
+  return queues[q].next = 0 | oldest_in_rob(q);
+end;
+
 function quiescent() : boolean;
 begin
   return link_up & ring_count() = 0 & rx_count = 0 & ack_count = 0
        & (forall e : epoch_t do epoch_idle(e) endforall)
        & (forall q : queue_t do queues[q].mode != RUNNING endforall);
+end;
+
+-- firings since the first unrecovered loss of each queue
+procedure progress_step();
+begin
+  if CHECK_PROGRESS then
+    for q : queue_t do
+      if !isundefined(lost_wait[q]) then
+        assert lost_wait[q] < PROGRESS_BOUND
+          "lost frame neither acknowledged nor its queue stopped within the bound";
+        lost_wait[q] := lost_wait[q] + 1;
+      endif;
+    endfor;
+  endif;
+end;
+
+procedure progress_end(q : queue_t);
+begin
+  undefine lost_wait[q];
+  undefine lost_psn[q];
 end;
 
 procedure clear_window(q : queue_t);
@@ -244,7 +291,9 @@ begin
   queues[q].mode := STOPPED;
   queues[q].replay := (queues[q].replay + 1) % REPLAY_EPOCHS;
   undefine queues[q].base;
+  undefine queues[q].unsent;
   clear_window(q);
+  progress_end(q);
 end;
 
 -- link down: fence, new epoch, flush, retrain
@@ -270,7 +319,9 @@ begin
     queues[q].mode := STOPPED;
     queues[q].reads := 0;
     undefine queues[q].base;
+    undefine queues[q].unsent;
     clear_window(q);
+    progress_end(q);
   endfor;
 end;
 
@@ -279,11 +330,13 @@ procedure replay(q : queue_t);
 begin
   alias Q : queues[q] do
     if Q.retries = RETRY_LIMIT then
+      assert !Q.unsent "queue stopped at RETRY_LIMIT before its last replay was sent";
       stop_queue(q);
     else
       cover "replay while an older copy is in the ROB"
         in_rob(q) > 0;
       Q.retries := Q.retries + 1;
+      Q.unsent := true;
       Q.replay := (Q.replay + 1) % REPLAY_EPOCHS;
       Q.next := 0;
       for s : slot_t do
@@ -371,6 +424,7 @@ ruleset q : queue_t do
        | generation_idle(q, (queues[q].gen + 1) % GENERATIONS))
   ==>
   begin
+    progress_step();
     alias Q : queues[q] do
       Q.starts := Q.starts + 1;
       Q.serial := (Q.serial + 1) % SERIALS;
@@ -381,6 +435,7 @@ ruleset q : queue_t do
           Q.gen := (Q.gen + 1) % GENERATIONS;
         endif;
         Q.base := 0;
+        Q.unsent := false;
       endif;
       Q.mode := RUNNING;
       Q.retries := 0;
@@ -396,11 +451,13 @@ ruleset q : queue_t do
     & (queues[q].next < queues[q].issued
        | (queues[q].issued < WINDOW & queues[q].fresh < FRAMES))
   ==>
-  var psn : psn_t; frame : frame_t; s : slot_t;
+  var psn : psn_t; frame : frame_t; s : slot_t; copy : boolean;
   begin
+    progress_step();
     alias Q : queues[q] do
       psn := (Q.base + Q.next) % PSN_MOD;
-      if Q.next < Q.issued then
+      copy := Q.next < Q.issued;
+      if copy then
         if BUG_REPLAY_FROM_HEADER then
           frame := Q.next;
         else
@@ -431,6 +488,9 @@ ruleset q : queue_t do
       slots[s].serial := Q.serial;
       slots[s].frame := frame;
       slots[s].ring := tail;
+      if BUG_UNSENT_ENDS_AT_COPY_ONLY then
+        slots[s].copy := copy;
+      endif;
       tail := (tail + 1) % (2*TAGS);
 
       bridge[epoch][s].low := true;
@@ -442,12 +502,13 @@ ruleset q : queue_t do
   end;
 
   -- the timer restarts when the oldest unacknowledged frame is sent, so it
-  -- can expire only once that frame has left the ROB
+  -- can expire only once that frame has left the ROB, and it is held while
+  -- a replay is unsent
   rule "go-back-N timer expires"
-    queues[q].mode = RUNNING & queues[q].issued > 0 & queues[q].next > 0
-    & !oldest_in_rob(q)
+    timer_runs(q)
   ==>
   begin
+    progress_step();
     replay(q);
   end;
 
@@ -457,6 +518,7 @@ ruleset q : queue_t do
     & (queues[q].reads = 0 | BUG_STATUS_BEFORE_READS)
   ==>
   begin
+    progress_step();
     alias Q : queues[q] do
       assert !reads_outstanding(q, Q.serial)
         "done status posted while a read of the work request is outstanding";
@@ -490,6 +552,7 @@ ruleset e : epoch_t; s : slot_t; piece : piece_t; corrupt : boolean do
   ==>
   var packet : packet_r;
   begin
+    progress_step();
     packet.epoch := e;
     packet.slot := s;
     packet.failed := piece = FAIL;
@@ -528,6 +591,7 @@ rule "credit update"
   link_up & credit_return > 0
 ==>
 begin
+  progress_step();
   cover "bridge held back by completion credits"
     bridge_credits = 0 & exists e : epoch_t do !epoch_idle(e) endexists;
   bridge_credits := bridge_credits + credit_return;
@@ -542,6 +606,7 @@ rule "link goes down"
   link_up & downs < LINK_DOWNS & epoch_idle((epoch + 1) % EPOCHS)
 ==>
 begin
+  progress_step();
   link_down();
 end;
 
@@ -550,6 +615,7 @@ rule "late CRC error takes the link down"
   link_up & crc_pending
 ==>
 begin
+  progress_step();
   link_down();
 end;
 
@@ -557,6 +623,7 @@ rule "link retrains"
   !link_up
 ==>
 begin
+  progress_step();
   link_up := true;
   bridge_credits := RX_ENTRIES;
   credit_return := 0;
@@ -571,6 +638,7 @@ rule "router takes a completion"
 ==>
 var packet : packet_r;
 begin
+  progress_step();
   packet := rx[0];
   for i := 0 to RX_ENTRIES-1 do
     if i + 1 < RX_ENTRIES then
@@ -619,6 +687,7 @@ ruleset lost : boolean do
   ==>
   var s : slot_t; q : queue_t; f : frame_r;
   begin
+    progress_step();
     s := head % TAGS;
     alias S : slots[s] do
       assert S.ring = head "slot retired out of allocation order";
@@ -645,8 +714,17 @@ ruleset lost : boolean do
           f.frame := S.frame;
           f.data := S.data;
           f.corrupt := S.corrupt;
+          if S.psn = queues[q].base & !BUG_TIMER_HELD_AFTER_COPY
+             & (!BUG_UNSENT_ENDS_AT_COPY_ONLY | S.copy) then
+            cover "commit of a new frame ends an unsent replay"
+              queues[q].unsent & S.frame = queues[q].fresh - 1;
+            queues[q].unsent := false;
+          endif;
           if !lost then
             peer_receive(f);
+          elsif CHECK_PROGRESS & isundefined(lost_wait[q]) then
+            lost_wait[q] := 0;
+            lost_psn[q] := S.psn;
           endif;
         endif;
       endif;
@@ -661,6 +739,7 @@ rule "ACK lost"
   ack_count > 0
 ==>
 begin
+  progress_step();
   pop_ack();
 end;
 
@@ -673,6 +752,7 @@ rule "adapter takes an ACK"
 ==>
 var a : ack_r; d : 0..PSN_MOD-1;
 begin
+  progress_step();
   a := acks[0];
   pop_ack();
   alias Q : queues[a.queue] do
@@ -681,6 +761,10 @@ begin
     if Q.mode = RUNNING & a.gen = Q.gen then
       d := (a.psn + PSN_MOD - Q.base) % PSN_MOD;
       assert d <= Q.issued "ACK for a frame that was never sent";
+      if d > 0 & !isundefined(lost_wait[a.queue])
+         & (lost_psn[a.queue] + PSN_MOD - Q.base) % PSN_MOD < d then
+        progress_end(a.queue);
+      endif;
       if d > 0 then
         for i := 0 to WINDOW-1 do
           if i < d then
@@ -697,8 +781,13 @@ begin
         Q.retries := 0;
         cover "last frame acknowledged while a replay read is outstanding"
           Q.fresh = FRAMES & Q.issued = 0 & Q.reads > 0;
+      elsif a.nak & BUG_NAK_CLEARS_COUNT then
+        Q.retries := 0;
       endif;
-      if a.nak & Q.issued > 0 then
+      -- the unsent replay resends the NAK's PSN as well
+      if a.nak & Q.issued > 0 & Q.unsent & !BUG_NAK_WHILE_UNSENT then
+        cover "NAK while a replay is unsent asks for no replay" true;
+      elsif a.nak & Q.issued > 0 then
         cover "NAK starts a replay" true;
         replay(a.queue);
       endif;
@@ -748,9 +837,18 @@ begin
   ack_count := 0;
   undefine peer;
   aliased := false;
+  undefine lost_wait;
+  undefine lost_psn;
 end;
 
 assume "replay epochs never wrap onto a frame in the pipeline" !aliased;
 
 invariant "read count matches the waiting slots"
   forall q : queue_t do queues[q].reads = waiting(q) endforall;
+
+invariant "lost frame has its timer running or its oldest frame on the way"
+  !CHECK_PROGRESS
+  | forall q : queue_t do
+      isundefined(lost_wait[q]) | queues[q].mode != RUNNING
+      | timer_runs(q) | oldest_on_its_way(q)
+    endforall;

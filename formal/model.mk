@@ -9,7 +9,16 @@ FORMAL_OUT   := build/formal
 LINK_MODEL   := formal/link_protocol.m
 ROB_MODEL    := formal/rob_slots.m
 
-FORMAL_GOOD := link_protocol link_two_queues rob_slots
+# The progress run counts rule firings from a loss, which multiplies the
+# states, so it has one link down instead of two.
+LINK_PROGRESS := CHECK_PROGRESS=true LINK_DOWNS=1
+
+# A broken variant that loops must be searched to the depth of the bound,
+# which takes more than five minutes with one thread at two STARTs. With one
+# START the longest recovery is 32 firings.
+LINK_PROGRESS_ONE_START := CHECK_PROGRESS=true LINK_DOWNS=1 STARTS=1 PROGRESS_BOUND=32
+
+FORMAL_GOOD := link_protocol link_two_queues link_progress link_progress_one_start rob_slots
 
 FORMAL_LINK_BROKEN := \
     link_status_before_reads \
@@ -19,7 +28,11 @@ FORMAL_LINK_BROKEN := \
     link_no_epoch_bump \
     link_credit_on_write \
     link_stale_credit_leak \
-    link_router_ignores_epoch
+    link_router_ignores_epoch \
+    link_old_nak_rule \
+    link_timer_held_after_copy \
+    link_unsent_copy_only \
+    link_nak_clears_count
 
 FORMAL_ROB_BROKEN := \
     rob_complete_on_last_piece \
@@ -48,6 +61,12 @@ model-link_protocol:
 model-link_two_queues:
 	$(FORMAL_RUN) link_two_queues $(LINK_MODEL) stuck pass \
 	    QUEUES=2 STARTS=1 LINK_DOWNS=1 RX_ENTRIES=1 ACK_SLOTS=1
+
+model-link_progress:
+	$(FORMAL_RUN) link_progress $(LINK_MODEL) stuck pass $(LINK_PROGRESS)
+
+model-link_progress_one_start:
+	$(FORMAL_RUN) link_progress_one_start $(LINK_MODEL) stuck pass $(LINK_PROGRESS_ONE_START)
 
 model-rob_slots:
 	$(FORMAL_RUN) rob_slots $(ROB_MODEL) stuttering pass
@@ -95,6 +114,26 @@ model-link_router_ignores_epoch:
 	$(FORMAL_RUN) link_router_ignores_epoch $(LINK_MODEL) stuck \
 	    "completion for a slot with no outstanding request" \
 	    BUG_ROUTER_IGNORES_EPOCH=true
+
+model-link_old_nak_rule:
+	$(FORMAL_RUN) link_old_nak_rule $(LINK_MODEL) stuck \
+	    "queue stopped at RETRY_LIMIT before its last replay was sent" \
+	    BUG_NAK_WHILE_UNSENT=true
+
+model-link_timer_held_after_copy:
+	$(FORMAL_RUN) link_timer_held_after_copy $(LINK_MODEL) stuck \
+	    "lost frame has its timer running or its oldest frame on the way" \
+	    $(LINK_PROGRESS) BUG_TIMER_HELD_AFTER_COPY=true
+
+model-link_unsent_copy_only:
+	$(FORMAL_RUN) link_unsent_copy_only $(LINK_MODEL) stuck \
+	    "lost frame has its timer running or its oldest frame on the way" \
+	    $(LINK_PROGRESS) BUG_UNSENT_ENDS_AT_COPY_ONLY=true
+
+model-link_nak_clears_count:
+	$(FORMAL_RUN) link_nak_clears_count $(LINK_MODEL) stuck \
+	    "lost frame neither acknowledged nor its queue stopped within the bound" \
+	    $(LINK_PROGRESS_ONE_START) BUG_NAK_CLEARS_COUNT=true
 
 model-rob_complete_on_last_piece:
 	$(FORMAL_RUN) rob_complete_on_last_piece $(ROB_MODEL) stuttering \
