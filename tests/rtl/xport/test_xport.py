@@ -1483,3 +1483,83 @@ async def timeout_below_frame_wait_replays_delivered_frame(dut):
     assert bench.replays == [], f"replays with GBN_TIMEOUT 80: {bench.replays}"
     assert sorted(bench.done) == sorted(done_of(f) for f in frames), f"frame_done {bench.done}"
     bench.check_wire(expected + more)
+
+
+# ----------------------------------------------------------------------------
+# Counterexamples of the link protocol model
+# ----------------------------------------------------------------------------
+@cocotb.test()
+async def nak_while_unsent_at_the_limit(dut):
+    """A NAK that arrives after the last replay was asked for, but before it is sent, stops nothing.
+
+    With RETRY_LIMIT 1 frame 0 is lost and frame 1 reaches the peer. The timer
+    asks for the one replay allowed, and the peer's NAK 0 arrives while that
+    replay is unsent. Counting the NAK as a replay would stop the queue with
+    RETRY_LIMIT although no copy was ever sent.
+    """
+    bench = Bench(dut)
+    await bench.reset()
+    dut.retry_limit.value = 1
+    bench.start_monitors()
+    bench.auto_ack = False
+    source_queue = PORT * 16 + 6
+
+    frames = [Frame(queue=6, payload=payload_of(80 + i, 230 + i), request_id=140 + i,
+                    generation=4) for i in range(2)]
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(2)
+    await replay_time_of(bench, 1, 2 * TIMEOUT_NS)
+    assert bench.replays == [(6, 0)], f"replays {bench.replays}"
+
+    bench.send_peer(ack_frame(OPCODE_NAK, 4, source_queue, 0))
+    await bench.settle(5)
+    assert bench.done == [], f"frame_done while the replay is unsent {bench.done}"
+    assert bench.replays == [(6, 0)], f"replays while the first is unsent {bench.replays}"
+
+    bench.set_epoch(6, 1)
+    copies = [copy_of(f, 1) for f in frames]
+    bench.auto_ack = True
+    await bench.send(copies)
+    await bench.wait_wire(4)
+    await bench.settle(5)
+    bench.check_wire(expected + copies)
+    assert bench.replays == [(6, 0)], f"replays {bench.replays}"
+    assert bench.done == [done_of(f) for f in frames], f"frame_done {bench.done}"
+
+
+@cocotb.test()
+async def repeated_nak_reaches_the_limit(dut):
+    """A NAK that retires nothing leaves the retry count, so a NAK after the last replay stops the queue.
+
+    With RETRY_LIMIT 1 frame 0 is lost and frame 1 reaches the peer, whose
+    NAK 0 asks for the one replay allowed. The copy of frame 0 is lost again
+    and the copy of frame 1 brings a second NAK 0. Clearing the count at that
+    NAK would replay frame 0 for as long as the peer keeps losing it.
+    """
+    bench = Bench(dut)
+    await bench.reset()
+    dut.retry_limit.value = 1
+    bench.start_monitors()
+    bench.auto_ack = False
+    source_queue = PORT * 16 + 12
+
+    frames = [Frame(queue=12, payload=payload_of(96 + i, 240 + i), request_id=150 + i,
+                    generation=6) for i in range(2)]
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(2)
+
+    bench.send_peer(ack_frame(OPCODE_NAK, 6, source_queue, 0))
+    await wait_replays(bench, 1, 20000)
+    assert bench.replays == [(12, 0)], f"replays {bench.replays}"
+
+    bench.set_epoch(12, 1)
+    copies = [copy_of(f, 1) for f in frames]
+    await bench.send(copies)
+    await bench.wait_wire(4)
+    bench.send_peer(ack_frame(OPCODE_NAK, 6, source_queue, 0))
+    await bench.settle(5)
+    bench.check_wire(expected + copies)
+    assert bench.replays == [(12, 0)], f"replays {bench.replays}"
+    assert bench.done == [(12, 150, 1, RETRY_LIMIT_ERROR)], f"frame_done {bench.done}"
