@@ -246,7 +246,7 @@ Section 6.
      - serious
      - Review W2: queue 0 of weight 1 loses its frame while queue 1 of weight 255 holds the port. Its timer expired while the replay waited for a turn, each expiry counted a retry, and with GBN_TIMEOUT 300 and RETRY_LIMIT 1 the queue stopped with RETRY_LIMIT 655 µs after the loss, on a healthy link.
      - The timer is held from a replay request until a copy of the oldest frame is committed, and a NAK in that time asks for no further replay, so RETRY_LIMIT counts only replays that were sent (Spec. 6.1, 7.4 and 7.5). The reference model follows the rule.
-     - Top-level ``test_replay_waits_heavy_weight`` (fails on ea06d41, passes on 4d0d610 with the replay 3.0 retry windows after the first copy). Transport smoke tests ``unsent_replay_counts_no_retry`` and ``late_replays_still_reach_the_limit`` (both fail on ea06d41). Planted row P005.
+     - Top-level ``test_replay_waits_heavy_weight`` (fails on ea06d41, passes on 4d0d610 with the replay 3.0 retry windows after the first copy). Transport smoke tests ``unsent_replay_counts_no_retry`` and ``late_replays_still_reach_the_limit`` (both fail on ea06d41). Planted row P005. The link protocol model checks the rule, and its variant ``link_old_nak_rule`` gives transport test ``nak_while_unsent_at_the_limit`` (pass, fails with ``E_EXPIRE`` ignoring the unsent state).
    * - A3
      - serious
      - A START that the port took in the cycle of its link down completed its handshake and was then dropped by the fence. No rejection and no LINK_DOWN status was posted, and an idle queue read all zeros, so software waiting for the queue could wait for ever.
@@ -417,7 +417,7 @@ The faults that were found are listed in the following table.
      - serious
      - The timer of PSN 5 expires on a late ACK and a replay is requested. While it is unsent the ACK of PSN 7 retires every frame. Spec. 7.4 ends the unsent state only when a copy of the oldest unacknowledged frame is committed, and there is none, while every replayed copy is dropped as acknowledged. If the state stays set, the timer stays held for the queue's next frames. When PSN 9 is then lost at the end of a message, no timer runs and the NAK that could arrive asks for no replay, so the queue waits without end and never reaches RETRY_LIMIT.
      - None needed in the RTL, which ends the unsent state at the commit of the oldest unacknowledged frame, and after such an ACK that is the next new frame. Spec. 7.4 now states it.
-     - Transport bench ``full_ack_ends_unsent_replay``: the copies are dropped, and the replay of the lost PSN 2 is asked for one GBN_TIMEOUT after it was sent (pass, fails with the unsent state cleared only while the timer is armed).
+     - Transport bench ``full_ack_ends_unsent_replay``: the copies are dropped, and the replay of the lost PSN 2 is asked for one GBN_TIMEOUT after it was sent (pass, fails with the unsent state cleared only while the timer is armed). The link protocol model's variant ``link_unsent_copy_only`` fails its progress invariant on the same case.
    * - X3
      - moderate
      - RETRY_LIMIT 1. PSN 0 is lost, the timer replays 0 to 3 and the replay is sent. The peer receives 0 to 2 and loses 3, and its NAK 3 acknowledges 0 to 2. Spec. 7.4 says the first NAK after the last replay stops the queue with RETRY_LIMIT, while the same section says that an ACK that advances clears the count. PSN 3 has been sent once. Spec. 7.4 also says a frame is sent at most eight times, which holds only for RETRY_LIMIT 7 of the 0 to 15 allowed, and it names no outcome for RETRY_LIMIT 0.

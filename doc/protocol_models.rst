@@ -30,11 +30,12 @@ requests collide.
 ``cc -std=c11 -O2 -mcx16`` and runs it for at most five minutes, with two
 threads for a model that must pass and one thread for a broken variant, so
 that its counterexample is the shortest and repeats from run to run. The
-target runs both models, a two-queue configuration of the link model and
-every broken variant of Section 4. It fails if a model that must pass reports
-an error or leaves a coverage point unreached, if a broken variant does not
-report its named error, if a run times out, or if rumur is missing. Outputs
-go to ``build/formal``, and the target is not part of CI.
+target runs both models, a two-queue configuration of the link model, its
+progress configurations and every broken variant of Section 4. It fails if a
+model that must pass reports an error or leaves a coverage point unreached,
+if a broken variant does not report its named error, if a run times out, or
+if rumur is missing. Outputs go to ``build/formal``, and the target is not
+part of CI.
 
 1.2 Link protocol model
 -----------------------
@@ -48,6 +49,10 @@ Software         writes START to a queue that is idle or stopped, within a budge
 Descriptor unit  issues one read per frame from the next tag of the ring, keeps a
                  replay point per frame, replays on timer expiry or NAK, posts the
                  done status
+Go-back-N timer  expires at any time once the oldest unacknowledged frame has left
+                 the ROB, and is held from a replay request until a frame at the
+                 oldest unacknowledged PSN is committed. A NAK in that time retires
+                 the frames before its PSN and asks for no replay
 Bridge           holds every request by tag and epoch, returns it whole or in two
                  pieces in any order, may return an error completion, sends only
                  with a completion credit, may corrupt a packet
@@ -80,11 +85,40 @@ Done status     posted only when every frame is acknowledged, no read of the wor
 ACK             an ACK of the current generation never acknowledges a frame that
                 was not sent, and every frame reaching the peer is inside the window
 Credits         the bridge never writes a completion into a full RX FIFO
+Retry count     a queue stops with RETRY_LIMIT only after its last replay has been
+                sent
 Progress        no reachable state other than a drained one has no enabled rule
-                (rumur deadlock check, mode stuck)
+                (rumur deadlock check, mode stuck). In the progress run a lost
+                frame is also acknowledged, or its queue stops, within
+                PROGRESS_BOUND rule firings, and until then the queue's timer runs
+                or a copy of its oldest frame is on its way
 ==============  ==================================================================
 
-1.3 ROB slot model
+1.3 Progress check
+------------------
+
+The progress run keeps a count per queue that starts when a frame of a
+running queue is lost and grows by one at every rule firing but the no-op of
+the drained state. It ends when an ACK or NAK retires the lost PSN or when
+the queue stops, whether at RETRY_LIMIT, on an error completion or at a link
+down. A second loss while the count runs does not restart it. The count must
+stay below PROGRESS_BOUND, so a recovery that never ends is an error even
+when other rules keep firing. Such a recovery must repeat a state, which the
+deadlock check cannot see because a rule is always enabled on the way.
+
+A recovery that is blocked for good shows earlier as a failed invariant.
+While the count runs, the queue's timer must be able to expire, or the read
+of its oldest frame must be unissued in the current replay epoch or its copy
+still in the ROB. The second condition is computed from the slots and the
+replay cursor, not from the unsent state that holds the timer, so a fault in
+that state is seen at the first step at which nothing will restart the
+timer.
+
+The bound is the longest recovery of the configuration, found by search
+and recorded in the run record of the model checks. It counts rule firings and not time, so it says nothing of the
+length of GBN_TIMEOUT or of the wait for a turn at the scheduler.
+
+1.4 ROB slot model
 ------------------
 
 Each cycle the splitter may allocate the next slot of the ring, the router may
@@ -140,35 +174,50 @@ RETRY_LIMIT                 7                1                not modelled
 Completion credits          504              2                not modelled
 Queues per port             16               1 (2 in B)       not modelled
 START writes per queue      any              2 (1 in B)       not modelled
+Link downs in progress run  any              1 (C)            not modelled
+Progress bound              none             39 firings (C)   not modelled
 ==========================  ===============  ===============  ===============
 
 Configuration B (``link_two_queues``) sets two queues, one START per queue,
 one link down, one completion credit and one ACK slot, so that two queues
-share the tag ring with a window of two frames each.
+share the tag ring with a window of two frames each. Configuration C
+(``link_progress``) is the one-queue model with the firing count and one
+link down, because the count multiplies the states. Its second form
+(``link_progress_one_start``) has one START and a bound of 32, and carries
+the broken variant that loops, because a single-thread search to the depth
+of the bound takes more than five minutes at two STARTs.
 
 3 Results
 =========
 
-The results of the last ``make model`` on the project machine are listed
-below. Every coverage point of the passing runs was reached. Times depend on
-the load of the shared machine, and rob_slots took from 86 s to 111 s in four
-runs. The whole target took 5 min 15 s.
+The results of the last ``make model``, on the model of commit a2055bc, are
+listed below. Every coverage point of the passing runs was reached. Times
+depend on the load of the shared machine, and the whole target took
+6 min 33 s at a load average of about 15.
 
-=================  ======  ===========  ============  =========
-Run                Result  States       Rules fired   Time
-=================  ======  ===========  ============  =========
-link_protocol      pass    5,988,298    26,103,753    52 s
-link_two_queues    pass    3,414,904    13,572,034    39 s
-rob_slots          pass    4,942,874    26,898,192    95 s
-=================  ======  ===========  ============  =========
+=======================  ======  ===========  ============  =========
+Run                      Result  States       Rules fired   Time
+=======================  ======  ===========  ============  =========
+link_protocol            pass    5,893,544    25,847,158    44 s
+link_two_queues          pass    3,553,490    14,201,012    31 s
+link_progress            pass    14,098,895   61,538,772    130 s
+link_progress_one_start  pass    79,715       321,760       0 s
+rob_slots                pass    4,942,874    26,898,192    70 s
+=======================  ======  ===========  ============  =========
+
+The progress bound is tight. With PROGRESS_BOUND one lower, 38 in
+``link_progress`` and 31 in ``link_progress_one_start``, the good model
+fails its bound.
 
 4 Broken Variants and Tests
 ===========================
 
 Each broken variant sets one constant of its model and must fail with the
-named error. Each counterexample is a test that the RTL testbench must carry,
-named below. The counterexample traces are kept in the run record of the
-model checks.
+named error. link_timer_held_after_copy and link_unsent_copy_only run in
+configuration C, and link_nak_clears_count in its one-START form. Each
+counterexample is a test that the RTL testbench must carry, named below,
+where "transport" marks a transport unit smoke test. The counterexample
+traces are kept in the run record of the model checks.
 
 ===========================  ==============================  ==================================  =================================================
 Variant                      Fault                           Reported error                      Testbench test
@@ -188,6 +237,15 @@ link_stale_credit_leak       discarded stale completion      deadlock           
                              keeps its credit
 link_router_ignores_epoch    router takes completions of     completion for a slot with no       ``test_stale_completion_discarded``
                              any epoch                       outstanding request
+link_old_nak_rule            a NAK while a replay is unsent  queue stopped at RETRY_LIMIT        transport ``nak_while_unsent_at_the_limit``,
+                             asks for a replay               before its last replay was sent     ``unsent_replay_counts_no_retry``
+link_timer_held_after_copy   the commit of the replayed      lost frame has its timer running    transport ``unsent_replay_counts_no_retry``,
+                             copy leaves the timer held      or its oldest frame on the way      ``late_replays_still_reach_the_limit``
+link_unsent_copy_only        only a replayed copy ends the   lost frame has its timer running    transport ``full_ack_ends_unsent_replay``
+                             unsent state                    or its oldest frame on the way
+link_nak_clears_count        a NAK that retires nothing      lost frame neither acknowledged     transport ``repeated_nak_reaches_the_limit``
+                             clears the retry count          nor its queue stopped within the
+                                                             bound
 rob_complete_on_last_piece   slot completes on the piece     retired byte was not written for    ``test_rob_last_piece_first``
                              holding its last byte           this slot in this epoch
 rob_event_before_last_write  piece event with the first      write into a slot that is not       ``test_rob_event_after_last_write``
@@ -223,9 +281,25 @@ after the first byte, and a link down leaves the bridge owing at most the
 request of slot 0. The ROB RAM is read in the cycle of retirement, so its
 read latency is not modelled.
 
-rumur's liveness check was tried on the link model and could not finish, so
-progress rests on the deadlock check, with finite budgets of START writes and
-link downs that let a blocked system reach a state with no enabled rule.
+The go-back-N timer has no duration. It may expire as soon as the oldest
+unacknowledged frame has left the ROB, so a timeout shorter than the peer's
+ACK time and the wait of a replay for its turn at the scheduler are not
+modelled. Committing a frame and sending it on the wire are one step, so the
+two restarts of the timer are one. RETRY_LIMIT is 1, so larger counts and
+RETRY_LIMIT 0 are not checked. The peer sends a NAK for every frame ahead of
+its expected PSN, not one per gap, which gives more NAKs than the
+specification's peer. The model has no abort of a frame, so the closing of a
+queue at an aborted PSN (Spec. 7.4) and a queue fault that ends its open frame
+are not modelled. The descriptor unit moves its replay cursor when an ACK
+passes it (decision 2), while the RTL keeps its cursor and the transport
+unit skips the acknowledged copies (Spec. 7.5), so the skip count is not
+modelled.
+
+rumur's liveness check was tried on the link model and could not finish.
+Progress rests on the deadlock check in every run, with finite budgets of
+START writes and link downs that let a blocked system reach a state with no
+enabled rule, and on the firing bound and the invariant of Section 1.3 in
+configuration C only, with one queue and one link down.
 
 6 Decisions
 ===========
@@ -258,7 +332,8 @@ and should take over.
    expected PSN and ACK of the last in-order frame for a duplicate.
 6. An ACK or NAK of the current generation that acknowledges a frame never
    sent cannot occur. The RTL drops and counts it. A NAK with nothing
-   unacknowledged is ignored, and every other NAK starts a replay.
+   unacknowledged is ignored, a NAK while a replay is unsent only retires
+   the frames before its PSN, and every other NAK starts a replay.
 7. A queue is running until the done status of its work request is posted,
    and the model holds one work request per queue in flight. The
    specification should say whether the pending doorbell is taken when the

@@ -147,6 +147,6 @@ not yet built, with its reason.
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
 | Receive counters | an ACK dropped by a full ACK FIFO counts in both RX_ACKS and RX_ACK_OVERFLOW; queue errors that produce no frame are not counted as frame errors |
 | Flash image | ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run on stand-in images |
-| Protocol models | liveness not checked (too slow in rumur); about 18 assertions were never seen to fail because an earlier check fires first; the link model still asks for a replay at every NAK and was not changed to the rule that holds the timer while a replay is unsent (Section 7.4) |
+| Protocol models | the link model follows the released replay rule, but its progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, with the timer running or a copy on its way meanwhile) runs with one queue and one link down only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. The model has no frame abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first |
 | Reference model | has no clock and schedules plain round-robin, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN, and replays by start PSN, copy count and the peer's in-order stream |
 | Descriptor traffic figure | Section 11.8 gives descriptor traffic as under 5 MB/s, while status re-reads alone add about 6.5 MB/s; immaterial against the link's 300 MB/s, not corrected |

@@ -24,25 +24,73 @@ datasheet.
 
 ## 2 Results
 
-The last full run of `make model`, from the repository root, took 5 min 15 s
-on the shared machine and ended with exit code 0.
+The last full run of `make model`, from the repository root with an empty
+`build/formal`, was made on the model of commit a2055bc. It took 6 min 33 s
+on the shared machine at a load average of about 15, and ended with exit
+code 0. Every run is within the five-minute limit, and every coverage point
+of the passing runs was reached.
 
-| Run             | Result | States    | Rules fired | Time |
-|-----------------|--------|-----------|-------------|------|
-| link_protocol   | pass   | 5,988,298 | 26,103,753  | 52 s |
-| link_two_queues | pass   | 3,414,904 | 13,572,034  | 39 s |
-| rob_slots       | pass   | 4,942,874 | 26,898,192  | 95 s |
-
-Four full runs gave the same state counts, with rob_slots taking 86 s to
-111 s as the load of the machine changed.
+| Run                     | Result | States     | Rules fired | Time  |
+|-------------------------|--------|------------|-------------|-------|
+| link_protocol           | pass   | 5,893,544  | 25,847,158  | 44 s  |
+| link_two_queues         | pass   | 3,553,490  | 14,201,012  | 31 s  |
+| link_progress           | pass   | 14,098,895 | 61,538,772  | 130 s |
+| link_progress_one_start | pass   | 79,715     | 321,760     | 0 s   |
+| rob_slots               | pass   | 4,942,874  | 26,898,192  | 70 s  |
 
 ```
-link_protocol                      pass        52 s  5988298 states, 26103753 rules fired
-link_two_queues                    pass        39 s  3414904 states, 13572034 rules fired
-rob_slots                          pass        95 s  4942874 states, 26898192 rules fired
+link_protocol                      pass        44 s  5893544 states, 25847158 rules fired
+link_two_queues                    pass        31 s  3553490 states, 14201012 rules fired
+link_progress                      pass       130 s  14098895 states, 61538772 rules fired
+link_progress_one_start            pass         0 s  79715 states, 321760 rules fired
+rob_slots                          pass        70 s  4942874 states, 26898192 rules fired
 ```
 
-## 3 Cutting the models down
+Before the replay rule changed, four full runs gave the same state counts,
+with rob_slots taking 86 s to 111 s as the load of the machine changed, and
+the whole target took 5 min 15 s. The progress runs were repeated three
+times during the bound search with the same counts, link_progress taking
+117 s to 130 s.
+
+## 3 Replay rule of release 1.0 and the progress check
+
+The link model first asked for a replay at every NAK. Release 1.0 holds the
+go-back-N timer while a replay is unsent, and a NAK in that time only
+retires the frames before its PSN (Spec. 7.4). The model now keeps an
+unsent flag per queue. A replay request sets it, the commit of a frame at
+the oldest unacknowledged PSN clears it (a copy, or after an ACK of every
+frame the next new frame), the timer rule is disabled while it is set, and
+a NAK while it is set asks for nothing. A new assertion requires that a
+queue stops with RETRY_LIMIT only after its last replay was sent. With the
+rule changed, link_protocol explores 5,893,544 states against 5,988,298
+before, and link_two_queues 3,553,490 against 3,414,904. The new coverage
+points "NAK while a replay is unsent asks for no replay" and "commit of a
+new frame ends an unsent replay" are reached in both runs.
+
+The progress run (configuration C) adds a count of rule firings from the
+first loss of a frame until an ACK or NAK retires its PSN or the queue stops,
+asserted below PROGRESS_BOUND, and an invariant that the timer can expire or
+a copy of the oldest frame is on its way while the count runs. The bound was
+found by search. With one START and one link down, 31 fails and 32 passes
+(79,715 states, 1 s). With two STARTs and one link down, 38 fails and 39
+passes, and 39 is the committed value. The longest recovery found at 38
+starts after a CRC link down that leaves two pieces of the old epoch owed by
+the bridge. In the new generation frame 0 arrives, frame 1 is lost and the
+timer replays both frames. The two stale pieces and the four pieces of the
+copies each wait for a credit update. The copy of frame 1 arrives, but the
+adapter first takes the older ACK 1, which clears the retry count, so the
+timer replays frame 1 once more. Both ACK 2 are lost, and the next expiry,
+the 39th firing after the loss, stops the queue at RETRY_LIMIT.
+
+```
+... retire head slot, lost: true / go-back-N timer expires / issue read / issue read
+credit update / bridge ... e: 0, s: 0, piece: HIGH / bridge ... e: 0, s: 1, piece: LOW / router ...
+ACK lost / retire head slot / ACK lost / retire head slot / adapter takes an ACK
+go-back-N timer expires / issue read / ... / retire head slot / ACK lost / ACK lost
+go-back-N timer expires
+```
+
+## 4 Cutting the models down
 
 The first forms of both models ran past five minutes and were cut down. The
 table gives the runs that decided the cuts, with both threads' counts added.
@@ -54,6 +102,8 @@ table gives the runs that decided the cuts, with both threads' counts added.
 | link_protocol   | 1 queue, channels of 1, with a liveness property                   | 7.1 M constraints to prove, 1,000 to 1,800 a second |
 | link_protocol   | final, 1 queue                                                     | 6.0 M states, 52 s                              |
 | link_two_queues | final, 2 queues, 1 START, 1 link down                              | 3.4 M states, 39 s                              |
+| link_progress   | 1 queue, 2 STARTs, 2 link downs, firing count, bound 40            | 26.8 M states, 188 s                            |
+| link_progress   | final, 1 queue, 2 STARTs, 1 link down, bound 39                    | 14.1 M states, 122 s                            |
 | rob_slots       | first, 2 slots, 10 request shapes, any cut, every old request kept at link down, 1 link down | killed at 60 s, 9 M states explored |
 | rob_slots       | final, 4 slots, 2 link downs                                       | 4.9 M states, 95 s                              |
 
@@ -64,28 +114,33 @@ the ROB, the replay epoch is modulo 2 and RETRY_LIMIT is 1. The ROB model took
 RX FIFO entries straight into the router, fixed the request shape by ring
 position, cut pieces only after the first byte, and keeps at most the slot 0
 request at the bridge across a link down. rumur's liveness pass had proved
-under 1 % of its constraints after a minute, so progress rests on the deadlock
-check with finite budgets of START writes and link downs.
+under 1 % of its constraints after a minute, so the progress run counts rule
+firings instead. With both link downs it took 188 s on a loaded machine,
+too close to the limit, and it runs with one.
 
-## 4 Broken variants
+## 5 Broken variants
 
 Every broken variant failed with its named error. The traces below are the
 rules fired, from the single-thread runs, which repeat exactly.
 
 | Variant                     | Error reported                                               | States |
 |-----------------------------|--------------------------------------------------------------|--------|
-| link_status_before_reads    | done status posted while a read of the work request is outstanding | 23,556 |
+| link_status_before_reads    | done status posted while a read of the work request is outstanding | 23,538 |
 | link_no_new_generation      | ACK for a frame that was never sent                          | 1,628  |
 | link_crc_cut_through        | corrupted completion reached a frame                         | 199    |
-| link_replay_from_header     | peer accepted frames out of message order                    | 58,892 |
+| link_replay_from_header     | peer accepted frames out of message order                    | 58,855 |
 | link_no_epoch_bump          | tag issued twice in one epoch                                | 234    |
 | link_credit_on_write        | completion credits overflowed the RX FIFO                    | 344    |
-| link_stale_credit_leak      | deadlock                                                     | 50,713 |
+| link_stale_credit_leak      | deadlock                                                     | 50,677 |
 | link_router_ignores_epoch   | completion for a slot with no outstanding request            | 200    |
+| link_old_nak_rule           | queue stopped at RETRY_LIMIT before its last replay was sent | 4,726  |
+| link_timer_held_after_copy  | invariant "lost frame has its timer running or its oldest frame on the way" | 3,209  |
+| link_unsent_copy_only       | invariant "lost frame has its timer running or its oldest frame on the way" | 5,803  |
+| link_nak_clears_count       | lost frame neither acknowledged nor its queue stopped within the bound | 329,691 |
 | rob_complete_on_last_piece  | retired byte was not written for this slot in this epoch     | 214    |
 | rob_event_before_last_write | write into a slot that is not waiting for data               | 43     |
 | rob_error_not_completing    | deadlock                                                     | 122,545 |
-| rob_flush_keeps_epoch       | tag issued twice in one epoch                                | 98     |
+| rob_flush_keeps_epoch       | tag issued twice in one epoch                                | 99     |
 | rob_router_not_flushed      | write into a slot that is not waiting for data               | 59     |
 | rob_free_after_flush        | invariant "splitter and ROB agree on the ring"               | 250    |
 | rob_router_ignores_epoch    | write into a slot that is not waiting for data               | 310    |
@@ -169,6 +224,79 @@ START / issue read / bridge ... s: 0, piece: LOW, corrupt: true / link retrains
 bridge ... e: 0, s: 0, piece: HIGH / router takes a completion
 ```
 
+**link_old_nak_rule.** Frame 0 is lost and frame 1 reaches the peer, which
+sends NAK 0. The timer expires first and asks for the one replay that
+RETRY_LIMIT 1 allows. The NAK then arrives while that replay is unsent, and
+the old rule counts it as a further replay, which stops the queue with
+RETRY_LIMIT although no copy was ever sent.
+
+```
+START / issue read / issue read / bridge ... s: 0, piece: BOTH / bridge ... s: 1, piece: BOTH
+router / router / retire head slot, lost: true / retire head slot, lost: false
+go-back-N timer expires / adapter takes an ACK
+```
+
+**link_timer_held_after_copy.** Frame 0 reaches the peer and its ACK is
+late. The timer replays it, and the copy is committed and lost. The commit
+leaves the timer held, so nothing will replay frame 0 if the ACK is lost
+too, and the invariant fails at that commit.
+
+```
+START / issue read / bridge ... s: 0, piece: BOTH / router / retire head slot, lost: false
+go-back-N timer expires / issue read / bridge ... s: 1, piece: BOTH / router
+retire head slot, lost: true
+```
+
+**link_unsent_copy_only.** Frame 0 reaches the peer, the timer expires and
+a replay is asked for, and the late ACK then retires frame 0 before the copy
+is read. Frame 1 is the next frame committed, at the oldest unacknowledged
+PSN, but it is not a copy, so the unsent state and the timer hold stay set.
+Frame 1 is lost and no timer runs for it. This is case X2 of the design
+review.
+
+```
+START / issue read / bridge ... s: 0, piece: BOTH / router / retire head slot, lost: false
+go-back-N timer expires / adapter takes an ACK / issue read / bridge ... s: 1, piece: BOTH
+router / retire head slot, lost: true
+```
+
+**link_nak_clears_count.** This variant runs with one START, bound 32.
+Frame 0 is lost and the timer replays it with frame 1, using the one replay
+of RETRY_LIMIT 1. The copy of frame 0 is lost again and the copy of frame 1
+brings NAK 0. That NAK retires nothing but clears the count, so it asks for
+a second replay instead of stopping the queue, and the count passes the
+bound while the second copies are read. Each round can end in the state of
+the one before but for the replay epoch, so no rule is ever stuck and the
+deadlock check alone misses this fault.
+
+```
+START / issue read / bridge ... s: 0, piece: BOTH / router / retire head slot, lost: true
+issue read / go-back-N timer expires / issue read / bridge ... (pieces and credit updates)
+retire head slot / issue read / ... / retire head slot, lost: true / retire head slot, lost: false
+adapter takes an ACK / issue read / issue read / bridge ... / router / credit update
+```
+
+### Tests from the new counterexamples
+
+Each new counterexample is a transport unit smoke test, run by
+`make rtl-smoke` in CI. Each test was run on the RTL and on a copy of
+`xport_gbn.sv` with the variant's fault planted, and fails only on the
+plant. The two new tests add 1.5 s of simulated run time to CI.
+
+| Variant                    | Plant in `xport_gbn.sv`                                  | Test                                  | RTL  | Plant |
+|----------------------------|----------------------------------------------------------|---------------------------------------|------|-------|
+| link_old_nak_rule          | `E_EXPIRE` ignores `unsent`                              | `nak_while_unsent_at_the_limit` (new) | pass | fail: frame_done while the replay is unsent [(6, 140, 1, 10)] |
+|                            |                                                          | `unsent_replay_counts_no_retry`       | pass | fail: replays while the first is unsent [(15, 0), (15, 0)] |
+| link_timer_held_after_copy | `raise_oldest` no longer clears `unsent`                 | `unsent_replay_counts_no_retry`       | pass | fail: replays [(15, 0)] |
+|                            |                                                          | `late_replays_still_reach_the_limit`  | pass | fail: replay 2 never asked for: [(0, 0)] |
+| link_unsent_copy_only      | `raise_oldest` clears `unsent` only while the timer is armed | `full_ack_ends_unsent_replay`     | pass | fail: replay 2 never asked for: [(13, 0)] |
+| link_nak_clears_count      | an accepted NAK clears `retries` in `E_CHECK`            | `repeated_nak_reaches_the_limit` (new) | pass | fail: replays [(12, 0), (12, 0)] |
+
+The timer plant also fails `full_ack_ends_unsent_replay` and
+`repeated_nak_reaches_the_limit`, and the other tests of the table pass on
+each plant. The plants were made by hand in the working copy and are not
+rows of the planted-bug table.
+
 **rob_complete_on_last_piece.** Slot 0 holds bytes 0 to 3. The piece with
 bytes 1 to 3 arrives first, and its event completes the slot because it holds
 the last byte. The first retired word lacks byte 0.
@@ -217,7 +345,7 @@ into the empty slot 0.
 clock issue / clock link: 2 / clock link: 1 (retrain) / router takes piece e: 0, s: 0, part: WHOLE / clock
 ```
 
-## 5 Checks of the check
+## 6 Checks of the check
 
 `formal/run_model.sh` was run on bad inputs and failed each time: with rumur
 removed from `PATH` ("rumur is not installed"), with a five-minute limit cut
@@ -226,10 +354,21 @@ as a model that must pass ("exit 1, Assertion failed ..."), with a broken
 variant that reports another error than the expected one, and with a constant
 that the model does not have ("constant BUG_NOT_THERE not set").
 
-## 6 Not checked
+The firing bound was seen to fail on the good model with the bound one below
+the committed value, 38 in link_progress and 31 in link_progress_one_start
+("lost frame neither acknowledged nor its queue stopped within the bound"),
+and the invariant of the progress run fails on two of the new variants.
+
+## 7 Not checked
 
 Nothing here is run by CI. rumur's liveness check was not run on the final
-models. The models say nothing about the RTL itself. A partial reading
+models. The progress check runs with one queue and one link down, and the
+two-queue configuration and the run with two link downs check only that the
+model never gets stuck. The bound counts rule firings, so the length of
+GBN_TIMEOUT and the wait of a replay for its turn are not checked. The models
+say nothing about the RTL itself. The replay rule was compared with
+`xport_gbn.sv` only through the four plants of Section 5, and the new
+counterexamples have transport tests but no new top-level test. A partial reading
 of the existing `cpl_router`, `rob` and `split` shows that they clear their
 pipelines and ring at `link_down`, with `link_down` ahead of `retire_free`, as
 decisions 11 and 12 of the datasheet require. Nothing further of the RTL was
@@ -245,7 +384,7 @@ accepted into a slot it does not belong to", "piece beyond its request",
 are not the ones it claims", "generation does not start at a message", "frame
 outside the go-back-N window", "ACK beyond the last frame of an idle queue",
 "done status for a message the peer did not deliver" (seen only in the
-modified copy of Section 4) and the invariant "read count matches the waiting
+modified copy of Section 5) and the invariant "read count matches the waiting
 slots". In the ROB model they are "allocation into a slot that is still
 owned", "write into a slot it does not belong to", both "completion event for
 a slot ..." checks, "piece beyond its request", "slot retired out of
