@@ -50,6 +50,11 @@ FORMAL_RUNS := $(FORMAL_GOOD) $(FORMAL_LINK_BROKEN) $(FORMAL_ROB_BROKEN)
 model: $(addprefix model-,$(FORMAL_RUNS))
 	@echo "run                                result  time   explored  reported"
 	@cat $(addprefix $(FORMAL_OUT)/,$(addsuffix .result,$(FORMAL_RUNS)))
+	@echo "Not checked (protocol models datasheet, Section 5):"
+	@echo "  timer length and the wait for a turn (no timer duration, the bound counts rule firings)"
+	@echo "  progress with two queues or two link downs (deadlock check only)"
+	@echo "  frame aborts, RETRY_LIMIT above 1, the transport unit's skip count"
+	@echo "  descriptors, the TX path and the Ethernet wire delay"
 
 # ----------------------------------------------------------------------------
 # Models that must pass
