@@ -877,7 +877,10 @@ restore. The restore starts at the requested PSN whenever the span from it
 to the highest frame commanded is at most 8 frames, so that every replay
 point in it is intact, and is no more than the frames of the queue
 unacknowledged at the request. Reports taken after the request are added
-back to the frame count for this bound. With a frame error pending, the
+back to the frame count for this bound. Reports of an ACK that the transport
+unit took before the request are not added back, even when they reach the
+descriptor unit after it, because the requested PSN already lies past them.
+With a frame error pending, the
 span is that count itself, because the transport unit drops the failed frame
 and every later one. A request that fails the bound, such as
 one left over from an earlier state of the queue, only moves the replay
@@ -994,11 +997,18 @@ with a one-byte filler and aborted, so no earlier frame is dropped with it.
 A fault found between two frames is held in the same way without a frame:
 the queue starts no further frame until every earlier frame has been
 acknowledged, and it still serves their replays.
-A replay request that arrives during the hold ends the hold, and the
-replayed walk finds the fault again. The queue then posts the status
+A replay request that arrives during the hold and restores the queue ends
+the hold, and the replayed walk finds the fault again. A request that fails
+the bound of Section 7.5 only moves the replay epoch and leaves the hold in
+place, so the queue still waits for its earlier frames and serves their next
+replay. The queue then posts the status
 entries of its earlier frames, posts the error entry and stops with the
 error code in QUEUE_STATUS. An earlier fault found later
-replaces a pending one, and RETRY_LIMIT stops the queue at once. A queue
+replaces a pending one, and RETRY_LIMIT stops the queue at once. A link down
+during the hold fences the queue as any running queue. It reads STOPPED with
+LINK_DOWN, and neither the held error entry nor an entry of an earlier work
+request not yet written is posted. A queue whose error entry was written
+before the link down is already stopped and keeps its code. A queue
 error discards the pending doorbell. While a frame is held open, the port's
 other queues wait, because the port finishes a frame before its grant moves
 on. With a lost earlier frame and no later frame to reveal it, that wait

@@ -8,7 +8,7 @@
 PYTHON ?= python3
 ROOT   := $(abspath ../..)
 
-.PHONY: all hlink port xport desc mgmt mon
+.PHONY: all hlink port xport desc desc-races mgmt mon
 
 all: hlink port xport desc mgmt mon
 
@@ -33,6 +33,12 @@ desc:
 	cd $(ROOT) && DESC_TESTS=test_start_link_down DESC_BUILD=tb_start_link_down \
 	    $(PYTHON) tests/rtl/desc/run.py
 	cd $(ROOT) && DESC_TESTS=test_replay_restore DESC_BUILD=tb_replay_restore \
+	    $(PYTHON) tests/rtl/desc/run.py
+	cd $(ROOT) && DESC_TESTS=test_races DESC_BUILD=tb_races $(PYTHON) tests/rtl/desc/run.py
+
+# every offset of the race sweeps, run by make release
+desc-races:
+	cd $(ROOT) && DESC_TESTS=test_races DESC_BUILD=tb_races_full DESC_RACES=full \
 	    $(PYTHON) tests/rtl/desc/run.py
 
 mgmt:

@@ -259,6 +259,13 @@ class Environment:
         self.delivered = {}
         self.replays = []
         self.gbn_pending = False
+        # race tests: a fixed delay for chosen frames (queue, frame number), replay requests
+        # that change no transport state (cycle -> (queue, PSN)), and queues whose go-back-N
+        # state the transport forgets, as at a link down
+        self.frame_delays = {}
+        self.stray_replays = {}
+        self.stray_sent = []
+        self.forget = set()
         # one data read per segment command, returned in issue order after data_delay
         self.data_reads = []
         self.data_delay = host_delay[1]
@@ -480,7 +487,8 @@ class Environment:
                              "epoch": self.open_frames.pop(q),
                              "generation": generation, "error": code,
                              "commands": self.open_commands.pop(q),
-                             "due": self.cycle + self.random.randint(*self.frame_delay)}
+                             "due": self.cycle + self.frame_delays.get(
+                                 (q, number), self.random.randint(*self.frame_delay))}
                     if code in (READ_ERROR, PARITY) and not self.gbn:
                         frame["due"] = self.cycle + 2
                         self.frames.insert(0, frame)
@@ -577,6 +585,11 @@ class Environment:
             await FallingEdge(dut.clk)
             dut.frame_done_valid.value = 0
             dut.replay_valid.value = 0
+            for q in list(self.forget):
+                state.pop(q, None)
+                events[:] = [e for e in events if e[2] != q]
+                reports[:] = [r for r in reports if r["queue"] != q]
+            self.forget.clear()
             for q, s in state.items():
                 if s["drop"] is not None and value(dut.queue_replay_epoch) >> (4 * q) & 15 != s["drop"]:
                     s["drop"] = None
@@ -619,6 +632,7 @@ class Environment:
                         events.append((self.cycle + self.ack_delay // 2, "deliver", q, psn))
 
             # peer and ACKs
+            requested = False
             for event in [e for e in events if e[0] <= self.cycle]:
                 events.remove(event)
                 _, kind, q, psn = event
@@ -648,6 +662,7 @@ class Environment:
                         acknowledge(q, psn - s["oldest"])
                         replay(q)
                 elif kind == "replay":
+                    requested = True
                     dut.replay_valid.value = 1
                     dut.replay_queue.value = q
                     dut.replay_psn.value = psn & 0xFFFFFF
@@ -655,6 +670,15 @@ class Environment:
             for q, s in state.items():
                 if s["deadline"] is not None and self.cycle >= s["deadline"] and s["high"]:
                     replay(q)
+            due = [c for c in self.stray_replays if c <= self.cycle]
+            stray = self.stray_replays.pop(min(due)) if due else None
+            if stray is not None and requested:
+                self.stray_replays[self.cycle + 1] = stray
+            elif stray is not None:
+                dut.replay_valid.value = 1
+                dut.replay_queue.value = stray[0]
+                dut.replay_psn.value = stray[1] & 0xFFFFFF
+                self.stray_sent.append((self.cycle, stray[0], stray[1]))
 
             self.gbn_pending = bool(events or reports or any(s["high"] for s in state.values()))
             if reports:

@@ -1,0 +1,906 @@
+# ============================================================================
+# test_races.py : replay restore and descriptor-error hold races
+# ============================================================================
+
+import os
+
+import cocotb
+from cocotb.triggers import FallingEdge
+
+from desc_models import (BAD_MAGIC, BAD_POINTER, CHAIN_LOOP, DESC_READ_ERROR, LINK_DOWN,
+                         READ_ERROR, Environment, descriptor, expected_writes, reference_walk,
+                         value, write_table)
+from test_desc import (TABLE_REGION, check_status_after_reads, frame_starts, interrupt_address,
+                       link, start_plan, table_address, work_request)
+
+# The full sweeps run in make release. CI runs the sample offsets.
+FULL = os.environ.get("DESC_RACES", "") == "full"
+
+QUEUE       = 4
+OTHER       = 9
+ACK_DELAY   = 40
+SETTLE      = 200
+QUIET_LIMIT = 12000
+
+
+def frames_of(commands):
+    starts = frame_starts(commands) + [len(commands)]
+    return [commands[a:b] for a, b in zip(starts, starts[1:])]
+
+
+def flat(frames):
+    return [c for f in frames for c in f]
+
+
+def queue_writes(env, q):
+    lo = TABLE_REGION + q * 0x100_0000
+    return env.writes_in(lo, lo + 0x100_0000, extra=(interrupt_address(q),))
+
+
+def show(writes):
+    return [(hex(a), hex(d)) for a, d in writes]
+
+
+async def settle(env, queues, limit=QUIET_LIMIT):
+    """Waits until the models are idle and QUEUE_STATUS shows every queue not running."""
+    dut = env.dut
+    quiet = 0
+    for _ in range(limit):
+        await FallingEdge(dut.clk)
+        idle = (not env.frames and not env.pending_pieces and not env.router_items and
+                not env.gbn_pending and not value(dut.host_request_valid) and
+                not value(dut.segment_valid) and
+                all(read["returned"] is not None for read in env.data_reads))
+        quiet = quiet + 1 if idle else 0
+        if quiet >= 100:
+            statuses = {q: await env.queue_status(q) for q in queues}
+            if not any(s["running"] for s in statuses.values()):
+                return statuses
+            quiet = 0
+    statuses = {q: await env.queue_status(q) for q in queues}
+    raise AssertionError(f"queues still running: {statuses}, {len(env.frames)} frames and "
+                         f"{len(env.pending_pieces)} completions in the models")
+
+
+# ----------------------------------------------------------------------------
+# Go-back-N transport with placed replay requests, ACKs and aborts
+# ----------------------------------------------------------------------------
+# where the last run fell in its race, read by sweeps_cross_the_race
+current = {}
+
+
+class Sender:
+    def __init__(self, held_from, reference):
+        self.oldest = self.cursor = self.top = self.expected = 0
+        self.records = {}
+        self.stale = None
+        self.closed = None
+        self.held_from = held_from
+        self.released = False
+        self.acks = []
+        self.wire = []
+        self.received = []
+        self.reference = reference
+        self.aborts = set()
+        self.lose = set()
+
+
+class RaceEnvironment(Environment):
+    """Transport and peer after Sections 7.4 and 7.5 with the replay request and the ACKs
+    placed at chosen cycles. A frame whose reference index is in aborts is aborted at the
+    framer, which closes the queue at its PSN. It has no timer, so a queue that is never
+    sent again stalls and fails the test."""
+
+    def __init__(self, dut, seed):
+        super().__init__(dut, seed=seed, frame_delay=(20, 60))
+        self.gbn = True
+        self.senders = {}
+        self.replay_at = None
+        self.replay_psn = None
+        self.replay_psns = []
+        self.problems = []
+        self.trace = []
+
+    def index_of(self, s, frame):
+        for k, reference in enumerate(s.reference):
+            if frame["commands"] == reference:
+                return k
+        return None
+
+    async def transport(self):
+        dut = self.dut
+        reports = []
+        deliveries = []
+        acks = []
+
+        def epoch_now(q):
+            return value(dut.queue_replay_epoch) >> (4 * q) & 15
+
+        def acknowledge(q, psn):
+            s = self.senders[q]
+            if psn < s.oldest or psn >= s.top:
+                return
+            for p in range(s.oldest, psn + 1):
+                reports.append((q, s.records.pop(p), 0))
+            s.oldest = psn + 1
+
+        while True:
+            await FallingEdge(dut.clk)
+            dut.frame_done_valid.value = 0
+            dut.replay_valid.value = 0
+            for q, s in self.senders.items():
+                if s.stale is not None and epoch_now(q) != s.stale:
+                    s.stale = None
+
+            # the request comes ahead of ACKs taken in the same cycle
+            if self.cycle == self.replay_at:
+                s = self.senders[QUEUE]
+                psn = s.oldest if self.replay_psn is None else self.replay_psn
+                dut.replay_valid.value = 1
+                dut.replay_queue.value = QUEUE
+                dut.replay_psn.value = psn
+                self.replay_psns.append(psn)
+                s.cursor = s.oldest
+                s.stale = epoch_now(QUEUE)
+                self.trace.append((self.cycle, "replay", psn))
+            for q, s in self.senders.items():
+                for at, psn in s.acks:
+                    if self.cycle == at:
+                        acknowledge(q, s.expected - 1 if psn is None else psn)
+                        s.released = True
+                        self.trace.append((self.cycle, f"ack {q}", psn))
+
+            # framer
+            if self.frames and self.frames[0]["due"] <= self.cycle:
+                frame = self.frames.pop(0)
+                q = frame["queue"]
+                self.unacknowledged[q] -= 1
+                s = self.senders.get(q)
+                if s is None:
+                    self.problems.append(f"frame of queue {q}")
+                elif frame["epoch"] != epoch_now(q) or frame["epoch"] == s.stale:
+                    self.dropped.append(frame)
+                else:
+                    psn = s.cursor
+                    s.cursor += 1
+                    index = self.index_of(s, frame)
+                    if psn < s.oldest or (s.closed is not None and psn >= s.closed):
+                        self.dropped.append(frame)
+                    elif index in s.aborts:
+                        s.closed = psn
+                        s.top = min(s.top, psn)
+                        reports.append((q, frame, READ_ERROR))
+                        s.wire.append((self.cycle, psn, frame, "abort"))
+                    else:
+                        s.records[psn] = frame
+                        s.top = max(s.top, psn + 1)
+                        s.wire.append((self.cycle, psn, frame, "sent"))
+                        if psn in s.lose:
+                            s.lose.discard(psn)
+                        else:
+                            deliveries.append((self.cycle + ACK_DELAY // 2, q, psn))
+
+            # peer
+            for delivery in [d for d in deliveries if d[0] <= self.cycle]:
+                deliveries.remove(delivery)
+                _, q, psn = delivery
+                s = self.senders[q]
+                if psn not in s.records:
+                    continue
+                if psn == s.expected:
+                    s.expected += 1
+                    s.received.append(s.records[psn])
+                    if psn < s.held_from or s.released:
+                        acks.append((self.cycle + ACK_DELAY // 2, q, psn))
+                elif psn < s.expected:
+                    if s.released:
+                        acks.append((self.cycle + ACK_DELAY // 2, q, s.expected - 1))
+                else:
+                    self.problems.append(f"peer of queue {q} expected PSN {s.expected}, "
+                                         f"received {psn}")
+            for ack in [a for a in acks if a[0] <= self.cycle]:
+                acks.remove(ack)
+                acknowledge(ack[1], ack[2])
+
+            self.gbn_pending = bool(reports or deliveries or acks or
+                                    any(s.oldest < s.top for s in self.senders.values()))
+            if reports:
+                q, frame, error = reports.pop(0)
+                dut.frame_done_valid.value = 1
+                dut.frame_done_queue.value = q
+                dut.frame_done_request_id.value = frame["label"]
+                dut.frame_done_message_last.value = int(frame["last"])
+                dut.frame_done_error.value = error
+                self.frame_done.append((q, frame["request_id"], frame["last"], error))
+                self.trace.append((self.cycle, f"frame_done {q}", error))
+
+    async def watch_commands(self):
+        """Cycle of every segment command of QUEUE that the splitter model takes."""
+        seen = 0
+        while True:
+            await FallingEdge(self.dut.clk)
+            commands = self.commands[QUEUE]
+            for command in commands[seen:]:
+                self.trace.append((self.cycle, "command", command[2]))
+            seen = len(commands)
+
+
+async def other_queue(env):
+    """OTHER sends one work request of 8 frames, every ACK held until its late ACK."""
+    base = table_address(OTHER, 0)
+    descs = work_request(env, 8 * 4096, 0, sizes=[8192] * 4)
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, len(descs) - 1, 0b01)
+    env.senders[OTHER] = Sender(0, frames_of(walk["commands"]))
+    await start_plan(env, OTHER, [(base, 0, len(descs) - 1)], 0, len(descs) - 1, 0b01)
+    return base, walk
+
+
+async def wait_sent(env, count, other=True):
+    """Waits until QUEUE has sent count frames (aborts included) and the unit is still."""
+    sender = env.senders[QUEUE]
+    quiet = 0
+    for _ in range(20000):
+        await env.cycles(1)
+        settled = (len(sender.wire) >= count and not env.frames and
+                   not value(env.dut.segment_valid) and not env.pending_pieces and
+                   not env.router_items and
+                   (not other or len(env.senders[OTHER].wire) >= 8))
+        quiet = quiet + 1 if settled else 0
+        if quiet >= SETTLE:
+            return
+    raise AssertionError(f"the first {count} frames were not sent: {len(sender.wire)} sent")
+
+
+def placement(env, kind):
+    """Cycle of the first trace entry of a kind after the request, relative to it."""
+    cycles = [c for c, k, _ in env.trace if k == kind and c >= env.replay_at]
+    return cycles[0] - env.replay_at if cycles else None
+
+
+def wire_problems(sender, expected_tail):
+    """Every PSN carries its own frame, and the PSNs sent after the request are as given."""
+    problems = []
+    wrong = [(psn, sender.reference.index(frame["commands"])
+              if frame["commands"] in sender.reference else None)
+             for _, psn, frame, _ in sender.wire
+             if psn >= len(sender.reference) or frame["commands"] != sender.reference[psn]]
+    if wrong:
+        problems.append(f"frames sent with another frame's payload (PSN, frame): {wrong}")
+    return problems
+
+
+async def status_problems(env, q, walk, done, error, code):
+    problems = []
+    writes = queue_writes(env, q)
+    want = expected_writes(walk["work_requests"], done, error, interrupt_address(q), 0x1000 + q)
+    if writes != want:
+        problems.append(f"queue {q} status writes\n got {show(writes)}\n exp {show(want)}")
+    status = await env.queue_status(q)
+    if status["running"] or status["pending"] or status["code"] != code or \
+            status["stopped"] != int(code != 0):
+        problems.append(f"queue {q}: QUEUE_STATUS {status}, expected code {code:#x}")
+    return problems
+
+
+# ----------------------------------------------------------------------------
+# Replay restore with a frame error pending
+# ----------------------------------------------------------------------------
+FAILED_FRAME = 7       # the abort closes the queue at PSN 7, in the second work request
+
+
+async def frame_error_restore(dut, offset):
+    """Frames 2 to 9 of QUEUE are out with their ACKs lost, PSN 6 is lost on the wire and
+    frame 7 aborts, so a frame error is pending with frames 2 to 6 unacknowledged. The
+    transport asks for a replay from PSN 2 and takes a late ACK of PSN 3 offset cycles
+    later, while the unit is still taking the reports of OTHER. The restore must send
+    frames 2 to 6 again, of which PSNs 4 to 6 reach the wire, and the queue then stops with
+    READ_ERROR at the failed work request's header (Spec. 7.5, 8.2)."""
+    env = RaceEnvironment(dut, seed=700 + offset)
+    await env.begin()
+    cocotb.start_soon(env.watch_commands())
+
+    base = table_address(QUEUE, 0)
+    descs = []
+    descs += work_request(env, 3 * 4096 + 2000, len(descs), sizes=[5000, 5000, 4288])
+    descs += work_request(env, 4 * 4096 + 100, len(descs), sizes=[3000] * 5 + [1484])
+    descs += work_request(env, 3 * 4096, len(descs), sizes=[6144, 6144])
+    write_table(env.memory, base, descs)
+    last = len(descs) - 1
+    walk = reference_walk(env.memory, base, 0, last, 0b01)
+    reference = frames_of(walk["commands"])
+    assert len(reference) == 12 and walk["error"] is None
+    sender = Sender(2, reference)
+    sender.aborts = {FAILED_FRAME}
+    sender.lose = {FAILED_FRAME - 1}
+    env.senders[QUEUE] = sender
+    await start_plan(env, QUEUE, [(base, 0, last)], 0, last, 0b01)
+    other_base, other_walk = await other_queue(env)
+
+    await wait_sent(env, FAILED_FRAME + 1)
+    assert [psn for _, psn, _, _ in sender.wire] == list(range(FAILED_FRAME + 1)), \
+        [psn for _, psn, _, _ in sender.wire]
+    commanded = len(env.commands[QUEUE])
+    env.replay_at = env.cycle + 4
+    # the peer's last ACK follows later, in case every copy was sent before the late one
+    sender.acks = [(env.replay_at + offset, 3), (env.replay_at + offset + 400, None)]
+    env.senders[OTHER].acks = [(env.replay_at - 1, 7)]
+
+    problems = []
+    try:
+        await settle(env, [QUEUE, OTHER])
+    except AssertionError as error:
+        problems.append(str(error))
+
+    first_report = placement(env, f"ack {QUEUE}")
+    first_command = placement(env, "command")
+    copy = [c - env.replay_at for c, psn, _, _ in sender.wire if c > env.replay_at and psn == 2]
+    current["placement"] = (first_report, copy[0] if copy else None)
+    dut._log.info("offset %d: late ACK at %+s, first command after the request at %+s, "
+                  "trace %s", offset, first_report, first_command,
+                  [(c - env.replay_at, k, d) for c, k, d in env.trace
+                   if c >= env.replay_at - 2][:40])
+
+    # commands: the frames up to the abort or a little past it, then frames 2 to 6 again
+    got = env.commands[QUEUE]
+    first = got[:commanded]
+    if first != walk["commands"][:commanded] or \
+            len(frames_of(first)) not in range(FAILED_FRAME + 1, 11):
+        problems.append(f"commands before the request: {len(frames_of(first))} frames")
+    if got[commanded:] != flat(reference[2:FAILED_FRAME]):
+        problems.append(f"commands after the request\n got {got[commanded:]}\n"
+                        f" exp {flat(reference[2:FAILED_FRAME])}")
+
+    # wire and peer: frames 0 to 6 once each in order, no frame at or past the abort
+    problems += wire_problems(sender, None)
+    if [f["commands"] for f in sender.received] != reference[:FAILED_FRAME]:
+        problems.append(f"peer received frames "
+                        f"{[sender.reference.index(f['commands']) for f in sender.received]}")
+    if env.replay_psns != [2]:
+        problems.append(f"replay requests {env.replay_psns}")
+    problems += env.problems
+
+    # status: the first work request completes, the second fails at its header
+    header = walk["work_requests"][1]["descs"][0]
+    error = (READ_ERROR, header[0], header[1], header[2], header[3], False)
+    problems += await status_problems(env, QUEUE, walk, {0}, error, READ_ERROR)
+    problems += await status_problems(env, OTHER, other_walk, {0}, None, 0)
+    if not problems:
+        check_status_after_reads(env, QUEUE, walk)
+    assert not problems, f"offset {offset}:\n" + "\n".join(problems)
+    return env
+
+
+# ----------------------------------------------------------------------------
+# Replay request left over from an earlier chain
+# ----------------------------------------------------------------------------
+async def leftover_request(dut, offset):
+    """QUEUE runs chain A (one work request of 4 frames) with chain B (3 frames) as its
+    pending doorbell. PSNs 2 and 3 are out with their ACKs lost. The transport asks for a
+    replay from PSN 2 and takes an ACK of PSN 3 offset cycles later, which acknowledges
+    all of chain A, so the doorbell can be taken before the request is served. Chain B
+    must then be sent whole and in order after chain A, the request must never reach
+    back into chain A's walk once B has begun, and every entry must be written (Spec. 7.5,
+    8.4)."""
+    env = RaceEnvironment(dut, seed=800 + offset)
+    await env.begin()
+    cocotb.start_soon(env.watch_commands())
+
+    a, b = table_address(QUEUE, 0), table_address(QUEUE, 1)
+    chain_a = work_request(env, 4 * 4096, 0, sizes=[8192, 8192])
+    chain_b = work_request(env, 3 * 4096 - 500, 10, sizes=[6000, 5788])
+    write_table(env.memory, a, chain_a)
+    write_table(env.memory, b, chain_b)
+    walk_a = reference_walk(env.memory, a, 0, len(chain_a) - 1, 0b01)
+    walk_b = reference_walk(env.memory, b, 0, len(chain_b) - 1, 0b01)
+    reference = frames_of(walk_a["commands"]) + frames_of(walk_b["commands"])
+    assert len(reference) == 7
+    sender = Sender(2, reference)
+    env.senders[QUEUE] = sender
+    await start_plan(env, QUEUE, [(a, 0, len(chain_a) - 1)], 0, len(chain_a) - 1, 0b01)
+    await env.setup_queue(QUEUE, b, 0, len(chain_b) - 1, 0b01, interrupt_address(QUEUE),
+                          0x1000 + QUEUE)
+    await env.start(QUEUE)
+    other_base, other_walk = await other_queue(env)
+
+    await wait_sent(env, 4)
+    status = await env.queue_status(QUEUE)
+    assert status["pending"] == 1 and status["running"] == 1, status
+    commanded = len(env.commands[QUEUE])
+    env.replay_at = env.cycle + 4
+    # the peer's last ACK follows later, in case every copy was sent before the late one
+    sender.acks = [(env.replay_at + offset, 3), (env.replay_at + offset + 400, None)]
+    env.senders[OTHER].acks = [(env.replay_at - 1, 7)]
+
+    problems = []
+    try:
+        await settle(env, [QUEUE, OTHER])
+    except AssertionError as error:
+        problems.append(str(error))
+
+    first_report = placement(env, f"ack {QUEUE}")
+    first_command = placement(env, "command")
+    copy = [c - env.replay_at for c, psn, _, _ in sender.wire if c > env.replay_at and psn == 2]
+    current["placement"] = (first_report, copy[0] if copy else None)
+    dut._log.info("offset %d: ACK of chain A at %+s, first command after the request at %+s, "
+                  "trace %s", offset, first_report, first_command,
+                  [(c - env.replay_at, k, d) for c, k, d in env.trace
+                   if c >= env.replay_at - 2][:40])
+
+    # commands: chain A, at most its frames 2 and 3 again, then chain B once
+    got = env.commands[QUEUE]
+    tail = got[commanded:]
+    b_commands = walk_b["commands"]
+    copies = flat(reference[2:4])
+    if got[:commanded] != walk_a["commands"] or tail not in (b_commands, copies + b_commands):
+        problems.append(f"commands after the request\n got {tail}\n exp {b_commands}, "
+                        f"optionally after chain A's frames 2 and 3")
+
+    # wire and peer: PSNs 0 to 6 in order, each carrying its own frame
+    problems += wire_problems(sender, None)
+    received = [reference.index(f["commands"]) if f["commands"] in reference else None
+                for f in sender.received]
+    if received != list(range(7)):
+        problems.append(f"peer received frames {received}")
+    problems += env.problems
+
+    # status: both chains complete in the same generation
+    writes = queue_writes(env, QUEUE)
+    want = (expected_writes(walk_a["work_requests"], {0}, None, interrupt_address(QUEUE),
+                            0x1000 + QUEUE) +
+            expected_writes(walk_b["work_requests"], {0}, None, interrupt_address(QUEUE),
+                            0x1000 + QUEUE))
+    if writes != want:
+        problems.append(f"queue {QUEUE} status writes\n got {show(writes)}\n exp {show(want)}")
+    status = await env.queue_status(QUEUE)
+    if status != {"running": 0, "pending": 0, "stopped": 0, "rejected": 0, "code": 0,
+                  "generation": 1}:
+        problems.append(f"queue {QUEUE}: QUEUE_STATUS {status}")
+    problems += await status_problems(env, OTHER, other_walk, {0}, None, 0)
+    assert not problems, f"offset {offset}:\n" + "\n".join(problems)
+    return env
+
+
+# ----------------------------------------------------------------------------
+# Replay with an earlier ACK still waiting in the report FIFO
+# ----------------------------------------------------------------------------
+async def earlier_ack(dut, lead):
+    """PSNs 2 to 9 of QUEUE are out. The transport takes an ACK of PSN 3 lead cycles before
+    it asks for a replay from PSN 4, the oldest unacknowledged. OTHER's eight reports enter
+    the report FIFO 4 cycles before the request, so with a lead of 1 to 4 the reports of
+    the earlier ACK are still waiting behind them at the request. The restore must start at
+    PSN 4 and send frames 4 to 9 again, then frames 10 and 11 (Spec. 7.5)."""
+    env = RaceEnvironment(dut, seed=900 + lead)
+    await env.begin()
+    cocotb.start_soon(env.watch_commands())
+
+    base = table_address(QUEUE, 0)
+    descs = []
+    descs += work_request(env, 3 * 4096 + 2000, len(descs), sizes=[5000, 5000, 4288])
+    descs += work_request(env, 4 * 4096 + 100, len(descs), sizes=[3000] * 5 + [1484])
+    descs += work_request(env, 3 * 4096, len(descs), sizes=[6144, 6144])
+    write_table(env.memory, base, descs)
+    last = len(descs) - 1
+    walk = reference_walk(env.memory, base, 0, last, 0b01)
+    reference = frames_of(walk["commands"])
+    sender = Sender(2, reference)
+    env.senders[QUEUE] = sender
+    await start_plan(env, QUEUE, [(base, 0, last)], 0, last, 0b01)
+    other_base, other_walk = await other_queue(env)
+
+    await wait_sent(env, 10)
+    commanded = len(env.commands[QUEUE])
+    env.replay_at = env.cycle + 12
+    sender.acks = [(env.replay_at - lead, 3)]
+    env.senders[OTHER].acks = [(env.replay_at - 4, 7)]
+
+    problems = []
+    try:
+        await settle(env, [QUEUE, OTHER])
+    except AssertionError as error:
+        problems.append(str(error))
+
+    reports = [c - env.replay_at for c, k, _ in env.trace
+               if k == f"frame_done {QUEUE}" and c >= env.replay_at - lead]
+    waiting = bool(reports) and reports[0] > 0
+    current["placement"] = (waiting,)
+    dut._log.info("lead %d: reports of the earlier ACK at %s, %s at the request", lead,
+                  reports[:2], "waiting" if waiting else "taken")
+
+    got = env.commands[QUEUE]
+    want = flat(reference[4:])
+    if got[:commanded] != walk["commands"][:commanded] or got[commanded:] != want:
+        problems.append(f"commands after the request\n got {got[commanded:]}\n exp {want}")
+    problems += wire_problems(sender, None)
+    # the peer holds frames 4 to 9 already, so its answer to the first copy retires them
+    psns = [psn for _, psn, _, _ in sender.wire][10:]
+    copies = len(psns) - 2
+    if not (copies >= 1 and psns == list(range(4, 4 + copies)) + [10, 11]):
+        problems.append(f"PSNs sent after the request {psns}, expected copies from 4, "
+                        f"then 10 and 11")
+    if env.replay_psns != [4]:
+        problems.append(f"replay requests {env.replay_psns}")
+    problems += env.problems
+    done = set(range(len(walk["work_requests"])))
+    problems += await status_problems(env, QUEUE, walk, done, None, 0)
+    problems += await status_problems(env, OTHER, other_walk, {0}, None, 0)
+    assert not problems, f"lead {lead}:\n" + "\n".join(problems)
+    return env
+
+
+# ----------------------------------------------------------------------------
+# Descriptor-error hold
+# ----------------------------------------------------------------------------
+HOLD_QUEUE = 2
+
+
+def hold_chain(env, fault):
+    """One work request of exactly three frames, then the fault at a frame boundary.
+    Returns the table, its last index and the reference walk."""
+    q = HOLD_QUEUE
+    base = table_address(q, 0)
+    if fault == "desc_read":
+        # the header of the next work request opens the second fetch group, which fails
+        descs = work_request(env, 3 * 4096, 0, sizes=[2048] * 5 + [1024] * 2)
+        descs += work_request(env, 700, len(descs), sizes=[700])
+        env.error_ranges.append((base + 0x200 + 32 * 8, base + 0x200 + 32 * 9))
+    elif fault == "bad_magic":
+        descs = work_request(env, 3 * 4096, 0, sizes=[6144, 6144])
+        descs.append(descriptor(dest=0x9000, length=700, header=True, desc_id=3, magic=0x1234))
+        descs.append(descriptor(src=0x2400_0000, length=700, desc_id=4))
+    elif fault in ("chain_loop", "bad_pointer"):
+        # the link sits in the work request's last gather, which ends the third frame
+        descs = work_request(env, 3 * 4096, 0, sizes=[6144, 6144])
+        target = base if fault == "chain_loop" else base + 0x10
+        descs[-1] = link(descs[-1], target, 1)
+    last = len(descs) - 1
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, last, 0b01, error_ranges=env.error_ranges)
+    codes = {"desc_read": DESC_READ_ERROR, "bad_magic": BAD_MAGIC, "chain_loop": CHAIN_LOOP,
+             "bad_pointer": BAD_POINTER}
+    assert walk["error"][0] == codes[fault], walk["error"]
+    assert len(frame_starts(walk["commands"])) == 3 and len(walk["work_requests"]) == 1
+    return base, last, walk
+
+
+def hold_environment(dut, seed, ack_delay=40, timer=1500):
+    env = Environment(dut, seed=seed, frame_delay=(20, 60))
+    env.gbn = True
+    env.ack_delay = ack_delay
+    env.timer = timer
+    return env
+
+
+async def watch_last_command(env, q, count):
+    """Cycle in which q's segment command number count (from 1) is taken, or None."""
+    dut = env.dut
+    while len(env.commands[q]) < count:
+        await FallingEdge(dut.clk)
+    return env.cycle
+
+
+def hold_frame_problems(env, q, walk):
+    """The checks that hold whichever way a fault inside a frame is handled: the peer has
+    every frame before the fault once and in order, and nothing past the fault was
+    commanded."""
+    problems = []
+    whole = [f for f in frames_of(walk["commands"]) if f[-1][3] != f[-1][2] + 1]
+    delivered = [f["commands"] for f in env.delivered.get(q, []) if f is not None]
+    if delivered != whole:
+        problems.append(f"peer received {len(delivered)} frames, not the {len(whole)} "
+                        f"before the fault in order")
+    got = env.commands[q]
+    extra = [c for c in got if c not in walk["commands"]]
+    if extra:
+        problems.append(f"commands past the fault: {extra}")
+    return problems
+
+
+async def hold_outcome_problems(env, q, walk, code, done=None):
+    """Status entries of the earlier work request, the error entry, and QUEUE_STATUS."""
+    error = walk["error"] if code == walk["error"][0] else None
+    if done is None:
+        done = {0}
+    if error is None:
+        header = walk["work_requests"][0]["descs"][0]
+        error = (code, header[0], header[1], header[2], header[3], False)
+    problems = []
+    writes = queue_writes(env, q)
+    want = expected_writes(walk["work_requests"], done, error, interrupt_address(q), 0x1000 + q)
+    if writes != want:
+        problems.append(f"queue {q} status writes\n got {show(writes)}\n exp {show(want)}")
+    status = await env.queue_status(q)
+    if (status["running"], status["pending"], status["stopped"], status["code"]) != \
+            (0, 0, 1, code):
+        problems.append(f"queue {q}: QUEUE_STATUS {status}, expected STOPPED with {code:#x}")
+    return problems
+
+
+def early_problems(env, q):
+    """No entry of the queue is written before its last frame is reported."""
+    reported = [cycle for cycle, queue, number, error in env.report_cycles if queue == q]
+    if not reported:
+        return ["no frame of the queue was reported"]
+    lo = TABLE_REGION + q * 0x100_0000
+    early = [(hex(a), cycle) for a, d, cycle in env.writes
+             if (lo <= a < lo + 0x100_0000 or a == interrupt_address(q)) and
+             cycle < reported[-1]]
+    return [f"written before the last report at {reported[-1]}: {early}"] if early else []
+
+
+async def fault_hold(dut, fault, delay):
+    """A fault between frames while frame 0 of the queue is lost: the NAK from frame 1
+    comes delay cycles after the frame is sent, before or after the walk reaches the
+    fault. The replay sends frames 0 to 2 again, the queue writes the work request's
+    entries, then the error entry, and stops with the fault's code (Spec. 8.2)."""
+    env = hold_environment(dut, seed=1000 + delay, ack_delay=2 * delay)
+    env.frame_delay = (12, 12)
+    await env.begin()
+    q = HOLD_QUEUE
+    base, last, walk = hold_chain(env, fault)
+    env.lose = {(q, 0)}
+    await start_plan(env, q, [(base, 0, last)], 0, last, 0b01)
+    fault_at = cocotb.start_soon(watch_last_command(env, q, len(walk["commands"])))
+
+    problems = []
+    try:
+        await settle(env, [q])
+    except AssertionError as error:
+        problems.append(str(error))
+    replays = [(cycle, psn) for cycle, queue, psn in env.replays if queue == q]
+    last_command = fault_at.result() if fault_at.done() else None
+    before = bool(replays) and last_command is not None and replays[0][0] < last_command
+    current["placement"] = (before,)
+    dut._log.info("%s, delay %d: replay requests %s, last command of the work request at %s, "
+                  "replay %s it", fault, delay, replays, last_command,
+                  "before" if before else "after")
+    if [psn for _, psn in replays] != [0]:
+        problems.append(f"replay requests {replays}")
+    dut._log.info("commands %s", env.commands[q])
+    dut._log.info("reads %s", [(hex(t), hex(a), n, c) for t, a, n, c in env.reads])
+    problems += hold_frame_problems(env, q, walk)
+    problems += await hold_outcome_problems(env, q, walk, walk["error"][0])
+    problems += early_problems(env, q)
+    if env.protocol_errors:
+        problems.append(f"{env.protocol_errors} protocol errors")
+    assert not problems, f"{fault}, delay {delay}:\n" + "\n".join(problems)
+    return env
+
+
+async def frame_error_in_hold(dut, delay):
+    """BAD_MAGIC after a work request of three frames, frame 1 lost, and frame 2 aborted
+    with READ_ERROR delay cycles after it is commanded, before or after the walk reaches
+    the fault. The abort is the earlier fault and replaces BAD_MAGIC: the timer replays
+    frame 1, and the queue then writes READ_ERROR at the work request's header, no DONE
+    entry, and stops with READ_ERROR (Spec. 8.2)."""
+    env = hold_environment(dut, seed=1100 + delay)
+    await env.begin()
+    q = HOLD_QUEUE
+    base, last, walk = hold_chain(env, "bad_magic")
+    env.lose = {(q, 1)}
+    env.frame_errors[q] = {2: READ_ERROR}
+    env.frame_delays[(q, 2)] = delay
+    await start_plan(env, q, [(base, 0, last)], 0, last, 0b01)
+    fault_at = cocotb.start_soon(watch_last_command(env, q, len(walk["commands"])))
+
+    problems = []
+    try:
+        await settle(env, [q])
+    except AssertionError as error:
+        problems.append(str(error))
+    last_command = fault_at.result() if fault_at.done() else None
+    dut._log.info("delay %d: aborts %s, replays %s, last command at %s", delay, env.aborted,
+                  env.replays, last_command)
+    current["placement"] = ()
+    if [psn for _, queue, psn in env.aborted if queue == q] != [2]:
+        problems.append(f"aborts {env.aborted}")
+    if [psn for _, queue, psn in env.replays if queue == q][:1] != [1]:
+        problems.append(f"replay requests {env.replays}")
+    delivered = [f["commands"] for f in env.delivered.get(q, []) if f is not None]
+    reference = frames_of(walk["commands"])
+    if delivered != reference[:2]:
+        problems.append(f"peer received {len(delivered)} frames, expected frames 0 and 1")
+    extra = [c for c in env.commands[q] if c not in walk["commands"]]
+    if extra:
+        problems.append(f"commands past the fault: {extra}")
+    problems += await hold_outcome_problems(env, q, walk, READ_ERROR, done=set())
+    if env.protocol_errors:
+        problems.append(f"{env.protocol_errors} protocol errors")
+    assert not problems, f"delay {delay}:\n" + "\n".join(problems)
+    return env
+
+
+async def link_down_in_hold(dut, offset):
+    """BAD_MAGIC after a work request of three frames with frame 1 lost and its NAK
+    served, and the link down offset cycles after the replay request, inside the hold or
+    around its end. Whatever was written before the fence is the start of the full
+    sequence, the queue reads STOPPED with BAD_MAGIC if its error entry was written and
+    with LINK_DOWN otherwise, and the next START runs in a new generation (Spec. 8.1, 8.2)."""
+    env = hold_environment(dut, seed=1200 + offset)
+    await env.begin()
+    q = HOLD_QUEUE
+    base, last, walk = hold_chain(env, "bad_magic")
+    env.lose = {(q, 1)}
+    await start_plan(env, q, [(base, 0, last)], 0, last, 0b01)
+    for _ in range(20000):
+        await env.cycles(1)
+        if any(queue == q for _, queue, _ in env.replays):
+            break
+    assert env.replays, "no replay was requested"
+    await env.cycles(offset)
+
+    # link down: the transport drops the queue's frames, the peer forgets the generation
+    dut.link_up.value = 0
+    dut.link_down.value = 1
+    writes_at_down = list(queue_writes(env, q))
+    env.frames[:] = [f for f in env.frames if f["queue"] != q]
+    env.open_frames.pop(q, None)
+    env.open_commands.pop(q, None)
+    env.forget.add(q)
+    env.lose.clear()
+    await env.cycles(1)
+    dut.link_down.value = 0
+    dut.link_epoch.value = 1
+    down_at = env.cycle
+    await env.cycles(600)
+    dut.link_up.value = 1
+    await env.cycles(10)
+
+    problems = []
+    try:
+        await settle(env, [q])
+    except AssertionError as error:
+        problems.append(str(error))
+    full = expected_writes(walk["work_requests"], {0}, walk["error"], interrupt_address(q),
+                           0x1000 + q)
+    writes = queue_writes(env, q)
+    error_entry = full[-2]
+    written = error_entry in writes
+    current["placement"] = (written,)
+    dut._log.info("offset %d: link down at %d, writes at the link down %s, after %s", offset,
+                  down_at, show(writes_at_down), show(writes))
+    if writes != full[:len(writes)]:
+        problems.append(f"writes are not the start of the sequence\n got {show(writes)}\n"
+                        f" exp {show(full)}")
+    if writes != writes_at_down:
+        problems.append(f"written after the link down: {show(writes[len(writes_at_down):])}")
+    status = await env.queue_status(q)
+    code = BAD_MAGIC if written else LINK_DOWN
+    if (status["running"], status["pending"], status["stopped"], status["code"]) != \
+            (0, 0, 1, code):
+        problems.append(f"QUEUE_STATUS {status}, expected STOPPED with {code:#x}")
+    extra = [c for c in env.commands[q] if c not in walk["commands"]]
+    if extra:
+        problems.append(f"commands past the fault: {extra}")
+
+    # the next START runs a new chain in the next generation
+    if not problems:
+        restart = table_address(q, 2)
+        write_table(env.memory, restart, work_request(env, 5000, 40, sizes=[2500, 2500]))
+        env.writes.clear()
+        env.commands[q].clear()
+        env.delivered.pop(q, None)
+        await env.setup_queue(q, restart, 0, 2, 0b01, interrupt_address(q), 0x1000 + q)
+        await env.start(q)
+        await settle(env, [q])
+        again = reference_walk(env.memory, restart, 0, 2, 0b01)
+        status = await env.queue_status(q)
+        if status["stopped"] or status["code"] or status["generation"] != 2:
+            problems.append(f"after the restart QUEUE_STATUS {status}")
+        if env.commands[q] != again["commands"]:
+            problems.append(f"restart commands {env.commands[q]}")
+        writes = env.writes_in(restart, restart + 0x200, extra=(interrupt_address(q),))
+        if writes != expected_writes(again["work_requests"], {0}, None, interrupt_address(q),
+                                     0x1000 + q):
+            problems.append(f"restart writes {show(writes)}")
+    assert not problems, f"offset {offset}:\n" + "\n".join(problems)
+    return env
+
+
+async def unfit_replay_in_hold(dut, offset):
+    """BAD_MAGIC after a work request of three frames with frame 1 lost, and a replay
+    request whose span does not fit (PSN 9 below the next one to be sent) offset cycles
+    after the last command of the work request. It only moves the replay epoch. The lost
+    frame is still replayed, and the queue writes the entries of the work request, the
+    error entry and stops with BAD_MAGIC, and sends nothing past the fault (Spec. 7.5, 8.2)."""
+    env = hold_environment(dut, seed=1300 + offset)
+    await env.begin()
+    q = HOLD_QUEUE
+    base, last, walk = hold_chain(env, "bad_magic")
+    env.lose = {(q, 1)}
+    await start_plan(env, q, [(base, 0, last)], 0, last, 0b01)
+    fault_at = await watch_last_command(env, q, len(walk["commands"]))
+    env.stray_replays[fault_at + offset] = (q, (3 - 9) & 0xFFFFFF)
+
+    problems = []
+    try:
+        await settle(env, [q])
+    except AssertionError as error:
+        problems.append(str(error))
+    current["placement"] = ()
+    dut._log.info("offset %d: last command at %d, stray request at %s, replays %s, reports "
+                  "%s", offset, fault_at, env.stray_sent, env.replays,
+                  [r for r in env.report_cycles if r[1] == q])
+    if not env.stray_sent:
+        problems.append("the stray request was never sent")
+    problems += hold_frame_problems(env, q, walk)
+    problems += await hold_outcome_problems(env, q, walk, BAD_MAGIC)
+    if env.protocol_errors:
+        problems.append(f"{env.protocol_errors} protocol errors")
+    assert not problems, f"offset {offset}:\n" + "\n".join(problems)
+    return env
+
+
+# ----------------------------------------------------------------------------
+# Sweeps
+# ----------------------------------------------------------------------------
+# name, runner, full sweep, CI sample
+SWEEPS = [
+    ("frame_error_ack_at", frame_error_restore, [*range(0, 60), *range(60, 400, 20)],
+     (0, 40, 59, 380)),
+    ("leftover_ack_at", leftover_request, [*range(0, 60), *range(60, 400, 20)],
+     (0, 40, 59, 380)),
+    ("earlier_ack_lead", earlier_ack, range(1, 9), (1, 4, 5, 8)),
+    # a listed miss: the queue never stops, so CI runs none of its points
+    ("desc_read_hold_delay", lambda dut, d: fault_hold(dut, "desc_read", d),
+     range(0, 120, 8), ()),
+    ("chain_loop_hold_delay", lambda dut, d: fault_hold(dut, "chain_loop", d),
+     range(0, 120, 8), (0, 64)),
+    ("bad_pointer_hold_delay", lambda dut, d: fault_hold(dut, "bad_pointer", d),
+     range(0, 120, 8), (0, 64)),
+    ("frame_error_hold_delay", frame_error_in_hold, range(5, 305, 15), (5, 155)),
+    ("link_down_hold_at", link_down_in_hold, range(0, 640, 20), (0, 200, 600)),
+    ("unfit_replay_hold_at", unfit_replay_in_hold, range(0, 240, 16), (0, 96)),
+]
+
+placements = {}
+
+
+def sweep_test(name, runner, point):
+    async def run(dut):
+        current.clear()
+        try:
+            await runner(dut, point)
+        finally:
+            if "placement" in current:
+                placements[(name, point)] = current["placement"]
+    run.__name__ = run.__qualname__ = f"{name}_{point}"
+    return cocotb.test(run)
+
+
+for _name, _runner, _full, _sample in SWEEPS:
+    for _point in (_full if FULL else _sample):
+        globals()[f"{_name}_{_point}"] = sweep_test(_name, _runner, _point)
+del _name, _runner, _full, _sample, _point
+
+
+# Each sweep must have points on both sides: the late ACK before or after the first copy
+# of PSN 2 reaches the wire, the earlier ACK's reports waiting at the request or not, the
+# replay asked for before or after the walk reaches the fault, and the error entry
+# written before the link down or not. The DESC_READ_ERROR sweep is left out because
+# its queue never stops.
+SIDES = {"frame_error_ack_at": lambda p: p[1] is None or p[0] < p[1],
+         "leftover_ack_at": lambda p: p[1] is None or p[0] < p[1],
+         "earlier_ack_lead": lambda p: p[0],
+         "chain_loop_hold_delay": lambda p: p[0],
+         "bad_pointer_hold_delay": lambda p: p[0],
+         "link_down_hold_at": lambda p: not p[0]}
+
+
+@cocotb.test()
+async def sweeps_cross_the_race(dut):
+    """Each sweep that has a race reaches both of its sides in this session."""
+    problems = []
+    for name, _, full, sample in SWEEPS:
+        if name not in SIDES:
+            continue
+        points = full if FULL else sample
+        missing = [p for p in points if (name, p) not in placements]
+        if missing:
+            problems.append(f"{name}: points not run in this session: {missing}")
+            continue
+        sides = [SIDES[name](placements[(name, p)]) for p in points]
+        dut._log.info("%s: first side at %s", name, [p for p, s in zip(points, sides) if s])
+        if all(sides) or not any(sides):
+            problems.append(f"{name}: every point on one side ({sides[0]})")
+    assert not problems, "\n".join(problems)
