@@ -438,3 +438,42 @@ The faults that were found are listed in the following table.
      - Spec. 4.2 says the frame lane's tap shrinks the lead allowed for a data lane and grows its lag by as much. The data lane's own tap of up to 1.9 UI acts the other way, so the lag allowed at the pins can shrink to 6.1 UI and the lead to 5.1 UI. Both remain far above the ±0.18 UI of skew in Spec. 12.1.
      - Spec. 4.2 corrected to give both taps.
      - Arithmetic only. No test was written, and the eye tests cover skews inside the range.
+
+6 Replay and hold races
+=======================
+
+The races of the replay restore and of the descriptor-error hold were
+tested at the descriptor unit's ports with a sweep of cycle offsets each
+(``tests/rtl/desc`` ``test_races``). The restore with a frame error pending,
+a request left over from a chain whose doorbell is then taken, an earlier
+ACK whose reports still wait in the FIFO, and a CHAIN_LOOP, BAD_POINTER or
+frame error during a hold gave the outcome of Spec. 7.5 and 8.2 at every
+offset. Where the specification was silent, Spec. 7.5 and 8.2 now state the
+outcome (an earlier ACK's reports, a request that fails the bound during a
+hold, a link down during a hold). The faults found are listed below.
+
+.. list-table:: Race findings
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - H1
+     - serious
+     - A DESC_READ_ERROR at descriptor 8, the first of the second fetch group, holds the queue after a work request of three frames, and frame 0 is lost. The replay resumes at the first gather and fetches descriptors 1 to 8 in one read, which fails as a whole, so the descriptors of the replay are unreadable. Nothing is commanded again, the timer replays PSN 0 without end, and on the transport unit the queue would stop with RETRY_LIMIT instead of DESC_READ_ERROR. The fetch groups of Spec. 6.2 depend on the replay point.
+     - None yet. Fetch groups aligned to 256-byte host boundaries would be the same from any start, but the reference walk of the bench and the reference model must follow, and the engine is being restructured.
+     - ``desc_read_hold_delay_0`` to ``_112`` (fail at every point, release sweep only).
+   * - H2
+     - moderate
+     - A replay request that fails the bound arrives during a BAD_MAGIC hold while the copy of frame 2 from the NAK's replay is in the pipeline, so its epoch move drops the copy. The timer replays PSN 2 and the copy is reported, then the queue writes the work request's entries but never the BAD_MAGIC entry and stays RUNNING.
+     - None yet, the cause was not traced.
+     - ``unfit_replay_hold_at_224`` (fail, the other 14 points pass).
+   * - H3
+     - moderate
+     - A link down 220 to 320 cycles after the replay request of a BAD_MAGIC hold fences the queue correctly (no write after the link down, LINK_DOWN), but the chain started afterwards in generation 2 commands nothing and the queue stays RUNNING. The bench clears its own transport and splitter models at the link down, so the fault may lie in the bench.
+     - None yet, the cause was not traced.
+     - ``link_down_hold_at_220`` to ``_320`` (fail, the other 26 points pass).
+

@@ -132,14 +132,14 @@ not yet built, with its reason.
 | Descriptor unit 7,594 LUT4 and 10 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2); the replay restore count added about 300 LUT4; further reductions of about 400 LUT4 per port are estimated in `runs/desc-area.md` and not made |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record); other settings are not measured |
 | A fault inside a frame holds the port | the port finishes a frame before its grant moves on, so its other queues wait until the faulty queue's earlier frames are acknowledged, up to a go-back-N timeout after a loss (Section 8.2, review W4); the wait is not measured |
-| Replay restore after a late ACK | fixed and tested for an ACK between the request and the restore (review A6); the same race while a frame error is pending, a replay request left over from an earlier state of the queue, and reports of an earlier ACK still waiting in the FIFO are not tested |
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2); only a 30 µs delay is tested |
 | Eye model | the receive eye of the testbench closes 200 ps on each side of a transition, which leaves more than the 700 ps eye that Section 12.1 assumes; the forwarded clock has no jitter, the transmit direction has no eye, and each case runs one seed |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds done status longer; the top-level check of early status is weak (in the passing run the entries came 36 µs after the last read) |
 | Pending doorbell | taken only once every frame of the queue is acknowledged (Section 8.4), which costs throughput at chain boundaries when STARTs are queued; not measured |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
-| Descriptor error between frames | the hold is tested with a NAK and with the timer (`test_desc_error_after_lost_frame`); a failed descriptor read or walk error in the same place, a frame error or link down during the hold, and a replay that does not fit during the hold are not tested |
+| Descriptor-read error during a hold | a DESC_READ_ERROR hold whose replay fetches a different group never stops the queue (review H1, `desc_read_hold_delay_*` fail); the sweep runs only in `make release`, whose `desc-races` step therefore fails |
+| Replay and hold races | `unfit_replay_hold_at_224` (review H2) and `link_down_hold_at_220` to `_320` (review H3) fail in the release sweep, causes not traced; the races of the replay restore and of the hold are tested at the descriptor unit only, and no top-level test of them was written |
 | Weighted round-robin | in the weights rate run the first one or two rounds after the STARTs end short; the order is judged from the first whole round, and the cause was not traced; weights other than 1, 2, 4 and 8 at rate, and a weight change inside a turn, are not tested |
 | Descriptor bench | it gives the register bus and the port the same `link_down`, where the top level gives the port its own a cycle later |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |

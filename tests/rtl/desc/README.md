@@ -261,8 +261,87 @@ reports `65 passed, 0 failed`, and the module takes about 2.5 minutes. With the 
 (`restore_span_q <= {1'b0, c_frames}`) put back in a copy of the fixed engine, the runner
 reports `16 passed, 49 failed` again, with the same 49 tests failing.
 
-The same race while a frame error is pending, where the span is the counted frames
-themselves, and a replay request left over from an earlier state of the queue are not tested.
+The same race while a frame error is pending, a request left over from an earlier chain and
+an earlier ACK whose reports still wait in the FIFO are tested in `test_races.py` (below).
+
+## Replay and hold races
+
+`test_races.py` runs on the same `tb_desc`. Every check is made at the unit's ports: the
+segment commands, the frames that a go-back-N transport and peer written from Sections 7.4
+and 7.5 put on the wire and accept in order, the posted writes and QUEUE_STATUS. The unit is
+taken as finished when the models are idle and QUEUE_STATUS shows no queue running, so no
+internal signal is read. The restore tests use a transport of their own that places the
+replay request, the ACKs, a wire loss and an abort at chosen cycles. The hold tests use the
+go-back-N transport of `desc_models.py`, whose timer and NAK serve the lost frame.
+
+| Sweep | Race | Expected |
+|---|---|---|
+| frame_error_ack_at_N | frames 2 to 9 out, PSN 6 lost, frame 7 aborted (frame error pending); replay request for PSN 2, late ACK of PSN 3 N cycles later while the unit takes eight reports of queue 9 | frames 2 to 6 commanded again, the peer gets 0 to 6 once in order, the first work request completes, READ_ERROR at the second one's header, STOPPED with READ_ERROR |
+| leftover_ack_at_N | chain A (4 frames) with chain B as pending doorbell, PSNs 2 and 3 unacknowledged; replay request for PSN 2, ACK of PSN 3 N cycles later, which lets the doorbell be taken | chain B sent once after chain A (at most A's frames 2 and 3 commanded again), PSNs 0 to 6 in order, every entry of both chains, idle in generation 1 |
+| earlier_ack_lead_N | ACK of PSN 3 taken N cycles before the replay request for PSN 4, its reports behind queue 9's eight reports for N of 1 to 4 | restore at PSN 4, frames 4 to 11 commanded, copies from PSN 4 then 10 and 11 |
+| desc_read_hold_delay_N, chain_loop_hold_delay_N, bad_pointer_hold_delay_N | a fault at the frame boundary after a work request of three frames with frame 0 lost; the NAK comes N cycles after frame 1 is sent, before or after the walk reaches the fault | the three frames replayed and delivered once in order, the work request's entries, then the error entry (DESC_READ_ERROR with ID 0, or DONE and ERROR at the link), STOPPED with the code, nothing written before the last report and nothing past the fault commanded |
+| frame_error_hold_delay_N | BAD_MAGIC after the work request, frame 1 lost, frame 2 aborted N cycles after its command | the abort replaces BAD_MAGIC: frame 1 replayed by the timer, no DONE entry, READ_ERROR at the header, STOPPED with READ_ERROR |
+| link_down_hold_at_N | BAD_MAGIC hold, link down N cycles after the replay request | the writes are the start of the full sequence and none follow the link down, STOPPED with BAD_MAGIC if its entry was written and with LINK_DOWN otherwise, then a new chain runs in generation 2 |
+| unfit_replay_hold_at_N | BAD_MAGIC hold, and N cycles after the last command of the work request a request for PSN 0xFFFFFA, whose span of 9 frames fails the bound | only the epoch moves, the hold stays, the lost frame is still replayed and the queue stops with BAD_MAGIC |
+| sweeps_cross_the_race | runs last | each sweep reached both sides of its race in the session (the DESC_READ_ERROR sweep excepted) |
+
+CI (`make -C tests/rtl desc`) runs a sample of 24 tests, about 30 s. `make -C tests/rtl
+desc-races`, a step of `make release`, runs every point (275 tests). With `DESC_RACES=full`
+the runner takes the full sweep:
+
+```
+DESC_TESTS=test_races DESC_BUILD=tb_races python3 tests/rtl/desc/run.py
+DESC_TESTS=test_races DESC_BUILD=tb_races_full DESC_RACES=full python3 tests/rtl/desc/run.py link_down_hold_at_220
+```
+
+The results on the RTL of commit 0a20078 are listed below.
+
+| Sweep | Points | Result |
+|---|---|---|
+| frame_error_ack_at | 0 to 59, 60 to 380 by 20 | pass |
+| leftover_ack_at | 0 to 59, 60 to 380 by 20 | pass |
+| earlier_ack_lead | 1 to 8 | pass |
+| chain_loop_hold_delay, bad_pointer_hold_delay | 0 to 112 by 8 | pass |
+| frame_error_hold_delay | 5 to 290 by 15 | pass |
+| desc_read_hold_delay | 0 to 112 by 8 | fail at every point |
+| link_down_hold_at | 0 to 620 by 20 | fail from 220 to 320, pass elsewhere |
+| unfit_replay_hold_at | 0 to 224 by 16 | fail at 224, pass elsewhere |
+
+The DESC_READ_ERROR hold fails because a replay changes the fetch groups. The first walk
+fetches descriptors 0 to 7 and then 8 and 9, and the second read fails. The replay of frame 0
+resumes at the first gather and fetches descriptors 1 to 8 in one read, which fails as a
+whole, so the descriptors that the replay needs are unreadable. Nothing more is commanded,
+the transport's timer asks for the same replay again and again, and the queue never stops
+(with the transport unit's retry limit it would stop with RETRY_LIMIT instead of
+DESC_READ_ERROR). Section 6.2 states that the fetch groups do not depend on timing, but
+they depend on the replay point.
+
+```
+desc_read, delay 8: replay requests [(1500, 0), (3000, 0), (4500, 0), ...]
+reads [('0x40', '0x102000200', 256, 1196), ('0x41', '0x102000300', 64, 1209), ('0x40', '0x102000220', 256, 1625), ...]
+queues still running: {2: {'running': 1, ..., 'code': 0, 'generation': 1}}
+```
+
+In link_down_hold_at_220 to 320 the fence itself passes its checks (no write after the link
+down, LINK_DOWN), but the chain started afterwards in generation 2 commands nothing and the
+queue stays RUNNING. The test clears the transport, peer and splitter models of the queue by
+hand at the link down, so the cause may lie in the models; it was not traced. In
+unfit_replay_hold_at_224 the request arrives while the copy of frame 2 from the NAK's replay is
+in the pipeline, so the epoch move drops it. The timer then replays PSN 2 and the copy is
+reported, after which the queue writes the work request's entries but neither the BAD_MAGIC
+entry nor a stop, and stays RUNNING. That cause was not traced either.
+
+Each fault below was planted in a copy of `desc_engine.sv` (with `DESC_RTL_ROOT`) and caught.
+
+| Fault | Caught by |
+|---|---|
+| restore span with a frame error pending taken from the PSNs | frame_error_ack_at_0, _59 |
+| restore never fits | earlier_ack_lead_1, _8, leftover_ack_at_0, _59 |
+| doorbell taken with frames unacknowledged | leftover_ack_at_0, _59 (PENDING already clear at the request) |
+| a restore keeps the descriptor-error hold | chain_loop_hold_delay_64, bad_pointer_hold_delay_64, unfit_replay_hold_at_0 |
+| fence posts no LINK_DOWN code | link_down_hold_at_0, _200 |
+| frame error does not replace a held descriptor error | frame_error_hold_delay_155 (the abort at 5 lands before the hold) |
+| restore bounded by neither 8 frames nor the outstanding count | unfit_replay_hold_at_96 (not at 0) |
 
 ## Interrupt moderation
 
