@@ -252,7 +252,7 @@ rules are listed below.
 Rule                                  Value
 ====================================  ==========================================================
 descriptors per fetch                 1 to 8, 32 to 256 bytes
-fetch boundaries                      never across a 512-byte host boundary or past LAST_PTR
+fetch boundaries                      never across a 256-byte host boundary or past LAST_PTR
 when a queue fetches                  whenever 8 or more of its 16 cache entries are neither
                                       filled nor reserved, while its table has descriptors left
 fetches of one queue in flight        any number, retired in issue order

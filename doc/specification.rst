@@ -639,9 +639,11 @@ that meets the bound of Section 7.4.
 The cache holds 16 descriptors for each of the 16 queues of a port. A queue
 fetches whenever 8 or more of its entries are free and its table has
 descriptors left that are not yet fetched. A fetch reads up to 8 consecutive
-descriptors (256 bytes) and never crosses a 512-byte host boundary or
-LAST_PTR, so the fetch groups do not depend on timing. A failed fetch marks
-every descriptor of the group unreadable. Descriptor fetches use the descriptor pool tags (eight per port)
+descriptors (256 bytes) and never crosses a 256-byte host boundary or
+LAST_PTR. The groups therefore depend neither on timing nor on where a
+replay resumes the walk, and a replay finds a failed group at the same
+descriptor as the first walk. A failed fetch marks every descriptor of the
+group unreadable. Descriptor fetches use the descriptor pool tags (eight per port)
 and land in the cache, never in the ROB.
 
 6.3 Splitting

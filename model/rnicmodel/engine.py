@@ -19,6 +19,7 @@ QUEUES = 16
 WINDOW = 8
 RETRY_LIMIT = 7
 FETCH_DESCRIPTORS = 8
+FETCH_BLOCK = 256
 DESCRIPTOR_TAGS = 8
 ACK_DELAY_FRAMES = 2
 PSN_MASK = 0xFFFFFF
@@ -437,6 +438,9 @@ class PortEngine:
             # A descriptor across a 512-byte boundary is fetched alone, in two reads.
             first = HOST_BLOCK - start % HOST_BLOCK
             return 1, [(start, first), (start + first, DESCRIPTOR_BYTES - first)]
+        # a fetch never crosses a 256-byte boundary, so its groups do not depend on where
+        # the walk resumed
+        room = min(room, (FETCH_BLOCK - start % FETCH_BLOCK) // DESCRIPTOR_BYTES)
         count = min(FETCH_DESCRIPTORS, last_ptr - index + 1, room)
         return count, [(start, DESCRIPTOR_BYTES * count)]
 

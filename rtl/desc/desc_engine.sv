@@ -904,7 +904,9 @@ module desc_engine
     // descriptor i of a 32-byte aligned table sits in 512-byte window position table[8:5] + i
     assign fetch_window    = fetch_table[8:5] + fetch_index[3:0];
     assign fetch_to_last   = {1'b0, fetch_last} - {1'b0, fetch_index} + 8'd1;
-    assign fetch_to_window = 5'd16 - {1'b0, fetch_window};
+    // A fetch ends at a 256-byte boundary, so a replay that resumes inside a group fetches
+    // the same groups as the first walk and finds a failed one at the same descriptor.
+    assign fetch_to_window = 5'd8 - {2'b0, fetch_window[2:0]};
 
     logic [4:0] fetch_bound_window;
     logic [7:0] fetch_bound_last;

@@ -1554,6 +1554,66 @@ async def test_desc_error_after_lost_frame(dut):
     harness.finish()
 
 
+def hold_fault_scenario(seed):
+    """Port 0: a work request of exactly three frames from eight descriptors on each of
+    queues 0 and 1, with PSN 1 lost. On queue 0 the header after it opens the table's second
+    256-byte fetch group, whose read fails. On queue 1 the last gather links back to its
+    own table. Each fault lies at a frame boundary, so it holds its queue until the replay
+    of PSN 1 is acknowledged."""
+    scenario, rng, tables, data = new_scenario("hold_faults", seed, ports=1)
+
+    def segment(length):
+        address = data.take(length + 16, align=512, offset=rng.randrange(512))
+        scenario.memory.fill_pattern(address, length, seed)
+        return address, length
+
+    def request(*lengths):
+        return WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
+                           [segment(length) for length in lengths])
+
+    lengths = [2048] * 5 + [1024] * 2
+    entries = request(*lengths).descriptors(0) + request(700).descriptors(8)
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    build_table(scenario.memory, table, entries)
+    scenario.host = {"error_addresses": {table + 0x200 + 32 * 8 + 8: linkmodel.STATUS_CA}}
+    scenario.context(0)
+    scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+
+    entries = request(*lengths).descriptors(0)
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    entries[-1] = link_descriptor(entries[-1], table, len(entries) - 1)
+    build_table(scenario.memory, table, entries)
+    scenario.context(1)
+    scenario.start(1, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+    scenario.run()
+    scenario.peer = {"drop_psns": {(0, 1): 1, (1, 1): 1}}
+    return scenario
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_hold_desc_read_error_and_chain_loop(dut):
+    """A DESC_READ_ERROR and a CHAIN_LOOP at a frame boundary, each after a lost frame: the
+    replay of PSN 1 resumes inside the first fetch group and must not read the failed group
+    with it, so it is sent and acknowledged, and each queue then writes its entries and
+    stops with its own code, not with RETRY_LIMIT."""
+    seed = 83
+    scenario = hold_fault_scenario(seed)
+    expectation = expect_scenario(scenario, seed)
+    codes_wanted = {0: codes.DESC_READ_ERROR, 1: codes.CHAIN_LOOP}
+    for queue, code in codes_wanted.items():
+        status = expectation.adapter.ports[0].queue_status(queue)
+        assert status["error_code"] == code and status["replays"] == 1, \
+            f"the model run of queue {queue} is not the intended one: {status}"
+    harness, expectation = await replay_test(dut, scenario, seed, gbn_ticks=200)
+    for queue, code in codes_wanted.items():
+        check_replays(harness, 0, queue, starts=[1], copies={1: 2, 2: 2}, once=[0])
+        status = await harness.queue_status(0, queue)
+        if not status["stopped"] or status["error_code"] != code:
+            harness.error(f"queue {queue} should stop with {codes.NAMES[code]} after its replay, "
+                          f"reads {status}")
+    harness.finish()
+
+
 class LateAckPeer(PeerModel):
     """Peer that keeps back every answer of one generation once it has sent a NAK in it.
     The test sends the kept answers itself, late."""

@@ -68,11 +68,11 @@ def write_table(memory, base, descriptors):
 
 
 def fetch_chunk_start(base, first, index):
-    # fetch boundaries follow from FIRST_PTR alone: 8 descriptors, 512-byte windows
+    # fetch boundaries follow from FIRST_PTR alone: up to the next 256-byte boundary
     start = first
     while True:
         address = base + 0x200 + 32 * start
-        length = min(8, 16 - (address >> 5 & 15))
+        length = 8 - (address >> 5 & 7)
         if start <= index < start + length:
             return start, length
         start += length
@@ -266,7 +266,8 @@ class Environment:
         self.stray_replays = {}
         self.stray_sent = []
         self.forget = set()
-        # one data read per segment command, returned in issue order after data_delay
+        # one data read per segment command, returned in issue order after data_delay; a
+        # read marked dropped (its slot emptied by a fence) returns without a report
         self.data_reads = []
         self.data_delay = host_delay[1]
 
@@ -505,7 +506,10 @@ class Environment:
             dut.read_returned_valid.value = 0
             if position < len(self.data_reads):
                 read = self.data_reads[position]
-                if self.cycle >= read["issued"] + self.data_delay:
+                if read.get("dropped"):
+                    read["returned"] = self.cycle
+                    position += 1
+                elif self.cycle >= read["issued"] + self.data_delay:
                     read["returned"] = self.cycle
                     dut.read_returned_valid.value = 1
                     dut.read_returned_queue.value = read["queue"]

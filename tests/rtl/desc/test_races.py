@@ -729,7 +729,8 @@ async def link_down_in_hold(dut, offset):
     assert env.replays, "no replay was requested"
     await env.cycles(offset)
 
-    # link down: the transport drops the queue's frames, the peer forgets the generation
+    # link down: the transport drops the queue's frames, the peer forgets the generation,
+    # and the ROB slots of the reads still out are emptied, so they are never reported
     dut.link_up.value = 0
     dut.link_down.value = 1
     writes_at_down = list(queue_writes(env, q))
@@ -737,6 +738,8 @@ async def link_down_in_hold(dut, offset):
     env.open_frames.pop(q, None)
     env.open_commands.pop(q, None)
     env.forget.add(q)
+    for read in env.data_reads:
+        read["dropped"] = read["returned"] is None
     env.lose.clear()
     await env.cycles(1)
     dut.link_down.value = 0
@@ -841,9 +844,8 @@ SWEEPS = [
     ("leftover_ack_at", leftover_request, [*range(0, 60), *range(60, 400, 20)],
      (0, 40, 59, 380)),
     ("earlier_ack_lead", earlier_ack, range(1, 9), (1, 4, 5, 8)),
-    # a listed miss: the queue never stops, so CI runs none of its points
     ("desc_read_hold_delay", lambda dut, d: fault_hold(dut, "desc_read", d),
-     range(0, 120, 8), ()),
+     range(0, 120, 8), (0, 64)),
     ("chain_loop_hold_delay", lambda dut, d: fault_hold(dut, "chain_loop", d),
      range(0, 120, 8), (0, 64)),
     ("bad_pointer_hold_delay", lambda dut, d: fault_hold(dut, "bad_pointer", d),
@@ -877,11 +879,11 @@ del _name, _runner, _full, _sample, _point
 # Each sweep must have points on both sides: the late ACK before or after the first copy
 # of PSN 2 reaches the wire, the earlier ACK's reports waiting at the request or not, the
 # replay asked for before or after the walk reaches the fault, and the error entry
-# written before the link down or not. The DESC_READ_ERROR sweep is left out because
-# its queue never stops.
+# written before the link down or not.
 SIDES = {"frame_error_ack_at": lambda p: p[1] is None or p[0] < p[1],
          "leftover_ack_at": lambda p: p[1] is None or p[0] < p[1],
          "earlier_ack_lead": lambda p: p[0],
+         "desc_read_hold_delay": lambda p: p[0],
          "chain_loop_hold_delay": lambda p: p[0],
          "bad_pointer_hold_delay": lambda p: p[0],
          "link_down_hold_at": lambda p: not p[0]}
