@@ -422,6 +422,12 @@ queue error inside a frame                     the frame is held until the earli
                                                acknowledged, then closed with a one-byte request for the
                                                first byte of its last segment and dropped by the replay
                                                epoch; earlier frames are sent (Section 3.3)
+link down while a queue error waits for the    the queue is fenced as a running one and reads STOPPED
+earlier frames                                 with LINK_DOWN; neither the held error entry nor an
+                                               unwritten entry of an earlier work request is written
+replay request during that wait                ends the wait when it restores the queue, and the
+                                               replayed walk finds the error again; one that fails the
+                                               bound only moves the replay epoch and the wait goes on
 register packet during or just after a core    not taken while the core is in reset, nor for the 1,024
 reset                                          cycles after it in which the register RAM is cleared
 =============================================  ===========================================================

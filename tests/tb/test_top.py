@@ -1614,6 +1614,131 @@ async def test_hold_desc_read_error_and_chain_loop(dut):
     harness.finish()
 
 
+def hold_error_scenario(seed):
+    """Port 0, PSN 1 lost on both queues. Queue 0: a work request of three frames whose
+    last gather links to a misaligned table. Queue 1: the same work request with a read
+    error in its third frame, then a header with a bad magic, so the frame error comes
+    while the descriptor error holds the queue."""
+    scenario, rng, tables, data = new_scenario("hold_errors", seed, ports=1)
+
+    def segment(length):
+        address = data.take(length + 16, align=512, offset=rng.randrange(512))
+        scenario.memory.fill_pattern(address, length, seed)
+        return address, length
+
+    def request(*lengths):
+        return WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
+                           [segment(length) for length in lengths])
+
+    entries = request(6144, 6144).descriptors(0)
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    entries[-1] = link_descriptor(entries[-1], table + 0x10, 0)
+    build_table(scenario.memory, table, entries)
+    scenario.context(0)
+    scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+
+    failing = request(6144, 6144)
+    entries = failing.descriptors(0) + request(700).descriptors(3)
+    entries[3] = replace(entries[3], magic=0xAD4C)
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    build_table(scenario.memory, table, entries)
+    address, length = failing.segments[1]
+    scenario.host = {"error_addresses": {address + length - 100: linkmodel.STATUS_CA}}
+    scenario.context(1)
+    scenario.start(1, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+    scenario.run()
+    scenario.peer = {"drop_psns": {(0, 1): 1, (1, 1): 1}}
+    return scenario
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_hold_bad_pointer_and_frame_error(dut):
+    """A BAD_POINTER at a frame boundary after a lost frame stops its queue with its own code
+    once the replay is acknowledged. A read error in the last frame before a held BAD_MAGIC
+    is the earlier fault: the timer replays the lost frame, and the queue stops with
+    READ_ERROR at the work request's header and no DONE entry."""
+    seed = 84
+    scenario = hold_error_scenario(seed)
+    expectation = expect_scenario(scenario, seed)
+    codes_wanted = {0: codes.BAD_POINTER, 1: codes.READ_ERROR}
+    for queue, code in codes_wanted.items():
+        status = expectation.adapter.ports[0].queue_status(queue)
+        assert status["error_code"] == code and status["replays"] == 1, \
+            f"the model run of queue {queue} is not the intended one: {status}"
+    harness, expectation = await replay_test(dut, scenario, seed, gbn_ticks=200)
+    check_replays(harness, 0, 0, starts=[1], copies={1: 2, 2: 2}, once=[0])
+    check_replays(harness, 0, 1, starts=[1], copies={1: 2}, once=[0])
+    for queue, code in codes_wanted.items():
+        status = await harness.queue_status(0, queue)
+        if not status["stopped"] or status["error_code"] != code:
+            harness.error(f"queue {queue} should stop with {codes.NAMES[code]} after its replay, "
+                          f"reads {status}")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_hold_link_down(dut):
+    """A link down while a BAD_MAGIC after a work request of three frames holds its queue,
+    the ACKs of those frames being held back by the peer. The queue is fenced as a running
+    one: it reads STOPPED with LINK_DOWN, and neither the work request's entries nor the
+    BAD_MAGIC entry are ever written (Spec. 8.1, 8.2)."""
+    seed = 85
+    scenario, rng, tables, data = new_scenario("hold_link_down", seed, ports=1)
+
+    def segment(length):
+        address = data.take(length + 16, align=512, offset=rng.randrange(512))
+        scenario.memory.fill_pattern(address, length, seed)
+        return address, length
+
+    request = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
+                          [segment(6144), segment(6144)])
+    entries = request.descriptors(0)
+    entries.append(replace(request.descriptors(3)[0], magic=0xAD4C))
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    build_table(scenario.memory, table, entries)
+    scenario.context(0)
+    scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+    scenario.run()
+    partial = expect_scenario(scenario, seed)
+    assert partial.adapter.ports[0].queue_status(0)["error_code"] == codes.BAD_MAGIC
+
+    harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=800, seed=seed))
+    monitor = harness.monitors[0]
+    monitor.peer = HeldAcks(0)
+    harness.expect_frames(partial, optional=True)
+    await harness.run_scenario(scenario, partial,
+                               steps=[step for step in scenario.steps if step["op"] != "run"])
+    deadline = now_ns() + 1_000_000
+    while sum(1 for frame in monitor.frames
+              if frame_key(frame.data) and frame_key(frame.data)[0] == 0) < 3:
+        assert now_ns() < deadline, "the three frames were not sent"
+        await Timer(1000, "ns")
+    await Timer(20_000, "ns")
+    held = await harness.queue_status(0, 0)
+    if not held["running"] or held["stopped"]:
+        harness.error(f"queue 0 is not held before the link down: {held}")
+
+    downs = harness.driver.link_downs
+    await harness.driver.alert(3000)
+    deadline = now_ns() + 3_000_000
+    while harness.driver.link_downs == downs:
+        assert now_ns() < deadline, "the link did not go down"
+        await Timer(1000, "ns")
+    await harness.driver.wait_up()
+    await Timer(50_000, "ns")
+
+    status = await harness.queue_status(0, 0)
+    if status["running"] or not status["stopped"] or status["error_code"] != codes.LINK_DOWN:
+        harness.error(f"queue 0 after the link down reads {status}, expected STOPPED with "
+                      f"LINK_DOWN")
+    written = [(hex(write.address), hex(write.value)) for write in harness.driver.writes
+               if table <= write.address < table + 0x200 or
+               write.address == interrupt_address(0, 0)]
+    if written:
+        harness.error(f"status written for the held queue: {written}")
+    harness.finish()
+
+
 class LateAckPeer(PeerModel):
     """Peer that keeps back every answer of one generation once it has sent a NAK in it.
     The test sends the kept answers itself, late."""
