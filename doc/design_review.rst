@@ -447,8 +447,10 @@ tested at the descriptor unit's ports with a sweep of cycle offsets each
 (``tests/rtl/desc`` ``test_races``). The restore with a frame error pending,
 a request left over from a chain whose doorbell is then taken, an earlier
 ACK whose reports still wait in the FIFO, and a CHAIN_LOOP, BAD_POINTER or
-frame error during a hold gave the outcome of Spec. 7.5 and 8.2 at every
-offset. Where the specification was silent, Spec. 7.5 and 8.2 now state the
+frame error or link down during a hold gave the outcome of Spec. 7.5 and
+8.2 at every offset. The holds also have top-level tests
+(``test_hold_desc_read_error_and_chain_loop``,
+``test_hold_bad_pointer_and_frame_error`` and ``test_hold_link_down``). Where the specification was silent, Spec. 7.5 and 8.2 now state the
 outcome (an earlier ACK's reports, a request that fails the bound during a
 hold, a link down during a hold). The faults found are listed below.
 
@@ -463,17 +465,11 @@ hold, a link down during a hold). The faults found are listed below.
      - Test or run
    * - H1
      - serious
-     - A DESC_READ_ERROR at descriptor 8, the first of the second fetch group, holds the queue after a work request of three frames, and frame 0 is lost. The replay resumes at the first gather and fetches descriptors 1 to 8 in one read, which fails as a whole, so the descriptors of the replay are unreadable. Nothing is commanded again, the timer replays PSN 0 without end, and on the transport unit the queue would stop with RETRY_LIMIT instead of DESC_READ_ERROR. The fetch groups of Spec. 6.2 depend on the replay point.
-     - None yet. Fetch groups aligned to 256-byte host boundaries would be the same from any start, but the reference walk of the bench and the reference model must follow, and the engine is being restructured.
-     - ``desc_read_hold_delay_0`` to ``_112`` (fail at every point, release sweep only).
+     - A DESC_READ_ERROR at descriptor 8, the first of the table's second fetch group, holds the queue after a work request of three frames, and frame 0 is lost. The replay resumes at the first gather and fetched descriptors 1 to 8 in one read, which failed as a whole, so the descriptors of the replay were unreadable. Nothing was commanded again. The bench's timer replayed PSN 0 without end, and at the top level, where the transport unit holds its timer while a replay is unsent, the queue stayed RUNNING with only PSNs 0 to 2 ever sent. The fetch groups of Spec. 6.2 depended on the replay point.
+     - A fetch ends at a 256-byte host boundary instead of a 512-byte one (``fetch_to_window`` in the descriptor engine), so the groups are the same from any start and the replay finds the failed group at the same descriptor (Spec. 6.2). The bench's reference walk and the reference model fetch the same way.
+     - ``tests/rtl/desc`` ``desc_read_hold_delay_0`` to ``_112`` (all 15 fail on 9ffb1c3, all pass after the fix). Top-level ``test_hold_desc_read_error_and_chain_loop`` (fails on 9ffb1c3 with queue 0 still busy after 3 ms, passes on 96c1951).
    * - H2
-     - moderate
-     - A replay request that fails the bound arrives during a BAD_MAGIC hold while the copy of frame 2 from the NAK's replay is in the pipeline, so its epoch move drops the copy. The timer replays PSN 2 and the copy is reported, then the queue writes the work request's entries but never the BAD_MAGIC entry and stays RUNNING.
-     - None yet, the cause was not traced.
-     - ``unfit_replay_hold_at_224`` (fail, the other 14 points pass).
-   * - H3
-     - moderate
-     - A link down 220 to 320 cycles after the replay request of a BAD_MAGIC hold fences the queue correctly (no write after the link down, LINK_DOWN), but the chain started afterwards in generation 2 commands nothing and the queue stays RUNNING. The bench clears its own transport and splitter models at the link down, so the fault may lie in the bench.
-     - None yet, the cause was not traced.
-     - ``link_down_hold_at_220`` to ``_320`` (fail, the other 26 points pass).
-
+     - minor
+     - During a BAD_MAGIC hold a replay request that fails the bound arrives while the copy of frame 1 from the NAK's replay is in the pipeline. Its epoch move drops that copy, but the restore goes on with the copy of frame 2 in the new epoch, which the transport then numbers PSN 1. The peer takes the wrong frame as PSN 1, and the queue writes the work request's entries but never the BAD_MAGIC entry and stays RUNNING. The transport unit rewinds to its oldest unacknowledged PSN at every request it makes, and such a request always fits, so the case needs a request that the transport unit does not send while frames are unacknowledged.
+     - None. The rule that a request failing the bound only moves the epoch is safe only while the queue has nothing in the pipeline, which holds for every request the transport unit can make.
+     - ``tests/rtl/desc`` ``unfit_replay_hold_at_224`` (fails, a listed miss, release sweep only). The other 14 points pass.

@@ -138,8 +138,7 @@ not yet built, with its reason.
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds done status longer; the top-level check of early status is weak (in the passing run the entries came 36 µs after the last read) |
 | Pending doorbell | taken only once every frame of the queue is acknowledged (Section 8.4), which costs throughput at chain boundaries when STARTs are queued; not measured |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
-| Descriptor-read error during a hold | a DESC_READ_ERROR hold whose replay fetches a different group never stops the queue (review H1, `desc_read_hold_delay_*` fail); the sweep runs only in `make release`, whose `desc-races` step therefore fails |
-| Replay and hold races | `unfit_replay_hold_at_224` (review H2) and `link_down_hold_at_220` to `_320` (review H3) fail in the release sweep, causes not traced; the races of the replay restore and of the hold are tested at the descriptor unit only, and no top-level test of them was written |
+| Replay and hold races | `unfit_replay_hold_at_224` fails in the release sweep (`make release`, step `desc-races`): a replay request that fails the bound while a replayed copy is in the pipeline drops that copy and shifts the PSNs of the next ones (review H2); the transport unit sends no such request while frames are unacknowledged. The restore races and the unfit request are tested at the descriptor unit only, because the top-level bench cannot place an ACK or a request at a chosen cycle against the restore; the holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
 | Weighted round-robin | in the weights rate run the first one or two rounds after the STARTs end short; the order is judged from the first whole round, and the cause was not traced; weights other than 1, 2, 4 and 8 at rate, and a weight change inside a turn, are not tested |
 | Descriptor bench | it gives the register bus and the port the same `link_down`, where the top level gives the port its own a cycle later |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |

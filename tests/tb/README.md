@@ -136,6 +136,9 @@ started.
 | `test_train_late_framing` | the bridge model holds its frame lane low for 30 µs after every release of link_reset_n; the link must come up within 1.5 ms, carry one message per port and stay up (X1, failed before the wait was extended, passes on commit 534075c) |
 | `test_train_after_scan_cut` | the forwarded clock stops for 6 µs inside the first frame lane scan, with the eye closed 200 ps each side and the frame lane 0.5 UI late; the next attempt must train, so link_reset_n is released twice and the last cause is 0x1, and the link then carries one message per port without a CRC error (X5) |
 | `test_protocol_unallocated_slot`, `test_protocol_slot_overfill`, `test_protocol_bad_header` | one extra CPL of the current epoch: to slot 63 of a port that has issued 16 data reads or fewer, sent while completions flow on every port and before any frame is whole (here after 10 reads); a piece covering a whole 512-byte request right after the first, shorter piece of that request, so the byte count of the slot goes above the request length; a length field of 520 with a word count that matches it. The last two are sent once every port has sent a frame. Each must take the link down once, LINK_DOWNS +1 with cause 0x8, every queue still running must read STOPPED with LINK_DOWN, and after the retrain and new STARTs every frame must match the model byte for byte. With the link input `protocol_error` tied low in a copy of `rnic_top.sv`, the first fails because the link never goes down and the other two because a completion timeout takes it down with cause 0x9 |
+| `test_hold_desc_read_error_and_chain_loop` | queue 0: a work request of three frames from eight descriptors, then a header opening the table's second 256-byte fetch group, whose read fails; queue 1: the same work request with its last gather linking back to its own table. PSN 1 of each is lost. The NAK's replay must be sent and acknowledged, then each queue writes its entries and stops with DESC_READ_ERROR or CHAIN_LOOP. On 9ffb1c3, before fetches ended at 256-byte boundaries, queue 0 never sent PSN 1 again and was still busy after 3 ms (review H1) |
+| `test_hold_bad_pointer_and_frame_error` | queue 0: a work request of three frames whose last gather links to a misaligned table; queue 1: the same with a read error in its third frame and a header with a bad magic after it. PSN 1 of each is lost. Queue 0 must stop with BAD_POINTER after the replay, and queue 1 with READ_ERROR at the work request's header and no DONE entry, the frame error replacing the held BAD_MAGIC |
+| `test_hold_link_down` | a BAD_MAGIC after a work request of three frames whose ACKs the peer holds back, so the queue waits for them; a bridge alert then takes the link down. The queue must read STOPPED with LINK_DOWN, and no status entry or interrupt of it may be written |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_one_queue_per_port` | the same with one queue of 128 messages per port, over nine linked tables (R8) |

@@ -283,9 +283,9 @@ go-back-N transport of `desc_models.py`, whose timer and NAK serve the lost fram
 | frame_error_hold_delay_N | BAD_MAGIC after the work request, frame 1 lost, frame 2 aborted N cycles after its command | the abort replaces BAD_MAGIC: frame 1 replayed by the timer, no DONE entry, READ_ERROR at the header, STOPPED with READ_ERROR |
 | link_down_hold_at_N | BAD_MAGIC hold, link down N cycles after the replay request | the writes are the start of the full sequence and none follow the link down, STOPPED with BAD_MAGIC if its entry was written and with LINK_DOWN otherwise, then a new chain runs in generation 2 |
 | unfit_replay_hold_at_N | BAD_MAGIC hold, and N cycles after the last command of the work request a request for PSN 0xFFFFFA, whose span of 9 frames fails the bound | only the epoch moves, the hold stays, the lost frame is still replayed and the queue stops with BAD_MAGIC |
-| sweeps_cross_the_race | runs last | each sweep reached both sides of its race in the session (the DESC_READ_ERROR sweep excepted) |
+| sweeps_cross_the_race | runs last | each sweep but the frame-error and unfit-request holds reached both sides of its race in the session |
 
-CI (`make -C tests/rtl desc`) runs a sample of 24 tests, about 30 s. `make -C tests/rtl
+CI (`make -C tests/rtl desc`) runs a sample of 26 tests, about 30 s. `make -C tests/rtl
 desc-races`, a step of `make release`, runs every point (275 tests). With `DESC_RACES=full`
 the runner takes the full sweep:
 
@@ -294,27 +294,27 @@ DESC_TESTS=test_races DESC_BUILD=tb_races python3 tests/rtl/desc/run.py
 DESC_TESTS=test_races DESC_BUILD=tb_races_full DESC_RACES=full python3 tests/rtl/desc/run.py link_down_hold_at_220
 ```
 
-The results on the RTL of commit 0a20078 are listed below.
+The results are listed below, on the RTL of commit 9ffb1c3 and with the fetch fix of review
+H1. The full sweeps before the fix were run with the link-down sweep to 380 cycles and the
+ACK sweeps to 59 cycles, and the points added later were run on their own.
 
-| Sweep | Points | Result |
-|---|---|---|
-| frame_error_ack_at | 0 to 59, 60 to 380 by 20 | pass |
-| leftover_ack_at | 0 to 59, 60 to 380 by 20 | pass |
-| earlier_ack_lead | 1 to 8 | pass |
-| chain_loop_hold_delay, bad_pointer_hold_delay | 0 to 112 by 8 | pass |
-| frame_error_hold_delay | 5 to 290 by 15 | pass |
-| desc_read_hold_delay | 0 to 112 by 8 | fail at every point |
-| link_down_hold_at | 0 to 620 by 20 | fail from 220 to 320, pass elsewhere |
-| unfit_replay_hold_at | 0 to 224 by 16 | fail at 224, pass elsewhere |
+| Sweep | Points | 9ffb1c3 | With the fix |
+|---|---|---|---|
+| frame_error_ack_at | 0 to 59, 60 to 380 by 20 | pass | pass in CI sample |
+| leftover_ack_at | 0 to 59, 60 to 380 by 20 | pass | pass in CI sample |
+| earlier_ack_lead | 1 to 8 | pass | pass in CI sample |
+| desc_read_hold_delay | 0 to 112 by 8 | fail at every point | pass |
+| chain_loop_hold_delay, bad_pointer_hold_delay | 0 to 112 by 8 | pass | pass in CI sample |
+| frame_error_hold_delay | 5 to 290 by 15 | pass | pass in CI sample |
+| link_down_hold_at | 0 to 620 by 20 | pass once the bench drops the reads of the fenced slots | pass in CI sample |
+| unfit_replay_hold_at | 0 to 224 by 16 | fail at 224, pass elsewhere | not rerun |
 
-The DESC_READ_ERROR hold fails because a replay changes the fetch groups. The first walk
-fetches descriptors 0 to 7 and then 8 and 9, and the second read fails. The replay of frame 0
-resumes at the first gather and fetches descriptors 1 to 8 in one read, which fails as a
-whole, so the descriptors that the replay needs are unreadable. Nothing more is commanded,
-the transport's timer asks for the same replay again and again, and the queue never stops
-(with the transport unit's retry limit it would stop with RETRY_LIMIT instead of
-DESC_READ_ERROR). Section 6.2 states that the fetch groups do not depend on timing, but
-they depend on the replay point.
+Before the fix the DESC_READ_ERROR hold failed because a replay changed the fetch groups.
+The first walk fetched descriptors 0 to 7 and then 8 and 9, and the second read failed. The
+replay of frame 0 resumed at the first gather and fetched descriptors 1 to 8 in one read,
+which failed as a whole, so the descriptors that the replay needed were unreadable. Nothing
+more was commanded, the transport's timer asked for the same replay again and again, and the
+queue never stopped.
 
 ```
 desc_read, delay 8: replay requests [(1500, 0), (3000, 0), (4500, 0), ...]
@@ -322,14 +322,20 @@ reads [('0x40', '0x102000200', 256, 1196), ('0x41', '0x102000300', 64, 1209), ('
 queues still running: {2: {'running': 1, ..., 'code': 0, 'generation': 1}}
 ```
 
-In link_down_hold_at_220 to 320 the fence itself passes its checks (no write after the link
-down, LINK_DOWN), but the chain started afterwards in generation 2 commands nothing and the
-queue stays RUNNING. The test clears the transport, peer and splitter models of the queue by
-hand at the link down, so the cause may lie in the models; it was not traced. In
-unfit_replay_hold_at_224 the request arrives while the copy of frame 2 from the NAK's replay is
-in the pipeline, so the epoch move drops it. The timer then replays PSN 2 and the copy is
-reported, after which the queue writes the work request's entries but neither the BAD_MAGIC
-entry nor a stop, and stays RUNNING. That cause was not traced either.
+A fetch now ends at a 256-byte boundary (Spec. 6.2), so the replay fetches descriptors 1 to 7
+and then 8 and 9 again, finds the failed group at descriptor 8, and the queue stops with
+DESC_READ_ERROR there. `fetch_chunk_start` in `desc_models.py` follows the same rule.
+
+In the first run of link_down_hold_at_220 to 320 the chain started after the fence in
+generation 2 wrote no status and stayed RUNNING. Reads issued before the link down were still
+reported as returned by the bench after the fence had emptied the unit's counts, which a port
+never does, because the fence empties the ROB slots. The test now marks those reads dropped.
+
+In unfit_replay_hold_at_224 the request arrives while the copy of frame 1 from the NAK's
+replay is in the pipeline, so the epoch move drops it, while the copy of frame 2 follows in
+the new epoch and the transport numbers it PSN 1. The queue then never writes the BAD_MAGIC
+entry (review H2). The transport unit sends no such request while frames are unacknowledged,
+so the point stays as a listed miss.
 
 Each fault below was planted in a copy of `desc_engine.sv` (with `DESC_RTL_ROOT`) and caught.
 
