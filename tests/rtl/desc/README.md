@@ -295,19 +295,21 @@ DESC_TESTS=test_races DESC_BUILD=tb_races_full DESC_RACES=full python3 tests/rtl
 ```
 
 The results are listed below, on the RTL of commit 9ffb1c3 and with the fetch fix of review
-H1. The full sweeps before the fix were run with the link-down sweep to 380 cycles and the
-ACK sweeps to 59 cycles, and the points added later were run on their own.
+H1 (commit 96c1951). The full sweep before the fix was run with the link-down sweep to 380
+cycles and the ACK sweeps to 59 cycles, and the points added later were run on their own.
+After the fix `make -C tests/rtl desc-races` reports `274 passed, 1 failed` in 4 min 53 s,
+and `make -C tests/rtl desc` passes in 4 min 10 s with the sample of 26.
 
 | Sweep | Points | 9ffb1c3 | With the fix |
 |---|---|---|---|
-| frame_error_ack_at | 0 to 59, 60 to 380 by 20 | pass | pass in CI sample |
-| leftover_ack_at | 0 to 59, 60 to 380 by 20 | pass | pass in CI sample |
-| earlier_ack_lead | 1 to 8 | pass | pass in CI sample |
+| frame_error_ack_at | 0 to 59, 60 to 380 by 20 | pass | pass |
+| leftover_ack_at | 0 to 59, 60 to 380 by 20 | pass | pass |
+| earlier_ack_lead | 1 to 8 | pass | pass |
 | desc_read_hold_delay | 0 to 112 by 8 | fail at every point | pass |
-| chain_loop_hold_delay, bad_pointer_hold_delay | 0 to 112 by 8 | pass | pass in CI sample |
-| frame_error_hold_delay | 5 to 290 by 15 | pass | pass in CI sample |
-| link_down_hold_at | 0 to 620 by 20 | pass once the bench drops the reads of the fenced slots | pass in CI sample |
-| unfit_replay_hold_at | 0 to 224 by 16 | fail at 224, pass elsewhere | not rerun |
+| chain_loop_hold_delay, bad_pointer_hold_delay | 0 to 112 by 8 | pass | pass |
+| frame_error_hold_delay | 5 to 290 by 15 | pass | pass |
+| link_down_hold_at | 0 to 620 by 20 | pass once the bench drops the reads of the fenced slots | pass |
+| unfit_replay_hold_at | 0 to 224 by 16 | fail at 224, pass elsewhere | fail at 224, pass elsewhere |
 
 Before the fix the DESC_READ_ERROR hold failed because a replay changed the fetch groups.
 The first walk fetched descriptors 0 to 7 and then 8 and 9, and the second read failed. The

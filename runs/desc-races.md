@@ -1,0 +1,66 @@
+# Descriptor unit race sweeps
+
+## What was run
+
+`tests/rtl/desc/test_races.py` was run on the descriptor bench (`tb_desc`, Icarus) on commit
+9ffb1c3, the release RTL with the new tests, and again after the fetch fix of commit 96c1951.
+It sweeps the replay restore with a frame error pending, a request left over from a chain
+whose doorbell is then taken, and an earlier ACK whose reports still wait in the report FIFO,
+and the descriptor-error hold with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error, a
+link down and a request that fails the restore bound. Every check is made at the unit's ports.
+Three top-level tests of the holds were run in Verilator, on 9ffb1c3 and on 96c1951.
+
+## DESC_READ_ERROR during a hold
+
+On 9ffb1c3 every point of `desc_read_hold_delay` failed the same way. The header after a work
+request of three frames opens the table's second fetch group (descriptors 8 and 9), and that
+read fails, so the queue holds at descriptor 8 while frame 0 is replayed. The replay resumes
+at the first gather, and its fetch ran from descriptor 1 to descriptor 8 because a fetch then
+ended only at a 512-byte boundary. That read failed as a whole, the descriptors of the replay
+were unreadable, and nothing was commanded again.
+
+```
+desc_read, delay 8: replay requests [(1500, 0), (3000, 0), (4500, 0), ...]
+reads [('0x40', '0x102000200', 256, 1196), ('0x41', '0x102000300', 64, 1209), ('0x40', '0x102000220', 256, 1625), ...]
+queues still running: {2: {'running': 1, ..., 'code': 0, 'generation': 1}}
+```
+
+At the top level the transport unit holds the timer of an unsent replay, so queue 0 of
+`test_hold_desc_read_error_and_chain_loop` sent PSNs 0 to 2 once and stayed RUNNING.
+
+```
+port 0 source queue 0: PSNs on the wire [0, 1, 2], delivered [0]
+AssertionError: queues still busy after 3000000 ns: [(0, 0, {'running': True, ..., 'error_code': 0, 'generation': 1})]
+```
+
+The fix ends every descriptor fetch at a 256-byte host boundary (`fetch_to_window` in
+`desc_engine.sv`, Spec. 6.2), so the groups are the same from any start. The bench's reference
+walk and the reference model's fetch follow the same rule.
+
+| Run | 9ffb1c3 | 96c1951 |
+|---|---|---|
+| `desc_read_hold_delay`, 15 points | 15 fail | 15 pass |
+| `test_hold_desc_read_error_and_chain_loop` | fail (queue 0 busy after 3 ms) | pass, 32 s |
+| `make -C tests/rtl desc-races`, 275 tests | | 274 pass, 1 fail, 4 min 53 s |
+| `make -C tests/rtl desc` with the sample of 26 | | pass, 4 min 10 s |
+| `test_hold_bad_pointer_and_frame_error`, `test_hold_link_down` | | pass, 43 s each |
+| nine earlier top-level tests of descriptors and replays | | pass |
+| reference-model and script unit tests | | 2,437 pass |
+
+## Other failures
+
+`link_down_hold_at_220` to `_320` first failed after the fence, with the restarted chain
+never writing its status. The bench still reported reads of the fenced queue as returned
+after the fence had emptied the unit's counts, which a port never does. With those reads
+marked dropped all 32 points pass.
+
+`unfit_replay_hold_at_224` still fails (review H2). The request arrives while the copy of
+frame 1 from the NAK's replay is in the pipeline, its epoch move drops that copy, and the copy
+of frame 2 follows in the new epoch and is numbered PSN 1. The transport unit sends no such
+request while frames are unacknowledged, so it stays a listed miss.
+
+## Not run
+
+The rate runs, synthesis, place and route and the full top-level list were not run on
+96c1951. A fetch that starts inside a 256-byte block now reads fewer descriptors, which adds
+descriptor reads, and its effect on the rates was not measured.
