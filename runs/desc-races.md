@@ -47,6 +47,15 @@ walk and the reference model's fetch follow the same rule.
 | nine earlier top-level tests of descriptors and replays | | pass |
 | reference-model and script unit tests | | 2,437 pass |
 
+## Planted faults
+
+Seven faults planted in copies of `desc_engine.sv` were each caught by the bench (listed in
+`tests/rtl/desc/README.md`). Two of them were also built into the top level and caught there:
+with a frame error no longer replacing a held descriptor error,
+`test_hold_bad_pointer_and_frame_error` fails with queue 1 still busy after 3 ms, and with no
+LINK_DOWN code written at a fence, `test_hold_link_down` reads the queue STOPPED with code
+0x01 instead of 0x0B.
+
 ## Other failures
 
 `link_down_hold_at_220` to `_320` first failed after the fence, with the restarted chain
