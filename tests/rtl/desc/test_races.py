@@ -258,8 +258,8 @@ def placement(env, kind):
     return cycles[0] - env.replay_at if cycles else None
 
 
-def wire_problems(sender, expected_tail):
-    """Every PSN carries its own frame, and the PSNs sent after the request are as given."""
+def wire_problems(sender):
+    """Every PSN on the wire carries its own frame."""
     problems = []
     wrong = [(psn, sender.reference.index(frame["commands"])
               if frame["commands"] in sender.reference else None)
@@ -352,7 +352,7 @@ async def frame_error_restore(dut, offset):
                         f" exp {flat(reference[2:FAILED_FRAME])}")
 
     # wire and peer: frames 0 to 6 once each in order, no frame at or past the abort
-    problems += wire_problems(sender, None)
+    problems += wire_problems(sender)
     if [f["commands"] for f in sender.received] != reference[:FAILED_FRAME]:
         problems.append(f"peer received frames "
                         f"{[sender.reference.index(f['commands']) for f in sender.received]}")
@@ -437,7 +437,7 @@ async def leftover_request(dut, offset):
                         f"optionally after chain A's frames 2 and 3")
 
     # wire and peer: PSNs 0 to 6 in order, each carrying its own frame
-    problems += wire_problems(sender, None)
+    problems += wire_problems(sender)
     received = [reference.index(f["commands"]) if f["commands"] in reference else None
                 for f in sender.received]
     if received != list(range(7)):
@@ -511,7 +511,7 @@ async def earlier_ack(dut, lead):
     want = flat(reference[4:])
     if got[:commanded] != walk["commands"][:commanded] or got[commanded:] != want:
         problems.append(f"commands after the request\n got {got[commanded:]}\n exp {want}")
-    problems += wire_problems(sender, None)
+    problems += wire_problems(sender)
     # the peer holds frames 4 to 9 already, so its answer to the first copy retires them
     psns = [psn for _, psn, _, _ in sender.wire][10:]
     copies = len(psns) - 2
