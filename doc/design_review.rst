@@ -448,3 +448,38 @@ The faults that were found are listed in the following table.
      - Spec. 4.2 says the frame lane's tap shrinks the lead allowed for a data lane and grows its lag by as much. The data lane's own tap of up to 1.9 UI acts the other way, so the lag allowed at the pins can shrink to 6.1 UI and the lead to 5.1 UI. Both remain far above the ±0.18 UI of skew in Spec. 12.1.
      - Spec. 4.2 corrected to give both taps.
      - Arithmetic only. No test was written, and the eye tests cover skews inside the range.
+
+6 Replay and hold races
+=======================
+
+The races of the replay restore and of the descriptor-error hold were
+tested at the descriptor unit's ports with a sweep of cycle offsets each
+(``tests/rtl/desc`` ``test_races``). The restore with a frame error pending,
+a request left over from a chain whose doorbell is then taken, an earlier
+ACK whose reports still wait in the FIFO, and a CHAIN_LOOP, BAD_POINTER or
+frame error or link down during a hold gave the outcome of Spec. 7.5 and
+8.2 at every offset. The holds also have top-level tests
+(``test_hold_desc_read_error_and_chain_loop``,
+``test_hold_bad_pointer_and_frame_error`` and ``test_hold_link_down``). Where the specification was silent, Spec. 7.5 and 8.2 now state the
+outcome (an earlier ACK's reports, a request that fails the bound during a
+hold, a link down during a hold). The faults found are listed below.
+
+.. list-table:: Race findings
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - H1
+     - serious
+     - A DESC_READ_ERROR at descriptor 8, the first of the table's second fetch group, holds the queue after a work request of three frames, and frame 0 is lost. The replay resumes at the first gather and fetched descriptors 1 to 8 in one read, which failed as a whole, so the descriptors of the replay were unreadable. Nothing was commanded again. The bench's timer replayed PSN 0 without end, and at the top level, where the transport unit holds its timer while a replay is unsent, the queue stayed RUNNING with only PSNs 0 to 2 ever sent. The fetch groups of Spec. 6.2 depended on the replay point.
+     - A fetch ends at a 256-byte host boundary instead of a 512-byte one (``fetch_to_window`` in the descriptor engine), so the groups are the same from any start and the replay finds the failed group at the same descriptor (Spec. 6.2). The bench's reference walk and the reference model fetch the same way.
+     - ``tests/rtl/desc`` ``desc_read_hold_delay_0`` to ``_112`` (all 15 fail on 9ffb1c3, all pass after the fix). Top-level ``test_hold_desc_read_error_and_chain_loop`` (fails on 9ffb1c3 with queue 0 still busy after 3 ms, passes on 96c1951).
+   * - H2
+     - minor
+     - During a BAD_MAGIC hold a replay request that fails the bound arrives while the copy of frame 1 from the NAK's replay is in the pipeline. Its epoch move drops that copy, but the restore goes on with the copy of frame 2 in the new epoch, which the transport then numbers PSN 1. The peer takes the wrong frame as PSN 1, and the queue writes the work request's entries but never the BAD_MAGIC entry and stays RUNNING. The transport unit rewinds to its oldest unacknowledged PSN at every request it makes, and such a request always fits, so the case needs a request that the transport unit does not send while frames are unacknowledged.
+     - None. The rule that a request failing the bound only moves the epoch is safe only while the queue has nothing in the pipeline, which holds for every request the transport unit can make.
+     - ``tests/rtl/desc`` ``unfit_replay_hold_at_224`` (fails, a listed miss, release sweep only). The other 14 points pass.
