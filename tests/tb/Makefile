@@ -56,7 +56,16 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
                test_fence_window_recovers test_fence_counts_once test_fence_no_stale_word \
                test_read_window_bound test_train_late_framing \
                test_train_after_scan_cut test_protocol_unallocated_slot \
-               test_protocol_slot_overfill test_protocol_bad_header
+               test_protocol_slot_overfill test_protocol_bad_header \
+               test_eye_budget_pins_frame_0_3_ui_seed_1 test_eye_budget_pins_frame_0_3_ui_seed_2 test_eye_budget_pins_frame_0_3_ui_seed_3 \
+               test_eye_budget_pins_frame_0_5_ui_seed_1 test_eye_budget_pins_frame_0_5_ui_seed_2 test_eye_budget_pins_frame_0_5_ui_seed_3 \
+               test_eye_budget_pins_frame_0_7_ui_seed_1 test_eye_budget_pins_frame_0_7_ui_seed_2 test_eye_budget_pins_frame_0_7_ui_seed_3 \
+               test_eye_budget_pins_edge_aligned_seed_1 test_eye_budget_pins_edge_aligned_seed_2 test_eye_budget_pins_edge_aligned_seed_3 \
+               test_eye_budget_sampling_frame_0_3_ui_seed_1 test_eye_budget_sampling_frame_0_3_ui_seed_2 test_eye_budget_sampling_frame_0_3_ui_seed_3 \
+               test_eye_budget_sampling_frame_0_5_ui_seed_1 test_eye_budget_sampling_frame_0_5_ui_seed_2 test_eye_budget_sampling_frame_0_5_ui_seed_3 \
+               test_eye_budget_sampling_frame_0_7_ui_seed_1 test_eye_budget_sampling_frame_0_7_ui_seed_2 test_eye_budget_sampling_frame_0_7_ui_seed_3 \
+               test_eye_budget_sampling_edge_aligned_seed_1 test_eye_budget_sampling_edge_aligned_seed_2 test_eye_budget_sampling_edge_aligned_seed_3 \
+               test_train_late_framing_at_bound test_train_late_framing_past_bound
 RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_one_queue_256 \
                test_rate_segments_128 test_rate_segments_64
 RATE_EXTRA_TESTS := test_rate_weights test_rate_window_bound test_rate_host_stalls

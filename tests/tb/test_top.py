@@ -3,6 +3,7 @@
 # ============================================================================
 
 import json
+import math
 import os
 import random
 from collections import Counter, defaultdict, deque
@@ -10,7 +11,7 @@ from dataclasses import replace
 from pathlib import Path
 
 import cocotb
-from cocotb.triggers import RisingEdge, Timer
+from cocotb.triggers import FallingEdge, RisingEdge, Timer
 
 from rnicmodel import codes, host as hostmodel, link as linkmodel, transport
 from rnicmodel.descriptors import (CONTROL_DONE_ALL, CONTROL_NO_INTERRUPT, Descriptor,
@@ -2333,31 +2334,37 @@ def packed_skews(skews):
     return sum((skew & 0xFFFF) << (16 * lane) for lane, skew in enumerate(skews))
 
 
-async def eye_test(dut, name, seed, frame_skew_ui=0.0, edge_aligned=False):
+async def eye_test(dut, name, seed, frame_skew_ui=0.0, edge_aligned=False,
+                   closure_ps=EYE_CLOSURE_PS, jitter_ps=0, shift_ps=0):
     """Train through the closed eye, carry one message per port and stay up.
 
     The frame lane is moved by frame_skew_ui against its centred position. With
     edge_aligned the forwarded clock is moved by half a UI and every data lane to
-    a whole number of UI, so every transition meets a clock edge.
+    a whole number of UI, so every transition meets a clock edge. The clock
+    edges move by half of jitter_ps either way, and shift_ps delays all 13
+    lanes on top of their skews.
     """
     await Timer(1, "ns")
     bridge = dut.bridge
-    settings = {"eye_closure_ps": EYE_CLOSURE_PS, "eye_seed": seed,
-                "frame_skew_ps": round(frame_skew_ui * NOMINAL_UI_PS), "clock_skew_ps": 0,
-                "lane_skew_ps": int(bridge.lane_skew_ps.value)}
+    settings = {"eye_closure_ps": closure_ps, "eye_seed": seed, "clock_jitter_ps": jitter_ps,
+                "frame_skew_ps": round(frame_skew_ui * NOMINAL_UI_PS) + shift_ps,
+                "clock_skew_ps": 0, "lane_skew_ps": int(bridge.lane_skew_ps.value)}
+    skews = lane_skews(settings["lane_skew_ps"])
     if edge_aligned:
         settings["clock_skew_ps"] = round(NOMINAL_UI_PS / 2)
-        settings["lane_skew_ps"] = packed_skews(
-            [round(round(skew / NOMINAL_UI_PS) * NOMINAL_UI_PS)
-             for skew in lane_skews(settings["lane_skew_ps"])])
+        skews = [round(round(skew / NOMINAL_UI_PS) * NOMINAL_UI_PS) for skew in skews]
+    settings["lane_skew_ps"] = packed_skews([skew + shift_ps for skew in skews])
     for field, value in settings.items():
         getattr(bridge, field).value = value
     if PLANT == "eye-off":
         dut._log.warning("planted fault: eye left open")
         bridge.eye_closure_ps.value = 0
-    dut._log.info("%s: eye closure %d ps, frame lane %+d ps, clock %+d ps, data lanes %s ps",
-                  name, EYE_CLOSURE_PS, settings["frame_skew_ps"], settings["clock_skew_ps"],
-                  lane_skews(settings["lane_skew_ps"]))
+    if PLANT == "jitter-off":
+        dut._log.warning("planted fault: clock jitter left off")
+        bridge.clock_jitter_ps.value = 0
+    dut._log.info("%s: eye closure %d ps, clock jitter %d ps, frame lane %+d ps, clock %+d ps, "
+                  "data lanes %s ps", name, closure_ps, jitter_ps, settings["frame_skew_ps"],
+                  settings["clock_skew_ps"], lane_skews(settings["lane_skew_ps"]))
 
     scenario = short_message_scenario(name, seed, queues=1, messages=1, lengths=(1500, 4096))
     expectation = expect_scenario(scenario, seed)
@@ -2400,6 +2407,10 @@ async def eye_test(dut, name, seed, frame_skew_ui=0.0, edge_aligned=False):
                   name, moves)
     if min(moves) == 0:
         harness.error(f"eye moved no transition on some lane: {moves}")
+    clock_moves = int(bridge.clock_moves.value)
+    dut._log.info("%s: clock edges moved by the jitter: %d", name, clock_moves)
+    if jitter_ps and not clock_moves:
+        harness.error("jitter moved no edge of the forwarded clock")
     harness.finish()
 
 
@@ -2425,6 +2436,56 @@ async def test_eye_frame_lane_skew_0_7_ui(dut):
 async def test_eye_clock_edge_aligned(dut):
     """Forwarded clock edge aligned with every lane, eye closed 200 ps each side."""
     await eye_test(dut, "eye_edge_aligned", 64, edge_aligned=True)
+
+
+# Receive eye at the link budget
+# ----------------------------------------------------------------------------
+
+# Section 12.1 of the specification assumes a 700 ps eye at the pins, measured
+# against the forwarded clock, so its 150 ps of clock jitter lie inside it.
+# The closure is therefore what is left for the lanes once the clock edges
+# move by half the jitter. The IDDRX2F model samples ideally, so the sampling
+# cases also take the setup (284 ps) and hold (98 ps) out of the eye, which
+# leaves the passing window of 318 ps. Setup and hold are unequal, so those
+# cases delay all 13 lanes by half their difference.
+BUDGET_EYE_PS = 700
+BUDGET_JITTER_PS = 150
+IDDR_SETUP_PS = 284
+IDDR_HOLD_PS = 98
+BUDGET_WINDOW_PS = BUDGET_EYE_PS - IDDR_SETUP_PS - IDDR_HOLD_PS
+BUDGET_SEEDS = (1, 2, 3)
+
+
+def budget_closure(eye_ps):
+    """Closure either side of a transition that leaves at most eye_ps against the clock."""
+    return math.ceil((NOMINAL_UI_PS - eye_ps) / 2 - BUDGET_JITTER_PS / 2)
+
+
+BUDGET_EYES = {
+    "pins": dict(closure_ps=budget_closure(BUDGET_EYE_PS), jitter_ps=BUDGET_JITTER_PS),
+    "sampling": dict(closure_ps=budget_closure(BUDGET_WINDOW_PS), jitter_ps=BUDGET_JITTER_PS,
+                     shift_ps=(IDDR_SETUP_PS - IDDR_HOLD_PS) // 2),
+}
+BUDGET_SKEWS = {
+    "frame_0_3_ui": dict(frame_skew_ui=0.3),
+    "frame_0_5_ui": dict(frame_skew_ui=0.5),
+    "frame_0_7_ui": dict(frame_skew_ui=0.7),
+    "edge_aligned": dict(edge_aligned=True),
+}
+
+
+def budget_eye_test(eye, skew, seed):
+    name = f"test_eye_budget_{eye}_{skew}_seed_{seed}"
+
+    async def run(dut):
+        await eye_test(dut, name[5:], seed, **BUDGET_SKEWS[skew], **BUDGET_EYES[eye])
+    run.__name__ = run.__qualname__ = name
+    run.__doc__ = f"Eye of the link budget ({eye}), {skew.replace('_', ' ')}, seed {seed}."
+    return name, cocotb.test(timeout_time=4, timeout_unit="ms")(run)
+
+
+globals().update(budget_eye_test(eye, skew, seed)
+                 for eye in BUDGET_EYES for skew in BUDGET_SKEWS for seed in BUDGET_SEEDS)
 
 
 # Replay behind a heavy weight
@@ -3118,6 +3179,106 @@ async def test_train_late_framing(dut):
         harness.error(f"link down at {[round(t) for t in harness.driver.down_times]} ns after "
                       f"training at {trained_ns:.0f} ns")
     harness.finish()
+
+
+# Late framing at its bound
+# ----------------------------------------------------------------------------
+
+# Section 4.2 assumes that the bridge frames within 700 us of the release of
+# link_reset_n and promises training within the first attempt only then.
+# Past it the attempt ends at the training timeout (93,750 core_clk cycles),
+# is counted in LINK_TRAINING_ATTEMPTS with cause 0xA, and training restarts.
+LATE_FRAMING_BOUND_NS = 700_000
+LATE_FRAMING_PAST_NS = 850_000
+TRAINING_TIMEOUT_NS = 93_750 * 1000 / 93.75
+CAUSE_TRAINING = 0xA
+
+
+async def late_framing_test(dut, name, seed, delay_ns, late_releases):
+    """Frame late after each of the first late_releases releases, then at once.
+
+    late_releases 0 holds the frame lane after every release. The receive eye is
+    the budget's eye at the pins with the frame lane 0.5 UI late, so the wait
+    must step the frame lane's tap before it can lock.
+    """
+    await Timer(1, "ns")
+    bridge = dut.bridge
+    eye = BUDGET_EYES["pins"]
+    bridge.eye_closure_ps.value = eye["closure_ps"]
+    bridge.clock_jitter_ps.value = eye["jitter_ps"]
+    bridge.eye_seed.value = seed
+    bridge.frame_skew_ps.value = round(0.5 * NOMINAL_UI_PS)
+    bridge.framing_delay_ns.value = delay_ns
+    releases = []
+    falls = []
+
+    async def follow_link_reset():
+        while True:
+            await RisingEdge(dut.link_reset_n)
+            releases.append(now_ns())
+            await FallingEdge(dut.link_reset_n)
+            falls.append(now_ns())
+            if late_releases and len(falls) == late_releases:
+                bridge.framing_delay_ns.value = 0
+    follower = cocotb.start_soon(follow_link_reset())
+
+    scenario = short_message_scenario(name, seed, queues=1, messages=1, lengths=(500, 2000))
+    expectation = expect_scenario(scenario, seed)
+    harness = Harness(dut, seed=seed, host_options=HostOptions(seed=seed),
+                      model_host_options=dict(scenario.host), peer_options=dict(scenario.peer))
+    limit_ns = (late_releases + 1) * (TRAINING_TIMEOUT_NS + 100_000)
+    try:
+        await harness.power_up(scenario.memory.copy(), link_timeout_ns=limit_ns)
+    finally:
+        follower.kill()
+        dut._log.info("%s: link_reset_n released at %s ns, lowered at %s ns", name,
+                      [round(t) for t in releases[:8]], [round(t) for t in falls[:8]])
+    trained_ns = now_ns()
+    attempts = await harness.driver.read(regmap.LINK_TRAINING_ATTEMPTS)
+    cause = (await harness.driver.read(regmap.LINK_STATUS) >> 8) & 0xF
+    dut._log.info("%s: framing %d ns late, trained at %.0f ns, %.0f ns after the last release "
+                  "(%.0f ns before its timeout), LINK_TRAINING_ATTEMPTS %d, last cause 0x%X",
+                  name, delay_ns, trained_ns, trained_ns - releases[-1],
+                  releases[-1] + TRAINING_TIMEOUT_NS - trained_ns, attempts, cause)
+
+    # every late attempt ends at the timeout, counted, and the next one trains
+    if len(releases) != late_releases + 1 or attempts != late_releases:
+        harness.error(f"link_reset_n released {len(releases)} times and LINK_TRAINING_ATTEMPTS "
+                      f"{attempts}, expected {late_releases + 1} and {late_releases}")
+    for release, fall in zip(releases, falls):
+        if abs(fall - release - TRAINING_TIMEOUT_NS) > 1000:
+            harness.error(f"attempt from {release:.0f} ns ended at {fall:.0f} ns, expected "
+                          f"the training timeout of {TRAINING_TIMEOUT_NS:.0f} ns")
+    if late_releases and cause != CAUSE_TRAINING:
+        harness.error(f"last link-down cause 0x{cause:X}, expected 0x{CAUSE_TRAINING:X}")
+
+    harness.start_monitors()
+    await harness.release_phys()
+    await harness.configure_ports(scenario.port_macs)
+    harness.expect_frames(expectation)
+    await harness.run_scenario(scenario, expectation, 1_000_000)
+    harness.check_writes(expectation)
+    await harness.check_queue_status(expectation)
+    if harness.driver.link_downs:
+        harness.error(f"link down at {[round(t) for t in harness.driver.down_times]} ns after "
+                      f"training at {trained_ns:.0f} ns")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=4, timeout_unit="ms")
+async def test_train_late_framing_at_bound(dut):
+    """The bridge frames 700 us after every release of link_reset_n: the first attempt trains."""
+    await late_framing_test(dut, "late_framing_at_bound", 93, LATE_FRAMING_BOUND_NS, 0)
+
+
+@cocotb.test(timeout_time=6, timeout_unit="ms")
+async def test_train_late_framing_past_bound(dut):
+    """The bridge frames 850 us late after the first two releases, then at once.
+
+    Both late attempts must end at the training timeout and be counted, and the
+    third must train.
+    """
+    await late_framing_test(dut, "late_framing_past_bound", 94, LATE_FRAMING_PAST_NS, 2)
 
 
 # Clock loss inside the frame lane scan

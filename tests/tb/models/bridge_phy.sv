@@ -12,7 +12,9 @@ module bridge_phy #(
     parameter int               REQUEST_CREDITS_INITIAL = 32,
     // receive eye, ps either side of every lane transition, 0 is off
     parameter int               EYE_CLOSURE_PS          = 0,
-    parameter int               EYE_SEED                = 1
+    parameter int               EYE_SEED                = 1,
+    // forwarded clock jitter, ps peak to peak, 0 is off
+    parameter int               CLOCK_JITTER_PS         = 0
 ) (
     input  logic        tb_clk,
 
@@ -301,10 +303,13 @@ module bridge_phy #(
     int               eye_closure_ps = EYE_CLOSURE_PS;
     int unsigned      eye_seed       = EYE_SEED;
     int               eye_moves [13];
+    int               clock_jitter_ps = CLOCK_JITTER_PS;
+    int               clock_moves     = 0;
 
     initial begin
         void'($value$plusargs("link_eye_ps=%d", eye_closure_ps));
         void'($value$plusargs("link_eye_seed=%d", eye_seed));
+        void'($value$plusargs("link_jitter_ps=%d", clock_jitter_ps));
     end
 
     function automatic logic [31:0] xorshift32(input logic [31:0] state);
@@ -386,8 +391,25 @@ module bridge_phy #(
     real  clock_last_due = 0.0;
     real  clock_next_due;
 
+    logic [31:0] clock_coin      = '0;
+    int unsigned clock_coin_seed = 0;
+
+    // Jitter moves every clock edge by half the peak-to-peak figure, earlier
+    // or later at random, from a generator of its own (index 13), so the eye
+    // of the data lanes keeps its draws when jitter is turned on.
     always @(raw_clock) begin
         clock_next_due = $realtime + BASE_DELAY_PS + real'(clock_skew_ps);
+        if (clock_jitter_ps > 0) begin
+            if (clock_coin == 0 || clock_coin_seed != eye_seed) begin
+                clock_coin      = xorshift32(eye_seed * 32'd2654435761 + 32'd13 * 32'd40503 + 32'd1);
+                clock_coin      = (clock_coin == 0) ? 32'd1 : clock_coin;
+                clock_coin_seed = eye_seed;
+            end
+            clock_coin     = xorshift32(clock_coin);
+            clock_next_due = clock_next_due
+                           + (clock_coin[31] ? 0.5 : -0.5) * real'(clock_jitter_ps);
+            clock_moves    = clock_moves + 1;
+        end
         if (clock_next_due < clock_last_due) clock_next_due = clock_last_due;
         clock_last_due = clock_next_due;
         clock_due.push_back(clock_next_due);

@@ -27,6 +27,12 @@ number, so a run is reproducible. The adapter's DELAYF model is a transport
 delay, so the closure applies at the IDDRX2F sampling edge whatever tap a
 lane is set to.
 
+The forwarded clock has no jitter by default. With a jitter of J ps peak to
+peak, every clock edge is moved by J/2 ps, earlier or later at random, from
+a generator of its own (index 13), so turning jitter on leaves the draws of
+the lanes unchanged. A lane closed by D ps and sampled by a clock with a
+jitter of J ps leaves an eye of one UI less 2D and J against that clock.
+
 ## 2 Parameters
 
 The parameters below are fixed at elaboration.
@@ -38,16 +44,17 @@ The parameters below are fixed at elaboration.
 | `REQUEST_CREDITS_INITIAL` | 32 | request credits granted by the first CRD after training |
 | `EYE_CLOSURE_PS` | 0 | eye closure either side of each receive transition, ps, 0 is off |
 | `EYE_SEED` | 1 | seed of the eye generators |
+| `CLOCK_JITTER_PS` | 0 | jitter of the forwarded clock, ps peak to peak, 0 is off |
 
 The adapter deskews 0 to 15 UI and its lane delay adds up to 3.1 ns, so
 skews should stay within -6 UI to +6 UI (about ±10,000 ps). The closure
-must stay below half a UI (833 ps).
+and the jitter must each stay below half a UI (833 ps).
 
 The variables below hold the lane timing at run time. Each starts from its
 parameter, or from zero, and a testbench may write it before training, as
 the eye tests do through VPI. A change is taken at the next transition of
-each lane. The plusargs `+link_eye_ps=N` and `+link_eye_seed=N` set the eye
-of a whole run.
+each lane. The plusargs `+link_eye_ps=N`, `+link_eye_seed=N` and
+`+link_jitter_ps=N` set the eye and the jitter of a whole run.
 
 | Variable | Start | Meaning |
 |---|---|---|
@@ -57,6 +64,8 @@ of a whole run.
 | `eye_closure_ps` | `EYE_CLOSURE_PS` | eye closure, ps |
 | `eye_seed` | `EYE_SEED` | eye seed, a change reseeds every lane |
 | `eye_moves` | 0 | transitions moved by the eye on each lane, frame lane at index 12 |
+| `clock_jitter_ps` | `CLOCK_JITTER_PS` | jitter of the forwarded clock, ps peak to peak |
+| `clock_moves` | 0 | forwarded clock edges moved by the jitter |
 | `framing_delay_ns` | 0 | the frame lane is held low for this long after every release of `link_reset_n`, 0 is off |
 
 ## 3 Ports
