@@ -161,6 +161,11 @@ alone (Section 3).
      - The ROB's sequencer looked up its slot done flags through a function that read the flag tables inside continuous assignments. Icarus evaluates such an assignment again only when an argument changes, so in Icarus no slot ever completed, and the ROB smoke test failed to drain (64 slots left) from commit a36b7fb on. Verilator and synthesis were not affected, and CI runs the ROB test in Verilator only.
      - The function takes the table entries as arguments (942 LUT4 alone against 945 before, with the same memory read sharing).
      - ``tests/rtl/port/run.sh icarus`` passes again, and fails on commits a36b7fb and 4430e1e.
+   * - T10
+     - minor
+     - A training attempt that reaches the timeout of 1 ms sets cause 0xE (link state lost) in LINK_STATUS, not 0xA (training timeout) as Spec. 8.1 gives. While training, the receiver and transmitter are not yet active, so the state-lost term of the cause selection always holds, and 0xA could never be set. Software then cannot tell a bridge that frames late from a link that left the active state.
+     - An attempt that ends with the state-lost code sets 0xA instead, and every other cause keeps its code. Spec. 4.2 now gives the count and the code of a timed-out attempt, and what follows when the bridge frames later than 700 µs.
+     - Top-level ``test_train_late_framing_past_bound``, framing 850 µs late after the first two releases of ``link_reset_n`` (pass: both attempts end 999,911 ns after their release, LINK_TRAINING_ATTEMPTS 2, cause 0xA, the third attempt trains 164 µs after its release. It fails with cause 0xE before the fix). ``test_train_late_framing_at_bound``, framing 700 µs late after every release (pass, one release, link up 864 µs after it and 136 µs before the timeout).
 
 3 Review of the scheduler and the floorplan
 ===========================================

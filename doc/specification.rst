@@ -307,8 +307,14 @@ once PLL A is locked, the core is out of reset and the core has finished the
 fence of Section 8.1. Before every training attempt the adapter holds
 ``link_reset_n`` low for 256 ``core_clk`` cycles (2.73 µs, more than 64
 ``clk_ref`` cycles). A link that is not up 93,750 ``core_clk`` cycles (1 ms)
-after training starts restarts training and counts the attempt in
-LINK_STATUS. In simulation the link comes up about 170 µs after reset.
+after training starts restarts training. The attempt is counted in
+LINK_TRAINING_ATTEMPTS, and LINK_STATUS gives code 0xA (Section 8.1) unless
+a cause of its own, such as a lost clock or a failed lane, ended it first.
+A bridge that starts framing later than 700 µs may still be trained within
+the attempt, but that is not promised. Each attempt that times out is
+handled as above, and the link comes up in the first attempt in which the
+bridge frames in time. In simulation the link comes up about 170 µs after
+reset.
 
 4.3 Packets
 -----------

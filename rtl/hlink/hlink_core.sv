@@ -178,7 +178,10 @@ module hlink_core #(
                         link_hold           <= 1'b1;
                         link_reset_n        <= 1'b0;
                         link_train_attempts <= link_train_attempts + 8'd1;
-                        link_down_cause     <= down_now ? down_cause_now : CAUSE_TRAINING;
+                        // An attempt that times out never went active, so the
+                        // state-lost code stands for the timeout here.
+                        link_down_cause     <= (down_cause_now == CAUSE_STATE_LOST)
+                                             ? CAUSE_TRAINING : down_cause_now;
                     end
                 end
 
