@@ -133,8 +133,8 @@ not yet built, with its reason.
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record); other settings are not measured |
 | A fault inside a frame holds the port | the port finishes a frame before its grant moves on, so its other queues wait until the faulty queue's earlier frames are acknowledged, up to a go-back-N timeout after a loss (Section 8.2, review W4); the wait is not measured |
 | Replay restore after a late ACK | fixed and tested for an ACK between the request and the restore (review A6); the same race while a frame error is pending, a replay request left over from an earlier state of the queue, and reports of an earlier ACK still waiting in the FIFO are not tested |
-| Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2); only a 30 µs delay is tested |
-| Eye model | the receive eye of the testbench closes 200 ps on each side of a transition, which leaves more than the 700 ps eye that Section 12.1 assumes; the forwarded clock has no jitter, the transmit direction has no eye, and each case runs one seed |
+| Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2). Delays of 30 µs, 700 µs (up 136 µs before the timeout) and 850 µs (two timed-out attempts with cause 0xA, then training) are tested, each at one phase of the frame lane's tap sequence. No delay between 700 and 850 µs was run (`runs/hlink-eye.md`) |
+| Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds done status longer; the top-level check of early status is weak (in the passing run the entries came 36 µs after the last read) |
 | Pending doorbell | taken only once every frame of the queue is acknowledged (Section 8.4), which costs throughput at chain boundaries when STARTs are queued; not measured |

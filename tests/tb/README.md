@@ -130,10 +130,14 @@ started.
 | `test_wrr_weight_zero_and_restart` | queues 3 and 8 with weights 0 and 1 alternate frame by frame. A START held as pending with QUEUE_PARAM weight 2 gives queue 3 two of every three frames from the next turn, and a rejected third START with weight 4 changes nothing |
 | `test_eye_frame_lane_skew_0_3_ui`, `test_eye_frame_lane_skew_0_5_ui`, `test_eye_frame_lane_skew_0_7_ui` | the frame lane 0.3, 0.5 or 0.7 UI late against the centred forwarded clock, with the receive eye closed 200 ps either side of every transition: the link trains within 1 ms, one message of 1,500 to 4,096 bytes on every port arrives exact, and no link down follows |
 | `test_eye_clock_edge_aligned` | the forwarded clock half a UI late and every data lane skewed by a whole number of UI, so every transition meets a clock edge, with the same eye and checks |
+| `test_eye_budget_pins_*_seed_N` | the four skews above (`frame_0_3_ui`, `frame_0_5_ui`, `frame_0_7_ui`, `edge_aligned`) at the eye of the link budget (Section 12.1 of the specification): every lane closed 409 ps each side and the forwarded clock jittered by 150 ps peak to peak, which leaves at most 700 ps against the clock, with the same checks and seeds 1 to 3 |
+| `test_eye_budget_sampling_*_seed_N` | the same skews and seeds with the IDDRX2F setup (284 ps) and hold (98 ps) also taken out of the eye, so the closure is 600 ps each side and the window left against the jittered clock at most 318 ps, the passing window of the budget; all 13 lanes are 93 ps later, because setup and hold are unequal |
 | `test_fence_window_recovers` | eight link downs by link_alert_n, each at another phase, in traffic of short requests and 64-byte pieces on every port with a round trip of 8,000 ns; after each retrain every port must read and send again, and a last short message on every queue is compared frame by frame (V1) |
 | `test_fence_counts_once` | six link downs by link_alert_n while completions of 1 to 8 bytes queue in the RX FIFO; each must move LINK_DOWNS by one and leave cause 0xC, with the epoch of the next session one step on (V2) |
 | `test_fence_no_stale_word` | eight link downs while whole 512-byte slots retire; every frame after each retrain must match the model byte for byte (V5) |
 | `test_train_late_framing` | the bridge model holds its frame lane low for 30 µs after every release of link_reset_n; the link must come up within 1.5 ms, carry one message per port and stay up (X1, failed before the wait was extended, passes on commit 534075c) |
+| `test_train_late_framing_at_bound` | the bridge model holds its frame lane low for 700 µs after every release of link_reset_n, the bound of Section 4.2, with the budget's eye at the pins and the frame lane 0.5 UI late; the first attempt must train (one release, LINK_TRAINING_ATTEMPTS 0), and the link carries one message per port and stays up |
+| `test_train_late_framing_past_bound` | the frame lane is held low for 850 µs after the first two releases, then not at all, with the same eye; each late attempt must end at the training timeout of 1 ms (within 1 µs), be counted in LINK_TRAINING_ATTEMPTS and leave cause 0xA, and the third attempt must train and carry one message per port (T10) |
 | `test_train_after_scan_cut` | the forwarded clock stops for 6 µs inside the first frame lane scan, with the eye closed 200 ps each side and the frame lane 0.5 UI late; the next attempt must train, so link_reset_n is released twice and the last cause is 0x1, and the link then carries one message per port without a CRC error (X5) |
 | `test_protocol_unallocated_slot`, `test_protocol_slot_overfill`, `test_protocol_bad_header` | one extra CPL of the current epoch: to slot 63 of a port that has issued 16 data reads or fewer, sent while completions flow on every port and before any frame is whole (here after 10 reads); a piece covering a whole 512-byte request right after the first, shorter piece of that request, so the byte count of the slot goes above the request length; a length field of 520 with a word count that matches it. The last two are sent once every port has sent a frame. Each must take the link down once, LINK_DOWNS +1 with cause 0x8, every queue still running must read STOPPED with LINK_DOWN, and after the retrain and new STARTs every frame must match the model byte for byte. With the link input `protocol_error` tied low in a copy of `rnic_top.sv`, the first fails because the link never goes down and the other two because a completion timeout takes it down with cause 0x9 |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
@@ -241,6 +245,20 @@ LINK_DOWNS and LINK_CRC_ERRORS read 0. It also reads the eye settings back and r
 transitions moved on all 13 lanes. The four tests run alone with
 `make all ALL_TESTS="test_eye_frame_lane_skew_0_3_ui test_eye_frame_lane_skew_0_5_ui test_eye_frame_lane_skew_0_7_ui test_eye_clock_edge_aligned"`.
 
+The budget tests repeat the four skews at the eye that Section 12.1 of the
+specification assumes. That eye is measured against the forwarded clock, so
+the 150 ps of clock jitter lie inside it, and the closure of each lane is
+what is left once the clock edges move by 75 ps either way. The IDDRX2F
+model samples ideally, so a test at the 700 ps eye alone leaves a passing
+window of 700 ps. The sampling tests take the setup and hold out as well
+and leave the 318 ps window on which the budget's margin of 59 ps rests. The
+seed of each case is a parameter of the test, and the 24 tests take about
+17 s each in Verilator. None of them runs in CI. They are part of `make all`
+and of the directed step of `make release`, which runs every functional test.
+
+The late framing tests take about 60 s (at the bound) and 140 s (past it).
+They are in `make all` and the release's directed step, not in CI.
+
 Not covered yet: ACKs lost by the peer outside the held-back ACKs of the replay test,
 parity errors, a pending START that changes INTR_MODERATION while its queue is running, the
 flash and MDIO paths (the flash pins are only pulled up) and PORT_CONTROL soft reset.
@@ -292,6 +310,10 @@ Each check below was made to fail once on a bad input.
 | link training through the receive eye, in simulation | the RTL (Section 5) in `test_eye_frame_lane_skew_0_5_ui` and `test_eye_clock_edge_aligned` | `link not up after 1000000 ns: ... bridge rx_locked=1, tx_active=0, rx_active=0, adapter TS flags=00`, both tests failed |
 | frame lane at 0.3 and 0.7 UI, in simulation | scratch copies of the cell models under `build/`, one whose DELAYF adds 325 ps to every delay and one whose ECLKSYNCB output is 325 ps late, either of which puts the frame lane's tap 0 sample 8 ps from its transition | `link not up after 1000000 ns`, `test_eye_frame_lane_skew_0_3_ui` failed with the DELAYF copy and `test_eye_frame_lane_skew_0_7_ui` with the ECLKSYNCB copy, while the other test passed in each |
 | eye settings and eye moves | `TB_PLANT=eye-off` writes a closure of 0 after the settings, in `test_eye_frame_lane_skew_0_5_ui` and `test_eye_clock_edge_aligned` | `bridge eye_closure_ps reads 0, set to 200` and `eye moved no transition on some lane: [0, 0, ..., 0]`, both tests failed, while the link trained at 186 and 181 µs and every frame matched |
+| clock jitter setting and moves | `TB_PLANT=jitter-off` writes a jitter of 0 after the settings, in `test_eye_budget_sampling_frame_0_5_ui_seed_1` | `bridge clock_jitter_ps reads 0, set to 150` and `jitter moved no edge of the forwarded clock`, test failed, while the link trained at 222 µs and every frame matched |
+| scan centre at the budget's eye | a scratch copy of `hlink_rx_train.sv` under `build/` whose final tap lies three scan steps past the centre | `link not up after 1000000 ns`, `test_eye_budget_sampling_frame_0_3_ui_seed_1` and `test_eye_budget_sampling_edge_aligned_seed_1` failed, while `test_eye_budget_pins_frame_0_3_ui_seed_1` and `test_eye_frame_lane_skew_0_3_ui` passed |
+| first attempt at the framing bound | a scratch copy of `hlink.sv` with a training timeout of 80,000 cycles (853 µs), in `test_train_late_framing_at_bound` | `link not up after 1100000.0 ns`, test failed |
+| attempts, releases and cause past the bound | the RTL before review T10 (commit f6890cd), and a delay of 800 µs, at which the first attempt still trains | `last link-down cause 0xE, expected 0xA`, and with 800 µs `link_reset_n released 1 times and LINK_TRAINING_ATTEMPTS 0, expected 3 and 2`, test failed |
 | link down after training | `TB_PLANT=retrain-after-traffic` asserts link_alert_n after the traffic of `test_eye_frame_lane_skew_0_3_ui` | `link down at [254860] ns after training at 186155 ns` and `LINK_DOWNS reads 1 and LINK_CRC_ERRORS 0, expected 0 and 0`, test failed |
 
 ## 5 Known misses
@@ -376,5 +398,6 @@ The weaknesses below are known and not yet covered.
 | `test_replay_timeout` | the upper bound of the replay delay is loose (timeout plus 110 µs) |
 | moderation | a pending START that changes INTR_MODERATION, a change of INTR_ADDR between STARTs, a change of the timer while it runs, and ACKs lost by the peer are not tested |
 | rate runs | one seed per run, completions cut at 64 bytes; weights other than 1, 2, 4 and 8 and a window-bound case other than weight 255 at WINDOW 8 with 300 µs ACKs are not run, and the stall run draws stalls of 0.5 to 3 µs only |
-| eye tests | the closure of 200 ps leaves 1,267 ps, more than the specification's assumed minimum eye of 700 ps (Section 12.1). A sample inside the closure reads either bit with equal chance, so a frame lane there never locks, and a marginal lock followed by errors and link downs, as a closure with tails would give, is not produced. The forwarded clock has no jitter of its own, the transmit direction has no eye, and each case runs one seed |
+| eye tests | a sample inside the closure reads either bit with equal chance and a sample outside it the right bit, and the clock jitter moves every edge by exactly half its peak-to-peak figure, so the eye has hard edges. A tap that passes the scan therefore never errs later, and a marginal lock followed by errors and link downs, as an eye with tails would give, is not produced. The budget tests catch a final tap three scan steps past the centre only in the sampling cases, and the 200 ps and pins cases pass with it. The transmit direction has no eye |
+| late framing tests | the bridge model starts framing exactly at the end of its delay and then frames without a gap. The test at the bound runs one phase of the frame lane's tap sequence, so the wait may be longer at another. The test past the bound uses 850 µs, because at the bound the link was up 136 µs before the timeout, so the first attempt would still train with framing up to about 836 µs at that phase, and between 700 µs and that figure the outcome of the first attempt is not specified. No delay between 700 and 850 µs was run |
 | link resets in the bridge model | a reset edge at exactly the simulated time of a rising edge of `tb_clk` leaves the order between the packet sink and the gated `recv_valid` to the simulator. The adapter's clocks keep no fixed phase with `tb_clk`, and no run has shown it |
