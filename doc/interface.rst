@@ -428,6 +428,9 @@ earlier frames                                 with LINK_DOWN; neither the held 
 replay request during that wait                ends the wait when it restores the queue, and the
                                                replayed walk finds the error again; one that fails the
                                                bound only moves the replay epoch and the wait goes on
+replay request that fails the bound while a    the replay epoch moves and the restore ends, and the queue
+restore still has frames to command again      commands no frame until a request that fits (specification
+                                               Section 7.5)
 register packet during or just after a core    not taken while the core is in reset, nor for the 1,024
 reset                                          cycles after it in which the register RAM is cleared
 =============================================  ===========================================================

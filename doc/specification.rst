@@ -905,6 +905,17 @@ and every later one. A request that fails the bound, such as
 one left over from an earlier state of the queue, only moves the replay
 epoch.
 
+A request that fails the bound while a restore still has frames to command
+again also ends that restore. Its epoch move drops the copies already in the
+pipeline, and the transport unit would number the copies after them from
+its oldest unacknowledged PSN. The queue therefore commands no frame until a
+request that fits starts a new restore, or until a stop, a fence or a new
+generation clears its replay count. The transport unit makes no such
+request while frames are unacknowledged. If the copy of its own unsent
+replay were among those dropped, its timer would stay held (Section 7.4),
+and if every frame were acknowledged meanwhile, no request would follow. In
+both cases the queue waits for a fence.
+
 A work request is complete when its last frame is acknowledged and every
 descriptor and data read already issued for it has returned, so no status is
 posted, and no host buffer released, while a read of it is still
@@ -1020,7 +1031,9 @@ A replay request that arrives during the hold and restores the queue ends
 the hold, and the replayed walk finds the fault again. A request that fails
 the bound of Section 7.5 only moves the replay epoch and leaves the hold in
 place, so the queue still waits for its earlier frames and serves their next
-replay. The queue then posts the status
+replay. If it arrives while the restore that ended the hold is still
+commanding frames, that restore ends as well (Section 7.5), and the next
+request that fits starts the walk again. The queue then posts the status
 entries of its earlier frames, posts the error entry and stops with the
 error code in QUEUE_STATUS. An earlier fault found later
 replaces a pending one, and RETRY_LIMIT stops the queue at once. A link down

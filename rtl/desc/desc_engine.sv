@@ -464,6 +464,7 @@ module desc_engine
     // ------------------------------------------------------------------------
     logic [15:0] running, pending, stopped, rejected;
     logic [15:0] replay_wanted;
+    logic [15:0] replay_parked;
     logic [15:0] ready_row, need_row, back_row, clean_row, idle_row, busy_row, settled_row;
     logic [3:0]  epoch      [0:15];
     logic        epoch_step;
@@ -505,7 +506,8 @@ module desc_engine
     assign queue_running = |(running & queue_hot);
     assign queue_stopped = |(stopped & queue_hot);
 
-    assign queue_ready       = ready_row & running & ~replay_wanted & {16{link_up}};
+    assign queue_ready       = ready_row & running & ~replay_wanted & ~replay_parked &
+                               {16{link_up}};
     assign need              = need_row & running & {16{link_up}};
     // A queue writes status only once every read issued before its last frame report,
     // stop or replayed frame has returned, so no buffer is released while it is read.
@@ -1209,6 +1211,26 @@ module desc_engine
         end
         if (state == S_REPLAY_COPY && step_hot[4]) restore_request <= point_read_q[23:16];
         if (point_start) frame_replayed <= c_behind != 4'd0;
+    end
+
+    // Restore parked by an unfit request
+    // A request that fails the bound still moves the epoch, which drops the copies of a
+    // restore already in the pipeline. The copies still to come would be numbered by the
+    // transport unit from its own count, so the queue commands nothing more until a
+    // request that fits or a row write that leaves no copy to command.
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            replay_parked <= 16'h0;
+        end else if (link_down) begin
+            replay_parked <= 16'h0;
+        end else begin
+            for (int q = 0; q < 16; q++) begin
+                if (queue_hot[q] && state == S_REPLAY_SET)
+                    replay_parked[q] <= !restore_ok && c_behind != 4'd0;
+                else if (queue_hot[q] && row_write && n_behind == 4'd0)
+                    replay_parked[q] <= 1'b0;
+            end
+        end
     end
 
     logic [35:0] restore_word;

@@ -852,7 +852,7 @@ SWEEPS = [
      range(0, 120, 8), (0, 64)),
     ("frame_error_hold_delay", frame_error_in_hold, range(5, 305, 15), (5, 155)),
     ("link_down_hold_at", link_down_in_hold, range(0, 640, 20), (0, 200, 600)),
-    ("unfit_replay_hold_at", unfit_replay_in_hold, range(0, 240, 16), (0, 96)),
+    ("unfit_replay_hold_at", unfit_replay_in_hold, range(0, 240, 16), (0, 96, 224)),
 ]
 
 placements = {}
