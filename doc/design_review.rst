@@ -481,5 +481,5 @@ hold, a link down during a hold). The faults found are listed below.
    * - H2
      - minor
      - During a BAD_MAGIC hold a replay request that fails the bound arrives while the copy of frame 1 from the NAK's replay is in the pipeline. Its epoch move drops that copy, but the restore goes on with the copy of frame 2 in the new epoch, which the transport then numbers PSN 1. The peer takes the wrong frame as PSN 1, and the queue writes the work request's entries but never the BAD_MAGIC entry and stays RUNNING. The transport unit rewinds to its oldest unacknowledged PSN at every request it makes, and such a request always fits, so the case needs a request that the transport unit does not send while frames are unacknowledged.
-     - None. The rule that a request failing the bound only moves the epoch is safe only while the queue has nothing in the pipeline, which holds for every request the transport unit can make.
-     - ``tests/rtl/desc`` ``unfit_replay_hold_at_224`` (fails, a listed miss, release sweep only). The other 14 points pass.
+     - Fixed. A request that fails the bound while a restore still has copies to command ends that restore. The queue is kept from the scheduler (``replay_parked`` in the descriptor engine) until a request that fits, or until a stop, a fence or a new generation leaves it no copy to command, so nothing follows the epoch move under a PSN the transport unit did not expect (Spec. 7.5, 8.2).
+     - ``tests/rtl/desc`` ``unfit_replay_hold_at_224`` (fails on f971130 with the queue still RUNNING, passes after the fix, now also in the CI sample). The other 14 points pass before and after.

@@ -63,13 +63,33 @@ never writing its status. The bench still reported reads of the fenced queue as 
 after the fence had emptied the unit's counts, which a port never does. With those reads
 marked dropped all 32 points pass.
 
-`unfit_replay_hold_at_224` still fails (review H2). The request arrives while the copy of
-frame 1 from the NAK's replay is in the pipeline, its epoch move drops that copy, and the copy
-of frame 2 follows in the new epoch and is numbered PSN 1. The transport unit sends no such
-request while frames are unacknowledged, so it stays a listed miss.
+`unfit_replay_hold_at_224` failed on 96c1951 and f971130 (review H2). The request arrives
+while the copy of frame 1 from the NAK's replay is in the pipeline, its epoch move drops that
+copy, and the copy of frame 2 followed in the new epoch and was numbered PSN 1. Commit 366e8fa
+ends a restore that still has copies to command when a request fails the bound
+(`replay_parked` in `desc_engine.sv`, Spec. 7.5), so the queue sends nothing until the
+timer's request for PSN 1 restores it again. The point now passes, in 2 s, and has joined the
+CI sample. With the park planted so that a request that fits does not release it, the point
+fails with only PSN 0 delivered and the timer asking for PSN 1 every 1,500 cycles.
+
+```
+f971130: replays [(1553, 2, 1), (3352, 2, 2)], reports [(1416, 2, 0, 0), (1852, 2, 4, 0), (3612, 2, 5, 0)]
+366e8fa: replays [(1553, 2, 1), (3053, 2, 1)], reports [(1416, 2, 0, 0), (3379, 2, 4, 0), (3435, 2, 5, 0)]
+```
+
+| Run on 366e8fa | Result |
+|---|---|
+| `make -C tests/rtl desc-races`, 275 tests | 275 pass, 5 min 32 s |
+| `make -C tests/rtl desc` with the sample of 27 | pass, 5 min 33 s (load average about 15) |
+| `test_hold_*` and `test_replay_*` at the top level, and `test_desc_error_after_lost_frame`, `test_late_ack_after_fence` | 14 pass, 621 s one at a time |
+| `make lint` | clean |
+| `desc` synthesized alone (`scripts/synth.tcl`) | 6,193 LUT4, 4,320 flip-flops, 10 DP16KD, against 6,121, 4,304 and 10 on f971130 |
 
 ## Not run
 
 The rate runs, synthesis, place and route and the full top-level list were not run on
 96c1951. A fetch that starts inside a 256-byte block now reads fewer descriptors, which adds
-descriptor reads, and its effect on the rates was not measured.
+descriptor reads, and its effect on the rates was not measured. On 366e8fa only the runs in
+the table above and the descriptor unit synthesized alone were made. CI, the rate runs, place
+and route and the rest of the top-level list were not run, and no test places a stop, a fence
+or a new generation while a restore is parked.

@@ -284,10 +284,10 @@ go-back-N transport of `desc_models.py`, whose timer and NAK serve the lost fram
 | desc_read_hold_delay_N, chain_loop_hold_delay_N, bad_pointer_hold_delay_N | a fault at the frame boundary after a work request of three frames with frame 0 lost; the NAK comes N cycles after frame 1 is sent, before or after the walk reaches the fault | the three frames replayed and delivered once in order, the work request's entries, then the error entry (DESC_READ_ERROR with ID 0, or DONE and ERROR at the link), STOPPED with the code, nothing written before the last report and nothing past the fault commanded |
 | frame_error_hold_delay_N | BAD_MAGIC after the work request, frame 1 lost, frame 2 aborted N cycles after its command | the abort replaces BAD_MAGIC: frame 1 replayed by the timer, no DONE entry, READ_ERROR at the header, STOPPED with READ_ERROR |
 | link_down_hold_at_N | BAD_MAGIC hold, link down N cycles after the replay request | the writes are the start of the full sequence and none follow the link down, STOPPED with BAD_MAGIC if its entry was written and with LINK_DOWN otherwise, then a new chain runs in generation 2 |
-| unfit_replay_hold_at_N | BAD_MAGIC hold, and N cycles after the last command of the work request a request for PSN 0xFFFFFA, whose span of 9 frames fails the bound | only the epoch moves, the hold stays, the lost frame is still replayed and the queue stops with BAD_MAGIC |
+| unfit_replay_hold_at_N | BAD_MAGIC hold, and N cycles after the last command of the work request a request for PSN 0xFFFFFA, whose span of 9 frames fails the bound | only the epoch moves and the hold stays, and a restore still commanding copies ends there, so the lost frame is replayed by the next request, the peer gets PSNs 0 to 2 once in order and the queue stops with BAD_MAGIC |
 | sweeps_cross_the_race | runs last | each sweep but the frame-error and unfit-request holds reached both sides of its race in the session |
 
-CI (`make -C tests/rtl desc`) runs a sample of 26 tests, about 30 s. `make -C tests/rtl
+CI (`make -C tests/rtl desc`) runs a sample of 27 tests, about 30 s. `make -C tests/rtl
 desc-races`, a step of `make release`, runs every point (275 tests). With `DESC_RACES=full`
 the runner takes the full sweep:
 
@@ -336,10 +336,18 @@ reported as returned by the bench after the fence had emptied the unit's counts,
 never does, because the fence empties the ROB slots. The test now marks those reads dropped.
 
 In unfit_replay_hold_at_224 the request arrives while the copy of frame 1 from the NAK's
-replay is in the pipeline, so the epoch move drops it, while the copy of frame 2 follows in
-the new epoch and the transport numbers it PSN 1. The queue then never writes the BAD_MAGIC
-entry (review H2). The transport unit sends no such request while frames are unacknowledged,
-so the point stays as a listed miss.
+replay is in the pipeline, so the epoch move drops it. Up to commit f971130 the copy of frame
+2 followed in the new epoch, the transport numbered it PSN 1, and the queue never wrote the
+BAD_MAGIC entry (review H2). The unit now ends a restore that still has copies to command when
+a request fails the bound (`replay_parked` in `desc_engine.sv`, Spec. 7.5), and the timer's
+request for PSN 1 restores the queue again. The point is also in the CI sample, and with
+this change (commit 366e8fa) `make -C tests/rtl desc-races` reports `275 passed, 0 failed`
+in 5 min 32 s.
+
+```
+f971130: replays [(1553, 2, 1), (3352, 2, 2)], reports [(1416, 2, 0, 0), (1852, 2, 4, 0), (3612, 2, 5, 0)]
+366e8fa: replays [(1553, 2, 1), (3053, 2, 1)], reports [(1416, 2, 0, 0), (3379, 2, 4, 0), (3435, 2, 5, 0)]
+```
 
 Each fault below was planted in a copy of `desc_engine.sv` (with `DESC_RTL_ROOT`) and caught.
 
@@ -352,6 +360,7 @@ Each fault below was planted in a copy of `desc_engine.sv` (with `DESC_RTL_ROOT`
 | fence posts no LINK_DOWN code | link_down_hold_at_0, _200 |
 | frame error does not replace a held descriptor error | frame_error_hold_delay_155 (the abort at 5 lands before the hold) |
 | restore bounded by neither 8 frames nor the outstanding count | unfit_replay_hold_at_96 (not at 0) |
+| a restore parked by an unfit request is not released by a request that fits | unfit_replay_hold_at_224 (not at 0 or 96) |
 
 ## Interrupt moderation
 
