@@ -56,7 +56,8 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
                test_fence_window_recovers test_fence_counts_once test_fence_no_stale_word \
                test_read_window_bound test_train_late_framing \
                test_train_after_scan_cut test_protocol_unallocated_slot \
-               test_protocol_slot_overfill test_protocol_bad_header
+               test_protocol_slot_overfill test_protocol_bad_header \
+               test_fault_holds_own_queue
 RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_one_queue_256 \
                test_rate_segments_128 test_rate_segments_64
 RATE_EXTRA_TESTS := test_rate_weights test_rate_window_bound test_rate_host_stalls

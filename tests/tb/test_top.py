@@ -3387,3 +3387,102 @@ async def test_protocol_bad_header(dut):
 
     harness = await protocol_test(dut, "protocol_bad_header", seed, inject)
     harness.finish()
+
+
+# ----------------------------------------------------------------------------
+# Fault isolation between the queues of a port
+# ----------------------------------------------------------------------------
+
+ISOLATION_QUEUES = range(1, 16)
+ISOLATION_MESSAGES = 3
+
+
+def isolation_scenario(seed):
+    """Port 0, queue 0: a one-frame message whose frame is lost once, then a message whose
+    second gather overruns its header inside the next frame. Queues 1 to 15 each send
+    three 4,096-byte messages gathered from segments of 256 bytes or more."""
+    scenario, rng, tables, data = new_scenario("fault_isolation", seed, ports=1)
+
+    def segment(length):
+        address = data.take(length + 16, align=512, offset=rng.randrange(512))
+        scenario.memory.fill_pattern(address, length, seed)
+        return address, length
+
+    first = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), [segment(1500)])
+    overrun = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
+                          [segment(1000), segment(2500)])
+    entries = first.descriptors(0) + overrun.descriptors(2)
+    entries[2] = replace(entries[2], length=3000)
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    build_table(scenario.memory, table, entries)
+    scenario.context(0)
+    scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+
+    for queue in ISOLATION_QUEUES:
+        requests = [rate_request(scenario, data, rng, seed) for _ in range(ISOLATION_MESSAGES)]
+        scenario.context(queue)
+        scenario.start(queue, hostmodel.chain_of(scenario.memory, tables, requests,
+                                                 control=CONTROL_DONE_ALL))
+    scenario.run()
+    scenario.peer = {"drop_psns": {(0, 0): 1}}
+    return scenario
+
+
+def isolation_intervals(frames, queues):
+    """Longest time between two frame ends on the wire up to the last frame of the given
+    queues, and every such time above the wire time of the frame that ends it."""
+    own = [frame for frame in frames
+           if frame_key(frame.data) and frame_key(frame.data)[0] in queues]
+    if not own:
+        return None, []
+    window = frames[:frames.index(own[-1]) + 1]
+    intervals = [(round(b.time_ns - a.time_ns, 1), round(b.time_ns, 1), wire_ns(b))
+                 for a, b in zip(window, window[1:])]
+    longest = max(intervals, default=None)
+    late = [(gap, end) for gap, end, wire in intervals if gap > wire * (1 + RATE_TOLERANCE)]
+    return longest and longest[:2], late
+
+
+@cocotb.test(timeout_time=40, timeout_unit="ms")
+async def test_fault_holds_own_queue(dut):
+    """A descriptor error inside a frame of queue 0, after its earlier frame was lost, stops
+    neither the port nor its queues 1 to 15: every frame interval of the port stays at the
+    wire time, while queue 0 replays the lost frame on its timer and then posts its status
+    entries and its error in order (Section 8.2)."""
+    seed = 91
+    scenario = isolation_scenario(seed)
+    expectation = expect_scenario(scenario, seed)
+    status = expectation.adapter.ports[0].queue_status(0)
+    assert status["error_code"] == codes.LENGTH_MISMATCH and status["replays"] == 1, \
+        f"the model run of queue 0 is not the intended one: {status}"
+    harness, expectation = await replay_test(dut, scenario, seed, timeout_ns=6_000_000)
+
+    check_replays(harness, 0, 0, starts=[0], copies={0: 2})
+    for queue in ISOLATION_QUEUES:
+        check_replays(harness, 0, queue, starts=[], once=list(range(ISOLATION_MESSAGES)))
+
+    # nothing of queue 0 is written before its replayed frame has reached the peer
+    frames = harness.monitors[0].frames
+    copies = [frame.time_ns for frame in frames
+              if frame_key(frame.data) and frame_key(frame.data)[0] == 0
+              and frame_key(frame.data)[2] == 0]
+    replayed_ns = copies[1] if len(copies) > 1 else float("inf")
+    addresses = {address for kind, address, value, queue in
+                 expectation.adapter.ports[0].host_writes if queue == 0}
+    for problem in early_write_problems(timed_writes(harness), addresses, replayed_ns,
+                                        "queue 0"):
+        harness.error(problem)
+    status = await harness.queue_status(0, 0)
+    if not status["stopped"] or status["error_code"] != codes.LENGTH_MISMATCH:
+        harness.error(f"queue 0 should stop with LENGTH_MISMATCH, reads {status}")
+
+    longest, late = isolation_intervals(frames, set(ISOLATION_QUEUES))
+    dut._log.info("queue 0 PSN 0 copies end at %s ns; longest frame interval up to the last "
+                  "frame of queues 1 to 15 (ns, end ns): %s; late intervals: %s",
+                  [round(t, 1) for t in copies], longest, late[:8])
+    if longest is None:
+        harness.error("queues 1 to 15 sent no frame")
+    if late:
+        harness.error(f"{len(late)} frame intervals above the wire time, the longest "
+                      f"{max(late)[0]:.0f} ns ending at {max(late)[1]:.0f} ns")
+    harness.finish()
