@@ -602,6 +602,7 @@ once against the window whichever of its copies is reported, and a fence
 clears the count. The scheduler skips
 queues that are not ready, so a slow queue never blocks the port. Once a
 queue is granted, the port finishes that frame before the grant moves on.
+A queue error inside the frame ends it at once (Section 8.2).
 
 The weight of a queue is QUEUE_PARAM[23:16]. The descriptor unit takes it at
 every START it accepts, a START held as pending included, and a rejected
@@ -824,8 +825,8 @@ ACK of the last PSN in order when it receives a duplicate.
 
 A frame counts as sent only once it is committed whole to the frame FIFO. A
 frame that received a PSN and was then dropped in the framer (an abort, a
-stale replay epoch or a link down) keeps no timer running, and an ACK or NAK
-of its PSN is ignored as above the highest PSN sent.
+stale replay epoch, a cancel or a link down) keeps no timer running, and an
+ACK or NAK of its PSN is ignored as above the highest PSN sent.
 
 An abort of the frame with PSN *a* closes the queue at *a*. For the rest of
 the generation every frame of the queue at *a* or above, new or replayed, is
@@ -987,22 +988,35 @@ fetches nothing until the link is up again.
 
 A per-queue error stops only its queue, and it takes effect in queue order,
 not at the time it is detected, so the frames sent never depend on timing.
-Every frame wholly before the fault is sent. A frame in progress at the
-fault is held open until every earlier frame of the queue has been
-acknowledged. Only then does the replay epoch move and the frame is closed
-with a one-byte filler and aborted, so no earlier frame is dropped with it.
-A fault found between two frames is held in the same way without a frame:
-the queue starts no further frame until every earlier frame has been
-acknowledged, and it still serves their replays.
-A replay request that arrives during the hold ends the hold, and the
-replayed walk finds the fault again. The queue then posts the status
-entries of its earlier frames, posts the error entry and stops with the
-error code in QUEUE_STATUS. An earlier fault found later
-replaces a pending one, and RETRY_LIMIT stops the queue at once. A queue
-error discards the pending doorbell. While a frame is held open, the port's
-other queues wait, because the port finishes a frame before its grant moves
-on. With a lost earlier frame and no later frame to reveal it, that wait
-lasts until the go-back-N timer replays the lost frame.
+Every frame wholly before the fault is sent, and no frame at or after it.
+The port's other queues are never held by the fault and keep their rate.
+
+A frame in progress at the fault is closed at once with a one-byte filler
+request, so the grant moves on as after any frame. If no earlier frame of
+the queue is unacknowledged, the replay epoch moves with the filler, the
+frame is dropped as stale and the queue stops. Otherwise the descriptor
+unit cancels the frame at the transport unit by queue, label and replay
+epoch (Section 10.6), because moving the epoch would also drop the earlier
+frames still in the pipeline. The transport unit drops the cancelled frame
+at its last beat before the frame FIFO, as it drops a stale frame, so the
+frame counts as never sent and is never reported. The descriptor unit then
+takes the frame back from its own frame count, PSN and label, and the queue
+holds without a frame as below.
+
+A fault found between two frames, or after a cancelled frame, is held
+without a frame: the queue starts no further frame until every earlier
+frame has been acknowledged, and it still serves their replays. A replay
+request that arrives during the hold ends the hold, and the replayed walk
+finds the fault again. The queue then posts the status entries of its
+earlier frames, posts the error entry and stops with the error code in
+QUEUE_STATUS. An earlier fault found later replaces a pending one, and
+RETRY_LIMIT stops the queue at once. A queue error discards the pending
+doorbell.
+
+A frame that is sent again in a replay and faults only then (for example a
+DESC_READ_ERROR at its re-read) is closed in the same way, and its earlier
+copy is taken out of the frame count with it, so the queue stops once the
+frames before it are acknowledged.
 
 Descriptors are checked in this order: DESC_READ_ERROR, BAD_MAGIC,
 ZERO_LENGTH, then the header and gather roles (MISSING_HEADER,
@@ -1458,7 +1472,19 @@ rx_drop_opcode           out   1      frame dropped for another opcode
 rx_ack_overflow          out   1      ACK dropped because the ACK FIFO was full
 eth_rx_reset             in    1      reset of the port's ``eth_rx_clk`` domain, including
                                       PORT_CONTROL[p].soft_reset
+cancel_valid             in    1      cancel of one frame by the descriptor unit (event)
+cancel_queue             in    4
+cancel_request_id        in    8      label of the cancelled frame
+cancel_epoch             in    4      replay epoch of the cancelled frame
 =======================  ====  =====  ==========================================================
+
+The transport unit keeps one cancel per queue. A cancel replaces the
+queue's earlier one, and a link down clears them all. When the last beat of
+a frame reaches the framer, a frame whose queue, label and replay epoch
+match its queue's cancel is dropped before the frame FIFO and not reported,
+and the match clears the cancel. A frame dropped for a stale epoch clears a
+matching cancel in the same way. The cancel is given before the filler
+request that ends the frame, so it always reaches the framer first.
 
 10.7 Clock crossings
 --------------------
