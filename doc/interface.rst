@@ -321,11 +321,13 @@ Error                                         Outcome
 ============================================  ============================================================
 found at a descriptor before any byte of      the frames before it are completed and reported, then the
 the current frame was commanded               error entry and interrupt are written and the queue stops
-found at a descriptor inside a frame          the frame is held open until every earlier frame of the
-                                              queue is acknowledged, then closed with a one-byte segment
-                                              command for the first byte of its last segment while the
+found at a descriptor inside a frame          the frame is closed at once with a one-byte segment
+                                              command for the first byte of its last segment. With
+                                              earlier frames of the queue unacknowledged it is cancelled
+                                              at the transport unit (``cancel_valid``), otherwise the
                                               replay epoch moves, so only that frame is dropped and
-                                              never reported; then as above
+                                              never reported; then as above, and the port's other
+                                              queues are not held
 CHAIN_LOOP or BAD_POINTER at a table link     reported after the linking descriptor's own transfer: a
                                               work request that ends there completes, one that goes on
                                               stops inside its frame or at a frame end as above

@@ -131,6 +131,10 @@ module desc_engine
     input  logic [7:0]   frame_done_error,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [63:0]  queue_replay_epoch,
+    output logic         cancel_valid,
+    output logic [3:0]   cancel_queue,
+    output logic [7:0]   cancel_request_id,
+    output logic [3:0]   cancel_epoch,
     input  logic         replay_valid,
     input  logic [3:0]   replay_queue,
     input  logic [7:0]   replay_psn,
@@ -211,7 +215,6 @@ module desc_engine
     localparam logic [1:0] WAIT_NONE     = 2'd0;
     localparam logic [1:0] WAIT_FILL     = 2'd1;
     localparam logic [1:0] WAIT_RESPONSE = 2'd2;
-    localparam logic [1:0] WAIT_ACK      = 2'd3;
 
     localparam logic [1:0] WALK_NONE    = 2'd0;
     localparam logic [1:0] WALK_LOOP    = 2'd1;
@@ -979,20 +982,21 @@ module desc_engine
     // ------------------------------------------------------------------------
     logic frame_here;
     logic cleanup_ready_now;
-    logic filler_hold, filler_drop, filler_yield;
+    logic filler_cancel, filler_drop, filler_yield;
 
-    // A descriptor error inside a frame holds the frame open until the queue's earlier
-    // frames are acknowledged, because moving the epoch before then would drop the ones
-    // not yet past the transport unit. A queue stopped by the transport unit needs no
-    // epoch, since that unit drops the rest of the generation itself. A replay request
-    // for the queue ends the hold without the error, which the replayed walk finds again.
+    // A descriptor error inside a frame closes the frame at once. With earlier frames of
+    // the queue unacknowledged the frame is cancelled at the transport unit by its label,
+    // because moving the epoch would also drop the earlier ones not yet past that unit,
+    // and the queue then holds without a frame. A queue stopped by the transport unit
+    // needs neither, since that unit drops the rest of the generation itself. A replay
+    // request for the queue drops the error, which the replayed walk finds again.
     // A pending frame error lies before the frame in progress, so a descriptor error found
     // in it is dropped and the frame only closed.
     logic descriptor_error;
     assign descriptor_error = error_pending && !queue_stopped && !c_flags[F_FRAME_ERROR];
     assign filler_yield = state == S_FRAME_FILLER && descriptor_error &&
                           c_frames > 7'd1 && |(replay_wanted & queue_hot);
-    assign filler_hold = state == S_FRAME_FILLER && descriptor_error &&
+    assign filler_cancel = state == S_FRAME_FILLER && descriptor_error &&
                          c_frames > 7'd1 && !filler_yield;
     assign filler_drop = state == S_FRAME_FILLER && descriptor_error &&
                          c_frames <= 7'd1;
@@ -1012,6 +1016,18 @@ module desc_engine
     // so the decision registered there is the one S_BACK_HEAD would form.
     logic cleanup_ready_held;
     always_ff @(posedge clk) cleanup_ready_held <= cleanup_ready_now;
+
+    // frame cancel to the transport unit, by the label and epoch of the frame's first command
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) cancel_valid <= 1'b0;
+        else       cancel_valid <= filler_cancel && !link_down;
+    end
+
+    always_ff @(posedge clk) begin
+        cancel_queue      <= queue;
+        cancel_request_id <= segment_request_id;
+        cancel_epoch      <= segment_replay_epoch;
+    end
 
     // ------------------------------------------------------------------------
     // Replay points, one per frame in flight at PSN modulo 8
@@ -1492,6 +1508,14 @@ module desc_engine
                     n_epoch   = c_epoch + 4'd1;
                     n_frames  = c_frames - 7'd1;
                 end
+                // a cancelled frame is never reported, and its PSN and label are given back
+                // so that a replay of the earlier frames spans only those
+                if (filler_cancel) begin
+                    row_write      = 1'b1;
+                    n_frames       = c_frames - 7'd1;
+                    n_psn          = c_psn - 8'd1;
+                    n_next_request = c_next_request - 8'd1;
+                end
             end
 
             S_BACK_HEAD: begin
@@ -1921,7 +1945,7 @@ module desc_engine
     assign response_ready_job = frame_wait == WAIT_RESPONSE && response_held && !point_active;
     assign reread_job         = back_waiting && reread_held;
     assign fetch_job          = fetch_any && free_any;
-    assign frame_resume       = (frame_wait == WAIT_FILL || frame_wait == WAIT_ACK) && frame_poke;
+    assign frame_resume       = frame_wait == WAIT_FILL && frame_poke;
     // The grant is checked again in S_DISPATCH, so a grant held from the cycle before is
     // enough to choose the frame job.
     logic grant_ready_held;
@@ -2511,14 +2535,10 @@ module desc_engine
                     // an error inside a frame first closes it with a one-byte request
                     S_FRAME_FILLER: begin
                         if (filler_yield) error_pending <= 1'b0;
-                        if (filler_hold) begin
-                            frame_wait <= WAIT_ACK;
-                        end else begin
-                            frame_filler  <= 1'b1;
-                            segment_valid <= 1'b1;
-                            frame_wait    <= WAIT_RESPONSE;
-                        end
-                        state <= S_IDLE;
+                        frame_filler  <= 1'b1;
+                        segment_valid <= 1'b1;
+                        frame_wait    <= WAIT_RESPONSE;
+                        state         <= S_IDLE;
                     end
 
                     // ----------------------------------------------------------------

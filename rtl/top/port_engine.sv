@@ -103,6 +103,10 @@ module port_engine #(
     logic         desc_fence_done;
     logic         desc_protocol_error;
     logic [63:0]  queue_replay_epoch;
+    logic         cancel_valid;
+    logic [3:0]   cancel_queue;
+    logic [7:0]   cancel_request_id;
+    logic [3:0]   cancel_epoch;
     logic [23:0]  replay_psn;
     logic         read_issued_valid, read_returned_valid;
     logic [3:0]   read_issued_queue, read_returned_queue;
@@ -206,6 +210,10 @@ module port_engine #(
         .frame_done_message_last (frame_done_message_last),
         .frame_done_error        (frame_done_error),
         .queue_replay_epoch      (queue_replay_epoch),
+        .cancel_valid            (cancel_valid),
+        .cancel_queue            (cancel_queue),
+        .cancel_request_id       (cancel_request_id),
+        .cancel_epoch            (cancel_epoch),
         .replay_valid            (replay_valid),
         .replay_queue            (replay_queue),
         .replay_psn              (replay_psn),
@@ -468,6 +476,10 @@ module port_engine #(
         .port_mac                (port_mac),
         .link_down               (link_down),
         .replay_epoch            (queue_replay_epoch),
+        .cancel_valid            (cancel_valid),
+        .cancel_queue            (cancel_queue),
+        .cancel_request_id       (cancel_request_id),
+        .cancel_epoch            (cancel_epoch),
         .retry_limit             (retry_limit),
         .ack_timeout             (ack_timeout),
         .fence_done              (xport_fence_done),

@@ -13,6 +13,12 @@ module xport_framer #(
     input  logic [15:0]  replay_drop,
     input  logic [63:0]  replay_drop_epoch,
 
+    // frame cancels from the descriptor unit
+    input  logic         cancel_valid,
+    input  logic [3:0]   cancel_queue,
+    input  logic [7:0]   cancel_request_id,
+    input  logic [3:0]   cancel_epoch,
+
     // frame information
     input  logic         info_valid,
     output logic         info_ready,
@@ -200,6 +206,33 @@ module xport_framer #(
     end
 
     // ------------------------------------------------------------------------
+    // Frame cancels, one per queue
+    // ------------------------------------------------------------------------
+    logic [15:0] cancel_armed;
+    logic [7:0]  cancel_label [0:15];
+    logic [3:0]  cancel_mark  [0:15];
+    logic        cancel_hit;
+    logic        active_cancel;
+    logic        cancel_clear;
+
+    // A cancel is given before the request that ends its frame, so it is in place
+    // long before that frame's last beat.
+    always_ff @(posedge clk) begin
+        if (cancel_valid) begin
+            cancel_label[cancel_queue] <= cancel_request_id;
+            cancel_mark[cancel_queue]  <= cancel_epoch;
+        end
+    end
+
+    assign cancel_hit = cancel_armed[active_queue] && cancel_label[active_queue] == active_request_id &&
+                        cancel_mark[active_queue] == active_epoch;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) active_cancel <= 1'b0;
+        else       active_cancel <= cancel_hit;
+    end
+
+    // ------------------------------------------------------------------------
     // Frame sequence
     // ------------------------------------------------------------------------
     logic start_frame;
@@ -215,7 +248,7 @@ module xport_framer #(
                         && (info_stale || (start_request && start_grant && start_drop));
     assign beat_taken  = payload_valid && payload_ready;
     assign frame_ends  = state == BODY && beat_taken && payload_last;
-    assign frame_fails = payload_abort || active_stale;
+    assign frame_fails = payload_abort || active_stale || active_cancel;
 
     always_comb begin
         case (state)
@@ -294,7 +327,8 @@ module xport_framer #(
             abort_valid  <= 1'b0;
         end else begin
             record_valid <= fifo_commit;
-            abort_valid  <= frame_ends && payload_abort && !active_stale && !link_down;
+            abort_valid  <= frame_ends && payload_abort && !active_stale && !active_cancel &&
+                            !link_down;
         end
     end
 
@@ -306,6 +340,21 @@ module xport_framer #(
         abort_queue  <= active_queue;
         abort_psn    <= active_psn;
         abort_report <= {payload_error_code, active_message_last, active_request_id};
+    end
+
+    // a matching frame that ends here, sent or dropped, uses the cancel up
+    assign cancel_clear = (state == BODY || state == DROP) && beat_taken && payload_last &&
+                          cancel_hit;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            cancel_armed <= 16'h0;
+        end else if (link_down) begin
+            cancel_armed <= 16'h0;
+        end else begin
+            if (cancel_clear) cancel_armed[active_queue] <= 1'b0;
+            if (cancel_valid) cancel_armed[cancel_queue] <= 1'b1;
+        end
     end
 
     assign idle = state == IDLE;

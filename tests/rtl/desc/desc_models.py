@@ -256,6 +256,9 @@ class Environment:
         self.label_high = {}
         self.report_cycles = []
         self.aborted = []
+        # frame cancels of the unit, one per queue: queue -> (label, epoch)
+        self.cancels = {}
+        self.cancelled = []
         self.delivered = {}
         self.replays = []
         self.gbn_pending = False
@@ -503,21 +506,38 @@ class Environment:
                     dut.read_returned_queue.value = read["queue"]
                     position += 1
 
+    def take_cancel(self):
+        dut = self.dut
+        if value(dut.link_down):
+            self.cancels.clear()
+        if value(dut.cancel_valid):
+            self.cancels[value(dut.cancel_queue)] = (value(dut.cancel_request_id),
+                                                     value(dut.cancel_epoch))
+
+    def cancel_hit(self, frame):
+        """A frame whose label and epoch match its queue's cancel uses it up and is dropped."""
+        if self.cancels.get(frame["queue"]) != (frame["label"], frame["epoch"]):
+            return False
+        del self.cancels[frame["queue"]]
+        self.cancelled.append(frame)
+        return True
+
     async def transport(self):
-        # a frame of a stale replay epoch is dropped and never reported
+        # a frame of a stale replay epoch or a cancelled one is dropped and never reported
         if self.gbn:
             await self.transport_gbn()
         dut = self.dut
         while True:
             await FallingEdge(dut.clk)
             dut.frame_done_valid.value = 0
+            self.take_cancel()
             if self.frames and self.frames[0]["due"] <= self.cycle:
                 frame = self.frames.pop(0)
                 q = frame["queue"]
                 self.unacknowledged[q] -= 1
                 epoch_now = value(dut.queue_replay_epoch) >> (4 * q) & 15
                 error = frame.get("error", 0)
-                if epoch_now != frame["epoch"]:
+                if self.cancel_hit(frame) or epoch_now != frame["epoch"]:
                     self.dropped.append(frame)
                     continue
                 # after an abort or a retry-limit stop at frame n, the frames after n are
@@ -577,6 +597,7 @@ class Environment:
             await FallingEdge(dut.clk)
             dut.frame_done_valid.value = 0
             dut.replay_valid.value = 0
+            self.take_cancel()
             for q, s in state.items():
                 if s["drop"] is not None and value(dut.queue_replay_epoch) >> (4 * q) & 15 != s["drop"]:
                     s["drop"] = None
@@ -588,7 +609,8 @@ class Environment:
                 s = queue_state(q)
                 self.unacknowledged[q] -= 1
                 epoch_now = value(dut.queue_replay_epoch) >> (4 * q) & 15
-                if epoch_now != frame["epoch"] or s["drop"] == frame["epoch"]:
+                if self.cancel_hit(frame) or epoch_now != frame["epoch"] \
+                        or s["drop"] == frame["epoch"]:
                     self.dropped.append(frame)
                 elif s["skip"]:
                     s["skip"] -= 1

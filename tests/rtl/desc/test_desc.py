@@ -308,7 +308,8 @@ async def descriptor_errors(dut):
 
 @cocotb.test()
 async def error_inside_frame(dut):
-    """The frame in progress is dropped, and the frames wholly before the fault are sent."""
+    """The frame in progress is closed at once and cancelled by its label and epoch while the
+    frames wholly before the fault are still unacknowledged, and those frames are sent."""
     env = Environment(dut, seed=51, frame_delay=(1500, 2500))
     await env.begin()
     q = 2
@@ -334,7 +335,8 @@ async def error_inside_frame(dut):
     await run_queue_checks(env, [{"queue": q, "walks": [walk], "tables": [(base, 0, 7)]}])
     assert env.completed(q, 0, 2) == {0}
     assert [f["number"] for f in env.dropped] == [3], env.dropped
-    assert value(dut.queue_replay_epoch) >> (4 * q) & 15 == 1
+    assert [f["number"] for f in env.cancelled] == [3], env.cancelled
+    assert value(dut.queue_replay_epoch) >> (4 * q) & 15 == 0
 
 
 # ----------------------------------------------------------------------------

@@ -152,6 +152,7 @@ class Bench:
         dut.port_mac.value = PORT_MAC
         dut.link_down.value = 0
         dut.replay_epoch.value = 0
+        dut.cancel_valid.value = 0
         dut.frame_valid.value = 0
         dut.payload_valid.value = 0
         dut.payload_abort.value = 0
@@ -248,6 +249,15 @@ class Bench:
         for q, e in enumerate(self.epochs):
             value |= (e & 0xF) << (4 * q)
         self.dut.replay_epoch.value = value
+
+    async def cancel(self, queue, request_id, epoch):
+        dut = self.dut
+        dut.cancel_queue.value = queue
+        dut.cancel_request_id.value = request_id
+        dut.cancel_epoch.value = epoch
+        dut.cancel_valid.value = 1
+        await RisingEdge(dut.core_clk)
+        dut.cancel_valid.value = 0
 
     async def push_info(self, frame):
         dut = self.dut
@@ -1118,6 +1128,46 @@ async def dropped_frame_leaves_no_psn_out(dut):
     await bench.settle(5)
     bench.check_wire(expected)
     bench.check_done([done_of(f) for f in frames])
+
+
+@cocotb.test()
+async def cancelled_frame_dropped(dut):
+    """A cancelled frame is dropped and never reported, while the earlier frames of its
+    queue and a frame of another queue with the same label and epoch are sent. The cancel
+    is used up by its frame (Spec. 10.6)."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+
+    earlier = [Frame(queue=4, payload=payload_of(300 + i, 110 + i), request_id=40 + i)
+               for i in range(2)]
+    cancelled = Frame(queue=4, payload=payload_of(1001, 112), request_id=42)
+    other = Frame(queue=9, payload=payload_of(500, 113), request_id=42)
+    expected = bench.expect(earlier)
+    bench.psn.assign(cancelled)
+    expected += bench.expect([other])
+
+    # The descriptor unit cancels the frame before its last request is issued, so the
+    # cancel comes while the earlier frames may still be in flight.
+    info_task = cocotb.start_soon(bench.send(earlier))
+    await bench.cancel(4, 42, 0)
+    await info_task
+    await bench.send([cancelled, other])
+    await bench.wait_wire(len(expected))
+    await bench.settle(5)
+    bench.check_wire(expected)
+    bench.check_done([done_of(f) for f in earlier + [other]])
+
+    # the same label and epoch in the next generation is sent
+    again = Frame(queue=4, payload=payload_of(64, 114), request_id=42, generation=2)
+    start = len(bench.received)
+    done_start = len(bench.done)
+    expected_again = bench.expect([again])
+    await bench.send([again])
+    await bench.wait_wire(start + 1)
+    await bench.settle(5)
+    bench.check_wire(expected_again, start)
+    bench.check_done([done_of(again)], done_start)
 
 
 @cocotb.test()

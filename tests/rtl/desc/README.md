@@ -42,7 +42,7 @@ frame), checks that every descriptor read stays within one
 | single_queue_chain | two linked tables, work requests across frames and across the link, done-all and LAST_PTR entries, interrupts |
 | many_queues_random | four queues with random work requests, table splits, alignment and control bits |
 | descriptor_errors | BAD_MAGIC, ZERO_LENGTH, LENGTH_MISMATCH (three ways), MISSING_HEADER, DESC_READ_ERROR, misaligned link, LAST_PTR below FIRST_PTR |
-| error_inside_frame | an error in the middle of a frame is held until the queue's earlier frames are acknowledged, then closes the frame with the one-byte request; only that frame is dropped, the earlier work request completes |
+| error_inside_frame | an error in the middle of a frame, with the queue's earlier frames unacknowledged, closes the frame at once with the one-byte request and cancels it by label and epoch, so the epoch stays; only that frame is dropped, the earlier work request completes and the queue then stops |
 | chain_loops | self loop, loop to the first table, loop to a later table, twelve distinct tables, two tables reused with START |
 | walk_errors_after_transfer | CHAIN_LOOP and BAD_POINTER after the linking descriptor's transfer: inside a frame (filler), at a header, at a frame end, and at the end of a work request (DONE entry, then DONE and ERROR) |
 | frame_errors | READ_ERROR, PARITY and RETRY_LIMIT from frame_done: earlier work requests complete, the error entry goes to the failed work request's header, an earlier failure reported later replaces the error, restart |
@@ -95,6 +95,7 @@ below was planted in a copy and caught.
 | fence marks only queues still walking, not those with frames unacknowledged | fence_and_restart |
 | board reset keeps the generations | core_reset |
 | error inside a frame moves the epoch at once, without waiting for the earlier frames | error_inside_frame (the earlier frames are dropped and the queue never drains) |
+| frame cancel never given (`cancel_valid` held low) | error_inside_frame (the closed frame is reported, and the queue's status writes differ) |
 | restore leaves the fetch side's walker state as it was | replay_across_table_link (CHAIN_LOOP) |
 | a work request ending in a replayed frame pushes its record again | replay_mid_message (queue never goes idle) |
 | status written without waiting for the reads issued before the last report | replay_ack_during_replay |
