@@ -200,8 +200,8 @@ loading rule for the ROB input stage and the START copies.
    * - W4
      - minor
      - A fault inside a frame holds that frame open until the queue's earlier frames are acknowledged, and the port finishes a frame before the grant moves on, so with a lost earlier frame the port's other queues wait up to a go-back-N timeout.
-     - None; stated as a limit (Spec. 8.2).
-     - ``test_replay_timer_after_abort`` (pass) shows the hold; the wait of other queues is not measured.
+     - The frame is closed at once with the one-byte filler. With earlier frames unacknowledged the descriptor unit cancels it at the transport unit by queue, label and replay epoch, takes it back from the queue's frame count, PSN and label, and holds the queue without a frame (Spec. 8.2 and 10.6).
+     - Top-level ``test_fault_holds_own_queue``: the longest frame interval of the port was 1,042.3 µs on 11f0f3a (fail) and is 33.32 µs, the wire time, on 320bb87 (pass). ``tests/rtl/desc`` ``error_inside_frame`` and ``tests/rtl/xport`` ``cancelled_frame_dropped`` (pass, and each fails with the cancel left out). ``test_replay_timer_after_abort`` (pass).
    * - W5
      - minor
      - With three register stages on the completion bus, a write sent the cycle before ``link_down`` reaches the ROB after the fence has emptied its slot, a protocol error that takes the link down a second time.
@@ -438,3 +438,86 @@ The faults that were found are listed in the following table.
      - Spec. 4.2 says the frame lane's tap shrinks the lead allowed for a data lane and grows its lag by as much. The data lane's own tap of up to 1.9 UI acts the other way, so the lag allowed at the pins can shrink to 6.1 UI and the lead to 5.1 UI. Both remain far above the ±0.18 UI of skew in Spec. 12.1.
      - Spec. 4.2 corrected to give both taps.
      - Arithmetic only. No test was written, and the eye tests cover skews inside the range.
+
+7 Review of per-queue fault isolation
+=====================================
+
+The rule that a queue error holds only its own queue (Spec. 8.2 and the
+cancel of Spec. 10.6) was reviewed against the specification of commit
+70f0905 alone, before its RTL and tests were read. The RTL of commit 320bb87
+and the tests named below were then checked against each case. The cases
+that held are listed first.
+
+* With every earlier frame reported, the epoch moves with the filler, only
+  the faulty frame is dropped, and the status entries come before the error
+  entry.
+* With earlier frames unacknowledged and none lost, the cancel drops the
+  frame at its last beat, the grant moves on at the filler's response, and
+  the entries and the stop follow the earlier frames' ACKs.
+* A replay request that reaches the transport unit before the cancelled
+  frame is dropped as stale, and that drop clears the cancel. The replayed
+  walk finds the fault again and cancels with the new epoch.
+* A second cancel of a queue always carries a newer epoch, so replacing the
+  first never loses a cancel still needed. The cancel leads the frame's last
+  beat by at least a host round trip, and with WINDOW 8 or less the labels
+  in flight are distinct.
+* A link down or a core reset during the hold clears the cancels and stops
+  the queue with LINK_DOWN or RESET. RETRY_LIMIT during the hold replaces
+  the descriptor error and stops the queue at once.
+
+The faults that were found are listed in the following table.
+
+.. list-table:: Per-queue fault isolation findings
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - Q1
+     - serious
+     - A fault is found only in a replayed copy. PSNs 10 to 13 are sent, 10 is lost and the peer discards 11 to 13. The replay resends 10, and 11 faults at its re-read. The count then holds 12 and 13, whose copies the peer discarded, and after the ACK of 10 the timer's replay of 11 finds the fault again and cancels it. That replay is never committed, so the timer stays held, and the count never reaches zero. The queue holds without end and posts nothing. With only one frame after the fault (the case as first given) the second fault finds one frame counted, takes the epoch path and stops.
+     - None. Judging the hold by label order instead of the count would change the hold between frames as well. Spec. 8.2 states the outcome, a hold until a fence or core reset, as a limit.
+     - No test. Listed in the README known issues. The outcome is read from the RTL.
+   * - Q2
+     - serious
+     - PSNs 10 to 13 arrive and their ACK is late, so the timer replays from 10, and 12 faults at its re-read and is cancelled. The peer answers the duplicate of 10 with ACK 13, and the transport unit reports labels 12 and 13, which the descriptor unit gave back. Spec. 8.2 said that no frame at or after the fault is sent.
+     - None in the RTL, which never lowers the count below zero and takes the reports as usual, so the work requests of delivered frames can complete beside the error entry. Spec. 8.2 now limits "no frame at or after it" to the first walk over the fault and says that earlier copies may have been delivered.
+     - No test. Listed in the README known issues.
+   * - Q3
+     - moderate
+     - A cancelled frame is dropped for another reason, such as a queue closed by an earlier abort. If only a match or a stale drop cleared the cancel, it would stay set, and after 16 epoch moves the first frame of that queue with the same label would be dropped unreported.
+     - None needed in the RTL, whose framer compares every frame that ends, sent or dropped, and clears the cancels at a link down, also a cancel given in its cycle. Spec. 10.6 now says so.
+     - ``tests/rtl/xport`` ``cancel_cleared_by_other_drop``: a frame aborted with READ_ERROR closes the queue, the cancelled frame after it is dropped, and a frame of the next generation with the same label and epoch is sent (pass, fails with the clear limited to sent frames).
+   * - Q4
+     - moderate
+     - A cancelled frame whose last beat carries an abort (a read error in one of its segments) could either close the queue and report READ_ERROR for a label that was given back, or be dropped unreported. Spec. 10.6 did not order them.
+     - None needed in the RTL, where the cancel wins, the abort is neither reported nor closes the queue, and the descriptor error stands, as in release 1.0. Spec. 10.6 now says so.
+     - No test at the ports. Listed in the README known issues.
+   * - Q5
+     - moderate
+     - The interface document still gave the old rule in Sections 3.3 and 4.2, and Spec. 10.6 left the cancel out of the frames that are not reported.
+     - Both interface rows rewritten to the new rule, and the cancel added to Spec. 10.6.
+     - Documents only.
+   * - Q6
+     - minor
+     - On the epoch path Spec. 8.2 did not take the faulty frame out of the count, which would leave a queue at WINDOW 1 never ready again.
+     - None needed in the RTL, which takes the frame out of the count on both paths and clears the count when the stop completes. Spec. 8.2 now says so.
+     - ``tests/rtl/desc`` ``walk_errors_after_transfer`` (epoch path inside a frame, pass). A queue at WINDOW 1 after such a stop is not tested.
+   * - Q7
+     - minor
+     - The replayed walk need not find the fault again (a descriptor read that succeeds at its re-read), and a replay whose restore does not fit was given no outcome during the hold.
+     - None needed in the RTL. Spec. 8.2 now says that the queue then goes on, and that a restore that does not fit only moves the epoch and leaves the hold.
+     - No test. Listed in the README known issues.
+   * - Q8
+     - minor
+     - A START during the hold met two rows of the interface document with different outcomes, and the claim that the other queues keep their rate was neither derived nor measured with every port busy.
+     - Spec. 8.2 now says that the queue reads RUNNING during the hold and that such a START is captured and discarded with the pending doorbell, as in the hold between frames. The rate claim was removed from Spec. 8.2 and is left to the measurement.
+     - ``tests/rtl/desc`` ``restart_while_draining`` (hold between frames, pass). ``test_fault_holds_own_queue`` measures port 0 alone (33.32 µs, pass); all four ports busy was not run.
+   * - Q9
+     - minor
+     - The link protocol model does not contain the cancel, its take-back or a fault found in a replayed copy, where cases Q1 to Q3 lie.
+     - None here. The go-back-N and replay rules of the transport unit are unchanged, and a cancelled frame is dropped before the frame FIFO as a stale one is. The descriptor unit's hold is outside the link model.
+     - Not modelled.

@@ -420,10 +420,10 @@ down                                           pending doorbell, otherwise the q
                                                only once that code is shown (specification Section 8.1)
 START reaching a port after a link down        processed as any START, the queue fetches nothing until
                                                the link is up again
-queue error inside a frame                     the frame is held until the earlier frames are
-                                               acknowledged, then closed with a one-byte request for the
-                                               first byte of its last segment and dropped by the replay
-                                               epoch; earlier frames are sent (Section 3.3)
+queue error inside a frame                     the frame is closed at once with a one-byte request for
+                                               the first byte of its last segment and dropped by a cancel
+                                               or the replay epoch; earlier frames are sent, and the
+                                               port's other queues go on (Section 3.3)
 register packet during or just after a core    not taken while the core is in reset, nor for the 1,024
 reset                                          cycles after it in which the register RAM is cleared
 =============================================  ===========================================================

@@ -988,35 +988,46 @@ fetches nothing until the link is up again.
 
 A per-queue error stops only its queue, and it takes effect in queue order,
 not at the time it is detected, so the frames sent never depend on timing.
-Every frame wholly before the fault is sent, and no frame at or after it.
-The port's other queues are never held by the fault and keep their rate.
+Every frame wholly before the fault is sent, and on the first walk over the
+fault no frame at or after it. The port's other queues are never held by
+the fault.
 
 A frame in progress at the fault is closed at once with a one-byte filler
-request, so the grant moves on as after any frame. If no earlier frame of
-the queue is unacknowledged, the replay epoch moves with the filler, the
-frame is dropped as stale and the queue stops. Otherwise the descriptor
-unit cancels the frame at the transport unit by queue, label and replay
-epoch (Section 10.6), because moving the epoch would also drop the earlier
-frames still in the pipeline. The transport unit drops the cancelled frame
-at its last beat before the frame FIFO, as it drops a stale frame, so the
-frame counts as never sent and is never reported. The descriptor unit then
-takes the frame back from its own frame count, PSN and label, and the queue
-holds without a frame as below.
+request, so the grant moves on as after any frame. The choice that follows
+is made by the queue's frame count (Section 6.1), in which every frame
+without a ``frame_done`` report counts once, whichever of its copies was
+sent. If the frame in progress is the only one counted, the replay epoch
+moves with the filler and the frame is dropped as stale. Otherwise the
+descriptor unit cancels the frame at the transport unit by queue, label and
+replay epoch (Section 10.6), because moving the epoch would also drop the
+earlier frames still in the pipeline. The transport unit drops the
+cancelled frame before the frame FIFO, so it is never sent or reported, and
+the descriptor unit also gives back its PSN and label. On either path the
+frame is taken out of the count.
 
-A fault found between two frames, or after a cancelled frame, is held
-without a frame: the queue starts no further frame until every earlier
-frame has been acknowledged, and it still serves their replays. A replay
-request that arrives during the hold ends the hold, and the replayed walk
-finds the fault again. The queue then posts the status entries of its
-earlier frames, posts the error entry and stops with the error code in
-QUEUE_STATUS. An earlier fault found later replaces a pending one, and
-RETRY_LIMIT stops the queue at once. A queue error discards the pending
-doorbell.
+A fault found between two frames, or after a cancel, is held without a
+frame: the queue starts no further frame until its count is zero, and it
+still serves replays. The queue reads RUNNING during the hold, and a START
+in that time is captured as the pending doorbell and then discarded with
+it. A replay request whose restore fits (Section 7.5) ends the hold, and the
+walk resumes at the replay point. It normally finds the fault again. If it
+does not, as when a descriptor read that failed succeeds at its re-read, the
+queue goes on. A replay request whose restore does not
+fit only moves the epoch and leaves the hold in place. When the count
+reaches zero the queue posts the status entries of its earlier frames,
+posts the error entry and stops with the error code in QUEUE_STATUS. An
+earlier fault found later replaces a pending one, and RETRY_LIMIT stops
+the queue at once. A queue error discards the pending doorbell.
 
-A frame that is sent again in a replay and faults only then (for example a
-DESC_READ_ERROR at its re-read) is closed in the same way, and its earlier
-copy is taken out of the frame count with it, so the queue stops once the
-frames before it are acknowledged.
+A fault found only in a frame sent again by a replay (for example a
+DESC_READ_ERROR at its re-read) is handled in the same way, and the
+frame's earlier copy leaves the count with it. Earlier copies of that frame
+and of later frames may then have been delivered, and their reports are
+taken as usual. If the count still holds a later frame whose copy the peer
+discarded, the count never reaches zero, because no replay of that frame is
+ever committed. The queue then holds until a fence or a core reset
+(assumed rare, because the fault must appear between two reads of the same
+descriptor).
 
 Descriptors are checked in this order: DESC_READ_ERROR, BAD_MAGIC,
 ZERO_LENGTH, then the header and gather roles (MISSING_HEADER,
@@ -1437,7 +1448,8 @@ frame_request_id         out   8
 The transport unit reports a frame when the ACK that covers it retires it. It
 reports an aborted frame with its ``payload_error_code``, and a retry-limit
 stop once, with error 0x0A, on the oldest unacknowledged frame. Frames
-dropped for a stale replay epoch or by a link down are not reported, nor are
+dropped for a stale replay epoch, by a cancel or by a link down are not
+reported, nor are
 frames of an old generation that were never acknowledged.
 
 =======================  ====  =====  ==========================================================
@@ -1479,12 +1491,17 @@ cancel_epoch             in    4      replay epoch of the cancelled frame
 =======================  ====  =====  ==========================================================
 
 The transport unit keeps one cancel per queue. A cancel replaces the
-queue's earlier one, and a link down clears them all. When the last beat of
-a frame reaches the framer, a frame whose queue, label and replay epoch
-match its queue's cancel is dropped before the frame FIFO and not reported,
-and the match clears the cancel. A frame dropped for a stale epoch clears a
-matching cancel in the same way. The cancel is given before the filler
-request that ends the frame, so it always reaches the framer first.
+queue's earlier one, and a link down clears them all, also a cancel given in
+its cycle. When the last beat of a frame reaches the framer, a frame whose
+queue, label and replay epoch match its queue's cancel is dropped before
+the frame FIFO and not reported. It is dropped in this way even if that
+beat carries ``payload_abort``, so the abort neither closes the queue nor
+is reported, and the descriptor error stands. Every frame of the queue that
+ends at the framer is compared, whether it is sent or dropped for another
+reason (a stale epoch, a closed or stopped queue, or an acknowledged
+replayed copy), and a match clears the cancel. The cancel is given before
+the filler request that ends the frame, so it always reaches the framer
+first.
 
 10.7 Clock crossings
 --------------------

@@ -1171,6 +1171,34 @@ async def cancelled_frame_dropped(dut):
 
 
 @cocotb.test()
+async def cancel_cleared_by_other_drop(dut):
+    """A cancelled frame that the framer drops for another reason, here the queue closed by
+    an earlier abort, still uses up its cancel, so a frame of the next generation with the
+    same label and epoch is sent."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+
+    aborted = Frame(queue=3, payload=payload_of(200, 120), request_id=1, abort_code=READ_ERROR)
+    cancelled = Frame(queue=3, payload=payload_of(700, 121), request_id=2)
+    bench.expect([aborted, cancelled])
+    await bench.send([aborted])
+    await bench.cancel(3, 2, 0)
+    await bench.send([cancelled])
+    await bench.settle(5)
+    bench.check_wire([])
+    bench.check_done([done_of(aborted)])
+
+    again = Frame(queue=3, payload=payload_of(90, 122), request_id=2, generation=2)
+    expected = bench.expect([again])
+    await bench.send([again])
+    await bench.wait_wire(1)
+    await bench.settle(5)
+    bench.check_wire(expected)
+    bench.check_done([done_of(aborted), done_of(again)])
+
+
+@cocotb.test()
 async def abort_of_replayed_copy(dut):
     """An abort during a replay forgets the frames sent before at and after its PSN."""
     bench = Bench(dut)
