@@ -62,7 +62,22 @@ wire time of a 4,096-byte frame, and queue 0 still writes nothing before its
 replayed frame has reached the peer, then its status entries and its error
 entry in order.
 
-## 4 Unit benches and what was not covered
+## 4 Regression
+
+The RTL of commit 320bb87 was run through the following checks.
+
+| Check                                         | Result                                   |
+|-----------------------------------------------|------------------------------------------|
+| `make lint` (Verilator, Icarus, slang)        | clean                                    |
+| `make unit`                                   | 2,437 passed                             |
+| `make -C tests/rtl desc`                      | every bench passes (23, 4, 5 and 65 cases, and both Icarus benches) |
+| `make -C tests/rtl xport`                     | 29 of 29, and `cancel_cleared_by_other_drop` alone on a4e8765 |
+| `make -C tests/tb all TB_PARALLEL=2`          | 59 of 59 in 20 min 35 s                  |
+
+The rest of `make test` (synthesis, packing and the planted-fault table)
+was not run.
+
+## 5 Unit benches and what was not covered
 
 The descriptor bench's `error_inside_frame` now checks the cancel and an
 unchanged epoch, and the transport bench gained `cancelled_frame_dropped`

@@ -136,6 +136,7 @@ started.
 | `test_train_late_framing` | the bridge model holds its frame lane low for 30 µs after every release of link_reset_n; the link must come up within 1.5 ms, carry one message per port and stay up (X1, failed before the wait was extended, passes on commit 534075c) |
 | `test_train_after_scan_cut` | the forwarded clock stops for 6 µs inside the first frame lane scan, with the eye closed 200 ps each side and the frame lane 0.5 UI late; the next attempt must train, so link_reset_n is released twice and the last cause is 0x1, and the link then carries one message per port without a CRC error (X5) |
 | `test_protocol_unallocated_slot`, `test_protocol_slot_overfill`, `test_protocol_bad_header` | one extra CPL of the current epoch: to slot 63 of a port that has issued 16 data reads or fewer, sent while completions flow on every port and before any frame is whole (here after 10 reads); a piece covering a whole 512-byte request right after the first, shorter piece of that request, so the byte count of the slot goes above the request length; a length field of 520 with a word count that matches it. The last two are sent once every port has sent a frame. Each must take the link down once, LINK_DOWNS +1 with cause 0x8, every queue still running must read STOPPED with LINK_DOWN, and after the retrain and new STARTs every frame must match the model byte for byte. With the link input `protocol_error` tied low in a copy of `rnic_top.sv`, the first fails because the link never goes down and the other two because a completion timeout takes it down with cause 0x9 |
+| `test_fault_holds_own_queue` | port 0: queue 0 sends a one-frame message whose frame is lost once, then a message whose second gather overruns its header inside the next frame (LENGTH_MISMATCH), while queues 1 to 15 send three 4,096-byte messages each at the default GBN_TIMEOUT. Up to the last frame of queues 1 to 15 no interval between two frame ends may exceed the wire time of the frame that ends it, queue 0 must replay PSN 0 once by its timer, write nothing before the replayed copy and stop with LENGTH_MISMATCH, and every frame and write must match the model (W4) |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_one_queue_per_port` | the same with one queue of 128 messages per port, over nine linked tables (R8) |
@@ -293,6 +294,7 @@ Each check below was made to fail once on a bad input.
 | frame lane at 0.3 and 0.7 UI, in simulation | scratch copies of the cell models under `build/`, one whose DELAYF adds 325 ps to every delay and one whose ECLKSYNCB output is 325 ps late, either of which puts the frame lane's tap 0 sample 8 ps from its transition | `link not up after 1000000 ns`, `test_eye_frame_lane_skew_0_3_ui` failed with the DELAYF copy and `test_eye_frame_lane_skew_0_7_ui` with the ECLKSYNCB copy, while the other test passed in each |
 | eye settings and eye moves | `TB_PLANT=eye-off` writes a closure of 0 after the settings, in `test_eye_frame_lane_skew_0_5_ui` and `test_eye_clock_edge_aligned` | `bridge eye_closure_ps reads 0, set to 200` and `eye moved no transition on some lane: [0, 0, ..., 0]`, both tests failed, while the link trained at 186 and 181 µs and every frame matched |
 | link down after training | `TB_PLANT=retrain-after-traffic` asserts link_alert_n after the traffic of `test_eye_frame_lane_skew_0_3_ui` | `link down at [254860] ns after training at 186155 ns` and `LINK_DOWNS reads 1 and LINK_CRC_ERRORS 0, expected 0 and 0`, test failed |
+| fault isolation, in simulation | the RTL of commit 11f0f3a, which holds the faulty frame open, in `test_fault_holds_own_queue` | `1 frame intervals above the wire time, the longest 1042304 ns ending at 1277522 ns`, test failed |
 
 ## 5 Known misses
 
