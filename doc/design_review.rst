@@ -479,7 +479,7 @@ The faults that were found are listed in the following table.
    * - Q1
      - serious
      - A fault is found only in a replayed copy. PSNs 10 to 13 are sent, 10 is lost and the peer discards 11 to 13. The replay resends 10, and 11 faults at its re-read. The count then holds 12 and 13, whose copies the peer discarded, and after the ACK of 10 the timer's replay of 11 finds the fault again and cancels it. That replay is never committed, so the timer stays held, and the count never reaches zero. The queue holds without end and posts nothing. With only one frame after the fault (the case as first given) the second fault finds one frame counted, takes the epoch path and stops.
-     - None. Judging the hold by label order instead of the count would change the hold between frames as well. Spec. 8.2 states the outcome, a hold until a fence or core reset, as a limit.
+     - None. Judging the hold by label order instead of the count would change the hold between frames as well. Spec. 8.2 states the outcome, a hold until a fence or core reset with two or more such frames, as a limit.
      - No test. Listed in the README known issues. The outcome is read from the RTL.
    * - Q2
      - serious

@@ -1012,8 +1012,8 @@ in that time is captured as the pending doorbell and then discarded with
 it. A replay request whose restore fits (Section 7.5) ends the hold, and the
 walk resumes at the replay point. It normally finds the fault again. If it
 does not, as when a descriptor read that failed succeeds at its re-read, the
-queue goes on. A replay request whose restore does not
-fit only moves the epoch and leaves the hold in place. When the count
+queue goes on. A replay request whose restore does not fit only moves the
+epoch and leaves the hold in place. When the count
 reaches zero the queue posts the status entries of its earlier frames,
 posts the error entry and stops with the error code in QUEUE_STATUS. An
 earlier fault found later replaces a pending one, and RETRY_LIMIT stops
@@ -1023,11 +1023,12 @@ A fault found only in a frame sent again by a replay (for example a
 DESC_READ_ERROR at its re-read) is handled in the same way, and the
 frame's earlier copy leaves the count with it. Earlier copies of that frame
 and of later frames may then have been delivered, and their reports are
-taken as usual. If the count still holds a later frame whose copy the peer
-discarded, the count never reaches zero, because no replay of that frame is
-ever committed. The queue then holds until a fence or a core reset
-(assumed rare, because the fault must appear between two reads of the same
-descriptor).
+taken as usual. If the count still holds two or more later frames whose
+copies the peer discarded, it never reaches zero, because the replay that
+would resend them stops at the fault again and is never committed. The
+queue then holds until a fence or a core reset (assumed rare, because the
+fault must appear between two reads of the same descriptor). With one such
+frame the fault found again takes the epoch path, and the queue stops.
 
 Descriptors are checked in this order: DESC_READ_ERROR, BAD_MAGIC,
 ZERO_LENGTH, then the header and gather roles (MISSING_HEADER,
