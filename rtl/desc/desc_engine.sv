@@ -553,6 +553,7 @@ module desc_engine
     logic        frame_poke;
     logic        frame_started;
     logic        frame_filler;
+    logic        frame_cancelled;
     logic        chain_ended;
     logic        error_pending;
     logic        error_done;     // the error descriptor's work request completed at it
@@ -1508,9 +1509,13 @@ module desc_engine
                     n_epoch   = c_epoch + 4'd1;
                     n_frames  = c_frames - 7'd1;
                 end
-                // a cancelled frame is never reported, and its PSN and label are given back
-                // so that a replay of the earlier frames spans only those
-                if (filler_cancel) begin
+            end
+
+            // A cancelled frame is never reported, and its PSN and label are given back so
+            // that a replay of the earlier frames spans only those. This waits for the
+            // filler's response to keep the frame count compare out of the row update.
+            S_FRAME_RESPONSE: begin
+                if (frame_filler && frame_cancelled) begin
                     row_write      = 1'b1;
                     n_frames       = c_frames - 7'd1;
                     n_psn          = c_psn - 8'd1;
@@ -2014,6 +2019,7 @@ module desc_engine
             frame_poke         <= 1'b0;
             frame_started      <= 1'b0;
             frame_filler       <= 1'b0;
+            frame_cancelled    <= 1'b0;
             chain_ended        <= 1'b0;
             error_pending      <= 1'b0;
             error_done         <= 1'b0;
@@ -2223,6 +2229,7 @@ module desc_engine
                                     error_pending <= 1'b0;
                                     error_done    <= 1'b0;
                                     frame_filler  <= 1'b0;
+                                    frame_cancelled <= 1'b0;
                                     state         <= S_FRAME_LOAD;
                                 end
                             end
@@ -2535,6 +2542,7 @@ module desc_engine
                     // an error inside a frame first closes it with a one-byte request
                     S_FRAME_FILLER: begin
                         if (filler_yield) error_pending <= 1'b0;
+                        frame_cancelled <= filler_cancel;
                         frame_filler  <= 1'b1;
                         segment_valid <= 1'b1;
                         frame_wait    <= WAIT_RESPONSE;

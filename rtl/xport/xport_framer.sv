@@ -213,6 +213,7 @@ module xport_framer #(
     logic [3:0]  cancel_mark  [0:15];
     logic        cancel_hit;
     logic        active_cancel;
+    logic        frame_ended;
     logic        cancel_clear;
 
     // A cancel is given before the request that ends its frame, so it is in place
@@ -342,16 +343,20 @@ module xport_framer #(
         abort_report <= {payload_error_code, active_message_last, active_request_id};
     end
 
-    // a matching frame that ends here, sent or dropped, uses the cancel up
-    assign cancel_clear = (state == BODY || state == DROP) && beat_taken && payload_last &&
-                          cancel_hit;
+    // A matching frame that ends, sent or dropped, uses the cancel up. The clear comes a
+    // cycle after the last beat, when the active fields still name that frame and the
+    // registered match covers a frame dropped in its first cycle.
+    assign cancel_clear = frame_ended && active_cancel;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
+            frame_ended  <= 1'b0;
             cancel_armed <= 16'h0;
         end else if (link_down) begin
+            frame_ended  <= 1'b0;
             cancel_armed <= 16'h0;
         end else begin
+            frame_ended <= (state == BODY || state == DROP) && beat_taken && payload_last;
             if (cancel_clear) cancel_armed[active_queue] <= 1'b0;
             if (cancel_valid) cancel_armed[cancel_queue] <= 1'b1;
         end
