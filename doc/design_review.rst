@@ -201,7 +201,7 @@ loading rule for the ROB input stage and the START copies.
      - minor
      - A fault inside a frame holds that frame open until the queue's earlier frames are acknowledged, and the port finishes a frame before the grant moves on, so with a lost earlier frame the port's other queues wait up to a go-back-N timeout.
      - The frame is closed at once with the one-byte filler. With earlier frames unacknowledged the descriptor unit cancels it at the transport unit by queue, label and replay epoch, takes it back from the queue's frame count, PSN and label, and holds the queue without a frame (Spec. 8.2 and 10.6).
-     - Top-level ``test_fault_holds_own_queue``: the longest frame interval of the port was 1,042.3 µs on 11f0f3a (fail) and is 33.32 µs, the wire time, on 320bb87 (pass). ``tests/rtl/desc`` ``error_inside_frame`` and ``tests/rtl/xport`` ``cancelled_frame_dropped`` (pass, and each fails with the cancel left out). ``test_replay_timer_after_abort`` (pass).
+     - Top-level ``test_fault_holds_own_queue``: the longest frame interval of the port was 1,042.3 µs on 11f0f3a (fail) and is 33.32 µs, the wire time, on 320bb87 and 6de4380 (pass). ``tests/rtl/desc`` ``error_inside_frame`` and ``tests/rtl/xport`` ``cancelled_frame_dropped`` (pass, and each fails with the cancel left out). ``test_replay_timer_after_abort`` (pass).
    * - W5
      - minor
      - With three register stages on the completion bus, a write sent the cycle before ``link_down`` reaches the ROB after the fence has emptied its slot, a protocol error that takes the link down a second time.
@@ -444,8 +444,9 @@ The faults that were found are listed in the following table.
 
 The rule that a queue error holds only its own queue (Spec. 8.2 and the
 cancel of Spec. 10.6) was reviewed against the specification of commit
-70f0905 alone, before its RTL and tests were read. The RTL of commit 320bb87
-and the tests named below were then checked against each case. The cases
+70f0905 alone, before its RTL and tests were read. The RTL of commits
+320bb87 and 6de4380 and the tests named below were then checked against
+each case. The cases
 that held are listed first.
 
 * With every earlier frame reported, the epoch moves with the filler, only

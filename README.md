@@ -131,7 +131,7 @@ not yet built, with its reason.
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
 | Descriptor unit 7,594 LUT4 and 10 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2); the replay restore count added about 300 LUT4; further reductions of about 400 LUT4 per port are estimated in `runs/desc-area.md` and not made |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record); other settings are not measured |
-| Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after; all four ports busy not run). A fault found only in a replayed copy can hold its queue until a fence or core reset when the count keeps a later frame the peer discarded, and reports of copies delivered before it are taken as usual (Section 8.2, review Q1 and Q2, read from the RTL, no test); a read error inside a cancelled frame (Q4) and a re-read that no longer faults (Q7) are not tested; the port's timing was not run again after the transport unit's cancel table was added |
+| Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after; all four ports busy not run). A fault found only in a replayed copy can hold its queue until a fence or core reset when the count keeps a later frame the peer discarded, and reports of copies delivered before it are taken as usual (Section 8.2, review Q1 and Q2, read from the RTL, no test); a read error inside a cancelled frame (Q4) and a re-read that no longer faults (Q7) are not tested; one port out of context meets 125 MHz on seeds 1 to 4 (129.38 to 135.50 MHz, run record), the full chip was not routed again |
 | Replay restore after a late ACK | fixed and tested for an ACK between the request and the restore (review A6); the same race while a frame error is pending, a replay request left over from an earlier state of the queue, and reports of an earlier ACK still waiting in the FIFO are not tested |
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2); only a 30 µs delay is tested |
 | Eye model | the receive eye of the testbench closes 200 ps on each side of a transition, which leaves more than the 700 ps eye that Section 12.1 assumes; the forwarded clock has no jitter, the transmit direction has no eye, and each case runs one seed |

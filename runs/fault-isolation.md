@@ -35,7 +35,8 @@ the epoch moves as before (Spec. 8.2, 10.6).
 
 Both runs used Verilator 5.046 and cocotb 2.1 on one simulator build each.
 The first ran the test's commit 0a2ea5d, whose RTL is that of 11f0f3a, and
-the second commit 320bb87.
+the second commit 320bb87. On commit 6de4380, which moves the cancel logic
+for timing (Section 5), the test gave the same longest interval, 33.32 µs.
 
 ```
 11f0f3a: queue 0 PSN 0 copies end at [235218.7, 1756626.4] ns; longest frame interval up to the last
@@ -64,25 +65,51 @@ entry in order.
 
 ## 4 Regression
 
-The RTL of commit 320bb87 was run through the following checks.
+The checks below were run on the RTL of commit 320bb87, then again as
+listed on that of 6de4380.
 
 | Check                                         | Result                                   |
 |-----------------------------------------------|------------------------------------------|
-| `make lint` (Verilator, Icarus, slang)        | clean                                    |
+| `make lint` (Verilator, Icarus, slang)        | clean on both                            |
 | `make unit`                                   | 2,437 passed                             |
-| `make -C tests/rtl desc`                      | every bench passes (23, 4, 5 and 65 cases, and both Icarus benches) |
-| `make -C tests/rtl xport`                     | 29 of 29, and `cancel_cleared_by_other_drop` alone on a4e8765 |
-| `make -C tests/tb all TB_PARALLEL=2`          | 59 of 59 in 20 min 35 s                  |
+| `make -C tests/rtl desc`                      | every bench passes (23, 4, 5 and 65 cases, and both Icarus benches), on both engines |
+| `make -C tests/rtl xport`                     | 29 of 29 on 320bb87, 30 of 30 on 6de4380 |
+| `make -C tests/tb all TB_PARALLEL=2`          | 59 of 59 in 20 min 35 s on 320bb87, 59 of 59 with the engine of 6de4380 and the framer of 320bb87 |
+| 14 directed tests (errors, replays, link drop, CI tests) | 14 of 14 on 6de4380               |
 
 The rest of `make test` (synthesis, packing and the planted-fault table)
 was not run.
 
-## 5 Unit benches and what was not covered
+## 5 Timing of one port
+
+`tests/rtl/port/port_ooc.sh` on commit 320bb87 gave `core_clk` 123.40 MHz on
+seed 3 against 125, where the release RTL gives 128.97 MHz (rerun here).
+The worst path ended in the frame count update of the descriptor engine.
+The take-back of a cancelled frame was then moved from the filler's state
+to its response, so the frame count compare no longer selects the update,
+and seed 4's worst path then ran through the framer's combinational cancel
+clear (7.98 ns). The clear now follows the registered match a cycle after
+the frame's last beat. The figures are given below.
+
+| Tree                                    | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|-----------------------------------------|--------|--------|--------|--------|--------|
+| 11f0f3a, release RTL                    | 130.11 | 128.50 | 128.97 |        |        |
+| 320bb87, cancel added                   | 128.90 | 128.24 | 123.40 |        |        |
+| take-back moved, clear combinational    | 129.27 | 135.39 | 117.00 | 125.30 | 127.47 |
+| 6de4380, clear registered               | 132.45 | 130.75 | 129.38 | 135.50 |        |
+
+The seed 1 and 2 figures of 11f0f3a are those of the port timing record.
+The Ethernet clocks passed on every run. The port grew from 10,745 to
+10,818 LUT4 and from 8,904 to 8,939 flip-flops. Hold was not checked, and
+the full chip was not placed and routed.
+
+## 6 Unit benches and what was not covered## 5 Unit benches and what was not covered
 
 The descriptor bench's `error_inside_frame` now checks the cancel and an
 unchanged epoch, and the transport bench gained `cancelled_frame_dropped`
 and `cancel_cleared_by_other_drop`. Each fails on a copy of the RTL with one
-fault planted, as listed below.
+fault planted, as listed below. The last was planted again on 6de4380, with
+the same failure.
 
 | Test                            | Fault planted                          | Failure                          |
 |---------------------------------|----------------------------------------|----------------------------------|
@@ -90,10 +117,7 @@ fault planted, as listed below.
 | `cancelled_frame_dropped`       | `active_cancel` left out of the drop   | 4 frames on the wire, 3 expected |
 | `cancel_cleared_by_other_drop`  | cancel cleared only by sent frames     | 0 frames on the wire, 1 expected |
 
-The transport unit's timing was not run again. The framer gained a 16-entry
-table of cancels, compared with the active frame's queue, label and epoch
-into a register, and one port out of context had about 3 % of margin on the
-release RTL. The measurement ran with port 0 alone. A fault found only in a
-replayed copy (review Q1 and Q2), a read error inside a cancelled frame (Q4)
-and a re-read that no longer faults (Q7) have no test, and the outcome of
-Q1, a hold until a fence, was read from the RTL.
+The measurement ran with port 0 alone. A fault found only in a replayed
+copy (review Q1 and Q2), a read error inside a cancelled frame (Q4) and a
+re-read that no longer faults (Q7) have no test, and the outcome of Q1, a
+hold until a fence, was read from the RTL.
