@@ -75,7 +75,7 @@ listed on that of 6de4380.
 | `make -C tests/rtl desc`                      | every bench passes (23, 4, 5 and 65 cases, and both Icarus benches), on both engines |
 | `make -C tests/rtl xport`                     | 29 of 29 on 320bb87, 30 of 30 on 6de4380 |
 | `make -C tests/tb all TB_PARALLEL=2`          | 59 of 59 in 20 min 35 s on 320bb87, 59 of 59 with the engine of 6de4380 and the framer of 320bb87 |
-| 14 directed tests (errors, replays, link drop, CI tests) | 14 of 14 on 6de4380               |
+| `make -C tests/tb all TB_PARALLEL=3`          | 59 of 59 on 6de4380 in about 18 min      |
 
 The rest of `make test` (synthesis, packing and the planted-fault table)
 was not run.
