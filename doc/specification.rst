@@ -608,6 +608,7 @@ once against the window whichever of its copies is reported, and a fence
 clears the count. The scheduler skips
 queues that are not ready, so a slow queue never blocks the port. Once a
 queue is granted, the port finishes that frame before the grant moves on.
+A queue error inside the frame ends it at once (Section 8.2).
 
 The weight of a queue is QUEUE_PARAM[23:16]. The descriptor unit takes it at
 every START it accepts, a START held as pending included, and a rejected
@@ -849,8 +850,8 @@ ACK of the last PSN in order when it receives a duplicate.
 
 A frame counts as sent only once it is committed whole to the frame FIFO. A
 frame that received a PSN and was then dropped in the framer (an abort, a
-stale replay epoch or a link down) keeps no timer running, and an ACK or NAK
-of its PSN is ignored as above the highest PSN sent.
+stale replay epoch, a cancel or a link down) keeps no timer running, and an
+ACK or NAK of its PSN is ignored as above the highest PSN sent.
 
 An abort of the frame with PSN *a* closes the queue at *a*. For the rest of
 the generation every frame of the queue at *a* or above, new or replayed, is
@@ -1026,31 +1027,53 @@ fetches nothing until the link is up again.
 
 A per-queue error stops only its queue, and it takes effect in queue order,
 not at the time it is detected, so the frames sent never depend on timing.
-Every frame wholly before the fault is sent. A frame in progress at the
-fault is held open until every earlier frame of the queue has been
-acknowledged. Only then does the replay epoch move and the frame is closed
-with a one-byte filler and aborted, so no earlier frame is dropped with it.
-A fault found between two frames is held in the same way without a frame:
-the queue starts no further frame until every earlier frame has been
-acknowledged, and it still serves their replays.
-A replay request that arrives during the hold and restores the queue ends
-the hold, and the replayed walk finds the fault again. A request that fails
-the bound of Section 7.5 only moves the replay epoch and leaves the hold in
-place, so the queue still waits for its earlier frames and serves their next
-replay. If it arrives while the restore that ended the hold is still
-commanding frames, that restore ends as well (Section 7.5), and the next
-request that fits starts the walk again. The queue then posts the status
-entries of its earlier frames, posts the error entry and stops with the
-error code in QUEUE_STATUS. An earlier fault found later
-replaces a pending one, and RETRY_LIMIT stops the queue at once. A link down
-during the hold fences the queue as any running queue. It reads STOPPED with
-LINK_DOWN, and neither the held error entry nor an entry of an earlier work
-request not yet written is posted. A queue whose error entry was written
-before the link down is already stopped and keeps its code. A queue
-error discards the pending doorbell. While a frame is held open, the port's
-other queues wait, because the port finishes a frame before its grant moves
-on. With a lost earlier frame and no later frame to reveal it, that wait
-lasts until the go-back-N timer replays the lost frame.
+Every frame wholly before the fault is sent, and on the first walk over the
+fault no frame at or after it. The port's other queues are never held by
+the fault.
+
+A frame in progress at the fault is closed at once with a one-byte filler
+request, so the grant moves on as after any frame. The choice that follows
+is made by the queue's frame count (Section 6.1), in which every frame
+without a ``frame_done`` report counts once, whichever of its copies was
+sent. If the frame in progress is the only one counted, the replay epoch
+moves with the filler and the frame is dropped as stale. Otherwise the
+descriptor unit cancels the frame at the transport unit by queue, label and
+replay epoch (Section 10.6), because moving the epoch would also drop the
+earlier frames still in the pipeline. The transport unit drops the
+cancelled frame before the frame FIFO, so it is never sent or reported, and
+the descriptor unit also gives back its PSN and label. On either path the
+frame is taken out of the count.
+
+A fault found between two frames, or after a cancel, is held without a
+frame: the queue starts no further frame until its count is zero, and it
+still serves replays. The queue reads RUNNING during the hold, and a START
+in that time is captured as the pending doorbell and then discarded with
+it. A replay request whose restore fits (Section 7.5) ends the hold, and the
+walk resumes at the replay point. It normally finds the fault again. If it
+does not, as when a descriptor read that failed succeeds at its re-read, the
+queue goes on. A replay request whose restore does not fit only moves the
+epoch and leaves the hold in place. If it arrives while the restore that
+ended the hold is still commanding frames, that restore ends as well
+(Section 7.5), and the next request that fits starts the walk again. When the count
+reaches zero the queue posts the status entries of its earlier frames,
+posts the error entry and stops with the error code in QUEUE_STATUS. An
+earlier fault found later replaces a pending one, and RETRY_LIMIT stops
+the queue at once. A link down during the hold fences the queue as any
+running queue. It reads STOPPED with LINK_DOWN, and neither the held error
+entry nor an entry of an earlier work request not yet written is posted. A
+queue whose error entry was written before the link down is already stopped
+and keeps its code. A queue error discards the pending doorbell.
+
+A fault found only in a frame sent again by a replay (for example a
+DESC_READ_ERROR at its re-read) is handled in the same way, and the
+frame's earlier copy leaves the count with it. Earlier copies of that frame
+and of later frames may then have been delivered, and their reports are
+taken as usual. If the count still holds two or more later frames whose
+copies the peer discarded, it never reaches zero, because the replay that
+would resend them stops at the fault again and is never committed. The
+queue then holds until a fence or a core reset (assumed rare, because the
+fault must appear between two reads of the same descriptor). With one such
+frame the fault found again takes the epoch path, and the queue stops.
 
 Descriptors are checked in this order: DESC_READ_ERROR, BAD_MAGIC,
 ZERO_LENGTH, then the header and gather roles (MISSING_HEADER,
@@ -1471,7 +1494,8 @@ frame_request_id         out   8
 The transport unit reports a frame when the ACK that covers it retires it. It
 reports an aborted frame with its ``payload_error_code``, and a retry-limit
 stop once, with error 0x0A, on the oldest unacknowledged frame. Frames
-dropped for a stale replay epoch or by a link down are not reported, nor are
+dropped for a stale replay epoch, by a cancel or by a link down are not
+reported, nor are
 frames of an old generation that were never acknowledged.
 
 =======================  ====  =====  ==========================================================
@@ -1506,7 +1530,24 @@ rx_drop_opcode           out   1      frame dropped for another opcode
 rx_ack_overflow          out   1      ACK dropped because the ACK FIFO was full
 eth_rx_reset             in    1      reset of the port's ``eth_rx_clk`` domain, including
                                       PORT_CONTROL[p].soft_reset
+cancel_valid             in    1      cancel of one frame by the descriptor unit (event)
+cancel_queue             in    4
+cancel_request_id        in    8      label of the cancelled frame
+cancel_epoch             in    4      replay epoch of the cancelled frame
 =======================  ====  =====  ==========================================================
+
+The transport unit keeps one cancel per queue. A cancel replaces the
+queue's earlier one, and a link down clears them all, also a cancel given in
+its cycle. When the last beat of a frame reaches the framer, a frame whose
+queue, label and replay epoch match its queue's cancel is dropped before
+the frame FIFO and not reported. It is dropped in this way even if that
+beat carries ``payload_abort``, so the abort neither closes the queue nor
+is reported, and the descriptor error stands. Every frame of the queue that
+ends at the framer is compared, whether it is sent or dropped for another
+reason (a stale epoch, a closed or stopped queue, or an acknowledged
+replayed copy), and a match clears the cancel. The cancel is given before
+the filler request that ends the frame, so it always reaches the framer
+first.
 
 10.7 Clock crossings
 --------------------

@@ -131,7 +131,7 @@ not yet built, with its reason.
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
 | Descriptor unit 7,594 LUT4 and 10 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2); the replay restore count added about 300 LUT4; further reductions of about 400 LUT4 per port are estimated in `runs/desc-area.md` and not made |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
-| A fault inside a frame holds the port | the port finishes a frame before its grant moves on, so its other queues wait until the faulty queue's earlier frames are acknowledged, up to a go-back-N timeout after a loss (Section 8.2, review W4); the wait is not measured |
+| Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after; all four ports busy not run). A fault found only in a replayed copy can hold its queue until a fence or core reset when the count keeps a later frame the peer discarded, and reports of copies delivered before it are taken as usual (Section 8.2, review Q1 and Q2, read from the RTL, no test); a read error inside a cancelled frame (Q4) and a re-read that no longer faults (Q7) are not tested; one port out of context meets 125 MHz on seeds 1 to 4 (129.38 to 135.50 MHz, run record), the full chip was not routed again |
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2). Delays of 30 µs, 700 µs (up 136 µs before the timeout) and 850 µs (two timed-out attempts with cause 0xA, then training) are tested, each at one phase of the frame lane's tap sequence. No delay between 700 and 850 µs was run (`runs/hlink-eye.md`) |
 | Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
