@@ -23,6 +23,8 @@ const
   LINK_DOWNS     : 2;
   SERIALS        : 2;
   PROGRESS_BOUND : 39;    -- rule firings from a loss to its recovery
+  FAULTS         : 0;     -- queue errors found inside a frame
+  COPY_FAULTS    : false; -- a fault can first be found in a replayed copy
 
   -- the firing count is kept only in the progress run, so the other runs
   -- do not carry it in their states
@@ -41,6 +43,11 @@ const
   BUG_TIMER_HELD_AFTER_COPY : false;
   BUG_UNSENT_ENDS_AT_COPY_ONLY : false;
   BUG_NAK_CLEARS_COUNT    : false;
+  BUG_CANCEL_WITHOUT_EPOCH : false;
+  BUG_CANCEL_ONLY_SENT    : false;
+  BUG_PSN_NOT_REWOUND     : false;
+  BUG_CANCEL_WITHOUT_LABEL : false;
+  BUG_STOP_WITHOUT_COUNT  : false;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -87,6 +94,7 @@ type
     corrupt : boolean;
     ring    : ring_t;
     copy    : boolean;
+    faulty  : boolean;
   end;
 
   request_r : record
@@ -135,6 +143,15 @@ type
     fresh   : frames_t;
     points  : array [0..WINDOW-1] of frame_t;
     reads   : 0..TAGS;
+    held    : boolean;
+    fault   : frame_t;
+    late    : boolean;
+    taken   : window_t;
+  end;
+
+  cancel_r : record
+    psn    : psn_t;
+    replay : replay_t;
   end;
 
   peer_r : record
@@ -168,6 +185,8 @@ var
   aliased        : boolean;
   lost_wait      : array [queue_t] of wait_t;
   lost_psn       : array [queue_t] of psn_t;
+  faults         : 0..FAULTS;
+  cancels        : array [queue_t] of cancel_r;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -243,11 +262,22 @@ begin
        & !oldest_in_rob(q) & !queues[q].unsent;
 end;
 
+function next_frame(q : queue_t) : frame_t;
+begin
+  if queues[q].next < queues[q].issued then
+    if BUG_REPLAY_FROM_HEADER then
+      return queues[q].next;
+    endif;
+    return queues[q].points[(queues[q].base + queues[q].next) % PSN_MOD % WINDOW];
+  endif;
+  return queues[q].fresh;
+end;
+
 -- the oldest frame's read is not yet issued in this replay epoch, or its
 -- copy is still in the ROB
 function oldest_on_its_way(q : queue_t) : boolean;
 begin
-  return queues[q].next = 0 | oldest_in_rob(q);
+  return (queues[q].next = 0 & !queues[q].held) | oldest_in_rob(q);
 end;
 
 function quiescent() : boolean;
@@ -284,6 +314,7 @@ begin
   undefine queues[q].next;
   undefine queues[q].fresh;
   undefine queues[q].points;
+  undefine queues[q].taken;
 end;
 
 procedure stop_queue(q : queue_t);
@@ -292,6 +323,9 @@ begin
   queues[q].replay := (queues[q].replay + 1) % REPLAY_EPOCHS;
   undefine queues[q].base;
   undefine queues[q].unsent;
+  queues[q].held := false;
+  undefine queues[q].fault;
+  undefine queues[q].late;
   clear_window(q);
   progress_end(q);
 end;
@@ -320,9 +354,13 @@ begin
     queues[q].reads := 0;
     undefine queues[q].base;
     undefine queues[q].unsent;
+    queues[q].held := false;
+    undefine queues[q].fault;
+    undefine queues[q].late;
     clear_window(q);
     progress_end(q);
   endfor;
+  undefine cancels;
 end;
 
 -- replay from the oldest unacknowledged frame
@@ -337,6 +375,7 @@ begin
         in_rob(q) > 0;
       Q.retries := Q.retries + 1;
       Q.unsent := true;
+      Q.held := false;
       Q.replay := (Q.replay + 1) % REPLAY_EPOCHS;
       Q.next := 0;
       for s : slot_t do
@@ -442,36 +481,76 @@ ruleset q : queue_t do
       Q.issued := 0;
       Q.next := 0;
       Q.fresh := 0;
+      Q.taken := 0;
     endalias;
   end;
 
-  -- splitter: one read per frame, next tag of the ring
+  -- splitter: one read per frame, next tag of the ring. A fault is found at
+  -- a new frame (with COPY_FAULTS also at a replayed copy), and after a
+  -- replay it may be found again at the same frame or pass at its re-read.
+  ruleset fault : boolean do
   rule "issue read"
-    link_up & queues[q].mode = RUNNING & ring_count() < TAGS
+    link_up & queues[q].mode = RUNNING & ring_count() < TAGS & !queues[q].held
     & (queues[q].next < queues[q].issued
        | (queues[q].issued < WINDOW & queues[q].fresh < FRAMES))
+    & (!fault | ((COPY_FAULTS | queues[q].next >= queues[q].issued)
+                 & (faults < FAULTS | (!isundefined(queues[q].fault)
+                                      & queues[q].fault = next_frame(q)))))
   ==>
-  var psn : psn_t; frame : frame_t; s : slot_t; copy : boolean;
+  var psn : psn_t; frame : frame_t; s : slot_t; copy : boolean; first : boolean;
+      counted : 0..WINDOW+1;
   begin
     progress_step();
     alias Q : queues[q] do
       psn := (Q.base + Q.next) % PSN_MOD;
       copy := Q.next < Q.issued;
+      frame := next_frame(q);
       if copy then
-        if BUG_REPLAY_FROM_HEADER then
-          frame := Q.next;
-        else
-          frame := Q.points[psn % WINDOW];
-        endif;
         cover "replay resumes after the first frame of its message"
           FRAMES = 1 | frame > Q.next;
-      else
-        frame := Q.fresh;
-        Q.points[psn % WINDOW] := frame;
-        Q.fresh := Q.fresh + 1;
-        Q.issued := Q.issued + 1;
       endif;
-      Q.next := Q.next + 1;
+
+      -- the descriptor unit's frame count, with the frame in progress in it
+      counted := Q.issued - Q.taken;
+      if !copy then
+        counted := counted + 1;
+      endif;
+      first := isundefined(Q.fault);
+
+      cover "fault found again after a replay"
+        FAULTS = 0 | (fault & !first);
+      cover "fault passes at its re-read"
+        FAULTS = 0 | (!fault & !first & Q.fault = frame);
+      cover "fault takes the epoch path"
+        FAULTS = 0 | (fault & counted <= 1);
+      cover "fault takes the cancel path"
+        FAULTS = 0 | (fault & counted > 1);
+      cover "fault found in a replayed copy"
+        !COPY_FAULTS | (fault & copy);
+
+      if fault then
+        if first then
+          faults := faults + 1;
+          Q.late := copy;
+        endif;
+        Q.fault := frame;
+        Q.held := true;
+        if CHECK_PROGRESS & isundefined(lost_wait[q]) then
+          lost_wait[q] := 0;
+          lost_psn[q] := psn;
+        endif;
+      else
+        if !first & Q.fault = frame then
+          undefine Q.fault;
+          undefine Q.late;
+        endif;
+        if !copy then
+          Q.points[psn % WINDOW] := frame;
+          Q.fresh := Q.fresh + 1;
+          Q.issued := Q.issued + 1;
+        endif;
+        Q.next := Q.next + 1;
+      endif;
       Q.reads := Q.reads + 1;
 
       s := tail % TAGS;
@@ -488,10 +567,33 @@ ruleset q : queue_t do
       slots[s].serial := Q.serial;
       slots[s].frame := frame;
       slots[s].ring := tail;
+      slots[s].faulty := fault;
       if BUG_UNSENT_ENDS_AT_COPY_ONLY then
         slots[s].copy := copy;
       endif;
       tail := (tail + 1) % (2*TAGS);
+
+      -- The frame closed at the fault is dropped as stale when it is the
+      -- only one counted, and otherwise cancelled by label and replay epoch.
+      -- A new frame gives back its PSN and label. A replayed copy takes one
+      -- more frame out of the count at every fault, because the count cannot
+      -- tell which of its frames the copy stands for.
+      if fault then
+        if counted <= 1 then
+          Q.replay := (Q.replay + 1) % REPLAY_EPOCHS;
+        else
+          cancels[q].psn := psn;
+          cancels[q].replay := Q.replay;
+          if BUG_PSN_NOT_REWOUND & !copy then
+            Q.points[psn % WINDOW] := frame;
+            Q.issued := Q.issued + 1;
+            Q.next := Q.next + 1;
+          endif;
+        endif;
+        if copy & Q.taken < Q.issued then
+          Q.taken := Q.taken + 1;
+        endif;
+      endif;
 
       bridge[epoch][s].low := true;
       bridge[epoch][s].high := true;
@@ -499,6 +601,27 @@ ruleset q : queue_t do
       bridge[epoch][s].data.serial := Q.serial;
       bridge[epoch][s].data.frame := frame;
     endalias;
+  end;
+  endruleset;
+
+  -- error entry and stop once no frame before the fault is counted
+  rule "queue error stops the queue"
+    queues[q].mode = RUNNING & queues[q].held
+    & (queues[q].issued = queues[q].taken | BUG_STOP_WITHOUT_COUNT)
+  ==>
+  begin
+    progress_step();
+    alias Q : queues[q] do
+      alias P : peer[q] do
+        assert Q.late
+             | (Q.fault = 0 & (isundefined(P.gen) | P.gen != Q.gen
+                               | isundefined(P.frame) | P.serial != Q.serial))
+             | (Q.fault > 0 & !isundefined(P.gen) & P.gen = Q.gen
+                & !isundefined(P.frame) & P.serial = Q.serial & P.frame = Q.fault - 1)
+          "queue error posted with the peer not at the frame before the fault";
+      endalias;
+    endalias;
+    stop_queue(q);
   end;
 
   -- the timer restarts when the oldest unacknowledged frame is sent, so it
@@ -515,6 +638,7 @@ ruleset q : queue_t do
   -- done status: last frame acknowledged and every read returned
   rule "post done status"
     queues[q].mode = RUNNING & queues[q].fresh = FRAMES & queues[q].issued = 0
+    & !queues[q].held
     & (queues[q].reads = 0 | BUG_STATUS_BEFORE_READS)
   ==>
   begin
@@ -700,7 +824,28 @@ ruleset lost : boolean do
       cover "frame of a stopped queue retires ahead of a running queue"
         QUEUES = 1 | (queues[q].mode != RUNNING
                       & exists r : queue_t do queues[r].mode = RUNNING & in_rob(r) > 0 endexists);
-      if queues[q].mode = RUNNING & S.gen = queues[q].gen & S.replay = queues[q].replay
+
+      cover "closed frame retires after its queue stopped"
+        FAULTS = 0 | (S.faulty & queues[q].mode != RUNNING);
+      cover "cancelled frame carries an error completion"
+        FAULTS = 0 | (S.faulty & S.failed & !isundefined(cancels[q].psn));
+      cover "cancelled frame dropped after a replay moved the epoch"
+        FAULTS = 0 | (S.faulty & !isundefined(cancels[q].psn)
+                      & S.replay != queues[q].replay);
+
+      -- every frame that ends at the framer is compared with the cancel,
+      -- ahead of the abort and of every other drop
+      if !isundefined(cancels[q].psn) & (S.psn = cancels[q].psn | BUG_CANCEL_WITHOUT_LABEL)
+         & (S.replay = cancels[q].replay | BUG_CANCEL_WITHOUT_EPOCH)
+         & (!BUG_CANCEL_ONLY_SENT
+            | (queues[q].mode = RUNNING & S.gen = queues[q].gen
+               & S.replay = queues[q].replay)) then
+        assert S.faulty "cancel dropped a frame other than the one it names";
+        undefine cancels[q];
+      elsif S.faulty & queues[q].mode = RUNNING & S.gen = queues[q].gen
+            & S.replay = queues[q].replay then
+        assert false "frame closed by a queue fault reached the wire";
+      elsif queues[q].mode = RUNNING & S.gen = queues[q].gen & S.replay = queues[q].replay
          & in_window(q, S.psn) then
         if S.failed then
           cover "error completion stops its queue" true;
@@ -771,8 +916,13 @@ begin
             undefine Q.points[(Q.base + i) % WINDOW];
           endif;
         endfor;
+        cover "report of a frame taken out of the count"
+          !COPY_FAULTS | d > Q.issued - Q.taken;
         Q.base := (Q.base + d) % PSN_MOD;
         Q.issued := Q.issued - d;
+        if Q.taken > Q.issued then
+          Q.taken := Q.issued;
+        endif;
         if Q.next > d then
           Q.next := Q.next - d;
         else
@@ -832,6 +982,7 @@ begin
     queues[q].serial := SERIALS - 1;
     queues[q].replay := 0;
     queues[q].reads := 0;
+    queues[q].held := false;
   endfor;
   undefine acks;
   ack_count := 0;
@@ -839,9 +990,20 @@ begin
   aliased := false;
   undefine lost_wait;
   undefine lost_psn;
+  faults := 0;
+  undefine cancels;
 end;
 
 assume "replay epochs never wrap onto a frame in the pipeline" !aliased;
+
+invariant "cancel left set after its frame left the pipeline"
+  forall q : queue_t do
+    isundefined(cancels[q].psn)
+    | exists s : slot_t do
+        slots[s].state != FREE & slots[s].queue = q & slots[s].faulty
+        & slots[s].psn = cancels[q].psn & slots[s].replay = cancels[q].replay
+      endexists
+  endforall;
 
 invariant "read count matches the waiting slots"
   forall q : queue_t do queues[q].reads = waiting(q) endforall;
@@ -851,4 +1013,5 @@ invariant "lost frame has its timer running or its oldest frame on the way"
   | forall q : queue_t do
       isundefined(lost_wait[q]) | queues[q].mode != RUNNING
       | timer_runs(q) | oldest_on_its_way(q)
+      | (queues[q].held & queues[q].issued = queues[q].taken)
     endforall;

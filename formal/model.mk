@@ -18,7 +18,22 @@ LINK_PROGRESS := CHECK_PROGRESS=true LINK_DOWNS=1
 # START the longest recovery is 32 firings.
 LINK_PROGRESS_ONE_START := CHECK_PROGRESS=true LINK_DOWNS=1 STARTS=1 PROGRESS_BOUND=32
 
-FORMAL_GOOD := link_protocol link_two_queues link_progress link_progress_one_start rob_slots
+# Queue faults inside a frame (Spec. 8.2) run apart from the other runs, so
+# those keep their state counts. The cancel variant without the replay epoch
+# needs a third tag, for the old copy of the frame to stay in the ROB while
+# the replayed walk finds the fault again.
+LINK_FAULT             := FAULTS=1
+LINK_FAULT_SMALL       := FAULTS=1 STARTS=1 LINK_DOWNS=1
+LINK_FAULT_TAGS        := FAULTS=1 STARTS=1 LINK_DOWNS=1 TAGS=3
+LINK_FAULT_COPY        := FAULTS=1 COPY_FAULTS=true STARTS=1 LINK_DOWNS=1
+LINK_FAULT_COPY_SAFETY := FAULTS=1 COPY_FAULTS=true LINK_DOWNS=1
+
+# The progress count starts at the fault as well as at a loss. Two STARTS
+# do not finish within five minutes, and 44 firings fail.
+LINK_FAULT_PROGRESS := CHECK_PROGRESS=true FAULTS=1 STARTS=1 PROGRESS_BOUND=45
+
+FORMAL_GOOD := link_protocol link_two_queues link_progress link_progress_one_start \
+    link_fault link_fault_three_tags link_fault_progress link_fault_copy_safety rob_slots
 
 FORMAL_LINK_BROKEN := \
     link_status_before_reads \
@@ -32,7 +47,18 @@ FORMAL_LINK_BROKEN := \
     link_old_nak_rule \
     link_timer_held_after_copy \
     link_unsent_copy_only \
-    link_nak_clears_count
+    link_nak_clears_count \
+    link_cancel_without_epoch \
+    link_cancel_only_sent \
+    link_psn_not_rewound \
+    link_cancel_without_label \
+    link_stop_without_count
+
+# A fault first found in a replayed copy of the oldest frame leaves the
+# replay unsent for good, so the hold never ends (protocol models
+# datasheet, Section 3). The run must find that deadlock until the rule
+# changes.
+FORMAL_LINK_LIMITS := link_fault_copy_hold
 
 FORMAL_ROB_BROKEN := \
     rob_complete_on_last_piece \
@@ -43,7 +69,7 @@ FORMAL_ROB_BROKEN := \
     rob_free_after_flush \
     rob_router_ignores_epoch
 
-FORMAL_RUNS := $(FORMAL_GOOD) $(FORMAL_LINK_BROKEN) $(FORMAL_ROB_BROKEN)
+FORMAL_RUNS := $(FORMAL_GOOD) $(FORMAL_LINK_BROKEN) $(FORMAL_LINK_LIMITS) $(FORMAL_ROB_BROKEN)
 
 .PHONY: model $(addprefix model-,$(FORMAL_RUNS))
 
@@ -54,6 +80,8 @@ model: $(addprefix model-,$(FORMAL_RUNS))
 	@echo "  timer length and the wait for a turn (no timer duration, the bound counts rule firings)"
 	@echo "  progress with two queues or two link downs (deadlock check only)"
 	@echo "  frame aborts, RETRY_LIMIT above 1, the transport unit's skip count"
+	@echo "  one queue fault per run, every replay restore fits, no status entries"
+	@echo "  deadlock after a fault in a replayed copy (link_fault_copy_hold finds one)"
 	@echo "  descriptors, the TX path and the Ethernet wire delay"
 
 # ----------------------------------------------------------------------------
@@ -72,6 +100,19 @@ model-link_progress:
 
 model-link_progress_one_start:
 	$(FORMAL_RUN) link_progress_one_start $(LINK_MODEL) stuck pass $(LINK_PROGRESS_ONE_START)
+
+model-link_fault:
+	$(FORMAL_RUN) link_fault $(LINK_MODEL) stuck pass $(LINK_FAULT)
+
+model-link_fault_three_tags:
+	$(FORMAL_RUN) link_fault_three_tags $(LINK_MODEL) stuck pass $(LINK_FAULT_TAGS)
+
+model-link_fault_progress:
+	$(FORMAL_RUN) link_fault_progress $(LINK_MODEL) stuck pass $(LINK_FAULT_PROGRESS)
+
+# deadlock detection is off because of the hold of link_fault_copy_hold
+model-link_fault_copy_safety:
+	$(FORMAL_RUN) link_fault_copy_safety $(LINK_MODEL) off pass $(LINK_FAULT_COPY_SAFETY)
 
 model-rob_slots:
 	$(FORMAL_RUN) rob_slots $(ROB_MODEL) stuttering pass
@@ -139,6 +180,36 @@ model-link_nak_clears_count:
 	$(FORMAL_RUN) link_nak_clears_count $(LINK_MODEL) stuck \
 	    "lost frame neither acknowledged nor its queue stopped within the bound" \
 	    $(LINK_PROGRESS_ONE_START) BUG_NAK_CLEARS_COUNT=true
+
+model-link_cancel_without_epoch:
+	$(FORMAL_RUN) link_cancel_without_epoch $(LINK_MODEL) stuck \
+	    "frame closed by a queue fault reached the wire" \
+	    $(LINK_FAULT_TAGS) BUG_CANCEL_WITHOUT_EPOCH=true
+
+model-link_cancel_only_sent:
+	$(FORMAL_RUN) link_cancel_only_sent $(LINK_MODEL) stuck \
+	    "cancel left set after its frame left the pipeline" \
+	    $(LINK_FAULT_SMALL) BUG_CANCEL_ONLY_SENT=true
+
+model-link_psn_not_rewound:
+	$(FORMAL_RUN) link_psn_not_rewound $(LINK_MODEL) stuck \
+	    "peer accepted frames out of message order" \
+	    $(LINK_FAULT_SMALL) BUG_PSN_NOT_REWOUND=true
+
+model-link_cancel_without_label:
+	$(FORMAL_RUN) link_cancel_without_label $(LINK_MODEL) stuck \
+	    "cancel dropped a frame other than the one it names" \
+	    $(LINK_FAULT_SMALL) BUG_CANCEL_WITHOUT_LABEL=true
+
+model-link_stop_without_count:
+	$(FORMAL_RUN) link_stop_without_count $(LINK_MODEL) stuck \
+	    "queue error posted with the peer not at the frame before the fault" \
+	    $(LINK_FAULT_SMALL) BUG_STOP_WITHOUT_COUNT=true
+
+model-link_fault_copy_hold:
+	$(FORMAL_RUN) link_fault_copy_hold $(LINK_MODEL) stuck \
+	    "deadlock" \
+	    $(LINK_FAULT_COPY)
 
 model-rob_complete_on_last_piece:
 	$(FORMAL_RUN) rob_complete_on_last_piece $(ROB_MODEL) stuttering \
