@@ -48,7 +48,9 @@ Actor            Behaviour
 Software         writes START to a queue that is idle or stopped, within a budget
 Descriptor unit  issues one read per frame from the next tag of the ring, keeps a
                  replay point per frame, replays on timer expiry or NAK, posts the
-                 done status
+                 done status, may find a queue fault inside a frame and then
+                 cancels that frame or moves the replay epoch and holds the queue
+                 (Section 1.5)
 Go-back-N timer  expires at any time once the oldest unacknowledged frame has left
                  the ROB, and is held from a replay request until a frame at the
                  oldest unacknowledged PSN is committed. A NAK in that time retires
@@ -59,9 +61,10 @@ Bridge           holds every request by tag and epoch, returns it whole or in tw
 Host link        CRC check in front of the RX FIFO, link down at any time, retrain
 Router and ROB   discards completions of another epoch, counts bytes per slot,
                  retires slots in ring order
-Transport        drops frames of a stopped queue, of another generation or replay
-                 epoch, or with an acknowledged PSN, stops the queue on an error
-                 completion, sends the rest
+Transport        drops a frame that matches its queue's cancel, then frames of a
+                 stopped queue, of another generation or replay epoch, or with an
+                 acknowledged PSN, stops the queue on an error completion, sends
+                 the rest
 Wire and peer    loses any frame or ACK, accepts frames in PSN order, answers with a
                  cumulative ACK or a NAK, restarts at a new generation
 ===============  ===================================================================
@@ -87,6 +90,10 @@ ACK             an ACK of the current generation never acknowledges a frame that
 Credits         the bridge never writes a completion into a full RX FIFO
 Retry count     a queue stops with RETRY_LIMIT only after its last replay has been
                 sent
+Queue fault     a frame closed at a fault never reaches the peer, a cancel drops
+                only the frame that it names and is never left set once that frame
+                has left the pipeline, and a fault found on the first walk is
+                posted with the peer exactly at the frame before it
 Progress        no reachable state other than a drained one has no enabled rule
                 (rumur deadlock check, mode stuck). In the progress run a lost
                 frame is also acknowledged, or its queue stops, within
@@ -106,10 +113,15 @@ stay below PROGRESS_BOUND, so a recovery that never ends is an error even
 when other rules keep firing. Such a recovery must repeat a state, which the
 deadlock check cannot see because a rule is always enabled on the way.
 
+With queue faults the count also starts at the fault, with the PSN of the
+frame closed there, and ends when that PSN is acknowledged (after a fault
+that passes at its re-read) or when the queue stops.
+
 A recovery that is blocked for good shows earlier as a failed invariant.
 While the count runs, the queue's timer must be able to expire, or the read
 of its oldest frame must be unissued in the current replay epoch or its copy
-still in the ROB. The second condition is computed from the slots and the
+still in the ROB, or the queue must hold a fault with no frame before it
+counted, so that its stop is due. The second condition is computed from the slots and the
 replay cursor, not from the unsent state that holds the timer, so a fault in
 that state is seen at the first step at which nothing will restart the
 timer.
@@ -149,6 +161,36 @@ Progress        no reachable state in which no input can change anything (rumur
                 deadlock check, mode stuttering)
 ==============  ==================================================================
 
+1.5 Queue fault and cancel
+--------------------------
+
+The runs with FAULTS set to 1 add the queue fault of Spec. 8.2. The
+descriptor unit may find one fault per run inside a frame, at a new frame,
+or with COPY_FAULTS also at a replayed copy. The frame's read is still
+issued and stands for the one-byte filler that closes it. The walk stops
+at the fault.
+
+The descriptor unit's frame count is the number of frames in the window,
+less the frames taken out of it, plus the frame in progress when it is new.
+If that count is one, the replay epoch moves and the frame is dropped later
+as stale. Otherwise the cancel is set to the frame's PSN, which stands for
+its label, and its replay epoch. A new frame gives back its PSN and label,
+so the next new frame of the queue reuses them. A replayed copy takes one
+frame out of the count at every fault found in it, the first time its own
+earlier copy, and ACKs that report frames taken out leave the count at zero
+rather than below it.
+
+While the fault is held the queue starts no frame, new or replayed. A
+replay request ends the hold, and the replayed walk finds the fault again
+at the same frame or passes it, as a descriptor read that succeeds at its
+re-read does. When the count reaches zero the queue posts its error and
+stops, which moves the replay epoch. A retry-limit stop and a link down also
+end the hold, and a link down clears the cancel.
+
+The transport unit compares every frame of the queue that reaches the
+framer with the cancel, before the abort and every other drop. A match
+drops the frame unreported and clears the cancel.
+
 2 Sizes
 =======
 
@@ -175,7 +217,8 @@ Completion credits          504              2                not modelled
 Queues per port             16               1 (2 in B)       not modelled
 START writes per queue      any              2 (1 in B)       not modelled
 Link downs in progress run  any              1 (C)            not modelled
-Progress bound              none             39 firings (C)   not modelled
+Progress bound              none             39 (C), 45 (G)   not modelled
+Queue faults per run        any              1 (D to I)       not modelled
 ==========================  ===============  ===============  ===============
 
 Configuration B (``link_two_queues``) sets two queues, one START per queue,
@@ -187,34 +230,83 @@ link down, because the count multiplies the states. Its second form
 the broken variant that loops, because a single-thread search to the depth
 of the bound takes more than five minutes at two STARTs.
 
+The fault runs are listed below. Their broken variants run in E or F.
+
+==============================  ============================================================
+Configuration                   Sizes and settings
+==============================  ============================================================
+D ``link_fault``                the sizes of ``link_protocol``, faults at new frames
+E (variants only)               faults at new frames, one START and one link down
+F ``link_fault_three_tags``     as E with three tags
+G ``link_fault_progress``       firing count from a loss or a fault, faults at new frames,
+                                one START, two link downs, bound 45
+H ``link_fault_copy_hold``      faults at new frames and replayed copies, one START, one
+                                link down
+I ``link_fault_copy_safety``    as H with two STARTs, deadlock check off
+==============================  ============================================================
+
+The third tag of F holds the old copy of a cancelled frame in the ROB while
+the replayed walk finds the fault again. With two STARTs the progress run
+with faults did not finish within five minutes.
+
 3 Results
 =========
 
-The results of the last ``make model``, on the model of commit a2055bc, are
+The results of the last ``make model``, on the model of commit 187d20c, are
 listed below. Every coverage point of the passing runs was reached. Times
-depend on the load of the shared machine, and the whole target took
-6 min 33 s at a load average of about 15.
+depend on the load of the shared machine, and the whole target took about
+15 min at a load average of 11 to 14.
 
 =======================  ======  ===========  ============  =========
 Run                      Result  States       Rules fired   Time
 =======================  ======  ===========  ============  =========
-link_protocol            pass    5,893,544    25,847,158    44 s
-link_two_queues          pass    3,553,490    14,201,012    31 s
-link_progress            pass    14,098,895   61,538,772    130 s
+link_protocol            pass    5,893,544    25,847,158    52 s
+link_two_queues          pass    3,553,490    14,201,012    39 s
+link_progress            pass    14,098,895   61,538,772    163 s
 link_progress_one_start  pass    79,715       321,760       0 s
-rob_slots                pass    4,942,874    26,898,192    70 s
+link_fault               pass    15,929,289   68,085,265    147 s
+link_fault_three_tags    pass    154,897      644,564       1 s
+link_fault_progress      pass    423,542      1,820,536     5 s
+link_fault_copy_safety   pass    11,953,612   51,103,563    105 s
+link_fault_copy_hold     hold    47,853       173,852       1 s
+rob_slots                pass    4,942,874    26,898,192    83 s
 =======================  ======  ===========  ============  =========
 
+The result "hold" means that ``link_fault_copy_hold`` reported the deadlock
+it must find (Section 3.1), which ``make model`` prints as caught.
+
 The progress bound is tight. With PROGRESS_BOUND one lower, 38 in
-``link_progress`` and 31 in ``link_progress_one_start``, the good model
-fails its bound.
+``link_progress``, 31 in ``link_progress_one_start`` and 44 in
+``link_fault_progress``, the good model fails its bound.
+
+3.1 Hold after a fault in a replayed copy
+-----------------------------------------
+
+``link_fault_copy_hold`` finds a hold that never ends under the rule of
+Spec. 8.2. The queue has frames 0 and 1 counted, frame 0 is lost, and the
+timer asks for a replay from PSN 0. The re-read of frame 0's descriptors
+fails. Two frames are counted, so the copy is cancelled and leaves frame 1
+in the count. No copy of PSN 0 is committed, so the replay stays unsent and
+the timer stays held (Spec. 7.4), and nothing will acknowledge frame 1. The
+queue reads RUNNING for good and posts no error. Spec. 8.2 expects such a
+hold only with two or more later frames counted, but with the fault in the
+copy of the oldest frame one is enough. The run must report this deadlock
+until the rule changes. Ending the unsent state when the replay's first
+copy is cancelled would let the timer find the fault again. Its trace is in
+the run record of the model checks.
+
+``link_fault_copy_safety`` checks every other property in the same model
+with two STARTs and the deadlock check off. It also reaches ACKs that report
+frames already taken out of the count, which leave the count at zero.
 
 4 Broken Variants and Tests
 ===========================
 
 Each broken variant sets one constant of its model and must fail with the
 named error. link_timer_held_after_copy and link_unsent_copy_only run in
-configuration C, and link_nak_clears_count in its one-START form. Each
+configuration C, link_nak_clears_count in its one-START form,
+link_cancel_without_epoch in F, and the other cancel and fault variants in
+E. Each
 counterexample is a test that the RTL testbench must carry, named below,
 where "transport" marks a transport unit smoke test. The counterexample
 traces are kept in the run record of the model checks.
@@ -246,6 +338,17 @@ link_unsent_copy_only        only a replayed copy ends the   lost frame has its 
 link_nak_clears_count        a NAK that retires nothing      lost frame neither acknowledged     transport ``repeated_nak_reaches_the_limit``
                              clears the retry count          nor its queue stopped within the
                                                              bound
+link_cancel_without_epoch    the cancel is matched by queue  frame closed by a queue fault       none yet
+                             and label only                  reached the wire
+link_cancel_only_sent        only a frame that would be      cancel left set after its frame     none yet
+                             sent is compared with the       left the pipeline
+                             cancel
+link_psn_not_rewound         a cancelled new frame keeps     peer accepted frames out of         none yet
+                             its PSN                         message order
+link_cancel_without_label    the cancel is matched by queue  cancel dropped a frame other than   none yet
+                             and replay epoch only           the one it names
+link_stop_without_count      the error is posted at once,    queue error posted with the peer    none yet
+                             before the count is zero        not at the frame before the fault
 rob_complete_on_last_piece   slot completes on the piece     retired byte was not written for    ``test_rob_last_piece_first``
                              holding its last byte           this slot in this epoch
 rob_event_before_last_write  piece event with the first      write into a slot that is not       ``test_rob_event_after_last_write``
@@ -288,9 +391,20 @@ modelled. Committing a frame and sending it on the wire are one step, so the
 two restarts of the timer are one. RETRY_LIMIT is 1, so larger counts and
 RETRY_LIMIT 0 are not checked. The peer sends a NAK for every frame ahead of
 its expected PSN, not one per gap, which gives more NAKs than the
-specification's peer. The model has no abort of a frame, so the closing of a
-queue at an aborted PSN (Spec. 7.4) and a queue fault that ends its open frame
-are not modelled. The descriptor unit moves its replay cursor when an ACK
+specification's peer. An error completion stops its queue at once, so the
+closing of a queue at an aborted PSN (Spec. 7.4) is not modelled, but a
+cancelled frame that carries one is dropped by the cancel and stops
+nothing.
+
+The queue fault is found once per run, so an earlier fault found later
+(Spec. 8.2) and two faults of one queue are not modelled, and the fault
+codes, status entries and the pending doorbell are left out. Every replay
+restore fits, so the bound of Spec. 7.5 and a request that only moves the
+epoch during the hold are not checked. Labels are the PSNs, which is exact
+only while the labels in flight are distinct (WINDOW 8 or less). The count
+taken out for a fault in a replayed copy follows the reading of Spec. 8.2
+in Section 1.5, and faults in replayed copies run only in configuration H,
+with the deadlock check off in ``link_fault_copy_safety`` (Section 3.1). The descriptor unit moves its replay cursor when an ACK
 passes it (decision 2), while the RTL keeps its cursor and the transport
 unit skips the acknowledged copies (Spec. 7.5), so the skip count is not
 modelled.

@@ -81,7 +81,7 @@ model: $(addprefix model-,$(FORMAL_RUNS))
 	@echo "  progress with two queues or two link downs (deadlock check only)"
 	@echo "  frame aborts, RETRY_LIMIT above 1, the transport unit's skip count"
 	@echo "  one queue fault per run, every replay restore fits, no status entries"
-	@echo "  deadlock after a fault in a replayed copy (link_fault_copy_hold finds one)"
+	@echo "  a fault in a replayed copy can hold its queue for good (link_fault_copy_hold)"
 	@echo "  descriptors, the TX path and the Ethernet wire delay"
 
 # ----------------------------------------------------------------------------

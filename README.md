@@ -103,7 +103,7 @@ The hand-off consists of the following documents.
 | Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
 | Four-state run from reset shows no unknown output (62,000 samples) | `make -C tests/tb fourstate` |
 | Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,437 unit tests of the model and the scripts | `make unit` (CI) |
-| Both protocol models finish with no error (47, 32 and 81 s), and every broken variant fails | `make model`, `runs/model-checking.md` |
+| Both protocol models finish with no error in every configuration (longest run 163 s, commit 187d20c), every broken variant fails, and `link_fault_copy_hold` reports the hold listed under known issues | `make model`, `runs/model-checking.md` |
 | Six planted faults (four RTL, one LPF, one SDC) caught, two of them in the files of the go-back-N and frame-lane fixes | `make planted` (CI) |
 | ROB in 16 PDPW16KD per port (review R7); the design fits the device: 64,638 LUT4 (77.3 %), 42,961 flip-flops, 138 EBR (66 %) | `make synth` |
 | Every unit synthesized alone beside its estimate, 62,755 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
@@ -146,6 +146,6 @@ not yet built, with its reason.
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
 | Receive counters | an ACK dropped by a full ACK FIFO counts in both RX_ACKS and RX_ACK_OVERFLOW; queue errors that produce no frame are not counted as frame errors |
 | Flash image | ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run on stand-in images |
-| Protocol models | the link model follows the released replay rule, but its progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, with the timer running or a copy on its way meanwhile) runs with one queue and one link down only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. The model has no frame abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first |
+| Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. `link_fault_copy_hold` is a listed miss: a fault at the re-read of the oldest frame's replayed copy cancels that copy, the replay stays unsent, the timer stays held, and the queue holds for good with one later frame counted, where Spec. 8.2 expects a stop; no testbench test exists for it yet. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, every replay restore fits, no status entries; the model has no frame abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first |
 | Reference model | has no clock and schedules plain round-robin, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN, and replays by start PSN, copy count and the peer's in-order stream |
 | Descriptor traffic figure | Section 11.8 gives descriptor traffic as under 5 MB/s, while status re-reads alone add about 6.5 MB/s; immaterial against the link's 300 MB/s, not corrected |

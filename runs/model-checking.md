@@ -9,14 +9,14 @@ and then runs the commands below, with two threads for a model that must pass
 and one for a broken variant.
 
 ```
-rumur --quiet --threads <1|2> --deadlock-detection <stuck|stuttering> \
+rumur --quiet --threads <1|2> --deadlock-detection <stuck|stuttering|off> \
       --output build/formal/<run>.c build/formal/<run>.m
 cc -std=c11 -O2 -mcx16 -o build/formal/<run> build/formal/<run>.c -lpthread
 timeout 300 build/formal/<run> > build/formal/<run>.log
 ```
 
 The link model uses deadlock mode `stuck` with a no-op rule that is enabled
-only in a drained state, and the ROB model uses mode `stuttering`, because an
+only in a drained state (`off` in link_fault_copy_safety, Section 8), and the ROB model uses mode `stuttering`, because an
 idle clock cycle is a self-loop. A coverage point that is never reached is an
 error in rumur, so every passing run also shows that each listed scenario
 occurred. The model contents, sizes and decisions are in the protocol models
@@ -25,26 +25,35 @@ datasheet.
 ## 2 Results
 
 The last full run of `make model`, from the repository root with an empty
-`build/formal`, was made on the model of commit a2055bc. It took 6 min 33 s
-on the shared machine at a load average of about 15, and ended with exit
-code 0. Every run is within the five-minute limit, and every coverage point
-of the passing runs was reached.
+`build/formal`, was made on the model of commit 187d20c. It took about
+15 min 15 s on the shared machine at a load average of 11 to 14, and ended
+with exit code 0. Every run is within the five-minute limit, every coverage
+point of the passing runs was reached, and every broken variant and
+link_fault_copy_hold reported its named error.
 
 | Run                     | Result | States     | Rules fired | Time  |
 |-------------------------|--------|------------|-------------|-------|
-| link_protocol           | pass   | 5,893,544  | 25,847,158  | 44 s  |
-| link_two_queues         | pass   | 3,553,490  | 14,201,012  | 31 s  |
-| link_progress           | pass   | 14,098,895 | 61,538,772  | 130 s |
+| link_protocol           | pass   | 5,893,544  | 25,847,158  | 52 s  |
+| link_two_queues         | pass   | 3,553,490  | 14,201,012  | 39 s  |
+| link_progress           | pass   | 14,098,895 | 61,538,772  | 163 s |
 | link_progress_one_start | pass   | 79,715     | 321,760     | 0 s   |
-| rob_slots               | pass   | 4,942,874  | 26,898,192  | 70 s  |
+| link_fault              | pass   | 15,929,289 | 68,085,265  | 147 s |
+| link_fault_three_tags   | pass   | 154,897    | 644,564     | 1 s   |
+| link_fault_progress     | pass   | 423,542    | 1,820,536   | 5 s   |
+| link_fault_copy_safety  | pass   | 11,953,612 | 51,103,563  | 105 s |
+| rob_slots               | pass   | 4,942,874  | 26,898,192  | 83 s  |
 
 ```
-link_protocol                      pass        44 s  5893544 states, 25847158 rules fired
-link_two_queues                    pass        31 s  3553490 states, 14201012 rules fired
-link_progress                      pass       130 s  14098895 states, 61538772 rules fired
-link_progress_one_start            pass         0 s  79715 states, 321760 rules fired
-rob_slots                          pass        70 s  4942874 states, 26898192 rules fired
+link_fault                         pass       147 s  15929289 states, 68085265 rules fired
+link_fault_progress                pass         5 s  423542 states, 1820536 rules fired
+link_fault_copy_safety             pass       105 s  11953612 states, 51103563 rules fired
+link_cancel_only_sent              caught       0 s  1571 states, 4103 rules fired  invariant "cancel left set after its frame left the pipeline" failed
+link_fault_copy_hold               caught       1 s  47853 states, 173852 rules fired  deadlock
 ```
+
+On commit a2055bc the target took 6 min 33 s, with the same state counts
+for the runs it had. The fault runs and their variants add about 4 min of
+checking and the build of ten more checkers.
 
 Before the replay rule changed, four full runs gave the same state counts,
 with rob_slots taking 86 s to 111 s as the load of the machine changed, and
@@ -137,6 +146,11 @@ rules fired, from the single-thread runs, which repeat exactly.
 | link_timer_held_after_copy  | invariant "lost frame has its timer running or its oldest frame on the way" | 3,209  |
 | link_unsent_copy_only       | invariant "lost frame has its timer running or its oldest frame on the way" | 5,803  |
 | link_nak_clears_count       | lost frame neither acknowledged nor its queue stopped within the bound | 329,691 |
+| link_cancel_without_epoch   | frame closed by a queue fault reached the wire               | 100,742 |
+| link_cancel_only_sent       | invariant "cancel left set after its frame left the pipeline" | 1,571 |
+| link_psn_not_rewound        | peer accepted frames out of message order                    | 32,689 |
+| link_cancel_without_label   | cancel dropped a frame other than the one it names           | 325    |
+| link_stop_without_count     | queue error posted with the peer not at the frame before the fault | 41 |
 | rob_complete_on_last_piece  | retired byte was not written for this slot in this epoch     | 214    |
 | rob_event_before_last_write | write into a slot that is not waiting for data               | 43     |
 | rob_error_not_completing    | deadlock                                                     | 122,545 |
@@ -391,3 +405,128 @@ a slot ..." checks, "piece beyond its request", "slot retired out of
 allocation order or from an older epoch" and the invariants "slots in use
 match the ring" and "link down leaves every slot empty and the ring reset".
 They stay listed here until a variant shows each one failing.
+
+## 8 Queue fault and cancel
+
+Spec. 8.2 now closes a frame at a queue fault at once with the one-byte
+filler. With earlier frames of the queue unacknowledged the frame is
+cancelled at the transport unit by queue, label and replay epoch and taken
+back from the frame count, PSN and label, and the queue holds without a
+frame. That is a new drop rule of the transport unit beside go-back-N, so
+the link model gained the fault, the cancel and the hold (protocol models
+datasheet, Section 1.5). Runs without a fault keep their state counts
+exactly (link_protocol 5,893,544, link_two_queues 3,553,490, link_progress
+14,098,895).
+
+The fault runs are below, from the full run of Section 2.
+
+| Run                         | Configuration                                 | Result | States  | Time |
+|-----------------------------|-----------------------------------------------|--------|---------|------|
+| link_fault                  | sizes of link_protocol, faults at new frames  | pass   | 15,929,289 | 147 s |
+| link_fault_three_tags       | three tags, one START, one link down          | pass   | 154,897    | 1 s   |
+| link_fault_progress         | firing count, one START, two link downs, bound 45 | pass | 423,542  | 5 s   |
+| link_fault_copy_safety      | faults in copies too, two STARTs, one link down, no deadlock check | pass | 11,953,612 | 105 s |
+| link_fault_copy_hold        | faults in copies too, one START, one link down | deadlock (listed miss) | 47,853 | 1 s |
+
+The progress count now also starts at the fault. Its bound was searched at
+one START. With one link down 44 fails and 45 passes (281,744 states), and
+with two link downs the same (423,542 states, 4 s), so 45 is committed with
+two. With two STARTs and one link down the run was cut by the five-minute
+limit at 24 M states explored and 2.2 M still queued, with bound 60. The
+longest recovery found at 44 starts with frame 1 cancelled behind frame 0.
+Pieces wait for credit updates, the timer replays frame 0, the fault passes
+at the re-read of frame 1, both ACKs are lost, and the next expiry is the
+45th firing.
+
+### Counterexamples
+
+The five broken variants of the cancel fail as below (single thread, rules
+fired in order).
+
+**link_cancel_without_epoch** (three tags). Frame 0 is sent, frame 1 faults
+and is cancelled with epoch 0. The timer replays frame 0, the replayed walk
+finds the fault again at frame 1, and the new cancel carries epoch 1. The
+old copy of frame 1 matches the new cancel by label alone and clears it, so
+the new closed frame reaches the wire.
+
+```
+START / issue read / issue read, fault: true / bridge ... s: 0 / bridge ... s: 1 / router / router
+credit update / retire head slot / go-back-N timer expires / issue read / issue read, fault: true
+bridge ... s: 0 / bridge ... s: 2 / router / router / retire head slot x3
+```
+
+**link_cancel_only_sent.** Frame 1 is cancelled behind frame 0, and frame 0
+gets an error completion, which stops the queue. Frame 1 is then dropped
+for the stopped queue without a compare, and the cancel stays set. This is
+the case of design review row Q3, where the cancel would wait for 15 epoch
+moves and then drop a later frame of the same label.
+
+```
+START / issue read / issue read, fault: true / bridge ... s: 0, piece: FAIL
+bridge ... s: 1, piece: BOTH / router / router / retire head slot / retire head slot
+```
+
+**link_psn_not_rewound.** The cancelled frame 1 keeps PSN 1. The timer
+replays from PSN 0, its ACK arrives, and the replayed walk sends frame 1 at
+PSN 1 and again, as the next new frame, at PSN 2.
+
+```
+START / issue read / issue read, fault: true / ... / retire head slot / go-back-N timer expires
+retire head slot / adapter takes an ACK / issue read / issue read / ... / retire head slot x2
+```
+
+**link_cancel_without_label.** The cancel of frame 1 drops frame 0, which
+carries the same epoch.
+
+```
+START / issue read / issue read, fault: true / bridge ... s: 0 / router / retire head slot
+```
+
+**link_stop_without_count.** The queue posts its error at the fault, while
+frame 0 is still unsent.
+
+```
+START / issue read / issue read, fault: true / queue error stops the queue
+```
+
+### A fault at the re-read of the oldest frame
+
+link_fault_copy_hold lets the fault be found first in a replayed copy and
+keeps the deadlock check. It reports a deadlock on the rule as specified,
+so it is kept as a run that must find it (a listed miss), and
+link_fault_copy_safety checks the same configuration with two STARTs for
+every other property, with the deadlock check off.
+
+```
+START / issue read / issue read / bridge ... s: 0 / bridge ... s: 1 / router / credit update
+router / retire head slot, lost: true / go-back-N timer expires / issue read, fault: true
+bridge ... s: 0 / router / credit update / retire head slot / retire head slot
+```
+
+Frame 0 (PSN 0) is lost on the wire while frame 1 is still in the ROB. The
+timer asks for a replay from PSN 0, and the re-read of frame 0's
+descriptors fails. Two frames are counted, so the copy is cancelled and
+frame 0's first copy leaves the count. The old copy of frame 1 is dropped
+for its replay epoch and the cancelled copy at the cancel. The count holds
+frame 1, which nothing will acknowledge, and no copy of PSN 0 is ever
+committed, so the replay stays unsent and the timer stays held (Spec. 7.4).
+No NAK can come, because the peer received nothing. The queue reads RUNNING
+with no frame in flight and never posts its error. Spec. 8.2 places this
+hold at two or more later frames, and says that with one the fault found
+again takes the epoch path, but with the fault in the copy of the oldest
+frame no timer runs to find it again. The same hold follows when frame 1 was
+sent and lost or discarded by the peer. The trace spends a link down first
+only to use up the model's budget of link downs.
+
+### Not checked
+
+One fault per run, and no status entries, fault codes or pending doorbell,
+so an earlier fault found later, RETRY_LIMIT during the hold beyond the one
+replay of the model, the order of status entries and the START captured
+during the hold are not checked. Every replay restore fits. Labels stand
+for PSNs. A cancel given in the cycle of a link down cannot be expressed,
+because each rule is atomic. The take-back for a fault in a replayed copy
+follows the reading of the RTL in design review row Q1 (one frame out of
+the count at every fault), and the RTL itself was not opened. The progress run with
+faults has one START, and no fault run has two queues. None of the
+counterexamples has a testbench test yet.
