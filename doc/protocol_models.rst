@@ -31,7 +31,8 @@ requests collide.
 threads for a model that must pass and one thread for a broken variant, so
 that its counterexample is the shortest and repeats from run to run. The
 target runs both models, a two-queue configuration of the link model, its
-progress configurations and every broken variant of Section 4. It fails if a
+progress configurations, its queue-fault configurations (Section 1.5) and
+every broken variant of Section 4. It fails if a
 model that must pass reports an error or leaves a coverage point unreached,
 if a broken variant does not report its named error, if a run times out, or
 if rumur is missing. Outputs go to ``build/formal``, and the target is not
@@ -413,7 +414,7 @@ rumur's liveness check was tried on the link model and could not finish.
 Progress rests on the deadlock check in every run, with finite budgets of
 START writes and link downs that let a blocked system reach a state with no
 enabled rule, and on the firing bound and the invariant of Section 1.3 in
-configuration C only, with one queue and one link down.
+configurations C and G only, with one queue.
 
 6 Decisions
 ===========
