@@ -61,9 +61,24 @@ def users_of(net):
             return cells
 
 
+def neighbours_of(cell):
+    # the cells that drive its inputs and the cells that load its outputs
+    found = []
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None:
+            continue
+        driver = net.driver.cell
+        if driver is not None and driver.name == cell.name:
+            found += [user for user in users_of(net) if user is not None]
+        elif driver is not None:
+            found.append(driver)
+    return found
+
+
 def chain_of(cell):
-    # Carry cells are renamed by the packer, so a whole chain is found through
-    # its carry nets and placed by the names of the nets it touches.
+    # The packer can rename carry cells, so a whole chain is found through its
+    # carry nets and placed with the cells it connects to.
     chain, pending = [], [cell]
     seen = {cell.name}
     while pending:
@@ -73,8 +88,7 @@ def chain_of(cell):
             if str(port_name) not in ("FCI", "FCO") or port.net is None:
                 continue
             net = port.net
-            neighbours = [net.driver.cell] + users_of(net)
-            for neighbour in neighbours:
+            for neighbour in [net.driver.cell] + users_of(net):
                 if neighbour is not None and neighbour.name not in seen \
                         and cell_mode(neighbour) == "CCU2":
                     seen.add(neighbour.name)
@@ -82,46 +96,53 @@ def chain_of(cell):
     return chain
 
 
-def chain_region(chain):
-    votes = {}
-    for member in chain:
-        for port_name, port in member.ports:
-            if port.net is None:
-                continue
-            net = port.net
-            names = [str(net.name)]
-            if net.driver.cell is not None:
-                names.append(str(net.driver.cell.name))
-            names += [str(user.name) for user in users_of(net) if user is not None]
-            for name in names:
-                region = region_of(name)
-                if region is not None:
-                    votes[region] = votes.get(region, 0) + 1
-    if not votes:
-        return None
-    return max(votes, key=votes.get)
-
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# A cell is constrained only when its own name, where it names a region, and
+# every neighbour that names one agree on a single region. A cell that serves
+# two regions is left free, so that a gate shared or misnamed by synthesis
+# cannot pull a path through the wrong port.
 
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
-counts = {region: 0 for region in REGIONS}
-chained = set()
+# the cell iterator of the Python bindings cannot be used in a comprehension
+cells, named = [], {}
 for name, cell in ctx.cells:
+    cells.append((str(name), cell))
+    named[str(name)] = region_of(str(name))
+
+counts = {region: 0 for region in REGIONS}
+shared = []
+chained = set()
+for name, cell in cells:
     if cell_mode(cell) == "CCU2":
         if name in chained:
             continue
         chain = chain_of(cell)
-        chained.update(member.name for member in chain)
-        region = chain_region(chain)
-        if region is None:
+        members = {member.name for member in chain}
+        chained.update(members)
+        regions = {named.get(str(member.name)) for member in chain}
+        regions |= {named.get(str(neighbour.name)) for member in chain
+                    for neighbour in neighbours_of(member) if neighbour.name not in members}
+        regions.discard(None)
+        if len(regions) > 1:
+            shared.append(name)
+        if len(regions) != 1:
             continue
+        region = regions.pop()
         for member in chain:
             ctx.constrainCellToRegion(member.name, region)
             counts[region] += 1
         continue
-    region = region_of(name)
+    region = named[name]
     if region is None:
+        continue
+    regions = {named.get(str(neighbour.name)) for neighbour in neighbours_of(cell)}
+    regions.discard(None)
+    if regions - {region}:
+        shared.append(name)
         continue
     ctx.constrainCellToRegion(name, region)
     counts[region] += 1
@@ -141,5 +162,9 @@ for region, count in counts.items():
     print("floorplan: region %s %s holds %d cells, has %d LUT sites and %d block RAMs"
           % (region, REGIONS[region], count, sites[region]["TRELLIS_COMB"],
              sites[region]["DP16KD"]))
+print("floorplan: %d cells or carry chains serve more than one region and are left free"
+      % len(shared))
+for name in sorted(shared)[:20]:
+    print("floorplan: left free %s" % name)
 if min(counts.values()) == 0:
     raise SystemExit("floorplan: a region is empty, cell names have changed")

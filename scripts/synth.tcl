@@ -20,8 +20,15 @@ set includes {}
 foreach folder [lsort -unique [lmap header [glob -nocomplain rtl/*/*.svh] {file dirname $header}]] {
     lappend includes -I $folder
 }
-yosys read_slang --top $top {*}$boxes {*}$includes {*}$rtl $cells
+yosys read_slang --keep-hierarchy --top $top {*}$boxes {*}$includes {*}$rtl $cells
 yosys hierarchy -check -top $top
+
+# Each port engine is kept as a module through synthesis so that no cell is
+# shared between two ports and every cell keeps its port's instance path in
+# the netlist. Flattening the whole design let ABC merge logic of different
+# ports and name it after either, and the pre-place script then put it in
+# the wrong port's region. Everything else is flattened by synth_ecp5.
+yosys setattr -mod -set keep_hierarchy 1 {port_engine$*}
 
 # ----------------------------------------------------------------------------
 # Map to the device

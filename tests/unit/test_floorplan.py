@@ -119,6 +119,66 @@ def test_renamed_carry_chain_follows_its_logic():
     assert ctx.placed[second.name] == "port3"
 
 
+def test_cell_named_for_one_port_serving_another_stays_free(capsys):
+    # a gate named after port 1's moderation unit between two of port 0's registers
+    source = Cell("ports[0].engine.split_unit.cut_length_TRELLIS_FF_Q")
+    gate = Cell("ports[1].engine.desc_unit.moderator.timer_LUT4_Z")
+    sink = Cell("ports[0].engine.desc_unit.engine.reads.count_TRELLIS_FF_Q")
+    into, out = Net("ports[0].engine.split_unit.cut_length"), Net("$abc$812$new_n4")
+    source.drive("Q", into)
+    gate.use("A", into)
+    gate.drive("Z", out)
+    sink.use("DI", out)
+    ctx = run(one_cell_per_port() + [source, gate, sink])
+    assert gate.name not in ctx.placed
+    # the registers on either side see port 1 in the gate's name and are freed too
+    assert source.name not in ctx.placed
+    assert sink.name not in ctx.placed
+    assert "3 cells or carry chains serve more than one region" in capsys.readouterr().out
+
+
+def test_cell_driven_from_another_port_stays_free():
+    source = Cell("ports[2].engine.rob_unit.retire_slot_TRELLIS_FF_Q")
+    gate = Cell("ports[3].engine.pack_unit.shift_LUT4_Z")
+    net = Net("$abc$77$new_n9")
+    source.drive("Q", net)
+    gate.use("B", net)
+    ctx = run(one_cell_per_port() + [source, gate])
+    assert gate.name not in ctx.placed
+    assert source.name not in ctx.placed
+
+
+def test_shared_bus_keeps_its_loads_in_their_ports():
+    router = Cell("completion_router.write_data_TRELLIS_FF_Q")
+    bus = Net("completion_router.write_data")
+    router.drive("Q", bus)
+    loads = [Cell(f"ports[{port}].engine.rob_unit.write_q_TRELLIS_FF_Q") for port in range(4)]
+    for load in loads:
+        load.use("DI", bus)
+    ctx = run(one_cell_per_port() + [router] + loads)
+    assert router.name not in ctx.placed
+    for port, load in enumerate(loads):
+        assert ctx.placed[load.name] == f"port{port}"
+
+
+def test_carry_chain_between_two_ports_stays_free():
+    first = Cell("$nextpnr_CCU2C_9$CCU2_COMB0", "CCU2")
+    second = Cell("$nextpnr_CCU2C_9$CCU2_COMB1", "CCU2")
+    carry = Net("$nextpnr_CCU2C_9$CCU2_FCI_INT")
+    first.drive("FCO", carry)
+    second.use("FCI", carry)
+    sources = []
+    for port, member in ((2, first), (3, second)):
+        source = Cell(f"ports[{port}].engine.split_unit.offset_TRELLIS_FF_Q")
+        operand = Net(f"$abc${port}$new_n1")
+        source.drive("Q", operand)
+        member.use("A", operand)
+        sources.append(source)
+    ctx = run(one_cell_per_port() + [first, second] + sources)
+    assert first.name not in ctx.placed
+    assert second.name not in ctx.placed
+
+
 def test_regions_lie_inside_the_fabric():
     ctx = run(one_cell_per_port())
     assert sorted(ctx.regions) == ["link_rx", "port0", "port1", "port2", "port3"]
