@@ -11,7 +11,28 @@ import re
 import sys
 from pathlib import Path
 
+from check_timing import routing_figures
+
 CORE = re.compile(r"Max frequency for clock\s+'\$glbnet\$core_clk': ([0-9.]+) MHz")
+
+
+def routing(folder):
+    log = folder / "nextpnr.log"
+    try:
+        router, seconds, left, unit, finished = routing_figures(log.read_text(errors="replace"))
+    except (OSError, ValueError):
+        return "-", "-"
+    return f"{seconds:.0f}" + ("" if finished else " stopped"), f"{left} {unit}"
+
+
+def crossing(folder):
+    timing = folder / "timing.txt"
+    if not timing.is_file():
+        return "-"
+    for line in timing.read_text().splitlines():
+        if line.startswith("region crossing: "):
+            return line[len("region crossing: "):]
+    return "-"
 
 
 def judge(folder):
@@ -46,7 +67,8 @@ def main():
     args = parser.parse_args()
 
     results = {}
-    print(f"{'seed':6s} {'core_clk MHz':>12s}  result")
+    print(f"{'seed':6s} {'core_clk MHz':>12s} {'routing s':>10s} {'left at end':>18s}  "
+          f"{'worst core_clk path':24s} result")
     for name in args.folders:
         folder = Path(name)
         match = re.search(r"seed(\d+)$", folder.name)
@@ -57,7 +79,8 @@ def main():
         passed, core, reason = judge(folder)
         results[seed] = passed
         shown = f"{core:.2f}" if core is not None else "-"
-        print(f"{seed:6s} {shown:>12s}  {reason}")
+        seconds, left = routing(folder)
+        print(f"{seed:6s} {shown:>12s} {seconds:>10s} {left:>18s}  {crossing(folder):24s} {reason}")
 
     if args.committed not in results:
         print(f"check_seeds: FAIL committed seed {args.committed} was not run")

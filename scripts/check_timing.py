@@ -4,7 +4,9 @@
 # ============================================================================
 """Fails unless every clock of the specification is constrained and met,
 nextpnr reports no hold (min-delay) violation, routing completed, and every
-path between two clock domains is shorter than the faster clock's period."""
+path between two clock domains is shorter than the faster clock's period.
+Also reports the routing time, what the router left at its end, and which
+ports the worst core_clk path passes through."""
 
 import argparse
 import json
@@ -26,6 +28,45 @@ CLOCKS = {
     "eth_rx_clk3": (125.0,  r"eth_rxc\[3\]"),
 }
 FORBIDDEN_FLAGS = ("--timing-allow-fail", "--lpf-allow-unconstrained")
+
+# ----------------------------------------------------------------------------
+# Router progress lines
+# ----------------------------------------------------------------------------
+ROUTER_TIME = re.compile(r"^Info: Router([12]) time ([0-9.]+)s$", re.MULTILINE)
+ROUTER1_ROW = re.compile(r"^Info:\s+\d+ \|\s+\d+\s+\d+ \|\s+-?\d+\s+-?\d+ \|\s+(\d+)\|"
+                         r"\s+[0-9.]+\s+([0-9.]+)\|$", re.MULTILINE)
+ROUTER2_ROW = re.compile(r"^Info:\s+iter=\d+ wires=\d+ overused=(\d+) overuse=\d+ ", re.MULTILINE)
+PORT_CELL = re.compile(r"^ports\[(\d+)\]\.")
+
+
+def routing_figures(log):
+    """Router, routing time in s and what was left at the last progress line:
+    unrouted arcs for router1, which rips up rather than share a wire, and
+    overused wires for router2. Raises ValueError when a line is missing."""
+    times = ROUTER_TIME.findall(log)
+    rows1, rows2 = ROUTER1_ROW.findall(log), ROUTER2_ROW.findall(log)
+    if rows2:
+        router, left, unit = "router2", int(rows2[-1]), "overused wires"
+    elif rows1:
+        router, left, unit = "router1", int(rows1[-1][0]), "arcs left"
+    else:
+        raise ValueError("log has no router progress line")
+    if times:
+        return router, float(times[-1][1]), left, unit, True
+    if router == "router1":
+        return router, float(rows1[-1][1]), left, unit, False
+    raise ValueError("log has no router time line")
+
+
+def path_ports(path):
+    """Ports whose cells a critical path visits, in order, repeats merged."""
+    ports = []
+    for step in path["path"]:
+        for end in ("from", "to"):
+            match = PORT_CELL.match(step[end]["cell"])
+            if match and (not ports or ports[-1] != int(match.group(1))):
+                ports.append(int(match.group(1)))
+    return ports
 
 
 def clock_name(net):
@@ -66,6 +107,13 @@ def main():
     for flag in FORBIDDEN_FLAGS:
         if flag in command:
             faults.append(f"run used {flag}")
+    try:
+        router, seconds, left, unit, finished = routing_figures(log)
+        print(f"routing: {router}, {seconds:.0f} s, {left} {unit} at the end of routing")
+        if not finished:
+            faults.append(f"{router} did not finish")
+    except ValueError as error:
+        faults.append(str(error))
     holds = re.findall(r"(\d+) Hold/min time violations", log)
     if holds:
         faults.append(f"{holds[-1]} hold/min-delay violations reported")
@@ -123,6 +171,36 @@ def main():
         print(f"{source:14s} {sink:14s} {delay:9.2f} {bound:9.2f}  {'pass' if ok else 'FAIL'}")
         if not ok:
             faults.append(f"crossing {source} -> {sink} routes in {delay:.2f} ns, over {bound:.2f} ns")
+
+    # ------------------------------------------------------------------------
+    # Worst core_clk path and the ports it passes through
+    # ------------------------------------------------------------------------
+    # nextpnr reports the worst path of each pair of clocks, so this sees one
+    # core_clk path. Cells keep their port's instance path through synthesis,
+    # and a path with cells of two ports crosses from one region into another.
+    core = [path for path in paths
+            if clock_name(path["from"]) == "core_clk" == clock_name(path["to"])]
+    if not core:
+        faults.append("report has no core_clk to core_clk path")
+    for path in core:
+        try:
+            steps = path["path"]
+            logic = sum(step["delay"] for step in steps if step["type"] != "routing")
+            routing = sum(step["delay"] for step in steps if step["type"] == "routing")
+            ports = path_ports(path)
+            start, end = steps[0]["from"]["cell"], steps[-1]["to"]["cell"]
+        except (KeyError, IndexError, TypeError) as error:
+            faults.append(f"core_clk path cannot be read: {error!r}")
+            continue
+        print(f"\ncore_clk worst path: {logic + routing:.2f} ns, {logic:.2f} ns logic, "
+              f"{routing:.2f} ns routing")
+        print(f"  from {start}")
+        print(f"  to   {end}")
+        shown = " -> ".join(f"port {port}" for port in ports) or "no port cell"
+        if len(set(ports)) > 1:
+            print(f"region crossing: {shown}")
+        else:
+            print(f"region crossing: none ({shown})")
 
     for fault in faults:
         print(f"check_timing: FAIL {fault}")

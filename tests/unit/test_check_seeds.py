@@ -79,3 +79,21 @@ def test_log_without_error_or_verdict_fails(tmp_path):
     code, out = run("1", *folders)
     assert code == 1
     assert "no sign-off result and no error in the log" in out
+
+
+def test_routing_figures_and_worst_path_ports_are_listed(tmp_path):
+    first = seed(tmp_path, 1, "region crossing: none (port 2)\n" + PASS)
+    with open(first / "nextpnr.log", "a") as log:
+        log.write("Info:    2791625 |  1217771    1573816 |  162   398 |         0|"
+                  "      98.42    4248.09|\nInfo: Router1 time 4248.09s\n")
+    second = seed(tmp_path, 2, "region crossing: port 0 -> port 1 -> port 0\n" + PASS)
+    with open(second / "nextpnr.log", "a") as log:
+        log.write("Info:    2761000 |  1207551    1553427 | 1391   -64 |     18342|"
+                  "     210.31    3910.55|\n")
+    code, out = run("1", first, second)
+    assert code == 0, out
+    rows = {line.split()[0]: line for line in out.splitlines()}
+    assert rows["1"].split()[2:6] == ["4248", "0", "arcs", "left"]
+    assert "none (port 2)" in rows["1"]
+    assert rows["2"].split()[2:7] == ["3911", "stopped", "18342", "arcs", "left"]
+    assert "port 0 -> port 1 -> port 0" in rows["2"]
