@@ -55,9 +55,9 @@ FORCE:
 # Checks run by CI
 # ----------------------------------------------------------------------------
 
-.PHONY: test lint unit pins rtl-smoke tb-short synth unit-sizes pack ci
+.PHONY: test lint unit pins port-paths rtl-smoke tb-short synth unit-sizes pack ci
 
-test: lint unit pins rtl-smoke tb-short synth pack planted
+test: lint unit pins port-paths rtl-smoke tb-short synth pack planted
 
 lint:
 	$(PYTHON) scripts/lint.py --top $(TOP) $(RTL)
@@ -67,6 +67,9 @@ unit:
 
 pins: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/check_pins.py --netlist $< $(LPF)
+
+port-paths: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) scripts/check_port_paths.py $<
 
 rtl-smoke:
 	$(MAKE) -C tests/rtl all
