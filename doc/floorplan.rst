@@ -13,9 +13,21 @@ The design is placed by nextpnr-ecp5's static placer with one placement
 region per port and one for the link's receive side, set by the pre-place
 script ``scripts/floorplan.py``. The pin plan fixes where each interface
 meets the fabric, and the regions keep each port's units together near its
-block RAM rows. The device is 126 tiles
-wide (x, left to right) and 95 tiles high (y, top to bottom), with block RAM
-rows at y = 22, 46, 70 and 82.
+block RAM rows. The device is 126 tiles wide (x, left to right) and 95
+tiles high (y, top to bottom), with block RAM rows at y = 22, 46, 70 and
+82.
+
+Synthesis keeps each port engine (``ports[N].engine``) as a module of its
+own and flattens everything else. Yosys therefore never shares or merges
+logic of two ports, and every cell of a port engine carries the engine's
+instance path in the netlist that nextpnr reads. The script constrains a
+cell to a region when its name lies under that region's units and no cell
+that drives it or loads it lies under another region's units. A cell or
+carry chain that serves two regions is left free, and the script prints
+how many there are. Both rules are needed because the whole design used to
+be flattened, and Yosys then named gates shared by two ports after either
+of them, so that the name-only script put the worst core_clk path of the
+release through another port's region (Section 3).
 
 The interfaces are fixed at the edges as given in the following table
 (pin and bank plan, Section 1).
@@ -35,18 +47,18 @@ The regions are given in the following table, in tiles, with both corners
 included. Neighbouring port regions overlap by 14 columns and 11 rows, so
 that the shared units and the placer keep some freedom at the seams. The
 script prints the cells it constrains and the sites of each region, and the
-table gives the figures for the netlist of commit f42908b. Sites in an
-overlap are counted in every region that holds them, and the cells are the
-packed logic and flip-flop cells.
+table gives the figures for the netlist of commit 2999e16, in which no cell
+serves two regions. Sites in an overlap are counted in every region that
+holds them, and the cells are the packed logic and flip-flop cells.
 
 =========  ==========  ========  ==========  =========  =====  ==============================================
 Region     x           y         Cells       LUT sites  EBR    Units
 =========  ==========  ========  ==========  =========  =====  ==============================================
-port0      1 to 69     1 to 52   22,684      25,568     58     ``ports[0].engine``
-port1      18 to 69    42 to 93  22,682      19,968     66     ``ports[1].engine``
-port2      56 to 125   1 to 52   22,867      25,944     56     ``ports[2].engine``
-port3      56 to 125   42 to 93  24,155      26,496     84     ``ports[3].engine``
-link_rx    1 to 24     44 to 93  3,818       8,464      30     ``host_link.rx_link``, ``host_link.rx_phy``
+port0      1 to 69     1 to 52   23,289      25,568     58     ``ports[0].engine``
+port1      18 to 69    42 to 93  23,553      19,968     66     ``ports[1].engine``
+port2      56 to 125   1 to 52   23,566      25,944     56     ``ports[2].engine``
+port3      56 to 125   42 to 93  23,334      26,496     84     ``ports[3].engine``
+link_rx    1 to 24     44 to 93  3,631       8,464      30     ``host_link.rx_link``, ``host_link.rx_phy``
 =========  ==========  ========  ==========  =========  =====  ==============================================
 
 A port uses 32 block RAMs and the link's receive side 3 in that netlist.
@@ -56,11 +68,11 @@ port 0, port 3 and link_rx.
 The MAC and RGMII side of each transport unit (``mac_tx``, ``mac_rx``,
 ``rgmii_tx``, ``rgmii_rx`` and ``port_mac_sync``) runs on the Ethernet clocks
 and is left free, so that it can sit by its pins, which lie on the left
-edge for ports 0 and 1 and on the right edge for ports 2 and 3. The packer
-renames carry cells, so the script finds each carry chain through its carry
-nets and places it in the region of the cells that it connects to. The
-script fails when a region ends up empty, which is what a change of the
-hierarchy names would cause.
+edge for ports 0 and 1 and on the right edge for ports 2 and 3. A carry
+chain must stay in one piece, so the script finds each chain through its
+carry nets and judges it as one cell, by the names of its members and of
+the cells it connects to. The script fails when a region ends up empty,
+which is what a change of the hierarchy names would cause.
 
 Port 1 lies at the bottom left rather than next to its pins at the top left,
 because ports 0 and 1 both have their pins on the upper left edge and only
@@ -118,11 +130,14 @@ Link errors, ports to the link   registered at the port and again at the top lev
 A register whose input is a bus shared by the four ports, such as the
 completion bus or the START fields, loads only when the bus carries a
 transfer for its own port. A register that loads a shared bus in every
-cycle has the same inputs in every port, so Yosys merges the four copies
-into one, and that one register then feeds every port across the die. The
-ROB's input stage, the descriptor slots and the descriptor engine's START
-copies follow this rule, and the per-port link state and reset copies keep
-their ``keep`` attribute, which stops the merge.
+cycle has the same inputs in every port, and in a flattened netlist Yosys
+merges the four copies into one, which then feeds every port across the
+die. The ROB's input stage, the descriptor slots and the descriptor
+engine's START copies follow this rule. The port engines are now kept
+apart in synthesis, so such copies can no longer merge, and the rule
+remains as a safeguard for a flattened synthesis. The per-port link state
+and reset copies lie in the top level, outside the engines, and keep their
+``keep`` attribute, which stops the merge.
 
 The completion bus has one register stage at the ROB input, and each
 port's ``link_down`` has one register. A write sent in the cycle before the
@@ -139,3 +154,37 @@ was the worst core_clk path of the full chip (94.31 MHz on seed 4 of commit
 4d0d610). The link goes down one cycle later after such an error, and the
 fence empties whatever reached the ports in that cycle with the rest of the
 session.
+
+3 Checks of the regions
+=======================
+
+Three checks show whether a core_clk path can run from one port's region
+into another's. They are listed in the following table.
+
+=========================  ==================  ==============================================
+Check                      Run by              Fails when
+=========================  ==================  ==============================================
+``check_port_paths.py``    ``make test``       the port engines are not modules of the
+                                               netlist, or top-level gates lead from an
+                                               output of one engine to an input of another
+``scripts/floorplan.py``   each nextpnr run    a region is empty (it also prints how many
+                                               cells serve two regions and are left free)
+``check_timing.py``        each nextpnr run    the report has no readable core_clk path (it
+                                               prints the ports that the worst core_clk path
+                                               passes through)
+=========================  ==================  ==============================================
+
+The first check covers every path of the netlist, but not the placement.
+The last sees only the worst core_clk path of each seed, because nextpnr
+reports one path per pair of clocks. A path that passes through cells of
+two ports is printed as a region crossing and is not a sign-off failure.
+
+Before the port engines were kept apart, the whole design was flattened.
+The worst core_clk path of seed 1 of release 1.0 (10.16 ns, 7.76 ns of it
+routing) started at port 0's splitter, passed through gates named after
+port 1's moderation unit and port 0's read counter, and returned to the
+splitter. On that netlist the script with the present rule finds 1,028
+cells and carry chains that serve two regions, all of which the rule of
+release 1.0 had put in a region by name. With the engines kept apart it
+finds none, and ``check_port_paths.py`` finds no gate path between two
+engines (commit 426f286).

@@ -77,12 +77,13 @@ points, interrupt moderation and weighted round-robin that the unit now
 holds, and most of its logic is per-queue flags, epochs and status, the
 write data of its state RAM and its 64-bit frame and write-back context
 (descriptor unit area record). The splitter and packer come out at a third
-of their estimates, so the whole design, at 64,638 LUT4 in one synthesis,
-is 1.25 times the estimated total.
+of their estimates, so the whole design, at 65,005 LUT4 in one synthesis
+(commit 2999e16, 64,638 in release 1.0), is 1.25 times the estimated total.
 
 Every port has its own ``desc``, ``split``, ``rob``, ``pack`` and ``xport``.
 The host link, register bus and monitor are shared. The per-port units are
-grouped in ``port_engine`` and the top level is ``rnic_top``.
+grouped in ``port_engine``, which synthesis keeps as a module of its own
+(floorplan, Section 1), and the top level is ``rnic_top``.
 
 2 Clocks
 ========

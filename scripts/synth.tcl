@@ -23,11 +23,9 @@ foreach folder [lsort -unique [lmap header [glob -nocomplain rtl/*/*.svh] {file 
 yosys read_slang --keep-hierarchy --top $top {*}$boxes {*}$includes {*}$rtl $cells
 yosys hierarchy -check -top $top
 
-# Each port engine is kept as a module through synthesis so that no cell is
-# shared between two ports and every cell keeps its port's instance path in
-# the netlist. Flattening the whole design let ABC merge logic of different
-# ports and name it after either, and the pre-place script then put it in
-# the wrong port's region. Everything else is flattened by synth_ecp5.
+# The port engines stay modules, so that no logic is shared or merged between
+# two ports and every cell keeps its port's path for the pre-place script.
+# synth_ecp5 flattens everything else.
 yosys setattr -mod -set keep_hierarchy 1 {port_engine$*}
 
 # ----------------------------------------------------------------------------

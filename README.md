@@ -39,8 +39,10 @@ CI runs `.ci/run`, which installs its packages and then runs
 
 `make test` lints the RTL with Verilator, Icarus and Yosys read_slang, runs
 the reference-model and script unit tests, the pin check, the RTL smoke tests
-of every unit and the short top-level testbench, synthesizes the whole design,
-packs it for the device with nextpnr, and runs the planted-bug table.
+of every unit and the short top-level testbench, synthesizes the whole design
+with each port engine kept as a module, checks that no gate path leads from
+one port engine to another, packs the design for the device with nextpnr, and
+runs the planted-bug table.
 
 Full-size runs are outside CI:
 
