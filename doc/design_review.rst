@@ -161,6 +161,11 @@ alone (Section 3).
      - The ROB's sequencer looked up its slot done flags through a function that read the flag tables inside continuous assignments. Icarus evaluates such an assignment again only when an argument changes, so in Icarus no slot ever completed, and the ROB smoke test failed to drain (64 slots left) from commit a36b7fb on. Verilator and synthesis were not affected, and CI runs the ROB test in Verilator only.
      - The function takes the table entries as arguments (942 LUT4 alone against 945 before, with the same memory read sharing).
      - ``tests/rtl/port/run.sh icarus`` passes again, and fails on commits a36b7fb and 4430e1e.
+   * - T10
+     - moderate
+     - The whole design was flattened and the pre-place script chose a cell's region by its name alone. Yosys shares logic between ports and names it after either, so the worst core_clk path of release 1.0 on seed 1 (10.16 ns, 7.76 ns of it routing) ran from port 0's splitter through gates named after port 1's moderation unit, and any change of the netlist moved it. On that netlist 1,028 cells and carry chains serve two regions.
+     - Synthesis keeps each port engine as a module, and the script leaves free any cell whose drivers or loads lie in another region (floorplan, Sections 1 and 3).
+     - ``tests/unit/test_floorplan.py`` (three new cases fail on the previous script), ``check_port_paths.py`` in ``make test`` (0 gate paths between engines, fails on a netlist without them), the worst-path ports printed by ``check_timing.py``, and the ninth full run, in which no worst core_clk path passes through two ports but every seed misses core_clk (79.67 to 86.13 MHz) on port 2's unregistered ``fence_done``, a miss listed in the README.
 
 3 Review of the scheduler and the floorplan
 ===========================================

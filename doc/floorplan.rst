@@ -187,4 +187,8 @@ splitter. On that netlist the script with the present rule finds 1,028
 cells and carry chains that serve two regions, all of which the rule of
 release 1.0 had put in a region by name. With the engines kept apart it
 finds none, and ``check_port_paths.py`` finds no gate path between two
-engines (commit 426f286).
+engines (commit 426f286). In the ninth full run on that
+netlist no worst core_clk path passed through two ports, and every seed
+missed core_clk on port 2's ``fence_done``, an engine output driven by a
+LUT that crosses the die into the link state machine (full place and route
+record 9).

@@ -128,6 +128,8 @@ not yet built, with its reason.
 |---|---|
 | Release run | the run from an empty build folder was made on commit 5d3505e, and its flash step failed on a missing prerequisite; the release commit 15838d8 was run in the same folder after the fix, so its synthesis and place and route are those of the first run, reused by content stamps (release record) |
 | Full-chip margin | core_clk reaches 98.41 to 107.20 MHz against 93.75, 5 to 14 % of margin; each worst path runs through gates that Yosys names after other ports and the pre-place script puts in their regions (release record, full place and route record 8), so a change of the netlist moves it; seed 2 routed in 6,119 s and a seed of the previous candidate did not route in 7,372 s |
+| Port engines kept in synthesis | with each port engine kept as a module (floorplan Section 1) no core_clk worst path passes through two ports, but every seed of the ninth full run misses core_clk (86.13, 85.06, 82.16 and 79.67 MHz on seeds 1 to 4) and seed 3 misses link_rx_clk (140.86 MHz); each worst core_clk path is port 2's `fence_done`, a LUT output of the engine that crosses the die into the link state machine with eight LUT levels (full place and route record 9); registering it at the top level is not done, and six further engine outputs come from LUTs |
+| Synthesis of port 3's engine | ABC's `&mfs` step aborts on that module, and Yosys keeps the mapping written before it (10,822 LUTs against 10,726 to 10,776 for the other engines) |
 | One port out of context | 130.11, 128.50 and 128.97 MHz against 125 on the release RTL, about 3 % of margin; each earlier merge of changes that met 125 MHz alone missed on seed 3 by up to 15 MHz on another path (port timing record, Sections 10 and 11), so the margin depends on placement |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
