@@ -20,8 +20,13 @@ set includes {}
 foreach folder [lsort -unique [lmap header [glob -nocomplain rtl/*/*.svh] {file dirname $header}]] {
     lappend includes -I $folder
 }
-yosys read_slang --top $top {*}$boxes {*}$includes {*}$rtl $cells
+yosys read_slang --keep-hierarchy --top $top {*}$boxes {*}$includes {*}$rtl $cells
 yosys hierarchy -check -top $top
+
+# The port engines stay modules, so that no logic is shared or merged between
+# two ports and every cell keeps its port's path for the pre-place script.
+# synth_ecp5 flattens everything else.
+yosys setattr -mod -set keep_hierarchy 1 {port_engine$*}
 
 # ----------------------------------------------------------------------------
 # Map to the device
