@@ -156,6 +156,7 @@ module rnic_top (
     logic [31:0]  link_down_count;
     logic         link_down;
     logic [3:0]   fence_done;
+    logic [3:0]   port_fence_done;
     logic [3:0]   link_down_cause;
     logic [7:0]   link_train_attempts;
     logic         router_link_error;
@@ -176,6 +177,14 @@ module rnic_top (
             link_protocol_error     <= router_link_error || |port_protocol_error;
             link_completion_timeout <= |port_completion_timeout;
         end
+    end
+
+    // The fence flags of the ports take the same register. The link state
+    // machine reads them only after the reset hold of several hundred cycles,
+    // so the added cycle never lets a stale flag through.
+    (* keep *) always_ff @(posedge core_clk or posedge core_reset) begin
+        if (core_reset) fence_done <= '0;
+        else            fence_done <= port_fence_done;
     end
 
     logic         rx_entry_valid;
@@ -497,7 +506,7 @@ module rnic_top (
             .link_up              (port_link_up),
             .link_epoch           (port_link_epoch),
             .link_down            (port_link_down),
-            .fence_done           (fence_done[port]),
+            .fence_done           (port_fence_done[port]),
             .protocol_error       (port_protocol_error[port]),
             .completion_timeout   (port_completion_timeout[port]),
             .port_mac             (port_mac[48*port +: 48]),
