@@ -719,6 +719,244 @@ The first flagged word of the frame chooses the code, READ_ERROR before
 PARITY. An error slot retires its whole word range without a parity check,
 and the data lanes outside the valid bytes of a word are undefined.
 
+6.7 Descriptor unit structure
+-----------------------------
+
+The descriptor unit of a port (``desc``) is built around one sequencer
+(``desc_engine``) that runs one job at a time on one queue. Every other
+block either stores state for the sequencer or makes a choice that the
+sequencer reads in its idle cycle. A job is chosen in ``S_IDLE`` and
+started in ``S_DISPATCH``, and it reads and writes the rows and the state
+RAM words of its own queue only. The blocks and their storage are listed
+below.
+
+===================  ============================================================  ========================
+Block                Stores                                                        Where
+===================  ============================================================  ========================
+``desc_engine``      state and step of the sequencer, the job choice, the rules    flip-flops
+                     that form the next row, the frame, fetch, walk and
+                     write-back contexts of the job in progress, the host
+                     request register, the per-queue RUNNING, PENDING, STOPPED,
+                     START_REJECTED, fenced and replay-wanted bits and the
+                     replay epochs
+``desc_engine``      the descriptor IDs captured from a write-back re-read         LUT RAM, 2 DPR16X4
+``desc_rows``        16 queue rows of 100 bits (Section 6.7.1), the copy of        LUT RAM, 28 DPR16X4
+                     generation and code read by QUEUE_STATUS
+``desc_rows``        last row formed and its queue                                 flip-flops
+``desc_rows``        seven summary bits per queue (ready, fetch wanted,            flip-flops
+                     write-back wanted, clean, idle, busy, reads settled)
+``desc_ram``         the state RAM: doorbell, fetch, consume and write-back        2 DP16KD
+                     words and a ring of 16 completion records per queue,
+                     1,024 words of 36 bits
+``desc_replay``      the replay points, 2,048 words of 36 bits at                  4 DP16KD
+                     {queue, PSN modulo 8, word}
+``desc_replay``      the PSN of each queue's last replay request                   LUT RAM, 2 DPR16X4
+``desc_replay``      the FIFO mark and report count of each queue's last           flip-flops
+                     request, and the restore span of the queue being restored
+``desc_done_fifo``   64 ``frame_done`` reports of 17 bits                          LUT RAM, 20 DPR16X4
+``desc_picks``       the registered choice of the queue for a take, a fetch, a     flip-flops
+                     write-back and a replay, and the round-robin pointers of
+                     the fetch and write-back choices
+``desc_cache``       16 descriptors of 32 bytes per queue                          4 DP16KD
+``desc_slots``       the eight descriptor pool slots and their fetch records       flip-flops
+``desc_reads``       issued and returned data reads per queue                      LUT RAM
+``desc_sched``       the weighted round-robin turn (Section 6.1)                   flip-flops
+``desc_moderation``  held interrupts, thresholds and timers per queue              LUT RAM and flip-flops
+                     (Section 9.4)
+===================  ============================================================  ========================
+
+The rows, the replay block, the completion FIFO and the picks exchange the
+signals below with the sequencer. Each signal holds in the cycle in which
+the sequencer's state asks for it, unless it is named as registered.
+
+==================  ======================================================  ===========================================
+Block               From the sequencer                                      To the sequencer
+==================  ======================================================  ===========================================
+``desc_rows``       current queue, queue change, next row and its write,    current row, last row and its queue, row
+                    link down, WINDOW, frame job on the queue,              write and the cycle after it, the seven
+                    ``status_queue``                                        summary vectors, generation and code at
+                                                                            ``status_queue``
+``desc_replay``     first command of a frame, the frame context words,      point word for the store (registered),
+                    current queue, row PSN, label, frames and behind,       restore word (registered), restore span,
+                    restore state and step, stopped, the ``S_DONE`` pop     fit and target of the restore
+                    and whether it retires a frame, replay request
+``desc_done_fifo``  ``frame_done`` event, the ``S_DONE`` pop                head entry (registered), not empty, both
+                                                                            pointers
+``desc_picks``      pending, doorbell take, fetch, write-back and replay    the four choices (registered), their
+                    conditions of every queue, the dispatched job           queues
+==================  ======================================================  ===========================================
+
+The per-queue bits kept in flip-flops are the ones that a choice reads for
+all sixteen queues in the same cycle: the scheduler's ready vector, the
+four picks, ``queue_running_any``, ``queue_error_any`` and the replay
+epochs that go to the transport unit. A LUT RAM with one read port cannot
+serve them without making the choice one queue at a time.
+
+6.7.1 Queue rows
+~~~~~~~~~~~~~~~~
+
+A row holds the counters and flags of a queue that every job reads and
+changes. Its fields are given in the table below.
+
+=================  =====  ===================================================================
+Field              Bits   Contents
+=================  =====  ===================================================================
+head               4      cache entry of the next descriptor to consume
+filled             5      cache entries fetched and not yet consumed
+reserved           5      cache entries of fetches in flight
+last_slot          3      pool slot of the last fetch issued
+fetch              4      more to fetch, fetch failed, walk result (none, loop, bad pointer)
+ring_head          4      oldest completion record
+ring_tail          4      next free completion record
+ring_count         5      completion records in use
+frames             7      frames commanded and not yet reported
+wr_done            5      work requests reported complete and not yet written back
+next_request       8      label of the next frame commanded
+done_next          8      label of the oldest frame not yet reported
+generation         8      current generation (Section 7.6)
+epoch              4      row copy of the replay epoch
+code               4      error code shown in QUEUE_STATUS
+flags              10     in work request, generation due, cleanup, error write, lost,
+                          write-back busy, blocked, running, frame error, descriptor error
+psn                8      low bits of the PSN of the next frame commanded
+behind             4      frames to command again before a new one
+=================  =====  ===================================================================
+
+The rows are held in LUT RAM with one write port and one asynchronous read
+port. The sequencer works on the current row, which is the row of its
+current queue. A row formed in cycle *t* is held in the last-row register
+in cycle *t* + 1 and written to the LUT RAM at the end of that cycle. In the
+cycle after the current queue changes, the current row is read from the
+LUT RAM at the new queue, and in every other cycle it is the last-row
+register. The last-row register is loaded in every cycle, with the row
+unchanged when the state writes none, so the two sources give the same row
+as long as the queue stays. The queue changes only in ``S_SWEEP``, in
+``S_DISPATCH`` and at a fence. The LUT RAM read after a change already
+returns a row written at the end of the cycle before, so no bypass of the
+last-row register is needed.
+
+The summary bits of a queue are formed from the last-row register and
+written at the end of the same cycle as the row. They are valid from
+*t* + 2, and ``S_IDLE`` chooses no job while a row write or the cycle after
+it is in progress, so every choice reads bits that include the last row
+written.
+
+The sweep rebuilds every row after a core reset and at a fence, one queue a
+cycle from queue 0 to 15. A core reset keeps the generation, and a row
+whose queue was active reads STOPPED with code RESET. A board reset clears
+the generations as well. The LUT RAM has no reset, and its contents after
+configuration are all zero.
+
+6.7.2 State RAM
+~~~~~~~~~~~~~~~
+
+The state RAM holds the words of a queue that only one job reads: the
+pending doorbell (words 0 to 7), the fetch side of the walk (8 to 13), the
+consume side loaded by a frame job (16 to 30), the write-back side (32 to
+38) and a ring of 16 completion records (48 to 63). It has one write port
+and one read port. The write port is registered: a write formed in cycle
+*t* is applied at the end of cycle *t* + 1. A read address presented in
+cycle *t* gives its word in the EBR output register in *t* + 1 and in the
+sequencer's read register in *t* + 2. No job reads a word earlier than
+three cycles after it formed the write of that word.
+
+The write data is an AND-OR of one-hot state and step terms. The doorbell
+is written from the START staging registers, the take and the chain record
+copy words read two steps before, and the frame store writes its words
+from the replay point write register.
+
+6.7.3 Replay points
+~~~~~~~~~~~~~~~~~~~
+
+A frame's replay point is written from the cycle after its first segment
+command, one word a cycle. The first command is judged in cycle *t*,
+words 0 to 12 are selected in cycles *t* + 1 to *t* + 13 and each is
+written one cycle after its selection. The frame's response waits until
+the last word is written, and nothing that the point holds changes before
+then, because the response job is not chosen while words are still being
+selected. The words are listed below.
+
+====  ==================================================================
+Word  Contents
+====  ==================================================================
+0, 1  base of the consumed table
+2     frame label, control bits, LAST_PTR and index of the consumed table
+3, 4  remote address
+5     remote key
+6     message length
+7     message offset
+8     segment offset
+9     descriptor count of the open work request
+10    walker checkpoint, low word
+11    walker checkpoint, high word
+12    walker power and hop count
+====  ==================================================================
+
+A restore reads one point word a step and writes it to the consume and
+fetch words of the state RAM two steps later, so the restore takes 21
+steps. A replay request stores its PSN in the LUT RAM at its queue, marks
+the FIFO write pointer of its cycle and clears the queue's report count.
+Each report of the queue without error that ``S_DONE`` takes from the FIFO
+at or after the mark, while the queue has frames counted, adds one to the
+count, which saturates at 15. The restore span is formed from the
+current row, the stored PSN and the count in ``S_REPLAY_SPAN`` and judged in
+``S_REPLAY_JUDGE`` (Section 7.5).
+
+6.7.4 Completion FIFO and picks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``frame_done`` event is written to the completion FIFO in its own
+cycle and popped by ``S_DONE``. It holds 64 entries with 7-bit pointers.
+The head entry is read from the LUT RAM at the read pointer and registered,
+and the entry of the job is taken from that register in the last idle cycle
+before ``S_DISPATCH``.
+
+The picks choose, from the summary bits and the per-queue bits of the
+sequencer, the lowest queue that can take its pending doorbell, the next
+queue at or after the fetch pointer that wants a fetch, the next queue at
+or after the write-back pointer that wants a write-back, and the lowest
+queue that wants a replay with no fetch in flight and no frame job. Each
+choice is registered. A job advances its pointer to the queue after the
+one it serves.
+
+6.7.5 Job order and events on one queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When several jobs can start, ``S_IDLE`` chooses in this order: a report
+from the completion FIFO, a START, the splitter response of the frame job,
+a fetch retirement, a write-back re-read that has returned, a replay, a
+doorbell take, a fetch, the resumption of a waiting frame job, a new frame
+on the scheduler's grant, and a write-back. The outcome where two events
+meet on one queue in one cycle is given below.
+
+===========================================  ========================================================
+Events in one cycle                          Outcome
+===========================================  ========================================================
+link down and anything else                  the fence wins: every queue that shows RUNNING or PENDING
+                                             and the queue of a START taken in that cycle stop with
+                                             LINK_DOWN, every row is swept, and every replay request,
+                                             the one of that cycle included, is dropped
+START handshake and link down                the START counts as executed before the fence, and on a
+                                             pending queue it is still rejected
+replay request and ``S_REPLAY_CHECK`` of     the request stays wanted, so the queue is restored again
+its queue                                    after the restore in progress
+replay request and a report of its queue     the count restarts at zero, the report popped in that
+popped by ``S_DONE``                         cycle lies before the mark and is not counted, and a
+                                             report written to the FIFO in that cycle lies at the
+                                             mark and is counted when popped
+replay request and a frame job holding its   the frame job is woken, and an error hold of that queue
+queue                                        ends (Section 8.2)
+stop requested by a job                      applied by ``S_STOP`` in the next cycle, only if the
+                                             queue is not stopped already, except for BAD_POINTER at
+                                             START, which always applies; the pending doorbell is
+                                             discarded and a frame job holding the queue is woken
+``S_REPLAY_SET`` or a dropped filler         the replay epoch of the queue moves one cycle later, and
+                                             no frame of the queue reaches the transport unit in
+                                             that cycle
+row write and a job choice                   no job is dispatched in the cycle of the write or the
+                                             cycle after it
+===========================================  ========================================================
+
 7 Transport
 ===========
 
