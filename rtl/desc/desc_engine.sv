@@ -217,6 +217,19 @@ module desc_engine
     localparam logic [1:0] WALK_LOOP    = 2'd1;
     localparam logic [1:0] WALK_POINTER = 2'd2;
 
+    localparam logic [3:0] JOB_NONE     = 4'd0;
+    localparam logic [3:0] JOB_DONE     = 4'd1;
+    localparam logic [3:0] JOB_START    = 4'd2;
+    localparam logic [3:0] JOB_RESPONSE = 4'd3;
+    localparam logic [3:0] JOB_RETIRE   = 4'd4;
+    localparam logic [3:0] JOB_REREAD   = 4'd5;
+    localparam logic [3:0] JOB_TAKE     = 4'd6;
+    localparam logic [3:0] JOB_FETCH    = 4'd7;
+    localparam logic [3:0] JOB_RESUME   = 4'd8;
+    localparam logic [3:0] JOB_FRAME    = 4'd9;
+    localparam logic [3:0] JOB_BACK     = 4'd10;
+    localparam logic [3:0] JOB_REPLAY   = 4'd11;
+
     (* fsm_encoding = "one-hot" *) logic [5:0] state;
     logic [3:0]  queue;
     logic [4:0]  step;
@@ -659,28 +672,26 @@ module desc_engine
     // ------------------------------------------------------------------------
     // Frame completion FIFO, one entry per frame in flight
     // ------------------------------------------------------------------------
-    logic [16:0] done_fifo [0:63];
     logic [6:0]  done_write, done_read;
     logic [16:0] done_head;
     logic        done_any;
     logic        done_any_c;
     logic        done_pop;
 
-    always_ff @(posedge clk) begin
-        if (frame_done_valid)
-            done_fifo[done_write[5:0]] <= {frame_done_error[3:0], frame_done_message_last,
-                                           frame_done_request_id, frame_done_queue};
-    end
-
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            done_write <= 7'd0;
-            done_read  <= 7'd0;
-        end else begin
-            if (frame_done_valid) done_write <= done_write + 7'd1;
-            if (done_pop)         done_read  <= done_read + 7'd1;
-        end
-    end
+    desc_done_fifo done_reports (
+        .clk                     (clk),
+        .reset                   (reset),
+        .frame_done_valid        (frame_done_valid),
+        .frame_done_queue        (frame_done_queue),
+        .frame_done_request_id   (frame_done_request_id),
+        .frame_done_message_last (frame_done_message_last),
+        .frame_done_error        (frame_done_error[3:0]),
+        .pop                     (done_pop),
+        .head                    (done_head),
+        .not_empty               (done_any_c),
+        .write_pointer           (done_write),
+        .read_pointer            (done_read)
+    );
 
     logic [16:4] done_entry;
     logic        done_ok_last;   // the frame ends its message without error
@@ -696,97 +707,46 @@ module desc_engine
     assign done_replace_c = done_entry[16:13] != 4'd0 &&
                             (!queue_stopped || (c_flags[F_FRAME_ERROR] && done_gap <= {1'b0, c_frames}));
     logic        done_live;
-    always_ff @(posedge clk) done_head <= done_fifo[done_read[5:0]];
-    assign done_any_c = done_write != done_read;
     assign done_pop  = state == S_DONE;
 
     // ------------------------------------------------------------------------
     // Selection among queues
     // ------------------------------------------------------------------------
-    logic [3:0]  fetch_pointer, back_pointer;
     logic        take_any, fetch_any, back_any;
     logic [3:0]  take_pick, fetch_pick, back_pick;
-    logic        take_any_c, fetch_any_c, back_any_c;
-    logic [3:0]  take_pick_c, fetch_pick_c, back_pick_c;
+    logic        replay_any;
+    logic [3:0]  replay_pick;
+    logic        fetch_taken, back_taken;
 
     // choices are registered, so the sequencer waits two cycles after a row write
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            take_any   <= 1'b0;
-            fetch_any  <= 1'b0;
-            back_any   <= 1'b0;
-            done_any   <= 1'b0;
-            take_pick  <= 4'd0;
-            fetch_pick <= 4'd0;
-            back_pick  <= 4'd0;
-        end else begin
-            take_any   <= take_any_c;
-            fetch_any  <= fetch_any_c;
-            back_any   <= back_any_c;
-            done_any   <= done_any_c && !done_pop;
-            take_pick  <= take_pick_c;
-            fetch_pick <= fetch_pick_c;
-            back_pick  <= back_pick_c;
-        end
+        if (reset) done_any <= 1'b0;
+        else       done_any <= done_any_c && !done_pop;
     end
 
-    always_comb begin
-        take_any_c  = 1'b0;
-        take_pick_c = 4'd0;
-        for (int q = 15; q >= 0; q--) begin
-            if (take_ready[q]) begin
-                take_any_c  = 1'b1;
-                take_pick_c = q[3:0];
-            end
-        end
-    end
+    assign fetch_taken = !link_down && state == S_DISPATCH && job == JOB_FETCH;
+    assign back_taken  = !link_down && state == S_DISPATCH && job == JOB_BACK;
 
-    // round robin: first candidate at or above the pointer, else the first one
-    always_comb begin
-        logic [15:0] upper;
-        logic        upper_any;
-        logic [3:0]  upper_pick;
-        upper      = 16'h0;
-        upper_any  = 1'b0;
-        upper_pick = 4'd0;
-        fetch_any_c  = 1'b0;
-        fetch_pick_c = 4'd0;
-        for (int q = 0; q < 16; q++) upper[q] = need[q] && q[3:0] >= fetch_pointer;
-        for (int q = 15; q >= 0; q--) begin
-            if (upper[q]) begin
-                upper_any  = 1'b1;
-                upper_pick = q[3:0];
-            end
-            if (need[q]) begin
-                fetch_any_c  = 1'b1;
-                fetch_pick_c = q[3:0];
-            end
-        end
-        if (upper_any) fetch_pick_c = upper_pick;
-    end
-
-    always_comb begin
-        logic [15:0] upper;
-        logic        upper_any;
-        logic [3:0]  upper_pick;
-        upper      = 16'h0;
-        upper_any  = 1'b0;
-        upper_pick = 4'd0;
-        back_any_c   = 1'b0;
-        back_pick_c  = 4'd0;
-        for (int q = 0; q < 16; q++) upper[q] = back_wanted[q] && q[3:0] >= back_pointer;
-        for (int q = 15; q >= 0; q--) begin
-            if (upper[q]) begin
-                upper_any  = 1'b1;
-                upper_pick = q[3:0];
-            end
-            if (back_wanted[q]) begin
-                back_any_c  = 1'b1;
-                back_pick_c = q[3:0];
-            end
-        end
-        if (upper_any) back_pick_c = upper_pick;
-    end
+    // a queue is restored once no frame job holds it and no fetch of it is in flight
+    desc_picks picks (
+        .clk          (clk),
+        .reset        (reset),
+        .take_ready   (take_ready),
+        .fetch_wanted (need),
+        .back_wanted  (back_wanted),
+        .replay_ready (replay_wanted & settled_row & ~frame_hot),
+        .fetch_taken  (fetch_taken),
+        .back_taken   (back_taken),
+        .job_queue    (job_queue),
+        .take_any     (take_any),
+        .take_pick    (take_pick),
+        .fetch_any    (fetch_any),
+        .fetch_pick   (fetch_pick),
+        .back_any     (back_any),
+        .back_pick    (back_pick),
+        .replay_any   (replay_any),
+        .replay_pick  (replay_pick)
+    );
 
     // ------------------------------------------------------------------------
     // Queue take: the doorbell is copied into the fetch, consume and ring words
@@ -1212,31 +1172,6 @@ module desc_engine
     logic [35:0] restore_word;
     assign restore_word = step_hot[4]  ? {22'h0, point_read_q[13:0]} :
                           step_hot[10] ? {20'h0, point_read_q[15:0]} : point_read_q;
-
-    // a queue is restored once no frame job holds it and no fetch of it is in flight
-    logic       replay_any, replay_any_c;
-    logic [3:0] replay_pick, replay_pick_c;
-
-    always_comb begin
-        replay_any_c  = 1'b0;
-        replay_pick_c = 4'd0;
-        for (int q = 15; q >= 0; q--) begin
-            if (replay_wanted[q] && settled_row[q] && !frame_hot[q]) begin
-                replay_any_c  = 1'b1;
-                replay_pick_c = q[3:0];
-            end
-        end
-    end
-
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            replay_any  <= 1'b0;
-            replay_pick <= 4'd0;
-        end else begin
-            replay_any  <= replay_any_c;
-            replay_pick <= replay_pick_c;
-        end
-    end
 
     // ------------------------------------------------------------------------
     // Host request channel
@@ -1854,19 +1789,6 @@ module desc_engine
     // ------------------------------------------------------------------------
     logic response_ready_job, reread_job, fetch_job, frame_resume, frame_start;
 
-    localparam logic [3:0] JOB_NONE     = 4'd0;
-    localparam logic [3:0] JOB_DONE     = 4'd1;
-    localparam logic [3:0] JOB_START    = 4'd2;
-    localparam logic [3:0] JOB_RESPONSE = 4'd3;
-    localparam logic [3:0] JOB_RETIRE   = 4'd4;
-    localparam logic [3:0] JOB_REREAD   = 4'd5;
-    localparam logic [3:0] JOB_TAKE     = 4'd6;
-    localparam logic [3:0] JOB_FETCH    = 4'd7;
-    localparam logic [3:0] JOB_RESUME   = 4'd8;
-    localparam logic [3:0] JOB_FRAME    = 4'd9;
-    localparam logic [3:0] JOB_BACK     = 4'd10;
-    localparam logic [3:0] JOB_REPLAY   = 4'd11;
-
     logic [3:0] job_next;
     logic [3:0] job_next_queue;
 
@@ -2007,10 +1929,8 @@ module desc_engine
             reread_held        <= 1'b0;
             reread_held_failed <= 1'b0;
             entry              <= 5'd0;
-            fetch_pointer      <= 4'd0;
             job                <= JOB_NONE;
             job_queue          <= 4'd0;
-            back_pointer       <= 4'd0;
             stage_tail         <= 4'd0;
             take_after_door    <= 1'b0;
             start_active       <= 1'b0;
@@ -2184,7 +2104,6 @@ module desc_engine
                             JOB_REPLAY:   state <= S_REPLAY_CHECK;
                             JOB_TAKE:     state <= S_TAKE;
                             JOB_FETCH: begin
-                                fetch_pointer <= job_queue + 4'd1;
                                 state         <= S_FETCH_READ;
                             end
                             JOB_RESUME:   state <= S_FRAME_NEXT;
@@ -2203,7 +2122,6 @@ module desc_engine
                                 end
                             end
                             JOB_BACK: begin
-                                back_pointer <= job_queue + 4'd1;
                                 error_job    <= 1'b0;
                                 state        <= S_BACK_START;
                             end

@@ -4,6 +4,8 @@ rtl/desc/desc_cache.sv
 rtl/desc/desc_sched.sv
 rtl/desc/desc_slots.sv
 rtl/desc/desc_reads.sv
+rtl/desc/desc_done_fifo.sv
+rtl/desc/desc_picks.sv
 rtl/desc/desc_engine.sv
 rtl/desc/desc_moderation.sv
 rtl/desc/desc.sv
