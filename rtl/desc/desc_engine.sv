@@ -213,9 +213,6 @@ module desc_engine
     localparam logic [1:0] WAIT_RESPONSE = 2'd2;
     localparam logic [1:0] WAIT_ACK      = 2'd3;
 
-    localparam logic [1:0] WALK_NONE    = 2'd0;
-    localparam logic [1:0] WALK_LOOP    = 2'd1;
-    localparam logic [1:0] WALK_POINTER = 2'd2;
 
     localparam logic [3:0] JOB_NONE     = 4'd0;
     localparam logic [3:0] JOB_DONE     = 4'd1;
@@ -247,76 +244,8 @@ module desc_engine
     logic [3:0]  job_queue;
 
     // ------------------------------------------------------------------------
-    // Per-queue control rows, LUT RAM addressed by the current queue
+    // Queue rows
     // ------------------------------------------------------------------------
-    logic [3:0] r_head         [0:15];
-    logic [4:0] r_filled       [0:15];
-    logic [4:0] r_reserved     [0:15];
-    logic [2:0] r_last_slot    [0:15];
-    logic [3:0] r_fetch        [0:15];  // [0] more, [1] error, [3:2] walk
-    logic [3:0] r_ring_head    [0:15];
-    logic [3:0] r_ring_tail    [0:15];
-    logic [4:0] r_ring_count   [0:15];
-    logic [6:0] r_frames       [0:15];
-    logic [4:0] r_wr_done      [0:15];
-    logic [7:0] r_next_request [0:15];
-    logic [7:0] r_done_next    [0:15];  // label of the oldest frame not yet reported
-    logic [7:0] r_generation   [0:15];
-    logic [3:0] r_epoch        [0:15];
-    logic [3:0] r_code         [0:15];
-    logic [9:0] r_flags        [0:15];  // see F_* below
-    logic [7:0] r_psn          [0:15];  // low PSN bits of the next frame commanded
-    logic [3:0] r_behind       [0:15];  // frames to command again before a new one
-
-    // second copies read by the register bus at status_queue
-    logic [7:0] s_generation   [0:15];
-    logic [3:0] s_code         [0:15];
-
-    // The rows have no reset. A core reset sweeps them and keeps the generations
-    // (Section 7.6), and a row whose queue was active makes that queue read STOPPED with
-    // code RESET. Their power-up contents are those after configuration.
-    initial begin
-        for (int q = 0; q < 16; q++) begin
-            r_head[q]         = 4'd0;
-            r_filled[q]       = 5'd0;
-            r_reserved[q]     = 5'd0;
-            r_last_slot[q]    = 3'd0;
-            r_fetch[q]        = 4'd0;
-            r_ring_head[q]    = 4'd0;
-            r_ring_tail[q]    = 4'd0;
-            r_ring_count[q]   = 5'd0;
-            r_frames[q]       = 7'd0;
-            r_wr_done[q]      = 5'd0;
-            r_next_request[q] = 8'd0;
-            r_done_next[q]    = 8'd0;
-            r_generation[q]   = 8'd0;
-            r_epoch[q]        = 4'd0;
-            r_code[q]         = 4'd0;
-            r_flags[q]        = 10'd0;
-            r_psn[q]          = 8'd0;
-            r_behind[q]       = 4'd0;
-            s_generation[q]   = 8'd0;
-            s_code[q]         = 4'd0;
-        end
-    end
-
-    localparam int F_IN_WR       = 0;
-    localparam int F_GEN_DUE     = 1;
-    localparam int F_CLEANUP     = 2;
-    localparam int F_ERROR_WRITE = 3;
-    localparam int F_LOST        = 4;
-    localparam int F_BACK_BUSY   = 5;
-    localparam int F_BLOCKED     = 6;
-    localparam int F_RUNNING     = 7;   // started and not yet ended or stopped
-    // A frame_done error is pending: frames counts the frames before the failed one still
-    // unacknowledged, the queue commands only frames of a replay, and it stops once the
-    // count reaches zero. The error entry goes to the failed work request's header.
-    localparam int F_FRAME_ERROR = 8;
-    // A descriptor error found at a frame boundary waits for the frames before it in the
-    // same way, with its code in the row. A replay clears it and the replayed walk finds
-    // the error again.
-    localparam int F_DESCRIPTOR_ERROR = 9;
-
     logic [3:0] c_head, n_head;
     logic [4:0] c_filled, n_filled;
     logic [4:0] c_reserved, n_reserved;
@@ -337,45 +266,21 @@ module desc_engine
     logic [3:0] c_behind, n_behind;
     logic       row_write;
 
-    // a row is written one cycle after it is formed, from its registered copy, and the
-    // cycle in between reads that copy
     logic       flag_write;
-    logic [3:0] flag_queue;
-    logic [3:0] f_head;
-    logic [4:0] f_filled;
-    logic [4:0] f_reserved;
-    logic [2:0] f_last_slot;
-    logic [3:0] f_fetch;
-    logic [3:0] f_ring_head;
-    logic [3:0] f_ring_tail;
-    logic [4:0] f_ring_count;
-    logic [6:0] f_frames;
-    logic [4:0] f_wr_done;
-    logic [7:0] f_next_request;
-    logic [7:0] f_done_next;
-    logic [7:0] f_generation;
-    logic [3:0] f_epoch;
-    logic [3:0] f_code;
-    logic [9:0] f_flags;
-    logic [7:0] f_psn;
-    logic [3:0] f_behind;
+    logic       flag_settle;
+    queue_row_t current_row, next_row;
+    logic [15:0] ready_row, need_row, back_row, clean_row, idle_row, busy_row, settled_row;
+    logic [7:0]  status_generation;
+    logic [3:0]  status_code;
 
-    // The row of the current queue is held in registers and loaded from the next queue's
-    // row one cycle ahead, taking the registered copy when that row was written last cycle.
-    // A state that writes no row leaves every next value equal to the current one.
     // the current row belongs to a queue that reads RUNNING or PENDING
     assign sweep_active = c_flags[F_RUNNING] || c_ring_count != 5'd0 || c_frames != 7'd0 ||
                           c_flags[F_CLEANUP] || c_flags[F_BACK_BUSY];
 
     logic [3:0] queue_next;
-    logic       load_bypass;
     logic       queue_switch;
 
     assign queue_switch = link_down || state == S_SWEEP || state == S_DISPATCH;
-
-    // Only a fence can load the row being written. S_DISPATCH follows an idle cycle that
-    // writes no row, and the sweep never loads the row it wrote the cycle before.
-    assign load_bypass = link_down && flag_write && flag_queue == 4'd0;
 
     always_comb begin
         queue_next = queue;
@@ -384,72 +289,12 @@ module desc_engine
         else if (state == S_DISPATCH) queue_next = job_queue;
     end
 
-    always_ff @(posedge clk) begin
-        if (!queue_switch) begin
-            c_head          <= n_head;
-            c_filled        <= n_filled;
-            c_reserved      <= n_reserved;
-            c_last_slot     <= n_last_slot;
-            c_fetch         <= n_fetch;
-            c_ring_head     <= n_ring_head;
-            c_ring_tail     <= n_ring_tail;
-            c_ring_count    <= n_ring_count;
-            c_frames        <= n_frames;
-            c_wr_done       <= n_wr_done;
-            c_next_request  <= n_next_request;
-            c_done_next     <= n_done_next;
-            c_generation    <= n_generation;
-            c_epoch         <= n_epoch;
-            c_code          <= n_code;
-            c_flags         <= n_flags;
-            c_psn           <= n_psn;
-            c_behind        <= n_behind;
-        end else begin
-            c_head          <= load_bypass ? f_head : r_head[queue_next];
-            c_filled        <= load_bypass ? f_filled : r_filled[queue_next];
-            c_reserved      <= load_bypass ? f_reserved : r_reserved[queue_next];
-            c_last_slot     <= load_bypass ? f_last_slot : r_last_slot[queue_next];
-            c_fetch         <= load_bypass ? f_fetch : r_fetch[queue_next];
-            c_ring_head     <= load_bypass ? f_ring_head : r_ring_head[queue_next];
-            c_ring_tail     <= load_bypass ? f_ring_tail : r_ring_tail[queue_next];
-            c_ring_count    <= load_bypass ? f_ring_count : r_ring_count[queue_next];
-            c_frames        <= load_bypass ? f_frames : r_frames[queue_next];
-            c_wr_done       <= load_bypass ? f_wr_done : r_wr_done[queue_next];
-            c_next_request  <= load_bypass ? f_next_request : r_next_request[queue_next];
-            c_done_next     <= load_bypass ? f_done_next : r_done_next[queue_next];
-            c_generation    <= load_bypass ? f_generation : r_generation[queue_next];
-            c_epoch         <= load_bypass ? f_epoch : r_epoch[queue_next];
-            c_code          <= load_bypass ? f_code : r_code[queue_next];
-            c_flags         <= load_bypass ? f_flags : r_flags[queue_next];
-            c_psn           <= load_bypass ? f_psn : r_psn[queue_next];
-            c_behind        <= load_bypass ? f_behind : r_behind[queue_next];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (flag_write) begin
-            r_head[flag_queue]          <= f_head;
-            r_filled[flag_queue]        <= f_filled;
-            r_reserved[flag_queue]      <= f_reserved;
-            r_last_slot[flag_queue]     <= f_last_slot;
-            r_fetch[flag_queue]         <= f_fetch;
-            r_ring_head[flag_queue]     <= f_ring_head;
-            r_ring_tail[flag_queue]     <= f_ring_tail;
-            r_ring_count[flag_queue]    <= f_ring_count;
-            r_frames[flag_queue]        <= f_frames;
-            r_wr_done[flag_queue]       <= f_wr_done;
-            r_next_request[flag_queue]  <= f_next_request;
-            r_done_next[flag_queue]     <= f_done_next;
-            r_generation[flag_queue]    <= f_generation;
-            r_epoch[flag_queue]         <= f_epoch;
-            r_code[flag_queue]          <= f_code;
-            r_flags[flag_queue]         <= f_flags;
-            r_psn[flag_queue]           <= f_psn;
-            r_behind[flag_queue]        <= f_behind;
-            s_generation[flag_queue]    <= f_generation;
-            s_code[flag_queue]          <= f_code;
-        end
-    end
+    assign {c_head, c_filled, c_reserved, c_last_slot, c_fetch, c_ring_head, c_ring_tail,
+            c_ring_count, c_frames, c_wr_done, c_next_request, c_done_next, c_generation,
+            c_epoch, c_code, c_flags, c_psn, c_behind} = current_row;
+    assign next_row = {n_head, n_filled, n_reserved, n_last_slot, n_fetch, n_ring_head, n_ring_tail,
+                       n_ring_count, n_frames, n_wr_done, n_next_request, n_done_next, n_generation,
+                       n_epoch, n_code, n_flags, n_psn, n_behind};
 
     // ------------------------------------------------------------------------
     // Board reset
@@ -477,7 +322,6 @@ module desc_engine
     // ------------------------------------------------------------------------
     logic [15:0] running, pending, stopped, rejected;
     logic [15:0] replay_wanted;
-    logic [15:0] ready_row, need_row, back_row, clean_row, idle_row, busy_row, settled_row;
     logic [3:0]  epoch      [0:15];
     logic        epoch_step;
     logic [15:0] epoch_hot;
@@ -548,8 +392,8 @@ module desc_engine
     // A running queue shows no error code while its old one is being cleared.
     // The word is registered because the register bus sits across the die.
     always_ff @(posedge clk)
-        status_word <= {8'h0, s_generation[status_queue], 4'h0,
-                        shown_running[status_queue] ? 4'h0 : s_code[status_queue], 4'h0,
+        status_word <= {8'h0, status_generation, 4'h0,
+                        shown_running[status_queue] ? 4'h0 : status_code, 4'h0,
                         rejected[status_queue], shown_stopped[status_queue],
                         pending[status_queue], shown_running[status_queue]};
 
@@ -1507,78 +1351,30 @@ module desc_engine
         end
     end
 
-    // the flags of a written row are derived from the same registered copy
-    logic flag_settle;
-
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            flag_write  <= 1'b0;
-            flag_settle <= 1'b0;
-        end else begin
-            flag_write  <= row_write && !link_down;
-            flag_settle <= flag_write;
-        end
-    end
-
-    logic       f_frame_here;
-    logic       f_drained, f_wr_done_zero;
-
-    always_ff @(posedge clk) begin
-        flag_queue     <= queue;
-        f_head          <= n_head;
-        f_filled        <= n_filled;
-        f_reserved      <= n_reserved;
-        f_last_slot     <= n_last_slot;
-        f_fetch         <= n_fetch;
-        f_ring_head     <= n_ring_head;
-        f_ring_tail     <= n_ring_tail;
-        f_ring_count    <= n_ring_count;
-        f_frames        <= n_frames;
-        f_wr_done       <= n_wr_done;
-        f_next_request  <= n_next_request;
-        f_done_next     <= n_done_next;
-        f_generation    <= n_generation;
-        f_epoch         <= n_epoch;
-        f_code          <= n_code;
-        f_flags         <= n_flags;
-        f_psn           <= n_psn;
-        f_behind        <= n_behind;
-        f_frame_here   <= frame_here;
-    end
-
-    assign f_drained      = f_frames == 7'd0 && f_reserved == 5'd0 && !f_frame_here;
-    assign f_wr_done_zero = f_wr_done == 5'd0;
-
-    logic ready_next, need_next, back_next, clean_next, idle_next, finished_next, busy_next;
-
-    // WINDOW limits the unacknowledged frames of a queue, 0 acts as 1 and the transport
-    // unit holds no more than 8
-    logic [3:0] window_limit;
-    always_ff @(posedge clk)
-        window_limit <= window == 4'd0 ? 4'd1 : window > 4'd8 ? 4'd8 : window;
-
-    assign finished_next = !f_fetch[0] && f_reserved == 5'd0;
-    assign busy_next     = f_ring_count != 5'd0 || f_frames != 7'd0 || f_flags[F_CLEANUP] ||
-                           f_flags[F_BACK_BUSY];
-    assign ready_next    = (f_frames < {3'b000, window_limit} || f_behind != 4'd0) &&
-                           (!f_flags[F_FRAME_ERROR] || f_behind != 4'd0) &&
-                           !f_flags[F_DESCRIPTOR_ERROR] &&
-                           (f_flags[F_IN_WR] || f_ring_count != 5'd16) &&
-                           (f_filled >= 5'd2 ||
-                            (f_filled == 5'd1 && (f_flags[F_IN_WR] || finished_next)) ||
-                            (f_filled == 5'd0 && finished_next));
-    assign need_next     = f_fetch[0] && !f_fetch[1] && f_fetch[3:2] == WALK_NONE &&
-                           f_filled + f_reserved <= 5'd8;
-    // no status is written while frames already reported may still be commanded again
-    assign back_next     = f_behind == 4'd0 &&
-                           (f_flags[F_BACK_BUSY] ||
-                            (f_flags[F_CLEANUP] && f_drained && f_wr_done_zero) ||
-                            (f_ring_count != 5'd0 && (!f_flags[F_BLOCKED] || !f_wr_done_zero)));
-    assign clean_next    = f_drained && !f_flags[F_CLEANUP];
-    // A doorbell is taken only once every frame of the chain before it is acknowledged,
-    // so a replay never reaches back across a take.
-    assign idle_next     = f_ring_count <= 5'd10 && f_reserved == 5'd0 && !f_frame_here &&
-                           f_frames == 7'd0;
+    desc_rows queue_rows (
+        .clk               (clk),
+        .reset             (reset),
+        .link_down         (link_down),
+        .window            (window),
+        .queue             (queue),
+        .queue_switch      (queue_switch),
+        .row_write         (row_write),
+        .next_row          (next_row),
+        .frame_here        (frame_here),
+        .current_row       (current_row),
+        .flag_write        (flag_write),
+        .flag_settle       (flag_settle),
+        .ready_row         (ready_row),
+        .need_row          (need_row),
+        .back_row          (back_row),
+        .clean_row         (clean_row),
+        .idle_row          (idle_row),
+        .busy_row          (busy_row),
+        .settled_row       (settled_row),
+        .status_queue      (status_queue),
+        .status_generation (status_generation),
+        .status_code       (status_code)
+    );
 
     // ------------------------------------------------------------------------
     // RAM and cache addresses
@@ -1896,13 +1692,6 @@ module desc_engine
             pending            <= 16'h0;
             stopped            <= 16'h0;
             rejected           <= 16'h0;
-            ready_row          <= 16'h0;
-            need_row           <= 16'h0;
-            back_row           <= 16'h0;
-            clean_row          <= 16'h0;
-            idle_row           <= 16'h0;
-            busy_row           <= 16'h0;
-            settled_row        <= 16'h0;
             replay_wanted      <= 16'h0;
             start_rejected     <= 1'b0;
             frame_active       <= 1'b0;
@@ -1982,16 +1771,6 @@ module desc_engine
                 reread_held_failed <= reread_failed;
             end
 
-            // flags of the current queue follow every row write
-            if (flag_write) begin
-                ready_row[flag_queue] <= ready_next;
-                need_row[flag_queue]  <= need_next;
-                back_row[flag_queue]  <= back_next;
-                clean_row[flag_queue] <= clean_next;
-                idle_row[flag_queue]  <= idle_next;
-                busy_row[flag_queue]  <= busy_next;
-                settled_row[flag_queue] <= f_reserved == 5'd0;
-            end
             if (stop_now) begin
                 stop_held_allowed  <= stop_force || !queue_stopped;
                 stop_held_force    <= stop_force;

@@ -82,4 +82,49 @@ package desc_pkg;
     // record word: [35] chain record, [28:0] work request descriptor count
     localparam int RECORD_CHAIN = 35;
 
+    // ------------------------------------------------------------------------
+    // Queue rows
+    // ------------------------------------------------------------------------
+    localparam int F_IN_WR       = 0;
+    localparam int F_GEN_DUE     = 1;
+    localparam int F_CLEANUP     = 2;
+    localparam int F_ERROR_WRITE = 3;
+    localparam int F_LOST        = 4;
+    localparam int F_BACK_BUSY   = 5;
+    localparam int F_BLOCKED     = 6;
+    localparam int F_RUNNING     = 7;   // started and not yet ended or stopped
+    // A frame_done error is pending: frames counts the frames before the failed one still
+    // unacknowledged, the queue commands only frames of a replay, and it stops once the
+    // count reaches zero. The error entry goes to the failed work request's header.
+    localparam int F_FRAME_ERROR = 8;
+    // A descriptor error found at a frame boundary waits for the frames before it in the
+    // same way, with its code in the row. A replay clears it and the replayed walk finds
+    // the error again.
+    localparam int F_DESCRIPTOR_ERROR = 9;
+
+    localparam logic [1:0] WALK_NONE    = 2'd0;
+    localparam logic [1:0] WALK_LOOP    = 2'd1;
+    localparam logic [1:0] WALK_POINTER = 2'd2;
+
+    typedef struct packed {
+        logic [3:0] head;
+        logic [4:0] filled;
+        logic [4:0] reserved;
+        logic [2:0] last_slot;
+        logic [3:0] fetch;          // [0] more, [1] error, [3:2] walk
+        logic [3:0] ring_head;
+        logic [3:0] ring_tail;
+        logic [4:0] ring_count;
+        logic [6:0] frames;
+        logic [4:0] wr_done;
+        logic [7:0] next_request;
+        logic [7:0] done_next;      // label of the oldest frame not yet reported
+        logic [7:0] generation;
+        logic [3:0] epoch;
+        logic [3:0] code;
+        logic [9:0] flags;          // F_* above
+        logic [7:0] psn;            // low PSN bits of the next frame commanded
+        logic [3:0] behind;         // frames to command again before a new one
+    } queue_row_t;
+
 endpackage
