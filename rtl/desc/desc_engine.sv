@@ -442,7 +442,6 @@ module desc_engine
     logic [15:0] frame_hot;       // one-hot frame_queue while frame_active
 
     // replay requests and the restore of a replay point
-    logic [7:0]  replay_target [0:15];
     logic        restore_ok;
     logic [7:0]  restore_psn;
     logic [3:0]  restore_behind;
@@ -820,106 +819,69 @@ module desc_engine
     // ------------------------------------------------------------------------
     // Replay points, one per frame in flight at PSN modulo 8
     // ------------------------------------------------------------------------
-    // A frame's point is written while its first segment command is with the splitter.
-    // Its response waits for the last word, and nothing the point holds changes before.
     logic        point_start;
     logic        point_active;
-    logic        point_write;
-    logic [3:0]  point_step;
-    logic [3:0]  point_queue;
-    logic [2:0]  point_psn;
-    logic [7:0]  point_request;
-    logic [10:0] point_write_address;
     logic [35:0] point_write_data;
-    logic [10:0] point_read_address;
-    logic [35:0] point_read_data;
-    logic [35:0] point_read_q;
+    logic        done_retires;
+    logic        restore_fits;
+    logic [35:0] restore_word;
 
-    assign point_start = state == S_FRAME_CHECK && judged_first;
+    assign point_start  = state == S_FRAME_CHECK && judged_first;
+    assign done_retires = state == S_DONE && done_live && done_entry[16:13] == 4'd0 &&
+                          c_frames != 7'd0;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            point_active <= 1'b0;
-            point_write  <= 1'b0;
-            point_step   <= 4'd0;
-        end else begin
-            point_write <= point_active && !link_down;
-            if (link_down) begin
-                point_active <= 1'b0;
-            end else if (point_start) begin
-                point_active <= 1'b1;
-                point_step   <= 4'd0;
-            end else if (point_active) begin
-                point_step <= point_step + 4'd1;
-                if (point_step == 4'd12) point_active <= 1'b0;
-            end
-        end
-    end
-
-    // The frame store writes words 3 to 12 of the same list from this register, one
-    // step after it selects them. The store never runs while a point is written, and
-    // nothing it reads changes during the store. Its select counts step + 3 in a register
-    // of its own, because every entry to S_FRAME_STORE starts at step 0.
-    logic [3:0] context_select;
-    logic [3:0] store_select;
-    assign context_select = point_active ? point_step : store_select;
-
-    always_ff @(posedge clk) begin
-        store_select <= state == S_FRAME_STORE ? store_select + 4'd1 : 4'd3;
-        if (point_start) begin
-            point_queue   <= queue;
-            point_psn     <= c_psn[2:0];
-            point_request <= c_next_request;
-        end
-        point_write_address <= {point_queue, point_psn, point_step};
-        case (context_select)
-            4'd0:    point_write_data <= {4'h0, use_table[31:0]};
-            4'd1:    point_write_data <= {4'h0, use_table[63:32]};
-            4'd2:    point_write_data <= {12'h0, point_request, use_control, use_last, use_index};
-            4'd3:    point_write_data <= {4'h0, segment_remote_address[31:0]};
-            4'd4:    point_write_data <= {4'h0, segment_remote_address[63:32]};
-            4'd5:    point_write_data <= {4'h0, segment_remote_key};
-            4'd6:    point_write_data <= {8'h0, segment_message_length};
-            4'd7:    point_write_data <= {8'h0, message_offset};
-            4'd8:    point_write_data <= {8'h0, segment_offset};
-            4'd9:    point_write_data <= {7'h0, count};
-            4'd10:   point_write_data <= {4'h0, use_check[31:0]};
-            4'd11:   point_write_data <= {4'h0, use_check[63:32]};
-            default: point_write_data <= {4'h0, use_power, use_hops};
-        endcase
-    end
-
-    desc_ram #(.ADDRESS_WIDTH(11)) points (
-        .clk           (clk),
-        .write_valid   (point_write),
-        .write_address (point_write_address),
-        .write_data    (point_write_data),
-        .read_address  (point_read_address),
-        .read_data     (point_read_data)
+    desc_replay replay (
+        .clk              (clk),
+        .reset            (reset),
+        .link_down        (link_down),
+        .queue            (queue),
+        .queue_hot        (queue_hot),
+        .step             (step),
+        .pointers_step     (step_hot[4]),
+        .use_pointers_step (step_hot[10]),
+        .storing          (state == S_FRAME_STORE),
+        .replay_check     (state == S_REPLAY_CHECK),
+        .replay_span      (state == S_REPLAY_SPAN),
+        .replay_judge     (state == S_REPLAY_JUDGE),
+        .replay_copy      (state == S_REPLAY_COPY),
+        .row_psn          (c_psn),
+        .row_next_request (c_next_request),
+        .row_frames       (c_frames),
+        .row_behind       (c_behind),
+        .row_frame_error  (c_flags[F_FRAME_ERROR]),
+        .queue_stopped    (queue_stopped),
+        .point_start      (point_start),
+        .use_table        (use_table),
+        .use_control      (use_control),
+        .use_last         (use_last),
+        .use_index        (use_index),
+        .remote_address   (segment_remote_address),
+        .remote_key       (segment_remote_key),
+        .message_length   (segment_message_length),
+        .message_offset   (message_offset),
+        .segment_offset   (segment_offset),
+        .count            (count),
+        .use_check        (use_check),
+        .use_power        (use_power),
+        .use_hops         (use_hops),
+        .point_active     (point_active),
+        .point_write_data (point_write_data),
+        .replay_valid     (replay_valid),
+        .replay_queue     (replay_queue),
+        .replay_psn       (replay_psn),
+        .done_pop         (done_pop),
+        .done_retires     (done_retires),
+        .done_write       (done_write),
+        .done_read        (done_read),
+        .restore_fits     (restore_fits),
+        .restore_ok       (restore_ok),
+        .restore_psn      (restore_psn),
+        .restore_behind   (restore_behind),
+        .restore_request  (restore_request),
+        .restore_word     (restore_word)
     );
 
-    always_ff @(posedge clk) point_read_q <= point_read_data;
-
-    // A restore reads point word restore_source(k) at step k and writes it to the fetch
-    // and consume words at step k + 2.
-    function automatic logic [3:0] restore_source(input logic [4:0] k);
-        case (k)
-            5'd0, 5'd6:  restore_source = 4'd0;
-            5'd1, 5'd7:  restore_source = 4'd1;
-            5'd2, 5'd8:  restore_source = 4'd2;
-            5'd3, 5'd16: restore_source = 4'd10;
-            5'd4, 5'd17: restore_source = 4'd11;
-            5'd5, 5'd18: restore_source = 4'd12;
-            5'd9:        restore_source = 4'd3;
-            5'd10:       restore_source = 4'd4;
-            5'd11:       restore_source = 4'd5;
-            5'd12:       restore_source = 4'd6;
-            5'd13:       restore_source = 4'd7;
-            5'd14:       restore_source = 4'd8;
-            default:     restore_source = 4'd9;
-        endcase
-    endfunction
-
+    // the restore writes the words it reads to these targets two steps later
     function automatic logic [5:0] restore_target(input logic [4:0] k);
         case (k)
             5'd2:  restore_target = W_FETCH_TABLE_LO;
@@ -944,78 +906,9 @@ module desc_engine
         endcase
     endfunction
 
-    assign point_read_address = {queue, restore_psn[2:0], restore_source(step)};
-
-    // Reports taken after a replay request
-    // An ACK that the transport unit takes after its request can retire frames before the
-    // restore, and the transport unit then drops their copies by count. Such reports are
-    // counted here and added back to the frame count, so the restore still starts at the
-    // requested PSN. A report is counted once its FIFO entry lies at or after the write
-    // pointer of the request, because reports of earlier ACKs can still be waiting there.
-    logic [6:0]  replay_mark    [0:15];
-    logic [3:0]  replay_retired [0:15];
-    logic [15:0] replay_counting;
-    logic        done_retires;
-    logic [3:0]  restore_retired;
-
-    assign done_retires = state == S_DONE && done_live && done_entry[16:13] == 4'd0 &&
-                          c_frames != 7'd0;
-
     always_ff @(posedge clk) begin
-        for (int q = 0; q < 16; q++) begin
-            if (replay_valid && replay_queue == q[3:0]) begin
-                replay_mark[q]     <= done_write;
-                replay_retired[q]  <= 4'd0;
-                replay_counting[q] <= 1'b0;
-            end else if (state == S_DONE) begin
-                if (done_read == replay_mark[q]) replay_counting[q] <= 1'b1;
-                if (done_retires && queue_hot[q] && replay_retired[q] != 4'hf &&
-                    (replay_counting[q] || done_read == replay_mark[q]))
-                    replay_retired[q] <= replay_retired[q] + 4'd1;
-            end
-        end
-    end
-
-    // Restore span
-    // The frames from the replayed PSN to the highest commanded are sent again. They must
-    // all still have their replay points (at most 8) and must all have been outstanding
-    // when the request came, which a request left over from an earlier state of the queue
-    // fails. Frames from an aborted one on are dropped by the transport unit, so a pending
-    // frame error commands again only the frames before it.
-    logic [7:0] restore_span;
-    logic [7:0] restore_span_q;
-    logic [7:0] restore_outstanding;
-    logic [7:0] restore_outstanding_q;
-    logic       restore_fits;
-
-    assign restore_outstanding = {1'b0, c_frames} + {4'h0, restore_retired};
-    assign restore_span = c_flags[F_FRAME_ERROR] ? restore_outstanding :
-                                                   c_psn + {4'h0, c_behind} - restore_psn;
-    // the span is registered in S_REPLAY_SPAN, so that its adders and compares take two cycles
-    assign restore_fits = !queue_stopped && restore_span_q != 8'd0 && restore_span_q <= 8'd8 &&
-                          restore_span_q <= restore_outstanding_q;
-
-    always_ff @(posedge clk) begin
-        if (replay_valid) replay_target[replay_queue] <= replay_psn;
-        if (state == S_REPLAY_CHECK) begin
-            restore_psn     <= replay_target[queue];
-            restore_retired <= replay_retired[queue];
-        end
-        if (state == S_REPLAY_SPAN) begin
-            restore_span_q        <= restore_span;
-            restore_outstanding_q <= restore_outstanding;
-        end
-        if (state == S_REPLAY_JUDGE) begin
-            restore_ok     <= restore_fits;
-            restore_behind <= restore_span_q[3:0];
-        end
-        if (state == S_REPLAY_COPY && step_hot[4]) restore_request <= point_read_q[23:16];
         if (point_start) frame_replayed <= c_behind != 4'd0;
     end
-
-    logic [35:0] restore_word;
-    assign restore_word = step_hot[4]  ? {22'h0, point_read_q[13:0]} :
-                          step_hot[10] ? {20'h0, point_read_q[15:0]} : point_read_q;
 
     // ------------------------------------------------------------------------
     // Host request channel

@@ -7,6 +7,7 @@ rtl/desc/desc_reads.sv
 rtl/desc/desc_done_fifo.sv
 rtl/desc/desc_picks.sv
 rtl/desc/desc_rows.sv
+rtl/desc/desc_replay.sv
 rtl/desc/desc_engine.sv
 rtl/desc/desc_moderation.sv
 rtl/desc/desc.sv

@@ -163,10 +163,10 @@ class RestoreEnvironment(Environment):
                 self.trace.append((self.cycle, "S_REPLAY_CHECK", value(engine.c_frames)))
             elif state == S_REPLAY_JUDGE:
                 self.trace.append((self.cycle, "S_REPLAY_JUDGE",
-                                   (value(engine.restore_span_q), value(engine.c_frames),
-                                    value(engine.restore_fits))))
+                                   (value(engine.replay.restore_span_q), value(engine.c_frames),
+                                    value(engine.replay.restore_fits))))
             elif state == S_REPLAY_SET:
-                self.trace.append((self.cycle, "S_REPLAY_SET", value(engine.restore_ok)))
+                self.trace.append((self.cycle, "S_REPLAY_SET", value(engine.replay.restore_ok)))
 
 
 def frames_of(commands):
