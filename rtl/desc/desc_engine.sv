@@ -1250,6 +1250,7 @@ module desc_engine
         .link_down         (link_down),
         .window            (window),
         .queue             (queue),
+        .queue_next        (queue_next),
         .queue_switch      (queue_switch),
         .row_write         (row_write),
         .next_row          (next_row),

@@ -12,6 +12,7 @@ module desc_rows
 
     // current queue and the row the sequencer forms for it
     input  logic [3:0]  queue,
+    input  logic [3:0]  queue_next,
     input  logic        queue_switch,
     input  logic        row_write,
     input  queue_row_t  next_row,
@@ -54,19 +55,27 @@ module desc_rows
     end
 
     // A row is written one cycle after it is formed, from the last-row register, which
-    // is loaded in every cycle. The current row is that register while the queue stays,
-    // and the LUT RAM at the new queue in the cycle after a switch. The RAM then already
-    // holds any row written in the cycle of the switch, so no bypass is needed.
+    // is loaded in every cycle. The current row is held in registers and loaded from the
+    // next queue's row one cycle ahead. Only a fence can load the row being written:
+    // S_DISPATCH follows an idle cycle that writes no row, and the sweep never loads the
+    // row it wrote the cycle before, so the fence takes the last-row register instead.
     queue_row_t last_row;
     logic [3:0] last_queue;
     logic       last_frame_here;
-    logic       switched;
+    logic       load_bypass;
 
     always_ff @(posedge clk) begin
         last_row        <= next_row;
         last_queue      <= queue;
         last_frame_here <= frame_here;
-        switched        <= queue_switch;
+    end
+
+    assign load_bypass = link_down && flag_write && last_queue == 4'd0;
+
+    always_ff @(posedge clk) begin
+        if (!queue_switch)    current_row <= next_row;
+        else if (load_bypass) current_row <= last_row;
+        else                  current_row <= rows[queue_next];
     end
 
     always_ff @(posedge clk or posedge reset) begin
@@ -87,7 +96,6 @@ module desc_rows
         end
     end
 
-    assign current_row       = switched ? rows[queue] : last_row;
     assign status_generation = generations[status_queue];
     assign status_code       = codes[status_queue];
 
