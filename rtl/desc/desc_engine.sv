@@ -827,8 +827,9 @@ module desc_engine
     logic [35:0] restore_word;
 
     assign point_start  = state == S_FRAME_CHECK && judged_first;
-    assign done_retires = state == S_DONE && done_live && done_entry[16:13] == 4'd0 &&
-                          c_frames != 7'd0;
+    // decided in S_DONE_CHECK, which writes no row, so the frame count still holds in S_DONE
+    logic done_counts;
+    assign done_retires = state == S_DONE && done_counts;
 
     desc_replay replay (
         .clk              (clk),
@@ -2293,6 +2294,7 @@ module desc_engine
         // change between S_DONE_CHECK and S_DONE.
         if (state == S_DONE_CHECK) begin
             done_live      <= !done_gap[7];
+            done_counts    <= !done_gap[7] && done_entry[16:13] == 4'd0 && c_frames != 7'd0;
             done_before    <= done_gap[6:0];
             done_replace   <= done_replace_c;
             done_stop      <= !done_gap[7] && !queue_stopped &&
