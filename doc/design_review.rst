@@ -438,3 +438,112 @@ The faults that were found are listed in the following table.
      - Spec. 4.2 says the frame lane's tap shrinks the lead allowed for a data lane and grows its lag by as much. The data lane's own tap of up to 1.9 UI acts the other way, so the lag allowed at the pins can shrink to 6.1 UI and the lead to 5.1 UI. Both remain far above the ±0.18 UI of skew in Spec. 12.1.
      - Spec. 4.2 corrected to give both taps.
      - Arithmetic only. No test was written, and the eye tests cover skews inside the range.
+
+7 Review of the descriptor unit structure
+=========================================
+
+The descriptor unit was split into blocks with the rows, the replay points
+and the completion reports in blocks of their own (Spec. 6.7). Section 6.7
+was reviewed against the requirements, the rest of the specification, the
+interface document and the descriptor unit area record alone, before any
+RTL of the change was read. Each case below was worked from the text. The
+split keeps the function of the unit exactly, which the lockstep run of the
+restructure record compares cycle by cycle, so every fault that held in the
+text was checked against the RTL. Only D8 is a fault of the design, and it
+is open. The others were faults of the text, which Spec. 6.7 now corrects,
+and the last column names the tests that cover the rule in the RTL.
+
+.. list-table:: Descriptor unit structure findings
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D1
+     - serious
+     - The 13 words of a replay point are selected while ``S_IDLE`` dispatches other jobs. If the writer took its queue, PSN, label and words from the current row, a report of another queue in that time would give the point that queue's values or overwrite its slot, and a restore would send wrong bytes.
+     - None needed in the RTL. The writer latches queue, PSN and label at the first command, the words come from the frame job's context registers, which change only in frame states, and no other job writes the point RAM. Spec. 6.7.3 states it, and Spec. 6.7.2 that the frame store is a frame state.
+     - The replay smoke tests (``replay_mid_message``, ``replay_across_table_link``, ``replay_ack_during_replay``, ``replay_first_frame``) and the ``busy_ack_at`` sweep of ``test_replay_restore.py``, whose reports of queue 9 arrive around queue 4's frames (pass), and the lockstep run, which compares every point RAM write with the unit before the split. No test places a report at each of the 14 cycles of a store.
+   * - D2
+     - serious
+     - If the data reads of Spec. 7.5 were a summary bit formed only at row writes, a queue whose replay reads retire after its last report would never post its done entry.
+     - None needed in the RTL. The seventh summary bit is the descriptor fetch count, and the settled vector of ``desc_reads`` is combined with the write-back bit in every cycle. Spec. 6.7.1 and 6.7.4 state it.
+     - Smoke test ``replay_ack_during_replay`` (pass; with status written without waiting for the reads, it fails, planted fault of the descriptor bench README).
+   * - D3
+     - serious
+     - If the row LUT RAM were written in every cycle, a core reset would write the reset value of the last-row register over queue 0 and lose its generation.
+     - None needed in the RTL. A row is written only a cycle after a state forms one, the enable is cleared by the reset, and none is written in the cycle after a fence. Spec. 6.7.1 states it.
+     - Smoke test ``core_reset`` (the generations kept through a core reset and the next START opening the next one, pass) and top-level ``test_reset_domain_mid_traffic_core`` (pass). Queue 0 at generation 3 or more was not set up.
+   * - D4
+     - serious
+     - The sweep was specified for generation and code only. A sweep that cleared the labels at a fence would count an old report against the new chain, and a row epoch different from the epoch sent to the transport unit would drop every frame after a core reset.
+     - None needed in the RTL. Spec. 6.7.1 now lists every row field after the fence sweep and the core-reset sweep, the epochs, the labels and ``fence_done`` after the sweep.
+     - Smoke tests ``fence_and_restart``, ``core_reset`` and ``pending_start_at_fence`` and top-level ``test_late_ack_after_fence`` and ``test_board_reset_clears_generation`` (pass). A core reset after replays of a queue was not tested.
+   * - D5
+     - serious
+     - A replay point holds the consumed table only. If status addresses came from it, a work request across a table link with done-all entries, replayed from its second table, would write status to the wrong table, and a record pushed again at a replayed work-request end would leak a ring entry.
+     - None needed in the RTL. Status entries and the error entry of a frame error use the write-back position, which a restore leaves alone, and no record is pushed in a replayed copy. Spec. 6.7.3 states it, and Spec. 7.5 now lists what a point holds.
+     - Smoke tests ``replay_across_table_link`` and ``frame_error_after_lost_frame`` and top-level ``test_replay_across_table_link`` (pass); with the record pushed again at a replayed end ``replay_mid_message`` fails (planted fault of the descriptor bench README). A done-all table with a work request across its link, replayed from the second table, was not tested.
+   * - D6
+     - moderate
+     - If a point held the fetch side's walker state, a fetch side already past the next link would make the replayed walk meet that link again and stop with CHAIN_LOOP.
+     - None needed in the RTL. The point holds the consume side's own walker state, and the restore writes it to both sides. Spec. 6.7.3 states it.
+     - Smoke test ``replay_across_table_link`` (pass; with the fetch side's walker state left at the restore, it fails with CHAIN_LOOP, planted fault of the descriptor bench README).
+   * - D7
+     - moderate
+     - If ``S_IDLE`` saw the FIFO's not-empty flag in the cycle after a write into an empty FIFO, it would take the stale head register and lose the report.
+     - None needed in the RTL. The flag the sequencer uses is registered, so a report is seen two cycles after its write with its entry in the head register. Spec. 6.7.4 states it.
+     - Every smoke test with single reports and the lockstep run (pass). A planted undelayed flag was not run.
+   * - D8
+     - moderate
+     - The completion FIFO holds 64 reports, while 16 queues at WINDOW 8 can have 128 frames to report. A job held on the host request handshake through a long host stall while ACKs arrive can let the FIFO overflow, and a lost report leaves its frame counted.
+     - Open. The unit has no overflow check, and the split keeps it as it was. A FIFO of 128 entries, or a bound on the reports outstanding, is needed. Spec. 6.7.4 states that there is no overflow check, and the README lists it.
+     - None. No test fills the FIFO.
+   * - D9
+     - moderate
+     - PENDING is a flip-flop that a core reset clears. If the sweep could not see it, a pending queue would read zero after the reset.
+     - None needed in the RTL. The sweep judges a queue active from its row (running flag, records, frames, cleanup, write-back), and every state in which PENDING can be set shows one of them. Spec. 6.7.1 states it.
+     - Smoke test ``core_reset`` (a running and pending queue reads STOPPED with RESET, pass). A stopped queue with a held doorbell and an idle queue with more than 10 records at a core reset were not tested.
+   * - D10
+     - moderate
+     - The read counts of ``desc_reads`` sit in LUT RAM. Without a stated bypass, two returns of one queue in consecutive cycles could count once.
+     - None needed in the RTL. Each event is applied a cycle after it arrives, where the count is read and written, so consecutive events see each other's write, and the mark rule is met by the sequencer. Spec. 6.7.4 states both.
+     - Smoke test ``replay_ack_during_replay`` and the top-level replay tests (pass). No test retires reads of one queue in consecutive cycles on purpose.
+   * - D11
+     - minor
+     - WINDOW is compared only at a row write, so a WINDOW lowered while a queue has frames out lets one more frame start.
+     - None in the RTL. Spec. 6.7.1 states that a change takes effect for each queue at its next row write.
+     - Not tested. Smoke test ``window_limit`` sets WINDOW before the queues start.
+   * - D12
+     - minor
+     - A pointer compare for "at or after the mark" misjudges reports once the 7-bit pointers wrap.
+     - None needed in the RTL, which sets a mark-passed bit when the read pointer reaches the mark and holds it. Spec. 6.7.3 states it.
+     - ``test_replay_restore.py`` ``busy_ack_at`` and ``idle_ack_at`` sweeps (pass). A wrap between request and restore was not tested.
+   * - D13
+     - minor
+     - A request after ``S_REPLAY_CHECK`` rewrites the stored PSN. If the restore read it live, it would mix two frames' points.
+     - None needed in the RTL, which latches PSN and count at ``S_REPLAY_CHECK``. Spec. 6.7.3 states it and that such a request is judged again after the restore.
+     - Not tested.
+   * - D14
+     - minor
+     - The outcome of a replay request to a fenced or stopped queue, and of a wanted bit left at a START, was not stated.
+     - None needed in the RTL. Such a request only moves the epoch and clears its wanted bit, and a START leaves the bit. Spec. 6.7.3 states it.
+     - Not tested (README, replay restore after a late ACK).
+   * - D15
+     - minor
+     - The picks are registered, and a job that changed a picked bit without a row write would leave a stale pick, for example a discarded doorbell taken after a stop.
+     - None needed in the RTL. RUNNING, PENDING and STOPPED change only at a fence, with a row write, or at a START followed by its 8-cycle doorbell write. Spec. 6.7.4 states it.
+     - Smoke tests ``restart_while_draining`` and ``pending_start_at_fence`` (pass; each fails with the doorbell kept at a queue error or a fence, planted fault of the descriptor bench README).
+   * - D16
+     - minor
+     - The text did not say what a frame job woken by a replay request does, nor which epoch the filler carries.
+     - None needed in the RTL. The woken job closes a held frame with the filler in its own epoch, which the transport unit drops, and the restore follows. Spec. 6.7.5 states it.
+     - Smoke test ``replay_during_error_hold`` (pass; it fails when a replay request does not end the hold, planted fault of the descriptor bench README).
+   * - D17
+     - minor
+     - QUEUE_STATUS reads the status copy, which is written a cycle after the row. If ``start_busy`` fell earlier, a read after START could miss it.
+     - None needed in the RTL. An accepted START keeps ``start_busy`` high until the sequencer is idle after its doorbell, take or stop, and a START in the fence cycle until the sweep has ended. Spec. 6.7.5 states it.
+     - ``test_start_link_down.py`` (the five START offsets around a link down, a status read right after each START) and top-level ``test_start_at_link_down`` (pass).

@@ -814,7 +814,7 @@ wr_done            5      work requests reported complete and not yet written ba
 next_request       8      label of the next frame commanded
 done_next          8      label of the oldest frame not yet reported
 generation         8      current generation (Section 7.6)
-epoch              4      row copy of the replay epoch
+epoch              4      replay epoch carried by the queue's segment commands
 code               4      error code shown in QUEUE_STATUS
 flags              10     in work request, generation due, cleanup, error write, lost,
                           write-back busy, blocked, running, frame error, descriptor error
@@ -823,28 +823,72 @@ behind             4      frames to command again before a new one
 =================  =====  ===================================================================
 
 The rows are held in LUT RAM with one write port and one asynchronous read
-port. The sequencer works on the current row, which is the row of its
-current queue. A row formed in cycle *t* is held in the last-row register
-in cycle *t* + 1 and written to the LUT RAM at the end of that cycle. In the
-cycle after the current queue changes, the current row is read from the
-LUT RAM at the new queue, and in every other cycle it is the last-row
-register. The last-row register is loaded in every cycle, with the row
-unchanged when the state writes none, so the two sources give the same row
-as long as the queue stays. The queue changes only in ``S_SWEEP``, in
-``S_DISPATCH`` and at a fence. The LUT RAM read after a change already
-returns a row written at the end of the cycle before, so no bypass of the
-last-row register is needed.
+port. The sequencer works on the current row, the row of its current queue,
+which is held in registers. In every cycle the state forms the next row,
+equal to the current one when the state changes nothing. The next row is
+loaded into the current-row registers while the queue stays, and into the
+last-row register in every cycle. When the state has formed a new row
+(``row_write``), the last-row register is written to the LUT RAM at its
+queue in the next cycle, so a row formed in cycle *t* is written at the end
+of *t* + 1. No row is written in the cycle after a fence, during a core
+reset or in the first cycle after it, and the write enable is cleared by
+the reset.
+
+The queue changes only in ``S_SWEEP``, in ``S_DISPATCH`` and at a fence. In
+those cycles the current-row registers are loaded from the LUT RAM at the
+next queue, read asynchronously, so the current row of the new queue is
+present in the first cycle it is current. A row written in the same cycle
+reaches the LUT RAM too late for that read. ``S_DISPATCH`` follows an idle
+cycle, which forms no row, and the sweep never reads the row it wrote the
+cycle before. At a fence the next queue is 0, and when the last-row
+register holds a row of queue 0 being written in that cycle, the current
+row is loaded from the last-row register instead.
 
 The summary bits of a queue are formed from the last-row register and
-written at the end of the same cycle as the row. They are valid from
-*t* + 2, and ``S_IDLE`` chooses no job while a row write or the cycle after
-it is in progress, so every choice reads bits that include the last row
-written.
+written in the same cycle as its row. They are valid from *t* + 2, and
+``S_IDLE`` dispatches no job in *t* + 1 or *t* + 2, so every choice reads
+bits that include the last row written. The seventh bit is set when the
+queue has no descriptor fetch in flight (reserved zero). It is not the
+data-read count of Section 7.5, which ``desc_reads`` keeps (Section 6.7.4).
+The ready bit compares the frame count with WINDOW as registered at the
+row write, so a change of WINDOW takes effect for a queue at its next row
+write, which can let one more frame start after WINDOW is lowered.
 
 The sweep rebuilds every row after a core reset and at a fence, one queue a
-cycle from queue 0 to 15. A core reset keeps the generation, and a row
-whose queue was active reads STOPPED with code RESET. A board reset clears
-the generations as well. The LUT RAM has no reset, and its contents after
+cycle from queue 0 to 15, and the unit raises ``fence_done`` only after the
+sweep has ended. Every field that the sweep sets is listed below. A field
+not listed keeps its value.
+
+=================  ==============================  ====================================================
+Field              Fence sweep                     Core-reset sweep
+=================  ==============================  ====================================================
+head, filled,      0                               0
+reserved,
+last_slot, fetch
+ring_head,         0                               0
+ring_tail,
+ring_count
+frames, wr_done    0                               0
+flags              generation due only             generation due only
+psn, behind        0                               0
+next_request       kept                            0
+done_next          next_request                    0
+epoch              kept                            0
+code               LINK_DOWN for a fenced queue,   RESET for a queue that was active, otherwise
+                   otherwise kept                  NONE; NONE for every queue after a board reset
+generation         kept                            kept; 0 after a board reset
+=================  ==============================  ====================================================
+
+A queue counts as active at a core reset when its row has the running
+flag, completion records, frames counted, cleanup or a write-back in
+progress. PENDING can only be set on a queue that is running, has
+completion records or frames counted, or is cleaning up after an error,
+so every pending queue is active. A board reset is a core reset whose
+sweep also clears the generations. Because the done label of a fence sweep
+is the next label, a report of a frame issued before the fence has a label
+below it and is ignored. The replay epochs sent to the transport unit are
+flip-flops that a core reset clears, the same as the row epoch, and a
+fence keeps both. The LUT RAM has no reset, and its contents after
 configuration are all zero.
 
 6.7.2 State RAM
@@ -854,70 +898,131 @@ The state RAM holds the words of a queue that only one job reads: the
 pending doorbell (words 0 to 7), the fetch side of the walk (8 to 13), the
 consume side loaded by a frame job (16 to 30), the write-back side (32 to
 38) and a ring of 16 completion records (48 to 63). It has one write port
-and one read port. The write port is registered: a write formed in cycle
-*t* is applied at the end of cycle *t* + 1. A read address presented in
-cycle *t* gives its word in the EBR output register in *t* + 1 and in the
-sequencer's read register in *t* + 2. No job reads a word earlier than
-three cycles after it formed the write of that word.
+and one read port, and only the sequencer uses them. The write port is
+registered: a write formed in cycle *t* is applied at the end of cycle
+*t* + 1. A read address presented in cycle *t* gives its word in the EBR
+output register in *t* + 1 and in the sequencer's read register in
+*t* + 2. No job reads a word earlier than three cycles after it formed the
+write of that word.
 
 The write data is an AND-OR of one-hot state and step terms. The doorbell
-is written from the START staging registers, the take and the chain record
-copy words read two steps before, and the frame store writes its words
-from the replay point write register.
+is written from the START staging registers, and the take and the chain
+record copy words read two steps before. The frame store is a state of the
+frame job (``S_FRAME_STORE``), so no other job writes the state RAM while
+it runs. It takes its words from the replay point write register, which
+the point writer is not using then.
 
 6.7.3 Replay points
 ~~~~~~~~~~~~~~~~~~~
 
 A frame's replay point is written from the cycle after its first segment
-command, one word a cycle. The first command is judged in cycle *t*,
-words 0 to 12 are selected in cycles *t* + 1 to *t* + 13 and each is
-written one cycle after its selection. The frame's response waits until
-the last word is written, and nothing that the point holds changes before
-then, because the response job is not chosen while words are still being
-selected. The words are listed below.
+command, one word a cycle. The first command is judged in cycle *t*. In
+that cycle the point writer latches the queue, the low PSN bits and the
+label of the frame, which give the point's address and word 2. Words 0 to
+12 are selected in cycles *t* + 1 to *t* + 13 from the frame job's context
+registers, and each is written one cycle after its selection. The frame
+job waits for its splitter response in those cycles, and other jobs can
+run. The context registers change only in frame states, and the response
+job is not chosen while words are still being selected, so every word
+belongs to the frame that started the point. No other job writes the
+point RAM. The words are listed below.
 
 ====  ==================================================================
 Word  Contents
 ====  ==================================================================
 0, 1  base of the consumed table
 2     frame label, control bits, LAST_PTR and index of the consumed table
-3, 4  remote address
+3, 4  remote address of the work request
 5     remote key
 6     message length
 7     message offset
 8     segment offset
 9     descriptor count of the open work request
-10    walker checkpoint, low word
-11    walker checkpoint, high word
-12    walker power and hop count
+10    walker checkpoint of the consumed table, low word
+11    walker checkpoint of the consumed table, high word
+12    walker power and hop count of the consumed table
 ====  ==================================================================
+
+The walker state of a point is that of the consume side, not of the fetch
+side. The consume side keeps its own checkpoint, power and hop count,
+which start from the same state as the fetch side when the queue takes its
+doorbell and advance with the same Brent step at every table link it
+consumes. A
+restore writes the point's walker state to both sides, so a fetch side
+that had already followed a later link walks it again from the consumed
+table without finding a loop.
+
+A point holds no status address. Status entries, and the error entry of
+a frame error, are written at the write-back position, which holds the
+table and index of the oldest work request not yet written back and which
+a restore does not change. The error entry of a descriptor error is
+written at the descriptor where the walk found it, which the replayed walk
+reaches again. A completion record is pushed when a work request ends, in the frame that
+ends it, except when that frame is a replayed copy (behind above zero at
+its first command), whose record exists already.
 
 A restore reads one point word a step and writes it to the consume and
 fetch words of the state RAM two steps later, so the restore takes 21
-steps. A replay request stores its PSN in the LUT RAM at its queue, marks
-the FIFO write pointer of its cycle and clears the queue's report count.
-Each report of the queue without error that ``S_DONE`` takes from the FIFO
-at or after the mark, while the queue has frames counted, adds one to the
-count, which saturates at 15. The restore span is formed from the
-current row, the stored PSN and the count in ``S_REPLAY_SPAN`` and judged in
-``S_REPLAY_JUDGE`` (Section 7.5).
+steps. The point address of every step is formed from the PSN latched at
+``S_REPLAY_CHECK``.
 
-6.7.4 Completion FIFO and picks
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A replay request stores its PSN in the LUT RAM at its queue, marks the
+FIFO write pointer of its cycle, clears the queue's report count and sets
+the queue's mark-passed bit to zero. Each pop of the FIFO compares the read
+pointer with the mark of every queue and sets the mark-passed bit of a
+queue whose mark it reaches. A report of the queue without error that
+``S_DONE`` takes at or after the mark, while the queue has frames counted,
+adds one to the count, which saturates at 15. Because the mark-passed bit
+holds once set, the judgement does not depend on the pointers wrapping.
+``S_REPLAY_CHECK`` latches the stored PSN and the count, ``S_REPLAY_SPAN``
+registers the span, and ``S_REPLAY_JUDGE`` decides the restore (Section
+7.5). A request that arrives after ``S_REPLAY_CHECK`` changes none of
+these and sets the replay-wanted bit again, so its queue is judged once
+more after the restore in progress. A request to a queue that is fenced
+or stopped fails the judgement, because the restore requires a queue that
+is not stopped, and so it only moves the replay epoch and clears the
+replay-wanted bit. While the replay-wanted bit of a queue is set, the
+queue is not ready for the scheduler. A START leaves the bit, the stored
+PSN and the count as they are.
 
-Every ``frame_done`` event is written to the completion FIFO in its own
-cycle and popped by ``S_DONE``. It holds 64 entries with 7-bit pointers.
-The head entry is read from the LUT RAM at the read pointer and registered,
-and the entry of the job is taken from that register in the last idle cycle
-before ``S_DISPATCH``.
+6.7.4 Completion FIFO, data reads and picks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``frame_done`` event is written to the completion FIFO at the end of
+its own cycle and popped by ``S_DONE``. It holds 64 entries with 7-bit
+pointers. The head entry is read from the LUT RAM at the read pointer and
+registered, and the not-empty flag that ``S_IDLE`` uses is registered as
+well, so a report written in cycle *w* is seen by ``S_IDLE`` in *w* + 2 with
+its entry in the head register. The entry of the job is taken from the
+head register in the last idle cycle before ``S_DISPATCH``. The FIFO has
+no overflow check.
+
+``desc_reads`` counts, per queue and modulo 128, the data reads issued by
+the splitter and those returned by the ROB, in two LUT RAMs. Each event is
+registered and applied in the next cycle, where its count is read and the
+incremented count is written at the end of that cycle, so two events of
+one queue in consecutive cycles see each other's write. The sequencer marks
+a queue at ``S_DONE``, at a stop and at the release of a replayed frame.
+The mark keeps the issue count that the return count must reach, and the
+queue waits until then. The queue of a mark must already be the current
+queue in the cycle before the mark, which holds because the current queue
+does not change in the cycle before ``S_DONE``, ``S_STOP`` or
+``S_FRAME_RELEASE``. The settled vector of ``desc_reads`` changes with the
+returns and is combined with the write-back summary bit in every cycle, not
+at row writes.
 
 The picks choose, from the summary bits and the per-queue bits of the
 sequencer, the lowest queue that can take its pending doorbell, the next
 queue at or after the fetch pointer that wants a fetch, the next queue at
 or after the write-back pointer that wants a write-back, and the lowest
-queue that wants a replay with no fetch in flight and no frame job. Each
-choice is registered. A job advances its pointer to the queue after the
-one it serves.
+queue that wants a replay with no descriptor fetch in flight and no frame
+job. Each choice is registered. A job advances its pointer to the queue
+after the one it serves. RUNNING, PENDING and STOPPED change only at a
+fence, in a job that also writes the queue's row (take, stop, frame
+release, restore) or at a START, which writes the doorbell for 8 cycles
+before the sequencer returns to ``S_IDLE``. A registered pick therefore
+always includes them. A replay request sets its bit in any cycle, and the
+replay pick follows two cycles later.
 
 6.7.5 Job order and events on one queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -926,8 +1031,12 @@ When several jobs can start, ``S_IDLE`` chooses in this order: a report
 from the completion FIFO, a START, the splitter response of the frame job,
 a fetch retirement, a write-back re-read that has returned, a replay, a
 doorbell take, a fetch, the resumption of a waiting frame job, a new frame
-on the scheduler's grant, and a write-back. The outcome where two events
-meet on one queue in one cycle is given below.
+on the scheduler's grant, and a write-back. An accepted START keeps
+``start_busy`` high from the cycle after its dispatch until the sequencer
+is idle again after its doorbell, take or stop, so the row and status copy
+of its queue are written by the cycle in which it falls. A START taken in the
+cycle of a fence keeps ``start_busy`` high until the sweep has ended. The
+outcome where two events meet on one queue in one cycle is given below.
 
 ===========================================  ========================================================
 Events in one cycle                          Outcome
@@ -938,21 +1047,24 @@ link down and anything else                  the fence wins: every queue that sh
                                              the one of that cycle included, is dropped
 START handshake and link down                the START counts as executed before the fence, and on a
                                              pending queue it is still rejected
-replay request and ``S_REPLAY_CHECK`` of     the request stays wanted, so the queue is restored again
+replay request and ``S_REPLAY_CHECK`` of     the request stays wanted, so the queue is judged again
 its queue                                    after the restore in progress
 replay request and a report of its queue     the count restarts at zero, the report popped in that
 popped by ``S_DONE``                         cycle lies before the mark and is not counted, and a
                                              report written to the FIFO in that cycle lies at the
                                              mark and is counted when popped
-replay request and a frame job holding its   the frame job is woken, and an error hold of that queue
-queue                                        ends (Section 8.2)
+replay request and a frame job holding its   the frame job is woken; a frame held open by a
+queue                                        descriptor error is closed with the one-byte filler in
+                                             its own epoch, which the transport unit drops, and the
+                                             restore follows once the frame job has released the
+                                             queue
 stop requested by a job                      applied by ``S_STOP`` in the next cycle, only if the
                                              queue is not stopped already, except for BAD_POINTER at
                                              START, which always applies; the pending doorbell is
                                              discarded and a frame job holding the queue is woken
-``S_REPLAY_SET`` or a dropped filler         the replay epoch of the queue moves one cycle later, and
-                                             no frame of the queue reaches the transport unit in
-                                             that cycle
+``S_REPLAY_SET`` or a dropped filler         the row epoch moves in that cycle and the epoch sent to
+                                             the transport unit one cycle later, while the filler
+                                             carries the epoch of its frame
 row write and a job choice                   no job is dispatched in the cycle of the write or the
                                              cycle after it
 ===========================================  ========================================================
@@ -1081,9 +1193,11 @@ a closed or stopped queue.
 ----------
 
 The descriptor unit stores a replay point for every frame it starts: the
-table base and descriptor index of the work-request header and of the
-current gather descriptor, the offset within that segment, the message
-offset, the PSN, and the chain walker's checkpoint, power and hop count. A
+table base and index of the descriptor being consumed, the remote address,
+key and message length of its work request, the descriptor count of the
+open work request, the offset within the segment, the message offset, the
+frame label, and the chain walker's checkpoint, power and hop count
+(Section 6.7.3). A
 replay request from the transport unit names the queue and the PSN of its
 oldest unacknowledged frame (``replay_psn``). The descriptor unit restores
 the queue to the replay point of that frame and resumes there, so its replay
