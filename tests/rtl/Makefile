@@ -8,7 +8,7 @@
 PYTHON ?= python3
 ROOT   := $(abspath ../..)
 
-.PHONY: all hlink port xport desc mgmt mon
+.PHONY: all hlink port xport desc desc-lockstep mgmt mon
 
 all: hlink port xport desc mgmt mon
 
@@ -34,6 +34,14 @@ desc:
 	    $(PYTHON) tests/rtl/desc/run.py
 	cd $(ROOT) && DESC_TESTS=test_replay_restore DESC_BUILD=tb_replay_restore \
 	    $(PYTHON) tests/rtl/desc/run.py
+
+# The descriptor unit beside the unit of DESC_REFERENCE on every descriptor bench
+# scenario, stopped at the first cycle in which an output or a RAM write differs.
+# It is not part of all, because it doubles the bench time.
+DESC_REFERENCE ?= 11f0f3a
+
+desc-lockstep:
+	cd $(ROOT) && $(PYTHON) tests/rtl/desc/lockstep/run_lockstep.py --reference $(DESC_REFERENCE)
 
 mgmt:
 	cd $(ROOT) && tests/rtl/mgmt/run.sh verilator

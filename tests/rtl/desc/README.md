@@ -352,3 +352,25 @@ every case.
 | turn goes on while its queue is not ready | model, leave at the choice, leave while held, next turn withdrawn |
 | turn one frame longer than its weight | model, round-robin, weights 3:1:2, weight 0, weight 255, leave at the choice, reset in mid-turn |
 | registered readiness never clears a queue | model, leave at the choice, leave while held, next turn withdrawn |
+
+## Lockstep against an earlier unit
+
+`lockstep/run_lockstep.py` runs the unit of the tree beside the unit of another git revision
+on every descriptor bench scenario (`test_desc`, `test_moderation`, `test_start_link_down` and
+`test_replay_restore` on `tb_desc`). It copies `rtl/desc` of that revision into the build
+folder with every module and package renamed with the prefix `reference_`, and writes a copy
+of `tb_desc.sv` in which the reference unit takes the same inputs as `port0`. Before every
+rising edge outside reset the bench compares each output port of the two units, the write
+port of the state RAM and the write port of the replay point RAM, and the first difference
+stops the simulation with `$fatal`, so the test in progress and the module fail. The folder
+of the tree under test follows `DESC_RTL_ROOT`, as for the other runners.
+
+```
+make -C tests/rtl desc-lockstep DESC_REFERENCE=<revision>
+python3 tests/rtl/desc/lockstep/run_lockstep.py --reference <revision> --tests single_queue_chain -- test_desc
+```
+
+The run prints `lockstep: pass` or names the failing modules and exits non-zero, and a missing
+revision, a unit whose output ports differ from the reference's or a module with no test
+result fails it. It compares the units only where the benches drive them, so a difference
+in a state that no scenario reaches is not found.
