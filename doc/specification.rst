@@ -59,7 +59,7 @@ Host link     ``hlink``   1      5,000    3,902    8       3        lane delay, 
                                                                     completion router
 Register bus  ``regbus``  1      2,500    2,039    6       3        register decode, queue windows and contexts,
                                                                     global registers, flash and MDIO access
-Descriptor    ``desc``    4      1,800    7,594    4       10       scheduler, descriptor fetch and cache, checks,
+Descriptor    ``desc``    4      1,800    7,615    4       10       scheduler, descriptor fetch and cache, checks,
                                                                     chain walker, status write-back, interrupts
 Splitter      ``split``   4      2,200    754      2       0        boundary splitting, tag ring, frame information
 Reorder       ``rob``     4      1,500    1,568    16      16       64 slots of 512 B with byte parity, piece
@@ -71,14 +71,18 @@ Transport     ``xport``   4      2,600    2,827    7       6        headers, fra
 Monitor       ``mon``     1      1,500    2,262    4       4        counters, link monitor, clock-loss watchdogs
 ============  ==========  =====  =======  =======  ======  =======  ==================================================
 
-The descriptor unit is four times its estimate (6,088 LUT4 cells, 535
-carry cells and 109 LUT-RAM cells alone). The estimate predates the replay
-points, interrupt moderation and weighted round-robin that the unit now
-holds, and most of its logic is per-queue flags, epochs and status, the
-write data of its state RAM and its 64-bit frame and write-back context
-(descriptor unit area record). The splitter and packer come out at a third
-of their estimates, so the whole design, at 64,638 LUT4 in one synthesis,
-is 1.25 times the estimated total.
+The descriptor unit is four times its estimate (6,125 LUT4 cells, 535
+carry cells and 105 LUT-RAM cells alone, from the synthesis of commit
+7508073 in the descriptor unit restructure record, where the other rows
+come from the release run). The estimate predates the replay points,
+interrupt moderation and weighted round-robin that the unit now holds.
+Most of its logic is in the sequencer, in the rules that form a queue's
+row, the write data of its state RAM and its 64-bit frame, fetch and
+write-back contexts, and in the per-queue bits that a choice reads for all
+sixteen queues at once (Section 6.7). The splitter and packer come out at a third
+of their estimates, so the whole design, at 64,638 LUT4 in one synthesis
+of the release run, is 1.25 times the estimated total. That synthesis was
+not rerun with the restructured descriptor unit.
 
 Every port has its own ``desc``, ``split``, ``rob``, ``pack`` and ``xport``.
 The host link, register bus and monitor are shared. The per-port units are
@@ -742,9 +746,9 @@ Block                Stores                                                     
 ``desc_engine``      the descriptor IDs captured from a write-back re-read         LUT RAM, 2 DPR16X4
 ``desc_rows``        16 queue rows of 100 bits (Section 6.7.1), the copy of        LUT RAM, 28 DPR16X4
                      generation and code read by QUEUE_STATUS
-``desc_rows``        last row formed and its queue                                 flip-flops
+``desc_rows``        current row, last row formed and its queue                    flip-flops
 ``desc_rows``        seven summary bits per queue (ready, fetch wanted,            flip-flops
-                     write-back wanted, clean, idle, busy, reads settled)
+                     write-back wanted, clean, idle, busy, no fetch in flight)
 ``desc_ram``         the state RAM: doorbell, fetch, consume and write-back        2 DP16KD
                      words and a ring of 16 completion records per queue,
                      1,024 words of 36 bits
@@ -772,9 +776,9 @@ the sequencer's state asks for it, unless it is named as registered.
 ==================  ======================================================  ===========================================
 Block               From the sequencer                                      To the sequencer
 ==================  ======================================================  ===========================================
-``desc_rows``       current queue, queue change, next row and its write,    current row, last row and its queue, row
-                    link down, WINDOW, frame job on the queue,              write and the cycle after it, the seven
-                    ``status_queue``                                        summary vectors, generation and code at
+``desc_rows``       current and next queue, queue change, next row and      current row (registered), row write and
+                    its write, link down, WINDOW, frame job on the queue,   the cycle after it, the seven summary
+                    ``status_queue``                                        vectors, generation and code at
                                                                             ``status_queue``
 ``desc_replay``     first command of a frame, the frame context words,      point word for the store (registered),
                     current queue, row PSN, label, frames and behind,       restore word (registered), restore span,
