@@ -30,6 +30,9 @@ desc:
 	cd $(ROOT) && iverilog -g2012 -o build/desc/tb_sched.vvp \
 	    rtl/desc/desc_sched.sv tests/rtl/desc/tb_sched.sv && \
 	    vvp -N build/desc/tb_sched.vvp
+	cd $(ROOT) && iverilog -g2012 -o build/desc/tb_picks.vvp \
+	    rtl/desc/desc_picks.sv tests/rtl/desc/tb_picks.sv && \
+	    vvp -N build/desc/tb_picks.vvp
 	cd $(ROOT) && DESC_TESTS=test_start_link_down DESC_BUILD=tb_start_link_down \
 	    $(PYTHON) tests/rtl/desc/run.py
 	cd $(ROOT) && DESC_TESTS=test_replay_restore DESC_BUILD=tb_replay_restore \

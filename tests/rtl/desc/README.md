@@ -353,6 +353,25 @@ every case.
 | turn one frame longer than its weight | model, round-robin, weights 3:1:2, weight 0, weight 255, leave at the choice, reset in mid-turn |
 | registered readiness never clears a queue | model, leave at the choice, leave while held, next turn withdrawn |
 
+## Queue choices
+
+`tb_picks.sv` drives `desc_picks` alone with random candidate sets, sparse and dense, and
+pointer moves to every queue for 20,000 cycles, and compares the four registered choices in
+every cycle with a model of the rules of Spec. 6.7.4. It prints `tb_picks: passed` or stops
+with `$fatal`, and the `desc` target of `tests/rtl/Makefile` runs it after the scheduler bench.
+
+```
+iverilog -g2012 -o build/desc/tb_picks.vvp rtl/desc/desc_picks.sv tests/rtl/desc/tb_picks.sv && \
+    vvp -N build/desc/tb_picks.vvp
+```
+
+Each fault below was planted in a copy of `desc_picks.sv` and caught, with exit code 1.
+
+| Fault | Caught at |
+|---|---|
+| round robin starts above the pointer instead of at it | cycle 2 |
+| write-back pointer set to the served queue instead of the one after it | cycle 6 |
+
 ## Lockstep against an earlier unit
 
 `lockstep/run_lockstep.py` runs the unit of the tree beside the unit of another git revision
