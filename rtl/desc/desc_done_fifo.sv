@@ -15,29 +15,30 @@ module desc_done_fifo (
     input  logic        pop,
     output logic [16:0] head,
     output logic        not_empty,
-    output logic [6:0]  write_pointer,
-    output logic [6:0]  read_pointer
+    output logic [7:0]  write_pointer,
+    output logic [7:0]  read_pointer
 );
 
-    logic [16:0] reports [0:63];
+    // Sixteen queues at WINDOW 8 can have 128 frames counted, and each is reported once.
+    logic [16:0] reports [0:127];
 
     always_ff @(posedge clk) begin
         if (frame_done_valid)
-            reports[write_pointer[5:0]] <= {frame_done_error, frame_done_message_last,
+            reports[write_pointer[6:0]] <= {frame_done_error, frame_done_message_last,
                                             frame_done_request_id, frame_done_queue};
     end
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            write_pointer <= 7'd0;
-            read_pointer  <= 7'd0;
+            write_pointer <= 8'd0;
+            read_pointer  <= 8'd0;
         end else begin
-            if (frame_done_valid) write_pointer <= write_pointer + 7'd1;
-            if (pop)              read_pointer  <= read_pointer + 7'd1;
+            if (frame_done_valid) write_pointer <= write_pointer + 8'd1;
+            if (pop)              read_pointer  <= read_pointer + 8'd1;
         end
     end
 
-    always_ff @(posedge clk) head <= reports[read_pointer[5:0]];
+    always_ff @(posedge clk) head <= reports[read_pointer[6:0]];
 
     assign not_empty = write_pointer != read_pointer;
 

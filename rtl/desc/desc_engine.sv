@@ -515,7 +515,7 @@ module desc_engine
     // ------------------------------------------------------------------------
     // Frame completion FIFO, one entry per frame in flight
     // ------------------------------------------------------------------------
-    logic [6:0]  done_write, done_read;
+    logic [7:0]  done_write, done_read;
     logic [16:0] done_head;
     logic        done_any;
     logic        done_any_c;

@@ -51,8 +51,8 @@ module desc_replay (
     input  logic [7:0]   replay_psn,
     input  logic         done_pop,
     input  logic         done_retires,
-    input  logic [6:0]   done_write,
-    input  logic [6:0]   done_read,
+    input  logic [7:0]   done_write,
+    input  logic [7:0]   done_read,
 
     // restore
     output logic         restore_fits,
@@ -184,7 +184,7 @@ module desc_replay (
     // Every queue compares its mark with the read pointer at each pop, so the marks stay
     // in flip-flops.
     logic [7:0]  replay_target  [0:15];
-    logic [6:0]  replay_mark    [0:15];
+    logic [7:0]  replay_mark    [0:15];
     logic [3:0]  replay_retired [0:15];
     logic [15:0] replay_counting;
     logic [3:0]  restore_retired;

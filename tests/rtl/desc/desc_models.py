@@ -240,6 +240,8 @@ class Environment:
         # and are reported at once, RETRY_LIMIT is reported when the frame is the oldest
         self.frame_errors = {}
         self.frame_numbers = {}
+        # reports held back while set, then given one a cycle
+        self.report_hold = False
         self.transport_stops = {}
         # go-back-N transport (gbn=True): PSNs, a peer that loses the PSNs in lose once
         # and NAKs a gap, ACKs after ack_delay, ACKs lost from ack_hold[(q, psn)] until one
@@ -511,7 +513,7 @@ class Environment:
         while True:
             await FallingEdge(dut.clk)
             dut.frame_done_valid.value = 0
-            if self.frames and self.frames[0]["due"] <= self.cycle:
+            if self.frames and self.frames[0]["due"] <= self.cycle and not self.report_hold:
                 frame = self.frames.pop(0)
                 q = frame["queue"]
                 self.unacknowledged[q] -= 1

@@ -1346,3 +1346,35 @@ async def pending_start_at_fence(dut):
     if seen != rejects:
         problems.append(f"START_REJECTS moved from {rejects} to {seen}")
     assert not problems, "\n".join(problems)
+
+
+# ----------------------------------------------------------------------------
+# Completion reports in a burst
+# ----------------------------------------------------------------------------
+@cocotb.test()
+async def report_burst(dut):
+    """96 frame reports in consecutive cycles, twelve queues at WINDOW 8 (review D8)."""
+    env = Environment(dut, seed=141, frame_delay=(20, 40))
+    await env.begin()
+    env.report_hold = True
+    plans = []
+    for q in range(12):
+        base = table_address(q, 0)
+        descs = work_request(env, 8 * 4096, 0, sizes=[4096] * 8)
+        write_table(env.memory, base, descs)
+        walk = reference_walk(env.memory, base, 0, len(descs) - 1, 0b01)
+        await env.setup_queue(q, base, 0, len(descs) - 1, 0b01, interrupt_address(q), 0x1000 + q)
+        plans.append({"queue": q, "walks": [walk], "tables": [(base, 0, len(descs) - 1)]})
+    for plan in plans:
+        await env.start(plan["queue"])
+
+    # Every queue commands its WINDOW of frames, and all 96 reports then follow back to
+    # back. Twelve queues make the reports 64 apart belong to different queues.
+    for _ in range(20000):
+        if sum(env.unacknowledged.values()) == 96 and len(env.frames) == 96:
+            break
+        await env.cycles(10)
+    assert sum(env.unacknowledged.values()) == 96, env.unacknowledged
+    await env.cycles(200)
+    env.report_hold = False
+    await run_queue_checks(env, plans)

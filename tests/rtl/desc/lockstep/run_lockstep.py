@@ -20,6 +20,27 @@ from run import all_passed, sources  # noqa: E402
 
 MODULES = ["test_desc", "test_moderation", "test_start_link_down", "test_replay_restore"]
 
+# Tests in which the reference is known to differ. The unit of 11f0f3a and earlier has a
+# completion FIFO of 64 entries and loses reports in report_burst (review D8).
+LEFT_OUT = {"test_desc": {"report_burst": "the reference's 64-entry completion FIFO overflows"}}
+
+
+def tests_of(module, chosen):
+    """Test names to run, or None for every test of the module."""
+    left_out = LEFT_OUT.get(module, {})
+    if chosen is None and not left_out:
+        return None
+    names = chosen
+    if names is None:
+        names = re.findall(r"^@cocotb\.test\(\)\s*\nasync def (\w+)",
+                           (bench / f"{module}.py").read_text(), re.MULTILINE)
+    names = list(names)
+    for name, reason in left_out.items():
+        if name in names:
+            print(f"lockstep: {module}.{name} left out: {reason}")
+            names.remove(name)
+    return names
+
 # ----------------------------------------------------------------------------
 # Reference unit
 # ----------------------------------------------------------------------------
@@ -137,10 +158,11 @@ def main():
         runner.build(sources=unit_files + reference_files + [tb], hdl_toplevel="tb_desc",
                      build_dir=build, always=True, timescale=("1ns", "1ps"), build_args=["-g2012"])
         # the simulator exits non-zero at the first difference
+        names = tests_of(module, args.tests)
         try:
             results = runner.test(hdl_toplevel="tb_desc", test_module=module, build_dir=build,
-                                  test_dir=bench, testcase=args.tests,
-                                  results_xml=str(build / "results.xml"))
+                                  test_dir=bench, testcase=names,
+                                  results_xml=str(build / "results.xml")) if names != [] else None
         except RuntimeError as error:
             print(f"lockstep: {module}: {error}")
             results = None
