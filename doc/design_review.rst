@@ -449,9 +449,10 @@ interface document and the descriptor unit area record alone, before any
 RTL of the change was read. Each case below was worked from the text. The
 split keeps the function of the unit exactly, which the lockstep run of the
 restructure record compares cycle by cycle, so every fault that held in the
-text was checked against the RTL. Only D8 is a fault of the design, and it
-is open. The others were faults of the text, which Spec. 6.7 now corrects,
-and the last column names the tests that cover the rule in the RTL.
+text was checked against the RTL. Only D8 is a fault of the design, fixed
+with a deeper completion FIFO, which is the one change of function. The
+others were faults of the text, which Spec. 6.7 now corrects, and the last
+column names the tests that cover the rule in the RTL.
 
 .. list-table:: Descriptor unit structure findings
    :header-rows: 1
@@ -500,8 +501,8 @@ and the last column names the tests that cover the rule in the RTL.
    * - D8
      - moderate
      - The completion FIFO holds 64 reports, while 16 queues at WINDOW 8 can have 128 frames to report. A job held on the host request handshake through a long host stall while ACKs arrive can let the FIFO overflow, and a lost report leaves its frame counted.
-     - Open. The unit has no overflow check, and the split keeps it as it was. A FIFO of 128 entries, or a bound on the reports outstanding, is needed. Spec. 6.7.4 states that there is no overflow check, and the README lists it.
-     - None. No test fills the FIFO.
+     - The FIFO now holds 128 entries with 8-bit pointers, the most frames that sixteen queues at WINDOW 8 can have counted. It has still no overflow check, and Spec. 6.7.4 states the assumption that stale reports never bring more than 128 to wait.
+     - Smoke test ``report_burst``: twelve queues at WINDOW 8, their 96 reports held and then given one a cycle (pass; with 64 entries 80 reports wait and a queue stays RUNNING). The lockstep run leaves this test out, because the reference unit fails it.
    * - D9
      - moderate
      - PENDING is a flip-flop that a core reset clears. If the sweep could not see it, a pending queue would read zero after the reset.

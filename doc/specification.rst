@@ -59,7 +59,7 @@ Host link     ``hlink``   1      5,000    3,902    8       3        lane delay, 
                                                                     completion router
 Register bus  ``regbus``  1      2,500    2,039    6       3        register decode, queue windows and contexts,
                                                                     global registers, flash and MDIO access
-Descriptor    ``desc``    4      1,800    7,615    4       10       scheduler, descriptor fetch and cache, checks,
+Descriptor    ``desc``    4      1,800    7,507    4       11       scheduler, descriptor fetch and cache, checks,
                                                                     chain walker, status write-back, interrupts
 Splitter      ``split``   4      2,200    754      2       0        boundary splitting, tag ring, frame information
 Reorder       ``rob``     4      1,500    1,568    16      16       64 slots of 512 B with byte parity, piece
@@ -71,9 +71,9 @@ Transport     ``xport``   4      2,600    2,827    7       6        headers, fra
 Monitor       ``mon``     1      1,500    2,262    4       4        counters, link monitor, clock-loss watchdogs
 ============  ==========  =====  =======  =======  ======  =======  ==================================================
 
-The descriptor unit is four times its estimate (6,125 LUT4 cells, 535
-carry cells and 105 LUT-RAM cells alone, from the synthesis of commit
-7508073 in the descriptor unit restructure record, where the other rows
+The descriptor unit is four times its estimate (6,101 LUT4 cells, 533
+carry cells and 85 LUT-RAM cells alone, from the synthesis of commit
+23c4476 in the descriptor unit restructure record, where the other rows
 come from the release run). The estimate predates the replay points,
 interrupt moderation and weighted round-robin that the unit now holds.
 Most of its logic is in the sequencer, in the rules that form a queue's
@@ -757,7 +757,7 @@ Block                Stores                                                     
 ``desc_replay``      the PSN of each queue's last replay request                   LUT RAM, 2 DPR16X4
 ``desc_replay``      the FIFO mark and report count of each queue's last           flip-flops
                      request, and the restore span of the queue being restored
-``desc_done_fifo``   64 ``frame_done`` reports of 17 bits                          LUT RAM, 20 DPR16X4
+``desc_done_fifo``   128 ``frame_done`` reports of 17 bits                         1 DP16KD
 ``desc_picks``       the registered choice of the queue for a take, a fetch, a     flip-flops
                      write-back and a replay, and the round-robin pointers of
                      the fetch and write-back choices
@@ -993,13 +993,16 @@ PSN and the count as they are.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every ``frame_done`` event is written to the completion FIFO at the end of
-its own cycle and popped by ``S_DONE``. It holds 64 entries with 7-bit
-pointers. The head entry is read from the LUT RAM at the read pointer and
-registered, and the not-empty flag that ``S_IDLE`` uses is registered as
-well, so a report written in cycle *w* is seen by ``S_IDLE`` in *w* + 2 with
-its entry in the head register. The entry of the job is taken from the
+its own cycle and popped by ``S_DONE``. It holds 128 entries with 8-bit
+pointers, as many as the frames that sixteen queues at WINDOW 8 can have
+counted, each of which is reported once. The head entry is read from the
+block RAM at the read pointer into the head register, and the not-empty
+flag that ``S_IDLE`` uses is registered as well, so a report written in
+cycle *w* is seen by ``S_IDLE`` in *w* + 2 with its entry in the head
+register. The entry of the job is taken from the
 head register in the last idle cycle before ``S_DISPATCH``. The FIFO has
-no overflow check.
+no overflow check, and it is assumed that reports of frames from before a
+fence or an error never bring more than 128 reports to wait at once.
 
 ``desc_reads`` counts, per queue and modulo 128, the data reads issued by
 the splitter and those returned by the ROB, in two LUT RAMs. Each event is

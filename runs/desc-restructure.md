@@ -1,0 +1,183 @@
+# Descriptor unit restructure
+
+## 1 Run
+
+The descriptor sequencer was split into blocks of its own (Spec. 6.7): the
+queue rows (`desc_rows`), the replay points with the replay requests and the
+restore span (`desc_replay`), the completion FIFO (`desc_done_fifo`) and the
+queue choices (`desc_picks`). The sequencer (`desc_engine`) keeps the job
+states, the rules that form a row, the state RAM write port and the job
+contexts. The unit before is commit 11f0f3a. The split alone is commit
+7508073, and the unit after is commit 23c4476, which also deepens the
+completion FIFO to 128 entries after review D8 (Section 5). Later commits
+of the branch change documents and tests only.
+
+Each unit was synthesized alone with `scripts/synth.tcl` (`TOP=desc`,
+`synth_ecp5 -nowidelut`), as `make unit-sizes` does, and placed and routed
+out of context on seeds 1 to 3 against 125 MHz with
+`tests/rtl/desc/desc_ooc.sh`, which runs the commands of the descriptor
+timing record Section 7 (`--placer static`). The LUT4 figure counts two per
+carry cell and four per LUT-RAM cell, as the unit table of Spec. 1.2 does.
+Reports are in `build/before/` and `build/ooc-r*/`.
+
+```
+tests/rtl/desc/desc_ooc.sh <out> 1 2 3
+RTL="..." TOP=desc OUT=<out> yosys -c scripts/synth.tcl
+make -C tests/rtl desc-lockstep DESC_REFERENCE=11f0f3a
+```
+
+## 2 Lockstep
+
+The lockstep run (descriptor bench README) builds the unit of 11f0f3a
+beside the unit under test in the descriptor bench and compares, before
+every rising edge outside reset, the 28 output ports of `desc` and the write
+ports of the state RAM and of the replay point RAM, 34 signals in all. It
+stops at the first difference. It was run over every scenario of
+`test_desc` (23 tests), `test_moderation` (4), `test_start_link_down` (5)
+and `test_replay_restore` (65) on commits 9a91752, fa78e8d and 7508073, and
+no signal differed in any cycle. On 23c4476 it ran over the same 97 tests
+and passed. The new test `report_burst` is left out of it, because the
+reference unit loses reports there (Section 5).
+
+A wrong enable was planted in a copy of 7508073: the point writer's queue
+and PSN registers were loaded while a point was being written as well as at
+the frame's first command. The lockstep run stopped in `single_queue_chain`,
+a test that passes with the fault:
+
+```
+lockstep: engine.replay.points.write_address differs at 13330000, cycle 1333: unit 011, reference 001
+```
+
+The plain bench run on the same copy passed 17 of its 23 tests and failed
+the six replay tests.
+
+## 3 Sizes and timing
+
+The table gives the synthesized size of each unit and the last post-route
+Fmax line of each seed.
+
+| Unit | LUT4 cells | CCU2C | DPR16X4 | LUT4 | FF | EBR | Seed 1 | Seed 2 | Seed 3 |
+|------|-----------|-------|---------|------|----|-----|--------|--------|--------|
+| before, 11f0f3a | 6,088 | 535 | 109 | 7,594 | 4,305 | 10 | 132.21 MHz | 132.28 MHz | 137.89 MHz |
+| current row read from LUT RAM, 9a91752 | 6,007 | 535 | 105 | 7,497 | 4,206 | 10 | 113.08 MHz | 124.78 MHz | 118.09 MHz |
+| current row in registers, fa78e8d | 6,119 | 535 | 105 | 7,609 | 4,305 | 10 | 139.33 MHz | 123.12 MHz | 123.14 MHz |
+| split, 7508073 | 6,125 | 535 | 105 | 7,615 | 4,306 | 10 | 139.02 MHz | 131.48 MHz | 136.09 MHz |
+| after, FIFO of 128 entries, 23c4476 | 6,101 | 533 | 85 | 7,507 | 4,350 | 11 | 136.95 MHz | 131.91 MHz | 137.78 MHz |
+
+The fa78e8d row of LUT4 cells and FF is from its out-of-context synthesis.
+The 128-entry FIFO is read into a register, so Yosys places it in one
+DP16KD instead of the 20 DPR16X4 of the 64-entry FIFO, which gives the unit
+after 108 LUT4 fewer than the split and one EBR more. The worst paths of
+the split alone are these:
+
+```
+seed 1: 3.22 ns logic, 3.97 ns routing, engine.link_next_valid -> engine.request_address_q
+seed 2: 2.27 ns logic, 5.34 ns routing, engine.queue_rows.current_row -> queue_error_any
+seed 3: 1.65 ns logic, 5.69 ns routing, engine.queue_hot -> engine.frame_replayed (CE)
+```
+
+In fa78e8d seeds 2 and 3 ran from the current row's frame count through the
+`S_DONE` decode into the sixteen report counters of `desc_replay`. The unit
+before had the same path and placed it better. Commit 7508073 decides in
+`S_DONE_CHECK` whether a report counts, as the other outcomes of a report are
+decided there, and the path left the worst ten.
+
+The blocks synthesized alone give the split below (LUT4 with carry and
+LUT-RAM cells counted as above).
+
+| Block | LUT4 | FF |
+|-------|------|----|
+| `desc_engine` with its four blocks | 5,900 | 3,247 |
+| of which `desc_rows` | 377 | 323 |
+| of which `desc_replay` | 868 | 333 |
+| of which `desc_picks` | 172 | 28 |
+| of which `desc_done_fifo` | 158 | 31 |
+| `desc_slots` | 794 | 659 |
+| `desc_moderation` | 694 | 304 |
+| `desc_reads` | 379 | 93 |
+| `desc_sched` | 148 | 50 |
+
+## 4 Area attempts
+
+The aim was below 4,000 LUT4 by the way state is stored, and it was not met.
+The unit after is 7,507 LUT4, 87 fewer than before, and the whole saving
+comes from the completion FIFO moving into an EBR. Two further attempts
+were made on the split.
+
+1. The current row read straight from the row LUT RAM in the cycle after a
+   queue change, and from the last-row register otherwise, which removes the
+   100 current-row flip-flops and their three-way load. It saved 97 LUT4
+   and 99 flip-flops, and every lockstep scenario passed. It placed at
+   113.08, 124.78 and 118.09 MHz, because the LUT RAM read then sits in
+   front of the report counters and the state RAM address:
+
+   ```
+   seed 1: 2.30 ns logic, 6.54 ns routing, engine.queue -> row LUT RAM -> engine.replay.replay_retired (LSR)
+   seed 3: 1.83 ns logic, 6.64 ns routing, engine.queue -> row LUT RAM -> queue_state read address
+   ```
+
+   It was taken back in fa78e8d.
+2. The report counts of the replay requests in LUT RAM with a clear flag per
+   queue, and one incrementer for the sixteen replay epochs. It synthesized to
+   7,613 LUT4 and 4,262 flip-flops, 2 LUT4 and 44 flip-flops below the unit
+   after. It was not placed or run in lockstep, and it was not kept.
+
+A third attempt was not made. The cause of the size is in the logic, not in
+the storage. The per-queue bits still in flip-flops (RUNNING, PENDING,
+STOPPED, START_REJECTED, fenced, replay wanted, the epochs, the replay marks
+and the seven summary bits) are read for all sixteen queues in one cycle by
+the scheduler, the picks and the replay marks, so a RAM with one read port
+would need the choices made one queue a cycle and would change the cycle
+timing that the lockstep holds. The sequencer itself is about 4,300 LUT4:
+the next-row rules, the AND-OR write data of the state RAM and the 64-bit
+table, address and context registers of the frame, fetch, walk and
+write-back jobs, each loaded from two or three sources. Halving the unit
+would need those contexts in RAM or a narrower datapath, which changes the
+cycle timing.
+
+Wide multiplexers are the largest single cost, because `-nowidelut` leaves
+no PFU multiplexer and a choice among *n* sources takes about *n* - 1 LUT4
+per bit. `desc_replay` alone is 832 LUT4 cells. With its word select held
+at one source it is 366, so the 13-way select of the point words, which
+the frame store shares, costs 466. Without the sixteen report counters it
+is 530, so they cost 302. The AND-OR write data of the state RAM, with
+about thirty sources of up to 36 bits, is of the same kind.
+
+## 5 Completion FIFO
+
+Review D8 found that the completion FIFO of 64 entries can overflow, since
+sixteen queues at WINDOW 8 can have 128 frames counted. The smoke test
+`report_burst` holds the reports of twelve queues at WINDOW 8 until all 96
+frames are commanded and then gives them one a cycle. On commit 1d191ac,
+with 64 entries, 80 reports waited at the most, reports 64 apart
+overwrote each other, and the test failed with a queue left RUNNING:
+
+```
+    assert status["running"] == 0 and status["pending"] == 0
+AssertionError: assert (1 == 0)
+```
+
+Commit 23c4476 holds 128 entries with 8-bit pointers, and the test passes.
+This is the one change of function in the restructure. It shows only when
+more than 64 reports wait.
+
+## 6 Tests
+
+The table gives the test runs on the unit.
+
+| Run | 7508073 | 23c4476 |
+|-----|---------|---------|
+| descriptor benches (`make -C tests/rtl desc`): `test_desc`, `test_moderation`, `test_start_link_down`, `test_replay_restore`, `tb_moderation`, `tb_sched` | 23, 4, 5 and 65 pass, both benches pass | DESC_BENCH |
+| lockstep against 11f0f3a | 97 pass | 97 pass, `report_burst` left out |
+| `make lint` | clean | not run |
+| `make unit` | 2,437 pass | not run |
+| `make -C tests/tb short` | 2 of 2 pass | TB_SHORT |
+| `make -C tests/tb all TB_PARALLEL=3` | 58 of 58 pass (17 min) | TB_ALL |
+
+## 7 Not run
+
+Hold was not checked, and the unit was not placed with the rest of the
+design, so the full-chip figures of the release are not rerun. The lockstep
+covers the scenarios of the descriptor benches only, and no formal
+equivalence check was made. The top-level tests ran on the unit after
+without a reference beside it.
