@@ -36,8 +36,9 @@ stops at the first difference. It was run over every scenario of
 `test_desc` (23 tests), `test_moderation` (4), `test_start_link_down` (5)
 and `test_replay_restore` (65) on commits 9a91752, fa78e8d and 7508073, and
 no signal differed in any cycle. On 23c4476 it ran over the same 97 tests
-and passed. The new test `report_burst` is left out of it, because the
-reference unit loses reports there (Section 5).
+and passed, and on 233778d over 98, with `weight_change_in_turn` of main.
+The new test `report_burst` is left out of it, because the reference unit
+loses reports there (Section 5).
 
 A wrong enable was planted in a copy of 7508073: the point writer's queue
 and PSN registers were loaded while a point was being written as well as at
@@ -59,12 +60,13 @@ Fmax line of each seed.
 | Unit | LUT4 cells | CCU2C | DPR16X4 | LUT4 | FF | EBR | Seed 1 | Seed 2 | Seed 3 |
 |------|-----------|-------|---------|------|----|-----|--------|--------|--------|
 | before, 11f0f3a | 6,088 | 535 | 109 | 7,594 | 4,305 | 10 | 132.21 MHz | 132.28 MHz | 137.89 MHz |
-| current row read from LUT RAM, 9a91752 | 6,007 | 535 | 105 | 7,497 | 4,206 | 10 | 113.08 MHz | 124.78 MHz | 118.09 MHz |
+| current row read from LUT RAM, 9a91752 | 6,004 | 535 | 105 | 7,494 | 4,206 | 10 | 113.08 MHz | 124.78 MHz | 118.09 MHz |
 | current row in registers, fa78e8d | 6,119 | 535 | 105 | 7,609 | 4,305 | 10 | 139.33 MHz | 123.12 MHz | 123.14 MHz |
 | split, 7508073 | 6,125 | 535 | 105 | 7,615 | 4,306 | 10 | 139.02 MHz | 131.48 MHz | 136.09 MHz |
 | after, FIFO of 128 entries, 23c4476 | 6,101 | 533 | 85 | 7,507 | 4,350 | 11 | 136.95 MHz | 131.91 MHz | 137.78 MHz |
 
-The fa78e8d row of LUT4 cells and FF is from its out-of-context synthesis.
+The 9a91752 and fa78e8d rows are from their out-of-context synthesis, which
+gives the same counts as `scripts/synth.tcl` for the other rows.
 The 128-entry FIFO is read into a register, so Yosys places it in one
 DP16KD instead of the 20 DPR16X4 of the 64-entry FIFO, which gives the unit
 after 108 LUT4 fewer than the split and one EBR more. The worst paths of
@@ -80,10 +82,11 @@ In fa78e8d seeds 2 and 3 ran from the current row's frame count through the
 `S_DONE` decode into the sixteen report counters of `desc_replay`. The unit
 before had the same path and placed it better. Commit 7508073 decides in
 `S_DONE_CHECK` whether a report counts, as the other outcomes of a report are
-decided there, and the path left the worst ten.
+decided there, and the worst path of each seed moved elsewhere.
 
-The blocks synthesized alone give the split below (LUT4 with carry and
-LUT-RAM cells counted as above).
+The blocks of commit 7508073, each synthesized alone, give the split below
+(LUT4 with carry and LUT-RAM cells counted as above). The FIFO there still
+has 64 entries in LUT RAM.
 
 | Block | LUT4 | FF |
 |-------|------|----|
@@ -106,8 +109,9 @@ were made on the split.
 
 1. The current row read straight from the row LUT RAM in the cycle after a
    queue change, and from the last-row register otherwise, which removes the
-   100 current-row flip-flops and their three-way load. It saved 97 LUT4
-   and 99 flip-flops, and every lockstep scenario passed. It placed at
+   100 current-row flip-flops and their three-way load. Against the same
+   split with the row in registers (fa78e8d) it saved 115 LUT4 and 99
+   flip-flops, and every lockstep scenario passed. It placed at
    113.08, 124.78 and 118.09 MHz, because the LUT RAM read then sits in
    front of the report counters and the state RAM address:
 
@@ -119,8 +123,8 @@ were made on the split.
    It was taken back in fa78e8d.
 2. The report counts of the replay requests in LUT RAM with a clear flag per
    queue, and one incrementer for the sixteen replay epochs. It synthesized to
-   7,613 LUT4 and 4,262 flip-flops, 2 LUT4 and 44 flip-flops below the unit
-   after. It was not placed or run in lockstep, and it was not kept.
+   7,613 LUT4 and 4,262 flip-flops, 2 LUT4 and 44 flip-flops below the
+   split (7508073). It was not placed or run in lockstep, and it was not kept.
 
 A third attempt was not made. The cause of the size is in the logic, not in
 the storage. The per-queue bits still in flip-flops (RUNNING, PENDING,
@@ -163,16 +167,20 @@ more than 64 reports wait.
 
 ## 6 Tests
 
-The table gives the test runs on the unit.
+The table gives the test runs on the unit. Commit 233778d is the unit of
+23c4476 with main of e1f6584 merged, which brings the descriptor test
+`weight_change_in_turn` and further top-level tests but no change of
+`rtl/desc`, so the reference 11f0f3a still holds the `rtl/desc` of main.
 
-| Run | 7508073 | 23c4476 |
+| Run | 7508073 | 233778d |
 |-----|---------|---------|
-| descriptor benches (`make -C tests/rtl desc`): `test_desc`, `test_moderation`, `test_start_link_down`, `test_replay_restore`, `tb_moderation`, `tb_sched` | 23, 4, 5 and 65 pass, both benches pass | DESC_BENCH |
-| lockstep against 11f0f3a | 97 pass | 97 pass, `report_burst` left out |
-| `make lint` | clean | not run |
-| `make unit` | 2,437 pass | not run |
-| `make -C tests/tb short` | 2 of 2 pass | TB_SHORT |
-| `make -C tests/tb all TB_PARALLEL=3` | 58 of 58 pass (17 min) | TB_ALL |
+| `make -C tests/rtl desc`: `test_desc`, `test_moderation`, `test_start_link_down`, `test_replay_restore` | 23, 4, 5 and 65 pass | 25, 4, 5 and 65 pass |
+| `tb_moderation`, `tb_sched`, `tb_picks` | pass, pass, not yet written | pass, pass, pass |
+| lockstep against 11f0f3a | 97 pass | 98 pass, `report_burst` left out |
+| `make lint` | clean | clean |
+| `make unit` | 2,437 pass | 2,451 pass |
+| `make -C tests/tb short` | 2 of 2 pass | 2 of 2 pass |
+| `make -C tests/tb all TB_PARALLEL=3` | 58 of 58 pass (17 min) | 59 of 59 pass (15 min) |
 
 ## 7 Not run
 
@@ -180,4 +188,5 @@ Hold was not checked, and the unit was not placed with the rest of the
 design, so the full-chip figures of the release are not rerun. The lockstep
 covers the scenarios of the descriptor benches only, and no formal
 equivalence check was made. The top-level tests ran on the unit after
-without a reference beside it.
+without a reference beside it. No test sends reports of frames from before
+a fence on top of a full FIFO, which the 128 entries assume never happens.

@@ -62,6 +62,7 @@ frame), checks that every descriptor read stays within one
 | pending_start_at_fence | a second START on a running queue against a link down from 2 cycles before its register request to 35 after: a START the port took in or before the link_down cycle leaves the queue STOPPED with LINK_DOWN in its generation, one taken later runs in the next generation, no doorbell survives the fence and a further START is taken |
 | queue_weights | the weight of QUEUE_PARAM taken at an accepted START and at a START held as pending, kept at a rejected START, stored as 0 when written as 0, set back to 1 by a core reset; three queues of weights 3, 1 and 0 with 24 frames each are granted in the order 2, 2, 2, 7, 11 while all three have frames |
 | weight_change_in_turn | queue 2 of weight 4 beside queue 7 of weight 1; a START held as pending with weight 2 is written at 38 offsets from the first grant of the third turn of queue 2, so the handshake falls after 0 to 4 grants of a turn (12, 4, 6, 4 and 12 times). Every turn of the old chain begun before the handshake has 4 frames and every later one 2 |
+| report_burst | twelve queues at WINDOW 8 with one work request of eight 4,096-byte frames each; the transport holds every report until all 96 frames are commanded and then gives them one a cycle, and every queue completes with its status entries |
 | start_two_before_link_down, start_one_before_link_down, start_at_link_down, start_one_after_link_down, start_two_after_link_down | START of an idle queue meeting a link down, in `test_start_link_down.py` (see below) |
 | idle_ack_at_0 to idle_ack_at_3, busy_ack_at_0 to busy_ack_at_59, window_covered | an ACK of frames to be replayed between a replay request and the restore, in `test_replay_restore.py` (see below) |
 
@@ -115,6 +116,7 @@ below was planted in a copy and caught.
 | START taken in the cycle of a link down dropped by the fence (the unit before the fix) | start_in_fence_cycle (the idle queue reads zero) |
 | restore never fits (`restore_fits` forced false) | all 64 offset tests of `test_replay_restore.py` |
 | restore span bounded by the frame count at the restore, without the reports taken after the request (the unit before commit 72cdfad) | the 49 tests of `test_replay_restore.py` in which the late ACK is taken before the restore |
+| completion FIFO of 64 entries (the unit before commit 23c4476) | report_burst (80 reports wait, and a queue stays RUNNING) |
 
 A first version of the Brent fault changed only the state transition after the comparison;
 the loop was still reported, so it was not a fault and was replaced by the one above.
@@ -396,4 +398,5 @@ python3 tests/rtl/desc/lockstep/run_lockstep.py --reference <revision> --tests s
 The run prints `lockstep: pass` or names the failing modules and exits non-zero, and a missing
 revision, a unit whose output ports differ from the reference's or a module with no test
 result fails it. It compares the units only where the benches drive them, so a difference
-in a state that no scenario reaches is not found.
+in a state that no scenario reaches is not found. `report_burst` is left out, with its reason
+printed, because a reference with the 64-entry completion FIFO loses reports in it.
