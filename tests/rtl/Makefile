@@ -8,7 +8,7 @@
 PYTHON ?= python3
 ROOT   := $(abspath ../..)
 
-.PHONY: all hlink port xport desc desc-lockstep mgmt mon
+.PHONY: all hlink port xport desc desc-races desc-lockstep mgmt mon
 
 all: hlink port xport desc mgmt mon
 
@@ -37,14 +37,22 @@ desc:
 	    $(PYTHON) tests/rtl/desc/run.py
 	cd $(ROOT) && DESC_TESTS=test_replay_restore DESC_BUILD=tb_replay_restore \
 	    $(PYTHON) tests/rtl/desc/run.py
+	cd $(ROOT) && DESC_TESTS=test_races DESC_BUILD=tb_races $(PYTHON) tests/rtl/desc/run.py
+
+# every offset of the race sweeps, run by make release
+desc-races:
+	cd $(ROOT) && DESC_TESTS=test_races DESC_BUILD=tb_races_full DESC_RACES=full \
+	    $(PYTHON) tests/rtl/desc/run.py
 
 # The descriptor unit beside the unit of DESC_REFERENCE on every descriptor bench
-# scenario, stopped at the first cycle in which an output or a RAM write differs.
-# It is not part of all, because it doubles the bench time.
-DESC_REFERENCE ?= 11f0f3a
+# scenario, the full race sweeps included, stopped at the first cycle in which an
+# output or a RAM write differs. It is not part of all, because it doubles the bench
+# time. The default is main with the last change of the unit before its split.
+DESC_REFERENCE ?= f971130
 
 desc-lockstep:
-	cd $(ROOT) && $(PYTHON) tests/rtl/desc/lockstep/run_lockstep.py --reference $(DESC_REFERENCE)
+	cd $(ROOT) && DESC_RACES=full $(PYTHON) tests/rtl/desc/lockstep/run_lockstep.py \
+	    --reference $(DESC_REFERENCE)
 
 mgmt:
 	cd $(ROOT) && tests/rtl/mgmt/run.sh verilator

@@ -18,9 +18,10 @@ from cocotb_tools.runner import get_runner  # noqa: E402
 
 from run import all_passed, sources  # noqa: E402
 
-MODULES = ["test_desc", "test_moderation", "test_start_link_down", "test_replay_restore"]
+MODULES = ["test_desc", "test_moderation", "test_start_link_down", "test_replay_restore",
+           "test_races"]
 
-# Tests in which the reference is known to differ. The unit of 11f0f3a and earlier has a
+# Tests in which the reference is known to differ. A unit before the restructure has a
 # completion FIFO of 64 entries and loses reports in report_burst (review D8).
 LEFT_OUT = {"test_desc": {"report_burst": "the reference's 64-entry completion FIFO overflows"}}
 
