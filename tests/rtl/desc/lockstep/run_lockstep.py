@@ -101,7 +101,7 @@ def write_path(name, files):
     return "engine." + name
 
 
-def make_bench(reference_desc, unit_desc, target, unit_files, reference_files):
+def make_bench(reference_desc, unit_desc, target, unit_files, reference_files, record):
     text = (bench / "tb_desc.sv").read_text()
     start = text.index("    desc #(.PORT(0)) port0 (")
     end = text.index(");", start) + 2
@@ -117,13 +117,18 @@ def make_bench(reference_desc, unit_desc, target, unit_files, reference_files):
     checks = [(f"port0.{name}", f"reference.{name}") for name in outputs]
     checks += [(f"port0.{write_path(name, unit_files)}", f"reference.{write_path(name, reference_files)}")
                for name in WRITES]
-    lines = ["", copy, "", "    // first difference stops the run", "    longint lockstep_cycle = 0;", "",
+    lines = ["", copy, "", "    // first difference stops the run", "    longint lockstep_cycle = 0;",
+             "    integer record;", "",
              "    always @(posedge clk) begin", "        lockstep_cycle <= lockstep_cycle + 1;",
              "        if (!reset) begin"]
     for unit, ref in checks:
+        message = (f"\"lockstep: {unit.split('.', 1)[1]} differs at %0t, cycle %0d: unit %h, "
+                   f"reference %h\", $time, lockstep_cycle, {unit}, {ref}")
         lines.append(f"            if ({unit} !== {ref}) begin")
-        lines.append(f"                $display(\"lockstep: {unit.split('.', 1)[1]} differs at %0t, "
-                     f"cycle %0d: unit %h, reference %h\", $time, lockstep_cycle, {unit}, {ref});")
+        lines.append(f"                $display({message});")
+        lines.append(f"                record = $fopen(\"{record}\", \"w\");")
+        lines.append(f"                $fdisplay(record, {message});")
+        lines.append("                $fclose(record);")
         lines.append("                $fatal(1, \"lockstep: first difference\");")
         lines.append("            end")
     lines += ["        end", "    end", ""]
@@ -148,12 +153,16 @@ def main():
     unit_files = sources()[:-1]
     unit_desc = next(path for path in unit_files if path.name == "desc.sv").read_text()
     tb = args.build / "tb_desc_lockstep.sv"
+    record = args.build.resolve() / "difference.txt"
     count = make_bench((args.build / "reference" / "reference_desc.sv").read_text(), unit_desc, tb,
-                       unit_files, reference_files)
+                       unit_files, reference_files, record)
     print(f"lockstep: reference {args.reference}, {count} signals compared")
 
-    failed = []
+    # A module fails when the units differ or when a test fails its own checks, and the
+    # two are reported apart, since a test can fail in both units alike.
+    differ, failed = [], []
     for module in args.modules:
+        record.unlink(missing_ok=True)
         build = args.build / module
         runner = get_runner("icarus")
         runner.build(sources=unit_files + reference_files + [tb], hdl_toplevel="tb_desc",
@@ -168,11 +177,18 @@ def main():
             print(f"lockstep: {module}: {error}")
             results = None
         passed = bool(results) and all_passed(results)
-        print(f"lockstep: {module} {'pass' if passed else 'FAIL'}")
-        if not passed:
+        if record.exists():
+            differ.append(module)
+            print(f"lockstep: {module} FAIL, {record.read_text().strip()}")
+        elif not passed:
             failed.append(module)
-    print("lockstep: " + ("pass" if not failed else "FAIL in " + ", ".join(failed)))
-    return 1 if failed else 0
+            print(f"lockstep: {module} FAIL, no difference, but tests failed or did not run")
+        else:
+            print(f"lockstep: {module} pass")
+    print("lockstep: units " + ("differ in " + ", ".join(differ) if differ else "equal in every module"))
+    print("lockstep: " + ("pass" if not differ and not failed else
+                          "FAIL in " + ", ".join(differ + failed)))
+    return 1 if differ or failed else 0
 
 
 if __name__ == "__main__":

@@ -468,8 +468,9 @@ Each fault below was planted in a copy of `desc_picks.sv` and caught, with exit 
 ## Lockstep against an earlier unit
 
 `lockstep/run_lockstep.py` runs the unit of the tree beside the unit of another git revision
-on every descriptor bench scenario (`test_desc`, `test_moderation`, `test_start_link_down` and
-`test_replay_restore` on `tb_desc`). It copies `rtl/desc` of that revision into the build
+on every descriptor bench scenario (`test_desc`, `test_moderation`, `test_start_link_down`,
+`test_replay_restore` and `test_races` on `tb_desc`, the full race sweeps with
+`DESC_RACES=full` as the make target sets it). It copies `rtl/desc` of that revision into the build
 folder with every module and package renamed with the prefix `reference_`, and writes a copy
 of `tb_desc.sv` in which the reference unit takes the same inputs as `port0`. Before every
 rising edge outside reset the bench compares each output port of the two units, the write
@@ -482,8 +483,10 @@ make -C tests/rtl desc-lockstep DESC_REFERENCE=<revision>
 python3 tests/rtl/desc/lockstep/run_lockstep.py --reference <revision> --tests single_queue_chain -- test_desc
 ```
 
-The run prints `lockstep: pass` or names the failing modules and exits non-zero, and a missing
-revision, a unit whose output ports differ from the reference's or a module with no test
-result fails it. It compares the units only where the benches drive them, so a difference
+The run prints for each module whether the units differed, with the first difference, or
+whether tests failed their own checks with the units equal, which happens when a test fails in
+both units alike. It ends with `lockstep: pass` or names the failing modules and exits
+non-zero, and a missing revision, a unit whose output ports differ from the reference's or a
+module with no test result fails it. It compares the units only where the benches drive them, so a difference
 in a state that no scenario reaches is not found. `report_burst` is left out, with its reason
 printed, because a reference with the 64-entry completion FIFO loses reports in it.
