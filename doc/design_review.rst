@@ -161,6 +161,11 @@ alone (Section 3).
      - The ROB's sequencer looked up its slot done flags through a function that read the flag tables inside continuous assignments. Icarus evaluates such an assignment again only when an argument changes, so in Icarus no slot ever completed, and the ROB smoke test failed to drain (64 slots left) from commit a36b7fb on. Verilator and synthesis were not affected, and CI runs the ROB test in Verilator only.
      - The function takes the table entries as arguments (942 LUT4 alone against 945 before, with the same memory read sharing).
      - ``tests/rtl/port/run.sh icarus`` passes again, and fails on commits a36b7fb and 4430e1e.
+   * - T10
+     - minor
+     - A training attempt that reaches the timeout of 1 ms sets cause 0xE (link state lost) in LINK_STATUS, not 0xA (training timeout) as Spec. 8.1 gives. While training, the receiver and transmitter are not yet active, so the state-lost term of the cause selection always holds, and 0xA could never be set. Software then cannot tell a bridge that frames late from a link that left the active state.
+     - An attempt that ends with the state-lost code sets 0xA instead, and every other cause keeps its code. Spec. 4.2 now gives the count and the code of a timed-out attempt, and what follows when the bridge frames later than 700 µs.
+     - Top-level ``test_train_late_framing_past_bound``, framing 850 µs late after the first two releases of ``link_reset_n`` (pass: both attempts end 999,911 ns after their release, LINK_TRAINING_ATTEMPTS 2, cause 0xA, the third attempt trains 164 µs after its release. It fails with cause 0xE before the fix). ``test_train_late_framing_at_bound``, framing 700 µs late after every release (pass, one release, link up 864 µs after it and 136 µs before the timeout).
 
 3 Review of the scheduler and the floorplan
 ===========================================
@@ -481,8 +486,8 @@ hold, a link down during a hold). The faults found are listed below.
    * - H2
      - minor
      - During a BAD_MAGIC hold a replay request that fails the bound arrives while the copy of frame 1 from the NAK's replay is in the pipeline. Its epoch move drops that copy, but the restore goes on with the copy of frame 2 in the new epoch, which the transport then numbers PSN 1. The peer takes the wrong frame as PSN 1, and the queue writes the work request's entries but never the BAD_MAGIC entry and stays RUNNING. The transport unit rewinds to its oldest unacknowledged PSN at every request it makes, and such a request always fits, so the case needs a request that the transport unit does not send while frames are unacknowledged.
-     - None. The rule that a request failing the bound only moves the epoch is safe only while the queue has nothing in the pipeline, which holds for every request the transport unit can make.
-     - ``tests/rtl/desc`` ``unfit_replay_hold_at_224`` (fails, a listed miss, release sweep only). The other 14 points pass.
+     - Fixed. A request that fails the bound while a restore still has copies to command ends that restore. The queue is kept from the scheduler (``replay_parked`` in the descriptor engine) until a request that fits, or until a stop, a fence or a new generation leaves it no copy to command, so nothing follows the epoch move under a PSN the transport unit did not expect (Spec. 7.5, 8.2).
+     - ``tests/rtl/desc`` ``unfit_replay_hold_at_224`` (fails on f971130 with the queue still RUNNING, passes after the fix, now also in the CI sample). The other 14 points pass before and after.
 
 8 Review of the descriptor unit structure
 =========================================

@@ -311,8 +311,14 @@ once PLL A is locked, the core is out of reset and the core has finished the
 fence of Section 8.1. Before every training attempt the adapter holds
 ``link_reset_n`` low for 256 ``core_clk`` cycles (2.73 µs, more than 64
 ``clk_ref`` cycles). A link that is not up 93,750 ``core_clk`` cycles (1 ms)
-after training starts restarts training and counts the attempt in
-LINK_STATUS. In simulation the link comes up about 170 µs after reset.
+after training starts restarts training. The attempt is counted in
+LINK_TRAINING_ATTEMPTS, and LINK_STATUS gives code 0xA (Section 8.1) unless
+a cause of its own, such as a lost clock or a failed lane, ended it first.
+A bridge that starts framing later than 700 µs may still be trained within
+the attempt, but that is not promised. Each attempt that times out is
+handled as above, and the link comes up in the first attempt in which the
+bridge frames in time. In simulation the link comes up about 170 µs after
+reset.
 
 4.3 Packets
 -----------
@@ -760,8 +766,8 @@ Block                Stores                                                     
                      that form the next row, the frame, fetch, walk and
                      write-back contexts of the job in progress, the host
                      request register, the per-queue RUNNING, PENDING, STOPPED,
-                     START_REJECTED, fenced and replay-wanted bits and the
-                     replay epochs
+                     START_REJECTED, fenced, replay-wanted and replay-parked
+                     bits and the replay epochs
 ``desc_engine``      the descriptor IDs captured from a write-back re-read         LUT RAM, 2 DPR16X4
 ``desc_rows``        16 queue rows of 100 bits (Section 6.7.1), the copy of        LUT RAM, 28 DPR16X4
                      generation and code read by QUEUE_STATUS
@@ -1004,7 +1010,9 @@ these and sets the replay-wanted bit again, so its queue is judged once
 more after the restore in progress. A request to a queue that is fenced
 or stopped fails the judgement, because the restore requires a queue that
 is not stopped, and so it only moves the replay epoch and clears the
-replay-wanted bit. While the replay-wanted bit of a queue is set, the
+replay-wanted bit. A request that fails the judgement while a restore of
+the queue still has copies to command also parks the queue (Section 7.5).
+While the replay-wanted or the replay-parked bit of a queue is set, the
 queue is not ready for the scheduler. A START leaves the bit, the stored
 PSN and the count as they are.
 
@@ -1264,6 +1272,17 @@ and every later one. A request that fails the bound, such as
 one left over from an earlier state of the queue, only moves the replay
 epoch.
 
+A request that fails the bound while a restore still has frames to command
+again also ends that restore. Its epoch move drops the copies already in the
+pipeline, and the transport unit would number the copies after them from
+its oldest unacknowledged PSN. The queue therefore commands no frame until a
+request that fits starts a new restore, or until a stop, a fence or a new
+generation clears its replay count. The transport unit makes no such
+request while frames are unacknowledged. If the copy of its own unsent
+replay were among those dropped, its timer would stay held (Section 7.4),
+and if every frame were acknowledged meanwhile, no request would follow. In
+both cases the queue waits for a fence.
+
 A work request is complete when its last frame is acknowledged and every
 descriptor and data read already issued for it has returned, so no status is
 posted, and no host buffer released, while a read of it is still
@@ -1379,7 +1398,9 @@ A replay request that arrives during the hold and restores the queue ends
 the hold, and the replayed walk finds the fault again. A request that fails
 the bound of Section 7.5 only moves the replay epoch and leaves the hold in
 place, so the queue still waits for its earlier frames and serves their next
-replay. The queue then posts the status
+replay. If it arrives while the restore that ended the hold is still
+commanding frames, that restore ends as well (Section 7.5), and the next
+request that fits starts the walk again. The queue then posts the status
 entries of its earlier frames, posts the error entry and stops with the
 error code in QUEUE_STATUS. An earlier fault found later
 replaces a pending one, and RETRY_LIMIT stops the queue at once. A link down

@@ -135,13 +135,13 @@ not yet built, with its reason.
 | Descriptor unit out of context | after the restructure seeds 1 to 3 give 130.11, 137.23 and 124.67 MHz against 125; seed 3 misses by 0.02 ns on a path inside the moderation unit, which the restructure did not change, and the unit before gave 142.33 to 146.48 MHz (`runs/desc-restructure.md`) |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
 | A fault inside a frame holds the port | the port finishes a frame before its grant moves on, so its other queues wait until the faulty queue's earlier frames are acknowledged, up to a go-back-N timeout after a loss (Section 8.2, review W4); the wait is not measured |
-| Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2); only a 30 µs delay is tested |
-| Eye model | the receive eye of the testbench closes 200 ps on each side of a transition, which leaves more than the 700 ps eye that Section 12.1 assumes; the forwarded clock has no jitter, the transmit direction has no eye, and each case runs one seed |
+| Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2). Delays of 30 µs, 700 µs (up 136 µs before the timeout) and 850 µs (two timed-out attempts with cause 0xA, then training) are tested, each at one phase of the frame lane's tap sequence. No delay between 700 and 850 µs was run (`runs/hlink-eye.md`) |
+| Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds done status longer; the top-level check of early status is weak (in the passing run the entries came 36 µs after the last read) |
 | Pending doorbell | taken only once every frame of the queue is acknowledged (Section 8.4), which costs throughput at chain boundaries when STARTs are queued; not measured |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
-| Replay and hold races | `unfit_replay_hold_at_224` fails in the release sweep (`make release`, step `desc-races`): a replay request that fails the bound while a replayed copy is in the pipeline drops that copy and shifts the PSNs of the next ones (review H2); the transport unit sends no such request while frames are unacknowledged. The restore races and the unfit request are tested at the descriptor unit only, because the top-level bench cannot place an ACK or a request at a chosen cycle against the restore; the holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
+| Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5); the transport unit sends no such request while frames are unacknowledged, and this wait is not tested. A queue whose frames are all acknowledged while its restore is ended this way also waits for a fence, untested. The restore races and the unfit request are tested at the descriptor unit only, because the top-level bench cannot place an ACK or a request at a chosen cycle against the restore; the holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
 | Weighted round-robin | the turns of the first two or three rounds after the STARTs of the weights runs end short, because a queue whose descriptor fetch is under way is not ready (Section 6.1, review W8), so the order is judged from the first whole round; why such a fetch takes 15 to 25 µs against the 10 µs round trip was not traced beyond the descriptor unit. A weight change inside a turn is tested in the scheduler bench at every cycle, in the descriptor bench at 38 offsets and at the top level at four positions of one turn, one seed each; weights at rate are run only as the sets 1, 2, 4, 8, then 1, 3, 5, 7 and 1, 3, 17, 255 |
 | Descriptor bench | it gives the register bus and the port the same `link_down`, where the top level gives the port its own a cycle later |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |
