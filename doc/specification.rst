@@ -59,7 +59,7 @@ Host link     ``hlink``   1      5,000    3,902    8       3        lane delay, 
                                                                     completion router
 Register bus  ``regbus``  1      2,500    2,039    6       3        register decode, queue windows and contexts,
                                                                     global registers, flash and MDIO access
-Descriptor    ``desc``    4      1,800    7,516    4       11       scheduler, descriptor fetch and cache, checks,
+Descriptor    ``desc``    4      1,800    7,579    4       11       scheduler, descriptor fetch and cache, checks,
                                                                     chain walker, status write-back, interrupts
 Splitter      ``split``   4      2,200    754      2       0        boundary splitting, tag ring, frame information
 Reorder       ``rob``     4      1,500    1,568    16      16       64 slots of 512 B with byte parity, piece
@@ -71,9 +71,9 @@ Transport     ``xport``   4      2,600    2,827    7       6        headers, fra
 Monitor       ``mon``     1      1,500    2,262    4       4        counters, link monitor, clock-loss watchdogs
 ============  ==========  =====  =======  =======  ======  =======  ==================================================
 
-The descriptor unit is four times its estimate (6,116 LUT4 cells, 530
+The descriptor unit is four times its estimate (6,179 LUT4 cells, 530
 carry cells and 85 LUT-RAM cells alone, from the synthesis of commit
-cab61cc in the descriptor unit restructure record, where the other rows
+a1c02b1 in the descriptor unit restructure record, where the other rows
 come from the release run). The estimate predates the replay points,
 interrupt moderation and weighted round-robin that the unit now holds.
 Most of its logic is in the sequencer, in the rules that form a queue's

@@ -129,10 +129,10 @@ not yet built, with its reason.
 | One port out of context | 130.11, 128.50 and 128.97 MHz against 125 on the release RTL, about 3 % of margin; each earlier merge of changes that met 125 MHz alone missed on seed 3 by up to 15 MHz on another path (port timing record, Sections 10 and 11), so the margin depends on placement |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
-| Descriptor unit 7,516 LUT4 and 11 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 100 LUT4. The aim of 4,000 LUT4 was missed: of two storage attempts, the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz, LUT RAM report counts with one epoch incrementer saved 2, and a third was not made; the cost is in the sequencer's wide multiplexers and 64-bit contexts and in per-queue bits read for all queues at once (`runs/desc-restructure.md`) |
+| Descriptor unit 7,579 LUT4 and 11 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed: of two storage attempts, the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz, LUT RAM report counts with one epoch incrementer saved 2, and a third was not made; the cost is in the sequencer's wide multiplexers and 64-bit contexts and in per-queue bits read for all queues at once (`runs/desc-restructure.md`) |
 | Descriptor completion FIFO | 128 entries, the most frames that 16 queues at WINDOW 8 can have counted, with no overflow check; reports of frames from before a fence or an error are assumed never to bring more than 128 to wait (Section 6.7.4, review D8) |
 | Descriptor lockstep | the restructured unit was compared cycle by cycle with the unit before only on the scenarios of the descriptor benches; no formal equivalence check |
-| Descriptor unit out of context | after the restructure seeds 1 to 3 give 130.11, 137.23 and 124.67 MHz against 125; seed 3 misses by 0.02 ns on a path inside the moderation unit, which the restructure did not change, and the unit before gave 142.33 to 146.48 MHz (`runs/desc-restructure.md`) |
+| Descriptor unit out of context | after the restructure seeds 1 to 3 give 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1); seed 2 misses by 0.29 ns on a path from the current row's frame count through the next-row logic, where the unit before gave 133.80 to 139.90 MHz; the margin depends on placement, and no fix was tried (`runs/desc-restructure.md`) |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
 | A fault inside a frame holds the port | the port finishes a frame before its grant moves on, so its other queues wait until the faulty queue's earlier frames are acknowledged, up to a go-back-N timeout after a loss (Section 8.2, review W4); the wait is not measured |
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2). Delays of 30 µs, 700 µs (up 136 µs before the timeout) and 850 µs (two timed-out attempts with cause 0xA, then training) are tested, each at one phase of the frame lane's tap sequence. No delay between 700 and 850 µs was run (`runs/hlink-eye.md`) |

@@ -9,11 +9,12 @@ queue choices (`desc_picks`). The sequencer (`desc_engine`) keeps the job
 states, the rules that form a row, the state RAM write port and the job
 contexts. The unit before is commit 11f0f3a. The split alone is commit
 7508073, and commit 23c4476 also deepens the completion FIFO to 128
-entries after review D8 (Section 5). Main then changed the unit once
-(96c1951, descriptor fetches end at a 256-byte host boundary), and the
-merge cab61cc carries that change into the split. The final figures
-compare main at f971130, which holds that change, with cab61cc. Later
-commits of the branch change tests and documents only.
+entries after review D8 (Section 5). Main then changed the unit twice:
+descriptor fetches end at a 256-byte host boundary (96c1951), and an unfit
+replay request parks a restore that still has copies to command (366e8fa,
+review H2). The merges cab61cc and a1c02b1 carry these changes into the
+split. The final figures compare main at a78cd31, which holds both, with
+a1c02b1. Later commits of the branch change tests and documents only.
 
 Each unit was synthesized alone with `scripts/synth.tcl` (`TOP=desc`,
 `synth_ecp5 -nowidelut`), as `make unit-sizes` does, and placed and routed
@@ -44,10 +45,11 @@ After the merge of the fetch change it was run on cab61cc against main at
 f971130 over `test_desc` (24), `test_moderation` (4),
 `test_start_link_down` (5), `test_replay_restore` (65) and the full sweeps
 of `test_races` (275, `DESC_RACES=full`). No signal differed. Every test
-passed but `unfit_replay_hold_at_224`, which fails its own checks in both
-units alike (the listed miss of review H2). The new test `report_burst` is
-left out of every lockstep run, because the reference unit loses reports
-there (Section 5).
+passed but `unfit_replay_hold_at_224`, which failed its own checks in both
+units alike (review H2, then open). On a1c02b1, with the H2 fix, it was run
+against main at a78cd31 over the same 373 tests, and every test passed
+with no signal differing. The new test `report_burst` is left out of every
+lockstep run, because the reference unit loses reports there (Section 5).
 
 A wrong enable was planted in a copy of 7508073: the point writer's queue
 and PSN registers were loaded while a point was being written as well as at
@@ -74,23 +76,28 @@ Fmax line of each seed.
 | split, 7508073 | 6,125 | 535 | 105 | 7,615 | 4,306 | 10 | 139.02 MHz | 131.48 MHz | 136.09 MHz |
 | FIFO of 128 entries, 23c4476 | 6,101 | 533 | 85 | 7,507 | 4,350 | 11 | 136.95 MHz | 131.91 MHz | 137.78 MHz |
 | before, main f971130 with the fetch change | 6,121 | 530 | 109 | 7,617 | 4,304 | 10 | 142.33 MHz | 139.68 MHz | 146.48 MHz |
-| after, cab61cc | 6,116 | 530 | 85 | 7,516 | 4,349 | 11 | 130.11 MHz | 137.23 MHz | 124.67 MHz (fail) |
+| cab61cc, with the fetch change | 6,116 | 530 | 85 | 7,516 | 4,349 | 11 | 130.11 MHz | 137.23 MHz | 124.67 MHz (fail) |
+| before, main a78cd31 with the fetch change and the H2 fix | 6,193 | 530 | 109 | 7,689 | 4,320 | 10 | 139.90 MHz | 135.54 MHz | 133.80 MHz |
+| after, a1c02b1 | 6,179 | 530 | 85 | 7,579 | 4,365 | 11 | 138.06 MHz | 120.67 MHz (fail) | 127.86 MHz |
 
 The 9a91752 and fa78e8d rows are from their out-of-context synthesis, which
 gives the same counts as `scripts/synth.tcl` for the other rows.
 The 128-entry FIFO is read into a register, so Yosys places it in one
 DP16KD instead of the 20 DPR16X4 of the 64-entry FIFO, which gives 108 LUT4
-fewer than the split and one EBR more. Against main with the same fetch
-rule the unit after is 101 LUT4 smaller, has 45 flip-flops and one EBR
-more, and misses 125 MHz on seed 3 by 0.02 ns. That path lies in the
-moderation unit, which the restructure did not change, and the unit
-before placed it at 146.48 MHz:
+fewer than the split and one EBR more. Against main with the same unit
+changes the unit after (a1c02b1) is 110 LUT4 smaller and has 45 flip-flops
+and one EBR more. It misses 125 MHz on seed 2 by 0.29 ns, from the current
+row's frame count through the next-row logic, and cab61cc missed on seed 3
+by 0.02 ns on a path inside the moderation unit, which the restructure did
+not change. The same paths placed above 125 MHz in the unit before and on
+the other seeds, so the margin depends on placement, as the descriptor
+timing record found for the unit before (Section 9 there):
 
 ```
-after, seed 3: 1.65 ns logic, 6.37 ns routing, moderator.target_queue -> moderator.due
-               -> moderator.decide_release -> host request register
-after, seed 1: 1.65 ns logic, 6.03 ns routing, engine.queue -> engine.queue_rows.current_row
-before, seed 1: 1.65 ns logic, 5.37 ns routing, engine.point_step -> engine.point_write_data
+a1c02b1, seed 2: 2.45 ns logic, 5.84 ns routing, engine.queue_rows.current_row -> n_frames carry
+                 -> engine.status_word (names of shared LUTs)
+cab61cc, seed 3: 1.65 ns logic, 6.37 ns routing, moderator.target_queue -> moderator.due
+                 -> moderator.decide_release -> host request register
 ```
 
 The worst paths of the split alone are these:
@@ -126,9 +133,9 @@ has 64 entries in LUT RAM.
 ## 4 Area attempts
 
 The aim was below 4,000 LUT4 by the way state is stored, and it was not met.
-The unit after is 7,516 LUT4, 101 fewer than main with the same fetch rule,
-and the whole saving comes from the completion FIFO moving into an EBR. Two
-further attempts were made on the split.
+The unit after is 7,579 LUT4, 110 fewer than main with the same unit
+changes, and the whole saving comes from the completion FIFO moving into an
+EBR. Two further attempts were made on the split.
 
 1. The current row read straight from the row LUT RAM in the cycle after a
    queue change, and from the last-row register otherwise, which removes the
@@ -195,19 +202,19 @@ The table gives the test runs on the unit. Commit 233778d is the unit of
 `weight_change_in_turn` and further top-level tests but no change of
 `rtl/desc`, so the reference 11f0f3a still holds the `rtl/desc` of main.
 
-| Run | 7508073 | 233778d | cab61cc |
-|-----|---------|---------|---------|
-| `make -C tests/rtl desc`: `test_desc`, `test_moderation`, `test_start_link_down`, `test_replay_restore` | 23, 4, 5 and 65 pass | 25, 4, 5 and 65 pass | 25, 4, 5 and 65 pass, `test_races` sample 26 pass |
-| `tb_moderation`, `tb_sched`, `tb_picks` | pass, pass, not yet written | pass, pass, pass | pass, pass, pass |
-| lockstep | 97 pass against 11f0f3a | 98 pass against 11f0f3a | no difference against f971130 in 373 tests, 372 pass |
-| `make lint` | clean | clean | clean |
-| `make unit` | 2,437 pass | 2,451 pass | 2,451 pass |
-| `make -C tests/tb short` | 2 of 2 pass | 2 of 2 pass | 2 of 2 pass |
-| `make -C tests/tb all TB_PARALLEL=3` | 58 of 58 pass (17 min) | 59 of 59 pass (15 min) | 62 of 62 pass (19 min) |
+| Run | 7508073 | 233778d | cab61cc | a1c02b1 |
+|-----|---------|---------|---------|---------|
+| `make -C tests/rtl desc`: `test_desc`, `test_moderation`, `test_start_link_down`, `test_replay_restore` | 23, 4, 5 and 65 pass | 25, 4, 5 and 65 pass | 25, 4, 5 and 65 pass, `test_races` sample 26 pass | 25, 4, 5 and 65 pass, `test_races` sample 27 pass |
+| `tb_moderation`, `tb_sched`, `tb_picks` | pass, pass, not yet written | pass, pass, pass | pass, pass, pass | pass, pass, pass |
+| lockstep | 97 pass against 11f0f3a | 98 pass against 11f0f3a | no difference against f971130 in 373 tests, 372 pass | no difference against a78cd31 in 373 tests, all pass |
+| `make lint` | clean | clean | clean | clean |
+| `make unit` | 2,437 pass | 2,451 pass | 2,451 pass | 2,451 pass |
+| `make -C tests/tb short` | 2 of 2 pass | 2 of 2 pass | 2 of 2 pass | 2 of 2 pass |
+| `make -C tests/tb all TB_PARALLEL=3` | 58 of 58 pass (17 min) | 59 of 59 pass (15 min) | 62 of 62 pass (19 min) | 88 of 88 pass (25 min) |
 
 ## 7 Not run
 
-Seed 3 of the unit after misses 125 MHz by 0.02 ns, and no fix was tried.
+Seed 2 of the unit after misses 125 MHz by 0.29 ns, and no fix was tried.
 Hold was not checked, and the unit was not placed with the rest of the
 design, so the full-chip figures of the release are not rerun. The lockstep
 covers the scenarios of the descriptor benches only, and no formal
