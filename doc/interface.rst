@@ -321,11 +321,13 @@ Error                                         Outcome
 ============================================  ============================================================
 found at a descriptor before any byte of      the frames before it are completed and reported, then the
 the current frame was commanded               error entry and interrupt are written and the queue stops
-found at a descriptor inside a frame          the frame is held open until every earlier frame of the
-                                              queue is acknowledged, then closed with a one-byte segment
-                                              command for the first byte of its last segment while the
+found at a descriptor inside a frame          the frame is closed at once with a one-byte segment
+                                              command for the first byte of its last segment. With
+                                              earlier frames of the queue unacknowledged it is cancelled
+                                              at the transport unit (``cancel_valid``), otherwise the
                                               replay epoch moves, so only that frame is dropped and
-                                              never reported; then as above
+                                              never reported; then as above, and the port's other
+                                              queues are not held
 CHAIN_LOOP or BAD_POINTER at a table link     reported after the linking descriptor's own transfer: a
                                               work request that ends there completes, one that goes on
                                               stops inside its frame or at a frame end as above
@@ -418,12 +420,12 @@ down                                           pending doorbell, otherwise the q
                                                only once that code is shown (specification Section 8.1)
 START reaching a port after a link down        processed as any START, the queue fetches nothing until
                                                the link is up again
-queue error inside a frame                     the frame is held until the earlier frames are
-                                               acknowledged, then closed with a one-byte request for the
-                                               first byte of its last segment and dropped by the replay
-                                               epoch; earlier frames are sent (Section 3.3)
-link down while a queue error waits for the    the queue is fenced as a running one and reads STOPPED
-earlier frames                                 with LINK_DOWN; neither the held error entry nor an
+queue error inside a frame                     the frame is closed at once with a one-byte request for
+                                               the first byte of its last segment and dropped by a cancel
+                                               or the replay epoch; earlier frames are sent, and the
+                                               port's other queues go on (Section 3.3)
+link down while a queue error holds its        the queue is fenced as a running one and reads STOPPED
+queue for the earlier frames                   with LINK_DOWN; neither the held error entry nor an
                                                unwritten entry of an earlier work request is written
 replay request during that wait                ends the wait when it restores the queue, and the
                                                replayed walk finds the error again; one that fails the

@@ -144,6 +144,7 @@ started.
 | `test_hold_desc_read_error_and_chain_loop` | queue 0: a work request of three frames from eight descriptors, then a header opening the table's second 256-byte fetch group, whose read fails; queue 1: the same work request with its last gather linking back to its own table. PSN 1 of each is lost. The NAK's replay must be sent and acknowledged, then each queue writes its entries and stops with DESC_READ_ERROR or CHAIN_LOOP. On 9ffb1c3, before fetches ended at 256-byte boundaries, queue 0 never sent PSN 1 again and was still busy after 3 ms (review H1) |
 | `test_hold_bad_pointer_and_frame_error` | queue 0: a work request of three frames whose last gather links to a misaligned table; queue 1: the same with a read error in its third frame and a header with a bad magic after it. PSN 1 of each is lost. Queue 0 must stop with BAD_POINTER after the replay, and queue 1 with READ_ERROR at the work request's header and no DONE entry, the frame error replacing the held BAD_MAGIC |
 | `test_hold_link_down` | a BAD_MAGIC after a work request of three frames whose ACKs the peer holds back, so the queue waits for them; a bridge alert then takes the link down. The queue must read STOPPED with LINK_DOWN, and no status entry or interrupt of it may be written |
+| `test_fault_holds_own_queue` | port 0: queue 0 sends a one-frame message whose frame is lost once, then a message whose second gather overruns its header inside the next frame (LENGTH_MISMATCH), while queues 1 to 15 send three 4,096-byte messages each at the default GBN_TIMEOUT. Up to the last frame of queues 1 to 15 no interval between two frame ends may exceed the wire time of the frame that ends it, queue 0 must replay PSN 0 once by its timer, write nothing before the replayed copy and stop with LENGTH_MISMATCH, and every frame and write must match the model (W4) |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_one_queue_per_port` | the same with one queue of 128 messages per port, over nine linked tables (R8) |
@@ -324,6 +325,7 @@ Each check below was made to fail once on a bad input.
 | first attempt at the framing bound | a scratch copy of `hlink.sv` with a training timeout of 80,000 cycles (853 µs), in `test_train_late_framing_at_bound` | `link not up after 1100000.0 ns`, test failed |
 | attempts, releases and cause past the bound | the RTL before review T10 (commit f6890cd), and a delay of 800 µs, at which the first attempt still trains | `last link-down cause 0xE, expected 0xA`, and with 800 µs `link_reset_n released 1 times and LINK_TRAINING_ATTEMPTS 0, expected 3 and 2`, test failed |
 | link down after training | `TB_PLANT=retrain-after-traffic` asserts link_alert_n after the traffic of `test_eye_frame_lane_skew_0_3_ui` | `link down at [254860] ns after training at 186155 ns` and `LINK_DOWNS reads 1 and LINK_CRC_ERRORS 0, expected 0 and 0`, test failed |
+| fault isolation, in simulation | the RTL of commit 11f0f3a, which holds the faulty frame open, in `test_fault_holds_own_queue` | `1 frame intervals above the wire time, the longest 1042304 ns ending at 1277522 ns`, test failed |
 
 ## 5 Known misses
 
