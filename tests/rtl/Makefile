@@ -48,7 +48,7 @@ desc-races:
 # scenario, the full race sweeps included, stopped at the first cycle in which an
 # output or a RAM write differs. It is not part of all, because it doubles the bench
 # time. The default is main with the last change of the unit before its split.
-DESC_REFERENCE ?= a78cd31
+DESC_REFERENCE ?= 32d9721
 
 desc-lockstep:
 	cd $(ROOT) && DESC_RACES=full $(PYTHON) tests/rtl/desc/lockstep/run_lockstep.py \

@@ -14,7 +14,10 @@ descriptor fetches end at a 256-byte host boundary (96c1951), and an unfit
 replay request parks a restore that still has copies to command (366e8fa,
 review H2). The merges cab61cc and a1c02b1 carry these changes into the
 split. The final figures compare main at a78cd31, which holds both, with
-a1c02b1. Later commits of the branch change tests and documents only.
+a1c02b1. The merge 033c1ef then carried main's per-queue fault isolation
+(320bb87 and 6de4380, a fault inside a frame closes and cancels it) into
+the split. Its tests are in Section 6, and its size and timing were not
+measured.
 
 Each unit was synthesized alone with `scripts/synth.tcl` (`TOP=desc`,
 `synth_ecp5 -nowidelut`), as `make unit-sizes` does, and placed and routed
@@ -202,15 +205,15 @@ The table gives the test runs on the unit. Commit 233778d is the unit of
 `weight_change_in_turn` and further top-level tests but no change of
 `rtl/desc`, so the reference 11f0f3a still holds the `rtl/desc` of main.
 
-| Run | 7508073 | 233778d | cab61cc | a1c02b1 |
-|-----|---------|---------|---------|---------|
-| `make -C tests/rtl desc`: `test_desc`, `test_moderation`, `test_start_link_down`, `test_replay_restore` | 23, 4, 5 and 65 pass | 25, 4, 5 and 65 pass | 25, 4, 5 and 65 pass, `test_races` sample 26 pass | 25, 4, 5 and 65 pass, `test_races` sample 27 pass |
-| `tb_moderation`, `tb_sched`, `tb_picks` | pass, pass, not yet written | pass, pass, pass | pass, pass, pass | pass, pass, pass |
-| lockstep | 97 pass against 11f0f3a | 98 pass against 11f0f3a | no difference against f971130 in 373 tests, 372 pass | no difference against a78cd31 in 373 tests, all pass |
-| `make lint` | clean | clean | clean | clean |
-| `make unit` | 2,437 pass | 2,451 pass | 2,451 pass | 2,451 pass |
-| `make -C tests/tb short` | 2 of 2 pass | 2 of 2 pass | 2 of 2 pass | 2 of 2 pass |
-| `make -C tests/tb all TB_PARALLEL=3` | 58 of 58 pass (17 min) | 59 of 59 pass (15 min) | 62 of 62 pass (19 min) | 88 of 88 pass (25 min) |
+| Run | 7508073 | 233778d | cab61cc | a1c02b1 | 033c1ef |
+|-----|---------|---------|---------|---------|---------|
+| `make -C tests/rtl desc`: `test_desc`, `test_moderation`, `test_start_link_down`, `test_replay_restore` | 23, 4, 5 and 65 pass | 25, 4, 5 and 65 pass | 25, 4, 5 and 65 pass, `test_races` sample 26 pass | 25, 4, 5 and 65 pass, `test_races` sample 27 pass | 25, 4, 5 and 65 pass, `test_races` sample 27 pass |
+| `tb_moderation`, `tb_sched`, `tb_picks` | pass, pass, not yet written | pass, pass, pass | pass, pass, pass | pass, pass, pass | pass, pass, pass |
+| lockstep | 97 pass against 11f0f3a | 98 pass against 11f0f3a | no difference against f971130 in 373 tests, 372 pass | no difference against a78cd31 in 373 tests, all pass | no difference against 32d9721 in 373 tests, all pass |
+| `make lint` | clean | clean | clean | clean | clean |
+| `make unit` | 2,437 pass | 2,451 pass | 2,451 pass | 2,451 pass | 2,451 pass |
+| `make -C tests/tb short` | 2 of 2 pass | 2 of 2 pass | 2 of 2 pass | 2 of 2 pass | 2 of 2 pass |
+| `make -C tests/tb all TB_PARALLEL=3` | 58 of 58 pass (17 min) | 59 of 59 pass (15 min) | 62 of 62 pass (19 min) | 88 of 88 pass (25 min) | not complete: 49 of 88 had passed and none failed (TB_PARALLEL=2) when this record was written |
 
 ## 7 Not run
 
