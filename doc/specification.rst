@@ -59,7 +59,7 @@ Host link     ``hlink``   1      5,000    3,902    8       3        lane delay, 
                                                                     completion router
 Register bus  ``regbus``  1      2,500    2,039    6       3        register decode, queue windows and contexts,
                                                                     global registers, flash and MDIO access
-Descriptor    ``desc``    4      1,800    7,594    4       10       scheduler, descriptor fetch and cache, checks,
+Descriptor    ``desc``    4      1,800    7,579    4       11       scheduler, descriptor fetch and cache, checks,
                                                                     chain walker, status write-back, interrupts
 Splitter      ``split``   4      2,200    754      2       0        boundary splitting, tag ring, frame information
 Reorder       ``rob``     4      1,500    1,568    16      16       64 slots of 512 B with byte parity, piece
@@ -71,14 +71,18 @@ Transport     ``xport``   4      2,600    2,827    7       6        headers, fra
 Monitor       ``mon``     1      1,500    2,262    4       4        counters, link monitor, clock-loss watchdogs
 ============  ==========  =====  =======  =======  ======  =======  ==================================================
 
-The descriptor unit is four times its estimate (6,088 LUT4 cells, 535
-carry cells and 109 LUT-RAM cells alone). The estimate predates the replay
-points, interrupt moderation and weighted round-robin that the unit now
-holds, and most of its logic is per-queue flags, epochs and status, the
-write data of its state RAM and its 64-bit frame and write-back context
-(descriptor unit area record). The splitter and packer come out at a third
-of their estimates, so the whole design, at 65,005 LUT4 in one synthesis
-(commit 2999e16, 64,638 in release 1.0), is 1.25 times the estimated total.
+The descriptor unit is four times its estimate (6,179 LUT4 cells, 530
+carry cells and 85 LUT-RAM cells alone, from the synthesis of commit
+a1c02b1 in the descriptor unit restructure record, where the other rows
+come from the release run). The estimate predates the replay points,
+interrupt moderation and weighted round-robin that the unit now holds.
+Most of its logic is in the sequencer, in the rules that form a queue's
+row, the write data of its state RAM and its 64-bit frame, fetch and
+write-back contexts, and in the per-queue bits that a choice reads for all
+sixteen queues at once (Section 6.7). The splitter and packer come out at a third
+of their estimates, so the whole design, at 64,638 LUT4 in one synthesis
+of the release run, is 1.25 times the estimated total. That synthesis was
+not rerun with the restructured descriptor unit.
 
 Every port has its own ``desc``, ``split``, ``rob``, ``pack`` and ``xport``.
 The host link, register bus and monitor are shared. The per-port units are
@@ -746,6 +750,361 @@ The first flagged word of the frame chooses the code, READ_ERROR before
 PARITY. An error slot retires its whole word range without a parity check,
 and the data lanes outside the valid bytes of a word are undefined.
 
+6.7 Descriptor unit structure
+-----------------------------
+
+The descriptor unit of a port (``desc``) is built around one sequencer
+(``desc_engine``) that runs one job at a time on one queue. Every other
+block either stores state for the sequencer or makes a choice that the
+sequencer reads in its idle cycle. A job is chosen in ``S_IDLE`` and
+started in ``S_DISPATCH``, and it reads and writes the rows and the state
+RAM words of its own queue only. The blocks and their storage are listed
+below.
+
+===================  ============================================================  ========================
+Block                Stores                                                        Where
+===================  ============================================================  ========================
+``desc_engine``      state and step of the sequencer, the job choice, the rules    flip-flops
+                     that form the next row, the frame, fetch, walk and
+                     write-back contexts of the job in progress, the host
+                     request register, the per-queue RUNNING, PENDING, STOPPED,
+                     START_REJECTED, fenced, replay-wanted and replay-parked
+                     bits and the replay epochs
+``desc_engine``      the descriptor IDs captured from a write-back re-read         LUT RAM, 2 DPR16X4
+``desc_rows``        16 queue rows of 100 bits (Section 6.7.1), the copy of        LUT RAM, 28 DPR16X4
+                     generation and code read by QUEUE_STATUS
+``desc_rows``        current row, last row formed and its queue                    flip-flops
+``desc_rows``        seven summary bits per queue (ready, fetch wanted,            flip-flops
+                     write-back wanted, clean, idle, busy, no fetch in flight)
+``desc_ram``         the state RAM: doorbell, fetch, consume and write-back        2 DP16KD
+                     words and a ring of 16 completion records per queue,
+                     1,024 words of 36 bits
+``desc_replay``      the replay points, 2,048 words of 36 bits at                  4 DP16KD
+                     {queue, PSN modulo 8, word}
+``desc_replay``      the PSN of each queue's last replay request                   LUT RAM, 2 DPR16X4
+``desc_replay``      the FIFO mark and report count of each queue's last           flip-flops
+                     request, and the restore span of the queue being restored
+``desc_done_fifo``   128 ``frame_done`` reports of 17 bits                         1 DP16KD
+``desc_picks``       the registered choice of the queue for a take, a fetch, a     flip-flops
+                     write-back and a replay, and the round-robin pointers of
+                     the fetch and write-back choices
+``desc_cache``       16 descriptors of 32 bytes per queue                          4 DP16KD
+``desc_slots``       the eight descriptor pool slots and their fetch records       flip-flops
+``desc_reads``       issued and returned data reads per queue                      LUT RAM
+``desc_sched``       the weighted round-robin turn (Section 6.1)                   flip-flops
+``desc_moderation``  held interrupts, thresholds and timers per queue              LUT RAM and flip-flops
+                     (Section 9.4)
+===================  ============================================================  ========================
+
+The rows, the replay block, the completion FIFO and the picks exchange the
+signals below with the sequencer. Each signal holds in the cycle in which
+the sequencer's state asks for it, unless it is named as registered.
+
+==================  ======================================================  ===========================================
+Block               From the sequencer                                      To the sequencer
+==================  ======================================================  ===========================================
+``desc_rows``       current and next queue, queue change, next row and      current row (registered), row write and
+                    its write, link down, WINDOW, frame job on the queue,   the cycle after it, the seven summary
+                    ``status_queue``                                        vectors, generation and code at
+                                                                            ``status_queue``
+``desc_replay``     first command of a frame, the frame context words,      point word for the store (registered),
+                    current queue, row PSN, label, frames and behind,       restore word (registered), restore span,
+                    restore state and step, stopped, the ``S_DONE`` pop     fit and target of the restore
+                    and whether it retires a frame, replay request
+``desc_done_fifo``  ``frame_done`` event, the ``S_DONE`` pop                head entry (registered), not empty, both
+                                                                            pointers
+``desc_picks``      pending, doorbell take, fetch, write-back and replay    the four choices (registered), their
+                    conditions of every queue, the dispatched job           queues
+==================  ======================================================  ===========================================
+
+The per-queue bits kept in flip-flops are the ones that a choice reads for
+all sixteen queues in the same cycle: the scheduler's ready vector, the
+four picks, ``queue_running_any``, ``queue_error_any`` and the replay
+epochs that go to the transport unit. A LUT RAM with one read port cannot
+serve them without making the choice one queue at a time.
+
+6.7.1 Queue rows
+~~~~~~~~~~~~~~~~
+
+A row holds the counters and flags of a queue that every job reads and
+changes. Its fields are given in the table below.
+
+=================  =====  ===================================================================
+Field              Bits   Contents
+=================  =====  ===================================================================
+head               4      cache entry of the next descriptor to consume
+filled             5      cache entries fetched and not yet consumed
+reserved           5      cache entries of fetches in flight
+last_slot          3      pool slot of the last fetch issued
+fetch              4      more to fetch, fetch failed, walk result (none, loop, bad pointer)
+ring_head          4      oldest completion record
+ring_tail          4      next free completion record
+ring_count         5      completion records in use
+frames             7      frames commanded and not yet reported
+wr_done            5      work requests reported complete and not yet written back
+next_request       8      label of the next frame commanded
+done_next          8      label of the oldest frame not yet reported
+generation         8      current generation (Section 7.6)
+epoch              4      replay epoch carried by the queue's segment commands
+code               4      error code shown in QUEUE_STATUS
+flags              10     in work request, generation due, cleanup, error write, lost,
+                          write-back busy, blocked, running, frame error, descriptor error
+psn                8      low bits of the PSN of the next frame commanded
+behind             4      frames to command again before a new one
+=================  =====  ===================================================================
+
+The rows are held in LUT RAM with one write port and one asynchronous read
+port. The sequencer works on the current row, the row of its current queue,
+which is held in registers. In every cycle the state forms the next row,
+equal to the current one when the state changes nothing. The next row is
+loaded into the current-row registers while the queue stays, and into the
+last-row register in every cycle. When the state has formed a new row
+(``row_write``), the last-row register is written to the LUT RAM at its
+queue in the next cycle, so a row formed in cycle *t* is written at the end
+of *t* + 1. No row is written in the cycle after a fence, during a core
+reset or in the first cycle after it, and the write enable is cleared by
+the reset.
+
+The queue changes only in ``S_SWEEP``, in ``S_DISPATCH`` and at a fence. In
+those cycles the current-row registers are loaded from the LUT RAM at the
+next queue, read asynchronously, so the current row of the new queue is
+present in the first cycle it is current. A row written in the same cycle
+reaches the LUT RAM too late for that read. ``S_DISPATCH`` follows an idle
+cycle, which forms no row, and the sweep never reads the row it wrote the
+cycle before. At a fence the next queue is 0, and when the last-row
+register holds a row of queue 0 being written in that cycle, the current
+row is loaded from the last-row register instead.
+
+The summary bits of a queue are formed from the last-row register and
+written in the same cycle as its row. They are valid from *t* + 2, and
+``S_IDLE`` dispatches no job in *t* + 1 or *t* + 2, so every choice reads
+bits that include the last row written. The seventh bit is set when the
+queue has no descriptor fetch in flight (reserved zero). It is not the
+data-read count of Section 7.5, which ``desc_reads`` keeps (Section 6.7.4).
+The ready bit compares the frame count with WINDOW as registered at the
+row write, so a change of WINDOW takes effect for a queue at its next row
+write, which can let one more frame start after WINDOW is lowered.
+
+The sweep rebuilds every row after a core reset and at a fence, one queue a
+cycle from queue 0 to 15, and the unit raises ``fence_done`` only after the
+sweep has ended. Every field that the sweep sets is listed below. A field
+not listed keeps its value.
+
+=================  ==============================  ====================================================
+Field              Fence sweep                     Core-reset sweep
+=================  ==============================  ====================================================
+head, filled,      0                               0
+reserved,
+last_slot, fetch
+ring_head,         0                               0
+ring_tail,
+ring_count
+frames, wr_done    0                               0
+flags              generation due only             generation due only
+psn, behind        0                               0
+next_request       kept                            0
+done_next          next_request                    0
+epoch              kept                            0
+code               LINK_DOWN for a fenced queue,   RESET for a queue that was active, otherwise
+                   otherwise kept                  NONE; NONE for every queue after a board reset
+generation         kept                            kept; 0 after a board reset
+=================  ==============================  ====================================================
+
+A queue counts as active at a core reset when its row has the running
+flag, completion records, frames counted, cleanup or a write-back in
+progress. PENDING can only be set on a queue that is running, has
+completion records or frames counted, or is cleaning up after an error,
+so every pending queue is active. A board reset is a core reset whose
+sweep also clears the generations. Because the done label of a fence sweep
+is the next label, a report of a frame issued before the fence has a label
+below it and is ignored. The replay epochs sent to the transport unit are
+flip-flops that a core reset clears, the same as the row epoch, and a
+fence keeps both. The LUT RAM has no reset, and its contents after
+configuration are all zero.
+
+6.7.2 State RAM
+~~~~~~~~~~~~~~~
+
+The state RAM holds the words of a queue that only one job reads: the
+pending doorbell (words 0 to 7), the fetch side of the walk (8 to 13), the
+consume side loaded by a frame job (16 to 30), the write-back side (32 to
+38) and a ring of 16 completion records (48 to 63). It has one write port
+and one read port, and only the sequencer uses them. The write port is
+registered: a write formed in cycle *t* is applied at the end of cycle
+*t* + 1. A read address presented in cycle *t* gives its word in the EBR
+output register in *t* + 1 and in the sequencer's read register in
+*t* + 2. No job reads a word earlier than three cycles after it formed the
+write of that word.
+
+The write data is an AND-OR of one-hot state and step terms. The doorbell
+is written from the START staging registers, and the take and the chain
+record copy words read two steps before. The frame store is a state of the
+frame job (``S_FRAME_STORE``), so no other job writes the state RAM while
+it runs. It takes its words from the replay point write register, which
+the point writer is not using then.
+
+6.7.3 Replay points
+~~~~~~~~~~~~~~~~~~~
+
+A frame's replay point is written from the cycle after its first segment
+command, one word a cycle. The first command is judged in cycle *t*. In
+that cycle the point writer latches the queue, the low PSN bits and the
+label of the frame, which give the point's address and word 2. Words 0 to
+12 are selected in cycles *t* + 1 to *t* + 13 from the frame job's context
+registers, and each is written one cycle after its selection. The frame
+job waits for its splitter response in those cycles, and other jobs can
+run. The context registers change only in frame states, and the response
+job is not chosen while words are still being selected, so every word
+belongs to the frame that started the point. No other job writes the
+point RAM. The words are listed below.
+
+====  ==================================================================
+Word  Contents
+====  ==================================================================
+0, 1  base of the consumed table
+2     frame label, control bits, LAST_PTR and index of the consumed table
+3, 4  remote address of the work request
+5     remote key
+6     message length
+7     message offset
+8     segment offset
+9     descriptor count of the open work request
+10    walker checkpoint of the consumed table, low word
+11    walker checkpoint of the consumed table, high word
+12    walker power and hop count of the consumed table
+====  ==================================================================
+
+The walker state of a point is that of the consume side, not of the fetch
+side. The consume side keeps its own checkpoint, power and hop count,
+which start from the same state as the fetch side when the queue takes its
+doorbell and advance with the same Brent step at every table link it
+consumes. A
+restore writes the point's walker state to both sides, so a fetch side
+that had already followed a later link walks it again from the consumed
+table without finding a loop.
+
+A point holds no status address. Status entries, and the error entry of
+a frame error, are written at the write-back position, which holds the
+table and index of the oldest work request not yet written back and which
+a restore does not change. The error entry of a descriptor error is
+written at the descriptor where the walk found it, which the replayed walk
+reaches again. A completion record is pushed when a work request ends, in the frame that
+ends it, except when that frame is a replayed copy (behind above zero at
+its first command), whose record exists already.
+
+A restore reads one point word a step and writes it to the consume and
+fetch words of the state RAM two steps later, so the restore takes 21
+steps. The point address of every step is formed from the PSN latched at
+``S_REPLAY_CHECK``.
+
+A replay request stores its PSN in the LUT RAM at its queue, marks the
+FIFO write pointer of its cycle, clears the queue's report count and sets
+the queue's mark-passed bit to zero. Each pop of the FIFO compares the read
+pointer with the mark of every queue and sets the mark-passed bit of a
+queue whose mark it reaches. A report of the queue without error that
+``S_DONE`` takes at or after the mark, while the queue has frames counted,
+adds one to the count, which saturates at 15. Because the mark-passed bit
+holds once set, the judgement does not depend on the pointers wrapping.
+``S_REPLAY_CHECK`` latches the stored PSN and the count, ``S_REPLAY_SPAN``
+registers the span, and ``S_REPLAY_JUDGE`` decides the restore (Section
+7.5). A request that arrives after ``S_REPLAY_CHECK`` changes none of
+these and sets the replay-wanted bit again, so its queue is judged once
+more after the restore in progress. A request to a queue that is fenced
+or stopped fails the judgement, because the restore requires a queue that
+is not stopped, and so it only moves the replay epoch and clears the
+replay-wanted bit. A request that fails the judgement while a restore of
+the queue still has copies to command also parks the queue (Section 7.5).
+While the replay-wanted or the replay-parked bit of a queue is set, the
+queue is not ready for the scheduler. A START leaves the bit, the stored
+PSN and the count as they are.
+
+6.7.4 Completion FIFO, data reads and picks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``frame_done`` event is written to the completion FIFO at the end of
+its own cycle and popped by ``S_DONE``. It holds 128 entries with 8-bit
+pointers, as many as the frames that sixteen queues at WINDOW 8 can have
+counted, each of which is reported once. The head entry is read from the
+block RAM at the read pointer into the head register, and the not-empty
+flag that ``S_IDLE`` uses is registered as well, so a report written in
+cycle *w* is seen by ``S_IDLE`` in *w* + 2 with its entry in the head
+register. The entry of the job is taken from the
+head register in the last idle cycle before ``S_DISPATCH``. The FIFO has
+no overflow check, and it is assumed that reports of frames from before a
+fence or an error never bring more than 128 reports to wait at once.
+
+``desc_reads`` counts, per queue and modulo 128, the data reads issued by
+the splitter and those returned by the ROB, in two LUT RAMs. Each event is
+registered and applied in the next cycle, where its count is read and the
+incremented count is written at the end of that cycle, so two events of
+one queue in consecutive cycles see each other's write. The sequencer marks
+a queue at ``S_DONE``, at a stop and at the release of a replayed frame.
+The mark keeps the issue count that the return count must reach, and the
+queue waits until then. The queue of a mark must already be the current
+queue in the cycle before the mark, which holds because the current queue
+does not change in the cycle before ``S_DONE``, ``S_STOP`` or
+``S_FRAME_RELEASE``. The settled vector of ``desc_reads`` changes with the
+returns and is combined with the write-back summary bit in every cycle, not
+at row writes.
+
+The picks choose, from the summary bits and the per-queue bits of the
+sequencer, the lowest queue that can take its pending doorbell, the next
+queue at or after the fetch pointer that wants a fetch, the next queue at
+or after the write-back pointer that wants a write-back, and the lowest
+queue that wants a replay with no descriptor fetch in flight and no frame
+job. Each choice is registered. A job advances its pointer to the queue
+after the one it serves. RUNNING, PENDING and STOPPED change only at a
+fence, in a job that also writes the queue's row (take, stop, frame
+release, restore) or at a START, which writes the doorbell for 8 cycles
+before the sequencer returns to ``S_IDLE``. A registered pick therefore
+always includes them. A replay request sets its bit in any cycle, and the
+replay pick follows two cycles later.
+
+6.7.5 Job order and events on one queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When several jobs can start, ``S_IDLE`` chooses in this order: a report
+from the completion FIFO, a START, the splitter response of the frame job,
+a fetch retirement, a write-back re-read that has returned, a replay, a
+doorbell take, a fetch, the resumption of a waiting frame job, a new frame
+on the scheduler's grant, and a write-back. An accepted START keeps
+``start_busy`` high from the cycle after its dispatch until the sequencer
+is idle again after its doorbell, take or stop, so the row and status copy
+of its queue are written by the cycle in which it falls. A START taken in the
+cycle of a fence keeps ``start_busy`` high until the sweep has ended. The
+outcome where two events meet on one queue in one cycle is given below.
+
+===========================================  ========================================================
+Events in one cycle                          Outcome
+===========================================  ========================================================
+link down and anything else                  the fence wins: every queue that shows RUNNING or PENDING
+                                             and the queue of a START taken in that cycle stop with
+                                             LINK_DOWN, every row is swept, and every replay request,
+                                             the one of that cycle included, is dropped
+START handshake and link down                the START counts as executed before the fence, and on a
+                                             pending queue it is still rejected
+replay request and ``S_REPLAY_CHECK`` of     the request stays wanted, so the queue is judged again
+its queue                                    after the restore in progress
+replay request and a report of its queue     the count restarts at zero, the report popped in that
+popped by ``S_DONE``                         cycle lies before the mark and is not counted, and a
+                                             report written to the FIFO in that cycle lies at the
+                                             mark and is counted when popped
+replay request and a frame job holding its   the frame job is woken; a frame held open by a
+queue                                        descriptor error is closed with the one-byte filler in
+                                             its own epoch, which the transport unit drops, and the
+                                             restore follows once the frame job has released the
+                                             queue
+stop requested by a job                      applied by ``S_STOP`` in the next cycle, only if the
+                                             queue is not stopped already, except for BAD_POINTER at
+                                             START, which always applies; the pending doorbell is
+                                             discarded and a frame job holding the queue is woken
+``S_REPLAY_SET`` or a dropped filler         the row epoch moves in that cycle and the epoch sent to
+                                             the transport unit one cycle later, while the filler
+                                             carries the epoch of its frame
+row write and a job choice                   no job is dispatched in the cycle of the write or the
+                                             cycle after it
+===========================================  ========================================================
+
 7 Transport
 ===========
 
@@ -870,9 +1229,11 @@ a closed or stopped queue.
 ----------
 
 The descriptor unit stores a replay point for every frame it starts: the
-table base and descriptor index of the work-request header and of the
-current gather descriptor, the offset within that segment, the message
-offset, the PSN, and the chain walker's checkpoint, power and hop count. A
+table base and index of the descriptor being consumed, the remote address,
+key and message length of its work request, the descriptor count of the
+open work request, the offset within the segment, the message offset, the
+frame label, and the chain walker's checkpoint, power and hop count
+(Section 6.7.3). A
 replay request from the transport unit names the queue and the PSN of its
 oldest unacknowledged frame (``replay_psn``). The descriptor unit restores
 the queue to the replay point of that frame and resumes there, so its replay

@@ -216,9 +216,19 @@ module desc_engine
     localparam logic [1:0] WAIT_FILL     = 2'd1;
     localparam logic [1:0] WAIT_RESPONSE = 2'd2;
 
-    localparam logic [1:0] WALK_NONE    = 2'd0;
-    localparam logic [1:0] WALK_LOOP    = 2'd1;
-    localparam logic [1:0] WALK_POINTER = 2'd2;
+
+    localparam logic [3:0] JOB_NONE     = 4'd0;
+    localparam logic [3:0] JOB_DONE     = 4'd1;
+    localparam logic [3:0] JOB_START    = 4'd2;
+    localparam logic [3:0] JOB_RESPONSE = 4'd3;
+    localparam logic [3:0] JOB_RETIRE   = 4'd4;
+    localparam logic [3:0] JOB_REREAD   = 4'd5;
+    localparam logic [3:0] JOB_TAKE     = 4'd6;
+    localparam logic [3:0] JOB_FETCH    = 4'd7;
+    localparam logic [3:0] JOB_RESUME   = 4'd8;
+    localparam logic [3:0] JOB_FRAME    = 4'd9;
+    localparam logic [3:0] JOB_BACK     = 4'd10;
+    localparam logic [3:0] JOB_REPLAY   = 4'd11;
 
     (* fsm_encoding = "one-hot" *) logic [5:0] state;
     logic [3:0]  queue;
@@ -237,76 +247,8 @@ module desc_engine
     logic [3:0]  job_queue;
 
     // ------------------------------------------------------------------------
-    // Per-queue control rows, LUT RAM addressed by the current queue
+    // Queue rows
     // ------------------------------------------------------------------------
-    logic [3:0] r_head         [0:15];
-    logic [4:0] r_filled       [0:15];
-    logic [4:0] r_reserved     [0:15];
-    logic [2:0] r_last_slot    [0:15];
-    logic [3:0] r_fetch        [0:15];  // [0] more, [1] error, [3:2] walk
-    logic [3:0] r_ring_head    [0:15];
-    logic [3:0] r_ring_tail    [0:15];
-    logic [4:0] r_ring_count   [0:15];
-    logic [6:0] r_frames       [0:15];
-    logic [4:0] r_wr_done      [0:15];
-    logic [7:0] r_next_request [0:15];
-    logic [7:0] r_done_next    [0:15];  // label of the oldest frame not yet reported
-    logic [7:0] r_generation   [0:15];
-    logic [3:0] r_epoch        [0:15];
-    logic [3:0] r_code         [0:15];
-    logic [9:0] r_flags        [0:15];  // see F_* below
-    logic [7:0] r_psn          [0:15];  // low PSN bits of the next frame commanded
-    logic [3:0] r_behind       [0:15];  // frames to command again before a new one
-
-    // second copies read by the register bus at status_queue
-    logic [7:0] s_generation   [0:15];
-    logic [3:0] s_code         [0:15];
-
-    // The rows have no reset. A core reset sweeps them and keeps the generations
-    // (Section 7.6), and a row whose queue was active makes that queue read STOPPED with
-    // code RESET. Their power-up contents are those after configuration.
-    initial begin
-        for (int q = 0; q < 16; q++) begin
-            r_head[q]         = 4'd0;
-            r_filled[q]       = 5'd0;
-            r_reserved[q]     = 5'd0;
-            r_last_slot[q]    = 3'd0;
-            r_fetch[q]        = 4'd0;
-            r_ring_head[q]    = 4'd0;
-            r_ring_tail[q]    = 4'd0;
-            r_ring_count[q]   = 5'd0;
-            r_frames[q]       = 7'd0;
-            r_wr_done[q]      = 5'd0;
-            r_next_request[q] = 8'd0;
-            r_done_next[q]    = 8'd0;
-            r_generation[q]   = 8'd0;
-            r_epoch[q]        = 4'd0;
-            r_code[q]         = 4'd0;
-            r_flags[q]        = 10'd0;
-            r_psn[q]          = 8'd0;
-            r_behind[q]       = 4'd0;
-            s_generation[q]   = 8'd0;
-            s_code[q]         = 4'd0;
-        end
-    end
-
-    localparam int F_IN_WR       = 0;
-    localparam int F_GEN_DUE     = 1;
-    localparam int F_CLEANUP     = 2;
-    localparam int F_ERROR_WRITE = 3;
-    localparam int F_LOST        = 4;
-    localparam int F_BACK_BUSY   = 5;
-    localparam int F_BLOCKED     = 6;
-    localparam int F_RUNNING     = 7;   // started and not yet ended or stopped
-    // A frame_done error is pending: frames counts the frames before the failed one still
-    // unacknowledged, the queue commands only frames of a replay, and it stops once the
-    // count reaches zero. The error entry goes to the failed work request's header.
-    localparam int F_FRAME_ERROR = 8;
-    // A descriptor error found at a frame boundary waits for the frames before it in the
-    // same way, with its code in the row. A replay clears it and the replayed walk finds
-    // the error again.
-    localparam int F_DESCRIPTOR_ERROR = 9;
-
     logic [3:0] c_head, n_head;
     logic [4:0] c_filled, n_filled;
     logic [4:0] c_reserved, n_reserved;
@@ -327,45 +269,21 @@ module desc_engine
     logic [3:0] c_behind, n_behind;
     logic       row_write;
 
-    // a row is written one cycle after it is formed, from its registered copy, and the
-    // cycle in between reads that copy
     logic       flag_write;
-    logic [3:0] flag_queue;
-    logic [3:0] f_head;
-    logic [4:0] f_filled;
-    logic [4:0] f_reserved;
-    logic [2:0] f_last_slot;
-    logic [3:0] f_fetch;
-    logic [3:0] f_ring_head;
-    logic [3:0] f_ring_tail;
-    logic [4:0] f_ring_count;
-    logic [6:0] f_frames;
-    logic [4:0] f_wr_done;
-    logic [7:0] f_next_request;
-    logic [7:0] f_done_next;
-    logic [7:0] f_generation;
-    logic [3:0] f_epoch;
-    logic [3:0] f_code;
-    logic [9:0] f_flags;
-    logic [7:0] f_psn;
-    logic [3:0] f_behind;
+    logic       flag_settle;
+    queue_row_t current_row, next_row;
+    logic [15:0] ready_row, need_row, back_row, clean_row, idle_row, busy_row, settled_row;
+    logic [7:0]  status_generation;
+    logic [3:0]  status_code;
 
-    // The row of the current queue is held in registers and loaded from the next queue's
-    // row one cycle ahead, taking the registered copy when that row was written last cycle.
-    // A state that writes no row leaves every next value equal to the current one.
     // the current row belongs to a queue that reads RUNNING or PENDING
     assign sweep_active = c_flags[F_RUNNING] || c_ring_count != 5'd0 || c_frames != 7'd0 ||
                           c_flags[F_CLEANUP] || c_flags[F_BACK_BUSY];
 
     logic [3:0] queue_next;
-    logic       load_bypass;
     logic       queue_switch;
 
     assign queue_switch = link_down || state == S_SWEEP || state == S_DISPATCH;
-
-    // Only a fence can load the row being written. S_DISPATCH follows an idle cycle that
-    // writes no row, and the sweep never loads the row it wrote the cycle before.
-    assign load_bypass = link_down && flag_write && flag_queue == 4'd0;
 
     always_comb begin
         queue_next = queue;
@@ -374,72 +292,12 @@ module desc_engine
         else if (state == S_DISPATCH) queue_next = job_queue;
     end
 
-    always_ff @(posedge clk) begin
-        if (!queue_switch) begin
-            c_head          <= n_head;
-            c_filled        <= n_filled;
-            c_reserved      <= n_reserved;
-            c_last_slot     <= n_last_slot;
-            c_fetch         <= n_fetch;
-            c_ring_head     <= n_ring_head;
-            c_ring_tail     <= n_ring_tail;
-            c_ring_count    <= n_ring_count;
-            c_frames        <= n_frames;
-            c_wr_done       <= n_wr_done;
-            c_next_request  <= n_next_request;
-            c_done_next     <= n_done_next;
-            c_generation    <= n_generation;
-            c_epoch         <= n_epoch;
-            c_code          <= n_code;
-            c_flags         <= n_flags;
-            c_psn           <= n_psn;
-            c_behind        <= n_behind;
-        end else begin
-            c_head          <= load_bypass ? f_head : r_head[queue_next];
-            c_filled        <= load_bypass ? f_filled : r_filled[queue_next];
-            c_reserved      <= load_bypass ? f_reserved : r_reserved[queue_next];
-            c_last_slot     <= load_bypass ? f_last_slot : r_last_slot[queue_next];
-            c_fetch         <= load_bypass ? f_fetch : r_fetch[queue_next];
-            c_ring_head     <= load_bypass ? f_ring_head : r_ring_head[queue_next];
-            c_ring_tail     <= load_bypass ? f_ring_tail : r_ring_tail[queue_next];
-            c_ring_count    <= load_bypass ? f_ring_count : r_ring_count[queue_next];
-            c_frames        <= load_bypass ? f_frames : r_frames[queue_next];
-            c_wr_done       <= load_bypass ? f_wr_done : r_wr_done[queue_next];
-            c_next_request  <= load_bypass ? f_next_request : r_next_request[queue_next];
-            c_done_next     <= load_bypass ? f_done_next : r_done_next[queue_next];
-            c_generation    <= load_bypass ? f_generation : r_generation[queue_next];
-            c_epoch         <= load_bypass ? f_epoch : r_epoch[queue_next];
-            c_code          <= load_bypass ? f_code : r_code[queue_next];
-            c_flags         <= load_bypass ? f_flags : r_flags[queue_next];
-            c_psn           <= load_bypass ? f_psn : r_psn[queue_next];
-            c_behind        <= load_bypass ? f_behind : r_behind[queue_next];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (flag_write) begin
-            r_head[flag_queue]          <= f_head;
-            r_filled[flag_queue]        <= f_filled;
-            r_reserved[flag_queue]      <= f_reserved;
-            r_last_slot[flag_queue]     <= f_last_slot;
-            r_fetch[flag_queue]         <= f_fetch;
-            r_ring_head[flag_queue]     <= f_ring_head;
-            r_ring_tail[flag_queue]     <= f_ring_tail;
-            r_ring_count[flag_queue]    <= f_ring_count;
-            r_frames[flag_queue]        <= f_frames;
-            r_wr_done[flag_queue]       <= f_wr_done;
-            r_next_request[flag_queue]  <= f_next_request;
-            r_done_next[flag_queue]     <= f_done_next;
-            r_generation[flag_queue]    <= f_generation;
-            r_epoch[flag_queue]         <= f_epoch;
-            r_code[flag_queue]          <= f_code;
-            r_flags[flag_queue]         <= f_flags;
-            r_psn[flag_queue]           <= f_psn;
-            r_behind[flag_queue]        <= f_behind;
-            s_generation[flag_queue]    <= f_generation;
-            s_code[flag_queue]          <= f_code;
-        end
-    end
+    assign {c_head, c_filled, c_reserved, c_last_slot, c_fetch, c_ring_head, c_ring_tail,
+            c_ring_count, c_frames, c_wr_done, c_next_request, c_done_next, c_generation,
+            c_epoch, c_code, c_flags, c_psn, c_behind} = current_row;
+    assign next_row = {n_head, n_filled, n_reserved, n_last_slot, n_fetch, n_ring_head, n_ring_tail,
+                       n_ring_count, n_frames, n_wr_done, n_next_request, n_done_next, n_generation,
+                       n_epoch, n_code, n_flags, n_psn, n_behind};
 
     // ------------------------------------------------------------------------
     // Board reset
@@ -468,7 +326,6 @@ module desc_engine
     logic [15:0] running, pending, stopped, rejected;
     logic [15:0] replay_wanted;
     logic [15:0] replay_parked;
-    logic [15:0] ready_row, need_row, back_row, clean_row, idle_row, busy_row, settled_row;
     logic [3:0]  epoch      [0:15];
     logic        epoch_step;
     logic [15:0] epoch_hot;
@@ -540,8 +397,8 @@ module desc_engine
     // A running queue shows no error code while its old one is being cleared.
     // The word is registered because the register bus sits across the die.
     always_ff @(posedge clk)
-        status_word <= {8'h0, s_generation[status_queue], 4'h0,
-                        shown_running[status_queue] ? 4'h0 : s_code[status_queue], 4'h0,
+        status_word <= {8'h0, status_generation, 4'h0,
+                        shown_running[status_queue] ? 4'h0 : status_code, 4'h0,
                         rejected[status_queue], shown_stopped[status_queue],
                         pending[status_queue], shown_running[status_queue]};
 
@@ -591,7 +448,6 @@ module desc_engine
     logic [15:0] frame_hot;       // one-hot frame_queue while frame_active
 
     // replay requests and the restore of a replay point
-    logic [7:0]  replay_target [0:15];
     logic        restore_ok;
     logic [7:0]  restore_psn;
     logic [3:0]  restore_behind;
@@ -665,28 +521,26 @@ module desc_engine
     // ------------------------------------------------------------------------
     // Frame completion FIFO, one entry per frame in flight
     // ------------------------------------------------------------------------
-    logic [16:0] done_fifo [0:63];
-    logic [6:0]  done_write, done_read;
+    logic [7:0]  done_write, done_read;
     logic [16:0] done_head;
     logic        done_any;
     logic        done_any_c;
     logic        done_pop;
 
-    always_ff @(posedge clk) begin
-        if (frame_done_valid)
-            done_fifo[done_write[5:0]] <= {frame_done_error[3:0], frame_done_message_last,
-                                           frame_done_request_id, frame_done_queue};
-    end
-
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            done_write <= 7'd0;
-            done_read  <= 7'd0;
-        end else begin
-            if (frame_done_valid) done_write <= done_write + 7'd1;
-            if (done_pop)         done_read  <= done_read + 7'd1;
-        end
-    end
+    desc_done_fifo done_reports (
+        .clk                     (clk),
+        .reset                   (reset),
+        .frame_done_valid        (frame_done_valid),
+        .frame_done_queue        (frame_done_queue),
+        .frame_done_request_id   (frame_done_request_id),
+        .frame_done_message_last (frame_done_message_last),
+        .frame_done_error        (frame_done_error[3:0]),
+        .pop                     (done_pop),
+        .head                    (done_head),
+        .not_empty               (done_any_c),
+        .write_pointer           (done_write),
+        .read_pointer            (done_read)
+    );
 
     logic [16:4] done_entry;
     logic        done_ok_last;   // the frame ends its message without error
@@ -702,97 +556,46 @@ module desc_engine
     assign done_replace_c = done_entry[16:13] != 4'd0 &&
                             (!queue_stopped || (c_flags[F_FRAME_ERROR] && done_gap <= {1'b0, c_frames}));
     logic        done_live;
-    always_ff @(posedge clk) done_head <= done_fifo[done_read[5:0]];
-    assign done_any_c = done_write != done_read;
     assign done_pop  = state == S_DONE;
 
     // ------------------------------------------------------------------------
     // Selection among queues
     // ------------------------------------------------------------------------
-    logic [3:0]  fetch_pointer, back_pointer;
     logic        take_any, fetch_any, back_any;
     logic [3:0]  take_pick, fetch_pick, back_pick;
-    logic        take_any_c, fetch_any_c, back_any_c;
-    logic [3:0]  take_pick_c, fetch_pick_c, back_pick_c;
+    logic        replay_any;
+    logic [3:0]  replay_pick;
+    logic        fetch_taken, back_taken;
 
     // choices are registered, so the sequencer waits two cycles after a row write
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            take_any   <= 1'b0;
-            fetch_any  <= 1'b0;
-            back_any   <= 1'b0;
-            done_any   <= 1'b0;
-            take_pick  <= 4'd0;
-            fetch_pick <= 4'd0;
-            back_pick  <= 4'd0;
-        end else begin
-            take_any   <= take_any_c;
-            fetch_any  <= fetch_any_c;
-            back_any   <= back_any_c;
-            done_any   <= done_any_c && !done_pop;
-            take_pick  <= take_pick_c;
-            fetch_pick <= fetch_pick_c;
-            back_pick  <= back_pick_c;
-        end
+        if (reset) done_any <= 1'b0;
+        else       done_any <= done_any_c && !done_pop;
     end
 
-    always_comb begin
-        take_any_c  = 1'b0;
-        take_pick_c = 4'd0;
-        for (int q = 15; q >= 0; q--) begin
-            if (take_ready[q]) begin
-                take_any_c  = 1'b1;
-                take_pick_c = q[3:0];
-            end
-        end
-    end
+    assign fetch_taken = !link_down && state == S_DISPATCH && job == JOB_FETCH;
+    assign back_taken  = !link_down && state == S_DISPATCH && job == JOB_BACK;
 
-    // round robin: first candidate at or above the pointer, else the first one
-    always_comb begin
-        logic [15:0] upper;
-        logic        upper_any;
-        logic [3:0]  upper_pick;
-        upper      = 16'h0;
-        upper_any  = 1'b0;
-        upper_pick = 4'd0;
-        fetch_any_c  = 1'b0;
-        fetch_pick_c = 4'd0;
-        for (int q = 0; q < 16; q++) upper[q] = need[q] && q[3:0] >= fetch_pointer;
-        for (int q = 15; q >= 0; q--) begin
-            if (upper[q]) begin
-                upper_any  = 1'b1;
-                upper_pick = q[3:0];
-            end
-            if (need[q]) begin
-                fetch_any_c  = 1'b1;
-                fetch_pick_c = q[3:0];
-            end
-        end
-        if (upper_any) fetch_pick_c = upper_pick;
-    end
-
-    always_comb begin
-        logic [15:0] upper;
-        logic        upper_any;
-        logic [3:0]  upper_pick;
-        upper      = 16'h0;
-        upper_any  = 1'b0;
-        upper_pick = 4'd0;
-        back_any_c   = 1'b0;
-        back_pick_c  = 4'd0;
-        for (int q = 0; q < 16; q++) upper[q] = back_wanted[q] && q[3:0] >= back_pointer;
-        for (int q = 15; q >= 0; q--) begin
-            if (upper[q]) begin
-                upper_any  = 1'b1;
-                upper_pick = q[3:0];
-            end
-            if (back_wanted[q]) begin
-                back_any_c  = 1'b1;
-                back_pick_c = q[3:0];
-            end
-        end
-        if (upper_any) back_pick_c = upper_pick;
-    end
+    // a queue is restored once no frame job holds it and no fetch of it is in flight
+    desc_picks picks (
+        .clk          (clk),
+        .reset        (reset),
+        .take_ready   (take_ready),
+        .fetch_wanted (need),
+        .back_wanted  (back_wanted),
+        .replay_ready (replay_wanted & settled_row & ~frame_hot),
+        .fetch_taken  (fetch_taken),
+        .back_taken   (back_taken),
+        .job_queue    (job_queue),
+        .take_any     (take_any),
+        .take_pick    (take_pick),
+        .fetch_any    (fetch_any),
+        .fetch_pick   (fetch_pick),
+        .back_any     (back_any),
+        .back_pick    (back_pick),
+        .replay_any   (replay_any),
+        .replay_pick  (replay_pick)
+    );
 
     // ------------------------------------------------------------------------
     // Queue take: the doorbell is copied into the fetch, consume and ring words
@@ -1037,106 +840,70 @@ module desc_engine
     // ------------------------------------------------------------------------
     // Replay points, one per frame in flight at PSN modulo 8
     // ------------------------------------------------------------------------
-    // A frame's point is written while its first segment command is with the splitter.
-    // Its response waits for the last word, and nothing the point holds changes before.
     logic        point_start;
     logic        point_active;
-    logic        point_write;
-    logic [3:0]  point_step;
-    logic [3:0]  point_queue;
-    logic [2:0]  point_psn;
-    logic [7:0]  point_request;
-    logic [10:0] point_write_address;
     logic [35:0] point_write_data;
-    logic [10:0] point_read_address;
-    logic [35:0] point_read_data;
-    logic [35:0] point_read_q;
+    logic        done_retires;
+    logic        restore_fits;
+    logic [35:0] restore_word;
 
-    assign point_start = state == S_FRAME_CHECK && judged_first;
+    assign point_start  = state == S_FRAME_CHECK && judged_first;
+    // decided in S_DONE_CHECK, which writes no row, so the frame count still holds in S_DONE
+    logic done_counts;
+    assign done_retires = state == S_DONE && done_counts;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            point_active <= 1'b0;
-            point_write  <= 1'b0;
-            point_step   <= 4'd0;
-        end else begin
-            point_write <= point_active && !link_down;
-            if (link_down) begin
-                point_active <= 1'b0;
-            end else if (point_start) begin
-                point_active <= 1'b1;
-                point_step   <= 4'd0;
-            end else if (point_active) begin
-                point_step <= point_step + 4'd1;
-                if (point_step == 4'd12) point_active <= 1'b0;
-            end
-        end
-    end
-
-    // The frame store writes words 3 to 12 of the same list from this register, one
-    // step after it selects them. The store never runs while a point is written, and
-    // nothing it reads changes during the store. Its select counts step + 3 in a register
-    // of its own, because every entry to S_FRAME_STORE starts at step 0.
-    logic [3:0] context_select;
-    logic [3:0] store_select;
-    assign context_select = point_active ? point_step : store_select;
-
-    always_ff @(posedge clk) begin
-        store_select <= state == S_FRAME_STORE ? store_select + 4'd1 : 4'd3;
-        if (point_start) begin
-            point_queue   <= queue;
-            point_psn     <= c_psn[2:0];
-            point_request <= c_next_request;
-        end
-        point_write_address <= {point_queue, point_psn, point_step};
-        case (context_select)
-            4'd0:    point_write_data <= {4'h0, use_table[31:0]};
-            4'd1:    point_write_data <= {4'h0, use_table[63:32]};
-            4'd2:    point_write_data <= {12'h0, point_request, use_control, use_last, use_index};
-            4'd3:    point_write_data <= {4'h0, segment_remote_address[31:0]};
-            4'd4:    point_write_data <= {4'h0, segment_remote_address[63:32]};
-            4'd5:    point_write_data <= {4'h0, segment_remote_key};
-            4'd6:    point_write_data <= {8'h0, segment_message_length};
-            4'd7:    point_write_data <= {8'h0, message_offset};
-            4'd8:    point_write_data <= {8'h0, segment_offset};
-            4'd9:    point_write_data <= {7'h0, count};
-            4'd10:   point_write_data <= {4'h0, use_check[31:0]};
-            4'd11:   point_write_data <= {4'h0, use_check[63:32]};
-            default: point_write_data <= {4'h0, use_power, use_hops};
-        endcase
-    end
-
-    desc_ram #(.ADDRESS_WIDTH(11)) points (
-        .clk           (clk),
-        .write_valid   (point_write),
-        .write_address (point_write_address),
-        .write_data    (point_write_data),
-        .read_address  (point_read_address),
-        .read_data     (point_read_data)
+    desc_replay replay (
+        .clk              (clk),
+        .reset            (reset),
+        .link_down        (link_down),
+        .queue            (queue),
+        .queue_hot        (queue_hot),
+        .step             (step),
+        .pointers_step     (step_hot[4]),
+        .use_pointers_step (step_hot[10]),
+        .storing          (state == S_FRAME_STORE),
+        .replay_check     (state == S_REPLAY_CHECK),
+        .replay_span      (state == S_REPLAY_SPAN),
+        .replay_judge     (state == S_REPLAY_JUDGE),
+        .replay_copy      (state == S_REPLAY_COPY),
+        .row_psn          (c_psn),
+        .row_next_request (c_next_request),
+        .row_frames       (c_frames),
+        .row_behind       (c_behind),
+        .row_frame_error  (c_flags[F_FRAME_ERROR]),
+        .queue_stopped    (queue_stopped),
+        .point_start      (point_start),
+        .use_table        (use_table),
+        .use_control      (use_control),
+        .use_last         (use_last),
+        .use_index        (use_index),
+        .remote_address   (segment_remote_address),
+        .remote_key       (segment_remote_key),
+        .message_length   (segment_message_length),
+        .message_offset   (message_offset),
+        .segment_offset   (segment_offset),
+        .count            (count),
+        .use_check        (use_check),
+        .use_power        (use_power),
+        .use_hops         (use_hops),
+        .point_active     (point_active),
+        .point_write_data (point_write_data),
+        .replay_valid     (replay_valid),
+        .replay_queue     (replay_queue),
+        .replay_psn       (replay_psn),
+        .done_pop         (done_pop),
+        .done_retires     (done_retires),
+        .done_write       (done_write),
+        .done_read        (done_read),
+        .restore_fits     (restore_fits),
+        .restore_ok       (restore_ok),
+        .restore_psn      (restore_psn),
+        .restore_behind   (restore_behind),
+        .restore_request  (restore_request),
+        .restore_word     (restore_word)
     );
 
-    always_ff @(posedge clk) point_read_q <= point_read_data;
-
-    // A restore reads point word restore_source(k) at step k and writes it to the fetch
-    // and consume words at step k + 2.
-    function automatic logic [3:0] restore_source(input logic [4:0] k);
-        case (k)
-            5'd0, 5'd6:  restore_source = 4'd0;
-            5'd1, 5'd7:  restore_source = 4'd1;
-            5'd2, 5'd8:  restore_source = 4'd2;
-            5'd3, 5'd16: restore_source = 4'd10;
-            5'd4, 5'd17: restore_source = 4'd11;
-            5'd5, 5'd18: restore_source = 4'd12;
-            5'd9:        restore_source = 4'd3;
-            5'd10:       restore_source = 4'd4;
-            5'd11:       restore_source = 4'd5;
-            5'd12:       restore_source = 4'd6;
-            5'd13:       restore_source = 4'd7;
-            5'd14:       restore_source = 4'd8;
-            default:     restore_source = 4'd9;
-        endcase
-    endfunction
-
+    // the restore writes the words it reads to these targets two steps later
     function automatic logic [5:0] restore_target(input logic [4:0] k);
         case (k)
             5'd2:  restore_target = W_FETCH_TABLE_LO;
@@ -1161,72 +928,7 @@ module desc_engine
         endcase
     endfunction
 
-    assign point_read_address = {queue, restore_psn[2:0], restore_source(step)};
-
-    // Reports taken after a replay request
-    // An ACK that the transport unit takes after its request can retire frames before the
-    // restore, and the transport unit then drops their copies by count. Such reports are
-    // counted here and added back to the frame count, so the restore still starts at the
-    // requested PSN. A report is counted once its FIFO entry lies at or after the write
-    // pointer of the request, because reports of earlier ACKs can still be waiting there.
-    logic [6:0]  replay_mark    [0:15];
-    logic [3:0]  replay_retired [0:15];
-    logic [15:0] replay_counting;
-    logic        done_retires;
-    logic [3:0]  restore_retired;
-
-    assign done_retires = state == S_DONE && done_live && done_entry[16:13] == 4'd0 &&
-                          c_frames != 7'd0;
-
     always_ff @(posedge clk) begin
-        for (int q = 0; q < 16; q++) begin
-            if (replay_valid && replay_queue == q[3:0]) begin
-                replay_mark[q]     <= done_write;
-                replay_retired[q]  <= 4'd0;
-                replay_counting[q] <= 1'b0;
-            end else if (state == S_DONE) begin
-                if (done_read == replay_mark[q]) replay_counting[q] <= 1'b1;
-                if (done_retires && queue_hot[q] && replay_retired[q] != 4'hf &&
-                    (replay_counting[q] || done_read == replay_mark[q]))
-                    replay_retired[q] <= replay_retired[q] + 4'd1;
-            end
-        end
-    end
-
-    // Restore span
-    // The frames from the replayed PSN to the highest commanded are sent again. They must
-    // all still have their replay points (at most 8) and must all have been outstanding
-    // when the request came, which a request left over from an earlier state of the queue
-    // fails. Frames from an aborted one on are dropped by the transport unit, so a pending
-    // frame error commands again only the frames before it.
-    logic [7:0] restore_span;
-    logic [7:0] restore_span_q;
-    logic [7:0] restore_outstanding;
-    logic [7:0] restore_outstanding_q;
-    logic       restore_fits;
-
-    assign restore_outstanding = {1'b0, c_frames} + {4'h0, restore_retired};
-    assign restore_span = c_flags[F_FRAME_ERROR] ? restore_outstanding :
-                                                   c_psn + {4'h0, c_behind} - restore_psn;
-    // the span is registered in S_REPLAY_SPAN, so that its adders and compares take two cycles
-    assign restore_fits = !queue_stopped && restore_span_q != 8'd0 && restore_span_q <= 8'd8 &&
-                          restore_span_q <= restore_outstanding_q;
-
-    always_ff @(posedge clk) begin
-        if (replay_valid) replay_target[replay_queue] <= replay_psn;
-        if (state == S_REPLAY_CHECK) begin
-            restore_psn     <= replay_target[queue];
-            restore_retired <= replay_retired[queue];
-        end
-        if (state == S_REPLAY_SPAN) begin
-            restore_span_q        <= restore_span;
-            restore_outstanding_q <= restore_outstanding;
-        end
-        if (state == S_REPLAY_JUDGE) begin
-            restore_ok     <= restore_fits;
-            restore_behind <= restore_span_q[3:0];
-        end
-        if (state == S_REPLAY_COPY && step_hot[4]) restore_request <= point_read_q[23:16];
         if (point_start) frame_replayed <= c_behind != 4'd0;
     end
 
@@ -1247,35 +949,6 @@ module desc_engine
                 else if (queue_hot[q] && row_write && n_behind == 4'd0)
                     replay_parked[q] <= 1'b0;
             end
-        end
-    end
-
-    logic [35:0] restore_word;
-    assign restore_word = step_hot[4]  ? {22'h0, point_read_q[13:0]} :
-                          step_hot[10] ? {20'h0, point_read_q[15:0]} : point_read_q;
-
-    // a queue is restored once no frame job holds it and no fetch of it is in flight
-    logic       replay_any, replay_any_c;
-    logic [3:0] replay_pick, replay_pick_c;
-
-    always_comb begin
-        replay_any_c  = 1'b0;
-        replay_pick_c = 4'd0;
-        for (int q = 15; q >= 0; q--) begin
-            if (replay_wanted[q] && settled_row[q] && !frame_hot[q]) begin
-                replay_any_c  = 1'b1;
-                replay_pick_c = q[3:0];
-            end
-        end
-    end
-
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            replay_any  <= 1'b0;
-            replay_pick <= 4'd0;
-        end else begin
-            replay_any  <= replay_any_c;
-            replay_pick <= replay_pick_c;
         end
     end
 
@@ -1625,78 +1298,31 @@ module desc_engine
         end
     end
 
-    // the flags of a written row are derived from the same registered copy
-    logic flag_settle;
-
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            flag_write  <= 1'b0;
-            flag_settle <= 1'b0;
-        end else begin
-            flag_write  <= row_write && !link_down;
-            flag_settle <= flag_write;
-        end
-    end
-
-    logic       f_frame_here;
-    logic       f_drained, f_wr_done_zero;
-
-    always_ff @(posedge clk) begin
-        flag_queue     <= queue;
-        f_head          <= n_head;
-        f_filled        <= n_filled;
-        f_reserved      <= n_reserved;
-        f_last_slot     <= n_last_slot;
-        f_fetch         <= n_fetch;
-        f_ring_head     <= n_ring_head;
-        f_ring_tail     <= n_ring_tail;
-        f_ring_count    <= n_ring_count;
-        f_frames        <= n_frames;
-        f_wr_done       <= n_wr_done;
-        f_next_request  <= n_next_request;
-        f_done_next     <= n_done_next;
-        f_generation    <= n_generation;
-        f_epoch         <= n_epoch;
-        f_code          <= n_code;
-        f_flags         <= n_flags;
-        f_psn           <= n_psn;
-        f_behind        <= n_behind;
-        f_frame_here   <= frame_here;
-    end
-
-    assign f_drained      = f_frames == 7'd0 && f_reserved == 5'd0 && !f_frame_here;
-    assign f_wr_done_zero = f_wr_done == 5'd0;
-
-    logic ready_next, need_next, back_next, clean_next, idle_next, finished_next, busy_next;
-
-    // WINDOW limits the unacknowledged frames of a queue, 0 acts as 1 and the transport
-    // unit holds no more than 8
-    logic [3:0] window_limit;
-    always_ff @(posedge clk)
-        window_limit <= window == 4'd0 ? 4'd1 : window > 4'd8 ? 4'd8 : window;
-
-    assign finished_next = !f_fetch[0] && f_reserved == 5'd0;
-    assign busy_next     = f_ring_count != 5'd0 || f_frames != 7'd0 || f_flags[F_CLEANUP] ||
-                           f_flags[F_BACK_BUSY];
-    assign ready_next    = (f_frames < {3'b000, window_limit} || f_behind != 4'd0) &&
-                           (!f_flags[F_FRAME_ERROR] || f_behind != 4'd0) &&
-                           !f_flags[F_DESCRIPTOR_ERROR] &&
-                           (f_flags[F_IN_WR] || f_ring_count != 5'd16) &&
-                           (f_filled >= 5'd2 ||
-                            (f_filled == 5'd1 && (f_flags[F_IN_WR] || finished_next)) ||
-                            (f_filled == 5'd0 && finished_next));
-    assign need_next     = f_fetch[0] && !f_fetch[1] && f_fetch[3:2] == WALK_NONE &&
-                           f_filled + f_reserved <= 5'd8;
-    // no status is written while frames already reported may still be commanded again
-    assign back_next     = f_behind == 4'd0 &&
-                           (f_flags[F_BACK_BUSY] ||
-                            (f_flags[F_CLEANUP] && f_drained && f_wr_done_zero) ||
-                            (f_ring_count != 5'd0 && (!f_flags[F_BLOCKED] || !f_wr_done_zero)));
-    assign clean_next    = f_drained && !f_flags[F_CLEANUP];
-    // A doorbell is taken only once every frame of the chain before it is acknowledged,
-    // so a replay never reaches back across a take.
-    assign idle_next     = f_ring_count <= 5'd10 && f_reserved == 5'd0 && !f_frame_here &&
-                           f_frames == 7'd0;
+    desc_rows queue_rows (
+        .clk               (clk),
+        .reset             (reset),
+        .link_down         (link_down),
+        .window            (window),
+        .queue             (queue),
+        .queue_next        (queue_next),
+        .queue_switch      (queue_switch),
+        .row_write         (row_write),
+        .next_row          (next_row),
+        .frame_here        (frame_here),
+        .current_row       (current_row),
+        .flag_write        (flag_write),
+        .flag_settle       (flag_settle),
+        .ready_row         (ready_row),
+        .need_row          (need_row),
+        .back_row          (back_row),
+        .clean_row         (clean_row),
+        .idle_row          (idle_row),
+        .busy_row          (busy_row),
+        .settled_row       (settled_row),
+        .status_queue      (status_queue),
+        .status_generation (status_generation),
+        .status_code       (status_code)
+    );
 
     // ------------------------------------------------------------------------
     // RAM and cache addresses
@@ -1907,19 +1533,6 @@ module desc_engine
     // ------------------------------------------------------------------------
     logic response_ready_job, reread_job, fetch_job, frame_resume, frame_start;
 
-    localparam logic [3:0] JOB_NONE     = 4'd0;
-    localparam logic [3:0] JOB_DONE     = 4'd1;
-    localparam logic [3:0] JOB_START    = 4'd2;
-    localparam logic [3:0] JOB_RESPONSE = 4'd3;
-    localparam logic [3:0] JOB_RETIRE   = 4'd4;
-    localparam logic [3:0] JOB_REREAD   = 4'd5;
-    localparam logic [3:0] JOB_TAKE     = 4'd6;
-    localparam logic [3:0] JOB_FETCH    = 4'd7;
-    localparam logic [3:0] JOB_RESUME   = 4'd8;
-    localparam logic [3:0] JOB_FRAME    = 4'd9;
-    localparam logic [3:0] JOB_BACK     = 4'd10;
-    localparam logic [3:0] JOB_REPLAY   = 4'd11;
-
     logic [3:0] job_next;
     logic [3:0] job_next_queue;
 
@@ -2027,13 +1640,6 @@ module desc_engine
             pending            <= 16'h0;
             stopped            <= 16'h0;
             rejected           <= 16'h0;
-            ready_row          <= 16'h0;
-            need_row           <= 16'h0;
-            back_row           <= 16'h0;
-            clean_row          <= 16'h0;
-            idle_row           <= 16'h0;
-            busy_row           <= 16'h0;
-            settled_row        <= 16'h0;
             replay_wanted      <= 16'h0;
             start_rejected     <= 1'b0;
             frame_active       <= 1'b0;
@@ -2061,10 +1667,8 @@ module desc_engine
             reread_held        <= 1'b0;
             reread_held_failed <= 1'b0;
             entry              <= 5'd0;
-            fetch_pointer      <= 4'd0;
             job                <= JOB_NONE;
             job_queue          <= 4'd0;
-            back_pointer       <= 4'd0;
             stage_tail         <= 4'd0;
             take_after_door    <= 1'b0;
             start_active       <= 1'b0;
@@ -2116,16 +1720,6 @@ module desc_engine
                 reread_held_failed <= reread_failed;
             end
 
-            // flags of the current queue follow every row write
-            if (flag_write) begin
-                ready_row[flag_queue] <= ready_next;
-                need_row[flag_queue]  <= need_next;
-                back_row[flag_queue]  <= back_next;
-                clean_row[flag_queue] <= clean_next;
-                idle_row[flag_queue]  <= idle_next;
-                busy_row[flag_queue]  <= busy_next;
-                settled_row[flag_queue] <= f_reserved == 5'd0;
-            end
             if (stop_now) begin
                 stop_held_allowed  <= stop_force || !queue_stopped;
                 stop_held_force    <= stop_force;
@@ -2238,7 +1832,6 @@ module desc_engine
                             JOB_REPLAY:   state <= S_REPLAY_CHECK;
                             JOB_TAKE:     state <= S_TAKE;
                             JOB_FETCH: begin
-                                fetch_pointer <= job_queue + 4'd1;
                                 state         <= S_FETCH_READ;
                             end
                             JOB_RESUME:   state <= S_FRAME_NEXT;
@@ -2258,7 +1851,6 @@ module desc_engine
                                 end
                             end
                             JOB_BACK: begin
-                                back_pointer <= job_queue + 4'd1;
                                 error_job    <= 1'b0;
                                 state        <= S_BACK_START;
                             end
@@ -2754,6 +2346,7 @@ module desc_engine
         // change between S_DONE_CHECK and S_DONE.
         if (state == S_DONE_CHECK) begin
             done_live      <= !done_gap[7];
+            done_counts    <= !done_gap[7] && done_entry[16:13] == 4'd0 && c_frames != 7'd0;
             done_before    <= done_gap[6:0];
             done_replace   <= done_replace_c;
             done_stop      <= !done_gap[7] && !queue_stopped &&

@@ -8,7 +8,7 @@
 PYTHON ?= python3
 ROOT   := $(abspath ../..)
 
-.PHONY: all hlink port xport desc desc-races mgmt mon
+.PHONY: all hlink port xport desc desc-races desc-lockstep mgmt mon
 
 all: hlink port xport desc mgmt mon
 
@@ -30,6 +30,9 @@ desc:
 	cd $(ROOT) && iverilog -g2012 -o build/desc/tb_sched.vvp \
 	    rtl/desc/desc_sched.sv tests/rtl/desc/tb_sched.sv && \
 	    vvp -N build/desc/tb_sched.vvp
+	cd $(ROOT) && iverilog -g2012 -o build/desc/tb_picks.vvp \
+	    rtl/desc/desc_picks.sv tests/rtl/desc/tb_picks.sv && \
+	    vvp -N build/desc/tb_picks.vvp
 	cd $(ROOT) && DESC_TESTS=test_start_link_down DESC_BUILD=tb_start_link_down \
 	    $(PYTHON) tests/rtl/desc/run.py
 	cd $(ROOT) && DESC_TESTS=test_replay_restore DESC_BUILD=tb_replay_restore \
@@ -40,6 +43,16 @@ desc:
 desc-races:
 	cd $(ROOT) && DESC_TESTS=test_races DESC_BUILD=tb_races_full DESC_RACES=full \
 	    $(PYTHON) tests/rtl/desc/run.py
+
+# The descriptor unit beside the unit of DESC_REFERENCE on every descriptor bench
+# scenario, the full race sweeps included, stopped at the first cycle in which an
+# output or a RAM write differs. It is not part of all, because it doubles the bench
+# time. The default is main with the last change of the unit before its split.
+DESC_REFERENCE ?= 32d9721
+
+desc-lockstep:
+	cd $(ROOT) && DESC_RACES=full $(PYTHON) tests/rtl/desc/lockstep/run_lockstep.py \
+	    --reference $(DESC_REFERENCE)
 
 mgmt:
 	cd $(ROOT) && tests/rtl/mgmt/run.sh verilator
