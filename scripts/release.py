@@ -30,7 +30,7 @@ STEPS = [
     ("netlist",      "make -C tests/tb netlist",                          ["synth"]),
     ("fourstate",    "make -C tests/tb fourstate",                        []),
     ("model",        "make model",                                        []),
-    ("desc-races",   "make -C tests/rtl desc-races",                      []),
+    ("desc-sweeps",  "make -C tests/rtl desc-sweeps",                     []),
 ]
 
 

@@ -8,7 +8,10 @@
 PYTHON ?= python3
 ROOT   := $(abspath ../..)
 
-.PHONY: all hlink port xport desc desc-races desc-lockstep mgmt mon
+.PHONY: all hlink port xport desc desc-races desc-sweeps desc-lockstep mgmt mon
+
+DESC_RELEASE_TESTS := pending_start_at_fence weight_change_in_turn
+DESC_CI_FILTER     := ^(?!.*\b(pending_start_at_fence|weight_change_in_turn)\b)
 
 all: hlink port xport desc mgmt mon
 
@@ -22,7 +25,7 @@ xport:
 	cd $(ROOT) && $(PYTHON) tests/rtl/xport/run.py verilator
 
 desc:
-	cd $(ROOT) && $(PYTHON) tests/rtl/desc/run.py
+	cd $(ROOT) && DESC_FILTER='$(DESC_CI_FILTER)' $(PYTHON) tests/rtl/desc/run.py
 	cd $(ROOT) && $(PYTHON) tests/rtl/desc/run_moderation.py
 	cd $(ROOT) && mkdir -p build/desc && iverilog -g2012 -o build/desc/tb_moderation.vvp \
 	    rtl/desc/desc_moderation.sv tests/rtl/desc/tb_moderation.sv && \
@@ -39,10 +42,17 @@ desc:
 	    $(PYTHON) tests/rtl/desc/run.py
 	cd $(ROOT) && DESC_TESTS=test_races DESC_BUILD=tb_races $(PYTHON) tests/rtl/desc/run.py
 
-# every offset of the race sweeps, run by make release
+# every offset of the race sweeps
 desc-races:
 	cd $(ROOT) && DESC_TESTS=test_races DESC_BUILD=tb_races_full DESC_RACES=full \
 	    $(PYTHON) tests/rtl/desc/run.py
+
+# Run by make release. The two slowest descriptor tests and the restore sweep
+# at every offset left CI here, because together they took about 150 s of it.
+desc-sweeps: desc-races
+	cd $(ROOT) && DESC_TESTS=test_replay_restore DESC_BUILD=tb_replay_restore_full \
+	    DESC_RESTORE=full $(PYTHON) tests/rtl/desc/run.py
+	cd $(ROOT) && DESC_BUILD=tb_release $(PYTHON) tests/rtl/desc/run.py $(DESC_RELEASE_TESTS)
 
 # The descriptor unit beside the unit of DESC_REFERENCE on every descriptor bench
 # scenario, the full race sweeps included, stopped at the first cycle in which an

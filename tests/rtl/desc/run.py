@@ -34,7 +34,8 @@ def main():
     tests = sys.argv[1:] or None
     results = runner.test(hdl_toplevel="tb_desc",
                           test_module=os.environ.get("DESC_TESTS", "test_desc"), build_dir=build,
-                          test_dir=here, testcase=tests, results_xml=str(build / "results.xml"))
+                          test_dir=here, testcase=tests, results_xml=str(build / "results.xml"),
+                          test_filter=os.environ.get("DESC_FILTER"))
     return 0 if results and all_passed(results) else 1
 
 

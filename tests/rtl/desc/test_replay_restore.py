@@ -2,6 +2,8 @@
 # test_replay_restore.py : ACK between a replay request and its restore
 # ============================================================================
 
+import os
+
 import cocotb
 from cocotb.triggers import FallingEdge, ReadOnly
 
@@ -304,8 +306,9 @@ async def ack_at_offset(dut, offset, busy):
 
 # Offsets count the cycles from the replay request to the late ACK at the transport. Its
 # reports go out one a cycle, behind any that are already waiting.
+# CI runs every fourth busy offset, make release all of them.
 IDLE_OFFSETS = range(0, 4)
-BUSY_OFFSETS = range(0, 60)
+BUSY_OFFSETS = range(0, 60) if os.environ.get("DESC_RESTORE") == "full" else range(0, 60, 4)
 
 
 def offset_test(offset, busy):
@@ -336,6 +339,6 @@ async def window_covered(dut):
         inside = [offset for offset in offsets if placements[(busy, offset)]]
         dut._log.info("%s unit: late ACK taken before the restore at offsets %s",
                       "busy" if busy else "idle", inside)
-        assert inside == list(range(len(inside))) and inside, \
-            f"offsets before the restore are not a run from 0: {inside}"
+        assert inside == list(offsets)[:len(inside)] and inside, \
+            f"offsets before the restore are not a run from the first: {inside}"
         assert len(inside) < len(offsets), "no offset reached past the restore"

@@ -42,13 +42,17 @@ the reference-model and script unit tests, the pin check, the RTL smoke tests
 of every unit and the short top-level testbench, synthesizes the whole design
 with each port engine kept as a module, checks that no gate path leads from
 one port engine to another, packs the design for the device with nextpnr, and
-runs the planted-bug table.
+runs the planted-bug table. The descriptor bench runs a sample in CI: every
+fourth offset of the restore sweep and a sample of the race sweeps, without
+`pending_start_at_fence` and `weight_change_in_turn`. Every offset and those
+two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
 
 Full-size runs are outside CI:
 
 | Target | Run |
 |---|---|
 | `make unit-sizes` | each unit synthesized alone beside the requirements' estimate |
+| `make -C tests/rtl desc-sweeps` | the descriptor bench's full sweeps and its two slowest tests |
 | `make model` | both Murphi protocol models and their broken variants |
 | `make rates` | full-length rate runs in Verilator |
 | `make seeds` | place and route on seeds 1 to 4 with the port regions, each followed by the timing sign-off check, then the release rule over the four (`check_seeds.py`) |

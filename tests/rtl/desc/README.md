@@ -13,6 +13,16 @@ python3 tests/rtl/desc/run.py chain_loops fast_completion
 The runner prints `N passed, N failed` and exits non-zero when a test fails. The build goes to
 `build/desc/tb_icarus`.
 
+## CI and release runs
+
+CI (`make -C tests/rtl desc`) runs every test of `test_desc` but
+`pending_start_at_fence` and `weight_change_in_turn`, the restore sweep at
+every fourth busy offset (`DESC_RESTORE` unset) and the sample of the race
+sweeps. `make -C tests/rtl desc-sweeps`, a step of `make release`, runs those
+two tests, the restore sweep at every offset (`DESC_RESTORE=full`) and every
+point of the race sweeps. The split took the bench from about 270 s to 140 s
+of CI on a loaded machine.
+
 ## Models
 
 `desc_models.py` holds the models that stand around the unit.
