@@ -20,8 +20,8 @@ CI (`make -C tests/rtl desc`) runs every test of `test_desc` but
 every fourth busy offset (`DESC_RESTORE` unset) and the sample of the race
 sweeps. `make -C tests/rtl desc-sweeps`, a step of `make release`, runs those
 two tests, the restore sweep at every offset (`DESC_RESTORE=full`) and every
-point of the race sweeps. The split took the bench from about 270 s to 140 s
-of CI on a loaded machine.
+point of the race sweeps. After the split the CI target took 140 s with a
+load average of about 14. The full set was not timed alone.
 
 ## Models
 
