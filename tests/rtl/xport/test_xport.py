@@ -1641,3 +1641,48 @@ async def repeated_nak_reaches_the_limit(dut):
     bench.check_wire(expected + copies)
     assert bench.replays == [(12, 0)], f"replays {bench.replays}"
     assert bench.done == [(12, 150, 1, RETRY_LIMIT_ERROR)], f"frame_done {bench.done}"
+
+
+@cocotb.test()
+async def cancelled_oldest_copy_ends_unsent_replay(dut):
+    """A replay whose copy of the oldest frame is cancelled asks again one timeout later.
+
+    Frames 0 and 1 are lost and the timer asks for a replay from PSN 0. The re-read of
+    frame 0 faults while frame 1 is still counted, so the descriptor unit cancels the copy,
+    and the old frame 1 behind it is dropped as stale. No copy of PSN 0 is committed, so a
+    timer held until that commit would never ask again (Spec. 7.4).
+    """
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+
+    frames = [Frame(queue=6, payload=payload_of(150 + i, 260 + i), request_id=70 + i,
+                    generation=4) for i in range(2)]
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(2)
+    await wait_replays(bench, 1, 2 * TIMEOUT_NS)
+    assert bench.replays == [(6, 0)], f"replays {bench.replays}"
+
+    bench.set_epoch(6, 1)
+    await bench.cancel(6, 70, 1)
+    await bench.send([copy_of(frames[0], 1), frames[1]])
+    dropped_ns = get_sim_time("ns")
+    await bench.settle(2)
+    bench.check_wire(expected)
+
+    asked_ns = await replay_time_of(bench, 2, 3 * TIMEOUT_NS)
+    waited_ns = asked_ns - dropped_ns
+    assert bench.replays == [(6, 0)] * 2, f"replays {bench.replays}"
+    assert 0.9 * TIMEOUT_NS <= waited_ns <= 1.3 * TIMEOUT_NS, (
+        f"second replay {waited_ns:.0f} ns after the cancelled copy, timeout {TIMEOUT_NS:.0f} ns")
+
+    # the second walk takes the epoch path, so its copy of frame 0 is dropped as stale
+    bench.set_epoch(6, 2)
+    stale_copy = copy_of(frames[0], 2)
+    bench.set_epoch(6, 3)
+    await bench.send([stale_copy])
+    await bench.settle(5)
+    bench.check_wire(expected)
+    assert bench.done == [], f"frame_done {bench.done}"
