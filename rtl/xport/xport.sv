@@ -126,6 +126,7 @@ module xport #(
     logic [3:0]   abort_queue;
     logic [7:0]   abort_psn;
     logic [16:0]  abort_report;
+    logic         cancelled_valid;
     logic         framer_idle;
 
     xport_framer #(.PORT(PORT)) framer (
@@ -179,6 +180,7 @@ module xport #(
         .abort_queue         (abort_queue),
         .abort_psn           (abort_psn),
         .abort_report        (abort_report),
+        .cancelled_valid     (cancelled_valid),
         .idle                (framer_idle)
     );
 
@@ -272,6 +274,7 @@ module xport #(
         .abort_queue             (abort_queue),
         .abort_psn               (abort_psn),
         .abort_report            (abort_report),
+        .cancelled_valid         (cancelled_valid),
         .sent_valid              (sent_valid),
         .sent_ready              (sent_ready),
         .sent_entry              (sent_entry[11:0]),

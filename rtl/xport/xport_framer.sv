@@ -67,6 +67,7 @@ module xport_framer #(
     output logic [3:0]   abort_queue,
     output logic [7:0]   abort_psn,
     output logic [16:0]  abort_report,
+    output logic         cancelled_valid,
 
     output logic         idle
 );
@@ -324,12 +325,14 @@ module xport_framer #(
     // ------------------------------------------------------------------------
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            record_valid <= 1'b0;
-            abort_valid  <= 1'b0;
+            record_valid    <= 1'b0;
+            abort_valid     <= 1'b0;
+            cancelled_valid <= 1'b0;
         end else begin
-            record_valid <= fifo_commit;
-            abort_valid  <= frame_ends && payload_abort && !active_stale && !active_cancel &&
-                            !link_down;
+            record_valid    <= fifo_commit;
+            abort_valid     <= frame_ends && payload_abort && !active_stale && !active_cancel &&
+                               !link_down;
+            cancelled_valid <= frame_ends && active_cancel && !active_stale && !link_down;
         end
     end
 

@@ -38,6 +38,7 @@ module xport_gbn #(
     input  logic [3:0]  abort_queue,
     input  logic [7:0]  abort_psn,
     input  logic [16:0] abort_report,
+    input  logic        cancelled_valid,
 
     // frames the MAC has sent
     input  logic        sent_valid,
@@ -188,11 +189,15 @@ module xport_gbn #(
     assign start_taken = start_request && start_grant;
 
     // ------------------------------------------------------------------------
-    // Committed and aborted frames
+    // Committed, cancelled and aborted frames
     // ------------------------------------------------------------------------
-    // The framer needs a PSN for its next frame after either, so the two
-    // never wait at once.
+    // The framer needs a PSN for its next frame after any of them, so no two
+    // wait at once. A cancelled frame takes the commit path without raising
+    // the highest PSN sent. When it is the copy that an unsent replay waits
+    // for, it ends the unsent state and restarts the timer, because no other
+    // copy of that PSN will come and the replay must be asked for again.
     logic       commit_pending;
+    logic       commit_cancelled;
     logic [3:0] commit_queue;
     logic [7:0] commit_psn;
     logic       close_pending;
@@ -201,7 +206,8 @@ module xport_gbn #(
     logic       take_close;
     logic       take_commit;
 
-    assign frame_event = abort_valid || close_pending || record_valid || commit_pending;
+    assign frame_event = abort_valid || close_pending || record_valid || cancelled_valid ||
+                         commit_pending;
     assign take_close  = state == E_IDLE && close_pending;
     assign take_commit = state == E_IDLE && !close_pending && commit_pending;
 
@@ -210,17 +216,18 @@ module xport_gbn #(
             commit_pending <= 1'b0;
             close_pending  <= 1'b0;
         end else begin
-            if (record_valid)     commit_pending <= 1'b1;
-            else if (take_commit) commit_pending <= 1'b0;
+            if (record_valid || cancelled_valid) commit_pending <= 1'b1;
+            else if (take_commit)                commit_pending <= 1'b0;
             if (abort_valid)      close_pending  <= 1'b1;
             else if (take_close)  close_pending  <= 1'b0;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (record_valid) begin
-            commit_queue <= record_queue;
-            commit_psn   <= record_psn;
+        if (record_valid || cancelled_valid) begin
+            commit_queue     <= record_queue;
+            commit_psn       <= record_psn;
+            commit_cancelled <= cancelled_valid;
         end
         if (abort_valid) begin
             close_queue <= abort_queue;
@@ -247,6 +254,7 @@ module xport_gbn #(
     // Event in progress
     // ------------------------------------------------------------------------
     logic [3:0]  queue;
+    logic        event_cancelled;
     logic        event_new_generation;
     logic        event_drop;
     logic        event_skipping;
@@ -350,6 +358,7 @@ module xport_gbn #(
         if (reset) begin
             state                <= E_IDLE;
             queue                <= 4'd0;
+            event_cancelled      <= 1'b0;
             event_new_generation <= 1'b0;
             event_drop           <= 1'b0;
             event_skipping       <= 1'b0;
@@ -378,9 +387,10 @@ module xport_gbn #(
                         event_psn <= {16'd0, close_psn};
                         state     <= E_ABORT;
                     end else if (take_commit) begin
-                        queue     <= commit_queue;
-                        event_psn <= {16'd0, commit_psn};
-                        state     <= E_COMMIT;
+                        queue           <= commit_queue;
+                        event_psn       <= {16'd0, commit_psn};
+                        event_cancelled <= commit_cancelled;
+                        state           <= E_COMMIT;
                     end else if (start_taken) begin
                         queue                <= start_queue;
                         event_new_generation <= lookup_new_generation;
@@ -562,7 +572,8 @@ module xport_gbn #(
             end
         end
 
-        if (state == E_RAISE && psn_offset[7:3] == 5'd0 && {1'b0, psn_offset[2:0]} >= queue_high)
+        if (state == E_RAISE && !event_cancelled && psn_offset[7:3] == 5'd0 &&
+            {1'b0, psn_offset[2:0]} >= queue_high)
             high_offset[queue] <= {1'b0, psn_offset[2:0]} + 4'd1;
 
         if (state == E_CLOSE)
