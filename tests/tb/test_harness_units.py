@@ -108,6 +108,19 @@ def test_error_completion_ends_its_tag():
     assert len(errors) == 1
 
 
+def test_error_after_good_reads():
+    memory = HostMemory()
+    memory.fill_pattern(0x1000, 256, SEED)
+    host = HostModel(memory, SEED, cut="none", reorder=False,
+                     error_addresses={0x1008: linkmodel.STATUS_CA}, good_reads={0x1008: 1})
+    statuses = []
+    for tag in range(3):
+        pieces = host.pieces_of(tag, 0x1000, 256)
+        statuses.append(pieces[-1][3])
+    assert statuses[0] == linkmodel.STATUS_OK
+    assert statuses[1:] == [linkmodel.STATUS_CA] * 2
+
+
 def test_corrupt_packet_fails_its_crc():
     memory = HostMemory()
     memory.fill_pattern(0x2000, 256, SEED)

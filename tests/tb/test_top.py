@@ -4032,3 +4032,57 @@ async def test_fault_holds_own_queue(dut):
         harness.error(f"{len(late)} frame intervals above the wire time, the longest "
                       f"{max(late)[0]:.0f} ns ending at {max(late)[1]:.0f} ns")
     harness.finish()
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_fault_at_oldest_replayed_copy(dut):
+    """A message of two frames whose first frame ends in descriptor 8, the first of the
+    table's second fetch group. Both frames are lost, and that group fails only at its
+    re-read, inside the timer's replayed copy of PSN 0. With frame 1 still counted the copy
+    is cancelled, so the transport unit must ask for the replay again, and the queue then
+    stops with DESC_READ_ERROR instead of holding for good (Spec. 7.4, 8.2)."""
+    seed = 93
+    scenario, rng, tables, data = new_scenario("oldest_copy_fault", seed, ports=1)
+
+    def segment(length):
+        address = data.take(length + 16, align=512, offset=rng.randrange(512))
+        scenario.memory.fill_pattern(address, length, seed)
+        return address, length
+
+    request = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
+                          [segment(length) for length in [512] * 7 + [2048]])
+    entries = request.descriptors(0)
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    build_table(scenario.memory, table, entries)
+    failing = table + 0x200 + 32 * 8 + 8
+    scenario.host = {"error_addresses": {failing: linkmodel.STATUS_CA}, "good_reads": {failing: 1}}
+    scenario.context(0)
+    scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+    scenario.run()
+    scenario.peer = {"drop_psns": {(0, 0): 1, (0, 1): 1}}
+    partial = expect_scenario(scenario, seed)
+
+    harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=800, seed=seed))
+    await harness.driver.write(regmap.port_register(0, regmap.PORT_GBN_TIMEOUT), 200)
+    harness.expect_frames(partial, optional=True)
+    await harness.run_scenario(scenario, partial,
+                               steps=[step for step in scenario.steps if step["op"] != "run"])
+
+    deadline = now_ns() + 3_000_000
+    status = await harness.queue_status(0, 0)
+    while not status["stopped"] and now_ns() < deadline:
+        await Timer(20_000, "ns")
+        status = await harness.queue_status(0, 0)
+    # both replayed copies of PSN 0 are dropped, the first at its cancel and the second as stale
+    psns = check_replays(harness, 0, 0, starts=[], once=[0, 1])
+    replays = await harness.driver.read(regmap.queue_counter(0, 0, regmap.QUEUE_REPLAYS))
+    reads = 1 - harness.host.good_reads.get(failing, 1)
+    dut._log.info("queue 0 PSNs on the wire %s, reads of descriptor 8: %d, replays %d, "
+                  "status %s", psns, reads, replays, status)
+    if reads < 2:
+        harness.error(f"descriptor 8 was read {reads} times, so the fault never met a replay")
+    if replays != 2:
+        harness.error(f"QUEUE_REPLAYS reads {replays}, expected 2 (the second after the cancel)")
+    if not status["stopped"] or status["error_code"] != codes.DESC_READ_ERROR:
+        harness.error(f"queue 0 should stop with DESC_READ_ERROR after its replays, reads {status}")
+    harness.finish()
