@@ -48,6 +48,7 @@ const
   BUG_PSN_NOT_REWOUND     : false;
   BUG_CANCEL_WITHOUT_LABEL : false;
   BUG_STOP_WITHOUT_COUNT  : false;
+  BUG_CANCEL_KEEPS_UNSENT : false;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -256,9 +257,12 @@ begin
   return n;
 end;
 
+-- A held queue whose copy of the oldest frame was cancelled has no read of
+-- that frame in this replay epoch, and its timer runs all the same.
 function timer_runs(q : queue_t) : boolean;
 begin
-  return queues[q].mode = RUNNING & queues[q].issued > 0 & queues[q].next > 0
+  return queues[q].mode = RUNNING & queues[q].issued > 0
+       & (queues[q].next > 0 | queues[q].held)
        & !oldest_in_rob(q) & !queues[q].unsent;
 end;
 
@@ -842,6 +846,13 @@ ruleset lost : boolean do
                & S.replay = queues[q].replay)) then
         assert S.faulty "cancel dropped a frame other than the one it names";
         undefine cancels[q];
+
+        -- no other copy of the oldest frame will come, so the replay is asked for again
+        if queues[q].mode = RUNNING & S.gen = queues[q].gen & S.replay = queues[q].replay
+           & S.psn = queues[q].base & queues[q].unsent & !BUG_CANCEL_KEEPS_UNSENT then
+          cover "cancelled copy of the oldest frame ends an unsent replay" true;
+          queues[q].unsent := false;
+        endif;
       elsif S.faulty & queues[q].mode = RUNNING & S.gen = queues[q].gen
             & S.replay = queues[q].replay then
         assert false "frame closed by a queue fault reached the wire";

@@ -33,7 +33,8 @@ LINK_FAULT_COPY_SAFETY := FAULTS=1 COPY_FAULTS=true LINK_DOWNS=1
 LINK_FAULT_PROGRESS := CHECK_PROGRESS=true FAULTS=1 STARTS=1 PROGRESS_BOUND=45
 
 FORMAL_GOOD := link_protocol link_two_queues link_progress link_progress_one_start \
-    link_fault link_fault_three_tags link_fault_progress link_fault_copy_safety rob_slots
+    link_fault link_fault_three_tags link_fault_progress link_fault_copy_hold \
+    link_fault_copy_safety rob_slots
 
 FORMAL_LINK_BROKEN := \
     link_status_before_reads \
@@ -52,13 +53,8 @@ FORMAL_LINK_BROKEN := \
     link_cancel_only_sent \
     link_psn_not_rewound \
     link_cancel_without_label \
-    link_stop_without_count
-
-# A fault first found in a replayed copy of the oldest frame leaves the
-# replay unsent for good, so the hold never ends (protocol models
-# datasheet, Section 3). The run must find that deadlock until the rule
-# changes.
-FORMAL_LINK_LIMITS := link_fault_copy_hold
+    link_stop_without_count \
+    link_cancel_keeps_unsent
 
 FORMAL_ROB_BROKEN := \
     rob_complete_on_last_piece \
@@ -69,7 +65,7 @@ FORMAL_ROB_BROKEN := \
     rob_free_after_flush \
     rob_router_ignores_epoch
 
-FORMAL_RUNS := $(FORMAL_GOOD) $(FORMAL_LINK_BROKEN) $(FORMAL_LINK_LIMITS) $(FORMAL_ROB_BROKEN)
+FORMAL_RUNS := $(FORMAL_GOOD) $(FORMAL_LINK_BROKEN) $(FORMAL_ROB_BROKEN)
 
 .PHONY: model $(addprefix model-,$(FORMAL_RUNS))
 
@@ -81,7 +77,7 @@ model: $(addprefix model-,$(FORMAL_RUNS))
 	@echo "  progress with two queues or two link downs (deadlock check only)"
 	@echo "  frame aborts, RETRY_LIMIT above 1, the transport unit's skip count"
 	@echo "  one queue fault per run, every replay restore fits, no status entries"
-	@echo "  a fault in a replayed copy can hold its queue for good (link_fault_copy_hold)"
+	@echo "  a fault in a replayed copy with two later frames counted (window of two)"
 	@echo "  descriptors, the TX path and the Ethernet wire delay"
 
 # ----------------------------------------------------------------------------
@@ -110,9 +106,11 @@ model-link_fault_three_tags:
 model-link_fault_progress:
 	$(FORMAL_RUN) link_fault_progress $(LINK_MODEL) stuck pass $(LINK_FAULT_PROGRESS)
 
-# deadlock detection is off because of the hold of link_fault_copy_hold
+model-link_fault_copy_hold:
+	$(FORMAL_RUN) link_fault_copy_hold $(LINK_MODEL) stuck pass $(LINK_FAULT_COPY)
+
 model-link_fault_copy_safety:
-	$(FORMAL_RUN) link_fault_copy_safety $(LINK_MODEL) off pass $(LINK_FAULT_COPY_SAFETY)
+	$(FORMAL_RUN) link_fault_copy_safety $(LINK_MODEL) stuck pass $(LINK_FAULT_COPY_SAFETY)
 
 model-rob_slots:
 	$(FORMAL_RUN) rob_slots $(ROB_MODEL) stuttering pass
@@ -206,10 +204,10 @@ model-link_stop_without_count:
 	    "queue error posted with the peer not at the frame before the fault" \
 	    $(LINK_FAULT_SMALL) BUG_STOP_WITHOUT_COUNT=true
 
-model-link_fault_copy_hold:
-	$(FORMAL_RUN) link_fault_copy_hold $(LINK_MODEL) stuck \
+model-link_cancel_keeps_unsent:
+	$(FORMAL_RUN) link_cancel_keeps_unsent $(LINK_MODEL) stuck \
 	    "deadlock" \
-	    $(LINK_FAULT_COPY)
+	    $(LINK_FAULT_COPY) BUG_CANCEL_KEEPS_UNSENT=true
 
 model-rob_complete_on_last_piece:
 	$(FORMAL_RUN) rob_complete_on_last_piece $(ROB_MODEL) stuttering \
