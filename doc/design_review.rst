@@ -572,3 +572,8 @@ The faults that were found are listed in the following table.
      - The link protocol model does not contain the cancel, its take-back or a fault found in a replayed copy, where cases Q1 to Q3 lie.
      - None here. The go-back-N and replay rules of the transport unit are unchanged, and a cancelled frame is dropped before the frame FIFO as a stale one is. The descriptor unit's hold is outside the link model.
      - Not modelled.
+   * - Q10
+     - serious
+     - Found by the link model (``link_fault_copy_hold``). Frames 0 and 1 of a queue are lost, and the timer asks for a replay from PSN 0. The re-read of frame 0's descriptors fails inside its copy, and with two frames counted the copy is cancelled. The old frame 1 is dropped as stale. No copy of PSN 0 is committed, so the replay stays unsent and the timer stays held (Spec. 7.4), and no ACK or NAK can come. The queue read RUNNING for good with no error entry, where Spec. 8.2 expects a stop with DESC_READ_ERROR.
+     - The framer reports a cancelled frame that is not stale (``cancelled_valid``), and the go-back-N engine takes it on the commit path without raising the highest PSN sent. When it is the copy of the oldest unacknowledged PSN that an unsent replay waits for, the unsent state ends and the timer restarts, so the replay is asked for again and the walk finds the fault with one frame counted, which takes the epoch path. Spec. 7.4 and 8.2 state the rule. The descriptor unit is unchanged. By the same rule the hold of Q1 should end after one more replay, which is read from the RTL and not tested.
+     - ``tests/rtl/xport`` ``cancelled_oldest_copy_ends_unsent_replay`` (fails on 32d9721 with no second replay, passes after the fix). Top-level ``test_fault_at_oldest_replayed_copy`` (on 32d9721 queue 0 still RUNNING with no error after 3.2 ms; after the fix STOPPED with DESC_READ_ERROR after two replays). ``link_fault_copy_hold`` now passes, and ``link_cancel_keeps_unsent`` with the old rule reports the deadlock.

@@ -190,7 +190,11 @@ end the hold, and a link down clears the cancel.
 
 The transport unit compares every frame of the queue that reaches the
 framer with the cancel, before the abort and every other drop. A match
-drops the frame unreported and clears the cancel.
+drops the frame unreported and clears the cancel. When the dropped frame is
+the current epoch's copy of the oldest unacknowledged PSN and the replay is
+unsent, the unsent state ends and the timer may expire again (Spec. 7.4).
+The queue then has no read of that frame in the replay epoch, so the timer
+of a held queue runs without one.
 
 2 Sizes
 =======
@@ -243,7 +247,7 @@ G ``link_fault_progress``       firing count from a loss or a fault, faults at n
                                 one START, two link downs, bound 45
 H ``link_fault_copy_hold``      faults at new frames and replayed copies, one START, one
                                 link down
-I ``link_fault_copy_safety``    as H with two STARTs, deadlock check off
+I ``link_fault_copy_safety``    as H with two STARTs
 ==============================  ============================================================
 
 The third tag of F holds the old copy of a cancelled frame in the ROB while
@@ -306,8 +310,8 @@ frames already taken out of the count, which leave the count at zero.
 Each broken variant sets one constant of its model and must fail with the
 named error. link_timer_held_after_copy and link_unsent_copy_only run in
 configuration C, link_nak_clears_count in its one-START form,
-link_cancel_without_epoch in F, and the other cancel and fault variants in
-E. Each
+link_cancel_without_epoch in F, link_cancel_keeps_unsent in H, and the
+other cancel and fault variants in E. Each
 counterexample is a test that the RTL testbench must carry, named below,
 where "transport" marks a transport unit smoke test. The counterexample
 traces are kept in the run record of the model checks.
@@ -350,6 +354,8 @@ link_cancel_without_label    the cancel is matched by queue  cancel dropped a fr
                              and replay epoch only           the one it names
 link_stop_without_count      the error is posted at once,    queue error posted with the peer    none yet
                              before the count is zero        not at the frame before the fault
+link_cancel_keeps_unsent     a cancelled copy of the oldest  deadlock                            transport ``cancelled_oldest_copy_ends_unsent_replay``,
+                             frame leaves the replay unsent                                      ``test_fault_at_oldest_replayed_copy``
 rob_complete_on_last_piece   slot completes on the piece     retired byte was not written for    ``test_rob_last_piece_first``
                              holding its last byte           this slot in this epoch
 rob_event_before_last_write  piece event with the first      write into a slot that is not       ``test_rob_event_after_last_write``
@@ -404,8 +410,9 @@ restore fits, so the bound of Spec. 7.5 and a request that only moves the
 epoch during the hold are not checked. Labels are the PSNs, which is exact
 only while the labels in flight are distinct (WINDOW 8 or less). The count
 taken out for a fault in a replayed copy follows the reading of Spec. 8.2
-in Section 1.5, and faults in replayed copies run only in configuration H,
-with the deadlock check off in ``link_fault_copy_safety`` (Section 3.1). The descriptor unit moves its replay cursor when an ACK
+in Section 1.5, and faults in replayed copies run only in configurations H
+and I. The window of two frames cannot hold the two later frames of a
+repeated cancel (review Q1). The descriptor unit moves its replay cursor when an ACK
 passes it (decision 2), while the RTL keeps its cursor and the transport
 unit skips the acknowledged copies (Spec. 7.5), so the skip count is not
 modelled.

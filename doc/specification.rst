@@ -829,7 +829,11 @@ unacknowledged frame is committed to the frame FIFO, which can take many
 timeouts while the queue waits for its turn (Section 6.1). While a replay is
 unsent the timer is held, and a NAK retires the frames before its PSN but
 asks for no further replay, because the unsent replay resends that PSN too.
-The timer restarts at the commit and again when the copy leaves the MAC. An
+The timer restarts at the commit and again when the copy leaves the MAC. A
+copy of that frame cancelled by the descriptor unit (Section 10.6) also ends
+the unsent state and restarts the timer, because no other copy of it comes
+in that replay epoch. The timer then asks for the replay again after
+GBN_TIMEOUT, and the retry limit applies as usual. An
 ACK that retires every frame while the replay is unsent leaves no copy to
 commit. The next frame committed is then the oldest unacknowledged one, so
 its commit ends the unsent state and its timer runs as usual.
@@ -1068,12 +1072,16 @@ A fault found only in a frame sent again by a replay (for example a
 DESC_READ_ERROR at its re-read) is handled in the same way, and the
 frame's earlier copy leaves the count with it. Earlier copies of that frame
 and of later frames may then have been delivered, and their reports are
-taken as usual. If the count still holds two or more later frames whose
-copies the peer discarded, it never reaches zero, because the replay that
-would resend them stops at the fault again and is never committed. The
-queue then holds until a fence or a core reset (assumed rare, because the
-fault must appear between two reads of the same descriptor). With one such
-frame the fault found again takes the epoch path, and the queue stops.
+taken as usual. When the fault lies in the copy of the oldest
+unacknowledged frame, that copy is cancelled while later frames are
+counted, and the transport unit asks for the replay again one GBN_TIMEOUT
+later (Section 7.4). Every such cancel takes one more frame out of the
+count, so the walk finds the fault again with one frame fewer counted each
+time. Once one frame is counted the fault takes the epoch path, and the
+queue stops with the descriptor error, unless RETRY_LIMIT stops it first.
+The peer discards the later frames meanwhile, so the queue posts no entry
+for them. The fault must appear between two reads of the same descriptor,
+which is assumed rare.
 
 Descriptors are checked in this order: DESC_READ_ERROR, BAD_MAGIC,
 ZERO_LENGTH, then the header and gather roles (MISSING_HEADER,

@@ -131,7 +131,7 @@ not yet built, with its reason.
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
 | Descriptor unit 7,594 LUT4 and 10 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2); the replay restore count added about 300 LUT4; further reductions of about 400 LUT4 per port are estimated in `runs/desc-area.md` and not made |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
-| Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after; all four ports busy not run). A fault found only in a replayed copy can hold its queue until a fence or core reset when the count keeps a later frame the peer discarded, and reports of copies delivered before it are taken as usual (Section 8.2, review Q1 and Q2, read from the RTL, no test); a read error inside a cancelled frame (Q4) and a re-read that no longer faults (Q7) are not tested; one port out of context meets 125 MHz on seeds 1 to 4 (129.38 to 135.50 MHz, run record), the full chip was not routed again |
+| Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after; all four ports busy not run). A fault found only in the replayed copy of the oldest frame cancels that copy, and the transport unit then asks for the replay again one GBN_TIMEOUT later, so the queue stops with the descriptor error (review Q10, `test_fault_at_oldest_replayed_copy` with one later frame counted and two replays). With two or more later frames counted (review Q1) every further replay should take one more frame out of the count until the epoch path stops the queue, which is read from the RTL and not tested, and reports of copies delivered before the fault are taken as usual (Q2, no test); a read error inside a cancelled frame (Q4) and a re-read that no longer faults (Q7) are not tested; one port out of context meets 125 MHz on seeds 1 to 4 (129.38 to 135.50 MHz, run record), the full chip was not routed again |
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2). Delays of 30 µs, 700 µs (up 136 µs before the timeout) and 850 µs (two timed-out attempts with cause 0xA, then training) are tested, each at one phase of the frame lane's tap sequence. No delay between 700 and 850 µs was run (`runs/hlink-eye.md`) |
 | Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
@@ -146,6 +146,6 @@ not yet built, with its reason.
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
 | Receive counters | an ACK dropped by a full ACK FIFO counts in both RX_ACKS and RX_ACK_OVERFLOW; queue errors that produce no frame are not counted as frame errors |
 | Flash image | ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run on stand-in images |
-| Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. `link_fault_copy_hold` is a listed miss: a fault at the re-read of the oldest frame's replayed copy cancels that copy, the replay stays unsent, the timer stays held, and the queue holds for good with one later frame counted, where Spec. 8.2 expects a stop; no testbench test exists for it yet. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, every replay restore fits, no status entries; the model has no frame abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first |
+| Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. A fault at the re-read of the oldest frame's replayed copy (`link_fault_copy_hold`) now ends in a stop, and the old rule, under which the cancelled copy left the replay unsent, is kept as the broken variant `link_cancel_keeps_unsent`. The model's window of two frames cannot hold the two later frames of review Q1. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, every replay restore fits, no status entries; the model has no frame abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first |
 | Reference model | has no clock and schedules plain round-robin, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN, and replays by start PSN, copy count and the peer's in-order stream |
 | Descriptor traffic figure | Section 11.8 gives descriptor traffic as under 5 MB/s, while status re-reads alone add about 6.5 MB/s; immaterial against the link's 300 MB/s, not corrected |
