@@ -837,6 +837,12 @@ ruleset lost : boolean do
         FAULTS = 0 | (S.faulty & !isundefined(cancels[q].psn)
                       & S.replay != queues[q].replay);
 
+      cover "cancelled copy of the oldest frame ends an unsent replay"
+        !COPY_FAULTS | (!isundefined(cancels[q].psn) & S.psn = cancels[q].psn
+                        & S.replay = cancels[q].replay & queues[q].mode = RUNNING
+                        & S.gen = queues[q].gen & S.replay = queues[q].replay
+                        & S.psn = queues[q].base & queues[q].unsent);
+
       -- every frame that ends at the framer is compared with the cancel,
       -- ahead of the abort and of every other drop
       if !isundefined(cancels[q].psn) & (S.psn = cancels[q].psn | BUG_CANCEL_WITHOUT_LABEL)
@@ -850,7 +856,6 @@ ruleset lost : boolean do
         -- no other copy of the oldest frame will come, so the replay is asked for again
         if queues[q].mode = RUNNING & S.gen = queues[q].gen & S.replay = queues[q].replay
            & S.psn = queues[q].base & queues[q].unsent & !BUG_CANCEL_KEEPS_UNSENT then
-          cover "cancelled copy of the oldest frame ends an unsent replay" true;
           queues[q].unsent := false;
         endif;
       elsif S.faulty & queues[q].mode = RUNNING & S.gen = queues[q].gen
