@@ -257,52 +257,50 @@ with faults did not finish within five minutes.
 3 Results
 =========
 
-The results of the last ``make model``, on the model of commit 187d20c, are
+The results of the last ``make model``, on the model of commit 86cbb33, are
 listed below. Every coverage point of the passing runs was reached. Times
 depend on the load of the shared machine, and the whole target took about
-15 min at a load average of 11 to 14.
+13 min 24 s at a load average of about 11.
 
 =======================  ======  ===========  ============  =========
 Run                      Result  States       Rules fired   Time
 =======================  ======  ===========  ============  =========
-link_protocol            pass    5,893,544    25,847,158    52 s
+link_protocol            pass    5,893,544    25,847,158    50 s
 link_two_queues          pass    3,553,490    14,201,012    39 s
-link_progress            pass    14,098,895   61,538,772    163 s
+link_progress            pass    14,098,895   61,538,772    157 s
 link_progress_one_start  pass    79,715       321,760       0 s
-link_fault               pass    15,929,289   68,085,265    147 s
-link_fault_three_tags    pass    154,897      644,564       1 s
-link_fault_progress      pass    423,542      1,820,536     5 s
-link_fault_copy_safety   pass    11,953,612   51,103,563    105 s
-link_fault_copy_hold     hold    47,853       173,852       1 s
-rob_slots                pass    4,942,874    26,898,192    83 s
+link_fault               pass    15,928,747   68,083,707    144 s
+link_fault_three_tags    pass    155,581      647,610       1 s
+link_fault_progress      pass    424,520      1,824,774     4 s
+link_fault_copy_hold     pass    78,162       321,316       1 s
+link_fault_copy_safety   pass    12,135,700   51,896,491    107 s
+rob_slots                pass    4,942,874    26,898,192    76 s
 =======================  ======  ===========  ============  =========
-
-The result "hold" means that ``link_fault_copy_hold`` reported the deadlock
-it must find (Section 3.1), which ``make model`` prints as caught.
 
 The progress bound is tight. With PROGRESS_BOUND one lower, 38 in
 ``link_progress``, 31 in ``link_progress_one_start`` and 44 in
 ``link_fault_progress``, the good model fails its bound.
 
-3.1 Hold after a fault in a replayed copy
------------------------------------------
+3.1 Fault in the replayed copy of the oldest frame
+--------------------------------------------------
 
-``link_fault_copy_hold`` finds a hold that never ends under the rule of
-Spec. 8.2. The queue has frames 0 and 1 counted, frame 0 is lost, and the
-timer asks for a replay from PSN 0. The re-read of frame 0's descriptors
-fails. Two frames are counted, so the copy is cancelled and leaves frame 1
-in the count. No copy of PSN 0 is committed, so the replay stays unsent and
-the timer stays held (Spec. 7.4), and nothing will acknowledge frame 1. The
-queue reads RUNNING for good and posts no error. Spec. 8.2 expects such a
-hold only with two or more later frames counted, but with the fault in the
-copy of the oldest frame one is enough. The run must report this deadlock
-until the rule changes. Ending the unsent state when the replay's first
-copy is cancelled would let the timer find the fault again. Its trace is in
-the run record of the model checks.
+``link_fault_copy_hold`` lets the fault be found first in a replayed copy.
+The queue has frames 0 and 1 counted, frame 0 is lost, and the timer asks
+for a replay from PSN 0. The re-read of frame 0's descriptors fails. Two
+frames are counted, so the copy is cancelled and leaves frame 1 in the
+count. The cancelled copy ends the unsent replay (Section 1.5), the timer
+expires again, and the replayed walk finds the fault with one frame counted,
+which takes the epoch path and stops the queue.
 
-``link_fault_copy_safety`` checks every other property in the same model
-with two STARTs and the deadlock check off. It also reaches ACKs that report
-frames already taken out of the count, which leave the count at zero.
+Under the earlier rule no copy of PSN 0 was committed, so the replay stayed
+unsent and the timer stayed held (Spec. 7.4), and nothing acknowledged frame
+1. The queue read RUNNING for good and posted no error. That rule is kept as
+the broken variant ``link_cancel_keeps_unsent``, which reports the deadlock.
+Its trace is in the run record of the model checks.
+
+``link_fault_copy_safety`` checks the same model with two STARTs. It also
+reaches ACKs that report frames already taken out of the count, which leave
+the count at zero.
 
 4 Broken Variants and Tests
 ===========================

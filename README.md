@@ -103,7 +103,7 @@ The hand-off consists of the following documents.
 | Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
 | Four-state run from reset shows no unknown output (62,000 samples) | `make -C tests/tb fourstate` |
 | Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,437 unit tests of the model and the scripts | `make unit` (CI) |
-| Both protocol models finish with no error in every configuration (longest run 163 s, commit 187d20c), every broken variant fails, and `link_fault_copy_hold` reports the hold listed under known issues | `make model`, `runs/model-checking.md` |
+| Both protocol models finish with no error in every configuration (longest run 157 s, commit 86cbb33), including a fault in the replayed copy of the oldest frame (`link_fault_copy_hold`), and every broken variant fails | `make model`, `runs/model-checking.md` |
 | Six planted faults (four RTL, one LPF, one SDC) caught, two of them in the files of the go-back-N and frame-lane fixes | `make planted` (CI) |
 | ROB in 16 PDPW16KD per port (review R7); the design fits the device: 64,638 LUT4 (77.3 %), 42,961 flip-flops, 138 EBR (66 %) | `make synth` |
 | Every unit synthesized alone beside its estimate, 62,755 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |

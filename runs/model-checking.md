@@ -16,7 +16,7 @@ timeout 300 build/formal/<run> > build/formal/<run>.log
 ```
 
 The link model uses deadlock mode `stuck` with a no-op rule that is enabled
-only in a drained state (`off` in link_fault_copy_safety, Section 8), and the ROB model uses mode `stuttering`, because an
+only in a drained state, and the ROB model uses mode `stuttering`, because an
 idle clock cycle is a self-loop. A coverage point that is never reached is an
 error in rumur, so every passing run also shows that each listed scenario
 occurred. The model contents, sizes and decisions are in the protocol models
@@ -24,8 +24,9 @@ datasheet.
 
 ## 2 Results
 
-The last full run of `make model`, from the repository root with an empty
-`build/formal`, was made on the model of commit 187d20c. It took about
+The full run of `make model` below, from the repository root with an empty
+`build/formal`, was made on the model of commit 187d20c. The later run after
+the rule change of Section 9 is given there. It took about
 15 min 15 s on the shared machine at a load average of 11 to 14, and ended
 with exit code 0. Every run is within the five-minute limit, every coverage
 point of the passing runs was reached, and every broken variant and
@@ -491,8 +492,9 @@ START / issue read / issue read, fault: true / queue error stops the queue
 
 ### A fault at the re-read of the oldest frame
 
-link_fault_copy_hold lets the fault be found first in a replayed copy and
-keeps the deadlock check. It reports a deadlock on the rule as specified,
+The rule changed after this run (Section 9). link_fault_copy_hold lets the
+fault be found first in a replayed copy and keeps the deadlock check. It
+reported a deadlock on the rule as then specified,
 so it is kept as a run that must find it (a listed miss), and
 link_fault_copy_safety checks the same configuration with two STARTs for
 every other property, with the deadlock check off.
@@ -530,3 +532,90 @@ follows the reading of the RTL in design review row Q1 (one frame out of
 the count at every fault), and the RTL itself was not opened. The progress run with
 faults has one START, and no fault run has two queues. None of the
 counterexamples has a testbench test yet.
+
+## 9 Cancelled copy of the oldest frame
+
+The hold of Section 8 is closed in the transport unit. A cancelled frame
+that is not stale is now reported by the framer, and when it is the current
+epoch's copy of the oldest unacknowledged PSN while a replay is unsent, the
+unsent state ends and the timer restarts (Spec. 7.4). The timer then asks
+for the replay again, and the walk finds the fault with one frame counted,
+which takes the epoch path and stops the queue (Spec. 8.2, design review
+row Q10). The model follows in the cancel compare of "retire head slot". A
+held queue has no read of the oldest frame in the new replay epoch, so
+`timer_runs` also accepts a held queue, and the new coverage point
+"cancelled copy of the oldest frame ends an unsent replay" is reached in
+the runs with COPY_FAULTS.
+
+The runs of the two fault configurations with copies are below, before and
+after.
+
+| Run                       | Before (32d9721)            | After                        |
+|---------------------------|-----------------------------|------------------------------|
+| link_fault_copy_hold      | deadlock, 47,853 states, 1 s | pass, 78,162 states, 1 s    |
+| link_fault_copy_safety    | pass with deadlock check off, 11,953,612 states, 105 s | pass with deadlock check on, 12,135,700 states, 104 s |
+| link_cancel_keeps_unsent  | (new)                       | deadlock, 47,903 states, 1 s |
+
+link_cancel_keeps_unsent sets BUG_CANCEL_KEEPS_UNSENT, which leaves the
+replay unsent at the cancel as before, and reports the deadlock of Section
+8 with this trace:
+
+```
+START / issue read / issue read / bridge ... s: 0 / bridge ... s: 1 / router / credit update
+router / retire head slot, lost: true / go-back-N timer expires / issue read, fault: true
+bridge ... s: 0 / router / credit update / retire head slot / retire head slot
+```
+
+The trace is the one of Section 8, after the same spent link down.
+
+The RTL was tested with the same case before the model was changed. The
+transport bench test `cancelled_oldest_copy_ends_unsent_replay` gets no
+second replay on 32d9721 ("replay 2 never asked for: [(6, 0)]") and passes
+on the fix. The top-level test `test_fault_at_oldest_replayed_copy` loses
+both frames of a two-frame message and lets descriptor 8, the first of the
+table's second fetch group and inside frame 0, fail only from its second
+read:
+
+```
+32d9721: queue 0 PSNs on the wire [0, 1], reads of descriptor 8: 2, replays 1,
+         status {'running': True, 'stopped': False, 'error_code': 0} at 3,218,663 ns
+fix:     queue 0 PSNs on the wire [0, 1], reads of descriptor 8: 3, replays 2,
+         status {'running': False, 'stopped': True, 'error_code': 8} at 709,674 ns
+```
+
+The full `make model` on the changed model is given below.
+
+It was made from the repository root with an empty `build/formal` on the
+model of commit 86cbb33. It took 13 min 24 s at a load
+average of about 11 and ended with exit code 0. Every run finished within
+the five-minute limit and every broken variant reported its named error.
+The runs without faults keep their state counts. The fault runs without
+copies changed slightly (link_fault 15,929,289 to 15,928,747,
+link_fault_three_tags 154,897 to 155,581, link_fault_progress 423,542 to
+424,520), because a held queue's timer now runs without a read of the
+oldest frame.
+
+```
+link_protocol                      pass        50 s  5893544 states, 25847158 rules fired
+link_two_queues                    pass        39 s  3553490 states, 14201012 rules fired
+link_progress                      pass       157 s  14098895 states, 61538772 rules fired
+link_progress_one_start            pass         0 s  79715 states, 321760 rules fired
+link_fault                         pass       144 s  15928747 states, 68083707 rules fired
+link_fault_three_tags              pass         1 s  155581 states, 647610 rules fired
+link_fault_progress                pass         4 s  424520 states, 1824774 rules fired
+link_fault_copy_hold               pass         1 s  78162 states, 321316 rules fired
+link_fault_copy_safety             pass       107 s  12135700 states, 51896491 rules fired
+rob_slots                          pass        76 s  4942874 states, 26898192 rules fired
+link_cancel_keeps_unsent           caught       1 s  47903 states, 174143 rules fired  deadlock
+```
+
+The first attempt of this run failed at link_protocol, because the new
+coverage point sat inside the cancel branch, which a run without faults
+never reaches ("cover ... not hit"). The point now stands before the
+compare and holds trivially without COPY_FAULTS.
+
+Not checked: the case of design review row Q1, with two later frames
+counted, needs a window of three and was not modelled or tested. A stale
+drop of the awaited copy (Spec. 7.5) still leaves the replay unsent,
+because a stale frame is dropped before it receives a PSN. The other
+limits of Section 8 stand.

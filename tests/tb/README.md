@@ -145,6 +145,7 @@ started.
 | `test_hold_bad_pointer_and_frame_error` | queue 0: a work request of three frames whose last gather links to a misaligned table; queue 1: the same with a read error in its third frame and a header with a bad magic after it. PSN 1 of each is lost. Queue 0 must stop with BAD_POINTER after the replay, and queue 1 with READ_ERROR at the work request's header and no DONE entry, the frame error replacing the held BAD_MAGIC |
 | `test_hold_link_down` | a BAD_MAGIC after a work request of three frames whose ACKs the peer holds back, so the queue waits for them; a bridge alert then takes the link down. The queue must read STOPPED with LINK_DOWN, and no status entry or interrupt of it may be written |
 | `test_fault_holds_own_queue` | port 0: queue 0 sends a one-frame message whose frame is lost once, then a message whose second gather overruns its header inside the next frame (LENGTH_MISMATCH), while queues 1 to 15 send three 4,096-byte messages each at the default GBN_TIMEOUT. Up to the last frame of queues 1 to 15 no interval between two frame ends may exceed the wire time of the frame that ends it, queue 0 must replay PSN 0 once by its timer, write nothing before the replayed copy and stop with LENGTH_MISMATCH, and every frame and write must match the model (W4) |
+| `test_fault_at_oldest_replayed_copy` | port 0, queue 0: one message of two frames whose first frame ends in descriptor 8, the first of the table's second fetch group. The peer loses PSNs 0 and 1, and the host fails descriptor 8 only from its second read (`good_reads`), so the fault is found in the timer's replayed copy of PSN 0 with frame 1 still counted, and that copy is cancelled. The queue must stop with DESC_READ_ERROR within 3 ms, after exactly two replays (QUEUE_REPLAYS), with descriptor 8 read at least twice and PSNs 0 and 1 each on the wire once (Q10) |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_one_queue_per_port` | the same with one queue of 128 messages per port, over nine linked tables (R8) |
