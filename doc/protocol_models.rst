@@ -190,7 +190,11 @@ end the hold, and a link down clears the cancel.
 
 The transport unit compares every frame of the queue that reaches the
 framer with the cancel, before the abort and every other drop. A match
-drops the frame unreported and clears the cancel.
+drops the frame unreported and clears the cancel. When the dropped frame is
+the current epoch's copy of the oldest unacknowledged PSN and the replay is
+unsent, the unsent state ends and the timer may expire again (Spec. 7.4).
+The queue then has no read of that frame in the replay epoch, so the timer
+of a held queue runs without one.
 
 2 Sizes
 =======
@@ -243,7 +247,7 @@ G ``link_fault_progress``       firing count from a loss or a fault, faults at n
                                 one START, two link downs, bound 45
 H ``link_fault_copy_hold``      faults at new frames and replayed copies, one START, one
                                 link down
-I ``link_fault_copy_safety``    as H with two STARTs, deadlock check off
+I ``link_fault_copy_safety``    as H with two STARTs
 ==============================  ============================================================
 
 The third tag of F holds the old copy of a cancelled frame in the ROB while
@@ -253,52 +257,50 @@ with faults did not finish within five minutes.
 3 Results
 =========
 
-The results of the last ``make model``, on the model of commit 187d20c, are
+The results of the last ``make model``, on the model of commit 86cbb33, are
 listed below. Every coverage point of the passing runs was reached. Times
 depend on the load of the shared machine, and the whole target took about
-15 min at a load average of 11 to 14.
+13 min 24 s at a load average of about 11.
 
 =======================  ======  ===========  ============  =========
 Run                      Result  States       Rules fired   Time
 =======================  ======  ===========  ============  =========
-link_protocol            pass    5,893,544    25,847,158    52 s
+link_protocol            pass    5,893,544    25,847,158    50 s
 link_two_queues          pass    3,553,490    14,201,012    39 s
-link_progress            pass    14,098,895   61,538,772    163 s
+link_progress            pass    14,098,895   61,538,772    157 s
 link_progress_one_start  pass    79,715       321,760       0 s
-link_fault               pass    15,929,289   68,085,265    147 s
-link_fault_three_tags    pass    154,897      644,564       1 s
-link_fault_progress      pass    423,542      1,820,536     5 s
-link_fault_copy_safety   pass    11,953,612   51,103,563    105 s
-link_fault_copy_hold     hold    47,853       173,852       1 s
-rob_slots                pass    4,942,874    26,898,192    83 s
+link_fault               pass    15,928,747   68,083,707    144 s
+link_fault_three_tags    pass    155,581      647,610       1 s
+link_fault_progress      pass    424,520      1,824,774     4 s
+link_fault_copy_hold     pass    78,162       321,316       1 s
+link_fault_copy_safety   pass    12,135,700   51,896,491    107 s
+rob_slots                pass    4,942,874    26,898,192    76 s
 =======================  ======  ===========  ============  =========
-
-The result "hold" means that ``link_fault_copy_hold`` reported the deadlock
-it must find (Section 3.1), which ``make model`` prints as caught.
 
 The progress bound is tight. With PROGRESS_BOUND one lower, 38 in
 ``link_progress``, 31 in ``link_progress_one_start`` and 44 in
 ``link_fault_progress``, the good model fails its bound.
 
-3.1 Hold after a fault in a replayed copy
------------------------------------------
+3.1 Fault in the replayed copy of the oldest frame
+--------------------------------------------------
 
-``link_fault_copy_hold`` finds a hold that never ends under the rule of
-Spec. 8.2. The queue has frames 0 and 1 counted, frame 0 is lost, and the
-timer asks for a replay from PSN 0. The re-read of frame 0's descriptors
-fails. Two frames are counted, so the copy is cancelled and leaves frame 1
-in the count. No copy of PSN 0 is committed, so the replay stays unsent and
-the timer stays held (Spec. 7.4), and nothing will acknowledge frame 1. The
-queue reads RUNNING for good and posts no error. Spec. 8.2 expects such a
-hold only with two or more later frames counted, but with the fault in the
-copy of the oldest frame one is enough. The run must report this deadlock
-until the rule changes. Ending the unsent state when the replay's first
-copy is cancelled would let the timer find the fault again. Its trace is in
-the run record of the model checks.
+``link_fault_copy_hold`` lets the fault be found first in a replayed copy.
+The queue has frames 0 and 1 counted, frame 0 is lost, and the timer asks
+for a replay from PSN 0. The re-read of frame 0's descriptors fails. Two
+frames are counted, so the copy is cancelled and leaves frame 1 in the
+count. The cancelled copy ends the unsent replay (Section 1.5), the timer
+expires again, and the replayed walk finds the fault with one frame counted,
+which takes the epoch path and stops the queue.
 
-``link_fault_copy_safety`` checks every other property in the same model
-with two STARTs and the deadlock check off. It also reaches ACKs that report
-frames already taken out of the count, which leave the count at zero.
+Under the earlier rule no copy of PSN 0 was committed, so the replay stayed
+unsent and the timer stayed held (Spec. 7.4), and nothing acknowledged frame
+1. The queue read RUNNING for good and posted no error. That rule is kept as
+the broken variant ``link_cancel_keeps_unsent``, which reports the deadlock.
+Its trace is in the run record of the model checks.
+
+``link_fault_copy_safety`` checks the same model with two STARTs. It also
+reaches ACKs that report frames already taken out of the count, which leave
+the count at zero.
 
 4 Broken Variants and Tests
 ===========================
@@ -306,8 +308,8 @@ frames already taken out of the count, which leave the count at zero.
 Each broken variant sets one constant of its model and must fail with the
 named error. link_timer_held_after_copy and link_unsent_copy_only run in
 configuration C, link_nak_clears_count in its one-START form,
-link_cancel_without_epoch in F, and the other cancel and fault variants in
-E. Each
+link_cancel_without_epoch in F, link_cancel_keeps_unsent in H, and the
+other cancel and fault variants in E. Each
 counterexample is a test that the RTL testbench must carry, named below,
 where "transport" marks a transport unit smoke test. The counterexample
 traces are kept in the run record of the model checks.
@@ -350,6 +352,8 @@ link_cancel_without_label    the cancel is matched by queue  cancel dropped a fr
                              and replay epoch only           the one it names
 link_stop_without_count      the error is posted at once,    queue error posted with the peer    none yet
                              before the count is zero        not at the frame before the fault
+link_cancel_keeps_unsent     a cancelled copy of the oldest  deadlock                            transport ``cancelled_oldest_copy_ends_unsent_replay``,
+                             frame leaves the replay unsent                                      ``test_fault_at_oldest_replayed_copy``
 rob_complete_on_last_piece   slot completes on the piece     retired byte was not written for    ``test_rob_last_piece_first``
                              holding its last byte           this slot in this epoch
 rob_event_before_last_write  piece event with the first      write into a slot that is not       ``test_rob_event_after_last_write``
@@ -404,8 +408,9 @@ restore fits, so the bound of Spec. 7.5 and a request that only moves the
 epoch during the hold are not checked. Labels are the PSNs, which is exact
 only while the labels in flight are distinct (WINDOW 8 or less). The count
 taken out for a fault in a replayed copy follows the reading of Spec. 8.2
-in Section 1.5, and faults in replayed copies run only in configuration H,
-with the deadlock check off in ``link_fault_copy_safety`` (Section 3.1). The descriptor unit moves its replay cursor when an ACK
+in Section 1.5, and faults in replayed copies run only in configurations H
+and I. The window of two frames cannot hold the two later frames of a
+repeated cancel (review Q1). The descriptor unit moves its replay cursor when an ACK
 passes it (decision 2), while the RTL keeps its cursor and the transport
 unit skips the acknowledged copies (Spec. 7.5), so the skip count is not
 modelled.
