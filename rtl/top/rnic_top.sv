@@ -352,6 +352,8 @@ module rnic_top (
     logic [3:0]   start_rejected;
     logic [3:0]   queue_running_any;
     logic [3:0]   queue_error_any;
+    logic [3:0]   port_running_any;
+    logic [3:0]   port_error_any;
     logic [191:0] port_mac;
     // Register fields are byte-aligned per port and wider than the units use.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -360,6 +362,19 @@ module rnic_top (
     logic [31:0]  window;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0]  link_timeout;
+
+    // The queue summaries of PORT_STATUS and the LED are registered here, as
+    // the error and fence flags are. In the tenth full run their OR trees from
+    // port 3 made the worst core_clk path.
+    (* keep *) always_ff @(posedge core_clk or posedge core_reset) begin
+        if (core_reset) begin
+            queue_running_any <= '0;
+            queue_error_any   <= '0;
+        end else begin
+            queue_running_any <= port_running_any;
+            queue_error_any   <= port_error_any;
+        end
+    end
 
     logic         mgmt_request_valid;
     logic         mgmt_request_ready;
@@ -531,8 +546,8 @@ module rnic_top (
             .status_queue         (port_status_queue),
             .status_word          (status_word[32*port +: 32]),
             .start_rejected       (start_rejected[port]),
-            .queue_running_any    (queue_running_any[port]),
-            .queue_error_any      (queue_error_any[port]),
+            .queue_running_any    (port_running_any[port]),
+            .queue_error_any      (port_error_any[port]),
             .cpl_write_valid      (cpl_write_valid[port]),
             .cpl_write_pool       (cpl_write_pool),
             .cpl_write_slot       (cpl_write_slot),
