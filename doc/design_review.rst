@@ -171,6 +171,11 @@ alone (Section 3).
      - The whole design was flattened and the pre-place script chose a cell's region by its name alone. Yosys shares logic between ports and names it after either, so the worst core_clk path of release 1.0 on seed 1 (10.16 ns, 7.76 ns of it routing) ran from port 0's splitter through gates named after port 1's moderation unit, and any change of the netlist moved it. On that netlist 1,028 cells and carry chains serve two regions.
      - Synthesis keeps each port engine as a module, and the script leaves free any cell whose drivers or loads lie in another region (floorplan, Sections 1 and 3).
      - ``tests/unit/test_floorplan.py`` (three new cases fail on the previous script), ``check_port_paths.py`` in ``make test`` (0 gate paths between engines, fails on a netlist without them), the worst-path ports printed by ``check_timing.py``, and the ninth full run, in which no worst core_clk path passes through two ports but every seed misses core_clk (79.67 to 86.13 MHz) on port 2's unregistered ``fence_done``, a miss listed in the README.
+   * - T12
+     - moderate
+     - With the port engines kept as modules, outputs that an engine forms from LUTs cross the die into shared top-level logic. In the ninth full run every seed's worst core_clk path was port 2's fence flag into the link state machine (79.67 to 86.13 MHz). With that flag registered, both routed seeds of the tenth run ended on port 3's OR of its queue status bits into the register read logic (92.02 and 90.86 MHz against 93.75).
+     - The fence flags (commit a39d55b) and the queue summaries of PORT_STATUS (commit 2fc3cc1) take a register at the top level, as the error flags of T8 do. The link state machine reads the fence flags only after its reset hold of 256 cycles, and a register read takes many cycles, so neither extra cycle is seen at the ports.
+     - Full place and route records 9 and 10 (fail before each register), the release 1.1 run (seeds of commit 2fc3cc1), and the top-level fence, link-drop and register tests of the directed set.
 
 3 Review of the scheduler and the floorplan
 ===========================================
@@ -692,3 +697,8 @@ column names the tests that cover the rule in the RTL.
      - QUEUE_STATUS reads the status copy, which is written a cycle after the row. If ``start_busy`` fell earlier, a read after START could miss it.
      - None needed in the RTL. An accepted START keeps ``start_busy`` high until the sequencer is idle after its doorbell, take or stop, and a START in the fence cycle until the sweep has ended. Spec. 6.7.5 states it.
      - ``test_start_link_down.py`` (the five START offsets around a link down, a status read right after each START) and top-level ``test_start_at_link_down`` (pass).
+   * - D18
+     - moderate
+     - The descriptor unit takes 7,594 LUT4 and 10 EBR alone in release 1.0, four times the requirements' estimate, and its sequencer was one block of 3,036 lines.
+     - Split into the sequencer and four blocks (Spec. 6.7), compared in lockstep with the unit before. The area aim of 4,000 LUT4 was missed: the completion FIFO in one EBR saved about 110 LUT4, the current row read from LUT RAM saved 115 but placed at 113.08 to 124.78 MHz alone, and report counts in LUT RAM saved 2. The cost lies in wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, and stays a listed miss.
+     - Descriptor restructure record (sizes and out-of-context timing before and after, lockstep over every descriptor-bench scenario, a planted wrong enable stopped at cycle 1,333 of a test that passes with it) and ``make unit-sizes`` of the release 1.1 run (7,639 LUT4, 11 EBR).
