@@ -512,3 +512,25 @@ areas were not run. Hold was not checked, only seeds 1 to 3 were run, and
 the port was not placed with the rest of the chip. The margin of the new
 timeout path was not read, because the reports give only the worst path of
 each clock.
+
+## 12 The release 1.1 candidate, commit 2fc3cc1
+
+One port was placed and routed out of context on seeds 1 to 3 with
+`tests/rtl/port/port_ooc.sh 1 2 3` on the RTL of commit 2fc3cc1, which holds
+the descriptor unit split into blocks, the per-queue fault isolation with
+its cancel at the transport unit and the fixes of review rows H1, H2 and
+Q10. The machine ran the release run beside it. Every clock of every seed
+passed.
+
+| Seed | core_clk (125 MHz) | eth_tx_clk (167 MHz) | eth_rx_clk (167 MHz) | Worst core_clk path |
+|------|--------------------|----------------------|----------------------|---------------------|
+| 1    | 128.06 MHz         | 183.52 MHz           | 236.24 MHz           | 7.81 ns, 6.33 ns routing, state RAM write address to the current row |
+| 2    | 138.24 MHz         | 195.20 MHz           | 251.51 MHz           | 7.23 ns, 5.58 ns routing, `queue_hot` to the last-row register |
+| 3    | 126.95 MHz         | 209.29 MHz           | 224.72 MHz           | 7.88 ns, 5.61 ns routing, the current row to `queue_ready` |
+
+Every worst path now lies in the descriptor unit's row logic, from or to the
+current-row and last-row registers of `desc_rows`. Seed 3 keeps 1.6 % above
+the 125 MHz mark, less than the 3 % of release 1.0 (128.97 MHz on seed 3).
+Synthesis of the port alone gave 10,884 LUT4 cells, 9,002 flip-flops and 27
+DP16KD. Hold was not checked, and the port was not placed with the rest of
+the chip here.
