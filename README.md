@@ -17,7 +17,7 @@ them through its RGMII PHY from a 93.75 MHz core.
 | `doc/floorplan.rst` | where the units are placed and the register stages on paths across the die |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/protocol_models.rst` | Murphi models of the link and ROB protocols |
-| `runs/` | records of the runs that decided something, and `runs/release-1.0.md`, the record of the release run |
+| `runs/` | records of the runs that decided something, and `runs/release-1.1.md`, the record of the release run |
 
 ## Layout
 
@@ -46,6 +46,8 @@ runs the planted-bug table. The descriptor bench runs a sample in CI: every
 fourth offset of the restore sweep and a sample of the race sweeps, without
 `pending_start_at_fence` and `weight_change_in_turn`. Every offset and those
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
+CI took 1,000 s on commit 2fc3cc1 from a clean clone, beside a place and
+route run on the same machine.
 
 Full-size runs are outside CI:
 
@@ -58,27 +60,31 @@ Full-size runs are outside CI:
 | `make seeds` | place and route on seeds 1 to 4 with the port regions, each followed by the timing sign-off check, then the release rule over the four (`check_seeds.py`) |
 | `make bitstream` | the bitstream of the committed seed |
 | `make flash-image` | dual-boot flash image from the routed bitstream and its layout check |
-| `make release` | every release figure in one command (`scripts/release.py`): the CI checks, synthesis and unit sizes, the four seeds, the bitstream, the RGMII delay check of the routed configuration, the flash image and its bad-image checks, the rate runs, the directed top-level tests with merged coverage, the netlist smoke test, the four-state run and the protocol models; any step that fails or cannot run fails it |
+| `make release` | every release figure in one command (`scripts/release.py`): the CI checks, synthesis and unit sizes, the four seeds, the bitstream, the RGMII delay check of the routed configuration, the flash image and its bad-image checks, the rate runs, the directed top-level tests with merged coverage, the descriptor bench's full sweeps, the netlist smoke test, the four-state run and the protocol models; any step that fails or cannot run fails it |
 
 `build/` is a working folder, linked by hand to a folder under `/var/cache`,
 and is never committed. Every stage reruns when the content of its inputs
 changes.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 15838d8. `make release` was first run on commit
-5d3505e in a fresh clone with `build/` linked to an empty folder, and took
-2 h 5 min. Every step passed but the broken-image check of the flash
-image, whose recipe did not list the stand-in golden image it is built
-from. Commit 15838d8 adds that prerequisite and changes nothing else, and
-`make release` was run on it again in the same clone, where the content
-stamps reused the netlist and the four routed seeds and every other step
-ran again. Both runs are recorded in `runs/release-1.0.md`, and every
-figure in the Met table below comes from them unless the row names another.
-CI (`.ci/run`) passed on commit 15838d8 from a clean clone with an empty
-HOME in 1,197 s, and on commit 5d3505e in 1,209 s, each with a release run
-on the same machine. The commits after 15838d8 change only documents and
-run records.
+Release 1.1 is commit 2fc3cc1. `make release` was run on it in a fresh clone
+with `build/` linked to an empty folder, and took 1 h 14 min, and all 14 steps passed.
+The run is recorded in `runs/release-1.1.md`, and every figure in the Met
+table below comes from it unless the row names another. A first release
+run on commit 301734d failed on the seeds, on the path that commit 2fc3cc1
+registers, and is recorded there too. CI (`.ci/run`) passed on commit
+2fc3cc1 from a clean clone with an empty HOME in 1,000 s, with the release
+run's place and route on the same machine. The commits after 2fc3cc1 change
+only documents and run records. Release 1.0 (commit 15838d8) is recorded in
+`runs/release-1.0.md`.
+
+Release 1.1 keeps each port engine as a module through synthesis so that
+the floorplan places cells by their port (review T11), registers the
+engine outputs that crossed the die (T12), splits the descriptor unit into
+blocks (Spec. 6.7) with a deeper completion FIFO (D8), holds only the
+faulty queue on a queue error (W4, Q1 to Q10), and fixes the faults that
+the race tests, the budget eye and the link model found (H1, H2, T10, Q10).
 
 The hand-off consists of the following documents.
 
@@ -86,7 +92,7 @@ The hand-off consists of the following documents.
 |---|---|
 | Pin and bank plan | `doc/pinout.rst`, `doc/pinout_table.rst`, `constraints/rnic_top.lpf` |
 | Clock and reset plan | `doc/specification.rst`, Sections 2 and 3, `constraints/rnic_top.sdc` |
-| Floorplan | `doc/floorplan.rst`, `scripts/floorplan.py` |
+| Floorplan | `doc/floorplan.rst`, `scripts/floorplan.py`, `scripts/check_port_paths.py` |
 | Ports, registers and outcomes where requests meet | `doc/interface.rst`, `doc/mgmt_registers.rst`, `doc/counter_registers.rst` |
 | External interface budgets with setup and hold margins | `doc/specification.rst`, Section 12 |
 | Review findings with their fixes and tests | `doc/design_review.rst` |
@@ -98,30 +104,34 @@ The hand-off consists of the following documents.
 | Specification of every interface, format, rule and margin | `doc/specification.rst` |
 | Pin and bank plan, 113 pins, checked against the Trellis database | `make pins`, `doc/pinout.rst` |
 | Every unit of the requirements built at full size: host link with a scanned delay on all 13 receive lanes, register bus, four descriptor units with replay points, interrupt moderation and weighted round-robin, splitters with a 4 KB read window, ROBs, packers, transport units with go-back-N, MAC and RGMII, counters, management and flash | `rtl/` |
-| Every clock met in the full chip with no allow-fail option, hold and crossings included, on all four seeds: core_clk 98.41 (committed seed 1), 103.68, 107.20 and 102.55 MHz against 93.75, link clocks 160.98 MHz and above against 150, Ethernet clocks 158.40 MHz and above against 125 | `make seeds`, `check_timing.py`, `check_seeds.py`, release record |
-| The bitstream of seed 1 packs, the dual-boot flash image is built from it and passes its layout check, and five bad images are rejected | `make bitstream`, `make flash-image flash-image-bad` (second release run) |
+| Every clock met in the full chip with no allow-fail option, hold and crossings included, on all four seeds: core_clk 105.72 (committed seed 1, 12.8 % of margin against the 10 % aim), 107.08, 100.32 and 101.64 MHz against 93.75, link clocks 169.81 MHz and above against 150, Ethernet clocks 151.29 MHz and above against 125; no worst core_clk path passes from one port's region into another's; routing 2,302 to 2,668 s per seed, every seed routed | `make seeds`, `check_timing.py`, `check_seeds.py`, release record |
+| The bitstream of seed 1 packs, the dual-boot flash image is built from it and passes its layout check, and every bad image is rejected | `make bitstream`, `make flash-image flash-image-bad` |
 | Every RGMII receive input carries the 39-tap delay of the budget in the routed configuration of seed 1 | `check_rgmii_delays.py` |
 | Every external interface has a budget down to setup and hold margins, its device figures sourced and its assumed figures marked: link receive 59 ps each side on all 13 lanes, link transmit 233 ps, RGMII receive 850 ps setup and 598 ps hold at the least, RGMII transmit 200 ps, MDIO and flash 2.3 ns and more | `doc/specification.rst` Section 12, RGMII delay run record |
-| All 58 directed top-level tests pass, covering errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), moderation, weighted round-robin, frame-lane eye skews and an edge-aligned clock, late framing, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
-| Line coverage of the RTL by the directed tests: 94.6 % against 90 % | `make -C tests/tb coverage` |
-| Full-length rate runs: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4 and 8 in their exact order, and random host stalls within the 10 µs round trip; 128 and 64-byte segments measured at 122.61 to 122.91 MB/s | `make rates`, release record |
+| The link trains and carries traffic byte-exact at the budget's eye of Spec. 12.1 (700 ps at the pins, 318 ps sampling window, 150 ps of clock jitter) on seeds 1 to 3 at each of four skews | 24 budget eye tests in the directed set, `runs/hlink-eye.md` |
+| All 90 directed top-level tests pass, covering errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at and past its bound, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
+| Line coverage of the RTL by the directed tests: 94.7 % against 90 % | `make -C tests/tb coverage` |
+| Full-length rate runs: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128 and 64-byte segments measured at 122.61 to 122.91 MB/s | `make rates` |
+| A queue error holds only its own queue: with queue 0 faulting after a lost frame, port 0's other queues keep every frame interval at line rate (33.32 µs, 1,042.3 µs before the change) | `test_fault_holds_own_queue`, `runs/fault-isolation.md` |
+| Descriptor bench: every offset of the restore and race sweeps (65 and 275 points) passes | `make -C tests/rtl desc-sweeps` |
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
 | Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
 | Four-state run from reset shows no unknown output (62,000 samples) | `make -C tests/tb fourstate` |
-| Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,437 unit tests of the model and the scripts | `make unit` (CI) |
-| Both protocol models finish with no error in every configuration (longest run 157 s, commit 86cbb33), including a fault in the replayed copy of the oldest frame (`link_fault_copy_hold`), and every broken variant fails | `make model`, `runs/model-checking.md` |
-| Six planted faults (four RTL, one LPF, one SDC) caught, two of them in the files of the go-back-N and frame-lane fixes | `make planted` (CI) |
-| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 64,638 LUT4 (77.3 %), 42,961 flip-flops, 138 EBR (66 %) | `make synth` |
-| Every unit synthesized alone beside its estimate, 62,755 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
-| One whole port out of context a third above the clock on seeds 1 to 3: core_clk 130.11, 128.50 and 128.97 MHz against 125 | `tests/rtl/port/port_ooc.sh`, port timing record Section 11 (run on the RTL of the release) |
-| Link receive side alone above 200 MHz on seeds 1 to 3 (201.21 to 212.59 MHz) after the frame-lane scan and the late-framing wait | `scripts/hlink_ooc.sh`, host link timing record Section 5 |
-| Placement regions per port and for the link's receive side, checked for empty regions | `scripts/floorplan.py`, `doc/floorplan.rst`, `make unit` |
+| Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,472 unit tests of the model and the scripts | `make unit` (CI) |
+| Both protocol models finish with no error in every configuration on the released replay rule and the queue fault with its cancel, with a progress bound (10 runs, the longest 193 s against 300 s), and all 25 broken variants fail, the old NAK rule among them | `make model`, `runs/model-checking.md` |
+| Six planted faults (four RTL, one LPF, one SDC) caught | `make planted` (CI) |
+| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 65,292 LUT4 (78.1 %), 43,421 flip-flops, 142 EBR (68.3 %) | `make synth` |
+| Every unit synthesized alone beside its estimate, 63,151 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
+| One whole port out of context a third above the clock on seeds 1 to 3: core_clk 128.06, 138.24 and 126.95 MHz against 125 | `tests/rtl/port/port_ooc.sh`, port timing record Section 12 (commit 2fc3cc1) |
+| Link receive side alone above 200 MHz on seeds 1 to 3 (201.21 to 212.59 MHz) after the frame-lane scan and the late-framing wait | `scripts/hlink_ooc.sh`, host link timing record Section 5 (not rerun for release 1.1) |
+| Placement regions per port and for the link's receive side, each cell constrained only where its name and its connections agree, and no gate path between two port engines | `scripts/floorplan.py`, `check_port_paths.py`, `doc/floorplan.rst`, `make unit` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Release targets | none open; the known issues below list what is weak, assumed or untested |
+| Descriptor unit area | 7,639 LUT4 per copy against the aim of 4,000 of the restructure; listed in the known issues with its cause |
+| Other release targets | none open; the known issues below list what is weak, assumed or untested |
 
 ## Known issues
 
@@ -130,19 +140,21 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| Release run | the run from an empty build folder was made on commit 5d3505e, and its flash step failed on a missing prerequisite; the release commit 15838d8 was run in the same folder after the fix, so its synthesis and place and route are those of the first run, reused by content stamps (release record) |
-| Full-chip margin | core_clk reaches 98.41 to 107.20 MHz against 93.75, 5 to 14 % of margin; each worst path runs through gates that Yosys names after other ports and the pre-place script puts in their regions (release record, full place and route record 8), so a change of the netlist moves it; seed 2 routed in 6,119 s and a seed of the previous candidate did not route in 7,372 s |
-| Port engines kept in synthesis | with each port engine kept as a module (floorplan Section 1) no core_clk worst path passes through two ports, but every seed of the ninth full run misses core_clk (86.13, 85.06, 82.16 and 79.67 MHz on seeds 1 to 4) and seed 3 misses link_rx_clk (140.86 MHz); each worst core_clk path is port 2's `fence_done`, a LUT output of the engine that crosses the die into the link state machine with eight LUT levels (full place and route record 9); registering it at the top level is not done, and six further engine outputs come from LUTs |
+| Release run | the first release 1.1 run, on commit 301734d, failed on its seeds (core_clk 86.65 and 93.73 MHz on the two that routed); the release commit 2fc3cc1 registers the path it showed and was run again from an empty build folder (release record Section 4) |
+| Full-chip margin | core_clk reaches 100.32 to 107.08 MHz against 93.75, 7 to 14 % of margin, and seeds 3 and 4 miss the 10 % aim; each worst path is 72 to 89 % routing, two of them in the link state machine's reset hold, one from the fence register added by review T12 (release record Section 3) |
+| Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. Neither showed on a worst path (full place and route records 9 and 10, release record) |
+| Timing report of a failed seed | when nextpnr ends on a missed clock, the place and route rule stops before `check_timing.py` and the placement picture, so `check_seeds.py` lists such a seed without its worst path; for the run records they were run by hand on the seed's report |
+| Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
 | Synthesis of port 3's engine | ABC's `&mfs` step aborts on that module, and Yosys keeps the mapping written before it (10,822 LUTs against 10,726 to 10,776 for the other engines) |
-| One port out of context | 130.11, 128.50 and 128.97 MHz against 125 on the release RTL, about 3 % of margin; each earlier merge of changes that met 125 MHz alone missed on seed 3 by up to 15 MHz on another path (port timing record, Sections 10 and 11), so the margin depends on placement |
+| One port out of context | 128.06, 138.24 and 126.95 MHz against 125 on commit 2fc3cc1 (port timing record Section 12), 1.6 % of margin on seed 3 against 3 % in release 1.0; every worst path lies in the descriptor unit's row logic, and the margin depends on placement |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
-| Descriptor unit 7,579 LUT4 and 11 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed: of two storage attempts, the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz, LUT RAM report counts with one epoch incrementer saved 2, and a third was not made; the cost is in the sequencer's wide multiplexers and 64-bit contexts and in per-queue bits read for all queues at once (`runs/desc-restructure.md`) |
+| Descriptor unit 7,639 LUT4 and 11 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, release 1.1 run); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed: of two storage attempts, the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz, LUT RAM report counts with one epoch incrementer saved 2, and a third was not made; the cost is in the sequencer's wide multiplexers and 64-bit contexts and in per-queue bits read for all queues at once (`runs/desc-restructure.md`) |
 | Descriptor completion FIFO | 128 entries, the most frames that 16 queues at WINDOW 8 can have counted, with no overflow check; reports of frames from before a fence or an error are assumed never to bring more than 128 to wait (Section 6.7.4, review D8) |
 | Descriptor lockstep | the restructured unit was compared cycle by cycle with the unit before only on the scenarios of the descriptor benches; no formal equivalence check |
 | Descriptor unit out of context | after the restructure seeds 1 to 3 give 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1); seed 2 misses by 0.29 ns on a path from the current row's frame count through the next-row logic, where the unit before gave 133.80 to 139.90 MHz; the margin depends on placement, and no fix was tried (`runs/desc-restructure.md`) |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
-| Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after; all four ports busy not run). A fault found only in the replayed copy of the oldest frame cancels that copy, and the transport unit then asks for the replay again one GBN_TIMEOUT later, so the queue stops with the descriptor error (review Q10, `test_fault_at_oldest_replayed_copy` with one later frame counted and two replays). With two or more later frames counted (review Q1) every further replay should take one more frame out of the count until the epoch path stops the queue, which is read from the RTL and not tested, and reports of copies delivered before the fault are taken as usual (Q2, no test); a read error inside a cancelled frame (Q4) and a re-read that no longer faults (Q7) are not tested; one port out of context meets 125 MHz on seeds 1 to 4 (129.38 to 135.50 MHz, run record), the full chip was not routed again |
+| Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after; all four ports busy not run). A fault found only in the replayed copy of the oldest frame cancels that copy, and the transport unit then asks for the replay again one GBN_TIMEOUT later, so the queue stops with the descriptor error (review Q10, `test_fault_at_oldest_replayed_copy` with one later frame counted and two replays). With two or more later frames counted (review Q1) every further replay should take one more frame out of the count until the epoch path stops the queue, which is read from the RTL and not tested, and reports of copies delivered before the fault are taken as usual (Q2, no test); a read error inside a cancelled frame (Q4) and a re-read that no longer faults (Q7) are not tested |
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2). Delays of 30 µs, 700 µs (up 136 µs before the timeout) and 850 µs (two timed-out attempts with cause 0xA, then training) are tested, each at one phase of the frame lane's tap sequence. No delay between 700 and 850 µs was run (`runs/hlink-eye.md`) |
 | Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
@@ -157,6 +169,6 @@ not yet built, with its reason.
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
 | Receive counters | an ACK dropped by a full ACK FIFO counts in both RX_ACKS and RX_ACK_OVERFLOW; queue errors that produce no frame are not counted as frame errors |
 | Flash image | ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run on stand-in images |
-| Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. A fault at the re-read of the oldest frame's replayed copy (`link_fault_copy_hold`) now ends in a stop, and the old rule, under which the cancelled copy left the replay unsent, is kept as the broken variant `link_cancel_keeps_unsent`. The model's window of two frames cannot hold the two later frames of review Q1. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, every replay restore fits, no status entries; the model has no frame abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first |
+| Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. A fault at the re-read of the oldest frame's replayed copy (`link_fault_copy_hold`) now ends in a stop, and the old rule, under which the cancelled copy left the replay unsent, is kept as the broken variant `link_cancel_keeps_unsent`. The model's window of two frames cannot hold the two later frames of review Q1. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, every replay restore fits, no status entries; the model has no READ_ERROR or PARITY abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first |
 | Reference model | has no clock and schedules plain round-robin, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN, and replays by start PSN, copy count and the peer's in-order stream |
 | Descriptor traffic figure | Section 11.8 gives descriptor traffic as under 5 MB/s, while status re-reads alone add about 6.5 MB/s; immaterial against the link's 300 MB/s, not corrected |
