@@ -175,7 +175,7 @@ alone (Section 3).
      - moderate
      - With the port engines kept as modules, outputs that an engine forms from LUTs cross the die into shared top-level logic. In the ninth full run every seed's worst core_clk path was port 2's fence flag into the link state machine (79.67 to 86.13 MHz). With that flag registered, both routed seeds of the tenth run ended on port 3's OR of its queue status bits into the register read logic (92.02 and 90.86 MHz against 93.75).
      - The fence flags (commit a39d55b) and the queue summaries of PORT_STATUS (commit 2fc3cc1) take a register at the top level, as the error flags of T8 do. The link state machine reads the fence flags only after its reset hold of 256 cycles, and a register read takes many cycles, so neither extra cycle is seen at the ports.
-     - Full place and route records 9 and 10 (fail before each register), the release 1.1 run (seeds of commit 2fc3cc1), and the top-level fence, link-drop and register tests of the directed set.
+     - Full place and route records 9 (core_clk 79.67 to 86.13 MHz) and 10 (90.86 and 92.02 MHz) fail before each register; the release 1.1 run on commit 2fc3cc1 meets core_clk on all four seeds (100.32 to 107.08 MHz) with no worst path between port regions. The top-level fence, link-drop and register tests of the directed set pass.
 
 3 Review of the scheduler and the floorplan
 ===========================================

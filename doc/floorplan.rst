@@ -155,6 +155,16 @@ was the worst core_clk path of the full chip (94.31 MHz on seed 4 of commit
 fence empties whatever reached the ports in that cycle with the rest of the
 session.
 
+The fence flags of the four ports and the two queue summaries of each port
+(running, and stopped by an error) take a register of the top level in the
+same way. Each is formed from LUTs inside its engine, so without the
+register its OR crossed the die from a port region into the link state
+machine or the register read logic, and made the worst core_clk path of
+every seed in full place and route records 9 and 10. The link state
+machine reads the fence flags only after its reset hold of 256 cycles, and
+PORT_STATUS is read many cycles after a request, so neither extra cycle is
+seen at the ports.
+
 3 Checks of the regions
 =======================
 
@@ -191,4 +201,6 @@ engines (commit 426f286). In the ninth full run on that
 netlist no worst core_clk path passed through two ports, and every seed
 missed core_clk on port 2's ``fence_done``, an engine output driven by a
 LUT that crosses the die into the link state machine (full place and route
-record 9).
+record 9). With the fence flags and the queue summaries registered, the
+release 1.1 run met every clock on all four seeds, and no worst core_clk
+path passed through two ports (release record).
