@@ -171,7 +171,11 @@ Address  Name                    Access  Reset       Fields
                                                      which counts as one while the link is up
 0x110C   LINK_CRC_ERRORS         RO      input       [31:0] packets that failed their CRC
 0x1110   LINK_STALE_CPL          RO      input       [31:0] completions of an old epoch discarded
-0x1114   LINK_TRAINING_ATTEMPTS  RO      input       [31:0] training attempts that timed out
+0x1114   LINK_TRAINING_ATTEMPTS  RO      input       [7:0] training attempts that ended without
+                                                     the link up, by a timeout, a receive error,
+                                                     a lost clock, an alert or PLL A unlocked,
+                                                     wrapping after 255 and cleared by a core
+                                                     reset, [31:8] read 0
 0x1118   LINK_TIMEOUT            RW      0x000002DC  [15:0] completion timeout in ticks of 128
                                                      core_clk cycles, 732 ticks are 0.999 ms,
                                                      0 disables the timer

@@ -313,6 +313,7 @@ fence of Section 8.1. Before every training attempt the adapter holds
 after training starts restarts training. The attempt is counted in
 LINK_TRAINING_ATTEMPTS, and LINK_STATUS gives code 0xA (Section 8.1) unless
 a cause of its own, such as a lost clock or a failed lane, ended it first.
+An attempt ended by such a cause is counted as well.
 A bridge that starts framing later than 700 µs may still be trained within
 the attempt, but that is not promised. Each attempt that times out is
 handled as above, and the link comes up in the first attempt in which the
