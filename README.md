@@ -123,7 +123,7 @@ The hand-off consists of the following documents.
 | ROB in 16 PDPW16KD per port (review R7); the design fits the device: 65,292 LUT4 (78.1 %), 43,421 flip-flops, 142 EBR (68.3 %) | `make synth` |
 | Every unit synthesized alone beside its estimate, 63,151 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
 | One whole port out of context a third above the clock on seeds 1 to 3: core_clk 128.06, 138.24 and 126.95 MHz against 125 | `tests/rtl/port/port_ooc.sh`, port timing record Section 12 (commit 2fc3cc1) |
-| Link receive side alone above 200 MHz on seeds 1 to 3 (201.21 to 212.59 MHz) after the frame-lane scan and the late-framing wait | `scripts/hlink_ooc.sh`, host link timing record Section 5 (not rerun for release 1.1) |
+| Both link domains alone above 200 MHz on seeds 1 to 3 (`link_rx_clk` 201.21 to 212.59 MHz, `link_tx_clk` 208.33 to 212.40 MHz) | `scripts/hlink_ooc.sh`, host link timing record Section 6 (RTL of release 1.1) |
 | Placement regions per port and for the link's receive side, each cell constrained only where its name and its connections agree, and no gate path between two port engines | `scripts/floorplan.py`, `check_port_paths.py`, `doc/floorplan.rst`, `make unit` |
 
 ### Open

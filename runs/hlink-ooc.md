@@ -248,3 +248,24 @@ Every seed stays above 200 MHz, but seed 1 keeps only 1.2 MHz. Its worst
 path runs from the deframer's registered code into a flop of the training
 block, and was not examined further. `link_tx_clk` and `core_clk` passed on
 every seed.
+
+## 6 Release 1.1 tree
+
+Both link tops were timed again on the RTL of commit af5934a, whose
+`rtl/hlink` differs from commit 50665fe only by the cause code of a
+timed-out training attempt (review T10). That change lies in `hlink_core`,
+which neither out-of-context top contains, so it is timed only in the full
+chip. The table gives the post-route figures of each seed.
+
+| Seed | link_rx_clk | core_clk (RX FIFO) | link_tx_clk | core_clk (arbiter) |
+|---|---|---|---|---|
+| 1 | 201.21 MHz | 171.47 MHz | 208.33 MHz | 172.98 MHz |
+| 2 | 207.51 MHz | 165.95 MHz | 212.40 MHz | 169.26 MHz |
+| 3 | 212.59 MHz | 166.44 MHz | 212.04 MHz | 165.62 MHz |
+
+Every clock meets its target on all three seeds, and `link_rx_clk` gives
+exactly the figures of Section 5, as expected of an unchanged netlist. The
+placer's estimates before routing missed 200 MHz on several tops
+(`link_rx_clk` 192.05 MHz and `link_tx_clk` 166.78 MHz on seed 1), and
+routing recovered them. nextpnr judges only the figure after routing, and
+its exit status is the script's.
