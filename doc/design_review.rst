@@ -165,7 +165,7 @@ alone (Section 3).
      - minor
      - A training attempt that reaches the timeout of 1 ms sets cause 0xE (link state lost) in LINK_STATUS, not 0xA (training timeout) as Spec. 8.1 gives. While training, the receiver and transmitter are not yet active, so the state-lost term of the cause selection always holds, and 0xA could never be set. Software then cannot tell a bridge that frames late from a link that left the active state.
      - An attempt that ends with the state-lost code sets 0xA instead, and every other cause keeps its code. Spec. 4.2 now gives the count and the code of a timed-out attempt, and what follows when the bridge frames later than 700 µs.
-     - Top-level ``test_train_late_framing_past_bound``, framing 850 µs late after the first two releases of ``link_reset_n`` (pass: both attempts end 999,911 ns after their release, LINK_TRAINING_ATTEMPTS 2, cause 0xA, the third attempt trains 164 µs after its release. It fails with cause 0xE before the fix). ``test_train_late_framing_at_bound``, framing 700 µs late after every release (pass, one release, link up 864 µs after it and 136 µs before the timeout).
+     - Top-level ``test_train_late_framing_past_bound``, framing 850 µs late after the first two releases of ``link_reset_n`` (pass: both attempts end 999,911 ns after their release, LINK_TRAINING_ATTEMPTS 2, cause 0xA, the third attempt trains 164 µs after its release. It fails with cause 0xE before the fix). ``test_train_late_framing_at_bound``, framing 700 µs late after every release (pass, one release, link up 864 µs after it and 136 µs before the timeout). ``test_train_late_framing_760_us``, ``_830_us``, ``_834_us`` and ``_838_us``, framing late after the first release only (pass: the first attempt trains up to 834 µs, and at 838 µs it times out, counted with cause 0xA).
    * - T11
      - moderate
      - The whole design was flattened and the pre-place script chose a cell's region by its name alone. Yosys shares logic between ports and names it after either, so the worst core_clk path of release 1.0 on seed 1 (10.16 ns, 7.76 ns of it routing) ran from port 0's splitter through gates named after port 1's moderation unit, and any change of the netlist moved it. On that netlist 1,028 cells and carry chains serve two regions.

@@ -3579,12 +3579,14 @@ TRAINING_TIMEOUT_NS = 93_750 * 1000 / 93.75
 CAUSE_TRAINING = 0xA
 
 
-async def late_framing_test(dut, name, seed, delay_ns, late_releases):
+async def late_framing_test(dut, name, seed, delay_ns, late_releases, either=False):
     """Frame late after each of the first late_releases releases, then at once.
 
     late_releases 0 holds the frame lane after every release. The receive eye is
     the budget's eye at the pins with the frame lane 0.5 UI late, so the wait
-    must step the frame lane's tap before it can lock.
+    must step the frame lane's tap before it can lock. With either set, the
+    first attempt may also train, since Section 4.2 leaves its outcome open
+    for framing between 700 us and the training timeout.
     """
     await Timer(1, "ns")
     bridge = dut.bridge
@@ -3627,6 +3629,9 @@ async def late_framing_test(dut, name, seed, delay_ns, late_releases):
                   releases[-1] + TRAINING_TIMEOUT_NS - trained_ns, attempts, cause)
 
     # every late attempt ends at the timeout, counted, and the next one trains
+    if either and len(releases) == 1 and attempts == 0:
+        late_releases = 0
+        dut._log.info("%s: the first attempt trained", name)
     if len(releases) != late_releases + 1 or attempts != late_releases:
         harness.error(f"link_reset_n released {len(releases)} times and LINK_TRAINING_ATTEMPTS "
                       f"{attempts}, expected {late_releases + 1} and {late_releases}")
@@ -3664,6 +3669,31 @@ async def test_train_late_framing_past_bound(dut):
     third must train.
     """
     await late_framing_test(dut, "late_framing_past_bound", 94, LATE_FRAMING_PAST_NS, 2)
+
+
+# Framing between the bound and the timeout
+# ----------------------------------------------------------------------------
+
+# The link takes about 165 us from the start of framing to UP, so framing
+# about 835 us late brings UP and the training timeout within a few
+# microseconds of each other. Either outcome is allowed, but a trained first
+# attempt must not be counted, and a timed-out one must end cleanly.
+LATE_FRAMING_EDGE_NS = (760_000, 830_000, 834_000, 838_000)
+
+
+def make_late_framing_edge_test(delay_ns):
+    async def late_framing_edge(dut):
+        await late_framing_test(dut, f"late_framing_{delay_ns // 1000}_us", 95, delay_ns, 1,
+                                either=True)
+    late_framing_edge.__doc__ = (f"The bridge frames {delay_ns // 1000} us late after the first "
+                                 "release, then at once.")
+    name = f"test_train_late_framing_{delay_ns // 1000}_us"
+    late_framing_edge.__name__ = late_framing_edge.__qualname__ = name
+    globals()[name] = cocotb.test(timeout_time=5, timeout_unit="ms")(late_framing_edge)
+
+
+for _delay in LATE_FRAMING_EDGE_NS:
+    make_late_framing_edge_test(_delay)
 
 
 # Clock loss inside the frame lane scan

@@ -97,6 +97,30 @@ Verilator.
 A scratch copy of `hlink.sv` with a training timeout of 80,000 cycles
 (853 µs) fails the test at the bound (`link not up after 1100000.0 ns`).
 
+## 2.1 Between the bound and the timeout
+
+Four tests frame late after the first release of `link_reset_n` only, at
+760, 830, 834 and 838 µs, with the same eye and frame-lane skew as the tests
+above. Section 4.2 leaves the outcome of the first attempt open in this
+range, so each test accepts a first attempt that trains, uncounted, or one
+that ends at the training timeout, counted with cause 0xA and followed by a
+second attempt that trains. Traffic after training must be byte-exact in
+either case. On commit c010404, whose RTL is that of release 1.1, all four
+pass in 70 to 84 s of wall time each:
+
+| Framing delay | Attempts | LINK_TRAINING_ATTEMPTS | Link up |
+|---|---|---|---|
+| 760 µs | 1 | 0 | 938 µs after the release, 62 µs before the timeout |
+| 830 µs | 1 | 0 | 995 µs after the release, 5.2 µs before the timeout |
+| 834 µs | 1 | 0 | 998 µs after the release, 2.1 µs before the timeout |
+| 838 µs | 2 | 1, cause 0xA | first attempt ended at the timeout, second up 164 µs after its release |
+
+The change of outcome lies between 834 and 838 µs. The exact cycle in which
+UP and the timeout meet was not hit; there the RTL takes UP first. A scratch
+copy of the host link with a training timeout of 80,000 cycles fails the
+760 and 838 µs tests (`attempt from 43105 ns ended at 896364 ns, expected the
+training timeout of 1000000 ns`).
+
 ## 3 Whole testbench
 
 `make -C tests/tb all TB_PARALLEL=3` on the RTL of commit 0927fa6 passed
@@ -111,7 +135,7 @@ reads 0, set to 150` and `jitter moved no edge of the forwarded clock`.
 
 The eye of the model has hard edges, so a tap that passes the scan never
 errs later, and the traffic after training is one message per port, about
-70 µs. No delay between 700 and 850 µs was run, the test at the bound runs
-one phase of the frame lane's tap sequence, and the transmit direction has
+70 µs. Each late framing test runs one phase of the frame lane's tap
+sequence, and the transmit direction has
 no eye. The budget tests and the late framing tests run in `make all` and in
 the directed step of `make release`, not in CI.
