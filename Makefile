@@ -108,12 +108,18 @@ pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
 $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/stamps/pnr.sha
 	@mkdir -p $(@D)
-	rm -f $(@D)/timing.txt $(@D)/report.json
+	rm -f $(@D)/timing.txt $(@D)/report.json $(@D)/routed.json $(@D)/placement.png
 	echo nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* > $(@D)/command.txt
 	nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* \
 	    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --sdc $(SDC) \
 	    --textcfg $@.tmp --report $(@D)/report.json --write $(@D)/routed.json \
-	    --log $(@D)/nextpnr.log > $(@D)/stdout.txt
+	    --log $(@D)/nextpnr.log > $(@D)/stdout.txt \
+	    || { status=$$?; \
+	         test ! -f $(@D)/routed.json || $(PYTHON) scripts/placement_png.py \
+	             $(@D)/routed.json $(@D)/placement.png; \
+	         test ! -f $(@D)/report.json || $(PYTHON) scripts/check_timing.py \
+	             $(@D)/report.json $(@D)/nextpnr.log $(@D)/command.txt > $(@D)/timing.txt; \
+	         cat $(@D)/timing.txt 2> /dev/null; exit $$status; }
 	mv $@.tmp $@
 	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png
 	$(PYTHON) scripts/check_timing.py $(@D)/report.json $(@D)/nextpnr.log $(@D)/command.txt \
