@@ -275,6 +275,10 @@ class Environment:
         # read marked dropped (its slot emptied by a fence) returns without a report
         self.data_reads = []
         self.data_delay = host_delay[1]
+        # first write of a frame count across zero, which fails the test unless a test
+        # clears frame_count_fatal to check the outcome itself
+        self.frame_count_fault = None
+        self.frame_count_fatal = True
 
     async def begin(self):
         dut = self.dut
@@ -298,7 +302,8 @@ class Environment:
         dut.link_up.value = 1
         await self.board_reset()
         for task in (self.clock_count, self.host, self.router, self.splitter, self.transport,
-                     self.monitor, self.management, self.counters, self.data_returns):
+                     self.monitor, self.management, self.counters, self.data_returns,
+                     self.frame_count_check):
             cocotb.start_soon(task())
         # the register RAM is cleared for 1,024 cycles after reset
         await self.cycles(1100)
@@ -331,6 +336,24 @@ class Environment:
                 self.protocol_errors += 1
             if value(dut.reg_done):
                 self.reg_dones += 1
+
+    async def frame_count_check(self):
+        """Fails the test at the first write of a queue's frame count across zero, or only
+        records it when frame_count_fatal is clear."""
+        dut = self.dut
+        if value(dut.frame_count_wrapped) == 0:
+            await RisingEdge(dut.frame_count_wrapped)
+        await FallingEdge(dut.clk)
+        paths = {1: "filler drop", 2: "cancel at the filler's response",
+                 3: "write below zero", 4: "write past 127"}
+        path = value(dut.frame_count_path)
+        self.frame_count_fault = (
+            f"queue {value(dut.frame_count_queue)}: frame count written from "
+            f"{value(dut.frame_count_before)} to {value(dut.frame_count_after)} by the "
+            f"{paths.get(path, path)} in state {value(dut.frame_count_state)} at cycle "
+            f"{self.cycle}")
+        if self.frame_count_fatal:
+            raise AssertionError(self.frame_count_fault)
 
     # ------------------------------------------------------------------------
     # Host requests and completions

@@ -280,4 +280,43 @@ module tb_desc (
         .read_returned_queue     (read_returned_queue)
     );
 
+    // ------------------------------------------------------------------------
+    // Frame count checker
+    // ------------------------------------------------------------------------
+    // The 7-bit frame count of a queue row must never be written across zero. The first
+    // such write of a test latches the path that made it, which the environment turns
+    // into a test failure: 1 filler drop, 2 cancel at the filler's response, 3 any other
+    // write below zero, 4 a write past 127.
+    logic       frame_count_wrapped;
+    logic [2:0] frame_count_path;
+    logic [3:0] frame_count_queue;
+    logic [5:0] frame_count_state;
+    logic [6:0] frame_count_before, frame_count_after;
+
+    logic       count_write, count_below, count_above, count_cancel;
+
+    assign count_write  = port0.engine.row_write && !port0.engine.link_down;
+    assign count_below  = port0.engine.c_frames == 7'd0 && port0.engine.n_frames == 7'h7F;
+    assign count_above  = port0.engine.c_frames == 7'h7F && port0.engine.n_frames == 7'd0 &&
+                          port0.engine.state != port0.engine.S_SWEEP &&
+                          port0.engine.state != port0.engine.S_BACK_FINISH;
+    assign count_cancel = port0.engine.state == port0.engine.S_FRAME_RESPONSE &&
+                          port0.engine.frame_filler && port0.engine.frame_cancelled;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            frame_count_wrapped <= 1'b0;
+            frame_count_path    <= 3'd0;
+        end else if (count_write && (count_below || count_above) && !frame_count_wrapped) begin
+            frame_count_wrapped <= 1'b1;
+            frame_count_path    <= count_above              ? 3'd4 :
+                                   port0.engine.filler_drop ? 3'd1 :
+                                   count_cancel             ? 3'd2 : 3'd3;
+            frame_count_queue   <= port0.engine.queue;
+            frame_count_state   <= port0.engine.state;
+            frame_count_before  <= port0.engine.c_frames;
+            frame_count_after   <= port0.engine.n_frames;
+        end
+    end
+
 endmodule
