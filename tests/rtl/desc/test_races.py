@@ -835,6 +835,185 @@ async def unfit_replay_in_hold(dut, offset):
 
 
 # ----------------------------------------------------------------------------
+# Fault in a copy of acknowledged frames
+# ----------------------------------------------------------------------------
+COPY_QUEUE  = 6
+COPY_WINDOW = 4
+COPY_FAULT  = 8        # first descriptor of the second fetch group, inside frame 2
+
+
+class TransientReadEnvironment(Environment):
+    """Go-back-N transport and peer of desc_models. Once armed, the next descriptor read
+    that covers a chosen range fails, and every later read of it succeeds."""
+
+    def __init__(self, dut, seed):
+        super().__init__(dut, seed=seed, frame_delay=(20, 60))
+        self.gbn = True
+        self.timer = 1500
+        self.armed = None
+        self.failed_reads = []
+
+    def schedule_completion(self, tag, address, length):
+        armed = self.armed
+        if armed is not None and address < armed[1] and armed[0] < address + length:
+            self.armed = None
+            self.failed_reads.append((self.cycle, address, length))
+            self.error_ranges = [armed]
+            super().schedule_completion(tag, address, length)
+            self.error_ranges = []
+            return
+        super().schedule_completion(tag, address, length)
+
+
+async def watch_command_cycles(env, q, cycles):
+    while True:
+        await FallingEdge(env.dut.clk)
+        cycles += [env.cycle] * (len(env.commands[q]) - len(cycles))
+
+
+async def acked_copy_fault(dut, delay):
+    """A work request of six frames at WINDOW 4. Frames 0 to 3 are delivered and every ACK
+    is lost, so the timer asks for a replay from PSN 0, and the peer answers the copy of
+    PSN 0 with ACK 3 after a round trip of delay cycles. The replay reads descriptor 8
+    again and that read fails, so the copy of frame 2 meets DESC_READ_ERROR after its
+    first two segments. Whether the ACK's reports come before or after the fault, the
+    copy leaves the count without taking it below zero, and the queue writes the
+    DESC_READ_ERROR entry at descriptor 8, no DONE entry, and stops (Spec. 7.5, 8.2)."""
+    env = TransientReadEnvironment(dut, seed=1400)
+    env.frame_count_fatal = False
+    env.ack_delay = delay
+    # the late cumulative ACK that ends the loss comes long after the race
+    env.ack_hold = {(COPY_QUEUE, 0): 4 * env.timer}
+    await env.begin()
+    q = COPY_QUEUE
+    await env.write_register(0x1218, COPY_WINDOW)
+    env.window = COPY_WINDOW
+
+    base = table_address(q, 0)
+    descs = work_request(env, 6 * 4096, 0, sizes=[1536] * 16)
+    write_table(env.memory, base, descs)
+    last = len(descs) - 1
+    fault = (base + 0x200 + 32 * COPY_FAULT, base + 0x200 + 32 * (COPY_FAULT + 1))
+    walk = reference_walk(env.memory, base, 0, last, 0b01)
+    faulty = reference_walk(env.memory, base, 0, last, 0b01, error_ranges=[fault])
+    assert faulty["error"][:3] == (DESC_READ_ERROR, base, COPY_FAULT), faulty["error"]
+    reference = frames_of(walk["commands"])
+    assert len(reference) == 6 and len(frames_of(faulty["commands"])) == 3
+    command_cycles = []
+    cocotb.start_soon(watch_command_cycles(env, q, command_cycles))
+    await start_plan(env, q, [(base, 0, last)], 0, last, 0b01)
+
+    # the first walk reads descriptor 8 once, and the replay's read of it fails
+    for _ in range(20000):
+        await env.cycles(1)
+        if any(a < fault[1] and fault[0] < a + n for _, a, n, _ in env.reads):
+            break
+    env.armed = fault
+
+    problems = []
+    try:
+        await settle(env, [q])
+    except AssertionError as error:
+        problems.append(str(error))
+    replays = [(cycle, psn) for cycle, queue, psn in env.replays if queue == q]
+    reports = [cycle for cycle, queue, _, _ in env.report_cycles if queue == q]
+    got = env.commands[q]
+    filler = [k for k, command in enumerate(got) if command[1] == 1]
+    filler_at = command_cycles[filler[0]] if filler else None
+    first_report = reports[0] if reports else None
+    current["placement"] = (first_report is not None and filler_at is not None and
+                            first_report < filler_at,)
+    request = replays[0][0] if replays else 0
+    dut._log.info("delay %d: replay requests %s, failed reads %s, reports at %s, filler "
+                  "command at %s, cancels %s, frame count %s", delay, replays,
+                  env.failed_reads, [c - request for c in reports],
+                  None if filler_at is None else filler_at - request,
+                  [(f["number"], f["label"]) for f in env.cancelled], env.frame_count_fault)
+
+    if env.frame_count_fault is not None:
+        problems.append(env.frame_count_fault)
+    if [psn for _, psn in replays] != [0]:
+        problems.append(f"replay requests {replays}")
+    if not env.failed_reads:
+        problems.append("the replay never read descriptor 8 again")
+    want = flat(reference[:COPY_WINDOW]) + faulty["commands"]
+    if got != want:
+        problems.append(f"commands\n got {got}\n exp {want}")
+    delivered = [f["commands"] for f in env.delivered.get(q, []) if f is not None]
+    if delivered != reference[:COPY_WINDOW]:
+        problems.append(f"peer received {len(delivered)} frames, expected frames 0 to 3")
+    writes = queue_writes(env, q)
+    expect = expected_writes(walk["work_requests"], set(), faulty["error"],
+                             interrupt_address(q), 0x1000 + q)
+    if writes != expect:
+        problems.append(f"queue {q} status writes\n got {show(writes)}\n exp {show(expect)}")
+    status = await env.queue_status(q)
+    if (status["running"], status["pending"], status["stopped"], status["code"]) != \
+            (0, 0, 1, DESC_READ_ERROR):
+        problems.append(f"QUEUE_STATUS {status}, expected STOPPED with DESC_READ_ERROR")
+    if env.protocol_errors:
+        problems.append(f"{env.protocol_errors} protocol errors")
+
+    # a held queue is fenced, which must stop it with LINK_DOWN and let a START run again
+    if status["running"]:
+        problems += await fence_held_queue(env, q)
+    assert not problems, f"delay {delay}:\n" + "\n".join(problems)
+    return env
+
+
+async def fence_held_queue(env, q):
+    """Logs what a START does to the held queue, then fences it. The fence must stop it with
+    LINK_DOWN, and the next START must run a chain in generation 2."""
+    dut = env.dut
+    problems = []
+    restart = table_address(q, 2)
+    write_table(env.memory, restart, work_request(env, 5000, 40, sizes=[2500, 2500]))
+    await env.setup_queue(q, restart, 0, 2, 0b01, interrupt_address(q), 0x1000 + q)
+    commands_before = len(env.commands[q])
+    await env.start(q)
+    await env.cycles(2000)
+    dut._log.info("START on the held queue: QUEUE_STATUS %s, %d commands after it",
+                  await env.queue_status(q), len(env.commands[q]) - commands_before)
+
+    dut.link_up.value = 0
+    dut.link_down.value = 1
+    env.frames[:] = [f for f in env.frames if f["queue"] != q]
+    env.open_frames.pop(q, None)
+    env.open_commands.pop(q, None)
+    env.forget.add(q)
+    for read in env.data_reads:
+        read["dropped"] = read["returned"] is None
+    await env.cycles(1)
+    dut.link_down.value = 0
+    dut.link_epoch.value = 1
+    await env.cycles(600)
+    dut.link_up.value = 1
+    await env.cycles(10)
+    status = await env.queue_status(q)
+    dut._log.info("after a fence QUEUE_STATUS %s", status)
+    if (status["running"], status["stopped"], status["code"]) != (0, 1, LINK_DOWN):
+        problems.append(f"after a fence QUEUE_STATUS {status}, expected STOPPED with LINK_DOWN")
+        return problems
+    writes_before = len(env.writes)
+    env.commands[q].clear()
+    await env.setup_queue(q, restart, 0, 2, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+    await settle(env, [q])
+    again = reference_walk(env.memory, restart, 0, 2, 0b01)
+    status = await env.queue_status(q)
+    writes = [(a, d) for a, d, _ in env.writes[writes_before:]]
+    dut._log.info("restart after the fence: QUEUE_STATUS %s, writes %s", status, show(writes))
+    if status["stopped"] or status["code"] or status["generation"] != 2:
+        problems.append(f"after the restart QUEUE_STATUS {status}")
+    if env.commands[q] != again["commands"]:
+        problems.append(f"restart commands {env.commands[q]}")
+    if writes != expected_writes(again["work_requests"], {0}, None, interrupt_address(q),
+                                 0x1000 + q):
+        problems.append(f"restart writes {show(writes)}")
+    return problems
+
+
+# ----------------------------------------------------------------------------
 # Sweeps
 # ----------------------------------------------------------------------------
 # name, runner, full sweep, CI sample
@@ -853,6 +1032,9 @@ SWEEPS = [
     ("frame_error_hold_delay", frame_error_in_hold, range(5, 305, 15), (5, 155)),
     ("link_down_hold_at", link_down_in_hold, range(0, 640, 20), (0, 200, 600)),
     ("unfit_replay_hold_at", unfit_replay_in_hold, range(0, 240, 16), (0, 96, 224)),
+    ("acked_copy_fault_delay", acked_copy_fault,
+     [40, 80, 120, 130, 132, 133, 134, 136, 138, 140, 142, 144, 145, 146, 148, 160, 200, 300],
+     (40, 140, 200)),
 ]
 
 placements = {}
@@ -878,15 +1060,17 @@ del _name, _runner, _full, _sample, _point
 
 # Each sweep must have points on both sides: the late ACK before or after the first copy
 # of PSN 2 reaches the wire, the earlier ACK's reports waiting at the request or not, the
-# replay asked for before or after the walk reaches the fault, and the error entry
-# written before the link down or not.
+# replay asked for before or after the walk reaches the fault, the error entry
+# written before the link down or not, and the reports of the copy's ACK before or after
+# the filler command.
 SIDES = {"frame_error_ack_at": lambda p: p[1] is None or p[0] < p[1],
          "leftover_ack_at": lambda p: p[1] is None or p[0] < p[1],
          "earlier_ack_lead": lambda p: p[0],
          "desc_read_hold_delay": lambda p: p[0],
          "chain_loop_hold_delay": lambda p: p[0],
          "bad_pointer_hold_delay": lambda p: p[0],
-         "link_down_hold_at": lambda p: not p[0]}
+         "link_down_hold_at": lambda p: not p[0],
+         "acked_copy_fault_delay": lambda p: p[0]}
 
 
 @cocotb.test()
