@@ -298,10 +298,11 @@ go-back-N transport of `desc_models.py`, whose timer and NAK serve the lost fram
 | frame_error_hold_delay_N | BAD_MAGIC after the work request, frame 1 lost, frame 2 aborted N cycles after its command | the abort replaces BAD_MAGIC: frame 1 replayed by the timer, no DONE entry, READ_ERROR at the header, STOPPED with READ_ERROR |
 | link_down_hold_at_N | BAD_MAGIC hold, link down N cycles after the replay request | the writes are the start of the full sequence and none follow the link down, STOPPED with BAD_MAGIC if its entry was written and with LINK_DOWN otherwise, then a new chain runs in generation 2 |
 | unfit_replay_hold_at_N | BAD_MAGIC hold, and N cycles after the last command of the work request a request for PSN 0xFFFFFA, whose span of 9 frames fails the bound | only the epoch moves and the hold stays, and a restore still commanding copies ends there, so the lost frame is replayed by the next request, the peer gets PSNs 0 to 2 once in order and the queue stops with BAD_MAGIC |
+| acked_copy_fault_delay_N | a work request of six frames at WINDOW 4, frames 0 to 3 delivered and every ACK lost, the timer's replay for PSN 0, and the re-read of descriptor 8 (inside frame 2) failing once; the peer answers the copy of PSN 0 with ACK 3 after a round trip of N cycles, before or after the copy of frame 2 meets the fault | the count never crosses zero, the peer gets frames 0 to 3 once, the commands are frames 0 to 3 and then the copies up to the filler of frame 2, the DESC_READ_ERROR entry at descriptor 8 with no DONE entry, STOPPED with DESC_READ_ERROR |
 | sweeps_cross_the_race | runs last | each sweep but the frame-error and unfit-request holds reached both sides of its race in the session |
 
-CI (`make -C tests/rtl desc`) runs a sample of 27 tests, about 30 s. `make -C tests/rtl
-desc-races`, a step of `make release`, runs every point (275 tests). With `DESC_RACES=full`
+CI (`make -C tests/rtl desc`) runs a sample of 30 tests. `make -C tests/rtl
+desc-races`, a step of `make release`, runs every point (293 tests). With `DESC_RACES=full`
 the runner takes the full sweep:
 
 ```
@@ -374,6 +375,40 @@ Each fault below was planted in a copy of `desc_engine.sv` (with `DESC_RTL_ROOT`
 | frame error does not replace a held descriptor error | frame_error_hold_delay_155 (the abort at 5 lands before the hold) |
 | restore bounded by neither 8 frames nor the outstanding count | unfit_replay_hold_at_96 (not at 0) |
 | a restore parked by an unfit request is not released by a request that fits | unfit_replay_hold_at_224 (not at 0 or 96) |
+
+## Frame count checker
+
+`tb_desc.sv` watches the 7-bit frame count of the queue rows in `port0`. The first row write of
+a test that takes a count from 0 to 127, or from 127 to 0 outside the reset sweep and the end
+of a cleanup, is latched with the queue, the state and the path that wrote it (the filler
+drop of S_FRAME_FILLER, the cancel taken back at the filler's response in S_FRAME_RESPONSE,
+or any other write). `Environment` fails the test at that write, so every module on `tb_desc`
+carries the check. A test that clears `frame_count_fatal` gets the message in
+`frame_count_fault` and checks the outcome itself, as `acked_copy_fault_delay_N` does.
+
+Each fault below was planted in a copy of `desc_engine.sv` (with `DESC_RTL_ROOT`) and caught.
+
+| Fault | Caught by |
+|---|---|
+| a frame lowers the count at its first command instead of raising it | single_queue_chain (`frame count written from 0 to 127 by the write below zero in state 25`) |
+| S_DONE lowers the count without its guard against zero | acked_copy_fault_delay_200 (`written from 0 to 127 by the write below zero in state 2`, the fourth report of ACK 3 after the stop); every test of `test_desc` and the full `test_replay_restore` sweep still pass |
+
+`acked_copy_fault_delay_N` is a listed miss on the RTL of commit 1fc4dbd. The peer's ACK of the
+copy of PSN 0 retires frames 0 to 3, so the count is 0 when the copy of frame 2, which was not
+counted again, meets the fault. With the reports before the fault the filler drop writes the
+count from 0 to 127, and with the reports between the filler and its response the cancel
+does the same. The delays were run at 40, 80, 100 and every cycle from 120 to 150, then at
+160, 170, 180, 200 and 300 (seed 1400). From delay 146 the reports come after
+the response, the cancel leaves a count of 3, and the queue stops at the reports as expected.
+A wrapped count never reaches zero again, so the queue keeps RUNNING with code 0, writes no
+entry, and a START is only held as PENDING. A fence stops it with LINK_DOWN, and the next START
+runs in generation 2. The frame count run record gives the sequence step by step.
+
+| Delays | Path | Result |
+|---|---|---|
+| 40, 80, 100, 120 to 133 | filler drop at a count of 0 | fail, RUNNING with no entry until a fence |
+| 134 to 145 | cancel at the filler's response at a count of 0 | fail, RUNNING with no entry until a fence |
+| 146 to 150, 160, 170, 180, 200, 300 | cancel at a count of 4, stop at the third report | pass |
 
 ## Interrupt moderation
 
