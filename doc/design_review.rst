@@ -587,6 +587,11 @@ The faults that were found are listed in the following table.
      - Found by the link model (``link_fault_copy_hold``). Frames 0 and 1 of a queue are lost, and the timer asks for a replay from PSN 0. The re-read of frame 0's descriptors fails inside its copy, and with two frames counted the copy is cancelled. The old frame 1 is dropped as stale. No copy of PSN 0 is committed, so the replay stays unsent and the timer stays held (Spec. 7.4), and no ACK or NAK can come. The queue read RUNNING for good with no error entry, where Spec. 8.2 expects a stop with DESC_READ_ERROR.
      - The framer reports a cancelled frame that is not stale (``cancelled_valid``), and the go-back-N engine takes it on the commit path without raising the highest PSN sent. When it is the copy of the oldest unacknowledged PSN that an unsent replay waits for, the unsent state ends and the timer restarts, so the replay is asked for again and the walk finds the fault with one frame counted, which takes the epoch path. Spec. 7.4 and 8.2 state the rule. The descriptor unit is unchanged. By the same rule the hold of Q1 should end after one more replay, which is read from the RTL and not tested.
      - ``tests/rtl/xport`` ``cancelled_oldest_copy_ends_unsent_replay`` (fails on 32d9721 with no second replay, passes after the fix). Top-level ``test_fault_at_oldest_replayed_copy`` (on 32d9721 queue 0 still RUNNING with no error after 3.2 ms; after the fix STOPPED with DESC_READ_ERROR after two replays). ``link_fault_copy_hold`` now passes, and ``link_cancel_keeps_unsent`` with the old rule reports the deadlock.
+   * - Q11
+     - serious
+     - Found by a probe of the descriptor unit's frame count. PSNs 0 to 3 of a queue are delivered and every ACK is lost, so the timer replays from PSN 0, and the peer answers the copy of PSN 0 with ACK 3. Its four reports take the frame count to zero while the replay still commands copies, which are not counted again. The re-read of descriptor 8 then fails inside the copy of frame 2. With the count at zero the filler drop lowers it to 127, and with the reports between the filler and its response the cancel taken back at the response does the same. The count never returns to zero, so the queue reads RUNNING with code 0, posts no entry and holds a START as pending until a fence or core reset.
+     - The filler drop and the cancel at the filler's response lower the count only while it is above zero, as the report already did. The queue then finds the count clear at the frame's release and stops with DESC_READ_ERROR (Spec. 8.2).
+     - ``tests/rtl/desc`` ``acked_copy_fault_delay_N`` with the bench's frame count checker (round trips of 40 to 300 cycles; on 1fc4dbd 40 to 133 fail at the filler drop and 134 to 145 at the cancel, 13 of 18 points; all 18 pass after the fix), frame count run record.
 
 9 Review of the descriptor unit structure
 =========================================

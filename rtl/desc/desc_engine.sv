@@ -1198,13 +1198,15 @@ module desc_engine
                 end
             end
 
-            // the frames before the fault have been acknowledged, so the epoch now drops
-            // only the frame in progress, which is never reported
+            // The frames before the fault have been acknowledged, so the epoch now drops
+            // only the frame in progress, which is never reported. A replayed copy is not
+            // counted again, and the reports of its delivered copies may already have
+            // taken the count to zero, so the count is never lowered below it.
             S_FRAME_FILLER: begin
                 if (filler_drop) begin
                     row_write = 1'b1;
                     n_epoch   = c_epoch + 4'd1;
-                    n_frames  = c_frames - 7'd1;
+                    if (c_frames != 7'd0) n_frames = c_frames - 7'd1;
                 end
             end
 
@@ -1214,7 +1216,7 @@ module desc_engine
             S_FRAME_RESPONSE: begin
                 if (frame_filler && frame_cancelled) begin
                     row_write      = 1'b1;
-                    n_frames       = c_frames - 7'd1;
+                    if (c_frames != 7'd0) n_frames = c_frames - 7'd1;
                     n_psn          = c_psn - 8'd1;
                     n_next_request = c_next_request - 8'd1;
                 end

@@ -119,3 +119,17 @@ ACK, and fail the host read of descriptor 8 only at its second read (`error_addr
 `good_reads`, as `test_fault_at_oldest_replayed_copy` does). Spec. 8.2 gives QUEUE_STATUS
 STOPPED with DESC_READ_ERROR (0x08) and the error entry at descriptor 8. On this RTL the queue
 would read RUNNING with code 0 and post nothing until a fence.
+
+## Fix
+
+The filler drop and the cancel taken back at the filler's response now lower the count only
+while it is above zero, as S_DONE does (review row Q11). In the sequence above the count stays
+at zero, S_FRAME_RELEASE finds it clear and the queue stops with DESC_READ_ERROR and its entry
+at descriptor 8, as Spec. 8.2 gives. The table gives the runs on the fixed RTL, in the working
+tree of the fix commit.
+
+| Target | Result |
+|---|---|
+| `make -C tests/rtl desc-sweeps` | races 293 of 293 pass, every `acked_copy_fault_delay` point among them, restore sweep 65 of 65, the two release tests pass, 550 s |
+| `make -C tests/rtl desc` (CI sample) | test_desc 23, moderation 4, start at link down 5, restore sample 20 and races 30 pass, tb_moderation, tb_sched and tb_picks pass, 133 s |
+| `make lint` | clean |
