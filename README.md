@@ -143,7 +143,6 @@ not yet built, with its reason.
 | Release run | the first release 1.1 run, on commit 301734d, failed on its seeds (core_clk 86.65 and 93.73 MHz on the two that routed); the release commit 2fc3cc1 registers the path it showed and was run again from an empty build folder (release record Section 4) |
 | Full-chip margin | core_clk reaches 100.32 to 107.08 MHz against 93.75, 7 to 14 % of margin, and seeds 3 and 4 miss the 10 % aim; each worst path is 72 to 89 % routing, two of them in the link state machine's reset hold, one from the fence register added by review T12 (release record Section 3) |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. Neither showed on a worst path (full place and route records 9 and 10, release record) |
-| Timing report of a failed seed | when nextpnr ends on a missed clock, the place and route rule stops before `check_timing.py` and the placement picture, so `check_seeds.py` lists such a seed without its worst path; for the run records they were run by hand on the seed's report |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
 | Synthesis of port 3's engine | ABC's `&mfs` step aborts on that module, and Yosys keeps the mapping written before it (10,822 LUTs against 10,726 to 10,776 for the other engines) |
 | One port out of context | 128.06, 138.24 and 126.95 MHz against 125 on commit 2fc3cc1 (port timing record Section 12), 1.6 % of margin on seed 3 against 3 % in release 1.0; every worst path lies in the descriptor unit's row logic, and the margin depends on placement |
