@@ -25,7 +25,7 @@ class HostModel:
     def __init__(self, memory, seed=0, round_trip_ns=10000, cut="random", reorder=True,
                  error_addresses=(), drop_link_after_bytes=None, stall_probability=0.0,
                  hold_probability=None, small_pieces=0.1, stale_after_drop=True,
-                 good_reads=None):
+                 good_reads=None, bad_reads=None):
         if cut not in ("random", "64", "none"):
             raise ValueError(f"cut must be 'random', '64' or 'none', not {cut!r}")
         self.memory = memory
@@ -36,6 +36,7 @@ class HostModel:
         self.errors = (dict(error_addresses) if isinstance(error_addresses, dict)
                        else {address: link.STATUS_UR for address in error_addresses})
         self.good_reads = dict(good_reads or {})
+        self.bad_reads = dict(bad_reads or {})
         self.drop_after = drop_link_after_bytes
         self.stall_probability = stall_probability
         self.hold = hold_probability if hold_probability is not None else (0.5 if reorder else 0.0)
@@ -147,9 +148,13 @@ class HostModel:
     def pieces_of(self, tag, address, length):
         low = address % 512
         covered = [a for a in self.errors if address <= a < address + length]
-        failing = [a for a in covered if self.good_reads.get(a, 0) <= 0]
+        failing = [a for a in covered
+                   if self.good_reads.get(a, 0) <= 0 and self.bad_reads.get(a, 1) > 0]
         for a in covered:
             self.good_reads[a] = self.good_reads.get(a, 0) - 1
+        for a in failing:
+            if a in self.bad_reads:
+                self.bad_reads[a] -= 1
         if failing:
             self.counters["errors"] += 1
             first_bad = min(failing)

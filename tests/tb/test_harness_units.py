@@ -121,6 +121,20 @@ def test_error_after_good_reads():
     assert statuses[1:] == [linkmodel.STATUS_CA] * 2
 
 
+def test_error_on_first_reads_only():
+    memory = HostMemory()
+    memory.fill_pattern(0x1000, 256, SEED)
+    host = HostModel(memory, SEED, cut="none", reorder=False,
+                     error_addresses={0x1008: linkmodel.STATUS_CA}, bad_reads={0x1008: 1})
+    statuses = []
+    for tag in range(3):
+        pieces = host.pieces_of(tag, 0x1000, 256)
+        statuses.append(pieces[-1][3])
+    assert statuses == [linkmodel.STATUS_CA, linkmodel.STATUS_OK, linkmodel.STATUS_OK]
+    assert b"".join(piece[2] for piece in host.pieces_of(3, 0x1000, 256)) == \
+        bytes(memory.read(0x1000, 256))
+
+
 def test_corrupt_packet_fails_its_crc():
     memory = HostMemory()
     memory.fill_pattern(0x2000, 256, SEED)

@@ -1311,12 +1311,13 @@ def check_replays(harness, port, queue, **expected):
 
 
 async def replay_test(dut, scenario, seed, gbn_ticks=None, host_options=None,
-                      timeout_ns=3_000_000, prepare=None, window=None):
+                      timeout_ns=3_000_000, prepare=None, window=None, model_host_options=None):
     """Frames, writes, status and the peer's in-order stream against the model.
 
     prepare(harness), if given, runs after bring-up and before the first START.
+    model_host_options go to the model run only, not to the host that serves the adapter.
     """
-    expectation = expect_scenario(scenario, seed, window=window)
+    expectation = expect_scenario(scenario, seed, window=window, **(model_host_options or {}))
     harness = await bring_up(dut, scenario, seed,
                              host_options or HostOptions(round_trip_ns=800, seed=seed))
     for port in scenario.port_macs:
@@ -3943,34 +3944,36 @@ ISOLATION_QUEUES = range(1, 16)
 ISOLATION_MESSAGES = 3
 
 
-def isolation_scenario(seed):
-    """Port 0, queue 0: a one-frame message whose frame is lost once, then a message whose
-    second gather overruns its header inside the next frame. Queues 1 to 15 each send
+def isolation_scenario(seed, ports=1):
+    """On each port, queue 0: a one-frame message whose frame is lost once, then a message
+    whose second gather overruns its header inside the next frame. Queues 1 to 15 each send
     three 4,096-byte messages gathered from segments of 256 bytes or more."""
-    scenario, rng, tables, data = new_scenario("fault_isolation", seed, ports=1)
+    scenario, rng, tables, data = new_scenario("fault_isolation", seed, ports=ports)
 
     def segment(length):
         address = data.take(length + 16, align=512, offset=rng.randrange(512))
         scenario.memory.fill_pattern(address, length, seed)
         return address, length
 
-    first = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), [segment(1500)])
-    overrun = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
-                          [segment(1000), segment(2500)])
-    entries = first.descriptors(0) + overrun.descriptors(2)
-    entries[2] = replace(entries[2], length=3000)
-    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
-    build_table(scenario.memory, table, entries)
-    scenario.context(0)
-    scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+    for port in range(ports):
+        first = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), [segment(1500)])
+        overrun = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
+                              [segment(1000), segment(2500)])
+        entries = first.descriptors(0) + overrun.descriptors(2)
+        entries[2] = replace(entries[2], length=3000)
+        table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+        build_table(scenario.memory, table, entries)
+        scenario.context(0, port=port)
+        scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL), port=port)
 
-    for queue in ISOLATION_QUEUES:
-        requests = [rate_request(scenario, data, rng, seed) for _ in range(ISOLATION_MESSAGES)]
-        scenario.context(queue)
-        scenario.start(queue, hostmodel.chain_of(scenario.memory, tables, requests,
-                                                 control=CONTROL_DONE_ALL))
+        for queue in ISOLATION_QUEUES:
+            requests = [rate_request(scenario, data, rng, seed)
+                        for _ in range(ISOLATION_MESSAGES)]
+            scenario.context(queue, port=port)
+            scenario.start(queue, hostmodel.chain_of(scenario.memory, tables, requests,
+                                                     control=CONTROL_DONE_ALL), port=port)
     scenario.run()
-    scenario.peer = {"drop_psns": {(0, 0): 1}}
+    scenario.peer = {"drop_psns": {(16 * port, 0): 1 for port in range(ports)}}
     return scenario
 
 
@@ -4085,4 +4088,368 @@ async def test_fault_at_oldest_replayed_copy(dut):
         harness.error(f"QUEUE_REPLAYS reads {replays}, expected 2 (the second after the cancel)")
     if not status["stopped"] or status["error_code"] != codes.DESC_READ_ERROR:
         harness.error(f"queue 0 should stop with DESC_READ_ERROR after its replays, reads {status}")
+    harness.finish()
+
+
+# ----------------------------------------------------------------------------
+# Per-queue fault isolation: faults in replayed copies, cancels and restarts
+# ----------------------------------------------------------------------------
+
+def one_table_scenario(name, seed, requests, ports=1):
+    """Port 0, queue 0: work requests of the given segment lengths in one done-all table.
+    Returns the scenario, the table and the address of each descriptor's second quadword."""
+    scenario, rng, tables, data = new_scenario(name, seed, ports=ports)
+    entries = []
+    for lengths in requests:
+        segments = []
+        for length in lengths:
+            address = data.take(length + 16, align=512, offset=rng.randrange(512))
+            scenario.memory.fill_pattern(address, length, seed)
+            segments.append((address, length))
+        request = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), segments)
+        entries += request.descriptors(len(entries))
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    build_table(scenario.memory, table, entries)
+    scenario.context(0)
+    scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+    scenario.run()
+    return scenario, table, [table + 0x200 + 32 * index + 8 for index in range(len(entries))]
+
+
+def reads_of(harness, address):
+    return sum(1 for read in harness.driver.requests
+               if read.address <= address < read.address + read.length)
+
+
+async def wait_stopped(harness, port, queue, timeout_ns):
+    deadline = now_ns() + timeout_ns
+    status = await harness.queue_status(port, queue)
+    while not status["stopped"] and now_ns() < deadline:
+        await Timer(20_000, "ns")
+        status = await harness.queue_status(port, queue)
+    return status
+
+
+async def replayed_fault_run(dut, scenario, seed, failing, gbn_ticks=200, timeout_ns=3_000_000):
+    """The adapter run of a fault found only at a re-read. The model run with the
+    descriptor good at every read gives the frames, which are optional, and the run with
+    it failing from its first read gives the writes that Spec. 8.2 asks for."""
+    delivered = expect_scenario(scenario, seed)
+    stopped = expect_scenario(scenario, seed, good_reads={})
+    assert stopped.adapter.ports[0].queue_status(0)["error_code"] == codes.DESC_READ_ERROR, \
+        "the model run with the failing read is not the intended one"
+    harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=800, seed=seed))
+    await harness.driver.write(regmap.port_register(0, regmap.PORT_GBN_TIMEOUT), gbn_ticks)
+    harness.expect_frames(delivered, optional=True)
+    await harness.run_scenario(scenario, delivered,
+                               steps=[step for step in scenario.steps if step["op"] != "run"])
+    status = await wait_stopped(harness, 0, 0, timeout_ns)
+    await Timer(20_000, "ns")
+    replays = await harness.driver.read(regmap.queue_counter(0, 0, regmap.QUEUE_REPLAYS))
+    psns = check_replays(harness, 0, 0)
+    reads = reads_of(harness, failing)
+    dut._log.info("queue 0 PSNs on the wire %s, delivered %s, reads of the failing descriptor "
+                  "%d, replays %d, status %s", psns,
+                  [psn for generation, psn, frame in harness.monitors[0].peer.received(0)],
+                  reads, replays, status)
+    if not status["stopped"] or status["error_code"] != codes.DESC_READ_ERROR:
+        harness.error(f"queue 0 should stop with DESC_READ_ERROR within {timeout_ns} ns, "
+                      f"reads {status}")
+    else:
+        harness.check_writes(stopped)
+        check_write_order(harness, stopped)
+    return harness, psns, replays, reads
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_fault_at_later_replayed_copy(dut):
+    """PSNs 0 to 3 are sent, 0 is lost and the peer discards 1 to 3. The NAK's replay
+    resends 0, and frame 1 faults at the re-read of descriptor 8 and is cancelled with
+    frames 2 and 3 still counted. Each later timer replay of PSN 1 finds the fault again
+    with one frame fewer counted, so the queue stops with DESC_READ_ERROR after the
+    entries of the delivered message (Spec. 7.4, 8.2)."""
+    seed = 94
+    scenario, table, quads = one_table_scenario("later_copy_fault", seed,
+                                                [[4096], [512] * 5 + [9728]])
+    failing = quads[8]
+    scenario.host = {"error_addresses": {failing: linkmodel.STATUS_CA},
+                     "good_reads": {failing: 1}}
+    scenario.peer = {"drop_psns": {(0, 0): 1}}
+    harness, psns, replays, reads = await replayed_fault_run(dut, scenario, seed, failing)
+
+    counted = Counter(psns)
+    for problem in replay_problems(psns, copies={0: 2, 1: 1}):
+        harness.error(f"queue 0: {problem}")
+    if counted[2] > 1 or counted[3] > 1:
+        harness.error(f"PSNs 2 and 3 sent {counted[2]} and {counted[3]} times, at most once "
+                      f"each")
+    if replays != 3:
+        harness.error(f"QUEUE_REPLAYS reads {replays}, expected 3 (the NAK's and two timer "
+                      f"replays of PSN 1)")
+    if reads < 4:
+        harness.error(f"descriptor 8 was read {reads} times, expected at least 4")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_fault_after_delivered_copies(dut):
+    """PSNs 0 to 3 (two messages of two frames) are delivered and their ACKs lost, so the
+    timer replays from PSN 0. Frame 2, the first of the second message, faults at the
+    re-read of descriptor 8 and is cancelled. The duplicate of PSN 0 brings ACK 3, which
+    reports frames 2 and 3 that were given back. The queue must then write the entries of
+    the first message, then the error entry, and stop with DESC_READ_ERROR (Spec. 8.2)."""
+    seed = 95
+    scenario, table, quads = one_table_scenario("delivered_copies_fault", seed,
+                                                [[2048] * 4, [1024, 1024, 6144]])
+    failing = quads[8]
+    scenario.host = {"error_addresses": {failing: linkmodel.STATUS_CA},
+                     "good_reads": {failing: 1}}
+    scenario.peer = {"ack_loss": {(0, psn): 1 for psn in range(4)}}
+    harness, psns, replays, reads = await replayed_fault_run(dut, scenario, seed, failing)
+
+    for problem in replay_problems(psns, starts=[0], copies={0: 2, 1: 2}, once=[2, 3]):
+        harness.error(f"queue 0: {problem}")
+    delivered = [psn for generation, psn, frame in harness.monitors[0].peer.received(0)]
+    if delivered != [0, 1, 2, 3]:
+        harness.error(f"the peer accepted PSNs {delivered}, expected [0, 1, 2, 3]")
+    if replays != 1:
+        harness.error(f"QUEUE_REPLAYS reads {replays}, expected 1")
+    if reads < 2:
+        harness.error(f"descriptor 8 was read {reads} times, so the fault never met a replay")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_cancel_over_read_error(dut):
+    """A one-frame message, then a message whose first gather has a read error and whose
+    second gather overruns its header inside the same frame. The first frame is still
+    unacknowledged at the fault, so the frame is cancelled, and its last beat carries the
+    abort. The cancel wins: no READ_ERROR, and the queue stops with LENGTH_MISMATCH after
+    the first message's entries (Spec. 10.6)."""
+    seed = 96
+    scenario, rng, tables, data = new_scenario("cancel_over_abort", seed, ports=1)
+
+    def segment(length):
+        address = data.take(length + 16, align=512, offset=rng.randrange(512))
+        scenario.memory.fill_pattern(address, length, seed)
+        return address, length
+
+    first = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), [segment(4096)])
+    overrun = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
+                          [segment(1000), segment(2500)])
+    entries = first.descriptors(0) + overrun.descriptors(2)
+    entries[2] = replace(entries[2], length=3000)
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    build_table(scenario.memory, table, entries)
+    address, length = overrun.segments[0]
+    scenario.host = {"error_addresses": {address + 700: linkmodel.STATUS_CA}}
+    scenario.context(0)
+    scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+    scenario.run()
+    expectation = expect_scenario(scenario, seed)
+    assert expectation.adapter.ports[0].queue_status(0)["error_code"] == codes.LENGTH_MISMATCH
+
+    harness, expectation = await replay_test(dut, scenario, seed)
+    check_replays(harness, 0, 0, starts=[], once=[0])
+    status = await harness.queue_status(0, 0)
+    if not status["stopped"] or status["error_code"] != codes.LENGTH_MISMATCH:
+        harness.error(f"queue 0 should stop with LENGTH_MISMATCH, reads {status}")
+
+    # the cancel path needs frame 0 counted at the fault, so before its ACK
+    frames = [frame.time_ns for frame in harness.monitors[0].frames if frame_key(frame.data)]
+    served = [read.time_ns for read in harness.driver.data_requests(0)
+              if address <= read.address < address + length]
+    dut._log.info("frame 0 ends at %s ns, reads of the failing gather at %s ns, errors served "
+                  "%d", frames[:1], served, harness.host.counters["errors"])
+    if not served or not frames or served[-1] >= frames[0]:
+        harness.error("the failing gather was not read before frame 0 left the MAC, so the "
+                      "fault may have taken the epoch path")
+    if harness.host.counters["errors"] < 1:
+        harness.error("the host served no error completion")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_window_one_restart_after_fault(dut):
+    """WINDOW 1: a one-frame message, then a message whose second gather overruns its
+    header inside the next frame, which takes the epoch path and stops the queue with
+    LENGTH_MISMATCH. A link down then fences the port, and a START of two new messages
+    must run them to the end, which it cannot if the frame was left in the count
+    (Spec. 8.2)."""
+    seed = 97
+    scenario, rng, tables, data = new_scenario("window_one_restart", seed, ports=1)
+
+    def segment(length):
+        address = data.take(length + 16, align=512, offset=rng.randrange(512))
+        scenario.memory.fill_pattern(address, length, seed)
+        return address, length
+
+    first = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), [segment(1500)])
+    overrun = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
+                          [segment(1000), segment(2500)])
+    entries = first.descriptors(0) + overrun.descriptors(2)
+    entries[2] = replace(entries[2], length=3000)
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    build_table(scenario.memory, table, entries)
+    scenario.context(0)
+    scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+    scenario.run()
+    before = list(scenario.steps)
+    scenario.steps.append({"op": "fence"})
+    requests = [message(scenario.memory, data, rng, length, 2, seed) for length in (6000, 2500)]
+    scenario.start(0, hostmodel.chain_of(scenario.memory, tables, requests,
+                                         control=CONTROL_DONE_ALL))
+    scenario.run()
+    after = scenario.steps[len(before) + 1:]
+    expectation = expect_scenario(scenario, seed, window={0: 1})
+    fenced = expectation.fence_status[0][(0, 0)]
+    assert fenced["error_code"] == codes.LENGTH_MISMATCH, fenced
+
+    harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=800, seed=seed))
+    await harness.driver.write(regmap.port_register(0, regmap.PORT_WINDOW), 1)
+    harness.expect_frames(expectation)
+    await harness.run_scenario(scenario, expectation, steps=before)
+    status = await harness.queue_status(0, 0)
+    if not status["stopped"] or status["error_code"] != codes.LENGTH_MISMATCH:
+        harness.error(f"queue 0 should stop with LENGTH_MISMATCH before the fence, reads {status}")
+
+    downs = harness.driver.link_downs
+    await harness.driver.alert(3000)
+    deadline = now_ns() + 3_000_000
+    while harness.driver.link_downs == downs:
+        assert now_ns() < deadline, "the link did not go down"
+        await Timer(1000, "ns")
+    await harness.driver.wait_up()
+    await harness.check_queue_status(expectation, want_status={(0, 0): fenced})
+    await harness.configure_ports(scenario.port_macs)
+    await harness.driver.write(regmap.port_register(0, regmap.PORT_WINDOW), 1)
+
+    for step in after:
+        if step["op"] == "start":
+            await harness.start_queue(step)
+    try:
+        await harness.wait_frames(expectation.run_counts[1], 2_000_000)
+        await harness.wait_idle(2_000_000)
+    except AssertionError as failure:
+        harness.error(f"the restarted queue did not finish: {failure}")
+    harness.log.info("port 0 queue 0 PSNs on the wire: %s", wire_sequences(harness).get((0, 0)))
+    harness.check_writes(expectation)
+    check_write_order(harness, expectation)
+    await harness.check_queue_status(expectation)
+    harness.finish()
+
+
+def reread_scenario(seed):
+    """Port 0, PSN 1 lost on queues 0 and 1, and descriptor 8 of each table fails at its
+    first read only. On queue 0 it is the header after a work request of three frames, so
+    the fault lies at a frame boundary. On queue 1 the frame that ends in it begins in
+    descriptor 7, so the fault lies inside that frame and cancels it."""
+    scenario, rng, tables, data = new_scenario("reread_good", seed, ports=1)
+
+    def segment(length):
+        address = data.take(length + 16, align=512, offset=rng.randrange(512))
+        scenario.memory.fill_pattern(address, length, seed)
+        return address, length
+
+    def request(*lengths):
+        return WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
+                           [segment(length) for length in lengths])
+
+    shapes = {0: [[2048] * 5 + [1024] * 2, [700]], 1: [[2048] * 5 + [1024, 512, 4608]]}
+    failing = {}
+    for queue, shape in shapes.items():
+        entries = []
+        for lengths in shape:
+            entries += request(*lengths).descriptors(len(entries))
+        table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+        build_table(scenario.memory, table, entries)
+        failing[queue] = table + 0x200 + 32 * 8 + 8
+        scenario.context(queue)
+        scenario.start(queue, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+    scenario.run()
+    scenario.host = {"error_addresses": {address: linkmodel.STATUS_CA
+                                         for address in failing.values()},
+                     "bad_reads": {address: 1 for address in failing.values()}}
+    scenario.peer = {"drop_psns": {(0, 1): 1, (1, 1): 1}}
+    return scenario, failing
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_fault_gone_at_reread(dut):
+    """A descriptor read that fails once, after a lost frame: the fault holds the queue,
+    the replay of PSN 1 ends the hold, and the re-read succeeds, so each queue goes on and
+    completes every work request without an error (Spec. 8.2)."""
+    seed = 98
+    scenario, failing = reread_scenario(seed)
+    harness, expectation = await replay_test(dut, scenario, seed, gbn_ticks=200,
+                                             model_host_options={"error_addresses": {}})
+    check_replays(harness, 0, 0, starts=[1], copies={1: 2, 2: 2}, once=[0, 3])
+    check_replays(harness, 0, 1, starts=[1], copies={1: 2}, once=[0, 2, 3])
+    for queue, address in failing.items():
+        status = await harness.queue_status(0, queue)
+        reads = reads_of(harness, address)
+        harness.log.info("queue %d: descriptor 8 read %d times, failed reads left %d, "
+                         "status %s", queue, reads, harness.host.bad_reads[address], status)
+        if harness.host.bad_reads[address] != 0 or reads < 2:
+            harness.error(f"queue {queue}: descriptor 8 read {reads} times with "
+                          f"{harness.host.bad_reads[address]} failures left, so the fault "
+                          f"never met a re-read")
+        if status["stopped"] or status["running"]:
+            harness.error(f"queue {queue} should end its chain without an error, reads {status}")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=60, timeout_unit="ms")
+async def test_fault_holds_own_queue_all_ports(dut):
+    """The load of test_fault_holds_own_queue on all four ports at once: queue 0 of every
+    port loses its first frame and faults inside its next one, while queues 1 to 15 of
+    every port stream. Every port's frame intervals must stay at the wire time up to the
+    last frame of its queues 1 to 15 (review Q8)."""
+    seed = 92
+    scenario = isolation_scenario(seed, ports=PORTS)
+    expectation = expect_scenario(scenario, seed)
+    for port in range(PORTS):
+        status = expectation.adapter.ports[port].queue_status(0)
+        assert status["error_code"] == codes.LENGTH_MISMATCH and status["replays"] == 1, \
+            f"the model run of port {port} queue 0 is not the intended one: {status}"
+    harness, expectation = await replay_test(dut, scenario, seed, timeout_ns=8_000_000)
+
+    for port in range(PORTS):
+        check_replays(harness, port, 0, starts=[0], copies={0: 2})
+        for queue in ISOLATION_QUEUES:
+            check_replays(harness, port, queue, starts=[],
+                          once=list(range(ISOLATION_MESSAGES)))
+        frames = harness.monitors[port].frames
+        copies = [frame.time_ns for frame in frames
+                  if frame_key(frame.data) and frame_key(frame.data)[0] == 16 * port
+                  and frame_key(frame.data)[2] == 0]
+        replayed_ns = copies[1] if len(copies) > 1 else float("inf")
+        addresses = {address for kind, address, value, queue in
+                     expectation.adapter.ports[port].host_writes if queue == 0}
+        for problem in early_write_problems(timed_writes(harness), addresses, replayed_ns,
+                                            f"port {port} queue 0"):
+            harness.error(problem)
+        status = await harness.queue_status(port, 0)
+        if not status["stopped"] or status["error_code"] != codes.LENGTH_MISMATCH:
+            harness.error(f"port {port} queue 0 should stop with LENGTH_MISMATCH, reads {status}")
+
+        longest, late = isolation_intervals(frames, {16 * port + q for q in ISOLATION_QUEUES})
+        dut._log.info("port %d: queue 0 PSN 0 copies end at %s ns; longest frame interval up "
+                      "to the last frame of queues 1 to 15 (ns, end ns): %s; late intervals: %s",
+                      port, [round(t, 1) for t in copies], longest, late[:8])
+        if longest is None:
+            harness.error(f"port {port}: queues 1 to 15 sent no frame")
+        if late:
+            ends = {round(frame.time_ns, 1): index for index, frame in enumerate(frames)}
+            for gap, end in late[:4]:
+                index = ends[end]
+                source_queue = frame_key(frames[index].data)[0]
+                started = [time_ns for time_ns, kind, address, value in
+                           harness.driver.register_log if kind == "write" and
+                           address == regmap.window(port, source_queue % 16, regmap.START)]
+                dut._log.info("port %d: %.0f ns from %s to %s, the START of queue %d written "
+                              "at %s ns", port, gap, frame_key(frames[index - 1].data),
+                              frame_key(frames[index].data), source_queue % 16, started)
+            harness.error(f"port {port}: {len(late)} frame intervals above the wire time, the "
+                          f"longest {max(late)[0]:.0f} ns ending at {max(late)[1]:.0f} ns")
     harness.finish()
