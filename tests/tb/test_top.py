@@ -4273,9 +4273,9 @@ async def test_cancel_over_read_error(dut):
 async def test_window_one_restart_after_fault(dut):
     """WINDOW 1: a one-frame message, then a message whose second gather overruns its
     header inside the next frame, which takes the epoch path and stops the queue with
-    LENGTH_MISMATCH. A link down then fences the port, and a START of two new messages
-    must run them to the end, which it cannot if the frame was left in the count
-    (Spec. 8.2)."""
+    LENGTH_MISMATCH. A START of two new messages must then run them to the end, which it
+    cannot if the frame was left in the count, and so must a START after a link down has
+    fenced the port (Spec. 8.2, 8.4)."""
     seed = 97
     scenario, rng, tables, data = new_scenario("window_one_restart", seed, ports=1)
 
@@ -4283,6 +4283,13 @@ async def test_window_one_restart_after_fault(dut):
         address = data.take(length + 16, align=512, offset=rng.randrange(512))
         scenario.memory.fill_pattern(address, length, seed)
         return address, length
+
+    def restart():
+        requests = [message(scenario.memory, data, rng, length, 2, seed)
+                    for length in (6000, 2500)]
+        scenario.start(0, hostmodel.chain_of(scenario.memory, tables, requests,
+                                             control=CONTROL_DONE_ALL))
+        scenario.run()
 
     first = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), [segment(1500)])
     overrun = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
@@ -4294,44 +4301,47 @@ async def test_window_one_restart_after_fault(dut):
     scenario.context(0)
     scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
     scenario.run()
+    stopped = len(scenario.steps)
+    restart()
     before = list(scenario.steps)
     scenario.steps.append({"op": "fence"})
-    requests = [message(scenario.memory, data, rng, length, 2, seed) for length in (6000, 2500)]
-    scenario.start(0, hostmodel.chain_of(scenario.memory, tables, requests,
-                                         control=CONTROL_DONE_ALL))
-    scenario.run()
+    restart()
     after = scenario.steps[len(before) + 1:]
     expectation = expect_scenario(scenario, seed, window={0: 1})
     fenced = expectation.fence_status[0][(0, 0)]
-    assert fenced["error_code"] == codes.LENGTH_MISMATCH, fenced
+    assert fenced["error_code"] == 0 and not fenced["running"], fenced
 
     harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=800, seed=seed))
     await harness.driver.write(regmap.port_register(0, regmap.PORT_WINDOW), 1)
     harness.expect_frames(expectation)
-    await harness.run_scenario(scenario, expectation, steps=before)
+    await harness.run_scenario(scenario, expectation, steps=before[:stopped])
     status = await harness.queue_status(0, 0)
     if not status["stopped"] or status["error_code"] != codes.LENGTH_MISMATCH:
-        harness.error(f"queue 0 should stop with LENGTH_MISMATCH before the fence, reads {status}")
+        harness.error(f"queue 0 should stop with LENGTH_MISMATCH, reads {status}")
 
-    downs = harness.driver.link_downs
-    await harness.driver.alert(3000)
-    deadline = now_ns() + 3_000_000
-    while harness.driver.link_downs == downs:
-        assert now_ns() < deadline, "the link did not go down"
-        await Timer(1000, "ns")
-    await harness.driver.wait_up()
-    await harness.check_queue_status(expectation, want_status={(0, 0): fenced})
-    await harness.configure_ports(scenario.port_macs)
-    await harness.driver.write(regmap.port_register(0, regmap.PORT_WINDOW), 1)
-
-    for step in after:
-        if step["op"] == "start":
-            await harness.start_queue(step)
-    try:
-        await harness.wait_frames(expectation.run_counts[1], 2_000_000)
-        await harness.wait_idle(2_000_000)
-    except AssertionError as failure:
-        harness.error(f"the restarted queue did not finish: {failure}")
+    # START on the stopped queue, then a fence and a START on the idle queue
+    for part, (steps, runs) in enumerate([(before[stopped:], 1), (after, 2)]):
+        if part:
+            downs = harness.driver.link_downs
+            await harness.driver.alert(3000)
+            deadline = now_ns() + 3_000_000
+            while harness.driver.link_downs == downs:
+                assert now_ns() < deadline, "the link did not go down"
+                await Timer(1000, "ns")
+            await harness.driver.wait_up()
+            await harness.check_queue_status(expectation, want_status={(0, 0): fenced})
+            await harness.configure_ports(scenario.port_macs)
+            await harness.driver.write(regmap.port_register(0, regmap.PORT_WINDOW), 1)
+        for step in steps:
+            if step["op"] == "start":
+                await harness.start_queue(step)
+        try:
+            await harness.wait_frames(expectation.run_counts[runs], 2_000_000)
+            await harness.wait_idle(2_000_000)
+        except AssertionError as failure:
+            harness.error(f"the queue restarted {'after the fence' if part else 'by START'} "
+                          f"did not finish: {failure}")
+            break
     harness.log.info("port 0 queue 0 PSNs on the wire: %s", wire_sequences(harness).get((0, 0)))
     harness.check_writes(expectation)
     check_write_order(harness, expectation)
@@ -4399,12 +4409,9 @@ async def test_fault_gone_at_reread(dut):
     harness.finish()
 
 
-@cocotb.test(timeout_time=60, timeout_unit="ms")
-async def test_fault_holds_own_queue_all_ports(dut):
-    """The load of test_fault_holds_own_queue on all four ports at once: queue 0 of every
-    port loses its first frame and faults inside its next one, while queues 1 to 15 of
-    every port stream. Every port's frame intervals must stay at the wire time up to the
-    last frame of its queues 1 to 15 (review Q8)."""
+async def isolation_all_ports_test(dut, midstream):
+    """The isolation load on every port. With midstream set, queue 0 of each port is started
+    only once every port has sent three frames of its queues 1 to 15."""
     seed = 92
     scenario = isolation_scenario(seed, ports=PORTS)
     expectation = expect_scenario(scenario, seed)
@@ -4412,7 +4419,25 @@ async def test_fault_holds_own_queue_all_ports(dut):
         status = expectation.adapter.ports[port].queue_status(0)
         assert status["error_code"] == codes.LENGTH_MISMATCH and status["replays"] == 1, \
             f"the model run of port {port} queue 0 is not the intended one: {status}"
-    harness, expectation = await replay_test(dut, scenario, seed, timeout_ns=8_000_000)
+    if not midstream:
+        harness, expectation = await replay_test(dut, scenario, seed, timeout_ns=8_000_000)
+    else:
+        faulty = [step for step in scenario.steps
+                  if step["op"] in ("context", "start") and step["queue"] == 0]
+        others = [step for step in scenario.steps if step not in faulty and step["op"] != "run"]
+        harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=800, seed=seed))
+        harness.expect_frames(expectation)
+        await harness.run_scenario(scenario, expectation, steps=others)
+        deadline = now_ns() + 2_000_000
+        while min(len(monitor.frames) for monitor in harness.monitors) < 3:
+            assert now_ns() < deadline, "the ports did not start streaming"
+            await Timer(1000, "ns")
+        await harness.run_scenario(scenario, expectation, 8_000_000,
+                                   steps=faulty + [{"op": "run"}])
+        harness.check_writes(expectation)
+        check_write_order(harness, expectation)
+        await harness.check_queue_status(expectation)
+        check_delivered(harness, expectation)
 
     for port in range(PORTS):
         check_replays(harness, port, 0, starts=[0], copies={0: 2})
@@ -4453,3 +4478,19 @@ async def test_fault_holds_own_queue_all_ports(dut):
             harness.error(f"port {port}: {len(late)} frame intervals above the wire time, the "
                           f"longest {max(late)[0]:.0f} ns ending at {max(late)[1]:.0f} ns")
     harness.finish()
+
+
+@cocotb.test(timeout_time=60, timeout_unit="ms")
+async def test_fault_holds_own_queue_all_ports(dut):
+    """The load of test_fault_holds_own_queue on all four ports at once: queue 0 of every
+    port loses its first frame and faults inside its next one, while queues 1 to 15 of
+    every port stream. Every port's frame intervals must stay at the wire time up to the
+    last frame of its queues 1 to 15 (review Q8)."""
+    await isolation_all_ports_test(dut, midstream=False)
+
+
+@cocotb.test(timeout_time=60, timeout_unit="ms")
+async def test_fault_holds_own_queue_all_ports_midstream(dut):
+    """The same load with queue 0 of every port started once every port streams, so the
+    faults meet ports already at line rate (review Q8)."""
+    await isolation_all_ports_test(dut, midstream=True)
