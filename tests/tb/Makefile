@@ -73,7 +73,7 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
                test_fault_at_later_replayed_copy test_fault_after_delivered_copies \
                test_cancel_over_read_error test_window_one_restart_after_fault \
                test_fault_gone_at_reread test_fault_holds_own_queue_all_ports \
-               test_fault_holds_own_queue_all_ports_midstream
+               test_fault_holds_own_queue_all_ports_midstream test_fault_at_replayed_frame_start
 RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_one_queue_256 \
                test_rate_segments_128 test_rate_segments_64
 RATE_EXTRA_TESTS := test_rate_weights test_rate_window_bound test_rate_host_stalls \

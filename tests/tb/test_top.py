@@ -4494,3 +4494,39 @@ async def test_fault_holds_own_queue_all_ports_midstream(dut):
     """The same load with queue 0 of every port started once every port streams, so the
     faults meet ports already at line rate (review Q8)."""
     await isolation_all_ports_test(dut, midstream=True)
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_fault_at_replayed_frame_start(dut):
+    """Q1 with the fault at a frame boundary: frame 0 ends with descriptor 6, the header of
+    the next message is descriptor 7, and frame 1 begins at the gather in descriptor 8,
+    which fails from its second read. PSNs 0 to 3 are sent, 0 is lost and the peer
+    discards 1 to 3. Every replayed walk from frame 1's replay point finds the fault before
+    any byte of frame 1 is commanded, so no copy of PSN 1 is started or cancelled. The
+    queue must still stop, with DESC_READ_ERROR or by RETRY_LIMIT (Spec. 7.4, 8.2)."""
+    seed = 99
+    scenario, table, quads = one_table_scenario("frame_start_fault", seed,
+                                                [[512] * 5 + [1536], [12288]])
+    failing = quads[8]
+    scenario.host = {"error_addresses": {failing: linkmodel.STATUS_CA},
+                     "good_reads": {failing: 1}}
+    scenario.peer = {"drop_psns": {(0, 0): 1}}
+    delivered = expect_scenario(scenario, seed)
+    harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=800, seed=seed))
+    await harness.driver.write(regmap.port_register(0, regmap.PORT_GBN_TIMEOUT), 200)
+    harness.expect_frames(delivered, optional=True)
+    await harness.run_scenario(scenario, delivered,
+                               steps=[step for step in scenario.steps if step["op"] != "run"])
+    status = await wait_stopped(harness, 0, 0, 3_000_000)
+    replays = await harness.driver.read(regmap.queue_counter(0, 0, regmap.QUEUE_REPLAYS))
+    psns = check_replays(harness, 0, 0)
+    reads = reads_of(harness, failing)
+    dut._log.info("queue 0 PSNs on the wire %s, reads of descriptor 8 %d, replays %d, "
+                  "status %s", psns, reads, replays, status)
+    if reads < 2:
+        harness.error(f"descriptor 8 was read {reads} times, so the fault never met a replay")
+    if not status["stopped"] or status["error_code"] not in (codes.DESC_READ_ERROR,
+                                                             codes.RETRY_LIMIT):
+        harness.error(f"queue 0 should stop with DESC_READ_ERROR or RETRY_LIMIT within "
+                      f"3000000 ns, reads {status} after {replays} replays")
+    harness.finish()
