@@ -541,12 +541,12 @@ The faults that were found are listed in the following table.
      - serious
      - A fault is found only in a replayed copy. PSNs 10 to 13 are sent, 10 is lost and the peer discards 11 to 13. The replay resends 10, and 11 faults at its re-read. The count then holds 12 and 13, whose copies the peer discarded, and after the ACK of 10 the timer's replay of 11 finds the fault again and cancels it. That replay is never committed, so the timer stays held, and the count never reaches zero. The queue holds without end and posts nothing. With only one frame after the fault (the case as first given) the second fault finds one frame counted, takes the epoch path and stops.
      - None. Judging the hold by label order instead of the count would change the hold between frames as well. Spec. 8.2 states the outcome, a hold until a fence or core reset with two or more such frames, as a limit.
-     - No test. Listed in the README known issues. The outcome is read from the RTL.
+     - Top-level ``test_fault_at_later_replayed_copy`` (pass on d2ccdf8). The queue stops with DESC_READ_ERROR after three replays and writes the entries of the delivered message before the error entry, the outcome of Spec. 8.2 and row Q10, not the hold given in this row. With the framer's ``cancelled_valid`` tied low, the rule before Q10, it still reads RUNNING after 3 ms. The same case with the failing descriptor the gather that begins frame 1, ``test_fault_at_replayed_frame_start``, fails on e3453dd. The re-read fails before any byte of the oldest frame's copy is commanded, so no copy is committed or cancelled, the timer stays held and the queue reads RUNNING with nothing written after 3.2 ms (fault isolation record, Section 7.2).
    * - Q2
      - serious
      - PSNs 10 to 13 arrive and their ACK is late, so the timer replays from 10, and 12 faults at its re-read and is cancelled. The peer answers the duplicate of 10 with ACK 13, and the transport unit reports labels 12 and 13, which the descriptor unit gave back. Spec. 8.2 said that no frame at or after the fault is sent.
      - None in the RTL, which never lowers the count below zero and takes the reports as usual, so the work requests of delivered frames can complete beside the error entry. Spec. 8.2 now limits "no frame at or after it" to the first walk over the fault and says that earlier copies may have been delivered.
-     - No test. Listed in the README known issues.
+     - Top-level ``test_fault_after_delivered_copies`` (pass on d2ccdf8). After ACK 3 the queue writes the entries of the first message, then the DESC_READ_ERROR entry at descriptor 8 and the interrupt, and stops. The delivered second message writes nothing (interface document, Section 3.2). It fails with the writes expected from the run without the fault.
    * - Q3
      - moderate
      - A cancelled frame is dropped for another reason, such as a queue closed by an earlier abort. If only a match or a stale drop cleared the cancel, it would stay set, and after 16 epoch moves the first frame of that queue with the same label would be dropped unreported.
@@ -556,7 +556,7 @@ The faults that were found are listed in the following table.
      - moderate
      - A cancelled frame whose last beat carries an abort (a read error in one of its segments) could either close the queue and report READ_ERROR for a label that was given back, or be dropped unreported. Spec. 10.6 did not order them.
      - None needed in the RTL, where the cancel wins, the abort is neither reported nor closes the queue, and the descriptor error stands, as in release 1.0. Spec. 10.6 now says so.
-     - No test at the ports. Listed in the README known issues.
+     - Top-level ``test_cancel_over_read_error`` (pass on d2ccdf8). The queue stops with LENGTH_MISMATCH at the overrunning gather and no READ_ERROR entry, and the gather was read before frame 0 left the MAC, so the cancel path was taken. It fails with a framer that reports the abort of a cancelled frame (READ_ERROR entry at the header, code 0x07).
    * - Q5
      - moderate
      - The interface document still gave the old rule in Sections 3.3 and 4.2, and Spec. 10.6 left the cancel out of the frames that are not reported.
@@ -566,17 +566,17 @@ The faults that were found are listed in the following table.
      - minor
      - On the epoch path Spec. 8.2 did not take the faulty frame out of the count, which would leave a queue at WINDOW 1 never ready again.
      - None needed in the RTL, which takes the frame out of the count on both paths and clears the count when the stop completes. Spec. 8.2 now says so.
-     - ``tests/rtl/desc`` ``walk_errors_after_transfer`` (epoch path inside a frame, pass). A queue at WINDOW 1 after such a stop is not tested.
+     - ``tests/rtl/desc`` ``walk_errors_after_transfer`` (epoch path inside a frame, pass). Top-level ``test_window_one_restart_after_fault`` (pass on d2ccdf8). At WINDOW 1 the queue stops with LENGTH_MISMATCH on the epoch path, and a START, then a link down and another START, each run two messages. Because the fence clears every frame count, the START before it is the one that tests the count. Without the take-back on the epoch path the queue never stops and the test fails.
    * - Q7
      - minor
      - The replayed walk need not find the fault again (a descriptor read that succeeds at its re-read), and a replay whose restore does not fit was given no outcome during the hold.
      - None needed in the RTL. Spec. 8.2 now says that the queue then goes on, and that a restore that does not fit only moves the epoch and leaves the hold.
-     - No test. Listed in the README known issues.
+     - Top-level ``test_fault_gone_at_reread`` (fails on d2ccdf8). Both queues go on, and every frame and write matches the model without the fault, but the idle queues read error code 0x08 in QUEUE_STATUS. The held code stays in the queue row when the restore ends the hold (fault isolation record, Section 7.2).
    * - Q8
      - minor
      - A START during the hold met two rows of the interface document with different outcomes, and the claim that the other queues keep their rate was neither derived nor measured with every port busy.
      - Spec. 8.2 now says that the queue reads RUNNING during the hold and that such a START is captured and discarded with the pending doorbell, as in the hold between frames. The rate claim was removed from Spec. 8.2 and is left to the measurement.
-     - ``tests/rtl/desc`` ``restart_while_draining`` (hold between frames, pass). ``test_fault_holds_own_queue`` measures port 0 alone (33.32 µs, pass); all four ports busy was not run.
+     - ``tests/rtl/desc`` ``restart_while_draining`` (hold between frames, pass). ``test_fault_holds_own_queue`` measures port 0 alone (33.32 µs, pass). With all four ports busy, ``test_fault_holds_own_queue_all_ports`` fails on d2ccdf8 (fault isolation record, Section 7.2). Ports 0 to 2 keep 33.32 µs, but port 3 has one interval of 35.04 µs at its start-up, after queue 0's first frame, and a copy of the test without the fault has none. ``test_fault_holds_own_queue_all_ports_midstream``, whose faults meet ports already at line rate, passes with 33.32 µs on every port.
    * - Q9
      - minor
      - The link protocol model does not contain the cancel, its take-back or a fault found in a replayed copy, where cases Q1 to Q3 lie.

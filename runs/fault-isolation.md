@@ -103,7 +103,7 @@ The Ethernet clocks passed on every run. The port grew from 10,745 to
 10,818 LUT4 and from 8,904 to 8,939 flip-flops. Hold was not checked, and
 the full chip was not placed and routed.
 
-## 6 Unit benches and what was not covered## 5 Unit benches and what was not covered
+## 6 Unit benches and what was not covered
 
 The descriptor bench's `error_inside_frame` now checks the cancel and an
 unchanged epoch, and the transport bench gained `cancelled_frame_dropped`
@@ -121,3 +121,203 @@ The measurement ran with port 0 alone. A fault found only in a replayed
 copy (review Q1 and Q2), a read error inside a cancelled frame (Q4) and a
 re-read that no longer faults (Q7) have no test, and the outcome of Q1, a
 hold until a fence, was read from the RTL.
+
+## 7 Tests of the review rows without a test
+
+Review rows Q1, Q2, Q4, Q6, Q7 and Q8 of the per-queue fault isolation
+review now have top-level tests, each placed where its outcome shows at the
+ports and registers. The expectations come from Spec. 7.4, 7.5, 8.2 and
+10.6 and from Sections 3.2 and 3.3 of the interface document. The reference
+model replays from the frames it planned and never reads a descriptor
+again, so it cannot follow a fault that appears only at a re-read. For Q1
+and Q2 the frames are therefore taken from the model run in which the
+descriptor reads well every time (optional frames, exact where they
+appear), and the posted writes and their order from the model run in which
+it fails at its first read, which is the outcome Spec. 8.2 gives. The host
+model gained the option `bad_reads`, under which an address fails only its
+first reads, with a harness unit test (`test_error_on_first_reads_only`).
+
+The tests are listed below. Every one is in `ALL_TESTS` of the testbench
+Makefile and none is in CI.
+
+| Test                                     | Row | Case                                                                                           |
+|------------------------------------------|-----|------------------------------------------------------------------------------------------------|
+| `test_fault_at_later_replayed_copy`      | Q1  | PSNs 0 to 3 sent, 0 lost, 1 to 3 discarded; the NAK's replay resends 0, and frame 1 fails at the re-read of descriptor 8 with frames 2 and 3 counted |
+| `test_fault_after_delivered_copies`      | Q2  | two messages of two frames delivered with their ACKs lost; the timer replays from 0, frame 2 fails at its re-read and is cancelled, and the duplicate of 0 brings ACK 3 |
+| `test_cancel_over_read_error`            | Q4  | a one-frame message, then a frame whose first gather has a CA completion and whose second gather overruns its header, with frame 0 still unacknowledged |
+| `test_window_one_restart_after_fault`    | Q6  | WINDOW 1, LENGTH_MISMATCH inside the second frame (epoch path); a START on the stopped queue, then a link down and a START on the idle queue, each running two messages |
+| `test_fault_gone_at_reread`              | Q7  | PSN 1 lost, descriptor 8 fails at its first read only; on queue 0 at a frame boundary (hold), on queue 1 inside a frame (cancel) |
+| `test_fault_holds_own_queue_all_ports`   | Q8  | the load of `test_fault_holds_own_queue` on all four ports at once |
+| `test_fault_holds_own_queue_all_ports_midstream` | Q8 | the same load with queue 0 of every port started once every port has sent three frames |
+| `test_fault_at_replayed_frame_start`     | Q1  | the case of Q1 with descriptor 8 the gather that begins frame 1, so the re-read fails before any byte of the oldest frame's copy is commanded |
+
+### 7.1 Results
+
+The run used Verilator 5.046 and cocotb 2.1 on commit d2ccdf8, whose RTL is
+that of af5934a, with `make -C tests/tb all TB_PARALLEL=3` and the test list
+below. `test_fault_holds_own_queue` and `test_fault_at_oldest_replayed_copy`
+were run with them and still pass, and `make -C tests/tb units` passed (19).
+`test_fault_at_replayed_frame_start` was added after that run and was run
+alone on commit e3453dd, whose RTL is the same.
+
+| Test                                     | Result | Simulated   | Wall  |
+|------------------------------------------|--------|-------------|-------|
+| `test_fault_at_later_replayed_copy`      | pass   | 858,406 ns  | 58 s  |
+| `test_fault_after_delivered_copies`      | pass   | 546,450 ns  | 34 s  |
+| `test_cancel_over_read_error`            | pass   | 266,391 ns  | 23 s  |
+| `test_window_one_restart_after_fault`    | pass   | 615,303 ns  | 61 s  |
+| `test_fault_gone_at_reread`              | fail   | 717,260 ns  | 41 s  |
+| `test_fault_holds_own_queue_all_ports`   | fail   | 2,071,224 ns | 127 s |
+| `test_fault_holds_own_queue_all_ports_midstream` | pass | 2,432,074 ns | 147 s |
+| `test_fault_holds_own_queue`             | pass   | 1,762,788 ns | 88 s |
+| `test_fault_at_oldest_replayed_copy`     | pass   | 709,674 ns  | 33 s  |
+| `test_fault_at_replayed_frame_start`     | fail   | 3,226,155 ns | 140 s |
+
+In the Q1 test the wire carried PSNs 0, 1, 2, 3 and then only the copy of
+0. The queue stopped with DESC_READ_ERROR after three replays
+(QUEUE_REPLAYS 3, the NAK's and two of the timer), descriptor 8 was read
+four times, and the writes were the two entries of the delivered message,
+the error entry at descriptor 8 with ID 0 and the interrupt, in that order.
+This is the outcome of Spec. 8.2 and of row Q10, under which every cancel of
+the oldest frame's copy takes one more frame out of the count. Row Q1 still
+gives a hold until a fence or core reset as the outcome, so the two rows
+disagree, and the RTL follows Spec. 8.2.
+
+```
+queue 0 PSNs on the wire [0, 1, 2, 3, 0], delivered [0], reads of the failing descriptor 4,
+  replays 3, status {'running': False, 'pending': False, 'stopped': True, ..., 'error_code': 8}
+```
+
+In the Q2 test the peer accepted PSNs 0 to 3 from their first copies, the
+replay sent 0 and 1 again, and the cancelled copy of 2 never left. After
+ACK 3 the queue wrote the five DONE entries of the first message, then the
+DESC_READ_ERROR entry at descriptor 8 and the interrupt, and stopped. The
+second message, whose frames were delivered, wrote nothing, as Section 3.2
+of the interface document says for a work request not complete at the
+stop. Spec. 8.2 says only that such reports are taken as usual, so the
+test takes the interface rule for it.
+
+In the Q4 test the reads of the failing gather left at 219.6 to 222.0 µs
+and frame 0 left the MAC at 258.9 µs, so frame 0 was counted at the fault
+and the frame was cancelled. The queue stopped with LENGTH_MISMATCH, its
+entry at the overrunning gather, and no READ_ERROR entry was written. In
+the Q6 test the wire carried PSN 0 of generation 1, then PSNs 0 to 2 of
+generations 2 and 3, and every write matched the model.
+
+### 7.2 Misses
+
+`test_fault_gone_at_reread` fails on QUEUE_STATUS alone. Both queues went
+on after the replay as Spec. 8.2 requires (wires 0, 1, 2, 1, 2, 3 and 0, 1,
+1, 2, 3), every frame and posted write matched the model without the
+fault, and STOPPED and RUNNING read clear. The error code reads 0x08 on
+both idle queues, though no error entry was written and the START had
+cleared it.
+
+```
+port 0 queue 0 QUEUE_STATUS error_code: expected 0, seen 8
+port 0 queue 1 QUEUE_STATUS error_code: expected 0, seen 8
+```
+
+A first reading of `desc_engine.sv` gives the cause. When the hold starts,
+S_FRAME_RELEASE writes the held code into the queue's row (`n_code =
+error_code`), and S_REPLAY_SET with a restore that fits clears
+F_DESCRIPTOR_ERROR but leaves the code. QUEUE_STATUS shows the code as zero
+only while the queue is RUNNING, so once the chain ends the stale code
+appears. S_DONE also passes `c_code` as its stop code, and whether a later
+stop of such a queue can report the stale code was not examined.
+
+`test_fault_holds_own_queue_all_ports` fails on one interval of port 3. The
+other ports kept 33.32 µs, and queue 0 of every port replayed its PSN 0
+once, wrote nothing before the replayed copy and stopped with
+LENGTH_MISMATCH.
+
+```
+port 3: 35044 ns from (48, 1, 0) to (49, 1, 0), the START of queue 1 written at [492800.0] ns
+port 3: 1 frame intervals above the wire time, the longest 35044 ns ending at 547707 ns
+```
+
+The interval runs from the end of queue 0's first frame, the first frame
+of port 3, to the end of queue 1's first frame, 1.7 µs more than its wire
+time of 33.33 µs. The STARTs of port 3 are written last, behind the
+completions of ports 0 to 2, and queue 1's START came only 19.9 µs before
+queue 0's first frame ended. A scratch copy of the test without the fault
+(queue 0's header length correct, no frame lost) had no late interval on
+any port, and the midstream test, whose faults meet ports already at line
+rate, passes on all four. The gap therefore lies in the start-up of port 3,
+where the cancelled frame of queue 0 was the only other frame that could
+have filled the wire. This was not traced in the RTL. A third variant that
+held every completion until all 64 STARTs were written was run once and not
+kept, because it measured the release of every queue at once (three
+late intervals of 33.6 to 60.1 µs between the first frames of queues 0 to 3
+on every port, on the RTL of af5934a) and not the fault.
+
+`test_fault_at_replayed_frame_start` fails, and the queue hangs. Message A
+is one frame (header 0, gathers 1 to 6), message B has its header in
+descriptor 7 and its first gather, where frame 1 begins, in descriptor 8,
+the first of the second fetch group. The NAK's replay re-read descriptor 8
+at 295.4 µs, which failed, so the fault lay at the boundary after the copy
+of PSN 0 and held the queue with frames 1 to 3 counted. The copy of 0 was
+delivered and acknowledged. The timer's replay of PSN 1 re-read descriptor
+8 at 599.7 µs, which failed again before any byte of frame 1 was commanded.
+No copy of PSN 1 was then committed or cancelled, so the replay stayed
+unsent and the timer held (Spec. 7.4), and the count of three never fell.
+Nothing more was read, sent or written up to 3.2 ms, not even the entries
+of message A. QUEUE_REPLAYS read 2, and the wire carried PSNs 0, 1, 2, 3
+and the copy of 0.
+
+```
+queue 0 should stop with DESC_READ_ERROR or RETRY_LIMIT within 3000000 ns, reads
+  {'running': True, 'pending': False, 'stopped': False, 'start_rejected': False, 'error_code': 0, ...}
+```
+
+The specification leaves this case open. Spec. 8.2 holds a fault found
+between frames until the count is zero, and its rule for a fault in a
+replayed copy relies on a cancelled copy, which ends the unsent replay
+(review Q10). Here there is no copy. A first reading of `desc_engine.sv`
+agrees, since the cancel (`filler_cancel`) is given only from
+S_FRAME_FILLER, for a fault inside a frame. It is the deadlock of review
+Q10 at a frame boundary, and it needs a review row with a fix in the
+specification and the RTL. An earlier layout of the same test, with the
+header of message B in descriptor 8, passed. The replay point of frame 1
+then lay after the header, so the replayed walk never read it again, PSNs 1
+to 3 were sent and acknowledged, and the status write-back's re-read of
+descriptor 8 failed and stopped the queue with DESC_READ_ERROR, dropping
+message B's write-back as Section 3.2 of the interface document says.
+
+### 7.3 Checks seen to fail
+
+Each test was run once on a bad input, as listed below. The RTL copies
+were scratch copies under `build/`, and none is committed.
+
+| Test                               | Bad input                                                     | Seen                                                   |
+|------------------------------------|---------------------------------------------------------------|--------------------------------------------------------|
+| `test_fault_at_later_replayed_copy` | framer with `cancelled_valid` tied low (the rule before row Q10) | `should stop with DESC_READ_ERROR within 3000000 ns, reads {'running': True, ...}`, `QUEUE_REPLAYS reads 2, expected 3`, `descriptor 8 was read 3 times` |
+| `test_fault_at_later_replayed_copy` | PSN 0 expected once                                          | `PSN 0 sent 2 times, expected 1`                       |
+| `test_fault_after_delivered_copies` | writes expected from the model run without the fault         | `4 posted-write addresses differ`, `write 5 of 10 differs: expected status 0x50001 at 0x1000014, seen 0x802 at 0x1000020` |
+| `test_fault_after_delivered_copies` | replay expected to start at PSN 1                            | `replays start at PSNs [0], expected [1]`              |
+| `test_cancel_over_read_error`      | framer whose abort is reported for a cancelled frame          | `0x1000008: expected [], seen ['0x20702']`, `QUEUE_STATUS error_code: expected 3, seen 7` |
+| `test_cancel_over_read_error`      | WINDOW 1, so the fault takes the epoch path                   | `the failing gather was not read before frame 0 left the MAC`; the outcome checks passed |
+| `test_window_one_restart_after_fault` | descriptor engine without the take-back on the epoch path (`filler_drop`) | `queues still busy after 2000000 ns: [(0, 0, {'running': True, ...})]` before the first restart |
+| `test_fault_gone_at_reread`        | `bad_reads` of 0, so no read fails                            | `PSN 3 sent 2 times, expected once` (queue 0), `PSN 2 sent 2 times` and `PSN 3 sent 2 times` (queue 1) |
+| `test_fault_gone_at_reread`        | the RTL (Section 7.2)                                         | `QUEUE_STATUS error_code: expected 0, seen 8`          |
+| `test_fault_holds_own_queue_all_ports` | the RTL (Section 7.2)                                     | `port 3: 1 frame intervals above the wire time`        |
+| `test_fault_holds_own_queue_all_ports_midstream` | `TB_PLANT=replay-expectation`                   | `port 0 queue 0: replays start at PSNs [0], expected [1]`, and the same on ports 1 to 3 |
+| `test_fault_gone_at_reread`        | `TB_PLANT=replay-expectation`                                 | `port 0 queue 0: replays start at PSNs [1], expected [2]`, and the same on queue 1 |
+| `test_fault_at_replayed_frame_start` | the RTL (Section 7.2)                                       | `queue 0 should stop with DESC_READ_ERROR or RETRY_LIMIT within 3000000 ns` |
+| `test_error_on_first_reads_only`   | host model with `bad_reads` ignored                           | `assert [2, 2, 2] == [2, 0, 0]`                        |
+
+The fence rebuilds every queue row and clears its frame count, so the
+fenced restart of the Q6 test alone could not see a count left behind. The
+test therefore restarts the stopped queue by START first. A count left
+after a completed stop could not be planted, because the stop itself waits
+for the count to reach zero, and the plant above fails at that stop.
+
+### 7.4 Not covered
+
+Q2 was run with the faulty frame as the first of its work request only. The
+interval check of the Q8 tests is the function of
+`test_fault_holds_own_queue`, seen to fail there on commit 11f0f3a, and it
+failed here on port 3. The midstream test's intervals were not run on a bad
+input of their own. The Q8 tests use an 800 ns host round trip, not the
+10 µs of the rate runs. The descriptor and transport unit benches were not
+rerun, since no RTL changed.
