@@ -156,8 +156,8 @@ Makefile and none is in CI.
 The run used Verilator 5.046 and cocotb 2.1 on commit d2ccdf8, whose RTL is
 that of af5934a, with `make -C tests/tb all TB_PARALLEL=3` and the test list
 below. `test_fault_holds_own_queue` and `test_fault_at_oldest_replayed_copy`
-were run with them and still pass. `make -C tests/tb units` passed (19), and
-the pytest run of `make unit` passed (2,472), both on commit d2ccdf8.
+were run with them and still pass. `make -C tests/tb units` passed (19) on d2ccdf8, and
+the pytest run of `make unit` passed (2,472) on commit 61a5c80.
 `test_fault_at_replayed_frame_start` was added after that run and was run
 alone on commit e3453dd, whose RTL is the same.
 
