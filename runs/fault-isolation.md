@@ -299,6 +299,7 @@ were scratch copies under `build/`, and none is committed.
 | `test_cancel_over_read_error`      | framer whose abort is reported for a cancelled frame          | `0x1000008: expected [], seen ['0x20702']`, `QUEUE_STATUS error_code: expected 3, seen 7` |
 | `test_cancel_over_read_error`      | WINDOW 1, so the fault takes the epoch path                   | `the failing gather was not read before frame 0 left the MAC`; the outcome checks passed |
 | `test_window_one_restart_after_fault` | descriptor engine without the take-back on the epoch path (`filler_drop`) | `queues still busy after 2000000 ns: [(0, 0, {'running': True, ...})]` before the first restart |
+| `test_window_one_restart_after_fault` | the START on the stopped queue left out, so it does not run | `the queue restarted by START did not finish: frames missing after 2000000 ns: port 0 queue 0: 1/4`, `13 posted-write addresses differ` |
 | `test_fault_gone_at_reread`        | `bad_reads` of 0, so no read fails                            | `PSN 3 sent 2 times, expected once` (queue 0), `PSN 2 sent 2 times` and `PSN 3 sent 2 times` (queue 1) |
 | `test_fault_gone_at_reread`        | the RTL (Section 7.2)                                         | `QUEUE_STATUS error_code: expected 0, seen 8`          |
 | `test_fault_holds_own_queue_all_ports` | the RTL (Section 7.2)                                     | `port 3: 1 frame intervals above the wire time`        |
