@@ -205,6 +205,13 @@ entry at the overrunning gather, and no READ_ERROR entry was written. In
 the Q6 test the wire carried PSN 0 of generation 1, then PSNs 0 to 2 of
 generations 2 and 3, and every write matched the model.
 
+The eight new tests were also run on a scratch tree that holds these tests
+and the RTL of commit 076f10d, which lowers the frame count only while it is
+above zero (review Q11). The same five passed and the same three failed,
+with the same messages and simulated end times. In the Q2 test the ACK of
+the copy of PSN 0 comes about 33 µs after the cancel, far past the window of
+Q11, so it passed before that fix as well.
+
 ### 7.2 Misses
 
 `test_fault_gone_at_reread` fails on QUEUE_STATUS alone. Both queues went
