@@ -539,8 +539,8 @@ The faults that were found are listed in the following table.
      - Test or run
    * - Q1
      - serious
-     - A fault is found only in a replayed copy. PSNs 10 to 13 are sent, 10 is lost and the peer discards 11 to 13. The replay resends 10, and 11 faults at its re-read. The count then holds 12 and 13, whose copies the peer discarded, and after the ACK of 10 the timer's replay of 11 finds the fault again and cancels it. That replay is never committed, so the timer stays held, and the count never reaches zero. The queue holds without end and posts nothing. With only one frame after the fault (the case as first given) the second fault finds one frame counted, takes the epoch path and stops.
-     - None. Judging the hold by label order instead of the count would change the hold between frames as well. Spec. 8.2 states the outcome, a hold until a fence or core reset with two or more such frames, as a limit.
+     - A fault is found only in a replayed copy. PSNs 10 to 13 are sent, 10 is lost and the peer discards 11 to 13. The replay resends 10, and 11 faults at its re-read. The count then holds 12 and 13, whose copies the peer discarded, and after the ACK of 10 the timer's replay of 11 finds the fault again and cancels it. That replay is never committed, so the timer stays held, and the count never reaches zero. The queue held without end and posted nothing. With only one frame after the fault (the case as first given) the second fault finds one frame counted, takes the epoch path and stops.
+     - The fix of row Q10 ends the hold. The cancelled copy of the oldest frame restarts the transport unit's timer, so every further replay takes one more frame out of the count until the fault takes the epoch path and the queue stops with the descriptor error (Spec. 8.2). Before Q10 Spec. 8.2 gave a hold until a fence or core reset as a limit.
      - Top-level ``test_fault_at_later_replayed_copy`` (pass on d2ccdf8). The queue stops with DESC_READ_ERROR after three replays and writes the entries of the delivered message before the error entry, the outcome of Spec. 8.2 and row Q10, not the hold given in this row. With the framer's ``cancelled_valid`` tied low, the rule before Q10, it still reads RUNNING after 3 ms. The same case with the failing descriptor the gather that begins frame 1, ``test_fault_at_replayed_frame_start``, fails on e3453dd. The re-read fails before any byte of the oldest frame's copy is commanded, so no copy is committed or cancelled, the timer stays held and the queue reads RUNNING with nothing written after 3.2 ms (fault isolation record, Section 7.2).
    * - Q2
      - serious
@@ -571,7 +571,7 @@ The faults that were found are listed in the following table.
      - minor
      - The replayed walk need not find the fault again (a descriptor read that succeeds at its re-read), and a replay whose restore does not fit was given no outcome during the hold.
      - None needed in the RTL. Spec. 8.2 now says that the queue then goes on, and that a restore that does not fit only moves the epoch and leaves the hold.
-     - Top-level ``test_fault_gone_at_reread`` (fails on d2ccdf8). Both queues go on, and every frame and write matches the model without the fault, but the idle queues read error code 0x08 in QUEUE_STATUS. The held code stays in the queue row when the restore ends the hold (fault isolation record, Section 7.2).
+     - Top-level ``test_fault_gone_at_reread`` (fails on d2ccdf8). Both queues go on, and every frame and write matches the model without the fault, but the idle queues read error code 0x08 in QUEUE_STATUS. The held code stays in the queue row when the restore ends the hold (row Q13, fault isolation record, Section 7.2).
    * - Q8
      - minor
      - A START during the hold met two rows of the interface document with different outcomes, and the claim that the other queues keep their rate was neither derived nor measured with every port busy.
@@ -592,6 +592,16 @@ The faults that were found are listed in the following table.
      - Found by a probe of the descriptor unit's frame count. PSNs 0 to 3 of a queue are delivered and every ACK is lost, so the timer replays from PSN 0, and the peer answers the copy of PSN 0 with ACK 3. Its four reports take the frame count to zero while the replay still commands copies, which are not counted again. The re-read of descriptor 8 then fails inside the copy of frame 2. With the count at zero the filler drop lowers it to 127, and with the reports between the filler and its response the cancel taken back at the response does the same. The count never returns to zero, so the queue reads RUNNING with code 0, posts no entry and holds a START as pending until a fence or core reset.
      - The filler drop and the cancel at the filler's response lower the count only while it is above zero, as the report already did. The queue then finds the count clear at the frame's release and stops with DESC_READ_ERROR (Spec. 8.2).
      - ``tests/rtl/desc`` ``acked_copy_fault_delay_N`` with the bench's frame count checker (round trips of 40 to 300 cycles; on 1fc4dbd 40 to 133 fail at the filler drop and 134 to 145 at the cancel, 13 of 18 points; all 18 pass after the fix), frame count run record.
+   * - Q12
+     - serious
+     - Found by the top-level test of row Q1 with the failing descriptor moved to the gather that begins a frame. PSNs 0 to 3 are sent and 0 is lost. The NAK's replay re-reads descriptor 8, where frame 1 begins, and the read fails, so the fault lies between the copy of PSN 0 and frame 1, and the queue holds with frames 1 to 3 counted. The copy of PSN 0 is acknowledged. The timer's replay of PSN 1 re-reads descriptor 8, which fails again before any byte of frame 1 is commanded. Every counted frame lies at or after the fault, so none can be reported and the count of three never falls. No copy is committed or cancelled, so the transport unit's replay stays unsent, its timer stays held and no further replay request comes. The queue reads RUNNING and writes nothing, not even the entries of the messages delivered before the lost frame.
+     - None yet. The cancel that ends the unsent replay (row Q10) is given only for a fault inside a frame. A fix must end the replay at the transport unit without a frame, or stop the queue on the epoch path when no counted frame lies before the fault, and either changes Spec. 8.2 and the transport unit's rules. Spec. 8.2 states the hold until a fence or core reset as a limit.
+     - Top-level ``test_fault_at_replayed_frame_start`` (fails on e3453dd and on the RTL of 076f10d: RUNNING with nothing read, sent or written after 3.2 ms). Listed in the README known issues.
+   * - Q13
+     - minor
+     - Found by ``test_fault_gone_at_reread`` (row Q7). A descriptor read fails once between frames while earlier frames are unacknowledged, and the replay's re-read succeeds, so the queue goes on as Spec. 8.2 gives. The hold stored DESC_READ_ERROR in the queue row, and the restore that ends the hold clears the hold flag but not the code. Once the chain ends, the idle queue reads code 0x08 in QUEUE_STATUS with no error entry written.
+     - None yet. The restore that ends a descriptor-error hold must clear the held code with the flag. Not changed after the release run, and listed.
+     - Top-level ``test_fault_gone_at_reread`` (fails on d2ccdf8 and on the RTL of 076f10d). Listed in the README known issues.
 
 9 Review of the descriptor unit structure
 =========================================

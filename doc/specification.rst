@@ -1444,6 +1444,14 @@ The peer discards the later frames meanwhile, so the queue posts no entry
 for them. The fault must appear between two reads of the same descriptor,
 which is assumed rare.
 
+A limit remains where such a fault lies at the start of the copy of the
+oldest unacknowledged frame. The replayed walk then finds it between two
+frames, before any byte of the copy, so no copy is committed or cancelled,
+the transport unit's replay stays unsent and its timer held, and no frame
+counted can be reported. The queue reads RUNNING and posts nothing, not
+even the entries of earlier work requests, until a fence or a core reset
+(review Q12).
+
 Descriptors are checked in this order: DESC_READ_ERROR, BAD_MAGIC,
 ZERO_LENGTH, then the header and gather roles (MISSING_HEADER,
 LENGTH_MISMATCH). At a table link CHAIN_LOOP is checked before
