@@ -439,8 +439,13 @@ module desc_engine
     logic [6:0]  descriptor_id;
     logic [6:0]  next_last;
     logic [63:0] next_table;
-    logic [63:0] use_table;
-    logic [63:0] use_check;
+    logic        table_slot;
+    logic        check_slot;
+    logic        table_copy;
+    logic        table_copy_half;
+    logic        table_write;
+    logic [1:0]  table_write_address;
+    logic [31:0] table_write_data;
     logic [15:0] use_power;
     logic [15:0] use_hops;
     logic        hops_at_power;
@@ -873,7 +878,11 @@ module desc_engine
         .row_frame_error  (c_flags[F_FRAME_ERROR]),
         .queue_stopped    (queue_stopped),
         .point_start      (point_start),
-        .use_table        (use_table),
+        .table_write         (table_write),
+        .table_write_address (table_write_address),
+        .table_write_data    (table_write_data),
+        .table_slot          (table_slot),
+        .check_slot          (check_slot),
         .use_control      (use_control),
         .use_last         (use_last),
         .use_index        (use_index),
@@ -883,7 +892,6 @@ module desc_engine
         .message_offset   (message_offset),
         .segment_offset   (segment_offset),
         .count            (count),
-        .use_check        (use_check),
         .use_power        (use_power),
         .use_hops         (use_hops),
         .point_active     (point_active),
@@ -2642,15 +2650,33 @@ module desc_engine
     // leads to S_FRAME_ADVANCE
     always_ff @(posedge clk) hops_at_power <= use_hops == use_power;
 
+    // The table and checkpoint are read only as point words, so they sit in the LUT RAM of
+    // the replay block, in two slots of two halves. A checkpoint step points the checkpoint
+    // at the table's slot, and a table step moves the table to the other slot when the
+    // checkpoint shares its slot. A link's table is written from the state RAM write
+    // register in the two cycles after S_FRAME_LINK, before any point or store reads it.
     always_ff @(posedge clk) begin
-        if (table_advance || frame_loading && read_valid_step[3:0] == 4'd13)
-            use_table[31:0] <= table_advance ? next_table[31:0] : ram_read_q[31:0];
-        if (table_advance || frame_loading && read_valid_step[3:1] == 3'b111)
-            use_table[63:32] <= table_advance ? next_table[63:32] : ram_read_q[31:0];
-        if (check_advance || frame_loading && read_valid_step[3:0] == 4'd10)
-            use_check[31:0] <= check_advance ? next_table[31:0] : ram_read_q[31:0];
-        if (check_advance || frame_loading && read_valid_step[3:0] == 4'd11)
-            use_check[63:32] <= check_advance ? next_table[63:32] : ram_read_q[31:0];
+        if (state == S_FRAME_LOAD && step == 5'd0) begin
+            table_slot <= 1'b0;
+            check_slot <= 1'b1;
+        end else if (check_advance) begin
+            check_slot <= table_slot;
+        end else if (table_advance && table_slot == check_slot) begin
+            table_slot <= !table_slot;
+        end
+        table_copy      <= state == S_FRAME_LINK;
+        table_copy_half <= step[0];
+    end
+
+    // load steps 10 and 11 give the checkpoint, 13 and 14 the table
+    assign table_write         = table_copy || frame_loading && (read_valid_step[3:1] == 3'b101 ||
+                                 read_valid_step[3:0] == 4'd13 || read_valid_step[3:1] == 3'b111);
+    assign table_write_address = table_copy ? {table_slot, table_copy_half} :
+                                 {read_valid_step[3:1] == 3'b101,
+                                  read_valid_step[3:1] == 3'b111 || read_valid_step[3:0] == 4'd11};
+    assign table_write_data    = table_copy ? ram_write_data[31:0] : ram_read_q[31:0];
+
+    always_ff @(posedge clk) begin
         if (table_advance || frame_loading && read_valid_step[3:0] == 4'd12)
             use_hops <= frame_loading ? ram_read_q[15:0] : check_advance ? 16'd1 : use_hops + 16'd1;
         if (check_advance || frame_loading && read_valid_step[3:0] == 4'd12)

@@ -29,7 +29,11 @@ module desc_replay (
 
     // frame context written to a point
     input  logic         point_start,
-    input  logic [63:0]  use_table,
+    input  logic         table_write,
+    input  logic [1:0]   table_write_address,
+    input  logic [31:0]  table_write_data,
+    input  logic         table_slot,
+    input  logic         check_slot,
     input  logic [1:0]   use_control,
     input  logic [6:0]   use_last,
     input  logic [6:0]   use_index,
@@ -39,7 +43,6 @@ module desc_replay (
     input  logic [27:0]  message_offset,
     input  logic [27:0]  segment_offset,
     input  logic [28:0]  count,
-    input  logic [63:0]  use_check,
     input  logic [15:0]  use_power,
     input  logic [15:0]  use_hops,
     output logic         point_active,
@@ -105,6 +108,16 @@ module desc_replay (
     logic [3:0] store_select;
     assign context_select = point_active ? point_step : store_select;
 
+    // consumed table and checkpoint, words 0, 1, 10 and 11
+    logic [31:0] table_words [0:3];
+    logic [31:0] table_word;
+
+    always_ff @(posedge clk) begin
+        if (table_write) table_words[table_write_address] <= table_write_data;
+    end
+
+    assign table_word = table_words[{context_select[3] ? check_slot : table_slot, context_select[0]}];
+
     always_ff @(posedge clk) begin
         store_select <= storing ? store_select + 4'd1 : 4'd3;
         if (point_start) begin
@@ -114,8 +127,8 @@ module desc_replay (
         end
         point_write_address <= {point_queue, point_psn, point_step};
         case (context_select)
-            4'd0:    point_write_data <= {4'h0, use_table[31:0]};
-            4'd1:    point_write_data <= {4'h0, use_table[63:32]};
+            4'd0, 4'd1, 4'd10, 4'd11:
+                     point_write_data <= {4'h0, table_word};
             4'd2:    point_write_data <= {12'h0, point_request, use_control, use_last, use_index};
             4'd3:    point_write_data <= {4'h0, remote_address[31:0]};
             4'd4:    point_write_data <= {4'h0, remote_address[63:32]};
@@ -124,8 +137,6 @@ module desc_replay (
             4'd7:    point_write_data <= {8'h0, message_offset};
             4'd8:    point_write_data <= {8'h0, segment_offset};
             4'd9:    point_write_data <= {7'h0, count};
-            4'd10:   point_write_data <= {4'h0, use_check[31:0]};
-            4'd11:   point_write_data <= {4'h0, use_check[63:32]};
             default: point_write_data <= {4'h0, use_power, use_hops};
         endcase
     end
