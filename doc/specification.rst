@@ -764,7 +764,8 @@ Block                Stores                                                     
 ===================  ============================================================  ========================
 ``desc_engine``      state and step of the sequencer, the job choice, the rules    flip-flops
                      that form the next row, the frame, fetch, walk and
-                     write-back contexts of the job in progress, the host
+                     write-back contexts of the job in progress (but the
+                     consumed table and checkpoint), the host
                      request register, the per-queue RUNNING, PENDING, STOPPED,
                      START_REJECTED, fenced, replay-wanted and replay-parked
                      bits and the replay epochs
@@ -780,6 +781,8 @@ Block                Stores                                                     
 ``desc_replay``      the replay points, 2,048 words of 36 bits at                  4 DP16KD
                      {queue, PSN modulo 8, word}
 ``desc_replay``      the PSN of each queue's last replay request                   LUT RAM, 2 DPR16X4
+``desc_replay``      the consumed table and the walker checkpoint of the frame     LUT RAM, 8 DPR16X4
+                     job, two slots of two words (Section 6.7.3)
 ``desc_replay``      the FIFO mark and report count of each queue's last           flip-flops
                      request, and the restore span of the queue being restored
 ``desc_done_fifo``   128 ``frame_done`` reports of 17 bits                         1 DP16KD
@@ -787,7 +790,10 @@ Block                Stores                                                     
                      write-back and a replay, and the round-robin pointers of
                      the fetch and write-back choices
 ``desc_cache``       16 descriptors of 32 bytes per queue                          4 DP16KD
-``desc_slots``       the eight descriptor pool slots and their fetch records       flip-flops
+``desc_slots``       the state, length and received bytes of the eight             flip-flops
+                     descriptor pool slots
+``desc_slots``       the queue, cache entry, length and first word of each         LUT RAM, 9 DPR16X4
+                     slot's fetch, read at one slot at a time
 ``desc_reads``       issued and returned data reads per queue                      LUT RAM
 ``desc_sched``       the weighted round-robin turn (Section 6.1)                   flip-flops
 ``desc_moderation``  held interrupts, thresholds and timers per queue              LUT RAM and flip-flops
@@ -948,8 +954,8 @@ A frame's replay point is written from the cycle after its first segment
 command, one word a cycle. The first command is judged in cycle *t*. In
 that cycle the point writer latches the queue, the low PSN bits and the
 label of the frame, which give the point's address and word 2. Words 0 to
-12 are selected in cycles *t* + 1 to *t* + 13 from the frame job's context
-registers, and each is written one cycle after its selection. The frame
+12 are selected in cycles *t* + 1 to *t* + 13 from the frame job's context,
+and each is written one cycle after its selection. The frame
 job waits for its splitter response in those cycles, and other jobs can
 run. The context registers change only in frame states, and the response
 job is not chosen while words are still being selected, so every word
@@ -971,6 +977,17 @@ Word  Contents
 11    walker checkpoint of the consumed table, high word
 12    walker power and hop count of the consumed table
 ====  ==================================================================
+
+Words 0, 1, 10 and 11 are read from a LUT RAM of the replay block by the
+word index, the others from registers. The RAM has two slots of two words,
+one for the consumed table and one for the checkpoint. The load of a frame
+job writes the checkpoint to slot 1 and the table to slot 0. At a table
+link whose hop count reaches the power the checkpoint is pointed at the
+table's slot, and at any other table link the table moves to the other slot
+if it shares its slot with the checkpoint. The new table is written from
+the state RAM write register in the two cycles after ``S_FRAME_LINK`` forms
+it. No point is started and no frame store reads words 10 and 11 in those
+cycles.
 
 The walker state of a point is that of the consume side, not of the fetch
 side. The consume side keeps its own checkpoint, power and hop count,

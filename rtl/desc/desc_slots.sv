@@ -69,10 +69,7 @@ module desc_slots (
     logic [7:0] link;
     logic [7:0] after;
     logic [2:0] prior    [0:7];
-    logic [3:0] queue    [0:7];
-    logic [3:0] entry    [0:7];
     logic [4:0] count    [0:7];
-    logic [4:0] word     [0:7];
     logic [10:0] received [0:7];  // bytes of the slot's pieces, beyond its length on a fault
 
     assign empty = busy == 8'h0;
@@ -118,25 +115,45 @@ module desc_slots (
         end
     end
 
-    // word position in the request gives descriptor k and its half; every slot compares
-    // on its own and the hit is selected afterwards, which keeps the lookup off the carry
+    // ------------------------------------------------------------------------
+    // Fetch records read at one slot
+    // ------------------------------------------------------------------------
+    // The queue, cache entry and first word of a slot are read only at the slot of a
+    // completion write or at the slot offered for retirement, so they sit in LUT RAM. The
+    // length is kept there as well, beside the flip-flop copy that every slot's piece
+    // count compares with. A fetch and a re-read never open in the same cycle.
+    logic [3:0] record_queue [0:7];
+    logic [3:0] record_entry [0:7];
+    logic [4:0] record_count [0:7];
+    logic [4:0] record_word  [0:7];
+    logic       record_write;
+    logic [2:0] record_slot;
+
+    assign record_write = !fence && (fetch_open || reread_open);
+    assign record_slot  = reread_open ? REREAD_SLOT : free_slot;
+
+    always_ff @(posedge clk) begin
+        if (record_write) begin
+            record_queue[record_slot] <= fetch_queue;
+            record_entry[record_slot] <= fetch_entry;
+            record_count[record_slot] <= reread_open ? reread_count : {1'b0, fetch_count};
+            record_word[record_slot]  <= reread_open ? reread_word : fetch_word;
+        end
+    end
+
+    // word position in the request gives descriptor k and its half
     logic [2:0]  write_index;
     logic [3:0]  write_position;
-    logic [3:0]  slot_entry    [0:7];
-    logic [4:0]  slot_relative [0:7];
+    logic [4:0]  write_relative;
+    logic        write_inside;
     logic [7:0]  write_hit;
 
     assign write_index    = write_slot[2:0];
-    assign write_position = slot_relative[write_index][4:1];
-
-    always_comb begin
-        for (int s = 0; s < 8; s++) begin
-            slot_relative[s] = write_word - word[s];
-            slot_entry[s]    = entry[s] + slot_relative[s][4:1];
-            write_hit[s]     = busy[s] && write_index == 3'(s) &&
-                               {1'b0, slot_relative[s]} < {count[s], 1'b0};
-        end
-    end
+    assign write_relative = write_word - record_word[write_index];
+    assign write_position = write_relative[4:1];
+    assign write_inside   = busy[write_index] &&
+                            {1'b0, write_relative} < {record_count[write_index], 1'b0};
+    assign write_hit      = write_inside ? 8'h1 << write_index : 8'h0;
 
     // the slot lookup is registered before the cache write, pieces are counted one stage
     // earlier, which is safe because no entry is read within three cycles of its completion
@@ -154,7 +171,7 @@ module desc_slots (
 
     // the re-read keeps only the second half of each descriptor
     always_ff @(posedge clk) begin
-        cache_write_address <= {queue[write_index], slot_entry[write_index],
+        cache_write_address <= {record_queue[write_index], record_entry[write_index] + write_position,
                                 write_word[0]};
         cache_write_data    <= write_data;
         cache_write_enable  <= write_enable;
@@ -253,9 +270,9 @@ module desc_slots (
 
     always_ff @(posedge clk) begin
         retire_slot   <= ready_slot;
-        retire_queue  <= queue[ready_slot];
-        retire_entry  <= entry[ready_slot];
-        retire_count  <= count[ready_slot][3:0];
+        retire_queue  <= record_queue[ready_slot];
+        retire_entry  <= record_entry[ready_slot];
+        retire_count  <= record_count[ready_slot][3:0];
         retire_link   <= link[ready_slot];
         retire_failed <= failed[ready_slot];
     end
@@ -274,10 +291,7 @@ module desc_slots (
             reread_failed <= 1'b0;
             for (int s = 0; s < 8; s++) begin
                 prior[s]   <= 3'd0;
-                queue[s]    <= 4'd0;
-                entry[s]    <= 4'd0;
                 count[s]    <= 5'd0;
-                word[s]     <= 5'd0;
                 received[s] <= 11'd0;
             end
         end else begin
@@ -295,10 +309,7 @@ module desc_slots (
                     link[free_slot]     <= fetch_link;
                     after[free_slot]    <= fetch_after;
                     prior[free_slot]   <= fetch_before;
-                    queue[free_slot]    <= fetch_queue;
-                    entry[free_slot]    <= fetch_entry;
                     count[free_slot]    <= {1'b0, fetch_count};
-                    word[free_slot]     <= fetch_word;
                     received[free_slot] <= 11'd0;
                 end
 
@@ -307,7 +318,6 @@ module desc_slots (
                     complete[REREAD_SLOT] <= 1'b0;
                     failed[REREAD_SLOT]   <= 1'b0;
                     count[REREAD_SLOT]    <= reread_count;
-                    word[REREAD_SLOT]     <= reread_word;
                     received[REREAD_SLOT] <= 11'd0;
                 end
 
