@@ -138,7 +138,8 @@ has 64 entries in LUT RAM.
 The aim was below 4,000 LUT4 by the way state is stored, and it was not met.
 The unit after is 7,579 LUT4, 110 fewer than main with the same unit
 changes, and the whole saving comes from the completion FIFO moving into an
-EBR. Two further attempts were made on the split.
+EBR. Three further attempts were made on the split, the third on main after
+the merge of the fault isolation (Section 4.1).
 
 1. The current row read straight from the row LUT RAM in the cycle after a
    queue change, and from the last-row register otherwise, which removes the
@@ -158,10 +159,15 @@ EBR. Two further attempts were made on the split.
    queue, and one incrementer for the sixteen replay epochs. It synthesized to
    7,613 LUT4 and 4,262 flip-flops, 2 LUT4 and 44 flip-flops below the
    split (7508073). It was not placed or run in lockstep, and it was not kept.
+3. The consumed table and walker checkpoint of the frame job, and the queue,
+   cache entry, length and first word of each pool slot's fetch, in LUT RAM.
+   It saves 419 LUT4 and 218 flip-flops against main at af5934a, passes the
+   lockstep and places above 125 MHz on seeds 1 to 3 (Section 4.1).
 
-A third attempt was not made. The cause of the size is in the logic, not in
-the storage. The per-queue bits still in flip-flops (RUNNING, PENDING,
-STOPPED, START_REJECTED, fenced, replay wanted, the epochs, the replay marks
+After the third attempt the unit is 7,220 LUT4 (46b4187), and the aim stays
+missed. The cause of the size is in the logic, not in the storage. The
+per-queue bits still in flip-flops (RUNNING, PENDING, STOPPED,
+START_REJECTED, fenced, replay wanted, the epochs, the replay marks
 and the seven summary bits) are read for all sixteen queues in one cycle by
 the scheduler, the picks and the replay marks, so a RAM with one read port
 would need the choices made one queue a cycle and would change the cycle
@@ -179,6 +185,134 @@ at one source it is 366, so the 13-way select of the point words, which
 the frame store shares, costs 466. Without the sixteen report counters it
 is 530, so they cost 302. The AND-OR write data of the state RAM, with
 about thirty sources of up to 36 bits, is of the same kind.
+
+### 4.1 Third attempt
+
+The third attempt moves two groups of registers into LUT RAM, both read at
+one word or one slot per cycle, so no cycle of the unit changes. It was
+measured on main at af5934a before it was built. Each LUT4 of the unit
+synthesized alone was charged in equal parts to the registers and RAM ports
+that its output reaches, which gives the largest costs below.
+
+| Function (main, af5934a) | LUT4 |
+|---|---|
+| AND-OR write data of the state RAM | 571 |
+| point word select (`point_write_data`) | 312 |
+| next-row rules (`last_row`) | 237 |
+| host request address and its adder | 217 |
+| loads of the consumed table and checkpoint (`use_table`, `use_check`) | 135 |
+| slot lookup of a completion write and of a retirement (`desc_slots`) | about 350 |
+
+The consumed table and the walker checkpoint of the frame job (128
+flip-flops) are read only as point words 0, 1, 10 and 11, by the point
+writer and the frame store. They now sit in a LUT RAM of `desc_replay` of
+four 32-bit words, two slots of two halves (8 DPR16X4), read by the point
+word index. The load writes the checkpoint to slot 1 and the table to slot
+0. A table link whose hop count reaches the power points the checkpoint at
+the table's slot, and any other link moves the table to the other slot when
+the two share one, so a link writes only the table. The new table is
+written from the state RAM write register in the two cycles after
+`S_FRAME_LINK`, where no point or frame store reads it (Spec. 6.7.3). This
+takes the 2:1 loads off 128 bits and four of the thirteen sources off the
+point word select.
+
+The queue, cache entry and first word of a pool slot's fetch were held per
+slot in flip-flops, and every slot formed its own word offset and cache
+entry before the completion's slot was selected. They are read only at the
+slot of a completion write and at the slot offered for retirement, so they
+now sit in LUT RAM (9 DPR16X4, two read ports for the queue, the entry and
+the length). The length is kept there as well, beside the flip-flop copy
+that every slot's piece count compares with. One subtraction and one
+addition after the read replace the eight per-slot ones and three 8:1
+selects.
+
+The table gives the size of the unit, from `scripts/synth.tcl` as
+`make unit-sizes` runs it (`make build/units/desc/stat.json` for the
+branch), and the last post-route Fmax line of each seed from
+`tests/rtl/desc/desc_ooc.sh`.
+
+| Unit | LUT4 cells | CCU2C | DPR16X4 | LUT4 | FF | EBR | Seed 1 | Seed 2 | Seed 3 |
+|------|-----------|-------|---------|------|----|-----|--------|--------|--------|
+| before, main af5934a | 6,223 | 538 | 85 | 7,639 | 4,378 | 11 | 129.38 MHz | 129.08 MHz | 133.35 MHz |
+| table and checkpoint in LUT RAM, ec1930d | 5,983 | 538 | 93 | 7,431 | 4,254 | 11 | 137.21 MHz | 137.44 MHz | 127.32 MHz |
+| after, slot records in LUT RAM as well, 46b4187 | 5,806 | 503 | 102 | 7,220 | 4,160 | 11 | 137.82 MHz | 128.83 MHz | 139.70 MHz |
+
+The unit after is 419 LUT4 and 218 flip-flops smaller than main, 5.5 % of
+its LUT4, or 1,676 LUT4 over the four ports. The blocks synthesized alone
+(the flow of `desc_ooc.sh`) split the saving as below.
+
+| Block | LUT4 before | LUT4 after | FF before | FF after |
+|-------|-------------|------------|-----------|----------|
+| `desc_engine` with its four blocks | 5,932 | 5,805 | 3,319 | 3,195 |
+| of which `desc_replay` | 877 | 794 | 349 | 349 |
+| `desc_slots` | 794 | 563 | 659 | 558 |
+
+Every seed of both commits meets 125 MHz, and no worst path passes through
+either new LUT RAM. The paths of the unit after lie in the next-row rules
+and the moderation unit, as on main (names of shared LUTs):
+
+```
+af5934a, seed 1: 1.84 ns logic, 5.89 ns routing, engine.take_bad -> next row (n_behind) -> queue ready bit (CE)
+af5934a, seed 2: 1.84 ns logic, 5.91 ns routing, the same path
+af5934a, seed 3: 2.21 ns logic, 5.28 ns routing, engine.queue_rows.current_row -> frame count carry -> engine.picks take choice
+46b4187, seed 1: 1.65 ns logic, 5.60 ns routing, engine.queue -> queue_next -> row LUT RAM -> engine.queue_rows.current_row
+46b4187, seed 2: 1.65 ns logic, 6.11 ns routing, moderator.target_queue -> moderator.scan_queue -> host request ready
+46b4187, seed 3: 1.65 ns logic, 5.50 ns routing, sequencer register -> done_replace_c -> n_epoch -> n_frames -> frame_here -> sequencer register
+```
+
+The lockstep ran the unit of 46b4187 beside main at af5934a over
+`test_desc` (24), `test_moderation` (4), `test_start_link_down` (5),
+`test_replay_restore` (65, `DESC_RESTORE=full`) and `test_races` (275,
+`DESC_RACES=full`), 373 tests, and no signal differed in any cycle and
+every test passed. The unit of ec1930d passed the same run with the restore
+sweep at every fourth offset (328 tests). The reference now has the
+128-entry FIFO, so `report_burst` was also run in lockstep, with the
+runner's list of left-out tests emptied for that run only, and passed with
+no difference.
+
+```
+make -C tests/rtl desc-lockstep DESC_REFERENCE=af5934a DESC_RESTORE=full
+```
+
+Two wrong enables were planted in copies of 46b4187 and run in lockstep
+over `test_desc` with `DESC_RTL_ROOT`.
+
+| Fault | Lockstep | Plain bench |
+|-------|----------|-------------|
+| the checkpoint slot follows every table link, not only a link whose hop count reaches the power | stopped in `many_queues_random`: `engine.replay.points.write_data differs at 68840000, cycle 6885: unit 003004180, reference 003002000` | all 25 tests of `test_desc` pass |
+| the slot records written at a fetch only, not at a re-read | failed, 22 of 24 tests failed their own checks (`protocol_error` read as X), no difference recorded | fails alike |
+
+The second fault shows a limit of the runner. A unit output that goes X is
+stopped by the bench's own monitor in the cycle it appears, the next test
+starts in reset, and the compare never reports it. The run still fails.
+
+The other runs on 46b4187 are listed below.
+
+| Run | Result |
+|-----|--------|
+| `make -C tests/rtl desc` | `test_desc` 23, `test_moderation` 4, `test_start_link_down` 5, `test_replay_restore` 20 and the `test_races` sample 27 pass, `tb_moderation`, `tb_sched` and `tb_picks` pass |
+| `make lint` | clean |
+| `make -C tests/tb short` | 2 of 2 pass |
+
+`make unit`, `make -C tests/tb all`, hold and a place and route of the
+whole chip were not run. The change needs a new full place and route before
+a release.
+
+The rest of the unit cannot move into LUT RAM without a change of cycle
+timing. After the attempt the largest costs are the AND-OR write data of
+the state RAM (569 LUT4), the next-row rules (238), the point word select
+with ten sources (223) and the host request address (217). Every register
+set left in flip-flops is one of four kinds: an output port that the
+splitter or the transport unit reads in every cycle (the segment fields
+and the replay epochs), a word that a datapath reads whole in one cycle
+(offsets, counts, hop counts, and the fetch and write-back tables at the
+64-bit address adder), a value loaded 64 bits or more at once (the START
+staging, the link and next tables, the captured next table), or a
+per-queue bit that a choice reads for all sixteen queues. A LUT RAM with one
+write port and one read port serves none of these. The largest change still
+estimated is the fetch table, write-back table and interrupt address in one
+LUT RAM in front of the address adder, about 64 LUT4, because the captured
+next table still needs a second write source. It was not made.
 
 ## 5 Completion FIFO
 
