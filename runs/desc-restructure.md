@@ -293,10 +293,13 @@ The other runs on 46b4187 are listed below.
 | `make -C tests/rtl desc` | `test_desc` 23, `test_moderation` 4, `test_start_link_down` 5, `test_replay_restore` 20 and the `test_races` sample 27 pass, `tb_moderation`, `tb_sched` and `tb_picks` pass |
 | `make lint` | clean |
 | `make -C tests/tb short` | 2 of 2 pass |
+| `make unit` | 2,472 pass |
+| `make synth port-paths` | 63,883 LUT4 (76.4 %), 42,549 FF and 142 EBR for the chip, against 65,292 LUT4 (78.1 %) and 43,421 FF in the release 1.1 record on 2fc3cc1, whose RTL main still holds, and no gate path between the port engines |
 
-`make unit`, `make -C tests/tb all`, hold and a place and route of the
-whole chip were not run. The change needs a new full place and route before
-a release.
+The chip saves 1,409 LUT4, less than four times the unit's 419, since the
+units are synthesized together there. `make -C tests/tb all`, hold and a
+place and route of the whole chip were not run, and the change needs a new
+full place and route before a release.
 
 The rest of the unit cannot move into LUT RAM without a change of cycle
 timing. After the attempt the largest costs are the AND-OR write data of
