@@ -571,7 +571,7 @@ The faults that were found are listed in the following table.
      - minor
      - The replayed walk need not find the fault again (a descriptor read that succeeds at its re-read), and a replay whose restore does not fit was given no outcome during the hold.
      - None needed in the RTL. Spec. 8.2 now says that the queue then goes on, and that a restore that does not fit only moves the epoch and leaves the hold.
-     - Top-level ``test_fault_gone_at_reread`` (fails on d2ccdf8). Both queues go on, and every frame and write matches the model without the fault, but the idle queues read error code 0x08 in QUEUE_STATUS. The held code stays in the queue row when the restore ends the hold (row Q13, fault isolation record, Section 7.2).
+     - Top-level ``test_fault_gone_at_reread`` (fails on d2ccdf8). Both queues go on, and every frame and write matches the model without the fault, but the idle queues read error code 0x08 in QUEUE_STATUS. The held code stayed in the queue row when the restore ended the hold, fixed by row Q13 (fault isolation record, Section 7.2).
    * - Q8
      - minor
      - A START during the hold met two rows of the interface document with different outcomes, and the claim that the other queues keep their rate was neither derived nor measured with every port busy.
@@ -600,8 +600,8 @@ The faults that were found are listed in the following table.
    * - Q13
      - minor
      - Found by ``test_fault_gone_at_reread`` (row Q7). A descriptor read fails once between frames while earlier frames are unacknowledged, and the replay's re-read succeeds, so the queue goes on as Spec. 8.2 gives. The hold stored DESC_READ_ERROR in the queue row, and the restore that ends the hold clears the hold flag but not the code. Once the chain ends, the idle queue reads code 0x08 in QUEUE_STATUS with no error entry written.
-     - None yet. The restore that ends a descriptor-error hold must clear the held code with the flag. Not changed after the release run, and listed.
-     - Top-level ``test_fault_gone_at_reread`` (fails on d2ccdf8 and on the RTL of 076f10d). Listed in the README known issues.
+     - The restore that ends a descriptor-error hold clears the held code with the hold flag, unless a frame error has replaced it. The replayed walk sets the code again if it finds the fault again.
+     - Top-level ``test_fault_gone_at_reread`` (fails on d2ccdf8 and on the RTL of 076f10d with code 0x08 on both idle queues, passes after the fix). The descriptor bench's race and restore sweeps (293 and 65 points) and the other fault tests at the top level pass after it.
 
 9 Review of the descriptor unit structure
 =========================================

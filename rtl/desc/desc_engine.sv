@@ -1189,6 +1189,9 @@ module desc_engine
                     n_flags[F_IN_WR]   = 1'b1;
                     n_flags[F_RUNNING] = 1'b1;
                     n_flags[F_DESCRIPTOR_ERROR] = 1'b0;
+                    // the walk sets the held code again if it finds the fault again
+                    if (c_flags[F_DESCRIPTOR_ERROR] && !c_flags[F_FRAME_ERROR])
+                        n_code = ERROR_NONE[3:0];
                 end
             end
 

@@ -330,3 +330,15 @@ failed here on port 3. The midstream test's intervals were not run on a bad
 input of their own. The Q8 tests use an 800 ns host round trip, not the
 10 µs of the rate runs. The descriptor and transport unit benches were not
 rerun, since no RTL changed.
+
+### 7.5 Fix of the held code
+
+The restore that ends a descriptor-error hold now clears the held code with
+the hold flag, unless a frame error has replaced it (review Q13). In the
+working tree of the fix commit, `test_fault_gone_at_reread` passes, and so
+do `test_fault_at_later_replayed_copy`, `test_fault_after_delivered_copies`,
+`test_cancel_over_read_error`, `test_window_one_restart_after_fault`,
+`test_fault_at_oldest_replayed_copy`, `test_fault_holds_own_queue` and
+`test_hold_desc_read_error_and_chain_loop`. `make -C tests/rtl desc` and
+`make -C tests/rtl desc-sweeps` pass (races 293, restore 65, the two
+release tests), and `make lint` is clean.
