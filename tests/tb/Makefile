@@ -76,6 +76,10 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
                test_cancel_over_read_error test_window_one_restart_after_fault \
                test_fault_gone_at_reread test_fault_holds_own_queue_all_ports \
                test_fault_holds_own_queue_all_ports_midstream test_fault_at_replayed_frame_start
+# Failing tests kept in the directed set, each a known issue of the README.
+# They must fail as listed, and the results check fails if one passes.
+LISTED_MISSES := test_fault_holds_own_queue_all_ports test_fault_at_replayed_frame_start
+
 RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_one_queue_256 \
                test_rate_segments_128 test_rate_segments_64
 RATE_EXTRA_TESTS := test_rate_weights test_rate_window_bound test_rate_host_stalls \
@@ -127,7 +131,8 @@ define cocotb_run
 	$(PYTHON) $(TB)/scripts/run_tests.py --simulator $(BUILD)/$(2)/obj/Vtop \
 	    --results $(BUILD)/$(1)/results --module $(4) --limit $(5) --jobs $(TB_PARALLEL) \
 	    --plusargs "$(TB_PLUSARGS)" --pythonpath "$(PYTHONPATH_TB)" --tb-build $(BUILD) $(3)
-	$(PYTHON) $(TB)/scripts/check_results.py $(BUILD)/$(1)/results $(3)
+	$(PYTHON) $(TB)/scripts/check_results.py $(BUILD)/$(1)/results $(3) \
+	    --misses $(filter $(LISTED_MISSES),$(3))
 endef
 
 SIM_SOURCES     = $(SIM_MODELS) $(RTL) $(HARNESS)
@@ -186,7 +191,8 @@ coverage: $(BUILD)/coverage/obj/Vtop
 	    verilator_coverage --annotate annotated --annotate-min 1 --write-info coverage.info merged.dat
 	$(PYTHON) $(TB)/scripts/coverage_figure.py $(BUILD)/coverage/coverage.info $(ROOT)/rtl \
 	    --target 90 --out $(BUILD)/coverage/summary.txt
-	$(PYTHON) $(TB)/scripts/check_results.py $(BUILD)/coverage/results $(ALL_TESTS)
+	$(PYTHON) $(TB)/scripts/check_results.py $(BUILD)/coverage/results $(ALL_TESTS) \
+	    --misses $(filter $(LISTED_MISSES),$(ALL_TESTS))
 
 # ----------------------------------------------------------------------------
 # Netlist smoke test

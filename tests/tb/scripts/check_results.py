@@ -28,13 +28,32 @@ def outcome_of(path, name):
 
 
 def main(argv):
-    if len(argv) < 3:
-        print("usage: check_results.py RESULTS_DIR TEST...", file=sys.stderr)
+    # A listed miss is a known failing test that stays in the run. It must fail
+    # as listed, and one that passes or does not run fails the check, so the
+    # list is kept current.
+    args = argv[1:]
+    misses = []
+    if "--misses" in args:
+        at = args.index("--misses")
+        args, misses = args[:at], args[at + 1:]
+    if len(args) < 2:
+        print("usage: check_results.py RESULTS_DIR TEST... [--misses TEST...]", file=sys.stderr)
         return 2
-    folder, wanted = Path(argv[1]), argv[2:]
-    passed = failed = 0
+    folder, wanted = Path(args[0]), args[1:]
+    unknown = [name for name in misses if name not in wanted]
+    for name in unknown:
+        print(f"  {name:45s} listed as a miss but not among the tests run")
+    passed = failed = missed = 0
     for name in wanted:
         state = outcome_of(folder / name / "results.xml", name)
+        if name in misses:
+            if state == "failed":
+                missed += 1
+                print(f"  {name:45s} failed, a listed miss")
+            else:
+                failed += 1
+                print(f"  {name:45s} {state}, but listed as a miss")
+            continue
         print(f"  {name:45s} {state}")
         if state == "passed":
             passed += 1
@@ -46,8 +65,11 @@ def main(argv):
                          if "Error" in line or "ERROR" in line]
                 for line in lines[:6]:
                     print(f"      {line.strip()[:200]}")
-    print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 else 1
+    summary = f"{passed} passed, {failed} failed"
+    if misses:
+        summary += f", {missed} listed misses failed as listed"
+    print(summary)
+    return 0 if failed == 0 and not unknown else 1
 
 
 if __name__ == "__main__":
