@@ -534,3 +534,22 @@ the 125 MHz mark, less than the 3 % of release 1.0 (128.97 MHz on seed 3).
 Synthesis of the port alone gave 10,884 LUT4 cells, 9,002 flip-flops and 27
 DP16KD. Hold was not checked, and the port was not placed with the rest of
 the chip here.
+
+## 13 Release 1.1, commit 100a5f0
+
+One port was placed and routed out of context again on the RTL of commit
+100a5f0, which adds to 2fc3cc1 the frame count guard of review Q11, the
+held-code clear of Q13 and the third storage attempt of the descriptor
+unit (descriptor restructure record, Section 4.1). Every clock of every
+seed passed.
+
+| Seed | core_clk (125 MHz) | eth_tx_clk (167 MHz) | eth_rx_clk (167 MHz) | Worst core_clk path |
+|------|--------------------|----------------------|----------------------|---------------------|
+| 1    | 138.60 MHz         | 201.53 MHz           | 229.25 MHz           | 7.22 ns, 5.56 ns routing, the START check of the sequencer to the current row |
+| 2    | 133.73 MHz         | 212.68 MHz           | 230.57 MHz           | 7.48 ns, 5.64 ns routing, the row step register to `queue_ready` |
+| 3    | 132.22 MHz         | 175.84 MHz           | 237.53 MHz           | 7.56 ns, 5.29 ns routing, the current row to `queue_ready` |
+
+The worst paths stay in the descriptor unit's row logic, and the lowest
+seed keeps 5.8 % above the 125 MHz mark, against 1.6 % on 2fc3cc1.
+Synthesis of the port alone gave 10,524 LUT4 cells, 8,784 flip-flops and
+27 DP16KD. Hold was not checked here.
