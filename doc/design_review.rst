@@ -175,7 +175,7 @@ alone (Section 3).
      - moderate
      - With the port engines kept as modules, outputs that an engine forms from LUTs cross the die into shared top-level logic. In the ninth full run every seed's worst core_clk path was port 2's fence flag into the link state machine (79.67 to 86.13 MHz). With that flag registered, both routed seeds of the tenth run ended on port 3's OR of its queue status bits into the register read logic (92.02 and 90.86 MHz against 93.75).
      - The fence flags (commit a39d55b) and the queue summaries of PORT_STATUS (commit 2fc3cc1) take a register at the top level, as the error flags of T8 do. The link state machine reads the fence flags only after its reset hold of 256 cycles, and a register read takes many cycles, so neither extra cycle is seen at the ports.
-     - Full place and route records 9 (core_clk 79.67 to 86.13 MHz) and 10 (90.86 and 92.02 MHz) fail before each register; the release 1.1 run on commit 2fc3cc1 meets core_clk on all four seeds (100.32 to 107.08 MHz) with no worst path between port regions. The top-level fence, link-drop and register tests of the directed set pass.
+     - Full place and route records 9 (core_clk 79.67 to 86.13 MHz) and 10 (90.86 and 92.02 MHz) fail before each register; the release 1.1 runs on commits 2fc3cc1 and 100a5f0 meet core_clk on all four seeds (100.32 to 107.08 and 105.17 to 109.40 MHz) with no worst path between port regions. The top-level fence, link-drop and register tests of the directed set pass.
 
 3 Review of the scheduler and the floorplan
 ===========================================
@@ -715,5 +715,5 @@ column names the tests that cover the rule in the RTL.
    * - D18
      - moderate
      - The descriptor unit takes 7,594 LUT4 and 10 EBR alone in release 1.0, four times the requirements' estimate, and its sequencer was one block of 3,036 lines.
-     - Split into the sequencer and four blocks (Spec. 6.7), compared in lockstep with the unit before. The area aim of 4,000 LUT4 was missed: the completion FIFO in one EBR saved about 110 LUT4, the current row read from LUT RAM saved 115 but placed at 113.08 to 124.78 MHz alone, and report counts in LUT RAM saved 2. The cost lies in wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, and stays a listed miss.
-     - Descriptor restructure record (sizes and out-of-context timing before and after, lockstep over every descriptor-bench scenario, a planted wrong enable stopped at cycle 1,333 of a test that passes with it) and ``make unit-sizes`` of the release 1.1 run (7,639 LUT4, 11 EBR).
+     - Split into the sequencer and four blocks (Spec. 6.7), compared in lockstep with the unit before. The area aim of 4,000 LUT4 was missed: the completion FIFO in one EBR saved about 110 LUT4, the current row read from LUT RAM saved 115 but placed at 113.08 to 124.78 MHz alone, and report counts in LUT RAM saved 2, and neither was kept. The third attempt, the consumed table, walker checkpoint and per-slot fetch records in LUT RAM, saved 419 LUT4 with no change of cycle and is in the release. The cost left lies in wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, and stays a listed miss.
+     - Descriptor restructure record (sizes and out-of-context timing before and after, lockstep over every descriptor-bench scenario, a planted wrong enable stopped at cycle 1,333 of a test that passes with it) and ``make unit-sizes`` of the release 1.1 run on commit 100a5f0 (7,197 LUT4, 11 EBR, against 7,639 on 2fc3cc1). The third attempt ran in lockstep with the unit of af5934a over 373 descriptor-bench tests with no difference, and a planted wrong checkpoint enable was stopped at cycle 6,885 of a test that passes with it (Section 4.1 of that record).

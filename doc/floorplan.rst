@@ -202,5 +202,5 @@ netlist no worst core_clk path passed through two ports, and every seed
 missed core_clk on port 2's ``fence_done``, an engine output driven by a
 LUT that crosses the die into the link state machine (full place and route
 record 9). With the fence flags and the queue summaries registered, the
-release 1.1 run met every clock on all four seeds, and no worst core_clk
+release 1.1 runs met every clock on all four seeds, and no worst core_clk
 path passed through two ports (release record).

@@ -46,7 +46,7 @@ runs the planted-bug table. The descriptor bench runs a sample in CI: every
 fourth offset of the restore sweep and a sample of the race sweeps, without
 `pending_start_at_fence` and `weight_change_in_turn`. Every offset and those
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
-CI took 1,000 s on commit 2fc3cc1 from a clean clone, beside a place and
+CI took 921 s on commit 100a5f0 from a clean clone, beside a place and
 route run on the same machine.
 
 Full-size runs are outside CI:
@@ -68,23 +68,25 @@ changes.
 
 ## Release 1.1
 
-Release 1.1 is commit 2fc3cc1. `make release` was run on it in a fresh clone
-with `build/` linked to an empty folder, and took 1 h 14 min, and all 14 steps passed.
-The run is recorded in `runs/release-1.1.md`, and every figure in the Met
-table below comes from it unless the row names another. A first release
-run on commit 301734d failed on the seeds, on the path that commit 2fc3cc1
-registers, and is recorded there too. CI (`.ci/run`) passed on commit
-2fc3cc1 from a clean clone with an empty HOME in 1,000 s, with the release
-run's place and route on the same machine. The commits after 2fc3cc1 change
-only documents and run records. Release 1.0 (commit 15838d8) is recorded in
+Release 1.1 is commit 100a5f0. `make release` was run on it in a fresh clone
+with `build/` linked to an empty folder, took 1 h 2 min, and all 14 steps
+passed. The run is recorded in `runs/release-1.1.md`, and every figure in
+the Met table below comes from it unless the row names another. Five
+earlier runs are recorded there too: one on commit 301734d that failed on
+its seeds, one on 2fc3cc1 that passed before review Q11 was found, one on
+076f10d that passed with core_clk at 97.69 MHz on the committed seed, and
+two that were stopped. CI (`.ci/run`) passed on commit 100a5f0 from a clean
+clone with an empty HOME in 921 s. The commits after 100a5f0 change only
+documents and run records. Release 1.0 (commit 15838d8) is recorded in
 `runs/release-1.0.md`.
 
 Release 1.1 keeps each port engine as a module through synthesis so that
 the floorplan places cells by their port (review T11), registers the
 engine outputs that crossed the die (T12), splits the descriptor unit into
-blocks (Spec. 6.7) with a deeper completion FIFO (D8), holds only the
-faulty queue on a queue error (W4, Q1 to Q10), and fixes the faults that
-the race tests, the budget eye and the link model found (H1, H2, T10, Q10).
+blocks (Spec. 6.7) with a deeper completion FIFO (D8) and moves part of its
+state into LUT RAM (D18), holds only the faulty queue on a queue error (W4,
+Q1 to Q10), and fixes the faults that the race tests, the budget eye, the
+link model and the fault tests found (H1, H2, T10, Q10, Q11, Q13).
 
 The hand-off consists of the following documents.
 
@@ -104,25 +106,25 @@ The hand-off consists of the following documents.
 | Specification of every interface, format, rule and margin | `doc/specification.rst` |
 | Pin and bank plan, 113 pins, checked against the Trellis database | `make pins`, `doc/pinout.rst` |
 | Every unit of the requirements built at full size: host link with a scanned delay on all 13 receive lanes, register bus, four descriptor units with replay points, interrupt moderation and weighted round-robin, splitters with a 4 KB read window, ROBs, packers, transport units with go-back-N, MAC and RGMII, counters, management and flash | `rtl/` |
-| Every clock met in the full chip with no allow-fail option, hold and crossings included, on all four seeds: core_clk 105.72 (committed seed 1, 12.8 % of margin against the 10 % aim), 107.08, 100.32 and 101.64 MHz against 93.75, link clocks 169.81 MHz and above against 150, Ethernet clocks 151.29 MHz and above against 125; no worst core_clk path passes from one port's region into another's; routing 2,302 to 2,668 s per seed, every seed routed | `make seeds`, `check_timing.py`, `check_seeds.py`, release record |
+| Every clock met in the full chip with no allow-fail option, hold and crossings included, on all four seeds: core_clk 106.02 (committed seed 1, 13.1 % of margin against the 10 % aim), 109.40, 105.17 and 108.80 MHz against 93.75, every seed above the aim of 103 MHz, link clocks 167.17 MHz and above against 150, Ethernet clocks 162.21 MHz and above against 125; no worst core_clk path passes from one port's region into another's; routing 1,953 to 2,446 s per seed, every seed routed | `make seeds`, `check_timing.py`, `check_seeds.py`, release record |
 | The bitstream of seed 1 packs, the dual-boot flash image is built from it and passes its layout check, and every bad image is rejected | `make bitstream`, `make flash-image flash-image-bad` |
 | Every RGMII receive input carries the 39-tap delay of the budget in the routed configuration of seed 1 | `check_rgmii_delays.py` |
 | Every external interface has a budget down to setup and hold margins, its device figures sourced and its assumed figures marked: link receive 59 ps each side on all 13 lanes, link transmit 233 ps, RGMII receive 850 ps setup and 598 ps hold at the least, RGMII transmit 200 ps, MDIO and flash 2.3 ns and more | `doc/specification.rst` Section 12, RGMII delay run record |
 | The link trains and carries traffic byte-exact at the budget's eye of Spec. 12.1 (700 ps at the pins, 318 ps sampling window, 150 ps of clock jitter) on seeds 1 to 3 at each of four skews | 24 budget eye tests in the directed set, `runs/hlink-eye.md` |
-| All 90 directed top-level tests pass, covering errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at and past its bound, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
-| Line coverage of the RTL by the directed tests: 94.7 % against 90 % | `make -C tests/tb coverage` |
+| 100 of the 102 directed top-level tests pass, and the other two are the listed misses of the known issues, which the results check requires to fail as listed. They cover errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
+| Line coverage of the RTL by the directed tests: 94.8 % against 90 % | `make -C tests/tb coverage` |
 | Full-length rate runs: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128 and 64-byte segments measured at 122.61 to 122.91 MB/s | `make rates` |
 | A queue error holds only its own queue: with queue 0 faulting after a lost frame, port 0's other queues keep every frame interval at line rate (33.32 µs, 1,042.3 µs before the change) | `test_fault_holds_own_queue`, `runs/fault-isolation.md` |
-| Descriptor bench: every offset of the restore and race sweeps (65 and 275 points) passes | `make -C tests/rtl desc-sweeps` |
+| Descriptor bench: every offset of the restore and race sweeps (65 and 293 points) passes, with a checker that fails a test on any frame count taken below zero | `make -C tests/rtl desc-sweeps` |
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
 | Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
 | Four-state run from reset shows no unknown output (62,000 samples) | `make -C tests/tb fourstate` |
-| Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,472 unit tests of the model and the scripts | `make unit` (CI) |
-| Both protocol models finish with no error in every configuration on the released replay rule and the queue fault with its cancel, with a progress bound (10 runs, the longest 193 s against 300 s), and all 25 broken variants fail, the old NAK rule among them | `make model`, `runs/model-checking.md` |
+| Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,480 unit tests of the model and the scripts | `make unit` (CI) |
+| Both protocol models finish with no error in every configuration on the released replay rule and the queue fault with its cancel, with a progress bound (10 runs, the longest 167 s against 300 s), and all 25 broken variants fail, the old NAK rule among them | `make model`, `runs/model-checking.md` |
 | Six planted faults (four RTL, one LPF, one SDC) caught | `make planted` (CI) |
-| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 65,292 LUT4 (78.1 %), 43,421 flip-flops, 142 EBR (68.3 %) | `make synth` |
-| Every unit synthesized alone beside its estimate, 63,151 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
-| One whole port out of context a third above the clock on seeds 1 to 3: core_clk 128.06, 138.24 and 126.95 MHz against 125 | `tests/rtl/port/port_ooc.sh`, port timing record Section 12 (commit 2fc3cc1) |
+| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 63,783 LUT4 (76.3 %), 42,549 flip-flops, 142 EBR (68.3 %) | `make synth` |
+| Every unit synthesized alone beside its estimate, 61,383 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
+| One whole port out of context a third above the clock on seeds 1 to 3: core_clk 138.60, 133.73 and 132.22 MHz against 125 | `tests/rtl/port/port_ooc.sh`, port timing record Section 13 (commit 100a5f0) |
 | Both link domains alone above 200 MHz on seeds 1 to 3 (`link_rx_clk` 201.21 to 212.59 MHz, `link_tx_clk` 208.33 to 212.40 MHz) | `scripts/hlink_ooc.sh`, host link timing record Section 6 (RTL of release 1.1) |
 | Placement regions per port and for the link's receive side, each cell constrained only where its name and its connections agree, and no gate path between two port engines | `scripts/floorplan.py`, `check_port_paths.py`, `doc/floorplan.rst`, `make unit` |
 
@@ -130,7 +132,7 @@ The hand-off consists of the following documents.
 
 | Item | State |
 |---|---|
-| Descriptor unit area | 7,639 LUT4 per copy against the aim of 4,000 of the restructure; listed in the known issues with its cause |
+| Descriptor unit area | 7,197 LUT4 per copy after three storage attempts, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
 | Other release targets | none open; the known issues below list what is weak, assumed or untested |
 
 ## Known issues
@@ -140,18 +142,17 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| Release run | the first release 1.1 run, on commit 301734d, failed on its seeds (core_clk 86.65 and 93.73 MHz on the two that routed); the release commit 2fc3cc1 registers the path it showed and was run again from an empty build folder (release record Section 4) |
-| Full-chip margin | core_clk reaches 100.32 to 107.08 MHz against 93.75, 7 to 14 % of margin, and seeds 3 and 4 miss the 10 % aim; each worst path is 72 to 89 % routing, two of them in the link state machine's reset hold, one from the fence register added by review T12 (release record Section 3) |
+| Release run | two earlier release 1.1 runs passed and were superseded: on commit 2fc3cc1 before the fix of review Q11, and on 076f10d, whose committed seed reached core_clk 97.69 MHz, below the 10 % aim. One on 301734d failed on its seeds, and two were stopped, one after its model step ran past 300 s of wall time with two release runs on the machine. The release record, Section 4, gives each |
+| Full-chip margin | core_clk reaches 105.17 to 109.40 MHz against 93.75, 12 to 17 % of margin. The worst path of three seeds is port 3's go-back-N scan through its deadline LUT RAM to its state register, two LUT levels and a short carry chain with 7.0 to 7.4 ns of routing. On commit 076f10d, with only the Q11 guard changed in the descriptor unit, the same path limited every seed to 95.37 to 99.60 MHz, so the margin depends on where the placer puts those cells within port 3's region, which is not constrained further (release record Sections 3 and 4.3) |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. Neither showed on a worst path (full place and route records 9 and 10, release record) |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
-| Synthesis of port 3's engine | ABC's `&mfs` step aborts on that module, and Yosys keeps the mapping written before it (10,822 LUTs against 10,726 to 10,776 for the other engines) |
-| One port out of context | 128.06, 138.24 and 126.95 MHz against 125 on commit 2fc3cc1 (port timing record Section 12), 1.6 % of margin on seed 3 against 3 % in release 1.0; every worst path lies in the descriptor unit's row logic, and the margin depends on placement |
+| One port out of context | 138.60, 133.73 and 132.22 MHz against 125 on commit 100a5f0 (port timing record Section 13), 5.8 % of margin on seed 3 against 1.6 % on 2fc3cc1; every worst path lies in the descriptor unit's row logic, and the margin depends on placement |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
-| Descriptor unit 7,639 LUT4 and 11 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, release 1.1 run); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed: of two storage attempts, the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz, LUT RAM report counts with one epoch incrementer saved 2, and a third was not made; the cost is in the sequencer's wide multiplexers and 64-bit contexts and in per-queue bits read for all queues at once (`runs/desc-restructure.md`) |
+| Descriptor unit 7,197 LUT4 and 11 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, release 1.1 run); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed after three storage attempts: the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz and was not kept, LUT RAM report counts with one epoch incrementer saved 2 and were not kept, and the consumed table, walker checkpoint and per-slot fetch records in LUT RAM saved 419 and are in the release. The cost left is in the sequencer's wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, which a LUT RAM with one read port cannot hold without a change of cycle timing (`runs/desc-restructure.md` Section 4) |
 | Descriptor completion FIFO | 128 entries, the most frames that 16 queues at WINDOW 8 can have counted, with no overflow check; reports of frames from before a fence or an error are assumed never to bring more than 128 to wait (Section 6.7.4, review D8) |
-| Descriptor lockstep | the restructured unit was compared cycle by cycle with the unit before only on the scenarios of the descriptor benches; no formal equivalence check |
-| Descriptor unit out of context | after the restructure seeds 1 to 3 give 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1); seed 2 misses by 0.29 ns on a path from the current row's frame count through the next-row logic, where the unit before gave 133.80 to 139.90 MHz; the margin depends on placement, and no fix was tried (`runs/desc-restructure.md`) |
+| Descriptor lockstep | the restructured unit and the third storage attempt were each compared cycle by cycle with the unit before only on the scenarios of the descriptor benches, and the frame count guard (Q11) and the held-code clear (Q13), which change function, were not run in lockstep; no formal equivalence check. A unit output that goes unknown stops the test through the bench's own monitor and is never reported as a difference |
+| Descriptor unit out of context | after the split seeds 1 to 3 gave 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1), seed 2 missing by 0.29 ns in the next-row logic. With the third storage attempt (commit 46b4187) they gave 137.82, 128.83 and 139.70 MHz. The unit of the release, which adds the guards of Q11 and Q13, was timed alone only as part of one port (port timing record Section 13); the margin depends on placement (`runs/desc-restructure.md`) |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
 | Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after). A fault found only in a replayed copy stops the queue with the descriptor error after one more replay per counted frame (review Q1 and Q10, `test_fault_at_later_replayed_copy`, `test_fault_at_oldest_replayed_copy`). Reports of copies delivered before the fault are taken as usual (Q2, `test_fault_after_delivered_copies`), and a read error inside a cancelled frame is neither reported nor closes the queue (Q4, `test_cancel_over_read_error`). With a queue of every port faulting at start-up, `test_fault_holds_own_queue_all_ports` fails on one interval of 35.04 µs on port 3 between its first two frames, against 33.33 µs of wire time; a copy of the test without the fault has none, and the variant whose faults meet ports already at line rate passes on all four (fault isolation record Section 7.2). The cause was not traced |
 | Fault at the start of a replayed frame | a descriptor read that fails at the re-read of the gather that begins the oldest unacknowledged frame holds the queue until a fence or core reset: it reads RUNNING and posts nothing, not even the entries of earlier work requests (review Q12, Spec. 8.2). `test_fault_at_replayed_frame_start` fails. No fix was made: ending the held replay without a frame changes the transport unit's rules and Spec. 8.2 |

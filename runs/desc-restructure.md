@@ -298,8 +298,12 @@ The other runs on 46b4187 are listed below.
 
 The chip saves 1,409 LUT4, less than four times the unit's 419, since the
 units are synthesized together there. `make -C tests/tb all`, hold and a
-place and route of the whole chip were not run, and the change needs a new
-full place and route before a release.
+place and route of the whole chip were not run on that branch. The change
+was merged at commit 029a740 and is in release 1.1 (commit 100a5f0), whose
+release run placed it with the whole chip and met core_clk at 105.17 to
+109.40 MHz on all four seeds, passed the directed tests and the full
+descriptor sweeps, and gave the unit 7,197 LUT4 alone with the guards of
+review Q11 and Q13 (release record).
 
 The rest of the unit cannot move into LUT RAM without a change of cycle
 timing. After the attempt the largest costs are the AND-OR write data of
