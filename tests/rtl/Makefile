@@ -61,7 +61,7 @@ desc-sweeps: desc-races
 DESC_REFERENCE ?= 32d9721
 
 desc-lockstep:
-	cd $(ROOT) && DESC_RACES=full $(PYTHON) tests/rtl/desc/lockstep/run_lockstep.py \
+	cd $(ROOT) && DESC_RACES=full DESC_RESTORE=full $(PYTHON) tests/rtl/desc/lockstep/run_lockstep.py \
 	    --reference $(DESC_REFERENCE)
 
 mgmt:

@@ -146,6 +146,14 @@ started.
 | `test_hold_link_down` | a BAD_MAGIC after a work request of three frames whose ACKs the peer holds back, so the queue waits for them; a bridge alert then takes the link down. The queue must read STOPPED with LINK_DOWN, and no status entry or interrupt of it may be written |
 | `test_fault_holds_own_queue` | port 0: queue 0 sends a one-frame message whose frame is lost once, then a message whose second gather overruns its header inside the next frame (LENGTH_MISMATCH), while queues 1 to 15 send three 4,096-byte messages each at the default GBN_TIMEOUT. Up to the last frame of queues 1 to 15 no interval between two frame ends may exceed the wire time of the frame that ends it, queue 0 must replay PSN 0 once by its timer, write nothing before the replayed copy and stop with LENGTH_MISMATCH, and every frame and write must match the model (W4) |
 | `test_fault_at_oldest_replayed_copy` | port 0, queue 0: one message of two frames whose first frame ends in descriptor 8, the first of the table's second fetch group. The peer loses PSNs 0 and 1, and the host fails descriptor 8 only from its second read (`good_reads`), so the fault is found in the timer's replayed copy of PSN 0 with frame 1 still counted, and that copy is cancelled. The queue must stop with DESC_READ_ERROR within 3 ms, after exactly two replays (QUEUE_REPLAYS), with descriptor 8 read at least twice and PSNs 0 and 1 each on the wire once (Q10) |
+| `test_fault_at_later_replayed_copy` | a fault found only in the replayed copy of a later frame with two frames counted after the fault: the queue must stop with DESC_READ_ERROR after one more replay per counted frame, with the delivered message's entries before the error entry (Q1, Q10) |
+| `test_fault_after_delivered_copies` | the ACK of PSNs 0 to 3 comes late, the timer's replay finds a fault in the copy of PSN 2, and the peer then acknowledges the delivered copies: the first message's entries, then the error entry, and nothing of the delivered second message (Q2) |
+| `test_cancel_over_read_error` | a cancelled frame whose segment also fails its read: no READ_ERROR, and the descriptor error stands (Q4) |
+| `test_window_one_restart_after_fault` | a WINDOW 1 queue stopped on the epoch path inside a frame runs again after a START, then after a link down and another START (Q6) |
+| `test_fault_gone_at_reread` | a descriptor read that fails once and succeeds at its re-read (host option `bad_reads`): both queues go on and read error code 0 once idle (Q7, Q13) |
+| `test_fault_holds_own_queue_all_ports`, `_midstream` | the isolation load of `test_fault_holds_own_queue` on all four ports, with the faults at start-up or meeting ports already at line rate (Q8) |
+| `test_fault_at_replayed_frame_start` | the fault of the Q1 test moved to the gather that begins a frame: Spec. 8.2 gives a stop with DESC_READ_ERROR, and the RTL holds the queue (Q12) |
+| `test_train_late_framing_760_us` to `_838_us` | framing late after the first release only, between the 700 µs bound and the training timeout: a first attempt that trains is not counted, and one that times out is counted with cause 0xA and followed by one that trains |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_one_queue_per_port` | the same with one queue of 128 messages per port, over nine linked tables (R8) |
@@ -330,6 +338,14 @@ Each check below was made to fail once on a bad input.
 
 ## 5 Known misses
 
+Tests that fail and stay in the directed set are named in `LISTED_MISSES` of the Makefile
+and in the root README's known issues. `scripts/check_results.py --misses` counts such a
+test as a listed miss while it fails, and fails the run when it passes or does not run, so
+the list is kept current. At release 1.1 the list holds `test_fault_holds_own_queue_all_ports`
+(one start-up interval of 35.04 µs on port 3) and `test_fault_at_replayed_frame_start`
+(review Q12).
+
+
 On commit 478d2ac every directed test passed (37 of 37, `make all` run as four groups of
 tests with their own build folders), and so did the rate runs (`make rates`, five of five,
 every promised run at line rate), `make fourstate`, `make netlist` and `make coverage`
@@ -411,5 +427,5 @@ The weaknesses below are known and not yet covered.
 | moderation | a pending START that changes INTR_MODERATION, a change of INTR_ADDR between STARTs, a change of the timer while it runs, and ACKs lost by the peer are not tested |
 | rate runs | one seed per run, completions cut at 64 bytes; weights other than 1, 2, 4 and 8 and a window-bound case other than weight 255 at WINDOW 8 with 300 µs ACKs are not run, and the stall run draws stalls of 0.5 to 3 µs only |
 | eye tests | a sample inside the closure reads either bit with equal chance and a sample outside it the right bit, and the clock jitter moves every edge by exactly half its peak-to-peak figure, so the eye has hard edges. A tap that passes the scan therefore never errs later, and a marginal lock followed by errors and link downs, as an eye with tails would give, is not produced. The budget tests catch a final tap three scan steps past the centre only in the sampling cases, and the 200 ps and pins cases pass with it. The transmit direction has no eye |
-| late framing tests | the bridge model starts framing exactly at the end of its delay and then frames without a gap. The test at the bound runs one phase of the frame lane's tap sequence, so the wait may be longer at another. The test past the bound uses 850 µs, because at the bound the link was up 136 µs before the timeout, so the first attempt would still train with framing up to about 836 µs at that phase, and between 700 µs and that figure the outcome of the first attempt is not specified. No delay between 700 and 850 µs was run |
+| late framing tests | the bridge model starts framing exactly at the end of its delay and then frames without a gap. The test at the bound runs one phase of the frame lane's tap sequence, so the wait may be longer at another. The test past the bound uses 850 µs, because at the bound the link was up 136 µs before the timeout, so the first attempt would still train with framing up to about 836 µs at that phase. The tests between the bound and the timeout accept either outcome of the first attempt, and the cycle in which UP and the timeout meet was not hit |
 | link resets in the bridge model | a reset edge at exactly the simulated time of a rising edge of `tb_clk` leaves the order between the packet sink and the gated `recv_valid` to the simulator. The adapter's clocks keep no fixed phase with `tb_clk`, and no run has shown it |
