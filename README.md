@@ -77,7 +77,8 @@ its seeds, one on 2fc3cc1 that passed before review Q11 was found, one on
 076f10d that passed with core_clk at 97.69 MHz on the committed seed, and
 two that were stopped. CI (`.ci/run`) passed on commit 100a5f0 from a clean
 clone with an empty HOME in 921 s. The commits after 100a5f0 change only
-documents and run records. Release 1.0 (commit 15838d8) is recorded in
+documents, run records and the restore sweep of the lockstep target, which
+no release step runs. Release 1.0 (commit 15838d8) is recorded in
 `runs/release-1.0.md`.
 
 Release 1.1 keeps each port engine as a module through synthesis so that
@@ -156,6 +157,7 @@ not yet built, with its reason.
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
 | Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after). A fault found only in a replayed copy stops the queue with the descriptor error after one more replay per counted frame (review Q1 and Q10, `test_fault_at_later_replayed_copy`, `test_fault_at_oldest_replayed_copy`). Reports of copies delivered before the fault are taken as usual (Q2, `test_fault_after_delivered_copies`), and a read error inside a cancelled frame is neither reported nor closes the queue (Q4, `test_cancel_over_read_error`). With a queue of every port faulting at start-up, `test_fault_holds_own_queue_all_ports` fails on one interval of 35.04 µs on port 3 between its first two frames, against 33.33 µs of wire time; a copy of the test without the fault has none, and the variant whose faults meet ports already at line rate passes on all four (fault isolation record Section 7.2). The cause was not traced |
 | Fault at the start of a replayed frame | a descriptor read that fails at the re-read of the gather that begins the oldest unacknowledged frame holds the queue until a fence or core reset: it reads RUNNING and posts nothing, not even the entries of earlier work requests (review Q12, Spec. 8.2). `test_fault_at_replayed_frame_start` fails. No fix was made: ending the held replay without a frame changes the transport unit's rules and Spec. 8.2 |
+| Frame count below zero | the guard of review Q11 is tested in the descriptor bench only (`acked_copy_fault_delay_N`, 18 round trips, with a checker on every frame count write); the top-level test that the frame count record describes was not written. The reports of an ACK taken between a replay request and its restore could also bring a replayed walk to a count of zero, which was read from the RTL and not run |
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2). Delays of 30 µs, 700 µs (up 136 µs before the timeout), 760, 830 and 834 µs (up 62 to 2.1 µs before it), 838 µs (one timed-out attempt with cause 0xA, then training) and 850 µs (two) are tested, each at one phase of the frame lane's tap sequence. The cycle in which UP and the timeout meet was not hit (`runs/hlink-eye.md`) |
 | Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
@@ -171,5 +173,6 @@ not yet built, with its reason.
 | Receive counters | an ACK dropped by a full ACK FIFO counts in both RX_ACKS and RX_ACK_OVERFLOW; queue errors that produce no frame are not counted as frame errors |
 | Flash image | ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run on stand-in images |
 | Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. A fault at the re-read of the oldest frame's replayed copy (`link_fault_copy_hold`) now ends in a stop, and the old rule, under which the cancelled copy left the replay unsent, is kept as the broken variant `link_cancel_keeps_unsent`. The model's window of two frames cannot hold the two later frames of review Q1. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, every replay restore fits, no status entries; the model has no READ_ERROR or PARITY abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first |
+| Protocol model time limit | `make model` fails a model that runs past 300 s of wall time, so a busy machine can fail it: one stopped release run failed `link_progress` with two release runs on the machine (load average about 37), where it takes 149 to 209 s otherwise (release record Section 4.4) |
 | Reference model | has no clock and schedules plain round-robin, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN, and replays by start PSN, copy count and the peer's in-order stream |
 | Descriptor traffic figure | Section 11.8 gives descriptor traffic as under 5 MB/s, while status re-reads alone add about 6.5 MB/s; immaterial against the link's 300 MB/s, not corrected |
