@@ -115,11 +115,12 @@ $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/stamps/pnr.sha
 	    --textcfg $@.tmp --report $(@D)/report.json --write $(@D)/routed.json \
 	    --log $(@D)/nextpnr.log > $(@D)/stdout.txt \
 	    || { status=$$?; \
-	         test ! -f $(@D)/routed.json || $(PYTHON) scripts/placement_png.py \
-	             $(@D)/routed.json $(@D)/placement.png; \
-	         test ! -f $(@D)/report.json || $(PYTHON) scripts/check_timing.py \
-	             $(@D)/report.json $(@D)/nextpnr.log $(@D)/command.txt > $(@D)/timing.txt; \
-	         cat $(@D)/timing.txt 2> /dev/null; exit $$status; }
+	         if test -f $(@D)/routed.json; then \
+	             $(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png; fi; \
+	         if test -f $(@D)/report.json; then \
+	             $(PYTHON) scripts/check_timing.py $(@D)/report.json $(@D)/nextpnr.log \
+	                 $(@D)/command.txt > $(@D)/timing.txt || cat $(@D)/timing.txt; fi; \
+	         exit $$status; }
 	mv $@.tmp $@
 	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png
 	$(PYTHON) scripts/check_timing.py $(@D)/report.json $(@D)/nextpnr.log $(@D)/command.txt \

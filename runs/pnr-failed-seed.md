@@ -36,3 +36,12 @@ names the specification's target of 93.75 MHz beside the achieved figure,
 although the constraint that was missed is the scratch one of 117.19 MHz.
 The figures of this run say nothing about the design's margin, since every
 clock was overconstrained.
+
+The recipe runs under `bash -eu -o pipefail`. In that run the failing
+timing check ended the shell at once, so the report was not printed and
+make failed with the check's status rather than nextpnr's. The rule now
+prints the report when the check fails and exits with nextpnr's status.
+The changed fragment was run again by hand with a stand-in for nextpnr
+that leaves seed 9's report, routed netlist and log and exits with 1: it
+wrote the picture and `timing.txt`, printed the report ending in
+`check_timing: 4 faults`, and exited with 1.
