@@ -492,6 +492,15 @@ def message(memory, arena, rng, length, segments, seed, align=512):
                                    rng.getrandbits(32), parts)
 
 
+def segment_maker(memory, arena, rng, seed, align=512):
+    """A function that places one filled segment of a given length at a random offset."""
+    def segment(length):
+        address = arena.take(length + 16, align=align, offset=rng.randrange(align))
+        memory.fill_pattern(address, length, seed)
+        return address, length
+    return segment
+
+
 def new_scenario(name, seed, ports=PORTS):
     memory = HostMemory()
     scenario = hostmodel.Scenario(name, memory,

@@ -20,7 +20,7 @@ from rnicmodel.peer import PEER_MAC, PeerModel
 
 import regmap
 from env import (MIN_GAP_BYTES, PLANT, PORTS, Expectation, Harness, expect_scenario, message,
-                 new_scenario, now_ns)
+                 new_scenario, now_ns, segment_maker)
 from link import SERVE_INTERVAL_NS, CompletionServer, HostOptions
 from scoreboard import frame_key
 from wire_checks import (MODERATION_TICK_NS, SPARE_WEIGHT, chain_ended, common_window,
@@ -1534,10 +1534,7 @@ def abort_scenario(seed):
     first frame of each port is lost once, and nothing follows the aborted frame."""
     scenario, rng, tables, data = new_scenario("abort_timer", seed, ports=2)
 
-    def segment(length):
-        address = data.take(length + 16, align=512, offset=rng.randrange(512))
-        scenario.memory.fill_pattern(address, length, seed)
-        return address, length
+    segment = segment_maker(scenario.memory, data, rng, seed)
 
     first = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), [segment(1500)])
     overrun = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
@@ -1614,10 +1611,7 @@ def lost_frame_error_scenario(seed):
     the timer replays it."""
     scenario, rng, tables, data = new_scenario("error_after_loss", seed, ports=1)
 
-    def segment(length):
-        address = data.take(length + 16, align=512, offset=rng.randrange(512))
-        scenario.memory.fill_pattern(address, length, seed)
-        return address, length
+    segment = segment_maker(scenario.memory, data, rng, seed)
 
     def request(*lengths):
         return WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
@@ -1689,10 +1683,7 @@ def hold_fault_scenario(seed):
     of PSN 1 is acknowledged."""
     scenario, rng, tables, data = new_scenario("hold_faults", seed, ports=1)
 
-    def segment(length):
-        address = data.take(length + 16, align=512, offset=rng.randrange(512))
-        scenario.memory.fill_pattern(address, length, seed)
-        return address, length
+    segment = segment_maker(scenario.memory, data, rng, seed)
 
     def request(*lengths):
         return WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
@@ -1748,10 +1739,7 @@ def hold_error_scenario(seed):
     while the descriptor error holds the queue."""
     scenario, rng, tables, data = new_scenario("hold_errors", seed, ports=1)
 
-    def segment(length):
-        address = data.take(length + 16, align=512, offset=rng.randrange(512))
-        scenario.memory.fill_pattern(address, length, seed)
-        return address, length
+    segment = segment_maker(scenario.memory, data, rng, seed)
 
     def request(*lengths):
         return WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
@@ -1812,10 +1800,7 @@ async def test_hold_link_down(dut):
     seed = 85
     scenario, rng, tables, data = new_scenario("hold_link_down", seed, ports=1)
 
-    def segment(length):
-        address = data.take(length + 16, align=512, offset=rng.randrange(512))
-        scenario.memory.fill_pattern(address, length, seed)
-        return address, length
+    segment = segment_maker(scenario.memory, data, rng, seed)
 
     request = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
                           [segment(6144), segment(6144)])
@@ -3980,10 +3965,7 @@ def isolation_scenario(seed, ports=1):
     three 4,096-byte messages gathered from segments of 256 bytes or more."""
     scenario, rng, tables, data = new_scenario("fault_isolation", seed, ports=ports)
 
-    def segment(length):
-        address = data.take(length + 16, align=512, offset=rng.randrange(512))
-        scenario.memory.fill_pattern(address, length, seed)
-        return address, length
+    segment = segment_maker(scenario.memory, data, rng, seed)
 
     for port in range(ports):
         first = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), [segment(1500)])
@@ -4077,10 +4059,7 @@ async def test_fault_at_oldest_replayed_copy(dut):
     seed = 93
     scenario, rng, tables, data = new_scenario("oldest_copy_fault", seed, ports=1)
 
-    def segment(length):
-        address = data.take(length + 16, align=512, offset=rng.randrange(512))
-        scenario.memory.fill_pattern(address, length, seed)
-        return address, length
+    segment = segment_maker(scenario.memory, data, rng, seed)
 
     request = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
                           [segment(length) for length in [512] * 7 + [2048]])
@@ -4259,10 +4238,7 @@ async def test_cancel_over_read_error(dut):
     seed = 96
     scenario, rng, tables, data = new_scenario("cancel_over_abort", seed, ports=1)
 
-    def segment(length):
-        address = data.take(length + 16, align=512, offset=rng.randrange(512))
-        scenario.memory.fill_pattern(address, length, seed)
-        return address, length
+    segment = segment_maker(scenario.memory, data, rng, seed)
 
     first = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), [segment(4096)])
     overrun = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
@@ -4309,10 +4285,7 @@ async def test_window_one_restart_after_fault(dut):
     seed = 97
     scenario, rng, tables, data = new_scenario("window_one_restart", seed, ports=1)
 
-    def segment(length):
-        address = data.take(length + 16, align=512, offset=rng.randrange(512))
-        scenario.memory.fill_pattern(address, length, seed)
-        return address, length
+    segment = segment_maker(scenario.memory, data, rng, seed)
 
     def restart():
         requests = [message(scenario.memory, data, rng, length, 2, seed)
@@ -4386,10 +4359,7 @@ def reread_scenario(seed):
     descriptor 7, so the fault lies inside that frame and cancels it."""
     scenario, rng, tables, data = new_scenario("reread_good", seed, ports=1)
 
-    def segment(length):
-        address = data.take(length + 16, align=512, offset=rng.randrange(512))
-        scenario.memory.fill_pattern(address, length, seed)
-        return address, length
+    segment = segment_maker(scenario.memory, data, rng, seed)
 
     def request(*lengths):
         return WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),

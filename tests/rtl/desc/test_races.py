@@ -62,6 +62,15 @@ async def settle(env, queues, limit=QUIET_LIMIT):
                          f"{len(env.pending_pieces)} completions in the models")
 
 
+async def settle_problems(env, queues):
+    """settle, with a failure to go idle returned as a problem to report beside the others."""
+    try:
+        await settle(env, queues)
+    except AssertionError as error:
+        return [str(error)]
+    return []
+
+
 # ----------------------------------------------------------------------------
 # Go-back-N transport with placed replay requests, ACKs and aborts
 # ----------------------------------------------------------------------------
@@ -642,11 +651,7 @@ async def fault_hold(dut, fault, delay):
     await start_plan(env, q, [(base, 0, last)], 0, last, 0b01)
     fault_at = cocotb.start_soon(watch_last_command(env, q, len(walk["commands"])))
 
-    problems = []
-    try:
-        await settle(env, [q])
-    except AssertionError as error:
-        problems.append(str(error))
+    problems = await settle_problems(env, [q])
     replays = [(cycle, psn) for cycle, queue, psn in env.replays if queue == q]
     last_command = fault_at.result() if fault_at.done() else None
     before = bool(replays) and last_command is not None and replays[0][0] < last_command
@@ -683,11 +688,7 @@ async def frame_error_in_hold(dut, delay):
     await start_plan(env, q, [(base, 0, last)], 0, last, 0b01)
     fault_at = cocotb.start_soon(watch_last_command(env, q, len(walk["commands"])))
 
-    problems = []
-    try:
-        await settle(env, [q])
-    except AssertionError as error:
-        problems.append(str(error))
+    problems = await settle_problems(env, [q])
     last_command = fault_at.result() if fault_at.done() else None
     dut._log.info("delay %d: aborts %s, replays %s, last command at %s", delay, env.aborted,
                   env.replays, last_command)
@@ -749,11 +750,7 @@ async def link_down_in_hold(dut, offset):
     dut.link_up.value = 1
     await env.cycles(10)
 
-    problems = []
-    try:
-        await settle(env, [q])
-    except AssertionError as error:
-        problems.append(str(error))
+    problems = await settle_problems(env, [q])
     full = expected_writes(walk["work_requests"], {0}, walk["error"], interrupt_address(q),
                            0x1000 + q)
     writes = queue_writes(env, q)
@@ -815,11 +812,7 @@ async def unfit_replay_in_hold(dut, offset):
     fault_at = await watch_last_command(env, q, len(walk["commands"]))
     env.stray_replays[fault_at + offset] = (q, (3 - 9) & 0xFFFFFF)
 
-    problems = []
-    try:
-        await settle(env, [q])
-    except AssertionError as error:
-        problems.append(str(error))
+    problems = await settle_problems(env, [q])
     current["placement"] = ()
     dut._log.info("offset %d: last command at %d, stray request at %s, replays %s, reports "
                   "%s", offset, fault_at, env.stray_sent, env.replays,
@@ -910,11 +903,7 @@ async def acked_copy_fault(dut, delay):
             break
     env.armed = fault
 
-    problems = []
-    try:
-        await settle(env, [q])
-    except AssertionError as error:
-        problems.append(str(error))
+    problems = await settle_problems(env, [q])
     replays = [(cycle, psn) for cycle, queue, psn in env.replays if queue == q]
     reports = [cycle for cycle, queue, _, _ in env.report_cycles if queue == q]
     got = env.commands[q]
