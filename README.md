@@ -76,9 +76,11 @@ earlier runs are recorded there too: one on commit 301734d that failed on
 its seeds, one on 2fc3cc1 that passed before review Q11 was found, one on
 076f10d that passed with core_clk at 97.69 MHz on the committed seed, and
 two that were stopped. CI (`.ci/run`) passed on commit 100a5f0 from a clean
-clone with an empty HOME in 921 s. The commits after 100a5f0 change only
-documents, run records and the restore sweep of the lockstep target, which
-no release step runs. Release 1.0 (commit 15838d8) is recorded in
+clone with an empty HOME in 921 s. The commits after 100a5f0 change no RTL,
+constraint or synthesis script. They add documents and run records, run the
+lockstep target's restore sweep at every offset, share two test helpers, and
+let the place and route rule of a failed seed print its report and exit with
+nextpnr's status. Release 1.0 (commit 15838d8) is recorded in
 `runs/release-1.0.md`.
 
 Release 1.1 keeps each port engine as a module through synthesis so that
