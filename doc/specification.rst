@@ -2135,6 +2135,29 @@ writes of 20 bytes. Four ports therefore send at most 4 x 30,000 x (32 x 18 +
 17 x 20) = 110 MB/s, plus descriptor fetches and CRD packets of under 5 MB/s,
 against 300 MB/s.
 
+11.9 First frame of a queue
+---------------------------
+
+The MAC starts a frame only once it is whole in the frame FIFO (Section
+11.7), so a port keeps line rate only while its next frame is whole before
+the current one leaves the wire. Frames granted ahead (Section 6.1) cover
+this once a port streams. A queue that has just been started has nothing
+ahead. Its first frame needs the descriptor fetch and then the data reads,
+one after the other, and each waits for the host round trip *R* and behind
+the completions already queued in the bridge. While every port starts,
+these are up to four full read windows and eight descriptor fetches per
+port, 4 x (4,607 + 8 x 256) = 26,620 bytes, or 37.5 µs at the link's payload
+rate of 0.71 GB/s (Section 11.5). The ROB then retires the 4,096 bytes in 256
+cycles (2.7 µs). The first frame of a queue is therefore whole at most
+
+    *L* = 2 (*R* + 37.5 µs) + 2.7 µs
+
+after its START reaches the port, which is 79.3 µs at *R* = 0.8 µs and
+97.7 µs at *R* = 10 µs. If the frames of the queues started earlier leave
+the wire sooner than *L* after that START, the wire can idle before the
+first frame, and the interval that ends in it can exceed the wire time. No
+other interval is excused by this rule (review Q14).
+
 12 External Interface Timing
 ============================
 

@@ -342,3 +342,58 @@ do `test_fault_at_later_replayed_copy`, `test_fault_after_delivered_copies`,
 `test_hold_desc_read_error_and_chain_loop`. `make -C tests/rtl desc` and
 `make -C tests/rtl desc-sweeps` pass (races 293, restore 65, the two
 release tests), and `make lint` is clean.
+
+### 7.6 The start-up interval of port 3
+
+The interval of Section 7.2 was traced on the RTL of commit 70f209a, the
+same as that of af5934a in the units involved. A scratch copy of the
+testbench bound a monitor into port 3's engine that printed every START,
+grant, descriptor fetch, split request, request leaving the port, piece,
+slot retirement, frame header, cancel and frame sent with its time, and a
+scratch copy of the link driver logged when each completion was released by
+the host model and pushed into the link. Neither copy is committed. Both
+runs gave the same interval of 35,044.5 ns as the listed miss. The events
+that decide it are given below, in µs.
+
+| Time    | Signal or event                                                  |
+|---------|------------------------------------------------------------------|
+| 492.05  | `start_valid` and `start_ready`, queue 0                         |
+| 494.94  | grant of queue 0, frame 0 (1,500 bytes)                          |
+| 495.34  | START of queue 1 taken (written by the driver at 492.80)         |
+| 496.03  | descriptor fetches of queue 1 leave the port (tags 0x1C0, 0x1C1) |
+| 496.18  | grant of queue 0, frame 1; at 496.86 the filler and `cancel_valid` |
+| 499.87  | `queue_ready` of queue 1 set, the fetch landed                   |
+| 499.91  | grant of queue 1, frame 0 (4,096 bytes)                          |
+| 500.20  | frame 0 of queue 0 starts on the wire                            |
+| 500.34 to 502.05 | the 17 reads of queue 1's frame 0 leave the port (tags 0x188 to 0x198) |
+| 502.0 to 514.0 | completion credits at zero at the bridge, link receive words at 0.77 to 2.06 of capacity per 2 µs bin |
+| 512.66  | frame 0 of queue 0 ends on the wire                              |
+| 513.33  | last piece of tag 0x193 (390 bytes), 11.9 µs after its request  |
+| 514.36  | last slot of the frame retired (`retire_frame_last`)             |
+| 514.40  | `payload_last` into the transport unit                           |
+| 514.48  | frame 0 of queue 1 starts on the wire, 1.72 µs after the earliest start |
+| 547.71  | frame 0 of queue 1 ends on the wire                              |
+
+No unit held the frame. The grant came 43 ns after the queue was ready, the
+reads left within 2.1 µs of the grant at the walk's pace, the ROB retired
+the last 1,376 bytes in 1.0 µs once tag 0x193 was whole, and the MAC started
+80 ns after the last payload beat. The 1.72 µs (161 `core_clk` cycles, 215
+`eth_tx_clk` cycles) were spent waiting for data. Port 3's STARTs come last,
+behind the contexts and completions of ports 0 to 2, so queue 1's START
+reached the port only 17.3 µs before the wire ran empty. In that time its
+descriptor fetch and then its reads each waited behind the completions of
+ports 0 to 2, which were filling their read windows and frame FIFOs, and
+the reads took 5.5 to 11.9 µs against the 0.8 µs round trip. Without the
+fault, queue 0's 3,500-byte second frame fills 28 µs of that wire time,
+which is why the copy without the fault has no late interval.
+
+This is a start-up effect of the port, not of the fault, and the
+specification had no rule for it. Spec. 11.9 now bounds the time from a
+START to the first whole frame of its queue, *L* = 2 (*R* + 37.5 µs) +
+2.7 µs, 79.3 µs at the tests' 0.8 µs round trip, and excuses only the
+interval that ends in such a frame (review Q14). The three isolation tests
+now judge every interval but one that ends in the first frame of a queue
+whose START was written less than *L* before the interval began. The test
+takes the time at which the driver wrote the START, which is earlier than
+its arrival at the port, so it judges at least the intervals that the rule
+requires.
