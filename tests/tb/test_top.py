@@ -3989,27 +3989,55 @@ def isolation_scenario(seed, ports=1):
     return scenario
 
 
-def isolation_intervals(frames, queues):
+def first_frame_lead_ns(round_trip_ns):
+    """Least time from a queue's START to the start of the interval that ends in its
+    first frame for that interval to be held to the wire time (Spec. 11.9)."""
+    return 2 * (round_trip_ns + 37_500) + 2_700
+
+
+def start_writes(harness, port):
+    """Time of the first START write of every source queue of the port."""
+    times = {}
+    for time_ns, kind, address, value in harness.driver.register_log:
+        for queue in range(16):
+            if kind == "write" and address == regmap.window(port, queue, regmap.START):
+                times.setdefault(16 * port + queue, time_ns)
+    return times
+
+
+def isolation_intervals(frames, queues, starts, round_trip_ns=800):
     """Longest time between two frame ends on the wire up to the last frame of the given
-    queues, and every such time above the wire time of the frame that ends it."""
+    queues, every such time above the wire time of the frame that ends it, and the
+    intervals left unjudged by the first-frame rule of Spec. 11.9: those that end in the
+    first frame of a queue whose START was written less than the lead before the
+    interval began."""
     own = [frame for frame in frames
            if frame_key(frame.data) and frame_key(frame.data)[0] in queues]
     if not own:
-        return None, []
+        return None, [], []
     window = frames[:frames.index(own[-1]) + 1]
-    intervals = [(round(b.time_ns - a.time_ns, 1), round(b.time_ns, 1), wire_ns(b))
+    lead = first_frame_lead_ns(round_trip_ns)
+    seen, late, exempt = set(), [], []
+    for a, b in zip(window, window[1:]):
+        gap, end = round(b.time_ns - a.time_ns, 1), round(b.time_ns, 1)
+        source = frame_key(b.data)[0] if frame_key(b.data) else None
+        first = source is not None and source not in seen
+        seen.add(source)
+        if first and a.time_ns - starts.get(source, float("-inf")) < lead:
+            exempt.append((gap, end, source))
+        elif gap > wire_ns(b) * (1 + RATE_TOLERANCE):
+            late.append((gap, end))
+    intervals = [(round(b.time_ns - a.time_ns, 1), round(b.time_ns, 1))
                  for a, b in zip(window, window[1:])]
-    longest = max(intervals, default=None)
-    late = [(gap, end) for gap, end, wire in intervals if gap > wire * (1 + RATE_TOLERANCE)]
-    return longest and longest[:2], late
+    return max(intervals, default=None), late, exempt
 
 
 @cocotb.test(timeout_time=40, timeout_unit="ms")
 async def test_fault_holds_own_queue(dut):
     """A descriptor error inside a frame of queue 0, after its earlier frame was lost, stops
     neither the port nor its queues 1 to 15: every frame interval of the port stays at the
-    wire time, while queue 0 replays the lost frame on its timer and then posts its status
-    entries and its error in order (Section 8.2)."""
+    wire time but for the first frames of Spec. 11.9, while queue 0 replays the lost frame
+    on its timer and then posts its status entries and its error in order (Section 8.2)."""
     seed = 91
     scenario = isolation_scenario(seed)
     expectation = expect_scenario(scenario, seed)
@@ -4037,10 +4065,12 @@ async def test_fault_holds_own_queue(dut):
     if not status["stopped"] or status["error_code"] != codes.LENGTH_MISMATCH:
         harness.error(f"queue 0 should stop with LENGTH_MISMATCH, reads {status}")
 
-    longest, late = isolation_intervals(frames, set(ISOLATION_QUEUES))
+    longest, late, exempt = isolation_intervals(frames, set(ISOLATION_QUEUES),
+                                                start_writes(harness, 0))
     dut._log.info("queue 0 PSN 0 copies end at %s ns; longest frame interval up to the last "
-                  "frame of queues 1 to 15 (ns, end ns): %s; late intervals: %s",
-                  [round(t, 1) for t in copies], longest, late[:8])
+                  "frame of queues 1 to 15 (ns, end ns): %s; late intervals: %s; first "
+                  "frames left unjudged (ns, end ns, queue): %s",
+                  [round(t, 1) for t in copies], longest, late[:8], exempt)
     if longest is None:
         harness.error("queues 1 to 15 sent no frame")
     if late:
@@ -4458,10 +4488,12 @@ async def isolation_all_ports_test(dut, midstream):
         if not status["stopped"] or status["error_code"] != codes.LENGTH_MISMATCH:
             harness.error(f"port {port} queue 0 should stop with LENGTH_MISMATCH, reads {status}")
 
-        longest, late = isolation_intervals(frames, {16 * port + q for q in ISOLATION_QUEUES})
+        longest, late, exempt = isolation_intervals(
+            frames, {16 * port + q for q in ISOLATION_QUEUES}, start_writes(harness, port))
         dut._log.info("port %d: queue 0 PSN 0 copies end at %s ns; longest frame interval up "
-                      "to the last frame of queues 1 to 15 (ns, end ns): %s; late intervals: %s",
-                      port, [round(t, 1) for t in copies], longest, late[:8])
+                      "to the last frame of queues 1 to 15 (ns, end ns): %s; late intervals: "
+                      "%s; first frames left unjudged (ns, end ns, queue): %s",
+                      port, [round(t, 1) for t in copies], longest, late[:8], exempt)
         if longest is None:
             harness.error(f"port {port}: queues 1 to 15 sent no frame")
         if late:
@@ -4485,7 +4517,8 @@ async def test_fault_holds_own_queue_all_ports(dut):
     """The load of test_fault_holds_own_queue on all four ports at once: queue 0 of every
     port loses its first frame and faults inside its next one, while queues 1 to 15 of
     every port stream. Every port's frame intervals must stay at the wire time up to the
-    last frame of its queues 1 to 15 (review Q8)."""
+    last frame of its queues 1 to 15, except one that ends in the first frame of a queue
+    started less than the lead of Spec. 11.9 before it began (review Q8, Q14)."""
     await isolation_all_ports_test(dut, midstream=False)
 
 
