@@ -576,7 +576,7 @@ The faults that were found are listed in the following table.
      - minor
      - A START during the hold met two rows of the interface document with different outcomes, and the claim that the other queues keep their rate was neither derived nor measured with every port busy.
      - Spec. 8.2 now says that the queue reads RUNNING during the hold and that such a START is captured and discarded with the pending doorbell, as in the hold between frames. The rate claim was removed from Spec. 8.2 and is left to the measurement.
-     - ``tests/rtl/desc`` ``restart_while_draining`` (hold between frames, pass). ``test_fault_holds_own_queue`` measures port 0 alone (33.32 µs, pass). With all four ports busy, ``test_fault_holds_own_queue_all_ports`` failed on d2ccdf8 (fault isolation record, Section 7.2). Ports 0 to 2 kept 33.32 µs, but port 3 had one interval of 35.04 µs at its start-up, after queue 0's first frame, which row Q14 traces to the first frame of queue 1 and excuses by Spec. 11.9. ``test_fault_holds_own_queue_all_ports_midstream``, whose faults meet ports already at line rate, passes with 33.32 µs on every port.
+     - ``tests/rtl/desc`` ``restart_while_draining`` (hold between frames, pass). ``test_fault_holds_own_queue`` measures port 0 alone (33.32 µs, pass). With all four ports busy, ``test_fault_holds_own_queue_all_ports`` failed on d2ccdf8 (fault isolation record, Section 7.2). Ports 0 to 2 kept 33.32 µs, but port 3 had one interval of 35.04 µs at its start-up, after queue 0's first frame, which row Q14 traces to the first frame of queue 1 and excuses by Spec. 11.9. Under that rule the test passes on 2ddf25e. ``test_fault_holds_own_queue_all_ports_midstream``, whose faults meet ports already at line rate, passes with 33.32 µs on every port.
    * - Q9
      - minor
      - The link protocol model does not contain the cancel, its take-back or a fault found in a replayed copy, where cases Q1 to Q3 lie.
@@ -606,7 +606,7 @@ The faults that were found are listed in the following table.
      - minor
      - Found by ``test_fault_holds_own_queue_all_ports`` (row Q8). Port 3's STARTs come last, behind the contexts and completions of ports 0 to 2. Queue 0's first frame of 1,500 bytes leaves the wire at 512.66 µs, and its second frame is cancelled by the fault, so the next frame is the first of queue 1, whose START reached the port at 495.34 µs. Its descriptor fetch landed at 499.87 µs, and its 17 reads left at 500.34 to 502.05 µs into a receive link held full by ports 0 to 2 filling their read windows. The last completion came 11.9 µs after its request, the frame was whole at 514.40 µs, and the wire idled for 1.72 µs (161 core cycles), an interval of 35.04 µs against 33.33 µs. No unit held the frame, and the specification gave no time from a START to its queue's first frame.
      - None in the RTL, because the frame waited only for its data. Spec. 11.9 bounds the time from a START to the first whole frame of its queue, *L* = 2 (*R* + 37.5 µs) + 2.7 µs (79.3 µs at a 0.8 µs round trip), and excuses only the interval that ends in that frame.
-     - The three isolation tests judge every interval except one that ends in the first frame of a queue whose START was written less than *L* before the interval began. The trace is in the fault isolation record, Section 7.6.
+     - The three isolation tests judge every interval except one that ends in the first frame of a queue whose START was written less than *L* before the interval began. ``test_fault_holds_own_queue_all_ports`` passes on 2ddf25e with port 3's interval of 35.04 µs unjudged and fails as before with *L* set to 0. The other two pass, and every interval left unjudged in the three tests other than port 3's is at the wire time (fault isolation record, Section 7.6).
 
 9 Review of the descriptor unit structure
 =========================================

@@ -366,7 +366,7 @@ that decide it are given below, in µs.
 | 499.91  | grant of queue 1, frame 0 (4,096 bytes)                          |
 | 500.20  | frame 0 of queue 0 starts on the wire                            |
 | 500.34 to 502.05 | the 17 reads of queue 1's frame 0 leave the port (tags 0x188 to 0x198) |
-| 502.0 to 514.0 | completion credits at zero at the bridge, link receive words at 0.77 to 2.06 of capacity per 2 µs bin |
+| 502.0 to 514.0 | the driver's completion credits at zero, so the link's receive direction is full |
 | 512.66  | frame 0 of queue 0 ends on the wire                              |
 | 513.33  | last piece of tag 0x193 (390 bytes), 11.9 µs after its request  |
 | 514.36  | last slot of the frame retired (`retire_frame_last`)             |
@@ -397,3 +397,38 @@ whose START was written less than *L* before the interval began. The test
 takes the time at which the driver wrote the START, which is earlier than
 its arrival at the port, so it judges at least the intervals that the rule
 requires.
+
+The three tests were run on commit 2ddf25e with Verilator 5.046 and cocotb
+2.1, three at a time, and all pass. The only late interval is port 3's,
+which the rule leaves unjudged. Every interval that a test left unjudged is
+listed below by its length and the source queue of the frame that ends it.
+
+| Test                                              | Result | Unjudged intervals, µs (source queue)                      | Late judged |
+|---------------------------------------------------|--------|------------------------------------------------------------|-------------|
+| `test_fault_holds_own_queue`                      | pass   | 33.32 (1)                                                  | 0           |
+| `test_fault_holds_own_queue_all_ports`            | pass   | 33.32 (1), 33.32 (17), 33.32 (33), 35.04 (49)              | 0           |
+| `test_fault_holds_own_queue_all_ports_midstream`  | pass   | 33.32 (1), 33.32 (17), 33.32 (18), 33.32 (33), 33.32 (49)  | 0           |
+
+```
+port 3: ... longest frame interval up to the last frame of queues 1 to 15 (ns, end ns): (35044.5, 547707.0);
+  late intervals: []; first frames left unjudged (ns, end ns, queue): [(35044.5, 547707.0, 49)]
+```
+
+The check was run once with *L* set to 0 in a scratch test module that
+calls the same test body, and it failed as the listed miss did.
+
+```
+port 3: 35044 ns from (48, 1, 0) to (49, 1, 0), the START of queue 1 written at [492800.0] ns
+port 3: 1 frame intervals above the wire time, the longest 35044 ns ending at 547707 ns
+```
+
+The bound *L* is far above the 19.1 µs that queue 1 took from START to a
+whole frame, because it allows for every port's read window and descriptor
+fetches queued ahead. The check therefore no longer judges the interval
+that ends in a queue's first frame when the queue was started up to 79.3 µs
+before it, which in these runs is one or two intervals per port. *L* takes
+the link's payload rate with 64-byte pieces, while the host of these tests
+cuts at random points. The link was full in the traced window, and pieces
+smaller than 64 bytes carry less payload in it, so *L* can be short for
+such a host. Other round trips, and a bridge that serves the ports out of request
+order, were not run.

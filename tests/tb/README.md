@@ -144,14 +144,14 @@ started.
 | `test_hold_desc_read_error_and_chain_loop` | queue 0: a work request of three frames from eight descriptors, then a header opening the table's second 256-byte fetch group, whose read fails; queue 1: the same work request with its last gather linking back to its own table. PSN 1 of each is lost. The NAK's replay must be sent and acknowledged, then each queue writes its entries and stops with DESC_READ_ERROR or CHAIN_LOOP. On 9ffb1c3, before fetches ended at 256-byte boundaries, queue 0 never sent PSN 1 again and was still busy after 3 ms (review H1) |
 | `test_hold_bad_pointer_and_frame_error` | queue 0: a work request of three frames whose last gather links to a misaligned table; queue 1: the same with a read error in its third frame and a header with a bad magic after it. PSN 1 of each is lost. Queue 0 must stop with BAD_POINTER after the replay, and queue 1 with READ_ERROR at the work request's header and no DONE entry, the frame error replacing the held BAD_MAGIC |
 | `test_hold_link_down` | a BAD_MAGIC after a work request of three frames whose ACKs the peer holds back, so the queue waits for them; a bridge alert then takes the link down. The queue must read STOPPED with LINK_DOWN, and no status entry or interrupt of it may be written |
-| `test_fault_holds_own_queue` | port 0: queue 0 sends a one-frame message whose frame is lost once, then a message whose second gather overruns its header inside the next frame (LENGTH_MISMATCH), while queues 1 to 15 send three 4,096-byte messages each at the default GBN_TIMEOUT. Up to the last frame of queues 1 to 15 no interval between two frame ends may exceed the wire time of the frame that ends it, queue 0 must replay PSN 0 once by its timer, write nothing before the replayed copy and stop with LENGTH_MISMATCH, and every frame and write must match the model (W4) |
+| `test_fault_holds_own_queue` | port 0: queue 0 sends a one-frame message whose frame is lost once, then a message whose second gather overruns its header inside the next frame (LENGTH_MISMATCH), while queues 1 to 15 send three 4,096-byte messages each at the default GBN_TIMEOUT. Up to the last frame of queues 1 to 15 no interval between two frame ends may exceed the wire time of the frame that ends it, except one that ends in the first frame of a queue started less than the lead of Spec. 11.9 before it began, which is logged, queue 0 must replay PSN 0 once by its timer, write nothing before the replayed copy and stop with LENGTH_MISMATCH, and every frame and write must match the model (W4) |
 | `test_fault_at_oldest_replayed_copy` | port 0, queue 0: one message of two frames whose first frame ends in descriptor 8, the first of the table's second fetch group. The peer loses PSNs 0 and 1, and the host fails descriptor 8 only from its second read (`good_reads`), so the fault is found in the timer's replayed copy of PSN 0 with frame 1 still counted, and that copy is cancelled. The queue must stop with DESC_READ_ERROR within 3 ms, after exactly two replays (QUEUE_REPLAYS), with descriptor 8 read at least twice and PSNs 0 and 1 each on the wire once (Q10) |
 | `test_fault_at_later_replayed_copy` | a fault found only in the replayed copy of a later frame with two frames counted after the fault: the queue must stop with DESC_READ_ERROR after one more replay per counted frame, with the delivered message's entries before the error entry (Q1, Q10) |
 | `test_fault_after_delivered_copies` | the ACK of PSNs 0 to 3 comes late, the timer's replay finds a fault in the copy of PSN 2, and the peer then acknowledges the delivered copies: the first message's entries, then the error entry, and nothing of the delivered second message (Q2) |
 | `test_cancel_over_read_error` | a cancelled frame whose segment also fails its read: no READ_ERROR, and the descriptor error stands (Q4) |
 | `test_window_one_restart_after_fault` | a WINDOW 1 queue stopped on the epoch path inside a frame runs again after a START, then after a link down and another START (Q6) |
 | `test_fault_gone_at_reread` | a descriptor read that fails once and succeeds at its re-read (host option `bad_reads`): both queues go on and read error code 0 once idle (Q7, Q13) |
-| `test_fault_holds_own_queue_all_ports`, `_midstream` | the isolation load of `test_fault_holds_own_queue` on all four ports, with the faults at start-up or meeting ports already at line rate (Q8) |
+| `test_fault_holds_own_queue_all_ports`, `_midstream` | the isolation load of `test_fault_holds_own_queue` on all four ports, with the faults at start-up or meeting ports already at line rate, intervals judged as in `test_fault_holds_own_queue` (Q8, Q14) |
 | `test_fault_at_replayed_frame_start` | the fault of the Q1 test moved to the gather that begins a frame: Spec. 8.2 gives a stop with DESC_READ_ERROR, and the RTL holds the queue (Q12) |
 | `test_train_late_framing_760_us` to `_838_us` | framing late after the first release only, between the 700 µs bound and the training timeout: a first attempt that trains is not counted, and one that times out is counted with cause 0xA and followed by one that trains |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
@@ -335,15 +335,17 @@ Each check below was made to fail once on a bad input.
 | attempts, releases and cause past the bound | the RTL before review T10 (commit f6890cd), and a delay of 800 µs, at which the first attempt still trains | `last link-down cause 0xE, expected 0xA`, and with 800 µs `link_reset_n released 1 times and LINK_TRAINING_ATTEMPTS 0, expected 3 and 2`, test failed |
 | link down after training | `TB_PLANT=retrain-after-traffic` asserts link_alert_n after the traffic of `test_eye_frame_lane_skew_0_3_ui` | `link down at [254860] ns after training at 186155 ns` and `LINK_DOWNS reads 1 and LINK_CRC_ERRORS 0, expected 0 and 0`, test failed |
 | fault isolation, in simulation | the RTL of commit 11f0f3a, which holds the faulty frame open, in `test_fault_holds_own_queue` | `1 frame intervals above the wire time, the longest 1042304 ns ending at 1277522 ns`, test failed |
+| first-frame rule of the isolation tests | the lead *L* set to 0 in a scratch test module that runs the body of `test_fault_holds_own_queue_all_ports` (commit 2ddf25e) | `port 3: 1 frame intervals above the wire time, the longest 35044 ns ending at 547707 ns`, test failed |
 
 ## 5 Known misses
 
 Tests that fail and stay in the directed set are named in `LISTED_MISSES` of the Makefile
 and in the root README's known issues. `scripts/check_results.py --misses` counts such a
 test as a listed miss while it fails, and fails the run when it passes or does not run, so
-the list is kept current. At release 1.1 the list holds `test_fault_holds_own_queue_all_ports`
+the list is kept current. At release 1.1 the list held `test_fault_holds_own_queue_all_ports`
 (one start-up interval of 35.04 µs on port 3) and `test_fault_at_replayed_frame_start`
-(review Q12).
+(review Q12). The first now passes under the first-frame rule of Spec. 11.9 (review Q14)
+and has left the list.
 
 
 On commit 478d2ac every directed test passed (37 of 37, `make all` run as four groups of
