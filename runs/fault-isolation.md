@@ -432,3 +432,10 @@ cuts at random points. The link was full in the traced window, and pieces
 smaller than 64 bytes carry less payload in it, so *L* can be short for
 such a host. Other round trips, and a bridge that serves the ports out of request
 order, were not run.
+
+On the tree of commit 2ddf25e, `make lint` was clean (Verilator, Icarus and
+slang), `make unit` passed 2,480 tests, and `make tb-short` passed the 19
+harness checks and both short tests. The other seven fault tests of Section 7
+were run as well. Six pass, and `test_fault_at_replayed_frame_start` fails as
+its listed miss (review Q12). No RTL changed, so synthesis, packing, the
+planted-fault table, coverage and the rate runs were not run.
