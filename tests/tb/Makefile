@@ -80,6 +80,12 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
 # They must fail as listed, and the results check fails if one passes.
 LISTED_MISSES := test_fault_holds_own_queue_all_ports test_fault_at_replayed_frame_start
 
+# ACKs and NAKs placed at chosen cycles against a replay restore (test_hold). CI runs
+# the sample, and hold-sweeps every point of each sweep.
+HOLD_SAMPLE := acked_copy_fault_at_1 acked_copy_fault_at_1180
+HOLD_TESTS  := $(addprefix acked_copy_fault_at_,1 100 400 800 1000 \
+                   $(shell seq 1060 4 1216) 1250 1300 1500 2000)
+
 RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_one_queue_256 \
                test_rate_segments_128 test_rate_segments_64
 RATE_EXTRA_TESTS := test_rate_weights test_rate_window_bound test_rate_host_stalls \
@@ -142,17 +148,24 @@ $(BUILD)/verilator/obj/Vtop: $(SIM_SOURCES) $(TB)/harness.vlt $(COCOTB_STAMP) | 
 	$(call verilate,verilator,$(SIM_SOURCES))
 
 $(BUILD)/standin/obj/Vtop: $(STANDIN_SOURCES) $(TB)/harness.vlt $(COCOTB_STAMP)
-	$(call verilate,standin,$(STANDIN_SOURCES),-DTB_NO_FLASH)
+	$(call verilate,standin,$(STANDIN_SOURCES),-DTB_NO_FLASH -DTB_NO_PROBES)
 
 $(BUILD)/coverage/obj/Vtop: $(SIM_SOURCES) $(TB)/harness.vlt $(COCOTB_STAMP) | rtl-present
 	$(call verilate,coverage,$(SIM_SOURCES),--coverage-line)
 
-.PHONY: short all rates netlist netlist-run coverage fourstate standin units rtl-present clean sim-build
+.PHONY: short all hold-sweeps rates netlist netlist-run coverage fourstate standin units rtl-present \
+        clean sim-build
 
 sim-build: $(BUILD)/verilator/obj/Vtop $(BUILD)/coverage/obj/Vtop
 
 short: units $(BUILD)/verilator/obj/Vtop
 	$(call cocotb_run,short,verilator,$(SHORT_TESTS),test_top,600)
+	$(call cocotb_run,hold-sample,verilator,$(HOLD_SAMPLE),test_hold,600)
+	$(PYTHON) $(TB)/scripts/check_sides.py $(BUILD)/hold-sample/results $(HOLD_SAMPLE)
+
+hold-sweeps: $(BUILD)/verilator/obj/Vtop
+	$(call cocotb_run,hold,verilator,$(HOLD_TESTS),test_hold,900)
+	$(PYTHON) $(TB)/scripts/check_sides.py $(BUILD)/hold/results $(HOLD_TESTS)
 
 all: $(BUILD)/verilator/obj/Vtop
 	$(call cocotb_run,all,verilator,$(ALL_TESTS),test_top,2400)
@@ -223,7 +236,7 @@ NETLIST_OPT     = OPT_FAST=-O0 OPT_SLOW=-O0 -j$(TB_JOBS)
 NETLIST_SOURCES = -f $(NETLIST_CELLS) $(NETLIST) $(HARNESS)
 
 $(BUILD)/netlist/obj/Vtop: $(NETLIST_CELLS) $(NETLIST) $(HARNESS) $(TB)/harness.vlt $(COCOTB_STAMP)
-	$(call verilate,netlist,$(NETLIST_SOURCES),+incdir+$(YOSYS_ECP5) -DTB_NO_FLASH,$(NETLIST_OPT))
+	$(call verilate,netlist,$(NETLIST_SOURCES),+incdir+$(YOSYS_ECP5) -DTB_NO_FLASH -DTB_NO_PROBES,$(NETLIST_OPT))
 
 # The root synthesis keeps its own content stamps, so it reruns only on a
 # change. SYNTH_BUILD is its build folder, passed as BUILD so that a BUILD

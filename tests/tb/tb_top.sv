@@ -302,4 +302,153 @@ module tb_top #(
         );
     end
 
+    // ------------------------------------------------------------------------
+    // Descriptor unit probes
+    // ------------------------------------------------------------------------
+    // Each event of a port's descriptor engine bumps its own count and records the core
+    // cycle and the queue, so a test can place an ACK or a NAK a chosen number of cycles
+    // after it. The netlist and the stand-in have no such hierarchy and define TB_NO_PROBES.
+    logic [31:0] core_cycle;
+
+`ifndef TB_NO_PROBES
+    always_ff @(posedge dut.core_clk) core_cycle <= core_cycle + 32'd1;
+    initial core_cycle = 32'd0;
+
+    for (genvar p = 0; p < 4; p++) begin : probe
+        logic [31:0] requests,  request_cycle;
+        logic [3:0]  request_queue;
+        logic [7:0]  request_psn;
+        logic [31:0] judges,    judge_cycle;
+        logic [3:0]  judge_queue;
+        logic [31:0] unfit,     unfit_cycle;
+        logic [3:0]  unfit_queue;
+        logic [31:0] restores,  restore_cycle;
+        logic [3:0]  restore_queue;
+        logic [31:0] parks,     park_cycle;
+        logic [15:0] parked;
+        logic [31:0] reports,   report_cycle;
+        logic [3:0]  report_queue;
+        logic [31:0] commands,  command_cycle;
+        logic [3:0]  command_queue;
+        logic [27:0] command_length;
+        logic [31:0] fillers,   filler_cycle;
+        logic [3:0]  filler_queue;
+        logic        filler_cancel;
+        logic        count_wrapped;
+        logic [2:0]  count_path;
+        logic [3:0]  count_queue;
+        logic [5:0]  count_state;
+        logic [6:0]  count_before, count_after;
+        logic [31:0] count_cycle;
+
+        wire        clk         = dut.ports[p].engine.desc_unit.engine.clk;
+        wire        in_reset    = dut.ports[p].engine.desc_unit.engine.reset;
+        wire [5:0]  state       = dut.ports[p].engine.desc_unit.engine.state;
+        wire [3:0]  queue       = dut.ports[p].engine.desc_unit.engine.queue;
+        wire        link_down   = dut.ports[p].engine.desc_unit.engine.link_down;
+        wire        row_write   = dut.ports[p].engine.desc_unit.engine.row_write;
+        wire [6:0]  c_frames    = dut.ports[p].engine.desc_unit.engine.c_frames;
+        wire [6:0]  n_frames    = dut.ports[p].engine.desc_unit.engine.n_frames;
+        wire        filler_drop = dut.ports[p].engine.desc_unit.engine.filler_drop;
+        wire        cancel      = dut.ports[p].engine.desc_unit.engine.filler_cancel;
+        wire        responded   = dut.ports[p].engine.desc_unit.engine.frame_filler &&
+                                  dut.ports[p].engine.desc_unit.engine.frame_cancelled;
+        wire        fits        = dut.ports[p].engine.desc_unit.engine.replay.restore_fits;
+        wire        restore_ok  = dut.ports[p].engine.desc_unit.engine.restore_ok;
+        wire [15:0] park_flags  = dut.ports[p].engine.desc_unit.engine.replay_parked;
+        wire        replay_in   = dut.ports[p].engine.desc_unit.engine.replay_valid;
+        wire [3:0]  replay_q    = dut.ports[p].engine.desc_unit.engine.replay_queue;
+        wire [7:0]  replay_psn  = dut.ports[p].engine.desc_unit.engine.replay_psn;
+        wire        command     = dut.ports[p].engine.desc_unit.engine.segment_valid &&
+                                  dut.ports[p].engine.desc_unit.engine.segment_ready;
+        wire [3:0]  command_q   = dut.ports[p].engine.desc_unit.engine.segment_queue;
+        wire [27:0] command_len = dut.ports[p].engine.desc_unit.engine.segment_length;
+
+        // engine state codes
+        localparam logic [5:0] S_SWEEP          = 6'd0;
+        localparam logic [5:0] S_DONE           = 6'd2;
+        localparam logic [5:0] S_REPLAY_JUDGE   = 6'd7;
+        localparam logic [5:0] S_FRAME_RESPONSE = 6'd26;
+        localparam logic [5:0] S_REPLAY_SET     = 6'd38;
+        localparam logic [5:0] S_BACK_FINISH    = 6'd50;
+
+        logic below, above;
+        assign below = c_frames == 7'd0 && n_frames == 7'h7F;
+        assign above = c_frames == 7'h7F && n_frames == 7'd0 &&
+                       state != S_SWEEP && state != S_BACK_FINISH;
+
+        initial begin
+            requests = 0; judges = 0; unfit = 0; restores = 0; parks = 0;
+            reports = 0; commands = 0; fillers = 0; count_wrapped = 1'b0; count_path = 3'd0;
+        end
+
+        always_ff @(posedge clk) begin
+            parked <= park_flags;
+
+            if (replay_in) begin
+                requests      <= requests + 1;
+                request_cycle <= core_cycle;
+                request_queue <= replay_q;
+                request_psn   <= replay_psn;
+            end
+
+            if (state == S_REPLAY_JUDGE) begin
+                judges      <= judges + 1;
+                judge_cycle <= core_cycle;
+                judge_queue <= queue;
+                if (!fits) begin
+                    unfit       <= unfit + 1;
+                    unfit_cycle <= core_cycle;
+                    unfit_queue <= queue;
+                end
+            end
+
+            if (state == S_REPLAY_SET && restore_ok) begin
+                restores      <= restores + 1;
+                restore_cycle <= core_cycle;
+                restore_queue <= queue;
+            end
+
+            if (|(park_flags & ~parked)) begin
+                parks      <= parks + 1;
+                park_cycle <= core_cycle;
+            end
+
+            if (state == S_DONE) begin
+                reports      <= reports + 1;
+                report_cycle <= core_cycle;
+                report_queue <= queue;
+            end
+
+            if (command) begin
+                commands       <= commands + 1;
+                command_cycle  <= core_cycle;
+                command_queue  <= command_q;
+                command_length <= command_len;
+            end
+
+            if (filler_drop || cancel) begin
+                fillers       <= fillers + 1;
+                filler_cycle  <= core_cycle;
+                filler_queue  <= queue;
+                filler_cancel <= cancel;
+            end
+
+            // frame count written across zero: 1 filler drop, 2 cancel at the filler's
+            // response, 3 any other write below zero, 4 a write past 127
+            if (!in_reset && row_write && !link_down && (below || above) && !count_wrapped) begin
+                count_wrapped <= 1'b1;
+                count_path    <= above                                   ? 3'd4 :
+                                 filler_drop                             ? 3'd1 :
+                                 state == S_FRAME_RESPONSE && responded  ? 3'd2 : 3'd3;
+                count_queue   <= queue;
+                count_state   <= state;
+                count_before  <= c_frames;
+                count_after   <= n_frames;
+                count_cycle   <= core_cycle;
+            end
+        end
+    end
+`endif
+
 endmodule

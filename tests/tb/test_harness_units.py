@@ -14,7 +14,10 @@ from rnicmodel.packer import Packer
 from rnicmodel.rob import Rob
 from rnicmodel.splitter import split_message
 
+from rnicmodel.peer import PeerModel
+
 from link import CompletionServer, HostOptions, LinkFault, ReadRequest, check_read_request, cpl_cost
+from placement import GatedPeer, answer_frame
 from scoreboard import Scoreboard
 
 SEED = 5
@@ -267,3 +270,52 @@ def test_scoreboard_optional_frames():
         board.observe(0, frame)
     with pytest.raises(AssertionError, match="differs"):
         board.check()
+
+
+# ----------------------------------------------------------------------------
+# Gated peer and placed answers
+# ----------------------------------------------------------------------------
+
+def test_gated_peer_holds_only_its_queue():
+    held, other = frames_for(3, 4), frames_for(5, 2)
+    peer, plain = GatedPeer(3), PeerModel()
+    for frame in held[:2] + other:
+        answers = peer.receive(frame)
+        assert answers == (plain.receive(frame) if frame in other else [])
+        if frame in held:
+            plain.receive(frame)
+    assert [transport.parse_frame(a)["psn"] for a in peer.held] == [0, 1]
+
+    # the gate opens with the held answers in order, and later answers pass at once
+    assert [transport.parse_frame(a)["psn"] for a in peer.open()] == [0, 1]
+    assert peer.held == []
+    assert [transport.parse_frame(a)["psn"] for a in peer.receive(held[2])] == [2]
+    assert len(peer.received(3)) == 3 and len(peer.received(5)) == 2
+
+
+def test_gated_peer_loses_answers_and_keeps_state():
+    frames = frames_for(2, 3)
+    peer = GatedPeer(2, lose=True)
+    for frame in frames[:2]:
+        assert peer.receive(frame) == []
+    assert len(peer.lost) == 2 and peer.held == []
+
+    # the peer still delivered both, so a duplicate is answered with ACK 1 once open
+    peer.open()
+    answer = transport.parse_frame(peer.receive(frames[0])[0])
+    assert (answer["opcode"], answer["psn"]) == (transport.ACK, 1)
+    peer.close(lose=False)
+    assert peer.receive(frames[2]) == [] and len(peer.held) == 1
+
+
+@pytest.mark.parametrize("nak", [False, True])
+def test_answer_frame_matches_peer(nak):
+    first, second = frames_for(6, 2, port=1)
+    peer = PeerModel(nak_psns={(22, 1, 1)} if nak else ())
+    peer.receive(first)
+    placed = answer_frame(0x025A00000011, 22, 1, 1, nak=nak)
+    assert peer.receive(second) == [placed]
+    fields = transport.parse_frame(placed)
+    assert fields["fcs_ok"] and fields["length"] == transport.ACK_FRAME_BYTES
+    assert (fields["opcode"], fields["source_queue"], fields["generation"], fields["psn"]) == \
+        (transport.NAK if nak else transport.ACK, 22, 1, 1)

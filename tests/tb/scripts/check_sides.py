@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_sides.py : each swept race reached on both sides
+# ============================================================================
+
+import json
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+
+def main(argv):
+    if len(argv) < 3:
+        print("usage: check_sides.py RESULTS_DIR TEST...", file=sys.stderr)
+        return 2
+    results = Path(argv[1])
+    sides = defaultdict(dict)
+    problems = []
+    for test in argv[2:]:
+        path = results / test / "placement.json"
+        if not path.is_file():
+            problems.append(f"{test}: no placement.json, so the test did not reach its race")
+            continue
+        record = json.loads(path.read_text())
+        sides[record["sweep"]][record["point"]] = record["side"]
+    for sweep, points in sorted(sides.items()):
+        first = sorted(point for point, side in points.items() if side)
+        print(f"check_sides: {sweep}: {len(points)} points, first side at {first}")
+        if len(points) > 1 and len(set(points.values())) < 2:
+            problems.append(f"{sweep}: every point on one side ({next(iter(points.values()))})")
+    for problem in problems:
+        print(f"check_sides: {problem}", file=sys.stderr)
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

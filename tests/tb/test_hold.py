@@ -1,0 +1,178 @@
+# ============================================================================
+# test_hold.py : ACK and NAK placed against the replay restore
+# ============================================================================
+
+
+import json
+from pathlib import Path
+
+import cocotb
+from cocotb.triggers import Timer
+
+from rnicmodel import codes, link as linkmodel
+from rnicmodel.descriptors import CONTROL_DONE_ALL, WorkRequest, build_table
+
+import regmap
+from env import PORT_MACS, expect_scenario, new_scenario, now_ns
+from link import HostOptions
+from placement import EventLog, GatedPeer, Probe, answer_frame, place
+from test_top import bring_up, check_replays, check_write_order, reads_of, wait_stopped
+
+
+# ----------------------------------------------------------------------------
+# Common flow
+# ----------------------------------------------------------------------------
+
+WATCHED = ("request", "judge", "unfit", "restore", "park", "report", "command", "filler")
+
+
+def gather_scenario(name, seed, sizes):
+    """Port 0, queue 0: one work request gathered from segments of the given sizes.
+    Returns the scenario and the address of each descriptor's second quadword."""
+    scenario, rng, tables, data = new_scenario(name, seed, ports=1)
+    segments = []
+    for length in sizes:
+        address = data.take(length + 16, align=512, offset=rng.randrange(512))
+        scenario.memory.fill_pattern(address, length, seed)
+        segments.append((address, length))
+    request = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32), segments)
+    entries = request.descriptors(0)
+    table = tables.take(0x200 + 32 * len(entries), align=0x1000)
+    build_table(scenario.memory, table, entries)
+    scenario.context(0)
+    scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+    scenario.run()
+    return scenario, [table + 0x200 + 32 * index + 8 for index in range(len(entries))]
+
+
+def transient_fault(scenario, address):
+    """The descriptor read that covers address fails at its second read only."""
+    scenario.host = {"error_addresses": {address: linkmodel.STATUS_CA},
+                     "good_reads": {address: 1}, "bad_reads": {address: 1}}
+
+
+async def hold_bring_up(dut, scenario, seed, window, gbn_ticks, lose=True):
+    harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=800, seed=seed))
+    await harness.driver.write(regmap.port_register(0, regmap.PORT_GBN_TIMEOUT), gbn_ticks)
+    await harness.driver.write(regmap.port_register(0, regmap.PORT_WINDOW), window)
+    peer = GatedPeer(0, lose=lose)
+    harness.monitors[0].peer = peer
+    probe = Probe(dut, 0)
+    log = EventLog(probe, WATCHED).start()
+    return harness, peer, probe, log
+
+
+def check_probe(harness, probe, unfit_allowed=False):
+    fault = probe.frame_count_fault()
+    if fault is not None:
+        harness.error(fault)
+    if not unfit_allowed and probe.count("unfit"):
+        cycle, queue = probe.last("unfit")
+        harness.error(f"port 0: {probe.count('unfit')} replay requests failed the restore "
+                      f"bound, the last for queue {queue} at cycle {cycle}")
+
+
+def record_side(sweep, point, side):
+    """The side of the race a sweep point reached, for check_sides.py. Each test runs in
+    its own results folder."""
+    Path("placement.json").write_text(json.dumps({"sweep": sweep, "point": point,
+                                                  "side": side}))
+
+
+def log_events(dut, log, since):
+    for event, records in log.events.items():
+        dut._log.info("%s: %s", event, [(cycle - since, queue) for cycle, queue in records
+                                        if cycle >= since][:24])
+
+
+# ----------------------------------------------------------------------------
+# Fault in a copy of acknowledged frames (review Q11)
+# ----------------------------------------------------------------------------
+COPY_WINDOW = 4
+
+
+async def acked_copy_fault(dut, offset):
+    """Six frames at WINDOW 4 from segments of 1,536 bytes, so frame 2 spans descriptors
+    6 to 8. Frames 0 to 3 are delivered and every ACK is lost, so the timer replays from
+    PSN 0. The read of descriptor 8 fails only at its second read, inside the copy of
+    frame 2. ACK 3 is placed offset core cycles after the descriptor unit takes the
+    replay request, so its four reports reach the unit before or after the copy's filler.
+    The count must never go below zero, and the queue must stop with DESC_READ_ERROR and
+    its entry at descriptor 8 (Spec. 7.5, 8.2)."""
+    seed = 1400
+    scenario, quads = gather_scenario("acked_copy_fault", seed, [1536] * 16)
+    failing = quads[8]
+    transient_fault(scenario, failing)
+    window = {0: COPY_WINDOW}
+    delivered = expect_scenario(scenario, seed, window=window)
+    stopped = expect_scenario(scenario, seed, window=window, good_reads={}, bad_reads={})
+    assert stopped.adapter.ports[0].queue_status(0)["error_code"] == codes.DESC_READ_ERROR
+
+    harness, peer, probe, log = await hold_bring_up(dut, scenario, seed, COPY_WINDOW, 200)
+    harness.expect_frames(delivered, optional=True)
+    ack = answer_frame(PORT_MACS[0], 0, 1, 3)
+    placing = cocotb.start_soon(place(harness.monitors[0], ack, probe, "request", 0, offset))
+    await harness.run_scenario(scenario, delivered,
+                               steps=[step for step in scenario.steps if step["op"] != "run"])
+    status = await wait_stopped(harness, 0, 0, 3_000_000)
+    await Timer(20_000, "ns")
+
+    request_at, placed_at = placing.result() if placing.done() else (None, None)
+    if request_at is None:
+        placing.cancel()
+        harness.error("the descriptor unit never took a replay request, so no ACK was placed")
+        request_at = 0
+    reports = [cycle for cycle in log.of("report", 0) if cycle > request_at]
+    fillers = [record for record in log.events["filler"] if record[0] > request_at]
+    filler_at = fillers[0][0] if fillers else None
+    cancelled = bool(fillers) and bool(int(probe.block.filler_cancel.value))
+    early = bool(reports) and filler_at is not None and reports[0] < filler_at
+    harness.log.info("offset %d: request at %d, ACK placed at %d, reports at %s, filler at %s "
+                     "(%s), side %s", offset, request_at, placed_at or -1,
+                     [cycle - request_at for cycle in reports],
+                     None if filler_at is None else filler_at - request_at,
+                     "cancel" if cancelled else "drop", "reports first" if early else
+                     "filler first")
+    log_events(dut, log, request_at)
+    record_side("acked_copy_fault_at", offset, early)
+
+    replays = await harness.driver.read(regmap.queue_counter(0, 0, regmap.QUEUE_REPLAYS))
+    psns = check_replays(harness, 0, 0)
+    reads = reads_of(harness, failing)
+    harness.log.info("PSNs on the wire %s, reads of descriptor 8: %d, replays %d, status %s",
+                     psns, reads, replays, status)
+    check_probe(harness, probe)
+    if reads < 2:
+        harness.error(f"descriptor 8 was read {reads} times, so the fault never met a copy")
+    if filler_at is None:
+        harness.error("no copy was closed with the filler")
+    if not status["stopped"] or status["error_code"] != codes.DESC_READ_ERROR:
+        harness.error(f"queue 0 should stop with DESC_READ_ERROR, reads {status}")
+    else:
+        harness.check_writes(stopped)
+        check_write_order(harness, stopped)
+    log.stop()
+    harness.finish()
+
+
+# ----------------------------------------------------------------------------
+# Sweeps
+# ----------------------------------------------------------------------------
+# name, runner, points; the Makefile picks the CI sample and the full sweep
+SWEEPS = [
+    ("acked_copy_fault_at", acked_copy_fault,
+     [1, 100, 400, 800, 1000, *range(1060, 1220, 4), 1250, 1300, 1500, 2000]),
+]
+
+
+def sweep_test(name, runner, point):
+    async def run(dut):
+        await runner(dut, point)
+    run.__name__ = run.__qualname__ = f"{name}_{point}"
+    return cocotb.test(timeout_time=15, timeout_unit="ms")(run)
+
+
+for _name, _runner, _points in SWEEPS:
+    for _point in _points:
+        globals()[f"{_name}_{_point}"] = sweep_test(_name, _runner, _point)
+del _name, _runner, _points, _point
