@@ -270,6 +270,9 @@ class Environment:
         self.frame_delays = {}
         self.stray_replays = {}
         self.stray_sent = []
+        # q: [(queue, psn, delay), ...], cumulative ACKs taken delay cycles after q's next
+        # replay request, once; a delay of 0 is taken in the cycle of the request, before it
+        self.acks_after_replay = {}
         self.forget = set()
         # one data read per segment command, returned in issue order after data_delay; a
         # read marked dropped (its slot emptied by a fence) returns without a report
@@ -629,6 +632,11 @@ class Environment:
             s["deadline"] = self.cycle + self.timer
             self.replays.append((self.cycle, q, s["oldest"]))
             events.append((self.cycle, "replay", q, s["oldest"]))
+            for queue, psn, delay in self.acks_after_replay.pop(q, []):
+                if delay:
+                    events.append((self.cycle + delay, "ack", queue, psn))
+                else:
+                    events.insert(0, (self.cycle, "ack", queue, psn))
 
         while True:
             await FallingEdge(dut.clk)

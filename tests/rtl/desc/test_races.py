@@ -22,6 +22,10 @@ ACK_DELAY   = 40
 SETTLE      = 200
 QUIET_LIMIT = 12000
 
+# desc_engine state codes
+S_DONE         = 2
+S_REPLAY_JUDGE = 7
+
 
 def frames_of(commands):
     starts = frame_starts(commands) + [len(commands)]
@@ -833,6 +837,7 @@ async def unfit_replay_in_hold(dut, offset):
 COPY_QUEUE  = 6
 COPY_WINDOW = 4
 COPY_FAULT  = 8        # first descriptor of the second fetch group, inside frame 2
+BUSY_QUEUE  = 11
 
 
 class TransientReadEnvironment(Environment):
@@ -864,19 +869,43 @@ async def watch_command_cycles(env, q, cycles):
         cycles += [env.cycle] * (len(env.commands[q]) - len(cycles))
 
 
-async def acked_copy_fault(dut, delay):
+async def watch_restore_order(env, q, seen):
+    """Cycles of q's S_DONE and S_REPLAY_JUDGE states, and each judge's frame count."""
+    engine = env.dut.port0.engine
+    while True:
+        await FallingEdge(env.dut.clk)
+        state = value(engine.state)
+        if value(engine.queue) != q:
+            continue
+        if state == S_DONE:
+            seen.append((env.cycle, "done", value(engine.c_frames)))
+        elif state == S_REPLAY_JUDGE:
+            seen.append((env.cycle, "judge", (value(engine.c_frames),
+                                              value(engine.replay.restore_fits))))
+
+
+async def acked_copy_fault(dut, delay, ack_after_request=None):
     """A work request of six frames at WINDOW 4. Frames 0 to 3 are delivered and every ACK
     is lost, so the timer asks for a replay from PSN 0, and the peer answers the copy of
     PSN 0 with ACK 3 after a round trip of delay cycles. The replay reads descriptor 8
     again and that read fails, so the copy of frame 2 meets DESC_READ_ERROR after its
     first two segments. Whether the ACK's reports come before or after the fault, the
     copy leaves the count without taking it below zero, and the queue writes the
-    DESC_READ_ERROR entry at descriptor 8, no DONE entry, and stops (Spec. 7.5, 8.2)."""
+    DESC_READ_ERROR entry at descriptor 8, no DONE entry, and stops (Spec. 7.5, 8.2).
+
+    With ack_after_request the transport instead takes ACK 3 that many cycles after the
+    timer's request, so its reports can reach the unit before the restore. They take the
+    count to zero, the restore still fits because they are added back for its bound, and
+    every copy is walked with a count of zero."""
     env = TransientReadEnvironment(dut, seed=1400)
     env.frame_count_fatal = False
     env.ack_delay = delay
+    if ack_after_request is not None:
+        # the reports of BUSY_QUEUE keep the unit from the replay job while q's come in
+        env.acks_after_replay[COPY_QUEUE] = [(BUSY_QUEUE, COPY_WINDOW - 1, 0),
+                                             (COPY_QUEUE, COPY_WINDOW - 1, ack_after_request)]
     # the late cumulative ACK that ends the loss comes long after the race
-    env.ack_hold = {(COPY_QUEUE, 0): 4 * env.timer}
+    env.ack_hold = {(COPY_QUEUE, 0): 4 * env.timer, (BUSY_QUEUE, 0): 4 * env.timer}
     await env.begin()
     q = COPY_QUEUE
     await env.write_register(0x1218, COPY_WINDOW)
@@ -894,7 +923,17 @@ async def acked_copy_fault(dut, delay):
     assert len(reference) == 6 and len(frames_of(faulty["commands"])) == 3
     command_cycles = []
     cocotb.start_soon(watch_command_cycles(env, q, command_cycles))
+    order = []
+    cocotb.start_soon(watch_restore_order(env, q, order))
     await start_plan(env, q, [(base, 0, last)], 0, last, 0b01)
+    if ack_after_request is not None:
+        # started later, so that its own timer runs out after q's request
+        await env.cycles(300)
+        busy = table_address(BUSY_QUEUE, 0)
+        busy_descs = work_request(env, COPY_WINDOW * 4096, 0, sizes=[4096] * COPY_WINDOW)
+        write_table(env.memory, busy, busy_descs)
+        await start_plan(env, BUSY_QUEUE, [(busy, 0, len(busy_descs) - 1)], 0,
+                         len(busy_descs) - 1, 0b01)
 
     # the first walk reads descriptor 8 once, and the replay's read of it fails
     for _ in range(20000):
@@ -913,6 +952,15 @@ async def acked_copy_fault(dut, delay):
     current["placement"] = (first_report is not None and filler_at is not None and
                             first_report < filler_at,)
     request = replays[0][0] if replays else 0
+    judged = [cycle for cycle, kind, _ in order if kind == "judge" and cycle > request]
+    dones = [cycle for cycle, kind, _ in order if kind == "done" and cycle > request]
+    if ack_after_request is not None:
+        current["placement"] = (bool(judged) and len(dones) >= COPY_WINDOW and
+                                dones[COPY_WINDOW - 1] < judged[0],)
+        dut._log.info("ACK %d cycles after the request: S_DONE at %s, S_REPLAY_JUDGE at %s "
+                      "(frame count, fits) %s", ack_after_request,
+                      [c - request for c in dones], [c - request for c in judged],
+                      [detail for _, kind, detail in order if kind == "judge"])
     dut._log.info("delay %d: replay requests %s, failed reads %s, reports at %s, filler "
                   "command at %s, cancels %s, frame count %s", delay, replays,
                   env.failed_reads, [c - request for c in reports],
@@ -1024,6 +1072,8 @@ SWEEPS = [
     ("acked_copy_fault_delay", acked_copy_fault,
      [40, 80, 120, 130, 132, 133, 134, 136, 138, 140, 142, 144, 145, 146, 148, 160, 200, 300],
      (40, 140, 200)),
+    ("acked_before_restore_at", lambda dut, d: acked_copy_fault(dut, 40, ack_after_request=d),
+     [1, 2, 4, 8, 16, 24, 25, 26, 27, 28, 32, 40, 48, 56, 64], (4, 24, 40)),
 ]
 
 placements = {}
@@ -1059,7 +1109,8 @@ SIDES = {"frame_error_ack_at": lambda p: p[1] is None or p[0] < p[1],
          "chain_loop_hold_delay": lambda p: p[0],
          "bad_pointer_hold_delay": lambda p: p[0],
          "link_down_hold_at": lambda p: not p[0],
-         "acked_copy_fault_delay": lambda p: p[0]}
+         "acked_copy_fault_delay": lambda p: p[0],
+         "acked_before_restore_at": lambda p: p[0]}
 
 
 @cocotb.test()

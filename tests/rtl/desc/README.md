@@ -299,10 +299,11 @@ go-back-N transport of `desc_models.py`, whose timer and NAK serve the lost fram
 | link_down_hold_at_N | BAD_MAGIC hold, link down N cycles after the replay request | the writes are the start of the full sequence and none follow the link down, STOPPED with BAD_MAGIC if its entry was written and with LINK_DOWN otherwise, then a new chain runs in generation 2 |
 | unfit_replay_hold_at_N | BAD_MAGIC hold, and N cycles after the last command of the work request a request for PSN 0xFFFFFA, whose span of 9 frames fails the bound | only the epoch moves and the hold stays, and a restore still commanding copies ends there, so the lost frame is replayed by the next request, the peer gets PSNs 0 to 2 once in order and the queue stops with BAD_MAGIC |
 | acked_copy_fault_delay_N | a work request of six frames at WINDOW 4, frames 0 to 3 delivered and every ACK lost, the timer's replay for PSN 0, and the re-read of descriptor 8 (inside frame 2) failing once; the peer answers the copy of PSN 0 with ACK 3 after a round trip of N cycles, before or after the copy of frame 2 meets the fault | the count never crosses zero, the peer gets frames 0 to 3 once, the commands are frames 0 to 3 and then the copies up to the filler of frame 2, the DESC_READ_ERROR entry at descriptor 8 with no DONE entry, STOPPED with DESC_READ_ERROR |
+| acked_before_restore_at_N | the case of acked_copy_fault_delay_N, but the transport takes ACK 3 N cycles after the timer's request, and queue 11 (four frames, ACKs lost) gets a cumulative ACK in the cycle of the request, so its four reports keep the unit from the replay job; up to N = 25 the four reports of ACK 3 are taken before the restore, which still fits because they are added back, and every copy is walked with a count of zero | as for acked_copy_fault_delay_N |
 | sweeps_cross_the_race | runs last | each sweep but the frame-error and unfit-request holds reached both sides of its race in the session |
 
-CI (`make -C tests/rtl desc`) runs a sample of 30 tests. `make -C tests/rtl
-desc-races`, a step of `make release`, runs every point (293 tests). With `DESC_RACES=full`
+CI (`make -C tests/rtl desc`) runs a sample of 33 tests. `make -C tests/rtl
+desc-races`, a step of `make release`, runs every point (308 tests). With `DESC_RACES=full`
 the runner takes the full sweep:
 
 ```
@@ -409,6 +410,17 @@ runs in generation 2. The frame count run record gives the sequence step by step
 | 40, 80, 100, 120 to 133 | filler drop at a count of 0 | fail, RUNNING with no entry until a fence |
 | 134 to 145 | cancel at the filler's response at a count of 0 | fail, RUNNING with no entry until a fence |
 | 146 to 150, 160, 170, 180, 200, 300 | cancel at a count of 4, stop at the third report | pass |
+
+The second route to a count of zero is run by `acked_before_restore_at_N`. The
+transport's model takes placed ACKs through `acks_after_replay` in `desc_models.py`. The
+table gives the results on the fixed RTL of this tree and with both Q11 guards removed
+in a copy (`DESC_RTL_ROOT`). S_REPLAY_JUDGE saw a frame count of 0 and a fitting
+restore at N = 1 to 25, and a count of 4 from N = 26.
+
+| N | Reports of ACK 3 | Fixed RTL | Guards removed |
+|---|---|---|---|
+| 1, 2, 4, 8, 16, 24, 25 | before the restore (S_DONE at +30 to +48, judge at +55) | pass, STOPPED with DESC_READ_ERROR | 4 and 25 fail, `frame count written from 0 to 127 by the filler drop in state 33`, RUNNING with code 0 |
+| 26, 27, 28, 32, 40, 48, 56, 64 | after the restore (judge at +31, S_DONE from +59) | pass | 26, 27 and 40 fail the same way |
 
 ## Interrupt moderation
 
