@@ -81,10 +81,14 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
 LISTED_MISSES := test_fault_holds_own_queue_all_ports test_fault_at_replayed_frame_start
 
 # ACKs and NAKs placed at chosen cycles against a replay restore (test_hold). CI runs
-# the sample, and hold-sweeps every point of each sweep.
-HOLD_SAMPLE := acked_copy_fault_at_1 acked_copy_fault_at_1180
+# the sample, and hold-sweeps every point of each sweep. A sweep whose race the top
+# level does not reach is listed in HOLD_UNREACHED, a known issue of the README, and
+# check_sides.py fails if one of its points reaches it.
+HOLD_SAMPLE := acked_copy_fault_at_1 acked_copy_fault_at_1180 ack_around_request_at_90
 HOLD_TESTS  := $(addprefix acked_copy_fault_at_,1 100 400 800 1000 \
-                   $(shell seq 1060 4 1216) 1250 1300 1500 2000)
+                   $(shell seq 1060 4 1216) 1250 1300 1500 2000) \
+               $(addprefix ack_around_request_at_,1 40 60 $(shell seq 76 2 98) 100 120 160 200 300)
+HOLD_UNREACHED := ack_around_request_at
 
 RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_one_queue_256 \
                test_rate_segments_128 test_rate_segments_64
@@ -161,11 +165,13 @@ sim-build: $(BUILD)/verilator/obj/Vtop $(BUILD)/coverage/obj/Vtop
 short: units $(BUILD)/verilator/obj/Vtop
 	$(call cocotb_run,short,verilator,$(SHORT_TESTS),test_top,600)
 	$(call cocotb_run,hold-sample,verilator,$(HOLD_SAMPLE),test_hold,600)
-	$(PYTHON) $(TB)/scripts/check_sides.py $(BUILD)/hold-sample/results $(HOLD_SAMPLE)
+	$(PYTHON) $(TB)/scripts/check_sides.py $(BUILD)/hold-sample/results $(HOLD_SAMPLE) \
+	    --unreached $(HOLD_UNREACHED)
 
 hold-sweeps: $(BUILD)/verilator/obj/Vtop
 	$(call cocotb_run,hold,verilator,$(HOLD_TESTS),test_hold,900)
-	$(PYTHON) $(TB)/scripts/check_sides.py $(BUILD)/hold/results $(HOLD_TESTS)
+	$(PYTHON) $(TB)/scripts/check_sides.py $(BUILD)/hold/results $(HOLD_TESTS) \
+	    --unreached $(HOLD_UNREACHED)
 
 all: $(BUILD)/verilator/obj/Vtop
 	$(call cocotb_run,all,verilator,$(ALL_TESTS),test_top,2400)

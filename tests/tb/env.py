@@ -19,6 +19,7 @@ from rnicmodel.peer import PeerModel
 
 import regmap
 from link import HostOptions, LinkDriver
+from placement import Probe
 from scoreboard import Scoreboard, describe, fcs_good
 from wire_checks import fenced_write_problems
 
@@ -253,6 +254,7 @@ class Harness:
         self.started_queues = set()
         self.cut_window = (float("inf"), float("-inf"))
         self.cut_frames = []
+        self.probe_tasks = []
 
     def error(self, text):
         self.errors.append(text)
@@ -287,6 +289,9 @@ class Harness:
         """End every task of this harness, before another takes over the same simulation."""
         for monitor in self.monitors:
             monitor.stop()
+        for task in self.probe_tasks:
+            task.cancel()
+        self.probe_tasks = []
         if self.driver is not None:
             self.driver.stop()
 
@@ -294,6 +299,22 @@ class Harness:
         options = peer_options if peer_options is not None else (self.peer_options or {})
         for monitor in self.monitors:
             monitor.start(PeerModel(**options))
+        if not self.probe_tasks:
+            self.probe_tasks = [cocotb.start_soon(self._watch_unfit(port))
+                                for port in range(PORTS)]
+
+    async def _watch_unfit(self, port):
+        """Logs an unfit replay request as it happens, so that a test which then hangs
+        shows it; check_probes fails the test on it."""
+        try:
+            probe = Probe(self.dut, port)
+        except (AttributeError, KeyError, IndexError):
+            return
+        while True:
+            await ValueChange(probe.block.unfit)
+            cycle, queue = probe.last("unfit")
+            self.log.error("port %d: replay request for queue %d failed the restore bound at "
+                           "core cycle %d", port, queue, cycle)
 
     async def release_phys(self, cycles=100, timeout_ns=200_000):
         """End the PHYs' timed reset early, because the board reset holds them for 10 ms."""
@@ -461,9 +482,29 @@ class Harness:
         for text in self.driver.faults:
             self.error(text)
 
+    def check_probes(self):
+        """No frame count of a descriptor unit written across zero, and no replay request
+        that failed the restore bound on a running queue. The netlist and the stand-in
+        have no probes."""
+        for port in range(PORTS):
+            try:
+                probe = Probe(self.dut, port)
+            except (AttributeError, KeyError, IndexError):
+                self.log.info("port %d: no descriptor unit probes in this build", port)
+                return
+            fault = probe.frame_count_fault()
+            if fault is not None:
+                self.error(fault)
+            if probe.count("unfit"):
+                cycle, queue = probe.last("unfit")
+                self.error(f"port {port}: {probe.count('unfit')} replay requests failed the "
+                           f"restore bound on a running queue, the last for queue {queue} "
+                           f"at core cycle {cycle}")
+
     def finish(self):
         """Raise with every error found by the harness, the driver and the scoreboard."""
         self.check_link()
+        self.check_probes()
         problems = list(self.errors)
         try:
             self.scoreboard.check()

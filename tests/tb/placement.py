@@ -19,6 +19,7 @@ EVENTS = {
     "report":  ("reports", "report_cycle", "report_queue"),
     "command": ("commands", "command_cycle", "command_queue"),
     "filler":  ("fillers", "filler_cycle", "filler_queue"),
+    "expiry":  ("expiries", "expiry_cycle", "expiry_queue"),
 }
 
 COUNT_PATHS = {1: "filler drop", 2: "cancel at the filler's response", 3: "write below zero",

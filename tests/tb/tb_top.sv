@@ -334,6 +334,9 @@ module tb_top #(
         logic [31:0] fillers,   filler_cycle;
         logic [3:0]  filler_queue;
         logic        filler_cancel;
+        logic [31:0] expiries,  expiry_cycle;
+        logic [3:0]  expiry_queue;
+        logic [15:0] timer_before;
         logic        count_wrapped;
         logic [2:0]  count_path;
         logic [3:0]  count_queue;
@@ -354,6 +357,7 @@ module tb_top #(
         wire        responded   = dut.ports[p].engine.desc_unit.engine.frame_filler &&
                                   dut.ports[p].engine.desc_unit.engine.frame_cancelled;
         wire        fits        = dut.ports[p].engine.desc_unit.engine.replay.restore_fits;
+        wire        stopped     = dut.ports[p].engine.desc_unit.engine.replay.queue_stopped;
         wire        restore_ok  = dut.ports[p].engine.desc_unit.engine.restore_ok;
         wire [15:0] park_flags  = dut.ports[p].engine.desc_unit.engine.replay_parked;
         wire        replay_in   = dut.ports[p].engine.desc_unit.engine.replay_valid;
@@ -363,6 +367,11 @@ module tb_top #(
                                   dut.ports[p].engine.desc_unit.engine.segment_ready;
         wire [3:0]  command_q   = dut.ports[p].engine.desc_unit.engine.segment_queue;
         wire [27:0] command_len = dut.ports[p].engine.desc_unit.engine.segment_length;
+
+        wire [15:0] timer_now   = dut.ports[p].engine.xport_unit.gbn.now;
+        wire [15:0] timer_armed = dut.ports[p].engine.xport_unit.gbn.armed &
+                                  ~dut.ports[p].engine.xport_unit.gbn.unsent &
+                                  ~dut.ports[p].engine.xport_unit.gbn.stopped;
 
         // engine state codes
         localparam logic [5:0] S_SWEEP          = 6'd0;
@@ -378,12 +387,26 @@ module tb_top #(
                        state != S_SWEEP && state != S_BACK_FINISH;
 
         initial begin
-            requests = 0; judges = 0; unfit = 0; restores = 0; parks = 0;
+            requests = 0; judges = 0; unfit = 0; restores = 0; parks = 0; expiries = 0;
             reports = 0; commands = 0; fillers = 0; count_wrapped = 1'b0; count_path = 3'd0;
         end
 
         always_ff @(posedge clk) begin
             parked <= park_flags;
+
+            // A go-back-N timer two ticks (192 cycles) before it runs out, so that a frame
+            // can be placed to arrive just before or after the replay request it makes.
+            timer_before <= timer_now;
+            if (timer_now != timer_before) begin
+                for (int q = 0; q < 16; q++) begin
+                    if (timer_armed[q] &&
+                        dut.ports[p].engine.xport_unit.gbn.deadline[q] == timer_now + 16'd2) begin
+                        expiries     <= expiries + 1;
+                        expiry_cycle <= core_cycle;
+                        expiry_queue <= 4'(q);
+                    end
+                end
+            end
 
             if (replay_in) begin
                 requests      <= requests + 1;
@@ -396,7 +419,8 @@ module tb_top #(
                 judges      <= judges + 1;
                 judge_cycle <= core_cycle;
                 judge_queue <= queue;
-                if (!fits) begin
+                // a request that reaches a stopped queue only moves its epoch
+                if (!fits && !stopped) begin
                     unfit       <= unfit + 1;
                     unfit_cycle <= core_cycle;
                     unfit_queue <= queue;

@@ -62,14 +62,14 @@ async def hold_bring_up(dut, scenario, seed, window, gbn_ticks, lose=True):
     return harness, peer, probe, log
 
 
-def check_probe(harness, probe, unfit_allowed=False):
-    fault = probe.frame_count_fault()
-    if fault is not None:
-        harness.error(fault)
-    if not unfit_allowed and probe.count("unfit"):
-        cycle, queue = probe.last("unfit")
-        harness.error(f"port 0: {probe.count('unfit')} replay requests failed the restore "
-                      f"bound, the last for queue {queue} at cycle {cycle}")
+async def wait_settled(harness, port, queue, timeout_ns):
+    """QUEUE_STATUS once the queue has stopped or gone idle, or at the timeout."""
+    deadline = now_ns() + timeout_ns
+    status = await harness.queue_status(port, queue)
+    while (status["running"] or status["pending"]) and now_ns() < deadline:
+        await Timer(20_000, "ns")
+        status = await harness.queue_status(port, queue)
+    return status
 
 
 def record_side(sweep, point, side):
@@ -91,6 +91,20 @@ def log_events(dut, log, since):
 COPY_WINDOW = 4
 
 
+def copy_fault_scenario(name, seed):
+    """Six frames from segments of 1,536 bytes, so frame 2 spans descriptors 6 to 8, with
+    the read of descriptor 8 failing at its second read only. Returns the scenario, the
+    failing address and the model runs with the read good and failing."""
+    scenario, quads = gather_scenario(name, seed, [1536] * 16)
+    failing = quads[8]
+    transient_fault(scenario, failing)
+    window = {0: COPY_WINDOW}
+    delivered = expect_scenario(scenario, seed, window=window)
+    stopped = expect_scenario(scenario, seed, window=window, good_reads={}, bad_reads={})
+    assert stopped.adapter.ports[0].queue_status(0)["error_code"] == codes.DESC_READ_ERROR
+    return scenario, failing, delivered, stopped
+
+
 async def acked_copy_fault(dut, offset):
     """Six frames at WINDOW 4 from segments of 1,536 bytes, so frame 2 spans descriptors
     6 to 8. Frames 0 to 3 are delivered and every ACK is lost, so the timer replays from
@@ -100,13 +114,7 @@ async def acked_copy_fault(dut, offset):
     The count must never go below zero, and the queue must stop with DESC_READ_ERROR and
     its entry at descriptor 8 (Spec. 7.5, 8.2)."""
     seed = 1400
-    scenario, quads = gather_scenario("acked_copy_fault", seed, [1536] * 16)
-    failing = quads[8]
-    transient_fault(scenario, failing)
-    window = {0: COPY_WINDOW}
-    delivered = expect_scenario(scenario, seed, window=window)
-    stopped = expect_scenario(scenario, seed, window=window, good_reads={}, bad_reads={})
-    assert stopped.adapter.ports[0].queue_status(0)["error_code"] == codes.DESC_READ_ERROR
+    scenario, failing, delivered, stopped = copy_fault_scenario("acked_copy_fault", seed)
 
     harness, peer, probe, log = await hold_bring_up(dut, scenario, seed, COPY_WINDOW, 200)
     harness.expect_frames(delivered, optional=True)
@@ -141,12 +149,94 @@ async def acked_copy_fault(dut, offset):
     reads = reads_of(harness, failing)
     harness.log.info("PSNs on the wire %s, reads of descriptor 8: %d, replays %d, status %s",
                      psns, reads, replays, status)
-    check_probe(harness, probe)
     if reads < 2:
         harness.error(f"descriptor 8 was read {reads} times, so the fault never met a copy")
     if filler_at is None:
         harness.error("no copy was closed with the filler")
     if not status["stopped"] or status["error_code"] != codes.DESC_READ_ERROR:
+        harness.error(f"queue 0 should stop with DESC_READ_ERROR, reads {status}")
+    else:
+        harness.check_writes(stopped)
+        check_write_order(harness, stopped)
+    log.stop()
+    harness.finish()
+
+
+# ----------------------------------------------------------------------------
+# ACK taken between a replay request and its restore
+# ----------------------------------------------------------------------------
+
+async def ack_around_request(dut, offset):
+    """The case of acked_copy_fault with ACK 3 placed offset core cycles after queue 0's
+    go-back-N timer comes within two ticks of running out, so that the transport unit
+    takes it before the replay request, between the request and the restore, or after
+    the restore. Taken before the request, it retires every frame and no replay comes, so
+    the queue completes. Taken after the request with its reports ahead of the restore,
+    they take the frame count to zero and the restore still fits, so every copy is walked
+    with a count of zero and the fault in the copy of frame 2 meets a count of zero.
+    Taken later, it is the case of acked_copy_fault. The count must never go below zero,
+    and the queue must complete or stop with DESC_READ_ERROR (Spec. 7.5, 8.2)."""
+    seed = 1400
+    scenario, failing, delivered, stopped = copy_fault_scenario("ack_around_request", seed)
+
+    harness, peer, probe, log = await hold_bring_up(dut, scenario, seed, COPY_WINDOW, 200)
+    harness.expect_frames(delivered, optional=True)
+    ack = answer_frame(PORT_MACS[0], 0, 1, 3)
+    placing = cocotb.start_soon(place(harness.monitors[0], ack, probe, "expiry", 0, offset))
+
+    # Later answers pass, so a queue whose frames were all acknowledged before the request
+    # completes instead of running into RETRY_LIMIT. The write-back re-reads descriptor 8
+    # too, so the fault is armed only at the replay request.
+    async def open_after_placing():
+        await placing
+        peer.open()
+
+    async def arm_at_request():
+        await probe.wait("request", 0)
+        harness.host.good_reads[failing] = 0
+
+    harness.host.good_reads[failing] = 1 << 30
+    cocotb.start_soon(open_after_placing())
+    cocotb.start_soon(arm_at_request())
+    await harness.run_scenario(scenario, delivered,
+                               steps=[step for step in scenario.steps if step["op"] != "run"])
+    status = await wait_settled(harness, 0, 0, 3_000_000)
+    await Timer(20_000, "ns")
+
+    expiry_at, placed_at = placing.result() if placing.done() else (None, None)
+    if expiry_at is None:
+        placing.cancel()
+        harness.error("queue 0's timer never neared its deadline, so no ACK was placed")
+        expiry_at = 0
+    requests = [cycle for cycle in log.of("request", 0) if cycle > expiry_at]
+    request_at = requests[0] if requests else None
+    reports = [cycle for cycle in log.of("report", 0) if cycle > expiry_at]
+    judges = [cycle for cycle in log.of("judge", 0) if request_at and cycle > request_at]
+    if request_at is None:
+        side = "before the request"
+    elif len(reports) >= COPY_WINDOW and reports[0] > request_at and judges and \
+            reports[COPY_WINDOW - 1] < judges[0]:
+        side = "between the request and the restore"
+    else:
+        side = "after the restore"
+    harness.log.info("offset %d: timer near its deadline at %d, ACK placed at %d, request at "
+                     "%s, reports at %s, judge at %s: %s", offset, expiry_at, placed_at or -1,
+                     request_at, reports, judges[:1], side)
+    log_events(dut, log, expiry_at)
+    record_side("ack_around_request_at", offset, side == "between the request and the restore")
+
+    psns = check_replays(harness, 0, 0)
+    table_reads = [(f"{read.address:#x}", read.length, round(read.time_ns))
+                   for read in harness.driver.requests
+                   if failing - 0x200 - 8 * 32 - 8 <= read.address < failing + 0x200]
+    harness.log.info("PSNs on the wire %s, descriptor reads %s, status %s", psns, table_reads,
+                     status)
+    if request_at is None:
+        if status["running"] or status["stopped"] or status["error_code"]:
+            harness.error(f"queue 0 should complete without a replay, reads {status}")
+        harness.check_writes(delivered)
+        check_write_order(harness, delivered)
+    elif not status["stopped"] or status["error_code"] != codes.DESC_READ_ERROR:
         harness.error(f"queue 0 should stop with DESC_READ_ERROR, reads {status}")
     else:
         harness.check_writes(stopped)
@@ -162,6 +252,8 @@ async def acked_copy_fault(dut, offset):
 SWEEPS = [
     ("acked_copy_fault_at", acked_copy_fault,
      [1, 100, 400, 800, 1000, *range(1060, 1220, 4), 1250, 1300, 1500, 2000]),
+    ("ack_around_request_at", ack_around_request,
+     [1, 40, 60, *range(76, 100, 2), 100, 120, 160, 200, 300]),
 ]
 
 

@@ -10,13 +10,22 @@ from pathlib import Path
 
 
 def main(argv):
-    if len(argv) < 3:
-        print("usage: check_sides.py RESULTS_DIR TEST...", file=sys.stderr)
+    # A sweep listed as unreached is one whose race the bench cannot reach yet. Every point
+    # must then be on the second side, and one on the first fails, so the list is kept
+    # current.
+    args = argv[1:]
+    unreached = []
+    if "--unreached" in args:
+        at = args.index("--unreached")
+        args, unreached = args[:at], args[at + 1:]
+    if len(args) < 2:
+        print("usage: check_sides.py RESULTS_DIR TEST... [--unreached SWEEP...]",
+              file=sys.stderr)
         return 2
-    results = Path(argv[1])
+    results = Path(args[0])
     sides = defaultdict(dict)
     problems = []
-    for test in argv[2:]:
+    for test in args[1:]:
         path = results / test / "placement.json"
         if not path.is_file():
             problems.append(f"{test}: no placement.json, so the test did not reach its race")
@@ -26,7 +35,10 @@ def main(argv):
     for sweep, points in sorted(sides.items()):
         first = sorted(point for point, side in points.items() if side)
         print(f"check_sides: {sweep}: {len(points)} points, first side at {first}")
-        if len(points) > 1 and len(set(points.values())) < 2:
+        if sweep in unreached:
+            if first:
+                problems.append(f"{sweep}: listed as unreached, but reached at {first}")
+        elif len(points) > 1 and len(set(points.values())) < 2:
             problems.append(f"{sweep}: every point on one side ({next(iter(points.values()))})")
     for problem in problems:
         print(f"check_sides: {problem}", file=sys.stderr)

@@ -20,7 +20,8 @@ The targets below are run in this folder, or from the repository root with
 
 | Target | What it runs | Limit |
 |---|---|---|
-| `make short` | `make units`, then `test_single_frame_smoke` and `test_short_frames` (the CI tests) | 10 min per test |
+| `make short` | `make units`, then `test_single_frame_smoke` and `test_short_frames`, then the sample `HOLD_SAMPLE` of `test_hold.py` and its side check (the CI tests) | 10 min per test |
+| `make hold-sweeps` | every point of the sweeps of `test_hold.py` (`HOLD_TESTS`), then `scripts/check_sides.py` | 15 min per test |
 | `make all` | every functional test of section 3 | 40 min per test |
 | `make rates` | the rate runs (`RATE_TESTS` and `RATE_EXTRA_TESTS`), the tables of `build/tb/rates.json` whatever their results, then the results check | 4 h per test |
 | `make netlist` | `make synth` at the root into `SYNTH_BUILD` (default the root `build/`), `yosys write_verilog` to `synth/rnic_top_netlist.v` there, the cell model check, then `test_single_frame_smoke` on the netlist | 1 h |
@@ -73,6 +74,38 @@ may be missing, but any that appear must be exact and in order. The port monitor
 and hand each frame to a peer model (`rnicmodel.peer`) whose ACK and NAK frames go back into
 the RGMII receive side. A board reset holds the PHYs in reset for 10 ms, so every test
 shortens PHY_RESET_TIME and restarts the timed reset before it starts a queue.
+
+### 2.1 Placing an ACK or a NAK
+
+`tb_top.sv` watches the descriptor engine of each port through hierarchical names
+(`probe[0]` to `probe[3]`). Every event below bumps its own count and records the core
+cycle (`core_cycle`, counted on `core_clk`) and the queue. The netlist and stand-in builds
+define `TB_NO_PROBES` and have none of it.
+
+| Event | Taken when |
+|---|---|
+| `request` | the engine's `replay_valid` input, with the queue and PSN |
+| `judge`, `unfit` | S_REPLAY_JUDGE, and S_REPLAY_JUDGE of a queue not stopped whose restore does not fit |
+| `restore` | S_REPLAY_SET with the restore taken |
+| `park` | a queue's `replay_parked` rises |
+| `report` | S_DONE, one `frame_done` report served |
+| `command` | a segment command handshake, with its length |
+| `filler` | the filler decided at a fault, dropped or cancelled |
+| `expiry` | the transport unit's go-back-N timer of an armed queue with no unsent replay comes within two ticks (192 cycles) of its deadline |
+
+The probe also latches the first row write that takes a frame count from 0 to 127, or from
+127 to 0 outside the reset sweep and a cleanup, with the path that wrote it, as the
+descriptor bench does. `Harness.finish` fails every test on such a write and on any
+`unfit` event, so every top-level test carries both checks.
+
+`placement.py` holds the means. `GatedPeer` is the peer model with a gate on one source
+queue, behind which its ACKs and NAKs are held in order or lost. `place` waits for the next
+event of a kind and queue, then for a chosen number of core cycles (at least 1, because
+the probe sees an event a cycle late), and puts a frame into that port's receive side. A
+send that misses its cycle fails the test. `answer_frame` builds an ACK or NAK exactly as
+the peer would, and `EventLog` records every probed event of a test for its log and checks.
+The latency from the send to the first `frame_done` report served is about 121 core
+cycles in these runs, set by the receive clock's phase.
 
 Clock offsets are parameters of `tb_top.sv`: `clk_ref` at +100 ppm with a ±60 ppm wander,
 the forwarded link clock at -120 ppm with a ±80 ppm wander, and the four RXC at +150, -150,
@@ -153,6 +186,8 @@ started.
 | `test_fault_gone_at_reread` | a descriptor read that fails once and succeeds at its re-read (host option `bad_reads`): both queues go on and read error code 0 once idle (Q7, Q13) |
 | `test_fault_holds_own_queue_all_ports`, `_midstream` | the isolation load of `test_fault_holds_own_queue` on all four ports, with the faults at start-up or meeting ports already at line rate (Q8) |
 | `test_fault_at_replayed_frame_start` | the fault of the Q1 test moved to the gather that begins a frame: Spec. 8.2 gives a stop with DESC_READ_ERROR, and the RTL holds the queue (Q12) |
+| `acked_copy_fault_at_N` (`test_hold.py`) | review Q11 at the top level. Six frames at WINDOW 4 from segments of 1,536 bytes, so frame 2 spans descriptors 6 to 8, every ACK of queue 0 lost, the timer's replay from PSN 0, and the read of descriptor 8 failing at its second read only. ACK 3 is placed N cycles after the unit takes the request, so its reports come before the copy of frame 2 meets the fault (filler drop) or between the filler and its response (cancel). The count never crosses zero, the unit judges no unfit request, the queue stops with DESC_READ_ERROR and writes only its entry at descriptor 8 |
+| `ack_around_request_at_N` (`test_hold.py`) | the same case with ACK 3 placed N cycles after the `expiry` event, so that the transport unit takes it before its replay request (the queue then completes and writes every entry), or after it. Taken after the request, its reports were meant to reach the unit before the restore, the second route to a count of zero. The route is not reached at the top level (section 5) |
 | `test_train_late_framing_760_us` to `_838_us` | framing late after the first release only, between the 700 µs bound and the training timeout: a first attempt that trains is not counted, and one that times out is counted with cause 0xA and followed by one that trains |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
@@ -335,6 +370,11 @@ Each check below was made to fail once on a bad input.
 | attempts, releases and cause past the bound | the RTL before review T10 (commit f6890cd), and a delay of 800 µs, at which the first attempt still trains | `last link-down cause 0xE, expected 0xA`, and with 800 µs `link_reset_n released 1 times and LINK_TRAINING_ATTEMPTS 0, expected 3 and 2`, test failed |
 | link down after training | `TB_PLANT=retrain-after-traffic` asserts link_alert_n after the traffic of `test_eye_frame_lane_skew_0_3_ui` | `link down at [254860] ns after training at 186155 ns` and `LINK_DOWNS reads 1 and LINK_CRC_ERRORS 0, expected 0 and 0`, test failed |
 | fault isolation, in simulation | the RTL of commit 11f0f3a, which holds the faulty frame open, in `test_fault_holds_own_queue` | `1 frame intervals above the wire time, the longest 1042304 ns ending at 1277522 ns`, test failed |
+| frame count probe, in simulation | a scratch copy of the RTL under `build/` without the two guards of review Q11, in `acked_copy_fault_at_1`, `_1100`, `_1180` and `_1300` | `frame count written from 0 to 127 by the filler drop in state 33 at cycle 44816` at 1 and 1100, `by the cancel at the filler's response in state 26 at cycle 44843` at 1180, and the queue RUNNING, three tests failed; 1300, whose reports follow the cancel's response, passed |
+| unfit request check, in simulation | a scratch copy whose transport unit asks for its oldest unacknowledged PSN less one, in `acked_copy_fault_at_1` and `test_replay_nak_mid_message` | `1 replay requests failed the restore bound on a running queue, the last for queue 0 at core cycle 43525`, with the queue RUNNING and its replay never sent, test failed. The NAK test hung with queue 0 RUNNING (`queues still busy after 3000000 ns`) and failed before its checks, which is why the check also logs each such request as it comes |
+| placement cycle | a scratch test that places ACK 3 0 cycles after the request, which the probe sees a cycle late | `request at cycle 43519: frame placed at 43520, not at 43519`, test failed |
+| side check (`scripts/check_sides.py`) | placement files with every point of a sweep on one side, a test without its file, and a sweep listed as unreached with a point on the first side | exit 1 with `every point on one side`, `no placement.json` and `listed as unreached, but reached` |
+| gated peer and placed answers (`make units`) | a scratch copy of `placement.py` whose gate starts open and whose `answer_frame` swaps ACK and NAK | all four new unit tests fail |
 
 ## 5 Known misses
 
@@ -411,6 +451,40 @@ On the same commit `make short` passed, with the same end times as before (206,0
 `test_eye_clock_edge_aligned` still fail as listed above, with the same message as on the
 bridge model of commit eba38a2 (`link not up after 1000000 ns: ... adapter TS flags=00, bridge
 CRC errors=0, framing errors=6`).
+
+### 5.1 Replay restore races at the top level
+
+The sweeps of `test_hold.py` place ACK 3 against the replay restore of review Q11 and were
+run with `make hold-sweeps`. In `acked_copy_fault_at_N` the request reaches the unit at
+core cycle 43,519 in every run, the copy of frame 2 meets the fault about 1,297 cycles
+later, and the first report of ACK 3 comes 121 cycles after the ACK is sent. The two paths
+of review Q11 are both reached, and every point passes on the RTL of this tree.
+
+| Offsets | Reports of ACK 3 | Path at the fault |
+|---|---|---|
+| 1 to 1172 | before the filler decision, the last ones between 1152 and 1172 delaying it by up to 22 cycles | filler drop at a count of 0 |
+| 1176 to 2000 | after the filler decision, up to 1216 before its response | cancel, then the reports |
+
+`ack_around_request_at_N` was written for the second route to a count of zero, an ACK that
+the transport unit takes after its request and whose reports reach the unit before the
+restore. At the top level that route is not reached. With the unit idle the judge
+follows the request by 6 cycles and the restore by 28, while the reports of an ACK taken in
+the cycle after the request are served 34 cycles after it. Offsets 1 to 80 put the ACK
+before the request, so no replay comes and the queue completes, and offsets 82 to 300 put
+it after the restore. The sweep is listed in `HOLD_UNREACHED`, and the route is run at
+the descriptor bench (`acked_before_restore_at_N`), where a busy queue's reports delay the
+replay job. Reaching it here needs the unit busy for about 30 cycles at the request, which
+one port's ACK frames, 63 core cycles apart at the least, do not give.
+
+A restore ended by an unfit request of the transport unit's own replay, and a queue whose
+frames are all acknowledged while its restore is ended that way, are not reached either.
+The transport unit names its oldest unacknowledged PSN in every request, and every
+top-level test now fails on a request that fails the restore bound on a running queue. That
+check passed in the 24 replay, fault, hold, fence and reset tests and in the 69 points of
+`make hold-sweeps` that were run, which shows only that those runs made no such request. With
+a transport unit planted to ask for one PSN less, the request only moved the epoch, the
+replay stayed unsent and the queue read RUNNING until the end of the test, the hold until a
+fence that Spec. 7.5 gives.
 
 The weaknesses below are known and not yet covered.
 
