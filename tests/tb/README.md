@@ -454,8 +454,9 @@ CRC errors=0, framing errors=6`).
 
 ### 5.1 Replay restore races at the top level
 
-The sweeps of `test_hold.py` place ACK 3 against the replay restore of review Q11 and were
-run with `make hold-sweeps`. In `acked_copy_fault_at_N` the request reaches the unit at
+The sweeps of `test_hold.py` place ACK 3 against the replay restore of review Q11. On
+commit 6df0818 `make hold-sweeps` passed all 69 points in 13 min with `TB_PARALLEL=8`, and
+`make short`, with its sample of three, passed in 2 min 20 s with the build. In `acked_copy_fault_at_N` the request reaches the unit at
 core cycle 43,519 in every run, the copy of frame 2 meets the fault about 1,297 cycles
 later, and the first report of ACK 3 comes 121 cycles after the ACK is sent. The two paths
 of review Q11 are both reached, and every point passes on the RTL of this tree.
@@ -480,8 +481,10 @@ A restore ended by an unfit request of the transport unit's own replay, and a qu
 frames are all acknowledged while its restore is ended that way, are not reached either.
 The transport unit names its oldest unacknowledged PSN in every request, and every
 top-level test now fails on a request that fails the restore bound on a running queue. That
-check passed in the 24 replay, fault, hold, fence and reset tests and in the 69 points of
-`make hold-sweeps` that were run, which shows only that those runs made no such request. With
+check passed in the 24 replay, fault, hold, fence and reset tests of `test_top` run on the
+tree of commit 6df0818 and in the 69 points of `make hold-sweeps`, which shows only that
+those runs made no such request. The other directed tests, the rate runs and the coverage
+run were not run with it. With
 a transport unit planted to ask for one PSN less, the request only moved the epoch, the
 replay stayed unsent and the queue read RUNNING until the end of the test, the hold until a
 fence that Spec. 7.5 gives.

@@ -413,8 +413,10 @@ runs in generation 2. The frame count run record gives the sequence step by step
 
 The second route to a count of zero is run by `acked_before_restore_at_N`. The
 transport's model takes placed ACKs through `acks_after_replay` in `desc_models.py`. The
-table gives the results on the fixed RTL of this tree and with both Q11 guards removed
-in a copy (`DESC_RTL_ROOT`). S_REPLAY_JUDGE saw a frame count of 0 and a fitting
+table gives the results on the RTL of release 1.1 (commit 05e7007) and with both Q11
+guards removed in a copy (`DESC_RTL_ROOT`). On commit 6df0818 `make -C tests/rtl
+desc-races` passed 308 of 308 in 14 min 51 s on a loaded machine, and `make -C tests/rtl
+desc` passed with its sample of 33. S_REPLAY_JUDGE saw a frame count of 0 and a fitting
 restore at N = 1 to 25, and a count of 4 from N = 26.
 
 | N | Reports of ACK 3 | Fixed RTL | Guards removed |
