@@ -413,7 +413,7 @@ runs in generation 2. The frame count run record gives the sequence step by step
 
 The second route to a count of zero is run by `acked_before_restore_at_N`. The
 transport's model takes placed ACKs through `acks_after_replay` in `desc_models.py`. The
-table gives the results on the RTL of release 1.1 (commit 05e7007) and with both Q11
+table gives the results on the RTL of release 1.1, run in the tree of commit 05e7007, and with both Q11
 guards removed in a copy (`DESC_RTL_ROOT`). On commit 6df0818 `make -C tests/rtl
 desc-races` passed 308 of 308 in 14 min 51 s on a loaded machine, and `make -C tests/rtl
 desc` passed with its sample of 33. S_REPLAY_JUDGE saw a frame count of 0 and a fitting
