@@ -199,6 +199,7 @@ class Scenario:
     host: dict = field(default_factory=dict)
     peer: dict = field(default_factory=dict)
     parity_addresses: list = field(default_factory=list)
+    batches: dict = field(default_factory=dict)
     note: str = ""
 
     def context(self, queue, port=0, dest_mac=DEST_MAC, queue_pair=None,
@@ -556,6 +557,58 @@ def scenario_rate(seed=1, ports=4, queues=16, messages=4, shortest=256):
             scenario.start(queue, chain_of(scenario.memory, tables, requests), port=port)
     scenario.run()
     scenario.note = f"{ports} ports x {queues} queues x {messages} messages of 4,096 bytes"
+    return scenario
+
+
+def message_of_segments(memory, arena, rng, seed, count, shortest=256, length=4096):
+    """A message of `count` gather segments of `shortest` bytes or more at random
+    alignments."""
+    spare = length - count * shortest
+    if spare < 0:
+        raise ValueError(f"{count} segments of {shortest} bytes exceed {length} bytes")
+    cuts = sorted(rng.randint(0, spare) for _ in range(count - 1))
+    extra = [b - a for a, b in zip([0] + cuts, cuts + [spare])]
+    segments = []
+    for more in extra:
+        address = arena.take(shortest + more + 16, align=16, offset=rng.randrange(16))
+        memory.fill_pattern(address, shortest + more, seed)
+        segments.append((address, shortest + more))
+    return WorkRequest(rng.getrandbits(48), rng.getrandbits(32), segments)
+
+
+def scenario_doorbell(seed=1, ports=4, queue=0, batch=8, frames=128, shortest=256):
+    """Work posted in batches of `batch` descriptors, one table and one START each.
+
+    Every message is a header and seven gather segments, so a batch holds batch / 8
+    messages of 4,096 bytes. The model takes the second START of a port as pending and
+    every later one on an idle queue, which gives the frames and writes of any order in
+    which the adapter takes them. The windows of each port are kept in `batches`.
+    """
+    if batch % 8:
+        raise ValueError(f"a batch of {batch} descriptors is not whole messages")
+    per_batch = batch // 8
+    if frames % per_batch:
+        raise ValueError(f"{frames} frames are not whole batches of {per_batch}")
+    scenario, rng, tables, data = _fresh(f"doorbell_{batch}", seed)
+    scenario.port_macs = {port: PORT_MAC + port for port in range(ports)}
+    scenario.host = {"cut": "64"}
+    for port in range(ports):
+        windows = []
+        for _ in range(frames // per_batch):
+            requests = [message_of_segments(scenario.memory, data, rng, seed, 7, shortest)
+                        for _ in range(per_batch)]
+            windows.append(chain_of(scenario.memory, tables, requests, per_table=batch))
+        scenario.batches[port] = windows
+        scenario.context(queue, port=port)
+    for index in range(frames // per_batch):
+        for port in range(ports):
+            scenario.start(queue, scenario.batches[port][index], port=port)
+        if index:
+            scenario.run()
+    if frames == per_batch:
+        scenario.run()
+    scenario.note = (f"{ports} ports, queue {queue}, {frames // per_batch} batches of "
+                     f"{batch} descriptors")
     return scenario
 
 

@@ -2,6 +2,7 @@
 # test_top.py : self-checking top-level tests of rnic_top
 # ============================================================================
 
+import bisect
 import json
 import math
 import os
@@ -3487,6 +3488,183 @@ async def test_rate_weights_heavy(dut):
         if problem:
             harness.error(problem)
     harness.finish()
+
+
+# Pending doorbell at rate
+# ----------------------------------------------------------------------------
+
+# Software posts batch k + 1 as a table of its own and writes START once the adapter
+# reads the descriptor group that holds descriptor n / 2 of batch k. Batch k is then
+# running and holds no doorbell, so the START is captured as pending. With 8
+# descriptors that group is the whole batch.
+DOORBELL_QUEUE = 0
+DOORBELL_FRAMES = 128
+DOORBELL_POLL_NS = 500
+DOORBELL_TIMEOUT_NS = 60_000_000
+
+
+def batch_span(window):
+    """Host addresses of a batch's descriptors."""
+    table, first, last, control = window
+    return table + 0x200 + 32 * first, table + 0x200 + 32 * (last + 1)
+
+
+def window_step(port, window):
+    table, first, last, control = window
+    return {"port": port, "queue": DOORBELL_QUEUE, "table": table, "first": first,
+            "last": last, "control": control}
+
+
+async def post_batches(harness, port, windows, posts):
+    driver = harness.driver
+    seen = 0
+    for index in range(1, len(windows)):
+        low, high = batch_span(windows[index - 1])
+        middle = low + (high - low) // 64 * 32
+        found = False
+        while not found:
+            requests = driver.requests
+            found = any(read.pool == linkmodel.POOL_DESCRIPTOR and read.port == port
+                        and read.address <= middle < read.address + read.length
+                        for read in requests[seen:])
+            seen = len(requests)
+            if not found:
+                await Timer(DOORBELL_POLL_NS, "ns")
+        posted = now_ns()
+        await harness.start_queue(window_step(port, windows[index]))
+        status = await harness.queue_status(port, DOORBELL_QUEUE)
+        posts.append({"batch": index, "posted_ns": round(posted, 1),
+                      "running": bool(status["running"]), "pending": bool(status["pending"]),
+                      "rejected": bool(status["start_rejected"])})
+
+
+def spread(values):
+    if not values:
+        return {"count": 0}
+    return {"count": len(values), "min_ns": round(min(values), 1),
+            "mean_ns": round(sum(values) / len(values), 1), "max_ns": round(max(values), 1)}
+
+
+def doorbell_figures(harness, windows, batch, posts):
+    """Per port: intervals between frame ends at each chain boundary and inside the
+    chains, the first descriptor read of each chain after the last frame of the one
+    before, and how early each START was posted."""
+    per_chain = batch // 8
+    spans = sorted((*batch_span(window), port, index)
+                   for port, port_windows in windows.items()
+                   for index, window in enumerate(port_windows))
+    lows = [span[0] for span in spans]
+    first_read = {}
+    for read in harness.driver.requests:
+        if read.pool != linkmodel.POOL_DESCRIPTOR:
+            continue
+        at = bisect.bisect_right(lows, read.address) - 1
+        if at >= 0 and read.address < spans[at][1]:
+            first_read.setdefault(spans[at][2:], read.time_ns)
+
+    figures, problems = {}, []
+    for port, port_windows in sorted(windows.items()):
+        frames = [frame for frame in harness.monitors[port].frames if frame_key(frame.data)]
+        psns = [frame_key(frame.data)[2] for frame in frames]
+        if psns != list(range(len(port_windows) * per_chain)):
+            problems.append(f"port {port}: PSNs {psns[:4]}...{psns[-4:]} of {len(psns)} frames "
+                            f"are not one pass over the chains")
+            continue
+        ends = [frame.time_ns for frame in frames]
+        chains = range(1, len(port_windows))
+        boundary = [ends[c * per_chain] - ends[c * per_chain - 1] for c in chains]
+        inside = [ends[k] - ends[k - 1] for k in range(1, len(ends)) if k % per_chain]
+        fetch = [first_read[(port, c)] - ends[c * per_chain - 1] for c in chains
+                 if (port, c) in first_read]
+        lead = []
+        for post in posts[port]:
+            c = post["batch"]
+            lead.append(ends[c * per_chain - 1] - post["posted_ns"])
+            if not post["pending"] or post["rejected"]:
+                problems.append(f"port {port}: the START of batch {c} found the queue "
+                                f"{'rejecting' if post['rejected'] else 'without a chain'}"
+                                f" (running {post['running']}, pending {post['pending']})")
+        if len(posts[port]) != len(chains) or len(fetch) != len(chains):
+            problems.append(f"port {port}: {len(posts[port])} STARTs posted and {len(fetch)} "
+                            f"chains read for {len(chains)} boundaries")
+        figures[str(port)] = {"boundary": spread(boundary), "inside": spread(inside),
+                              "fetch_after_last_frame": spread(fetch),
+                              "posted_before_chain_end": spread(lead),
+                              "starts_pending": sum(1 for post in posts[port]
+                                                    if post["pending"] and not post["rejected"]),
+                              "boundary_first": [round(gap, 1) for gap in boundary[:8]]}
+    return figures, problems
+
+
+async def doorbell_rate_test(dut, name, seed, batch, ack_delay_ns):
+    scenario = hostmodel.scenario_doorbell(seed, ports=PORTS, queue=DOORBELL_QUEUE, batch=batch,
+                                           frames=DOORBELL_FRAMES)
+    expectation = expect_scenario(scenario, seed)
+    started = now_ns()
+    harness = await bring_up(dut, scenario, seed,
+                             HostOptions(round_trip_ns=HOST_ROUND_TRIP_NS, seed=seed))
+    for monitor in harness.monitors:
+        monitor.peer = DelayedAcks(monitor, ack_delay_ns)
+    harness.expect_frames(expectation)
+    for step in scenario.steps:
+        if step["op"] == "context":
+            await harness.set_context(step)
+
+    posts = {port: [] for port in range(PORTS)}
+    for port in range(PORTS):
+        await harness.start_queue(window_step(port, scenario.batches[port][0]))
+    posters = [cocotb.start_soon(post_batches(harness, port, scenario.batches[port], posts[port]))
+               for port in range(PORTS)]
+    await harness.wait_frames(expectation.run_counts[-1], DOORBELL_TIMEOUT_NS)
+    await harness.wait_idle(DOORBELL_TIMEOUT_NS)
+    for port, poster in enumerate(posters):
+        if not poster.done():
+            harness.error(f"port {port}: {len(posts[port])} batches posted when the queue "
+                          f"went idle")
+            poster.cancel()
+    harness.check_writes(expectation)
+    await harness.check_queue_status(expectation)
+
+    ports = port_rates(harness)
+    chains, problems = doorbell_figures(harness, scenario.batches, batch, posts)
+    figures = {"queues_per_port": 1, "batch_descriptors": batch,
+               "messages_per_batch": batch // 8, "batches": len(scenario.batches[0]),
+               "shortest_segment": 256, "round_trip_ns": HOST_ROUND_TRIP_NS,
+               "ack_delay_ns": ack_delay_ns, **rate_figures(harness, ports, started),
+               "chains": chains, "doorbell_problems": problems, "promised": False}
+    record_rate(name, figures)
+    dut._log.info("%s: %s", name, figures)
+    for problem in problems:
+        harness.error(problem)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=80, timeout_unit="ms")
+async def test_rate_doorbell_8_ack_10(dut):
+    """Batches of 8 descriptors posted by START while the queue runs, ACKs after 10 us:
+    rate and chain-boundary gaps measured (Spec. 8.4)."""
+    await doorbell_rate_test(dut, "doorbell_8_ack_10", 41, batch=8, ack_delay_ns=10_000)
+
+
+@cocotb.test(timeout_time=80, timeout_unit="ms")
+async def test_rate_doorbell_8_ack_40(dut):
+    """Batches of 8 descriptors posted by START while the queue runs, ACKs after 40 us:
+    rate and chain-boundary gaps measured (Spec. 8.4)."""
+    await doorbell_rate_test(dut, "doorbell_8_ack_40", 42, batch=8, ack_delay_ns=40_000)
+
+
+@cocotb.test(timeout_time=80, timeout_unit="ms")
+async def test_rate_doorbell_32_ack_10(dut):
+    """Batches of 32 descriptors posted by START while the queue runs, ACKs after 10 us:
+    rate and chain-boundary gaps measured (Spec. 8.4)."""
+    await doorbell_rate_test(dut, "doorbell_32_ack_10", 43, batch=32, ack_delay_ns=10_000)
+
+
+@cocotb.test(timeout_time=80, timeout_unit="ms")
+async def test_rate_doorbell_32_ack_40(dut):
+    """Batches of 32 descriptors posted by START while the queue runs, ACKs after 40 us:
+    rate and chain-boundary gaps measured (Spec. 8.4)."""
+    await doorbell_rate_test(dut, "doorbell_32_ack_40", 44, batch=32, ack_delay_ns=40_000)
 
 
 # Late framing at the frame lane scan
