@@ -46,6 +46,26 @@ def heavy_shares(rounds=8, heavy_turn=9):
             for port in range(4)}
 
 
+def spread(count, low, high):
+    return {"count": count, "min_ns": low, "mean_ns": (low + high) / 2, "max_ns": high}
+
+
+def doorbell_run(batch, ack_delay_ns):
+    per_batch, batches = batch // 8, 128 // (batch // 8)
+    boundary = 64_000.0 + ack_delay_ns
+    chains = {str(port): {"boundary": spread(batches - 1, boundary, boundary + 900.0),
+                          "inside": spread(batches * (per_batch - 1), 33324.5, 33324.9)
+                          if per_batch > 1 else {"count": 0},
+                          "fetch_after_last_frame": spread(batches - 1, ack_delay_ns + 1900.0,
+                                                           ack_delay_ns + 2100.0),
+                          "posted_before_chain_end": spread(batches - 1, 61000.0, 76000.0),
+                          "starts_pending": batches - 1}
+              for port in range(4)}
+    return dict(rate_run(False, 4096e3 * per_batch / (boundary + 33328.0 * (per_batch - 1))),
+                batch_descriptors=batch, messages_per_batch=per_batch, batches=batches,
+                ack_delay_ns=ack_delay_ns, chains=chains, doorbell_problems=[])
+
+
 def good_data():
     data = {name: rate_run() for name in ("all_queues", "one_queue_per_port", "one_queue_256")}
     data.update({name: rate_run(False, 122.7) for name in ("segments_128", "segments_64")})
@@ -60,6 +80,9 @@ def good_data():
     data["host_stalls"] = dict(rate_run(), round_trip_ns=6000, round_trip_bound_ns=10000,
                                round_trip_max_ns=9800.0, round_trip_mean_ns=7100.0,
                                stalls=310, requests=4200, stall_ns=[500, 4000])
+    for batch in (8, 32):
+        for delay in (10, 40):
+            data[f"doorbell_{batch}_ack_{delay}"] = doorbell_run(batch, delay * 1000)
     data["line_rate_mb_s"] = LINE_RATE
     return data
 
@@ -258,3 +281,66 @@ def test_weights_heavy_order_problem_fails(tmp_path):
     code, out = run(tmp_path, data)
     assert code == 1
     assert "rates: weights_heavy: port 2: turn 9 of 40 gave queue 4 of weight 3 2 frames" in out
+
+
+def test_doorbell_rows_printed(tmp_path):
+    code, out = run(tmp_path, good_data())
+    assert code == 0, out
+    rows = [line for line in out.splitlines()
+            if line.startswith("doorbell_") and "measured" not in line]
+    assert len(rows) == 16
+    assert "doorbell_32_ack_40      2   80.32      32  104.00  104.45  104.90   33.32   42.00" \
+        "   61.00" in rows
+
+
+def test_doorbell_not_run_fails(tmp_path):
+    data = good_data()
+    del data["doorbell_8_ack_40"]
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "doorbell_8_ack_40    not run" in out
+
+
+def test_doorbell_without_chain_figures_fails(tmp_path):
+    data = good_data()
+    del data["doorbell_8_ack_10"]["chains"]["3"]
+    del data["doorbell_32_ack_10"]["chains"]["1"]["boundary"]
+    del data["doorbell_32_ack_40"]["ports_mb_s"]["0"]
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "doorbell_8_ack_10: chain figures missing (128 batches, 1 messages each, " \
+        "ports ['0', '1', '2']" in out
+    assert "doorbell_32_ack_10: port 1 boundary: None of 31" in out
+    assert "ports [0] without figures" in out
+
+
+def test_doorbell_short_boundaries_fail(tmp_path):
+    data = good_data()
+    chains = data["doorbell_32_ack_10"]["chains"]
+    chains["2"]["boundary"] = spread(30, 74000.0, 75000.0)
+    chains["0"]["inside"]["min_ns"] = 40000.0
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "doorbell_32_ack_10: port 2 boundary: 30 of 31" in out
+    assert "doorbell_32_ack_10: port 0 inside: min, mean and max [40000.0, 33324.7, 33324.9]" in out
+
+
+def test_doorbell_start_not_pending_fails(tmp_path):
+    data = good_data()
+    data["doorbell_8_ack_40"]["chains"]["2"]["starts_pending"] = 126
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "doorbell_8_ack_40: port 2 had 126 of 127 STARTs held as pending" in out
+
+
+def test_doorbell_frames_or_problems_fail(tmp_path):
+    data = good_data()
+    data["doorbell_8_ack_10"]["frames_per_port"]["1"] = 127
+    data["doorbell_32_ack_40"]["doorbell_problems"] = ["port 3: PSNs are not one pass"]
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "doorbell_8_ack_10: port 1 sent 127 frames, expected 128" in out
+    assert "rates: doorbell_32_ack_40: port 3: PSNs are not one pass" in out
+    del data["doorbell_32_ack_40"]["doorbell_problems"]
+    code, out = run(tmp_path, data)
+    assert code == 1 and "doorbell_32_ack_40: no doorbell problem list" in out

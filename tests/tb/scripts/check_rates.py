@@ -12,6 +12,10 @@ PROMISED = ("all_queues", "one_queue_per_port", "one_queue_256", "weights", "hos
 MEASURED = ("segments_128", "segments_64", "window_bound")
 TOLERANCE = 200e-6
 
+# Pending doorbell runs promise no rate, so each must only finish with every frame
+# matched and give its figures at every chain boundary of every port.
+DOORBELL = ("doorbell_8_ack_10", "doorbell_8_ack_40", "doorbell_32_ack_10", "doorbell_32_ack_40")
+
 # Shares are judged in full, only among the queues that never meet their WINDOW
 # ("spare"), or only listed.
 SHARE_RUNS = {"weights": "all", "weights_odd": "all", "weights_heavy": "spare",
@@ -113,6 +117,66 @@ def share_rows(name, run, judged):
     return rows, problems
 
 
+# ----------------------------------------------------------------------------
+# Chain boundaries
+# ----------------------------------------------------------------------------
+
+def spread_problem(figures, count):
+    """None when a min/mean/max record holds count values in order."""
+    if not isinstance(figures, dict) or figures.get("count") != count:
+        return f"{figures.get('count') if isinstance(figures, dict) else None} of {count}"
+    if count == 0:
+        return None
+    values = [figures.get(key) for key in ("min_ns", "mean_ns", "max_ns")]
+    if not all(isinstance(value, (int, float)) for value in values) \
+            or not values[0] <= values[1] <= values[2]:
+        return f"min, mean and max {values}"
+    return None
+
+
+def doorbell_rows(name, run):
+    """Printed rows and problems of a pending doorbell run."""
+    rows, problems = [], [f"{name}: {text}" for text in run.get("doorbell_problems", ["none"])]
+    if "doorbell_problems" not in run:
+        problems = [f"{name}: no doorbell problem list"]
+    batches = run.get("batches")
+    per_batch = run.get("messages_per_batch")
+    chains = run.get("chains")
+    if not isinstance(batches, int) or not isinstance(per_batch, int) or batches < 2 \
+            or not isinstance(chains, dict) or sorted(chains) != [str(p) for p in range(4)]:
+        return rows, problems + [f"{name}: chain figures missing ({batches} batches, "
+                                 f"{per_batch} messages each, ports "
+                                 f"{sorted(chains) if isinstance(chains, dict) else None})"]
+    for port in range(4):
+        figures = chains[str(port)]
+        frames = run.get("frames_per_port", {}).get(str(port))
+        if frames != batches * per_batch:
+            problems.append(f"{name}: port {port} sent {frames} frames, expected "
+                            f"{batches * per_batch}")
+        for key, count in (("boundary", batches - 1), ("fetch_after_last_frame", batches - 1),
+                           ("posted_before_chain_end", batches - 1),
+                           ("inside", batches * (per_batch - 1))):
+            problem = spread_problem(figures.get(key), count)
+            if problem:
+                problems.append(f"{name}: port {port} {key}: {problem}")
+        rate = run.get("ports_mb_s", {}).get(str(port))
+        if not isinstance(rate, (int, float)):
+            problems.append(f"{name}: port {port} has no rate")
+        if figures.get("starts_pending") != batches - 1:
+            problems.append(f"{name}: port {port} had {figures.get('starts_pending')} of "
+                            f"{batches - 1} STARTs held as pending")
+        if any(problem.startswith(f"{name}: port {port} ") for problem in problems):
+            continue
+        boundary, fetch = figures["boundary"], figures["fetch_after_last_frame"]
+        inside = f"{figures['inside']['max_ns'] / 1000:7.2f}" if per_batch > 1 else f"{'':>7s}"
+        rows.append(f"{name:20s} {port:4d} {rate:7.2f} "
+                    f"{batches:7d} {boundary['min_ns'] / 1000:7.2f} "
+                    f"{boundary['mean_ns'] / 1000:7.2f} {boundary['max_ns'] / 1000:7.2f} "
+                    f"{inside} {fetch['mean_ns'] / 1000:7.2f} "
+                    f"{figures['posted_before_chain_end']['min_ns'] / 1000:7.2f}")
+    return rows, problems
+
+
 def round_trip_problems(name, run):
     """A stall run judges the adapter only if its host kept within the round trip."""
     bound = run.get("round_trip_bound_ns")
@@ -149,11 +213,11 @@ def main(argv):
     print(f"{'run':20s} {'frames':>7s} {'ms':>6s} {header}  verdict")
     print(f"{'':20s} {'':>7s} {'':>6s} "
           + " ".join(f"{'MB/s  longest  late':>22s}" for _ in range(4)))
-    for name in PROMISED + MEASURED:
+    for name in PROMISED + MEASURED + DOORBELL:
         run = data.get(name)
         if run is None:
             print(f"{name:20s} not run")
-            failed += name in PROMISED or name in SHARE_RUNS
+            failed += name in PROMISED or name in SHARE_RUNS or name in DOORBELL
             continue
         cells = [port_cells(run, port) for port in range(4)]
         text = " ".join(f"{c[0]:9.2f} {c[1]:7.2f} {c[2]:5d}" if c else f"{'none':>22s}"
@@ -170,8 +234,8 @@ def main(argv):
                 f"ports {late} with intervals above the wire time" if late else "") if text]
             verdict = "; ".join(problems) or "meets line rate"
         else:
-            problems = [f"ports {missing} without figures"] if missing and name in SHARE_RUNS \
-                else []
+            problems = [f"ports {missing} without figures"] \
+                if missing and (name in SHARE_RUNS or name in DOORBELL) else []
             verdict = "; ".join(problems) or "measured"
         failed += bool(problems)
         print(f"{name:20s} {frames:7d} {simulated:6.2f} {text}  {verdict}")
@@ -190,6 +254,19 @@ def main(argv):
               f"{run.get('requests')} requests on a {run.get('round_trip_ns')} ns round trip, "
               f"longest wait {run.get('round_trip_max_ns')} ns against "
               f"{run.get('round_trip_bound_ns')} ns, mean {run.get('round_trip_mean_ns')} ns")
+    doorbell_lines = []
+    for name in DOORBELL:
+        if name in data:
+            rows, problems = doorbell_rows(name, data[name])
+            doorbell_lines += rows
+            notes += problems
+    if doorbell_lines:
+        print("\nPending doorbell: frame-end intervals in us at the chain boundaries and inside "
+              "the chains,\nfirst descriptor read of a chain after the last frame of the one "
+              "before, START lead")
+        print(f"{'run':20s} {'port':>4s} {'MB/s':>7s} {'chains':>7s} {'min':>7s} {'mean':>7s} "
+              f"{'max':>7s} {'inside':>7s} {'read':>7s} {'lead':>7s}")
+        print("\n".join(doorbell_lines))
     if share_lines:
         print("\nShares and port rate while every queue had frames, from the grant given")
         print(f"{'run':14s} {'port':>4s} {'from':>5s} {'grants':>6s} {'MB/s':>7s} {'queue':>5s} "
