@@ -3530,6 +3530,9 @@ async def post_batches(harness, port, windows, posts):
             seen = len(requests)
             if not found:
                 await Timer(DOORBELL_POLL_NS, "ns")
+        if PLANT == "doorbell-late":
+            while (await harness.queue_status(port, DOORBELL_QUEUE))["running"]:
+                await Timer(DOORBELL_POLL_NS, "ns")
         posted = now_ns()
         await harness.start_queue(window_step(port, windows[index]))
         status = await harness.queue_status(port, DOORBELL_QUEUE)
@@ -3581,9 +3584,10 @@ def doorbell_figures(harness, windows, batch, posts):
             c = post["batch"]
             lead.append(ends[c * per_chain - 1] - post["posted_ns"])
             if not post["pending"] or post["rejected"]:
-                problems.append(f"port {port}: the START of batch {c} found the queue "
-                                f"{'rejecting' if post['rejected'] else 'without a chain'}"
-                                f" (running {post['running']}, pending {post['pending']})")
+                problems.append(f"port {port}: the START of batch {c} was "
+                                f"{'rejected' if post['rejected'] else 'not held as pending'}"
+                                f" (QUEUE_STATUS running {post['running']}, pending "
+                                f"{post['pending']})")
         if len(posts[port]) != len(chains) or len(fetch) != len(chains):
             problems.append(f"port {port}: {len(posts[port])} STARTs posted and {len(fetch)} "
                             f"chains read for {len(chains)} boundaries")
