@@ -22,7 +22,7 @@ The targets below are run in this folder, or from the repository root with
 |---|---|---|
 | `make short` | `make units`, then `test_single_frame_smoke` and `test_short_frames` (the CI tests) | 10 min per test |
 | `make all` | every functional test of section 3 | 40 min per test |
-| `make rates` | the rate runs (`RATE_TESTS` and `RATE_EXTRA_TESTS`), the tables of `build/tb/rates.json` whatever their results, then the results check | 4 h per test |
+| `make rates` | the rate runs (`RATE_TESTS`, `RATE_EXTRA_TESTS` and `RATE_DOORBELL_TESTS`), the tables of `build/tb/rates.json` whatever their results, then the results check | 4 h per test |
 | `make netlist` | `make synth` at the root into `SYNTH_BUILD` (default the root `build/`), `yosys write_verilog` to `synth/rnic_top_netlist.v` there, the cell model check, then `test_single_frame_smoke` on the netlist | 1 h |
 | `make coverage` | every functional test with `--coverage-line`, an annotated tree and the figure | 1 h per test |
 | `make fourstate` | Icarus run of rnic_top from reset, no X or Z on any output | 1 h |
@@ -164,6 +164,8 @@ started.
 | `test_rate_host_stalls` | the load of `test_rate_all_queues` with host stalls: a 7 µs round trip, and one request in four held 0.5 to 3 µs longer together with every request behind it, no request answered later than 10 µs after it arrived: every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_weights_odd` | the load of `test_rate_weights` with weights 1, 3, 5 and 7 (16, 32, 48 and 64 messages), every queue below its WINDOW: line rate and the weighted round-robin order and shares of Spec. 6.1 from the first whole round, which must come within three rounds (R8) |
 | `test_rate_weights_heavy` | weights 1, 3, 17 and 255 (10, 30, 90 and 90 messages) with ACKs at once: line rate, turns in ascending queue order from the first whole round with the queues of weight 7 or less granted their weight, and the turns and shares of the two heavy queues, which meet WINDOW within their turns, recorded (Spec. 6.1, review W9) |
+| `test_rate_doorbell_8_ack_10`, `_8_ack_40` | one queue per port, 128 batches of 8 descriptors (one message of a header and seven segments of 256 bytes or more), each a table of its own posted by START while the queue runs, 10 µs round trip, ACKs 10 or 40 µs after their frames: port rates and chain-boundary intervals measured and listed (Spec. 8.4) |
+| `test_rate_doorbell_32_ack_10`, `_32_ack_40` | the same with 32 batches of 32 descriptors (four messages) |
 
 Every rate run sends 128 frames on each port, about 4.3 ms of line rate, and judges the
 whole run. The rate of a port is the payload of its frames after the first, over the time
@@ -205,10 +207,24 @@ interval of the completion server. The run records the longest and mean wait fro
 request's arrival to its hand-over to the host model, and fails if the host never stalled or
 any wait exceeded 10 µs, since the run would then not test the promise.
 
+The pending doorbell runs post work as software does that appends to a running queue.
+Batch *k* + 1 is written to a table of its own, and its window and START are written once the
+adapter reads the descriptor group that holds descriptor *n* / 2 of batch *k*, which for a
+batch of 8 is the batch's only read. Batch *k* is then running and no doorbell is held, so
+the START must read back as PENDING, and the run fails on any START that does not. Under
+Spec. 8.4 the doorbell is taken only once every frame of the chain is acknowledged, so these
+runs promise no rate. Each fails if a frame is wrong or missing, if the PSNs of a port are
+not one pass over the chains, or if a START was not held as pending. For every port
+`rates.json` gives the interval between frame ends at each chain boundary and inside the
+chains, the time from the last frame of a chain to the first descriptor read of the next,
+and how long before the end of its chain each START was posted, as minimum, mean and
+maximum. `check_rates.py` fails if a doorbell run or any of these figures is missing.
+
 `check_rates.py` takes one or more result files, so groups of rate tests run with their own
 build folders can be judged together, and fails if one run appears in two of them with
 different figures. It prints the port table, a table of shares for the weights and
-window-bound runs and a line of round-trip figures for the stall run.
+window-bound runs, a table of chain-boundary intervals for the doorbell runs and a line of
+round-trip figures for the stall run.
 
 The moderation and replay tests also compare the order of each queue's posted writes with
 the model's. The model keeps no time, so a moderation scenario marks with an
@@ -306,6 +322,8 @@ Each check below was made to fail once on a bad input.
 | shares of the odd and heavy weights runs (`tests/unit/test_check_rates.py`) | a weight-7 share eight frames short, the odd-weights run missing, a weight-1 share of the heavy run four frames long, fewer than four rounds of the light queues, no spare weight, an order problem; the previous `check_rates.py`, and a scratch copy that judges every queue of the heavy run | exit 1 with `outside one turn`, `not run`, `fewer than 4 rounds of 4`, `no spare weight` and `gave queue 4 of weight 3 2 frames`; the previous script fails 8 tests and the scratch copy 6 |
 | turns of the heavy weights run (`wire_checks.py`) | a light turn one frame short or long, turns out of queue order, a skipped queue (`tests/unit/test_wire_checks.py`) | each reports a problem |
 | weight change inside a turn, in simulation | a scratch copy of the RTL under `build/` whose scheduler counts a turn against the weight of the offered queue at each grant, in `test_wrr_weight_change_in_turn` | `port 0: heavy turns up to the weight change [4, 4, 4, 2]` and `port 1: ... [4, 4, 4, 3]`, test failed; ports 2 and 3, whose writes came after the third and fourth frame, passed |
+| doorbell figures (`tests/unit/test_check_rates.py`) | a doorbell run missing, a port without chain figures, boundary figures or rate, 30 boundaries of 31, a minimum above its mean, 126 of 127 STARTs held as pending, a port with 127 frames, a problem of the run, no problem list; the previous `check_rates.py`, and a scratch copy without the pending count | exit 1 with `not run`, `chain figures missing`, `None of 31`, `30 of 31`, `min, mean and max`, `126 of 127 STARTs held as pending`, `sent 127 frames`, `PSNs are not one pass` and `no doorbell problem list`; the previous script fails 6 tests and the scratch copy 1 |
+| pending START of the doorbell runs, in simulation | `TB_PLANT=doorbell-late` posts each batch only once QUEUE_STATUS reads the queue not running, in scratch copies of `test_rate_doorbell_8_ack_10` and `_32_ack_40` cut to 8 frames per port | `port 0: the START of batch 1 ... (running True, pending False)` on every port, both tests failed, and `check_rates.py` exit 1 with `port 0 had 0 of 1 STARTs held as pending` |
 | round-trip bound of the stall run, in simulation | `TB_PLANT=stall-unbounded` drops the 10 µs cap on stalled requests in `test_rate_host_stalls` | `a request waited 10180 ns for its answer, beyond the 10000 ns round trip`, test failed, and `check_rates.py` exit 1 |
 | reference model, error interrupts and moderation | ten changes made by hand to a scratch copy of `engine.py`: no interrupt after an error entry, the no-interrupt bit ignored for it, the count kept after an error, a frame error entered at the failing gather, a threshold one too high, held interrupts kept through a fence, START clearing the count, a pending START ignored, a timer of 0 expiring, a count-ending interrupt sent to its own chain's address | each fails a test of `tests/unit/test_interrupts.py` |
 | replay, delivery, write-order and timing checks (`wire_checks.py`) | a replay from the message start, two replays for one loss, no replay, a skipped PSN, an interrupt before its entry, late, missing or doubled, a timer interrupt half a tick early or late, a timer replay too early or too late, a delivered stream short, changed or reordered (`tests/unit/test_wire_checks.py`) | each reports a problem |
