@@ -323,7 +323,7 @@ Each check below was made to fail once on a bad input.
 | turns of the heavy weights run (`wire_checks.py`) | a light turn one frame short or long, turns out of queue order, a skipped queue (`tests/unit/test_wire_checks.py`) | each reports a problem |
 | weight change inside a turn, in simulation | a scratch copy of the RTL under `build/` whose scheduler counts a turn against the weight of the offered queue at each grant, in `test_wrr_weight_change_in_turn` | `port 0: heavy turns up to the weight change [4, 4, 4, 2]` and `port 1: ... [4, 4, 4, 3]`, test failed; ports 2 and 3, whose writes came after the third and fourth frame, passed |
 | doorbell figures (`tests/unit/test_check_rates.py`) | a doorbell run missing, a port without chain figures, boundary figures or rate, 30 boundaries of 31, a minimum above its mean, 126 of 127 STARTs held as pending, a port with 127 frames, a problem of the run, no problem list; the previous `check_rates.py`, and a scratch copy without the pending count | exit 1 with `not run`, `chain figures missing`, `None of 31`, `30 of 31`, `min, mean and max`, `126 of 127 STARTs held as pending`, `sent 127 frames`, `PSNs are not one pass` and `no doorbell problem list`; the previous script fails 6 tests and the scratch copy 1 |
-| pending START of the doorbell runs, in simulation | `TB_PLANT=doorbell-late` posts each batch only once QUEUE_STATUS reads the queue not running, in scratch copies of `test_rate_doorbell_8_ack_10` and `_32_ack_40` cut to 8 frames per port | `port 0: the START of batch 1 ... (running True, pending False)` on every port, both tests failed, and `check_rates.py` exit 1 with `port 0 had 0 of 1 STARTs held as pending` |
+| pending START of the doorbell runs, in simulation | `TB_PLANT=doorbell-late` posts each batch only once QUEUE_STATUS reads the queue not running, in scratch copies of `test_rate_doorbell_8_ack_10` and `_32_ack_40` cut to 8 frames per port | `port 0: the START of batch 1 was not held as pending (QUEUE_STATUS running True, pending False)` on every port, both tests failed, and `check_rates.py` exit 1 with `port 0 had 0 of 7 STARTs held as pending` and `0 of 1` (commit 6d6aac7) |
 | round-trip bound of the stall run, in simulation | `TB_PLANT=stall-unbounded` drops the 10 µs cap on stalled requests in `test_rate_host_stalls` | `a request waited 10180 ns for its answer, beyond the 10000 ns round trip`, test failed, and `check_rates.py` exit 1 |
 | reference model, error interrupts and moderation | ten changes made by hand to a scratch copy of `engine.py`: no interrupt after an error entry, the no-interrupt bit ignored for it, the count kept after an error, a frame error entered at the failing gather, a threshold one too high, held interrupts kept through a fence, START clearing the count, a pending START ignored, a timer of 0 expiring, a count-ending interrupt sent to its own chain's address | each fails a test of `tests/unit/test_interrupts.py` |
 | replay, delivery, write-order and timing checks (`wire_checks.py`) | a replay from the message start, two replays for one loss, no replay, a skipped PSN, an interrupt before its entry, late, missing or doubled, a timer interrupt half a tick early or late, a timer replay too early or too late, a delivered stream short, changed or reordered (`tests/unit/test_wire_checks.py`) | each reports a problem |
