@@ -95,6 +95,19 @@ the wire idle for *B* − 33.3 µs, and a batch of *m* messages runs at
 Each START was posted at least 61 µs (batches of 8) or 148 µs (batches of
 32) before its chain ended, so no boundary waited for software.
 
+### 2.1 The other rate runs
+
+The ten earlier rate tests were run on commit fea732a in a build folder of
+their own, with `RATE_DOORBELL_TESTS=` and `TB_PARALLEL=5`, in 20 min 46 s.
+All ten passed and gave the figures of the release 1.1 record. Their `make`
+ended with exit 1 because the doorbell runs were missing from its file.
+`check_rates.py` over both files printed every promised run at line rate
+and the doorbell rows above, and exited with 0.
+
+```
+python3 tests/tb/scripts/check_rates.py <others>/rates.json <doorbell>/rates.json
+```
+
 ## 3 Cause
 
 The doorbell is taken only once every frame of the queue is acknowledged,
@@ -176,5 +189,5 @@ posted only at the fetch of descriptor *n* / 2, not at other points of the
 batch, and only at a 10 µs round trip without host stalls. No frame was
 lost or refused, so a replay near a chain boundary was not exercised at
 rate. The path between the descriptor answer and the first data read was
-not traced in the RTL. The ten other rate runs were not repeated, because
-no RTL changed.
+not traced in the RTL. The fourteen rate tests were not run by one `make
+rates`, only in the two groups above.
