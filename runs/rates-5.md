@@ -99,7 +99,8 @@ Each START was posted at least 61 µs (batches of 8) or 148 µs (batches of
 
 The ten earlier rate tests were run on commit fea732a in a build folder of
 their own, with `RATE_DOORBELL_TESTS=` and `TB_PARALLEL=5`, in 20 min 46 s.
-All ten passed and gave the figures of the release 1.1 record. Their `make`
+All ten passed, and every row of their table equals the one of the release
+1.1 record. Their `make`
 ended with exit 1 because the doorbell runs were missing from its file.
 `check_rates.py` over both files printed every promised run at line rate
 and the doorbell rows above, and exited with 0.
@@ -148,9 +149,10 @@ The longest quarter of the boundaries saw the other three ports request
 9.4 KB of data (ACK 10 µs) and 8.7 KB (ACK 40 µs) from 5 µs before the
 descriptor read to the first data read, against 4.5 to 4.7 KB and 2.3 to
 5.0 KB in the other quarters. Up to 102 completion packets, those of the
-answer included, were waiting for the link when a last answer was given. A boundary is therefore longer when other
-ports refill at the same time. The path inside the adapter between the
-descriptor answer and the first data read was not traced.
+answer included, were waiting for the link when a last answer was given.
+A boundary is therefore longer when other ports refill at the same time.
+The path inside the adapter between the descriptor answer and the first
+data read was not traced.
 
 ## 4 Change to remove the gap
 
