@@ -106,7 +106,7 @@ Offset  Name                     Bits   Counts
 ======  =======================  =====  ====================================================
 0x00    PORT_FRAMES_SENT         31:0   frames sent by the MAC on any queue of the port
 0x04    PORT_CPL_TIMEOUTS        31:0   completion timeouts of the port's reorder buffer
-0x80    RX_ACKS                  31:0   ACK and NAK frames accepted by the receiver
+0x80    RX_ACKS                  31:0   ACK and NAK frames written to the ACK FIFO
 0x84    RX_DROP_FCS              31:0   frames dropped for a bad FCS or shorter than 64 bytes
 0x88    RX_DROP_DESTINATION      31:0   frames dropped for another destination
 0x8C    RX_DROP_ETHERTYPE        31:0   frames dropped for another EtherType
@@ -114,9 +114,8 @@ Offset  Name                     Bits   Counts
 0x94    RX_ACK_OVERFLOW          31:0   ACK and NAK frames lost to a full ACK FIFO
 ======  =======================  =====  ====================================================
 
-An ACK or NAK lost to a full ACK FIFO counts in both RX_ACKS and
-RX_ACK_OVERFLOW, because the receiver reports it as accepted before the FIFO
-drops it.
+An ACK or NAK that passes every receive filter counts in exactly one of
+RX_ACKS and RX_ACK_OVERFLOW, so their sum is the number of such frames.
 
 1.2.3 COUNTER_STATUS
 ~~~~~~~~~~~~~~~~~~~~

@@ -364,13 +364,12 @@ module xport #(
         .drop_opcode      (rx_drop_opcode)
     );
 
-    assign rx_ack_accepted = rx_ack_write;
-
     xport_ack_fifo ack_fifo (
         .write_clk      (eth_rx_clk),
         .write_reset_in (eth_rx_reset),
         .write          (rx_ack_write),
         .write_entry    (rx_ack_entry),
+        .accepted       (rx_ack_accepted),
         .overflow       (rx_ack_overflow),
         .read_clk       (core_clk),
         .read_reset_in  (core_reset),

@@ -10,6 +10,7 @@ module xport_ack_fifo (
     input  logic        write_reset_in,
     input  logic        write,
     input  logic [36:0] write_entry,
+    output logic        accepted,
     output logic        overflow,
 
     input  logic        read_clk,
@@ -52,8 +53,10 @@ module xport_ack_fifo (
     always_ff @(posedge write_clk or posedge write_fifo_reset) begin
         if (write_fifo_reset) begin
             write_pointer <= 5'd0;
+            accepted      <= 1'b0;
             overflow      <= 1'b0;
         end else begin
+            accepted <= write && !full;
             overflow <= write && full;
             if (write && !full)
                 write_pointer <= write_pointer + 5'd1;

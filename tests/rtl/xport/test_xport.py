@@ -138,7 +138,8 @@ class Bench:
         self.bad = []
         self.done = []
         self.replays = []
-        self.rx_events = {"accepted": 0, "fcs": 0, "destination": 0, "ethertype": 0, "opcode": 0}
+        self.rx_events = {"accepted": 0, "fcs": 0, "destination": 0, "ethertype": 0, "opcode": 0,
+                          "overflow": 0}
         self.epochs = [0] * 16
         self.psn = PsnModel()
         self.auto_ack = True
@@ -160,6 +161,7 @@ class Bench:
         dut.retry_limit.value = RETRY_LIMIT
         dut.ack_timeout.value = ACK_TIMEOUT
         dut.rx_clock_enable.value = 1
+        dut.core_clock_stop.value = 0
         dut.send_valid.value = 0
         dut.send_last.value = 0
         await Timer(100, "ns")
@@ -222,7 +224,7 @@ class Bench:
         dut = self.dut
         signals = {"accepted": dut.rx_ack_accepted, "fcs": dut.rx_drop_fcs,
                    "destination": dut.rx_drop_destination, "ethertype": dut.rx_drop_ethertype,
-                   "opcode": dut.rx_drop_opcode}
+                   "opcode": dut.rx_drop_opcode, "overflow": dut.rx_ack_overflow}
         while True:
             await RisingEdge(dut.rxc)
             await ReadOnly()
@@ -834,7 +836,7 @@ async def receive_filters(dut):
     bench.send_peer(ack_frame(OPCODE_ACK, 1, source_queue, 0)[:40])
     await bench.settle(10)
     assert bench.rx_events == {"accepted": 1, "fcs": 2, "destination": 2, "ethertype": 1,
-                               "opcode": 1}, f"receive events {bench.rx_events}"
+                               "opcode": 1, "overflow": 0}, f"receive events {bench.rx_events}"
     assert bench.done == [] and bench.replays == []
 
     # traffic still flows
@@ -845,6 +847,41 @@ async def receive_filters(dut):
     await bench.settle(3)
     bench.check_wire(expected)
     bench.check_done([done_of(frames[0])])
+
+
+@cocotb.test()
+async def ack_fifo_overflow(dut):
+    """An ACK dropped by a full ACK FIFO counts as an overflow and not as accepted."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+
+    # hold the reader so that the sixteen entries fill
+    dut.core_clock_stop.value = 1
+    source_queue = PORT * 16 + 2
+    for _ in range(20):
+        bench.send_peer(ack_frame(OPCODE_ACK, 1, source_queue, 0))
+    waited = 0
+    while bench.rx_events["accepted"] + bench.rx_events["overflow"] < 20 and waited < 60:
+        await Timer(1, "us")
+        waited += 1
+    await Timer(1, "us")
+    assert bench.rx_events == {"accepted": 16, "fcs": 0, "destination": 0, "ethertype": 0,
+                               "opcode": 0, "overflow": 4}, f"receive events {bench.rx_events}"
+
+    # the stale entries drain and the queue is acknowledged as usual
+    dut.core_clock_stop.value = 0
+    await bench.settle(3)
+    assert bench.done == [] and bench.replays == []
+    frames = [Frame(queue=2, payload=payload_of(80, 1), request_id=1)]
+    expected = bench.expect(frames)
+    await bench.send(frames)
+    await bench.wait_wire(1)
+    await bench.settle(3)
+    bench.check_wire(expected)
+    bench.check_done([done_of(frames[0])])
+    assert bench.rx_events["accepted"] == 17 and bench.rx_events["overflow"] == 4, \
+        f"receive events {bench.rx_events}"
 
 
 @cocotb.test()

@@ -54,6 +54,7 @@ module xport_tb (
     output logic         frame_done_message_last,
     output logic [7:0]   frame_done_error,
 
+    input  logic         core_clock_stop,
     output logic         core_clk,
     output logic         core_reset,
     output logic         eth_tx_clk,
@@ -90,7 +91,7 @@ module xport_tb (
 
     // clocks, 93.75 and 125 MHz
     initial core_clk = 1'b0;
-    always #(16000.0 / 3.0) core_clk = ~core_clk;
+    always #(16000.0 / 3.0) if (!core_clock_stop) core_clk = ~core_clk;
 
     initial eth_tx_clk = 1'b0;
     always #4000 eth_tx_clk = ~eth_tx_clk;
