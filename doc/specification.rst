@@ -2052,9 +2052,11 @@ for four ports.
 Rate runs assume completions cut at 64-byte host address boundaries. A
 64-byte piece is a CPL of ceil(74 / 6) = 13 words (78 bytes), a factor of
 1.22. Payload gives 491.6 x 1.22 = 600 MB/s. Descriptors add 17 of 32 bytes
-per 4,096-byte message for 256-byte segments, 16.3 MB/s per port and 80 MB/s
-with overhead for four ports. Misaligned segments add partial pieces. The
-load is 680 to 720 MB/s against 900 MB/s.
+per 4,096-byte message for 256-byte segments, and with done-all set every
+one is read twice, once by its fetch and once by the re-read of its status
+entry (Section 5.4). That is 32.6 MB/s per port and 159 MB/s with overhead
+for four ports. Misaligned segments add partial pieces. The load is 760 to
+800 MB/s against 900 MB/s.
 
 11.3 Core beats
 ---------------
@@ -2065,9 +2067,9 @@ bytes, so it completes at most one 16-byte word, except that the last entry
 of a piece can also leave a partial word to flush, which costs one stall
 cycle. A 64-byte piece is a 13-word CPL in 7 entries and takes at most 8
 cycles. Four ports at line rate need 7.7 M pieces/s x 8 = 62 M cycles/s for
-data and 8 M for descriptors, 75 % of the core. A piece of 1 or 2 bytes is
-one entry but can need two writes, and completion credits then slow the
-bridge to the router's pace (Section 11.4).
+data and 16 M for descriptor fetches and re-reads, 83 % of the core. A
+piece of 1 or 2 bytes is one entry but can need two writes, and completion
+credits then slow the bridge to the router's pace (Section 11.4).
 
 11.4 RX FIFO and completion credits
 -----------------------------------
@@ -2129,11 +2131,43 @@ and the line rate is not affected.
 11.8 Link transmit load
 -----------------------
 
-A port at line rate sends 30,000 frames/s. With 256-byte segments each frame
-needs 16 to 32 MRD packets of 18 bytes and, with done-all set, 17 MWR status
-writes of 20 bytes. Four ports therefore send at most 4 x 30,000 x (32 x 18 +
-17 x 20) = 110 MB/s, plus descriptor fetches and CRD packets of under 5 MB/s,
-against 300 MB/s.
+A port at line rate sends 30,000 frames/s, and four ports send 120,000. The
+case is that of Section 11.2 with done-all set: every frame carries one
+work request of a header and sixteen 256-byte segments, 17 descriptors in
+all. A data segment at any alignment needs one or two MRD packets (Section
+6.3). Every status entry is written after a re-read of its descriptor on
+slot 7 (Section 5.4). A re-read covers at most 16 descriptors, and never
+crosses a 512-byte host boundary or a table end, so the 17 descriptors of a
+work request take two re-reads, or three when a table ends inside it. A
+fetch covers at most 8 descriptors, and never crosses a 256-byte host
+boundary or a table end, so the descriptors of one frame take at most three
+fetches, or five when a table ends inside them. CRD packets are counted at
+their bound, one per 16 RX FIFO entries at the link's 75 M entries/s
+(Section 11.4), 4.69 M packets/s.
+
+The load of four ports is given below for chains of 128-descriptor tables
+and for the worst chain, in which every table holds one descriptor. There,
+every fetch and every re-read covers one descriptor, and every descriptor
+ends a table and can send an interrupt.
+
+=====================  =====  ==============  ==============  ============  ============
+Packet                 Bytes  Per frame,      Per frame,      MB/s,         MB/s,
+                              128-entry       1-entry         128-entry     1-entry
+                              tables          tables          tables        tables
+=====================  =====  ==============  ==============  ============  ============
+MRD, data              18     16 to 32        16 to 32        69.1          69.1
+MWR, status entry      20     17              17              40.8          40.8
+MRD, status re-read    18     2 to 3          17              6.5           36.7
+MRD, descriptor fetch  18     2 to 5          17              10.8          36.7
+MWR, interrupt         20     0 to 1          17              2.4           40.8
+CRD                    10     up to 39        up to 39        46.9          46.9
+Total                                                         176.5         271.0
+=====================  =====  ==============  ==============  ============  ============
+
+Each MB/s figure is the largest count per frame x bytes x 120,000, for
+example 3 x 18 x 120,000 = 6.5 MB/s for the re-reads. The load stays below
+the link's 300 MB/s in both cases. Register read completions (RCPL) follow
+the host's own reads and are not counted.
 
 12 External Interface Timing
 ============================
