@@ -141,11 +141,17 @@ def main():
             continue
         target = CLOCKS[name][0]
         seen[name] = figures
-        ok = figures["achieved"] >= figures["constraint"] and figures["constraint"] >= target - 0.01
-        print(f"{name:14s} {target:10.2f} {figures['constraint']:10.2f} {figures['achieved']:10.2f}  "
-              f"{'pass' if ok else 'FAIL'}")
-        if not ok:
-            faults.append(f"{name} at {figures['achieved']:.2f} MHz against {target:.2f} MHz")
+        achieved, constraint = figures["achieved"], figures["constraint"]
+        met = achieved >= constraint
+        covered = constraint >= target - 0.01
+        print(f"{name:14s} {target:10.2f} {constraint:10.2f} {achieved:10.2f}  "
+              f"{'pass' if met and covered else 'FAIL'}")
+        if not met:
+            faults.append(f"{name} at {achieved:.2f} MHz against its constraint of "
+                          f"{constraint:.2f} MHz (target {target:.2f} MHz)")
+        if not covered:
+            faults.append(f"{name} constrained at {constraint:.2f} MHz, below its target of "
+                          f"{target:.2f} MHz")
     for name in CLOCKS:
         if name not in seen:
             faults.append(f"{name} has no timing figure in the report")

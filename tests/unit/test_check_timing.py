@@ -138,3 +138,26 @@ def test_unreadable_core_path_fails(tmp_path):
     code, out = run(write_run(tmp_path, paths=(broken,)))
     assert code == 1
     assert "check_timing: FAIL core_clk path cannot be read" in out
+
+
+def with_core_clock(files, achieved, constraint):
+    report = json.loads(files[0].read_text())
+    report["fmax"]["$glbnet$core_clk"] = {"achieved": achieved, "constraint": constraint}
+    files[0].write_text(json.dumps(report))
+    return files
+
+
+def test_overconstrained_clock_names_constraint_and_target(tmp_path):
+    files = with_core_clock(write_run(tmp_path), achieved=100.12, constraint=103.0)
+    code, out = run(files)
+    assert code == 1
+    assert ("check_timing: FAIL core_clk at 100.12 MHz against its constraint of 103.00 MHz "
+            "(target 93.75 MHz)") in out
+
+
+def test_clock_constrained_below_target_fails(tmp_path):
+    files = with_core_clock(write_run(tmp_path), achieved=98.41, constraint=90.0)
+    code, out = run(files)
+    assert code == 1
+    assert "check_timing: FAIL core_clk constrained at 90.00 MHz, below its target of 93.75 MHz" in out
+    assert "against its constraint" not in out
