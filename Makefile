@@ -8,6 +8,7 @@ PYTHON       ?= python3
 BUILD        ?= build
 TOP          := rnic_top
 SEEDS        := 1 2 3 4
+SEEDS_EXTRA  := 5 6 7 8
 SEED         ?= 1
 DEVICE_FLAGS := --85k --package CABGA381 --speed 8
 PNR_FLAGS    := --placer static --pre-place scripts/floorplan.py
@@ -127,11 +128,25 @@ $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/stamps/pnr.sha
 	    | tee $(@D)/timing.txt
 
 # Every seed is run and reported; the release rule asks for the committed
-# seed and at least one other to pass the sign-off.
+# seed and at least one other to pass the sign-off. The extra seeds must pass
+# it too, all but their core_clk figure.
+.PHONY: seeds seeds-extra seeds-all
+
+RULE_RUNS  := $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+EXTRA_RUNS := $(foreach s,$(SEEDS_EXTRA),$(BUILD)/pnr/seed$(s))
+
 seeds:
-	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/$(TOP).config)
-	$(PYTHON) scripts/check_seeds.py --committed $(SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) \
-	    | tee $(BUILD)/pnr/seeds.txt
+	-$(MAKE) -k -j4 $(addsuffix /$(TOP).config,$(RULE_RUNS))
+	$(PYTHON) scripts/check_seeds.py --committed $(SEED) $(RULE_RUNS) | tee $(BUILD)/pnr/seeds.txt
+
+seeds-extra:
+	-$(MAKE) -k -j4 $(addsuffix /$(TOP).config,$(EXTRA_RUNS))
+	$(PYTHON) scripts/check_seeds.py --extra $(EXTRA_RUNS) | tee $(BUILD)/pnr/seeds-extra.txt
+
+seeds-all:
+	-$(MAKE) -k -j8 $(addsuffix /$(TOP).config,$(RULE_RUNS) $(EXTRA_RUNS))
+	$(PYTHON) scripts/check_seeds.py --committed $(SEED) $(RULE_RUNS) --extra $(EXTRA_RUNS) \
+	    | tee $(BUILD)/pnr/seeds-all.txt
 
 bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/$(TOP).bit

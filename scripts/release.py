@@ -20,7 +20,7 @@ STEPS = [
     ("unit-sizes",   "make unit-sizes",                                   ["synth"]),
     ("sim-build",    "make -C tests/tb sim-build",                        []),
     ("ci-checks",    "make test",                                         ["synth", "sim-build"]),
-    ("seeds",        "make seeds",                                        ["synth"]),
+    ("seeds",        "make seeds-all",                                    ["synth"]),
     ("bitstream",    "make bitstream",                                    ["seeds"]),
     ("io-delays",    "python3 scripts/check_rgmii_delays.py {config}",    ["seeds"]),
     ("flash-image",  "make flash-image flash-image-bad FIELD_BIT={bit} GOLDEN_BIT={bit}",

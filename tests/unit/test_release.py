@@ -49,6 +49,16 @@ def test_missing_command_fails(tmp_path, monkeypatch):
     assert status == 1
 
 
+def test_steps_need_only_earlier_steps_and_route_all_seeds():
+    names = [name for name, _, _ in release.STEPS]
+    for index, (name, _, needs) in enumerate(release.STEPS):
+        assert all(need in names[:index] for need in needs), name
+    commands = {name: command for name, command, _ in release.STEPS}
+    needs = {name: set(step_needs) for name, _, step_needs in release.STEPS}
+    assert commands["seeds"] == "make seeds-all"
+    assert "seeds" in needs["bitstream"] and "seeds" in needs["io-delays"]
+
+
 # ----------------------------------------------------------------------------
 # Unit sizes
 # ----------------------------------------------------------------------------
