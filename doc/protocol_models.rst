@@ -27,16 +27,30 @@ requests collide.
   cycle.
 
 ``make model`` generates each checker with rumur, compiles it with
-``cc -std=c11 -O2 -mcx16`` and runs it for at most five minutes, with two
-threads for a model that must pass and one thread for a broken variant, so
-that its counterexample is the shortest and repeats from run to run. The
-target runs both models, a two-queue configuration of the link model, its
-progress configurations, its queue-fault configurations (Section 1.5) and
-every broken variant of Section 4. It fails if a
-model that must pass reports an error or leaves a coverage point unreached,
-if a broken variant does not report its named error, if a run times out, or
-if rumur is missing. Outputs go to ``build/formal``, and the target is not
-part of CI.
+``cc -std=c11 -O2 -mcx16`` and runs it with two threads for a model that
+must pass and one thread for a broken variant, so that its counterexample is
+the shortest and repeats from run to run. The target runs both models, a
+two-queue configuration of the link model, its progress configurations, its
+queue-fault configurations (Section 1.5) and every broken variant of
+Section 4. Outputs go to ``build/formal``, and the target is not part of CI.
+
+Each run is limited by its CPU time, so that a loaded machine cannot fail
+it. The limits are given below.
+
+==================  ===========================  ===================================
+Limit               Value                        Override
+==================  ===========================  ===================================
+CPU time            300 s per thread             ``FORMAL_CPU_LIMIT`` (per thread)
+Wall time           1,800 s                      ``FORMAL_WALL_LIMIT``
+==================  ===========================  ===================================
+
+A model whose run needs more than 300 s of CPU per thread is too large and
+is cut down. The wall-clock limit is only the outer bound for a run that is
+starved of processors. The target fails if a run reaches either limit, if
+a model that must pass reports an error or leaves a coverage point
+unreached, if a broken variant does not report its named error, or if
+rumur is missing. Each result line gives the wall and CPU seconds of its
+run.
 
 1.2 Link protocol model
 -----------------------

@@ -70,7 +70,7 @@ FORMAL_RUNS := $(FORMAL_GOOD) $(FORMAL_LINK_BROKEN) $(FORMAL_ROB_BROKEN)
 .PHONY: model $(addprefix model-,$(FORMAL_RUNS))
 
 model: $(addprefix model-,$(FORMAL_RUNS))
-	@echo "run                                result  time   explored  reported"
+	@echo "run                                result    wall      CPU  explored  reported"
 	@cat $(addprefix $(FORMAL_OUT)/,$(addsuffix .result,$(FORMAL_RUNS)))
 	@echo "Not checked (protocol models datasheet, Section 5):"
 	@echo "  timer length and the wait for a turn (no timer duration, the bound counts rule firings)"

@@ -55,7 +55,7 @@ Full-size runs are outside CI:
 |---|---|
 | `make unit-sizes` | each unit synthesized alone beside the requirements' estimate |
 | `make -C tests/rtl desc-sweeps` | the descriptor bench's full sweeps and its two slowest tests |
-| `make model` | both Murphi protocol models and their broken variants |
+| `make model` | both Murphi protocol models and their broken variants, each run limited to 300 s of CPU time per thread, with 1,800 s of wall time as the outer bound |
 | `make rates` | full-length rate runs in Verilator |
 | `make seeds` | place and route on seeds 1 to 4 with the port regions, each followed by the timing sign-off check, then the release rule over the four (`check_seeds.py`) |
 | `make seeds-extra` | place and route on seeds 5 to 8 in parallel, each of which must pass the sign-off but for its core_clk figure, with its worst core_clk path inside one port region |
