@@ -619,3 +619,75 @@ counted, needs a window of three and was not modelled or tested. A stale
 drop of the awaited copy (Spec. 7.5) still leaves the replay unsent,
 because a stale frame is dropped before it receives a PSN. The other
 limits of Section 8 stand.
+
+## 10 CPU time limit
+
+### Cause
+
+`make model` stopped each checker after 300 s of wall time. On a loaded
+machine the two threads of a passing run get only part of a processor, so a
+model well inside five minutes of computing failed. One release run failed
+`link_progress` in this way with a load average of about 37 (release record,
+Section 4.4).
+
+### Fix
+
+From commit afdea27, `formal/run_model.sh` runs each checker as below. The
+soft CPU limit is 300 s per thread, 600 s for a passing run with two
+threads and 300 s for a broken variant with one. The kernel then sends
+SIGXCPU (exit status 152), and the hard limit 10 s later sends SIGKILL. The
+wall-clock limit of 1,800 s is only the outer bound. The CPU time of the run
+is taken from the shell's `times` builtin before and after it.
+
+```
+( ulimit -c 0 && ulimit -S -t <300 x threads> && ulimit -H -t <300 x threads + 10> &&
+  exec timeout 1800 build/formal/<run> ) > build/formal/<run>.log
+```
+
+`FORMAL_CPU_LIMIT` (seconds per thread) and `FORMAL_WALL_LIMIT` override the
+two limits.
+
+### Both limits seen to fire
+
+Each limit was cut on `link_protocol`, which needs about 100 s of CPU:
+
+```
+$ FORMAL_CPU_LIMIT=5 make model-link_protocol
+CPU time limit exceeded
+link_protocol: FAIL: reached the CPU limit of 10 s after 5 s of wall time
+$ FORMAL_WALL_LIMIT=5 make model-link_protocol
+link_protocol: FAIL: ran past the wall-clock limit of 5 s (10 s of CPU)
+```
+
+Both calls ended make with an error. The SIGKILL path of the hard limit was
+not seen, because SIGXCPU ended the checker every time.
+
+### Runs on a loaded machine
+
+`link_progress` was run under a new name on one processor shared with a
+busy loop (`taskset -c 5`), at a load average of 35 to 48. It took 760 s of
+wall time and 299 s of CPU, and passed with the state count of Section 2.
+The old limit would have stopped it at 300 s.
+
+The whole target then ran with `make -j4 model` at a load average of 33 to
+48 in 15 min 21 s and ended with exit code 0. All 25 broken variants
+reported their named errors, and the passing runs are given below. Four of
+them ran past 300 s of wall time, and none used more than 307 s of its 600 s
+of CPU.
+
+| Run                     | Result | States     | Wall  | CPU   |
+|-------------------------|--------|------------|-------|-------|
+| link_protocol           | pass   | 5,893,544  | 261 s | 98 s  |
+| link_two_queues         | pass   | 3,553,490  | 212 s | 77 s  |
+| link_progress           | pass   | 14,098,895 | 770 s | 307 s |
+| link_progress_one_start | pass   | 79,715     | 3 s   | 2 s   |
+| link_fault              | pass   | 15,928,747 | 696 s | 271 s |
+| link_fault_three_tags   | pass   | 155,581    | 8 s   | 3 s   |
+| link_fault_progress     | pass   | 424,520    | 27 s  | 9 s   |
+| link_fault_copy_hold    | pass   | 78,162     | 4 s   | 1 s   |
+| link_fault_copy_safety  | pass   | 12,135,700 | 475 s | 206 s |
+| rob_slots               | pass   | 4,942,874  | 386 s | 154 s |
+
+The `link_progress` run at 307 s of CPU would not fit a limit of 300 s for
+the whole process. The limit is therefore per thread, which on an idle
+machine matches the five minutes of wall time of the earlier runs.
