@@ -147,7 +147,9 @@ def main():
         (extra_results if extra else results)[seed] = passed
         if extra and not passed:
             faults.append(f"extra seed {seed}: {reason}")
-        cores[seed] = core
+        # Before routing ends, the log's last figure is the placer's estimate.
+        if (folder / "timing.txt").is_file():
+            cores[seed] = core
         shown = f"{core:.2f}" if core is not None else "-"
         seconds, left = routing(folder)
         path = worst_path(folder)

@@ -177,9 +177,10 @@ def test_extra_seed_crossing_port_regions_fails(tmp_path):
 
 
 def test_extra_seed_without_result_fails(tmp_path):
-    code, out = run_extra("--extra", seed(tmp_path, 5))
+    code, out = run_extra("--extra", seed(tmp_path, 5, core="73.99"))
     assert code == 1
     assert "extra seed 5: no sign-off result and no error in the log" in out
+    assert "listed seed 5" not in out
 
 
 def test_fault_count_that_does_not_match_fails(tmp_path):
