@@ -945,6 +945,17 @@ module desc_engine
     // restore already in the pipeline. The copies still to come would be numbered by the
     // transport unit from its own count, so the queue commands nothing more until a
     // request that fits or a row write that leaves no copy to command.
+    // The release follows the row write by a cycle, with the summary flags, because the
+    // next-row compare into sixteen enables limited the core clock. A row written in
+    // S_REPLAY_SET never releases, as the park it sets takes priority.
+    logic [15:0] written_hot;
+    logic        written_released;
+
+    always_ff @(posedge clk) begin
+        written_hot      <= queue_hot;
+        written_released <= n_behind == 4'd0 && state != S_REPLAY_SET;
+    end
+
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             replay_parked <= 16'h0;
@@ -954,7 +965,7 @@ module desc_engine
             for (int q = 0; q < 16; q++) begin
                 if (queue_hot[q] && state == S_REPLAY_SET)
                     replay_parked[q] <= !restore_ok && c_behind != 4'd0;
-                else if (queue_hot[q] && row_write && n_behind == 4'd0)
+                else if (written_hot[q] && flag_write && written_released)
                     replay_parked[q] <= 1'b0;
             end
         end
