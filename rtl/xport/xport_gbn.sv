@@ -128,11 +128,13 @@ module xport_gbn #(
 
     // one queue per cycle is checked for a timer that has run out
     logic [3:0]  scan;
+    logic [3:0]  scan_held;
     logic [15:0] scan_age;
+    logic        scan_late;
+    logic        scan_fresh;
     logic        scan_expired;
 
-    assign scan_age     = now - deadline[scan];
-    assign scan_expired = armed[scan] && !stopped[scan] && !unsent[scan] && scan_age < 16'h8000;
+    assign scan_age = now - deadline[scan];
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) scan <= 4'd0;
@@ -298,6 +300,25 @@ module xport_gbn #(
         queue_skip <= skip[queue];
     end
 
+    // Timer compare registered
+    // The age compare is held for a cycle and the flags are read with it. An event of
+    // the scanned queue can rewrite its deadline in that cycle, so such a scan is
+    // skipped and the queue is checked again in the next round.
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            scan_held  <= 4'd0;
+            scan_late  <= 1'b0;
+            scan_fresh <= 1'b0;
+        end else begin
+            scan_held  <= scan;
+            scan_late  <= scan_age < 16'h8000;
+            scan_fresh <= state == E_IDLE || queue != scan;
+        end
+    end
+
+    assign scan_expired = scan_late && scan_fresh && armed[scan_held] && !stopped[scan_held] &&
+                          !unsent[scan_held];
+
     // The acknowledgement is checked over two cycles: the distance from the
     // oldest PSN first, then the window.
     assign distance      = event_psn - oldest[queue];
@@ -407,7 +428,7 @@ module xport_gbn #(
                         {event_nak, event_generation, queue, event_psn} <= ack_entry;
                         state <= E_ACK;
                     end else if (take_expiry) begin
-                        queue <= scan;
+                        queue <= scan_held;
                         state <= E_EXPIRE;
                     end
                 end
