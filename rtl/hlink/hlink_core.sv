@@ -120,6 +120,8 @@ module hlink_core #(
     link_state_t state;
     logic [8:0]  hold_count;
     logic [16:0] train_count;
+    logic        hold_reached;
+    logic        train_expired;
     logic        down_now;
     logic [3:0]  down_cause_now;
     logic        retrain_now;
@@ -137,14 +139,18 @@ module hlink_core #(
         else                                 down_now       = 1'b0;
     end
 
-    assign retrain_now = (train_count == 17'(TRAIN_TIMEOUT_CYCLES)) || rx_error_event
+    // Both count compares are registered beside their counts, each against the value the
+    // count is given, so the state decode no longer waits for a 17-bit compare.
+    assign retrain_now = train_expired || rx_error_event
                       || clock_lost || alert || !pll_locked;
 
     always_ff @(posedge core_clk or posedge core_reset) begin
         if (core_reset) begin
             state               <= HOLD;
             hold_count          <= '0;
+            hold_reached        <= 1'(RESET_HOLD_CYCLES == 0);
             train_count         <= '0;
+            train_expired       <= 1'(TRAIN_TIMEOUT_CYCLES == 0);
             link_up             <= 1'b0;
             link_down           <= 1'b0;
             link_hold           <= 1'b1;
@@ -157,24 +163,30 @@ module hlink_core #(
             case (state)
                 // link domains and the bridge held in reset
                 HOLD: begin
-                    if (hold_count != 9'(RESET_HOLD_CYCLES)) hold_count <= hold_count + 9'd1;
-                    if (hold_count == 9'(RESET_HOLD_CYCLES) && fence_done == 4'hF && pll_locked
+                    if (hold_count != 9'(RESET_HOLD_CYCLES)) begin
+                        hold_count   <= hold_count + 9'd1;
+                        hold_reached <= hold_count == 9'(RESET_HOLD_CYCLES - 1);
+                    end
+                    if (hold_reached && fence_done == 4'hF && pll_locked
                         && !clock_lost && !alert) begin
-                        state        <= TRAIN;
-                        train_count  <= '0;
-                        link_hold    <= 1'b0;
-                        link_reset_n <= 1'b1;
+                        state         <= TRAIN;
+                        train_count   <= '0;
+                        train_expired <= 1'(TRAIN_TIMEOUT_CYCLES == 0);
+                        link_hold     <= 1'b0;
+                        link_reset_n  <= 1'b1;
                     end
                 end
 
                 TRAIN: begin
-                    train_count <= train_count + 17'd1;
+                    train_count   <= train_count + 17'd1;
+                    train_expired <= train_count == 17'(TRAIN_TIMEOUT_CYCLES - 1);
                     if (rx_active && tx_active) begin
                         state   <= UP;
                         link_up <= 1'b1;
                     end else if (retrain_now) begin
                         state               <= HOLD;
                         hold_count          <= '0;
+                        hold_reached        <= 1'(RESET_HOLD_CYCLES == 0);
                         link_hold           <= 1'b1;
                         link_reset_n        <= 1'b0;
                         link_train_attempts <= link_train_attempts + 8'd1;
@@ -189,6 +201,7 @@ module hlink_core #(
                     if (down_now) begin
                         state           <= HOLD;
                         hold_count      <= '0;
+                        hold_reached    <= 1'(RESET_HOLD_CYCLES == 0);
                         link_up         <= 1'b0;
                         link_down       <= 1'b1;
                         link_hold       <= 1'b1;
