@@ -3,7 +3,8 @@
 ## 1 Path listing
 
 nextpnr reports one critical path per clock, so the worst `core_clk` endpoints of the
-release 1.1 run (commit 100a5f0, seeds 1 to 4) were listed from its routed designs. Each
+release 1.1 run (commit 100a5f0, seeds 1 to 4) and of seed 6 of the same RTL were listed
+from their routed designs. Each
 routed JSON was loaded again without packing, placing or routing, written out as SDF, and
 `scripts/sdf_paths.py` propagated the maximum delays from every `core_clk` register to every
 setup check, one path per endpoint and without clock skew, as nextpnr's own report does.
@@ -18,7 +19,7 @@ Without `--no-pack` nextpnr stops in the packer (`Assertion failure: bel != BelI
 SDF gives the carry between the two halves of a CCU2C the slice step of 0.06 ns, which
 nextpnr's timer treats as free. With that step the script found a 9.53 ns path on seed 1
 that nextpnr does not report, so the script now drops it. Its worst path then equals
-nextpnr's on seed 1 (9.43 ns) and is 0.03 to 0.04 ns longer on seeds 2 to 4, where the path
+nextpnr's on seed 1 (9.43 ns) and is 0.03 to 0.04 ns longer on seeds 2 to 4 and 6, where the path
 ends at the sum output of the upper half of a CCU2C. The script was seen to exit with an
 error on an SDF cut short with a PATHPULSE line appended, on the clock name `core_clock`
 and on a missing JSON file.
@@ -27,20 +28,20 @@ Table 1 groups the 60 worst endpoints of each seed by their launching and captur
 registers and gives the longest delay of each group in ns (10.666 ns allowed). A dash
 means that the group is not among the 60 worst endpoints of that seed.
 
-| Path                                                        | Unit        | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Action      |
-|-------------------------------------------------------------|-------------|--------|--------|--------|--------|-------------|
-| `gbn.scan` through the deadline LUT RAM and age carry to the engine `state` and `queue` | transport   | 9.19   | 9.18   | 9.54   | 9.23   | Section 2.2 |
-| sequencer flags and next row to the `replay_parked` enables | descriptor  | 9.43   | 8.68   | 8.66   | -      | Section 2.1 |
-| hold and training counts to the link `state`                | host link   | -      | 9.12   | 9.32   | 8.64   | Section 2.3 |
-| current row frame count to the sequencer flags              | descriptor  | 9.25   | 8.36   | 8.59   | 8.30   | left        |
-| `status_queue` read mux to the link transmit FIFO entry     | regbus      | 9.03   | 8.78   | 8.98   | 8.45   | left        |
-| top-level `fence_done` to the `link_reset_n` enables        | host link   | 8.70   | 8.87   | 9.23   | -      | left        |
-| transmit FIFO gray pointer to `host_request_ready`          | host link   | 8.84   | 8.50   | 8.67   | 8.40   | left        |
-| shared START queue to `start_held_open`                     | descriptor  | 8.47   | 8.72   | 8.48   | 8.39   | left        |
-| slot records to the sequencer                               | descriptor  | -      | 8.47   | 9.03   | -      | left        |
-| port frame done to the frame FIFO write pointer             | transport   | -      | 8.66   | 8.68   | 8.34   | left        |
-| scheduler `grant_queue` to itself                           | descriptor  | 8.84   | 8.38   | -      | -      | left        |
-| splitter request to its own registers                       | splitter    | 8.83   | -      | 8.35   | -      | left        |
+| Path                                                        | Unit        | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 6 | Action      |
+|-------------------------------------------------------------|-------------|--------|--------|--------|--------|--------|-------------|
+| go-back-N `scan` to the engine `state` and `queue`          | transport   | 9.19   | 9.18   | 9.54   | 9.23   | 9.16   | Section 2.2 |
+| sequencer flags and next row to the `replay_parked` enables | descriptor  | 9.43   | 8.68   | 8.66   | -      | 8.53   | Section 2.1 |
+| hold and training counts to the link `state`                | host link   | -      | 9.12   | 9.32   | 8.64   | 8.93   | Section 2.3 |
+| current row frame count to the sequencer flags              | descriptor  | 9.25   | 8.36   | 8.59   | 8.30   | 8.86   | left        |
+| `status_queue` read mux to the link transmit FIFO entry     | regbus      | 9.03   | 8.78   | 8.98   | 8.45   | 8.56   | left        |
+| top-level `fence_done` to the `link_reset_n` enables        | host link   | 8.70   | 8.87   | 9.23   | -      | 8.70   | left        |
+| transmit FIFO gray pointer to `host_request_ready`          | host link   | 8.84   | 8.50   | 8.67   | 8.40   | 8.67   | left        |
+| shared START queue to `start_held_open`                     | descriptor  | 8.47   | 8.72   | 8.48   | 8.39   | 8.54   | left        |
+| slot records to the sequencer                               | descriptor  | -      | 8.47   | 9.03   | -      | 8.48   | left        |
+| port frame done to the frame FIFO write pointer             | transport   | -      | 8.66   | 8.68   | 8.34   | 8.67   | left        |
+| scheduler `grant_queue` to itself                           | descriptor  | 8.84   | 8.38   | -      | -      | -      | left        |
+| splitter request to its own registers                       | splitter    | 8.83   | -      | 8.35   | -      | -      | left        |
 
 The transport path runs in port 3 on every seed and the `replay_parked` path in port 1
 (port 0 on seed 2). The run before the release run (commit 076f10d) was limited by the same
