@@ -3,8 +3,8 @@
 ## 1 Path listing
 
 nextpnr reports one critical path per clock, so the worst `core_clk` endpoints of the
-release 1.1 run (commit 100a5f0, seeds 1 to 4) and of seed 6 of the same RTL were listed
-from their routed designs. Each
+release 1.1 run (commit 100a5f0, seeds 1 to 4) and of seeds 6 and 8 of the same RTL were
+listed from their routed designs. Each
 routed JSON was loaded again without packing, placing or routing, written out as SDF, and
 `scripts/sdf_paths.py` propagated the maximum delays from every `core_clk` register to every
 setup check, one path per endpoint and without clock skew, as nextpnr's own report does.
@@ -28,20 +28,21 @@ Table 1 groups the 60 worst endpoints of each seed by their launching and captur
 registers and gives the longest delay of each group in ns (10.666 ns allowed). A dash
 means that the group is not among the 60 worst endpoints of that seed.
 
-| Path                                                        | Unit        | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 6 | Action      |
-|-------------------------------------------------------------|-------------|--------|--------|--------|--------|--------|-------------|
-| go-back-N `scan` to the engine `state` and `queue`          | transport   | 9.19   | 9.18   | 9.54   | 9.23   | 9.16   | Section 2.2 |
-| sequencer flags and next row to the `replay_parked` enables | descriptor  | 9.43   | 8.68   | 8.66   | -      | 8.53   | Section 2.1 |
-| hold and training counts to the link `state`                | host link   | -      | 9.12   | 9.32   | 8.64   | 8.93   | Section 2.3 |
-| current row frame count to the sequencer flags              | descriptor  | 9.25   | 8.36   | 8.59   | 8.30   | 8.86   | left        |
-| `status_queue` read mux to the link transmit FIFO entry     | regbus      | 9.03   | 8.78   | 8.98   | 8.45   | 8.56   | left        |
-| top-level `fence_done` to the `link_reset_n` enables        | host link   | 8.70   | 8.87   | 9.23   | -      | 8.70   | left        |
-| transmit FIFO gray pointer to `host_request_ready`          | host link   | 8.84   | 8.50   | 8.67   | 8.40   | 8.67   | left        |
-| shared START queue to `start_held_open`                     | descriptor  | 8.47   | 8.72   | 8.48   | 8.39   | 8.54   | left        |
-| slot records to the sequencer                               | descriptor  | -      | 8.47   | 9.03   | -      | 8.48   | left        |
-| port frame done to the frame FIFO write pointer             | transport   | -      | 8.66   | 8.68   | 8.34   | 8.67   | left        |
-| scheduler `grant_queue` to itself                           | descriptor  | 8.84   | 8.38   | -      | -      | -      | left        |
-| splitter request to its own registers                       | splitter    | 8.83   | -      | 8.35   | -      | -      | left        |
+| Path                                                        | Unit        | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 6 | Seed 8 | Action      |
+|-------------------------------------------------------------|-------------|--------|--------|--------|--------|--------|--------|-------------|
+| go-back-N `scan` to the engine `state` and `queue`          | transport   | 9.19   | 9.18   | 9.54   | 9.23   | 9.16   | 8.86   | Section 2.2 |
+| sequencer flags and next row to the `replay_parked` enables | descriptor  | 9.43   | 8.68   | 8.66   | -      | 8.53   | 8.68   | Section 2.1 |
+| hold and training counts to the link `state`                | host link   | -      | 9.12   | 9.32   | 8.64   | 8.93   | 8.47   | Section 2.3 |
+| current row frame count to the sequencer flags              | descriptor  | 9.25   | 8.36   | 8.59   | 8.30   | 8.86   | 10.18  | left        |
+| `status_queue` read mux to the link transmit FIFO entry     | regbus      | 9.03   | 8.78   | 8.98   | 8.45   | 8.56   | 8.49   | left        |
+| top-level `fence_done` to the `link_reset_n` enables        | host link   | 8.70   | 8.87   | 9.23   | -      | 8.70   | 8.80   | left        |
+| transmit FIFO gray pointer to `host_request_ready`          | host link   | 8.84   | 8.50   | 8.67   | 8.40   | 8.67   | 9.19   | left        |
+| shared START queue to `start_held_open`                     | descriptor  | 8.47   | 8.72   | 8.48   | 8.39   | 8.54   | 8.63   | left        |
+| slot records to the sequencer                               | descriptor  | -      | 8.47   | 9.03   | -      | 8.48   | -      | left        |
+| port frame done to the frame FIFO write pointer             | transport   | -      | 8.66   | 8.68   | 8.34   | 8.67   | -      | left        |
+| scheduler `grant_queue` to itself                           | descriptor  | 8.84   | 8.38   | -      | -      | -      | 8.55   | left        |
+| splitter request to its own registers                       | splitter    | 8.83   | -      | 8.35   | -      | -      | -      | left        |
+| slot write word to the slot registers                       | descriptor  | -      | -      | -      | -      | -      | 9.00   | left        |
 
 The transport path runs in port 3 on every seed and the `replay_parked` path in port 1
 (port 0 on seed 2). The run before the release run (commit 076f10d) was limited by the same
@@ -79,15 +80,22 @@ same cycle, so the cycle timing of the link is unchanged.
 
 ## 3 Paths left
 
-The frame count path (1.41 ns of slack on seed 1) ends in the sequencer's stop decision,
-which is being changed at the same time for the fault hold of a replayed frame. Registering
-it moves the cycle in which a queue stops, so it needs a lockstep round of its own. The
+The frame count path runs from `c_frames` of the current row through the frame count
+carry and the next-row logic into the sequencer registers, in port 1 on every seed. It is
+among the worst endpoints of all six seeds, and on seed 8 it is the worst path at 10.18 ns
+(nextpnr gives 98.20 MHz), below the 100 MHz aimed for on every seed. It ends in the
+sequencer's stop decision, which is being changed at the same time for the fault hold of a
+replayed frame, and registering it moves the cycle in which a queue stops, so it needs a
+lockstep round of its own. It was found after the changes of Section 2 had been made and
+was not worked on in this round. It is the next path to restructure. The
 `fence_done` path (1.43 ns on seed 3) starts at a top-level register that is placed near the
 ports and ends in the link core. The `status_queue` read path (1.63 ns) and the shared START
 queue (1.94 ns) cross the die from the register bus to the ports and back. A fix of any of
 these adds a cycle to the link restart or to a register access, and none was made in this
-round. The slot record path has 1.63 ns of slack and the other groups 1.8 ns or more. Paths
-that appear on one seed only were not worked on, because the next placement moves them.
+round. The transmit FIFO pointer path to `host_request_ready` has 1.47 ns of slack on
+seed 8, the slot record path 1.63 ns on seed 3, and the other groups 1.8 ns or more. Paths
+that appear on one seed only, such as the slot write word on seed 8 (9.00 ns), were not
+worked on, because the next placement moves them.
 
 ## 4 Results
 
