@@ -118,7 +118,25 @@ the worst paths of the unit run from `done_entry` to `done_stop`, from the curre
 all run from `piece_q_received` of the ROB to `check_open` or `protocol_error`, 7.13 to
 7.57 ns with 4.92 to 5.24 ns of routing.
 
-FULLCHIP
+The whole chip of commit a24ad07 was synthesized with `make synth` and placed and routed with
+the flags of the `pnr` rule on seeds 1 to 3 side by side, with reports in `build/pnr/`.
+Table 3 gives the `core_clk` figure of `check_timing.py` against the release run of commit
+100a5f0. Every clock and crossing passed on all three seeds.
+
+| Seed | Commit 100a5f0 | Commit a24ad07 | Worst path of a24ad07                                        |
+|------|----------------|----------------|--------------------------------------------------------------|
+| 1    | 106.02 MHz     | 108.45 MHz     | top-level `fence_done` to the link core, 8.11 ns of routing   |
+| 2    | 109.40 MHz     | 111.51 MHz     | completion router `entry_second` to `check_short`            |
+| 3    | 105.17 MHz     | 102.69 MHz     | top-level `fence_done` to the link core, 8.62 ns of routing   |
+
+Seeds 1 and 2 gained 2.4 and 2.1 MHz, and seed 3 lost 2.5 MHz. On seeds 1 and 3 the worst
+path is now the `fence_done` path that Section 3 left, from the register at the top level
+through 8.1 to 8.6 ns of routing to the link core, so it is the next path to fix together
+with the frame count path. On seed 2 none of the three changed groups is among the 60 worst
+endpoints any more. Its list is led by the completion router (8.97 ns), the counter bank
+(8.84 ns) and the frame count path (8.56 ns). The committed seed 1 reaches 108.45 MHz
+against the 103 MHz aimed for, and seed 3 meets 100 MHz with 0.26 ns to spare. Seeds 4 to 8
+of this commit were not run.
 
 ## 5 Checks
 
@@ -150,5 +168,7 @@ tests of the go-back-N timer and the link training were run as well and pass:
 
 ## 6 Not checked
 
-Hold was not checked out of context. The training timeout compare was not exercised at
-its limit, and no test aims at a deadline rewritten in the cycle after its scan.
+Hold was not checked out of context. Seeds 4 to 8 of commit a24ad07 were not placed, and
+seeds 5 and 7 of the release RTL were still routing when this record was written. The
+training timeout compare was not exercised at its limit, and no test aims at a deadline
+rewritten in the cycle after its scan. The directed top-level set was run only in part.
