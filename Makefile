@@ -9,6 +9,8 @@ BUILD        ?= build
 TOP          := rnic_top
 SEEDS        := 1 2 3 4
 SEEDS_EXTRA  := 5 6 7 8
+# wall-clock limit of one extra seed's place and route, in seconds
+EXTRA_LIMIT  := 5400
 SEED         ?= 1
 DEVICE_FLAGS := --85k --package CABGA381 --speed 8
 PNR_FLAGS    := --placer static --pre-place scripts/floorplan.py
@@ -109,13 +111,15 @@ pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
 $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/stamps/pnr.sha
 	@mkdir -p $(@D)
-	rm -f $(@D)/timing.txt $(@D)/report.json $(@D)/routed.json $(@D)/placement.png
+	rm -f $(@D)/timing.txt $(@D)/report.json $(@D)/routed.json $(@D)/placement.png $(@D)/stopped.txt
 	echo nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* > $(@D)/command.txt
-	nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* \
+	$(if $(filter $*,$(SEEDS_EXTRA)),timeout $(EXTRA_LIMIT)) nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* \
 	    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --sdc $(SDC) \
 	    --textcfg $@.tmp --report $(@D)/report.json --write $(@D)/routed.json \
 	    --log $(@D)/nextpnr.log > $(@D)/stdout.txt \
 	    || { status=$$?; \
+	         if test $$status = 124; then \
+	             echo "stopped at the wall-clock limit of $(EXTRA_LIMIT) s" > $(@D)/stopped.txt; fi; \
 	         if test -f $(@D)/routed.json; then \
 	             $(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png; fi; \
 	         if test -f $(@D)/report.json; then \

@@ -148,7 +148,7 @@ def test_extra_seed_missing_only_core_clk_is_listed(tmp_path):
     assert "pass but for core_clk" in out
 
 
-def test_extra_seed_missing_another_clock_fails(tmp_path):
+def test_extra_seed_missing_another_clock_is_listed_beside_the_rule(tmp_path):
     first, second = rule_seeds(tmp_path)
     faults = CORE_MISS_FAULTS.replace(
         "check_timing: 2 faults",
@@ -156,9 +156,20 @@ def test_extra_seed_missing_another_clock_fails(tmp_path):
         "(target 125.00 MHz)\ncheck_timing: 3 faults")
     bad = seed(tmp_path, 7, WORST + "region crossing: none (port 1)\n" + faults, core="91.20")
     code, out = run_extra("--committed", "1", first, second, "--extra", bad)
+    assert code == 0, out
+    assert "check_seeds: listed extra seed 7: eth_tx_clk at 120.00 MHz" in out
+    assert "check_seeds: pass (committed seed 1 and seeds 2 of 2)" in out
+    code, out = run_extra("--extra", bad)
     assert code == 1
     assert "check_seeds: FAIL extra seed 7: eth_tx_clk at 120.00 MHz" in out
-    assert "check_seeds: pass" not in out
+
+
+def test_extra_seed_stopped_at_the_limit_fails(tmp_path):
+    folder = seed(tmp_path, 5, core="73.99")
+    (folder / "stopped.txt").write_text("stopped at the wall-clock limit of 5400 s\n")
+    code, out = run_extra("--extra", folder)
+    assert code == 1
+    assert "check_seeds: FAIL extra seed 5: stopped at the wall-clock limit of 5400 s" in out
 
 
 def test_extra_seed_with_hold_fault_fails(tmp_path):
