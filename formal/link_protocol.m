@@ -25,6 +25,7 @@ const
   PROGRESS_BOUND : 39;    -- rule firings from a loss to its recovery
   FAULTS         : 0;     -- queue errors found inside a frame
   COPY_FAULTS    : false; -- a fault can first be found in a replayed copy
+  FAULT_AT_START : false; -- the fault lies at a frame start, before any read
 
   -- the firing count is kept only in the progress run, so the other runs
   -- do not carry it in their states
@@ -49,6 +50,8 @@ const
   BUG_CANCEL_WITHOUT_LABEL : false;
   BUG_STOP_WITHOUT_COUNT  : false;
   BUG_CANCEL_KEEPS_UNSENT : false;
+  BUG_HOLD_AT_FRAME_START : false;
+  BUG_START_STOP_AT_FINDING : false;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -284,6 +287,25 @@ begin
   return (queues[q].next = 0 & !queues[q].held) | oldest_in_rob(q);
 end;
 
+-- No frame before the fault is left in the count. After a fault at a frame
+-- start the frames from the replay cursor on lie at or after the fault, and
+-- none of them is reported, because the peer takes frames in PSN order and
+-- the walk sends no copy from the fault on.
+function error_due(q : queue_t) : boolean;
+begin
+  return queues[q].issued = queues[q].taken
+       | (FAULT_AT_START & !BUG_HOLD_AT_FRAME_START & !BUG_START_STOP_AT_FINDING
+          & queues[q].next <= queues[q].taken);
+end;
+
+-- the next frame may hold the run's fault, or the fault found before
+function fault_due(q : queue_t) : boolean;
+begin
+  return (COPY_FAULTS | queues[q].next >= queues[q].issued)
+       & (faults < FAULTS | (!isundefined(queues[q].fault)
+                            & queues[q].fault = next_frame(q)));
+end;
+
 function quiescent() : boolean;
 begin
   return link_up & ring_count() = 0 & rx_count = 0 & ack_count = 0
@@ -319,6 +341,20 @@ begin
   undefine queues[q].fresh;
   undefine queues[q].points;
   undefine queues[q].taken;
+end;
+
+procedure check_error_entry(q : queue_t);
+begin
+  alias Q : queues[q] do
+    alias P : peer[q] do
+      assert Q.late
+           | (Q.fault = 0 & (isundefined(P.gen) | P.gen != Q.gen
+                             | isundefined(P.frame) | P.serial != Q.serial))
+           | (Q.fault > 0 & !isundefined(P.gen) & P.gen = Q.gen
+              & !isundefined(P.frame) & P.serial = Q.serial & P.frame = Q.fault - 1)
+        "queue error posted with the peer not at the frame before the fault";
+    endalias;
+  endalias;
 end;
 
 procedure stop_queue(q : queue_t);
@@ -497,9 +533,7 @@ ruleset q : queue_t do
     link_up & queues[q].mode = RUNNING & ring_count() < TAGS & !queues[q].held
     & (queues[q].next < queues[q].issued
        | (queues[q].issued < WINDOW & queues[q].fresh < FRAMES))
-    & (!fault | ((COPY_FAULTS | queues[q].next >= queues[q].issued)
-                 & (faults < FAULTS | (!isundefined(queues[q].fault)
-                                      & queues[q].fault = next_frame(q)))))
+    & (!fault | (!FAULT_AT_START & fault_due(q)))
   ==>
   var psn : psn_t; frame : frame_t; s : slot_t; copy : boolean; first : boolean;
       counted : 0..WINDOW+1;
@@ -522,15 +556,15 @@ ruleset q : queue_t do
       first := isundefined(Q.fault);
 
       cover "fault found again after a replay"
-        FAULTS = 0 | (fault & !first);
+        FAULTS = 0 | FAULT_AT_START | (fault & !first);
       cover "fault passes at its re-read"
         FAULTS = 0 | (!fault & !first & Q.fault = frame);
       cover "fault takes the epoch path"
-        FAULTS = 0 | (fault & counted <= 1);
+        FAULTS = 0 | FAULT_AT_START | (fault & counted <= 1);
       cover "fault takes the cancel path"
-        FAULTS = 0 | (fault & counted > 1);
+        FAULTS = 0 | FAULT_AT_START | (fault & counted > 1);
       cover "fault found in a replayed copy"
-        !COPY_FAULTS | (fault & copy);
+        !COPY_FAULTS | FAULT_AT_START | (fault & copy);
 
       if fault then
         if first then
@@ -610,22 +644,45 @@ ruleset q : queue_t do
 
   -- error entry and stop once no frame before the fault is counted
   rule "queue error stops the queue"
-    queues[q].mode = RUNNING & queues[q].held
-    & (queues[q].issued = queues[q].taken | BUG_STOP_WITHOUT_COUNT)
+    queues[q].mode = RUNNING & queues[q].held & (error_due(q) | BUG_STOP_WITHOUT_COUNT)
   ==>
   begin
     progress_step();
-    alias Q : queues[q] do
-      alias P : peer[q] do
-        assert Q.late
-             | (Q.fault = 0 & (isundefined(P.gen) | P.gen != Q.gen
-                               | isundefined(P.frame) | P.serial != Q.serial))
-             | (Q.fault > 0 & !isundefined(P.gen) & P.gen = Q.gen
-                & !isundefined(P.frame) & P.serial = Q.serial & P.frame = Q.fault - 1)
-          "queue error posted with the peer not at the frame before the fault";
-      endalias;
-    endalias;
+    check_error_entry(q);
     stop_queue(q);
+  end;
+
+  -- A fault at a frame start is found before any read of that frame, so no
+  -- frame is closed or cancelled and the hold waits for the stop
+  rule "fault found at a frame start"
+    FAULT_AT_START & link_up & queues[q].mode = RUNNING & !queues[q].held
+    & (queues[q].next < queues[q].issued
+       | (queues[q].issued < WINDOW & queues[q].fresh < FRAMES))
+    & fault_due(q)
+  ==>
+  var psn : psn_t; copy : boolean; first : boolean;
+  begin
+    progress_step();
+    alias Q : queues[q] do
+      psn := (Q.base + Q.next) % PSN_MOD;
+      copy := Q.next < Q.issued;
+      first := isundefined(Q.fault);
+
+      if first then
+        faults := faults + 1;
+        Q.late := copy;
+      endif;
+      Q.fault := next_frame(q);
+      Q.held := true;
+      if CHECK_PROGRESS & isundefined(lost_wait[q]) then
+        lost_wait[q] := 0;
+        lost_psn[q] := psn;
+      endif;
+      if BUG_START_STOP_AT_FINDING & Q.next <= Q.taken then
+        check_error_entry(q);
+        stop_queue(q);
+      endif;
+    endalias;
   end;
 
   -- the timer restarts when the oldest unacknowledged frame is sent, so it
@@ -830,15 +887,15 @@ ruleset lost : boolean do
                       & exists r : queue_t do queues[r].mode = RUNNING & in_rob(r) > 0 endexists);
 
       cover "closed frame retires after its queue stopped"
-        FAULTS = 0 | (S.faulty & queues[q].mode != RUNNING);
+        FAULTS = 0 | FAULT_AT_START | (S.faulty & queues[q].mode != RUNNING);
       cover "cancelled frame carries an error completion"
-        FAULTS = 0 | (S.faulty & S.failed & !isundefined(cancels[q].psn));
+        FAULTS = 0 | FAULT_AT_START | (S.faulty & S.failed & !isundefined(cancels[q].psn));
       cover "cancelled frame dropped after a replay moved the epoch"
-        FAULTS = 0 | (S.faulty & !isundefined(cancels[q].psn)
+        FAULTS = 0 | FAULT_AT_START | (S.faulty & !isundefined(cancels[q].psn)
                       & S.replay != queues[q].replay);
 
       cover "cancelled copy of the oldest frame ends an unsent replay"
-        !COPY_FAULTS | (!isundefined(cancels[q].psn) & S.psn = cancels[q].psn
+        !COPY_FAULTS | FAULT_AT_START | (!isundefined(cancels[q].psn) & S.psn = cancels[q].psn
                         & S.replay = cancels[q].replay & queues[q].mode = RUNNING
                         & S.gen = queues[q].gen & S.replay = queues[q].replay
                         & S.psn = queues[q].base & queues[q].unsent);
@@ -933,7 +990,7 @@ begin
           endif;
         endfor;
         cover "report of a frame taken out of the count"
-          !COPY_FAULTS | d > Q.issued - Q.taken;
+          !COPY_FAULTS | FAULT_AT_START | d > Q.issued - Q.taken;
         Q.base := (Q.base + d) % PSN_MOD;
         Q.issued := Q.issued - d;
         if Q.taken > Q.issued then
@@ -1029,5 +1086,26 @@ invariant "lost frame has its timer running or its oldest frame on the way"
   | forall q : queue_t do
       isundefined(lost_wait[q]) | queues[q].mode != RUNNING
       | timer_runs(q) | oldest_on_its_way(q)
-      | (queues[q].held & queues[q].issued = queues[q].taken)
+      | (queues[q].held & error_due(q))
     endforall;
+
+-- The fault rule at a frame start fires only with FAULT_AT_START, so its
+-- coverage is taken from the states, which every run visits.
+cover "fault at a frame start held behind counted frames"
+  !FAULT_AT_START
+  | exists q : queue_t do
+      queues[q].mode = RUNNING & queues[q].held & queues[q].next > queues[q].taken
+    endexists;
+
+cover "fault at a frame start first found in a replayed copy"
+  !FAULT_AT_START | !COPY_FAULTS
+  | exists q : queue_t do
+      queues[q].mode = RUNNING & queues[q].held & queues[q].late
+    endexists;
+
+cover "fault at a frame start due to stop with later frames counted"
+  !FAULT_AT_START | !COPY_FAULTS | BUG_HOLD_AT_FRAME_START | BUG_START_STOP_AT_FINDING
+  | exists q : queue_t do
+      queues[q].mode = RUNNING & queues[q].held & error_due(q)
+      & queues[q].issued > queues[q].taken
+    endexists;

@@ -32,9 +32,18 @@ LINK_FAULT_COPY_SAFETY := FAULTS=1 COPY_FAULTS=true LINK_DOWNS=1
 # do not finish within five minutes, and 44 firings fail.
 LINK_FAULT_PROGRESS := CHECK_PROGRESS=true FAULTS=1 STARTS=1 PROGRESS_BOUND=45
 
+# Faults at a frame start are found before any read of the frame, first walk
+# or replayed copy. Two STARTs with the firing count do not finish within five
+# minutes, and 37 firings fail.
+LINK_FAULT_START          := FAULTS=1 COPY_FAULTS=true FAULT_AT_START=true STARTS=1 LINK_DOWNS=1
+LINK_FAULT_START_SAFETY   := FAULTS=1 COPY_FAULTS=true FAULT_AT_START=true LINK_DOWNS=1
+LINK_FAULT_START_PROGRESS := CHECK_PROGRESS=true FAULTS=1 COPY_FAULTS=true FAULT_AT_START=true \
+                             STARTS=1 LINK_DOWNS=2 PROGRESS_BOUND=38
+
 FORMAL_GOOD := link_protocol link_two_queues link_progress link_progress_one_start \
     link_fault link_fault_three_tags link_fault_progress link_fault_copy_hold \
-    link_fault_copy_safety rob_slots
+    link_fault_copy_safety link_fault_start link_fault_start_safety \
+    link_fault_start_progress rob_slots
 
 FORMAL_LINK_BROKEN := \
     link_status_before_reads \
@@ -54,7 +63,10 @@ FORMAL_LINK_BROKEN := \
     link_psn_not_rewound \
     link_cancel_without_label \
     link_stop_without_count \
-    link_cancel_keeps_unsent
+    link_cancel_keeps_unsent \
+    link_hold_at_frame_start \
+    link_hold_at_frame_start_stuck \
+    link_start_stop_at_finding
 
 FORMAL_ROB_BROKEN := \
     rob_complete_on_last_piece \
@@ -111,6 +123,15 @@ model-link_fault_copy_hold:
 
 model-link_fault_copy_safety:
 	$(FORMAL_RUN) link_fault_copy_safety $(LINK_MODEL) stuck pass $(LINK_FAULT_COPY_SAFETY)
+
+model-link_fault_start:
+	$(FORMAL_RUN) link_fault_start $(LINK_MODEL) stuck pass $(LINK_FAULT_START)
+
+model-link_fault_start_safety:
+	$(FORMAL_RUN) link_fault_start_safety $(LINK_MODEL) stuck pass $(LINK_FAULT_START_SAFETY)
+
+model-link_fault_start_progress:
+	$(FORMAL_RUN) link_fault_start_progress $(LINK_MODEL) stuck pass $(LINK_FAULT_START_PROGRESS)
 
 model-rob_slots:
 	$(FORMAL_RUN) rob_slots $(ROB_MODEL) stuttering pass
@@ -208,6 +229,21 @@ model-link_cancel_keeps_unsent:
 	$(FORMAL_RUN) link_cancel_keeps_unsent $(LINK_MODEL) stuck \
 	    "deadlock" \
 	    $(LINK_FAULT_COPY) BUG_CANCEL_KEEPS_UNSENT=true
+
+model-link_hold_at_frame_start:
+	$(FORMAL_RUN) link_hold_at_frame_start $(LINK_MODEL) stuck \
+	    "lost frame has its timer running or its oldest frame on the way" \
+	    $(LINK_FAULT_START_PROGRESS) BUG_HOLD_AT_FRAME_START=true
+
+model-link_hold_at_frame_start_stuck:
+	$(FORMAL_RUN) link_hold_at_frame_start_stuck $(LINK_MODEL) stuck \
+	    "deadlock" \
+	    $(LINK_FAULT_START) BUG_HOLD_AT_FRAME_START=true
+
+model-link_start_stop_at_finding:
+	$(FORMAL_RUN) link_start_stop_at_finding $(LINK_MODEL) stuck \
+	    "lost frame has its timer running or its oldest frame on the way" \
+	    $(LINK_FAULT_START_PROGRESS) BUG_START_STOP_AT_FINDING=true
 
 model-rob_complete_on_last_piece:
 	$(FORMAL_RUN) rob_complete_on_last_piece $(ROB_MODEL) stuttering \
