@@ -434,6 +434,11 @@ queue for the earlier frames                   with LINK_DOWN; neither the held 
 replay request during that wait                ends the wait when it restores the queue, and the
                                                replayed walk finds the error again; one that fails the
                                                bound only moves the replay epoch and the wait goes on
+queue error found between two frames with no   the queue stops at once, writes the entries of the work
+earlier frame left in the count, or a report   requests before the error, then the error entry, and
+that takes the last such frame out             reports nothing of the frames at or after it, even when a
+                                               replay of the oldest frame waits for its copy
+                                               (specification Section 8.2)
 replay request that fails the bound while a    the replay epoch moves and the restore ends, and the queue
 restore still has frames to command again      commands no frame until a request that fits (specification
                                                Section 7.5)

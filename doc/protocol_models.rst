@@ -50,7 +50,8 @@ Software         writes START to a queue that is idle or stopped, within a budge
 Descriptor unit  issues one read per frame from the next tag of the ring, keeps a
                  replay point per frame, replays on timer expiry or NAK, posts the
                  done status, may find a queue fault inside a frame and then
-                 cancels that frame or moves the replay epoch and holds the queue
+                 cancels that frame or moves the replay epoch and holds the queue,
+                 or at a frame start, where it holds the queue without a read
                  (Section 1.5)
 Go-back-N timer  expires at any time once the oldest unacknowledged frame has left
                  the ROB, and is held from a replay request until a frame at the
@@ -196,6 +197,14 @@ unsent, the unsent state ends and the timer may expire again (Spec. 7.4).
 The queue then has no read of that frame in the replay epoch, so the timer
 of a held queue runs without one.
 
+With FAULT_AT_START the fault lies at the start of its frame instead, and
+the walk finds it before any read of that frame, so no frame is closed,
+cancelled or taken out of the count. The frames before the fault that are
+still counted are the frames in the window before the replay cursor, less
+those taken out, and the queue stops once none is left (Spec. 8.2). That
+happens where the walk finds the fault, or at an ACK that retires the last
+of them.
+
 2 Sizes
 =======
 
@@ -222,8 +231,9 @@ Completion credits          504              2                not modelled
 Queues per port             16               1 (2 in B)       not modelled
 START writes per queue      any              2 (1 in B)       not modelled
 Link downs in progress run  any              1 (C)            not modelled
-Progress bound              none             39 (C), 45 (G)   not modelled
-Queue faults per run        any              1 (D to I)       not modelled
+Progress bound              none             39 (C), 45 (G),  not modelled
+                                             38 (L)
+Queue faults per run        any              1 (D to L)       not modelled
 ==========================  ===============  ===============  ===============
 
 Configuration B (``link_two_queues``) sets two queues, one START per queue,
@@ -237,22 +247,27 @@ of the bound takes more than five minutes at two STARTs.
 
 The fault runs are listed below. Their broken variants run in E or F.
 
-==============================  ============================================================
-Configuration                   Sizes and settings
-==============================  ============================================================
-D ``link_fault``                the sizes of ``link_protocol``, faults at new frames
-E (variants only)               faults at new frames, one START and one link down
-F ``link_fault_three_tags``     as E with three tags
-G ``link_fault_progress``       firing count from a loss or a fault, faults at new frames,
-                                one START, two link downs, bound 45
-H ``link_fault_copy_hold``      faults at new frames and replayed copies, one START, one
-                                link down
-I ``link_fault_copy_safety``    as H with two STARTs
-==============================  ============================================================
+===============================  ============================================================
+Configuration                    Sizes and settings
+===============================  ============================================================
+D ``link_fault``                 the sizes of ``link_protocol``, faults at new frames
+E (variants only)                faults at new frames, one START and one link down
+F ``link_fault_three_tags``      as E with three tags
+G ``link_fault_progress``        firing count from a loss or a fault, faults at new frames,
+                                 one START, two link downs, bound 45
+H ``link_fault_copy_hold``       faults at new frames and replayed copies, one START, one
+                                 link down
+I ``link_fault_copy_safety``     as H with two STARTs
+J ``link_fault_start``           faults at frame starts, new frames and replayed copies, one
+                                 START, one link down
+K ``link_fault_start_safety``    as J with two STARTs
+L ``link_fault_start_progress``  firing count, as J with two link downs, bound 38
+===============================  ============================================================
 
 The third tag of F holds the old copy of a cancelled frame in the ROB while
 the replayed walk finds the fault again. With two STARTs the progress run
-with faults did not finish within five minutes.
+with faults did not finish within five minutes, with faults inside a frame
+or at a frame start.
 
 3 Results
 =========
@@ -308,8 +323,9 @@ the count at zero.
 Each broken variant sets one constant of its model and must fail with the
 named error. link_timer_held_after_copy and link_unsent_copy_only run in
 configuration C, link_nak_clears_count in its one-START form,
-link_cancel_without_epoch in F, link_cancel_keeps_unsent in H, and the
-other cancel and fault variants in E. Each
+link_cancel_without_epoch in F, link_cancel_keeps_unsent in H,
+link_start_hold and link_start_stop_at_finding in L, link_start_hold_stuck
+in J, and the other cancel and fault variants in E. Each
 counterexample is a test that the RTL testbench must carry, named below,
 where "transport" marks a transport unit smoke test. The counterexample
 traces are kept in the run record of the model checks.
@@ -354,6 +370,12 @@ link_stop_without_count      the error is posted at once,    queue error posted 
                              before the count is zero        not at the frame before the fault
 link_cancel_keeps_unsent     a cancelled copy of the oldest  deadlock                            transport ``cancelled_oldest_copy_ends_unsent_replay``,
                              frame leaves the replay unsent                                      ``test_fault_at_oldest_replayed_copy``
+link_start_hold              a fault at a frame start holds  lost frame has its timer running    ``test_fault_at_replayed_frame_start_oldest``
+                             until the count is zero         or its oldest frame on the way
+link_start_hold_stuck        as link_start_hold              deadlock                            ``test_fault_at_replayed_frame_start_oldest``
+link_start_stop_at_finding   a fault at a frame start stops  lost frame has its timer running    ``test_fault_at_replayed_frame_start``
+                             the queue only where the walk   or its oldest frame on the way
+                             finds it
 rob_complete_on_last_piece   slot completes on the piece     retired byte was not written for    ``test_rob_last_piece_first``
                              holding its last byte           this slot in this epoch
 rob_event_before_last_write  piece event with the first      write into a slot that is not       ``test_rob_event_after_last_write``
@@ -401,7 +423,9 @@ closing of a queue at an aborted PSN (Spec. 7.4) is not modelled, but a
 cancelled frame that carries one is dropped by the cancel and stops
 nothing.
 
-The queue fault is found once per run, so an earlier fault found later
+A run holds faults either inside a frame or at a frame start, never both,
+and the boundary-hold bit that tells the two holds apart in the RTL is
+not modelled. The queue fault is found once per run, so an earlier fault found later
 (Spec. 8.2) and two faults of one queue are not modelled, and the fault
 codes, status entries and the pending doorbell are left out. Every replay
 restore fits, so the bound of Spec. 7.5 and a request that only moves the

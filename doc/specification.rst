@@ -768,8 +768,8 @@ Block                Stores                                                     
                      write-back contexts of the job in progress (but the
                      consumed table and checkpoint), the host
                      request register, the per-queue RUNNING, PENDING, STOPPED,
-                     START_REJECTED, fenced, replay-wanted and replay-parked
-                     bits and the replay epochs
+                     START_REJECTED, fenced, replay-wanted, replay-parked and
+                     boundary-hold bits and the replay epochs
 ``desc_engine``      the descriptor IDs captured from a write-back re-read         LUT RAM, 2 DPR16X4
 ``desc_rows``        16 queue rows of 100 bits (Section 6.7.1), the copy of        LUT RAM, 28 DPR16X4
                      generation and code read by QUEUE_STATUS
@@ -1209,7 +1209,10 @@ The timer restarts at the commit and again when the copy leaves the MAC. A
 copy of that frame cancelled by the descriptor unit (Section 10.6) also ends
 the unsent state and restarts the timer, because no other copy of it comes
 in that replay epoch. The timer then asks for the replay again after
-GBN_TIMEOUT, and the retry limit applies as usual. An
+GBN_TIMEOUT, and the retry limit applies as usual. A fault that the
+descriptor unit finds at the start of that copy, before any byte of it is
+commanded, leaves the replay unsent and the timer held. The descriptor unit
+then stops the queue without a further replay (Section 8.2). An
 ACK that retires every frame while the replay is unsent leaves no copy to
 commit. The next frame committed is then the oldest unacknowledged one, so
 its commit ends the unsent state and its timer runs as usual.
@@ -1312,11 +1315,13 @@ outstanding. The descriptor unit counts outstanding data reads per queue
 and takes a read as returned when its ROB slot retires, which is later than
 the slot becoming complete and so errs on the safe side. The reads of a
 work request abandoned by a queue error therefore also hold back the
-queue's next done status. A queue posts its error entry only once its
-earlier frames are acknowledged (Section 8.2), so no replay request should
-reach a queue already stopped by an error. One that does only moves the
-replay epoch. That replay is never sent, so the transport unit holds the
-queue's timer until a START opens a new generation.
+queue's next done status. A queue posts its error entry only once the
+frames before its fault are acknowledged (Section 8.2). Frames at or after a
+fault found between two frames can still be unacknowledged at the transport
+unit when the queue stops, so a replay request can reach a queue already
+stopped by an error. Such a request only moves the replay epoch. That replay
+is never sent, so the transport unit holds the queue's timer until a START
+opens a new generation.
 
 7.6 Generations
 ---------------
@@ -1427,8 +1432,8 @@ the descriptor unit also gives back its PSN and label. On either path the
 frame is taken out of the count.
 
 A fault found between two frames, or after a cancel, is held without a
-frame: the queue starts no further frame until its count is zero, and it
-still serves replays. The queue reads RUNNING during the hold, and a START
+frame. The queue starts no further frame until it stops, and it still
+serves replays. The queue reads RUNNING during the hold, and a START
 in that time is captured as the pending doorbell and then discarded with
 it. A replay request whose restore fits (Section 7.5) ends the hold, and the
 walk resumes at the replay point. It normally finds the fault again. If it
@@ -1436,9 +1441,11 @@ does not, as when a descriptor read that failed succeeds at its re-read, the
 queue goes on. A replay request whose restore does not fit only moves the
 epoch and leaves the hold in place. If it arrives while the restore that
 ended the hold is still commanding frames, that restore ends as well
-(Section 7.5), and the next request that fits starts the walk again. When the count
-reaches zero the queue posts the status entries of its earlier frames,
-posts the error entry and stops with the error code in QUEUE_STATUS. An
+(Section 7.5), and the next request that fits starts the walk again. When no
+frame before the fault is left in the count, the queue posts the status
+entries of its earlier frames, posts the error entry and stops with the
+error code in QUEUE_STATUS. After a cancel that is when the count reaches
+zero. The rule for a fault between two frames is given below. An
 earlier fault found later replaces a pending one, and RETRY_LIMIT stops
 the queue at once. A link down during the hold fences the queue as any
 running queue. It reads STOPPED with LINK_DOWN, and neither the held error
@@ -1461,13 +1468,27 @@ The peer discards the later frames meanwhile, so the queue posts no entry
 for them. The fault must appear between two reads of the same descriptor,
 which is assumed rare.
 
-A limit remains where such a fault lies at the start of the copy of the
-oldest unacknowledged frame. The replayed walk then finds it between two
-frames, before any byte of the copy, so no copy is committed or cancelled,
-the transport unit's replay stays unsent and its timer held, and no frame
-counted can be reported. The queue reads RUNNING and posts nothing, not
-even the entries of earlier work requests, until a fence or a core reset
-(review Q12).
+A fault found between two frames lies before every frame that the walk
+still has to command again in a replay. No copy from the fault on is sent,
+and the peer takes frames in PSN order, so only an ACK of an earlier copy
+already on its way can report one of them, and the queue does not wait for
+it. The frames counted before the fault are therefore the frame count less
+the frames still to be commanded again, which are none on the first walk.
+The queue stops once none is left, either where the walk finds the fault or
+at the report that takes the last frame before the fault out of the count. The frames still counted are cleared with the stop,
+and their reports are ignored if they come later. A boundary-hold bit per
+queue (Section 6.7) tells such a hold from one after a cancel.
+
+The rule covers a fault at the start of the copy of the oldest
+unacknowledged frame (review Q12). No copy of that frame is committed or
+cancelled, so the transport unit's replay stays unsent and its timer held
+(Section 7.4), and no further replay request comes. The queue stops where
+the replayed walk finds the fault or, when copies before it are still
+counted there, at the report of their ACK. The second case is needed
+because an ACK that arrives after the replay request makes the transport
+unit drop those copies as acknowledged, so the replay stays unsent as well.
+The queue posts the status entries of the work requests before the fault,
+then the error entry.
 
 Descriptors are checked in this order: DESC_READ_ERROR, BAD_MAGIC,
 ZERO_LENGTH, then the header and gather roles (MISSING_HEADER,

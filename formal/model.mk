@@ -64,8 +64,8 @@ FORMAL_LINK_BROKEN := \
     link_cancel_without_label \
     link_stop_without_count \
     link_cancel_keeps_unsent \
-    link_hold_at_frame_start \
-    link_hold_at_frame_start_stuck \
+    link_start_hold \
+    link_start_hold_stuck \
     link_start_stop_at_finding
 
 FORMAL_ROB_BROKEN := \
@@ -230,13 +230,13 @@ model-link_cancel_keeps_unsent:
 	    "deadlock" \
 	    $(LINK_FAULT_COPY) BUG_CANCEL_KEEPS_UNSENT=true
 
-model-link_hold_at_frame_start:
-	$(FORMAL_RUN) link_hold_at_frame_start $(LINK_MODEL) stuck \
+model-link_start_hold:
+	$(FORMAL_RUN) link_start_hold $(LINK_MODEL) stuck \
 	    "lost frame has its timer running or its oldest frame on the way" \
 	    $(LINK_FAULT_START_PROGRESS) BUG_HOLD_AT_FRAME_START=true
 
-model-link_hold_at_frame_start_stuck:
-	$(FORMAL_RUN) link_hold_at_frame_start_stuck $(LINK_MODEL) stuck \
+model-link_start_hold_stuck:
+	$(FORMAL_RUN) link_start_hold_stuck $(LINK_MODEL) stuck \
 	    "deadlock" \
 	    $(LINK_FAULT_START) BUG_HOLD_AT_FRAME_START=true
 
