@@ -326,6 +326,7 @@ module desc_engine
     logic [15:0] running, pending, stopped, rejected;
     logic [15:0] replay_wanted;
     logic [15:0] replay_parked;
+    logic [15:0] boundary_hold;
     logic [3:0]  epoch      [0:15];
     logic        epoch_step;
     logic [15:0] epoch_hot;
@@ -552,6 +553,7 @@ module desc_engine
     logic [6:0]  done_before;    // frames of the queue before this one, unreported
     logic        done_replace;   // the frame's error becomes the queue's pending error
     logic        done_stop;      // S_DONE stops the queue
+    logic        done_boundary;  // the report takes the last frame before a boundary error
 
     logic [7:0]  done_gap;
     logic        done_replace_c;
@@ -561,7 +563,11 @@ module desc_engine
     assign done_replace_c = done_entry[16:13] != 4'd0 &&
                             (!queue_stopped || (c_flags[F_FRAME_ERROR] && done_gap <= {1'b0, c_frames}));
     logic        done_live;
+    logic        done_boundary_c;
     assign done_pop  = state == S_DONE;
+    assign done_boundary_c = c_flags[F_DESCRIPTOR_ERROR] && !c_flags[F_FRAME_ERROR] &&
+                             |(boundary_hold & queue_hot) && c_frames != 7'd0 &&
+                             c_frames - 7'd1 <= {3'h0, c_behind};
 
     // ------------------------------------------------------------------------
     // Selection among queues
@@ -995,7 +1001,29 @@ module desc_engine
     // the state before S_FRAME_RELEASE writes no row, so the frame count compared a
     // cycle earlier still holds there
     logic       frames_clear;
-    always_ff @(posedge clk) frames_clear <= c_frames == 7'd0;
+    logic       frames_before_clear;
+    always_ff @(posedge clk) begin
+        frames_clear        <= c_frames == 7'd0;
+        frames_before_clear <= c_frames <= {3'h0, c_behind};
+    end
+
+    // A descriptor error at a frame boundary lies before every frame that a replay has still
+    // to command again, and none of those is sent again, so only the frames counted beyond
+    // them must be reported before the stop. After a cancel the count must reach zero.
+    logic release_stop, hold_start;
+    assign release_stop = frames_clear || (!frame_filler && frames_before_clear);
+    assign hold_start   = state == S_FRAME_RELEASE && error_pending && !c_flags[F_FRAME_ERROR] &&
+                          !release_stop && !queue_stopped;
+
+    // set where a descriptor error starts a hold, read only while the hold lasts
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            boundary_hold <= 16'h0;
+        end else begin
+            for (int q = 0; q < 16; q++)
+                if (queue_hot[q] && hold_start) boundary_hold[q] <= !frame_filler;
+        end
+    end
 
     assign stop_apply = state == S_STOP && stop_held_allowed;
     assign reads_mark = state == S_DONE || stop_apply || (state == S_FRAME_RELEASE && frame_replayed);
@@ -1070,6 +1098,7 @@ module desc_engine
                     // before it are still to come
                     if (c_frames != 7'd0) n_frames = c_frames - 7'd1;
                     if (done_entry[16:13] != 4'd0) n_frames = done_before;
+                    if (done_boundary) n_frames = 7'd0;
                     stop_code     = c_code;
                     stop_consumer = 1'b1;
                     stop_now      = done_stop;
@@ -1198,12 +1227,13 @@ module desc_engine
             S_FRAME_RELEASE: begin
                 row_write     = 1'b1;
                 if (chain_ended && !error_pending) n_flags[F_RUNNING] = 1'b0;
-                stop_now      = error_pending && !c_flags[F_FRAME_ERROR] && frames_clear;
+                stop_now      = error_pending && !c_flags[F_FRAME_ERROR] && release_stop;
                 stop_code     = error_code;
                 stop_consumer = 1'b1;
+                if (stop_now && !queue_stopped) n_frames = 7'd0;
                 // frames before the error are still unacknowledged, so the queue stays
                 // open for their replays and stops at the last of their reports
-                if (error_pending && !c_flags[F_FRAME_ERROR] && !frames_clear && !queue_stopped) begin
+                if (hold_start) begin
                     n_code                      = error_code;
                     n_flags[F_DESCRIPTOR_ERROR] = 1'b1;
                 end
@@ -2364,8 +2394,9 @@ module desc_engine
             done_replace   <= done_replace_c;
             done_stop      <= !done_gap[7] && !queue_stopped &&
                               (done_replace_c ? done_gap[6:0] == 7'd0 :
-                                                (c_flags[F_FRAME_ERROR] || c_flags[F_DESCRIPTOR_ERROR]) &&
-                                                c_frames == 7'd1);
+                                                ((c_flags[F_FRAME_ERROR] || c_flags[F_DESCRIPTOR_ERROR]) &&
+                                                 c_frames == 7'd1) || done_boundary_c);
+            done_boundary  <= !done_gap[7] && !queue_stopped && !done_replace_c && done_boundary_c;
         end
 
         // host requests

@@ -75,10 +75,11 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
                test_fault_at_later_replayed_copy test_fault_after_delivered_copies \
                test_cancel_over_read_error test_window_one_restart_after_fault \
                test_fault_gone_at_reread test_fault_holds_own_queue_all_ports \
-               test_fault_holds_own_queue_all_ports_midstream test_fault_at_replayed_frame_start
+               test_fault_holds_own_queue_all_ports_midstream test_fault_at_replayed_frame_start \
+               test_fault_at_replayed_frame_start_oldest
 # Failing tests kept in the directed set, each a known issue of the README.
 # They must fail as listed, and the results check fails if one passes.
-LISTED_MISSES := test_fault_holds_own_queue_all_ports test_fault_at_replayed_frame_start
+LISTED_MISSES := test_fault_holds_own_queue_all_ports
 
 RATE_TESTS  := test_rate_all_queues test_rate_one_queue_per_port test_rate_one_queue_256 \
                test_rate_segments_128 test_rate_segments_64

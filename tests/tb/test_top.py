@@ -4501,9 +4501,10 @@ async def test_fault_at_replayed_frame_start(dut):
     """Q1 with the fault at a frame boundary: frame 0 ends with descriptor 6, the header of
     the next message is descriptor 7, and frame 1 begins at the gather in descriptor 8,
     which fails from its second read. PSNs 0 to 3 are sent, 0 is lost and the peer
-    discards 1 to 3. Every replayed walk from frame 1's replay point finds the fault before
-    any byte of frame 1 is commanded, so no copy of PSN 1 is started or cancelled. The
-    queue must still stop, with DESC_READ_ERROR or by RETRY_LIMIT (Spec. 7.4, 8.2)."""
+    discards 1 to 3. The NAK's replay resends 0 and finds the fault before any byte of
+    frame 1, with the copy of 0 still counted. Its ACK leaves only frames at or after the
+    fault, so the queue stops there with DESC_READ_ERROR and writes the first message's
+    entries before the error entry, with no further replay (Spec. 8.2, review Q12)."""
     seed = 99
     scenario, table, quads = one_table_scenario("frame_start_fault", seed,
                                                 [[512] * 5 + [1536], [12288]])
@@ -4511,22 +4512,45 @@ async def test_fault_at_replayed_frame_start(dut):
     scenario.host = {"error_addresses": {failing: linkmodel.STATUS_CA},
                      "good_reads": {failing: 1}}
     scenario.peer = {"drop_psns": {(0, 0): 1}}
-    delivered = expect_scenario(scenario, seed)
-    harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=800, seed=seed))
-    await harness.driver.write(regmap.port_register(0, regmap.PORT_GBN_TIMEOUT), 200)
-    harness.expect_frames(delivered, optional=True)
-    await harness.run_scenario(scenario, delivered,
-                               steps=[step for step in scenario.steps if step["op"] != "run"])
-    status = await wait_stopped(harness, 0, 0, 3_000_000)
-    replays = await harness.driver.read(regmap.queue_counter(0, 0, regmap.QUEUE_REPLAYS))
-    psns = check_replays(harness, 0, 0)
-    reads = reads_of(harness, failing)
-    dut._log.info("queue 0 PSNs on the wire %s, reads of descriptor 8 %d, replays %d, "
-                  "status %s", psns, reads, replays, status)
-    if reads < 2:
-        harness.error(f"descriptor 8 was read {reads} times, so the fault never met a replay")
-    if not status["stopped"] or status["error_code"] not in (codes.DESC_READ_ERROR,
-                                                             codes.RETRY_LIMIT):
-        harness.error(f"queue 0 should stop with DESC_READ_ERROR or RETRY_LIMIT within "
-                      f"3000000 ns, reads {status} after {replays} replays")
+    harness, psns, replays, reads = await replayed_fault_run(dut, scenario, seed, failing)
+
+    counted = Counter(psns)
+    for problem in replay_problems(psns, starts=[0], copies={0: 2}):
+        harness.error(f"queue 0: {problem}")
+    if any(counted[psn] > 1 for psn in (1, 2, 3)):
+        harness.error(f"PSNs 1 to 3 sent {[counted[psn] for psn in (1, 2, 3)]} times, at most "
+                      f"once each")
+    if replays != 1:
+        harness.error(f"QUEUE_REPLAYS reads {replays} at the stop, expected 1 (the NAK's)")
+    if reads != 2:
+        harness.error(f"descriptor 8 was read {reads} times, expected 2")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_fault_at_replayed_frame_start_oldest(dut):
+    """The tables of test_fault_at_replayed_frame_start with PSN 1 lost instead of 0. PSN 0
+    is delivered and acknowledged, and the NAK's replay starts at PSN 1, whose walk finds
+    the fault at descriptor 8 before any byte of frame 1. Every counted frame lies at or
+    after the fault, so the queue stops there with DESC_READ_ERROR, while the transport
+    unit's replay still waits for the copy of PSN 1 (Spec. 8.2, review Q12)."""
+    seed = 99
+    scenario, table, quads = one_table_scenario("frame_start_fault_oldest", seed,
+                                                [[512] * 5 + [1536], [12288]])
+    failing = quads[8]
+    scenario.host = {"error_addresses": {failing: linkmodel.STATUS_CA},
+                     "good_reads": {failing: 1}}
+    scenario.peer = {"drop_psns": {(0, 1): 1}}
+    harness, psns, replays, reads = await replayed_fault_run(dut, scenario, seed, failing)
+
+    counted = Counter(psns)
+    for problem in replay_problems(psns, starts=[], once=[0, 1]):
+        harness.error(f"queue 0: {problem}")
+    if counted[2] > 1 or counted[3] > 1:
+        harness.error(f"PSNs 2 and 3 sent {counted[2]} and {counted[3]} times, at most once "
+                      f"each")
+    if replays != 1:
+        harness.error(f"QUEUE_REPLAYS reads {replays} at the stop, expected 1 (the NAK's)")
+    if reads != 2:
+        harness.error(f"descriptor 8 was read {reads} times, expected 2")
     harness.finish()
