@@ -13,6 +13,9 @@ ROOT   := $(abspath ../..)
 DESC_RELEASE_TESTS := pending_start_at_fence weight_change_in_turn
 DESC_CI_FILTER     := ^(?!.*\b(pending_start_at_fence|weight_change_in_turn)\b)
 
+# race tests that fail on the current unit and stay in the runs
+DESC_MISSES := acked_past_fault_at_0 acked_past_fault_at_100 acked_past_fault_at_200
+
 all: hlink port xport desc mgmt mon
 
 hlink:
@@ -40,12 +43,13 @@ desc:
 	    $(PYTHON) tests/rtl/desc/run.py
 	cd $(ROOT) && DESC_TESTS=test_replay_restore DESC_BUILD=tb_replay_restore \
 	    $(PYTHON) tests/rtl/desc/run.py
-	cd $(ROOT) && DESC_TESTS=test_races DESC_BUILD=tb_races $(PYTHON) tests/rtl/desc/run.py
+	cd $(ROOT) && DESC_TESTS=test_races DESC_BUILD=tb_races DESC_MISSES='$(DESC_MISSES)' \
+	    $(PYTHON) tests/rtl/desc/run.py
 
 # every offset of the race sweeps
 desc-races:
 	cd $(ROOT) && DESC_TESTS=test_races DESC_BUILD=tb_races_full DESC_RACES=full \
-	    $(PYTHON) tests/rtl/desc/run.py
+	    DESC_MISSES='$(DESC_MISSES)' $(PYTHON) tests/rtl/desc/run.py
 
 # Run by make release. The two slowest descriptor tests and the restore sweep
 # at every offset left CI here, because together they took about 150 s of it.

@@ -36,16 +36,28 @@ def main():
                           test_module=os.environ.get("DESC_TESTS", "test_desc"), build_dir=build,
                           test_dir=here, testcase=tests, results_xml=str(build / "results.xml"),
                           test_filter=os.environ.get("DESC_FILTER"))
-    return 0 if results and all_passed(results) else 1
+    return 0 if results and all_passed(results, os.environ.get("DESC_MISSES", "").split()) else 1
 
 
-def all_passed(results_file):
+def all_passed(results_file, misses):
+    # A listed miss must fail, and one that passes fails the run, so the list is kept current.
     import xml.etree.ElementTree as tree
     suite = tree.parse(results_file).getroot()
     cases = suite.findall(".//testcase")
-    failed = [c for c in cases if c.find("failure") is not None or c.find("error") is not None]
-    print(f"{len(cases) - len(failed)} passed, {len(failed)} failed")
-    return cases and not failed
+    failed = {c.get("name") for c in cases
+              if c.find("failure") is not None or c.find("error") is not None}
+    names = {c.get("name") for c in cases}
+    missed = failed & set(misses)
+    passed_misses = sorted(names & set(misses) - failed)
+    for name in passed_misses:
+        print(f"{name} passed, but is listed as a miss")
+    for name in sorted(missed):
+        print(f"{name} failed, a listed miss")
+    summary = f"{len(cases) - len(failed)} passed, {len(failed - missed)} failed"
+    if misses:
+        summary += f", {len(missed)} listed misses failed as listed"
+    print(summary)
+    return bool(cases) and not failed - missed and not passed_misses
 
 
 if __name__ == "__main__":

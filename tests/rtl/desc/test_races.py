@@ -1003,6 +1003,321 @@ async def fence_held_queue(env, q):
 
 
 # ----------------------------------------------------------------------------
+# Stop at a frame-start fault
+# ----------------------------------------------------------------------------
+START_QUEUE = 5
+START_FAULT = 8        # header of the second work request, first of its fetch group
+FAULT_DELAY = 150      # the failed re-read returns this much later than other reads
+
+
+class ScriptedEnvironment(Environment):
+    """A transport that keeps every frame of the current epoch and reports only the labels
+    that the test queues, one a cycle. The next descriptor read over fault_range fails and
+    returns fault_delay cycles late, and every later read of it succeeds."""
+
+    def __init__(self, dut, seed):
+        super().__init__(dut, seed=seed, frame_delay=(20, 40))
+        self.sent = []
+        self.to_report = []
+        self.to_replay = []
+        self.fault_range = None
+        self.fault_delay = FAULT_DELAY
+        self.failed_reads = []
+
+    def schedule_completion(self, tag, address, length):
+        fault = self.fault_range
+        if fault is not None and address < fault[1] and fault[0] < address + length:
+            self.fault_range = None
+            due = self.cycle + self.host_delay[1] + self.fault_delay
+            self.failed_reads.append((due, address, length))
+            self.pending_pieces.append((due, tag, address, 0, 1, b""))
+            return
+        super().schedule_completion(tag, address, length)
+
+    def report(self, frames):
+        self.to_report += [(f["queue"], f["label"], f["last"]) for f in frames]
+
+    async def transport(self):
+        dut = self.dut
+        while True:
+            await FallingEdge(dut.clk)
+            dut.frame_done_valid.value = 0
+            dut.replay_valid.value = 0
+            self.take_cancel()
+
+            # framer
+            if self.frames and self.frames[0]["due"] <= self.cycle:
+                frame = self.frames.pop(0)
+                q = frame["queue"]
+                self.unacknowledged[q] -= 1
+                epoch_now = value(dut.queue_replay_epoch) >> (4 * q) & 15
+                if self.cancel_hit(frame) or epoch_now != frame["epoch"]:
+                    self.dropped.append(frame)
+                else:
+                    frame["sent"] = self.cycle
+                    self.sent.append(frame)
+
+            # requests and reports placed by the test
+            if self.to_replay:
+                q, psn = self.to_replay.pop(0)
+                dut.replay_valid.value = 1
+                dut.replay_queue.value = q
+                dut.replay_psn.value = psn
+                self.replays.append((self.cycle, q, psn))
+            if self.to_report:
+                q, label, last = self.to_report.pop(0)
+                dut.frame_done_valid.value = 1
+                dut.frame_done_queue.value = q
+                dut.frame_done_request_id.value = label
+                dut.frame_done_message_last.value = int(last)
+                dut.frame_done_error.value = 0
+                self.report_cycles.append((self.cycle, q, label, 0))
+            self.gbn_pending = bool(self.to_report or self.to_replay)
+
+
+def start_fault_chain(env, q, frames_b):
+    """Work request A of frames 0 and 1 in descriptors 0 to 7, and work request B of
+    frames_b frames from descriptor 8, whose fetch group fails at the re-read."""
+    base = table_address(q, 0)
+    descs = work_request(env, 2 * 4096, 0, sizes=[2048] + [1024] * 6)
+    descs += work_request(env, frames_b * 4096, len(descs), sizes=[4096] * frames_b)
+    write_table(env.memory, base, descs)
+    last = len(descs) - 1
+    fault = (base + 0x200 + 32 * START_FAULT, base + 0x200 + 32 * (START_FAULT + 1))
+    walk = reference_walk(env.memory, base, 0, last, 0b01)
+    faulty = reference_walk(env.memory, base, 0, last, 0b01, error_ranges=[fault])
+    assert faulty["error"][:4] == (DESC_READ_ERROR, base, START_FAULT, 0), faulty["error"]
+    assert len(frames_of(walk["commands"])) == 2 + frames_b
+    assert len(frames_of(faulty["commands"])) == 2
+    return base, last, fault, walk, faulty
+
+
+async def wait_for(env, condition, limit=20000, what="condition"):
+    for _ in range(limit):
+        if condition():
+            return env.cycle
+        await env.cycles(1)
+    raise AssertionError(f"{what} not reached in {limit} cycles")
+
+
+async def delivered_chain(env, q, frames_b=2):
+    """Starts the chain and waits until frames 0 to 3 are on the wire, unreported."""
+    base, last, fault, walk, faulty = start_fault_chain(env, q, frames_b)
+    await start_plan(env, q, [(base, 0, last)], 0, last, 0b01)
+    await wait_for(env, lambda: len(env.sent) >= 4 and not env.frames, what="four frames sent")
+    await env.cycles(SETTLE)
+    original = list(env.sent[:4])
+    return base, last, fault, walk, faulty, original
+
+
+def stop_problems(env, q, walk, faulty, original):
+    """Frames 0 to 3, then the copies of frames 0 and 1 only."""
+    problems = []
+    got = env.commands[q]
+    want = flat(frames_of(walk["commands"])[:4]) + faulty["commands"]
+    if got != want:
+        problems.append(f"commands\n got {got}\n exp {want}")
+    if [f["label"] for f in env.sent[4:]] != [f["label"] for f in original[:len(env.sent) - 4]]:
+        problems.append(f"copies sent with labels {[f['label'] for f in env.sent[4:]]}")
+    if not env.failed_reads:
+        problems.append("the replay never read descriptor 8 again")
+    return problems
+
+
+async def entry_problems(env, q, faulty, code=DESC_READ_ERROR):
+    """Entries of work request A in order, the error entry last, STOPPED with the code."""
+    problems = []
+    writes = queue_writes(env, q)
+    want = expected_writes(faulty["work_requests"], {0}, faulty["error"],
+                           interrupt_address(q), 0x1000 + q)
+    if writes != want:
+        problems.append(f"queue {q} status writes\n got {show(writes)}\n exp {show(want)}")
+    status = await env.queue_status(q)
+    if (status["running"], status["pending"], status["stopped"], status["code"]) != \
+            (0, 0, 1, code):
+        problems.append(f"QUEUE_STATUS {status}, expected STOPPED with {code:#x}")
+    return problems
+
+
+async def boundary_stop(dut, offset, frames_b, seed):
+    env = ScriptedEnvironment(dut, seed=seed)
+    await env.begin()
+    q = START_QUEUE
+    if frames_b > 2:
+        await env.write_register(0x1218, 4)
+        env.window = 4
+    base, last, fault, walk, faulty, original = await delivered_chain(env, q, frames_b)
+
+    env.fault_range = fault
+    env.to_replay.append((q, 0))
+    request = await wait_for(env, lambda: env.replays, what="replay request")
+    await env.cycles(offset)
+    env.report(original)
+
+    problems = await settle_problems(env, [q])
+    reports = [c for c, queue, _, _ in env.report_cycles if queue == q]
+    copies = [f["sent"] for f in env.sent[4:]]
+    failed = env.failed_reads[0][0] if env.failed_reads else None
+    current["placement"] = (bool(reports) and failed is not None and reports[-1] < failed,)
+    dut._log.info("offset %d: reports at %s, copies sent at %s, failed read back at %s",
+                  offset, [c - request for c in reports], [c - request for c in copies],
+                  None if failed is None else failed - request)
+    problems += stop_problems(env, q, walk, faulty, original)
+    problems += await entry_problems(env, q, faulty)
+    if env.protocol_errors:
+        problems.append(f"{env.protocol_errors} protocol errors")
+    assert not problems, f"offset {offset}:\n" + "\n".join(problems)
+    return env
+
+
+async def count_below_behind(dut, offset):
+    """Work request B has three frames at WINDOW 4, so frames 0 to 3 are delivered, and
+    every ACK is lost. The replay starts at PSN 0, and the four reports of ACK 3, the peer's
+    answer to the copy of PSN 0, come offset cycles after the request, before or after the
+    re-read of descriptor 8 fails. Before it, the count is 0 with frames 2 and 3 still to
+    command again, and the queue must stop where the walk finds the fault. After it, the
+    queue holds and stops at the report of frame 1. Either way it writes the entries of
+    work request A, then the DESC_READ_ERROR entry at descriptor 8, and reads STOPPED
+    (Spec. 7.5, 8.2)."""
+    return await boundary_stop(dut, offset, 3, 1500 + offset)
+
+
+async def acked_past_fault(dut, offset):
+    """count_below_behind with work request B of frames 2 and 3 only, so that ACK 3 covers
+    it whole. Its reports come before the re-read fails, while the restore holds the
+    write-back, and work request B must still get no entry before or after the error entry
+    at its own header."""
+    return await boundary_stop(dut, offset, 2, 1550 + offset)
+
+
+def restart_chain(env, q):
+    restart = table_address(q, 2)
+    descs = work_request(env, 2 * 4096, 40, sizes=[4096, 4096])
+    write_table(env.memory, restart, descs)
+    return restart, len(descs) - 1, reference_walk(env.memory, restart, 0, len(descs) - 1, 0b01)
+
+
+async def restart_problems(env, q, old):
+    """A START of a new chain, a report of an old label after its first command, and the
+    new chain's own reports 400 cycles later. The new chain must run in generation 2, and
+    its entries must follow its own reports."""
+    dut = env.dut
+    problems = []
+    restart, last, again = restart_chain(env, q)
+    sent_before = len(env.sent)
+    commands_before = len(env.commands[q])
+    writes_before = len(env.writes)
+    await env.setup_queue(q, restart, 0, last, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+    first = await wait_for(env, lambda: len(env.commands[q]) > commands_before,
+                           what="first command of the new chain")
+    env.report(old)
+    await wait_for(env, lambda: len(env.sent) >= sent_before + 2 and not env.frames,
+                   what="new chain sent")
+    await env.cycles(400)
+    new = env.sent[sent_before:]
+    early = [(hex(a), cycle) for a, d, cycle in env.writes[writes_before:]]
+    env.report(new)
+    problems += await settle_problems(env, [q])
+    own = [c for c, queue, label, _ in env.report_cycles if queue == q][-1]
+    dut._log.info("restart: first command at %d, old labels %s, new labels %s, writes before "
+                  "the new reports %s", first, [f["label"] for f in old],
+                  [f["label"] for f in new], early)
+    if early:
+        problems.append(f"new chain written before its own reports: {early}")
+    if env.commands[q][commands_before:] != again["commands"]:
+        problems.append(f"restart commands {env.commands[q][commands_before:]}")
+    writes = [(a, d) for a, d, cycle in env.writes[writes_before:]]
+    want = expected_writes(again["work_requests"], {0}, None, interrupt_address(q), 0x1000 + q)
+    if writes != want:
+        problems.append(f"restart writes\n got {show(writes)}\n exp {show(want)}")
+    late = [cycle for a, d, cycle in env.writes[writes_before:] if cycle < own]
+    if late:
+        problems.append(f"restart writes at {late}, before the last report at {own}")
+    status = await env.queue_status(q)
+    if status["running"] or status["stopped"] or status["code"] or status["generation"] != 2:
+        problems.append(f"after the restart QUEUE_STATUS {status}")
+    return problems
+
+
+async def reports_after_stop(dut, gap):
+    """The chain of count_below_behind with the reports of ACK 3 split. Frames 0 and 1 are
+    reported after the walk has found the fault, which stops the queue, and frames 2 and 3
+    gap cycles later. Neither report may complete work request B, whose first descriptor
+    holds the error entry. A START then runs a new chain, and the reports of frames 2 and
+    3 given again after its first command must not complete a new work request."""
+    env = ScriptedEnvironment(dut, seed=1600 + gap)
+    await env.begin()
+    q = START_QUEUE
+    base, last, fault, walk, faulty, original = await delivered_chain(env, q)
+
+    env.fault_range = fault
+    env.to_replay.append((q, 0))
+    await wait_for(env, lambda: env.failed_reads and env.cycle > env.failed_reads[0][0] + 200,
+                   what="failed re-read")
+    held = await env.queue_status(q)
+    env.report(original[:2])
+    await env.cycles(2 + gap)
+    env.report(original[2:])
+
+    problems = await settle_problems(env, [q])
+    current["placement"] = ()
+    dut._log.info("gap %d: QUEUE_STATUS in the hold %s, reports %s, writes %s", gap, held,
+                  [(c, label) for c, queue, label, _ in env.report_cycles if queue == q],
+                  [(hex(a), cycle) for a, d, cycle in env.writes])
+    if not held["running"]:
+        problems.append(f"QUEUE_STATUS before the reports {held}, expected RUNNING")
+    problems += stop_problems(env, q, walk, faulty, original)
+    problems += await entry_problems(env, q, faulty)
+    problems += await restart_problems(env, q, original[2:])
+    assert not problems, f"gap {gap}:\n" + "\n".join(problems)
+    return env
+
+
+async def link_down_in_restore(dut, offset):
+    """Frames 0 to 3 delivered and unreported, and a replay from PSN 0 without a fault. The
+    link goes down offset cycles after the copy of PSN 0 is sent, so the restore is cut
+    short. The queue reads STOPPED with LINK_DOWN, writes nothing, and the ACK 3 of the old
+    generation, reported after the first command of the next START, must not complete a
+    work request of the new chain (Spec. 6.7.1, 8.1)."""
+    env = ScriptedEnvironment(dut, seed=1700 + offset)
+    await env.begin()
+    q = START_QUEUE
+    base, last, fault, walk, faulty, original = await delivered_chain(env, q)
+
+    env.to_replay.append((q, 0))
+    await wait_for(env, lambda: len(env.sent) >= 5, what="copy of PSN 0")
+    await env.cycles(offset)
+    dut.link_up.value = 0
+    dut.link_down.value = 1
+    env.frames[:] = [f for f in env.frames if f["queue"] != q]
+    env.open_frames.pop(q, None)
+    env.open_commands.pop(q, None)
+    for read in env.data_reads:
+        read["dropped"] = read["returned"] is None
+    await env.cycles(1)
+    dut.link_down.value = 0
+    dut.link_epoch.value = 1
+    await env.cycles(600)
+    dut.link_up.value = 1
+    await env.cycles(10)
+
+    problems = await settle_problems(env, [q])
+    current["placement"] = ()
+    copies = len(env.sent) - 4
+    dut._log.info("offset %d: copies sent before the link down %d, labels %s", offset, copies,
+                  [f["label"] for f in env.sent])
+    if queue_writes(env, q):
+        problems.append(f"written: {show(queue_writes(env, q))}")
+    status = await env.queue_status(q)
+    if (status["running"], status["stopped"], status["code"]) != (0, 1, LINK_DOWN):
+        problems.append(f"QUEUE_STATUS {status}, expected STOPPED with LINK_DOWN")
+    problems += await restart_problems(env, q, original)
+    assert not problems, f"offset {offset}:\n" + "\n".join(problems)
+    return env
+
+
+# ----------------------------------------------------------------------------
 # Sweeps
 # ----------------------------------------------------------------------------
 # name, runner, full sweep, CI sample
@@ -1024,6 +1339,10 @@ SWEEPS = [
     ("acked_copy_fault_delay", acked_copy_fault,
      [40, 80, 120, 130, 132, 133, 134, 136, 138, 140, 142, 144, 145, 146, 148, 160, 200, 300],
      (40, 140, 200)),
+    ("count_below_behind", count_below_behind, range(0, 420, 20), (0, 200, 400)),
+    ("acked_past_fault_at", acked_past_fault, (0, 100, 200), (0, 200)),
+    ("reports_after_stop_gap", reports_after_stop, (0, 4, 40, 200), (0, 200)),
+    ("link_down_in_restore", link_down_in_restore, (0, 10, 40, 120), (0, 40)),
 ]
 
 placements = {}
@@ -1059,7 +1378,8 @@ SIDES = {"frame_error_ack_at": lambda p: p[1] is None or p[0] < p[1],
          "chain_loop_hold_delay": lambda p: p[0],
          "bad_pointer_hold_delay": lambda p: p[0],
          "link_down_hold_at": lambda p: not p[0],
-         "acked_copy_fault_delay": lambda p: p[0]}
+         "acked_copy_fault_delay": lambda p: p[0],
+         "count_below_behind": lambda p: p[0]}
 
 
 @cocotb.test()
