@@ -1081,7 +1081,10 @@ module desc_engine
                                                                     ERROR_NONE[3:0];
                     if (board_sweep) n_generation = 8'd0;
                 end else begin
-                    n_done_next  = c_next_request;
+                    // Labels of frames that a restore had still to command again were
+                    // issued before the fence, so both labels move past them.
+                    n_next_request = c_next_request + {4'h0, c_behind};
+                    n_done_next    = c_next_request + {4'h0, c_behind};
                     if (|(fenced & queue_hot)) n_code = ERROR_LINK_DOWN[3:0];
                 end
             end
@@ -1334,6 +1337,12 @@ module desc_engine
             n_flags[F_GEN_DUE] = 1'b1;
             n_flags[F_DESCRIPTOR_ERROR] = 1'b0;
             n_behind           = 4'd0;
+
+            // Frames that a restore had still to command again keep their labels at the
+            // transport unit, so the next START numbers past them. With no frame left in
+            // the count, a later report of one of them is ignored as well.
+            n_next_request     = c_next_request + {4'h0, c_behind};
+            if (c_frames == 7'd0) n_done_next = c_next_request + {4'h0, c_behind};
             if (!stop_held_force) begin
                 n_flags[F_CLEANUP]     = 1'b1;
                 n_flags[F_ERROR_WRITE] = stop_held_consumer;
