@@ -907,8 +907,8 @@ ring_count
 frames, wr_done    0                               0
 flags              generation due only             generation due only
 psn, behind        0                               0
-next_request       kept                            0
-done_next          next_request                    0
+next_request       next_request plus behind        0
+done_next          next_request plus behind        0
 epoch              kept                            0
 code               LINK_DOWN for a fenced queue,   RESET for a queue that was active, otherwise
                    otherwise kept                  NONE; NONE for every queue after a board reset
@@ -920,12 +920,18 @@ flag, completion records, frames counted, cleanup or a write-back in
 progress. PENDING can only be set on a queue that is running, has
 completion records or frames counted, or is cleaning up after an error,
 so every pending queue is active. A board reset is a core reset whose
-sweep also clears the generations. Because the done label of a fence sweep
-is the next label, a report of a frame issued before the fence has a label
-below it and is ignored. The replay epochs sent to the transport unit are
-flip-flops that a core reset clears, the same as the row epoch, and a
-fence keeps both. The LUT RAM has no reset, and its contents after
+sweep also clears the generations. The frames that a restore had still to
+command again keep their labels at the transport unit, so the fence sweep
+moves both labels past them. A report of any frame issued before the fence
+then has a label below the done label and is ignored. The replay epochs
+sent to the transport unit are flip-flops that a core reset clears, the
+same as the row epoch, and a fence keeps both. The LUT RAM has no reset, and its contents after
 configuration are all zero.
+
+A stop sets next_request to next_request plus behind and clears behind, so
+the next START numbers its frames past every label that the transport unit
+still holds. When the stop leaves no frame in the count, done_next is set to
+the same label, and later reports of the stopped chain are ignored.
 
 6.7.2 State RAM
 ~~~~~~~~~~~~~~~
@@ -1280,7 +1286,9 @@ those frames. The transport unit drops a replayed frame whose PSN was
 acknowledged in the meantime. The descriptor unit keeps its replay cursor
 and regenerates those frames, because moving the cursor as well would
 disagree with the transport unit's count of frames to skip, and it posts
-status only after every replayed frame has passed the transport unit.
+status only after every replayed frame has passed the transport unit. A
+stop ends the restore. It clears behind, so the write-back is released
+although the frames from the fault on are never commanded again.
 
 The same holds for an ACK that the transport unit takes after its replay
 request when the reports of that ACK reach the descriptor unit before the
@@ -1472,12 +1480,17 @@ A fault found between two frames lies before every frame that the walk
 still has to command again in a replay. No copy from the fault on is sent,
 and the peer takes frames in PSN order, so only an ACK of an earlier copy
 already on its way can report one of them, and the queue does not wait for
-it. The frames counted before the fault are therefore the frame count less
-the frames still to be commanded again, which are none on the first walk.
-The queue stops once none is left, either where the walk finds the fault or
-at the report that takes the last frame before the fault out of the count. The frames still counted are cleared with the stop,
-and their reports are ignored if they come later. A boundary-hold bit per
-queue (Section 6.7) tells such a hold from one after a cancel.
+it. The queue stops once the frame count is not above the frames still to
+be commanded again, which are none on the first walk. It stops where the
+walk finds the fault, or at the report that takes the count down to that
+number. The count can already be below it when the walk finds the fault,
+because an ACK of a replayed copy can report frames at or after the fault
+first (review Q15). The frames still counted are cleared with the stop, and
+the labels are moved as given in Section 6.7.1, so their reports are
+ignored if they come later. A work request at or after the fault gets no
+status entry, even when such reports completed it before the walk found
+the fault (review Q18). A boundary-hold bit per queue (Section 6.7) tells such a hold
+from one after a cancel.
 
 The rule covers a fault at the start of the copy of the oldest
 unacknowledged frame (review Q12). No copy of that frame is committed or

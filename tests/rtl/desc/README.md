@@ -301,8 +301,8 @@ go-back-N transport of `desc_models.py`, whose timer and NAK serve the lost fram
 | acked_copy_fault_delay_N | a work request of six frames at WINDOW 4, frames 0 to 3 delivered and every ACK lost, the timer's replay for PSN 0, and the re-read of descriptor 8 (inside frame 2) failing once; the peer answers the copy of PSN 0 with ACK 3 after a round trip of N cycles, before or after the copy of frame 2 meets the fault | the count never crosses zero, the peer gets frames 0 to 3 once, the commands are frames 0 to 3 and then the copies up to the filler of frame 2, the DESC_READ_ERROR entry at descriptor 8 with no DONE entry, STOPPED with DESC_READ_ERROR |
 | sweeps_cross_the_race | runs last | each sweep but the frame-error and unfit-request holds reached both sides of its race in the session |
 
-CI (`make -C tests/rtl desc`) runs a sample of 30 tests. `make -C tests/rtl
-desc-races`, a step of `make release`, runs every point (293 tests). With `DESC_RACES=full`
+CI (`make -C tests/rtl desc`) runs a sample of 39 tests. `make -C tests/rtl
+desc-races`, a step of `make release`, runs every point (325 tests). With `DESC_RACES=full`
 the runner takes the full sweep:
 
 ```
@@ -409,6 +409,56 @@ runs in generation 2. The frame count run record gives the sequence step by step
 | 40, 80, 100, 120 to 133 | filler drop at a count of 0 | fail, RUNNING with no entry until a fence |
 | 134 to 145 | cancel at the filler's response at a count of 0 | fail, RUNNING with no entry until a fence |
 | 146 to 150, 160, 170, 180, 200, 300 | cancel at a count of 4, stop at the third report | pass |
+
+## Stop at a frame-start fault
+
+The tests below, in `test_races.py`, use a scripted transport (`ScriptedEnvironment`). It
+keeps every frame of the current replay epoch and gives only the replay requests and
+`frame_done` reports that the test queues, one a cycle, with the frame's own label. The next
+descriptor read over a chosen range fails and returns 150 cycles later than other reads, and
+every later read of it succeeds. Queue 5 runs work request A (frames 0 and 1, descriptors 0
+to 7) and work request B from descriptor 8, the first of a fetch group. Frames 0 to 3 are
+sent and nothing is reported. A replay request for PSN 0 then makes the replay read
+descriptors 8 on again, and that read fails before any byte of frame 2.
+
+| Sweep | Race | Expected |
+|---|---|---|
+| count_below_behind_N | B has three frames at WINDOW 4, and the four reports of frames 0 to 3 (ACK 3 of the copy of PSN 0) come N cycles after the request. From 0 to 320 they come before the failed re-read returns (at +326 or +327, +350 at 0 to 40), so the count is 0 with frames 2 and 3 still to command again, and from 340 to 400 after it, so the queue holds and stops at the report of frame 1 | copies of frames 0 and 1 only, the entries of A, then the DESC_READ_ERROR entry at descriptor 8 with ID 0, STOPPED with 0x08 |
+| acked_past_fault_at_N | the same with B of frames 2 and 3, so that the reports complete B before the walk finds the fault | as above, with no entry of B |
+| reports_after_stop_gap_N | B of two frames, the reports of frames 0 and 1 after the walk has found the fault, those of frames 2 and 3 N cycles after them; then a START of a one-request chain, the reports of frames 2 and 3 again after its first command, and its own reports 400 cycles later | as above, then the new chain in generation 2, its entries only after its own reports |
+| link_down_in_restore_N | no fault, the link down N cycles after the copy of PSN 0 is sent; then the START and the reports of frames 0 to 3 after its first command, as above | STOPPED with LINK_DOWN and nothing written, then the new chain as above |
+
+The results on the RTL of commit dbeb496 and with the label fix (commit 1a428c6) are listed
+below.
+
+| Tests | dbeb496 | 1a428c6 |
+|---|---|---|
+| count_below_behind, 0 to 400 by 20 | pass at 0, 200 and 400 (others not run) | pass |
+| acked_past_fault_at 0, 100 and 200 | fail at 0, DONE entries of B, then the error entry at descriptor 8 | fail, the same |
+| reports_after_stop_gap 0, 4, 40 and 200 | fail at 0 and 200, DONE entries of B; the new chain takes labels 2 and 3 | pass, new labels 4 and 5 |
+| link_down_in_restore 0, 10, 40 and 120 | fail at 0 and 40, the new chain's entries before its own reports, then RUNNING for good | pass |
+
+On dbeb496 a stop left next_request at the label that the restore had moved it back to, and
+the fence sweep set done_next to that label. The reports of the frames from the cursor on
+were taken after the stop and completed work request B, and the next START gave its frames
+the labels that the transport unit still held for the old ones. A stop and the fence sweep
+now move next_request past the frames still to command again (next_request plus behind), and
+a stop that leaves no frame counted and the fence sweep set done_next to the same label.
+
+`acked_past_fault_at_N` is a listed miss (`DESC_MISSES` of `tests/rtl/Makefile`, which
+`run.py` requires to fail). The reports of frames 2 and 3 are taken while the restore holds
+the write-back, so B is counted complete before the walk finds the fault at its header. The
+stop then releases the write-back, which writes B's entries ahead of the error entry at
+descriptor 8. The interface document (Section 4.2) expects nothing for B. A fix needs the
+completion records to carry the label of the frame that ends each work request, so that the
+cleanup can drop the records from the fault on, and it was not made.
+
+Each fault below was planted in a copy of `desc_engine.sv` (with `DESC_RTL_ROOT`) and caught.
+
+| Fault | Caught by |
+|---|---|
+| the stop compares count less behind with zero (in 7 bits), and a zero count stops only after a cancel | count_below_behind_0, _200 (RUNNING with nothing written); _400 passes |
+| a stop keeps behind | count_below_behind_0, _400, reports_after_stop_gap_0 (write-back never released, nothing written) |
 
 ## Interrupt moderation
 
