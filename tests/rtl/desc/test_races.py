@@ -743,6 +743,9 @@ async def link_down_in_hold(dut, offset):
         read["dropped"] = read["returned"] is None
     env.lose.clear()
     await env.cycles(1)
+    # a frame whose first command was taken in the link-down cycle is dropped by the port too
+    env.open_frames.pop(q, None)
+    env.open_commands.pop(q, None)
     dut.link_down.value = 0
     dut.link_epoch.value = 1
     down_at = env.cycle
@@ -1296,6 +1299,8 @@ async def link_down_in_restore(dut, offset):
     for read in env.data_reads:
         read["dropped"] = read["returned"] is None
     await env.cycles(1)
+    env.open_frames.pop(q, None)
+    env.open_commands.pop(q, None)
     dut.link_down.value = 0
     dut.link_epoch.value = 1
     await env.cycles(600)
