@@ -39,7 +39,7 @@ def main():
     return 0 if results and all_passed(results, os.environ.get("DESC_MISSES", "").split()) else 1
 
 
-def all_passed(results_file, misses):
+def all_passed(results_file, misses=()):
     # A listed miss must fail, and one that passes fails the run, so the list is kept current.
     import xml.etree.ElementTree as tree
     suite = tree.parse(results_file).getroot()
