@@ -602,6 +602,26 @@ The faults that were found are listed in the following table.
      - Found by ``test_fault_gone_at_reread`` (row Q7). A descriptor read fails once between frames while earlier frames are unacknowledged, and the replay's re-read succeeds, so the queue goes on as Spec. 8.2 gives. The hold stored DESC_READ_ERROR in the queue row, and the restore that ends the hold clears the hold flag but not the code. Once the chain ends, the idle queue reads code 0x08 in QUEUE_STATUS with no error entry written.
      - The restore that ends a descriptor-error hold clears the held code with the hold flag, unless a frame error has replaced it. The replayed walk sets the code again if it finds the fault again.
      - Top-level ``test_fault_gone_at_reread`` (fails on d2ccdf8 and on the RTL of 076f10d with code 0x08 on both idle queues, passes after the fix). The descriptor bench's race and restore sweeps (293 and 65 points) and the other fault tests at the top level pass after it.
+   * - Q15
+     - moderate
+     - Spec. 8.2 gave the frames counted before a fault between two frames as the frame count less the frames still to be commanded again, and stopped the queue when none was left. Work request A is frames 0 and 1 and work request B begins frame 2. Frames 0 to 3 are delivered and every ACK is lost, so the timer replays from PSN 0. The peer answers the copy of PSN 0 with ACK 3, and its four reports take the count to 0 while the copy of frame 1 is commanded. The re-read of descriptor 8, where B begins, then fails. The difference is 0 less 2, which reads 126 in 7 bits, so a stop that compares it with zero holds, and no request or report follows.
+     - None needed in the RTL of dbeb496, which stops when the count is not above behind or is zero. Spec. 8.2 now states the stop as a count not above the frames still to be commanded again, and that the count can be below them.
+     - ``tests/rtl/desc`` ``count_below_behind_N`` (reports before the fault at 0 and 200, after it at 400, pass on dbeb496 and 1a428c6). With the comparison replaced by the difference compared with zero in a copy of the engine, the points before the fault read RUNNING with nothing written. At the top level the copy of PSN 0 needs 33 µs on the wire against a re-read of 0.8 µs, so ACK 3 always comes after the fault is found and the count is never below behind there (row Q16).
+   * - Q16
+     - moderate
+     - No row update was given for the stop. A restore moves next_request back to the label of the replayed frame, and the frames after the cursor keep their labels at the transport unit. In the case of row Q15 with the fault found first, the reports of frames 0 and 1 stop the queue and those of frames 2 and 3 follow. They were taken as live, and the report of frame 3 completed B, whose DONE entries were written ahead of its error entry. The next START numbered its frames from label 2, so an old ACK reported after its first command was taken as a report of the new chain. The fence sweep, which set done_next to next_request, has the same fault for a link down during a restore, where the old ACK completed the new work request early and the queue then read RUNNING for good.
+     - A stop and the fence sweep set next_request to next_request plus behind, and a stop that leaves no frame counted and the fence sweep set done_next to the same label (commit 1a428c6). Spec. 6.7.1 gives the fields.
+     - ``tests/rtl/desc`` ``reports_after_stop_gap_N`` and ``link_down_in_restore_N`` (fail on dbeb496, pass on 1a428c6). Top-level ``test_fault_at_replayed_frame_start_acks_lost``, the tables of ``test_fault_at_replayed_frame_start`` with the ACKs of PSNs 0 to 3 lost, so that the reports of PSNs 1 to 3 follow the stop (pass on 1a428c6; on dbeb496 it fails with descriptor 8 read three times, the third being the write-back's re-read for the second message after the stop, and the writes still match because that re-read fails too).
+   * - Q17
+     - minor
+     - Spec. 7.5 posted status only after every replayed frame had passed the transport unit. At the stop of row Q12 the frames from the fault on are never commanded, so read literally the entries of the work requests before the fault would never be written.
+     - None needed in the RTL, which clears behind with the stop and so releases the write-back. Spec. 7.5 now says that a stop ends the restore.
+     - ``count_below_behind_N`` checks the entries of A in order and the error entry last, with STOPPED and code 0x08. With behind kept by the stop in a copy of the engine, it and ``reports_after_stop_gap_0`` write nothing.
+   * - Q18
+     - moderate
+     - Found by the tests of row Q15. In its case with B of frames 2 and 3 only, ACK 3 covers B whole. Its reports are taken before the walk finds the fault, while the restore holds the write-back, so B is counted complete. The stop releases the write-back, which writes the DONE entries of B and then the error entry at descriptor 8, B's own header. The interface document (Section 4.2) expects nothing of the frames at or after the fault.
+     - None yet. The completion records would have to carry the label of the frame that ends each work request, so that the cleanup after such a stop can drop the records from the fault on. Spec. 8.2 states the rule.
+     - ``tests/rtl/desc`` ``acked_past_fault_at_0``, ``_100`` and ``_200``, listed misses (fail on dbeb496 and 1a428c6). Listed in the README known issues.
 
 9 Review of the descriptor unit structure
 =========================================

@@ -4139,7 +4139,8 @@ async def wait_stopped(harness, port, queue, timeout_ns):
     return status
 
 
-async def replayed_fault_run(dut, scenario, seed, failing, gbn_ticks=200, timeout_ns=3_000_000):
+async def replayed_fault_run(dut, scenario, seed, failing, gbn_ticks=200, timeout_ns=3_000_000,
+                             prepare=None):
     """The adapter run of a fault found only at a re-read. The model run with the
     descriptor good at every read gives the frames, which are optional, and the run with
     it failing from its first read gives the writes that Spec. 8.2 asks for."""
@@ -4148,6 +4149,8 @@ async def replayed_fault_run(dut, scenario, seed, failing, gbn_ticks=200, timeou
     assert stopped.adapter.ports[0].queue_status(0)["error_code"] == codes.DESC_READ_ERROR, \
         "the model run with the failing read is not the intended one"
     harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=800, seed=seed))
+    if prepare is not None:
+        await prepare(harness)
     await harness.driver.write(regmap.port_register(0, regmap.PORT_GBN_TIMEOUT), gbn_ticks)
     harness.expect_frames(delivered, optional=True)
     await harness.run_scenario(scenario, delivered,
@@ -4522,6 +4525,53 @@ async def test_fault_at_replayed_frame_start(dut):
                       f"once each")
     if replays != 1:
         harness.error(f"QUEUE_REPLAYS reads {replays} at the stop, expected 1 (the NAK's)")
+    if reads != 2:
+        harness.error(f"descriptor 8 was read {reads} times, expected 2")
+    harness.finish()
+
+
+class LostAcks(PeerModel):
+    """Peer that loses its answers to the first frames of one source queue."""
+
+    def __init__(self, source_queue, count):
+        super().__init__()
+        self.source_queue = source_queue
+        self.left = count
+
+    def receive(self, frame):
+        answers = super().receive(frame)
+        key = frame_key(frame)
+        if self.left and key and key[0] == self.source_queue:
+            self.left -= 1
+            return []
+        return answers
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_fault_at_replayed_frame_start_acks_lost(dut):
+    """The tables of test_fault_at_replayed_frame_start with every frame delivered and the
+    ACKs of PSNs 0 to 3 lost. The timer replays from PSN 0, and the re-read of descriptor 8
+    fails before any byte of frame 1. The copy of PSN 0 needs 33 us on the wire, so its ACK 3
+    comes after the walk has found the fault. The queue stops at the report of PSN 0 with
+    DESC_READ_ERROR after the first message's entries, and the reports of PSNs 1 to 3 that
+    follow must not complete the second message (Spec. 6.7.1, 8.2, review Q16)."""
+    seed = 99
+    scenario, table, quads = one_table_scenario("frame_start_fault_acks_lost", seed,
+                                                [[512] * 5 + [1536], [12288]])
+    failing = quads[8]
+    scenario.host = {"error_addresses": {failing: linkmodel.STATUS_CA},
+                     "good_reads": {failing: 1}}
+
+    async def lose_acks(harness):
+        harness.monitors[0].peer = LostAcks(0, 4)
+
+    harness, psns, replays, reads = await replayed_fault_run(dut, scenario, seed, failing,
+                                                             prepare=lose_acks)
+    counted = Counter(psns)
+    if counted[0] != 2 or any(counted[psn] != 1 for psn in (1, 2, 3)):
+        harness.error(f"PSNs sent {sorted(counted.items())}, expected 0 twice and 1 to 3 once")
+    if replays != 1:
+        harness.error(f"QUEUE_REPLAYS reads {replays} at the stop, expected 1 (the timer's)")
     if reads != 2:
         harness.error(f"descriptor 8 was read {reads} times, expected 2")
     harness.finish()

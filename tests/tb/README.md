@@ -153,6 +153,7 @@ started.
 | `test_fault_gone_at_reread` | a descriptor read that fails once and succeeds at its re-read (host option `bad_reads`): both queues go on and read error code 0 once idle (Q7, Q13) |
 | `test_fault_holds_own_queue_all_ports`, `_midstream` | the isolation load of `test_fault_holds_own_queue` on all four ports, with the faults at start-up or meeting ports already at line rate (Q8) |
 | `test_fault_at_replayed_frame_start` | the fault of the Q1 test moved to the gather that begins a frame: Spec. 8.2 gives a stop with DESC_READ_ERROR, and the RTL holds the queue (Q12) |
+| `test_fault_at_replayed_frame_start_acks_lost` | the tables of the test above with every frame delivered and the ACKs of PSNs 0 to 3 lost; the timer's replay finds the fault, ACK 3 of the copy of PSN 0 stops the queue, and the reports of PSNs 1 to 3 after the stop must not complete the second message (Q16). Descriptor 8 must be read exactly twice, and a third read is the write-back's re-read for that message |
 | `test_train_late_framing_760_us` to `_838_us` | framing late after the first release only, between the 700 µs bound and the training timeout: a first attempt that trains is not counted, and one that times out is counted with cause 0xA and followed by one that trains |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
