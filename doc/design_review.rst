@@ -541,7 +541,7 @@ The faults that were found are listed in the following table.
      - serious
      - A fault is found only in a replayed copy. PSNs 10 to 13 are sent, 10 is lost and the peer discards 11 to 13. The replay resends 10, and 11 faults at its re-read. The count then holds 12 and 13, whose copies the peer discarded, and after the ACK of 10 the timer's replay of 11 finds the fault again and cancels it. That replay is never committed, so the timer stays held, and the count never reaches zero. The queue held without end and posted nothing. With only one frame after the fault (the case as first given) the second fault finds one frame counted, takes the epoch path and stops.
      - The fix of row Q10 ends the hold. The cancelled copy of the oldest frame restarts the transport unit's timer, so every further replay takes one more frame out of the count until the fault takes the epoch path and the queue stops with the descriptor error (Spec. 8.2). Before Q10 Spec. 8.2 gave a hold until a fence or core reset as a limit.
-     - Top-level ``test_fault_at_later_replayed_copy`` (pass on d2ccdf8). The queue stops with DESC_READ_ERROR after three replays and writes the entries of the delivered message before the error entry, the outcome of Spec. 8.2 and row Q10, not the hold given in this row. With the framer's ``cancelled_valid`` tied low, the rule before Q10, it still reads RUNNING after 3 ms. The same case with the failing descriptor the gather that begins frame 1, ``test_fault_at_replayed_frame_start``, fails on e3453dd. The re-read fails before any byte of the oldest frame's copy is commanded, so no copy is committed or cancelled, the timer stays held and the queue reads RUNNING with nothing written after 3.2 ms (fault isolation record, Section 7.2).
+     - Top-level ``test_fault_at_later_replayed_copy`` (pass on d2ccdf8). The queue stops with DESC_READ_ERROR after three replays and writes the entries of the delivered message before the error entry, the outcome of Spec. 8.2 and row Q10, not the hold given in this row. With the framer's ``cancelled_valid`` tied low, the rule before Q10, it still reads RUNNING after 3 ms. The same case with the failing descriptor the gather that begins frame 1, ``test_fault_at_replayed_frame_start``, fails on e3453dd. The re-read fails before any byte of the oldest frame's copy is commanded, so no copy is committed or cancelled, the timer stays held and the queue reads RUNNING with nothing written after 3.2 ms (fault isolation record, Section 7.2) It passes after the fix of row Q12.
    * - Q2
      - serious
      - PSNs 10 to 13 arrive and their ACK is late, so the timer replays from 10, and 12 faults at its re-read and is cancelled. The peer answers the duplicate of 10 with ACK 13, and the transport unit reports labels 12 and 13, which the descriptor unit gave back. Spec. 8.2 said that no frame at or after the fault is sent.
@@ -595,13 +595,18 @@ The faults that were found are listed in the following table.
    * - Q12
      - serious
      - Found by the top-level test of row Q1 with the failing descriptor moved to the gather that begins a frame. PSNs 0 to 3 are sent and 0 is lost. The NAK's replay re-reads descriptor 8, where frame 1 begins, and the read fails, so the fault lies between the copy of PSN 0 and frame 1, and the queue holds with frames 1 to 3 counted. The copy of PSN 0 is acknowledged. The timer's replay of PSN 1 re-reads descriptor 8, which fails again before any byte of frame 1 is commanded. Every counted frame lies at or after the fault, so none can be reported and the count of three never falls. No copy is committed or cancelled, so the transport unit's replay stays unsent, its timer stays held and no further replay request comes. The queue reads RUNNING and writes nothing, not even the entries of the messages delivered before the lost frame.
-     - None yet. The cancel that ends the unsent replay (row Q10) is given only for a fault inside a frame. A fix must end the replay at the transport unit without a frame, or stop the queue on the epoch path when no counted frame lies before the fault, and either changes Spec. 8.2 and the transport unit's rules. Spec. 8.2 states the hold until a fence or core reset as a limit.
-     - Top-level ``test_fault_at_replayed_frame_start`` (fails on e3453dd and on the RTL of 076f10d: RUNNING with nothing read, sent or written after 3.2 ms). Listed in the README known issues.
+     - Fixed in the descriptor unit. A fault found between two frames stops the queue once no frame before it is left in the count, that is once the count is no more than the frames that the replayed walk has still to command again (Spec. 8.2). The stop comes where the walk finds the fault or at the report that takes the last such frame out, and it clears the count. A boundary-hold bit per queue keeps a hold after a cancel on the zero count, so rows Q1 and Q10 keep their outcome. The transport unit is unchanged, and its replay stays unsent with the timer held until the next START (Spec. 7.5). Ending the replay at the transport unit without a frame was not taken, because the count would still never fall and the queue would stop by RETRY_LIMIT instead of its own error.
+     - Top-level ``test_fault_at_replayed_frame_start`` (fails on e3453dd and on the RTL of 076f10d: RUNNING with nothing read, sent or written after 3.2 ms; passes on dbeb496, STOPPED with DESC_READ_ERROR at 427.6 µs after one replay, the first message's entries before the error entry) and ``test_fault_at_replayed_frame_start_oldest`` (PSN 1 lost, so the NAK's replay finds the fault at once, passes on dbeb496 at 362.5 µs, and fails with the stop where the walk finds the fault left out, fault isolation record, Section 8.3). Link model ``link_start_hold`` and ``link_start_hold_stuck`` keep the old rule and fail, ``link_fault_start``, ``link_fault_start_safety`` and ``link_fault_start_progress`` pass (model-checking record, Section 10).
    * - Q13
      - minor
      - Found by ``test_fault_gone_at_reread`` (row Q7). A descriptor read fails once between frames while earlier frames are unacknowledged, and the replay's re-read succeeds, so the queue goes on as Spec. 8.2 gives. The hold stored DESC_READ_ERROR in the queue row, and the restore that ends the hold clears the hold flag but not the code. Once the chain ends, the idle queue reads code 0x08 in QUEUE_STATUS with no error entry written.
      - The restore that ends a descriptor-error hold clears the held code with the hold flag, unless a frame error has replaced it. The replayed walk sets the code again if it finds the fault again.
      - Top-level ``test_fault_gone_at_reread`` (fails on d2ccdf8 and on the RTL of 076f10d with code 0x08 on both idle queues, passes after the fix). The descriptor bench's race and restore sweeps (293 and 65 points) and the other fault tests at the top level pass after it.
+   * - Q14
+     - serious
+     - Found by the link model (``link_start_stop_at_finding``) with a first form of the Q12 fix that stopped the queue only where the walk finds the fault. Frames 0 and 1 are sent, frame 0 is delivered and its ACK is late, so the timer replays from PSN 0 and the old frame 1 is dropped as stale. The copy of frame 0 is commanded, and the walk finds the fault at the start of frame 1 with that copy still counted, so the queue holds. The late ACK then retires PSN 0, and the transport unit drops the copy as acknowledged. No copy of the new oldest PSN 1 is committed, so the replay stays unsent and the timer held, and the count holds only frame 1, which lies at the fault. The queue read RUNNING for good.
+     - The stop also comes at the report that takes the last frame before the fault out of the count (Spec. 8.2). In the RTL ``S_DONE_CHECK`` decides it from the count, the frames still to command again and the boundary-hold bit.
+     - ``link_start_stop_at_finding`` fails the progress invariant, and ``link_fault_start_progress`` passes with bound 38 (model-checking record, Section 10). In the RTL the report path ends the hold of ``test_fault_at_replayed_frame_start``. With it left out, the queue stops one timer replay later where the walk finds the fault, and that test fails on its replay count (fault isolation record, Section 8.3).
 
 9 Review of the descriptor unit structure
 =========================================

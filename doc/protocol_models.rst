@@ -317,6 +317,21 @@ Its trace is in the run record of the model checks.
 reaches ACKs that report frames already taken out of the count, which leave
 the count at zero.
 
+3.2 Fault at the start of a frame
+---------------------------------
+
+Configurations J to L put the fault at the start of its frame, where the
+walk finds it before any read. Under the rule of a zero count, the timer's
+replay of a lost frame finds the fault at the start of its copy with that
+frame still counted. No copy is committed, so the replay stays unsent, and
+the queue holds for good (``link_start_hold_stuck``, review Q12). A stop
+only where the walk finds the fault is not enough. When the ACK of a frame
+before the fault arrives after the replay request, the copy of that frame
+is dropped as acknowledged, and the copy of the next PSN never comes
+(``link_start_stop_at_finding``, review Q14). With the stop also at that
+ACK, J, K and L pass. The runs are in the run record of the model checks,
+Section 10.
+
 4 Broken Variants and Tests
 ===========================
 

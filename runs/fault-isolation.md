@@ -342,3 +342,66 @@ do `test_fault_at_later_replayed_copy`, `test_fault_after_delivered_copies`,
 `test_hold_desc_read_error_and_chain_loop`. `make -C tests/rtl desc` and
 `make -C tests/rtl desc-sweeps` pass (races 293, restore 65, the two
 release tests), and `make lint` is clean.
+
+## 8 Fault at the start of a replayed frame
+
+### 8.1 Cause and fix
+
+`test_fault_at_replayed_frame_start` (review Q12) failed on release 1.1
+because a fault found between two frames held the queue until its frame
+count reached zero. When the fault lies at the start of the copy of the
+oldest unacknowledged frame, every counted frame lies at or after it and
+none can be reported, and the transport unit's replay waits for a copy that
+never comes, so no further replay ends the hold.
+
+The descriptor unit now stops the queue once no counted frame lies before
+such a fault, that is once the frame count is at most the frames that the
+replay has still to command (`behind`). `S_FRAME_RELEASE` stops it where
+the walk finds the fault, and `S_DONE` at the report that takes the last
+frame before it out of the count (review Q14). Both clear the count, which
+cleanup needs at zero. A boundary-hold bit per queue, set when the hold
+begins at a frame boundary, keeps a hold after a cancel on the rule of a
+zero count, so the outcomes of rows Q1 and Q10 do not move. On a first walk
+`behind` is zero, so the new compare is the old one there, and the unit's
+cycle timing changes only where a replayed walk meets a fault at a frame
+boundary. The transport unit is unchanged.
+
+### 8.2 Results
+
+The tests ran alone with Verilator 5.046 and cocotb 2.1 on the RTL of
+commit dbeb496. The old RTL is that of main at 70f209a.
+
+| Test                                        | 70f209a                              | dbeb496                                            |
+|---------------------------------------------|--------------------------------------|----------------------------------------------------|
+| `test_fault_at_replayed_frame_start`        | fail, RUNNING with code 0 at 3.25 ms, two replays, descriptor 8 read three times | pass, STOPPED with DESC_READ_ERROR at 427.6 µs, one replay, descriptor 8 read twice |
+| `test_fault_at_replayed_frame_start_oldest` | fail, RUNNING with code 0 at 3.24 ms | pass, STOPPED with DESC_READ_ERROR at 362.5 µs, one replay |
+
+```
+dbeb496: queue 0 PSNs on the wire [0, 1, 2, 3, 0], delivered [0], reads of the failing descriptor 2,
+         replays 1, status {'running': False, ..., 'stopped': True, ..., 'error_code': 8}
+dbeb496: queue 0 PSNs on the wire [0, 1, 2, 3], delivered [0], reads of the failing descriptor 2,
+         replays 1, status {'running': False, ..., 'stopped': True, ..., 'error_code': 8}
+```
+
+Both tests compare the posted writes and their order with the model run in
+which descriptor 8 fails at its first read. They were the entries of the
+first message, then the error entry at descriptor 8 and the interrupt.
+
+### 8.3 Checks seen to fail
+
+Each bad input below is a scratch copy of the tree outside the repository
+with one change to `rtl/desc/desc_engine.sv`, built and run with the two
+tests.
+
+| Bad input                                              | `..._frame_start`                          | `..._frame_start_oldest`                  |
+|--------------------------------------------------------|--------------------------------------------|-------------------------------------------|
+| the engine of 70f209a, the hold until a zero count     | fail, RUNNING after 3.25 ms                | fail, RUNNING after 3.24 ms               |
+| the stop at the report (`done_boundary`) left out      | fail, `QUEUE_REPLAYS reads 2 at the stop, expected 1`, `descriptor 8 was read 3 times, expected 2`, stopped at 631.8 µs | pass at 362.5 µs |
+| the stop where the walk finds the fault left out       | pass at 427.6 µs                           | fail, RUNNING after 3.24 ms               |
+
+Without the report stop the queue still stops, one GBN_TIMEOUT later, where
+the timer's replay of PSN 1 finds the fault, because the copy of PSN 0 was
+committed before its ACK and so ended the unsent replay. The order of
+review row Q14, in which the ACK of the first copy arrives after the replay
+request and the copy is dropped as acknowledged, was not placed at the top
+level. Only the link model shows that case.

@@ -619,3 +619,90 @@ counted, needs a window of three and was not modelled or tested. A stale
 drop of the awaited copy (Spec. 7.5) still leaves the replay unsent,
 because a stale frame is dropped before it receives a PSN. The other
 limits of Section 8 stand.
+
+## 10 Fault at the start of a replayed frame
+
+Review row Q12 is a hold that the link model could not reach, because every
+fault of the model lay inside a frame, where a read is issued and the frame
+is closed or cancelled. The constant FAULT_AT_START now puts the fault at
+the start of its frame instead. The walk finds it before any read of that
+frame, so nothing is closed, cancelled or taken out of the count, and the
+queue holds (protocol models datasheet, Section 1.5). The window of two
+frames was enough to reach the hold, so no size was changed.
+
+### The hold under the rule of release 1.1
+
+With the stop only at a zero count, as Spec. 8.2 gave it before, the
+variant `link_start_hold` fails the progress invariant in configuration L
+(one START, two link downs, firing count):
+
+```
+START / issue read / bridge ... s: 0 / router / retire head slot, lost: false
+go-back-N timer expires / fault found at a frame start
+```
+
+Frame 0 is sent, and the timer asks for a replay from PSN 0 before its ACK
+is taken. The re-read fails at the start of frame 0's copy. Frame 0 is
+still counted, so the queue holds, and the replay is unsent with the timer
+held, with nothing in the ROB. In this trace the ACK of the first copy is
+still on its way and would end the hold, so the invariant fires a step
+early. The variant `link_start_hold_stuck` runs the same rule in
+configuration J with the deadlock check and shows the hold for good:
+
+```
+link goes down / link retrains / START / issue read / bridge ... s: 0 / router
+credit update / retire head slot, lost: true / go-back-N timer expires
+fault found at a frame start
+```
+
+Frame 0 is lost, the timer's replay finds the fault at the start of its
+copy, and no rule can fire again. This is the case of row Q12 at its
+smallest. The top-level test of that row reaches it one replay later, after
+the copy of PSN 0 has been acknowledged.
+
+### The rule
+
+The frames counted before a fault at a frame start are the frames in the
+window before the replay cursor, less those taken out of the count. The
+queue now stops once none is left (function `error_due`). A first form
+stopped the queue only in the rule that finds the fault. It is kept as the
+variant `link_start_stop_at_finding`, which fails in configuration L:
+
+```
+START / issue read / issue read / bridge ... s: 0 / router / retire head slot, lost: false
+go-back-N timer expires / issue read / fault found at a frame start / adapter takes an ACK
+```
+
+The timer replays from PSN 0 while the ACK of frame 0 is late, and the walk
+finds the fault at the start of frame 1 with the copy of frame 0 counted,
+so the queue holds. The ACK of the first copy then retires PSN 0, and the
+copy still in the ROB will be dropped as acknowledged. No copy of PSN 1 is
+committed, so the replay stays unsent and the timer held, while the count
+holds only frame 1, which lies at the fault. This is design review row Q14,
+and it is why the stop is also taken at the report.
+
+With the rule, `link_fault_start` (J) and `link_fault_start_safety` (K, two
+STARTs) pass with the deadlock check, and `link_fault_start_progress` (L)
+passes with a bound of 38. The bound was searched as in Section 8: with one
+link down 37 fails and 38 passes (168,747 states), and with two link downs
+the same (253,992 states). With two STARTs and the firing count the run was
+cut by the five-minute limit. The three new coverage points are state
+properties, because the rule that finds the fault never fires in the runs
+without FAULT_AT_START.
+
+| Run                         | Configuration                               | Result | States    |
+|-----------------------------|---------------------------------------------|--------|-----------|
+| link_fault_start            | J, frame-start faults, one START, one link down | pass | 35,995    |
+| link_fault_start_safety     | K, as J with two STARTs                     | pass   | 6,434,100 |
+| link_fault_start_progress   | L, firing count, two link downs, bound 38   | pass   | 253,992   |
+| link_start_hold             | L with the rule of release 1.1              | caught, invariant | 474 |
+| link_start_hold_stuck       | J with the rule of release 1.1              | caught, deadlock  | 2,896 |
+| link_start_stop_at_finding  | L with the stop only at the finding         | caught, invariant | 2,053 |
+
+### Not checked
+
+A run has faults inside a frame or at a frame start, never both, so a hold
+after a cancel beside one at a frame start is not modelled, and the
+boundary-hold bit of the RTL that tells them apart is not in the model.
+With FAULT_AT_START no frame is ever taken out of the count, so the rule is
+checked with that term at zero. The other limits of Section 8 stand.
