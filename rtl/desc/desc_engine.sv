@@ -1010,6 +1010,12 @@ module desc_engine
     // A descriptor error at a frame boundary lies before every frame that a replay has still
     // to command again, and none of those is sent again, so only the frames counted beyond
     // them must be reported before the stop. After a cancel the count must reach zero.
+    // A stop at a boundary error can leave frames after the replay cursor unacknowledged
+    // at the transport unit. Both labels move past them, so their late reports fall below
+    // the done label and are ignored, and the next chain never reuses their labels.
+    logic [7:0] label_past;
+    assign label_past = c_next_request + {4'h0, c_behind};
+
     logic release_stop, hold_start;
     assign release_stop = frames_clear || (!frame_filler && frames_before_clear);
     assign hold_start   = state == S_FRAME_RELEASE && error_pending && !c_flags[F_FRAME_ERROR] &&
@@ -1098,7 +1104,11 @@ module desc_engine
                     // before it are still to come
                     if (c_frames != 7'd0) n_frames = c_frames - 7'd1;
                     if (done_entry[16:13] != 4'd0) n_frames = done_before;
-                    if (done_boundary) n_frames = 7'd0;
+                    if (done_boundary) begin
+                        n_frames       = 7'd0;
+                        n_next_request = label_past;
+                        n_done_next    = label_past;
+                    end
                     stop_code     = c_code;
                     stop_consumer = 1'b1;
                     stop_now      = done_stop;
@@ -1230,7 +1240,11 @@ module desc_engine
                 stop_now      = error_pending && !c_flags[F_FRAME_ERROR] && release_stop;
                 stop_code     = error_code;
                 stop_consumer = 1'b1;
-                if (stop_now && !queue_stopped) n_frames = 7'd0;
+                if (stop_now && !queue_stopped && !frames_clear) begin
+                    n_frames       = 7'd0;
+                    n_next_request = label_past;
+                    n_done_next    = label_past;
+                end
                 // frames before the error are still unacknowledged, so the queue stays
                 // open for their replays and stops at the last of their reports
                 if (hold_start) begin

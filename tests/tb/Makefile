@@ -76,7 +76,7 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
                test_cancel_over_read_error test_window_one_restart_after_fault \
                test_fault_gone_at_reread test_fault_holds_own_queue_all_ports \
                test_fault_holds_own_queue_all_ports_midstream test_fault_at_replayed_frame_start \
-               test_fault_at_replayed_frame_start_oldest
+               test_fault_at_replayed_frame_start_oldest test_fault_at_replayed_frame_start_delivered
 # Failing tests kept in the directed set, each a known issue of the README.
 # They must fail as listed, and the results check fails if one passes.
 LISTED_MISSES := test_fault_holds_own_queue_all_ports

@@ -4528,6 +4528,34 @@ async def test_fault_at_replayed_frame_start(dut):
 
 
 @cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_fault_at_replayed_frame_start_delivered(dut):
+    """The tables of test_fault_at_replayed_frame_start with PSNs 0 to 3 delivered and
+    their ACKs lost. The timer's replay resends 0 and finds the fault at descriptor 8 with
+    the copy of 0 counted. The duplicate brings the ACK of PSN 3, whose first report stops
+    the queue. The reports of frames 1 to 3 come after the stop and must be ignored, so the
+    second message, which was not complete at the stop, writes nothing (Spec. 8.2)."""
+    seed = 99
+    scenario, table, quads = one_table_scenario("frame_start_fault_delivered", seed,
+                                                [[512] * 5 + [1536], [12288]])
+    failing = quads[8]
+    scenario.host = {"error_addresses": {failing: linkmodel.STATUS_CA},
+                     "good_reads": {failing: 1}}
+    scenario.peer = {"ack_loss": {(0, psn): 1 for psn in range(4)}}
+    harness, psns, replays, reads = await replayed_fault_run(dut, scenario, seed, failing)
+
+    for problem in replay_problems(psns, starts=[0], copies={0: 2}, once=[1, 2, 3]):
+        harness.error(f"queue 0: {problem}")
+    delivered = [psn for generation, psn, frame in harness.monitors[0].peer.received(0)]
+    if delivered != [0, 1, 2, 3]:
+        harness.error(f"the peer accepted PSNs {delivered}, expected [0, 1, 2, 3]")
+    if replays != 1:
+        harness.error(f"QUEUE_REPLAYS reads {replays} at the stop, expected 1")
+    if reads != 2:
+        harness.error(f"descriptor 8 was read {reads} times, expected 2")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
 async def test_fault_at_replayed_frame_start_oldest(dut):
     """The tables of test_fault_at_replayed_frame_start with PSN 1 lost instead of 0. PSN 0
     is delivered and acknowledged, and the NAK's replay starts at PSN 1, whose walk finds
