@@ -1280,7 +1280,9 @@ those frames. The transport unit drops a replayed frame whose PSN was
 acknowledged in the meantime. The descriptor unit keeps its replay cursor
 and regenerates those frames, because moving the cursor as well would
 disagree with the transport unit's count of frames to skip, and it posts
-status only after every replayed frame has passed the transport unit.
+status only after every replayed frame has passed the transport unit. A
+stop at a fault found between two frames ends the restore, and the frames
+that it had still to command are not waited for (Section 8.2).
 
 The same holds for an ACK that the transport unit takes after its replay
 request when the reports of that ACK reach the descriptor unit before the
@@ -1474,10 +1476,17 @@ and the peer takes frames in PSN order, so only an ACK of an earlier copy
 already on its way can report one of them, and the queue does not wait for
 it. The frames counted before the fault are therefore the frame count less
 the frames still to be commanded again, which are none on the first walk.
-The queue stops once none is left, either where the walk finds the fault or
-at the report that takes the last frame before the fault out of the count. The frames still counted are cleared with the stop,
-and their reports are ignored if they come later. A boundary-hold bit per
-queue (Section 6.7) tells such a hold from one after a cancel.
+The count can be below the frames still to be commanded again, because
+reports of frames at or after the fault can arrive before the walk finds it
+(review Q11). The queue stops once the count is no more than the frames
+still to be commanded again, either where the walk finds the fault or at
+the report that takes the last frame before the fault out of the count.
+The stop ends the restore and clears the count. If frames are still
+counted, it also moves the next label and the done label past the last
+frame commanded. Reports of those frames that come later then lie below the
+done label and are ignored, and the next chain does not reuse their labels.
+A boundary-hold
+bit per queue (Section 6.7) tells such a hold from one after a cancel.
 
 The rule covers a fault at the start of the copy of the oldest
 unacknowledged frame (review Q12). No copy of that frame is committed or
