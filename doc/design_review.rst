@@ -722,3 +722,66 @@ column names the tests that cover the rule in the RTL.
      - The descriptor unit takes 7,594 LUT4 and 10 EBR alone in release 1.0, four times the requirements' estimate, and its sequencer was one block of 3,036 lines.
      - Split into the sequencer and four blocks (Spec. 6.7), compared in lockstep with the unit before. The area aim of 4,000 LUT4 was missed: the completion FIFO in one EBR saved about 110 LUT4, the current row read from LUT RAM saved 115 but placed at 113.08 to 124.78 MHz alone, and report counts in LUT RAM saved 2, and neither was kept. The third attempt, the consumed table, walker checkpoint and per-slot fetch records in LUT RAM, saved 419 LUT4 with no change of cycle and is in the release. The cost left lies in wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, and stays a listed miss.
      - Descriptor restructure record (sizes and out-of-context timing before and after, lockstep over every descriptor-bench scenario, a planted wrong enable stopped at cycle 1,333 of a test that passes with it) and ``make unit-sizes`` of the release 1.1 run on commit 100a5f0 (7,197 LUT4, 11 EBR, against 7,639 on 2fc3cc1). The third attempt ran in lockstep with the unit of af5934a over 373 descriptor-bench tests with no difference, and a planted wrong checkpoint enable was stopped at cycle 6,885 of a test that passes with it (Section 4.1 of that record).
+
+10 Review of the frame-start stop
+=================================
+
+The rule that stops a queue once no frame before a fault found between two
+frames is left in its count (Spec. 7.4, 7.5 and 8.2, row Q12) was reviewed
+against the requirements, the specification and the interface document of
+commit a93addf alone. The RTL, the tests and the models were not read. The
+cases that held are listed first.
+
+* In the case of row Q12 the NAK's replay commands the copy of PSN 0 and
+  finds the fault at the start of frame 1 with four frames counted and three
+  still to be commanded again. The queue holds for the copy of PSN 0, and
+  the report of its ACK stops it. The entries of the earlier work requests
+  come before the DESC_READ_ERROR entry at descriptor 8, with ID 0. A later
+  request of the transport unit reaches a stopped queue, only moves the
+  epoch and is never sent, so its timer stays held until the next START.
+* When the fault lies at the start of the copy of the oldest unacknowledged
+  frame and no earlier copy is counted, the queue stops where the walk finds
+  the fault. On the first walk no frame is still to be commanded again, and
+  the rule is the earlier one, a stop when the count reaches zero.
+* With PSNs 0 to 5 sent, PSN 1 lost and the fault found only at the re-read
+  of the gather that begins frame 3, the queue holds for the copies of 1 and
+  2 and stops at the report of ACK 2. If the copy of 2 is lost as well, the
+  timer's request from PSN 2 fits, ends the hold and finds the fault again.
+* At WINDOW 1 a fault between frames is found with nothing counted, or with
+  one frame counted and one still to command, and the queue stops at once.
+* A fault that is gone at the re-read lets the restore go on, and the held
+  code is cleared as row Q13 gives.
+* A replay request in the cycle of the report that stops the queue is judged
+  after the stop, fails the bound and only moves the epoch. RETRY_LIMIT
+  during the hold stops the queue at once, and a stop at a report follows an
+  ACK that clears the retry count.
+* A link down during the hold, or while the entries before the error entry
+  are written, gives STOPPED with LINK_DOWN. A START during the hold is
+  captured and discarded, as in row Q8.
+
+The faults that were found are listed in the following table.
+
+.. list-table:: Frame-start stop findings
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - Q15
+     - moderate
+     - Spec. 8.2 gave the frames before the fault as the count less the frames still to be commanded again and stopped the queue when none was left. The count can be below the frames still to command. Frames 0 to 3 are delivered with their ACK lost, the timer replays from PSN 0, and the ACK of the duplicate takes the count to zero while the copy of frame 1 is commanded (row Q11). The re-read of the gather that begins frame 2 then fails with a count of 0 and two frames still to command. A stop that compared the difference with zero would hold, with nothing unacknowledged at the transport unit and no request to come.
+     - Spec. 8.2 now states the stop as a count no more than the frames still to command. The RTL compares the count with ``behind`` and never forms the difference (commit dbeb496).
+     - Not tested. In ``test_fault_at_replayed_frame_start_delivered`` the ACK of the duplicate comes after the re-read, so the count is above ``behind`` where the walk finds the fault.
+   * - Q16
+     - moderate
+     - A stop at the report of the last frame before the fault leaves later frames unacknowledged at the transport unit. Frames 0 to 3 are delivered with their ACK lost, the replay sends the copy of 0, the re-read of descriptor 8 fails at the start of frame 1, and the ACK of the duplicate reports all four frames. The first report stops the queue, and the next label and the done label still stood at frame 1, so the reports of frames 1 to 3 that followed were taken and completed the second work request after its error. The next START would also have reused the labels of frames still held by the transport unit.
+     - With frames still counted, the stop moves both labels past the last frame commanded (next label plus ``behind``), so the later reports are ignored (Spec. 8.2, commit 7306af1). A link down during a restore leaves the same labels in the fence sweep (Spec. 6.7.1), which is not changed.
+     - Top-level ``test_fault_at_replayed_frame_start_delivered``. On dbeb496 descriptor 8 was read a third time and the test failed on that count alone, because the writes still matched. Read from the RTL, the late reports completed the second message, and its write-back re-read failed at descriptor 8, which drops the entries of that message. It passes on 7306af1 with two reads. The fence sweep case is not tested.
+   * - Q17
+     - minor
+     - Spec. 7.5 posted status only after every replayed frame had passed the transport unit. At the stop of row Q12 the frames after the fault are never commanded, so by that rule the entries of the earlier work requests would never be written.
+     - Spec. 7.5 now says that a stop at a fault between two frames ends the restore and does not wait for the frames it had still to command. The RTL already did so.
+     - ``test_fault_at_replayed_frame_start`` checks the entries of the first message before the error entry.
