@@ -272,29 +272,35 @@ or at a frame start.
 3 Results
 =========
 
-The results of the last ``make model``, on the model of commit 86cbb33, are
-listed below. Every coverage point of the passing runs was reached. Times
-depend on the load of the shared machine, and the whole target took about
-13 min 24 s at a load average of about 11.
+The results of the last ``make model``, on the model of commit 2e6d631 with
+the targets of commit a93addf, are listed below. Every coverage point of the
+passing runs was reached and every broken variant reported its named error.
+Times depend on the load of the shared machine. The whole target took
+26 min 22 s at a load average of 20 to 60, with the limit raised to 1,200 s
+by FORMAL_LIMIT, and no run took more than 300 s.
 
-=======================  ======  ===========  ============  =========
-Run                      Result  States       Rules fired   Time
-=======================  ======  ===========  ============  =========
-link_protocol            pass    5,893,544    25,847,158    50 s
-link_two_queues          pass    3,553,490    14,201,012    39 s
-link_progress            pass    14,098,895   61,538,772    157 s
-link_progress_one_start  pass    79,715       321,760       0 s
-link_fault               pass    15,928,747   68,083,707    144 s
-link_fault_three_tags    pass    155,581      647,610       1 s
-link_fault_progress      pass    424,520      1,824,774     4 s
-link_fault_copy_hold     pass    78,162       321,316       1 s
-link_fault_copy_safety   pass    12,135,700   51,896,491    107 s
-rob_slots                pass    4,942,874    26,898,192    76 s
-=======================  ======  ===========  ============  =========
+=========================  ======  ===========  ============  =========
+Run                        Result  States       Rules fired   Time
+=========================  ======  ===========  ============  =========
+link_protocol              pass    5,893,544    25,847,158    83 s
+link_two_queues            pass    3,553,490    14,201,012    50 s
+link_progress              pass    14,098,895   61,538,772    267 s
+link_progress_one_start    pass    79,715       321,760       1 s
+link_fault                 pass    15,928,747   68,083,707    297 s
+link_fault_three_tags      pass    155,581      647,610       4 s
+link_fault_progress        pass    424,520      1,824,774     12 s
+link_fault_copy_hold       pass    78,162       321,316       1 s
+link_fault_copy_safety     pass    12,135,700   51,896,491    281 s
+link_fault_start           pass    35,995       145,033       1 s
+link_fault_start_safety    pass    6,434,100    27,939,751    119 s
+link_fault_start_progress  pass    253,992      1,086,568     3 s
+rob_slots                  pass    4,942,874    26,898,192    96 s
+=========================  ======  ===========  ============  =========
 
 The progress bound is tight. With PROGRESS_BOUND one lower, 38 in
-``link_progress``, 31 in ``link_progress_one_start`` and 44 in
-``link_fault_progress``, the good model fails its bound.
+``link_progress``, 31 in ``link_progress_one_start``, 44 in
+``link_fault_progress`` and 37 in ``link_fault_start_progress``, the good
+model fails its bound.
 
 3.1 Fault in the replayed copy of the oldest frame
 --------------------------------------------------

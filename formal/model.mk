@@ -90,6 +90,7 @@ model: $(addprefix model-,$(FORMAL_RUNS))
 	@echo "  frame aborts, RETRY_LIMIT above 1, the transport unit's skip count"
 	@echo "  one queue fault per run, every replay restore fits, no status entries"
 	@echo "  a fault in a replayed copy with two later frames counted (window of two)"
+	@echo "  faults inside a frame and at a frame start in one run, labels apart from PSNs"
 	@echo "  descriptors, the TX path and the Ethernet wire delay"
 
 # ----------------------------------------------------------------------------

@@ -405,3 +405,27 @@ committed before its ACK and so ended the unsent replay. The order of
 review row Q14, in which the ACK of the first copy arrives after the replay
 request and the copy is dropped as acknowledged, was not placed at the top
 level. Only the link model shows that case.
+
+### 8.4 Late reports after the stop
+
+A stop at the report of the last frame before the fault can leave later
+frames unacknowledged at the transport unit, whose reports may still come
+(design review row Q16). `test_fault_at_replayed_frame_start_delivered`
+delivers PSNs 0 to 3 and loses their ACKs, so the ACK of the duplicate of
+PSN 0 reports all four frames and the first report stops the queue. On
+dbeb496 the test failed with `descriptor 8 was read 3 times, expected 2`
+while the writes still matched. Read from the RTL, the later reports were
+taken, completed the second message, and its write-back re-read failed at
+descriptor 8, which drops that message's entries. Commit 7306af1 moves the
+next label and the done label past the last frame commanded at such a
+stop, and the test passes there with two reads.
+
+```
+dbeb496: queue 0 PSNs on the wire [0, 1, 2, 3, 0], delivered [0, 1, 2, 3], reads of the failing
+         descriptor 3, replays 1, status {..., 'stopped': True, ..., 'error_code': 8}
+7306af1: queue 0 PSNs on the wire [0, 1, 2, 3, 0], delivered [0, 1, 2, 3], reads of the failing
+         descriptor 2, replays 1, status {..., 'stopped': True, ..., 'error_code': 8}
+```
+
+The two tests of Section 8.2 give the same figures on 7306af1 as on
+dbeb496.

@@ -699,6 +699,31 @@ without FAULT_AT_START.
 | link_start_hold_stuck       | J with the rule of release 1.1              | caught, deadlock  | 2,896 |
 | link_start_stop_at_finding  | L with the stop only at the finding         | caught, invariant | 2,053 |
 
+### Full run
+
+`make model` was run from the repository root with an empty `build/formal`
+on the model of commit 2e6d631 and the targets of commit a93addf. The
+machine was shared with other builds at a load average of 20 to 60, so
+FORMAL_LIMIT was raised to 1,200 s. The target took 26 min 22 s and ended
+with exit code 0. No run took more than 300 s of wall time, but link_fault
+(297 s) and link_fault_copy_safety (281 s) came close, against 144 s and
+107 s at a load of about 11 in Section 9. Every run without FAULT_AT_START
+kept its state count of Section 9, and every broken variant reported its
+named error. An earlier call of the target at the default limit, during the
+RTL benches, stopped at link_fault_copy_safety after 300 s. That run alone
+then passed with 12,135,700 states in 385 s.
+
+```
+link_fault                         pass       297 s  15928747 states, 68083707 rules fired
+link_fault_copy_safety             pass       281 s  12135700 states, 51896491 rules fired
+link_fault_start                   pass         1 s  35995 states, 145033 rules fired
+link_fault_start_safety            pass       119 s  6434100 states, 27939751 rules fired
+link_fault_start_progress          pass         3 s  253992 states, 1086568 rules fired
+link_start_hold                    caught       0 s  474 states, 1012 rules fired  invariant "lost frame has its timer running or its oldest frame on the way" failed
+link_start_hold_stuck              caught       0 s  2896 states, 7648 rules fired  deadlock
+link_start_stop_at_finding         caught       0 s  2053 states, 5017 rules fired  invariant "lost frame has its timer running or its oldest frame on the way" failed
+```
+
 ### Not checked
 
 A run has faults inside a frame or at a frame start, never both, so a hold

@@ -153,6 +153,7 @@ started.
 | `test_fault_gone_at_reread` | a descriptor read that fails once and succeeds at its re-read (host option `bad_reads`): both queues go on and read error code 0 once idle (Q7, Q13) |
 | `test_fault_holds_own_queue_all_ports`, `_midstream` | the isolation load of `test_fault_holds_own_queue` on all four ports, with the faults at start-up or meeting ports already at line rate (Q8) |
 | `test_fault_at_replayed_frame_start` | the fault of the Q1 test moved to the gather that begins frame 1, failing from its second read. The NAK's replay finds it with the copy of PSN 0 counted, and the ACK of that copy leaves only frames at or after the fault. The queue must stop with DESC_READ_ERROR after exactly one replay, descriptor 8 read twice, PSN 0 twice and PSNs 1 to 3 at most once on the wire, and the first message's entries before the error entry (Q12, Q14) |
+| `test_fault_at_replayed_frame_start_delivered` | the same tables with PSNs 0 to 3 delivered and their ACKs lost. The timer's replay finds the fault with the copy of PSN 0 counted, and the ACK of the duplicate reports frames 0 to 3, the first of which stops the queue. The later reports must be ignored: the same checks, PSNs 0 to 3 delivered, descriptor 8 read twice and nothing written for the second message (Q16) |
 | `test_fault_at_replayed_frame_start_oldest` | the same tables with PSN 1 lost instead of 0, so the NAK's replay starts at frame 1 and finds the fault before any byte of it, with no frame before the fault counted. The queue must stop there with the same checks, PSNs 0 and 1 once each on the wire (Q12) |
 | `test_train_late_framing_760_us` to `_838_us` | framing late after the first release only, between the 700 µs bound and the training timeout: a first attempt that trains is not counted, and one that times out is counted with cause 0xA and followed by one that trains |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
@@ -336,6 +337,7 @@ Each check below was made to fail once on a bad input.
 | attempts, releases and cause past the bound | the RTL before review T10 (commit f6890cd), and a delay of 800 µs, at which the first attempt still trains | `last link-down cause 0xE, expected 0xA`, and with 800 µs `link_reset_n released 1 times and LINK_TRAINING_ATTEMPTS 0, expected 3 and 2`, test failed |
 | link down after training | `TB_PLANT=retrain-after-traffic` asserts link_alert_n after the traffic of `test_eye_frame_lane_skew_0_3_ui` | `link down at [254860] ns after training at 186155 ns` and `LINK_DOWNS reads 1 and LINK_CRC_ERRORS 0, expected 0 and 0`, test failed |
 | fault isolation, in simulation | the RTL of commit 11f0f3a, which holds the faulty frame open, in `test_fault_holds_own_queue` | `1 frame intervals above the wire time, the longest 1042304 ns ending at 1277522 ns`, test failed |
+| frame-start stop, in simulation | scratch copies of the tree with the descriptor engine of 70f209a, with the stop at the report left out and with the stop where the walk finds the fault left out, in `test_fault_at_replayed_frame_start` and `_oldest`; the RTL of dbeb496 in `test_fault_at_replayed_frame_start_delivered` | `queue 0 should stop with DESC_READ_ERROR within 3000000 ns` in both tests with the old engine; `QUEUE_REPLAYS reads 2 at the stop, expected 1` in the first without the report stop; the same RUNNING message in `_oldest` without the stop at the finding; `descriptor 8 was read 3 times, expected 2` on dbeb496. Each other test passed (fault isolation record Section 8.3) |
 
 ## 5 Known misses
 
