@@ -429,3 +429,48 @@ dbeb496: queue 0 PSNs on the wire [0, 1, 2, 3, 0], delivered [0, 1, 2, 3], reads
 
 The two tests of Section 8.2 give the same figures on 7306af1 as on
 dbeb496.
+
+### 8.5 Regression
+
+The runs below were made on the RTL of commit 7306af1 unless a row names
+dbeb496. The top-level tests used one Verilator build and ran three at a
+time on a machine shared with other builds.
+
+| Run                                                        | Result                                             |
+|------------------------------------------------------------|----------------------------------------------------|
+| `make lint`                                                | clean (Verilator, Icarus, slang)                   |
+| `make unit`, dbeb496                                       | 2,480 passed                                       |
+| `make tb-short`                                            | 19 harness units, 2 of 2 tests passed              |
+| top-level fault, replay, hold and descriptor error tests   | 34 passed, `test_fault_holds_own_queue_all_ports` failed as listed (port 3, 35,044 ns) |
+| `make -C tests/rtl desc`                                   | 23, 4, 5, 20 and 30 passed, moderation, scheduler and picks benches passed |
+| `make -C tests/rtl desc-sweeps`                            | races 293, restore 65, release tests 2, all passed |
+| `make -C tests/rtl xport`, dbeb496                         | 33 passed                                          |
+| `make -C tests/rtl desc-lockstep DESC_REFERENCE=70f209a`   | units equal in every module: 24, 4, 5, 65 and 293 tests, `report_burst` left out as before |
+| `make -C tests/rtl` hlink, port, mgmt, mon, dbeb496        | passed                                             |
+
+The 35 top-level tests were the 30 of `ALL_TESTS` whose names hold fault,
+replay, hold, descriptor error, cancel, WINDOW 1, late ACK, error
+completion, bad magic, zero length, length mismatch, chain loop or link
+drop, two moderation tests caught by the same match, and the three tests of
+this section. `test_fault_at_later_replayed_copy`,
+`test_fault_at_oldest_replayed_copy` and `test_fault_after_delivered_copies`
+ended at the same simulated times as in Section 7.1 (858,406, 709,674 and
+546,450 ns) with the same replay counts, so the holds after a cancel did
+not move. The transport and the other unit benches contain no descriptor
+unit, so they were run once on dbeb496.
+
+The lockstep run compared the unit of 7306af1 cycle by cycle with that of
+70f209a, the unit before the change, and found no difference in any
+descriptor bench scenario, the full race and restore sweeps included (24 min
+46 s). The change therefore moves no cycle of those scenarios. It also means
+that no descriptor bench scenario reaches the new stop, which only the
+three top-level tests of this section exercise.
+
+### 8.6 Not run
+
+The rest of `make -C tests/tb all` (the link eye, training, reset, rate,
+moderation and counter tests), `make coverage`, `make netlist`,
+`make fourstate`, the rate runs and place and route were not run. The case
+of review row Q15, where reports bring the count below the frames still to
+command before the walk finds the fault, has no test, and neither has the
+fence sweep's labels of row Q16.
