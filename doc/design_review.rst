@@ -774,7 +774,7 @@ The faults that were found are listed in the following table.
      - moderate
      - Spec. 8.2 gave the frames before the fault as the count less the frames still to be commanded again and stopped the queue when none was left. The count can be below the frames still to command. Frames 0 to 3 are delivered with their ACK lost, the timer replays from PSN 0, and the ACK of the duplicate takes the count to zero while the copy of frame 1 is commanded (row Q11). The re-read of the gather that begins frame 2 then fails with a count of 0 and two frames still to command. A stop that compared the difference with zero would hold, with nothing unacknowledged at the transport unit and no request to come.
      - Spec. 8.2 now states the stop as a count no more than the frames still to command. The RTL compares the count with ``behind`` and never forms the difference (commit dbeb496).
-     - Not tested. In ``test_fault_at_replayed_frame_start_delivered`` the ACK of the duplicate comes after the re-read, so the count is above ``behind`` where the walk finds the fault.
+     - ``tests/rtl/desc`` ``boundary_copy_fault_delay_N`` (nine points, two in the CI sample), whose failed re-read completes before or after the reports of the duplicate's ACK, pass on 7306af1. With the stop only at a count equal to ``behind``, points 200 and 240 fail with the queue still RUNNING. At the top level, ``test_fault_at_replayed_frame_start_delivered`` has the ACK after the re-read, so the count is above ``behind`` where the walk finds the fault.
    * - Q16
      - moderate
      - A stop at the report of the last frame before the fault leaves later frames unacknowledged at the transport unit. Frames 0 to 3 are delivered with their ACK lost, the replay sends the copy of 0, the re-read of descriptor 8 fails at the start of frame 1, and the ACK of the duplicate reports all four frames. The first report stops the queue, and the next label and the done label still stood at frame 1, so the reports of frames 1 to 3 that followed were taken and completed the second work request after its error. The next START would also have reused the labels of frames still held by the transport unit.

@@ -845,6 +845,7 @@ class TransientReadEnvironment(Environment):
         self.timer = 1500
         self.armed = None
         self.failed_reads = []
+        self.failed_delay = None
 
     def schedule_completion(self, tag, address, length):
         armed = self.armed
@@ -852,7 +853,11 @@ class TransientReadEnvironment(Environment):
             self.armed = None
             self.failed_reads.append((self.cycle, address, length))
             self.error_ranges = [armed]
+            host_delay = self.host_delay
+            if self.failed_delay is not None:
+                self.host_delay = (self.failed_delay, self.failed_delay)
             super().schedule_completion(tag, address, length)
+            self.host_delay = host_delay
             self.error_ranges = []
             return
         super().schedule_completion(tag, address, length)
@@ -864,17 +869,26 @@ async def watch_command_cycles(env, q, cycles):
         cycles += [env.cycle] * (len(env.commands[q]) - len(cycles))
 
 
-async def acked_copy_fault(dut, delay):
+async def acked_copy_fault(dut, delay, boundary=False):
     """A work request of six frames at WINDOW 4. Frames 0 to 3 are delivered and every ACK
     is lost, so the timer asks for a replay from PSN 0, and the peer answers the copy of
     PSN 0 with ACK 3 after a round trip of delay cycles. The replay reads descriptor 8
     again and that read fails, so the copy of frame 2 meets DESC_READ_ERROR after its
     first two segments. Whether the ACK's reports come before or after the fault, the
     copy leaves the count without taking it below zero, and the queue writes the
-    DESC_READ_ERROR entry at descriptor 8, no DONE entry, and stops (Spec. 7.5, 8.2)."""
+    DESC_READ_ERROR entry at descriptor 8, no DONE entry, and stops (Spec. 7.5, 8.2).
+
+    With boundary set, descriptor 8 begins frame 2, so the walk finds the fault before
+    any byte of its copy with two frames still to command, and delay is that of the failed
+    read's completion, with the ACK 40 cycles after the copy. The queue stops once the
+    count is no more than those two, whether the reports come before the fault or after
+    it, and the reports after the stop are ignored (Spec. 8.2, review Q15 and Q16)."""
     env = TransientReadEnvironment(dut, seed=1400)
     env.frame_count_fatal = False
     env.ack_delay = delay
+    if boundary:
+        env.ack_delay = 40
+        env.failed_delay = delay
     # the late cumulative ACK that ends the loss comes long after the race
     env.ack_hold = {(COPY_QUEUE, 0): 4 * env.timer}
     await env.begin()
@@ -883,7 +897,8 @@ async def acked_copy_fault(dut, delay):
     env.window = COPY_WINDOW
 
     base = table_address(q, 0)
-    descs = work_request(env, 6 * 4096, 0, sizes=[1536] * 16)
+    sizes = [1024] * 6 + [2048] * 9 if boundary else [1536] * 16
+    descs = work_request(env, 6 * 4096, 0, sizes=sizes)
     write_table(env.memory, base, descs)
     last = len(descs) - 1
     fault = (base + 0x200 + 32 * COPY_FAULT, base + 0x200 + 32 * (COPY_FAULT + 1))
@@ -891,7 +906,7 @@ async def acked_copy_fault(dut, delay):
     faulty = reference_walk(env.memory, base, 0, last, 0b01, error_ranges=[fault])
     assert faulty["error"][:3] == (DESC_READ_ERROR, base, COPY_FAULT), faulty["error"]
     reference = frames_of(walk["commands"])
-    assert len(reference) == 6 and len(frames_of(faulty["commands"])) == 3
+    assert len(reference) == 6 and len(frames_of(faulty["commands"])) == (2 if boundary else 3)
     command_cycles = []
     cocotb.start_soon(watch_command_cycles(env, q, command_cycles))
     await start_plan(env, q, [(base, 0, last)], 0, last, 0b01)
@@ -909,6 +924,8 @@ async def acked_copy_fault(dut, delay):
     got = env.commands[q]
     filler = [k for k, command in enumerate(got) if command[1] == 1]
     filler_at = command_cycles[filler[0]] if filler else None
+    if boundary:
+        filler_at = env.failed_reads[0][0] + delay if env.failed_reads else None
     first_report = reports[0] if reports else None
     current["placement"] = (first_report is not None and filler_at is not None and
                             first_report < filler_at,)
@@ -1024,6 +1041,8 @@ SWEEPS = [
     ("acked_copy_fault_delay", acked_copy_fault,
      [40, 80, 120, 130, 132, 133, 134, 136, 138, 140, 142, 144, 145, 146, 148, 160, 200, 300],
      (40, 140, 200)),
+    ("boundary_copy_fault_delay", lambda dut, delay: acked_copy_fault(dut, delay, boundary=True),
+     [40, 100, 160, 200, 220, 240, 260, 300, 400], (40, 300)),
 ]
 
 placements = {}
@@ -1059,7 +1078,8 @@ SIDES = {"frame_error_ack_at": lambda p: p[1] is None or p[0] < p[1],
          "chain_loop_hold_delay": lambda p: p[0],
          "bad_pointer_hold_delay": lambda p: p[0],
          "link_down_hold_at": lambda p: not p[0],
-         "acked_copy_fault_delay": lambda p: p[0]}
+         "acked_copy_fault_delay": lambda p: p[0],
+         "boundary_copy_fault_delay": lambda p: p[0]}
 
 
 @cocotb.test()

@@ -444,6 +444,7 @@ time on a machine shared with other builds.
 | top-level fault, replay, hold and descriptor error tests   | 34 passed, `test_fault_holds_own_queue_all_ports` failed as listed (port 3, 35,044 ns) |
 | `make -C tests/rtl desc`                                   | 23, 4, 5, 20 and 30 passed, moderation, scheduler and picks benches passed |
 | `make -C tests/rtl desc-sweeps`                            | races 293, restore 65, release tests 2, all passed |
+| `boundary_copy_fault_delay_N`, nine points, and the CI sample of `test_races` | 9 passed; 32 passed with `sweeps_cross_the_race` |
 | `make -C tests/rtl xport`, dbeb496                         | 33 passed                                          |
 | `make -C tests/rtl desc-lockstep DESC_REFERENCE=70f209a`   | units equal in every module: 24, 4, 5, 65 and 293 tests, `report_burst` left out as before |
 | `make -C tests/rtl` hlink, port, mgmt, mon, dbeb496        | passed                                             |
@@ -464,13 +465,19 @@ The lockstep run compared the unit of 7306af1 cycle by cycle with that of
 descriptor bench scenario, the full race and restore sweeps included (24 min
 46 s). The change therefore moves no cycle of those scenarios. It also means
 that no descriptor bench scenario reaches the new stop, which only the
-three top-level tests of this section exercise.
+three top-level tests of this section exercise. The descriptor bench sweep
+`boundary_copy_fault_delay_N` was then added for it. Its descriptor 8
+begins frame 2 of a replayed walk, and the failed re-read completes 40 to
+400 cycles after its request, so the reports of the duplicate's ACK come
+after the walk finds the fault up to 200 and before it from 220. Every
+point passes. In a scratch copy whose stop needs the count to equal the
+frames still to command, points 200 and 240 fail with the queue RUNNING
+(review row Q15). The sweep was written after the lockstep run and the full
+sweeps above, so it has run only alone and in the CI sample.
 
 ### 8.6 Not run
 
 The rest of `make -C tests/tb all` (the link eye, training, reset, rate,
 moderation and counter tests), `make coverage`, `make netlist`,
-`make fourstate`, the rate runs and place and route were not run. The case
-of review row Q15, where reports bring the count below the frames still to
-command before the walk finds the fault, has no test, and neither has the
-fence sweep's labels of row Q16.
+`make fourstate`, the rate runs and place and route were not run. The fence
+sweep's labels of review row Q16 have no test.

@@ -299,6 +299,7 @@ go-back-N transport of `desc_models.py`, whose timer and NAK serve the lost fram
 | link_down_hold_at_N | BAD_MAGIC hold, link down N cycles after the replay request | the writes are the start of the full sequence and none follow the link down, STOPPED with BAD_MAGIC if its entry was written and with LINK_DOWN otherwise, then a new chain runs in generation 2 |
 | unfit_replay_hold_at_N | BAD_MAGIC hold, and N cycles after the last command of the work request a request for PSN 0xFFFFFA, whose span of 9 frames fails the bound | only the epoch moves and the hold stays, and a restore still commanding copies ends there, so the lost frame is replayed by the next request, the peer gets PSNs 0 to 2 once in order and the queue stops with BAD_MAGIC |
 | acked_copy_fault_delay_N | a work request of six frames at WINDOW 4, frames 0 to 3 delivered and every ACK lost, the timer's replay for PSN 0, and the re-read of descriptor 8 (inside frame 2) failing once; the peer answers the copy of PSN 0 with ACK 3 after a round trip of N cycles, before or after the copy of frame 2 meets the fault | the count never crosses zero, the peer gets frames 0 to 3 once, the commands are frames 0 to 3 and then the copies up to the filler of frame 2, the DESC_READ_ERROR entry at descriptor 8 with no DONE entry, STOPPED with DESC_READ_ERROR |
+| boundary_copy_fault_delay_N | the same work request with its gathers cut so that descriptor 8 begins frame 2, the ACK of the copy of PSN 0 40 cycles after it, and the failed re-read of descriptor 8 completing N cycles after its request, so that its reports come before the walk finds the fault (count below the two frames still to command) or after it (stop at the report) | the count never crosses zero, the peer gets frames 0 to 3 once, the commands are frames 0 to 3 and then the copies of frames 0 and 1, the DESC_READ_ERROR entry at descriptor 8 with no DONE entry, STOPPED with DESC_READ_ERROR |
 | sweeps_cross_the_race | runs last | each sweep but the frame-error and unfit-request holds reached both sides of its race in the session |
 
 CI (`make -C tests/rtl desc`) runs a sample of 30 tests. `make -C tests/rtl
@@ -392,6 +393,7 @@ Each fault below was planted in a copy of `desc_engine.sv` (with `DESC_RTL_ROOT`
 |---|---|
 | a frame lowers the count at its first command instead of raising it | single_queue_chain (`frame count written from 0 to 127 by the write below zero in state 25`) |
 | S_DONE lowers the count without its guard against zero | acked_copy_fault_delay_200 (`written from 0 to 127 by the write below zero in state 2`, the fourth report of ACK 3 after the stop); every test of `test_desc` and the full `test_replay_restore` sweep still pass |
+| the stop at a boundary error only when the count equals the frames still to command | boundary_copy_fault_delay_200 and _240 (`QUEUE_STATUS {'running': 1, ... 'code': 0 ...}, expected STOPPED with DESC_READ_ERROR`, the reports having taken the count to zero before the walk found the fault) |
 
 `acked_copy_fault_delay_N` is a listed miss on the RTL of commit 1fc4dbd. The peer's ACK of the
 copy of PSN 0 retires frames 0 to 3, so the count is 0 when the copy of frame 2, which was not
