@@ -449,6 +449,7 @@ time on a machine shared with other builds.
 | `make -C tests/rtl desc-lockstep DESC_REFERENCE=70f209a`   | units equal in every module: 24, 4, 5, 65 and 293 tests, `report_burst` left out as before |
 | `make -C tests/rtl` hlink, port, mgmt, mon, dbeb496        | passed                                             |
 | `make synth pins port-paths`                               | 64,285 LUT4 and 42,621 FF for the chip (63,783 LUT4 in the release 1.1 record), pins and port paths pass |
+| `make pack planted`                                        | packs; 6 of 6 planted faults caught                |
 | descriptor unit alone (`build/units/desc`)                 | 7,345 LUT4 and 11 EBR (5,911 LUT4 cells, 513 CCU2C, 102 DPR16X4), against 7,197 and 11 in release 1.1 |
 
 The 35 top-level tests were the 30 of `ALL_TESTS` whose names hold fault,
