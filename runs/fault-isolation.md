@@ -450,6 +450,7 @@ time on a machine shared with other builds.
 | `make -C tests/rtl` hlink, port, mgmt, mon, dbeb496        | passed                                             |
 | `make synth pins port-paths`                               | 64,285 LUT4 and 42,621 FF for the chip (63,783 LUT4 in the release 1.1 record), pins and port paths pass |
 | `make pack planted`                                        | packs; 6 of 6 planted faults caught                |
+| `tests/rtl/port/port_ooc.sh 1 2 3`, one port out of context | core_clk 129.89, 125.58 and 137.19 MHz against 125 (138.60, 133.73 and 132.22 on 100a5f0), both Ethernet clocks at 197 MHz and above; pass |
 | descriptor unit alone (`build/units/desc`)                 | 7,345 LUT4 and 11 EBR (5,911 LUT4 cells, 513 CCU2C, 102 DPR16X4), against 7,197 and 11 in release 1.1 |
 
 The 35 top-level tests were the 30 of `ALL_TESTS` whose names hold fault,
@@ -478,9 +479,19 @@ frames still to command, points 200 and 240 fail with the queue RUNNING
 (review row Q15). The sweep was written after the lockstep run and the full
 sweeps above, so it has run only alone and in the CI sample.
 
+The out-of-context run of one port passes on every seed, but seed 2 keeps
+only 0.46 % of margin. Its worst core_clk path runs from the sent-count
+crossing of the frame FIFO through the go-back-N generation and deadline
+logic and the ACK FIFO to the go-back-N queue register, all in the transport
+unit, which this change does not touch. The worst paths of seeds 1 and 3
+start in the descriptor unit's free-slot and queue-ready logic. The margin
+moves with placement (port timing record), and the chip was not placed and
+routed with the change.
+
 ### 8.6 Not run
 
 The rest of `make -C tests/tb all` (the link eye, training, reset, rate,
 moderation and counter tests), `make coverage`, `make netlist`,
-`make fourstate`, the rate runs and place and route were not run. The fence
+`make fourstate`, the rate runs and place and route of the chip were not
+run. The fence
 sweep's labels of review row Q16 have no test.
