@@ -1287,8 +1287,9 @@ acknowledged in the meantime. The descriptor unit keeps its replay cursor
 and regenerates those frames, because moving the cursor as well would
 disagree with the transport unit's count of frames to skip, and it posts
 status only after every replayed frame has passed the transport unit. A
-stop ends the restore. It clears behind, so the write-back is released
-although the frames from the fault on are never commanded again.
+stop at a fault found between two frames ends the restore. It clears
+behind, so the write-back is released although the frames from the fault on
+are never commanded again (Section 8.2).
 
 The same holds for an ACK that the transport unit takes after its replay
 request when the reports of that ACK reach the descriptor unit before the

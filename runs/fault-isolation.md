@@ -405,3 +405,93 @@ committed before its ACK and so ended the unsent replay. The order of
 review row Q14, in which the ACK of the first copy arrives after the replay
 request and the copy is dropped as acknowledged, was not placed at the top
 level. Only the link model shows that case.
+
+### 8.4 Late reports after the stop
+
+A stop at the report of the last frame before the fault can leave later
+frames unacknowledged at the transport unit, whose reports may still come
+(design review row Q16). `test_fault_at_replayed_frame_start_delivered`
+delivers PSNs 0 to 3 and loses their ACKs, so the ACK of the duplicate of
+PSN 0 reports all four frames and the first report stops the queue. On
+dbeb496 the test failed with `descriptor 8 was read 3 times, expected 2`
+while the writes still matched. Read from the RTL, the later reports were
+taken, completed the second message, and its write-back re-read failed at
+descriptor 8, which drops that message's entries. Commit 7306af1 moves the
+next label and the done label past the last frame commanded at such a
+stop, and the test passes there with two reads.
+
+```
+dbeb496: queue 0 PSNs on the wire [0, 1, 2, 3, 0], delivered [0, 1, 2, 3], reads of the failing
+         descriptor 3, replays 1, status {..., 'stopped': True, ..., 'error_code': 8}
+7306af1: queue 0 PSNs on the wire [0, 1, 2, 3, 0], delivered [0, 1, 2, 3], reads of the failing
+         descriptor 2, replays 1, status {..., 'stopped': True, ..., 'error_code': 8}
+```
+
+The two tests of Section 8.2 give the same figures on 7306af1 as on
+dbeb496.
+
+### 8.5 Regression
+
+The runs below were made on the RTL of commit 7306af1 unless a row names
+dbeb496. The top-level tests used one Verilator build and ran three at a
+time on a machine shared with other builds.
+
+| Run                                                        | Result                                             |
+|------------------------------------------------------------|----------------------------------------------------|
+| `make lint`                                                | clean (Verilator, Icarus, slang)                   |
+| `make unit`, dbeb496                                       | 2,480 passed                                       |
+| `make tb-short`                                            | 19 harness units, 2 of 2 tests passed              |
+| top-level fault, replay, hold and descriptor error tests   | 34 passed, `test_fault_holds_own_queue_all_ports` failed as listed (port 3, 35,044 ns) |
+| `make -C tests/rtl desc`                                   | 23, 4, 5, 20 and 30 passed, moderation, scheduler and picks benches passed |
+| `make -C tests/rtl desc-sweeps`                            | races 293, restore 65, release tests 2, all passed |
+| `boundary_copy_fault_delay_N`, nine points, and the CI sample of `test_races` | 9 passed; 32 passed with `sweeps_cross_the_race` |
+| `make -C tests/rtl xport`, dbeb496                         | 33 passed                                          |
+| `make -C tests/rtl desc-lockstep DESC_REFERENCE=70f209a`   | units equal in every module: 24, 4, 5, 65 and 293 tests, `report_burst` left out as before |
+| `make -C tests/rtl` hlink, port, mgmt, mon, dbeb496        | passed                                             |
+| `make synth pins port-paths`                               | 64,285 LUT4 and 42,621 FF for the chip (63,783 LUT4 in the release 1.1 record), pins and port paths pass |
+| `make pack planted`                                        | packs; 6 of 6 planted faults caught                |
+| `tests/rtl/port/port_ooc.sh 1 2 3`, one port out of context | core_clk 129.89, 125.58 and 137.19 MHz against 125 (138.60, 133.73 and 132.22 on 100a5f0), both Ethernet clocks at 197 MHz and above; pass |
+| descriptor unit alone (`build/units/desc`)                 | 7,345 LUT4 and 11 EBR (5,911 LUT4 cells, 513 CCU2C, 102 DPR16X4), against 7,197 and 11 in release 1.1 |
+
+The 35 top-level tests were the 30 of `ALL_TESTS` whose names hold fault,
+replay, hold, descriptor error, cancel, WINDOW 1, late ACK, error
+completion, bad magic, zero length, length mismatch, chain loop or link
+drop, two moderation tests caught by the same match, and the three tests of
+this section. `test_fault_at_later_replayed_copy`,
+`test_fault_at_oldest_replayed_copy` and `test_fault_after_delivered_copies`
+ended at the same simulated times as in Section 7.1 (858,406, 709,674 and
+546,450 ns) with the same replay counts, so the holds after a cancel did
+not move. The transport and the other unit benches contain no descriptor
+unit, so they were run once on dbeb496.
+
+The lockstep run compared the unit of 7306af1 cycle by cycle with that of
+70f209a, the unit before the change, and found no difference in any
+descriptor bench scenario, the full race and restore sweeps included (24 min
+46 s). The change therefore moves no cycle of those scenarios. It also means
+that no descriptor bench scenario reaches the new stop, which only the
+three top-level tests of this section exercise. The descriptor bench sweep
+`boundary_copy_fault_delay_N` was then added for it. Its descriptor 8
+begins frame 2 of a replayed walk, and the failed re-read completes 40 to
+400 cycles after its request, so the reports of the duplicate's ACK come
+after the walk finds the fault up to 200 and before it from 220. Every
+point passes. In a scratch copy whose stop needs the count to equal the
+frames still to command, points 200 and 240 fail with the queue RUNNING
+(review row Q15). The sweep was written after the lockstep run and the full
+sweeps above, so it has run only alone and in the CI sample.
+
+The out-of-context run of one port passes on every seed, but seed 2 keeps
+only 0.46 % of margin. Its worst core_clk path runs from the sent-count
+crossing of the frame FIFO through the go-back-N generation and deadline
+logic and the ACK FIFO to the go-back-N queue register, all in the transport
+unit, which this change does not touch. The worst paths of seeds 1 and 3
+start in the descriptor unit's free-slot and queue-ready logic. The margin
+moves with placement (port timing record), and the chip was not placed and
+routed with the change.
+
+### 8.6 Not run
+
+The rest of `make -C tests/tb all` (the link eye, training, reset, rate,
+moderation and counter tests), `make coverage`, `make netlist`,
+`make fourstate`, the rate runs and place and route of the chip were not
+run. The fence
+sweep's labels of review row Q16 have no test.
