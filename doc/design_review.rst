@@ -602,31 +602,11 @@ The faults that were found are listed in the following table.
      - Found by ``test_fault_gone_at_reread`` (row Q7). A descriptor read fails once between frames while earlier frames are unacknowledged, and the replay's re-read succeeds, so the queue goes on as Spec. 8.2 gives. The hold stored DESC_READ_ERROR in the queue row, and the restore that ends the hold clears the hold flag but not the code. Once the chain ends, the idle queue reads code 0x08 in QUEUE_STATUS with no error entry written.
      - The restore that ends a descriptor-error hold clears the held code with the hold flag, unless a frame error has replaced it. The replayed walk sets the code again if it finds the fault again.
      - Top-level ``test_fault_gone_at_reread`` (fails on d2ccdf8 and on the RTL of 076f10d with code 0x08 on both idle queues, passes after the fix). The descriptor bench's race and restore sweeps (293 and 65 points) and the other fault tests at the top level pass after it.
-   * - Q14
+   * - Q15
      - serious
      - Found by the link model (``link_start_stop_at_finding``) with a first form of the Q12 fix that stopped the queue only where the walk finds the fault. Frames 0 and 1 are sent, frame 0 is delivered and its ACK is late, so the timer replays from PSN 0 and the old frame 1 is dropped as stale. The copy of frame 0 is commanded, and the walk finds the fault at the start of frame 1 with that copy still counted, so the queue holds. The late ACK then retires PSN 0, and the transport unit drops the copy as acknowledged. No copy of the new oldest PSN 1 is committed, so the replay stays unsent and the timer held, and the count holds only frame 1, which lies at the fault. The queue read RUNNING for good.
      - The stop also comes at the report that takes the last frame before the fault out of the count (Spec. 8.2). In the RTL ``S_DONE_CHECK`` decides it from the count, the frames still to command again and the boundary-hold bit.
      - ``link_start_stop_at_finding`` fails the progress invariant, and ``link_fault_start_progress`` passes with bound 38 (model-checking record, Section 10). In the RTL the report path ends the hold of ``test_fault_at_replayed_frame_start``. With it left out, the queue stops one timer replay later where the walk finds the fault, and that test fails on its replay count (fault isolation record, Section 8.3).
-   * - Q15
-     - moderate
-     - Spec. 8.2 gave the frames counted before a fault between two frames as the frame count less the frames still to be commanded again, and stopped the queue when none was left. Work request A is frames 0 and 1 and work request B begins frame 2. Frames 0 to 3 are delivered and every ACK is lost, so the timer replays from PSN 0. The peer answers the copy of PSN 0 with ACK 3, and its four reports take the count to 0 while the copy of frame 1 is commanded. The re-read of descriptor 8, where B begins, then fails. The difference is 0 less 2, which reads 126 in 7 bits, so a stop that compares it with zero holds, and no request or report follows.
-     - None needed in the RTL of dbeb496, which stops when the count is not above behind or is zero. Spec. 8.2 now states the stop as a count not above the frames still to be commanded again, and that the count can be below them.
-     - ``tests/rtl/desc`` ``count_below_behind_N`` (reports before the fault at 0 and 200, after it at 400, pass on dbeb496 and 1a428c6). With the comparison replaced by the difference compared with zero in a copy of the engine, the points before the fault read RUNNING with nothing written. At the top level the copy of PSN 0 needs 33 µs on the wire against a re-read of 0.8 µs, so ACK 3 always comes after the fault is found and the count is never below behind there (row Q16).
-   * - Q16
-     - moderate
-     - No row update was given for the stop. A restore moves next_request back to the label of the replayed frame, and the frames after the cursor keep their labels at the transport unit. In the case of row Q15 with the fault found first, the reports of frames 0 and 1 stop the queue and those of frames 2 and 3 follow. They were taken as live, and the report of frame 3 completed B, whose DONE entries were written ahead of its error entry. The next START numbered its frames from label 2, so an old ACK reported after its first command was taken as a report of the new chain. The fence sweep, which set done_next to next_request, has the same fault for a link down during a restore, where the old ACK completed the new work request early and the queue then read RUNNING for good.
-     - A stop and the fence sweep set next_request to next_request plus behind, and a stop that leaves no frame counted and the fence sweep set done_next to the same label (commit 1a428c6). Spec. 6.7.1 gives the fields.
-     - ``tests/rtl/desc`` ``reports_after_stop_gap_N`` and ``link_down_in_restore_N`` (fail on dbeb496, pass on 1a428c6). Top-level ``test_fault_at_replayed_frame_start_acks_lost``, the tables of ``test_fault_at_replayed_frame_start`` with the ACKs of PSNs 0 to 3 lost, so that the reports of PSNs 1 to 3 follow the stop (pass on 1a428c6; on dbeb496 it fails with descriptor 8 read three times, the third being the write-back's re-read for the second message after the stop, and the writes still match because that re-read fails too).
-   * - Q17
-     - minor
-     - Spec. 7.5 posted status only after every replayed frame had passed the transport unit. At the stop of row Q12 the frames from the fault on are never commanded, so read literally the entries of the work requests before the fault would never be written.
-     - None needed in the RTL, which clears behind with the stop and so releases the write-back. Spec. 7.5 now says that a stop ends the restore.
-     - ``count_below_behind_N`` checks the entries of A in order and the error entry last, with STOPPED and code 0x08. With behind kept by the stop in a copy of the engine, it and ``reports_after_stop_gap_0`` write nothing.
-   * - Q18
-     - moderate
-     - Found by the tests of row Q15. In its case with B of frames 2 and 3 only, ACK 3 covers B whole. Its reports are taken before the walk finds the fault, while the restore holds the write-back, so B is counted complete. The stop releases the write-back, which writes the DONE entries of B and then the error entry at descriptor 8, B's own header. The interface document (Section 4.2) expects nothing of the frames at or after the fault.
-     - None yet. The completion records would have to carry the label of the frame that ends each work request, so that the cleanup after such a stop can drop the records from the fault on. Spec. 8.2 states the rule.
-     - ``tests/rtl/desc`` ``acked_past_fault_at_0``, ``_100`` and ``_200``, listed misses (fail on dbeb496 and 1a428c6). Listed in the README known issues.
 
 9 Review of the descriptor unit structure
 =========================================
@@ -790,18 +770,23 @@ The faults that were found are listed in the following table.
      - Failing case
      - Fix
      - Test or run
-   * - Q15
+   * - Q16
      - moderate
      - Spec. 8.2 gave the frames before the fault as the count less the frames still to be commanded again and stopped the queue when none was left. The count can be below the frames still to command. Frames 0 to 3 are delivered with their ACK lost, the timer replays from PSN 0, and the ACK of the duplicate takes the count to zero while the copy of frame 1 is commanded (row Q11). The re-read of the gather that begins frame 2 then fails with a count of 0 and two frames still to command. A stop that compared the difference with zero would hold, with nothing unacknowledged at the transport unit and no request to come.
      - Spec. 8.2 now states the stop as a count no more than the frames still to command. The RTL compares the count with ``behind`` and never forms the difference (commit dbeb496).
-     - ``tests/rtl/desc`` ``boundary_copy_fault_delay_N`` (nine points, two in the CI sample), whose failed re-read completes before or after the reports of the duplicate's ACK, pass on 7306af1. With the stop only at a count equal to ``behind``, points 200 and 240 fail with the queue still RUNNING. At the top level, ``test_fault_at_replayed_frame_start_delivered`` has the ACK after the re-read, so the count is above ``behind`` where the walk finds the fault.
-   * - Q16
-     - moderate
-     - A stop at the report of the last frame before the fault leaves later frames unacknowledged at the transport unit. Frames 0 to 3 are delivered with their ACK lost, the replay sends the copy of 0, the re-read of descriptor 8 fails at the start of frame 1, and the ACK of the duplicate reports all four frames. The first report stops the queue, and the next label and the done label still stood at frame 1, so the reports of frames 1 to 3 that followed were taken and completed the second work request after its error. The next START would also have reused the labels of frames still held by the transport unit.
-     - With frames still counted, the stop moves both labels past the last frame commanded (next label plus ``behind``), so the later reports are ignored (Spec. 8.2, commit 7306af1). A link down during a restore leaves the same labels in the fence sweep (Spec. 6.7.1), which is not changed.
-     - Top-level ``test_fault_at_replayed_frame_start_delivered``. On dbeb496 descriptor 8 was read a third time and the test failed on that count alone, because the writes still matched. Read from the RTL, the late reports completed the second message, and its write-back re-read failed at descriptor 8, which drops the entries of that message. It passes on 7306af1 with two reads. The fence sweep case is not tested.
+     - ``tests/rtl/desc`` ``count_below_behind_N`` (21 points from 0 to 400 cycles, reports before the fault up to 320 and after it from 340, pass on 1a428c6). With the comparison replaced by the difference compared with zero in a copy of the engine, the points before the fault read RUNNING with nothing written. At the top level the copy of PSN 0 needs 33 µs on the wire against a re-read of 0.8 µs, so ACK 3 always comes after the fault is found and the count is never below behind there. ``tests/rtl/desc`` ``boundary_copy_fault_delay_N`` (nine points, two in the CI sample), whose failed re-read completes before or after the reports of the duplicate's ACK, pass on RESULT_BOUNDARY. With the stop only at a count equal to ``behind``, points 200 and 240 fail with the queue still RUNNING. At the top level, ``test_fault_at_replayed_frame_start_delivered`` has the ACK after the re-read, so the count is above ``behind`` where the walk finds the fault.
    * - Q17
+     - moderate
+     - No row update was given for the stop. A restore moves next_request back to the label of the replayed frame, and the frames after the cursor keep their labels at the transport unit. In the case of row Q16 with the fault found first, the reports of frames 0 and 1 stop the queue and those of frames 2 and 3 follow. They were taken as live, and the report of frame 3 completed B, whose DONE entries were written ahead of its error entry. The next START numbered its frames from label 2, so an old ACK reported after its first command was taken as a report of the new chain. The fence sweep, which set done_next to next_request, has the same fault for a link down during a restore, where the old ACK completed the new work request early and the queue then read RUNNING for good. In the top-level case, frames 0 to 3 are delivered with their ACK lost, the re-read of descriptor 8 fails at the start of frame 1, and the ACK of the duplicate reports all four frames after the stop.
+     - A stop and the fence sweep set next_request to next_request plus behind, and a stop that leaves no frame counted and the fence sweep set done_next to the same label (commit 1a428c6). Spec. 6.7.1 gives the fields.
+     - ``tests/rtl/desc`` ``reports_after_stop_gap_N`` and ``link_down_in_restore_N`` (fail on dbeb496, pass on 1a428c6). Top-level ``test_fault_at_replayed_frame_start_acks_lost``, the tables of ``test_fault_at_replayed_frame_start`` with the ACKs of PSNs 0 to 3 lost, so that the reports of PSNs 1 to 3 follow the stop (pass on 1a428c6; on dbeb496 it fails with descriptor 8 read three times, the third being the write-back's re-read for the second message after the stop, and the writes still match because that re-read fails too). Top-level ``test_fault_at_replayed_frame_start_delivered`` (on dbeb496 descriptor 8 was read a third time, by the write-back of the second message after the late reports completed it; RESULT_DELIVERED).
+   * - Q18
      - minor
      - Spec. 7.5 posted status only after every replayed frame had passed the transport unit. At the stop of row Q12 the frames after the fault are never commanded, so by that rule the entries of the earlier work requests would never be written.
-     - Spec. 7.5 now says that a stop at a fault between two frames ends the restore and does not wait for the frames it had still to command. The RTL already did so.
-     - ``test_fault_at_replayed_frame_start`` checks the entries of the first message before the error entry.
+     - None needed in the RTL, which clears behind with the stop and so releases the write-back. Spec. 7.5 now says that a stop ends the restore.
+     - ``count_below_behind_N`` checks the entries of A in order and the error entry last, with STOPPED and code 0x08. With behind kept by the stop in a copy of the engine, it and ``reports_after_stop_gap_0`` write nothing. ``test_fault_at_replayed_frame_start`` checks the entries of the first message before the error entry.
+   * - Q19
+     - moderate
+     - Found by the tests of row Q16. In its case with B of frames 2 and 3 only, ACK 3 covers B whole. Its reports are taken before the walk finds the fault, while the restore holds the write-back, so B is counted complete. The stop releases the write-back, which writes the DONE entries of B and then the error entry at descriptor 8, B's own header. The interface document (Section 4.2) expects nothing of the frames at or after the fault.
+     - None yet. The completion records would have to carry the label of the frame that ends each work request, so that the cleanup after such a stop can drop the records from the fault on. Spec. 8.2 states the rule.
+     - ``tests/rtl/desc`` ``acked_past_fault_at_0``, ``_100`` and ``_200``, listed misses (fail on dbeb496 and 1a428c6). Listed in the README known issues.

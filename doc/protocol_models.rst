@@ -334,7 +334,7 @@ the queue holds for good (``link_start_hold_stuck``, review Q12). A stop
 only where the walk finds the fault is not enough. When the ACK of a frame
 before the fault arrives after the replay request, the copy of that frame
 is dropped as acknowledged, and the copy of the next PSN never comes
-(``link_start_stop_at_finding``, review Q14). With the stop also at that
+(``link_start_stop_at_finding``, review Q15). With the stop also at that
 ACK, J, K and L pass. The runs are in the run record of the model checks,
 Section 10.
 

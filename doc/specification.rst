@@ -1486,11 +1486,11 @@ be commanded again, which are none on the first walk. It stops where the
 walk finds the fault, or at the report that takes the count down to that
 number. The count can already be below it when the walk finds the fault,
 because an ACK of a replayed copy can report frames at or after the fault
-first (review Q15). The frames still counted are cleared with the stop, and
+first (review Q16). The frames still counted are cleared with the stop, and
 the labels are moved as given in Section 6.7.1, so their reports are
 ignored if they come later. A work request at or after the fault gets no
 status entry, even when such reports completed it before the walk found
-the fault (review Q18). A boundary-hold bit per queue (Section 6.7) tells such a hold
+the fault (review Q19). A boundary-hold bit per queue (Section 6.7) tells such a hold
 from one after a cancel.
 
 The rule covers a fault at the start of the copy of the oldest

@@ -4554,7 +4554,7 @@ async def test_fault_at_replayed_frame_start_acks_lost(dut):
     fails before any byte of frame 1. The copy of PSN 0 needs 33 us on the wire, so its ACK 3
     comes after the walk has found the fault. The queue stops at the report of PSN 0 with
     DESC_READ_ERROR after the first message's entries, and the reports of PSNs 1 to 3 that
-    follow must not complete the second message (Spec. 6.7.1, 8.2, review Q16)."""
+    follow must not complete the second message (Spec. 6.7.1, 8.2, review Q17)."""
     seed = 99
     scenario, table, quads = one_table_scenario("frame_start_fault_acks_lost", seed,
                                                 [[512] * 5 + [1536], [12288]])

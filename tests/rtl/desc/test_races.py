@@ -885,7 +885,7 @@ async def acked_copy_fault(dut, delay, boundary=False):
     any byte of its copy with two frames still to command, and delay is that of the failed
     read's completion, with the ACK 40 cycles after the copy. The queue stops once the
     count is no more than those two, whether the reports come before the fault or after
-    it, and the reports after the stop are ignored (Spec. 8.2, review Q15 and Q16)."""
+    it, and the reports after the stop are ignored (Spec. 8.2, review Q16 and Q17)."""
     env = TransientReadEnvironment(dut, seed=1400)
     env.frame_count_fatal = False
     env.ack_delay = delay

@@ -158,8 +158,8 @@ not yet built, with its reason.
 | Descriptor unit out of context | after the split seeds 1 to 3 gave 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1), seed 2 missing by 0.29 ns in the next-row logic. With the third storage attempt (commit 46b4187) they gave 137.82, 128.83 and 139.70 MHz. The unit of the release, which adds the guards of Q11 and Q13, was timed alone only as part of one port (port timing record Section 13); the margin depends on placement (`runs/desc-restructure.md`) |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
 | Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after). A fault found only in a replayed copy stops the queue with the descriptor error after one more replay per counted frame (review Q1 and Q10, `test_fault_at_later_replayed_copy`, `test_fault_at_oldest_replayed_copy`). Reports of copies delivered before the fault are taken as usual (Q2, `test_fault_after_delivered_copies`), and a read error inside a cancelled frame is neither reported nor closes the queue (Q4, `test_cancel_over_read_error`). With a queue of every port faulting at start-up, `test_fault_holds_own_queue_all_ports` fails on one interval of 35.04 µs on port 3 between its first two frames, against 33.33 µs of wire time; a copy of the test without the fault has none, and the variant whose faults meet ports already at line rate passes on all four (fault isolation record Section 7.2). The cause was not traced |
-| Fault at the start of a replayed frame | fixed in review Q12 and Q14: a fault found between two frames stops the queue once no frame before it is counted, where the walk finds it or at the report of the last such frame (Spec. 8.2), and `test_fault_at_replayed_frame_start` and `test_fault_at_replayed_frame_start_oldest` pass. The transport unit's replay of the frame at the fault stays unsent with its timer held until the next START, so a replay request that still reaches the stopped queue only moves its epoch (Spec. 7.5). The stop at the report is tested only where the awaited copy was committed before the ACK; the order of the model's counterexample, where the late ACK drops that copy, was not placed at the top level |
-| Work request acknowledged past a frame-start fault | when an ACK of a replayed copy reports every frame of a work request before the replayed walk finds a fault at that request's first descriptor, the stop writes the request's DONE entries and then the error entry at the same descriptor, where the interface document expects no entry of it (review Q18). `acked_past_fault_at_N` of the descriptor bench fails as a listed miss. A fix needs the label of each work request's last frame in its completion record, which was not made |
+| Fault at the start of a replayed frame | fixed in review Q12 and Q15: a fault found between two frames stops the queue once no frame before it is counted, where the walk finds it or at the report of the last such frame (Spec. 8.2), and `test_fault_at_replayed_frame_start` and `test_fault_at_replayed_frame_start_oldest` pass. The transport unit's replay of the frame at the fault stays unsent with its timer held until the next START, so a replay request that still reaches the stopped queue only moves its epoch (Spec. 7.5). The stop at the report is tested only where the awaited copy was committed before the ACK; the order of the model's counterexample, where the late ACK drops that copy, was not placed at the top level |
+| Work request acknowledged past a frame-start fault | when an ACK of a replayed copy reports every frame of a work request before the replayed walk finds a fault at that request's first descriptor, the stop writes the request's DONE entries and then the error entry at the same descriptor, where the interface document expects no entry of it (review Q19). `acked_past_fault_at_N` of the descriptor bench fails as a listed miss. A fix needs the label of each work request's last frame in its completion record, which was not made |
 | Frame count below zero | the guard of review Q11 is tested in the descriptor bench only (`acked_copy_fault_delay_N`, 18 round trips, with a checker on every frame count write); the top-level test that the frame count record describes was not written. The reports of an ACK taken between a replay request and its restore could also bring a replayed walk to a count of zero, which was read from the RTL and not run |
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2). Delays of 30 µs, 700 µs (up 136 µs before the timeout), 760, 830 and 834 µs (up 62 to 2.1 µs before it), 838 µs (one timed-out attempt with cause 0xA, then training) and 850 µs (two) are tested, each at one phase of the frame lane's tap sequence. The cycle in which UP and the timeout meet was not hit (`runs/hlink-eye.md`) |
 | Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |

@@ -358,7 +358,7 @@ The descriptor unit now stops the queue once no counted frame lies before
 such a fault, that is once the frame count is at most the frames that the
 replay has still to command (`behind`). `S_FRAME_RELEASE` stops it where
 the walk finds the fault, and `S_DONE` at the report that takes the last
-frame before it out of the count (review Q14). Both clear the count, which
+frame before it out of the count (review Q15). Both clear the count, which
 cleanup needs at zero. A boundary-hold bit per queue, set when the hold
 begins at a frame boundary, keeps a hold after a cancel on the rule of a
 zero count, so the outcomes of rows Q1 and Q10 do not move. On a first walk
@@ -402,7 +402,7 @@ tests.
 Without the report stop the queue still stops, one GBN_TIMEOUT later, where
 the timer's replay of PSN 1 finds the fault, because the copy of PSN 0 was
 committed before its ACK and so ended the unsent replay. The order of
-review row Q14, in which the ACK of the first copy arrives after the replay
+review row Q15, in which the ACK of the first copy arrives after the replay
 request and the copy is dropped as acknowledged, was not placed at the top
 level. Only the link model shows that case.
 
@@ -410,7 +410,7 @@ level. Only the link model shows that case.
 
 A stop at the report of the last frame before the fault can leave later
 frames unacknowledged at the transport unit, whose reports may still come
-(design review row Q16). `test_fault_at_replayed_frame_start_delivered`
+(design review row Q17). `test_fault_at_replayed_frame_start_delivered`
 delivers PSNs 0 to 3 and loses their ACKs, so the ACK of the duplicate of
 PSN 0 reports all four frames and the first report stops the queue. On
 dbeb496 the test failed with `descriptor 8 was read 3 times, expected 2`
@@ -476,7 +476,7 @@ begins frame 2 of a replayed walk, and the failed re-read completes 40 to
 after the walk finds the fault up to 200 and before it from 220. Every
 point passes. In a scratch copy whose stop needs the count to equal the
 frames still to command, points 200 and 240 fail with the queue RUNNING
-(review row Q15). The sweep was written after the lockstep run and the full
+(review row Q16). The sweep was written after the lockstep run and the full
 sweeps above, so it has run only alone and in the CI sample.
 
 The out-of-context run of one port passes on every seed, but seed 2 keeps
@@ -494,4 +494,4 @@ The rest of `make -C tests/tb all` (the link eye, training, reset, rate,
 moderation and counter tests), `make coverage`, `make netlist`,
 `make fourstate`, the rate runs and place and route of the chip were not
 run. The fence
-sweep's labels of review row Q16 have no test.
+sweep's labels of review row Q17 have no test.

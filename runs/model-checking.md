@@ -678,7 +678,7 @@ finds the fault at the start of frame 1 with the copy of frame 0 counted,
 so the queue holds. The ACK of the first copy then retires PSN 0, and the
 copy still in the ROB will be dropped as acknowledged. No copy of PSN 1 is
 committed, so the replay stays unsent and the timer held, while the count
-holds only frame 1, which lies at the fault. This is design review row Q14,
+holds only frame 1, which lies at the fault. This is design review row Q15,
 and it is why the stop is also taken at the report.
 
 With the rule, `link_fault_start` (J) and `link_fault_start_safety` (K, two

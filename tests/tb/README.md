@@ -152,10 +152,10 @@ started.
 | `test_window_one_restart_after_fault` | a WINDOW 1 queue stopped on the epoch path inside a frame runs again after a START, then after a link down and another START (Q6) |
 | `test_fault_gone_at_reread` | a descriptor read that fails once and succeeds at its re-read (host option `bad_reads`): both queues go on and read error code 0 once idle (Q7, Q13) |
 | `test_fault_holds_own_queue_all_ports`, `_midstream` | the isolation load of `test_fault_holds_own_queue` on all four ports, with the faults at start-up or meeting ports already at line rate (Q8) |
-| `test_fault_at_replayed_frame_start` | the fault of the Q1 test moved to the gather that begins frame 1, failing from its second read. The NAK's replay finds it with the copy of PSN 0 counted, and the ACK of that copy leaves only frames at or after the fault. The queue must stop with DESC_READ_ERROR after exactly one replay, descriptor 8 read twice, PSN 0 twice and PSNs 1 to 3 at most once on the wire, and the first message's entries before the error entry (Q12, Q14) |
-| `test_fault_at_replayed_frame_start_delivered` | the same tables with PSNs 0 to 3 delivered and their ACKs lost. The timer's replay finds the fault with the copy of PSN 0 counted, and the ACK of the duplicate reports frames 0 to 3, the first of which stops the queue. The later reports must be ignored: the same checks, PSNs 0 to 3 delivered, descriptor 8 read twice and nothing written for the second message (Q16) |
+| `test_fault_at_replayed_frame_start` | the fault of the Q1 test moved to the gather that begins frame 1, failing from its second read. The NAK's replay finds it with the copy of PSN 0 counted, and the ACK of that copy leaves only frames at or after the fault. The queue must stop with DESC_READ_ERROR after exactly one replay, descriptor 8 read twice, PSN 0 twice and PSNs 1 to 3 at most once on the wire, and the first message's entries before the error entry (Q12, Q15) |
+| `test_fault_at_replayed_frame_start_delivered` | the same tables with PSNs 0 to 3 delivered and their ACKs lost. The timer's replay finds the fault with the copy of PSN 0 counted, and the ACK of the duplicate reports frames 0 to 3, the first of which stops the queue. The later reports must be ignored: the same checks, PSNs 0 to 3 delivered, descriptor 8 read twice and nothing written for the second message (Q17) |
 | `test_fault_at_replayed_frame_start_oldest` | the same tables with PSN 1 lost instead of 0, so the NAK's replay starts at frame 1 and finds the fault before any byte of it, with no frame before the fault counted. The queue must stop there with the same checks, PSNs 0 and 1 once each on the wire (Q12) |
-| `test_fault_at_replayed_frame_start_acks_lost` | the tables of `test_fault_at_replayed_frame_start` with every frame delivered and the ACKs of PSNs 0 to 3 lost; the timer's replay finds the fault, ACK 3 of the copy of PSN 0 stops the queue, and the reports of PSNs 1 to 3 after the stop must not complete the second message (Q16). Descriptor 8 must be read exactly twice, and a third read is the write-back's re-read for that message |
+| `test_fault_at_replayed_frame_start_acks_lost` | the tables of `test_fault_at_replayed_frame_start` with every frame delivered and the ACKs of PSNs 0 to 3 lost; the timer's replay finds the fault, ACK 3 of the copy of PSN 0 stops the queue, and the reports of PSNs 1 to 3 after the stop must not complete the second message (Q17). Descriptor 8 must be read exactly twice, and a third read is the write-back's re-read for that message |
 | `test_train_late_framing_760_us` to `_838_us` | framing late after the first release only, between the 700 µs bound and the training timeout: a first attempt that trains is not counted, and one that times out is counted with cause 0xA and followed by one that trains |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
