@@ -541,7 +541,7 @@ The faults that were found are listed in the following table.
      - serious
      - A fault is found only in a replayed copy. PSNs 10 to 13 are sent, 10 is lost and the peer discards 11 to 13. The replay resends 10, and 11 faults at its re-read. The count then holds 12 and 13, whose copies the peer discarded, and after the ACK of 10 the timer's replay of 11 finds the fault again and cancels it. That replay is never committed, so the timer stays held, and the count never reaches zero. The queue held without end and posted nothing. With only one frame after the fault (the case as first given) the second fault finds one frame counted, takes the epoch path and stops.
      - The fix of row Q10 ends the hold. The cancelled copy of the oldest frame restarts the transport unit's timer, so every further replay takes one more frame out of the count until the fault takes the epoch path and the queue stops with the descriptor error (Spec. 8.2). Before Q10 Spec. 8.2 gave a hold until a fence or core reset as a limit.
-     - Top-level ``test_fault_at_later_replayed_copy`` (pass on d2ccdf8). The queue stops with DESC_READ_ERROR after three replays and writes the entries of the delivered message before the error entry, the outcome of Spec. 8.2 and row Q10, not the hold given in this row. With the framer's ``cancelled_valid`` tied low, the rule before Q10, it still reads RUNNING after 3 ms. The same case with the failing descriptor the gather that begins frame 1, ``test_fault_at_replayed_frame_start``, fails on e3453dd. The re-read fails before any byte of the oldest frame's copy is commanded, so no copy is committed or cancelled, the timer stays held and the queue reads RUNNING with nothing written after 3.2 ms (fault isolation record, Section 7.2).
+     - Top-level ``test_fault_at_later_replayed_copy`` (pass on d2ccdf8). The queue stops with DESC_READ_ERROR after three replays and writes the entries of the delivered message before the error entry, the outcome of Spec. 8.2 and row Q10, not the hold given in this row. With the framer's ``cancelled_valid`` tied low, the rule before Q10, it still reads RUNNING after 3 ms. The same case with the failing descriptor the gather that begins frame 1, ``test_fault_at_replayed_frame_start``, fails on e3453dd. The re-read fails before any byte of the oldest frame's copy is commanded, so no copy is committed or cancelled, the timer stays held and the queue reads RUNNING with nothing written after 3.2 ms (fault isolation record, Section 7.2) It passes after the fix of row Q12.
    * - Q2
      - serious
      - PSNs 10 to 13 arrive and their ACK is late, so the timer replays from 10, and 12 faults at its re-read and is cancelled. The peer answers the duplicate of 10 with ACK 13, and the transport unit reports labels 12 and 13, which the descriptor unit gave back. Spec. 8.2 said that no frame at or after the fault is sent.
@@ -595,8 +595,8 @@ The faults that were found are listed in the following table.
    * - Q12
      - serious
      - Found by the top-level test of row Q1 with the failing descriptor moved to the gather that begins a frame. PSNs 0 to 3 are sent and 0 is lost. The NAK's replay re-reads descriptor 8, where frame 1 begins, and the read fails, so the fault lies between the copy of PSN 0 and frame 1, and the queue holds with frames 1 to 3 counted. The copy of PSN 0 is acknowledged. The timer's replay of PSN 1 re-reads descriptor 8, which fails again before any byte of frame 1 is commanded. Every counted frame lies at or after the fault, so none can be reported and the count of three never falls. No copy is committed or cancelled, so the transport unit's replay stays unsent, its timer stays held and no further replay request comes. The queue reads RUNNING and writes nothing, not even the entries of the messages delivered before the lost frame.
-     - None yet. The cancel that ends the unsent replay (row Q10) is given only for a fault inside a frame. A fix must end the replay at the transport unit without a frame, or stop the queue on the epoch path when no counted frame lies before the fault, and either changes Spec. 8.2 and the transport unit's rules. Spec. 8.2 states the hold until a fence or core reset as a limit.
-     - Top-level ``test_fault_at_replayed_frame_start`` (fails on e3453dd and on the RTL of 076f10d: RUNNING with nothing read, sent or written after 3.2 ms). Listed in the README known issues.
+     - Fixed in the descriptor unit. A fault found between two frames stops the queue once no frame before it is left in the count, that is once the count is no more than the frames that the replayed walk has still to command again (Spec. 8.2). The stop comes where the walk finds the fault or at the report that takes the last such frame out, and it clears the count. A boundary-hold bit per queue keeps a hold after a cancel on the zero count, so rows Q1 and Q10 keep their outcome. The transport unit is unchanged, and its replay stays unsent with the timer held until the next START (Spec. 7.5). Ending the replay at the transport unit without a frame was not taken, because the count would still never fall and the queue would stop by RETRY_LIMIT instead of its own error.
+     - Top-level ``test_fault_at_replayed_frame_start`` (fails on e3453dd and on the RTL of 076f10d: RUNNING with nothing read, sent or written after 3.2 ms; passes on dbeb496, STOPPED with DESC_READ_ERROR at 427.6 µs after one replay, the first message's entries before the error entry) and ``test_fault_at_replayed_frame_start_oldest`` (PSN 1 lost, so the NAK's replay finds the fault at once, passes on dbeb496 at 362.5 µs, and fails with the stop where the walk finds the fault left out, fault isolation record, Section 8.3). Link model ``link_start_hold`` and ``link_start_hold_stuck`` keep the old rule and fail, ``link_fault_start``, ``link_fault_start_safety`` and ``link_fault_start_progress`` pass (model-checking record, Section 11).
    * - Q13
      - minor
      - Found by ``test_fault_gone_at_reread`` (row Q7). A descriptor read fails once between frames while earlier frames are unacknowledged, and the replay's re-read succeeds, so the queue goes on as Spec. 8.2 gives. The hold stored DESC_READ_ERROR in the queue row, and the restore that ends the hold clears the hold flag but not the code. Once the chain ends, the idle queue reads code 0x08 in QUEUE_STATUS with no error entry written.
@@ -607,6 +607,11 @@ The faults that were found are listed in the following table.
      - Found by ``test_fault_holds_own_queue_all_ports`` (row Q8). Port 3's STARTs come last, behind the contexts and completions of ports 0 to 2. Queue 0's first frame of 1,500 bytes leaves the wire at 512.66 µs, and its second frame is cancelled by the fault, so the next frame is the first of queue 1, whose START reached the port at 495.34 µs. Its descriptor fetch landed at 499.87 µs, and its 17 reads left at 500.34 to 502.05 µs into a receive link held full by ports 0 to 2 filling their read windows. The last completion came 11.9 µs after its request, the frame was whole at 514.40 µs, and the wire idled for 1.72 µs (161 core cycles), an interval of 35.04 µs against 33.33 µs. No unit held the frame, and the specification gave no time from a START to its queue's first frame.
      - None in the RTL, because the frame waited only for its data. Spec. 11.9 bounds the time from a START to the first whole frame of its queue, *L* = 2 (*R* + 37.5 µs) + 2.7 µs (79.3 µs at a 0.8 µs round trip), and excuses only the interval that ends in that frame.
      - The three isolation tests judge every interval except one that ends in the first frame of a queue whose START was written less than *L* before the interval began. ``test_fault_holds_own_queue_all_ports`` passes on 2ddf25e with port 3's interval of 35.04 µs unjudged and fails as before with *L* set to 0. The other two pass, and every interval left unjudged in the three tests other than port 3's is at the wire time (fault isolation record, Section 7.6).
+   * - Q15
+     - serious
+     - Found by the link model (``link_start_stop_at_finding``) with a first form of the Q12 fix that stopped the queue only where the walk finds the fault. Frames 0 and 1 are sent, frame 0 is delivered and its ACK is late, so the timer replays from PSN 0 and the old frame 1 is dropped as stale. The copy of frame 0 is commanded, and the walk finds the fault at the start of frame 1 with that copy still counted, so the queue holds. The late ACK then retires PSN 0, and the transport unit drops the copy as acknowledged. No copy of the new oldest PSN 1 is committed, so the replay stays unsent and the timer held, and the count holds only frame 1, which lies at the fault. The queue read RUNNING for good.
+     - The stop also comes at the report that takes the last frame before the fault out of the count (Spec. 8.2). In the RTL ``S_DONE_CHECK`` decides it from the count, the frames still to command again and the boundary-hold bit.
+     - ``link_start_stop_at_finding`` fails the progress invariant, and ``link_fault_start_progress`` passes with bound 38 (model-checking record, Section 11). In the RTL the report path ends the hold of ``test_fault_at_replayed_frame_start``. With it left out, the queue stops one timer replay later where the walk finds the fault, and that test fails on its replay count (fault isolation record, Section 8.3).
 
 9 Review of the descriptor unit structure
 =========================================
@@ -722,3 +727,71 @@ column names the tests that cover the rule in the RTL.
      - The descriptor unit takes 7,594 LUT4 and 10 EBR alone in release 1.0, four times the requirements' estimate, and its sequencer was one block of 3,036 lines.
      - Split into the sequencer and four blocks (Spec. 6.7), compared in lockstep with the unit before. The area aim of 4,000 LUT4 was missed: the completion FIFO in one EBR saved about 110 LUT4, the current row read from LUT RAM saved 115 but placed at 113.08 to 124.78 MHz alone, and report counts in LUT RAM saved 2, and neither was kept. The third attempt, the consumed table, walker checkpoint and per-slot fetch records in LUT RAM, saved 419 LUT4 with no change of cycle and is in the release. The cost left lies in wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, and stays a listed miss.
      - Descriptor restructure record (sizes and out-of-context timing before and after, lockstep over every descriptor-bench scenario, a planted wrong enable stopped at cycle 1,333 of a test that passes with it) and ``make unit-sizes`` of the release 1.1 run on commit 100a5f0 (7,197 LUT4, 11 EBR, against 7,639 on 2fc3cc1). The third attempt ran in lockstep with the unit of af5934a over 373 descriptor-bench tests with no difference, and a planted wrong checkpoint enable was stopped at cycle 6,885 of a test that passes with it (Section 4.1 of that record).
+
+10 Review of the frame-start stop
+=================================
+
+The rule that stops a queue once no frame before a fault found between two
+frames is left in its count (Spec. 7.4, 7.5 and 8.2, row Q12) was reviewed
+against the requirements, the specification and the interface document of
+commit a93addf alone. The RTL, the tests and the models were not read. The
+cases that held are listed first.
+
+* In the case of row Q12 the NAK's replay commands the copy of PSN 0 and
+  finds the fault at the start of frame 1 with four frames counted and three
+  still to be commanded again. The queue holds for the copy of PSN 0, and
+  the report of its ACK stops it. The entries of the earlier work requests
+  come before the DESC_READ_ERROR entry at descriptor 8, with ID 0. A later
+  request of the transport unit reaches a stopped queue, only moves the
+  epoch and is never sent, so its timer stays held until the next START.
+* When the fault lies at the start of the copy of the oldest unacknowledged
+  frame and no earlier copy is counted, the queue stops where the walk finds
+  the fault. On the first walk no frame is still to be commanded again, and
+  the rule is the earlier one, a stop when the count reaches zero.
+* With PSNs 0 to 5 sent, PSN 1 lost and the fault found only at the re-read
+  of the gather that begins frame 3, the queue holds for the copies of 1 and
+  2 and stops at the report of ACK 2. If the copy of 2 is lost as well, the
+  timer's request from PSN 2 fits, ends the hold and finds the fault again.
+* At WINDOW 1 a fault between frames is found with nothing counted, or with
+  one frame counted and one still to command, and the queue stops at once.
+* A fault that is gone at the re-read lets the restore go on, and the held
+  code is cleared as row Q13 gives.
+* A replay request in the cycle of the report that stops the queue is judged
+  after the stop, fails the bound and only moves the epoch. RETRY_LIMIT
+  during the hold stops the queue at once, and a stop at a report follows an
+  ACK that clears the retry count.
+* A link down during the hold, or while the entries before the error entry
+  are written, gives STOPPED with LINK_DOWN. A START during the hold is
+  captured and discarded, as in row Q8.
+
+The faults that were found are listed in the following table.
+
+.. list-table:: Frame-start stop findings
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - Q16
+     - moderate
+     - Spec. 8.2 gave the frames before the fault as the count less the frames still to be commanded again and stopped the queue when none was left. The count can be below the frames still to command. Frames 0 to 3 are delivered with their ACK lost, the timer replays from PSN 0, and the ACK of the duplicate takes the count to zero while the copy of frame 1 is commanded (row Q11). The re-read of the gather that begins frame 2 then fails with a count of 0 and two frames still to command. A stop that compared the difference with zero would hold, with nothing unacknowledged at the transport unit and no request to come.
+     - Spec. 8.2 now states the stop as a count no more than the frames still to command. The RTL compares the count with ``behind`` and never forms the difference (commit dbeb496).
+     - ``tests/rtl/desc`` ``count_below_behind_N`` (21 points from 0 to 400 cycles, reports before the fault up to 320 and after it from 340, pass on 1a428c6). With the comparison replaced by the difference compared with zero in a copy of the engine, the points before the fault read RUNNING with nothing written. At the top level the copy of PSN 0 needs 33 µs on the wire against a re-read of 0.8 µs, so ACK 3 always comes after the fault is found and the count is never below behind there. ``tests/rtl/desc`` ``boundary_copy_fault_delay_N`` (nine points, two in the CI sample), whose failed re-read completes before or after the reports of the duplicate's ACK, pass on RESULT_BOUNDARY. With the stop only at a count equal to ``behind``, points 200 and 240 fail with the queue still RUNNING. At the top level, ``test_fault_at_replayed_frame_start_delivered`` has the ACK after the re-read, so the count is above ``behind`` where the walk finds the fault.
+   * - Q17
+     - moderate
+     - No row update was given for the stop. A restore moves next_request back to the label of the replayed frame, and the frames after the cursor keep their labels at the transport unit. In the case of row Q16 with the fault found first, the reports of frames 0 and 1 stop the queue and those of frames 2 and 3 follow. They were taken as live, and the report of frame 3 completed B, whose DONE entries were written ahead of its error entry. The next START numbered its frames from label 2, so an old ACK reported after its first command was taken as a report of the new chain. The fence sweep, which set done_next to next_request, has the same fault for a link down during a restore, where the old ACK completed the new work request early and the queue then read RUNNING for good. In the top-level case, frames 0 to 3 are delivered with their ACK lost, the re-read of descriptor 8 fails at the start of frame 1, and the ACK of the duplicate reports all four frames after the stop.
+     - A stop and the fence sweep set next_request to next_request plus behind, and a stop that leaves no frame counted and the fence sweep set done_next to the same label (commit 1a428c6). Spec. 6.7.1 gives the fields.
+     - ``tests/rtl/desc`` ``reports_after_stop_gap_N`` and ``link_down_in_restore_N`` (fail on dbeb496, pass on 1a428c6). Top-level ``test_fault_at_replayed_frame_start_acks_lost``, the tables of ``test_fault_at_replayed_frame_start`` with the ACKs of PSNs 0 to 3 lost, so that the reports of PSNs 1 to 3 follow the stop (pass on 1a428c6; on dbeb496 it fails with descriptor 8 read three times, the third being the write-back's re-read for the second message after the stop, and the writes still match because that re-read fails too). Top-level ``test_fault_at_replayed_frame_start_delivered`` (on dbeb496 descriptor 8 was read a third time, by the write-back of the second message after the late reports completed it; RESULT_DELIVERED).
+   * - Q18
+     - minor
+     - Spec. 7.5 posted status only after every replayed frame had passed the transport unit. At the stop of row Q12 the frames after the fault are never commanded, so by that rule the entries of the earlier work requests would never be written.
+     - None needed in the RTL, which clears behind with the stop and so releases the write-back. Spec. 7.5 now says that a stop ends the restore.
+     - ``count_below_behind_N`` checks the entries of A in order and the error entry last, with STOPPED and code 0x08. With behind kept by the stop in a copy of the engine, it and ``reports_after_stop_gap_0`` write nothing. ``test_fault_at_replayed_frame_start`` checks the entries of the first message before the error entry.
+   * - Q19
+     - moderate
+     - Found by the tests of row Q16. In its case with B of frames 2 and 3 only, ACK 3 covers B whole. Its reports are taken before the walk finds the fault, while the restore holds the write-back, so B is counted complete. The stop releases the write-back, which writes the DONE entries of B and then the error entry at descriptor 8, B's own header. The interface document (Section 4.2) expects nothing of the frames at or after the fault.
+     - None yet. The completion records would have to carry the label of the frame that ends each work request, so that the cleanup after such a stop can drop the records from the fault on. Spec. 8.2 states the rule.
+     - ``tests/rtl/desc`` ``acked_past_fault_at_0``, ``_100`` and ``_200``, listed misses (fail on dbeb496 and 1a428c6). Listed in the README known issues.

@@ -64,7 +64,8 @@ Software         writes START to a queue that is idle or stopped, within a budge
 Descriptor unit  issues one read per frame from the next tag of the ring, keeps a
                  replay point per frame, replays on timer expiry or NAK, posts the
                  done status, may find a queue fault inside a frame and then
-                 cancels that frame or moves the replay epoch and holds the queue
+                 cancels that frame or moves the replay epoch and holds the queue,
+                 or at a frame start, where it holds the queue without a read
                  (Section 1.5)
 Go-back-N timer  expires at any time once the oldest unacknowledged frame has left
                  the ROB, and is held from a replay request until a frame at the
@@ -210,6 +211,14 @@ unsent, the unsent state ends and the timer may expire again (Spec. 7.4).
 The queue then has no read of that frame in the replay epoch, so the timer
 of a held queue runs without one.
 
+With FAULT_AT_START the fault lies at the start of its frame instead, and
+the walk finds it before any read of that frame, so no frame is closed,
+cancelled or taken out of the count. The frames before the fault that are
+still counted are the frames in the window before the replay cursor, less
+those taken out, and the queue stops once none is left (Spec. 8.2). That
+happens where the walk finds the fault, or at an ACK that retires the last
+of them.
+
 2 Sizes
 =======
 
@@ -236,8 +245,9 @@ Completion credits          504              2                not modelled
 Queues per port             16               1 (2 in B)       not modelled
 START writes per queue      any              2 (1 in B)       not modelled
 Link downs in progress run  any              1 (C)            not modelled
-Progress bound              none             39 (C), 45 (G)   not modelled
-Queue faults per run        any              1 (D to I)       not modelled
+Progress bound              none             39 (C), 45 (G),  not modelled
+                                             38 (L)
+Queue faults per run        any              1 (D to L)       not modelled
 ==========================  ===============  ===============  ===============
 
 Configuration B (``link_two_queues``) sets two queues, one START per queue,
@@ -251,49 +261,60 @@ of the bound takes more than five minutes at two STARTs.
 
 The fault runs are listed below. Their broken variants run in E or F.
 
-==============================  ============================================================
-Configuration                   Sizes and settings
-==============================  ============================================================
-D ``link_fault``                the sizes of ``link_protocol``, faults at new frames
-E (variants only)               faults at new frames, one START and one link down
-F ``link_fault_three_tags``     as E with three tags
-G ``link_fault_progress``       firing count from a loss or a fault, faults at new frames,
-                                one START, two link downs, bound 45
-H ``link_fault_copy_hold``      faults at new frames and replayed copies, one START, one
-                                link down
-I ``link_fault_copy_safety``    as H with two STARTs
-==============================  ============================================================
+===============================  ============================================================
+Configuration                    Sizes and settings
+===============================  ============================================================
+D ``link_fault``                 the sizes of ``link_protocol``, faults at new frames
+E (variants only)                faults at new frames, one START and one link down
+F ``link_fault_three_tags``      as E with three tags
+G ``link_fault_progress``        firing count from a loss or a fault, faults at new frames,
+                                 one START, two link downs, bound 45
+H ``link_fault_copy_hold``       faults at new frames and replayed copies, one START, one
+                                 link down
+I ``link_fault_copy_safety``     as H with two STARTs
+J ``link_fault_start``           faults at frame starts, new frames and replayed copies, one
+                                 START, one link down
+K ``link_fault_start_safety``    as J with two STARTs
+L ``link_fault_start_progress``  firing count, as J with two link downs, bound 38
+===============================  ============================================================
 
 The third tag of F holds the old copy of a cancelled frame in the ROB while
 the replayed walk finds the fault again. With two STARTs the progress run
-with faults did not finish within five minutes.
+with faults did not finish within five minutes, with faults inside a frame
+or at a frame start.
 
 3 Results
 =========
 
-The results of the last ``make model``, on the model of commit 86cbb33, are
-listed below. Every coverage point of the passing runs was reached. Times
-depend on the load of the shared machine, and the whole target took about
-13 min 24 s at a load average of about 11.
+The results of the last ``make model``, on the model of commit 2e6d631 with
+the targets of commit a93addf, are listed below. Every coverage point of the
+passing runs was reached and every broken variant reported its named error.
+Times depend on the load of the shared machine. The whole target took
+26 min 22 s at a load average of 20 to 60, with the limit raised to 1,200 s
+by FORMAL_LIMIT, and no run took more than 300 s.
 
-=======================  ======  ===========  ============  =========
-Run                      Result  States       Rules fired   Time
-=======================  ======  ===========  ============  =========
-link_protocol            pass    5,893,544    25,847,158    50 s
-link_two_queues          pass    3,553,490    14,201,012    39 s
-link_progress            pass    14,098,895   61,538,772    157 s
-link_progress_one_start  pass    79,715       321,760       0 s
-link_fault               pass    15,928,747   68,083,707    144 s
-link_fault_three_tags    pass    155,581      647,610       1 s
-link_fault_progress      pass    424,520      1,824,774     4 s
-link_fault_copy_hold     pass    78,162       321,316       1 s
-link_fault_copy_safety   pass    12,135,700   51,896,491    107 s
-rob_slots                pass    4,942,874    26,898,192    76 s
-=======================  ======  ===========  ============  =========
+=========================  ======  ===========  ============  =========
+Run                        Result  States       Rules fired   Time
+=========================  ======  ===========  ============  =========
+link_protocol              pass    5,893,544    25,847,158    83 s
+link_two_queues            pass    3,553,490    14,201,012    50 s
+link_progress              pass    14,098,895   61,538,772    267 s
+link_progress_one_start    pass    79,715       321,760       1 s
+link_fault                 pass    15,928,747   68,083,707    297 s
+link_fault_three_tags      pass    155,581      647,610       4 s
+link_fault_progress        pass    424,520      1,824,774     12 s
+link_fault_copy_hold       pass    78,162       321,316       1 s
+link_fault_copy_safety     pass    12,135,700   51,896,491    281 s
+link_fault_start           pass    35,995       145,033       1 s
+link_fault_start_safety    pass    6,434,100    27,939,751    119 s
+link_fault_start_progress  pass    253,992      1,086,568     3 s
+rob_slots                  pass    4,942,874    26,898,192    96 s
+=========================  ======  ===========  ============  =========
 
 The progress bound is tight. With PROGRESS_BOUND one lower, 38 in
-``link_progress``, 31 in ``link_progress_one_start`` and 44 in
-``link_fault_progress``, the good model fails its bound.
+``link_progress``, 31 in ``link_progress_one_start``, 44 in
+``link_fault_progress`` and 37 in ``link_fault_start_progress``, the good
+model fails its bound.
 
 3.1 Fault in the replayed copy of the oldest frame
 --------------------------------------------------
@@ -316,14 +337,30 @@ Its trace is in the run record of the model checks.
 reaches ACKs that report frames already taken out of the count, which leave
 the count at zero.
 
+3.2 Fault at the start of a frame
+---------------------------------
+
+Configurations J to L put the fault at the start of its frame, where the
+walk finds it before any read. Under the rule of a zero count, the timer's
+replay of a lost frame finds the fault at the start of its copy with that
+frame still counted. No copy is committed, so the replay stays unsent, and
+the queue holds for good (``link_start_hold_stuck``, review Q12). A stop
+only where the walk finds the fault is not enough. When the ACK of a frame
+before the fault arrives after the replay request, the copy of that frame
+is dropped as acknowledged, and the copy of the next PSN never comes
+(``link_start_stop_at_finding``, review Q15). With the stop also at that
+ACK, J, K and L pass. The runs are in the run record of the model checks,
+Section 11.
+
 4 Broken Variants and Tests
 ===========================
 
 Each broken variant sets one constant of its model and must fail with the
 named error. link_timer_held_after_copy and link_unsent_copy_only run in
 configuration C, link_nak_clears_count in its one-START form,
-link_cancel_without_epoch in F, link_cancel_keeps_unsent in H, and the
-other cancel and fault variants in E. Each
+link_cancel_without_epoch in F, link_cancel_keeps_unsent in H,
+link_start_hold and link_start_stop_at_finding in L, link_start_hold_stuck
+in J, and the other cancel and fault variants in E. Each
 counterexample is a test that the RTL testbench must carry, named below,
 where "transport" marks a transport unit smoke test. The counterexample
 traces are kept in the run record of the model checks.
@@ -368,6 +405,12 @@ link_stop_without_count      the error is posted at once,    queue error posted 
                              before the count is zero        not at the frame before the fault
 link_cancel_keeps_unsent     a cancelled copy of the oldest  deadlock                            transport ``cancelled_oldest_copy_ends_unsent_replay``,
                              frame leaves the replay unsent                                      ``test_fault_at_oldest_replayed_copy``
+link_start_hold              a fault at a frame start holds  lost frame has its timer running    ``test_fault_at_replayed_frame_start_oldest``
+                             until the count is zero         or its oldest frame on the way
+link_start_hold_stuck        as link_start_hold              deadlock                            ``test_fault_at_replayed_frame_start_oldest``
+link_start_stop_at_finding   a fault at a frame start stops  lost frame has its timer running    ``test_fault_at_replayed_frame_start``
+                             the queue only where the walk   or its oldest frame on the way
+                             finds it
 rob_complete_on_last_piece   slot completes on the piece     retired byte was not written for    ``test_rob_last_piece_first``
                              holding its last byte           this slot in this epoch
 rob_event_before_last_write  piece event with the first      write into a slot that is not       ``test_rob_event_after_last_write``
@@ -415,7 +458,9 @@ closing of a queue at an aborted PSN (Spec. 7.4) is not modelled, but a
 cancelled frame that carries one is dropped by the cancel and stops
 nothing.
 
-The queue fault is found once per run, so an earlier fault found later
+A run holds faults either inside a frame or at a frame start, never both,
+and the boundary-hold bit that tells the two holds apart in the RTL is
+not modelled. The queue fault is found once per run, so an earlier fault found later
 (Spec. 8.2) and two faults of one queue are not modelled, and the fault
 codes, status entries and the pending doorbell are left out. Every replay
 restore fits, so the bound of Spec. 7.5 and a request that only moves the

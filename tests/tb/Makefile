@@ -75,10 +75,13 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
                test_fault_at_later_replayed_copy test_fault_after_delivered_copies \
                test_cancel_over_read_error test_window_one_restart_after_fault \
                test_fault_gone_at_reread test_fault_holds_own_queue_all_ports \
-               test_fault_holds_own_queue_all_ports_midstream test_fault_at_replayed_frame_start
+               test_fault_holds_own_queue_all_ports_midstream test_fault_at_replayed_frame_start \
+               test_fault_at_replayed_frame_start_oldest \
+               test_fault_at_replayed_frame_start_acks_lost \
+               test_fault_at_replayed_frame_start_delivered
 # Failing tests kept in the directed set, each a known issue of the README.
 # They must fail as listed, and the results check fails if one passes.
-LISTED_MISSES := test_fault_at_replayed_frame_start
+LISTED_MISSES :=
 
 # ACKs and NAKs placed at chosen cycles against a replay restore (test_hold). CI runs
 # the sample, and hold-sweeps every point of each sweep. A sweep whose race the top

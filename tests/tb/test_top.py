@@ -4351,7 +4351,8 @@ async def wait_stopped(harness, port, queue, timeout_ns):
     return status
 
 
-async def replayed_fault_run(dut, scenario, seed, failing, gbn_ticks=200, timeout_ns=3_000_000):
+async def replayed_fault_run(dut, scenario, seed, failing, gbn_ticks=200, timeout_ns=3_000_000,
+                             prepare=None):
     """The adapter run of a fault found only at a re-read. The model run with the
     descriptor good at every read gives the frames, which are optional, and the run with
     it failing from its first read gives the writes that Spec. 8.2 asks for."""
@@ -4360,6 +4361,8 @@ async def replayed_fault_run(dut, scenario, seed, failing, gbn_ticks=200, timeou
     assert stopped.adapter.ports[0].queue_status(0)["error_code"] == codes.DESC_READ_ERROR, \
         "the model run with the failing read is not the intended one"
     harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=800, seed=seed))
+    if prepare is not None:
+        await prepare(harness)
     await harness.driver.write(regmap.port_register(0, regmap.PORT_GBN_TIMEOUT), gbn_ticks)
     harness.expect_frames(delivered, optional=True)
     await harness.run_scenario(scenario, delivered,
@@ -4716,9 +4719,10 @@ async def test_fault_at_replayed_frame_start(dut):
     """Q1 with the fault at a frame boundary: frame 0 ends with descriptor 6, the header of
     the next message is descriptor 7, and frame 1 begins at the gather in descriptor 8,
     which fails from its second read. PSNs 0 to 3 are sent, 0 is lost and the peer
-    discards 1 to 3. Every replayed walk from frame 1's replay point finds the fault before
-    any byte of frame 1 is commanded, so no copy of PSN 1 is started or cancelled. The
-    queue must still stop, with DESC_READ_ERROR or by RETRY_LIMIT (Spec. 7.4, 8.2)."""
+    discards 1 to 3. The NAK's replay resends 0 and finds the fault before any byte of
+    frame 1, with the copy of 0 still counted. Its ACK leaves only frames at or after the
+    fault, so the queue stops there with DESC_READ_ERROR and writes the first message's
+    entries before the error entry, with no further replay (Spec. 8.2, review Q12)."""
     seed = 99
     scenario, table, quads = one_table_scenario("frame_start_fault", seed,
                                                 [[512] * 5 + [1536], [12288]])
@@ -4726,22 +4730,120 @@ async def test_fault_at_replayed_frame_start(dut):
     scenario.host = {"error_addresses": {failing: linkmodel.STATUS_CA},
                      "good_reads": {failing: 1}}
     scenario.peer = {"drop_psns": {(0, 0): 1}}
-    delivered = expect_scenario(scenario, seed)
-    harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=800, seed=seed))
-    await harness.driver.write(regmap.port_register(0, regmap.PORT_GBN_TIMEOUT), 200)
-    harness.expect_frames(delivered, optional=True)
-    await harness.run_scenario(scenario, delivered,
-                               steps=[step for step in scenario.steps if step["op"] != "run"])
-    status = await wait_stopped(harness, 0, 0, 3_000_000)
-    replays = await harness.driver.read(regmap.queue_counter(0, 0, regmap.QUEUE_REPLAYS))
-    psns = check_replays(harness, 0, 0)
-    reads = reads_of(harness, failing)
-    dut._log.info("queue 0 PSNs on the wire %s, reads of descriptor 8 %d, replays %d, "
-                  "status %s", psns, reads, replays, status)
-    if reads < 2:
-        harness.error(f"descriptor 8 was read {reads} times, so the fault never met a replay")
-    if not status["stopped"] or status["error_code"] not in (codes.DESC_READ_ERROR,
-                                                             codes.RETRY_LIMIT):
-        harness.error(f"queue 0 should stop with DESC_READ_ERROR or RETRY_LIMIT within "
-                      f"3000000 ns, reads {status} after {replays} replays")
+    harness, psns, replays, reads = await replayed_fault_run(dut, scenario, seed, failing)
+
+    counted = Counter(psns)
+    for problem in replay_problems(psns, starts=[0], copies={0: 2}):
+        harness.error(f"queue 0: {problem}")
+    if any(counted[psn] > 1 for psn in (1, 2, 3)):
+        harness.error(f"PSNs 1 to 3 sent {[counted[psn] for psn in (1, 2, 3)]} times, at most "
+                      f"once each")
+    if replays != 1:
+        harness.error(f"QUEUE_REPLAYS reads {replays} at the stop, expected 1 (the NAK's)")
+    if reads != 2:
+        harness.error(f"descriptor 8 was read {reads} times, expected 2")
+    harness.finish()
+
+
+class LostAcks(PeerModel):
+    """Peer that loses its answers to the first frames of one source queue."""
+
+    def __init__(self, source_queue, count):
+        super().__init__()
+        self.source_queue = source_queue
+        self.left = count
+
+    def receive(self, frame):
+        answers = super().receive(frame)
+        key = frame_key(frame)
+        if self.left and key and key[0] == self.source_queue:
+            self.left -= 1
+            return []
+        return answers
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_fault_at_replayed_frame_start_acks_lost(dut):
+    """The tables of test_fault_at_replayed_frame_start with every frame delivered and the
+    ACKs of PSNs 0 to 3 lost. The timer replays from PSN 0, and the re-read of descriptor 8
+    fails before any byte of frame 1. The copy of PSN 0 needs 33 us on the wire, so its ACK 3
+    comes after the walk has found the fault. The queue stops at the report of PSN 0 with
+    DESC_READ_ERROR after the first message's entries, and the reports of PSNs 1 to 3 that
+    follow must not complete the second message (Spec. 6.7.1, 8.2, review Q17)."""
+    seed = 99
+    scenario, table, quads = one_table_scenario("frame_start_fault_acks_lost", seed,
+                                                [[512] * 5 + [1536], [12288]])
+    failing = quads[8]
+    scenario.host = {"error_addresses": {failing: linkmodel.STATUS_CA},
+                     "good_reads": {failing: 1}}
+
+    async def lose_acks(harness):
+        harness.monitors[0].peer = LostAcks(0, 4)
+
+    harness, psns, replays, reads = await replayed_fault_run(dut, scenario, seed, failing,
+                                                             prepare=lose_acks)
+    counted = Counter(psns)
+    if counted[0] != 2 or any(counted[psn] != 1 for psn in (1, 2, 3)):
+        harness.error(f"PSNs sent {sorted(counted.items())}, expected 0 twice and 1 to 3 once")
+    if replays != 1:
+        harness.error(f"QUEUE_REPLAYS reads {replays} at the stop, expected 1 (the timer's)")
+    if reads != 2:
+        harness.error(f"descriptor 8 was read {reads} times, expected 2")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_fault_at_replayed_frame_start_delivered(dut):
+    """The tables of test_fault_at_replayed_frame_start with PSNs 0 to 3 delivered and
+    their ACKs lost. The timer's replay resends 0 and finds the fault at descriptor 8 with
+    the copy of 0 counted. The duplicate brings the ACK of PSN 3, whose first report stops
+    the queue. The reports of frames 1 to 3 come after the stop and must be ignored, so the
+    second message, which was not complete at the stop, writes nothing (Spec. 8.2)."""
+    seed = 99
+    scenario, table, quads = one_table_scenario("frame_start_fault_delivered", seed,
+                                                [[512] * 5 + [1536], [12288]])
+    failing = quads[8]
+    scenario.host = {"error_addresses": {failing: linkmodel.STATUS_CA},
+                     "good_reads": {failing: 1}}
+    scenario.peer = {"ack_loss": {(0, psn): 1 for psn in range(4)}}
+    harness, psns, replays, reads = await replayed_fault_run(dut, scenario, seed, failing)
+
+    for problem in replay_problems(psns, starts=[0], copies={0: 2}, once=[1, 2, 3]):
+        harness.error(f"queue 0: {problem}")
+    delivered = [psn for generation, psn, frame in harness.monitors[0].peer.received(0)]
+    if delivered != [0, 1, 2, 3]:
+        harness.error(f"the peer accepted PSNs {delivered}, expected [0, 1, 2, 3]")
+    if replays != 1:
+        harness.error(f"QUEUE_REPLAYS reads {replays} at the stop, expected 1")
+    if reads != 2:
+        harness.error(f"descriptor 8 was read {reads} times, expected 2")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=15, timeout_unit="ms")
+async def test_fault_at_replayed_frame_start_oldest(dut):
+    """The tables of test_fault_at_replayed_frame_start with PSN 1 lost instead of 0. PSN 0
+    is delivered and acknowledged, and the NAK's replay starts at PSN 1, whose walk finds
+    the fault at descriptor 8 before any byte of frame 1. Every counted frame lies at or
+    after the fault, so the queue stops there with DESC_READ_ERROR, while the transport
+    unit's replay still waits for the copy of PSN 1 (Spec. 8.2, review Q12)."""
+    seed = 99
+    scenario, table, quads = one_table_scenario("frame_start_fault_oldest", seed,
+                                                [[512] * 5 + [1536], [12288]])
+    failing = quads[8]
+    scenario.host = {"error_addresses": {failing: linkmodel.STATUS_CA},
+                     "good_reads": {failing: 1}}
+    scenario.peer = {"drop_psns": {(0, 1): 1}}
+    harness, psns, replays, reads = await replayed_fault_run(dut, scenario, seed, failing)
+
+    counted = Counter(psns)
+    for problem in replay_problems(psns, starts=[], once=[0, 1]):
+        harness.error(f"queue 0: {problem}")
+    if counted[2] > 1 or counted[3] > 1:
+        harness.error(f"PSNs 2 and 3 sent {counted[2]} and {counted[3]} times, at most once "
+                      f"each")
+    if replays != 1:
+        harness.error(f"QUEUE_REPLAYS reads {replays} at the stop, expected 1 (the NAK's)")
+    if reads != 2:
+        harness.error(f"descriptor 8 was read {reads} times, expected 2")
     harness.finish()

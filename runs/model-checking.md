@@ -691,3 +691,115 @@ of CPU.
 The `link_progress` run at 307 s of CPU would not fit a limit of 300 s for
 the whole process. The limit is therefore per thread, which on an idle
 machine matches the five minutes of wall time of the earlier runs.
+
+## 11 Fault at the start of a replayed frame
+
+Review row Q12 is a hold that the link model could not reach, because every
+fault of the model lay inside a frame, where a read is issued and the frame
+is closed or cancelled. The constant FAULT_AT_START now puts the fault at
+the start of its frame instead. The walk finds it before any read of that
+frame, so nothing is closed, cancelled or taken out of the count, and the
+queue holds (protocol models datasheet, Section 1.5). The window of two
+frames was enough to reach the hold, so no size was changed.
+
+### The hold under the rule of release 1.1
+
+With the stop only at a zero count, as Spec. 8.2 gave it before, the
+variant `link_start_hold` fails the progress invariant in configuration L
+(one START, two link downs, firing count):
+
+```
+START / issue read / bridge ... s: 0 / router / retire head slot, lost: false
+go-back-N timer expires / fault found at a frame start
+```
+
+Frame 0 is sent, and the timer asks for a replay from PSN 0 before its ACK
+is taken. The re-read fails at the start of frame 0's copy. Frame 0 is
+still counted, so the queue holds, and the replay is unsent with the timer
+held, with nothing in the ROB. In this trace the ACK of the first copy is
+still on its way and would end the hold, so the invariant fires a step
+early. The variant `link_start_hold_stuck` runs the same rule in
+configuration J with the deadlock check and shows the hold for good:
+
+```
+link goes down / link retrains / START / issue read / bridge ... s: 0 / router
+credit update / retire head slot, lost: true / go-back-N timer expires
+fault found at a frame start
+```
+
+Frame 0 is lost, the timer's replay finds the fault at the start of its
+copy, and no rule can fire again. This is the case of row Q12 at its
+smallest. The top-level test of that row reaches it one replay later, after
+the copy of PSN 0 has been acknowledged.
+
+### The rule
+
+The frames counted before a fault at a frame start are the frames in the
+window before the replay cursor, less those taken out of the count. The
+queue now stops once none is left (function `error_due`). A first form
+stopped the queue only in the rule that finds the fault. It is kept as the
+variant `link_start_stop_at_finding`, which fails in configuration L:
+
+```
+START / issue read / issue read / bridge ... s: 0 / router / retire head slot, lost: false
+go-back-N timer expires / issue read / fault found at a frame start / adapter takes an ACK
+```
+
+The timer replays from PSN 0 while the ACK of frame 0 is late, and the walk
+finds the fault at the start of frame 1 with the copy of frame 0 counted,
+so the queue holds. The ACK of the first copy then retires PSN 0, and the
+copy still in the ROB will be dropped as acknowledged. No copy of PSN 1 is
+committed, so the replay stays unsent and the timer held, while the count
+holds only frame 1, which lies at the fault. This is design review row Q15,
+and it is why the stop is also taken at the report.
+
+With the rule, `link_fault_start` (J) and `link_fault_start_safety` (K, two
+STARTs) pass with the deadlock check, and `link_fault_start_progress` (L)
+passes with a bound of 38. The bound was searched as in Section 8: with one
+link down 37 fails and 38 passes (168,747 states), and with two link downs
+the same (253,992 states). With two STARTs and the firing count the run was
+cut by the five-minute limit. The three new coverage points are state
+properties, because the rule that finds the fault never fires in the runs
+without FAULT_AT_START.
+
+| Run                         | Configuration                               | Result | States    |
+|-----------------------------|---------------------------------------------|--------|-----------|
+| link_fault_start            | J, frame-start faults, one START, one link down | pass | 35,995    |
+| link_fault_start_safety     | K, as J with two STARTs                     | pass   | 6,434,100 |
+| link_fault_start_progress   | L, firing count, two link downs, bound 38   | pass   | 253,992   |
+| link_start_hold             | L with the rule of release 1.1              | caught, invariant | 474 |
+| link_start_hold_stuck       | J with the rule of release 1.1              | caught, deadlock  | 2,896 |
+| link_start_stop_at_finding  | L with the stop only at the finding         | caught, invariant | 2,053 |
+
+### Full run
+
+`make model` was run from the repository root with an empty `build/formal`
+on the model of commit 2e6d631 and the targets of commit a93addf. The
+machine was shared with other builds at a load average of 20 to 60, so
+FORMAL_LIMIT was raised to 1,200 s. The target took 26 min 22 s and ended
+with exit code 0. No run took more than 300 s of wall time, but link_fault
+(297 s) and link_fault_copy_safety (281 s) came close, against 144 s and
+107 s at a load of about 11 in Section 9. Every run without FAULT_AT_START
+kept its state count of Section 9, and every broken variant reported its
+named error. An earlier call of the target at the default limit, during the
+RTL benches, stopped at link_fault_copy_safety after 300 s. That run alone
+then passed with 12,135,700 states in 385 s.
+
+```
+link_fault                         pass       297 s  15928747 states, 68083707 rules fired
+link_fault_copy_safety             pass       281 s  12135700 states, 51896491 rules fired
+link_fault_start                   pass         1 s  35995 states, 145033 rules fired
+link_fault_start_safety            pass       119 s  6434100 states, 27939751 rules fired
+link_fault_start_progress          pass         3 s  253992 states, 1086568 rules fired
+link_start_hold                    caught       0 s  474 states, 1012 rules fired  invariant "lost frame has its timer running or its oldest frame on the way" failed
+link_start_hold_stuck              caught       0 s  2896 states, 7648 rules fired  deadlock
+link_start_stop_at_finding         caught       0 s  2053 states, 5017 rules fired  invariant "lost frame has its timer running or its oldest frame on the way" failed
+```
+
+### Not checked
+
+A run has faults inside a frame or at a frame start, never both, so a hold
+after a cancel beside one at a frame start is not modelled, and the
+boundary-hold bit of the RTL that tells them apart is not in the model.
+With FAULT_AT_START no frame is ever taken out of the count, so the rule is
+checked with that term at zero. The other limits of Section 8 stand.

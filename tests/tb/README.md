@@ -185,7 +185,10 @@ started.
 | `test_window_one_restart_after_fault` | a WINDOW 1 queue stopped on the epoch path inside a frame runs again after a START, then after a link down and another START (Q6) |
 | `test_fault_gone_at_reread` | a descriptor read that fails once and succeeds at its re-read (host option `bad_reads`): both queues go on and read error code 0 once idle (Q7, Q13) |
 | `test_fault_holds_own_queue_all_ports`, `_midstream` | the isolation load of `test_fault_holds_own_queue` on all four ports, with the faults at start-up or meeting ports already at line rate, intervals judged as in `test_fault_holds_own_queue` (Q8, Q14) |
-| `test_fault_at_replayed_frame_start` | the fault of the Q1 test moved to the gather that begins a frame: Spec. 8.2 gives a stop with DESC_READ_ERROR, and the RTL holds the queue (Q12) |
+| `test_fault_at_replayed_frame_start` | the fault of the Q1 test moved to the gather that begins frame 1, failing from its second read. The NAK's replay finds it with the copy of PSN 0 counted, and the ACK of that copy leaves only frames at or after the fault. The queue must stop with DESC_READ_ERROR after exactly one replay, descriptor 8 read twice, PSN 0 twice and PSNs 1 to 3 at most once on the wire, and the first message's entries before the error entry (Q12, Q15) |
+| `test_fault_at_replayed_frame_start_delivered` | the same tables with PSNs 0 to 3 delivered and their ACKs lost. The timer's replay finds the fault with the copy of PSN 0 counted, and the ACK of the duplicate reports frames 0 to 3, the first of which stops the queue. The later reports must be ignored: the same checks, PSNs 0 to 3 delivered, descriptor 8 read twice and nothing written for the second message (Q17) |
+| `test_fault_at_replayed_frame_start_oldest` | the same tables with PSN 1 lost instead of 0, so the NAK's replay starts at frame 1 and finds the fault before any byte of it, with no frame before the fault counted. The queue must stop there with the same checks, PSNs 0 and 1 once each on the wire (Q12) |
+| `test_fault_at_replayed_frame_start_acks_lost` | the tables of `test_fault_at_replayed_frame_start` with every frame delivered and the ACKs of PSNs 0 to 3 lost; the timer's replay finds the fault, ACK 3 of the copy of PSN 0 stops the queue, and the reports of PSNs 1 to 3 after the stop must not complete the second message (Q17). Descriptor 8 must be read exactly twice, and a third read is the write-back's re-read for that message |
 | `acked_copy_fault_at_N` (`test_hold.py`) | review Q11 at the top level. Six frames at WINDOW 4 from segments of 1,536 bytes, so frame 2 spans descriptors 6 to 8, every ACK of queue 0 lost, the timer's replay from PSN 0, and the read of descriptor 8 failing at its second read only. ACK 3 is placed N cycles after the unit takes the request, so its reports come before the copy of frame 2 meets the fault (filler drop) or between the filler and its response (cancel). The count never crosses zero, the unit judges no unfit request, the queue stops with DESC_READ_ERROR and writes only its entry at descriptor 8 |
 | `ack_around_request_at_N` (`test_hold.py`) | the same case with ACK 3 placed N cycles after the `expiry` event, so that the transport unit takes it before its replay request (the queue then completes and writes every entry), or after it. Taken after the request, its reports were meant to reach the unit before the restore, the second route to a count of zero. The route is not reached at the top level (section 5) |
 | `test_train_late_framing_760_us` to `_838_us` | framing late after the first release only, between the 700 µs bound and the training timeout: a first attempt that trains is not counted, and one that times out is counted with cause 0xA and followed by one that trains |
@@ -394,6 +397,7 @@ Each check below was made to fail once on a bad input.
 | placement cycle | a scratch test that places ACK 3 0 cycles after the request, which the probe sees a cycle late | `request at cycle 43519: frame placed at 43520, not at 43519`, test failed |
 | side check (`scripts/check_sides.py`) | placement files with every point of a sweep on one side, a test without its file, and a sweep listed as unreached with a point on the first side | exit 1 with `every point on one side`, `no placement.json` and `listed as unreached, but reached` |
 | gated peer and placed answers (`make units`) | a scratch copy of `placement.py` whose gate starts open and whose `answer_frame` swaps ACK and NAK | all four new unit tests fail |
+| frame-start stop, in simulation | scratch copies of the tree with the descriptor engine of 70f209a, with the stop at the report left out and with the stop where the walk finds the fault left out, in `test_fault_at_replayed_frame_start` and `_oldest`; the RTL of dbeb496 in `test_fault_at_replayed_frame_start_delivered` | `queue 0 should stop with DESC_READ_ERROR within 3000000 ns` in both tests with the old engine; `QUEUE_REPLAYS reads 2 at the stop, expected 1` in the first without the report stop; the same RUNNING message in `_oldest` without the stop at the finding; `descriptor 8 was read 3 times, expected 2` on dbeb496. Each other test passed (fault isolation record Section 8.3) |
 
 ## 5 Known misses
 
@@ -403,7 +407,8 @@ test as a listed miss while it fails, and fails the run when it passes or does n
 the list is kept current. At release 1.1 the list held `test_fault_holds_own_queue_all_ports`
 (one start-up interval of 35.04 µs on port 3) and `test_fault_at_replayed_frame_start`
 (review Q12). The first now passes under the first-frame rule of Spec. 11.9 (review Q14)
-and has left the list.
+and has left the list, and the second passes since the fix of Q12 (commit dbeb496)
+and has left it too.
 
 
 On commit 478d2ac every directed test passed (37 of 37, `make all` run as four groups of

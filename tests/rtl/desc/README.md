@@ -300,10 +300,11 @@ go-back-N transport of `desc_models.py`, whose timer and NAK serve the lost fram
 | unfit_replay_hold_at_N | BAD_MAGIC hold, and N cycles after the last command of the work request a request for PSN 0xFFFFFA, whose span of 9 frames fails the bound | only the epoch moves and the hold stays, and a restore still commanding copies ends there, so the lost frame is replayed by the next request, the peer gets PSNs 0 to 2 once in order and the queue stops with BAD_MAGIC |
 | acked_copy_fault_delay_N | a work request of six frames at WINDOW 4, frames 0 to 3 delivered and every ACK lost, the timer's replay for PSN 0, and the re-read of descriptor 8 (inside frame 2) failing once; the peer answers the copy of PSN 0 with ACK 3 after a round trip of N cycles, before or after the copy of frame 2 meets the fault | the count never crosses zero, the peer gets frames 0 to 3 once, the commands are frames 0 to 3 and then the copies up to the filler of frame 2, the DESC_READ_ERROR entry at descriptor 8 with no DONE entry, STOPPED with DESC_READ_ERROR |
 | acked_before_restore_at_N | the case of acked_copy_fault_delay_N, but the transport takes ACK 3 N cycles after the timer's request, and queue 11 (four frames, ACKs lost) gets a cumulative ACK in the cycle of the request, so its four reports keep the unit from the replay job; up to N = 25 the four reports of ACK 3 are taken before the restore, which still fits because they are added back, and every copy is walked with a count of zero | as for acked_copy_fault_delay_N |
+| boundary_copy_fault_delay_N | the same work request with its gathers cut so that descriptor 8 begins frame 2, the ACK of the copy of PSN 0 40 cycles after it, and the failed re-read of descriptor 8 completing N cycles after its request, so that its reports come before the walk finds the fault (count below the two frames still to command) or after it (stop at the report) | the count never crosses zero, the peer gets frames 0 to 3 once, the commands are frames 0 to 3 and then the copies of frames 0 and 1, the DESC_READ_ERROR entry at descriptor 8 with no DONE entry, STOPPED with DESC_READ_ERROR |
 | sweeps_cross_the_race | runs last | each sweep but the frame-error and unfit-request holds reached both sides of its race in the session |
 
-CI (`make -C tests/rtl desc`) runs a sample of 33 tests. `make -C tests/rtl
-desc-races`, a step of `make release`, runs every point (308 tests). With `DESC_RACES=full`
+CI (`make -C tests/rtl desc`) runs a sample of 42 tests. `make -C tests/rtl
+desc-races`, a step of `make release`, runs every point (340 tests). With `DESC_RACES=full`
 the runner takes the full sweep:
 
 ```
@@ -393,6 +394,7 @@ Each fault below was planted in a copy of `desc_engine.sv` (with `DESC_RTL_ROOT`
 |---|---|
 | a frame lowers the count at its first command instead of raising it | single_queue_chain (`frame count written from 0 to 127 by the write below zero in state 25`) |
 | S_DONE lowers the count without its guard against zero | acked_copy_fault_delay_200 (`written from 0 to 127 by the write below zero in state 2`, the fourth report of ACK 3 after the stop); every test of `test_desc` and the full `test_replay_restore` sweep still pass |
+| the stop at a boundary error only when the count equals the frames still to command | boundary_copy_fault_delay_200 and _240 (`QUEUE_STATUS {'running': 1, ... 'code': 0 ...}, expected STOPPED with DESC_READ_ERROR`, the reports having taken the count to zero before the walk found the fault) |
 
 `acked_copy_fault_delay_N` is a listed miss on the RTL of commit 1fc4dbd. The peer's ACK of the
 copy of PSN 0 retires frames 0 to 3, so the count is 0 when the copy of frame 2, which was not
@@ -423,6 +425,56 @@ restore at N = 1 to 25, and a count of 4 from N = 26.
 |---|---|---|---|
 | 1, 2, 4, 8, 16, 24, 25 | before the restore (S_DONE at +30 to +48, judge at +55) | pass, STOPPED with DESC_READ_ERROR | 4 and 25 fail, `frame count written from 0 to 127 by the filler drop in state 33`, RUNNING with code 0 |
 | 26, 27, 28, 32, 40, 48, 56, 64 | after the restore (judge at +31, S_DONE from +59) | pass | 26, 27 and 40 fail the same way |
+
+## Stop at a frame-start fault
+
+The tests below, in `test_races.py`, use a scripted transport (`ScriptedEnvironment`). It
+keeps every frame of the current replay epoch and gives only the replay requests and
+`frame_done` reports that the test queues, one a cycle, with the frame's own label. The next
+descriptor read over a chosen range fails and returns 150 cycles later than other reads, and
+every later read of it succeeds. Queue 5 runs work request A (frames 0 and 1, descriptors 0
+to 7) and work request B from descriptor 8, the first of a fetch group. Frames 0 to 3 are
+sent and nothing is reported. A replay request for PSN 0 then makes the replay read
+descriptors 8 on again, and that read fails before any byte of frame 2.
+
+| Sweep | Race | Expected |
+|---|---|---|
+| count_below_behind_N | B has three frames at WINDOW 4, and the four reports of frames 0 to 3 (ACK 3 of the copy of PSN 0) come N cycles after the request. From 0 to 320 they come before the failed re-read returns (at +326 or +327, +350 at 0 to 40), so the count is 0 with frames 2 and 3 still to command again, and from 340 to 400 after it, so the queue holds and stops at the report of frame 1 | copies of frames 0 and 1 only, the entries of A, then the DESC_READ_ERROR entry at descriptor 8 with ID 0, STOPPED with 0x08 |
+| acked_past_fault_at_N | the same with B of frames 2 and 3, so that the reports complete B before the walk finds the fault | as above, with no entry of B |
+| reports_after_stop_gap_N | B of two frames, the reports of frames 0 and 1 after the walk has found the fault, those of frames 2 and 3 N cycles after them; then a START of a one-request chain, the reports of frames 2 and 3 again after its first command, and its own reports 400 cycles later | as above, then the new chain in generation 2, its entries only after its own reports |
+| link_down_in_restore_N | no fault, the link down N cycles after the copy of PSN 0 is sent; then the START and the reports of frames 0 to 3 after its first command, as above | STOPPED with LINK_DOWN and nothing written, then the new chain as above |
+
+The results on the RTL of commit dbeb496 and with the label fix (commit 1a428c6) are listed
+below.
+
+| Tests | dbeb496 | 1a428c6 |
+|---|---|---|
+| count_below_behind, 0 to 400 by 20 | pass at 0, 200 and 400 (others not run) | pass |
+| acked_past_fault_at 0, 100 and 200 | fail at 0, DONE entries of B, then the error entry at descriptor 8 | fail, the same |
+| reports_after_stop_gap 0, 4, 40 and 200 | fail at 0 and 200, DONE entries of B; the new chain takes labels 2 and 3 | pass, new labels 4 and 5 |
+| link_down_in_restore 0, 10, 40 and 120 | fail at 0 and 40, the new chain's entries before its own reports, then RUNNING for good | pass |
+
+On dbeb496 a stop left next_request at the label that the restore had moved it back to, and
+the fence sweep set done_next to that label. The reports of the frames from the cursor on
+were taken after the stop and completed work request B, and the next START gave its frames
+the labels that the transport unit still held for the old ones. A stop and the fence sweep
+now move next_request past the frames still to command again (next_request plus behind), and
+a stop that leaves no frame counted and the fence sweep set done_next to the same label.
+
+`acked_past_fault_at_N` is a listed miss (`DESC_MISSES` of `tests/rtl/Makefile`, which
+`run.py` requires to fail). The reports of frames 2 and 3 are taken while the restore holds
+the write-back, so B is counted complete before the walk finds the fault at its header. The
+stop then releases the write-back, which writes B's entries ahead of the error entry at
+descriptor 8. The interface document (Section 4.2) expects nothing for B. A fix needs the
+completion records to carry the label of the frame that ends each work request, so that the
+cleanup can drop the records from the fault on, and it was not made.
+
+Each fault below was planted in a copy of `desc_engine.sv` (with `DESC_RTL_ROOT`) and caught.
+
+| Fault | Caught by |
+|---|---|
+| the stop compares count less behind with zero (in 7 bits), and a zero count stops only after a cancel | count_below_behind_0, _200 (RUNNING with nothing written); _400 passes |
+| a stop keeps behind | count_below_behind_0, _400, reports_after_stop_gap_0 (write-back never released, nothing written) |
 
 ## Interrupt moderation
 
