@@ -779,12 +779,12 @@ The faults that were found are listed in the following table.
      - moderate
      - Spec. 8.2 gave the frames before the fault as the count less the frames still to be commanded again and stopped the queue when none was left. The count can be below the frames still to command. Frames 0 to 3 are delivered with their ACK lost, the timer replays from PSN 0, and the ACK of the duplicate takes the count to zero while the copy of frame 1 is commanded (row Q11). The re-read of the gather that begins frame 2 then fails with a count of 0 and two frames still to command. A stop that compared the difference with zero would hold, with nothing unacknowledged at the transport unit and no request to come.
      - Spec. 8.2 now states the stop as a count no more than the frames still to command. The RTL compares the count with ``behind`` and never forms the difference (commit dbeb496).
-     - ``tests/rtl/desc`` ``count_below_behind_N`` (21 points from 0 to 400 cycles, reports before the fault up to 320 and after it from 340, pass on 1a428c6). With the comparison replaced by the difference compared with zero in a copy of the engine, the points before the fault read RUNNING with nothing written. At the top level the copy of PSN 0 needs 33 µs on the wire against a re-read of 0.8 µs, so ACK 3 always comes after the fault is found and the count is never below behind there. ``tests/rtl/desc`` ``boundary_copy_fault_delay_N`` (nine points, two in the CI sample), whose failed re-read completes before or after the reports of the duplicate's ACK, pass on RESULT_BOUNDARY. With the stop only at a count equal to ``behind``, points 200 and 240 fail with the queue still RUNNING. At the top level, ``test_fault_at_replayed_frame_start_delivered`` has the ACK after the re-read, so the count is above ``behind`` where the walk finds the fault.
+     - ``tests/rtl/desc`` ``count_below_behind_N`` (21 points from 0 to 400 cycles, reports before the fault up to 320 and after it from 340, pass on 1a428c6). With the comparison replaced by the difference compared with zero in a copy of the engine, the points before the fault read RUNNING with nothing written. At the top level the copy of PSN 0 needs 33 µs on the wire against a re-read of 0.8 µs, so ACK 3 always comes after the fault is found and the count is never below behind there. ``tests/rtl/desc`` ``boundary_copy_fault_delay_N`` (nine points, two in the CI sample), whose failed re-read completes before or after the reports of the duplicate's ACK, pass on the RTL of 1a428c6 (desc-races in the tree of d3697d4, 331 passed and the 3 listed misses failed as listed). With the stop only at a count equal to ``behind``, points 200 and 240 fail with the queue still RUNNING. At the top level, ``test_fault_at_replayed_frame_start_delivered`` has the ACK after the re-read, so the count is above ``behind`` where the walk finds the fault.
    * - Q17
      - moderate
      - No row update was given for the stop. A restore moves next_request back to the label of the replayed frame, and the frames after the cursor keep their labels at the transport unit. In the case of row Q16 with the fault found first, the reports of frames 0 and 1 stop the queue and those of frames 2 and 3 follow. They were taken as live, and the report of frame 3 completed B, whose DONE entries were written ahead of its error entry. The next START numbered its frames from label 2, so an old ACK reported after its first command was taken as a report of the new chain. The fence sweep, which set done_next to next_request, has the same fault for a link down during a restore, where the old ACK completed the new work request early and the queue then read RUNNING for good. In the top-level case, frames 0 to 3 are delivered with their ACK lost, the re-read of descriptor 8 fails at the start of frame 1, and the ACK of the duplicate reports all four frames after the stop.
      - A stop and the fence sweep set next_request to next_request plus behind, and a stop that leaves no frame counted and the fence sweep set done_next to the same label (commit 1a428c6). Spec. 6.7.1 gives the fields.
-     - ``tests/rtl/desc`` ``reports_after_stop_gap_N`` and ``link_down_in_restore_N`` (fail on dbeb496, pass on 1a428c6). Top-level ``test_fault_at_replayed_frame_start_acks_lost``, the tables of ``test_fault_at_replayed_frame_start`` with the ACKs of PSNs 0 to 3 lost, so that the reports of PSNs 1 to 3 follow the stop (pass on 1a428c6; on dbeb496 it fails with descriptor 8 read three times, the third being the write-back's re-read for the second message after the stop, and the writes still match because that re-read fails too). Top-level ``test_fault_at_replayed_frame_start_delivered`` (on dbeb496 descriptor 8 was read a third time, by the write-back of the second message after the late reports completed it; RESULT_DELIVERED).
+     - ``tests/rtl/desc`` ``reports_after_stop_gap_N`` and ``link_down_in_restore_N`` (fail on dbeb496, pass on 1a428c6). Top-level ``test_fault_at_replayed_frame_start_acks_lost``, the tables of ``test_fault_at_replayed_frame_start`` with the ACKs of PSNs 0 to 3 lost, so that the reports of PSNs 1 to 3 follow the stop (pass on 1a428c6; on dbeb496 it fails with descriptor 8 read three times, the third being the write-back's re-read for the second message after the stop, and the writes still match because that re-read fails too). Top-level ``test_fault_at_replayed_frame_start_delivered`` (on dbeb496 descriptor 8 was read a third time, by the write-back of the second message after the late reports completed it; passes on the RTL of 1a428c6 with the other ten fault tests in the tree of d3697d4).
    * - Q18
      - minor
      - Spec. 7.5 posted status only after every replayed frame had passed the transport unit. At the stop of row Q12 the frames after the fault are never commanded, so by that rule the entries of the earlier work requests would never be written.
