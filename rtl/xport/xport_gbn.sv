@@ -129,10 +129,11 @@ module xport_gbn #(
     // one queue per cycle is checked for a timer that has run out
     logic [3:0]  scan;
     logic [15:0] scan_age;
+    logic        scan_hazard;
     logic        scan_expired;
+    logic [3:0]  expiry_queue;
 
-    assign scan_age     = now - deadline[scan];
-    assign scan_expired = armed[scan] && !stopped[scan] && !unsent[scan] && scan_age < 16'h8000;
+    assign scan_age = now - deadline[scan];
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) scan <= 4'd0;
@@ -352,6 +353,27 @@ module xport_gbn #(
     );
 
     // ------------------------------------------------------------------------
+    // Timer verdict
+    // ------------------------------------------------------------------------
+    // The scan result is registered and acted on in the next cycle, to keep
+    // the deadline LUT RAM and its compare off the engine state. A queue that
+    // the engine is writing in the compare cycle, or any queue during a link
+    // down, gets no verdict, because its flags or deadline may change under
+    // it. The scan returns to that queue 16 cycles later.
+    assign scan_hazard = link_down || (state != E_IDLE && queue == scan);
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            scan_expired <= 1'b0;
+            expiry_queue <= 4'd0;
+        end else begin
+            scan_expired <= armed[scan] && !stopped[scan] && !unsent[scan] && scan_age < 16'h8000 &&
+                            !scan_hazard;
+            expiry_queue <= scan;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Engine
     // ------------------------------------------------------------------------
     always_ff @(posedge clk or posedge reset) begin
@@ -407,7 +429,7 @@ module xport_gbn #(
                         {event_nak, event_generation, queue, event_psn} <= ack_entry;
                         state <= E_ACK;
                     end else if (take_expiry) begin
-                        queue <= scan;
+                        queue <= expiry_queue;
                         state <= E_EXPIRE;
                     end
                 end

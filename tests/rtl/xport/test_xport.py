@@ -344,6 +344,7 @@ class Bench:
         assert not self.bad, f"{len(self.bad)} frames with a bad FCS or preamble"
         errors = int(self.dut.sent_head_errors.value)
         assert errors == 0, f"sent log register differed from its RAM entry {errors} times"
+        self.check_expiries()
         assert len(got) == len(expected), (
             f"{len(got)} frames received, {len(expected)} expected: "
             f"{[parse_data_frame(d) for d in got if len(d) >= 46]}")
@@ -360,7 +361,12 @@ class Bench:
                     f"differs, got {data[first:first + 8].hex()} want {want[first:first + 8].hex()}, "
                     f"lengths {len(data)} and {len(want)}")
 
+    def check_expiries(self):
+        errors = int(self.dut.expiry_errors.value)
+        assert errors == 0, f"{errors} timer expiries taken on a queue changed since its scan"
+
     def check_done(self, expected, start=0):
+        self.check_expiries()
         got = self.done[start:]
         assert got == expected, f"frame_done events {got}, expected {expected}"
         assert not self.replays, f"unexpected replays {self.replays}"
@@ -1686,3 +1692,83 @@ async def cancelled_oldest_copy_ends_unsent_replay(dut):
     await bench.settle(5)
     bench.check_wire(expected)
     assert bench.done == [], f"frame_done {bench.done}"
+
+
+@cocotb.test()
+async def new_generation_at_expiry_scan(dut):
+    """A queue restarted in the cycle that the timer scan finds it expired is not replayed.
+
+    The scan's verdict is acted on a cycle later. Each round arms the queue
+    with a frame, then starts a new generation of it so that the start lands
+    lead cycles after the frame information, in the scan's first visit past
+    the deadline. The lead steps through every latency the framer can have,
+    so one round starts the generation in that visit cycle. A round that
+    starts too late sees an expiry first, and its frame is dropped as stale
+    when the replay request comes before it, so it is sent again in a new
+    epoch.
+    """
+    bench = Bench(dut)
+    await bench.reset()
+    dut.ack_timeout.value = 3
+    bench.start_monitors()
+    bench.auto_ack = False
+    gbn = dut.dut.gbn
+    queue = 6
+    tick = 96
+    hits_before = int(dut.expiry_guard_hits.value)
+    taken_before = int(dut.expiries_taken.value)
+    generation = 0
+    epoch = 0
+
+    async def send_new_generation():
+        nonlocal generation
+        generation = generation % 200 + 1
+        count = len(bench.received)
+        frame = Frame(queue=queue, payload=payload_of(64, 300 + generation), generation=generation,
+                      replay_epoch=epoch, request_id=generation)
+        await bench.send([frame])
+        return count
+
+    async def wait_sent(count):
+        nonlocal epoch
+        for _ in range(3):
+            for _ in range(30):
+                if len(bench.received) > count:
+                    return
+                await Timer(1, "us")
+            epoch = (epoch + 1) % 16
+            bench.set_epoch(queue, epoch)
+            count = await send_new_generation()
+        raise AssertionError(f"generation {generation} never reached the wire")
+
+    count = await send_new_generation()
+    for lead in range(1, 41):
+        await wait_sent(count)
+
+        # scan visit of the armed queue before its deadline
+        for _ in range(20000):
+            await RisingEdge(dut.core_clk)
+            await ReadOnly()
+            flags = (int(gbn.armed.value) >> queue) & 1, (int(gbn.unsent.value) >> queue) & 1
+            age = int(gbn.scan_age.value)
+            if int(gbn.scan.value) == queue and flags == (1, 0) and age >= 0x8000:
+                break
+        else:
+            raise AssertionError(f"round {lead}: queue {queue} never armed")
+        ahead = 0x10000 - age
+        boundary = tick - int(gbn.prescale.value) + tick * (ahead - 1)
+        visit = 16 * -(-boundary // 16)
+        assert visit > lead, f"round {lead}: first visit {visit} cycles ahead"
+
+        # frame information lead cycles before the visit
+        await ClockCycles(dut.core_clk, visit - lead)
+        count = await send_new_generation()
+
+    await wait_sent(count)
+    await bench.settle(5)
+    assert not bench.bad, f"{len(bench.bad)} frames with a bad FCS or preamble"
+    bench.check_expiries()
+    hits = int(dut.expiry_guard_hits.value) - hits_before
+    taken = int(dut.expiries_taken.value) - taken_before
+    cocotb.log.info("%d expiries taken, %d verdicts withheld", taken, hits)
+    assert hits > 0, "no round started the generation in the scan's visit"

@@ -83,7 +83,10 @@ module xport_tb (
     output logic         frame_preamble_ok,
     output logic         frame_tx_error,
     output logic [15:0]  frame_gap_bytes,
-    output int           sent_head_errors
+    output int           sent_head_errors,
+    output int           expiry_errors,
+    output int           expiries_taken,
+    output int           expiry_guard_hits
 );
 
     localparam int PORT = 1;
@@ -181,6 +184,35 @@ module xport_tb (
             dut.sent_log.write_pointer != dut.sent_log.read_pointer &&
             dut.sent_log.sent_entry !== dut.sent_log.entries[dut.sent_log.read_pointer[4:0]])
             sent_head_errors <= sent_head_errors + 1;
+
+    // The go-back-N engine takes an expiry one cycle after the scan compared
+    // its queue. When it does, the queue must still be armed, not stopped and
+    // not unsent, and hold the deadline that the scan compared. Guard hits
+    // count the scans whose verdict was withheld while the engine wrote the
+    // same queue or the link was down.
+    logic [15:0] scanned_deadline;
+    logic [3:0]  expiring;
+
+    assign expiring = dut.gbn.expiry_queue;
+
+    initial begin
+        expiry_errors     = 0;
+        expiries_taken    = 0;
+        expiry_guard_hits = 0;
+    end
+
+    always @(posedge core_clk) begin
+        scanned_deadline <= dut.gbn.deadline[dut.gbn.scan];
+        if (!core_reset && dut.gbn.take_expiry) begin
+            expiries_taken <= expiries_taken + 1;
+            if (!dut.gbn.armed[expiring] || dut.gbn.stopped[expiring] || dut.gbn.unsent[expiring] ||
+                dut.gbn.deadline[expiring] !== scanned_deadline)
+                expiry_errors <= expiry_errors + 1;
+        end
+        if (!core_reset && dut.gbn.scan_hazard && dut.gbn.armed[dut.gbn.scan] &&
+            !dut.gbn.stopped[dut.gbn.scan] && !dut.gbn.unsent[dut.gbn.scan] && !dut.gbn.scan_age[15])
+            expiry_guard_hits <= expiry_guard_hits + 1;
+    end
 
     // PHY, its receive clock 100 ppm fast
     int         frames_received;
