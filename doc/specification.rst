@@ -1200,6 +1200,17 @@ must therefore be at least 66 ticks more than the time the peer takes to
 acknowledge a frame that has left the MAC. A shorter timeout, 0 included,
 asks for replays of frames that were delivered.
 
+The timers are checked by a scan that visits one queue per ``core_clk`` cycle.
+The scan's verdict is registered, and the go-back-N engine takes the expiry in
+the next cycle if it is idle then and has no other event. A queue's flags and
+deadline are written only by the engine, for the queue it is busy with, or by
+a link down for every queue. The verdict is therefore withheld for the queue
+the engine is busy with in the compare cycle, and for every queue during a
+link down. Since the engine writes nothing while idle, a queue is never
+changed between its compare and its expiry. The tick count can advance between
+the two cycles, but a passed deadline stays passed for 2^15 ticks. A withheld
+verdict is found again at the next visit, 16 cycles later.
+
 A replay is unsent from its request until a copy of the queue's oldest
 unacknowledged frame is committed to the frame FIFO, which can take many
 timeouts while the queue waits for its turn (Section 6.1). While a replay is
