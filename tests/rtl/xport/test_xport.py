@@ -143,6 +143,7 @@ class Bench:
         self.psn = PsnModel()
         self.auto_ack = True
         self.ack_queue = []
+        self.expiry_errors_before = int(dut.expiry_errors.value)
 
     async def reset(self):
         dut = self.dut
@@ -362,7 +363,7 @@ class Bench:
                     f"lengths {len(data)} and {len(want)}")
 
     def check_expiries(self):
-        errors = int(self.dut.expiry_errors.value)
+        errors = int(self.dut.expiry_errors.value) - self.expiry_errors_before
         assert errors == 0, f"{errors} timer expiries taken on a queue changed since its scan"
 
     def check_done(self, expected, start=0):
@@ -1694,58 +1695,51 @@ async def cancelled_oldest_copy_ends_unsent_replay(dut):
     assert bench.done == [], f"frame_done {bench.done}"
 
 
-@cocotb.test()
-async def new_generation_at_expiry_scan(dut):
-    """A queue restarted in the cycle that the timer scan finds it expired is not replayed.
+class ScanRounds:
+    """Rounds that put an event of one queue beside the timer scan's visit.
 
-    The scan's verdict is acted on a cycle later. Each round arms the queue
-    with a frame, then starts a new generation of it so that the start lands
-    lead cycles after the frame information, in the scan's first visit past
-    the deadline. The lead steps through every latency the framer can have,
-    so one round starts the generation in that visit cycle. A round that
-    starts too late sees an expiry first, and its frame is dropped as stale
-    when the replay request comes before it, so it is sent again in a new
-    epoch.
+    Each round arms the queue with a new generation's frame and waits for a
+    scan visit before the deadline. The round's event is then started lead
+    cycles ahead of the first visit past the deadline. A round whose event
+    comes too late sees an expiry first, and when the replay request comes
+    before the next frame, that frame is dropped as stale and sent again in
+    a new epoch.
     """
-    bench = Bench(dut)
-    await bench.reset()
-    dut.ack_timeout.value = 3
-    bench.start_monitors()
-    bench.auto_ack = False
-    gbn = dut.dut.gbn
-    queue = 6
-    tick = 96
-    hits_before = int(dut.expiry_guard_hits.value)
-    taken_before = int(dut.expiries_taken.value)
-    generation = 0
-    epoch = 0
 
-    async def send_new_generation():
-        nonlocal generation
-        generation = generation % 200 + 1
-        count = len(bench.received)
-        frame = Frame(queue=queue, payload=payload_of(64, 300 + generation), generation=generation,
-                      replay_epoch=epoch, request_id=generation)
+    def __init__(self, bench, queue, ticks):
+        self.bench = bench
+        self.dut = bench.dut
+        self.gbn = bench.dut.dut.gbn
+        self.queue = queue
+        self.ticks = ticks
+        self.generation = 0
+        self.epoch = 0
+        self.count = 0
+
+    async def send_new_generation(self):
+        bench = self.bench
+        self.generation = self.generation % 200 + 1
+        self.count = len(bench.received)
+        frame = Frame(queue=self.queue, payload=payload_of(64, 300 + self.generation),
+                      generation=self.generation, replay_epoch=self.epoch,
+                      request_id=self.generation)
         await bench.send([frame])
-        return count
 
-    async def wait_sent(count):
-        nonlocal epoch
+    async def wait_sent(self):
+        bench = self.bench
         for _ in range(3):
             for _ in range(30):
-                if len(bench.received) > count:
+                if len(bench.received) > self.count:
                     return
                 await Timer(1, "us")
-            epoch = (epoch + 1) % 16
-            bench.set_epoch(queue, epoch)
-            count = await send_new_generation()
-        raise AssertionError(f"generation {generation} never reached the wire")
+            self.epoch = (self.epoch + 1) % 16
+            bench.set_epoch(self.queue, self.epoch)
+            await self.send_new_generation()
+        raise AssertionError(f"generation {self.generation} never reached the wire")
 
-    count = await send_new_generation()
-    for lead in range(1, 41):
-        await wait_sent(count)
-
-        # scan visit of the armed queue before its deadline
+    async def cycles_to_visit(self):
+        """From a visit of the armed queue, the cycles to the first visit past its deadline."""
+        dut, gbn, queue = self.dut, self.gbn, self.queue
         for _ in range(20000):
             await RisingEdge(dut.core_clk)
             await ReadOnly()
@@ -1754,21 +1748,65 @@ async def new_generation_at_expiry_scan(dut):
             if int(gbn.scan.value) == queue and flags == (1, 0) and age >= 0x8000:
                 break
         else:
-            raise AssertionError(f"round {lead}: queue {queue} never armed")
-        ahead = 0x10000 - age
-        boundary = tick - int(gbn.prescale.value) + tick * (ahead - 1)
-        visit = 16 * -(-boundary // 16)
-        assert visit > lead, f"round {lead}: first visit {visit} cycles ahead"
+            raise AssertionError(f"queue {queue} never armed")
+        tick = 96
+        boundary = tick - int(gbn.prescale.value) + tick * (0x10000 - age - 1)
+        return 16 * -(-boundary // 16)
 
-        # frame information lead cycles before the visit
-        await ClockCycles(dut.core_clk, visit - lead)
-        count = await send_new_generation()
+    async def run(self, leads, event):
+        dut = self.dut
+        dut.ack_timeout.value = self.ticks
+        hits_before = int(dut.expiry_guard_hits.value)
+        taken_before = int(dut.expiries_taken.value)
+        await self.send_new_generation()
+        for lead in leads:
+            await self.wait_sent()
+            visit = await self.cycles_to_visit()
+            assert visit > lead, f"lead {lead}: first visit {visit} cycles ahead"
+            await ClockCycles(dut.core_clk, visit - lead)
+            await event()
+        await self.wait_sent()
+        await self.bench.settle(5)
+        assert not self.bench.bad, f"{len(self.bench.bad)} frames with a bad FCS or preamble"
+        self.bench.check_expiries()
+        hits = int(dut.expiry_guard_hits.value) - hits_before
+        taken = int(dut.expiries_taken.value) - taken_before
+        cocotb.log.info("%d expiries taken, %d verdicts withheld", taken, hits)
+        assert hits > 0, "no round put its event in the scan's visit"
 
-    await wait_sent(count)
-    await bench.settle(5)
-    assert not bench.bad, f"{len(bench.bad)} frames with a bad FCS or preamble"
-    bench.check_expiries()
-    hits = int(dut.expiry_guard_hits.value) - hits_before
-    taken = int(dut.expiries_taken.value) - taken_before
-    cocotb.log.info("%d expiries taken, %d verdicts withheld", taken, hits)
-    assert hits > 0, "no round started the generation in the scan's visit"
+
+@cocotb.test()
+async def new_generation_at_expiry_scan(dut):
+    """A queue restarted in the cycle that the timer scan finds it expired is not replayed.
+
+    The start follows the frame information by a few cycles, which the leads
+    of 1 to 40 cycles cover.
+    """
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+    rounds = ScanRounds(bench, queue=6, ticks=3)
+    await rounds.run(range(1, 41), rounds.send_new_generation)
+
+
+@cocotb.test()
+async def acknowledgement_at_expiry_scan(dut):
+    """A queue whose last frame is retired in the cycle that the timer scan finds it expired is
+    not replayed.
+
+    The ACK retires the frame about 116 cycles after the peer starts to send
+    it, so the leads run from 100 to 132 cycles.
+    """
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+    rounds = ScanRounds(bench, queue=9, ticks=4)
+
+    async def acknowledge():
+        bench.send_peer(ack_frame(OPCODE_ACK, rounds.generation, PORT * 16 + rounds.queue, 0))
+        await Timer(3, "us")
+        await rounds.send_new_generation()
+
+    await rounds.run(range(100, 133), acknowledge)

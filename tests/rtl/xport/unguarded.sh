@@ -3,7 +3,7 @@
 # unguarded.sh : transport bench on a timer scan without its guard
 # ============================================================================
 # usage: tests/rtl/xport/unguarded.sh [simulator]
-# Exits zero only if the expiry check of the bench fails on the planted copy.
+# Exits zero only if both scan tests fail on the expiry check of the planted copy.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -20,16 +20,16 @@ grep -q "^ *!scan_hazard;$" "$target" || { echo "unguarded.sh: guard line not fo
 sed -i -e "s/scan_age < 16'h8000 &&\$/scan_age < 16'h8000;/" -e "/^ *!scan_hazard;\$/d" "$target"
 grep -q "scan_age < 16'h8000;\$" "$target" || { echo "unguarded.sh: guard not removed"; exit 1; }
 
-status=0
-XPORT_BUILD=$work "${PYTHON:-python3}" "$work/tree/tests/rtl/xport/run.py" "$simulator" \
-    new_generation_at_expiry_scan > "$work/run.log" 2>&1 || status=$?
-grep -E "expiries taken|timer expiries taken on a queue changed" "$work/run.log" | head -2 || true
-if [ $status -eq 0 ]; then
-    echo "unguarded.sh: the bench passed without the guard"
+tests=new_generation_at_expiry_scan,acknowledgement_at_expiry_scan
+XPORT_BUILD=$work "${PYTHON:-python3}" "$work/tree/tests/rtl/xport/run.py" "$simulator" "$tests" \
+    > "$work/run.log" 2>&1 || true
+
+# every test must fail, and on the expiry check
+failures=$(grep -c "AssertionError: [0-9]* timer expiries taken on a queue changed since its scan" \
+    "$work/run.log" || true)
+grep -E "AssertionError: [0-9]* timer expiries|TESTS=" "$work/run.log" || true
+if ! grep -q "TESTS=2 PASS=0 FAIL=2" "$work/run.log" || [ "$failures" -ne 2 ]; then
+    echo "unguarded.sh: expected both tests to fail on the expiry check, see $work/run.log"
     exit 1
 fi
-if ! grep -q "timer expiries taken on a queue changed since its scan" "$work/run.log"; then
-    echo "unguarded.sh: the bench failed for another reason, see $work/run.log"
-    exit 1
-fi
-echo "unguarded.sh: expiry check failed on the planted copy, as it must"
+echo "unguarded.sh: expiry check failed in both tests on the planted copy, as it must"
