@@ -44,30 +44,45 @@ is recoded again, as on main.
 
 The transport bench counts, in `xport_tb.sv`, every expiry that the engine
 takes on a queue that is not armed, is stopped or unsent, or holds a deadline
-other than the one the scan compared in the cycle before. Every test checks the
-count through `check_wire` or `check_done`. The new test
-`new_generation_at_expiry_scan` arms a queue with a 3-tick timeout and starts
-a new generation of it 1 to 40 cycles ahead of the scan's first visit past the
-deadline, so that one round starts it in the visit cycle.
-`tests/rtl/xport/unguarded.sh` runs that test on a copy of the tree with
-`!scan_hazard` removed from the verdict. On commit 2837cc1 the results were
-as follows.
+other than the one the scan compared in the cycle before. Every test checks
+the count of its own run through `check_wire` or `check_done`. Two tests put
+an engine write of one queue in the scan's first visit past its deadline.
+Each round arms the queue, reads the scan position and the tick prescaler,
+and starts its event a number of cycles (the lead) ahead of that visit.
 
-| Tree              | Tests          | Expiries taken in the new test | Verdicts withheld | Errors counted |
-|-------------------|----------------|--------------------------------|-------------------|----------------|
-| 2837cc1           | 34 of 34 pass  | 19                             | 1                 | 0              |
-| 2837cc1, no guard | new test fails | not reached                    | not counted       | 1              |
+| Test                             | Event                              | Timeout | Leads          |
+|----------------------------------|------------------------------------|---------|----------------|
+| `new_generation_at_expiry_scan`  | frame of a new generation started  | 3 ticks | 1 to 40 cycles |
+| `acknowledgement_at_expiry_scan` | ACK that retires the queue's frame | 4 ticks | 100 to 132     |
+
+The ACK leads come from a probe run, in which the frame was retired 116
+cycles after the peer model began to send the ACK.
+`tests/rtl/xport/unguarded.sh` runs both tests on a copy of the tree with
+`!scan_hazard` removed from the verdict and needs both to fail on the expiry
+count. The results on commit 4e22c0a are given below.
+
+| Tree                 | Result         | Expiries taken | Verdicts withheld | Expiry errors |
+|----------------------|----------------|----------------|-------------------|---------------|
+| 4e22c0a, generation  | pass           | 19             | 1                 | 0             |
+| 4e22c0a, ACK         | pass           | 11             | 5                 | 0             |
+| 4e22c0a, 35 tests    | 35 of 35 pass  |                |                   | 0             |
+| no guard, generation | fail           |                |                   | 1             |
+| no guard, ACK        | fail           |                |                   | 1             |
 
 ```
 AssertionError: 1 timer expiries taken on a queue changed since its scan
-unguarded.sh: expiry check failed on the planted copy, as it must
+AssertionError: 1 timer expiries taken on a queue changed since its scan
+** TESTS=2 PASS=0 FAIL=2 SKIP=0                         1305362.59          20.00      65257.59  **
+unguarded.sh: expiry check failed in both tests on the planted copy, as it must
 ```
 
-The 33 older tests take expiries in many places but never put an engine write
-beside a scan visit past the deadline. Before the new test was written they
-all passed on a copy of the 50d863a tree without the guard. Only the
-new-generation case is built on purpose. An ACK that retires the queue, a
-close, or a sent report in the visit cycle is left to the argument.
+A copy of the script without the sed step, run on the unchanged tree, ended
+with status 1 and "expected both tests to fail on the expiry check", so the
+script does not pass on a tree that keeps the guard. The 33 older tests do
+not reach the hazard. Before the new tests were written they all passed on a
+copy of the 50d863a tree without the guard. A close, a sent report and a
+replay in the visit cycle are covered by the argument and the per-test count
+only.
 
 ## 4 Out-of-context timing
 
