@@ -355,14 +355,13 @@ module xport_gbn #(
     // ------------------------------------------------------------------------
     // Timer verdict
     // ------------------------------------------------------------------------
-    // The scan result is registered and acted on in the next cycle, to keep
-    // the deadline LUT RAM and its compare off the engine state. A queue that
-    // the engine is writing in the compare cycle, or any queue during a link
-    // down, gets no verdict, because its flags or deadline may change under
-    // it. The scan returns to that queue 16 cycles later. The idle test is
-    // written as a negated equality, because Yosys turns a != compare with
-    // E_IDLE (zero) into a reduction, and then no longer recodes the engine
-    // state.
+    // The scan result is registered and acted on in the next cycle, to keep the
+    // deadline LUT RAM and its compare off the engine state. The queue that the
+    // engine is busy with in the compare cycle, or any queue during a link down,
+    // gets no verdict, because its flags or deadline may change under it. The
+    // scan returns to that queue 16 cycles later. The idle test is written as a
+    // negated equality, because Yosys turns a != compare with E_IDLE (zero) into
+    // a reduction, and then no longer recodes the engine state.
     assign scan_hazard = link_down || (!(state == E_IDLE) && queue == scan);
 
     always_ff @(posedge clk or posedge reset) begin
