@@ -105,9 +105,33 @@ the event selection (6.88 ns and 6.85 ns), and seed 3 runs from an engine
 register to the queue flags (6.53 ns). Out of context the unit moves by -5.7,
 -2.7 and +3.6 MHz, which is within the spread between seeds.
 
-## 5 Not checked
+## 5 Top-level place and route
 
-The top-level place and route of the release was not repeated on these
-commits in this record. The top-level testbench was run on commit 50d863a,
-whose RTL differs from 2837cc1 only in how the idle test is written. Hold time
-and the Icarus build of the transport bench were not run.
+The whole design of commit 2837cc1 was placed and routed with the release
+commands (`make pnr`, seeds 2 and 3 side by side). Both met every clock and
+`check_timing` passed. The table compares `core_clk` with release 1.1.
+
+| Seed | Release 1.1 (100a5f0) | 2837cc1    | Worst path on 2837cc1                                         |
+|------|-----------------------|------------|---------------------------------------------------------------|
+| 2    | 109.40 MHz            | 105.46 MHz | port 3 `port_link_down` to frame FIFO write pointer, 9.48 ns  |
+| 3    | 105.17 MHz            | 110.98 MHz | port 3 `gbn.scan` through the deadline RAM to the verdict, 9.01 ns |
+
+On seed 3 the scan path still limits, now ending at the verdict register.
+The register was placed beside the engine and not beside the RAM, so the
+3.18 ns route from the carry chain at (96,48) to (113,89) stayed in the
+path (7.09 ns of routing in all).
+
+```
+Info:   clk-to-q  0.40  0.40 Source ports[3].engine.xport_unit.gbn.scan_TRELLIS_FF_Q_1.Q
+Info:    routing  2.38  2.77 Net ...  Sink ports[3].engine.xport_unit.gbn.deadline.0.0$DPRAM_COMB3
+Info:    routing  3.18  8.21 Net ports[3].engine.xport_unit.gbn.deadline.0.3_DO_2_CCU2C_B1_S1[1] (96,48) -> (113,89)
+Info:      setup  0.00  9.01 Source ...
+```
+
+## 6 Not checked
+
+Seeds 1 and 4 of the top level were not run. The top-level replay, NAK,
+timer, fault and late-ACK tests (18 pass, the two listed misses fail at
+2,071,224 ns and 3,226,155 ns as recorded before) were run on commit 50d863a,
+whose RTL differs from 2837cc1 only in how the idle test is written. Hold
+time and the Icarus build of the transport bench were not run.
