@@ -61,13 +61,13 @@ cycles after the peer model began to send the ACK.
 `!scan_hazard` removed from the verdict and needs both to fail on the expiry
 count. The results on commit 4e22c0a are given below.
 
-| Tree                 | Result         | Expiries taken | Verdicts withheld | Expiry errors |
-|----------------------|----------------|----------------|-------------------|---------------|
-| 4e22c0a, generation  | pass           | 19             | 1                 | 0             |
-| 4e22c0a, ACK         | pass           | 11             | 5                 | 0             |
-| 4e22c0a, 35 tests    | 35 of 35 pass  |                |                   | 0             |
-| no guard, generation | fail           |                |                   | 1             |
-| no guard, ACK        | fail           |                |                   | 1             |
+| Tree                 | Result        | Expiries taken | Verdicts withheld | Expiry errors |
+|----------------------|---------------|----------------|-------------------|---------------|
+| 4e22c0a, generation  | pass          | 19             | 1                 | 0             |
+| 4e22c0a, ACK         | pass          | 11             | 5                 | 0             |
+| 4e22c0a, 35 tests    | 35 of 35 pass |                |                   | 0             |
+| no guard, generation | fail          |                |                   | 1             |
+| no guard, ACK        | fail          |                |                   | 1             |
 
 ```
 AssertionError: 1 timer expiries taken on a queue changed since its scan
@@ -111,9 +111,9 @@ The whole design of commit 2837cc1 was placed and routed with the release
 commands (`make pnr`, seeds 2 and 3 side by side). Both met every clock and
 `check_timing` passed. The table compares `core_clk` with release 1.1.
 
-| Seed | Release 1.1 (100a5f0) | 2837cc1    | Worst path on 2837cc1                                         |
-|------|-----------------------|------------|---------------------------------------------------------------|
-| 2    | 109.40 MHz            | 105.46 MHz | port 3 `port_link_down` to frame FIFO write pointer, 9.48 ns  |
+| Seed | Release 1.1 (100a5f0) | 2837cc1    | Worst path on 2837cc1                                              |
+|------|-----------------------|------------|--------------------------------------------------------------------|
+| 2    | 109.40 MHz            | 105.46 MHz | port 3 `port_link_down` to frame FIFO write pointer, 9.48 ns       |
 | 3    | 105.17 MHz            | 110.98 MHz | port 3 `gbn.scan` through the deadline RAM to the verdict, 9.01 ns |
 
 On seed 3 the scan path still limits, now ending at the verdict register.
