@@ -1200,6 +1200,18 @@ must therefore be at least 66 ticks more than the time the peer takes to
 acknowledge a frame that has left the MAC. A shorter timeout, 0 included,
 asks for replays of frames that were delivered.
 
+The timers are checked by a scan that visits one queue per ``core_clk`` cycle.
+The deadline compare of the scanned queue is registered, and the go-back-N
+engine takes the expiry in the next cycle if the queue is then armed, not
+stopped and not unsent, and the engine is idle with no other event. The flags
+are read at the take, so only the deadline can be a cycle old. A deadline is
+written only by the engine, for the queue it is busy with, and never in the
+idle state. The compare is therefore discarded when the engine was busy with
+the scanned queue in the compare cycle. A link down writes no deadline and
+clears every armed flag, which the take reads. The tick count can advance
+between the two cycles, but a passed deadline stays passed for 2^15 ticks. A
+discarded compare is made again at the next visit, 16 cycles later.
+
 A replay is unsent from its request until a copy of the queue's oldest
 unacknowledged frame is committed to the frame FIFO, which can take many
 timeouts while the queue waits for its turn (Section 6.1). While a replay is
