@@ -1743,12 +1743,13 @@ class ScanRounds:
     a new epoch.
     """
 
-    def __init__(self, bench, queue, ticks):
+    def __init__(self, bench, queue, ticks, frames=1):
         self.bench = bench
         self.dut = bench.dut
         self.gbn = bench.dut.dut.gbn
         self.queue = queue
         self.ticks = ticks
+        self.frames = frames
         self.generation = 0
         self.epoch = 0
         self.count = 0
@@ -1757,16 +1758,17 @@ class ScanRounds:
         bench = self.bench
         self.generation = self.generation % 200 + 1
         self.count = len(bench.received)
-        frame = Frame(queue=self.queue, payload=payload_of(64, 300 + self.generation),
-                      generation=self.generation, replay_epoch=self.epoch,
-                      request_id=self.generation)
-        await bench.send([frame])
+        frames = [Frame(queue=self.queue, payload=payload_of(64, 300 + self.generation + index),
+                        generation=self.generation, replay_epoch=self.epoch,
+                        request_id=self.generation)
+                  for index in range(self.frames)]
+        await bench.send(frames)
 
     async def wait_sent(self):
         bench = self.bench
         for _ in range(3):
             for _ in range(30):
-                if len(bench.received) > self.count:
+                if len(bench.received) >= self.count + self.frames:
                     return
                 await Timer(1, "us")
             self.epoch = (self.epoch + 1) % 16
@@ -1796,13 +1798,20 @@ class ScanRounds:
         hits_before = int(dut.expiry_guard_hits.value)
         taken_before = int(dut.expiries_taken.value)
         await self.send_new_generation()
-        for lead in leads:
+
+        # A spurious expiry can stall a round, so the expiry count is checked first.
+        try:
+            for lead in leads:
+                await self.wait_sent()
+                visit = await self.cycles_to_visit()
+                assert visit > lead, f"lead {lead}: first visit {visit} cycles ahead"
+                await ClockCycles(dut.core_clk, visit - lead)
+                await event()
             await self.wait_sent()
-            visit = await self.cycles_to_visit()
-            assert visit > lead, f"lead {lead}: first visit {visit} cycles ahead"
-            await ClockCycles(dut.core_clk, visit - lead)
-            await event()
-        await self.wait_sent()
+        except AssertionError:
+            self.bench.check_expiries()
+            raise
+
         await self.bench.settle(5)
         assert not self.bench.bad, f"{len(self.bench.bad)} frames with a bad FCS or preamble"
         self.bench.check_expiries()
@@ -1840,6 +1849,28 @@ async def acknowledgement_at_expiry_scan(dut):
     bench.start_monitors()
     bench.auto_ack = False
     rounds = ScanRounds(bench, queue=9, ticks=4)
+
+    async def acknowledge():
+        bench.send_peer(ack_frame(OPCODE_ACK, rounds.generation, PORT * 16 + rounds.queue, 0))
+        await Timer(3, "us")
+        await rounds.send_new_generation()
+
+    await rounds.run(range(100, 133), acknowledge)
+
+
+@cocotb.test()
+async def partial_acknowledgement_at_expiry_scan(dut):
+    """A queue whose timer restarts on an ACK of its first of two frames, in the cycle that the
+    timer scan finds it expired, is not replayed.
+
+    The queue stays armed after this ACK, with a new deadline. The leads are those of
+    the test above.
+    """
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    bench.auto_ack = False
+    rounds = ScanRounds(bench, queue=11, ticks=4, frames=2)
 
     async def acknowledge():
         bench.send_peer(ack_frame(OPCODE_ACK, rounds.generation, PORT * 16 + rounds.queue, 0))

@@ -14,13 +14,13 @@ mkdir -p "$work/tree"
 cd "$root"
 git ls-files -co --exclude-standard | grep -v '^build' | tar cf - -T - | tar xf - -C "$work/tree"
 
-# planted fault: the verdict ignores engine writes and link down
+# planted fault: the compare is used even when the engine was busy with the scanned queue
 target=$work/tree/rtl/xport/xport_gbn.sv
-grep -q "^ *!scan_hazard;$" "$target" || { echo "unguarded.sh: guard line not found"; exit 1; }
-sed -i -e "s/scan_age < 16'h8000 &&\$/scan_age < 16'h8000;/" -e "/^ *!scan_hazard;\$/d" "$target"
-grep -q "scan_age < 16'h8000;\$" "$target" || { echo "unguarded.sh: guard not removed"; exit 1; }
+grep -q "scan_late && scan_fresh && " "$target" || { echo "unguarded.sh: guard not found"; exit 1; }
+sed -i -e "s/scan_late && scan_fresh && /scan_late \&\& /" "$target"
+! grep -q "scan_late && scan_fresh" "$target" || { echo "unguarded.sh: guard not removed"; exit 1; }
 
-tests=new_generation_at_expiry_scan,acknowledgement_at_expiry_scan
+tests=new_generation_at_expiry_scan,partial_acknowledgement_at_expiry_scan
 XPORT_BUILD=$work "${PYTHON:-python3}" "$work/tree/tests/rtl/xport/run.py" "$simulator" "$tests" \
     > "$work/run.log" 2>&1 || true
 
