@@ -84,7 +84,10 @@ module xport_tb (
     output logic         frame_preamble_ok,
     output logic         frame_tx_error,
     output logic [15:0]  frame_gap_bytes,
-    output int           sent_head_errors
+    output int           sent_head_errors,
+    output int           expiry_errors,
+    output int           expiries_taken,
+    output int           expiry_guard_hits
 );
 
     localparam int PORT = 1;
@@ -182,6 +185,37 @@ module xport_tb (
             dut.sent_log.write_pointer != dut.sent_log.read_pointer &&
             dut.sent_log.sent_entry !== dut.sent_log.entries[dut.sent_log.read_pointer[4:0]])
             sent_head_errors <= sent_head_errors + 1;
+
+    // Timer expiry check
+    // An expiry is taken a cycle after the scan compared its queue's deadline, with the
+    // flags read at the take. The queue must then be armed, not stopped and not unsent,
+    // and still hold the deadline that was compared. A guard hit is a late compare of a
+    // live queue that the engine discarded because it was busy with that queue.
+    logic [15:0] scanned_deadline;
+    logic        scanned_live;
+    logic [3:0]  expiring;
+
+    assign expiring = dut.gbn.scan_held;
+
+    initial begin
+        expiry_errors     = 0;
+        expiries_taken    = 0;
+        expiry_guard_hits = 0;
+    end
+
+    always @(posedge core_clk) begin
+        scanned_deadline <= dut.gbn.deadline[dut.gbn.scan];
+        scanned_live     <= dut.gbn.armed[dut.gbn.scan] && !dut.gbn.stopped[dut.gbn.scan] &&
+                            !dut.gbn.unsent[dut.gbn.scan];
+        if (!core_reset && dut.gbn.take_expiry) begin
+            expiries_taken <= expiries_taken + 1;
+            if (!dut.gbn.armed[expiring] || dut.gbn.stopped[expiring] || dut.gbn.unsent[expiring] ||
+                dut.gbn.deadline[expiring] !== scanned_deadline)
+                expiry_errors <= expiry_errors + 1;
+        end
+        if (!core_reset && dut.gbn.scan_late && !dut.gbn.scan_fresh && scanned_live)
+            expiry_guard_hits <= expiry_guard_hits + 1;
+    end
 
     // PHY, its receive clock 100 ppm fast
     int         frames_received;
