@@ -27,6 +27,7 @@ STEPS = [
                                                                           ["bitstream"]),
     ("rates",        "make -C tests/tb rates TB_PARALLEL={rate_jobs}",    ["sim-build"]),
     ("directed",     "make -C tests/tb coverage TB_PARALLEL={test_jobs}", ["sim-build"]),
+    ("hold-sweeps",  "make -C tests/tb hold-sweeps TB_PARALLEL=2",        ["sim-build"]),
     ("netlist",      "make -C tests/tb netlist",                          ["synth"]),
     ("fourstate",    "make -C tests/tb fourstate",                        []),
     ("model",        "make model",                                        []),

@@ -58,11 +58,12 @@ Full-size runs are outside CI:
 | `make model` | both Murphi protocol models and their broken variants, each run limited to 300 s of CPU time per thread, with 1,800 s of wall time as the outer bound |
 | `make rates` | full-length rate runs in Verilator |
 | `make seeds` | place and route on seeds 1 to 4 with the port regions, each followed by the timing sign-off check, then the release rule over the four (`check_seeds.py`) |
-| `make seeds-extra` | place and route on seeds 5 to 8 in parallel, each of which must pass the sign-off but for its core_clk figure, with its worst core_clk path inside one port region |
-| `make seeds-all` | the eight seeds in parallel, judged by the release rule over seeds 1 to 4 and the rule of the extra seeds over 5 to 8, with one table of core_clk, routing time, worst path units and whether logic or routing dominates; a seed below 100 MHz is listed, and a committed seed below the 103 MHz aim is noted |
+| `make seeds-extra` | place and route on seeds 5 to 8 in parallel, each stopped at 5,400 s of wall time, each of which must pass the sign-off but for its core_clk figure, with its worst core_clk path inside one port region |
+| `make seeds-all` | the eight seeds in parallel, with one table of core_clk, routing time, worst path units and whether logic or routing dominates. The release rule over seeds 1 to 4 decides the result, and a fault of an extra seed, a seed below 100 MHz and a committed seed below the 103 MHz aim are listed |
+| `make -C tests/tb hold-sweeps` | every point of the top-level sweeps that place an ACK at a chosen cycle against a replay request or restore |
 | `make bitstream` | the bitstream of the committed seed |
 | `make flash-image` | dual-boot flash image from the routed bitstream and its layout check |
-| `make release` | every release figure in one command (`scripts/release.py`): the CI checks, synthesis and unit sizes, the eight seeds (`make seeds-all`), the bitstream, the RGMII delay check of the routed configuration, the flash image and its bad-image checks, the rate runs, the directed top-level tests with merged coverage, the descriptor bench's full sweeps, the netlist smoke test, the four-state run and the protocol models; any step that fails or cannot run fails it |
+| `make release` | every release figure in one command (`scripts/release.py`): the CI checks, synthesis and unit sizes, the eight seeds (`make seeds-all`), the bitstream, the RGMII delay check of the routed configuration, the flash image and its bad-image checks, the rate runs, the directed top-level tests with merged coverage, the top-level hold sweeps, the descriptor bench's full sweeps, the netlist smoke test, the four-state run and the protocol models; any step that fails or cannot run fails it |
 
 `build/` is a working folder, linked by hand to a folder under `/var/cache`,
 and is never committed. Every stage reruns when the content of its inputs
