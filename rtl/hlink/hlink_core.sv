@@ -144,6 +144,16 @@ module hlink_core #(
     assign retrain_now = train_expired || rx_error_event
                       || clock_lost || alert || !pll_locked;
 
+    // The ports' fence_done is registered again here so that the path across the die
+    // ends at a register beside the link control. Release then acts on a value one
+    // cycle older, which is safe because a stale value clears long before hold_reached.
+    logic fence_all;
+
+    always_ff @(posedge core_clk or posedge core_reset) begin
+        if (core_reset) fence_all <= 1'b0;
+        else            fence_all <= fence_done == 4'hF;
+    end
+
     always_ff @(posedge core_clk or posedge core_reset) begin
         if (core_reset) begin
             state               <= HOLD;
@@ -167,7 +177,7 @@ module hlink_core #(
                         hold_count   <= hold_count + 9'd1;
                         hold_reached <= hold_count == 9'(RESET_HOLD_CYCLES - 1);
                     end
-                    if (hold_reached && fence_done == 4'hF && pll_locked
+                    if (hold_reached && fence_all && pll_locked
                         && !clock_lost && !alert) begin
                         state         <= TRAIN;
                         train_count   <= '0;
