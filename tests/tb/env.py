@@ -501,6 +501,15 @@ class Harness:
                            f"restore bound on a running queue, the last for queue {queue} "
                            f"at core cycle {cycle}")
 
+        releases = int(self.dut.release_count.value)
+        self.log.info("link releases checked against fence_done: %d", releases)
+        if int(self.dut.release_fault.value):
+            fence = int(self.dut.release_fault_fence.value)
+            self.error(f"link_reset_n released at core cycle "
+                       f"{int(self.dut.release_fault_cycle.value)} without a finished fence: "
+                       f"finished {fence >> 8:04b}, fence_done two cycles before "
+                       f"{(fence >> 4) & 0xF:04b}, one cycle before {fence & 0xF:04b}")
+
     def finish(self):
         """Raise with every error found by the harness, the driver and the scoreboard."""
         self.check_link()

@@ -473,6 +473,63 @@ module tb_top #(
             end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Link release probe
+    // ------------------------------------------------------------------------
+    // The link core acts on fence_done one register late. Every release of link_reset_n
+    // must follow a fence that each port finished after the last link down or core
+    // reset, with all four fence_done bits high in the two cycles before the release.
+    wire       release_clk   = dut.host_link.core.core_clk;
+    wire       release_reset = dut.host_link.core.core_reset;
+    wire       release_down  = dut.host_link.core.link_down;
+    wire       release_now   = dut.host_link.core.link_reset_n;
+    wire [3:0] release_fence = dut.host_link.core.fence_done;
+
+    logic [3:0]  fence_before, fence_earlier;
+    logic [3:0]  fence_dropped, fence_finished;
+    logic        release_before;
+    logic [31:0] release_count;
+    logic        release_fault;
+    logic [31:0] release_fault_cycle;
+    logic [11:0] release_fault_fence;
+
+    initial begin
+        release_count = 0;
+        release_fault = 1'b0;
+    end
+
+    always_ff @(posedge release_clk or posedge release_reset) begin
+        if (release_reset) begin
+            fence_before   <= 4'h0;
+            fence_earlier  <= 4'h0;
+            fence_dropped  <= 4'hF;
+            fence_finished <= 4'h0;
+            release_before <= 1'b0;
+        end else begin
+            fence_before   <= release_fence;
+            fence_earlier  <= fence_before;
+            release_before <= release_now;
+
+            if (release_down) begin
+                fence_dropped  <= 4'h0;
+                fence_finished <= 4'h0;
+            end else begin
+                fence_dropped  <= fence_dropped | ~release_fence;
+                fence_finished <= fence_finished | (release_fence & fence_dropped);
+            end
+
+            if (release_now && !release_before) begin
+                release_count <= release_count + 1;
+                if (!release_fault && (fence_finished != 4'hF || fence_before != 4'hF ||
+                                       fence_earlier != 4'hF)) begin
+                    release_fault       <= 1'b1;
+                    release_fault_cycle <= core_cycle;
+                    release_fault_fence <= {fence_finished, fence_earlier, fence_before};
+                end
+            end
+        end
+    end
 `endif
 
 endmodule
