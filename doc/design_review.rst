@@ -330,9 +330,10 @@ cases that held are listed first.
 * A reset of ``link_rx_clk`` alone reaches the core only through the
   four-phase FIFO reset and the link down. Training waits for every
   ``fence_done`` and restarts every 1 ms until the forwarded clock returns.
-* A stale ``fence_done`` from the previous fence is seen for at most three
-  cycles after a new link down, well inside the 256 cycles of
-  ``link_reset_n`` that precede training.
+* A stale ``fence_done`` from the previous fence is seen by the link release
+  for at most four cycles after a new link down, with the register in the
+  link core, well inside the 256 cycles of ``link_reset_n`` that precede
+  training.
 * With four full windows the bridge holds up to 18.4 KB (V4), and a
   descriptor fetch behind it waits 26 µs, more than the 15.7 µs margin of
   Spec. 11.6. Such a queue only forms in the first frames after the STARTs,

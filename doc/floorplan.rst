@@ -125,6 +125,8 @@ QUEUE_STATUS index               one register per port, with a wait state in the
 QUEUE_STATUS word                registered at the port and again in the register bus
 Link errors, ports to the link   registered at the port and again at the top level, before
                                  the link state machine
+Fence flags, ports to the link   registered at the top level and again in the link core,
+                                 before the link state machine
 ===============================  ==========================================================
 
 A register whose input is a bus shared by the four ports, such as the
@@ -164,6 +166,13 @@ every seed in full place and route records 9 and 10. The link state
 machine reads the fence flags only after its reset hold of 256 cycles, and
 PORT_STATUS is read many cycles after a request, so neither extra cycle is
 seen at the ports.
+
+The top-level fence register is placed near the ports, so its path to the
+link state machine still crossed the die with 8.1 to 8.6 ns of routing and
+limited seeds 1 and 3 of commit a24ad07 (core clock path record). The link
+core therefore registers the AND of the four flags once more beside the link
+state machine, and the placer can put one register at each end. Spec. 8.1
+gives the argument that the extra cycle cannot release the link early.
 
 3 Checks of the regions
 =======================

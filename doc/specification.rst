@@ -1386,6 +1386,23 @@ At a link down the adapter:
 
 The link trains again without reconfiguration. A fenced queue, idle or not,
 restarts only when software writes START, which opens a new generation.
+
+Training waits until all four ports raise ``fence_done``. The four flags pass
+a register at the top level and are then ANDed and registered again in the
+link core, so ``link_reset_n`` is released from the flags of two cycles
+before the release cycle. A flag left high by the previous fence is cleared
+at the link core at most four cycles after ``link_down``, because each ROB
+drops its flag in the cycle after it sees ``link_down``, and the release also
+waits out the 256 hold cycles of Section 4.2. Every value that can release
+the link therefore comes from a fence finished after the current link down.
+Once its fence has finished, a port's flag falls only while its descriptor
+unit runs a job such as a START taken after the fence, and no such job
+issues a host request while the link is down, so a release that acts on the
+flag of the cycle before such a fall leaves the fence intact. A core reset
+clears both registers together with the ports. The top-level testbench
+checks at every release that each port has finished a fence since the last
+link down or core reset, and that all four flags were high in the two cycles
+before the release.
 Status entries are not written while the link is down. Register packets
 still in the link FIFOs when they reset are lost with them, so a START that
 races a link down is either executed before the fence (and fenced with its
