@@ -98,6 +98,12 @@ The probe also latches the first row write that takes a frame count from 0 to 12
 descriptor bench does. `Harness.finish` fails every test on such a write and on any
 `unfit` event, so every top-level test carries both checks.
 
+A release probe in `tb_top.sv` watches the link core. At every rise of `link_reset_n` it
+checks that each port's `fence_done` has fallen and risen again since the last `link_down`
+or core reset, and that all four flags were high in the two cycles before the rise.
+`Harness.finish` fails the test on the first release that breaks either rule and logs the
+number of releases checked.
+
 `placement.py` holds the means. `GatedPeer` is the peer model with a gate on one source
 queue, behind which its ACKs and NAKs are held in order or lost. `place` waits for the next
 event of a kind and queue, then for a chosen number of core cycles (at least 1, because
@@ -392,6 +398,7 @@ Each check below was made to fail once on a bad input.
 | frame count probe, in simulation | a scratch copy of the RTL under `build/` without the two guards of review Q11, in `acked_copy_fault_at_1`, `_1100`, `_1180` and `_1300` | `frame count written from 0 to 127 by the filler drop in state 33 at cycle 44816` at 1 and 1100, `by the cancel at the filler's response in state 26 at cycle 44843` at 1180, and the queue RUNNING, three tests failed; 1300, whose reports follow the cancel's response, passed |
 | unfit request check, in simulation | a scratch copy whose transport unit asks for its oldest unacknowledged PSN less one, in `acked_copy_fault_at_1` and `test_replay_nak_mid_message` | `1 replay requests failed the restore bound on a running queue, the last for queue 0 at core cycle 43525`, with the queue RUNNING and its replay never sent, test failed. The NAK test hung with queue 0 RUNNING (`queues still busy after 3000000 ns`) and failed before its checks, which is why the check also logs each such request as it comes |
 | placement cycle | a scratch test that places ACK 3 0 cycles after the request, which the probe sees a cycle late | `request at cycle 43519: frame placed at 43520, not at 43519`, test failed |
+| link release probe, in simulation | a scratch copy of `hlink_core.sv` under `/tmp` whose release condition keeps only `pll_locked`, `!clock_lost` and `!alert`, in `test_completion_timeout_retrains`, `test_protocol_bad_header` and `test_corrupt_completion_never_sent` | `link_reset_n released at core cycle 115276 without a finished fence: finished 0000, fence_done two cycles before 0000, one cycle before 0000` and the same at cycle 28060 in the first two, tests failed; the third failed on its QUEUE_STATUS check before the probe was read. A copy that dropped only `hold_reached` passed `test_link_drop_mid_message` and `test_link_drop_between_frames`, because the flags stay low while the link is up and no test leaves a stale flag high at a link down |
 | side check (`scripts/check_sides.py`) | placement files with every point of a sweep on one side, a test without its file, and a sweep listed as unreached with a point on the first side | exit 1 with `every point on one side`, `no placement.json` and `listed as unreached, but reached` |
 | gated peer and placed answers (`make units`) | a scratch copy of `placement.py` whose gate starts open and whose `answer_frame` swaps ACK and NAK | all four new unit tests fail |
 
