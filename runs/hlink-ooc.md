@@ -269,3 +269,48 @@ placer's estimates before routing missed 200 MHz on several tops
 (`link_rx_clk` 192.05 MHz and `link_tx_clk` 166.78 MHz on seed 1), and
 routing recovered them. nextpnr judges only the figure after routing, and
 its exit status is the script's.
+
+## 7 Fence flag register in the link core
+
+The top-level `fence_done` register is placed near the ports, and its path to
+the release condition of `link_reset_n` in `hlink_core` crossed the die with
+8.1 to 8.6 ns of routing. It was the worst `core_clk` path of seeds 1 and 3 of
+commit a24ad07 (108.45 and 102.69 MHz, core clock path record). Commit
+eadf2b2 registers the AND of the four flags (`fence_all`) in `hlink_core`, so
+the placer can put one register beside the ports and one beside the link
+state machine. The link is released one cycle later, and Spec. 8.1 gives the
+argument that the older value cannot release it early.
+
+`scripts/hlink_ooc.sh` times `hlink_rx_link` and `hlink_tx_link`, and neither
+contains `hlink_core`, so seeds 1 and 2 of that script were not run before or
+after the change. Their netlists do not change. The path is timed only in the
+full chip. Seeds 1 and 3 of `make pnr` were started on commit 0874177 and on
+this branch, side by side, and their placement had not finished when this
+record was written. The table gives the figures that are in.
+
+| Seed | Commit 0874177 | This branch | Worst path on this branch |
+|------|----------------|-------------|---------------------------|
+| 1    | not finished   | not finished | not finished             |
+| 3    | not finished   | not finished | not finished             |
+
+The top-level testbench gained a release probe (Section 2 of its README). On
+commit 0856ffc the sixteen directed tests whose names contain `link_down`,
+`link_drop`, `fence`, `reset` or `retrain` pass, with 50 releases checked and
+none faulted. With
+the release condition cut to `pll_locked && !clock_lost && !alert` in a
+scratch copy, the probe reported
+
+    link_reset_n released at core cycle 115276 without a finished fence:
+    finished 0000, fence_done two cycles before 0000, one cycle before 0000
+
+in `test_completion_timeout_retrains`, and the same at cycle 28060 in
+`test_protocol_bad_header`. A copy that only dropped `hold_reached` passed
+both link drop tests. The flags are low for as long as the link is up, so a
+stale flag can only reach the release after a link that was up for fewer
+than four cycles, and no test makes one. That case rests on the argument
+alone.
+
+On this branch `make lint` is clean, `make unit` passes 2,498 tests,
+`make rtl-smoke` passes every bench (the host link smoke test 1 of 1),
+`make tb-short` passes 2 of 2 and the hold sample 3 of 3, `make pins`,
+`port-paths` and `pack` pass, and `make planted` catches 6 of 6.
