@@ -498,7 +498,7 @@ hold, a link down during a hold). The faults found are listed below.
      - minor
      - During a BAD_MAGIC hold a replay request that fails the bound arrives while the copy of frame 1 from the NAK's replay is in the pipeline. Its epoch move drops that copy, but the restore goes on with the copy of frame 2 in the new epoch, which the transport then numbers PSN 1. The peer takes the wrong frame as PSN 1, and the queue writes the work request's entries but never the BAD_MAGIC entry and stays RUNNING. The transport unit rewinds to its oldest unacknowledged PSN at every request it makes, and such a request always fits, so the case needs a request that the transport unit does not send while frames are unacknowledged.
      - Fixed. A request that fails the bound while a restore still has copies to command ends that restore. The queue is kept from the scheduler (``replay_parked`` in the descriptor engine) until a request that fits, or until a stop, a fence or a new generation leaves it no copy to command, so nothing follows the epoch move under a PSN the transport unit did not expect (Spec. 7.5, 8.2).
-     - ``tests/rtl/desc`` ``unfit_replay_hold_at_224`` (fails on f971130 with the queue still RUNNING, passes after the fix, now also in the CI sample). The other 14 points pass before and after.
+     - ``tests/rtl/desc`` ``unfit_replay_hold_at_224`` (fails on f971130 with the queue still RUNNING, passes after the fix, now also in the CI sample). The other 14 points pass before and after. Every top-level test now fails on a replay request that fails the bound on a running queue. None came in the directed tests or the hold sweeps, and the hold itself was reached only with a transport unit planted to ask for its oldest PSN less one.
 
 8 Review of per-queue fault isolation
 =====================================
@@ -592,7 +592,7 @@ The faults that were found are listed in the following table.
      - serious
      - Found by a probe of the descriptor unit's frame count. PSNs 0 to 3 of a queue are delivered and every ACK is lost, so the timer replays from PSN 0, and the peer answers the copy of PSN 0 with ACK 3. Its four reports take the frame count to zero while the replay still commands copies, which are not counted again. The re-read of descriptor 8 then fails inside the copy of frame 2. With the count at zero the filler drop lowers it to 127, and with the reports between the filler and its response the cancel taken back at the response does the same. The count never returns to zero, so the queue reads RUNNING with code 0, posts no entry and holds a START as pending until a fence or core reset.
      - The filler drop and the cancel at the filler's response lower the count only while it is above zero, as the report already did. The queue then finds the count clear at the frame's release and stops with DESC_READ_ERROR (Spec. 8.2).
-     - ``tests/rtl/desc`` ``acked_copy_fault_delay_N`` with the bench's frame count checker (round trips of 40 to 300 cycles; on 1fc4dbd 40 to 133 fail at the filler drop and 134 to 145 at the cancel, 13 of 18 points; all 18 pass after the fix), frame count run record.
+     - ``tests/rtl/desc`` ``acked_copy_fault_delay_N`` with the bench's frame count checker (round trips of 40 to 300 cycles; on 1fc4dbd 40 to 133 fail at the filler drop and 134 to 145 at the cancel, 13 of 18 points; all 18 pass after the fix), frame count run record. Top-level ``acked_copy_fault_at_N`` (49 offsets of a placed ACK 3 from the timer's request, both the filler drop and the cancel reached, every point STOPPED with DESC_READ_ERROR on commit 6df0818; with the guards removed in a copy, offsets 1 and 1100 fail at the filler drop and 1180 at the cancel). The second route, reports of an ACK taken between the request and its restore, passes at the descriptor bench (``acked_before_restore_at_N``, 15 points) and is not reached at the top level (``ack_around_request_at_N``, listed as unreached).
    * - Q12
      - serious
      - Found by the top-level test of row Q1 with the failing descriptor moved to the gather that begins a frame. PSNs 0 to 3 are sent and 0 is lost. The NAK's replay re-reads descriptor 8, where frame 1 begins, and the read fails, so the fault lies between the copy of PSN 0 and frame 1, and the queue holds with frames 1 to 3 counted. The copy of PSN 0 is acknowledged. The timer's replay of PSN 1 re-reads descriptor 8, which fails again before any byte of frame 1 is commanded. Every counted frame lies at or after the fault, so none can be reported and the count of three never falls. No copy is committed or cancelled, so the transport unit's replay stays unsent, its timer stays held and no further replay request comes. The queue reads RUNNING and writes nothing, not even the entries of the messages delivered before the lost frame.
@@ -796,3 +796,50 @@ The faults that were found are listed in the following table.
      - Found by the tests of row Q16. In its case with B of frames 2 and 3 only, ACK 3 covers B whole. Its reports are taken before the walk finds the fault, while the restore holds the write-back, so B is counted complete. The stop releases the write-back, which writes the DONE entries of B and then the error entry at descriptor 8, B's own header. The interface document (Section 4.2) expects nothing of the frames at or after the fault.
      - None yet. The completion records would have to carry the label of the frame that ends each work request, so that the cleanup after such a stop can drop the records from the fault on. Spec. 8.2 states the rule.
      - ``tests/rtl/desc`` ``acked_past_fault_at_0``, ``_100`` and ``_200``, listed misses (fail on dbeb496 and 1a428c6). Listed in the README known issues.
+
+
+11 Register stages of release 1.2
+=================================
+
+Release 1.1 closed core_clk with 12 to 17 % of margin, and the worst
+paths of its seeds were read from the routed designs with
+``scripts/sdf_paths.py`` (core clock path record). The paths that
+appeared on two or more seeds took a register, each of which moves a
+decision one cycle later. The table below gives the argument for each
+stage and the check that covers it.
+
+.. list-table:: Register stages of release 1.2
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - T13
+     - moderate
+     - The go-back-N timer scan through the deadline LUT RAM, its age carry chain and two LUT levels into the engine state was the worst core_clk path of seeds 2 to 4 of release 1.1 (9.14 to 9.51 ns, about 7 ns of routing) and of every seed of 076f10d. A registered verdict is a cycle old at the take, and a deadline renewed in between while the queue stays armed (a sent report of the oldest frame, a partial ACK, a commit that ends an unsent replay) would expire the queue early.
+     - Only the age compare is registered, and the flags are read at the take. The engine writes a deadline only for the queue it is busy with, so a compare made while it was busy with the scanned queue is dropped and that queue is checked again 16 cycles later. A link down writes no deadline and clears every armed flag (Spec. 7.4).
+     - The transport bench counts every expiry taken on a queue changed since its scan, in every test. ``new_generation_at_expiry_scan`` and ``partial_acknowledgement_at_expiry_scan`` put the event in the visit cycle, and ``tests/rtl/xport/unguarded.sh`` shows both fail on the count without the guard. Transport unit alone 141.66, 145.31 and 137.29 MHz against 125 with no path from the scan (go-back-N deadline record). An expiry taken in the cycle in which a link down starts is guarded by neither form and not tested.
+   * - T14
+     - minor
+     - The release of a parked restore (row H2) was decided from the next-row compare into the sixteen ``replay_parked`` enables, the worst core_clk path of seed 1 of release 1.1 (9.43 ns, 7.78 ns of routing) and among the worst of five of six seeds read.
+     - The release is taken a cycle after the row write, from the registered queue and a registered compare, with the summary flags of the written row.
+     - Lockstep against 70f209a over every descriptor bench scenario with the full sweeps: no difference in any output (core clock path record).
+   * - T15
+     - minor
+     - The link core's hold and training count compares fed the link state decode in the same cycle, among the worst paths of five of six seeds.
+     - Each compare is registered beside its count, against the value the count is given, so the link's cycle timing is unchanged.
+     - The host link bench passes, also in a copy that compares the registered compares with the old expressions every cycle and stops on a difference; the copy stopped when the hold compare was planted one count early.
+   * - T16
+     - minor
+     - The top-level ``fence_done`` register sits near the ports and its consumer, the link release, is in the link core across the die: 8.1 to 8.6 ns of routing, among the worst paths of five of six seeds and the limit of seeds 1 and 3 once T13 to T15 were in.
+     - The link core registers the AND of the four flags before the release. A stale high flag reaches the release for at most four cycles after a link down, against the 256-cycle hold, and the descriptor unit holds the flag low while the link is up (Spec. 8.1).
+     - A probe in every top-level test checks each release of ``link_reset_n`` against a fence finished by every port since the last link down (50 releases in 16 tests). With the fence and hold terms cut from the release in a copy, two tests fail on it. A stale flag after a link up of under four cycles is not tested.
+   * - C1
+     - minor
+     - An ACK dropped by a full ACK FIFO counted in both RX_ACKS and RX_ACK_OVERFLOW, where the counter document counts in RX_ACKS only the ACKs and NAKs written to the FIFO.
+     - The ACK FIFO registers the accepted and the dropped events, and RX_ACKS counts only the accepted.
+     - ``tests/rtl/xport`` ``ack_fifo_overflow`` stops core_clk, sends 20 ACKs and expects 16 accepted and 4 lost (19 and 3 on the old RTL, failing).
+
