@@ -159,28 +159,29 @@ not yet built, with its reason.
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
 | Descriptor unit 7,197 LUT4 and 11 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, release 1.1 run); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed after three storage attempts: the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz and was not kept, LUT RAM report counts with one epoch incrementer saved 2 and were not kept, and the consumed table, walker checkpoint and per-slot fetch records in LUT RAM saved 419 and are in the release. The cost left is in the sequencer's wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, which a LUT RAM with one read port cannot hold without a change of cycle timing (`runs/desc-restructure.md` Section 4) |
 | Descriptor completion FIFO | 128 entries, the most frames that 16 queues at WINDOW 8 can have counted, with no overflow check; reports of frames from before a fence or an error are assumed never to bring more than 128 to wait (Section 6.7.4, review D8) |
-| Descriptor lockstep | the restructured unit and the third storage attempt were each compared cycle by cycle with the unit before only on the scenarios of the descriptor benches, and the frame count guard (Q11) and the held-code clear (Q13), which change function, were not run in lockstep; no formal equivalence check. A unit output that goes unknown stops the test through the bench's own monitor and is never reported as a difference |
+| Descriptor lockstep | the restructured unit, the third storage attempt and the registered release of a parked restore (review T14) were each compared cycle by cycle with the unit before, only on the scenarios of the descriptor benches. The changes of function (the guards of Q11 and Q13 and the frame-start stop of Q12 and Q15 to Q17) were not run in lockstep, and no descriptor bench scenario of the lockstep run reaches the new stop; no formal equivalence check. A unit output that goes unknown stops the test through the bench's own monitor and is never reported as a difference |
 | Descriptor unit out of context | after the split seeds 1 to 3 gave 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1), seed 2 missing by 0.29 ns in the next-row logic. With the third storage attempt (commit 46b4187) they gave 137.82, 128.83 and 139.70 MHz. The unit of the release, which adds the guards of Q11 and Q13, was timed alone only as part of one port (port timing record Section 13); the margin depends on placement (`runs/desc-restructure.md`) |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
 | Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after). A fault found only in a replayed copy stops the queue with the descriptor error after one more replay per counted frame (review Q1 and Q10, `test_fault_at_later_replayed_copy`, `test_fault_at_oldest_replayed_copy`). Reports of copies delivered before the fault are taken as usual (Q2, `test_fault_after_delivered_copies`), and a read error inside a cancelled frame is neither reported nor closes the queue (Q4, `test_cancel_over_read_error`). With a queue of every port faulting at start-up, `test_fault_holds_own_queue_all_ports` had one interval of 35.04 µs on port 3 against 33.33 µs of wire time. It ends in the first frame of queue 1, which waited 1.72 µs for its data behind a full link after a START that reached the port 17.3 µs before the wire ran empty, and no unit held it (review Q14). Spec. 11.9 now bounds the time from a START to its queue's first whole frame by *L* = 2 (*R* + 37.5 µs) + 2.7 µs, and the isolation tests leave unjudged an interval that ends in the first frame of a queue started less than *L* before it. The bound is loose (79.3 µs at the tests' 0.8 µs round trip against the 19.1 µs seen), assumes 64-byte pieces, and was run at one round trip only (fault isolation record Section 7.6) |
-| Fault at the start of a replayed frame | fixed in review Q12 and Q15: a fault found between two frames stops the queue once no frame before it is counted, where the walk finds it or at the report of the last such frame (Spec. 8.2), and `test_fault_at_replayed_frame_start` and `test_fault_at_replayed_frame_start_oldest` pass. The transport unit's replay of the frame at the fault stays unsent with its timer held until the next START, so a replay request that still reaches the stopped queue only moves its epoch (Spec. 7.5). The stop at the report is tested only where the awaited copy was committed before the ACK; the order of the model's counterexample, where the late ACK drops that copy, was not placed at the top level |
+| Fault at the start of a replayed frame | fixed in review Q12 and Q15: a fault found between two frames stops the queue once the frame count is no more than the frames the replay has still to command, where the walk finds it or at the report of the last frame before it (Spec. 8.2), and the stop and the fence sweep move the labels past the frames still to command (Q17). `test_fault_at_replayed_frame_start`, `_oldest`, `_delivered` and `_acks_lost` pass, and the descriptor bench's `count_below_behind_N`, `boundary_copy_fault_delay_N`, `reports_after_stop_gap_N` and `link_down_in_restore_N` pass. The transport unit's replay of the frame at the fault stays unsent with its timer held until the next START, so a replay request that still reaches the stopped queue only moves its epoch and counts in QUEUE_REPLAYS (Spec. 7.5). The stop at the report is tested only where the awaited copy was committed before the ACK; the order of the model's counterexample (Q15), where the late ACK drops that copy, was not placed at the top level. At the top level the re-read always comes before the duplicate's ACK, so a count below the frames still to command (Q16) is reached at the descriptor bench only |
 | Work request acknowledged past a frame-start fault | when an ACK of a replayed copy reports every frame of a work request before the replayed walk finds a fault at that request's first descriptor, the stop writes the request's DONE entries and then the error entry at the same descriptor, where the interface document expects no entry of it (review Q19). `acked_past_fault_at_N` of the descriptor bench fails as a listed miss. A fix needs the label of each work request's last frame in its completion record, which was not made |
-| Frame count below zero | the guard of review Q11 is tested in the descriptor bench only (`acked_copy_fault_delay_N`, 18 round trips, with a checker on every frame count write); the top-level test that the frame count record describes was not written. The reports of an ACK taken between a replay request and its restore could also bring a replayed walk to a count of zero, which was read from the RTL and not run |
+| Frame count below zero | the guard of review Q11 is tested at the descriptor bench (`acked_copy_fault_delay_N`, 18 round trips, with a checker on every frame count write) and at the top level (`acked_copy_fault_at_N`, 49 offsets of a placed ACK, both the filler drop and the cancel reached, every point stopping with DESC_READ_ERROR, and every top-level test fails on a frame count written across zero). The second route, reports of an ACK taken between a replay request and its restore, passes at the descriptor bench (`acked_before_restore_at_N`, 15 of 15) but is not reached at the top level: there the judge follows the request by 6 cycles and the reports of an ACK taken after it come 34 cycles after it (`ack_around_request_at_N`, listed in `HOLD_UNREACHED`, which `check_sides.py` fails if it is ever reached) |
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2). Delays of 30 µs, 700 µs (up 136 µs before the timeout), 760, 830 and 834 µs (up 62 to 2.1 µs before it), 838 µs (one timed-out attempt with cause 0xA, then training) and 850 µs (two) are tested, each at one phase of the frame lane's tap sequence. The cycle in which UP and the timeout meet was not hit (`runs/hlink-eye.md`) |
 | Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds done status longer; the top-level check of early status is weak (in the passing run the entries came 36 µs after the last read) |
-| Pending doorbell | taken only once every frame of the queue is acknowledged (Section 8.4), which costs throughput at chain boundaries when STARTs are queued; not measured |
+| Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 74 µs (ACKs after 10 µs) and 104 µs (40 µs) from frame end to frame end, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.1 to 55.3 and 39.2 to 39.3 MB/s, and batches of 32 at 93.2 to 94.5 and 80.0 to 80.9 MB/s (rate run record 5, commit 7179c61). This is measured, not promised. Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The runs have one seed each, one posting point, no host stalls and no replay near a boundary, and the testbench times its STARTs from descriptor reads, which software cannot see |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
-| Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5); the transport unit sends no such request while frames are unacknowledged, and this wait is not tested. A queue whose frames are all acknowledged while its restore is ended this way also waits for a fence, untested. The restore races and the unfit request are tested at the descriptor unit only, because the top-level bench cannot place an ACK or a request at a chosen cycle against the restore; the holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
+| Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5), and a queue whose frames are all acknowledged while its restore is ended this way also waits for a fence. Neither wait is reached at the top level, and neither is shown unreachable. The transport unit asks only for its oldest unacknowledged PSN, and every top-level test now fails on a request that fails the bound on a running queue; none came in the directed tests or the 69 placed-ACK points, and the check fired on a transport unit planted to ask for one PSN less, where the queue then held RUNNING. The unfit request during a restore is tested at the descriptor unit only. The holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
+| Timer expiry at a link down | an expiry taken in the cycle in which a link down starts leads to a replay request during the link down, as a NAK in progress already does (review T13); the registered age compare adds no case, and no test aims at it. A close, a replay or a commit that ends an unsent replay in the scan's visit cycle rests on the argument of Spec. 7.4 and the transport bench's expiry count |
+| Fence register stage | a stale fence flag after a link up of under four cycles is covered by the argument of Spec. 8.1 alone; no test holds the link up that briefly, and a planted copy without the hold term is not caught (review T16) |
 | Weighted round-robin | the turns of the first two or three rounds after the STARTs of the weights runs end short, because a queue whose descriptor fetch is under way is not ready (Section 6.1, review W8), so the order is judged from the first whole round; why such a fetch takes 15 to 25 µs against the 10 µs round trip was not traced beyond the descriptor unit. A weight change inside a turn is tested in the scheduler bench at every cycle, in the descriptor bench at 38 offsets and at the top level at four positions of one turn, one seed each; weights at rate are run only as the sets 1, 2, 4, 8, then 1, 3, 5, 7 and 1, 3, 17, 255 |
 | Descriptor bench | it gives the register bus and the port the same `link_down`, link state and epoch, where the top level gives the port its own a cycle later, and it leaves out the top level's registers on the port's queue status, fence flag and queue summaries (review T12), so its cycle offsets are not those of the top level |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |
 | Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
-| Receive counters | an ACK dropped by a full ACK FIFO counts in both RX_ACKS and RX_ACK_OVERFLOW; queue errors that produce no frame are not counted as frame errors |
+| Receive counters | an ACK dropped by a full ACK FIFO counts in RX_ACK_OVERFLOW only (review C1, `ack_fifo_overflow`); queue errors that produce no frame are not counted as frame errors |
 | Flash image | ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run on stand-in images |
-| Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. A fault at the re-read of the oldest frame's replayed copy (`link_fault_copy_hold`) now ends in a stop, and the old rule, under which the cancelled copy left the replay unsent, is kept as the broken variant `link_cancel_keeps_unsent`. The model's window of two frames cannot hold the two later frames of review Q1. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, every replay restore fits, no status entries; the model has no READ_ERROR or PARITY abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first |
-| Protocol model time limit | `make model` fails a model that runs past 300 s of wall time, so a busy machine can fail it: one stopped release run failed `link_progress` with two release runs on the machine (load average about 37), where it takes 149 to 209 s otherwise (release record Section 4.4) |
+| Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. A fault at the re-read of the oldest frame's replayed copy (`link_fault_copy_hold`) now ends in a stop, and the old rule, under which the cancelled copy left the replay unsent, is kept as the broken variant `link_cancel_keeps_unsent`. The model's window of two frames cannot hold the two later frames of review Q1. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, every replay restore fits, no status entries; the model has no READ_ERROR or PARITY abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first. Faults at a frame start run in configurations J to L (`link_fault_start`, `_safety`, and `_progress` with a bound of 38); the hold rule of release 1.1 is kept as the broken variants `link_hold_at_frame_start` and `_stuck`, and a stop only where the walk finds the fault as `link_start_stop_at_finding`. The model has no work request labels, so the label moves of review Q17 and the miss of Q19 lie outside it |
+| Protocol model time limit | each run of `make model` is limited to 300 s of CPU time per thread, with 1,800 s of wall time as the outer bound, and a run that reaches either fails; both limits were seen to fire with 5 s limits. Under load four runs took up to 770 s of wall time and passed (model-checking record, Section 10). The hard limit's SIGKILL path was never seen |
 | Reference model | has no clock and schedules plain round-robin, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN, and replays by start PSN, copy count and the peer's in-order stream |
-| Descriptor traffic figure | Section 11.8 gives descriptor traffic as under 5 MB/s, while status re-reads alone add about 6.5 MB/s; immaterial against the link's 300 MB/s, not corrected |
