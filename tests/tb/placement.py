@@ -20,6 +20,7 @@ EVENTS = {
     "command": ("commands", "command_cycle", "command_queue"),
     "filler":  ("fillers", "filler_cycle", "filler_queue"),
     "expiry":  ("expiries", "expiry_cycle", "expiry_queue"),
+    "start":   ("starts", "start_cycle", "start_queue"),
 }
 
 COUNT_PATHS = {1: "filler drop", 2: "cancel at the filler's response", 3: "write below zero",

@@ -336,6 +336,8 @@ module tb_top #(
         logic        filler_cancel;
         logic [31:0] expiries,  expiry_cycle;
         logic [3:0]  expiry_queue;
+        logic [31:0] starts,    start_cycle;
+        logic [3:0]  start_queue;
         logic [15:0] timer_before;
         logic        count_wrapped;
         logic [2:0]  count_path;
@@ -367,6 +369,8 @@ module tb_top #(
                                   dut.ports[p].engine.desc_unit.engine.segment_ready;
         wire [3:0]  command_q   = dut.ports[p].engine.desc_unit.engine.segment_queue;
         wire [27:0] command_len = dut.ports[p].engine.desc_unit.engine.segment_length;
+        wire        start_taken = dut.ports[p].engine.desc_unit.engine.start_ready;
+        wire [3:0]  start_q     = dut.ports[p].engine.desc_unit.engine.job_queue;
 
         wire [15:0] timer_now   = dut.ports[p].engine.xport_unit.gbn.now;
         wire [15:0] timer_armed = dut.ports[p].engine.xport_unit.gbn.armed &
@@ -388,7 +392,7 @@ module tb_top #(
 
         initial begin
             requests = 0; judges = 0; unfit = 0; restores = 0; parks = 0; expiries = 0;
-            reports = 0; commands = 0; fillers = 0; count_wrapped = 1'b0; count_path = 3'd0;
+            starts = 0; reports = 0; commands = 0; fillers = 0; count_wrapped = 1'b0; count_path = 3'd0;
         end
 
         always_ff @(posedge clk) begin
@@ -436,6 +440,12 @@ module tb_top #(
             if (|(park_flags & ~parked)) begin
                 parks      <= parks + 1;
                 park_cycle <= core_cycle;
+            end
+
+            if (start_taken) begin
+                starts      <= starts + 1;
+                start_cycle <= core_cycle;
+                start_queue <= start_q;
             end
 
             if (state == S_DONE) begin

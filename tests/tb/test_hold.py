@@ -23,12 +23,15 @@ from test_top import bring_up, check_replays, check_write_order, reads_of, wait_
 # Common flow
 # ----------------------------------------------------------------------------
 
-WATCHED = ("request", "judge", "unfit", "restore", "park", "report", "command", "filler")
+WATCHED = ("request", "judge", "unfit", "restore", "park", "report", "command", "filler",
+           "start")
+BUSY_LENGTH = 2048
 
 
-def gather_scenario(name, seed, sizes):
-    """Port 0, queue 0: one work request gathered from segments of the given sizes.
-    Returns the scenario and the address of each descriptor's second quadword."""
+def gather_scenario(name, seed, sizes, busy=()):
+    """Port 0, queue 0: one work request gathered from segments of the given sizes, and
+    each busy queue a one-frame work request of its own. Returns the scenario and the
+    address of each of queue 0's descriptors' second quadword."""
     scenario, rng, tables, data = new_scenario(name, seed, ports=1)
     segments = []
     for length in sizes:
@@ -41,6 +44,18 @@ def gather_scenario(name, seed, sizes):
     build_table(scenario.memory, table, entries)
     scenario.context(0)
     scenario.start(0, (table, 0, len(entries) - 1, CONTROL_DONE_ALL))
+
+    for queue in busy:
+        address = data.take(BUSY_LENGTH, align=512)
+        scenario.memory.fill_pattern(address, BUSY_LENGTH, seed + queue)
+        busy_request = WorkRequest(rng.getrandbits(48) << 4, rng.getrandbits(32),
+                                   [(address, BUSY_LENGTH)])
+        busy_entries = busy_request.descriptors(0)
+        busy_table = tables.take(0x200 + 32 * len(busy_entries), align=0x1000)
+        build_table(scenario.memory, busy_table, busy_entries)
+        scenario.context(queue)
+        scenario.start(queue, (busy_table, 0, len(busy_entries) - 1, CONTROL_DONE_ALL))
+
     scenario.run()
     return scenario, [table + 0x200 + 32 * index + 8 for index in range(len(entries))]
 
@@ -91,11 +106,11 @@ def log_events(dut, log, since):
 COPY_WINDOW = 4
 
 
-def copy_fault_scenario(name, seed):
+def copy_fault_scenario(name, seed, busy=()):
     """Six frames from segments of 1,536 bytes, so frame 2 spans descriptors 6 to 8, with
     the read of descriptor 8 failing at its second read only. Returns the scenario, the
     failing address and the model runs with the read good and failing."""
-    scenario, quads = gather_scenario(name, seed, [1536] * 16)
+    scenario, quads = gather_scenario(name, seed, [1536] * 16, busy)
     failing = quads[8]
     transient_fault(scenario, failing)
     window = {0: COPY_WINDOW}
@@ -246,6 +261,119 @@ async def ack_around_request(dut, offset):
 
 
 # ----------------------------------------------------------------------------
+# ACK around the request with the descriptor unit busy
+# ----------------------------------------------------------------------------
+BUSY_QUEUES = (1, 2)
+
+# The request comes 196 cycles after the expiry event and a START is taken 36 cycles after
+# its write, so this lead has the unit take the first START in the cycle of the request.
+START_LEAD = 161
+
+
+async def busy_ack_around_request(dut, offset):
+    """ack_around_request with the STARTs of queues 1 and 2 written START_LEAD core cycles
+    after the expiry event, so that the descriptor unit serves them (DOOR and TAKE, about
+    32 cycles each) while queue 0's replay request waits. Taken after the request, ACK 3
+    then has its reports served ahead of the replay judge, which is the second route to a
+    count of zero. Queue 0 must complete or stop with DESC_READ_ERROR as there, queues 1
+    and 2 must complete, and no count may cross zero (Spec. 7.5, 8.2)."""
+    seed = 1400
+    scenario, failing, delivered, stopped = copy_fault_scenario("busy_ack_around_request", seed,
+                                                                BUSY_QUEUES)
+    busy_steps = [step for step in scenario.steps
+                  if step["op"] == "start" and step["queue"] in BUSY_QUEUES]
+
+    harness, peer, probe, log = await hold_bring_up(dut, scenario, seed, COPY_WINDOW, 200)
+    harness.expect_frames(delivered, optional=True)
+    ack = answer_frame(PORT_MACS[0], 0, 1, 3)
+    placing = cocotb.start_soon(place(harness.monitors[0], ack, probe, "expiry", 0, offset))
+
+    async def open_after_placing():
+        await placing
+        peer.open()
+
+    async def arm_at_request():
+        await probe.wait("request", 0)
+        harness.host.good_reads[failing] = 0
+
+    # Every register of the busy queues but START is written ahead, so that only the
+    # two START writes cross the link near the request.
+    async def start_busy_queues():
+        at = await probe.wait("expiry", 0)
+        await probe.until(at + START_LEAD)
+        for step in busy_steps:
+            await harness.driver.write(regmap.window(0, step["queue"], regmap.START), 1)
+            harness.started_queues.add((0, step["queue"]))
+
+    harness.host.good_reads[failing] = 1 << 30
+    cocotb.start_soon(open_after_placing())
+    cocotb.start_soon(arm_at_request())
+    starting = cocotb.start_soon(start_busy_queues())
+    steps = [step for step in scenario.steps if step["op"] != "run" and step not in busy_steps]
+    await harness.run_scenario(scenario, delivered, steps=steps)
+    for step in busy_steps:
+        write = harness.driver.write
+        await write(regmap.window(0, step["queue"], regmap.TABLE_LO), step["table"] & 0xFFFFFFFF)
+        await write(regmap.window(0, step["queue"], regmap.TABLE_HI), step["table"] >> 32)
+        await write(regmap.window(0, step["queue"], regmap.FIRST_PTR), step["first"])
+        await write(regmap.window(0, step["queue"], regmap.LAST_PTR), step["last"])
+        await write(regmap.window(0, step["queue"], regmap.CONTROL), step["control"])
+    status = await wait_settled(harness, 0, 0, 3_000_000)
+    busy_status = {queue: await wait_settled(harness, 0, queue, 1_000_000)
+                   for queue in BUSY_QUEUES}
+    await Timer(20_000, "ns")
+
+    expiry_at, placed_at = placing.result() if placing.done() else (None, None)
+    if expiry_at is None:
+        placing.cancel()
+        harness.error("queue 0's timer never neared its deadline, so no ACK was placed")
+        expiry_at = 0
+    if not starting.done():
+        starting.cancel()
+        harness.error("the STARTs of the busy queues were never written")
+    requests = [cycle for cycle in log.of("request", 0) if cycle > expiry_at]
+    request_at = requests[0] if requests else None
+    reports = [cycle for cycle in log.of("report", 0) if cycle > expiry_at]
+    judges = [cycle for cycle in log.of("judge", 0) if request_at and cycle > request_at]
+    starts = [(cycle, queue) for cycle, queue in log.events["start"] if cycle > expiry_at]
+    if request_at is None:
+        side = "before the request"
+    elif len(reports) >= COPY_WINDOW and reports[0] > request_at and judges and \
+            reports[COPY_WINDOW - 1] < judges[0]:
+        side = "between the request and the restore"
+    else:
+        side = "after the restore"
+    since = request_at if request_at is not None else expiry_at
+    harness.log.info("offset %d: timer near its deadline at %d, ACK placed at %d, request at "
+                     "%s, busy STARTs at %s, reports at %s, judge at %s (from the %s): %s",
+                     offset, expiry_at, placed_at or -1, request_at,
+                     [(cycle - since, queue) for cycle, queue in starts],
+                     [cycle - since for cycle in reports], [cycle - since for cycle in judges[:1]],
+                     "request" if request_at is not None else "expiry", side)
+    log_events(dut, log, expiry_at)
+    record_side("busy_ack_around_request_at", offset,
+                side == "between the request and the restore")
+
+    psns = check_replays(harness, 0, 0)
+    harness.log.info("PSNs on the wire %s, status %s, busy queues %s", psns, status, busy_status)
+    for queue, busy in busy_status.items():
+        if busy["running"] or busy["pending"] or busy["stopped"] or busy["error_code"]:
+            harness.error(f"queue {queue} should complete, reads {busy}")
+    if request_at is None:
+        if status["running"] or status["stopped"] or status["error_code"]:
+            harness.error(f"queue 0 should complete without a replay, reads {status}")
+        harness.check_writes(delivered)
+        check_write_order(harness, delivered)
+    elif not status["stopped"] or status["error_code"] != codes.DESC_READ_ERROR:
+        harness.error(f"queue 0 should stop with DESC_READ_ERROR, reads {status}")
+    else:
+        harness.check_writes(stopped)
+        check_write_order(harness, stopped)
+    log.stop()
+    harness.finish()
+
+
+# ----------------------------------------------------------------------------
 # Sweeps
 # ----------------------------------------------------------------------------
 # name, runner, points; the Makefile picks the CI sample and the full sweep
@@ -254,6 +382,8 @@ SWEEPS = [
      [1, 100, 400, 800, 1000, *range(1060, 1220, 4), 1250, 1300, 1500, 2000]),
     ("ack_around_request_at", ack_around_request,
      [1, 40, 60, *range(76, 100, 2), 100, 120, 160, 200, 300]),
+    ("busy_ack_around_request_at", busy_ack_around_request,
+     [1, 40, 60, *range(76, 130, 2), 140, 160, 200, 300]),
 ]
 
 
