@@ -320,6 +320,7 @@ module tb_top #(
         logic [7:0]  request_psn;
         logic [31:0] judges,    judge_cycle;
         logic [3:0]  judge_queue;
+        logic [6:0]  judge_frames;
         logic [31:0] unfit,     unfit_cycle;
         logic [3:0]  unfit_queue;
         logic [31:0] restores,  restore_cycle;
@@ -420,9 +421,10 @@ module tb_top #(
             end
 
             if (state == S_REPLAY_JUDGE) begin
-                judges      <= judges + 1;
-                judge_cycle <= core_cycle;
-                judge_queue <= queue;
+                judges       <= judges + 1;
+                judge_cycle  <= core_cycle;
+                judge_queue  <= queue;
+                judge_frames <= c_frames;
                 // a request that reaches a stopped queue only moves its epoch
                 if (!fits && !stopped) begin
                     unfit       <= unfit + 1;

@@ -305,10 +305,16 @@ async def busy_ack_around_request(dut, offset):
             await harness.driver.write(regmap.window(0, step["queue"], regmap.START), 1)
             harness.started_queues.add((0, step["queue"]))
 
+    async def count_at_judge():
+        await probe.wait("request", 0)
+        await probe.wait("judge", 0)
+        return int(probe.block.judge_frames.value)
+
     harness.host.good_reads[failing] = 1 << 30
     cocotb.start_soon(open_after_placing())
     cocotb.start_soon(arm_at_request())
     starting = cocotb.start_soon(start_busy_queues())
+    judging = cocotb.start_soon(count_at_judge())
     steps = [step for step in scenario.steps if step["op"] != "run" and step not in busy_steps]
     await harness.run_scenario(scenario, delivered, steps=steps)
     for step in busy_steps:
@@ -336,20 +342,23 @@ async def busy_ack_around_request(dut, offset):
     reports = [cycle for cycle in log.of("report", 0) if cycle > expiry_at]
     judges = [cycle for cycle in log.of("judge", 0) if request_at and cycle > request_at]
     starts = [(cycle, queue) for cycle, queue in log.events["start"] if cycle > expiry_at]
+    judged_count = judging.result() if judging.done() else None
+    if not judging.done():
+        judging.cancel()
     if request_at is None:
         side = "before the request"
     elif len(reports) >= COPY_WINDOW and reports[0] > request_at and judges and \
-            reports[COPY_WINDOW - 1] < judges[0]:
+            reports[COPY_WINDOW - 1] < judges[0] and judged_count == 0:
         side = "between the request and the restore"
     else:
         side = "after the restore"
     since = request_at if request_at is not None else expiry_at
     harness.log.info("offset %d: timer near its deadline at %d, ACK placed at %d, request at "
-                     "%s, busy STARTs at %s, reports at %s, judge at %s (from the %s): %s",
-                     offset, expiry_at, placed_at or -1, request_at,
+                     "%s, busy STARTs at %s, reports at %s, judge at %s (from the %s) with a "
+                     "frame count of %s: %s", offset, expiry_at, placed_at or -1, request_at,
                      [(cycle - since, queue) for cycle, queue in starts],
                      [cycle - since for cycle in reports], [cycle - since for cycle in judges[:1]],
-                     "request" if request_at is not None else "expiry", side)
+                     "request" if request_at is not None else "expiry", judged_count, side)
     log_events(dut, log, expiry_at)
     record_side("busy_ack_around_request_at", offset,
                 side == "between the request and the restore")

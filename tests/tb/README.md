@@ -92,6 +92,7 @@ define `TB_NO_PROBES` and have none of it.
 | `command` | a segment command handshake, with its length |
 | `filler` | the filler decided at a fault, dropped or cancelled |
 | `expiry` | the transport unit's go-back-N timer of an armed queue with no unsent replay comes within two ticks (192 cycles) of its deadline |
+| `start` | the engine takes a START (S_DISPATCH with the START job), with its queue |
 
 The probe also latches the first row write that takes a frame count from 0 to 127, or from
 127 to 0 outside the reset sweep and a cleanup, with the path that wrote it, as the
@@ -196,7 +197,8 @@ started.
 | `test_fault_at_replayed_frame_start_oldest` | the same tables with PSN 1 lost instead of 0, so the NAK's replay starts at frame 1 and finds the fault before any byte of it, with no frame before the fault counted. The queue must stop there with the same checks, PSNs 0 and 1 once each on the wire (Q12) |
 | `test_fault_at_replayed_frame_start_acks_lost` | the tables of `test_fault_at_replayed_frame_start` with every frame delivered and the ACKs of PSNs 0 to 3 lost; the timer's replay finds the fault, ACK 3 of the copy of PSN 0 stops the queue, and the reports of PSNs 1 to 3 after the stop must not complete the second message (Q17). Descriptor 8 must be read exactly twice, and a third read is the write-back's re-read for that message |
 | `acked_copy_fault_at_N` (`test_hold.py`) | review Q11 at the top level. Six frames at WINDOW 4 from segments of 1,536 bytes, so frame 2 spans descriptors 6 to 8, every ACK of queue 0 lost, the timer's replay from PSN 0, and the read of descriptor 8 failing at its second read only. ACK 3 is placed N cycles after the unit takes the request, so its reports come before the copy of frame 2 meets the fault (filler drop) or between the filler and its response (cancel). The count never crosses zero, the unit judges no unfit request, the queue stops with DESC_READ_ERROR and writes only its entry at descriptor 8 |
-| `ack_around_request_at_N` (`test_hold.py`) | the same case with ACK 3 placed N cycles after the `expiry` event, so that the transport unit takes it before its replay request (the queue then completes and writes every entry), or after it. Taken after the request, its reports were meant to reach the unit before the restore, the second route to a count of zero. The route is not reached at the top level (section 5) |
+| `ack_around_request_at_N` (`test_hold.py`) | the same case with ACK 3 placed N cycles after the `expiry` event, so that the transport unit takes it before its replay request (the queue then completes and writes every entry), or after it. Taken after the request, its reports were meant to reach the unit before the restore, the second route to a count of zero. With the unit idle the route is not reached (section 5.1) |
+| `busy_ack_around_request_at_N` (`test_hold.py`) | the case of `ack_around_request_at_N` with a one-frame work request of 2,048 bytes on each of queues 1 and 2. Their registers are written ahead and their STARTs 161 cycles after the `expiry` event, so the unit takes the first START in the cycle of queue 0's replay request and holds the replay job back behind both STARTs. ACK 3 taken after the request then has its reports served ahead of the judge, which is the second route to a count of zero. Queue 0 completes without a replay or stops with DESC_READ_ERROR, queues 1 and 2 complete, and no count crosses zero |
 | `test_train_late_framing_760_us` to `_838_us` | framing late after the first release only, between the 700 µs bound and the training timeout: a first attempt that trains is not counted, and one that times out is counted with cause 0xA and followed by one that trains |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
