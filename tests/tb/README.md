@@ -402,6 +402,8 @@ Each check below was made to fail once on a bad input.
 | first-frame rule of the isolation tests | the lead *L* set to 0 in a scratch test module that runs the body of `test_fault_holds_own_queue_all_ports` (commit 2ddf25e) | `port 3: 1 frame intervals above the wire time, the longest 35044 ns ending at 547707 ns`, test failed |
 | frame count probe, in simulation | a scratch copy of the RTL under `build/` without the two guards of review Q11, in `acked_copy_fault_at_1`, `_1100`, `_1180` and `_1300` | `frame count written from 0 to 127 by the filler drop in state 33 at cycle 44816` at 1 and 1100, `by the cancel at the filler's response in state 26 at cycle 44843` at 1180, and the queue RUNNING, three tests failed; 1300, whose reports follow the cancel's response, passed |
 | unfit request check, in simulation | a scratch copy whose transport unit asks for its oldest unacknowledged PSN less one, in `acked_copy_fault_at_1` and `test_replay_nak_mid_message` | `1 replay requests failed the restore bound on a running queue, the last for queue 0 at core cycle 43525`, with the queue RUNNING and its replay never sent, test failed. The NAK test hung with queue 0 RUNNING (`queues still busy after 3000000 ns`) and failed before its checks, which is why the check also logs each such request as it comes |
+| second route at the top level | a copy of the tree of commit 128c27f whose filler drop and cancel at the filler's response lower the frame count without the guard of review Q11, in `busy_ack_around_request_at_84`, `_100` and `_110` | `port 0 queue 0: frame count written from 0 to 127 by the filler drop in state 33 at cycle 45307` and `queue 0 should stop with DESC_READ_ERROR, reads {'running': True, ... 'error_code': 0}`, all three failed |
+| side check of the busy sweep | the STARTs written at the expiry event instead of 161 cycles after it, so the unit serves them long before the request, at offsets 84, 90 and 100 | `busy_ack_around_request_at: every point on one side (False)`, the judge 6 cycles after the request at each point |
 | placement cycle | a scratch test that places ACK 3 0 cycles after the request, which the probe sees a cycle late | `request at cycle 43519: frame placed at 43520, not at 43519`, test failed |
 | link release probe, in simulation | a scratch copy of `hlink_core.sv` under `/tmp` whose release condition keeps only `pll_locked`, `!clock_lost` and `!alert`, in `test_completion_timeout_retrains`, `test_protocol_bad_header` and `test_corrupt_completion_never_sent` | `link_reset_n released at core cycle 115276 without a finished fence: finished 0000, fence_done two cycles before 0000, one cycle before 0000` and the same at cycle 28060 in the first two, tests failed; the third failed on its QUEUE_STATUS check before the probe was read. A copy that dropped only `hold_reached` passed `test_link_drop_mid_message` and `test_link_drop_between_frames`, because the flags stay low while the link is up and no test leaves a stale flag high at a link down |
 | side check (`scripts/check_sides.py`) | placement files with every point of a sweep on one side, a test without its file, and a sweep listed as unreached with a point on the first side | exit 1 with `every point on one side`, `no placement.json` and `listed as unreached, but reached` |
@@ -506,10 +508,31 @@ restore. At the top level that route is not reached. With the unit idle the judg
 follows the request by 6 cycles and the restore by 28, while the reports of an ACK taken in
 the cycle after the request are served 34 cycles after it. Offsets 1 to 80 put the ACK
 before the request, so no replay comes and the queue completes, and offsets 82 to 300 put
-it after the restore. The sweep is listed in `HOLD_UNREACHED`, and the route is run at
-the descriptor bench (`acked_before_restore_at_N`), where a busy queue's reports delay the
-replay job. Reaching it here needs the unit busy for about 30 cycles at the request, which
-one port's ACK frames, 63 core cycles apart at the least, do not give.
+it after the restore. The sweep stays listed in `HOLD_UNREACHED`. Reaching the route needs
+the unit busy for about 30 cycles at the request, which one port's ACK frames, 63 core
+cycles apart at the least, do not give.
+
+`busy_ack_around_request_at_N` gives it with two STARTs, which lead the replay job in the
+job priority and hold the unit for about 32 cycles each (DOOR and TAKE). The expiry event
+comes at core cycle 43,228 and the request at 43,424 in every run, and the unit takes the
+first START in the cycle of the request. The transport unit takes an ACK that arrives
+near the request only after it has made the request, so every reached point has the same
+report cycles. The table gives the sweep of 34 offsets on commit 692ee43, where every point
+passed and `check_sides.py` found both sides. Cycles are counted from the request.
+
+| Offsets | ACK 3 | Replay judge | Queue 0 |
+|---|---|---|---|
+| 1 to 82 | taken before the request, so no replay comes | none | completes with every entry |
+| 84 to 110 | taken after the request, reports at 35, 41, 47 and 53 | at 93, behind both STARTs, with a frame count of 0 | STOPPED with DESC_READ_ERROR |
+| 112 to 300 | taken after the request, reports from 64 on | at 36, behind the first START, with a frame count of 4 | STOPPED with DESC_READ_ERROR |
+
+At offsets 84 to 110 the restore fits with a count of 0, every copy is walked at that
+count, and the copy of frame 2 meets the fault with nothing left to lower, which is the
+second route of review Q11. A copy of the tree of commit 128c27f with the two guards of
+that row removed from `desc_engine.sv` failed at offsets 84, 100 and 110 (section 4). The
+route depends on the START being taken within a few cycles of the request. A change of the
+link latency or of the request cycle moves every point to one side, and `check_sides.py`
+then fails the sweep rather than passing it.
 
 A restore ended by an unfit request of the transport unit's own replay, and a queue whose
 frames are all acknowledged while its restore is ended that way, are not reached either.
