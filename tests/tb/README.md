@@ -534,6 +534,10 @@ route depends on the START being taken within a few cycles of the request. A cha
 link latency or of the request cycle moves every point to one side, and `check_sides.py`
 then fails the sweep rather than passing it.
 
+On commit 8034806 `make hold-sweeps` passed all 103 points in 18 min with `TB_PARALLEL=3`,
+with `ack_around_request_at` still on one side only, and `make short`, with its sample of
+four, passed.
+
 A restore ended by an unfit request of the transport unit's own replay, and a queue whose
 frames are all acknowledged while its restore is ended that way, are not reached either.
 The transport unit names its oldest unacknowledged PSN in every request, and every
