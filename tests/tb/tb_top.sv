@@ -320,6 +320,7 @@ module tb_top #(
         logic [7:0]  request_psn;
         logic [31:0] judges,    judge_cycle;
         logic [3:0]  judge_queue;
+        logic [6:0]  judge_frames;
         logic [31:0] unfit,     unfit_cycle;
         logic [3:0]  unfit_queue;
         logic [31:0] restores,  restore_cycle;
@@ -336,6 +337,8 @@ module tb_top #(
         logic        filler_cancel;
         logic [31:0] expiries,  expiry_cycle;
         logic [3:0]  expiry_queue;
+        logic [31:0] starts,    start_cycle;
+        logic [3:0]  start_queue;
         logic [15:0] timer_before;
         logic        count_wrapped;
         logic [2:0]  count_path;
@@ -367,6 +370,8 @@ module tb_top #(
                                   dut.ports[p].engine.desc_unit.engine.segment_ready;
         wire [3:0]  command_q   = dut.ports[p].engine.desc_unit.engine.segment_queue;
         wire [27:0] command_len = dut.ports[p].engine.desc_unit.engine.segment_length;
+        wire        start_taken = dut.ports[p].engine.desc_unit.engine.start_ready;
+        wire [3:0]  start_q     = dut.ports[p].engine.desc_unit.engine.job_queue;
 
         wire [15:0] timer_now   = dut.ports[p].engine.xport_unit.gbn.now;
         wire [15:0] timer_armed = dut.ports[p].engine.xport_unit.gbn.armed &
@@ -388,7 +393,7 @@ module tb_top #(
 
         initial begin
             requests = 0; judges = 0; unfit = 0; restores = 0; parks = 0; expiries = 0;
-            reports = 0; commands = 0; fillers = 0; count_wrapped = 1'b0; count_path = 3'd0;
+            starts = 0; reports = 0; commands = 0; fillers = 0; count_wrapped = 1'b0; count_path = 3'd0;
         end
 
         always_ff @(posedge clk) begin
@@ -416,9 +421,10 @@ module tb_top #(
             end
 
             if (state == S_REPLAY_JUDGE) begin
-                judges      <= judges + 1;
-                judge_cycle <= core_cycle;
-                judge_queue <= queue;
+                judges       <= judges + 1;
+                judge_cycle  <= core_cycle;
+                judge_queue  <= queue;
+                judge_frames <= c_frames;
                 // a request that reaches a stopped queue only moves its epoch
                 if (!fits && !stopped) begin
                     unfit       <= unfit + 1;
@@ -436,6 +442,12 @@ module tb_top #(
             if (|(park_flags & ~parked)) begin
                 parks      <= parks + 1;
                 park_cycle <= core_cycle;
+            end
+
+            if (start_taken) begin
+                starts      <= starts + 1;
+                start_cycle <= core_cycle;
+                start_queue <= start_q;
             end
 
             if (state == S_DONE) begin

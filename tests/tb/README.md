@@ -92,6 +92,7 @@ define `TB_NO_PROBES` and have none of it.
 | `command` | a segment command handshake, with its length |
 | `filler` | the filler decided at a fault, dropped or cancelled |
 | `expiry` | the transport unit's go-back-N timer of an armed queue with no unsent replay comes within two ticks (192 cycles) of its deadline |
+| `start` | the engine takes a START (S_DISPATCH with the START job), with its queue |
 
 The probe also latches the first row write that takes a frame count from 0 to 127, or from
 127 to 0 outside the reset sweep and a cleanup, with the path that wrote it, as the
@@ -196,7 +197,8 @@ started.
 | `test_fault_at_replayed_frame_start_oldest` | the same tables with PSN 1 lost instead of 0, so the NAK's replay starts at frame 1 and finds the fault before any byte of it, with no frame before the fault counted. The queue must stop there with the same checks, PSNs 0 and 1 once each on the wire (Q12) |
 | `test_fault_at_replayed_frame_start_acks_lost` | the tables of `test_fault_at_replayed_frame_start` with every frame delivered and the ACKs of PSNs 0 to 3 lost; the timer's replay finds the fault, ACK 3 of the copy of PSN 0 stops the queue, and the reports of PSNs 1 to 3 after the stop must not complete the second message (Q17). Descriptor 8 must be read exactly twice, and a third read is the write-back's re-read for that message |
 | `acked_copy_fault_at_N` (`test_hold.py`) | review Q11 at the top level. Six frames at WINDOW 4 from segments of 1,536 bytes, so frame 2 spans descriptors 6 to 8, every ACK of queue 0 lost, the timer's replay from PSN 0, and the read of descriptor 8 failing at its second read only. ACK 3 is placed N cycles after the unit takes the request, so its reports come before the copy of frame 2 meets the fault (filler drop) or between the filler and its response (cancel). The count never crosses zero, the unit judges no unfit request, the queue stops with DESC_READ_ERROR and writes only its entry at descriptor 8 |
-| `ack_around_request_at_N` (`test_hold.py`) | the same case with ACK 3 placed N cycles after the `expiry` event, so that the transport unit takes it before its replay request (the queue then completes and writes every entry), or after it. Taken after the request, its reports were meant to reach the unit before the restore, the second route to a count of zero. The route is not reached at the top level (section 5) |
+| `ack_around_request_at_N` (`test_hold.py`) | the same case with ACK 3 placed N cycles after the `expiry` event, so that the transport unit takes it before its replay request (the queue then completes and writes every entry), or after it. Taken after the request, its reports were meant to reach the unit before the restore, the second route to a count of zero. With the unit idle the route is not reached (section 5.1) |
+| `busy_ack_around_request_at_N` (`test_hold.py`) | the case of `ack_around_request_at_N` with a one-frame work request of 2,048 bytes on each of queues 1 and 2. Their registers are written ahead and their STARTs 161 cycles after the `expiry` event, so the unit takes the first START in the cycle of queue 0's replay request and holds the replay job back behind both STARTs. ACK 3 taken after the request then has its reports served ahead of the judge, which is the second route to a count of zero. Queue 0 completes without a replay or stops with DESC_READ_ERROR, queues 1 and 2 complete, and no count crosses zero |
 | `test_train_late_framing_760_us` to `_838_us` | framing late after the first release only, between the 700 µs bound and the training timeout: a first attempt that trains is not counted, and one that times out is counted with cause 0xA and followed by one that trains |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
@@ -400,6 +402,8 @@ Each check below was made to fail once on a bad input.
 | first-frame rule of the isolation tests | the lead *L* set to 0 in a scratch test module that runs the body of `test_fault_holds_own_queue_all_ports` (commit 2ddf25e) | `port 3: 1 frame intervals above the wire time, the longest 35044 ns ending at 547707 ns`, test failed |
 | frame count probe, in simulation | a scratch copy of the RTL under `build/` without the two guards of review Q11, in `acked_copy_fault_at_1`, `_1100`, `_1180` and `_1300` | `frame count written from 0 to 127 by the filler drop in state 33 at cycle 44816` at 1 and 1100, `by the cancel at the filler's response in state 26 at cycle 44843` at 1180, and the queue RUNNING, three tests failed; 1300, whose reports follow the cancel's response, passed |
 | unfit request check, in simulation | a scratch copy whose transport unit asks for its oldest unacknowledged PSN less one, in `acked_copy_fault_at_1` and `test_replay_nak_mid_message` | `1 replay requests failed the restore bound on a running queue, the last for queue 0 at core cycle 43525`, with the queue RUNNING and its replay never sent, test failed. The NAK test hung with queue 0 RUNNING (`queues still busy after 3000000 ns`) and failed before its checks, which is why the check also logs each such request as it comes |
+| second route at the top level | a copy of the tree of commit 128c27f whose filler drop and cancel at the filler's response lower the frame count without the guard of review Q11, in `busy_ack_around_request_at_84`, `_100` and `_110` | `port 0 queue 0: frame count written from 0 to 127 by the filler drop in state 33 at cycle 45307` and `queue 0 should stop with DESC_READ_ERROR, reads {'running': True, ... 'error_code': 0}`, all three failed |
+| side check of the busy sweep | the STARTs written at the expiry event instead of 161 cycles after it, so the unit serves them long before the request, at offsets 84, 90 and 100 | `busy_ack_around_request_at: every point on one side (False)`, the judge 6 cycles after the request at each point |
 | placement cycle | a scratch test that places ACK 3 0 cycles after the request, which the probe sees a cycle late | `request at cycle 43519: frame placed at 43520, not at 43519`, test failed |
 | link release probe, in simulation | a scratch copy of `hlink_core.sv` under `/tmp` whose release condition keeps only `pll_locked`, `!clock_lost` and `!alert`, in `test_completion_timeout_retrains`, `test_protocol_bad_header` and `test_corrupt_completion_never_sent` | `link_reset_n released at core cycle 115276 without a finished fence: finished 0000, fence_done two cycles before 0000, one cycle before 0000` and the same at cycle 28060 in the first two, tests failed; the third failed on its QUEUE_STATUS check before the probe was read. A copy that dropped only `hold_reached` passed `test_link_drop_mid_message` and `test_link_drop_between_frames`, because the flags stay low while the link is up and no test leaves a stale flag high at a link down |
 | side check (`scripts/check_sides.py`) | placement files with every point of a sweep on one side, a test without its file, and a sweep listed as unreached with a point on the first side | exit 1 with `every point on one side`, `no placement.json` and `listed as unreached, but reached` |
@@ -504,10 +508,35 @@ restore. At the top level that route is not reached. With the unit idle the judg
 follows the request by 6 cycles and the restore by 28, while the reports of an ACK taken in
 the cycle after the request are served 34 cycles after it. Offsets 1 to 80 put the ACK
 before the request, so no replay comes and the queue completes, and offsets 82 to 300 put
-it after the restore. The sweep is listed in `HOLD_UNREACHED`, and the route is run at
-the descriptor bench (`acked_before_restore_at_N`), where a busy queue's reports delay the
-replay job. Reaching it here needs the unit busy for about 30 cycles at the request, which
-one port's ACK frames, 63 core cycles apart at the least, do not give.
+it after the restore. The sweep stays listed in `HOLD_UNREACHED`. Reaching the route needs
+the unit busy for about 30 cycles at the request, which one port's ACK frames, 63 core
+cycles apart at the least, do not give.
+
+`busy_ack_around_request_at_N` gives it with two STARTs, which lead the replay job in the
+job priority and hold the unit for about 32 cycles each (DOOR and TAKE). The expiry event
+comes at core cycle 43,228 and the request at 43,424 in every run, and the unit takes the
+first START in the cycle of the request. The transport unit takes an ACK that arrives
+near the request only after it has made the request, so every reached point has the same
+report cycles. The table gives the sweep of 34 offsets on commit 692ee43, where every point
+passed and `check_sides.py` found both sides. Cycles are counted from the request.
+
+| Offsets | ACK 3 | Replay judge | Queue 0 |
+|---|---|---|---|
+| 1 to 82 | taken before the request, so no replay comes | none | completes with every entry |
+| 84 to 110 | taken after the request, reports at 35, 41, 47 and 53 | at 93, behind both STARTs, with a frame count of 0 | STOPPED with DESC_READ_ERROR |
+| 112 to 300 | taken after the request, reports from 64 on | at 36, behind the first START, with a frame count of 4 | STOPPED with DESC_READ_ERROR |
+
+At offsets 84 to 110 the restore fits with a count of 0, every copy is walked at that
+count, and the copy of frame 2 meets the fault with nothing left to lower, which is the
+second route of review Q11. A copy of the tree of commit 128c27f with the two guards of
+that row removed from `desc_engine.sv` failed at offsets 84, 100 and 110 (section 4). The
+route depends on the START being taken within a few cycles of the request. A change of the
+link latency or of the request cycle moves every point to one side, and `check_sides.py`
+then fails the sweep rather than passing it.
+
+On commit 8034806 `make hold-sweeps` passed all 103 points in 18 min with `TB_PARALLEL=3`,
+with `ack_around_request_at` still on one side only, and `make short`, with its sample of
+four, passed.
 
 A restore ended by an unfit request of the transport unit's own replay, and a queue whose
 frames are all acknowledged while its restore is ended that way, are not reached either.
