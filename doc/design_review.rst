@@ -592,7 +592,7 @@ The faults that were found are listed in the following table.
      - serious
      - Found by a probe of the descriptor unit's frame count. PSNs 0 to 3 of a queue are delivered and every ACK is lost, so the timer replays from PSN 0, and the peer answers the copy of PSN 0 with ACK 3. Its four reports take the frame count to zero while the replay still commands copies, which are not counted again. The re-read of descriptor 8 then fails inside the copy of frame 2. With the count at zero the filler drop lowers it to 127, and with the reports between the filler and its response the cancel taken back at the response does the same. The count never returns to zero, so the queue reads RUNNING with code 0, posts no entry and holds a START as pending until a fence or core reset.
      - The filler drop and the cancel at the filler's response lower the count only while it is above zero, as the report already did. The queue then finds the count clear at the frame's release and stops with DESC_READ_ERROR (Spec. 8.2).
-     - ``tests/rtl/desc`` ``acked_copy_fault_delay_N`` with the bench's frame count checker (round trips of 40 to 300 cycles; on 1fc4dbd 40 to 133 fail at the filler drop and 134 to 145 at the cancel, 13 of 18 points; all 18 pass after the fix), frame count run record. Top-level ``acked_copy_fault_at_N`` (49 offsets of a placed ACK 3 from the timer's request, both the filler drop and the cancel reached, every point STOPPED with DESC_READ_ERROR on commit 6df0818; with the guards removed in a copy, offsets 1 and 1100 fail at the filler drop and 1180 at the cancel). The second route, reports of an ACK taken between the request and its restore, passes at the descriptor bench (``acked_before_restore_at_N``, 15 points) and is not reached at the top level (``ack_around_request_at_N``, listed as unreached).
+     - ``tests/rtl/desc`` ``acked_copy_fault_delay_N`` with the bench's frame count checker (round trips of 40 to 300 cycles; on 1fc4dbd 40 to 133 fail at the filler drop and 134 to 145 at the cancel, 13 of 18 points; all 18 pass after the fix), frame count run record. Top-level ``acked_copy_fault_at_N`` (49 offsets of a placed ACK 3 from the timer's request, both the filler drop and the cancel reached, every point STOPPED with DESC_READ_ERROR on commit 6df0818; with the guards removed in a copy, offsets 1 and 1100 fail at the filler drop and 1180 at the cancel). The second route, reports of an ACK taken between the request and its restore, passes at the descriptor bench (``acked_before_restore_at_N``, 15 points) and is not reached at the top level with the unit idle (``ack_around_request_at_N``, listed as unreached). Top-level ``busy_ack_around_request_at_N`` reaches it with the STARTs of two other queues taken at the request, at offsets 84 to 110 with a count of 0 at the judge, and all 34 points pass on 692ee43. With the guards removed in a copy, offsets 84, 100 and 110 fail at the filler drop (0 to 127) with the queue RUNNING.
    * - Q12
      - serious
      - Found by the top-level test of row Q1 with the failing descriptor moved to the gather that begins a frame. PSNs 0 to 3 are sent and 0 is lost. The NAK's replay re-reads descriptor 8, where frame 1 begins, and the read fails, so the fault lies between the copy of PSN 0 and frame 1, and the queue holds with frames 1 to 3 counted. The copy of PSN 0 is acknowledged. The timer's replay of PSN 1 re-reads descriptor 8, which fails again before any byte of frame 1 is commanded. Every counted frame lies at or after the fault, so none can be reported and the count of three never falls. No copy is committed or cancelled, so the transport unit's replay stays unsent, its timer stays held and no further replay request comes. The queue reads RUNNING and writes nothing, not even the entries of the messages delivered before the lost frame.
