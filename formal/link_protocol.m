@@ -31,6 +31,10 @@ const
   -- do not carry it in their states
   CHECK_PROGRESS : false;
 
+  -- the descriptor unit judges a replay request apart from the request,
+  -- against its own frame count and PSN
+  RESTORE_BOUND  : false;
+
   -- broken variants, one at a time
   BUG_STATUS_BEFORE_READS : false;
   BUG_NO_NEW_GENERATION   : false;
@@ -52,6 +56,9 @@ const
   BUG_CANCEL_KEEPS_UNSENT : false;
   BUG_HOLD_AT_FRAME_START : false;
   BUG_START_STOP_AT_FINDING : false;
+  BUG_ASK_BELOW_OLDEST    : false;
+  BUG_REPORTS_NOT_ADDED   : false;
+  BUG_CANCEL_KEEPS_PSN    : false;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -151,6 +158,11 @@ type
     fault   : frame_t;
     late    : boolean;
     taken   : window_t;
+    asked   : boolean;
+    asked_psn : psn_t;
+    added   : window_t;
+    top     : psn_t;
+    frames  : window_t;
   end;
 
   cancel_r : record
@@ -284,7 +296,19 @@ end;
 -- copy is still in the ROB
 function oldest_on_its_way(q : queue_t) : boolean;
 begin
-  return (queues[q].next = 0 & !queues[q].held) | oldest_in_rob(q);
+  return (queues[q].next = 0 & !queues[q].held) | oldest_in_rob(q)
+       | queues[q].asked;
+end;
+
+-- the restore bound of the descriptor unit's replay judge
+function restore_fits(q : queue_t) : boolean;
+var span : psn_t;
+begin
+  if queues[q].mode != RUNNING then
+    return false;
+  endif;
+  span := (queues[q].top + PSN_MOD - queues[q].asked_psn) % PSN_MOD;
+  return span != 0 & span <= WINDOW & span <= queues[q].frames + queues[q].added;
 end;
 
 -- No frame before the fault is left in the count. After a fault at a frame
@@ -366,6 +390,8 @@ begin
   queues[q].held := false;
   undefine queues[q].fault;
   undefine queues[q].late;
+  undefine queues[q].top;
+  undefine queues[q].frames;
   clear_window(q);
   progress_end(q);
 end;
@@ -397,6 +423,11 @@ begin
     queues[q].held := false;
     undefine queues[q].fault;
     undefine queues[q].late;
+    queues[q].asked := false;
+    undefine queues[q].asked_psn;
+    undefine queues[q].added;
+    undefine queues[q].top;
+    undefine queues[q].frames;
     clear_window(q);
     progress_end(q);
   endfor;
@@ -415,9 +446,18 @@ begin
         in_rob(q) > 0;
       Q.retries := Q.retries + 1;
       Q.unsent := true;
-      Q.held := false;
       Q.replay := (Q.replay + 1) % REPLAY_EPOCHS;
-      Q.next := 0;
+      if RESTORE_BOUND then
+        Q.asked := true;
+        Q.asked_psn := Q.base;
+        if BUG_ASK_BELOW_OLDEST then
+          Q.asked_psn := (Q.base + PSN_MOD - 1) % PSN_MOD;
+        endif;
+        Q.added := 0;
+      else
+        Q.held := false;
+        Q.next := 0;
+      endif;
       for s : slot_t do
         if slots[s].state != FREE & slots[s].queue = q & slots[s].gen = Q.gen
            & slots[s].replay = Q.replay then
@@ -499,6 +539,7 @@ ruleset q : queue_t do
 
   rule "START"
     link_up & queues[q].mode != RUNNING & queues[q].starts < STARTS
+    & !queues[q].asked
     & (queues[q].mode = IDLE
        | generation_idle(q, (queues[q].gen + 1) % GENERATIONS))
   ==>
@@ -515,6 +556,10 @@ ruleset q : queue_t do
         endif;
         Q.base := 0;
         Q.unsent := false;
+        if RESTORE_BOUND then
+          Q.top := 0;
+          Q.frames := 0;
+        endif;
       endif;
       Q.mode := RUNNING;
       Q.retries := 0;
@@ -531,6 +576,7 @@ ruleset q : queue_t do
   ruleset fault : boolean do
   rule "issue read"
     link_up & queues[q].mode = RUNNING & ring_count() < TAGS & !queues[q].held
+    & !queues[q].asked
     & (queues[q].next < queues[q].issued
        | (queues[q].issued < WINDOW & queues[q].fresh < FRAMES))
     & (!fault | (!FAULT_AT_START & fault_due(q)))
@@ -554,6 +600,21 @@ ruleset q : queue_t do
         counted := counted + 1;
       endif;
       first := isundefined(Q.fault);
+
+      -- The row counts a frame at its first command and gives the PSN of a
+      -- cancelled one back, so a cancelled copy also lowers the span.
+      if RESTORE_BOUND then
+        if psn = Q.top then
+          Q.top := (Q.top + 1) % PSN_MOD;
+          Q.frames := Q.frames + 1;
+        endif;
+        if fault & Q.frames > 0 then
+          Q.frames := Q.frames - 1;
+        endif;
+        if fault & counted > 1 & !BUG_CANCEL_KEEPS_PSN then
+          Q.top := (Q.top + PSN_MOD - 1) % PSN_MOD;
+        endif;
+      endif;
 
       cover "fault found again after a replay"
         FAULTS = 0 | FAULT_AT_START | (fault & !first);
@@ -656,6 +717,7 @@ ruleset q : queue_t do
   -- frame is closed or cancelled and the hold waits for the stop
   rule "fault found at a frame start"
     FAULT_AT_START & link_up & queues[q].mode = RUNNING & !queues[q].held
+    & !queues[q].asked
     & (queues[q].next < queues[q].issued
        | (queues[q].issued < WINDOW & queues[q].fresh < FRAMES))
     & fault_due(q)
@@ -694,6 +756,31 @@ ruleset q : queue_t do
   begin
     progress_step();
     replay(q);
+  end;
+
+  -- The judge is taken as part of the replay in the firing count. A stopped
+  -- queue drops the request here, and one that fails the bound only keeps
+  -- the epoch that moved at the request.
+  rule "descriptor unit judges a replay request"
+    queues[q].asked
+  ==>
+  begin
+    alias Q : queues[q] do
+      cover "ACK taken between a replay request and its judge"
+        Q.mode = RUNNING & Q.added > 0;
+      cover "replay request judged while a restore has frames to command again"
+        (STARTS = 1 & !COPY_FAULTS)
+        | (Q.mode = RUNNING & Q.top != (Q.base + Q.next) % PSN_MOD);
+      cover "replay request judged while a fault holds the queue"
+        FAULTS = 0 | (Q.mode = RUNNING & Q.held);
+      if restore_fits(q) then
+        Q.held := false;
+        Q.next := 0;
+      endif;
+      Q.asked := false;
+      undefine Q.asked_psn;
+      undefine Q.added;
+    endalias;
   end;
 
   -- done status: last frame acknowledged and every read returned
@@ -1002,6 +1089,16 @@ begin
           Q.next := 0;
         endif;
         Q.retries := 0;
+        if RESTORE_BOUND then
+          if Q.frames > d then
+            Q.frames := Q.frames - d;
+          else
+            Q.frames := 0;
+          endif;
+          if Q.asked & !BUG_REPORTS_NOT_ADDED then
+            Q.added := Q.added + d;
+          endif;
+        endif;
         cover "last frame acknowledged while a replay read is outstanding"
           Q.fresh = FRAMES & Q.issued = 0 & Q.reads > 0;
       elsif a.nak & BUG_NAK_CLEARS_COUNT then
@@ -1056,6 +1153,7 @@ begin
     queues[q].replay := 0;
     queues[q].reads := 0;
     queues[q].held := false;
+    queues[q].asked := false;
   endfor;
   undefine acks;
   ack_count := 0;
@@ -1076,6 +1174,12 @@ invariant "cancel left set after its frame left the pipeline"
         slots[s].state != FREE & slots[s].queue = q & slots[s].faulty
         & slots[s].psn = cancels[q].psn & slots[s].replay = cancels[q].replay
       endexists
+  endforall;
+
+invariant "replay request judged unfit while the queue runs"
+  forall q : queue_t do
+    !queues[q].asked | queues[q].mode != RUNNING
+    | (queues[q].held & error_due(q)) | restore_fits(q)
   endforall;
 
 invariant "read count matches the waiting slots"

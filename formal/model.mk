@@ -40,10 +40,19 @@ LINK_FAULT_START_SAFETY   := FAULTS=1 COPY_FAULTS=true FAULT_AT_START=true LINK_
 LINK_FAULT_START_PROGRESS := CHECK_PROGRESS=true FAULTS=1 COPY_FAULTS=true FAULT_AT_START=true \
                              STARTS=1 LINK_DOWNS=2 PROGRESS_BOUND=38
 
+# The replay judge of the descriptor unit runs apart from the request, with
+# the restore bound of Spec. 7.5, in every configuration above.
+BOUND := RESTORE_BOUND=true
+
 FORMAL_GOOD := link_protocol link_two_queues link_progress link_progress_one_start \
     link_fault link_fault_three_tags link_fault_progress link_fault_copy_hold \
     link_fault_copy_safety link_fault_start link_fault_start_safety \
     link_fault_start_progress rob_slots
+
+FORMAL_BOUND := link_protocol_bound link_two_queues_bound link_progress_bound \
+    link_progress_one_start_bound link_fault_bound link_fault_three_tags_bound \
+    link_fault_progress_bound link_fault_copy_hold_bound link_fault_copy_safety_bound \
+    link_fault_start_bound link_fault_start_safety_bound link_fault_start_progress_bound
 
 FORMAL_LINK_BROKEN := \
     link_status_before_reads \
@@ -66,7 +75,10 @@ FORMAL_LINK_BROKEN := \
     link_cancel_keeps_unsent \
     link_start_hold \
     link_start_hold_stuck \
-    link_start_stop_at_finding
+    link_start_stop_at_finding \
+    link_ask_below_oldest \
+    link_reports_not_added \
+    link_cancel_keeps_psn
 
 FORMAL_ROB_BROKEN := \
     rob_complete_on_last_piece \
@@ -77,7 +89,7 @@ FORMAL_ROB_BROKEN := \
     rob_free_after_flush \
     rob_router_ignores_epoch
 
-FORMAL_RUNS := $(FORMAL_GOOD) $(FORMAL_LINK_BROKEN) $(FORMAL_ROB_BROKEN)
+FORMAL_RUNS := $(FORMAL_GOOD) $(FORMAL_BOUND) $(FORMAL_LINK_BROKEN) $(FORMAL_ROB_BROKEN)
 
 .PHONY: model $(addprefix model-,$(FORMAL_RUNS))
 
@@ -88,7 +100,8 @@ model: $(addprefix model-,$(FORMAL_RUNS))
 	@echo "  timer length and the wait for a turn (no timer duration, the bound counts rule firings)"
 	@echo "  progress with two queues or two link downs (deadlock check only)"
 	@echo "  frame aborts, RETRY_LIMIT above 1, the transport unit's skip count"
-	@echo "  one queue fault per run, every replay restore fits, no status entries"
+	@echo "  one queue fault per run, no status entries, reports that lag their ACK"
+	@echo "  a replay request judged on an idle queue, a START taken before the judge"
 	@echo "  a fault in a replayed copy with two later frames counted (window of two)"
 	@echo "  faults inside a frame and at a frame start in one run, labels apart from PSNs"
 	@echo "  descriptors, the TX path and the Ethernet wire delay"
@@ -136,6 +149,51 @@ model-link_fault_start_progress:
 
 model-rob_slots:
 	$(FORMAL_RUN) rob_slots $(ROB_MODEL) stuttering pass
+
+# ----------------------------------------------------------------------------
+# Restore bound
+# ----------------------------------------------------------------------------
+
+model-link_protocol_bound:
+	$(FORMAL_RUN) link_protocol_bound $(LINK_MODEL) stuck pass $(BOUND)
+
+model-link_two_queues_bound:
+	$(FORMAL_RUN) link_two_queues_bound $(LINK_MODEL) stuck pass $(BOUND) \
+	    QUEUES=2 STARTS=1 LINK_DOWNS=1 RX_ENTRIES=1 ACK_SLOTS=1
+
+model-link_progress_bound:
+	$(FORMAL_RUN) link_progress_bound $(LINK_MODEL) stuck pass $(BOUND) $(LINK_PROGRESS)
+
+model-link_progress_one_start_bound:
+	$(FORMAL_RUN) link_progress_one_start_bound $(LINK_MODEL) stuck pass $(BOUND) \
+	    $(LINK_PROGRESS_ONE_START)
+
+model-link_fault_bound:
+	$(FORMAL_RUN) link_fault_bound $(LINK_MODEL) stuck pass $(BOUND) $(LINK_FAULT)
+
+model-link_fault_three_tags_bound:
+	$(FORMAL_RUN) link_fault_three_tags_bound $(LINK_MODEL) stuck pass $(BOUND) $(LINK_FAULT_TAGS)
+
+model-link_fault_progress_bound:
+	$(FORMAL_RUN) link_fault_progress_bound $(LINK_MODEL) stuck pass $(BOUND) $(LINK_FAULT_PROGRESS)
+
+model-link_fault_copy_hold_bound:
+	$(FORMAL_RUN) link_fault_copy_hold_bound $(LINK_MODEL) stuck pass $(BOUND) $(LINK_FAULT_COPY)
+
+model-link_fault_copy_safety_bound:
+	$(FORMAL_RUN) link_fault_copy_safety_bound $(LINK_MODEL) stuck pass $(BOUND) \
+	    $(LINK_FAULT_COPY_SAFETY)
+
+model-link_fault_start_bound:
+	$(FORMAL_RUN) link_fault_start_bound $(LINK_MODEL) stuck pass $(BOUND) $(LINK_FAULT_START)
+
+model-link_fault_start_safety_bound:
+	$(FORMAL_RUN) link_fault_start_safety_bound $(LINK_MODEL) stuck pass $(BOUND) \
+	    $(LINK_FAULT_START_SAFETY)
+
+model-link_fault_start_progress_bound:
+	$(FORMAL_RUN) link_fault_start_progress_bound $(LINK_MODEL) stuck pass $(BOUND) \
+	    $(LINK_FAULT_START_PROGRESS)
 
 # ----------------------------------------------------------------------------
 # Broken variants that must fail with the named error
@@ -245,6 +303,21 @@ model-link_start_stop_at_finding:
 	$(FORMAL_RUN) link_start_stop_at_finding $(LINK_MODEL) stuck \
 	    "lost frame has its timer running or its oldest frame on the way" \
 	    $(LINK_FAULT_START_PROGRESS) BUG_START_STOP_AT_FINDING=true
+
+model-link_ask_below_oldest:
+	$(FORMAL_RUN) link_ask_below_oldest $(LINK_MODEL) stuck \
+	    "replay request judged unfit while the queue runs" \
+	    $(BOUND) BUG_ASK_BELOW_OLDEST=true
+
+model-link_reports_not_added:
+	$(FORMAL_RUN) link_reports_not_added $(LINK_MODEL) stuck \
+	    "replay request judged unfit while the queue runs" \
+	    $(BOUND) BUG_REPORTS_NOT_ADDED=true
+
+model-link_cancel_keeps_psn:
+	$(FORMAL_RUN) link_cancel_keeps_psn $(LINK_MODEL) stuck \
+	    "replay request judged unfit while the queue runs" \
+	    $(BOUND) $(LINK_FAULT_COPY) BUG_CANCEL_KEEPS_PSN=true
 
 model-rob_complete_on_last_piece:
 	$(FORMAL_RUN) rob_complete_on_last_piece $(ROB_MODEL) stuttering \
