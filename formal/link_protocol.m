@@ -769,8 +769,7 @@ ruleset q : queue_t do
       cover "ACK taken between a replay request and its judge"
         Q.mode = RUNNING & Q.added > 0;
       cover "replay request judged while a restore has frames to command again"
-        FAULTS = 0 | (STARTS = 1 & !COPY_FAULTS)
-        | (Q.mode = RUNNING & Q.top != (Q.base + Q.next) % PSN_MOD);
+        !COPY_FAULTS | (Q.mode = RUNNING & Q.top != (Q.base + Q.next) % PSN_MOD);
       cover "replay request judged while a fault holds the queue"
         FAULTS = 0 | (Q.mode = RUNNING & Q.held);
       if restore_fits(q) then
