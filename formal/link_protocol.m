@@ -766,12 +766,6 @@ ruleset q : queue_t do
   ==>
   begin
     alias Q : queues[q] do
-      cover "ACK taken between a replay request and its judge"
-        Q.mode = RUNNING & Q.added > 0;
-      cover "replay request judged while a restore has frames to command again"
-        !COPY_FAULTS | (Q.mode = RUNNING & Q.top != (Q.base + Q.next) % PSN_MOD);
-      cover "replay request judged while a fault holds the queue"
-        FAULTS = 0 | (Q.mode = RUNNING & Q.held);
       if restore_fits(q) then
         Q.held := false;
         Q.next := 0;
@@ -1211,4 +1205,25 @@ cover "fault at a frame start due to stop with later frames counted"
   | exists q : queue_t do
       queues[q].mode = RUNNING & queues[q].held & error_due(q)
       & queues[q].issued > queues[q].taken
+    endexists;
+
+-- The judge fires only with RESTORE_BOUND, and it is enabled in every state
+-- with a request waiting, so its coverage is taken from those states.
+cover "ACK taken between a replay request and its judge"
+  !RESTORE_BOUND
+  | exists q : queue_t do
+      queues[q].asked & queues[q].mode = RUNNING & queues[q].added > 0
+    endexists;
+
+cover "replay request waits while a restore has frames to command again"
+  !RESTORE_BOUND | !COPY_FAULTS
+  | exists q : queue_t do
+      queues[q].asked & queues[q].mode = RUNNING
+      & queues[q].top != (queues[q].base + queues[q].next) % PSN_MOD
+    endexists;
+
+cover "replay request waits while a fault holds the queue"
+  !RESTORE_BOUND | FAULTS = 0
+  | exists q : queue_t do
+      queues[q].asked & queues[q].mode = RUNNING & queues[q].held
     endexists;
