@@ -31,8 +31,8 @@ requests collide.
 must pass and one thread for a broken variant, so that its counterexample is
 the shortest and repeats from run to run. The target runs both models, a
 two-queue configuration of the link model, its progress configurations, its
-queue-fault configurations (Section 1.5) and every broken variant of
-Section 4. Outputs go to ``build/formal``, and the target is not part of CI.
+queue-fault configurations (Section 1.5), each link configuration again with
+the replay judge of Section 1.6, and every broken variant of Section 4. Outputs go to ``build/formal``, and the target is not part of CI.
 
 Each run is limited by its CPU time, so that a loaded machine cannot fail
 it. The limits are given below.
@@ -106,6 +106,8 @@ ACK             an ACK of the current generation never acknowledges a frame that
 Credits         the bridge never writes a completion into a full RX FIFO
 Retry count     a queue stops with RETRY_LIMIT only after its last replay has been
                 sent
+Restore bound   with RESTORE_BOUND, no replay request is judged unfit while its
+                queue runs, unless the queue holds a fault whose stop is due
 Queue fault     a frame closed at a fault never reaches the peer, a cancel drops
                 only the frame that it names and is never left set once that frame
                 has left the pipeline, and a fault found on the first walk is
@@ -219,6 +221,48 @@ those taken out, and the queue stops once none is left (Spec. 8.2). That
 happens where the walk finds the fault, or at an ACK that retires the last
 of them.
 
+1.6 Replay judge
+----------------
+
+With RESTORE_BOUND set, the replay request and its judge are two steps. The
+transport unit's request names the oldest unacknowledged PSN, holds the
+timer as unsent and moves the replay epoch. The epoch move stands for both
+the transport unit's drop of the old epoch from its request on and the
+descriptor unit's move at S_REPLAY_SET, because the queue starts no frame
+between the two (``replay_wanted`` keeps it from the scheduler). Any number
+of other rules can fire before the descriptor unit judges the request. A
+request on a queue that has stopped meanwhile is dropped by the judge, and
+START waits for the judge, since the replay job ranks above the take of a
+new generation.
+
+The judge uses a copy of the descriptor unit's row that follows the RTL
+updates, apart from the model's own frame count.
+
+===========  ====================================================================
+Field        Update
+===========  ====================================================================
+top          the row's PSN plus its frames behind. Grows by one when a frame is
+             commanded at it, falls by one when a cancel gives a PSN back
+frames       the row's frame count. Grows by one with top, falls by one at every
+             fault and at every frame an ACK retires, never below zero
+added        frames retired by ACKs taken after the request (``replay_retired``)
+===========  ====================================================================
+
+The restore fits when the span from the requested PSN to top is not zero,
+is at most WINDOW and is no more than frames plus added (Spec. 7.5). It then
+ends any hold and restarts the walk at the oldest unacknowledged frame.
+Otherwise the judge changes nothing, since the epoch moved at the request.
+The invariant of Section 1.2 is checked in every state with a request
+waiting, so it covers a judge taken at any later step. The judge does not
+count as a firing of the progress check, so the bounds of Section 1.3 stand.
+
+Each report of the model reaches the descriptor unit with its ACK, so no
+report of an ACK taken before the request is still on its way at the
+judge. Such a report would lower the count without being added back, but
+the span was already short of the same frame, and a report still waiting
+leaves the count higher. The prompt reports of the model are therefore the
+case least favourable to the bound.
+
 2 Sizes
 =======
 
@@ -278,6 +322,9 @@ K ``link_fault_start_safety``    as J with two STARTs
 L ``link_fault_start_progress``  firing count, as J with two link downs, bound 38
 ===============================  ============================================================
 
+Each configuration from A to L also runs with RESTORE_BOUND, under its own
+name with the suffix ``_bound``.
+
 The third tag of F holds the old copy of a cancelled frame in the ROB while
 the replayed walk finds the fault again. With two STARTs the progress run
 with faults did not finish within five minutes, with faults inside a frame
@@ -286,29 +333,29 @@ or at a frame start.
 3 Results
 =========
 
-The results of the last ``make model``, on the model of commit 2e6d631 with
-the targets of commit a93addf, are listed below. Every coverage point of the
-passing runs was reached and every broken variant reported its named error.
-Times depend on the load of the shared machine. The whole target took
-26 min 22 s at a load average of 20 to 60, with the limit raised to 1,200 s
-by FORMAL_LIMIT, and no run took more than 300 s.
+The results of the last ``make model``, on commit 8a91e0c, are listed
+below. Every coverage point of the passing runs was reached and every broken
+variant reported its named error. Times are wall seconds with two threads
+and depend on the load of the shared machine, which was at a load average
+of about 25. The runs without RESTORE_BOUND kept the state counts of the
+previous full run.
 
 =========================  ======  ===========  ============  =========
 Run                        Result  States       Rules fired   Time
 =========================  ======  ===========  ============  =========
-link_protocol              pass    5,893,544    25,847,158    83 s
-link_two_queues            pass    3,553,490    14,201,012    50 s
-link_progress              pass    14,098,895   61,538,772    267 s
+link_protocol              pass    5,893,544    25,847,158    51 s
+link_two_queues            pass    3,553,490    14,201,012    39 s
+link_progress              pass    14,098,895   61,538,772    152 s
 link_progress_one_start    pass    79,715       321,760       1 s
-link_fault                 pass    15,928,747   68,083,707    297 s
-link_fault_three_tags      pass    155,581      647,610       4 s
-link_fault_progress        pass    424,520      1,824,774     12 s
+link_fault                 pass    15,928,747   68,083,707    146 s
+link_fault_three_tags      pass    155,581      647,610       2 s
+link_fault_progress        pass    424,520      1,824,774     5 s
 link_fault_copy_hold       pass    78,162       321,316       1 s
-link_fault_copy_safety     pass    12,135,700   51,896,491    281 s
+link_fault_copy_safety     pass    12,135,700   51,896,491    112 s
 link_fault_start           pass    35,995       145,033       1 s
-link_fault_start_safety    pass    6,434,100    27,939,751    119 s
+link_fault_start_safety    pass    6,434,100    27,939,751    61 s
 link_fault_start_progress  pass    253,992      1,086,568     3 s
-rob_slots                  pass    4,942,874    26,898,192    96 s
+rob_slots                  pass    4,942,874    26,898,192    76 s
 =========================  ======  ===========  ============  =========
 
 The progress bound is tight. With PROGRESS_BOUND one lower, 38 in
@@ -352,11 +399,41 @@ is dropped as acknowledged, and the copy of the next PSN never comes
 ACK, J, K and L pass. The runs are in the run record of the model checks,
 Section 11.
 
+3.3 Restore bound
+-----------------
+
+The runs with RESTORE_BOUND, from the same ``make model`` on commit 8a91e0c,
+are listed below. None judged a request unfit on a running queue. A request
+met a restore that still had frames to command again only in H to L
+(Section 5).
+
+===============================  ======  ===========  ============  =========
+Run                              Result  States       Rules fired   Time
+===============================  ======  ===========  ============  =========
+link_protocol_bound              pass    6,027,069    26,465,233    51 s
+link_two_queues_bound            pass    4,056,112    16,593,280    48 s
+link_progress_bound              pass    14,373,049   62,712,655    157 s
+link_progress_one_start_bound    pass    81,199       326,887       1 s
+link_fault_bound                 pass    16,297,582   69,766,116    150 s
+link_fault_three_tags_bound      pass    156,623      651,661       2 s
+link_fault_progress_bound        pass    432,056      1,855,475     5 s
+link_fault_copy_hold_bound       pass    77,198       317,666       1 s
+link_fault_copy_safety_bound     pass    12,233,662   52,395,295    112 s
+link_fault_start_bound           pass    36,713       147,694       1 s
+link_fault_start_safety_bound    pass    6,564,750    28,514,241    61 s
+link_fault_start_progress_bound  pass    258,204      1,101,790     2 s
+===============================  ======  ===========  ============  =========
+
+The progress runs pass with the bounds of Section 1.3, because the judge is
+not counted as a firing.
+
 4 Broken Variants and Tests
 ===========================
 
 Each broken variant sets one constant of its model and must fail with the
-named error. link_timer_held_after_copy and link_unsent_copy_only run in
+named error. link_ask_below_oldest and link_reports_not_added run in
+configuration A and link_cancel_keeps_psn in H, all three with RESTORE_BOUND.
+link_timer_held_after_copy and link_unsent_copy_only run in
 configuration C, link_nak_clears_count in its one-START form,
 link_cancel_without_epoch in F, link_cancel_keeps_unsent in H,
 link_start_hold and link_start_stop_at_finding in L, link_start_hold_stuck
@@ -411,6 +488,13 @@ link_start_hold_stuck        as link_start_hold              deadlock           
 link_start_stop_at_finding   a fault at a frame start stops  lost frame has its timer running    ``test_fault_at_replayed_frame_start``
                              the queue only where the walk   or its oldest frame on the way
                              finds it
+link_ask_below_oldest        the transport unit asks for     replay request judged unfit while   top-level unfit request check, planted as the
+                             its oldest unacknowledged PSN   the queue runs                      same request
+                             less one
+link_reports_not_added       reports of ACKs taken after     replay request judged unfit while   none yet
+                             the request are not added back  the queue runs
+link_cancel_keeps_psn        a cancel gives back no PSN      replay request judged unfit while   none yet
+                                                             the queue runs
 rob_complete_on_last_piece   slot completes on the piece     retired byte was not written for    ``test_rob_last_piece_first``
                              holding its last byte           this slot in this epoch
 rob_event_before_last_write  piece event with the first      write into a slot that is not       ``test_rob_event_after_last_write``
@@ -462,9 +546,19 @@ A run holds faults either inside a frame or at a frame start, never both,
 and the boundary-hold bit that tells the two holds apart in the RTL is
 not modelled. The queue fault is found once per run, so an earlier fault found later
 (Spec. 8.2) and two faults of one queue are not modelled, and the fault
-codes, status entries and the pending doorbell are left out. Every replay
-restore fits, so the bound of Spec. 7.5 and a request that only moves the
-epoch during the hold are not checked. Labels are the PSNs, which is exact
+codes, status entries and the pending doorbell are left out. Without
+RESTORE_BOUND every replay restore fits at once. With it, the judge is
+checked as Section 1.6 gives, but a request that fails the bound is an
+error of the run, so the park of a restore ended that way and the holds
+that follow it are not modelled. The model's timer cannot expire while the
+replayed walk has still to re-read the oldest frame, so a request reaches a
+restore with frames to command again only after a fault in a replayed copy
+(configurations H to L). The model leaves out reports that wait in the FIFO
+past their ACK and the mark that sorts them, a request judged after its
+queue went idle, and a START taken before the judge. A fitting restore
+starts at the oldest unacknowledged frame at the judge, so the copies of
+frames acknowledged since the request, which the RTL commands and the
+transport unit drops, are skipped. Labels are the PSNs, which is exact
 only while the labels in flight are distinct (WINDOW 8 or less). The count
 taken out for a fault in a replayed copy follows the reading of Spec. 8.2
 in Section 1.5, and faults in replayed copies run only in configurations H

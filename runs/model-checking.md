@@ -803,3 +803,111 @@ after a cancel beside one at a frame start is not modelled, and the
 boundary-hold bit of the RTL that tells them apart is not in the model.
 With FAULT_AT_START no frame is ever taken out of the count, so the rule is
 checked with that term at zero. The other limits of Section 8 stand.
+
+## 12 Restore bound of the replay judge
+
+Two holds of the descriptor unit follow only from a replay request that
+fails the restore bound of Spec. 7.5 on a running queue. In the first, the
+epoch move of such a request ends a restore and drops the copy of the
+transport unit's own unsent replay, so its timer stays held. In the second,
+every frame of a queue whose restore was ended that way is acknowledged.
+Both wait for a fence. Until now the link model judged every request in the
+step that made it, and every restore fitted.
+
+### Model
+
+The constant RESTORE_BOUND splits the replay into the transport unit's
+request and the descriptor unit's judge (protocol models datasheet, Section
+1.6). The request names the oldest unacknowledged PSN, and the judge may
+come after any number of other rules, with ACKs among them. The judge
+compares the span from the requested PSN to the row's PSN plus frames
+behind with the row's frame count plus the reports taken after the request,
+as `desc_replay` does. The new invariant "replay request judged unfit while
+the queue runs" is checked in every state with a request waiting. Every
+configuration A to L runs again with the constant, as `<run>_bound`.
+
+### Results
+
+No configuration reaches an unfit request on a running queue. The coverage
+points show a request waiting for its judge with an ACK taken after it in
+every run, during a hold in the fault runs, and while a restore still has
+frames to command again in H to L. The runs without faults in replayed
+copies never reach the last, because the model's timer cannot expire before
+the replayed walk has re-read the oldest frame, so that point is required
+only with COPY_FAULTS. A first run of `link_protocol_bound` and of the
+one-START runs failed on it as unreached. The points were first placed in
+the judge rule, which never fires without RESTORE_BOUND, and the first full
+run of the target stopped at `link_protocol` on them ("cover ... not hit").
+They are now state properties, and the runs without the constant keep their
+state counts (link_protocol 5,893,544, link_fault_copy_hold 78,162).
+
+In a scratch copy the row's frame count was also compared with the model's
+own count (frames in the window less those taken out) on every running
+queue, in configurations C (one START), F, H and J. They were equal in
+every state. That invariant was not kept.
+
+The three broken variants below fail the new invariant in configuration A,
+or H for the cancel.
+
+| Variant                  | Fault                                            | States |
+|--------------------------|--------------------------------------------------|--------|
+| link_ask_below_oldest    | the request names the oldest PSN less one        | 204    |
+| link_reports_not_added   | reports of ACKs after the request not added back | 392    |
+| link_cancel_keeps_psn    | a cancel gives no PSN back                       | 568    |
+
+```
+link_ask_below_oldest:  START / issue read / bridge ... s: 0 / router
+                        retire head slot, lost: false / go-back-N timer expires
+link_reports_not_added: START / issue read / bridge ... s: 0 / router
+                        retire head slot, lost: false / go-back-N timer expires
+                        adapter takes an ACK
+link_cancel_keeps_psn:  START / issue read / issue read, fault: true
+                        bridge ... s: 0 / router / retire head slot, lost: false
+                        go-back-N timer expires
+```
+
+In the first, one frame is outstanding and the request for PSN 3 spans two.
+In the second, the ACK of frame 0 comes after the request, so the count is
+zero against a span of one. In the third, frame 1 is cancelled with frame 0
+counted, and the span of the request still reaches PSN 1.
+
+### Full run
+
+`make model` was run from the repository root with an empty `build/formal`
+on commit 8a91e0c, at a load average of about 25 with the default CPU limit.
+It took 27 min 53 s (1,673 s) and ended with exit code 0. Every run without
+RESTORE_BOUND kept its state count of Section 11, and every broken variant
+reported its named error. The slowest runs used about half of their CPU
+limit of 600 s for two threads.
+
+```
+link_protocol_bound                pass        51 s    101 s  6027069 states, 26465233 rules fired
+link_two_queues_bound              pass        48 s     95 s  4056112 states, 16593280 rules fired
+link_progress_bound                pass       157 s    314 s  14373049 states, 62712655 rules fired
+link_progress_one_start_bound      pass         1 s      2 s  81199 states, 326887 rules fired
+link_fault_bound                   pass       150 s    300 s  16297582 states, 69766116 rules fired
+link_fault_three_tags_bound        pass         2 s      4 s  156623 states, 651661 rules fired
+link_fault_progress_bound          pass         5 s      9 s  432056 states, 1855475 rules fired
+link_fault_copy_hold_bound         pass         1 s      1 s  77198 states, 317666 rules fired
+link_fault_copy_safety_bound       pass       112 s    224 s  12233662 states, 52395295 rules fired
+link_fault_start_bound             pass         1 s      1 s  36713 states, 147694 rules fired
+link_fault_start_safety_bound      pass        61 s    120 s  6564750 states, 28514241 rules fired
+link_fault_start_progress_bound    pass         2 s      6 s  258204 states, 1101790 rules fired
+link_ask_below_oldest              caught       0 s      0 s  204 states, 413 rules fired  invariant "replay request judged unfit while the queue runs" failed
+link_reports_not_added             caught       0 s      0 s  392 states, 827 rules fired  invariant "replay request judged unfit while the queue runs" failed
+link_cancel_keeps_psn              caught       0 s      0 s  568 states, 1264 rules fired  invariant "replay request judged unfit while the queue runs" failed
+```
+
+### Not checked
+
+The two holds are shown unreachable only within the model. A request that
+fails the bound ends the run, so the park that follows it is not modelled.
+Reports reach the descriptor unit with their ACK, so the FIFO mark of
+`desc_replay` is not exercised, although a waiting report can only raise
+the count at the judge. START waits for the judge, where the RTL lets the
+take of a new generation go first whenever the replay job is not ready. A
+request judged after its queue went idle is dropped. The model's timer
+reaches a restore in progress only after a fault in a replayed copy, and a
+fitting restore skips the copies of frames acknowledged after the request.
+The window of two frames and one fault per run of Section 8 also bound
+these runs. No RTL test was added or run.
