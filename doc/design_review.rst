@@ -498,7 +498,7 @@ hold, a link down during a hold). The faults found are listed below.
      - minor
      - During a BAD_MAGIC hold a replay request that fails the bound arrives while the copy of frame 1 from the NAK's replay is in the pipeline. Its epoch move drops that copy, but the restore goes on with the copy of frame 2 in the new epoch, which the transport then numbers PSN 1. The peer takes the wrong frame as PSN 1, and the queue writes the work request's entries but never the BAD_MAGIC entry and stays RUNNING. The transport unit rewinds to its oldest unacknowledged PSN at every request it makes, and such a request always fits, so the case needs a request that the transport unit does not send while frames are unacknowledged.
      - Fixed. A request that fails the bound while a restore still has copies to command ends that restore. The queue is kept from the scheduler (``replay_parked`` in the descriptor engine) until a request that fits, or until a stop, a fence or a new generation leaves it no copy to command, so nothing follows the epoch move under a PSN the transport unit did not expect (Spec. 7.5, 8.2).
-     - ``tests/rtl/desc`` ``unfit_replay_hold_at_224`` (fails on f971130 with the queue still RUNNING, passes after the fix, now also in the CI sample). The other 14 points pass before and after. Every top-level test now fails on a replay request that fails the bound on a running queue. None came in the directed tests or the hold sweeps, and the hold itself was reached only with a transport unit planted to ask for its oldest PSN less one.
+     - ``tests/rtl/desc`` ``unfit_replay_hold_at_224`` (fails on f971130 with the queue still RUNNING, passes after the fix, now also in the CI sample). The other 14 points pass before and after. Every top-level test now fails on a replay request that fails the bound on a running queue. None came in the directed tests or the hold sweeps, and the hold itself was reached only with a transport unit planted to ask for its oldest PSN less one. The link model's restore-bound runs judge no request unfit on a running queue (pass on 8a91e0c), and ``link_ask_below_oldest``, ``link_reports_not_added`` and ``link_cancel_keeps_psn`` fail that invariant. A START taken before a replay job that is not ready is not modelled.
 
 8 Review of per-queue fault isolation
 =====================================

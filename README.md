@@ -172,7 +172,7 @@ not yet built, with its reason.
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds done status longer; the top-level check of early status is weak (in the passing run the entries came 36 µs after the last read) |
 | Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 74 µs (ACKs after 10 µs) and 104 µs (40 µs) from frame end to frame end, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.1 to 55.3 and 39.2 to 39.3 MB/s, and batches of 32 at 93.2 to 94.5 and 80.0 to 80.9 MB/s (rate run record 5, commit 7179c61). This is measured, not promised. Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The runs have one seed each, one posting point, no host stalls and no replay near a boundary, and the testbench times its STARTs from descriptor reads, which software cannot see |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
-| Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5), and a queue whose frames are all acknowledged while its restore is ended this way also waits for a fence. Neither wait is reached at the top level, and neither is shown unreachable. The transport unit asks only for its oldest unacknowledged PSN, and every top-level test now fails on a request that fails the bound on a running queue; none came in the directed tests or the 69 placed-ACK points, and the check fired on a transport unit planted to ask for one PSN less, where the queue then held RUNNING. The unfit request during a restore is tested at the descriptor unit only. The holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
+| Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5), and a queue whose frames are all acknowledged while its restore is ended this way also waits for a fence. Neither wait is reached at the top level. In the link model with the restore bound, where the descriptor unit judges each request apart from the transport unit against its own frame count and PSN, no request is judged unfit on a running queue in any configuration, and the check fails on a request for one PSN less, on reports not added back and on a cancel that keeps its PSN (protocol models datasheet, Section 1.6, commit 8a91e0c). The model has no report lag, no START taken before the judge and no judge on an idle queue, and it reaches a request during a restore only after a fault in a replayed copy, so both waits are shown unreachable only within it. In the RTL a START's take can go ahead of a replay job that is not yet ready, and a stale request judged on the new generation would then be unfit on a running queue; this was read from the RTL and neither modelled nor tested. The transport unit asks only for its oldest unacknowledged PSN, and every top-level test now fails on a request that fails the bound on a running queue; none came in the directed tests or the 69 placed-ACK points, and the check fired on a transport unit planted to ask for one PSN less, where the queue then held RUNNING. The unfit request during a restore is tested at the descriptor unit only. The holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
 | Timer expiry at a link down | an expiry taken in the cycle in which a link down starts leads to a replay request during the link down, as a NAK in progress already does (review T13); the registered age compare adds no case, and no test aims at it. A close, a replay or a commit that ends an unsent replay in the scan's visit cycle rests on the argument of Spec. 7.4 and the transport bench's expiry count |
 | Fence register stage | a stale fence flag after a link up of under four cycles is covered by the argument of Spec. 8.1 alone; no test holds the link up that briefly, and a planted copy without the hold term is not caught (review T16) |
 | Weighted round-robin | the turns of the first two or three rounds after the STARTs of the weights runs end short, because a queue whose descriptor fetch is under way is not ready (Section 6.1, review W8), so the order is judged from the first whole round; why such a fetch takes 15 to 25 µs against the 10 µs round trip was not traced beyond the descriptor unit. A weight change inside a turn is tested in the scheduler bench at every cycle, in the descriptor bench at 38 offsets and at the top level at four positions of one turn, one seed each; weights at rate are run only as the sets 1, 2, 4, 8, then 1, 3, 5, 7 and 1, 3, 17, 255 |
@@ -182,6 +182,6 @@ not yet built, with its reason.
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
 | Receive counters | an ACK dropped by a full ACK FIFO counts in RX_ACK_OVERFLOW only (review C1, `ack_fifo_overflow`); queue errors that produce no frame are not counted as frame errors |
 | Flash image | ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run on stand-in images |
-| Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. A fault at the re-read of the oldest frame's replayed copy (`link_fault_copy_hold`) now ends in a stop, and the old rule, under which the cancelled copy left the replay unsent, is kept as the broken variant `link_cancel_keeps_unsent`. The model's window of two frames cannot hold the two later frames of review Q1. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, every replay restore fits, no status entries; the model has no READ_ERROR or PARITY abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first. Faults at a frame start run in configurations J to L (`link_fault_start`, `_safety`, and `_progress` with a bound of 38); the hold rule of release 1.1 is kept as the broken variants `link_hold_at_frame_start` and `_stuck`, and a stop only where the walk finds the fault as `link_start_stop_at_finding`. The model has no work request labels, so the label moves of review Q17 and the miss of Q19 lie outside it |
-| Protocol model time limit | each run of `make model` is limited to 300 s of CPU time per thread, with 1,800 s of wall time as the outer bound, and a run that reaches either fails; both limits were seen to fire with 5 s limits. Under load four runs took up to 770 s of wall time and passed (model-checking record, Section 10). The hard limit's SIGKILL path was never seen |
+| Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. A fault at the re-read of the oldest frame's replayed copy (`link_fault_copy_hold`) now ends in a stop, and the old rule, under which the cancelled copy left the replay unsent, is kept as the broken variant `link_cancel_keeps_unsent`. The model's window of two frames cannot hold the two later frames of review Q1. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, no status entries; the restore bound of Spec. 7.5 is checked in the runs with the restore bound, but a request that fails it ends the run, so the park after it is not modelled; the model has no READ_ERROR or PARITY abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first. Faults at a frame start run in configurations J to L (`link_fault_start`, `_safety`, and `_progress` with a bound of 38); the hold rule of release 1.1 is kept as the broken variants `link_hold_at_frame_start` and `_stuck`, and a stop only where the walk finds the fault as `link_start_stop_at_finding`. The model has no work request labels, so the label moves of review Q17 and the miss of Q19 lie outside it |
+| Protocol model time limit | each run of `make model` is limited to 300 s of CPU time per thread, with 1,800 s of wall time as the outer bound, and a run that reaches either fails; both limits were seen to fire with 5 s limits. Under load four runs took up to 770 s of wall time and passed (model-checking record, Section 10). The hard limit's SIGKILL path was never seen. The twelve restore-bound runs, added after release 1.2, take `make model` to about 28 min at a load of 25 (commit 8a91e0c) |
 | Reference model | has no clock and schedules plain round-robin, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN, and replays by start PSN, copy count and the peer's in-order stream |
