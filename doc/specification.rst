@@ -54,33 +54,33 @@ monitor.
 Unit          Module      Count  LUTs     LUT4     EBR     EBR      Contents
                                  (est.)   (built)  (est.)  (built)
 ============  ==========  =====  =======  =======  ======  =======  ==================================================
-Host link     ``hlink``   1      5,000    3,897    8       3        lane delay, word lock, deskew, framing, CRC-32,
+Host link     ``hlink``   1      5,000    3,895    8       3        lane delay, word lock, deskew, framing, CRC-32,
                                                                     credits, RX and TX clock-crossing FIFOs,
                                                                     completion router
 Register bus  ``regbus``  1      2,500    2,035    6       3        register decode, queue windows and contexts,
                                                                     global registers, flash and MDIO access
-Descriptor    ``desc``    4      1,800    7,197    4       11       scheduler, descriptor fetch and cache, checks,
+Descriptor    ``desc``    4      1,800    7,305    4       11       scheduler, descriptor fetch and cache, checks,
                                                                     chain walker, status write-back, interrupts
 Splitter      ``split``   4      2,200    754      2       0        boundary splitting, tag ring, frame information
 Reorder       ``rob``     4      1,500    1,566    16      16       64 slots of 512 B with byte parity, piece
                                                                     accounting, in-order retirement
 Packer        ``pack``    4      2,600    895      2       0        byte-shift realigner, payload packer, frame
                                                                     cutting
-Transport     ``xport``   4      2,600    2,885    7       6        headers, frame FIFO, go-back-N, MAC, RGMII, ACK
+Transport     ``xport``   4      2,600    2,914    7       6        headers, frame FIFO, go-back-N, MAC, RGMII, ACK
                                                                     receiver
 Monitor       ``mon``     1      1,500    2,263    4       4        counters, link monitor, clock-loss watchdogs
 ============  ==========  =====  =======  =======  ======  =======  ==================================================
 
-The descriptor unit is four times its estimate (5,783 LUT4 cells, 503
+The descriptor unit is four times its estimate (5,871 LUT4 cells, 513
 carry cells and 102 LUT-RAM cells alone). The estimate predates the replay
 points, interrupt moderation and weighted round-robin that the unit now
 holds. Most of its logic is in the sequencer, in the rules that form a
 queue's row, the write data of its state RAM and its 64-bit frame, fetch and
 write-back contexts, and in the per-queue bits that a choice reads for all
 sixteen queues at once (Section 6.7). The splitter and packer come out at a
-third of their estimates, so the whole design, at 63,800 LUT4 in one
-synthesis with the port engines kept, is 1.23 times the estimated total.
-Every figure of this section comes from the release 1.1 run.
+third of their estimates, so the whole design, at 64,255 LUT4 in one
+synthesis with the port engines kept, is 1.24 times the estimated total.
+Every figure of this section comes from the release 1.2 run.
 
 Every port has its own ``desc``, ``split``, ``rob``, ``pack`` and ``xport``.
 The host link, register bus and monitor are shared. The per-port units are
