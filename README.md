@@ -17,7 +17,7 @@ them through its RGMII PHY from a 93.75 MHz core.
 | `doc/floorplan.rst` | where the units are placed and the register stages on paths across the die |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/protocol_models.rst` | Murphi models of the link and ROB protocols |
-| `runs/` | records of the runs that decided something, and `runs/release-1.1.md`, the record of the release run |
+| `runs/` | records of the runs that decided something, and `runs/release-1.2.md`, the record of the release run |
 
 ## Layout
 
@@ -46,8 +46,8 @@ runs the planted-bug table. The descriptor bench runs a sample in CI: every
 fourth offset of the restore sweep and a sample of the race sweeps, without
 `pending_start_at_fence` and `weight_change_in_turn`. Every offset and those
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
-CI took 921 s on commit 100a5f0 from a clean clone, beside a place and
-route run on the same machine.
+CI took 2,024 s on commit 07e3551 from a clean clone, beside the release
+run on the same machine.
 
 Full-size runs are outside CI:
 
@@ -69,32 +69,27 @@ Full-size runs are outside CI:
 and is never committed. Every stage reruns when the content of its inputs
 changes.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 100a5f0. `make release` was run on it in a fresh clone
-with `build/` linked to an empty folder, took 1 h 2 min, and all 14 steps
-passed. The run is recorded in `runs/release-1.1.md`, and every figure in
-the Met table below comes from it unless the row names another. Five
-earlier runs are recorded there too: one on commit 301734d that failed on
-its seeds, one on 2fc3cc1 that passed before review Q11 was found, one on
-076f10d that passed with core_clk at 97.69 MHz on the committed seed, and
-two that were stopped. CI (`.ci/run`) passed on commit 100a5f0 from a clean
-clone with an empty HOME in 921 s. The commits after 100a5f0 change no RTL,
-constraint or synthesis script. They add documents and run records, run the
-lockstep target's restore sweep at every offset, share two test helpers, and
-let the place and route rule of a failed seed print its report and exit with
-nextpnr's status. They also add the first-frame rule of Spec. 11.9 (review Q14),
-under which `test_fault_holds_own_queue_all_ports` passes, so one listed miss
-remains. Release 1.0 (commit 15838d8) is recorded in
-`runs/release-1.0.md`.
+Release 1.2 is commit 07e3551. `make release` was run on it in a fresh clone
+with `build/` linked to an empty folder, took 1 h 35 min, and all 15 steps
+passed. The run is recorded in `runs/release-1.2.md`, and every figure in
+the Met table below comes from it unless the row names another. CI
+(`.ci/run`) passed on commit 07e3551 from a clean clone with an empty HOME
+in 2,024 s while the release run shared the machine. The commits after 07e3551 change no RTL,
+constraint or synthesis script. They add the release record, documents,
+the top-level sweep that reaches the second route to a zero frame count
+(`busy_ack_around_request_at_N`, in the hold sweeps and one point in CI),
+and the restore-bound runs of the link model, which make `make model`
+about 12 min longer. Release 1.1 (commit 100a5f0) and release 1.0 (commit
+15838d8) are recorded in `runs/release-1.1.md` and `runs/release-1.0.md`.
 
-Release 1.1 keeps each port engine as a module through synthesis so that
-the floorplan places cells by their port (review T11), registers the
-engine outputs that crossed the die (T12), splits the descriptor unit into
-blocks (Spec. 6.7) with a deeper completion FIFO (D8) and moves part of its
-state into LUT RAM (D18), holds only the faulty queue on a queue error (W4,
-Q1 to Q10), and fixes the faults that the race tests, the budget eye, the
-link model and the fault tests found (H1, H2, T10, Q10, Q11, Q13).
+Release 1.2 stops a queue whose descriptor fault lies at the start of a
+replayed frame instead of holding it (review Q12, Q15 to Q18), gives the
+go-back-N timer scan, the parked-restore release, the link count compares
+and the fence flags a register stage each (T13 to T16), counts a dropped
+ACK only as an overflow (C1), and routes eight seeds, with seeds 5 to 8
+limited to 5,400 s and reported beside the release rule.
 
 The hand-off consists of the following documents.
 
@@ -114,25 +109,25 @@ The hand-off consists of the following documents.
 | Specification of every interface, format, rule and margin | `doc/specification.rst` |
 | Pin and bank plan, 113 pins, checked against the Trellis database | `make pins`, `doc/pinout.rst` |
 | Every unit of the requirements built at full size: host link with a scanned delay on all 13 receive lanes, register bus, four descriptor units with replay points, interrupt moderation and weighted round-robin, splitters with a 4 KB read window, ROBs, packers, transport units with go-back-N, MAC and RGMII, counters, management and flash | `rtl/` |
-| Every clock met in the full chip with no allow-fail option, hold and crossings included, on all four seeds: core_clk 106.02 (committed seed 1, 13.1 % of margin against the 10 % aim), 109.40, 105.17 and 108.80 MHz against 93.75, every seed above the aim of 103 MHz, link clocks 167.17 MHz and above against 150, Ethernet clocks 162.21 MHz and above against 125; no worst core_clk path passes from one port's region into another's; routing 1,953 to 2,446 s per seed, every seed routed | `make seeds`, `check_timing.py`, `check_seeds.py`, release record |
+| Every clock met in the full chip with no allow-fail option, hold and crossings included, on seeds 1 to 4 and on the extra seeds 6 to 8: core_clk 110.47 (committed seed 1, 17.8 % of margin against the 10 % aim), 103.85, 108.51 and 110.20 MHz on seeds 2 to 4 and 109.85 to 113.48 MHz on seeds 6 to 8 against 93.75, every routed seed above the aim of 100 MHz; link clocks 165.95 MHz and above against 150, Ethernet clocks 164.69 MHz and above against 125; no worst core_clk path passes from one port's region into another's, and the go-back-N scan and the descriptor pick of release 1.1 are on none; routing 2,180 to 3,483 s per routed seed. Seed 5 was stopped at its limit, which is open | `make seeds-all`, `check_timing.py`, `check_seeds.py`, release record Section 3 |
 | The bitstream of seed 1 packs, the dual-boot flash image is built from it and passes its layout check, and every bad image is rejected | `make bitstream`, `make flash-image flash-image-bad` |
 | Every RGMII receive input carries the 39-tap delay of the budget in the routed configuration of seed 1 | `check_rgmii_delays.py` |
 | Every external interface has a budget down to setup and hold margins, its device figures sourced and its assumed figures marked: link receive 59 ps each side on all 13 lanes, link transmit 233 ps, RGMII receive 850 ps setup and 598 ps hold at the least, RGMII transmit 200 ps, MDIO and flash 2.3 ns and more | `doc/specification.rst` Section 12, RGMII delay run record |
 | The link trains and carries traffic byte-exact at the budget's eye of Spec. 12.1 (700 ps at the pins, 318 ps sampling window, 150 ps of clock jitter) on seeds 1 to 3 at each of four skews | 24 budget eye tests in the directed set, `runs/hlink-eye.md` |
-| 100 of the 102 directed top-level tests pass, and the other two are the listed misses of the known issues, which the results check requires to fail as listed. They cover errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
+| All 105 directed top-level tests pass, with no listed miss, and the 69 points of the top-level hold sweeps pass with both sides of each reached race. They cover the frame-start stop of review Q12, the frame count guard of Q11 with ACKs placed against the replay request, errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
 | Line coverage of the RTL by the directed tests: 94.8 % against 90 % | `make -C tests/tb coverage` |
-| Full-length rate runs: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128 and 64-byte segments measured at 122.61 to 122.91 MB/s | `make rates` |
+| Full-length rate runs: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128 and 64-byte segments measured at 122.61 to 122.91 MB/s; software posting by START while the queue runs measured at 39.22 to 94.45 MB/s per port (known issues) | `make rates` |
 | A queue error holds only its own queue: with queue 0 faulting after a lost frame, port 0's other queues keep every frame interval at line rate (33.32 µs, 1,042.3 µs before the change) | `test_fault_holds_own_queue`, `runs/fault-isolation.md` |
-| Descriptor bench: every offset of the restore and race sweeps (65 and 293 points) passes, with a checker that fails a test on any frame count taken below zero | `make -C tests/rtl desc-sweeps` |
+| Descriptor bench: every offset of the restore and race sweeps passes (65 and 346 points), with a checker that fails a test on any frame count taken below zero, and the three listed misses of review Q19 fail as listed | `make -C tests/rtl desc-sweeps` |
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
 | Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
 | Four-state run from reset shows no unknown output (62,000 samples) | `make -C tests/tb fourstate` |
-| Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,480 unit tests of the model and the scripts | `make unit` (CI) |
-| Both protocol models finish with no error in every configuration on the released replay rule and the queue fault with its cancel, with a progress bound (10 runs, the longest 167 s against 300 s), and all 25 broken variants fail, the old NAK rule among them | `make model`, `runs/model-checking.md` |
+| Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,499 unit tests of the model and the scripts | `make unit` (CI) |
+| Both protocol models finish with no error in every configuration on the released replay rule, the queue fault with its cancel and the frame-start stop, with a progress bound (13 runs, the longest 267 s of CPU against 300 s per thread), and all 28 broken variants fail, the old NAK rule and the hold of release 1.1 among them | `make model`, `runs/model-checking.md` |
 | Six planted faults (four RTL, one LPF, one SDC) caught | `make planted` (CI) |
-| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 63,783 LUT4 (76.3 %), 42,549 flip-flops, 142 EBR (68.3 %) | `make synth` |
-| Every unit synthesized alone beside its estimate, 61,383 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
-| One whole port out of context a third above the clock on seeds 1 to 3: core_clk 138.60, 133.73 and 132.22 MHz against 125 | `tests/rtl/port/port_ooc.sh`, port timing record Section 13 (commit 100a5f0) |
+| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 64,255 LUT4 (76.8 %), 42,720 flip-flops, 142 EBR (68.3 %) | `make synth` |
+| Every unit synthesized alone beside its estimate, 61,929 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
+| One whole port out of context a third above the clock on seeds 1 to 3: core_clk 128.83, 133.69 and 134.08 MHz against 125 | `tests/rtl/port/port_ooc.sh` on the RTL of 07e3551, release record Section 7 |
 | Both link domains alone above 200 MHz on seeds 1 to 3 (`link_rx_clk` 201.21 to 212.59 MHz, `link_tx_clk` 208.33 to 212.40 MHz) | `scripts/hlink_ooc.sh`, host link timing record Section 6 (RTL of release 1.1) |
 | Placement regions per port and for the link's receive side, each cell constrained only where its name and its connections agree, and no gate path between two port engines | `scripts/floorplan.py`, `check_port_paths.py`, `doc/floorplan.rst`, `make unit` |
 
@@ -140,7 +135,9 @@ The hand-off consists of the following documents.
 
 | Item | State |
 |---|---|
-| Descriptor unit area | 7,197 LUT4 per copy after three storage attempts, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
+| Descriptor unit area | 7,305 LUT4 per copy, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
+| Seed 5 | stopped at the 5,400 s limit of an extra seed with 3,249 arcs left; its run without the limit is in the release record, Section 4 |
+| Descriptor fault acknowledged past | a work request whose frames are all acknowledged before the replayed walk finds a fault at its first descriptor gets DONE entries before the error entry (review Q19, listed miss of the descriptor bench) |
 | Other release targets | none open; the known issues below list what is weak, assumed or untested |
 
 ## Known issues
@@ -150,17 +147,17 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| Release run | two earlier release 1.1 runs passed and were superseded: on commit 2fc3cc1 before the fix of review Q11, and on 076f10d, whose committed seed reached core_clk 97.69 MHz, below the 10 % aim. One on 301734d failed on its seeds, and two were stopped, one after its model step ran past 300 s of wall time with two release runs on the machine. The release record, Section 4, gives each |
-| Full-chip margin | core_clk reaches 105.17 to 109.40 MHz against 93.75, 12 to 17 % of margin. The worst path of three seeds is port 3's go-back-N scan through its deadline LUT RAM to its state register, two LUT levels and a short carry chain with 7.0 to 7.4 ns of routing. On commit 076f10d, with only the Q11 guard changed in the descriptor unit, the same path limited every seed to 95.37 to 99.60 MHz, so the margin depends on where the placer puts those cells within port 3's region, which is not constrained further (release record Sections 3 and 4.3) |
-| Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. Neither showed on a worst path (full place and route records 9 and 10, release record) |
+| Release run | one `make release` run on commit 07e3551 passed 15 of 15 steps. The intermediate whole-chip runs that decided the register stages (commits 2837cc1 and a24ad07) are in the release record, Section 6. The CI run on 07e3551 took 2,024 s, above the 20 min aim, because the release run shared the machine |
+| Full-chip margin | core_clk reaches 103.85 to 113.48 MHz on the seven routed seeds against 93.75, 10.8 to 21.0 % of margin, and 110.47 MHz on the committed seed. Four of the seven now end on one path: the top-level register that gives port 3 its link down, with 7.5 to 8.3 ns of routing to port 3's counter bank among the shared logic, which sets seed 2 at 103.85 MHz. It was found in the release run and has no register stage yet. Seed 1 ends in the completion router and seed 3 on the START queue of the register bus into port 2, each on one seed only (release record Section 3). Seed 5 was stopped at the extra seeds' limit of 5,400 s with 3,249 arcs left, and its run without the limit is in Section 4 of the record |
+| Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release run only, and the frame counts on none (release record Section 3) |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
-| One port out of context | 138.60, 133.73 and 132.22 MHz against 125 on commit 100a5f0 (port timing record Section 13), 5.8 % of margin on seed 3 against 1.6 % on 2fc3cc1; every worst path lies in the descriptor unit's row logic, and the margin depends on placement |
+| One port out of context | 128.83, 133.69 and 134.08 MHz against 125 on the RTL of 07e3551 (release record Section 7), 3.1 % of margin on seed 1, whose worst path runs from the frame FIFO's read-pointer crossing into the go-back-N ACK distance with 6.11 ns of routing; the margin depends on placement |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
-| Descriptor unit 7,197 LUT4 and 11 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, release 1.1 run); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed after three storage attempts: the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz and was not kept, LUT RAM report counts with one epoch incrementer saved 2 and were not kept, and the consumed table, walker checkpoint and per-slot fetch records in LUT RAM saved 419 and are in the release. The cost left is in the sequencer's wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, which a LUT RAM with one read port cannot hold without a change of cycle timing (`runs/desc-restructure.md` Section 4) |
+| Descriptor unit 7,305 LUT4 and 11 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, release 1.2 run); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed after three storage attempts: the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz and was not kept, LUT RAM report counts with one epoch incrementer saved 2 and were not kept, and the consumed table, walker checkpoint and per-slot fetch records in LUT RAM saved 419 and are in the release. The frame-start stop and the registered parked-restore release of release 1.2 added 108 LUT4. The cost left is in the sequencer's wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, which a LUT RAM with one read port cannot hold without a change of cycle timing (`runs/desc-restructure.md` Section 4) |
 | Descriptor completion FIFO | 128 entries, the most frames that 16 queues at WINDOW 8 can have counted, with no overflow check; reports of frames from before a fence or an error are assumed never to bring more than 128 to wait (Section 6.7.4, review D8) |
 | Descriptor lockstep | the restructured unit, the third storage attempt and the registered release of a parked restore (review T14) were each compared cycle by cycle with the unit before, only on the scenarios of the descriptor benches. The changes of function (the guards of Q11 and Q13 and the frame-start stop of Q12 and Q15 to Q17) were not run in lockstep, and no descriptor bench scenario of the lockstep run reaches the new stop; no formal equivalence check. A unit output that goes unknown stops the test through the bench's own monitor and is never reported as a difference |
-| Descriptor unit out of context | after the split seeds 1 to 3 gave 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1), seed 2 missing by 0.29 ns in the next-row logic. With the third storage attempt (commit 46b4187) they gave 137.82, 128.83 and 139.70 MHz. The unit of the release, which adds the guards of Q11 and Q13, was timed alone only as part of one port (port timing record Section 13); the margin depends on placement (`runs/desc-restructure.md`) |
+| Descriptor unit out of context | after the split seeds 1 to 3 gave 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1), seed 2 missing by 0.29 ns in the next-row logic. With the third storage attempt (commit 46b4187) they gave 137.82, 128.83 and 139.70 MHz, and with the registered parked-restore release (commit a24ad07) 141.48, 136.95 and 140.51 MHz (core clock path record). The unit of release 1.2, which adds the frame-start stop, was timed alone only as part of one port (release record Section 7); the margin depends on placement |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
 | Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after). A fault found only in a replayed copy stops the queue with the descriptor error after one more replay per counted frame (review Q1 and Q10, `test_fault_at_later_replayed_copy`, `test_fault_at_oldest_replayed_copy`). Reports of copies delivered before the fault are taken as usual (Q2, `test_fault_after_delivered_copies`), and a read error inside a cancelled frame is neither reported nor closes the queue (Q4, `test_cancel_over_read_error`). With a queue of every port faulting at start-up, `test_fault_holds_own_queue_all_ports` had one interval of 35.04 µs on port 3 against 33.33 µs of wire time. It ends in the first frame of queue 1, which waited 1.72 µs for its data behind a full link after a START that reached the port 17.3 µs before the wire ran empty, and no unit held it (review Q14). Spec. 11.9 now bounds the time from a START to its queue's first whole frame by *L* = 2 (*R* + 37.5 µs) + 2.7 µs, and the isolation tests leave unjudged an interval that ends in the first frame of a queue started less than *L* before it. The bound is loose (79.3 µs at the tests' 0.8 µs round trip against the 19.1 µs seen), assumes 64-byte pieces, and was run at one round trip only (fault isolation record Section 7.6) |
 | Fault at the start of a replayed frame | fixed in review Q12 and Q15: a fault found between two frames stops the queue once the frame count is no more than the frames the replay has still to command, where the walk finds it or at the report of the last frame before it (Spec. 8.2), and the stop and the fence sweep move the labels past the frames still to command (Q17). `test_fault_at_replayed_frame_start`, `_oldest`, `_delivered` and `_acks_lost` pass, and the descriptor bench's `count_below_behind_N`, `boundary_copy_fault_delay_N`, `reports_after_stop_gap_N` and `link_down_in_restore_N` pass. The transport unit's replay of the frame at the fault stays unsent with its timer held until the next START, so a replay request that still reaches the stopped queue only moves its epoch and counts in QUEUE_REPLAYS (Spec. 7.5). The stop at the report is tested only where the awaited copy was committed before the ACK; the order of the model's counterexample (Q15), where the late ACK drops that copy, was not placed at the top level. At the top level the re-read always comes before the duplicate's ACK, so a count below the frames still to command (Q16) is reached at the descriptor bench only |
