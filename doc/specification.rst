@@ -1519,8 +1519,8 @@ first (review Q16). The frames still counted are cleared with the stop, and
 the labels are moved as given in Section 6.7.1, so their reports are
 ignored if they come later. A work request at or after the fault gets no
 status entry, even when such reports completed it before the walk found
-the fault (review Q19). A boundary-hold bit per queue (Section 6.7) tells such a hold
-from one after a cancel.
+the fault (review Q19). A boundary-hold bit per queue (Section 6.7) tells
+such a hold from one after a cancel.
 
 The rule covers a fault at the start of the copy of the oldest
 unacknowledged frame (review Q12). No copy of that frame is committed or
