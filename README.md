@@ -46,8 +46,9 @@ runs the planted-bug table. The descriptor bench runs a sample in CI: every
 fourth offset of the restore sweep and a sample of the race sweeps, without
 `pending_start_at_fence` and `weight_change_in_turn`. Every offset and those
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
-CI took 2,024 s on commit 07e3551 from a clean clone, beside the release
-run on the same machine.
+CI took 1,293 s on commit 0112afd from a clean clone, beside one place and
+route run on the same machine, and 2,024 s on commit 07e3551 beside the
+release run.
 
 Full-size runs are outside CI:
 
@@ -76,7 +77,8 @@ with `build/` linked to an empty folder, took 1 h 35 min, and all 15 steps
 passed. The run is recorded in `runs/release-1.2.md`, and every figure in
 the Met table below comes from it unless the row names another. CI
 (`.ci/run`) passed on commit 07e3551 from a clean clone with an empty HOME
-in 2,024 s while the release run shared the machine. The commits after 07e3551 change no RTL,
+in 2,024 s while the release run shared the machine, and on commit
+0112afd in 1,293 s beside one place and route run. The commits after 07e3551 change no RTL,
 constraint or synthesis script. They add the release record, documents,
 the top-level sweep that reaches the second route to a zero frame count
 (`busy_ack_around_request_at_N`, in the hold sweeps and one point in CI),

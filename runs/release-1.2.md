@@ -45,7 +45,9 @@ descriptor bench's race sweep has three listed misses, the points of
 
 CI (`.ci/run`) passed on commit 07e3551 from a clean clone with an empty
 HOME in 2,024 s, while the release run used the same machine (load average
-15 to 30).
+15 to 30), and on commit 0112afd, which adds documents, the record and a
+top-level sweep after the release commit, in 1,293 s beside one place and
+route run.
 
 ## 2 Figures against the targets
 
