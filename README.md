@@ -138,7 +138,7 @@ The hand-off consists of the following documents.
 | Item | State |
 |---|---|
 | Descriptor unit area | 7,305 LUT4 per copy, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
-| Seed 5 | stopped at the 5,400 s limit of an extra seed with 3,249 arcs left; its run without the limit is in the release record, Section 4 |
+| Seed 5 | stopped at the 5,400 s limit of an extra seed with 3,249 arcs left in the release run; routed without the limit from the same netlist outside the release it passed at 110.51 MHz in 3,915 s (release record Section 4) |
 | Descriptor fault acknowledged past | a work request whose frames are all acknowledged before the replayed walk finds a fault at its first descriptor gets DONE entries before the error entry (review Q19, listed miss of the descriptor bench) |
 | Other release targets | none open; the known issues below list what is weak, assumed or untested |
 
@@ -150,7 +150,7 @@ not yet built, with its reason.
 | Item | Reason |
 |---|---|
 | Release run | one `make release` run on commit 07e3551 passed 15 of 15 steps. The intermediate whole-chip runs that decided the register stages (commits 2837cc1 and a24ad07) are in the release record, Section 6. CI is above its 20 min aim on a shared machine: 1,293 s on 0112afd beside one place and route run, and 2,024 s on 07e3551 beside the release run. The hold sample of four placed-ACK points adds about 100 s of it. A run on an idle machine was not made |
-| Full-chip margin | core_clk reaches 103.85 to 113.48 MHz on the seven routed seeds against 93.75, 10.8 to 21.0 % of margin, and 110.47 MHz on the committed seed. Four of the seven now end on one path: the top-level register that gives port 3 its link down, with 7.5 to 8.3 ns of routing to port 3's counter bank among the shared logic, which sets seed 2 at 103.85 MHz. It was found in the release run and has no register stage yet. Seed 1 ends in the completion router and seed 3 on the START queue of the register bus into port 2, each on one seed only (release record Section 3). Seed 5 was stopped at the extra seeds' limit of 5,400 s with 3,249 arcs left, and its run without the limit is in Section 4 of the record |
+| Full-chip margin | core_clk reaches 103.85 to 113.48 MHz on the seven routed seeds against 93.75, 10.8 to 21.0 % of margin, and 110.47 MHz on the committed seed. Four of the seven, and seed 5 routed outside the release, now end on one path: the top-level register that gives port 3 its link down, with 7.5 to 8.3 ns of routing to port 3's counter bank among the shared logic, which sets seed 2 at 103.85 MHz. It was found in the release run and has no register stage yet. Seed 1 ends in the completion router and seed 3 on the START queue of the register bus into port 2, each on one seed only (release record Section 3). Seed 5 was stopped at the extra seeds' limit of 5,400 s with 3,249 arcs left, and routed without the limit from the same netlist it reached 110.51 MHz in 3,915 s (record Section 4). The limit itself can stop a slow seed that would route |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release run only, and the frame counts on none (release record Section 3) |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
 | One port out of context | 128.83, 133.69 and 134.08 MHz against 125 on the RTL of 07e3551 (release record Section 7), 3.1 % of margin on seed 1, whose worst path runs from the frame FIFO's read-pointer crossing into the go-back-N ACK distance with 6.11 ns of routing; the margin depends on placement |

@@ -164,8 +164,26 @@ logic dark grey.
 
 Seed 5 was routed again from the release run's netlist (the same
 `rnic_top.json`, by content) with the same command and no time limit,
-after the release run had ended. Its result is added here when the run
-ends.
+after the release run had ended, beside one CI run. It routed in 3,915 s
+with 0 arcs left and passed the sign-off: core_clk 110.51 MHz, link clocks
+180.21 and 198.69 MHz, Ethernet clocks 178.32 MHz and above, clk_ref
+119.25 MHz, no hold violation and every crossing within its bound. Its
+worst core_clk path is the same as that of seeds 2, 4, 6 and 7:
+
+```
+routing: router1, 3915 s, 0 arcs left at the end of routing
+core_clk            93.75      93.76     110.51  pass
+core_clk worst path: 9.05 ns, 1.30 ns logic, 7.75 ns routing
+  from ports[3].port_link_down_TRELLIS_FF_Q
+  to   event_counters.g_port[3].bank.replay_fifo.push_LUT4_B_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q
+region crossing: none (port 3)
+check_timing: pass
+```
+
+With it, all eight seeds of the release netlist meet every clock, seven of
+them within the release run and seed 5 outside it, and core_clk lies
+between 103.85 and 113.48 MHz. Five of the eight end on port 3's link-down
+register.
 
 ## 5 Changes against release 1.1
 
