@@ -628,8 +628,12 @@ module desc_engine
     endfunction
 
     // the take copies at step k the word read two steps before, so target k - 2
+    // Steps 0 and 1 clear both offsets, since a fence or reset inside a work request
+    // leaves them in the RAM and the first descriptor is judged only at offset zero.
     function automatic logic [5:0] copy_target(input logic [4:0] k, input logic [3:0] tail);
         case (k)
+            5'd0:  copy_target = W_USE_MSG_OFFSET;
+            5'd1:  copy_target = W_USE_SEG_OFFSET;
             5'd2:  copy_target = W_FETCH_POINTERS;
             5'd3:  copy_target = W_FETCH_TABLE_LO;
             5'd4:  copy_target = W_FETCH_TABLE_HI;
@@ -1452,7 +1456,7 @@ module desc_engine
             S_DOOR: write_next = 1'b1;
 
             S_TAKE: begin
-                write_next         = step[4:1] != 4'b0000;
+                write_next         = 1'b1;
                 write_address_next = {queue, copy_target(step, stage_tail)};
             end
 
@@ -1533,7 +1537,7 @@ module desc_engine
 
     assign take_chain = |step_hot[19:14];
     assign take_word  = step_hot[7] || step_hot[22] ? {20'h0001, 16'h0001} :  // power 1, hops 1
-                        step_hot[13] ? 36'h0 : {take_chain, ram_read_q[34:0]};
+                        |step_hot[1:0] || step_hot[13] ? 36'h0 : {take_chain, ram_read_q[34:0]};
     assign chain_word = step_hot[8] ? 36'h0 : ram_read_q;
 
     function automatic logic [35:0] gate(input logic select, input logic [35:0] data);
