@@ -949,7 +949,10 @@ write of that word.
 
 The write data is an AND-OR of one-hot state and step terms. The doorbell
 is written from the START staging registers, and the take and the chain
-record copy words read two steps before. The frame store is a state of the
+record copy words read two steps before. The take also writes zero to the
+message and segment offsets of the consume side, so every chain starts at
+offset zero of its first descriptor, whatever a fence or a reset inside a
+work request left in the RAM. The frame store is a state of the
 frame job (``S_FRAME_STORE``), so no other job writes the state RAM while
 it runs. It takes its words from the replay point write register, which
 the point writer is not using then.
