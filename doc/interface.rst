@@ -165,7 +165,8 @@ Address  Name                    Access  Reset       Fields
 =======  ======================  ======  ==========  ==============================================
 0x1100   LINK_STATUS             RO      input       [0] UP, [1] TRAINING, [11:8] code of the
                                                      last link-down cause (specification
-                                                     Section 8.1), 0 before the first
+                                                     Section 8.1), 0xB (core reset) after a
+                                                     board reset
 0x1104   LINK_EPOCH              RO      input       [2:0] current link epoch, LINK_DOWNS[2:0]
 0x1108   LINK_DOWNS              RO      input       [31:0] link downs, kept through a core reset,
                                                      which counts as one while the link is up
