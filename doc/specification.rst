@@ -1540,9 +1540,9 @@ BAD_POINTER, and both are reported at the linking descriptor, after that
 descriptor's own transfer. A next-table LAST_PTR above 127 is BAD_POINTER.
 LENGTH_MISMATCH is reported at the gather that would exceed the message
 length, before any of its bytes, at a header that arrives while the message
-is still short, or at the last descriptor of a chain that ends short. Every
-chain starts with a header, and a work request never continues into the
-chain of the next START.
+is still short, or at the last descriptor of a chain that ends short,
+before any of its bytes. Every chain starts with a header, and a work
+request never continues into the chain of the next START.
 
 An error entry has DONE clear, unless the descriptor had already completed,
 in which case DONE and ERROR are both set in a second write. BAD_POINTER at
