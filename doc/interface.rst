@@ -377,7 +377,9 @@ LAST_PTR below FIRST_PTR                      the queue stops with BAD_POINTER w
 ============================================  ============================================================
 
 The generation increments when the first START after a reset, a fence or a
-queue error starts a chain. An idle queue whose previous chain ended
+queue error starts a chain. A START that stops with BAD_POINTER when it is
+taken, or that is fenced in the cycle of a link down, starts no chain and
+keeps the generation. An idle queue whose previous chain ended
 normally keeps its generation, even while frames of that chain are still in
 flight. Writes to the window and context registers are stored at once but
 reach a queue only with its next accepted START.
