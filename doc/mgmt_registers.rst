@@ -135,7 +135,8 @@ two-stage synchronizer, with no latching.
 ----------------
 
 The flash is driven in single-bit SPI mode 0 with SCK at 12.5 MHz (half of
-``clk_ref``). SCK leaves through USRMCLK, ``flash_dq[0]`` carries MOSI,
+``clk_ref``), each byte in 8 SCK periods, and SCK stays low for 3 more
+``clk_ref`` cycles between two bytes of one command. SCK leaves through USRMCLK, ``flash_dq[0]`` carries MOSI,
 ``flash_dq[1]`` MISO, and ``flash_dq[2]`` (WP#) and ``flash_dq[3]`` (HOLD#)
 are held high. Each write to FLASH_COMMAND runs one flash command with its
 own chip select, using FLASH_ADDRESS and FLASH_LENGTH as they are at that
