@@ -1183,8 +1183,10 @@ PSN before *p* and asks for *p* again. The other fields are zero. A frame
 with a bad FCS, another EtherType, another destination or another opcode is
 dropped and counted. A frame shorter than 64 bytes counts as an FCS drop,
 and one whose source queue byte carries another port's number counts as
-another destination. An ACK that finds the ACK FIFO full is dropped and
-counted, which is safe because ACKs are cumulative.
+another destination. A frame with RX_ER in any byte after the SFD counts as
+an FCS drop, a preamble of 1 to 7 bytes before the SFD is accepted, and an
+ACK or NAK frame longer than 64 bytes is taken. An ACK that finds the ACK
+FIFO full is dropped and counted, which is safe because ACKs are cumulative.
 
 7.4 Go-back-N
 -------------
