@@ -21,7 +21,8 @@ Port               Dir    Width  Standard  Function
 clk_ref            in     1      LVCMOS33  25 MHz reference, GPLL input in bank 1
 reset_n            in     1      LVCMOS33  board reset, active low
 led_n              out    4      LVCMOS33  status LEDs, active low: [0] link up, [1] PLLs locked,
-                                           [2] any queue stopped by an error, [3] activity
+                                           [2] any queue reads STOPPED, LINK_DOWN and RESET
+                                           included, [3] activity
 link_rx_clk_p      in     1      LVDS      forwarded 300 MHz link clock on PCLKT6_0
 link_rx_frame_p    in     1      LVDS      receive frame lane
 link_rx_data_p     in     12     LVDS      receive data lanes 0 to 11
@@ -196,7 +197,7 @@ Offset  Name           Access  Reset        Fields
 0x08    PORT_CONTROL   RW      0x00000000   [0] SOFT_RESET, holds the eth_rx_clk[p] domain in reset
 0x0C    PORT_STATUS    RO      input        [0] receive clock present, [1] receive domain in reset,
                                             [2] a queue of the port is running, [3] a queue of the
-                                            port is stopped by an error
+                                            port reads STOPPED, LINK_DOWN and RESET included
 0x10    GBN_TIMEOUT    RW      0x000003D1   [14:0] go-back-N timer in ticks of 96 core_clk cycles
                                             (1.024 µs), 977 ticks are 1.000 ms
 0x14    RETRY_LIMIT    RW      0x00000007   [3:0] replays allowed before RETRY_LIMIT stops a queue
