@@ -178,9 +178,10 @@ Address  Name                    Access  Reset       Fields
                                                      a lost clock, an alert or PLL A unlocked,
                                                      wrapping after 255 and cleared by a core
                                                      reset, [31:8] read 0
-0x1118   LINK_TIMEOUT            RW      0x000002DC  [15:0] completion timeout in ticks of 128
-                                                     core_clk cycles, 732 ticks are 0.999 ms,
-                                                     0 disables the timer
+0x1118   LINK_TIMEOUT            RW      0x000002DC  [15:0] completion timeout of data reads
+                                                     (specification Section 6.5) in ticks of
+                                                     128 core_clk cycles, 732 ticks are
+                                                     0.999 ms, 0 disables the timer
 =======  ======================  ======  ==========  ==============================================
 
 2.6 Port registers

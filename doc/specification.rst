@@ -732,7 +732,8 @@ its allocation, ``completion_timeout`` is raised exactly ``timeout_cycles`` +
 4 cycles after its ``alloc_valid`` cycle, unless the piece event that
 completes the slot comes less than ``timeout_cycles`` cycles after
 ``alloc_valid``. A LINK_TIMEOUT value *v* gives ``timeout_cycles`` = 128 *v*
-``core_clk`` cycles, and 0 disables the timer.
+``core_clk`` cycles, and 0 disables the timer. Descriptor reads are not
+timed, and the bridge must answer every read (Section 4.3).
 
 6.6 Packer
 ----------
