@@ -16,6 +16,9 @@ DEVICE_FLAGS := --85k --package CABGA381 --speed 8
 PNR_FLAGS    := --placer static --pre-place scripts/floorplan.py
 export TMPDIR ?= /tmp
 
+# A target whose recipe fails is removed, so the next run never takes it as made
+.DELETE_ON_ERROR:
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -53,6 +56,14 @@ $(BUILD)/stamps/pnr.sha: $(BUILD)/synth/$(TOP).json $(LPF) $(SDC) scripts/floorp
 	$(stamp)
 
 FORCE:
+
+# A routed configuration is packed only with a passing verdict beside it
+define signed_off
+	@verdict=$$(tail -n 1 $(1)/timing.txt 2>/dev/null || true); \
+	 if test "$$verdict" != "check_timing: pass"; then \
+	     echo "$(2): $(1) has no passing timing sign-off (timing.txt: $${verdict:-none})" >&2; \
+	     exit 1; fi
+endef
 
 # ----------------------------------------------------------------------------
 # Checks run by CI
@@ -107,11 +118,16 @@ pack: $(BUILD)/synth/$(TOP).json
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --sdc $(SDC) --pack-only \
 	    --log $(BUILD)/pack/nextpnr.log
 
+.PHONY: pnr bitstream
+
 pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
+# The configuration takes its name only after check_timing.py has passed, so a
+# run that nextpnr completes but the sign-off fails leaves nothing to pack.
 $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/stamps/pnr.sha
 	@mkdir -p $(@D)
-	rm -f $(@D)/timing.txt $(@D)/report.json $(@D)/routed.json $(@D)/placement.png $(@D)/stopped.txt
+	rm -f $@ $@.tmp $(@D)/$(TOP).bit $(@D)/timing.txt $(@D)/report.json $(@D)/routed.json \
+	    $(@D)/placement.png $(@D)/stopped.txt
 	echo nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* > $(@D)/command.txt
 	$(if $(filter $*,$(SEEDS_EXTRA)),timeout $(EXTRA_LIMIT)) nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* \
 	    --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --sdc $(SDC) \
@@ -126,10 +142,10 @@ $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/stamps/pnr.sha
 	             $(PYTHON) scripts/check_timing.py $(@D)/report.json $(@D)/nextpnr.log \
 	                 $(@D)/command.txt > $(@D)/timing.txt || cat $(@D)/timing.txt; fi; \
 	         exit $$status; }
-	mv $@.tmp $@
 	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png
 	$(PYTHON) scripts/check_timing.py $(@D)/report.json $(@D)/nextpnr.log $(@D)/command.txt \
 	    | tee $(@D)/timing.txt
+	mv $@.tmp $@
 
 # Every seed is run and reported; the release rule asks for the committed
 # seed and at least one other to pass the sign-off. The extra seeds must pass
@@ -152,8 +168,11 @@ seeds-all:
 	$(PYTHON) scripts/check_seeds.py --committed $(SEED) $(RULE_RUNS) --extra $(EXTRA_RUNS) \
 	    | tee $(BUILD)/pnr/seeds-all.txt
 
-bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
-	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
+bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
+
+$(BUILD)/pnr/seed%/$(TOP).bit: $(BUILD)/pnr/seed%/$(TOP).config
+	$(call signed_off,$(@D),bitstream)
+	ecppack --compress $< $@
 
 # ----------------------------------------------------------------------------
 # Full-size runs outside CI

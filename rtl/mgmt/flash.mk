@@ -1,26 +1,20 @@
 # ============================================================================
 # flash.mk : dual-boot configuration flash image
 # ============================================================================
-# Included by the top-level Makefile, which sets BUILD, PYTHON, TOP, LPF and
-# DEVICE_FLAGS.
+# Included by the top-level Makefile, which sets BUILD, PYTHON, TOP, SEED, LPF,
+# DEVICE_FLAGS and signed_off.
 
 FLASH_SIZE_MBIT      := 128
 FLASH_GOLDEN_ADDRESS := 0xC00000
 FLASH_TOP_SECTOR     := 0xFFF000
 FLASH_DIR            := $(BUILD)/mgmt/flash
 STANDIN_DIR          := $(BUILD)/mgmt/standin
-FLASH_REAL_BIT       := $(BUILD)/pnr/seed1/$(TOP).bit
+FLASH_BIT            := $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 FLASH_CHECK          := $(PYTHON) scripts/check_flash_image.py --rtl rtl/mgmt/flash_ctrl.sv
 
-# The design's own bitstream is both images of a release. Without it the two
-# stand-in bitstreams are used.
-ifneq ($(wildcard $(FLASH_REAL_BIT)),)
-FIELD_BIT  ?= $(FLASH_REAL_BIT)
-GOLDEN_BIT ?= $(FLASH_REAL_BIT)
-else
-FIELD_BIT  ?= $(STANDIN_DIR)/field.bit
-GOLDEN_BIT ?= $(STANDIN_DIR)/golden.bit
-endif
+# The committed seed's bitstream is both images of a release
+FIELD_BIT  ?= $(FLASH_BIT)
+GOLDEN_BIT ?= $(FLASH_BIT)
 
 .PHONY: flash-image flash-image-bad
 
@@ -50,7 +44,13 @@ $(STANDIN_DIR)/%.bit: tests/cases/mgmt/flash_standin.sv $(LPF)
 # sector is taken from a golden-mode run on three stand-in images, which
 # fits below the jump table. The jump table depends only on the golden
 # address and the flash size.
-$(FLASH_DIR)/flash.bin: $(FIELD_BIT) $(GOLDEN_BIT) $(STANDIN_DIR)/field.bit
+# The image is refused without the committed seed's signed-off bitstream.
+# Only a bitstream that exists is a prerequisite, so the image never starts a
+# place and route of its own.
+$(FLASH_DIR)/flash.bin: $(wildcard $(FIELD_BIT) $(GOLDEN_BIT)) $(STANDIN_DIR)/field.bit
+	@test -f $(FLASH_BIT) || { echo "flash-image: no bitstream of the committed seed $(SEED)" \
+	    "($(FLASH_BIT)), make bitstream packs it" >&2; exit 1; }
+	$(call signed_off,$(patsubst %/,%,$(dir $(FLASH_BIT))),flash-image)
 	@mkdir -p $(@D)
 	ecpmulti --flashsize $(FLASH_SIZE_MBIT) --input $(FIELD_BIT) --input $(GOLDEN_BIT) \
 	    --address $(FLASH_GOLDEN_ADDRESS) $(@D)/images.bin > $(@D)/ecpmulti-images.log 2>&1

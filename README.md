@@ -62,13 +62,13 @@ Full-size runs are outside CI:
 | `make seeds-extra` | place and route on seeds 5 to 8 in parallel, each stopped at 5,400 s of wall time, each of which must pass the sign-off but for its core_clk figure, with its worst core_clk path inside one port region |
 | `make seeds-all` | the eight seeds in parallel, with one table of core_clk, routing time, worst path units and whether logic or routing dominates. The release rule over seeds 1 to 4 decides the result, and a fault of an extra seed, a seed below 100 MHz and a committed seed below the 103 MHz aim are listed |
 | `make -C tests/tb hold-sweeps` | every point of the top-level sweeps that place an ACK at a chosen cycle against a replay request or restore |
-| `make bitstream` | the bitstream of the committed seed |
-| `make flash-image` | dual-boot flash image from the routed bitstream and its layout check |
+| `make bitstream` | the bitstream of the committed seed, packed only from a routed configuration that has passed `check_timing.py` |
+| `make flash-image` | dual-boot flash image from the committed seed's bitstream and its layout check, refused while that bitstream or its passing sign-off is missing |
 | `make release` | every release figure in one command (`scripts/release.py`): the CI checks, synthesis and unit sizes, the eight seeds (`make seeds-all`), the bitstream, the RGMII delay check of the routed configuration, the flash image and its bad-image checks, the rate runs, the directed top-level tests with merged coverage, the top-level hold sweeps, the descriptor bench's full sweeps, the netlist smoke test, the four-state run and the protocol models; any step that fails or cannot run fails it |
 
 `build/` is a working folder, linked by hand to a folder under `/var/cache`,
 and is never committed. Every stage reruns when the content of its inputs
-changes.
+changes, and a stage whose recipe fails does not leave its target in place.
 
 ## Release 1.2
 
