@@ -21,7 +21,8 @@ Port               Dir    Width  Standard  Function
 clk_ref            in     1      LVCMOS33  25 MHz reference, GPLL input in bank 1
 reset_n            in     1      LVCMOS33  board reset, active low
 led_n              out    4      LVCMOS33  status LEDs, active low: [0] link up, [1] PLLs locked,
-                                           [2] any queue stopped by an error, [3] activity
+                                           [2] any queue reads STOPPED, LINK_DOWN and RESET
+                                           included, [3] activity
 link_rx_clk_p      in     1      LVDS      forwarded 300 MHz link clock on PCLKT6_0
 link_rx_frame_p    in     1      LVDS      receive frame lane
 link_rx_data_p     in     12     LVDS      receive data lanes 0 to 11
@@ -165,7 +166,8 @@ Address  Name                    Access  Reset       Fields
 =======  ======================  ======  ==========  ==============================================
 0x1100   LINK_STATUS             RO      input       [0] UP, [1] TRAINING, [11:8] code of the
                                                      last link-down cause (specification
-                                                     Section 8.1), 0 before the first
+                                                     Section 8.1), 0xB (core reset) after a
+                                                     board reset
 0x1104   LINK_EPOCH              RO      input       [2:0] current link epoch, LINK_DOWNS[2:0]
 0x1108   LINK_DOWNS              RO      input       [31:0] link downs, kept through a core reset,
                                                      which counts as one while the link is up
@@ -176,9 +178,10 @@ Address  Name                    Access  Reset       Fields
                                                      a lost clock, an alert or PLL A unlocked,
                                                      wrapping after 255 and cleared by a core
                                                      reset, [31:8] read 0
-0x1118   LINK_TIMEOUT            RW      0x000002DC  [15:0] completion timeout in ticks of 128
-                                                     core_clk cycles, 732 ticks are 0.999 ms,
-                                                     0 disables the timer
+0x1118   LINK_TIMEOUT            RW      0x000002DC  [15:0] completion timeout of data reads
+                                                     (specification Section 6.5) in ticks of
+                                                     128 core_clk cycles, 732 ticks are
+                                                     0.999 ms, 0 disables the timer
 =======  ======================  ======  ==========  ==============================================
 
 2.6 Port registers
@@ -195,7 +198,7 @@ Offset  Name           Access  Reset        Fields
 0x08    PORT_CONTROL   RW      0x00000000   [0] SOFT_RESET, holds the eth_rx_clk[p] domain in reset
 0x0C    PORT_STATUS    RO      input        [0] receive clock present, [1] receive domain in reset,
                                             [2] a queue of the port is running, [3] a queue of the
-                                            port is stopped by an error
+                                            port reads STOPPED, LINK_DOWN and RESET included
 0x10    GBN_TIMEOUT    RW      0x000003D1   [14:0] go-back-N timer in ticks of 96 core_clk cycles
                                             (1.024 µs), 977 ticks are 1.000 ms
 0x14    RETRY_LIMIT    RW      0x00000007   [3:0] replays allowed before RETRY_LIMIT stops a queue
@@ -376,7 +379,9 @@ LAST_PTR below FIRST_PTR                      the queue stops with BAD_POINTER w
 ============================================  ============================================================
 
 The generation increments when the first START after a reset, a fence or a
-queue error starts a chain. An idle queue whose previous chain ended
+queue error starts a chain. A START that stops with BAD_POINTER when it is
+taken, or that is fenced in the cycle of a link down, starts no chain and
+keeps the generation. An idle queue whose previous chain ended
 normally keeps its generation, even while frames of that chain are still in
 flight. Writes to the window and context registers are stored at once but
 reach a queue only with its next accepted START.

@@ -732,7 +732,8 @@ its allocation, ``completion_timeout`` is raised exactly ``timeout_cycles`` +
 4 cycles after its ``alloc_valid`` cycle, unless the piece event that
 completes the slot comes less than ``timeout_cycles`` cycles after
 ``alloc_valid``. A LINK_TIMEOUT value *v* gives ``timeout_cycles`` = 128 *v*
-``core_clk`` cycles, and 0 disables the timer.
+``core_clk`` cycles, and 0 disables the timer. Descriptor reads are not
+timed, and the bridge must answer every read (Section 4.3).
 
 6.6 Packer
 ----------
@@ -1186,8 +1187,10 @@ PSN before *p* and asks for *p* again. The other fields are zero. A frame
 with a bad FCS, another EtherType, another destination or another opcode is
 dropped and counted. A frame shorter than 64 bytes counts as an FCS drop,
 and one whose source queue byte carries another port's number counts as
-another destination. An ACK that finds the ACK FIFO full is dropped and
-counted, which is safe because ACKs are cumulative.
+another destination. A frame with RX_ER in any byte after the SFD counts as
+an FCS drop, a preamble of 1 to 7 bytes before the SFD is accepted, and an
+ACK or NAK frame longer than 64 bytes is taken. An ACK that finds the ACK
+FIFO full is dropped and counted, which is safe because ACKs are cumulative.
 
 7.4 Go-back-N
 -------------
@@ -1543,9 +1546,9 @@ BAD_POINTER, and both are reported at the linking descriptor, after that
 descriptor's own transfer. A next-table LAST_PTR above 127 is BAD_POINTER.
 LENGTH_MISMATCH is reported at the gather that would exceed the message
 length, before any of its bytes, at a header that arrives while the message
-is still short, or at the last descriptor of a chain that ends short. Every
-chain starts with a header, and a work request never continues into the
-chain of the next START.
+is still short, or at the last descriptor of a chain that ends short,
+before any of its bytes. Every chain starts with a header, and a work
+request never continues into the chain of the next START.
 
 An error entry has DONE clear, unless the descriptor had already completed,
 in which case DONE and ERROR are both set in a second write. BAD_POINTER at
