@@ -160,11 +160,13 @@ async def place(monitor, frame, probe, event, queue, offset, timeout_ns=5_000_00
 
 
 class EventLog:
-    """Every event of the chosen kinds on one port, as (cycle, queue) per kind."""
+    """Every event of the chosen kinds on one port, as (cycle, queue) per kind, and the
+    simulation time in ns at which the probe showed it."""
 
     def __init__(self, probe, events):
         self.probe = probe
         self.events = {event: [] for event in events}
+        self.seen_ns = {event: [] for event in events}
         self.tasks = []
 
     def start(self):
@@ -186,6 +188,11 @@ class EventLog:
             if now != seen:
                 seen = now
                 self.events[event].append(self.probe.last(event))
+                self.seen_ns[event].append(get_sim_time("ns"))
 
     def of(self, event, queue=None):
         return [cycle for cycle, which in self.events[event] if queue is None or which == queue]
+
+    def times_of(self, event, queue=None):
+        return [time_ns for time_ns, (cycle, which) in zip(self.seen_ns[event], self.events[event])
+                if queue is None or which == queue]

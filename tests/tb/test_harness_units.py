@@ -19,6 +19,7 @@ from rnicmodel.peer import PeerModel
 from link import CompletionServer, HostOptions, LinkFault, ReadRequest, check_read_request, cpl_cost
 from placement import GatedPeer, answer_frame
 from scoreboard import Scoreboard
+from wire_checks import round_robin_skips
 
 SEED = 5
 
@@ -319,3 +320,30 @@ def test_answer_frame_matches_peer(nak):
     assert fields["fcs_ok"] and fields["length"] == transport.ACK_FRAME_BYTES
     assert (fields["opcode"], fields["source_queue"], fields["generation"], fields["psn"]) == \
         (transport.NAK if nak else transport.ACK, 22, 1, 1)
+
+
+# ----------------------------------------------------------------------------
+# Round-robin judge
+# ----------------------------------------------------------------------------
+
+ALWAYS = [0.0] * 4
+
+
+def test_round_robin_skip_found():
+    grants = [1, 5, 9, 1, 9, 5]
+    skips, ready = round_robin_skips(grants, [None, None, 10, 20, 30, 40],
+                                     {1: ALWAYS, 5: ALWAYS, 9: ALWAYS}, {1: [], 5: [], 9: []},
+                                     {1: 2, 5: 2, 9: 2}, 8)
+    assert skips == [(4, 9, 5)]
+    assert ready
+
+
+def test_round_robin_skip_needs_readiness():
+    grants = [1, 5, 9, 1, 9, 5]
+    timing = [None, None, 10, 20, 30, 40]
+    frames = {1: 2, 5: 2, 9: 2}
+    late = {1: ALWAYS, 5: [0.0, 35.0], 9: ALWAYS}
+    assert round_robin_skips(grants, timing, late, {1: [], 5: [], 9: []}, frames, 8)[0] == []
+    full = {1: [], 5: [50.0], 9: []}
+    assert round_robin_skips(grants, timing, {1: ALWAYS, 5: ALWAYS, 9: ALWAYS}, full, frames,
+                             1)[0] == []

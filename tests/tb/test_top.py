@@ -41,11 +41,14 @@ WIRE_NS_PER_BYTE = 8.0
 # ----------------------------------------------------------------------------
 
 async def bring_up(dut, scenario, seed, host_options=None, model_host_options=None,
-                   peer_options=None):
-    """Reset, train, start the monitors and program the port MACs."""
+                   peer_options=None, prepare=None):
+    """Reset, train, start the monitors and program the port MACs. prepare(harness), if
+    given, runs before the reset, so that frames already on the wire can be expected."""
     harness = Harness(dut, seed=seed, host_options=host_options or HostOptions(seed=seed),
                       model_host_options=dict(scenario.host, **(model_host_options or {})),
                       peer_options=dict(scenario.peer, **(peer_options or {})))
+    if prepare is not None:
+        prepare(harness)
     await harness.power_up(scenario.memory.copy())
     harness.start_monitors()
     await harness.release_phys()
@@ -1087,6 +1090,19 @@ def expect_steps(scenario, seed, **host_options):
     return Expectation(adapter, results, counts, [])
 
 
+async def retrain_by_alert(harness, timeout_ns=3_000_000):
+    """link_alert_n for 3 us, then the link down and the retrain. Returns the time of the
+    link down."""
+    downs = harness.driver.link_downs
+    await harness.driver.alert(3000)
+    deadline = now_ns() + timeout_ns
+    while harness.driver.link_downs == downs:
+        assert now_ns() < deadline, "the link did not go down"
+        await Timer(1000, "ns")
+    await harness.driver.wait_up()
+    return harness.driver.down_times[downs]
+
+
 async def carry_out(harness, scenario, expectation, timeout_ns=2_000_000):
     """The scenario's steps on the adapter, with INTR_MODERATION, waits for the
     moderation timers and link fences."""
@@ -1111,13 +1127,7 @@ async def carry_out(harness, scenario, expectation, timeout_ns=2_000_000):
         elif op == "interrupt_timers":
             await Timer(round((longest_timer + 1) * MODERATION_TICK_NS + 5000), "ns")
         elif op == "fence":
-            downs = harness.driver.link_downs
-            await harness.driver.alert(3000)
-            deadline = now_ns() + 3_000_000
-            while harness.driver.link_downs == downs:
-                assert now_ns() < deadline, "the link did not go down"
-                await Timer(1000, "ns")
-            await harness.driver.wait_up()
+            await retrain_by_alert(harness)
         else:
             raise ValueError(f"unknown step {op!r}")
 
@@ -3279,23 +3289,32 @@ async def test_rate_weights(dut):
 
 
 class DelayedAcks(PeerModel):
-    """Peer whose answers reach the adapter a fixed time after their frame, in order."""
+    """Peer whose answers reach the adapter some time after their frame, in order. The
+    delay in ns is fixed, or drawn for each answer from a (low, high) range. Every answer
+    is kept in sent with the time it was sent."""
 
-    def __init__(self, monitor, delay_ns):
+    def __init__(self, monitor, delay_ns, seed=1):
         super().__init__()
         self.monitor = monitor
         self.delay_ns = delay_ns
+        self.random = random.Random(seed)
+        self.due_ns = 0
+        self.sent = []
 
     def receive(self, frame):
         answers = super().receive(frame)
         if answers:
-            cocotb.start_soon(self._send_later(answers))
+            delay = (self.random.randint(*self.delay_ns) if isinstance(self.delay_ns, tuple)
+                     else self.delay_ns)
+            self.due_ns = max(self.due_ns, now_ns() + delay)
+            cocotb.start_soon(self._send_later(answers, max(1, round(self.due_ns - now_ns()))))
         return []
 
-    async def _send_later(self, answers):
-        await Timer(self.delay_ns, "ns")
+    async def _send_later(self, answers, delay_ns):
+        await Timer(delay_ns, "ns")
         for answer in answers:
             self.monitor.send(answer)
+            self.sent.append((now_ns(), answer))
 
 
 # The ACK delay keeps eight frames of the heavy queue unacknowledged for longer than
@@ -4847,3 +4866,4 @@ async def test_fault_at_replayed_frame_start_oldest(dut):
     if reads != 2:
         harness.error(f"descriptor 8 was read {reads} times, expected 2")
     harness.finish()
+

@@ -2,6 +2,7 @@
 # wire_checks.py : replay, delivery and write-order checks of a run
 # ============================================================================
 
+import bisect
 from collections import Counter, defaultdict
 
 from scoreboard import frame_key
@@ -293,3 +294,39 @@ def heavy_settled_from(grants, weights):
             return start
         start += turns[k][1]
     return len(grants)
+
+
+def round_robin_skips(grants, chosen_after, cached_from, done_at, frames, window):
+    """Grants of plain round-robin that passed over a queue ready at their choice.
+
+    grants holds the queue of every grant in order, chosen_after[k] a time before which
+    grant k cannot have been chosen (None leaves the grant unjudged), cached_from[queue][n]
+    the time from which the descriptors of the queue's frame n are cached, done_at[queue]
+    the sorted times from which its frames count as reported, and frames[queue] its frame
+    count. A queue is ready at the choice when it has frames left, its next frame was
+    cached and fewer than window of its frames were unreported at chosen_after[k], because
+    none of these can change against it before its own next grant. A ready queue between
+    the previous grant and this one in ascending order, wrapping, was skipped. Returns
+    (grant, granted queue, skipped queue) for each skip, and the number of times another
+    queue than the granted one was found ready.
+    """
+    order = sorted(frames)
+    granted = Counter()
+    skips, ready = [], 0
+    for k, queue in enumerate(grants):
+        if k and chosen_after[k] is not None:
+            start = order.index(grants[k - 1])
+            between = True
+            for step in range(1, len(order) + 1):
+                other = order[(start + step) % len(order)]
+                if other == queue:
+                    between = False
+                    continue
+                count, time_ns = granted[other], chosen_after[k]
+                if count < frames[other] and cached_from[other][count] <= time_ns and \
+                        count - bisect.bisect_right(done_at[other], time_ns) < window:
+                    ready += 1
+                    if between:
+                        skips.append((k, queue, other))
+        granted[queue] += 1
+    return skips, ready
