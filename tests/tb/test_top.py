@@ -4867,3 +4867,200 @@ async def test_fault_at_replayed_frame_start_oldest(dut):
         harness.error(f"descriptor 8 was read {reads} times, expected 2")
     harness.finish()
 
+
+# ----------------------------------------------------------------------------
+# First descriptor after a fence or a board reset
+# ----------------------------------------------------------------------------
+
+# Port 0 queue 3 at WINDOW 1 opens a work request of a header and one gather of
+# 40,000 bytes, which is cut once the port has issued CUT_READS data reads, about
+# 10 KB into the gather.
+CUT_QUEUE = 3
+CUT_TABLE = 0x10_C000_0000
+CUT_SEGMENT = 0x10_C080_0000
+CUT_LENGTH = 40_000
+CUT_READS = 20
+NEXT_TABLE = 0x10_C100_0000
+NEXT_SEGMENT = 0x10_C180_0000
+NEXT_LENGTH = 64
+NEXT_ID = 0x35
+
+
+def next_chain_head(kind):
+    """Descriptor 0 of the chain started after the cut, and the code it must stop with."""
+    gather = Descriptor(src=NEXT_SEGMENT, length=NEXT_LENGTH, desc_id=NEXT_ID)
+    header = Descriptor(src=0x2468, dest=0x7700_0000, length=NEXT_LENGTH, header=True,
+                        desc_id=NEXT_ID)
+    heads = {"gather": (gather, codes.MISSING_HEADER),
+             "bad_magic": (replace(header, magic=0xAD4C), codes.BAD_MAGIC),
+             "zero_length": (replace(header, length=0), codes.ZERO_LENGTH)}
+    return heads[kind]
+
+
+def cut_scenario(name, seed, kind):
+    """The work request to be cut, a chain whose descriptor 0 is no valid header, and a
+    good chain started after its stop. Returns the scenario, the steps of the three parts
+    and the stop code of the second."""
+    scenario, rng, tables, data = new_scenario(name, seed, ports=1)
+    memory = scenario.memory
+    memory.fill_pattern(CUT_SEGMENT, CUT_LENGTH, seed)
+    request = WorkRequest(0x7700_0000_0000, 0x1357, [(CUT_SEGMENT, CUT_LENGTH)])
+    build_table(memory, CUT_TABLE, request.descriptors())
+    scenario.context(CUT_QUEUE)
+    scenario.start(CUT_QUEUE, (CUT_TABLE, 0, 1, 0))
+    first = list(scenario.steps)
+
+    head, code = next_chain_head(kind)
+    memory.fill_pattern(NEXT_SEGMENT, 2 * NEXT_LENGTH, seed)
+    gather = Descriptor(src=NEXT_SEGMENT + NEXT_LENGTH, length=NEXT_LENGTH,
+                        desc_id=NEXT_ID + 1)
+    build_table(memory, NEXT_TABLE, [head, gather])
+    scenario.start(CUT_QUEUE, (NEXT_TABLE, 0, 1, 0))
+    scenario.run()
+    second = scenario.steps[len(first):]
+
+    request = message(memory, data, rng, 3000, 2, seed)
+    scenario.start(CUT_QUEUE, hostmodel.chain_of(memory, tables, [request]))
+    scenario.run()
+    third = scenario.steps[len(first) + len(second):]
+    return scenario, (first, second, third), code
+
+
+async def restart_after_cut_test(dut, name, seed, kind, cut):
+    """The work request cut by a bridge alert or a board reset (reset_n low for 2 us),
+    then a START of the chain of kind: no data read, the error entry at descriptor 0 and
+    the interrupt, STOPPED with the code in a new generation, and then a good chain."""
+    scenario, (first, second, third), code = cut_scenario(name, seed, kind)
+    memory, macs = scenario.memory, scenario.port_macs
+    restart = first + [{"op": "fence"}] + second if cut == "alert" else first[:1] + second
+
+    def model(steps):
+        return expect_scenario(hostmodel.Scenario(name, memory, macs, steps=steps), seed,
+                               window={0: 1})
+    partial = model(first + [{"op": "run"}])
+    stopped = model(restart)
+    expectation = model(restart + third)
+    want = stopped.adapter.ports[0].queue_status(CUT_QUEUE)
+    assert want["stopped"] and want["error_code"] == code, \
+        f"the model run is not the intended one: {want}"
+
+    # the work request, cut inside its gather
+    options = HostOptions(round_trip_ns=800, seed=seed)
+    harness = await bring_up(dut, scenario, seed, options)
+    await harness.driver.write(regmap.port_register(0, regmap.PORT_WINDOW), 1)
+    harness.expect_frames(partial, optional=True)
+    if cut == "alert":
+        harness.expect_frames(expectation)
+    await harness.run_scenario(scenario, expectation, steps=first)
+    wanted_reads = 200 if PLANT == "cut-late" else CUT_READS
+    deadline = now_ns() + 2_000_000
+    while len(harness.driver.data_requests(0)) < wanted_reads and now_ns() < deadline:
+        await Timer(100, "ns")
+    reads = harness.driver.data_requests(0)
+    sent = [frame for frame in harness.monitors[0].frames if frame_key(frame.data)]
+    dut._log.info("%s at %.0f ns after %d data reads up to %#x, %d frames of the work "
+                  "request on the wire", cut, now_ns(), len(reads),
+                  max((read.address + read.length for read in reads), default=0), len(sent))
+    if not reads or len(sent) >= len(partial.adapter.ports[0].frame_records()):
+        harness.error(f"the {cut} came after {len(reads)} data reads and {len(sent)} frames, "
+                      f"so it did not cut the work request")
+
+    if cut == "alert":
+        down_ns = await retrain_by_alert(harness)
+        await harness.check_queue_status(expectation, want_status=expectation.fence_status[0])
+    else:
+        earlier = harness
+
+        def prepare(harness):
+            harness.expect_frames(partial, optional=True)
+            harness.expect_frames(expectation)
+            harness.cut_window = (now_ns(), now_ns() + 5000)
+        harness = await bring_up(dut, scenario, seed, options, prepare=prepare)
+        for text in earlier.errors + earlier.scoreboard.errors + earlier.driver.faults:
+            harness.error(f"before the board reset: {text}")
+        await harness.driver.write(regmap.port_register(0, regmap.PORT_WINDOW), 1)
+        await harness.set_context(first[0])
+
+    # the chain whose descriptor 0 is no valid header
+    started_ns = now_ns()
+    for step in second:
+        if step["op"] == "start":
+            await harness.start_queue(step)
+    stopping = True
+    try:
+        await harness.wait_idle(1_000_000)
+    except AssertionError as failure:
+        harness.error(f"the chain started after the {cut} did not stop: {failure}")
+        stopping = False
+    reads = [read for read in harness.driver.data_requests(0) if read.time_ns >= started_ns]
+    if reads:
+        harness.error(f"{len(reads)} data reads after the START of the chain whose descriptor "
+                      f"0 is a {kind.replace('_', ' ')} descriptor, the first of "
+                      f"{reads[0].length} bytes at {reads[0].address:#x}")
+    seen = [(write.address, write.value) for write in harness.driver.writes
+            if write.time_ns >= started_ns]
+    wanted = [(address, value) for write_kind, address, value, queue
+              in stopped.adapter.ports[0].host_writes]
+    if seen != wanted:
+        harness.error("writes after the START: expected "
+                      + ", ".join(f"{value:#x} at {address:#x}" for address, value in wanted)
+                      + "; seen " + (", ".join(f"{value:#x} at {address:#x}"
+                                               for address, value in seen) or "none"))
+    await harness.check_queue_status(stopped)
+    if not stopping:
+        harness.finish()
+
+    # a good chain after the stop
+    for step in third:
+        if step["op"] == "start":
+            await harness.start_queue(step)
+    await harness.wait_frames(expectation.run_counts[-1], 2_000_000)
+    await harness.wait_idle(2_000_000)
+    if cut == "alert":
+        harness.check_writes(expectation, cut_off=partial, fenced_ns=down_ns)
+    else:
+        harness.check_writes(expectation)
+    check_write_order(harness, expectation)
+    await harness.check_queue_status(expectation)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_restart_after_fence_missing_header(dut):
+    """A bridge alert inside a work request, then a chain that begins with a gather: the
+    queue stops at descriptor 0 with MISSING_HEADER before any data read, and a good chain
+    then runs (Spec. 8.2, interface 3.3)."""
+    await restart_after_cut_test(dut, "restart_fence_gather", 101, "gather", "alert")
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_restart_after_fence_bad_magic(dut):
+    """The same with a header of bad magic as descriptor 0: BAD_MAGIC at descriptor 0."""
+    await restart_after_cut_test(dut, "restart_fence_magic", 102, "bad_magic", "alert")
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_restart_after_fence_zero_length(dut):
+    """The same with a header of zero length as descriptor 0: ZERO_LENGTH at descriptor 0."""
+    await restart_after_cut_test(dut, "restart_fence_zero", 103, "zero_length", "alert")
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_restart_after_board_reset_missing_header(dut):
+    """A board reset inside a work request, then a chain that begins with a gather:
+    MISSING_HEADER at descriptor 0 in generation 1, and a good chain then runs (Spec. 3.2,
+    7.6, interface 4.4)."""
+    await restart_after_cut_test(dut, "restart_reset_gather", 104, "gather", "reset")
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_restart_after_board_reset_bad_magic(dut):
+    """The same with a header of bad magic as descriptor 0: BAD_MAGIC at descriptor 0."""
+    await restart_after_cut_test(dut, "restart_reset_magic", 105, "bad_magic", "reset")
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_restart_after_board_reset_zero_length(dut):
+    """The same with a header of zero length as descriptor 0: ZERO_LENGTH at descriptor 0."""
+    await restart_after_cut_test(dut, "restart_reset_zero", 106, "zero_length", "reset")
+

@@ -196,6 +196,8 @@ started.
 | `test_fault_at_replayed_frame_start_delivered` | the same tables with PSNs 0 to 3 delivered and their ACKs lost. The timer's replay finds the fault with the copy of PSN 0 counted, and the ACK of the duplicate reports frames 0 to 3, the first of which stops the queue. The later reports must be ignored: the same checks, PSNs 0 to 3 delivered, descriptor 8 read twice and nothing written for the second message (Q17) |
 | `test_fault_at_replayed_frame_start_oldest` | the same tables with PSN 1 lost instead of 0, so the NAK's replay starts at frame 1 and finds the fault before any byte of it, with no frame before the fault counted. The queue must stop there with the same checks, PSNs 0 and 1 once each on the wire (Q12) |
 | `test_fault_at_replayed_frame_start_acks_lost` | the tables of `test_fault_at_replayed_frame_start` with every frame delivered and the ACKs of PSNs 0 to 3 lost; the timer's replay finds the fault, ACK 3 of the copy of PSN 0 stops the queue, and the reports of PSNs 1 to 3 after the stop must not complete the second message (Q17). Descriptor 8 must be read exactly twice, and a third read is the write-back's re-read for that message |
+| `test_restart_after_fence_missing_header`, `_bad_magic`, `_zero_length` | port 0 queue 3 at WINDOW 1 opens a work request of a header and one gather of 40,000 bytes, and `link_alert_n` is asserted once the port has issued 20 data reads. After the retrain a START of a new table whose descriptor 0 is a 64-byte gather, a header with a bad magic or a header of zero length must issue no data read, write the error entry at descriptor 0 (MISSING_HEADER, BAD_MAGIC or ZERO_LENGTH, with its ID) and then the interrupt, and leave the queue STOPPED with that code in generation 2. A good chain started next must run in generation 3 |
+| `test_restart_after_board_reset_missing_header`, `_bad_magic`, `_zero_length` | the same with `reset_n` held low for 2 µs instead of the alert, so the error chain runs in generation 1 and the good chain in generation 2 |
 | `acked_copy_fault_at_N` (`test_hold.py`) | review Q11 at the top level. Six frames at WINDOW 4 from segments of 1,536 bytes, so frame 2 spans descriptors 6 to 8, every ACK of queue 0 lost, the timer's replay from PSN 0, and the read of descriptor 8 failing at its second read only. ACK 3 is placed N cycles after the unit takes the request, so its reports come before the copy of frame 2 meets the fault (filler drop) or between the filler and its response (cancel). The count never crosses zero, the unit judges no unfit request, the queue stops with DESC_READ_ERROR and writes only its entry at descriptor 8 |
 | `ack_around_request_at_N` (`test_hold.py`) | the same case with ACK 3 placed N cycles after the `expiry` event, so that the transport unit takes it before its replay request (the queue then completes and writes every entry), or after it. Taken after the request, its reports were meant to reach the unit before the restore, the second route to a count of zero. With the unit idle the route is not reached (section 5.1) |
 | `busy_ack_around_request_at_N` (`test_hold.py`) | the case of `ack_around_request_at_N` with a one-frame work request of 2,048 bytes on each of queues 1 and 2. Their registers are written ahead and their STARTs 161 cycles after the `expiry` event, so the unit takes the first START in the cycle of queue 0's replay request and holds the replay job back behind both STARTs. ACK 3 taken after the request then has its reports served ahead of the judge, which is the second route to a count of zero. Queue 0 completes without a replay or stops with DESC_READ_ERROR, queues 1 and 2 complete, and no count crosses zero |
@@ -409,6 +411,8 @@ Each check below was made to fail once on a bad input.
 | side check (`scripts/check_sides.py`) | placement files with every point of a sweep on one side, a test without its file, and a sweep listed as unreached with a point on the first side | exit 1 with `every point on one side`, `no placement.json` and `listed as unreached, but reached` |
 | gated peer and placed answers (`make units`) | a scratch copy of `placement.py` whose gate starts open and whose `answer_frame` swaps ACK and NAK | all four new unit tests fail |
 | frame-start stop, in simulation | scratch copies of the tree with the descriptor engine of 70f209a, with the stop at the report left out and with the stop where the walk finds the fault left out, in `test_fault_at_replayed_frame_start` and `_oldest`; the RTL of dbeb496 in `test_fault_at_replayed_frame_start_delivered` | `queue 0 should stop with DESC_READ_ERROR within 3000000 ns` in both tests with the old engine; `QUEUE_REPLAYS reads 2 at the stop, expected 1` in the first without the report stop; the same RUNNING message in `_oldest` without the stop at the finding; `descriptor 8 was read 3 times, expected 2` on dbeb496. Each other test passed (fault isolation record Section 8.3) |
+| first descriptor after a cut, in simulation | the RTL of commit f34baf8 in the six `test_restart_after_*` tests | `1 data reads after the START of the chain whose descriptor 0 is a bad magic descriptor, the first of 64 bytes at 0x10c1800040`, `writes after the START: expected 0x350202 at 0x10c1000000, 0x1003 at 0xf000c0; seen 0x360302 at 0x10c1000004, 0x1003 at 0xf000c0`, and with a gather as descriptor 0 `frame differs from the expected frame 2 of source queue 3` and `the chain started after the alert did not stop`, all six failed |
+| cut inside the work request | `TB_PLANT=cut-late` waits for 200 data reads in `test_restart_after_fence_zero_length` | `the alert came after 79 data reads and 10 frames, so it did not cut the work request`, test failed |
 
 ## 5 Known misses
 
