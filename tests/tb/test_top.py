@@ -23,12 +23,14 @@ import regmap
 from env import (MIN_GAP_BYTES, PLANT, PORTS, Expectation, Harness, expect_scenario, message,
                  new_scenario, now_ns, segment_maker)
 from link import SERVE_INTERVAL_NS, CompletionServer, HostOptions
+from placement import EventLog, Probe
 from scoreboard import frame_key
 from wire_checks import (MODERATION_TICK_NS, SPARE_WEIGHT, chain_ended, common_window,
                          delivered_problems, early_write_problems, heavy_settled_from,
                          heavy_turn_problems, interrupt_delay, interrupt_delay_problems,
-                         queue_sequences, replay_delay_problems, replay_problems, turn_runs,
-                         write_order_problems, wrr_order, wrr_problems)
+                         queue_sequences, replay_delay_problems, replay_problems,
+                         round_robin_skips, turn_runs, write_order_problems, wrr_order,
+                         wrr_problems)
 
 BUILD = Path(os.environ.get("TB_BUILD", Path(__file__).resolve().parents[2] / "build" / "tb"))
 LINE_RATE_MB_S = 125.0 * 4096 / 4166
@@ -5064,3 +5066,192 @@ async def test_restart_after_board_reset_zero_length(dut):
     """The same with a header of zero length as descriptor 0: ZERO_LENGTH at descriptor 0."""
     await restart_after_cut_test(dut, "restart_reset_zero", 106, "zero_length", "reset")
 
+
+# ----------------------------------------------------------------------------
+# Round-robin and status write-back while reads stream
+# ----------------------------------------------------------------------------
+
+# Reads are answered 0.3 to 0.8 us after they arrive, and ACKs come 0.2 to 0.4 us
+# after each frame.
+QUICK_ROUND_TRIP_NS = (300, 800)
+QUICK_ACK_NS = (200, 400)
+
+# A status entry needs one host read after the ACK of its work request, the re-read of
+# its descriptors. Spec. 11.9 lets a read wait the round trip and 37.5 us behind the
+# completions queued in the bridge, and 2 us more cover the ACK's receive path and the
+# posted write. A descriptor fetch lands within the same wait.
+QUEUED_READ_NS = QUICK_ROUND_TRIP_NS[1] + 37_500
+STATUS_WAIT_NS = QUEUED_READ_NS + 2_000
+
+# An ACK counts as reported this long after it was sent, about four times the latency
+# seen from an ACK to its frame_done report.
+FRAME_DONE_NS = 5_000
+
+
+def quick_host(harness, port, seed):
+    """The round trip and ACK delays above on one port, and the peer that keeps its ACKs."""
+    low, high = QUICK_ROUND_TRIP_NS
+    harness.driver.server = StallingServer(
+        harness.driver.host, HostOptions(round_trip_ns=low, seed=seed),
+        high + SERVE_INTERVAL_NS, 1.0, (0, high - low))
+    monitor = harness.monitors[port]
+    monitor.peer = DelayedAcks(monitor, QUICK_ACK_NS, seed)
+    return monitor.peer
+
+
+def single_frame_chain(scenario, tables, data, rng, seed, messages, control):
+    """One table of messages of 1,500 bytes, each a header and one gather. Returns the
+    START window."""
+    requests = [message(scenario.memory, data, rng, 1500, 1, seed) for _ in range(messages)]
+    return hostmodel.chain_of(scenario.memory, tables, requests, control=control)
+
+
+def acked_from(peer, port):
+    """Per queue of the port, the time of the first ACK that covers each PSN."""
+    out = defaultdict(list)
+    for time_ns, answer in peer.sent:
+        key = frame_key(answer)
+        if key is None or answer[14] != transport.ACK:
+            continue
+        times = out[key[0] - 16 * port]
+        times += [time_ns] * (key[2] + 1 - len(times))
+    return out
+
+
+def status_wait_problems(harness, expectation, port, tables, acked):
+    """Each status entry of single-frame messages of a header and one gather, descriptors
+    2 n and 2 n + 1 of frame n, against STATUS_WAIT_NS after the ACK of its frame."""
+    writes = {}
+    for write in harness.driver.writes:
+        writes.setdefault((write.address, write.value), write.time_ns)
+    bases = {table: queue for queue, table in tables.items()}
+    problems, waits = [], []
+    for kind, address, value, queue in expectation.adapter.ports[port].host_writes:
+        if kind != "status":
+            continue
+        table = max(base for base in bases if base <= address)
+        psn = (address - table) // 4 // 2
+        seen = writes.get((address, value))
+        acks = acked.get(queue, [])
+        if seen is None or psn >= len(acks):
+            problems.append(f"queue {queue}: status entry {value:#x} at {address:#x} or the ACK "
+                            f"of PSN {psn} not seen")
+            continue
+        waits.append(seen - acks[psn])
+        if seen - acks[psn] > STATUS_WAIT_NS:
+            problems.append(f"queue {queue}: status entry at {address:#x} written {seen:.0f} ns, "
+                            f"{seen - acks[psn]:.0f} ns after the ACK of PSN {psn}, beyond "
+                            f"{STATUS_WAIT_NS} ns")
+    harness.log.info("port %d: %d status entries, %.0f to %.0f ns after their ACK", port,
+                     len(waits), min(waits, default=0), max(waits, default=0))
+    if not waits:
+        problems.append(f"port {port}: no status entry to judge")
+    if len(problems) > 8:
+        problems = problems[:8] + [f"port {port}: {len(problems)} status entries late or "
+                                   f"missing in all"]
+    return problems
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_round_robin_while_status_waits(dut):
+    """Port 1 at WINDOW 8, four queues of weight 1 with one table each of 18 single-frame
+    messages of 1,500 bytes, done-all clear and no-interrupt set, reads answered in 0.3 to
+    0.8 us and ACKs 0.2 to 0.4 us after each frame. No grant may pass over a queue that
+    was ready at its choice, and each LAST_PTR entry follows the ACK of its frame within
+    STATUS_WAIT_NS (Spec. 5.4, 6.1, 7.5)."""
+    seed = 110
+    port, queues, messages, window = 1, (1, 5, 10, 14), 18, 8
+    scenario, rng, tables, data = new_scenario("round_robin_status", seed, ports=2)
+    bases = {}
+    for queue in queues:
+        start = single_frame_chain(scenario, tables, data, rng, seed, messages,
+                                   CONTROL_NO_INTERRUPT)
+        bases[queue] = start[0]
+        weighted_context(scenario, queue, 1, port=port)
+        scenario.start(queue, start, port=port)
+    scenario.run()
+    expectation = expect_scenario(scenario, seed)
+    harness = await bring_up(dut, scenario, seed)
+    peer = quick_host(harness, port, seed)
+    await harness.driver.write(regmap.port_register(port, regmap.PORT_WINDOW), window)
+    log = EventLog(Probe(dut, port), ["command"]).start()
+    harness.expect_frames(expectation)
+    await harness.run_scenario(scenario, expectation, timeout_ns=4_000_000)
+    log.stop()
+    harness.check_writes(expectation)
+    await harness.check_queue_status(expectation)
+
+    # A grant is chosen once the port has taken the grant before it, which waits until
+    # the frame before that has been commanded, one segment command per frame here.
+    frames = port_grants(harness, port)
+    grants = [queue for queue, psn in frames]
+    commands = {queue: log.times_of("command", queue) for queue in queues}
+    for queue in queues:
+        if len(commands[queue]) != grants.count(queue):
+            harness.error(f"queue {queue}: {len(commands[queue])} segment commands for "
+                          f"{grants.count(queue)} frames, so grants cannot be timed")
+    chosen_after = [commands[frames[k - 2][0]][frames[k - 2][1]]
+                    if k >= 2 and frames[k - 2][1] < len(commands[frames[k - 2][0]]) else None
+                    for k in range(len(frames))]
+
+    # descriptors 2 n and 2 n + 1 of frame n, cached once a fetch of both has landed
+    cached_from = {}
+    fetches = [read for read in harness.driver.requests if read.port == port
+               and read.pool == linkmodel.POOL_DESCRIPTOR and read.tag & 0x3F != 7]
+    for queue in queues:
+        cached_from[queue] = []
+        for psn in range(messages):
+            first = bases[queue] + 0x200 + 64 * psn
+            times = [read.time_ns for read in fetches
+                     if read.address <= first and first + 64 <= read.address + read.length]
+            landed = min(times, default=float("inf")) + QUEUED_READ_NS
+            cached_from[queue].append(float("inf") if PLANT == "never-ready" else landed)
+    acked = acked_from(peer, port)
+    done_at = {queue: [time_ns + FRAME_DONE_NS for time_ns in acked.get(queue, [])]
+               for queue in queues}
+    skips, ready = round_robin_skips(grants, chosen_after, cached_from, done_at,
+                                     {queue: messages for queue in queues}, window)
+    dut._log.info("port %d grants %s; %d other queues found ready at a choice, %d skipped",
+                  port, grants, ready, len(skips))
+    for k, queue, other in skips[:8]:
+        psn = grants[:k].count(other)
+        harness.error(f"port {port}: grant {k} went to queue {queue} after queue "
+                      f"{grants[k - 1]} while queue {other} was ready, its PSN {psn} cached "
+                      f"from {cached_from[other][psn]:.0f} ns and the grant chosen after "
+                      f"{chosen_after[k]:.0f} ns")
+    if skips:
+        harness.error(f"port {port}: {len(skips)} grants passed over a ready queue")
+    if not ready:
+        harness.error(f"port {port}: no queue was found ready at any choice, so no skip "
+                      f"could be seen")
+    for problem in status_wait_problems(harness, expectation, port, bases, acked):
+        harness.error(problem)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_status_after_ack_streaming(dut):
+    """One queue streaming 40 single-frame messages of 1,500 bytes with done-all set, with
+    the round trip and ACK delays of test_round_robin_while_status_waits: every status
+    entry follows the ACK of its frame within STATUS_WAIT_NS, while the reads of later
+    work requests are outstanding (Spec. 5.4, 7.5)."""
+    seed = 111
+    port, queue = 0, 0
+    scenario, rng, tables, data = new_scenario("status_streaming", seed, ports=1)
+    start = single_frame_chain(scenario, tables, data, rng, seed, 40,
+                               CONTROL_DONE_ALL | CONTROL_NO_INTERRUPT)
+    scenario.context(queue, port=port)
+    scenario.start(queue, start, port=port)
+    scenario.run()
+    expectation = expect_scenario(scenario, seed)
+    harness = await bring_up(dut, scenario, seed)
+    peer = quick_host(harness, port, seed)
+    harness.expect_frames(expectation)
+    await harness.run_scenario(scenario, expectation, timeout_ns=4_000_000)
+    harness.check_writes(expectation)
+    check_write_order(harness, expectation)
+    await harness.check_queue_status(expectation)
+    for problem in status_wait_problems(harness, expectation, port, {queue: start[0]},
+                                        acked_from(peer, port)):
+        harness.error(problem)
+    harness.finish()

@@ -198,6 +198,8 @@ started.
 | `test_fault_at_replayed_frame_start_acks_lost` | the tables of `test_fault_at_replayed_frame_start` with every frame delivered and the ACKs of PSNs 0 to 3 lost; the timer's replay finds the fault, ACK 3 of the copy of PSN 0 stops the queue, and the reports of PSNs 1 to 3 after the stop must not complete the second message (Q17). Descriptor 8 must be read exactly twice, and a third read is the write-back's re-read for that message |
 | `test_restart_after_fence_missing_header`, `_bad_magic`, `_zero_length` | port 0 queue 3 at WINDOW 1 opens a work request of a header and one gather of 40,000 bytes, and `link_alert_n` is asserted once the port has issued 20 data reads. After the retrain a START of a new table whose descriptor 0 is a 64-byte gather, a header with a bad magic or a header of zero length must issue no data read, write the error entry at descriptor 0 (MISSING_HEADER, BAD_MAGIC or ZERO_LENGTH, with its ID) and then the interrupt, and leave the queue STOPPED with that code in generation 2. A good chain started next must run in generation 3 |
 | `test_restart_after_board_reset_missing_header`, `_bad_magic`, `_zero_length` | the same with `reset_n` held low for 2 µs instead of the alert, so the error chain runs in generation 1 and the good chain in generation 2 |
+| `test_round_robin_while_status_waits` | port 1 at WINDOW 8, queues 1, 5, 10 and 14 of weight 1, each with one table of 18 single-frame messages of 1,500 bytes (a header and one gather), done-all clear and no-interrupt set. Reads are answered 0.3 to 0.8 µs after they arrive and ACKs come 0.2 to 0.4 µs after each frame. No grant may pass over a queue that was ready at its choice (Spec. 6.1), and each LAST_PTR entry must follow the ACK of its frame within 40.3 µs |
+| `test_status_after_ack_streaming` | one queue streaming 40 such messages with done-all set, at the same delays: every status entry must follow the ACK of its frame within 40.3 µs |
 | `acked_copy_fault_at_N` (`test_hold.py`) | review Q11 at the top level. Six frames at WINDOW 4 from segments of 1,536 bytes, so frame 2 spans descriptors 6 to 8, every ACK of queue 0 lost, the timer's replay from PSN 0, and the read of descriptor 8 failing at its second read only. ACK 3 is placed N cycles after the unit takes the request, so its reports come before the copy of frame 2 meets the fault (filler drop) or between the filler and its response (cancel). The count never crosses zero, the unit judges no unfit request, the queue stops with DESC_READ_ERROR and writes only its entry at descriptor 8 |
 | `ack_around_request_at_N` (`test_hold.py`) | the same case with ACK 3 placed N cycles after the `expiry` event, so that the transport unit takes it before its replay request (the queue then completes and writes every entry), or after it. Taken after the request, its reports were meant to reach the unit before the restore, the second route to a count of zero. With the unit idle the route is not reached (section 5.1) |
 | `busy_ack_around_request_at_N` (`test_hold.py`) | the case of `ack_around_request_at_N` with a one-frame work request of 2,048 bytes on each of queues 1 and 2. Their registers are written ahead and their STARTs 161 cycles after the `expiry` event, so the unit takes the first START in the cycle of queue 0's replay request and holds the replay job back behind both STARTs. ACK 3 taken after the request then has its reports served ahead of the judge, which is the second route to a count of zero. Queue 0 completes without a replay or stops with DESC_READ_ERROR, queues 1 and 2 complete, and no count crosses zero |
@@ -214,6 +216,19 @@ started.
 | `test_rate_weights_heavy` | weights 1, 3, 17 and 255 (10, 30, 90 and 90 messages) with ACKs at once: line rate, turns in ascending queue order from the first whole round with the queues of weight 7 or less granted their weight, and the turns and shares of the two heavy queues, which meet WINDOW within their turns, recorded (Spec. 6.1, review W9) |
 | `test_rate_doorbell_8_ack_10`, `_8_ack_40` | one queue per port, 128 batches of 8 descriptors (one message of a header and seven segments of 256 bytes or more), each a table of its own posted by START while the queue runs, 10 µs round trip, ACKs 10 or 40 µs after their frames: port rates and chain-boundary intervals measured and listed (Spec. 8.4) |
 | `test_rate_doorbell_32_ack_10`, `_32_ack_40` | the same with 32 batches of 32 descriptors (four messages) |
+
+The round-robin run times each choice by the probe's segment commands, one per frame there.
+A grant is chosen only after the port has taken the grant before it, which waits until the
+frame before that one has been commanded, so the last command of the frame two grants back
+is the earliest time of the choice. A queue between the previous grant and the granted one
+counts as passed over when at that time it had frames left, a fetch of the descriptors of its
+next frame had been issued at least 38.3 µs before, and fewer than WINDOW of its frames lacked
+an ACK sent 5 µs before. The 38.3 µs are the 0.8 µs round trip and the 37.5 µs that Spec. 11.9
+allows a read behind the completions queued in the bridge, and the 5 µs are about four times
+the latency from an ACK to its `frame_done` report. None of these conditions can turn against
+the queue before its own next grant, so a queue found this way was ready at the choice. The
+status bound of 40.3 µs is one such read, the re-read of the descriptors, and 2 µs for the
+ACK's receive path and the posted write.
 
 Every rate run sends 128 frames on each port, about 4.3 ms of line rate, and judges the
 whole run. The rate of a port is the payload of its frames after the first, over the time
@@ -413,6 +428,9 @@ Each check below was made to fail once on a bad input.
 | frame-start stop, in simulation | scratch copies of the tree with the descriptor engine of 70f209a, with the stop at the report left out and with the stop where the walk finds the fault left out, in `test_fault_at_replayed_frame_start` and `_oldest`; the RTL of dbeb496 in `test_fault_at_replayed_frame_start_delivered` | `queue 0 should stop with DESC_READ_ERROR within 3000000 ns` in both tests with the old engine; `QUEUE_REPLAYS reads 2 at the stop, expected 1` in the first without the report stop; the same RUNNING message in `_oldest` without the stop at the finding; `descriptor 8 was read 3 times, expected 2` on dbeb496. Each other test passed (fault isolation record Section 8.3) |
 | first descriptor after a cut, in simulation | the RTL of commit f34baf8 in the six `test_restart_after_*` tests | `1 data reads after the START of the chain whose descriptor 0 is a bad magic descriptor, the first of 64 bytes at 0x10c1800040`, `writes after the START: expected 0x350202 at 0x10c1000000, 0x1003 at 0xf000c0; seen 0x360302 at 0x10c1000004, 0x1003 at 0xf000c0`, and with a gather as descriptor 0 `frame differs from the expected frame 2 of source queue 3` and `the chain started after the alert did not stop`, all six failed |
 | cut inside the work request | `TB_PLANT=cut-late` waits for 200 data reads in `test_restart_after_fence_zero_length` | `the alert came after 79 data reads and 10 frames, so it did not cut the work request`, test failed |
+| round-robin among ready queues, in simulation | the RTL of commit f34baf8 in `test_round_robin_while_status_waits` | `port 1: grant 55 went to queue 5 after queue 14 while queue 1 was ready, its PSN 16 cached from 445083 ns and the grant chosen after 620551 ns` and `12 grants passed over a ready queue`, test failed |
+| readiness found at all | `TB_PLANT=never-ready` takes no descriptor as cached in `test_round_robin_while_status_waits` | `port 1: no queue was found ready at any choice, so no skip could be seen`, test failed |
+| status after the ACK, in simulation | the RTL of commit f34baf8 in `test_status_after_ack_streaming` | `queue 0: status entry at 0x1000000 written 357970 ns, 123385 ns after the ACK of PSN 0, beyond 40300 ns`, the 80 entries 2.9 to 123.5 µs after their ACK, test failed |
 
 ## 5 Known misses
 
