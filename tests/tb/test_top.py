@@ -23,12 +23,14 @@ import regmap
 from env import (MIN_GAP_BYTES, PLANT, PORTS, Expectation, Harness, expect_scenario, message,
                  new_scenario, now_ns, segment_maker)
 from link import SERVE_INTERVAL_NS, CompletionServer, HostOptions
+from placement import EventLog, Probe
 from scoreboard import frame_key
 from wire_checks import (MODERATION_TICK_NS, SPARE_WEIGHT, chain_ended, common_window,
                          delivered_problems, early_write_problems, heavy_settled_from,
                          heavy_turn_problems, interrupt_delay, interrupt_delay_problems,
-                         queue_sequences, replay_delay_problems, replay_problems, turn_runs,
-                         write_order_problems, wrr_order, wrr_problems)
+                         queue_sequences, replay_delay_problems, replay_problems,
+                         round_robin_skips, turn_runs, write_order_problems, wrr_order,
+                         wrr_problems)
 
 BUILD = Path(os.environ.get("TB_BUILD", Path(__file__).resolve().parents[2] / "build" / "tb"))
 LINE_RATE_MB_S = 125.0 * 4096 / 4166
@@ -41,11 +43,14 @@ WIRE_NS_PER_BYTE = 8.0
 # ----------------------------------------------------------------------------
 
 async def bring_up(dut, scenario, seed, host_options=None, model_host_options=None,
-                   peer_options=None):
-    """Reset, train, start the monitors and program the port MACs."""
+                   peer_options=None, prepare=None):
+    """Reset, train, start the monitors and program the port MACs. prepare(harness), if
+    given, runs before the reset, so that frames already on the wire can be expected."""
     harness = Harness(dut, seed=seed, host_options=host_options or HostOptions(seed=seed),
                       model_host_options=dict(scenario.host, **(model_host_options or {})),
                       peer_options=dict(scenario.peer, **(peer_options or {})))
+    if prepare is not None:
+        prepare(harness)
     await harness.power_up(scenario.memory.copy())
     harness.start_monitors()
     await harness.release_phys()
@@ -1087,6 +1092,19 @@ def expect_steps(scenario, seed, **host_options):
     return Expectation(adapter, results, counts, [])
 
 
+async def retrain_by_alert(harness, timeout_ns=3_000_000):
+    """link_alert_n for 3 us, then the link down and the retrain. Returns the time of the
+    link down."""
+    downs = harness.driver.link_downs
+    await harness.driver.alert(3000)
+    deadline = now_ns() + timeout_ns
+    while harness.driver.link_downs == downs:
+        assert now_ns() < deadline, "the link did not go down"
+        await Timer(1000, "ns")
+    await harness.driver.wait_up()
+    return harness.driver.down_times[downs]
+
+
 async def carry_out(harness, scenario, expectation, timeout_ns=2_000_000):
     """The scenario's steps on the adapter, with INTR_MODERATION, waits for the
     moderation timers and link fences."""
@@ -1111,13 +1129,7 @@ async def carry_out(harness, scenario, expectation, timeout_ns=2_000_000):
         elif op == "interrupt_timers":
             await Timer(round((longest_timer + 1) * MODERATION_TICK_NS + 5000), "ns")
         elif op == "fence":
-            downs = harness.driver.link_downs
-            await harness.driver.alert(3000)
-            deadline = now_ns() + 3_000_000
-            while harness.driver.link_downs == downs:
-                assert now_ns() < deadline, "the link did not go down"
-                await Timer(1000, "ns")
-            await harness.driver.wait_up()
+            await retrain_by_alert(harness)
         else:
             raise ValueError(f"unknown step {op!r}")
 
@@ -3279,23 +3291,32 @@ async def test_rate_weights(dut):
 
 
 class DelayedAcks(PeerModel):
-    """Peer whose answers reach the adapter a fixed time after their frame, in order."""
+    """Peer whose answers reach the adapter some time after their frame, in order. The
+    delay in ns is fixed, or drawn for each answer from a (low, high) range. Every answer
+    is kept in sent with the time it was sent."""
 
-    def __init__(self, monitor, delay_ns):
+    def __init__(self, monitor, delay_ns, seed=1):
         super().__init__()
         self.monitor = monitor
         self.delay_ns = delay_ns
+        self.random = random.Random(seed)
+        self.due_ns = 0
+        self.sent = []
 
     def receive(self, frame):
         answers = super().receive(frame)
         if answers:
-            cocotb.start_soon(self._send_later(answers))
+            delay = (self.random.randint(*self.delay_ns) if isinstance(self.delay_ns, tuple)
+                     else self.delay_ns)
+            self.due_ns = max(self.due_ns, now_ns() + delay)
+            cocotb.start_soon(self._send_later(answers, max(1, round(self.due_ns - now_ns()))))
         return []
 
-    async def _send_later(self, answers):
-        await Timer(self.delay_ns, "ns")
+    async def _send_later(self, answers, delay_ns):
+        await Timer(delay_ns, "ns")
         for answer in answers:
             self.monitor.send(answer)
+            self.sent.append((now_ns(), answer))
 
 
 # The ACK delay keeps eight frames of the heavy queue unacknowledged for longer than
@@ -4846,4 +4867,391 @@ async def test_fault_at_replayed_frame_start_oldest(dut):
         harness.error(f"QUEUE_REPLAYS reads {replays} at the stop, expected 1 (the NAK's)")
     if reads != 2:
         harness.error(f"descriptor 8 was read {reads} times, expected 2")
+    harness.finish()
+
+
+# ----------------------------------------------------------------------------
+# First descriptor after a fence or a board reset
+# ----------------------------------------------------------------------------
+
+# Port 0 queue 3 at WINDOW 1 opens a work request of a header and one gather of
+# 40,000 bytes, which is cut once the port has issued CUT_READS data reads, about
+# 10 KB into the gather.
+CUT_QUEUE = 3
+CUT_TABLE = 0x10_C000_0000
+CUT_SEGMENT = 0x10_C080_0000
+CUT_LENGTH = 40_000
+CUT_READS = 20
+NEXT_TABLE = 0x10_C100_0000
+NEXT_SEGMENT = 0x10_C180_0000
+NEXT_LENGTH = 64
+NEXT_ID = 0x35
+
+
+def next_chain_head(kind):
+    """Descriptor 0 of the chain started after the cut, and the code it must stop with."""
+    gather = Descriptor(src=NEXT_SEGMENT, length=NEXT_LENGTH, desc_id=NEXT_ID)
+    header = Descriptor(src=0x2468, dest=0x7700_0000, length=NEXT_LENGTH, header=True,
+                        desc_id=NEXT_ID)
+    heads = {"gather": (gather, codes.MISSING_HEADER),
+             "bad_magic": (replace(header, magic=0xAD4C), codes.BAD_MAGIC),
+             "zero_length": (replace(header, length=0), codes.ZERO_LENGTH)}
+    return heads[kind]
+
+
+def cut_scenario(name, seed, kind):
+    """The work request to be cut, a chain whose descriptor 0 is no valid header, and a
+    good chain started after its stop. Returns the scenario, the steps of the three parts
+    and the stop code of the second."""
+    scenario, rng, tables, data = new_scenario(name, seed, ports=1)
+    memory = scenario.memory
+    memory.fill_pattern(CUT_SEGMENT, CUT_LENGTH, seed)
+    request = WorkRequest(0x7700_0000_0000, 0x1357, [(CUT_SEGMENT, CUT_LENGTH)])
+    build_table(memory, CUT_TABLE, request.descriptors())
+    scenario.context(CUT_QUEUE)
+    scenario.start(CUT_QUEUE, (CUT_TABLE, 0, 1, 0))
+    first = list(scenario.steps)
+
+    head, code = next_chain_head(kind)
+    memory.fill_pattern(NEXT_SEGMENT, 2 * NEXT_LENGTH, seed)
+    gather = Descriptor(src=NEXT_SEGMENT + NEXT_LENGTH, length=NEXT_LENGTH,
+                        desc_id=NEXT_ID + 1)
+    build_table(memory, NEXT_TABLE, [head, gather])
+    scenario.start(CUT_QUEUE, (NEXT_TABLE, 0, 1, 0))
+    scenario.run()
+    second = scenario.steps[len(first):]
+
+    request = message(memory, data, rng, 3000, 2, seed)
+    scenario.start(CUT_QUEUE, hostmodel.chain_of(memory, tables, [request]))
+    scenario.run()
+    third = scenario.steps[len(first) + len(second):]
+    return scenario, (first, second, third), code
+
+
+async def restart_after_cut_test(dut, name, seed, kind, cut):
+    """The work request cut by a bridge alert or a board reset (reset_n low for 2 us),
+    then a START of the chain of kind: no data read, the error entry at descriptor 0 and
+    the interrupt, STOPPED with the code in a new generation, and then a good chain."""
+    scenario, (first, second, third), code = cut_scenario(name, seed, kind)
+    memory, macs = scenario.memory, scenario.port_macs
+    restart = first + [{"op": "fence"}] + second if cut == "alert" else first[:1] + second
+
+    def model(steps):
+        return expect_scenario(hostmodel.Scenario(name, memory, macs, steps=steps), seed,
+                               window={0: 1})
+    partial = model(first + [{"op": "run"}])
+    stopped = model(restart)
+    expectation = model(restart + third)
+    want = stopped.adapter.ports[0].queue_status(CUT_QUEUE)
+    assert want["stopped"] and want["error_code"] == code, \
+        f"the model run is not the intended one: {want}"
+
+    # the work request, cut inside its gather
+    options = HostOptions(round_trip_ns=800, seed=seed)
+    harness = await bring_up(dut, scenario, seed, options)
+    await harness.driver.write(regmap.port_register(0, regmap.PORT_WINDOW), 1)
+    harness.expect_frames(partial, optional=True)
+    if cut == "alert":
+        harness.expect_frames(expectation)
+    await harness.run_scenario(scenario, expectation, steps=first)
+    wanted_reads = 200 if PLANT == "cut-late" else CUT_READS
+    deadline = now_ns() + 2_000_000
+    while len(harness.driver.data_requests(0)) < wanted_reads and now_ns() < deadline:
+        await Timer(100, "ns")
+    reads = harness.driver.data_requests(0)
+    sent = [frame for frame in harness.monitors[0].frames if frame_key(frame.data)]
+    dut._log.info("%s at %.0f ns after %d data reads up to %#x, %d frames of the work "
+                  "request on the wire", cut, now_ns(), len(reads),
+                  max((read.address + read.length for read in reads), default=0), len(sent))
+    if not reads or len(sent) >= len(partial.adapter.ports[0].frame_records()):
+        harness.error(f"the {cut} came after {len(reads)} data reads and {len(sent)} frames, "
+                      f"so it did not cut the work request")
+
+    if cut == "alert":
+        down_ns = await retrain_by_alert(harness)
+        await harness.check_queue_status(expectation, want_status=expectation.fence_status[0])
+    else:
+        earlier = harness
+
+        def prepare(harness):
+            harness.expect_frames(partial, optional=True)
+            harness.expect_frames(expectation)
+            harness.cut_window = (now_ns(), now_ns() + 5000)
+        harness = await bring_up(dut, scenario, seed, options, prepare=prepare)
+        for text in earlier.errors + earlier.scoreboard.errors + earlier.driver.faults:
+            harness.error(f"before the board reset: {text}")
+        await harness.driver.write(regmap.port_register(0, regmap.PORT_WINDOW), 1)
+        await harness.set_context(first[0])
+
+    # the chain whose descriptor 0 is no valid header
+    started_ns = now_ns()
+    for step in second:
+        if step["op"] == "start":
+            await harness.start_queue(step)
+    stopping = True
+    try:
+        await harness.wait_idle(1_000_000)
+    except AssertionError as failure:
+        harness.error(f"the chain started after the {cut} did not stop: {failure}")
+        stopping = False
+    reads = [read for read in harness.driver.data_requests(0) if read.time_ns >= started_ns]
+    if reads:
+        harness.error(f"{len(reads)} data reads after the START of the chain whose descriptor "
+                      f"0 is a {kind.replace('_', ' ')} descriptor, the first of "
+                      f"{reads[0].length} bytes at {reads[0].address:#x}")
+    seen = [(write.address, write.value) for write in harness.driver.writes
+            if write.time_ns >= started_ns]
+    wanted = [(address, value) for write_kind, address, value, queue
+              in stopped.adapter.ports[0].host_writes]
+    if seen != wanted:
+        harness.error("writes after the START: expected "
+                      + ", ".join(f"{value:#x} at {address:#x}" for address, value in wanted)
+                      + "; seen " + (", ".join(f"{value:#x} at {address:#x}"
+                                               for address, value in seen) or "none"))
+    await harness.check_queue_status(stopped)
+    if not stopping:
+        harness.finish()
+
+    # a good chain after the stop
+    for step in third:
+        if step["op"] == "start":
+            await harness.start_queue(step)
+    await harness.wait_frames(expectation.run_counts[-1], 2_000_000)
+    await harness.wait_idle(2_000_000)
+    if cut == "alert":
+        harness.check_writes(expectation, cut_off=partial, fenced_ns=down_ns)
+    else:
+        harness.check_writes(expectation)
+    check_write_order(harness, expectation)
+    await harness.check_queue_status(expectation)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_restart_after_fence_missing_header(dut):
+    """A bridge alert inside a work request, then a chain that begins with a gather: the
+    queue stops at descriptor 0 with MISSING_HEADER before any data read, and a good chain
+    then runs (Spec. 8.2, interface 3.3)."""
+    await restart_after_cut_test(dut, "restart_fence_gather", 101, "gather", "alert")
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_restart_after_fence_bad_magic(dut):
+    """The same with a header of bad magic as descriptor 0: BAD_MAGIC at descriptor 0."""
+    await restart_after_cut_test(dut, "restart_fence_magic", 102, "bad_magic", "alert")
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_restart_after_fence_zero_length(dut):
+    """The same with a header of zero length as descriptor 0: ZERO_LENGTH at descriptor 0."""
+    await restart_after_cut_test(dut, "restart_fence_zero", 103, "zero_length", "alert")
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_restart_after_board_reset_missing_header(dut):
+    """A board reset inside a work request, then a chain that begins with a gather:
+    MISSING_HEADER at descriptor 0 in generation 1, and a good chain then runs (Spec. 3.2,
+    7.6, interface 4.4)."""
+    await restart_after_cut_test(dut, "restart_reset_gather", 104, "gather", "reset")
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_restart_after_board_reset_bad_magic(dut):
+    """The same with a header of bad magic as descriptor 0: BAD_MAGIC at descriptor 0."""
+    await restart_after_cut_test(dut, "restart_reset_magic", 105, "bad_magic", "reset")
+
+
+@cocotb.test(timeout_time=10, timeout_unit="ms")
+async def test_restart_after_board_reset_zero_length(dut):
+    """The same with a header of zero length as descriptor 0: ZERO_LENGTH at descriptor 0."""
+    await restart_after_cut_test(dut, "restart_reset_zero", 106, "zero_length", "reset")
+
+
+# ----------------------------------------------------------------------------
+# Round-robin and status write-back while reads stream
+# ----------------------------------------------------------------------------
+
+# Reads are answered 0.3 to 0.8 us after they arrive, and ACKs come 0.2 to 0.4 us
+# after each frame.
+QUICK_ROUND_TRIP_NS = (300, 800)
+QUICK_ACK_NS = (200, 400)
+
+# A status entry needs one host read after the ACK of its work request, the re-read of
+# its descriptors. Spec. 11.9 lets a read wait the round trip and 37.5 us behind the
+# completions queued in the bridge, and 2 us more cover the ACK's receive path and the
+# posted write. A descriptor fetch lands within the same wait.
+QUEUED_READ_NS = QUICK_ROUND_TRIP_NS[1] + 37_500
+STATUS_WAIT_NS = QUEUED_READ_NS + 2_000
+
+# An ACK counts as reported this long after it was sent, about four times the latency
+# seen from an ACK to its frame_done report.
+FRAME_DONE_NS = 5_000
+
+
+def quick_host(harness, port, seed):
+    """The round trip and ACK delays above on one port, and the peer that keeps its ACKs."""
+    low, high = QUICK_ROUND_TRIP_NS
+    harness.driver.server = StallingServer(
+        harness.driver.host, HostOptions(round_trip_ns=low, seed=seed),
+        high + SERVE_INTERVAL_NS, 1.0, (0, high - low))
+    monitor = harness.monitors[port]
+    monitor.peer = DelayedAcks(monitor, QUICK_ACK_NS, seed)
+    return monitor.peer
+
+
+def single_frame_chain(scenario, tables, data, rng, seed, messages, control):
+    """One table of messages of 1,500 bytes, each a header and one gather. Returns the
+    START window."""
+    requests = [message(scenario.memory, data, rng, 1500, 1, seed) for _ in range(messages)]
+    return hostmodel.chain_of(scenario.memory, tables, requests, control=control)
+
+
+def acked_from(peer, port):
+    """Per queue of the port, the time of the first ACK that covers each PSN."""
+    out = defaultdict(list)
+    for time_ns, answer in peer.sent:
+        key = frame_key(answer)
+        if key is None or answer[14] != transport.ACK:
+            continue
+        times = out[key[0] - 16 * port]
+        times += [time_ns] * (key[2] + 1 - len(times))
+    return out
+
+
+def status_wait_problems(harness, expectation, port, tables, acked):
+    """Each status entry of single-frame messages of a header and one gather, descriptors
+    2 n and 2 n + 1 of frame n, against STATUS_WAIT_NS after the ACK of its frame."""
+    writes = {}
+    for write in harness.driver.writes:
+        writes.setdefault((write.address, write.value), write.time_ns)
+    bases = {table: queue for queue, table in tables.items()}
+    problems, waits = [], []
+    for kind, address, value, queue in expectation.adapter.ports[port].host_writes:
+        if kind != "status":
+            continue
+        table = max(base for base in bases if base <= address)
+        psn = (address - table) // 4 // 2
+        seen = writes.get((address, value))
+        acks = acked.get(queue, [])
+        if seen is None or psn >= len(acks):
+            problems.append(f"queue {queue}: status entry {value:#x} at {address:#x} or the ACK "
+                            f"of PSN {psn} not seen")
+            continue
+        waits.append(seen - acks[psn])
+        if seen - acks[psn] > STATUS_WAIT_NS:
+            problems.append(f"queue {queue}: status entry at {address:#x} written {seen:.0f} ns, "
+                            f"{seen - acks[psn]:.0f} ns after the ACK of PSN {psn}, beyond "
+                            f"{STATUS_WAIT_NS} ns")
+    harness.log.info("port %d: %d status entries, %.0f to %.0f ns after their ACK", port,
+                     len(waits), min(waits, default=0), max(waits, default=0))
+    if not waits:
+        problems.append(f"port {port}: no status entry to judge")
+    if len(problems) > 8:
+        problems = problems[:8] + [f"port {port}: {len(problems)} status entries late or "
+                                   f"missing in all"]
+    return problems
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_round_robin_while_status_waits(dut):
+    """Port 1 at WINDOW 8, four queues of weight 1 with one table each of 18 single-frame
+    messages of 1,500 bytes, done-all clear and no-interrupt set, reads answered in 0.3 to
+    0.8 us and ACKs 0.2 to 0.4 us after each frame. No grant may pass over a queue that
+    was ready at its choice, and each LAST_PTR entry follows the ACK of its frame within
+    STATUS_WAIT_NS (Spec. 5.4, 6.1, 7.5)."""
+    seed = 110
+    port, queues, messages, window = 1, (1, 5, 10, 14), 18, 8
+    scenario, rng, tables, data = new_scenario("round_robin_status", seed, ports=2)
+    bases = {}
+    for queue in queues:
+        start = single_frame_chain(scenario, tables, data, rng, seed, messages,
+                                   CONTROL_NO_INTERRUPT)
+        bases[queue] = start[0]
+        weighted_context(scenario, queue, 1, port=port)
+        scenario.start(queue, start, port=port)
+    scenario.run()
+    expectation = expect_scenario(scenario, seed)
+    harness = await bring_up(dut, scenario, seed)
+    peer = quick_host(harness, port, seed)
+    await harness.driver.write(regmap.port_register(port, regmap.PORT_WINDOW), window)
+    log = EventLog(Probe(dut, port), ["command"]).start()
+    harness.expect_frames(expectation)
+    await harness.run_scenario(scenario, expectation, timeout_ns=4_000_000)
+    log.stop()
+    harness.check_writes(expectation)
+    await harness.check_queue_status(expectation)
+
+    # A grant is chosen once the port has taken the grant before it, which waits until
+    # the frame before that has been commanded, one segment command per frame here.
+    frames = port_grants(harness, port)
+    grants = [queue for queue, psn in frames]
+    commands = {queue: log.times_of("command", queue) for queue in queues}
+    for queue in queues:
+        if len(commands[queue]) != grants.count(queue):
+            harness.error(f"queue {queue}: {len(commands[queue])} segment commands for "
+                          f"{grants.count(queue)} frames, so grants cannot be timed")
+    chosen_after = [commands[frames[k - 2][0]][frames[k - 2][1]]
+                    if k >= 2 and frames[k - 2][1] < len(commands[frames[k - 2][0]]) else None
+                    for k in range(len(frames))]
+
+    # descriptors 2 n and 2 n + 1 of frame n, cached once a fetch of both has landed
+    cached_from = {}
+    fetches = [read for read in harness.driver.requests if read.port == port
+               and read.pool == linkmodel.POOL_DESCRIPTOR and read.tag & 0x3F != 7]
+    for queue in queues:
+        cached_from[queue] = []
+        for psn in range(messages):
+            first = bases[queue] + 0x200 + 64 * psn
+            times = [read.time_ns for read in fetches
+                     if read.address <= first and first + 64 <= read.address + read.length]
+            landed = min(times, default=float("inf")) + QUEUED_READ_NS
+            cached_from[queue].append(float("inf") if PLANT == "never-ready" else landed)
+    acked = acked_from(peer, port)
+    done_at = {queue: [time_ns + FRAME_DONE_NS for time_ns in acked.get(queue, [])]
+               for queue in queues}
+    skips, ready = round_robin_skips(grants, chosen_after, cached_from, done_at,
+                                     {queue: messages for queue in queues}, window)
+    dut._log.info("port %d grants %s; %d other queues found ready at a choice, %d skipped",
+                  port, grants, ready, len(skips))
+    for k, queue, other in skips[:8]:
+        psn = grants[:k].count(other)
+        harness.error(f"port {port}: grant {k} went to queue {queue} after queue "
+                      f"{grants[k - 1]} while queue {other} was ready, its PSN {psn} cached "
+                      f"from {cached_from[other][psn]:.0f} ns and the grant chosen after "
+                      f"{chosen_after[k]:.0f} ns")
+    if skips:
+        harness.error(f"port {port}: {len(skips)} grants passed over a ready queue")
+    if not ready:
+        harness.error(f"port {port}: no queue was found ready at any choice, so no skip "
+                      f"could be seen")
+    for problem in status_wait_problems(harness, expectation, port, bases, acked):
+        harness.error(problem)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_status_after_ack_streaming(dut):
+    """One queue streaming 40 single-frame messages of 1,500 bytes with done-all set, with
+    the round trip and ACK delays of test_round_robin_while_status_waits: every status
+    entry follows the ACK of its frame within STATUS_WAIT_NS, while the reads of later
+    work requests are outstanding (Spec. 5.4, 7.5)."""
+    seed = 111
+    port, queue = 0, 0
+    scenario, rng, tables, data = new_scenario("status_streaming", seed, ports=1)
+    start = single_frame_chain(scenario, tables, data, rng, seed, 40,
+                               CONTROL_DONE_ALL | CONTROL_NO_INTERRUPT)
+    scenario.context(queue, port=port)
+    scenario.start(queue, start, port=port)
+    scenario.run()
+    expectation = expect_scenario(scenario, seed)
+    harness = await bring_up(dut, scenario, seed)
+    peer = quick_host(harness, port, seed)
+    harness.expect_frames(expectation)
+    await harness.run_scenario(scenario, expectation, timeout_ns=4_000_000)
+    harness.check_writes(expectation)
+    check_write_order(harness, expectation)
+    await harness.check_queue_status(expectation)
+    for problem in status_wait_problems(harness, expectation, port, {queue: start[0]},
+                                        acked_from(peer, port)):
+        harness.error(problem)
     harness.finish()
