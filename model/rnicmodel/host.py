@@ -2,7 +2,9 @@
 # host.py : host memory server and scenario builders
 # ============================================================================
 
+import heapq
 import random
+from collections import Counter
 from dataclasses import dataclass, field
 
 from . import link
@@ -20,14 +22,27 @@ MAX_STALL = 4
 
 class HostModel:
     """Serves read requests (tag, address, length) with completion pieces
-    (tag, address_low, data, status, last)."""
+    (tag, address_low, data, status, last).
+
+    With any_order_ns = (low, high) every request becomes ready a random low to high ns
+    after it arrives, and next_piece() takes one piece at random among all ready pieces,
+    whatever their tag. Without a clock, complete() returns every piece at once in a
+    random order.
+    """
 
     def __init__(self, memory, seed=0, round_trip_ns=10000, cut="random", reorder=True,
                  error_addresses=(), drop_link_after_bytes=None, stall_probability=0.0,
                  hold_probability=None, small_pieces=0.1, stale_after_drop=True,
-                 good_reads=None, bad_reads=None):
+                 good_reads=None, bad_reads=None, any_order_ns=None):
         if cut not in ("random", "64", "none"):
             raise ValueError(f"cut must be 'random', '64' or 'none', not {cut!r}")
+        if any_order_ns is not None:
+            low, high = any_order_ns
+            if not 0 <= low <= high:
+                raise ValueError(f"any_order_ns must be (low, high) with 0 <= low <= high, "
+                                 f"not {any_order_ns!r}")
+            if stall_probability:
+                raise ValueError("host stalls are not modelled with any_order_ns")
         self.memory = memory
         self.random = random.Random(seed)
         self.round_trip_ns = round_trip_ns
@@ -42,8 +57,13 @@ class HostModel:
         self.hold = hold_probability if hold_probability is not None else (0.5 if reorder else 0.0)
         self.small_pieces = small_pieces
         self.stale_after_drop = stale_after_drop
+        self.any_order_ns = tuple(any_order_ns) if any_order_ns is not None else None
         self.pending = []
         self.stale = []
+        self.waiting = []
+        self.ready = []
+        self.arrivals = 0
+        self.unsent = Counter()
         self.link_dropped = False
         self.stall_run = 0
         self.served_bytes = 0
@@ -53,7 +73,7 @@ class HostModel:
 
     @property
     def busy(self):
-        return bool(self.pending or self.stale)
+        return bool(self.pending or self.stale or self.waiting or self.ready)
 
     def take_link_down(self):
         dropped, self.link_dropped = self.link_dropped, False
@@ -64,7 +84,9 @@ class HostModel:
         self.writes.append((address, value))
 
     # serving
-    def complete(self, requests):
+    def complete(self, requests, now_ns=None):
+        if self.any_order_ns is not None:
+            return self._arrive(requests, now_ns)
         for request in requests:
             self.pending.append(tuple(request))
             self.counters["requests"] += 1
@@ -84,6 +106,76 @@ class HostModel:
         pieces = self._apply_drop(pieces)
         self.counters["pieces"] += len(pieces)
         return pieces
+
+    # any order
+    def _arrive(self, requests, now_ns):
+        low, high = self.any_order_ns
+        for request in requests:
+            self.counters["requests"] += 1
+            ready_ns = 0 if now_ns is None else now_ns + self.random.uniform(low, high)
+            for piece in self.pieces_of(*request):
+                heapq.heappush(self.waiting, (ready_ns, self.arrivals, piece))
+                self.arrivals += 1
+                self.unsent[piece[0]] += 1
+        if now_ns is not None:
+            return []
+
+        # Without a clock every piece is ready, so all of them go out at once.
+        pieces = self.stale
+        self.stale = []
+        self.counters["stale_pieces"] += len(pieces)
+        while self.waiting:
+            self.ready.append(heapq.heappop(self.waiting)[2])
+        self.random.shuffle(self.ready)
+        pieces += sorted(self.ready, key=lambda piece: piece[3] != link.STATUS_OK)
+        self.ready = []
+        self.unsent.clear()
+        pieces = self._apply_drop(pieces)
+        self.counters["pieces"] += len(pieces)
+        return pieces
+
+    def ready_count(self, now_ns):
+        self._ripen(now_ns)
+        return len(self.ready) + len(self.stale)
+
+    def next_ready_ns(self):
+        """Time at which the next waiting piece becomes ready, or None."""
+        return self.waiting[0][0] if self.waiting else None
+
+    def _ripen(self, now_ns):
+        while self.waiting and self.waiting[0][0] <= now_ns:
+            self.ready.append(heapq.heappop(self.waiting)[2])
+
+    def next_piece(self, now_ns):
+        """One piece chosen at random among every piece ready at now_ns, or None."""
+        if self.stale:
+            self.counters["stale_pieces"] += 1
+            pieces = [self.stale.pop(0)]
+        else:
+            self._ripen(now_ns)
+            k = self._pick()
+            if k is None:
+                return None
+            tag = self.ready[k][0]
+            self.ready[k], self.ready[-1] = self.ready[-1], self.ready[k]
+            pieces = [self.ready.pop()]
+            self.unsent[tag] -= 1
+        pieces = self._apply_drop(pieces)
+        self.counters["pieces"] += len(pieces)
+        return pieces[0] if pieces else None
+
+    def _pick(self):
+        # An error piece ends its tag, so it waits until the other pieces of the tag
+        # are sent. They share its ready time, so a retry nearly always finds one.
+        sendable = lambda piece: piece[3] == link.STATUS_OK or self.unsent[piece[0]] == 1
+        for _ in range(16):
+            if not self.ready:
+                return None
+            k = self.random.randrange(len(self.ready))
+            if sendable(self.ready[k]):
+                return k
+        choices = [k for k, piece in enumerate(self.ready) if sendable(piece)]
+        return self.random.choice(choices) if choices else None
 
     def _choose(self):
         if not self.pending:
@@ -123,7 +215,11 @@ class HostModel:
                     self.stale = pieces[k:]
                     for request in self.pending:
                         self.stale += self.pieces_of(*request)
+                    self.stale += self.ready + [entry[2] for entry in sorted(self.waiting)]
                 self.pending = []
+                self.ready = []
+                self.waiting = []
+                self.unsent.clear()
                 return pieces[:k]
             self.served_bytes += len(piece[2])
         return pieces

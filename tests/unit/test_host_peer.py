@@ -2,12 +2,14 @@
 # test_host_peer.py : host completion and peer acknowledgement models
 # ============================================================================
 
+import hashlib
 import random
 import struct
 import zlib
 
 import pytest
 
+from rnicmodel import link
 from rnicmodel.host import HostModel
 from rnicmodel.memory import HostMemory
 from rnicmodel.peer import PeerModel
@@ -116,6 +118,162 @@ def test_error_address_ends_its_tag(cut):
         first = address - (address & 0x1FF) + low
         assert not first <= bad < first + len(data)
     check_cover(memory, [r for r in requests if r[0] != tag], [p for p in pieces if p[0] != tag])
+
+
+def piece_digest(pieces):
+    text = repr([(tag, low, bytes(data).hex(), status, bool(last))
+                 for tag, low, data, status, last in pieces])
+    return hashlib.sha256(text.encode()).hexdigest()
+
+
+# Digest of the request and random orders before the any-order option was added.
+EXISTING_ORDERS = "a94ed9a405aa63061da8ccf1f3d4e83cd75632b412a80af7d63b71257fd95e9c"
+
+
+def test_existing_orders_unchanged():
+    digest = hashlib.sha256()
+    for cut in ("none", "64", "random"):
+        for reorder in (False, True):
+            memory, requests = host_requests(3)
+            pieces = collect(HostModel(memory, 11, cut=cut, reorder=reorder,
+                                       stall_probability=0.2), requests)
+            digest.update(repr([(tag, low, bytes(data).hex(), status, bool(last))
+                                for tag, low, data, status, last in pieces]).encode())
+    assert digest.hexdigest() == EXISTING_ORDERS
+
+
+# ----------------------------------------------------------------------------
+# Completions in any order
+# ----------------------------------------------------------------------------
+
+ANY_ORDER_NS = (9_000, 10_000)
+
+
+def mixed_requests(seed, count=40):
+    """Requests of descriptor and data tags of all four ports, as the adapter issues them."""
+    memory, requests = host_requests(seed, count)
+    tags = [link.tag_encode(1, k % 4, k // 4 % 2, k // 8) for k in range(count)]
+    return memory, [(tag, address, length) for tag, (_, address, length) in zip(tags, requests)]
+
+
+def drain(host, arrivals, step_ns=20, limit_ns=1_000_000):
+    """Requests handed over at their arrival times and one ready piece taken every step;
+    returns (time, piece) in the order taken."""
+    arrivals = sorted(arrivals, key=lambda item: item[0])
+    taken, now = [], 0
+    while now < limit_ns and (arrivals or host.busy):
+        while arrivals and arrivals[0][0] <= now:
+            host.complete([arrivals.pop(0)[1]], now_ns=now)
+        piece = host.next_piece(now)
+        if piece is not None:
+            taken.append((now, piece))
+        now += step_ns
+    assert not arrivals and not host.busy, "host still busy at the time limit"
+    return taken
+
+
+def spaced(requests, gap_ns=300):
+    return [(gap_ns * k, request) for k, request in enumerate(requests)]
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_any_order_pieces_cover_each_request_at_64_byte_cuts(seed):
+    memory, requests = mixed_requests(seed)
+    timed = drain(HostModel(memory, seed, cut="64", any_order_ns=ANY_ORDER_NS),
+                  spaced(requests))
+    untimed = collect(HostModel(memory, seed, cut="64", any_order_ns=ANY_ORDER_NS), requests)
+    for pieces in ([piece for at, piece in timed], untimed):
+        by_tag = check_cover(memory, requests, pieces)
+        for tag, address, length in requests:
+            assert len(by_tag[tag]) == (address + length - 1) // 64 - address // 64 + 1
+            assert all(low // 64 == (low + len(data) - 1) // 64
+                       for low, data, status, last in by_tag[tag])
+
+
+def test_any_order_ready_from_low_to_high_after_arrival():
+    memory, requests = mixed_requests(4)
+    host = HostModel(memory, 4, cut="64", any_order_ns=ANY_ORDER_NS)
+    host.complete([requests[0]], now_ns=1_000)
+    assert host.next_piece(1_000 + ANY_ORDER_NS[0] - 1) is None
+    assert 1_000 + ANY_ORDER_NS[0] <= host.next_ready_ns() <= 1_000 + ANY_ORDER_NS[1]
+    pieces = len(host.pieces_of(*requests[0]))
+    assert host.ready_count(1_000 + ANY_ORDER_NS[1]) == pieces
+
+    arrivals = spaced(requests)
+    arrived = {request[0]: at for at, request in arrivals}
+    taken = drain(HostModel(memory, 4, cut="64", any_order_ns=ANY_ORDER_NS), arrivals)
+    waits = [at - arrived[piece[0]] for at, piece in taken]
+    assert min(waits) >= ANY_ORDER_NS[0]
+    firsts = {}
+    for at, piece in taken:
+        firsts.setdefault(piece[0], at - arrived[piece[0]])
+    assert max(firsts.values()) <= ANY_ORDER_NS[1] + 20 * len(taken)
+    assert max(firsts.values()) - min(firsts.values()) > 200
+
+
+def test_any_order_mixes_tags_ports_and_pools():
+    memory, requests = mixed_requests(5)
+    # all requests at once, so that every piece is ready together
+    taken = drain(HostModel(memory, 5, cut="64", any_order_ns=(0, 0)),
+                  [(0, request) for request in requests])
+    tags = [piece[0] for at, piece in taken]
+    runs = 1 + sum(a != b for a, b in zip(tags, tags[1:]))
+    assert runs > 3 * len(requests)
+    first_half = tags[:len(tags) // 2]
+    assert {link.tag_decode(tag)[1] for tag in first_half} == {0, 1, 2, 3}
+    assert {link.tag_decode(tag)[2] for tag in first_half} == {link.POOL_DATA,
+                                                              link.POOL_DESCRIPTOR}
+
+
+def test_any_order_chooses_among_pieces_not_requests():
+    """A one-piece request beside an eight-piece one, both ready: the first piece taken is
+    the lone one about one time in nine, not one in two as a choice by request gives."""
+    memory = HostMemory()
+    memory.write(0x1000, bytes(range(256)) * 4)
+    lone_first = 0
+    for seed in range(600):
+        host = HostModel(memory, seed, cut="64", any_order_ns=(0, 0))
+        host.complete([(1, 0x1000, 512), (2, 0x1200, 64)], now_ns=0)
+        lone_first += host.next_piece(0)[0] == 2
+    assert 0.05 < lone_first / 600 < 0.2
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3, 4])
+def test_any_order_error_piece_ends_its_tag(seed):
+    memory, requests = mixed_requests(6)
+    tag, address, length = requests[5]
+    bad = address + length // 2
+    host = HostModel(memory, seed, cut="64", any_order_ns=ANY_ORDER_NS, error_addresses=(bad,))
+    pieces = [piece for at, piece in drain(host, spaced(requests))]
+    own = [piece for piece in pieces if piece[0] == tag]
+    assert own[-1][3] != link.STATUS_OK and own[-1][4]
+    assert all(piece[3] == link.STATUS_OK for piece in own[:-1])
+    check_cover(memory, [r for r in requests if r[0] != tag], [p for p in pieces if p[0] != tag])
+
+
+def test_any_order_link_drop_keeps_the_rest_stale():
+    memory, requests = mixed_requests(7)
+    total = sum(length for tag, address, length in requests)
+    host = HostModel(memory, 7, cut="64", any_order_ns=ANY_ORDER_NS,
+                     drop_link_after_bytes=total // 2)
+    host.complete(requests, now_ns=0)
+    before = []
+    while (piece := host.next_piece(ANY_ORDER_NS[1])) is not None:
+        before.append(piece)
+    assert host.take_link_down() and host.counters["link_drops"] == 1
+    assert total // 2 - 64 < sum(len(piece[2]) for piece in before) <= total // 2
+    after = []
+    while (piece := host.next_piece(ANY_ORDER_NS[1])) is not None:
+        after.append(piece)
+    assert not host.busy
+    check_cover(memory, requests, before + after)
+
+
+def test_any_order_rejects_stalls_and_bad_window():
+    with pytest.raises(ValueError):
+        HostModel(HostMemory(), 1, any_order_ns=ANY_ORDER_NS, stall_probability=0.1)
+    with pytest.raises(ValueError):
+        HostModel(HostMemory(), 1, any_order_ns=(10_000, 9_000))
 
 
 # ----------------------------------------------------------------------------
