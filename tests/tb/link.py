@@ -2,6 +2,7 @@
 # link.py : bridge-side link driver for the top-level testbench
 # ============================================================================
 
+import math
 import os
 import random
 from collections import deque
@@ -105,8 +106,19 @@ class CompletionServer:
             return
         self.waiting.append((now_ns + self.options.round_trip_ns, read))
 
+    @property
+    def any_order(self):
+        return getattr(self.host, "any_order_ns", None) is not None
+
     def serve(self, now_ns):
         """Hand the due requests to the host model and queue the packets it answers with."""
+        if self.any_order:
+            count = 0
+            while self.waiting and self.waiting[0][0] <= now_ns:
+                due_ns, r = self.waiting.popleft()
+                self.host.complete([(r.tag, r.address, r.length)], now_ns=due_ns)
+                count += 1
+            return count
         due = []
         while self.waiting and self.waiting[0][0] <= now_ns:
             due.append(self.waiting.popleft()[1])
@@ -119,6 +131,15 @@ class CompletionServer:
                 self.packets.append(self.encode(small))
                 count += 1
         return count
+
+    def take_ready(self, now_ns):
+        """Queue the packets of one piece chosen by the host model among those ready."""
+        piece = self.host.next_piece(now_ns)
+        if piece is None:
+            return 0
+        smalls = self.recut(piece)
+        self.packets.extend(self.encode(small) for small in smalls)
+        return len(smalls)
 
     def recut(self, piece):
         tag, address_low, data, status, last = piece
@@ -159,6 +180,10 @@ class CompletionServer:
 
 def cpl_cost(packet):
     return linkmodel.completion_words(len(packet) // linkmodel.RX_WORD_BYTES)
+
+
+LARGEST_PIECE_COST = cpl_cost(linkmodel.encode_packet(
+    "CPL", "rx", tag=0, address_low=0, data=bytes(64), status=linkmodel.STATUS_OK, last=True))
 
 
 def check_read_request(read):
@@ -223,6 +248,7 @@ class LinkDriver:
         self.faults = []
         self.cpl_packets_sent = 0
         self.cpl_bytes_sent = 0
+        self.last_pieces = []
         self.link_downs = 0
         self.down_times = []
         self.reset_losses = self._reset_losses()
@@ -404,10 +430,38 @@ class LinkDriver:
         while not self._push(packet):
             await Timer(100, "ns")
 
+    def _link_backlog(self):
+        """Packets written to the source ring or queued in the bridge, not yet on the link."""
+        return (self.records_written - int(self.source.records_read.value)
+                + int(self.bridge.send_waiting.value))
+
+    async def _wait_for_choice(self):
+        """With completions in any order, the next piece is chosen only once at most one
+        packet waits for the link and a full piece has credits, so that the choice is
+        made at the link's pace and the link still never idles between pieces. False
+        while a piece cannot be chosen yet."""
+        from cocotb.triggers import First, Timer, ValueChange
+        if self._link_backlog() > 1 or self.completion.available < LARGEST_PIECE_COST:
+            await First(ValueChange(self.bridge.send_waiting), Timer(200, "ns"))
+            return False
+        now = self.now()
+        if self.server.take_ready(now):
+            return True
+        following = self.host.next_ready_ns()
+        self.wake.clear()
+        if following is None:
+            await self.wake.wait()
+        else:
+            await First(self.wake.wait(), Timer(max(1, math.ceil(following - now)), "ns"))
+        return False
+
     async def _send_loop(self):
         """Completions in the order the host model gave, within completion credits."""
         from cocotb.triggers import Timer
         while True:
+            if self.up and not self.held and not self.server.packets and self.server.any_order:
+                await self._wait_for_choice()
+                continue
             if not self.up or not self.server.packets or self.held:
                 self.wake.clear()
                 await self.wake.wait()
@@ -431,6 +485,8 @@ class LinkDriver:
             await self._push_wait(packet)
             self.cpl_packets_sent += 1
             self.cpl_bytes_sent += len(piece[2])
+            if piece[4]:
+                self.last_pieces.append((self.now(), piece[0]))
             # one packet per 2 ns keeps the Python side out of the way of the link
             await Timer(2, "ns")
 

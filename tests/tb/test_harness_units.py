@@ -55,6 +55,9 @@ def loop_through_rob(segments, memory, host, options, epoch=0, port=1):
             position += 1
         now += 100
         server.serve(now)
+        if server.any_order:
+            while server.take_ready(now):
+                pass
         while server.packets:
             packet, piece = server.packets.popleft()
             packets += 1
@@ -169,6 +172,26 @@ def test_round_trip_holds_requests():
     server.request(0, ReadRequest(0, 0, 0x4000, 16))
     assert server.serve(9_999) == 0
     assert server.serve(10_000) == 1
+
+
+def test_any_order_message_rebuilds_every_byte():
+    memory, rng = HostMemory(), random.Random(SEED)
+    segments = random_segments(memory, rng, 12, shortest=256)
+    host = HostModel(memory, SEED, cut="64", any_order_ns=(9_000, 10_000))
+    payload, errors, packets = loop_through_rob(segments, memory, host, HostOptions(seed=SEED))
+    assert payload == b"".join(memory.read(a, n) for a, n in segments) and not errors
+
+
+def test_any_order_piece_waits_for_its_ready_time():
+    memory = HostMemory()
+    host = HostModel(memory, SEED, cut="64", any_order_ns=(9_000, 10_000))
+    server = CompletionServer(host, HostOptions())
+    server.request(0, ReadRequest(0, 0, 0x4000, 128))
+    assert server.serve(0) == 1 and not server.packets
+    assert server.take_ready(8_999) == 0
+    assert server.take_ready(10_000) == 1 and server.take_ready(10_000) == 1
+    assert server.take_ready(10_000) == 0 and not host.busy
+    assert [len(piece[2]) for packet, piece in server.packets] == [64, 64]
 
 
 def test_read_request_rules():

@@ -94,6 +94,10 @@ module bridge_phy #(
     logic       recv_lasts   [$];
     logic       recv_oks     [$];
 
+    // packets waiting for the link, which the testbench reads to choose the next
+    // completion only once the link is nearly free
+    int         send_waiting;
+
     logic       recv_presented;
     logic       recv_inside;
     int         recv_dropped_packets;
@@ -106,12 +110,15 @@ module bridge_phy #(
 
     initial begin
         send_building        = 0;
+        send_waiting         = 0;
         dropped_packets      = '0;
         recv_presented       = 1'b0;
         recv_inside          = 1'b0;
         recv_dropped_packets = 0;
         recv_cut_packets     = 0;
     end
+
+    always @(posedge tb_clk) send_waiting <= send_lengths.size();
 
     always @(posedge tb_clk) begin
         if (send_valid && send_ready) begin
