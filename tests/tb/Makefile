@@ -101,6 +101,8 @@ RATE_EXTRA_TESTS := test_rate_weights test_rate_window_bound test_rate_host_stal
                     test_rate_weights_odd test_rate_weights_heavy
 RATE_DOORBELL_TESTS := test_rate_doorbell_8_ack_10 test_rate_doorbell_8_ack_40 \
                        test_rate_doorbell_32_ack_10 test_rate_doorbell_32_ack_40
+RATE_ANY_ORDER_TESTS := $(addprefix test_rate_any_order_seed_,1 2 3 4) \
+                        test_rate_any_order_all_queues test_rate_any_order_one_queue_per_port
 
 VERILATOR_ARGS := --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
                   -Wno-INITIALDLY -Wno-STMTDLY -Wno-ZERODLY $(addprefix +incdir+,$(RTL_DIRS))
@@ -186,10 +188,11 @@ all: $(BUILD)/verilator/obj/Vtop
 # The table is printed even when a run fails, and the results are checked after it.
 rates: $(BUILD)/verilator/obj/Vtop
 	rm -f $(BUILD)/rates.json
-	-$(call cocotb_run,rates,verilator,$(RATE_TESTS) $(RATE_EXTRA_TESTS) $(RATE_DOORBELL_TESTS),test_top,14400)
+	-$(call cocotb_run,rates,verilator,$(RATE_TESTS) $(RATE_EXTRA_TESTS) $(RATE_DOORBELL_TESTS) \
+	    $(RATE_ANY_ORDER_TESTS),test_top,14400)
 	$(PYTHON) $(TB)/scripts/check_rates.py $(BUILD)/rates.json
 	$(PYTHON) $(TB)/scripts/check_results.py $(BUILD)/rates/results $(RATE_TESTS) $(RATE_EXTRA_TESTS) \
-	    $(RATE_DOORBELL_TESTS)
+	    $(RATE_DOORBELL_TESTS) $(RATE_ANY_ORDER_TESTS)
 
 rtl-present:
 	@test -f $(ROOT)/rtl/top/rnic_top.sv || { echo "tb: rtl/top/rnic_top.sv does not exist" >&2; exit 1; }

@@ -3671,6 +3671,195 @@ async def test_rate_doorbell_32_ack_40(dut):
     await doorbell_rate_test(dut, "doorbell_32_ack_40", 44, batch=32, ack_delay_ns=40_000)
 
 
+# Rates with completions in any order
+# ----------------------------------------------------------------------------
+
+# Every read is ready 9 to 10 us after it reaches the bridge, and the bridge sends one
+# ready piece at a time, chosen at random among all of them, whatever the port, tag or
+# pool. The round trip is the host model's own, so the server adds none.
+ANY_ORDER_NS = (9_000, 10_000)
+ANY_ORDER_HOST = {"cut": "64", "any_order_ns": ANY_ORDER_NS}
+ANY_ORDER_MESSAGES = 18
+ANY_ORDER_ACK_NS = (500, 2_000)
+REREAD_SLOT = 7
+
+
+class RandomDelayedAcks(PeerModel):
+    """Peer whose answers reach the adapter a random time after their frame, in order."""
+
+    def __init__(self, monitor, delay_ns, seed):
+        super().__init__()
+        self.monitor = monitor
+        self.delay_ns = delay_ns
+        self.random = random.Random(seed)
+        self.last_ns = 0.0
+
+    def receive(self, frame):
+        answers = super().receive(frame)
+        if answers:
+            self.last_ns = max(self.last_ns, now_ns() + self.random.uniform(*self.delay_ns))
+            cocotb.start_soon(self._send_at(self.last_ns, answers))
+        return []
+
+    async def _send_at(self, at_ns, answers):
+        await Timer(max(1, math.ceil(at_ns - now_ns())), "ns")
+        for answer in answers:
+            self.monitor.send(answer)
+
+
+def gather_chain(memory, tables, requests, done_all_every=3):
+    """Descriptors over linked tables of 128, with done-all set on every third table."""
+    entries, next_id = [], 0
+    for request in requests:
+        entries += request.descriptors(next_id)
+        next_id += 1 + len(request.segments)
+    chunks = [entries[k:k + 128] for k in range(0, len(entries), 128)]
+    bases = [tables.take(0x200 + 32 * 128, align=0x1000) for _ in chunks]
+    done_all = [k % done_all_every == done_all_every - 1 for k in range(len(chunks))]
+    for k, chunk in enumerate(chunks):
+        if k + 1 < len(chunks):
+            chunk[-1] = link_descriptor(chunk[-1], bases[k + 1], len(chunks[k + 1]) - 1,
+                                        done_all=done_all[k + 1])
+        build_table(memory, bases[k], chunk)
+    return bases[0], 0, len(chunks[0]) - 1, CONTROL_DONE_ALL if done_all[0] else 0
+
+
+def any_order_scenario(seed, messages=ANY_ORDER_MESSAGES):
+    """One queue per port, each a chain of 4,096-byte messages of a header and sixteen
+    256-byte gathers, every gather 0 to 15 bytes after the end of the one before."""
+    scenario, rng, tables, data = new_scenario(f"any_order_{seed}", seed)
+    scenario.host = dict(ANY_ORDER_HOST)
+    windows = []
+    for port in range(PORTS):
+        requests = []
+        for _ in range(messages):
+            segments = []
+            address = data.take(16 * 272, align=16, offset=rng.randrange(16))
+            for _ in range(16):
+                scenario.memory.fill_pattern(address, 256, seed)
+                segments.append((address, 256))
+                address += 256 + rng.randint(0, 15)
+            requests.append(WorkRequest(rng.getrandbits(48), rng.getrandbits(32), segments))
+        windows.append(gather_chain(scenario.memory, tables, requests))
+        scenario.context(0, port=port)
+    for port, window in enumerate(windows):
+        scenario.start(0, window, port=port)
+    scenario.run()
+    return scenario
+
+
+def late_frames(harness):
+    """(queue, PSN before, PSN after, interval in us) of every interval above the wire time."""
+    late = {}
+    for monitor in harness.monitors:
+        frames = [frame for frame in monitor.frames if frame_key(frame.data)]
+        rows = []
+        for a, b in zip(frames, frames[1:]):
+            gap = b.time_ns - a.time_ns
+            if gap > wire_ns(b) * (1 + RATE_TOLERANCE):
+                queue, generation, psn = frame_key(b.data)
+                rows.append([queue - 16 * monitor.port, frame_key(a.data)[2], psn,
+                             round(gap / 1000, 2), round(b.time_ns, 1)])
+        late[str(monitor.port)] = rows
+    return late
+
+
+def descriptor_reads(harness):
+    """Every descriptor-pool read with the time from its MRD to its last piece sent."""
+    driver = harness.driver
+    last_by_tag = defaultdict(list)
+    for at, tag in driver.last_pieces:
+        last_by_tag[tag].append(at)
+    reads = []
+    for read in driver.requests:
+        if read.pool != linkmodel.POOL_DESCRIPTOR:
+            continue
+        times = last_by_tag[read.tag]
+        k = bisect.bisect_left(times, read.time_ns)
+        if k == len(times):
+            continue
+        slot = linkmodel.tag_decode(read.tag)[3]
+        reads.append({"port": read.port, "tag": read.tag, "reread": slot == REREAD_SLOT,
+                      "bytes": read.length, "issued_ns": round(read.time_ns, 1),
+                      "last_piece_ns": round(times[k], 1),
+                      "us": round((times[k] - read.time_ns) / 1000, 2)})
+    return reads
+
+
+def fetch_figures(reads):
+    fetches = [read for read in reads if not read["reread"]]
+    longest = sorted(fetches, key=lambda read: -read["us"])[:6]
+    return {"fetches": spread([read["us"] * 1000 for read in fetches]),
+            "rereads": spread([read["us"] * 1000 for read in reads if read["reread"]]),
+            "longest_fetches": longest}
+
+
+async def any_order_rate_test(dut, name, seed, scenario, acks, figures):
+    expectation = expect_scenario(scenario, seed)
+    started = now_ns()
+    harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=0, seed=seed))
+    if acks is not None:
+        for monitor in harness.monitors:
+            monitor.peer = RandomDelayedAcks(monitor, acks, seed * 8 + monitor.port)
+    harness.expect_frames(expectation)
+    await harness.run_scenario(scenario, expectation, timeout_ns=20_000_000)
+    harness.check_writes(expectation)
+    await harness.check_queue_status(expectation)
+
+    ports = port_rates(harness)
+    figures = {**figures, "host_order": "any", "any_order_ns": list(ANY_ORDER_NS),
+               "ack_delay_ns": list(acks) if acks else None,
+               **rate_figures(harness, ports, started), "late_frames": late_frames(harness),
+               "descriptor_reads": fetch_figures(descriptor_reads(harness)), "promised": True}
+    record_rate(name, figures)
+    dut._log.info("%s: %s", name, figures)
+    problem = line_rate_problem(ports)
+    if problem:
+        harness.error(problem)
+    harness.finish()
+
+
+def make_any_order_test(seed):
+    async def any_order(dut):
+        scenario = any_order_scenario(seed)
+        await any_order_rate_test(dut, f"any_order_{seed}", seed, scenario,
+                                  ANY_ORDER_ACK_NS,
+                                  {"queues_per_port": 1, "messages_per_queue": ANY_ORDER_MESSAGES,
+                                   "shortest_segment": 256})
+    any_order.__doc__ = (f"Seed {seed}: one queue per port, 18 messages of sixteen 256-byte "
+                         f"gathers, reads ready 9 to 10 us after arrival and pieces of every "
+                         f"port sent in random order, ACKs 0.5 to 2 us late (R8)")
+    name = f"test_rate_any_order_seed_{seed}"
+    any_order.__name__ = any_order.__qualname__ = name
+    globals()[name] = cocotb.test(timeout_time=60, timeout_unit="ms")(any_order)
+
+
+for _seed in range(1, 5):
+    make_any_order_test(_seed)
+
+
+@cocotb.test(timeout_time=60, timeout_unit="ms")
+async def test_rate_any_order_all_queues(dut):
+    """The load of test_rate_all_queues with completions in any order (R8)."""
+    seed = 31
+    scenario = hostmodel.scenario_rate(seed, ports=PORTS, queues=16, messages=8, shortest=256)
+    scenario.host = dict(ANY_ORDER_HOST)
+    await any_order_rate_test(dut, "any_all_queues", seed, scenario, None,
+                              {"queues_per_port": 16, "messages_per_queue": 8,
+                               "shortest_segment": 256})
+
+
+@cocotb.test(timeout_time=60, timeout_unit="ms")
+async def test_rate_any_order_one_queue_per_port(dut):
+    """The load of test_rate_one_queue_per_port with completions in any order (R8)."""
+    seed = 32
+    scenario = hostmodel.scenario_rate(seed, ports=PORTS, queues=1, messages=128, shortest=256)
+    scenario.host = dict(ANY_ORDER_HOST)
+    await any_order_rate_test(dut, "any_queue_per_port", seed, scenario, None,
+                              {"queues_per_port": 1, "messages_per_queue": 128,
+                               "shortest_segment": 256})
+
+
 # Late framing at the frame lane scan
 # ----------------------------------------------------------------------------
 

@@ -66,8 +66,26 @@ def doorbell_run(batch, ack_delay_ns):
                 ack_delay_ns=ack_delay_ns, chains=chains, doorbell_problems=[])
 
 
+ANY_ORDER = ("any_order_1", "any_order_2", "any_order_3", "any_order_4", "any_all_queues",
+             "any_queue_per_port")
+
+
+def any_order_run(late_rows=()):
+    late = {str(port): [] for port in range(4)}
+    for port, row in late_rows:
+        late[str(port)].append(row)
+    run = rate_run(late=0)
+    run["late_intervals"] = {port: len(rows) for port, rows in late.items()}
+    run.update(host_order="any", any_order_ns=[9000, 10000], late_frames=late,
+               descriptor_reads={"fetches": spread(150, 9100.0, 18000.0),
+                                 "rereads": spread(20, 9040.0, 12000.0),
+                                 "longest_fetches": []})
+    return run
+
+
 def good_data():
     data = {name: rate_run() for name in ("all_queues", "one_queue_per_port", "one_queue_256")}
+    data.update({name: any_order_run() for name in ANY_ORDER})
     data.update({name: rate_run(False, 122.7) for name in ("segments_128", "segments_64")})
     data["weights"] = dict(rate_run(), shares=shares({2: 1, 5: 2, 9: 4, 14: 8}, 1, 7),
                            order_problems={str(port): [] for port in range(4)})
@@ -101,7 +119,7 @@ def run(tmp_path, *datas):
 def test_good_results_pass(tmp_path):
     code, out = run(tmp_path, good_data())
     assert code == 0, out
-    assert out.count("meets line rate") == 7
+    assert out.count("meets line rate") == 13
     assert "within one turn" in out and "outside" not in out
     assert "listed" in out and "310 stalls" in out
 
@@ -344,3 +362,36 @@ def test_doorbell_frames_or_problems_fail(tmp_path):
     del data["doorbell_32_ack_40"]["doorbell_problems"]
     code, out = run(tmp_path, data)
     assert code == 1 and "doorbell_32_ack_40: no doorbell problem list" in out
+
+
+def test_any_order_not_run_fails(tmp_path):
+    data = good_data()
+    del data["any_order_3"]
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "any_order_3          not run" in out
+
+
+def test_any_order_late_interval_fails_and_is_listed(tmp_path):
+    data = good_data()
+    data["any_order_2"] = any_order_run([(0, [0, 0, 1, 39.22, 350000.0]),
+                                         (2, [0, 6, 7, 37.84, 550000.0])])
+    data["any_order_2"]["longest_frame_to_frame"]["0"]["ns"] = 39220.0
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "ports [0, 2] with intervals above the wire time" in out
+    assert "any_order_2             0     0      0      1    39.22" in out
+    assert "any_order_2             2     0      6      7    37.84" in out
+
+
+def test_any_order_run_of_another_host_order_fails(tmp_path):
+    data = good_data()
+    data["any_all_queues"]["host_order"] = "request"
+    del data["any_queue_per_port"]["descriptor_reads"]
+    data["any_order_4"]["late_frames"]["1"].append([0, 3, 4, 36.67, 400000.0])
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "any_all_queues: host order request with ready times [9000, 10000], not any " \
+        "order at [9000, 10000] ns" in out
+    assert "any_queue_per_port: no descriptor fetch figures" in out
+    assert "any_order_4: port 1 lists 1 late intervals of 0" in out

@@ -10,6 +10,12 @@ from pathlib import Path
 PROMISED = ("all_queues", "one_queue_per_port", "one_queue_256", "weights", "host_stalls",
             "weights_odd", "weights_heavy")
 MEASURED = ("segments_128", "segments_64", "window_bound")
+
+# Promised runs whose host sends completions in any order across tags and ports. Each is
+# judged as a promised run and must show that its host served it that way.
+ANY_ORDER = tuple(f"any_order_{seed}" for seed in range(1, 5)) + (
+    "any_all_queues", "any_queue_per_port")
+ANY_ORDER_NS = [9000, 10000]
 TOLERANCE = 200e-6
 
 # Pending doorbell runs promise no rate, so each must only finish with every frame
@@ -193,6 +199,39 @@ def round_trip_problems(name, run):
 
 
 # ----------------------------------------------------------------------------
+# Completions in any order
+# ----------------------------------------------------------------------------
+
+def any_order_rows(name, run):
+    """Printed rows and problems of a run with completions in any order."""
+    problems = []
+    if run.get("host_order") != "any" or run.get("any_order_ns") != ANY_ORDER_NS:
+        problems.append(f"{name}: host order {run.get('host_order')} with ready times "
+                        f"{run.get('any_order_ns')}, not any order at {ANY_ORDER_NS} ns")
+    late = run.get("late_frames")
+    reads = run.get("descriptor_reads")
+    fetches = reads.get("fetches") if isinstance(reads, dict) else None
+    if not isinstance(late, dict) or sorted(late) != [str(p) for p in range(4)]:
+        problems.append(f"{name}: no late-interval list for every port")
+        late = {}
+    if not isinstance(fetches, dict) or not fetches.get("count") \
+            or spread_problem(fetches, fetches["count"]):
+        problems.append(f"{name}: no descriptor fetch figures")
+        fetches = None
+    for port, rows in sorted(late.items()):
+        if len(rows) != run.get("late_intervals", {}).get(port):
+            problems.append(f"{name}: port {port} lists {len(rows)} late intervals of "
+                            f"{run.get('late_intervals', {}).get(port)}")
+    rows = [f"{name:20s} {int(port):4d} {queue:5d} {before:6d} {after:6d} {us:8.2f}"
+            for port, entries in sorted(late.items()) for queue, before, after, us, end in entries]
+    if fetches:
+        rows.append(f"{name:20s} descriptor fetch, MRD to last piece: "
+                    f"{fetches['min_ns'] / 1000:.2f} to {fetches['max_ns'] / 1000:.2f} us, "
+                    f"mean {fetches['mean_ns'] / 1000:.2f} us over {fetches['count']}")
+    return rows, problems
+
+
+# ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
 
@@ -213,11 +252,12 @@ def main(argv):
     print(f"{'run':20s} {'frames':>7s} {'ms':>6s} {header}  verdict")
     print(f"{'':20s} {'':>7s} {'':>6s} "
           + " ".join(f"{'MB/s  longest  late':>22s}" for _ in range(4)))
-    for name in PROMISED + MEASURED + DOORBELL:
+    for name in PROMISED + ANY_ORDER + MEASURED + DOORBELL:
+        promised = name in PROMISED or name in ANY_ORDER
         run = data.get(name)
         if run is None:
             print(f"{name:20s} not run")
-            failed += name in PROMISED or name in SHARE_RUNS or name in DOORBELL
+            failed += promised or name in SHARE_RUNS or name in DOORBELL
             continue
         cells = [port_cells(run, port) for port in range(4)]
         text = " ".join(f"{c[0]:9.2f} {c[1]:7.2f} {c[2]:5d}" if c else f"{'none':>22s}"
@@ -225,7 +265,7 @@ def main(argv):
         frames = min(run.get("frames_per_port", {"": 0}).values())
         simulated = run.get("simulated_ns", 0) / 1e6
         missing = [p for p, c in enumerate(cells) if c is None]
-        if name in PROMISED:
+        if promised:
             slow = [p for p, c in enumerate(cells) if c and c[0] < line_rate * (1 - TOLERANCE)]
             late = [p for p, c in enumerate(cells) if c and c[2]]
             problems = [text for text in (
@@ -267,6 +307,17 @@ def main(argv):
         print(f"{'run':20s} {'port':>4s} {'MB/s':>7s} {'chains':>7s} {'min':>7s} {'mean':>7s} "
               f"{'max':>7s} {'inside':>7s} {'read':>7s} {'lead':>7s}")
         print("\n".join(doorbell_lines))
+    any_order_lines = []
+    for name in ANY_ORDER:
+        if name in data:
+            rows, problems = any_order_rows(name, data[name])
+            any_order_lines += rows
+            notes += problems
+    if any_order_lines:
+        print("\nCompletions in any order: intervals above the wire time in us, from the frame "
+              "of one PSN to the next")
+        print(f"{'run':20s} {'port':>4s} {'queue':>5s} {'from':>6s} {'to':>6s} {'us':>8s}")
+        print("\n".join(any_order_lines))
     if share_lines:
         print("\nShares and port rate while every queue had frames, from the grant given")
         print(f"{'run':14s} {'port':>4s} {'from':>5s} {'grants':>6s} {'MB/s':>7s} {'queue':>5s} "
