@@ -3,6 +3,7 @@
 # ============================================================================
 
 import bisect
+import fcntl
 import json
 import math
 import os
@@ -2465,13 +2466,17 @@ async def test_counters_match_traffic(dut):
 # ----------------------------------------------------------------------------
 
 def record_rate(name, figures):
+    # Rate runs in parallel share the file, so each update holds a lock to keep the
+    # runs of the others.
     path = BUILD / "rates.json"
-    data = json.loads(path.read_text()) if path.exists() else {}
-    data[name] = figures
-    data["line_rate_mb_s"] = round(LINE_RATE_MB_S, 3)
-    data["tolerance"] = RATE_TOLERANCE
     path.parent.mkdir(parents=True, exist_ok=True)
-    path.write_text(json.dumps(data, indent=2, sort_keys=True) + "\n")
+    with open(path.with_suffix(".lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        data = json.loads(path.read_text()) if path.exists() else {}
+        data[name] = figures
+        data["line_rate_mb_s"] = round(LINE_RATE_MB_S, 3)
+        data["tolerance"] = RATE_TOLERANCE
+        path.write_text(json.dumps(data, indent=2, sort_keys=True) + "\n")
 
 
 def wire_ns(frame):
