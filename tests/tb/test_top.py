@@ -3753,20 +3753,34 @@ def any_order_scenario(seed, messages=ANY_ORDER_MESSAGES):
     return scenario
 
 
-def late_frames(harness):
-    """(queue, PSN before, PSN after, interval in us) of every interval above the wire time."""
-    late = {}
+def judged_intervals(harness, round_trip_ns):
+    """Per port, every interval above the wire time as (queue and PSN before, queue and
+    PSN after, interval in us, end in ns, excused), and the payload rate over the
+    intervals that are judged. An interval is excused only by the first-frame rule of
+    Spec. 11.9: it ends in the first frame of a queue whose START was written less than
+    the lead before the interval began."""
+    lead = first_frame_lead_ns(round_trip_ns)
+    late, rates = {}, {}
     for monitor in harness.monitors:
+        starts = start_writes(harness, monitor.port)
         frames = [frame for frame in monitor.frames if frame_key(frame.data)]
-        rows = []
+        rows, seen, payload, span = [], {frame_key(frames[0].data)[0]} if frames else set(), 0, 0.0
         for a, b in zip(frames, frames[1:]):
             gap = b.time_ns - a.time_ns
+            before, after = frame_key(a.data), frame_key(b.data)
+            excused = after[0] not in seen and \
+                a.time_ns - starts.get(after[0], float("-inf")) < lead
+            seen.add(after[0])
+            if not excused:
+                payload += int.from_bytes(b.data[38:40], "big")
+                span += gap
             if gap > wire_ns(b) * (1 + RATE_TOLERANCE):
-                queue, generation, psn = frame_key(b.data)
-                rows.append([queue - 16 * monitor.port, frame_key(a.data)[2], psn,
-                             round(gap / 1000, 2), round(b.time_ns, 1)])
+                rows.append([before[0] - 16 * monitor.port, before[2],
+                             after[0] - 16 * monitor.port, after[2], round(gap / 1000, 2),
+                             round(b.time_ns, 1), excused])
         late[str(monitor.port)] = rows
-    return late
+        rates[str(monitor.port)] = round(payload * 1000.0 / span, 3) if span else None
+    return late, rates
 
 
 def descriptor_reads(harness):
@@ -3812,15 +3826,23 @@ async def any_order_rate_test(dut, name, seed, scenario, acks, figures):
     await harness.check_queue_status(expectation)
 
     ports = port_rates(harness)
+    late, judged_rates = judged_intervals(harness, ANY_ORDER_NS[1])
     figures = {**figures, "host_order": "any", "any_order_ns": list(ANY_ORDER_NS),
                "ack_delay_ns": list(acks) if acks else None,
-               **rate_figures(harness, ports, started), "late_frames": late_frames(harness),
+               **rate_figures(harness, ports, started), "late_frames": late,
+               "judged_mb_s": judged_rates,
                "descriptor_reads": fetch_figures(descriptor_reads(harness)), "promised": True}
+    figures["late_intervals"] = {port: sum(not row[-1] for row in rows)
+                                 for port, rows in late.items()}
     record_rate(name, figures)
     dut._log.info("%s: %s", name, figures)
-    problem = line_rate_problem(ports)
-    if problem:
-        harness.error(problem)
+    floor = LINE_RATE_MB_S * (1 - RATE_TOLERANCE)
+    slow = {port: rate for port, rate in judged_rates.items() if rate is None or rate < floor}
+    judged = {port: [row for row in rows if not row[-1]] for port, rows in late.items()}
+    if slow or any(judged.values()):
+        harness.error(f"ports below {floor:.3f} MB/s over the judged intervals: {slow}, "
+                      f"intervals above the wire time (queue, PSN, queue, PSN, us, end ns): "
+                      f"{ {port: rows[:8] for port, rows in judged.items() if rows} }")
     harness.finish()
 
 

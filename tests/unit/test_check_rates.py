@@ -75,8 +75,9 @@ def any_order_run(late_rows=()):
     for port, row in late_rows:
         late[str(port)].append(row)
     run = rate_run(late=0)
-    run["late_intervals"] = {port: len(rows) for port, rows in late.items()}
+    run["late_intervals"] = {port: sum(not row[-1] for row in rows) for port, rows in late.items()}
     run.update(host_order="any", any_order_ns=[9000, 10000], late_frames=late,
+               judged_mb_s={str(port): 122.91 for port in range(4)},
                descriptor_reads={"fetches": spread(150, 9100.0, 18000.0),
                                  "rereads": spread(20, 9040.0, 12000.0),
                                  "longest_fetches": []})
@@ -374,24 +375,45 @@ def test_any_order_not_run_fails(tmp_path):
 
 def test_any_order_late_interval_fails_and_is_listed(tmp_path):
     data = good_data()
-    data["any_order_2"] = any_order_run([(0, [0, 0, 1, 39.22, 350000.0]),
-                                         (2, [0, 6, 7, 37.84, 550000.0])])
+    data["any_order_2"] = any_order_run([(0, [0, 0, 0, 1, 39.22, 350000.0, False]),
+                                         (2, [0, 6, 0, 7, 37.84, 550000.0, False])])
     data["any_order_2"]["longest_frame_to_frame"]["0"]["ns"] = 39220.0
     code, out = run(tmp_path, data)
     assert code == 1
     assert "ports [0, 2] with intervals above the wire time" in out
-    assert "any_order_2             0     0      0      1    39.22" in out
-    assert "any_order_2             2     0      6      7    37.84" in out
+    assert "any_order_2             0     0     0     0     1    39.22  late" in out
+    assert "any_order_2             2     0     6     0     7    37.84  late" in out
+
+
+def test_any_order_first_frame_excused_but_rate_judged(tmp_path):
+    data = good_data()
+    data["any_all_queues"] = any_order_run([(1, [4, 0, 5, 0, 51.31, 427615.1, True])])
+    data["any_all_queues"]["ports_mb_s"]["1"] = 122.39
+    code, out = run(tmp_path, data)
+    assert code == 0, out
+    assert "any_all_queues          1     4     0     5     0    51.31  excused, first frame" in out
+    data["any_all_queues"]["judged_mb_s"]["3"] = 122.5
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "ports [3] below 122.90 MB/s" in out
 
 
 def test_any_order_run_of_another_host_order_fails(tmp_path):
     data = good_data()
     data["any_all_queues"]["host_order"] = "request"
     del data["any_queue_per_port"]["descriptor_reads"]
-    data["any_order_4"]["late_frames"]["1"].append([0, 3, 4, 36.67, 400000.0])
+    data["any_order_4"]["late_frames"]["1"].append([0, 3, 0, 4, 36.67, 400000.0, False])
     code, out = run(tmp_path, data)
     assert code == 1
     assert "any_all_queues: host order request with ready times [9000, 10000], not any " \
         "order at [9000, 10000] ns" in out
     assert "any_queue_per_port: no descriptor fetch figures" in out
-    assert "any_order_4: port 1 lists 1 late intervals of 0" in out
+    assert "any_order_4: port 1 lists 1 judged late intervals of 0" in out
+
+
+def test_any_order_unreadable_late_interval_fails(tmp_path):
+    data = good_data()
+    data["any_order_1"]["late_frames"]["2"] = [[0, 0, 1, 53.17, 357022.1]]
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "any_order_1: port 2 has unreadable late intervals" in out

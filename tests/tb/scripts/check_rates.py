@@ -214,16 +214,27 @@ def any_order_rows(name, run):
     if not isinstance(late, dict) or sorted(late) != [str(p) for p in range(4)]:
         problems.append(f"{name}: no late-interval list for every port")
         late = {}
+    for port, entries in sorted(late.items()):
+        shapes = [isinstance(row, list) and len(row) == 7 and isinstance(row[-1], bool)
+                  and all(isinstance(value, (int, float)) for value in row[:6])
+                  for row in entries] if isinstance(entries, list) else [False]
+        if not all(shapes):
+            problems.append(f"{name}: port {port} has unreadable late intervals")
+            late = {}
+            break
     if not isinstance(fetches, dict) or not fetches.get("count") \
             or spread_problem(fetches, fetches["count"]):
         problems.append(f"{name}: no descriptor fetch figures")
         fetches = None
     for port, rows in sorted(late.items()):
-        if len(rows) != run.get("late_intervals", {}).get(port):
-            problems.append(f"{name}: port {port} lists {len(rows)} late intervals of "
+        judged = sum(not row[-1] for row in rows)
+        if judged != run.get("late_intervals", {}).get(port):
+            problems.append(f"{name}: port {port} lists {judged} judged late intervals of "
                             f"{run.get('late_intervals', {}).get(port)}")
-    rows = [f"{name:20s} {int(port):4d} {queue:5d} {before:6d} {after:6d} {us:8.2f}"
-            for port, entries in sorted(late.items()) for queue, before, after, us, end in entries]
+    rows = [f"{name:20s} {int(port):4d} {queue_before:5d} {psn_before:5d} {queue:5d} {psn:5d} "
+            f"{us:8.2f}  {'excused, first frame' if excused else 'late'}"
+            for port, entries in sorted(late.items())
+            for queue_before, psn_before, queue, psn, us, end, excused in entries]
     if fetches:
         rows.append(f"{name:20s} descriptor fetch, MRD to last piece: "
                     f"{fetches['min_ns'] / 1000:.2f} to {fetches['max_ns'] / 1000:.2f} us, "
@@ -267,6 +278,12 @@ def main(argv):
         missing = [p for p, c in enumerate(cells) if c is None]
         if promised:
             slow = [p for p, c in enumerate(cells) if c and c[0] < line_rate * (1 - TOLERANCE)]
+            if name in ANY_ORDER:
+                # The rate of an any-order run is judged over the intervals that Spec. 11.9
+                # does not excuse.
+                judged = run.get("judged_mb_s", {})
+                slow = [p for p in range(4) if not isinstance(judged.get(str(p)), (int, float))
+                        or judged[str(p)] < line_rate * (1 - TOLERANCE)]
             late = [p for p, c in enumerate(cells) if c and c[2]]
             problems = [text for text in (
                 f"ports {missing} without figures" if missing else "",
@@ -315,8 +332,10 @@ def main(argv):
             notes += problems
     if any_order_lines:
         print("\nCompletions in any order: intervals above the wire time in us, from the frame "
-              "of one PSN to the next")
-        print(f"{'run':20s} {'port':>4s} {'queue':>5s} {'from':>6s} {'to':>6s} {'us':>8s}")
+              "before (queue, PSN)\nto the frame that ends it, and those that end in a "
+              "queue's first frame after a recent START\n(Spec. 11.9)")
+        print(f"{'run':20s} {'port':>4s} {'queue':>5s} {'PSN':>5s} {'queue':>5s} {'PSN':>5s} "
+              f"{'us':>8s}  verdict")
         print("\n".join(any_order_lines))
     if share_lines:
         print("\nShares and port rate while every queue had frames, from the grant given")

@@ -85,7 +85,9 @@ in order as `[kind, address, value]`.
 ## 4 Limits
 
 The model has no clock. Its host round trip (`round_trip_ns`) is carried into the case for
-the testbench and is not used by the model. Interrupt moderation thresholds and timers are not
+the testbench and is not used by the model. With `any_order_ns` the host model serves the
+testbench one ready piece at a time by `next_piece`, and the model, which gives no time,
+receives every piece at once in a random order. Interrupt moderation thresholds and timers are not
 modelled, so every interrupt is sent at once. A link drop is not a function of the steps alone,
 so cases with one are not generated. The frames sent before it must be a prefix, per queue,
 of those of the same case without the drop. A replay reuses the stored frame plan and does not
