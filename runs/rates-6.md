@@ -91,7 +91,7 @@ START, so Spec. 11.9 excuses none of them.
 
 A descriptor fetch of 256 bytes took the times below from its MRD to the
 hand-over of its last piece to the bridge model's packet source, against the 10 µs round trip
-and 0.3 µs transfer that Spec. 11.6 allows. Status re-reads are counted apart.
+and 0.3 µs transfer that the refill margin of Spec. 11.6 assumes. Status re-reads are counted apart.
 
 | Run                  | Fetches | Min      | Mean     | Max      | Longest fetch (port, tag, MRD, last piece) |
 |----------------------|---------|----------|----------|----------|--------------------------------------------|
