@@ -115,8 +115,8 @@ class CompletionServer:
         if self.any_order:
             count = 0
             while self.waiting and self.waiting[0][0] <= now_ns:
-                due_ns, r = self.waiting.popleft()
-                self.host.complete([(r.tag, r.address, r.length)], now_ns=due_ns)
+                due_ns, read = self.waiting.popleft()
+                self.host.complete([(read.tag, read.address, read.length)], now_ns=due_ns)
                 count += 1
             return count
         due = []
@@ -435,32 +435,31 @@ class LinkDriver:
         return (self.records_written - int(self.source.records_read.value)
                 + int(self.bridge.send_waiting.value))
 
-    async def _wait_for_choice(self):
+    async def _choose_piece(self):
         """With completions in any order, the next piece is chosen only once at most one
         packet waits for the link and a full piece has credits, so that the choice is
-        made at the link's pace and the link still never idles between pieces. False
-        while a piece cannot be chosen yet."""
+        made at the link's pace and the link still never idles between pieces."""
         from cocotb.triggers import First, Timer, ValueChange
+        self.wake.clear()
         if self._link_backlog() > 1 or self.completion.available < LARGEST_PIECE_COST:
-            await First(ValueChange(self.bridge.send_waiting), Timer(200, "ns"))
-            return False
+            await First(ValueChange(self.bridge.send_waiting), self.wake.wait(),
+                        Timer(200, "ns"))
+            return
         now = self.now()
         if self.server.take_ready(now):
-            return True
+            return
         following = self.host.next_ready_ns()
-        self.wake.clear()
         if following is None:
             await self.wake.wait()
         else:
             await First(self.wake.wait(), Timer(max(1, math.ceil(following - now)), "ns"))
-        return False
 
     async def _send_loop(self):
         """Completions in the order the host model gave, within completion credits."""
         from cocotb.triggers import Timer
         while True:
             if self.up and not self.held and not self.server.packets and self.server.any_order:
-                await self._wait_for_choice()
+                await self._choose_piece()
                 continue
             if not self.up or not self.server.packets or self.held:
                 self.wake.clear()
