@@ -216,7 +216,7 @@ started.
 | `test_rate_any_order_all_queues`, `_one_queue_per_port` | the loads and seeds of `test_rate_all_queues` and `test_rate_one_queue_per_port` with completions in any order (R8) |
 
 Every rate run sends 128 frames on each port, about 4.3 ms of line rate, and judges the
-whole run. The rate of a port is the payload of its frames after the first, over the time
+whole run. The four any-order gather runs send the 18 frames of their chains. The rate of a port is the payload of its frames after the first, over the time
 from the end of its first frame to the end of its last. Only the time before the first frame
 ends is left out, because it is the latency of the first START (two round trips and the
 first frame's wire time), not a rate, and it would fail any run of finite length. The pipeline
