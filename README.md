@@ -178,7 +178,7 @@ not yet built, with its reason.
 | Descriptor bench | it gives the register bus and the port the same `link_down`, link state and epoch, where the top level gives the port its own a cycle later, and it leaves out the top level's registers on the port's queue status, fence flag and queue summaries (review T12), so its cycle offsets are not those of the top level |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |
 | Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |
-| Completions in any order | the six any-order rate runs fail on the RTL of release 1.2. With every read ready 9 to 10 µs after it arrives and the pieces of all ports sent in random order, the gather load of 18 messages has 1 or 2 intervals of 33.89 to 53.17 µs on each of seeds 1 to 4, mostly from PSN 0 to 1, and the loads of `test_rate_all_queues` and `test_rate_one_queue_per_port` have 5 and 3 intervals of up to 71.40 and 51.44 µs. A 256-byte descriptor fetch takes up to 30.4 to 44.4 µs from its MRD to its last piece, against the 10.3 µs that the refill margin of Spec. 11.6 assumes (`runs/rates-6.md`) |
+| Completions in any order | the six any-order rate runs fail on the RTL of release 1.2. With every read ready 9 to 10 µs after it arrives and the pieces of all ports sent in random order, the gather load of 18 messages has 1 or 2 intervals of 34.41 to 45.80 µs on each of seeds 1 to 4, from PSN 0 to 1 or 1 to 2, and the loads of `test_rate_all_queues` and `test_rate_one_queue_per_port` have 2 intervals each of up to 51.47 and 34.91 µs. A 256-byte descriptor fetch takes up to 29.3 to 39.7 µs from its MRD to its last piece, against the 10.3 µs that the refill margin of Spec. 11.6 assumes (`runs/rates-6.md`) |
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
 | Receive counters | an ACK dropped by a full ACK FIFO counts in RX_ACK_OVERFLOW only (review C1, `ack_fifo_overflow`); queue errors that produce no frame are not counted as frame errors |
 | Flash image | ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run on stand-in images |
