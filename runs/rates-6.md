@@ -2,8 +2,8 @@
 
 ## 1 Runs
 
-The any-order rate tests were run on commit 95eaeb3, whose RTL is that of
-release 1.2 (commit f34baf8). In these runs every read is ready 9 to 10 µs
+The any-order rate tests were run on the RTL of release 1.2 (commit
+f34baf8). In these runs every read is ready 9 to 10 µs
 after it reaches the bridge, is cut at 64-byte host address boundaries, and
 the bridge sends one ready piece at a time, chosen at random among the ready
 pieces of all four ports, descriptor and data pieces alike. A descriptor
@@ -34,8 +34,8 @@ make -C tests/tb rates TB_PARALLEL=4
 It ended with exit 2 after 2,203 s, because `check_rates.py` failed the six
 any-order runs. `check_results.py` reported 14 passed and 6 failed. Every frame
 and posted write of every run matched the reference model, so the any-order
-runs fail on their intervals alone. The fourteen other runs gave the figures of
-the release 1.2 rate runs again.
+runs fail on their intervals alone. The fourteen other runs passed, every
+promised one with every port at 122.91 MB/s and no interval above 33.32 µs.
 
 | Test                                     | Simulated | Frames  | Wall time | Result |
 |------------------------------------------|-----------|---------|-----------|--------|
