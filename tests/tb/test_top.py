@@ -3,6 +3,7 @@
 # ============================================================================
 
 import bisect
+import fcntl
 import json
 import math
 import os
@@ -2477,13 +2478,17 @@ async def test_counters_match_traffic(dut):
 # ----------------------------------------------------------------------------
 
 def record_rate(name, figures):
+    # Rate runs in parallel share the file, so each update holds a lock to keep the
+    # runs of the others.
     path = BUILD / "rates.json"
-    data = json.loads(path.read_text()) if path.exists() else {}
-    data[name] = figures
-    data["line_rate_mb_s"] = round(LINE_RATE_MB_S, 3)
-    data["tolerance"] = RATE_TOLERANCE
     path.parent.mkdir(parents=True, exist_ok=True)
-    path.write_text(json.dumps(data, indent=2, sort_keys=True) + "\n")
+    with open(path.with_suffix(".lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        data = json.loads(path.read_text()) if path.exists() else {}
+        data[name] = figures
+        data["line_rate_mb_s"] = round(LINE_RATE_MB_S, 3)
+        data["tolerance"] = RATE_TOLERANCE
+        path.write_text(json.dumps(data, indent=2, sort_keys=True) + "\n")
 
 
 def wire_ns(frame):
@@ -3690,6 +3695,217 @@ async def test_rate_doorbell_32_ack_40(dut):
     """Batches of 32 descriptors posted by START while the queue runs, ACKs after 40 us:
     rate and chain-boundary gaps measured (Spec. 8.4)."""
     await doorbell_rate_test(dut, "doorbell_32_ack_40", 44, batch=32, ack_delay_ns=40_000)
+
+
+# Rates with completions in any order
+# ----------------------------------------------------------------------------
+
+# Every read is ready 9 to 10 us after it reaches the bridge, and the bridge sends one
+# ready piece at a time, chosen at random among all of them, whatever the port, tag or
+# pool. The round trip is the host model's own, so the server adds none.
+ANY_ORDER_NS = (9_000, 10_000)
+ANY_ORDER_HOST = {"cut": "64", "any_order_ns": ANY_ORDER_NS}
+ANY_ORDER_MESSAGES = 18
+ANY_ORDER_ACK_NS = (500, 2_000)
+REREAD_SLOT = 7
+
+
+class RandomDelayedAcks(PeerModel):
+    """Peer whose answers reach the adapter a random time after their frame, in order."""
+
+    def __init__(self, monitor, delay_ns, seed):
+        super().__init__()
+        self.monitor = monitor
+        self.delay_ns = delay_ns
+        self.random = random.Random(seed)
+        self.last_ns = 0.0
+
+    def receive(self, frame):
+        answers = super().receive(frame)
+        if answers:
+            self.last_ns = max(self.last_ns, now_ns() + self.random.uniform(*self.delay_ns))
+            cocotb.start_soon(self._send_at(self.last_ns, answers))
+        return []
+
+    async def _send_at(self, at_ns, answers):
+        await Timer(max(1, math.ceil(at_ns - now_ns())), "ns")
+        for answer in answers:
+            self.monitor.send(answer)
+
+
+def gather_chain(memory, tables, requests, done_all_every=3):
+    """Descriptors over linked tables of 128, with done-all set on every third table."""
+    entries, next_id = [], 0
+    for request in requests:
+        entries += request.descriptors(next_id)
+        next_id += 1 + len(request.segments)
+    chunks = [entries[k:k + 128] for k in range(0, len(entries), 128)]
+    bases = [tables.take(0x200 + 32 * 128, align=0x1000) for _ in chunks]
+    done_all = [k % done_all_every == done_all_every - 1 for k in range(len(chunks))]
+    for k, chunk in enumerate(chunks):
+        if k + 1 < len(chunks):
+            chunk[-1] = link_descriptor(chunk[-1], bases[k + 1], len(chunks[k + 1]) - 1,
+                                        done_all=done_all[k + 1])
+        build_table(memory, bases[k], chunk)
+    return bases[0], 0, len(chunks[0]) - 1, CONTROL_DONE_ALL if done_all[0] else 0
+
+
+def any_order_scenario(seed, messages=ANY_ORDER_MESSAGES):
+    """One queue per port, each a chain of 4,096-byte messages of a header and sixteen
+    256-byte gathers, every gather 0 to 15 bytes after the end of the one before."""
+    scenario, rng, tables, data = new_scenario(f"any_order_{seed}", seed)
+    scenario.host = dict(ANY_ORDER_HOST)
+    windows = []
+    for port in range(PORTS):
+        requests = []
+        for _ in range(messages):
+            segments = []
+            address = data.take(16 * 272, align=16, offset=rng.randrange(16))
+            for _ in range(16):
+                scenario.memory.fill_pattern(address, 256, seed)
+                segments.append((address, 256))
+                address += 256 + rng.randint(0, 15)
+            requests.append(WorkRequest(rng.getrandbits(48), rng.getrandbits(32), segments))
+        windows.append(gather_chain(scenario.memory, tables, requests))
+        scenario.context(0, port=port)
+    for port, window in enumerate(windows):
+        scenario.start(0, window, port=port)
+    scenario.run()
+    return scenario
+
+
+def judged_intervals(harness, round_trip_ns):
+    """Per port, every interval above the wire time as (queue and PSN before, queue and
+    PSN after, interval in us, end in ns, excused), and the payload rate over the
+    intervals that are judged. An interval is excused only by the first-frame rule of
+    Spec. 11.9: it ends in the first frame of a queue whose START was written less than
+    the lead before the interval began."""
+    lead = first_frame_lead_ns(round_trip_ns)
+    late, rates = {}, {}
+    for monitor in harness.monitors:
+        starts = start_writes(harness, monitor.port)
+        frames = [frame for frame in monitor.frames if frame_key(frame.data)]
+        rows, seen, payload, span = [], {frame_key(frames[0].data)[0]} if frames else set(), 0, 0.0
+        for a, b in zip(frames, frames[1:]):
+            gap = b.time_ns - a.time_ns
+            before, after = frame_key(a.data), frame_key(b.data)
+            excused = after[0] not in seen and \
+                a.time_ns - starts.get(after[0], float("-inf")) < lead
+            seen.add(after[0])
+            if not excused:
+                payload += int.from_bytes(b.data[38:40], "big")
+                span += gap
+            if gap > wire_ns(b) * (1 + RATE_TOLERANCE):
+                rows.append([before[0] - 16 * monitor.port, before[2],
+                             after[0] - 16 * monitor.port, after[2], round(gap / 1000, 2),
+                             round(b.time_ns, 1), excused])
+        late[str(monitor.port)] = rows
+        rates[str(monitor.port)] = round(payload * 1000.0 / span, 3) if span else None
+    return late, rates
+
+
+def descriptor_reads(harness):
+    """Every descriptor-pool read with the time from its MRD to its last piece sent."""
+    driver = harness.driver
+    last_by_tag = defaultdict(list)
+    for at, tag in driver.last_pieces:
+        last_by_tag[tag].append(at)
+    reads = []
+    for read in driver.requests:
+        if read.pool != linkmodel.POOL_DESCRIPTOR:
+            continue
+        times = last_by_tag[read.tag]
+        k = bisect.bisect_left(times, read.time_ns)
+        if k == len(times):
+            continue
+        slot = linkmodel.tag_decode(read.tag)[3]
+        reads.append({"port": read.port, "tag": read.tag, "reread": slot == REREAD_SLOT,
+                      "bytes": read.length, "issued_ns": round(read.time_ns, 1),
+                      "last_piece_ns": round(times[k], 1),
+                      "us": round((times[k] - read.time_ns) / 1000, 2)})
+    return reads
+
+
+def fetch_figures(reads):
+    fetches = [read for read in reads if not read["reread"]]
+    longest = sorted(fetches, key=lambda read: -read["us"])[:6]
+    return {"fetches": spread([read["us"] * 1000 for read in fetches]),
+            "rereads": spread([read["us"] * 1000 for read in reads if read["reread"]]),
+            "longest_fetches": longest}
+
+
+async def any_order_rate_test(dut, name, seed, scenario, acks, figures):
+    expectation = expect_scenario(scenario, seed)
+    started = now_ns()
+    harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=0, seed=seed))
+    if acks is not None:
+        for monitor in harness.monitors:
+            monitor.peer = RandomDelayedAcks(monitor, acks, seed * 8 + monitor.port)
+    harness.expect_frames(expectation)
+    await harness.run_scenario(scenario, expectation, timeout_ns=20_000_000)
+    harness.check_writes(expectation)
+    await harness.check_queue_status(expectation)
+
+    ports = port_rates(harness)
+    late, judged_rates = judged_intervals(harness, ANY_ORDER_NS[1])
+    figures = {**figures, "host_order": "any", "any_order_ns": list(ANY_ORDER_NS),
+               "ack_delay_ns": list(acks) if acks else None,
+               **rate_figures(harness, ports, started), "late_frames": late,
+               "judged_mb_s": judged_rates,
+               "descriptor_reads": fetch_figures(descriptor_reads(harness)), "promised": True}
+    figures["late_intervals"] = {port: sum(not row[-1] for row in rows)
+                                 for port, rows in late.items()}
+    record_rate(name, figures)
+    dut._log.info("%s: %s", name, figures)
+    floor = LINE_RATE_MB_S * (1 - RATE_TOLERANCE)
+    slow = {port: rate for port, rate in judged_rates.items() if rate is None or rate < floor}
+    judged = {port: [row for row in rows if not row[-1]] for port, rows in late.items()}
+    if slow or any(judged.values()):
+        harness.error(f"ports below {floor:.3f} MB/s over the judged intervals: {slow}, "
+                      f"intervals above the wire time (queue, PSN, queue, PSN, us, end ns): "
+                      f"{ {port: rows[:8] for port, rows in judged.items() if rows} }")
+    harness.finish()
+
+
+def make_any_order_test(seed):
+    async def any_order(dut):
+        scenario = any_order_scenario(seed)
+        await any_order_rate_test(dut, f"any_order_{seed}", seed, scenario,
+                                  ANY_ORDER_ACK_NS,
+                                  {"queues_per_port": 1, "messages_per_queue": ANY_ORDER_MESSAGES,
+                                   "shortest_segment": 256})
+    any_order.__doc__ = (f"Seed {seed}: one queue per port, 18 messages of sixteen 256-byte "
+                         f"gathers, reads ready 9 to 10 us after arrival and pieces of every "
+                         f"port sent in random order, ACKs 0.5 to 2 us late (R8)")
+    name = f"test_rate_any_order_seed_{seed}"
+    any_order.__name__ = any_order.__qualname__ = name
+    globals()[name] = cocotb.test(timeout_time=60, timeout_unit="ms")(any_order)
+
+
+for _seed in range(1, 5):
+    make_any_order_test(_seed)
+
+
+@cocotb.test(timeout_time=60, timeout_unit="ms")
+async def test_rate_any_order_all_queues(dut):
+    """The load of test_rate_all_queues with completions in any order (R8)."""
+    seed = 31
+    scenario = hostmodel.scenario_rate(seed, ports=PORTS, queues=16, messages=8, shortest=256)
+    scenario.host = dict(ANY_ORDER_HOST)
+    await any_order_rate_test(dut, "any_all_queues", seed, scenario, None,
+                              {"queues_per_port": 16, "messages_per_queue": 8,
+                               "shortest_segment": 256})
+
+
+@cocotb.test(timeout_time=60, timeout_unit="ms")
+async def test_rate_any_order_one_queue_per_port(dut):
+    """The load of test_rate_one_queue_per_port with completions in any order (R8)."""
+    seed = 32
+    scenario = hostmodel.scenario_rate(seed, ports=PORTS, queues=1, messages=128, shortest=256)
+    scenario.host = dict(ANY_ORDER_HOST)
+    await any_order_rate_test(dut, "any_queue_per_port", seed, scenario, None,
+                              {"queues_per_port": 1, "messages_per_queue": 128,
+                               "shortest_segment": 256})
 
 
 # Late framing at the frame lane scan
