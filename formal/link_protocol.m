@@ -10,6 +10,8 @@ const
   QUEUES         : 1;
   TAGS           : 2;
   FRAMES         : 2;     -- frames per work request, one read each
+  REQUESTS       : 1;     -- work requests per START
+  RECORDS        : 2;     -- completion records of a queue
   REQUEST_BYTES  : 2;
   WINDOW         : 2;
   PSN_MOD        : 4;
@@ -37,6 +39,8 @@ const
 
   -- broken variants, one at a time
   BUG_STATUS_BEFORE_READS : false;
+  BUG_STATUS_WRONG_REQUEST : false;
+  BUG_STATUS_WAITS_FOR_QUEUE : false;
   BUG_NO_NEW_GENERATION   : false;
   BUG_CRC_CUT_THROUGH     : false;
   BUG_REPLAY_FROM_HEADER  : false;
@@ -152,7 +156,10 @@ type
     issued  : window_t;
     next    : window_t;
     fresh   : frames_t;
+    left    : 0..REQUESTS-1;
+    records : 0..RECORDS;
     points  : array [0..WINDOW-1] of frame_t;
+    point_serials : array [0..WINDOW-1] of serial_t;
     reads   : 0..TAGS;
     held    : boolean;
     fault   : frame_t;
@@ -289,7 +296,51 @@ begin
     endif;
     return queues[q].points[(queues[q].base + queues[q].next) % PSN_MOD % WINDOW];
   endif;
+  if queues[q].fresh = FRAMES then
+    return 0;
+  endif;
   return queues[q].fresh;
+end;
+
+function next_serial(q : queue_t) : serial_t;
+begin
+  if queues[q].next < queues[q].issued then
+    return queues[q].point_serials[(queues[q].base + queues[q].next) % PSN_MOD % WINDOW];
+  endif;
+  if queues[q].fresh = FRAMES then
+    return (queues[q].serial + 1) % SERIALS;
+  endif;
+  return queues[q].serial;
+end;
+
+-- A new frame continues the work request, or starts the next one of the
+-- START once a completion record is free for it.
+function fresh_due(q : queue_t) : boolean;
+begin
+  return queues[q].fresh < FRAMES
+       | (queues[q].left > 0 & queues[q].records < RECORDS);
+end;
+
+-- the work request of the oldest completion record
+function oldest_record(q : queue_t) : serial_t;
+begin
+  if queues[q].fresh = FRAMES then
+    return (queues[q].serial + SERIALS + 1 - queues[q].records) % SERIALS;
+  endif;
+  return (queues[q].serial + SERIALS - queues[q].records) % SERIALS;
+end;
+
+-- Reads return in issue order, so a work request whose latest read has
+-- returned has no read left. The descriptor unit counts a read as returned
+-- when its slot retires.
+function request_settled(q : queue_t; serial : serial_t) : boolean;
+begin
+  if BUG_STATUS_WAITS_FOR_QUEUE then
+    return forall s : slot_t do slots[s].state = FREE | slots[s].queue != q endforall;
+  endif;
+  return forall s : slot_t do
+           slots[s].state = FREE | slots[s].queue != q | slots[s].serial != serial
+         endforall;
 end;
 
 -- the oldest frame's read is not yet issued in this replay epoch, or its
@@ -363,7 +414,10 @@ begin
   undefine queues[q].issued;
   undefine queues[q].next;
   undefine queues[q].fresh;
+  undefine queues[q].left;
+  undefine queues[q].records;
   undefine queues[q].points;
+  undefine queues[q].point_serials;
   undefine queues[q].taken;
 end;
 
@@ -566,6 +620,8 @@ ruleset q : queue_t do
       Q.issued := 0;
       Q.next := 0;
       Q.fresh := 0;
+      Q.left := REQUESTS - 1;
+      Q.records := 0;
       Q.taken := 0;
     endalias;
   end;
@@ -578,17 +634,18 @@ ruleset q : queue_t do
     link_up & queues[q].mode = RUNNING & ring_count() < TAGS & !queues[q].held
     & !queues[q].asked
     & (queues[q].next < queues[q].issued
-       | (queues[q].issued < WINDOW & queues[q].fresh < FRAMES))
+       | (queues[q].issued < WINDOW & fresh_due(q)))
     & (!fault | (!FAULT_AT_START & fault_due(q)))
   ==>
-  var psn : psn_t; frame : frame_t; s : slot_t; copy : boolean; first : boolean;
-      counted : 0..WINDOW+1;
+  var psn : psn_t; frame : frame_t; serial : serial_t; s : slot_t; copy : boolean;
+      first : boolean; counted : 0..WINDOW+1;
   begin
     progress_step();
     alias Q : queues[q] do
       psn := (Q.base + Q.next) % PSN_MOD;
       copy := Q.next < Q.issued;
       frame := next_frame(q);
+      serial := next_serial(q);
       if copy then
         cover "replay resumes after the first frame of its message"
           FRAMES = 1 | frame > Q.next;
@@ -644,9 +701,19 @@ ruleset q : queue_t do
           undefine Q.late;
         endif;
         if !copy then
+          -- the next work request of the START, and the record of one that ends
+          if Q.fresh = FRAMES then
+            Q.serial := serial;
+            Q.fresh := 0;
+            Q.left := Q.left - 1;
+          endif;
           Q.points[psn % WINDOW] := frame;
+          Q.point_serials[psn % WINDOW] := serial;
           Q.fresh := Q.fresh + 1;
           Q.issued := Q.issued + 1;
+          if Q.fresh = FRAMES then
+            Q.records := Q.records + 1;
+          endif;
         endif;
         Q.next := Q.next + 1;
       endif;
@@ -663,7 +730,7 @@ ruleset q : queue_t do
       slots[s].gen := Q.gen;
       slots[s].replay := Q.replay;
       slots[s].psn := psn;
-      slots[s].serial := Q.serial;
+      slots[s].serial := serial;
       slots[s].frame := frame;
       slots[s].ring := tail;
       slots[s].faulty := fault;
@@ -685,6 +752,7 @@ ruleset q : queue_t do
           cancels[q].replay := Q.replay;
           if BUG_PSN_NOT_REWOUND & !copy then
             Q.points[psn % WINDOW] := frame;
+            Q.point_serials[psn % WINDOW] := serial;
             Q.issued := Q.issued + 1;
             Q.next := Q.next + 1;
           endif;
@@ -697,7 +765,7 @@ ruleset q : queue_t do
       bridge[epoch][s].low := true;
       bridge[epoch][s].high := true;
       bridge[epoch][s].data.queue := q;
-      bridge[epoch][s].data.serial := Q.serial;
+      bridge[epoch][s].data.serial := serial;
       bridge[epoch][s].data.frame := frame;
     endalias;
   end;
@@ -719,7 +787,7 @@ ruleset q : queue_t do
     FAULT_AT_START & link_up & queues[q].mode = RUNNING & !queues[q].held
     & !queues[q].asked
     & (queues[q].next < queues[q].issued
-       | (queues[q].issued < WINDOW & queues[q].fresh < FRAMES))
+       | (queues[q].issued < WINDOW & fresh_due(q)))
     & fault_due(q)
   ==>
   var psn : psn_t; copy : boolean; first : boolean;
@@ -776,25 +844,40 @@ ruleset q : queue_t do
     endalias;
   end;
 
-  -- done status: last frame acknowledged and every read returned
+  -- Done status of the oldest completion record: the frames of its work
+  -- request acknowledged and every read issued for it returned. The queue
+  -- may walk the next work request meanwhile.
   rule "post done status"
-    queues[q].mode = RUNNING & queues[q].fresh = FRAMES & queues[q].issued = 0
-    & !queues[q].held
-    & (queues[q].reads = 0 | BUG_STATUS_BEFORE_READS)
+    queues[q].mode = RUNNING & queues[q].records > 0 & !queues[q].held
+    & (queues[q].issued = 0
+       | queues[q].point_serials[queues[q].base % WINDOW] != oldest_record(q))
+    & (BUG_STATUS_BEFORE_READS
+       | (BUG_STATUS_WRONG_REQUEST & request_settled(q, queues[q].serial))
+       | (!BUG_STATUS_WRONG_REQUEST & request_settled(q, oldest_record(q))))
   ==>
+  var oldest : serial_t;
   begin
     progress_step();
     alias Q : queues[q] do
-      assert !reads_outstanding(q, Q.serial)
+      oldest := oldest_record(q);
+      assert !reads_outstanding(q, oldest)
         "done status posted while a read of the work request is outstanding";
-      assert !isundefined(peer[q].gen) & peer[q].gen = Q.gen
-             & !isundefined(peer[q].frame) & peer[q].serial = Q.serial
-             & peer[q].frame = FRAMES-1
+      assert !isundefined(peer[q].gen) & peer[q].gen = Q.gen & !isundefined(peer[q].frame)
+             & ((peer[q].serial = oldest & peer[q].frame = FRAMES-1)
+                | (oldest != Q.serial & peer[q].serial = Q.serial))
         "done status for a message the peer did not deliver";
       cover "done status in a generation opened after a stop"
         STARTS = 1 | Q.gen = 2;
-      Q.mode := IDLE;
-      clear_window(q);
+      cover "done status posted while a later work request has a read out"
+        REQUESTS = 1 | RECORDS = 1
+        | exists s : slot_t do
+            slots[s].state = WAITING & slots[s].queue = q & slots[s].serial != oldest
+          endexists;
+      Q.records := Q.records - 1;
+      if Q.records = 0 & Q.left = 0 & Q.fresh = FRAMES then
+        Q.mode := IDLE;
+        clear_window(q);
+      endif;
     endalias;
   end;
 
@@ -1067,6 +1150,7 @@ begin
         for i := 0 to WINDOW-1 do
           if i < d then
             undefine Q.points[(Q.base + i) % WINDOW];
+            undefine Q.point_serials[(Q.base + i) % WINDOW];
           endif;
         endfor;
         cover "report of a frame taken out of the count"
@@ -1185,6 +1269,17 @@ invariant "lost frame has its timer running or its oldest frame on the way"
       | timer_runs(q) | oldest_on_its_way(q)
       | (queues[q].held & error_due(q))
     endforall;
+
+-- the state in which only the reads of the oldest record hold its status
+cover "status waits for a read of its own work request while the next is walked"
+  REQUESTS = 1 | RECORDS = 1
+  | exists q : queue_t do
+      queues[q].mode = RUNNING & queues[q].records > 0 & !queues[q].held
+      & oldest_record(q) != queues[q].serial
+      & (queues[q].issued = 0
+         | queues[q].point_serials[queues[q].base % WINDOW] != oldest_record(q))
+      & reads_outstanding(q, oldest_record(q))
+    endexists;
 
 -- The fault rule at a frame start fires only with FAULT_AT_START, so its
 -- coverage is taken from the states, which every run visits.

@@ -40,6 +40,12 @@ LINK_FAULT_START_SAFETY   := FAULTS=1 COPY_FAULTS=true FAULT_AT_START=true LINK_
 LINK_FAULT_START_PROGRESS := CHECK_PROGRESS=true FAULTS=1 COPY_FAULTS=true FAULT_AT_START=true \
                              STARTS=1 LINK_DOWNS=2 PROGRESS_BOUND=38
 
+# Two work requests per START let the walk go on to the second while the
+# status of the first waits for its reads. Two STARTs with two link downs do
+# not finish within five minutes, so these runs have one START.
+LINK_REQUESTS   := REQUESTS=2 STARTS=1
+LINK_ONE_RECORD := REQUESTS=2 STARTS=1 RECORDS=1
+
 # The replay judge of the descriptor unit runs apart from the request, with
 # the restore bound of Spec. 7.5, in every configuration above.
 BOUND := RESTORE_BOUND=true
@@ -47,15 +53,19 @@ BOUND := RESTORE_BOUND=true
 FORMAL_GOOD := link_protocol link_two_queues link_progress link_progress_one_start \
     link_fault link_fault_three_tags link_fault_progress link_fault_copy_hold \
     link_fault_copy_safety link_fault_start link_fault_start_safety \
-    link_fault_start_progress rob_slots
+    link_fault_start_progress link_two_requests link_one_record rob_slots
 
 FORMAL_BOUND := link_protocol_bound link_two_queues_bound link_progress_bound \
     link_progress_one_start_bound link_fault_bound link_fault_three_tags_bound \
     link_fault_progress_bound link_fault_copy_hold_bound link_fault_copy_safety_bound \
-    link_fault_start_bound link_fault_start_safety_bound link_fault_start_progress_bound
+    link_fault_start_bound link_fault_start_safety_bound link_fault_start_progress_bound \
+    link_two_requests_bound
 
 FORMAL_LINK_BROKEN := \
     link_status_before_reads \
+    link_status_before_reads_two_requests \
+    link_status_wrong_request \
+    link_status_waits_for_queue \
     link_no_new_generation \
     link_crc_cut_through \
     link_replay_from_header \
@@ -100,7 +110,8 @@ model: $(addprefix model-,$(FORMAL_RUNS))
 	@echo "  timer length and the wait for a turn (no timer duration, the bound counts rule firings)"
 	@echo "  progress with two queues or two link downs (deadlock check only)"
 	@echo "  frame aborts, RETRY_LIMIT above 1, the transport unit's skip count"
-	@echo "  one queue fault per run, no status entries, reports that lag their ACK"
+	@echo "  one queue fault per run, no error entries, reports that lag their ACK"
+	@echo "  two work requests per START only with one START, faults and the progress count"
 	@echo "  a replay request judged on an idle queue, a START taken before the judge"
 	@echo "  a fault in a replayed copy with two later frames counted (window of two)"
 	@echo "  faults inside a frame and at a frame start in one run, labels apart from PSNs"
@@ -146,6 +157,12 @@ model-link_fault_start_safety:
 
 model-link_fault_start_progress:
 	$(FORMAL_RUN) link_fault_start_progress $(LINK_MODEL) stuck pass $(LINK_FAULT_START_PROGRESS)
+
+model-link_two_requests:
+	$(FORMAL_RUN) link_two_requests $(LINK_MODEL) stuck pass $(LINK_REQUESTS)
+
+model-link_one_record:
+	$(FORMAL_RUN) link_one_record $(LINK_MODEL) stuck pass $(LINK_ONE_RECORD)
 
 model-rob_slots:
 	$(FORMAL_RUN) rob_slots $(ROB_MODEL) stuttering pass
@@ -195,6 +212,9 @@ model-link_fault_start_progress_bound:
 	$(FORMAL_RUN) link_fault_start_progress_bound $(LINK_MODEL) stuck pass $(BOUND) \
 	    $(LINK_FAULT_START_PROGRESS)
 
+model-link_two_requests_bound:
+	$(FORMAL_RUN) link_two_requests_bound $(LINK_MODEL) stuck pass $(BOUND) $(LINK_REQUESTS)
+
 # ----------------------------------------------------------------------------
 # Broken variants that must fail with the named error
 # ----------------------------------------------------------------------------
@@ -203,6 +223,23 @@ model-link_status_before_reads:
 	$(FORMAL_RUN) link_status_before_reads $(LINK_MODEL) stuck \
 	    "done status posted while a read of the work request is outstanding" \
 	    BUG_STATUS_BEFORE_READS=true
+
+model-link_status_before_reads_two_requests:
+	$(FORMAL_RUN) link_status_before_reads_two_requests $(LINK_MODEL) stuck \
+	    "done status posted while a read of the work request is outstanding" \
+	    $(LINK_REQUESTS) BUG_STATUS_BEFORE_READS=true
+
+model-link_status_wrong_request:
+	$(FORMAL_RUN) link_status_wrong_request $(LINK_MODEL) stuck \
+	    "done status posted while a read of the work request is outstanding" \
+	    $(LINK_REQUESTS) BUG_STATUS_WRONG_REQUEST=true
+
+# Waiting for every read of the queue is safe, so it is caught by the state
+# that it can no longer reach.
+model-link_status_waits_for_queue:
+	$(FORMAL_RUN) link_status_waits_for_queue $(LINK_MODEL) stuck \
+	    'cover "done status posted while a later work request has a read out" not hit' \
+	    $(LINK_REQUESTS) BUG_STATUS_WAITS_FOR_QUEUE=true
 
 model-link_no_new_generation:
 	$(FORMAL_RUN) link_no_new_generation $(LINK_MODEL) stuck \
