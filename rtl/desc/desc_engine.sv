@@ -370,10 +370,14 @@ module desc_engine
     assign queue_ready       = ready_row & running & ~replay_wanted & ~replay_parked &
                                {16{link_up}};
     assign need              = need_row & running & {16{link_up}};
-    // A queue writes status only once every read issued before its last frame report,
-    // stop or replayed frame has returned, so no buffer is released while it is read.
+    // A work request is written back only once the reads of its first walk have returned,
+    // which its completion record marks, and every read issued before a stop, a replayed
+    // frame or a report of a queue in error has returned. A replayed frame still being
+    // commanded holds the write-back until its release marks it.
     logic [15:0] reads_settled;
     logic        reads_mark;
+    logic        record_push, record_wait, record_settled;
+    logic [3:0]  record_index;
 
     desc_reads reads (
         .clk            (clk),
@@ -385,10 +389,13 @@ module desc_engine
         .returned_queue (read_returned_queue),
         .mark_valid     (reads_mark),
         .mark_queue     (queue),
-        .settled        (reads_settled)
+        .settled        (reads_settled),
+        .record_push    (record_push),
+        .record_wait    (record_wait),
+        .record_index   (record_index),
+        .record_settled (record_settled)
     );
 
-    assign back_wanted       = back_row & reads_settled;
     // a queue shows RUNNING until its done status is written, and STOPPED after its error drained
     logic [15:0] shown_running, shown_stopped;
     assign shown_running     = running | busy_row;
@@ -452,6 +459,8 @@ module desc_engine
     logic        hops_at_power;
     logic        frame_replayed;
     logic [15:0] frame_hot;       // one-hot frame_queue while frame_active
+
+    assign back_wanted = back_row & reads_settled & ~(frame_hot & {16{frame_replayed}});
 
     // replay requests and the restore of a replay point
     logic        restore_ok;
@@ -1037,7 +1046,25 @@ module desc_engine
     end
 
     assign stop_apply = state == S_STOP && stop_held_allowed;
-    assign reads_mark = state == S_DONE || stop_apply || (state == S_FRAME_RELEASE && frame_replayed);
+    // A good report needs no mark, since the completion record covers the reads of its
+    // work request. Reports of a queue in error keep marking, as the frames they retire
+    // may have reads of abandoned copies out.
+    logic done_marks;
+    assign done_marks = done_entry[16:13] != 4'd0 || queue_stopped ||
+                        c_flags[F_FRAME_ERROR] || c_flags[F_DESCRIPTOR_ERROR];
+    assign reads_mark = (state == S_DONE && done_marks) || stop_apply ||
+                        (state == S_FRAME_RELEASE && frame_replayed);
+
+    // A completion record of a first walk keeps its issue mark. The head record is judged
+    // from S_BACK_START on and taken only once its reads have returned, and otherwise the
+    // queue waits on the record's mark.
+    logic back_pop;
+    assign record_push  = state == S_FRAME_RECORD && !frame_replayed;
+    assign record_index = state == S_FRAME_RECORD ? c_ring_tail : c_ring_head;
+    assign back_pop     = state == S_BACK_HEAD && !ram_read_q[RECORD_CHAIN] && c_wr_done != 5'd0 &&
+                          record_settled;
+    assign record_wait  = state == S_BACK_HEAD && !ram_read_q[RECORD_CHAIN] && c_wr_done != 5'd0 &&
+                          !record_settled;
 
     always_comb begin
         n_head         = c_head;
@@ -1279,7 +1306,7 @@ module desc_engine
 
             S_BACK_HEAD: begin
                 if (!ram_read_q[RECORD_CHAIN]) begin
-                    if (c_wr_done != 5'd0) begin
+                    if (back_pop) begin
                         row_write            = 1'b1;
                         n_ring_head          = c_ring_head + 4'd1;
                         n_ring_count         = c_ring_count - 5'd1;
@@ -1503,7 +1530,7 @@ module desc_engine
             end
 
             S_BACK_HEAD: begin
-                write_next         = !ram_read_q[RECORD_CHAIN] && c_wr_done != 5'd0;
+                write_next         = back_pop;
                 write_address_next = {queue, W_BACK_REMAINING};
             end
 

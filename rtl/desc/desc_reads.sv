@@ -15,7 +15,15 @@ module desc_reads (
     // reads issued up to a mark must return before the queue writes status again
     input  logic        mark_valid,
     input  logic [3:0]  mark_queue,
-    output logic [15:0] settled
+    output logic [15:0] settled,
+
+    // Completion records of the mark queue: a push keeps the issue count at the end of a
+    // work request, a check judges the record at the index a cycle later, and a wait
+    // marks the queue with the record's count.
+    input  logic        record_push,
+    input  logic        record_wait,
+    input  logic [3:0]  record_index,
+    output logic        record_settled
 );
 
     // Reads return here when their slot retires, which is in issue order, so the reads
@@ -42,6 +50,7 @@ module desc_reads (
     // across units, so the event queues load only with their events and the match
     // with the marked queue is registered here as well.
     logic       issued_valid_q, returned_valid_q, mark_valid_q;
+    logic       push_q, wait_q;
     logic [3:0] issued_queue_q, returned_queue_q, mark_queue_q;
     logic       mark_issue, mark_return;
 
@@ -52,19 +61,26 @@ module desc_reads (
             mark_valid_q     <= 1'b0;
             mark_issue       <= 1'b0;
             mark_return      <= 1'b0;
+            push_q           <= 1'b0;
+            wait_q           <= 1'b0;
         end else begin
             issued_valid_q   <= issued_valid && !fence;
             returned_valid_q <= returned_valid && !fence;
-            mark_valid_q     <= mark_valid && !fence;
+            mark_valid_q     <= (mark_valid || record_wait) && !fence;
+            push_q           <= record_push && !fence;
+            wait_q           <= record_wait && !fence;
             mark_issue       <= issued_valid && !fence && issued_queue == mark_queue;
             mark_return      <= returned_valid && !fence && returned_queue == mark_queue;
         end
     end
 
+    logic [3:0] index_q;
+
     always_ff @(posedge clk) begin
         if (issued_valid)   issued_queue_q   <= issued_queue;
         if (returned_valid) returned_queue_q <= returned_queue;
         mark_queue_q <= mark_queue;
+        index_q      <= record_index;
     end
 
     // ------------------------------------------------------------------------
@@ -116,25 +132,58 @@ module desc_reads (
 
     // reads out after this cycle: the difference plus the issues and less the returns
     // of the marked queue in the cycle before and in this one
-    logic       mark_waits;
-    logic [6:0] mark_last_next;
+    logic       queue_waits, mark_waits;
+    logic [6:0] count_last, mark_last_next;
 
     always_comb begin
         case (2'(early_issue) + 2'(mark_issue) - 2'(early_return) - 2'(mark_return))
-            2'd2:    mark_waits = early_issue && mark_issue ? !early_minus_two : !early_plus_two;
-            2'd1:    mark_waits = !early_minus_one;
-            2'd3:    mark_waits = !early_plus_one;
-            default: mark_waits = !early_zero;
+            2'd2:    queue_waits = early_issue && mark_issue ? !early_minus_two : !early_plus_two;
+            2'd1:    queue_waits = !early_minus_one;
+            2'd3:    queue_waits = !early_plus_one;
+            default: queue_waits = !early_zero;
         endcase
     end
 
     always_comb begin
         case ({early_issue, mark_issue})
-            2'b00:   mark_last_next = early_issued - 7'd1;
-            2'b11:   mark_last_next = early_issued + 7'd1;
-            default: mark_last_next = early_issued;
+            2'b00:   count_last = early_issued - 7'd1;
+            2'b11:   count_last = early_issued + 7'd1;
+            default: count_last = early_issued;
         endcase
     end
+
+    // ------------------------------------------------------------------------
+    // Completion record marks
+    // ------------------------------------------------------------------------
+    // A record keeps the return count just before its last read returns, at {queue,
+    // ring index}. Reads return in issue order, so the record has reads out exactly
+    // while that count is ahead of the return count, by at most the 64 reads of a port.
+    // A record judged 64 or more returns after it settled would read as waiting. Such a
+    // wait ends at the return that meets the mark again or when the queue drains, so it
+    // only delays the write-back.
+    (* ram_style = "distributed" *) logic [6:0] record_marks [0:255];
+    logic [6:0] record_mark, record_gap, gap_held;
+    logic       wait_passed;
+
+    // the mark is read at the index of this cycle and judged in the next
+    always_ff @(posedge clk) begin
+        if (push_q) record_marks[{mark_queue_q, index_q}] <= count_last;
+        record_mark <= record_marks[{mark_queue, record_index}];
+    end
+
+    assign record_gap = record_mark - mark_returned;
+
+    always_ff @(posedge clk)
+        record_settled <= record_gap >= 7'd64 || mark_issued == mark_returned;
+
+    // The wait follows the check of the same record, so its gap is taken from the
+    // register and only the returns of the two cycles since are subtracted.
+    always_ff @(posedge clk) gap_held <= record_gap;
+
+    assign wait_passed = 7'(gap_held - 7'(early_return) - 7'(mark_return)) >= 7'd64;
+
+    assign mark_waits     = queue_waits && !(wait_q && wait_passed);
+    assign mark_last_next = wait_q ? record_mark : count_last;
 
     // ------------------------------------------------------------------------
     // Return count and mark, read a cycle ahead
@@ -145,9 +194,9 @@ module desc_reads (
     // instead. The compare is registered rather than the mark, because Yosys takes a
     // register on the mark into the RAM as a synchronous read port and, as LUT RAM
     // reads asynchronously, then moves it back to the address.
-    logic       return_follows, mark_follows;
-    logic [6:0] count_ahead, mark_ahead;
-    logic       reached;
+    logic       return_follows, mark_follows, issue_follows;
+    logic [6:0] count_ahead, mark_ahead, issued_ahead;
+    logic       reached, drained;
 
     assign return_follows = returned_valid_q && returned_queue_q == returned_queue;
     assign mark_follows   = mark_valid_q && mark_queue_q == returned_queue;
@@ -156,9 +205,15 @@ module desc_reads (
                          returned_live[returned_queue] ? returned_count[returned_queue] : 7'd0;
     assign mark_ahead  = mark_follows ? mark_last_next : mark_last[returned_queue];
 
+    // the return leaves no read of its queue out
+    assign issue_follows = issued_valid_q && issued_queue_q == returned_queue;
+    assign issued_ahead  = issue_follows                ? issued_now + 7'd1 :
+                           issued_live[returned_queue] ? issued_count[returned_queue] : 7'd0;
+
     always_ff @(posedge clk) begin
         returned_now <= count_ahead;
         reached      <= count_ahead == mark_ahead;
+        drained      <= count_ahead + 7'd1 == issued_ahead;
     end
 
     // ------------------------------------------------------------------------
@@ -187,7 +242,7 @@ module desc_reads (
             if (issued_valid_q)   issued_live[issued_queue_q]     <= 1'b1;
             if (returned_valid_q) returned_live[returned_queue_q] <= 1'b1;
 
-            if (returned_valid_q && reached) waiting[returned_queue_q] <= 1'b0;
+            if (returned_valid_q && (reached || drained)) waiting[returned_queue_q] <= 1'b0;
             if (mark_valid_q)                waiting[mark_queue_q]     <= mark_waits;
         end
     end

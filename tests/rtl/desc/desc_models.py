@@ -278,6 +278,8 @@ class Environment:
         # read marked dropped (its slot emptied by a fence) returns without a report
         self.data_reads = []
         self.data_delay = host_delay[1]
+        # a port has 64 tags, which bounds the reads of one queue that the unit counts
+        self.reads_out = {}
         # first write of a frame count across zero, which fails the test unless a test
         # clears frame_count_fatal to check the outcome itself
         self.frame_count_fault = None
@@ -495,6 +497,8 @@ class Environment:
                 request_id = labels[label]
                 dut.read_issued_valid.value = 1
                 dut.read_issued_queue.value = q
+                self.reads_out[q] = self.reads_out.get(q, 0) + 1
+                assert self.reads_out[q] <= 64, f"queue {q} has more than 64 data reads out"
                 self.data_reads.append({"queue": q, "request_id": request_id,
                                         "issued": self.cycle, "returned": None})
                 frame_end = min((offset // FRAME + 1) * FRAME, total)
@@ -539,9 +543,11 @@ class Environment:
                 read = self.data_reads[position]
                 if read.get("dropped"):
                     read["returned"] = self.cycle
+                    self.reads_out[read["queue"]] -= 1
                     position += 1
                 elif self.cycle >= read["issued"] + self.data_delay:
                     read["returned"] = self.cycle
+                    self.reads_out[read["queue"]] -= 1
                     dut.read_returned_valid.value = 1
                     dut.read_returned_queue.value = read["queue"]
                     position += 1

@@ -745,6 +745,51 @@ async def fast_completion(dut):
 
 
 @cocotb.test()
+async def status_before_later_reads(dut):
+    """The status of a work request waits only for its own reads (7.5): with every data
+    read out for 600 cycles and frames reported after 20 to 40, the entries of a work
+    request are written while the reads of the next one are still out."""
+    env = Environment(dut, seed=97, host_delay=(5, 10), frame_delay=(20, 40), ready_rate=1.0)
+    await env.begin()
+    env.data_delay = 600
+    q = 4
+    base = table_address(q, 0)
+    descs = []
+    for n in range(6):
+        descs += work_request(env, 3000, len(descs), sizes=[250] * 12)
+    write_table(env.memory, base, descs)
+    walk = reference_walk(env.memory, base, 0, len(descs) - 1, 0b01)
+    await env.setup_queue(q, base, 0, len(descs) - 1, 0b01, interrupt_address(q), 0x1000 + q)
+    await env.start(q)
+    await run_queue_checks(env, [{"queue": q, "walks": [walk], "tables": [(base, 0, len(descs) - 1)]}])
+    check_status_after_reads(env, q, walk)
+
+    # work requests whose entries were written while a read of the next one was out
+    owner = {}
+    for k, wr in enumerate(walk["work_requests"]):
+        for table, index, desc_id, ctl, last in wr["descs"]:
+            owner[table + 4 * index] = k
+    early = set()
+    for address, data, cycle in env.writes:
+        k = owner.get(address)
+        if k is not None and any(r["queue"] == q and r["request_id"] == k + 1 and
+                                 r["issued"] < cycle and r["returned"] > cycle
+                                 for r in env.data_reads):
+            early.add(k)
+    first_write = {}
+    for address, data, cycle in env.writes:
+        k = owner.get(address)
+        if k is not None:
+            first_write.setdefault(k, cycle)
+    last_return = {}
+    for r in env.data_reads:
+        if r["queue"] == q:
+            last_return[r["request_id"]] = max(last_return.get(r["request_id"], 0), r["returned"])
+    assert len(early) >= 3, f"entries written ahead of the next work request's reads: {early}, " \
+        f"first entry {first_write}, last return {last_return}"
+
+
+@cocotb.test()
 async def restart_while_draining(dut):
     """A START written while a descriptor error between frames holds the queue for its
     earlier frames is held as pending and discarded when the queue stops at the error

@@ -34,7 +34,7 @@ load average of about 14. The full set was not timed alone.
 | splitter | takes each segment command, consumes up to the frame end, answers after 1 to 6 cycles; it numbers work requests by the headers the unit accepts and maps each frame label to one, so that the checks are made per work request |
 | transport | reports every frame after a delay, drops it unreported when the queue's replay epoch moved on, and checks that no queue has more than WINDOW frames outstanding; planted frame errors report READ_ERROR or PARITY at once and RETRY_LIMIT when the frame is the oldest, and drop the queue's later frames |
 | go-back-N transport (replay tests) | gives PSNs as the transport unit does (oldest unacknowledged plus an offset, a skip count for frames acknowledged during a replay, stale epochs dropped), a peer that loses chosen PSNs once, NAKs a gap once and ACKs in order, ACKs lost until one late cumulative ACK, a timer, and replay requests with the oldest unacknowledged PSN; a READ_ERROR or PARITY frame is reported at once and closes the queue at its PSN, later frames are dropped and earlier ones keep their timer |
-| data reads | one read per segment command, returned in issue order after a fixed delay, on the unit's read inputs |
+| data reads | one read per segment command, returned in issue order after a fixed delay, on the unit's read inputs; a test fails if one queue has more than 64 out, the bound of a port's tag pool on which the unit's 7-bit read counts rely |
 | management and counter units | answer forwarded register accesses after 40 and 6 cycles, reads return a pattern with the offset, one offset is refused |
 | reference walk | replays the chain walk of one START in Python, Brent's method included, and gives the segment commands, work requests and error |
 
@@ -60,6 +60,7 @@ frame), checks that every descriptor read stays within one
 | fence_and_restart | link down in mid-traffic, fence_done, no host request while down, a queue whose walk ended but whose frame is unacknowledged also reads LINK_DOWN, restart with a new generation |
 | start_in_fence_cycle | link down in the cycle in which the unit takes a START: on an idle queue the START is fenced with it (STOPPED, LINK_DOWN), on a pending queue it is rejected and the queue reads LINK_DOWN; both queues start again afterwards |
 | fast_completion | frame completions reported right behind the segment commands |
+| status_before_later_reads | six work requests of twelve gathers on one queue, every data read out for 600 cycles and frames reported after 20 to 40: no entry is written while a read of its own work request is out, and the entries of at least three work requests are written while reads of the next one are still out |
 | restart_while_draining | START while a BAD_MAGIC between frames holds the queue for its two unacknowledged frames, read as RUNNING and PENDING, then the earlier entries, the error entry and STOPPED with the doorbell discarded, and a later START running the held chain in generation 2 |
 | window_limit | WINDOW 2 limits the unacknowledged frames of two queues |
 | core_reset | a core reset keeps the generations, a running and pending queue reads STOPPED with RESET, an idle one reads zero, the next START opens the next generation; a board reset then clears every generation and status, and the next START opens generation 1 |
