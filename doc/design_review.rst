@@ -176,6 +176,11 @@ alone (Section 3).
      - With the port engines kept as modules, outputs that an engine forms from LUTs cross the die into shared top-level logic. In the ninth full run every seed's worst core_clk path was port 2's fence flag into the link state machine (79.67 to 86.13 MHz). With that flag registered, both routed seeds of the tenth run ended on port 3's OR of its queue status bits into the register read logic (92.02 and 90.86 MHz against 93.75).
      - The fence flags (commit a39d55b) and the queue summaries of PORT_STATUS (commit 2fc3cc1) take a register at the top level, as the error flags of T8 do. The link state machine reads the fence flags only after its reset hold of 256 cycles, and a register read takes many cycles, so neither extra cycle is seen at the ports.
      - Full place and route records 9 (core_clk 79.67 to 86.13 MHz) and 10 (90.86 and 92.02 MHz) fail before each register; the release 1.1 runs on commits 2fc3cc1 and 100a5f0 meet core_clk on all four seeds (100.32 to 107.08 and 105.17 to 109.40 MHz) with no worst path between port regions. The top-level fence, link-drop and register tests of the directed set pass.
+   * - T17
+     - serious
+     - Four queues of weight 1 at WINDOW 8 on one port stream single-frame messages of 1,500 bytes. Each report marked the queue with the issue count of its moment, and the write-back waited for the last mark, so the status of a work request waited for the reads of later ones and every report moved the wait on. No entry was written until the queue's reads drained or its 16 completion records were full, and a full ring kept the queue from starting its next work request, a condition that Spec. 6.1 did not list, so the port granted the other queues several frames in a row.
+     - Each completion record keeps the issue count at the end of its work request's walk, and the write-back takes a record only once the return count has reached that mark (Spec. 6.7.4, 7.5). A report on a running queue without error marks nothing. The record condition is a rule of Spec. 6.1 and keeps the ring from overflowing.
+     - Link model configurations M and N, ``link_status_wrong_request`` and ``link_status_waits_for_queue`` (protocol models datasheet, Section 4). Descriptor bench ``status_before_later_reads``, which fails on the previous RTL (no entry written ahead of the next work request's reads) and passes. No top-level test of this case was run.
 
 3 Review of the scheduler and the floorplan
 ===========================================

@@ -576,8 +576,11 @@ descriptor at which it was found, whatever done-all says. READ_ERROR and
 PARITY are written to the header of the work request whose frame failed.
 The adapter takes a descriptor's ID for its status entry by reading the
 descriptor again, so software must leave a descriptor unchanged until its
-status entry is written. Each queue keeps a ring of 16 completion records,
-and a START is held as pending while more than 10 of them are in use. The
+status entry is written. Each queue keeps a ring of 16 completion records.
+A work request takes one record when its walk ends and a chain takes six
+when its doorbell is taken, and the write-back frees them in ring order. A
+START is held as pending while more than 10 records are in use, and a
+queue starts no work request while all 16 are in use (Section 6.1). The
 entry is laid out as below.
 
 =======  ========  ===============================================================
@@ -605,14 +608,17 @@ interrupt is never held.
 
 Each port serves its sixteen queues by weighted round-robin at frame
 granularity. A queue is ready when it is running, the descriptors for its
-next frame's first segment are in the descriptor cache, and either fewer
-than WINDOW of its frames are without a ``frame_done`` event (Section 7.4)
-or it has frames to send again after a replay (Section 7.5). A frame counts
-once against the window whichever of its copies is reported, and a fence
-clears the count. The scheduler skips
-queues that are not ready, so a slow queue never blocks the port. Once a
-queue is granted, the port finishes that frame before the grant moves on.
-A queue error inside the frame ends it at once (Section 8.2).
+next frame's first segment are in the descriptor cache, a next frame that
+starts a work request finds a free completion record (Section 5.4), and
+either fewer than WINDOW of its frames are without a ``frame_done`` event
+(Section 7.4) or it has frames to send again after a replay (Section 7.5).
+Records are freed as work requests complete (Section 7.5), so the record
+condition holds a queue back only while all 16 of its records wait for the
+write-back. A frame counts once against the window whichever of its copies
+is reported, and a fence clears the count. The scheduler skips queues that
+are not ready, so a slow queue never blocks the port. Once a queue is
+granted, the port finishes that frame before the grant moves on. A queue
+error inside the frame ends it at once (Section 8.2).
 
 The weight of a queue is QUEUE_PARAM[23:16]. The descriptor unit takes it at
 every START it accepts, a START held as pending included, and a rejected
@@ -795,7 +801,8 @@ Block                Stores                                                     
                      descriptor pool slots
 ``desc_slots``       the queue, cache entry, length and first word of each         LUT RAM, 9 DPR16X4
                      slot's fetch, read at one slot at a time
-``desc_reads``       issued and returned data reads per queue                      LUT RAM
+``desc_reads``       issued and returned data reads per queue, the issue mark of   LUT RAM
+                     each completion record
 ``desc_sched``       the weighted round-robin turn (Section 6.1)                   flip-flops
 ``desc_moderation``  held interrupts, thresholds and timers per queue              LUT RAM and flip-flops
                      (Section 9.4)
@@ -1060,11 +1067,31 @@ the splitter and those returned by the ROB, in two LUT RAMs. Each event is
 registered and applied in the next cycle, where its count is read and the
 incremented count is written at the end of that cycle, so two events of
 one queue in consecutive cycles see each other's write. The sequencer marks
-a queue at ``S_DONE``, at a stop and at the release of a replayed frame.
-The mark keeps the issue count that the return count must reach, and the
-queue waits until then. The queue of a mark must already be the current
-queue in the cycle before the mark, which holds because the current queue
-does not change in the cycle before ``S_DONE``, ``S_STOP`` or
+a queue at a stop, at the release of a replayed frame and at ``S_DONE`` of
+a report that carries an error or reaches a stopped queue or one with a
+frame or descriptor error pending. The mark keeps the issue count that the
+return count must reach, and every write-back job of the queue waits until
+then.
+
+``S_FRAME_RECORD`` of a frame that is not a replayed copy keeps the same
+kind of mark for the completion record of its work request, in a LUT RAM of
+16 marks per queue at the record's ring index. From ``S_BACK_START`` the
+mark of the head record is compared with the return count of the queue,
+and ``S_BACK_HEAD`` takes the record of a work request only once no read up
+to its mark is out. Otherwise it marks the queue with the record's mark and
+leaves the record, so the write-back waits as it does for any other mark.
+Reads return in issue order and a port has 64 tags, so a mark ahead of the
+return count is ahead by at most 64 and is seen as waiting. A record judged
+64 or more returns after it settled is seen as waiting as well, because the
+counts are kept modulo 128. That wait ends at the return that meets the
+mark again or when the queue has no read out, which ends every wait of the
+queue, so it only delays the write-back. While the frame job commands a
+replayed frame of a queue, no write-back job of that queue is chosen,
+because the reads of that frame are marked only at its release.
+
+The queue of a mark must already be the current queue in the cycle before
+it, which holds because the current queue does not change in the cycle
+before ``S_DONE``, ``S_STOP``, ``S_FRAME_RECORD``, ``S_BACK_HEAD`` or
 ``S_FRAME_RELEASE``. The settled vector of ``desc_reads`` changes with the
 returns and is combined with the write-back summary bit in every cycle, not
 at row writes.
@@ -1332,11 +1359,18 @@ both cases the queue waits for a fence.
 A work request is complete when its last frame is acknowledged and every
 descriptor and data read already issued for it has returned, so no status is
 posted, and no host buffer released, while a read of it is still
-outstanding. The descriptor unit counts outstanding data reads per queue
-and takes a read as returned when its ROB slot retires, which is later than
-the slot becoming complete and so errs on the safe side. The reads of a
-work request abandoned by a queue error therefore also hold back the
-queue's next done status. A queue posts its error entry only once the
+outstanding. The reads of later work requests never hold it back, and the
+queue walks on while it waits. The descriptor unit counts the data reads
+issued and returned per queue and takes a read as returned when its ROB
+slot retires, which is later than the slot becoming complete and so errs
+on the safe side. Slots retire in issue order, so the completion record of
+a work request keeps the issue count at the end of its walk, and its status
+is written only once the return count has reached that mark. Reads issued
+for a replayed frame, before a stop, or before a report on a queue in error
+cannot be told apart by work request, so they hold back every status entry
+of the queue until they have returned. The reads of a work request
+abandoned by a queue error therefore also hold back the queue's next status
+entry. A queue posts its error entry only once the
 frames before its fault are acknowledged (Section 8.2). Frames at or after a
 fault found between two frames can still be unacknowledged at the transport
 unit when the queue stops, so a replay request can reach a queue already
