@@ -62,8 +62,10 @@ Actor            Behaviour
 ===============  ===================================================================
 Software         writes START to a queue that is idle or stopped, within a budget
 Descriptor unit  issues one read per frame from the next tag of the ring, keeps a
-                 replay point per frame, replays on timer expiry or NAK, posts the
-                 done status, may find a queue fault inside a frame and then
+                 replay point per frame, replays on timer expiry or NAK, walks the
+                 work requests of a START in order and goes on to the next one
+                 while a completion record is free, posts the done status of the
+                 oldest record, may find a queue fault inside a frame and then
                  cancels that frame or moves the replay epoch and holds the queue,
                  or at a frame start, where it holds the queue without a read
                  (Section 1.5)
@@ -98,9 +100,12 @@ Data            every frame the peer accepts carries the bytes of the request it
                 reaches a frame
 Order           slots retire in allocation order, and the peer accepts the frames
                 of a queue in message order with no gap
-Done status     posted only when every frame is acknowledged, no read of the work
-                request is outstanding, and the peer has delivered the message in
-                the queue's current generation
+Done status     posted for the oldest completion record only when every frame of
+                its work request is acknowledged, no read of that work request is
+                outstanding, and the peer has delivered the message in the
+                queue's current generation. With two work requests per START, a
+                status is also posted while a read of the next work request is
+                outstanding (a coverage point)
 ACK             an ACK of the current generation never acknowledges a frame that
                 was not sent, and every frame reaching the peer is inside the window
 Credits         the bridge never writes a completion into a full RX FIFO
@@ -263,6 +268,24 @@ the span was already short of the same frame, and a report still waiting
 leaves the count higher. The prompt reports of the model are therefore the
 case least favourable to the bound.
 
+1.7 Work requests and completion records
+----------------------------------------
+
+With REQUESTS above 1, a START carries that many work requests of FRAMES
+frames each, and the walk starts the next one as soon as the queue has a
+free completion record (RECORDS). A record is taken when the first copy of
+a work request's last frame is issued, and it is freed when its done
+status is posted, oldest first. The queue stays running until the status
+of its last work request is posted, and START is taken only then.
+
+The done status of the oldest record waits until no frame of its work
+request is in the window and every slot that holds a read of that work
+request, first walk or replayed copy, has retired. Slots retire in issue
+order, so this is the descriptor unit's comparison of the return count with
+the mark of the latest read of the work request (Spec. 7.5). The unit
+marks the reads of a replayed frame, a stop or a report of a queue in error
+for the whole queue, so it waits at least as long as the model.
+
 2 Sizes
 =======
 
@@ -287,7 +310,10 @@ Window                      8                2                not modelled
 RETRY_LIMIT                 7                1                not modelled
 Completion credits          504              2                not modelled
 Queues per port             16               1 (2 in B)       not modelled
-START writes per queue      any              2 (1 in B)       not modelled
+START writes per queue      any              2 (1 in B, M,    not modelled
+                                             N)
+Work requests per START     any              1 (2 in M, N)    not modelled
+Completion records          16               2 (1 in N)       not modelled
 Link downs in progress run  any              1 (C)            not modelled
 Progress bound              none             39 (C), 45 (G),  not modelled
                                              38 (L)
@@ -322,7 +348,13 @@ K ``link_fault_start_safety``    as J with two STARTs
 L ``link_fault_start_progress``  firing count, as J with two link downs, bound 38
 ===============================  ============================================================
 
-Each configuration from A to L also runs with RESTORE_BOUND, under its own
+Configuration M (``link_two_requests``) has two work requests per START,
+one START and two link downs, and N (``link_one_record``) is M with one
+completion record, so that the second work request waits for the status of
+the first. Two STARTs with two work requests each did not finish within
+five minutes.
+
+Each configuration from A to M also runs with RESTORE_BOUND, under its own
 name with the suffix ``_bound``.
 
 The third tag of F holds the old copy of a cancelled frame in the ROB while
@@ -333,29 +365,30 @@ or at a frame start.
 3 Results
 =========
 
-The results of the last ``make model``, on commit 8a91e0c, are listed
+The results of the last ``make model``, on commit 48acffc, are listed
 below. Every coverage point of the passing runs was reached and every broken
 variant reported its named error. Times are wall seconds with two threads
 and depend on the load of the shared machine, which was at a load average
-of about 25. The runs without RESTORE_BOUND kept the state counts of the
-previous full run.
+of about 12.
 
 =========================  ======  ===========  ============  =========
 Run                        Result  States       Rules fired   Time
 =========================  ======  ===========  ============  =========
-link_protocol              pass    5,893,544    25,847,158    51 s
-link_two_queues            pass    3,553,490    14,201,012    39 s
-link_progress              pass    14,098,895   61,538,772    152 s
-link_progress_one_start    pass    79,715       321,760       1 s
-link_fault                 pass    15,928,747   68,083,707    146 s
-link_fault_three_tags      pass    155,581      647,610       2 s
-link_fault_progress        pass    424,520      1,824,774     5 s
-link_fault_copy_hold       pass    78,162       321,316       1 s
-link_fault_copy_safety     pass    12,135,700   51,896,491    112 s
-link_fault_start           pass    35,995       145,033       1 s
-link_fault_start_safety    pass    6,434,100    27,939,751    61 s
-link_fault_start_progress  pass    253,992      1,086,568     3 s
-rob_slots                  pass    4,942,874    26,898,192    76 s
+link_protocol              pass    5,863,676    25,689,976    54 s
+link_two_queues            pass    3,458,030    13,759,901    45 s
+link_progress              pass    14,082,842   61,456,491    174 s
+link_progress_one_start    pass    79,481       320,677       1 s
+link_fault                 pass    15,859,552   67,714,788    167 s
+link_fault_three_tags      pass    155,311      646,377       2 s
+link_fault_progress        pass    424,115      1,822,857     5 s
+link_fault_copy_hold       pass    77,838       319,858       1 s
+link_fault_copy_safety     pass    12,096,424   51,693,295    117 s
+link_fault_start           pass    35,725       143,800       0 s
+link_fault_start_safety    pass    6,403,332    27,781,141    67 s
+link_fault_start_progress  pass    253,587      1,084,651     3 s
+link_two_requests          pass    968,527      5,101,448     12 s
+link_one_record            pass    294,385      1,357,975     3 s
+rob_slots                  pass    4,942,874    26,898,192    86 s
 =========================  ======  ===========  ============  =========
 
 The progress bound is tight. With PROGRESS_BOUND one lower, 38 in
@@ -402,7 +435,7 @@ Section 11.
 3.3 Restore bound
 -----------------
 
-The runs with RESTORE_BOUND, from the same ``make model`` on commit 8a91e0c,
+The runs with RESTORE_BOUND, from the same ``make model`` on commit 48acffc,
 are listed below. None judged a request unfit on a running queue. A request
 met a restore that still had frames to command again only in H to L
 (Section 5).
@@ -410,18 +443,19 @@ met a restore that still had frames to command again only in H to L
 ===============================  ======  ===========  ============  =========
 Run                              Result  States       Rules fired   Time
 ===============================  ======  ===========  ============  =========
-link_protocol_bound              pass    6,027,069    26,465,233    51 s
-link_two_queues_bound            pass    4,056,112    16,593,280    48 s
-link_progress_bound              pass    14,373,049   62,712,655    157 s
-link_progress_one_start_bound    pass    81,199       326,887       1 s
-link_fault_bound                 pass    16,297,582   69,766,116    150 s
-link_fault_three_tags_bound      pass    156,623      651,661       2 s
-link_fault_progress_bound        pass    432,056      1,855,475     5 s
-link_fault_copy_hold_bound       pass    77,198       317,666       1 s
-link_fault_copy_safety_bound     pass    12,233,662   52,395,295    112 s
-link_fault_start_bound           pass    36,713       147,694       1 s
-link_fault_start_safety_bound    pass    6,564,750    28,514,241    61 s
-link_fault_start_progress_bound  pass    258,204      1,101,790     2 s
+link_protocol_bound              pass    5,997,201    26,308,051    58 s
+link_two_queues_bound            pass    3,952,552    16,107,997    52 s
+link_progress_bound              pass    14,356,996   62,630,374    173 s
+link_progress_one_start_bound    pass    80,965       325,804       1 s
+link_fault_bound                 pass    16,228,387   69,397,197    168 s
+link_fault_three_tags_bound      pass    156,353      650,428       2 s
+link_fault_progress_bound        pass    431,651      1,853,558     6 s
+link_fault_copy_hold_bound       pass    76,928       316,433       1 s
+link_fault_copy_safety_bound     pass    12,196,429   52,201,585    123 s
+link_fault_start_bound           pass    36,443       146,461       1 s
+link_fault_start_safety_bound    pass    6,533,982    28,355,631    68 s
+link_fault_start_progress_bound  pass    257,799      1,099,873     3 s
+link_two_requests_bound          pass    989,455      5,210,914     12 s
 ===============================  ======  ===========  ============  =========
 
 The progress runs pass with the bounds of Section 1.3, because the judge is
@@ -431,7 +465,9 @@ not counted as a firing.
 ===========================
 
 Each broken variant sets one constant of its model and must fail with the
-named error. link_ask_below_oldest and link_reports_not_added run in
+named error. link_status_before_reads_two_requests,
+link_status_wrong_request and link_status_waits_for_queue run in
+configuration M. link_ask_below_oldest and link_reports_not_added run in
 configuration A and link_cancel_keeps_psn in H, all three with RESTORE_BOUND.
 link_timer_held_after_copy and link_unsent_copy_only run in
 configuration C, link_nak_clears_count in its one-START form,
@@ -442,86 +478,98 @@ counterexample is a test that the RTL testbench must carry, named below,
 where "transport" marks a transport unit smoke test. The counterexample
 traces are kept in the run record of the model checks.
 
-===========================  ==============================  ==================================  =================================================
-Variant                      Fault                           Reported error                      Testbench test
-===========================  ==============================  ==================================  =================================================
-link_status_before_reads     done status on the last ACK     done status posted while a read of  ``test_status_waits_for_replay_reads``
-                             with a replay read outstanding  the work request is outstanding
-link_no_new_generation       START after a fence keeps the   ACK for a frame that was never      ``test_fence_then_start_new_generation``
-                             generation                      sent
-link_crc_cut_through         CRC stage passes a corrupt      corrupted completion reached a      ``test_crc_error_completion_never_reaches_frame``
-                             packet                          frame
-link_replay_from_header      replay restarts at the          peer accepted frames out of         ``test_replay_resumes_mid_message``
-                             work-request header             message order
-link_no_epoch_bump           link down keeps the epoch       tag issued twice in one epoch       ``test_late_completion_after_retrain``
-link_credit_on_write         credit returned when the RX     completion credits overflowed the   ``test_completion_credit_on_fifo_read``
-                             FIFO is written                 RX FIFO
-link_stale_credit_leak       discarded stale completion      deadlock                            ``test_stale_completion_returns_credit``
-                             keeps its credit
-link_router_ignores_epoch    router takes completions of     completion for a slot with no       ``test_stale_completion_discarded``
-                             any epoch                       outstanding request
-link_old_nak_rule            a NAK while a replay is unsent  queue stopped at RETRY_LIMIT        transport ``nak_while_unsent_at_the_limit``,
-                             asks for a replay               before its last replay was sent     ``unsent_replay_counts_no_retry``
-link_timer_held_after_copy   the commit of the replayed      lost frame has its timer running    transport ``unsent_replay_counts_no_retry``,
-                             copy leaves the timer held      or its oldest frame on the way      ``late_replays_still_reach_the_limit``
-link_unsent_copy_only        only a replayed copy ends the   lost frame has its timer running    transport ``full_ack_ends_unsent_replay``
-                             unsent state                    or its oldest frame on the way
-link_nak_clears_count        a NAK that retires nothing      lost frame neither acknowledged     transport ``repeated_nak_reaches_the_limit``
-                             clears the retry count          nor its queue stopped within the
-                                                             bound
-link_cancel_without_epoch    the cancel is matched by queue  frame closed by a queue fault       none yet
-                             and label only                  reached the wire
-link_cancel_only_sent        only a frame that would be      cancel left set after its frame     none yet
-                             sent is compared with the       left the pipeline
-                             cancel
-link_psn_not_rewound         a cancelled new frame keeps     peer accepted frames out of         none yet
-                             its PSN                         message order
-link_cancel_without_label    the cancel is matched by queue  cancel dropped a frame other than   none yet
-                             and replay epoch only           the one it names
-link_stop_without_count      the error is posted at once,    queue error posted with the peer    none yet
-                             before the count is zero        not at the frame before the fault
-link_cancel_keeps_unsent     a cancelled copy of the oldest  deadlock                            transport ``cancelled_oldest_copy_ends_unsent_replay``,
-                             frame leaves the replay unsent                                      ``test_fault_at_oldest_replayed_copy``
-link_start_hold              a fault at a frame start holds  lost frame has its timer running    ``test_fault_at_replayed_frame_start_oldest``
-                             until the count is zero         or its oldest frame on the way
-link_start_hold_stuck        as link_start_hold              deadlock                            ``test_fault_at_replayed_frame_start_oldest``
-link_start_stop_at_finding   a fault at a frame start stops  lost frame has its timer running    ``test_fault_at_replayed_frame_start``
-                             the queue only where the walk   or its oldest frame on the way
-                             finds it
-link_ask_below_oldest        the transport unit asks for     replay request judged unfit while   top-level unfit request check, planted as the
-                             its oldest unacknowledged PSN   the queue runs                      same request
-                             less one
-link_reports_not_added       reports of ACKs taken after     replay request judged unfit while   none yet
-                             the request are not added back  the queue runs
-link_cancel_keeps_psn        a cancel gives back no PSN      replay request judged unfit while   none yet
-                                                             the queue runs
-rob_complete_on_last_piece   slot completes on the piece     retired byte was not written for    ``test_rob_last_piece_first``
-                             holding its last byte           this slot in this epoch
-rob_event_before_last_write  piece event with the first      write into a slot that is not       ``test_rob_event_after_last_write``
-                             write of a two-word piece       waiting for data
-rob_error_not_completing     error completion leaves the     deadlock                            ``test_rob_error_completion_retires``
-                             slot waiting
-rob_flush_keeps_epoch        flush without an epoch          tag issued twice in one epoch       ``test_rob_late_piece_after_flush``
-                             increment
-rob_router_not_flushed       router keeps its piece at link  write into a slot that is not       ``test_rob_link_down_mid_piece``
-                             down                            waiting for data
-rob_free_after_flush         retire_free in the link-down    splitter and ROB agree on the ring  ``test_rob_link_down_on_last_retire_word``
-                             cycle advances the reset ring
-rob_router_ignores_epoch     router takes pieces of any      write into a slot that is not       ``test_rob_late_piece_discarded``
-                             epoch                           waiting for data
-===========================  ==============================  ==================================  =================================================
+=====================================  ==============================  ==================================  =================================================
+Variant                                Fault                           Reported error                      Testbench test
+=====================================  ==============================  ==================================  =================================================
+link_status_before_reads               done status on the last ACK     done status posted while a read of  ``test_status_waits_for_replay_reads``
+                                       with a replay read outstanding  the work request is outstanding
+link_status_before_reads_two_requests  as link_status_before_reads,    done status posted while a read of  descriptor unit ``status_before_later_reads``
+                                       with the next work request      the work request is outstanding
+                                       walked
+link_status_wrong_request              the status waits for the reads  done status posted while a read of  none yet
+                                       of the work request being       the work request is outstanding
+                                       walked
+link_status_waits_for_queue            the status waits for every      cover "done status posted while a   descriptor unit ``status_before_later_reads``
+                                       read of the queue               later work request has a read out"
+                                                                       not hit
+link_no_new_generation                 START after a fence keeps the   ACK for a frame that was never      ``test_fence_then_start_new_generation``
+                                       generation                      sent
+link_crc_cut_through                   CRC stage passes a corrupt      corrupted completion reached a      ``test_crc_error_completion_never_reaches_frame``
+                                       packet                          frame
+link_replay_from_header                replay restarts at the          peer accepted frames out of         ``test_replay_resumes_mid_message``
+                                       work-request header             message order
+link_no_epoch_bump                     link down keeps the epoch       tag issued twice in one epoch       ``test_late_completion_after_retrain``
+link_credit_on_write                   credit returned when the RX     completion credits overflowed the   ``test_completion_credit_on_fifo_read``
+                                       FIFO is written                 RX FIFO
+link_stale_credit_leak                 discarded stale completion      deadlock                            ``test_stale_completion_returns_credit``
+                                       keeps its credit
+link_router_ignores_epoch              router takes completions of     completion for a slot with no       ``test_stale_completion_discarded``
+                                       any epoch                       outstanding request
+link_old_nak_rule                      a NAK while a replay is unsent  queue stopped at RETRY_LIMIT        transport ``nak_while_unsent_at_the_limit``,
+                                       asks for a replay               before its last replay was sent     ``unsent_replay_counts_no_retry``
+link_timer_held_after_copy             the commit of the replayed      lost frame has its timer running    transport ``unsent_replay_counts_no_retry``,
+                                       copy leaves the timer held      or its oldest frame on the way      ``late_replays_still_reach_the_limit``
+link_unsent_copy_only                  only a replayed copy ends the   lost frame has its timer running    transport ``full_ack_ends_unsent_replay``
+                                       unsent state                    or its oldest frame on the way
+link_nak_clears_count                  a NAK that retires nothing      lost frame neither acknowledged     transport ``repeated_nak_reaches_the_limit``
+                                       clears the retry count          nor its queue stopped within the
+                                                                       bound
+link_cancel_without_epoch              the cancel is matched by queue  frame closed by a queue fault       none yet
+                                       and label only                  reached the wire
+link_cancel_only_sent                  only a frame that would be      cancel left set after its frame     none yet
+                                       sent is compared with the       left the pipeline
+                                       cancel
+link_psn_not_rewound                   a cancelled new frame keeps     peer accepted frames out of         none yet
+                                       its PSN                         message order
+link_cancel_without_label              the cancel is matched by queue  cancel dropped a frame other than   none yet
+                                       and replay epoch only           the one it names
+link_stop_without_count                the error is posted at once,    queue error posted with the peer    none yet
+                                       before the count is zero        not at the frame before the fault
+link_cancel_keeps_unsent               a cancelled copy of the oldest  deadlock                            transport ``cancelled_oldest_copy_ends_unsent_replay``,
+                                       frame leaves the replay unsent                                      ``test_fault_at_oldest_replayed_copy``
+link_start_hold                        a fault at a frame start holds  lost frame has its timer running    ``test_fault_at_replayed_frame_start_oldest``
+                                       until the count is zero         or its oldest frame on the way
+link_start_hold_stuck                  as link_start_hold              deadlock                            ``test_fault_at_replayed_frame_start_oldest``
+link_start_stop_at_finding             a fault at a frame start stops  lost frame has its timer running    ``test_fault_at_replayed_frame_start``
+                                       the queue only where the walk   or its oldest frame on the way
+                                       finds it
+link_ask_below_oldest                  the transport unit asks for     replay request judged unfit while   top-level unfit request check, planted as the
+                                       its oldest unacknowledged PSN   the queue runs                      same request
+                                       less one
+link_reports_not_added                 reports of ACKs taken after     replay request judged unfit while   none yet
+                                       the request are not added back  the queue runs
+link_cancel_keeps_psn                  a cancel gives back no PSN      replay request judged unfit while   none yet
+                                                                       the queue runs
+rob_complete_on_last_piece             slot completes on the piece     retired byte was not written for    ``test_rob_last_piece_first``
+                                       holding its last byte           this slot in this epoch
+rob_event_before_last_write            piece event with the first      write into a slot that is not       ``test_rob_event_after_last_write``
+                                       write of a two-word piece       waiting for data
+rob_error_not_completing               error completion leaves the     deadlock                            ``test_rob_error_completion_retires``
+                                       slot waiting
+rob_flush_keeps_epoch                  flush without an epoch          tag issued twice in one epoch       ``test_rob_late_piece_after_flush``
+                                       increment
+rob_router_not_flushed                 router keeps its piece at link  write into a slot that is not       ``test_rob_link_down_mid_piece``
+                                       down                            waiting for data
+rob_free_after_flush                   retire_free in the link-down    splitter and ROB agree on the ring  ``test_rob_link_down_on_last_retire_word``
+                                       cycle advances the reset ring
+rob_router_ignores_epoch               router takes pieces of any      write into a slot that is not       ``test_rob_late_piece_discarded``
+                                       epoch                           waiting for data
+=====================================  ==============================  ==================================  =================================================
 
 5 Not Covered
 =============
 
 The link model leaves out descriptors, descriptor fetch tags and the chain
-walker, the pending doorbell and work requests of more than one per START,
-frames of more than one read (so no partial frame exists at a link down),
+walker, the pending doorbell and a START taken while earlier statuses
+wait, frames of more than one read (so no partial frame exists at a link down),
 request and register credits, the TX path (a read request reaches the bridge
 when issued), the Ethernet wire delay (a frame reaches the peer or is lost
 when it leaves the ROB), interrupts, parity, and the posting of error status.
-It holds one work request in flight per queue. The timer may expire at any
-time after the oldest unacknowledged frame has left the ROB, with no minimum.
+It holds one work request per START except in M and N, which have one
+START and run without faults, the firing count or a second queue. The
+chain record that a take adds to the ring is not modelled. The timer may
+expire at any time after the oldest unacknowledged frame has left the ROB,
+with no minimum.
 
 The ROB model leaves out queue numbers, frame flags, parity, the packer and
 the descriptor pool. Request shapes are fixed by ring position (a whole slot,
@@ -591,11 +639,13 @@ and should take over.
    cancellation of Section 7.5 for frames already in the pipeline, and the
    descriptor unit moves its replay cursor to the new oldest unacknowledged
    frame when an ACK passes it.
-3. A read has returned when its slot is complete (byte count reached or error
-   completion), not when it retires. The done status waits for the queue's
-   count of outstanding data reads to reach zero, so reads of a work request
-   abandoned by a queue error also hold back the next done status of that
-   queue.
+3. A read is outstanding until its slot is complete (byte count reached or
+   error completion). The done status of a work request waits until every
+   slot of that work request has retired, which is later, and never for the
+   reads of another work request. The reads of a work request abandoned by
+   a queue error therefore need not hold back a later status in the model,
+   where the descriptor unit's stop mark holds back the queue's next status
+   entry until they have returned.
 4. A link down fences idle queues too, so every queue opens a new generation
    at its first START after a link down. ACK and NAK frames for a fenced
    queue are ignored.
@@ -607,10 +657,11 @@ and should take over.
    sent cannot occur. The RTL drops and counts it. A NAK with nothing
    unacknowledged is ignored, a NAK while a replay is unsent only retires
    the frames before its PSN, and every other NAK starts a replay.
-7. A queue is running until the done status of its work request is posted,
-   and the model holds one work request per queue in flight. The
-   specification should say whether the pending doorbell is taken when the
-   walk ends or when the last work request completes.
+7. A queue is running until the done status of its last work request is
+   posted, and the walk goes on to the next work request of its START while
+   the earlier ones wait for their status, as long as a completion record
+   is free. The specification should say whether the pending doorbell is
+   taken when the walk ends or when the last work request completes.
 8. The bridge never returns a completion after the 3-bit link epoch has come
    round again, that is after seven further link downs. The model allows a
    link down only when the bridge owes nothing in the epoch about to be

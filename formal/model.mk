@@ -111,7 +111,7 @@ model: $(addprefix model-,$(FORMAL_RUNS))
 	@echo "  progress with two queues or two link downs (deadlock check only)"
 	@echo "  frame aborts, RETRY_LIMIT above 1, the transport unit's skip count"
 	@echo "  one queue fault per run, no error entries, reports that lag their ACK"
-	@echo "  two work requests per START only with one START, faults and the progress count"
+	@echo "  two work requests per START only with one START and without faults or the progress count"
 	@echo "  a replay request judged on an idle queue, a START taken before the judge"
 	@echo "  a fault in a replayed copy with two later frames counted (window of two)"
 	@echo "  faults inside a frame and at a frame start in one run, labels apart from PSNs"
