@@ -391,10 +391,13 @@ link_one_record            pass    294,385      1,357,975     3 s
 rob_slots                  pass    4,942,874    26,898,192    86 s
 =========================  ======  ===========  ============  =========
 
-The progress bound is tight. With PROGRESS_BOUND one lower, 38 in
-``link_progress``, 31 in ``link_progress_one_start``, 44 in
-``link_fault_progress`` and 37 in ``link_fault_start_progress``, the good
-model fails its bound.
+The progress bound is tight. With PROGRESS_BOUND one lower, 31 in
+``link_progress_one_start``, 44 in ``link_fault_progress`` and 37 in
+``link_fault_start_progress``, the good model fails its bound on commit
+48acffc. The run of ``link_progress`` at 38, with one thread as for a
+broken variant, reached the CPU limit undecided on that commit. Its
+failure is the one recorded in the run record of the model checks,
+Section 6.
 
 3.1 Fault in the replayed copy of the oldest frame
 --------------------------------------------------
