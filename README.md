@@ -153,13 +153,13 @@ not yet built, with its reason.
 | Full-chip margin | core_clk reaches 103.85 to 113.48 MHz on the seven routed seeds against 93.75, 10.8 to 21.0 % of margin, and 110.47 MHz on the committed seed. Four of the seven, and seed 5 routed outside the release, now end on one path: the top-level register that gives port 3 its link down, with 7.5 to 8.3 ns of routing to port 3's counter bank among the shared logic, which sets seed 2 at 103.85 MHz. It was found in the release run and has no register stage yet. Seed 1 ends in the completion router and seed 3 on the START queue of the register bus into port 2, each on one seed only (release record Section 3). Seed 5 was stopped at the extra seeds' limit of 5,400 s with 3,249 arcs left, and routed without the limit from the same netlist it reached 110.51 MHz in 3,915 s (record Section 4). The limit itself can stop a slow seed that would route |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release run only, and the frame counts on none (release record Section 3) |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
-| One port out of context | 128.83, 133.69 and 134.08 MHz against 125 on the RTL of 07e3551 (release record Section 7), 3.1 % of margin on seed 1, whose worst path runs from the frame FIFO's read-pointer crossing into the go-back-N ACK distance with 6.11 ns of routing; the margin depends on placement |
+| One port out of context | 128.83, 133.69 and 134.08 MHz against 125 on the RTL of 07e3551 (release record Section 7), 3.1 % of margin on seed 1, whose worst path runs from the frame FIFO's read-pointer crossing into the go-back-N ACK distance with 6.11 ns of routing. With the status marks of commit 34ea3a0, seed 1 gave 122.41 MHz, its worst path from `queue_hot` through `done_replace_c` into the descriptor unit's current row with 6.33 ns of routing, and seeds 2 and 3 were not run (status read run record); the margin depends on placement |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
 | Descriptor unit 7,305 LUT4 and 11 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, release 1.2 run); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed after three storage attempts: the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz and was not kept, LUT RAM report counts with one epoch incrementer saved 2 and were not kept, and the consumed table, walker checkpoint and per-slot fetch records in LUT RAM saved 419 and are in the release. The frame-start stop and the registered parked-restore release of release 1.2 added 108 LUT4. The cost left is in the sequencer's wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, which a LUT RAM with one read port cannot hold without a change of cycle timing (`runs/desc-restructure.md` Section 4) |
 | Descriptor completion FIFO | 128 entries, the most frames that 16 queues at WINDOW 8 can have counted, with no overflow check; reports of frames from before a fence or an error are assumed never to bring more than 128 to wait (Section 6.7.4, review D8) |
 | Descriptor lockstep | the restructured unit, the third storage attempt and the registered release of a parked restore (review T14) were each compared cycle by cycle with the unit before, only on the scenarios of the descriptor benches. The changes of function (the guards of Q11 and Q13 and the frame-start stop of Q12 and Q15 to Q17) were not run in lockstep, and no descriptor bench scenario of the lockstep run reaches the new stop; no formal equivalence check. A unit output that goes unknown stops the test through the bench's own monitor and is never reported as a difference |
-| Descriptor unit out of context | after the split seeds 1 to 3 gave 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1), seed 2 missing by 0.29 ns in the next-row logic. With the third storage attempt (commit 46b4187) they gave 137.82, 128.83 and 139.70 MHz, and with the registered parked-restore release (commit a24ad07) 141.48, 136.95 and 140.51 MHz (core clock path record). The unit of release 1.2, which adds the frame-start stop, was timed alone only as part of one port (release record Section 7); the margin depends on placement |
+| Descriptor unit out of context | after the split seeds 1 to 3 gave 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1), seed 2 missing by 0.29 ns in the next-row logic. With the third storage attempt (commit 46b4187) they gave 137.82, 128.83 and 139.70 MHz, and with the registered parked-restore release (commit a24ad07) 141.48, 136.95 and 140.51 MHz (core clock path record). The unit of release 1.2, which adds the frame-start stop, was timed alone only as part of one port (release record Section 7). With the status marks of each completion record (commit 34ea3a0) it gave 129.38, 123.96 and 123.52 MHz against 133.83, 134.39 and 129.99 MHz for the RTL before it, seeds 2 and 3 missing by 0.07 and 0.10 ns on sequencer paths that the change left alone (status read run record); the margin depends on placement |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
 | Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after). A fault found only in a replayed copy stops the queue with the descriptor error after one more replay per counted frame (review Q1 and Q10, `test_fault_at_later_replayed_copy`, `test_fault_at_oldest_replayed_copy`). Reports of copies delivered before the fault are taken as usual (Q2, `test_fault_after_delivered_copies`), and a read error inside a cancelled frame is neither reported nor closes the queue (Q4, `test_cancel_over_read_error`). With a queue of every port faulting at start-up, `test_fault_holds_own_queue_all_ports` had one interval of 35.04 µs on port 3 against 33.33 µs of wire time. It ends in the first frame of queue 1, which waited 1.72 µs for its data behind a full link after a START that reached the port 17.3 µs before the wire ran empty, and no unit held it (review Q14). Spec. 11.9 now bounds the time from a START to its queue's first whole frame by *L* = 2 (*R* + 37.5 µs) + 2.7 µs, and the isolation tests leave unjudged an interval that ends in the first frame of a queue started less than *L* before it. The bound is loose (79.3 µs at the tests' 0.8 µs round trip against the 19.1 µs seen), assumes 64-byte pieces, and was run at one round trip only (fault isolation record Section 7.6) |
 | Fault at the start of a replayed frame | fixed in review Q12 and Q15: a fault found between two frames stops the queue once the frame count is no more than the frames the replay has still to command, where the walk finds it or at the report of the last frame before it (Spec. 8.2), and the stop and the fence sweep move the labels past the frames still to command (Q17). `test_fault_at_replayed_frame_start`, `_oldest`, `_delivered` and `_acks_lost` pass, and the descriptor bench's `count_below_behind_N`, `boundary_copy_fault_delay_N`, `reports_after_stop_gap_N` and `link_down_in_restore_N` pass. The transport unit's replay of the frame at the fault stays unsent with its timer held until the next START, so a replay request that still reaches the stopped queue only moves its epoch and counts in QUEUE_REPLAYS (Spec. 7.5). The stop at the report is tested only where the awaited copy was committed before the ACK; the order of the model's counterexample (Q15), where the late ACK drops that copy, was not placed at the top level. At the top level the re-read always comes before the duplicate's ACK, so a count below the frames still to command (Q16) is reached at the descriptor bench only |
