@@ -115,20 +115,22 @@ module desc #(
     logic         grant_valid, grant_taken;
     logic [3:0]   grant_queue;
 
-    logic         fetch_open, fetch_link, fetch_after, free_any;
-    logic [3:0]   fetch_queue, fetch_entry, fetch_count;
+    logic         fetch_open, fetch_link, fetch_after, free_any, free_spare;
+    logic [3:0]   fetch_queue, fetch_count;
+    logic [5:0]   fetch_entry;
     logic [4:0]   fetch_word;
     logic [2:0]   fetch_before, free_slot;
     logic         retire_any, retire_link, retire_failed, retire_take, slots_empty;
     logic [2:0]   retire_slot, retire_take_slot;
-    logic [3:0]   retire_queue, retire_entry, retire_count;
+    logic [3:0]   retire_queue, retire_count;
+    logic [5:0]   retire_entry;
     logic         reread_open, reread_done, reread_failed;
     logic [4:0]   reread_word, reread_count;
     logic         capture_valid;
     logic [3:0]   capture_position;
 
     logic         cache_write_valid;
-    logic [8:0]   cache_write_address, cache_read_address;
+    logic [10:0]  cache_write_address, cache_read_address;
     logic [127:0] cache_write_data, cache_read_data;
     logic [15:0]  cache_write_enable;
 
@@ -256,6 +258,7 @@ module desc #(
         .fetch_after         (fetch_after),
         .fetch_before        (fetch_before),
         .free_any            (free_any),
+        .free_spare          (free_spare),
         .free_slot           (free_slot),
         .retire_any          (retire_any),
         .retire_slot         (retire_slot),
@@ -319,6 +322,7 @@ module desc #(
         .fetch_after             (fetch_after),
         .fetch_before            (fetch_before),
         .free_any                (free_any),
+        .free_spare              (free_spare),
         .free_slot               (free_slot),
         .retire_any              (retire_any),
         .retire_slot             (retire_slot),

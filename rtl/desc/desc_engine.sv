@@ -46,18 +46,19 @@ module desc_engine
     // descriptor pool slots
     output logic         fetch_open,
     output logic [3:0]   fetch_queue,
-    output logic [3:0]   fetch_entry,
+    output logic [5:0]   fetch_entry,
     output logic [3:0]   fetch_count,
     output logic [4:0]   fetch_word,
     output logic         fetch_link,
     output logic         fetch_after,
     output logic [2:0]   fetch_before,
     input  logic         free_any,
+    input  logic         free_spare,
     input  logic [2:0]   free_slot,
     input  logic         retire_any,
     input  logic [2:0]   retire_slot,
     input  logic [3:0]   retire_queue,
-    input  logic [3:0]   retire_entry,
+    input  logic [5:0]   retire_entry,
     input  logic [3:0]   retire_count,
     input  logic         retire_link,
     input  logic         retire_failed,
@@ -75,7 +76,7 @@ module desc_engine
     input  logic [15:0]  capture_enable,
 
     // descriptor cache read port
-    output logic [8:0]   cache_read_address,
+    output logic [10:0]  cache_read_address,
     input  logic [127:0] cache_read_data,
 
     // queue state RAM
@@ -249,9 +250,9 @@ module desc_engine
     // ------------------------------------------------------------------------
     // Queue rows
     // ------------------------------------------------------------------------
-    logic [3:0] c_head, n_head;
-    logic [4:0] c_filled, n_filled;
-    logic [4:0] c_reserved, n_reserved;
+    logic [5:0] c_head, n_head;
+    logic [6:0] c_filled, n_filled;
+    logic [6:0] c_reserved, n_reserved;
     logic [2:0] c_last_slot, n_last_slot;
     logic [3:0] c_fetch, n_fetch;
     logic [3:0] c_ring_head, n_ring_head;
@@ -272,7 +273,7 @@ module desc_engine
     logic       flag_write;
     logic       flag_settle;
     queue_row_t current_row, next_row;
-    logic [15:0] ready_row, need_row, back_row, clean_row, idle_row, busy_row, settled_row;
+    logic [15:0] ready_row, need_row, near_row, back_row, clean_row, idle_row, busy_row, settled_row;
     logic [7:0]  status_generation;
     logic [3:0]  status_code;
 
@@ -370,6 +371,19 @@ module desc_engine
     assign queue_ready       = ready_row & running & ~replay_wanted & ~replay_parked &
                                {16{link_up}};
     assign need              = need_row & running & {16{link_up}};
+
+    // fetch classes
+    // A queue holding fewer than 16 descriptors, cached or in flight, is served before the
+    // deeper refills, and only it may take the last free pool slot. A queue that has just
+    // started is then not held behind the refills of queues that still hold descriptors.
+    logic [15:0] need_near, fetch_candidates;
+    logic        fetch_near;
+
+    assign need_near        = need & near_row;
+    assign fetch_candidates = |need_near ? need_near : need;
+
+    always_ff @(posedge clk) fetch_near <= |need_near;
+
     // A queue writes status only once every read issued before its last frame report,
     // stop or replayed frame has returned, so no buffer is released while it is read.
     logic [15:0] reads_settled;
@@ -494,7 +508,7 @@ module desc_engine
     logic [3:0]  fetch_limit;
     logic        fetch_limit_last;
     logic [2:0]  retire_held_slot;
-    logic [3:0]  retire_held_entry;
+    logic [5:0]  retire_held_entry;
     logic [3:0]  retire_held_count;
     logic        retire_held_link;
     logic        retire_discard;
@@ -592,7 +606,7 @@ module desc_engine
         .clk          (clk),
         .reset        (reset),
         .take_ready   (take_ready),
-        .fetch_wanted (need),
+        .fetch_wanted (fetch_candidates),
         .back_wanted  (back_wanted),
         .replay_ready (replay_wanted & settled_row & ~frame_hot),
         .fetch_taken  (fetch_taken),
@@ -689,13 +703,13 @@ module desc_engine
         end_over     <= message_left[28] || {1'b0, length} > message_left;
         end_differs  <= message_left[28] || {1'b0, length} != message_left;
     end
-    assign fetch_finished      = !c_fetch[0] && c_reserved == 5'd0;
+    assign fetch_finished      = !c_fetch[0] && c_reserved == 7'd0;
 
     // CHAIN_LOOP and BAD_POINTER are reported at the linking descriptor after its own
     // transfer; the walk result belongs to it when it is the last descriptor fetched
     // registered at S_FRAME_CHECK, which precedes every S_FRAME_ADVANCE of the descriptor
     logic walk_error_now;
-    assign walk_error_now = at_last && next_valid && c_fetch[3:2] != WALK_NONE && c_filled == 5'd1;
+    assign walk_error_now = at_last && next_valid && c_fetch[3:2] != WALK_NONE && c_filled == 7'd1;
     always_ff @(posedge clk) if (state == S_FRAME_CHECK) walk_error <= walk_error_now;
 
     always_comb begin
@@ -828,7 +842,7 @@ module desc_engine
     logic back_frame_here;
     always_ff @(posedge clk) back_frame_here <= frame_active && frame_queue == queue_next;
 
-    assign cleanup_ready_now  = c_flags[F_CLEANUP] && c_frames == 7'd0 && c_reserved == 5'd0 &&
+    assign cleanup_ready_now  = c_flags[F_CLEANUP] && c_frames == 7'd0 && c_reserved == 7'd0 &&
                                 !back_frame_here && c_wr_done == 5'd0;
 
     // S_BACK_HEAD follows S_BACK_HEAD_WAIT on the same row, and neither state writes it,
@@ -1068,9 +1082,9 @@ module desc_engine
             // every row is rebuilt after reset and at a fence
             S_SWEEP: begin
                 row_write      = !sweep_first;
-                n_head         = 4'd0;
-                n_filled       = 5'd0;
-                n_reserved     = 5'd0;
+                n_head         = 6'd0;
+                n_filled       = 7'd0;
+                n_reserved     = 7'd0;
                 n_last_slot    = 3'd0;
                 n_fetch        = 4'd0;
                 n_ring_head    = 4'd0;
@@ -1135,9 +1149,9 @@ module desc_engine
             S_TAKE: begin
                 if (row_step && !take_bad) begin
                     row_write    = 1'b1;
-                    n_head       = 4'd0;
-                    n_filled     = 5'd0;
-                    n_reserved   = 5'd0;
+                    n_head       = 6'd0;
+                    n_filled     = 7'd0;
+                    n_reserved   = 7'd0;
                     n_fetch      = 4'b0001;
                     n_ring_tail  = c_ring_tail + 4'd6;
                     n_ring_count = c_ring_count + 5'd6;
@@ -1156,7 +1170,7 @@ module desc_engine
             S_FETCH_ISSUE: begin
                 if (host_open) begin
                     row_write   = 1'b1;
-                    n_reserved  = c_reserved + {1'b0, plan_count};
+                    n_reserved  = c_reserved + {3'b0, plan_count};
                     n_last_slot = free_slot;
                     if (plan_last) n_fetch[0] = 1'b0;
                 end
@@ -1164,20 +1178,20 @@ module desc_engine
 
             S_RETIRE: begin
                 row_write = retire_discard || retire_held_failed || !retire_held_link;
-                if (row_write) n_reserved = c_reserved - {1'b0, retire_held_count};
+                if (row_write) n_reserved = c_reserved - {3'b0, retire_held_count};
                 if (!retire_discard) begin
                     if (retire_held_failed) begin
                         n_fetch[1:0] = 2'b10;
                     end else if (!retire_held_link) begin
-                        n_filled = c_filled + {1'b0, retire_held_count};
+                        n_filled = c_filled + {3'b0, retire_held_count};
                     end
                 end
             end
 
             S_RETIRE_DONE: begin
                 row_write    = 1'b1;
-                n_reserved   = c_reserved - {1'b0, retire_held_count};
-                n_filled     = c_filled + {1'b0, retire_held_count};
+                n_reserved   = c_reserved - {3'b0, retire_held_count};
+                n_filled     = c_filled + {3'b0, retire_held_count};
                 n_fetch[0]   = link_ok;
                 n_fetch[3:2] = link_walk;
             end
@@ -1203,8 +1217,8 @@ module desc_engine
 
             S_FRAME_ADVANCE: begin
                 row_write = 1'b1;
-                n_head    = c_head + 4'd1;
-                n_filled  = c_filled - 5'd1;
+                n_head    = c_head + 6'd1;
+                n_filled  = c_filled - 7'd1;
             end
 
             // the record of a work request that ends in a replayed frame exists already
@@ -1223,8 +1237,8 @@ module desc_engine
                 row_write = 1'b1;
                 n_epoch   = c_epoch + 4'd1;
                 if (restore_ok) begin
-                    n_head             = 4'd0;
-                    n_filled           = 5'd0;
+                    n_head             = 6'd0;
+                    n_filled           = 7'd0;
                     n_fetch            = 4'b0001;
                     n_next_request     = restore_request;
                     n_psn              = restore_psn;
@@ -1377,6 +1391,7 @@ module desc_engine
         .flag_settle       (flag_settle),
         .ready_row         (ready_row),
         .need_row          (need_row),
+        .near_row          (near_row),
         .back_row          (back_row),
         .clean_row         (clean_row),
         .idle_row          (idle_row),
@@ -1588,7 +1603,7 @@ module desc_engine
         if (state == S_FRAME_CACHE)
             cache_read_address = {queue, c_head, step[0]};
         else
-            cache_read_address = {queue, retire_held_entry + retire_held_count - 4'd1, 1'b1};
+            cache_read_address = {queue, retire_held_entry + {2'b0, retire_held_count} - 6'd1, 1'b1};
     end
 
     // ------------------------------------------------------------------------
@@ -1649,7 +1664,7 @@ module desc_engine
 
     assign response_ready_job = frame_wait == WAIT_RESPONSE && response_held && !point_active;
     assign reread_job         = back_waiting && reread_held;
-    assign fetch_job          = fetch_any && free_any;
+    assign fetch_job          = fetch_any && free_any && (fetch_near || free_spare);
     assign frame_resume       = frame_wait == WAIT_FILL && frame_poke;
     // The grant is checked again in S_DISPATCH, so a grant held from the cycle before is
     // enough to choose the frame job.
@@ -1659,11 +1674,11 @@ module desc_engine
 
     assign fetch_open   = state == S_FETCH_ISSUE && host_open;
     assign fetch_queue  = queue;
-    assign fetch_entry  = c_head + c_filled[3:0] + c_reserved[3:0];
+    assign fetch_entry  = c_head + c_filled[5:0] + c_reserved[5:0];
     assign fetch_count  = plan_count;
     assign fetch_word   = {fetch_window, 1'b0};
     assign fetch_link   = plan_last;
-    assign fetch_after  = c_reserved != 5'd0;
+    assign fetch_after  = c_reserved != 7'd0;
     assign fetch_before = c_last_slot;
 
     assign retire_take      = (state == S_RETIRE &&
@@ -1964,7 +1979,7 @@ module desc_engine
                     // Replay
                     // ----------------------------------------------------------------
                     S_REPLAY_CHECK: begin
-                        if (!(frame_active && frame_queue == queue) && c_reserved == 5'd0) begin
+                        if (!(frame_active && frame_queue == queue) && c_reserved == 7'd0) begin
                             for (int q = 0; q < 16; q++)
                                 if (queue_hot[q]) replay_wanted[q] <= 1'b0;
                             state <= S_REPLAY_SPAN;
@@ -2098,7 +2113,7 @@ module desc_engine
                             state <= frame_started ? S_FRAME_FILLER : S_FRAME_RELEASE;
                         end else if (error_pending) begin
                             state <= S_FRAME_FILLER;
-                        end else if (c_filled == 5'd0) begin
+                        end else if (c_filled == 7'd0) begin
                             if (fetch_finished) begin
                                 if (c_fetch[1]) begin
                                     error_pending <= 1'b1;

@@ -107,9 +107,9 @@ package desc_pkg;
     localparam logic [1:0] WALK_POINTER = 2'd2;
 
     typedef struct packed {
-        logic [3:0] head;
-        logic [4:0] filled;
-        logic [4:0] reserved;
+        logic [5:0] head;
+        logic [6:0] filled;
+        logic [6:0] reserved;
         logic [2:0] last_slot;
         logic [3:0] fetch;          // [0] more, [1] error, [3:2] walk
         logic [3:0] ring_head;

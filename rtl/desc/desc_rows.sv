@@ -24,6 +24,7 @@ module desc_rows
     // summary of every queue
     output logic [15:0] ready_row,
     output logic [15:0] need_row,
+    output logic [15:0] near_row,
     output logic [15:0] back_row,
     output logic [15:0] clean_row,
     output logic [15:0] idle_row,
@@ -103,7 +104,7 @@ module desc_rows
     // Summary flags of the row written
     // ------------------------------------------------------------------------
     logic drained, wr_done_zero, finished;
-    logic ready_next, need_next, back_next, clean_next, idle_next, busy_next;
+    logic ready_next, need_next, near_next, back_next, clean_next, idle_next, busy_next;
 
     // WINDOW limits the unacknowledged frames of a queue, 0 acts as 1 and the transport
     // unit holds no more than 8
@@ -111,9 +112,9 @@ module desc_rows
     always_ff @(posedge clk)
         window_limit <= window == 4'd0 ? 4'd1 : window > 4'd8 ? 4'd8 : window;
 
-    assign drained      = last_row.frames == 7'd0 && last_row.reserved == 5'd0 && !last_frame_here;
+    assign drained      = last_row.frames == 7'd0 && last_row.reserved == 7'd0 && !last_frame_here;
     assign wr_done_zero = last_row.wr_done == 5'd0;
-    assign finished     = !last_row.fetch[0] && last_row.reserved == 5'd0;
+    assign finished     = !last_row.fetch[0] && last_row.reserved == 7'd0;
 
     assign busy_next  = last_row.ring_count != 5'd0 || last_row.frames != 7'd0 ||
                         last_row.flags[F_CLEANUP] || last_row.flags[F_BACK_BUSY];
@@ -121,11 +122,13 @@ module desc_rows
                         (!last_row.flags[F_FRAME_ERROR] || last_row.behind != 4'd0) &&
                         !last_row.flags[F_DESCRIPTOR_ERROR] &&
                         (last_row.flags[F_IN_WR] || last_row.ring_count != 5'd16) &&
-                        (last_row.filled >= 5'd2 ||
-                         (last_row.filled == 5'd1 && (last_row.flags[F_IN_WR] || finished)) ||
-                         (last_row.filled == 5'd0 && finished));
+                        (last_row.filled >= 7'd2 ||
+                         (last_row.filled == 7'd1 && (last_row.flags[F_IN_WR] || finished)) ||
+                         (last_row.filled == 7'd0 && finished));
+    // a fetch of up to 8 is wanted once 8 of the 64 entries are free
     assign need_next  = last_row.fetch[0] && !last_row.fetch[1] && last_row.fetch[3:2] == WALK_NONE &&
-                        last_row.filled + last_row.reserved <= 5'd8;
+                        last_row.filled + last_row.reserved <= 7'd56;
+    assign near_next  = last_row.filled + last_row.reserved < 7'd16;
     // no status is written while frames already reported may still be commanded again
     assign back_next  = last_row.behind == 4'd0 &&
                         (last_row.flags[F_BACK_BUSY] ||
@@ -134,13 +137,14 @@ module desc_rows
     assign clean_next = drained && !last_row.flags[F_CLEANUP];
     // A doorbell is taken only once every frame of the chain before it is acknowledged,
     // so a replay never reaches back across a take.
-    assign idle_next  = last_row.ring_count <= 5'd10 && last_row.reserved == 5'd0 && !last_frame_here &&
+    assign idle_next  = last_row.ring_count <= 5'd10 && last_row.reserved == 7'd0 && !last_frame_here &&
                         last_row.frames == 7'd0;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             ready_row   <= 16'h0;
             need_row    <= 16'h0;
+            near_row    <= 16'h0;
             back_row    <= 16'h0;
             clean_row   <= 16'h0;
             idle_row    <= 16'h0;
@@ -149,11 +153,12 @@ module desc_rows
         end else if (flag_write) begin
             ready_row[last_queue]   <= ready_next;
             need_row[last_queue]    <= need_next;
+            near_row[last_queue]    <= near_next;
             back_row[last_queue]    <= back_next;
             clean_row[last_queue]   <= clean_next;
             idle_row[last_queue]    <= idle_next;
             busy_row[last_queue]    <= busy_next;
-            settled_row[last_queue] <= last_row.reserved == 5'd0;
+            settled_row[last_queue] <= last_row.reserved == 7'd0;
         end
     end
 

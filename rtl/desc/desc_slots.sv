@@ -24,20 +24,21 @@ module desc_slots (
     // a fetch is issued on a free slot from 0 to 6
     input  logic         fetch_open,
     input  logic [3:0]   fetch_queue,
-    input  logic [3:0]   fetch_entry,
+    input  logic [5:0]   fetch_entry,
     input  logic [3:0]   fetch_count,
     input  logic [4:0]   fetch_word,
     input  logic         fetch_link,
     input  logic         fetch_after,
     input  logic [2:0]   fetch_before,
     output logic         free_any,
+    output logic         free_spare,
     output logic [2:0]   free_slot,
 
     // oldest complete fetch of a queue, retired by the engine
     output logic         retire_any,
     output logic [2:0]   retire_slot,
     output logic [3:0]   retire_queue,
-    output logic [3:0]   retire_entry,
+    output logic [5:0]   retire_entry,
     output logic [3:0]   retire_count,
     output logic         retire_link,
     output logic         retire_failed,
@@ -54,7 +55,7 @@ module desc_slots (
 
     // writes into the cache and the re-read capture
     output logic         cache_write_valid,
-    output logic [8:0]   cache_write_address,
+    output logic [10:0]  cache_write_address,
     output logic [127:0] cache_write_data,
     output logic [15:0]  cache_write_enable,
     output logic         capture_valid,
@@ -123,7 +124,7 @@ module desc_slots (
     // length is kept there as well, beside the flip-flop copy that every slot's piece
     // count compares with. A fetch and a re-read never open in the same cycle.
     logic [3:0] record_queue [0:7];
-    logic [3:0] record_entry [0:7];
+    logic [5:0] record_entry [0:7];
     logic [4:0] record_count [0:7];
     logic [4:0] record_word  [0:7];
     logic       record_write;
@@ -171,8 +172,8 @@ module desc_slots (
 
     // the re-read keeps only the second half of each descriptor
     always_ff @(posedge clk) begin
-        cache_write_address <= {record_queue[write_index], record_entry[write_index] + write_position,
-                                write_word[0]};
+        cache_write_address <= {record_queue[write_index],
+                                record_entry[write_index] + {2'b0, write_position}, write_word[0]};
         cache_write_data    <= write_data;
         cache_write_enable  <= write_enable;
         capture_position    <= write_position;
@@ -237,14 +238,18 @@ module desc_slots (
     // Slot selection
     // ------------------------------------------------------------------------
     always_comb begin
-        free_any  = 1'b0;
-        free_slot = 3'd0;
+        logic [2:0] free_count;
+        free_any   = 1'b0;
+        free_slot  = 3'd0;
+        free_count = 3'd0;
         for (int s = 6; s >= 0; s--) begin
             if (!busy[s]) begin
-                free_any  = 1'b1;
-                free_slot = s[2:0];
+                free_any   = 1'b1;
+                free_slot  = s[2:0];
+                free_count = free_count + 3'd1;
             end
         end
+        free_spare = free_count >= 3'd2;
     end
 
     // the oldest complete fetch is offered from registers; the engine waits two cycles
