@@ -87,8 +87,8 @@ LISTED_MISSES :=
 # the sample, and hold-sweeps every point of each sweep. A sweep whose race the top
 # level does not reach is listed in HOLD_UNREACHED, a known issue of the README, and
 # check_sides.py fails if one of its points reaches it.
-HOLD_SAMPLE := acked_copy_fault_at_1 acked_copy_fault_at_1180 ack_around_request_at_90 \
-               busy_ack_around_request_at_90
+HOLD_SAMPLE := acked_copy_fault_at_1 acked_copy_fault_at_1180 acked_copy_fault_at_1250 \
+               ack_around_request_at_90 busy_ack_around_request_at_90
 HOLD_TESTS  := $(addprefix acked_copy_fault_at_,1 100 400 800 1000 \
                    $(shell seq 1060 4 1216) 1250 1300 1500 2000) \
                $(addprefix ack_around_request_at_,1 40 60 $(shell seq 76 2 98) 100 120 160 200 300) \
