@@ -372,18 +372,6 @@ module desc_engine
                                {16{link_up}};
     assign need              = need_row & running & {16{link_up}};
 
-    // fetch classes
-    // A queue holding fewer than 16 descriptors, cached or in flight, is served before the
-    // deeper refills, and only it may take the last free pool slot. A queue that has just
-    // started is then not held behind the refills of queues that still hold descriptors.
-    logic [15:0] need_near, fetch_candidates;
-    logic        fetch_near;
-
-    assign need_near        = need & near_row;
-    assign fetch_candidates = |need_near ? need_near : need;
-
-    always_ff @(posedge clk) fetch_near <= |need_near;
-
     // A queue writes status only once every read issued before its last frame report,
     // stop or replayed frame has returned, so no buffer is released while it is read.
     logic [15:0] reads_settled;
@@ -591,6 +579,7 @@ module desc_engine
     logic        replay_any;
     logic [3:0]  replay_pick;
     logic        fetch_taken, back_taken;
+    logic        fetch_near;
 
     // choices are registered, so the sequencer waits two cycles after a row write
     always_ff @(posedge clk or posedge reset) begin
@@ -606,7 +595,8 @@ module desc_engine
         .clk          (clk),
         .reset        (reset),
         .take_ready   (take_ready),
-        .fetch_wanted (fetch_candidates),
+        .fetch_wanted (need),
+        .fetch_first  (near_row),
         .back_wanted  (back_wanted),
         .replay_ready (replay_wanted & settled_row & ~frame_hot),
         .fetch_taken  (fetch_taken),
@@ -616,6 +606,7 @@ module desc_engine
         .take_pick    (take_pick),
         .fetch_any    (fetch_any),
         .fetch_pick   (fetch_pick),
+        .fetch_first_any (fetch_near),
         .back_any     (back_any),
         .back_pick    (back_pick),
         .replay_any   (replay_any),
@@ -1664,6 +1655,9 @@ module desc_engine
 
     assign response_ready_job = frame_wait == WAIT_RESPONSE && response_held && !point_active;
     assign reread_job         = back_waiting && reread_held;
+    // A queue holding fewer than 16 descriptors, cached or in flight, is picked before the
+    // deeper refills, and only it may take the last free fetch slot, so a queue that has
+    // just started is not held behind the refills of queues that still hold descriptors.
     assign fetch_job          = fetch_any && free_any && (fetch_near || free_spare);
     assign frame_resume       = frame_wait == WAIT_FILL && frame_poke;
     // The grant is checked again in S_DISPATCH, so a grant held from the cycle before is

@@ -8,6 +8,7 @@ module desc_picks (
 
     input  logic [15:0] take_ready,
     input  logic [15:0] fetch_wanted,
+    input  logic [15:0] fetch_first,
     input  logic [15:0] back_wanted,
     input  logic [15:0] replay_ready,
 
@@ -20,6 +21,7 @@ module desc_picks (
     output logic [3:0]  take_pick,
     output logic        fetch_any,
     output logic [3:0]  fetch_pick,
+    output logic        fetch_first_any,
     output logic        back_any,
     output logic [3:0]  back_pick,
     output logic        replay_any,
@@ -29,6 +31,8 @@ module desc_picks (
     logic [3:0] fetch_pointer, back_pointer;
     logic       take_any_c, fetch_any_c, back_any_c, replay_any_c;
     logic [3:0] take_pick_c, fetch_pick_c, back_pick_c, replay_pick_c;
+    logic       fetch_all_any, first_any_c;
+    logic [3:0] fetch_all_pick, first_pick;
 
     // ------------------------------------------------------------------------
     // Lowest queue
@@ -74,7 +78,12 @@ module desc_picks (
         next_at = {any, upper_any ? upper_pick : pick};
     endfunction
 
-    assign {fetch_any_c, fetch_pick_c} = next_at(fetch_wanted, fetch_pointer);
+    // The wanted queues that are also first are chosen apart, so that the class
+    // selection comes after the two searches and not in front of them.
+    assign {fetch_all_any, fetch_all_pick} = next_at(fetch_wanted, fetch_pointer);
+    assign {first_any_c, first_pick}       = next_at(fetch_wanted & fetch_first, fetch_pointer);
+    assign fetch_any_c  = fetch_all_any;
+    assign fetch_pick_c = first_any_c ? first_pick : fetch_all_pick;
     assign {back_any_c, back_pick_c}   = next_at(back_wanted, back_pointer);
 
     // ------------------------------------------------------------------------
@@ -84,6 +93,7 @@ module desc_picks (
         if (reset) begin
             take_any      <= 1'b0;
             fetch_any     <= 1'b0;
+            fetch_first_any <= 1'b0;
             back_any      <= 1'b0;
             replay_any    <= 1'b0;
             take_pick     <= 4'd0;
@@ -95,6 +105,7 @@ module desc_picks (
         end else begin
             take_any    <= take_any_c;
             fetch_any   <= fetch_any_c;
+            fetch_first_any <= first_any_c;
             back_any    <= back_any_c;
             replay_any  <= replay_any_c;
             take_pick   <= take_pick_c;

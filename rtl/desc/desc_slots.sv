@@ -238,18 +238,29 @@ module desc_slots (
     // Slot selection
     // ------------------------------------------------------------------------
     always_comb begin
-        logic [2:0] free_count;
-        free_any   = 1'b0;
-        free_slot  = 3'd0;
-        free_count = 3'd0;
+        free_any  = 1'b0;
+        free_slot = 3'd0;
         for (int s = 6; s >= 0; s--) begin
             if (!busy[s]) begin
-                free_any   = 1'b1;
-                free_slot  = s[2:0];
-                free_count = free_count + 3'd1;
+                free_any  = 1'b1;
+                free_slot = s[2:0];
             end
         end
-        free_spare = free_count >= 3'd2;
+    end
+
+    // Two or more free slots, registered. A slot taken by a fetch shows here two cycles
+    // after the fetch's row write, and the engine dispatches no job in those two cycles.
+    // A slot freed shows a cycle late, which only holds a refill back.
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            free_spare <= 1'b0;
+        end else begin
+            logic [2:0] free_count;
+            free_count = 3'd0;
+            for (int s = 0; s < 7; s++)
+                free_count = free_count + {2'b0, !busy[s]};
+            free_spare <= free_count >= 3'd2;
+        end
     end
 
     // the oldest complete fetch is offered from registers; the engine waits two cycles
