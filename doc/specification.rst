@@ -59,7 +59,7 @@ Host link     ``hlink``   1      5,000    3,895    8       3        lane delay, 
                                                                     completion router
 Register bus  ``regbus``  1      2,500    2,035    6       3        register decode, queue windows and contexts,
                                                                     global registers, flash and MDIO access
-Descriptor    ``desc``    4      1,800    7,305    4       11       scheduler, descriptor fetch and cache, checks,
+Descriptor    ``desc``    4      1,800    7,415    4       23       scheduler, descriptor fetch and cache, checks,
                                                                     chain walker, status write-back, interrupts
 Splitter      ``split``   4      2,200    754      2       0        boundary splitting, tag ring, frame information
 Reorder       ``rob``     4      1,500    1,566    16      16       64 slots of 512 B with byte parity, piece
@@ -71,16 +71,21 @@ Transport     ``xport``   4      2,600    2,914    7       6        headers, fra
 Monitor       ``mon``     1      1,500    2,263    4       4        counters, link monitor, clock-loss watchdogs
 ============  ==========  =====  =======  =======  ======  =======  ==================================================
 
-The descriptor unit is four times its estimate (5,871 LUT4 cells, 513
-carry cells and 102 LUT-RAM cells alone). The estimate predates the replay
+The descriptor unit is four times its estimate (5,925 LUT4 cells, 533
+carry cells and 106 LUT-RAM cells alone), and its descriptor cache takes 16
+of its 23 EBR (Section 6.2). The estimate predates the replay
 points, interrupt moderation and weighted round-robin that the unit now
 holds. Most of its logic is in the sequencer, in the rules that form a
 queue's row, the write data of its state RAM and its 64-bit frame, fetch and
 write-back contexts, and in the per-queue bits that a choice reads for all
 sixteen queues at once (Section 6.7). The splitter and packer come out at a
-third of their estimates, so the whole design, at 64,255 LUT4 in one
-synthesis with the port engines kept, is 1.24 times the estimated total.
-Every figure of this section comes from the release 1.2 run.
+third of their estimates, so the whole design, at 64,793 LUT4 in one
+synthesis with the port engines kept, is 1.25 times the estimated total.
+It uses 190 of the device's 208 EBR (91.3 %) against the 142 of the
+estimates. The descriptor row and the whole-design figures come from ``make
+synth`` and the descriptor unit's ``make unit-sizes`` step on commit
+0888d84, and the other rows from the release 1.2 run, whose RTL of those
+units is unchanged.
 
 Every port has its own ``desc``, ``split``, ``rob``, ``pack`` and ``xport``.
 The host link, register bus and monitor are shared. The per-port units are
@@ -642,9 +647,9 @@ frames. The scheduler is a module of its own (``desc_sched``).
 
 A queue whose cache holds no descriptor of its next frame is not ready, also
 while the fetch of that descriptor is under way, so the scheduler never
-waits for a fetch. The 16 cache entries of a queue hold about two 4,096-byte
-messages of segments from 256 to 1,024 bytes, and the next 8 are fetched
-only once 8 entries are free (Section 6.2). In the first rounds after the
+waits for a fetch. The 64 cache entries of a queue hold more than three
+4,096-byte messages of 256-byte segments, and a fetch of up to 8 is issued
+once 8 entries are free (Section 6.2). In the first rounds after the
 STARTs, the port grants frames faster than the wire sends them, and a
 descriptor fetch can land just after the next grant is chosen, so a turn can
 end after two frames. Once the frame buffers of the port are full, grants
@@ -664,15 +669,26 @@ that meets the bound of Section 7.4.
 6.2 Descriptor cache
 --------------------
 
-The cache holds 16 descriptors for each of the 16 queues of a port. A queue
-fetches whenever 8 or more of its entries are free and its table has
-descriptors left that are not yet fetched. A fetch reads up to 8 consecutive
-descriptors (256 bytes) and never crosses a 256-byte host boundary or
-LAST_PTR. The groups therefore depend neither on timing nor on where a
-replay resumes the walk, and a replay finds a failed group at the same
-descriptor as the first walk. A failed fetch marks every descriptor of the
-group unreadable. Descriptor fetches use the descriptor pool tags (eight per port)
-and land in the cache, never in the ROB.
+The cache holds 64 descriptors for each of the 16 queues of a port, 2,048
+words of 128 bits in 16 DP16KD. A queue fetches whenever 8 or more of its
+entries are free and its table has descriptors left that are not yet
+fetched. A fetch reads up to 8 consecutive descriptors (256 bytes) and never
+crosses a 256-byte host boundary or LAST_PTR. The groups therefore depend
+neither on timing nor on where a replay resumes the walk, and a replay finds
+a failed group at the same descriptor as the first walk. A failed fetch
+marks every descriptor of the group unreadable. Descriptor fetches use
+slots 0 to 6 of the descriptor pool (eight tags per port), slot 7 carries
+the status re-read (Section 5.4), and fetched descriptors land in the cache,
+never in the ROB. The size follows from the refill margin of Section 11.6.
+
+A queue's fetches are retired in the order in which they were issued,
+whatever the order of their completions. The fetch choice serves the queues that hold fewer than 16
+descriptors, cached or in flight, in round-robin order, and the other queues
+only when none of those wants a fetch. A fetch of a queue that holds 16 or
+more is issued only while two or more of the seven fetch slots are free. A
+queue that has just been started therefore finds a free slot unless the
+first fetches of other queues hold it, and no deeper refill is chosen ahead
+of it, so its first fetch leaves as Section 11.9 assumes.
 
 6.3 Splitting
 -------------
@@ -771,11 +787,12 @@ Block                Stores                                                     
                      START_REJECTED, fenced, replay-wanted, replay-parked and
                      boundary-hold bits and the replay epochs
 ``desc_engine``      the descriptor IDs captured from a write-back re-read         LUT RAM, 2 DPR16X4
-``desc_rows``        16 queue rows of 100 bits (Section 6.7.1), the copy of        LUT RAM, 28 DPR16X4
+``desc_rows``        16 queue rows of 106 bits (Section 6.7.1), the copy of        LUT RAM, 30 DPR16X4
                      generation and code read by QUEUE_STATUS
 ``desc_rows``        current row, last row formed and its queue                    flip-flops
-``desc_rows``        seven summary bits per queue (ready, fetch wanted,            flip-flops
-                     write-back wanted, clean, idle, busy, no fetch in flight)
+``desc_rows``        eight summary bits per queue (ready, fetch wanted, fewer      flip-flops
+                     than 16 held, write-back wanted, clean, idle, busy, no
+                     fetch in flight)
 ``desc_ram``         the state RAM: doorbell, fetch, consume and write-back        2 DP16KD
                      words and a ring of 16 completion records per queue,
                      1,024 words of 36 bits
@@ -790,7 +807,7 @@ Block                Stores                                                     
 ``desc_picks``       the registered choice of the queue for a take, a fetch, a     flip-flops
                      write-back and a replay, and the round-robin pointers of
                      the fetch and write-back choices
-``desc_cache``       16 descriptors of 32 bytes per queue                          4 DP16KD
+``desc_cache``       64 descriptors of 32 bytes per queue                          16 DP16KD
 ``desc_slots``       the state, length and received bytes of the eight             flip-flops
                      descriptor pool slots
 ``desc_slots``       the queue, cache entry, length and first word of each         LUT RAM, 9 DPR16X4
@@ -809,7 +826,7 @@ the sequencer's state asks for it, unless it is named as registered.
 Block               From the sequencer                                      To the sequencer
 ==================  ======================================================  ===========================================
 ``desc_rows``       current and next queue, queue change, next row and      current row (registered), row write and
-                    its write, link down, WINDOW, frame job on the queue,   the cycle after it, the seven summary
+                    its write, link down, WINDOW, frame job on the queue,   the cycle after it, the eight summary
                     ``status_queue``                                        vectors, generation and code at
                                                                             ``status_queue``
 ``desc_replay``     first command of a frame, the frame context words,      point word for the store (registered),
@@ -837,9 +854,9 @@ changes. Its fields are given in the table below.
 =================  =====  ===================================================================
 Field              Bits   Contents
 =================  =====  ===================================================================
-head               4      cache entry of the next descriptor to consume
-filled             5      cache entries fetched and not yet consumed
-reserved           5      cache entries of fetches in flight
+head               6      cache entry of the next descriptor to consume
+filled             7      cache entries fetched and not yet consumed
+reserved           7      cache entries of fetches in flight
 last_slot          3      pool slot of the last fetch issued
 fetch              4      more to fetch, fetch failed, walk result (none, loop, bad pointer)
 ring_head          4      oldest completion record
@@ -883,7 +900,9 @@ row is loaded from the last-row register instead.
 The summary bits of a queue are formed from the last-row register and
 written in the same cycle as its row. They are valid from *t* + 2, and
 ``S_IDLE`` dispatches no job in *t* + 1 or *t* + 2, so every choice reads
-bits that include the last row written. The seventh bit is set when the
+bits that include the last row written. The bit for fewer than 16 held
+compares filled plus reserved with 16 and sets the fetch class of Section
+6.2. The last bit is set when the
 queue has no descriptor fetch in flight (reserved zero). It is not the
 data-read count of Section 7.5, which ``desc_reads`` keeps (Section 6.7.4).
 The ready bit compares the frame count with WINDOW as registered at the
@@ -1071,11 +1090,15 @@ at row writes.
 
 The picks choose, from the summary bits and the per-queue bits of the
 sequencer, the lowest queue that can take its pending doorbell, the next
-queue at or after the fetch pointer that wants a fetch, the next queue at
+queue at or after the fetch pointer that wants a fetch (among the queues
+that hold fewer than 16 descriptors when any of them wants one, Section
+6.2), the next queue at
 or after the write-back pointer that wants a write-back, and the lowest
 queue that wants a replay with no descriptor fetch in flight and no frame
 job. Each choice is registered. A job advances its pointer to the queue
-after the one it serves. RUNNING, PENDING and STOPPED change only at a
+after the one it serves. A fetch is dispatched on a free slot of 0 to 6,
+and a refill of a queue that holds 16 or more only while two of them are
+free. RUNNING, PENDING and STOPPED change only at a
 fence, in a job that also writes the queue's row (take, stop, frame
 release, restore) or at a START, which writes the doorbell for 8 cycles
 before the sequencer returns to ``S_IDLE``. A registered pick therefore
@@ -2175,10 +2198,47 @@ MB/s at a 20 µs round trip.
 ----------------------------
 
 One active queue needs 17 descriptors per 33.33 µs frame for 256-byte
-segments, 0.51 per µs. A fetch is issued when 8 entries are free, so 8
-descriptors remain, which last 15.7 µs, longer than the 10 µs round trip and
-the 0.3 µs transfer of a 256-byte completion. One queue alone therefore holds
-line rate.
+segments, a rate *r* of 0.51 per µs. The bridge can return the pieces of a
+fetch after every completion that is queued when they become ready, which is
+up to four full read windows and eight descriptor pool requests per port,
+37.5 µs on the link (Section 11.9). The wait assumes that no piece is sent
+ahead of one that was ready before it. A fetch therefore lands up to
+
+    *T* = *R* + 37.5 µs
+
+after it is issued, 47.5 µs at *R* = 10 µs, in which the queue uses *r T* =
+24.2 descriptors.
+
+A queue with *C* cache entries issues a fetch once 8 are free, so at least
+*C* - 8 descriptors are cached or in flight ahead of it. The fetches ahead
+were issued earlier and land no later. In steady state the queue keeps line
+rate when those descriptors last longer than one fetch:
+
+    *C* - 8 - *r T* > 0, which needs *C* ≥ 33.
+
+At a table link the next table's base is known only once the fetch that
+holds LAST_PTR has landed, and only then is the first fetch of the next
+table issued, so two fetch times lie in series. The fetch that holds
+LAST_PTR can carry a single descriptor, and the descriptors ahead of it and
+that one must last both:
+
+    *C* - 7 - 2 *r T* > 0, which needs *C* ≥ 56.
+
+The cache has 64 entries per queue (Section 6.2). That leaves 8.5
+descriptors (16.8 µs) at a table link and 31.8 descriptors (62 µs) in steady
+state. The re-read on slot 7 can be 512 bytes rather than 256 (Section
+11.8), which makes the wait 38.9 µs and the table-link bound *C* ≥ 57, still
+inside 64. A refill of a queue that holds 16 or more waits while only one
+fetch slot is free (Section 6.2). One queue at line rate issues a fetch
+every 15.7 µs, so at most 4 of its fetches are in flight within *T* and two
+slots stay free.
+
+A bridge that sends any ready piece first has no such bound. In the rate
+runs whose bridge chooses each piece at random among all ready pieces,
+fetches took up to 67.6 µs and data reads up to 76.5 µs after their MRD.
+Intervals after the first frame of a queue exceeded the wire time there,
+and in the run that was traced the read window, not the cache, held the
+reads of each late frame back (descriptor cache record, Sections 2 and 3).
 
 11.7 Frame FIFO
 ---------------
