@@ -180,7 +180,7 @@ alone (Section 3).
      - serious
      - Four ports, one queue each, chains of 4,096-byte messages of a header and sixteen 256-byte gathers, and a bridge that answers every read 9 to 10 µs after it arrives and sends one ready piece at a time, chosen at random among the pieces of all ports. A descriptor fetch then waits behind the data of every read window, which the refill margin of Spec. 11.6 did not count, and 16 cache entries hold less than one message of 17 descriptors. A late fetch delays a grant, and at a table link the first fetch of the next table waits for the fetch that holds LAST_PTR, so two such waits lie in series.
      - 64 entries per queue, derived in Spec. 11.6 from the wait behind the queued completions (*C* ≥ 56 at a 10 µs round trip), 16 EBR per port and 190 of the device's 208 in all. Queues that hold fewer than 16 descriptors are picked first and may take the last free fetch slot, so a queue started later is not held behind the refills (Spec. 6.2). Not yet mended: in the same runs data reads take up to 76 µs from MRD to their final piece at start-up, beyond the 33 µs that one read window covers, and intervals after the first frames still exceed the wire time.
-     - Any-order rate runs of ``make rates`` (descriptor cache record): no late interval at a table link, but 12 late intervals over the four gather seeds (36.24 to 49.90 µs, PSN 0 to 4), and 9 and 4 in the any-order loads of ``test_rate_all_queues`` and ``test_rate_one_queue_per_port``, against 7, 5 and 3 on the release 1.2 RTL (any-order rate record). Every promised run of the earlier set passes at 122.91 MB/s with every interval at 33.32 µs. ``tests/rtl/desc`` CI set and ``tb_picks`` with the class pick (fails with the class ignored) pass. One port out of context on 0888d84: core_clk 132.87, 135.30 and 135.98 MHz on seeds 1 to 3 against the 125 MHz aim.
+     - Any-order rate runs of ``make rates`` (descriptor cache record): no late interval at a table link, but 12 late intervals over the four gather seeds (36.24 to 49.90 µs, PSN 0 to 4), and 9 and 4 in the any-order loads of ``test_rate_all_queues`` and ``test_rate_one_queue_per_port``, against 7, 5 and 3 on the release 1.2 RTL (any-order rate record). On 0888d84 with the testbench of e64456c: 10 over the four seeds (up to 59.67 µs), 9 and 6 (up to 71.58 µs), all in PSN 0 to 5. Every promised run of the earlier set passes at 122.91 MB/s with every interval at 33.32 µs. ``tests/rtl/desc`` CI set and ``tb_picks`` with the class pick (fails with the class ignored) pass. One port out of context on 0888d84: core_clk 132.87, 135.30 and 135.98 MHz on seeds 1 to 3 against the 125 MHz aim.
 
 3 Review of the scheduler and the floorplan
 ===========================================

@@ -40,7 +40,22 @@ of a gather seed was 48.74 to 67.62 µs, against 30.41 to 42.00 µs on the
 release 1.2 RTL, which issued at most two fetches per queue at the STARTs
 where the 64-entry cache issues six.
 
-The fourteen earlier rate tests passed. `check_rates.py` gave every
+The six any-order tests ran again on the tree of commit 7cd6dda (the RTL of
+0888d84 and the testbench of e64456c, whose bridge also wakes on credits
+and new requests while the link is busy), with `RATE_TESTS` naming them
+alone and `TB_PARALLEL=4`. They failed again, with the late intervals below,
+every one ending in PSN 0 to 5 of its queue.
+
+| Run                  | Late intervals | Longest   | Longest fetch |
+|----------------------|----------------|-----------|---------------|
+| `any_order_1`        | 2              | 46.59 µs  | 44.50 µs      |
+| `any_order_2`        | 2              | 34.59 µs  | 62.00 µs      |
+| `any_order_3`        | 2              | 59.67 µs  | 46.32 µs      |
+| `any_order_4`        | 4              | 51.19 µs  | 50.35 µs      |
+| `any_all_queues`     | 9              | 71.58 µs  | 62.52 µs      |
+| `any_queue_per_port` | 6              | 39.28 µs  | 33.93 µs      |
+
+In the first run, the fourteen earlier rate tests passed. `check_rates.py` gave every
 promised run (all_queues, one_queue_per_port, one_queue_256, weights,
 host_stalls, weights_odd, weights_heavy) 122.91 MB/s on every port with
 every interval at 33.32 µs. The measured runs gave segments_128 122.91 MB/s
@@ -132,5 +147,5 @@ The full place and route of the whole design was not run, so the fit of
 190 EBR in the port regions of the floorplan is not shown. Seed 3 of the
 variant with 16 entries was not run, nor the hold sweeps, the descriptor
 sweeps (`desc-sweeps`), the directed set, `make model` and `make
-unit-sizes` for the other units. The rate runs of Section 2 used the RTL of
-e49cdb9, not that of 0888d84. The diagnostic of Section 3 covered one seed.
+unit-sizes` for the other units. The earlier fourteen rate tests ran on the RTL
+of e49cdb9 only, not on that of 0888d84. The diagnostic of Section 3 covered one seed.
