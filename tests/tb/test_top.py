@@ -4436,7 +4436,8 @@ def isolation_intervals(frames, queues, starts, round_trip_ns=800):
         return None, [], []
     window = frames[:frames.index(own[-1]) + 1]
     lead = first_frame_lead_ns(round_trip_ns)
-    seen, late, exempt = set(), [], []
+    opening = frame_key(window[0].data)
+    seen, late, exempt = {opening[0] if opening else None}, [], []
     for a, b in zip(window, window[1:]):
         gap, end = round(b.time_ns - a.time_ns, 1), round(b.time_ns, 1)
         source = frame_key(b.data)[0] if frame_key(b.data) else None
