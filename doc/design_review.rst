@@ -180,12 +180,22 @@ alone (Section 3).
      - serious
      - Four queues of weight 1 at WINDOW 8 on one port stream single-frame messages of 1,500 bytes. Each report marked the queue with the issue count of its moment, and the write-back waited for the last mark, so the status of a work request waited for the reads of later ones and every report moved the wait on. No entry was written until the queue's reads drained or its 16 completion records were full, and a full ring kept the queue from starting its next work request, a condition that Spec. 6.1 did not list, so the port granted the other queues several frames in a row.
      - Each completion record keeps the issue count at the end of its work request's walk, and the write-back takes a record only once the return count has reached that mark (Spec. 6.7.4, 7.5). A report on a running queue without error marks nothing. The record condition is a rule of Spec. 6.1 and keeps the ring from overflowing.
-     - Link model configurations M and N, ``link_status_wrong_request`` and ``link_status_waits_for_queue`` (protocol models datasheet, Section 4). Descriptor bench ``status_before_later_reads``, which fails on the previous RTL (no entry written ahead of the next work request's reads) and passes. No top-level test of this case was run.
+     - Link model configurations M and N, ``link_status_wrong_request`` and ``link_status_waits_for_queue`` (protocol models datasheet, Section 4). Descriptor bench ``status_before_later_reads``, which fails on the previous RTL (no entry written ahead of the next work request's reads) and passes. Top-level ``test_round_robin_while_status_waits`` (a turn that skips a ready queue) and ``test_status_after_ack_streaming`` (each entry within 40.3 µs of its ACK) fail on release 1.2, with 12 turns past a ready queue and entries up to 123.5 µs after their ACK, and pass.
    * - T18
      - serious
      - Four ports, one queue each, chains of 4,096-byte messages of a header and sixteen 256-byte gathers, and a bridge that answers every read 9 to 10 µs after it arrives and sends one ready piece at a time, chosen at random among the pieces of all ports. A descriptor fetch then waits behind the data of every read window, which the refill margin of Spec. 11.6 did not count, and 16 cache entries hold less than one message of 17 descriptors. A late fetch delays a grant, and at a table link the first fetch of the next table waits for the fetch that holds LAST_PTR, so two such waits lie in series.
-     - 64 entries per queue, derived in Spec. 11.6 from the wait behind the queued completions (*C* ≥ 56 at a 10 µs round trip), 16 EBR per port and 190 of the device's 208 in all. Queues that hold fewer than 16 descriptors are picked first and may take the last free fetch slot, so a queue started later is not held behind the refills (Spec. 6.2). Not yet mended: in the same runs data reads take up to 76 µs from MRD to their final piece at start-up, beyond the 33 µs that one read window covers, and intervals after the first frames still exceed the wire time.
+     - 64 entries per queue, derived in Spec. 11.6 from the wait behind the queued completions (*C* ≥ 56 at a 10 µs round trip), 16 EBR per port and 190 of the device's 208 in all. Queues that hold fewer than 16 descriptors are picked first and may take the last free fetch slot, so a queue started later is not held behind the refills (Spec. 6.2). Not mended: in the same runs data reads take up to 76 µs from MRD to their final piece at start-up, and intervals after the first frames still exceed the wire time. Read windows of 2,048 and 3,072 bytes were tried and rejected (any-order read window record), and a start-up reserve at the MAC was tried on a branch (start-up reserve record).
      - Any-order rate runs of ``make rates`` (descriptor cache record): no late interval at a table link, but 12 late intervals over the four gather seeds (36.24 to 49.90 µs, PSN 0 to 4), and 9 and 4 in the any-order loads of ``test_rate_all_queues`` and ``test_rate_one_queue_per_port``, against 7, 5 and 3 on the release 1.2 RTL (any-order rate record). On 0888d84 with the testbench of e64456c: 10 over the four seeds (up to 59.67 µs), 9 and 6 (up to 71.58 µs), all in PSN 0 to 5. Every promised run of the earlier set passes at 122.91 MB/s with every interval at 33.32 µs. ``tests/rtl/desc`` CI set and ``tb_picks`` with the class pick (fails with the class ignored) pass. One port out of context on 0888d84: core_clk 132.87, 135.30 and 135.98 MHz on seeds 1 to 3 against the 125 MHz aim.
+   * - T19
+     - serious
+     - Queue 3 of port 0 at WINDOW 1 streams one work request of a 40,000-byte header and gather. After about 20 data reads the link goes down (or the board is reset), and the next START posts a table whose descriptor 0 is a 64-byte gather. The take copied the doorbell but left the consume side's message and segment offsets of the cut work request, and the first descriptor is judged only at segment offset zero, so the gather was read from offset 0x2000 and sent as a MIDDLE frame of the new generation with no error entry. A header of bad magic or zero length as descriptor 0 was taken in the same way.
+     - The take writes zero to both offsets before it copies the doorbell (Spec. 6.7.2), so every chain starts at offset zero of its first descriptor.
+     - Top-level ``test_restart_after_fence_missing_header``, ``_bad_magic`` and ``_zero_length`` and the three ``test_restart_after_board_reset_`` tests fail on release 1.2 (56 data reads of the new chain, or LENGTH_MISMATCH at descriptor 1) and pass.
+   * - T20
+     - moderate
+     - The place-and-route rule moved the routed configuration into place before ``check_timing.py`` ran, and the Makefile had no ``.DELETE_ON_ERROR``. A run that nextpnr completed but the sign-off failed left a configuration newer than its stamp, which the next ``make bitstream`` packed and ``make flash-image`` built into the dual-boot image. The flash image always took seed 1's bitstream and, without one, the two stand-in bitstreams with no message.
+     - The configuration takes its name only after the sign-off passes, the bitstream rule packs only a configuration whose ``timing.txt`` ends in a pass, and the flash image takes the committed seed's signed-off bitstream and stops without it.
+     - ``tests/unit/test_bitstream_flow.py`` runs the flow with stand-in tools: 8 of its 11 cases fail on the release 1.2 Makefile and all pass.
 
 3 Review of the scheduler and the floorplan
 ===========================================
