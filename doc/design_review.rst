@@ -180,7 +180,7 @@ alone (Section 3).
      - serious
      - Four queues of weight 1 at WINDOW 8 on one port stream single-frame messages of 1,500 bytes. Each report marked the queue with the issue count of its moment, and the write-back waited for the last mark, so the status of a work request waited for the reads of later ones and every report moved the wait on. No entry was written until the queue's reads drained or its 16 completion records were full, and a full ring kept the queue from starting its next work request, a condition that Spec. 6.1 did not list, so the port granted the other queues several frames in a row.
      - Each completion record keeps the issue count at the end of its work request's walk, and the write-back takes a record only once the return count has reached that mark (Spec. 6.7.4, 7.5). A report on a running queue without error marks nothing. The record condition is a rule of Spec. 6.1 and keeps the ring from overflowing.
-     - Link model configurations M and N, ``link_status_wrong_request`` and ``link_status_waits_for_queue`` (protocol models datasheet, Section 4). Descriptor bench ``status_before_later_reads``, which fails on the previous RTL (no entry written ahead of the next work request's reads) and passes. Top-level ``test_round_robin_while_status_waits`` (a turn that skips a ready queue) and ``test_status_after_ack_streaming`` (each entry within 40.3 µs of its ACK) fail on release 1.2, with 12 turns past a ready queue and entries up to 123.5 µs after their ACK, and pass.
+     - Link model configurations M and N, ``link_status_wrong_request`` and ``link_status_waits_for_queue`` (protocol models datasheet, Section 4). Descriptor bench ``status_before_later_reads``, which fails on the previous RTL (no entry written ahead of the next work request's reads) and passes. Top-level ``test_round_robin_while_status_waits`` (a turn that skips a ready queue) and ``test_status_after_ack_streaming`` (each entry within 41.7 µs of its ACK) fail on release 1.2, with 12 turns past a ready queue and entries up to 123.5 µs after their ACK, and pass.
    * - T18
      - serious
      - Four ports, one queue each, chains of 4,096-byte messages of a header and sixteen 256-byte gathers, and a bridge that answers every read 9 to 10 µs after it arrives and sends one ready piece at a time, chosen at random among the pieces of all ports. A descriptor fetch then waits behind the data of every read window, which the refill margin of Spec. 11.6 did not count, and 16 cache entries hold less than one message of 17 descriptors. A late fetch delays a grant, and at a table link the first fetch of the next table waits for the fetch that holds LAST_PTR, so two such waits lie in series.
@@ -626,7 +626,7 @@ The faults that were found are listed in the following table.
    * - Q14
      - minor
      - Found by ``test_fault_holds_own_queue_all_ports`` (row Q8). Port 3's STARTs come last, behind the contexts and completions of ports 0 to 2. Queue 0's first frame of 1,500 bytes leaves the wire at 512.66 µs, and its second frame is cancelled by the fault, so the next frame is the first of queue 1, whose START reached the port at 495.34 µs. Its descriptor fetch landed at 499.87 µs, and its 17 reads left at 500.34 to 502.05 µs into a receive link held full by ports 0 to 2 filling their read windows. The last completion came 11.9 µs after its request, the frame was whole at 514.40 µs, and the wire idled for 1.72 µs (161 core cycles), an interval of 35.04 µs against 33.33 µs. No unit held the frame, and the specification gave no time from a START to its queue's first frame.
-     - None in the RTL, because the frame waited only for its data. Spec. 11.9 bounds the time from a START to the first whole frame of its queue, *L* = 2 (*R* + 37.5 µs) + 2.7 µs (79.3 µs at a 0.8 µs round trip), and excuses only the interval that ends in that frame.
+     - None in the RTL, because the frame waited only for its data. Spec. 11.9 bounds the time from a START to the first whole frame of its queue, *L* = 2 (*R* + 38.9 µs) + 2.7 µs (82.1 µs at a 0.8 µs round trip), and excuses only the interval that ends in that frame.
      - The three isolation tests judge every interval except one that ends in the first frame of a queue whose START was written less than *L* before the interval began. ``test_fault_holds_own_queue_all_ports`` passes on 2ddf25e with port 3's interval of 35.04 µs unjudged and fails as before with *L* set to 0. The other two pass, and every interval left unjudged in the three tests other than port 3's is at the wire time (fault isolation record, Section 7.6).
    * - Q15
      - serious

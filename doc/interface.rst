@@ -260,8 +260,11 @@ Rule                                  Value
 ====================================  ==========================================================
 descriptors per fetch                 1 to 8, 32 to 256 bytes
 fetch boundaries                      never across a 256-byte host boundary or past LAST_PTR
-when a queue fetches                  whenever 8 or more of its 16 cache entries are neither
+when a queue fetches                  whenever 8 or more of its 64 cache entries are neither
                                       filled nor reserved, while its table has descriptors left
+order of fetches across queues        round-robin among the queues holding fewer than 16
+                                      descriptors first, a deeper refill only while two of the
+                                      seven fetch slots are free
 fetches of one queue in flight        any number, retired in issue order
 table link                            followed after the fetch holding LAST_PTR has arrived
 ====================================  ==========================================================

@@ -1089,7 +1089,10 @@ fence or an error never bring more than 128 reports to wait at once.
 the splitter and those returned by the ROB, in two LUT RAMs. Each event is
 registered and applied in the next cycle, where its count is read and the
 incremented count is written at the end of that cycle, so two events of
-one queue in consecutive cycles see each other's write. The sequencer marks
+one queue in consecutive cycles see each other's write. A link down or a
+core reset sets every count and waiting flag to zero, since the ROB then
+drops its slots without retiring them, and the sweep of the rows empties
+every ring, so no record mark of an earlier epoch is judged. The sequencer marks
 a queue at a stop, at the release of a replayed frame and at ``S_DONE`` of
 a report that carries an error or reaches a stopped queue or one with a
 frame or descriptor error pending. The mark keeps the issue count that the
@@ -2240,14 +2243,14 @@ MB/s at a 20 µs round trip.
 One active queue needs 17 descriptors per 33.33 µs frame for 256-byte
 segments, a rate *r* of 0.51 per µs. The bridge can return the pieces of a
 fetch after every completion that is queued when they become ready, which is
-up to four full read windows and eight descriptor pool requests per port,
-37.5 µs on the link (Section 11.9). The wait assumes that no piece is sent
-ahead of one that was ready before it. A fetch therefore lands up to
+up to four full read windows and the descriptor pool of every port, 38.9 µs
+on the link (Section 11.9). The wait assumes that no piece is sent ahead of
+one that was ready before it. A fetch therefore lands up to
 
-    *T* = *R* + 37.5 µs
+    *T* = *R* + 38.9 µs
 
-after it is issued, 47.5 µs at *R* = 10 µs, in which the queue uses *r T* =
-24.2 descriptors.
+after it is issued, 48.9 µs at *R* = 10 µs, in which the queue uses *r T* =
+24.9 descriptors.
 
 A queue with *C* cache entries issues a fetch once 8 are free, so at least
 *C* - 8 descriptors are cached or in flight ahead of it. The fetches ahead
@@ -2262,23 +2265,21 @@ table issued, so two fetch times lie in series. The fetch that holds
 LAST_PTR can carry a single descriptor, and the descriptors ahead of it and
 that one must last both:
 
-    *C* - 7 - 2 *r T* > 0, which needs *C* ≥ 56.
+    *C* - 7 - 2 *r T* > 0, which needs *C* ≥ 57.
 
-The cache has 64 entries per queue (Section 6.2). That leaves 8.5
-descriptors (16.8 µs) at a table link and 31.8 descriptors (62 µs) in steady
-state. The re-read on slot 7 can be 512 bytes rather than 256 (Section
-11.8), which makes the wait 38.9 µs and the table-link bound *C* ≥ 57, still
-inside 64. A refill of a queue that holds 16 or more waits while only one
-fetch slot is free (Section 6.2). One queue at line rate issues a fetch
-every 15.7 µs, so at most 4 of its fetches are in flight within *T* and two
-slots stay free.
+The cache has 64 entries per queue (Section 6.2). That leaves 7.1
+descriptors (13.9 µs) at a table link and 31.1 descriptors (61 µs) in steady
+state. A refill of a queue that holds 16 or more waits while only one fetch
+slot is free (Section 6.2). One queue at line rate issues a fetch every
+15.7 µs, so at most 4 of its fetches are in flight within *T* and at least
+two slots stay free. While queues that hold fewer than 16 want fetches, a
+queue that holds more is not refilled, and its 16 descriptors last 31 µs,
+less than *T*. The margins above therefore hold once the queues started
+together each hold 16 descriptors.
 
-A bridge that sends any ready piece first has no such bound. In the rate
-runs whose bridge chooses each piece at random among all ready pieces,
-fetches took up to 67.6 µs and data reads up to 76.5 µs after their MRD.
-Intervals after the first frame of a queue exceeded the wire time there,
-and in the run that was traced the read window, not the cache, held the
-reads of each late frame back (descriptor cache record, Sections 2 and 3).
+A bridge that sends a ready piece ahead of one that was ready before it gives
+no bound on *T*, and the rate runs with such a bridge miss line rate after
+the first frames (descriptor cache record, Sections 2 and 3).
 
 11.7 Frame FIFO
 ---------------
@@ -2343,15 +2344,15 @@ this once a port streams. A queue that has just been started has nothing
 ahead. Its first frame needs the descriptor fetch and then the data reads,
 one after the other, and each waits for the host round trip *R* and behind
 the completions already queued in the bridge. While every port starts,
-these are up to four full read windows and eight descriptor fetches per
-port, 4 x (4,607 + 8 x 256) = 26,620 bytes, or 37.5 µs at the link's payload
-rate of 0.71 GB/s (Section 11.5). The ROB then retires the 4,096 bytes in 256
+these are up to four full read windows, seven descriptor fetches and one
+status re-read of 512 bytes per port, 4 x (4,607 + 7 x 256 + 512) = 27,644
+bytes, or 38.9 µs at the link's payload rate of 0.71 GB/s (Section 11.5). The ROB then retires the 4,096 bytes in 256
 cycles (2.7 µs). The first frame of a queue is therefore whole at most
 
-    *L* = 2 (*R* + 37.5 µs) + 2.7 µs
+    *L* = 2 (*R* + 38.9 µs) + 2.7 µs
 
-after its START reaches the port, which is 79.3 µs at *R* = 0.8 µs and
-97.7 µs at *R* = 10 µs. If the frames of the queues started earlier leave
+after its START reaches the port, which is 82.1 µs at *R* = 0.8 µs and
+100.5 µs at *R* = 10 µs. If the frames of the queues started earlier leave
 the wire sooner than *L* after that START, the wire can idle before the
 first frame, and the interval that ends in it can exceed the wire time. No
 other interval is excused by this rule (review Q14).

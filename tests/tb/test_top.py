@@ -4411,7 +4411,7 @@ def isolation_scenario(seed, ports=1):
 def first_frame_lead_ns(round_trip_ns):
     """Least time from a queue's START to the start of the interval that ends in its
     first frame for that interval to be held to the wire time (Spec. 11.9)."""
-    return 2 * (round_trip_ns + 37_500) + 2_700
+    return 2 * (round_trip_ns + 38_900) + 2_700
 
 
 def start_writes(harness, port):
@@ -5294,10 +5294,10 @@ QUICK_ROUND_TRIP_NS = (300, 800)
 QUICK_ACK_NS = (200, 400)
 
 # A status entry needs one host read after the ACK of its work request, the re-read of
-# its descriptors. Spec. 11.9 lets a read wait the round trip and 37.5 us behind the
+# its descriptors. Spec. 11.9 lets a read wait the round trip and 38.9 us behind the
 # completions queued in the bridge, and 2 us more cover the ACK's receive path and the
 # posted write. A descriptor fetch lands within the same wait.
-QUEUED_READ_NS = QUICK_ROUND_TRIP_NS[1] + 37_500
+QUEUED_READ_NS = QUICK_ROUND_TRIP_NS[1] + 38_900
 STATUS_WAIT_NS = QUEUED_READ_NS + 2_000
 
 # An ACK counts as reported this long after it was sent, about four times the latency

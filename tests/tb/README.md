@@ -198,8 +198,8 @@ started.
 | `test_fault_at_replayed_frame_start_acks_lost` | the tables of `test_fault_at_replayed_frame_start` with every frame delivered and the ACKs of PSNs 0 to 3 lost; the timer's replay finds the fault, ACK 3 of the copy of PSN 0 stops the queue, and the reports of PSNs 1 to 3 after the stop must not complete the second message (Q17). Descriptor 8 must be read exactly twice, and a third read is the write-back's re-read for that message |
 | `test_restart_after_fence_missing_header`, `_bad_magic`, `_zero_length` | port 0 queue 3 at WINDOW 1 opens a work request of a header and one gather of 40,000 bytes, and `link_alert_n` is asserted once the port has issued 20 data reads. After the retrain a START of a new table whose descriptor 0 is a 64-byte gather, a header with a bad magic or a header of zero length must issue no data read, write the error entry at descriptor 0 (MISSING_HEADER, BAD_MAGIC or ZERO_LENGTH, with its ID) and then the interrupt, and leave the queue STOPPED with that code in generation 2. A good chain started next must run in generation 3 |
 | `test_restart_after_board_reset_missing_header`, `_bad_magic`, `_zero_length` | the same with `reset_n` held low for 2 µs instead of the alert, so the error chain runs in generation 1 and the good chain in generation 2 |
-| `test_round_robin_while_status_waits` | port 1 at WINDOW 8, queues 1, 5, 10 and 14 of weight 1, each with one table of 18 single-frame messages of 1,500 bytes (a header and one gather), done-all clear and no-interrupt set. Reads are answered 0.3 to 0.8 µs after they arrive and ACKs come 0.2 to 0.4 µs after each frame. No grant may pass over a queue that was ready at its choice (Spec. 6.1), and each LAST_PTR entry must follow the ACK of its frame within 40.3 µs |
-| `test_status_after_ack_streaming` | one queue streaming 40 such messages with done-all set, at the same delays: every status entry must follow the ACK of its frame within 40.3 µs |
+| `test_round_robin_while_status_waits` | port 1 at WINDOW 8, queues 1, 5, 10 and 14 of weight 1, each with one table of 18 single-frame messages of 1,500 bytes (a header and one gather), done-all clear and no-interrupt set. Reads are answered 0.3 to 0.8 µs after they arrive and ACKs come 0.2 to 0.4 µs after each frame. No grant may pass over a queue that was ready at its choice (Spec. 6.1), and each LAST_PTR entry must follow the ACK of its frame within 41.7 µs |
+| `test_status_after_ack_streaming` | one queue streaming 40 such messages with done-all set, at the same delays: every status entry must follow the ACK of its frame within 41.7 µs |
 | `acked_copy_fault_at_N` (`test_hold.py`) | review Q11 at the top level. Six frames at WINDOW 4 from segments of 1,536 bytes, so frame 2 spans descriptors 6 to 8, every ACK of queue 0 lost, the timer's replay from PSN 0, and the read of descriptor 8 failing at its second read only. ACK 3 is placed N cycles after the unit takes the request, so its reports come before the copy of frame 2 meets the fault (filler drop) or between the filler and its response (cancel). The count never crosses zero, the unit judges no unfit request, the queue stops with DESC_READ_ERROR and writes only its entry at descriptor 8 |
 | `ack_around_request_at_N` (`test_hold.py`) | the same case with ACK 3 placed N cycles after the `expiry` event, so that the transport unit takes it before its replay request (the queue then completes and writes every entry), or after it. Taken after the request, its reports were meant to reach the unit before the restore, the second route to a count of zero. With the unit idle the route is not reached (section 5.1) |
 | `busy_ack_around_request_at_N` (`test_hold.py`) | the case of `ack_around_request_at_N` with a one-frame work request of 2,048 bytes on each of queues 1 and 2. Their registers are written ahead and their STARTs 161 cycles after the `expiry` event, so the unit takes the first START in the cycle of queue 0's replay request and holds the replay job back behind both STARTs. ACK 3 taken after the request then has its reports served ahead of the judge, which is the second route to a count of zero. Queue 0 completes without a replay or stops with DESC_READ_ERROR, queues 1 and 2 complete, and no count crosses zero |
@@ -224,12 +224,12 @@ A grant is chosen only after the port has taken the grant before it, which waits
 frame before that one has been commanded, so the last command of the frame two grants back
 is the earliest time of the choice. A queue between the previous grant and the granted one
 counts as passed over when at that time it had frames left, a fetch of the descriptors of its
-next frame had been issued at least 38.3 µs before, and fewer than WINDOW of its frames lacked
-an ACK sent 5 µs before. The 38.3 µs are the 0.8 µs round trip and the 37.5 µs that Spec. 11.9
+next frame had been issued at least 39.7 µs before, and fewer than WINDOW of its frames lacked
+an ACK sent 5 µs before. The 39.7 µs are the 0.8 µs round trip and the 38.9 µs that Spec. 11.9
 allows a read behind the completions queued in the bridge, and the 5 µs are about four times
 the latency from an ACK to its `frame_done` report. None of these conditions can turn against
 the queue before its own next grant, so a queue found this way was ready at the choice. The
-status bound of 40.3 µs is one such read, the re-read of the descriptors, and 2 µs for the
+status bound of 41.7 µs is one such read, the re-read of the descriptors, and 2 µs for the
 ACK's receive path and the posted write.
 
 Every rate run sends 128 frames on each port, about 4.3 ms of line rate, and judges the
@@ -296,7 +296,7 @@ data of every port. The piece is chosen when at most one packet waits ahead of t
 the bridge model (`send_waiting`), so the choice follows the link's pace and the link does not
 idle between pieces. The runs are judged as the promised runs are, with the first-frame
 rule of Spec. 11.9 as the only excuse. An interval above the wire time fails the run unless it
-ends in the first frame of a queue whose START was written less than *L* = 97.7 µs (at *R* =
+ends in the first frame of a queue whose START was written less than *L* = 100.5 µs (at *R* =
 10 µs) before the interval began, and the port rate is judged over the intervals that are not
 excused. For each port `rates.json` also lists every interval above the wire time with the
 queue and PSN of the frames at its two ends and whether it is excused, and the time from
