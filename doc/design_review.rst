@@ -863,3 +863,66 @@ stage and the check that covers it.
      - The ACK FIFO registers the accepted and the dropped events, and RX_ACKS counts only the accepted.
      - ``tests/rtl/xport`` ``ack_fifo_overflow`` stops core_clk, sends 20 ACKs and expects 16 accepted and 4 lost (19 and 3 on the old RTL, failing).
 
+
+12 Review of the descriptor cache and the status marks
+======================================================
+
+The 64-entry descriptor cache with its fetch classes (Spec. 6.2, 11.6), the
+issue mark of each completion record (Spec. 5.4, 6.1, 6.7.4, 7.5) and the
+take's cleared offsets (Spec. 6.7.2) were reviewed against the requirements
+and the specification alone, without the RTL or the tests. The cases that
+held include the arithmetic of Sections 11.6 and 11.8, the fetch groups at
+256-byte boundaries under a replay, the bound of 64 between a mark and the
+return count and the end of an aliased wait, the ring bound of 16 with the
+START hold, and the offsets of the first replay point of a new chain. The
+findings are listed below. None of them was fixed in release 1.3.
+
+.. list-table:: Review of the descriptor cache and the status marks
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - K1
+     - serious
+     - WINDOW 8 and single-frame work requests, with 16 completion records in use while earlier requests wait for their re-reads. A NAK restores a replay whose span holds two or more work requests. The restore sets the in-work-request flag, so the first copy is granted, but the copy that starts the next work request finds the ring full and is not ready, while no write-back runs with frames behind. The replay stays unsent with its timer held, and the queue waits for a fence. The RTL was read and agrees (``ready_next`` and ``back_next`` of ``desc_rows``).
+     - Not fixed. A replayed copy needs no record, since the record of its work request exists already, so the record term of readiness should not apply while frames are behind.
+     - None. No test fills the ring before a replay.
+   * - K2
+     - moderate
+     - A queue is ready with its first segment cached, and a granted frame holds the port until its last descriptor is cached. A queue that posts a chain of one-descriptor tables fetches one descriptor per round trip, so a 17-descriptor frame holds the port for at least 16 round trips, and the other queues' frames wait behind it. Spec. 6.1 says that a slow queue never blocks the port.
+     - Not fixed. Readiness with every descriptor of the next frame cached would remove it.
+     - None.
+   * - K3
+     - moderate
+     - Sixteen queues of a port started together with 4,096-byte messages need 64 KB through one read window of 4,607 bytes, at least 15 round trips for the last first frame, beyond *L* of Spec. 11.9, which counts only one window turn.
+     - Not fixed. *L* holds for queues whose first frames fit in the read windows already counted.
+     - None. The any-order run of ``test_rate_all_queues`` starts sixteen queues a port and misses line rate in its first round (README known issues).
+   * - K4
+     - moderate
+     - While the queues of a port that were started together hold fewer than 16 descriptors each, a streaming queue that holds more is not refilled, and its 16 descriptors last 31 µs, less than the fetch time *T* of Spec. 11.6.
+     - The margin of Spec. 11.6 is stated to hold once the queues started together hold 16 each. Not otherwise fixed.
+     - None.
+   * - K5
+     - moderate
+     - With done-all set, a 17-descriptor work request needs two re-reads on the single re-read slot, one after the other. At the fetch time *T* of Spec. 11.6 the write-back runs at about a third of line rate, and the ring then paces the queue.
+     - Not fixed. Two re-read slots, or IDs kept from the fetch, would remove it.
+     - None. The promised rate runs answer reads within 10 µs and pass.
+   * - K6
+     - minor
+     - Spec. 11.9 counted eight descriptor fetches of 256 bytes per port in the bridge, where slot 7 carries a re-read of up to 512 bytes.
+     - Spec. 11.6 and 11.9 count 27,644 bytes (38.9 µs), and the testbench's bounds follow.
+     - Documents and ``first_frame_lead_ns`` of the testbench.
+   * - K7
+     - minor
+     - The interface document still gave 16 cache entries per queue.
+     - Interface 3.1 gives 64 entries and the fetch order across queues.
+     - Document.
+   * - K8
+     - minor
+     - The specification did not say that a link down or core reset brings the read counts back into step, so a reader could expect the returns of dropped slots to be waited for.
+     - Spec. 6.7.4: both set every count and waiting flag to zero and the row sweep empties every ring. The RTL clears the counts' valid bits at a link down and at reset.
+     - Read from the RTL (``desc_reads``). No test reads the counts after a link down.
