@@ -153,10 +153,10 @@ not yet built, with its reason.
 | Full-chip margin | core_clk reaches 103.85 to 113.48 MHz on the seven routed seeds against 93.75, 10.8 to 21.0 % of margin, and 110.47 MHz on the committed seed. Four of the seven, and seed 5 routed outside the release, now end on one path: the top-level register that gives port 3 its link down, with 7.5 to 8.3 ns of routing to port 3's counter bank among the shared logic, which sets seed 2 at 103.85 MHz. It was found in the release run and has no register stage yet. Seed 1 ends in the completion router and seed 3 on the START queue of the register bus into port 2, each on one seed only (release record Section 3). Seed 5 was stopped at the extra seeds' limit of 5,400 s with 3,249 arcs left, and routed without the limit from the same netlist it reached 110.51 MHz in 3,915 s (record Section 4). The limit itself can stop a slow seed that would route |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release run only, and the frame counts on none (release record Section 3) |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
-| One port out of context | 128.83, 133.69 and 134.08 MHz against 125 on the RTL of 07e3551 (release record Section 7), 3.1 % of margin on seed 1, whose worst path runs from the frame FIFO's read-pointer crossing into the go-back-N ACK distance with 6.11 ns of routing. With the status marks of commit 34ea3a0, seed 1 gave 122.41 MHz, its worst path from `queue_hot` through `done_replace_c` into the descriptor unit's current row with 6.33 ns of routing, and seeds 2 and 3 were not run (status read run record); the margin depends on placement |
+| One port out of context | 131.16, 123.50 and 122.59 MHz against the 125 MHz aim on seeds 1 to 3 on the RTL of release 1.3 (`tests/rtl/port/port_ooc.sh`, commit 394fd87, whose RTL is that of e423cde), seeds 2 and 3 below the aim; release 1.2 gave 128.83, 133.69 and 134.08 MHz. The 64-entry cache alone gave 132.87 to 135.98 MHz after its class pick was registered (descriptor cache record, Section 4), and the record marks alone 122.41 MHz on seed 1 (status read run record), so the loss comes with the status marks. The worst paths of the release 1.3 runs were not read, and no register stage was added |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
-| Descriptor unit 7,305 LUT4 and 11 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, release 1.2 run); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed after three storage attempts: the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz and was not kept, LUT RAM report counts with one epoch incrementer saved 2 and were not kept, and the consumed table, walker checkpoint and per-slot fetch records in LUT RAM saved 419 and are in the release. The frame-start stop and the registered parked-restore release of release 1.2 added 108 LUT4. The cost left is in the sequencer's wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, which a LUT RAM with one read port cannot hold without a change of cycle timing (`runs/desc-restructure.md` Section 4) |
+| Descriptor unit 7,415 LUT4 and 23 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, commit 0888d84; 7,305 LUT4 and 11 EBR in release 1.2). The 64-entry descriptor cache takes 16 of the 23 EBR, and the design uses 190 of the device's 208 EBR against the 142 of the requirements' estimate (Section 6.2, Spec. 11.6); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed after three storage attempts: the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz and was not kept, LUT RAM report counts with one epoch incrementer saved 2 and were not kept, and the consumed table, walker checkpoint and per-slot fetch records in LUT RAM saved 419 and are in the release. The frame-start stop and the registered parked-restore release of release 1.2 added 108 LUT4. The cost left is in the sequencer's wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, which a LUT RAM with one read port cannot hold without a change of cycle timing (`runs/desc-restructure.md` Section 4) |
 | Descriptor completion FIFO | 128 entries, the most frames that 16 queues at WINDOW 8 can have counted, with no overflow check; reports of frames from before a fence or an error are assumed never to bring more than 128 to wait (Section 6.7.4, review D8) |
 | Descriptor lockstep | the restructured unit, the third storage attempt and the registered release of a parked restore (review T14) were each compared cycle by cycle with the unit before, only on the scenarios of the descriptor benches. The changes of function (the guards of Q11 and Q13 and the frame-start stop of Q12 and Q15 to Q17) were not run in lockstep, and no descriptor bench scenario of the lockstep run reaches the new stop; no formal equivalence check. A unit output that goes unknown stops the test through the bench's own monitor and is never reported as a difference |
 | Descriptor unit out of context | after the split seeds 1 to 3 gave 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1), seed 2 missing by 0.29 ns in the next-row logic. With the third storage attempt (commit 46b4187) they gave 137.82, 128.83 and 139.70 MHz, and with the registered parked-restore release (commit a24ad07) 141.48, 136.95 and 140.51 MHz (core clock path record). The unit of release 1.2, which adds the frame-start stop, was timed alone only as part of one port (release record Section 7). With the status marks of each completion record (commit 34ea3a0) it gave 129.38, 123.96 and 123.52 MHz against 133.83, 134.39 and 129.99 MHz for the RTL before it, seeds 2 and 3 missing by 0.07 and 0.10 ns on sequencer paths that the change left alone (status read run record); the margin depends on placement |
@@ -168,7 +168,7 @@ not yet built, with its reason.
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2). Delays of 30 µs, 700 µs (up 136 µs before the timeout), 760, 830 and 834 µs (up 62 to 2.1 µs before it), 838 µs (one timed-out attempt with cause 0xA, then training) and 850 µs (two) are tested, each at one phase of the frame lane's tap sequence. The cycle in which UP and the timeout meet was not hit (`runs/hlink-eye.md`) |
 | Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
-| Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds done status longer; the top-level check of early status is weak (in the passing run the entries came 36 µs after the last read) |
+| Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds status longer. A work request's status waits only for its own reads (review T17), but reads of replayed frames, of frames before a stop and of reports on a queue in error still hold back every status entry of the queue. `test_status_after_ack_streaming` bounds each entry at 41.7 µs after its ACK, one read behind the queued completions of Spec. 11.9, which a smaller delay fault would pass. The record marks are kept modulo 128, so a record judged 64 or more returns after it settled waits until the next return that meets its mark or until the queue has no read out; this is argued in Spec. 6.7.4 and not reached in any test |
 | Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 74 µs (ACKs after 10 µs) and 104 µs (40 µs) from frame end to frame end, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.1 to 55.3 and 39.2 to 39.3 MB/s, and batches of 32 at 93.2 to 94.5 and 80.0 to 80.9 MB/s (rate run record 5, commit 7179c61). This is measured, not promised. Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The runs have one seed each, one posting point, no host stalls and no replay near a boundary, and the testbench times its STARTs from descriptor reads, which software cannot see |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
 | Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5), and a queue whose frames are all acknowledged while its restore is ended this way also waits for a fence. Neither wait is reached at the top level. In the link model with the restore bound, where the descriptor unit judges each request apart from the transport unit against its own frame count and PSN, no request is judged unfit on a running queue in any configuration, and the check fails on a request for one PSN less, on reports not added back and on a cancel that keeps its PSN (protocol models datasheet, Section 1.6, commit 8a91e0c). The model has no report lag, no START taken before the judge and no judge on an idle queue, and it reaches a request during a restore only after a fault in a replayed copy, so both waits are shown unreachable only within it. In the RTL a START's take can go ahead of a replay job that is not yet ready, and a stale request judged on the new generation would then be unfit on a running queue; this was read from the RTL and neither modelled nor tested. The transport unit asks only for its oldest unacknowledged PSN, and every top-level test now fails on a request that fails the bound on a running queue; none came in the directed tests or the 69 placed-ACK points, and the check fired on a transport unit planted to ask for one PSN less, where the queue then held RUNNING. The unfit request during a restore is tested at the descriptor unit only. The holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
@@ -178,10 +178,15 @@ not yet built, with its reason.
 | Descriptor bench | it gives the register bus and the port the same `link_down`, link state and epoch, where the top level gives the port its own a cycle later, and it leaves out the top level's registers on the port's queue status, fence flag and queue summaries (review T12), so its cycle offsets are not those of the top level |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |
 | Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |
-| Completions in any order | the six any-order rate runs fail on the RTL of release 1.2. With every read ready 9 to 10 µs after it arrives and the pieces of all ports sent in random order, the gather load of 18 messages has 1 or 2 intervals of 34.41 to 45.80 µs on each of seeds 1 to 4, from PSN 0 to 1 or 1 to 2, and the loads of `test_rate_all_queues` and `test_rate_one_queue_per_port` have 2 intervals each of up to 51.47 and 34.91 µs. A 256-byte descriptor fetch takes up to 29.3 to 39.7 µs from its MRD to its last piece, against the 10.3 µs that the refill margin of Spec. 11.6 assumes (`runs/rates-6.md`) |
+| Completions in any order | not met. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, the six any-order rate runs of `make rates` miss line rate after the first frames: on release 1.2 every run had late intervals of up to 71.40 µs, mostly PSN 0 to 1 (`runs/rates-6.md`). Three attempts were made. The descriptor cache of 64 entries per queue (review T18) removed every late interval at a table link, but 10 late intervals remained over the four gather seeds (up to 59.67 µs, PSN 0 to 5) and 9 and 6 in the any-order loads of `test_rate_all_queues` and `test_rate_one_queue_per_port` (descriptor cache record). Read windows of 2,048 and 3,072 bytes gave fewer late intervals in the one-queue runs but more in the sixteen-queue run and failed the promised run with host stalls, so the window stays at 4,096 bytes (`runs/any-order-window.md`). A start-up reserve at the MAC was tried on a branch (`runs/startup-hold.md`). The cause left is the bridge's order: a piece can be passed by pieces that became ready after it, so a data read took up to 76.5 µs at start-up against the 33 µs that one read window covers, and the ROB retires in order. Release 1.3's figures for these runs are in its record |
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
+| Review of the cache and the status marks | five findings of review Section 12 are not fixed: a replay whose span holds two work requests waits for a fence when the completion ring is full, since the copy that starts the second request is not ready and no write-back runs with frames behind (K1, serious, no test); a granted frame holds the port until its last descriptor is cached (K2); *L* of Spec. 11.9 does not hold for sixteen queues of a port started together (K3); a streaming queue is not refilled while queues started beside it hold fewer than 16 descriptors (K4); and the single re-read slot limits the write-back to about a third of line rate at the fetch time of Spec. 11.6 (K5) |
 | Receive counters | an ACK dropped by a full ACK FIFO counts in RX_ACK_OVERFLOW only (review C1, `ack_fifo_overflow`); queue errors that produce no frame are not counted as frame errors |
 | Flash image | ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run on stand-in images |
+| Bitstream rule | a run whose sign-off fails leaves no configuration, so the next `make bitstream` or `make seeds*` routes that seed again; once a bitstream exists, a changed netlist makes `make flash-image` synthesize and route again; `make -j bitstream flash-image` in one call can race. The flow test runs with stand-in tools only (`tests/unit/test_bitstream_flow.py`) |
 | Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. A fault at the re-read of the oldest frame's replayed copy (`link_fault_copy_hold`) now ends in a stop, and the old rule, under which the cancelled copy left the replay unsent, is kept as the broken variant `link_cancel_keeps_unsent`. The model's window of two frames cannot hold the two later frames of review Q1. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, no status entries; the restore bound of Spec. 7.5 is checked in the runs with the restore bound, but a request that fails it ends the run, so the park after it is not modelled; the model has no READ_ERROR or PARITY abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first. Faults at a frame start run in configurations J to L (`link_fault_start`, `_safety`, and `_progress` with a bound of 38); the hold rule of release 1.1 is kept as the broken variants `link_hold_at_frame_start` and `_stuck`, and a stop only where the walk finds the fault as `link_start_stop_at_finding`. The model has no work request labels, so the label moves of review Q17 and the miss of Q19 lie outside it |
 | Protocol model time limit | each run of `make model` is limited to 300 s of CPU time per thread, with 1,800 s of wall time as the outer bound, and a run that reaches either fails; both limits were seen to fire with 5 s limits. Under load four runs took up to 770 s of wall time and passed (model-checking record, Section 10). The hard limit's SIGKILL path was never seen. The twelve restore-bound runs, added after release 1.2, take `make model` to about 28 min at a load of 25 (commit 8a91e0c) |
 | Reference model | has no clock and schedules plain round-robin, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN, and replays by start PSN, copy count and the peer's in-order stream |
+| Reference model and RTL at a short chain | for a chain that ends short, the RTL finds LENGTH_MISMATCH at the last descriptor before any of its bytes (Spec. 8.2), but the Python reference model still sends a frame that lies wholly inside that gather (for example PSN 1 of a 12,000-byte message of gathers of 4,096 and 5,000 bytes). No top-level test posts such a chain |
+| RGMII receive cases | `xport_mac_rx` also drops, without counting, a frame whose preamble carries RX_ER or a byte other than 0x55. The documents do not state it, and no test sends such a frame or the three cases of Spec. 7.3 (RX_ER after the SFD, a short preamble, a long ACK) |
+| Restart and round-robin tests | the board-reset variants of `test_restart_after_` start a fresh harness after the reset, as the earlier board-reset test does, so no link check runs across the reset. `test_round_robin_while_status_waits` judges a queue ready from what the testbench sees (frames left, a fetch of its next frame issued at least 39.7 µs before, fewer than WINDOW frames without an ACK sent 5 µs before), and its own status check passed on release 1.2; only `test_status_after_ack_streaming` caught the status delay. Both tests answer reads in arrival order |
