@@ -106,13 +106,14 @@ def good_data():
     return data
 
 
-def run(tmp_path, *datas):
+def run(tmp_path, *datas, misses=()):
     paths = []
     for k, data in enumerate(datas):
         path = tmp_path / f"rates{k}.json"
         path.write_text(json.dumps(data))
         paths.append(str(path))
-    result = subprocess.run([sys.executable, str(SCRIPT), *paths], capture_output=True,
+    extra = ["--misses", *misses] if misses else []
+    result = subprocess.run([sys.executable, str(SCRIPT), *paths, *extra], capture_output=True,
                             text=True, timeout=60)
     return result.returncode, result.stdout + result.stderr
 
@@ -417,3 +418,47 @@ def test_any_order_unreadable_late_interval_fails(tmp_path):
     code, out = run(tmp_path, data)
     assert code == 1
     assert "any_order_1: port 2 has unreadable late intervals" in out
+
+
+def late_any_order(data, name):
+    data[name] = any_order_run([(0, [0, 0, 0, 1, 39.22, 350000.0, False])])
+    data[name]["longest_frame_to_frame"]["0"]["ns"] = 39220.0
+
+
+def test_listed_miss_that_misses_passes(tmp_path):
+    data = good_data()
+    late_any_order(data, "any_order_2")
+    code, out = run(tmp_path, data, misses=["any_order_2"])
+    assert code == 0, out
+    assert "with intervals above the wire time, a listed miss" in out
+
+
+def test_listed_miss_that_meets_line_rate_fails(tmp_path):
+    data = good_data()
+    late_any_order(data, "any_order_2")
+    code, out = run(tmp_path, data, misses=["any_order_2", "any_order_3"])
+    assert code == 1
+    assert "meets line rate, but listed as a miss" in out
+
+
+def test_listed_miss_not_run_fails(tmp_path):
+    data = good_data()
+    del data["any_order_3"]
+    code, out = run(tmp_path, data, misses=["any_order_3"])
+    assert code == 1
+    assert "any_order_3          not run" in out
+
+
+def test_listed_miss_without_figures_fails(tmp_path):
+    data = good_data()
+    late_any_order(data, "any_order_2")
+    del data["any_order_2"]["ports_mb_s"]["1"]
+    code, out = run(tmp_path, data, misses=["any_order_2"])
+    assert code == 1
+    assert "but listed as a miss" in out
+
+
+def test_unknown_listed_miss_fails(tmp_path):
+    code, out = run(tmp_path, good_data(), misses=["segments_64"])
+    assert code == 1
+    assert "segments_64 listed as a miss but not a promised run" in out

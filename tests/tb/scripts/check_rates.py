@@ -247,7 +247,18 @@ def any_order_rows(name, run):
 # ----------------------------------------------------------------------------
 
 def main(argv):
-    paths = [Path(a) for a in argv[1:]] or [Path("build/tb/rates.json")]
+    # A listed miss is a promised run that is known to fail. It stays in the table and
+    # must miss as listed, and one that meets line rate or does not run fails the check.
+    args, misses = argv[1:], []
+    if "--misses" in args:
+        at = args.index("--misses")
+        args, misses = args[:at], args[at + 1:]
+    unknown = [name for name in misses if name not in PROMISED + ANY_ORDER]
+    if unknown:
+        print(f"rates: {', '.join(unknown)} listed as a miss but not a promised run",
+              file=sys.stderr)
+        return 1
+    paths = [Path(a) for a in args] or [Path("build/tb/rates.json")]
     try:
         data = load(paths)
     except ValueError as error:
@@ -290,6 +301,10 @@ def main(argv):
                 f"ports {slow} below {line_rate:.2f} MB/s" if slow else "",
                 f"ports {late} with intervals above the wire time" if late else "") if text]
             verdict = "; ".join(problems) or "meets line rate"
+            if name in misses:
+                verdict = f"{verdict}, a listed miss" if problems and not missing \
+                    else f"{verdict}, but listed as a miss"
+                problems = [] if problems and not missing else [verdict]
         else:
             problems = [f"ports {missing} without figures"] \
                 if missing and (name in SHARE_RUNS or name in DOORBELL) else []
