@@ -62,6 +62,10 @@ link_rx    1 to 24     44 to 93  3,631       8,464      30     ``host_link.rx_li
 =========  ==========  ========  ==========  =========  =====  ==============================================
 
 A port uses 32 block RAMs and the link's receive side 3 in that netlist.
+With the 64-entry descriptor cache of release 1.3 a port uses 45 (23 in
+its descriptor unit) and the design 190 of the 208. The regions of ports
+0 and 2 cover rows 22 and 46, 104 block RAMs for their 90, and row 46 lies
+in all four port regions.
 Port 1 has the fewest logic sites, and much of its region is shared with
 port 0, port 3 and link_rx.
 

@@ -46,9 +46,10 @@ runs the planted-bug table. The descriptor bench runs a sample in CI: every
 fourth offset of the restore sweep and a sample of the race sweeps, without
 `pending_start_at_fence` and `weight_change_in_turn`. Every offset and those
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
-CI took 1,293 s on commit 0112afd from a clean clone, beside one place and
-route run on the same machine, and 2,024 s on commit 07e3551 beside the
-release run.
+CI took 1,239 s on commit 97f2090 from a clean clone, beside a release and
+a rate run on the same machine. `make rates` keeps the rate runs that miss
+line rate as listed misses (`RATE_MISSES`), each judged as a promised run
+and required to miss.
 
 Full-size runs are outside CI:
 
@@ -70,28 +71,32 @@ Full-size runs are outside CI:
 and is never committed. Every stage reruns when the content of its inputs
 changes, and a stage whose recipe fails does not leave its target in place.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 07e3551. `make release` was run on it in a fresh clone
-with `build/` linked to an empty folder, took 1 h 35 min, and all 15 steps
-passed. The run is recorded in `runs/release-1.2.md`, and every figure in
-the Met table below comes from it unless the row names another. CI
-(`.ci/run`) passed on commit 07e3551 from a clean clone with an empty HOME
-in 2,024 s while the release run shared the machine, and on commit
-0112afd in 1,293 s beside one place and route run. The commits after 07e3551 change no RTL,
-constraint or synthesis script. They add the release record, documents,
-the top-level sweep that reaches the second route to a zero frame count
-(`busy_ack_around_request_at_N`, in the hold sweeps and one point in CI),
-and the restore-bound runs of the link model, which make `make model`
-about 12 min longer. Release 1.1 (commit 100a5f0) and release 1.0 (commit
-15838d8) are recorded in `runs/release-1.1.md` and `runs/release-1.0.md`.
+The RTL of release 1.3 is that of commit e423cde. `make release` was run on
+it in a fresh clone with `build/` linked to an empty folder and took 2 h 3
+min. 14 of its 15 steps passed, and the rates step failed on the six runs
+with completions in any order, which miss line rate and could not yet be
+listed as misses on that commit. Commit 97f2090 lists them as misses of
+`make rates` and changes no RTL, constraint or synthesis script, and the
+rates step alone passed on it in a fresh clone. `make release` was not run
+again on 97f2090, so no single commit has a full passing release run. The
+runs are recorded in `runs/release-1.3.md`, and every figure in the Met
+table below comes from them unless the row names another. CI (`.ci/run`)
+passed on commit 97f2090 from a clean clone with an empty HOME in 1,239 s,
+beside the release and rate runs. The commits after 97f2090 change only
+documents and run records. Releases 1.2 (commit 07e3551), 1.1 (100a5f0)
+and 1.0 (15838d8) are recorded in `runs/release-1.2.md`,
+`runs/release-1.1.md` and `runs/release-1.0.md`.
 
-Release 1.2 stops a queue whose descriptor fault lies at the start of a
-replayed frame instead of holding it (review Q12, Q15 to Q18), gives the
-go-back-N timer scan, the parked-restore release, the link count compares
-and the fence flags a register stage each (T13 to T16), counts a dropped
-ACK only as an overflow (C1), and routes eight seeds, with seeds 5 to 8
-limited to 5,400 s and reported beside the release rule.
+Release 1.3 starts every chain at offset zero of its first descriptor after
+a fence or a reset inside a work request (review T19), writes the status of
+a work request once its own reads have returned, so a streaming queue frees
+its completion records and the port keeps plain round-robin (T17), holds 64
+descriptors per queue in the cache with the refill margin of Spec. 11.6
+(T18), and packs a bitstream only from a configuration that has passed the
+timing sign-off (T20). Line rate with completions in any order is not met
+(Open).
 
 The hand-off consists of the following documents.
 
@@ -111,25 +116,24 @@ The hand-off consists of the following documents.
 | Specification of every interface, format, rule and margin | `doc/specification.rst` |
 | Pin and bank plan, 113 pins, checked against the Trellis database | `make pins`, `doc/pinout.rst` |
 | Every unit of the requirements built at full size: host link with a scanned delay on all 13 receive lanes, register bus, four descriptor units with replay points, interrupt moderation and weighted round-robin, splitters with a 4 KB read window, ROBs, packers, transport units with go-back-N, MAC and RGMII, counters, management and flash | `rtl/` |
-| Every clock met in the full chip with no allow-fail option, hold and crossings included, on seeds 1 to 4 and on the extra seeds 6 to 8: core_clk 110.47 (committed seed 1, 17.8 % of margin against the 10 % aim), 103.85, 108.51 and 110.20 MHz on seeds 2 to 4 and 109.85 to 113.48 MHz on seeds 6 to 8 against 93.75, every routed seed above the aim of 100 MHz; link clocks 165.95 MHz and above against 150, Ethernet clocks 164.69 MHz and above against 125; no worst core_clk path passes from one port's region into another's, and the go-back-N scan and the descriptor pick of release 1.1 are on none; routing 2,180 to 3,483 s per routed seed. Seed 5 was stopped at its limit, which is open | `make seeds-all`, `check_timing.py`, `check_seeds.py`, release record Section 3 |
-| The bitstream of seed 1 packs, the dual-boot flash image is built from it and passes its layout check, and every bad image is rejected | `make bitstream`, `make flash-image flash-image-bad` |
+| Every clock met in the full chip with no allow-fail option, hold and crossings included, on seeds 1 to 4: core_clk 105.29 (committed seed 1, 12.3 % of margin against the 10 % aim), 103.32, 99.55 and 108.54 MHz on seeds 2 to 4 against 93.75, seed 3 below the aim of 100 MHz; link clocks 167.42 MHz and above against 150, Ethernet clocks 153.14 MHz and above against 125; no worst core_clk path passes from one port's region into another's; routing 2,977 to 4,997 s per seed. Seeds 5 to 8 were stopped at their limit, which is open | `make seeds-all`, `check_timing.py`, `check_seeds.py`, release record Section 4 |
+| The bitstream of seed 1 packs from its signed-off configuration, the dual-boot flash image is built from it and passes its layout check, and every bad image is rejected; a configuration that fails the sign-off is never packed (`tests/unit/test_bitstream_flow.py`, review T20) | `make bitstream`, `make flash-image flash-image-bad` |
 | Every RGMII receive input carries the 39-tap delay of the budget in the routed configuration of seed 1 | `check_rgmii_delays.py` |
 | Every external interface has a budget down to setup and hold margins, its device figures sourced and its assumed figures marked: link receive 59 ps each side on all 13 lanes, link transmit 233 ps, RGMII receive 850 ps setup and 598 ps hold at the least, RGMII transmit 200 ps, MDIO and flash 2.3 ns and more | `doc/specification.rst` Section 12, RGMII delay run record |
 | The link trains and carries traffic byte-exact at the budget's eye of Spec. 12.1 (700 ps at the pins, 318 ps sampling window, 150 ps of clock jitter) on seeds 1 to 3 at each of four skews | 24 budget eye tests in the directed set, `runs/hlink-eye.md` |
-| All 105 directed top-level tests pass, with no listed miss, and the 69 points of the top-level hold sweeps pass with both sides of each reached race. They cover the frame-start stop of review Q12, the frame count guard of Q11 with ACKs placed against the replay request, errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
-| Line coverage of the RTL by the directed tests: 94.8 % against 90 % | `make -C tests/tb coverage` |
-| Full-length rate runs: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128 and 64-byte segments measured at 122.61 to 122.91 MB/s; software posting by START while the queue runs measured at 39.22 to 94.45 MB/s per port (known issues) | `make rates` |
+| All 113 directed top-level tests pass, with no listed miss, and the 103 points of the top-level hold sweeps pass with both sides of each reached race. They cover a chain started after a fence or a board reset inside a work request (review T19), plain round-robin while status waits and status after each work request's own reads (T17), the frame-start stop of review Q12, the frame count guard of Q11 with ACKs placed against the replay request, errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
+| Line coverage of the RTL by the directed tests: 94.9 % against 90 % | `make -C tests/tb coverage` |
+| Full-length rate runs with a bridge that answers in request order: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128 and 64-byte segments measured at 122.61 to 122.91 MB/s; software posting by START while the queue runs measured at 39.22 to 94.63 MB/s per port (known issues). The six runs with completions in any order across tags and ports miss line rate and are listed misses (Open) | `make rates` |
 | A queue error holds only its own queue: with queue 0 faulting after a lost frame, port 0's other queues keep every frame interval at line rate (33.32 µs, 1,042.3 µs before the change) | `test_fault_holds_own_queue`, `runs/fault-isolation.md` |
 | Descriptor bench: every offset of the restore and race sweeps passes (65 and 346 points), with a checker that fails a test on any frame count taken below zero, and the three listed misses of review Q19 fail as listed | `make -C tests/rtl desc-sweeps` |
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
 | Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
 | Four-state run from reset shows no unknown output (62,000 samples) | `make -C tests/tb fourstate` |
-| Reference model bit-exact for splitter, ROB and packer, with host and peer models; 2,499 unit tests of the model and the scripts | `make unit` (CI) |
-| Both protocol models finish with no error in every configuration on the released replay rule, the queue fault with its cancel and the frame-start stop, with a progress bound (13 runs, the longest 267 s of CPU against 300 s per thread), and all 28 broken variants fail, the old NAK rule and the hold of release 1.1 among them | `make model`, `runs/model-checking.md` |
+| Reference model bit-exact for splitter, ROB and packer, with host and peer models, whose host can also send completions in any order across tags and ports; 2,528 unit tests of the model and the scripts | `make unit` (CI) |
+| Both protocol models finish with no error in every configuration on the released replay rule, the queue fault with its cancel, the frame-start stop and the status of a work request that waits only for its own reads while the next one is walked, with a progress bound (28 runs, the longest 386 s of wall time and 345 s of CPU over its threads, against 300 s of CPU per thread), and all 34 broken variants fail, the old NAK rule, the hold of release 1.1 and the status wait for the queue's every read among them | `make model`, `runs/model-checking.md` |
 | Six planted faults (four RTL, one LPF, one SDC) caught | `make planted` (CI) |
-| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 64,255 LUT4 (76.8 %), 42,720 flip-flops, 142 EBR (68.3 %) | `make synth` |
-| Every unit synthesized alone beside its estimate, 61,929 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
-| One whole port out of context a third above the clock on seeds 1 to 3: core_clk 128.83, 133.69 and 134.08 MHz against 125 | `tests/rtl/port/port_ooc.sh` on the RTL of 07e3551, release record Section 7 |
+| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 65,995 LUT4 (78.9 %), 42,952 flip-flops (51.4 %), 190 EBR (91.3 %) | `make synth` |
+| Every unit synthesized alone beside its estimate, 63,873 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
 | Both link domains alone above 200 MHz on seeds 1 to 3 (`link_rx_clk` 201.21 to 212.59 MHz, `link_tx_clk` 208.33 to 212.40 MHz) | `scripts/hlink_ooc.sh`, host link timing record Section 6 (RTL of release 1.1) |
 | Placement regions per port and for the link's receive side, each cell constrained only where its name and its connections agree, and no gate path between two port engines | `scripts/floorplan.py`, `check_port_paths.py`, `doc/floorplan.rst`, `make unit` |
 
@@ -137,8 +141,12 @@ The hand-off consists of the following documents.
 
 | Item | State |
 |---|---|
-| Descriptor unit area | 7,305 LUT4 per copy, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
-| Seed 5 | stopped at the 5,400 s limit of an extra seed with 3,249 arcs left in the release run; routed without the limit from the same netlist outside the release it passed at 110.51 MHz in 3,915 s (release record Section 4) |
+| Descriptor unit area | 7,791 LUT4 per copy, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
+| Extra seeds | seeds 5 to 8 were stopped at the 5,400 s limit of an extra seed with 12,818 to 35,635 arcs left; seed 3 met core_clk at 99.55 MHz, below the 100 MHz aim (release record Section 4) |
+| Completions in any order | not met: the six rate runs with completions in any order across tags and ports miss line rate after the first frames, 117.50 to 122.91 MB/s per port with intervals up to 71.58 µs, and are listed misses of `make rates`; three attempts are recorded (known issues) |
+| One port out of context | 131.16, 123.50 and 122.59 MHz against the 125 MHz aim on seeds 1 to 3, seeds 2 and 3 below it (known issues) |
+| Review of the cache and the status marks | findings K1 to K5 of review Section 12 are not fixed, K1 a queue that waits for a fence after a replay with a full completion ring (known issues) |
+| Release run | `make release` passed 14 of 15 steps on e423cde; the failed rates step passed alone on 97f2090, which lists the any-order misses; no single commit has a full passing run |
 | Descriptor fault acknowledged past | a work request whose frames are all acknowledged before the replayed walk finds a fault at its first descriptor gets DONE entries before the error entry (review Q19, listed miss of the descriptor bench) |
 | Other release targets | none open; the known issues below list what is weak, assumed or untested |
 
@@ -149,14 +157,14 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| Release run | one `make release` run on commit 07e3551 passed 15 of 15 steps. The intermediate whole-chip runs that decided the register stages (commits 2837cc1 and a24ad07) are in the release record, Section 6. CI is above its 20 min aim on a shared machine: 1,293 s on 0112afd beside one place and route run, and 2,024 s on 07e3551 beside the release run. The hold sample of four placed-ACK points adds about 100 s of it. A run on an idle machine was not made |
-| Full-chip margin | core_clk reaches 103.85 to 113.48 MHz on the seven routed seeds against 93.75, 10.8 to 21.0 % of margin, and 110.47 MHz on the committed seed. Four of the seven, and seed 5 routed outside the release, now end on one path: the top-level register that gives port 3 its link down, with 7.5 to 8.3 ns of routing to port 3's counter bank among the shared logic, which sets seed 2 at 103.85 MHz. It was found in the release run and has no register stage yet. Seed 1 ends in the completion router and seed 3 on the START queue of the register bus into port 2, each on one seed only (release record Section 3). Seed 5 was stopped at the extra seeds' limit of 5,400 s with 3,249 arcs left, and routed without the limit from the same netlist it reached 110.51 MHz in 3,915 s (record Section 4). The limit itself can stop a slow seed that would route |
+| Release run | `make release` on e423cde from an empty folder passed 14 of 15 steps in 7,373 s; its rates step failed on the six any-order runs, which miss line rate, because that commit could not list them as misses. The rates step alone passed on 97f2090, which lists them, and the full release was not run again there, since the four stopped extra seeds would have been routed again for up to 5,400 s each. CI passed on 97f2090 in 1,239 s beside the release and rate runs, and took 1,980 s inside the release run; a run on an idle machine was not made |
+| Full-chip margin | core_clk reaches 99.55 to 108.54 MHz on seeds 1 to 4 against 93.75, 6.2 to 15.8 % of margin, and 105.29 MHz on the committed seed, against 103.85 to 113.48 MHz in release 1.2. The descriptor caches add 48 EBR (190 of 208), and routing took 2,977 to 4,997 s against 2,180 to 3,483 s. Seeds 3 and 4 end on the path of release 1.2 from port 3's top-level link-down register into its counter bank (8.39 and 7.56 ns of routing), which sets seed 3 below the 100 MHz aim and still has no register stage; seed 1 ends in the host link's transmit FIFO read-pointer crossing and seed 2 in port 1's descriptor unit (release record Section 4). Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 12,818 to 35,635 arcs left, so the limit now stops every extra seed; no worst path was read beyond the sign-off report |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release run only, and the frame counts on none (release record Section 3) |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
 | One port out of context | 131.16, 123.50 and 122.59 MHz against the 125 MHz aim on seeds 1 to 3 on the RTL of release 1.3 (`tests/rtl/port/port_ooc.sh`, commit 394fd87, whose RTL is that of e423cde), seeds 2 and 3 below the aim; release 1.2 gave 128.83, 133.69 and 134.08 MHz. The 64-entry cache alone gave 132.87 to 135.98 MHz after its class pick was registered (descriptor cache record, Section 4), and the record marks alone 122.41 MHz on seed 1 (status read run record), so the loss comes with the status marks. The worst paths of the release 1.3 runs were not read, and no register stage was added |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
-| Descriptor unit 7,415 LUT4 and 23 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, commit 0888d84; 7,305 LUT4 and 11 EBR in release 1.2). The 64-entry descriptor cache takes 16 of the 23 EBR, and the design uses 190 of the device's 208 EBR against the 142 of the requirements' estimate (Section 6.2, Spec. 11.6); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed after three storage attempts: the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz and was not kept, LUT RAM report counts with one epoch incrementer saved 2 and were not kept, and the consumed table, walker checkpoint and per-slot fetch records in LUT RAM saved 419 and are in the release. The frame-start stop and the registered parked-restore release of release 1.2 added 108 LUT4. The cost left is in the sequencer's wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, which a LUT RAM with one read port cannot hold without a change of cycle timing (`runs/desc-restructure.md` Section 4) |
+| Descriptor unit 7,791 LUT4 and 23 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, release 1.3 run; 7,305 LUT4 and 11 EBR in release 1.2, 7,415 LUT4 with the 64-entry cache alone on commit 0888d84). The 64-entry descriptor cache takes 16 of the 23 EBR, and the design uses 190 of the device's 208 EBR against the 142 of the requirements' estimate (Section 6.2, Spec. 11.6); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed after three storage attempts: the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz and was not kept, LUT RAM report counts with one epoch incrementer saved 2 and were not kept, and the consumed table, walker checkpoint and per-slot fetch records in LUT RAM saved 419 and are in the release. The frame-start stop and the registered parked-restore release of release 1.2 added 108 LUT4. The cost left is in the sequencer's wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, which a LUT RAM with one read port cannot hold without a change of cycle timing (`runs/desc-restructure.md` Section 4) |
 | Descriptor completion FIFO | 128 entries, the most frames that 16 queues at WINDOW 8 can have counted, with no overflow check; reports of frames from before a fence or an error are assumed never to bring more than 128 to wait (Section 6.7.4, review D8) |
 | Descriptor lockstep | the restructured unit, the third storage attempt and the registered release of a parked restore (review T14) were each compared cycle by cycle with the unit before, only on the scenarios of the descriptor benches. The changes of function (the guards of Q11 and Q13 and the frame-start stop of Q12 and Q15 to Q17) were not run in lockstep, and no descriptor bench scenario of the lockstep run reaches the new stop; no formal equivalence check. A unit output that goes unknown stops the test through the bench's own monitor and is never reported as a difference |
 | Descriptor unit out of context | after the split seeds 1 to 3 gave 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1), seed 2 missing by 0.29 ns in the next-row logic. With the third storage attempt (commit 46b4187) they gave 137.82, 128.83 and 139.70 MHz, and with the registered parked-restore release (commit a24ad07) 141.48, 136.95 and 140.51 MHz (core clock path record). The unit of release 1.2, which adds the frame-start stop, was timed alone only as part of one port (release record Section 7). With the status marks of each completion record (commit 34ea3a0) it gave 129.38, 123.96 and 123.52 MHz against 133.83, 134.39 and 129.99 MHz for the RTL before it, seeds 2 and 3 missing by 0.07 and 0.10 ns on sequencer paths that the change left alone (status read run record); the margin depends on placement |
@@ -178,7 +186,7 @@ not yet built, with its reason.
 | Descriptor bench | it gives the register bus and the port the same `link_down`, link state and epoch, where the top level gives the port its own a cycle later, and it leaves out the top level's registers on the port's queue status, fence flag and queue summaries (review T12), so its cycle offsets are not those of the top level |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |
 | Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |
-| Completions in any order | not met. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, the six any-order rate runs of `make rates` miss line rate after the first frames: on release 1.2 every run had late intervals of up to 71.40 µs, mostly PSN 0 to 1 (`runs/rates-6.md`). Three attempts were made. The descriptor cache of 64 entries per queue (review T18) removed every late interval at a table link, but 10 late intervals remained over the four gather seeds (up to 59.67 µs, PSN 0 to 5) and 9 and 6 in the any-order loads of `test_rate_all_queues` and `test_rate_one_queue_per_port` (descriptor cache record). Read windows of 2,048 and 3,072 bytes gave fewer late intervals in the one-queue runs but more in the sixteen-queue run and failed the promised run with host stalls, so the window stays at 4,096 bytes (`runs/any-order-window.md`). A start-up reserve at the MAC was tried on a branch (`runs/startup-hold.md`). The cause left is the bridge's order: a piece can be passed by pieces that became ready after it, so a data read took up to 76.5 µs at start-up against the 33 µs that one read window covers, and the ROB retires in order. Release 1.3's figures for these runs are in its record |
+| Completions in any order | not met. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, the six any-order rate runs of `make rates` miss line rate after the first frames: on release 1.2 every run had late intervals of up to 71.40 µs, mostly PSN 0 to 1 (`runs/rates-6.md`). Three attempts were made. The descriptor cache of 64 entries per queue (review T18) removed every late interval at a table link, but 10 late intervals remained over the four gather seeds (up to 59.67 µs, PSN 0 to 5) and 9 and 6 in the any-order loads of `test_rate_all_queues` and `test_rate_one_queue_per_port` (descriptor cache record). Read windows of 2,048 and 3,072 bytes gave fewer late intervals in the one-queue runs but more in the sixteen-queue run and failed the promised run with host stalls, so the window stays at 4,096 bytes (`runs/any-order-window.md`). A start-up reserve at the MAC was tried on a branch (`runs/startup-hold.md`). The cause left is the bridge's order: a piece can be passed by pieces that became ready after it, so a data read took up to 76.5 µs at start-up against the 33 µs that one read window covers, and the ROB retires in order. Release 1.3's figures for these runs are in its record, Section 3 |
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
 | Review of the cache and the status marks | five findings of review Section 12 are not fixed: a replay whose span holds two work requests waits for a fence when the completion ring is full, since the copy that starts the second request is not ready and no write-back runs with frames behind (K1, serious, no test); a granted frame holds the port until its last descriptor is cached (K2); *L* of Spec. 11.9 does not hold for sixteen queues of a port started together (K3); a streaming queue is not refilled while queues started beside it hold fewer than 16 descriptors (K4); and the single re-read slot limits the write-back to about a third of line rate at the fetch time of Spec. 11.6 (K5) |
 | Receive counters | an ACK dropped by a full ACK FIFO counts in RX_ACK_OVERFLOW only (review C1, `ack_fifo_overflow`); queue errors that produce no frame are not counted as frame errors |
