@@ -109,8 +109,8 @@ piece can be passed by pieces that became ready after it, so a data read
 takes up to 76.5 µs at start-up while the ROB retires in order.
 
 The rates step alone on commit 97f2090, in a fresh clone:
-`make -C tests/tb rates TB_PARALLEL=3`, from 01:09 to 01:49 UTC of the
-run's day (about 2,400 s of wall time) beside the end of the release run.
+`make -C tests/tb rates TB_PARALLEL=3` took about 2,400 s of wall time
+beside the end of the release run.
 The fourteen other rate runs passed with the figures of the release run,
 and the six any-order runs gave the same rates, intervals and late counts
 as in the release run to the last digit, so the first-frame bound of 38.9
