@@ -41,8 +41,8 @@ a promised run and must miss, and one that meets line rate fails the check.
 It changes no RTL, constraint or synthesis script. The rates step alone was
 then run on 97f2090 in another fresh clone (Section 3). `make release` was
 not run again on 97f2090, because the four extra seeds, stopped at their
-limit, would be routed again for up to 5,400 s each, which the session did
-not leave time for. No single commit therefore has a full passing `make
+limit, would be routed again for up to 5,400 s each, and that run was not
+made. No single commit therefore has a full passing `make
 release` run.
 
 The machine also ran CI, rate and simulation runs during the release, at a
