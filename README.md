@@ -46,8 +46,8 @@ runs the planted-bug table. The descriptor bench runs a sample in CI: every
 fourth offset of the restore sweep and a sample of the race sweeps, without
 `pending_start_at_fence` and `weight_change_in_turn`. Every offset and those
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
-CI took 1,239 s on commit 97f2090 from a clean clone, beside a release and
-a rate run on the same machine. `make rates` keeps the rate runs that miss
+CI took 1,120 s on commit 377c806 from a clean clone with no other run on
+the machine, and 1,239 s on commit 97f2090 beside a release and a rate run. `make rates` keeps the rate runs that miss
 line rate as listed misses (`RATE_MISSES`), each judged as a promised run
 and required to miss.
 
@@ -84,8 +84,9 @@ again on 97f2090, so no single commit has a full passing release run. The
 runs are recorded in `runs/release-1.3.md`, and every figure in the Met
 table below comes from them unless the row names another. CI (`.ci/run`)
 passed on commit 97f2090 from a clean clone with an empty HOME in 1,239 s,
-beside the release and rate runs. The commits after 97f2090 change only
-documents and run records. Releases 1.2 (commit 07e3551), 1.1 (100a5f0)
+beside the release and rate runs, and on commit 377c806 in 1,120 s with no
+other run on the machine. The commits after 97f2090 change only documents
+and run records. Releases 1.2 (commit 07e3551), 1.1 (100a5f0)
 and 1.0 (15838d8) are recorded in `runs/release-1.2.md`,
 `runs/release-1.1.md` and `runs/release-1.0.md`.
 
@@ -157,7 +158,7 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| Release run | `make release` on e423cde from an empty folder passed 14 of 15 steps in 7,373 s; its rates step failed on the six any-order runs, which miss line rate, because that commit could not list them as misses. The rates step alone passed on 97f2090, which lists them, and the full release was not run again there, since the four stopped extra seeds would have been routed again for up to 5,400 s each. CI passed on 97f2090 in 1,239 s beside the release and rate runs, and took 1,980 s inside the release run; a run on an idle machine was not made |
+| Release run | `make release` on e423cde from an empty folder passed 14 of 15 steps in 7,373 s; its rates step failed on the six any-order runs, which miss line rate, because that commit could not list them as misses. The rates step alone passed on 97f2090, which lists them, and the full release was not run again there, since the four stopped extra seeds would have been routed again for up to 5,400 s each. CI passed on 97f2090 in 1,239 s beside the release and rate runs, took 1,980 s inside the release run, and passed on 377c806 in 1,120 s with no other run on the machine |
 | Full-chip margin | core_clk reaches 99.55 to 108.54 MHz on seeds 1 to 4 against 93.75, 6.2 to 15.8 % of margin, and 105.29 MHz on the committed seed, against 103.85 to 113.48 MHz in release 1.2. The descriptor caches add 48 EBR (190 of 208), and routing took 2,977 to 4,997 s against 2,180 to 3,483 s. Seeds 3 and 4 end on the path of release 1.2 from port 3's top-level link-down register into its counter bank (8.39 and 7.56 ns of routing), which sets seed 3 below the 100 MHz aim and still has no register stage; seed 1 ends in the host link's transmit FIFO read-pointer crossing and seed 2 in port 1's descriptor unit (release record Section 4). Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 12,818 to 35,635 arcs left, so the limit now stops every extra seed; no worst path was read beyond the sign-off report |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release run only, and the frame counts on none (release record Section 3) |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
