@@ -8,6 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "tests" / "tb" / "scripts" / "check_rates.py"
 LINE_RATE = 122.899
@@ -177,12 +179,20 @@ def test_weights_below_line_rate_fails(tmp_path):
     assert "ports [3] below 122.90 MB/s" in out
 
 
-def test_window_bound_not_run_fails(tmp_path):
+# Every judged run that is missing fails, a listed miss included
+@pytest.mark.parametrize("name, misses, line", [
+    ("window_bound", [], "window_bound         not run"),
+    ("weights_odd", [], "weights_odd          not run"),
+    ("doorbell_8_ack_40", [], "doorbell_8_ack_40    not run"),
+    ("any_order_3", [], "any_order_3          not run"),
+    ("any_order_3", ["any_order_3"], "any_order_3          not run"),
+])
+def test_run_not_run_fails(tmp_path, name, misses, line):
     data = good_data()
-    del data["window_bound"]
-    code, out = run(tmp_path, data)
+    del data[name]
+    code, out = run(tmp_path, data, misses=misses)
     assert code == 1
-    assert "window_bound         not run" in out
+    assert line in out
 
 
 def test_window_bound_without_figures_fails(tmp_path):
@@ -250,14 +260,6 @@ def test_weights_odd_short_share_fails(tmp_path):
     assert "weights_odd: port 0 queue 13 granted 34 of 97, the formula gives 42.4 +/- 7" in out
 
 
-def test_weights_odd_not_run_fails(tmp_path):
-    data = good_data()
-    del data["weights_odd"]
-    code, out = run(tmp_path, data)
-    assert code == 1
-    assert "weights_odd          not run" in out
-
-
 def test_weights_heavy_queues_listed_and_light_judged(tmp_path):
     code, out = run(tmp_path, good_data())
     assert code == 0, out
@@ -313,14 +315,6 @@ def test_doorbell_rows_printed(tmp_path):
         "   61.00" in rows
 
 
-def test_doorbell_not_run_fails(tmp_path):
-    data = good_data()
-    del data["doorbell_8_ack_40"]
-    code, out = run(tmp_path, data)
-    assert code == 1
-    assert "doorbell_8_ack_40    not run" in out
-
-
 def test_doorbell_without_chain_figures_fails(tmp_path):
     data = good_data()
     del data["doorbell_8_ack_10"]["chains"]["3"]
@@ -364,14 +358,6 @@ def test_doorbell_frames_or_problems_fail(tmp_path):
     del data["doorbell_32_ack_40"]["doorbell_problems"]
     code, out = run(tmp_path, data)
     assert code == 1 and "doorbell_32_ack_40: no doorbell problem list" in out
-
-
-def test_any_order_not_run_fails(tmp_path):
-    data = good_data()
-    del data["any_order_3"]
-    code, out = run(tmp_path, data)
-    assert code == 1
-    assert "any_order_3          not run" in out
 
 
 def test_any_order_late_interval_fails_and_is_listed(tmp_path):
@@ -439,14 +425,6 @@ def test_listed_miss_that_meets_line_rate_fails(tmp_path):
     code, out = run(tmp_path, data, misses=["any_order_2", "any_order_3"])
     assert code == 1
     assert "meets line rate, but listed as a miss" in out
-
-
-def test_listed_miss_not_run_fails(tmp_path):
-    data = good_data()
-    del data["any_order_3"]
-    code, out = run(tmp_path, data, misses=["any_order_3"])
-    assert code == 1
-    assert "any_order_3          not run" in out
 
 
 def test_listed_miss_without_figures_fails(tmp_path):
