@@ -242,6 +242,17 @@ def any_order_rows(name, run):
     return rows, problems
 
 
+def gather_rows(data, names, rows_of, notes):
+    """Printed rows of the named runs that ran, with their problems added to notes."""
+    lines = []
+    for name in names:
+        if name in data:
+            rows, problems = rows_of(name, data[name])
+            lines += rows
+            notes += problems
+    return lines
+
+
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
@@ -326,12 +337,7 @@ def main(argv):
               f"{run.get('requests')} requests on a {run.get('round_trip_ns')} ns round trip, "
               f"longest wait {run.get('round_trip_max_ns')} ns against "
               f"{run.get('round_trip_bound_ns')} ns, mean {run.get('round_trip_mean_ns')} ns")
-    doorbell_lines = []
-    for name in DOORBELL:
-        if name in data:
-            rows, problems = doorbell_rows(name, data[name])
-            doorbell_lines += rows
-            notes += problems
+    doorbell_lines = gather_rows(data, DOORBELL, doorbell_rows, notes)
     if doorbell_lines:
         print("\nPending doorbell: frame-end intervals in us at the chain boundaries and inside "
               "the chains,\nfirst descriptor read of a chain after the last frame of the one "
@@ -339,12 +345,7 @@ def main(argv):
         print(f"{'run':20s} {'port':>4s} {'MB/s':>7s} {'chains':>7s} {'min':>7s} {'mean':>7s} "
               f"{'max':>7s} {'inside':>7s} {'read':>7s} {'lead':>7s}")
         print("\n".join(doorbell_lines))
-    any_order_lines = []
-    for name in ANY_ORDER:
-        if name in data:
-            rows, problems = any_order_rows(name, data[name])
-            any_order_lines += rows
-            notes += problems
+    any_order_lines = gather_rows(data, ANY_ORDER, any_order_rows, notes)
     if any_order_lines:
         print("\nCompletions in any order: intervals above the wire time in us, from the frame "
               "before (queue, PSN)\nto the frame that ends it, and those that end in a "
