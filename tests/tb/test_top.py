@@ -3886,26 +3886,26 @@ for _seed in range(1, 5):
     make_any_order_test(_seed)
 
 
+async def any_order_load(dut, name, seed, queues, messages):
+    """A load of the promised rate runs, 256-byte segments, with completions in any order."""
+    scenario = hostmodel.scenario_rate(seed, ports=PORTS, queues=queues, messages=messages,
+                                       shortest=256)
+    scenario.host = dict(ANY_ORDER_HOST)
+    await any_order_rate_test(dut, name, seed, scenario, None,
+                              {"queues_per_port": queues, "messages_per_queue": messages,
+                               "shortest_segment": 256})
+
+
 @cocotb.test(timeout_time=60, timeout_unit="ms")
 async def test_rate_any_order_all_queues(dut):
     """The load of test_rate_all_queues with completions in any order (R8)."""
-    seed = 31
-    scenario = hostmodel.scenario_rate(seed, ports=PORTS, queues=16, messages=8, shortest=256)
-    scenario.host = dict(ANY_ORDER_HOST)
-    await any_order_rate_test(dut, "any_all_queues", seed, scenario, None,
-                              {"queues_per_port": 16, "messages_per_queue": 8,
-                               "shortest_segment": 256})
+    await any_order_load(dut, "any_all_queues", 31, queues=16, messages=8)
 
 
 @cocotb.test(timeout_time=60, timeout_unit="ms")
 async def test_rate_any_order_one_queue_per_port(dut):
     """The load of test_rate_one_queue_per_port with completions in any order (R8)."""
-    seed = 32
-    scenario = hostmodel.scenario_rate(seed, ports=PORTS, queues=1, messages=128, shortest=256)
-    scenario.host = dict(ANY_ORDER_HOST)
-    await any_order_rate_test(dut, "any_queue_per_port", seed, scenario, None,
-                              {"queues_per_port": 1, "messages_per_queue": 128,
-                               "shortest_segment": 256})
+    await any_order_load(dut, "any_queue_per_port", 32, queues=1, messages=128)
 
 
 # Late framing at the frame lane scan
