@@ -85,8 +85,11 @@ runs are recorded in `runs/release-1.3.md`, and every figure in the Met
 table below comes from them unless the row names another. CI (`.ci/run`)
 passed on commit 97f2090 from a clean clone with an empty HOME in 1,239 s,
 beside the release and rate runs, and on commit 377c806 in 1,120 s with no
-other run on the machine. The commits after 97f2090 change only documents
-and run records. Releases 1.2 (commit 07e3551), 1.1 (100a5f0)
+other run on the machine. The commits after 97f2090 change no RTL,
+constraint or synthesis script. They add documents and run records, and
+three cleanups of the rate check, its unit tests and the testbench's
+any-order loads (25bfeb9, bbff430, 04abd11), whose output on the rate runs
+of 97f2090 is unchanged. Releases 1.2 (commit 07e3551), 1.1 (100a5f0)
 and 1.0 (15838d8) are recorded in `runs/release-1.2.md`,
 `runs/release-1.1.md` and `runs/release-1.0.md`.
 
