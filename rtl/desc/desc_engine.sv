@@ -1064,16 +1064,20 @@ module desc_engine
     assign reads_mark = (state == S_DONE && done_marks) || stop_apply ||
                         (state == S_FRAME_RELEASE && frame_replayed);
 
+    // Labels of the frames that a restore had still to command again, which the
+    // transport unit keeps: the fence sweep and the stop number past them.
+    logic [7:0] label_past;
+    assign label_past = c_next_request + {4'h0, c_behind};
+
     // A completion record of a first walk keeps its issue mark. The head record is judged
     // from S_BACK_START on and taken only once its reads have returned, and otherwise the
     // queue waits on the record's mark.
-    logic back_pop;
+    logic back_pop, back_record;
     assign record_push  = state == S_FRAME_RECORD && !frame_replayed;
     assign record_index = state == S_FRAME_RECORD ? c_ring_tail : c_ring_head;
-    assign back_pop     = state == S_BACK_HEAD && !ram_read_q[RECORD_CHAIN] && c_wr_done != 5'd0 &&
-                          record_settled;
-    assign record_wait  = state == S_BACK_HEAD && !ram_read_q[RECORD_CHAIN] && c_wr_done != 5'd0 &&
-                          !record_settled;
+    assign back_record  = state == S_BACK_HEAD && !ram_read_q[RECORD_CHAIN] && c_wr_done != 5'd0;
+    assign back_pop     = back_record && record_settled;
+    assign record_wait  = back_record && !record_settled;
 
     always_comb begin
         n_head         = c_head;
@@ -1130,8 +1134,8 @@ module desc_engine
                 end else begin
                     // Labels of frames that a restore had still to command again were
                     // issued before the fence, so both labels move past them.
-                    n_next_request = c_next_request + {4'h0, c_behind};
-                    n_done_next    = c_next_request + {4'h0, c_behind};
+                    n_next_request = label_past;
+                    n_done_next    = label_past;
                     if (|(fenced & queue_hot)) n_code = ERROR_LINK_DOWN[3:0];
                 end
             end
@@ -1388,8 +1392,8 @@ module desc_engine
             // Frames that a restore had still to command again keep their labels at the
             // transport unit, so the next START numbers past them. With no frame left in
             // the count, a later report of one of them is ignored as well.
-            n_next_request     = c_next_request + {4'h0, c_behind};
-            if (c_frames == 7'd0) n_done_next = c_next_request + {4'h0, c_behind};
+            n_next_request     = label_past;
+            if (c_frames == 7'd0) n_done_next = label_past;
             if (!stop_held_force) begin
                 n_flags[F_CLEANUP]     = 1'b1;
                 n_flags[F_ERROR_WRITE] = stop_held_consumer;

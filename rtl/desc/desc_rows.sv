@@ -118,10 +118,13 @@ module desc_rows
 
     assign busy_next  = last_row.ring_count != 5'd0 || last_row.frames != 7'd0 ||
                         last_row.flags[F_CLEANUP] || last_row.flags[F_BACK_BUSY];
+    // A frame that starts a work request needs a free completion record, except a copy
+    // commanded again after a replay, whose work request holds its record already.
     assign ready_next = (last_row.frames < {3'b000, window_limit} || last_row.behind != 4'd0) &&
                         (!last_row.flags[F_FRAME_ERROR] || last_row.behind != 4'd0) &&
                         !last_row.flags[F_DESCRIPTOR_ERROR] &&
-                        (last_row.flags[F_IN_WR] || last_row.ring_count != 5'd16) &&
+                        (last_row.flags[F_IN_WR] || last_row.ring_count != 5'd16 ||
+                         last_row.behind != 4'd0) &&
                         (last_row.filled >= 7'd2 ||
                          (last_row.filled == 7'd1 && (last_row.flags[F_IN_WR] || finished)) ||
                          (last_row.filled == 7'd0 && finished));
