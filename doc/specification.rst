@@ -614,9 +614,10 @@ next frame's first segment are in the descriptor cache, a next frame that
 starts a work request finds a free completion record (Section 5.4), and
 either fewer than WINDOW of its frames are without a ``frame_done`` event
 (Section 7.4) or it has frames to send again after a replay (Section 7.5).
-Records are freed as work requests complete (Section 7.5), so the record
-condition holds a queue back only while all 16 of its records wait for the
-write-back. A frame counts once against the window whichever of its copies
+A frame sent again after a replay needs no free record, because its work
+request holds one already. Records are freed as work requests complete
+(Section 7.5), so the record condition holds a queue back only while all 16
+of its records wait for the write-back. A frame counts once against the window whichever of its copies
 is reported, and a fence clears the count. The scheduler skips queues that
 are not ready, so a slow queue never blocks the port. Once a queue is
 granted, the port finishes that frame before the grant moves on. A queue
