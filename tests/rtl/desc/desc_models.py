@@ -242,6 +242,8 @@ class Environment:
         self.frame_numbers = {}
         # reports held back while set, then given one a cycle
         self.report_hold = False
+        # completions of the write-back re-read (descriptor slot 7) held back while set
+        self.reread_hold = False
         self.transport_stops = {}
         # go-back-N transport (gbn=True): PSNs, a peer that loses the PSNs in lose once
         # and NAKs a gap, ACKs after ack_delay, ACKs lost from ack_hold[(q, psn)] until one
@@ -405,7 +407,8 @@ class Environment:
             dut.cpl_write_valid.value = 0
             dut.cpl_piece_valid.value = 0
             if not self.router_items:
-                ready = [p for p in self.pending_pieces if p[0] <= self.cycle]
+                ready = [p for p in self.pending_pieces if p[0] <= self.cycle and
+                         not (self.reread_hold and p[1] & 0x7F == 0x47)]
                 if ready:
                     piece = self.random.choice(ready)
                     self.pending_pieces.remove(piece)

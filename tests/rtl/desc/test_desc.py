@@ -1181,6 +1181,70 @@ async def frame_error_after_lost_frame(dut):
     assert status["stopped"] == 1 and status["code"] == READ_ERROR, status
 
 
+async def watch_ring(env, q, restores, starts):
+    """Records each restore and each work-request start of queue q with the row's
+    completion records in use and frames behind, read from the engine."""
+    engine = env.dut.port0.engine
+    while True:
+        await FallingEdge(env.dut.clk)
+        if value(engine.queue) != q:
+            continue
+        state = value(engine.state)
+        if state == 38 and value(engine.restore_ok):
+            restores.append((env.cycle, value(engine.c_ring_count), value(engine.restore_behind)))
+        elif state == 25 and value(engine.judged_header):
+            starts.append((env.cycle, value(engine.c_ring_count), value(engine.c_behind),
+                           value(engine.c_flags) & 1))
+
+
+@cocotb.test()
+async def replay_with_full_ring(dut):
+    """A NAK whose replay spans two single-frame work requests while all 16 completion
+    records wait for held re-reads: both copies are sent on the one request (review K1)."""
+    env = replay_environment(dut, 191)
+    await env.begin()
+    await env.write_register(0x1218, 8)
+    q = 10
+    base = table_address(q, 0)
+    descs = []
+    for n in range(20):
+        size = 600 + 40 * n
+        descs += work_request(env, size, len(descs), sizes=[size])
+    write_table(env.memory, base, descs)
+    last = len(descs) - 1
+    walk = reference_walk(env.memory, base, 0, last, 0b01)
+    assert walk["error"] is None and len(walk["work_requests"]) == 20
+
+    # The first write-back takes the record of work request 0 and waits for its re-read,
+    # so work requests 1 to 16 fill the ring and 17 waits. PSN 15 is lost, and the NAK
+    # sent at PSN 16 asks for a replay of work requests 15 and 16.
+    restores, starts = [], []
+    cocotb.start_soon(watch_ring(env, q, restores, starts))
+    env.reread_hold = True
+    env.lose = {(q, 15)}
+    await start_plan(env, q, [(base, 0, last)], 0, last, 0b01)
+    for _ in range(30000):
+        if len(env.delivered.get(q, [])) >= 17:
+            break
+        await env.cycles(1)
+    held_until = env.cycle
+    await env.cycles(200)
+    env.reread_hold = False
+
+    for cycle, ring, behind in restores:
+        dut._log.info(f"restore at {cycle}: {ring} records in use, {behind} frames behind")
+    full = [s for s in starts if s[1] == 16 and s[2] != 0]
+    for cycle, ring, behind, in_request in full:
+        dut._log.info(f"work request start at {cycle}: {ring} records in use, {behind} behind, "
+                      f"in-work-request flag {in_request}")
+    dut._log.info(f"replay requests {env.replays}, re-reads held until {held_until}")
+    assert restores and restores[0][1] == 16 and restores[0][2] >= 2, \
+        f"the first restore did not find a full ring with two frames behind: {restores}"
+    await run_replay_checks(env, q, walk, [(base, 0, last)], [15])
+    assert any(in_request == 0 for _, _, _, in_request in full), \
+        f"no work request started with 16 records in use and frames behind: {starts}"
+
+
 # ----------------------------------------------------------------------------
 # Weighted round-robin
 # ----------------------------------------------------------------------------
