@@ -21,6 +21,8 @@ EVENTS = {
     "filler":  ("fillers", "filler_cycle", "filler_queue"),
     "expiry":  ("expiries", "expiry_cycle", "expiry_queue"),
     "start":   ("starts", "start_cycle", "start_queue"),
+    "full_restore": ("full_restores", "full_restore_cycle", "full_restore_queue"),
+    "full_start":   ("full_starts", "full_start_cycle", "full_start_queue"),
 }
 
 COUNT_PATHS = {1: "filler drop", 2: "cancel at the filler's response", 3: "write below zero",

@@ -339,6 +339,10 @@ module tb_top #(
         logic [3:0]  expiry_queue;
         logic [31:0] starts,    start_cycle;
         logic [3:0]  start_queue;
+        logic [31:0] full_restores, full_restore_cycle;
+        logic [3:0]  full_restore_queue;
+        logic [31:0] full_starts,   full_start_cycle;
+        logic [3:0]  full_start_queue;
         logic [15:0] timer_before;
         logic        count_wrapped;
         logic [2:0]  count_path;
@@ -372,6 +376,11 @@ module tb_top #(
         wire [27:0] command_len = dut.ports[p].engine.desc_unit.engine.segment_length;
         wire        start_taken = dut.ports[p].engine.desc_unit.engine.start_ready;
         wire [3:0]  start_q     = dut.ports[p].engine.desc_unit.engine.job_queue;
+        wire [4:0]  ring_count  = dut.ports[p].engine.desc_unit.engine.c_ring_count;
+        wire [3:0]  behind      = dut.ports[p].engine.desc_unit.engine.c_behind;
+        wire [3:0]  span_behind = dut.ports[p].engine.desc_unit.engine.restore_behind;
+        wire        in_request  = dut.ports[p].engine.desc_unit.engine.c_flags[0];
+        wire        header      = dut.ports[p].engine.desc_unit.engine.judged_header;
 
         wire [15:0] timer_now   = dut.ports[p].engine.xport_unit.gbn.now;
         wire [15:0] timer_armed = dut.ports[p].engine.xport_unit.gbn.armed &
@@ -382,6 +391,7 @@ module tb_top #(
         localparam logic [5:0] S_SWEEP          = 6'd0;
         localparam logic [5:0] S_DONE           = 6'd2;
         localparam logic [5:0] S_REPLAY_JUDGE   = 6'd7;
+        localparam logic [5:0] S_FRAME_CHECK    = 6'd25;
         localparam logic [5:0] S_FRAME_RESPONSE = 6'd26;
         localparam logic [5:0] S_REPLAY_SET     = 6'd38;
         localparam logic [5:0] S_BACK_FINISH    = 6'd50;
@@ -394,6 +404,7 @@ module tb_top #(
         initial begin
             requests = 0; judges = 0; unfit = 0; restores = 0; parks = 0; expiries = 0;
             starts = 0; reports = 0; commands = 0; fillers = 0; count_wrapped = 1'b0; count_path = 3'd0;
+            full_restores = 0; full_starts = 0;
         end
 
         always_ff @(posedge clk) begin
@@ -437,6 +448,21 @@ module tb_top #(
                 restores      <= restores + 1;
                 restore_cycle <= core_cycle;
                 restore_queue <= queue;
+            end
+
+            // all 16 completion records in use at a restore of two or more frames, and at
+            // a header judged with frames behind and the in-work-request flag clear
+            if (state == S_REPLAY_SET && restore_ok && ring_count == 5'd16 && span_behind >= 4'd2) begin
+                full_restores      <= full_restores + 1;
+                full_restore_cycle <= core_cycle;
+                full_restore_queue <= queue;
+            end
+
+            if (state == S_FRAME_CHECK && header && ring_count == 5'd16 && behind != 4'd0 &&
+                !in_request) begin
+                full_starts      <= full_starts + 1;
+                full_start_cycle <= core_cycle;
+                full_start_queue <= queue;
             end
 
             if (|(park_flags & ~parked)) begin

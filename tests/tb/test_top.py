@@ -2105,6 +2105,106 @@ async def test_replay_window_full(dut):
     harness.finish()
 
 
+class HeldRereads:
+    """Keeps the write-back re-reads (descriptor slot 7) back from the host until release."""
+
+    def __init__(self, driver):
+        self.request = driver.server.request
+        self.held = []
+        self.count = 0
+        self.holding = True
+        driver.server.request = self.take
+
+    def take(self, now_ns, read):
+        if (self.holding and read.pool == linkmodel.POOL_DESCRIPTOR
+                and linkmodel.tag_decode(read.tag)[3] == 7):
+            self.held.append(read)
+            self.count += 1
+        else:
+            self.request(now_ns, read)
+
+    def release(self, now_ns):
+        self.holding = False
+        held, self.held = self.held, []
+        for read in held:
+            self.request(now_ns, read)
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_replay_with_full_completion_ring(dut):
+    """Twenty single-frame messages with done-all on port 0 queue 0 at WINDOW 8, with the
+    write-back re-reads held, so the records of messages 1 to 16 fill the ring. PSN 15 is
+    lost, and the NAK's replay spans messages 15 and 16: both copies go out on that one
+    request, with no link down, and every status entry follows (review K1)."""
+    seed = 112
+    ticks = 200
+    port, queue, lost, count = 0, 0, 15, 20
+    scenario, rng, tables, data = new_scenario("replay_full_ring", seed, ports=1)
+    requests = [message(scenario.memory, data, rng, rng.randint(600, 1500), 1, seed)
+                for _ in range(count)]
+    scenario.context(queue, port=port)
+    scenario.start(queue, hostmodel.chain_of(scenario.memory, tables, requests,
+                                             control=CONTROL_DONE_ALL), port=port)
+    scenario.run()
+    scenario.peer = {"drop_psns": {(queue, lost): 1}}
+    timeout_ns = ticks * 96 * 1000 / 93.75
+    held = {}
+
+    async def release_rereads(harness, rereads):
+        # the re-reads wait until the peer holds PSNs 0 to 16, or three timeouts
+        peer = harness.monitors[port].peer
+        deadline = now_ns() + 3 * timeout_ns
+        while len(peer.received(queue)) < lost + 2 and now_ns() < deadline:
+            await Timer(1000, "ns")
+        held["count"], held["until_ns"] = rereads.count, now_ns()
+        rereads.release(now_ns())
+
+    async def prepare(harness):
+        held["log"] = EventLog(Probe(dut, port), ["request", "full_restore", "full_start"]).start()
+        cocotb.start_soon(release_rereads(harness, HeldRereads(harness.driver)))
+
+    harness, expectation = await replay_test(dut, scenario, seed, gbn_ticks=ticks,
+                                             prepare=prepare, window={port: 8})
+    log = held["log"]
+    log.stop()
+    harness.log.info("re-reads held: %d until %.0f ns; replay requests %s, full-ring restores "
+                     "%s, work requests started with the ring full and frames behind %s",
+                     held["count"], held["until_ns"], log.events["request"],
+                     log.events["full_restore"], log.events["full_start"])
+    model = expectation.adapter.ports[port].queue_status(queue)
+    if model["replays"] != 1:
+        harness.error(f"the model run is not the intended one: {model}")
+    if not held["count"]:
+        harness.error("no write-back re-read was held, so the ring was never full")
+    if not log.of("full_restore", queue):
+        harness.error("no restore found 16 completion records in use with two frames behind, "
+                      "so the case was not made")
+    if not log.of("full_start", queue):
+        harness.error("no work request started with 16 records in use and frames behind")
+    requests_seen = log.of("request", queue)
+    if len(requests_seen) != 1:
+        harness.error(f"{len(requests_seen)} replay requests at cycles {requests_seen}, "
+                      f"expected the NAK's alone")
+
+    check_replays(harness, port, queue, starts=[lost], copies={lost: 2, lost + 1: 2},
+                  once=[psn for psn in range(count) if psn not in (lost, lost + 1)])
+    ends = {}
+    for frame in harness.monitors[port].frames:
+        key = frame_key(frame.data)
+        if key and key[0] == queue and key[2] in (lost, lost + 1):
+            ends.setdefault(key[2], []).append(frame.time_ns)
+    copies = [times[1] for psn, times in sorted(ends.items()) if len(times) == 2]
+    if len(copies) == 2 and copies[1] - copies[0] > timeout_ns / 2:
+        harness.error(f"the copy of PSN {lost + 1} ended {copies[1] - copies[0]:.0f} ns after "
+                      f"the copy of PSN {lost}, more than half the go-back-N timeout")
+    if harness.driver.link_downs:
+        harness.error(f"{harness.driver.link_downs} link downs, expected none")
+    replays = await harness.driver.read(regmap.queue_counter(port, queue, regmap.QUEUE_REPLAYS))
+    if replays != 1:
+        harness.error(f"QUEUE_REPLAYS reads {replays}, expected 1")
+    harness.finish()
+
+
 # ----------------------------------------------------------------------------
 # START racing a link down
 # ----------------------------------------------------------------------------
