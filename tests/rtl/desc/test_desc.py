@@ -1197,10 +1197,11 @@ async def watch_ring(env, q, restores, starts):
                            value(engine.c_flags) & 1))
 
 
-@cocotb.test()
-async def replay_with_full_ring(dut):
-    """A NAK whose replay spans two single-frame work requests while all 16 completion
-    records wait for held re-reads: both copies are sent on the one request (review K1)."""
+async def full_ring_replay(dut, lost):
+    """Queue 10 with twenty single-frame work requests, done-all and WINDOW 8, every
+    write-back re-read held until the peer has PSNs 0 to 16, and PSN lost lost once.
+    Returns the environment, the restores, the starts with the ring full and frames
+    behind, and the walk."""
     env = replay_environment(dut, 191)
     await env.begin()
     await env.write_register(0x1218, 8)
@@ -1216,12 +1217,11 @@ async def replay_with_full_ring(dut):
     assert walk["error"] is None and len(walk["work_requests"]) == 20
 
     # The first write-back takes the record of work request 0 and waits for its re-read,
-    # so work requests 1 to 16 fill the ring and 17 waits. PSN 15 is lost, and the NAK
-    # sent at PSN 16 asks for a replay of work requests 15 and 16.
+    # so work requests 1 to 16 fill the ring and 17 waits.
     restores, starts = [], []
     cocotb.start_soon(watch_ring(env, q, restores, starts))
     env.reread_hold = True
-    env.lose = {(q, 15)}
+    env.lose = {(q, lost)}
     await start_plan(env, q, [(base, 0, last)], 0, last, 0b01)
     for _ in range(30000):
         if len(env.delivered.get(q, [])) >= 17:
@@ -1237,12 +1237,37 @@ async def replay_with_full_ring(dut):
     for cycle, ring, behind, in_request in full:
         dut._log.info(f"work request start at {cycle}: {ring} records in use, {behind} behind, "
                       f"in-work-request flag {in_request}")
-    dut._log.info(f"replay requests {env.replays}, re-reads held until {held_until}")
-    assert restores and restores[0][1] == 16 and restores[0][2] >= 2, \
-        f"the first restore did not find a full ring with two frames behind: {restores}"
-    await run_replay_checks(env, q, walk, [(base, 0, last)], [15])
+    dropped = [(f["number"], f["label"]) for f in env.dropped if f["queue"] == q]
+    dut._log.info(f"replay requests {env.replays}, re-reads held until {held_until}, "
+                  f"frames dropped (number, label) {dropped}")
+    span = 16 - lost + 1
+    assert restores and restores[0][1] == 16 and restores[0][2] == span, \
+        f"the first restore did not find a full ring with {span} frames behind: {restores}"
+    return env, q, walk, [(base, 0, last)], full
+
+
+@cocotb.test()
+async def replay_with_full_ring(dut):
+    """A NAK whose replay spans two single-frame work requests while all 16 completion
+    records wait for held re-reads: both copies are sent on the one request (review K1)."""
+    env, q, walk, tables, full = await full_ring_replay(dut, 15)
+    await run_replay_checks(env, q, walk, tables, [15])
     assert any(in_request == 0 for _, _, _, in_request in full), \
-        f"no work request started with 16 records in use and frames behind: {starts}"
+        f"no work request started with 16 records in use and frames behind"
+
+
+@cocotb.test()
+async def replay_with_full_ring_tail_dropped(dut):
+    """The case of replay_with_full_ring with PSN 14 lost, so the span holds three work
+    requests, and the last of them is dropped for its epoch before it is numbered. Once
+    the copies before it are acknowledged nothing is unacknowledged, so no later replay
+    request can send it (review K1)."""
+    env, q, walk, tables, full = await full_ring_replay(dut, 14)
+    tail = [f for f in env.dropped if f["queue"] == q and f["number"] == 16 and f["label"] == 16]
+    assert tail, "the last frame of the span reached the wire before the replay"
+    await run_replay_checks(env, q, walk, tables, [14])
+    assert len([s for s in full if s[3] == 0]) >= 2, \
+        f"fewer than two work requests started with 16 records in use and frames behind"
 
 
 # ----------------------------------------------------------------------------

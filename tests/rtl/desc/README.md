@@ -71,6 +71,7 @@ frame), checks that every descriptor read stays within one
 | replay_during_error_hold | the last frame of a message is lost while a descriptor error holds the next frame open; the replay ends the hold, sends the lost frame again, and the queue then stops at the error |
 | frame_error_after_lost_frame | READ_ERROR in the second frame of a message while its first frame is lost and nothing follows; the timer's replay sends the lost frame again, and the error entry and interrupt are written only after it is reported |
 | replay_with_full_ring | twenty single-frame work requests at WINDOW 8 with done-all, and every write-back re-read held, so the records of work requests 1 to 16 fill the ring; PSN 15 is lost and the NAK's replay spans work requests 15 and 16. Both copies go out on that one request, the peer gets every frame once in order, and every status entry is written. The engine is watched for the restore (16 records in use, 2 frames behind) and for a work request started with 16 records in use, frames behind and the in-work-request flag clear, so the test fails if the case is not reached |
+| replay_with_full_ring_tail_dropped | the case of replay_with_full_ring with PSN 14 lost, so the span holds work requests 14 to 16, and the frame of work request 16 is dropped for its epoch before the transport numbers it. The test fails if that frame was not dropped. The copies of all three go out on the one request, and two work requests start with 16 records in use and frames behind |
 | pending_start_at_fence | a second START on a running queue against a link down from 2 cycles before its register request to 35 after: a START the port took in or before the link_down cycle leaves the queue STOPPED with LINK_DOWN in its generation, one taken later runs in the next generation, no doorbell survives the fence and a further START is taken |
 | queue_weights | the weight of QUEUE_PARAM taken at an accepted START and at a START held as pending, kept at a rejected START, stored as 0 when written as 0, set back to 1 by a core reset; three queues of weights 3, 1 and 0 with 24 frames each are granted in the order 2, 2, 2, 7, 11 while all three have frames |
 | weight_change_in_turn | queue 2 of weight 4 beside queue 7 of weight 1; a START held as pending with weight 2 is written at 38 offsets from the first grant of the third turn of queue 2, so the handshake falls after 0 to 4 grants of a turn (12, 4, 6, 4 and 12 times). Every turn of the old chain begun before the handshake has 4 frames and every later one 2 |
@@ -130,7 +131,7 @@ below was planted in a copy and caught.
 | restore never fits (`restore_fits` forced false) | all 64 offset tests of `test_replay_restore.py` |
 | restore span bounded by the frame count at the restore, without the reports taken after the request (the unit before commit 72cdfad) | the 49 tests of `test_replay_restore.py` in which the late ACK is taken before the restore |
 | completion FIFO of 64 entries (the unit before commit 23c4476) | report_burst (80 reports wait, and a queue stays RUNNING) |
-| a copy that starts a work request after a replay needs a free completion record (the unit before the fix of review row K1) | replay_with_full_ring (the copy of PSN 16 waits for a second replay request from the timer) |
+| a copy that starts a work request after a replay needs a free completion record (the unit before the fix of review row K1) | replay_with_full_ring (the copy of PSN 16 waits for a second replay request from the timer), replay_with_full_ring_tail_dropped (after the timer's request for PSN 15 nothing is unacknowledged, so no request follows and the queue stays RUNNING) |
 
 A first version of the Brent fault changed only the state transition after the comparison;
 the loop was still reported, so it was not a fault and was replaced by the one above.
