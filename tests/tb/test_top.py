@@ -2130,16 +2130,14 @@ class HeldRereads:
             self.request(now_ns, read)
 
 
-@cocotb.test(timeout_time=20, timeout_unit="ms")
-async def test_replay_with_full_completion_ring(dut):
+async def full_ring_replay_test(dut, seed, name, lost, round_trip_ns, timeout_ns):
     """Twenty single-frame messages with done-all on port 0 queue 0 at WINDOW 8, with the
-    write-back re-reads held, so the records of messages 1 to 16 fill the ring. PSN 15 is
-    lost, and the NAK's replay spans messages 15 and 16: both copies go out on that one
-    request, with no link down, and every status entry follows (review K1)."""
-    seed = 112
+    write-back re-reads held until the peer has PSNs 0 to 16, and PSN lost lost once. The
+    NAK's replay must send every copy of its span on that one request. Returns the harness
+    and the PSNs on the wire."""
     ticks = 200
-    port, queue, lost, count = 0, 0, 15, 20
-    scenario, rng, tables, data = new_scenario("replay_full_ring", seed, ports=1)
+    port, queue, count = 0, 0, 20
+    scenario, rng, tables, data = new_scenario(name, seed, ports=1)
     requests = [message(scenario.memory, data, rng, rng.randint(600, 1500), 1, seed)
                 for _ in range(count)]
     scenario.context(queue, port=port)
@@ -2147,14 +2145,13 @@ async def test_replay_with_full_completion_ring(dut):
                                              control=CONTROL_DONE_ALL), port=port)
     scenario.run()
     scenario.peer = {"drop_psns": {(queue, lost): 1}}
-    timeout_ns = ticks * 96 * 1000 / 93.75
+    gbn_ns = ticks * 96 * 1000 / 93.75
     held = {}
 
     async def release_rereads(harness, rereads):
-        # the re-reads wait until the peer holds PSNs 0 to 16, or three timeouts
         peer = harness.monitors[port].peer
-        deadline = now_ns() + 3 * timeout_ns
-        while len(peer.received(queue)) < lost + 2 and now_ns() < deadline:
+        deadline = now_ns() + timeout_ns
+        while len(peer.received(queue)) < 17 and now_ns() < deadline:
             await Timer(1000, "ns")
         held["count"], held["until_ns"] = rereads.count, now_ns()
         rereads.release(now_ns())
@@ -2163,8 +2160,9 @@ async def test_replay_with_full_completion_ring(dut):
         held["log"] = EventLog(Probe(dut, port), ["request", "full_restore", "full_start"]).start()
         cocotb.start_soon(release_rereads(harness, HeldRereads(harness.driver)))
 
-    harness, expectation = await replay_test(dut, scenario, seed, gbn_ticks=ticks,
-                                             prepare=prepare, window={port: 8})
+    harness, expectation = await replay_test(
+        dut, scenario, seed, gbn_ticks=ticks, prepare=prepare, window={port: 8},
+        timeout_ns=timeout_ns, host_options=HostOptions(round_trip_ns=round_trip_ns, seed=seed))
     log = held["log"]
     log.stop()
     harness.log.info("re-reads held: %d until %.0f ns; replay requests %s, full-ring restores "
@@ -2179,22 +2177,22 @@ async def test_replay_with_full_completion_ring(dut):
     if not log.of("full_restore", queue):
         harness.error("no restore found 16 completion records in use with two frames behind, "
                       "so the case was not made")
-    if not log.of("full_start", queue):
-        harness.error("no work request started with 16 records in use and frames behind")
+    later = 16 - lost
+    if len(log.of("full_start", queue)) < later:
+        harness.error(f"{len(log.of('full_start', queue))} work requests started with 16 records "
+                      f"in use and frames behind, expected {later}")
     requests_seen = log.of("request", queue)
     if len(requests_seen) != 1:
         harness.error(f"{len(requests_seen)} replay requests at cycles {requests_seen}, "
                       f"expected the NAK's alone")
 
-    check_replays(harness, port, queue, starts=[lost], copies={lost: 2, lost + 1: 2},
-                  once=[psn for psn in range(count) if psn not in (lost, lost + 1)])
     ends = {}
     for frame in harness.monitors[port].frames:
         key = frame_key(frame.data)
         if key and key[0] == queue and key[2] in (lost, lost + 1):
             ends.setdefault(key[2], []).append(frame.time_ns)
     copies = [times[1] for psn, times in sorted(ends.items()) if len(times) == 2]
-    if len(copies) == 2 and copies[1] - copies[0] > timeout_ns / 2:
+    if len(copies) == 2 and copies[1] - copies[0] > gbn_ns / 2:
         harness.error(f"the copy of PSN {lost + 1} ended {copies[1] - copies[0]:.0f} ns after "
                       f"the copy of PSN {lost}, more than half the go-back-N timeout")
     if harness.driver.link_downs:
@@ -2202,6 +2200,36 @@ async def test_replay_with_full_completion_ring(dut):
     replays = await harness.driver.read(regmap.queue_counter(port, queue, regmap.QUEUE_REPLAYS))
     if replays != 1:
         harness.error(f"QUEUE_REPLAYS reads {replays}, expected 1")
+    return harness, wire_sequences(harness).get((port, queue), [])
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def test_replay_with_full_completion_ring(dut):
+    """PSN 15 lost with the completion ring full, so the NAK's replay spans messages 15 and
+    16: both copies go out on that one request, with no link down, and every status entry
+    follows (review K1)."""
+    lost = 15
+    harness, psns = await full_ring_replay_test(dut, 112, "replay_full_ring", lost, 800,
+                                                3_000_000)
+    check_replays(harness, 0, 0, starts=[lost], copies={lost: 2, lost + 1: 2},
+                  once=[psn for psn in range(20) if psn not in (lost, lost + 1)])
+    harness.finish()
+
+
+@cocotb.test(timeout_time=40, timeout_unit="ms")
+async def test_replay_with_full_ring_tail_dropped(dut):
+    """The same chain at a 150 us round trip with PSN 14 lost. The span holds messages 14 to
+    16, and the frame of 16 is still in the pipeline when the replay moves the epoch, so it
+    is dropped before it is numbered. The copies of 14 and 15 and the first copy of 16 must
+    follow the one request (review K1)."""
+    lost = 14
+    harness, psns = await full_ring_replay_test(dut, 112, "replay_full_ring_tail", lost,
+                                                150_000, 6_000_000)
+    if lost + 2 in psns and psns.index(lost + 2) < len(psns) - 1 - psns[::-1].index(lost):
+        harness.error(f"PSN {lost + 2} reached the wire before the replay, so the last frame "
+                      f"of the span was not dropped: {psns}")
+    check_replays(harness, 0, 0, starts=[lost], copies={lost: 2, lost + 1: 2},
+                  once=[psn for psn in range(20) if psn not in (lost, lost + 1)])
     harness.finish()
 
 

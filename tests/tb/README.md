@@ -166,6 +166,7 @@ started.
 | `test_desc_error_after_lost_frame` | a lost frame before a descriptor error that follows a frame boundary: on queue 0 PSN 1 of a three-frame message is lost and the next header has a bad magic, on queue 1 the frame that ends at a gather boundary is lost and the next gather has zero length. A NAK (queue 0) or the timer (queue 1, GBN_TIMEOUT 200) replays the frame once, it is acknowledged, and only then come the earlier status entries, the descriptor's own error entry and the interrupt, with the queue stopped by BAD_MAGIC or ZERO_LENGTH and QUEUE_REPLAYS at 1 |
 | `test_late_ack_after_fence` | a NAK replay in generation 1 with its ACKs held back, then a link down. The held ACKs arrive after the retrain while the queue is fenced, and again, with an ACK and a NAK of generation 1 for PSN 2, after the last frame (PSN 2) of generation 2 was lost. Generation 2 must ignore them: PSN 2 is replayed by the timer (GBN_TIMEOUT 150) at the usual delay, PSNs 0 and 1 once each, nothing is written before the replayed copy has ended, and no answer is dropped on receipt |
 | `test_replay_with_full_completion_ring` | port 0 queue 0 at WINDOW 8 with twenty single-frame messages of 600 to 1,500 bytes and done-all, GBN_TIMEOUT 200. The write-back re-reads (descriptor slot 7) are held until the peer has PSNs 0 to 16 in order, so the records of messages 1 to 16 fill the ring, and PSN 15 is lost, so the NAK's replay spans two work requests. The engine must make one `full_restore` and one `full_start`, take one replay request, and send PSNs 15 and 16 twice and the others once, the copy of PSN 16 within half the timeout of the copy of PSN 15. QUEUE_REPLAYS must read 1, the link must stay up, and every entry must follow (review K1) |
+| `test_replay_with_full_ring_tail_dropped` | the same chain at a 150 µs round trip with PSN 14 lost, so the span holds messages 14 to 16 and the frame of 16 is still in the pipeline when the epoch moves. The test fails if PSN 16 reaches the wire before the copy of PSN 14. The checks are those of the test above, with two `full_start` events and PSNs 14 and 15 sent twice. Without the replay PSN 16 is never numbered, so no timer could send it (review K1) |
 | `test_replay_window_full` | a frame lost while its queue's window is full. Port 0 at WINDOW 1 loses PSN 1 of a three-frame message: the timer (GBN_TIMEOUT 100) replays it once, and the wire carries PSNs 0, 1, 1, 2. Port 1 at WINDOW 8 loses PSN 3 of fourteen 4,096-byte messages, and the peer holds its NAK until PSN 10 has arrived, so eight frames are counted: PSNs 3 to 10 are sent twice, PSN 11 only after the replayed PSN 10, QUEUE_REPLAYS reads 1 and neither queue stops with RETRY_LIMIT |
 | `test_start_at_link_down` | sixteen STARTs on four ports, 100 ns apart, with link_alert_n asserted at the ninth and no completion served. After the retrain each queue must read STOPPED with LINK_DOWN in its old generation (taken before the fence), RUNNING in the next generation (processed after it) or idle as before (lost with the link), the STARTs taken before the fence must be the first ones written, and START_REJECTS and DROPPED_WRITES do not move. Each queue is then checked against the model run of its own outcome, and a new START on every queue must work |
 | `test_replay_waits_heavy_weight` | on port 0, queue 0 of weight 1 loses its one frame while queue 1 of weight 255 sends a backlog of sixty 4,096-byte messages at a 40 µs host round trip. With GBN_TIMEOUT 300 and RETRY_LIMIT 1 the retries last 614.4 µs, and the replay waits about four times as long for the end of queue 1's turn. Queue 0 must recover without RETRY_LIMIT, PSN 0 must be sent twice, and every frame and write of both queues must match the model. The test also fails if the replay left less than three times 614.4 µs after the first copy, because the case was then not made |
