@@ -16,6 +16,10 @@ from desc_models import (BAD_MAGIC, BAD_POINTER, CHAIN_LOOP, DESC_READ_ERROR, LE
 TABLE_REGION = 0x1_0000_0000
 INTERRUPT_REGION = 0x7000_0000
 
+# engine states, as in desc_engine.sv
+S_FRAME_CHECK = 25
+S_REPLAY_SET  = 38
+
 
 def table_address(q, n):
     return TABLE_REGION + q * 0x100_0000 + n * 0x2000
@@ -1190,9 +1194,9 @@ async def watch_ring(env, q, restores, starts):
         if value(engine.queue) != q:
             continue
         state = value(engine.state)
-        if state == 38 and value(engine.restore_ok):
+        if state == S_REPLAY_SET and value(engine.restore_ok):
             restores.append((env.cycle, value(engine.c_ring_count), value(engine.restore_behind)))
-        elif state == 25 and value(engine.judged_header):
+        elif state == S_FRAME_CHECK and value(engine.judged_header):
             starts.append((env.cycle, value(engine.c_ring_count), value(engine.c_behind),
                            value(engine.c_flags) & 1))
 
