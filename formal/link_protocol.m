@@ -846,9 +846,11 @@ ruleset q : queue_t do
 
   -- Done status of the oldest completion record: the frames of its work
   -- request acknowledged and every read issued for it returned. The queue
-  -- may walk the next work request meanwhile.
+  -- may walk the next work request meanwhile, but no status is written while
+  -- a restore has copies still to command.
   rule "post done status"
     queues[q].mode = RUNNING & queues[q].records > 0 & !queues[q].held
+    & queues[q].next >= queues[q].issued
     & (queues[q].issued = 0
        | queues[q].point_serials[queues[q].base % WINDOW] != oldest_record(q))
     & (BUG_STATUS_BEFORE_READS
