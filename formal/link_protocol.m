@@ -63,6 +63,7 @@ const
   BUG_ASK_BELOW_OLDEST    : false;
   BUG_REPORTS_NOT_ADDED   : false;
   BUG_CANCEL_KEEPS_PSN    : false;
+  BUG_COPY_NEEDS_RECORD   : false;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -170,6 +171,7 @@ type
     added   : window_t;
     top     : psn_t;
     frames  : window_t;
+    in_request : boolean;
   end;
 
   cancel_r : record
@@ -321,6 +323,17 @@ begin
        | (queues[q].left > 0 & queues[q].records < RECORDS);
 end;
 
+-- A copy needs no completion record, since its work request holds one
+-- already. The broken variant keeps the rule of the in-work-request flag,
+-- which a restore sets and the end of each work request clears, so only the
+-- first copy of a restore goes without a record.
+function copy_due(q : queue_t) : boolean;
+begin
+  return queues[q].next < queues[q].issued
+       & (!BUG_COPY_NEEDS_RECORD | !isundefined(queues[q].in_request)
+          | next_frame(q) != 0 | queues[q].records < RECORDS);
+end;
+
 -- the work request of the oldest completion record
 function oldest_record(q : queue_t) : serial_t;
 begin
@@ -419,6 +432,7 @@ begin
   undefine queues[q].points;
   undefine queues[q].point_serials;
   undefine queues[q].taken;
+  undefine queues[q].in_request;
 end;
 
 procedure check_error_entry(q : queue_t);
@@ -511,6 +525,9 @@ begin
       else
         Q.held := false;
         Q.next := 0;
+        if BUG_COPY_NEEDS_RECORD then
+          Q.in_request := true;
+        endif;
       endif;
       for s : slot_t do
         if slots[s].state != FREE & slots[s].queue = q & slots[s].gen = Q.gen
@@ -633,7 +650,7 @@ ruleset q : queue_t do
   rule "issue read"
     link_up & queues[q].mode = RUNNING & ring_count() < TAGS & !queues[q].held
     & !queues[q].asked
-    & (queues[q].next < queues[q].issued
+    & (copy_due(q)
        | (queues[q].issued < WINDOW & fresh_due(q)))
     & (!fault | (!FAULT_AT_START & fault_due(q)))
   ==>
@@ -649,6 +666,11 @@ ruleset q : queue_t do
       if copy then
         cover "replay resumes after the first frame of its message"
           FRAMES = 1 | frame > Q.next;
+
+        -- the case that the in-work-request flag alone would not let go
+        cover "copy after a restore starts a work request with every record in use"
+          REQUESTS = 1 | RECORDS = 1 | WINDOW <= FRAMES
+          | (Q.next > 0 & frame = 0 & Q.records = RECORDS);
       endif;
 
       -- the descriptor unit's frame count, with the frame in progress in it
@@ -714,6 +736,9 @@ ruleset q : queue_t do
           if Q.fresh = FRAMES then
             Q.records := Q.records + 1;
           endif;
+        endif;
+        if copy & frame = FRAMES-1 then
+          undefine Q.in_request;
         endif;
         Q.next := Q.next + 1;
       endif;
@@ -786,7 +811,7 @@ ruleset q : queue_t do
   rule "fault found at a frame start"
     FAULT_AT_START & link_up & queues[q].mode = RUNNING & !queues[q].held
     & !queues[q].asked
-    & (queues[q].next < queues[q].issued
+    & (copy_due(q)
        | (queues[q].issued < WINDOW & fresh_due(q)))
     & fault_due(q)
   ==>
@@ -837,6 +862,9 @@ ruleset q : queue_t do
       if restore_fits(q) then
         Q.held := false;
         Q.next := 0;
+        if BUG_COPY_NEEDS_RECORD then
+          Q.in_request := true;
+        endif;
       endif;
       Q.asked := false;
       undefine Q.asked_psn;

@@ -46,6 +46,11 @@ LINK_FAULT_START_PROGRESS := CHECK_PROGRESS=true FAULTS=1 COPY_FAULTS=true FAULT
 LINK_REQUESTS   := REQUESTS=2 STARTS=1
 LINK_ONE_RECORD := REQUESTS=2 STARTS=1 RECORDS=1
 
+# With one frame per work request the window holds two work requests, each
+# with its record, so a replay's second copy starts a work request while
+# every record is in use.
+LINK_ONE_FRAME  := REQUESTS=2 STARTS=1 FRAMES=1
+
 # The replay judge of the descriptor unit runs apart from the request, with
 # the restore bound of Spec. 7.5, in every configuration above.
 BOUND := RESTORE_BOUND=true
@@ -53,13 +58,14 @@ BOUND := RESTORE_BOUND=true
 FORMAL_GOOD := link_protocol link_two_queues link_progress link_progress_one_start \
     link_fault link_fault_three_tags link_fault_progress link_fault_copy_hold \
     link_fault_copy_safety link_fault_start link_fault_start_safety \
-    link_fault_start_progress link_two_requests link_one_record rob_slots
+    link_fault_start_progress link_two_requests link_one_record link_one_frame_requests \
+    rob_slots
 
 FORMAL_BOUND := link_protocol_bound link_two_queues_bound link_progress_bound \
     link_progress_one_start_bound link_fault_bound link_fault_three_tags_bound \
     link_fault_progress_bound link_fault_copy_hold_bound link_fault_copy_safety_bound \
     link_fault_start_bound link_fault_start_safety_bound link_fault_start_progress_bound \
-    link_two_requests_bound
+    link_two_requests_bound link_one_frame_requests_bound
 
 FORMAL_LINK_BROKEN := \
     link_status_before_reads \
@@ -88,7 +94,8 @@ FORMAL_LINK_BROKEN := \
     link_start_stop_at_finding \
     link_ask_below_oldest \
     link_reports_not_added \
-    link_cancel_keeps_psn
+    link_cancel_keeps_psn \
+    link_copy_needs_record
 
 FORMAL_ROB_BROKEN := \
     rob_complete_on_last_piece \
@@ -164,6 +171,9 @@ model-link_two_requests:
 model-link_one_record:
 	$(FORMAL_RUN) link_one_record $(LINK_MODEL) stuck pass $(LINK_ONE_RECORD)
 
+model-link_one_frame_requests:
+	$(FORMAL_RUN) link_one_frame_requests $(LINK_MODEL) stuck pass $(LINK_ONE_FRAME)
+
 model-rob_slots:
 	$(FORMAL_RUN) rob_slots $(ROB_MODEL) stuttering pass
 
@@ -214,6 +224,9 @@ model-link_fault_start_progress_bound:
 
 model-link_two_requests_bound:
 	$(FORMAL_RUN) link_two_requests_bound $(LINK_MODEL) stuck pass $(BOUND) $(LINK_REQUESTS)
+
+model-link_one_frame_requests_bound:
+	$(FORMAL_RUN) link_one_frame_requests_bound $(LINK_MODEL) stuck pass $(BOUND) $(LINK_ONE_FRAME)
 
 # ----------------------------------------------------------------------------
 # Broken variants that must fail with the named error
@@ -355,6 +368,13 @@ model-link_cancel_keeps_psn:
 	$(FORMAL_RUN) link_cancel_keeps_psn $(LINK_MODEL) stuck \
 	    "replay request judged unfit while the queue runs" \
 	    $(BOUND) $(LINK_FAULT_COPY) BUG_CANCEL_KEEPS_PSN=true
+
+# The model's timer does not run while the oldest frame's copy is still to
+# be commanded, so a copy that is never ready shows as a deadlock.
+model-link_copy_needs_record:
+	$(FORMAL_RUN) link_copy_needs_record $(LINK_MODEL) stuck \
+	    "deadlock" \
+	    $(LINK_ONE_FRAME) BUG_COPY_NEEDS_RECORD=true
 
 model-rob_complete_on_last_piece:
 	$(FORMAL_RUN) rob_complete_on_last_piece $(ROB_MODEL) stuttering \
