@@ -284,7 +284,15 @@ request, first walk or replayed copy, has retired. Slots retire in issue
 order, so this is the descriptor unit's comparison of the return count with
 the mark of the latest read of the work request (Spec. 7.5). The unit
 marks the reads of a replayed frame, a stop or a report of a queue in error
-for the whole queue, so it waits at least as long as the model.
+for the whole queue, so it waits at least as long as the model. No status
+is posted while a restore has copies still to command, because the
+write-back waits until no frame is behind (Spec. 7.5).
+
+A new frame that starts a work request needs a free record. A copy
+commanded again after a replay needs none, since its work request holds its
+record already (Spec. 6.1). In configuration O the coverage point "copy
+after a restore starts a work request with every record in use" shows such
+a copy issued after an earlier copy of the same restore.
 
 2 Sizes
 =======
@@ -299,7 +307,7 @@ Item                        Specification    link_protocol    rob_slots
 Tags and slots per port     64               2                4
 Slot size                   32 words         2 bytes          2 words of 2 B
 Reads per frame             up to 9          1                not modelled
-Frames per work request     any              2                not modelled
+Frames per work request     any              2 (1 in O)       not modelled
 Pieces per request          any              1 or 2           1 or 2
 Link epoch                  3 bits           modulo 2         modulo 2
 Link downs                  any              2                2
@@ -311,8 +319,8 @@ RETRY_LIMIT                 7                1                not modelled
 Completion credits          504              2                not modelled
 Queues per port             16               1 (2 in B)       not modelled
 START writes per queue      any              2 (1 in B, M,    not modelled
-                                             N)
-Work requests per START     any              1 (2 in M, N)    not modelled
+                                             N, O)
+Work requests per START     any              1 (2 in M to O)  not modelled
 Completion records          16               2 (1 in N)       not modelled
 Link downs in progress run  any              1 (C)            not modelled
 Progress bound              none             39 (C), 45 (G),  not modelled
@@ -354,8 +362,13 @@ completion record, so that the second work request waits for the status of
 the first. Two STARTs with two work requests each did not finish within
 five minutes.
 
-Each configuration from A to M also runs with RESTORE_BOUND, under its own
-name with the suffix ``_bound``.
+Configuration O (``link_one_frame_requests``) is M with one frame per work
+request. The window of two frames then holds two work requests, each with
+its record, so a replay's second copy starts a work request while both
+records are in use (review K1).
+
+Each configuration from A to M, and O, also runs with RESTORE_BOUND, under
+its own name with the suffix ``_bound``.
 
 The third tag of F holds the old copy of a cancelled frame in the ROB while
 the replayed walk finds the fault again. With two STARTs the progress run
@@ -365,30 +378,31 @@ or at a frame start.
 3 Results
 =========
 
-The results of the last ``make model``, on commit 48acffc, are listed
+The results of the last ``make model``, on commit 97e3af1, are listed
 below. Every coverage point of the passing runs was reached and every broken
-variant reported its named error. Times are wall seconds with two threads
-and depend on the load of the shared machine, which was at a load average
-of about 12.
+variant reported its named error. The target took 2,040 s. Times are wall
+seconds with two threads and depend on the load of the shared machine,
+which was at a load average of about 12 to 25.
 
 =========================  ======  ===========  ============  =========
 Run                        Result  States       Rules fired   Time
 =========================  ======  ===========  ============  =========
-link_protocol              pass    5,863,676    25,689,976    54 s
+link_protocol              pass    5,863,676    25,689,976    52 s
 link_two_queues            pass    3,458,030    13,759,901    45 s
-link_progress              pass    14,082,842   61,456,491    174 s
+link_progress              pass    14,082,842   61,456,491    165 s
 link_progress_one_start    pass    79,481       320,677       1 s
-link_fault                 pass    15,859,552   67,714,788    167 s
+link_fault                 pass    15,859,552   67,714,788    159 s
 link_fault_three_tags      pass    155,311      646,377       2 s
 link_fault_progress        pass    424,115      1,822,857     5 s
-link_fault_copy_hold       pass    77,838       319,858       1 s
+link_fault_copy_hold       pass    77,838       319,858       0 s
 link_fault_copy_safety     pass    12,096,424   51,693,295    117 s
 link_fault_start           pass    35,725       143,800       0 s
-link_fault_start_safety    pass    6,403,332    27,781,141    67 s
+link_fault_start_safety    pass    6,403,332    27,781,141    65 s
 link_fault_start_progress  pass    253,587      1,084,651     3 s
-link_two_requests          pass    968,527      5,101,448     12 s
+link_two_requests          pass    967,573      5,013,638     10 s
 link_one_record            pass    294,385      1,357,975     3 s
-rob_slots                  pass    4,942,874    26,898,192    86 s
+link_one_frame_requests    pass    42,657       181,873       1 s
+rob_slots                  pass    4,942,874    26,898,192    82 s
 =========================  ======  ===========  ============  =========
 
 The progress bound is tight. With PROGRESS_BOUND one lower, 31 in
@@ -438,7 +452,7 @@ Section 11.
 3.3 Restore bound
 -----------------
 
-The runs with RESTORE_BOUND, from the same ``make model`` on commit 48acffc,
+The runs with RESTORE_BOUND, from the same ``make model`` on commit 97e3af1,
 are listed below. None judged a request unfit on a running queue. A request
 met a restore that still had frames to command again only in H to L
 (Section 5).
@@ -446,19 +460,20 @@ met a restore that still had frames to command again only in H to L
 ===============================  ======  ===========  ============  =========
 Run                              Result  States       Rules fired   Time
 ===============================  ======  ===========  ============  =========
-link_protocol_bound              pass    5,997,201    26,308,051    58 s
-link_two_queues_bound            pass    3,952,552    16,107,997    52 s
+link_protocol_bound              pass    5,997,201    26,308,051    54 s
+link_two_queues_bound            pass    3,952,552    16,107,997    53 s
 link_progress_bound              pass    14,356,996   62,630,374    173 s
 link_progress_one_start_bound    pass    80,965       325,804       1 s
-link_fault_bound                 pass    16,228,387   69,397,197    168 s
+link_fault_bound                 pass    16,228,387   69,397,197    159 s
 link_fault_three_tags_bound      pass    156,353      650,428       2 s
 link_fault_progress_bound        pass    431,651      1,853,558     6 s
 link_fault_copy_hold_bound       pass    76,928       316,433       1 s
-link_fault_copy_safety_bound     pass    12,196,429   52,201,585    123 s
+link_fault_copy_safety_bound     pass    12,196,429   52,201,585    121 s
 link_fault_start_bound           pass    36,443       146,461       1 s
-link_fault_start_safety_bound    pass    6,533,982    28,355,631    68 s
+link_fault_start_safety_bound    pass    6,533,982    28,355,631    63 s
 link_fault_start_progress_bound  pass    257,799      1,099,873     3 s
-link_two_requests_bound          pass    989,455      5,210,914     12 s
+link_two_requests_bound          pass    989,221      5,126,332     10 s
+link_one_frame_requests_bound    pass    43,980       187,339       0 s
 ===============================  ======  ===========  ============  =========
 
 The progress runs pass with the bounds of Section 1.3, because the judge is
@@ -476,7 +491,8 @@ link_timer_held_after_copy and link_unsent_copy_only run in
 configuration C, link_nak_clears_count in its one-START form,
 link_cancel_without_epoch in F, link_cancel_keeps_unsent in H,
 link_start_hold and link_start_stop_at_finding in L, link_start_hold_stuck
-in J, and the other cancel and fault variants in E. Each
+in J, link_copy_needs_record in O, and the other cancel and fault variants
+in E. Each
 counterexample is a test that the RTL testbench must carry, named below,
 where "transport" marks a transport unit smoke test. The counterexample
 traces are kept in the run record of the model checks.
@@ -543,6 +559,10 @@ link_reports_not_added                 reports of ACKs taken after     replay re
                                        the request are not added back  the queue runs
 link_cancel_keeps_psn                  a cancel gives back no PSN      replay request judged unfit while   none yet
                                                                        the queue runs
+link_copy_needs_record                 a copy that starts a work       deadlock                            none yet
+                                       request needs a free record
+                                       unless it is the first copy
+                                       of its restore
 rob_complete_on_last_piece             slot completes on the piece     retired byte was not written for    ``test_rob_last_piece_first``
                                        holding its last byte           this slot in this epoch
 rob_event_before_last_write            piece event with the first      write into a slot that is not       ``test_rob_event_after_last_write``
@@ -568,8 +588,11 @@ wait, frames of more than one read (so no partial frame exists at a link down),
 request and register credits, the TX path (a read request reaches the bridge
 when issued), the Ethernet wire delay (a frame reaches the peer or is lost
 when it leaves the ROB), interrupts, parity, and the posting of error status.
-It holds one work request per START except in M and N, which have one
-START and run without faults, the firing count or a second queue. The
+It holds one work request per START except in M to O, which have one
+START and run without faults, the firing count or a second queue. The check
+that a done status follows the peer's delivery accepts a peer at the oldest
+work request or at the current one, so it holds for two work requests per
+START and fails spuriously with three. The
 chain record that a take adds to the ring is not modelled. The timer may
 expire at any time after the oldest unacknowledged frame has left the ROB,
 with no minimum.
@@ -609,7 +632,13 @@ past their ACK and the mark that sorts them, a request judged after its
 queue went idle, and a START taken before the judge. A fitting restore
 starts at the oldest unacknowledged frame at the judge, so the copies of
 frames acknowledged since the request, which the RTL commands and the
-transport unit drops, are skipped. Labels are the PSNs, which is exact
+transport unit drops, are skipped. Since the timer waits for the copy of
+the oldest frame, a copy that is never ready shows as a deadlock
+(link_copy_needs_record). In the RTL the timer restarts at the ACK (Spec.
+7.4), so the same case costs one further replay after GBN_TIMEOUT. In that
+variant the first copy of a restore is always the oldest unacknowledged
+frame, whereas under the old rule the RTL may spend the first copy on a
+frame acknowledged since the request. Labels are the PSNs, which is exact
 only while the labels in flight are distinct (WINDOW 8 or less). The count
 taken out for a fault in a replayed copy follows the reading of Spec. 8.2
 in Section 1.5, and faults in replayed copies run only in configurations H
