@@ -911,3 +911,154 @@ reaches a restore in progress only after a fault in a replayed copy, and a
 fitting restore skips the copies of frames acknowledged after the request.
 The window of two frames and one fault per run of Section 8 also bound
 these runs. No RTL test was added or run.
+
+## 13 Copy that starts a work request after a restore
+
+Review row K1 is a replay whose span holds two work requests while every
+completion record of the queue is in use. Under the readiness rule of
+release 1.3 a frame that starts a work request needs a free record unless
+the in-work-request flag is set. A restore sets the flag, so its first copy
+is granted, but the flag is cleared where that work request ends, and the
+copy that starts the next one is not ready while no write-back runs with
+frames behind. The mended rule lets a copy go without a record. The link
+model has always issued a copy whatever its records, so it followed the
+mended rule, but no run showed that its properties would catch the old one.
+
+### Model
+
+The constant BUG_COPY_NEEDS_RECORD keeps the old rule (function
+`copy_due`). The queue then carries the in-work-request flag
+(`in_request`), which a fitting restore sets and the issue of a copy that
+ends its work request clears. A copy that starts a work request with the
+flag clear needs a free record. The flag is kept only in that variant, so
+the other runs keep their states.
+
+None of the earlier configurations reached the case. In M a record is taken at the
+second frame of a work request, so the window of two frames never holds a
+record of a later work request beside a frame of an earlier one, and N has
+one record. Configuration O (`link_one_frame_requests`) is M with one frame
+per work request, so the window holds two work requests with both records
+taken. The coverage point "copy after a restore starts a work request with
+every record in use" is placed in the issue rule, for a copy whose frame
+starts a work request at a replay cursor above zero with every record in
+use. A cursor above zero means that an earlier copy of the same restore
+has ended a work request, so the old flag would be clear there.
+
+### First attempt: caught only by the coverage point
+
+With the variant alone O did not deadlock. The copy waited, but the model
+posted the status of the first work request as soon as its frame was
+acknowledged, which freed a record and let the copy go. The descriptor unit
+writes no status while frames are behind (`back_next` of `desc_rows`,
+Spec. 7.5), and the model did not follow that rule. The variant failed only
+on the unreached coverage point, and with the point removed in a scratch
+copy it passed every property, also with RESTORE_BOUND. The scratch copies
+were the model without the status gate below, run as
+`sh formal/run_model.sh <name> <copy> stuck <expect> REQUESTS=2 STARTS=1 FRAMES=1 BUG_COPY_NEEDS_RECORD=true`,
+the first expecting a deadlock:
+
+```
+x_nogate_bug: FAIL: reported "cover "copy after a restore starts a work request with every record in use" not hit", expected "deadlock"
+x_nogate_bug_nocover               pass         0 s      1 s  25057 states, 100634 rules fired
+x_nogate_bug_nocover_bound         pass         1 s      1 s  26167 states, 105208 rules fired
+```
+
+Without the point and with one link down each, the variant also passed
+alone (16,441 states), with the firing count (39,271), with three work
+requests and a window of two or three (100,821 and 103,624), with two
+STARTs (1,775,182), and with two frames per work request and a window of
+three (2,172,587). With three work requests, a window of three and three
+records, the good model fails "done status for a message the peer did not
+deliver", also on the model of commit acc9b32 with four serials. The
+assertion accepts a peer only at the oldest work request or at the current
+one, which holds for two work requests per START and not for three.
+
+### Status gate
+
+The rule that posts a done status now also needs the replay cursor at the
+end of the window, so that no copy of a restore is still to be commanded.
+With one work request per START a status is posted only with the window
+empty, so those runs keep their state counts. Of the runs with two work
+requests only M, its bound run and link_status_wrong_request changed:
+
+| Run                       | Before (acc9b32)     | After                |
+|---------------------------|----------------------|----------------------|
+| link_two_requests         | pass, 968,527        | pass, 967,573        |
+| link_one_record           | pass, 294,385        | pass, 294,385        |
+| link_two_requests_bound   | pass, 989,455        | pass, 989,221        |
+| link_status_wrong_request | caught, 30,020       | caught, 38,587       |
+| link_copy_needs_record    | cover not hit        | caught, deadlock, 21,012 |
+
+### Counterexample
+
+`link_copy_needs_record` deadlocks in O:
+
+```
+link goes down / link retrains / link goes down / link retrains / START
+issue read / issue read / bridge ... s: 0 / bridge ... s: 1 / router / credit update
+router / retire head slot, lost: false / go-back-N timer expires / issue read
+bridge ... s: 0 / router / credit update / retire head slot, lost: false
+retire head slot, lost: true / adapter takes an ACK
+```
+
+Frames 0 and 1 are work requests of their own, and both records are taken.
+Frame 0 reaches the peer, its ACK is late, and the timer asks for a replay
+from PSN 0. The copy of PSN 0 is granted with the flag set, which it then
+clears. The old frame 1 is dropped for its replay epoch, and the copy of
+PSN 0 is committed, which ends the unsent state, and lost. The ACK of the
+first frame 0 moves the cursor to PSN 1, whose copy starts a work request
+with both records in use and the flag clear. The status of work request 0
+waits for that copy, and the model's timer waits for the copy of the
+oldest frame, so once the link downs are spent no rule is enabled. The
+last state holds:
+
+```
+queues[queue_t_0].mode:RUNNING  records:2  next:0  issued:1  base:1  unsent:false  in_request:Undefined
+```
+
+In the RTL the timer restarts at the ACK (Spec. 7.4), and the next replay
+sets the flag again at `S_REPLAY_SET`, so there the same case should cost
+one GBN_TIMEOUT rather than wait for a fence. That was read from the
+specification and the RTL and not run here.
+
+A form of the variant without the flag, in which every copy that starts a
+work request needs a free record, deadlocks in O at 7,300 states and in N
+at 7,818 states, with or without the status gate. It holds back the first
+copy of a restore, which the old rule let go, so it was not kept.
+
+### Full run
+
+`make model` was run from the worktree root with an empty `build/formal` on
+commit 97e3af1, niced, on the shared machine at a load average of about
+12 to 25. It took 2,040 s of wall time and 3,379 s of CPU, and ended with exit
+code 0. All 30 runs passed with every coverage point reached, and all 35
+broken variants reported their named errors. Every run but
+link_two_requests and its bound run explored the states of the datasheet's
+results on commit 48acffc. The longest run was link_progress_bound, with 173 s of wall time
+and 347 s of CPU. The three new runs take about 10 s each, nearly all of it
+the build of the checker.
+
+```
+link_two_requests                  pass        10 s     20 s  967573 states, 5013638 rules fired
+link_one_frame_requests            pass         1 s      1 s  42657 states, 181873 rules fired
+link_two_requests_bound            pass        10 s     20 s  989221 states, 5126332 rules fired
+link_one_frame_requests_bound      pass         0 s      1 s  43980 states, 187339 rules fired
+link_status_wrong_request          caught       0 s      0 s  38587 states, 135049 rules fired  Assertion failed: ...: done status posted while a read of the work request is outstanding
+link_copy_needs_record             caught       0 s      1 s  21012 states, 81731 rules fired  deadlock
+```
+
+The log of link_one_frame_requests gives the new coverage point:
+
+```
+cover "copy after a restore starts a work request with every record in use" hit 578 times
+```
+
+### Not checked
+
+Only a span of two single-frame work requests with two records and a
+window of two was searched, and the shortest counterexample starts its
+replay from the timer, not from a NAK as in review row K1. The variant's
+first copy of a restore is the oldest unacknowledged frame, because the
+model skips the copies of acknowledged frames. The case has no progress
+run, since the deadlock check catches it. No RTL test was run for this
+record, and the RTL's timer replay of the same case was not traced.
