@@ -890,7 +890,7 @@ findings are listed below. K1 is fixed, and K2 to K5 are not.
      - serious
      - WINDOW 8 and single-frame work requests, with 16 completion records in use while earlier requests wait for their re-reads. A NAK restores a replay whose span holds two or more work requests. The restore sets the in-work-request flag, so the first copy is granted, but the copy that starts the next work request finds the ring full and is not ready, while no write-back runs with frames behind. The replay stays unsent with its timer held, and the queue waits for a fence. The RTL was read and agrees (``ready_next`` and ``back_next`` of ``desc_rows``).
      - The record term of readiness (``ready_next`` of ``desc_rows``) holds only while no frame is behind, because a replayed copy pushes no record. Spec. 6.1 states the rule.
-     - ``replay_with_full_ring`` and ``replay_with_full_ring_tail_dropped`` (descriptor bench), ``test_replay_with_full_completion_ring`` and ``test_replay_with_full_ring_tail_dropped`` (top level) hold the write-back re-reads so that 16 records are in use when a NAK replays two or three single-frame work requests, and probe the full-ring restore and the start of each later copy. All four fail on the unit without the ``behind`` term and pass with it. Without the term each later work request waited for a timer replay of its own, one GBN_TIMEOUT each, while every frame of the span had a PSN, and the queue waited for a fence when the last frame of the span had been dropped for its epoch before it was numbered (replay with a full completion ring record).
+     - ``replay_with_full_ring`` and ``replay_with_full_ring_tail_dropped`` (descriptor bench), ``test_replay_with_full_completion_ring`` and ``test_replay_with_full_ring_tail_dropped`` (top level) hold the write-back re-reads so that 16 records are in use when a NAK replays two or three single-frame work requests, and probe the full-ring restore and the start of each later copy. All four fail on the unit without the ``behind`` term and pass with it. The link model's broken variant ``link_copy_needs_record`` keeps the old rule and deadlocks in configuration O. Without the term each later work request waited for a timer replay of its own, one GBN_TIMEOUT each, while every frame of the span had a PSN, and the queue waited for a fence when the last frame of the span had been dropped for its epoch before it was numbered (replay with a full completion ring record).
    * - K2
      - moderate
      - A queue is ready with its first segment cached, and a granted frame holds the port until its last descriptor is cached. A queue that posts a chain of one-descriptor tables fetches one descriptor per round trip, so a 17-descriptor frame holds the port for at least 16 round trips, and the other queues' frames wait behind it. Spec. 6.1 says that a slow queue never blocks the port.

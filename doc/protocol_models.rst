@@ -559,8 +559,8 @@ link_reports_not_added                 reports of ACKs taken after     replay re
                                        the request are not added back  the queue runs
 link_cancel_keeps_psn                  a cancel gives back no PSN      replay request judged unfit while   none yet
                                                                        the queue runs
-link_copy_needs_record                 a copy that starts a work       deadlock                            none yet
-                                       request needs a free record
+link_copy_needs_record                 a copy that starts a work       deadlock                            ``test_replay_with_full_completion_ring``,
+                                       request needs a free record                                         descriptor unit ``replay_with_full_ring``
                                        unless it is the first copy
                                        of its restore
 rob_complete_on_last_piece             slot completes on the piece     retired byte was not written for    ``test_rob_last_piece_first``
