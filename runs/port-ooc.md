@@ -553,3 +553,28 @@ The worst paths stay in the descriptor unit's row logic, and the lowest
 seed keeps 5.8 % above the 125 MHz mark, against 1.6 % on 2fc3cc1.
 Synthesis of the port alone gave 10,524 LUT4 cells, 8,784 flip-flops and
 27 DP16KD. Hold was not checked here.
+
+## 14 Release 1.3 with the full-ring fix, commit 1937124
+
+One port was placed and routed out of context on the RTL of commit 1937124,
+whose RTL is that of the release run on ba46dd4, with
+`tests/rtl/port/port_ooc.sh 1 2 3`. The run was made beside the release run
+of acc9b32, at a load average of 12 to 34. The Ethernet clocks passed on every
+seed, and core_clk missed the 125 MHz mark on all three.
+
+| Seed | core_clk (125 MHz) | eth_tx_clk (167 MHz) | eth_rx_clk (167 MHz) | Worst core_clk path |
+|------|--------------------|----------------------|----------------------|---------------------|
+| 1    | 123.21 MHz         | 219.59 MHz           | 236.29 MHz           | 8.12 ns, 6.10 ns routing, the current row's frame count through its carry to `done_replace_c` |
+| 2    | 124.50 MHz         | 197.98 MHz           | 233.43 MHz           | 8.03 ns, 6.02 ns routing, the current row's ring count through `record_settled` to `done_replace_c` |
+| 3    | 124.35 MHz         | 201.65 MHz           | 215.15 MHz           | 8.04 ns, 6.03 ns routing, the current row's ring count through `record_settled` to `done_replace_c` |
+
+The three paths end in the same register. They leave the current row, pass
+the write-back decision of the sequencer, where `record_settled` of the
+record marks joins on seeds 2 and 3, and the pick logic of `desc_picks`,
+nine LUT levels in all (2.02 ns of logic) with one hop of 1.5 to 2.1 ns between the
+sequencer and the picks. The full-ring term is not on any of them. Against
+the release 1.3 tree of commit 394fd87 (131.16, 123.50 and 122.59 MHz) the
+lowest seed gained 0.6 MHz and the best lost 8 MHz, within the spread that
+placement alone gives (Section 2). Synthesis of the port alone gave 10,818
+LUT4, 996 CCU2C, 313 DPR16X4, 8,884 flip-flops, 39 DP16KD and 6 PDPW16KD.
+No register stage was added, and hold was not checked here.
