@@ -59,7 +59,7 @@ Host link     ``hlink``   1      5,000    3,895    8       3        lane delay, 
                                                                     completion router
 Register bus  ``regbus``  1      2,500    2,035    6       3        register decode, queue windows and contexts,
                                                                     global registers, flash and MDIO access
-Descriptor    ``desc``    4      1,800    7,791    4       23       scheduler, descriptor fetch and cache, checks,
+Descriptor    ``desc``    4      1,800    7,742    4       23       scheduler, descriptor fetch and cache, checks,
                                                                     chain walker, status write-back, interrupts
 Splitter      ``split``   4      2,200    754      2       0        boundary splitting, tag ring, frame information
 Reorder       ``rob``     4      1,500    1,566    16      16       64 slots of 512 B with byte parity, piece
@@ -71,7 +71,7 @@ Transport     ``xport``   4      2,600    2,914    7       6        headers, fra
 Monitor       ``mon``     1      1,500    2,263    4       4        counters, link monitor, clock-loss watchdogs
 ============  ==========  =====  =======  =======  ======  =======  ==================================================
 
-The descriptor unit is four times its estimate (6,141 LUT4 cells, 545
+The descriptor unit is four times its estimate (6,092 LUT4 cells, 545
 carry cells and 140 LUT-RAM cells alone), and its descriptor cache takes 16
 of its 23 EBR (Section 6.2). The estimate predates the replay
 points, interrupt moderation and weighted round-robin that the unit now
@@ -79,10 +79,11 @@ holds. Most of its logic is in the sequencer, in the rules that form a
 queue's row, the write data of its state RAM and its 64-bit frame, fetch and
 write-back contexts, and in the per-queue bits that a choice reads for all
 sixteen queues at once (Section 6.7). The splitter and packer come out at a
-third of their estimates, so the whole design, at 65,995 LUT4 in one
-synthesis with the port engines kept, is 1.27 times the estimated total.
+third of their estimates, so the whole design, at 66,070 LUT4 in one
+synthesis with the port engines kept, is 1.28 times the estimated total.
 It uses 190 of the device's 208 EBR (91.3 %) against the 142 of the
-estimates. Every figure of this section comes from the release 1.3 run.
+estimates. Every figure of this section comes from the release 1.3 run on commit
+ba46dd4.
 
 Every port has its own ``desc``, ``split``, ``rob``, ``pack`` and ``xport``.
 The host link, register bus and monitor are shared. The per-port units are
