@@ -17,7 +17,7 @@ them through its RGMII PHY from a 93.75 MHz core.
 | `doc/floorplan.rst` | where the units are placed and the register stages on paths across the die |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/protocol_models.rst` | Murphi models of the link and ROB protocols |
-| `runs/` | records of the runs that decided something, and `runs/release-1.2.md`, the record of the release run |
+| `runs/` | records of the runs that decided something, and `runs/release-1.3.md`, the record of the release run |
 
 ## Layout
 
@@ -47,7 +47,7 @@ fourth offset of the restore sweep and a sample of the race sweeps, without
 `pending_start_at_fence` and `weight_change_in_turn`. Every offset and those
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
 CI took 1,120 s on commit 377c806 from a clean clone with no other run on
-the machine, and 1,239 s on commit 97f2090 beside a release and a rate run. `make rates` keeps the rate runs that miss
+the machine, and 1,466 s on commit ba46dd4 beside the routing of a release run. `make rates` keeps the rate runs that miss
 line rate as listed misses (`RATE_MISSES`), each judged as a promised run
 and required to miss.
 
@@ -73,34 +73,29 @@ changes, and a stage whose recipe fails does not leave its target in place.
 
 ## Release 1.3
 
-The RTL of release 1.3 is that of commit e423cde. `make release` was run on
-it in a fresh clone with `build/` linked to an empty folder and took 2 h 3
-min. 14 of its 15 steps passed, and the rates step failed on the six runs
-with completions in any order, which miss line rate and could not yet be
-listed as misses on that commit. Commit 97f2090 lists them as misses of
-`make rates` and changes no RTL, constraint or synthesis script, and the
-rates step alone passed on it in a fresh clone. `make release` was not run
-again on 97f2090, so no single commit has a full passing release run. The
-runs are recorded in `runs/release-1.3.md`, and every figure in the Met
-table below comes from them unless the row names another. CI (`.ci/run`)
-passed on commit 97f2090 from a clean clone with an empty HOME in 1,239 s,
-beside the release and rate runs, and on commit 377c806 in 1,120 s with no
-other run on the machine. The commits after 97f2090 change no RTL,
-constraint or synthesis script. They add documents and run records, and
-three cleanups of the rate check, its unit tests and the testbench's
-any-order loads (25bfeb9, bbff430, 04abd11), whose output on the rate runs
-of 97f2090 is unchanged. Releases 1.2 (commit 07e3551), 1.1 (100a5f0)
-and 1.0 (15838d8) are recorded in `runs/release-1.2.md`,
-`runs/release-1.1.md` and `runs/release-1.0.md`.
+The RTL of release 1.3 is that of commit 1937124. `make release` was run on
+commit ba46dd4, which adds its tests, documents and link model runs, in a
+fresh clone with `build/` linked to an empty folder, and passed all 15
+steps in 1 h 58 min. The run is recorded in `runs/release-1.3.md`, and every
+figure in the Met table below comes from it unless the row names another.
+Two earlier runs on the RTL of commit e423cde are recorded there as well:
+on e423cde 14 of 15 steps passed, and on acc9b32, which lists the rate runs
+that miss line rate, all 15 passed with a routed configuration identical
+to that of e423cde. CI (`.ci/run`) passed on ba46dd4 from a clean clone
+with an empty HOME in 1,466 s beside the end of the release run's routing. The
+commits after ba46dd4 change only documents and run records. Releases 1.2
+(commit 07e3551), 1.1 (100a5f0) and 1.0 (15838d8) are recorded in
+`runs/release-1.2.md`, `runs/release-1.1.md` and `runs/release-1.0.md`.
 
 Release 1.3 starts every chain at offset zero of its first descriptor after
 a fence or a reset inside a work request (review T19), writes the status of
 a work request once its own reads have returned, so a streaming queue frees
 its completion records and the port keeps plain round-robin (T17), holds 64
 descriptors per queue in the cache with the refill margin of Spec. 11.6
-(T18), and packs a bitstream only from a configuration that has passed the
-timing sign-off (T20). Line rate with completions in any order is not met
-(Open).
+(T18), sends a replay whose span holds several work requests while all 16
+completion records are in use (K1), and packs a bitstream only from a
+configuration that has passed the timing sign-off (T20). Line rate with
+completions in any order is not met (Open).
 
 The hand-off consists of the following documents.
 
@@ -118,14 +113,15 @@ The hand-off consists of the following documents.
 | Item | Evidence |
 |---|---|
 | Specification of every interface, format, rule and margin | `doc/specification.rst` |
+| `make release` passes every step from a clean checkout, on commit ba46dd4 in 7,055 s | `make release`, release record Section 1 |
 | Pin and bank plan, 113 pins, checked against the Trellis database | `make pins`, `doc/pinout.rst` |
 | Every unit of the requirements built at full size: host link with a scanned delay on all 13 receive lanes, register bus, four descriptor units with replay points, interrupt moderation and weighted round-robin, splitters with a 4 KB read window, ROBs, packers, transport units with go-back-N, MAC and RGMII, counters, management and flash | `rtl/` |
-| Every clock met in the full chip with no allow-fail option, hold and crossings included, on seeds 1 to 4: core_clk 105.29 (committed seed 1, 12.3 % of margin against the 10 % aim), 103.32, 99.55 and 108.54 MHz on seeds 2 to 4 against 93.75, seed 3 below the aim of 100 MHz; link clocks 167.42 MHz and above against 150, Ethernet clocks 153.14 MHz and above against 125; no worst core_clk path passes from one port's region into another's; routing 2,977 to 4,997 s per seed. Seeds 5 to 8 were stopped at their limit, which is open | `make seeds-all`, `check_timing.py`, `check_seeds.py`, release record Section 4 |
+| Every clock met in the full chip with no allow-fail option, hold and crossings included, on seeds 1 to 4: core_clk 107.18 (committed seed 1, 14.3 % of margin against the 10 % aim), 104.50, 106.38 and 106.55 MHz on seeds 2 to 4 against 93.75, every seed above the aim of 100 MHz; link clocks 163.99 MHz and above against 150, Ethernet clocks 156.62 MHz and above against 125; no worst core_clk path passes from one port's region into another's; routing 3,910 to 4,459 s per seed. Seeds 5 to 8 were stopped at their limit, which is open | `make seeds-all`, `check_timing.py`, `check_seeds.py`, release record Section 4 |
 | The bitstream of seed 1 packs from its signed-off configuration, the dual-boot flash image is built from it and passes its layout check, and every bad image is rejected; a configuration that fails the sign-off is never packed (`tests/unit/test_bitstream_flow.py`, review T20) | `make bitstream`, `make flash-image flash-image-bad` |
 | Every RGMII receive input carries the 39-tap delay of the budget in the routed configuration of seed 1 | `check_rgmii_delays.py` |
 | Every external interface has a budget down to setup and hold margins, its device figures sourced and its assumed figures marked: link receive 59 ps each side on all 13 lanes, link transmit 233 ps, RGMII receive 850 ps setup and 598 ps hold at the least, RGMII transmit 200 ps, MDIO and flash 2.3 ns and more | `doc/specification.rst` Section 12, RGMII delay run record |
 | The link trains and carries traffic byte-exact at the budget's eye of Spec. 12.1 (700 ps at the pins, 318 ps sampling window, 150 ps of clock jitter) on seeds 1 to 3 at each of four skews | 24 budget eye tests in the directed set, `runs/hlink-eye.md` |
-| All 113 directed top-level tests pass, with no listed miss, and the 103 points of the top-level hold sweeps pass with both sides of each reached race. They cover a chain started after a fence or a board reset inside a work request (review T19), plain round-robin while status waits and status after each work request's own reads (T17), the frame-start stop of review Q12, the frame count guard of Q11 with ACKs placed against the replay request, errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
+| All 115 directed top-level tests pass, with no listed miss, and the 103 points of the top-level hold sweeps pass with both sides of each reached race. They cover a replay of several work requests with all 16 completion records in use (review K1), a chain started after a fence or a board reset inside a work request (T19), plain round-robin while status waits and status after each work request's own reads (T17), the frame-start stop of review Q12, the frame count guard of Q11 with ACKs placed against the replay request, errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
 | Line coverage of the RTL by the directed tests: 94.9 % against 90 % | `make -C tests/tb coverage` |
 | Full-length rate runs with a bridge that answers in request order: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128 and 64-byte segments measured at 122.61 to 122.91 MB/s; software posting by START while the queue runs measured at 39.22 to 94.63 MB/s per port (known issues). The six runs with completions in any order across tags and ports miss line rate and are listed misses (Open) | `make rates` |
 | A queue error holds only its own queue: with queue 0 faulting after a lost frame, port 0's other queues keep every frame interval at line rate (33.32 µs, 1,042.3 µs before the change) | `test_fault_holds_own_queue`, `runs/fault-isolation.md` |
@@ -133,11 +129,11 @@ The hand-off consists of the following documents.
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
 | Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
 | Four-state run from reset shows no unknown output (62,000 samples) | `make -C tests/tb fourstate` |
-| Reference model bit-exact for splitter, ROB and packer, with host and peer models, whose host can also send completions in any order across tags and ports; 2,528 unit tests of the model and the scripts | `make unit` (CI) |
-| Both protocol models finish with no error in every configuration on the released replay rule, the queue fault with its cancel, the frame-start stop and the status of a work request that waits only for its own reads while the next one is walked, with a progress bound (28 runs, the longest 386 s of wall time and 345 s of CPU over its threads, against 300 s of CPU per thread), and all 34 broken variants fail, the old NAK rule, the hold of release 1.1 and the status wait for the queue's every read among them | `make model`, `runs/model-checking.md` |
+| Reference model bit-exact for splitter, ROB and packer, with host and peer models, whose host can also send completions in any order across tags and ports; 2,533 unit tests of the model and the scripts | `make unit` (CI) |
+| Both protocol models finish with no error in every configuration on the released replay rule, the queue fault with its cancel, the frame-start stop and the status of a work request that waits only for its own reads while the next one is walked, with a progress bound (30 runs, the longest 363 s of wall time, at most 341 s of CPU over its threads, against 300 s of CPU per thread), and all 35 broken variants fail, the old NAK rule, the hold of release 1.1, the status wait for the queue's every read and the replayed copy that needs a free record among them | `make model`, `runs/model-checking.md` |
 | Six planted faults (four RTL, one LPF, one SDC) caught | `make planted` (CI) |
-| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 65,995 LUT4 (78.9 %), 42,952 flip-flops (51.4 %), 190 EBR (91.3 %) | `make synth` |
-| Every unit synthesized alone beside its estimate, 63,873 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
+| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 66,070 LUT4 (79.0 %), 42,952 flip-flops (51.4 %), 190 EBR (91.3 %) | `make synth` |
+| Every unit synthesized alone beside its estimate, 63,677 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
 | Both link domains alone above 200 MHz on seeds 1 to 3 (`link_rx_clk` 201.21 to 212.59 MHz, `link_tx_clk` 208.33 to 212.40 MHz) | `scripts/hlink_ooc.sh`, host link timing record Section 6 (RTL of release 1.1) |
 | Placement regions per port and for the link's receive side, each cell constrained only where its name and its connections agree, and no gate path between two port engines | `scripts/floorplan.py`, `check_port_paths.py`, `doc/floorplan.rst`, `make unit` |
 
@@ -145,12 +141,11 @@ The hand-off consists of the following documents.
 
 | Item | State |
 |---|---|
-| Descriptor unit area | 7,791 LUT4 per copy, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
-| Extra seeds | seeds 5 to 8 were stopped at the 5,400 s limit of an extra seed with 12,818 to 35,635 arcs left; seed 3 met core_clk at 99.55 MHz, below the 100 MHz aim (release record Section 4) |
+| Descriptor unit area | 7,742 LUT4 per copy, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
+| Extra seeds | seeds 5 to 8 were stopped at the 5,400 s limit of an extra seed with 16,180 to 40,834 arcs left (release record Section 4) |
 | Completions in any order | not met: the six rate runs with completions in any order across tags and ports miss line rate after the first frames, 117.50 to 122.91 MB/s per port with intervals up to 71.58 µs, and are listed misses of `make rates`; three attempts are recorded (known issues) |
-| One port out of context | 131.16, 123.50 and 122.59 MHz against the 125 MHz aim on seeds 1 to 3, seeds 2 and 3 below it (known issues) |
-| Review of the cache and the status marks | findings K1 to K5 of review Section 12 are not fixed, K1 a queue that waits for a fence after a replay with a full completion ring (known issues) |
-| Release run | `make release` passed 14 of 15 steps on e423cde; the failed rates step passed alone on 97f2090, which lists the any-order misses; no single commit has a full passing run |
+| One port out of context | 123.21, 124.50 and 124.35 MHz against the 125 MHz aim on seeds 1 to 3, all three below it (known issues) |
+| Review of the cache and the status marks | findings K2 to K5 of review Section 12 are not fixed (known issues) |
 | Descriptor fault acknowledged past | a work request whose frames are all acknowledged before the replayed walk finds a fault at its first descriptor gets DONE entries before the error entry (review Q19, listed miss of the descriptor bench) |
 | Other release targets | none open; the known issues below list what is weak, assumed or untested |
 
@@ -161,17 +156,16 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| Release run | `make release` on e423cde from an empty folder passed 14 of 15 steps in 7,373 s; its rates step failed on the six any-order runs, which miss line rate, because that commit could not list them as misses. The rates step alone passed on 97f2090, which lists them, and the full release was not run again there, since the four stopped extra seeds would have been routed again for up to 5,400 s each. CI passed on 97f2090 in 1,239 s beside the release and rate runs, took 1,980 s inside the release run, and passed on 377c806 in 1,120 s with no other run on the machine |
-| Full-chip margin | core_clk reaches 99.55 to 108.54 MHz on seeds 1 to 4 against 93.75, 6.2 to 15.8 % of margin, and 105.29 MHz on the committed seed, against 103.85 to 113.48 MHz in release 1.2. The descriptor caches add 48 EBR (190 of 208), and routing took 2,977 to 4,997 s against 2,180 to 3,483 s. Seeds 3 and 4 end on the path of release 1.2 from port 3's top-level link-down register into its counter bank (8.39 and 7.56 ns of routing), which sets seed 3 below the 100 MHz aim and still has no register stage; seed 1 ends in the host link's transmit FIFO read-pointer crossing and seed 2 in port 1's descriptor unit (release record Section 4). Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 12,818 to 35,635 arcs left, so the limit now stops every extra seed; no worst path was read beyond the sign-off report |
-| Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release run only, and the frame counts on none (release record Section 3) |
+| Full-chip margin | core_clk reaches 104.50 to 107.18 MHz on seeds 1 to 4 against 93.75, 11.5 to 14.3 % of margin, and 107.18 MHz on the committed seed, against 99.55 to 108.54 MHz on the RTL of e423cde and 103.85 to 113.48 MHz in release 1.2. The descriptor caches add 48 EBR (190 of 208), and routing took 3,910 to 4,459 s, with a second release run on the machine for most of it, against 2,180 to 3,483 s in release 1.2. Seeds 1 and 3 end in a descriptor unit's sequencer state, seed 2 in the scheduler's grant register and seed 4 in port 0's go-back-N state, all mostly routing. The path from port 3's top-level link-down register into its counter bank, which ended seeds 3 and 4 on the RTL of e423cde (8.39 and 7.56 ns of routing), is the worst of no seed now, but still has no register stage. Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 16,180 to 40,834 arcs left, so the limit stops every extra seed; no worst path was read beyond the sign-off report (release record Section 4) |
+| Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release 1.2 run only, and the frame counts on none (release 1.2 record, Section 3) |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
-| One port out of context | 131.16, 123.50 and 122.59 MHz against the 125 MHz aim on seeds 1 to 3 on the RTL of release 1.3 (`tests/rtl/port/port_ooc.sh`, commit 394fd87, whose RTL is that of e423cde), seeds 2 and 3 below the aim; release 1.2 gave 128.83, 133.69 and 134.08 MHz. The 64-entry cache alone gave 132.87 to 135.98 MHz after its class pick was registered (descriptor cache record, Section 4), and the record marks alone 122.41 MHz on seed 1 (status read run record), so the loss comes with the status marks. The worst paths of the release 1.3 runs were not read, and no register stage was added |
+| One port out of context | 123.21, 124.50 and 124.35 MHz against the 125 MHz aim on seeds 1 to 3 on the RTL of release 1.3 (`tests/rtl/port/port_ooc.sh`, commit 1937124), all three below the aim; the RTL of e423cde gave 131.16, 123.50 and 122.59 MHz and release 1.2 128.83, 133.69 and 134.08 MHz. Every worst path runs from the descriptor unit's current row through the sequencer's write-back decision, where the record marks' `record_settled` joins on two seeds, and the picks into `done_replace_c`, with 6.0 to 6.1 ns of its 8.0 to 8.1 ns in routing (port timing record, Section 14). The record marks alone gave 122.41 MHz on seed 1 (status read run record), so the loss comes with them. No register stage was added |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
-| Descriptor unit 7,791 LUT4 and 23 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, release 1.3 run; 7,305 LUT4 and 11 EBR in release 1.2, 7,415 LUT4 with the 64-entry cache alone on commit 0888d84). The 64-entry descriptor cache takes 16 of the 23 EBR, and the design uses 190 of the device's 208 EBR against the 142 of the requirements' estimate (Section 6.2, Spec. 11.6); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed after three storage attempts: the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz and was not kept, LUT RAM report counts with one epoch incrementer saved 2 and were not kept, and the consumed table, walker checkpoint and per-slot fetch records in LUT RAM saved 419 and are in the release. The frame-start stop and the registered parked-restore release of release 1.2 added 108 LUT4. The cost left is in the sequencer's wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, which a LUT RAM with one read port cannot hold without a change of cycle timing (`runs/desc-restructure.md` Section 4) |
+| Descriptor unit 7,742 LUT4 and 23 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, release 1.3 run; 7,791 LUT4 on the RTL of e423cde, 7,305 LUT4 and 11 EBR in release 1.2, 7,415 LUT4 with the 64-entry cache alone on commit 0888d84). The 64-entry descriptor cache takes 16 of the 23 EBR, and the design uses 190 of the device's 208 EBR against the 142 of the requirements' estimate (Section 6.2, Spec. 11.6); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed after three storage attempts: the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz and was not kept, LUT RAM report counts with one epoch incrementer saved 2 and were not kept, and the consumed table, walker checkpoint and per-slot fetch records in LUT RAM saved 419 and are in the release. The frame-start stop and the registered parked-restore release of release 1.2 added 108 LUT4. The cost left is in the sequencer's wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, which a LUT RAM with one read port cannot hold without a change of cycle timing (`runs/desc-restructure.md` Section 4) |
 | Descriptor completion FIFO | 128 entries, the most frames that 16 queues at WINDOW 8 can have counted, with no overflow check; reports of frames from before a fence or an error are assumed never to bring more than 128 to wait (Section 6.7.4, review D8) |
 | Descriptor lockstep | the restructured unit, the third storage attempt and the registered release of a parked restore (review T14) were each compared cycle by cycle with the unit before, only on the scenarios of the descriptor benches. The changes of function (the guards of Q11 and Q13 and the frame-start stop of Q12 and Q15 to Q17) were not run in lockstep, and no descriptor bench scenario of the lockstep run reaches the new stop; no formal equivalence check. A unit output that goes unknown stops the test through the bench's own monitor and is never reported as a difference |
-| Descriptor unit out of context | after the split seeds 1 to 3 gave 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1), seed 2 missing by 0.29 ns in the next-row logic. With the third storage attempt (commit 46b4187) they gave 137.82, 128.83 and 139.70 MHz, and with the registered parked-restore release (commit a24ad07) 141.48, 136.95 and 140.51 MHz (core clock path record). The unit of release 1.2, which adds the frame-start stop, was timed alone only as part of one port (release record Section 7). With the status marks of each completion record (commit 34ea3a0) it gave 129.38, 123.96 and 123.52 MHz against 133.83, 134.39 and 129.99 MHz for the RTL before it, seeds 2 and 3 missing by 0.07 and 0.10 ns on sequencer paths that the change left alone (status read run record); the margin depends on placement |
+| Descriptor unit out of context | after the split seeds 1 to 3 gave 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1), seed 2 missing by 0.29 ns in the next-row logic. With the third storage attempt (commit 46b4187) they gave 137.82, 128.83 and 139.70 MHz, and with the registered parked-restore release (commit a24ad07) 141.48, 136.95 and 140.51 MHz (core clock path record). The unit of release 1.2, which adds the frame-start stop, was timed alone only as part of one port (release 1.2 record, Section 7). With the status marks of each completion record (commit 34ea3a0) it gave 129.38, 123.96 and 123.52 MHz against 133.83, 134.39 and 129.99 MHz for the RTL before it, seeds 2 and 3 missing by 0.07 and 0.10 ns on sequencer paths that the change left alone (status read run record); the margin depends on placement |
 | Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
 | Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after). A fault found only in a replayed copy stops the queue with the descriptor error after one more replay per counted frame (review Q1 and Q10, `test_fault_at_later_replayed_copy`, `test_fault_at_oldest_replayed_copy`). Reports of copies delivered before the fault are taken as usual (Q2, `test_fault_after_delivered_copies`), and a read error inside a cancelled frame is neither reported nor closes the queue (Q4, `test_cancel_over_read_error`). With a queue of every port faulting at start-up, `test_fault_holds_own_queue_all_ports` had one interval of 35.04 µs on port 3 against 33.33 µs of wire time. It ends in the first frame of queue 1, which waited 1.72 µs for its data behind a full link after a START that reached the port 17.3 µs before the wire ran empty, and no unit held it (review Q14). Spec. 11.9 now bounds the time from a START to its queue's first whole frame by *L* = 2 (*R* + 38.9 µs) + 2.7 µs, and the isolation tests leave unjudged an interval that ends in the first frame of a queue started less than *L* before it. The bound is loose (82.1 µs at the tests' 0.8 µs round trip against the 19.1 µs seen), assumes 64-byte pieces, and was run at one round trip only (fault isolation record Section 7.6) |
 | Fault at the start of a replayed frame | fixed in review Q12 and Q15: a fault found between two frames stops the queue once the frame count is no more than the frames the replay has still to command, where the walk finds it or at the report of the last frame before it (Spec. 8.2), and the stop and the fence sweep move the labels past the frames still to command (Q17). `test_fault_at_replayed_frame_start`, `_oldest`, `_delivered` and `_acks_lost` pass, and the descriptor bench's `count_below_behind_N`, `boundary_copy_fault_delay_N`, `reports_after_stop_gap_N` and `link_down_in_restore_N` pass. The transport unit's replay of the frame at the fault stays unsent with its timer held until the next START, so a replay request that still reaches the stopped queue only moves its epoch and counts in QUEUE_REPLAYS (Spec. 7.5). The stop at the report is tested only where the awaited copy was committed before the ACK; the order of the model's counterexample (Q15), where the late ACK drops that copy, was not placed at the top level. At the top level the re-read always comes before the duplicate's ACK, so a count below the frames still to command (Q16) is reached at the descriptor bench only |
@@ -192,12 +186,13 @@ not yet built, with its reason.
 | Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |
 | Completions in any order | not met. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, the six any-order rate runs of `make rates` miss line rate after the first frames: on release 1.2 every run had late intervals of up to 71.40 µs, mostly PSN 0 to 1 (`runs/rates-6.md`). Three attempts were made. The descriptor cache of 64 entries per queue (review T18) removed every late interval at a table link, but 10 late intervals remained over the four gather seeds (up to 59.67 µs, PSN 0 to 5) and 9 and 6 in the any-order loads of `test_rate_all_queues` and `test_rate_one_queue_per_port` (descriptor cache record). Read windows of 2,048 and 3,072 bytes gave fewer late intervals in the one-queue runs but more in the sixteen-queue run and failed the promised run with host stalls, so the window stays at 4,096 bytes (`runs/any-order-window.md`). A start-up reserve at the MAC was tried on a branch (`runs/startup-hold.md`). The cause left is the bridge's order: a piece can be passed by pieces that became ready after it, so a data read took up to 76.5 µs at start-up against the 33 µs that one read window covers, and the ROB retires in order. Release 1.3's figures for these runs are in its record, Section 3 |
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
-| Review of the cache and the status marks | five findings of review Section 12 are not fixed: a replay whose span holds two work requests waits for a fence when the completion ring is full, since the copy that starts the second request is not ready and no write-back runs with frames behind (K1, serious, no test); a granted frame holds the port until its last descriptor is cached (K2); *L* of Spec. 11.9 does not hold for sixteen queues of a port started together (K3); a streaming queue is not refilled while queues started beside it hold fewer than 16 descriptors (K4); and the single re-read slot limits the write-back to about a third of line rate at the fetch time of Spec. 11.6 (K5) |
+| Review of the cache and the status marks | four findings of review Section 12 are not fixed: a granted frame holds the port until its last descriptor is cached (K2); *L* of Spec. 11.9 does not hold for sixteen queues of a port started together (K3); a streaming queue is not refilled while queues started beside it hold fewer than 16 descriptors (K4); and the single re-read slot limits the write-back to about a third of line rate at the fetch time of Spec. 11.6 (K5) |
+| Replay with a full completion ring | the fix of review K1 is tested with WINDOW 8, single-frame work requests, a ring filled by held write-back re-reads and a NAK, on the descriptor bench and at the top level (replay with a full completion ring record). A replay from the timer, other WINDOW values and a ring filled by held ACKs are not tested. `test_replay_with_full_ring_tail_dropped` reaches its case only when the frame of the span's last work request is still before the framer at the NAK: it does with seed 112 and a 150 µs round trip, not with seed 113, and fails on its own check when the case is missed. Without the fix the review expected a wait for a fence, and the tests showed it only in that case; while every frame of the span had a PSN, each later work request waited one GBN_TIMEOUT for a timer replay instead. The descriptor bench's go-back-N model does not hold its timer while a replay is unsent |
 | Receive counters | an ACK dropped by a full ACK FIFO counts in RX_ACK_OVERFLOW only (review C1, `ack_fifo_overflow`); queue errors that produce no frame are not counted as frame errors |
 | Flash image | ecpmulti's golden mode crashes with one input, so the jump table is spliced from a golden-mode run on stand-in images |
 | Bitstream rule | a run whose sign-off fails leaves no configuration, so the next `make bitstream` or `make seeds*` routes that seed again; once a bitstream exists, a changed netlist makes `make flash-image` synthesize and route again; `make -j bitstream flash-image` in one call can race. The flow test runs with stand-in tools only (`tests/unit/test_bitstream_flow.py`) |
-| Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. A fault at the re-read of the oldest frame's replayed copy (`link_fault_copy_hold`) now ends in a stop, and the old rule, under which the cancelled copy left the replay unsent, is kept as the broken variant `link_cancel_keeps_unsent`. The model's window of two frames cannot hold the two later frames of review Q1. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, no status entries; the restore bound of Spec. 7.5 is checked in the runs with the restore bound, but a request that fails it ends the run, so the park after it is not modelled; the model has no READ_ERROR or PARITY abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first. Faults at a frame start run in configurations J to L (`link_fault_start`, `_safety`, and `_progress` with a bound of 38); the hold rule of release 1.1 is kept as the broken variants `link_hold_at_frame_start` and `_stuck`, and a stop only where the walk finds the fault as `link_start_stop_at_finding`. The model has no work request labels, so the label moves of review Q17 and the miss of Q19 lie outside it |
-| Protocol model time limit | each run of `make model` is limited to 300 s of CPU time per thread, with 1,800 s of wall time as the outer bound, and a run that reaches either fails; both limits were seen to fire with 5 s limits. Under load four runs took up to 770 s of wall time and passed (model-checking record, Section 10). The hard limit's SIGKILL path was never seen. The twelve restore-bound runs, added after release 1.2, take `make model` to about 28 min at a load of 25 (commit 8a91e0c) |
+| Protocol models | the link model follows the released replay rule and the queue fault of Spec. 8.2 with its cancel. A fault at the re-read of the oldest frame's replayed copy (`link_fault_copy_hold`) now ends in a stop, and the old rule, under which the cancelled copy left the replay unsent, is kept as the broken variant `link_cancel_keeps_unsent`. The model's window of two frames cannot hold the two later frames of review Q1. The progress check (a lost frame acknowledged or its queue stopped within 39 rule firings, and from a fault within 45) runs with one queue, and with faults with one START only. It counts rule firings, not time, so neither the length of GBN_TIMEOUT nor the wait for a turn is checked. One fault per run, no status entries; the restore bound of Spec. 7.5 is checked in the runs with the restore bound, but a request that fails it ends the run, so the park after it is not modelled; the model has no READ_ERROR or PARITY abort, RETRY_LIMIT is 1, and rumur's liveness check is not used. About 18 assertions were never seen to fail because an earlier check fires first. Faults at a frame start run in configurations J to L (`link_fault_start`, `_safety`, and `_progress` with a bound of 38); the hold rule of release 1.1 is kept as the broken variants `link_hold_at_frame_start` and `_stuck`, and a stop only where the walk finds the fault as `link_start_stop_at_finding`. The model has no work request labels, so the label moves of review Q17 and the miss of Q19 lie outside it. A done status now waits until a restore has commanded all its copies, as the write-back of the descriptor unit does; configuration O (one frame per work request) holds the case of review K1, whose old rule (`link_copy_needs_record`) deadlocks there, though in the RTL the old rule cost one GBN_TIMEOUT where every frame of the span had a PSN, because the model's timer waits for the oldest frame's copy. That variant lets the first copy of a restore go, and the model's first copy is always the oldest unacknowledged frame. The check "done status for a message the peer did not deliver" fails falsely with three work requests per START, a window of three and three records, so it holds only for the two work requests per START that the model runs |
+| Protocol model time limit | each run of `make model` is limited to 300 s of CPU time per thread, with 1,800 s of wall time as the outer bound, and a run that reaches either fails; both limits were seen to fire with 5 s limits. Under load four runs took up to 770 s of wall time and passed (model-checking record, Section 10). The hard limit's SIGKILL path was never seen. The twelve restore-bound runs, added after release 1.2, take `make model` to about 28 min at a load of 25 (commit 8a91e0c), and it took 3,458 s inside the release run on ba46dd4 |
 | Reference model | has no clock and schedules plain round-robin, so wire order across queues and the number of retransmissions are not predicted; frames are compared per queue and PSN, and replays by start PSN, copy count and the peer's in-order stream |
 | Reference model and RTL at a short chain | for a chain that ends short, the RTL finds LENGTH_MISMATCH at the last descriptor before any of its bytes (Spec. 8.2), but the Python reference model still sends a frame that lies wholly inside that gather (for example PSN 1 of a 12,000-byte message of gathers of 4,096 and 5,000 bytes). No top-level test posts such a chain |
 | RGMII receive cases | `xport_mac_rx` also drops, without counting, a frame whose preamble carries RX_ER or a byte other than 0x55. The documents do not state it, and no test sends such a frame or the three cases of Spec. 7.3 (RX_ER after the SFD, a short preamble, a long ACK) |
