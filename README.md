@@ -123,7 +123,7 @@ The hand-off consists of the following documents.
 | The link trains and carries traffic byte-exact at the budget's eye of Spec. 12.1 (700 ps at the pins, 318 ps sampling window, 150 ps of clock jitter) on seeds 1 to 3 at each of four skews | 24 budget eye tests in the directed set, `runs/hlink-eye.md` |
 | All 115 directed top-level tests pass, with no listed miss, and the 103 points of the top-level hold sweeps pass with both sides of each reached race. They cover a replay of several work requests with all 16 completion records in use (review K1), a chain started after a fence or a board reset inside a work request (T19), plain round-robin while status waits and status after each work request's own reads (T17), the frame-start stop of review Q12, the frame count guard of Q11 with ACKs placed against the replay request, errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
 | Line coverage of the RTL by the directed tests: 94.9 % against 90 % | `make -C tests/tb coverage` |
-| Full-length rate runs with a bridge that answers in request order: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128 and 64-byte segments measured at 122.61 to 122.91 MB/s; software posting by START while the queue runs measured at 39.22 to 94.63 MB/s per port (known issues). The six runs with completions in any order across tags and ports miss line rate and are listed misses (Open) | `make rates` |
+| Full-length rate runs with a bridge that answers in request order: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128-byte segments measured at 122.91 MB/s and 64-byte segments at 122.22 to 122.86 MB/s, with intervals up to 57.36 µs; software posting by START while the queue runs measured at 39.22 to 94.63 MB/s per port (known issues). The six runs with completions in any order across tags and ports miss line rate and are listed misses (Open) | `make rates` |
 | A queue error holds only its own queue: with queue 0 faulting after a lost frame, port 0's other queues keep every frame interval at line rate (33.32 µs, 1,042.3 µs before the change) | `test_fault_holds_own_queue`, `runs/fault-isolation.md` |
 | Descriptor bench: every offset of the restore and race sweeps passes (65 and 346 points), with a checker that fails a test on any frame count taken below zero, and the three listed misses of review Q19 fail as listed | `make -C tests/rtl desc-sweeps` |
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
