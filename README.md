@@ -46,8 +46,10 @@ runs the planted-bug table. The descriptor bench runs a sample in CI: every
 fourth offset of the restore sweep and a sample of the race sweeps, without
 `pending_start_at_fence` and `weight_change_in_turn`. Every offset and those
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
-CI took 1,120 s on commit 377c806 from a clean clone with no other run on
-the machine, and 1,466 s on commit ba46dd4 beside the routing of a release run. `make rates` keeps the rate runs that miss
+CI took 1,401 s on commit 8205e94 from a clean clone with an empty HOME and
+no other run on the machine, above the twenty-minute aim (1,120 s on commit
+377c806 before the full-ring tests), and 1,466 s on commit ba46dd4 beside
+the routing of a release run. `make rates` keeps the rate runs that miss
 line rate as listed misses (`RATE_MISSES`), each judged as a promised run
 and required to miss.
 
