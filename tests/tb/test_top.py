@@ -26,7 +26,7 @@ from env import (MIN_GAP_BYTES, PLANT, PORTS, Expectation, Harness, expect_scena
 from link import SERVE_INTERVAL_NS, CompletionServer, HostOptions
 from placement import EventLog, Probe
 from scoreboard import frame_key
-from wire_checks import (MODERATION_TICK_NS, SPARE_WEIGHT, chain_ended, common_window,
+from wire_checks import (GBN_TICK_NS, MODERATION_TICK_NS, SPARE_WEIGHT, chain_ended, common_window,
                          delivered_problems, early_write_problems, heavy_settled_from,
                          heavy_turn_problems, interrupt_delay, interrupt_delay_problems,
                          queue_sequences, replay_delay_problems, replay_problems,
@@ -1404,7 +1404,7 @@ async def test_replay_timeout(dut):
     ends = [frame.time_ns for frame in harness.monitors[0].frames
             if frame_key(frame.data) and frame_key(frame.data)[0] == 0
             and frame_key(frame.data)[2] == 2]
-    timeout_ns = ticks * 96 * 1000 / 93.75 * (2 if PLANT == "replay-expectation" else 1)
+    timeout_ns = ticks * GBN_TICK_NS * (2 if PLANT == "replay-expectation" else 1)
     for problem in replay_delay_problems(ends, timeout_ns, 110_000):
         harness.error(f"port 0 queue 0 PSN 2: {problem}")
     harness.finish()
@@ -1586,7 +1586,7 @@ async def test_replay_timer_after_abort(dut):
             f"the model run of port {port} is not the intended one: {status}"
     harness, expectation = await replay_test(dut, scenario, seed, gbn_ticks=ticks)
 
-    timeout_ns = ticks * 96 * 1000 / 93.75 * (2 if PLANT == "replay-expectation" else 1)
+    timeout_ns = ticks * GBN_TICK_NS * (2 if PLANT == "replay-expectation" else 1)
     for port, code in codes_wanted.items():
         check_replays(harness, port, 0, starts=[0], copies={0: 2})
 
@@ -1978,7 +1978,7 @@ async def test_late_ack_after_fence(dut):
     for problem in replay_problems(psns, starts=[2], copies={2: 2}, once=[0, 1]):
         harness.error(f"generation 2: {problem}")
     ends = copies(2, 2)
-    timeout_ns = ticks * 96 * 1000 / 93.75
+    timeout_ns = ticks * GBN_TICK_NS
     for problem in replay_delay_problems(ends, timeout_ns, 40_000 + 4096 * WIRE_NS_PER_BYTE):
         harness.error(f"generation 2 PSN 2: {problem}")
     replayed_ns = ends[1] if len(ends) > 1 else float("inf")
@@ -2074,7 +2074,7 @@ async def test_replay_window_full(dut):
     copies = [frame for frame in harness.monitors[0].frames
               if frame_key(frame.data) and frame_key(frame.data)[0] == 0
               and frame_key(frame.data)[2] == 1]
-    timeout_ns = ticks * 96 * 1000 / 93.75 * (2 if PLANT == "replay-expectation" else 1)
+    timeout_ns = ticks * GBN_TICK_NS * (2 if PLANT == "replay-expectation" else 1)
     late_ns = 40_000 + (wire_ns(copies[0]) if copies else 0)
     for problem in replay_delay_problems([frame.time_ns for frame in copies], timeout_ns,
                                          late_ns):
@@ -2145,7 +2145,7 @@ async def full_ring_replay_test(dut, seed, name, lost, round_trip_ns, timeout_ns
                                              control=CONTROL_DONE_ALL), port=port)
     scenario.run()
     scenario.peer = {"drop_psns": {(queue, lost): 1}}
-    gbn_ns = ticks * 96 * 1000 / 93.75
+    gbn_ns = ticks * GBN_TICK_NS
     held = {}
 
     async def release_rereads(harness, rereads):
@@ -3015,7 +3015,7 @@ async def test_replay_waits_heavy_weight(dut):
     # The case is made only if the replay waited longer than the retries last.
     copies = [frame.time_ns for frame in harness.monitors[0].frames
               if frame_key(frame.data) and frame_key(frame.data)[0] == 0]
-    limit_ns = (HEAVY_RETRY_LIMIT + 1) * HEAVY_TICKS * 96 * 1000 / 93.75
+    limit_ns = (HEAVY_RETRY_LIMIT + 1) * HEAVY_TICKS * GBN_TICK_NS
     ahead = [frame.time_ns - copies[0] for frame in harness.monitors[0].frames
              if frame_key(frame.data) and frame_key(frame.data)[0] == 1]
     dut._log.info("queue 1 frames ended %d within one GBN_TIMEOUT of the lost frame, %d within "

@@ -9,6 +9,7 @@ from scoreboard import frame_key
 
 CORE_CLOCK_NS = 1000.0 / 93.75
 MODERATION_TICK_NS = 1024 * CORE_CLOCK_NS
+GBN_TICK_NS = 96 * CORE_CLOCK_NS
 
 
 # ----------------------------------------------------------------------------
