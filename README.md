@@ -85,7 +85,9 @@ on e423cde 14 of 15 steps passed, and on acc9b32, which lists the rate runs
 that miss line rate, all 15 passed with a routed configuration identical
 to that of e423cde. CI (`.ci/run`) passed on ba46dd4 from a clean clone
 with an empty HOME in 1,466 s beside the end of the release run's routing. The
-commits after ba46dd4 change only documents and run records. Releases 1.2
+commits after ba46dd4 change only documents and run records, and one
+testbench cleanup (b0864fd) that gives the go-back-N tick one constant with
+bit-identical values. Releases 1.2
 (commit 07e3551), 1.1 (100a5f0) and 1.0 (15838d8) are recorded in
 `runs/release-1.2.md`, `runs/release-1.1.md` and `runs/release-1.0.md`.
 
