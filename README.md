@@ -46,10 +46,10 @@ runs the planted-bug table. The descriptor bench runs a sample in CI: every
 fourth offset of the restore sweep and a sample of the race sweeps, without
 `pending_start_at_fence` and `weight_change_in_turn`. Every offset and those
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
-CI took 1,401 s on commit 8205e94 from a clean clone with an empty HOME and
-no other run on the machine, above the twenty-minute aim (1,120 s on commit
-377c806), and 1,466 s on commit ba46dd4 beside
-the routing of a release run. `make rates` keeps the rate runs that miss
+CI took 1,119 s on commit d172328 from a clean clone with an empty HOME and
+no other run on the machine, and 1,401 s on commit 8205e94 in the same way,
+above the twenty-minute aim, and 1,466 s on commit ba46dd4 beside the
+routing of a release run. `make rates` keeps the rate runs that miss
 line rate as listed misses (`RATE_MISSES`), each judged as a promised run
 and required to miss.
 
@@ -160,7 +160,7 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI time | CI took 1,401 s on commit 8205e94 with no other run on the machine, against the aim of twenty minutes and 1,120 s on commit 377c806. Its steps were not timed apart, so the growth is not traced to a step |
+| CI time | with no other run on the machine CI took 1,119 s on commit d172328 and 1,401 s on commit 8205e94, whose tests differ only in one bit-identical constant, so its time varies by a quarter from run to run and can exceed the twenty-minute aim. Its steps were not timed apart, so the spread is not traced to a step |
 | Full-chip margin | core_clk reaches 104.50 to 107.18 MHz on seeds 1 to 4 against 93.75, 11.5 to 14.3 % of margin, and 107.18 MHz on the committed seed, against 99.55 to 108.54 MHz on the RTL of e423cde and 103.85 to 113.48 MHz in release 1.2. The descriptor caches add 48 EBR (190 of 208), and routing took 3,910 to 4,459 s, with a second release run on the machine for most of it, against 2,180 to 3,483 s in release 1.2. Seeds 1 and 3 end in a descriptor unit's sequencer state, seed 2 in the scheduler's grant register and seed 4 in port 0's go-back-N state, all mostly routing. The path from port 3's top-level link-down register into its counter bank, which ended seeds 3 and 4 on the RTL of e423cde (8.39 and 7.56 ns of routing), is the worst of no seed now, but still has no register stage. Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 16,180 to 40,834 arcs left, so the limit stops every extra seed; no worst path was read beyond the sign-off report (release record Section 4) |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release 1.2 run only, and the frame counts on none (release 1.2 record, Section 3) |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
