@@ -3,8 +3,9 @@
 # ============================================================================
 
 import heapq
+import math
 import random
-from collections import Counter
+from collections import Counter, deque
 from dataclasses import dataclass, field
 
 from . import link
@@ -14,6 +15,14 @@ from .memory import HostMemory, pattern_bytes
 
 PIECE_CUT = 64
 MAX_STALL = 4
+ORDERS = ("random", "interleave")
+
+
+@dataclass(eq=False)
+class PendingRead:
+    issue: int
+    ready_ns: float
+    pieces: deque
 
 
 # ----------------------------------------------------------------------------
@@ -27,15 +36,20 @@ class HostModel:
     With any_order_ns = (low, high) every request becomes ready a random low to high ns
     after it arrives, and next_piece() takes one piece at random among all ready pieces,
     whatever their tag. Without a clock, complete() returns every piece at once in a
-    random order.
+    random order. With order "interleave" next_piece() instead serves the ready reads in
+    turn, in issue order, one piece each in address order.
     """
 
     def __init__(self, memory, seed=0, round_trip_ns=10000, cut="random", reorder=True,
                  error_addresses=(), drop_link_after_bytes=None, stall_probability=0.0,
                  hold_probability=None, small_pieces=0.1, stale_after_drop=True,
-                 good_reads=None, bad_reads=None, any_order_ns=None):
+                 good_reads=None, bad_reads=None, any_order_ns=None, order="random"):
         if cut not in ("random", "64", "none"):
             raise ValueError(f"cut must be 'random', '64' or 'none', not {cut!r}")
+        if order not in ORDERS:
+            raise ValueError(f"order must be 'random' or 'interleave', not {order!r}")
+        if order != "random" and any_order_ns is None:
+            raise ValueError(f"order {order!r} needs any_order_ns")
         if any_order_ns is not None:
             low, high = any_order_ns
             if not 0 <= low <= high:
@@ -58,12 +72,16 @@ class HostModel:
         self.small_pieces = small_pieces
         self.stale_after_drop = stale_after_drop
         self.any_order_ns = tuple(any_order_ns) if any_order_ns is not None else None
+        self.order = order
         self.pending = []
         self.stale = []
         self.waiting = []
         self.ready = []
         self.arrivals = 0
         self.unsent = Counter()
+        self.rotation = []
+        self.issued = 0
+        self.served = -1
         self.link_dropped = False
         self.stall_run = 0
         self.served_bytes = 0
@@ -73,7 +91,7 @@ class HostModel:
 
     @property
     def busy(self):
-        return bool(self.pending or self.stale or self.waiting or self.ready)
+        return bool(self.pending or self.stale or self.waiting or self.ready or self.rotation)
 
     def take_link_down(self):
         dropped, self.link_dropped = self.link_dropped, False
@@ -113,6 +131,9 @@ class HostModel:
         for request in requests:
             self.counters["requests"] += 1
             ready_ns = 0 if now_ns is None else now_ns + self.random.uniform(low, high)
+            if self.order == "interleave":
+                self._join(request, ready_ns)
+                continue
             for piece in self.pieces_of(*request):
                 heapq.heappush(self.waiting, (ready_ns, self.arrivals, piece))
                 self.arrivals += 1
@@ -124,6 +145,11 @@ class HostModel:
         pieces = self.stale
         self.stale = []
         self.counters["stale_pieces"] += len(pieces)
+        if self.order == "interleave":
+            pieces += self._drain_rotation()
+            pieces = self._apply_drop(pieces)
+            self.counters["pieces"] += len(pieces)
+            return pieces
         while self.waiting:
             self.ready.append(heapq.heappop(self.waiting)[2])
         self.random.shuffle(self.ready)
@@ -135,11 +161,18 @@ class HostModel:
         return pieces
 
     def ready_count(self, now_ns):
+        if self.order == "interleave":
+            return len(self.stale) + sum(len(read.pieces) for read in self.rotation
+                                         if read.ready_ns <= now_ns)
         self._ripen(now_ns)
         return len(self.ready) + len(self.stale)
 
     def next_ready_ns(self):
         """Time at which the next waiting piece becomes ready, or None."""
+        if self.order == "interleave":
+            # A read that is ready stays in the rotation, so this is exact only while
+            # nothing is ready, which is when the link driver asks.
+            return min((read.ready_ns for read in self.rotation), default=None)
         return self.waiting[0][0] if self.waiting else None
 
     def _ripen(self, now_ns):
@@ -147,10 +180,15 @@ class HostModel:
             self.ready.append(heapq.heappop(self.waiting)[2])
 
     def next_piece(self, now_ns):
-        """One piece chosen at random among every piece ready at now_ns, or None."""
+        """One piece among those ready at now_ns, in the host order, or None."""
         if self.stale:
             self.counters["stale_pieces"] += 1
             pieces = [self.stale.pop(0)]
+        elif self.order == "interleave":
+            piece = self._rotate(now_ns)
+            if piece is None:
+                return None
+            pieces = [piece]
         else:
             self._ripen(now_ns)
             k = self._pick()
@@ -176,6 +214,40 @@ class HostModel:
                 return k
         choices = [k for k, piece in enumerate(self.ready) if sendable(piece)]
         return self.random.choice(choices) if choices else None
+
+    # interleave
+    def _join(self, request, ready_ns):
+        # The error piece ends its tag, so it stays behind the data pieces of its read.
+        tag, address, length = request
+        pieces = self.pieces_of(tag, address, length)
+        pieces.sort(key=lambda piece: (piece[3] != link.STATUS_OK, (piece[1] - address) % 512))
+        self.rotation.append(PendingRead(self.issued, ready_ns, deque(pieces)))
+        self.issued += 1
+
+    def _rotate(self, now_ns):
+        first = None
+        for read in self.rotation:
+            if read.ready_ns > now_ns:
+                continue
+            if first is None:
+                first = read
+            if read.issue > self.served:
+                break
+        else:
+            read = first
+        if read is None:
+            return None
+        self.served = read.issue
+        piece = read.pieces.popleft()
+        if not read.pieces:
+            self.rotation.remove(read)
+        return piece
+
+    def _drain_rotation(self):
+        pieces = []
+        while self.rotation:
+            pieces.append(self._rotate(math.inf))
+        return pieces
 
     def _choose(self):
         if not self.pending:
@@ -216,9 +288,11 @@ class HostModel:
                     for request in self.pending:
                         self.stale += self.pieces_of(*request)
                     self.stale += self.ready + [entry[2] for entry in sorted(self.waiting)]
+                    self.stale += self._drain_rotation()
                 self.pending = []
                 self.ready = []
                 self.waiting = []
+                self.rotation = []
                 self.unsent.clear()
                 return pieces[:k]
             self.served_bytes += len(piece[2])

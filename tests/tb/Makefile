@@ -108,6 +108,7 @@ RATE_DOORBELL_TESTS := test_rate_doorbell_8_ack_10 test_rate_doorbell_8_ack_40 \
                        test_rate_doorbell_32_ack_10 test_rate_doorbell_32_ack_40
 RATE_ANY_ORDER_TESTS := $(addprefix test_rate_any_order_seed_,1 2 3 4) \
                         test_rate_any_order_all_queues test_rate_any_order_one_queue_per_port
+RATE_INTERLEAVED_TESTS := $(addprefix test_rate_interleaved_seed_,1 2 3 4 5 6)
 
 # Promised rate runs that miss line rate and stay in the runs, by test and by run name.
 # Each must fail as listed, and one that passes fails the check.
@@ -199,10 +200,11 @@ all: $(BUILD)/verilator/obj/Vtop
 rates: $(BUILD)/verilator/obj/Vtop
 	rm -f $(BUILD)/rates.json
 	-$(call cocotb_run,rates,verilator,$(RATE_TESTS) $(RATE_EXTRA_TESTS) $(RATE_DOORBELL_TESTS) \
-	    $(RATE_ANY_ORDER_TESTS),test_top,14400)
+	    $(RATE_ANY_ORDER_TESTS) $(RATE_INTERLEAVED_TESTS),test_top,14400)
 	$(PYTHON) $(TB)/scripts/check_rates.py $(BUILD)/rates.json --misses $(RATE_MISS_RUNS)
 	$(PYTHON) $(TB)/scripts/check_results.py $(BUILD)/rates/results $(RATE_TESTS) $(RATE_EXTRA_TESTS) \
-	    $(RATE_DOORBELL_TESTS) $(RATE_ANY_ORDER_TESTS) --misses $(RATE_MISSES)
+	    $(RATE_DOORBELL_TESTS) $(RATE_ANY_ORDER_TESTS) $(RATE_INTERLEAVED_TESTS) \
+	    --misses $(RATE_MISSES)
 
 rtl-present:
 	@test -f $(ROOT)/rtl/top/rnic_top.sv || { echo "tb: rtl/top/rnic_top.sv does not exist" >&2; exit 1; }

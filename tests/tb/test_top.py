@@ -3837,6 +3837,9 @@ ANY_ORDER_MESSAGES = 18
 ANY_ORDER_ACK_NS = (500, 2_000)
 REREAD_SLOT = 7
 
+# host_order of rates.json for each piece order of the host model
+HOST_ORDERS = {"random": "any", "interleave": "interleave"}
+
 
 class RandomDelayedAcks(PeerModel):
     """Peer whose answers reach the adapter a random time after their frame, in order."""
@@ -3962,7 +3965,8 @@ def fetch_figures(reads):
             "longest_fetches": longest}
 
 
-async def any_order_rate_test(dut, name, seed, scenario, acks, figures):
+async def any_order_rate_test(dut, name, seed, scenario, acks, figures, order="random"):
+    scenario.host = {**scenario.host, "order": order}
     expectation = expect_scenario(scenario, seed)
     started = now_ns()
     harness = await bring_up(dut, scenario, seed, HostOptions(round_trip_ns=0, seed=seed))
@@ -3976,7 +3980,7 @@ async def any_order_rate_test(dut, name, seed, scenario, acks, figures):
 
     ports = port_rates(harness)
     late, judged_rates = judged_intervals(harness, ANY_ORDER_NS[1])
-    figures = {**figures, "host_order": "any", "any_order_ns": list(ANY_ORDER_NS),
+    figures = {**figures, "host_order": HOST_ORDERS[order], "any_order_ns": list(ANY_ORDER_NS),
                "ack_delay_ns": list(acks) if acks else None,
                **rate_figures(harness, ports, started), "late_frames": late,
                "judged_mb_s": judged_rates,
@@ -4012,6 +4016,27 @@ def make_any_order_test(seed):
 
 for _seed in range(1, 5):
     make_any_order_test(_seed)
+
+
+# The fair bridge gives every ready read one piece in turn, in the order its MRD arrived,
+# and sends the pieces of one read in address order.
+def make_interleaved_test(seed):
+    async def interleaved(dut):
+        scenario = any_order_scenario(seed)
+        await any_order_rate_test(dut, f"interleaved_{seed}", seed, scenario,
+                                  ANY_ORDER_ACK_NS,
+                                  {"queues_per_port": 1, "messages_per_queue": ANY_ORDER_MESSAGES,
+                                   "shortest_segment": 256}, order="interleave")
+    interleaved.__doc__ = (f"Seed {seed}: the load of the any-order runs, reads ready 9 to 10 us "
+                           f"after arrival and served in turn in issue order across every port, "
+                           f"one piece each in address order, ACKs 0.5 to 2 us late (R8)")
+    name = f"test_rate_interleaved_seed_{seed}"
+    interleaved.__name__ = interleaved.__qualname__ = name
+    globals()[name] = cocotb.test(timeout_time=60, timeout_unit="ms")(interleaved)
+
+
+for _seed in range(1, 7):
+    make_interleaved_test(_seed)
 
 
 async def any_order_load(dut, name, seed, queues, messages):

@@ -70,15 +70,16 @@ def doorbell_run(batch, ack_delay_ns):
 
 ANY_ORDER = ("any_order_1", "any_order_2", "any_order_3", "any_order_4", "any_all_queues",
              "any_queue_per_port")
+INTERLEAVED = tuple(f"interleaved_{seed}" for seed in range(1, 7))
 
 
-def any_order_run(late_rows=()):
+def any_order_run(late_rows=(), host_order="any"):
     late = {str(port): [] for port in range(4)}
     for port, row in late_rows:
         late[str(port)].append(row)
     run = rate_run(late=0)
     run["late_intervals"] = {port: sum(not row[-1] for row in rows) for port, rows in late.items()}
-    run.update(host_order="any", any_order_ns=[9000, 10000], late_frames=late,
+    run.update(host_order=host_order, any_order_ns=[9000, 10000], late_frames=late,
                judged_mb_s={str(port): 122.91 for port in range(4)},
                descriptor_reads={"fetches": spread(150, 9100.0, 18000.0),
                                  "rereads": spread(20, 9040.0, 12000.0),
@@ -89,6 +90,7 @@ def any_order_run(late_rows=()):
 def good_data():
     data = {name: rate_run() for name in ("all_queues", "one_queue_per_port", "one_queue_256")}
     data.update({name: any_order_run() for name in ANY_ORDER})
+    data.update({name: any_order_run(host_order="interleave") for name in INTERLEAVED})
     data.update({name: rate_run(False, 122.7) for name in ("segments_128", "segments_64")})
     data["weights"] = dict(rate_run(), shares=shares({2: 1, 5: 2, 9: 4, 14: 8}, 1, 7),
                            order_problems={str(port): [] for port in range(4)})
@@ -123,7 +125,7 @@ def run(tmp_path, *datas, misses=()):
 def test_good_results_pass(tmp_path):
     code, out = run(tmp_path, good_data())
     assert code == 0, out
-    assert out.count("meets line rate") == 13
+    assert out.count("meets line rate") == 19
     assert "within one turn" in out and "outside" not in out
     assert "listed" in out and "310 stalls" in out
 
@@ -186,6 +188,7 @@ def test_weights_below_line_rate_fails(tmp_path):
     ("doorbell_8_ack_40", [], "doorbell_8_ack_40    not run"),
     ("any_order_3", [], "any_order_3          not run"),
     ("any_order_3", ["any_order_3"], "any_order_3          not run"),
+    ("interleaved_5", [], "interleaved_5        not run"),
 ])
 def test_run_not_run_fails(tmp_path, name, misses, line):
     data = good_data()
@@ -396,6 +399,29 @@ def test_any_order_run_of_another_host_order_fails(tmp_path):
         "order at [9000, 10000] ns" in out
     assert "any_queue_per_port: no descriptor fetch figures" in out
     assert "any_order_4: port 1 lists 1 judged late intervals of 0" in out
+
+
+def test_interleaved_run_of_another_host_order_fails(tmp_path):
+    data = good_data()
+    data["interleaved_2"]["host_order"] = "any"
+    data["any_order_2"]["host_order"] = "interleave"
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "interleaved_2: host order any with ready times [9000, 10000], not interleave " \
+        "order at [9000, 10000] ns" in out
+    assert "any_order_2: host order interleave with ready times [9000, 10000], not any " \
+        "order at [9000, 10000] ns" in out
+
+
+def test_interleaved_late_interval_fails(tmp_path):
+    data = good_data()
+    data["interleaved_6"] = any_order_run([(3, [0, 4, 0, 5, 38.02, 380000.0, False])],
+                                          host_order="interleave")
+    data["interleaved_6"]["longest_frame_to_frame"]["3"]["ns"] = 38020.0
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "ports [3] with intervals above the wire time" in out
+    assert "interleaved_6           3     0     4     0     5    38.02  late" in out
 
 
 def test_any_order_unreadable_late_interval_fails(tmp_path):

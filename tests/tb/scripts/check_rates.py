@@ -11,10 +11,13 @@ PROMISED = ("all_queues", "one_queue_per_port", "one_queue_256", "weights", "hos
             "weights_odd", "weights_heavy")
 MEASURED = ("segments_128", "segments_64", "window_bound")
 
-# Promised runs whose host sends completions in any order across tags and ports. Each is
-# judged as a promised run and must show that its host served it that way.
-ANY_ORDER = tuple(f"any_order_{seed}" for seed in range(1, 5)) + (
+# Promised runs whose host sends completions in any order across tags and ports, chosen at
+# random or in turn by read. Each is judged as a promised run and must show that its host
+# served it in its own order.
+RANDOM_ORDER = tuple(f"any_order_{seed}" for seed in range(1, 5)) + (
     "any_all_queues", "any_queue_per_port")
+INTERLEAVED = tuple(f"interleaved_{seed}" for seed in range(1, 7))
+ANY_ORDER = RANDOM_ORDER + INTERLEAVED
 ANY_ORDER_NS = [9000, 10000]
 TOLERANCE = 200e-6
 
@@ -205,9 +208,10 @@ def round_trip_problems(name, run):
 def any_order_rows(name, run):
     """Printed rows and problems of a run with completions in any order."""
     problems = []
-    if run.get("host_order") != "any" or run.get("any_order_ns") != ANY_ORDER_NS:
+    order = "interleave" if name in INTERLEAVED else "any"
+    if run.get("host_order") != order or run.get("any_order_ns") != ANY_ORDER_NS:
         problems.append(f"{name}: host order {run.get('host_order')} with ready times "
-                        f"{run.get('any_order_ns')}, not any order at {ANY_ORDER_NS} ns")
+                        f"{run.get('any_order_ns')}, not {order} order at {ANY_ORDER_NS} ns")
     late = run.get("late_frames")
     reads = run.get("descriptor_reads")
     fetches = reads.get("fetches") if isinstance(reads, dict) else None
