@@ -183,6 +183,14 @@ def test_any_order_message_rebuilds_every_byte():
     assert payload == b"".join(memory.read(a, n) for a, n in segments) and not errors
 
 
+def test_interleaved_message_rebuilds_every_byte():
+    memory, rng = HostMemory(), random.Random(SEED)
+    segments = random_segments(memory, rng, 12, shortest=256)
+    host = HostModel(memory, SEED, cut="64", any_order_ns=(9_000, 10_000), order="interleave")
+    payload, errors, packets = loop_through_rob(segments, memory, host, HostOptions(seed=SEED))
+    assert payload == b"".join(memory.read(a, n) for a, n in segments) and not errors
+
+
 def test_any_order_piece_waits_for_its_ready_time():
     memory = HostMemory()
     host = HostModel(memory, SEED, cut="64", any_order_ns=(9_000, 10_000))

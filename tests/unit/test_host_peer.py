@@ -276,6 +276,267 @@ def test_any_order_rejects_stalls_and_bad_window():
         HostModel(HostMemory(), 1, any_order_ns=(10_000, 9_000))
 
 
+# Digest of the any-order drains before the interleaved order was added, with the
+# random number drawn after each, so that the random order and its use of the generator
+# are known to be unchanged.
+RANDOM_ANY_ORDER = "7e581f7a7f28783adbcc27c384b9f083dcede118c206c1f2e3ba46fcda2913d8"
+
+
+def test_random_any_order_unchanged():
+    digest = hashlib.sha256()
+    for seed in (1, 2):
+        memory, requests = mixed_requests(seed)
+        tag, address, length = requests[5]
+        total = sum(r[2] for r in requests)
+        for options in ({}, {"error_addresses": (address + length // 2,)},
+                        {"drop_link_after_bytes": total // 3}):
+            host = HostModel(memory, seed, cut="64", any_order_ns=ANY_ORDER_NS, **options)
+            taken = drain(host, spaced(requests, 100))
+            digest.update(repr([(at, tag, low, bytes(data).hex(), status, bool(last))
+                                for at, (tag, low, data, status, last) in taken]).encode())
+            digest.update(repr(host.random.random()).encode())
+    assert digest.hexdigest() == RANDOM_ANY_ORDER
+
+
+# ----------------------------------------------------------------------------
+# Completions in turn by read
+# ----------------------------------------------------------------------------
+
+class ScriptedDelays(random.Random):
+    """Random source whose ready delays are given in issue order, one per read."""
+
+    def __init__(self, seed, delays):
+        super().__init__(seed)
+        self.delays = list(delays)
+
+    def uniform(self, low, high):
+        return self.delays.pop(0)
+
+
+# Reads of both pools on all four ports, one of them not 64-byte aligned
+TURN_READS = {
+    "A": (link.tag_encode(1, 0, link.POOL_DATA, 3), 0x0010_1000, 256),
+    "B": (link.tag_encode(1, 2, link.POOL_DESCRIPTOR, 1), 0x0020_2040, 128),
+    "C": (link.tag_encode(1, 1, link.POOL_DATA, 9), 0x0030_3010, 240),
+    "D": (link.tag_encode(1, 3, link.POOL_DATA, 0), 0x0040_4100, 256),
+}
+
+
+def turn_memory():
+    memory = HostMemory()
+    for tag, address, length in TURN_READS.values():
+        memory.fill_pattern(address, length, 3)
+    return memory
+
+
+def interleaved(memory, delays, seed=3, **options):
+    host = HostModel(memory, seed, cut="64", any_order_ns=(0, 1_000), order="interleave",
+                     **options)
+    host.random = ScriptedDelays(seed, delays)
+    return host
+
+
+def read_of(piece, reads):
+    """Name of the read that a piece belongs to."""
+    tag, low, data, status, last = piece
+    names = [name for name, (own, address, length) in reads.items()
+             if own == tag and address % 512 <= low < address % 512 + max(1, length)]
+    assert len(names) == 1, f"piece {tag:#05x} at {low:#x} matches reads {names}"
+    return names[0]
+
+
+def turns(host, arrivals, reads, step_ns=100):
+    """Names of the reads served, one piece every step, and the times they were taken."""
+    taken = drain(host, arrivals, step_ns=step_ns)
+    return "".join(read_of(piece, reads) for at, piece in taken), [at for at, piece in taken]
+
+
+def check_turns_in_issue_order():
+    host = interleaved(turn_memory(), [0, 0, 0, 0])
+    names, times = turns(host, [(0, read) for read in TURN_READS.values()], TURN_READS)
+    assert names == "ABCDABCDACDACD"
+
+
+def check_address_order():
+    memory, several = turn_memory(), 0
+    for seed in range(1, 6):
+        host = HostModel(memory, seed, cut="random", any_order_ns=(0, 0), order="interleave")
+        taken = drain(host, [(0, read) for read in TURN_READS.values()])
+        for name, (tag, address, length) in TURN_READS.items():
+            own = [piece for at, piece in taken if piece[0] == tag]
+            several += len(own) > 2
+            assert [piece[1] for piece in own] == sorted(piece[1] for piece in own)
+            assert b"".join(piece[2] for piece in own) == memory.read(address, length)
+            assert [piece[4] for piece in own] == [False] * (len(own) - 1) + [True]
+    assert several >= 10
+
+
+def check_late_read_joins_in_issue_order():
+    # B is ready 250 ns after the others, so it joins after A, its place in issue order.
+    host = interleaved(turn_memory(), [0, 250, 0, 0])
+    names, times = turns(host, [(0, read) for read in TURN_READS.values()], TURN_READS)
+    assert names == "ACDABCDABCDACD"
+
+
+def check_finished_read_leaves():
+    # E reuses the tag of B once B is done and is issued last, so its turn follows D.
+    reads = dict(TURN_READS)
+    reads["E"] = (reads["B"][0], 0x0020_2180, 128)
+    memory = turn_memory()
+    memory.fill_pattern(0x0020_2180, 128, 3)
+    arrivals = [(0, reads[name]) for name in "ABCD"] + [(450, reads["E"])]
+    names, times = turns(interleaved(memory, [0] * 5), arrivals, reads)
+    assert names == "ABCDABCDEACDEACD"
+    assert times == [100 * k for k in range(len(names))]
+
+
+TURN_CHECKS = {
+    "issue_order": check_turns_in_issue_order,
+    "address_order": check_address_order,
+    "late_read_joins": check_late_read_joins_in_issue_order,
+    "finished_read_leaves": check_finished_read_leaves,
+}
+
+
+@pytest.mark.parametrize("name", sorted(TURN_CHECKS))
+def test_interleaved_order(name):
+    TURN_CHECKS[name]()
+
+
+# Broken orders, each caught by the check it is planted against
+def take_piece(host, read, last=False):
+    host.served = read.issue
+    piece = read.pieces.pop() if last else read.pieces.popleft()
+    if not read.pieces:
+        host.rotation.remove(read)
+    return piece
+
+
+def ready_reads(host, now_ns):
+    return [read for read in host.rotation if read.ready_ns <= now_ns]
+
+
+def rotate_reversed(host, now_ns):
+    ready = ready_reads(host, now_ns)
+    if not ready:
+        return None
+    earlier = [read for read in ready if read.issue < host.served]
+    return take_piece(host, earlier[-1] if earlier else ready[-1])
+
+
+def rotate_at_random(host, now_ns):
+    ready = ready_reads(host, now_ns)
+    return take_piece(host, host.random.choice(ready)) if ready else None
+
+
+def rotate_last_piece_first(host, now_ns):
+    ready = ready_reads(host, now_ns)
+    if not ready:
+        return None
+    following = [read for read in ready if read.issue > host.served]
+    return take_piece(host, (following or ready)[0], last=True)
+
+
+def rotate_by_ready_time(host, now_ns):
+    ready = sorted(ready_reads(host, now_ns), key=lambda read: (read.ready_ns, read.issue))
+    if not ready:
+        return None
+    last = getattr(host, "served_place", (-1, -1))
+    read = next((read for read in ready if (read.ready_ns, read.issue) > last), ready[0])
+    host.served_place = (read.ready_ns, read.issue)
+    return take_piece(host, read)
+
+
+def rotate_keeping_finished(host, now_ns):
+    # A finished read keeps its turn and answers it with nothing.
+    ready = ready_reads(host, now_ns)
+    if not ready:
+        return None
+    following = [read for read in ready if read.issue > host.served]
+    read = (following or ready)[0]
+    host.served = read.issue
+    return read.pieces.popleft() if read.pieces else None
+
+
+@pytest.mark.parametrize("plant, check", [
+    (rotate_reversed, "issue_order"),
+    (rotate_at_random, "issue_order"),
+    (rotate_last_piece_first, "address_order"),
+    (rotate_by_ready_time, "late_read_joins"),
+    (rotate_reversed, "late_read_joins"),
+    (rotate_keeping_finished, "finished_read_leaves"),
+])
+def test_broken_interleaved_order_is_caught(monkeypatch, plant, check):
+    monkeypatch.setattr(HostModel, "_rotate", plant)
+    with pytest.raises(AssertionError):
+        TURN_CHECKS[check]()
+
+
+def test_interleaved_error_piece_ends_its_read():
+    memory, requests = mixed_requests(6)
+    tag, address, length = requests[5]
+    bad = address + length // 2
+    for seed in (1, 2, 3):
+        host = HostModel(memory, seed, cut="64", any_order_ns=ANY_ORDER_NS, order="interleave",
+                         error_addresses=(bad,))
+        pieces = [piece for at, piece in drain(host, spaced(requests))]
+        own = [piece for piece in pieces if piece[0] == tag]
+        assert own[-1][3] != link.STATUS_OK and own[-1][4] and not own[-1][2]
+        assert all(piece[3] == link.STATUS_OK for piece in own[:-1])
+        assert [piece[1] for piece in own[:-1]] == sorted(piece[1] for piece in own[:-1])
+        check_cover(memory, [r for r in requests if r[0] != tag],
+                    [p for p in pieces if p[0] != tag])
+
+
+def test_interleaved_pieces_cover_each_request_with_and_without_a_clock():
+    memory, requests = mixed_requests(2)
+    timed = drain(HostModel(memory, 2, cut="64", any_order_ns=ANY_ORDER_NS, order="interleave"),
+                  spaced(requests))
+    untimed = collect(HostModel(memory, 2, cut="64", any_order_ns=ANY_ORDER_NS,
+                                order="interleave"), requests)
+    for pieces in ([piece for at, piece in timed], untimed):
+        check_cover(memory, requests, pieces)
+    # Without a clock every read is ready, so the pieces go round the reads in issue order.
+    tags = [piece[0] for piece in untimed]
+    assert tags[:len(requests)] == [tag for tag, address, length in requests]
+
+
+def test_interleaved_ready_times_and_counts():
+    host = interleaved(turn_memory(), [9_000, 9_500])
+    host.complete([TURN_READS["A"]], now_ns=1_000)
+    host.complete([TURN_READS["B"]], now_ns=1_200)
+    assert host.next_ready_ns() == 10_000
+    assert host.ready_count(9_999) == 0 and host.next_piece(9_999) is None
+    assert host.ready_count(10_000) == 4 and host.ready_count(10_700) == 6
+    assert host.next_piece(10_000)[0] == TURN_READS["A"][0]
+
+
+def test_interleaved_link_drop_keeps_the_rest_stale():
+    memory, requests = mixed_requests(7)
+    total = sum(length for tag, address, length in requests)
+    host = HostModel(memory, 7, cut="64", any_order_ns=ANY_ORDER_NS, order="interleave",
+                     drop_link_after_bytes=total // 2)
+    host.complete(requests, now_ns=0)
+    before = []
+    while (piece := host.next_piece(ANY_ORDER_NS[1])) is not None:
+        before.append(piece)
+    assert host.take_link_down() and host.counters["link_drops"] == 1
+    assert not host.rotation and host.stale
+    stale = len(host.stale)
+    after = []
+    while (piece := host.next_piece(ANY_ORDER_NS[1])) is not None:
+        after.append(piece)
+    assert not host.busy and host.counters["stale_pieces"] == stale == len(after)
+    check_cover(memory, requests, before + after)
+
+
+def test_interleaved_order_needs_any_order():
+    with pytest.raises(ValueError, match="needs any_order_ns"):
+        HostModel(HostMemory(), 1, order="interleave")
+    with pytest.raises(ValueError, match="order must be"):
+        HostModel(HostMemory(), 1, any_order_ns=ANY_ORDER_NS, order="reverse")
+
+
 # ----------------------------------------------------------------------------
 # Peer acknowledgements
 # ----------------------------------------------------------------------------
