@@ -197,6 +197,8 @@ module xport #(
     logic         read_fifo_reset;
     /* verilator lint_on SYNCASYNCNET */
     logic         frame_available;
+    logic         frame_behind;
+    logic         filling;
     logic         frame_take;
     logic         read_start;
     logic         read_advance;
@@ -211,12 +213,15 @@ module xport #(
         .write            (fifo_write),
         .write_beat       (fifo_beat),
         .commit           (fifo_commit),
+        .frame_following  (!framer_idle || !info_empty),
         .rollback         (fifo_rollback),
         .sent_count       (sent_count),
         .read_clk         (eth_tx_clk),
         .read_reset_in    (eth_tx_reset),
         .read_fifo_reset  (read_fifo_reset),
         .frame_available  (frame_available),
+        .frame_behind     (frame_behind),
+        .filling          (filling),
         .frame_take       (frame_take),
         .read_start       (read_start),
         .read_advance     (read_advance),
@@ -301,6 +306,8 @@ module xport #(
         .clk             (eth_tx_clk),
         .reset           (read_fifo_reset),
         .frame_available (frame_available),
+        .frame_behind    (frame_behind),
+        .filling         (filling),
         .frame_take      (frame_take),
         .read_start      (read_start),
         .read_advance    (read_advance),

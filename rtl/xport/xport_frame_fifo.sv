@@ -13,6 +13,7 @@ module xport_frame_fifo (
     input  logic         write,
     input  logic [132:0] write_beat,
     input  logic         commit,
+    input  logic         frame_following,
     input  logic         rollback,
     output logic [7:0]   sent_count,
 
@@ -20,6 +21,8 @@ module xport_frame_fifo (
     input  logic         read_reset_in,
     output logic         read_fifo_reset,
     output logic         frame_available,
+    output logic         frame_behind,
+    output logic         filling,
     input  logic         frame_take,
     input  logic         read_start,
     input  logic         read_advance,
@@ -27,7 +30,8 @@ module xport_frame_fifo (
     input  logic         frame_sent
 );
 
-    localparam int DEPTH = 512;
+    localparam int DEPTH       = 512;
+    localparam int NEARLY_FULL = DEPTH - 16;
 
     // ------------------------------------------------------------------------
     // Joint reset
@@ -53,6 +57,7 @@ module xport_frame_fifo (
     logic [143:0] ram_write_data;
     logic         commit_written;
     logic [7:0]   frames_committed;
+    logic         write_filling;
 
     // Ready is registered, so it keeps room for the beat that may be
     // written in the cycle it is computed.
@@ -60,16 +65,18 @@ module xport_frame_fifo (
 
     always_ff @(posedge write_clk or posedge write_fifo_reset) begin
         if (write_fifo_reset) begin
-            write_ready      <= 1'b0;
-            write_pointer    <= 10'd0;
-            frame_start      <= 10'd0;
-            ram_write        <= 1'b0;
-            commit_written   <= 1'b0;
-            frames_committed <= 8'd0;
+            write_ready       <= 1'b0;
+            write_filling     <= 1'b0;
+            write_pointer     <= 10'd0;
+            frame_start       <= 10'd0;
+            ram_write         <= 1'b0;
+            commit_written    <= 1'b0;
+            frames_committed  <= 8'd0;
         end else begin
-            write_ready    <= occupancy < 10'(DEPTH - 1);
-            ram_write      <= write;
-            commit_written <= commit;
+            write_ready       <= occupancy < 10'(DEPTH - 1);
+            write_filling     <= frame_following && occupancy < 10'(NEARLY_FULL);
+            ram_write         <= write;
+            commit_written    <= commit;
             if (commit_written)
                 frames_committed <= frames_committed + 8'd1;
 
@@ -122,6 +129,15 @@ module xport_frame_fifo (
         .count_out    (sent_count)
     );
 
+    // The flag is only a hint for the MAC's start-up reserve, so a two-flop
+    // synchronizer is enough and a stale value costs only time.
+    sync_bit filling_sync (
+        .clk   (read_clk),
+        .reset (read_fifo_reset),
+        .d     (write_filling),
+        .q     (filling)
+    );
+
     // ------------------------------------------------------------------------
     // Read side
     // ------------------------------------------------------------------------
@@ -133,12 +149,15 @@ module xport_frame_fifo (
     // is read again when the next frame starts.
     logic [9:0]   read_pointer_next;
     logic [7:0]   frames_taken;
+    logic [7:0]   frames_whole;
     // Eleven bits of every 144-bit word are spare.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [143:0] ram_read_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign frame_available = frames_committed_seen != frames_taken;
+    assign frames_whole    = frames_committed_seen - frames_taken;
+    assign frame_available = frames_whole != 8'd0;
+    assign frame_behind    = frames_whole[7:1] != 7'd0;
     assign read_beat       = ram_read_data[132:0];
 
     always_ff @(posedge read_clk or posedge read_fifo_reset) begin

@@ -8,6 +8,8 @@ module xport_mac_tx (
 
     // frame FIFO read side
     input  logic         frame_available,
+    input  logic         frame_behind,
+    input  logic         filling,
     output logic         frame_take,
     output logic         read_start,
     output logic         read_advance,
@@ -19,8 +21,10 @@ module xport_mac_tx (
     output logic         tx_enable
 );
 
-    localparam int MIN_FRAME = 60;
-    localparam int GAP_LAST  = 11;
+    localparam int MIN_FRAME    = 60;
+    localparam int GAP_LAST     = 11;
+    localparam int QUIET_CYCLES = 4096;
+    localparam int HOLD_CYCLES  = 6464;
 
     typedef enum logic [2:0] {
         IDLE,
@@ -49,6 +53,37 @@ module xport_mac_tx (
     logic         beat_done;
     logic         start;
     logic         load_beat;
+    logic [12:0]  quiet_count;
+    logic [12:0]  hold_count;
+    logic         wire_quiet;
+    logic         hold;
+
+    // ------------------------------------------------------------------------
+    // Start-up reserve
+    // ------------------------------------------------------------------------
+    // After 32.8 us without a frame, a whole frame waits while the frame
+    // behind it is still being written and the FIFO is not nearly full, for
+    // at most 51.7 us. The ROB retires in order, so the wire would otherwise
+    // idle after the first frame while the port fills its read window.
+    assign wire_quiet = quiet_count == 13'(QUIET_CYCLES);
+    assign hold       = wire_quiet && filling && !frame_behind && hold_count != 13'(HOLD_CYCLES);
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            quiet_count <= 13'(QUIET_CYCLES);
+            hold_count  <= 13'd0;
+        end else begin
+            if (state != IDLE)
+                quiet_count <= 13'd0;
+            else if (!wire_quiet)
+                quiet_count <= quiet_count + 13'd1;
+
+            if (state != IDLE || !frame_available || !wire_quiet)
+                hold_count <= 13'd0;
+            else if (hold)
+                hold_count <= hold_count + 13'd1;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Byte sequence
@@ -58,7 +93,7 @@ module xport_mac_tx (
     // next beat arrives two cycles after a beat is taken, which every beat
     // but the last covers because it holds 14 or 16 bytes.
     assign beat_done  = byte_index == beat_end;
-    assign start      = state == IDLE && gap == 4'(GAP_LAST) && frame_available;
+    assign start      = state == IDLE && gap == 4'(GAP_LAST) && frame_available && !hold;
     assign load_beat  = (state == PREAMBLE && step == 3'd7) || (state == DATA && beat_done && !beat_last);
     assign frame_take   = start;
     assign read_start   = start;
