@@ -4759,7 +4759,9 @@ async def replayed_fault_run(dut, scenario, seed, failing, gbn_ticks=200, timeou
     await harness.run_scenario(scenario, delivered,
                                steps=[step for step in scenario.steps if step["op"] != "run"])
     status = await wait_stopped(harness, 0, 0, timeout_ns)
-    await Timer(20_000, "ns")
+    # Up to two whole frames can still be in the frame FIFO when the queue stops, and
+    # after a quiet wire the first of them can wait for the second (Spec. 7.7).
+    await Timer(70_000, "ns")
     replays = await harness.driver.read(regmap.queue_counter(0, 0, regmap.QUEUE_REPLAYS))
     psns = check_replays(harness, 0, 0)
     reads = reads_of(harness, failing)
