@@ -1434,6 +1434,27 @@ A frame leaves the MAC only when it is whole in the frame FIFO (8 KB). If
 the port's receive clock is lost, the go-back-N timer of each queue expires
 and the queue replays until its retry limit, so the other ports never wait.
 
+7.7 Start-up reserve
+--------------------
+
+When no frame has been on the wire for 4,096 cycles of ``eth_tx_clk``
+(32.8 µs), a whole frame waits before its preamble while all of the
+following hold:
+
+- a frame behind it is being written, which is while the framer writes a
+  frame or frame information waits in the information FIFO,
+- the frame FIFO holds fewer than 496 beats,
+- fewer than two frames are whole in the FIFO,
+- the wait has lasted fewer than 6,464 cycles (51.7 µs).
+
+The frame starts as soon as one of them ends. A frame with nothing behind
+it never waits, and while frames follow one another with gaps below 32.8 µs
+none waits. The count of quiet cycles starts full after a reset, and a
+replay that finds the wire quiet waits like any other frame. The first two
+conditions are one flag in ``core_clk``, which reaches ``eth_tx_clk``
+through a two-flop synchronizer (Section 10.7), so the MAC sees it a few
+cycles late. The figures are derived in Section 11.9.
+
 8 Errors, Fences and Retrain
 ============================
 
@@ -2100,6 +2121,8 @@ Frame FIFO p, whole frames        core_clk                    eth_tx_clk       a
                                                                                of whole frames
 Frame FIFO p, read and sent       eth_tx_clk                  core_clk         two Gray counters (read pointer,
                                                                                sent count)
+Frame FIFO p, frame behind        core_clk                    eth_tx_clk       two-flop, a hint used only by the
+                                                                               start-up reserve (Section 7.7)
 ACK FIFO p                        eth_rx_clk[p]               core_clk         async FIFO, 16 entries, two Gray
                                                                                pointers
 PORT_MAC p                        core_clk                    eth_rx_clk[p]    two-flop, static levels
@@ -2276,9 +2299,11 @@ queue that holds more is not refilled, and its 16 descriptors last 31 µs,
 less than *T*. The margins above therefore hold once the queues started
 together each hold 16 descriptors.
 
-A bridge that sends a ready piece ahead of one that was ready before it gives
-no bound on *T*, and the rate runs with such a bridge miss line rate after
-the first frames (descriptor cache record, Sections 2 and 3).
+A bridge that gives every ready read one piece in turn finishes a fetch of
+four pieces within four turns. That wait is not bounded here, and in the
+rate runs with such a bridge no fetch took more than 33.9 µs from its MRD to
+its last piece (start-up reserve record). A bridge that picks its ready
+pieces at random gives no bound on *T*.
 
 11.7 Frame FIFO
 ---------------
@@ -2355,6 +2380,32 @@ after its START reaches the port, which is 82.1 µs at *R* = 0.8 µs and
 the wire sooner than *L* after that START, the wire can idle before the
 first frame, and the interval that ends in it can exceed the wire time. No
 other interval is excused by this rule (review Q14).
+
+The frame after a port's first frame has the same waits. Its reads leave
+only as the read window frees, which is while the reads of the first frame
+complete, and each then waits for *R* and behind the completions queued in
+the bridge. It is therefore whole up to *R* + 38.9 µs + 2.7 µs = 51.6 µs
+after the first frame at *R* = 10 µs, which is longer than the 33.33 µs of
+the first frame on the wire. A bridge that interleaves the pieces of its
+ready reads finishes the first frames of the four ports together, so the
+reads of every port's second frame leave at once and every port sees close
+to that wait. The start-up reserve of Section 7.7 covers it. On a quiet wire
+the first frame waits until 496 beats are in the FIFO, which is 237 of the
+259 beats of the frame behind it, or for at most *H* = 51.7 µs. The last 22
+beats are written within the first 2 µs of the first frame's wire
+time, once its read pointer has crossed back to ``core_clk`` (Section
+11.7). The first frame of a queue that finds the wire quiet therefore starts
+at most *L* + *H* after its START, 152.2 µs at *R* = 10 µs. The rule above
+that excuses an interval ending in a queue's first frame is unchanged,
+because a frame waits only when it became whole after the wire had been
+quiet for 32.8 µs.
+
+The reserve bounds the second frame's wait only for a bridge that sends no
+piece ahead of one that was ready before it, or that gives every ready read
+one piece in turn. A bridge that picks its pieces at random can leave one
+piece of a later frame waiting longer than the reserve and the read window
+cover, and two of the rate runs with such a bridge still miss line rate
+after the first frame (start-up reserve record).
 
 12 External Interface Timing
 ============================

@@ -73,6 +73,22 @@ Full-size runs are outside CI:
 and is never committed. Every stage reruns when the content of its inputs
 changes, and a stage whose recipe fails does not leave its target in place.
 
+## Main after release 1.3
+
+Main adds a start-up reserve at the MAC (commit d2c278c, Spec. 7.7 and
+11.9, review T21). After 32.8 µs of quiet wire a whole frame with another
+frame being written behind it waits until the frame FIFO holds 496 beats,
+for at most 51.7 µs, so the frame after a port's first frame is whole when
+the first leaves the wire. With it the six new rate runs with a bridge that
+interleaves its ready reads (`test_rate_interleaved_seed_1` to `_6`) hold
+line rate with every interval at 33.32 µs, where all six fail on release
+1.3, and four of the six runs with completions in random order pass
+(`runs/startup-reserve.md`, `make rates` on commit 44f9eed). This RTL has
+not been synthesized, placed and routed, and `make release` has not run on
+it, so the layout, timing and resource figures of the Met table below are
+those of release 1.3 (RTL 1937124), and its test figures are release 1.3's
+unless a row names another run.
+
 ## Release 1.3
 
 The RTL of release 1.3 is that of commit 1937124. `make release` was run on
@@ -147,7 +163,8 @@ The hand-off consists of the following documents.
 |---|---|
 | Descriptor unit area | 7,742 LUT4 per copy, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
 | Extra seeds | seeds 5 to 8 were stopped at the 5,400 s limit of an extra seed with 16,180 to 40,834 arcs left (release record Section 4) |
-| Completions in any order | not met: the six rate runs with completions in any order across tags and ports miss line rate after the first frames, 117.50 to 122.91 MB/s per port with intervals up to 71.58 µs, and are listed misses of `make rates`; three attempts are recorded (known issues) |
+| Completions in any order | not met: with the start-up reserve on main, the six interleaved-order runs and four of the six random-order runs hold line rate, while `test_rate_any_order_seed_2` (117.81 MB/s on port 3, one interval of 57.86 µs) and the sixteen-queue random-order load (122.75 MB/s on port 2, 39.00 µs) stay listed misses of `make rates` (known issues) |
+| Release of the start-up reserve | the RTL of d2c278c has not been placed and routed, signed off or released; the layout figures above are release 1.3's |
 | One port out of context | 123.21, 124.50 and 124.35 MHz against the 125 MHz aim on seeds 1 to 3, all three below it (known issues) |
 | Review of the cache and the status marks | findings K2 to K5 of review Section 12 are not fixed (known issues) |
 | Descriptor fault acknowledged past | a work request whose frames are all acknowledged before the replayed walk finds a fault at its first descriptor gets DONE entries before the error entry (review Q19, listed miss of the descriptor bench) |
@@ -180,7 +197,8 @@ not yet built, with its reason.
 | Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds status longer. A work request's status waits only for its own reads (review T17), but reads of replayed frames, of frames before a stop and of reports on a queue in error still hold back every status entry of the queue. `test_status_after_ack_streaming` bounds each entry at 41.7 µs after its ACK, one read behind the queued completions of Spec. 11.9, which a smaller delay fault would pass. The record marks are kept modulo 128, so a record judged 64 or more returns after it settled waits until the next return that meets its mark or until the queue has no read out; this is argued in Spec. 6.7.4 and not reached in any test |
-| Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 74 µs (ACKs after 10 µs) and 104 µs (40 µs) from frame end to frame end, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.1 to 55.3 and 39.2 to 39.3 MB/s, and batches of 32 at 93.2 to 94.5 and 80.0 to 80.9 MB/s (rate run record 5, commit 7179c61). This is measured, not promised. Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The runs have one seed each, one posting point, no host stalls and no replay near a boundary, and the testbench times its STARTs from descriptor reads, which software cannot see |
+| Start-up reserve latency | the reserve delays the first frame after 32.8 µs of quiet wire whenever a frame is being written behind it, by up to 51.7 µs, so a burst of two or more frames after an idle wire ends up to one frame time later than without it. A replay that finds the wire quiet waits in the same way. The reserve was judged only by the rate runs, the directed set, the hold sweeps and the transport unit tests; it has no model run and has not been placed and routed |
+| Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 74 µs (ACKs after 10 µs) and 104 µs (40 µs) from frame end to frame end, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.1 to 55.3 and 39.2 to 39.3 MB/s, and batches of 32 at 93.2 to 94.5 and 80.0 to 80.9 MB/s on release 1.3 (rate run record 5, commit 7179c61). With the start-up reserve on main the first frame of each chain waits for the frame behind it, the boundaries grow to 84.1 to 109.2 and 114.1 to 142.5 µs, and batches of 32 run at 87.6 to 88.7 and 75.7 to 76.8 MB/s, while batches of 8 are unchanged (`runs/startup-reserve.md`). This is measured, not promised. Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The runs have one seed each, one posting point, no host stalls and no replay near a boundary, and the testbench times its STARTs from descriptor reads, which software cannot see |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
 | Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5), and a queue whose frames are all acknowledged while its restore is ended this way also waits for a fence. Neither wait is reached at the top level. In the link model with the restore bound, where the descriptor unit judges each request apart from the transport unit against its own frame count and PSN, no request is judged unfit on a running queue in any configuration, and the check fails on a request for one PSN less, on reports not added back and on a cancel that keeps its PSN (protocol models datasheet, Section 1.6, commit 8a91e0c). The model has no report lag, no START taken before the judge and no judge on an idle queue, and it reaches a request during a restore only after a fault in a replayed copy, so both waits are shown unreachable only within it. In the RTL a START's take can go ahead of a replay job that is not yet ready, and a stale request judged on the new generation would then be unfit on a running queue; this was read from the RTL and neither modelled nor tested. The transport unit asks only for its oldest unacknowledged PSN, and every top-level test now fails on a request that fails the bound on a running queue; none came in the directed tests or the 69 placed-ACK points, and the check fired on a transport unit planted to ask for one PSN less, where the queue then held RUNNING. The unfit request during a restore is tested at the descriptor unit only. The holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
 | Timer expiry at a link down | an expiry taken in the cycle in which a link down starts leads to a replay request during the link down, as a NAK in progress already does (review T13); the registered age compare adds no case, and no test aims at it. A close, a replay or a commit that ends an unsent replay in the scan's visit cycle rests on the argument of Spec. 7.4 and the transport bench's expiry count |
@@ -189,7 +207,7 @@ not yet built, with its reason.
 | Descriptor bench | it gives the register bus and the port the same `link_down`, link state and epoch, where the top level gives the port its own a cycle later, and it leaves out the top level's registers on the port's queue status, fence flag and queue summaries (review T12), so its cycle offsets are not those of the top level |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |
 | Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |
-| Completions in any order | not met. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, the six any-order rate runs of `make rates` miss line rate after the first frames: on release 1.2 every run had late intervals of up to 71.40 µs, mostly PSN 0 to 1 (`runs/rates-6.md`). Three attempts were made. The descriptor cache of 64 entries per queue (review T18) removed every late interval at a table link, but 10 late intervals remained over the four gather seeds (up to 59.67 µs, PSN 0 to 5) and 9 and 6 in the any-order loads of `test_rate_all_queues` and `test_rate_one_queue_per_port` (descriptor cache record). Read windows of 2,048 and 3,072 bytes gave fewer late intervals in the one-queue runs but more in the sixteen-queue run and failed the promised run with host stalls, so the window stays at 4,096 bytes (`runs/any-order-window.md`). A start-up reserve at the MAC was tried on a branch (`runs/startup-hold.md`). The cause left is the bridge's order: a piece can be passed by pieces that became ready after it, so a data read took up to 76.5 µs at start-up against the 33 µs that one read window covers, and the ROB retires in order. Release 1.3's figures for these runs are in its record, Section 3 |
+| Completions in any order | not met. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, `test_rate_any_order_seed_2` and the any-order load of `test_rate_all_queues` still miss line rate on main: one interval of 57.86 µs on port 3 of seed 2 (PSN 1 to 2), where a read of the frame was passed over in the bridge (a traced run of the start-up hold on the same seed had one 190-byte read take 98 µs), and one of 39.00 µs on port 2 of the sixteen-queue load, ending in queue 2's first frame (`runs/startup-reserve.md`). The other four runs and the six runs with an interleaving bridge pass. Five attempts are recorded: the 64-entry descriptor cache (review T18, descriptor cache record), read windows of 2,048 and 3,072 bytes (`runs/any-order-window.md`), a start-up hold (`runs/startup-hold.md`), read windows of 6 to 16 KB and the start-up reserve now on main (`runs/startup-reserve.md`). The cause left is the random order itself: a piece can be passed by any number of pieces that became ready after it, which no finite reserve covers, and the ROB retires in order |
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
 | Review of the cache and the status marks | four findings of review Section 12 are not fixed: a granted frame holds the port until its last descriptor is cached (K2); *L* of Spec. 11.9 does not hold for sixteen queues of a port started together (K3); a streaming queue is not refilled while queues started beside it hold fewer than 16 descriptors (K4); and the single re-read slot limits the write-back to about a third of line rate at the fetch time of Spec. 11.6 (K5) |
 | Replay with a full completion ring | the fix of review K1 is tested with WINDOW 8, single-frame work requests, a ring filled by held write-back re-reads and a NAK, on the descriptor bench and at the top level (replay with a full completion ring record). A replay from the timer, other WINDOW values and a ring filled by held ACKs are not tested. `test_replay_with_full_ring_tail_dropped` reaches its case only when the frame of the span's last work request is still before the framer at the NAK: it does with seed 112 and a 150 µs round trip, not with seed 113, and fails on its own check when the case is missed. Without the fix the review expected a wait for a fence, and the tests showed it only in that case; while every frame of the span had a PSN, each later work request waited one GBN_TIMEOUT for a timer replay instead. The descriptor bench's go-back-N model does not hold its timer while a replay is unsent |

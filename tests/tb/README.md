@@ -23,7 +23,7 @@ The targets below are run in this folder, or from the repository root with
 | `make short` | `make units`, then `test_single_frame_smoke` and `test_short_frames`, then the sample `HOLD_SAMPLE` of `test_hold.py` and its side check (the CI tests) | 10 min per test |
 | `make hold-sweeps` | every point of the sweeps of `test_hold.py` (`HOLD_TESTS`), then `scripts/check_sides.py` | 15 min per test |
 | `make all` | every functional test of section 3 | 40 min per test |
-| `make rates` | the rate runs (`RATE_TESTS`, `RATE_EXTRA_TESTS`, `RATE_DOORBELL_TESTS` and `RATE_ANY_ORDER_TESTS`), the tables of `build/tb/rates.json` whatever their results, then the results check, in which the runs of `RATE_MISSES` must miss as listed | 4 h per test |
+| `make rates` | the rate runs (`RATE_TESTS`, `RATE_EXTRA_TESTS`, `RATE_DOORBELL_TESTS`, `RATE_ANY_ORDER_TESTS` and `RATE_INTERLEAVED_TESTS`), the tables of `build/tb/rates.json` whatever their results, then the results check, in which the runs of `RATE_MISSES` must miss as listed | 4 h per test |
 | `make netlist` | `make synth` at the root into `SYNTH_BUILD` (default the root `build/`), `yosys write_verilog` to `synth/rnic_top_netlist.v` there, the cell model check, then `test_single_frame_smoke` on the netlist | 1 h |
 | `make coverage` | every functional test with `--coverage-line`, an annotated tree and the figure | 1 h per test |
 | `make fourstate` | Icarus run of rnic_top from reset, no X or Z on any output | 1 h |
@@ -222,6 +222,7 @@ started.
 | `test_rate_doorbell_32_ack_10`, `_32_ack_40` | the same with 32 batches of 32 descriptors (four messages) |
 | `test_rate_any_order_seed_1` to `_4` | one queue per port at WINDOW 8 and weight 1, a chain of 18 messages of a header and sixteen 256-byte gathers, each gather 0 to 15 bytes after the end of the one before, tables of 128 descriptors with done-all on every third table, the four STARTs back to back, completions in any order (below), ACKs 0.5 to 2 µs after their frames: every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_any_order_all_queues`, `_one_queue_per_port` | the loads and seeds of `test_rate_all_queues` and `test_rate_one_queue_per_port` with completions in any order (R8) |
+| `test_rate_interleaved_seed_1` to `_6` | the load of `test_rate_any_order_seed_1` to `_4`, with a bridge that sends one piece of each ready read in turn, in issue order, and the pieces of one read in address order (host order `interleave`): every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 
 The round-robin run times each choice by the probe's segment commands, one per frame there.
 A grant is chosen only after the port has taken the grant before it, which waits until the
