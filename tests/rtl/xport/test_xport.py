@@ -1878,3 +1878,323 @@ async def partial_acknowledgement_at_expiry_scan(dut):
         await rounds.send_new_generation()
 
     await rounds.run(range(100, 133), acknowledge)
+
+
+# ----------------------------------------------------------------------------
+# Start-up reserve
+# ----------------------------------------------------------------------------
+ETH_NS = 8
+CORE_NS = 32 / 3
+QUIET_CYCLES = 4096
+HOLD_CYCLES = 6464
+NEARLY_FULL = 496
+
+# A frame with nothing to wait for starts in the cycle in which its commit count
+# reaches the MAC. The fill flag crosses in one core_clk register and two
+# eth_tx_clk flops, so a release by the fill level is seen up to one core_clk
+# cycle and three eth_tx_clk cycles late.
+START_SLACK = 2
+SYNC_SLACK_NS = CORE_NS + 3 * ETH_NS
+
+
+class MacProbe:
+    """The eth_tx_clk cycle in which each frame is whole, starts and ends at the MAC."""
+
+    def __init__(self, dut):
+        self.dut = dut
+        self.fifo = dut.dut.frame_fifo
+        self.cycle = 0
+        self.whole = []
+        self.behind = []
+        self.starts = []
+        self.ends = []
+        self.fill_ns = None
+        cocotb.start_soon(self.read_side())
+        cocotb.start_soon(self.write_side())
+
+    async def read_side(self):
+        dut = self.dut
+        seen = int(self.fifo.frames_committed_seen.value)
+        while True:
+            await RisingEdge(dut.eth_tx_clk)
+            await ReadOnly()
+            self.cycle += 1
+            committed = int(self.fifo.frames_committed_seen.value)
+            while seen != committed:
+                seen = (seen + 1) % 256
+                self.whole.append(self.cycle)
+                self.behind.append(int(self.fifo.filling.value))
+            if int(dut.dut.frame_take.value):
+                self.starts.append(self.cycle)
+            if int(dut.dut.frame_sent.value):
+                self.ends.append(self.cycle)
+
+    async def write_side(self):
+        while True:
+            await RisingEdge(self.dut.core_clk)
+            await ReadOnly()
+            if self.fill_ns is None and int(self.fifo.occupancy.value) >= NEARLY_FULL:
+                self.fill_ns = get_sim_time("ns")
+
+    def time_of(self, cycle):
+        """Simulation time in ns of a probe cycle, from the present one."""
+        return get_sim_time("ns") - (self.cycle - cycle) * ETH_NS
+
+    async def wait_for(self, events, count, limit_us=200):
+        for _ in range(limit_us * 10):
+            if len(events) >= count:
+                return
+            await Timer(100, "ns")
+        raise AssertionError(f"{len(events)} MAC events, {count} expected")
+
+    def wait_of(self, index):
+        """Cycles from the frame being whole to its start."""
+        return self.starts[index] - self.whole[index]
+
+    def wire_cycles(self, frame):
+        return 8 + len(frame.wire_bytes()) + MIN_GAP
+
+
+def beats_of(frame):
+    return -(-len(frame.payload) // 16)
+
+
+async def push_beats(bench, frame, first, stop, spacing=1):
+    """Payload beats first to stop - 1 of the frame, one every spacing core_clk cycles."""
+    beats = beats_of(frame)
+    for index in range(first, stop):
+        rest = replace(frame, payload=frame.payload[16 * index:], stall=0.0)
+        await bench.push_payload(rest, stop_after=None if index == beats - 1 else 1)
+        if spacing > 1:
+            await ClockCycles(bench.dut.core_clk, spacing - 1)
+
+
+async def push_infos(bench, frames):
+    for frame in frames:
+        await bench.push_info(frame)
+
+
+async def whole_after_gap(bench, probe, frame, ended, gap_cycles):
+    """All but the last beat at once, then the last beat so that the MAC sees the frame
+    whole gap_cycles after the end of frame number ended."""
+    beats = beats_of(frame)
+    await push_beats(bench, frame, 0, beats - 1)
+    await probe.wait_for(probe.ends, ended)
+    crossing_ns = 2 * CORE_NS + 4 * ETH_NS
+    delay_ns = probe.time_of(probe.ends[ended - 1]) + gap_cycles * ETH_NS - crossing_ns \
+        - get_sim_time("ns")
+    assert delay_ns > 0, f"frame already {-delay_ns:.0f} ns late for a gap of {gap_cycles} cycles"
+    await Timer(round(delay_ns), "ns")
+    await push_beats(bench, frame, beats - 1, beats)
+
+
+def jumbo(queue, seed, request_id):
+    return Frame(queue=queue, payload=payload_of(4096, seed), request_id=request_id)
+
+
+@cocotb.test()
+async def reserve_lone_jumbo_after_reset(dut):
+    """A jumbo frame with nothing behind it starts at once after a reset."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    probe = MacProbe(dut)
+
+    frame = jumbo(3, 400, 1)
+    expected = bench.expect([frame])
+    await bench.send([frame])
+    await probe.wait_for(probe.starts, 1)
+    await bench.wait_wire(1)
+    await bench.settle(2)
+    bench.check_wire(expected)
+    cocotb.log.info("lone frame started %d cycles after it was whole", probe.wait_of(0))
+    assert 0 <= probe.wait_of(0) <= START_SLACK, (
+        f"lone frame started {probe.wait_of(0)} cycles after it was whole")
+
+
+@cocotb.test()
+async def reserve_waits_for_nearly_full(dut):
+    """A jumbo frame waits for the slow jumbo frame behind it until the FIFO holds 496 beats.
+
+    The second frame's payload comes one beat every 16 core_clk cycles, so it reaches
+    the fill point about 40 us after the first is whole, and it would take 44 us in
+    all, more than the 33.3 us wire time of the first.
+    """
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    probe = MacProbe(dut)
+
+    frames = [jumbo(5, 410, 1), jumbo(5, 411, 2)]
+    expected = bench.expect(frames)
+    infos = cocotb.start_soon(push_infos(bench, frames))
+    await push_beats(bench, frames[0], 0, beats_of(frames[0]))
+    await push_beats(bench, frames[1], 0, beats_of(frames[1]), spacing=16)
+    await infos
+    await bench.wait_wire(2)
+    await bench.settle(2)
+    bench.check_wire(expected)
+
+    assert probe.fill_ns is not None, (
+        f"the FIFO never held {NEARLY_FULL} beats, the first frame waited {probe.wait_of(0)} cycles")
+    started_ns = probe.time_of(probe.starts[0])
+    late_ns = started_ns - probe.fill_ns
+    cocotb.log.info("first frame waited %.2f us, started %.1f ns after the fill point",
+                    probe.wait_of(0) * ETH_NS / 1000, late_ns)
+    assert 0 < late_ns <= SYNC_SLACK_NS, (
+        f"first frame started {late_ns:.1f} ns after the FIFO reached {NEARLY_FULL} beats")
+    interval = probe.starts[1] - probe.starts[0]
+    assert interval == probe.wire_cycles(expected[0]), (
+        f"frames started {interval} cycles apart, wire time {probe.wire_cycles(expected[0])}")
+    assert bench.gaps[1:] == [MIN_GAP], f"gaps {bench.gaps}"
+
+
+@cocotb.test()
+async def reserve_ends_at_hold_limit(dut):
+    """A jumbo frame whose follower stalls for 60 us waits 6,464 cycles, the hold limit."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    probe = MacProbe(dut)
+
+    frames = [jumbo(6, 420, 1), jumbo(6, 421, 2)]
+    expected = bench.expect(frames)
+    infos = cocotb.start_soon(push_infos(bench, frames))
+    await push_beats(bench, frames[0], 0, beats_of(frames[0]))
+    await push_beats(bench, frames[1], 0, 50)
+    await Timer(60, "us")
+    await push_beats(bench, frames[1], 50, beats_of(frames[1]))
+    await infos
+    await bench.wait_wire(2)
+    await bench.settle(2)
+    bench.check_wire(expected)
+
+    waited = probe.wait_of(0)
+    cocotb.log.info("first frame waited %d cycles", waited)
+    assert HOLD_CYCLES <= waited <= HOLD_CYCLES + START_SLACK, (
+        f"first frame waited {waited} cycles, limit {HOLD_CYCLES}")
+    assert probe.fill_ns is None, "the FIFO reached the fill point"
+    assert bench.gaps[1:] == [MIN_GAP], f"gaps {bench.gaps}"
+
+
+@cocotb.test()
+async def reserve_ends_at_two_whole_frames(dut):
+    """A short frame waits until the short frame behind it is whole, though a third is
+    still being written."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    probe = MacProbe(dut)
+
+    frames = [Frame(queue=2, payload=payload_of(200, 430), request_id=1),
+              Frame(queue=2, payload=payload_of(300, 431), request_id=2),
+              Frame(queue=2, payload=payload_of(1000, 432), request_id=3)]
+    expected = bench.expect(frames)
+    infos = cocotb.start_soon(push_infos(bench, frames))
+    await push_beats(bench, frames[0], 0, beats_of(frames[0]))
+    await Timer(5, "us")
+    await push_beats(bench, frames[1], 0, beats_of(frames[1]))
+    await push_beats(bench, frames[2], 0, 4)
+    await probe.wait_for(probe.starts, 2)
+    assert len(probe.whole) == 2, f"{len(probe.whole)} frames whole while the third is held"
+    await Timer(20, "us")
+    await push_beats(bench, frames[2], 4, beats_of(frames[2]))
+    await infos
+    await bench.wait_wire(3)
+    await bench.settle(2)
+    bench.check_wire(expected)
+
+    released = probe.starts[0] - probe.whole[1]
+    cocotb.log.info("first frame waited %d cycles, started %d cycles after the second was whole",
+                    probe.wait_of(0), released)
+    assert 0 <= released <= START_SLACK, (
+        f"first frame started {released} cycles after the second was whole")
+    assert probe.wait_of(0) * ETH_NS >= 4000, f"first frame waited only {probe.wait_of(0)} cycles"
+    assert bench.gaps[1] == MIN_GAP, f"gaps {bench.gaps}"
+
+
+async def stream_opening(bench, probe, queue, seed):
+    """A lone frame, so that the wire has carried a frame before the stream."""
+    opening = Frame(queue=queue, payload=payload_of(100, seed), request_id=0)
+    expected = bench.expect([opening])
+    await bench.send([opening])
+    await probe.wait_for(probe.ends, 1)
+    return expected
+
+
+@cocotb.test()
+async def reserve_not_while_streaming(dut):
+    """Frames whole less than 32.8 us after the previous frame ended start at once, each
+    with the next one being written behind it."""
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    probe = MacProbe(dut)
+    expected = await stream_opening(bench, probe, 8, 440)
+
+    gaps = [1250, 40, 3125, 3900, 4000]
+    frames = [Frame(queue=8, payload=payload_of(1000, 441 + i), request_id=1 + i)
+              for i in range(len(gaps) + 1)]
+    expected += bench.expect(frames)
+    infos = cocotb.start_soon(push_infos(bench, frames))
+    for index, gap in enumerate(gaps):
+        await whole_after_gap(bench, probe, frames[index], index + 1, gap)
+    await push_beats(bench, frames[-1], 0, beats_of(frames[-1]))
+    await infos
+    await bench.wait_wire(len(expected))
+    await bench.settle(2)
+    bench.check_wire(expected)
+
+    quiet = [probe.whole[i] - probe.ends[i - 1] for i in range(1, len(gaps) + 1)]
+    cocotb.log.info("frames 1 to %d whole %s cycles after the last end, waits %s", len(gaps),
+                    quiet, [probe.wait_of(i) for i in range(1, len(gaps) + 1)])
+    assert all(probe.behind[1:len(gaps) + 1]), f"no frame behind at whole: {probe.behind}"
+    for index, cycles in enumerate(quiet, start=1):
+        assert cycles < QUIET_CYCLES, f"frame {index} whole {cycles} cycles after the last end"
+        assert 0 <= probe.wait_of(index) <= START_SLACK, (
+            f"frame {index}, whole {cycles} cycles after the last end, waited "
+            f"{probe.wait_of(index)} cycles")
+
+
+@cocotb.test()
+async def reserve_after_quiet_gap(dut):
+    """In a stream, a frame whole more than 32.8 us after the last one ended waits again.
+
+    Frame 2 is whole 4,200 cycles after frame 1 ended, with frame 3 behind it, and
+    waits until frame 3 is whole 6 us later. Frame 4 then follows frame 3 within
+    32.8 us and does not wait for frame 5.
+    """
+    bench = Bench(dut)
+    await bench.reset()
+    bench.start_monitors()
+    probe = MacProbe(dut)
+    expected = await stream_opening(bench, probe, 9, 450)
+
+    frames = [Frame(queue=9, payload=payload_of(600, 451 + i), request_id=1 + i) for i in range(5)]
+    expected += bench.expect(frames)
+    infos = cocotb.start_soon(push_infos(bench, frames))
+    await whole_after_gap(bench, probe, frames[0], 1, 1250)
+    await whole_after_gap(bench, probe, frames[1], 2, 4200)
+    await Timer(6, "us")
+    await push_beats(bench, frames[2], 0, beats_of(frames[2]))
+    await whole_after_gap(bench, probe, frames[3], 4, 2500)
+    await push_beats(bench, frames[4], 0, beats_of(frames[4]))
+    await infos
+    await bench.wait_wire(len(expected))
+    await bench.settle(2)
+    bench.check_wire(expected)
+
+    quiet = [probe.whole[i] - probe.ends[i - 1] for i in range(1, 5)]
+    cocotb.log.info("frames 1 to 4 whole %s cycles after the last end, waits %s", quiet,
+                    [probe.wait_of(i) for i in range(1, 5)])
+    assert quiet[1] > QUIET_CYCLES, f"frame 2 whole {quiet[1]} cycles after frame 1 ended"
+    assert probe.behind[2] and probe.behind[4], f"no frame behind at whole: {probe.behind}"
+    assert quiet[0] < QUIET_CYCLES and quiet[3] < QUIET_CYCLES, f"gaps {quiet}"
+    assert 0 <= probe.wait_of(1) <= START_SLACK, f"frame 1 waited {probe.wait_of(1)} cycles"
+    released = probe.starts[2] - probe.whole[3]
+    assert 0 <= released <= START_SLACK and probe.wait_of(2) * ETH_NS >= 5000, (
+        f"frame 2 waited {probe.wait_of(2)} cycles and started {released} cycles after "
+        f"frame 3 was whole")
+    assert probe.starts[3] - probe.starts[2] == probe.wire_cycles(expected[2]), (
+        f"frame 3 started {probe.starts[3] - probe.starts[2]} cycles after frame 2")
+    assert 0 <= probe.wait_of(4) <= START_SLACK, f"frame 4 waited {probe.wait_of(4)} cycles"
