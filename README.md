@@ -197,7 +197,7 @@ not yet built, with its reason.
 | Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds status longer. A work request's status waits only for its own reads (review T17), but reads of replayed frames, of frames before a stop and of reports on a queue in error still hold back every status entry of the queue. `test_status_after_ack_streaming` bounds each entry at 41.7 µs after its ACK, one read behind the queued completions of Spec. 11.9, which a smaller delay fault would pass. The record marks are kept modulo 128, so a record judged 64 or more returns after it settled waits until the next return that meets its mark or until the queue has no read out; this is argued in Spec. 6.7.4 and not reached in any test |
-| Start-up reserve latency | the reserve delays the first frame after 32.8 µs of quiet wire whenever a frame is being written behind it, by up to 51.7 µs, so a burst of two or more frames after an idle wire ends up to one frame time later than without it. A replay that finds the wire quiet waits in the same way. The reserve was judged only by the rate runs, the directed set, the hold sweeps and the 37 existing transport unit tests, none of which targets it; it has no unit test of its own and no model run and has not been placed and routed |
+| Start-up reserve latency | the reserve delays the first frame after 32.8 µs of quiet wire whenever a frame is being written behind it, by up to 51.7 µs, so a burst of two or more frames after an idle wire ends up to one frame time later than without it. A replay that finds the wire quiet waits in the same way. The reserve was judged only by the rate runs, the directed set, the hold sweeps and the transport unit tests, six of which target it (`runs/startup-reserve-unit.md`); no test places a replay on a quiet wire or holds frame information queued while the framer is idle, and it has no model run and has not been placed and routed |
 | Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 74 µs (ACKs after 10 µs) and 104 µs (40 µs) from frame end to frame end, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.1 to 55.3 and 39.2 to 39.3 MB/s, and batches of 32 at 93.2 to 94.5 and 80.0 to 80.9 MB/s on release 1.3 (rate run record 5, commit 7179c61). With the start-up reserve on main the first frame of each chain waits for the frame behind it, the boundaries grow to 84.1 to 109.2 and 114.1 to 142.5 µs, and batches of 32 run at 87.6 to 88.7 and 75.7 to 76.8 MB/s, while batches of 8 are unchanged (`runs/startup-reserve.md`). This is measured, not promised. Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The runs have one seed each, one posting point, no host stalls and no replay near a boundary, and the testbench times its STARTs from descriptor reads, which software cannot see |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
 | Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5), and a queue whose frames are all acknowledged while its restore is ended this way also waits for a fence. Neither wait is reached at the top level. In the link model with the restore bound, where the descriptor unit judges each request apart from the transport unit against its own frame count and PSN, no request is judged unfit on a running queue in any configuration, and the check fails on a request for one PSN less, on reports not added back and on a cancel that keeps its PSN (protocol models datasheet, Section 1.6, commit 8a91e0c). The model has no report lag, no START taken before the judge and no judge on an idle queue, and it reaches a request during a restore only after a fault in a replayed copy, so both waits are shown unreachable only within it. In the RTL a START's take can go ahead of a replay job that is not yet ready, and a stale request judged on the new generation would then be unfit on a running queue; this was read from the RTL and neither modelled nor tested. The transport unit asks only for its oldest unacknowledged PSN, and every top-level test now fails on a request that fails the bound on a running queue; none came in the directed tests or the 69 placed-ACK points, and the check fired on a transport unit planted to ask for one PSN less, where the queue then held RUNNING. The unfit request during a restore is tested at the descriptor unit only. The holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
