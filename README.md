@@ -88,6 +88,9 @@ not been synthesized, placed and routed, and `make release` has not run on
 it, so the layout, timing and resource figures of the Met table below are
 those of release 1.3 (RTL 1937124), and its test figures are release 1.3's
 unless a row names another run.
+CI (`.ci/run`) passed on 44f9eed from a clean clone with an empty HOME in
+1,344 s. The later commits add documents and the six transport tests of the
+reserve (983cb20), which pass in `make -C tests/rtl xport` (43 of 43).
 
 ## Release 1.3
 
