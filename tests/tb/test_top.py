@@ -3825,6 +3825,132 @@ async def test_rate_doorbell_32_ack_40(dut):
     await doorbell_rate_test(dut, "doorbell_32_ack_40", 44, batch=32, ack_delay_ns=40_000)
 
 
+# Pending doorbell on one port
+# ----------------------------------------------------------------------------
+
+# Software on port 0 posts batch k + 1 once the first frame of batch k has left the MAC,
+# an event it can see, where the runs above time their STARTs from descriptor reads.
+ONE_PORT_BATCHES = 8
+ONE_PORT_BATCH = 32
+ONE_PORT_ACK_NS = 10_000
+ONE_PORT_TIMEOUT_NS = 10_000_000
+
+
+def frame_start_ns(frame):
+    """Start of the preamble, from the time the monitor took the frame end."""
+    return frame.time_ns - (len(frame.data) + 8) * WIRE_NS_PER_BYTE
+
+
+def data_frames(monitor):
+    return [frame for frame in monitor.frames if frame_key(frame.data)]
+
+
+async def post_after_first_frame(harness, port, windows, per_chain, posts):
+    monitor = harness.monitors[port]
+    for index in range(1, len(windows)):
+        while len(data_frames(monitor)) <= (index - 1) * per_chain:
+            await Timer(DOORBELL_POLL_NS, "ns")
+        if PLANT == "doorbell-late":
+            while (await harness.queue_status(port, DOORBELL_QUEUE))["running"]:
+                await Timer(DOORBELL_POLL_NS, "ns")
+
+        posted = now_ns()
+        await harness.start_queue(window_step(port, windows[index]))
+        queue = DOORBELL_QUEUE + 1 if PLANT == "doorbell-other-queue" else DOORBELL_QUEUE
+        status = await harness.queue_status(port, queue)
+        posts.append({"batch": index, "posted_ns": round(posted, 1),
+                      "running": bool(status["running"]), "pending": bool(status["pending"]),
+                      "rejected": bool(status["start_rejected"])})
+
+
+def one_port_figures(harness, port, windows, per_chain, posts):
+    """The doorbell figures of one port, with every chain boundary and every interval
+    inside a batch taken from frame start to frame start."""
+    chains, problems = doorbell_figures(harness, {port: windows}, per_chain * 8, {port: posts})
+    for post in posts:
+        if not post["running"]:
+            problems.append(f"port {port}: QUEUE_STATUS did not read RUNNING after the START "
+                            f"of batch {post['batch']}")
+    for other, monitor in enumerate(harness.monitors):
+        if other != port and monitor.frames:
+            problems.append(f"port {other}: {len(monitor.frames)} frames on an idle port")
+
+    frames = data_frames(harness.monitors[port])
+    if str(port) in chains and len(frames) == len(windows) * per_chain:
+        starts = [frame_start_ns(frame) for frame in frames]
+        chains[str(port)]["boundary_starts_ns"] = [
+            round(starts[c * per_chain] - starts[c * per_chain - 1], 1)
+            for c in range(1, len(windows))]
+        chains[str(port)]["inside_starts_ns"] = [
+            [round(starts[k] - starts[k - 1], 1)
+             for k in range(c * per_chain + 1, (c + 1) * per_chain)]
+            for c in range(len(windows))]
+    return chains, problems
+
+
+async def one_port_doorbell_test(dut, seed):
+    name = f"doorbell_one_port_{seed}"
+    per_chain = ONE_PORT_BATCH // 8
+    scenario = hostmodel.scenario_doorbell(seed, ports=1, queue=DOORBELL_QUEUE,
+                                           batch=ONE_PORT_BATCH,
+                                           frames=ONE_PORT_BATCHES * per_chain)
+    for step in scenario.steps:
+        if step["op"] == "context":
+            step["weight"] = 1
+    expectation = expect_scenario(scenario, seed)
+    started = now_ns()
+    harness = await bring_up(dut, scenario, seed,
+                             HostOptions(round_trip_ns=HOST_ROUND_TRIP_NS, seed=seed))
+    monitor = harness.monitors[0]
+    monitor.peer = DelayedAcks(monitor, ONE_PORT_ACK_NS)
+    harness.expect_frames(expectation)
+    for step in scenario.steps:
+        if step["op"] == "context":
+            await harness.set_context(step)
+
+    windows = scenario.batches[0]
+    posts = []
+    await harness.start_queue(window_step(0, windows[0]))
+    poster = cocotb.start_soon(post_after_first_frame(harness, 0, windows, per_chain, posts))
+    await harness.wait_frames(expectation.run_counts[-1], ONE_PORT_TIMEOUT_NS)
+    await harness.wait_idle(ONE_PORT_TIMEOUT_NS)
+    if not poster.done():
+        harness.error(f"port 0: {len(posts)} batches posted when the queue went idle")
+        poster.cancel()
+    harness.check_writes(expectation)
+    await harness.check_queue_status(expectation)
+
+    ports = port_rates(harness)
+    chains, problems = one_port_figures(harness, 0, windows, per_chain, posts)
+    figures = {"queues_per_port": 1, "batch_descriptors": ONE_PORT_BATCH,
+               "messages_per_batch": per_chain, "batches": len(windows),
+               "shortest_segment": 256, "round_trip_ns": HOST_ROUND_TRIP_NS,
+               "ack_delay_ns": ONE_PORT_ACK_NS, "posted_after": "first frame of the batch before",
+               **rate_figures(harness, ports, started),
+               "chains": chains, "doorbell_problems": problems, "promised": False}
+    record_rate(name, figures)
+    dut._log.info("%s: %s", name, figures)
+    for problem in problems:
+        harness.error(problem)
+    harness.finish()
+
+
+def make_one_port_doorbell_test(seed):
+    async def one_port_doorbell(dut):
+        await one_port_doorbell_test(dut, seed)
+    one_port_doorbell.__doc__ = (f"Seed {seed}: port 0 alone posts eight batches of 32 "
+                                 f"descriptors, each by START once the first frame of the "
+                                 f"batch before has left the MAC, ACKs after 10 us: rate and "
+                                 f"chain boundaries judged against release 1.3 (Spec. 8.4)")
+    name = f"test_rate_doorbell_one_port_seed_{seed}"
+    one_port_doorbell.__name__ = one_port_doorbell.__qualname__ = name
+    globals()[name] = cocotb.test(timeout_time=20, timeout_unit="ms")(one_port_doorbell)
+
+
+for _seed in range(1, 5):
+    make_one_port_doorbell_test(_seed)
+
+
 # Rates with completions in any order
 # ----------------------------------------------------------------------------
 
