@@ -68,6 +68,23 @@ def doorbell_run(batch, ack_delay_ns):
                 ack_delay_ns=ack_delay_ns, chains=chains, doorbell_problems=[])
 
 
+def one_port_run(boundary_ns=70_000.0, inside_ns=33324.7):
+    """Port 0 alone, eight batches of four messages, the other ports idle."""
+    chains = {"0": {"boundary": spread(7, boundary_ns - 40.0, boundary_ns),
+                    "inside": spread(24, inside_ns - 0.2, inside_ns),
+                    "fetch_after_last_frame": spread(7, 11900.0, 12100.0),
+                    "posted_before_chain_end": spread(7, 99000.0, 100000.0),
+                    "starts_pending": 7,
+                    "boundary_starts_ns": [boundary_ns] * 7,
+                    "inside_starts_ns": [[inside_ns] * 3 for _ in range(8)]}}
+    run = rate_run(False, 31 * 4096e3 / (7 * boundary_ns + 24 * inside_ns))
+    for key in ("ports_mb_s", "longest_frame_to_frame", "late_intervals"):
+        run[key] = {"0": run[key]["0"]}
+    run["frames_per_port"] = {"0": 32, "1": 0, "2": 0, "3": 0}
+    return dict(run, batch_descriptors=32, messages_per_batch=4, batches=8,
+                ack_delay_ns=10_000, chains=chains, doorbell_problems=[])
+
+
 ANY_ORDER = ("any_order_1", "any_order_2", "any_order_3", "any_order_4", "any_all_queues",
              "any_queue_per_port")
 INTERLEAVED = tuple(f"interleaved_{seed}" for seed in range(1, 7))
@@ -106,6 +123,8 @@ def good_data():
     for batch in (8, 32):
         for delay in (10, 40):
             data[f"doorbell_{batch}_ack_{delay}"] = doorbell_run(batch, delay * 1000)
+    for seed in range(1, 5):
+        data[f"doorbell_one_port_{seed}"] = one_port_run()
     data["line_rate_mb_s"] = LINE_RATE
     return data
 
@@ -186,6 +205,8 @@ def test_weights_below_line_rate_fails(tmp_path):
     ("window_bound", [], "window_bound         not run"),
     ("weights_odd", [], "weights_odd          not run"),
     ("doorbell_8_ack_40", [], "doorbell_8_ack_40    not run"),
+    ("doorbell_one_port_3", [], "doorbell_one_port_3  not run"),
+    ("doorbell_32_ack_10", ["doorbell_32_ack_10"], "doorbell_32_ack_10   not run"),
     ("any_order_3", [], "any_order_3          not run"),
     ("any_order_3", ["any_order_3"], "any_order_3          not run"),
     ("interleaved_5", [], "interleaved_5        not run"),
@@ -312,10 +333,15 @@ def test_doorbell_rows_printed(tmp_path):
     code, out = run(tmp_path, good_data())
     assert code == 0, out
     rows = [line for line in out.splitlines()
-            if line.startswith("doorbell_") and "measured" not in line]
-    assert len(rows) == 16
+            if line.startswith("doorbell_") and "judged below" not in line]
+    assert len(rows) == 16 + 4 * 10
     assert "doorbell_32_ack_40      2   80.32      32  104.00  104.45  104.90   33.32   42.00" \
-        "   61.00" in rows
+        "   61.00   79.97  at least" in rows
+    assert "doorbell_one_port_2     0   98.45       8   69.96   69.98   70.00   33.32   12.00" \
+        "   99.00   93.20  at least" in rows
+    assert "doorbell_one_port_4   batch       7  inside      33.32  33.32  33.32" in rows
+    assert any(row.startswith("doorbell_one_port_1   bound ") and row.endswith(
+        "boundaries  70.00  70.00  70.00  70.00  70.00  70.00  70.00  within") for row in rows)
 
 
 def test_doorbell_without_chain_figures_fails(tmp_path):
@@ -361,6 +387,71 @@ def test_doorbell_frames_or_problems_fail(tmp_path):
     del data["doorbell_32_ack_40"]["doorbell_problems"]
     code, out = run(tmp_path, data)
     assert code == 1 and "doorbell_32_ack_40: no doorbell problem list" in out
+
+
+# Each port of a doorbell run at least the slowest port of release 1.3
+def test_doorbell_below_release_floor_fails(tmp_path):
+    data = good_data()
+    data["doorbell_32_ack_10"]["ports_mb_s"]["3"] = 93.196
+    data["doorbell_8_ack_40"]["ports_mb_s"]["1"] = 39.216
+    code, out = run(tmp_path, data)
+    assert code == 0, out
+    data["doorbell_32_ack_10"]["ports_mb_s"]["3"] = 93.194
+    data["doorbell_8_ack_40"]["ports_mb_s"]["1"] = 39.2
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "rates: doorbell_32_ack_10: port 3 at 93.19 MB/s, below the 93.20 MB/s of " \
+        "release 1.3" in out
+    assert "rates: doorbell_8_ack_40: port 1 at 39.20 MB/s, below the 39.22 MB/s of " \
+        "release 1.3" in out
+    assert "   93.20  below" in out
+
+
+def test_doorbell_listed_miss(tmp_path):
+    data = good_data()
+    data["doorbell_32_ack_40"]["ports_mb_s"]["0"] = 76.5
+    code, out = run(tmp_path, data, misses=["doorbell_32_ack_40"])
+    assert code == 0, out
+    assert "doorbell_32_ack_40: port 0 at 76.50 MB/s, below the 79.97 MB/s of release 1.3, " \
+        "a listed miss" in out
+    code, out = run(tmp_path, data, misses=["doorbell_32_ack_40", "doorbell_8_ack_10"])
+    assert code == 1
+    assert "rates: doorbell_8_ack_10: listed as a miss but meets its figures" in out
+    data["doorbell_32_ack_40"]["chains"]["1"]["starts_pending"] = 30
+    code, out = run(tmp_path, data, misses=["doorbell_32_ack_40"])
+    assert code == 1
+    assert "rates: doorbell_32_ack_40: port 1 had 30 of 31 STARTs held as pending" in out
+
+
+def test_one_port_boundary_above_release_fails(tmp_path):
+    data = good_data()
+    boundaries = data["doorbell_one_port_2"]["chains"]["0"]["boundary_starts_ns"]
+    boundaries[4] = 83_120.0
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "rates: doorbell_one_port_2: port 0 boundary of 83.12 us, above the " in out
+    assert "83.12  70.00  70.00  above" in out
+    code, out = run(tmp_path, data, misses=["doorbell_one_port_2"])
+    assert code == 0, out
+    assert "a listed miss" in out
+
+
+def test_one_port_slow_or_incomplete_fails(tmp_path):
+    data = good_data()
+    data["doorbell_one_port_1"]["ports_mb_s"]["0"] = 89.5
+    del data["doorbell_one_port_2"]["chains"]["0"]["inside_starts_ns"][3][2]
+    data["doorbell_one_port_3"]["frames_per_port"]["2"] = 1
+    data["doorbell_one_port_4"]["chains"]["1"] = data["doorbell_one_port_4"]["chains"]["0"]
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "rates: doorbell_one_port_1: port 0 at 89.50 MB/s, below the 93.20 MB/s of " \
+        "release 1.3" in out
+    assert "rates: doorbell_one_port_2: port 0 has no boundaries or intervals from frame " \
+        "start" in out
+    assert "rates: doorbell_one_port_3: port 2 sent 1 frames, expected 0" in out
+    assert "rates: doorbell_one_port_4: chain figures missing (8 batches, 4 messages each, " \
+        "ports ['0', '1'])" in out
+    assert "doorbell_one_port_1" in out and "ports [1, 2, 3] without figures" not in out
 
 
 def test_any_order_late_interval_fails_and_is_listed(tmp_path):
@@ -465,4 +556,4 @@ def test_listed_miss_without_figures_fails(tmp_path):
 def test_unknown_listed_miss_fails(tmp_path):
     code, out = run(tmp_path, good_data(), misses=["segments_64"])
     assert code == 1
-    assert "segments_64 listed as a miss but not a promised run" in out
+    assert "segments_64 listed as a miss but not a judged run" in out

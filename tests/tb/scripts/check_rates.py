@@ -21,9 +21,28 @@ ANY_ORDER = RANDOM_ORDER + INTERLEAVED
 ANY_ORDER_NS = [9000, 10000]
 TOLERANCE = 200e-6
 
-# Pending doorbell runs promise no rate, so each must only finish with every frame
-# matched and give its figures at every chain boundary of every port.
-DOORBELL = ("doorbell_8_ack_10", "doorbell_8_ack_40", "doorbell_32_ack_10", "doorbell_32_ack_40")
+# Pending doorbell runs must finish with every frame matched, every START held as pending
+# and figures at every chain boundary. Each port's rate must be at least that of the
+# slowest port of the same run on release 1.3 (rate run record 5). Those figures are
+# given to 0.01 MB/s, so a rate is held to them at that precision.
+DOORBELL_FLOORS = {"doorbell_8_ack_10":  55.10,
+                   "doorbell_8_ack_40":  39.22,
+                   "doorbell_32_ack_10": 93.20,
+                   "doorbell_32_ack_40": 79.97}
+FLOOR_PRECISION = 0.01
+
+# Port 0 alone posts batches of 32 after the first frame of the batch before, with ACKs
+# after 10 us. Its rate is held to the floor of the batches of 32 with the same ACK delay,
+# and every chain boundary, from frame start to frame start, to the longest that the RTL
+# of release 1.3 gave on the same seed, rounded up to 10 ns (judged doorbell run record).
+ONE_PORT_FLOOR = DOORBELL_FLOORS["doorbell_32_ack_10"]
+ONE_PORT_BOUND_US = {1: 73.92,
+                     2: 75.93,
+                     3: 76.24,
+                     4: 74.51}
+DOORBELL_ONE_PORT = {f"doorbell_one_port_{seed}": bound
+                     for seed, bound in ONE_PORT_BOUND_US.items()}
+DOORBELL = tuple(DOORBELL_FLOORS) + tuple(DOORBELL_ONE_PORT)
 
 # Shares are judged in full, only among the queues that never meet their WINDOW
 # ("spare"), or only listed.
@@ -143,25 +162,64 @@ def spread_problem(figures, count):
     return None
 
 
-def doorbell_rows(name, run):
-    """Printed rows and problems of a pending doorbell run."""
-    rows, problems = [], [f"{name}: {text}" for text in run.get("doorbell_problems", ["none"])]
+def numbers(values, count):
+    return isinstance(values, list) and len(values) == count \
+        and all(isinstance(value, (int, float)) for value in values)
+
+
+def one_port_rows(name, run, batches, per_batch):
+    """Printed rows, problems and judged misses of the boundaries and the intervals inside
+    the batches of port 0 alone."""
+    figures = run["chains"]["0"]
+    bound = DOORBELL_ONE_PORT[name]
+    boundaries = figures.get("boundary_starts_ns")
+    inside = figures.get("inside_starts_ns")
+    if not numbers(boundaries, batches - 1) or not isinstance(inside, list) \
+            or len(inside) != batches or not all(numbers(row, per_batch - 1) for row in inside):
+        return [], [f"{name}: port 0 has no boundaries or intervals from frame start"], []
+
+    longest = max(boundaries) / 1000
+    judged = [f"{name}: port 0 boundary of {longest:.2f} us, above the {bound:.2f} us of "
+              f"release 1.3"] if longest > bound else []
+    verdict = "above" if judged else "within"
+    rows = [f"{name:20s} {'bound':>6s} {bound:7.2f}  boundaries "
+            + " ".join(f"{value / 1000:6.2f}" for value in boundaries) + f"  {verdict}"]
+    rows += [f"{name:20s} {'batch':>6s} {batch:7d}  inside     "
+             + " ".join(f"{value / 1000:6.2f}" for value in row)
+             for batch, row in enumerate(inside)]
+    return rows, [], judged
+
+
+def doorbell_rows(name, run, misses=()):
+    """Table rows, rows of port 0 alone and problems of a pending doorbell run.
+
+    A rate below its floor or a boundary above its bound is a judged miss. A run listed
+    as a miss must show one, and every other check still holds for it.
+    """
+    one_port = name in DOORBELL_ONE_PORT
+    ports = (0,) if one_port else tuple(range(4))
+    floor = ONE_PORT_FLOOR if one_port else DOORBELL_FLOORS[name]
+    rows, block = [], []
+    problems = [f"{name}: {text}" for text in run.get("doorbell_problems", ["none"])]
+    judged = []
     if "doorbell_problems" not in run:
         problems = [f"{name}: no doorbell problem list"]
     batches = run.get("batches")
     per_batch = run.get("messages_per_batch")
     chains = run.get("chains")
     if not isinstance(batches, int) or not isinstance(per_batch, int) or batches < 2 \
-            or not isinstance(chains, dict) or sorted(chains) != [str(p) for p in range(4)]:
-        return rows, problems + [f"{name}: chain figures missing ({batches} batches, "
-                                 f"{per_batch} messages each, ports "
-                                 f"{sorted(chains) if isinstance(chains, dict) else None})"]
+            or not isinstance(chains, dict) or sorted(chains) != [str(p) for p in ports]:
+        return rows, block, problems + [f"{name}: chain figures missing ({batches} batches, "
+                                        f"{per_batch} messages each, ports "
+                                        f"{sorted(chains) if isinstance(chains, dict) else None})"]
     for port in range(4):
-        figures = chains[str(port)]
         frames = run.get("frames_per_port", {}).get(str(port))
-        if frames != batches * per_batch:
-            problems.append(f"{name}: port {port} sent {frames} frames, expected "
-                            f"{batches * per_batch}")
+        expected = batches * per_batch if port in ports else 0
+        if frames != expected:
+            problems.append(f"{name}: port {port} sent {frames} frames, expected {expected}")
+        if port not in ports:
+            continue
+        figures = chains[str(port)]
         for key, count in (("boundary", batches - 1), ("fetch_after_last_frame", batches - 1),
                            ("posted_before_chain_end", batches - 1),
                            ("inside", batches * (per_batch - 1))):
@@ -169,8 +227,12 @@ def doorbell_rows(name, run):
             if problem:
                 problems.append(f"{name}: port {port} {key}: {problem}")
         rate = run.get("ports_mb_s", {}).get(str(port))
+        slow = isinstance(rate, (int, float)) and rate < floor - FLOOR_PRECISION / 2
         if not isinstance(rate, (int, float)):
             problems.append(f"{name}: port {port} has no rate")
+        elif slow:
+            judged.append(f"{name}: port {port} at {rate:.2f} MB/s, below the {floor:.2f} MB/s "
+                          f"of release 1.3")
         if figures.get("starts_pending") != batches - 1:
             problems.append(f"{name}: port {port} had {figures.get('starts_pending')} of "
                             f"{batches - 1} STARTs held as pending")
@@ -182,8 +244,20 @@ def doorbell_rows(name, run):
                     f"{batches:7d} {boundary['min_ns'] / 1000:7.2f} "
                     f"{boundary['mean_ns'] / 1000:7.2f} {boundary['max_ns'] / 1000:7.2f} "
                     f"{inside} {fetch['mean_ns'] / 1000:7.2f} "
-                    f"{figures['posted_before_chain_end']['min_ns'] / 1000:7.2f}")
-    return rows, problems
+                    f"{figures['posted_before_chain_end']['min_ns'] / 1000:7.2f} "
+                    f"{floor:7.2f}  {'below' if slow else 'at least'}")
+    if one_port and not any(problem.startswith(f"{name}: port 0 ") for problem in problems):
+        block, extra_problems, extra_judged = one_port_rows(name, run, batches, per_batch)
+        problems += extra_problems
+        judged += extra_judged
+
+    if name in misses:
+        rows += [f"{text}, a listed miss" for text in judged]
+        if not judged:
+            problems.append(f"{name}: listed as a miss but meets its figures")
+    else:
+        problems += judged
+    return rows, block, problems
 
 
 def round_trip_problems(name, run):
@@ -268,9 +342,9 @@ def main(argv):
     if "--misses" in args:
         at = args.index("--misses")
         args, misses = args[:at], args[at + 1:]
-    unknown = [name for name in misses if name not in PROMISED + ANY_ORDER]
+    unknown = [name for name in misses if name not in PROMISED + ANY_ORDER + DOORBELL]
     if unknown:
-        print(f"rates: {', '.join(unknown)} listed as a miss but not a promised run",
+        print(f"rates: {', '.join(unknown)} listed as a miss but not a judged run",
               file=sys.stderr)
         return 1
     paths = [Path(a) for a in args] or [Path("build/tb/rates.json")]
@@ -322,8 +396,8 @@ def main(argv):
                 problems = [] if problems and not missing else [verdict]
         else:
             problems = [f"ports {missing} without figures"] \
-                if missing and (name in SHARE_RUNS or name in DOORBELL) else []
-            verdict = "; ".join(problems) or "measured"
+                if missing and (name in SHARE_RUNS or name in DOORBELL_FLOORS) else []
+            verdict = "; ".join(problems) or ("judged below" if name in DOORBELL else "measured")
         failed += bool(problems)
         print(f"{name:20s} {frames:7d} {simulated:6.2f} {text}  {verdict}")
 
@@ -341,14 +415,25 @@ def main(argv):
               f"{run.get('requests')} requests on a {run.get('round_trip_ns')} ns round trip, "
               f"longest wait {run.get('round_trip_max_ns')} ns against "
               f"{run.get('round_trip_bound_ns')} ns, mean {run.get('round_trip_mean_ns')} ns")
-    doorbell_lines = gather_rows(data, DOORBELL, doorbell_rows, notes)
+    doorbell_lines, one_port_lines = [], []
+    for name in DOORBELL:
+        if name in data:
+            rows, block, problems = doorbell_rows(name, data[name], misses)
+            doorbell_lines += rows
+            one_port_lines += block
+            notes += problems
     if doorbell_lines:
         print("\nPending doorbell: frame-end intervals in us at the chain boundaries and inside "
               "the chains,\nfirst descriptor read of a chain after the last frame of the one "
-              "before, START lead")
+              "before, START lead, and the rate\nagainst the floor of release 1.3")
         print(f"{'run':20s} {'port':>4s} {'MB/s':>7s} {'chains':>7s} {'min':>7s} {'mean':>7s} "
-              f"{'max':>7s} {'inside':>7s} {'read':>7s} {'lead':>7s}")
+              f"{'max':>7s} {'inside':>7s} {'read':>7s} {'lead':>7s} {'floor':>7s}  verdict")
         print("\n".join(doorbell_lines))
+    if one_port_lines:
+        print("\nPending doorbell on port 0 alone: intervals in us from frame start to frame "
+              "start, each chain\nboundary against the longest of release 1.3 on the same "
+              "seed, and the intervals inside each batch")
+        print("\n".join(one_port_lines))
     any_order_lines = gather_rows(data, ANY_ORDER, any_order_rows, notes)
     if any_order_lines:
         print("\nCompletions in any order: intervals above the wire time in us, from the frame "
