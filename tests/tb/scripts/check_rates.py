@@ -191,7 +191,8 @@ def one_port_rows(name, run, batches, per_batch):
 
 
 def doorbell_rows(name, run, misses=()):
-    """Table rows, rows of port 0 alone and problems of a pending doorbell run.
+    """Table rows, rows of port 0 alone, listed misses and problems of a pending doorbell
+    run.
 
     A rate below its floor or a boundary above its bound is a judged miss. A run listed
     as a miss must show one, and every other check still holds for it.
@@ -199,7 +200,7 @@ def doorbell_rows(name, run, misses=()):
     one_port = name in DOORBELL_ONE_PORT
     ports = (0,) if one_port else tuple(range(4))
     floor = ONE_PORT_FLOOR if one_port else DOORBELL_FLOORS[name]
-    rows, block = [], []
+    rows, block, listed = [], [], []
     problems = [f"{name}: {text}" for text in run.get("doorbell_problems", ["none"])]
     judged = []
     if "doorbell_problems" not in run:
@@ -209,9 +210,9 @@ def doorbell_rows(name, run, misses=()):
     chains = run.get("chains")
     if not isinstance(batches, int) or not isinstance(per_batch, int) or batches < 2 \
             or not isinstance(chains, dict) or sorted(chains) != [str(p) for p in ports]:
-        return rows, block, problems + [f"{name}: chain figures missing ({batches} batches, "
-                                        f"{per_batch} messages each, ports "
-                                        f"{sorted(chains) if isinstance(chains, dict) else None})"]
+        return rows, block, listed, problems + [
+            f"{name}: chain figures missing ({batches} batches, {per_batch} messages each, "
+            f"ports {sorted(chains) if isinstance(chains, dict) else None})"]
     for port in range(4):
         frames = run.get("frames_per_port", {}).get(str(port))
         expected = batches * per_batch if port in ports else 0
@@ -252,12 +253,12 @@ def doorbell_rows(name, run, misses=()):
         judged += extra_judged
 
     if name in misses:
-        rows += [f"{text}, a listed miss" for text in judged]
+        listed = [f"{text}, a listed miss" for text in judged]
         if not judged:
             problems.append(f"{name}: listed as a miss but meets its figures")
     else:
         problems += judged
-    return rows, block, problems
+    return rows, block, listed, problems
 
 
 def round_trip_problems(name, run):
@@ -415,12 +416,13 @@ def main(argv):
               f"{run.get('requests')} requests on a {run.get('round_trip_ns')} ns round trip, "
               f"longest wait {run.get('round_trip_max_ns')} ns against "
               f"{run.get('round_trip_bound_ns')} ns, mean {run.get('round_trip_mean_ns')} ns")
-    doorbell_lines, one_port_lines = [], []
+    doorbell_lines, one_port_lines, listed_lines = [], [], []
     for name in DOORBELL:
         if name in data:
-            rows, block, problems = doorbell_rows(name, data[name], misses)
+            rows, block, listed, problems = doorbell_rows(name, data[name], misses)
             doorbell_lines += rows
             one_port_lines += block
+            listed_lines += listed
             notes += problems
     if doorbell_lines:
         print("\nPending doorbell: frame-end intervals in us at the chain boundaries and inside "
@@ -428,7 +430,7 @@ def main(argv):
               "before, START lead, and the rate\nagainst the floor of release 1.3")
         print(f"{'run':20s} {'port':>4s} {'MB/s':>7s} {'chains':>7s} {'min':>7s} {'mean':>7s} "
               f"{'max':>7s} {'inside':>7s} {'read':>7s} {'lead':>7s} {'floor':>7s}  verdict")
-        print("\n".join(doorbell_lines))
+        print("\n".join(doorbell_lines + listed_lines))
     if one_port_lines:
         print("\nPending doorbell on port 0 alone: intervals in us from frame start to frame "
               "start, each chain\nboundary against the longest of release 1.3 on the same "
