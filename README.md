@@ -146,7 +146,7 @@ The hand-off consists of the following documents.
 | The link trains and carries traffic byte-exact at the budget's eye of Spec. 12.1 (700 ps at the pins, 318 ps sampling window, 150 ps of clock jitter) on seeds 1 to 3 at each of four skews | 24 budget eye tests in the directed set, `runs/hlink-eye.md` |
 | All 115 directed top-level tests pass, with no listed miss, and the 103 points of the top-level hold sweeps pass with both sides of each reached race. They cover a replay of several work requests with all 16 completion records in use (review K1), a chain started after a fence or a board reset inside a work request (T19), plain round-robin while status waits and status after each work request's own reads (T17), the frame-start stop of review Q12, the frame count guard of Q11 with ACKs placed against the replay request, errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
 | Line coverage of the RTL by the directed tests: 94.9 % against 90 % | `make -C tests/tb coverage` |
-| Full-length rate runs with a bridge that answers in request order: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128-byte segments measured at 122.91 MB/s and 64-byte segments at 122.22 to 122.86 MB/s, with intervals up to 57.36 µs; software posting by START while the queue runs measured at 39.22 to 94.63 MB/s per port (known issues). The six runs with completions in any order across tags and ports miss line rate and are listed misses (Open) | `make rates` |
+| Full-length rate runs with a bridge that answers in request order: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128-byte segments measured at 122.91 MB/s and 64-byte segments at 122.22 to 122.86 MB/s, with intervals up to 57.36 µs; software posting by START while the queue runs at 39.22 to 94.63 MB/s per port on release 1.3, with the batch-32 and one-port runs below its figures on main and listed misses (known issues). The six runs with completions in any order across tags and ports miss line rate and are listed misses (Open) | `make rates` |
 | A queue error holds only its own queue: with queue 0 faulting after a lost frame, port 0's other queues keep every frame interval at line rate (33.32 µs, 1,042.3 µs before the change) | `test_fault_holds_own_queue`, `runs/fault-isolation.md` |
 | Descriptor bench: every offset of the restore and race sweeps passes (65 and 346 points), with a checker that fails a test on any frame count taken below zero, and the three listed misses of review Q19 fail as listed | `make -C tests/rtl desc-sweeps` |
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
@@ -201,7 +201,7 @@ not yet built, with its reason.
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds status longer. A work request's status waits only for its own reads (review T17), but reads of replayed frames, of frames before a stop and of reports on a queue in error still hold back every status entry of the queue. `test_status_after_ack_streaming` bounds each entry at 41.7 µs after its ACK, one read behind the queued completions of Spec. 11.9, which a smaller delay fault would pass. The record marks are kept modulo 128, so a record judged 64 or more returns after it settled waits until the next return that meets its mark or until the queue has no read out; this is argued in Spec. 6.7.4 and not reached in any test |
 | Start-up reserve latency | the reserve delays the first frame after 32.8 µs of quiet wire whenever a frame is being written behind it, by up to 51.7 µs, so a burst of two or more frames after an idle wire ends up to one frame time later than without it. A replay that finds the wire quiet waits in the same way. The reserve was judged only by the rate runs, the directed set, the hold sweeps and the transport unit tests, six of which target it (`runs/startup-reserve-unit.md`); no test places a replay on a quiet wire or holds frame information queued while the framer is idle, and it has no model run and has not been placed and routed |
-| Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 74 µs (ACKs after 10 µs) and 104 µs (40 µs) from frame end to frame end, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.1 to 55.3 and 39.2 to 39.3 MB/s, and batches of 32 at 93.2 to 94.5 and 80.0 to 80.9 MB/s on release 1.3 (rate run record 5, commit 7179c61). With the start-up reserve on main the first frame of each chain waits for the frame behind it, the boundaries grow to 84.1 to 109.2 and 114.1 to 142.5 µs, and batches of 32 run at 87.6 to 88.7 and 75.7 to 76.8 MB/s, while batches of 8 are unchanged (`runs/startup-reserve.md`). This is measured, not promised. Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The runs have one seed each, one posting point, no host stalls and no replay near a boundary, and the testbench times its STARTs from descriptor reads, which software cannot see |
+| Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 74 µs (ACKs after 10 µs) and 104 µs (40 µs) from frame end to frame end, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.1 to 55.3 and 39.2 to 39.3 MB/s, and batches of 32 at 93.2 to 94.5 and 80.0 to 80.9 MB/s on release 1.3 (rate run record 5, commit 7179c61). With the start-up reserve on main the first frame of each chain waits for the frame behind it, the boundaries grow to 84.1 to 109.2 and 114.1 to 142.5 µs, and batches of 32 run at 87.6 to 88.7 and 75.7 to 76.8 MB/s, while batches of 8 are unchanged (`runs/startup-reserve.md`). `make rates` now holds every port of these runs to the figures of rate run record 5, and port 0 alone posting batches of 32 once the first frame of the batch before has left the MAC to 93.20 MB/s and to the longest chain boundary of release 1.3 on each of four seeds (73.92 to 76.24 µs from frame start to frame start). On main those runs give 91.02 to 91.11 MB/s and boundaries of 84.33 to 85.77 µs, and they and the two batch-32 runs are listed misses (`runs/doorbell-judged.md`). Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The four-port runs have one seed each and time their STARTs from descriptor reads, which software cannot see, and no run has host stalls or a replay near a boundary |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
 | Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5), and a queue whose frames are all acknowledged while its restore is ended this way also waits for a fence. Neither wait is reached at the top level. In the link model with the restore bound, where the descriptor unit judges each request apart from the transport unit against its own frame count and PSN, no request is judged unfit on a running queue in any configuration, and the check fails on a request for one PSN less, on reports not added back and on a cancel that keeps its PSN (protocol models datasheet, Section 1.6, commit 8a91e0c). The model has no report lag, no START taken before the judge and no judge on an idle queue, and it reaches a request during a restore only after a fault in a replayed copy, so both waits are shown unreachable only within it. In the RTL a START's take can go ahead of a replay job that is not yet ready, and a stale request judged on the new generation would then be unfit on a running queue; this was read from the RTL and neither modelled nor tested. The transport unit asks only for its oldest unacknowledged PSN, and every top-level test now fails on a request that fails the bound on a running queue; none came in the directed tests or the 69 placed-ACK points, and the check fired on a transport unit planted to ask for one PSN less, where the queue then held RUNNING. The unfit request during a restore is tested at the descriptor unit only. The holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
 | Timer expiry at a link down | an expiry taken in the cycle in which a link down starts leads to a replay request during the link down, as a NAK in progress already does (review T13); the registered age compare adds no case, and no test aims at it. A close, a replay or a commit that ends an unsent replay in the scan's visit cycle rests on the argument of Spec. 7.4 and the transport bench's expiry count |

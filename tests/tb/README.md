@@ -218,8 +218,9 @@ started.
 | `test_rate_host_stalls` | the load of `test_rate_all_queues` with host stalls: a 7 µs round trip, and one request in four held 0.5 to 3 µs longer together with every request behind it, no request answered later than 10 µs after it arrived: every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_weights_odd` | the load of `test_rate_weights` with weights 1, 3, 5 and 7 (16, 32, 48 and 64 messages), every queue below its WINDOW: line rate and the weighted round-robin order and shares of Spec. 6.1 from the first whole round, which must come within three rounds (R8) |
 | `test_rate_weights_heavy` | weights 1, 3, 17 and 255 (10, 30, 90 and 90 messages) with ACKs at once: line rate, turns in ascending queue order from the first whole round with the queues of weight 7 or less granted their weight, and the turns and shares of the two heavy queues, which meet WINDOW within their turns, recorded (Spec. 6.1, review W9) |
-| `test_rate_doorbell_8_ack_10`, `_8_ack_40` | one queue per port, 128 batches of 8 descriptors (one message of a header and seven segments of 256 bytes or more), each a table of its own posted by START while the queue runs, 10 µs round trip, ACKs 10 or 40 µs after their frames: port rates and chain-boundary intervals measured and listed (Spec. 8.4) |
+| `test_rate_doorbell_8_ack_10`, `_8_ack_40` | one queue per port, 128 batches of 8 descriptors (one message of a header and seven segments of 256 bytes or more), each a table of its own posted by START while the queue runs, 10 µs round trip, ACKs 10 or 40 µs after their frames: chain-boundary intervals listed, every port at the rate of the slowest port of the same run on release 1.3 or above (Spec. 8.4) |
 | `test_rate_doorbell_32_ack_10`, `_32_ack_40` | the same with 32 batches of 32 descriptors (four messages) |
+| `test_rate_doorbell_one_port_seed_1` to `_4` | port 0 alone, one queue at WINDOW 8 and weight 1, eight batches of 32 descriptors, the START of batch *k* + 1 written once the first frame of batch *k* has left the MAC, 10 µs round trip, ACKs 10 µs after their frames: 93.20 MB/s or more and every chain boundary within the longest of release 1.3 on the same seed (Spec. 8.4) |
 | `test_rate_any_order_seed_1` to `_4` | one queue per port at WINDOW 8 and weight 1, a chain of 18 messages of a header and sixteen 256-byte gathers, each gather 0 to 15 bytes after the end of the one before, tables of 128 descriptors with done-all on every third table, the four STARTs back to back, completions in any order (below), ACKs 0.5 to 2 µs after their frames: every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_any_order_all_queues`, `_one_queue_per_port` | the loads and seeds of `test_rate_all_queues` and `test_rate_one_queue_per_port` with completions in any order (R8) |
 | `test_rate_interleaved_seed_1` to `_6` | the load of `test_rate_any_order_seed_1` to `_4`, with a bridge that sends one piece of each ready read in turn, in issue order, and the pieces of one read in address order (host order `interleave`): every port at 122.9 MB/s with no frame interval above the wire time (R8) |
@@ -283,12 +284,22 @@ adapter reads the descriptor group that holds descriptor *n* / 2 of batch *k*, w
 batch of 8 is the batch's only read. Batch *k* is then running and no doorbell is held, so
 the START must read back as PENDING, and the run fails on any START that does not. Under
 Spec. 8.4 the doorbell is taken only once every frame of the chain is acknowledged, so these
-runs promise no rate. Each fails if a frame is wrong or missing, if the PSNs of a port are
-not one pass over the chains, or if a START was not held as pending. For every port
-`rates.json` gives the interval between frame ends at each chain boundary and inside the
-chains, the time from the last frame of a chain to the first descriptor read of the next,
-and how long before the end of its chain each START was posted, as minimum, mean and
-maximum. `check_rates.py` fails if a doorbell run or any of these figures is missing.
+runs cannot reach line rate, and each is held to release 1.3 instead. Each fails if a frame is
+wrong or missing, if the PSNs of a port are not one pass over the chains, or if a START was
+not held as pending. For every port `rates.json` gives the interval between frame ends at each
+chain boundary and inside the chains, the time from the last frame of a chain to the first
+descriptor read of the next, and how long before the end of its chain each START was posted,
+as minimum, mean and maximum. `check_rates.py` fails if a doorbell run or any of these
+figures is missing, or if a port falls below the slowest port of the same run in rate run
+record 5, compared at the 0.01 MB/s to which those figures are given.
+
+The one-port runs time their STARTs from the wire, which software can see: batch *k* + 1 is
+posted once the first frame of batch *k* has left the MAC, and QUEUE_STATUS must then read
+RUNNING and PENDING. Their chain boundaries, from the start of the last frame of a batch to
+the start of the first frame of the next, must be no longer than the longest that the RTL of
+release 1.3 gave on the same seed, and every interval inside a batch is printed (judged
+doorbell run record). On main the batch-32 runs and the one-port runs miss and are listed in
+`RATE_DOORBELL_MISS_RUNS`, which `check_rates.py` requires to miss as listed.
 
 The other rate runs hand each request to the host model 10 µs after it arrives, and the host
 answers it within a few 200 ns serve intervals, mixing only the pieces of the requests it
@@ -414,6 +425,8 @@ Each check below was made to fail once on a bad input.
 | weight change inside a turn, in simulation | a scratch copy of the RTL under `build/` whose scheduler counts a turn against the weight of the offered queue at each grant, in `test_wrr_weight_change_in_turn` | `port 0: heavy turns up to the weight change [4, 4, 4, 2]` and `port 1: ... [4, 4, 4, 3]`, test failed; ports 2 and 3, whose writes came after the third and fourth frame, passed |
 | doorbell figures (`tests/unit/test_check_rates.py`) | a doorbell run missing, a port without chain figures, boundary figures or rate, 30 boundaries of 31, a minimum above its mean, 126 of 127 STARTs held as pending, a port with 127 frames, a problem of the run, no problem list; the previous `check_rates.py`, and a scratch copy without the pending count | exit 1 with `not run`, `chain figures missing`, `None of 31`, `30 of 31`, `min, mean and max`, `126 of 127 STARTs held as pending`, `sent 127 frames`, `PSNs are not one pass` and `no doorbell problem list`; the previous script fails 6 tests and the scratch copy 1 |
 | pending START of the doorbell runs, in simulation | `TB_PLANT=doorbell-late` posts each batch only once QUEUE_STATUS reads the queue not running, in scratch copies of `test_rate_doorbell_8_ack_10` and `_32_ack_40` cut to 8 frames per port | `port 0: the START of batch 1 was not held as pending (QUEUE_STATUS running True, pending False)` on every port, both tests failed, and `check_rates.py` exit 1 with `port 0 had 0 of 7 STARTs held as pending` and `0 of 1` (commit 6d6aac7) |
+| doorbell judgement (`tests/unit/test_check_rates.py`) | a port 0.006 MB/s below its floor, a one-port boundary of 83.12 µs, a one-port rate of 89.50 MB/s, a batch with two inside intervals, frames on an idle port, chain figures for a second port, a one-port run missing, a listed miss that meets its figures or holds 30 of 31 STARTs as pending; the previous `check_rates.py` | exit 1 with `below the 93.20 MB/s of release 1.3`, `above the`, `no boundaries or intervals from frame start`, `expected 0`, `chain figures missing`, `not run`, `listed as a miss but meets its figures` and `30 of 31 STARTs`; the previous script fails 8 of the 46 tests |
+| START read back in the one-port runs, in simulation | `TB_PLANT=doorbell-late`, and `TB_PLANT=doorbell-other-queue`, which reads the status of queue 1, in `test_rate_doorbell_one_port_seed_1` on the RTL of 1937124 | `the START of batch 1 was not held as pending (QUEUE_STATUS running True, pending False)` and `QUEUE_STATUS did not read RUNNING after the START of batch 1`, both tests failed, and `check_rates.py` exit 1 with `port 0 had 0 of 7 STARTs held as pending` (commit 2a06a5a) |
 | round-trip bound of the stall run, in simulation | `TB_PLANT=stall-unbounded` drops the 10 µs cap on stalled requests in `test_rate_host_stalls` | `a request waited 10180 ns for its answer, beyond the 10000 ns round trip`, test failed, and `check_rates.py` exit 1 |
 | reference model, error interrupts and moderation | ten changes made by hand to a scratch copy of `engine.py`: no interrupt after an error entry, the no-interrupt bit ignored for it, the count kept after an error, a frame error entered at the failing gather, a threshold one too high, held interrupts kept through a fence, START clearing the count, a pending START ignored, a timer of 0 expiring, a count-ending interrupt sent to its own chain's address | each fails a test of `tests/unit/test_interrupts.py` |
 | replay, delivery, write-order and timing checks (`wire_checks.py`) | a replay from the message start, two replays for one loss, no replay, a skipped PSN, an interrupt before its entry, late, missing or doubled, a timer interrupt half a tick early or late, a timer replay too early or too late, a delivered stream short, changed or reordered (`tests/unit/test_wire_checks.py`) | each reports a problem |
