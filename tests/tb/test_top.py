@@ -8,6 +8,7 @@ import json
 import math
 import os
 import random
+import sys
 from collections import Counter, defaultdict, deque
 from dataclasses import replace
 from pathlib import Path
@@ -32,6 +33,9 @@ from wire_checks import (GBN_TICK_NS, MODERATION_TICK_NS, SPARE_WEIGHT, chain_en
                          queue_sequences, replay_delay_problems, replay_problems,
                          round_robin_skips, turn_runs, write_order_problems, wrr_order,
                          wrr_problems)
+
+sys.path.insert(0, str(Path(__file__).resolve().parent / "scripts"))
+from check_rates import random_order_judgement
 
 BUILD = Path(os.environ.get("TB_BUILD", Path(__file__).resolve().parents[2] / "build" / "tb"))
 LINE_RATE_MB_S = 125.0 * 4096 / 4166
@@ -3905,24 +3909,34 @@ def any_order_scenario(seed, messages=ANY_ORDER_MESSAGES):
     return scenario
 
 
+def wire_frame(frame, port, first_frame):
+    key = frame_key(frame.data)
+    return {"queue": key[0] - 16 * port, "psn": key[2],
+            "start_ns": round(frame.time_ns - (len(frame.data) + 8) * WIRE_NS_PER_BYTE, 1),
+            "end_ns": round(frame.time_ns, 1), "bytes": len(frame.data),
+            "payload": int.from_bytes(frame.data[38:40], "big"), "first_frame": first_frame}
+
+
 def judged_intervals(harness, round_trip_ns):
     """Per port, every interval above the wire time as (queue and PSN before, queue and
-    PSN after, interval in us, end in ns, excused), and the payload rate over the
-    intervals that are judged. An interval is excused only by the first-frame rule of
-    Spec. 11.9: it ends in the first frame of a queue whose START was written less than
-    the lead before the interval began."""
+    PSN after, interval in us, end in ns, excused), the payload rate over the intervals
+    that are judged, and every data frame. An interval is excused here only by the
+    first-frame rule of Spec. 11.9: it ends in the first frame of a queue whose START was
+    written less than the lead before the interval began."""
     lead = first_frame_lead_ns(round_trip_ns)
-    late, rates = {}, {}
+    late, rates, wire = {}, {}, {}
     for monitor in harness.monitors:
         starts = start_writes(harness, monitor.port)
         frames = [frame for frame in monitor.frames if frame_key(frame.data)]
         rows, seen, payload, span = [], {frame_key(frames[0].data)[0]} if frames else set(), 0, 0.0
+        wire[str(monitor.port)] = [wire_frame(frame, monitor.port, False) for frame in frames[:1]]
         for a, b in zip(frames, frames[1:]):
             gap = b.time_ns - a.time_ns
             before, after = frame_key(a.data), frame_key(b.data)
             excused = after[0] not in seen and \
                 a.time_ns - starts.get(after[0], float("-inf")) < lead
             seen.add(after[0])
+            wire[str(monitor.port)].append(wire_frame(b, monitor.port, excused))
             if not excused:
                 payload += int.from_bytes(b.data[38:40], "big")
                 span += gap
@@ -3932,7 +3946,7 @@ def judged_intervals(harness, round_trip_ns):
                              round(b.time_ns, 1), excused])
         late[str(monitor.port)] = rows
         rates[str(monitor.port)] = round(payload * 1000.0 / span, 3) if span else None
-    return late, rates
+    return late, rates, wire
 
 
 def descriptor_reads(harness):
@@ -3957,6 +3971,51 @@ def descriptor_reads(harness):
     return reads
 
 
+def frame_ranges(expectation):
+    """Per port, the host address ranges of every frame of the model as sorted (start,
+    end, queue, PSN), and the running maximum of their ends."""
+    ranges = {}
+    for port, engine in expectation.adapter.ports.items():
+        parts = sorted((address, address + length, state.queue, plan.psn)
+                       for state in engine.queues for plan in state.frames
+                       for address, length, offset, record in plan.parts)
+        ends = [part[1] for part in parts]
+        for k in range(1, len(ends)):
+            ends[k] = max(ends[k], ends[k - 1])
+        ranges[port] = (parts, ends)
+    return ranges
+
+
+def read_records(harness, expectation):
+    """Every read with its port, pool, MRD and last piece sent, and for data reads the
+    (queue, PSN) of each frame it carries bytes of."""
+    last_by_tag = defaultdict(list)
+    for at, tag in harness.driver.last_pieces:
+        last_by_tag[tag].append(at)
+    ranges = frame_ranges(expectation)
+    records = []
+    for read in harness.driver.requests:
+        times = last_by_tag[read.tag]
+        k = bisect.bisect_left(times, read.time_ns)
+        record = {"port": read.port, "address": read.address, "bytes": read.length,
+                  "mrd_ns": round(read.time_ns, 1),
+                  "last_piece_ns": round(times[k], 1) if k < len(times) else None}
+        if read.pool == linkmodel.POOL_DESCRIPTOR:
+            slot = linkmodel.tag_decode(read.tag)[3]
+            records.append({**record, "pool": "descriptor", "reread": slot == REREAD_SLOT,
+                            "frames": []})
+            continue
+        parts, ends = ranges[read.port]
+        keys = set()
+        k = bisect.bisect_left(parts, (read.address + read.length,)) - 1
+        while k >= 0 and ends[k] > read.address:
+            if parts[k][1] > read.address:
+                keys.add(parts[k][2:])
+            k -= 1
+        records.append({**record, "pool": "data", "frames": [list(key) for key in sorted(keys)]})
+    return records
+
+
 def fetch_figures(reads):
     fetches = [read for read in reads if not read["reread"]]
     longest = sorted(fetches, key=lambda read: -read["us"])[:6]
@@ -3979,19 +4038,34 @@ async def any_order_rate_test(dut, name, seed, scenario, acks, figures, order="r
     await harness.check_queue_status(expectation)
 
     ports = port_rates(harness)
-    late, judged_rates = judged_intervals(harness, ANY_ORDER_NS[1])
+    late, judged_rates, wire = judged_intervals(harness, ANY_ORDER_NS[1])
     figures = {**figures, "host_order": HOST_ORDERS[order], "any_order_ns": list(ANY_ORDER_NS),
-               "ack_delay_ns": list(acks) if acks else None,
+               "ack_delay_ns": list(acks) if acks else None, "round_trip_ns": ANY_ORDER_NS[1],
                **rate_figures(harness, ports, started), "late_frames": late,
                "judged_mb_s": judged_rates,
-               "descriptor_reads": fetch_figures(descriptor_reads(harness)), "promised": True}
+               "descriptor_reads": fetch_figures(descriptor_reads(harness)),
+               "wire_frames": wire, "reads": read_records(harness, expectation),
+               "promised": True}
     figures["late_intervals"] = {port: sum(not row[-1] for row in rows)
                                  for port, rows in late.items()}
     record_rate(name, figures)
-    dut._log.info("%s: %s", name, figures)
+    dut._log.info("%s: %s", name, {key: value for key, value in figures.items()
+                                   if key not in ("wire_frames", "reads")})
     floor = LINE_RATE_MB_S * (1 - RATE_TOLERANCE)
-    slow = {port: rate for port, rate in judged_rates.items() if rate is None or rate < floor}
     judged = {port: [row for row in rows if not row[-1]] for port, rows in late.items()}
+
+    # The random order also excuses an interval whose frame waited for a read slower than
+    # Spec. 11.6 bounds, by the rule of check_rates.py.
+    if order == "random":
+        verdicts, judged_rates, problems = random_order_judgement(figures)
+        if problems:
+            harness.error(f"late intervals cannot be judged: {problems}")
+        judged = {str(port): [row for row, verdict, excused in entries if not excused]
+                  for port, entries in verdicts.items()}
+        for port, entries in verdicts.items():
+            for row, verdict, excused in entries:
+                dut._log.info("%s: port %d interval %s: %s", name, port, row, verdict)
+    slow = {port: rate for port, rate in judged_rates.items() if rate is None or rate < floor}
     if slow or any(judged.values()):
         harness.error(f"ports below {floor:.3f} MB/s over the judged intervals: {slow}, "
                       f"intervals above the wire time (queue, PSN, queue, PSN, us, end ns): "

@@ -21,6 +21,12 @@ ANY_ORDER = RANDOM_ORDER + INTERLEAVED
 ANY_ORDER_NS = [9000, 10000]
 TOLERANCE = 200e-6
 
+# Wait of a read behind the completions queued in the bridge (Spec. 11.6)
+QUEUED_WAIT_NS = 38_900
+IFG_PREAMBLE_BYTES = 20
+FRAME_FIELDS = ("queue", "psn", "start_ns", "end_ns", "bytes", "payload", "first_frame")
+READ_FIELDS = ("port", "pool", "address", "bytes", "mrd_ns", "last_piece_ns", "frames")
+
 # Pending doorbell runs promise no rate, so each must only finish with every frame
 # matched and give its figures at every chain boundary of every port.
 DOORBELL = ("doorbell_8_ack_10", "doorbell_8_ack_40", "doorbell_32_ack_10", "doorbell_32_ack_40")
@@ -205,6 +211,136 @@ def round_trip_problems(name, run):
 # Completions in any order
 # ----------------------------------------------------------------------------
 
+def number(value):
+    return isinstance(value, (int, float)) and not isinstance(value, bool)
+
+
+def rule_records(run):
+    """Read bound, frames and reads by port of a random-order run, or a list of problems."""
+    problems = []
+    round_trip = run.get("round_trip_ns")
+    frames, reads = run.get("wire_frames"), run.get("reads")
+    if not number(round_trip):
+        problems.append(f"no round trip ({round_trip})")
+    if not isinstance(frames, dict) or sorted(frames) != [str(p) for p in range(4)]:
+        return problems + ["no frame list for every port"]
+    if not isinstance(reads, list) or not reads:
+        return problems + ["no read list"]
+    for port, entries in sorted(frames.items()):
+        if not isinstance(entries, list) or not entries or not all(
+                isinstance(frame, dict) and all(key in frame for key in FRAME_FIELDS)
+                and all(number(frame[key]) for key in FRAME_FIELDS[:-1])
+                and isinstance(frame["first_frame"], bool) for frame in entries):
+            problems.append(f"port {port} has an unreadable frame list")
+    by_port = {port: [] for port in range(4)}
+    for read in reads:
+        if not isinstance(read, dict) or not all(key in read for key in READ_FIELDS) \
+                or read["port"] not in by_port or read["pool"] not in ("data", "descriptor") \
+                or not all(number(read[key]) for key in ("address", "bytes", "mrd_ns")) \
+                or not isinstance(read["frames"], list) or not all(
+                    isinstance(key, list) and len(key) == 2 for key in read["frames"]):
+            problems.append(f"unreadable read {read}")
+            continue
+        if not number(read["last_piece_ns"]):
+            problems.append(f"the read at {read['address']:#x} of port {read['port']} issued at "
+                            f"{read['mrd_ns']} ns has no last piece")
+        elif read["pool"] == "data" and not read["frames"]:
+            problems.append(f"the data read at {read['address']:#x} of port {read['port']} "
+                            f"carries no frame")
+        else:
+            by_port[read["port"]].append(read)
+    if problems:
+        return problems[:8] + ([f"and {len(problems) - 8} more"] if len(problems) > 8 else [])
+    frames = {int(port): entries for port, entries in frames.items()}
+    return round_trip + QUEUED_WAIT_NS, frames, by_port
+
+
+def waited_reads(frames, index, reads):
+    """Reads that frame index waited for: the data reads of it and of the frame before, and
+    the port's descriptor reads that ended from the start of the frame before to the end
+    of the frame."""
+    before, frame = frames[index - 1], frames[index]
+    keys = {(before["queue"], before["psn"]), (frame["queue"], frame["psn"])}
+    return [read for read in reads
+            if read["pool"] == "data" and any(tuple(key) in keys for key in read["frames"])
+            or read["pool"] == "descriptor"
+            and before["start_ns"] <= read["last_piece_ns"] <= frame["end_ns"]]
+
+
+def read_text(read):
+    return (f"{read['pool']} read of port {read['port']} at {read['address']:#x}, MRD at "
+            f"{read['mrd_ns'] / 1000:.2f} us, {(read['last_piece_ns'] - read['mrd_ns']) / 1000:.2f} us")
+
+
+def random_order_judgement(run):
+    """Late intervals of a random-order run as {port: [(row, verdict, excused)]}, the port
+    rates over the intervals left judged, and problems.
+
+    An interval above the wire time is excused when it ends in a queue's first frame
+    (Spec. 11.9), or when a read that its frame waited for took longer than T = R +
+    38.9 us from its MRD to its last piece (Spec. 11.6), because Spec. 11.6 bounds a read
+    at T only for a bridge that sends no piece ahead of one that was ready before it.
+    """
+    records = rule_records(run)
+    if isinstance(records, list):
+        return {}, {}, records
+    bound, frames_by_port, reads_by_port = records
+    late = run.get("late_frames")
+    if not isinstance(late, dict) or not all(
+            isinstance(late.get(str(port)), list) and all(
+                isinstance(row, list) and len(row) == 7 for row in late[str(port)])
+            for port in range(4)):
+        return {}, {}, ["no readable late-interval list for every port"]
+    verdicts, rates, problems = {}, {}, []
+    for port in range(4):
+        frames, rows = frames_by_port[port], late[str(port)]
+        payload, span, plain_payload, plain_span, late_ends = 0, 0.0, 0, 0.0, set()
+        verdicts[port] = []
+        by_end = {row[5]: row for row in rows}
+        for index in range(1, len(frames)):
+            before, frame = frames[index - 1], frames[index]
+            gap = frame["end_ns"] - before["end_ns"]
+            excused = frame["first_frame"]
+            if not excused:
+                plain_payload += frame["payload"]
+                plain_span += gap
+            if gap > (frame["bytes"] + IFG_PREAMBLE_BYTES) * 8 * (1 + TOLERANCE):
+                late_ends.add(frame["end_ns"])
+                row = by_end.get(frame["end_ns"])
+                if row is None or row[:4] != [before["queue"], before["psn"], frame["queue"],
+                                              frame["psn"]] or row[-1] != excused:
+                    problems.append(f"port {port}: the interval ending at {frame['end_ns']} ns "
+                                    f"in the frame list is not in the late list as {row}")
+                    continue
+                slow = sorted((read for read in waited_reads(frames, index, reads_by_port[port])
+                               if read["last_piece_ns"] - read["mrd_ns"] > bound),
+                              key=lambda read: read["mrd_ns"] - read["last_piece_ns"])
+                if excused:
+                    verdict = "excused, first frame"
+                elif slow:
+                    verdict = f"excused, {read_text(slow[0])}"
+                    excused = True
+                else:
+                    waited = sorted(waited_reads(frames, index, reads_by_port[port]),
+                                    key=lambda read: read["mrd_ns"] - read["last_piece_ns"])
+                    verdict = "late" + (f", slowest {read_text(waited[0])}" if waited else "")
+                verdicts[port].append((row, verdict, excused))
+            if not excused:
+                payload += frame["payload"]
+                span += gap
+        missing = [row[5] for row in rows if row[5] not in late_ends]
+        if missing:
+            problems.append(f"port {port}: late intervals ending at {missing} ns are not in "
+                            f"the frame list")
+        judged = run.get("judged_mb_s", {}).get(str(port))
+        plain = plain_payload * 1000.0 / plain_span if plain_span else None
+        if not number(judged) or plain is None or abs(plain - judged) > 0.002:
+            problems.append(f"port {port}: the frame list gives {plain} MB/s over the intervals "
+                            f"that Spec. 11.9 does not excuse, the run {judged} MB/s")
+        rates[str(port)] = payload * 1000.0 / span if span else None
+    return verdicts, rates, problems
+
+
 def any_order_rows(name, run):
     """Printed rows and problems of a run with completions in any order."""
     problems = []
@@ -235,10 +371,16 @@ def any_order_rows(name, run):
         if judged != run.get("late_intervals", {}).get(port):
             problems.append(f"{name}: port {port} lists {judged} judged late intervals of "
                             f"{run.get('late_intervals', {}).get(port)}")
-    rows = [f"{name:20s} {int(port):4d} {queue_before:5d} {psn_before:5d} {queue:5d} {psn:5d} "
-            f"{us:8.2f}  {'excused, first frame' if excused else 'late'}"
-            for port, entries in sorted(late.items())
-            for queue_before, psn_before, queue, psn, us, end, excused in entries]
+    verdicts = {int(port): [(row, "excused, first frame" if row[-1] else "late", row[-1])
+                            for row in entries] for port, entries in late.items()}
+    if name in RANDOM_ORDER:
+        verdicts, _, rule_problems = random_order_judgement(run)
+        problems += [f"{name}: {text}" for text in rule_problems]
+    rows = [f"{name:20s} {port:4d} {queue_before:5d} {psn_before:5d} {queue:5d} {psn:5d} "
+            f"{us:8.2f}  {verdict}"
+            for port, entries in sorted(verdicts.items())
+            for (queue_before, psn_before, queue, psn, us, end, first), verdict, excused
+            in entries]
     if fetches:
         rows.append(f"{name:20s} descriptor fetch, MRD to last piece: "
                     f"{fetches['min_ns'] / 1000:.2f} to {fetches['max_ns'] / 1000:.2f} us, "
@@ -304,13 +446,17 @@ def main(argv):
         missing = [p for p, c in enumerate(cells) if c is None]
         if promised:
             slow = [p for p, c in enumerate(cells) if c and c[0] < line_rate * (1 - TOLERANCE)]
+            late = [p for p, c in enumerate(cells) if c and c[2]]
             if name in ANY_ORDER:
-                # The rate of an any-order run is judged over the intervals that Spec. 11.9
-                # does not excuse.
+                # The rate of an any-order run is judged over the intervals that are not
+                # excused, and a random-order run counts only late intervals left judged.
                 judged = run.get("judged_mb_s", {})
+                if name in RANDOM_ORDER:
+                    verdicts, judged, _ = random_order_judgement(run)
+                    late = [p for p, entries in verdicts.items()
+                            if any(not excused for row, verdict, excused in entries)]
                 slow = [p for p in range(4) if not isinstance(judged.get(str(p)), (int, float))
                         or judged[str(p)] < line_rate * (1 - TOLERANCE)]
-            late = [p for p, c in enumerate(cells) if c and c[2]]
             problems = [text for text in (
                 f"ports {missing} without figures" if missing else "",
                 f"ports {slow} below {line_rate:.2f} MB/s" if slow else "",
@@ -352,8 +498,10 @@ def main(argv):
     any_order_lines = gather_rows(data, ANY_ORDER, any_order_rows, notes)
     if any_order_lines:
         print("\nCompletions in any order: intervals above the wire time in us, from the frame "
-              "before (queue, PSN)\nto the frame that ends it, and those that end in a "
-              "queue's first frame after a recent START\n(Spec. 11.9)")
+              "before (queue, PSN)\nto the frame that ends it, excused when they end in a "
+              "queue's first frame after a recent START\n(Spec. 11.9) or, in random order, "
+              "when a read that the frame waited for took longer than\nR + 38.9 us "
+              "(Spec. 11.6)")
         print(f"{'run':20s} {'port':>4s} {'queue':>5s} {'PSN':>5s} {'queue':>5s} {'PSN':>5s} "
               f"{'us':>8s}  verdict")
         print("\n".join(any_order_lines))
