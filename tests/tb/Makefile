@@ -112,8 +112,8 @@ RATE_INTERLEAVED_TESTS := $(addprefix test_rate_interleaved_seed_,1 2 3 4 5 6)
 
 # Promised rate runs that miss line rate and stay in the runs, by test and by run name.
 # Each must fail as listed, and one that passes fails the check.
-RATE_MISSES     := test_rate_any_order_seed_2 test_rate_any_order_all_queues
-RATE_MISS_RUNS  := any_order_2 any_all_queues
+RATE_MISSES     := test_rate_any_order_all_queues
+RATE_MISS_RUNS  := any_all_queues
 
 VERILATOR_ARGS := --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
                   -Wno-INITIALDLY -Wno-STMTDLY -Wno-ZERODLY $(addprefix +incdir+,$(RTL_DIRS))
