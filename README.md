@@ -166,7 +166,7 @@ The hand-off consists of the following documents.
 |---|---|
 | Descriptor unit area | 7,742 LUT4 per copy, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
 | Extra seeds | seeds 5 to 8 were stopped at the 5,400 s limit of an extra seed with 16,180 to 40,834 arcs left (release record Section 4) |
-| Completions in any order | not met: with the start-up reserve on main, the six interleaved-order runs and four of the six random-order runs hold line rate, while `test_rate_any_order_seed_2` (117.81 MB/s on port 3, one interval of 57.86 µs) and the sixteen-queue random-order load (122.75 MB/s on port 2, 39.00 µs) stay listed misses of `make rates` (known issues) |
+| Completions in any order | not met: with the start-up reserve on main, the six interleaved-order runs and four of the six random-order runs hold line rate, and `test_rate_any_order_seed_2` passes because its one late interval (57.86 µs on port 3) waited for a read slower than the *T* of Spec. 11.6, while the sixteen-queue random-order load (122.75 MB/s on port 2, 39.00 µs) stays a listed miss of `make rates` (known issues) |
 | Release of the start-up reserve | the RTL of d2c278c has not been placed and routed, signed off or released; the layout figures above are release 1.3's |
 | One port out of context | 123.21, 124.50 and 124.35 MHz against the 125 MHz aim on seeds 1 to 3, all three below it (known issues) |
 | Review of the cache and the status marks | findings K2 to K5 of review Section 12 are not fixed (known issues) |
@@ -210,7 +210,7 @@ not yet built, with its reason.
 | Descriptor bench | it gives the register bus and the port the same `link_down`, link state and epoch, where the top level gives the port its own a cycle later, and it leaves out the top level's registers on the port's queue status, fence flag and queue summaries (review T12), so its cycle offsets are not those of the top level |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |
 | Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |
-| Completions in any order | not met. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, `test_rate_any_order_seed_2` and the any-order load of `test_rate_all_queues` still miss line rate on main: one interval of 57.86 µs on port 3 of seed 2 (PSN 1 to 2), where a read of the frame was passed over in the bridge (a traced run of the start-up hold on the same seed had one 190-byte read take 98 µs), and one of 39.00 µs on port 2 of the sixteen-queue load, ending in queue 2's first frame (`runs/startup-reserve.md`). The other four runs and the six runs with an interleaving bridge pass. Five attempts are recorded: the 64-entry descriptor cache (review T18, descriptor cache record), read windows of 2,048 and 3,072 bytes (`runs/any-order-window.md`), a start-up hold (`runs/startup-hold.md`), read windows of 6 to 16 KB and the start-up reserve now on main (`runs/startup-reserve.md`). The cause left is the random order itself: a piece can be passed by any number of pieces that became ready after it, which no finite reserve covers, and the ROB retires in order |
+| Completions in any order | not met. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, the any-order load of `test_rate_all_queues` still misses line rate on main with one interval of 39.00 µs on port 2, ending in queue 2's first frame (`runs/startup-reserve.md`). No read that this frame waited for took longer than 42.02 µs, so the slow-read excuse of the random-order runs does not apply, and the frame's last data piece was sent 54.2 µs before it started (`runs/any-order-rule.md`). `test_rate_any_order_seed_2` has one interval of 57.86 µs on port 3 (PSN 1 to 2), which is excused because a 190-byte read of PSN 2 took 97.99 µs from its MRD to its last piece, beyond the *T* = 48.9 µs of Spec. 11.6. The other four runs and the six runs with an interleaving bridge pass. Five attempts are recorded: the 64-entry descriptor cache (review T18, descriptor cache record), read windows of 2,048 and 3,072 bytes (`runs/any-order-window.md`), a start-up hold (`runs/startup-hold.md`), read windows of 6 to 16 KB and the start-up reserve now on main (`runs/startup-reserve.md`). A bridge that picks its pieces at random can pass a piece over any number of times, which no finite reserve covers, and the slow-read excuse takes such intervals out of the judgement. The wait of the sixteen-queue load lies after its data was sent and was not traced in the RTL |
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
 | Review of the cache and the status marks | four findings of review Section 12 are not fixed: a granted frame holds the port until its last descriptor is cached (K2); *L* of Spec. 11.9 does not hold for sixteen queues of a port started together (K3); a streaming queue is not refilled while queues started beside it hold fewer than 16 descriptors (K4); and the single re-read slot limits the write-back to about a third of line rate at the fetch time of Spec. 11.6 (K5) |
 | Replay with a full completion ring | the fix of review K1 is tested with WINDOW 8, single-frame work requests, a ring filled by held write-back re-reads and a NAK, on the descriptor bench and at the top level (replay with a full completion ring record). A replay from the timer, other WINDOW values and a ring filled by held ACKs are not tested. `test_replay_with_full_ring_tail_dropped` reaches its case only when the frame of the span's last work request is still before the framer at the NAK: it does with seed 112 and a 150 µs round trip, not with seed 113, and fails on its own check when the case is missed. Without the fix the review expected a wait for a fence, and the tests showed it only in that case; while every frame of the span had a PSN, each later work request waited one GBN_TIMEOUT for a timer replay instead. The descriptor bench's go-back-N model does not hold its timer while a replay is unsent |

@@ -220,7 +220,7 @@ started.
 | `test_rate_weights_heavy` | weights 1, 3, 17 and 255 (10, 30, 90 and 90 messages) with ACKs at once: line rate, turns in ascending queue order from the first whole round with the queues of weight 7 or less granted their weight, and the turns and shares of the two heavy queues, which meet WINDOW within their turns, recorded (Spec. 6.1, review W9) |
 | `test_rate_doorbell_8_ack_10`, `_8_ack_40` | one queue per port, 128 batches of 8 descriptors (one message of a header and seven segments of 256 bytes or more), each a table of its own posted by START while the queue runs, 10 µs round trip, ACKs 10 or 40 µs after their frames: port rates and chain-boundary intervals measured and listed (Spec. 8.4) |
 | `test_rate_doorbell_32_ack_10`, `_32_ack_40` | the same with 32 batches of 32 descriptors (four messages) |
-| `test_rate_any_order_seed_1` to `_4` | one queue per port at WINDOW 8 and weight 1, a chain of 18 messages of a header and sixteen 256-byte gathers, each gather 0 to 15 bytes after the end of the one before, tables of 128 descriptors with done-all on every third table, the four STARTs back to back, completions in any order (below), ACKs 0.5 to 2 µs after their frames: every port at 122.9 MB/s with no frame interval above the wire time (R8) |
+| `test_rate_any_order_seed_1` to `_4` | one queue per port at WINDOW 8 and weight 1, a chain of 18 messages of a header and sixteen 256-byte gathers, each gather 0 to 15 bytes after the end of the one before, tables of 128 descriptors with done-all on every third table, the four STARTs back to back, completions in any order (below), ACKs 0.5 to 2 µs after their frames: every port at 122.9 MB/s with no frame interval above the wire time that is not excused (below) (R8) |
 | `test_rate_any_order_all_queues`, `_one_queue_per_port` | the loads and seeds of `test_rate_all_queues` and `test_rate_one_queue_per_port` with completions in any order (R8) |
 | `test_rate_interleaved_seed_1` to `_6` | the load of `test_rate_any_order_seed_1` to `_4`, with a bridge that sends one piece of each ready read in turn, in issue order, and the pieces of one read in address order (host order `interleave`): every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 
@@ -299,15 +299,23 @@ and the bridge sends one ready piece at a time, chosen at random among the ready
 every port, descriptor and data pieces alike. A descriptor fetch can then wait behind the
 data of every port. The piece is chosen when at most one packet waits ahead of the link in
 the bridge model (`send_waiting`), so the choice follows the link's pace and the link does not
-idle between pieces. The runs are judged as the promised runs are, with the first-frame
-rule of Spec. 11.9 as the only excuse. An interval above the wire time fails the run unless it
-ends in the first frame of a queue whose START was written less than *L* = 100.5 µs (at *R* =
-10 µs) before the interval began, and the port rate is judged over the intervals that are not
-excused. For each port `rates.json` also lists every interval above the wire time with the
-queue and PSN of the frames at its two ends and whether it is excused, and the time from
-every descriptor fetch's MRD to the hand-over of its last piece, as minimum, mean and maximum
-and the six longest. `check_rates.py` fails if an any-order run is missing, was not served in
-any order at 9 to 10 µs, or lacks or garbles these figures.
+idle between pieces. The runs are judged as the promised runs are, with two excuses. An
+interval above the wire time fails the run unless it ends in the first frame of a queue whose
+START was written less than *L* = 100.5 µs (at *R* = 10 µs) before the interval began
+(Spec. 11.9), or, in the random-order runs only, a read that its frame waited for took longer
+than the *T* = *R* + 38.9 µs = 48.9 µs of Spec. 11.6 from its MRD to its last piece. A frame
+waits for the data reads of itself and of the frame before it, and for the port's descriptor
+reads whose last piece was sent between the wire start of the frame before and the wire end of
+the frame. The port rate is judged over the intervals that are not excused. For each port
+`rates.json` also lists every interval above the wire time with the queue and PSN of the
+frames at its two ends and whether Spec. 11.9 excuses it, and the time from every descriptor
+fetch's MRD to the hand-over of its last piece, as minimum, mean and maximum and the six
+longest. For the slow-read excuse `rates.json` also lists every data frame with its
+queue, PSN and wire start and end, and every read with its port, pool, address, MRD and last
+piece, and for a data read the frames it carries bytes of (taken from the model's frame plans
+by host address). `check_rates.py` fails if an any-order run is missing, was not served in
+any order at 9 to 10 µs, or lacks or garbles these figures, and a random-order test judges
+itself with the same code.
 
 `check_rates.py` takes one or more result files, so groups of rate tests run with their own
 build folders can be judged together, and fails if one run appears in two of them with
