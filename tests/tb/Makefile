@@ -113,8 +113,8 @@ RATE_INTERLEAVED_TESTS := $(addprefix test_rate_interleaved_seed_,1 2 3 4 5 6)
 
 # Promised rate runs that miss line rate and stay in the runs, by test and by run name.
 # Each must fail as listed, and one that passes fails the check.
-RATE_MISSES     := test_rate_any_order_seed_2 test_rate_any_order_all_queues
-RATE_MISS_RUNS  := any_order_2 any_all_queues
+RATE_MISSES     := test_rate_any_order_all_queues
+RATE_MISS_RUNS  := any_all_queues
 
 # Doorbell runs below the figures of release 1.3, by run name. Their tests pass, and
 # check_rates.py requires each run to miss its figures as listed.
