@@ -733,6 +733,15 @@ from the next cycle. Each piece adds its length to the slot's byte count,
 and the slot is complete when the count equals the length or an error
 completion arrives. The last flag of a piece is not used.
 
+A slot is partly received from the piece that first leaves its count
+between zero and its length to the piece that completes it. The ROB counts
+such slots and raises ``reads_spread`` to the transport while it holds eight
+or more, one cycle after the count and two after the piece stage. A bridge
+that sends each read's pieces together leaves at most a few slots partly
+received, while one that serves its ready reads piece by piece leaves most
+of the port's slots in flight partly received (Section 11.9). A link down
+clears the count.
+
 Slots retire strictly in allocation order. The head slot retires when it is
 complete, one 16-byte word per cycle, from word A[8:4] to the word that
 holds its last byte. The ROB reads the next slot's entry ahead of time, so
@@ -1441,6 +1450,9 @@ When no frame has been on the wire for 4,096 cycles of ``eth_tx_clk``
 (32.8 µs), a whole frame waits before its preamble while all of the
 following hold:
 
+- the port's reads have lately been spread, which is while fewer than 4,608
+  cycles of ``core_clk`` (49.2 µs) have passed since the port's ROB last
+  held eight or more slots partly received (Section 6.5),
 - a frame behind it is being written, which is while the framer writes a
   frame or frame information waits in the information FIFO,
 - the frame FIFO holds fewer than 496 beats,
@@ -1448,10 +1460,11 @@ following hold:
 - the wait has lasted fewer than 6,464 cycles (51.7 µs).
 
 The frame starts as soon as one of them ends. A frame with nothing behind
-it never waits, and while frames follow one another with gaps below 32.8 µs
-none waits. The count of quiet cycles starts full after a reset, and a
-replay that finds the wire quiet waits like any other frame. The first two
-conditions are one flag in ``core_clk``, which reaches ``eth_tx_clk``
+it never waits, a frame of a port whose reads have not been spread within
+49.2 µs never waits, and while frames follow one another with gaps below
+32.8 µs none waits. The count of quiet cycles starts full after a reset, and
+a replay that finds the wire quiet waits like any other frame. The first
+three conditions are one flag in ``core_clk``, which reaches ``eth_tx_clk``
 through a two-flop synchronizer (Section 10.7), so the MAC sees it a few
 cycles late. The figures are derived in Section 11.9.
 
@@ -1976,6 +1989,15 @@ retire_free           in    1      event, one per retired slot, in order, when t
 slot_complete         in    1      event, one per slot, when its last piece has arrived, with or
                                    without error status
 slot_complete_length  in    10     the slot's request length, with slot_complete
+====================  ====  =====  ==============================================================
+
+The ROB tells the transport unit that the port's reads are spread (Section
+7.7).
+
+====================  ====  =====  ==============================================================
+Signal                Dir   Width  Meaning
+====================  ====  =====  ==============================================================
+reads_spread          out   1      eight or more slots partly received (level)
 ====================  ====  =====  ==============================================================
 
 The ROB retires one word per cycle to the packer.

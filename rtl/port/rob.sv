@@ -20,6 +20,7 @@ module rob (
     output logic         retire_free,
     output logic         slot_complete,
     output logic [9:0]   slot_complete_length,
+    output logic         reads_spread,
 
     // completion writes and piece events
     input  logic         cpl_write_valid,
@@ -258,6 +259,40 @@ module rob (
 
     always_ff @(posedge clk)
         slot_complete_length <= piece_q_length;
+
+    // ------------------------------------------------------------------------
+    // Partly received reads
+    // ------------------------------------------------------------------------
+    // A bridge that serves many reads piece by piece finishes them together,
+    // which the transport's start-up reserve covers. A slot counts from its
+    // first piece to its last, one cycle behind the piece stage.
+    localparam int SPREAD_READS = 8;
+
+    logic       partial_open;
+    logic       partial_close;
+    logic [6:0] partial_reads;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            partial_open  <= 1'b0;
+            partial_close <= 1'b0;
+            partial_reads <= 7'd0;
+            reads_spread  <= 1'b0;
+        end else if (link_down) begin
+            partial_open  <= 1'b0;
+            partial_close <= 1'b0;
+            partial_reads <= 7'd0;
+            reads_spread  <= 1'b0;
+        end else begin
+            partial_open  <= piece_update && piece_q_received == 10'd0 && !piece_complete;
+            partial_close <= piece_done && piece_q_received != 10'd0;
+            if (partial_open && !partial_close)
+                partial_reads <= partial_reads + 7'd1;
+            else if (partial_close && !partial_open)
+                partial_reads <= partial_reads - 7'd1;
+            reads_spread <= partial_reads >= 7'(SPREAD_READS);
+        end
+    end
 
     // The table entries are passed in, because a continuous assignment is
     // evaluated again only when an operand changes. Read inside the function,

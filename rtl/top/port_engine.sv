@@ -374,6 +374,7 @@ module port_engine #(
     // ------------------------------------------------------------------------
     logic         rob_fence_done;
     logic         rob_protocol_error;
+    logic         rob_reads_spread;
 
     logic         retire_valid;
     logic         retire_ready;
@@ -423,6 +424,7 @@ module port_engine #(
         .retire_parity_error (retire_parity_error),
         .retire_queue        (retire_queue),
         .timeout_cycles      (timeout_cycles),
+        .reads_spread        (rob_reads_spread),
         .protocol_error      (rob_protocol_error),
         .completion_timeout  (completion_timeout)
     );
@@ -486,6 +488,7 @@ module port_engine #(
         .replay_valid            (replay_valid),
         .replay_queue            (replay_queue),
         .replay_psn              (replay_psn),
+        .reads_spread            (rob_reads_spread),
         .frame_valid             (frame_valid),
         .frame_ready             (frame_ready),
         .frame_queue             (frame_queue),

@@ -29,6 +29,9 @@ module xport #(
     output logic [3:0]   replay_queue,
     output logic [23:0]  replay_psn,
 
+    // many of this port's data reads partly received
+    input  logic         reads_spread,
+
     // frame information from the splitter
     input  logic         frame_valid,
     output logic         frame_ready,
@@ -187,6 +190,25 @@ module xport #(
     assign fence_done = framer_idle && info_empty;
 
     // ------------------------------------------------------------------------
+    // Spread reads
+    // ------------------------------------------------------------------------
+    // The start-up reserve holds a frame only while the bridge has lately
+    // served many of this port's reads piece by piece, which finishes them
+    // together. The window covers the longest fetch of the frame that waits.
+    localparam int SPREAD_CYCLES = 4608;
+
+    logic [12:0] spread_count;
+
+    always_ff @(posedge core_clk or posedge core_reset) begin
+        if (core_reset)
+            spread_count <= 13'd0;
+        else if (reads_spread)
+            spread_count <= 13'(SPREAD_CYCLES);
+        else if (spread_count != 13'd0)
+            spread_count <= spread_count - 13'd1;
+    end
+
+    // ------------------------------------------------------------------------
     // Frame FIFO
     // ------------------------------------------------------------------------
     logic         write_fifo_reset;
@@ -213,7 +235,7 @@ module xport #(
         .write            (fifo_write),
         .write_beat       (fifo_beat),
         .commit           (fifo_commit),
-        .frame_following  (!framer_idle || !info_empty),
+        .frame_following  ((!framer_idle || !info_empty) && spread_count != 13'd0),
         .rollback         (fifo_rollback),
         .sent_count       (sent_count),
         .read_clk         (eth_tx_clk),

@@ -116,11 +116,6 @@ RATE_INTERLEAVED_TESTS := $(addprefix test_rate_interleaved_seed_,1 2 3 4 5 6)
 RATE_MISSES     := test_rate_any_order_all_queues
 RATE_MISS_RUNS  := any_all_queues
 
-# Doorbell runs below the figures of release 1.3, by run name. Their tests pass, and
-# check_rates.py requires each run to miss its figures as listed.
-RATE_DOORBELL_MISS_RUNS := doorbell_32_ack_10 doorbell_32_ack_40 \
-                           $(addprefix doorbell_one_port_,1 2 3 4)
-
 VERILATOR_ARGS := --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
                   -Wno-INITIALDLY -Wno-STMTDLY -Wno-ZERODLY $(addprefix +incdir+,$(RTL_DIRS))
 TB_JOBS        ?= 2
@@ -208,7 +203,7 @@ rates: $(BUILD)/verilator/obj/Vtop
 	-$(call cocotb_run,rates,verilator,$(RATE_TESTS) $(RATE_EXTRA_TESTS) $(RATE_DOORBELL_TESTS) \
 	    $(RATE_ANY_ORDER_TESTS) $(RATE_INTERLEAVED_TESTS),test_top,14400)
 	$(PYTHON) $(TB)/scripts/check_rates.py $(BUILD)/rates.json \
-	    --misses $(RATE_MISS_RUNS) $(RATE_DOORBELL_MISS_RUNS)
+	    --misses $(RATE_MISS_RUNS)
 	$(PYTHON) $(TB)/scripts/check_results.py $(BUILD)/rates/results $(RATE_TESTS) $(RATE_EXTRA_TESTS) \
 	    $(RATE_DOORBELL_TESTS) $(RATE_ANY_ORDER_TESTS) $(RATE_INTERLEAVED_TESTS) \
 	    --misses $(RATE_MISSES)

@@ -24,6 +24,7 @@ module rob_tb;
     logic         retire_free;
     logic         slot_complete;
     logic [9:0]   slot_complete_length;
+    logic         reads_spread;
     logic         cpl_write_valid = 1'b0;
     logic         cpl_write_pool = 1'b0;
     logic [5:0]   cpl_write_slot = '0;

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# reserve_plants.py : start-up reserve tests on planted MAC faults
+# reserve_plants.py : start-up reserve tests on planted faults
 # ============================================================================
 # usage: tests/rtl/xport/reserve_plants.py [simulator] [--jobs N]
 # Exits zero only if every plant fails exactly its listed tests.
@@ -19,29 +19,45 @@ WORK = ROOT / "build" / "xport" / "reserve_plants"
 
 TESTS = ["reserve_lone_jumbo_after_reset", "reserve_waits_for_nearly_full",
          "reserve_ends_at_hold_limit", "reserve_ends_at_two_whole_frames",
-         "reserve_not_while_streaming", "reserve_after_quiet_gap"]
+         "reserve_not_while_streaming", "reserve_after_quiet_gap",
+         "reserve_without_spread_starts_at_once", "reserve_spread_window_ends",
+         "reserve_spread_pulse_extends"]
+SPREAD_TESTS = {"reserve_spread_window_ends", "reserve_spread_pulse_extends"}
 
 MAC = "rtl/xport/xport_mac_tx.sv"
 FIFO = "rtl/xport/xport_frame_fifo.sv"
+XPORT = "rtl/xport/xport.sv"
 HOLD = "assign hold       = wire_quiet && filling && !frame_behind && "
 
 # name, file, text, replacement, tests that must fail
 PLANTS = [
     ("hold_half",      MAC,  "HOLD_CYCLES  = 6464;", "HOLD_CYCLES  = 3232;",
-     {"reserve_waits_for_nearly_full", "reserve_ends_at_hold_limit"}),
+     {"reserve_waits_for_nearly_full", "reserve_ends_at_hold_limit"} | SPREAD_TESTS),
     ("quiet_short",    MAC,  "QUIET_CYCLES = 4096;", "QUIET_CYCLES = 3584;",
      {"reserve_not_while_streaming"}),
     ("quiet_long",     MAC,  "QUIET_CYCLES = 4096;", "QUIET_CYCLES = 4608;",
      {"reserve_after_quiet_gap"}),
     ("quiet_at_reset", MAC,  "quiet_count <= 13'(QUIET_CYCLES);", "quiet_count <= 13'd0;",
      {"reserve_waits_for_nearly_full", "reserve_ends_at_hold_limit",
-      "reserve_ends_at_two_whole_frames"}),
+      "reserve_ends_at_two_whole_frames"} | SPREAD_TESTS),
     ("no_filling",     MAC,  HOLD, "assign hold       = wire_quiet && !frame_behind && ",
-     {"reserve_lone_jumbo_after_reset", "reserve_waits_for_nearly_full"}),
+     {"reserve_lone_jumbo_after_reset", "reserve_waits_for_nearly_full",
+      "reserve_without_spread_starts_at_once"} | SPREAD_TESTS),
     ("no_two_whole",   MAC,  HOLD, "assign hold       = wire_quiet && filling && ",
      {"reserve_ends_at_two_whole_frames", "reserve_after_quiet_gap"}),
     ("fill_early",     FIFO, "NEARLY_FULL = DEPTH - 16;", "NEARLY_FULL = DEPTH - 64;",
      {"reserve_waits_for_nearly_full"}),
+    ("spread_ignored", XPORT, ".frame_following  ((!framer_idle || !info_empty) && spread_count != 13'd0),",
+     ".frame_following  (!framer_idle || !info_empty),",
+     {"reserve_without_spread_starts_at_once"} | SPREAD_TESTS),
+    ("spread_short",   XPORT, "SPREAD_CYCLES = 4608;", "SPREAD_CYCLES = 4096;", SPREAD_TESTS),
+    ("spread_never",   XPORT, "else if (reads_spread)", "else if (1'b0)",
+     {"reserve_waits_for_nearly_full", "reserve_ends_at_hold_limit",
+      "reserve_ends_at_two_whole_frames", "reserve_not_while_streaming",
+      "reserve_after_quiet_gap"} | SPREAD_TESTS),
+    ("spread_no_extend", XPORT, "else if (reads_spread)",
+     "else if (reads_spread && spread_count == 13'd0)",
+     {"reserve_ends_at_hold_limit", "reserve_spread_pulse_extends"}),
 ]
 
 
@@ -99,8 +115,8 @@ def main():
         outcomes = list(pool.map(lambda plant: run_plant(plant, args.simulator), PLANTS))
     missed = 0
     for (name, good, summary), plant in zip(outcomes, PLANTS):
-        print(f"{name:15s} {'caught' if good else 'MISSED'}  expected {sorted(plant[4])}")
-        print(f"{'':15s} {summary}")
+        print(f"{name:16s} {'caught' if good else 'MISSED'}  expected {sorted(plant[4])}")
+        print(f"{'':16s} {summary}")
         missed += not good
     print(f"reserve_plants.py: {len(PLANTS) - missed} of {len(PLANTS)} plants failed exactly "
           f"their listed tests")

@@ -146,7 +146,7 @@ class Bench:
         self.ack_queue = []
         self.expiry_errors_before = int(dut.expiry_errors.value)
 
-    async def reset(self):
+    async def reset(self, reads_spread=1):
         dut = self.dut
         dut.board_reset.value = 1
         dut.rx_domain_reset.value = 0
@@ -154,6 +154,7 @@ class Bench:
         dut.port_mac.value = PORT_MAC
         dut.link_down.value = 0
         dut.replay_epoch.value = 0
+        dut.reads_spread.value = reads_spread
         dut.cancel_valid.value = 0
         dut.frame_valid.value = 0
         dut.payload_valid.value = 0
@@ -2198,3 +2199,145 @@ async def reserve_after_quiet_gap(dut):
     assert probe.starts[3] - probe.starts[2] == probe.wire_cycles(expected[2]), (
         f"frame 3 started {probe.starts[3] - probe.starts[2]} cycles after frame 2")
     assert 0 <= probe.wait_of(4) <= START_SLACK, f"frame 4 waited {probe.wait_of(4)} cycles"
+
+
+# ----------------------------------------------------------------------------
+# Start-up reserve after spread reads
+# ----------------------------------------------------------------------------
+SPREAD_CYCLES = 4608
+
+
+async def pulse_spread(bench):
+    """Raise reads_spread for one core_clk cycle and return the time of the edge that takes it."""
+    dut = bench.dut
+    await RisingEdge(dut.core_clk)
+    dut.reads_spread.value = 1
+    await RisingEdge(dut.core_clk)
+    taken_ns = get_sim_time("ns")
+    dut.reads_spread.value = 0
+    return taken_ns
+
+
+class Behind:
+    """Bench times showing that frame 1 was being written while frame 0 was whole and
+    waiting: its information was taken before and its last beat came after."""
+
+    def __init__(self, bench, frames):
+        self.infos_ns = None
+        self.last_beat_ns = None
+        self.task = cocotb.start_soon(self.infos(bench, frames))
+
+    async def infos(self, bench, frames):
+        await push_infos(bench, frames)
+        self.infos_ns = get_sim_time("ns")
+
+    def check(self, probe):
+        whole_ns = probe.time_of(probe.whole[0])
+        started_ns = probe.time_of(probe.starts[0])
+        assert self.infos_ns is not None and self.infos_ns < whole_ns, (
+            f"frame 1 information taken at {self.infos_ns} ns, frame 0 whole at {whole_ns} ns")
+        assert self.last_beat_ns is not None and self.last_beat_ns > started_ns, (
+            f"frame 1 last beat at {self.last_beat_ns} ns, frame 0 started at {started_ns} ns")
+
+
+async def held_behind_stall(bench, probe, frames):
+    """Frame 0 whole with frame 1 stalled after 50 beats until frame 0 starts."""
+    behind = Behind(bench, frames)
+    await push_beats(bench, frames[0], 0, beats_of(frames[0]))
+    await push_beats(bench, frames[1], 0, 50)
+    await probe.wait_for(probe.whole, 1)
+    return behind
+
+
+async def finish_behind_stall(bench, probe, frames, behind, expected):
+    await probe.wait_for(probe.starts, 1)
+    await push_beats(bench, frames[1], 50, beats_of(frames[1]))
+    behind.last_beat_ns = get_sim_time("ns")
+    await behind.task
+    await bench.wait_wire(2)
+    await bench.settle(2)
+    bench.check_wire(expected)
+
+
+def check_window_release(probe, behind, spread_ns):
+    """The first frame waited and started when the window of the last pulse ran out."""
+    started_ns = probe.time_of(probe.starts[0])
+    whole_ns = probe.time_of(probe.whole[0])
+    window_end_ns = spread_ns + SPREAD_CYCLES * CORE_NS
+    late_ns = started_ns - window_end_ns
+    cocotb.log.info("first frame waited %.2f us, started %.1f ns after the window ended",
+                    probe.wait_of(0) * ETH_NS / 1000, late_ns)
+    behind.check(probe)
+    assert probe.fill_ns is None or probe.fill_ns > started_ns, "the FIFO reached the fill point"
+    assert whole_ns < window_end_ns, "the first frame was whole after the window"
+    assert 0 < late_ns <= SYNC_SLACK_NS, (
+        f"first frame waited {probe.wait_of(0)} cycles and started {late_ns:.1f} ns after the "
+        f"window of {SPREAD_CYCLES} cycles ended")
+
+
+@cocotb.test()
+async def reserve_without_spread_starts_at_once(dut):
+    """With reads_spread low, the frames of reserve_waits_for_nearly_full do not wait."""
+    bench = Bench(dut)
+    await bench.reset(reads_spread=0)
+    bench.start_monitors()
+    probe = MacProbe(dut)
+
+    frames = [jumbo(5, 460, 1), jumbo(5, 461, 2)]
+    expected = bench.expect(frames)
+    behind = Behind(bench, frames)
+    await push_beats(bench, frames[0], 0, beats_of(frames[0]))
+    await push_beats(bench, frames[1], 0, beats_of(frames[1]), spacing=16)
+    behind.last_beat_ns = get_sim_time("ns")
+    await behind.task
+    await bench.wait_wire(2)
+    await bench.settle(2)
+    bench.check_wire(expected)
+
+    cocotb.log.info("first frame started %d cycles after it was whole", probe.wait_of(0))
+    behind.check(probe)
+    assert 0 <= probe.wait_of(0) <= START_SLACK, (
+        f"first frame, without spread reads, waited {probe.wait_of(0)} cycles")
+
+
+@cocotb.test()
+async def reserve_spread_window_ends(dut):
+    """After one reads_spread pulse a frame behind a quiet wire waits until 4,608 core_clk
+    cycles have passed since the pulse, well before the hold limit."""
+    bench = Bench(dut)
+    await bench.reset(reads_spread=0)
+    bench.start_monitors()
+    probe = MacProbe(dut)
+
+    frames = [jumbo(7, 470, 1), jumbo(7, 471, 2)]
+    expected = bench.expect(frames)
+    spread_ns = await pulse_spread(bench)
+    await Timer(10, "us")
+    behind = await held_behind_stall(bench, probe, frames)
+    await finish_behind_stall(bench, probe, frames, behind, expected)
+    check_window_release(probe, behind, spread_ns)
+
+
+@cocotb.test()
+async def reserve_spread_pulse_extends(dut):
+    """A second pulse 20.5 us after the first, while the frame waits, moves the end of the
+    window to 4,608 cycles after the second pulse."""
+    bench = Bench(dut)
+    await bench.reset(reads_spread=0)
+    bench.start_monitors()
+    probe = MacProbe(dut)
+
+    frames = [jumbo(4, 480, 1), jumbo(4, 481, 2)]
+    expected = bench.expect(frames)
+    first_ns = await pulse_spread(bench)
+    await Timer(17, "us")
+    behind = await held_behind_stall(bench, probe, frames)
+    await Timer(500, "ns")
+    assert not probe.starts, "the first frame started before the second pulse"
+    second_ns = await pulse_spread(bench)
+    await finish_behind_stall(bench, probe, frames, behind, expected)
+
+    cocotb.log.info("pulses %.1f ns apart, the frame whole %.1f ns before the second",
+                    second_ns - first_ns, second_ns - probe.time_of(probe.whole[0]))
+    assert second_ns - first_ns < SPREAD_CYCLES * CORE_NS, "the second pulse came after the window"
+    check_window_release(probe, behind, second_ns)

@@ -22,6 +22,7 @@ module xport_tb (
     output logic         replay_valid,
     output logic [3:0]   replay_queue,
     output logic [23:0]  replay_psn,
+    input  logic         reads_spread,
 
     input  logic         frame_valid,
     output logic         frame_ready,
@@ -135,6 +136,7 @@ module xport_tb (
         .replay_valid            (replay_valid),
         .replay_queue            (replay_queue),
         .replay_psn              (replay_psn),
+        .reads_spread            (reads_spread),
         .frame_valid             (frame_valid),
         .frame_ready             (frame_ready),
         .frame_queue             (frame_queue),
