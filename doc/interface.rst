@@ -325,9 +325,11 @@ turn giving a queue up to its QUEUE_PARAM weight in frames (specification,
 Section 6.1).
 
 A port sends its frames in the order in which they become whole. When no
-frame has been on the port's wire for 32.8 µs, a whole frame with another
+frame has been on the port's wire for 32.8 µs, and the bridge has lately
+served many of the port's reads piece by piece, a whole frame with another
 frame being written behind it can wait up to 51.7 µs before its preamble,
 until the frame behind it is nearly written (specification, Section 7.7).
+A bridge that returns each read's pieces together never causes the wait.
 
 A queue error takes effect in queue order, as listed below.
 

@@ -2411,9 +2411,23 @@ after the first frame at *R* = 10 µs, which is longer than the 33.33 µs of
 the first frame on the wire. A bridge that interleaves the pieces of its
 ready reads finishes the first frames of the four ports together, so the
 reads of every port's second frame leave at once and every port sees close
-to that wait. The start-up reserve of Section 7.7 covers it. On a quiet wire
-the first frame waits until 496 beats are in the FIFO, which is 237 of the
-259 beats of the frame behind it, or for at most *H* = 51.7 µs. The last 22
+to that wait. The start-up reserve of Section 7.7 covers it.
+
+The reserve waits only where the bridge spreads its link over many reads
+at once, which is what makes the reads of one frame finish together. A
+bridge that sends each read's pieces together completes the reads of the
+first frame one after another, so the reads of the frame behind leave
+while the first frame is fetched. In the rate runs with such a bridge the
+ROB of a port never held more than five slots partly received, and the
+frame behind was whole 9.2 to 23.8 µs after the first frame of every
+chain taken from a pending doorbell, within its 33.3 µs on the wire. With
+an interleaving or a random bridge every port held 13 to 24 slots partly
+received at start-up (spread-read reserve record). Eight slots therefore tell
+the two apart, and the window of 49.2 µs covers *T* = *R* + 38.9 µs at
+*R* = 10 µs, the longest fetch of the frame that waits (Section 11.6).
+
+On a quiet wire the first frame waits until 496 beats are in the FIFO,
+which is 237 of the 259 beats of the frame behind it, or for at most *H* = 51.7 µs. The last 22
 beats are written within the first 2 µs of the first frame's wire
 time, once its read pointer has crossed back to ``core_clk`` (Section
 11.7). The first frame of a queue that finds the wire quiet therefore starts
@@ -2422,12 +2436,17 @@ that excuses an interval ending in a queue's first frame is unchanged,
 because a frame waits only when it became whole after the wire had been
 quiet for 32.8 µs.
 
-The reserve bounds the second frame's wait only for a bridge that sends no
-piece ahead of one that was ready before it, or that gives every ready read
-one piece in turn. A bridge that picks its pieces at random can leave one
-piece of a later frame waiting longer than the reserve and the read window
-cover, and two of the rate runs with such a bridge still miss line rate
-after the first frame (start-up reserve record).
+With a bridge that sends each read's pieces together the reserve does not
+wait, and the bound of 51.6 µs above is not covered. The rate runs with
+such a bridge keep line rate after each port's first frame, as they did on
+release 1.3, which is a measured result and not a bound. The reserve bounds
+the second frame's wait only for a bridge that gives every ready read one
+piece in turn. A bridge that picks its pieces at random can pass one piece
+over any number of times, so with such a bridge an interval after a port's
+first frame that exceeds the wire time is excused only when a read that its
+frame waited for, which is a data read of that frame or of the frame before
+it or a descriptor read of the port that ended while those two frames were
+on the wire, took longer than *T* from its MRD to its last piece.
 
 12 External Interface Timing
 ============================
