@@ -351,6 +351,116 @@ module rob_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Partly received reads
+    // ------------------------------------------------------------------------
+    // The piece stage registers slot_complete PIECE_STAGE edges after the
+    // edge that takes the piece event. The count follows one edge after the
+    // piece stage and reads_spread one edge after the count.
+    localparam int PIECE_STAGE  = 2;
+    localparam int SPREAD_DELAY = PIECE_STAGE + 2;
+    localparam int SPREAD_READS = 8;
+
+    localparam int SLOT_FREE     = 0;
+    localparam int SLOT_EMPTY    = 1;
+    localparam int SLOT_PARTLY   = 2;
+    localparam int SLOT_COMPLETE = 3;
+
+    int spread_state    [64];
+    int spread_received [64];
+    int spread_length   [64];
+    int partly_count;
+    int partly_line     [SPREAD_DELAY+2];
+    int complete_line   [PIECE_STAGE+2];
+
+    int partly_peak;
+    int traffic_spread_cycles;
+    int traffic_spread_rises;
+    int spread_cycles;
+    int spread_rises;
+    int spread_falls;
+    int spread_messages;
+    logic spread_seen;
+
+    // errors of a listed miss, kept apart from the others
+    int                miss_active;
+    int                miss_errors;
+    logic [8*40-1:0]   spread_case;
+
+    task automatic count_error();
+        if (miss_active) miss_errors++;
+        else errors++;
+    endtask
+
+    task automatic clear_spread();
+        for (int s = 0; s < 64; s++) begin
+            spread_state[s]    = SLOT_FREE;
+            spread_received[s] = 0;
+            spread_length[s]   = 0;
+        end
+        partly_count = 0;
+        foreach (partly_line[k]) partly_line[k] = 0;
+        foreach (complete_line[k]) complete_line[k] = 0;
+    endtask
+
+    always @(posedge clk) begin
+        int slot;
+        int sum;
+        int completed;
+        logic expected;
+        if (reset) begin
+            clear_spread();
+        end else begin
+            // piece taken at this edge
+            completed = 0;
+            if (!link_down && cpl_piece_valid && !cpl_piece_pool) begin
+                slot = cpl_piece_slot;
+                if (spread_state[slot] == SLOT_EMPTY || spread_state[slot] == SLOT_PARTLY) begin
+                    sum = spread_received[slot] + cpl_piece_bytes;
+                    if (cpl_piece_status != 0 || sum == spread_length[slot]) begin
+                        if (spread_state[slot] == SLOT_PARTLY) partly_count--;
+                        spread_state[slot] = SLOT_COMPLETE;
+                        completed = 1;
+                    end else if (sum > 0 && sum < spread_length[slot]) begin
+                        if (spread_state[slot] == SLOT_EMPTY) partly_count++;
+                        spread_state[slot]    = SLOT_PARTLY;
+                        spread_received[slot] = sum;
+                    end
+                end
+            end
+            if (!link_down && alloc_valid) begin
+                spread_state[alloc_slot]    = SLOT_EMPTY;
+                spread_received[alloc_slot] = 0;
+                spread_length[alloc_slot]   = alloc_length;
+            end
+            if (partly_count > partly_peak) partly_peak = partly_count;
+
+            for (int k = SPREAD_DELAY + 1; k > 0; k--) partly_line[k] = partly_line[k-1];
+            for (int k = PIECE_STAGE + 1; k > 0; k--) complete_line[k] = complete_line[k-1];
+            partly_line[0]   = partly_count;
+            complete_line[0] = completed;
+
+            // outputs of the edge before
+            expected = partly_line[SPREAD_DELAY+1] >= SPREAD_READS;
+            if (reads_spread !== expected || slot_complete !== 1'(complete_line[PIECE_STAGE+1])) begin
+                if (spread_messages < 20)
+                    $display("%s %0t: %0s: reads_spread %b expected %b (%0d partly received %0d edges before), slot_complete %b expected %0d",
+                             miss_active ? "MISS" : "ERROR", $time, spread_case, reads_spread, expected,
+                             partly_line[SPREAD_DELAY+1], SPREAD_DELAY + 1, slot_complete,
+                             complete_line[PIECE_STAGE+1]);
+                spread_messages++;
+                count_error();
+            end
+            if (reads_spread === 1'b1) spread_cycles++;
+            if (reads_spread === 1'b1 && !spread_seen) spread_rises++;
+            if (reads_spread === 1'b0 && spread_seen) spread_falls++;
+            spread_seen = reads_spread === 1'b1;
+
+            // A link down empties the piece stages and the count at this edge.
+            if (link_down) clear_spread();
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Phases
     // ------------------------------------------------------------------------
     task automatic clear_model();
@@ -702,6 +812,344 @@ module rob_tb;
         protocol_errors = 0;
     endtask
 
+    // ------------------------------------------------------------------------
+    // Partly received cases
+    // ------------------------------------------------------------------------
+    // One piece of a request, a word per cycle with the piece event on the
+    // last word. An error or a zero-length piece is the event alone.
+    task automatic send_piece(input int request, input int offset, input int bytes,
+                              input int status);
+        int position;
+        int stop;
+        int word;
+        cpl_write_pool = 1'b0;
+        cpl_piece_pool = 1'b0;
+        if (status != 0 || bytes == 0) begin
+            cpl_write_valid  = 1'b0;
+            cpl_piece_valid  = 1'b1;
+            cpl_piece_slot   = 6'(request % 64);
+            cpl_piece_bytes  = 10'd0;
+            cpl_piece_status = 2'(status);
+            step();
+            cpl_piece_valid = 1'b0;
+            return;
+        end
+        position = request_start[request] + offset;
+        stop     = position + bytes;
+        while (position < stop) begin
+            word = position / 16;
+            cpl_write_valid  = 1'b1;
+            cpl_write_slot   = 6'(request % 64);
+            cpl_write_word   = 5'(word);
+            cpl_write_enable = '0;
+            for (int lane = 0; lane < 16; lane++)
+                if (word * 16 + lane >= position && word * 16 + lane < stop) begin
+                    cpl_write_enable[lane]      = 1'b1;
+                    cpl_write_data[8*lane +: 8] = request_bytes[request*512 + word*16 + lane];
+                    cpl_write_parity[lane]      = parity8(request_bytes[request*512 + word*16 + lane]);
+                end
+            position = (word + 1) * 16;
+            cpl_piece_valid  = position >= stop;
+            cpl_piece_slot   = 6'(request % 64);
+            cpl_piece_bytes  = 10'(bytes);
+            cpl_piece_status = 2'd0;
+            step();
+        end
+        cpl_write_valid = 1'b0;
+        cpl_piece_valid = 1'b0;
+    endtask
+
+    // Called in the cycle after a piece event, with nothing else sent until
+    // reads_spread has had time to move.
+    task automatic expect_spread_after_piece(input logic value, input logic [8*48-1:0] what);
+        for (int edge_count = 1; edge_count <= SPREAD_DELAY; edge_count++) begin
+            step();
+            if (reads_spread !== (edge_count == SPREAD_DELAY ? value : !value)) begin
+                $display("%s %0t: %0s: %0s: reads_spread %b %0d edges after the piece event, expected %b from edge %0d",
+                         miss_active ? "MISS" : "ERROR", $time, spread_case, what, reads_spread,
+                         edge_count, value, SPREAD_DELAY);
+                count_error();
+            end
+        end
+    endtask
+
+    task automatic expect_spread_hold(input logic value, input int cycles, input logic [8*48-1:0] what);
+        for (int cycle = 0; cycle < cycles; cycle++) begin
+            step();
+            if (reads_spread !== value) begin
+                $display("%s %0t: %0s: %0s: reads_spread %b, expected %b", miss_active ? "MISS" : "ERROR",
+                         $time, spread_case, what, reads_spread, value);
+                count_error();
+            end
+        end
+    endtask
+
+    task automatic spread_start(input logic [8*40-1:0] what);
+        fence_clean();
+        retire_ready = 1'b1;
+        corrupt_rate = 0;
+        spread_case  = what;
+        partly_peak  = 0;
+        spread_messages = 0;
+    endtask
+
+    // Requests of 512 bytes, allocated back to back with no piece queued.
+    task automatic spread_allocate(input int count, input int failing, output int first);
+        first = order_tail;
+        for (int n = 0; n < count; n++) begin
+            allocate(0, 512, n % 4 == 3, n % 16, failing);
+            step();
+        end
+        pool_count = 0;
+    endtask
+
+    task automatic spread_drain();
+        int cycles;
+        cycles = 0;
+        while (order_head != order_tail && cycles < 2000) begin
+            step();
+            cycles++;
+        end
+        if (order_head != order_tail) begin
+            $display("ERROR %0t: %0s: %0d requests did not retire", $time, spread_case,
+                     order_tail - order_head);
+            errors++;
+        end
+        repeat (SPREAD_DELAY + 2) step();
+    endtask
+
+    // Single-piece reads, error completions among them, never count.
+    task automatic spread_single_pieces();
+        int first;
+        int start;
+        int length;
+        int order [16];
+        int swap;
+        int other;
+        spread_start("single-piece reads");
+        first = order_tail;
+        for (int n = 0; n < 16; n++) begin
+            if (n == 0) begin start = 0; length = 512; end
+            else if (n == 1) begin start = 511; length = 1; end
+            else random_start(start, length);
+            allocate(start, length, n % 4 == 3, n, n % 3 == 2);
+            order[n] = n;
+            step();
+        end
+        pool_count = 0;
+        for (int n = 15; n > 0; n--) begin
+            other = random_range(0, n);
+            swap = order[n];
+            order[n] = order[other];
+            order[other] = swap;
+        end
+
+        // a descriptor piece for a slot of the port first
+        cpl_piece_valid  = 1'b1;
+        cpl_piece_pool   = 1'b1;
+        cpl_piece_slot   = 6'(first % 64);
+        cpl_piece_bytes  = 10'd4;
+        cpl_piece_status = 2'd0;
+        step();
+        cpl_piece_valid = 1'b0;
+        cpl_piece_pool  = 1'b0;
+
+        for (int n = 0; n < 16; n++) begin
+            int request;
+            request = (first + order[n]) % HISTORY;
+            if (request_error[request])
+                send_piece(request, 0, 0, random_range(1, 3));
+            else
+                send_piece(request, 0, request_length[request], 0);
+        end
+        expect_spread_hold(1'b0, 8, "16 single-piece reads complete");
+        if (partly_peak != 0) begin
+            $display("ERROR %0t: %0s: model counted %0d", $time, spread_case, partly_peak);
+            errors++;
+        end
+        spread_drain();
+    endtask
+
+    // Seven reads held partly received, and an eighth counted from its first
+    // piece to its last, the middle pieces back to back and spaced out.
+    task automatic spread_first_to_last();
+        int first;
+        int eighth;
+        spread_start("first piece to last piece");
+        spread_allocate(8, 0, first);
+        for (int n = 0; n < 7; n++) send_piece((first + n) % HISTORY, 0, 16 * (n + 1), 0);
+        expect_spread_hold(1'b0, SPREAD_DELAY + 2, "seven reads partly received");
+
+        eighth = (first + 7) % HISTORY;
+        send_piece(eighth, 0, 16, 0);
+        expect_spread_after_piece(1'b1, "first piece of the eighth read");
+        for (int piece = 1; piece < 7; piece++) send_piece(eighth, 16 * piece, 16, 0);
+        send_piece(eighth, 112, 0, 0);
+        expect_spread_hold(1'b1, SPREAD_DELAY + 2, "middle pieces back to back");
+        for (int piece = 0; piece < 3; piece++) begin
+            send_piece(eighth, 112 + 100 * piece, 100, 0);
+            expect_spread_hold(1'b1, 3, "middle pieces spaced out");
+        end
+        send_piece(eighth, 412, 100, 0);
+        expect_spread_after_piece(1'b0, "last piece of the eighth read");
+
+        for (int n = 0; n < 7; n++)
+            send_piece((first + n) % HISTORY, 16 * (n + 1), 512 - 16 * (n + 1), 0);
+        expect_spread_hold(1'b0, SPREAD_DELAY + 2, "every read complete");
+        spread_drain();
+    endtask
+
+    // Error completions after data end the count, as a last piece does.
+    task automatic spread_error_after_data();
+        int first;
+        int extra;
+        spread_start("error completion after data");
+        spread_allocate(8, 1, first);
+        for (int n = 0; n < 7; n++) send_piece((first + n) % HISTORY, 0, 32, 0);
+        send_piece((first + 7) % HISTORY, 0, 32, 0);
+        expect_spread_after_piece(1'b1, "eighth read partly received");
+        send_piece(first % HISTORY, 0, 0, 2);
+        expect_spread_after_piece(1'b0, "error after data of the first read");
+
+        // an error as the only piece of a read does not count
+        spread_allocate(1, 1, extra);
+        send_piece(extra % HISTORY, 0, 0, 1);
+        expect_spread_hold(1'b0, SPREAD_DELAY + 2, "error as the only piece");
+
+        spread_allocate(1, 1, extra);
+        send_piece(extra % HISTORY, 0, 48, 0);
+        expect_spread_after_piece(1'b1, "another read partly received");
+        send_piece((first + 1) % HISTORY, 32, 16, 0);
+        send_piece((first + 1) % HISTORY, 0, 0, 3);
+        expect_spread_after_piece(1'b0, "error after two data pieces");
+        for (int n = 2; n < 8; n++) send_piece((first + n) % HISTORY, 0, 0, 1 + n % 3);
+        send_piece(extra % HISTORY, 0, 0, 2);
+        expect_spread_hold(1'b0, SPREAD_DELAY + 2, "every read ended by an error");
+        spread_drain();
+    endtask
+
+    // The flag rises with the eighth read partly received and falls when one
+    // of eight completes.
+    task automatic spread_threshold();
+        int first;
+        int faults_before;
+        spread_start("eight reads partly received");
+        spread_allocate(9, 0, first);
+        for (int n = 0; n < 7; n++) begin
+            send_piece((first + n) % HISTORY, 0, 64, 0);
+            expect_spread_hold(1'b0, SPREAD_DELAY + 1, "fewer than eight partly received");
+        end
+        send_piece((first + 7) % HISTORY, 0, 64, 0);
+        expect_spread_after_piece(1'b1, "eight partly received");
+        send_piece((first + 8) % HISTORY, 0, 64, 0);
+        expect_spread_hold(1'b1, SPREAD_DELAY + 2, "nine partly received");
+        send_piece((first + 3) % HISTORY, 64, 448, 0);
+        expect_spread_hold(1'b1, SPREAD_DELAY + 2, "one of nine complete");
+        send_piece((first + 5) % HISTORY, 64, 448, 0);
+        expect_spread_after_piece(1'b0, "two of nine complete");
+        // a piece for a complete read is a protocol error and is not counted
+        faults_before = protocol_errors;
+        send_piece((first + 3) % HISTORY, 64, 16, 0);
+        expect_spread_hold(1'b0, SPREAD_DELAY + 2, "a piece after completion");
+        if (protocol_errors == faults_before) begin
+            $display("ERROR %0t: %0s: no protocol_error for a piece after completion", $time, spread_case);
+            errors++;
+        end
+        fence_clean();
+        protocol_errors = 0;
+    endtask
+
+    // A link down clears the count, and pieces in flight at it are lost.
+    task automatic spread_link_down();
+        int first;
+        spread_start("link down");
+        spread_allocate(10, 0, first);
+        for (int n = 0; n < 10; n++) send_piece((first + n) % HISTORY, 0, 128, 0);
+        expect_spread_hold(1'b1, SPREAD_DELAY + 2, "ten partly received");
+        link_down = 1'b1;
+        step();
+        clear_model();
+        if (reads_spread !== 1'b0) begin
+            $display("ERROR %0t: %0s: reads_spread %b after the link down edge", $time, spread_case,
+                     reads_spread);
+            errors++;
+        end
+        expect_spread_hold(1'b0, 8, "after link down");
+
+        spread_allocate(8, 0, first);
+        for (int n = 0; n < 7; n++) send_piece((first + n) % HISTORY, 0, 128, 0);
+        expect_spread_hold(1'b0, SPREAD_DELAY + 2, "seven partly received after link down");
+        send_piece((first + 7) % HISTORY, 0, 128, 0);
+        expect_spread_after_piece(1'b1, "eight partly received after link down");
+        for (int n = 0; n < 8; n++) send_piece((first + n) % HISTORY, 128, 384, 0);
+        expect_spread_hold(1'b0, SPREAD_DELAY + 2, "every read complete after link down");
+        spread_drain();
+
+        // eighth first piece, lead edges before the link down
+        for (int lead = 0; lead <= SPREAD_DELAY + 1; lead++) begin
+            spread_start("link down behind the eighth piece");
+            spread_allocate(8, 0, first);
+            for (int n = 0; n < 7; n++) send_piece((first + n) % HISTORY, 0, 256, 0);
+            repeat (SPREAD_DELAY) step();
+            cpl_piece_valid  = 1'b1;
+            cpl_piece_pool   = 1'b0;
+            cpl_piece_slot   = 6'((first + 7) % 64);
+            cpl_piece_bytes  = 10'd256;
+            cpl_piece_status = 2'd0;
+            if (lead == 0) link_down = 1'b1;
+            step();
+            cpl_piece_valid = 1'b0;
+            for (int cycle = 1; cycle <= lead; cycle++) begin
+                if (cycle == lead) link_down = 1'b1;
+                step();
+            end
+            clear_model();
+            if (lead <= SPREAD_DELAY)
+                expect_spread_hold(1'b0, 8, "piece lost at the link down");
+            else
+                repeat (8) step();
+        end
+        fence_clean();
+    endtask
+
+    // Spec. 4.4: an OK piece of length 0 has no effect, so it must not open a
+    // read. It fails on the present ROB, which counts it, and is a listed miss.
+    task automatic spread_zero_piece();
+        int first;
+        spread_start("ok_zero_piece");
+        miss_active = 1;
+        miss_errors = 0;
+        spread_allocate(8, 0, first);
+        for (int n = 0; n < 7; n++) send_piece((first + n) % HISTORY, 0, 16, 0);
+        send_piece((first + 7) % HISTORY, 0, 0, 0);
+        expect_spread_hold(1'b0, SPREAD_DELAY + 2, "OK piece of length 0 on a fresh read");
+        send_piece((first + 7) % HISTORY, 0, 16, 0);
+        expect_spread_after_piece(1'b1, "eighth read partly received");
+        send_piece(first % HISTORY, 16, 496, 0);
+        send_piece((first + 1) % HISTORY, 16, 496, 0);
+        expect_spread_hold(1'b0, SPREAD_DELAY + 2, "two of eight complete");
+        fence_clean();
+        repeat (SPREAD_DELAY + 2) step();
+        miss_active = 0;
+        if (miss_errors == 0) begin
+            $display("ERROR %0t: ok_zero_piece passed, but is listed as a miss", $time);
+            errors++;
+        end else begin
+            $display("MISS ok_zero_piece: %0d errors, failed as listed", miss_errors);
+        end
+    endtask
+
+    task automatic spread_cases();
+        spread_single_pieces();
+        spread_first_to_last();
+        spread_error_after_data();
+        spread_threshold();
+        spread_link_down();
+        spread_zero_piece();
+        spread_case = "traffic";
+        spread_messages = 0;
+    endtask
+
     // A hung handshake fails the test instead of running forever.
     initial begin
         #5ms;
@@ -723,6 +1171,15 @@ module rob_tb;
         cycle_count = 0;
         corrupt_rate = 0;
         ready_percent = 100;
+        miss_active = 0;
+        miss_errors = 0;
+        spread_case = "traffic";
+        spread_messages = 0;
+        partly_peak = 0;
+        spread_cycles = 0;
+        spread_rises = 0;
+        spread_falls = 0;
+        spread_seen = 1'b0;
         clear_model();
 
         repeat (4) @(posedge clk);
@@ -749,6 +1206,12 @@ module rob_tb;
                  retired_slots, retired_words, error_words, parity_words, flushes);
         if (error_words == 0 || parity_words == 0 || flushes != 1) begin
             $display("ERROR: traffic did not cover error slots, parity faults and a flush");
+            errors++;
+        end
+        $display("traffic: at most %0d reads partly received, reads_spread high in %0d of %0d cycles, %0d rises, %0d falls",
+                 partly_peak, spread_cycles, cycle_count, spread_rises, spread_falls);
+        if (partly_peak <= SPREAD_READS || spread_rises == 0 || spread_falls == 0) begin
+            $display("ERROR: traffic did not take reads_spread across its threshold");
             errors++;
         end
 
@@ -838,12 +1301,20 @@ module rob_tb;
         // completions and retirement cut by the link down, cycle by cycle
         fence_sweep();
 
+        // partly received reads
+        traffic_spread_cycles = spread_cycles;
+        traffic_spread_rises  = spread_rises;
+        spread_cases();
+        $display("spread: 6 cases, reads_spread high in %0d cycles, %0d rises",
+                 spread_cycles - traffic_spread_cycles, spread_rises - traffic_spread_rises);
+
         // traffic again after the faults
         traffic(300, 0);
 
         if (errors != 0)
             $fatal(1, "FAIL rob_tb seed %0d: %0d errors", seed, errors);
-        $display("PASS rob_tb seed %0d: %0d slots, %0d words", seed, retired_slots, retired_words);
+        $display("PASS rob_tb seed %0d: %0d slots, %0d words, ok_zero_piece failed as a listed miss",
+                 seed, retired_slots, retired_words);
         $finish;
     end
 
