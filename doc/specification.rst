@@ -736,7 +736,8 @@ completion arrives. The last flag of a piece is not used.
 A slot is partly received from the piece that first leaves its count
 between zero and its length to the piece that completes it. The ROB counts
 such slots and raises ``reads_spread`` to the transport while it holds eight
-or more, one cycle after the count and two after the piece stage. A bridge
+or more. The flag changes four cycles after the piece event that opens or
+completes a slot, two cycles after that piece's ``slot_complete``. A bridge
 that sends each read's pieces together leaves at most a few slots partly
 received, while one that serves its ready reads piece by piece leaves most
 of the port's slots in flight partly received (Section 11.9). A link down
