@@ -48,8 +48,8 @@ fourth offset of the restore sweep and a sample of the race sweeps, without
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
 CI took 1,119 s on commit d172328 from a clean clone with an empty HOME and
 no other run on the machine, and 1,401 s on commit 8205e94 in the same way,
-above the twenty-minute aim, and 1,466 s on commit ba46dd4 beside the
-routing of a release run. `make rates` keeps the rate runs that miss
+above the twenty-minute aim, and 1,403 s on commit 9921d3e beside the
+routing of the release 1.4 run. `make rates` keeps the rate runs that miss
 line rate as listed misses (`RATE_MISSES`), each judged as a promised run
 and required to miss.
 
@@ -72,25 +72,6 @@ Full-size runs are outside CI:
 `build/` is a working folder, linked by hand to a folder under `/var/cache`,
 and is never committed. Every stage reruns when the content of its inputs
 changes, and a stage whose recipe fails does not leave its target in place.
-
-## Main after release 1.3
-
-Main adds a start-up reserve at the MAC (commit d2c278c, Spec. 7.7 and
-11.9, review T21). After 32.8 µs of quiet wire a whole frame with another
-frame being written behind it waits until the frame FIFO holds 496 beats,
-for at most 51.7 µs, so the frame after a port's first frame is whole when
-the first leaves the wire. With it the six new rate runs with a bridge that
-interleaves its ready reads (`test_rate_interleaved_seed_1` to `_6`) hold
-line rate with every interval at 33.32 µs, where all six fail on release
-1.3, and four of the six runs with completions in random order pass
-(`runs/startup-reserve.md`, `make rates` on commit 44f9eed). This RTL has
-not been synthesized, placed and routed, and `make release` has not run on
-it, so the layout, timing and resource figures of the Met table below are
-those of release 1.3 (RTL 1937124), and its test figures are release 1.3's
-unless a row names another run.
-CI (`.ci/run`) passed on 44f9eed from a clean clone with an empty HOME in
-1,344 s. The later commits add documents and the six transport tests of the
-reserve (983cb20), which pass in `make -C tests/rtl xport` (43 of 43).
 
 ## Release 1.3
 
@@ -195,14 +176,14 @@ not yet built, with its reason.
 | Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after). A fault found only in a replayed copy stops the queue with the descriptor error after one more replay per counted frame (review Q1 and Q10, `test_fault_at_later_replayed_copy`, `test_fault_at_oldest_replayed_copy`). Reports of copies delivered before the fault are taken as usual (Q2, `test_fault_after_delivered_copies`), and a read error inside a cancelled frame is neither reported nor closes the queue (Q4, `test_cancel_over_read_error`). With a queue of every port faulting at start-up, `test_fault_holds_own_queue_all_ports` had one interval of 35.04 µs on port 3 against 33.33 µs of wire time. It ends in the first frame of queue 1, which waited 1.72 µs for its data behind a full link after a START that reached the port 17.3 µs before the wire ran empty, and no unit held it (review Q14). Spec. 11.9 now bounds the time from a START to its queue's first whole frame by *L* = 2 (*R* + 38.9 µs) + 2.7 µs, and the isolation tests leave unjudged an interval that ends in the first frame of a queue started less than *L* before it. The bound is loose (82.1 µs at the tests' 0.8 µs round trip against the 19.1 µs seen), assumes 64-byte pieces, and was run at one round trip only (fault isolation record Section 7.6) |
 | Fault at the start of a replayed frame | fixed in review Q12 and Q15: a fault found between two frames stops the queue once the frame count is no more than the frames the replay has still to command, where the walk finds it or at the report of the last frame before it (Spec. 8.2), and the stop and the fence sweep move the labels past the frames still to command (Q17). `test_fault_at_replayed_frame_start`, `_oldest`, `_delivered` and `_acks_lost` pass, and the descriptor bench's `count_below_behind_N`, `boundary_copy_fault_delay_N`, `reports_after_stop_gap_N` and `link_down_in_restore_N` pass. The transport unit's replay of the frame at the fault stays unsent with its timer held until the next START, so a replay request that still reaches the stopped queue only moves its epoch and counts in QUEUE_REPLAYS (Spec. 7.5). The stop at the report is tested only where the awaited copy was committed before the ACK; the order of the model's counterexample (Q15), where the late ACK drops that copy, was not placed at the top level. At the top level the re-read always comes before the duplicate's ACK, so a count below the frames still to command (Q16) is reached at the descriptor bench only |
 | Work request acknowledged past a frame-start fault | when an ACK of a replayed copy reports every frame of a work request before the replayed walk finds a fault at that request's first descriptor, the stop writes the request's DONE entries and then the error entry at the same descriptor, where the interface document expects no entry of it (review Q19). `acked_past_fault_at_N` of the descriptor bench fails as a listed miss. A fix needs the label of each work request's last frame in its completion record, which was not made |
-| OK piece of length 0 | the ROB counts a slot as partly received when an OK piece of length 0 reaches it before its data, and its first data piece counts it again while its completion takes it out once, so each such piece raises the count of Spec. 6.5 by one until the next link down, where Spec. 4.4 gives the piece no effect. `ok_zero_piece` of the ROB bench fails as a listed miss (`runs/rob-spread-unit.md`). A one-line fix, which opens a slot only on a non-zero byte count, passed the bench in a scratch copy and was not made |
+| OK piece of length 0 | the ROB counts a slot as partly received when an OK piece of length 0 reaches it before its data, and its first data piece counts it again while its completion takes it out once, so each such piece raises the count of Spec. 6.5 by one until the next link down, where Spec. 4.4 gives the piece no effect. `ok_zero_piece` of the ROB bench fails as a listed miss (`runs/rob-spread-unit.md`). A one-line fix, which opens a slot only on a non-zero byte count, passed the bench in a scratch copy. It was found after the layout of release 1.4 had started and is not in its RTL, because it needs a new layout. No rate run or directed test sends such a piece, and each one only lets the start-up reserve apply to that port until the next link down |
 | Frame count below zero | the guard of review Q11 is tested at the descriptor bench (`acked_copy_fault_delay_N`, 18 round trips, with a checker on every frame count write) and at the top level (`acked_copy_fault_at_N`, 49 offsets of a placed ACK, both the filler drop and the cancel reached, every point stopping with DESC_READ_ERROR, and every top-level test fails on a frame count written across zero). The second route, reports of an ACK taken between a replay request and its restore, passes at the descriptor bench (`acked_before_restore_at_N`, 15 of 15) and at the top level once the unit is busy. With the unit idle the judge follows the request by 6 cycles and the reports of an ACK taken after it come 34 cycles after it, so `ack_around_request_at_N` does not reach it (listed in `HOLD_UNREACHED`, which `check_sides.py` fails if it is ever reached). With the STARTs of two other queues taken at the request (`busy_ack_around_request_at_N`), the reports come ahead of the judge at offsets 84 to 110, the judge reads a count of 0, and every point stops with DESC_READ_ERROR (34 of 34 on commit 692ee43; with the guards removed, 84, 100 and 110 fail at the filler drop). The reached points share one report timing, and the route depends on a START lead of 161 cycles |
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2). Delays of 30 µs, 700 µs (up 136 µs before the timeout), 760, 830 and 834 µs (up 62 to 2.1 µs before it), 838 µs (one timed-out attempt with cause 0xA, then training) and 850 µs (two) are tested, each at one phase of the frame lane's tap sequence. The cycle in which UP and the timeout meet was not hit (`runs/hlink-eye.md`) |
 | Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds status longer. A work request's status waits only for its own reads (review T17), but reads of replayed frames, of frames before a stop and of reports on a queue in error still hold back every status entry of the queue. `test_status_after_ack_streaming` bounds each entry at 41.7 µs after its ACK, one read behind the queued completions of Spec. 11.9, which a smaller delay fault would pass. The record marks are kept modulo 128, so a record judged 64 or more returns after it settled waits until the next return that meets its mark or until the queue has no read out; this is argued in Spec. 6.7.4 and not reached in any test |
-| Start-up reserve latency | the reserve delays the first frame after 32.8 µs of quiet wire whenever a frame is being written behind it, by up to 51.7 µs, so a burst of two or more frames after an idle wire ends up to one frame time later than without it. A replay that finds the wire quiet waits in the same way. The reserve was judged only by the rate runs, the directed set, the hold sweeps and the transport unit tests, six of which target it (`runs/startup-reserve-unit.md`); no test places a replay on a quiet wire or holds frame information queued while the framer is idle, and it has no model run and has not been placed and routed |
-| Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 74 µs (ACKs after 10 µs) and 104 µs (40 µs) from frame end to frame end, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.1 to 55.3 and 39.2 to 39.3 MB/s, and batches of 32 at 93.2 to 94.5 and 80.0 to 80.9 MB/s on release 1.3 (rate run record 5, commit 7179c61). With the start-up reserve on main the first frame of each chain waits for the frame behind it, the boundaries grow to 84.1 to 109.2 and 114.1 to 142.5 µs, and batches of 32 run at 87.6 to 88.7 and 75.7 to 76.8 MB/s, while batches of 8 are unchanged (`runs/startup-reserve.md`). `make rates` now holds every port of these runs to the figures of rate run record 5, and port 0 alone posting batches of 32 once the first frame of the batch before has left the MAC to 93.20 MB/s and to the longest chain boundary of release 1.3 on each of four seeds (73.92 to 76.24 µs from frame start to frame start). On main those runs give 91.02 to 91.11 MB/s and boundaries of 84.33 to 85.77 µs, and they and the two batch-32 runs are listed misses (`runs/doorbell-judged.md`). Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The four-port runs have one seed each and time their STARTs from descriptor reads, which software cannot see, and no run has host stalls or a replay near a boundary |
+| Start-up reserve latency | the reserve delays the first frame after 32.8 µs of quiet wire by up to 51.7 µs while a frame is being written behind it and the port's ROB has held eight or more slots partly received within 49.2 µs, so with an interleaving or random bridge a burst of two or more frames after an idle wire ends up to one frame time later than without it. A replay that finds the wire quiet waits in the same way. The threshold of eight slots is chosen from the rate runs, where a bridge that sends each read's pieces together left at most five slots partly received and the interleaving and random bridges 13 to 24 (`runs/reserve-spread.md`); a bridge between the two, or a port with few reads in flight, is not covered by any run. No test places a replay on a quiet wire or holds frame information queued while the framer is idle, and the count has no model run |
+| Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 73 to 87 µs (ACKs after 10 µs) and 103 to 119 µs (40 µs) from frame end to frame end in the batch-32 runs, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.10 to 55.26 and 39.22 to 39.32 MB/s, and batches of 32 at 93.40 to 94.63 and 79.98 to 80.95 MB/s, the figures of release 1.3 (release 1.4 record). `make rates` holds every port of these runs to the figures of rate run record 5, and port 0 alone posting batches of 32 once the first frame of the batch before has left the MAC to 93.20 MB/s and to the longest chain boundary of release 1.3 on each of four seeds (`runs/doorbell-judged.md`); those floors are 0.2 and 0.01 MB/s below what release 1.3 gives, and the one-port bounds are within 10 ns of it. Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The four-port runs have one seed each and time their STARTs from descriptor reads, which software cannot see, and no run has host stalls, an interleaving bridge or a replay near a boundary |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
 | Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5), and a queue whose frames are all acknowledged while its restore is ended this way also waits for a fence. Neither wait is reached at the top level. In the link model with the restore bound, where the descriptor unit judges each request apart from the transport unit against its own frame count and PSN, no request is judged unfit on a running queue in any configuration, and the check fails on a request for one PSN less, on reports not added back and on a cancel that keeps its PSN (protocol models datasheet, Section 1.6, commit 8a91e0c). The model has no report lag, no START taken before the judge and no judge on an idle queue, and it reaches a request during a restore only after a fault in a replayed copy, so both waits are shown unreachable only within it. In the RTL a START's take can go ahead of a replay job that is not yet ready, and a stale request judged on the new generation would then be unfit on a running queue; this was read from the RTL and neither modelled nor tested. The transport unit asks only for its oldest unacknowledged PSN, and every top-level test now fails on a request that fails the bound on a running queue; none came in the directed tests or the 69 placed-ACK points, and the check fired on a transport unit planted to ask for one PSN less, where the queue then held RUNNING. The unfit request during a restore is tested at the descriptor unit only. The holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
 | Timer expiry at a link down | an expiry taken in the cycle in which a link down starts leads to a replay request during the link down, as a NAK in progress already does (review T13); the registered age compare adds no case, and no test aims at it. A close, a replay or a commit that ends an unsent replay in the scan's visit cycle rests on the argument of Spec. 7.4 and the transport bench's expiry count |
@@ -211,7 +192,7 @@ not yet built, with its reason.
 | Descriptor bench | it gives the register bus and the port the same `link_down`, link state and epoch, where the top level gives the port its own a cycle later, and it leaves out the top level's registers on the port's queue status, fence flag and queue summaries (review T12), so its cycle offsets are not those of the top level |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |
 | Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |
-| Completions in any order | not met. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, the any-order load of `test_rate_all_queues` still misses line rate on main with one interval of 39.00 µs on port 2, ending in queue 2's first frame (`runs/startup-reserve.md`). No read that this frame waited for took longer than 42.02 µs, so the slow-read excuse of the random-order runs does not apply, and the frame's last data piece was sent 54.2 µs before it started (`runs/any-order-rule.md`). `test_rate_any_order_seed_2` has one interval of 57.86 µs on port 3 (PSN 1 to 2), which is excused because a 190-byte read of PSN 2 took 97.99 µs from its MRD to its last piece, beyond the *T* = 48.9 µs of Spec. 11.6. The other four runs and the six runs with an interleaving bridge pass. Five attempts are recorded: the 64-entry descriptor cache (review T18, descriptor cache record), read windows of 2,048 and 3,072 bytes (`runs/any-order-window.md`), a start-up hold (`runs/startup-hold.md`), read windows of 6 to 16 KB and the start-up reserve now on main (`runs/startup-reserve.md`). A bridge that picks its pieces at random can pass a piece over any number of times, which no finite reserve covers, and the slow-read excuse takes such intervals out of the judgement. The wait of the sixteen-queue load lies after its data was sent and was not traced in the RTL |
+| Completions in any order | not met on one run. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, the any-order load of `test_rate_all_queues` misses line rate with one interval of 39.00 µs on port 2, ending in queue 2's first frame (release 1.4 record). No read that this frame waited for took longer than 42.02 µs, so the slow-read excuse of Spec. 11.9 does not apply, and the frame's last data piece was sent 54.2 µs before it started (`runs/any-order-rule.md`); the wait lies inside the adapter and was not traced in the RTL. `test_rate_any_order_seed_2` has one interval of 57.86 µs on port 3 (PSN 1 to 2), excused because a 190-byte read of PSN 2 took 97.99 µs from its MRD to its last piece, beyond the *T* = 48.9 µs of Spec. 11.6. The other four random-order runs and the six runs with an interleaving bridge pass. Six attempts are recorded: the 64-entry descriptor cache (review T18, descriptor cache record), read windows of 2,048 and 3,072 bytes (`runs/any-order-window.md`), a start-up hold (`runs/startup-hold.md`), read windows of 6 to 16 KB and the start-up reserve (`runs/startup-reserve.md`), and the reserve limited to spread reads (`runs/reserve-spread.md`). A bridge that picks its pieces at random can pass a piece over any number of times, which no finite reserve covers |
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
 | Review of the cache and the status marks | four findings of review Section 12 are not fixed: a granted frame holds the port until its last descriptor is cached (K2); *L* of Spec. 11.9 does not hold for sixteen queues of a port started together (K3); a streaming queue is not refilled while queues started beside it hold fewer than 16 descriptors (K4); and the single re-read slot limits the write-back to about a third of line rate at the fetch time of Spec. 11.6 (K5) |
 | Replay with a full completion ring | the fix of review K1 is tested with WINDOW 8, single-frame work requests, a ring filled by held write-back re-reads and a NAK, on the descriptor bench and at the top level (replay with a full completion ring record). A replay from the timer, other WINDOW values and a ring filled by held ACKs are not tested. `test_replay_with_full_ring_tail_dropped` reaches its case only when the frame of the span's last work request is still before the framer at the NAK: it does with seed 112 and a 150 µs round trip, not with seed 113, and fails on its own check when the case is missed. Without the fix the review expected a wait for a fence, and the tests showed it only in that case; while every frame of the span had a PSN, each later work request waited one GBN_TIMEOUT for a timer replay instead. The descriptor bench's go-back-N model does not hold its timer while a replay is unsent |
