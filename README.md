@@ -73,6 +73,31 @@ Full-size runs are outside CI:
 and is never committed. Every stage reruns when the content of its inputs
 changes, and a stage whose recipe fails does not leave its target in place.
 
+## Main after release 1.3
+
+Release 1.3 (RTL 1937124) is still the released design. Main adds the
+start-up reserve at the MAC (Spec. 7.7, 11.9, review T21): after 32.8 µs
+of quiet wire a whole frame with another frame being written behind it
+waits until the frame behind is nearly written, for at most 51.7 µs, but
+only while the port's ROB has lately held eight or more slots partly
+received, which happens only with a bridge that serves many reads piece by
+piece (commits d2c278c and 470bd61, `runs/startup-reserve.md`,
+`runs/reserve-spread.md`). With it the six rate runs with an interleaving
+bridge and five of the six random-order runs meet the rules of Spec. 11.9,
+and every pending-doorbell run keeps the figures of release 1.3.
+
+`make release` on 470bd61 passed 11 of its 15 steps in 7,185 s
+(`runs/release-1.4.md`). Every test step passed, and the seeds step failed:
+eth_tx_clk reached only 124.58 MHz on seed 1 and 114.30 MHz on seed 4
+against 125 MHz, on a path from the whole-frame count through the
+reserve's hold to the frame FIFO's read enable, so the bitstream and flash
+image were not built. Commit e16acb7 registers the count and the hold
+before the MAC's start; its layout is in the release 1.4 record. The
+layout and resource figures of the Met table below are release 1.3's, and
+its test figures are release 1.3's unless a row names another run. CI
+(`.ci/run`) passed on 9921d3e from a clean clone with an empty HOME in
+1,403 s; the later commits change the MAC's start and documents.
+
 ## Release 1.3
 
 The RTL of release 1.3 is that of commit 1937124. `make release` was run on
@@ -127,7 +152,7 @@ The hand-off consists of the following documents.
 | The link trains and carries traffic byte-exact at the budget's eye of Spec. 12.1 (700 ps at the pins, 318 ps sampling window, 150 ps of clock jitter) on seeds 1 to 3 at each of four skews | 24 budget eye tests in the directed set, `runs/hlink-eye.md` |
 | All 115 directed top-level tests pass, with no listed miss, and the 103 points of the top-level hold sweeps pass with both sides of each reached race. They cover a replay of several work requests with all 16 completion records in use (review K1), a chain started after a fence or a board reset inside a work request (T19), plain round-robin while status waits and status after each work request's own reads (T17), the frame-start stop of review Q12, the frame count guard of Q11 with ACKs placed against the replay request, errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
 | Line coverage of the RTL by the directed tests: 94.9 % against 90 % | `make -C tests/tb coverage` |
-| Full-length rate runs with a bridge that answers in request order: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128-byte segments measured at 122.91 MB/s and 64-byte segments at 122.22 to 122.86 MB/s, with intervals up to 57.36 µs; software posting by START while the queue runs at 39.22 to 94.63 MB/s per port on release 1.3, with the batch-32 and one-port runs below its figures on main and listed misses (known issues). The six runs with completions in any order across tags and ports miss line rate and are listed misses (Open) | `make rates` |
+| Full-length rate runs with a bridge that answers in request order: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128-byte segments measured at 122.91 MB/s and 64-byte segments at 122.22 to 122.86 MB/s, with intervals up to 57.36 µs; software posting by START while the queue runs at 39.22 to 94.63 MB/s per port on release 1.3 and again on 470bd61, where each doorbell run is judged against release 1.3's figures and port 0 alone posting batches of 32 runs at 96.12 to 96.50 MB/s with every chain boundary within release 1.3's. On 470bd61 the six runs with an interleaving bridge hold every interval at 33.32 µs, and five of the six random-order runs meet the rule of Spec. 11.9 (Open) | `make rates`, release 1.4 record |
 | A queue error holds only its own queue: with queue 0 faulting after a lost frame, port 0's other queues keep every frame interval at line rate (33.32 µs, 1,042.3 µs before the change) | `test_fault_holds_own_queue`, `runs/fault-isolation.md` |
 | Descriptor bench: every offset of the restore and race sweeps passes (65 and 346 points), with a checker that fails a test on any frame count taken below zero, and the three listed misses of review Q19 fail as listed | `make -C tests/rtl desc-sweeps` |
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
@@ -147,8 +172,8 @@ The hand-off consists of the following documents.
 |---|---|
 | Descriptor unit area | 7,742 LUT4 per copy, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
 | Extra seeds | seeds 5 to 8 were stopped at the 5,400 s limit of an extra seed with 16,180 to 40,834 arcs left (release record Section 4) |
-| Completions in any order | not met: with the start-up reserve on main, the six interleaved-order runs and four of the six random-order runs hold line rate, and `test_rate_any_order_seed_2` passes because its one late interval (57.86 µs on port 3) waited for a read slower than the *T* of Spec. 11.6, while the sixteen-queue random-order load (122.75 MB/s on port 2, 39.00 µs) stays a listed miss of `make rates` (known issues) |
-| Release of the start-up reserve | the RTL of d2c278c has not been placed and routed, signed off or released; the layout figures above are release 1.3's |
+| Completions in any order | not met on one run: the sixteen-queue random-order load has one interval of 39.00 µs on port 2 (122.75 MB/s) that no slow read excuses, a listed miss of `make rates` on 470bd61 (known issues) |
+| Release of the start-up reserve | `make release` on 470bd61 failed its seeds step on eth_tx_clk (124.58 and 114.30 MHz against 125 on seeds 1 and 4), so no bitstream or flash image was built; the fix of e16acb7 has not had a release run (release 1.4 record) |
 | One port out of context | 123.21, 124.50 and 124.35 MHz against the 125 MHz aim on seeds 1 to 3, all three below it (known issues) |
 | Review of the cache and the status marks | findings K2 to K5 of review Section 12 are not fixed (known issues) |
 | Descriptor fault acknowledged past | a work request whose frames are all acknowledged before the replayed walk finds a fault at its first descriptor gets DONE entries before the error entry (review Q19, listed miss of the descriptor bench) |

@@ -1,0 +1,87 @@
+# Release 1.4 run
+
+## 1 Run on 470bd61
+
+`make release` was run on commit 470bd61 in a fresh clone with `build/`
+linked to an empty folder under `/var/cache`, and with the packages of
+`requirements-ci.txt` in a virtual environment inside the build folder,
+whose `python` was given as `PYTHON`. It took 7,185 s, and 11 of its 15
+steps passed. The seeds step failed, so the bitstream, the RGMII delay
+check and the flash image did not run (`release-1.4/470bd61/summary.txt`):
+
+```
+step           result        start     time  command
+synth          pass             0s     321s  make synth pins
+unit-sizes     pass           322s     141s  make unit-sizes
+sim-build      pass             0s     103s  make -C tests/tb sim-build
+ci-checks      pass           322s    1596s  make test
+seeds          FAIL           322s    6860s  make seeds-all
+bitstream      not run       7183s       0s  make bitstream
+io-delays      not run       7183s       0s  python3 scripts/check_rgmii_delays.py build/pnr/seed1/rnic_top.config
+flash-image    not run       7183s       0s  make flash-image flash-image-bad FIELD_BIT=build/pnr/seed1/rnic_top.bit GOLDEN_BIT=build/pnr/seed1/rnic_top.bit
+rates          pass           104s    3552s  make -C tests/tb rates TB_PARALLEL=3
+directed       pass           104s    2208s  make -C tests/tb coverage TB_PARALLEL=4
+hold-sweeps    pass           104s    2451s  make -C tests/tb hold-sweeps TB_PARALLEL=2
+netlist        pass           322s    1230s  make -C tests/tb netlist
+fourstate      pass             0s      31s  make -C tests/tb fourstate
+model          pass             0s    2789s  make model
+desc-sweeps    pass             0s    1142s  make -C tests/rtl desc-sweeps
+```
+
+This is the first layout of the start-up reserve of d2c278c and of the
+spread-read condition of 470bd61.
+
+## 2 Seeds
+
+`check_seeds.py` over the eight seeds (`release-1.4/470bd61/seeds-all.txt`):
+
+```
+seed   core_clk MHz  routing s        left at end  ...  result
+1            108.79       5118        0 arcs left  ...  eth_tx_clk at 124.58 MHz against its constraint of 125.00 MHz
+2            108.52       5233        0 arcs left  ...  pass
+3             99.22       4848        0 arcs left  ...  pass
+4            108.51       5222        0 arcs left  ...  eth_tx_clk at 114.30 MHz against its constraint of 125.00 MHz
+5             80.33 3763 stopped    41499 arcs left ... stopped at the wall-clock limit of 5400 s
+check_seeds: listed seed 3, core_clk 99.22 MHz below 100 MHz
+check_seeds: FAIL committed seed 1 fails the sign-off
+```
+
+Every other clock met its target on seeds 1 to 4, and every crossing was
+within its bound. On release 1.3 eth_tx_clk reached 156.62 MHz and above.
+The worst eth_tx_clk path of seed 1 (8.03 ns) and of seed 4 (8.75 ns) runs
+from the Gray count of whole frames that crosses into `eth_tx_clk`, through
+the subtraction that gives the frames whole, the frame-behind test and the
+reserve's hold, to the MAC's start and the frame FIFO RAM's read enable
+(CEB):
+
+```
+clk-to-q 0.40 0.40 ports[0]...frame_fifo.committed_crossing.dest_gray...Q
+logic    0.29 2.08 ports[0]...frame_fifo.committed_crossing.dest_gray..._CCU2C_S1$CCU2_COMB1.F
+logic    0.18 4.26 ports[0]...frame_fifo.filling_sync.meta..._LUT4_D.F
+logic    0.18 5.10 ports[0]...frame_fifo.read_start_LUT4_Z.F
+logic    0.18 7.05 ports[0]...frame_fifo.ram.read_enable_LUT4_Z.F
+setup    0.26 8.03 ports[0]...frame_fifo.ram.gen_lane[0].ram.CEB
+```
+
+Release 1.3 had only the frame count on this path. The reserve put the
+frame-behind test and the hold between the count and the start, and no
+out-of-context run of the transport unit was made after d2c278c that would
+have shown it.
+
+## 3 Fix
+
+Commit e16acb7 registers the frame count and the hold in `eth_tx_clk`
+before the start decision, so a frame starts one cycle later than it
+becomes whole and the start no longer depends on the subtraction. The 46
+transport tests pass on it. Its layout is given in Section 4.
+
+## 4 Not run
+
+No release run has passed on the RTL of the start-up reserve, so release
+1.3 (RTL 1937124) stays the released design. The test figures of the run
+above are those of 470bd61: 29 rate runs passed with one listed miss, 115
+of 115 directed tests with 94.8 % line coverage, 103 of 103 hold points,
+2,587 unit tests, the descriptor sweeps, the netlist smoke test, the
+four-state run and the protocol models. Synthesis gave 66,742 LUT4
+(79.8 %), 43,152 flip-flops (51.6 %) and 190 EBR (91.3 %), and the units
+alone 64,229 LUT4 against 51,800.
