@@ -92,7 +92,9 @@ eth_tx_clk reached only 124.58 MHz on seed 1 and 114.30 MHz on seed 4
 against 125 MHz, on a path from the whole-frame count through the
 reserve's hold to the frame FIFO's read enable, so the bitstream and flash
 image were not built. Commit e16acb7 registers the count and the hold
-before the MAC's start; its layout is in the release 1.4 record. The
+before the MAC's start, and the transport unit alone then reaches 190.33
+and 205.68 MHz on eth_tx_clk on seeds 1 and 2, against 159.82 and 146.86
+MHz on 470bd61 and the aim of 167 MHz (release 1.4 record Section 3). The
 layout and resource figures of the Met table below are release 1.3's, and
 its test figures are release 1.3's unless a row names another run. CI
 (`.ci/run`) passed on 9921d3e from a clean clone with an empty HOME in

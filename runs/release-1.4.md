@@ -73,7 +73,19 @@ have shown it.
 Commit e16acb7 registers the frame count and the hold in `eth_tx_clk`
 before the start decision, so a frame starts one cycle later than it
 becomes whole and the start no longer depends on the subtraction. The 46
-transport tests pass on it. Its layout is given in Section 4.
+transport tests pass on it. The transport unit alone
+(`tests/rtl/xport/ooc.sh`, eth_tx_clk aimed at 167 MHz) shows the path
+before and after:
+
+| Commit  | Seed 1 eth_tx_clk | Seed 2 eth_tx_clk | core_clk       |
+|---------|-------------------|-------------------|----------------|
+| 470bd61 | 159.82 MHz, fail  | 146.86 MHz, fail  | 145.75, 154.20 |
+| e16acb7 | 190.33 MHz        | 205.68 MHz        | 144.59, 143.58 |
+
+```
+470bd61  ERROR: Max frequency for clock 'eth_tx_clk': 146.86 MHz (FAIL at 167.00 MHz)
+e16acb7  Info: Max frequency for clock 'eth_tx_clk': 205.68 MHz (PASS at 167.00 MHz)
+```
 
 ## 4 Not run
 
