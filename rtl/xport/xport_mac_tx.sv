@@ -57,7 +57,6 @@ module xport_mac_tx (
     logic [12:0]  hold_count;
     logic         wire_quiet;
     logic         hold;
-    logic         present;
     logic         held;
 
     // ------------------------------------------------------------------------
@@ -67,20 +66,19 @@ module xport_mac_tx (
     // behind it is still being written and the FIFO is not nearly full, for
     // at most 51.7 us. The ROB retires in order, so the wire would otherwise
     // idle after the first frame while the port fills its read window. The
-    // frame count and the hold are registered before the start decision,
-    // because the count's subtraction and the hold did not fit one cycle in
-    // front of the RAM's read enable.
+    // hold is registered before the start decision, because the frame count's
+    // subtraction and the hold did not fit one cycle in front of the RAM's
+    // read enable. It acts one cycle late, so a wait ends one cycle after its
+    // condition, and a frame whole in the very cycle the hold first applies
+    // starts at once.
     assign wire_quiet = quiet_count == 13'(QUIET_CYCLES);
     assign hold       = wire_quiet && filling && !frame_behind && hold_count != 13'(HOLD_CYCLES);
 
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            present <= 1'b0;
-            held    <= 1'b0;
-        end else begin
-            present <= frame_available;
-            held    <= hold;
-        end
+        if (reset)
+            held <= 1'b0;
+        else
+            held <= hold;
     end
 
     always_ff @(posedge clk or posedge reset) begin
@@ -93,7 +91,7 @@ module xport_mac_tx (
             else if (!wire_quiet)
                 quiet_count <= quiet_count + 13'd1;
 
-            if (state != IDLE || !present || !wire_quiet)
+            if (state != IDLE || !frame_available || !wire_quiet)
                 hold_count <= 13'd0;
             else if (held)
                 hold_count <= hold_count + 13'd1;
@@ -108,7 +106,7 @@ module xport_mac_tx (
     // next beat arrives two cycles after a beat is taken, which every beat
     // but the last covers because it holds 14 or 16 bytes.
     assign beat_done  = byte_index == beat_end;
-    assign start      = state == IDLE && gap == 4'(GAP_LAST) && present && !held;
+    assign start      = state == IDLE && gap == 4'(GAP_LAST) && frame_available && !held;
     assign load_beat  = (state == PREAMBLE && step == 3'd7) || (state == DATA && beat_done && !beat_last);
     assign frame_take   = start;
     assign read_start   = start;
