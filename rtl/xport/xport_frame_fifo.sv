@@ -155,8 +155,10 @@ module xport_frame_fifo (
     logic [143:0] ram_read_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // A frame is available when the counts differ, which needs no
+    // subtraction in front of the MAC's start.
     assign frames_whole    = frames_committed_seen - frames_taken;
-    assign frame_available = frames_whole != 8'd0;
+    assign frame_available = frames_committed_seen != frames_taken;
     assign frame_behind    = frames_whole[7:1] != 7'd0;
     assign read_beat       = ram_read_data[132:0];
 
