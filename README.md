@@ -91,14 +91,29 @@ and every pending-doorbell run keeps the figures of release 1.3.
 eth_tx_clk reached only 124.58 MHz on seed 1 and 114.30 MHz on seed 4
 against 125 MHz, on a path from the whole-frame count through the
 reserve's hold to the frame FIFO's read enable, so the bitstream and flash
-image were not built. Commit e16acb7 registers the count and the hold
-before the MAC's start, and the transport unit alone then reaches 190.33
-and 205.68 MHz on eth_tx_clk on seeds 1 and 2, against 159.82 and 146.86
-MHz on 470bd61 and the aim of 167 MHz (release 1.4 record Section 3). The
-layout and resource figures of the Met table below are release 1.3's, and
-its test figures are release 1.3's unless a row names another run. CI
-(`.ci/run`) passed on 9921d3e from a clean clone with an empty HOME in
-1,403 s; the later commits change the MAC's start and documents.
+image were not built. Commit c93da87 registers the hold before the MAC's
+start, and 3f5e167 tests for a whole frame by comparing the counts rather
+than subtracting them, which `tests/rtl/xport/fifo_equiv.sh` proves equal
+in function. The transport unit alone then reaches 180.64 and 177.24 MHz
+on eth_tx_clk on seeds 1 and 2, against 159.82 and 146.86 MHz on 470bd61
+and the aim of 167 MHz, but the full chip has not been laid out on this
+RTL (release 1.4 record Section 3). A first fix that registered the count
+as well (e16acb7) moved every frame start by one cycle and failed two
+judged doorbell runs by 0.07 MB/s and 0.56 µs. The layout and resource
+figures of the Met table below are release 1.3's, and its test figures are
+release 1.3's unless a row names another run.
+
+On c93da87, whose frame FIFO is proven equal to that of 3f5e167 and whose
+other RTL is the same, `make -C tests/tb rates` passed 29 runs with the
+sixteen-queue random-order load as its one listed miss (38.99 µs on port
+2, not excused), every doorbell run at or above release 1.3's figures
+(93.40 to 94.63 and 79.98 to 80.95 MB/s for batches of 32, 55.10 to 55.26
+and 39.22 to 39.32 MB/s for batches of 8, 96.12 to 96.50 MB/s on port 0
+alone), all six interleaved runs at line rate and `any_order_2` excused
+behind a read of 88.45 µs; the directed set passed 115 of 115 (without
+coverage) and the hold sweeps 103 of 103. CI (`.ci/run`) passed on c93da87
+from a clean clone with an empty HOME in 1,664 s beside those runs, and
+the transport tests pass 46 of 46 on 3f5e167, on which CI has not run.
 
 ## Release 1.3
 
@@ -175,7 +190,7 @@ The hand-off consists of the following documents.
 | Descriptor unit area | 7,742 LUT4 per copy, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
 | Extra seeds | seeds 5 to 8 were stopped at the 5,400 s limit of an extra seed with 16,180 to 40,834 arcs left (release record Section 4) |
 | Completions in any order | not met on one run: the sixteen-queue random-order load has one interval of 39.00 µs on port 2 (122.75 MB/s) that no slow read excuses, a listed miss of `make rates` on 470bd61 (known issues) |
-| Release of the start-up reserve | `make release` on 470bd61 failed its seeds step on eth_tx_clk (124.58 and 114.30 MHz against 125 on seeds 1 and 4), so no bitstream or flash image was built; the fix of e16acb7 has not had a release run (release 1.4 record) |
+| Release of the start-up reserve | `make release` on 470bd61 failed its seeds step on eth_tx_clk (124.58 and 114.30 MHz against 125 on seeds 1 and 4), so no bitstream or flash image was built; the fix of 3f5e167 meets eth_tx_clk in the transport unit alone but has had no full-chip layout and no release run (release 1.4 record) |
 | One port out of context | 123.21, 124.50 and 124.35 MHz against the 125 MHz aim on seeds 1 to 3, all three below it (known issues) |
 | Review of the cache and the status marks | findings K2 to K5 of review Section 12 are not fixed (known issues) |
 | Descriptor fault acknowledged past | a work request whose frames are all acknowledged before the replayed walk finds a fault at its first descriptor gets DONE entries before the error entry (review Q19, listed miss of the descriptor bench) |

@@ -70,27 +70,46 @@ have shown it.
 
 ## 3 Fix
 
-Commit e16acb7 registers the frame count and the hold in `eth_tx_clk`
-before the start decision, so a frame starts one cycle later than it
-becomes whole and the start no longer depends on the subtraction. The 46
-transport tests pass on it. The transport unit alone
-(`tests/rtl/xport/ooc.sh`, eth_tx_clk aimed at 167 MHz) shows the path
-before and after:
+Three changes were tried on the transport unit alone
+(`tests/rtl/xport/ooc.sh`, eth_tx_clk aimed at 167 MHz, seeds 1 and 2):
 
-| Commit  | Seed 1 eth_tx_clk | Seed 2 eth_tx_clk | core_clk       |
-|---------|-------------------|-------------------|----------------|
-| 470bd61 | 159.82 MHz, fail  | 146.86 MHz, fail  | 145.75, 154.20 |
-| e16acb7 | 190.33 MHz        | 205.68 MHz        | 144.59, 143.58 |
+| Commit  | Change                                                   | eth_tx_clk, seeds 1 and 2 | core_clk       |
+|---------|----------------------------------------------------------|---------------------------|----------------|
+| 470bd61 | none (the layout above)                                  | 159.82, 146.86 MHz, fail  | 145.75, 154.20 |
+| e16acb7 | frame count and hold registered before the start         | 190.33, 205.68 MHz        | 144.59, 143.58 |
+| c93da87 | hold registered before the start                         | 153.35, 153.00 MHz, fail  | 150.08, 140.94 |
+| 3f5e167 | c93da87, and the frame test as a compare of the counts   | 180.64, 177.24 MHz        | 143.88, 155.98 |
+
+e16acb7 starts every frame one `eth_tx_clk` cycle later than it becomes
+whole. In `make rates` on it, `doorbell_8_ack_10` fell to 55.03 MB/s on
+port 3 against the floor of 55.10 and `doorbell_one_port_1` had a boundary
+of 74.48 µs against 73.92, while the directed set passed 115 of 115 and the
+hold sweeps 103 of 103. c93da87 registers only the hold, so a frame starts
+in the cycle it is seen whole as on release 1.3, and the hold acts one
+cycle late. 3f5e167 forms "a frame is available" as the inequality of the
+whole-frame count and the frames taken, instead of a subtraction and a test
+for zero. `tests/rtl/xport/fifo_equiv.sh c93da87` proves the frame FIFO of
+3f5e167 equal to that of c93da87 (1,353 equivalences, `equiv_status
+-assert`), and it fails when the compare is planted inverted.
 
 ```
 470bd61  ERROR: Max frequency for clock 'eth_tx_clk': 146.86 MHz (FAIL at 167.00 MHz)
-e16acb7  Info: Max frequency for clock 'eth_tx_clk': 205.68 MHz (PASS at 167.00 MHz)
+3f5e167  Info: Max frequency for clock 'eth_tx_clk': 177.24 MHz (PASS at 167.00 MHz)
 ```
+
+The test runs of c93da87, run in a fresh clone beside each other: `make
+-C tests/tb rates TB_PARALLEL=6` 29 passed and `test_rate_any_order_all_queues`
+failed as its listed miss, with every doorbell run at or above release
+1.3's figures; `make -C tests/tb all` 115 of 115; `make -C tests/tb
+hold-sweeps` 103 of 103. CI passed on c93da87 in 1,664 s. On 3f5e167 only
+the transport tests (46 of 46) and the equivalence check ran.
 
 ## 4 Not run
 
 No release run has passed on the RTL of the start-up reserve, so release
-1.3 (RTL 1937124) stays the released design. The test figures of the run
+1.3 (RTL 1937124) stays the released design. The RTL of 3f5e167 has not
+been placed and routed in the full chip, so its eth_tx_clk figure is that
+of the unit alone. The test figures of the run
 above are those of 470bd61: 29 rate runs passed with one listed miss, 115
 of 115 directed tests with 94.8 % line coverage, 103 of 103 hold points,
 2,587 unit tests, the descriptor sweeps, the netlist smoke test, the
