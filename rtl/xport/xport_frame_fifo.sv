@@ -159,7 +159,7 @@ module xport_frame_fifo (
     // subtraction in front of the MAC's start.
     assign frames_whole    = frames_committed_seen - frames_taken;
     assign frame_available = frames_committed_seen != frames_taken;
-    assign frame_behind    = frames_whole[7:1] != 7'd0;
+    assign frame_behind    = frames_whole > 8'd1;
     assign read_beat       = ram_read_data[132:0];
 
     always_ff @(posedge read_clk or posedge read_fifo_reset) begin
