@@ -113,7 +113,10 @@ alone), all six interleaved runs at line rate and `any_order_2` excused
 behind a read of 88.45 µs; the directed set passed 115 of 115 (without
 coverage) and the hold sweeps 103 of 103. CI (`.ci/run`) passed on c93da87
 from a clean clone with an empty HOME in 1,664 s beside those runs, and
-the transport tests pass 46 of 46 on 3f5e167, on which CI has not run.
+on the final commit lint is clean, the transport tests pass 46 of 46 and
+the frame FIFO is proven equal to that of c93da87; CI has not run on the
+commits after c93da87, which change only the frame FIFO's two tests and
+documents.
 
 ## Release 1.3
 
