@@ -265,7 +265,8 @@ module rob (
     // ------------------------------------------------------------------------
     // A bridge that serves many reads piece by piece finishes them together,
     // which the transport's start-up reserve covers. A slot counts from its
-    // first piece to its last, one cycle behind the piece stage.
+    // first piece with bytes to its last, one cycle behind the piece stage; an
+    // OK piece of length 0 leaves the count as it is (Spec. 4.4).
     localparam int SPREAD_READS = 8;
 
     logic       partial_open;
@@ -284,7 +285,8 @@ module rob (
             partial_reads <= 7'd0;
             reads_spread  <= 1'b0;
         end else begin
-            partial_open  <= piece_update && piece_q_received == 10'd0 && !piece_complete;
+            partial_open  <= piece_update && piece_q_received == 10'd0 && piece_q_bytes != 10'd0 &&
+                             !piece_complete;
             partial_close <= piece_done && piece_q_received != 10'd0;
             if (partial_open && !partial_close)
                 partial_reads <= partial_reads + 7'd1;

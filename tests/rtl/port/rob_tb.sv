@@ -381,14 +381,10 @@ module rob_tb;
     int spread_messages;
     logic spread_seen;
 
-    // errors of a listed miss, kept apart from the others
-    int                miss_active;
-    int                miss_errors;
     logic [8*40-1:0]   spread_case;
 
     task automatic count_error();
-        if (miss_active) miss_errors++;
-        else errors++;
+        errors++;
     endtask
 
     task automatic clear_spread();
@@ -444,7 +440,7 @@ module rob_tb;
             if (reads_spread !== expected || slot_complete !== 1'(complete_line[PIECE_STAGE+1])) begin
                 if (spread_messages < 20)
                     $display("%s %0t: %0s: reads_spread %b expected %b (%0d partly received %0d edges before), slot_complete %b expected %0d",
-                             miss_active ? "MISS" : "ERROR", $time, spread_case, reads_spread, expected,
+                             "ERROR", $time, spread_case, reads_spread, expected,
                              partly_line[SPREAD_DELAY+1], SPREAD_DELAY + 1, slot_complete,
                              complete_line[PIECE_STAGE+1]);
                 spread_messages++;
@@ -866,7 +862,7 @@ module rob_tb;
             step();
             if (reads_spread !== (edge_count == SPREAD_DELAY ? value : !value)) begin
                 $display("%s %0t: %0s: %0s: reads_spread %b %0d edges after the piece event, expected %b from edge %0d",
-                         miss_active ? "MISS" : "ERROR", $time, spread_case, what, reads_spread,
+                         "ERROR", $time, spread_case, what, reads_spread,
                          edge_count, value, SPREAD_DELAY);
                 count_error();
             end
@@ -877,7 +873,7 @@ module rob_tb;
         for (int cycle = 0; cycle < cycles; cycle++) begin
             step();
             if (reads_spread !== value) begin
-                $display("%s %0t: %0s: %0s: reads_spread %b, expected %b", miss_active ? "MISS" : "ERROR",
+                $display("%s %0t: %0s: %0s: reads_spread %b, expected %b", "ERROR",
                          $time, spread_case, what, reads_spread, value);
                 count_error();
             end
@@ -1113,12 +1109,10 @@ module rob_tb;
     endtask
 
     // Spec. 4.4: an OK piece of length 0 has no effect, so it must not open a
-    // read. It fails on the present ROB, which counts it, and is a listed miss.
+    // read, and the read's first data piece opens it once.
     task automatic spread_zero_piece();
         int first;
         spread_start("ok_zero_piece");
-        miss_active = 1;
-        miss_errors = 0;
         spread_allocate(8, 0, first);
         for (int n = 0; n < 7; n++) send_piece((first + n) % HISTORY, 0, 16, 0);
         send_piece((first + 7) % HISTORY, 0, 0, 0);
@@ -1130,13 +1124,6 @@ module rob_tb;
         expect_spread_hold(1'b0, SPREAD_DELAY + 2, "two of eight complete");
         fence_clean();
         repeat (SPREAD_DELAY + 2) step();
-        miss_active = 0;
-        if (miss_errors == 0) begin
-            $display("ERROR %0t: ok_zero_piece passed, but is listed as a miss", $time);
-            errors++;
-        end else begin
-            $display("MISS ok_zero_piece: %0d errors, failed as listed", miss_errors);
-        end
     endtask
 
     task automatic spread_cases();
@@ -1171,8 +1158,6 @@ module rob_tb;
         cycle_count = 0;
         corrupt_rate = 0;
         ready_percent = 100;
-        miss_active = 0;
-        miss_errors = 0;
         spread_case = "traffic";
         spread_messages = 0;
         partly_peak = 0;
@@ -1313,8 +1298,7 @@ module rob_tb;
 
         if (errors != 0)
             $fatal(1, "FAIL rob_tb seed %0d: %0d errors", seed, errors);
-        $display("PASS rob_tb seed %0d: %0d slots, %0d words, ok_zero_piece failed as a listed miss",
-                 seed, retired_slots, retired_words);
+        $display("PASS rob_tb seed %0d: %0d slots, %0d words", seed, retired_slots, retired_words);
         $finish;
     end
 

@@ -114,3 +114,23 @@ The top-level testbench, `make lint` and the rate runs were not run, because
 no RTL changed. No case has an overflowing first piece, for which Spec. 4.4
 gives a protocol error. Read from the RTL, the ROB counts such a slot until
 the link down that follows.
+
+## The OK piece of length 0, mended
+
+`rtl/port/rob.sv` now opens a slot's partly received count only on a piece
+that brings bytes (`piece_q_bytes != 0`), as Spec. 4.4 gives an OK piece of
+length 0 no effect. The ROB bench's `ok_zero_piece` is a plain case, and the
+listed-miss bookkeeping of the bench is gone with it.
+
+| Run | Result |
+|-----|--------|
+| rob_tb seed 1 (Icarus 13.0) on the bench with the plain case, RTL before the mend | FAIL, 47 errors, the first `ok_zero_piece: OK piece of length 0 on a fresh read: reads_spread 1, expected 0` |
+| rob_tb seed 1 (Icarus 13.0), RTL after the mend | PASS, 2067 slots, 25498 words, spread 6 cases |
+| `make -C tests/rtl port` (Verilator 5.046), RTL after the mend | 10 of 10 passed |
+
+The other users of the piece stage were read for the same assumption: the
+ROB's count and flag update adds 0 bytes and leaves the slot open, the
+descriptor unit's slots (`rtl/desc/desc_slots.sv`) add the piece to the count
+and compare the sum with the length, and the completion router
+(`rtl/hlink/cpl_router.sv`) forwards the piece with its byte count. None of
+them counts a first piece apart from its bytes.
