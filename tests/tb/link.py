@@ -32,7 +32,8 @@ class HostOptions:
     stall_ns pause the completion stream. drop_requests lists indexes of data
     read requests (in arrival order) that are never answered.
     corrupt_packets lists indexes of CPL packets sent with one data bit
-    flipped after the CRC was computed.
+    flipped after the CRC was computed. zero_piece_reads sends an OK piece of
+    length 0, last flag clear, ahead of the data of that many first data reads.
     """
     round_trip_ns: int = 0
     piece_sizes: tuple = None
@@ -40,6 +41,7 @@ class HostOptions:
     stall_ns: tuple = (200, 2000)
     drop_requests: tuple = ()
     corrupt_packets: tuple = ()
+    zero_piece_reads: int = 0
     alert_ns: int = 2000
     seed: int = 1
 
@@ -95,6 +97,7 @@ class CompletionServer:
         self.packets_made = 0
         self.dropped = []
         self.corrupted = []
+        self.zero_owed = {}
 
     def request(self, now_ns, read):
         index = self.data_requests_seen if read.pool == linkmodel.POOL_DATA else None
@@ -104,6 +107,8 @@ class CompletionServer:
         if index is not None and index in self.options.drop_requests:
             self.dropped.append(read)
             return
+        if index is not None and index < self.options.zero_piece_reads:
+            self.zero_owed[read.tag] = read.address % 512
         self.waiting.append((now_ns + self.options.round_trip_ns, read))
 
     @property
@@ -127,7 +132,7 @@ class CompletionServer:
         pieces = self.host.complete([(r.tag, r.address, r.length) for r in due])
         count = 0
         for piece in pieces:
-            for small in self.recut(piece):
+            for small in self.zero_ahead(piece) + self.recut(piece):
                 self.packets.append(self.encode(small))
                 count += 1
         return count
@@ -137,9 +142,16 @@ class CompletionServer:
         piece = self.host.next_piece(now_ns)
         if piece is None:
             return 0
-        smalls = self.recut(piece)
+        smalls = self.zero_ahead(piece) + self.recut(piece)
         self.packets.extend(self.encode(small) for small in smalls)
         return len(smalls)
+
+    def zero_ahead(self, piece):
+        """The OK piece of length 0 owed ahead of the first piece of a read, if any."""
+        tag = piece[0]
+        if tag not in self.zero_owed:
+            return []
+        return [(tag, self.zero_owed.pop(tag), b"", linkmodel.STATUS_OK, False)]
 
     def recut(self, piece):
         tag, address_low, data, status, last = piece
@@ -172,6 +184,7 @@ class CompletionServer:
         """Link down: everything queued is lost, the host model keeps its stale pieces."""
         self.waiting.clear()
         self.packets.clear()
+        self.zero_owed.clear()
 
     @property
     def idle(self):
@@ -193,6 +206,50 @@ def check_read_request(read):
     if read.address // 512 != (read.address + read.length - 1) // 512:
         raise LinkFault(f"MRD tag {read.tag:#05x} at {read.address:#x} length {read.length} "
                         f"crosses a 512-byte boundary")
+
+
+def zero_piece_problems(requests, sent, count):
+    """Problems of the OK pieces of length 0 on the wire of a session without a link down.
+
+    sent holds (tag, address low, length, status, last) of every CPL in the order sent.
+    Each of the first count data reads must open with one such piece carrying its
+    address low, last flag clear, and no other read may get one.
+    """
+    # A read ends at its last byte or at an error, and only then can its tag be reused.
+    # The last flag can come earlier, because the host sends a read's pieces in any order.
+    pieces_of = [[] for _ in requests]
+    open_reads = {}
+    for index, read in enumerate(requests):
+        open_reads.setdefault(read.tag, deque()).append(index)
+    problems = []
+    for tag, address_low, length, status, last in sent:
+        if not open_reads.get(tag):
+            problems.append(f"a piece of tag {tag:#05x} with no read open")
+            continue
+        index = open_reads[tag][0]
+        pieces = pieces_of[index]
+        pieces.append((address_low, length, status, last))
+        if sum(piece[1] for piece in pieces) >= requests[index].length \
+                or status != linkmodel.STATUS_OK:
+            open_reads[tag].popleft()
+
+    data_reads = 0
+    for read, pieces in zip(requests, pieces_of):
+        data = read.pool == linkmodel.POOL_DATA
+        empty = sum(1 for piece in pieces if piece[1] == 0 and piece[2] == linkmodel.STATUS_OK)
+        name = f"{'data' if data else 'descriptor'} read tag {read.tag:#05x} at {read.address:#x}"
+        if data and data_reads < count:
+            ahead = (read.address % 512, 0, linkmodel.STATUS_OK, False)
+            if empty != 1 or pieces[:1] != [ahead]:
+                problems.append(f"{name} opened with {pieces[:1]} and got {empty} OK pieces "
+                                f"of length 0, not one at {ahead[0]:#x} ahead of its data")
+        elif empty:
+            problems.append(f"{name} got {empty} OK pieces of length 0")
+        data_reads += data
+    if data_reads < count:
+        problems.append(f"{data_reads} data reads, fewer than the {count} owed a piece of "
+                        f"length 0")
+    return problems[:8] + ([f"and {len(problems) - 8} more"] if len(problems) > 8 else [])
 
 
 # ----------------------------------------------------------------------------
@@ -248,6 +305,7 @@ class LinkDriver:
         self.faults = []
         self.cpl_packets_sent = 0
         self.cpl_bytes_sent = 0
+        self.sent_pieces = []
         self.last_pieces = []
         self.link_downs = 0
         self.down_times = []
@@ -484,6 +542,7 @@ class LinkDriver:
             await self._push_wait(packet)
             self.cpl_packets_sent += 1
             self.cpl_bytes_sent += len(piece[2])
+            self.sent_pieces.append((piece[0], piece[1], len(piece[2]), piece[3], piece[4]))
             if piece[4]:
                 self.last_pieces.append((self.now(), piece[0]))
             # one packet per 2 ns keeps the Python side out of the way of the link

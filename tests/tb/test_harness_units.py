@@ -16,7 +16,8 @@ from rnicmodel.splitter import split_message
 
 from rnicmodel.peer import PeerModel
 
-from link import CompletionServer, HostOptions, LinkFault, ReadRequest, check_read_request, cpl_cost
+from link import (CompletionServer, HostOptions, LinkFault, ReadRequest, check_read_request,
+                  cpl_cost, zero_piece_problems)
 from placement import GatedPeer, answer_frame
 from scoreboard import Scoreboard
 from wire_checks import round_robin_skips
@@ -39,8 +40,10 @@ def random_segments(memory, rng, count, shortest=1, longest=3000):
     return segments
 
 
-def loop_through_rob(segments, memory, host, options, epoch=0, port=1):
-    """Requests of a message through the server, every CPL decoded into the model ROB."""
+def loop_through_rob(segments, memory, host, options, epoch=0, port=1, wire=None):
+    """Requests of a message through the server, every CPL decoded into the model ROB. wire,
+    if given, collects the requests and (tag, address low, length, status, last) of every
+    CPL in the order sent."""
     server = CompletionServer(host, options)
     rob, packer = Rob(), Packer()
     requests = split_message(segments)
@@ -52,7 +55,10 @@ def loop_through_rob(segments, memory, host, options, epoch=0, port=1):
             request = requests[position]
             slot = rob.allocate(request.address, request.length, request.frame_last, 0)
             tag = linkmodel.tag_encode(epoch, port, linkmodel.POOL_DATA, slot)
-            server.request(now, ReadRequest(now, tag, request.address, request.length))
+            read = ReadRequest(now, tag, request.address, request.length)
+            server.request(now, read)
+            if wire is not None:
+                wire["requests"].append(read)
             position += 1
         now += 100
         server.serve(now)
@@ -65,6 +71,9 @@ def loop_through_rob(segments, memory, host, options, epoch=0, port=1):
             assert len(packet) % linkmodel.RX_WORD_BYTES == 0
             assert cpl_cost(packet) == linkmodel.cpl_credits(len(piece[2]))
             fields = linkmodel.decode_packet(packet, "rx")
+            if wire is not None:
+                wire["sent"].append((fields["tag"], fields["address_low"], len(fields["data"]),
+                                     fields["status"], fields["last"]))
             tag_epoch, tag_port, pool, slot = linkmodel.tag_decode(fields["tag"])
             assert (tag_epoch, tag_port, pool) == (epoch, port, linkmodel.POOL_DATA)
             if fields["status"] != linkmodel.STATUS_OK:
@@ -209,6 +218,85 @@ def test_read_request_rules():
         check_read_request(ReadRequest(0, 0, 0x11F8, 16))
     with pytest.raises(LinkFault):
         check_read_request(ReadRequest(0, 0, 0x1000, 0))
+
+
+# ----------------------------------------------------------------------------
+# OK pieces of length 0
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("order", [None, "random", "interleave"])
+def test_zero_pieces_ahead_of_first_data_reads(order):
+    memory, rng = HostMemory(), random.Random(SEED)
+    segments = random_segments(memory, rng, 8, shortest=256)
+    options = {"cut": "64"}
+    if order is not None:
+        options.update(any_order_ns=(9_000, 10_000), order=order)
+    host = HostModel(memory, SEED, **options)
+    wire = {"requests": [], "sent": []}
+    payload, errors, packets = loop_through_rob(segments, memory, host,
+                                                HostOptions(zero_piece_reads=12, seed=SEED),
+                                                wire=wire)
+    assert payload == b"".join(memory.read(a, n) for a, n in segments) and not errors
+    assert zero_piece_problems(wire["requests"], wire["sent"], 12) == []
+    assert sum(1 for piece in wire["sent"] if piece[2] == 0) == 12
+    assert len(wire["requests"]) > 12
+
+
+def test_no_zero_pieces_by_default():
+    memory, rng = HostMemory(), random.Random(SEED)
+    segments = random_segments(memory, rng, 4, shortest=256)
+    wire = {"requests": [], "sent": []}
+    loop_through_rob(segments, memory, HostModel(memory, SEED, cut="64"), HostOptions(seed=SEED),
+                     wire=wire)
+    assert all(piece[2] for piece in wire["sent"])
+    assert zero_piece_problems(wire["requests"], wire["sent"], 0) == []
+
+
+def zero_piece_wire():
+    """Two data reads owed a piece of length 0, a descriptor read, and a data read that
+    reuses the first tag after the first read's last flag came ahead of its other piece."""
+    descriptor = linkmodel.tag_encode(0, 0, linkmodel.POOL_DESCRIPTOR, 1)
+    requests = [ReadRequest(0, 0x001, 0x1010, 100), ReadRequest(0, 0x002, 0x2000, 64),
+                ReadRequest(0, descriptor, 0x3000, 64), ReadRequest(0, 0x001, 0x4020, 32)]
+    ok = linkmodel.STATUS_OK
+    sent = [(0x001, 0x010, 0, ok, False), (0x001, 0x040, 52, ok, True),
+            (0x002, 0x000, 0, ok, False), (descriptor, 0x000, 64, ok, True),
+            (0x001, 0x010, 48, ok, False), (0x002, 0x000, 64, ok, True),
+            (0x001, 0x020, 32, ok, True)]
+    return requests, sent
+
+
+def test_zero_piece_rule_passes_its_wire():
+    requests, sent = zero_piece_wire()
+    assert zero_piece_problems(requests, sent, 2) == []
+
+
+@pytest.mark.parametrize("change, count, seen", [
+    (lambda sent: sent.insert(6, (0x001, 0x020, 0, 0, False)), 2,
+     "data read tag 0x001 at 0x4020 got 1 OK pieces of length 0"),
+    (lambda sent: None, 3,
+     "data read tag 0x001 at 0x4020 opened with [(32, 32, 0, True)] and got 0"),
+    (lambda sent: sent.insert(3, (0x041, 0x000, 0, 0, False)), 2,
+     "descriptor read tag 0x041 at 0x3000 got 1 OK pieces of length 0"),
+    (lambda sent: sent.__setitem__(0, (0x001, 0x010, 0, 0, True)), 2,
+     "data read tag 0x001 at 0x1010 opened with [(16, 0, 0, True)]"),
+    (lambda sent: sent.__setitem__(0, (0x001, 0x000, 0, 0, False)), 2,
+     "data read tag 0x001 at 0x1010 opened with [(0, 0, 0, False)]"),
+    (lambda sent: sent.insert(0, sent.pop(1)), 2,
+     "data read tag 0x001 at 0x1010 opened with [(64, 52, 0, True)] and got 1"),
+    (lambda sent: sent.insert(4, (0x001, 0x010, 0, 0, False)), 2,
+     "data read tag 0x001 at 0x1010 opened with [(16, 0, 0, False)] and got 2"),
+    (lambda sent: sent.pop(2), 2,
+     "data read tag 0x002 at 0x2000 opened with [(0, 64, 0, True)] and got 0"),
+    (lambda sent: sent.append((0x003, 0x000, 8, 0, True)), 2,
+     "a piece of tag 0x003 with no read open"),
+    (lambda sent: None, 4, "3 data reads, fewer than the 4 owed a piece of length 0"),
+])
+def test_zero_piece_rule_finds(change, count, seen):
+    requests, sent = zero_piece_wire()
+    change(sent)
+    problems = zero_piece_problems(requests, sent, count)
+    assert any(problem.startswith(seen) for problem in problems), problems
 
 
 # ----------------------------------------------------------------------------

@@ -65,6 +65,8 @@ HAND_PACKETS = [
      bytes.fromhex("03 c3 40 f0 0b 00 11 22 33 44 55"), 3),
     ("CPL", "rx", dict(tag=0x041, status=2, last=True, address_low=0x010, data=b""),
      bytes.fromhex("03 41 60 10 00 00"), 2),
+    ("CPL", "rx", dict(tag=0x085, status=0, last=False, address_low=0x1C4, data=b""),
+     bytes.fromhex("03 85 00 c4 01 00"), 2),
     ("CPL", "rx", dict(tag=0xFFF, status=0, last=False, address_low=0x1FF,
                        data=bytes([0xA7])),
      bytes.fromhex("03 ff 0f ff 03 00 a7"), 2),
@@ -118,6 +120,16 @@ def test_completion_word_count(length):
     assert packet[6:6 + length] == data
     assert packet[6 + length:-4] == bytes(len(packet) - 10 - length)
     assert packet[-4:] == crc_tail(packet[:-4])
+
+
+def test_ok_completion_of_length_0():
+    packet = link.encode_packet("CPL", "rx", tag=0x085, status=link.STATUS_OK, last=False,
+                                address_low=0x1C4, data=b"")
+    fields = link.decode_packet(packet, "rx")
+    assert (fields["words"], fields["length"], fields["data"]) == (2, 0, b"")
+    assert (fields["status"], fields["last"], fields["address_low"]) == (link.STATUS_OK, False,
+                                                                        0x1C4)
+    assert link.cpl_credits(0) == 1
 
 
 def test_largest_completion_is_87_words():
