@@ -106,7 +106,8 @@ RATE_EXTRA_TESTS := test_rate_weights test_rate_window_bound test_rate_host_stal
                     test_rate_weights_odd test_rate_weights_heavy
 RATE_DOORBELL_TESTS := test_rate_doorbell_8_ack_10 test_rate_doorbell_8_ack_40 \
                        test_rate_doorbell_32_ack_10 test_rate_doorbell_32_ack_40 \
-                       $(addprefix test_rate_doorbell_one_port_seed_,1 2 3 4)
+                       $(addprefix test_rate_doorbell_one_port_seed_,1 2 3 4) \
+                       $(addprefix test_rate_doorbell_zero_piece_seed_,1 2 3 4)
 RATE_ANY_ORDER_TESTS := $(addprefix test_rate_any_order_seed_,1 2 3 4) \
                         test_rate_any_order_all_queues test_rate_any_order_one_queue_per_port
 RATE_INTERLEAVED_TESTS := $(addprefix test_rate_interleaved_seed_,1 2 3 4 5 6)

@@ -24,7 +24,7 @@ from rnicmodel.peer import PEER_MAC, PeerModel
 import regmap
 from env import (MIN_GAP_BYTES, PLANT, PORTS, Expectation, Harness, expect_scenario, message,
                  new_scenario, now_ns, segment_maker)
-from link import SERVE_INTERVAL_NS, CompletionServer, HostOptions
+from link import SERVE_INTERVAL_NS, CompletionServer, HostOptions, zero_piece_problems
 from placement import EventLog, Probe
 from scoreboard import frame_key
 from wire_checks import (GBN_TICK_NS, MODERATION_TICK_NS, SPARE_WEIGHT, chain_ended, common_window,
@@ -35,7 +35,7 @@ from wire_checks import (GBN_TICK_NS, MODERATION_TICK_NS, SPARE_WEIGHT, chain_en
                          wrr_problems)
 
 sys.path.insert(0, str(Path(__file__).resolve().parent / "scripts"))
-from check_rates import random_order_judgement
+from check_rates import ZERO_PIECE_READS, doorbell_rows, random_order_judgement
 
 BUILD = Path(os.environ.get("TB_BUILD", Path(__file__).resolve().parents[2] / "build" / "tb"))
 LINE_RATE_MB_S = 125.0 * 4096 / 4166
@@ -3892,8 +3892,7 @@ def one_port_figures(harness, port, windows, per_chain, posts):
     return chains, problems
 
 
-async def one_port_doorbell_test(dut, seed):
-    name = f"doorbell_one_port_{seed}"
+async def one_port_doorbell_test(dut, seed, name, zero_piece_reads=0):
     per_chain = ONE_PORT_BATCH // 8
     scenario = hostmodel.scenario_doorbell(seed, ports=1, queue=DOORBELL_QUEUE,
                                            batch=ONE_PORT_BATCH,
@@ -3904,7 +3903,8 @@ async def one_port_doorbell_test(dut, seed):
     expectation = expect_scenario(scenario, seed)
     started = now_ns()
     harness = await bring_up(dut, scenario, seed,
-                             HostOptions(round_trip_ns=HOST_ROUND_TRIP_NS, seed=seed))
+                             HostOptions(round_trip_ns=HOST_ROUND_TRIP_NS, seed=seed,
+                                         zero_piece_reads=zero_piece_reads))
     monitor = harness.monitors[0]
     monitor.peer = DelayedAcks(monitor, ONE_PORT_ACK_NS)
     harness.expect_frames(expectation)
@@ -3932,16 +3932,36 @@ async def one_port_doorbell_test(dut, seed):
                "ack_delay_ns": ONE_PORT_ACK_NS, "posted_after": "first frame of the batch before",
                **rate_figures(harness, ports, started),
                "chains": chains, "doorbell_problems": problems, "promised": False}
+
+    # zero pieces on the wire
+    if zero_piece_reads:
+        driver = harness.driver
+        problems += zero_piece_problems(driver.requests, driver.sent_pieces, zero_piece_reads)
+        if driver.link_downs:
+            problems.append(f"{driver.link_downs} link downs in the run")
+        figures["zero_piece_reads"] = zero_piece_reads
+        figures["zero_pieces_sent"] = sum(1 for tag, low, length, status, last
+                                          in driver.sent_pieces
+                                          if not length and status == linkmodel.STATUS_OK)
     record_rate(name, figures)
     dut._log.info("%s: %s", name, figures)
     for problem in problems:
         harness.error(problem)
+
+    # A zero-piece run also judges its rate and boundaries by the rule of check_rates.py,
+    # so that a piece of length 0 that slows the port fails the test itself.
+    if zero_piece_reads:
+        seen = {f"{name}: {problem}" for problem in problems}
+        rows, block, listed, verdicts = doorbell_rows(name, json.loads(json.dumps(figures)))
+        for verdict in verdicts:
+            if verdict not in seen:
+                harness.error(verdict)
     harness.finish()
 
 
 def make_one_port_doorbell_test(seed):
     async def one_port_doorbell(dut):
-        await one_port_doorbell_test(dut, seed)
+        await one_port_doorbell_test(dut, seed, f"doorbell_one_port_{seed}")
     one_port_doorbell.__doc__ = (f"Seed {seed}: port 0 alone posts eight batches of 32 "
                                  f"descriptors, each by START once the first frame of the "
                                  f"batch before has left the MAC, ACKs after 10 us: rate and "
@@ -3953,6 +3973,24 @@ def make_one_port_doorbell_test(seed):
 
 for _seed in range(1, 5):
     make_one_port_doorbell_test(_seed)
+
+
+# The same run with an OK piece of length 0 ahead of the data of the first data reads,
+# which has no effect on the slot (Spec. 4.4).
+def make_zero_piece_doorbell_test(seed):
+    async def zero_piece_doorbell(dut):
+        await one_port_doorbell_test(dut, seed, f"zero_piece_{seed}", ZERO_PIECE_READS)
+    zero_piece_doorbell.__doc__ = (f"Seed {seed}: the one-port doorbell run with an OK "
+                                   f"piece of length 0 ahead of the data of each of the "
+                                   f"first {ZERO_PIECE_READS} data reads: rate and chain "
+                                   f"boundaries judged against release 1.3 (Spec. 4.4, 8.4)")
+    name = f"test_rate_doorbell_zero_piece_seed_{seed}"
+    zero_piece_doorbell.__name__ = zero_piece_doorbell.__qualname__ = name
+    globals()[name] = cocotb.test(timeout_time=20, timeout_unit="ms")(zero_piece_doorbell)
+
+
+for _seed in range(1, 5):
+    make_zero_piece_doorbell_test(_seed)
 
 
 # Rates with completions in any order

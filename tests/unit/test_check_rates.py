@@ -181,6 +181,8 @@ def good_data():
             data[f"doorbell_{batch}_ack_{delay}"] = doorbell_run(batch, delay * 1000)
     for seed in range(1, 5):
         data[f"doorbell_one_port_{seed}"] = one_port_run()
+        data[f"zero_piece_{seed}"] = dict(one_port_run(), zero_piece_reads=12,
+                                          zero_pieces_sent=12)
     data["line_rate_mb_s"] = LINE_RATE
     return data
 
@@ -262,6 +264,8 @@ def test_weights_below_line_rate_fails(tmp_path):
     ("weights_odd", [], "weights_odd          not run"),
     ("doorbell_8_ack_40", [], "doorbell_8_ack_40    not run"),
     ("doorbell_one_port_3", [], "doorbell_one_port_3  not run"),
+    ("zero_piece_2", [], "zero_piece_2         not run"),
+    ("zero_piece_4", ["zero_piece_4"], "zero_piece_4         not run"),
     ("doorbell_32_ack_10", ["doorbell_32_ack_10"], "doorbell_32_ack_10   not run"),
     ("any_order_3", [], "any_order_3          not run"),
     ("any_order_3", ["any_order_3"], "any_order_3          not run"),
@@ -508,6 +512,66 @@ def test_one_port_slow_or_incomplete_fails(tmp_path):
     assert "rates: doorbell_one_port_4: chain figures missing (8 batches, 4 messages each, " \
         "ports ['0', '1'])" in out
     assert "doorbell_one_port_1" in out and "ports [1, 2, 3] without figures" not in out
+
+
+def test_zero_piece_rows_printed(tmp_path):
+    code, out = run(tmp_path, good_data())
+    assert code == 0, out
+    rows = [line for line in out.splitlines() if line.startswith("zero_piece_")]
+    assert len(rows) == 4 + 4 * 10
+    assert "zero_piece_3            0   98.45       8   69.96   69.98   70.00   33.32   12.00" \
+        "   99.00   93.20  at least" in rows
+    assert "zero_piece_1          bound   74.49  boundaries  70.00  70.00  70.00  70.00  70.00" \
+        "  70.00  70.00  within" in rows
+
+
+# Each seed has its own bound, measured in this run on release 1.3
+@pytest.mark.parametrize("seed, boundary_ns, verdict", [
+    (1, 74_000.0, "within"), (1, 74_490.0, "within"), (1, 74_500.0, "74.49"),
+    (2, 75_700.0, "75.66"), (3, 76_240.0, "within"), (4, 74_530.0, "74.52"),
+])
+def test_zero_piece_boundary_against_its_bound(tmp_path, seed, boundary_ns, verdict):
+    data = good_data()
+    data[f"zero_piece_{seed}"]["chains"]["0"]["boundary_starts_ns"][2] = boundary_ns
+    code, out = run(tmp_path, data)
+    if verdict == "within":
+        assert code == 0, out
+        return
+    assert code == 1
+    assert f"rates: zero_piece_{seed}: port 0 boundary of {boundary_ns / 1000:.2f} us, above " \
+        f"the {verdict} us of release 1.3" in out
+    code, out = run(tmp_path, data, misses=[f"zero_piece_{seed}"])
+    assert code == 0, out
+    assert f"above the {verdict} us of release 1.3, a listed miss" in out
+
+
+def test_zero_piece_slow_fails(tmp_path):
+    data = good_data()
+    data["zero_piece_4"]["ports_mb_s"]["0"] = 89.45
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "rates: zero_piece_4: port 0 at 89.45 MB/s, below the 93.20 MB/s of release 1.3" in out
+
+
+def test_zero_piece_count_fails(tmp_path):
+    data = good_data()
+    data["zero_piece_1"]["zero_pieces_sent"] = 11
+    del data["zero_piece_2"]["zero_piece_reads"]
+    data["zero_piece_3"].update(zero_piece_reads=0, zero_pieces_sent=0)
+    data["zero_piece_4"]["doorbell_problems"] = ["data read tag 0x003 at 0x8000010 got 2 OK "
+                                                 "pieces of length 0"]
+    code, out = run(tmp_path, data)
+    assert code == 1
+    assert "rates: zero_piece_1: 11 OK pieces of length 0 sent for 12 reads, not one for each " \
+        "of the first 12" in out
+    assert "rates: zero_piece_2: 12 OK pieces of length 0 sent for None reads" in out
+    assert "rates: zero_piece_3: 0 OK pieces of length 0 sent for 0 reads" in out
+    assert "rates: zero_piece_4: data read tag 0x003 at 0x8000010 got 2 OK pieces" in out
+    data["zero_piece_1"]["chains"]["0"]["boundary_starts_ns"][0] = 83_000.0
+    code, out = run(tmp_path, data, misses=["zero_piece_1"])
+    assert code == 1
+    assert "rates: zero_piece_1: 11 OK pieces of length 0 sent" in out
+    assert "rates: doorbell_one_port_1" not in out
 
 
 def test_any_order_late_interval_fails_and_is_listed(tmp_path):

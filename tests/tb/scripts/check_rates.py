@@ -48,7 +48,19 @@ ONE_PORT_BOUND_US = {1: 73.92,
                      4: 74.51}
 DOORBELL_ONE_PORT = {f"doorbell_one_port_{seed}": bound
                      for seed, bound in ONE_PORT_BOUND_US.items()}
-DOORBELL = tuple(DOORBELL_FLOORS) + tuple(DOORBELL_ONE_PORT)
+
+# The same runs with an OK piece of length 0 ahead of the data of each of the first
+# ZERO_PIECE_READS data reads, which must have no effect on its slot (Spec. 4.4). They keep
+# the floor, and each boundary is held to the longest that the RTL of release 1.3 gave in
+# this run on the same seed, rounded up to 10 ns (zero-piece doorbell run record).
+ZERO_PIECE_READS = 12
+ZERO_PIECE_BOUND_US = {1: 74.49,
+                       2: 75.66,
+                       3: 76.24,
+                       4: 74.52}
+ZERO_PIECE = {f"zero_piece_{seed}": bound for seed, bound in ZERO_PIECE_BOUND_US.items()}
+ONE_PORT_RUNS = {**DOORBELL_ONE_PORT, **ZERO_PIECE}
+DOORBELL = tuple(DOORBELL_FLOORS) + tuple(ONE_PORT_RUNS)
 
 # Shares are judged in full, only among the queues that never meet their WINDOW
 # ("spare"), or only listed.
@@ -177,7 +189,7 @@ def one_port_rows(name, run, batches, per_batch):
     """Printed rows, problems and judged misses of the boundaries and the intervals inside
     the batches of port 0 alone."""
     figures = run["chains"]["0"]
-    bound = DOORBELL_ONE_PORT[name]
+    bound = ONE_PORT_RUNS[name]
     boundaries = figures.get("boundary_starts_ns")
     inside = figures.get("inside_starts_ns")
     if not numbers(boundaries, batches - 1) or not isinstance(inside, list) \
@@ -203,7 +215,7 @@ def doorbell_rows(name, run, misses=()):
     A rate below its floor or a boundary above its bound is a judged miss. A run listed
     as a miss must show one, and every other check still holds for it.
     """
-    one_port = name in DOORBELL_ONE_PORT
+    one_port = name in ONE_PORT_RUNS
     ports = (0,) if one_port else tuple(range(4))
     floor = ONE_PORT_FLOOR if one_port else DOORBELL_FLOORS[name]
     rows, block, listed = [], [], []
@@ -211,6 +223,11 @@ def doorbell_rows(name, run, misses=()):
     judged = []
     if "doorbell_problems" not in run:
         problems = [f"{name}: no doorbell problem list"]
+    if name in ZERO_PIECE and (run.get("zero_piece_reads") != ZERO_PIECE_READS
+                               or run.get("zero_pieces_sent") != ZERO_PIECE_READS):
+        problems.append(f"{name}: {run.get('zero_pieces_sent')} OK pieces of length 0 sent "
+                        f"for {run.get('zero_piece_reads')} reads, not one for each of the "
+                        f"first {ZERO_PIECE_READS}")
     batches = run.get("batches")
     per_batch = run.get("messages_per_batch")
     chains = run.get("chains")
