@@ -221,6 +221,7 @@ started.
 | `test_rate_doorbell_8_ack_10`, `_8_ack_40` | one queue per port, 128 batches of 8 descriptors (one message of a header and seven segments of 256 bytes or more), each a table of its own posted by START while the queue runs, 10 µs round trip, ACKs 10 or 40 µs after their frames: chain-boundary intervals listed, every port at the rate of the slowest port of the same run on release 1.3 or above (Spec. 8.4) |
 | `test_rate_doorbell_32_ack_10`, `_32_ack_40` | the same with 32 batches of 32 descriptors (four messages) |
 | `test_rate_doorbell_one_port_seed_1` to `_4` | port 0 alone, one queue at WINDOW 8 and weight 1, eight batches of 32 descriptors, the START of batch *k* + 1 written once the first frame of batch *k* has left the MAC, 10 µs round trip, ACKs 10 µs after their frames: 93.20 MB/s or more and every chain boundary within the longest of release 1.3 on the same seed (Spec. 8.4) |
+| `test_rate_doorbell_zero_piece_seed_1` to `_4` | the one-port runs with an OK CPL of length 0, last flag clear and the request's address low, ahead of the data of each of the first 12 data reads (bridge option `zero_piece_reads`). Each of those reads must open with exactly one such piece and no other read may get one: 93.20 MB/s or more and every chain boundary within the longest of release 1.3 in this run on the same seed, judged by the test and by `check_rates.py` (Spec. 4.4, 8.4) |
 | `test_rate_any_order_seed_1` to `_4` | one queue per port at WINDOW 8 and weight 1, a chain of 18 messages of a header and sixteen 256-byte gathers, each gather 0 to 15 bytes after the end of the one before, tables of 128 descriptors with done-all on every third table, the four STARTs back to back, completions in any order (below), ACKs 0.5 to 2 µs after their frames: every port at 122.9 MB/s with no frame interval above the wire time that is not excused (below) (R8) |
 | `test_rate_any_order_all_queues`, `_one_queue_per_port` | the loads and seeds of `test_rate_all_queues` and `test_rate_one_queue_per_port` with completions in any order (R8) |
 | `test_rate_interleaved_seed_1` to `_6` | the load of `test_rate_any_order_seed_1` to `_4`, with a bridge that sends one piece of each ready read in turn, in issue order, and the pieces of one read in address order (host order `interleave`): every port at 122.9 MB/s with no frame interval above the wire time (R8) |
@@ -300,6 +301,14 @@ the start of the first frame of the next, must be no longer than the longest tha
 release 1.3 gave on the same seed, and every interval inside a batch is printed (judged
 doorbell run record). On main the batch-32 runs and the one-port runs miss and are listed in
 `RATE_DOORBELL_MISS_RUNS`, which `check_rates.py` requires to miss as listed.
+
+The zero-piece runs repeat the one-port runs with a piece that must have no effect on its
+slot (Spec. 4.4). The driver keeps every CPL it sends, and the test fails unless each of the
+first 12 data reads opened with one OK piece of length 0 at its address low and no other
+read got one. The pieces change the timing of the run, so the runs have bounds of their own,
+from the same tests on the RTL of release 1.3. `rates.json` gives the number of such pieces
+sent, which `check_rates.py` requires to be 12, and each test judges its own rate and
+boundaries with the code of `check_rates.py` (zero-piece doorbell run record).
 
 The other rate runs hand each request to the host model 10 µs after it arrives, and the host
 answers it within a few 200 ns serve intervals, mixing only the pieces of the requests it
@@ -435,6 +444,9 @@ Each check below was made to fail once on a bad input.
 | pending START of the doorbell runs, in simulation | `TB_PLANT=doorbell-late` posts each batch only once QUEUE_STATUS reads the queue not running, in scratch copies of `test_rate_doorbell_8_ack_10` and `_32_ack_40` cut to 8 frames per port | `port 0: the START of batch 1 was not held as pending (QUEUE_STATUS running True, pending False)` on every port, both tests failed, and `check_rates.py` exit 1 with `port 0 had 0 of 7 STARTs held as pending` and `0 of 1` (commit 6d6aac7) |
 | doorbell judgement (`tests/unit/test_check_rates.py`) | a port 0.006 MB/s below its floor, a one-port boundary of 83.12 µs, a one-port rate of 89.50 MB/s, a batch with two inside intervals, frames on an idle port, chain figures for a second port, a one-port run missing, a listed miss that meets its figures or holds 30 of 31 STARTs as pending; the previous `check_rates.py` | exit 1 with `below the 93.20 MB/s of release 1.3`, `above the`, `no boundaries or intervals from frame start`, `expected 0`, `chain figures missing`, `not run`, `listed as a miss but meets its figures` and `30 of 31 STARTs`; the previous script fails 8 of the 46 tests |
 | START read back in the one-port runs, in simulation | `TB_PLANT=doorbell-late`, and `TB_PLANT=doorbell-other-queue`, which reads the status of queue 1, in `test_rate_doorbell_one_port_seed_1` on the RTL of 1937124 | `the START of batch 1 was not held as pending (QUEUE_STATUS running True, pending False)` and `QUEUE_STATUS did not read RUNNING after the START of batch 1`, both tests failed, and `check_rates.py` exit 1 with `port 0 had 0 of 7 STARTs held as pending` (commit 2a06a5a) |
+| pieces of length 0 on the wire (`make units`) | a zero piece after its read's data, with the last flag, at another address low, missing, doubled, on a read not owed one, on a descriptor read, a piece for a tag with no read open, and more reads owed than were issued | each reported by `zero_piece_problems` |
+| zero-piece judgement (`tests/unit/test_check_rates.py`) | boundaries of 74.50, 75.70 and 74.53 µs, a rate of 89.45 MB/s, 11 pieces sent, no read count, a run without pieces, a problem of the run, a zero-piece run missing; five planted rules (no piece count, the bounds of the one-port runs, the runs left out of the judged list, the floor of `doorbell_32_ack_40`, a bound that excludes its own value) and the previous `check_rates.py` | exit 1 with `above the 74.49 us of release 1.3`, `below the 93.20 MB/s`, `11 OK pieces of length 0 sent` and `not run`; the plants fail 1, 6, 8, 2 and 2 of the 57 tests and the previous script 8 |
+| zero-piece runs, in simulation | the RTL of 9e145b3, whose ROB counts a slot as partly received from an OK piece of length 0 | all four tests failed with `port 0 at 91.16 MB/s, below the 93.20 MB/s of release 1.3` and `port 0 boundary of 86.02 us, above the 74.49 us of release 1.3` (seed 1) and the like, and `check_rates.py` exit 1 |
 | round-trip bound of the stall run, in simulation | `TB_PLANT=stall-unbounded` drops the 10 µs cap on stalled requests in `test_rate_host_stalls` | `a request waited 10180 ns for its answer, beyond the 10000 ns round trip`, test failed, and `check_rates.py` exit 1 |
 | reference model, error interrupts and moderation | ten changes made by hand to a scratch copy of `engine.py`: no interrupt after an error entry, the no-interrupt bit ignored for it, the count kept after an error, a frame error entered at the failing gather, a threshold one too high, held interrupts kept through a fence, START clearing the count, a pending START ignored, a timer of 0 expiring, a count-ending interrupt sent to its own chain's address | each fails a test of `tests/unit/test_interrupts.py` |
 | replay, delivery, write-order and timing checks (`wire_checks.py`) | a replay from the message start, two replays for one loss, no replay, a skipped PSN, an interrupt before its entry, late, missing or doubled, a timer interrupt half a tick early or late, a timer replay too early or too late, a delivered stream short, changed or reordered (`tests/unit/test_wire_checks.py`) | each reports a problem |
