@@ -905,7 +905,7 @@ findings are listed below. K1 is fixed, and K2 to K5 are not.
      - moderate
      - Sixteen queues of a port started together with 4,096-byte messages need 64 KB through one read window of 4,607 bytes, at least 15 round trips for the last first frame, beyond *L* of Spec. 11.9, which counts only one window turn.
      - Not fixed. *L* holds for queues whose first frames fit in the read windows already counted.
-     - None. The any-order run of ``test_rate_all_queues`` starts sixteen queues a port and misses line rate in its first round (README known issues).
+     - None. The any-order run of ``test_rate_all_queues`` starts sixteen queues a port. Its one interval above the wire time is excused by a read of 85.28 µs under the slow-read rule of Spec. 11.9 (sixteen-queue wait record), and none ends in a first frame late enough to show this wait.
    * - K4
      - moderate
      - While the queues of a port that were started together hold fewer than 16 descriptors each, a streaming queue that holds more is not refilled, and its 16 descriptors last 31 µs, less than the fetch time *T* of Spec. 11.6.

@@ -2447,7 +2447,8 @@ over any number of times, so with such a bridge an interval after a port's
 first frame that exceeds the wire time is excused only when a read that its
 frame waited for, which is a data read of that frame or of the frame before
 it or a descriptor read of the port that ended while those two frames were
-on the wire, took longer than *T* from its MRD to its last piece.
+on the wire, took longer than *T* from its MRD to the piece that completes
+it, which need not be the piece with the last flag.
 
 12 External Interface Timing
 ============================

@@ -114,8 +114,8 @@ RATE_INTERLEAVED_TESTS := $(addprefix test_rate_interleaved_seed_,1 2 3 4 5 6)
 
 # Promised rate runs that miss line rate and stay in the runs, by test and by run name.
 # Each must fail as listed, and one that passes fails the check.
-RATE_MISSES     := test_rate_any_order_all_queues
-RATE_MISS_RUNS  := any_all_queues
+RATE_MISSES     :=
+RATE_MISS_RUNS  :=
 
 VERILATOR_ARGS := --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
                   -Wno-INITIALDLY -Wno-STMTDLY -Wno-ZERODLY $(addprefix +incdir+,$(RTL_DIRS))

@@ -208,6 +208,38 @@ def check_read_request(read):
                         f"crosses a 512-byte boundary")
 
 
+def read_ends(requests, sent, times):
+    """The time at which each read request's final piece went to the link, or None.
+
+    requests are ReadRequest in arrival order, sent holds (tag, address low, length,
+    status, last) of every CPL in the order sent, and times the time of each. A read
+    ends with the piece that brings its bytes to its length, or with an error piece.
+    The host sends the pieces of one read in any order, so the piece that carries the
+    last flag need not be the final one.
+    """
+    by_tag = {}
+    for at, (tag, _, length, status, _) in zip(times, sent):
+        by_tag.setdefault(tag, []).append((at, length, status))
+    position = {}
+    ends = []
+    for read in requests:
+        pieces = by_tag.get(read.tag, [])
+        k = position.get(read.tag, 0)
+        while k < len(pieces) and pieces[k][0] < read.time_ns:
+            k += 1
+        received, end = 0, None
+        while k < len(pieces):
+            at, length, status = pieces[k]
+            k += 1
+            received += length
+            if status != linkmodel.STATUS_OK or received >= read.length:
+                end = at
+                break
+        position[read.tag] = k
+        ends.append(end)
+    return ends
+
+
 def zero_piece_problems(requests, sent, count):
     """Problems of the OK pieces of length 0 on the wire of a session without a link down.
 
@@ -306,7 +338,7 @@ class LinkDriver:
         self.cpl_packets_sent = 0
         self.cpl_bytes_sent = 0
         self.sent_pieces = []
-        self.last_pieces = []
+        self.sent_times = []
         self.link_downs = 0
         self.down_times = []
         self.reset_losses = self._reset_losses()
@@ -543,8 +575,7 @@ class LinkDriver:
             self.cpl_packets_sent += 1
             self.cpl_bytes_sent += len(piece[2])
             self.sent_pieces.append((piece[0], piece[1], len(piece[2]), piece[3], piece[4]))
-            if piece[4]:
-                self.last_pieces.append((self.now(), piece[0]))
+            self.sent_times.append(self.now())
             # one packet per 2 ns keeps the Python side out of the way of the link
             await Timer(2, "ns")
 

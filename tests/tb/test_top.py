@@ -24,7 +24,7 @@ from rnicmodel.peer import PEER_MAC, PeerModel
 import regmap
 from env import (MIN_GAP_BYTES, PLANT, PORTS, Expectation, Harness, expect_scenario, message,
                  new_scenario, now_ns, segment_maker)
-from link import SERVE_INTERVAL_NS, CompletionServer, HostOptions, zero_piece_problems
+from link import SERVE_INTERVAL_NS, CompletionServer, HostOptions, read_ends, zero_piece_problems
 from placement import EventLog, Probe
 from scoreboard import frame_key
 from wire_checks import (GBN_TICK_NS, MODERATION_TICK_NS, SPARE_WEIGHT, chain_ended, common_window,
@@ -4113,25 +4113,22 @@ def judged_intervals(harness, round_trip_ns):
     return late, rates, wire
 
 
+def driver_read_ends(driver):
+    return read_ends(driver.requests, driver.sent_pieces, driver.sent_times)
+
+
 def descriptor_reads(harness):
-    """Every descriptor-pool read with the time from its MRD to its last piece sent."""
+    """Every descriptor-pool read with the time from its MRD to its final piece sent."""
     driver = harness.driver
-    last_by_tag = defaultdict(list)
-    for at, tag in driver.last_pieces:
-        last_by_tag[tag].append(at)
     reads = []
-    for read in driver.requests:
-        if read.pool != linkmodel.POOL_DESCRIPTOR:
-            continue
-        times = last_by_tag[read.tag]
-        k = bisect.bisect_left(times, read.time_ns)
-        if k == len(times):
+    for read, end in zip(driver.requests, driver_read_ends(driver)):
+        if read.pool != linkmodel.POOL_DESCRIPTOR or end is None:
             continue
         slot = linkmodel.tag_decode(read.tag)[3]
         reads.append({"port": read.port, "tag": read.tag, "reread": slot == REREAD_SLOT,
                       "bytes": read.length, "issued_ns": round(read.time_ns, 1),
-                      "last_piece_ns": round(times[k], 1),
-                      "us": round((times[k] - read.time_ns) / 1000, 2)})
+                      "last_piece_ns": round(end, 1),
+                      "us": round((end - read.time_ns) / 1000, 2)})
     return reads
 
 
@@ -4151,19 +4148,14 @@ def frame_ranges(expectation):
 
 
 def read_records(harness, expectation):
-    """Every read with its port, pool, MRD and last piece sent, and for data reads the
+    """Every read with its port, pool, MRD and final piece sent, and for data reads the
     (queue, PSN) of each frame it carries bytes of."""
-    last_by_tag = defaultdict(list)
-    for at, tag in harness.driver.last_pieces:
-        last_by_tag[tag].append(at)
     ranges = frame_ranges(expectation)
     records = []
-    for read in harness.driver.requests:
-        times = last_by_tag[read.tag]
-        k = bisect.bisect_left(times, read.time_ns)
+    for read, end in zip(harness.driver.requests, driver_read_ends(harness.driver)):
         record = {"port": read.port, "address": read.address, "bytes": read.length,
                   "mrd_ns": round(read.time_ns, 1),
-                  "last_piece_ns": round(times[k], 1) if k < len(times) else None}
+                  "last_piece_ns": round(end, 1) if end is not None else None}
         if read.pool == linkmodel.POOL_DESCRIPTOR:
             slot = linkmodel.tag_decode(read.tag)[3]
             records.append({**record, "pool": "descriptor", "reread": slot == REREAD_SLOT,

@@ -114,6 +114,11 @@ port 2 that ended in the window took at most 42.02 µs. The wait therefore
 lies in the adapter after the data was sent, not in the bridge. It was not
 traced in the RTL.
 
+These read times took a read's end from its piece with the last flag. The
+random bridge sends a read's pieces in any order, so that piece can leave
+before the final one, and one read of this frame ended 85.28 µs after its
+MRD. The sixteen-queue wait record traces it and gives the fix.
+
 ## 6 Not run
 
 The directed set, CI and `make release` were not run, but `make unit`

@@ -323,10 +323,12 @@ idle between pieces. The runs are judged as the promised runs are, with two excu
 interval above the wire time fails the run unless it ends in the first frame of a queue whose
 START was written less than *L* = 100.5 µs (at *R* = 10 µs) before the interval began
 (Spec. 11.9), or, in the random-order runs only, a read that its frame waited for took longer
-than the *T* = *R* + 38.9 µs = 48.9 µs of Spec. 11.6 from its MRD to its last piece. A frame
-waits for the data reads of itself and of the frame before it, and for the port's descriptor
-reads whose last piece was sent between the wire start of the frame before and the wire end of
-the frame. The port rate is judged over the intervals that are not excused. For each port
+than the *T* = *R* + 38.9 µs = 48.9 µs of Spec. 11.6 from its MRD to its last piece. A read's
+last piece is the one that brings its bytes to its length, or its error piece (`read_ends` in
+`link.py`). The bridge sends the pieces of one read in any order, so the piece with the last
+flag can leave long before the final one. A frame waits for the data reads of itself and of
+the frame before it, and for the port's descriptor reads whose last piece was sent between the
+wire start of the frame before and the wire end of the frame. The port rate is judged over the intervals that are not excused. For each port
 `rates.json` also lists every interval above the wire time with the queue and PSN of the
 frames at its two ends and whether Spec. 11.9 excuses it, and the time from every descriptor
 fetch's MRD to the hand-over of its last piece, as minimum, mean and maximum and the six
