@@ -62,11 +62,11 @@ Register bus  ``regbus``  1      2,500    2,035    6       3        register dec
 Descriptor    ``desc``    4      1,800    7,742    4       23       scheduler, descriptor fetch and cache, checks,
                                                                     chain walker, status write-back, interrupts
 Splitter      ``split``   4      2,200    754      2       0        boundary splitting, tag ring, frame information
-Reorder       ``rob``     4      1,500    1,566    16      16       64 slots of 512 B with byte parity, piece
+Reorder       ``rob``     4      1,500    1,600    16      16       64 slots of 512 B with byte parity, piece
                                                                     accounting, in-order retirement
 Packer        ``pack``    4      2,600    895      2       0        byte-shift realigner, payload packer, frame
                                                                     cutting
-Transport     ``xport``   4      2,600    2,914    7       6        headers, frame FIFO, go-back-N, MAC, RGMII, ACK
+Transport     ``xport``   4      2,600    3,027    7       6        headers, frame FIFO, go-back-N, MAC, RGMII, ACK
                                                                     receiver
 Monitor       ``mon``     1      1,500    2,263    4       4        counters, link monitor, clock-loss watchdogs
 ============  ==========  =====  =======  =======  ======  =======  ==================================================
@@ -79,11 +79,11 @@ holds. Most of its logic is in the sequencer, in the rules that form a
 queue's row, the write data of its state RAM and its 64-bit frame, fetch and
 write-back contexts, and in the per-queue bits that a choice reads for all
 sixteen queues at once (Section 6.7). The splitter and packer come out at a
-third of their estimates, so the whole design, at 66,070 LUT4 in one
-synthesis with the port engines kept, is 1.28 times the estimated total.
+third of their estimates, so the whole design, at 66,777 LUT4 in one
+synthesis with the port engines kept, is 1.29 times the estimated total.
 It uses 190 of the device's 208 EBR (91.3 %) against the 142 of the
-estimates. Every figure of this section comes from the release 1.3 run on commit
-ba46dd4.
+estimates. Every figure of this section comes from the release 1.4 run on
+commit a74775f.
 
 Every port has its own ``desc``, ``split``, ``rob``, ``pack`` and ``xport``.
 The host link, register bus and monitor are shared. The per-port units are

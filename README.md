@@ -17,7 +17,7 @@ them through its RGMII PHY from a 93.75 MHz core.
 | `doc/floorplan.rst` | where the units are placed and the register stages on paths across the die |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/protocol_models.rst` | Murphi models of the link and ROB protocols |
-| `runs/` | records of the runs that decided something, and `runs/release-1.3.md`, the record of the release run |
+| `runs/` | records of the runs that decided something, and `runs/release-1.4.md`, the record of the release run |
 
 ## Layout
 
@@ -48,10 +48,10 @@ fourth offset of the restore sweep and a sample of the race sweeps, without
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
 CI took 1,119 s on commit d172328 from a clean clone with an empty HOME and
 no other run on the machine, and 1,401 s on commit 8205e94 in the same way,
-above the twenty-minute aim, and 1,403 s on commit 9921d3e beside the
-routing of the release 1.4 run. `make rates` keeps the rate runs that miss
-line rate as listed misses (`RATE_MISSES`), each judged as a promised run
-and required to miss.
+above the twenty-minute aim, and 2,408 s on commit d1c863c beside the
+routing and test steps of the release 1.4 run. `make rates` keeps any rate
+run that misses line rate as a listed miss (`RATE_MISSES`, now empty),
+judged as a promised run and required to miss.
 
 Full-size runs are outside CI:
 
@@ -69,82 +69,58 @@ Full-size runs are outside CI:
 | `make flash-image` | dual-boot flash image from the committed seed's bitstream and its layout check, refused while that bitstream or its passing sign-off is missing |
 | `make release` | every release figure in one command (`scripts/release.py`): the CI checks, synthesis and unit sizes, the eight seeds (`make seeds-all`), the bitstream, the RGMII delay check of the routed configuration, the flash image and its bad-image checks, the rate runs, the directed top-level tests with merged coverage, the top-level hold sweeps, the descriptor bench's full sweeps, the netlist smoke test, the four-state run and the protocol models; any step that fails or cannot run fails it |
 
+The full-size runs need the tools of CI, rumur for `make model` (Debian
+package `rumur`), and the packages of `requirements-ci.txt` with cocotb's
+scripts on `PATH`. A release run from a clean checkout is therefore
+
+    python3 -m venv build/ci-venv
+    build/ci-venv/bin/pip install -r requirements-ci.txt
+    PATH=$PWD/build/ci-venv/bin:$PATH make release PYTHON=$PWD/build/ci-venv/bin/python
+
 `build/` is a working folder, linked by hand to a folder under `/var/cache`,
 and is never committed. Every stage reruns when the content of its inputs
 changes, and a stage whose recipe fails does not leave its target in place.
 
-## Main after release 1.3
+## Release 1.4
 
-Release 1.3 (RTL 1937124) is still the released design. Main adds the
-start-up reserve at the MAC (Spec. 7.7, 11.9, review T21): after 32.8 µs
-of quiet wire a whole frame with another frame being written behind it
-waits until the frame behind is nearly written, for at most 51.7 µs, but
-only while the port's ROB has lately held eight or more slots partly
-received, which happens only with a bridge that serves many reads piece by
-piece (commits d2c278c and 470bd61, `runs/startup-reserve.md`,
-`runs/reserve-spread.md`). With it the six rate runs with an interleaving
-bridge and five of the six random-order runs meet the rules of Spec. 11.9,
-and every pending-doorbell run keeps the figures of release 1.3.
+The RTL of release 1.4 is that of commit a74775f. It adds the start-up
+reserve at the MAC to release 1.3 (Spec. 7.7, 11.9, review T21). After
+32.8 µs of quiet wire a whole frame with another frame being written
+behind it waits until the frame behind is nearly written, for at most
+51.7 µs, but only while the port's ROB has lately held eight or more slots
+partly received, which happens only with a bridge that serves many reads
+piece by piece (Spec. 6.5). The hold is registered before the MAC's start,
+and a whole frame is found by comparing the frame counts
+(`runs/release-1.4.md` Section 3). An OK completion piece of length 0 no
+longer counts a slot as partly received (Spec. 4.4,
+`runs/rob-spread-unit.md`). With these the six rate runs with an
+interleaving bridge and the six random-order runs meet the rules of Spec.
+11.9, the last of them once the testbench takes a read's end at its final
+piece, and every pending-doorbell run keeps the figures of release 1.3.
 
-`make release` on 470bd61 passed 11 of its 15 steps in 7,185 s
-(`runs/release-1.4.md`). Every test step passed, and the seeds step failed:
-eth_tx_clk reached only 124.58 MHz on seed 1 and 114.30 MHz on seed 4
-against 125 MHz, on a path from the whole-frame count through the
-reserve's hold to the frame FIFO's read enable, so the bitstream and flash
-image were not built. Commit c93da87 registers the hold before the MAC's
-start, and 3f5e167 tests for a whole frame by comparing the counts rather
-than subtracting them, which `tests/rtl/xport/fifo_equiv.sh` proves equal
-in function. The transport unit alone then reaches 180.64 and 177.24 MHz
-on eth_tx_clk on seeds 1 and 2, against 159.82 and 146.86 MHz on 470bd61
-and the aim of 167 MHz, but the full chip has not been laid out on this
-RTL (release 1.4 record Section 3). A first fix that registered the count
-as well (e16acb7) moved every frame start by one cycle and failed two
-judged doorbell runs by 0.07 MB/s and 0.56 µs. The layout and resource
-figures of the Met table below are release 1.3's, and its test figures are
-release 1.3's unless a row names another run.
+`make release` was run on a74775f in a fresh clone with `build/` linked to
+an empty folder and passed all 15 steps in 12,082 s, with other test runs
+on the machine for most of that time (`runs/release-1.4.md` Section 5).
+Every figure of the Met table below comes from that run unless the row
+names another. The commits after a74775f change the testbench, scripts and
+documents only. They add the zero-piece doorbell runs
+(`runs/doorbell-zero-piece.md`) and take the end of a read in the
+random-order runs at the piece that completes it rather than at the piece
+with the last flag (`runs/read-ends.md`), which excuses the one late
+interval of the sixteen-queue random-order load under Spec. 11.9. `make -C
+tests/tb rates` on d1c863c, the testbench of these commits on the RTL of
+a74775f, passed all 34 runs with no listed miss in 58 min (release record
+Section 6). CI (`.ci/run`) passed on d1c863c from a clean clone with an
+empty HOME in 2,408 s beside the release run's routing.
 
-On c93da87, whose frame FIFO is proven equal to that of 3f5e167 and whose
-other RTL is the same, `make -C tests/tb rates` passed 29 runs with the
-sixteen-queue random-order load as its one listed miss (38.99 µs on port
-2, not excused), every doorbell run at or above release 1.3's figures
-(93.40 to 94.63 and 79.98 to 80.95 MB/s for batches of 32, 55.10 to 55.26
-and 39.22 to 39.32 MB/s for batches of 8, 96.12 to 96.50 MB/s on port 0
-alone), all six interleaved runs at line rate and `any_order_2` excused
-behind a read of 88.45 µs; the directed set passed 115 of 115 (without
-coverage) and the hold sweeps 103 of 103. CI (`.ci/run`) passed on c93da87
-from a clean clone with an empty HOME in 1,664 s beside those runs, and
-on the final commit lint is clean, the transport tests pass 46 of 46 and
-the frame FIFO is proven equal to that of c93da87; CI has not run on the
-commits after c93da87, which change only the frame FIFO's two tests and
-documents.
-
-## Release 1.3
-
-The RTL of release 1.3 is that of commit 1937124. `make release` was run on
-commit ba46dd4, which adds its tests, documents and link model runs, in a
-fresh clone with `build/` linked to an empty folder, and passed all 15
-steps in 1 h 58 min. The run is recorded in `runs/release-1.3.md`, and every
-figure in the Met table below comes from it unless the row names another.
-Two earlier runs on the RTL of commit e423cde are recorded there as well:
-on e423cde 14 of 15 steps passed, and on acc9b32, which lists the rate runs
-that miss line rate, all 15 passed with a routed configuration identical
-to that of e423cde. CI (`.ci/run`) passed on ba46dd4 from a clean clone
-with an empty HOME in 1,466 s beside the end of the release run's routing. The
-commits after ba46dd4 change only documents and run records, and one
-testbench cleanup (b0864fd) that gives the go-back-N tick one constant with
-bit-identical values. Releases 1.2
-(commit 07e3551), 1.1 (100a5f0) and 1.0 (15838d8) are recorded in
-`runs/release-1.2.md`, `runs/release-1.1.md` and `runs/release-1.0.md`.
-
-Release 1.3 starts every chain at offset zero of its first descriptor after
-a fence or a reset inside a work request (review T19), writes the status of
-a work request once its own reads have returned, so a streaming queue frees
-its completion records and the port keeps plain round-robin (T17), holds 64
-descriptors per queue in the cache with the refill margin of Spec. 11.6
-(T18), sends a replay whose span holds several work requests while all 16
-completion records are in use (K1), and packs a bitstream only from a
-configuration that has passed the timing sign-off (T20). Line rate with
-completions in any order is not met (Open).
+Release 1.3 (RTL 1937124, `make release` on ba46dd4 in 1 h 58 min) is
+recorded in `runs/release-1.3.md`, and releases 1.2 (commit 07e3551), 1.1
+(100a5f0) and 1.0 (15838d8) in `runs/release-1.2.md`,
+`runs/release-1.1.md` and `runs/release-1.0.md`. The patches kept in
+`runs/` apply to the commits that their records name:
+`startup-hold.patch` to e423cde, `reserve-spread-trace.patch` to 470bd61
+and `read-ends-trace.patch` to a74775f. None of them is part of the build
+or of CI.
 
 The hand-off consists of the following documents.
 
@@ -162,27 +138,27 @@ The hand-off consists of the following documents.
 | Item | Evidence |
 |---|---|
 | Specification of every interface, format, rule and margin | `doc/specification.rst` |
-| `make release` passes every step from a clean checkout, on commit ba46dd4 in 7,055 s | `make release`, release record Section 1 |
+| `make release` passes every step from a clean checkout, on commit a74775f in 12,082 s | `make release`, release record Section 5 |
 | Pin and bank plan, 113 pins, checked against the Trellis database | `make pins`, `doc/pinout.rst` |
 | Every unit of the requirements built at full size: host link with a scanned delay on all 13 receive lanes, register bus, four descriptor units with replay points, interrupt moderation and weighted round-robin, splitters with a 4 KB read window, ROBs, packers, transport units with go-back-N, MAC and RGMII, counters, management and flash | `rtl/` |
-| Every clock met in the full chip with no allow-fail option, hold and crossings included, on seeds 1 to 4: core_clk 107.18 (committed seed 1, 14.3 % of margin against the 10 % aim), 104.50, 106.38 and 106.55 MHz on seeds 2 to 4 against 93.75, every seed above the aim of 100 MHz; link clocks 163.99 MHz and above against 150, Ethernet clocks 156.62 MHz and above against 125; no worst core_clk path passes from one port's region into another's; routing 3,910 to 4,459 s per seed. Seeds 5 to 8 were stopped at their limit, which is open | `make seeds-all`, `check_timing.py`, `check_seeds.py`, release record Section 4 |
+| Every clock met in the full chip with no allow-fail option, hold and crossings included, on seeds 1 to 4: core_clk 105.54 (committed seed 1, 12.6 % of margin against the 10 % aim), 109.13, 108.51 and 106.44 MHz on seeds 2 to 4 against 93.75, every seed above the aim of 100 MHz; link clocks 166.83 MHz and above against 150, Ethernet clocks 143.99 MHz and above against 125 (eth_tx_clk 143.99 to 156.89 MHz, known issues); no worst core_clk path passes from one port's region into another's; routing 7,015 to 8,247 s per seed. Seeds 5 to 8 were stopped at their limit, which is open | `make seeds-all`, `check_timing.py`, `check_seeds.py`, release record Section 5 |
 | The bitstream of seed 1 packs from its signed-off configuration, the dual-boot flash image is built from it and passes its layout check, and every bad image is rejected; a configuration that fails the sign-off is never packed (`tests/unit/test_bitstream_flow.py`, review T20) | `make bitstream`, `make flash-image flash-image-bad` |
 | Every RGMII receive input carries the 39-tap delay of the budget in the routed configuration of seed 1 | `check_rgmii_delays.py` |
 | Every external interface has a budget down to setup and hold margins, its device figures sourced and its assumed figures marked: link receive 59 ps each side on all 13 lanes, link transmit 233 ps, RGMII receive 850 ps setup and 598 ps hold at the least, RGMII transmit 200 ps, MDIO and flash 2.3 ns and more | `doc/specification.rst` Section 12, RGMII delay run record |
 | The link trains and carries traffic byte-exact at the budget's eye of Spec. 12.1 (700 ps at the pins, 318 ps sampling window, 150 ps of clock jitter) on seeds 1 to 3 at each of four skews | 24 budget eye tests in the directed set, `runs/hlink-eye.md` |
 | All 115 directed top-level tests pass, with no listed miss, and the 103 points of the top-level hold sweeps pass with both sides of each reached race. They cover a replay of several work requests with all 16 completion records in use (review K1), a chain started after a fence or a board reset inside a work request (T19), plain round-robin while status waits and status after each work request's own reads (T17), the frame-start stop of review Q12, the frame count guard of Q11 with ACKs placed against the replay request, errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
-| Line coverage of the RTL by the directed tests: 94.9 % against 90 % | `make -C tests/tb coverage` |
-| Full-length rate runs with a bridge that answers in request order: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128-byte segments measured at 122.91 MB/s and 64-byte segments at 122.22 to 122.86 MB/s, with intervals up to 57.36 µs; software posting by START while the queue runs at 39.22 to 94.63 MB/s per port on release 1.3 and again on 470bd61, where each doorbell run is judged against release 1.3's figures and port 0 alone posting batches of 32 runs at 96.12 to 96.50 MB/s with every chain boundary within release 1.3's. On 470bd61 the six runs with an interleaving bridge hold every interval at 33.32 µs, and five of the six random-order runs meet the rule of Spec. 11.9 (Open) | `make rates`, release 1.4 record |
+| Line coverage of the RTL by the directed tests: 94.8 % against 90 % (94.9 % in release 1.3, known issues) | `make -C tests/tb coverage` |
+| Full-length rate runs with a bridge that answers in request order: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128-byte segments measured at 122.91 MB/s and 64-byte segments at 122.22 to 122.86 MB/s, with intervals up to 57.36 µs. With completions in any order the six runs with an interleaving bridge hold every interval at 33.32 µs, and the six random-order runs meet the rule of Spec. 11.9, two of them with one interval each excused behind a read of 88.45 or 85.28 µs (known issues). Software posting by START while the queue runs keeps release 1.3's figures, 39.22 to 94.63 MB/s per port, and port 0 alone posting batches of 32 runs at 96.12 to 96.50 MB/s, and at 96.16 to 96.42 MB/s with an OK piece of length 0 ahead of each of its first twelve data reads, every chain boundary within release 1.3's | `make rates` on d1c863c, 34 of 34 with no listed miss (release record Section 6) |
 | A queue error holds only its own queue: with queue 0 faulting after a lost frame, port 0's other queues keep every frame interval at line rate (33.32 µs, 1,042.3 µs before the change) | `test_fault_holds_own_queue`, `runs/fault-isolation.md` |
 | Descriptor bench: every offset of the restore and race sweeps passes (65 and 346 points), with a checker that fails a test on any frame count taken below zero, and the three listed misses of review Q19 fail as listed | `make -C tests/rtl desc-sweeps` |
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
 | Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
 | Four-state run from reset shows no unknown output (62,000 samples) | `make -C tests/tb fourstate` |
-| Reference model bit-exact for splitter, ROB and packer, with host and peer models, whose host can also send completions in any order across tags and ports; 2,533 unit tests of the model and the scripts | `make unit` (CI) |
-| Both protocol models finish with no error in every configuration on the released replay rule, the queue fault with its cancel, the frame-start stop and the status of a work request that waits only for its own reads while the next one is walked, with a progress bound (30 runs, the longest 363 s of wall time, at most 341 s of CPU over its threads, against 300 s of CPU per thread), and all 35 broken variants fail, the old NAK rule, the hold of release 1.1, the status wait for the queue's every read and the replayed copy that needs a free record among them | `make model`, `runs/model-checking.md` |
+| Reference model bit-exact for splitter, ROB and packer, with host and peer models, whose host can also send completions in any order across tags and ports; 2,608 unit tests of the model and the scripts (CI on d1c863c) | `make unit` (CI) |
+| Both protocol models finish with no error in every configuration on the released replay rule, the queue fault with its cancel, the frame-start stop and the status of a work request that waits only for its own reads while the next one is walked, with a progress bound (30 runs, the longest 449 s of wall time, at most 447 s of CPU over its threads, against 300 s of CPU per thread), and all 35 broken variants fail, the old NAK rule, the hold of release 1.1, the status wait for the queue's every read and the replayed copy that needs a free record among them | `make model`, `runs/model-checking.md` |
 | Six planted faults (four RTL, one LPF, one SDC) caught | `make planted` (CI) |
-| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 66,070 LUT4 (79.0 %), 42,952 flip-flops (51.4 %), 190 EBR (91.3 %) | `make synth` |
-| Every unit synthesized alone beside its estimate, 63,677 LUT4 over all copies against 51,800 | `make unit-sizes`, Specification Section 1.2 |
+| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 66,777 LUT4 (79.8 %), 43,156 flip-flops (51.6 %), 190 EBR (91.3 %), against 66,070 LUT4 and 42,952 flip-flops in release 1.3 | `make synth` |
+| Every unit synthesized alone beside its estimate, 64,265 LUT4 over all copies against 51,800 (63,677 in release 1.3) | `make unit-sizes`, Specification Section 1.2 |
 | Both link domains alone above 200 MHz on seeds 1 to 3 (`link_rx_clk` 201.21 to 212.59 MHz, `link_tx_clk` 208.33 to 212.40 MHz) | `scripts/hlink_ooc.sh`, host link timing record Section 6 (RTL of release 1.1) |
 | Placement regions per port and for the link's receive side, each cell constrained only where its name and its connections agree, and no gate path between two port engines | `scripts/floorplan.py`, `check_port_paths.py`, `doc/floorplan.rst`, `make unit` |
 
@@ -191,12 +167,11 @@ The hand-off consists of the following documents.
 | Item | State |
 |---|---|
 | Descriptor unit area | 7,742 LUT4 per copy, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
-| Extra seeds | seeds 5 to 8 were stopped at the 5,400 s limit of an extra seed with 16,180 to 40,834 arcs left (release record Section 4) |
-| Completions in any order | not met on one run: the sixteen-queue random-order load has one interval of 39.00 µs on port 2 (122.75 MB/s) that no slow read excuses, a listed miss of `make rates` on 470bd61 (known issues) |
-| Release of the start-up reserve | `make release` on 470bd61 failed its seeds step on eth_tx_clk (124.58 and 114.30 MHz against 125 on seeds 1 and 4), so no bitstream or flash image was built; the fix of 3f5e167 meets eth_tx_clk in the transport unit alone but has had no full-chip layout and no release run (release 1.4 record) |
+| Extra seeds | seeds 5 to 8 were stopped at the 5,400 s limit of an extra seed with 94,246 to 111,277 arcs left (release record Section 5) |
 | One port out of context | 123.21, 124.50 and 124.35 MHz against the 125 MHz aim on seeds 1 to 3, all three below it (known issues) |
 | Review of the cache and the status marks | findings K2 to K5 of review Section 12 are not fixed (known issues) |
 | Descriptor fault acknowledged past | a work request whose frames are all acknowledged before the replayed walk finds a fault at its first descriptor gets DONE entries before the error entry (review Q19, listed miss of the descriptor bench) |
+| Figures below release 1.3 | core_clk on the committed seed 105.54 against 107.18 MHz, eth_tx_clk 143.99 MHz and above against 156.62, line coverage 94.8 against 94.9 %, and 707 more LUT4; each still meets its target (known issues) |
 | Other release targets | none open; the known issues below list what is weak, assumed or untested |
 
 ## Known issues
@@ -206,8 +181,9 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI time | with no other run on the machine CI took 1,119 s on commit d172328 and 1,401 s on commit 8205e94, whose tests differ only in one bit-identical constant, so its time varies by a quarter from run to run and can exceed the twenty-minute aim. Its steps were not timed apart, so the spread is not traced to a step |
-| Full-chip margin | core_clk reaches 104.50 to 107.18 MHz on seeds 1 to 4 against 93.75, 11.5 to 14.3 % of margin, and 107.18 MHz on the committed seed, against 99.55 to 108.54 MHz on the RTL of e423cde and 103.85 to 113.48 MHz in release 1.2. The descriptor caches add 48 EBR (190 of 208), and routing took 3,910 to 4,459 s, with a second release run on the machine for most of it, against 2,180 to 3,483 s in release 1.2. Seeds 1 and 3 end in a descriptor unit's sequencer state, seed 2 in the scheduler's grant register and seed 4 in port 0's go-back-N state, all mostly routing. The path from port 3's top-level link-down register into its counter bank, which ended seeds 3 and 4 on the RTL of e423cde (8.39 and 7.56 ns of routing), is the worst of no seed now, but still has no register stage. Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 16,180 to 40,834 arcs left, so the limit stops every extra seed; no worst path was read beyond the sign-off report (release record Section 4) |
+| CI time | with no other run on the machine CI took 1,119 s on commit d172328 and 1,401 s on commit 8205e94, whose tests differ only in one bit-identical constant, so its time varies by a quarter from run to run and can exceed the twenty-minute aim. On d1c863c it took 2,408 s beside the routing and rate runs of the release run. Its steps were not timed apart, so the spread is not traced to a step |
+| Full-chip margin | core_clk reaches 105.54 to 109.13 MHz on seeds 1 to 4 against 93.75, 12.6 to 16.4 % of margin, and 105.54 MHz on the committed seed, against 107.18 MHz on it and 104.50 to 107.18 MHz over the four seeds in release 1.3. eth_tx_clk reaches 143.99 to 156.89 MHz against 125, where release 1.3 gave 156.62 MHz and above, because the start-up reserve's hold and the frame count compare lie before the MAC's start (release record Sections 2, 3 and 5). Routing took 7,015 to 8,247 s per seed with the test steps of the release and two further test runs on the machine, against 3,910 to 4,459 s in release 1.3. Seed 1 ends in port 2's descriptor engine, seed 2 in a path from the register bus to the host link, seed 3 between two counter banks and seed 4 in the host link, all mostly routing. The path from port 3's top-level link-down register into its counter bank still has no register stage. Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 94,246 to 111,277 arcs left, so the limit stops every extra seed |
+| Line coverage | 94.8 % of the RTL's lines in the directed set against 94.9 % in release 1.3. The start-up reserve's window count (`spread_count` of `xport.sv`) and hold count (`hold_count` of `xport_mac_tx.sv`) are reached by the rate runs with an interleaving or random bridge and by the transport bench, not by the directed set, whose bridge never leaves eight slots partly received |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release 1.2 run only, and the frame counts on none (release 1.2 record, Section 3) |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
 | One port out of context | 123.21, 124.50 and 124.35 MHz against the 125 MHz aim on seeds 1 to 3 on the RTL of release 1.3 (`tests/rtl/port/port_ooc.sh`, commit 1937124), all three below the aim; the RTL of e423cde gave 131.16, 123.50 and 122.59 MHz and release 1.2 128.83, 133.69 and 134.08 MHz. Every worst path runs from the descriptor unit's current row through the sequencer's write-back decision, where the record marks' `record_settled` joins on two seeds, and the picks into `done_replace_c`, with 6.0 to 6.1 ns of its 8.0 to 8.1 ns in routing (port timing record, Section 14). The record marks alone gave 122.41 MHz on seed 1 (status read run record), so the loss comes with them. No register stage was added |
@@ -217,18 +193,17 @@ not yet built, with its reason.
 | Descriptor completion FIFO | 128 entries, the most frames that 16 queues at WINDOW 8 can have counted, with no overflow check; reports of frames from before a fence or an error are assumed never to bring more than 128 to wait (Section 6.7.4, review D8) |
 | Descriptor lockstep | the restructured unit, the third storage attempt and the registered release of a parked restore (review T14) were each compared cycle by cycle with the unit before, only on the scenarios of the descriptor benches. The changes of function (the guards of Q11 and Q13 and the frame-start stop of Q12 and Q15 to Q17) were not run in lockstep, and no descriptor bench scenario of the lockstep run reaches the new stop; no formal equivalence check. A unit output that goes unknown stops the test through the bench's own monitor and is never reported as a difference |
 | Descriptor unit out of context | after the split seeds 1 to 3 gave 138.06, 120.67 and 127.86 MHz against 125 (commit a1c02b1), seed 2 missing by 0.29 ns in the next-row logic. With the third storage attempt (commit 46b4187) they gave 137.82, 128.83 and 139.70 MHz, and with the registered parked-restore release (commit a24ad07) 141.48, 136.95 and 140.51 MHz (core clock path record). The unit of release 1.2, which adds the frame-start stop, was timed alone only as part of one port (release 1.2 record, Section 7). With the status marks of each completion record (commit 34ea3a0) it gave 129.38, 123.96 and 123.52 MHz against 133.83, 134.39 and 129.99 MHz for the RTL before it, seeds 2 and 3 missing by 0.07 and 0.10 ns on sequencer paths that the change left alone (status read run record); the margin depends on placement |
-| Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 39.3 to 40.7 % of the frames against 98.8 % by the formula, and a port falls to 112.39 to 113.86 MB/s once that queue sends alone (release record). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 35.6 to 42.1 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
+| Weights under a full window | a queue at its WINDOW limit ends its turn, so heavy weights give less than their share (Section 6.1, review W3). Measured with ACKs 300 µs late: a weight-255 queue beside three of weight 1 takes 38.1 to 42.9 % of the frames against 98.8 % by the formula, and a port falls to 114.04 to 114.07 MB/s once that queue sends alone (`make rates` on d1c863c, release 1.4 record Section 6). With ACKs at once a weight above 7 still meets WINDOW 8 within its turn at line rate, because about eight frames of a port lie between grant and acknowledgement: weights 17 and 255 beside 1 and 3 get turns of 8 to 11 frames and 37.0 to 42.8 % of the grants each against 6.2 and 92.4 % (Section 6.1, review W9, rate run record 4); other settings are not measured |
 | Fault inside a frame | fixed in review W4: the frame is cancelled at once and the port's other queues keep line rate (`test_fault_holds_own_queue`, port 0 alone, 1,042.3 µs without a frame before the fix, 33.32 µs after). A fault found only in a replayed copy stops the queue with the descriptor error after one more replay per counted frame (review Q1 and Q10, `test_fault_at_later_replayed_copy`, `test_fault_at_oldest_replayed_copy`). Reports of copies delivered before the fault are taken as usual (Q2, `test_fault_after_delivered_copies`), and a read error inside a cancelled frame is neither reported nor closes the queue (Q4, `test_cancel_over_read_error`). With a queue of every port faulting at start-up, `test_fault_holds_own_queue_all_ports` had one interval of 35.04 µs on port 3 against 33.33 µs of wire time. It ends in the first frame of queue 1, which waited 1.72 µs for its data behind a full link after a START that reached the port 17.3 µs before the wire ran empty, and no unit held it (review Q14). Spec. 11.9 now bounds the time from a START to its queue's first whole frame by *L* = 2 (*R* + 38.9 µs) + 2.7 µs, and the isolation tests leave unjudged an interval that ends in the first frame of a queue started less than *L* before it. The bound is loose (82.1 µs at the tests' 0.8 µs round trip against the 19.1 µs seen), assumes 64-byte pieces, and was run at one round trip only (fault isolation record Section 7.6) |
 | Fault at the start of a replayed frame | fixed in review Q12 and Q15: a fault found between two frames stops the queue once the frame count is no more than the frames the replay has still to command, where the walk finds it or at the report of the last frame before it (Spec. 8.2), and the stop and the fence sweep move the labels past the frames still to command (Q17). `test_fault_at_replayed_frame_start`, `_oldest`, `_delivered` and `_acks_lost` pass, and the descriptor bench's `count_below_behind_N`, `boundary_copy_fault_delay_N`, `reports_after_stop_gap_N` and `link_down_in_restore_N` pass. The transport unit's replay of the frame at the fault stays unsent with its timer held until the next START, so a replay request that still reaches the stopped queue only moves its epoch and counts in QUEUE_REPLAYS (Spec. 7.5). The stop at the report is tested only where the awaited copy was committed before the ACK; the order of the model's counterexample (Q15), where the late ACK drops that copy, was not placed at the top level. At the top level the re-read always comes before the duplicate's ACK, so a count below the frames still to command (Q16) is reached at the descriptor bench only |
 | Work request acknowledged past a frame-start fault | when an ACK of a replayed copy reports every frame of a work request before the replayed walk finds a fault at that request's first descriptor, the stop writes the request's DONE entries and then the error entry at the same descriptor, where the interface document expects no entry of it (review Q19). `acked_past_fault_at_N` of the descriptor bench fails as a listed miss. A fix needs the label of each work request's last frame in its completion record, which was not made |
-| OK piece of length 0 | the ROB counts a slot as partly received when an OK piece of length 0 reaches it before its data, and its first data piece counts it again while its completion takes it out once, so each such piece raises the count of Spec. 6.5 by one until the next link down, where Spec. 4.4 gives the piece no effect. `ok_zero_piece` of the ROB bench fails as a listed miss (`runs/rob-spread-unit.md`). A one-line fix, which opens a slot only on a non-zero byte count, passed the bench in a scratch copy. It was found after the layout of release 1.4 had started and is not in its RTL, because it needs a new layout. No rate run or directed test sends such a piece, and each one only lets the start-up reserve apply to that port until the next link down |
 | Frame count below zero | the guard of review Q11 is tested at the descriptor bench (`acked_copy_fault_delay_N`, 18 round trips, with a checker on every frame count write) and at the top level (`acked_copy_fault_at_N`, 49 offsets of a placed ACK, both the filler drop and the cancel reached, every point stopping with DESC_READ_ERROR, and every top-level test fails on a frame count written across zero). The second route, reports of an ACK taken between a replay request and its restore, passes at the descriptor bench (`acked_before_restore_at_N`, 15 of 15) and at the top level once the unit is busy. With the unit idle the judge follows the request by 6 cycles and the reports of an ACK taken after it come 34 cycles after it, so `ack_around_request_at_N` does not reach it (listed in `HOLD_UNREACHED`, which `check_sides.py` fails if it is ever reached). With the STARTs of two other queues taken at the request (`busy_ack_around_request_at_N`), the reports come ahead of the judge at offsets 84 to 110, the judge reads a count of 0, and every point stops with DESC_READ_ERROR (34 of 34 on commit 692ee43; with the guards removed, 84, 100 and 110 fail at the filler drop). The reached points share one report timing, and the route depends on a START lead of 161 cycles |
 | Late framing | training waits for framing up to the training timeout and assumes the bridge frames within 700 µs of the release of link_reset_n (Section 4.2). Delays of 30 µs, 700 µs (up 136 µs before the timeout), 760, 830 and 834 µs (up 62 to 2.1 µs before it), 838 µs (one timed-out attempt with cause 0xA, then training) and 850 µs (two) are tested, each at one phase of the frame lane's tap sequence. The cycle in which UP and the timeout meet was not hit (`runs/hlink-eye.md`) |
 | Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds status longer. A work request's status waits only for its own reads (review T17), but reads of replayed frames, of frames before a stop and of reports on a queue in error still hold back every status entry of the queue. `test_status_after_ack_streaming` bounds each entry at 41.7 µs after its ACK, one read behind the queued completions of Spec. 11.9, which a smaller delay fault would pass. The record marks are kept modulo 128, so a record judged 64 or more returns after it settled waits until the next return that meets its mark or until the queue has no read out; this is argued in Spec. 6.7.4 and not reached in any test |
 | Start-up reserve latency | the reserve delays the first frame after 32.8 µs of quiet wire by up to 51.7 µs while a frame is being written behind it and the port's ROB has held eight or more slots partly received within 49.2 µs, so with an interleaving or random bridge a burst of two or more frames after an idle wire ends up to one frame time later than without it. A replay that finds the wire quiet waits in the same way. The threshold of eight slots is chosen from the rate runs, where a bridge that sends each read's pieces together left at most five slots partly received and the interleaving and random bridges 13 to 24 (`runs/reserve-spread.md`); a bridge between the two, or a port with few reads in flight, is not covered by any run. No test places a replay on a quiet wire or holds frame information queued while the framer is idle, and the count has no model run |
-| Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 73 to 87 µs (ACKs after 10 µs) and 103 to 119 µs (40 µs) from frame end to frame end in the batch-32 runs, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.10 to 55.26 and 39.22 to 39.32 MB/s, and batches of 32 at 93.40 to 94.63 and 79.98 to 80.95 MB/s, the figures of release 1.3 (release 1.4 record). `make rates` holds every port of these runs to the figures of rate run record 5, and port 0 alone posting batches of 32 once the first frame of the batch before has left the MAC to 93.20 MB/s and to the longest chain boundary of release 1.3 on each of four seeds (`runs/doorbell-judged.md`); those floors are 0.2 and 0.01 MB/s below what release 1.3 gives, and the one-port bounds are within 10 ns of it. Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The four-port runs have one seed each and time their STARTs from descriptor reads, which software cannot see, and no run has host stalls, an interleaving bridge or a replay near a boundary |
+| Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 73 to 87 µs (ACKs after 10 µs) and 103 to 119 µs (40 µs) from frame end to frame end in the batch-32 runs, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.10 to 55.26 and 39.22 to 39.32 MB/s, and batches of 32 at 93.40 to 94.63 and 79.98 to 80.95 MB/s, the figures of release 1.3 (release 1.4 record, Section 6). `make rates` holds every port of these runs to the figures of rate run record 5, and port 0 alone posting batches of 32 once the first frame of the batch before has left the MAC to 93.20 MB/s and to the longest chain boundary of release 1.3 on each of four seeds (`runs/doorbell-judged.md`); those floors are 0.2 and 0.01 MB/s below what release 1.3 gives, and the one-port bounds are within 10 ns of it. The same one-port runs with an OK piece of length 0 ahead of each of the first twelve data reads run at 96.16 to 96.42 MB/s with release 1.3's boundaries, and fell to 91.11 to 91.16 MB/s on the ROB that counted such a piece (`runs/doorbell-zero-piece.md`). Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The four-port runs have one seed each and time their STARTs from descriptor reads, which software cannot see, and no run has host stalls, an interleaving bridge or a replay near a boundary |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
 | Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5), and a queue whose frames are all acknowledged while its restore is ended this way also waits for a fence. Neither wait is reached at the top level. In the link model with the restore bound, where the descriptor unit judges each request apart from the transport unit against its own frame count and PSN, no request is judged unfit on a running queue in any configuration, and the check fails on a request for one PSN less, on reports not added back and on a cancel that keeps its PSN (protocol models datasheet, Section 1.6, commit 8a91e0c). The model has no report lag, no START taken before the judge and no judge on an idle queue, and it reaches a request during a restore only after a fault in a replayed copy, so both waits are shown unreachable only within it. In the RTL a START's take can go ahead of a replay job that is not yet ready, and a stale request judged on the new generation would then be unfit on a running queue; this was read from the RTL and neither modelled nor tested. The transport unit asks only for its oldest unacknowledged PSN, and every top-level test now fails on a request that fails the bound on a running queue; none came in the directed tests or the 69 placed-ACK points, and the check fired on a transport unit planted to ask for one PSN less, where the queue then held RUNNING. The unfit request during a restore is tested at the descriptor unit only. The holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
 | Timer expiry at a link down | an expiry taken in the cycle in which a link down starts leads to a replay request during the link down, as a NAK in progress already does (review T13); the registered age compare adds no case, and no test aims at it. A close, a replay or a commit that ends an unsent replay in the scan's visit cycle rests on the argument of Spec. 7.4 and the transport bench's expiry count |
@@ -237,7 +212,7 @@ not yet built, with its reason.
 | Descriptor bench | it gives the register bus and the port the same `link_down`, link state and epoch, where the top level gives the port its own a cycle later, and it leaves out the top level's registers on the port's queue status, fence flag and queue summaries (review T12), so its cycle offsets are not those of the top level |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |
 | Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |
-| Completions in any order | not met on one run. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, the any-order load of `test_rate_all_queues` misses line rate with one interval of 39.00 µs on port 2, ending in queue 2's first frame (release 1.4 record). No read that this frame waited for took longer than 42.02 µs, so the slow-read excuse of Spec. 11.9 does not apply, and the frame's last data piece was sent 54.2 µs before it started (`runs/any-order-rule.md`); the wait lies inside the adapter and was not traced in the RTL. `test_rate_any_order_seed_2` has one interval of 57.86 µs on port 3 (PSN 1 to 2), excused because a 190-byte read of PSN 2 took 97.99 µs from its MRD to its last piece, beyond the *T* = 48.9 µs of Spec. 11.6. The other four random-order runs and the six runs with an interleaving bridge pass. Six attempts are recorded: the 64-entry descriptor cache (review T18, descriptor cache record), read windows of 2,048 and 3,072 bytes (`runs/any-order-window.md`), a start-up hold (`runs/startup-hold.md`), read windows of 6 to 16 KB and the start-up reserve (`runs/startup-reserve.md`), and the reserve limited to spread reads (`runs/reserve-spread.md`). A bridge that picks its pieces at random can pass a piece over any number of times, which no finite reserve covers |
+| Completions in any order | met only under the slow-read rule of Spec. 11.9. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, two of the six random-order runs have one interval above the wire time each, `any_order_2` 48.32 µs on port 3 behind a 190-byte read of 88.45 µs and `any_all_queues` 38.99 µs on port 2 behind a 395-byte read of 85.28 µs, both beyond *T* = 48.9 µs. Traced in the RTL, the second frame's data waited in the bridge model, which passed over one 64-byte piece for 53 µs, and no stage of the adapter held data that had arrived (`runs/read-ends.md`). A bridge that picks its pieces at random can pass a piece over any number of times, which no finite reserve covers. Before the read's end was taken at its final piece, the same run was judged late behind a read that seemed to end at 42.02 µs. Six attempts at the random-order wait are recorded: the 64-entry descriptor cache (review T18, descriptor cache record), read windows of 2,048 and 3,072 bytes (`runs/any-order-window.md`), a start-up hold (`runs/startup-hold.md`), read windows of 6 to 16 KB and the start-up reserve (`runs/startup-reserve.md`), and the reserve limited to spread reads (`runs/reserve-spread.md`) |
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
 | Review of the cache and the status marks | four findings of review Section 12 are not fixed: a granted frame holds the port until its last descriptor is cached (K2); *L* of Spec. 11.9 does not hold for sixteen queues of a port started together (K3); a streaming queue is not refilled while queues started beside it hold fewer than 16 descriptors (K4); and the single re-read slot limits the write-back to about a third of line rate at the fetch time of Spec. 11.6 (K5) |
 | Replay with a full completion ring | the fix of review K1 is tested with WINDOW 8, single-frame work requests, a ring filled by held write-back re-reads and a NAK, on the descriptor bench and at the top level (replay with a full completion ring record). A replay from the timer, other WINDOW values and a ring filled by held ACKs are not tested. `test_replay_with_full_ring_tail_dropped` reaches its case only when the frame of the span's last work request is still before the framer at the NAK: it does with seed 112 and a 150 µs round trip, not with seed 113, and fails on its own check when the case is missed. Without the fix the review expected a wait for a fence, and the tests showed it only in that case; while every frame of the span had a PSN, each later work request waited one GBN_TIMEOUT for a timer replay instead. The descriptor bench's go-back-N model does not hold its timer while a replay is unsent |

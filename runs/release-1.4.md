@@ -104,11 +104,11 @@ failed as its listed miss, with every doorbell run at or above release
 hold-sweeps` 103 of 103. CI passed on c93da87 in 1,664 s. On 3f5e167 only
 the transport tests (46 of 46) and the equivalence check ran.
 
-## 4 Not run
+## 4 State after the run on 470bd61
 
-No release run has passed on the RTL of the start-up reserve, so release
-1.3 (RTL 1937124) stays the released design. The RTL of 3f5e167 has not
-been placed and routed in the full chip, so its eth_tx_clk figure is that
+No release run had passed on the RTL of the start-up reserve, so release
+1.3 (RTL 1937124) stayed the released design. The RTL of 3f5e167 had not
+been placed and routed in the full chip, so its eth_tx_clk figure was that
 of the unit alone. The test figures of the run
 above are those of 470bd61: 29 rate runs passed with one listed miss, 115
 of 115 directed tests with 94.8 % line coverage, 103 of 103 hold points,
@@ -116,3 +116,113 @@ of 115 directed tests with 94.8 % line coverage, 103 of 103 hold points,
 four-state run and the protocol models. Synthesis gave 66,742 LUT4
 (79.8 %), 43,152 flip-flops (51.6 %) and 190 EBR (91.3 %), and the units
 alone 64,229 LUT4 against 51,800.
+
+## 5 Run on a74775f
+
+`make release` was run on commit a74775f, which adds to 3f5e167 the ROB
+change for an OK piece of length 0 (Spec. 4.4), in a fresh clone with
+`build/` linked to an empty folder and the packages of
+`requirements-ci.txt` in `build/ci-venv`, whose `bin` was put on `PATH`.
+All 15 steps passed in 12,082 s (`release-1.4/a74775f/summary.txt`):
+
+```
+step           result        start     time  command
+synth          pass             0s     588s  make synth pins
+unit-sizes     pass           590s     300s  make unit-sizes
+sim-build      pass             0s     175s  make -C tests/tb sim-build
+ci-checks      pass           590s    3633s  make test
+seeds          pass           590s   11335s  make seeds-all
+bitstream      pass         11926s       8s  make bitstream
+io-delays      pass         11926s       1s  python3 scripts/check_rgmii_delays.py build/pnr/seed1/rnic_top.config
+flash-image    pass         11934s     147s  make flash-image flash-image-bad ...
+rates          pass           176s    6587s  make -C tests/tb rates TB_PARALLEL=3
+directed       pass           176s    4365s  make -C tests/tb coverage TB_PARALLEL=4
+hold-sweeps    pass           176s    4722s  make -C tests/tb hold-sweeps TB_PARALLEL=2
+netlist        pass           590s    2566s  make -C tests/tb netlist
+fourstate      pass             0s     54s  make -C tests/tb fourstate
+model          pass             0s    5048s  make model
+desc-sweeps    pass             0s    2959s  make -C tests/rtl desc-sweeps
+```
+
+Two attempts before it stopped at once and are not counted: the first
+found no `rumur` for `make model`, and the second no `cocotb-config` on
+`PATH`. The README now gives both. For most of the run the machine also
+ran the traces of the sixteen-queue wait record, the zero-piece doorbell
+runs, a `make rates` and CI on later commits, at a load of 20 to 25 on 15
+cores until midnight, so every step took longer than in release 1.3 and
+routing took 7,015 to 8,247 s against 3,910 to 4,459 s.
+
+`check_seeds.py` over the eight seeds (`release-1.4/a74775f/seeds-all.txt`):
+
+```
+seed   core_clk MHz  routing s        left at end  start unit         end unit           logic ns route ns cause    result
+1            105.54       8110        0 arcs left  port2.desc_unit    port2.desc_unit        2.02     7.46 routing  pass
+2            109.13       8247        0 arcs left  registers          host_link              1.84     7.33 routing  pass
+3            108.51       7162        0 arcs left  event_counters     event_counters         1.66     7.56 routing  pass
+4            106.44       7015        0 arcs left  host_link          host_link              1.48     7.92 routing  pass
+5             79.42 1784 stopped   111277 arcs left  ...  stopped at the wall-clock limit of 5400 s
+check_seeds: pass (committed seed 1 and seeds 2, 3, 4 of 2, 3, 4)
+```
+
+| Clock (MHz)  | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Release 1.3, lowest |
+|--------------|--------|--------|--------|--------|--------|---------------------|
+| core_clk     | 93.75  | 105.54 | 109.13 | 108.51 | 106.44 | 104.50              |
+| eth_tx_clk   | 125    | 146.18 | 149.72 | 156.89 | 143.99 | 156.62 (Ethernet)   |
+| eth_rx_clk0-3| 125    | 186.43 | 187.06 | 176.24 | 197.39 | 156.62 (Ethernet)   |
+| link_rx_clk  | 150    | 181.46 | 181.29 | 175.87 | 166.83 | 163.99 (link)       |
+| link_tx_clk  | 150    | 184.88 | 190.33 | 190.51 | 197.86 | 163.99 (link)       |
+
+The receive row gives the lowest of the four RGMII receive clocks of each
+seed. eth_tx_clk, which missed on seeds 1 and 4 of the run on 470bd61
+(124.58 and 114.30 MHz), now has 15 % of margin or more, and the fix of
+Section 3 holds in the full chip. It is still below release 1.3's figure,
+because the hold and the count compare lie before the MAC's start. The
+committed seed's core_clk is 1.6 MHz below release 1.3's 107.18 MHz, on a
+path inside port 2's descriptor engine that the changes since release 1.3
+do not touch. The RGMII delay check found 20 of the 63 IOLOGIC delays at
+the 39 taps of the budget, the bitstream of seed 1 packed from its
+signed-off configuration, and the flash image passed its layout check with
+both bad images rejected. `release-1.4/a74775f/placement-seed1.png` is the
+placement of seed 1.
+
+The test steps, on the testbench of a74775f: 29 rate runs passed and
+`test_rate_any_order_all_queues` failed as its listed miss (38.99 µs on
+port 2), with every doorbell run at or above release 1.3's figures; 115 of
+115 directed tests with 94.8 % line coverage; 103 of 103 hold points; 2,587
+unit tests; the descriptor sweeps; the netlist smoke test; the four-state
+run (62,000 samples, none unknown); and the protocol models, 30 runs
+passing (the longest 449 s of wall time) and 35 broken variants caught.
+Synthesis gave 66,777 LUT4 (79.8 %), 43,156 flip-flops (51.6 %) and 190
+EBR (91.3 %), and the units alone 64,265 LUT4 against 51,800.
+
+## 6 Testbench after a74775f
+
+The commits after a74775f change the testbench, scripts and documents only.
+2888198 adds the zero-piece doorbell runs (zero-piece doorbell record), and
+cf489c8 takes a read's end at the piece that completes it (sixteen-queue
+wait record), which excuses the late interval of the sixteen-queue load and
+empties `RATE_MISSES`. `make -C tests/tb rates TB_PARALLEL=4` on d1c863c,
+the RTL of a74775f with that testbench, passed 34 of 34 runs in 58 min
+(`release-1.4/a74775f/rates-d1c863c.txt`):
+
+```
+any_order_2               18   0.97  ...  119.74   48.32     1  meets line rate
+any_all_queues           128   4.79  ...  122.75   38.99     1  ...  meets line rate
+zero_piece_1               0   1.62     96.42   74.48     7   ...  judged below
+any_order_2             3     0     1     0     2    48.32  excused, data read of port 3 at 0x803ca00, MRD at 313.78 us, 88.45 us
+any_all_queues          2     1     0     2     0    38.99  excused, data read of port 2 at 0x811f275, MRD at 425.29 us, 85.28 us
+```
+
+Every other figure of the 30 runs that both testbenches share is the same
+as in the release's rate step, but the descriptor fetch figures of the
+random-order runs, which the new read end lengthens (up to 83.86 µs, mean
+26.88 µs, in the sixteen-queue load). CI (`.ci/run`) passed on d1c863c in
+2,408 s from a clean clone with an empty HOME, beside the release run.
+
+## 7 Not run
+
+The placement of seeds 5 to 8 was stopped at the extra seeds' limit, as in
+every earlier release. The port and transport units were not timed out of
+context on a74775f; the transport unit's figures of Section 3 are those of
+3f5e167, whose RTL a74775f shares. No release run was made on d1c863c,
+whose RTL is that of a74775f.

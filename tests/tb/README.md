@@ -23,7 +23,7 @@ The targets below are run in this folder, or from the repository root with
 | `make short` | `make units`, then `test_single_frame_smoke` and `test_short_frames`, then the sample `HOLD_SAMPLE` of `test_hold.py` and its side check (the CI tests) | 10 min per test |
 | `make hold-sweeps` | every point of the sweeps of `test_hold.py` (`HOLD_TESTS`), then `scripts/check_sides.py` | 15 min per test |
 | `make all` | every functional test of section 3 | 40 min per test |
-| `make rates` | the rate runs (`RATE_TESTS`, `RATE_EXTRA_TESTS`, `RATE_DOORBELL_TESTS`, `RATE_ANY_ORDER_TESTS` and `RATE_INTERLEAVED_TESTS`), the tables of `build/tb/rates.json` whatever their results, then the results check, in which the runs of `RATE_MISSES` must miss as listed | 4 h per test |
+| `make rates` | the rate runs (`RATE_TESTS`, `RATE_EXTRA_TESTS`, `RATE_DOORBELL_TESTS`, `RATE_ANY_ORDER_TESTS` and `RATE_INTERLEAVED_TESTS`), the tables of `build/tb/rates.json` whatever their results, then the results check, in which the runs of `RATE_MISSES` (now none) must miss as listed | 4 h per test |
 | `make netlist` | `make synth` at the root into `SYNTH_BUILD` (default the root `build/`), `yosys write_verilog` to `synth/rnic_top_netlist.v` there, the cell model check, then `test_single_frame_smoke` on the netlist | 1 h |
 | `make coverage` | every functional test with `--coverage-line`, an annotated tree and the figure | 1 h per test |
 | `make fourstate` | Icarus run of rnic_top from reset, no X or Z on any output | 1 h |
@@ -299,8 +299,7 @@ posted once the first frame of batch *k* has left the MAC, and QUEUE_STATUS must
 RUNNING and PENDING. Their chain boundaries, from the start of the last frame of a batch to
 the start of the first frame of the next, must be no longer than the longest that the RTL of
 release 1.3 gave on the same seed, and every interval inside a batch is printed (judged
-doorbell run record). On main the batch-32 runs and the one-port runs miss and are listed in
-`RATE_DOORBELL_MISS_RUNS`, which `check_rates.py` requires to miss as listed.
+doorbell run record). Every doorbell run meets these figures, so none is a listed miss.
 
 The zero-piece runs repeat the one-port runs with a piece that must have no effect on its
 slot (Spec. 4.4). The driver keeps every CPL it sends, and the test fails unless each of the
