@@ -203,7 +203,7 @@ not yet built, with its reason.
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds status longer. A work request's status waits only for its own reads (review T17), but reads of replayed frames, of frames before a stop and of reports on a queue in error still hold back every status entry of the queue. `test_status_after_ack_streaming` bounds each entry at 41.7 µs after its ACK, one read behind the queued completions of Spec. 11.9, which a smaller delay fault would pass. The record marks are kept modulo 128, so a record judged 64 or more returns after it settled waits until the next return that meets its mark or until the queue has no read out; this is argued in Spec. 6.7.4 and not reached in any test |
 | Start-up reserve latency | the reserve delays the first frame after 32.8 µs of quiet wire by up to 51.7 µs while a frame is being written behind it and the port's ROB has held eight or more slots partly received within 49.2 µs, so with an interleaving or random bridge a burst of two or more frames after an idle wire ends up to one frame time later than without it. A replay that finds the wire quiet waits in the same way. The threshold of eight slots is chosen from the rate runs, where a bridge that sends each read's pieces together left at most five slots partly received and the interleaving and random bridges 13 to 24 (`runs/reserve-spread.md`); a bridge between the two, or a port with few reads in flight, is not covered by any run. No test places a replay on a quiet wire or holds frame information queued while the framer is idle, and the count has no model run |
-| Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 73 to 87 µs (ACKs after 10 µs) and 103 to 119 µs (40 µs) from frame end to frame end in the batch-32 runs, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.10 to 55.26 and 39.22 to 39.32 MB/s, and batches of 32 at 93.40 to 94.63 and 79.98 to 80.95 MB/s, the figures of release 1.3 (release 1.4 record, Section 6). `make rates` holds every port of these runs to the figures of rate run record 5, and port 0 alone posting batches of 32 once the first frame of the batch before has left the MAC to 93.20 MB/s and to the longest chain boundary of release 1.3 on each of four seeds (`runs/doorbell-judged.md`); those floors are 0.2 and 0.01 MB/s below what release 1.3 gives, and the one-port bounds are within 10 ns of it. The same one-port runs with an OK piece of length 0 ahead of each of the first twelve data reads run at 96.16 to 96.42 MB/s with release 1.3's boundaries, and fell to 91.11 to 91.16 MB/s on the ROB that counted such a piece (`runs/doorbell-zero-piece.md`). Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The four-port runs have one seed each and time their STARTs from descriptor reads, which software cannot see, and no run has host stalls, an interleaving bridge or a replay near a boundary |
+| Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 73 to 87 µs (ACKs after 10 µs) and 103 to 119 µs (40 µs) from frame end to frame end in the batch-32 runs, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.10 to 55.26 and 39.22 to 39.32 MB/s, and batches of 32 at 93.40 to 94.63 and 79.98 to 80.95 MB/s, the figures of release 1.3 (release 1.4 record, Section 6). `make rates` holds every port of these runs to the figures of rate run record 5, and port 0 alone posting batches of 32 once the first frame of the batch before has left the MAC to 93.20 MB/s and to the longest chain boundary of release 1.3 on each of four seeds (`runs/doorbell-judged.md`); those floors are 0.2 and 0.01 MB/s below what release 1.3 gives, and the one-port bounds are within 10 ns of it. The same one-port runs with an OK piece of length 0 ahead of each of the first twelve data reads run at 96.16 to 96.42 MB/s within release 1.3's boundaries (`runs/doorbell-zero-piece.md`). Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The four-port runs have one seed each and time their STARTs from descriptor reads, which software cannot see, and no run has host stalls, an interleaving bridge or a replay near a boundary |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
 | Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5), and a queue whose frames are all acknowledged while its restore is ended this way also waits for a fence. Neither wait is reached at the top level. In the link model with the restore bound, where the descriptor unit judges each request apart from the transport unit against its own frame count and PSN, no request is judged unfit on a running queue in any configuration, and the check fails on a request for one PSN less, on reports not added back and on a cancel that keeps its PSN (protocol models datasheet, Section 1.6, commit 8a91e0c). The model has no report lag, no START taken before the judge and no judge on an idle queue, and it reaches a request during a restore only after a fault in a replayed copy, so both waits are shown unreachable only within it. In the RTL a START's take can go ahead of a replay job that is not yet ready, and a stale request judged on the new generation would then be unfit on a running queue; this was read from the RTL and neither modelled nor tested. The transport unit asks only for its oldest unacknowledged PSN, and every top-level test now fails on a request that fails the bound on a running queue; none came in the directed tests or the 69 placed-ACK points, and the check fired on a transport unit planted to ask for one PSN less, where the queue then held RUNNING. The unfit request during a restore is tested at the descriptor unit only. The holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |
 | Timer expiry at a link down | an expiry taken in the cycle in which a link down starts leads to a replay request during the link down, as a NAK in progress already does (review T13); the registered age compare adds no case, and no test aims at it. A close, a replay or a commit that ends an unsent replay in the scan's visit cycle rests on the argument of Spec. 7.4 and the transport bench's expiry count |
@@ -212,7 +212,7 @@ not yet built, with its reason.
 | Descriptor bench | it gives the register bus and the port the same `link_down`, link state and epoch, where the top level gives the port its own a cycle later, and it leaves out the top level's registers on the port's queue status, fence flag and queue summaries (review T12), so its cycle offsets are not those of the top level |
 | Bridge model | a link reset at exactly the simulated time of a rising edge of its clock leaves the order of the packet sink and the gate to the simulator; no run has shown it |
 | Link drop and late ACK tests | in the recorded run of `test_link_drop_between_frames` one message was cut between frames; in `test_late_ack_after_fence` a stale NAK taken by mistake would be seen only by the replay delay check |
-| Completions in any order | met only under the slow-read rule of Spec. 11.9. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, two of the six random-order runs have one interval above the wire time each, `any_order_2` 48.32 µs on port 3 behind a 190-byte read of 88.45 µs and `any_all_queues` 38.99 µs on port 2 behind a 395-byte read of 85.28 µs, both beyond *T* = 48.9 µs. Traced in the RTL, the second frame's data waited in the bridge model, which passed over one 64-byte piece for 53 µs, and no stage of the adapter held data that had arrived (`runs/read-ends.md`). A bridge that picks its pieces at random can pass a piece over any number of times, which no finite reserve covers. Before the read's end was taken at its final piece, the same run was judged late behind a read that seemed to end at 42.02 µs. Six attempts at the random-order wait are recorded: the 64-entry descriptor cache (review T18, descriptor cache record), read windows of 2,048 and 3,072 bytes (`runs/any-order-window.md`), a start-up hold (`runs/startup-hold.md`), read windows of 6 to 16 KB and the start-up reserve (`runs/startup-reserve.md`), and the reserve limited to spread reads (`runs/reserve-spread.md`) |
+| Completions in any order | met only under the slow-read rule of Spec. 11.9. With every read ready 9 to 10 µs after it arrives and each piece chosen at random among the ready pieces of all ports, two of the six random-order runs have one interval above the wire time each, `any_order_2` 48.32 µs on port 3 behind a 190-byte read of 88.45 µs and `any_all_queues` 38.99 µs on port 2 behind a 395-byte read of 85.28 µs, both beyond *T* = 48.9 µs. In the sixteen-queue load, traced in the RTL, the later frame's data waited in the bridge model, which passed over one 64-byte piece for 53 µs, and no stage of the adapter held data that had arrived (`runs/read-ends.md`). A bridge that picks its pieces at random can pass a piece over any number of times, which no finite reserve covers, so these runs hold line rate only where every read that a frame waits for ends within *T* |
 | Rate runs | one seed each, completions cut at 64 bytes, host stalls of 0.5 to 3 µs only; round trips other than 7 and 10 µs only in short runs; the all-queues start-up stalls once beyond a 15 µs round trip (rate run records) |
 | Review of the cache and the status marks | four findings of review Section 12 are not fixed: a granted frame holds the port until its last descriptor is cached (K2); *L* of Spec. 11.9 does not hold for sixteen queues of a port started together (K3); a streaming queue is not refilled while queues started beside it hold fewer than 16 descriptors (K4); and the single re-read slot limits the write-back to about a third of line rate at the fetch time of Spec. 11.6 (K5) |
 | Replay with a full completion ring | the fix of review K1 is tested with WINDOW 8, single-frame work requests, a ring filled by held write-back re-reads and a NAK, on the descriptor bench and at the top level (replay with a full completion ring record). A replay from the timer, other WINDOW values and a ring filled by held ACKs are not tested. `test_replay_with_full_ring_tail_dropped` reaches its case only when the frame of the span's last work request is still before the framer at the NAK: it does with seed 112 and a 150 µs round trip, not with seed 113, and fails on its own check when the case is missed. Without the fix the review expected a wait for a fence, and the tests showed it only in that case; while every frame of the span had a PSN, each later work request waited one GBN_TIMEOUT for a timer replay instead. The descriptor bench's go-back-N model does not hold its timer while a replay is unsent |
