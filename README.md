@@ -48,8 +48,9 @@ fourth offset of the restore sweep and a sample of the race sweeps, without
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
 CI took 1,119 s on commit d172328 from a clean clone with an empty HOME and
 no other run on the machine, and 1,401 s on commit 8205e94 in the same way,
-above the twenty-minute aim, and 2,408 s on commit d1c863c beside the
-routing and test steps of the release 1.4 run. `make rates` keeps any rate
+above the twenty-minute aim, 2,408 s on commit d1c863c beside the
+routing and test steps of the release 1.4 run, and 2,373 s on commit
+cf82f15 with no other run on the machine. `make rates` keeps any rate
 run that misses line rate as a listed miss (`RATE_MISSES`, now empty),
 judged as a promised run and required to miss.
 
@@ -110,8 +111,9 @@ with the last flag (`runs/read-ends.md`), which excuses the one late
 interval of the sixteen-queue random-order load under Spec. 11.9. `make -C
 tests/tb rates` on d1c863c, the testbench of these commits on the RTL of
 a74775f, passed all 34 runs with no listed miss in 58 min (release record
-Section 6). CI (`.ci/run`) passed on d1c863c from a clean clone with an
-empty HOME in 2,408 s beside the release run's routing.
+Section 6). CI (`.ci/run`) passed from a clean clone with an empty HOME
+on d1c863c in 2,408 s beside the release run's routing, and on cf82f15,
+whose code is that of this README's commit, in 2,373 s.
 
 Release 1.3 (RTL 1937124, `make release` on ba46dd4 in 1 h 58 min) is
 recorded in `runs/release-1.3.md`, and releases 1.2 (commit 07e3551), 1.1
@@ -181,7 +183,7 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI time | with no other run on the machine CI took 1,119 s on commit d172328 and 1,401 s on commit 8205e94, whose tests differ only in one bit-identical constant, so its time varies by a quarter from run to run and can exceed the twenty-minute aim. On d1c863c it took 2,408 s beside the routing and rate runs of the release run. Its steps were not timed apart, so the spread is not traced to a step |
+| CI time | with no other run on the machine CI took 1,119 s on commit d172328 and 1,401 s on commit 8205e94, whose tests differ only in one bit-identical constant, so its time varies by a quarter from run to run and can exceed the twenty-minute aim. On d1c863c it took 2,408 s beside the routing and rate runs of the release run, and on cf82f15 2,373 s with no other run on the machine, twice the twenty-minute aim. Its steps were not timed apart, so the spread is not traced to a step |
 | Full-chip margin | core_clk reaches 105.54 to 109.13 MHz on seeds 1 to 4 against 93.75, 12.6 to 16.4 % of margin, and 105.54 MHz on the committed seed, against 107.18 MHz on it and 104.50 to 107.18 MHz over the four seeds in release 1.3. eth_tx_clk reaches 143.99 to 156.89 MHz against 125, where release 1.3 gave 156.62 MHz and above, because the start-up reserve's hold and the frame count compare lie before the MAC's start (release record Sections 2, 3 and 5). Routing took 7,015 to 8,247 s per seed with the test steps of the release and two further test runs on the machine, against 3,910 to 4,459 s in release 1.3. Seed 1 ends in port 2's descriptor engine, seed 2 in a path from the register bus to the host link, seed 3 between two counter banks and seed 4 in the host link, all mostly routing. The path from port 3's top-level link-down register into its counter bank still has no register stage. Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 94,246 to 111,277 arcs left, so the limit stops every extra seed |
 | Line coverage | 94.8 % of the RTL's lines in the directed set against 94.9 % in release 1.3. The start-up reserve's window count (`spread_count` of `xport.sv`) and hold count (`hold_count` of `xport_mac_tx.sv`) are reached by the rate runs with an interleaving or random bridge and by the transport bench, not by the directed set, whose bridge never leaves eight slots partly received |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release 1.2 run only, and the frame counts on none (release 1.2 record, Section 3) |
