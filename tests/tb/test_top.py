@@ -3959,38 +3959,27 @@ async def one_port_doorbell_test(dut, seed, name, zero_piece_reads=0):
     harness.finish()
 
 
-def make_one_port_doorbell_test(seed):
+def make_one_port_doorbell_test(test, run, seed, doc, zero_piece_reads=0):
     async def one_port_doorbell(dut):
-        await one_port_doorbell_test(dut, seed, f"doorbell_one_port_{seed}")
-    one_port_doorbell.__doc__ = (f"Seed {seed}: port 0 alone posts eight batches of 32 "
-                                 f"descriptors, each by START once the first frame of the "
-                                 f"batch before has left the MAC, ACKs after 10 us: rate and "
-                                 f"chain boundaries judged against release 1.3 (Spec. 8.4)")
-    name = f"test_rate_doorbell_one_port_seed_{seed}"
-    one_port_doorbell.__name__ = one_port_doorbell.__qualname__ = name
-    globals()[name] = cocotb.test(timeout_time=20, timeout_unit="ms")(one_port_doorbell)
+        await one_port_doorbell_test(dut, seed, run, zero_piece_reads)
+    one_port_doorbell.__doc__ = doc
+    one_port_doorbell.__name__ = one_port_doorbell.__qualname__ = test
+    globals()[test] = cocotb.test(timeout_time=20, timeout_unit="ms")(one_port_doorbell)
 
 
+# The zero-piece runs send an OK piece of length 0 ahead of the data of the first data
+# reads, which has no effect on the slot (Spec. 4.4).
 for _seed in range(1, 5):
-    make_one_port_doorbell_test(_seed)
-
-
-# The same run with an OK piece of length 0 ahead of the data of the first data reads,
-# which has no effect on the slot (Spec. 4.4).
-def make_zero_piece_doorbell_test(seed):
-    async def zero_piece_doorbell(dut):
-        await one_port_doorbell_test(dut, seed, f"zero_piece_{seed}", ZERO_PIECE_READS)
-    zero_piece_doorbell.__doc__ = (f"Seed {seed}: the one-port doorbell run with an OK "
-                                   f"piece of length 0 ahead of the data of each of the "
-                                   f"first {ZERO_PIECE_READS} data reads: rate and chain "
-                                   f"boundaries judged against release 1.3 (Spec. 4.4, 8.4)")
-    name = f"test_rate_doorbell_zero_piece_seed_{seed}"
-    zero_piece_doorbell.__name__ = zero_piece_doorbell.__qualname__ = name
-    globals()[name] = cocotb.test(timeout_time=20, timeout_unit="ms")(zero_piece_doorbell)
-
-
-for _seed in range(1, 5):
-    make_zero_piece_doorbell_test(_seed)
+    make_one_port_doorbell_test(
+        f"test_rate_doorbell_one_port_seed_{_seed}", f"doorbell_one_port_{_seed}", _seed,
+        f"Seed {_seed}: port 0 alone posts eight batches of 32 descriptors, each by START "
+        f"once the first frame of the batch before has left the MAC, ACKs after 10 us: rate "
+        f"and chain boundaries judged against release 1.3 (Spec. 8.4)")
+    make_one_port_doorbell_test(
+        f"test_rate_doorbell_zero_piece_seed_{_seed}", f"zero_piece_{_seed}", _seed,
+        f"Seed {_seed}: the one-port doorbell run with an OK piece of length 0 ahead of the "
+        f"data of each of the first {ZERO_PIECE_READS} data reads: rate and chain boundaries "
+        f"judged against release 1.3 (Spec. 4.4, 8.4)", ZERO_PIECE_READS)
 
 
 # Rates with completions in any order
@@ -4113,15 +4102,12 @@ def judged_intervals(harness, round_trip_ns):
     return late, rates, wire
 
 
-def driver_read_ends(driver):
-    return read_ends(driver.requests, driver.sent_pieces, driver.sent_times)
-
-
-def descriptor_reads(harness):
-    """Every descriptor-pool read with the time from its MRD to its final piece sent."""
+def descriptor_reads(harness, ends):
+    """Every descriptor-pool read with the time from its MRD to its final piece sent, from
+    the read ends of read_ends."""
     driver = harness.driver
     reads = []
-    for read, end in zip(driver.requests, driver_read_ends(driver)):
+    for read, end in zip(driver.requests, ends):
         if read.pool != linkmodel.POOL_DESCRIPTOR or end is None:
             continue
         slot = linkmodel.tag_decode(read.tag)[3]
@@ -4147,12 +4133,12 @@ def frame_ranges(expectation):
     return ranges
 
 
-def read_records(harness, expectation):
+def read_records(harness, expectation, ends):
     """Every read with its port, pool, MRD and final piece sent, and for data reads the
     (queue, PSN) of each frame it carries bytes of."""
     ranges = frame_ranges(expectation)
     records = []
-    for read, end in zip(harness.driver.requests, driver_read_ends(harness.driver)):
+    for read, end in zip(harness.driver.requests, ends):
         record = {"port": read.port, "address": read.address, "bytes": read.length,
                   "mrd_ns": round(read.time_ns, 1),
                   "last_piece_ns": round(end, 1) if end is not None else None}
@@ -4195,12 +4181,14 @@ async def any_order_rate_test(dut, name, seed, scenario, acks, figures, order="r
 
     ports = port_rates(harness)
     late, judged_rates, wire = judged_intervals(harness, ANY_ORDER_NS[1])
+    driver = harness.driver
+    ends = read_ends(driver.requests, driver.sent_pieces, driver.sent_times)
     figures = {**figures, "host_order": HOST_ORDERS[order], "any_order_ns": list(ANY_ORDER_NS),
                "ack_delay_ns": list(acks) if acks else None, "round_trip_ns": ANY_ORDER_NS[1],
                **rate_figures(harness, ports, started), "late_frames": late,
                "judged_mb_s": judged_rates,
-               "descriptor_reads": fetch_figures(descriptor_reads(harness)),
-               "wire_frames": wire, "reads": read_records(harness, expectation),
+               "descriptor_reads": fetch_figures(descriptor_reads(harness, ends)),
+               "wire_frames": wire, "reads": read_records(harness, expectation, ends),
                "promised": True}
     figures["late_intervals"] = {port: sum(not row[-1] for row in rows)
                                  for port, rows in late.items()}
