@@ -149,17 +149,16 @@ module xport_frame_fifo (
     // is read again when the next frame starts.
     logic [9:0]   read_pointer_next;
     logic [7:0]   frames_taken;
-    logic [7:0]   frames_whole;
     // Eleven bits of every 144-bit word are spare.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [143:0] ram_read_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // A frame is available when the counts differ, which needs no
-    // subtraction in front of the MAC's start.
-    assign frames_whole    = frames_committed_seen - frames_taken;
+    // Both flags are equality tests of the counts. With a subtraction for the
+    // frame behind, the mapper shared its carry chain into the available flag,
+    // which lies in front of the MAC's start and the RAM's read enable.
     assign frame_available = frames_committed_seen != frames_taken;
-    assign frame_behind    = frames_whole > 8'd1;
+    assign frame_behind    = frame_available && frames_committed_seen != frames_taken + 8'd1;
     assign read_beat       = ram_read_data[132:0];
 
     always_ff @(posedge read_clk or posedge read_fifo_reset) begin
