@@ -71,7 +71,16 @@ endef
 
 .PHONY: test lint unit pins port-paths rtl-smoke tb-short synth unit-sizes pack ci
 
-test: lint unit pins port-paths rtl-smoke tb-short synth pack planted
+# The steps run one after another, each with its time, so a slow CI run can be
+# traced to its step.
+TEST_STEPS := lint unit synth pins port-paths rtl-smoke tb-short pack planted
+
+test:
+	@for step in $(TEST_STEPS); do \
+	     start=$$(date +%s); \
+	     $(MAKE) --no-print-directory $$step; \
+	     echo "test: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	 done
 
 lint:
 	$(PYTHON) scripts/lint.py --top $(TOP) $(RTL)
