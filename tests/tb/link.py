@@ -34,6 +34,8 @@ class HostOptions:
     corrupt_packets lists indexes of CPL packets sent with one data bit
     flipped after the CRC was computed. zero_piece_reads sends an OK piece of
     length 0, last flag clear, ahead of the data of that many first data reads.
+    hold_pieces lists (host address, ns): the first OK piece that carries the
+    byte at that address waits that long after the host model gives it.
     """
     round_trip_ns: int = 0
     piece_sizes: tuple = None
@@ -42,6 +44,7 @@ class HostOptions:
     drop_requests: tuple = ()
     corrupt_packets: tuple = ()
     zero_piece_reads: int = 0
+    hold_pieces: tuple = ()
     alert_ns: int = 2000
     seed: int = 1
 
@@ -98,6 +101,10 @@ class CompletionServer:
         self.dropped = []
         self.corrupted = []
         self.zero_owed = {}
+        self.read_base = {}
+        self.hold_left = dict(self.options.hold_pieces)
+        self.held = []
+        self.holds = []
 
     def request(self, now_ns, read):
         index = self.data_requests_seen if read.pool == linkmodel.POOL_DATA else None
@@ -109,6 +116,7 @@ class CompletionServer:
             return
         if index is not None and index < self.options.zero_piece_reads:
             self.zero_owed[read.tag] = read.address % 512
+        self.read_base[read.tag] = read.address - read.address % 512
         self.waiting.append((now_ns + self.options.round_trip_ns, read))
 
     @property
@@ -117,8 +125,9 @@ class CompletionServer:
 
     def serve(self, now_ns):
         """Hand the due requests to the host model and queue the packets it answers with."""
+        released = self.release_held(now_ns)
         if self.any_order:
-            count = 0
+            count = released
             while self.waiting and self.waiting[0][0] <= now_ns:
                 due_ns, read = self.waiting.popleft()
                 self.host.complete([(read.tag, read.address, read.length)], now_ns=due_ns)
@@ -128,10 +137,12 @@ class CompletionServer:
         while self.waiting and self.waiting[0][0] <= now_ns:
             due.append(self.waiting.popleft()[1])
         if not due and not self.host.busy:
-            return 0
+            return released
         pieces = self.host.complete([(r.tag, r.address, r.length) for r in due])
-        count = 0
+        count = released
         for piece in pieces:
+            if self.hold_back(now_ns, piece):
+                continue
             for small in self.zero_ahead(piece) + self.recut(piece):
                 self.packets.append(self.encode(small))
                 count += 1
@@ -140,11 +151,39 @@ class CompletionServer:
     def take_ready(self, now_ns):
         """Queue the packets of one piece chosen by the host model among those ready."""
         piece = self.host.next_piece(now_ns)
+        while piece is not None and self.hold_back(now_ns, piece):
+            piece = self.host.next_piece(now_ns)
         if piece is None:
             return 0
         smalls = self.zero_ahead(piece) + self.recut(piece)
         self.packets.extend(self.encode(small) for small in smalls)
         return len(smalls)
+
+    def hold_back(self, now_ns, piece):
+        """Keeps back a piece that carries an address of hold_pieces."""
+        tag, address_low, data, status, last = piece
+        if not self.hold_left or status != linkmodel.STATUS_OK or tag not in self.read_base:
+            return False
+        start = self.read_base[tag] + address_low
+        for address in self.hold_left:
+            if start <= address < start + len(data):
+                hold = {"address": address, "tag": tag, "held_ns": now_ns,
+                        "release_ns": now_ns + self.hold_left.pop(address), "released_ns": None}
+                self.held.append((hold, piece))
+                self.holds.append(hold)
+                return True
+        return False
+
+    def release_held(self, now_ns):
+        """Queues the held pieces whose time has come; returns the packets queued."""
+        count = 0
+        for hold, piece in [entry for entry in self.held if entry[0]["release_ns"] <= now_ns]:
+            self.held.remove((hold, piece))
+            hold["released_ns"] = now_ns
+            for small in self.zero_ahead(piece) + self.recut(piece):
+                self.packets.append(self.encode(small))
+                count += 1
+        return count
 
     def zero_ahead(self, piece):
         """The OK piece of length 0 owed ahead of the first piece of a read, if any."""
@@ -185,10 +224,11 @@ class CompletionServer:
         self.waiting.clear()
         self.packets.clear()
         self.zero_owed.clear()
+        self.held.clear()
 
     @property
     def idle(self):
-        return not self.waiting and not self.packets and not self.host.busy
+        return not self.waiting and not self.packets and not self.held and not self.host.busy
 
 
 def cpl_cost(packet):
@@ -454,7 +494,8 @@ class LinkDriver:
         return (f"{len(self.requests)} read requests (last at {last} ns), "
                 f"{len(self.server.waiting)} waiting on the round trip, "
                 f"{len(self.host.pending)} held by the host model, "
-                f"{len(self.server.packets)} packets queued, {self.cpl_packets_sent} sent, "
+                f"{len(self.server.packets)} packets queued, {len(self.server.held)} pieces "
+                f"held back, {self.cpl_packets_sent} sent, "
                 f"completion credits available {self.completion.available}, "
                 f"{len(self.writes)} posted writes, link downs {self.link_downs}")
 

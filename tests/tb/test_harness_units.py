@@ -300,6 +300,54 @@ def test_zero_piece_rule_finds(change, count, seen):
 
 
 # ----------------------------------------------------------------------------
+# Held pieces
+# ----------------------------------------------------------------------------
+
+def test_held_piece_waits_its_time():
+    memory = HostMemory()
+    memory.fill_pattern(0x4000, 256, SEED)
+    host = HostModel(memory, SEED, cut="64", any_order_ns=(1_000, 1_000), order="interleave")
+    server = CompletionServer(host, HostOptions(hold_pieces=((0x4050, 20_000),)))
+    server.request(0, ReadRequest(0, 0x005, 0x4000, 256))
+    server.serve(0)
+    while server.take_ready(1_000):
+        pass
+    lows = [piece[1] for packet, piece in server.packets]
+    assert lows == [0x000, 0x080, 0x0C0] and not server.idle
+    assert server.holds == [{"address": 0x4050, "tag": 0x005, "held_ns": 1_000,
+                             "release_ns": 21_000, "released_ns": None}]
+
+    server.packets.clear()
+    assert server.serve(20_999) == 0 and not server.packets
+    assert server.serve(21_000) == 1 and server.holds[0]["released_ns"] == 21_000
+    packet, piece = server.packets.popleft()
+    assert piece[1] == 0x040 and piece[2] == memory.read(0x4040, 64)
+    assert server.idle
+
+
+@pytest.mark.parametrize("order", [None, "interleave"])
+def test_held_piece_keeps_every_byte(order):
+    memory, rng = HostMemory(), random.Random(SEED)
+    segments = random_segments(memory, rng, 8, shortest=256)
+    options = {"cut": "64"}
+    if order is not None:
+        options.update(any_order_ns=(9_000, 10_000), order=order)
+    held = segments[3][0] + 100
+    wire = {"requests": [], "sent": []}
+    payload, errors, packets = loop_through_rob(
+        segments, memory, HostModel(memory, SEED, **options),
+        HostOptions(round_trip_ns=1_000, hold_pieces=((held, 30_000),), seed=SEED), wire=wire)
+    assert payload == b"".join(memory.read(a, n) for a, n in segments) and not errors
+
+    # the held piece leaves after every other piece of the message
+    read = next(r for r in wire["requests"] if r.address <= held < r.address + r.length)
+    low = held % 512
+    position = next(k for k, piece in enumerate(wire["sent"])
+                    if piece[0] == read.tag and piece[1] <= low < piece[1] + piece[2])
+    assert position == len(wire["sent"]) - 1
+
+
+# ----------------------------------------------------------------------------
 # Scoreboard
 # ----------------------------------------------------------------------------
 
