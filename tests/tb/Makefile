@@ -83,7 +83,9 @@ ALL_TESTS   := $(SHORT_TESTS) test_512_segments_every_offset test_tiny_pieces_ev
                test_restart_after_fence_zero_length test_restart_after_board_reset_missing_header \
                test_restart_after_board_reset_bad_magic test_restart_after_board_reset_zero_length \
                test_round_robin_while_status_waits test_status_after_ack_streaming \
-               test_replay_with_full_completion_ring test_replay_with_full_ring_tail_dropped
+               test_replay_with_full_completion_ring test_replay_with_full_ring_tail_dropped \
+               test_reserve_waits_for_frame_behind test_reserve_ends_at_two_whole_frames \
+               test_reserve_ends_at_hold_limit test_reserve_not_with_reads_together
 # Failing tests kept in the directed set, each a known issue of the README.
 # They must fail as listed, and the results check fails if one passes.
 LISTED_MISSES :=

@@ -513,6 +513,79 @@ module tb_top #(
     end
 
     // ------------------------------------------------------------------------
+    // Start-up reserve probes
+    // ------------------------------------------------------------------------
+    // Each port's frame FIFO as its MAC sees it. A frame counts as whole in the
+    // eth_tx_clk cycle in which its commit reaches the read side, and as taken in the
+    // cycle of frame_take. The FIFO level and the ROB's reads_spread are sampled on
+    // core_clk. Every event bumps a count and keeps its cycle and time in ps.
+    logic [31:0] tx_cycle;
+
+    always_ff @(posedge dut.eth_tx_clk) tx_cycle <= tx_cycle + 32'd1;
+    initial tx_cycle = 32'd0;
+
+    for (genvar p = 0; p < 4; p++) begin : reserve
+        wire       tx_clk    = dut.ports[p].engine.xport_unit.eth_tx_clk;
+        wire       write_clk = dut.ports[p].engine.xport_unit.core_clk;
+        wire [7:0] committed = dut.ports[p].engine.xport_unit.frame_fifo.frames_committed_seen;
+        wire       take      = dut.ports[p].engine.xport_unit.frame_fifo.frame_take;
+        wire [9:0] occupancy = dut.ports[p].engine.xport_unit.frame_fifo.occupancy;
+        wire       spread    = dut.ports[p].engine.xport_unit.reads_spread;
+
+        logic [7:0]  committed_before;
+        wire  [7:0]  committed_step = committed - committed_before;
+        logic        full_before;
+        logic        spread_before;
+        logic [31:0] wholes,       whole_cycle;
+        logic [63:0] whole_ps;
+        logic [31:0] takes,        take_cycle;
+        logic [63:0] take_ps;
+        logic [31:0] fills;
+        logic [63:0] fill_ps;
+        logic [31:0] spread_rises, spread_falls;
+        logic [63:0] spread_rise_ps, spread_fall_ps;
+
+        initial begin
+            committed_before = 8'd0;
+            full_before      = 1'b0;
+            spread_before    = 1'b0;
+            wholes = 0; takes = 0; fills = 0; spread_rises = 0; spread_falls = 0;
+        end
+
+        always_ff @(posedge tx_clk) begin
+            committed_before <= committed;
+            if (committed != committed_before) begin
+                wholes      <= wholes + 32'(committed_step);
+                whole_cycle <= tx_cycle;
+                whole_ps    <= $time;
+            end
+            if (take) begin
+                takes      <= takes + 32'd1;
+                take_cycle <= tx_cycle;
+                take_ps    <= $time;
+            end
+        end
+
+        // fill point of the reserve, 496 of the 512 beats
+        always_ff @(posedge write_clk) begin
+            full_before   <= occupancy >= 10'd496;
+            spread_before <= spread;
+            if (occupancy >= 10'd496 && !full_before) begin
+                fills   <= fills + 32'd1;
+                fill_ps <= $time;
+            end
+            if (spread && !spread_before) begin
+                spread_rises   <= spread_rises + 32'd1;
+                spread_rise_ps <= $time;
+            end
+            if (!spread && spread_before) begin
+                spread_falls   <= spread_falls + 32'd1;
+                spread_fall_ps <= $time;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Link release probe
     // ------------------------------------------------------------------------
     // The link core acts on fence_done one register late. Every release of link_reset_n

@@ -14,7 +14,7 @@ from dataclasses import replace
 from pathlib import Path
 
 import cocotb
-from cocotb.triggers import FallingEdge, RisingEdge, Timer
+from cocotb.triggers import FallingEdge, RisingEdge, Timer, ValueChange
 
 from rnicmodel import codes, host as hostmodel, link as linkmodel, transport
 from rnicmodel.descriptors import (CONTROL_DONE_ALL, CONTROL_NO_INTERRUPT, Descriptor,
@@ -4277,6 +4277,273 @@ async def test_rate_any_order_all_queues(dut):
 async def test_rate_any_order_one_queue_per_port(dut):
     """The load of test_rate_one_queue_per_port with completions in any order (R8)."""
     await any_order_load(dut, "any_queue_per_port", 32, queues=1, messages=128)
+
+
+# Start-up reserve
+# ----------------------------------------------------------------------------
+
+# A frame is seen whole and starts in the MAC's own clock, so a start with no wait, or
+# one ended by a second whole frame, comes within RESERVE_START_SLACK cycles. The fill
+# level reaches the MAC through a core_clk register and a two-flop synchronizer, the few
+# cycles of Spec. 7.7, so a start at the fill level may come one core_clk and three
+# eth_tx_clk cycles late, and a start at the limit three cycles late.
+ETH_TX_NS = 8.0
+CORE_NS = 1000 / 93.75
+RESERVE_HOLD_CYCLES = 6464
+RESERVE_SPREAD_NS = 4608 * CORE_NS
+RESERVE_START_SLACK = 2
+RESERVE_LIMIT_SLACK = 3
+RESERVE_SYNC_SLACK_NS = CORE_NS + 3 * ETH_TX_NS
+RESERVE_SEED = 71
+INTERLEAVE_HOST = {"cut": "64", "any_order_ns": ANY_ORDER_NS, "order": "interleave"}
+
+# Held well inside the completion timeout of Spec. 6.5, 999 us at the LINK_TIMEOUT
+# reset value, so the link stays up.
+RESERVE_HELD_NS = 60_000
+RESERVE_HELD_BYTE = 1024
+
+# event: count, eth_tx_clk cycle (None if not kept) and time in ps of the reserve probe
+RESERVE_EVENTS = {
+    "whole":       ("wholes", "whole_cycle", "whole_ps"),
+    "take":        ("takes", "take_cycle", "take_ps"),
+    "fill":        ("fills", None, "fill_ps"),
+    "spread_rise": ("spread_rises", None, "spread_rise_ps"),
+    "spread_fall": ("spread_falls", None, "spread_fall_ps"),
+}
+
+
+class ReserveProbe:
+    """One port's frames as its MAC sees them, from the reserve probe of tb_top. Each
+    event is kept as (eth_tx_clk cycle or None, time in ns)."""
+
+    def __init__(self, dut, port):
+        self.block = dut[f"reserve[{port}]"]
+        self.events = {event: [] for event in RESERVE_EVENTS}
+        self.tasks = [cocotb.start_soon(self._watch(event)) for event in RESERVE_EVENTS]
+
+    async def _watch(self, event):
+        count, cycle, time = (getattr(self.block, name) if name else None
+                              for name in RESERVE_EVENTS[event])
+        seen = int(count.value)
+        while True:
+            await ValueChange(count)
+            now = int(count.value)
+            stamp = (int(cycle.value) if cycle is not None else None, int(time.value) / 1000)
+            self.events[event] += [stamp] * (now - seen)
+            seen = now
+
+    def stop(self):
+        for task in self.tasks:
+            task.cancel()
+
+    def times(self, event):
+        return [ns for cycle, ns in self.events[event]]
+
+    def wait_cycles(self, index):
+        return self.events["take"][index][0] - self.events["whole"][index][0]
+
+    def spread_quiet_ns(self, at_ns):
+        """Time since reads_spread was last high at at_ns, or None if it never was."""
+        rises = [ns for ns in self.times("spread_rise") if ns <= at_ns]
+        if not rises:
+            return None
+        falls = [ns for ns in self.times("spread_fall") if rises[-1] < ns <= at_ns]
+        return at_ns - falls[0] if falls else 0.0
+
+
+def reserve_scenario(seed, lengths, host):
+    """Port 0, queue 0: one chain of messages of the given lengths, each gathered from
+    256-byte segments 0 to 15 bytes apart. Returns the scenario and the work requests."""
+    scenario, rng, tables, data = new_scenario(f"reserve_{seed}", seed, ports=1)
+    scenario.host = dict(host)
+    requests = []
+    for length in lengths:
+        address = data.take(length + 16 * (length // 256 + 1), align=16,
+                            offset=rng.randrange(16))
+        segments = []
+        for start in range(0, length, 256):
+            size = min(256, length - start)
+            scenario.memory.fill_pattern(address, size, seed)
+            segments.append((address, size))
+            address += size + rng.randint(0, 15)
+        requests.append(WorkRequest(rng.getrandbits(48), rng.getrandbits(32), segments))
+    scenario.context(0)
+    scenario.start(0, gather_chain(scenario.memory, tables, requests))
+    scenario.run()
+    return scenario, requests
+
+
+def payload_address(request, offset):
+    """Host address of byte offset of a work request's payload."""
+    for address, length in request.segments:
+        if offset < length:
+            return address + offset
+        offset -= length
+    raise ValueError(f"offset beyond the {request.message_length} bytes of the work request")
+
+
+async def reserve_test(dut, scenario, options):
+    """Runs the chain from reset with the reserve probe on port 0 and every usual check.
+    Returns the harness, the probe and the data frames of port 0."""
+    expectation = expect_scenario(scenario, RESERVE_SEED)
+    harness = await bring_up(dut, scenario, RESERVE_SEED, options)
+    probe = ReserveProbe(dut, 0)
+    harness.expect_frames(expectation)
+    await harness.run_scenario(scenario, expectation)
+    harness.check_writes(expectation)
+    await harness.check_queue_status(expectation)
+    probe.stop()
+
+    frames = data_frames(harness.monitors[0])
+    wholes, takes = probe.events["whole"], probe.events["take"]
+    for k, (frame, whole, take) in enumerate(zip(frames, wholes, takes)):
+        dut._log.info("frame %d: whole at cycle %d (%.1f ns), taken at cycle %d (%.1f ns), on "
+                      "the wire from %.1f to %.1f ns", k, *whole, *take, frame_start_ns(frame),
+                      frame.time_ns)
+    dut._log.info("FIFO at 496 beats at %s ns, reads_spread rose at %s and fell at %s ns",
+                  probe.times("fill"), probe.times("spread_rise")[:8],
+                  probe.times("spread_fall")[-8:])
+    if len(wholes) < len(frames) or len(takes) < len(frames):
+        harness.error(f"the probe saw {len(wholes)} frames whole and {len(takes)} taken for "
+                      f"{len(frames)} frames on the wire")
+    if harness.driver.link_downs:
+        harness.error(f"{harness.driver.link_downs} link downs")
+    return harness, probe, frames
+
+
+def check_spread_before(harness, probe, at_ns):
+    rises = [ns for ns in probe.times("spread_rise") if ns <= at_ns]
+    if not rises:
+        harness.error(f"reads_spread never rose before the first frame was whole at "
+                      f"{at_ns:.1f} ns, so the reserve could not apply and the case was not made")
+
+
+def check_follows(harness, probe, frames):
+    """The second frame starts one minimum gap after the end of the first."""
+    wire_cycles = len(frames[0].data) + 8 + MIN_GAP_BYTES
+    started = probe.events["take"][1][0] - probe.events["take"][0][0]
+    if started != wire_cycles:
+        harness.error(f"frames 0 and 1 taken {started} cycles apart, expected the "
+                      f"{wire_cycles} cycles of frame 0 on the wire")
+    interval = frames[1].time_ns - frames[0].time_ns
+    if interval > wire_ns(frames[1]) * (1 + RATE_TOLERANCE) or frames[1].gap_bytes != MIN_GAP_BYTES:
+        harness.error(f"frame 1 ended {interval:.1f} ns after frame 0 with a gap of "
+                      f"{frames[1].gap_bytes} bytes, expected its wire time of "
+                      f"{wire_ns(frames[1]):.1f} ns and {MIN_GAP_BYTES} bytes")
+
+
+@cocotb.test(timeout_time=4, timeout_unit="ms")
+async def test_reserve_waits_for_frame_behind(dut):
+    """From reset, one port, a bridge that gives its ready reads one piece each in turn, and
+    a chain of two 4,096-byte messages: the first frame waits while the second is written,
+    starts once the frame FIFO holds 496 beats, and the second follows it at the minimum
+    gap (Spec. 7.7)."""
+    scenario, requests = reserve_scenario(RESERVE_SEED, [4096, 4096], INTERLEAVE_HOST)
+    harness, probe, frames = await reserve_test(dut, scenario, HostOptions(seed=RESERVE_SEED))
+    if len(frames) == 2 and len(probe.events["take"]) >= 2:
+        whole, taken = probe.times("whole"), probe.times("take")
+        check_spread_before(harness, probe, whole[0])
+        fills = [ns for ns in probe.times("fill") if whole[0] < ns <= taken[0]]
+        dut._log.info("frame 0 waited %d cycles (%.2f us), frame 1 whole %.1f ns after its "
+                      "start", probe.wait_cycles(0), (taken[0] - whole[0]) / 1000,
+                      whole[1] - taken[0])
+        if not fills:
+            harness.error(f"frame 0 started {probe.wait_cycles(0)} cycles after it was whole "
+                          f"without the FIFO reaching 496 beats")
+        elif not 0 < taken[0] - fills[0] <= RESERVE_SYNC_SLACK_NS:
+            harness.error(f"frame 0 started {taken[0] - fills[0]:.1f} ns after the FIFO reached "
+                          f"496 beats, expected within {RESERVE_SYNC_SLACK_NS:.1f} ns")
+        if whole[1] <= taken[0]:
+            harness.error(f"frame 1 was whole at {whole[1]:.1f} ns, before frame 0 started at "
+                          f"{taken[0]:.1f} ns, so the fill level did not end the wait")
+        check_follows(harness, probe, frames)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=4, timeout_unit="ms")
+async def test_reserve_ends_at_two_whole_frames(dut):
+    """The load of test_reserve_waits_for_frame_behind with a chain of 4,096, 1,000 and
+    4,096 bytes: the first frame waits until the short frame behind it is whole, while the
+    third is written and the FIFO stays below 496 beats, and the second follows it at the
+    minimum gap (Spec. 7.7)."""
+    scenario, requests = reserve_scenario(RESERVE_SEED, [4096, 1000, 4096], INTERLEAVE_HOST)
+    harness, probe, frames = await reserve_test(dut, scenario, HostOptions(seed=RESERVE_SEED))
+    if len(frames) == 3 and len(probe.events["take"]) >= 2:
+        whole, taken = probe.times("whole"), probe.times("take")
+        check_spread_before(harness, probe, whole[0])
+        released = probe.events["take"][0][0] - probe.events["whole"][1][0]
+        dut._log.info("frame 0 waited %d cycles (%.2f us) and started %d cycles after frame 1 "
+                      "was whole", probe.wait_cycles(0), (taken[0] - whole[0]) / 1000, released)
+        if not 0 <= released <= RESERVE_START_SLACK:
+            harness.error(f"frame 0 started at {taken[0]:.1f} ns, {released} cycles from frame 1 "
+                          f"whole at {whole[1]:.1f} ns, expected 0 to {RESERVE_START_SLACK} "
+                          f"cycles after it")
+        if any(ns <= taken[0] for ns in probe.times("fill")):
+            harness.error("the FIFO reached 496 beats before frame 0 started, so the case "
+                          "was not made")
+        check_follows(harness, probe, frames)
+    harness.finish()
+
+
+@cocotb.test(timeout_time=4, timeout_unit="ms")
+async def test_reserve_ends_at_hold_limit(dut):
+    """The interleaving load with a chain of three 4,096-byte messages, and the piece that
+    carries byte 1,024 of the second held back 60 us: the first frame waits 6,464 cycles
+    of eth_tx_clk from being whole, the limit of Spec. 7.7, and no longer."""
+    scenario, requests = reserve_scenario(RESERVE_SEED, [4096, 4096, 4096], INTERLEAVE_HOST)
+    held = payload_address(requests[1], RESERVE_HELD_BYTE)
+    options = HostOptions(hold_pieces=((held, RESERVE_HELD_NS),), seed=RESERVE_SEED)
+    harness, probe, frames = await reserve_test(dut, scenario, options)
+    holds = harness.driver.server.holds
+    dut._log.info("held pieces: %s", holds)
+    if len(frames) == 3 and len(probe.events["take"]) >= 2:
+        whole, taken = probe.times("whole"), probe.times("take")
+        check_spread_before(harness, probe, whole[0])
+        waited = probe.wait_cycles(0)
+        quiet = probe.spread_quiet_ns(taken[0])
+        dut._log.info("frame 0 waited %d cycles (%.2f us), reads_spread last high %.1f ns "
+                      "before its start", waited, (taken[0] - whole[0]) / 1000, quiet or 0.0)
+        if not RESERVE_HOLD_CYCLES <= waited <= RESERVE_HOLD_CYCLES + RESERVE_LIMIT_SLACK:
+            harness.error(f"frame 0 waited {waited} cycles, expected {RESERVE_HOLD_CYCLES} "
+                          f"to {RESERVE_HOLD_CYCLES + RESERVE_LIMIT_SLACK}")
+
+        # the other conditions still held at the limit
+        made = []
+        if len(holds) != 1 or holds[0]["released_ns"] is None or \
+                holds[0]["released_ns"] <= taken[0]:
+            made.append(f"the held piece {holds} was not held past the start at "
+                        f"{taken[0]:.1f} ns")
+        if whole[1] <= taken[0]:
+            made.append(f"frame 1 was whole at {whole[1]:.1f} ns")
+        if any(ns <= taken[0] for ns in probe.times("fill")):
+            made.append("the FIFO reached 496 beats")
+        if quiet is None or quiet >= RESERVE_SPREAD_NS - RESERVE_SYNC_SLACK_NS:
+            made.append(f"reads_spread was last high {quiet} ns before the start")
+        if made:
+            harness.error(f"the case was not made: {', '.join(made)}")
+    harness.finish()
+
+
+@cocotb.test(timeout_time=4, timeout_unit="ms")
+async def test_reserve_not_with_reads_together(dut):
+    """The chain of test_reserve_waits_for_frame_behind with the bridge of the rate runs,
+    which answers each read's pieces together 10 us after its request: the ROB never holds
+    eight slots partly received, and the first frame starts as soon as it is whole
+    (Spec. 7.7)."""
+    scenario, requests = reserve_scenario(RESERVE_SEED, [4096, 4096], {"cut": "64"})
+    harness, probe, frames = await reserve_test(
+        dut, scenario, HostOptions(round_trip_ns=HOST_ROUND_TRIP_NS, seed=RESERVE_SEED))
+    if len(frames) == 2 and len(probe.events["take"]) >= 2:
+        taken = probe.times("take")
+        waited = probe.wait_cycles(0)
+        dut._log.info("frame 0 waited %d cycles", waited)
+        if any(ns <= taken[0] for ns in probe.times("spread_rise")):
+            harness.error(f"reads_spread rose at {probe.times('spread_rise')[0]:.1f} ns, "
+                          f"before frame 0 started, so the case was not made")
+        if not 0 <= waited <= RESERVE_START_SLACK:
+            harness.error(f"frame 0 started {waited} cycles after it was whole, expected 0 "
+                          f"to {RESERVE_START_SLACK}")
+    harness.finish()
 
 
 # Late framing at the frame lane scan
