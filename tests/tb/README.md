@@ -58,12 +58,12 @@ The link driver (`link.py`) is the bridge side of the link. Training and the bri
 request credits are done by the bridge model. The driver sends register writes and reads,
 answers read requests from the host model (`rnicmodel.host.HostModel`), which chooses the
 order across tags and the cuts within one, and adds the round trip, stalls, recuts into 1 to
-8-byte pieces, dropped requests, corrupted packets and link drops. It sends a completion
-only while the adapter's completion credits allow, and records every posted write. It fails
-a test on a packet with a bad CRC, a read request that crosses a 512-byte boundary or is
-not 1 to 512 bytes long, an RCPL with an unknown tag, a credit grant above the RX FIFO or
-the register reserve, and a link epoch that changes within a link session or does not step
-by one at each link down.
+8-byte pieces, dropped requests, pieces held back for a set time (`hold_pieces`), corrupted
+packets and link drops. It sends a completion only while the adapter's completion credits
+allow, and records every posted write. It fails a test on a packet with a bad CRC, a read
+request that crosses a 512-byte boundary or is not 1 to 512 bytes long, an RCPL with an
+unknown tag, a credit grant above the RX FIFO or the register reserve, and a link epoch
+that changes within a link session or does not step by one at each link down.
 
 The scoreboard (`scoreboard.py`) compares every frame of every port byte for byte with the
 model's frames of the same source queue, in PSN order. Queues may interleave in any order.
@@ -121,6 +121,20 @@ the forwarded link clock at -120 ppm with a ±80 ppm wander, and the four RXC at
 +100 and -60 ppm. `test_short_frames` also sweeps the link clock by ±150 ppm and the
 reference by ±100 ppm while it runs. The data lanes are skewed against the frame lane by
 -3.4 to +5.1 ns, three of them by more than a unit interval.
+
+### 2.2 Start-up reserve probe
+
+`tb_top.sv` also watches each port's frame FIFO as its MAC sees it (`reserve[0]` to
+`reserve[3]`). Every event below bumps its own count and records its time in ps, and the
+first two also the `eth_tx_clk` cycle (`tx_cycle`). `ReserveProbe` in `test_top.py` keeps
+the events of a test. The netlist and stand-in builds have none of it.
+
+| Event | Taken when |
+|---|---|
+| `whole` | the count of committed frames, as the read side sees it, steps on |
+| `take` | `frame_take`, in the cycle in which the MAC starts a frame |
+| `fill` | the FIFO reaches 496 beats from below, sampled on `core_clk` |
+| `spread_rise`, `spread_fall` | the ROB's `reads_spread` rises or falls, sampled on `core_clk` |
 
 ## 3 Tests
 
@@ -208,6 +222,10 @@ started.
 | `ack_around_request_at_N` (`test_hold.py`) | the same case with ACK 3 placed N cycles after the `expiry` event, so that the transport unit takes it before its replay request (the queue then completes and writes every entry), or after it. Taken after the request, its reports were meant to reach the unit before the restore, the second route to a count of zero. With the unit idle the route is not reached (section 5.1) |
 | `busy_ack_around_request_at_N` (`test_hold.py`) | the case of `ack_around_request_at_N` with a one-frame work request of 2,048 bytes on each of queues 1 and 2. Their registers are written ahead and their STARTs 161 cycles after the `expiry` event, so the unit takes the first START in the cycle of queue 0's replay request and holds the replay job back behind both STARTs. ACK 3 taken after the request then has its reports served ahead of the judge, which is the second route to a count of zero. Queue 0 completes without a replay or stops with DESC_READ_ERROR, queues 1 and 2 complete, and no count crosses zero |
 | `test_train_late_framing_760_us` to `_838_us` | framing late after the first release only, between the 700 µs bound and the training timeout: a first attempt that trains is not counted, and one that times out is counted with cause 0xA and followed by one that trains |
+| `test_reserve_waits_for_frame_behind` | port 0 alone from reset, a chain of two 4,096-byte messages of 256-byte gathers, and a bridge that serves its ready reads one piece each in turn (host order `interleave`, reads ready 9 to 10 µs after arrival): `reads_spread` must rise before the first frame is whole, the first frame must start 0 to 34.7 ns after the frame FIFO reaches 496 beats and before the second frame is whole, and the second must start exactly one wire time of the first later and end one wire time after it with a gap of 12 bytes (Spec. 7.7) |
+| `test_reserve_ends_at_two_whole_frames` | the same with a chain of 4,096, 1,000 and 4,096 bytes: the first frame must start 0 to 2 `eth_tx_clk` cycles after the 1,000-byte frame is whole, with the FIFO below 496 beats, and the second must follow as above |
+| `test_reserve_ends_at_hold_limit` | a chain of three 4,096-byte messages with the piece that carries byte 1,024 of the second held back 60 µs (`hold_pieces`): the first frame must start 6,464 to 6,467 cycles of `eth_tx_clk` after it is whole, while the piece is still held, the second frame is not whole, the FIFO is below 496 beats and `reads_spread` was high within the last 49.2 µs, and the link must stay up |
+| `test_reserve_not_with_reads_together` | the chain of two messages with the bridge of the rate runs, which answers the pieces of its reads together 10 µs after each request: `reads_spread` must stay low up to the first frame's start, and that frame must start 0 to 2 cycles after it is whole |
 | `test_read_window_bound` | data completions held while descriptors are served, messages of 3,000 bytes at host offset 212: each port must stop issuing once 4,096 bytes or more are incomplete and never exceed 4,607, here 4,324 bytes; the frames are then checked (V4) |
 | `test_rate_all_queues` | all ports, 16 queues of 8 messages each, 4,096-byte messages from segments of 256 bytes or more, completions cut at 64-byte boundaries, 10 µs round trip, every port at 122.9 MB/s with no frame interval above the wire time (R8) |
 | `test_rate_one_queue_per_port` | the same with one queue of 128 messages per port, over nine linked tables (R8) |
@@ -410,6 +428,21 @@ and of the directed step of `make release`, which runs every functional test.
 The late framing tests take about 60 s (at the bound) and 140 s (past it).
 They are in `make all` and the release's directed step, not in CI.
 
+The reserve tests time each frame at its MAC from the cycle in which the MAC sees it
+whole (section 2.2). A start that ends no wait, or one ended by a second whole frame,
+comes within 2 cycles of its cause. The fill level reaches the MAC through a `core_clk`
+register and a two-flop synchronizer, the few cycles of Spec. 7.7, so a start at the fill
+level may come one `core_clk` cycle and three `eth_tx_clk` cycles (34.7 ns) after the FIFO
+reaches 496 beats, and a start at the limit three cycles after it. Each test also fails if
+its case was not made: the interleaving tests if `reads_spread` never rose before the first
+frame was whole, the limit test if another condition of Spec. 7.7 ended first, and the
+last test if `reads_spread` rose. The held piece waits 60 µs, far inside the completion
+timeout of Spec. 6.5 (999 µs at the reset value of LINK_TIMEOUT). Every first frame
+comes after link training, long after a quiet count cleared at reset would have filled, so
+the full count at reset is not seen at the top level. `scripts/reserve_plants.py` copies
+the tree under `build/`, plants one fault in the copy, runs the four tests there and fails
+unless each plant fails exactly its listed tests (section 4).
+
 Not covered yet: ACKs lost by the peer outside the held-back ACKs of the replay test,
 parity errors, a pending START that changes INTR_MODERATION while its queue is running, the
 flash and MDIO paths (the flash pins are only pulled up) and PORT_CONTROL soft reset.
@@ -458,6 +491,8 @@ Each check below was made to fail once on a bad input.
 | fence status, in simulation | `TB_PLANT=fence-status` swaps idle and running for every queue of `test_completion_timeout_retrains` | `port 0 queue 5 after the fence reads {... 'stopped': True, ... 'error_code': 11 ...}, expected idle, its chain having ended before the link down` and six `expected STOPPED with code 0x0b`, test failed |
 | SCRATCH read-back, in simulation | `TB_PLANT=scratch-unwritten` leaves out the SCRATCH write of `test_reset_domain_mid_traffic_link_tx` | `SCRATCH reads 0x0 before the link_tx reset, expected 0x5ca7c4ed`, test failed |
 | timer replay after an abort, in simulation | the RTL on port 1 of `test_replay_timer_after_abort` (Section 5), and `TB_PLANT=replay-expectation`, which shifts the expected replay start by one PSN and doubles the expected timeout | `PSN 0 sent 1 times, expected 2`, `0x702 written at 0x1001000 at 213078 ns, before 242586 ns`, `0 frames delivered in order, expected 1`; with the plant also `replays start at PSNs [0], expected [1]` and `replayed 121428 ns after its first copy, expected 194560 to 244800 ns` on port 0, test failed |
+| held pieces (`make units`) | scratch copies of `link.py` that never hold a piece and that release it at once | all three unit tests of `hold_pieces` fail |
+| start-up reserve, in simulation | `scripts/reserve_plants.py`: the reserve off, the spread window ignored, the limit 16 cycles short or long, the two-frame rule left out, the fill point at 448 beats, and `hold_pieces` ignored | each fails exactly its tests, for example `frame 0 waited 6481 cycles, expected 6464 to 6467`, and a quiet count cleared at reset fails none (start-up reserve directed record) |
 | netlist cell models | `SIM_MODELS` without `DP16KD.v`, so only the library's black box of DP16KD is left | `98 instances of DP16KD, only a black box in .../ecp5/cells_sim.v`, exit 1 |
 | weighted round-robin order (`wire_checks.py`) | plain round-robin, turns out of queue order, a turn one frame too long or too short, a window opened by the wrong queue, an empty window (`tests/unit/test_wire_checks.py`) | each reports a problem |
 | weighted round-robin, in simulation | the RTL of commit c6ead81, whose scheduler is still plain round-robin | `port 0: grant 1 of 36 went to queue 1, expected queue 11` and `port 0 after the second START: grant 1 of 21 went to queue 8, expected queue 3`, both tests failed, while the alternation of weights 0 and 1 before the second START passed |
