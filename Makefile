@@ -94,8 +94,9 @@ pins: $(BUILD)/synth/$(TOP).json
 port-paths: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/check_port_paths.py $<
 
+# The six unit benches build and run in folders of their own, so they run side by side
 rtl-smoke:
-	$(MAKE) -C tests/rtl all
+	$(MAKE) -C tests/rtl -j6 --output-sync=target all
 
 tb-short:
 	$(MAKE) -C tests/tb short
