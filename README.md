@@ -185,7 +185,7 @@ not yet built, with its reason.
 |---|---|
 | CI time | with no other run on the machine CI took 1,119 s on commit d172328 and 1,401 s on commit 8205e94, whose tests differ only in one bit-identical constant, so its time varies by a quarter from run to run and can exceed the twenty-minute aim. On d1c863c it took 2,408 s beside the routing and rate runs of the release run, and on cf82f15 2,373 s with no other run on the machine, twice the twenty-minute aim. Its steps were not timed apart, so the spread is not traced to a step |
 | Full-chip margin | core_clk reaches 105.54 to 109.13 MHz on seeds 1 to 4 against 93.75, 12.6 to 16.4 % of margin, and 105.54 MHz on the committed seed, against 107.18 MHz on it and 104.50 to 107.18 MHz over the four seeds in release 1.3. eth_tx_clk reaches 143.99 to 156.89 MHz against 125, where release 1.3 gave 156.62 MHz and above, because the start-up reserve's hold and the frame count compare lie before the MAC's start (release record Sections 2, 3 and 5). Routing took 7,015 to 8,247 s per seed with the test steps of the release and two further test runs on the machine, against 3,910 to 4,459 s in release 1.3. Seed 1 ends in port 2's descriptor engine, seed 2 in a path from the register bus to the host link, seed 3 between two counter banks and seed 4 in the host link, all mostly routing. The path from port 3's top-level link-down register into its counter bank still has no register stage. Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 94,246 to 111,277 arcs left, so the limit stops every extra seed |
-| Line coverage | 94.8 % of the RTL's lines in the directed set against 94.9 % in release 1.3. The start-up reserve's window count (`spread_count` of `xport.sv`) and hold count (`hold_count` of `xport_mac_tx.sv`) were then reached only by the rate runs with an interleaving or random bridge and by the transport bench. The four `test_reserve_` tests of the directed set reach both, `spread_count` on port 0 only, in a coverage build of those tests alone on f32edab; the figure of the whole set was not measured again (`runs/startup-reserve-directed.md`) |
+| Line coverage | 94.8 % of the RTL's lines in the directed set against 94.9 % in release 1.3. The start-up reserve's window count (`spread_count` of `xport.sv`) and hold count (`hold_count` of `xport_mac_tx.sv`) were then reached only by the rate runs with an interleaving or random bridge and by the transport bench. The four `test_reserve_` tests of the directed set reach both, `spread_count` on port 0 only, in a coverage build of those tests alone; the figure of the whole set was not measured again (`runs/startup-reserve-directed.md`) |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release 1.2 run only, and the frame counts on none (release 1.2 record, Section 3) |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
 | One port out of context | 123.21, 124.50 and 124.35 MHz against the 125 MHz aim on seeds 1 to 3 on the RTL of release 1.3 (`tests/rtl/port/port_ooc.sh`, commit 1937124), all three below the aim; the RTL of e423cde gave 131.16, 123.50 and 122.59 MHz and release 1.2 128.83, 133.69 and 134.08 MHz. Every worst path runs from the descriptor unit's current row through the sequencer's write-back decision, where the record marks' `record_settled` joins on two seeds, and the picks into `done_replace_c`, with 6.0 to 6.1 ns of its 8.0 to 8.1 ns in routing (port timing record, Section 14). The record marks alone gave 122.41 MHz on seed 1 (status read run record), so the loss comes with them. No register stage was added |

@@ -10,7 +10,7 @@ and no top-level test checked a rule of Spec. 7.7 directly.
 
 ## 2 Tests
 
-Commit f32edab adds four tests of the directed set. Each runs port 0 alone
+Commit 9c06774 adds four tests of the directed set. Each runs port 0 alone
 from reset, with one queue and a chain of messages gathered from 256-byte
 segments 0 to 15 bytes apart. A probe in `tb_top.sv` stamps, at each port's
 MAC, the `eth_tx_clk` cycle in which each frame is seen whole and in which it
@@ -23,7 +23,10 @@ byte 1,024 of the second message for 60 µs with the new host option
 reset value of LINK_TIMEOUT. The last test answers the pieces of each read
 together 10 µs after its request, as the bridge of the rate runs does.
 
-The table below gives the figures of the run on f32edab. Times are
+The runs of this record were made on the testbench of 9c06774 with the RTL
+of 06ca225, before cadd08d, whose frame FIFO is proven equal to that of
+06ca225 (release 1.4 record, Section 8). The table below gives the figures
+of those runs. Times are
 simulated, and a wait runs from the cycle in which the MAC sees the frame
 whole to the cycle in which it takes it.
 
@@ -49,7 +52,7 @@ is made on this seed.
 
 `tests/tb/scripts/reserve_plants.py` copies the tree under
 `build/tb-plants/reserve`, changes one line in the copy, and runs the four
-tests there. It passed on f32edab in 473 s.
+tests there. It passed in 473 s.
 
 ```
 reserve_plants.py: 8 of 8 plants failed exactly their listed tests
@@ -80,7 +83,7 @@ that releases it at once, each with all three tests failing.
 
 ## 4 Coverage
 
-The four tests ran alone in the coverage build on f32edab, and
+The four tests ran alone in the coverage build, and
 `verilator_coverage --annotate` gave the counts below. The full coverage
 target was not run, so the figure of the directed set is not updated.
 
@@ -97,7 +100,7 @@ shared by the four ports.
 
 ## 5 Runs
 
-The table below lists what ran on f32edab.
+The table below lists what ran.
 
 | Command                                                      | Result |
 |--------------------------------------------------------------|--------|
@@ -110,11 +113,25 @@ The table below lists what ran on f32edab.
 | `make -C tests/tb standin`                                   | 3 passed |
 | `make lint`                                                  | clean |
 
-## 6 Not checked
+## 6 Coverage run on 667d9f8
+
+`make -C tests/tb coverage TB_PARALLEL=3` was run on 667d9f8, whose RTL is
+that of cadd08d, in a fresh clone beside the release run on cfc1ae8. All
+119 directed tests passed, and the four reserve tests gave the waits of
+Section 2 to the cycle (1,330, 757, 6,465 and 0 cycles). Line coverage rose
+from 5,104 to 5,108 of 5,382 lines, which the release run on cfc1ae8 gave
+for the 115 tests without them:
+
+```
+cfc1ae8  total   5382   5104   94.8   line coverage 94.8 % meets the 90 % target
+667d9f8  total   5382   5108   94.9   line coverage 94.9 % meets the 90 % target
+```
+
+## 7 Not checked
 
 Each test runs one seed on port 0. The reserve of a replay on a quiet wire,
 frame information queued while the framer is idle, and a wait ended by the
 spread window are not tested at the top level. The limit test makes its case
 by 7.6 µs of the spread window, and a change of bridge latency can close the
-window first, which fails the test rather than passing it. `make rates`,
-`make netlist` and the full coverage target were not run.
+window first, which fails the test rather than passing it. `make rates` and
+`make netlist` were not run on the testbench of these tests.
