@@ -200,7 +200,7 @@ alone (Section 3).
      - serious
      - The load of T18 with a bridge that gives every ready read one piece in turn, in issue order, and sends the pieces of one read in address order. The reads of the four ports' first frames finish together, the reads of the second frames leave only as the 4 KB read windows free and take *R* + 26 to 39 µs, so the frame after the first is not whole when the first leaves the wire. 18 of 24 port runs have an interval of 34.4 to 38.6 µs after PSN 0 or 1.
      - A start-up reserve at the MAC: after 32.8 µs of quiet wire a whole frame with a frame being written behind it waits until the frame FIFO holds 496 beats, for at most 51.7 µs (Spec. 7.7, 11.9). Read windows of 6, 8, 12 and 16 KB and the hold of the start-up hold record were tried first (start-up reserve record). The wait applies only within 49.2 µs of the port's ROB holding eight or more slots partly received, so a bridge that sends each read's pieces together, and with it every chain taken from a pending doorbell, sees no wait (Spec. 6.5, spread-read reserve record). Not mended: a bridge that picks its pieces at random can still leave one piece of a later frame waiting longer than the reserve covers, and such intervals are excused only behind a read slower than *T* (Spec. 11.9).
-     - ``test_rate_interleaved_seed_1`` to ``_6`` of ``make rates``: all fail on release 1.3 and pass with every interval at 33.32 µs (start-up reserve record). Random order: seeds 1, 3 and 4 and the one-queue load now pass; ``test_rate_any_order_seed_2`` (57.86 µs) is excused by a read of 88.45 µs, and the sixteen-queue load (38.99 µs) by a read of 85.28 µs, once a read is taken to end at the piece that completes it rather than at the piece with the last flag (sixteen-queue wait record). ``tests/rtl/xport`` ``reserve_lone_jumbo_after_reset``, ``reserve_waits_for_nearly_full``, ``reserve_ends_at_hold_limit``, ``reserve_ends_at_two_whole_frames``, ``reserve_not_while_streaming``, ``reserve_after_quiet_gap``, ``reserve_without_spread_starts_at_once``, ``reserve_spread_window_ends`` and ``reserve_spread_pulse_extends``, each seen failing on a planted fault of ``reserve_plants.py`` (start-up reserve unit record, spread-read reserve record). The judged doorbell runs of ``make rates`` fail on 63a094f and pass at the figures of release 1.3 (judged doorbell record). An OK piece of length 0 opened a slot of the count twice, so the reserve waited at every chain boundary until the next link down; a slot now opens only on a piece with bytes (Spec. 4.4, 6.5). The ROB bench's ``ok_zero_piece`` fails before that change, and ``test_rate_doorbell_zero_piece_seed_1`` to ``_4``, one port posting batches of 32 with such a piece ahead of its first twelve data reads, fall to 91.11 to 91.16 MB/s on 9e145b3 and keep release 1.3's figures after it (zero-piece doorbell record). Top-level ``test_reserve_waits_for_frame_behind``, ``test_reserve_ends_at_two_whole_frames``, ``test_reserve_ends_at_hold_limit`` and ``test_reserve_not_with_reads_together`` of the directed set run one port from reset with an interleaving bridge, and with one that answers each read's pieces together. They wait 10.64 µs to the fill level, 6.06 µs to a second whole frame and 6,465 cycles at the limit, and not at all with the pieces together, and each fails on a planted fault of the top-level ``reserve_plants.py`` (start-up reserve directed record). No test places a replay on a quiet wire. The layout of 470bd61 missed eth_tx_clk on seeds 1 and 4 on the path through the hold to the MAC's start. 3f5e167 registers the hold and compares the frame counts instead of subtracting them, and the transport unit alone then meets its 167 MHz aim on two seeds. ``make release`` on a74775f meets eth_tx_clk at 143.99 to 156.89 MHz on seeds 1 to 4 (release 1.4 record Section 5).
+     - ``test_rate_interleaved_seed_1`` to ``_6`` of ``make rates``: all fail on release 1.3 and pass with every interval at 33.32 µs (start-up reserve record). Random order: seeds 1, 3 and 4 and the one-queue load now pass; ``test_rate_any_order_seed_2`` (57.86 µs) is excused by a read of 88.45 µs, and the sixteen-queue load (38.99 µs) by a read of 85.28 µs, once a read is taken to end at the piece that completes it rather than at the piece with the last flag (sixteen-queue wait record). ``tests/rtl/xport`` ``reserve_lone_jumbo_after_reset``, ``reserve_waits_for_nearly_full``, ``reserve_ends_at_hold_limit``, ``reserve_ends_at_two_whole_frames``, ``reserve_not_while_streaming``, ``reserve_after_quiet_gap``, ``reserve_without_spread_starts_at_once``, ``reserve_spread_window_ends`` and ``reserve_spread_pulse_extends``, each seen failing on a planted fault of ``reserve_plants.py`` (start-up reserve unit record, spread-read reserve record). The judged doorbell runs of ``make rates`` fail on 63a094f and pass at the figures of release 1.3 (judged doorbell record). An OK piece of length 0 opened a slot of the count twice, so the reserve waited at every chain boundary until the next link down; a slot now opens only on a piece with bytes (Spec. 4.4, 6.5). The ROB bench's ``ok_zero_piece`` fails before that change, and ``test_rate_doorbell_zero_piece_seed_1`` to ``_4``, one port posting batches of 32 with such a piece ahead of its first twelve data reads, fall to 91.11 to 91.16 MB/s on 9e145b3 and keep release 1.3's figures after it (zero-piece doorbell record). Top-level ``test_reserve_waits_for_frame_behind``, ``test_reserve_ends_at_two_whole_frames``, ``test_reserve_ends_at_hold_limit`` and ``test_reserve_not_with_reads_together`` of the directed set run one port from reset with an interleaving bridge, and with one that answers each read's pieces together. They wait 10.64 µs to the fill level, 6.06 µs to a second whole frame and 6,465 cycles at the limit, and not at all with the pieces together, and each fails on a planted fault of the top-level ``reserve_plants.py`` (start-up reserve directed record). No test places a replay on a quiet wire. The layout of 470bd61 missed eth_tx_clk on seeds 1 and 4 on the path through the hold to the MAC's start. 3f5e167 registers the hold and compares the frame counts instead of subtracting them, and the transport unit alone then meets its 167 MHz aim on two seeds. ``make release`` on a74775f met eth_tx_clk at 143.99 to 156.89 MHz on seeds 1 to 4, because the mapper shared the carry chain of the frame-behind subtraction into the available flag. cadd08d forms the frame behind from two equality tests, proven equal by ``fifo_equiv.sh``, and ``make release`` on cfc1ae8 meets eth_tx_clk at 157.51 to 160.46 MHz (release 1.4 record Sections 5, 8 and 9).
 
 3 Review of the scheduler and the floorplan
 ===========================================

@@ -66,7 +66,7 @@ Reorder       ``rob``     4      1,500    1,600    16      16       64 slots of 
                                                                     accounting, in-order retirement
 Packer        ``pack``    4      2,600    895      2       0        byte-shift realigner, payload packer, frame
                                                                     cutting
-Transport     ``xport``   4      2,600    3,027    7       6        headers, frame FIFO, go-back-N, MAC, RGMII, ACK
+Transport     ``xport``   4      2,600    3,017    7       6        headers, frame FIFO, go-back-N, MAC, RGMII, ACK
                                                                     receiver
 Monitor       ``mon``     1      1,500    2,263    4       4        counters, link monitor, clock-loss watchdogs
 ============  ==========  =====  =======  =======  ======  =======  ==================================================
@@ -79,11 +79,11 @@ holds. Most of its logic is in the sequencer, in the rules that form a
 queue's row, the write data of its state RAM and its 64-bit frame, fetch and
 write-back contexts, and in the per-queue bits that a choice reads for all
 sixteen queues at once (Section 6.7). The splitter and packer come out at a
-third of their estimates, so the whole design, at 66,777 LUT4 in one
+third of their estimates, so the whole design, at 66,709 LUT4 in one
 synthesis with the port engines kept, is 1.29 times the estimated total.
 It uses 190 of the device's 208 EBR (91.3 %) against the 142 of the
 estimates. Every figure of this section comes from the release 1.4 run on
-commit a74775f.
+commit cfc1ae8.
 
 Every port has its own ``desc``, ``split``, ``rob``, ``pack`` and ``xport``.
 The host link, register bus and monitor are shared. The per-port units are

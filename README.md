@@ -46,11 +46,11 @@ runs the planted-bug table. The descriptor bench runs a sample in CI: every
 fourth offset of the restore sweep and a sample of the race sweeps, without
 `pending_start_at_fence` and `weight_change_in_turn`. Every offset and those
 two tests run in `make -C tests/rtl desc-sweeps`, a step of `make release`.
-CI took 1,119 s on commit d172328 from a clean clone with an empty HOME and
-no other run on the machine, and 1,401 s on commit 8205e94 in the same way,
-above the twenty-minute aim, 2,408 s on commit d1c863c beside the
-routing and test steps of the release 1.4 run, and 2,373 s on commit
-cf82f15 with no other run on the machine. `make rates` keeps any rate
+The unit benches run side by side, and `make test` prints the time of each
+step. CI passed on commit 120729e from a clean clone with an empty HOME in
+1,053 s with four routing runs on the machine, with synthesis at 356 s, the
+short top-level testbench at 235 s, the unit benches at 199 s and the
+planted-bug table at 180 s. `make rates` keeps any rate
 run that misses line rate as a listed miss (`RATE_MISSES`, now empty),
 judged as a promised run and required to miss.
 
@@ -84,36 +84,35 @@ changes, and a stage whose recipe fails does not leave its target in place.
 
 ## Release 1.4
 
-The RTL of release 1.4 is that of commit a74775f. It adds the start-up
+The RTL of release 1.4 is that of commit cadd08d. It adds the start-up
 reserve at the MAC to release 1.3 (Spec. 7.7, 11.9, review T21). After
 32.8 µs of quiet wire a whole frame with another frame being written
 behind it waits until the frame behind is nearly written, for at most
 51.7 µs, but only while the port's ROB has lately held eight or more slots
 partly received, which happens only with a bridge that serves many reads
 piece by piece (Spec. 6.5). The hold is registered before the MAC's start,
-and a whole frame is found by comparing the frame counts
-(`runs/release-1.4.md` Section 3). An OK completion piece of length 0 no
-longer counts a slot as partly received (Spec. 4.4,
+and the frame FIFO forms its available and frame-behind flags from equality
+tests of the frame counts, so no carry chain lies in front of the start
+(`runs/release-1.4.md` Sections 3 and 8). An OK completion piece of length
+0 no longer counts a slot as partly received (Spec. 4.4,
 `runs/rob-spread-unit.md`). With these the six rate runs with an
 interleaving bridge and the six random-order runs meet the rules of Spec.
-11.9, the last of them once the testbench takes a read's end at its final
-piece, and every pending-doorbell run keeps the figures of release 1.3.
+11.9, and every pending-doorbell run keeps the figures of release 1.3.
 
-`make release` was run on a74775f in a fresh clone with `build/` linked to
-an empty folder and passed all 15 steps in 12,082 s, with other test runs
-on the machine for most of that time (`runs/release-1.4.md` Section 5).
-Every figure of the Met table below comes from that run unless the row
-names another. The commits after a74775f change the testbench, scripts and
-documents only. They add the zero-piece doorbell runs
-(`runs/doorbell-zero-piece.md`) and take the end of a read in the
-random-order runs at the piece that completes it rather than at the piece
-with the last flag (`runs/read-ends.md`), which excuses the one late
-interval of the sixteen-queue random-order load under Spec. 11.9. `make -C
-tests/tb rates` on d1c863c, the testbench of these commits on the RTL of
-a74775f, passed all 34 runs with no listed miss in 58 min (release record
-Section 6). CI (`.ci/run`) passed from a clean clone with an empty HOME
-on d1c863c in 2,408 s beside the release run's routing, and on cf82f15,
-whose code is that of this README's commit, in 2,373 s.
+`make release` was run on cfc1ae8, whose RTL is that of cadd08d, in a fresh
+clone with `build/` linked to an empty folder and passed all 15 steps in
+8,604 s, with other test runs on the machine for part of that time
+(`runs/release-1.4.md` Section 9). Every figure of the Met table below
+comes from that run unless the row names another. The commits after
+cfc1ae8 change the testbench, scripts and documents only. They add four
+directed tests of the start-up reserve with a bridge option that holds one
+piece back (`runs/startup-reserve-directed.md`), and run the unit benches
+of `make test` side by side. `make -C tests/tb coverage` on 667d9f8, the
+RTL of cfc1ae8 with the reserve tests, passed all 119 directed tests.
+CI (`.ci/run`) passed from a clean clone with an empty HOME on 120729e,
+whose code is that of this README's commit, in 1,053 s. The run on
+a74775f, the first of release 1.4 to pass every step, is kept in the
+release record, Section 5.
 
 Release 1.3 (RTL 1937124, `make release` on ba46dd4 in 1 h 58 min) is
 recorded in `runs/release-1.3.md`, and releases 1.2 (commit 07e3551), 1.1
@@ -140,27 +139,27 @@ The hand-off consists of the following documents.
 | Item | Evidence |
 |---|---|
 | Specification of every interface, format, rule and margin | `doc/specification.rst` |
-| `make release` passes every step from a clean checkout, on commit a74775f in 12,082 s | `make release`, release record Section 5 |
+| `make release` passes every step from a clean checkout, on commit cfc1ae8 in 8,604 s | `make release`, release record Section 9 |
 | Pin and bank plan, 113 pins, checked against the Trellis database | `make pins`, `doc/pinout.rst` |
 | Every unit of the requirements built at full size: host link with a scanned delay on all 13 receive lanes, register bus, four descriptor units with replay points, interrupt moderation and weighted round-robin, splitters with a 4 KB read window, ROBs, packers, transport units with go-back-N, MAC and RGMII, counters, management and flash | `rtl/` |
-| Every clock met in the full chip with no allow-fail option, hold and crossings included, on seeds 1 to 4: core_clk 105.54 (committed seed 1, 12.6 % of margin against the 10 % aim), 109.13, 108.51 and 106.44 MHz on seeds 2 to 4 against 93.75, every seed above the aim of 100 MHz; link clocks 166.83 MHz and above against 150, Ethernet clocks 143.99 MHz and above against 125 (eth_tx_clk 143.99 to 156.89 MHz, known issues); no worst core_clk path passes from one port's region into another's; routing 7,015 to 8,247 s per seed. Seeds 5 to 8 were stopped at their limit, which is open | `make seeds-all`, `check_timing.py`, `check_seeds.py`, release record Section 5 |
+| Every clock met in the full chip with no allow-fail option, hold and crossings included, on seeds 1 to 4: core_clk 111.68 (committed seed 1, 19.1 % of margin against the 10 % aim), 104.91, 107.15 and 109.85 MHz on seeds 2 to 4 against 93.75, every seed above the aim of 100 MHz; link clocks 169.09 MHz and above against 150, Ethernet clocks 157.51 MHz and above against 125 (eth_tx_clk 157.51 to 160.46 MHz); no worst core_clk path passes from one port's region into another's; routing 5,015 to 5,790 s per seed. Seeds 5 to 8 were stopped at their limit, which is open | `make seeds-all`, `check_timing.py`, `check_seeds.py`, release record Section 9 |
 | The bitstream of seed 1 packs from its signed-off configuration, the dual-boot flash image is built from it and passes its layout check, and every bad image is rejected; a configuration that fails the sign-off is never packed (`tests/unit/test_bitstream_flow.py`, review T20) | `make bitstream`, `make flash-image flash-image-bad` |
 | Every RGMII receive input carries the 39-tap delay of the budget in the routed configuration of seed 1 | `check_rgmii_delays.py` |
 | Every external interface has a budget down to setup and hold margins, its device figures sourced and its assumed figures marked: link receive 59 ps each side on all 13 lanes, link transmit 233 ps, RGMII receive 850 ps setup and 598 ps hold at the least, RGMII transmit 200 ps, MDIO and flash 2.3 ns and more | `doc/specification.rst` Section 12, RGMII delay run record |
 | The link trains and carries traffic byte-exact at the budget's eye of Spec. 12.1 (700 ps at the pins, 318 ps sampling window, 150 ps of clock jitter) on seeds 1 to 3 at each of four skews | 24 budget eye tests in the directed set, `runs/hlink-eye.md` |
-| All 115 directed top-level tests pass, with no listed miss, and the 103 points of the top-level hold sweeps pass with both sides of each reached race. They cover a replay of several work requests with all 16 completion records in use (review K1), a chain started after a fence or a board reset inside a work request (T19), plain round-robin while status waits and status after each work request's own reads (T17), the frame-start stop of review Q12, the frame count guard of Q11 with ACKs placed against the replay request, errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
-| Line coverage of the RTL by the directed tests: 94.8 % against 90 % (94.9 % in release 1.3, known issues) | `make -C tests/tb coverage` |
-| Full-length rate runs with a bridge that answers in request order: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128-byte segments measured at 122.91 MB/s and 64-byte segments at 122.22 to 122.86 MB/s, with intervals up to 57.36 µs. With completions in any order the six runs with an interleaving bridge hold every interval at 33.32 µs, and the six random-order runs meet the rule of Spec. 11.9, two of them with one interval each excused behind a read of 88.45 or 85.28 µs (known issues). Software posting by START while the queue runs keeps release 1.3's figures, 39.22 to 94.63 MB/s per port, and port 0 alone posting batches of 32 runs at 96.12 to 96.50 MB/s, and at 96.16 to 96.42 MB/s with an OK piece of length 0 ahead of each of its first twelve data reads, every chain boundary within release 1.3's | `make rates` on d1c863c, 34 of 34 with no listed miss (release record Section 6) |
+| All 119 directed top-level tests pass, with no listed miss (115 in the release run on cfc1ae8, and 119 with the start-up reserve tests on 667d9f8), and the 103 points of the top-level hold sweeps pass with both sides of each reached race. They cover a replay of several work requests with all 16 completion records in use (review K1), a chain started after a fence or a board reset inside a work request (T19), plain round-robin while status waits and status after each work request's own reads (T17), the frame-start stop of review Q12, the frame count guard of Q11 with ACKs placed against the replay request, errors, fences, resets of each clock domain in mid-traffic, replay (also behind a weight-255 queue), the holds after descriptor errors, a queue fault beside fifteen streaming queues, faults found only in replayed copies, moderation, weighted round-robin with a weight change inside a turn, the link eye at its budget, the start-up reserve's wait to the fill level, to a second whole frame and to its limit, and no wait when reads come together, late framing at, between and past its bound and the training timeout, protocol errors, the read window and the link-state tree, flash, MDIO and counters | `make -C tests/tb coverage` |
+| Line coverage of the RTL by the directed tests: 94.9 % (5,108 of 5,382 lines) against 90 %, as in release 1.3; 94.8 % in the release run on cfc1ae8, whose directed set did not yet hold the start-up reserve tests | `make -C tests/tb coverage` on 667d9f8, start-up reserve directed record Section 6 |
+| Full-length rate runs with a bridge that answers in request order: every port holds 122.91 MB/s with every frame interval at line rate (33.32 µs) with all 16 queues, one queue per port, 256-byte segments, weights 1, 2, 4, 8 and 1, 3, 5, 7 within one turn of their shares, weights 1, 3, 17, 255, and random host stalls within the 10 µs round trip; 128-byte segments measured at 122.91 MB/s and 64-byte segments at 122.22 to 122.86 MB/s, with intervals up to 57.36 µs. With completions in any order the six runs with an interleaving bridge hold every interval at 33.32 µs, and the six random-order runs meet the rule of Spec. 11.9, two of them with one interval each excused behind a read of 88.45 or 85.28 µs (known issues). Software posting by START while the queue runs keeps release 1.3's figures, 39.22 to 94.63 MB/s per port, and port 0 alone posting batches of 32 runs at 96.12 to 96.50 MB/s, and at 96.16 to 96.42 MB/s with an OK piece of length 0 ahead of each of its first twelve data reads, every chain boundary within release 1.3's | `make rates` in the release run on cfc1ae8, 34 of 34 with no listed miss (release record Section 9) |
 | A queue error holds only its own queue: with queue 0 faulting after a lost frame, port 0's other queues keep every frame interval at line rate (33.32 µs, 1,042.3 µs before the change) | `test_fault_holds_own_queue`, `runs/fault-isolation.md` |
 | Descriptor bench: every offset of the restore and race sweeps passes (65 and 346 points), with a checker that fails a test on any frame count taken below zero, and the three listed misses of review Q19 fail as listed | `make -C tests/rtl desc-sweeps` |
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
 | Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
 | Four-state run from reset shows no unknown output (62,000 samples) | `make -C tests/tb fourstate` |
-| Reference model bit-exact for splitter, ROB and packer, with host and peer models, whose host can also send completions in any order across tags and ports; 2,608 unit tests of the model and the scripts (CI on d1c863c) | `make unit` (CI) |
-| Both protocol models finish with no error in every configuration on the released replay rule, the queue fault with its cancel, the frame-start stop and the status of a work request that waits only for its own reads while the next one is walked, with a progress bound (30 runs, the longest 449 s of wall time, at most 447 s of CPU over its threads, against 300 s of CPU per thread), and all 35 broken variants fail, the old NAK rule, the hold of release 1.1, the status wait for the queue's every read and the replayed copy that needs a free record among them | `make model`, `runs/model-checking.md` |
+| Reference model bit-exact for splitter, ROB and packer, with host and peer models, whose host can also send completions in any order across tags and ports; 2,608 unit tests of the model and the scripts (CI on 120729e) | `make unit` (CI) |
+| Both protocol models finish with no error in every configuration on the released replay rule, the queue fault with its cancel, the frame-start stop and the status of a work request that waits only for its own reads while the next one is walked, with a progress bound (30 runs, the longest 295 s of wall time, at most 314 s of CPU over its threads, against 300 s of CPU per thread), and all 35 broken variants fail, the old NAK rule, the hold of release 1.1, the status wait for the queue's every read and the replayed copy that needs a free record among them | `make model`, `runs/model-checking.md` |
 | Six planted faults (four RTL, one LPF, one SDC) caught | `make planted` (CI) |
-| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 66,777 LUT4 (79.8 %), 43,156 flip-flops (51.6 %), 190 EBR (91.3 %), against 66,070 LUT4 and 42,952 flip-flops in release 1.3 | `make synth` |
-| Every unit synthesized alone beside its estimate, 64,265 LUT4 over all copies against 51,800 (63,677 in release 1.3) | `make unit-sizes`, Specification Section 1.2 |
+| ROB in 16 PDPW16KD per port (review R7); the design fits the device: 66,709 LUT4 (79.8 %), 43,156 flip-flops (51.6 %), 190 EBR (91.3 %), against 66,070 LUT4 and 42,952 flip-flops in release 1.3 | `make synth` |
+| Every unit synthesized alone beside its estimate, 64,225 LUT4 over all copies against 51,800 (63,677 in release 1.3) | `make unit-sizes`, Specification Section 1.2 |
 | Both link domains alone above 200 MHz on seeds 1 to 3 (`link_rx_clk` 201.21 to 212.59 MHz, `link_tx_clk` 208.33 to 212.40 MHz) | `scripts/hlink_ooc.sh`, host link timing record Section 6 (RTL of release 1.1) |
 | Placement regions per port and for the link's receive side, each cell constrained only where its name and its connections agree, and no gate path between two port engines | `scripts/floorplan.py`, `check_port_paths.py`, `doc/floorplan.rst`, `make unit` |
 
@@ -170,10 +169,10 @@ The hand-off consists of the following documents.
 |---|---|
 | Descriptor unit area | 7,742 LUT4 per copy, against the aim of 4,000 of the restructure; listed in the known issues with its cause |
 | Extra seeds | seeds 5 to 8 were stopped at the 5,400 s limit of an extra seed with 94,246 to 111,277 arcs left (release record Section 5) |
-| One port out of context | 123.21, 124.50 and 124.35 MHz against the 125 MHz aim on seeds 1 to 3, all three below it (known issues) |
+| One port out of context | core_clk 124.67, 115.06 and 127.55 MHz against the 125 MHz aim on seeds 1 to 3, two of three below it, and eth_tx_clk 186.81, 193.87 and 144.78 MHz against 167, one below it (known issues) |
 | Review of the cache and the status marks | findings K2 to K5 of review Section 12 are not fixed (known issues) |
 | Descriptor fault acknowledged past | a work request whose frames are all acknowledged before the replayed walk finds a fault at its first descriptor gets DONE entries before the error entry (review Q19, listed miss of the descriptor bench) |
-| Figures below release 1.3 | core_clk on the committed seed 105.54 against 107.18 MHz, eth_tx_clk 143.99 MHz and above against 156.62, line coverage 94.8 against 94.9 %, and 707 more LUT4; each still meets its target (known issues) |
+| Figures below release 1.3 | the area of the start-up reserve's counts and compares, 66,709 LUT4 and 43,156 flip-flops against 66,070 and 42,952, and 64,225 LUT4 over the units alone against 63,677; routing took 5,015 to 5,790 s per seed against 3,910 to 4,459 s, with other test runs on the machine. Every clock, test and coverage figure of the Met table is at or above release 1.3's (release record Section 9) |
 | Other release targets | none open; the known issues below list what is weak, assumed or untested |
 
 ## Known issues
@@ -183,12 +182,12 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI time | with no other run on the machine CI took 1,119 s on commit d172328 and 1,401 s on commit 8205e94, whose tests differ only in one bit-identical constant, so its time varies by a quarter from run to run and can exceed the twenty-minute aim. On d1c863c it took 2,408 s beside the routing and rate runs of the release run, and on cf82f15 2,373 s with no other run on the machine, twice the twenty-minute aim. Its steps were not timed apart, so the spread is not traced to a step |
-| Full-chip margin | core_clk reaches 105.54 to 109.13 MHz on seeds 1 to 4 against 93.75, 12.6 to 16.4 % of margin, and 105.54 MHz on the committed seed, against 107.18 MHz on it and 104.50 to 107.18 MHz over the four seeds in release 1.3. eth_tx_clk reaches 143.99 to 156.89 MHz against 125, where release 1.3 gave 156.62 MHz and above, because the start-up reserve's hold and the frame count compare lie before the MAC's start (release record Sections 2, 3 and 5). Routing took 7,015 to 8,247 s per seed with the test steps of the release and two further test runs on the machine, against 3,910 to 4,459 s in release 1.3. Seed 1 ends in port 2's descriptor engine, seed 2 in a path from the register bus to the host link, seed 3 between two counter banks and seed 4 in the host link, all mostly routing. The path from port 3's top-level link-down register into its counter bank still has no register stage. Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 94,246 to 111,277 arcs left, so the limit stops every extra seed |
-| Line coverage | 94.8 % of the RTL's lines in the directed set against 94.9 % in release 1.3. The start-up reserve's window count (`spread_count` of `xport.sv`) and hold count (`hold_count` of `xport_mac_tx.sv`) were then reached only by the rate runs with an interleaving or random bridge and by the transport bench. The four `test_reserve_` tests of the directed set reach both, `spread_count` on port 0 only, in a coverage build of those tests alone; the figure of the whole set was not measured again (`runs/startup-reserve-directed.md`) |
+| CI time | CI passed on 120729e from a clean clone with an empty HOME in 1,053 s, within the twenty-minute aim, with four place-and-route runs on the machine. `make test` prints the time of each step: synthesis 356 s, the short top-level testbench 235 s, the unit benches 199 s now that they run side by side, the planted-bug table 180 s, and 74 s for the rest. Earlier runs with the unit benches one after another took 1,119 to 2,408 s, so the time still varies with the machine and its load, and a slower machine can exceed the aim |
+| Full-chip margin | core_clk reaches 104.91 to 111.68 MHz on seeds 1 to 4 against 93.75, 11.9 to 19.1 % of margin, and 111.68 MHz on the committed seed, against 107.18 MHz on it and 104.50 to 107.18 MHz over the four seeds in release 1.3. Seed 1 ends in a path from the host link into the completion router, seeds 2 and 3 in port 2's descriptor engine and seed 4 from port 3 into its counter bank, all mostly routing (7.3 to 7.8 ns). The path from port 3's top-level link-down register into its counter bank still has no register stage. Routing took 5,015 to 5,790 s per seed beside the test steps of the release and other test runs. Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 30,938 to 69,755 arcs left, so the limit stops every extra seed (release record Section 9) |
+| Line coverage | 94.9 % of the RTL's lines in the directed set on 667d9f8, as in release 1.3, and 94.8 % in the release run on cfc1ae8, whose directed set did not yet hold the four `test_reserve_` tests. Those tests run port 0 alone, so the start-up reserve's window count (`spread_count` of `xport.sv`) of ports 1 to 3 is reached only by the rate runs with an interleaving or random bridge (start-up reserve directed record) |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release 1.2 run only, and the frame counts on none (release 1.2 record, Section 3) |
 | Overused wires | nextpnr's default router (router1) binds each wire to one net and rips up instead, so it has no overused-wire count; the timing check reports the arcs still unrouted at the end of routing instead, 0 on every routed seed |
-| One port out of context | 123.21, 124.50 and 124.35 MHz against the 125 MHz aim on seeds 1 to 3 on the RTL of release 1.3 (`tests/rtl/port/port_ooc.sh`, commit 1937124), all three below the aim; the RTL of e423cde gave 131.16, 123.50 and 122.59 MHz and release 1.2 128.83, 133.69 and 134.08 MHz. Every worst path runs from the descriptor unit's current row through the sequencer's write-back decision, where the record marks' `record_settled` joins on two seeds, and the picks into `done_replace_c`, with 6.0 to 6.1 ns of its 8.0 to 8.1 ns in routing (port timing record, Section 14). The record marks alone gave 122.41 MHz on seed 1 (status read run record), so the loss comes with them. No register stage was added |
+| One port out of context | on the RTL of cadd08d (`tests/rtl/port/port_ooc.sh`), core_clk reaches 124.67, 115.06 and 127.55 MHz against the 125 MHz aim on seeds 1 to 3, and eth_tx_clk 186.81, 193.87 and 144.78 MHz against 167. The core_clk paths of seeds 1 and 2 run from the framer into the go-back-N state and inside the descriptor engine, with 6.0 and 6.7 ns of routing, and the RTL of a74775f gave 130.58 and 123.82 MHz on seeds 1 and 2 with the same descriptor unit, so the spread is that of placement. Release 1.3's RTL gave 123.21, 124.50 and 124.35 MHz (port timing record, Section 14). The eth_tx_clk path of seed 3 is the start's three LUT levels with 2.53 ns of routing from the MAC to the frame FIFO RAM, which the unit's unconstrained placement put 38 rows away; in the full chip eth_tx_clk reaches 157.51 MHz and above (release record Sections 8 and 9). No register stage was added |
 | Hold is only what nextpnr-ecp5 reports | nextpnr prints hold (min-delay) violations only when it finds one, and takes ECP5 global clock delays as zero; no independent hold analysis exists |
 | IO timing is not analysed by a tool | the budgets of Section 12 are computed by hand from the Trellis timing data and marked assumptions; the RXC insertion delay is derived from nextpnr's tap codes and assumed, the 25 ps tap step is nominal, and the link receive margin of 59 ps rests on an assumed 700 ps eye; the only tool check is the RGMII delay setting in the routed configuration |
 | Descriptor unit 7,742 LUT4 and 23 EBR per port alone | four times the requirements' estimate of 1,800 LUTs (Section 1.2, release 1.3 run; 7,791 LUT4 on the RTL of e423cde, 7,305 LUT4 and 11 EBR in release 1.2, 7,415 LUT4 with the 64-entry cache alone on commit 0888d84). The 64-entry descriptor cache takes 16 of the 23 EBR, and the design uses 190 of the device's 208 EBR against the 142 of the requirements' estimate (Section 6.2, Spec. 11.6); the unit was split into blocks (Section 6.7) with its function unchanged but for the completion FIFO of review D8, now 128 entries in one EBR, which also saved about 110 LUT4. The aim of 4,000 LUT4 was missed after three storage attempts: the current row read from LUT RAM saved 115 LUT4 but placed at 113.08 to 124.78 MHz and was not kept, LUT RAM report counts with one epoch incrementer saved 2 and were not kept, and the consumed table, walker checkpoint and per-slot fetch records in LUT RAM saved 419 and are in the release. The frame-start stop and the registered parked-restore release of release 1.2 added 108 LUT4. The cost left is in the sequencer's wide multiplexers, 64-bit contexts and per-queue bits read for all queues at once, which a LUT RAM with one read port cannot hold without a change of cycle timing (`runs/desc-restructure.md` Section 4) |
@@ -204,7 +203,7 @@ not yet built, with its reason.
 | Eye model | the receive eye of the bridge model has hard edges, so a tap that passes the scan never errs later, and the traffic after training is one message per port. The budget tests run the 700 ps eye and the 318 ps sampling window of Section 12.1 with 150 ps of clock jitter on seeds 1 to 3, and pass. The IDDRX2F model samples ideally, so its setup and hold are folded into the closure rather than modelled. The transmit direction has no eye |
 | Protocol error tests | `test_protocol_unallocated_slot` sends its completion before any frame is whole, because the bridge side cannot see which slots are free later; which fault the ROB saw is not read, only the cause 0x8 |
 | Read accounting | a read counts as returned when its slot retires, not when it completes (Section 7.5), which is safe but holds status longer. A work request's status waits only for its own reads (review T17), but reads of replayed frames, of frames before a stop and of reports on a queue in error still hold back every status entry of the queue. `test_status_after_ack_streaming` bounds each entry at 41.7 µs after its ACK, one read behind the queued completions of Spec. 11.9, which a smaller delay fault would pass. The record marks are kept modulo 128, so a record judged 64 or more returns after it settled waits until the next return that meets its mark or until the queue has no read out; this is argued in Spec. 6.7.4 and not reached in any test |
-| Start-up reserve latency | the reserve delays the first frame after 32.8 µs of quiet wire by up to 51.7 µs while a frame is being written behind it and the port's ROB has held eight or more slots partly received within 49.2 µs, so with an interleaving or random bridge a burst of two or more frames after an idle wire ends up to one frame time later than without it. A replay that finds the wire quiet waits in the same way. The threshold of eight slots is chosen from the rate runs, where a bridge that sends each read's pieces together left at most five slots partly received and the interleaving and random bridges 13 to 24 (`runs/reserve-spread.md`); a bridge between the two, or a port with few reads in flight, is not covered by any run. No test places a replay on a quiet wire or holds frame information queued while the framer is idle, and the count has no model run |
+| Start-up reserve latency | the reserve delays the first frame after 32.8 µs of quiet wire by up to 51.7 µs while a frame is being written behind it and the port's ROB has held eight or more slots partly received within 49.2 µs, so with an interleaving or random bridge a burst of two or more frames after an idle wire ends up to one frame time later than without it. A replay that finds the wire quiet waits in the same way. The threshold of eight slots is chosen from the rate runs, where a bridge that sends each read's pieces together left at most five slots partly received and the interleaving and random bridges 13 to 24 (`runs/reserve-spread.md`); a bridge between the two, or a port with few reads in flight, is not covered by any run. The directed set checks the wait to the fill level, to a second whole frame and to its limit, and no wait with reads answered together, on port 0 from reset with one seed each. No test places a replay on a quiet wire, holds frame information queued while the framer is idle or ends a wait at the close of the spread window, and the count has no model run |
 | Pending doorbell | a START held as pending is taken only once every frame of the chain is acknowledged (Spec. 8.4). Each chain boundary then costs the ACK delay, two host round trips and the frame fill: 73 to 87 µs (ACKs after 10 µs) and 103 to 119 µs (40 µs) from frame end to frame end in the batch-32 runs, against 33.3 µs. One queue per port posting batches of 8 descriptors runs at 55.10 to 55.26 and 39.22 to 39.32 MB/s, and batches of 32 at 93.40 to 94.63 and 79.98 to 80.95 MB/s, the figures of release 1.3 (release 1.4 record, Section 6). `make rates` holds every port of these runs to the figures of rate run record 5, and port 0 alone posting batches of 32 once the first frame of the batch before has left the MAC to 93.20 MB/s and to the longest chain boundary of release 1.3 on each of four seeds (`runs/doorbell-judged.md`); those floors are 0.2 and 0.01 MB/s below what release 1.3 gives, and the one-port bounds are within 10 ns of it. The same one-port runs with an OK piece of length 0 ahead of each of the first twelve data reads run at 96.16 to 96.42 MB/s within release 1.3's boundaries (`runs/doorbell-zero-piece.md`). Taking the doorbell at the end of the walk would remove the gap, but a replay could then reach back across the take, which needs a review of the replay block, its model and the write-back, and was not made. The four-port runs have one seed each and time their STARTs from descriptor reads, which software cannot see, and no run has host stalls, an interleaving bridge or a replay near a boundary |
 | Overlapping completion pieces whose lengths still add up | not detected by the RTL (stated as a limit in Section 4.4) |
 | Replay and hold races | a replay request that fails the bound while a restore is under way ends the restore, and the queue waits for a request that fits (review H2). If the copy of the transport unit's own unsent replay was dropped by that epoch move, its timer stays held and the queue waits for a fence (Section 7.5), and a queue whose frames are all acknowledged while its restore is ended this way also waits for a fence. Neither wait is reached at the top level. In the link model with the restore bound, where the descriptor unit judges each request apart from the transport unit against its own frame count and PSN, no request is judged unfit on a running queue in any configuration, and the check fails on a request for one PSN less, on reports not added back and on a cancel that keeps its PSN (protocol models datasheet, Section 1.6, commit 8a91e0c). The model has no report lag, no START taken before the judge and no judge on an idle queue, and it reaches a request during a restore only after a fault in a replayed copy, so both waits are shown unreachable only within it. In the RTL a START's take can go ahead of a replay job that is not yet ready, and a stale request judged on the new generation would then be unfit on a running queue; this was read from the RTL and neither modelled nor tested. The transport unit asks only for its oldest unacknowledged PSN, and every top-level test now fails on a request that fails the bound on a running queue; none came in the directed tests or the 69 placed-ACK points, and the check fired on a transport unit planted to ask for one PSN less, where the queue then held RUNNING. The unfit request during a restore is tested at the descriptor unit only. The holds with DESC_READ_ERROR, CHAIN_LOOP, BAD_POINTER, a frame error and a link down also have top-level tests |

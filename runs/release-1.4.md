@@ -226,3 +226,135 @@ every earlier release. The port and transport units were not timed out of
 context on a74775f; the transport unit's figures of Section 3 are those of
 3f5e167, whose RTL a74775f shares. No release run was made on d1c863c,
 whose RTL is that of a74775f.
+
+## 8 Start path on cadd08d
+
+On the RTL of a74775f one port alone (`tests/rtl/port/port_ooc.sh 1 2`,
+run on 06ca225) missed the 167 MHz aim of eth_tx_clk with 162.60 and
+155.81 MHz. Both worst paths leave the whole-frame count, run through two
+carry chains, the subtraction that gives the frames whole (line 160 of the
+frame FIFO) and the compare of the frame behind (line 162), and end at the
+MAC's start and the RAM's read enable:
+
+```
+logic  0.35  3.11 ...frame_fifo.read_start_LUT4_Z_D_CCU2C_COUT$CCU2_COMB0.FCO   xport_frame_fifo.sv:162
+logic  0.18  3.89 ...frame_fifo.read_start_LUT4_Z.F
+routing 1.14 5.03 Net xport_unit.frame_take
+setup  0.26  6.15 ...frame_fifo.ram.gen_lane[0].ram.CEB
+2.49 ns logic, 3.66 ns routing
+```
+
+The available flag is an inequality of the counts since 3f5e167, but the
+mapper found it in the subtractor's carry chain, which the frame-behind
+test needs, and shared the chain. cadd08d forms the frame behind as two
+equality tests, the count differing from the frames taken and from one
+more, so no subtractor is left to share. `tests/rtl/xport/fifo_equiv.sh
+06ca225` proves the FIFO equal (1,345 equivalences), and it fails when the
+frame behind is planted as a compare against two frames more. The transport
+bench passed 46 of 46.
+
+| Run (eth_tx_clk aim 167 MHz) | 06ca225, seed 1 | 06ca225, seed 2 | cadd08d, seed 1 | cadd08d, seed 2 |
+|------------------------------|-----------------|-----------------|-----------------|-----------------|
+| One port, eth_tx_clk         | 162.60          | 155.81          | 186.81          | 193.87          |
+| One port, core_clk (125)     | 130.58          | 123.82          | 124.67          | 115.06          |
+| Transport unit, eth_tx_clk   | not run         | not run         | 170.18          | 191.94          |
+
+The transport unit's worst eth_tx_clk path on seed 1 of cadd08d runs from
+the MAC's beat logic to the FIFO's read advance, six LUT levels with 4.40 ns
+of its 5.88 ns in routing, and does not touch the counts. No one-port core_clk path touches the frame
+FIFO, and routing takes 5.18 to 6.68 ns of each. On seed 2 both commits end
+in the descriptor engine. On seed 1, 06ca225 ends in the record count of
+the descriptor slots and cadd08d runs from the framer into the go-back-N
+state. The core_clk spread between the two commits is therefore that of
+placement.
+
+## 9 Run on cfc1ae8
+
+`make release` was run on commit cfc1ae8, whose RTL is that of cadd08d, in
+a fresh clone with `build/` linked to an empty folder and the packages of
+`requirements-ci.txt` in `build/ci-venv`, whose `bin` was put on `PATH`.
+All 15 steps passed in 8,604 s (`release-1.4/cfc1ae8/summary.txt`):
+
+```
+step           result        start     time  command
+synth          pass             0s     448s  make synth pins
+ci-checks      pass           450s    2003s  make test
+seeds          pass           450s    8055s  make seeds-all
+bitstream      pass          8506s       3s  make bitstream
+io-delays      pass          8506s       0s  python3 scripts/check_rgmii_delays.py build/pnr/seed1/rnic_top.config
+flash-image    pass          8510s      94s  make flash-image flash-image-bad ...
+rates          pass            98s    4244s  make -C tests/tb rates TB_PARALLEL=3
+directed       pass            98s    2732s  make -C tests/tb coverage TB_PARALLEL=4
+model          pass             0s    3287s  make model
+release: 15 steps passed, 0 failed or not run
+```
+
+The machine also ran the directed coverage run of 667d9f8, CI on
+06ca225 and 120729e, the unit benches of the side-by-side timing and
+out-of-context runs of one port, at a load of 4 to 41 on 15 cores.
+
+`check_seeds.py` over the eight seeds (`release-1.4/cfc1ae8/seeds-all.txt`):
+
+```
+seed   core_clk MHz  routing s        left at end  start unit         end unit           logic ns route ns cause    result
+1            111.68       5708        0 arcs left  host_link          completion_router      1.66     7.30 routing  pass
+2            104.91       5790        0 arcs left  port2.desc_unit    port2.desc_unit        1.83     7.70 routing  pass
+3            107.15       5388        0 arcs left  port2.desc_unit    port2.desc_unit        2.02     7.32 routing  pass
+4            109.85       5015        0 arcs left  port3              event_counters         1.30     7.81 routing  pass
+5             83.62 3237 stopped    68367 arcs left  ...  stopped at the wall-clock limit of 5400 s
+check_seeds: pass (committed seed 1 and seeds 2, 3, 4 of 2, 3, 4)
+```
+
+The table below compares the clocks with the run on a74775f and with
+release 1.3.
+
+| Clock (MHz)   | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | a74775f, lowest | Release 1.3, lowest |
+|---------------|--------|--------|--------|--------|--------|-----------------|---------------------|
+| core_clk      | 93.75  | 111.68 | 104.91 | 107.15 | 109.85 | 105.54          | 104.50 (seed 1 107.18) |
+| eth_tx_clk    | 125    | 159.69 | 157.51 | 159.18 | 160.46 | 143.99          | 156.62 (Ethernet)   |
+| eth_rx_clk0-3 | 125    | 164.93 | 163.45 | 176.18 | 169.92 | 176.24          | 156.62 (Ethernet)   |
+| link_rx_clk   | 150    | 179.31 | 171.91 | 171.14 | 184.03 | 166.83          | 163.99 (link)       |
+| link_tx_clk   | 150    | 181.88 | 169.09 | 192.16 | 180.44 | 184.88          | 163.99 (link)       |
+
+The receive row gives the lowest of the four RGMII receive clocks of each
+seed. eth_tx_clk is at 157.51 MHz or more on every seed, above release
+1.3's 156.62, so the equality tests of Section 8 hold in the full chip. The
+committed seed's core_clk is 111.68 MHz, 19.1 % above 93.75, on a path from
+the host link into the completion router. Seeds 2 and 3 end in port 2's
+descriptor engine, as seed 1 did on a74775f, with 7.3 to 7.7 ns of routing.
+Routing took 5,015 to 5,790 s per seed. Seeds 5 to 8 were stopped at the
+extra seeds' limit with 30,938 to 69,755 arcs left. The RGMII delay check
+found 20 of the 63 IOLOGIC delays at the 39 taps of the budget, the
+bitstream of seed 1 packed from its signed-off configuration, and the flash
+image passed its layout check with both bad images rejected.
+`release-1.4/cfc1ae8/placement-seed1.png` is the placement of seed 1.
+
+The test steps ran on the testbench of cfc1ae8, which does not yet hold the
+four reserve tests of the directed set: 34 of 34 rate runs passed with no
+listed miss and every figure of the rate table equal to that of the run on
+d1c863c (`release-1.4/cfc1ae8/rates.txt`); 115 of 115 directed tests with
+94.8 % line coverage (5,104 of 5,382 lines); 103 of 103 hold points; 2,608
+unit tests; the descriptor sweeps; the netlist smoke test; the four-state
+run (62,000 samples, none unknown); and the protocol models, 30 runs
+passing (the longest 295 s of wall time) and 35 broken variants caught. The directed set of 667d9f8 with the reserve tests gives 94.9 %
+(start-up reserve directed record, Section 6). Synthesis gave 66,709 LUT4
+(79.8 %), 43,156 flip-flops (51.6 %) and 190 EBR (91.3 %), 68 LUT4 fewer
+than on a74775f and 639 more than release 1.3's 66,070, and the units alone
+64,225 LUT4 against 51,800.
+
+| Figure                     | Release 1.3 | a74775f   | cfc1ae8   |
+|----------------------------|-------------|-----------|-----------|
+| core_clk, committed seed   | 107.18 MHz  | 105.54    | 111.68    |
+| core_clk, lowest of four   | 104.50 MHz  | 105.54    | 104.91    |
+| eth_tx_clk, lowest of four | 156.62 MHz  | 143.99    | 157.51    |
+| Line coverage              | 94.9 %      | 94.8      | 94.8 (94.9 on 667d9f8) |
+| LUT4                       | 66,070      | 66,777    | 66,709    |
+
+## 10 Not run on cfc1ae8
+
+The placement of seeds 5 to 8 was stopped at the extra seeds' limit, as in
+every earlier release. The reserve tests of the directed set and
+`hold_pieces` came after cfc1ae8, so the release's directed step did not
+run them. One port alone was timed on cadd08d on seeds 1 to 3 (Section 8
+and the README's known issues), and the transport unit alone on seeds 1
+and 2.
