@@ -7,7 +7,6 @@
 
 import argparse
 import re
-import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -15,6 +14,9 @@ from pathlib import Path
 from check_results import outcome_of
 
 ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "scripts"))
+from planted_tree import planted_tree  # noqa: E402
+
 WORK = ROOT / "build" / "tb-plants" / "reserve"
 
 WAITS = "test_reserve_waits_for_frame_behind"
@@ -48,28 +50,12 @@ PLANTS = [
 ]
 
 
-def copy_tree(target):
-    files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=ROOT, check=True,
-                           capture_output=True, text=True).stdout.split("\n")
-    for name in files:
-        if name and not name.startswith("build") and (ROOT / name).is_file():
-            (target / name).parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy2(ROOT / name, target / name)
-
-
 def run_plant(plant, parallel):
     name, path, text, replacement, must_fail = plant
     work = WORK / name
-    shutil.rmtree(work, ignore_errors=True)
-    tree = work / "tree"
-    tree.mkdir(parents=True)
-    copy_tree(tree)
-
-    source = tree / path
-    content = source.read_text()
-    if content.count(text) != 1:
-        return False, f"'{text}' found {content.count(text)} times in {path}"
-    source.write_text(content.replace(text, replacement))
+    tree, reason = planted_tree(ROOT, work, path, text, replacement)
+    if tree is None:
+        return False, reason
 
     log = work / "run.log"
     with log.open("w") as output:
