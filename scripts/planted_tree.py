@@ -3,16 +3,8 @@
 # ============================================================================
 
 import shutil
-import subprocess
 
-
-def copy_tree(root, target):
-    files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=root, check=True,
-                           capture_output=True, text=True).stdout.split("\n")
-    for name in files:
-        if name and not name.startswith("build") and (root / name).is_file():
-            (target / name).parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy2(root / name, target / name)
+from plant_bugs import copy_tree, listed_files
 
 
 def planted_tree(root, work, path, text, replacement):
@@ -20,8 +12,7 @@ def planted_tree(root, work, path, text, replacement):
     None, or None and the reason when text is not found exactly once."""
     shutil.rmtree(work, ignore_errors=True)
     tree = work / "tree"
-    tree.mkdir(parents=True)
-    copy_tree(root, tree)
+    copy_tree(root, listed_files(root), tree)
 
     source = tree / path
     content = source.read_text()

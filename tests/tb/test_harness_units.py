@@ -224,16 +224,20 @@ def test_read_request_rules():
 # OK pieces of length 0
 # ----------------------------------------------------------------------------
 
+def ordered_host(memory, order):
+    """Host model cutting at 64 bytes, in request order or, with order, any order."""
+    options = {"cut": "64"}
+    if order is not None:
+        options.update(any_order_ns=(9_000, 10_000), order=order)
+    return HostModel(memory, SEED, **options)
+
+
 @pytest.mark.parametrize("order", [None, "random", "interleave"])
 def test_zero_pieces_ahead_of_first_data_reads(order):
     memory, rng = HostMemory(), random.Random(SEED)
     segments = random_segments(memory, rng, 8, shortest=256)
-    options = {"cut": "64"}
-    if order is not None:
-        options.update(any_order_ns=(9_000, 10_000), order=order)
-    host = HostModel(memory, SEED, **options)
     wire = {"requests": [], "sent": []}
-    payload, errors, packets = loop_through_rob(segments, memory, host,
+    payload, errors, packets = loop_through_rob(segments, memory, ordered_host(memory, order),
                                                 HostOptions(zero_piece_reads=12, seed=SEED),
                                                 wire=wire)
     assert payload == b"".join(memory.read(a, n) for a, n in segments) and not errors
@@ -329,13 +333,10 @@ def test_held_piece_waits_its_time():
 def test_held_piece_keeps_every_byte(order):
     memory, rng = HostMemory(), random.Random(SEED)
     segments = random_segments(memory, rng, 8, shortest=256)
-    options = {"cut": "64"}
-    if order is not None:
-        options.update(any_order_ns=(9_000, 10_000), order=order)
     held = segments[3][0] + 100
     wire = {"requests": [], "sent": []}
     payload, errors, packets = loop_through_rob(
-        segments, memory, HostModel(memory, SEED, **options),
+        segments, memory, ordered_host(memory, order),
         HostOptions(round_trip_ns=1_000, hold_pieces=((held, 30_000),), seed=SEED), wire=wire)
     assert payload == b"".join(memory.read(a, n) for a, n in segments) and not errors
 
