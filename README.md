@@ -50,7 +50,9 @@ The unit benches run side by side, and `make test` prints the time of each
 step. CI passed on commit 87646cd from a clean clone with an empty HOME in
 993 s with no other run on the machine, with synthesis at 364 s, the unit
 benches at 191 s, the short top-level testbench at 190 s and the
-planted-bug table at 161 s. `make rates` keeps any rate
+planted-bug table at 161 s. On d8cf4e1, whose changes to 87646cd touch only
+two plant scripts and unit tests, it passed in 1,394 s, also alone on the
+machine, with every step slower. `make rates` keeps any rate
 run that misses line rate as a listed miss (`RATE_MISSES`, now empty),
 judged as a promised run and required to miss.
 
@@ -109,8 +111,9 @@ directed tests of the start-up reserve with a bridge option that holds one
 piece back (`runs/startup-reserve-directed.md`), and run the unit benches
 of `make test` side by side. `make -C tests/tb coverage` on 667d9f8, the
 RTL of cfc1ae8 with the reserve tests, passed all 119 directed tests.
-CI (`.ci/run`) passed from a clean clone with an empty HOME on 87646cd,
-whose code is that of this README's commit, in 993 s. The run on
+CI (`.ci/run`) passed from a clean clone with an empty HOME on d8cf4e1,
+whose code is that of this README's commit, in 1,394 s, and on 87646cd in
+993 s (known issues, CI time). The run on
 a74775f, the first of release 1.4 to pass every step, is kept in the
 release record, Section 5.
 
@@ -155,7 +158,7 @@ The hand-off consists of the following documents.
 | A frame built from host memory by the real top level leaves every RGMII port byte-exact against the reference model, with host stalls and drifting clocks | `make -C tests/tb short` (CI) |
 | Smoke test passes on the synthesized netlist | `make -C tests/tb netlist` |
 | Four-state run from reset shows no unknown output (62,000 samples) | `make -C tests/tb fourstate` |
-| Reference model bit-exact for splitter, ROB and packer, with host and peer models, whose host can also send completions in any order across tags and ports; 2,608 unit tests of the model and the scripts (CI on 87646cd) | `make unit` (CI) |
+| Reference model bit-exact for splitter, ROB and packer, with host and peer models, whose host can also send completions in any order across tags and ports; 2,608 unit tests of the model and the scripts (CI on d8cf4e1) | `make unit` (CI) |
 | Both protocol models finish with no error in every configuration on the released replay rule, the queue fault with its cancel, the frame-start stop and the status of a work request that waits only for its own reads while the next one is walked, with a progress bound (30 runs, the longest 295 s of wall time, at most 314 s of CPU over its threads, against 300 s of CPU per thread), and all 35 broken variants fail, the old NAK rule, the hold of release 1.1, the status wait for the queue's every read and the replayed copy that needs a free record among them | `make model`, `runs/model-checking.md` |
 | Six planted faults (four RTL, one LPF, one SDC) caught | `make planted` (CI) |
 | ROB in 16 PDPW16KD per port (review R7); the design fits the device: 66,709 LUT4 (79.8 %), 43,156 flip-flops (51.6 %), 190 EBR (91.3 %), against 66,070 LUT4 and 42,952 flip-flops in release 1.3 | `make synth` |
@@ -182,7 +185,7 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI time | CI passed on 87646cd from a clean clone with an empty HOME in 993 s with no other run on the machine, and on 120729e in 1,053 s beside four place-and-route runs, both within the twenty-minute aim. `make test` prints the time of each step: on 87646cd synthesis took 364 s, the unit benches 191 s now that they run side by side, the short top-level testbench 190 s, the planted-bug table 161 s, and the other steps with the package setup 87 s. Earlier runs with the unit benches one after another took 1,119 to 2,408 s, so the time still varies with the machine and its load, and a slower machine can exceed the aim |
+| CI time | CI passed from a clean clone with an empty HOME and no other run on the machine in 993 s on 87646cd, within the twenty-minute aim, and in 1,394 s on d8cf4e1, above it, though the commits differ only in two plant scripts and unit tests that CI does not time apart from the rest. Every step was slower in the second run (synthesis 450 against 364 s, the unit benches 267 against 191 s, the short top-level testbench 310 against 190 s, the planted-bug table 268 against 161 s), so the time varies with the machine by about 40 % and can exceed the aim. On 120729e it took 1,053 s beside four place-and-route runs, and earlier runs with the unit benches one after another took 1,119 to 2,408 s |
 | Full-chip margin | core_clk reaches 104.91 to 111.68 MHz on seeds 1 to 4 against 93.75, 11.9 to 19.1 % of margin, and 111.68 MHz on the committed seed, against 107.18 MHz on it and 104.50 to 107.18 MHz over the four seeds in release 1.3. Seed 1 ends in a path from the host link into the completion router, seeds 2 and 3 in port 2's descriptor engine and seed 4 from port 3 into its counter bank, all mostly routing (7.3 to 7.8 ns). The path from port 3's top-level link-down register into its counter bank still has no register stage. Routing took 5,015 to 5,790 s per seed beside the test steps of the release and other test runs. Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 30,938 to 69,755 arcs left, so the limit stops every extra seed (release record Section 9) |
 | Line coverage | 94.9 % of the RTL's lines in the directed set on 667d9f8, as in release 1.3, and 94.8 % in the release run on cfc1ae8, whose directed set did not yet hold the four `test_reserve_` tests. Those tests run port 0 alone, so the start-up reserve's window count (`spread_count` of `xport.sv`) of ports 1 to 3 is reached only by the rate runs with an interleaving or random bridge (start-up reserve directed record) |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release 1.2 run only, and the frame counts on none (release 1.2 record, Section 3) |
