@@ -185,7 +185,7 @@ not yet built, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI time | CI passed from a clean clone with an empty HOME and no other run on the machine in 993 s on 87646cd, within the twenty-minute aim, and in 1,394 s on d8cf4e1, above it, though the commits differ only in two plant scripts and unit tests that CI does not time apart from the rest. Every step was slower in the second run (synthesis 450 against 364 s, the unit benches 267 against 191 s, the short top-level testbench 310 against 190 s, the planted-bug table 268 against 161 s), so the time varies with the machine by about 40 % and can exceed the aim. On 120729e it took 1,053 s beside four place-and-route runs, and earlier runs with the unit benches one after another took 1,119 to 2,408 s |
+| CI time | CI passed from a clean clone with an empty HOME and no other run on the machine in 993 s on 87646cd, within the twenty-minute aim, and in 1,394 s on d8cf4e1, above it, though the two commits differ only in two plant scripts and a unit test file. Every step was slower in the second run (synthesis 450 against 364 s, the unit benches 267 against 191 s, the short top-level testbench 310 against 190 s, the planted-bug table 268 against 161 s), so the time varies with the machine by about 40 % and can exceed the aim. On 120729e it took 1,053 s beside four place-and-route runs, and earlier runs with the unit benches one after another took 1,119 to 2,408 s |
 | Full-chip margin | core_clk reaches 104.91 to 111.68 MHz on seeds 1 to 4 against 93.75, 11.9 to 19.1 % of margin, and 111.68 MHz on the committed seed, against 107.18 MHz on it and 104.50 to 107.18 MHz over the four seeds in release 1.3. Seed 1 ends in a path from the host link into the completion router, seeds 2 and 3 in port 2's descriptor engine and seed 4 from port 3 into its counter bank, all mostly routing (7.3 to 7.8 ns). The path from port 3's top-level link-down register into its counter bank still has no register stage. Routing took 5,015 to 5,790 s per seed beside the test steps of the release and other test runs. Seeds 5 to 8 were stopped at the extra seeds' limit of 5,400 s with 30,938 to 69,755 arcs left, so the limit stops every extra seed (release record Section 9) |
 | Line coverage | 94.9 % of the RTL's lines in the directed set on 667d9f8, as in release 1.3, and 94.8 % in the release run on cfc1ae8, whose directed set did not yet hold the four `test_reserve_` tests. Those tests run port 0 alone, so the start-up reserve's window count (`spread_count` of `xport.sv`) of ports 1 to 3 is reached only by the rate runs with an interleaving or random bridge (start-up reserve directed record) |
 | Engine outputs formed from LUTs | the fence flags and the queue summaries are registered at the top level (review T12), and the link core registers the fence flags again (T16); the frame counts to the counters and the START handshake still leave the engines from LUTs, and a register on the handshake would change its protocol. The START queue path showed on seed 3 of the release 1.2 run only, and the frame counts on none (release 1.2 record, Section 3) |
